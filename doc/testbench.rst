@@ -33,27 +33,27 @@ is chosen at run time with ``+case``.
 The files of the testbench are listed in the following table. All are in
 ``tb/top``.
 
-=====================  =========================================================
-File                   Contents
-=====================  =========================================================
-``tb_top.sv``          pins, oscillator, board reset, scenario settings, probes,
-                       four-state output check, end-of-run report
-``tb_pkg.sv``          shared state, check counters, CRC-32 and CRC-16, entry
-                       end times, latency statistics
-``tb_phy.sv``          RGMII PHY model, one instance per line
-``tb_sram.sv``         256K x 36 pipelined no-turnaround SRAM model
-``tb_bridge.sv``       bridge: forward link, rings, return link, register
-                       requests, link drops
-``tb_player.sv``       script player
-``tb_regmap.svh``      script actions mapped onto register addresses
-``tb_probes.svh``      hierarchical probes into the design
-``card_model.sv``      behavioural card with the pins of ``feed_top``, for the
-                       testbench's own self-test (section 9)
-``run_verilator.sh``   CI, release, coverage and self-test runs in Verilator
-``run_icarus.sh``      four-state run in Icarus
-``run_netlist.sh``     smoke test on the synthesized netlist (section 10)
-``coverage_report.py`` line coverage of the RTL against its target (section 11)
-=====================  =========================================================
+========================  ======================================================
+File                      Contents
+========================  ======================================================
+``tb_top.sv``             pins, oscillator, board reset, scenario settings, probes,
+                          four-state output check, end-of-run report
+``tb_pkg.sv``             shared state, check counters, CRC-32 and CRC-16, entry
+                          end times, latency statistics
+``tb_phy.sv``             RGMII PHY model, one instance per line
+``tb_sram.sv``            256K x 36 pipelined no-turnaround SRAM model
+``tb_bridge.sv``          bridge: forward link, rings, return link, register
+                          requests, link drops
+``tb_player.sv``          script player
+``tb_regmap.svh``         script actions mapped onto register addresses
+``tb_probes.svh``         hierarchical probes into the design
+``card_model.sv``         behavioural card with the pins of ``feed_top``, for the
+                          testbench's own self-test (section 9)
+``run_verilator.sh``      CI, release, coverage and self-test runs in Verilator
+``run_icarus.sh``         four-state run in Icarus
+``run_netlist.sh``        smoke test on the synthesized netlist (section 10)
+``coverage_report.py``    line coverage of the RTL against its target (section 11)
+========================  ======================================================
 
 3. Running
 ==========
@@ -416,17 +416,26 @@ to X and must fail the four-state check.
 
 ``tb/top/run_netlist.sh JSON`` runs the ``gap_single`` scenario against
 the synthesized netlist, normally ``build/synth/feed_top.json`` from
-``make synth``. ``make netlist-smoke`` runs it on that file. Yosys reads
-the netlist (``read_json``) and writes it as Verilog
-(``write_verilog -noattr``) into ``build/netlist/feed_top_netlist.v``
-after two changes that leave the logic as it is. The card time
-(``core.time_ns``) and its clock (``core.sys_clk``) are renamed to
-``netlist_card_time_ns`` and ``netlist_sys_clk``, because a flattened name
-with dots cannot be written in a probe macro. The ``TRELLIS_IO`` pads are
-mapped back to the ``IB``, ``OB`` and ``BB`` cells that synthesis made them
-from, one map per direction, and ``opt_clean`` then joins every pad to its
-port. Verilator cannot build the ``TRELLIS_IO`` model of Yosys, because it
-drives input pads with z and compares its T pin with z.
+``make synth``. ``make netlist-smoke`` runs it on that file. The netlist is
+written as Verilog (``read_json``, ``write_verilog -noattr``) into
+``build/netlist/feed_top_netlist.v`` after two changes that leave the logic
+as it is.
+
+Two nets get names for the testbench probes: ``netlist_sys_clk`` on
+``core.sys_clk`` and ``netlist_card_time_ns`` on the flops that load
+``core.timebase.time_next[31:0]`` on that clock. The flops are found by
+their connections, because synthesis can leave the name
+``core.timebase.time_ns`` on a net without a driver (bits 30 to 0 in the
+present netlist). A bit with no such flop, or with more than one, fails
+the run.
+
+The ``TRELLIS_IO`` pads are mapped back to the ``IB``, ``OB`` and ``BB``
+cells that synthesis made them from, one map per direction, and
+``opt_clean`` then joins every pad to its port. Verilator cannot build the
+``TRELLIS_IO`` model of Yosys, because it drives input pads with z and
+compares its T pin with z. A single map with an inout pin is not enough,
+because ``write_verilog`` then joins output pads to their ports with an
+assign in the wrong direction, and the card drives no output.
 
 The cell models are listed in the following table. The Yosys files are read
 where Yosys installs them (``yosys-config --datdir``), with ``NO_INCLUDES``
@@ -493,7 +502,7 @@ Argument                 Effect
 ``JSON``                 netlist written by ``synth_ecp5 -json`` (required)
 ``--case NAME``          scenario of ``tests/cases`` (default ``gap_single``)
 ``--jobs N``             build jobs (default: processor count)
-``--timeout S``          wall-clock limit of each run (default 10,800 s)
+``--timeout S``          wall-clock limit of each run (default 3,600 s)
 ``NETLIST_BUILD``        build folder (default ``build/netlist``)
 ``NETLIST_PRIMS``        folder of primitive models (default ``tb/prims``)
 =======================  =======================================================
@@ -567,3 +576,58 @@ worst live envelope between 702 and 1,348 ns, and those failures are the
 listed known miss K7 of the README. The ``reset_sys`` and ``reset_return``
 scripts also run past their sync points, because the register path takes
 longer after those resets than the scenarios allow.
+
+The netlist smoke test and the coverage report were run as listed in the
+following table. The netlist was synthesized with the commands of
+``make synth`` (647 s) from a copy of the RTL that lies between commits
+``06a84bb`` and ``7404c40``, and the RTL runs of that copy were the
+reference. Coverage was measured on commit ``5ccb2e0`` with the working
+changes of ``seq_check.v`` and ``sram_ctrl.v``.
+
+=====================================================  ===========================
+Run                                                    Result
+=====================================================  ===========================
+``run_netlist.sh`` with the models of ``tb/prims``     0 passed, 1 failed, the
+                                                       build stops on the
+                                                       ``CLKAMUX`` and
+                                                       ``INITVAL_00`` parameters
+                                                       of inferred RAMs (90 s)
+The same with a ``DP16KD`` model that covers the       1 passed, 0 failed, by the
+settings of section 10                                 second criterion (build
+                                                       648 s, run 329 s)
+The same with one flop of ``item_data`` in packer 0    0 passed, 1 failed, 128
+loading the bit beside its own (planted)               capture lines differ
+``run_netlist.sh`` with no netlist, a missing          0 passed, 1 failed, each
+netlist, an unknown scenario and a missing model
+``run_verilator.sh --coverage ci`` (171 s) and         1 passed, 0 failed, 92.9%
+``coverage_report.py``                                 of 4,583 lines
+``coverage_report.py`` with ``--target 95``, with      0 passed, 1 failed, each
+the records of ``packer.v`` removed and with an
+unknown record
+=====================================================  ===========================
+
+The RTL fails ``gap_single`` on one live envelope 845.6 ns after its last
+byte (lane 6), and its compare passes 15 of 16 lanes. The netlist gives an
+identical capture of 492 lines, an identical compare report and the same
+check counts except the register passes (365 against 544, because the
+execute-once check is left out), so the second criterion decided. Gate-level
+Verilator runs 1.3 us of simulation per second against 19.7 for the RTL.
+Until ``tb/prims/DP16KD.v`` covers the inferred settings, the test cannot
+run from the repository alone.
+
+The files under the 90% target are listed in the following table. Every
+other file with line points is at 91.5% or above. Every scenario of the
+coverage run failed its own checks, so the figures show which lines ran,
+not which were checked.
+
+=========================  ======  ======  ======
+File                       Lines   Hit     Cover
+=========================  ======  ======  ======
+``common/secded72.vh``     41      12      29.3%
+``regs/regs.v``            215     163     75.8%
+``io/link_tx_io.v``        14      11      78.6%
+``link/link_tx.v``         410     328     80.0%
+``arbiter/ab_queue.v``     16      13      81.2%
+``link/link_rx.v``         130     106     81.5%
+total of ``rtl/``          4,583   4,257   92.9%
+=========================  ======  ======  ======
