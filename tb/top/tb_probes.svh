@@ -2,13 +2,15 @@
 // tb_probes.svh  Hierarchical probes into the design under test
 // ============================================================================
 
-// Two probes look inside the card, because the pins cannot show them:
+// These probes look inside the card, because the pins cannot show them:
 //   TB_CFG_CLK, TB_CFG_VALID, TB_CFG_ADDR, TB_CFG_DATA
 //     the configuration bus of regs, for the check that every register
 //     write runs exactly once
 //   TB_CARD_TIME_CLK, TB_CARD_TIME
 //     the card time in ns (low 32 bits), to measure the offset left by a
 //     time set
+// The latency trace (+latency_trace) reads the streams between units through
+// TB_TRACE_CORE, so it runs on the RTL only.
 // A probe that is not defined leaves its check out, and the run says so.
 
 `ifdef TB_CARD_MODEL
@@ -31,4 +33,5 @@
 `define TB_CFG_DATA      tb_top.dut.core.sys_cfg_data
 `define TB_CARD_TIME_CLK tb_top.dut.core.sys_clk
 `define TB_CARD_TIME     tb_top.dut.core.time_ns[31:0]
+`define TB_TRACE_CORE    tb_top.dut.core
 `endif

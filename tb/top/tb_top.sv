@@ -291,6 +291,343 @@ module tb_top;
   endfunction
 
   // ==========================================================================
+  // Latency trace
+  // ==========================================================================
+  // With +latency_trace every live data envelope gets a line in
+  // latency_trace.txt with the time its entry passed each stage, and every
+  // frame offered to link_tx gets one too, so a queue can be read back.
+  bit trace_enabled = 0;
+  int trace_fd = 0;
+
+  localparam int ST_MAC     = 0;
+  localparam int ST_ARBITER = 1;
+  localparam int ST_KEY     = 2;
+  localparam int ST_ITEM    = 3;
+  localparam int ST_VERDICT = 4;
+  localparam int ST_PACKER  = 5;
+  localparam int ST_WRITE   = 6;
+  localparam int ST_DESC    = 7;
+  localparam int ST_OFFER   = 8;
+  localparam int ST_SENT    = 9;
+  localparam int ST_PIN     = 10;
+  localparam int STAGES     = 11;
+
+  real    trace_at [longint unsigned];
+  longint trace_pool_key [0:2047];
+  int     trace_lines = 0;
+  int     trace_over = 0;
+  real    step_sum [0:STAGES-1];
+  real    step_worst [0:STAGES-1];
+  real    step_over_sum [0:STAGES-1];
+
+  function automatic string stage_name(input int stage);
+    case (stage)
+      ST_MAC:     return "mac";
+      ST_ARBITER: return "arbiter";
+      ST_KEY:     return "key";
+      ST_ITEM:    return "item";
+      ST_VERDICT: return "verdict";
+      ST_PACKER:  return "packer";
+      ST_WRITE:   return "write";
+      ST_DESC:    return "desc";
+      ST_OFFER:   return "offer";
+      ST_SENT:    return "sent";
+      default:    return "pin";
+    endcase
+  endfunction
+
+  function automatic longint unsigned trace_key(input int stage, input int channel, input bit line_b,
+                                                input logic [31:0] packet, input logic [31:0] index);
+    return {9'd0, 4'(stage), 2'(channel), line_b, packet, index[15:0]};
+  endfunction
+
+  function automatic longint unsigned trace_key_of(input longint unsigned entry, input int stage);
+    return {entry[63:55], 4'(stage), entry[50:0]};
+  endfunction
+
+  function automatic void trace_mark(input int stage, input int channel, input bit line_b,
+                                     input logic [31:0] packet, input logic [31:0] index);
+    trace_at[trace_key(stage, channel, line_b, packet, index)] = $realtime;
+  endfunction
+
+  function automatic real trace_get(input longint unsigned key);
+    return trace_at.exists(key) ? trace_at[key] : -1.0;
+  endfunction
+
+  initial begin
+    wait (settings_loaded);
+    if ($test$plusargs("latency_trace")) begin
+`ifdef TB_TRACE_CORE
+      trace_enabled = 1;
+      trace_fd = $fopen({out_dir, "/latency_trace.txt"}, "w");
+      if (trace_fd == 0) fail(CAT_RUN, "cannot write latency_trace.txt");
+      for (int a = 0; a < 2048; a++) trace_pool_key[a] = -1;
+      for (int s = 0; s < STAGES; s++) begin
+        step_sum[s] = 0.0;
+        step_worst[s] = 0.0;
+        step_over_sum[s] = 0.0;
+      end
+      $fwrite(trace_fd, "# entry: pin_ns lane channel line packet index phy_ns then ns spent up to");
+      for (int s = 0; s < STAGES; s++) $fwrite(trace_fd, " %s", stage_name(s));
+      $fwrite(trace_fd, ", total\n");
+      $fwrite(trace_fd, "# frame: offer_ns sent_ns type lane channel line packet index kind mask\n");
+`else
+      fail(CAT_RUN, "+latency_trace needs the RTL probes of tb_probes.svh");
+`endif
+    end
+  end
+
+`ifdef TB_TRACE_CORE
+  // Payload bytes of one stream, with the time each beat was taken. Streams
+  // 0 to 5 leave the MACs, stream 6 + 3c + k is context k of channel c.
+  localparam int TRACE_STREAMS = 15;
+  localparam int TRACE_BYTES   = 2048;
+
+  logic [7:0] stream_byte [0:TRACE_STREAMS-1][0:TRACE_BYTES-1];
+  real        stream_time [0:TRACE_STREAMS-1][0:TRACE_BYTES/4-1];
+  int         stream_count [0:TRACE_STREAMS-1];
+  bit         stream_line [0:TRACE_STREAMS-1];
+
+  function automatic int stream_le(input int stream, input int at, input int width);
+    int value = 0;
+    for (int i = width - 1; i >= 0; i--)
+      value = (value << 8) | ((at + i < stream_count[stream]) ? int'(stream_byte[stream][at + i]) : 0);
+    return value;
+  endfunction
+
+  function automatic void stream_beat(input int stream, input bit first, input logic [31:0] data,
+                                      input logic [2:0] bytes, input bit line_b);
+    if (first) begin
+      stream_count[stream] = 0;
+      stream_marked[stream] = 0;
+      stream_line[stream] = line_b;
+    end
+    if (stream_count[stream] + 4 > TRACE_BYTES) return;
+    stream_time[stream][stream_count[stream] / 4] = $realtime;
+    for (int i = 0; i < 4; i++)
+      if (i < int'(bytes)) stream_byte[stream][stream_count[stream] + i] = data[8*i +: 8];
+    stream_count[stream] += int'(bytes);
+  endfunction
+
+  function automatic void stream_take(input int stream, input int stage, input int channel, input bit first,
+                                      input bit last, input logic [31:0] data, input logic [2:0] bytes,
+                                      input bit line_b);
+    if (last) return;
+    stream_beat(stream, first, data, bytes, line_b);
+    stream_walk(stream, stage, channel);
+  endfunction
+
+  // Same message walk as the PHY model's, over the payload bytes taken so
+  // far. It runs after every beat, because under cut-through an entry can
+  // reach the link pins before its packet has ended.
+  int stream_marked [0:TRACE_STREAMS-1];
+
+  function automatic void stream_walk(input int stream, input int stage, input int channel);
+    int position, size, block, template_id, group, entry_length, count, index, last, taken;
+    logic [31:0] packet;
+    taken = stream_count[stream];
+    if (taken < 12) return;
+    packet = 32'(stream_le(stream, 0, 4));
+    position = 12;
+    index = 0;
+    while (position + 13 <= taken) begin
+      size        = stream_le(stream, position, 2);
+      block       = stream_le(stream, position + 2, 2);
+      template_id = stream_le(stream, position + 4, 2);
+      if (size < 32) break;
+      if (stream_le(stream, position + 6, 2) != 1 || stream_le(stream, position + 8, 2) != 1 ||
+          template_id < 1 || template_id > 3) begin
+        position += size;
+        continue;
+      end
+      group = position + 10 + block;
+      if (group + 3 > taken) break;
+      entry_length = stream_le(stream, group, 2);
+      count = stream_le(stream, group + 2, 1);
+      if (entry_length < 32 || 10 + block + 3 + count * entry_length > size) break;
+      for (int k = 0; k < count; k++) begin
+        last = group + 3 + (k + 1) * entry_length - 1;
+        if (last >= taken) return;
+        if (index >= stream_marked[stream]) begin
+          trace_at[trace_key(stage, channel, stream_line[stream], packet, 32'(index))] =
+            stream_time[stream][last / 4];
+          stream_marked[stream] = index + 1;
+        end
+        index++;
+      end
+      position += size;
+    end
+  endfunction
+
+  // line streams
+  genvar trace_line;
+  generate
+    for (trace_line = 0; trace_line < 6; trace_line++) begin : trace_lines_of
+      always @(posedge `TB_TRACE_CORE.decode_clk)
+        if (trace_enabled && `TB_TRACE_CORE.line_valid[trace_line] && `TB_TRACE_CORE.line_ready[trace_line])
+          stream_take(trace_line, ST_MAC, trace_line / 2, `TB_TRACE_CORE.line_first[trace_line],
+                      `TB_TRACE_CORE.line_end[trace_line], `TB_TRACE_CORE.line_data[32*trace_line +: 32],
+                      `TB_TRACE_CORE.line_bytes[3*trace_line +: 3], 1'(trace_line % 2));
+    end
+  endgenerate
+
+  // contexts, items, verdicts and envelopes of each channel
+  genvar trace_channel;
+  generate
+    for (trace_channel = 0; trace_channel < 3; trace_channel++) begin : trace_channels
+      localparam int BASE = 6 + 3 * trace_channel;
+      int key_index [0:2];
+
+      always @(posedge `TB_TRACE_CORE.decode_clk)
+        if (trace_enabled) begin
+          if (`TB_TRACE_CORE.channels[trace_channel].ctx0_valid && `TB_TRACE_CORE.channels[trace_channel].ctx0_ready)
+            stream_take(BASE, ST_ARBITER, trace_channel, `TB_TRACE_CORE.channels[trace_channel].ctx0_first,
+                        `TB_TRACE_CORE.channels[trace_channel].ctx0_end, `TB_TRACE_CORE.channels[trace_channel].ctx0_data,
+                        `TB_TRACE_CORE.channels[trace_channel].ctx0_bytes, `TB_TRACE_CORE.channels[trace_channel].ctx0_line);
+          if (`TB_TRACE_CORE.channels[trace_channel].ctx1_valid && `TB_TRACE_CORE.channels[trace_channel].ctx1_ready)
+            stream_take(BASE + 1, ST_ARBITER, trace_channel, `TB_TRACE_CORE.channels[trace_channel].ctx1_first,
+                        `TB_TRACE_CORE.channels[trace_channel].ctx1_end, `TB_TRACE_CORE.channels[trace_channel].ctx1_data,
+                        `TB_TRACE_CORE.channels[trace_channel].ctx1_bytes, `TB_TRACE_CORE.channels[trace_channel].ctx1_line);
+          if (`TB_TRACE_CORE.channels[trace_channel].ctx2_valid && `TB_TRACE_CORE.channels[trace_channel].ctx2_ready)
+            stream_take(BASE + 2, ST_ARBITER, trace_channel, `TB_TRACE_CORE.channels[trace_channel].ctx2_first,
+                        `TB_TRACE_CORE.channels[trace_channel].ctx2_end, `TB_TRACE_CORE.channels[trace_channel].ctx2_data,
+                        `TB_TRACE_CORE.channels[trace_channel].ctx2_bytes, `TB_TRACE_CORE.channels[trace_channel].ctx2_line);
+        end
+
+      // items: the key of entry k is the k-th key of its packet
+      always @(posedge `TB_TRACE_CORE.decode_clk)
+        if (trace_enabled && `TB_TRACE_CORE.channels[trace_channel].item_valid) begin
+          automatic logic [433:0] data = `TB_TRACE_CORE.channels[trace_channel].item_data;
+          automatic int context_id = int'(`TB_TRACE_CORE.channels[trace_channel].item_ctx);
+          case (`TB_TRACE_CORE.channels[trace_channel].item_kind)
+            3'd1: key_index[context_id] = 0;
+            3'd2: begin
+              trace_mark(ST_KEY, trace_channel, data[432], data[431:400], 32'(key_index[context_id]));
+              key_index[context_id]++;
+            end
+            3'd3: trace_mark(ST_ITEM, trace_channel, data[432], data[431:400], data[383:352]);
+            default: ;
+          endcase
+        end
+
+      always @(posedge `TB_TRACE_CORE.decode_clk)
+        if (trace_enabled && `TB_TRACE_CORE.channels[trace_channel].chk_valid &&
+            `TB_TRACE_CORE.channels[trace_channel].chk_kind == 3'd3)
+          trace_mark(ST_VERDICT, trace_channel, `TB_TRACE_CORE.channels[trace_channel].chk_data[432],
+                     `TB_TRACE_CORE.channels[trace_channel].chk_data[431:400],
+                     `TB_TRACE_CORE.channels[trace_channel].chk_data[383:352]);
+
+      always @(posedge `TB_TRACE_CORE.decode_clk)
+        if (trace_enabled && `TB_TRACE_CORE.env_valid[trace_channel] && `TB_TRACE_CORE.env_ready[trace_channel] &&
+            `TB_TRACE_CORE.env_data[512*trace_channel +: 8] == 8'd1)
+          trace_mark(ST_PACKER, trace_channel, `TB_TRACE_CORE.env_data[512*trace_channel + 11],
+                     `TB_TRACE_CORE.env_data[512*trace_channel + 32 +: 32],
+                     `TB_TRACE_CORE.env_data[512*trace_channel + 448 +: 32]);
+    end
+  endgenerate
+
+  // pool word written, descriptor taken by the ring manager
+  always @(posedge `TB_TRACE_CORE.decode_clk)
+    if (trace_enabled && `TB_TRACE_CORE.envelope_buffer.a_valid) begin
+      automatic logic [511:0] envelope = `TB_TRACE_CORE.envelope_buffer.a_data;
+      automatic longint unsigned key = trace_key(0, int'(envelope[23:16]), envelope[11],
+                                                 envelope[63:32], envelope[479:448]);
+      trace_pool_key[`TB_TRACE_CORE.envelope_buffer.a_addr] = envelope[7:0] == 8'd1 ? longint'(key) : -1;
+      if (envelope[7:0] == 8'd1) trace_at[trace_key_of(key, ST_WRITE)] = $realtime;
+    end
+
+  always @(posedge `TB_TRACE_CORE.link_clk)
+    if (trace_enabled && `TB_TRACE_CORE.desc_valid && `TB_TRACE_CORE.desc_ready &&
+        trace_pool_key[`TB_TRACE_CORE.desc_addr] >= 0)
+      trace_at[trace_key_of(longint'(trace_pool_key[`TB_TRACE_CORE.desc_addr]), ST_DESC)] = $realtime;
+
+  // frames offered to link_tx
+  real trace_offer_at = -1.0;
+
+  always @(posedge `TB_TRACE_CORE.link_clk)
+    if (trace_enabled) begin
+      automatic logic [511:0] payload = `TB_TRACE_CORE.frm_payload;
+      if (`TB_TRACE_CORE.frm_valid && trace_offer_at < 0.0) begin
+        trace_offer_at = $realtime;
+        if (`TB_TRACE_CORE.frm_type == 3'd1)
+          trace_mark(ST_OFFER, int'(payload[23:16]), payload[11], payload[63:32], payload[479:448]);
+      end
+      if (`TB_TRACE_CORE.frm_valid && `TB_TRACE_CORE.frm_ready) begin
+        if (`TB_TRACE_CORE.frm_type == 3'd1)
+          trace_mark(ST_SENT, int'(payload[23:16]), payload[11], payload[63:32], payload[479:448]);
+        $fwrite(trace_fd, "frame %0.1f %0.1f %0d %0d %0d %0d %0d %0d %0d %h\n", trace_offer_at, $realtime,
+                `TB_TRACE_CORE.frm_type, `TB_TRACE_CORE.frm_lane, payload[23:16], payload[11],
+                payload[63:32], payload[479:448], payload[7:0],
+                `TB_TRACE_CORE.frm_type == 3'd2 ? payload[128 +: 16] : 16'd0);
+        trace_offer_at = -1.0;
+      end
+      if (`TB_TRACE_CORE.link_rsp_valid && `TB_TRACE_CORE.link_rsp_ready)
+        $fwrite(trace_fd, "frame %0.1f %0.1f response\n", $realtime, $realtime);
+    end
+
+  // Link pins: the bridge counts a frame in sequence and then takes it, with
+  // no wait in between, so this block sees the frame just taken.
+  always @(bridge.sequenced_total)
+    if (trace_enabled && bridge.frame_words[0][7:0] == 8'(FT_ENVELOPE) && bridge.frame_words[1][7:0] == 8'd1 &&
+        !bridge.frame_words[1][10])
+      trace_entry({bridge.frame_words[8], bridge.frame_words[7], bridge.frame_words[6], bridge.frame_words[5],
+                   bridge.frame_words[4], bridge.frame_words[3], bridge.frame_words[2], bridge.frame_words[1]},
+                  bridge.last_envelope_time);
+
+  function automatic void trace_entry(input logic [511:0] envelope, input real pin);
+    int channel = int'(envelope[23:16]);
+    bit line_b = envelope[11];
+    logic [31:0] packet = envelope[63:32];
+    logic [31:0] index = envelope[479:448];
+    real phy, previous, at, total;
+    bit over;
+    phy = entry_lookup(2 * channel + int'(line_b), packet, index);
+    if (phy < 0.0 || bridge.exempt_active) return;
+    total = pin - phy;
+    over = total > LAT_LIMIT_NS;
+    trace_lines++;
+    if (over) trace_over++;
+    $fwrite(trace_fd, "entry %0.1f %0d %0d %s %0d %0d %0.1f", pin, int'(envelope[31:24]), channel,
+            line_b ? "B" : "A", packet, index, phy);
+    previous = phy;
+    for (int s = 0; s < STAGES; s++) begin
+      at = s == ST_PIN ? pin : trace_get(trace_key(s, channel, line_b, packet, index));
+      if (at < 0.0) begin
+        $fwrite(trace_fd, " -");
+        continue;
+      end
+      // the key leaves before the entry's last byte, so it is shown against the PHY time
+      if (s == ST_KEY) begin
+        $fwrite(trace_fd, " %0.1f", at - phy);
+        continue;
+      end
+      $fwrite(trace_fd, " %0.1f", at - previous);
+      step_sum[s] += at - previous;
+      if (at - previous > step_worst[s]) step_worst[s] = at - previous;
+      if (over) step_over_sum[s] += at - previous;
+      previous = at;
+    end
+    $fwrite(trace_fd, " %0.1f%s\n", total, over ? " over" : "");
+    for (int s = 0; s < STAGES; s++) trace_at.delete(trace_key(s, channel, line_b, packet, index));
+  endfunction
+
+  task automatic trace_report();
+    if (!trace_enabled) return;
+    $display("trace: %0d live envelopes traced, %0d over %0.0f ns", trace_lines, trace_over, LAT_LIMIT_NS);
+    if (trace_lines == 0) return;
+    $display("trace: stage          mean ns   worst ns   mean over limit");
+    for (int s = 0; s < STAGES; s++)
+      if (s != ST_KEY)
+        $display("trace: %s %9.1f %10.1f %17.1f", padded(stage_name(s), 12), step_sum[s] / trace_lines,
+                 step_worst[s], trace_over > 0 ? step_over_sum[s] / trace_over : 0.0);
+    $fclose(trace_fd);
+  endtask
+`else
+  task automatic trace_report();
+  endtask
+`endif
+
+  // ==========================================================================
   // End of run
   // ==========================================================================
   initial begin
@@ -310,6 +647,7 @@ module tb_top;
              line[3].phy.joins_seen, line[4].phy.joins_seen, line[5].phy.joins_seen);
     $display("sram: %0d reads, %0d writes, %0d bus clashes", sram.reads, sram.writes, sram.clashes);
     latency_report();
+    trace_report();
     if (xcheck_enabled)
       $display("xcheck: %0d samples of every output from %0.0f ns", xcheck_samples, xcheck_from_ns);
     check(CAT_RUN, link_ready || bridge.alignments > 0, "the link never came up");
