@@ -98,6 +98,7 @@ Plusarg                    Effect
 ``+ret_ppm=N``             return clock offset in ppm (default 50)
 ``+phy_clock_runs``        keep a dead line's receive clock running
 ``+sram_trace``            log every SRAM command
+``+latency_trace``         stage times of every live entry (section 6.1)
 ``+xcheck``                check every output for X and Z (section 7)
 ``+xcheck_from_ns=N``      start of that check
 ``+verbose``               more progress lines
@@ -354,6 +355,52 @@ leaves a free slot.
 The run reports the number checked and exempt, the best, mean and worst
 latency and a histogram in 50 ns bins. The compare checks latency again
 from the capture with the model's own latest last byte.
+
+6.1 Latency trace
+-----------------
+
+With ``+latency_trace`` the testbench follows every entry through the card
+and writes ``latency_trace.txt`` next to ``capture.txt``. It reads the
+streams between the units through ``TB_TRACE_CORE`` in ``tb_probes.svh``, so
+the trace is available on the RTL only, and a card-model or netlist build
+fails the run when the plusarg is given. Without the plusarg nothing is
+sampled and the run is unchanged.
+
+An entry is known by its channel, line, packet number and index. On the
+line and context streams the testbench walks the messages of the payload as
+the beats are taken, in the same way as the PHY model, and marks the beat
+that carries each entry's last byte. The other stages carry the packet and
+index in the item, the envelope or the frame. A pool word is matched to its
+descriptor by its address. The stages are listed in the following table, in
+the order an entry passes them.
+
+============ ======== ==========================================================
+Stage        Clock    Time taken
+============ ======== ==========================================================
+``mac``      decode   beat with the last byte taken from ``mac_line``
+``arbiter``  decode   that beat taken by the decoder from its context
+``key``      decode   key item of the entry (lookup issued)
+``item``     decode   entry item leaves the decoder
+``verdict``  decode   entry passed on the checked stream
+``packer``   decode   envelope taken by ``envelope_buffer``
+``write``    decode   envelope selected into the write pipeline
+``desc``     link     descriptor taken by ``ring_manager``
+``offer``    link     first cycle of ``frm_valid`` with the envelope
+``sent``     link     frame taken by ``link_tx``
+``pin``      pins     last bit at the link pins, as the bridge times it
+============ ======== ==========================================================
+
+Each live data envelope gives one ``entry`` line: the pin time, lane,
+channel, line, packet, index and PHY time, then for every stage the time
+spent since the previous stage, and the total. The key is shown against
+the PHY time instead, because it leaves before the entry's last byte, and
+the item can be negative for the same reason. Every frame taken by
+``link_tx`` gives one ``frame`` line with its offer and take times, type,
+lane, channel, line, packet, index, kind and event mask, and register
+responses are listed as well, so the frames that held a late envelope can be
+read back. Envelopes that the bridge exempts while the link is disturbed are
+left out. At the end of the run ``sim.log`` gives the mean and worst time of
+each stage over all traced envelopes and the mean over those above 700 ns.
 
 7. Four-State Run
 =================
