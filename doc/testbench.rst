@@ -361,9 +361,10 @@ from the capture with the model's own latest last byte.
 
 With ``+latency_trace`` the testbench follows every entry through the card
 and writes ``latency_trace.txt`` next to ``capture.txt``. It reads the
-streams between the units through ``TB_TRACE_CORE`` in ``tb_probes.svh``, so
-the trace is available on the RTL only, and a card-model or netlist build
-fails the run when the plusarg is given. Without the plusarg nothing is
+streams between the units through ``TB_TRACE_CORE`` in ``tb_probes.svh``
+and keeps its times in associative arrays, so the trace is available on the
+RTL in Verilator only. A card-model, netlist or Icarus build fails the run
+when the plusarg is given. Without the plusarg nothing is
 sampled and the run is unchanged.
 
 An entry is known by its channel, line, packet number and index. On the

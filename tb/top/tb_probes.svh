@@ -10,7 +10,8 @@
 //     the card time in ns (low 32 bits), to measure the offset left by a
 //     time set
 // The latency trace (+latency_trace) reads the streams between units through
-// TB_TRACE_CORE, so it runs on the RTL only.
+// TB_TRACE_CORE. It keeps its times in associative arrays, which Icarus 13
+// does not support, so it runs on the RTL in Verilator only.
 // A probe that is not defined leaves its check out, and the run says so.
 
 `ifdef TB_CARD_MODEL
@@ -33,5 +34,7 @@
 `define TB_CFG_DATA      tb_top.dut.core.sys_cfg_data
 `define TB_CARD_TIME_CLK tb_top.dut.core.sys_clk
 `define TB_CARD_TIME     tb_top.dut.core.time_ns[31:0]
+`ifdef VERILATOR
 `define TB_TRACE_CORE    tb_top.dut.core
+`endif
 `endif

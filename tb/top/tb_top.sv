@@ -299,6 +299,7 @@ module tb_top;
   bit trace_enabled = 0;
   int trace_fd = 0;
 
+`ifdef TB_TRACE_CORE
   localparam int ST_MAC     = 0;
   localparam int ST_ARBITER = 1;
   localparam int ST_KEY     = 2;
@@ -357,7 +358,6 @@ module tb_top;
   initial begin
     wait (settings_loaded);
     if ($test$plusargs("latency_trace")) begin
-`ifdef TB_TRACE_CORE
       trace_enabled = 1;
       trace_fd = $fopen({out_dir, "/latency_trace.txt"}, "w");
       if (trace_fd == 0) fail(CAT_RUN, "cannot write latency_trace.txt");
@@ -371,13 +371,9 @@ module tb_top;
       for (int s = 0; s < STAGES; s++) $fwrite(trace_fd, " %s", stage_name(s));
       $fwrite(trace_fd, ", total\n");
       $fwrite(trace_fd, "# frame: offer_ns sent_ns type lane channel line packet index kind mask\n");
-`else
-      fail(CAT_RUN, "+latency_trace needs the RTL probes of tb_probes.svh");
-`endif
     end
   end
 
-`ifdef TB_TRACE_CORE
   // Payload bytes of one stream, with the time each beat was taken. Streams
   // 0 to 5 leave the MACs, stream 6 + 3c + k is context k of channel c.
   localparam int TRACE_STREAMS = 15;
@@ -386,6 +382,7 @@ module tb_top;
   logic [7:0] stream_byte [0:TRACE_STREAMS-1][0:TRACE_BYTES-1];
   real        stream_time [0:TRACE_STREAMS-1][0:TRACE_BYTES/4-1];
   int         stream_count [0:TRACE_STREAMS-1];
+  int         stream_marked [0:TRACE_STREAMS-1];
   bit         stream_line [0:TRACE_STREAMS-1];
 
   function automatic int stream_le(input int stream, input int at, input int width);
@@ -420,8 +417,6 @@ module tb_top;
   // Same message walk as the PHY model's, over the payload bytes taken so
   // far. It runs after every beat, because under cut-through an entry can
   // reach the link pins before its packet has ended.
-  int stream_marked [0:TRACE_STREAMS-1];
-
   function automatic void stream_walk(input int stream, input int stage, input int channel);
     int position, size, block, template_id, group, entry_length, count, index, last, taken;
     logic [31:0] packet;
@@ -459,6 +454,47 @@ module tb_top;
     end
   endfunction
 
+  int key_index [0:2][0:2];
+
+  function automatic void trace_item(input int channel, input int context_id, input logic [2:0] kind,
+                                     input logic [433:0] data);
+    case (kind)
+      3'd1: key_index[channel][context_id] = 0;
+      3'd2: begin
+        trace_mark(ST_KEY, channel, data[432], data[431:400], 32'(key_index[channel][context_id]));
+        key_index[channel][context_id] = key_index[channel][context_id] + 1;
+      end
+      3'd3: trace_mark(ST_ITEM, channel, data[432], data[431:400], data[383:352]);
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void trace_write(input logic [10:0] address, input logic [511:0] envelope);
+    longint unsigned key;
+    key = trace_key(0, int'(envelope[23:16]), envelope[11], envelope[63:32], envelope[479:448]);
+    trace_pool_key[address] = envelope[7:0] == 8'd1 ? longint'(key) : -1;
+    if (envelope[7:0] == 8'd1) trace_at[trace_key_of(key, ST_WRITE)] = $realtime;
+  endfunction
+
+  real trace_offer_at = -1.0;
+
+  function automatic void trace_frame(input bit valid, input bit ready, input logic [2:0] frame_type,
+                                      input logic [3:0] lane, input logic [511:0] payload);
+    if (valid && trace_offer_at < 0.0) begin
+      trace_offer_at = $realtime;
+      if (frame_type == 3'd1)
+        trace_mark(ST_OFFER, int'(payload[23:16]), payload[11], payload[63:32], payload[479:448]);
+    end
+    if (valid && ready) begin
+      if (frame_type == 3'd1)
+        trace_mark(ST_SENT, int'(payload[23:16]), payload[11], payload[63:32], payload[479:448]);
+      $fwrite(trace_fd, "frame %0.1f %0.1f %0d %0d %0d %0d %0d %0d %0d %h\n", trace_offer_at, $realtime,
+              frame_type, lane, payload[23:16], payload[11], payload[63:32], payload[479:448], payload[7:0],
+              frame_type == 3'd2 ? payload[128 +: 16] : 16'd0);
+      trace_offer_at = -1.0;
+    end
+  endfunction
+
   // line streams
   genvar trace_line;
   generate
@@ -476,7 +512,6 @@ module tb_top;
   generate
     for (trace_channel = 0; trace_channel < 3; trace_channel++) begin : trace_channels
       localparam int BASE = 6 + 3 * trace_channel;
-      int key_index [0:2];
 
       always @(posedge `TB_TRACE_CORE.decode_clk)
         if (trace_enabled) begin
@@ -496,19 +531,10 @@ module tb_top;
 
       // items: the key of entry k is the k-th key of its packet
       always @(posedge `TB_TRACE_CORE.decode_clk)
-        if (trace_enabled && `TB_TRACE_CORE.channels[trace_channel].item_valid) begin
-          automatic logic [433:0] data = `TB_TRACE_CORE.channels[trace_channel].item_data;
-          automatic int context_id = int'(`TB_TRACE_CORE.channels[trace_channel].item_ctx);
-          case (`TB_TRACE_CORE.channels[trace_channel].item_kind)
-            3'd1: key_index[context_id] = 0;
-            3'd2: begin
-              trace_mark(ST_KEY, trace_channel, data[432], data[431:400], 32'(key_index[context_id]));
-              key_index[context_id]++;
-            end
-            3'd3: trace_mark(ST_ITEM, trace_channel, data[432], data[431:400], data[383:352]);
-            default: ;
-          endcase
-        end
+        if (trace_enabled && `TB_TRACE_CORE.channels[trace_channel].item_valid)
+          trace_item(trace_channel, int'(`TB_TRACE_CORE.channels[trace_channel].item_ctx),
+                     `TB_TRACE_CORE.channels[trace_channel].item_kind,
+                     `TB_TRACE_CORE.channels[trace_channel].item_data);
 
       always @(posedge `TB_TRACE_CORE.decode_clk)
         if (trace_enabled && `TB_TRACE_CORE.channels[trace_channel].chk_valid &&
@@ -528,13 +554,8 @@ module tb_top;
 
   // pool word written, descriptor taken by the ring manager
   always @(posedge `TB_TRACE_CORE.decode_clk)
-    if (trace_enabled && `TB_TRACE_CORE.envelope_buffer.a_valid) begin
-      automatic logic [511:0] envelope = `TB_TRACE_CORE.envelope_buffer.a_data;
-      automatic longint unsigned key = trace_key(0, int'(envelope[23:16]), envelope[11],
-                                                 envelope[63:32], envelope[479:448]);
-      trace_pool_key[`TB_TRACE_CORE.envelope_buffer.a_addr] = envelope[7:0] == 8'd1 ? longint'(key) : -1;
-      if (envelope[7:0] == 8'd1) trace_at[trace_key_of(key, ST_WRITE)] = $realtime;
-    end
+    if (trace_enabled && `TB_TRACE_CORE.envelope_buffer.a_valid)
+      trace_write(`TB_TRACE_CORE.envelope_buffer.a_addr, `TB_TRACE_CORE.envelope_buffer.a_data);
 
   always @(posedge `TB_TRACE_CORE.link_clk)
     if (trace_enabled && `TB_TRACE_CORE.desc_valid && `TB_TRACE_CORE.desc_ready &&
@@ -542,25 +563,10 @@ module tb_top;
       trace_at[trace_key_of(longint'(trace_pool_key[`TB_TRACE_CORE.desc_addr]), ST_DESC)] = $realtime;
 
   // frames offered to link_tx
-  real trace_offer_at = -1.0;
-
   always @(posedge `TB_TRACE_CORE.link_clk)
     if (trace_enabled) begin
-      automatic logic [511:0] payload = `TB_TRACE_CORE.frm_payload;
-      if (`TB_TRACE_CORE.frm_valid && trace_offer_at < 0.0) begin
-        trace_offer_at = $realtime;
-        if (`TB_TRACE_CORE.frm_type == 3'd1)
-          trace_mark(ST_OFFER, int'(payload[23:16]), payload[11], payload[63:32], payload[479:448]);
-      end
-      if (`TB_TRACE_CORE.frm_valid && `TB_TRACE_CORE.frm_ready) begin
-        if (`TB_TRACE_CORE.frm_type == 3'd1)
-          trace_mark(ST_SENT, int'(payload[23:16]), payload[11], payload[63:32], payload[479:448]);
-        $fwrite(trace_fd, "frame %0.1f %0.1f %0d %0d %0d %0d %0d %0d %0d %h\n", trace_offer_at, $realtime,
-                `TB_TRACE_CORE.frm_type, `TB_TRACE_CORE.frm_lane, payload[23:16], payload[11],
-                payload[63:32], payload[479:448], payload[7:0],
-                `TB_TRACE_CORE.frm_type == 3'd2 ? payload[128 +: 16] : 16'd0);
-        trace_offer_at = -1.0;
-      end
+      trace_frame(`TB_TRACE_CORE.frm_valid, `TB_TRACE_CORE.frm_ready, `TB_TRACE_CORE.frm_type,
+                  `TB_TRACE_CORE.frm_lane, `TB_TRACE_CORE.frm_payload);
       if (`TB_TRACE_CORE.link_rsp_valid && `TB_TRACE_CORE.link_rsp_ready)
         $fwrite(trace_fd, "frame %0.1f %0.1f response\n", $realtime, $realtime);
     end
@@ -623,6 +629,12 @@ module tb_top;
     $fclose(trace_fd);
   endtask
 `else
+  initial begin
+    wait (settings_loaded);
+    if ($test$plusargs("latency_trace"))
+      fail(CAT_RUN, "+latency_trace needs the RTL probes of tb_probes.svh and Verilator");
+  end
+
   task automatic trace_report();
   endtask
 `endif
