@@ -29,11 +29,16 @@ constexpr Time kResetMargin = 5000;
 constexpr Time kReconfigTime = 3000;
 constexpr Time kLinkDrain = 100000;
 constexpr Time kTimeSetTolerance = 1000;
-constexpr Time kSetupPerAction = 500;
+
+// One register request and its answer. The bridge keeps one request
+// outstanding, and the design answers one every 480 ns.
+constexpr Time kRequestTime = 500;
 
 // reset and restore timing of the design
 constexpr Time kTableRefresh = 1000;
 constexpr Time kPulseReset = 8192;
+// the return link relocks within two messages (320 ns) after its reset
+constexpr Time kReturnRelock = 500;
 constexpr Time kLinkRestart = 20000;
 constexpr Time kRestoreStart = 400;
 constexpr Time kRestoreEach = 32;

@@ -72,6 +72,32 @@ uint32_t reader_period(int64_t period) { return period < 0 ? 0xFFFFFFFF : uint32
 
 }  // namespace
 
+// Register requests of one action under the register map. A steering entry
+// needs an index write unless it follows the channel's previous entry, and
+// only the set-up asks for a join round at once.
+int action_requests(const ScriptLine& line, bool setup, uint32_t steer_next[kChannels]) {
+  switch (line.action) {
+    case kActTableFill: return 4;
+    case kActOwner: return 3;
+    case kActSubscribe: return 2;
+    case kActGroup: return setup ? 4 : 3;
+    case kActSource: return 3;
+    case kActSteering: {
+      bool follows = steer_next[line.a] == line.b;
+      steer_next[line.a] = (line.b + 1) & kSteerMask;
+      return follows ? 1 : 2;
+    }
+    case kActRingSize:
+    case kActQuota:
+    case kActTimeout:
+    case kActDemoteRun:
+    case kActProbe: return 1;
+    case kActTimeSet: return 2;
+    case kActReset: return self_timed(int(line.a)) ? 1 : 2;
+    default: return 0;
+  }
+}
+
 std::vector<ScriptLine> make_script(const Scenario& s) {
   std::vector<ScriptLine> script;
 
@@ -92,7 +118,15 @@ std::vector<ScriptLine> make_script(const Scenario& s) {
   for (const ReaderSpec& r : s.readers)
     if (r.time == 0)
       script.push_back({0, kActReader, uint32_t(r.lane), reader_period(r.period), uint32_t(r.report), 0});
-  Time allowance = kSetupPerAction * Time(script.size());
+
+  // Table words are loaded into the SRAM model, so the set-up is allowed the
+  // larger of one request time per action and per register request of the
+  // other actions.
+  uint32_t steer_next[kChannels] = {kNoIndex, kNoIndex, kNoIndex};
+  long requests = 0;
+  for (const ScriptLine& line : script)
+    if (line.action > kActSubscribe) requests += action_requests(line, true, steer_next);
+  Time allowance = kRequestTime * std::max<Time>(Time(script.size()), requests);
   if (s.start < allowance)
     throw ScenarioError("start of traffic at " + format_time(s.start) + " leaves less than " +
                         format_time(allowance) + " for the set-up actions");
@@ -111,24 +145,30 @@ std::vector<ScriptLine> make_script(const Scenario& s) {
     timed.push_back({silence.first, kActSilence, uint32_t(silence.second), 0, 0, 0});
   for (const ResetSpec& reset : s.resets) {
     ResetTiming timing = reset_timing(s, reset);
-    Time done = timing.done;
-    timed.push_back({reset.start, kActReset, uint32_t(reset.domain), uint32_t(reset.length), 0, 0});
+    Time ready = timing.ready;
+    ScriptLine start{reset.start, kActReset, uint32_t(reset.domain), uint32_t(reset.length), 0, 0};
+    timed.push_back(start);
     std::vector<ScriptLine> after;
     if (reset.domain == kDomainDecode) {
-      arbiter_setup(after, s, done);
+      arbiter_setup(after, s, ready);
     } else if (reset.domain == kDomainSys) {
-      after.push_back({done, kActTimeSet, 0, 0, 0, 0});
-      for (int line = 0; line < kLines; ++line) line_setup(after, s, line, done);
+      after.push_back({ready, kActTimeSet, 0, 0, 0, 0});
+      for (int line = 0; line < kLines; ++line) line_setup(after, s, line, ready);
     } else if (reset.domain == kDomainLink) {
       for (int lane = 0; lane < kLanes; ++lane) {
-        after.push_back({done, kActRingSize, uint32_t(lane), uint32_t(s.ring[lane]), 0, 0});
+        after.push_back({ready, kActRingSize, uint32_t(lane), uint32_t(s.ring[lane]), 0, 0});
         if (s.quota[lane] != 1024)
-          after.push_back({done, kActQuota, uint32_t(lane), uint32_t(s.quota[lane]), 0, 0});
+          after.push_back({ready, kActQuota, uint32_t(lane), uint32_t(s.quota[lane]), 0, 0});
       }
     }
-    after.push_back({done, kActProbe, 0, 0, 0, 0});
-    if (int(after.size()) != timing.actions)
-      throw ScenarioError("internal: reset actions do not match their timing");
+    after.push_back({ready, kActProbe, 0, 0, 0, 0});
+
+    // the write that ends a held reset is the first request after it
+    uint32_t steer_next[kChannels] = {kNoIndex, kNoIndex, kNoIndex};
+    int requests = action_requests(start, false, steer_next) - 1;
+    for (const ScriptLine& line : after) requests += action_requests(line, false, steer_next);
+    if (requests != timing.requests)
+      throw ScenarioError("internal: register requests after a reset do not match its timing");
     after.push_back({timing.sync, kActSync, 0, 0, 0, 0});
     timed.insert(timed.end(), after.begin(), after.end());
   }

@@ -39,6 +39,10 @@ struct ScriptLine {
 
 std::vector<ScriptLine> make_script(const Scenario& s);
 
+// Steering index of a channel before its first entry is written.
+constexpr uint32_t kNoIndex = 0xFFFFFFFF;
+int action_requests(const ScriptLine& line, bool setup, uint32_t steer_next[kChannels]);
+
 void write_outputs(const std::string& directory, const Scenario& s, const Wire& wire,
                    const Prediction& prediction);
 

@@ -108,7 +108,7 @@ struct Later {
   }
 };
 
-enum CopyState { kPending, kIgnored, kFirst, kStandby, kDiscarded, kDone, kOrphan };
+enum CopyState { kPending, kIgnored, kFirst, kStandby, kDiscarded, kDone };
 
 constexpr Time kNever = INT64_MAX;
 
@@ -119,6 +119,7 @@ struct Flight {
   uint32_t packet = 0;
   uint32_t source = 0;
   bool keyed = false;
+  bool orphan = false;
   std::vector<LogEntry> log;
   std::set<int> lanes;
   std::set<int> firm_lanes;
@@ -167,7 +168,6 @@ struct Channel {
   Time timer_start = 0;
   std::map<uint32_t, std::vector<size_t>> retracts;
   uint64_t epoch = 0;
-  Time restart_low = -1;
 };
 
 struct Window {
@@ -255,7 +255,8 @@ class Run {
   bool timer_expired(const Channel& ch, int c, Time t) const;
   void evaluate(int c, Time t);
   void cut_line(int line, Time t);
-  void restart_channels(Time t, bool sys);
+  void restart_channels();
+  void reset_checkers(Time t);
   void mark_link_drops();
 };
 
@@ -283,7 +284,8 @@ bool Run::settled(const Channel& ch, uint32_t packet) const {
 bool Run::late_ok(const Channel& ch, int side, uint32_t packet, Time t) const {
   bool late = ch.have_mark && older(packet, ch.mark);
   int other = 1 - side;
-  if (ch.flying[other] && ch.flight[other].keyed && older(packet, ch.flight[other].packet))
+  if (ch.flying[other] && ch.flight[other].keyed && !ch.flight[other].orphan &&
+      older(packet, ch.flight[other].packet))
     late = true;
   if (ch.fading[other] && t < ch.fading_until[other] && older(packet, ch.fading_packet[other]))
     late = true;
@@ -417,8 +419,9 @@ void Run::start_flight(Channel& ch, int side, int copy) {
 void Run::on_key(const Event& e) {
   const Copy& copy = wire.copies[size_t(e.a)];
   int current = state[size_t(e.a)];
-  if ((current != kFirst && current != kOrphan) || e.time > cut[size_t(e.a)]) return;
+  if (current != kFirst || e.time > cut[size_t(e.a)]) return;
   Channel& ch = channel[copy.channel];
+  Flight& f = ch.flight[copy.side];
   const DecodedEntry& entry = copy.decoded.entries[size_t(e.b)];
   Time nominal = e.time - shift(copy);
 
@@ -428,12 +431,11 @@ void Run::on_key(const Event& e) {
     for (const Window& w : table_windows)
       if (nominal >= w.low && nominal <= w.high) poisoned[{copy.channel, entry.instrument}] = w.high;
   }
-  if (current == kOrphan) {
+  if (f.orphan) {
     on_orphan_key(copy, entry, nominal);
     return;
   }
 
-  Flight& f = ch.flight[copy.side];
   apply_restores(ch, e.time);
   bool late = late_ok(ch, copy.side, f.packet, e.time);
   f.keyed = true;
@@ -461,9 +463,10 @@ void Run::on_key(const Event& e) {
   if (!r.optional) f.firm_lanes.insert(r.lane);
 }
 
-// A first copy that was in flight at a sys_clk reset may or may not be
-// checked to its end, so its later entries are optional and their gap and
-// late flags are free. Their instruments are not used again.
+// The checker loses a first copy that was in flight at a sys_clk reset, while
+// the arbiter follows it to its end. Its later entries may or may not be
+// checked, so they are optional with free gap and late flags, and their
+// instruments are not used again.
 void Run::on_orphan_key(const Copy& copy, const DecodedEntry& entry, Time nominal) {
   auto& poison = poisoned[{copy.channel, entry.instrument}];
   poison = std::max(poison, std::max(nominal, copy.end_time()));
@@ -517,9 +520,14 @@ void Run::finish_copy(int id, Time t, int status) {
 
   if (prior == kFirst) {
     ch.flying[side] = false;
-    if (good) {
+    if (!good && ch.flight[side].orphan)
+      reject("channel " + std::to_string(c) + ": a first copy in flight at a sys_clk reset fails at " +
+             format_time(t) + ", whose undo the model does not predict");
+    if (good && !ch.flight[side].orphan) {
       if (!ch.have_mark || older(ch.mark, packet)) ch.mark = packet;
       ch.have_mark = true;
+    }
+    if (good) {
       auto sb = ch.standby.find(packet);
       if (sb != ch.standby.end()) {
         int& sb_state = state[size_t(sb->second.copy)];
@@ -624,9 +632,7 @@ void Run::restart(Channel& ch, int c, uint32_t packet, Time t) {
   ch.standby.clear();
   ch.passed[0] = ch.passed[1] = -1;
   ch.timing = false;
-  Time low = ch.restart_low >= 0 ? std::min(ch.restart_low, t) : t;
-  add_all_lanes(kKindReset, c, packet, 0, next_source++, low, t);
-  ch.restart_low = -1;
+  add_all_lanes(kKindReset, c, packet, 0, next_source++, t, t);
   count("channel_resets");
 }
 
@@ -769,19 +775,44 @@ void Run::cut_line(int line, Time t) {
 }
 
 // A decode_clk reset clears the arbiters and checkers with the lines' receive
-// sides. A sys_clk reset restarts the arbiters and checkers the same way but
-// leaves the lines running, so a first copy in flight becomes an orphan.
-void Run::restart_channels(Time t, bool sys) {
+// sides, so every copy in flight is lost.
+void Run::restart_channels() {
   for (int c = 0; c < kChannels; ++c) {
     Channel fresh;
     fresh.epoch = channel[c].epoch + 1;
-    if (sys) fresh.restart_low = t;
     channel[c] = fresh;
   }
   for (const Copy& copy : wire.copies) {
     int& current = state[size_t(copy.id)];
-    if (current == kFirst) current = sys ? kOrphan : kIgnored;
-    else if (current == kStandby || current == kDiscarded) current = kIgnored;
+    if (current == kFirst || current == kStandby || current == kDiscarded) current = kIgnored;
+  }
+}
+
+// A sys_clk reset clears the checkers but not the arbiters, which are in
+// decode_clk. The numbering, standby copies and demotions stay, and no
+// channel reset event follows. The checkers forget their marks and the copies
+// in flight, and the restores not yet made are lost, so the words they would
+// have restored are not known.
+void Run::reset_checkers(Time t) {
+  for (int c = 0; c < kChannels; ++c) {
+    Channel& ch = channel[c];
+    apply_restores(ch, t);
+    ch.have_mark = false;
+    for (int side = 0; side < 2; ++side) {
+      ch.fading[side] = false;
+      if (!ch.flying[side]) continue;
+      Flight& f = ch.flight[side];
+      f.orphan = true;
+      f.keyed = false;
+      f.log.clear();
+      f.lanes.clear();
+      f.firm_lanes.clear();
+    }
+    for (const Restore& restore : ch.restores) {
+      Time& poison = poisoned[{c, restore.entry.instrument}];
+      poison = std::max(poison, t);
+    }
+    ch.restores.clear();
   }
 }
 
@@ -802,12 +833,12 @@ void Run::on_reset(const Event& e, bool start) {
     decode_reset = start;
     for (int line = 0; line < kLines; ++line)
       accept_from[line] = start ? kNever : e.time + kTableRefresh;
-    if (start) restart_channels(e.time, false);
+    if (start) restart_channels();
     return;
   }
   if (reset.domain == kDomainSys && start) {
     for (int line = 0; line < kLines; ++line) accept_from[line] = kNever;
-    restart_channels(e.time, true);
+    reset_checkers(e.time);
   }
 }
 

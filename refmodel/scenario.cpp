@@ -622,27 +622,36 @@ Scenario parse_scenario_text(const std::string& text, const std::string& name) {
   return s;
 }
 
-// The link and return soft resets clear themselves after a fixed pulse, and
-// register writes after a link reset are answered only once the link has
-// retrained. Only ring sizes and quotas that differ from their reset values
-// are written again after a link reset.
+bool self_timed(int domain) {
+  return domain == kDomainSys || domain == kDomainLink || domain == kDomainReturn;
+}
+
+// The sys_clk, link and return soft resets last 1,024 sys_clk cycles from
+// the write that starts them, whatever the scenario asks. The others last
+// until the write that clears the bit, which is the first request counted
+// after them. Requests sent while the return link is deaf are lost, and
+// requests after a link reset are answered only once the link has
+// retrained.
 ResetTiming reset_timing(const Scenario& s, const ResetSpec& reset) {
   ResetTiming t;
-  bool pulse = reset.domain == kDomainLink || reset.domain == kDomainReturn;
-  t.done = reset.start + (pulse ? std::max(reset.length, kPulseReset) : reset.length);
+  bool pulse = self_timed(reset.domain);
+  t.done = reset.start + (pulse ? kRequestTime + kPulseReset : reset.length);
   t.ready = t.done;
-  if (reset.domain < kLines || reset.domain == kDomainReturn) {
-    t.actions = 1;
+  if (reset.domain < kLines) {
+    t.requests = 2;
   } else if (reset.domain == kDomainDecode) {
-    t.actions = 2 * kChannels + 1;
+    t.requests = 2 + 2 * kChannels;
   } else if (reset.domain == kDomainSys) {
-    t.actions = 2 + 2 * kLines;
+    t.requests = 2 + 6 * kLines + 1;
   } else if (reset.domain == kDomainLink) {
     t.ready = t.done + kLinkRestart;
-    t.actions = kLanes + 1;
-    for (int lane = 0; lane < kLanes; ++lane) t.actions += s.quota[lane] != 1024;
+    t.requests = kLanes + 1;
+    for (int lane = 0; lane < kLanes; ++lane) t.requests += s.quota[lane] != 1024;
+  } else {
+    t.ready = t.done + kReturnRelock;
+    t.requests = 1;
   }
-  t.sync = t.ready + kSetupPerAction * t.actions + kReconfigTime;
+  t.sync = t.ready + kRequestTime * t.requests + kReconfigTime;
   return t;
 }
 

@@ -110,14 +110,16 @@ struct Scenario {
   }
 };
 
-// When the configuration repeated after a reset can be written, how many
-// actions it takes, and the sync that must follow it.
+// When the reset ends, when the configuration repeated after it can be
+// written, how many register requests follow the end, and the sync.
 struct ResetTiming {
   Time done = 0;
   Time ready = 0;
-  int actions = 0;
+  int requests = 0;
   Time sync = 0;
 };
+
+bool self_timed(int domain);
 
 ResetTiming reset_timing(const Scenario& s, const ResetSpec& reset);
 

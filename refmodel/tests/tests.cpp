@@ -664,8 +664,11 @@ static void test_guards() {
   CHECK_MSG(rejects(base + "fault 0 3 A fcs\nlag 0 2.4us\n"), "standby arriving at the failure");
   CHECK_MSG(rejects(base + "reset sys at 284us for 1us\npacket 0 7 at 290us t1 101\n"),
             "frame while the groups are written again after a sys_clk reset");
-  CHECK(!rejects(base + "reset sys at 284us for 1us\npacket 0 7 at 297.5us t1 101\n"));
-  CHECK_MSG(rejects(base + "reset sys at 284us for 1us\npacket 0 7 at 297.5us t1 108\n"),
+  // sync at 284 + 0.5 + 8.192 + 39 x 0.5 + 3 = 315.192 us, header 432 ns in
+  CHECK_MSG(rejects(base + "reset sys at 284us for 1us\npacket 0 7 at 316.5us t1 101\n"),
+            "frame within 2 us of the sync after 39 register requests");
+  CHECK(!rejects(base + "reset sys at 284us for 1us\npacket 0 7 at 317.5us t1 101\n"));
+  CHECK_MSG(rejects(base + "reset sys at 284us for 1us\npacket 0 7 at 317.5us t1 108\n"),
             "instrument used again after a reset left its word undetermined");
   CHECK_MSG(rejects(base + "reset rx 0 A at 251us for 1us\n"), "frame while a line's table is rebuilt");
   CHECK(!rejects(base + "reset rx 0 A at 256us for 1us\n"));
@@ -739,6 +742,10 @@ static void test_restart_and_silence(const std::string& cases) {
   };
   std::vector<int> sys = after("reset_sys", kDomainSys);
   CHECK(sys.size() == 14 && sys.front() == kActTimeSet && sys.back() == kActProbe);
+  uint32_t steer_next[kChannels] = {kNoIndex, kNoIndex, kNoIndex};
+  int requests = 0;
+  for (int action : sys) requests += action_requests(ScriptLine{0, action, 0, 0, 0, 0}, false, steer_next);
+  CHECK_MSG(requests == 39, "39 register requests after a sys_clk reset");
   CHECK(std::count(sys.begin(), sys.end(), int(kActGroup)) == kLines &&
         std::count(sys.begin(), sys.end(), int(kActSource)) == kLines);
   CHECK(after("reset_rx", 0) == std::vector<int>{kActProbe});
@@ -747,6 +754,48 @@ static void test_restart_and_silence(const std::string& cases) {
   std::vector<int> link = after("reset_link", kDomainLink);
   CHECK(link.size() == 17 && std::count(link.begin(), link.end(), int(kActRingSize)) == kLanes);
   CHECK(after("reset_return", kDomainReturn) == std::vector<int>{kActProbe});
+
+  // reset lengths and sync points, in ns from the scenario's reset time
+  auto timing_of = [&](const char* name) {
+    Scenario r = parse_scenario(cases + "/" + name + ".scn");
+    ResetTiming t = reset_timing(r, r.resets.at(0));
+    t.done -= r.resets[0].start;
+    t.ready -= r.resets[0].start;
+    t.sync -= r.resets[0].start;
+    return t;
+  };
+  ResetTiming t = timing_of("reset_sys");
+  CHECK_MSG(t.done == 8692 && t.ready == 8692 && t.requests == 39 && t.sync == 8692 + 19500 + 3000,
+            "sys_clk reset of 1,024 cycles from its write, then 39 requests");
+  t = timing_of("reset_return");
+  CHECK_MSG(t.done == 8692 && t.ready == 9192 && t.requests == 1 && t.sync == 9192 + 500 + 3000,
+            "return_clk reset: requests wait for the pulse and the relock");
+  t = timing_of("reset_decode");
+  CHECK_MSG(t.done == 1000 && t.requests == 8 && t.sync == 1000 + 4000 + 3000,
+            "decode_clk reset: the clearing write and seven actions");
+  t = timing_of("reset_rx");
+  CHECK(t.done == 1000 && t.requests == 2);
+  Scenario sys_script = parse_scenario(cases + "/reset_sys.scn");
+  Time first_after = -1;
+  for (const ScriptLine& line : make_script(sys_script))
+    if (line.action == kActTimeSet && line.time > 0) first_after = line.time;
+  CHECK_MSG(first_after == 285900 + 8692, "time set after the end of the sys_clk reset");
+
+  // a channel reset event after the sys_clk reset is unexpected
+  Expected sys_lanes = generate(cases, "reset_sys");
+  std::vector<Slot> slots = ideal_capture(sys_lanes);
+  CHECK(lane_failures(sys_lanes, slots) == 0);
+  size_t resumed = find_slot(slots, [](const Slot& x) {
+    return x.lane == 0 && x.envelope.kind() == kKindData && x.envelope.packet() == 7;
+  });
+  CHECK(resumed < slots.size());
+  if (resumed < slots.size()) {
+    Slot event = slots[resumed];
+    event.envelope = event_envelope(kKindReset, event.envelope.channel(), 0, 7, 0);
+    slots.insert(slots.begin() + long(resumed), event);
+    renumber(slots, 0, sys_lanes);
+    CHECK_MSG(lane_failures(sys_lanes, slots) == 1, "reset_sys fails on a channel reset event");
+  }
 }
 
 // ============================================================================
@@ -785,10 +834,10 @@ static const Counts kCounts[] = {
     {"r2_full_retract", {3, 3, 3, 135, 3, 3, 3, 20, 15, 15, 14, 13, 16, 16, 16, 16}, 0},
     {"r3_reissue_order", {30, 30, 30, 30, 30, 30, 33, 30, 24, 24, 22, 22, 22, 22, 22, 22}, 0},
     {"reset_decode", {57, 57, 57, 57, 56, 55, 55, 55, 54, 54, 53, 53, 53, 53, 53, 52}, 56},
-    {"reset_link", {96, 94, 94, 94, 92, 93, 94, 94, 94, 94, 94, 94, 94, 94, 94, 94}, 406},
+    {"reset_link", {96, 94, 94, 94, 92, 92, 93, 93, 94, 94, 94, 94, 94, 93, 93, 94}, 411},
     {"reset_return", {120, 120, 120, 119, 118, 118, 118, 118, 118, 118, 118, 117, 117, 117, 117, 117}, 0},
     {"reset_rx", {36, 36, 34, 34, 32, 34, 34, 34, 34, 34, 34, 32, 31, 31, 31, 31}, 24},
-    {"reset_sys", {57, 57, 57, 57, 56, 55, 55, 55, 54, 54, 53, 53, 53, 53, 53, 52}, 58},
+    {"reset_sys", {54, 54, 54, 54, 53, 52, 52, 52, 51, 51, 50, 50, 50, 50, 50, 49}, 58},
     {"s1_check_order", {32, 32, 32, 32, 35, 31, 31, 31, 31, 31, 29, 29, 28, 28, 28, 28}, 0},
     {"s2_open_lookup", {20, 20, 20, 20, 20, 19, 25, 19, 18, 18, 18, 18, 18, 18, 18, 18}, 0},
     {"sub_change", {45, 33, 36, 36, 36, 31, 36, 36, 20, 20, 20, 20, 20, 20, 20, 20}, 0},
@@ -872,11 +921,16 @@ static void test_scenarios(const std::string& cases) {
     } else if (name == "reset_return") {
       CHECK(p.counts["channel_resets"] == 3 && optional == 0);
     } else if (name == "reset_sys") {
-      CHECK(p.counts["channel_resets"] == 6);
-      const Record* restart = find_record(p, [](const Record& r) {
-        return r.envelope.kind() == kKindReset && r.time_high > 285900;
-      });
-      CHECK(restart && restart->time_low == 285900 && restart->envelope.packet() >= 7);
+      CHECK_MSG(p.counts["channel_resets"] == 3 && p.counts["packet_gaps"] == 0,
+                "reset_sys: the arbiters keep their numbering across a sys_clk reset");
+      CHECK(!find_record(p, [](const Record& r) {
+        return r.envelope.kind() != kKindData && r.time_high > 285900;
+      }));
+      for (uint32_t c = 0; c < kChannels; ++c)
+        CHECK(find_record(p, [&](const Record& r) {
+          return r.envelope.kind() == kKindData && r.envelope.channel() == int(c) &&
+                 r.envelope.packet() == 7 && !r.optional && r.envelope.flags() == 0;
+        }));
     } else if (name == "reset_link") {
       CHECK(optional > 0 && p.counts["channel_resets"] == 3);
     } else if (name == "fcs_standby") {
