@@ -114,9 +114,9 @@ Directive                                       Meaning
 
 Every instrument that a channel delivers must have a steering entry. Two
 instruments whose low 14 bits are equal share one entry, so giving them
-different lanes is an error. The link and return soft resets clear themselves
-after 8.192 us (1,024 ``sys_clk`` cycles), so a shorter ``for`` is taken as
-8.192 us for those two domains.
+different lanes is an error. The ``sys_clk``, link and return soft resets end
+by themselves 1,024 ``sys_clk`` cycles (8.192 us) after the write that starts
+them, so the ``for`` of these three domains is ignored.
 
 3.3 Generated traffic
 ---------------------
@@ -284,29 +284,61 @@ Action Name             Fields
 
 The table may be filled by loading the SRAM model instead of action 01, and
 the expected lanes are the same either way. The fill word is ``C_0000_0000``
-(owner 3, unsubscribed, unseen). A scenario's ``start`` must leave 500 ns per
-set-up action, so the register path can keep up with the script.
+(owner 3, unsubscribed, unseen).
+
+The testbench turns each action into the register requests of the register
+map, and the bridge keeps one request outstanding. The design answers one
+request every 480 ns, and the model allows 500 ns for each. The requests per
+action are listed in the following table.
+
+================== =====================================================
+Action             Requests
+================== =====================================================
+01 table fill      4
+02 owner           3
+03 subscribe       2
+04 group           3, or 4 in the set-up, which also asks for a join
+                   round
+05 source          3
+06 steering        1, or 2 when the index does not follow the
+                   channel's previous entry
+07 to 0A, 0D       1
+0B time set        2
+0C reset           1 for ``sys_clk``, ``link_clk`` and ``return_clk``,
+                   and 2 for the others, whose bit is cleared again
+0E, 0F, 10, 11     none
+================== =====================================================
+
+The testbench loads the table words of actions 01 to 03 of the set-up into
+the SRAM model. A scenario's ``start`` must leave 500 ns for each set-up
+action, and 500 ns for each request of the set-up actions other than 01 to
+03 where these are more, so the register path can keep up with the script.
 
 After a reset the script repeats the configuration that the reset cleared,
-then probes the registers, then syncs. The actions carry the time at which
-the reset ends (for ``link_clk`` and ``return_clk`` the end of the 8.192 us
-pulse). Each is taken to need 500 ns, and after a ``link_clk`` reset they can
-be answered only once the link has retrained, which is taken as 20 us after
-the pulse. The sync follows the last action by 3 us. The repeated
-configuration is listed in the following table.
+then probes the registers, then syncs. The ``sys_clk``, link and return
+resets start when their write executes, which is taken as 500 ns after the
+reset's time, and end 8.192 us later. The ``rx_clk`` and ``decode_clk``
+resets end with the write that clears their bit, sent at the reset's time
+plus its ``for``. The actions after the reset carry the time from which the
+design can take them. Requests sent while the return link is in reset are
+lost, and the link relocks within two messages, so after a ``return_clk``
+reset the actions wait a further 500 ns. After a ``link_clk`` reset they wait
+20 us for the link to retrain. The sync follows by 500 ns per request, the
+clearing write included, plus 3 us. The timing of each domain is listed in
+the following table, from the reset's time T and its length L.
 
-============== =========================================== ======= ===========
-Domain         Repeated after the reset                    Actions Sync after
-============== =========================================== ======= ===========
-``rx_clk``     nothing, the line rebuilds its receive      1       3.5 us
+============== ========================================= ======== ============= ================
+Domain         Repeated after the reset                  Requests Actions from  Sync
+============== ========================================= ======== ============= ================
+``rx_clk``     nothing, the line rebuilds its receive    2        T + L         T + L + 4 us
                table from the master copy
-``decode_clk`` gap timeouts and demotion runs              7       6.5 us
-``sys_clk``    time set first, then source and group of    14      10 us
+``decode_clk`` gap timeouts and demotion runs            8        T + L         T + L + 7 us
+``sys_clk``    time set first, then source and group of  39       T + 8.692 us  T + 31.192 us
                every line
-``link_clk``   ring sizes of all lanes, quotas other than  17 or   31.5 us or
-               1,024                                       more    more
-``return_clk`` nothing                                     1       3.5 us
-============== =========================================== ======= ===========
+``link_clk``   ring sizes of all lanes, quotas other     17 or    T + 28.692 us T + 40.192 us or
+               than 1,024                                more                   later
+``return_clk`` nothing                                   1        T + 9.192 us  T + 12.692 us
+============== ========================================= ======== ============= ================
 
 The time set comes first after a ``sys_clk`` reset, so every frame accepted
 after the reset is stamped in the new time base and captured after the new
@@ -450,9 +482,9 @@ Domain         Effect in the model
                reissues are lost, and the arbiters restart unsynchronized,
                while the group, steering and template tables are kept
 ``sys_clk``    the lines filter every frame until the script has written the
-               groups again, the arbiters and checkers restart as after a
-               ``decode_clk`` reset, and a first copy in flight is followed to
-               its end as optional envelopes whose gap and late flags are free
+               groups again, the checkers lose their marks, copies and
+               pending restores, the arbiters keep their numbering, standby
+               copies and demotions, and no channel reset event is sent
 ``link_clk``   envelopes decided from 5 us before the reset until 2 us after
                the sync that follows it are optional, and the lane counts
                restart at the bridge's lane reset record
@@ -462,8 +494,13 @@ Domain         Effect in the model
 Lookups from 5 us before a ``decode_clk`` or ``sys_clk`` reset to 2.5 us after
 its end may be lost with the table words they would have written, so their
 envelopes are optional and their instruments must not be used again. The
-channel reset event after a ``sys_clk`` reset may be decided anywhere from the
-reset to the end of the copy that restarts the numbering.
+same holds for the instruments of restores not yet made at a ``sys_clk``
+reset.
+
+The arbiter follows a first copy that is in flight at a ``sys_clk`` reset to
+its end, and settles its packet when the copy passes its FCS. The checker has
+forgotten the copy, so its later entries are optional with free gap and late
+flags, and its end sets no committed mark.
 
 5.3 Freedom left to the design
 ------------------------------
@@ -567,11 +604,13 @@ The standby copies and queued reissues of a channel must fit in four slots.
 An envelope must be decided at least 10 us before the end of the run. After
 a ``decode_clk`` or ``sys_clk`` reset, an instrument that was looked up from
 5 us before the reset to 2.5 us after its end, or by a first copy in flight at
-a ``sys_clk`` reset, must not be looked up again, because its table word is
-not known. No frame may reach the filter from 2 us before the end of an
-``rx_clk`` or ``decode_clk`` reset until 3 us after it on the lines it reset,
-or from 2 us before a ``sys_clk`` reset until 2 us after the sync that
-follows it on any line.
+a ``sys_clk`` reset, or that had a restore pending at a ``sys_clk`` reset, must
+not be looked up again, because its table word is not known. A first copy in
+flight at a ``sys_clk`` reset must pass its FCS, because the undo of a copy
+that the checker no longer holds is not predicted. No frame may reach the
+filter from 2 us before the end of an ``rx_clk`` or ``decode_clk`` reset until
+3 us after it on the lines it reset, or from 2 us before a ``sys_clk`` reset
+until 2 us after the sync that follows it on any line.
 
 7. Compare
 ==========
@@ -625,12 +664,14 @@ it can be moved into the specification or a datasheet, or changed there.
 === ====================================================================================
 No. Decision
 === ====================================================================================
-1   After a ``sys_clk`` reset each channel's arbiter and checker restart as after a
-    ``decode_clk`` reset. The first copy that passes its FCS afterwards restarts the
-    numbering, and the channel reset event may come at any time from the reset to that
-    copy's end. The checker datasheet does not yet handle a ``sys_clk`` reset alone.
-2   A first copy in flight at a ``sys_clk`` reset may be followed to its end or dropped,
-    so its later entries are optional with free gap and late flags.
+1   A ``sys_clk`` reset restarts the checkers and leaves the arbiters, which are in
+    ``decode_clk``, as they were, so no channel reset event follows it. This is the
+    reset table of the specification (section 9) and what the design does. The reset
+    effects of the interface document (section 5.2) say instead that each channel sends
+    a channel reset event after the reset.
+2   A first copy in flight at a ``sys_clk`` reset may be checked to its end or not, so
+    its later entries are optional with free gap and late flags, and it sets no
+    committed mark.
 3   A second copy of a packet from the line whose standby copy of it is kept is dropped.
 4   The receive table of a line is taken as rebuilt 1 us after an ``rx_clk`` or
     ``decode_clk`` reset ends, and after a ``sys_clk`` reset it holds the groups once the
@@ -692,9 +733,9 @@ Scenario               Envelopes   Contents
 ``full_lane``          968         a stopped reader and a slow one, counted drops
 ``link_drop``          2,801       a forced 20 us link drop at wire rate
 ``reset_rx``           556 (24)    line A reset inside its first copy
-``reset_sys``          932 (58)    ``sys_clk`` reset with every line in a frame
+``reset_sys``          884 (58)    ``sys_clk`` reset with every line in a frame
 ``reset_decode``       930 (56)    ``decode_clk`` reset with every line in a frame
-``reset_link``         1,909 (406) ``link_clk`` reset at wire rate
+``reset_link``         1,909 (411) ``link_clk`` reset at wire rate
 ``reset_return``       1,890       ``return_clk`` reset, lanes as without it
 ``corrupt_header``     368         bit 20 of a packet number flipped, three timings
 ``corrupt_overlap``    320         corrupt number beside the real copy, gap flags
@@ -728,6 +769,12 @@ those two are not shown by the unit tests. The unit tests check the counts of
 this table per lane. The data total of ``gap_single``
 (443) was derived by hand from its packet sizes and templates, and the other
 counts are the model's own and guard against regressions.
+
+Traffic in ``reset_sys`` resumes at 320 us. The reset at 285.9 us ends
+8.692 us later, and the source and group registers of the six lines then take
+36 writes, one at a time. At one return message (160 ns) each these need at
+least 5.8 us, so packets sent from 300 us would find the group tables of the
+last lines still clear, whatever the design.
 
 10. Limits
 ==========
