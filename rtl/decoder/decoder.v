@@ -221,7 +221,6 @@ module decoder (
     reg         s1_first;
     reg         s1_end;
     reg         s1_line;
-    reg  [31:0] s1_time;
     reg  [9:0]  s1_index;
     reg  [15:0] s1_rot;
     reg  [17:0] s1_format;
@@ -234,7 +233,6 @@ module decoder (
     reg         s2_first;
     reg         s2_end;
     reg         s2_line;
-    reg  [31:0] s2_time;
     reg  [9:0]  s2_index;
     reg         s2_hit_msg;
     reg  [1:0]  s2_msg_what;
@@ -276,7 +274,6 @@ module decoder (
     reg  [9:1]  s3_row;
     reg  [53:0] s3_row_fields;
     reg  [17:0] s3_row_format;
-    reg  [41:0] s3_row_end;
     reg  [41:0] s3_row_reach;
     reg  [8:0]  descriptor;
     reg  [2:0]  width_bytes;
@@ -333,6 +330,7 @@ module decoder (
                 .issue_first      (head[g][35]),
                 .issue_data_beat  (!head[g][36]),
                 .issue_data       (head[g][31:8]),
+                .issue_time       (head[g][69:38]),
                 .issue_beat       (issue_beat[g]),
                 .issue_prev       (issue_prev[g]),
                 .issue_rot        (issue_rot[g]),
@@ -358,7 +356,6 @@ module decoder (
                 .s2_end           (s2_end),
                 .s2_word          (s2_window[55:24]),
                 .s2_line          (s2_line),
-                .s2_time          (s2_time),
                 .s2_hit_msg       (s2_hit_msg),
                 .s2_msg_what      (s2_msg_what),
                 .s2_raw_msg       ({s2_raw_msg[31:16], s2_raw_msg[7:0]}),
@@ -462,7 +459,6 @@ module decoder (
             s1_first <= 1'b0;
             s1_end   <= 1'b0;
             s1_line  <= 1'b0;
-            s1_time  <= 32'd0;
             s1_index <= 10'd0;
             s1_rot   <= 16'd0;
             s1_format <= 18'd0;
@@ -475,7 +471,6 @@ module decoder (
             s1_first <= grant_valid && granted[35];
             s1_end   <= grant_valid && granted[36];
             s1_line  <= granted[37];
-            s1_time  <= granted[69:38];
             s1_index <= issue_beat[0] | issue_beat[1] | issue_beat[2];
             s1_rot   <= issue_rot[0] | issue_rot[1] | issue_rot[2];
             s1_format <= issue_format[0] | issue_format[1] | issue_format[2];
@@ -494,7 +489,6 @@ module decoder (
             s2_first      <= 1'b0;
             s2_end        <= 1'b0;
             s2_line       <= 1'b0;
-            s2_time       <= 32'd0;
             s2_index      <= 10'd0;
             s2_hit_msg    <= 1'b0;
             s2_msg_what   <= 2'd0;
@@ -518,7 +512,6 @@ module decoder (
             s2_first      <= s1_first;
             s2_end        <= s1_end;
             s2_line       <= s1_line;
-            s2_time       <= s1_time;
             s2_index      <= s1_index;
             s2_hit_msg    <= |hit_msg_c;
             s2_msg_what   <= msg_what_c[0] | msg_what_c[1] | msg_what_c[2];
@@ -669,7 +662,6 @@ module decoder (
             descriptor  = s3_row_fields[9*w +: 9];
             width_bytes = descriptor[7:6] == 2'd3 ? 3'd4 : {1'b0, descriptor[7:6]};
             s3_row_format[3*w +: 3] = descriptor[8:6];
-            s3_row_end[7*w +: 7]    = {1'b0, descriptor[5:0]} + {4'd0, width_bytes};
             s3_row_reach[7*w +: 7]  = {1'b0, descriptor[5:0]} + {4'd0, width_bytes - 3'd1};
         end
     end
@@ -686,17 +678,18 @@ module decoder (
 
     generate
         for (g = 0; g < 6; g = g + 1) begin : field_setup
-            assign s3_fits[g] = {1'b0, s3_row_end[7*g +: 7]} <= op3_entry_length;
+            assign s3_fits[g] = {1'b0, s3_row_reach[7*g +: 7]} < op3_entry_length;
         end
     endgenerate
 
     // A reload points every field at its place in the first entry. Otherwise
-    // a captured field moves on by one entry.
+    // a captured field moves on by one entry. Both cases share one adder.
+    wire [11:0] target_base = s3_load ? op3_entry_start : {4'd0, op3_entry_length};
+
     always @(*) begin
         for (t = 0; t < 6; t = t + 1) begin
-            s3_field_target[12*t +: 12] = s3_load
-                ? op3_entry_start + {5'd0, s3_row_reach[7*t +: 7]}
-                : {s3_index, s3_rot_field[2*t +: 2]} + {4'd0, op3_entry_length};
+            s3_field_target[12*t +: 12] = target_base +
+                (s3_load ? {5'd0, s3_row_reach[7*t +: 7]} : {s3_index, s3_rot_field[2*t +: 2]});
         end
     end
 

@@ -11,6 +11,7 @@ module decoder_context (
     input  wire         issue_first,
     input  wire         issue_data_beat,
     input  wire [23:0]  issue_data,
+    input  wire [31:0]  issue_time,
     output wire [9:0]   issue_beat,
     output wire [23:0]  issue_prev,
     output wire [15:0]  issue_rot,
@@ -38,7 +39,6 @@ module decoder_context (
     input  wire         s2_end,
     input  wire [31:0]  s2_word,
     input  wire         s2_line,
-    input  wire [31:0]  s2_time,
     input  wire         s2_hit_msg,
     input  wire [1:0]   s2_msg_what,
     input  wire [23:0]  s2_raw_msg,
@@ -137,6 +137,8 @@ module decoder_context (
     // ------------------------------------------------------------------------
     reg [9:0]  beat_next;
     reg [23:0] prev_beat;
+    reg [31:0] time_issued;
+    reg [31:0] time_started;
 
     reg        run;
     reg        in_packet;
@@ -249,6 +251,21 @@ module decoder_context (
     // ------------------------------------------------------------------------
     wire s1_take  = s1_mine && s1_data_beat && !s1_first;
     wire s1_reset = s1_mine && s1_first;
+
+    // The receive time is taken from the context's own queue head, so it
+    // needs no path through the shared stages. It moves with the first beat
+    // to the schedule stage, where the packet's other fields are loaded.
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            time_issued  <= 32'd0;
+            time_started <= 32'd0;
+        end else begin
+            if (issue && issue_first)
+                time_issued <= issue_time;
+            if (s1_reset)
+                time_started <= time_issued;
+        end
+    end
 
     function in_beat;
         input [1:0] rot;
@@ -564,7 +581,7 @@ module decoder_context (
             if (s2_mine && s2_first) begin
                 packet_seq   <= s2_word;
                 packet_line  <= s2_line;
-                receive_time <= s2_time;
+                receive_time <= time_started;
             end
 
             // setup stage

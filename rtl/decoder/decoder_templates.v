@@ -106,37 +106,35 @@ module decoder_templates (
     // ------------------------------------------------------------------------
     // Row storage
     // ------------------------------------------------------------------------
-    // The descriptor words sit in block RAM, read with the index of the
-    // capture stage. The valid bit lives in registers so that a reset can
-    // restore it, and group, time_offset and the last word in LUT RAM. A row
-    // is never rewritten while a packet uses it, so a write and a read of the
-    // same row in one cycle need no defined result, and no bypass is built.
-    (* ram_style = "block", no_rw_check *) reg [21:0] word0_high [0:31];
-    (* ram_style = "block", no_rw_check *) reg [31:0] word1      [0:31];
-    (* ram_style = "block", no_rw_check *) reg [31:0] word2      [0:31];
-    reg [8:0]  word0_low  [0:31];
-    reg [15:0] word3      [0:31];
+    // Words 0 to 2 sit in block RAM, read with the index of the capture
+    // stage. The valid bit lives in registers so that a reset can restore it,
+    // and the last word in LUT RAM, because the three blocks have no 16 bits
+    // to spare. A row is never rewritten while a packet uses it, so a write
+    // and a read of the same row in one cycle need no defined result, and no
+    // bypass is built.
+    (* ram_style = "block", no_rw_check *) reg [30:0] word0 [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] word1 [0:31];
+    (* ram_style = "block", no_rw_check *) reg [31:0] word2 [0:31];
+    reg [15:0] word3 [0:31];
 
     reg [4:0]  index_q;
-    reg [21:0] word0_q;
+    reg [30:0] word0_q;
     reg [31:0] word1_q;
     reg [31:0] word2_q;
 
     always @(posedge clk) begin
         if (wr_enable[0])
-            word0_high[wr_row] <= wr_data[31:10];
+            word0[wr_row] <= wr_data[31:1];
         if (wr_enable[1])
             word1[wr_row] <= wr_data[63:32];
         if (wr_enable[2])
             word2[wr_row] <= wr_data[95:64];
-        word0_q <= word0_high[rd_index];
+        word0_q <= word0[rd_index];
         word1_q <= word1[rd_index];
         word2_q <= word2[rd_index];
     end
 
     always @(posedge clk) begin
-        if (wr_enable[0])
-            word0_low[wr_row] <= wr_data[9:1];
         if (wr_enable[3])
             word3[wr_row] <= wr_data[111:96];
     end
@@ -148,7 +146,6 @@ module decoder_templates (
             index_q <= rd_index;
     end
 
-    assign rd_row = {word3[index_q], word2_q, word1_q, word0_q, word0_low[index_q],
-                     row_valid[index_q]};
+    assign rd_row = {word3[index_q], word2_q, word1_q, word0_q, row_valid[index_q]};
 
 endmodule
