@@ -162,7 +162,7 @@ module decoder (
 
     wire       grant_valid = |pop_now;
     wire [1:0] grant       = {choice[2], choice[1]};
-    wire [69:0] granted    = choice[2] ? head[2] : choice[1] ? head[1] : head[0];
+    wire [37:0] granted    = choice[2] ? head[2][37:0] : choice[1] ? head[1][37:0] : head[0][37:0];
 
     assign pop = pop_now;
 

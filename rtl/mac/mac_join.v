@@ -49,7 +49,6 @@ module mac_join #(
     reg [15:0] stage_port;
     reg        stage_valid;
     reg [47:0] group_table [0:7];
-    reg [31:0] group_old   [0:7];
     reg [7:0]  group_used;
     reg [31:0] mac_low;
     reg [15:0] mac_high;
@@ -61,17 +60,22 @@ module mac_join #(
     wire [2:0] entry      = cfg_data[2:0];
     wire       commit     = hit && (offset == REG_GROUP_WRITE);
     wire       join_write = hit && (offset == REG_CONTROL) && cfg_data[0];
-    wire [31:0] old_address = group_old[entry];
 
-    // A removed group, or a valid entry given a new address, leaves its old group
-    wire       leave_push = commit && group_used[entry] &&
-                            (!stage_valid || stage_address != old_address);
+    // A commit is written in a cycle whose sweep read the refresh cannot
+    // take, so the refresh keeps its own timing. It waits at most one cycle,
+    // and the staged entry cannot change meanwhile because writes are at least
+    // three cycles apart.
+    reg        commit_pending;
+    reg  [2:0] pending_entry;
+    reg  [2:0] sweep;
+    reg  [2:0] refresh_next;
+    wire       write_wanted = commit || commit_pending;
+    wire [2:0] write_entry  = commit_pending ? pending_entry : entry;
+    wire       write_now    = write_wanted && (sweep != refresh_next);
 
     always @(posedge sys_clk) begin
-        if (commit) begin
-            group_table[entry] <= {stage_port, stage_address};
-            group_old[entry]   <= stage_address;
-        end
+        if (write_now)
+            group_table[write_entry] <= {stage_port, stage_address};
     end
 
     always @(posedge sys_clk or posedge sys_rst) begin
@@ -84,15 +88,20 @@ module mac_join #(
             mac_high      <= 16'd0;
             source_ip     <= 32'd0;
             interval      <= INTERVAL_DEFAULT;
+            commit_pending <= 1'b0;
+            pending_entry <= 3'd0;
         end else begin
+            commit_pending <= write_wanted && !write_now;
+            if (commit)
+                pending_entry <= entry;
             if (hit && offset == REG_GROUP_ADDRESS)
                 stage_address <= cfg_data;
             if (hit && offset == REG_GROUP_PORT) begin
                 stage_port  <= cfg_data[15:0];
                 stage_valid <= cfg_data[16];
             end
-            if (commit)
-                group_used[entry] <= stage_valid;
+            if (write_now)
+                group_used[write_entry] <= stage_valid;
             if (hit && offset == REG_MAC_LOW)
                 mac_low <= cfg_data;
             if (hit && offset == REG_MAC_HIGH)
@@ -107,38 +116,47 @@ module mac_join #(
     // ------------------------------------------------------------------------
     // Table sweep
     // ------------------------------------------------------------------------
-    // One read port serves the refresh, the report rounds and the scans, so
-    // the table is read at a free-running index.
-    reg  [2:0]  sweep;
+    // One read port serves the refresh, the report rounds, the scans and the
+    // leaves, so the table is read at a free-running index. The write of a
+    // commit reads its entry instead, in place of the sweep's entry of that
+    // cycle. That read is not live: only the leave decision uses it, because
+    // it shows the entry as it was.
     reg  [2:0]  sweep_index;
+    reg         sweep_live;
     reg         sweep_used;
     reg  [15:0] sweep_port;
     reg  [31:0] sweep_address;
+    wire [2:0]  read_index = write_now ? write_entry : sweep;
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
             sweep         <= 3'd0;
             sweep_index   <= 3'd0;
+            sweep_live    <= 1'b0;
             sweep_used    <= 1'b0;
             sweep_port    <= 16'd0;
             sweep_address <= 32'd0;
         end else begin
             sweep         <= sweep + 3'd1;
-            sweep_index   <= sweep;
-            sweep_used    <= group_used[sweep];
-            sweep_port    <= group_table[sweep][47:32];
-            sweep_address <= group_table[sweep][31:0];
+            sweep_index   <= read_index;
+            sweep_live    <= !write_now;
+            sweep_used    <= group_used[read_index];
+            sweep_port    <= group_table[read_index][47:32];
+            sweep_address <= group_table[read_index][31:0];
         end
     end
+
+    // A removed group, or a valid entry given a new address, leaves its old
+    // group. The staged address cannot change in the cycle after a commit.
+    wire leave_push = !sweep_live && sweep_used &&
+                      (!stage_valid || stage_address != sweep_address);
 
     // ------------------------------------------------------------------------
     // Table refresh towards the receive clock
     // ------------------------------------------------------------------------
     // Entries are sent in turn without end, so the receive copy recovers by
     // itself after a reset of either side.
-    reg [2:0] refresh_next;
-
-    assign table_valid = !sys_rst && (sweep_index == refresh_next);
+    assign table_valid = !sys_rst && sweep_live && (sweep_index == refresh_next);
     assign table_data  = {sweep_index, sweep_used, sweep_port, sweep_address};
 
     always @(posedge sys_clk or posedge sys_rst) begin
@@ -160,7 +178,7 @@ module mac_join #(
 
     always @(posedge sys_clk) begin
         if (leave_push && !leave_full)
-            leave_mem[leave_tail[3:0]] <= old_address;
+            leave_mem[leave_tail[3:0]] <= sweep_address;
     end
 
     always @(posedge sys_clk or posedge sys_rst) begin
@@ -219,7 +237,8 @@ module mac_join #(
     reg         job_leave;
     reg  [31:0] target;
     reg  [31:0] job_ip;
-    reg  [3:0]  scan_count;
+    reg  [7:0]  scan_judged;
+    reg  [7:0]  scan_done;
     reg  [7:0]  scan_mask;
     reg         scan_hit;
     reg         scan_seen;
@@ -227,22 +246,41 @@ module mac_join #(
     reg  [7:0]  content;
     reg  [31:0] crc;
     wire [31:0] crc_next;
-    reg  [18:0] ip_sum;
-    reg  [16:0] ip_fold;
+    reg  [16:0] sum;
     reg  [15:0] ip_check;
-    reg  [17:0] igmp_sum;
-    reg  [16:0] igmp_fold;
     reg  [15:0] igmp_check;
 
     wire        pick_leave  = (state == IDLE) && !leave_empty;
-    wire        fetch_hit   = (state == FETCH) && (sweep_index == round_index[2:0]);
-    wire        scan_match  = scan_mask[sweep_index] && sweep_used && (sweep_address == target);
+    wire        fetch_hit   = (state == FETCH) && sweep_live && (sweep_index == round_index[2:0]);
+    wire        scan_match  = (state == SCAN) && sweep_live && scan_mask[sweep_index] && sweep_used &&
+                              (sweep_address == target);
     wire [31:0] dest_ip     = job_leave ? ALL_ROUTERS : target;
     wire [7:0]  igmp_type   = job_leave ? 8'h17 : 8'h16;
     reg  [5:0]  byte_index;
 
     assign leave_pop  = pick_leave;
     assign round_step = fetch_hit;
+
+    // Checksum terms, one per preamble position
+    // The carry out of each sum is added with the next term, and two
+    // positions add nothing so that the last carries are folded in.
+    reg  [15:0] sum_term;
+    wire        sum_load  = position == 7'd0 || position == 7'd7;
+    wire [16:0] sum_next  = {1'b0, sum[15:0]} + {1'b0, sum_term} + {16'd0, sum[16]};
+
+    always @(*) begin
+        case (position[3:0])
+            4'd0:    sum_term = 16'hDBE6;
+            4'd1:    sum_term = job_ip[31:16];
+            4'd2:    sum_term = job_ip[15:0];
+            4'd3:    sum_term = dest_ip[31:16];
+            4'd4:    sum_term = dest_ip[15:0];
+            4'd7:    sum_term = {igmp_type, 8'h00};
+            4'd8:    sum_term = target[31:16];
+            4'd9:    sum_term = target[15:0];
+            default: sum_term = 16'h0000;
+        endcase
+    end
 
     mac_crc join_crc (
         .crc  (crc),
@@ -300,18 +338,16 @@ module mac_join #(
             job_leave  <= 1'b0;
             target     <= 32'd0;
             job_ip     <= 32'd0;
-            scan_count <= 4'd0;
+            scan_judged <= 8'd0;
+            scan_done  <= 8'd0;
             scan_mask  <= 8'd0;
             scan_hit   <= 1'b0;
             scan_seen  <= 1'b0;
             position   <= 7'd0;
             byte_index <= 6'd0;
             crc        <= 32'hFFFFFFFF;
-            ip_sum     <= 19'd0;
-            ip_fold    <= 17'd0;
+            sum        <= 17'd0;
             ip_check   <= 16'd0;
-            igmp_sum   <= 18'd0;
-            igmp_fold  <= 17'd0;
             igmp_check <= 16'd0;
             tx_en      <= 1'b0;
             tx_er      <= 1'b0;
@@ -321,6 +357,7 @@ module mac_join #(
             stat_tx   <= 2'd0;
             tx_er     <= 1'b0;
             scan_seen <= scan_match;
+            scan_judged <= (state == SCAN && sweep_live) ? 8'd1 << sweep_index : 8'd0;
 
             case (state)
                 IDLE: begin
@@ -331,7 +368,7 @@ module mac_join #(
                         job_leave  <= 1'b1;
                         target     <= leave_mem[leave_head[3:0]];
                         scan_mask  <= 8'hFF;
-                        scan_count <= 4'd0;
+                        scan_done  <= 8'd0;
                         scan_hit   <= 1'b0;
                     end else if (round_active) begin
                         state <= FETCH;
@@ -346,7 +383,7 @@ module mac_join #(
                             job_leave  <= 1'b0;
                             target     <= sweep_address;
                             scan_mask  <= ~(8'hFF << round_index[2:0]);
-                            scan_count <= 4'd0;
+                            scan_done  <= 8'd0;
                             scan_hit   <= 1'b0;
                         end else if (round_index == 4'd7) begin
                             state <= IDLE;
@@ -357,13 +394,14 @@ module mac_join #(
                 end
 
                 // Skip a report that an earlier entry already sends, and a
-                // leave for a group that another entry still holds
-                // The compare is registered, so entry n is judged in cycle n + 1
+                // leave for a group that another entry still holds. The
+                // compare is registered, and the scan ends once every entry
+                // has been judged from a live read.
                 SCAN: begin
-                    scan_count <= scan_count + 4'd1;
-                    if (scan_seen && scan_count != 4'd0)
+                    scan_done <= scan_done | scan_judged;
+                    if (scan_seen)
                         scan_hit <= 1'b1;
-                    if (scan_count == 4'd8) begin
+                    if ((scan_done | scan_judged) == 8'hFF) begin
                         if (scan_hit || scan_seen) begin
                             state <= IDLE;
                         end else begin
@@ -381,24 +419,12 @@ module mac_join #(
                     position   <= position + 7'd1;
                     byte_index <= byte_index + 6'd1;
 
-                    // Checksums during the preamble
-                    case (position)
-                        7'd0: begin
-                            ip_sum   <= 19'h0DBE6 + {3'd0, job_ip[31:16]} + {3'd0, job_ip[15:0]};
-                            igmp_sum <= {2'd0, igmp_type, 8'h00} + {2'd0, target[31:16]} +
-                                        {2'd0, target[15:0]};
-                        end
-                        7'd1: ip_sum <= ip_sum + {3'd0, dest_ip[31:16]} + {3'd0, dest_ip[15:0]};
-                        7'd2: begin
-                            ip_fold   <= {1'b0, ip_sum[15:0]} + {14'd0, ip_sum[18:16]};
-                            igmp_fold <= {1'b0, igmp_sum[15:0]} + {15'd0, igmp_sum[17:16]};
-                        end
-                        7'd3: begin
-                            ip_check   <= ~(ip_fold[15:0] + {15'd0, ip_fold[16]});
-                            igmp_check <= ~(igmp_fold[15:0] + {15'd0, igmp_fold[16]});
-                        end
-                        default: ;
-                    endcase
+                    // Checksums, IPv4 from position 0 and IGMP from 7
+                    sum <= sum_load ? {1'b0, sum_term} : sum_next;
+                    if (position == 7'd7)
+                        ip_check <= ~sum[15:0];
+                    if (position == 7'd12)
+                        igmp_check <= ~sum[15:0];
 
                     if (position < 7'd7) begin
                         tx_en   <= 1'b1;

@@ -44,7 +44,8 @@ module mac_rx (
     localparam STAT_OVERRUN  = 5;
     localparam STAT_CHECKSUM = 6;
 
-    integer i;
+    integer n;
+    integer e;
 
     // ------------------------------------------------------------------------
     // Input register
@@ -79,8 +80,8 @@ module mac_rx (
     );
 
     always @(posedge rx_clk) begin
-        for (i = 0; i < 29; i = i + 1)
-            ticks[i] <= ^(time_sync >> i);
+        for (n = 0; n < 29; n = n + 1)
+            ticks[n] <= ^(time_sync >> n);
     end
 
     // ------------------------------------------------------------------------
@@ -129,15 +130,14 @@ module mac_rx (
     reg  [15:0] udp_port;
     reg  [15:0] udp_length;
     reg  [7:0]  sum_high;
-    reg  [19:0] sum;
-    reg  [16:0] sum_fold;
-    reg  [15:0] sum_final;
+    reg  [16:0] sum;
     reg  [7:0]  match;
     reg         mac_match;
     reg         accepted;
     reg         ended;
-    reg  [15:0] payload_last;
-    reg  [15:0] frame_min;
+    reg  [10:0] payload_last;
+    reg  [11:0] frame_min;
+    reg         length_big;
     reg  [10:0] payload_count;
     reg         payload_done;
     reg  [23:0] beat_data;
@@ -153,8 +153,14 @@ module mac_rx (
     reg         checksum_ok;
     reg         pass;
 
+    // The carry of each header word is added with the next one, and bytes 34
+    // and 35 add nothing, so that the last carries are folded in.
+    wire        sum_step = (index >= 11'd15 && index <= 11'd35 && index[0]) || index == 11'd34;
+    wire [15:0] sum_term = index <= 11'd33 ? {sum_high, in_data} : 16'd0;
+    wire [16:0] sum_next = {1'b0, sum[15:0]} + {1'b0, sum_term} + {16'd0, sum[16]};
+
     wire [1:0]  position     = payload_count[1:0];
-    wire        payload_end  = ({5'd0, payload_count} == payload_last);
+    wire        payload_end  = !length_big && (payload_count == payload_last);
     reg  [31:0] beat_next;
 
     always @(*) begin
@@ -171,7 +177,7 @@ module mac_rx (
                              (position == 2'd3 || payload_end);
     wire        frame_done = accepted && !ended && ((byte_in && (in_er || too_long)) || frame_end);
     wire        start_now  = decide && pass && !end_pending;
-    wire [1:0]  status_now = (byte_in || ({5'd0, index} < frame_min)) ? STATUS_CUT :
+    wire [1:0]  status_now = (byte_in || length_big || ({1'b0, index} < frame_min)) ? STATUS_CUT :
                              (crc == CRC_RESIDUE) ? STATUS_GOOD : STATUS_FCS;
     wire        word_fresh = beat_done || frame_done || start_now;
     wire        word_write = word_fresh || end_pending;
@@ -201,17 +207,16 @@ module mac_rx (
             udp_port      <= 16'd0;
             udp_length    <= 16'd0;
             sum_high      <= 8'd0;
-            sum           <= 20'd0;
-            sum_fold      <= 17'd0;
-            sum_final     <= 16'd0;
+            sum           <= 17'd0;
             checksum_ok   <= 1'b0;
             pass          <= 1'b0;
             match         <= 8'd0;
             mac_match     <= 1'b0;
             accepted      <= 1'b0;
             ended         <= 1'b0;
-            payload_last  <= 16'd0;
-            frame_min     <= 16'd0;
+            payload_last  <= 11'd0;
+            frame_min     <= 12'd0;
+            length_big    <= 1'b0;
             payload_count <= 11'd0;
             payload_done  <= 1'b0;
             beat_data     <= 24'd0;
@@ -248,7 +253,7 @@ module mac_rx (
                             sfd_time      <= {ticks, 3'b000};
                             ip_bad        <= 1'b0;
                             filter_bad    <= 1'b0;
-                            sum           <= 20'd0;
+                            sum           <= 17'd0;
                             accepted      <= 1'b0;
                             ended         <= 1'b0;
                             payload_count <= 11'd0;
@@ -292,37 +297,36 @@ module mac_rx (
                     11'd23: if (in_data != 8'h11) filter_bad <= 1'b1;
                     11'd30, 11'd31, 11'd32, 11'd33:
                             ip_dst <= {ip_dst[23:0], in_data};
-                    11'd34: sum_fold <= {1'b0, sum[15:0]} + {13'd0, sum[19:16]};
-                    11'd35: sum_final <= sum_fold[15:0] + {15'd0, sum_fold[16]};
                     11'd37: begin
-                        checksum_ok <= (sum_final == 16'hFFFF);
+                        checksum_ok <= (sum[15:0] == 16'hFFFF);
                         udp_port    <= {udp_port[7:0], in_data};
                     end
                     11'd36: udp_port <= {udp_port[7:0], in_data};
                     11'd38: begin
                         udp_length <= {udp_length[7:0], in_data};
                         mac_match  <= (mac_group == ip_dst[22:0]);
-                        for (i = 0; i < 8; i = i + 1)
-                            match[i] <= table_used[i] && (table_group[i] == ip_dst) &&
-                                        (table_port[i] == udp_port);
+                        for (e = 0; e < 8; e = e + 1)
+                            match[e] <= table_used[e] && (table_group[e] == ip_dst) &&
+                                        (table_port[e] == udp_port);
                     end
                     11'd39: udp_length <= {udp_length[7:0], in_data};
                     11'd40: begin
-                        payload_last <= udp_length - 16'd9;
-                        frame_min    <= udp_length + 16'd38;
+                        // A UDP length of 2,048 or more can never end inside
+                        // the 1,536 bytes that a frame may have
+                        payload_last <= udp_length[10:0] - 11'd9;
+                        frame_min    <= {1'b0, udp_length[10:0]} + 12'd38;
+                        length_big   <= udp_length[15:11] != 5'd0;
                         pass         <= !ip_bad && !filter_bad && checksum_ok && mac_match &&
                                         (|match) && (udp_length >= 16'd52);
                     end
                     default: ;
                 endcase
 
-                // Header checksum, bytes 14 to 33
-                if (index >= 11'd14 && index <= 11'd33) begin
-                    if (!index[0])
-                        sum_high <= in_data;
-                    else
-                        sum <= sum + {4'd0, sum_high, in_data};
-                end
+                // Header checksum, bytes 14 to 33, then two folds
+                if (index >= 11'd14 && index <= 11'd33 && !index[0])
+                    sum_high <= in_data;
+                if (sum_step)
+                    sum <= sum_next;
             end
 
             // Filter decision
