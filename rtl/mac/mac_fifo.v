@@ -33,7 +33,7 @@ module mac_fifo #(
     wire [AW:0] rd_gray_sync;
     reg  [AW:0] rd_bin_sync;
     wire [AW:0] wr_bin_next = wr_bin + {{AW{1'b0}}, wr_en};
-    wire [AW:0] used_next   = wr_bin_next - rd_bin_sync;
+    wire [AW:0] used        = wr_bin - rd_bin_sync;
 
     always @(posedge wr_clk) begin
         if (wr_en)
@@ -41,7 +41,9 @@ module mac_fifo #(
     end
 
     // Full is raised with two words still free, because the writer decides
-    // one cycle ahead of its registered write strobe.
+    // one cycle ahead of its registered write strobe. The count after this
+    // cycle's write is compared as two thresholds on the count before it,
+    // so the strobe only picks the result.
     always @(posedge wr_clk or posedge wr_rst) begin
         if (wr_rst) begin
             wr_bin      <= {(AW + 1){1'b0}};
@@ -53,7 +55,7 @@ module mac_fifo #(
             wr_gray <= wr_bin_next ^ (wr_bin_next >> 1);
             for (i = 0; i <= AW; i = i + 1)
                 rd_bin_sync[i] <= ^(rd_gray_sync >> i);
-            wr_full <= (used_next >= (1 << AW) - 2);
+            wr_full <= wr_en ? (used >= (1 << AW) - 3) : (used >= (1 << AW) - 2);
         end
     end
 

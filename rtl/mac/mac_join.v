@@ -243,6 +243,9 @@ module mac_join #(
     reg         scan_hit;
     reg         scan_seen;
     reg  [6:0]  position;
+    reg  [7:0]  content_low;
+    reg  [7:0]  content_high;
+    reg         content_half;
     reg  [7:0]  content;
     reg  [31:0] crc;
     wire [31:0] crc_next;
@@ -262,23 +265,24 @@ module mac_join #(
     assign round_step = fetch_hit;
 
     // Checksum terms, one per preamble position
-    // The carry out of each sum is added with the next term, and two
+    // The term is registered, so each sum uses the term chosen one position
+    // before. The carry out of each sum is added with the next term, and two
     // positions add nothing so that the last carries are folded in.
     reg  [15:0] sum_term;
-    wire        sum_load  = position == 7'd0 || position == 7'd7;
+    wire        sum_load  = position == 7'd1 || position == 7'd8;
     wire [16:0] sum_next  = {1'b0, sum[15:0]} + {1'b0, sum_term} + {16'd0, sum[16]};
 
-    always @(*) begin
+    always @(posedge sys_clk) begin
         case (position[3:0])
-            4'd0:    sum_term = 16'hDBE6;
-            4'd1:    sum_term = job_ip[31:16];
-            4'd2:    sum_term = job_ip[15:0];
-            4'd3:    sum_term = dest_ip[31:16];
-            4'd4:    sum_term = dest_ip[15:0];
-            4'd7:    sum_term = {igmp_type, 8'h00};
-            4'd8:    sum_term = target[31:16];
-            4'd9:    sum_term = target[15:0];
-            default: sum_term = 16'h0000;
+            4'd0:    sum_term <= 16'hDBE6;
+            4'd1:    sum_term <= job_ip[31:16];
+            4'd2:    sum_term <= job_ip[15:0];
+            4'd3:    sum_term <= dest_ip[31:16];
+            4'd4:    sum_term <= dest_ip[15:0];
+            4'd7:    sum_term <= {igmp_type, 8'h00};
+            4'd8:    sum_term <= target[31:16];
+            4'd9:    sum_term <= target[15:0];
+            default: sum_term <= 16'h0000;
         endcase
     end
 
@@ -288,47 +292,58 @@ module mac_join #(
         .next (crc_next)
     );
 
-    // Frame contents, one position ahead of the output
+    // Frame contents, two positions ahead of the output
+    // Bytes 0 to 31 and 32 to 63 are chosen in separate registers and
+    // joined in the next cycle, to keep the byte multiplexer short.
     always @(posedge sys_clk) begin
-        case (byte_index)
-            6'd0:  content <= 8'h01;
-            6'd1:  content <= 8'h00;
-            6'd2:  content <= 8'h5E;
-            6'd3:  content <= {1'b0, dest_ip[22:16]};
-            6'd4:  content <= dest_ip[15:8];
-            6'd5:  content <= dest_ip[7:0];
-            6'd6:  content <= mac_high[15:8];
-            6'd7:  content <= mac_high[7:0];
-            6'd8:  content <= mac_low[31:24];
-            6'd9:  content <= mac_low[23:16];
-            6'd10: content <= mac_low[15:8];
-            6'd11: content <= mac_low[7:0];
-            6'd12: content <= 8'h08;
-            6'd14: content <= 8'h46;
-            6'd15: content <= 8'hC0;
-            6'd17: content <= 8'h20;
-            6'd22: content <= 8'h01;
-            6'd23: content <= 8'h02;
-            6'd24: content <= ip_check[15:8];
-            6'd25: content <= ip_check[7:0];
-            6'd26: content <= job_ip[31:24];
-            6'd27: content <= job_ip[23:16];
-            6'd28: content <= job_ip[15:8];
-            6'd29: content <= job_ip[7:0];
-            6'd30: content <= dest_ip[31:24];
-            6'd31: content <= dest_ip[23:16];
-            6'd32: content <= dest_ip[15:8];
-            6'd33: content <= dest_ip[7:0];
-            6'd34: content <= 8'h94;
-            6'd35: content <= 8'h04;
-            6'd38: content <= igmp_type;
-            6'd40: content <= igmp_check[15:8];
-            6'd41: content <= igmp_check[7:0];
-            6'd42: content <= target[31:24];
-            6'd43: content <= target[23:16];
-            6'd44: content <= target[15:8];
-            6'd45: content <= target[7:0];
-            default: content <= 8'h00;
+        content_half <= byte_index[5];
+        content      <= content_half ? content_high : content_low;
+    end
+
+    always @(posedge sys_clk) begin
+        case (byte_index[4:0])
+            5'd0:    content_low <= 8'h01;
+            5'd1:    content_low <= 8'h00;
+            5'd2:    content_low <= 8'h5E;
+            5'd3:    content_low <= {1'b0, dest_ip[22:16]};
+            5'd4:    content_low <= dest_ip[15:8];
+            5'd5:    content_low <= dest_ip[7:0];
+            5'd6:    content_low <= mac_high[15:8];
+            5'd7:    content_low <= mac_high[7:0];
+            5'd8:    content_low <= mac_low[31:24];
+            5'd9:    content_low <= mac_low[23:16];
+            5'd10:   content_low <= mac_low[15:8];
+            5'd11:   content_low <= mac_low[7:0];
+            5'd12:   content_low <= 8'h08;
+            5'd14:   content_low <= 8'h46;
+            5'd15:   content_low <= 8'hC0;
+            5'd17:   content_low <= 8'h20;
+            5'd22:   content_low <= 8'h01;
+            5'd23:   content_low <= 8'h02;
+            5'd24:   content_low <= ip_check[15:8];
+            5'd25:   content_low <= ip_check[7:0];
+            5'd26:   content_low <= job_ip[31:24];
+            5'd27:   content_low <= job_ip[23:16];
+            5'd28:   content_low <= job_ip[15:8];
+            5'd29:   content_low <= job_ip[7:0];
+            5'd30:   content_low <= dest_ip[31:24];
+            5'd31:   content_low <= dest_ip[23:16];
+            default: content_low <= 8'h00;
+        endcase
+
+        case (byte_index[4:0])
+            5'd0:    content_high <= dest_ip[15:8];
+            5'd1:    content_high <= dest_ip[7:0];
+            5'd2:    content_high <= 8'h94;
+            5'd3:    content_high <= 8'h04;
+            5'd6:    content_high <= igmp_type;
+            5'd8:    content_high <= igmp_check[15:8];
+            5'd9:    content_high <= igmp_check[7:0];
+            5'd10:   content_high <= target[31:24];
+            5'd11:   content_high <= target[23:16];
+            5'd12:   content_high <= target[15:8];
+            5'd13:   content_high <= target[7:0];
+            default: content_high <= 8'h00;
         endcase
     end
 
@@ -407,7 +422,7 @@ module mac_join #(
                         end else begin
                             state      <= SEND;
                             position   <= 7'd0;
-                            byte_index <= 6'd57;
+                            byte_index <= 6'd58;
                             crc      <= 32'hFFFFFFFF;
                             job_ip   <= source_ip;
                             stat_tx  <= job_leave ? 2'b10 : 2'b01;
@@ -419,11 +434,11 @@ module mac_join #(
                     position   <= position + 7'd1;
                     byte_index <= byte_index + 6'd1;
 
-                    // Checksums, IPv4 from position 0 and IGMP from 7
+                    // Checksums, IPv4 from position 1 and IGMP from 8
                     sum <= sum_load ? {1'b0, sum_term} : sum_next;
-                    if (position == 7'd7)
+                    if (position == 7'd8)
                         ip_check <= ~sum[15:0];
-                    if (position == 7'd12)
+                    if (position == 7'd13)
                         igmp_check <= ~sum[15:0];
 
                     if (position < 7'd7) begin

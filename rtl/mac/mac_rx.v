@@ -135,8 +135,10 @@ module mac_rx (
     reg         mac_match;
     reg         accepted;
     reg         ended;
-    reg  [10:0] payload_last;
+    reg  [10:0] payload_second_last;
     reg  [11:0] frame_min;
+    reg         below_min;
+    reg         crc_good;
     reg         length_big;
     reg  [10:0] payload_count;
     reg         payload_done;
@@ -146,21 +148,27 @@ module mac_rx (
 
     wire        byte_in   = (state == FRAME) && in_dv;
     wire        frame_end = (state == FRAME) && !in_dv;
-    wire        too_long  = (index == 11'd1536);
-    wire        decide    = byte_in && !in_er && !too_long && (index == 11'd41);
-    wire        in_payload = accepted && !ended && !payload_done && (index >= 11'd42);
+    // Position flags of the byte in the input register, set as the index
+    // steps, so that no index compare sits in front of the FIFO strobe
+    reg         too_long;
+    reg         at_decision;
+    reg         past_header;
+    wire [5:0]  header_index = past_header ? 6'd63 : index[5:0];
+    reg         sum_add;
+    reg         sum_fold;
+    wire        decide    = byte_in && !in_er && !too_long && at_decision;
+    wire        in_payload = accepted && !ended && !payload_done && past_header;
 
     reg         checksum_ok;
     reg         pass;
 
     // The carry of each header word is added with the next one, and bytes 34
     // and 35 add nothing, so that the last carries are folded in.
-    wire        sum_step = (index >= 11'd15 && index <= 11'd35 && index[0]) || index == 11'd34;
-    wire [15:0] sum_term = index <= 11'd33 ? {sum_high, in_data} : 16'd0;
+    wire [15:0] sum_term = sum_fold ? 16'd0 : {sum_high, in_data};
     wire [16:0] sum_next = {1'b0, sum[15:0]} + {1'b0, sum_term} + {16'd0, sum[16]};
 
     wire [1:0]  position     = payload_count[1:0];
-    wire        payload_end  = !length_big && (payload_count == payload_last);
+    reg         payload_end;
     reg  [31:0] beat_next;
 
     always @(*) begin
@@ -177,8 +185,8 @@ module mac_rx (
                              (position == 2'd3 || payload_end);
     wire        frame_done = accepted && !ended && ((byte_in && (in_er || too_long)) || frame_end);
     wire        start_now  = decide && pass && !end_pending;
-    wire [1:0]  status_now = (byte_in || length_big || ({1'b0, index} < frame_min)) ? STATUS_CUT :
-                             (crc == CRC_RESIDUE) ? STATUS_GOOD : STATUS_FCS;
+    wire [1:0]  status_now = (byte_in || length_big || below_min) ? STATUS_CUT :
+                             crc_good ? STATUS_GOOD : STATUS_FCS;
     wire        word_fresh = beat_done || frame_done || start_now;
     wire        word_write = word_fresh || end_pending;
     reg  [35:0] word_next;
@@ -199,6 +207,7 @@ module mac_rx (
             state         <= HUNT;
             index         <= 11'd0;
             crc           <= 32'hFFFFFFFF;
+            crc_good      <= 1'b0;
             sfd_time      <= 32'd0;
             ip_bad        <= 1'b0;
             filter_bad    <= 1'b0;
@@ -214,11 +223,18 @@ module mac_rx (
             mac_match     <= 1'b0;
             accepted      <= 1'b0;
             ended         <= 1'b0;
-            payload_last  <= 11'd0;
+            payload_second_last <= 11'd0;
             frame_min     <= 12'd0;
+            below_min     <= 1'b0;
             length_big    <= 1'b0;
             payload_count <= 11'd0;
+            payload_end   <= 1'b0;
             payload_done  <= 1'b0;
+            too_long      <= 1'b0;
+            at_decision   <= 1'b0;
+            past_header   <= 1'b0;
+            sum_add       <= 1'b0;
+            sum_fold      <= 1'b0;
             beat_data     <= 24'd0;
             end_pending   <= 1'b0;
             end_status    <= 2'd0;
@@ -250,6 +266,7 @@ module mac_rx (
                             state         <= FRAME;
                             index         <= 11'd0;
                             crc           <= 32'hFFFFFFFF;
+                            crc_good      <= 1'b0;
                             sfd_time      <= {ticks, 3'b000};
                             ip_bad        <= 1'b0;
                             filter_bad    <= 1'b0;
@@ -258,6 +275,11 @@ module mac_rx (
                             ended         <= 1'b0;
                             payload_count <= 11'd0;
                             payload_done  <= 1'b0;
+                            too_long      <= 1'b0;
+                            at_decision   <= 1'b0;
+                            past_header   <= 1'b0;
+                            sum_add       <= 1'b0;
+                            sum_fold      <= 1'b0;
                             stat_rx[STAT_FRAMES] <= 1'b1;
                         end
                     end
@@ -267,9 +289,19 @@ module mac_rx (
                     if (!in_dv) begin
                         state <= HUNT;
                     end else begin
-                        crc <= crc_next;
-                        if (!too_long)
-                            index <= index + 11'd1;
+                        crc      <= crc_next;
+                        crc_good <= crc_next == CRC_RESIDUE;
+                        if (!too_long) begin
+                            index       <= index + 11'd1;
+                            too_long    <= index == 11'd1535;
+                            at_decision <= header_index == 6'd40;
+                            past_header <= past_header || header_index == 6'd41;
+                            if (past_header || header_index == 6'd41)
+                                below_min <= below_min && {1'b0, index} + 12'd1 != frame_min;
+                            sum_add     <= (header_index >= 6'd14 && header_index <= 6'd34 &&
+                                            !index[0]) || header_index == 6'd33;
+                            sum_fold    <= header_index == 6'd33 || header_index == 6'd34;
+                        end
                     end
                 end
 
@@ -281,40 +313,42 @@ module mac_rx (
 
             // Header fields
             if (byte_in) begin
-                case (index)
-                    11'd0:  if (in_data != 8'h01) filter_bad <= 1'b1;
-                    11'd1:  if (in_data != 8'h00) filter_bad <= 1'b1;
-                    11'd2:  if (in_data != 8'h5E) filter_bad <= 1'b1;
-                    11'd3:  begin
+                case (header_index)
+                    6'd0:  if (in_data != 8'h01) filter_bad <= 1'b1;
+                    6'd1:  if (in_data != 8'h00) filter_bad <= 1'b1;
+                    6'd2:  if (in_data != 8'h5E) filter_bad <= 1'b1;
+                    6'd3:  begin
                         if (in_data[7]) filter_bad <= 1'b1;
                         mac_group[22:16] <= in_data[6:0];
                     end
-                    11'd4:  mac_group[15:8] <= in_data;
-                    11'd5:  mac_group[7:0]  <= in_data;
-                    11'd12: if (in_data != 8'h08) ip_bad <= 1'b1;
-                    11'd13: if (in_data != 8'h00) ip_bad <= 1'b1;
-                    11'd14: if (in_data != 8'h45) ip_bad <= 1'b1;
-                    11'd23: if (in_data != 8'h11) filter_bad <= 1'b1;
-                    11'd30, 11'd31, 11'd32, 11'd33:
+                    6'd4:  mac_group[15:8] <= in_data;
+                    6'd5:  mac_group[7:0]  <= in_data;
+                    6'd12: if (in_data != 8'h08) ip_bad <= 1'b1;
+                    6'd13: if (in_data != 8'h00) ip_bad <= 1'b1;
+                    6'd14: if (in_data != 8'h45) ip_bad <= 1'b1;
+                    6'd23: if (in_data != 8'h11) filter_bad <= 1'b1;
+                    6'd30, 6'd31, 6'd32, 6'd33:
                             ip_dst <= {ip_dst[23:0], in_data};
-                    11'd37: begin
+                    6'd37: begin
                         checksum_ok <= (sum[15:0] == 16'hFFFF);
                         udp_port    <= {udp_port[7:0], in_data};
                     end
-                    11'd36: udp_port <= {udp_port[7:0], in_data};
-                    11'd38: begin
+                    6'd36: udp_port <= {udp_port[7:0], in_data};
+                    6'd38: begin
                         udp_length <= {udp_length[7:0], in_data};
                         mac_match  <= (mac_group == ip_dst[22:0]);
                         for (e = 0; e < 8; e = e + 1)
                             match[e] <= table_used[e] && (table_group[e] == ip_dst) &&
                                         (table_port[e] == udp_port);
                     end
-                    11'd39: udp_length <= {udp_length[7:0], in_data};
-                    11'd40: begin
+                    6'd39: udp_length <= {udp_length[7:0], in_data};
+                    6'd40: begin
                         // A UDP length of 2,048 or more can never end inside
                         // the 1,536 bytes that a frame may have
-                        payload_last <= udp_length[10:0] - 11'd9;
+                        payload_second_last <= udp_length[10:0] - 11'd10;
+                        payload_end  <= udp_length == 16'd9;
                         frame_min    <= {1'b0, udp_length[10:0]} + 12'd38;
+                        below_min    <= 12'd41 < {1'b0, udp_length[10:0]} + 12'd38;
                         length_big   <= udp_length[15:11] != 5'd0;
                         pass         <= !ip_bad && !filter_bad && checksum_ok && mac_match &&
                                         (|match) && (udp_length >= 16'd52);
@@ -323,9 +357,9 @@ module mac_rx (
                 endcase
 
                 // Header checksum, bytes 14 to 33, then two folds
-                if (index >= 11'd14 && index <= 11'd33 && !index[0])
+                if (header_index >= 6'd14 && header_index <= 6'd33 && !index[0])
                     sum_high <= in_data;
-                if (sum_step)
+                if (sum_add)
                     sum <= sum_next;
             end
 
@@ -347,7 +381,7 @@ module mac_rx (
             end
 
             // Errors before the decision
-            if ((state == FRAME) && (index <= 11'd41) && !decide &&
+            if ((state == FRAME) && !past_header && !decide &&
                 (!in_dv || in_er)) begin
                 state <= in_dv ? SKIP : HUNT;
                 stat_rx[STAT_FILTERED] <= 1'b1;
@@ -357,6 +391,7 @@ module mac_rx (
             if (byte_in && !in_er && !too_long && in_payload) begin
                 beat_data     <= beat_next[23:0];
                 payload_count <= payload_count + 11'd1;
+                payload_end   <= !length_big && payload_count == payload_second_last;
                 if (payload_end)
                     payload_done <= 1'b1;
                 if ((position == 2'd3 || payload_end) && fifo_full) begin
