@@ -50,10 +50,10 @@ after ``version``, is compared in the setup stage itself. This is how the
 next-item recurrence through the length fields and the byte-lane shifter is
 pipelined, with every path inside one cycle and no multicycle constraint.
 
-The template table (section 8) holds 32 rows. Row bits 10 to 95 sit in
+The template table (section 8) holds 32 rows. Row bits 1 to 95 sit in
 three EBR, read with the index formed in the capture stage. The valid bit is
-in registers so that a reset can restore it, and bits 1 to 9 and 96 to 111
-are in LUT RAM.
+in registers so that a reset can restore it, and bits 96 to 111 are in LUT
+RAM, because the three EBR have only 13 bits to spare.
 
 2. Ports
 ========
@@ -397,12 +397,13 @@ following table.
 ================= ==========================================================
 Item              Result
 ================= ==========================================================
-LUT sites         6,135 (LUT4 4,785, CCU2C 335, LUT RAM 68 blocks)
-Flip-flops        3,757
+LUT sites         5,797 (LUT4 4,579, CCU2C 299, LUT RAM 62 blocks)
+Flip-flops        3,885
 EBR               3
-Fmax, seeds 1-3   132.1, 136.6, 135.2 MHz
+Fmax, seeds 1-2   129.45, 133.71 MHz
 ================= ==========================================================
 
-The LUT count is 23% above the 5,000 planned. By estimates from synthesis,
-the six generic field extractors take about 950, the item multiplexer over
-three contexts about 600, and the three context state machines about 1,700.
+The LUT count is 16% above the 5,000 planned. Measured by removing one part
+at a time, the item multiplexer over three contexts takes about 790 LUT
+sites, the six field rotations about 530, their width and sign extension
+about 310, and the three context queues 324.

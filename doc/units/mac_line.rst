@@ -90,9 +90,10 @@ Offset Name                Bits   Reset            Meaning
 ====== =================== ====== ================ ========================================
 
 A group entry is changed in three writes: address, port and valid, then the
-entry number. The entry changes as a whole on the third write, so the filter
-never sees a half-written entry. Writes to other offsets of the block are
-ignored.
+entry number. The entry changes as a whole on the third write, in that
+cycle or the next, so the filter never sees a half-written entry. Writes to
+other offsets of the block are ignored. Writes must be at least three
+``sys_clk`` cycles apart, which the register path always gives.
 
 4. Group table crossing
 =======================
@@ -273,7 +274,8 @@ while one is running restarts at entry 0.
 
 A ``GROUP_WRITE`` to a valid entry that clears the valid bit, or that gives
 the entry a new address, queues a leave for the old group. The queue holds
-16 groups, and a leave that finds it full is not sent. Before a leave is
+16 groups, and a leave that finds it full is not sent. The old group is
+read from the table in the cycle that writes the new entry. Before a leave is
 sent the table is searched, and the leave is skipped if another valid entry
 still holds the group. Leaves go ahead of reports, and a frame in progress
 is never cut.
@@ -317,8 +319,10 @@ refresh within 1 µs. The first write after any reset is accepted.
 11. Resources
 =============
 
-Out of context the unit takes about 2,440 LUT4 sites, 1,640 flip-flops and
-one DP16KD, and it meets 167 MHz on ``rx_clk`` and ``sys_clk`` and 125 MHz
-on ``decode_clk``. The group table is kept in flip-flops in ``rx_clk``,
-because all eight entries are compared in one cycle, and the join frames
-are built from the registers, so the unit uses one block RAM.
+Out of context the unit takes 2,187 LUT sites, 1,602 flip-flops and one
+DP16KD, and it meets 167 MHz on ``rx_clk`` and ``sys_clk`` and 125 MHz on
+``decode_clk`` (``runs/mac_line_ooc.md``). The group table is kept in
+flip-flops in ``rx_clk``, because all eight entries are compared in one
+cycle. The join frames are built from the registers, and both checksums are
+summed one 16-bit term per cycle during the preamble, so the unit uses one
+block RAM.

@@ -120,3 +120,107 @@ Only the unit alone was placed. Timing inside the full design was not run.
 The functional figures (latency of 5 cycles, 6 with one beat of the other
 first copy) come from a scratch self-check testbench against a Python model,
 not from a committed testbench.
+
+## Area round
+
+The decoder was 23% over its budget of 5,000 LUTs. This round cut the cells
+that the formats do not need, out of context with the flow above (seeds 1
+and 2 side by side). Each candidate was first measured by packing a copy of
+the netlist with `nextpnr-ecp5 --pack-only`, so the count below is the
+packer's TRELLIS_COMB figure, which is also the placed one.
+
+The result is listed in the following table.
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 4,785 | 4,579 |
+| CCU2C | 335 | 299 |
+| TRELLIS_DPR16X4 | 68 | 62 |
+| TRELLIS_COMB (LUT sites) | 6,135 | 5,797 |
+| TRELLIS_FF | 3,757 | 3,885 |
+| DP16KD | 3 | 3 |
+| Fmax seed 1 / 2 (MHz) | 132.1 / 136.6 | 129.45 / 133.71 |
+
+```
+Info:         TRELLIS_COMB:    5797/  83640     6%
+Info: Max frequency for clock 'clk': 129.45 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk': 133.71 MHz (PASS at 125.00 MHz)
+```
+
+The worst path of seed 1 is still the capture-stage rotation through the
+`version == 2` compare into the EBR read address (7.72 ns, 1.83 ns of it
+logic). Seed 2 ends at an item data register (7.48 ns).
+
+The changes, each with its saving in LUT sites, are listed in the following
+table.
+
+| Change | Saving |
+|---|---|
+| A field fits its entry when its last byte is below `entry_length`, so the field-end adders of the setup stage are gone | 101 |
+| The reload target and the next-entry target of a field share one adder, with the operands selected in front | 90 |
+| Row bits 1 to 9 moved into the EBR of word 0, which had 14 bits to spare, removing 6 LUT RAM blocks and their read multiplexer, and each context takes the receive time from its own queue head, so the 32-bit time no longer passes the issue multiplexer | 147 together |
+
+The receive time is held in two registers per context: one loaded when the
+first beat is issued and one when it reaches the capture stage. The second
+is needed because the next packet's first beat may be issued before this
+one reaches the schedule stage, where the packet fields are loaded. This
+accounts for the 128 extra flip-flops.
+
+## Failed attempt
+
+The message-header and key captures were given one shared rotation in the
+capture stage, chosen at issue from the message phase. This would have
+saved about 96 LUT sites. It was built on the claim that, while a packet
+runs, no beat holds both a message-header capture and one of the first
+eight bytes of an entry. A probe in a scratch copy counted six key captures
+under the message rotation in the `random_mix` test of the unit testbench,
+which then failed seven checks (a context lost ten items). The claim is
+false, and the change was dropped without being committed.
+
+## Where the rest goes
+
+Copies of the netlist from before this round, each with one part removed,
+give the shares in the following table. They overlap a little, so they do
+not add up exactly. The queue row is counted, not measured.
+
+| Part | LUT sites |
+|---|---|
+| Item multiplexer over three contexts (about 400 bits, two LUTs a bit) | 788 |
+| Six 4:1 field rotations of the 56-bit window | 530 |
+| Width and sign extension of the six fields | 307 |
+| Three 16 x 70 context queues (54 LUT RAM blocks at 6 sites) | 324 |
+| Receive time through the queues and the issue multiplexer | 253 |
+| Reload targets of the six fields | 239 |
+| Schedule-stage operand multiplexer | 123 |
+| Issue multiplexer (previous beat, rotations, formats, index) | 69 |
+
+A LUT RAM block costs six LUT sites here, four for the storage and two for
+the write port, so moving per-context registers into LUT RAM saves almost
+nothing against the two-LUT multiplexer it replaces. The queues cannot go to
+block RAM: three queues need three write ports, and the three EBR of the
+budget hold the template table, whose 111 row bits need more than the 108
+bits that three EBR can read in one cycle.
+
+The remaining 797 LUT sites over the budget cannot be found in small cuts.
+The item multiplexer, the field extractors and the queues are each sized by
+the three contexts, the six generic fields and the 4-byte beat that the
+specification fixes. Reaching 5,000 needs a different structure, for
+example the context state held in one memory and updated by a single copy
+of the state logic, with forwarding between the pipeline stages of one
+context. That is not attempted here.
+
+## Top-level check
+
+`tb/top/run_verilator.sh --jobs 2 wire_rate decode_mix gap_single dead_mid
+bad_line sub_change` was run on the decoder and MAC changes together. Every
+scenario fails its latency check as before, and none has a compare failure
+other than latency except `dead_mid`, whose four are the known difference.
+`decode_mix` and `dead_mid` were also run on the commit before this round,
+and their compare logs and latency figures are identical. In `wire_rate`
+1,611 live envelopes were checked (best 403.0 ns, mean 514.0 ns, worst
+1,014.2 ns, 15 over 700 ns), the same figures as before.
+
+## Not checked
+
+Only the unit alone was placed, on two seeds. Timing inside the full design
+was not run, and no full-design synthesis was made in this round.

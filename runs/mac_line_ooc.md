@@ -91,3 +91,101 @@ Hold time and the routed delay of the crossing paths (the Gray pointers, the
 table handshake, `time_gray` and the link status) were not examined here;
 nextpnr lists them as cross-domain paths without a constraint. The runs were
 not repeated with the unit placed inside `feed_core`.
+
+## Area round
+
+The unit was 11% over its budget of 2,200 LUTs. The area was cut first and
+the timing then restored, with the flow above on seeds 1 and 2. Candidates
+were measured by packing copies of the netlist (`--pack-only`): the IGMP and
+IPv4 checksums of the join sender took 342 LUT sites, the frame-content
+multiplexer 263, the eight group compares of the filter about 290 and the
+Gray decode of the time 48.
+
+The result is listed in the following table.
+
+| Resource | Before | After |
+|---|---|---|
+| LUT4 | 1,713 | 1,745 |
+| CCU2C | 213 | 116 |
+| TRELLIS_DPR16X4 | 28 | 20 |
+| TRELLIS_COMB (LUT sites) | 2,437 | 2,187 |
+| TRELLIS_FF | 1,643 | 1,602 |
+| DP16KD | 1 | 1 |
+| rx_clk seed 1 / 2 (MHz) | 177.49 / 174.25 | 177.02 / 177.46 |
+| sys_clk seed 1 / 2 (MHz) | 183.39 / 179.57 | 173.70 / 171.35 |
+| decode_clk seed 1 / 2 (MHz) | 140.51 / 133.39 | 142.49 / 143.29 |
+
+```
+Info:         TRELLIS_COMB:    2187/  83640     2%
+Info: Max frequency for clock    'sys_clk': 173.70 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock     'rx_clk': 177.02 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'decode_clk': 142.49 MHz (PASS at 125.00 MHz)
+```
+
+The area changes were these:
+
+- The two checksums of a join frame are summed one 16-bit term per cycle
+  during the preamble, with the carry of each sum added to the next term and
+  two empty terms at the end to fold the last carries. One 17-bit adder
+  replaces six adders of 16 to 19 bits.
+- The leave decision reads the old group from the table sweep. A commit is
+  written in a cycle whose sweep read the refresh cannot take (at most one
+  cycle late), and that cycle's read shows the entry before the write. This
+  removed the second copy of the addresses (8 LUT RAM blocks).
+- The receive header checksum folds its carries in the same adder, and the
+  payload and frame-length registers are 11 and 12 bits wide, with a flag
+  for UDP lengths of 2,048 and more.
+
+The first timing run after these changes failed both seeds (rx_clk 152.8
+and 152.9 MHz, sys_clk 157.3 and 162.6 MHz). The paths ran from the index
+register through the `index >= 42` carry chain into the FIFO word, and from
+the preamble position through the checksum term multiplexer into the adder.
+The fixes, in the order they were run, are listed in the following table.
+Each step keeps the ones before it.
+
+| Step | Change | LUT sites | rx_clk seed 1 / 2 | sys_clk seed 1 / 2 |
+|---|---|---|---|---|
+| 0 | area changes only | 2,187 | 152.81 / 152.91 | 157.31 / 162.55 |
+| 1 | checksum term registered a position ahead, payload start as a flag set while the index steps | not recorded | 165.89 / 155.52 | 146.63 / 162.79 |
+| 2 | decision byte, 1,536-byte limit and checksum steps as flags, content multiplexer a position earlier | not recorded | 166.83 / 171.82 | 171.06 / 169.78 |
+| 3 | CRC verdict and short-frame test registered | 2,202 | 176.80 / 166.69 | 174.58 / 167.67 |
+| 4 | header decode on six index bits | 2,169 | 155.35 / 154.11 | 165.54 / 160.77 |
+| 5 | FIFO full from two thresholds picked by the strobe, content bytes from two 32-byte halves | 2,174 | 166.31 / 159.11 | 171.09 / 166.92 |
+| 6 | payload end as a registered flag, compared one byte ahead | 2,187 | 177.02 / 177.46 | 173.70 / 171.35 |
+
+After step 1 the rx paths ran through the header checksum adder (seed 1)
+and into the FIFO word enable (seed 2), and sys_clk through the 46-way
+content multiplexer, seven LUTs deep. After step 2 seed 1 failed on the end
+status (CRC residue and frame-length compares). Step 3 was over the budget
+by 2 sites, which step 4 recovered, but step 4's placement exposed the FIFO
+full flag on seed 2, whose path ran from the write strobe through the
+increment, the used count and the compare. After step 5 both rx_clk paths
+ended in the FIFO word multiplexer behind the payload-end compare, which
+step 6 removed. The swings between steps 3 and 4, with little logic
+changed, show how much these short, routing-bound paths depend on
+placement.
+
+An AND-OR form of the FIFO word multiplexer was also tried, because its
+three sources never meet. It cost 22 LUT sites and was not kept.
+
+The worst paths are routing-dominated (1.6 to 1.9 ns of logic in 5.8 to
+6.0 ns), so the margin on sys_clk is 3 to 4%. Moving the leave queue
+(8 LUT RAM blocks) into the unit's second EBR would save about 48 LUT sites
+but would take the device to 142 block RAMs against the 137 of the budget,
+so it was not done.
+
+## Top-level check
+
+The six scenarios `wire_rate`, `decode_mix`, `gap_single`, `dead_mid`,
+`bad_line` and `sub_change` were run with the decoder changes of the same
+round (`runs/decoder_ooc.md`). No compare failure other than latency was
+added, and the testbench decoded every IGMP report of the set-up without a
+PHY-side error, which covers the serial checksums on all six lines.
+
+## Not checked in this round
+
+The Yosys warning about `mac_rx.\i` came from the whole-design synthesis.
+Each loop of `mac_rx` now has its own index. The warning did not appear when
+the old `mac_rx` was synthesized alone, and the whole design was not
+synthesized again here, so its absence is shown only by the code. Hold time
+and the routed delay of the crossings were not examined.
