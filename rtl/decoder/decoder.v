@@ -73,12 +73,11 @@ module decoder (
     function [31:0] take_word;
         input [55:0] window;
         input [1:0]  rot;
-        case (rot)
-            2'd0:    take_word = window[31:0];
-            2'd1:    take_word = window[39:8];
-            2'd2:    take_word = window[47:16];
-            default: take_word = window[55:24];
-        endcase
+        reg   [39:0] half;
+        begin
+            half      = rot[1] ? window[55:16] : window[39:0];
+            take_word = rot[0] ? half[39:8] : half[31:0];
+        end
     endfunction
 
     function [31:0] extend;
