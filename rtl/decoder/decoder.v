@@ -574,11 +574,10 @@ module decoder (
 
     // Field values
     // The version beat carries the row constants instead, for the reload. The
-    // block RAM data arrive late in this stage, so the extraction and the
-    // sign of each constant are kept as nets of their own and the constant
-    // is chosen in the last LUT.
+    // block RAM data arrive late in this stage, so the extraction is kept as
+    // nets of its own and the constant is chosen in the last LUT.
     (* keep *) reg  [191:0] s2_extracted;
-    (* keep *) wire [5:0]   const_fill;
+    wire [5:0]   const_fill;
     reg  [191:0] s2_field_value;
 
     wire s2_reload_beat = s2_hit_msg && s2_msg_what == 2'd2;
