@@ -397,13 +397,13 @@ following table.
 ================= ==========================================================
 Item              Result
 ================= ==========================================================
-LUT sites         5,797 (LUT4 4,579, CCU2C 299, LUT RAM 62 blocks)
+LUT sites         5,572 (LUT4 4,354, CCU2C 299, LUT RAM 62 blocks)
 Flip-flops        3,885
 EBR               3
-Fmax, seeds 1-2   129.45, 133.71 MHz
+Fmax, seeds 1-2   130.63, 134.05 MHz
 ================= ==========================================================
 
-The LUT count is 16% above the 5,000 planned. Measured by removing one part
-at a time, the item multiplexer over three contexts takes about 790 LUT
-sites, the six field rotations about 530, their width and sign extension
-about 310, and the three context queues 324.
+The LUT count is 11% above the 5,000 planned. The largest parts are the
+item multiplexer over three contexts (about 790 LUT sites), the six field
+rotations with their width and sign extension, and the three context queues
+(324). The shares are measured in ``runs/decoder_ooc.md``.

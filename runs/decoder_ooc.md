@@ -133,23 +133,22 @@ The result is listed in the following table.
 
 | Resource | Before | After |
 |---|---|---|
-| LUT4 | 4,785 | 4,579 |
+| LUT4 | 4,785 | 4,354 |
 | CCU2C | 335 | 299 |
 | TRELLIS_DPR16X4 | 68 | 62 |
-| TRELLIS_COMB (LUT sites) | 6,135 | 5,797 |
+| TRELLIS_COMB (LUT sites) | 6,135 | 5,572 |
 | TRELLIS_FF | 3,757 | 3,885 |
 | DP16KD | 3 | 3 |
-| Fmax seed 1 / 2 (MHz) | 132.1 / 136.6 | 129.45 / 133.71 |
+| Fmax seed 1 / 2 (MHz) | 132.1 / 136.6 | 130.63 / 134.05 |
 
 ```
-Info:         TRELLIS_COMB:    5797/  83640     6%
-Info: Max frequency for clock 'clk': 129.45 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock 'clk': 133.71 MHz (PASS at 125.00 MHz)
+Info:         TRELLIS_COMB:    5572/  83640     6%
+Info: Max frequency for clock 'clk': 130.63 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk': 134.05 MHz (PASS at 125.00 MHz)
 ```
 
-The worst path of seed 1 is still the capture-stage rotation through the
-`version == 2` compare into the EBR read address (7.72 ns, 1.83 ns of it
-logic). Seed 2 ends at an item data register (7.48 ns).
+The worst path of seed 1 starts at the template EBR output (4.26 ns clock
+to out) and has 4.64 ns of logic in 7.66 ns.
 
 The changes, each with its saving in LUT sites, are listed in the following
 table.
@@ -159,6 +158,15 @@ table.
 | A field fits its entry when its last byte is below `entry_length`, so the field-end adders of the setup stage are gone | 101 |
 | The reload target and the next-entry target of a field share one adder, with the operands selected in front | 90 |
 | Row bits 1 to 9 moved into the EBR of word 0, which had 14 bits to spare, removing 6 LUT RAM blocks and their read multiplexer, and each context takes the receive time from its own queue head, so the 32-bit time no longer passes the issue multiplexer | 147 together |
+| Each 4:1 byte rotation of the window written as a 16-bit and then an 8-bit 2:1 shift, which the mapper did not find by itself from the case form; nine rotations drop from three LUTs a bit to two | 178 |
+| The sign fill of the row constants is no longer a kept net, so it merges into the reload multiplexer. The extraction stays kept, so the EBR data still meet only the last LUT | 47 |
+
+The timing of each step was checked on seeds 1 and 2. After the first four
+changes the seeds gave 129.45 and 133.71 MHz, after the rotation change
+137.68 and 132.70 MHz. The keep attribute on the constant fill was added in
+step 12 above, which failed, so removing it was timed on its own: keeping
+only the fill and not the extraction gave 129.03 MHz (seed 1) without any
+saving, and keeping only the extraction gave the final figures.
 
 The receive time is held in two registers per context: one loaded when the
 first beat is issued and one when it reaches the capture stage. The second
@@ -181,7 +189,8 @@ false, and the change was dropped without being committed.
 
 Copies of the netlist from before this round, each with one part removed,
 give the shares in the following table. They overlap a little, so they do
-not add up exactly. The queue row is counted, not measured.
+not add up exactly. The queue row is counted, not measured, and the rotation
+change above has since taken about a fifth off the field rotations.
 
 | Part | LUT sites |
 |---|---|
@@ -201,7 +210,7 @@ block RAM: three queues need three write ports, and the three EBR of the
 budget hold the template table, whose 111 row bits need more than the 108
 bits that three EBR can read in one cycle.
 
-The remaining 797 LUT sites over the budget cannot be found in small cuts.
+The remaining 572 LUT sites over the budget were not found in small cuts.
 The item multiplexer, the field extractors and the queues are each sized by
 the three contexts, the six generic fields and the 4-byte beat that the
 specification fixes. Reaching 5,000 needs a different structure, for
@@ -212,7 +221,9 @@ context. That is not attempted here.
 ## Top-level check
 
 `tb/top/run_verilator.sh --jobs 2 wire_rate decode_mix gap_single dead_mid
-bad_line sub_change` was run on the decoder and MAC changes together. Every
+bad_line sub_change` was run on the final decoder and MAC RTL of the round,
+and once before on the state after the first four decoder changes, with the
+same results. Every
 scenario fails its latency check as before, and none has a compare failure
 other than latency except `dead_mid`, whose four are the known difference.
 `decode_mix` and `dead_mid` were also run on the commit before this round,
@@ -223,4 +234,8 @@ and their compare logs and latency figures are identical. In `wire_rate`
 ## Not checked
 
 Only the unit alone was placed, on two seeds. Timing inside the full design
-was not run, and no full-design synthesis was made in this round.
+was not run. The whole design was synthesized and packed once during the
+round, with the decoder at 5,797 LUT sites (before the rotation change) and
+the MAC line in its final form. It gave 49,810 LUT4, 3,933 CCU2C, 1,627 LUT
+RAM blocks and 136 DP16KD, packed into 70,362 TRELLIS_COMB (84% of the
+device).

@@ -185,7 +185,7 @@ PHY-side error, which covers the serial checksums on all six lines.
 ## Not checked in this round
 
 The Yosys warning about `mac_rx.\i` came from the whole-design synthesis.
-Each loop of `mac_rx` now has its own index. The warning did not appear when
-the old `mac_rx` was synthesized alone, and the whole design was not
-synthesized again here, so its absence is shown only by the code. Hold time
-and the routed delay of the crossings were not examined.
+Each loop of `mac_rx` now has its own index, and `make synth` on the final
+MAC RTL prints no conflicting-driver warning for `mac_rx`. The only ones
+left are for `ring_manager.\k_lane`. Hold time and the routed delay of the
+crossings were not examined.
