@@ -191,6 +191,7 @@ module ring_manager (
 
     wire        flush_start;
     wire [3:0]  flush_lane;
+    reg  [3:0]  flush_pick;
 
     reg  [5:0]  stamp;
     wire        stamp_step = enq_fire && enq_data;
@@ -204,7 +205,8 @@ module ring_manager (
     reg  [3:0]  send_lane;
 
     wire [LANES*12-1:0] head_bus;
-    wire [LANES*12-1:0] tail_bus;
+    wire [11:0]         tail_enq;
+    wire [11:0]         tail_suc;
     wire [LANES*6-1:0]  age_bus;
     wire [LANES-1:0]    nonempty;
     wire [LANES-1:0]    single;
@@ -235,7 +237,7 @@ module ring_manager (
             suc_lane       <= suc_wait_lane2;
             suc_node       <= link_out[11:0];
             suc_age        <= stamp - link_out[17:12] - (stamp_step ? 6'd0 : 6'd1);
-            suc_single     <= link_out[11:0] == tail_bus[12*suc_wait_lane2 +: 12];
+            suc_single     <= link_out[11:0] == tail_suc;
             suc_data       <= suc_wait[1] && !link_out[11];
         end
     end
@@ -244,7 +246,6 @@ module ring_manager (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : lane
             reg [11:0] head;
-            reg [11:0] tail;
             reg        busy;
             reg        one;
             reg [5:0]  age;
@@ -257,20 +258,17 @@ module ring_manager (
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
 
-            // list ends
+            // list head
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
                     head <= 12'd0;
-                    tail <= 12'd0;
                     busy <= 1'b0;
                     one  <= 1'b0;
                 end else if (flush_here) begin
                     busy <= 1'b0;
                 end else begin
-                    if (enq_here) begin
-                        tail <= enq_node;
-                        one  <= !busy;
-                    end
+                    if (enq_here)
+                        one <= !busy;
                     if (new_head) begin
                         head <= enq_node;
                         busy <= 1'b1;
@@ -314,7 +312,6 @@ module ring_manager (
             end
 
             assign head_bus[12*l +: 12] = head;
-            assign tail_bus[12*l +: 12] = tail;
             assign age_bus[6*l +: 6]    = age;
             assign nonempty[l]          = busy;
             assign single[l]            = one;
@@ -564,6 +561,20 @@ module ring_manager (
     assign link_write_node = walk_active ? walk_tail : go_tail;
     assign enq_node   = walk_active ? {3'b100, walk_event, walk_lane} : {1'b0, desc_word};
     assign enq_data   = !walk_active;
+
+    // List tails sit in LUT RAM. The enqueue, the walk and a lane reset
+    // start never need the tail in the same clock, so they share one read.
+    reg  [11:0] tail_mem [0:15];
+    wire [3:0]  enq_lane  = walk_active ? walk_lane : desc_dest;
+    wire [3:0]  tail_lane = flush_start ? flush_pick : enq_lane;
+
+    always @(posedge link_clk) begin
+        if (enq_fire)
+            tail_mem[enq_lane] <= enq_node;
+    end
+
+    assign tail_enq = tail_mem[tail_lane];
+    assign tail_suc = tail_mem[suc_wait_lane2];
     assign drop_fire  = data_drop || (walk_step && walk_drop);
     assign drop_lane  = walk_active ? walk_lane : desc_dest;
 
@@ -645,7 +656,7 @@ module ring_manager (
                 go_room  <= (slot & desc_onehot) != 16'd0;
                 go_full  <= pool_full;
                 go_fresh <= (nonempty & desc_onehot) == 16'd0;
-                go_tail  <= tail_bus[12*desc_dest +: 12];
+                go_tail  <= tail_enq;
                 fast_ready <= accepted && ((nonempty | ~slot | room_lock | room_stale) & desc_onehot) == 16'd0;
             end else if (data_go) begin
                 go <= 1'b0;
@@ -689,7 +700,7 @@ module ring_manager (
             walk_settled <= walk_valid && !walk_step && !(event_go && !event_none);
             walk_blocked <= (busy_lanes & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
-            walk_tail    <= tail_bus[12*walk_lane +: 12];
+            walk_tail    <= tail_enq;
 
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
@@ -1447,7 +1458,6 @@ module ring_manager (
     // memories.
     reg  [2:0]  flush_state;
     reg  [11:0] flush_tail;
-    reg  [3:0]  flush_pick;
     reg         flush_free_pending;
     reg  [10:0] flush_free_addr;
     wire        flush_free_grant;
@@ -1512,7 +1522,7 @@ module ring_manager (
                     if (flush_start && nonempty[flush_pick]) begin
                         flush_state <= FL_NODE;
                         flush_node  <= head_bus[12*flush_pick +: 12];
-                        flush_tail  <= tail_bus[12*flush_pick +: 12];
+                        flush_tail  <= tail_enq;
                     end
                 end
                 FL_NODE: begin
