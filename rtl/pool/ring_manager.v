@@ -65,7 +65,7 @@ module ring_manager (
     localparam FL_HOLD  = 3'd3;
     localparam FL_FETCH = 3'd4;
 
-    integer k_pick, k_size, k_reset, k_deq, k_win, k_cand, k_lane;
+    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane;
 
     function [15:0] first_bit;
         input [15:0] bits;
@@ -991,18 +991,40 @@ module ring_manager (
     assign deq_onehot = (act_data ? pick_onehot : 16'd0) | (visit_valid ? visit_onehot : 16'd0);
     assign deq_last   = (deq_onehot & single) != 16'd0;
 
-    reg  [11:0] deq_head;
+    // Heads are read by lane from two LUT RAM copies, one written by new
+    // heads and one by successors, because both can be written in one
+    // clock. head_from_suc picks the copy that holds the lane's head.
+    reg  [11:0] head_new_mem [0:15];
+    reg  [11:0] head_suc_mem [0:15];
+    reg  [15:0] head_from_suc;
+    wire        head_new_write = enq_fire && (enq_onehot & nonempty) == 16'd0;
 
-    always @(*) begin
-        winner_head = 11'd0;
-        for (k_win = 0; k_win < LANES; k_win = k_win + 1)
-            winner_head = winner_head | ({11{winner[k_win]}} & head_bus[12*k_win +: 11]);
+    always @(posedge link_clk) begin
+        if (head_new_write)
+            head_new_mem[enq_lane] <= enq_node;
+        if (suc_pending)
+            head_suc_mem[suc_lane] <= suc_node;
     end
 
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            head_from_suc <= 16'd0;
+        end else begin
+            for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
+                if (suc_pending && suc_lane == k_win[3:0])
+                    head_from_suc[k_win] <= 1'b1;
+                else if (head_new_write && enq_lane == k_win[3:0])
+                    head_from_suc[k_win] <= 1'b0;
+            end
+        end
+    end
+
+    wire [11:0] deq_head   = head_from_suc[deq_lane]   ? head_suc_mem[deq_lane]   : head_new_mem[deq_lane];
+    wire [11:0] flush_head = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
+
     always @(*) begin
-        deq_head = 12'd0;
-        for (k_deq = 0; k_deq < LANES; k_deq = k_deq + 1)
-            deq_head = deq_head | ({12{deq_onehot[k_deq]}} & head_bus[12*k_deq +: 12]);
+        winner_head = head_from_suc[pick_index] ? head_suc_mem[pick_index][10:0]
+                                                : head_new_mem[pick_index][10:0];
     end
 
     assign take = frm_valid && frm_ready;
@@ -1521,7 +1543,7 @@ module ring_manager (
                 FL_IDLE: begin
                     if (flush_start && nonempty[flush_pick]) begin
                         flush_state <= FL_NODE;
-                        flush_node  <= head_bus[12*flush_pick +: 12];
+                        flush_node  <= flush_head;
                         flush_tail  <= tail_enq;
                     end
                 end
