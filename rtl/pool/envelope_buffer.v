@@ -161,11 +161,21 @@ module envelope_buffer (
     end
 
     // encode
+    // The overall parity is taken straight from the 35 data bits whose
+    // Hamming position has an even number of ones, which gives the same bit
+    // as the parity over data and check bits with a third of the XOR tree.
+    localparam [63:0] PARITY_MASK = 64'h972CD2D32DA65CB7;
+
     genvar codeword;
     generate
         for (codeword = 0; codeword < 8; codeword = codeword + 1) begin : encode
+            wire [63:0] data = a_data[64*codeword +: 64];
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [71:0] code = secded_encode(data);
+            /* verilator lint_on UNUSEDSIGNAL */
+
             always @(posedge decode_clk)
-                b_code[72*codeword +: 72] <= secded_encode(a_data[64*codeword +: 64]);
+                b_code[72*codeword +: 72] <= {^(data & PARITY_MASK), code[70:0]};
         end
     endgenerate
 

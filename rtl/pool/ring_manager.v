@@ -953,9 +953,8 @@ module ring_manager (
     reg  [15:0]  proposal_onehot;
     reg  [15:0]  proposal_lanes;
     reg  [4:0]   proposal_marker;
-    reg  [10:0]  proposal_head;
     reg  [10:0]  proposal_event_word;
-    reg  [10:0]  winner_head;
+    reg  [10:0]  commit_head;
 
     wire         decide_ok     = state == S_IDLE && !pick_valid && !event_hold && !flush_arm
                               && !flush_recent;
@@ -970,7 +969,7 @@ module ring_manager (
                               && (event_due || (winner == 16'd0 && event_ready));
     wire         propose_data  = propose_ok && !event_due && winner != 16'd0;
     wire [15:0]  commit_lanes  = proposal_lanes;
-    wire [10:0]  commit_word   = proposal_event ? proposal_event_word : proposal_head;
+    wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
     wire         decide_data   = proposal_valid && decide_ok && !proposal_event && proposal_ok;
     wire         decide_event  = proposal_valid && decide_ok && proposal_event && proposal_ok;
     // A data envelope that enters an empty lane with room while no other
@@ -1019,12 +1018,19 @@ module ring_manager (
         end
     end
 
-    wire [11:0] deq_head   = head_from_suc[deq_lane]   ? head_suc_mem[deq_lane]   : head_new_mem[deq_lane];
+    // The copy to read is registered with the lane that will be read. No
+    // head is written between a lane's choice and its read.
+    reg         proposal_from_suc;
+    reg         pick_from_suc;
+    reg         visit_from_suc;
+    wire        deq_from_suc = visit_valid ? visit_from_suc : pick_from_suc;
+
+    wire [11:0] deq_head   = deq_from_suc ? head_suc_mem[deq_lane] : head_new_mem[deq_lane];
     wire [11:0] flush_head = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
 
     always @(*) begin
-        winner_head = head_from_suc[pick_index] ? head_suc_mem[pick_index][10:0]
-                                                : head_new_mem[pick_index][10:0];
+        commit_head = proposal_from_suc ? head_suc_mem[proposal_lane][10:0]
+                                        : head_new_mem[proposal_lane][10:0];
     end
 
     assign take = frm_valid && frm_ready;
@@ -1058,7 +1064,9 @@ module ring_manager (
             pick_lanes         <= 16'd0;
             pick_marker        <= 5'd0;
             pick_word          <= 11'd0;
-            proposal_head      <= 11'd0;
+            proposal_from_suc  <= 1'b0;
+            pick_from_suc      <= 1'b0;
+            visit_from_suc     <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok        <= 1'b0;
             send_event         <= 1'b0;
@@ -1119,7 +1127,7 @@ module ring_manager (
             // propose
             proposal_valid <= propose_data || propose_event;
             if (propose_ok) begin
-                proposal_head       <= winner_head;
+                proposal_from_suc   <= (winner & head_from_suc) != 16'd0;
                 proposal_event_word <= event_word[event_ready_marker];
                 proposal_event  <= propose_event;
                 proposal_lane   <= pick_index;
@@ -1138,6 +1146,7 @@ module ring_manager (
                 pick_fast   <= decide_fast;
                 pick_lane   <= decide_fast ? desc_dest : proposal_lane;
                 pick_onehot <= decide_fast ? desc_onehot : proposal_onehot;
+                pick_from_suc <= !decide_fast && proposal_from_suc;
             end
             if (decide_event) begin
                 pick_lanes  <= commit_lanes;
@@ -1213,6 +1222,7 @@ module ring_manager (
                 visit_valid  <= visit_rest != 16'd0;
                 visit_lane   <= lowest(visit_rest);
                 visit_onehot <= first_bit(visit_rest);
+                visit_from_suc <= (first_bit(visit_rest) & head_from_suc) != 16'd0;
                 visit_rest   <= visit_rest & (visit_rest - 16'd1);
             end
             if (visit_valid || visit_rest != 16'd0)
