@@ -118,32 +118,42 @@ module ring_manager (
     reg  [7:0]  wait_limit;
     reg         initialized;
 
-    // Quotas sit in LUT RAM, so a lane that was never written reads the
-    // reset value through its written flag.
+    // Quotas and ring sizes sit in LUT RAM, so a lane that was never
+    // written reads the reset value through its written flag.
     reg  [10:0] quota_mem [0:15];
     reg  [15:0] quota_written;
-    // Ring sizes are kept as the mask of the bits at and above log2 of the
-    // size, so a room check is an AND and a zero test.
-    reg  [20:0] size_mask [0:15];
+    reg  [4:0]  size_mem [0:15];
+    reg  [15:0] size_written;
 
     always @(posedge link_clk) begin
         if (cfg_quota)
             quota_mem[cfg_addr[3:0]] <= cfg_data[10:0];
+        if (cfg_size)
+            size_mem[cfg_addr[3:0]] <= cfg_log2;
     end
+
+    // A ring size is used as the mask of the bits at and above its log2, so
+    // a room check is an AND and a zero test.
+    function [20:0] size_mask;
+        input       written;
+        input [4:0] log2;
+        begin
+            size_mask = 21'h1FFFFF << (written ? log2 : SIZE_RESET[4:0]);
+        end
+    endfunction
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             quota_written <= 16'd0;
+            size_written  <= 16'd0;
             wait_limit    <= WAIT_RESET[7:0];
-            for (k_lane = 0; k_lane < LANES; k_lane = k_lane + 1)
-                size_mask[k_lane] <= 21'h1FFFFF << SIZE_RESET;
         end else begin
             if (cfg_quota)
                 quota_written[cfg_addr[3:0]] <= 1'b1;
             if (cfg_wait)
                 wait_limit <= cfg_data[7:0];
             if (cfg_size)
-                size_mask[cfg_addr[3:0]] <= 21'h1FFFFF << cfg_log2;
+                size_written[cfg_addr[3:0]] <= 1'b1;
         end
     end
 
@@ -1398,7 +1408,7 @@ module ring_manager (
             send3_lane   <= send2_lane;
             send3_sent   <= send2_data ? send2_sent[20:0] + 21'd1 : send2_sent[20:0];
             send3_reader <= send2_reader;
-            send3_size   <= size_mask[send2_lane];
+            send3_size   <= size_mask(size_written[send2_lane], size_mem[send2_lane]);
             if (send2_valid && send2_data)
                 sequence_word <= send2_sent + 32'd1;
 
@@ -1427,7 +1437,7 @@ module ring_manager (
             pos2_valid <= pos1_valid;
             pos2_lane  <= pos1_lane;
             pos2_used  <= pos1_sent - pos1_count;
-            pos2_size  <= size_mask[pos1_lane];
+            pos2_size  <= size_mask(size_written[pos1_lane], size_mem[pos1_lane]);
             pos2_count <= pos1_count[20:0];
             pos2_sent  <= pos1_sent[20:0];
 
