@@ -782,13 +782,28 @@ module ring_manager (
     reg  [15:0] winner;
     reg         fresh_any;
 
+    // A new head clears its row (it is the newest), a successor rewrites its
+    // row from the age compares, and either sets its column. The clear is the
+    // flop's synchronous reset, so every cell needs one LUT for its data.
+    // Cells are not reset: a lane's row and column are rewritten whenever it
+    // gets a head, before it can contend.
+    wire [15:0] enq_row;
+    wire [15:0] suc_row;
+    wire [15:1] row_later;
+    wire [15:1] col_touch;
+    wire        suc_saturated = suc_age == 6'd63;
+
     genvar j;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : compare
-            assign age_less[l] = age_bus[6*l +: 6] < suc_age;
-            assign eligible[l] = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l];
+            assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
+            assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l];
+            assign enq_row[l]   = enq_new && enq_onehot[l];
+            assign suc_row[l]   = suc_data && suc_lane == l;
             if (l > 0) begin : tie
-                assign age_same[l] = age_bus[6*l +: 6] == suc_age;
+                assign age_same[l]  = age_bus[6*l +: 6] == suc_age;
+                assign col_touch[l] = enq_row[l] || suc_row[l];
+                assign row_later[l] = enq_row[l] || age_less[l] || (age_same[l] && !suc_saturated);
             end
         end
 
@@ -797,17 +812,11 @@ module ring_manager (
             for (j = 0; j < LANES; j = j + 1) begin : order_cell
                 if (j > l) begin : upper
                     reg first;
-                    always @(posedge link_clk or posedge link_rst) begin
-                        if (link_rst)
+                    always @(posedge link_clk) begin
+                        if (enq_row[l])
                             first <= 1'b0;
-                        else if (enq_new && enq_onehot[l])
-                            first <= 1'b0;
-                        else if (enq_new && enq_onehot[j])
-                            first <= 1'b1;
-                        else if (suc_data && suc_lane == l)
-                            first <= age_less[j] || (age_same[j] && suc_age != 6'd63);
-                        else if (suc_data && suc_lane == j)
-                            first <= !age_less[l];
+                        else if (col_touch[j] || suc_row[l])
+                            first <= suc_row[l] ? row_later[j] : (enq_row[j] || !age_less[l]);
                     end
                     assign older[j] = first;
                 end else if (j < l) begin : lower
