@@ -1015,7 +1015,7 @@ module ring_manager (
     reg  [11:0] head_new_mem [0:15];
     reg  [11:0] head_suc_mem [0:15];
     reg  [15:0] head_from_suc;
-    wire        head_new_write = enq_fire && (enq_onehot & nonempty) == 16'd0;
+    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy);
 
     always @(posedge link_clk) begin
         if (head_new_write)
@@ -1031,7 +1031,7 @@ module ring_manager (
             for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
                 if (suc_pending && suc_lane == k_win[3:0])
                     head_from_suc[k_win] <= 1'b1;
-                else if (head_new_write && enq_lane == k_win[3:0])
+                else if (head_new_write && enq_onehot[k_win])
                     head_from_suc[k_win] <= 1'b0;
             end
         end
