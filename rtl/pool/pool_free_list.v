@@ -87,8 +87,16 @@ module pool_free_list (
         end
     end
 
-    assign free_count = (fresh_left ? 12'd2048 - fresh : 12'd0) + (write_ptr - read_ptr)
-                      + {11'd0, push_hold} + {11'd0, in_flight[0]} + {11'd0, in_flight[1]} + {11'd0, waiting}
-                      + {11'd0, free_valid};
+    // Words held here, from the clock after their push until their take.
+    reg  [11:0] held;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            held <= 12'd2048;
+        else
+            held <= held + {11'd0, push_valid} - {11'd0, take};
+    end
+
+    assign free_count = held;
 
 endmodule
