@@ -163,7 +163,6 @@ module ring_manager (
     wire        enq_fire;
     wire [15:0] enq_onehot;
     wire [11:0] enq_node;
-    wire        enq_data;
     wire        drop_fire;
     wire [3:0]  drop_lane;
 
@@ -204,7 +203,7 @@ module ring_manager (
     reg  [3:0]  flush_pick;
 
     reg  [5:0]  stamp;
-    wire        stamp_step = enq_fire && enq_data;
+    wire        stamp_step;
 
     reg  [15:0] slot;
     reg  [15:0] room_lock;
@@ -262,7 +261,7 @@ module ring_manager (
             reg        waited;
             reg        waited_last;
 
-            wire enq_here   = enq_fire && enq_onehot[l];
+            wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
             wire emptied    = deq_onehot[l] && one;
             wire suc_here   = suc_pending && suc_lane == l;
@@ -565,12 +564,15 @@ module ring_manager (
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
 
     assign enq_fire   = data_add || (walk_step && !walk_drop);
-    assign enq_onehot = walk_active ? walk_onehot : desc_onehot;
+    // A data enqueue and a walk step never fall in one clock, so the lane
+    // of an enqueue is the OR of both, each gated by its own fire.
+    assign enq_onehot = ({16{data_add}} & desc_onehot)
+                      | ({16{walk_step && !walk_drop}} & walk_onehot);
+    assign stamp_step = data_add;
 
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = walk_active ? walk_tail : go_tail;
     assign enq_node   = walk_active ? {3'b100, walk_event, walk_lane} : {1'b0, desc_word};
-    assign enq_data   = !walk_active;
 
     // List tails sit in LUT RAM. The enqueue, the walk and a lane reset
     // start never need the tail in the same clock, so they share one read.
@@ -798,7 +800,7 @@ module ring_manager (
         for (l = 0; l < LANES; l = l + 1) begin : compare
             assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
             assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l];
-            assign enq_row[l]   = enq_new && enq_onehot[l];
+            assign enq_row[l]   = enq_new && desc_onehot[l];
             assign suc_row[l]   = suc_data && suc_lane == l;
             if (l > 0) begin : tie
                 assign age_same[l]  = age_bus[6*l +: 6] == suc_age;
