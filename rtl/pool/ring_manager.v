@@ -197,6 +197,7 @@ module ring_manager (
     reg  [3:0]  desc_first;
     reg  [15:0] desc_first_onehot;
     reg  [15:0] desc_rest;
+    reg  [15:0] pending_lanes;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
@@ -620,6 +621,7 @@ module ring_manager (
             desc_first    <= 4'd0;
             desc_first_onehot <= 16'd0;
             desc_rest     <= 16'd0;
+            pending_lanes <= 16'd0;
             entry_lanes   <= 16'd0;
             entry_count   <= 5'd0;
             event_none    <= 1'b0;
@@ -699,8 +701,10 @@ module ring_manager (
                 event_none  <= desc_mask == 16'd0;
                 event_split  <= 1'b0;
                 event_sorted <= 1'b0;
+                pending_lanes <= desc_class[1] ? desc_mask : 16'd1 << desc_lane;
             end else if (desc_done) begin
-                desc_held <= 1'b0;
+                desc_held     <= 1'b0;
+                pending_lanes <= 16'd0;
             end
 
             // the walk releases its descriptor one clock after its last lane
@@ -775,7 +779,6 @@ module ring_manager (
     wire        enq_new = data_add && go_fresh;
     wire [15:0] eligible;
     wire [15:0] win;
-    wire [15:0] pending_lanes;
 
     // Backlogged lanes compete only when no other lane is eligible. The
     // contest set and the winner are registered, one clock each.
@@ -998,7 +1001,6 @@ module ring_manager (
     wire         decide_fast   = decide_ok && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
 
-    assign pending_lanes = desc_held ? (desc_kind[1] ? desc_lanes : desc_onehot) : 16'd0;
 
     // every lane the sequencer may propose or commit in this clock or the next
     assign seq_taking = winner | event_ready_lanes
