@@ -102,7 +102,11 @@ the FIFO is full.
 ------------
 
 The accepted envelope is registered (clock 1), encoded into eight codewords
-with ``secded_encode`` (clock 2) and written into the pool on the next edge.
+(clock 2) and written into the pool on the next edge. The seven Hamming check
+bits come from ``secded_encode``. The overall parity bit is formed directly
+from the 35 data bits whose Hamming position has an even number of ones
+(mask 0x972CD2D32DA65CB7), which gives the same bit as the parity over the
+data and check bits with a tree of 35 inputs instead of 71.
 The same edge pushes its descriptor into a four-entry holding queue, which
 feeds the descriptor FIFO. A descriptor therefore enters the FIFO at least
 one ``decode_clk`` edge after the edge that wrote its word. The write
@@ -198,11 +202,26 @@ last.
 
 The unit uses 64 DP16KD for the pool and LUT RAM for the two FIFOs. The
 routed out-of-context figures, at 125 MHz for ``decode_clk`` and 200 MHz for
-``link_clk``, are kept in the pool run record. The LUTs are spent almost
-entirely on the datapath: the 3 to 1 selection of 512 bits (about 1,000
-LUT4), the encoder of 64 check bits (about 700) and the syndrome and
-correction logic of the read side (about 1,500, of which the per-block
-shares take about 1,000).
+``link_clk``, are kept in the pool run record. Both clocks meet their
+targets on seeds 1 to 3.
+
+The synthesis figures are listed in the following table.
+
+=============== =======
+Cell            Count
+=============== =======
+LUT4            3,196
+CCU2C           12
+TRELLIS_DPR16X4 21
+TRELLIS_FF      3,277
+DP16KD          64
+=============== =======
+
+The LUTs are spent almost entirely on the datapath: the 3 to 1 selection of
+512 bits (about 1,000 LUT4), the encoder of 64 check bits (about 640) and
+the syndrome and correction logic of the read side (about 1,500, of which
+the per-block shares take about 1,000). This datapath alone is close to the
+3,500 LUTs budgeted for the buffer and the ring manager together.
 
 8. Decisions
 ============

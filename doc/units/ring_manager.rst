@@ -27,13 +27,24 @@ addresses come from a counter (0 to 2,047), so the list needs no fill. Freed
 words are pushed on the list, and the head of the list is offered to the
 write side through ``free_valid``, ``free_ready`` and ``free_addr``.
 
-The list ends, the head ages, the host room flags and the backlog flags are
-kept in registers, because the scheduler looks at all sixteen lanes at once.
-Everything that is read for one lane at a time is kept in LUT RAM: the
+The scheduler looks at all sixteen lanes at once, so the occupancy, the
+head ages, the host room flags, the backlog flags and, of every head, the
+marker flag and event index are kept in registers. Everything that is read
+for one lane at a time is kept in LUT RAM: the list tails and heads, the
 enqueued and sent data word counts, whose difference is the lane's queue
 length, the frames sent, the low bits of the reader position, the dropped
-count and the quota. The frame payload is not registered here. It is the
-buffer's read word with the filled-in fields laid over it.
+count, the quota and the ring size. The frame payload is not registered
+here. It is the buffer's read word with the filled-in fields laid over it.
+
+A head can be written twice in one clock, by a new head in an empty lane
+and by a successor in another lane. The heads are therefore held in two LUT
+RAM copies, one per writer, and a flag per lane records which copy holds
+the lane's head. The flag is registered with the lane when a frame is
+proposed, decided or visits a marker, so the head read that follows selects
+the copy without a selection by lane. No head is written between a lane's
+choice and its read. The enqueue, the walk and the start of a lane reset
+never read a tail in the same clock and share one read port of the tails.
+The successor check has its own.
 
 All block RAMs are instantiated through ``ebr_outreg`` with the output
 register enabled, so every read returns two clocks after its request and no
@@ -46,6 +57,9 @@ Memory            Size        Blocks    Contents
 ``pool_link``     2,048 x 18  2 DP16KD  next node and its stamp, per pool word
 ``marker_link``   512 x 18    1 DP16KD  next node and its stamp, per event marker
 free list         2,048 x 11  2 DP16KD  free word addresses
+tails             16 x 12     LUT RAM   last node per lane (two read copies)
+heads             2 x 16 x 12 LUT RAM   first node per lane, one copy per writer
+ring size         16 x 5      LUT RAM   log2 of the slot count, with a written flag per lane
 ``enq_count``     16 x 12     LUT RAM   data words queued per lane, running count
 ``deq_count``     16 x 12     LUT RAM   data words sent per lane, running count (two copies)
 ``sent_count``    16 x 32     LUT RAM   frames sent per lane
@@ -199,10 +213,14 @@ commit. ``frm_valid`` rises seven clocks after the commit. The next frame is
 proposed in the clock after a take, so under load frames are offered nine
 clocks apart, the rate of the link.
 
-Measured in the self-check bench from the write side's acceptance of an
-envelope, the frame is offered 98.7 ns later at the least: about 32 ns of
-selection, encoding and writing in ``decode_clk``, about 20 ns of
-descriptor crossing, and the seven clocks (46.7 ns) above.
+Measured in a bench of both pool units with an always-ready link, every
+one of 200 spaced-out envelopes was offered seven clocks after its
+descriptor, 88.0 to 94.7 ns after the write side accepted it. The seven
+clocks are set by the buffer's read. The frame cannot be offered with the
+data in clock 6, because the uncorrectable flag, which sets bit 7 of byte 1,
+follows the data by a clock. The read is started a clock after the
+descriptor appears because ``rd_en`` and ``rd_addr`` are registered on their
+way to the 64 pool blocks.
 
 6. Behaviour
 ============
@@ -297,7 +315,10 @@ the frame already decided when the event becomes overdue, and the limit 0
 sends every ready event ahead of data within two frames.
 
 Age is the enqueue order of the heads. The unit keeps a 16 x 16 order
-matrix of the heads. A head that enters an empty lane is the newest. A head
+matrix of the heads. A head that enters an empty lane is the newest, and
+its row is cleared through the synchronous reset of the cells. The cells
+are not reset with the unit, because every lane's row and column are
+rewritten when it gets a head, before it can contend. A head
 that follows a sent word takes its age from the 6-bit stamp in the link
 entry, compared with the other heads' ages, which count enqueues up to 63.
 The order is exact for heads enqueued less than 63 data enqueues apart, and

@@ -555,8 +555,13 @@ module ring_manager (
     wire        walk_drop  = !walk_in;
     wire        walk_step  = walk_valid && walk_settled && !walk_blocked
                           && (walk_in || !drop_pending);
-    wire        walk_end   = walk_step && walk_rest == 16'd0;
-    wire [3:0]  walk_next  = lowest(walk_rest);
+    // The next lane of the walk is prepared from walk_rest in the clock after
+    // it changes, which is always a clock without a step.
+    reg  [15:0] walk_next;
+    reg  [3:0]  walk_next_lane;
+    reg         walk_next_in;
+    reg         walk_last;
+    wire        walk_end   = walk_step && walk_last;
 
     reg         walk_done;
     wire        desc_done  = data_go || event_released || walk_done;
@@ -635,6 +640,10 @@ module ring_manager (
             walk_lane     <= 4'd0;
             walk_onehot   <= 16'd0;
             walk_rest     <= 16'd0;
+            walk_next     <= 16'd0;
+            walk_next_lane <= 4'd0;
+            walk_next_in  <= 1'b0;
+            walk_last     <= 1'b0;
             walk_event    <= 5'd0;
             walk_done     <= 1'b0;
             event_released <= 1'b0;
@@ -718,6 +727,11 @@ module ring_manager (
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
             walk_tail    <= tail_enq;
 
+            walk_next      <= first_bit(walk_rest);
+            walk_next_lane <= lowest(walk_rest);
+            walk_next_in   <= (first_bit(walk_rest) & entry_lanes) != 16'd0;
+            walk_last      <= walk_rest == 16'd0;
+
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
                 drop_pending <= 1'b1;
@@ -737,10 +751,10 @@ module ring_manager (
                 walk_event    <= event_slot;
             end else if (walk_step) begin
                 walk_valid  <= !walk_end;
-                walk_in     <= !walk_all_drop && (walk_rest & (~walk_rest + 16'd1) & entry_lanes) != 16'd0;
-                walk_lane   <= walk_next;
-                walk_onehot <= walk_rest & (~walk_rest + 16'd1);
-                walk_rest   <= walk_rest & (walk_rest - 16'd1);
+                walk_in     <= !walk_all_drop && walk_next_in;
+                walk_lane   <= walk_next_lane;
+                walk_onehot <= walk_next;
+                walk_rest   <= walk_rest & ~walk_next;
             end
         end
     end

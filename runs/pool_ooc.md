@@ -259,8 +259,8 @@ The buffer was placed at seeds 1 to 3 with the new encoder. The results are list
 
 | Clock        | Target  | Seed 1 | Seed 2 | Seed 3 |
 |--------------|---------|--------|--------|--------|
-| `decode_clk` | 125 MHz | 166.31 | EB_D2  | EB_D3  |
-| `link_clk`   | 200 MHz | 208.99 | EB_L2  | EB_L3  |
+| `decode_clk` | 125 MHz | 193.27 | 184.57 | 167.53 |
+| `link_clk`   | 200 MHz | 228.94 | 233.70 | 227.27 |
 
 ### 9.4 Latency
 
