@@ -850,10 +850,14 @@ module ring_manager (
     endgenerate
 
     // Fall back to the lowest contending lane if the order ever yields no
-    // winner, so a corrupted order cannot stop the lanes.
-    reg         no_winner;
+    // winner, so a corrupted order cannot stop the lanes. An empty winner is
+    // seen a clock late from the registered winner, which keeps the check
+    // off the winner's own path.
+    reg         contest_any;
+    reg         no_winner_last;
     reg  [15:0] fallback;
-    wire [15:0] pick_set = no_winner ? (fallback & contest) : win;
+    wire        no_winner = contest_any && winner == 16'd0 && !no_winner_last;
+    wire [15:0] pick_set  = no_winner ? (fallback & contest) : win;
 
     reg  [3:0]  pick_index;
 
@@ -1127,7 +1131,8 @@ module ring_manager (
             visit_lane         <= 4'd0;
             visit_onehot       <= 16'd0;
             visit_rest         <= 16'd0;
-            no_winner          <= 1'b0;
+            contest_any        <= 1'b0;
+            no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
             rd_en              <= 1'b0;
             rd_addr            <= 11'd0;
@@ -1141,7 +1146,8 @@ module ring_manager (
             retire_event       <= 5'd0;
             retire_lanes       <= 5'd0;
         end else begin
-            no_winner    <= contest != 16'd0 && win == 16'd0 && !no_winner;
+            contest_any    <= contest != 16'd0;
+            no_winner_last <= no_winner;
             flush_recent <= flush_start;
             frame_pipe   <= {frame_pipe[READ_LATENCY:0], 1'b0};
             spec_pipe    <= {spec_pipe[READ_LATENCY:0], 1'b0};
