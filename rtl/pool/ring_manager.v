@@ -884,13 +884,10 @@ module ring_manager (
         end
     endgenerate
 
-    // The candidate event is taken in three clocks: lanes with a marker
-    // head, first lane, then its marker. event_lanes checks every lane
-    // against it as they are now, so a candidate that has gone meanwhile
-    // only costs a retry.
+    // The candidate event is taken in two clocks: first lane, then its
+    // marker. event_lanes checks every lane against it as they are now.
     reg  [4:0]  candidate_next;
     reg  [15:0] event_first;
-    reg  [15:0] event_heads;
 
     always @(*) begin
         candidate_next = 5'd0;
@@ -905,7 +902,6 @@ module ring_manager (
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
-            event_heads        <= 16'd0;
             event_first        <= 16'd0;
             candidate          <= 5'd0;
             candidate_valid    <= 1'b0;
@@ -918,10 +914,9 @@ module ring_manager (
             event_ready_lanes  <= 16'd0;
             event_ready_marker <= 5'd0;
         end else begin
-            event_heads        <= event_head;
-            event_first        <= first_bit(event_heads);
+            event_first        <= first_bit(event_head);
             candidate          <= candidate_next;
-            candidate_valid    <= event_heads != 16'd0;
+            candidate_valid    <= event_head != 16'd0;
             fallback           <= contest & (~contest + 16'd1);
             contest            <= eligible_fresh != 16'd0 ? eligible_fresh : eligible;
             fresh_any          <= eligible_fresh != 16'd0;
