@@ -470,3 +470,25 @@ The following points are left open by the specification and are fixed here:
   event is sent first,
 - a lane is backlogged while its queue holds any node, data or marker, and
   has no host room, until the queue empties (section 6.4).
+
+8. Resources and Timing
+=======================
+
+The synthesis figures are listed in the following table.
+
+=============== =======
+Cell            Count
+=============== =======
+LUT4            3,892
+CCU2C           325
+TRELLIS_DPR16X4 94
+TRELLIS_FF      2,188
+DP16KD          5
+=============== =======
+
+nextpnr packs the unit into 5,392 logic cells. The largest structures are
+the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
+ages, about 890 cells) and the frame overlay (about 320 LUT4). The routed
+out-of-context figures are kept in the pool run record. The unit closes
+near 150 MHz, which is its real clock, and not at the 200 MHz that is
+asked of it out of context.

@@ -579,6 +579,8 @@ module ring_manager (
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = walk_active ? walk_tail : go_tail;
     assign enq_node   = walk_active ? {3'b100, walk_event, walk_lane} : {1'b0, desc_word};
+    assign drop_fire  = data_drop || (walk_step && walk_drop);
+    assign drop_lane  = walk_active ? walk_lane : desc_dest;
 
     // List tails sit in LUT RAM. The enqueue, the walk and a lane reset
     // start never need the tail in the same clock, so they share one read.
@@ -593,8 +595,6 @@ module ring_manager (
 
     assign tail_enq = tail_mem[tail_lane];
     assign tail_suc = tail_mem[suc_wait_lane2];
-    assign drop_fire  = data_drop || (walk_step && walk_drop);
-    assign drop_lane  = walk_active ? walk_lane : desc_dest;
 
     // A lane without host room takes a new event marker only while fewer
     // than 16 events are held, so stopped lanes cannot use up the reserve.
@@ -801,11 +801,11 @@ module ring_manager (
     reg  [15:0] winner;
     reg         fresh_any;
 
-    // A new head clears its row (it is the newest), a successor rewrites its
-    // row from the age compares, and either sets its column. The clear is the
-    // flop's synchronous reset, so every cell needs one LUT for its data.
-    // Cells are not reset: a lane's row and column are rewritten whenever it
-    // gets a head, before it can contend.
+    // A new head clears its row (it is the newest) and sets its column. A
+    // successor rewrites its row and column from the age compares. The clear
+    // is the flop's synchronous reset, so every cell needs one LUT for its
+    // data. Cells are not reset with the unit, because a lane's row and
+    // column are rewritten whenever it gets a head, before it can contend.
     wire [15:0] enq_row;
     wire [15:0] suc_row;
     wire [15:1] row_later;
@@ -851,8 +851,8 @@ module ring_manager (
 
     // Fall back to the lowest contending lane if the order ever yields no
     // winner, so a corrupted order cannot stop the lanes. An empty winner is
-    // seen a clock late from the registered winner, which keeps the check
-    // off the winner's own path.
+    // detected from the registered winner, which gives the same decision in
+    // the same clock and keeps the zero test off the winner's own path.
     reg         contest_any;
     reg         no_winner_last;
     reg  [15:0] fallback;
@@ -1018,7 +1018,6 @@ module ring_manager (
     // fresh lane is eligible is decided in the clock it is queued.
     wire         decide_fast   = decide_ok && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
-
 
     // every lane the sequencer may propose or commit in this clock or the next
     assign seq_taking = winner | event_ready_lanes

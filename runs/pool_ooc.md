@@ -216,44 +216,52 @@ A four-state run in Icarus 13 shows no unknown control output in the 400 clocks 
 
 ### 9.1 Commands
 
-The synthesis and placement commands are those of section 8.1, run from `build/ooc/` with one folder per round. Every ring manager round was placed at seeds 1, 2 and 3 side by side, apart from round a3 (seeds 1 and 2) and round a6 (seed 1). The TRELLIS_COMB figures are from the nextpnr utilisation of seed 1.
+The synthesis and placement commands are those of section 8.1, run from `build/ooc/` with one folder per round. Every ring manager round was placed at seeds 1, 2 and 3 side by side, apart from round a3 (seeds 1 and 2) and round a6 (seed 1). The TRELLIS_COMB and FF figures are from the nextpnr utilisation of seed 1.
 
 ### 9.2 Cause and fix
 
-The knock-out runs of the starting files showed where the ring manager's cells went. With the age order removed (every cell constant) the unit lost 831 LUT4, 102 CCU2C and 223 FF. With the frame overlay removed it lost 320 LUT4 and 301 FF. The rest was mostly state kept in registers for every lane and read back through a 16-way selection by lane: the list tails (read by the enqueue, the walk, the lane reset and the successor check), the heads (read by the proposal, the dequeue and the lane reset) and the ring size masks (read by the send and position paths). Each read of a 12-bit or 21-bit register bank costs about ten LUT4 a bit.
+Knock-out runs of the starting files showed where the ring manager's cells went. With the age order removed (every cell constant) the unit lost 831 LUT4, 102 CCU2C and 223 FF. With the frame overlay removed it lost 320 LUT4 and 301 FF. Most of the rest was state kept in registers for every lane and read back through a 16-way selection by lane: the list tails (read by the enqueue, the walk, the lane reset and the successor check), the heads (read by the proposal, the dequeue and the lane reset) and the ring size masks (read by the send and position paths). Each such read of a 12-bit or 21-bit register bank costs about ten LUT4 a bit.
 
-The tails now sit in LUT RAM. The enqueue, the walk and the start of a lane reset never read a tail in the same clock, so they share one read port, and the successor check has its own. The heads can be written twice in one clock (a new head in an empty lane and a successor in another), so they are held in two LUT RAM copies, one per writer, with a flag per lane naming the copy that holds the head. The flag is registered with the lane at a proposal, a decision and a marker visit, because selecting it by lane in the read clock put the LUT RAM read on the worst path of round a2. The marker flag and event index of every head stay in registers for the scheduler. The ring sizes are kept as log2 in LUT RAM with a written flag, as the quotas already were, and expanded into the mask after the read. The age order cells lost their reset: a cell is cleared by its flop's synchronous reset when its row lane gets a new head, which leaves one LUT for its data, and every lane's row and column are rewritten when it gets a head, before it can contend. The free list's word count is a running count instead of a sum of six terms, and the enqueue lane is the OR of the data and walk one-hots, each gated by its own fire.
+The tails now sit in LUT RAM. The enqueue, the walk and the start of a lane reset never read a tail in the same clock, so they share one read port, and the successor check has its own. The heads can be written twice in one clock (a new head in an empty lane and a successor in another), so they are held in two LUT RAM copies, one per writer, with a flag per lane naming the copy that holds the head. The flag is registered with the lane at a proposal, a decision and a marker visit, because selecting it by lane in the read clock put the LUT RAM read on the worst path of round a2. The marker flag and event index of every head stay in registers for the scheduler. The ring sizes are kept as log2 in LUT RAM with a written flag, as the quotas already were, and expanded into the mask after the read. The age order cells lost their reset. A cell is cleared by its flop's synchronous reset when its row lane gets a new head, which leaves one LUT for its data, and every lane's row and column are rewritten when it gets a head, before it can contend. The free list's word count is a running count instead of a sum of six terms.
 
-In the buffer, the overall parity bit of each codeword is taken from the 35 data bits whose Hamming position has an even weight, which is the same bit as the parity over the data and the seven check bits (checked in Python over 10,000 random words, and by `make test-pool`).
+Rounds a8 to a11 took the worst paths of the previous round. The enqueue lane is the OR of the data and walk one-hots, each gated by its own fire. The lanes of the held descriptor are registered at the take. The walk's next lane, its entry flag and the last-lane flag are prepared in the clock after the remaining lanes change, which is never a step clock. The empty-winner fallback is detected from the registered winner, which is the same decision in the same clock and keeps the 16-bit zero test off the winner's path. Round a12 registered the lanes with a marker head before the event candidate's first-lane pick. It removed that path from seed 1 but the three seeds came out lower, so it was reverted.
+
+In the buffer, the overall parity bit of each codeword is taken from the 35 data bits whose Hamming position has an even weight. It is the same bit as the parity over the data and the seven check bits, which was checked in Python over 10,000 random words and by `make test-pool`.
 
 The rounds are listed in the following table (ring manager, MHz at 200 MHz requested).
 
-| Round | Change                                                        | LUT4  | CCU2C | LUT RAM | TRELLIS_COMB | Seed 1 | Seed 2 | Seed 3 |
-|-------|---------------------------------------------------------------|-------|-------|---------|--------------|--------|--------|--------|
-| r12   | starting point (section 8)                                    | 5,504 | 329   | 66      | 6,844        | 150.47 | 147.75 | 143.41 |
-| a1    | list tails in LUT RAM, one shared enqueue read                | 4,894 | 329   | 72      | 6,270        | 145.84 | 155.11 | 140.21 |
-| a2    | heads in two LUT RAM copies with a copy flag per lane         | 4,493 | 329   | 90      | 5,977        | 147.62 | 145.35 | 143.60 |
-| a3    | copy flag registered with the lane, head read at the commit   | 4,506 | 329   | 90      | 5,990        | 136.91 | 147.19 | not run |
-| a4    | ring sizes as log2 in LUT RAM                                 | 4,129 | 331   | 94      | 5,645        | 149.41 | 151.91 | 143.74 |
-| a5    | order cells cleared by synchronous reset, not reset           | 3,983 | 331   | 94      | 5,499        | 146.74 | 147.69 | 138.97 |
-| a6    | new-head write from the registered occupancy                  | 3,971 | 331   | 94      | 5,487        | 146.37 | not run | not run |
-| a7    | free word count as a running count                            | 3,896 | 325   | 94      | 5,396        | 137.04 | 144.18 | 140.25 |
-| a8    | enqueue lane gated by each source's fire                      | 3,912 | 325   | 94      | 5,412        | 145.60 | 153.12 | 143.31 |
+| Round | Change                                                        | LUT4  | CCU2C | LUT RAM | TRELLIS_COMB | FF    | Seed 1 | Seed 2 | Seed 3 |
+|-------|---------------------------------------------------------------|-------|-------|---------|--------------|-------|--------|--------|--------|
+| r12   | starting point (section 8)                                    | 5,504 | 329   | 66      | 6,844        | 2,737 | 150.47 | 147.75 | 143.41 |
+| a1    | list tails in LUT RAM, one shared enqueue read                | 4,894 | 329   | 72      | 6,270        | 2,545 | 145.84 | 155.11 | 140.21 |
+| a2    | heads in two LUT RAM copies with a copy flag per lane         | 4,493 | 329   | 90      | 5,977        | 2,465 | 147.62 | 145.35 | 143.60 |
+| a3    | copy flag registered with the lane, head read at the commit   | 4,506 | 329   | 90      | 5,990        | 2,457 | 136.91 | 147.19 | not run |
+| a4    | ring sizes as log2 in LUT RAM                                 | 4,129 | 331   | 94      | 5,645        | 2,137 | 149.41 | 151.91 | 143.74 |
+| a5    | order cells cleared by synchronous reset, not reset           | 3,983 | 331   | 94      | 5,499        | 2,137 | 146.74 | 147.69 | 138.97 |
+| a6    | new-head write from the registered occupancy                  | 3,971 | 331   | 94      | 5,487        | 2,137 | 146.37 | not run | not run |
+| a7    | free word count as a running count                            | 3,896 | 325   | 94      | 5,396        | 2,149 | 137.04 | 144.18 | 140.25 |
+| a8    | enqueue lane gated by each source's fire                      | 3,912 | 325   | 94      | 5,412        | 2,149 | 145.60 | 153.12 | 143.31 |
+| a9    | pending descriptor lanes registered at the take               | 3,892 | 325   | 94      | 5,392        | 2,165 | 145.75 | 151.79 | 150.78 |
+| a10   | next walk lane prepared a clock ahead                         | 3,892 | 325   | 94      | 5,392        | 2,187 | 149.57 | 151.40 | 149.08 |
+| a11   | empty winner detected from the registered winner              | 3,892 | 325   | 94      | 5,392        | 2,188 | 152.23 | 157.80 | 149.59 |
+| a12   | marker heads registered before the event pick (reverted)      | 3,900 | 325   | 94      | 5,400        | 2,204 | 147.80 | 143.64 | 152.53 |
 
-The seed 2 and 3 figures of round r12 are those of section 8.2. The FF count fell from 2,737 to 2,149. The buffer went from 3,262 to 3,196 LUT4 (3,430 to 3,364 TRELLIS_COMB) with the parity change, and its other figures are unchanged.
+The seed 2 and 3 figures of round r12 are those of section 8.2, and seed 1 was run again with the same result. The committed files are those of round a11. The buffer went from 3,262 to 3,196 LUT4 (3,430 to 3,364 TRELLIS_COMB) with the parity change, and its other figures are unchanged. Both units together fell from 10,274 to 8,756 TRELLIS_COMB.
 
 ### 9.3 Timing
 
-The ring manager still misses 200 MHz on every seed, and meets the real 150 MHz on seed 2 only. The figures move by up to 15 MHz between rounds that touch nothing on the worst path, as in section 8.2, so no round changed the frequency by more than that noise. The worst paths of round a8 are:
+The ring manager still misses 200 MHz on every seed. It now meets the real 150 MHz on seeds 1 and 2 and misses it by 0.4 MHz on seed 3. The figures move by up to 15 MHz between rounds that touch nothing on the worst path, as in section 8.2, so single rounds are judged against that noise. The worst paths of round a11 are:
 
 ```
-Info: Max frequency for clock 'link_clk': 145.60 MHz (FAIL at 200.00 MHz)
-Info: 1.65 ns logic, 5.21 ns routing
-Info: Max frequency for clock 'link_clk': 143.31 MHz (FAIL at 200.00 MHz)
-Info: 2.40 ns logic, 4.57 ns routing
+Info: Max frequency for clock 'link_clk': 152.23 MHz (FAIL at 200.00 MHz)
+Info: 2.28 ns logic, 4.29 ns routing
+Info: Max frequency for clock 'link_clk': 157.80 MHz (FAIL at 200.00 MHz)
+Info: 1.48 ns logic, 4.86 ns routing
+Info: Max frequency for clock 'link_clk': 149.59 MHz (FAIL at 200.00 MHz)
+Info: 1.65 ns logic, 5.03 ns routing
 ```
 
-Seed 1 ends in the winner (registered contest set, the order matrix AND over sixteen lanes, the fallback selection), seven LUTs. Seed 2 ends there too. Seed 3 runs from the walk state through the 16-bit first-bit carry of the remaining walk lanes to the walk's next-lane registers. Reaching 200 MHz needs the winner computed over two clocks, which the proposal cannot wait for (section 5 of the ring manager datasheet: a lane just sent is back in the contest one clock before the next proposal), so the room update after a send would have to be a clock shorter first.
+Seed 1 ends in the event candidate's first-lane pick (the lanes with a marker head, then a 16-bit carry). Seed 2 runs from the walk's release through `desc_ready` into a clock enable of the reclaim queue, six LUTs. Seed 3 ends in the event ready flag (the marker compare of every lane, then two 16-bit reductions), seven LUTs. Routing is two thirds of the delay on all three. Reaching 200 MHz needs about five LUTs on every path, which means splitting the descriptor acceptance, the event choice and the winner over one more clock each. The winner cannot take one. A lane just sent enters the registered winner in the clock before the next proposal (commit in clock 0, room updated at the end of clock 5, contest registered in clock 6, winner in clock 7, earliest take in clock 7, proposal in clock 8), so the room update after a send would have to be a clock shorter first.
 
 The buffer was placed at seeds 1 to 3 with the new encoder. The results are listed in the following table.
 
@@ -264,16 +272,16 @@ The buffer was placed at seeds 1 to 3 with the new encoder. The results are list
 
 ### 9.4 Latency
 
-A scratch bench (`build/ooc/lat/tb_lat.sv`, not committed) runs both units with an always-ready link and sends 200 envelopes, 20 to 26 `decode_clk` clocks apart, into lanes whose ring size is 2^20. On the starting files and on round a8 alike, every frame is offered seven `link_clk` clocks after its descriptor was shown, and 88.0 to 94.7 ns after the buffer accepted the envelope. The seven clocks are set by the buffer's read. The speculative read is registered in the clock that takes the descriptor, the data follow `rd_en` by five clocks and the error flags by six, and the frame is offered with the flags because bit 7 of byte 1 depends on them. Starting the read in the descriptor's own clock would save one clock, but it makes `rd_en` and `rd_addr` combinational from the descriptor FIFO to the 64 pool blocks, so it was not done. The top-level scenario `wire_rate` gives the same latency figures as before (1,611 live envelopes, best 403.0 ns, mean 514.0 ns, worst 1,014.2 ns).
+A scratch bench (`build/ooc/lat/tb_lat.sv`, not committed) runs both units with an always-ready link and sends 200 envelopes, 20 to 26 `decode_clk` clocks apart, into lanes whose ring size is 2^20. On the starting files and on round a11 alike, every frame is offered seven `link_clk` clocks after its descriptor was shown, and 88.0 to 94.7 ns after the buffer accepted the envelope. The seven clocks are set by the buffer's read. The speculative read is registered in the clock that takes the descriptor, the data follow `rd_en` by five clocks and the error flags by six, and the frame is offered with the flags because bit 7 of byte 1 depends on them. Starting the read in the descriptor's own clock would save one clock, but it makes `rd_en` and `rd_addr` combinational from the descriptor FIFO to the 64 pool blocks, so it was not done. The top-level scenario `wire_rate` gives the same latency figures as before (1,611 live envelopes, best 403.0 ns, mean 514.0 ns, worst 1,014.2 ns).
 
 ### 9.5 Simulation
 
-`make test-pool` passes after every round (12,958 checks). The seven top-level scenarios `wire_rate`, `gap_single`, `full_lane`, `l1_pool_full`, `l4_token_stopped`, `r3_reissue_order` and `link_drop` report no compare failure other than latency on TOPRUN_STATE. A four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) on round a8 ICARUS_RESULT. The running free count was compared with the old six-term sum on every clock of one `make test-pool` run in a scratch copy, with no difference.
+`make test-pool` passes after every round (12,958 checks) and `make lint` is clean. The seven top-level scenarios `wire_rate`, `gap_single`, `full_lane`, `l1_pool_full`, `l4_token_stopped`, `r3_reissue_order` and `link_drop` report no compare failure other than latency on rounds a5 and a9 TOPRUN_FINAL. Every scenario still fails its latency check, as before. The four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) passes on round a8 ICARUS_FINAL. The running free count was compared with the old six-term sum on every clock of one `make test-pool` run in a scratch copy, with no difference. The fallback for an empty winner is not exercised by any test, and its equivalence with the previous form was argued, not simulated.
 
 ### 9.6 Not run or not met
 
-- `ring_manager` misses 200 MHz on every seed (143.3 to 153.1 MHz in round a8).
-- Both units together take 8,776 TRELLIS_COMB cells against the budget of 3,500 LUTs. The buffer alone needs about 3,200 for its fixed datapath (the 3 to 1 selection of 512 bits, eight encoders and eight decoders), so the budget cannot be met with SECDED on a 576-bit word at this width.
+- `ring_manager` misses 200 MHz on every seed (149.6 to 157.8 MHz in round a11).
+- Both units together take 8,756 TRELLIS_COMB cells against the budget of 3,500 LUTs. The buffer alone needs about 3,200 for its fixed datapath (the 3 to 1 selection of 512 bits, eight encoders and eight decoders), so the budget cannot be met with SECDED on a 576-bit word. The ring manager's age order (about 890 cells after round a5) and frame overlay (about 320 LUT4) are the largest remaining structures.
 - The latency of seven clocks from descriptor to frame is unchanged, and the budget's allotment is still not met.
 - The pipelined tournament over head stamps suggested in section 8.7 was not built. It needs at least two more clocks from the contest set to the winner, which the proposal after a take does not have.
 - Hold times were not examined.
