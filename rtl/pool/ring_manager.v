@@ -579,8 +579,6 @@ module ring_manager (
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = walk_active ? walk_tail : go_tail;
     assign enq_node   = walk_active ? {3'b100, walk_event, walk_lane} : {1'b0, desc_word};
-    assign drop_fire  = data_drop || (walk_step && walk_drop);
-    assign drop_lane  = walk_active ? walk_lane : desc_dest;
 
     // List tails sit in LUT RAM. The enqueue, the walk and a lane reset
     // start never need the tail in the same clock, so they share one read.
@@ -595,6 +593,9 @@ module ring_manager (
 
     assign tail_enq = tail_mem[tail_lane];
     assign tail_suc = tail_mem[suc_wait_lane2];
+
+    assign drop_fire  = data_drop || (walk_step && walk_drop);
+    assign drop_lane  = walk_active ? walk_lane : desc_dest;
 
     // A lane without host room takes a new event marker only while fewer
     // than 16 events are held, so stopped lanes cannot use up the reserve.

@@ -250,7 +250,7 @@ The seed 2 and 3 figures of round r12 are those of section 8.2, and seed 1 was r
 
 ### 9.3 Timing
 
-The ring manager still misses 200 MHz on every seed. It now meets the real 150 MHz on seeds 1 and 2 and misses it by 0.4 MHz on seed 3. The figures move by up to 15 MHz between rounds that touch nothing on the worst path, as in section 8.2, so single rounds are judged against that noise. The worst paths of round a11 are:
+The ring manager still misses 200 MHz on every seed. It now meets the real 150 MHz on seeds 1 and 2 and misses it by 0.4 MHz on seed 3. The figures move by up to 15 MHz between rounds that touch nothing on the worst path, as in section 8.2, so single rounds are judged against that noise. Moving one block of continuous assignments in the source, with no change of logic, gave 3,895 LUT4 and 149.95, 145.37 and 150.04 MHz instead of the figures of round a11, and the committed files keep the order of round a11. The worst paths of round a11 are:
 
 ```
 Info: Max frequency for clock 'link_clk': 152.23 MHz (FAIL at 200.00 MHz)
@@ -276,7 +276,7 @@ A scratch bench (`build/ooc/lat/tb_lat.sv`, not committed) runs both units with 
 
 ### 9.5 Simulation
 
-`make test-pool` passes after every round (12,958 checks) and `make lint` is clean. The seven top-level scenarios `wire_rate`, `gap_single`, `full_lane`, `l1_pool_full`, `l4_token_stopped`, `r3_reissue_order` and `link_drop` report no compare failure other than latency on rounds a5 and a9 TOPRUN_FINAL. Every scenario still fails its latency check, as before. The four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) passes on round a8 ICARUS_FINAL. The running free count was compared with the old six-term sum on every clock of one `make test-pool` run in a scratch copy, with no difference. The fallback for an empty winner is not exercised by any test, and its equivalence with the previous form was argued, not simulated.
+`make test-pool` passes after every round (12,958 checks) and `make lint` is clean. The seven top-level scenarios `wire_rate`, `gap_single`, `full_lane`, `l1_pool_full`, `l4_token_stopped`, `r3_reissue_order` and `link_drop` report no compare failure other than latency on rounds a5, a9 and a11. Every scenario still fails its latency check, as before. The four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) passes on rounds a8 and a11. The running free count was compared with the old six-term sum on every clock of one `make test-pool` run in a scratch copy, with no difference. The fallback for an empty winner is not exercised by any test, and its equivalence with the previous form was argued, not simulated.
 
 ### 9.6 Not run or not met
 
