@@ -276,7 +276,7 @@ A scratch bench (`build/ooc/lat/tb_lat.sv`, not committed) runs both units with 
 
 ### 9.5 Simulation
 
-`make test-pool` passes after every round (12,958 checks) and `make lint` is clean. The seven top-level scenarios `wire_rate`, `gap_single`, `full_lane`, `l1_pool_full`, `l4_token_stopped`, `r3_reissue_order` and `link_drop` report no compare failure other than latency on rounds a5, a9 and a11. Every scenario still fails its latency check, as before. The four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) passes on rounds a8 and a11. The running free count was compared with the old six-term sum on every clock of one `make test-pool` run in a scratch copy, with no difference. No committed test reaches the fallback for an empty winner. In scratch copies of rounds a10 and a11 with every order cell forced to zero, so that any two contending lanes leave the winner empty, the unit testbench gave the same 11,613 frames in the same clocks for both, and failed the same two checks in both (the enqueue order of three lanes, and 734 envelopes not delivered within the time limit of the link reset test, because every other decision waits for the fallback).
+`make test-pool` passes after every round (12,958 checks) and `make lint` is clean. The seven top-level scenarios `wire_rate`, `gap_single`, `full_lane`, `l1_pool_full`, `l4_token_stopped`, `r3_reissue_order` and `link_drop` report no compare failure other than latency on rounds a5, a9 and a11. Every scenario still fails its latency check, as before. The four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) passes on rounds a8 and a11. The running free count was compared with the old six-term sum on every clock of one `make test-pool` run in a scratch copy, with no difference. No committed test reaches the fallback for an empty winner. In scratch copies of rounds a10 and a11 with every order cell forced to zero, so that any two contending lanes leave the winner empty, the unit testbench gave the same 11,613 frames in the same clocks for both, and failed the same two checks in both (the enqueue order of three lanes, and 734 envelopes not delivered within the time limit of the link reset test). The cause of the second was not examined.
 
 ### 9.6 Not run or not met
 
