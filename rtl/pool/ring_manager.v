@@ -65,7 +65,7 @@ module ring_manager (
     localparam FL_HOLD  = 3'd3;
     localparam FL_FETCH = 3'd4;
 
-    integer k_pick, k_size, k_reset, k_deq, k_win, k_cand, k_lane;
+    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane;
 
     function [15:0] first_bit;
         input [15:0] bits;
@@ -118,32 +118,42 @@ module ring_manager (
     reg  [7:0]  wait_limit;
     reg         initialized;
 
-    // Quotas sit in LUT RAM, so a lane that was never written reads the
-    // reset value through its written flag.
+    // Quotas and ring sizes sit in LUT RAM, so a lane that was never
+    // written reads the reset value through its written flag.
     reg  [10:0] quota_mem [0:15];
     reg  [15:0] quota_written;
-    // Ring sizes are kept as the mask of the bits at and above log2 of the
-    // size, so a room check is an AND and a zero test.
-    reg  [20:0] size_mask [0:15];
+    reg  [4:0]  size_mem [0:15];
+    reg  [15:0] size_written;
 
     always @(posedge link_clk) begin
         if (cfg_quota)
             quota_mem[cfg_addr[3:0]] <= cfg_data[10:0];
+        if (cfg_size)
+            size_mem[cfg_addr[3:0]] <= cfg_log2;
     end
+
+    // A ring size is used as the mask of the bits at and above its log2, so
+    // a room check is an AND and a zero test.
+    function [20:0] size_mask;
+        input       written;
+        input [4:0] log2;
+        begin
+            size_mask = 21'h1FFFFF << (written ? log2 : SIZE_RESET[4:0]);
+        end
+    endfunction
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             quota_written <= 16'd0;
+            size_written  <= 16'd0;
             wait_limit    <= WAIT_RESET[7:0];
-            for (k_lane = 0; k_lane < LANES; k_lane = k_lane + 1)
-                size_mask[k_lane] <= 21'h1FFFFF << SIZE_RESET;
         end else begin
             if (cfg_quota)
                 quota_written[cfg_addr[3:0]] <= 1'b1;
             if (cfg_wait)
                 wait_limit <= cfg_data[7:0];
             if (cfg_size)
-                size_mask[cfg_addr[3:0]] <= 21'h1FFFFF << cfg_log2;
+                size_written[cfg_addr[3:0]] <= 1'b1;
         end
     end
 
@@ -153,7 +163,6 @@ module ring_manager (
     wire        enq_fire;
     wire [15:0] enq_onehot;
     wire [11:0] enq_node;
-    wire        enq_data;
     wire        drop_fire;
     wire [3:0]  drop_lane;
 
@@ -188,12 +197,14 @@ module ring_manager (
     reg  [3:0]  desc_first;
     reg  [15:0] desc_first_onehot;
     reg  [15:0] desc_rest;
+    reg  [15:0] pending_lanes;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
+    reg  [3:0]  flush_pick;
 
     reg  [5:0]  stamp;
-    wire        stamp_step = enq_fire && enq_data;
+    wire        stamp_step;
 
     reg  [15:0] slot;
     reg  [15:0] room_lock;
@@ -204,7 +215,8 @@ module ring_manager (
     reg  [3:0]  send_lane;
 
     wire [LANES*12-1:0] head_bus;
-    wire [LANES*12-1:0] tail_bus;
+    wire [11:0]         tail_enq;
+    wire [11:0]         tail_suc;
     wire [LANES*6-1:0]  age_bus;
     wire [LANES-1:0]    nonempty;
     wire [LANES-1:0]    single;
@@ -235,7 +247,7 @@ module ring_manager (
             suc_lane       <= suc_wait_lane2;
             suc_node       <= link_out[11:0];
             suc_age        <= stamp - link_out[17:12] - (stamp_step ? 6'd0 : 6'd1);
-            suc_single     <= link_out[11:0] == tail_bus[12*suc_wait_lane2 +: 12];
+            suc_single     <= link_out[11:0] == tail_suc;
             suc_data       <= suc_wait[1] && !link_out[11];
         end
     end
@@ -244,33 +256,29 @@ module ring_manager (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : lane
             reg [11:0] head;
-            reg [11:0] tail;
             reg        busy;
             reg        one;
             reg [5:0]  age;
             reg        waited;
             reg        waited_last;
 
-            wire enq_here   = enq_fire && enq_onehot[l];
+            wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
             wire emptied    = deq_onehot[l] && one;
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
 
-            // list ends
+            // list head
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
                     head <= 12'd0;
-                    tail <= 12'd0;
                     busy <= 1'b0;
                     one  <= 1'b0;
                 end else if (flush_here) begin
                     busy <= 1'b0;
                 end else begin
-                    if (enq_here) begin
-                        tail <= enq_node;
-                        one  <= !busy;
-                    end
+                    if (enq_here)
+                        one <= !busy;
                     if (new_head) begin
                         head <= enq_node;
                         busy <= 1'b1;
@@ -314,7 +322,6 @@ module ring_manager (
             end
 
             assign head_bus[12*l +: 12] = head;
-            assign tail_bus[12*l +: 12] = tail;
             assign age_bus[6*l +: 6]    = age;
             assign nonempty[l]          = busy;
             assign single[l]            = one;
@@ -548,8 +555,13 @@ module ring_manager (
     wire        walk_drop  = !walk_in;
     wire        walk_step  = walk_valid && walk_settled && !walk_blocked
                           && (walk_in || !drop_pending);
-    wire        walk_end   = walk_step && walk_rest == 16'd0;
-    wire [3:0]  walk_next  = lowest(walk_rest);
+    // The next lane of the walk is prepared from walk_rest in the clock after
+    // it changes, which is always a clock without a step.
+    reg  [15:0] walk_next;
+    reg  [3:0]  walk_next_lane;
+    reg         walk_next_in;
+    reg         walk_last;
+    wire        walk_end   = walk_step && walk_last;
 
     reg         walk_done;
     wire        desc_done  = data_go || event_released || walk_done;
@@ -558,12 +570,30 @@ module ring_manager (
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
 
     assign enq_fire   = data_add || (walk_step && !walk_drop);
-    assign enq_onehot = walk_active ? walk_onehot : desc_onehot;
+    // A data enqueue and a walk step never fall in one clock, so the lane
+    // of an enqueue is the OR of both, each gated by its own fire.
+    assign enq_onehot = ({16{data_add}} & desc_onehot)
+                      | ({16{walk_step && !walk_drop}} & walk_onehot);
+    assign stamp_step = data_add;
 
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = walk_active ? walk_tail : go_tail;
     assign enq_node   = walk_active ? {3'b100, walk_event, walk_lane} : {1'b0, desc_word};
-    assign enq_data   = !walk_active;
+
+    // List tails sit in LUT RAM. The enqueue, the walk and a lane reset
+    // start never need the tail in the same clock, so they share one read.
+    reg  [11:0] tail_mem [0:15];
+    wire [3:0]  enq_lane  = walk_active ? walk_lane : desc_dest;
+    wire [3:0]  tail_lane = flush_start ? flush_pick : enq_lane;
+
+    always @(posedge link_clk) begin
+        if (enq_fire)
+            tail_mem[enq_lane] <= enq_node;
+    end
+
+    assign tail_enq = tail_mem[tail_lane];
+    assign tail_suc = tail_mem[suc_wait_lane2];
+
     assign drop_fire  = data_drop || (walk_step && walk_drop);
     assign drop_lane  = walk_active ? walk_lane : desc_dest;
 
@@ -597,6 +627,7 @@ module ring_manager (
             desc_first    <= 4'd0;
             desc_first_onehot <= 16'd0;
             desc_rest     <= 16'd0;
+            pending_lanes <= 16'd0;
             entry_lanes   <= 16'd0;
             entry_count   <= 5'd0;
             event_none    <= 1'b0;
@@ -610,6 +641,10 @@ module ring_manager (
             walk_lane     <= 4'd0;
             walk_onehot   <= 16'd0;
             walk_rest     <= 16'd0;
+            walk_next     <= 16'd0;
+            walk_next_lane <= 4'd0;
+            walk_next_in  <= 1'b0;
+            walk_last     <= 1'b0;
             walk_event    <= 5'd0;
             walk_done     <= 1'b0;
             event_released <= 1'b0;
@@ -645,7 +680,7 @@ module ring_manager (
                 go_room  <= (slot & desc_onehot) != 16'd0;
                 go_full  <= pool_full;
                 go_fresh <= (nonempty & desc_onehot) == 16'd0;
-                go_tail  <= tail_bus[12*desc_dest +: 12];
+                go_tail  <= tail_enq;
                 fast_ready <= accepted && ((nonempty | ~slot | room_lock | room_stale) & desc_onehot) == 16'd0;
             end else if (data_go) begin
                 go <= 1'b0;
@@ -676,8 +711,10 @@ module ring_manager (
                 event_none  <= desc_mask == 16'd0;
                 event_split  <= 1'b0;
                 event_sorted <= 1'b0;
+                pending_lanes <= desc_class[1] ? desc_mask : 16'd1 << desc_lane;
             end else if (desc_done) begin
-                desc_held <= 1'b0;
+                desc_held     <= 1'b0;
+                pending_lanes <= 16'd0;
             end
 
             // the walk releases its descriptor one clock after its last lane
@@ -689,7 +726,12 @@ module ring_manager (
             walk_settled <= walk_valid && !walk_step && !(event_go && !event_none);
             walk_blocked <= (busy_lanes & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
-            walk_tail    <= tail_bus[12*walk_lane +: 12];
+            walk_tail    <= tail_enq;
+
+            walk_next      <= first_bit(walk_rest);
+            walk_next_lane <= lowest(walk_rest);
+            walk_next_in   <= (first_bit(walk_rest) & entry_lanes) != 16'd0;
+            walk_last      <= walk_rest == 16'd0;
 
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
@@ -710,10 +752,10 @@ module ring_manager (
                 walk_event    <= event_slot;
             end else if (walk_step) begin
                 walk_valid  <= !walk_end;
-                walk_in     <= !walk_all_drop && (walk_rest & (~walk_rest + 16'd1) & entry_lanes) != 16'd0;
-                walk_lane   <= walk_next;
-                walk_onehot <= walk_rest & (~walk_rest + 16'd1);
-                walk_rest   <= walk_rest & (walk_rest - 16'd1);
+                walk_in     <= !walk_all_drop && walk_next_in;
+                walk_lane   <= walk_next_lane;
+                walk_onehot <= walk_next;
+                walk_rest   <= walk_rest & ~walk_next;
             end
         end
     end
@@ -752,7 +794,6 @@ module ring_manager (
     wire        enq_new = data_add && go_fresh;
     wire [15:0] eligible;
     wire [15:0] win;
-    wire [15:0] pending_lanes;
 
     // Backlogged lanes compete only when no other lane is eligible. The
     // contest set and the winner are registered, one clock each.
@@ -761,13 +802,28 @@ module ring_manager (
     reg  [15:0] winner;
     reg         fresh_any;
 
+    // A new head clears its row (it is the newest) and sets its column. A
+    // successor rewrites its row and column from the age compares. The clear
+    // is the flop's synchronous reset, so every cell needs one LUT for its
+    // data. Cells are not reset with the unit, because a lane's row and
+    // column are rewritten whenever it gets a head, before it can contend.
+    wire [15:0] enq_row;
+    wire [15:0] suc_row;
+    wire [15:1] row_later;
+    wire [15:1] col_touch;
+    wire        suc_saturated = suc_age == 6'd63;
+
     genvar j;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : compare
-            assign age_less[l] = age_bus[6*l +: 6] < suc_age;
-            assign eligible[l] = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l];
+            assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
+            assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l];
+            assign enq_row[l]   = enq_new && desc_onehot[l];
+            assign suc_row[l]   = suc_data && suc_lane == l;
             if (l > 0) begin : tie
-                assign age_same[l] = age_bus[6*l +: 6] == suc_age;
+                assign age_same[l]  = age_bus[6*l +: 6] == suc_age;
+                assign col_touch[l] = enq_row[l] || suc_row[l];
+                assign row_later[l] = enq_row[l] || age_less[l] || (age_same[l] && !suc_saturated);
             end
         end
 
@@ -776,17 +832,11 @@ module ring_manager (
             for (j = 0; j < LANES; j = j + 1) begin : order_cell
                 if (j > l) begin : upper
                     reg first;
-                    always @(posedge link_clk or posedge link_rst) begin
-                        if (link_rst)
+                    always @(posedge link_clk) begin
+                        if (enq_row[l])
                             first <= 1'b0;
-                        else if (enq_new && enq_onehot[l])
-                            first <= 1'b0;
-                        else if (enq_new && enq_onehot[j])
-                            first <= 1'b1;
-                        else if (suc_data && suc_lane == l)
-                            first <= age_less[j] || (age_same[j] && suc_age != 6'd63);
-                        else if (suc_data && suc_lane == j)
-                            first <= !age_less[l];
+                        else if (col_touch[j] || suc_row[l])
+                            first <= suc_row[l] ? row_later[j] : (enq_row[j] || !age_less[l]);
                     end
                     assign older[j] = first;
                 end else if (j < l) begin : lower
@@ -801,10 +851,14 @@ module ring_manager (
     endgenerate
 
     // Fall back to the lowest contending lane if the order ever yields no
-    // winner, so a corrupted order cannot stop the lanes.
-    reg         no_winner;
+    // winner, so a corrupted order cannot stop the lanes. An empty winner is
+    // detected from the registered winner, which gives the same decision in
+    // the same clock and keeps the zero test off the winner's own path.
+    reg         contest_any;
+    reg         no_winner_last;
     reg  [15:0] fallback;
-    wire [15:0] pick_set = no_winner ? (fallback & contest) : win;
+    wire        no_winner = contest_any && winner == 16'd0 && !no_winner_last;
+    wire [15:0] pick_set  = no_winner ? (fallback & contest) : win;
 
     reg  [3:0]  pick_index;
 
@@ -942,9 +996,8 @@ module ring_manager (
     reg  [15:0]  proposal_onehot;
     reg  [15:0]  proposal_lanes;
     reg  [4:0]   proposal_marker;
-    reg  [10:0]  proposal_head;
     reg  [10:0]  proposal_event_word;
-    reg  [10:0]  winner_head;
+    reg  [10:0]  commit_head;
 
     wire         decide_ok     = state == S_IDLE && !pick_valid && !event_hold && !flush_arm
                               && !flush_recent;
@@ -959,15 +1012,13 @@ module ring_manager (
                               && (event_due || (winner == 16'd0 && event_ready));
     wire         propose_data  = propose_ok && !event_due && winner != 16'd0;
     wire [15:0]  commit_lanes  = proposal_lanes;
-    wire [10:0]  commit_word   = proposal_event ? proposal_event_word : proposal_head;
+    wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
     wire         decide_data   = proposal_valid && decide_ok && !proposal_event && proposal_ok;
     wire         decide_event  = proposal_valid && decide_ok && proposal_event && proposal_ok;
     // A data envelope that enters an empty lane with room while no other
     // fresh lane is eligible is decided in the clock it is queued.
     wire         decide_fast   = decide_ok && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
-
-    assign pending_lanes = desc_held ? (desc_kind[1] ? desc_lanes : desc_onehot) : 16'd0;
 
     // every lane the sequencer may propose or commit in this clock or the next
     assign seq_taking = winner | event_ready_lanes
@@ -980,18 +1031,47 @@ module ring_manager (
     assign deq_onehot = (act_data ? pick_onehot : 16'd0) | (visit_valid ? visit_onehot : 16'd0);
     assign deq_last   = (deq_onehot & single) != 16'd0;
 
-    reg  [11:0] deq_head;
+    // Heads are read by lane from two LUT RAM copies, one written by new
+    // heads and one by successors, because both can be written in one
+    // clock. head_from_suc picks the copy that holds the lane's head.
+    reg  [11:0] head_new_mem [0:15];
+    reg  [11:0] head_suc_mem [0:15];
+    reg  [15:0] head_from_suc;
+    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy);
 
-    always @(*) begin
-        winner_head = 11'd0;
-        for (k_win = 0; k_win < LANES; k_win = k_win + 1)
-            winner_head = winner_head | ({11{winner[k_win]}} & head_bus[12*k_win +: 11]);
+    always @(posedge link_clk) begin
+        if (head_new_write)
+            head_new_mem[enq_lane] <= enq_node;
+        if (suc_pending)
+            head_suc_mem[suc_lane] <= suc_node;
     end
 
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            head_from_suc <= 16'd0;
+        end else begin
+            for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
+                if (suc_pending && suc_lane == k_win[3:0])
+                    head_from_suc[k_win] <= 1'b1;
+                else if (head_new_write && enq_onehot[k_win])
+                    head_from_suc[k_win] <= 1'b0;
+            end
+        end
+    end
+
+    // The copy to read is registered with the lane that will be read. No
+    // head is written between a lane's choice and its read.
+    reg         proposal_from_suc;
+    reg         pick_from_suc;
+    reg         visit_from_suc;
+    wire        deq_from_suc = visit_valid ? visit_from_suc : pick_from_suc;
+
+    wire [11:0] deq_head   = deq_from_suc ? head_suc_mem[deq_lane] : head_new_mem[deq_lane];
+    wire [11:0] flush_head = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
+
     always @(*) begin
-        deq_head = 12'd0;
-        for (k_deq = 0; k_deq < LANES; k_deq = k_deq + 1)
-            deq_head = deq_head | ({12{deq_onehot[k_deq]}} & head_bus[12*k_deq +: 12]);
+        commit_head = proposal_from_suc ? head_suc_mem[proposal_lane][10:0]
+                                        : head_new_mem[proposal_lane][10:0];
     end
 
     assign take = frm_valid && frm_ready;
@@ -1025,7 +1105,9 @@ module ring_manager (
             pick_lanes         <= 16'd0;
             pick_marker        <= 5'd0;
             pick_word          <= 11'd0;
-            proposal_head      <= 11'd0;
+            proposal_from_suc  <= 1'b0;
+            pick_from_suc      <= 1'b0;
+            visit_from_suc     <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok        <= 1'b0;
             send_event         <= 1'b0;
@@ -1049,7 +1131,8 @@ module ring_manager (
             visit_lane         <= 4'd0;
             visit_onehot       <= 16'd0;
             visit_rest         <= 16'd0;
-            no_winner          <= 1'b0;
+            contest_any        <= 1'b0;
+            no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
             rd_en              <= 1'b0;
             rd_addr            <= 11'd0;
@@ -1063,7 +1146,8 @@ module ring_manager (
             retire_event       <= 5'd0;
             retire_lanes       <= 5'd0;
         end else begin
-            no_winner    <= contest != 16'd0 && win == 16'd0 && !no_winner;
+            contest_any    <= contest != 16'd0;
+            no_winner_last <= no_winner;
             flush_recent <= flush_start;
             frame_pipe   <= {frame_pipe[READ_LATENCY:0], 1'b0};
             spec_pipe    <= {spec_pipe[READ_LATENCY:0], 1'b0};
@@ -1086,7 +1170,7 @@ module ring_manager (
             // propose
             proposal_valid <= propose_data || propose_event;
             if (propose_ok) begin
-                proposal_head       <= winner_head;
+                proposal_from_suc   <= (winner & head_from_suc) != 16'd0;
                 proposal_event_word <= event_word[event_ready_marker];
                 proposal_event  <= propose_event;
                 proposal_lane   <= pick_index;
@@ -1105,6 +1189,7 @@ module ring_manager (
                 pick_fast   <= decide_fast;
                 pick_lane   <= decide_fast ? desc_dest : proposal_lane;
                 pick_onehot <= decide_fast ? desc_onehot : proposal_onehot;
+                pick_from_suc <= !decide_fast && proposal_from_suc;
             end
             if (decide_event) begin
                 pick_lanes  <= commit_lanes;
@@ -1180,6 +1265,7 @@ module ring_manager (
                 visit_valid  <= visit_rest != 16'd0;
                 visit_lane   <= lowest(visit_rest);
                 visit_onehot <= first_bit(visit_rest);
+                visit_from_suc <= (first_bit(visit_rest) & head_from_suc) != 16'd0;
                 visit_rest   <= visit_rest & (visit_rest - 16'd1);
             end
             if (visit_valid || visit_rest != 16'd0)
@@ -1355,7 +1441,7 @@ module ring_manager (
             send3_lane   <= send2_lane;
             send3_sent   <= send2_data ? send2_sent[20:0] + 21'd1 : send2_sent[20:0];
             send3_reader <= send2_reader;
-            send3_size   <= size_mask[send2_lane];
+            send3_size   <= size_mask(size_written[send2_lane], size_mem[send2_lane]);
             if (send2_valid && send2_data)
                 sequence_word <= send2_sent + 32'd1;
 
@@ -1384,7 +1470,7 @@ module ring_manager (
             pos2_valid <= pos1_valid;
             pos2_lane  <= pos1_lane;
             pos2_used  <= pos1_sent - pos1_count;
-            pos2_size  <= size_mask[pos1_lane];
+            pos2_size  <= size_mask(size_written[pos1_lane], size_mem[pos1_lane]);
             pos2_count <= pos1_count[20:0];
             pos2_sent  <= pos1_sent[20:0];
 
@@ -1447,7 +1533,6 @@ module ring_manager (
     // memories.
     reg  [2:0]  flush_state;
     reg  [11:0] flush_tail;
-    reg  [3:0]  flush_pick;
     reg         flush_free_pending;
     reg  [10:0] flush_free_addr;
     wire        flush_free_grant;
@@ -1511,8 +1596,8 @@ module ring_manager (
                 FL_IDLE: begin
                     if (flush_start && nonempty[flush_pick]) begin
                         flush_state <= FL_NODE;
-                        flush_node  <= head_bus[12*flush_pick +: 12];
-                        flush_tail  <= tail_bus[12*flush_pick +: 12];
+                        flush_node  <= flush_head;
+                        flush_tail  <= tail_enq;
                     end
                 end
                 FL_NODE: begin
