@@ -359,7 +359,7 @@ Address  Name                  Access  Reset        Fields
                                                     busy, 4 PHY reset active
 0x0004   ``SOFT_RESET``        RW      0            bits 5:0 line n, 6 ``decode_clk``, 7 ``link_clk``, 8
                                                     ``return_clk``, 9 ``sys_clk`` (section 3.14)
-0x0005   ``PHY_RESET``         RW      1 for 10 ms  write 1 to bit 0 for a PHY reset pulse, read bit 0 pulse active
+0x0005   ``PHY_RESET``         RW      0            write 1 to bit 0 for a 10 ms PHY reset pulse, read bit 0 pulse active
 0x0006   ``STATS_CLEAR``       RW      1 for sweep  write 1 to bit 0 to clear every counter, read bit 0 clear busy
 0x0008   ``TIME_LO``           R       time         ``time_ns[31:0]``, the read latches ``TIME_HI``
 0x0009   ``TIME_HI``           R       0            ``time_ns[63:32]`` latched by the last ``TIME_LO`` read
@@ -610,8 +610,9 @@ address. ``MDIO_STATUS`` bits 15:0 hold the read data once bit 16 (busy) is
 low. A write while busy is ignored and sets bit 17 until the next accepted
 command. MDC rests low between frames.
 
-``phy_reset_n`` is low for 10 ms (1,250,000 ``sys_clk`` cycles) after every
-``sys_clk`` reset and after every write of 1 to ``PHY_RESET`` bit 0.
+``phy_reset_n`` is low while the board reset is asserted or a PLL is out of
+lock, and for 10 ms (1,250,000 ``sys_clk`` cycles) after every write of 1 to
+``PHY_RESET`` bit 0. A soft reset of ``sys_clk`` leaves the PHYs running.
 
 3.16 Time
 ---------
@@ -983,9 +984,9 @@ Domain          Outcome
                 answered from the remembered response once the link has retrained.
 ``return_clk``  The answer may be lost, and the retry with the same tag is answered from the
                 remembered response.
-``sys_clk``     The reset starts as the write executes, so its answer is lost. The reset also
-                clears the remembered tag, so the bridge's retry is executed again and starts
-                another ``sys_clk`` reset. How the bridge is to end this is not specified.
+``sys_clk``     The write is answered normally. The reset is asserted only once the response
+                has left ``regs`` and no request is being served, so the answer is never
+                lost and a retry is not needed. The reset then clears the remembered tag.
 ==============  ================================================================================
 
 A request that arrives while ``regs`` or the register crossing is in reset is
@@ -1075,12 +1076,11 @@ Domain          Effect of its reset alone
                 values, the remembered tag is forgotten, and the shadow keeps its contents. The
                 group tables and join registers of all six lines are cleared and the join
                 rounds stop, so every line filters out every frame until its groups are
-                written again. ``phy_reset_n`` is low for 10 ms, so every PHY is reset as
-                well. The sequence table contents survive. The
-                checkers drop the entries whose verdicts were in flight and then every entry
-                until the table is back, and each channel then sends a channel reset event.
-                Restores waiting in ``sram_ctrl`` are lost, so words written by a failed copy
-                may stay.
+                written again. The PHYs keep running. The sequence table contents survive.
+                The checkers drop the entries whose verdicts were in flight and then every
+                entry until the table is back. The arbiters are not in this domain, so they
+                keep their packet numbering and no channel reset event is sent. Restores
+                waiting in ``sram_ctrl`` are lost, so words written by a failed copy may stay.
 ``link_clk``    Queued envelopes are lost, the replay buffer is emptied, frame numbers restart
                 at 0 and every lane restarts at sequence word 1. Training frames carry the
                 restart flag until the first acknowledgement. Ring sizes, quotas and the link
@@ -1094,8 +1094,7 @@ Domain          Effect of its reset alone
 How the pool reclaims the decode side's words after a ``decode_clk`` reset
 alone is not specified, because the pool units require that reset together
 with the ``link_clk`` reset. The checkers' response to a ``sys_clk`` reset
-alone is not specified, because the checker datasheet leaves it open, and
-which unit would send the channel reset event is not specified either,
-because the arbiters are not in that domain. After a reset, the
+alone is given only as far as the table above goes, because the checker
+datasheet leaves the rest open. After a reset, the
 configuration held in the reset domain must be written again before traffic
 relies on it.
