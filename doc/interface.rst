@@ -529,9 +529,18 @@ Address          Name              Access  Reset  Fields
 0x0721           ``EVENT_WAIT``    W       16     bits 7:0 data frames an event may wait before it goes ahead of data
 ===============  ================  ======  =====  ===============================================================
 
-The ring manager datasheet places its pool counts and lane flags at 0x0730
-and 0x0731 as read-only registers, but ``regs`` serves those addresses from
-the shadow like the rest of the block, so reading them is not specified.
+The pool status is read at 0x0730 and 0x0731, listed in the following
+table. ``regs`` serves both from a copy that is sampled from ``link_clk``
+through a handshake crossing, so a read shows a value taken less than
+100 ns earlier. A write to either answers status 1 and has no effect.
+
+=======  ==================  ======  =====  ===============================================================
+Address  Name                Access  Reset  Fields
+=======  ==================  ======  =====  ===============================================================
+0x0730   ``POOL_STATUS``     R       0      bits 11:0 free words, 23:12 data words, 29:24 event words
+0x0731   ``LANE_STATUS``     R       0      bits 15:0 lane ``l`` has no free host slot, 31:16 lane ``l``
+                                            is backlogged
+=======  ==================  ======  =====  ===============================================================
 
 3.12 Block 0x0800 (``link_tx``)
 -------------------------------

@@ -542,10 +542,8 @@ module feed_core (
     /* verilator lint_off UNUSEDSIGNAL */
     wire [14:0]  ring_stat;
     /* verilator lint_on UNUSEDSIGNAL */
-    /* verilator lint_off UNUSEDSIGNAL */
     wire [31:0]  status_pool;
     wire [31:0]  status_lanes;
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // The write side's words are reclaimed while its crossing is in reset.
     ring_manager ring_manager (
@@ -692,6 +690,26 @@ module feed_core (
         .dst_data  (link_rsp_payload)
     );
 
+    // Pool status sampled for the register path
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire        pool_status_taken;
+    wire        pool_status_fresh;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire [63:0] pool_status;
+
+    cdc_handshake #(.WIDTH(64)) pool_status_cross (
+        .src_clk   (link_clk),
+        .src_rst   (link_cfg_rst),
+        .src_valid (1'b1),
+        .src_ready (pool_status_taken),
+        .src_data  ({status_lanes, status_pool}),
+        .dst_clk   (sys_clk),
+        .dst_rst   (link_cfg_sys_rst),
+        .dst_valid (pool_status_fresh),
+        .dst_ready (1'b1),
+        .dst_data  (pool_status)
+    );
+
     sync_bits link_up_sync (
         .clk (sys_clk),
         .rst (sys_rst),
@@ -734,6 +752,7 @@ module feed_core (
         .time_set_valid  (time_set_valid),
         .time_set_value  (time_set_value),
         .link_up         (link_up_sys),
+        .pool_status     (pool_status),
         .soft_rst_rx     (soft_rst_rx),
         .soft_rst_decode (soft_rst_decode),
         .soft_rst_sys    (soft_rst_sys),

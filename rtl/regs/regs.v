@@ -44,6 +44,7 @@ module regs #(
     output reg  [63:0] time_set_value,
 
     input  wire        link_up,
+    input  wire [63:0] pool_status,
 
     output wire [5:0]  soft_rst_rx,
     output wire        soft_rst_decode,
@@ -135,6 +136,7 @@ module regs #(
     // Address classes are decoded as the request is taken.
     reg         local_block;
     reg         shadow_block;
+    reg         pool_block;
     reg         stats_block;
     reg  [8:0]  shadow_index;
 
@@ -242,6 +244,7 @@ module regs #(
             req_data         <= 32'd0;
             local_block      <= 1'b0;
             shadow_block     <= 1'b0;
+            pool_block       <= 1'b0;
             stats_block      <= 1'b0;
             shadow_index     <= 9'd0;
             last_valid       <= 1'b0;
@@ -298,6 +301,7 @@ module regs #(
                         req_data  <= rreq_data;
                         local_block  <= (rreq_addr[15:8] == 8'h00);
                         shadow_block <= (rreq_addr >= 16'h0100) && (rreq_addr <= 16'h08FF);
+                        pool_block   <= (rreq_addr[15:1] == 15'h0398);
                         stats_block  <= (rreq_addr[15:12] == 4'h1) && (rreq_addr[11:10] == 2'b00);
                         shadow_index <= {shadow_block_index, rreq_addr[5:0]};
                         if (last_valid && rreq_tag == last_tag) begin
@@ -337,6 +341,8 @@ module regs #(
                                 default: ;
                             endcase
                             finish(local_writable ? STATUS_DONE : STATUS_NO_REG, req_data);
+                        end else if (pool_block) begin
+                            finish(STATUS_NO_REG, req_data);
                         end else if (shadow_block) begin
                             cfg_wait    <= 16'd0;
                             cfg_expired <= 1'b0;
@@ -349,6 +355,8 @@ module regs #(
                             if (req_addr[7:0] == REG_TIME_LO)
                                 time_hi_snapshot <= time_ns[63:32];
                             finish(local_known ? STATUS_DONE : STATUS_NO_REG, local_rdata);
+                        end else if (pool_block) begin
+                            finish(STATUS_DONE, req_addr[0] ? pool_status[63:32] : pool_status[31:0]);
                         end else if (shadow_block) begin
                             shadow_wait <= 2'd0;
                             state       <= S_SHADOW;
