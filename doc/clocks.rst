@@ -155,6 +155,7 @@ decode_clk      link_clk        envelopes and their descriptors             dual
 link_clk        decode_clk      free buffer addresses, reissue tokens       dual-clock FIFO                            6.67 ns
 return_clk      link_clk        return messages                             dual-clock FIFO                            6.67 ns
 link_clk        sys_clk         register requests and responses             handshake                                  6.67 ns
+link_clk        sys_clk         pool and lane status                        handshake, sampled continuously            6.67 ns
 all             sys_clk         statistics events                           local counters, handshake transfer         per pair
 sys_clk         all             configuration                               handshake, quasi-static                    per pair
 ==============  ==============  ==========================================  =========================================  =======
