@@ -159,14 +159,15 @@ module ab_arbiter #(
     // ------------------------------------------------------------------------
     wire [1:0]  event_req;
     wire [1:0]  event_header;
+    wire [1:0]  header_req;
     wire [31:0] event_seq    [0:1];
     wire [1:0]  event_status [0:1];
     wire [9:0]  event_count  [0:1];
     wire [1:0]  event_abort;
     reg  [1:0]  event_ack;
-    reg  [1:0]  role_valid;
-    reg  [1:0]  role_value;
-    reg  [1:0]  role_slot;
+    wire [1:0]  role_valid;
+    wire [1:0]  role_value;
+    wire [1:0]  role_slot;
     reg  [1:0]  role_drop;
     wire [1:0]  write_valid;
     wire [1:0]  write_taken;
@@ -189,6 +190,7 @@ module ab_arbiter #(
         .silence_limit (silence_limit),
         .event_req     (event_req[0]),
         .event_header  (event_header[0]),
+        .header_req    (header_req[0]),
         .event_seq     (event_seq[0]),
         .event_status  (event_status[0]),
         .event_count   (event_count[0]),
@@ -229,6 +231,7 @@ module ab_arbiter #(
         .silence_limit (silence_limit),
         .event_req     (event_req[1]),
         .event_header  (event_header[1]),
+        .header_req    (header_req[1]),
         .event_seq     (event_seq[1]),
         .event_status  (event_status[1]),
         .event_count   (event_count[1]),
@@ -390,6 +393,25 @@ module ab_arbiter #(
     wire take_a = event_req[0] && (!event_req[1] || !pick_b);
     wire take_b = event_req[1] && !take_a;
 
+    // Header first
+    // A waiting header is taken straight into look in place of a scan, or at
+    // pick when no end waits, so a first beat is held for two control cycles
+    // only. A scan dropped this way has changed nothing yet and is repeated.
+    // Line A goes first when both headers wait, which keeps the number
+    // select two levels deep.
+    wire [1:0]  header_wait = header_req;
+    wire        end_wait    = |(event_req & ~event_header);
+    wire        fast_b      = !header_wait[0];
+    wire        scan_early  = (ev_kind == EV_SCAN) && (phase == PHASE_LOOK || phase == PHASE_DECIDE);
+    wire        fast_take   = (|header_wait) && (scan_early || (phase == PHASE_PICK && !end_wait));
+
+    // The compares take a waiting header's number unless the look in
+    // progress belongs to a line event, so the select stays off the
+    // fast_take logic
+    reg         look_own;
+    wire [31:0] header_seq  = header_wait[0] ? event_seq[0] : event_seq[1];
+    wire [31:0] look_seq    = (!look_own && (|header_wait)) ? header_seq : ev_seq;
+
     // Window of settled packets
     // Bit n of word w is packet 4w + n modulo 64, in LUT RAM. A word marked
     // stale reads as zero, so a restart clears the whole window in one cycle.
@@ -400,6 +422,12 @@ module ab_arbiter #(
     wire [3:0] window_word  = window_stale[window_index] ? 4'd0 : window_ram[window_index];
     wire [3:0] window_bit   = 4'd1 << ev_seq[1:0];
 
+    // Look reads its own copy of the window, so the header select stays out
+    // of the window update
+    wire [3:0] look_index   = look_seq[5:2];
+    wire [3:0] look_word    = window_stale[look_index] ? 4'd0 : window_ram[look_index];
+    wire [3:0] look_bit     = 4'd1 << look_seq[1:0];
+
     always @(posedge clk) begin
         if (window_write)
             window_ram[window_index] <= window_data;
@@ -407,21 +435,25 @@ module ab_arbiter #(
 
     always @(*) begin
         event_ack = 2'b00;
-        if (phase == PHASE_PICK) begin
+        if (fast_take) begin
+            event_ack[0] = !fast_b;
+            event_ack[1] = fast_b;
+        end else if (phase == PHASE_PICK) begin
             event_ack[0] = take_a;
             event_ack[1] = take_b;
         end
     end
 
-    wire [31:0] delta   = ev_seq - expected;
-    wire [31:0] ahead_a = last_seq[0] - ev_seq;
-    wire [31:0] ahead_b = last_seq[1] - ev_seq;
+    wire [31:0] delta   = look_seq - expected;
+    wire [31:0] ahead_a = last_seq[0] - look_seq;
+    wire [31:0] ahead_b = last_seq[1] - look_seq;
     wire        reached_a = (ahead_a < 32'h80000000);
     wire        reached_b = (ahead_b < 32'h80000000);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             phase       <= PHASE_PICK;
+            look_own    <= 1'b0;
             pick_b      <= 1'b0;
             ev_kind     <= EV_SCAN;
             ev_line     <= 1'b0;
@@ -438,9 +470,18 @@ module ab_arbiter #(
             c_done      <= 1'b0;
             c_timer_out <= 1'b0;
         end else begin
-            phase <= phase + 2'd1;
+            phase    <= fast_take ? PHASE_DECIDE : phase + 2'd1;
+            look_own <= (phase == PHASE_PICK) && !fast_take && (take_a || take_b);
 
-            if (phase == PHASE_PICK) begin
+            if (fast_take) begin
+                pick_b    <= !fast_b;
+                ev_line   <= fast_b;
+                ev_kind   <= EV_HEADER;
+                ev_seq    <= event_seq[fast_b];
+                ev_status <= event_status[fast_b];
+                ev_count  <= event_count[fast_b];
+                ev_abort  <= event_abort[fast_b];
+            end else if (phase == PHASE_PICK) begin
                 if (take_a || take_b) begin
                     pick_b    <= take_a;
                     ev_line   <= take_b;
@@ -455,18 +496,18 @@ module ab_arbiter #(
                 end
             end
 
-            if (phase == PHASE_LOOK) begin
+            if (phase == PHASE_LOOK || fast_take) begin
                 c_near      <= (delta < 32'd64);
                 c_behind    <= (delta >= 32'hFFFFFFC0);
-                c_inflight  <= {inflight_valid[1] && inflight_seq[1] == ev_seq,
-                                inflight_valid[0] && inflight_seq[0] == ev_seq};
-                c_failed    <= {failed_valid[1] && failed_seq[1] == ev_seq,
-                                failed_valid[0] && failed_seq[0] == ev_seq};
+                c_inflight  <= {inflight_valid[1] && inflight_seq[1] == look_seq,
+                                inflight_valid[0] && inflight_seq[0] == look_seq};
+                c_failed    <= {failed_valid[1] && failed_seq[1] == look_seq,
+                                failed_valid[0] && failed_seq[0] == look_seq};
                 c_passed    <= {last_valid[1] && reached_b, last_valid[0] && reached_a};
-                c_done      <= |(window_word & window_bit);
+                c_done      <= |(look_word & look_bit);
                 c_timer_out <= (wait_timer >= gap_timeout);
                 for (k = 0; k < 4; k = k + 1)
-                    c_slot[k] <= (slot_seq[k] == ev_seq);
+                    c_slot[k] <= (slot_seq[k] == look_seq);
             end
         end
     end
@@ -524,6 +565,9 @@ module ab_arbiter #(
                            (!resolved && demoted[me] && demotion_on && live[other] && !(|mate)));
     wire header_first   = live[me] && !c_inflight[other] && !resolved && !header_standby;
 
+    wire [1:0] header_role = header_first ? ROLE_FIRST :
+                             (header_standby && (|slot_free)) ? ROLE_STANDBY : ROLE_DROP;
+
     wire scan_issue = c_passed[!held_line] || !live[!held_line] ||
                       slot_first_failed[held_index] || c_timer_out;
     wire scan_gap   = (&c_passed) || ((|c_passed) && (!(&live) || c_timer_out));
@@ -576,10 +620,7 @@ module ab_arbiter #(
 
             case (ev_kind)
                 EV_HEADER: begin
-                    if (header_first)
-                        d_role <= ROLE_FIRST;
-                    else if (header_standby && (|slot_free))
-                        d_role <= ROLE_STANDBY;
+                    d_role    <= header_role;
                     d_full    <= header_standby && !(|slot_free);
                     d_discard <= live[me] && resolved && !c_inflight[other];
                 end
@@ -658,6 +699,16 @@ module ab_arbiter #(
     // Act
     // ------------------------------------------------------------------------
     wire act          = (phase == PHASE_ACT);
+
+    // A first copy of a line that is not demoted is told in decide, so its
+    // first beat leaves while the control acts. Every other role is given in
+    // act, and a line already past its header ignores the second strobe.
+    wire early_first  = (phase == PHASE_DECIDE) && live[me] && !c_inflight[other] &&
+                        !resolved && !demoted[me];
+
+    assign role_valid = {2{ev_kind == EV_HEADER && (act || early_first)}} & {ev_line, !ev_line};
+    assign role_value = act ? d_role : ROLE_FIRST;
+    assign role_slot  = d_free_index;
     wire commit_reset = d_commit && d_reset;
     wire scan_move    = (d_scan == SCAN_ADVANCE) || (d_scan == SCAN_GAP);
     wire close_run    = run_open && (d_scan == SCAN_FLUSH || d_scan == SCAN_ADVANCE ||
@@ -713,9 +764,6 @@ module ab_arbiter #(
                 copy_slot[k]    <= 2'd0;
                 good_run[k]     <= 8'd0;
             end
-            role_valid   <= 2'b00;
-            role_value   <= ROLE_NONE;
-            role_slot    <= 2'd0;
             role_drop    <= 2'b00;
             reissue_push <= 1'b0;
             reissue_slot <= 2'd0;
@@ -723,7 +771,6 @@ module ab_arbiter #(
             evt_word     <= 65'd0;
             stat         <= 13'd0;
         end else begin
-            role_valid   <= 2'b00;
             role_drop    <= 2'b00;
             reissue_push <= 1'b0;
             evt_push     <= 1'b0;
@@ -768,9 +815,6 @@ module ab_arbiter #(
                 case (ev_kind)
                     // Header of a copy
                     EV_HEADER: begin
-                        role_valid[me] <= 1'b1;
-                        role_value     <= d_role;
-                        role_slot      <= d_free_index;
                         copy_role[me]  <= d_role;
                         copy_slot[me]  <= d_free_index;
                         stat[STAT_FULL]    <= d_full;

@@ -19,7 +19,8 @@ module ab_line (
 
     output reg         event_req,
     output reg         event_header,
-    output reg  [31:0] event_seq,
+    output reg         header_req,
+    output wire [31:0] event_seq,
     output reg  [1:0]  event_status,
     output reg  [9:0]  event_count,
     output reg         event_abort,
@@ -59,93 +60,120 @@ module ab_line (
 
     localparam [1:0] STATUS_CUT = 2'd2;
 
+    reg  [2:0]  state;
+    reg         overflow;
+
     // ------------------------------------------------------------------------
     // Input queue
     // ------------------------------------------------------------------------
+    // A beat keeps its byte count less one in the code field and an end token
+    // its status. The receive time of the first beat in the queue waits in
+    // time_held until that beat leaves.
     wire        queue_full;
     wire        queue_empty;
-    wire [70:0] head;
+    wire [35:0] head;
     reg         queue_pop;
     reg         queue_flush;
+    reg  [31:0] time_held;
+    reg         time_full;
+
+    wire [31:0] head_data   = head[31:0];
+    wire [1:0]  head_code   = head[33:32];
+    wire        head_end    = head[34];
+    wire        head_first  = head[35];
+    wire [2:0]  head_bytes  = head_end ? 3'd0 : {1'b0, head_code} + 3'd1;
+
+    // A first beat that finds the held time still in use is refused like a
+    // word that finds the queue full. Only a context stalled for a whole
+    // packet can cause it.
+    wire fast_header = (state == IDLE) && queue_empty && !overflow && line_valid && line_first;
+    wire time_taken  = (state == IDLE) && !overflow && !queue_empty && head_first;
+    wire time_free   = queue_pop && head_first;
+    wire time_clash  = line_valid && line_first && time_full;
+    wire push        = line_valid && !time_clash;
+    wire push_lost   = time_clash || (line_valid && queue_full);
+    wire [1:0] push_code = line_end ? line_status : line_bytes[1:0] - 2'd1;
+
+    // A beat holds 1 to 4 bytes, so the count less one fits in two bits
+    wire unused_bytes_msb = line_bytes[2];
 
     assign line_ready = !rst;
+    assign event_seq  = copy_seq;
 
-    ab_queue #(.WIDTH(71), .DEPTH_LOG2(4)) input_queue (
+    ab_queue #(.WIDTH(36), .DEPTH_LOG2(4)) input_queue (
         .clk       (clk),
         .rst       (rst),
         .flush     (queue_flush),
-        .push      (line_valid),
-        .push_data ({line_time, line_status, line_end, line_first, line_bytes, line_data}),
+        .push      (push),
+        .push_data ({line_first, line_end, push_code, line_data}),
         .full      (queue_full),
         .pop       (queue_pop),
         .head      (head),
         .empty     (queue_empty)
     );
 
-    wire [31:0] head_data   = head[31:0];
-    wire [2:0]  head_bytes  = head[34:32];
-    wire        head_first  = head[35];
-    wire        head_end    = head[36];
-    wire [1:0]  head_status = head[38:37];
-    wire [31:0] head_time   = head[70:39];
-
     // ------------------------------------------------------------------------
-    // Silence and overflow
+    // Silence
     // ------------------------------------------------------------------------
+    // The limit compare is registered, so a dead line is seen one cycle late
     reg [15:0] silence;
-    reg        overflow;
+    reg        silent;
 
     always @(posedge clk or posedge rst) begin
-        if (rst)
+        if (rst) begin
             silence <= 16'd0;
-        else if (line_valid)
-            silence <= 16'd0;
-        else if (silence != 16'hFFFF)
-            silence <= silence + 16'd1;
+            silent  <= 1'b0;
+        end else begin
+            silent <= (silence >= silence_limit);
+            if (line_valid)
+                silence <= 16'd0;
+            else if (silence != 16'hFFFF)
+                silence <= silence + 16'd1;
+        end
     end
 
     // ------------------------------------------------------------------------
     // Dispatch
     // ------------------------------------------------------------------------
-    reg  [2:0]  state;
     reg  [1:0]  copy_role;
     reg  [1:0]  copy_slot;
     reg  [9:0]  beat_index;
     reg         too_long;
     reg  [31:0] copy_seq;
-    reg  [31:0] copy_time;
     reg         leave_skip;
     reg         header_out;
 
-    wire out_free   = !ctx_valid || ctx_ready;
-    wire write_free = !write_valid || write_taken;
-    wire dead       = !line_live || (queue_empty && silence >= silence_limit);
-    wire cut        = overflow || dead || (!queue_empty && head_first && header_out);
+    // A first copy or a dropped copy moves its first beat in the cycle that
+    // its role arrives. The standby path waits for the body, so the role
+    // strobe stays out of the buffer write.
+    wire       role_now   = (state == WAIT_ROLE) && role_valid;
+    wire       out_free   = !ctx_valid || ctx_ready;
+    wire       write_free = !write_valid || write_taken;
+    wire       dead       = !line_live || (queue_empty && silent);
+    wire       cut        = overflow || dead || (!queue_empty && head_first && header_out);
+    reg        pop_body;
+    wire       pop_role   = role_now && role != ROLE_STANDBY && !cut && !queue_empty &&
+                            (out_free || role != ROLE_FIRST);
+    wire       send_first = (pop_body && copy_role == ROLE_FIRST) || (pop_role && role == ROLE_FIRST);
 
     always @(*) begin
-        queue_pop   = 1'b0;
+        pop_body = 1'b0;
+        if (state == BODY && !cut && !queue_empty) begin
+            case (copy_role)
+                ROLE_FIRST:   pop_body = out_free;
+                ROLE_STANDBY: pop_body = head_end ? !write_valid : write_free;
+                default:      pop_body = 1'b1;
+            endcase
+        end
+    end
+
+    always @(*) begin
+        queue_pop   = pop_body || pop_role;
         queue_flush = 1'b0;
-        case (state)
-            IDLE:
-                if (overflow)
-                    queue_flush = 1'b1;
-                else if (!queue_empty && !head_first)
-                    queue_pop = 1'b1;
-            SKIP:
-                if (overflow)
-                    queue_flush = 1'b1;
-                else if (!queue_empty && !head_first)
-                    queue_pop = 1'b1;
-            BODY:
-                if (!cut && !queue_empty) begin
-                    case (copy_role)
-                        ROLE_FIRST:   queue_pop = out_free;
-                        ROLE_STANDBY: queue_pop = head_end ? !write_valid : write_free;
-                        default:      queue_pop = 1'b1;
-                    endcase
-                end
-            default: ;
-        endcase
+        if (state == IDLE || state == SKIP) begin
+            queue_flush = overflow;
+            queue_pop   = !overflow && !queue_empty && !head_first;
+        end
     end
 
     always @(posedge clk or posedge rst) begin
@@ -156,14 +184,15 @@ module ab_line (
             beat_index    <= 10'd0;
             too_long      <= 1'b0;
             copy_seq      <= 32'd0;
-            copy_time     <= 32'd0;
+            time_held     <= 32'd0;
+            time_full     <= 1'b0;
             leave_skip    <= 1'b0;
             header_out    <= 1'b0;
             overflow      <= 1'b0;
             overflow_stat <= 1'b0;
             event_req     <= 1'b0;
             event_header  <= 1'b0;
-            event_seq     <= 32'd0;
+            header_req    <= 1'b0;
             event_status  <= 2'd0;
             event_count   <= 10'd0;
             event_abort   <= 1'b0;
@@ -185,119 +214,123 @@ module ab_line (
                 ctx_valid <= 1'b0;
             if (write_valid && write_taken)
                 write_valid <= 1'b0;
-            if (event_req && event_ack)
-                event_req <= 1'b0;
+            if (event_req && event_ack) begin
+                event_req  <= 1'b0;
+                header_req <= 1'b0;
+            end
 
-            // A word that finds the queue full is lost, and the queue is
-            // emptied at the next packet boundary
-            if (line_valid && queue_full) begin
+            // A word that finds no room is lost, and the queue is emptied at
+            // the next packet boundary
+            if (push_lost) begin
                 overflow      <= 1'b1;
                 overflow_stat <= 1'b1;
             end else if (queue_flush) begin
                 overflow <= 1'b0;
             end
 
+            // Held receive time
+            if (queue_flush || time_free)
+                time_full <= 1'b0;
+            if (push && line_first && !queue_full && !queue_flush) begin
+                time_held <= line_time;
+                time_full <= 1'b1;
+            end
+
             if (role_drop && copy_role == ROLE_STANDBY)
                 copy_role <= ROLE_DROP;
 
-            case (state)
-                IDLE: begin
-                    if (overflow) begin
-                        state <= SKIP;
-                    end else if (!queue_empty && head_first) begin
-                        state        <= WAIT_ROLE;
-                        event_req    <= 1'b1;
-                        event_header <= 1'b1;
-                        event_seq    <= head_data;
-                        copy_seq     <= head_data;
-                        copy_time    <= head_time;
+            // Header of the next copy
+            if (state == IDLE && !overflow) begin
+                if (fast_header || time_taken) begin
+                    state        <= WAIT_ROLE;
+                    event_req    <= 1'b1;
+                    event_header <= 1'b1;
+                    header_req   <= 1'b1;
+                    header_out   <= 1'b0;
+                    copy_seq     <= fast_header ? line_data : head_data;
+                end
+            end
+
+            if (state == IDLE && overflow)
+                state <= SKIP;
+
+            if (state == SKIP && !overflow && !queue_empty && head_first)
+                state <= IDLE;
+
+            // Role of the copy
+            if (role_now) begin
+                state      <= BODY;
+                copy_role  <= role;
+                copy_slot  <= role_slot;
+                beat_index <= 10'd0;
+                too_long   <= 1'b0;
+                header_out <= 1'b0;
+                if (role == ROLE_STANDBY) begin
+                    write_valid <= 1'b1;
+                    write_addr  <= {role_slot, 9'h1FF};
+                    write_data  <= {2'b00, time_held};
+                end
+            end
+
+            // Copy ended without its end token
+            if (state == BODY && cut) begin
+                if (copy_role != ROLE_FIRST || out_free) begin
+                    if (copy_role == ROLE_FIRST && header_out) begin
+                        ctx_valid  <= 1'b1;
+                        ctx_bytes  <= 3'd0;
+                        ctx_first  <= 1'b0;
+                        ctx_end    <= 1'b1;
+                        ctx_status <= STATUS_CUT;
                     end
+                    state        <= END_WAIT;
+                    leave_skip   <= overflow || dead;
+                    event_req    <= 1'b1;
+                    event_header <= 1'b0;
+                    event_status <= STATUS_CUT;
+                    event_count  <= beat_index;
+                    event_abort  <= dead;
                 end
+            end
 
-                WAIT_ROLE: begin
-                    if (role_valid) begin
-                        state      <= BODY;
-                        copy_role  <= role;
-                        copy_slot  <= role_slot;
-                        if (role == ROLE_STANDBY) begin
-                            write_valid <= 1'b1;
-                            write_addr  <= {role_slot, 9'h1FF};
-                            write_data  <= {2'b00, copy_time};
-                        end
-                        beat_index <= 10'd0;
-                        too_long   <= 1'b0;
-                        header_out <= 1'b0;
-                    end
+            // Beats of the copy
+            if (pop_body || pop_role)
+                header_out <= 1'b1;
+
+            if (pop_body && head_end) begin
+                state        <= END_WAIT;
+                leave_skip   <= 1'b0;
+                event_req    <= 1'b1;
+                event_header <= 1'b0;
+                event_status <= (too_long && copy_role == ROLE_STANDBY) ? STATUS_CUT : head_code;
+                event_count  <= beat_index;
+                event_abort  <= 1'b0;
+            end
+
+            if (send_first) begin
+                ctx_valid  <= 1'b1;
+                ctx_data   <= head_data;
+                ctx_bytes  <= head_bytes;
+                ctx_first  <= head_first;
+                ctx_end    <= head_end;
+                ctx_status <= head_end ? head_code : 2'd0;
+                ctx_seq    <= copy_seq;
+                if (!header_out)
+                    ctx_time <= time_held;
+            end
+
+            if (pop_body && copy_role == ROLE_STANDBY && !head_end) begin
+                if (beat_index == 10'd511)
+                    too_long <= 1'b1;
+                else begin
+                    write_valid <= 1'b1;
+                    write_addr  <= {copy_slot, beat_index[8:0]};
+                    write_data  <= {head_code, head_data};
+                    beat_index  <= beat_index + 10'd1;
                 end
+            end
 
-                BODY: begin
-                    if (cut) begin
-                        // Copy ended without its end token
-                        if (copy_role != ROLE_FIRST || out_free) begin
-                            if (copy_role == ROLE_FIRST && header_out) begin
-                                ctx_valid  <= 1'b1;
-                                ctx_bytes  <= 3'd0;
-                                ctx_first  <= 1'b0;
-                                ctx_end    <= 1'b1;
-                                ctx_status <= STATUS_CUT;
-                            end
-                            state        <= END_WAIT;
-                            leave_skip   <= overflow || dead;
-                            event_req    <= 1'b1;
-                            event_header <= 1'b0;
-                            event_seq    <= copy_seq;
-                            event_status <= STATUS_CUT;
-                            event_count  <= beat_index;
-                            event_abort  <= dead;
-                        end
-                    end else if (queue_pop) begin
-                        header_out <= 1'b1;
-                        if (head_end) begin
-                            state        <= END_WAIT;
-                            leave_skip   <= 1'b0;
-                            event_req    <= 1'b1;
-                            event_header <= 1'b0;
-                            event_seq    <= copy_seq;
-                            event_status <= (too_long && copy_role == ROLE_STANDBY) ?
-                                            STATUS_CUT : head_status;
-                            event_count  <= beat_index;
-                            event_abort  <= 1'b0;
-                        end
-
-                        if (copy_role == ROLE_FIRST) begin
-                            ctx_valid  <= 1'b1;
-                            ctx_data   <= head_data;
-                            ctx_bytes  <= head_bytes;
-                            ctx_first  <= head_first;
-                            ctx_end    <= head_end;
-                            ctx_status <= head_end ? head_status : 2'd0;
-                            ctx_seq    <= copy_seq;
-                            ctx_time   <= copy_time;
-                        end
-
-                        if (copy_role == ROLE_STANDBY && !head_end) begin
-                            if (beat_index == 10'd511)
-                                too_long <= 1'b1;
-                            else begin
-                                write_valid <= 1'b1;
-                                write_addr  <= {copy_slot, beat_index[8:0]};
-                                write_data  <= {head_bytes[1:0] - 2'd1, head_data};
-                                beat_index  <= beat_index + 10'd1;
-                            end
-                        end
-                    end
-                end
-
-                END_WAIT: begin
-                    if (event_ack)
-                        state <= leave_skip ? SKIP : IDLE;
-                end
-
-                default: begin
-                    if (!overflow && !queue_empty && head_first)
-                        state <= IDLE;
-                end
-            endcase
+            if (state == END_WAIT && event_ack)
+                state <= leave_skip ? SKIP : IDLE;
         end
     end
 
