@@ -303,40 +303,28 @@ module ab_arbiter #(
     );
 
     // ------------------------------------------------------------------------
-    // Event queue
+    // Event register
     // ------------------------------------------------------------------------
+    // One event waits here for the packer. The scan writes at most one event
+    // per pass and holds off while one waits, so no queue is needed.
     reg         evt_push;
     reg  [64:0] evt_word;
-    wire        evt_full;
-    wire        evt_empty;
-    wire [64:0] evt_head;
-    reg  [3:0]  evt_used;
-    wire        evt_pop  = evt_valid && evt_ready;
-    wire        evt_room = (evt_used <= 4'd6);
-
-    ab_queue #(.WIDTH(65), .DEPTH_LOG2(3)) event_queue (
-        .clk       (clk),
-        .rst       (rst),
-        .flush     (1'b0),
-        .push      (evt_push),
-        .push_data (evt_word),
-        .full      (evt_full),
-        .pop       (evt_pop),
-        .head      (evt_head),
-        .empty     (evt_empty)
-    );
+    reg         evt_pending;
+    wire        evt_room = !evt_pending;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            evt_used <= 4'd0;
-        else
-            evt_used <= evt_used + {3'd0, evt_push && !evt_full} - {3'd0, evt_pop};
+            evt_pending <= 1'b0;
+        else if (evt_push)
+            evt_pending <= 1'b1;
+        else if (evt_ready)
+            evt_pending <= 1'b0;
     end
 
-    assign evt_valid = !evt_empty && !rst;
-    assign evt_kind  = evt_head[64] ? 3'd4 : 3'd3;
-    assign evt_seq   = evt_head[63:32];
-    assign evt_count = evt_head[31:0];
+    assign evt_valid = evt_pending && !rst;
+    assign evt_kind  = evt_word[64] ? 3'd4 : 3'd3;
+    assign evt_seq   = evt_word[63:32];
+    assign evt_count = evt_word[31:0];
 
     // ------------------------------------------------------------------------
     // Control state
@@ -660,7 +648,7 @@ module ab_arbiter #(
 
                 default: begin
                     if (reset_pending) begin
-                        if (!evt_full)
+                        if (evt_room)
                             d_scan <= SCAN_FLUSH;
                     end else if (synced && evt_room) begin
                         if (c_done)
