@@ -53,7 +53,6 @@ module packer #(
     reg  [3:0]  steering [0:16383];
     reg  [13:0] steer_index;
     reg  [3:0]  steer_stored;
-    reg  [3:0]  steer_offset;
     wire        steer_write = cfg_valid && cfg_addr == CFG_BASE + 16'd1;
 
     // The table holds the lane XOR the low four index bits, so its all-zero
@@ -73,10 +72,7 @@ module packer #(
         if (steer_write)
             steering[steer_index] <= cfg_data[3:0] ^ steer_index[3:0];
         steer_stored <= steering[chk_data[13:0]];
-        steer_offset <= chk_data[3:0];
     end
-
-    wire [3:0] steer_lane = steer_stored ^ steer_offset;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -88,53 +84,38 @@ module packer #(
     end
 
     // ------------------------------------------------------------------------
-    // Input stages
+    // Input stage
     // ------------------------------------------------------------------------
-    reg         stage_valid;
-    reg         stage_end;
-    reg  [1:0]  stage_ctx;
-    reg  [431:0] stage_data;
-    reg  [7:0]  stage_flags;
-
     reg         item_valid;
     reg         item_end;
     reg  [1:0]  item_ctx;
     reg  [431:0] item_data;
     reg  [7:0]  item_flags;
-    reg  [3:0]  item_lane;
 
     wire chk_entry = chk_valid && chk_kind == KIND_ENTRY;
     wire chk_end   = chk_valid && chk_kind == KIND_END;
 
-    // The steering read takes the first stage, and its output is registered
-    // with the item in the second to keep the EBR clock-to-out off the queue.
+    // The item is registered in the cycle that the steering table is read,
+    // and its lane is taken from the block output. The lane feeds only the
+    // queue data, the lane mask and the drop counts, at most two LUTs behind
+    // the block's clock to output.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            stage_valid <= 1'b0;
-            stage_end   <= 1'b0;
-            stage_ctx   <= 2'd0;
-            stage_data  <= 432'd0;
-            stage_flags <= 8'd0;
-            item_valid  <= 1'b0;
-            item_end    <= 1'b0;
-            item_ctx    <= 2'd0;
-            item_data   <= 432'd0;
-            item_flags  <= 8'd0;
-            item_lane   <= 4'd0;
+            item_valid <= 1'b0;
+            item_end   <= 1'b0;
+            item_ctx   <= 2'd0;
+            item_data  <= 432'd0;
+            item_flags <= 8'd0;
         end else begin
-            stage_valid <= chk_entry || chk_end;
-            stage_end   <= chk_end;
-            stage_ctx   <= chk_ctx;
-            stage_data  <= chk_data[431:0];
-            stage_flags <= chk_flags;
-            item_valid  <= stage_valid;
-            item_end    <= stage_end;
-            item_ctx    <= stage_ctx;
-            item_data   <= stage_data;
-            item_flags  <= stage_flags;
-            item_lane   <= steer_lane;
+            item_valid <= chk_entry || chk_end;
+            item_end   <= chk_end;
+            item_ctx   <= chk_ctx;
+            item_data  <= chk_data[431:0];
+            item_flags <= chk_flags;
         end
     end
+
+    wire [3:0] item_lane = steer_stored ^ item_data[3:0];
 
     // ------------------------------------------------------------------------
     // Lanes reached per first-copy packet
@@ -184,12 +165,14 @@ module packer #(
                                      : (item_entry && queue_used < QUEUE_DEPTH - 2);
     wire queue_drop = item_entry && !(queue_used < QUEUE_DEPTH - 2);
 
-    wire [15:0] item_mask = item_retract ? ending_lanes : item_lane_bit;
+    // A retract keeps its lanes in the mask field. A data item's lane bit is
+    // decoded at the output, so the block output reaches the queue through
+    // one LUT.
 
     always @(posedge clk) begin
         if (queue_push)
             queue[queue_tail[QUEUE_LOG2-1:0]] <= {item_retract, item_ctx[1], item_flags,
-                                                  item_lane, item_mask, item_data};
+                                                  item_lane, ending_lanes, item_data};
     end
 
     wire [ITEM_WIDTH-1:0] head = queue[queue_head[QUEUE_LOG2-1:0]];
@@ -208,7 +191,21 @@ module packer #(
     wire        take_queue  = output_free && !queue_empty;
     wire        take_event  = output_free && queue_empty && evt_valid;
     wire        take_data   = take_queue && !head_retract;
-    wire [3:0]  drop_lane   = item_lane;
+
+    // A drop is counted a cycle after the item, which keeps the block output
+    // out of the sixteen counters
+    reg         drop_valid;
+    reg  [3:0]  drop_lane;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            drop_valid <= 1'b0;
+            drop_lane  <= 4'd0;
+        end else begin
+            drop_valid <= queue_drop;
+            drop_lane  <= item_lane;
+        end
+    end
 
     assign evt_ready = take_event && !rst;
 
@@ -220,8 +217,8 @@ module packer #(
         end else begin
             for (lane = 0; lane < 16; lane = lane + 1) begin
                 if (take_data && head_lane == lane[3:0])
-                    lane_dropped[lane] <= (queue_drop && drop_lane == lane[3:0]) ? 16'd1 : 16'd0;
-                else if (queue_drop && drop_lane == lane[3:0] && lane_dropped[lane] != 16'hFFFF)
+                    lane_dropped[lane] <= (drop_valid && drop_lane == lane[3:0]) ? 16'd1 : 16'd0;
+                else if (drop_valid && drop_lane == lane[3:0] && lane_dropped[lane] != 16'hFFFF)
                     lane_dropped[lane] <= lane_dropped[lane] + 16'd1;
             end
         end
@@ -272,7 +269,7 @@ module packer #(
                 env_data  <= {32'd0, head_data[383:0], data_header};
                 env_lane  <= head_lane;
                 env_class <= head_reissue ? CLASS_REISSUE : CLASS_DATA;
-                env_mask  <= head_mask;
+                env_mask  <= 16'd1 << head_lane;
             end else if (take_event) begin
                 env_data  <= {32'd0, 352'd0, (evt_kind == 3'd3) ? evt_count : 32'd0,
                               event_header};
@@ -290,7 +287,7 @@ module packer #(
         if (rst)
             stat <= 4'd0;
         else
-            stat <= {queue_drop, take_event, take_queue && head_retract, take_data};
+            stat <= {drop_valid, take_event, take_queue && head_retract, take_data};
     end
 
 endmodule
