@@ -98,7 +98,6 @@ module ab_line (
     wire unused_bytes_msb = line_bytes[2];
 
     assign line_ready = !rst;
-    assign event_seq  = copy_seq;
 
     ab_queue #(.WIDTH(36), .DEPTH_LOG2(4)) input_queue (
         .clk       (clk),
@@ -142,6 +141,8 @@ module ab_line (
     reg  [31:0] copy_seq;
     reg         leave_skip;
     reg         header_out;
+
+    assign event_seq = copy_seq;
 
     // A first copy or a dropped copy moves its first beat in the cycle that
     // its role arrives. The standby path waits for the body, so the role
