@@ -18,15 +18,25 @@ are missing on both lines become packet gap events, and a restart of the
 publisher's numbering becomes a channel reset event. Three instances are
 used, one per channel, all in ``decode_clk``.
 
-Each line has an input queue of 16 words and a dispatcher. The dispatcher
-holds a packet's first beat at the head of its queue until the control has
-given the copy a role, and then sends every beat of the copy to its context,
-to the standby buffer, or nowhere. The control takes one event at a time (a
-header, the end of a copy, or a scan of the expected packet) in four cycles
-(pick, look, decide, act), so every decision sees the state that the previous
-one left and no two events race. The standby buffer is 2,048 words of 34 bits
-in four DP16KD, split into four slots of 512 words, and a reader sends the
-queued reissues to context 2.
+Each line has an input queue of 16 words and a dispatcher. A word is kept in
+the queue as 36 bits: the four data bytes, the first and end flags, and a
+two-bit code that holds the byte count less one in a beat and the status in
+an end token. The receive time of a first beat is held beside the queue
+until that beat leaves. The dispatcher holds a packet's first beat at the
+head of its queue until the control has given the copy a role, and then
+sends every beat of the copy to its context, to the standby buffer, or
+nowhere.
+
+The control takes one event at a time (a header, the end of a copy, or a
+scan of the expected packet) in four steps (pick, look, decide, act), so
+every decision sees the state that the previous one left and no two events
+race. A header is taken ahead of a scan: it enters look directly in the
+cycle after its first beat arrives, in place of a scan that has not yet
+reached act, and the dropped scan is simply repeated. A first copy of a
+line that is not demoted is told its role in decide and sends its first
+beat while the control acts. Every other role is given in act. The standby
+buffer is 2,048 words of 34 bits in four DP16KD, split into four slots of
+512 words, and a reader sends the queued reissues to context 2.
 
 The module files are ``ab_arbiter`` (top and control), ``ab_line`` (queue and
 dispatcher, one per line), ``ab_standby`` (buffer, write merge and reissue
@@ -177,7 +187,7 @@ When no line event is waiting, the control scans E and takes one of these
 actions, in this order:
 
 1. A channel reset or a gap run waiting to be reported is written to the
-   event queue.
+   event register.
 2. If E is settled, E advances by one.
 3. If a first copy of E is in flight, or a standby copy of E is being
    written, the scan waits.
@@ -195,8 +205,8 @@ Consecutive gaps form one run, and the run is reported as one packet gap
 event (``evt_seq`` the first missing packet, ``evt_count`` the number) in the
 first scan that does not find another gap. A packet that has failed on one
 line and was never received good on the other is a gap by the same rule
-once both lines have passed it. No event is written while the event queue
-(eight entries) has fewer than two free entries, and the scan waits instead.
+once both lines have passed it. The event register holds one event for the
+packer. While it is full the scan takes no action and waits.
 
 8. Standby buffer and reissue
 =============================
@@ -270,7 +280,8 @@ Bit Event
 8   channel reset event written
 9   buffer full drop: a standby copy found no free slot
 10  standby copy ended with a bad status
-11  word lost because a line queue was full
+11  word lost because a line queue was full, or a first beat that found the
+    held receive time in use (section 14)
 12  event lost: a channel reset found the previous one not yet written
 === ========================================================================
 
@@ -307,30 +318,41 @@ numbering and produces a channel reset event.
 13. Latency
 ===========
 
-The latencies in the following table were measured in simulation.
+Latencies are counted from the clock edge that takes a word from the line
+to the edge that takes it on the context, with the context ready. The
+latencies in the following table were measured in the unit testbench.
 
 ============================================= ===================================================
 Path                                          Latency in ``decode_clk`` cycles
 ============================================= ===================================================
-beat of a first copy, line to context         2 (enters at edge n, valid after edge n + 1)
-first beat of a copy to its context           8 to 15, while the control gives the role
+beat of a first copy, line to context         2
+first beat of a first copy                    3, or 4 when the control is acting in the cycle
+                                              after it arrives
+first beat on a demoted line, or with an end  up to 4 more per event that the control takes
+waiting                                       first
 end token of a first copy                     2
 reissue, section 8.3                          11 to 14 after the later end token
-packet gap event                              21 after the end token of the good copy that
+packet gap event                              20 after the end token of the good copy that
                                               lets both lines pass, plus 4 per further gap
-channel reset event                           13 to 14 after the end token of the copy that
+channel reset event                           13 after the end token of the copy that
                                               restarts the numbering
 ============================================= ===================================================
 
-The header's wait is recovered within the first ten beats, because the
-dispatcher sends one word per cycle and a line delivers one word in three,
-so the first entry of a packet already sees the 2-cycle latency.
+A first beat of 3 to 4 cycles is 32 to 43 ns, inside the 64 ns that the
+specification's latency budget gives the line FIFO crossing and the
+arbiter. The first beat is held for look and decide only. Look takes the
+header in the cycle after the beat arrives, unless the control is acting or
+is working on the end of a copy, and decide tells the line, so the beat is
+registered on the context while the control acts. The decision terms used in decide
+(line live, no first copy of the packet in flight on the other line, the
+packet not settled, the line not demoted) are exactly those under which the
+full rule of section 5 gives the first-copy role.
 
 14. Resets and stalls
 =====================
 
 During ``decode_rst`` every ready and valid output is low, and all state is
-cleared, including the queues, the slots, the event queue, the registers and
+cleared, including the queues, the slots, the event register, the registers and
 the numbering. Words of a packet that was in progress when the reset ended
 are discarded until the next first beat. Packets in flight at the reset are
 lost, and a late copy of a packet delivered before the reset is delivered
@@ -341,7 +363,9 @@ after the reset is accepted.
 The lines are never stalled. Contexts 0 and 1 should be ready in every
 cycle. A context that is not ready holds its line's words in the line queue,
 and a word that finds the queue full is lost and ends the copy as cut short
-(statistic 11).
+(statistic 11). A first beat that arrives while the held receive time of an
+earlier first beat is still in the queue is lost in the same way. This needs
+a context held for a whole packet.
 
 15. Decisions left open by the specification
 ============================================
@@ -360,5 +384,11 @@ and a word that finds the queue full is lost and ends the copy as cut short
 16. Resources
 =============
 
-Out of context the unit takes about 2,530 LUT4 sites (including 64 LUT RAM
-blocks), 1,640 flip-flops and four DP16KD, and it meets 125 MHz.
+Out of context the unit takes 2,575 TRELLIS_COMB cells (1,881 LUT4, 206
+CCU2C and 30 LUT RAM blocks), 1,569 flip-flops and four DP16KD, and it meets
+125 MHz. The budget is 1,800 LUTs and four block RAMs, so the unit is 43%
+over in logic. The early header path costs about 250 LUT4 (the select of the
+header number ahead of the compares, a second read of the window and the
+early role), and the narrower line queues and the single event register
+saved 34 LUT RAM blocks. The figures of each run are kept in
+``runs/ab_arbiter_ooc.md``.

@@ -46,7 +46,7 @@ env_mask        out 16    lane bit of a data envelope, lanes of an event
 cfg_valid       in  1     configuration write
 cfg_addr        in  16    register address
 cfg_data        in  32    register data
-stat            out 4     statistics pulses (section 5)
+stat            out 4     statistics pulses (section 7)
 =============== === ===== ===========================================================
 
 3. Registers
@@ -70,11 +70,14 @@ reset of ``decode_clk`` keeps the table and clears the index.
 4. Operation
 ============
 
-An entry takes two cycles to reach the envelope queue: the steering read,
-then the lane register. The queue holds 16 items. Data use at most 14 places,
-so that the last two stay free for retracts. A data entry that finds no place
-is dropped, and the drop is added to its lane's count. The ``dropped`` field
-of the first envelope of that lane to leave the queue after the drop carries
+An item is registered in the cycle that the steering table is read, and its
+lane is taken from the block output in the next cycle, when the item enters
+the envelope queue. The lane reaches the queue through one LUT and no other
+logic, because the block's clock to output is 4.26 ns. The queue holds 16
+items. Data use at most 14 places, so that the last two stay free for
+retracts. A data entry that finds no place is dropped, and the drop is added
+to its lane's count one cycle later. The ``dropped`` field of the first
+envelope of that lane to leave the queue after the count was updated carries
 the count, saturating at 65,535, and the count is then cleared.
 
 Each first-copy context keeps the mask of lanes that its current packet's
@@ -85,12 +88,34 @@ entries (context 2) are not tracked, because their copy passed its FCS before
 it was reissued.
 
 The queue's head goes out first. An arbiter event is taken only when the
-queue is empty, and never while ``rst`` is asserted. The envelope output is
-registered, so an item reaches ``env_valid`` four cycles after ``chk_valid``
-when the pool is ready. Word 0 of a packet gap carries ``evt_count``, and
-word 0 of a channel reset is zero.
+queue is empty, and never while ``rst`` is asserted. A queued retract keeps
+its lanes in the queue's mask field, and the lane bit of a data envelope is
+decoded from its lane at the output. Word 0 of a packet gap carries
+``evt_count``, and word 0 of a channel reset is zero.
 
-5. Statistics
+5. Latency
+==========
+
+The envelope output is registered. An item offered on ``chk_valid`` at
+clock edge n is seen on ``env_valid`` after edge n + 2, and the pool can
+take it at edge n + 3 (three cycles, 32 ns), when the pool is ready and the
+queue is empty. The specification's latency budget gives 59 ns to the
+packer, the ECC encode, the buffer write and the descriptor crossing
+together.
+
+6. Resources
+============
+
+Out of context the unit takes 2,270 TRELLIS_COMB cells (1,204 LUT4, 144
+CCU2C and 116 LUT RAM blocks), 1,271 flip-flops and four DP16KD, and it
+meets 125 MHz. The four DP16KD hold the steering table (16,384 x 4 bits).
+The 116 LUT RAM blocks are the envelope queue (16 x 462 bits). The queue
+cannot move into block RAM within the budget, because 462 bits need 13
+DP16KD at 36 bits each, against four for the whole unit, and the steering
+table already fills those four. Against the budget of 2,000 LUTs the unit is 14% over,
+and the LUT RAM alone takes about 460 cells.
+
+7. Statistics
 =============
 
 The pulses of ``stat`` are listed in the following table.

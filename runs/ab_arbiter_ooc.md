@@ -88,3 +88,98 @@ cycle.
 
 Hold time was not examined. Only three seeds were run, and no run placed the
 unit inside `feed_core`.
+
+## Header latency round
+
+The first beat of a copy waited 8 to 15 cycles at the head of its line
+queue while the control, turning through pick, look, decide and act on a
+fixed grid, gave the copy its role. The unit testbench measured 8 to 11
+cycles. The specification's latency budget gives 64 ns (six cycles) to the
+line FIFO crossing and the arbiter together.
+
+The header now enters look in the cycle after its first beat is taken,
+directly from the line input when the line queue is empty, and it replaces
+a scan that has not reached act. A first copy of a line that is not demoted
+is told its role in decide, so its first beat is registered on the context
+while the control acts. The first beat now takes 3 cycles, or 4 when the
+control is acting in the cycle after it arrives. Mid-packet beats and end
+tokens still take 2.
+
+The same runs took the receive time out of the line queue (71 to 36 bits)
+and replaced the eight-entry event queue with one event register, because
+the scan writes at most one event per pass.
+
+The runs below used the flow of the first section, seeds 1 and 2 side by
+side (post-route MHz, TRELLIS_COMB from the seed 1 placement, LUT4 and LUT
+RAM blocks from the synthesis log).
+
+| Run | Change                                                         | LUT4 | LUT RAM | COMB | Seed 1 | Seed 2 |
+|-----|----------------------------------------------------------------|------|---------|------|--------|--------|
+| a0  | start of the round (committed RTL, same tools)                 | 1640 | 64      | 2538 | 137.46 | 133.03 |
+| a1  | header into look, whole role given in decide, 36-bit queue     | 1934 | 46      | 2724 | 99.14  | 98.13  |
+| a2  | number select driven by a look-owner flag, not by the take     | 1934 | 46      | 2724 | 100.79 | 104.18 |
+| a3  | held-time clash from a register, not from the pop              | 1926 | 46      | 2716 | 99.38  | 107.75 |
+| a4  | only a first copy of a line not demoted is told in decide      | 1957 | 46      | 2747 | 103.86 | 107.63 |
+| a5  | look reads its own copy of the window                          | 1925 | 47      | 2721 | 109.29 | 98.02  |
+| a6  | silence compare registered, standby beats move only in body    | 1960 | 47      | 2756 | 112.23 | 119.06 |
+| a7  | header request flop per line, line A first when both wait      | 1908 | 47      | 2704 | 125.82 | 126.97 |
+| a8  | context time loaded on the first pop of a copy                 | 1882 | 47      | 2678 | 136.93 | 131.32 |
+| a9  | one event register instead of the event queue                  | 1881 | 30      | 2575 | 129.35 | 133.03 |
+
+Runs a1 to a6 failed 125 MHz. Each worst path carried the new early
+decision into something that had been a register away from it. In a1 the
+take logic selected the header number ahead of a 32-bit subtract and the
+window compare:
+
+```
+clk-to-q 0.40  ev_kind
+logic          fast_take, look_seq select (four LUTs)
+logic          delta = look_seq - expected, then delta < 64 (two carry chains)
+setup          c_near
+Info: 3.62 ns logic, 6.46 ns routing
+```
+
+In a2 and a3 the full role of section 5 of the unit document, with its slot
+and demotion terms, ran through the line's pop into the held-time clash and
+the context registers. Runs a4 to a6 cut that to the four terms of the
+first-copy rule, moved the window update off the select, and registered the
+silence compare, which ends a dead copy one cycle later (259 cycles after
+the last word instead of 258). Run a7 removed the last two levels of the
+select by keeping a header request flop in each line and giving line A the
+header slot when both wait. Run a8 loaded the context time on the copy's
+first pop instead of decoding the first flag from the LUT RAM output.
+
+The worst path of a9, seed 1, is the select of the header number into the
+window compare:
+
+```
+clk-to-q 0.40  line_a.role_now ... (look_own, header_req)
+logic          look_seq select (two LUTs)
+logic          delta subtract, delta < 64 (two carry chains)
+setup          c_near
+Max frequency for clock 'decode_clk': 129.35 MHz (PASS at 125.00 MHz)
+```
+
+The early header path costs about 250 LUT4 against a0 (the number select
+ahead of the compares, the second window read, the early role). The
+narrower line queues and the event register saved 34 LUT RAM blocks, so the
+unit ends 37 cells above a0 and 43% over its budget of 1,800 LUTs. A trial
+that moved the header number select from the lines into the control (a10,
+2,587 cells) was larger and was not kept.
+
+The unit testbench (`make test-ab_arbiter`) passes 437 checks and fails
+one, its check that the first beat takes 8 to 15 cycles, which follows the
+figure of the former unit document. It measured:
+
+| Path                                        | a0       | a9       |
+|---------------------------------------------|----------|----------|
+| first beat, line to context                 | 8 to 11  | 3 to 4   |
+| beats from the tenth on                     | 2        | 2        |
+| end token                                   | 2        | 2        |
+| reissue after the later end token           | 12       | 11 to 12 |
+| gap event after the passing end token       | 21       | 20       |
+| channel reset event after the end token     | 13       | 13       |
+| silence to status 2 end                     | 258      | 259      |
+
+Hold time was not examined, seeds 3 and 4 were not run, and the unit was
+not placed inside `feed_core`.

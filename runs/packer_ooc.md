@@ -27,3 +27,66 @@ LUT-RAM read (7.6 ns).
 
 The steering table later moved to an XOR encoding so that it needs no initial
 image; that change adds one LUT per lane bit and was not timed again alone.
+
+## Latency round
+
+An entry took four cycles from `chk_valid` to `env_valid` (seen after the
+fourth edge): a stage register while the steering block was read, the item
+register with its lane, the queue write and the output register. The
+specification's latency budget gives 59 ns to the packer, the ECC encode,
+the buffer write and the descriptor crossing together, and four cycles are
+43 ns of it.
+
+The stage register is gone. The item is registered in the cycle that the
+block is read, and its lane comes from the block output (4.26 ns clock to
+out) in the next cycle, when the item enters the queue. To keep that path
+short, the lane reaches the queue through its XOR only, a data envelope's
+lane bit is decoded at the output instead of being stored, and a drop is
+counted in the sixteen lane counters one cycle after the item. The counter
+update then lands on the same clock edge as before, so the `dropped` field
+of every envelope is unchanged. An entry now takes three cycles (32 ns).
+
+A bypass of the queue for an item that finds it empty was tried first
+(p1). It saved the same cycle but added 200 LUT4 for the selection of 462
+bits between queue head and item, and its worst path ran from the queue
+pointers through that selection and the dropped-count lookup.
+
+Runs were made with the flow of the first section and a pre-pack script
+holding `ctx.addClock("clk", 125)`, seeds 1 and 2 side by side
+(post-route MHz, TRELLIS_COMB from seed 1).
+
+| Run | Change                                                  | LUT4 | FF    | LUT RAM | COMB | Seed 1 | Seed 2 |
+|-----|---------------------------------------------------------|------|-------|---------|------|--------|--------|
+| p0  | start of the round (committed RTL, same tools)          | 1214 | 1,718 | 116     | 2280 | 141.68 | 129.72 |
+| p1  | queue bypass                                            | 1416 | 1,718 | 116     | 2482 | 106.66 | 110.10 |
+| p2  | no stage register, lane from the block output           | 1230 | 1,266 | 116     | 2296 | 94.86  | 97.66  |
+| p3  | drop counted a cycle after the item                     | 1221 | 1,271 | 116     | 2287 | 117.27 | 126.33 |
+| p4  | lane bit decoded at the output, not stored              | 1204 | 1,271 | 116     | 2270 | 134.95 | 126.97 |
+
+p2 failed on the block output through the lane compare into the clock
+enables of the drop counters, and p3 on the lane mask decode into the LUT
+RAM write data:
+
+```
+clk-to-q 4.26  steering.0.0.DOB0
+logic          item_lane (XOR), item_mask decode (two LUTs)
+setup          queue.0.111 DPRAM WD
+Max frequency for clock 'clk': 117.27 MHz (FAIL at 125.00 MHz)
+```
+
+The worst path of p4, seed 1, is the block output through the lane into
+the lane mask of the packet in flight:
+
+```
+clk-to-q 4.26  steering.0.0.DOB0
+logic          item_lane, packet_lanes update (two LUTs)
+setup          ending_lanes register
+```
+
+The queue stays in LUT RAM. At 462 bits it would need 13 DP16KD, and the
+steering table already takes the four of the budget. The unit is 2,270
+cells against 2,000 LUTs.
+
+The unit testbench (`make test-packer`) passes 816 checks and fails one,
+its check that an entry takes four cycles, which follows the former unit
+document. Hold time was not examined, and seeds 3 and 4 were not run.
