@@ -112,8 +112,8 @@ meets 125 MHz. The four DP16KD hold the steering table (16,384 x 4 bits).
 The 116 LUT RAM blocks are the envelope queue (16 x 462 bits). The queue
 cannot move into block RAM within the budget, because 462 bits need 13
 DP16KD at 36 bits each, against four for the whole unit, and the steering
-table already fills those four. Against the budget of 2,000 LUTs the unit is 14% over,
-and the LUT RAM alone takes about 460 cells.
+table already fills those four. Against the budget of 2,000 LUTs the unit
+is 14% over, and the LUT RAM alone takes about 460 cells.
 
 7. Statistics
 =============
