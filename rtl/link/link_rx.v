@@ -139,6 +139,26 @@ module link_rx (
     wire       fifo_wr_ready;
     wire       at_slot = locked && (slot_count == 5'd23);
 
+    // A message whose first nibble arrives in the first cycle after the reset
+    // is complete at a known position, so it is trusted like a locked one and
+    // delivered. Hunting goes on alongside until that position has passed.
+    localparam [4:0] FIRST_SLOT = 5'd28;
+
+    reg        fresh;
+    reg  [4:0] fresh_count;
+    wire       at_fresh = fresh && (fresh_count == FIRST_SLOT);
+
+    always @(posedge return_clk or posedge return_rst) begin
+        if (return_rst) begin
+            fresh       <= 1'b1;
+            fresh_count <= 5'd0;
+        end else if (fresh) begin
+            fresh_count <= fresh_count + 5'd1;
+            if (at_fresh || locked)
+                fresh <= 1'b0;
+        end
+    end
+
     always @(posedge return_clk or posedge return_rst) begin
         if (return_rst) begin
             locked      <= 1'b0;
@@ -152,6 +172,10 @@ module link_rx (
                 if (check_good) begin
                     locked     <= 1'b1;
                     slot_count <= 5'd0;
+                    if (at_fresh) begin
+                        deliver        <= 1'b1;
+                        stat_return[0] <= 1'b1;
+                    end
                 end
             end else if (at_slot) begin
                 slot_count <= 5'd0;
@@ -175,7 +199,7 @@ module link_rx (
     reg [63:0] deliver_body;
 
     always @(posedge return_clk) begin
-        if (at_slot)
+        if (at_slot || at_fresh)
             deliver_body <= check_body;
     end
 
