@@ -256,6 +256,8 @@ module link_tx #(
     reg         ack_reject;
     reg  [15:0] ack_done;
     reg  [15:0] ack_replay_offset;
+    reg  [15:0] ack_next_base;
+    reg         ack_passes_reader;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -266,6 +268,8 @@ module link_tx #(
             ack_reject        <= 1'b0;
             ack_done          <= 16'd0;
             ack_replay_offset <= 16'd0;
+            ack_next_base     <= 16'd0;
+            ack_passes_reader <= 1'b0;
         end else begin
             ack_in_valid <= ack_valid;
             ack_in_seq   <= ack_seq;
@@ -276,6 +280,11 @@ module link_tx #(
             end
             ack_apply_r <= ack_apply_next;
             ack_reject  <= ack_pending && !((ack_done[15:10] == 6'd0) && (ack_done[9:0] <= outstanding));
+
+            // Both hold from the pending cycle to the apply, because no
+            // second acknowledgement enters and the base moves only on apply.
+            ack_next_base     <= ack_base + ack_done;
+            ack_passes_reader <= ack_replay_offset < ack_done;
         end
     end
 
@@ -290,6 +299,7 @@ module link_tx #(
     reg         silence_hit;
     reg         retrain_in;
     reg  [15:0] train_count;
+    reg         train_full;
     reg         acked;
 
     wire start_retrain = (mode != MODE_TRAIN) && (retrain_in || silence_hit || cfg_retrain);
@@ -298,17 +308,22 @@ module link_tx #(
     reg  train_enough;
     wire train_done    = (mode == MODE_TRAIN) && acked && train_enough
                          && (pending_first == 3'd0) && !ack_apply;
-    wire replay_done   = (mode == MODE_REPLAY) && (read_step == 4'd0) && (replay_ptr == next_seq);
+    reg  replay_more;
+    reg  replay_moved;
+    reg  read_idle;
+    reg  queue_room;
+    wire replay_done   = (mode == MODE_REPLAY) && read_idle && !replay_more && !replay_moved;
 
     // Replay reader start, one frame every nine cycles at most. Up to four
     // frames may be reserved in the queue, so the reader keeps ahead of the
     // output through the block output register and a held acknowledgement.
     // The comparison with the newest frame is registered, and no frame is
-    // started in the clock after the pointer moved.
-    reg  replay_more;
-    reg  replay_moved;
-    wire read_start = (mode == MODE_REPLAY) && (read_step == 4'd0) && replay_more && !replay_moved
-                      && (reserved <= 5'd12) && !ack_apply;
+    // started or the replay ended in the clock after the pointer moved. No
+    // frame is numbered during replay, so the newest number holds still.
+    // The room test is a cycle old. That is safe because the reservation
+    // grows only by a start, and none can follow the previous one so soon.
+    wire read_start = (mode == MODE_REPLAY) && read_idle && replay_more && !replay_moved
+                      && queue_room && !ack_apply;
 
     // Fillers are training frames outside normal operation and while replayed
     // frames are still queued, because an idle frame there could carry a
@@ -316,7 +331,8 @@ module link_tx #(
     // a cycle early; a stale choice only swaps one harmless filler.
     reg  filler_training;
     reg  filler_sent_training;
-    wire send_training   = (phase == 4'd0) && !head_valid && filler_sent_training;
+    reg  at_header;
+    wire send_training   = at_header && !head_valid && filler_sent_training;
 
     // After reset the training frames carry the restart flag (header bit 12)
     // until the first valid acknowledgement, so the bridge restarts its
@@ -334,6 +350,7 @@ module link_tx #(
         if (rst) begin
             retrain_in      <= 1'b0;
             train_enough    <= 1'b0;
+            train_full      <= 1'b0;
             filler_training <= 1'b1;
             silence_count   <= 16'd0;
             silence_hit     <= 1'b0;
@@ -341,6 +358,7 @@ module link_tx #(
             retrain_in      <= retrain_req;
             filler_training <= (mode != MODE_NORMAL) || (pending_replay != 3'd0);
             train_enough    <= (train_count >= train_limit) && (train_count[15:1] != 15'd0);
+            train_full      <= (train_count == 16'hFFFF);
             if (msg_ok || mode == MODE_TRAIN)
                 silence_count <= 16'd0;
             else if (silence_count != silence_limit)
@@ -363,7 +381,7 @@ module link_tx #(
                 train_count <= 16'd0;
                 acked       <= 1'b0;
             end else begin
-                if (send_training && mode == MODE_TRAIN && train_count != 16'hFFFF)
+                if (send_training && mode == MODE_TRAIN && !train_full)
                     train_count <= train_count + 16'd1;
                 if (ack_apply && mode == MODE_TRAIN)
                     acked <= 1'b1;
@@ -378,8 +396,8 @@ module link_tx #(
 
             if (train_done)
                 replay_ptr <= ack_base;
-            else if (ack_apply && ack_replay_offset < ack_done)
-                replay_ptr <= ack_base + ack_done;
+            else if (ack_apply && ack_passes_reader)
+                replay_ptr <= ack_next_base;
             else if (read_start)
                 replay_ptr <= replay_ptr + 16'd1;
         end
@@ -429,7 +447,7 @@ module link_tx #(
             if (accept)
                 next_seq <= next_seq + 16'd1;
             if (ack_apply) begin
-                ack_base    <= ack_base + ack_done;
+                ack_base    <= ack_next_base;
                 outstanding <= outstanding - ack_done[9:0];
             end else if (accept) begin
                 outstanding <= outstanding + 10'd1;
@@ -437,7 +455,7 @@ module link_tx #(
 
             can_accept  <= (mode == MODE_NORMAL) && !start_retrain && !outstanding[9]
                            && (reserved <= 5'd8) && replay_idle
-                           && !accept && (chunk_left <= 2'd1) && !ack_apply_next;
+                           && !accept && (chunk_left <= 2'd1) && !ack_pending;
 
             if (accept) begin
                 chunk_left  <= 2'd3;
@@ -552,6 +570,8 @@ module link_tx #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             read_step   <= 4'd0;
+            read_idle   <= 1'b1;
+            queue_room  <= 1'b1;
             read_seq    <= 16'd0;
             read_valid0 <= 1'b0;
             read_valid1 <= 1'b0;
@@ -576,6 +596,8 @@ module link_tx #(
             end else if (read_step != 4'd0) begin
                 read_step <= read_step + 4'd1;
             end
+            read_idle  <= (read_step == 4'd8) || (read_step == 4'd0 && !read_start);
+            queue_room <= (reserved <= 5'd12);
 
             read_valid0 <= (read_step != 4'd0);
             read_index0 <= read_step[2:0] - 3'd1;
@@ -633,15 +655,14 @@ module link_tx #(
     reg          part_last;
     reg  [127:0] part;
     reg  [24:0]  part_info;
-    reg  [31:0]  part_header;
+    reg  [31:0]  part_share;
 
-    reg          dp_valid;
-    reg          dp_last;
-    reg  [31:0]  dp;
-    reg  [24:0]  dp_info;
     reg  [31:0]  crc_state;
     wire [31:0]  crc_next;
     wire [31:0]  header_share;
+    wire [31:0]  stream_header = {stream_info[24:9], 4'd0, stream_info[4:1], 5'd0, stream_info[7:5]};
+    wire         stream_fix    = stream_uncorrectable && !stream_info[0]
+                                 && (stream_info[7:5] == TYPE_ENVELOPE || stream_info[7:5] == TYPE_EVENT);
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -649,15 +670,11 @@ module link_tx #(
             stream_last  <= 1'b0;
             part_valid   <= 1'b0;
             part_last    <= 1'b0;
-            dp_valid     <= 1'b0;
-            dp_last      <= 1'b0;
         end else begin
             stream_valid <= accept || (chunk_left != 2'd0) || read_pair;
             stream_last  <= (chunk_left == 2'd1) || (read_pair && read_index6 == 3'd7);
             part_valid   <= stream_valid;
             part_last    <= stream_valid && stream_last;
-            dp_valid     <= part_valid;
-            dp_last      <= part_last;
         end
     end
 
@@ -678,13 +695,20 @@ module link_tx #(
         stream_uncorrectable <= read_pair && read_index6 == 3'd7
                                 && (uncorrectable_seen || read_uncorrectable);
 
-        if (stream_valid && stream_last) begin
-            part_info   <= {stream_info[24:1], stream_uncorrectable && !stream_info[0]
-                            && (stream_info[7:5] == TYPE_ENVELOPE || stream_info[7:5] == TYPE_EVENT)};
-            part_header <= {stream_info[24:9], 4'd0, stream_info[4:1], 5'd0, stream_info[7:5]};
-        end
-        if (part_last)
-            dp_info <= part_info;
+        if (stream_valid && stream_last)
+            part_info <= {stream_info[24:1], stream_fix};
+    end
+
+    // The header share, with the flag repair, is registered beside the last
+    // chunk and is zero beside the others, so the state update needs no
+    // gating.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            part_share <= 32'd0;
+        else if (stream_valid && stream_last)
+            part_share <= header_share ^ (stream_fix ? CRC_FLAG_FIX : 32'd0);
+        else
+            part_share <= 32'd0;
     end
 
     // The 128-input sums are split at 32-bit quarters with a register
@@ -698,18 +722,18 @@ module link_tx #(
                                                    & CHUNK_MATRIX[128*bit_out + 32*quarter +: 32]);
             end
             assign header_share[bit_out] = HEADER_CONSTANT[bit_out]
-                                           ^ (^(part_header & HEADER_MATRIX[32*bit_out +: 32]));
-            always @(posedge clk)
-                dp[bit_out] <= (^part[4*bit_out +: 4]) ^ (part_last && header_share[bit_out]);
-            assign crc_next[bit_out] = ^(crc_state & STATE_MATRIX[32*bit_out +: 32]) ^ dp[bit_out];
+                                           ^ (^(stream_header & HEADER_MATRIX[32*bit_out +: 32]));
+            // One flat sum, so the tree stays balanced
+            assign crc_next[bit_out] = ^{crc_state & STATE_MATRIX[32*bit_out +: 32],
+                                         part[4*bit_out +: 4], part_share[bit_out]};
         end
     endgenerate
 
     always @(posedge clk or posedge rst) begin
         if (rst)
             crc_state <= 32'd0;
-        else if (dp_valid)
-            crc_state <= dp_last ? 32'd0 : crc_next;
+        else if (part_valid)
+            crc_state <= part_last ? 32'd0 : crc_next;
     end
 
     // ========================================================================
@@ -727,9 +751,8 @@ module link_tx #(
 
     reg  [127:0] payload_entry;
     wire [56:0]  desc_head     = desc_mem[desc_rptr[1:0]];
-    wire         desc_push     = dp_valid && dp_last;
-    // The flag repair is applied to the CRC as the descriptor is queued.
-    wire [56:0]  desc_entry    = {~crc_next ^ (dp_info[0] ? CRC_FLAG_FIX : 32'd0), dp_info};
+    wire         desc_push     = part_valid && part_last;
+    wire [56:0]  desc_entry    = {~crc_next, part_info};
 
     assign desc_available = (desc_wptr != desc_rptr);
 
@@ -798,12 +821,11 @@ module link_tx #(
 
     reg         out_fifo;
     reg         out_training;
-    reg         out_fix;
     reg  [8:0]  out_slot;
     reg         write_valid;
     reg  [10:0] write_addr;
 
-    assign send_fifo  = (phase == 4'd0) && head_valid;
+    assign send_fifo  = at_header && head_valid;
     // The queue output is registered every cycle, so the pointer moves at
     // phases 1, 3, 5 and 7, one cycle before its entry is needed.
     assign entry_read = out_fifo && phase[0];
@@ -829,22 +851,41 @@ module link_tx #(
         filler_sent_training <= filler_training;
     end
 
+    // Word selects, decoded a cycle ahead
+    wire [3:0] phase_next     = (phase == 4'd8) ? 4'd0 : phase + 4'd1;
+    wire       fifo_frame     = at_header ? head_valid : out_fifo;
+    wire       training_frame = at_header ? (!head_valid && filler_sent_training) : out_training;
+    reg        take_low;
+    reg        take_high;
+    reg        take_training;
+    reg        take_fix;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            at_header     <= 1'b1;
+            take_low      <= 1'b0;
+            take_high     <= 1'b0;
+            take_training <= 1'b0;
+            take_fix      <= 1'b0;
+        end else begin
+            at_header     <= (phase == 4'd8);
+            take_low      <= fifo_frame && phase_next[0];
+            take_high     <= fifo_frame && (phase_next != 4'd0) && !phase_next[0];
+            take_training <= training_frame && (phase_next != 4'd0);
+            take_fix      <= at_header && head_valid && head_fix;
+        end
+    end
+
     reg [63:0] word_next;
 
     always @(*) begin
-        if (phase == 4'd0) begin
-            if (head_valid)
-                word_next = head_word;
-            else
-                word_next = filler_word;
-        end else if (out_fifo) begin
-            word_next = phase[0] ? payload_entry[63:0] : payload_entry[127:64];
-            if (phase == 4'd1 && out_fix)
-                word_next[15] = 1'b1;
-        end else if (out_training) begin
-            word_next = TRAINING_WORD | {60'd0, phase};
+        if (at_header) begin
+            word_next = head_valid ? head_word : filler_word;
         end else begin
-            word_next = 64'd0;
+            word_next = ({64{take_low}} & payload_entry[63:0])
+                        | ({64{take_high}} & payload_entry[127:64])
+                        | ({64{take_training}} & (TRAINING_WORD | {60'd0, phase}));
+            word_next[15] = word_next[15] | take_fix;
         end
     end
 
@@ -854,7 +895,6 @@ module link_tx #(
             word         <= 64'd0;
             out_fifo     <= 1'b0;
             out_training <= 1'b0;
-            out_fix      <= 1'b0;
             out_slot     <= 9'd0;
             out_next     <= 16'd0;
             write_valid  <= 1'b0;
@@ -864,10 +904,9 @@ module link_tx #(
             phase <= (phase == 4'd8) ? 4'd0 : phase + 4'd1;
             word  <= word_next;
 
-            if (phase == 4'd0) begin
+            if (at_header) begin
                 out_fifo     <= head_valid;
                 out_training <= !head_valid && filler_sent_training;
-                out_fix      <= head_valid && head_fix;
                 out_slot     <= head_seq[8:0];
                 if (head_valid)
                     out_next <= head_seq + 16'd1;
@@ -879,7 +918,7 @@ module link_tx #(
             stat[0]  <= send_fifo && !head_replay && head_type == TYPE_ENVELOPE;
             stat[1]  <= send_fifo && !head_replay && head_type == TYPE_EVENT;
             stat[2]  <= send_fifo && !head_replay && head_type == TYPE_RESPONSE;
-            stat[3]  <= (phase == 4'd0) && !head_valid && !filler_sent_training;
+            stat[3]  <= at_header && !head_valid && !filler_sent_training;
             stat[4]  <= send_training;
             stat[5]  <= send_fifo && head_replay;
             stat[6]  <= start_retrain && retrain_in;
