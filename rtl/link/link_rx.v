@@ -207,17 +207,39 @@ module link_rx (
     // Crossing into link_clk
     // ========================================================================
 
+    // Both sides of the crossing are reset by either domain, so a reset of
+    // one side alone can not leave stale entries behind. Each side leaves
+    // reset two cycles of its own clock after both resets end.
+    wire fifo_arst = return_rst | link_rst;
+
+    /* verilator lint_off PROCASSINIT */
+    reg  [1:0] fifo_wr_hold = 2'b11;
+    reg  [1:0] fifo_rd_hold = 2'b11;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge return_clk or posedge fifo_arst)
+        if (fifo_arst)
+            fifo_wr_hold <= 2'b11;
+        else
+            fifo_wr_hold <= {fifo_wr_hold[0], 1'b0};
+
+    always @(posedge link_clk or posedge fifo_arst)
+        if (fifo_arst)
+            fifo_rd_hold <= 2'b11;
+        else
+            fifo_rd_hold <= {fifo_rd_hold[0], 1'b0};
+
     wire        fifo_valid;
     wire [63:0] fifo_body;
 
     async_fifo #(.WIDTH(64), .DEPTH_LOG2(3)) return_fifo (
         .wr_clk   (return_clk),
-        .wr_rst   (return_rst),
+        .wr_rst   (fifo_wr_hold[1]),
         .wr_valid (deliver),
         .wr_ready (fifo_wr_ready),
         .wr_data  (deliver_body),
         .rd_clk   (link_clk),
-        .rd_rst   (link_rst),
+        .rd_rst   (fifo_rd_hold[1]),
         .rd_valid (fifo_valid),
         .rd_ready (1'b1),
         .rd_data  (fifo_body)
