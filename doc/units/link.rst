@@ -138,10 +138,11 @@ in a cycle only if all of the following held in the previous cycle:
 - the replay reader was idle,
 - the last chunk of the previous frame was entering the CRC engine or had
   entered it, and no frame was taken,
+- no acknowledgement was waiting for its window test.
 
-and no acknowledgement is applied in the cycle itself. A new frame can
-therefore be taken at most every four cycles, and the window reaches exactly
-512 unacknowledged frames.
+The last condition keeps intake out of the cycle in which an acknowledgement
+is applied or rejected. A new frame can therefore be taken at most every four
+cycles, and the window reaches exactly 512 unacknowledged frames.
 
 The taken frame receives the next frame number, which starts at 0 after reset
 and wraps at 2^16. The header carries type {5'd0, ``frm_type``} or 3 for a
@@ -154,11 +155,14 @@ fills payload bytes 0 to 11 and the other bytes are zero.
 The engine starts every frame from a zero register and takes the four
 128-bit payload chunks in order, one a cycle. The header's share is an affine
 function of the header bits, precomputed for the frame preset of all ones, and
-is added with the last chunk. Each 128-input sum is split at 32-bit quarters
-with a register between, so the engine has three register stages. Idle and
-training frames do not use the engine: their CRC is a constant for the type and
-restart flag plus a linear function of the 16-bit number, computed at the
-output.
+is added with the last chunk. A chunk is registered, its 128-input sums are
+split at 32-bit quarters with a register between, and the CRC register adds
+the four quarter sums to its own advanced value in one flat sum. The header's
+share and the flag repair of section 5.3 are registered beside the last
+chunk's quarter sums and are zero beside the others, so the final CRC is
+formed in the same cycle as the last state update. Idle and training frames
+do not use the engine. Their CRC is a constant for the type and restart flag
+plus a linear function of the 16-bit number, computed at the output.
 
 4.3 Frame queue and output
 --------------------------
@@ -177,14 +181,31 @@ bridge's expected number in normal operation.
 4.4 Latency
 -----------
 
-A frame taken in cycle t has its header on ``word`` in cycle t+8 at the
-earliest and t+16 at the latest, depending on the phase of the frame in
-progress, and its last payload word eight cycles later. The CRC engine
-accounts for seven of the eight cycles. A descriptor that enters the empty
-queue is registered as the head straight from the CRC stage, and the filler
-header is registered every cycle, so the output stage reads only flip-flops.
-The phase wait is the frame in progress of the latency budget. Back-to-back
-frames follow each other on the link without gaps.
+A frame taken in cycle t on an idle link reaches the pins as listed in the
+following table. The later figure applies when the frame just misses a frame
+boundary. The pin figures follow from ``link_tx_io``, which registers
+``word`` once, and from its ODDRX2F gearboxes, which send a word during the
+second cycle after they take it.
+
+=========================================== ======== ========
+Event                                       Earliest Latest
+=========================================== ======== ========
+Last chunk sums registered                  t+5      t+5
+Header registered as the queue head         t+6      t+6
+Header on ``word``                          t+7      t+15
+Header at the gearbox inputs                t+8      t+16
+First header bit at the pins                t+10     t+18
+Last payload bit at the pins, end of        t+19     t+27
+=========================================== ======== ========
+
+The chunk register and the four chunk sums take five cycles, and the head and
+output registers one each, so the header leaves ``link_tx`` 46.7 ns after
+intake at best. From the header on ``word`` to the end of the last bit takes
+twelve cycles (80 ns). A descriptor that enters the empty queue is registered
+as the head straight from the CRC stage, the filler header is registered every
+cycle, and the word selects are decoded a cycle ahead, so the output stage
+reads only flip-flops. The phase wait is the frame in progress of the latency
+budget. Back-to-back frames follow each other on the link without gaps.
 
 4.5 Acknowledgements
 --------------------
@@ -233,17 +254,19 @@ carry no flag.
 
 The replay reader reads one frame every nine cycles, from the oldest
 unacknowledged number up to the newest numbered frame, as long as the frame
-queue has room for it with up to four frames reserved. Its comparison with
-the newest number is registered, so it starts no frame in the cycle after
-the pointer moved. Four frames keep the reader ahead of the output through
-the block output register and an acknowledgement that holds a start back,
-so a replay sends no filler between its frames. An acknowledgement during replay frees frames as usual and
-moves the reader past any frame it frees. Replayed frames go through the CRC
-engine and the queue, and every frame sent is written back, so a replay also
-scrubs the words it corrected. When the reader reaches the newest frame, the
-link returns to normal operation and new frames queue behind the replayed
-ones. A retrain trigger during replay stops the reader after its current
-frame and starts training again.
+queue has room for it with up to four frames reserved. Its comparison with the
+newest number is registered, so it neither starts a frame nor ends the replay
+in the cycle after the pointer moved. The room test is also a cycle old, which
+is safe because only a start adds to the reservation and no start follows
+another within nine cycles. Four frames keep the reader ahead of the output
+through the block output register and an acknowledgement that holds a start
+back, so a replay sends no filler between its frames. An acknowledgement
+during replay frees frames as usual and moves the reader past any frame it
+frees. Replayed frames go through the CRC engine and the queue, and every
+frame sent is written back, so a replay also scrubs the words it corrected.
+When the reader reaches the newest frame, the link returns to normal operation
+and new frames queue behind the replayed ones. A retrain trigger during replay
+stops the reader after its current frame and starts training again.
 
 A single-bit error in a replayed word is corrected and counted. A double-bit
 error is counted and the frame is sent as read. For an envelope or event frame
@@ -292,6 +315,14 @@ previous message is checked. A good message is delivered, a good sync with a
 bad CRC is counted as a CRC error, and a bad sync drops the lock. After a slip
 the link therefore loses at most two messages besides the damaged one.
 
+After a return reset the message whose first nibble is on ``nibble`` in the
+first cycle after the reset is complete in the window 28 cycles after the
+reset ends. That one position is checked as if it were locked, so a good
+message there is delivered and gains the lock. Hunting runs alongside, and
+the position is dropped once it has passed or another candidate has gained
+the lock. A bridge that is not aligned with the reset is therefore found as
+before.
+
 6.2 Dispatch
 ------------
 
@@ -317,9 +348,15 @@ A reset of ``link_clk`` alone returns ``link_tx`` to training with frame number
 0, an empty replay buffer and the default registers, and clears the dispatch
 side of ``link_rx``. The training frames then carry the restart flag until the
 first acknowledgement, and the bridge restarts its expected number at 0 and
-its lane counts. A
-reset of ``return_clk`` alone drops the lock, which is regained within two
-messages. The FIFO between them is reset from both resets.
+its lane counts. A reset of ``return_clk`` alone drops the lock. A message
+that starts in the first cycle after the reset is delivered (section 6.1), and
+otherwise the lock is regained within two messages.
+
+Both sides of the FIFO between the clocks are reset by either reset, through
+a two-flop synchronizer in each clock. Each side is held at once and released
+two cycles of its own clock after both resets end, so a reset of one side
+alone leaves no stale entry. A message that is delivered while the write side
+is held is dropped and counted as a full crossing FIFO.
 
 8. Statistics
 =============
@@ -377,7 +414,9 @@ them as stated:
 - The replay buffer applies the envelope buffer's rule for uncorrectable
   words, section 5.3.
 - The framing lock of section 6.1, including the message that gains lock not
-  being delivered.
+  being delivered, except at the one position known after a return reset.
+- ``link_rx`` resets its own crossing from both resets, so it does not rely
+  on the core resetting both of its sides together.
 - A register request that meets a held request is dropped.
 - The side memory for type and lane is a 17th EBR, because the 16 EBR of the
   replay buffer are full with codewords.
