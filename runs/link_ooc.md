@@ -189,3 +189,138 @@ clean, and so is the lint of the whole design.
 Not run: the committed unit testbench `tb/units/link/tb_link.sv`, which
 flips bits in `u_tx.replay_mem` as an array; gate-level simulation; timing
 with the I/O gearing.
+
+## Third revision
+
+### Cause and fix
+
+A frame spent eight cycles in `link_tx` from intake to its header on `word`,
+of which the chunk sums and a separate register that added the four quarter
+sums and the header share took two. The CRC register now adds the quarter
+sums directly, with the header share and the flag repair registered beside
+the last chunk, so the header leaves one cycle earlier. The frame format
+places the CRC in the header, which is sent first, so the payload words can
+not be sent ahead of it. Starting the CRC before intake was not done either,
+because `frm_payload` is combinational behind the ring manager's read and
+event multiplexers.
+
+The committed file of the second revision measured 186.29, 181.95 and
+191.17 MHz on seeds 1 to 3, against 195 to 197 in the table above for run
+13. Its worst paths were control cones of five LUTs: the output word
+multiplexer decoding `phase`, the replay end comparing `replay_ptr` with
+`next_seq`, the acknowledgement window test feeding `can_accept`, and the
+training counter enable with its 16-bit saturation test. Each was cut by a
+register computed a cycle ahead (runs 14 to 19). The last round writes the
+CRC as one flat sum, which the mapper turns into a shallower tree.
+
+`link_rx` lost the return message that starts in the first cycle after a
+return reset (K2), because the first good candidate only gains the lock. The
+position of that message is known, so it is now checked like a locked slot
+and delivered. The unit testbench also resets one side of the return
+crossing alone (K1), which left stale FIFO entries behind. `link_rx` now
+resets both sides of its FIFO from either reset through its own two-flop
+synchronizers, as the specification's reset section asks of every crossing.
+
+### Commands
+
+```
+yosys -p "read_verilog -Irtl/common rtl/common/ebr_outreg.v rtl/link/link_tx.v" \
+      -p "synth_ecp5 -nowidelut -top link_tx -json link_tx.json"
+yosys -p "read_verilog -Irtl/common rtl/common/async_fifo.v rtl/common/sync_bits.v rtl/link/link_rx.v" \
+      -p "synth_ecp5 -nowidelut -top link_rx -json link_rx.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json link_tx.json \
+      --out-of-context --placer static --freq 200 --seed N      # N = 1, 2, 3
+```
+
+Yosys 0.69 and nextpnr-ecp5 0.11.1, with two runs side by side.
+
+### Results
+
+The rounds on `link_tx` are listed in the following table. LUT4 is the Yosys
+count, COMB the TRELLIS_COMB count of the nextpnr utilisation report.
+
+| Run | Change                                                                | LUT4  | COMB  | Seed 1 | Seed 2 | Seed 3 |
+|-----|-----------------------------------------------------------------------|-------|-------|--------|--------|--------|
+| 13  | second revision, committed file measured again                        | 2,469 | 2,991 | 186.29 | 181.95 | 191.17 |
+| 14  | CRC register adds the quarter sums, one cycle less                    | 2,456 | 2,978 | 182.48 | 187.51 |        |
+| 15  | word selects, replay end and acknowledgement sums registered          | 2,514 | 3,036 | 193.39 | 186.05 |        |
+| 16  | intake waits on a pending acknowledgement, not on its window test     | 2,507 | 3,029 | 202.22 | 186.53 |        |
+| 17  | replay reader idle and queue room registered                          | 2,514 | 3,036 | 199.12 | 182.92 |        |
+| 18  | training limit flag, flag repair folded into the header share         | 2,511 | 3,033 | 202.84 | 182.18 | 191.98 |
+| 19  | CRC written as one flat sum (committed)                               | 2,506 | 3,028 | 185.29 | 201.41 | 201.41 |
+
+Run 19 meets 200 MHz on seeds 2 and 3. On seed 1 it reaches 185.29 MHz, and
+the worst path is the CRC sum itself into the descriptor queue's write data:
+
+```
+Info:   clk-to-q  0.40  0.40 Source desc_entry_LUT4_Z_23_B_LUT4_Z_B_TRELLIS_FF_Q_1.Q
+Info:    routing  1.27  5.33 Net desc_entry[25] (54,44) -> (51,40)
+Info:      setup  0.00  5.40 Source desc_mem.0.6$DPRAM_COMB1.WD
+Info: 1.29 ns logic, 4.10 ns routing
+```
+
+The mapper shares terms between CRC bits and builds five LUT levels where
+three would do. Sums kept apart with `keep` gave 192.23, 197.67 and
+203.17 MHz and 54 LUT4 more, and were not kept.
+
+`link_rx` before and after is listed in the following table (seed 3 of the
+old file was not run).
+
+| File   | LUT4 | COMB | FF  | return_clk, seeds 1 to 3 (MHz) | link_clk, seeds 1 to 3 (MHz) |
+|--------|------|------|-----|--------------------------------|------------------------------|
+| before | 264  | 366  | 399 | 261.78, 264.97                 | 295.60, 254.65               |
+| after  | 268  | 380  | 409 | 252.59, 232.67, 226.71         | 284.90, 271.74, 263.16       |
+
+Area was not reduced. Replacing the CRC engine by a pass-through removes
+864 LUT4, and removing the intake and replay multiplexer in front of the
+chunk register removes 689 LUT4, of which about 200 are the replay decode. An
+explicit syndrome predecode saved 4 LUT4 and the response zeroing of the
+hold register none, because Yosys already maps both that way. The remaining
+large saving would be to keep the payload only in the replay memory and
+read the frame from there, which removes the 32 TRELLIS_DPR16X4 of the
+payload queue but rebuilds the output and replay paths.
+
+### Latency
+
+The cycles from intake to the header on `word` were measured with a scratch
+copy of the unit testbench that offers a frame every 61 cycles, so that all
+nine phases occur: 8 to 16 before, 7 to 15 after. The committed testbench
+offers frames at 60 + i cycles and meets only some phases, so it saw 8 to 15
+both times and its bound of 8 to 16 does not see the change.
+
+The top-level scenarios gave the following latency lines (ns).
+
+| Scenario           | Best, before | Best, after | Mean, before | Mean, after | Worst, before | Worst, after |
+|--------------------|--------------|-------------|--------------|-------------|---------------|--------------|
+| wire_rate          | 403.0        | 394.2       | 514.0        | 507.5       | 1,014.2       | 1,014.2      |
+| gap_single         | 416.5        | 396.5       | 499.2        | 494.7       | 785.6         | 785.6        |
+| link_drop          | 413.1        | 401.1       | 1,182.2      | 1,156.0     | 17,365.6      | 17,365.6     |
+| l2_retrain_aligned | 405.1        | 394.2       | 816.7        | 809.6       | 11,373.1      | 11,373.1     |
+| reset_link         | 400.9        | 392.9       | 1,520.6      | 1,514.3     | 17,140.3      | 17,080.3     |
+| reset_return       | 405.1        | 398.2       | 510.9        | 504.1       | 1,026.2       | 1,026.2      |
+
+The worst cases do not move, because they are envelopes queued behind
+others, which leave one frame slot (60 ns) apart whatever the CRC takes. The
+header still leaves `link_tx` 46.7 ns after intake, which by itself exceeds
+the 40 ns that the specification's budget gives the ring manager's read, ECC
+correction and CRC together.
+
+### Checks run
+
+- `make test-link`: 145 passed, 0 failed (143 passed, 23 failed before, all
+  of them K1 and K2). The K2 check had failed on the old file and passes now.
+  With the message delivery fixed and the crossing still reset from one side
+  only, the testbench showed a further `never delivered` line in the
+  `link_clk` reset test, caused by the same stale pointers, which the
+  crossing reset then removed.
+- Top-level scenarios `wire_rate gap_single link_drop l2_retrain_aligned
+  reset_link reset_return` on the final files: every scenario reports
+  `compare failures other than latency: 0`, as before.
+- `make lint` is clean.
+- `make test-xcheck` (Icarus, `gap_single` to 30 us): 403,467 passed, 0
+  failed, so the crossing reset flops with their power-up value show no
+  unknown output.
+
+Not run: the full unit and top-level suites, gate-level simulation, and
+timing with the I/O gearing of `link_tx_io`. The pin figures of the unit
+datasheet follow from the ODDRX2F model, not from a routed design.
