@@ -260,8 +260,20 @@ Info: 1.29 ns logic, 4.10 ns routing
 ```
 
 The mapper shares terms between CRC bits and builds five LUT levels where
-three would do. Sums kept apart with `keep` gave 192.23, 197.67 and
-203.17 MHz and 54 LUT4 more, and were not kept.
+three would do. The following rounds were tried on top of run 19 and were
+not kept, because none met 200 MHz on two seeds:
+
+| Change tried                                                           | LUT4  | Seed 1 | Seed 2 | Seed 3 |
+|------------------------------------------------------------------------|-------|--------|--------|--------|
+| state and chunk sums as three `keep` wires                             | 2,560 | 192.23 | 197.67 | 203.17 |
+| descriptor written to the queue a cycle after the push                 | 2,573 | 198.06 | 199.32 | 199.60 |
+| the same, and the silence counter counting down to a zero test         | 2,558 | 197.01 | 202.72 | 192.57 |
+| sum as a `keep` tree of four-input nodes, three levels                 | 2,598 | 195.62 | 192.01 | 197.75 |
+
+With the descriptor write deferred, the CRC sum was the worst path on every
+seed, ending at the head or state registers instead of the queue. A `keep`
+attribute holds the net but not the logic behind it, so the mapper still
+shared two-term sums between bits and the tree stayed five levels deep.
 
 `link_rx` before and after is listed in the following table (seed 3 of the
 old file was not run).
