@@ -195,7 +195,7 @@ Header registered as the queue head         t+6      t+6
 Header on ``word``                          t+7      t+15
 Header at the gearbox inputs                t+8      t+16
 First header bit at the pins                t+10     t+18
-Last payload bit at the pins, end of        t+19     t+27
+End of the last payload bit at the pins     t+19     t+27
 =========================================== ======== ========
 
 The chunk register and the four chunk sums take five cycles, and the head and
@@ -316,9 +316,9 @@ bad CRC is counted as a CRC error, and a bad sync drops the lock. After a slip
 the link therefore loses at most two messages besides the damaged one.
 
 After a return reset the message whose first nibble is on ``nibble`` in the
-first cycle after the reset is complete in the window 28 cycles after the
-reset ends. That one position is checked as if it were locked, so a good
-message there is delivered and gains the lock. Hunting runs alongside, and
+first cycle after the reset reaches the check 28 cycles after the reset ends.
+That one position is checked as if it were locked, so a good message there is
+delivered and gains the lock. Hunting runs alongside, and
 the position is dropped once it has passed or another candidate has gained
 the lock. A bridge that is not aligned with the reset is therefore found as
 before.
