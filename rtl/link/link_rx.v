@@ -208,10 +208,12 @@ module link_rx (
     // ========================================================================
 
     // Both sides of the crossing are reset by either domain, so a reset of
-    // one side alone can not leave stale entries behind. Each side leaves
+    // one side alone cannot leave stale entries behind. Each side leaves
     // reset two cycles of its own clock after both resets end.
     wire fifo_arst = return_rst | link_rst;
 
+    // The holds power up asserted, so the FIFO starts in reset even when
+    // neither reset shows an edge.
     /* verilator lint_off PROCASSINIT */
     reg  [1:0] fifo_wr_hold = 2'b11;
     reg  [1:0] fifo_rd_hold = 2'b11;
