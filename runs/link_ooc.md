@@ -296,7 +296,9 @@ payload queue but rebuilds the output and replay paths.
 
 The cycles from intake to the header on `word` were measured with a scratch
 copy of the unit testbench that offers a frame every 61 cycles, so that all
-nine phases occur: 8 to 16 before, 7 to 15 after. The committed testbench
+nine phases occur: 8 to 16 before, 7 to 15 after. On that idle link a frame
+was taken in the cycle it was offered in 37 of 40 cases, and one cycle later
+in the other three, where an acknowledgement was pending. The committed testbench
 offers frames at 60 + i cycles and meets only some phases, so it saw 8 to 15
 both times and its bound of 8 to 16 does not see the change.
 
