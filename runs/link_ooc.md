@@ -331,6 +331,10 @@ correction and CRC together.
   reset_link reset_return` on the final files: every scenario reports
   `compare failures other than latency: 0`, as before.
 - `make lint` is clean.
+- `make synth pack` of the whole design on the final files: 49,904 LUT4,
+  4,615 CCU2C, 1,693 TRELLIS_DPR16X4, 48,078 FF, 136 DP16KD, packed into
+  72,528 TRELLIS_COMB (86%). The whole-design record gives 49,839 LUT4 and
+  72,453 TRELLIS_COMB for the tree before this revision.
 - `make test-xcheck` (Icarus, `gap_single` to 30 us): 403,467 passed, 0
   failed, so the crossing reset flops with their power-up value show no
   unknown output.
