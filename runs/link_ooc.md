@@ -210,8 +210,9 @@ The committed file of the second revision measured 186.29, 181.95 and
 multiplexer decoding `phase`, the replay end comparing `replay_ptr` with
 `next_seq`, the acknowledgement window test feeding `can_accept`, and the
 training counter enable with its 16-bit saturation test. Each was cut by a
-register computed a cycle ahead (runs 14 to 19). The last round writes the
-CRC as one flat sum, which the mapper turns into a shallower tree.
+register computed a cycle ahead (runs 14 to 18). The last round writes the
+CRC as one flat sum, which moved the seed figures but left the sum itself as
+the worst path.
 
 `link_rx` lost the return message that starts in the first cycle after a
 return reset (K2), because the first good candidate only gains the lock. The
