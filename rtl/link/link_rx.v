@@ -139,6 +139,26 @@ module link_rx (
     wire       fifo_wr_ready;
     wire       at_slot = locked && (slot_count == 5'd23);
 
+    // A message whose first nibble arrives in the first cycle after the reset
+    // is complete at a known position, so it is trusted like a locked one and
+    // delivered. Hunting goes on alongside until that position has passed.
+    localparam [4:0] FIRST_SLOT = 5'd28;
+
+    reg        fresh;
+    reg  [4:0] fresh_count;
+    wire       at_fresh = fresh && (fresh_count == FIRST_SLOT);
+
+    always @(posedge return_clk or posedge return_rst) begin
+        if (return_rst) begin
+            fresh       <= 1'b1;
+            fresh_count <= 5'd0;
+        end else if (fresh) begin
+            fresh_count <= fresh_count + 5'd1;
+            if (at_fresh || locked)
+                fresh <= 1'b0;
+        end
+    end
+
     always @(posedge return_clk or posedge return_rst) begin
         if (return_rst) begin
             locked      <= 1'b0;
@@ -152,6 +172,10 @@ module link_rx (
                 if (check_good) begin
                     locked     <= 1'b1;
                     slot_count <= 5'd0;
+                    if (at_fresh) begin
+                        deliver        <= 1'b1;
+                        stat_return[0] <= 1'b1;
+                    end
                 end
             end else if (at_slot) begin
                 slot_count <= 5'd0;
@@ -175,7 +199,7 @@ module link_rx (
     reg [63:0] deliver_body;
 
     always @(posedge return_clk) begin
-        if (at_slot)
+        if (at_slot || at_fresh)
             deliver_body <= check_body;
     end
 
@@ -183,17 +207,41 @@ module link_rx (
     // Crossing into link_clk
     // ========================================================================
 
+    // Both sides of the crossing are reset by either domain, so a reset of
+    // one side alone cannot leave stale entries behind. Each side leaves
+    // reset two cycles of its own clock after both resets end.
+    wire fifo_arst = return_rst | link_rst;
+
+    // The holds power up asserted, so the FIFO starts in reset even when
+    // neither reset shows an edge.
+    /* verilator lint_off PROCASSINIT */
+    reg  [1:0] fifo_wr_hold = 2'b11;
+    reg  [1:0] fifo_rd_hold = 2'b11;
+    /* verilator lint_on PROCASSINIT */
+
+    always @(posedge return_clk or posedge fifo_arst)
+        if (fifo_arst)
+            fifo_wr_hold <= 2'b11;
+        else
+            fifo_wr_hold <= {fifo_wr_hold[0], 1'b0};
+
+    always @(posedge link_clk or posedge fifo_arst)
+        if (fifo_arst)
+            fifo_rd_hold <= 2'b11;
+        else
+            fifo_rd_hold <= {fifo_rd_hold[0], 1'b0};
+
     wire        fifo_valid;
     wire [63:0] fifo_body;
 
     async_fifo #(.WIDTH(64), .DEPTH_LOG2(3)) return_fifo (
         .wr_clk   (return_clk),
-        .wr_rst   (return_rst),
+        .wr_rst   (fifo_wr_hold[1]),
         .wr_valid (deliver),
         .wr_ready (fifo_wr_ready),
         .wr_data  (deliver_body),
         .rd_clk   (link_clk),
-        .rd_rst   (link_rst),
+        .rd_rst   (fifo_rd_hold[1]),
         .rd_valid (fifo_valid),
         .rd_ready (1'b1),
         .rd_data  (fifo_body)
