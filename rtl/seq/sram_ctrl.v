@@ -52,29 +52,53 @@ module sram_ctrl (
 
     localparam integer STAGES = 15;
 
-    integer i, j, k, m, n, p, q;
+    // forwarding sources, by distance in cycles to the operation ahead
+    localparam [2:0] FROM_SRAM = 3'd0;
+    localparam [2:0] FROM_1    = 3'd1;
+    localparam [2:0] FROM_4    = 3'd2;
+    localparam [2:0] FROM_5    = 3'd3;
+    localparam [2:0] FROM_6    = 3'd4;
+    localparam [2:0] FROM_9    = 3'd5;
+
+    integer i, j, m, n, p, q;
 
     // ------------------------------------------------------------------------
-    // Slot phase
+    // Slot frame
     // ------------------------------------------------------------------------
-    // An operation slot is three cycles: a read in phase 0, a write in
-    // phase 1 and an idle cycle. The SRAM data bus would overlap if a read
-    // followed a write directly, so the idle cycle stays. Every operation is
-    // decided in phase 2 and enters stage 0 in the next cycle.
-    reg [1:0] phase;
-
-    // Declared ahead of their first use, as Icarus requires
-    reg         sweeping;
-    reg  [3:0]  exam_addr;
+    // A frame of five cycles holds two reads, their two writes and one idle
+    // cycle. The idle cycle keeps a read from following a write on the bus.
+    // Each read is decided in the cycle before it, and each write command
+    // is loaded from stage 6 in the cycle before its slot.
+    reg [2:0] phase;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
-            phase <= 2'd0;
+            phase <= 3'd0;
         else
-            phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            phase <= (phase == 3'd4) ? 3'd0 : phase + 3'd1;
     end
 
-    wire decide = phase == 2'd2;
+    wire decide     = phase == 3'd4 || phase == 3'd0;
+    wire load_write = phase == 3'd1 || phase == 3'd2;
+
+    // ------------------------------------------------------------------------
+    // Restore store state
+    // ------------------------------------------------------------------------
+    // Sixteen buckets of four places, chosen by a hash of the instrument.
+    // A bucket is a FIFO, so restores of one instrument stay in order.
+    reg  [1:0]  bucket_head  [0:15];
+    reg  [2:0]  bucket_count [0:15];
+    reg  [15:0] bucket_used;
+
+    always @(*)
+        for (q = 0; q < 16; q = q + 1)
+            bucket_used[q] = bucket_count[q] != 3'd0;
+
+    function [3:0] bucket_of;
+        input [17:0] instrument;
+        bucket_of = instrument[3:0] ^ instrument[7:4] ^ instrument[11:8] ^
+                    instrument[15:12] ^ {2'b00, instrument[17:16]};
+    endfunction
 
     // ------------------------------------------------------------------------
     // Channel heads
@@ -83,6 +107,7 @@ module sram_ctrl (
     // was not popped in the cycle it was taken, so it is still the head.
     reg  [2:0]  snap_fresh;
     reg  [2:0]  snap_lookup;
+    reg  [2:0]  snap_empty;
     reg  [1:0]  snap_op   [0:2];
     reg  [17:0] snap_inst [0:2];
     reg  [3:0]  snap_bucket [0:2];
@@ -91,27 +116,18 @@ module sram_ctrl (
     reg  [2:0]  snap_inrng;
     reg  [65:0] snap_restore [0:2];
 
-    function [3:0] bucket_of;
-        input [17:0] instrument;
-        bucket_of = instrument[3:0] ^ instrument[7:4] ^ instrument[11:8] ^
-                    instrument[15:12] ^ {2'b00, instrument[17:16]};
-    endfunction
-
     wire [2:0] pop;
-    reg  [2:0] head_lookup;
     reg  [2:0] head_other;
 
-    always @(*) begin
-        for (i = 0; i < 3; i = i + 1) begin
-            head_lookup[i] = snap_lookup[i];
-            head_other[i]  = snap_fresh[i] && snap_op[i] != OP_LOOKUP;
-        end
-    end
+    always @(*)
+        for (i = 0; i < 3; i = i + 1)
+            head_other[i] = snap_fresh[i] && snap_op[i] != OP_LOOKUP;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             snap_fresh  <= 3'b000;
             snap_lookup <= 3'b000;
+            snap_empty  <= 3'b000;
             snap_late   <= 3'b000;
             snap_inrng  <= 3'b000;
             for (j = 0; j < 3; j = j + 1) begin
@@ -123,9 +139,10 @@ module sram_ctrl (
             end
         end else begin
             for (j = 0; j < 3; j = j + 1) begin
-                snap_fresh[j]   <= req_valid[j] && !pop[j] && !sweeping;
-                snap_lookup[j]  <= req_valid[j] && !pop[j] && !sweeping &&
+                snap_fresh[j]   <= req_valid[j] && !pop[j];
+                snap_lookup[j]  <= req_valid[j] && !pop[j] &&
                                    req_data[88*j +: 2] == OP_LOOKUP;
+                snap_empty[j]   <= !bucket_used[bucket_of(req_data[88*j + 4 +: 18])];
                 snap_op[j]      <= req_data[88*j +: 2];
                 snap_late[j]    <= req_data[88*j + 2];
                 snap_inrng[j]   <= req_data[88*j + 3];
@@ -140,20 +157,8 @@ module sram_ctrl (
     // ------------------------------------------------------------------------
     // Restore store
     // ------------------------------------------------------------------------
-    // Sixteen buckets of four places, chosen by a hash of the instrument.
-    // A bucket is a FIFO, so restores of one instrument stay in order. A tag
-    // carries a valid bit that is cleared when its restore is issued, so a
-    // match needs no bucket pointers.
-    reg  [1:0]  bucket_head  [0:15];
-    reg  [2:0]  bucket_count [0:15];
-
     (* no_rw_check *) reg [65:0] restore_mem [0:63];
     reg  [65:0] restore_rdata;
-    reg  [5:0]  restore_raddr;
-    reg         restore_read;
-
-    // tag sweep after reset
-    reg  [3:0]  sweep_addr;
 
     // enqueue register, checked one cycle and written the next
     reg         enq_valid;
@@ -165,44 +170,32 @@ module sram_ctrl (
     reg         enq_full;
     reg  [1:0]  enq_slot;
 
-    // issue of the examined bucket's head
-    reg         issue_restore;
-    reg  [3:0]  exam_bucket;
-    reg  [1:0]  exam_head;
-
-    // Restores are entered outside the decision cycle and issued in it, so
-    // the tag RAMs see one writer per cycle.
     wire [2:0]  enq_count_now = bucket_count[enq_bucket];
-    wire        enq_write     = enq_valid && enq_checked && !enq_full && !decide;
+    wire        enq_write     = enq_valid && enq_checked && !enq_full;
     wire        enq_stall     = enq_valid && enq_checked && enq_full;
 
-    wire [18:0] exam_tag [0:3];
+    // bucket drained by the next restore
+    reg         drain_for_lookup;
+    reg  [3:0]  drain_bucket;
+    wire [1:0]  drain_head  = bucket_head[drain_bucket];
+    wire        drain_ready = bucket_used[drain_bucket];
+
+    wire [17:0] drain_tag [0:3];
 
     genvar slot;
     genvar c;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : tag_ram
-            reg  [18:0] tags [0:15];
-            wire        write    = sweeping || (enq_write && enq_slot == slot) ||
-                                   (issue_restore && exam_head == slot);
-            wire [3:0]  where    = sweeping ? sweep_addr : decide ? exam_bucket : enq_bucket;
-            wire [18:0] what     = (sweeping || decide) ? 19'd0 : {1'b1, enq_inst};
+            reg [17:0] tags [0:15];
 
             always @(posedge clk) begin
-                if (write)
-                    tags[where] <= what;
+                if (enq_write && enq_slot == slot)
+                    tags[enq_bucket] <= enq_inst;
             end
 
-            assign exam_tag[slot] = tags[exam_addr];
+            assign drain_tag[slot] = tags[drain_bucket];
         end
     endgenerate
-
-    always @(posedge clk) begin
-        if (enq_write)
-            restore_mem[{enq_bucket, enq_slot}] <= enq_data;
-        if (restore_read)
-            restore_rdata <= restore_mem[restore_raddr];
-    end
 
     // Enqueue pick, round robin over channels with a restore at the head.
     // A channel is selected in one cycle and its head copied and popped in
@@ -237,132 +230,70 @@ module sram_ctrl (
     reg  [17:0] cmd_inst;
     reg  [31:0] cmd_value;
     reg  [3:0]  cmd_value_high;
+    reg  [35:0] cmd_word;
     reg         cmd_pending;
     reg  [2:0]  cmd_kind;
-    reg  [17:0] clear_addr;
     reg  [7:0]  stage_cmd;
-
-    assign table_busy = cmd_pending || stage_cmd != 8'd0;
 
     wire        cmd_write = cfg_valid && cfg_addr == CFG_COMMAND && !table_busy &&
                             cfg_data[2:0] >= 3'd1 && cfg_data[2:0] <= 3'd5;
+    wire        cmd_clear = cmd_pending && cmd_kind == KIND_CLEAR;
+
+    // A clear writes one word every other cycle and reads nothing, once the
+    // operations ahead of it have left the pipeline.
+    reg         clear_run;
+    reg         clear_tick;
+    reg  [2:0]  clear_tail;
+    reg  [17:0] clear_addr;
+
+    assign table_busy = cmd_pending || stage_cmd != 8'd0;
 
     // ------------------------------------------------------------------------
-    // Candidate lookup
+    // Decision
     // ------------------------------------------------------------------------
-    // A lookup is picked as the next candidate outside the decision cycle and
-    // becomes the candidate in a decision cycle. It stays the head of its
-    // channel until it is issued, so fields not needed early are read from
-    // the snapshot.
-    reg         next_valid;
-    reg  [1:0]  next_channel;
-    reg  [17:0] next_inst;
-    reg  [3:0]  next_bucket;
-    reg         cand_valid;
-    reg  [1:0]  cand_channel;
-    reg  [17:0] cand_inst;
-    reg  [3:0]  cand_bucket;
-    reg  [1:0]  cand_last;
-    wire        cand_late   = snap_late[cand_channel];
-    wire        cand_inrng  = snap_inrng[cand_channel];
-    wire [31:0] cand_seq    = snap_seq[cand_channel];
-    reg  [2:0]  reserved [0:2];
-
-    // The bucket to examine is registered in the decision cycle before, as
-    // the candidate's bucket or else the drain bucket.
-    reg  [3:0]  drain_bucket;
-
-    // The tag compare is split in halves that are combined in the decision
-    // cycle.
-    reg  [3:0]  hit_low;
-    reg  [3:0]  hit_high;
-    always @(*) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            hit_low[k]  = exam_tag[k][18] && exam_tag[k][8:0] == cand_inst[8:0];
-            hit_high[k] = exam_tag[k][17:9] == cand_inst[17:9];
-        end
-    end
-    wire        exam_any = exam_tag[0][18] || exam_tag[1][18] || exam_tag[2][18] ||
-                           exam_tag[3][18];
-
-    reg         exam_cand;
-    reg         exam_nonempty;
-    reg  [3:0]  exam_low;
-    reg  [3:0]  exam_high;
-    reg  [71:0] exam_tags;
-    wire        exam_match = exam_cand && (exam_low & exam_high) != 4'd0;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            exam_cand     <= 1'b0;
-            exam_bucket   <= 4'd0;
-            exam_head     <= 2'd0;
-            exam_tags     <= 72'd0;
-            exam_nonempty <= 1'b0;
-            exam_low      <= 4'd0;
-            exam_high     <= 4'd0;
-        end else if (!decide) begin
-            exam_cand     <= cand_valid;
-            exam_bucket   <= exam_addr;
-            exam_head     <= bucket_head[exam_addr];
-            exam_tags     <= {exam_tag[3][17:0], exam_tag[2][17:0], exam_tag[1][17:0],
-                              exam_tag[0][17:0]};
-            exam_nonempty <= exam_any;
-            exam_low      <= hit_low;
-            exam_high     <= hit_high;
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Decision (phase 2)
-    // ------------------------------------------------------------------------
-    wire issue_cmd     = decide && cmd_pending;
-    wire issue_lookup  = decide && !cmd_pending && exam_cand && !exam_match;
-    wire cmd_last      = cmd_kind != KIND_CLEAR || clear_addr == 18'h3FFFF;
-
-    always @(*)
-        issue_restore = decide && !cmd_pending && exam_nonempty && (exam_match || !exam_cand);
-
-    wire [17:0] exam_head_tag = exam_tags[18*exam_head +: 18];
-
-    // Next candidate, none while a full bucket holds up a restore. A channel
-    // is busy while its head is the candidate or sits in the enqueue.
+    // A lookup whose bucket holds no restore goes in the next read slot. A
+    // lookup whose bucket does hold one waits while the bucket is drained,
+    // oldest first, which also issues restores of other instruments early.
+    // Restores of different words commute, so that changes no result.
     reg  [2:0] busy_channel;
-    reg  [2:0] cand_pick;
-    reg  [2:0] cand_rank;
-    wire       cand_open = !cand_valid || issue_lookup;
-    wire       cand_move = decide && cand_open && next_valid;
-    reg  [2:0] cand_able;
+    reg  [2:0] reserved [0:2];
+    reg  [1:0] look_last;
+    reg  [2:0] look_able;
+    reg  [2:0] look_blocked;
+    reg  [2:0] look_rank;
 
     always @(*) begin
-        for (m = 0; m < 3; m = m + 1)
-            cand_able[m] = head_lookup[m] && reserved[m] != 3'd4 && !busy_channel[m];
-        case (cand_last)
-            2'd0:    cand_rank = cand_able[1] ? 3'b010 : cand_able[2] ? 3'b100 :
-                                 cand_able[0] ? 3'b001 : 3'b000;
-            2'd1:    cand_rank = cand_able[2] ? 3'b100 : cand_able[0] ? 3'b001 :
-                                 cand_able[1] ? 3'b010 : 3'b000;
-            default: cand_rank = cand_able[0] ? 3'b001 : cand_able[1] ? 3'b010 :
-                                 cand_able[2] ? 3'b100 : 3'b000;
+        for (m = 0; m < 3; m = m + 1) begin
+            look_able[m]    = snap_lookup[m] && snap_empty[m] && !busy_channel[m] &&
+                              reserved[m] != 3'd4;
+            look_blocked[m] = snap_lookup[m] && !snap_empty[m] && !busy_channel[m];
+        end
+        case (look_last)
+            2'd0:    look_rank = look_able[1] ? 3'b010 : look_able[2] ? 3'b100 :
+                                 look_able[0] ? 3'b001 : 3'b000;
+            2'd1:    look_rank = look_able[2] ? 3'b100 : look_able[0] ? 3'b001 :
+                                 look_able[1] ? 3'b010 : 3'b000;
+            default: look_rank = look_able[0] ? 3'b001 : look_able[1] ? 3'b010 :
+                                 look_able[2] ? 3'b100 : 3'b000;
         endcase
-        cand_pick = (decide || next_valid || enq_stall) ? 3'b000 : cand_rank;
     end
 
-    // The next candidate's fields load whenever its place is free, so only
-    // next_valid waits for the pick.
-    wire       next_load         = !decide && !next_valid;
-    wire [1:0] cand_pick_channel = cand_rank[1] ? 2'd1 : cand_rank[2] ? 2'd2 : 2'd0;
+    wire [1:0] look_channel  = look_rank[1] ? 2'd1 : look_rank[2] ? 2'd2 : 2'd0;
+    wire       issue_cmd     = decide && cmd_pending && !cmd_clear;
+    wire       issue_lookup  = decide && !cmd_pending && !enq_stall && look_rank != 3'b000;
+    wire       issue_restore = decide && !cmd_pending && !issue_lookup && drain_ready;
 
-    assign pop = (rst || sweeping) ? 3'b000 :
-                 (((enq_take ? 3'b001 : 3'b000) << enq_select_channel) |
-                  ((issue_lookup ? 3'b001 : 3'b000) << cand_channel));
+    assign pop = ((enq_take ? 3'b001 : 3'b000) << enq_select_channel) |
+                 ((issue_lookup ? 3'b001 : 3'b000) << look_channel);
 
     always @(*)
         req_ready = pop;
 
-    always @(*) begin
-        restore_read  = issue_restore;
-        restore_raddr = {exam_bucket, exam_head};
+    always @(posedge clk) begin
+        if (enq_write)
+            restore_mem[{enq_bucket, enq_slot}] <= enq_data;
+        if (issue_restore)
+            restore_rdata <= restore_mem[{drain_bucket, drain_head}];
     end
 
     // ------------------------------------------------------------------------
@@ -376,8 +307,9 @@ module sram_ctrl (
     reg         stage_inrng  [0:STAGES-1];
     reg  [35:0] stage_value  [0:STAGES-1];
     reg  [32:0] stage_after  [0:STAGES-1];
-    reg  [1:0]  stage_forward[0:STAGES-1];
+    reg  [2:0]  stage_forward[0:STAGES-1];
     reg  [35:0] stage_word   [0:STAGES-1];
+    reg         stage_changed[0:STAGES-1];
 
     // new operation
     reg         new_valid;
@@ -389,85 +321,94 @@ module sram_ctrl (
     reg  [35:0] new_value;
 
     always @(*) begin
-        new_valid   = 1'b0;
+        new_valid   = issue_cmd || issue_lookup || issue_restore;
         new_kind    = KIND_LOOKUP;
-        new_channel = cand_channel;
-        new_addr    = cand_inst;
-        new_late    = cand_late;
-        new_inrng   = cand_inrng;
-        new_value   = {4'd0, cand_seq};
+        new_channel = look_channel;
+        new_addr    = snap_inst[look_channel];
+        new_late    = snap_late[look_channel];
+        new_inrng   = snap_inrng[look_channel];
+        new_value   = {3'd0, 1'b1, snap_seq[look_channel]};
         if (issue_cmd) begin
-            new_valid = 1'b1;
             new_kind  = cmd_kind;
-            new_addr  = cmd_kind == KIND_CLEAR ? clear_addr : cmd_inst;
+            new_addr  = cmd_inst;
             new_inrng = 1'b1;
-            new_value = {cmd_value_high, cmd_value};
+            new_value = cmd_word;
         end else if (issue_restore) begin
-            new_valid = 1'b1;
             new_kind  = KIND_RESTORE;
-            new_addr  = exam_head_tag;
+            new_addr  = drain_tag[drain_head];
             new_inrng = 1'b1;
-        end else if (issue_lookup) begin
-            new_valid = 1'b1;
         end
     end
 
-    // forwarding from the three operations ahead
-    wire [1:0] forward_from =
-        (stage_valid[3] && stage_addr[3] == stage_addr[0]) ? 2'd1 :
-        (stage_valid[6] && stage_addr[6] == stage_addr[0]) ? 2'd2 :
-        (stage_valid[9] && stage_addr[9] == stage_addr[0]) ? 2'd3 : 2'd0;
+    // Forwarding. Reads fall in phases 0 and 1, so the operations ahead
+    // whose writes a read cannot yet see are 1, 4, 5, 6 or 9 cycles ahead.
+    // The nearest one with the same address wins.
+    wire [2:0] forward_from =
+        (stage_valid[1] && stage_addr[1] == stage_addr[0]) ? FROM_1 :
+        (stage_valid[4] && stage_addr[4] == stage_addr[0]) ? FROM_4 :
+        (stage_valid[5] && stage_addr[5] == stage_addr[0]) ? FROM_5 :
+        (stage_valid[6] && stage_addr[6] == stage_addr[0]) ? FROM_6 :
+        (stage_valid[9] && stage_addr[9] == stage_addr[0]) ? FROM_9 : FROM_SRAM;
 
-    // first compute stage
-    wire [35:0] current = stage_forward[5] == 2'd1 ? stage_word[8] :
-                          stage_forward[5] == 2'd2 ? stage_word[11] :
-                          stage_forward[5] == 2'd3 ? stage_word[14] : stage_word[5];
-    wire [32:0] distance = {1'b0, current[31:0]} - {1'b0, stage_value[5][31:0]};
+    // First compute stage. Every source but the one a cycle ahead is a
+    // registered result, so its compares are made here. The operation a
+    // cycle ahead is in s6, so both of its possible results are compared
+    // and s6 picks one when that result is known.
+    wire [35:0] early_word = stage_forward[5] == FROM_4 ? stage_word[9] :
+                             stage_forward[5] == FROM_5 ? stage_word[10] :
+                             stage_forward[5] == FROM_6 ? stage_word[11] :
+                             stage_forward[5] == FROM_9 ? stage_word[14] : stage_word[5];
 
-    reg  [32:0] calc_distance;
-    reg         calc_restore_hit;
-    reg         calc_owner_ok;
+    reg         early_newer;
+    reg         early_hit;
+    reg         ahead_newer_kept;
+    reg         ahead_newer_changed;
+    reg         ahead_hit_kept;
+    reg         ahead_hit_changed;
 
-    // second compute stage: the new word, which the next operation forwards
-    wire [35:0] calc_word  = stage_word[6];
-    wire        calc_seen  = calc_word[32];
-    wire        calc_newer = calc_distance[32];
-    wire        calc_write = calc_owner_ok && (!calc_seen || calc_newer);
+    // Second compute stage: the current word and the new one, which the
+    // next operation may take a cycle later
+    wire        calc_near  = stage_forward[6] == FROM_1;
+    wire [35:0] calc_word  = calc_near ? stage_word[7] : stage_word[6];
+    wire        calc_newer = calc_near ? (stage_changed[7] ? ahead_newer_changed : ahead_newer_kept)
+                                       : early_newer;
+    wire        calc_hit   = calc_near ? (stage_changed[7] ? ahead_hit_changed : ahead_hit_kept)
+                                       : early_hit;
+    wire        calc_owner_ok = stage_inrng[6] && calc_word[35:34] == stage_channel[6];
+    wire        calc_write    = calc_owner_ok && (!calc_word[32] || calc_newer);
 
+    reg         changed;
     reg  [35:0] result;
 
     always @(*) begin
-        result = calc_word;
+        changed = 1'b0;
+        result  = calc_word;
         case (stage_kind[6])
-            KIND_LOOKUP: begin
-                if (calc_write)
-                    result = {calc_word[35:33], 1'b1, stage_value[6][31:0]};
-            end
-            KIND_RESTORE: begin
-                if (calc_restore_hit)
-                    result = {calc_word[35:33], stage_value[6][32:0]};
-            end
-            KIND_SUB:   result = {calc_word[35:34], 1'b1, calc_word[32:0]};
-            KIND_UNSUB: result = {calc_word[35:34], 1'b0, calc_word[32:0]};
-            KIND_OWNER: result = {stage_value[6][1:0], calc_word[33:0]};
-            KIND_CLEAR: result = stage_value[6];
+            KIND_LOOKUP:  changed = calc_write;
+            KIND_RESTORE: changed = calc_hit;
+            KIND_SUB:     result  = {calc_word[35:34], 1'b1, calc_word[32:0]};
+            KIND_UNSUB:   result  = {calc_word[35:34], 1'b0, calc_word[32:0]};
+            KIND_OWNER:   result  = {stage_value[6][1:0], calc_word[33:0]};
+            KIND_CLEAR:   changed = 1'b1;
             default: ;
         endcase
+        if (changed)
+            result = (stage_kind[6] == KIND_CLEAR) ? stage_value[6]
+                                                  : {calc_word[35:33], stage_value[6][32:0]};
     end
 
-    // third compute stage: the verdict, one cycle off the forwarding loop
+    // third compute stage: the verdict, off the forwarding loop
     reg         verdict_owner_ok;
-    reg         verdict_seen;
-    reg         verdict_next;
     reg         verdict_write;
     reg  [33:0] verdict_before;
+    wire        verdict_next = stage_value[7][31:0] == verdict_before[31:0] + 32'd1;
     reg  [2:0]  code;
 
     always @(*) begin
         if (!verdict_owner_ok)
             code = 3'd5;
         else if (verdict_write)
-            code = !verdict_before[33] ? 3'd4 : (!verdict_seen || verdict_next) ? 3'd0 : 3'd1;
+            code = !verdict_before[33] ? 3'd4 : (!verdict_before[32] || verdict_next) ? 3'd0 : 3'd1;
         else if (stage_late[7])
             code = verdict_before[33] ? 3'd2 : 3'd4;
         else
@@ -488,18 +429,20 @@ module sram_ctrl (
                 stage_inrng[n]   <= 1'b0;
                 stage_value[n]   <= 36'd0;
                 stage_after[n]   <= 33'd0;
-                stage_forward[n] <= 2'd0;
+                stage_forward[n] <= FROM_SRAM;
                 stage_word[n]    <= 36'd0;
+                stage_changed[n] <= 1'b0;
             end
-            stage_cmd        <= 8'd0;
-            calc_distance    <= 33'd0;
-            calc_restore_hit <= 1'b0;
-            calc_owner_ok    <= 1'b0;
-            verdict_owner_ok <= 1'b0;
-            verdict_seen     <= 1'b0;
-            verdict_next     <= 1'b0;
-            verdict_write    <= 1'b0;
-            verdict_before   <= 34'd0;
+            stage_cmd           <= 8'd0;
+            early_newer         <= 1'b0;
+            early_hit           <= 1'b0;
+            ahead_newer_kept    <= 1'b0;
+            ahead_newer_changed <= 1'b0;
+            ahead_hit_kept      <= 1'b0;
+            ahead_hit_changed   <= 1'b0;
+            verdict_owner_ok    <= 1'b0;
+            verdict_write       <= 1'b0;
+            verdict_before      <= 34'd0;
         end else begin
             for (n = 1; n < STAGES; n = n + 1) begin
                 stage_valid[n]   <= stage_valid[n-1];
@@ -512,6 +455,7 @@ module sram_ctrl (
                 stage_after[n]   <= stage_after[n-1];
                 stage_forward[n] <= stage_forward[n-1];
                 stage_word[n]    <= stage_word[n-1];
+                stage_changed[n] <= stage_changed[n-1];
             end
             stage_cmd <= {stage_cmd[6:0], issue_cmd};
 
@@ -530,17 +474,19 @@ module sram_ctrl (
                 stage_after[1] <= restore_rdata[32:0];
             end
 
-            // read word, current word, new word
-            stage_word[5]    <= rdata;
-            stage_word[6]    <= current;
-            calc_distance    <= distance;
-            calc_restore_hit <= current[32:0] == stage_after[5];
-            calc_owner_ok    <= stage_inrng[5] && current[35:34] == stage_channel[5];
-            stage_word[7]    <= result;
+            // read word, early compares, new word
+            stage_word[5]       <= rdata;
+            stage_word[6]       <= early_word;
+            early_newer         <= stage_value[5][31:0] > early_word[31:0];
+            early_hit           <= early_word[32:0] == stage_after[5];
+            ahead_newer_kept    <= stage_value[5][31:0] > stage_word[6][31:0];
+            ahead_newer_changed <= stage_value[5][31:0] > stage_value[6][31:0];
+            ahead_hit_kept      <= stage_word[6][32:0] == stage_after[5];
+            ahead_hit_changed   <= stage_value[6][32:0] == stage_after[5];
+            stage_word[7]       <= result;
+            stage_changed[7]    <= stage_valid[6] && changed;
 
             verdict_owner_ok <= calc_owner_ok;
-            verdict_seen     <= calc_seen;
-            verdict_next     <= calc_distance == 33'h1FFFFFFFF;
             verdict_write    <= calc_write;
             verdict_before   <= calc_word[33:0];
         end
@@ -550,30 +496,36 @@ module sram_ctrl (
     // SRAM commands
     // ------------------------------------------------------------------------
     // Every operation writes its word back, unchanged when nothing is
-    // written, so the write slot is fixed before the result is known. The
-    // write command goes out in s7 and its data in s9.
-    assign wdata    = stage_word[9];
-    assign wdata_oe = stage_valid[9];
+    // written, so the write slot is fixed before the result is known.
+    reg  port_clear;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            addr   <= 18'd0;
-            ce_n   <= 1'b1;
-            we_n   <= 1'b1;
-            adv_ld <= 1'b0;
-            oe_n   <= 1'b1;
-            bw_n   <= 4'hF;
-            cke_n  <= 1'b0;
+            addr       <= 18'd0;
+            ce_n       <= 1'b1;
+            we_n       <= 1'b1;
+            adv_ld     <= 1'b0;
+            oe_n       <= 1'b1;
+            bw_n       <= 4'hF;
+            cke_n      <= 1'b0;
+            port_clear <= 1'b0;
         end else begin
-            adv_ld <= 1'b0;
-            oe_n   <= 1'b0;
-            cke_n  <= 1'b0;
-            if (decide) begin
+            adv_ld     <= 1'b0;
+            oe_n       <= 1'b0;
+            cke_n      <= 1'b0;
+            port_clear <= 1'b0;
+            if (clear_run) begin
+                addr       <= clear_addr;
+                ce_n       <= !clear_tick;
+                we_n       <= 1'b0;
+                bw_n       <= clear_tick ? 4'h0 : 4'hF;
+                port_clear <= 1'b1;
+            end else if (decide) begin
                 addr <= new_addr;
                 ce_n <= !new_valid;
                 we_n <= 1'b1;
                 bw_n <= 4'hF;
-            end else if (phase == 2'd0) begin
+            end else if (load_write) begin
                 addr <= stage_addr[6];
                 ce_n <= !stage_valid[6];
                 we_n <= 1'b0;
@@ -586,10 +538,27 @@ module sram_ctrl (
         end
     end
 
+    // Write data follows its command by two cycles. These flops have no
+    // reset, so a write already on the pins still gets its data when the
+    // controller is reset, and the table word is not corrupted.
+    /* verilator lint_off PROCASSINIT */
+    reg  [1:0]  write_due = 2'b00;
+    /* verilator lint_on PROCASSINIT */
+    reg  [35:0] write_word [0:1];
+
+    always @(posedge clk) begin
+        write_due     <= {write_due[0], !ce_n && !we_n};
+        write_word[0] <= port_clear ? cmd_word : stage_word[7];
+        write_word[1] <= write_word[0];
+    end
+
+    assign wdata    = write_word[1];
+    assign wdata_oe = write_due[1];
+
     // ------------------------------------------------------------------------
     // Verdict buffers
     // ------------------------------------------------------------------------
-    // Four places per channel in LUT RAM. A lookup is picked only with a
+    // Four places per channel in LUT RAM. A lookup is issued only with a
     // place reserved, so a verdict never waits on a full FIFO.
     reg  [1:0]  verdict_wr   [0:2];
     reg  [1:0]  verdict_rd   [0:2];
@@ -630,7 +599,9 @@ module sram_ctrl (
                 verdict_fill[p] <= verdict_fill[p]
                                  + {2'b00, verdict_push && verdict_channel == p[1:0]}
                                  - {2'b00, verdict_pop[p]};
-                reserved[p] <= reserved[p] + {2'b00, cand_pick[p]} - {2'b00, verdict_pop[p]};
+                reserved[p] <= reserved[p]
+                             + {2'b00, issue_lookup && look_channel == p[1:0]}
+                             - {2'b00, verdict_pop[p]};
             end
         end
     end
@@ -644,62 +615,62 @@ module sram_ctrl (
                 bucket_head[q]  <= 2'd0;
                 bucket_count[q] <= 3'd0;
             end
-            sweeping       <= 1'b1;
-            sweep_addr     <= 4'd0;
-            enq_valid      <= 1'b0;
-            enq_channel    <= 2'd0;
-            enq_inst       <= 18'd0;
-            enq_bucket     <= 4'd0;
-            enq_data       <= 66'd0;
-            enq_checked    <= 1'b0;
-            enq_full       <= 1'b0;
-            enq_slot       <= 2'd0;
-            enq_last       <= 2'd0;
-            enq_select     <= 1'b0;
+            enq_valid          <= 1'b0;
+            enq_channel        <= 2'd0;
+            enq_inst           <= 18'd0;
+            enq_bucket         <= 4'd0;
+            enq_data           <= 66'd0;
+            enq_checked        <= 1'b0;
+            enq_full           <= 1'b0;
+            enq_slot           <= 2'd0;
+            enq_last           <= 2'd0;
+            enq_select         <= 1'b0;
             enq_select_channel <= 2'd0;
-            next_valid     <= 1'b0;
-            next_channel   <= 2'd0;
-            next_inst      <= 18'd0;
-            next_bucket    <= 4'd0;
-            cand_valid     <= 1'b0;
-            busy_channel   <= 3'b000;
-            cand_inst      <= 18'd0;
-            cand_bucket    <= 4'd0;
-            cand_channel   <= 2'd0;
-            cand_last      <= 2'd0;
-            drain_bucket   <= 4'd0;
-            exam_addr      <= 4'd0;
-            cmd_inst       <= 18'd0;
-            cmd_value      <= 32'd0;
-            cmd_value_high <= 4'd0;
-            cmd_pending    <= 1'b0;
-            cmd_kind       <= KIND_READ;
-            clear_addr     <= 18'd0;
-            table_rdata    <= 36'd0;
-            stat           <= 8'd0;
+            busy_channel       <= 3'b000;
+            look_last          <= 2'd0;
+            drain_bucket       <= 4'd0;
+            drain_for_lookup   <= 1'b0;
+            cmd_inst           <= 18'd0;
+            cmd_value          <= 32'd0;
+            cmd_value_high     <= 4'd0;
+            cmd_word           <= 36'd0;
+            cmd_pending        <= 1'b0;
+            cmd_kind           <= KIND_READ;
+            clear_run          <= 1'b0;
+            clear_tick         <= 1'b0;
+            clear_tail         <= 3'd0;
+            clear_addr         <= 18'd0;
+            table_rdata        <= 36'd0;
+            stat               <= 8'd0;
         end else begin
             stat <= 8'd0;
 
-            if (sweeping) begin
-                sweep_addr <= sweep_addr + 4'd1;
-                if (sweep_addr == 4'd15)
-                    sweeping <= 1'b0;
-            end
-
             // buckets
             for (q = 0; q < 16; q = q + 1) begin
-                if (issue_restore && exam_bucket == q[3:0])
+                if (issue_restore && drain_bucket == q[3:0])
                     bucket_head[q] <= bucket_head[q] + 2'd1;
                 bucket_count[q] <= bucket_count[q]
                                  + {2'b00, enq_write && enq_bucket == q[3:0]}
-                                 - {2'b00, issue_restore && exam_bucket == q[3:0]};
+                                 - {2'b00, issue_restore && drain_bucket == q[3:0]};
             end
 
-            // A full bucket that holds up a restore is drained first.
-            if (enq_stall)
+            // A full bucket that holds up a restore is drained first, then
+            // the bucket of a waiting lookup, then any bucket in turn.
+            drain_for_lookup <= 1'b0;
+            if (enq_stall) begin
                 drain_bucket <= enq_bucket;
-            else if (bucket_count[drain_bucket] == 3'd0)
+            end else if (look_blocked[0]) begin
+                drain_bucket     <= snap_bucket[0];
+                drain_for_lookup <= 1'b1;
+            end else if (look_blocked[1]) begin
+                drain_bucket     <= snap_bucket[1];
+                drain_for_lookup <= 1'b1;
+            end else if (look_blocked[2]) begin
+                drain_bucket     <= snap_bucket[2];
+                drain_for_lookup <= 1'b1;
+            end else if (!drain_ready) begin
                 drain_bucket <= drain_bucket + 4'd1;
+            end
 
             // enqueue register
             if (enq_valid && !enq_checked) begin
@@ -732,42 +703,15 @@ module sram_ctrl (
             if (enq_stall)
                 stat[4] <= 1'b1;
 
-            // candidate
-            busy_channel <= ((enq_valid && !enq_write) ? 3'b001 << enq_channel : 3'b000) |
-                            (enq_take && enq_take_restore ? 3'b001 << enq_select_channel : 3'b000) |
-                            (enq_pick) |
-                            ((cand_valid && !issue_lookup) ? 3'b001 << cand_channel : 3'b000) |
-                            (cand_move ? 3'b001 << next_channel : 3'b000);
+            // A channel is busy from the pick of its restore until the
+            // cycle after the store takes it, so its next lookup sees the
+            // bucket in use.
+            busy_channel <= ((enq_valid ? 3'b001 : 3'b000) << enq_channel) |
+                            ((enq_take && enq_take_restore ? 3'b001 : 3'b000) << enq_select_channel) |
+                            enq_pick;
 
-            // candidate
-            if (next_load) begin
-                next_channel <= cand_pick_channel;
-                next_inst    <= snap_inst[cand_pick_channel];
-                next_bucket  <= snap_bucket[cand_pick_channel];
-            end
-            if (cand_pick != 3'b000) begin
-                cand_last  <= cand_pick_channel;
-                next_valid <= 1'b1;
-            end
             if (issue_lookup)
-                cand_valid <= 1'b0;
-            if (cand_move) begin
-                next_valid   <= 1'b0;
-                cand_valid   <= 1'b1;
-                cand_channel <= next_channel;
-                cand_inst    <= next_inst;
-                cand_bucket  <= next_bucket;
-            end
-
-            // bucket for the next examination
-            if (decide) begin
-                if (cand_move)
-                    exam_addr <= next_bucket;
-                else if (cand_valid && !issue_lookup)
-                    exam_addr <= cand_bucket;
-                else
-                    exam_addr <= drain_bucket;
-            end
+                look_last <= look_channel;
 
             // register commands
             if (cfg_valid && cfg_addr == CFG_INSTRUMENT)
@@ -779,20 +723,43 @@ module sram_ctrl (
             if (cmd_write) begin
                 cmd_pending <= 1'b1;
                 cmd_kind    <= cfg_data[2:0] + 3'd1;
-                clear_addr  <= 18'd0;
+                cmd_word    <= {cmd_value_high, cmd_value};
             end
-
-            if (issue_cmd) begin
-                if (cmd_last)
-                    cmd_pending <= 1'b0;
-                if (cmd_kind == KIND_CLEAR)
-                    clear_addr <= clear_addr + 18'd1;
-            end
+            if (issue_cmd)
+                cmd_pending <= 1'b0;
 
             if (stage_cmd[6]) begin
                 table_rdata <= result;
-                if (stage_kind[6] != KIND_CLEAR || stage_addr[6] == 18'h3FFFF)
-                    stat[5] <= 1'b1;
+                stat[5]     <= 1'b1;
+            end
+
+            // clear: wait for the pipeline, write every word, then leave
+            // three cycles before the next read so that it sees the last one
+            if (cmd_clear && !clear_run && clear_tail == 3'd0 && !stage_valid[0] &&
+                !stage_valid[1] && !stage_valid[2] && !stage_valid[3] && !stage_valid[4] &&
+                !stage_valid[5] && !stage_valid[6]) begin
+                clear_run  <= 1'b1;
+                clear_tick <= 1'b1;
+                clear_addr <= 18'd0;
+            end
+            if (clear_run) begin
+                clear_tick <= !clear_tick;
+                if (clear_tick) begin
+                    clear_addr <= clear_addr + 18'd1;
+                    if (clear_addr == 18'h3FFFF) begin
+                        clear_run  <= 1'b0;
+                        clear_tail <= 3'd4;
+                    end
+                end
+            end
+            if (clear_tail != 3'd0) begin
+                clear_tail <= clear_tail - 3'd1;
+                if (clear_tail == 3'd1) begin
+                    cmd_pending <= 1'b0;
+                    table_rdata <= cmd_word;
+                    stat[5]     <= 1'b1;
+                    stat[7]     <= 1'b1;
+                end
             end
 
             // statistics
@@ -800,12 +767,10 @@ module sram_ctrl (
                 stat[0] <= 1'b1;
             if (issue_restore)
                 stat[1] <= 1'b1;
-            if (issue_restore && exam_match)
+            if (issue_restore && drain_for_lookup)
                 stat[3] <= 1'b1;
-            if (stage_valid[6] && stage_kind[6] == KIND_RESTORE && calc_restore_hit)
+            if (stage_valid[6] && stage_kind[6] == KIND_RESTORE && calc_hit)
                 stat[2] <= 1'b1;
-            if (stage_cmd[6] && stage_kind[6] == KIND_CLEAR && stage_addr[6] == 18'h3FFFF)
-                stat[7] <= 1'b1;
         end
     end
 
