@@ -23,7 +23,7 @@ module seq_check (
     output reg          chk_valid,
     output reg  [1:0]   chk_ctx,
     output reg  [2:0]   chk_kind,
-    output reg  [433:0] chk_data,
+    output wire [433:0] chk_data,
     output reg  [7:0]   chk_flags,
 
     output wire         tok_req,
@@ -73,7 +73,13 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Buffers 0-9 hold first-copy keys and ends in arrival order, and 10-15
     // hold reissue entries and ends, which join the check order later.
-    reg  [433:0] pool [0:15];
+    // Bits 431:0 sit in twelve block RAMs whose output register is the
+    // checked data, and the line and malformed bits in LUT RAM, because the
+    // line flag is needed as the record leaves.
+    (* ram_style = "block", no_rw_check *) reg [431:0] pool [0:15];
+    reg  [1:0]   pool_side [0:15];
+    reg  [431:0] pool_rdata;
+    reg  [1:0]   side_rdata;
     reg          pool_write;
     reg  [3:0]   pool_addr;
 
@@ -91,9 +97,13 @@ module seq_check (
                                                                           : again_head + 3'd1;
 
     always @(posedge clk) begin
-        if (pool_write)
-            pool[pool_addr] <= item_data;
+        if (pool_write) begin
+            pool[pool_addr]      <= item_data[431:0];
+            pool_side[pool_addr] <= item_data[433:432];
+        end
     end
+
+    assign chk_data = {side_rdata, pool_rdata};
 
     // ------------------------------------------------------------------------
     // Record state per buffer
@@ -419,7 +429,7 @@ module seq_check (
     // cycle. That is four times the highest record rate.
     reg  [3:0]   head_buffer;
     reg          head_fresh;
-    wire [433:0] head_data    = pool[head_buffer];
+    wire [1:0]   head_side_bits = pool_side[head_buffer];
     wire [4:0]   head_static  = rec_static[head_buffer];
     wire [2:0]   head_verdict = rec_verdict[head_buffer];
     wire         head_end     = head_static[4];
@@ -433,6 +443,11 @@ module seq_check (
     wire         head_retire  = head_fresh && head_ready;
     wire         head_pass    = head_end || (head_verdict[2] && !rec_cut[head_buffer]);
     wire         head_main    = !head_again;
+
+    always @(posedge clk) begin
+        pool_rdata <= pool[head_buffer];
+        side_rdata <= head_side_bits;
+    end
 
     // end bookkeeping runs a cycle later from the output registers
     reg          end_check;
@@ -592,7 +607,6 @@ module seq_check (
             chk_valid      <= 1'b0;
             chk_ctx        <= 2'd0;
             chk_kind       <= 3'd0;
-            chk_data       <= 434'd0;
             chk_flags      <= 8'd0;
             end_check      <= 1'b0;
             end_slot       <= 2'd0;
@@ -706,8 +720,7 @@ module seq_check (
             chk_valid <= head_retire && head_pass;
             chk_ctx   <= head_again ? 2'd2 : {1'b0, head_side};
             chk_kind  <= head_end ? KIND_END : KIND_ENTRY;
-            chk_data  <= head_data;
-            chk_flags <= {4'd0, head_data[432], head_again,
+            chk_flags <= {4'd0, head_side_bits[0], head_again,
                           !head_end && head_verdict[1], !head_end && head_verdict[0]};
             end_check   <= head_retire && head_end && head_main;
             end_slot    <= head_slot;

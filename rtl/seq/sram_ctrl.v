@@ -174,11 +174,14 @@ module sram_ctrl (
     wire        enq_write     = enq_valid && enq_checked && !enq_full;
     wire        enq_stall     = enq_valid && enq_checked && enq_full;
 
-    // bucket drained by the next restore
+    // Bucket chosen for draining, and a cycle later its head and whether
+    // it holds a restore. The second set is what a restore is issued from.
     reg         drain_for_lookup;
     reg  [3:0]  drain_bucket;
-    wire [1:0]  drain_head  = bucket_head[drain_bucket];
-    wire        drain_ready = bucket_used[drain_bucket];
+    reg         drain_lookup;
+    reg  [3:0]  drain_from;
+    reg  [1:0]  drain_head;
+    reg         drain_ready;
 
     wire [17:0] drain_tag [0:3];
 
@@ -193,7 +196,7 @@ module sram_ctrl (
                     tags[enq_bucket] <= enq_inst;
             end
 
-            assign drain_tag[slot] = tags[drain_bucket];
+            assign drain_tag[slot] = tags[drain_from];
         end
     endgenerate
 
@@ -293,7 +296,7 @@ module sram_ctrl (
         if (enq_write)
             restore_mem[{enq_bucket, enq_slot}] <= enq_data;
         if (issue_restore)
-            restore_rdata <= restore_mem[{drain_bucket, drain_head}];
+            restore_rdata <= restore_mem[{drain_from, drain_head}];
     end
 
     // ------------------------------------------------------------------------
@@ -630,6 +633,10 @@ module sram_ctrl (
             look_last          <= 2'd0;
             drain_bucket       <= 4'd0;
             drain_for_lookup   <= 1'b0;
+            drain_lookup       <= 1'b0;
+            drain_from         <= 4'd0;
+            drain_head         <= 2'd0;
+            drain_ready        <= 1'b0;
             cmd_inst           <= 18'd0;
             cmd_value          <= 32'd0;
             cmd_value_high     <= 4'd0;
@@ -647,11 +654,11 @@ module sram_ctrl (
 
             // buckets
             for (q = 0; q < 16; q = q + 1) begin
-                if (issue_restore && drain_bucket == q[3:0])
+                if (issue_restore && drain_from == q[3:0])
                     bucket_head[q] <= bucket_head[q] + 2'd1;
                 bucket_count[q] <= bucket_count[q]
                                  + {2'b00, enq_write && enq_bucket == q[3:0]}
-                                 - {2'b00, issue_restore && drain_bucket == q[3:0]};
+                                 - {2'b00, issue_restore && drain_from == q[3:0]};
             end
 
             // A full bucket that holds up a restore is drained first, then
@@ -668,9 +675,18 @@ module sram_ctrl (
             end else if (look_blocked[2]) begin
                 drain_bucket     <= snap_bucket[2];
                 drain_for_lookup <= 1'b1;
-            end else if (!drain_ready) begin
+            end else if (!bucket_used[drain_bucket]) begin
                 drain_bucket <= drain_bucket + 4'd1;
             end
+
+            // the restore issued in this cycle is counted in the next head
+            drain_from   <= drain_bucket;
+            drain_lookup <= drain_for_lookup;
+            drain_head   <= bucket_head[drain_bucket] +
+                            {1'b0, issue_restore && drain_from == drain_bucket};
+            drain_ready  <= (bucket_count[drain_bucket]
+                             + {2'b00, enq_write && enq_bucket == drain_bucket}
+                             - {2'b00, issue_restore && drain_from == drain_bucket}) != 3'd0;
 
             // enqueue register
             if (enq_valid && !enq_checked) begin
@@ -767,7 +783,7 @@ module sram_ctrl (
                 stat[0] <= 1'b1;
             if (issue_restore)
                 stat[1] <= 1'b1;
-            if (issue_restore && drain_for_lookup)
+            if (issue_restore && drain_lookup)
                 stat[3] <= 1'b1;
             if (stage_valid[6] && stage_kind[6] == KIND_RESTORE && calc_hit)
                 stat[2] <= 1'b1;
