@@ -60,7 +60,7 @@ module sram_ctrl (
     localparam [2:0] FROM_6    = 3'd4;
     localparam [2:0] FROM_9    = 3'd5;
 
-    integer i, j, m, n, p, q;
+    integer i, j, m, n, p, q, r;
 
     // ------------------------------------------------------------------------
     // Slot frame
@@ -139,17 +139,23 @@ module sram_ctrl (
             end
         end else begin
             for (j = 0; j < 3; j = j + 1) begin
-                snap_fresh[j]   <= req_valid[j] && !pop[j];
-                snap_lookup[j]  <= req_valid[j] && !pop[j] &&
-                                   req_data[88*j +: 2] == OP_LOOKUP;
-                snap_empty[j]   <= !bucket_used[bucket_of(req_data[88*j + 4 +: 18])];
-                snap_op[j]      <= req_data[88*j +: 2];
-                snap_late[j]    <= req_data[88*j + 2];
-                snap_inrng[j]   <= req_data[88*j + 3];
-                snap_inst[j]    <= req_data[88*j + 4 +: 18];
-                snap_bucket[j]  <= bucket_of(req_data[88*j + 4 +: 18]);
-                snap_seq[j]     <= req_data[88*j + 22 +: 32];
-                snap_restore[j] <= {req_data[88*j + 22 +: 33], req_data[88*j + 55 +: 33]};
+                snap_fresh[j]  <= req_valid[j] && !pop[j];
+                snap_lookup[j] <= req_valid[j] && !pop[j] &&
+                                  req_data[88*j +: 2] == OP_LOOKUP;
+                snap_empty[j]  <= !bucket_used[snap_fresh[j] ? snap_bucket[j]
+                                                             : bucket_of(req_data[88*j + 4 +: 18])];
+
+                // The data is held while fresh, so a popped head stays in
+                // the snapshot for the cycle after its decision.
+                if (!snap_fresh[j]) begin
+                    snap_op[j]      <= req_data[88*j +: 2];
+                    snap_late[j]    <= req_data[88*j + 2];
+                    snap_inrng[j]   <= req_data[88*j + 3];
+                    snap_inst[j]    <= req_data[88*j + 4 +: 18];
+                    snap_bucket[j]  <= bucket_of(req_data[88*j + 4 +: 18]);
+                    snap_seq[j]     <= req_data[88*j + 22 +: 32];
+                    snap_restore[j] <= {req_data[88*j + 22 +: 33], req_data[88*j + 55 +: 33]};
+                end
             end
         end
     end
@@ -258,17 +264,20 @@ module sram_ctrl (
     // lookup whose bucket does hold one waits while the bucket is drained,
     // oldest first, which also issues restores of other instruments early.
     // Restores of different words commute, so that changes no result.
+    // Eligibility is registered with the snapshot. Busy and reserved are a
+    // cycle old then, which only delays a lookup, and a channel popped in a
+    // decision is not eligible in the next.
     reg  [2:0] busy_channel;
     reg  [2:0] reserved [0:2];
     reg  [1:0] look_last;
+    reg  [2:0] look_ready;
     reg  [2:0] look_able;
     reg  [2:0] look_blocked;
     reg  [2:0] look_rank;
 
     always @(*) begin
         for (m = 0; m < 3; m = m + 1) begin
-            look_able[m]    = snap_lookup[m] && snap_empty[m] && !busy_channel[m] &&
-                              reserved[m] != 3'd4;
+            look_able[m]    = look_ready[m];
             look_blocked[m] = snap_lookup[m] && !snap_empty[m] && !busy_channel[m];
         end
         case (look_last)
@@ -315,33 +324,26 @@ module sram_ctrl (
     reg         stage_changed[0:STAGES-1];
 
     // new operation
+    // Only the address is chosen in the decision. A popped head stays in
+    // its snapshot for one more cycle, so the rest is taken in s0.
     reg         new_valid;
     reg  [2:0]  new_kind;
-    reg  [1:0]  new_channel;
     reg  [17:0] new_addr;
-    reg         new_late;
-    reg         new_inrng;
-    reg  [35:0] new_value;
 
     always @(*) begin
-        new_valid   = issue_cmd || issue_lookup || issue_restore;
-        new_kind    = KIND_LOOKUP;
-        new_channel = look_channel;
-        new_addr    = snap_inst[look_channel];
-        new_late    = snap_late[look_channel];
-        new_inrng   = snap_inrng[look_channel];
-        new_value   = {3'd0, 1'b1, snap_seq[look_channel]};
+        new_valid = issue_cmd || issue_lookup || issue_restore;
+        new_kind  = KIND_LOOKUP;
+        new_addr  = snap_inst[look_channel];
         if (issue_cmd) begin
-            new_kind  = cmd_kind;
-            new_addr  = cmd_inst;
-            new_inrng = 1'b1;
-            new_value = cmd_word;
+            new_kind = cmd_kind;
+            new_addr = cmd_inst;
         end else if (issue_restore) begin
-            new_kind  = KIND_RESTORE;
-            new_addr  = drain_tag[drain_head];
-            new_inrng = 1'b1;
+            new_kind = KIND_RESTORE;
+            new_addr = drain_tag[drain_head];
         end
     end
+
+    wire s0_lookup = stage_kind[0] == KIND_LOOKUP;
 
     // Forwarding. Reads fall in phases 0 and 1, so the operations ahead
     // whose writes a read cannot yet see are 1, 4, 5, 6 or 9 cycles ahead.
@@ -353,32 +355,48 @@ module sram_ctrl (
         (stage_valid[6] && stage_addr[6] == stage_addr[0]) ? FROM_6 :
         (stage_valid[9] && stage_addr[9] == stage_addr[0]) ? FROM_9 : FROM_SRAM;
 
-    // First compute stage. Every source but the one a cycle ahead is a
-    // registered result, so its compares are made here. The operation a
-    // cycle ahead is in s6, so both of its possible results are compared
-    // and s6 picks one when that result is known.
-    wire [35:0] early_word = stage_forward[5] == FROM_4 ? stage_word[9] :
-                             stage_forward[5] == FROM_5 ? stage_word[10] :
-                             stage_forward[5] == FROM_6 ? stage_word[11] :
-                             stage_forward[5] == FROM_9 ? stage_word[14] : stage_word[5];
+    // Forwarded words are picked in s3 and compared in s4, where every
+    // source is a registered result. The operation a cycle ahead is still
+    // in s6 when its follower is in s5, so the follower's decision is
+    // worked out in s5 for both of its outcomes and picked in s6.
+    reg  [35:0] held_word;
+    reg  [35:0] fwd_word;
+    reg         fwd_newer;
+    reg         fwd_hit;
 
-    reg         early_newer;
+    wire        early_fwd   = stage_forward[5] != FROM_SRAM && stage_forward[5] != FROM_1;
+    wire [35:0] early_word  = early_fwd ? fwd_word : stage_word[5];
+    wire        early_newer = early_fwd ? fwd_newer : stage_value[5][31:0] > stage_word[5][31:0];
+    wire        early_owner = stage_inrng[5] && early_word[35:34] == stage_channel[5];
+
+    reg  [1:0]  ahead_owner;
+    always @(*) begin
+        case (stage_kind[6])
+            KIND_OWNER: ahead_owner = stage_value[6][1:0];
+            KIND_CLEAR: ahead_owner = stage_value[6][35:34];
+            default:    ahead_owner = stage_word[6][35:34];
+        endcase
+    end
+    wire        near_owner_ok = stage_inrng[5] && ahead_owner == stage_channel[5];
+
+    reg         early_owner_ok;
+    reg         early_write;
     reg         early_hit;
-    reg         ahead_newer_kept;
-    reg         ahead_newer_changed;
-    reg         ahead_hit_kept;
-    reg         ahead_hit_changed;
+    reg         near_owner;
+    reg         near_write_kept;
+    reg         near_write_changed;
+    reg         near_hit_kept;
+    reg         near_hit_changed;
 
     // Second compute stage: the current word and the new one, which the
     // next operation may take a cycle later
-    wire        calc_near  = stage_forward[6] == FROM_1;
-    wire [35:0] calc_word  = calc_near ? stage_word[7] : stage_word[6];
-    wire        calc_newer = calc_near ? (stage_changed[7] ? ahead_newer_changed : ahead_newer_kept)
-                                       : early_newer;
-    wire        calc_hit   = calc_near ? (stage_changed[7] ? ahead_hit_changed : ahead_hit_kept)
-                                       : early_hit;
-    wire        calc_owner_ok = stage_inrng[6] && calc_word[35:34] == stage_channel[6];
-    wire        calc_write    = calc_owner_ok && (!calc_word[32] || calc_newer);
+    wire        calc_near     = stage_forward[6] == FROM_1;
+    wire [35:0] calc_word     = calc_near ? stage_word[7] : stage_word[6];
+    wire        calc_owner_ok = calc_near ? near_owner : early_owner_ok;
+    wire        calc_write    = calc_near ? (stage_changed[7] ? near_write_changed : near_write_kept)
+                                          : early_write;
+    wire        calc_hit      = calc_near ? (stage_changed[7] ? near_hit_changed : near_hit_kept)
+                                          : early_hit;
 
     reg         changed;
     reg  [35:0] result;
@@ -404,7 +422,8 @@ module sram_ctrl (
     reg         verdict_owner_ok;
     reg         verdict_write;
     reg  [33:0] verdict_before;
-    wire        verdict_next = stage_value[7][31:0] == verdict_before[31:0] + 32'd1;
+    reg  [31:0] verdict_less;
+    wire        verdict_next = verdict_less == verdict_before[31:0];
     reg  [2:0]  code;
 
     always @(*) begin
@@ -437,15 +456,22 @@ module sram_ctrl (
                 stage_changed[n] <= 1'b0;
             end
             stage_cmd           <= 8'd0;
-            early_newer         <= 1'b0;
+            held_word           <= 36'd0;
+            fwd_word            <= 36'd0;
+            fwd_newer           <= 1'b0;
+            fwd_hit             <= 1'b0;
+            early_owner_ok      <= 1'b0;
+            early_write         <= 1'b0;
             early_hit           <= 1'b0;
-            ahead_newer_kept    <= 1'b0;
-            ahead_newer_changed <= 1'b0;
-            ahead_hit_kept      <= 1'b0;
-            ahead_hit_changed   <= 1'b0;
+            near_owner          <= 1'b0;
+            near_write_kept     <= 1'b0;
+            near_write_changed  <= 1'b0;
+            near_hit_kept       <= 1'b0;
+            near_hit_changed    <= 1'b0;
             verdict_owner_ok    <= 1'b0;
             verdict_write       <= 1'b0;
             verdict_before      <= 34'd0;
+            verdict_less        <= 32'd0;
         end else begin
             for (n = 1; n < STAGES; n = n + 1) begin
                 stage_valid[n]   <= stage_valid[n-1];
@@ -464,34 +490,52 @@ module sram_ctrl (
 
             stage_valid[0]   <= new_valid;
             stage_kind[0]    <= new_kind;
-            stage_channel[0] <= new_channel;
+            stage_channel[0] <= look_channel;
             stage_addr[0]    <= new_addr;
-            stage_late[0]    <= new_late;
-            stage_inrng[0]   <= new_inrng;
-            stage_value[0]   <= new_value;
 
-            // restore fields arrive from the store during stage 0
+            // restore fields arrive from the store during s0
             stage_forward[1] <= forward_from;
-            if (stage_kind[0] == KIND_RESTORE) begin
+            stage_after[1]   <= restore_rdata[32:0];
+            stage_late[1]    <= s0_lookup && snap_late[stage_channel[0]];
+            stage_inrng[1]   <= !s0_lookup || snap_inrng[stage_channel[0]];
+            if (s0_lookup)
+                stage_value[1] <= {3'd0, 1'b1, snap_seq[stage_channel[0]]};
+            else if (stage_kind[0] == KIND_RESTORE)
                 stage_value[1] <= {3'd0, restore_rdata[65:33]};
-                stage_after[1] <= restore_rdata[32:0];
-            end
+            else
+                stage_value[1] <= cmd_word;
+
+            // forwarded word
+            case (stage_forward[3])
+                FROM_4:  held_word <= stage_word[7];
+                FROM_5:  held_word <= stage_word[8];
+                FROM_6:  held_word <= stage_word[9];
+                default: held_word <= stage_word[12];
+            endcase
+            fwd_word  <= held_word;
+            fwd_newer <= stage_value[4][31:0] > held_word[31:0];
+            fwd_hit   <= held_word[32:0] == stage_after[4];
 
             // read word, early compares, new word
-            stage_word[5]       <= rdata;
-            stage_word[6]       <= early_word;
-            early_newer         <= stage_value[5][31:0] > early_word[31:0];
-            early_hit           <= early_word[32:0] == stage_after[5];
-            ahead_newer_kept    <= stage_value[5][31:0] > stage_word[6][31:0];
-            ahead_newer_changed <= stage_value[5][31:0] > stage_value[6][31:0];
-            ahead_hit_kept      <= stage_word[6][32:0] == stage_after[5];
-            ahead_hit_changed   <= stage_value[6][32:0] == stage_after[5];
-            stage_word[7]       <= result;
+            stage_word[5]      <= rdata;
+            stage_word[6]      <= early_word;
+            early_owner_ok     <= early_owner;
+            early_write        <= early_owner && (!early_word[32] || early_newer);
+            early_hit          <= early_fwd ? fwd_hit : stage_word[5][32:0] == stage_after[5];
+            near_owner         <= near_owner_ok;
+            near_write_kept    <= near_owner_ok && (!stage_word[6][32] ||
+                                                    stage_value[5][31:0] > stage_word[6][31:0]);
+            near_write_changed <= near_owner_ok && (!stage_value[6][32] ||
+                                                    stage_value[5][31:0] > stage_value[6][31:0]);
+            near_hit_kept      <= stage_word[6][32:0] == stage_after[5];
+            near_hit_changed   <= stage_value[6][32:0] == stage_after[5];
+            stage_word[7]      <= result;
             stage_changed[7]    <= stage_valid[6] && changed;
 
             verdict_owner_ok <= calc_owner_ok;
             verdict_write    <= calc_write;
             verdict_before   <= calc_word[33:0];
+            verdict_less     <= stage_value[6][31:0] - 32'd1;
         end
     end
 
@@ -631,6 +675,7 @@ module sram_ctrl (
             enq_select_channel <= 2'd0;
             busy_channel       <= 3'b000;
             look_last          <= 2'd0;
+            look_ready         <= 3'b000;
             drain_bucket       <= 4'd0;
             drain_for_lookup   <= 1'b0;
             drain_lookup       <= 1'b0;
@@ -728,6 +773,11 @@ module sram_ctrl (
 
             if (issue_lookup)
                 look_last <= look_channel;
+            for (r = 0; r < 3; r = r + 1)
+                look_ready[r] <= req_valid[r] && !pop[r] && req_data[88*r +: 2] == OP_LOOKUP &&
+                                 !bucket_used[snap_fresh[r] ? snap_bucket[r]
+                                                            : bucket_of(req_data[88*r + 4 +: 18])] &&
+                                 !busy_channel[r] && reserved[r] != 3'd4;
 
             // register commands
             if (cfg_valid && cfg_addr == CFG_INSTRUMENT)
@@ -744,8 +794,8 @@ module sram_ctrl (
             if (issue_cmd)
                 cmd_pending <= 1'b0;
 
-            if (stage_cmd[6]) begin
-                table_rdata <= result;
+            if (stage_cmd[7]) begin
+                table_rdata <= stage_word[7];
                 stat[5]     <= 1'b1;
             end
 
