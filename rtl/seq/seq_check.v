@@ -193,6 +193,8 @@ module seq_check (
     wire [26:0] done_info = lookup_info[lookup_done[3:0]];
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
+    wire        send_direct;
+    wire        send_now;
     wire        done_any  = lookup_done != lookup_send;
 
     // ------------------------------------------------------------------------
@@ -470,7 +472,7 @@ module seq_check (
     wire [1:0]  restore_next_slot = restore_queue[restore_queue_head][1:0];
     wire        restore_next_skip = restore_queue[restore_queue_head][2];
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
-    wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_ok;
+    wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now;
     wire        hold_free    = !restore_hold_valid || hold_taken;
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
     wire        restore_finish = (restore_emit && restore_index == 6'd0) ||
@@ -516,6 +518,11 @@ module seq_check (
                                                 log_count[restore_next_slot] == 7'd0));
 
     assign send_ok = send_any && !(barrier_count != 4'd0 && lookup_send == barrier_front);
+
+    // A key that finds the lookup queue empty and no barrier goes to the
+    // request port in its own cycle, which saves a cycle of the round trip.
+    assign send_direct = key_taken && !send_any && barrier_count == 4'd0;
+    assign send_now    = send_ok || send_direct;
 
     integer b;
 
@@ -815,7 +822,13 @@ module seq_check (
 
             // request port, lookups ahead of restores
             if (!req_valid || req_ready) begin
-                if (send_ok) begin
+                if (send_direct) begin
+                    req_valid   <= 1'b1;
+                    req_data    <= {34'd0, item_seq, item_inst[17:0], item_inst[31:18] == 14'd0,
+                                    key_late, OP_LOOKUP};
+                    lookup_send <= lookup_send + 5'd1;
+                    stat[0]     <= 1'b1;
+                end else if (send_ok) begin
                     req_valid   <= 1'b1;
                     req_data    <= {34'd0, send_req[31:0], send_req[49:32], send_req[50],
                                     send_req[51], OP_LOOKUP};

@@ -86,9 +86,14 @@ module sram_ctrl (
     // ------------------------------------------------------------------------
     // Sixteen buckets of four places, chosen by a hash of the instrument.
     // A bucket is a FIFO, so restores of one instrument stay in order.
+    // An issued restore leaves its bucket's head and count a cycle later,
+    // which keeps the decision off the sixteen counters. The sum of head
+    // and count, where the next restore goes, does not change meanwhile.
     reg  [1:0]  bucket_head  [0:15];
     reg  [2:0]  bucket_count [0:15];
     reg  [15:0] bucket_used;
+    reg         issued;
+    reg  [3:0]  issued_bucket;
 
     always @(*)
         for (q = 0; q < 16; q = q + 1)
@@ -165,6 +170,7 @@ module sram_ctrl (
     // ------------------------------------------------------------------------
     (* no_rw_check *) reg [65:0] restore_mem [0:63];
     reg  [65:0] restore_rdata;
+    reg  [32:0] restore_before;
 
     // enqueue register, checked one cycle and written the next
     reg         enq_valid;
@@ -180,13 +186,21 @@ module sram_ctrl (
     wire        enq_write     = enq_valid && enq_checked && !enq_full;
     wire        enq_stall     = enq_valid && enq_checked && enq_full;
 
-    // Bucket chosen for draining, and a cycle later its head and whether
-    // it holds a restore. The second set is what a restore is issued from.
+    // Bucket chosen for draining, a cycle later its head place, and a cycle
+    // after that the head's instrument. The last set is what a restore is
+    // issued from. A restore entered in the same cycle is left for later,
+    // because its tag is not yet readable, and a bucket that has issued one
+    // is passed over until its head has moved, so the head needs no bypass.
     reg         drain_for_lookup;
     reg  [3:0]  drain_bucket;
+    reg  [3:0]  head_from;
+    reg  [1:0]  head_slot;
+    reg         head_ok;
+    reg         head_lookup;
     reg         drain_lookup;
     reg  [3:0]  drain_from;
     reg  [1:0]  drain_head;
+    reg  [17:0] drain_addr;
     reg         drain_ready;
 
     wire [17:0] drain_tag [0:3];
@@ -202,7 +216,7 @@ module sram_ctrl (
                     tags[enq_bucket] <= enq_inst;
             end
 
-            assign drain_tag[slot] = tags[drain_from];
+            assign drain_tag[slot] = tags[head_from];
         end
     endgenerate
 
@@ -264,35 +278,40 @@ module sram_ctrl (
     // lookup whose bucket does hold one waits while the bucket is drained,
     // oldest first, which also issues restores of other instruments early.
     // Restores of different words commute, so that changes no result.
-    // Eligibility is registered with the snapshot. Busy and reserved are a
-    // cycle old then, which only delays a lookup, and a channel popped in a
-    // decision is not eligible in the next.
+    // Eligibility is registered with the snapshot, and the channel to issue
+    // is picked from it in the next cycle and registered, so a decision
+    // reads only flops. Busy and reserved are then a cycle or two old, which
+    // only delays a lookup. A channel popped in one cycle is masked in the
+    // next, and one issued now is left out of the pick.
     reg  [2:0] busy_channel;
     reg  [2:0] reserved [0:2];
     reg  [1:0] look_last;
     reg  [2:0] look_ready;
+    reg  [2:0] look_popped;
     reg  [2:0] look_able;
     reg  [2:0] look_blocked;
-    reg  [2:0] look_rank;
+    reg  [1:0] look_channel;
+    reg        look_valid;
+    reg  [1:0] pick_last;
+    reg  [1:0] pick_channel;
+
+    wire       issue_cmd     = decide && cmd_pending && !cmd_clear;
+    wire       issue_lookup  = decide && !cmd_pending && !enq_stall && look_valid;
 
     always @(*) begin
         for (m = 0; m < 3; m = m + 1) begin
-            look_able[m]    = look_ready[m];
+            look_able[m]    = look_ready[m] && !look_popped[m] &&
+                              !(issue_lookup && look_channel == m[1:0]);
             look_blocked[m] = snap_lookup[m] && !snap_empty[m] && !busy_channel[m];
         end
-        case (look_last)
-            2'd0:    look_rank = look_able[1] ? 3'b010 : look_able[2] ? 3'b100 :
-                                 look_able[0] ? 3'b001 : 3'b000;
-            2'd1:    look_rank = look_able[2] ? 3'b100 : look_able[0] ? 3'b001 :
-                                 look_able[1] ? 3'b010 : 3'b000;
-            default: look_rank = look_able[0] ? 3'b001 : look_able[1] ? 3'b010 :
-                                 look_able[2] ? 3'b100 : 3'b000;
+        pick_last = issue_lookup ? look_channel : look_last;
+        case (pick_last)
+            2'd0:    pick_channel = look_able[1] ? 2'd1 : look_able[2] ? 2'd2 : 2'd0;
+            2'd1:    pick_channel = look_able[2] ? 2'd2 : look_able[0] ? 2'd0 : 2'd1;
+            default: pick_channel = look_able[0] ? 2'd0 : look_able[1] ? 2'd1 : 2'd2;
         endcase
     end
 
-    wire [1:0] look_channel  = look_rank[1] ? 2'd1 : look_rank[2] ? 2'd2 : 2'd0;
-    wire       issue_cmd     = decide && cmd_pending && !cmd_clear;
-    wire       issue_lookup  = decide && !cmd_pending && !enq_stall && look_rank != 3'b000;
     wire       issue_restore = decide && !cmd_pending && !issue_lookup && drain_ready;
 
     assign pop = ((enq_take ? 3'b001 : 3'b000) << enq_select_channel) |
@@ -339,7 +358,7 @@ module sram_ctrl (
             new_addr = cmd_inst;
         end else if (issue_restore) begin
             new_kind = KIND_RESTORE;
-            new_addr = drain_tag[drain_head];
+            new_addr = drain_addr;
         end
     end
 
@@ -380,7 +399,7 @@ module sram_ctrl (
     wire        near_owner_ok = stage_inrng[5] && ahead_owner == stage_channel[5];
 
     reg         early_owner_ok;
-    reg         early_write;
+    reg         early_newer_held;
     reg         early_hit;
     reg         near_owner;
     reg         near_write_kept;
@@ -393,6 +412,7 @@ module sram_ctrl (
     wire        calc_near     = stage_forward[6] == FROM_1;
     wire [35:0] calc_word     = calc_near ? stage_word[7] : stage_word[6];
     wire        calc_owner_ok = calc_near ? near_owner : early_owner_ok;
+    wire        early_write   = early_owner_ok && (!stage_word[6][32] || early_newer_held);
     wire        calc_write    = calc_near ? (stage_changed[7] ? near_write_changed : near_write_kept)
                                           : early_write;
     wire        calc_hit      = calc_near ? (stage_changed[7] ? near_hit_changed : near_hit_kept)
@@ -456,12 +476,13 @@ module sram_ctrl (
                 stage_changed[n] <= 1'b0;
             end
             stage_cmd           <= 8'd0;
+            restore_before      <= 33'd0;
             held_word           <= 36'd0;
             fwd_word            <= 36'd0;
             fwd_newer           <= 1'b0;
             fwd_hit             <= 1'b0;
             early_owner_ok      <= 1'b0;
-            early_write         <= 1'b0;
+            early_newer_held    <= 1'b0;
             early_hit           <= 1'b0;
             near_owner          <= 1'b0;
             near_write_kept     <= 1'b0;
@@ -493,17 +514,16 @@ module sram_ctrl (
             stage_channel[0] <= look_channel;
             stage_addr[0]    <= new_addr;
 
-            // restore fields arrive from the store during s0
+            // Restore fields arrive from the store during s0. They are
+            // registered alone first, because the block RAM output is slow.
             stage_forward[1] <= forward_from;
             stage_after[1]   <= restore_rdata[32:0];
+            restore_before   <= restore_rdata[65:33];
             stage_late[1]    <= s0_lookup && snap_late[stage_channel[0]];
             stage_inrng[1]   <= !s0_lookup || snap_inrng[stage_channel[0]];
-            if (s0_lookup)
-                stage_value[1] <= {3'd0, 1'b1, snap_seq[stage_channel[0]]};
-            else if (stage_kind[0] == KIND_RESTORE)
-                stage_value[1] <= {3'd0, restore_rdata[65:33]};
-            else
-                stage_value[1] <= cmd_word;
+            stage_value[1]   <= s0_lookup ? {3'd0, 1'b1, snap_seq[stage_channel[0]]} : cmd_word;
+            if (stage_kind[1] == KIND_RESTORE)
+                stage_value[2] <= {3'd0, restore_before};
 
             // forwarded word
             case (stage_forward[3])
@@ -520,7 +540,7 @@ module sram_ctrl (
             stage_word[5]      <= rdata;
             stage_word[6]      <= early_word;
             early_owner_ok     <= early_owner;
-            early_write        <= early_owner && (!early_word[32] || early_newer);
+            early_newer_held   <= early_newer;
             early_hit          <= early_fwd ? fwd_hit : stage_word[5][32:0] == stage_after[5];
             near_owner         <= near_owner_ok;
             near_write_kept    <= near_owner_ok && (!stage_word[6][32] ||
@@ -544,7 +564,9 @@ module sram_ctrl (
     // ------------------------------------------------------------------------
     // Every operation writes its word back, unchanged when nothing is
     // written, so the write slot is fixed before the result is known.
-    reg  port_clear;
+    reg         port_clear;
+    reg  [17:0] write_addr;
+    reg         write_valid;
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -556,7 +578,11 @@ module sram_ctrl (
             bw_n       <= 4'hF;
             cke_n      <= 1'b0;
             port_clear <= 1'b0;
+            write_addr <= 18'd0;
+            write_valid <= 1'b0;
         end else begin
+            write_addr  <= stage_addr[5];
+            write_valid <= stage_valid[5];
             adv_ld     <= 1'b0;
             oe_n       <= 1'b0;
             cke_n      <= 1'b0;
@@ -573,10 +599,10 @@ module sram_ctrl (
                 we_n <= 1'b1;
                 bw_n <= 4'hF;
             end else if (load_write) begin
-                addr <= stage_addr[6];
-                ce_n <= !stage_valid[6];
+                addr <= write_addr;
+                ce_n <= !write_valid;
                 we_n <= 1'b0;
-                bw_n <= stage_valid[6] ? 4'h0 : 4'hF;
+                bw_n <= write_valid ? 4'h0 : 4'hF;
             end else begin
                 ce_n <= 1'b1;
                 we_n <= 1'b1;
@@ -662,6 +688,8 @@ module sram_ctrl (
                 bucket_head[q]  <= 2'd0;
                 bucket_count[q] <= 3'd0;
             end
+            issued             <= 1'b0;
+            issued_bucket      <= 4'd0;
             enq_valid          <= 1'b0;
             enq_channel        <= 2'd0;
             enq_inst           <= 18'd0;
@@ -676,11 +704,19 @@ module sram_ctrl (
             busy_channel       <= 3'b000;
             look_last          <= 2'd0;
             look_ready         <= 3'b000;
+            look_popped        <= 3'b000;
+            look_channel       <= 2'd0;
+            look_valid         <= 1'b0;
             drain_bucket       <= 4'd0;
+            head_from          <= 4'd0;
+            head_slot          <= 2'd0;
+            head_ok            <= 1'b0;
+            head_lookup        <= 1'b0;
             drain_for_lookup   <= 1'b0;
             drain_lookup       <= 1'b0;
             drain_from         <= 4'd0;
             drain_head         <= 2'd0;
+            drain_addr         <= 18'd0;
             drain_ready        <= 1'b0;
             cmd_inst           <= 18'd0;
             cmd_value          <= 32'd0;
@@ -699,12 +735,14 @@ module sram_ctrl (
 
             // buckets
             for (q = 0; q < 16; q = q + 1) begin
-                if (issue_restore && drain_from == q[3:0])
+                if (issued && issued_bucket == q[3:0])
                     bucket_head[q] <= bucket_head[q] + 2'd1;
                 bucket_count[q] <= bucket_count[q]
                                  + {2'b00, enq_write && enq_bucket == q[3:0]}
-                                 - {2'b00, issue_restore && drain_from == q[3:0]};
+                                 - {2'b00, issued && issued_bucket == q[3:0]};
             end
+            issued        <= issue_restore;
+            issued_bucket <= drain_from;
 
             // A full bucket that holds up a restore is drained first, then
             // the bucket of a waiting lookup, then any bucket in turn.
@@ -725,13 +763,18 @@ module sram_ctrl (
             end
 
             // the restore issued in this cycle is counted in the next head
-            drain_from   <= drain_bucket;
-            drain_lookup <= drain_for_lookup;
-            drain_head   <= bucket_head[drain_bucket] +
-                            {1'b0, issue_restore && drain_from == drain_bucket};
-            drain_ready  <= (bucket_count[drain_bucket]
-                             + {2'b00, enq_write && enq_bucket == drain_bucket}
-                             - {2'b00, issue_restore && drain_from == drain_bucket}) != 3'd0;
+            head_from    <= drain_bucket;
+            head_slot    <= bucket_head[drain_bucket];
+            head_lookup  <= drain_for_lookup;
+            head_ok      <= bucket_used[drain_bucket] &&
+                            !(issue_restore && drain_from == drain_bucket) &&
+                            !(issued && issued_bucket == drain_bucket);
+
+            drain_from   <= head_from;
+            drain_head   <= head_slot;
+            drain_addr   <= drain_tag[head_slot];
+            drain_lookup <= head_lookup;
+            drain_ready  <= head_ok && !(issue_restore && drain_from == head_from);
 
             // enqueue register
             if (enq_valid && !enq_checked) begin
@@ -773,8 +816,11 @@ module sram_ctrl (
 
             if (issue_lookup)
                 look_last <= look_channel;
+            look_popped  <= pop;
+            look_channel <= pick_channel;
+            look_valid   <= look_able != 3'b000;
             for (r = 0; r < 3; r = r + 1)
-                look_ready[r] <= req_valid[r] && !pop[r] && req_data[88*r +: 2] == OP_LOOKUP &&
+                look_ready[r] <= req_valid[r] && req_data[88*r +: 2] == OP_LOOKUP &&
                                  !bucket_used[snap_fresh[r] ? snap_bucket[r]
                                                             : bucket_of(req_data[88*r + 4 +: 18])] &&
                                  !busy_channel[r] && reserved[r] != 3'd4;
