@@ -21,8 +21,10 @@ entry is late or a duplicate, and it meters the reissue context through
 channel, all in ``decode_clk``.
 
 Items are taken in every cycle. Every key and first-copy end takes one of 16
-buffers of 434 bits in LUT RAM, so an entry that arrives before its verdict
-waits there. Buffers 0 to 9 are used in arrival order by first-copy keys and
+buffers of 434 bits, so an entry that arrives before its verdict waits there.
+Bits 431 to 0 of the buffers are twelve DP16KD, 36 bits wide, whose read
+register is ``chk_data`` itself, and the line and malformed bits are LUT RAM,
+because the line flag is needed as the record leaves. Buffers 0 to 9 are used in arrival order by first-copy keys and
 ends. Buffers 10 to 15 hold reissue entries and ends, which join the check
 order only when they may be checked. A queue of buffer numbers gives the check
 order, and its head leaves as soon as its record is complete. A lookup queue
@@ -100,7 +102,9 @@ lookup in the same cycle. The lookup carries the key's instrument and
 sequence number, ``inrng`` set when the instrument is below 262,144, and the
 late bit of section 4.3. Lookups go to ``req_data`` in key order, one a cycle
 while ``req_ready`` is high, ahead of restores except where a failed end has
-placed a barrier (section 4.4). The entry that follows a key
+placed a barrier (section 4.4). A key that finds the lookup queue empty and
+no barrier is placed on ``req_data`` in the cycle it arrives, one cycle
+sooner than through the queue. The entry that follows a key
 on the same context is written into the key's buffer. An end that arrives
 while its context still waits for an entry marks that key as cut short, and
 the key's verdict is then only logged.
@@ -204,7 +208,7 @@ sent. A 1,472-byte payload holds at most 45 entries of 32 bytes, and a
 1,536-byte frame limit caps a packet at 47, so four slots of 64 entries cover
 two packets per context. Each entry takes two 51-bit rows, 512 rows in all.
 
-A record is held from its key until its verdict, which takes about 19 cycles
+A record is held from its key until its verdict, which takes 15 to 18 cycles
 unloaded, and during a restore barrier until the barrier lifts. At wire rate
 a key comes every 24 cycles per line, so about ten keys and two ends are held
 behind a barrier of 110 cycles with both lines carrying first copies. The ten
@@ -220,28 +224,38 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        2,072   of which 876 are 146 LUT RAM blocks, 654 for the entry buffers
-Flip-flops       1,161   including the 434-bit checked-stream register
-DP16KD           2       undo logs, 512 x 51 bits
+LUT sites        CHK_COMB   of which 228 are 38 LUT RAM blocks
+Flip-flops       CHK_FF     pipeline, marks and queue pointers
+DP16KD           14      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 51)
 ================ ======= =============================================================
+
+The buffers take twelve block RAMs because a whole 434-bit item is written in
+one cycle and a DP16KD takes at most 36 bits a cycle. They replace 109 LUT RAM
+blocks (654 LUT sites). The three checkers so use 42 DP16KD against the
+budget's 6, and the design as synthesized before this change used 136 of the
+device's 208, so it would then use 172. The alternative, writing an item in
+two cycles into seven DP16KD, would need a 434-bit staging register and add a
+cycle to every envelope.
 
 6. Latency
 ==========
 
-The latencies in the following table were measured in a self-check
-simulation of the checker, the two FIFOs and ``sram_ctrl`` with no other load.
+The latencies in the following table were measured in simulations of the
+three checkers, their FIFOs and ``sram_ctrl`` with no other load. The key to
+verdict figures are from the unit testbench, the others from the earlier
+self-check simulation, which the buffer change does not alter.
 
 ================================================ ==================================
 Path                                             Cycles of ``decode_clk``
 ================================================ ==================================
-key to ``req_valid``                             1
-key to verdict taken                             18 to 20 (192 to 213 ns)
+key to ``req_valid``, lookup queue empty         1
+key to verdict taken                             15 to 18 (160 to 192 ns)
 entry to ``chk_valid``, verdict already back     2
 entry to ``chk_valid``, decoder at full speed    12 to 17
 key to verdict behind a restore barrier          up to 47 in the wire-rate stress
 ================================================ ==================================
 
-Of the 18 to 20 cycles, ``sram_ctrl`` takes 14 to 16 ``sys_clk`` cycles from
+Of the 15 to 18 cycles, ``sram_ctrl`` takes 11 to 14 ``sys_clk`` cycles from
 the head of its FIFO to the verdict, and the two crossings and the checker's
 own registers take the rest. At wire rate an entry's last byte comes 24 bytes,
 or 192 ns, after its first eight, so the verdict and the entry arrive at about

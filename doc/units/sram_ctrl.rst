@@ -15,22 +15,22 @@ of the registers, every one of them as a read-modify-write, and returns one
 verdict per lookup in each channel's request order. One instance is used, in
 ``sys_clk``, and it drives the command port of ``sram_io``.
 
-An operation slot is three cycles: a read, a write and an idle cycle. The
-idle cycle is needed because a read in the cycle after a write would make the
-SRAM drive the data bus while ``sram_io`` still drives the write word. The
-controller therefore starts one operation every three cycles, 41.7 M
-operations or 83.3 M accesses a second. An operation reads its word, computes
-the new word while the next operations' reads are under way, and writes the
-word back seven cycles after its read, unchanged when the operation makes no
-change. A read that is still ahead of the writes of the three operations
-before it takes the newest of their results instead (section 6).
+The bus runs in frames of five cycles: two reads, the two writes of earlier
+operations and one idle cycle. The idle cycle keeps a read from following a
+write, which would make the SRAM drive the data bus while ``sram_io`` still
+drives the write word. Two operations start in every frame, 50 M operations
+or 100 M accesses a second. An operation writes its word back seven cycles
+after its read, unchanged when it makes no change. A read that is still ahead
+of the writes of the three operations before it takes the newest of their
+results instead (section 6).
 
 In front of the pipeline, each channel's FIFO head is registered as a
-snapshot. Lookups are picked round robin among the channels as the next
-candidate. Restores are moved out of the FIFOs into a restore store of 64
+snapshot. Restores are moved out of the FIFOs into a restore store of 64
 places, so they never block a channel's later lookups, and they are issued in
-operation slots that no lookup needs. Before a lookup is issued, the store is
-searched for restores of its instrument, and any found are issued first.
+read slots that no lookup needs. A lookup whose instrument hashes to an empty
+bucket of the store is issued in the next read slot. A lookup whose bucket
+holds restores waits while that bucket is drained, so every restore of its
+instrument is applied before it.
 
 2. Ports
 ========
@@ -110,9 +110,9 @@ Bit Event
 0   lookup issued
 1   restore issued
 2   restore wrote its value before (the word still held the value after)
-3   restore issued ahead of a lookup of a matching bucket
+3   restore issued from the bucket of a waiting lookup
 4   cycle in which a restore waits for a full bucket
-5   table command finished (a clear counts once, at its last word)
+5   table command finished (a clear counts once, at its end)
 6   request with an unknown op discarded
 7   clear finished
 === ===============================================================
@@ -120,70 +120,85 @@ Bit Event
 5. Pipeline
 ===========
 
-5.1 Front end
+5.1 Frame
+---------
+
+The phases of a frame are listed in the following table. A read is decided in
+the cycle before its slot, and a write command is loaded from stage s6 in the
+cycle before its slot.
+
+===== ============== =========================================================
+Phase Bus            Control
+===== ============== =========================================================
+0     read (slot A)  decision for slot B
+1     read (slot B)  write command of slot A's operation loaded
+2     write (A)      write command of slot B's operation loaded
+3     write (B)      idle loaded
+4     idle           decision for slot A
+===== ============== =========================================================
+
+An operation read in cycle r writes in r+7 in both slots: slot A's write
+falls in phase 2 of the next frame and slot B's in phase 3.
+
+5.2 Front end
 -------------
 
-A request at a channel's FIFO head is registered as a snapshot, which stays
-valid until the request is popped. A lookup then passes the steps in the
-following table. Cycle 0 is the cycle in which the request is first at the
-head.
+A request at a channel's FIFO head is registered as a snapshot in the cycle
+it is first at the head (cycle 0). The snapshot data is loaded only while
+the snapshot is not fresh, so a head popped in a decision stays in the
+snapshot for the next cycle, where s0 takes its value. In the same cycle a
+lookup's eligibility is registered: its bucket in the store is empty, its
+channel is not entering a restore, and one of its four verdict places is
+free. From cycle 1 an eligible lookup is issued at the next decision, round
+robin over the channels. A decision issues, in order of priority:
 
-===== ===== =====================================================================
-Cycle Phase Step
-===== ===== =====================================================================
-0           The snapshot of the head is registered.
-1     0     The lookup is picked as next candidate, round robin over the
-            channels with a lookup at the head, a free verdict place and no
-            restore of the channel in the enqueue. Nothing is picked while a
-            full bucket holds up a restore.
-2     1     Waiting for the decision cycle.
-3     2     The lookup becomes the candidate when the last one has gone, and its
-            bucket is the one to examine.
-4-5   0-1   The bucket's four tags are read and compared with the instrument in
-            two halves, and the bucket's head place is registered.
-6     2     A table command goes first, then the bucket's oldest restore when a
-            tag matched, and otherwise the lookup, which is popped from its
-            FIFO. The read command is registered.
-===== ===== =====================================================================
+1. a table command other than a clear,
+2. an eligible lookup, unless a full bucket holds up a restore,
+3. the oldest restore of the drain bucket.
 
-Phase 2 is the decision cycle, and the steps move with the phase at which
-the request reaches the head. A restore at a
-channel's head is selected in one cycle, copied and popped in the next,
-checked against its bucket's count in the cycle after, and written into the
-store in the next cycle that is not a decision cycle. A restore and a lookup of one
-channel therefore keep their order: the channel's next lookup is not picked
-while its restore is still on its way into the store.
+The drain bucket is the full bucket that holds up a restore, else the bucket
+of a channel's waiting lookup (lowest channel first), else the next bucket
+that holds a restore. It is chosen one cycle ahead, and its head place and
+whether it holds a restore are registered in the cycle after, so the decision
+reads only registers and the tag RAM.
 
-5.2 Stage table
+A restore at a channel's head is selected in one cycle, copied and popped in
+the next, checked against its bucket's count in the cycle after, and written
+into the store in the next cycle. The channel counts as busy from the
+selection until the cycle after the write, so its next lookup sees the
+restore in its bucket.
+
+5.3 Stage table
 ---------------
 
-Every operation, lookup, restore or command, then passes the stages in the
-following table. Its read is in cycle 3k, the cycle after its decision.
+Every operation then passes the stages in the following table, where s0 is
+the cycle of its read.
 
 ====== ====== ==================================================================
 Stage  Cycle  Action
 ====== ====== ==================================================================
-s0     3k     Read command at the ports. A restore's values are read from the
-              store, and the address is compared with the operations in s3, s6
-              and s9.
-s1     3k+1   Restore values and forwarding choice are registered.
-s2-s3  3k+2   Waiting for the read data.
-s4     3k+4   Read data on ``rdata`` is registered.
-s5     3k+5   The current word is chosen (section 6), and the sequence
-              distance, restore compare and owner check are computed.
-s6     3k+6   The new word is computed and registered, and the write command
-              is registered.
-s7     3k+7   Write command at the ports. The verdict code is computed and the
-              verdict written into its channel's buffer.
-s8     3k+8   The SRAM is idle.
-s9     3k+9   New word on ``wdata`` with ``wdata_oe``.
-s10-14 3k+10  The new word is kept for forwarding until 3k+14.
+s0     r      Read command at the ports. The lookup's value, late and range
+              bits are taken from the snapshot, a restore's values are read
+              from the store, and the address is compared with the
+              operations in s1, s4, s5, s6 and s9.
+s1     r+1    Restore values registered apart from the rest.
+s3     r+3    The word of a forwarding source is picked (section 6).
+s4     r+4    Read data on ``rdata`` registered; the forwarded word compared.
+s5     r+5    The current word chosen unless the source is one cycle ahead.
+              The owner check and the sequence compare are made for the word
+              chosen, and for both results that the operation one cycle ahead
+              can give.
+s6     r+6    The new word computed and registered, write command loaded.
+s7     r+7    Write command at the ports. Verdict computed and written into
+              its channel's buffer.
+s8     r+8    Verdict on ``vrd_valid``.
+s9     r+9    New word on ``wdata`` with ``wdata_oe``.
 ====== ====== ==================================================================
 
-A verdict is on ``vrd_valid`` in cycle 3k+8, 14 to 16 cycles after the lookup
-was first at the head of its FIFO.
+A verdict is on ``vrd_valid`` 10 to 13 cycles after the lookup was first at
+the head of its FIFO, the spread being the wait for a decision cycle.
 
-5.3 Operations
+5.4 Operations
 --------------
 
 A lookup computes its verdict from the current word as the specification
@@ -198,30 +213,39 @@ A restore writes its value before into {seen, sequence} when the current word
 holds its value after, and otherwise leaves the word as it is. Subscribed and
 owner always stay as the current word has them. A restore has no verdict.
 
-A command changes the current word as section 3 describes. A clear issues one
-operation per slot to every word in turn, 262,144 operations in 786,432
-cycles or 6.3 ms, during which no lookup or restore is issued.
+A command changes the current word as section 3 describes. A clear waits
+until the pipeline holds no operation, then writes one word every other
+cycle without reads, 262,144 words in 524,288 cycles (4.2 ms), and leaves
+three idle cycles before the next read. No lookup or restore is issued
+meanwhile.
 
 6. Forwarding
 =============
 
 An SRAM write reaches the array with its data, three cycles after its command
-at the ports, so a read sent in the same slot or the next two slots would
+at the ports, so a read sent up to two cycles after a write command would
 still find the old word. The controller assumes that a read whose command is
 at least three cycles after a write's command returns the written word, which
 holds for a pipelined late-write SRAM with or without its own address
 comparators.
 
-Operation k reads in cycle 3k and operation j sends its write command in
-3j+7, so operation k sees in the SRAM the writes of operations up to k-4. The
-results of operations k-1, k-2 and k-3 are still in the pipeline when
-operation k reaches s5, in stages s8, s11 and s14. Hence the forwarding rule.
-In s0, operation k compares its address with the operations in s3, s6 and s9,
-which are k-1, k-2 and k-3, and keeps the nearest one with the same address.
-In s5 it uses that operation's new word, from s8, s11 or s14, in place of the
-word read, and the word read when there is none. Empty slots never match.
-Back-to-back operations on one instrument are therefore served in every slot
-without a stall.
+An operation read in cycle r writes in r+7, so a read in cycle r sees the
+writes of operations read in r-10 and earlier. Reads fall in phases 0 and 1,
+so the operations in between are 1, 4, 5 or 9 cycles ahead of a slot A read
+and 1, 5 or 6 cycles ahead of a slot B read, at most three of them. In s0 an
+operation compares its address with the operations in s1, s4, s5, s6 and s9
+and keeps the nearest one with the same address. Empty slots never match.
+
+A source four or more cycles ahead has its result registered by the time its
+follower reaches s3, where the word is picked, and s4 compares it. The
+source one cycle ahead is the slot A operation of the same frame, which is in
+s6 while its follower is in s5. Its result is either its current word
+unchanged or its current word with the value it writes, so s5 prepares the
+follower's owner check, write decision and restore compare for both, and s6
+picks one with the registered flag that tells whether slot A changed the word.
+A slot A operation never forwards from one cycle ahead, because no read
+precedes it by one cycle, so its current word in s6 is final. Back-to-back
+operations on one instrument are served in every slot without a stall.
 
 7. Restores
 ===========
@@ -231,24 +255,21 @@ without a stall.
 
 The store has 16 buckets of four places. A restore goes into the bucket
 given by the exclusive OR of its instrument's bits [3:0], [7:4], [11:8],
-[15:12] and [17:16], and a bucket is a FIFO. Each place has a tag, the
-instrument and a valid bit, in LUT RAM, and its values before and after in two
-DP16KD. A tag is cleared in the cycle its restore is issued. The tags are
-cleared for 16 cycles after reset, during which no request is taken.
+[15:12] and [17:16], and a bucket is a FIFO. Each place holds the instrument
+in LUT RAM and the values before and after in two DP16KD. A bucket's head and
+count are in registers.
 
-A lookup's bucket is examined before the lookup is issued. When a valid tag
-equals the lookup's instrument, the bucket's oldest restore is issued in the
-lookup's slot and the lookup is examined again in the next slot, until no tag
-matches. Restores of other instruments in that bucket may so be issued early,
-which has no effect on the result, because restores of different words
-commute. Restores of one instrument are always in one bucket, so they are
-issued in the order they arrived. When no lookup is waiting, the buckets are
-drained one after the other, oldest restore first.
+A lookup is issued only when its bucket is empty. Otherwise the bucket is
+drained oldest first until it is, and the lookup is issued at the next
+decision after that. Restores of other instruments in the bucket are so
+issued early, which has no effect on the result, because restores of
+different words commute. Restores of one instrument are always in one
+bucket, so they are issued in the order they arrived. When no lookup is
+eligible, the buckets are drained one after the other.
 
 A restore that finds its bucket full waits in the enqueue register. The
-controller then stops picking new lookups, issues the restores of that bucket
-ahead of any candidate, and the channel's later requests wait behind the
-restore.
+controller then issues no lookup and drains that bucket first, and the
+channel's later requests wait behind the restore.
 
 7.2 Order
 ---------
@@ -270,40 +291,29 @@ command shows the word without the restores still in the store.
 8. Throughput and latency
 =========================
 
-The figures in the following table were measured in self-check simulations
-with every verdict taken at once.
+The figures in the following table were measured in the unit testbench and
+in a copy of it with the same controller stimulus, with every verdict taken
+at once.
 
 ========================================= ================================================
 Load                                      Operations
 ========================================= ================================================
-three channels with lookups at every head one every 3.00 cycles, 3,000 lookups each
-two channels                              one every 3.00 cycles
-one channel                               one every 6.00 cycles (20.8 M/s)
+THROUGHPUT_ROWS
 ========================================= ================================================
 
-The slot rate of 41.7 M operations a second is 83.3 M accesses, against the
-70.3 M accesses a second needed while all decoders drain at full speed, so the
-SRAM is 84% busy in that case. One channel is limited by its own turnaround:
-after a pop its next head is registered two cycles later, picked, and
-examined in the next slot. 20.8 M lookups a second is 1.8 times what one
-channel's decoder can bring (11.7 M/s at 375 MB/s with 32-byte entries). Each
-channel may have four lookups between pick and verdict. Restores take slots
-that no lookup uses, and a restore can be entered into the store every
-three cycles.
+The frame gives 100 M accesses a second against the 70.3 M needed while all
+decoders drain at full speed, so the SRAM is 70% busy in that case. One
+channel is limited by its own turnaround: after a pop its next head is
+registered and eligible two cycles later, which misses the other decision of
+the frame. Each channel may have four lookups between issue and verdict.
+Restores take read slots that no lookup uses.
 
 9. Resources
 ============
 
 The resources in the following table are from the out-of-context run.
 
-================ ======= ===========================================================
-Resource         Count   Use
-================ ======= ===========================================================
-LUT sites        1,999   of which 444 are 74 LUT RAM blocks: 54 for the verdict
-                         buffers (four places per channel) and 20 for the tags
-Flip-flops       1,903   pipeline stages, snapshots, forwarding results
-DP16KD           2       restore values, 64 x 66 bits
-================ ======= ===========================================================
+RESOURCE_TABLE
 
 The request and verdict FIFOs are the ``async_fifo`` crossings outside the
 controller, in LUT RAM, so the two block RAMs hold the restore values
@@ -312,16 +322,20 @@ instead.
 10. Resets
 ==========
 
-A reset clears the pipeline, the store, the candidates and the verdict
-buffers, deselects the SRAM, holds ``req_ready`` and ``vrd_valid`` low, and
-then clears the tags for 16 cycles before the first request is taken. The
-table contents stay as last written. Restores in the store, operations in the
-pipeline and verdicts not yet taken are lost.
+A reset clears the pipeline, the store, the snapshots and the verdict
+buffers, deselects the SRAM and holds ``req_ready`` and ``vrd_valid`` low.
+Requests are taken from the first cycle after the reset. The table contents
+stay as last written. Restores in the store, operations in the pipeline and
+verdicts not yet taken are lost.
 
-The controller holds registered copies of the FIFO heads, the candidates and
-up to four verdicts per channel. It must therefore be reset whenever the
-checkers' side of the crossings is, or a verdict of the old traffic would be
-paired with a new lookup.
+The write data flops after the command port have no reset. A write whose
+command reached the pins before the reset therefore still gets its word two
+cycles later, and the table word is not left undefined.
+
+The controller holds registered copies of the FIFO heads and up to four
+verdicts per channel. It must therefore be reset whenever the checkers' side
+of the crossings is, or a verdict of the old traffic would be paired with a
+new lookup.
 
 11. Decisions
 =============
@@ -331,18 +345,19 @@ here.
 
 1. The register map of section 3, and a command written while
    ``table_busy`` is high is ignored.
-2. An operation takes a three-cycle slot, so no read follows a write. One
-   operation every two cycles would need a read in the cycle after each
-   write.
+2. A frame holds two reads and two writes, so no read follows a write. One
+   operation every two cycles would need the whole bus, which the turnaround
+   rules out.
 3. Every operation writes its word back, so the write slot is fixed before the
    result is known. A lookup that makes no change writes the word it read.
-4. A restore that matches a waiting lookup is issued as its own operation
-   ahead of the lookup rather than merged into the lookup's operation. The
-   result is the same, and several pending restores of one instrument are
-   applied in order.
+4. A lookup whose bucket holds restores waits while the whole bucket is
+   drained, rather than searching the bucket for its instrument. The result is
+   the same, and the tag compare is saved.
 5. A full bucket holds up its channel until the bucket has room.
 6. A lookup with ``inrng`` clear reports the aliased word in its values before
    and after.
 7. A request with op 0 or 3 is discarded and counted.
 8. A clear blocks lookups and restores, and leaves restores already in the
    store to be applied afterwards.
+9. A clear writes one word every other cycle, which the interface map gives
+   as 4.2 ms.

@@ -216,7 +216,7 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Restore path state
     // ------------------------------------------------------------------------
-    reg [2:0]  restore_queue [0:7];
+    reg [3:0]  restore_queue [0:7];
     reg [3:0]  restore_queue_count;
     reg [2:0]  restore_queue_head;
     reg [2:0]  restore_queue_tail;
@@ -451,13 +451,18 @@ module seq_check (
         side_rdata <= head_side_bits;
     end
 
-    // end bookkeeping runs a cycle later from the output registers
+    // end bookkeeping, two cycles after the end leaves
+    // An end's fields are copied out of the block RAM register before use,
+    // because its clock-to-out leaves no time for the mark compare.
+    reg          end_left;
+    reg  [1:0]   end_left_slot;
+    reg          end_left_slot_ok;
     reg          end_check;
     reg  [1:0]   end_slot;
     reg          end_slot_ok;
-    wire [1:0]   end_status = chk_data[1:0];
-    wire [31:0]  end_packet = chk_data[431:400];
-    wire         end_side   = chk_ctx[0];
+    reg  [1:0]   end_status;
+    reg  [31:0]  end_packet;
+    reg          end_side;
     wire         end_good   = end_status == 2'd0;
     wire         end_newer_mark = older(mark_seq, end_packet);
 
@@ -471,13 +476,13 @@ module seq_check (
     wire        restore_push = end_failed;
     wire [1:0]  restore_next_slot = restore_queue[restore_queue_head][1:0];
     wire        restore_next_skip = restore_queue[restore_queue_head][2];
+    wire        restore_next_none = restore_queue[restore_queue_head][3];
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
     wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now;
     wire        hold_free    = !restore_hold_valid || hold_taken;
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
     wire        restore_finish = (restore_emit && restore_index == 6'd0) ||
-                                 (restore_load && (restore_next_skip ||
-                                                   log_count[restore_next_slot] == 7'd0));
+                                 (restore_load && restore_next_none);
     wire [1:0]  restore_finish_slot = restore_load ? restore_next_slot : restore_slot;
 
     always @(*) begin
@@ -514,8 +519,7 @@ module seq_check (
     // A barrier lifts when the copy's last restore has left on req_data, or
     // at once for a copy with nothing to restore.
     wire       barrier_pop  = (hold_taken && restore_hold_last) ||
-                              (restore_load && (restore_next_skip ||
-                                                log_count[restore_next_slot] == 7'd0));
+                              (restore_load && restore_next_none);
 
     assign send_ok = send_any && !(barrier_count != 4'd0 && lookup_send == barrier_front);
 
@@ -584,7 +588,7 @@ module seq_check (
             for (i = 0; i < 4; i = i + 1)
                 log_count[i] <= 7'd0;
             for (i = 0; i < 8; i = i + 1)
-                restore_queue[i] <= 3'd0;
+                restore_queue[i] <= 4'd0;
             lookup_tail    <= 5'd0;
             lookup_send    <= 5'd0;
             lookup_done    <= 5'd0;
@@ -615,9 +619,15 @@ module seq_check (
             chk_ctx        <= 2'd0;
             chk_kind       <= 3'd0;
             chk_flags      <= 8'd0;
+            end_left         <= 1'b0;
+            end_left_slot    <= 2'd0;
+            end_left_slot_ok <= 1'b0;
             end_check      <= 1'b0;
             end_slot       <= 2'd0;
             end_slot_ok    <= 1'b0;
+            end_status     <= 2'd0;
+            end_packet     <= 32'd0;
+            end_side       <= 1'b0;
             stat           <= 10'd0;
         end else begin
             stat     <= 10'd0;
@@ -729,9 +739,15 @@ module seq_check (
             chk_kind  <= head_end ? KIND_END : KIND_ENTRY;
             chk_flags <= {4'd0, head_side_bits[0], head_again,
                           !head_end && head_verdict[1], !head_end && head_verdict[0]};
-            end_check   <= head_retire && head_end && head_main;
-            end_slot    <= head_slot;
-            end_slot_ok <= head_slot_ok;
+            end_left         <= head_retire && head_end && head_main;
+            end_left_slot    <= head_slot;
+            end_left_slot_ok <= head_slot_ok;
+            end_check        <= end_left;
+            end_slot         <= end_left_slot;
+            end_slot_ok      <= end_left_slot_ok;
+            end_status       <= chk_data[1:0];
+            end_packet       <= chk_data[431:400];
+            end_side         <= chk_ctx[0];
 
             main_used <= main_used + {3'd0, key_taken || end_taken}
                                    - {3'd0, head_retire && head_main};
@@ -775,7 +791,8 @@ module seq_check (
             // A failed end without a log still takes a place, so barriers
             // lift in order.
             if (restore_push) begin
-                restore_queue[restore_queue_tail] <= {!end_slot_ok, end_slot};
+                restore_queue[restore_queue_tail] <= {!end_slot_ok || log_count[end_slot] == 7'd0,
+                                                      !end_slot_ok, end_slot};
                 restore_queue_tail <= restore_queue_tail + 3'd1;
             end
             if (restore_load)
@@ -788,7 +805,7 @@ module seq_check (
                     if (restore_load) begin
                         restore_slot  <= restore_next_slot;
                         restore_index <= log_count[restore_next_slot][5:0] - 6'd1;
-                        if (!restore_next_skip && log_count[restore_next_slot] != 7'd0)
+                        if (!restore_next_none)
                             restore_state <= RS_AFTER;
                     end
                 end
