@@ -224,8 +224,8 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        CHK_COMB   of which 228 are 38 LUT RAM blocks
-Flip-flops       CHK_FF     pipeline, marks and queue pointers
+LUT sites        1,514   of which 228 are 38 LUT RAM blocks
+Flip-flops       777     marks, queue pointers, request and output registers
 DP16KD           14      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 51)
 ================ ======= =============================================================
 
@@ -242,8 +242,8 @@ cycle to every envelope.
 
 The latencies in the following table were measured in simulations of the
 three checkers, their FIFOs and ``sram_ctrl`` with no other load. The key to
-verdict figures are from the unit testbench, the others from the earlier
-self-check simulation, which the buffer change does not alter.
+verdict figures are from a copy of the unit testbench, the others from the
+earlier self-check simulation, which the buffer change does not alter.
 
 ================================================ ==================================
 Path                                             Cycles of ``decode_clk``

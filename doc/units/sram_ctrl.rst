@@ -149,8 +149,11 @@ the snapshot is not fresh, so a head popped in a decision stays in the
 snapshot for the next cycle, where s0 takes its value. In the same cycle a
 lookup's eligibility is registered: its bucket in the store is empty, its
 channel is not entering a restore, and one of its four verdict places is
-free. From cycle 1 an eligible lookup is issued at the next decision, round
-robin over the channels. A decision issues, in order of priority:
+free. In cycle 1 the channel to issue is picked round robin among the
+eligible ones and registered, leaving out a channel popped in that cycle or
+the one before, and from cycle 2 the lookup is issued at the next decision.
+Every input of a decision is a flop. A decision issues, in order of
+priority:
 
 1. a table command other than a clear,
 2. an eligible lookup, unless a full bucket holds up a restore,
@@ -158,9 +161,11 @@ robin over the channels. A decision issues, in order of priority:
 
 The drain bucket is the full bucket that holds up a restore, else the bucket
 of a channel's waiting lookup (lowest channel first), else the next bucket
-that holds a restore. It is chosen one cycle ahead, and its head place and
-whether it holds a restore are registered in the cycle after, so the decision
-reads only registers and the tag RAM.
+that holds a restore. Its head place is registered in the cycle after it is
+chosen, and its head's instrument and whether it holds a restore in the
+cycle after that. A bucket that has just issued a restore is passed over
+until its head has moved, so no bypass is needed. An issued restore leaves
+its bucket's head and count one cycle after the decision.
 
 A restore at a channel's head is selected in one cycle, copied and popped in
 the next, checked against its bucket's count in the cycle after, and written
@@ -195,7 +200,7 @@ s8     r+8    Verdict on ``vrd_valid``.
 s9     r+9    New word on ``wdata`` with ``wdata_oe``.
 ====== ====== ==================================================================
 
-A verdict is on ``vrd_valid`` 10 to 13 cycles after the lookup was first at
+A verdict is on ``vrd_valid`` 11 to 14 cycles after the lookup was first at
 the head of its FIFO, the spread being the wait for a decision cycle.
 
 5.4 Operations
@@ -298,14 +303,17 @@ at once.
 ========================================= ================================================
 Load                                      Operations
 ========================================= ================================================
-THROUGHPUT_ROWS
+three channels with lookups at every head one every 2.50 cycles, 3,000 lookups
+two channels                              one every 2.50 cycles, 2,000 lookups
+one channel                               one every 5.01 cycles (25 M/s)
 ========================================= ================================================
 
 The frame gives 100 M accesses a second against the 70.3 M needed while all
 decoders drain at full speed, so the SRAM is 70% busy in that case. One
 channel is limited by its own turnaround: after a pop its next head is
-registered and eligible two cycles later, which misses the other decision of
-the frame. Each channel may have four lookups between issue and verdict.
+eligible a cycle later and picked a cycle after that, which misses the other
+decision of the frame. 25 M lookups a second is 2.1 times what one channel's
+decoder can bring (11.7 M/s at 375 MB/s with 32-byte entries). Each channel may have four lookups between issue and verdict.
 Restores take read slots that no lookup uses.
 
 9. Resources
@@ -313,7 +321,20 @@ Restores take read slots that no lookup uses.
 
 The resources in the following table are from the out-of-context run.
 
-RESOURCE_TABLE
+================ ======= ===========================================================
+Resource         Count   Use
+================ ======= ===========================================================
+LUT sites        2,430   of which 444 are 74 LUT RAM blocks: 54 for the verdict
+                         buffers (four places per channel) and 20 for the restore
+                         instruments
+Flip-flops       1,934   pipeline stages, snapshots, forwarding results
+DP16KD           2       restore values, 64 x 66 bits
+================ ======= ===========================================================
+
+The unit is 62% over its 1,500-LUT estimate and 22% over its own size before
+the frame of section 5.1 (1,999). The growth is the forwarding of section 6,
+which now prepares two outcomes of the operation ahead, and the registers
+that keep every input of a decision a flop.
 
 The request and verdict FIFOs are the ``async_fifo`` crossings outside the
 controller, in LUT RAM, so the two block RAMs hold the restore values

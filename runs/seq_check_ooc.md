@@ -7,7 +7,7 @@ Unit `seq_check` (rtl/seq/seq_check.v), alone, at 125 MHz, which is
 yosys -p "read_verilog rtl/seq/seq_check.v; \
           synth_ecp5 -nowidelut -top seq_check -json seq_check.json"
 nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json seq_check.json \
-    --out-of-context --placer static --freq 125 --seed N      # N = 1, 2, 3
+    --out-of-context --placer static --freq 125 --seed N      # N = 1, 2
 ```
 
 ## Result
@@ -16,39 +16,76 @@ The final netlist uses the resources in the following table.
 
 | Resource | Synthesis | Placed |
 |---|---|---|
-| LUT4 | 918 | |
+| LUT4 | 1,008 | |
 | CCU2C | 100 | |
-| TRELLIS_COMB (LUT sites) | | 2,072 |
-| TRELLIS_FF | 1,161 | 1,161 |
-| TRELLIS_DPR16X4 / TRELLIS_RAMW | 146 | 146 |
-| DP16KD | 2 | 2 |
+| TRELLIS_COMB (LUT sites) | | 1,514 |
+| TRELLIS_FF | 777 | 777 |
+| TRELLIS_DPR16X4 / TRELLIS_RAMW | 38 | 38 |
+| DP16KD | 14 | 14 |
 
-The two EBR are the undo logs (`mapping memory seq_check.log_mem via
-$__PDPW16KD_`). Of the 146 LUT RAM blocks, 109 are the 16 entry buffers of
-434 bits, and the rest are the lookup queue, the check order, the reissue keys
-and the record fields.
+Twelve EBR hold bits 431 to 0 of the 16 item buffers (`mapping memory
+seq_check.pool via $__PDPW16KD_`), and two the undo logs. The LUT RAM holds
+the line and malformed bits of the buffers, the lookup queue, the check
+order, the reissue keys and the record fields.
 
-Each seed met 125 MHz, as listed in the following table.
+Both seeds met 125 MHz, as listed in the following table.
 
 | Seed | Fmax (MHz) | Worst path |
 |---|---|---|
-| 1 | 130.75 | request register through the request decision to a barrier register, 7.65 ns |
-| 2 | 125.74 | request register through the late-bit compare to the lookup queue, 7.95 ns |
-| 3 | 132.43 | the same path as seed 1, 7.55 ns |
+| 1 | 144.57 | restore state through the log index to the log read address, 6.92 ns |
+| 2 | 134.39 | the same path from `restore_load`, 7.44 ns |
 
 ```
-Info: Max frequency for clock 'clk': 130.75 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock 'clk': 125.74 MHz (PASS at 125.00 MHz)
-Info: Max frequency for clock 'clk': 132.43 MHz (PASS at 125.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source req_valid_TRELLIS_FF_Q_DI_..._TRELLIS_FF_Q_1.Q
-Info:      setup  0.00  7.95 Source lookup_push_req_..._TRELLIS_FF_DI.DI
-Info: 2.02 ns logic, 5.94 ns routing
+Info: Max frequency for clock 'clk': 144.57 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk': 134.39 MHz (PASS at 125.00 MHz)
 ```
 
-## Iterations
+## Item buffers in block RAM
 
-The first version kept every record field in flip-flops and took the head's
-buffer number from a flip-flop queue, so retiring a record went through two
+The unit took 2,072 LUT sites against its estimate of 1,600, and 654 of them
+were the 109 LUT RAM blocks of the 16 item buffers. The buffers moved into
+block RAM, read into the EBR's own output register, which is now `chk_data`.
+The read address is the registered head index, so the checked stream keeps
+its timing. A DP16KD takes 36 bits a cycle and an item of 434 bits is
+written in one cycle, so bits 431 to 0 take twelve EBR. The line and
+malformed bits stay in one LUT RAM block, since the line flag is read
+combinationally as the record leaves. With the timing fixes that followed,
+the unit ends 558 LUT sites and 384 flip-flops smaller and twelve EBR
+larger. The three checkers use 36 more
+EBR than before, 42 against the budget's 6. The design synthesized with 136
+DP16KD and would now use 172 of the 208.
+
+The rounds on the new buffer are listed in the following table.
+
+| Round | LUT4 + CCU2C | TRELLIS_COMB | Fmax seeds 1 / 2 (MHz) | Change |
+|---|---|---|---|---|
+| 7 | 918 + 100 | 2,072 | 130.75 / 125.74 | previous version, 16 buffers in LUT RAM |
+| 8 | 970 + 100 | 1,476 | 96.57 / 101.35 | buffers in twelve EBR, direct key send to the request port |
+| 9 | 969 + 100 | 1,475 | 116.02 / 114.03 | end fields copied out of the EBR register before the mark compare |
+| 10 | 1,008 + 100 | 1,514 | 144.57 / 134.39 | empty-log flag stored in the restore queue |
+
+Round 8 started every worst path at the EBR output, whose clock-to-out is
+4.26 ns, into the mark compare of an end (`Info: clk-to-q 4.26 4.26 Source
+pool.0.11.DOB15`). The end's status, packet number, side and slot are now
+registered first and the end bookkeeping runs two cycles after the end
+leaves. A good end's live mark is cleared in the same cycle as the committed
+mark is set, so the late bit sees no gap. Round 9 then failed on the path
+from the log count of the slot at the head of the restore queue to the
+barrier pop (8.6 ns, 6.4 ns of it routing), which had already been the
+marginal path of round 7. The count is final when the failed end is queued,
+because the end leaves only after every verdict of its packet is logged, so
+the queue now stores whether the log is empty.
+
+The direct send of round 8 puts a key on `req_data` in the cycle it arrives
+when the lookup queue is empty and no barrier is up. It saves one
+`decode_clk` cycle of the round trip and took the room that the controller's
+registered decision needed.
+
+## Earlier rounds
+
+These rounds precede the buffer move and used three seeds. The first
+version kept every record field in flip-flops and took the head's buffer
+number from a flip-flop queue, so retiring a record went through two
 16:1 multiplexers in series (100.45 MHz, 2,320 LUT sites). The order queue and
 the fields written once per record moved to LUT RAM, the head index became a
 register (a record now retires at most every other cycle), and the failed
@@ -78,33 +115,28 @@ showed that enough buffers to absorb a barrier at full decoder speed cost
 
 ## Budget
 
-The unit is 30% over its 1,600-LUT estimate. The 109 LUT RAM blocks of entry
-buffers take 654 LUT sites by themselves. They are needed because an entry
-arrives about 12 cycles before its verdict when the decoder drains at full
-speed, and the checked stream has no ready, so the entry must wait in the
-checker. The estimate had no such buffer.
+The unit is within its 1,600-LUT estimate, at 1,514 LUT sites, and 12 EBR
+over its estimate of 2.
 
 ## Simulation
 
-A scratch self-check (Verilator 5.046) ran the checker with the two
-`async_fifo` crossings, `sram_ctrl` and an SRAM model at the `sram_io`
-latencies that also flags a read in the cycle after a write. It covers
-directed packets with their exact checked stream (first, gap, duplicate,
-late, unsubscribed, foreign, out of range, FCS failure with its restores,
-reissue, cut short, one instrument five times in a failing packet, a
-wire-rate packet) and a stress run of 400 packets on both first-copy contexts
-with failures, reissues and the token, which checks every checked item
-against its verdict and every restore against the logged writes.
+`make test-seq` (Verilator 5.046) on the final RTL gives 194 passed and 5
+failed, the four K3 rows and the K5 throughput row. The unloaded round trip
+from key to verdict is 15 to 18 `decode_clk` cycles (160 to 192 ns), measured
+in a copy of the unit testbench that prints it (not kept), and the
+testbench's own check of it passes.
 
-With keys at wire rate it passed on 8 seeds with a preset table and on one
-run that first clears all 262,144 words through the command register. With
-keys at full decoder speed the same stress dropped 8 keys for lack of a
-buffer (statistic 9) and failed. Three bugs planted in copies of the RTL were
-caught at wire rate: restores replayed oldest first (160 errors), forwarding
-disabled (3,012) and the restore match disabled (11).
+```
+FAIL [live lookups ahead of a 45-entry restore burst] channel 1 key 6008:101 of packet 301 got no lookup
+FAIL [live lookups ahead of a 45-entry restore burst] live verdicts during the burst within 40 clocks of the request, 79
+```
 
-The unit testbench in tb/units/seq, run against the final RTL by hand, was
-still changing. Its remaining failures are listed in the report to the
-project: the 120 ns round trip, one lookup every two cycles, a clear at two
-cycles a word, and the resets of one domain while `sram_ctrl` keeps running.
-A reset in mid-traffic was not simulated in the self-check.
+The restore barrier (K3) is unchanged. Keys behind a 45-entry failed copy
+still find no buffer, and the lookups sent after it wait behind the restores
+in the request FIFO, which the controller takes at one every three
+`sys_clk` cycles.
+
+The top-level scenarios run on the final RTL of both units are listed in the
+`sram_ctrl` run record. Not run: the netlist of the whole design was not
+synthesized or placed with the new buffers, so the 172 EBR figure is a sum,
+not a tool result.

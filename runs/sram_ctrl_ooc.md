@@ -117,5 +117,34 @@ figures in the following table, with every verdict taken at once.
 | one channel | 1,000 in 5,007 cycles, 5.01 each |
 | head to `vrd_valid`, ten phases, one lookup at a time | 11 to 13 cycles |
 
+## Top-level scenarios
+
+`tb/top/run_verilator.sh --jobs 2` ran eight short scenarios on the final RTL
+of both units and on the commit before this work. No scenario has a compare
+failure other than latency, before or after. Every scenario still fails its
+latency check (known issue K7). The effect on the live envelopes is listed in
+the following table.
+
+| Scenario | Mean before / after (ns) | Worst before / after (ns) | Over 700 ns before / after |
+|---|---|---|---|
+| wire_rate | 514.0 / 479.6 | 1,014.2 / 900.5 | 15 / 7 |
+| gap_single | 499.2 / 467.0 | 785.6 / 785.6 | 2 / 1 |
+| fcs_first | 500.9 / 461.7 | 817.1 / 817.1 | 3 / 2 |
+| unsub_undo | 510.6 / 467.1 | 835.4 / 835.4 | 4 / 3 |
+| sub_change | 528.4 / 489.6 | 1,521.6 / 1,461.6 | 5 / 4 |
+| s1_check_order | 509.6 / 470.2 | 1,025.6 / 829.6 | 6 / 4 |
+| s2_open_lookup | 533.9 / 503.0 | 835.4 / 835.4 | 4 / 3 |
+| two_failed_copies | 513.1 / 478.6 | 1,348.5 / 1,348.5 | 10 / 10 |
+
+```
+latency: best 403.0 ns, mean 514.0 ns, worst 1014.2 ns (limit 700 ns)    (wire_rate, before)
+latency: best 362.8 ns, mean 479.6 ns, worst 900.5 ns (limit 700 ns)     (wire_rate, after)
+```
+
+The best case moves by about 40 ns, the four `sys_clk` cycles that the
+examination step took and the `decode_clk` cycle of the direct send, less
+the registered pick. The worst envelopes still come from the queue at the
+link.
+
 Not run: the controller was not placed with the rest of the design, and the
 back-end unit testbenches other than `test-seq` were not run.
