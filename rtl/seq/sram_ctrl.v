@@ -151,8 +151,10 @@ module sram_ctrl (
                                                              : bucket_of(req_data[88*j + 4 +: 18])];
 
                 // The data is held while fresh, so a popped head stays in
-                // the snapshot for the cycle after its decision.
-                if (!snap_fresh[j]) begin
+                // the snapshot for the cycle after its decision. An empty
+                // FIFO's head is not loaded, to keep unknowns off the
+                // address pins of an idle read slot.
+                if (!snap_fresh[j] && req_valid[j]) begin
                     snap_op[j]      <= req_data[88*j +: 2];
                     snap_late[j]    <= req_data[88*j + 2];
                     snap_inrng[j]   <= req_data[88*j + 3];
