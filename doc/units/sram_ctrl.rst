@@ -145,8 +145,8 @@ falls in phase 2 of the next frame and slot B's in phase 3.
 
 A request at a channel's FIFO head is registered as a snapshot in the cycle
 it is first at the head (cycle 0). The snapshot data is loaded only while
-the snapshot is not fresh, so a head popped in a decision stays in the
-snapshot for the next cycle, where s0 takes its value. In the same cycle a
+the snapshot is not fresh and the head is valid, so a head popped in a
+decision stays in the snapshot for the next cycle, where s0 takes its value. In the same cycle a
 lookup's eligibility is registered: its bucket in the store is empty, its
 channel is not entering a restore, and one of its four verdict places is
 free. In cycle 1 the channel to issue is picked round robin among the
@@ -324,14 +324,14 @@ The resources in the following table are from the out-of-context run.
 ================ ======= ===========================================================
 Resource         Count   Use
 ================ ======= ===========================================================
-LUT sites        2,430   of which 444 are 74 LUT RAM blocks: 54 for the verdict
+LUT sites        2,456   of which 444 are 74 LUT RAM blocks: 54 for the verdict
                          buffers (four places per channel) and 20 for the restore
                          instruments
 Flip-flops       1,934   pipeline stages, snapshots, forwarding results
 DP16KD           2       restore values, 64 x 66 bits
 ================ ======= ===========================================================
 
-The unit is 62% over its 1,500-LUT estimate and 22% over its own size before
+The unit is 64% over its 1,500-LUT estimate and 23% over its own size before
 the frame of section 5.1 (1,999). The growth is the forwarding of section 6,
 which now prepares two outcomes of the operation ahead, and the registers
 that keep every input of a decision a flop.

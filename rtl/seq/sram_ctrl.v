@@ -60,7 +60,7 @@ module sram_ctrl (
     localparam [2:0] FROM_6    = 3'd4;
     localparam [2:0] FROM_9    = 3'd5;
 
-    integer i, j, m, n, p, q, r;
+    integer i, j, m, n, p, q, r, u;
 
     // ------------------------------------------------------------------------
     // Slot frame
@@ -96,8 +96,8 @@ module sram_ctrl (
     reg  [3:0]  issued_bucket;
 
     always @(*)
-        for (q = 0; q < 16; q = q + 1)
-            bucket_used[q] = bucket_count[q] != 3'd0;
+        for (u = 0; u < 16; u = u + 1)
+            bucket_used[u] = bucket_count[u] != 3'd0;
 
     function [3:0] bucket_of;
         input [17:0] instrument;

@@ -136,7 +136,7 @@ still find no buffer, and the lookups sent after it wait behind the restores
 in the request FIFO, which the controller takes at one every three
 `sys_clk` cycles.
 
-The top-level scenarios run on the final RTL of both units are listed in the
-`sram_ctrl` run record. Not run: the netlist of the whole design was not
+The top-level scenarios run with this version of the checker are listed in
+the `sram_ctrl` run record. Not run: the netlist of the whole design was not
 synthesized or placed with the new buffers, so the 172 EBR figure is a sum,
 not a tool result.

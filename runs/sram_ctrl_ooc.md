@@ -16,9 +16,9 @@ The final netlist uses the resources in the following table.
 
 | Resource | Synthesis | Placed |
 |---|---|---|
-| LUT4 | 1,782 | |
+| LUT4 | 1,808 | |
 | CCU2C | 89 | |
-| TRELLIS_COMB (LUT sites) | | 2,430 |
+| TRELLIS_COMB (LUT sites) | | 2,456 |
 | TRELLIS_FF | 1,934 | 1,934 |
 | TRELLIS_DPR16X4 / TRELLIS_RAMW | 74 | 74 |
 | DP16KD | 2 | 2 |
@@ -30,14 +30,15 @@ Both seeds met 167 MHz, as listed in the following table.
 
 | Seed | Fmax (MHz) | Worst path |
 |---|---|---|
-| 1 | 171.76 | verdict value before, through the next-number compare and the code, to the verdict LUT RAM, 5.82 ns |
-| 2 | 178.00 | the same path, 5.62 ns |
+| 1 | 176.52 | enqueue stall through the decision to the address register, 5.66 ns |
+| 2 | 185.91 | the same path, 5.38 ns |
 
 ```
-Info: Max frequency for clock 'clk': 171.76 MHz (PASS at 167.00 MHz)
-Info: Max frequency for clock 'clk': 178.00 MHz (PASS at 167.00 MHz)
-Info:   clk-to-q  0.40  0.40 Source verdict_before_TRELLIS_FF_Q_9.Q
-Info:      setup  0.00  5.82 Source verdict_port[1].places.0.0$DPRAM_COMB0.WD
+Info: Max frequency for clock 'clk': 176.52 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'clk': 185.91 MHz (PASS at 167.00 MHz)
+Info:   clk-to-q  0.40  0.40 Source enq_write_LUT4_Z_D_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.Q
+Info:      setup  0.00  5.66 Source addr_TRELLIS_FF_Q_2.DI
+Info: 1.48 ns logic, 4.19 ns routing
 ```
 
 ## Frame of two reads and two writes
@@ -72,6 +73,7 @@ listed in the following table. Rounds 1 to 10 are the previous version.
 | 19 | 1,818 | 2,466 | 151.22 / 159.85 | bucket counters follow the issue a cycle later |
 | 20 | 1,798 | 2,446 | 149.70 / 163.88 | channel to issue picked and registered a cycle ahead |
 | 21 | 1,782 | 2,430 | 171.76 / 178.00 | head place and instrument read in two registered steps |
+| 22 | 1,808 | 2,456 | 176.52 / 185.91 | snapshot loads only a valid head |
 
 Most of the paths of rounds 15 to 20 were two thirds routing. Rounds 18 to
 21 therefore moved logic out of the decision until it read only flops: the
@@ -79,6 +81,13 @@ pick, the restore's head, instrument and readiness, and the write address.
 The cost is one cycle of the head-to-verdict time (11 to 14 cycles, was 10
 to 13 in round 14), which the checker gives back by sending a key straight
 to the request port when its lookup queue is empty.
+
+Round 22 followed the Icarus four-state run of the top-level `gap_single`
+scenario, which failed with `output sram_bw_n/sram_addr is X or Z after
+reset` in every sample. An idle decision loads the address register from the
+snapshot of channel 0, and the snapshot had loaded the unwritten head of an
+empty FIFO. It now loads only a valid head, and the run passes (`PASS
+icarus_gap_single: four-state run to 30 us`).
 
 In round 14 the lookup's value was first taken from the snapshot in s0. The
 unit testbench's controller test, which changes a head in the cycle of its
@@ -119,8 +128,10 @@ figures in the following table, with every verdict taken at once.
 
 ## Top-level scenarios
 
-`tb/top/run_verilator.sh --jobs 2` ran eight short scenarios on the final RTL
-of both units and on the commit before this work. No scenario has a compare
+`tb/top/run_verilator.sh --jobs 2` ran eight short scenarios on the RTL of
+round 21 of both units and on the commit before this work. Round 22 changes
+only what an empty FIFO leaves in the snapshot, and was run in Icarus on
+`gap_single` alone. No scenario has a compare
 failure other than latency, before or after. Every scenario still fails its
 latency check (known issue K7). The effect on the live envelopes is listed in
 the following table.
