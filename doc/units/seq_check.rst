@@ -24,8 +24,8 @@ Items are taken in every cycle. Every key and first-copy end takes one of 16
 buffers of 434 bits, so an entry that arrives before its verdict waits there.
 Bits 431 to 0 of the buffers are twelve DP16KD, 36 bits wide, whose read
 register is ``chk_data`` itself, and the line and malformed bits are LUT RAM,
-because the line flag is needed as the record leaves. Buffers 0 to 9 are used in arrival order by first-copy keys and
-ends. Buffers 10 to 15 hold reissue entries and ends, which join the check
+because the line flag is needed as the record leaves. Buffers 0 to 9 are used
+in arrival order by first-copy keys and ends. Buffers 10 to 15 hold reissue entries and ends, which join the check
 order only when they may be checked. A queue of buffer numbers gives the check
 order, and its head leaves as soon as its record is complete. A lookup queue
 of 16 places holds each lookup from its key until its verdict, and the undo
@@ -232,8 +232,8 @@ DP16KD           14      12 for buffer bits 431 to 0, 2 for the undo logs (512 x
 The buffers take twelve block RAMs because a whole 434-bit item is written in
 one cycle and a DP16KD takes at most 36 bits a cycle. They replace 109 LUT RAM
 blocks (654 LUT sites). The three checkers so use 42 DP16KD against the
-budget's 6, and the design as synthesized before this change used 136 of the
-device's 208, so it would then use 172. The alternative, writing an item in
+budget's 6, and the whole design uses 172 of the device's 208 against the
+budget's 137. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
 

@@ -52,8 +52,9 @@ malformed bits stay in one LUT RAM block, since the line flag is read
 combinationally as the record leaves. With the timing fixes that followed,
 the unit ends 558 LUT sites and 384 flip-flops smaller and twelve EBR
 larger. The three checkers use 36 more
-EBR than before, 42 against the budget's 6. The design synthesized with 136
-DP16KD and would now use 172 of the 208.
+EBR than before, 42 against the budget's 6. The whole design goes from 136 to
+172 DP16KD of the 208 (full synthesis and `make pack` with the final
+checker and round 21 of the controller).
 
 The rounds on the new buffer are listed in the following table.
 
@@ -137,6 +138,20 @@ in the request FIFO, which the controller takes at one every three
 `sys_clk` cycles.
 
 The top-level scenarios run with this version of the checker are listed in
-the `sram_ctrl` run record. Not run: the netlist of the whole design was not
-synthesized or placed with the new buffers, so the 172 EBR figure is a sum,
-not a tool result.
+the `sram_ctrl` run record. The whole design was synthesized and packed once
+with the new buffers and round 21 of the controller, as listed in the
+following table. It was not placed.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 | 49,839 | 50,720 |
+| CCU2C | 4,612 | 4,678 |
+| TRELLIS_DPR16X4 | 1,693 | 1,369 |
+| TRELLIS_FF | 48,071 | 46,944 |
+| DP16KD | 136 | 172 |
+| TRELLIS_COMB after packing | 72,453 | 71,538 |
+
+```
+pack  DP16KD             172 /    208   82%
+pack  TRELLIS_COMB     71538 /  83640   85%
+```
