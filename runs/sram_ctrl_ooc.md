@@ -128,10 +128,10 @@ figures in the following table, with every verdict taken at once.
 
 ## Top-level scenarios
 
-`tb/top/run_verilator.sh --jobs 2` ran eight short scenarios on the RTL of
-round 21 of both units and on the commit before this work. Round 22 changes
-only what an empty FIFO leaves in the snapshot, and was run in Icarus on
-`gap_single` alone. No scenario has a compare
+`tb/top/run_verilator.sh --jobs 2` ran eight short scenarios on the commit
+before this work, on round 21 of the controller and on the final RTL. Rounds
+21 and 22 gave the same figures, and the Icarus four-state run of
+`gap_single` passes on round 22. No scenario has a compare
 failure other than latency, before or after. Every scenario still fails its
 latency check (known issue K7). The effect on the live envelopes is listed in
 the following table.
