@@ -23,7 +23,7 @@ module seq_check (
     output reg          chk_valid,
     output reg  [1:0]   chk_ctx,
     output reg  [2:0]   chk_kind,
-    output reg  [433:0] chk_data,
+    output wire [433:0] chk_data,
     output reg  [7:0]   chk_flags,
 
     output wire         tok_req,
@@ -73,7 +73,13 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Buffers 0-9 hold first-copy keys and ends in arrival order, and 10-15
     // hold reissue entries and ends, which join the check order later.
-    reg  [433:0] pool [0:15];
+    // Bits 431:0 sit in twelve block RAMs whose output register is the
+    // checked data, and the line and malformed bits in LUT RAM, because the
+    // line flag is needed as the record leaves.
+    (* ram_style = "block", no_rw_check *) reg [431:0] pool [0:15];
+    reg  [1:0]   pool_side [0:15];
+    reg  [431:0] pool_rdata;
+    reg  [1:0]   side_rdata;
     reg          pool_write;
     reg  [3:0]   pool_addr;
 
@@ -91,9 +97,13 @@ module seq_check (
                                                                           : again_head + 3'd1;
 
     always @(posedge clk) begin
-        if (pool_write)
-            pool[pool_addr] <= item_data;
+        if (pool_write) begin
+            pool[pool_addr]      <= item_data[431:0];
+            pool_side[pool_addr] <= item_data[433:432];
+        end
     end
+
+    assign chk_data = {side_rdata, pool_rdata};
 
     // ------------------------------------------------------------------------
     // Record state per buffer
@@ -183,6 +193,8 @@ module seq_check (
     wire [26:0] done_info = lookup_info[lookup_done[3:0]];
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
+    wire        send_direct;
+    wire        send_now;
     wire        done_any  = lookup_done != lookup_send;
 
     // ------------------------------------------------------------------------
@@ -204,7 +216,7 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Restore path state
     // ------------------------------------------------------------------------
-    reg [2:0]  restore_queue [0:7];
+    reg [3:0]  restore_queue [0:7];
     reg [3:0]  restore_queue_count;
     reg [2:0]  restore_queue_head;
     reg [2:0]  restore_queue_tail;
@@ -419,7 +431,7 @@ module seq_check (
     // cycle. That is four times the highest record rate.
     reg  [3:0]   head_buffer;
     reg          head_fresh;
-    wire [433:0] head_data    = pool[head_buffer];
+    wire [1:0]   head_side_bits = pool_side[head_buffer];
     wire [4:0]   head_static  = rec_static[head_buffer];
     wire [2:0]   head_verdict = rec_verdict[head_buffer];
     wire         head_end     = head_static[4];
@@ -434,13 +446,23 @@ module seq_check (
     wire         head_pass    = head_end || (head_verdict[2] && !rec_cut[head_buffer]);
     wire         head_main    = !head_again;
 
-    // end bookkeeping runs a cycle later from the output registers
+    always @(posedge clk) begin
+        pool_rdata <= pool[head_buffer];
+        side_rdata <= head_side_bits;
+    end
+
+    // end bookkeeping, two cycles after the end leaves
+    // An end's fields are copied out of the block RAM register before use,
+    // because its clock-to-out leaves no time for the mark compare.
+    reg          end_left;
+    reg  [1:0]   end_left_slot;
+    reg          end_left_slot_ok;
     reg          end_check;
     reg  [1:0]   end_slot;
     reg          end_slot_ok;
-    wire [1:0]   end_status = chk_data[1:0];
-    wire [31:0]  end_packet = chk_data[431:400];
-    wire         end_side   = chk_ctx[0];
+    reg  [1:0]   end_status;
+    reg  [31:0]  end_packet;
+    reg          end_side;
     wire         end_good   = end_status == 2'd0;
     wire         end_newer_mark = older(mark_seq, end_packet);
 
@@ -454,13 +476,13 @@ module seq_check (
     wire        restore_push = end_failed;
     wire [1:0]  restore_next_slot = restore_queue[restore_queue_head][1:0];
     wire        restore_next_skip = restore_queue[restore_queue_head][2];
+    wire        restore_next_none = restore_queue[restore_queue_head][3];
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
-    wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_ok;
+    wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now;
     wire        hold_free    = !restore_hold_valid || hold_taken;
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
     wire        restore_finish = (restore_emit && restore_index == 6'd0) ||
-                                 (restore_load && (restore_next_skip ||
-                                                   log_count[restore_next_slot] == 7'd0));
+                                 (restore_load && restore_next_none);
     wire [1:0]  restore_finish_slot = restore_load ? restore_next_slot : restore_slot;
 
     always @(*) begin
@@ -497,10 +519,14 @@ module seq_check (
     // A barrier lifts when the copy's last restore has left on req_data, or
     // at once for a copy with nothing to restore.
     wire       barrier_pop  = (hold_taken && restore_hold_last) ||
-                              (restore_load && (restore_next_skip ||
-                                                log_count[restore_next_slot] == 7'd0));
+                              (restore_load && restore_next_none);
 
     assign send_ok = send_any && !(barrier_count != 4'd0 && lookup_send == barrier_front);
+
+    // A key that finds the lookup queue empty and no barrier goes to the
+    // request port in its own cycle, which saves a cycle of the round trip.
+    assign send_direct = key_taken && !send_any && barrier_count == 4'd0;
+    assign send_now    = send_ok || send_direct;
 
     integer b;
 
@@ -562,7 +588,7 @@ module seq_check (
             for (i = 0; i < 4; i = i + 1)
                 log_count[i] <= 7'd0;
             for (i = 0; i < 8; i = i + 1)
-                restore_queue[i] <= 3'd0;
+                restore_queue[i] <= 4'd0;
             lookup_tail    <= 5'd0;
             lookup_send    <= 5'd0;
             lookup_done    <= 5'd0;
@@ -592,11 +618,16 @@ module seq_check (
             chk_valid      <= 1'b0;
             chk_ctx        <= 2'd0;
             chk_kind       <= 3'd0;
-            chk_data       <= 434'd0;
             chk_flags      <= 8'd0;
+            end_left         <= 1'b0;
+            end_left_slot    <= 2'd0;
+            end_left_slot_ok <= 1'b0;
             end_check      <= 1'b0;
             end_slot       <= 2'd0;
             end_slot_ok    <= 1'b0;
+            end_status     <= 2'd0;
+            end_packet     <= 32'd0;
+            end_side       <= 1'b0;
             stat           <= 10'd0;
         end else begin
             stat     <= 10'd0;
@@ -706,12 +737,17 @@ module seq_check (
             chk_valid <= head_retire && head_pass;
             chk_ctx   <= head_again ? 2'd2 : {1'b0, head_side};
             chk_kind  <= head_end ? KIND_END : KIND_ENTRY;
-            chk_data  <= head_data;
-            chk_flags <= {4'd0, head_data[432], head_again,
+            chk_flags <= {4'd0, head_side_bits[0], head_again,
                           !head_end && head_verdict[1], !head_end && head_verdict[0]};
-            end_check   <= head_retire && head_end && head_main;
-            end_slot    <= head_slot;
-            end_slot_ok <= head_slot_ok;
+            end_left         <= head_retire && head_end && head_main;
+            end_left_slot    <= head_slot;
+            end_left_slot_ok <= head_slot_ok;
+            end_check        <= end_left;
+            end_slot         <= end_left_slot;
+            end_slot_ok      <= end_left_slot_ok;
+            end_status       <= chk_data[1:0];
+            end_packet       <= chk_data[431:400];
+            end_side         <= chk_ctx[0];
 
             main_used <= main_used + {3'd0, key_taken || end_taken}
                                    - {3'd0, head_retire && head_main};
@@ -755,7 +791,8 @@ module seq_check (
             // A failed end without a log still takes a place, so barriers
             // lift in order.
             if (restore_push) begin
-                restore_queue[restore_queue_tail] <= {!end_slot_ok, end_slot};
+                restore_queue[restore_queue_tail] <= {!end_slot_ok || log_count[end_slot] == 7'd0,
+                                                      !end_slot_ok, end_slot};
                 restore_queue_tail <= restore_queue_tail + 3'd1;
             end
             if (restore_load)
@@ -768,7 +805,7 @@ module seq_check (
                     if (restore_load) begin
                         restore_slot  <= restore_next_slot;
                         restore_index <= log_count[restore_next_slot][5:0] - 6'd1;
-                        if (!restore_next_skip && log_count[restore_next_slot] != 7'd0)
+                        if (!restore_next_none)
                             restore_state <= RS_AFTER;
                     end
                 end
@@ -802,7 +839,13 @@ module seq_check (
 
             // request port, lookups ahead of restores
             if (!req_valid || req_ready) begin
-                if (send_ok) begin
+                if (send_direct) begin
+                    req_valid   <= 1'b1;
+                    req_data    <= {34'd0, item_seq, item_inst[17:0], item_inst[31:18] == 14'd0,
+                                    key_late, OP_LOOKUP};
+                    lookup_send <= lookup_send + 5'd1;
+                    stat[0]     <= 1'b1;
+                end else if (send_ok) begin
                     req_valid   <= 1'b1;
                     req_data    <= {34'd0, send_req[31:0], send_req[49:32], send_req[50],
                                     send_req[51], OP_LOOKUP};
