@@ -150,7 +150,11 @@ module ab_line (
     wire       role_now   = (state == WAIT_ROLE) && role_valid;
     wire       out_free   = !ctx_valid || ctx_ready;
     wire       write_free = !write_valid || write_taken;
-    wire       dead       = !line_live || (queue_empty && silent);
+    // A line that reports link down is dead only once its words stop,
+    // because the link status reaches this clock three cycles ahead of the
+    // MAC's last beats.
+    wire       dead       = (!line_live && queue_empty && silence[15:3] != 13'd0)
+                         || (queue_empty && silent);
     wire       cut        = overflow || dead || (!queue_empty && head_first && header_out);
     reg        pop_body;
     wire       pop_role   = role_now && role != ROLE_STANDBY && !cut && !queue_empty &&
