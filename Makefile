@@ -85,11 +85,21 @@ release-pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/feed_top.config)
 bitstream: $(BUILD)/pnr/seed$(SEED)/feed_top.config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/feed_top.bit
 
+# The scenarios' own verdicts belong to test-top, so a failing scenario does
+# not stop the coverage run. The report then needs fresh data from every
+# short scenario, and fails on a missing one.
+TB_JOBS        ?= $(shell nproc)
+COVERAGE_BUILD := $(abspath $(BUILD))/tbtop-coverage
+SHORT_CASES    := $(filter-out long_run,$(basename $(notdir $(wildcard tests/cases/*.scn))))
+
 coverage:
-	TBTOP_BUILD=$(abspath $(BUILD))/tbtop-coverage tb/top/run_verilator.sh --coverage release
+	rm -rf $(COVERAGE_BUILD)/runs
+	-TBTOP_BUILD=$(COVERAGE_BUILD) tb/top/run_verilator.sh --coverage --jobs $(TB_JOBS) ci
+	tb/top/coverage_report.py --info $(COVERAGE_BUILD)/coverage.info \
+	    $(foreach case,$(SHORT_CASES),$(COVERAGE_BUILD)/runs/$(case)/coverage.dat)
 
 netlist-smoke: $(BUILD)/synth/feed_top.json
-	tb/top/run_netlist.sh $(BUILD)/synth/feed_top.json
+	NETLIST_BUILD=$(abspath $(BUILD))/netlist tb/top/run_netlist.sh --jobs $(TB_JOBS) $<
 
 release: test synth pack release-pnr bitstream coverage netlist-smoke
 	TBTOP_BUILD=$(abspath $(BUILD))/tbtop tb/top/run_verilator.sh release

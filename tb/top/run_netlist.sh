@@ -51,7 +51,7 @@ START=$(date +%s)
 # ============================================================================
 # Runs beside the netlist build, in its own process group so that a failure
 # can stop it. Its capture is the reference when the RTL fails the scenario.
-TBTOP_BUILD=$BUILD/rtl setsid "$ROOT/tb/top/run_verilator.sh" --jobs 2 --timeout "$TIMEOUT" "$CASE" \
+TBTOP_BUILD=$BUILD/rtl setsid "$ROOT/tb/top/run_verilator.sh" --jobs "$JOBS" --timeout "$TIMEOUT" "$CASE" \
     > "$BUILD/rtl.log" 2>&1 &
 RTL_PID=$!
 
@@ -61,9 +61,11 @@ RTL_PID=$!
 # Synthesis can leave the name of the time register on a net without a
 # driver, so the probe names are given to the flops found by structure: the
 # one that loads each bit of time_next on sys_clk. Only names are added.
+# The same pass lists the distinct settings of every cell that tb/prims
+# models, and so the types that need a model.
 echo "naming the probe nets"
-python3 - "$JSON" "$BUILD/feed_top_probes.json" << 'EOF' || stop "the probe nets were not found in $JSON"
-import json, sys
+python3 - "$JSON" "$BUILD/feed_top_probes.json" "$BUILD/netlist_cells.txt" << 'EOF' ||
+import collections, json, sys
 
 design = json.load(open(sys.argv[1]))
 top = design["modules"]["feed_top"]
@@ -87,7 +89,34 @@ for index, bit in enumerate(names["core.timebase.time_next"]["bits"][:32]):
 names["netlist_sys_clk"] = {"hide_name": 0, "bits": [clock], "attributes": {}}
 names["netlist_card_time_ns"] = {"hide_name": 0, "bits": time, "attributes": {}}
 json.dump(design, open(sys.argv[2], "w"))
+
+# Settings per cell type. Integers are stored as 32 binary digits, and the
+# INITVAL rows are summed up as zero or not.
+def value(text):
+    if len(text) == 32 and set(text) <= set("01"):
+        return str(int(text, 2))
+    return text.rstrip()
+
+# Internal cells ($scopeinfo) hold no logic and are not written out.
+library = {"LUT4", "TRELLIS_FF", "CCU2C", "TRELLIS_DPR16X4", "TRELLIS_IO"}
+settings = collections.Counter()
+for cell in top["cells"].values():
+    if cell["type"] in library or cell["type"].startswith("$"):
+        continue
+    parameters = cell.get("parameters", {})
+    shown = [f"{key}={value(text)}" for key, text in sorted(parameters.items())
+             if not key.startswith("INITVAL_")]
+    rows = [text for key, text in parameters.items() if key.startswith("INITVAL_")]
+    if rows:
+        shown.append("INITVAL=" + ("zero" if all(set(text) <= {"0"} for text in rows) else "set"))
+    settings[(cell["type"], " ".join(shown))] += 1
+with open(sys.argv[3], "w") as handle:
+    for (kind, shown), count in sorted(settings.items()):
+        handle.write(f"{kind:<14} {count:>4}  {shown or '(no parameters)'}\n")
 EOF
+  stop "the netlist could not be read, or the probe nets were not found in it"
+echo "cells modelled by tb/prims and their distinct settings"
+sed 's/^/    /' "$BUILD/netlist_cells.txt"
 
 # The I/O cells go back to the IB, OB and BB they were mapped from, because
 # Verilator cannot build TRELLIS_IO, which drives input pads with z. One map
@@ -151,9 +180,10 @@ make -s -C "$ROOT/refmodel" BUILD="$BUILD/refmodel" all > "$BUILD/refmodel_build
 TB="$ROOT/tb/top"
 TB_SOURCES="$TB/tb_pkg.sv $TB/tb_phy.sv $TB/tb_sram.sv $TB/tb_bridge.sv $TB/tb_player.sv $TB/tb_top.sv"
 LIBRARY="$CELLS/common_sim.vh $CELLS/ccu2c_sim.vh"
+# IB, OB and BB replace TRELLIS_IO, and every other type is in the list.
 PRIM_SOURCES=""
-for cell in BB CLKDIVF DCCA DELAYG DP16KD ECLKBRIDGECS ECLKSYNCB EHXPLLL IB IDDRX1F ODDRX1F ODDRX2F OB; do
-  [ -f "$PRIMS/$cell.v" ] || stop "no model $PRIMS/$cell.v"
+for cell in IB OB BB $(awk '{print $1}' "$BUILD/netlist_cells.txt" | sort -u); do
+  [ -f "$PRIMS/$cell.v" ] || stop "the netlist uses $cell, and there is no model $PRIMS/$cell.v"
   PRIM_SOURCES="$PRIM_SOURCES $PRIMS/$cell.v"
 done
 WAIVE="-Wno-fatal -Wno-lint -Wno-style -Wno-INITIALDLY -Wno-ZERODLY -Wno-MULTIDRIVEN -Wno-TIMESCALEMOD -Wno-SPECIFYIGN"

@@ -216,27 +216,17 @@ done < "$JOB_LIST"
 # Line coverage
 # ============================================================================
 if [ $COVERAGE = 1 ]; then
-  DATS=$(ls "$BUILD"/runs/*/coverage.dat 2>/dev/null)
-  if [ -z "$DATS" ]; then
-    echo "FAIL coverage: no coverage.dat written"
-    FAILED=$((FAILED + 1))
+  # Every run listed must leave its own data, so a crash or a time-out
+  # fails the report instead of lowering the count of lines.
+  DATS=$(cut -d'|' -f1 "$JOB_LIST" | sed "s|.*|$BUILD/runs/&/coverage.dat|")
+  if "$ROOT/tb/top/coverage_report.py" --prefix "${COVERAGE_PREFIX:-rtl/}" --info "$BUILD/coverage.info" \
+       $DATS > "$BUILD/coverage.txt" 2>&1; then
+    PASSED=$((PASSED + 1))
   else
-    verilator_coverage --write-info "$BUILD/coverage.info" $DATS > /dev/null
-    awk -v root="$ROOT/" -v prefix="${COVERAGE_PREFIX:-rtl/}" '
-      /^SF:/ { file = substr($0, 4); sub(root, "", file) }
-      /^DA:/ { split(substr($0, 4), f, ","); if (index(file, prefix) == 1) { key = file SUBSEP f[1];
-               if (!(key in seen)) { seen[key] = 1; lines[file]++ } if (f[2] > 0 && !(key in hit)) { hit[key] = 1; covered[file]++ } } }
-      END { for (name in lines) { printf "coverage: %-40s %6d of %6d lines  %5.1f%%\n", name, covered[name],
-                                  lines[name], 100.0 * covered[name] / lines[name]; total += lines[name];
-                                  done += covered[name] }
-            if (total) printf "coverage: %-40s %6d of %6d lines  %5.1f%%\n", "all", done, total, 100.0 * done / total }
-    ' "$BUILD/coverage.info" | sort > "$BUILD/coverage.txt"
-    cat "$BUILD/coverage.txt"
-    if [ ! -s "$BUILD/coverage.txt" ]; then
-      echo "FAIL coverage: no line of ${COVERAGE_PREFIX:-rtl/} in the coverage data"
-      FAILED=$((FAILED + 1))
-    fi
+    FAILED=$((FAILED + 1))
   fi
+  grep '^coverage:' "$BUILD/coverage.txt"
+  echo "line coverage table in $BUILD/coverage.txt"
 fi
 
 echo "$PASSED passed, $FAILED failed"
