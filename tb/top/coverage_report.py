@@ -39,6 +39,8 @@ def read_info(info, root, prefix):
     # A line counts as covered when any of its points was hit.
     hits = {}
     source = None
+    if not os.path.isfile(info):
+        fail(f"no coverage data in {info}")
     with open(info) as handle:
         for number, text in enumerate(handle, 1):
             text = text.strip()
