@@ -414,20 +414,23 @@ to X and must fail the four-state check.
 10. Netlist Smoke Test
 ======================
 
+10.1 Operation
+--------------
+
 ``tb/top/run_netlist.sh JSON`` runs the ``gap_single`` scenario against
 the synthesized netlist, normally ``build/synth/feed_top.json`` from
-``make synth``. ``make netlist-smoke`` runs it on that file. The netlist is
-written as Verilog (``read_json``, ``write_verilog -noattr``) into
-``build/netlist/feed_top_netlist.v`` after two changes that leave the logic
-as it is.
+``make synth``. ``make netlist-smoke`` runs it on that file in
+``build/netlist`` with ``TB_JOBS`` build jobs (default: processor count).
+The netlist is written as Verilog (``read_json``, ``write_verilog
+-noattr``) into ``build/netlist/feed_top_netlist.v`` after two changes
+that leave the logic as it is.
 
 Two nets get names for the testbench probes: ``netlist_sys_clk`` on
 ``core.sys_clk`` and ``netlist_card_time_ns`` on the flops that load
 ``core.timebase.time_next[31:0]`` on that clock. The flops are found by
 their connections, because synthesis can leave the name
-``core.timebase.time_ns`` on a net without a driver (bits 30 to 0 in the
-present netlist). A bit with no such flop, or with more than one, fails
-the run.
+``core.timebase.time_ns`` on a net without a driver. A bit with no such
+flop, or with more than one, fails the run.
 
 The ``TRELLIS_IO`` pads are mapped back to the ``IB``, ``OB`` and ``BB``
 cells that synthesis made them from, one map per direction, and
@@ -437,9 +440,16 @@ compares its T pin with z. A single map with an inout pin is not enough,
 because ``write_verilog`` then joins output pads to their ports with an
 assign in the wrong direction, and the card drives no output.
 
+The same pass writes ``build/netlist/netlist_cells.txt``, which lists every
+cell type outside the Yosys library with the count of each distinct
+parameter setting, the ``INITVAL`` rows summed up as zero or set. The run
+prints this list, and it decides which models of ``tb/prims`` are built. A
+type without a model file fails the run before the build.
+
 The cell models are listed in the following table. The Yosys files are read
 where Yosys installs them (``yosys-config --datdir``), with ``NO_INCLUDES``
-defined so that their techmap wrappers stay out.
+defined so that their techmap wrappers stay out. The ``$scopeinfo`` cells
+hold no logic and are not written out.
 
 ======================================  ========================================
 Cells                                   Model
@@ -459,28 +469,7 @@ Cells                                   Model
 The testbench is built with ``TB_NETLIST`` defined, which points the card
 time probe of ``tb_probes.svh`` at the renamed nets. No name of the
 configuration bus valid survives synthesis, so the execute-once check is
-left out of the netlist run. The RTL runs do not define ``TB_NETLIST`` and
-are unchanged.
-
-The ``DP16KD`` model must cover the settings of the block RAMs that
-synthesis infers as well as those of ``ebr_outreg``. Those of the netlist
-of the current RTL are listed in the following table.
-
-=========  ======  ===============  ========  ========  =====  ==========
-Width      Reset   Write mode       Port A    Port B    Count  Source
-=========  ======  ===============  ========  ========  =====  ==========
-9          SYNC    NORMAL           NOREG     OUTREG    84     ebr_outreg
-18         SYNC    NORMAL           NOREG     OUTREG    2      ebr_outreg
-1          ASYNC   READBEFOREWRITE  NOREG     NOREG     12     inferred
-9          ASYNC   READBEFOREWRITE  NOREG     NOREG     12     inferred
-18         ASYNC   READBEFOREWRITE  NOREG     NOREG     2      inferred
-36 (PDP)   ASYNC   none given       NOREG     NOREG     21     inferred
-=========  ======  ===============  ========  ========  =====  ==========
-
-The inferred RAMs have all-zero ``INITVAL`` parameters and ``CLKAMUX``
-and ``CLKBMUX`` set. In the 36-bit pseudo dual-port mode, port A writes
-``{DIB, DIA}`` with byte enables on ``ADA[3:0]`` and port B reads
-``{DOB, DOA}``, as in the block RAM map of Yosys.
+left out of the netlist run. The RTL runs do not define ``TB_NETLIST``.
 
 Beside the netlist build, the script runs the same scenario on the RTL
 with ``run_verilator.sh`` in ``build/netlist/rtl``. Both runs get
@@ -492,42 +481,188 @@ and ``compare.log``, and the same check counts, of which the register
 checks are compared by their failed count alone because of the missing
 probe. The netlist must therefore come from the same checkout as the RTL.
 A netlist that fails where the RTL passes, a missing input, tool or model,
-a build error and a time-out are failures. The script ends with
-``1 passed, 0 failed`` or ``0 passed, 1 failed`` and exits non-zero on a
-failure. Its arguments are listed in the following table.
+an unsupported cell setting, a build error and a time-out are failures.
+The script ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed`` and
+exits non-zero on a failure. Its arguments are listed in the following
+table.
 
 =======================  =======================================================
 Argument                 Effect
 =======================  =======================================================
 ``JSON``                 netlist written by ``synth_ecp5 -json`` (required)
 ``--case NAME``          scenario of ``tests/cases`` (default ``gap_single``)
-``--jobs N``             build jobs (default: processor count)
+``--jobs N``             build jobs of each build (default: processor count)
 ``--timeout S``          wall-clock limit of each run (default 3,600 s)
 ``NETLIST_BUILD``        build folder (default ``build/netlist``)
 ``NETLIST_PRIMS``        folder of primitive models (default ``tb/prims``)
 =======================  =======================================================
 
+10.2 Block RAM Model
+--------------------
+
+``tb/prims/DP16KD.v`` follows the behaviour of the sysMEM block RAM given in
+the ECP5 and ECP5-5G Memory Usage Guide (the sections on true and pseudo
+dual-port block RAM), and the block RAM description that Yosys maps to. Each parameter
+and the values that the model accepts are listed in the following table.
+Any other value stops the simulation at time zero with ``$fatal``, and a
+parameter that the model does not declare (for example ``WEAMUX``) fails
+the Verilator build.
+
+=========================  ====================================================
+Parameter                  Values modelled
+=========================  ====================================================
+``DATA_WIDTH_A``, ``_B``   1, 2, 4, 9, 18 on either port, 36 on port B only
+                           with 36 on port A (pseudo dual-port)
+``REGMODE_A``, ``_B``      ``NOREG``, ``OUTREG``
+``RESETMODE``              ``SYNC``, ``ASYNC``
+``ASYNC_RESET_RELEASE``    ``SYNC``, ``ASYNC``, and ``ASYNC`` with an
+                           asynchronous reset
+``CSDECODE_A``, ``_B``     ``0b000`` to ``0b111``
+``WRITEMODE_A``, ``_B``    ``NORMAL``, ``WRITETHROUGH``, ``READBEFOREWRITE``
+``CLKAMUX``, ``CLKBMUX``   ``CLKA`` or ``CLKB``, ``INV``
+``GSR``                    any, without effect
+``INITVAL_00`` to ``_3F``  any
+=========================  ====================================================
+
+The array holds 2,048 nine-bit bytes and starts at the ``INITVAL`` contents,
+which are zero unless given. An x18 word is the byte pair at address bits
+[13:4], low byte first, with the byte enables on bits [1:0]. An x36 word is
+four bytes at bits [13:5], written from ``{DIB, DIA}`` with the byte enables
+on ``ADA[3:0]`` and read onto ``{DOB, DOA}``. Widths 1, 2 and 4 use the
+eight data bits of each byte. A port writes when CE is high and its chip
+select matches. ``NORMAL`` leaves the read latch as it was during a write,
+``WRITETHROUGH`` loads the written word and ``READBEFOREWRITE`` the old
+word. A synchronous reset clears the read latch and output register
+whether or not CE is high, and that port does not write in the same
+cycle. An asynchronous reset clears them at once and leaves writes alone.
+With ``OUTREG`` the latch is copied into the output register while OCE is
+high. The latches and registers start at zero, as after configuration,
+because the design has no GSR cell.
+
+The distinct ``DP16KD`` settings of the netlist of commit ``00b9ded`` are
+listed in the following table, all of them modelled. Every inferred block
+has all-zero ``INITVAL`` rows, ``CLKAMUX`` of ``CLKA`` and ``CLKBMUX`` of
+``CLKB``. Every block has chip select ``0b000`` and ``GSR`` disabled.
+
+=========  ======  ===============  ========  ========  =====  ==========
+Width      Reset   Write mode       Port A    Port B    Count  Source
+=========  ======  ===============  ========  ========  =====  ==========
+9          SYNC    NORMAL           NOREG     OUTREG    84     ebr_outreg
+18         SYNC    NORMAL           NOREG     OUTREG    2      ebr_outreg
+1          ASYNC   READBEFOREWRITE  NOREG     NOREG     12     inferred
+9          ASYNC   READBEFOREWRITE  NOREG     NOREG     12     inferred
+18         ASYNC   READBEFOREWRITE  NOREG     NOREG     2      inferred
+36 (PDP)   ASYNC   not given        NOREG     NOREG     24     inferred
+=========  ======  ===============  ========  ========  =====  ==========
+
+The model is also built into the RTL runs through ``ebr_outreg``. Its
+contents now start at zero there as well, so the four-state run of section 7
+sees zero in a block RAM that was never written, as the silicon does after
+configuration, where the former model gave X. ``make test-xcheck`` still
+passes on commit ``00b9ded`` (1 passed, 0 failed, no X or Z in 402,865
+output samples).
+
+10.3 Runs
+---------
+
+The netlist was synthesized with ``make synth`` from the RTL of commit
+``b9bba79``, which is unchanged in ``00b9ded`` (49,839 ``LUT4``, 136
+``DP16KD``). The runs on that netlist are listed in the following table.
+Each ran with ``--jobs 1``, so the RTL reference and the netlist build ran
+side by side on one process each.
+
+=====================================================  ===========================
+Run                                                    Result
+=====================================================  ===========================
+``run_netlist.sh`` on ``build/synth/feed_top.json``    1 passed, 0 failed, by the
+                                                       second criterion (build
+                                                       780 s, run 259 s)
+The same with ``REGMODE_B`` of                         0 passed, 1 failed, the
+``core.lines[0].mac.crossing.mem.0.0`` set to          compare passes 0 of 16
+``OUTREG`` (planted)                                   lanes and 514 capture lines
+                                                       differ from the RTL's 492
+``run_netlist.sh`` with no netlist, a missing          0 passed, 1 failed, each
+netlist and an unknown scenario
+``NETLIST_PRIMS`` without ``DELAYG.v``                 0 passed, 1 failed, before
+                                                       the build
+``DP16KD`` alone in Icarus with width 3, write mode    ``$fatal`` at time zero,
+``BOGUS``, chip select ``0b0x1``, an asynchronous      each
+reset with synchronous release, and width 36 on
+port B beside 18 on port A
+``DP16KD`` alone in Verilator with ``WEAMUX``          build error
+                                                       ``PINNOTFOUND``
+=====================================================  ===========================
+
+The RTL fails ``gap_single`` on two live envelopes (worst 785.6 ns against
+700 ns), and its compare passes 14 of 16 lanes. The netlist gives an
+identical capture of 492 lines, an identical compare report and the same
+check counts except the register passes (365 against 544, because the
+execute-once check is left out), so the second criterion decided. The
+Verilator build of the netlist took 729 s, of which 380 s went to
+conversion and 279 s to compiling the C++ at ``-O0``.
+
 11. Coverage Report
 ===================
 
-``tb/top/coverage_report.py`` merges the ``coverage.dat`` files of a
-``--coverage`` run with ``verilator_coverage --write-info`` and lists, for
-every file under ``rtl/``, the lines that carry a coverage point and those
-hit, then the total against the target. The target is 90% of the RTL's
-lines. A line counts as hit when any point on it was hit. Verilator places
-line points in procedural code only, so a file of instances and assigns
-has none, and the report names such files on one line. A file with
-procedural code and no points was not built, and fails the report. The
-report also fails when the total is under the target, when
-``verilator_coverage`` fails and when a line of its output is not
-understood. It ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``.
-The short scenarios are measured with the following commands.
+``make coverage`` removes ``build/tbtop-coverage/runs``, runs
+``run_verilator.sh --coverage ci`` there and then ``coverage_report.py``
+on the ``coverage.dat`` of every short scenario by name. The scenarios'
+own verdicts belong to ``make test-top``, so the first step may fail
+without stopping the target. The report then fails on any scenario that
+left no data, such as one that crashed or timed out, or whose build
+failed. ``run_verilator.sh --coverage`` also calls the report on its own
+runs and writes the table to ``coverage.txt`` (section 8).
 
-::
+``tb/top/coverage_report.py`` merges the ``coverage.dat`` files with
+``verilator_coverage --write-info`` and lists, for every file under
+``rtl/``, the lines that carry a coverage point and those hit, then the
+total against the target. The target is 90% of the RTL's lines. A line
+counts as hit when any point on it was hit. Verilator places line points in
+procedural code only, so a file of instances and assigns has none, and the
+report names such files on one line. A file with procedural code and no
+points was not built, and fails the report. The report also fails when the
+total is under the target, when a data file is missing, when
+``verilator_coverage`` is missing or fails, and when a line of its output
+is not understood. It ends with ``1 passed, 0 failed`` or ``0 passed,
+1 failed``.
 
-  TBTOP_BUILD=build/netlist/coverage tb/top/run_verilator.sh --coverage ci
-  tb/top/coverage_report.py --info build/netlist/coverage/merged.info \
-      build/netlist/coverage/runs/*/coverage.dat
+``make coverage BUILD=build TB_JOBS=2`` on commit ``00b9ded`` took 12
+minutes and ended with 92.8% of 4,472 lines (4,151 hit), target met. All 31
+short scenarios failed their own checks, 29 on latency alone and
+``reset_sys`` and ``reset_return`` on latency and script, so the figures
+show which lines ran, not which were checked. The files under the 90%
+target are listed in the following table. Every other file with line
+points is at 91.5% or above.
+
+=========================  ======  ======  ======
+File                       Lines   Hit     Cover
+=========================  ======  ======  ======
+``common/secded72.vh``     41      12      29.3%
+``regs/regs.v``            215     163     75.8%
+``io/link_tx_io.v``        14      11      78.6%
+``link/link_tx.v``         410     328     80.0%
+``arbiter/ab_queue.v``     16      13      81.2%
+``link/link_rx.v``         130     106     81.5%
+total of ``rtl/``          4,472   4,151   92.8%
+=========================  ======  ======  ======
+
+The report was seen to fail on each bad input in the following table, run
+on the data of that coverage run.
+
+=====================================================  ===========================
+Input                                                  Result
+=====================================================  ===========================
+the merged data as measured                            1 passed, 0 failed, 92.8%
+``--target 95``                                        0 passed, 1 failed
+one named scenario without ``coverage.dat``            0 passed, 1 failed
+the records of ``packer.v`` removed                    0 passed, 1 failed, not
+                                                       built
+an unknown record appended                             0 passed, 1 failed
+a data file of text                                    0 passed, 1 failed, no
+                                                       line under ``rtl/``
+no merged file                                         0 passed, 1 failed
+``verilator_coverage`` not on the path                 0 passed, 1 failed
+=====================================================  ===========================
 
 12. Status
 ==========

@@ -3,23 +3,20 @@
 // ============================================================================
 `timescale 1ns / 1ps
 
-// Widths 1, 2, 4, 9 and 18 work on either port. Width 36 is the pseudo
-// dual-port mode, in which port A writes {DIB, DIA} with byte enables on
-// ADA[3:0] and port B reads {DOB, DOA}. A setting outside these stops the
-// simulation at time zero. Of the input inversions only CLKAMUX and
-// CLKBMUX exist, so the build fails on any other.
+// A setting that the model does not know stops the simulation at time
+// zero, and of the input inversions only CLKAMUX and CLKBMUX are declared,
+// so any other fails the build.
 //
 // The array is 2,048 nine-bit bytes. An x18 word is the byte pair at
 // address bits [13:4], low byte first, and an x36 word four bytes at
-// [13:5]. Widths 1, 2 and 4 use the eight data bits of each byte, so
-// their fields never touch the ninth bit.
+// [13:5], written from {DIB, DIA} and read onto {DOB, DOA}. Widths 1, 2
+// and 4 use the eight data bits of each byte.
 //
 // A synchronous reset clears the port's read latch and output register
 // whether or not CE is high, and the port does not write in that cycle.
 // An asynchronous reset leaves writes alone. Both follow the block RAM
 // description that Yosys maps to. GSR has no effect, because the design
-// has no GSR cell, so the latches simply start at zero as after
-// configuration.
+// has no GSR cell, so the latches start at zero as after configuration.
 module DP16KD #(
     parameter         DATA_WIDTH_A        = 18,
     parameter         DATA_WIDTH_B        = 18,
