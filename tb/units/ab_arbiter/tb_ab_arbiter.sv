@@ -481,9 +481,40 @@ module tb_ab_arbiter;
   int reset_event_delay = -1;
   int silence_end = -1;
 
-  function automatic void note_first_latency(input int latency);
+  // First beat of a first copy, line edge to context edge, with the control
+  // taking no other line event first
+  function automatic void note_first_latency(input int latency, input [31:0] seq);
     if (latency < first_latency_min) first_latency_min = latency;
     if (latency > first_latency_max) first_latency_max = latency;
+    check(latency >= 3 && latency <= 4,
+          $sformatf("first beat of %0d reached the context %0d cycles after the line, document gives 3 to 4",
+                    seq, latency));
+  endfunction
+
+  // Line events (first beats and end tokens) taken after edge "from" and
+  // before edge "to", which bound the events the control can take first
+  function automatic int line_events(input int from, input int to);
+    int count;
+    count = 0;
+    for (int l = 0; l < 2; l++)
+      for (int i = 0; i < copy_total[l]; i++)
+        if (copy_end_cycle[l][i] >= 0) begin
+          if (copy_first_cycle[l][i] > from && copy_first_cycle[l][i] < to) count++;
+          if (copy_cut[l][i] < 0 && copy_end_cycle[l][i] - 1 > from && copy_end_cycle[l][i] - 1 < to) count++;
+        end
+    return count;
+  endfunction
+
+  // Reissue delay from the later end token, 11 to 14 cycles with 4 more for
+  // each line event taken in between
+  function automatic void check_reissue(input int delay, input int later_end, input string from_what);
+    int events;
+    events = line_events(later_end, later_end + delay);
+    if (delay < reissue_delay_min) reissue_delay_min = delay;
+    if (delay > reissue_delay_max) reissue_delay_max = delay;
+    check(delay >= 11 && delay <= 14 + 4 * events,
+          $sformatf("reissue first beat %0d cycles after %s with %0d line events between, document gives 11 to %0d",
+                    delay, from_what, events, 14 + 4 * events));
   endfunction
 
   // --------------------------------------------------------------------------
@@ -528,13 +559,14 @@ module tb_ab_arbiter;
     check(stat_count[4] == 0 && stat_count[6] == 0, "no reissue and no demotion");
     if (evt_total > 0) begin
       reset_event_delay = evt_cycle[0] - (copy_end_cycle[0][0] - 1);
-      check(reset_event_delay >= 13 && reset_event_delay <= 14,
-            $sformatf("channel reset event %0d cycles after the end token, document gives 13 to 14", reset_event_delay));
+      check(reset_event_delay == 13,
+            $sformatf("channel reset event %0d cycles after the end token, document gives 13", reset_event_delay));
     end
     for (int i = 0; i < 12 && i < copy_total[0]; i++) begin
       // copies alternate A, B per packet; index i of line l is packet 100 + i
-      if (i < 6 && i < pkt_count[0]) note_first_latency(pkt_first_cycle[0][i] - copy_first_cycle[0][i]);
-      if (i >= 6 && i - 6 < pkt_count[1]) note_first_latency(pkt_first_cycle[1][i - 6] - copy_first_cycle[1][i]);
+      if (i < 6 && i < pkt_count[0]) note_first_latency(pkt_first_cycle[0][i] - copy_first_cycle[0][i], pkt_seq[0][i]);
+      if (i >= 6 && i - 6 < pkt_count[1])
+        note_first_latency(pkt_first_cycle[1][i - 6] - copy_first_cycle[1][i], pkt_seq[1][i - 6]);
     end
 
     // The late copy arrives after its packet passed: dropped on arrival
@@ -609,9 +641,7 @@ module tb_ab_arbiter;
     check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
     if (pkt_count[2] > 0) begin
       delay = pkt_first_cycle[2][0] - (copy_end_cycle[1][b_copy] - 1);
-      if (delay < reissue_delay_min) reissue_delay_min = delay;
-      if (delay > reissue_delay_max) reissue_delay_max = delay;
-      check(delay >= 11 && delay <= 18, $sformatf("reissue first beat %0d cycles after the later end token, document gives 11 to 14", delay));
+      check_reissue(delay, copy_end_cycle[1][b_copy] - 1, "the later end token");
     end
   endtask
 
@@ -639,9 +669,7 @@ module tb_ab_arbiter;
     compare_all("reissue of a complete standby copy");
     if (pkt_count[2] > 0 && pkt_count[0] > 1) begin
       delay = pkt_first_cycle[2][0] - (copy_end_cycle[0][a_fail] - 1);
-      if (delay < reissue_delay_min) reissue_delay_min = delay;
-      if (delay > reissue_delay_max) reissue_delay_max = delay;
-      check(delay >= 11 && delay <= 18, $sformatf("reissue first beat %0d cycles after the failing end token, document gives 11 to 14", delay));
+      check_reissue(delay, copy_end_cycle[0][a_fail] - 1, "the failing end token");
       check(pkt_first_cycle[2][0] - pkt_end_cycle[0][1] >= 9,
             $sformatf("failing end token leads the reissue by %0d cycles, document gives at least 9",
                       pkt_first_cycle[2][0] - pkt_end_cycle[0][1]));
@@ -740,7 +768,9 @@ module tb_ab_arbiter;
     int p;
     int index;
     int b_end;
+    int b_end_run;
     int a_end;
+    int run_delay;
     fresh("gap_both_lines", 120);
     p = period();
     base = cycle + 10;
@@ -756,6 +786,7 @@ module tb_ab_arbiter;
       if (i < 8 || i > 10) begin
         index = add_copy(0, 700 + i, base + i * p, 2'd0, -1, 3);
         index = add_copy(1, 700 + i, base + i * p + 30, 2'd0, -1, 3);
+        if (i == 11) b_end_run = index;
         want(0, 700 + i, 2'd0, 0, -1);
       end
     want_event(3'd4, 32'd700, 32'd0);
@@ -767,9 +798,15 @@ module tb_ab_arbiter;
     check(stat_count[5] == 2, $sformatf("%0d gap statistics, expected 2", stat_count[5]));
     if (evt_total > 1) begin
       gap_delay = evt_cycle[1] - (copy_end_cycle[1][b_end] - 1);
-      check(gap_delay <= 21 + 1, $sformatf("gap event %0d cycles after B passed the gap, document gives 21", gap_delay));
+      check(gap_delay == 20, $sformatf("gap event %0d cycles after B passed the gap, document gives 20", gap_delay));
       $display("INFO [%s] gap event %0d cycles after A's end token, %0d after B's", test_name,
                evt_cycle[1] - (copy_end_cycle[0][b_end] - 1), gap_delay);
+    end
+    if (evt_total > 2) begin
+      run_delay = evt_cycle[2] - (copy_end_cycle[1][b_end_run] - 1);
+      check(run_delay <= 20 + 4 * 2,
+            $sformatf("event for the run of three gaps %0d cycles after B passed it, document gives 28", run_delay));
+      $display("INFO [%s] run of three gaps reported %0d cycles after B's end token", test_name, run_delay);
     end
 
     // Line B down: the gap is declared from line A alone
@@ -917,10 +954,8 @@ module tb_ab_arbiter;
     settle(100);
     compare_all("latency copy");
     if (pkt_count[0] > 0) begin
-      note_first_latency(pkt_first_cycle[0][0] - copy_first_cycle[0][index]);
+      note_first_latency(pkt_first_cycle[0][0] - copy_first_cycle[0][index], pkt_seq[0][0]);
       end_latency = pkt_end_cycle[0][0] - (copy_end_cycle[0][index] - 1);
-      check(first_latency_min >= 8 && first_latency_max <= 15,
-            $sformatf("first beat %0d to %0d cycles from line to context, document gives 8 to 15", first_latency_min, first_latency_max));
       check(end_latency == 2, $sformatf("end token %0d cycles from line to context, document gives 2", end_latency));
       beat_latency_max = -1;
       for (int k = 10; k < ctx0_beats && k < line_taken[0]; k++)
