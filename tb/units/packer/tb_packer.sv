@@ -377,7 +377,19 @@ module tb_packer;
     drain(10);
     compare_log("single entry");
     if (out_count > 0) latency_seen = out_cycle[0] - in_cycle_last;
-    check(latency_seen == 4, $sformatf("entry latency %0d cycles, document gives 4", latency_seen));
+    check(latency_seen == 3, $sformatf("entry latency %0d cycles, document gives 3", latency_seen));
+
+    // Lone entries on line B and the reissue context
+    for (int c = 1; c < 3; c++) begin
+      clear_log();
+      put_entry(c[1:0], 32'd8 + c, 32'd1, 32'h0102_0305, 8'h00, 16'd1, 32'd20 + c, 1'b1);
+      idle();
+      drain(10);
+      compare_log($sformatf("single entry on context %0d", c));
+      check(out_count == 1 && out_cycle[0] - in_cycle_last == 3,
+            $sformatf("entry latency on context %0d %0d cycles, document gives 3", c,
+                      (out_count > 0) ? out_cycle[0] - in_cycle_last : -1));
+    end
 
     // Every flags bit, template and line B, back to back
     clear_log();
@@ -950,7 +962,7 @@ module tb_packer;
     test_retract_full();
     test_stats();
     test_reset_mid_traffic();
-    $display("INFO latency packer chk_valid to env_valid: %0d cycles", latency_seen);
+    $display("INFO latency packer chk_valid to envelope taken: %0d cycles", latency_seen);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "packer unit test failed");
     $finish;
