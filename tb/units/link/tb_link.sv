@@ -270,6 +270,7 @@ module tb_link;
   int          restart_missing = 0;
   int          latency_min = 1000;
   int          latency_max = 0;
+  logic [8:0]  slot_phases = '0;
   int          replayed = 0;
   bit          drop_next = 1'b0;
   int          last_number = 0;
@@ -378,6 +379,7 @@ module tb_link;
                               exp_lane[accepted], want[127:96]));
         if (header_cycle - exp_cycle[accepted] < latency_min) latency_min = header_cycle - exp_cycle[accepted];
         if (header_cycle - exp_cycle[accepted] > latency_max) latency_max = header_cycle - exp_cycle[accepted];
+        slot_phases[(header_cycle - exp_cycle[accepted]) % 9] = 1'b1;
       end
       accepted++;
       expected++;
@@ -733,18 +735,23 @@ module tb_link;
                     tx_stat_count[2], accepted));
   endtask
 
+  // A spacing of 61 cycles moves each intake 7 phases on in the 9-cycle frame
+  // slot, so every 9 frames meet every phase once.
   task automatic test_latency();
     begin_test("frame latency on an idle link");
     settle(4000);
     latency_min = 1000;
     latency_max = 0;
-    for (int i = 0; i < 40; i++) begin
+    slot_phases = '0;
+    for (int i = 0; i < 45; i++) begin
       offer_frame(1, 2);
-      repeat (60 + i) @(posedge link_clk);
+      repeat (61) @(posedge link_clk);
     end
     settle(4000);
-    check(latency_min >= 8 && latency_max <= 16,
-          $sformatf("header 8 to 16 cycles after the frame is taken: %0d to %0d", latency_min, latency_max));
+    check(slot_phases == 9'h1FF, $sformatf("frames taken in every phase of the frame slot: %09b", slot_phases));
+    check(latency_min >= 7 && latency_max <= 15,
+          $sformatf("header 7 to 15 cycles after the frame is taken: %0d to %0d", latency_min, latency_max));
+    $display("INFO [%s] header %0d to %0d cycles after the frame is taken", test_name, latency_min, latency_max);
   endtask
 
   task automatic test_response_first();
@@ -1108,6 +1115,10 @@ module tb_link;
     for (int i = 0; i < 400; i++) offer_frame(1, i % 16);
     repeat (700) @(posedge link_clk);
     #1 link_rst = 1'b1;
+
+    // Messages still in the crossing or the dispatch register are cleared
+    // with the link side, so they may be lost.
+    for (int i = 0; i < sent_q.size(); i++) mark_lossy(i);
     repeat (3) @(posedge link_clk);
     check(!frm_ready && !rsp_ready && !ack_valid && !rdpos_valid && !rreq_valid && !msg_ok && !link_up,
           "no ready or valid output in link reset");
