@@ -163,7 +163,41 @@ module tb_player
       actions_done++;
     end
     finished = 1;
+    check_idle_pool();
   end
+
+  // Pool at the end of the run
+  localparam real POOL_READ_LEAD_NS = 10000.0;
+
+  task automatic check_idle_pool();
+    logic [31:0] status;
+    int          stopped;
+`ifdef TB_CARD_MODEL
+    note("player: the card model keeps no pool, POOL_STATUS is not checked");
+`else
+    if (run_truncated) return;
+    if ($realtime < run_end_ns - POOL_READ_LEAD_NS) #(run_end_ns - POOL_READ_LEAD_NS - $realtime);
+    push_request(0, POOL_STATUS, 32'd0, 0);
+    wait (req_done == req_issued);
+    status = req_rdata[(req_done - 1) % REQ_DEPTH];
+    note($sformatf("player: POOL_STATUS %08h, %0d free, %0d data and %0d event words", status,
+                   status[11:0], status[23:12], status[29:24]));
+
+    // A lane whose reader is stopped keeps its words, so the pool cannot be idle.
+    stopped = 0;
+    for (int lane = 0; lane < LANES; lane++) if (reader_period[lane] < 0) stopped++;
+    if (stopped > 0) begin
+      note($sformatf("player: %0d readers stopped, the idle pool is not checked", stopped));
+      return;
+    end
+    check(CAT_RING, status[23:12] == 12'd0 && status[29:24] == 6'd0,
+          $sformatf("pool holds %0d data and %0d event words at the end of the run", status[23:12],
+                    status[29:24]));
+    check(CAT_RING, int'(status[11:0]) == POOL_IDLE_FREE,
+          $sformatf("free count %0d at the end of the run, an idle pool shows %0d", status[11:0],
+                    POOL_IDLE_FREE));
+`endif
+  endtask
 
   function automatic void report();
     $display("player: %0d of %0d actions done, %0d syncs passed, %0d register requests",

@@ -58,6 +58,11 @@ localparam int          STEER_STRIDE      = 'h10;
 
 localparam logic [15:0] RING_SIZE_BASE    = 16'h0700;
 localparam logic [15:0] QUOTA_BASE        = 16'h0710;
+localparam logic [15:0] POOL_STATUS       = 16'h0730;
+
+// An idle pool shows 2,030 free words, not 2,048, because the write side
+// keeps two prefetched addresses and sixteen more in its address FIFO.
+localparam int          POOL_IDLE_FREE    = 2048 - 2 - 16;
 
 // ============================================================================
 // Actions

@@ -30,6 +30,11 @@ module tb_regs;
   localparam logic [15:0] A_TABLE_HI     = 16'h0011;
   localparam logic [15:0] A_COUNTERS     = 16'h1000;
 
+  // Ring manager block
+  localparam logic [15:0] A_EVENT_WAIT   = 16'h0721;
+  localparam logic [15:0] A_POOL_STATUS  = 16'h0730;
+  localparam logic [15:0] A_LANE_STATUS  = 16'h0731;
+
   // ==========================================================================
   // Clocks and resets
   // ==========================================================================
@@ -79,6 +84,7 @@ module tb_regs;
   wire         time_set_valid;
   wire  [63:0] time_set_value;
   logic        link_up = 1'b0;
+  logic [63:0] pool_status = 64'd0;
   wire  [5:0]  soft_rst_rx;
   wire         soft_rst_decode, soft_rst_link, soft_rst_return;
   wire         phy_mdc, phy_mdio_o, phy_mdio_oe;
@@ -117,7 +123,7 @@ module tb_regs;
     .stat_rd_done(stat_rd_done), .stat_rd_data(stat_rd_data),
     .stat_clear(stat_clear), .stat_clear_busy(stat_clear_busy),
     .time_ns(time_ns), .time_set_valid(time_set_valid), .time_set_value(time_set_value),
-    .link_up(link_up),
+    .link_up(link_up), .pool_status(pool_status),
     .soft_rst_rx(soft_rst_rx), .soft_rst_decode(soft_rst_decode), .soft_rst_sys(soft_rst_sys),
     .soft_rst_link(soft_rst_link), .soft_rst_return(soft_rst_return),
     .phy_mdc(phy_mdc), .phy_mdio_o(phy_mdio_o), .phy_mdio_oe(phy_mdio_oe),
@@ -585,6 +591,106 @@ module tb_regs;
           "write in the first requests after the domain reset ends arrives");
   endtask
 
+  // Pool status registers
+
+  // POOL_STATUS bits 31:30 carry no field, so every pattern leaves them 0.
+  localparam logic [31:0] POOL_FIELDS = 32'h3FFF_FFFF;
+
+  task automatic set_pool_status(input [31:0] pool, input [31:0] lanes);
+    @(posedge sys_clk);
+    pool_status <= {lanes, pool};
+    repeat (2) @(posedge sys_clk);
+  endtask
+
+  task automatic expect_status_read(input [15:0] addr, input [31:0] expected, input string what);
+    logic [7:0] tag;
+    tag = tag_new();
+    request(1'b0, tag, addr, 32'd0, 4000);
+    check(response_is(tag, 8'd0, 8'd2, addr, expected),
+          $sformatf("%s: read of %04h should give %h with status 0 (%s)", what, addr, expected, response_text()));
+  endtask
+
+  task automatic expect_shadow_read(input [15:0] addr, input [31:0] expected, input string what);
+    logic [31:0] value;
+    read_value(addr, value);
+    check(value == expected, $sformatf("%s: %04h reads %h, the shadow holds %h", what, addr, value, expected));
+  endtask
+
+  task automatic expect_refused_write(input [15:0] addr, input [31:0] data, input string what);
+    logic [7:0] tag;
+    int pulses, link_writes, decode_writes;
+    pulses = cfg_pulses;
+    link_writes = link_cfg_q.size();
+    decode_writes = decode_cfg_q.size();
+    tag = tag_new();
+    request(1'b1, tag, addr, data, 4000);
+    check(response_is(tag, 8'd1, 8'd1, addr, data),
+          $sformatf("%s: write of %h should be answered with status 1 (%s)", what, data, response_text()));
+    repeat (60) @(posedge sys_clk);
+    check(cfg_pulses == pulses && link_cfg_q.size() == link_writes && decode_cfg_q.size() == decode_writes,
+          $sformatf("%s: write kept off the configuration bus (%0d pulses, %0d and %0d arrivals)", what,
+                    cfg_pulses - pulses, link_cfg_q.size() - link_writes, decode_cfg_q.size() - decode_writes));
+  endtask
+
+  task automatic test_pool_status();
+    logic [31:0] pool_a, lanes_a, pool_b, lanes_b, pool_rest;
+    logic [7:0]  tag;
+    begin_test("pool status registers");
+    pool_a    = {2'b00, 6'd31, 12'd1000, 12'd999};
+    lanes_a   = 32'hA5C3_0F81;
+    pool_b    = ~pool_a & POOL_FIELDS;
+    lanes_b   = ~lanes_a;
+    pool_rest = {2'b00, 6'd0, 12'd0, 12'd2030};
+
+    // Both halves, and again after each change
+    set_pool_status(pool_a, lanes_a);
+    expect_status_read(A_POOL_STATUS, pool_a, "POOL_STATUS");
+    $display("INFO [%s] POOL_STATUS read answered in %0d cycles", test_name, last_latency);
+    expect_status_read(A_LANE_STATUS, lanes_a, "LANE_STATUS");
+    set_pool_status(pool_b, lanes_b);
+    expect_status_read(A_POOL_STATUS, pool_b, "POOL_STATUS after a change");
+    expect_status_read(A_LANE_STATUS, lanes_b, "LANE_STATUS after a change");
+    set_pool_status(pool_rest, 32'd0);
+    expect_status_read(A_POOL_STATUS, pool_rest, "POOL_STATUS of an idle pool");
+    expect_status_read(A_LANE_STATUS, 32'd0, "LANE_STATUS of an idle pool");
+
+    // A retry returns the first answer even though the copy has moved on
+    set_pool_status(pool_a, lanes_a);
+    tag = tag_new();
+    request(1'b0, tag, A_POOL_STATUS, 32'd0, 4000);
+    set_pool_status(pool_b, lanes_b);
+    request(1'b0, tag, A_POOL_STATUS, 32'd0, 4000);
+    check(response_is(tag, 8'd0, 8'd2, A_POOL_STATUS, pool_a),
+          $sformatf("repeated tag answered with the remembered POOL_STATUS (%s)", response_text()));
+    expect_status_read(A_POOL_STATUS, pool_b, "POOL_STATUS under a new tag");
+
+    // Shadow words around the status words and their aliases
+    write_ok(16'h072F, 32'h1111_072F, "shadow word below POOL_STATUS");
+    write_ok(16'h0732, 32'h2222_0732, "shadow word above LANE_STATUS");
+    write_ok(16'h0770, 32'h3333_0770, "alias of the POOL_STATUS offset");
+    write_ok(16'h0771, 32'h4444_0771, "alias of the LANE_STATUS offset");
+    write_ok(A_EVENT_WAIT, 32'h0000_0030, "EVENT_WAIT");
+    expect_status_read(A_POOL_STATUS, pool_b, "POOL_STATUS beside written shadow words");
+    expect_status_read(A_LANE_STATUS, lanes_b, "LANE_STATUS beside written shadow words");
+
+    // Refused writes
+    expect_refused_write(A_POOL_STATUS, 32'h5555_AAAA, "POOL_STATUS");
+    expect_refused_write(A_LANE_STATUS, 32'hAAAA_5555, "LANE_STATUS");
+    expect_status_read(A_POOL_STATUS, pool_b, "POOL_STATUS after refused writes");
+    expect_status_read(A_LANE_STATUS, lanes_b, "LANE_STATUS after refused writes");
+    expect_shadow_read(16'h072F, 32'h1111_072F, "neighbour after refused writes");
+    expect_shadow_read(16'h0732, 32'h2222_0732, "neighbour after refused writes");
+    expect_shadow_read(16'h0770, 32'h3333_0770, "alias after refused writes");
+    expect_shadow_read(16'h0771, 32'h4444_0771, "alias after refused writes");
+
+    // EVENT_WAIT stays a shadow register
+    set_pool_status(pool_a, lanes_a);
+    expect_shadow_read(A_EVENT_WAIT, 32'h0000_0030, "EVENT_WAIT after a status change");
+    write_ok(A_EVENT_WAIT, 32'h0000_0010, "EVENT_WAIT back to its reset value");
+    expect_shadow_read(A_EVENT_WAIT, 32'h0000_0010, "EVENT_WAIT rewritten");
+    expect_status_read(A_LANE_STATUS, lanes_a, "LANE_STATUS after the EVENT_WAIT write");
+  endtask
+
   // Statistics through the bridges
   int link_counts [0:LINK_N-1];
   int decode_counts [0:DEC_N-1];
@@ -913,6 +1019,7 @@ module tb_regs;
     test_tags();
     test_hold_response();
     test_config_bus();
+    test_pool_status();
     test_statistics();
     test_time();
     test_mdio();
