@@ -296,7 +296,7 @@ Addresses          Unit                                  Domain          Content
 0x0400 to 0x045F   ``seq_check`` c at 0x0400 + 0x20c     ``decode_clk``  reserved, no register
 0x0500 to 0x0503   ``sram_ctrl``                         ``sys_clk``     sequence table commands
 0x0600 to 0x0621   ``packer`` c at 0x0600 + 0x10c        ``decode_clk``  steering table
-0x0700 to 0x0721   ``ring_manager``                      ``link_clk``    ring sizes, quotas, lane resets
+0x0700 to 0x0731   ``ring_manager``                      ``link_clk``    ring sizes, quotas, lane resets, status
 0x0800 to 0x0802   ``link_tx``                           ``link_clk``    training length, silence, retrain
 0x1000 to 0x13FF   ``stats``                             ``sys_clk``     counters
 =================  ====================================  ==============  ===================================

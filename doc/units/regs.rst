@@ -61,6 +61,8 @@ Port                Width Dir    Meaning
 ``time_set_valid``  1     out    time load pulse
 ``time_set_value``  64    out    time to load
 ``link_up``         1     in     level from ``link_tx``, any clock
+``pool_status``     64    in     ring manager's lane and pool status, sampled into
+                                 ``sys_clk`` by ``feed_core``
 ``soft_rst_rx``     6     out    reset of receive line n, level
 ``soft_rst_decode`` 1     out    reset of ``decode_clk`` domain, level
 ``soft_rst_link``   1     out    reset of ``link_clk`` domain, self-clearing
@@ -190,6 +192,8 @@ Other addresses are listed in the following table.
 =============== ======================================================================
 Address         Handling
 =============== ======================================================================
+0x0730-0x0731   read returns ``pool_status`` bits 31:0 and 63:32, write answers
+                status 1 and has no effect
 0x0100-0x08FF   write goes out on the configuration bus and into the shadow; read
                 returns the shadow, 0 before the first write; offsets 0x40 and above
                 within a 0x100 block alias the offsets below them
@@ -250,6 +254,7 @@ Access                          Cycles
 =============================== ======
 repeated tag                    1
 local register                  3
+pool status read                3
 write to 0x0100-0x08FF, idle    4
 shadow read                     6
 counter read                    9
