@@ -117,6 +117,8 @@ module ab_arbiter #(
     localparam STAT_EVT_DROP = 12;
 
     integer k;
+    integer slot_index;
+    integer pick_index;
 
     wire clk = decode_clk;
     wire rst = decode_rst;
@@ -494,8 +496,8 @@ module ab_arbiter #(
                 c_passed    <= {last_valid[1] && reached_b, last_valid[0] && reached_a};
                 c_done      <= |(look_word & look_bit);
                 c_timer_out <= (wait_timer >= gap_timeout);
-                for (k = 0; k < 4; k = k + 1)
-                    c_slot[k] <= (slot_seq[k] == look_seq);
+                for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
+                    c_slot[slot_index] <= (slot_seq[slot_index] == look_seq);
             end
         end
     end
@@ -528,12 +530,12 @@ module ab_arbiter #(
     reg  [3:0] slot_free;
 
     always @(*) begin
-        for (k = 0; k < 4; k = k + 1) begin
-            slot_free[k]    = (slot_state[k] == SLOT_FREE);
-            here_filling[k] = c_slot[k] && (slot_state[k] == SLOT_FILLING);
-            here_held[k]    = c_slot[k] && (slot_state[k] == SLOT_HELD);
-            mate[k]         = (here_filling[k] || here_held[k]) && (slot_line[k] == other);
-            mate_held[k]    = here_held[k] && (slot_line[k] == other);
+        for (pick_index = 0; pick_index < 4; pick_index = pick_index + 1) begin
+            slot_free[pick_index]    = (slot_state[pick_index] == SLOT_FREE);
+            here_filling[pick_index] = c_slot[pick_index] && (slot_state[pick_index] == SLOT_FILLING);
+            here_held[pick_index]    = c_slot[pick_index] && (slot_state[pick_index] == SLOT_HELD);
+            mate[pick_index]         = (here_filling[pick_index] || here_held[pick_index]) && (slot_line[pick_index] == other);
+            mate_held[pick_index]    = here_held[pick_index] && (slot_line[pick_index] == other);
         end
     end
 
