@@ -12,6 +12,7 @@ The figures below are from `scripts/report.py`.
 | S2 | working tree after 27ffe98 | 17 min | 50,953 | 5,480 | 1,685 | 49,495 | 136 | 75,789 (90%) |
 | S3 | 17351f2 with the pool under rework | 12 min | 49,716 | 4,517 | 2,040 | 47,232 | 136 | 74,138 (88%) |
 | S4 | dc34d47, CI on a clean clone | 19 min beside the tests | 49,839 | 4,612 | 1,693 | 48,071 | 136 | 72,453 (86%) |
+| S5 | aeff3d4, area and latency rounds of every unit | 9 min | 49,251 | 3,999 | 1,229 | 45,118 | 172 | 67,571 (80%) |
 
 ## Causes and fixes
 
@@ -25,6 +26,15 @@ bits, and the SECDED masks and bit gathers are constants. S2 took 17 min.
 S2 counted every statistics pulse of every unit in its own clock: 216 local
 counters of 10 bits, about 4,700 LUTs. The core now counts a chosen set of
 100 events with 6- to 8-bit local counters (S3).
+
+S5 follows a round on every unit. The checkers keep their item buffers in
+twelve block RAMs each instead of 146 LUT RAM blocks, the ring manager keeps
+its lane tails, heads and ring sizes in LUT RAM, the decoder moved template
+bits into its word-0 block RAM and shares adders, and the MACs sum their
+checksums one term a cycle. The logic cells fell by 4,882 and the block RAMs
+rose by 36, which takes the design over the customer's figure of about 137
+block RAMs (K8). A run with `synth_ecp5 -abc9` gave the same cell counts,
+because this Yosys maps with ABC9 by default.
 
 ## Open
 
