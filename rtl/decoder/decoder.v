@@ -196,6 +196,7 @@ module decoder (
     wire [17:0]  issue_format  [0:2];
     wire [2:0]   row_select_c;
     wire [4:0]   row_index_c   [0:2];
+    wire [2:0]   key_early_c;
     wire [1:0]   rot_time_c    [0:2];
 
     wire [31:0]  instrument_c  [0:2];
@@ -212,7 +213,6 @@ module decoder (
     wire [3:0]   template_lsb_c [0:2];
 
     // Capture stage registers
-    reg         s1_valid;
     reg  [1:0]  s1_ctx;
     reg  [31:0] s1_word;
     reg  [23:0] s1_prev;
@@ -225,7 +225,6 @@ module decoder (
     reg  [17:0] s1_format;
 
     // Schedule stage registers
-    reg         s2_valid;
     reg  [1:0]  s2_ctx;
     reg  [55:0] s2_window;
     reg  [2:0]  s2_bytes;
@@ -240,6 +239,7 @@ module decoder (
     reg  [1:0]  s2_key_what;
     reg  [31:0] s2_raw_key;
     reg         s2_hit_late;
+    reg         s2_key_sent;
     reg  [5:0]  s2_hit_field;
     reg  [11:0] s2_rot_field;
     reg  [191:0] s2_raw_field;
@@ -249,7 +249,6 @@ module decoder (
     reg  [4:0]  s2_row_index;
 
     // Setup stage registers
-    reg         s3_valid;
     reg  [1:0]  s3_ctx;
     reg  [55:0] s3_window;
     reg  [2:0]  s3_bytes;
@@ -258,6 +257,7 @@ module decoder (
     reg  [1:0]  s3_status;
     reg  [9:0]  s3_index;
     reg  [2:0]  s3_item;
+    reg         s3_has_item;
     reg         s3_malformed;
     reg  [9:0]  s3_last_index;
     reg  [2:0]  s3_last_bytes;
@@ -328,6 +328,7 @@ module decoder (
                 .issue            (issue_c[g]),
                 .issue_first      (head[g][35]),
                 .issue_data_beat  (!head[g][36]),
+                .issue_bytes      (head[g][34:32]),
                 .issue_data       (head[g][31:8]),
                 .issue_time       (head[g][69:38]),
                 .issue_beat       (issue_beat[g]),
@@ -349,6 +350,7 @@ module decoder (
                 .s1_template      (template_c[g]),
                 .s1_row_select    (row_select_c[g]),
                 .s1_row_index     (row_index_c[g]),
+                .s1_key_early     (key_early_c[g]),
 
                 .s2_mine          (s2_mine[g]),
                 .s2_first         (s2_first),
@@ -363,6 +365,7 @@ module decoder (
                 .s2_key_what      (s2_key_what),
                 .s2_raw_key       (s2_raw_key),
                 .s2_hit_late      (s2_hit_late),
+                .s2_key_sent      (s2_key_sent),
                 .s2_hit_field     (s2_hit_field),
                 .s2_version_ok    (s2_schema_ok && s2_version_ok),
                 .s2_row_valid     (row[0]),
@@ -442,6 +445,13 @@ module decoder (
     wire [4:0]  s1_row_index = |row_select_c ? row_index_c[0] | row_index_c[1] | row_index_c[2]
                                              : {s1_raw_msg[31:16] == 16'd2, s1_template};
 
+    // Early key
+    // A key leaves from this stage when the setup stage holds no item, and
+    // otherwise in its own setup stage as before. Items of the setup stage
+    // are older, so giving them the slot keeps each context in order.
+    wire       key_early = |key_early_c && !s3_has_item;
+    wire [1:0] key_ctx   = {key_early_c[2], key_early_c[1]};
+
     reg [191:0] s1_raw_field;
     always @(*) begin
         for (r = 0; r < 6; r = r + 1)
@@ -450,7 +460,6 @@ module decoder (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            s1_valid <= 1'b0;
             s1_ctx   <= 2'd0;
             s1_word  <= 32'd0;
             s1_prev  <= 24'd0;
@@ -462,7 +471,6 @@ module decoder (
             s1_rot   <= 16'd0;
             s1_format <= 18'd0;
         end else begin
-            s1_valid <= grant_valid;
             s1_ctx   <= grant;
             s1_word  <= granted[31:0];
             s1_prev  <= issue_prev[0] | issue_prev[1] | issue_prev[2];
@@ -481,7 +489,6 @@ module decoder (
     // ========================================================================
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            s2_valid      <= 1'b0;
             s2_ctx        <= 2'd0;
             s2_window     <= 56'd0;
             s2_bytes      <= 3'd0;
@@ -496,6 +503,7 @@ module decoder (
             s2_key_what   <= 2'd0;
             s2_raw_key    <= 32'd0;
             s2_hit_late   <= 1'b0;
+            s2_key_sent   <= 1'b0;
             s2_hit_field  <= 6'd0;
             s2_rot_field  <= 12'd0;
             s2_raw_field  <= 192'd0;
@@ -504,7 +512,6 @@ module decoder (
             s2_format     <= 18'd0;
             s2_row_index  <= 5'd0;
         end else begin
-            s2_valid      <= s1_valid;
             s2_ctx        <= s1_ctx;
             s2_window     <= s1_window;
             s2_bytes      <= s1_bytes;
@@ -519,6 +526,7 @@ module decoder (
             s2_key_what   <= key_what_c[0] | key_what_c[1] | key_what_c[2];
             s2_raw_key    <= s1_raw_key;
             s2_hit_late   <= |hit_late_c;
+            s2_key_sent   <= key_early;
             s2_hit_field  <= hit_field_c[0] | hit_field_c[1] | hit_field_c[2];
             s2_rot_field  <= s1_rot_field;
             s2_raw_field  <= s1_raw_field;
@@ -599,7 +607,6 @@ module decoder (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            s3_valid       <= 1'b0;
             s3_ctx         <= 2'd0;
             s3_window      <= 56'd0;
             s3_bytes       <= 3'd0;
@@ -608,6 +615,7 @@ module decoder (
             s3_status      <= 2'd0;
             s3_index       <= 10'd0;
             s3_item        <= 3'd0;
+            s3_has_item    <= 1'b0;
             s3_malformed   <= 1'b0;
             s3_last_index  <= 10'd0;
             s3_last_bytes  <= 3'd0;
@@ -623,7 +631,6 @@ module decoder (
             s3_row         <= 9'd0;
             s3_row_fields  <= 54'd0;
         end else begin
-            s3_valid       <= s2_valid;
             s3_ctx         <= s2_ctx;
             s3_window      <= s2_window;
             s3_bytes       <= s2_bytes;
@@ -632,6 +639,7 @@ module decoder (
             s3_status      <= s2_window[25:24];
             s3_index       <= s2_index;
             s3_item        <= item_c[0] | item_c[1] | item_c[2];
+            s3_has_item    <= |(item_c[0] | item_c[1] | item_c[2]);
             s3_malformed   <= |s2_malformed;
             s3_last_index  <= op2_last_index;
             s3_last_bytes  <= op2_last_bytes;
@@ -719,16 +727,25 @@ module decoder (
     wire        s3_bad_end  = s3_item == ITEM_END && (s3_malformed ||
                                          (s3_status == 2'd0 && s3_length != s3_msg_next_end));
 
+    // The packet fields and the instrument come from the context of the
+    // early key when the setup stage has no item.
+    wire [2:0] out_mine = s3_has_item ? s3_mine : key_early_c;
+    wire       out_key  = !s3_has_item || s3_is_entry || s3_is_key;
+
     reg [433:0] next_data;
 
     always @(*) begin
         next_data = 434'd0;
         for (c = 0; c < 3; c = c + 1) begin
+            if (out_mine[c]) begin
+                if (out_key)
+                    next_data[31:0] = instrument_c[c];
+                next_data[431:400] = packet_seq_c[c];
+                next_data[432]     = line_c[c];
+            end
             if (s3_mine[c]) begin
-                if (s3_is_entry || s3_is_key) begin
-                    next_data[31:0]  = instrument_c[c];
+                if (s3_is_entry || s3_is_key)
                     next_data[63:32] = inst_seq_c[c];
-                end
                 if (s3_is_entry) begin
                     if (time_valid_c[c]) begin
                         next_data[287:256] = time_low_c[c];
@@ -739,10 +756,10 @@ module decoder (
                 end
                 if (s3_is_entry || s3_is_start)
                     next_data[351:320] = receive_c[c];
-                next_data[431:400] = packet_seq_c[c];
-                next_data[432]     = line_c[c];
             end
         end
+        if (key_early)
+            next_data[63:32] = s1_raw_key;
         if (s3_is_entry)
             next_data[255:64] = entry_fields;
         if (s3_is_end) begin
@@ -758,9 +775,9 @@ module decoder (
             item_kind  <= 3'd0;
             item_data  <= 434'd0;
         end else begin
-            item_valid <= s3_valid && s3_item != 3'd0;
-            item_ctx   <= s3_ctx;
-            item_kind  <= s3_item;
+            item_valid <= s3_has_item || key_early;
+            item_ctx   <= s3_has_item ? s3_ctx : key_ctx;
+            item_kind  <= key_early ? ITEM_KEY : s3_item;
             item_data  <= next_data;
         end
     end

@@ -10,6 +10,7 @@ module decoder_context (
     input  wire         issue,
     input  wire         issue_first,
     input  wire         issue_data_beat,
+    input  wire [2:0]   issue_bytes,
     input  wire [23:0]  issue_data,
     input  wire [31:0]  issue_time,
     output wire [9:0]   issue_beat,
@@ -32,6 +33,7 @@ module decoder_context (
     output wire [3:0]   s1_template,
     output wire         s1_row_select,
     output wire [4:0]   s1_row_index,
+    output reg          s1_key_early,
 
     // Schedule stage
     input  wire         s2_mine,
@@ -47,6 +49,7 @@ module decoder_context (
     input  wire [1:0]   s2_key_what,
     input  wire [31:0]  s2_raw_key,
     input  wire         s2_hit_late,
+    input  wire         s2_key_sent,
     input  wire [5:0]   s2_hit_field,
     input  wire         s2_version_ok,
     input  wire         s2_row_valid,
@@ -213,6 +216,21 @@ module decoder_context (
     reg [1:0]  rot_late;
     reg [11:0] rot_field;
 
+    // Early key
+    // A beat that completes a key is flagged at issue so that the key can
+    // leave from the capture stage. The flag is raised only when the
+    // context's previous beat was issued at least two cycles earlier. The key
+    // phase and run state are then current at issue, and the instrument is
+    // written before the capture stage reads it.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            s1_key_early <= 1'b0;
+        else
+            s1_key_early <= issue && issue_data_beat && !issue_first && !s1_mine &&
+                            run && key_active && key_phase == 2'd2 &&
+                            {1'b0, key_target[1:0]} < issue_bytes;
+    end
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             beat_next <= 10'd0;
@@ -341,7 +359,7 @@ module decoder_context (
     assign s2_item = !s2_mine   ? ITEM_NONE :
                      s2_first   ? ITEM_START :
                      s2_end     ? (in_packet ? ITEM_END : ITEM_NONE) :
-                     key_ok     ? ITEM_KEY :
+                     key_ok     ? (s2_key_sent ? ITEM_NONE : ITEM_KEY) :
                      emit       ? ITEM_ENTRY : ITEM_NONE;
     assign s2_malformed     = s2_mine && malformed;
     assign s2_bypass        = emit ? hits_this : 6'd0;
