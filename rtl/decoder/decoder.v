@@ -205,7 +205,6 @@ module decoder (
     wire [5:0]   zero_c        [0:2];
     wire [31:0]  time_low_c    [0:2];
     wire [31:0]  time_high_c   [0:2];
-    wire [2:0]   time_valid_c;
     wire [31:0]  receive_c     [0:2];
     wire [31:0]  packet_seq_c  [0:2];
     wire [2:0]   line_c;
@@ -421,7 +420,6 @@ module decoder (
                 .field_zero       (zero_c[g]),
                 .time_low         (time_low_c[g]),
                 .time_high        (time_high_c[g]),
-                .time_valid       (time_valid_c[g]),
                 .receive_time     (receive_c[g]),
                 .packet_seq       (packet_seq_c[g]),
                 .packet_line      (line_c[g]),
@@ -747,10 +745,8 @@ module decoder (
                 if (s3_is_entry || s3_is_key)
                     next_data[63:32] = inst_seq_c[c];
                 if (s3_is_entry) begin
-                    if (time_valid_c[c]) begin
-                        next_data[287:256] = time_low_c[c];
-                        next_data[319:288] = time_high_c[c];
-                    end
+                    next_data[287:256] = time_low_c[c];
+                    next_data[319:288] = time_high_c[c];
                     next_data[383:352] = {24'd0, index_c[c]};
                     next_data[399:384] = {12'd0, template_lsb_c[c]};
                 end

@@ -107,7 +107,6 @@ module decoder_context (
     output reg  [5:0]   field_zero,
     output reg  [31:0]  time_low,
     output reg  [31:0]  time_high,
-    output reg          time_valid,
     output reg  [31:0]  receive_time,
     output reg  [31:0]  packet_seq,
     output reg          packet_line,
@@ -447,6 +446,22 @@ module decoder_context (
         end
     end
 
+    // Transact time
+    // Both words are cleared when a message's row is loaded, so a time that
+    // does not fit its root block reads as 0 without a mask at the item
+    // multiplexer. The root block always precedes the message's entries.
+    always @(posedge clk) begin
+        if (s3_load) begin
+            time_low  <= 32'd0;
+            time_high <= 32'd0;
+        end else if (s3_hit_time) begin
+            if (!time_phase)
+                time_low <= s3_raw_time;
+            else
+                time_high <= s3_raw_time;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Control registers
     // ------------------------------------------------------------------------
@@ -492,9 +507,6 @@ module decoder_context (
             field_zero     <= 6'd0;
             instrument     <= 32'd0;
             instrument_seq <= 32'd0;
-            time_low       <= 32'd0;
-            time_high      <= 32'd0;
-            time_valid     <= 1'b0;
             receive_time   <= 32'd0;
             packet_seq     <= 32'd0;
             packet_line    <= 1'b0;
@@ -607,13 +619,8 @@ module decoder_context (
                 entry_index <= entry_index + 8'd1;
             if (s3_hit_time) begin
                 time_phase <= !time_phase;
-                if (!time_phase) begin
-                    time_low <= s3_raw_time;
-                end else begin
-                    time_high   <= s3_raw_time;
+                if (time_phase)
                     time_active <= 1'b0;
-                    time_valid  <= 1'b1;
-                end
             end
             if (s3_check) begin
                 entry_fits <= s3_entry_fits;
@@ -636,7 +643,6 @@ module decoder_context (
                 time_target  <= s3_time_target;
                 time_active  <= s3_row_group && s3_time_room;
                 time_phase   <= 1'b0;
-                time_valid   <= 1'b0;
                 key_target   <= s3_key_first;
                 entry_room   <= s3_room;
                 key_group    <= s3_row_group;
