@@ -25,7 +25,8 @@ Stage   Name      Work
 S0      issue     picks the context, reads its head, compares the beat index
                   with the context's capture targets
 S1      capture   forms 4-byte captures from the beat and the context's
-                  previous beat, computes the template row index
+                  previous beat, computes the template row index, presents
+                  an early key
 S2      schedule  updates message and entry positions, reads the template
                   row, checks lengths, decides the item of the beat
 S3      setup     loads field targets from the row, stores field values,
@@ -130,6 +131,19 @@ cycle that ends with edge *t* + 5. The latency is therefore 5 cycles
 (53.3 ns). A beat of the other first copy issued ahead adds one cycle, for
 6 cycles (64 ns), which is the decoder's share of the latency budget.
 
+A key can leave two cycles earlier, from the capture stage, and is then
+presented in the cycle that ends with edge *t* + 3 (32 ns). It does so when
+both of the following hold, and otherwise it leaves with the latency above:
+
+- the previous beat of the same context was issued at least two cycles
+  before the key's beat,
+- in the cycle after the key's beat is issued, the setup stage holds no item.
+
+At wire rate the beats of one context are three cycles apart, so a key of a
+first copy leaves early unless the beat issued two cycles before it produced
+an item. Keys of a context whose beats are issued in consecutive cycles, as
+from a full queue, leave at 5 cycles.
+
 Each item is produced by one beat, as listed in the following table.
 
 ======== ===================================================================
@@ -144,8 +158,10 @@ end      the end token
 The emission byte is at most the entry's last byte, so the latency from an
 entry's last byte to its entry item is 5 cycles at most. A key and the entry
 item of the same entry are at least five cycles apart, because their beats
-are at least five beats apart. Items of one context keep their order, and no
-beat produces more than one item.
+are at least five beats apart. The entry item before a key comes from a beat
+at least two beats earlier, so it has left when the key leaves early. Items
+of one context therefore keep their order, and no beat produces more than
+one item.
 
 5. Packet Parsing
 =================
@@ -397,13 +413,16 @@ following table.
 ================= ==========================================================
 Item              Result
 ================= ==========================================================
-LUT sites         5,572 (LUT4 4,354, CCU2C 299, LUT RAM 62 blocks)
-Flip-flops        3,885
+LUT sites         5,638 (LUT4 4,420, CCU2C 299, LUT RAM 62 blocks)
+Flip-flops        3,884
 EBR               3
-Fmax, seeds 1-2   130.63, 134.05 MHz
+Fmax, seeds 1-2   128.73, 136.78 MHz
 ================= ==========================================================
 
-The LUT count is 11% above the 5,000 planned. The largest parts are the
+The LUT count is 13% above the 5,000 planned. The largest parts are the
 item multiplexer over three contexts (about 790 LUT sites), the six field
 rotations with their width and sign extension, and the three context queues
-(324). The shares are measured in ``runs/decoder_ooc.md``.
+(324). The early key path of section 4 costs about 130 LUT sites, of which
+the seq word beside the setup-stage item takes about 70, and clearing the
+transact time at the row load instead of masking it gives about 60 back. The
+shares are measured in ``runs/decoder_ooc.md``.

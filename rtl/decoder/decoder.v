@@ -445,8 +445,8 @@ module decoder (
 
     // Early key
     // A key leaves from this stage when the setup stage holds no item, and
-    // otherwise in its own setup stage as before. Items of the setup stage
-    // are older, so giving them the slot keeps each context in order.
+    // otherwise in its own setup stage. The entry item before a flagged key
+    // has already left, so only the output slot is contended here.
     wire       key_early = |key_early_c && !s3_has_item;
     wire [1:0] key_ctx   = {key_early_c[2], key_early_c[1]};
 

@@ -239,3 +239,112 @@ round, with the decoder at 5,797 LUT sites (before the rotation change) and
 the MAC line in its final form. It gave 49,810 LUT4, 3,933 CCU2C, 1,627 LUT
 RAM blocks and 136 DP16KD, packed into 70,362 TRELLIS_COMB (84% of the
 device).
+
+## Key latency round
+
+The per-entry latency trace of `wire_rate` gave the verdict about 85 ns
+after the entry item, against 16 ns in the specification's budget. Every
+item, the key included, left the decoder 5 cycles after its beat, so the
+lookup started later than the budget assumes. The unit testbench, run on a
+scratch copy whose test list measures one template at a time, gave the
+figures in the following table (cycles from the beat taken to the item).
+
+| Template | Rate | Key after the beat with byte 7 | Entry after the entry's last beat |
+|---|---|---|---|
+| 1 | wire (beat every 3 cycles) | 5 | 2 |
+| 1 | full (beat every cycle) | 5 | 4 |
+| 2 | wire | 5 | 2 |
+| 2 | full | 5 | 4 |
+| 3 | wire | 5 | -4 |
+| 3 | full | 5 | 2 |
+
+The fix lets a key leave from the capture stage, where the seq word is
+already formed and the instrument register holds the context's previous
+capture. At issue a context flags a beat that completes a key, but only when
+its own previous beat was issued at least two cycles earlier, so the key
+phase, the run state and the instrument hold every earlier update. In the
+capture stage the key takes the item register unless the setup stage has an
+item, and the beat then carries a flag that stops the setup stage from
+emitting the key again. A blocked key leaves in its own setup stage as
+before. The entry item before a flagged key comes from a beat issued at
+least three cycles earlier, so it has always left, and the order of one
+context is kept. After the change every template gives a key 3 cycles after
+its beat at wire rate and 5 at full rate, and the entry figures are
+unchanged.
+
+The early path cost 129 LUT sites (4,483 LUT4 against 4,354). Synthesizing
+copies with one part removed put 71 on the seq word beside the setup-stage
+instrument seq, 30 on the context select of the packet fields and the rest
+on the flags. A rotation at issue, so that the capture stage holds a ready
+key word, saved 8. One-hot item selects prepared in the schedule stage gave
+4,502 to 4,510 LUT4, worse than the plain form, and clearing the field
+registers of non-fitting fields instead of masking them gave 4,639. Clearing
+the transact time when a row is loaded, instead of masking it with a valid
+bit at the item multiplexer, gave 63 back. The root block precedes the
+entries, so the words are always final before an entry is emitted. A
+planted copy without the clear fails `fields_sign_extension` in the unit
+testbench.
+
+The results are listed in the following table. The flow is the one above,
+seeds 1 and 2 side by side, and the baseline was run again with it.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 / CCU2C / LUT RAM blocks | 4,354 / 299 / 62 | 4,420 / 299 / 62 |
+| TRELLIS_COMB (LUT sites) | 5,572 | 5,638 |
+| TRELLIS_FF | 3,885 | 3,884 |
+| Fmax seed 1 / 2 (MHz) | 130.63 / 134.05 | 128.73 / 136.78 |
+| Key after its beat, wire rate (cycles) | 5 | 3 |
+| `wire_rate` key mean, against the last byte at the PHY (ns) | -53.3 | -74.6 |
+| `wire_rate` verdict mean, after the entry item (ns) | 84.7 | 63.2 |
+| `wire_rate` latency best / mean / worst (ns) | 403.0 / 514.0 / 1,014.2 | 389.1 / 492.6 / 900.5 |
+| `wire_rate` envelopes over 700 ns | 15 of 1,611 | 7 of 1,611 |
+
+```
+Info:         TRELLIS_COMB:    5638/  83640     6%
+Info: Max frequency for clock 'clk': 128.73 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'clk': 136.78 MHz (PASS at 125.00 MHz)
+```
+
+The worst path of seed 1 runs from `s2_raw_key` through the group-header
+length checks and a carry chain, with 2.38 ns of logic in 7.77 ns. Seed 2
+ends at an item register enable, starting at the template index register.
+Neither passes the new logic.
+
+All 1,611 keys of `wire_rate` left early, each 21.3 ns before its earlier
+time, and the verdicts gained 21.4 ns on average. The other stage means
+moved by less than 0.5 ns.
+
+`tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace wire_rate
+decode_mix gap_single reset_decode sub_change` was run on the commit before
+the round and on each of its two RTL commits. Every scenario has 0 compare
+failures other than latency, before and after, and the two commits give
+identical captures. The latency lines are listed in the following table.
+
+| Scenario | Before: best / mean / worst (ns), over 700 | After |
+|---|---|---|
+| `wire_rate` | 403.0 / 514.0 / 1,014.2, 15 | 389.1 / 492.6 / 900.5, 7 |
+| `decode_mix` | 369.6 / 489.6 / 775.4, 6 | 333.6 / 470.2 / 775.4, 6 |
+| `gap_single` | 416.5 / 499.2 / 785.6, 2 | 393.1 / 476.3 / 785.6, 1 |
+| `reset_decode` | 413.1 / 501.1 / 1,015.4, 10 | 393.1 / 474.6 / 1,015.4, 8 |
+| `sub_change` | 465.6 / 528.4 / 1,521.6, 5 | 449.6 / 505.8 / 1,341.6, 6 |
+
+`sub_change` has one more envelope over 700 ns than before although its
+mean and worst fell. The cause was not traced.
+
+### Failed and unchecked
+
+`make test-decoder` fails 5 of 6,177 checks after the change, each one
+`[latency] context 0 at wire rate: item N kind 2 came 3 cycles after its
+beat, document gives 5`. The check asks 5 cycles of every item and so
+rejects the faster key by design. Every other check passes, among them the
+contents and order of all items, `random_mix` and the two-copy latency
+bound. A copy that lets the key leave while the setup stage has an item
+fails 24 checks, lost items among them.
+
+The decoder is 66 LUT sites larger than before the round, 13% over its
+budget. An issue-stage exit, which would give 2 cycles, was not attempted,
+because it needs a second key rotation on the queue head and the seq word
+beside two other sources. Only two seeds were placed and the unit was not
+timed inside the full design. The per-template figures come from a scratch
+testbench that is not committed.
