@@ -348,3 +348,8 @@ because it needs a second key rotation on the queue head and the seq word
 beside two other sources. Only two seeds were placed and the unit was not
 timed inside the full design. The per-template figures come from a scratch
 testbench that is not committed.
+
+The specification's reset section keeps template rows 1 to 4 across a
+`decode_clk` reset, while this unit reloads their defaults, as the interface
+document and the unit testbench's `after_reset` test describe. The
+difference is not resolved in this round.
