@@ -10,6 +10,7 @@ module decoder_context (
     input  wire         issue,
     input  wire         issue_first,
     input  wire         issue_data_beat,
+    input  wire [2:0]   issue_bytes,
     input  wire [23:0]  issue_data,
     input  wire [31:0]  issue_time,
     output wire [9:0]   issue_beat,
@@ -32,6 +33,7 @@ module decoder_context (
     output wire [3:0]   s1_template,
     output wire         s1_row_select,
     output wire [4:0]   s1_row_index,
+    output reg          s1_key_early,
 
     // Schedule stage
     input  wire         s2_mine,
@@ -47,6 +49,7 @@ module decoder_context (
     input  wire [1:0]   s2_key_what,
     input  wire [31:0]  s2_raw_key,
     input  wire         s2_hit_late,
+    input  wire         s2_key_sent,
     input  wire [5:0]   s2_hit_field,
     input  wire         s2_version_ok,
     input  wire         s2_row_valid,
@@ -104,7 +107,6 @@ module decoder_context (
     output reg  [5:0]   field_zero,
     output reg  [31:0]  time_low,
     output reg  [31:0]  time_high,
-    output reg          time_valid,
     output reg  [31:0]  receive_time,
     output reg  [31:0]  packet_seq,
     output reg          packet_line,
@@ -212,6 +214,21 @@ module decoder_context (
     reg [1:0]  rot_key;
     reg [1:0]  rot_late;
     reg [11:0] rot_field;
+
+    // Early key
+    // A beat that completes a key is flagged at issue so that the key can
+    // leave from the capture stage. The flag is raised only when the
+    // context's previous beat was issued at least two cycles earlier. The key
+    // phase and run state are then current at issue, and the instrument is
+    // written before the capture stage reads it.
+    always @(posedge clk or posedge rst) begin
+        if (rst)
+            s1_key_early <= 1'b0;
+        else
+            s1_key_early <= issue && issue_data_beat && !issue_first && !s1_mine &&
+                            run && key_active && key_phase == 2'd2 &&
+                            {1'b0, key_target[1:0]} < issue_bytes;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
@@ -341,7 +358,7 @@ module decoder_context (
     assign s2_item = !s2_mine   ? ITEM_NONE :
                      s2_first   ? ITEM_START :
                      s2_end     ? (in_packet ? ITEM_END : ITEM_NONE) :
-                     key_ok     ? ITEM_KEY :
+                     key_ok     ? (s2_key_sent ? ITEM_NONE : ITEM_KEY) :
                      emit       ? ITEM_ENTRY : ITEM_NONE;
     assign s2_malformed     = s2_mine && malformed;
     assign s2_bypass        = emit ? hits_this : 6'd0;
@@ -429,6 +446,22 @@ module decoder_context (
         end
     end
 
+    // Transact time
+    // Both words are cleared when a message's row is loaded, so a time that
+    // does not fit its root block reads as 0 without a mask at the item
+    // multiplexer. The root block always precedes the message's entries.
+    always @(posedge clk) begin
+        if (s3_load) begin
+            time_low  <= 32'd0;
+            time_high <= 32'd0;
+        end else if (s3_hit_time) begin
+            if (!time_phase)
+                time_low <= s3_raw_time;
+            else
+                time_high <= s3_raw_time;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Control registers
     // ------------------------------------------------------------------------
@@ -474,9 +507,6 @@ module decoder_context (
             field_zero     <= 6'd0;
             instrument     <= 32'd0;
             instrument_seq <= 32'd0;
-            time_low       <= 32'd0;
-            time_high      <= 32'd0;
-            time_valid     <= 1'b0;
             receive_time   <= 32'd0;
             packet_seq     <= 32'd0;
             packet_line    <= 1'b0;
@@ -589,13 +619,8 @@ module decoder_context (
                 entry_index <= entry_index + 8'd1;
             if (s3_hit_time) begin
                 time_phase <= !time_phase;
-                if (!time_phase) begin
-                    time_low <= s3_raw_time;
-                end else begin
-                    time_high   <= s3_raw_time;
+                if (time_phase)
                     time_active <= 1'b0;
-                    time_valid  <= 1'b1;
-                end
             end
             if (s3_check) begin
                 entry_fits <= s3_entry_fits;
@@ -618,7 +643,6 @@ module decoder_context (
                 time_target  <= s3_time_target;
                 time_active  <= s3_row_group && s3_time_room;
                 time_phase   <= 1'b0;
-                time_valid   <= 1'b0;
                 key_target   <= s3_key_first;
                 entry_room   <= s3_room;
                 key_group    <= s3_row_group;
