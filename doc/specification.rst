@@ -753,7 +753,9 @@ decode_clk     the arbiters, decoders, checkers, packers, the receive sides of
                flight are lost with their undo logs; each channel restarts on
                its next good packet and sends a channel reset event after that
                packet's envelopes; the ring manager reclaims the words that the
-               write side held; steering and template rows 1 to 4 survive
+               write side held; the steering tables survive, template rows 1
+               to 4 return to their reset contents and the other rows become
+               invalid
 sys_clk        every register in ``sys_clk`` returns to its reset value, so the
                MACs' group tables and join settings must be written again and
                the time restarts; the checkers are reset with it, losing the
