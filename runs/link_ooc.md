@@ -299,9 +299,10 @@ The cycles from intake to the header on `word` were measured with a scratch
 copy of the unit testbench that offers a frame every 61 cycles, so that all
 nine phases occur: 8 to 16 before, 7 to 15 after. On that idle link a frame
 was taken in the cycle it was offered in 37 of 40 cases, and one cycle later
-in the other three, where an acknowledgement was pending. The committed testbench
-offers frames at 60 + i cycles and meets only some phases, so it saw 8 to 15
-both times and its bound of 8 to 16 does not see the change.
+in the other three, where an acknowledgement was pending. The testbench then
+offered frames at 60 + i cycles and met only some phases, so it saw 8 to 15
+both times. It now offers them every 61 cycles, fails unless all nine phases
+occur, and holds the latency to 7 to 15 cycles (146 passed, 0 failed).
 
 The top-level scenarios gave the following latency lines (ns).
 

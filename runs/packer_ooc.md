@@ -87,6 +87,7 @@ The queue stays in LUT RAM. At 462 bits it would need 13 DP16KD, and the
 steering table already takes the four of the budget. The unit is 2,270
 cells against 2,000 LUTs.
 
-The unit testbench (`make test-packer`) passes 816 checks and fails one,
-its check that an entry takes four cycles, which follows the former unit
-document. Hold time was not examined, and seeds 3 and 4 were not run.
+The unit testbench (`make test-packer`) at first passed 816 checks and
+failed one, its check that an entry takes four cycles, which followed the
+former unit document. The testbench now checks three cycles and passes 829
+checks. Hold time was not examined, and seeds 3 and 4 were not run.
