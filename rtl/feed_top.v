@@ -161,21 +161,35 @@ module feed_top (
     wire return_stat_sys_rst;
     wire link_io_rst = !link_locked;
 
-    reset_sync decode_sync        (.clk(decode_clk), .arst(arst_decode),             .rst(decode_rst));
-    reset_sync sys_sync           (.clk(sys_clk),    .arst(arst_sys),                .rst(sys_rst));
-    reset_sync link_sync          (.clk(link_clk),   .arst(arst_link),               .rst(link_rst));
+    reset_sync decode_sync        (.clk(decode_clk), .arst(arst_decode),             .rst(decode_rst_local));
+    reset_sync sys_sync           (.clk(sys_clk),    .arst(arst_sys),                .rst(sys_rst_local));
+    reset_sync link_sync          (.clk(link_clk),   .arst(arst_link),               .rst(link_rst_local));
     reset_sync check_decode_sync  (.clk(decode_clk), .arst(arst_decode | arst_sys),  .rst(check_decode_rst));
     reset_sync check_sys_sync     (.clk(sys_clk),    .arst(arst_decode | arst_sys),  .rst(check_sys_rst));
     reset_sync pool_decode_sync   (.clk(decode_clk), .arst(arst_decode | arst_link), .rst(pool_decode_rst));
     reset_sync pool_link_sync     (.clk(link_clk),   .arst(arst_decode | arst_link), .rst(pool_link_rst));
     reset_sync return_sync        (.clk(return_clk), .arst(arst_return | arst_link), .rst(return_rst));
     reset_sync return_link_sync   (.clk(link_clk),   .arst(arst_return | arst_link), .rst(return_link_rst));
-    reset_sync decode_cfg_sync    (.clk(decode_clk), .arst(arst_decode | arst_sys),  .rst(decode_cfg_rst));
+    reset_sync decode_cfg_sync    (.clk(decode_clk), .arst(arst_decode | arst_sys),  .rst(decode_cfg_rst_local));
     reset_sync decode_cfg_sys_sync(.clk(sys_clk),    .arst(arst_decode | arst_sys),  .rst(decode_cfg_sys_rst));
     reset_sync link_cfg_sync      (.clk(link_clk),   .arst(arst_link | arst_sys),    .rst(link_cfg_rst));
     reset_sync link_cfg_sys_sync  (.clk(sys_clk),    .arst(arst_link | arst_sys),    .rst(link_cfg_sys_rst));
     reset_sync return_stat_sync   (.clk(return_clk), .arst(arst_return | arst_sys),  .rst(return_stat_rst));
     reset_sync return_stat_sys_sync(.clk(sys_clk),   .arst(arst_return | arst_sys),  .rst(return_stat_sys_rst));
+
+    // Reset distribution
+    // The four resets with the largest fan-out (decode_rst alone reaches
+    // about 20,000 flops) ride spare primary clock networks, because on
+    // general routing they were the most congested nets of the device.
+    wire decode_rst_local;
+    wire sys_rst_local;
+    wire link_rst_local;
+    wire decode_cfg_rst_local;
+
+    DCCA decode_rst_global     (.CLKI(decode_rst_local),     .CE(1'b1), .CLKO(decode_rst));
+    DCCA sys_rst_global        (.CLKI(sys_rst_local),        .CE(1'b1), .CLKO(sys_rst));
+    DCCA link_rst_global       (.CLKI(link_rst_local),       .CE(1'b1), .CLKO(link_rst));
+    DCCA decode_cfg_rst_global (.CLKI(decode_cfg_rst_local), .CE(1'b1), .CLKO(decode_cfg_rst));
 
     // ========================================================================
     // RGMII
