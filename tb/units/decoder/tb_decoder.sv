@@ -792,13 +792,63 @@ module tb_decoder;
   int latency_key_min = 1000;
   int latency_entry_min = 1000;
 
-  // Every item of a lone context at wire rate, from its beat to the item
-  task automatic check_latency(input int c, input string what);
+  // Kind of the item that the beat transferred at edge "at" produces, in any
+  // context, or 0 when no beat came then or the beat produces none
+  function automatic int item_kind_at(input int at);
+    int beat;
+    int kind;
+    kind = 0;
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < exp_count[c]; i++) begin
+        beat = exp_beat_base[c][i] + exp_byte[c][i] / 4;
+        if (beat < beats_taken[c] && beat <= MAX_BYTES / 4 + 1)
+          if (beat_cycle[c][beat] == at) kind = exp_kind[c][i];
+      end
+    return kind;
+  endfunction
+
+  // Keys by outcome in the last check_latency
+  int keys_early = 0;
+  int keys_late = 0;
+  int keys_blocked = 0;
+  int keys_open = 0;
+  int keys_open_early = 0;
+
+  // Every item from its beat to item_valid. No two contexts may transfer at
+  // one edge, so every beat is issued in the cycle after its transfer and
+  // issue spacing equals transfer spacing.
+  task automatic check_latency(input string what);
     int beat;
     int lat;
-    for (int i = 0; i < item_count[c] && i < exp_count[c]; i++) begin
-      beat = exp_beat_base[c][i] + exp_byte[c][i] / 4;
-      if (beat < beats_taken[c]) begin
+    int want;
+    int spacing;
+    int ahead;
+    int collisions;
+    bit open;
+
+    // No beat waits at issue
+    collisions = 0;
+    for (int c = 0; c < 3; c++)
+      for (int d = c + 1; d < 3; d++)
+        for (int b = 0; b < beats_taken[c] && b <= MAX_BYTES / 4 + 1; b++)
+          for (int e = 0; e < beats_taken[d] && e <= MAX_BYTES / 4 + 1; e++)
+            if (beat_cycle[c][b] == beat_cycle[d][e]) collisions++;
+    check(collisions == 0, $sformatf("%s: %0d beats transferred at the same edge as another context, latency not defined", what, collisions));
+    check(beats_taken[0] + beats_taken[1] + beats_taken[2] > 0, $sformatf("%s: no beats to time", what));
+
+    keys_early = 0;
+    keys_late = 0;
+    keys_blocked = 0;
+    keys_open = 0;
+    keys_open_early = 0;
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < item_count[c] && i < exp_count[c]; i++) begin
+        beat = exp_beat_base[c][i] + exp_byte[c][i] / 4;
+        if (beat >= beats_taken[c]) continue;
+        if (beat > MAX_BYTES / 4 + 1) begin
+          check(1'b0, $sformatf("%s: context %0d beat %0d beyond the beat log", what, c, beat));
+          continue;
+        end
         lat = item_cycle[c][i] - beat_cycle[c][beat];
         case (exp_kind[c][i])
           3'd1: latency_start = lat;
@@ -812,10 +862,44 @@ module tb_decoder;
           end
           default: latency_end = lat;
         endcase
-        check(lat == 5, $sformatf("%s: item %0d kind %0d came %0d cycles after its beat, document gives 5",
-                                  what, i, exp_kind[c][i], lat));
+
+        // Early key conditions
+        want = 5;
+        open = 1'b0;
+        spacing = 0;
+        ahead = 0;
+        if (exp_kind[c][i] == 3'd2) begin
+          spacing = (beat > exp_beat_base[c][i]) ? beat_cycle[c][beat] - beat_cycle[c][beat - 1] : 0;
+          ahead = item_kind_at(beat_cycle[c][beat] - 2);
+          if (spacing < 2) keys_late++;
+          else if (ahead == 2) begin
+            // The setup stage holds a key beat whose item may already have
+            // left early. The datasheet does not say whether that blocks an
+            // early key, so either latency is taken.
+            open = 1'b1;
+            keys_open++;
+          end else if (ahead != 0) keys_blocked++;
+          else begin
+            want = 3;
+            keys_early++;
+          end
+        end
+
+        if (open && lat == 3) keys_open_early++;
+        if (open)
+          check(lat == 3 || lat == 5,
+                $sformatf("%s: context %0d item %0d kind 2 came %0d cycles after its beat, 3 or 5 expected (beat two cycles ahead produces a key)",
+                          what, c, i, lat));
+        else
+          check(lat == want,
+                $sformatf("%s: context %0d item %0d kind %0d came %0d cycles after its beat, %0d expected (previous beat %0d cycles before, item kind %0d two cycles ahead)",
+                          what, c, i, exp_kind[c][i], lat, want, spacing, ahead));
       end
-    end
+  endtask
+
+  task automatic report_keys(input string what);
+    $display("INFO latency %s: keys at 3 cycles %0d, at 5 after a close beat %0d, at 5 behind an item %0d, either %0d (%0d at 3)",
+             what, keys_early, keys_late, keys_blocked, keys_open, keys_open_early);
   endtask
 
   // ==========================================================================
@@ -851,15 +935,104 @@ module tb_decoder;
     pk_valid_message(0, 16'd3, 2, 0);
     run_packet(0, 2, 2'd0, -1);
     drain(30);
-    check_latency(0, "context 0 at wire rate");
+    check_latency("context 0 at wire rate");
+    report_keys("context 0 at wire rate");
+    check(keys_early == 5 && keys_late + keys_blocked + keys_open == 0,
+          $sformatf("context 0 at wire rate: %0d of 5 keys in the 3-cycle case", keys_early));
     finish_test("latency packet");
+
     start_test("latency");
     pk_begin(1, 32'd11, 1'b1, 32'h2222_0000);
     pk_valid_message(1, 16'd2, 3, 0);
     run_packet(1, 0, 2'd0, -1);
     drain(30);
-    check_latency(1, "context 1 at full rate");
+    check_latency("context 1 at full rate");
+    report_keys("context 1 at full rate");
+    check(keys_late == 3 && keys_early + keys_blocked + keys_open == 0,
+          $sformatf("context 1 at full rate: %0d of 3 keys in the back-to-back case", keys_late));
     finish_test("latency packet");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Early keys at other spacings, every entry alignment and behind items of
+  // other contexts
+  task automatic test_latency_spacing();
+    // Two cycles apart is the closest spacing that still gives 3
+    start_test("latency_two_cycle_spacing");
+    pk_begin(0, 32'd12, 1'b0, next_random());
+    for (int x = 0; x < 4; x++) pk_message(0, 16'd1, 16'd1, 16'd1, 19 + x, 32 + x, 3, 0, -1, -1);
+    pk_valid_message(0, 16'd3, 2, 0);
+    run_packet(0, 1, 2'd0, -1);
+    drain(30);
+    check_latency("context 0 two cycles apart");
+    report_keys("context 0 two cycles apart");
+    check(keys_early == 14 && keys_late + keys_blocked + keys_open == 0,
+          $sformatf("context 0 two cycles apart: %0d of 14 keys in the 3-cycle case", keys_early));
+    finish_test("beats two cycles apart");
+
+    // Reissue context alone at wire rate, then back to back
+    start_test("latency_reissue");
+    reissue_go = 1'b1;
+    pk_begin(2, 32'd13, 1'b1, next_random());
+    pk_valid_message(2, 16'd3, 3, 0);
+    pk_valid_message(2, 16'd2, 2, 0);
+    run_packet(2, 2, 2'd0, -1);
+    drain(30);
+    check_latency("context 2 at wire rate");
+    report_keys("context 2 at wire rate");
+    check(keys_early == 5 && keys_late + keys_blocked + keys_open == 0,
+          $sformatf("context 2 at wire rate: %0d of 5 keys in the 3-cycle case", keys_early));
+    finish_test("reissue at wire rate");
+    start_test("latency_reissue");
+    pk_begin(2, 32'd14, 1'b1, next_random());
+    pk_valid_message(2, 16'd1, 4, 0);
+    run_packet(2, 0, 2'd0, -1);
+    drain(30);
+    check_latency("context 2 back to back");
+    report_keys("context 2 back to back");
+    check(keys_late == 4 && keys_early + keys_blocked + keys_open == 0,
+          $sformatf("context 2 back to back: %0d of 4 keys in the back-to-back case", keys_late));
+    finish_test("reissue back to back");
+
+    // Random gaps of 0 to 3 cycles decide each key by its own spacing
+    start_test("latency_random_spacing");
+    for (int k = 0; k < 3; k++) begin
+      pk_begin(1, 32'd15 + k, 1'b1, next_random());
+      pk_message(1, 16'd1, 16'd1, 16'd1, 19 + k, 32 + k, 4, 0, -1, -1);
+      pk_message(1, 16'd3, 16'd1, 16'd1, 19, 41 + k, 3, 0, -1, -1);
+      pk_message(1, 16'd2, 16'd1, 16'd1, 20 + k, 33, 3, 0, -1, -1);
+      run_packet(1, -1, 2'd0, -1);
+    end
+    drain(30);
+    check_latency("context 1 with random gaps");
+    report_keys("context 1 with random gaps");
+    check(keys_early > 0 && keys_late > 0,
+          $sformatf("context 1 with random gaps: %0d keys at 3 and %0d close keys, both cases needed", keys_early, keys_late));
+    finish_test("random gaps");
+
+    // Three contexts at wire rate one cycle apart, so the beat issued two
+    // cycles before a key belongs to another context
+    start_test("latency_staggered_contexts");
+    reissue_go = 1'b1;
+    for (int k = 0; k < 2; k++) begin
+      for (int c = 0; c < 3; c++) begin
+        pk_begin(c, 32'd20 + 3 * k + c, c % 2, next_random());
+        for (int m = 0; m < 3; m++)
+          pk_message(c, 16'd1 + (c + m + k) % 3, 16'd1, 16'd1, 19 + c + 2 * k, 32 + ((c + m) % 3) * 4 + k, 3, 0, -1, -1);
+      end
+      launch(0, 2, 2'd0, -1);
+      @(negedge clk);
+      launch(1, 2, 2'd0, -1);
+      @(negedge clk);
+      launch(2, 2, 2'd0, -1);
+      wait_sent();
+    end
+    drain(30);
+    check_latency("three contexts one cycle apart");
+    report_keys("three contexts one cycle apart");
+    check(keys_early > 0 && keys_blocked > 0,
+          $sformatf("three contexts one cycle apart: %0d keys at 3 and %0d behind an item, both cases needed", keys_early, keys_blocked));
+    finish_test("three contexts one cycle apart");
   endtask
 
   // --------------------------------------------------------------------------
@@ -1263,6 +1436,7 @@ module tb_decoder;
     repeat (2) @(negedge clk);
     test_reset_quiet();
     test_latency();
+    test_latency_spacing();
     test_latency_two();
     test_alignment();
     test_entry_lengths();
