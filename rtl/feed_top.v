@@ -160,6 +160,10 @@ module feed_top (
     wire return_stat_rst;
     wire return_stat_sys_rst;
     wire link_io_rst = !link_locked;
+    wire decode_rst_local;
+    wire sys_rst_local;
+    wire link_rst_local;
+    wire decode_cfg_rst_local;
 
     reset_sync decode_sync        (.clk(decode_clk), .arst(arst_decode),             .rst(decode_rst_local));
     reset_sync sys_sync           (.clk(sys_clk),    .arst(arst_sys),                .rst(sys_rst_local));
@@ -181,11 +185,6 @@ module feed_top (
     // The four resets with the largest fan-out (decode_rst alone reaches
     // about 20,000 flops) ride spare primary clock networks, because on
     // general routing they were the most congested nets of the device.
-    wire decode_rst_local;
-    wire sys_rst_local;
-    wire link_rst_local;
-    wire decode_cfg_rst_local;
-
     DCCA decode_rst_global     (.CLKI(decode_rst_local),     .CE(1'b1), .CLKO(decode_rst));
     DCCA sys_rst_global        (.CLKI(sys_rst_local),        .CE(1'b1), .CLKO(sys_rst));
     DCCA link_rst_global       (.CLKI(link_rst_local),       .CE(1'b1), .CLKO(link_rst));
