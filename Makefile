@@ -68,15 +68,17 @@ pack: $(BUILD)/synth/feed_top.json
 # ============================================================================
 # Place and route, release
 # ============================================================================
-# Every seed runs with its own log; nextpnr uses one core, so seeds run side
-# by side.
+# Every seed runs with its own log. The placer uses one core and router2 two
+# threads, so seeds run side by side.
 pnr: $(BUILD)/pnr/seed$(SEED)/feed_top.config
 
 $(BUILD)/pnr/seed%/feed_top.config: $(BUILD)/synth/feed_top.json $(LPF)
 	mkdir -p $(BUILD)/pnr/seed$*
 	$(STAGE) pnr-seed$* --in $^ --out $@ -- \
 	    nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static \
-	    --seed $* --report $(BUILD)/pnr/seed$*/report.json \
+	    --router router2 --threads 2 --seed $* \
+	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \
+	    --write $(BUILD)/pnr/seed$*/routed.json \
 	    --textcfg $@ -l $(BUILD)/pnr/seed$*/pnr.log
 
 release-pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/feed_top.config)
