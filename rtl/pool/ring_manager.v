@@ -504,6 +504,7 @@ module ring_manager (
     reg         event_split;
 
     reg  [15:0] busy_lanes;
+    reg  [15:0] event_busy;
     reg         flush_arm;
     wire        port_claim;
     reg         pool_full;
@@ -511,6 +512,7 @@ module ring_manager (
 
     reg         drop_pending;
     reg  [3:0]  drop_target;
+    wire        drop_hold;
     reg         event_released;
     reg         fast_ready;
 
@@ -530,7 +532,7 @@ module ring_manager (
 
     wire [10:0] quota_now  = quota_written[desc_dest] ? quota_mem[desc_dest] : QUOTA_RESET[10:0];
     wire [15:0] seq_taking;
-    wire        dest_busy  = ((busy_lanes | seq_taking) & desc_onehot) != 16'd0;
+    wire        dest_busy  = ((busy_lanes | event_busy | seq_taking) & desc_onehot) != 16'd0;
 
     wire        is_data    = desc_held && !desc_kind[1] && !flush_arm;
     wire        check_in   = is_data && !checked && !go && !dest_busy;
@@ -724,7 +726,7 @@ module ring_manager (
                 walk_active <= 1'b0;
 
             walk_settled <= walk_valid && !walk_step && !(event_go && !event_none);
-            walk_blocked <= (busy_lanes & walk_onehot) != 16'd0;
+            walk_blocked <= ((busy_lanes | event_busy) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
             walk_tail    <= tail_enq;
 
@@ -737,7 +739,7 @@ module ring_manager (
             if (drop_fire) begin
                 drop_pending <= 1'b1;
                 drop_target  <= drop_lane;
-            end else if (!upd_valid && !flush_start) begin
+            end else if (!drop_hold) begin
                 drop_pending <= 1'b0;
             end
 
@@ -983,6 +985,10 @@ module ring_manager (
     reg  [3:0]   visit_lane;
     reg  [15:0]  visit_onehot;
     reg  [15:0]  visit_rest;
+    reg  [15:0]  visit_early;
+    reg          visit_early_any;
+    wire [15:0]  visit_set   = visit_early_any ? visit_early : visit_rest;
+    wire         visit_pause;
 
     // A frame is proposed from the registered winner and event choice in
     // one clock and committed in the next if its lanes are still usable,
@@ -999,25 +1005,27 @@ module ring_manager (
     reg  [10:0]  proposal_event_word;
     reg  [10:0]  commit_head;
 
-    wire         decide_ok     = state == S_IDLE && !pick_valid && !event_hold && !flush_arm
-                              && !flush_recent;
+    // Data frames may be decided while the marker visits of the last event
+    // frame go on. A new event frame waits until they have settled.
+    wire         decide_free   = state == S_IDLE && !pick_valid && !flush_arm && !flush_recent;
+    wire         decide_ok     = decide_free && !event_hold;
     // A proposal records which of its lanes are usable now. A lane only
     // stops being usable by a lock, a pending descriptor or its own send,
     // and none of these is set for a lane between its proposal and commit.
     wire [15:0]  usable        = slot & ~room_lock & ~room_stale & ~pending_lanes;
     reg          proposal_ok;
     wire         event_due     = event_overdue && event_waiting;
-    wire         propose_ok    = decide_ok && !proposal_valid && !go;
-    wire         propose_event = propose_ok && !retire_pending
+    wire         propose_ok    = decide_free && !proposal_valid && !go;
+    wire         propose_event = propose_ok && !event_hold && !retire_pending
                               && (event_due || (winner == 16'd0 && event_ready));
     wire         propose_data  = propose_ok && !event_due && winner != 16'd0;
     wire [15:0]  commit_lanes  = proposal_lanes;
     wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
-    wire         decide_data   = proposal_valid && decide_ok && !proposal_event && proposal_ok;
+    wire         decide_data   = proposal_valid && decide_free && !proposal_event && proposal_ok;
     wire         decide_event  = proposal_valid && decide_ok && proposal_event && proposal_ok;
     // A data envelope that enters an empty lane with room while no other
     // fresh lane is eligible is decided in the clock it is queued.
-    wire         decide_fast   = decide_ok && !proposal_valid && data_add && fast_ready
+    wire         decide_fast   = decide_free && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
 
     // every lane the sequencer may propose or commit in this clock or the next
@@ -1025,6 +1033,7 @@ module ring_manager (
                       | (proposal_valid ? (proposal_event ? proposal_lanes : proposal_onehot) : 16'd0);
     wire         act_data     = pick_valid && !pick_event;
     wire         act_event    = pick_valid && pick_event;
+    assign       visit_pause  = decide_data || decide_fast;
 
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
@@ -1077,15 +1086,14 @@ module ring_manager (
     assign take = frm_valid && frm_ready;
 
     wire read_ready = read_done || frame_pipe[READ_LATENCY];
-    wire capture    = state == S_READ && read_ready && !visit_valid
-                   && visit_rest == 16'd0 && !upd_valid;
+    wire capture    = state == S_READ && read_ready;
 
     // A speculative read of a data descriptor's word starts as it arrives,
     // while the read port is free, and serves the frame when the word is
     // sent at once.
     reg  [10:0] spec_addr;
     wire spec_start = desc_valid && desc_ready && !desc_class[1] && state == S_IDLE
-                   && !pick_valid && !event_hold && !frm_valid;
+                   && !pick_valid && !frm_valid;
     wire spec_hit   = pick_fast && spec_live && spec_addr == pick_word;
 
     always @(posedge link_clk or posedge link_rst) begin
@@ -1131,6 +1139,8 @@ module ring_manager (
             visit_lane         <= 4'd0;
             visit_onehot       <= 16'd0;
             visit_rest         <= 16'd0;
+            visit_early        <= 16'd0;
+            visit_early_any    <= 1'b0;
             contest_any        <= 1'b0;
             no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
@@ -1229,6 +1239,8 @@ module ring_manager (
                     send_event_index <= pick_marker;
                     send_lanes       <= pick_lanes;
                     visit_rest       <= pick_lanes;
+                    visit_early      <= pick_lanes & ~single;
+                    visit_early_any  <= (pick_lanes & ~single) != 16'd0;
                     event_hold       <= 1'b1;
                 end else begin
                     send_event <= 1'b0;
@@ -1261,12 +1273,17 @@ module ring_manager (
             end
 
             // marker visits, one lane a clock
-            if (!act_event) begin
-                visit_valid  <= visit_rest != 16'd0;
-                visit_lane   <= lowest(visit_rest);
-                visit_onehot <= first_bit(visit_rest);
-                visit_from_suc <= (first_bit(visit_rest) & head_from_suc) != 16'd0;
-                visit_rest   <= visit_rest & (visit_rest - 16'd1);
+            // Lanes with data behind their marker are visited first, and no
+            // visit falls in the clock in which a data frame dequeues.
+            visit_valid <= 1'b0;
+            if (!act_event && !visit_pause && visit_rest != 16'd0) begin
+                visit_valid    <= 1'b1;
+                visit_lane     <= lowest(visit_set);
+                visit_onehot   <= first_bit(visit_set);
+                visit_from_suc <= (first_bit(visit_set) & head_from_suc) != 16'd0;
+                visit_rest     <= visit_rest & ~first_bit(visit_set);
+                visit_early    <= visit_early & ~first_bit(visit_set);
+                visit_early_any <= visit_early_any && (visit_early & (visit_early - 16'd1)) != 16'd0;
             end
             if (visit_valid || visit_rest != 16'd0)
                 event_drain <= 3'd5;
@@ -1285,15 +1302,14 @@ module ring_manager (
             upd_lane  <= deq_lane;
 
             // The enqueue stage keeps off a lane until its counts, room and
-            // acceptance flag have settled after the send.
+            // acceptance flag have settled after the send. An event lane is
+            // released by the room update of its own marker visit.
             if (decide_data || decide_fast) begin
                 busy_lanes <= decide_fast ? desc_onehot : proposal_onehot;
                 data_hold  <= 3'd6;
-            end else if (decide_event) begin
-                busy_lanes <= commit_lanes;
             end else if (data_hold != 3'd0) begin
                 data_hold <= data_hold - 3'd1;
-            end else if (!event_hold && !pick_valid) begin
+            end else if (!pick_valid) begin
                 busy_lanes <= 16'd0;
             end
         end
@@ -1308,11 +1324,11 @@ module ring_manager (
     // the sent count less 2^20, which leaves no room until a valid one.
     reg  [31:0] sent_count [0:15];
     reg  [20:0] reader     [0:15];
-    reg  [15:0] dropped    [0:15];
 
     // a send: read, count, difference, room (room_busy keeps others off)
     reg         send2_valid, send3_valid, send4_valid;
     reg         send2_data;
+    reg         send2_frame;
     reg  [3:0]  send2_lane, send3_lane, send4_lane;
     reg  [31:0] send2_sent;
     reg  [20:0] send2_reader, send3_reader;
@@ -1391,6 +1407,7 @@ module ring_manager (
             send3_valid    <= 1'b0;
             send4_valid    <= 1'b0;
             send2_data     <= 1'b0;
+            send2_frame    <= 1'b0;
             send2_lane     <= 4'd0;
             send3_lane     <= 4'd0;
             send4_lane     <= 4'd0;
@@ -1433,6 +1450,7 @@ module ring_manager (
             // send path
             send2_valid  <= upd_valid || size_start;
             send2_data   <= upd_valid;
+            send2_frame  <= upd_valid && upd_data;
             send2_lane   <= room_read;
             send2_sent   <= sent_count[room_read];
             send2_reader <= reader[room_read];
@@ -1442,7 +1460,7 @@ module ring_manager (
             send3_sent   <= send2_data ? send2_sent[20:0] + 21'd1 : send2_sent[20:0];
             send3_reader <= send2_reader;
             send3_size   <= size_mask(size_written[send2_lane], size_mem[send2_lane]);
-            if (send2_valid && send2_data)
+            if (send2_frame)
                 sequence_word <= send2_sent + 32'd1;
 
             send4_valid  <= send3_valid;
@@ -1512,17 +1530,38 @@ module ring_manager (
         end
     end
 
-    // dropped counts: a send clears, a drop counts, a lane reset clears
-    wire        drop_write = upd_valid || flush_start || drop_pending;
-    wire [3:0]  drop_index = upd_valid ? upd_lane : flush_start ? flush_lane : drop_target;
-    wire [15:0] drop_value = (upd_valid || flush_start) ? 16'd0
-                           : dropped[drop_target] == 16'hFFFF ? 16'hFFFF
-                           : dropped[drop_target] + 16'd1;
-
-    always @(posedge link_clk) begin
-        if (drop_write)
-            dropped[drop_index] <= drop_value;
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst)
+            event_busy <= 16'd0;
+        else if (decide_event)
+            event_busy <= commit_lanes;
+        else if (!event_hold)
+            event_busy <= 16'd0;
+        else if (send4_valid && !send4_check)
+            event_busy <= event_busy & ~(16'd1 << send4_lane);
     end
+
+    // Dropped counts are kept in registers, so an event frame takes the
+    // counts of all its lanes in the clock it starts. A drop waits for a
+    // clock without a clear.
+    assign drop_hold = (upd_valid && upd_data) || flush_start || act_event;
+    wire [LANES*16-1:0] dropped_bus;
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : lane_dropped
+            reg [15:0] count;
+
+            always @(posedge link_clk) begin
+                if ((upd_valid && upd_data && upd_lane == l) || (flush_start && flush_lane == l)
+                    || (act_event && pick_lanes[l]))
+                    count <= 16'd0;
+                else if (drop_pending && !drop_hold && drop_target == l && count != 16'hFFFF)
+                    count <= count + 16'd1;
+            end
+
+            assign dropped_bus[16*l +: 16] = count;
+        end
+    endgenerate
 
     // ========================================================================
     // Lane reset
@@ -1744,7 +1783,7 @@ module ring_manager (
 
     always @(posedge link_clk) begin
         if (upd_valid && upd_data)
-            dropped_word <= dropped[upd_lane];
+            dropped_word <= dropped_bus[16*upd_lane +: 16];
         if (capture)
             dropped_sum <= dropped_total[16] ? 16'hFFFF : dropped_total[15:0];
     end
@@ -1753,9 +1792,7 @@ module ring_manager (
         for (l = 0; l < LANES; l = l + 1) begin : event_drop
             always @(posedge link_clk) begin
                 if (act_event)
-                    dropped_event[16*l +: 16] <= 16'd0;
-                else if (upd_valid && !upd_data && upd_lane == l)
-                    dropped_event[16*l +: 16] <= dropped[upd_lane];
+                    dropped_event[16*l +: 16] <= pick_lanes[l] ? dropped_bus[16*l +: 16] : 16'd0;
             end
         end
     endgenerate
