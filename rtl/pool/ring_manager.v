@@ -1086,7 +1086,9 @@ module ring_manager (
     assign take = frm_valid && frm_ready;
 
     wire read_ready = read_done || frame_pipe[READ_LATENCY];
-    wire capture    = state == S_READ && read_ready;
+    // A data frame is captured after its own count update, which loads the
+    // sequence word and the dropped count. Marker visits do not hold it.
+    wire capture    = state == S_READ && read_ready && !(upd_valid && upd_data);
 
     // A speculative read of a data descriptor's word starts as it arrives,
     // while the read port is free, and serves the frame when the word is
@@ -1535,7 +1537,7 @@ module ring_manager (
             event_busy <= 16'd0;
         else if (decide_event)
             event_busy <= commit_lanes;
-        else if (!event_hold)
+        else if (!event_hold && !pick_valid)
             event_busy <= 16'd0;
         else if (send4_valid && !send4_check)
             event_busy <= event_busy & ~(16'd1 << send4_lane);
