@@ -194,9 +194,6 @@ module ring_manager (
     reg  [1:0]  desc_kind;
     reg  [15:0] desc_lanes;
     reg  [1:0]  desc_source;
-    reg  [3:0]  desc_first;
-    reg  [15:0] desc_first_onehot;
-    reg  [15:0] desc_rest;
     reg  [15:0] pending_lanes;
 
     wire        flush_start;
@@ -262,8 +259,10 @@ module ring_manager (
             reg        waited;
             reg        waited_last;
 
+            wire [3:0] lane_index = l;
             wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
+            wire par_here   = par_insert && par_lanes[l];
             wire emptied    = deq_onehot[l] && one;
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
@@ -282,6 +281,11 @@ module ring_manager (
                     if (new_head) begin
                         head <= enq_node;
                         busy <= 1'b1;
+                    end
+                    if (par_here) begin
+                        head <= {3'b100, walk_event, lane_index};
+                        busy <= 1'b1;
+                        one  <= 1'b1;
                     end
                     if (emptied)
                         busy <= 1'b0;
@@ -491,8 +495,17 @@ module ring_manager (
     // those that take a marker and those that count it as dropped, and is
     // then allocated and walked one lane a clock.
 
-    // event walk: walk_lane is the next lane, walk_rest the ones after it
+    // event walk: walk_lane is the current lane, walk_rest the ones after it
     reg         walk_active;
+    reg         walk_start;
+    reg         walk_fix;
+    reg  [15:0] walk_entry;
+    reg  [15:0] walk_pending;
+    reg  [15:0] walk_hold;
+    reg         walk_holding;
+    reg  [15:0] par_ready;
+    reg  [15:0] par_lanes;
+    reg         par_insert;
     reg         walk_all_drop;
     reg         walk_valid;
     reg  [3:0]  walk_lane;
@@ -532,7 +545,9 @@ module ring_manager (
 
     wire [10:0] quota_now  = quota_written[desc_dest] ? quota_mem[desc_dest] : QUOTA_RESET[10:0];
     wire [15:0] seq_taking;
-    wire        dest_busy  = ((busy_lanes | event_busy | seq_taking) & desc_onehot) != 16'd0;
+    wire [15:0] seq_data;
+    wire        dest_busy  = ((busy_lanes | event_busy | walk_pending | seq_data) & desc_onehot)
+                          != 16'd0;
 
     wire        is_data    = desc_held && !desc_kind[1] && !flush_arm;
     wire        check_in   = is_data && !checked && !go && !dest_busy;
@@ -547,26 +562,38 @@ module ring_manager (
     wire        event_go   = is_event && event_sorted && !count_busy && !event_released;
     assign      event_alloc = event_go && !event_none && !event_lost;
 
-    // The event lanes stay pending from the descriptor to the end of the
-    // walk, so busy_lanes can only clear for them. The walk spends a clock
-    // on each lane registering its busy flag, tail and occupancy, and may
-    // step in the next.
+    // The descriptor is released when its walk starts, and a data descriptor
+    // that follows is handled while the walk goes on. A lane stays pending
+    // until the walk has passed it. Empty lanes get their marker at once in
+    // their head registers (par_lanes) and are walked later only to write
+    // the tail and head memories. The walk spends a clock on each lane
+    // registering its busy flag, tail and occupancy, and may step in the
+    // next, but never in a clock that queues or drops a data envelope.
     reg         walk_in;
     reg         walk_settled;
     reg         walk_blocked;
     wire        walk_drop  = !walk_in;
-    wire        walk_step  = walk_valid && walk_settled && !walk_blocked
-                          && (walk_in || !drop_pending);
-    // The next lane of the walk is prepared from walk_rest in the clock after
-    // it changes, which is always a clock without a step.
+    wire        walk_step  = walk_valid && walk_settled && (walk_fix || !walk_blocked)
+                          && (walk_in || !drop_pending) && !go;
+    // The next lane is prepared from walk_rest in the clock after it changes,
+    // which is never a clock that loads a lane. The lane of a waiting data
+    // descriptor goes first, then the lanes that are not empty.
     reg  [15:0] walk_next;
     reg  [3:0]  walk_next_lane;
     reg         walk_next_in;
+    reg         walk_next_fix;
     reg         walk_last;
     wire        walk_end   = walk_step && walk_last;
+    wire        walk_first = walk_active && !walk_valid && !walk_start && walk_rest != 16'd0;
+    wire        walk_load  = (walk_step && !walk_last) || walk_first;
+    wire        desc_wait  = desc_held && !desc_kind[1] && (walk_rest & desc_onehot) != 16'd0;
+    wire [15:0] walk_urgent = walk_rest & walk_hold;
+    wire [15:0] walk_choice = desc_wait ? desc_onehot
+                            : walk_urgent != 16'd0 ? walk_urgent : walk_rest;
 
     reg         walk_done;
-    wire        desc_done  = data_go || event_released || walk_done;
+    wire        event_start = event_go && !event_none;
+    wire        desc_done  = data_go || event_released || event_start;
     assign      desc_ready = initialized && !draining && !reclaim && (!desc_held || desc_done);
 
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
@@ -575,18 +602,19 @@ module ring_manager (
     // A data enqueue and a walk step never fall in one clock, so the lane
     // of an enqueue is the OR of both, each gated by its own fire.
     assign enq_onehot = ({16{data_add}} & desc_onehot)
-                      | ({16{walk_step && !walk_drop}} & walk_onehot);
+                      | ({16{walk_step && !walk_drop && !walk_fix}} & walk_onehot);
     assign stamp_step = data_add;
 
-    assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
-    assign link_write_node = walk_active ? walk_tail : go_tail;
-    assign enq_node   = walk_active ? {3'b100, walk_event, walk_lane} : {1'b0, desc_word};
+    assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && !walk_fix && walk_busy);
+    assign link_write_node = go ? go_tail : walk_tail;
+    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, walk_lane};
 
-    // List tails sit in LUT RAM. The enqueue, the walk and a lane reset
-    // start never need the tail in the same clock, so they share one read.
+    // List tails sit in LUT RAM. The enqueue and a lane reset start never
+    // need the tail in the same clock, so they share one read. The walk and
+    // the successor check have their own.
     reg  [11:0] tail_mem [0:15];
-    wire [3:0]  enq_lane  = walk_active ? walk_lane : desc_dest;
-    wire [3:0]  tail_lane = flush_start ? flush_pick : enq_lane;
+    wire [3:0]  enq_lane  = go ? desc_dest : walk_lane;
+    wire [3:0]  tail_lane = flush_start ? flush_pick : desc_dest;
 
     always @(posedge link_clk) begin
         if (enq_fire)
@@ -597,7 +625,7 @@ module ring_manager (
     assign tail_suc = tail_mem[suc_wait_lane2];
 
     assign drop_fire  = data_drop || (walk_step && walk_drop);
-    assign drop_lane  = walk_active ? walk_lane : desc_dest;
+    assign drop_lane  = go ? desc_dest : walk_lane;
 
     // A lane without host room takes a new event marker only while fewer
     // than 16 events are held, so stopped lanes cannot use up the reserve.
@@ -626,9 +654,6 @@ module ring_manager (
             desc_kind     <= 2'd0;
             desc_lanes    <= 16'd0;
             desc_source   <= 2'd0;
-            desc_first    <= 4'd0;
-            desc_first_onehot <= 16'd0;
-            desc_rest     <= 16'd0;
             pending_lanes <= 16'd0;
             entry_lanes   <= 16'd0;
             entry_count   <= 5'd0;
@@ -637,6 +662,16 @@ module ring_manager (
             event_sorted  <= 1'b0;
             event_split   <= 1'b0;
             walk_active   <= 1'b0;
+            walk_start    <= 1'b0;
+            walk_fix      <= 1'b0;
+            walk_entry    <= 16'd0;
+            walk_pending  <= 16'd0;
+            walk_hold     <= 16'd0;
+            walk_holding  <= 1'b0;
+            walk_next_fix <= 1'b0;
+            par_ready     <= 16'd0;
+            par_lanes     <= 16'd0;
+            par_insert    <= 1'b0;
             walk_all_drop <= 1'b0;
             walk_in       <= 1'b0;
             walk_valid    <= 1'b0;
@@ -707,9 +742,6 @@ module ring_manager (
                 desc_kind   <= desc_class;
                 desc_lanes  <= desc_mask;
                 desc_source <= desc_channel;
-                desc_first  <= lowest(desc_mask);
-                desc_first_onehot <= first_bit(desc_mask);
-                desc_rest   <= desc_mask & (desc_mask - 16'd1);
                 event_none  <= desc_mask == 16'd0;
                 event_split  <= 1'b0;
                 event_sorted <= 1'b0;
@@ -719,21 +751,30 @@ module ring_manager (
                 pending_lanes <= 16'd0;
             end
 
-            // the walk releases its descriptor one clock after its last lane
+            // the walk ends one clock after its last lane
             walk_done      <= walk_end;
             event_released <= event_go && event_none;
             if (walk_done)
                 walk_active <= 1'b0;
 
-            walk_settled <= walk_valid && !walk_step && !(event_go && !event_none);
+            walk_start   <= event_start;
+            walk_settled <= walk_valid && !walk_step;
             walk_blocked <= ((busy_lanes | event_busy) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
-            walk_tail    <= tail_enq;
+            walk_tail    <= tail_mem[walk_lane];
+            walk_holding <= walk_hold != 16'd0;
 
-            walk_next      <= first_bit(walk_rest);
-            walk_next_lane <= lowest(walk_rest);
-            walk_next_in   <= (first_bit(walk_rest) & entry_lanes) != 16'd0;
+            walk_next      <= first_bit(walk_choice);
+            walk_next_lane <= lowest(walk_choice);
+            walk_next_in   <= (first_bit(walk_choice) & walk_entry) != 16'd0;
+            walk_next_fix  <= (first_bit(walk_choice) & par_lanes) != 16'd0;
             walk_last      <= walk_rest == 16'd0;
+
+            // Lanes that are empty and out of the scheduler's reach while the
+            // event is sorted take its marker in their head registers a clock
+            // after the walk starts.
+            par_ready  <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
+            par_insert <= event_start && !event_lost;
 
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
@@ -743,21 +784,31 @@ module ring_manager (
                 drop_pending <= 1'b0;
             end
 
-            if (event_go && !event_none) begin
+            if (event_start) begin
                 walk_active   <= 1'b1;
                 walk_all_drop <= event_lost;
-                walk_in       <= !event_lost && (desc_first_onehot & entry_lanes) != 16'd0;
-                walk_valid    <= 1'b1;
-                walk_lane     <= desc_first;
-                walk_onehot   <= desc_first_onehot;
-                walk_rest     <= desc_rest;
+                walk_valid    <= 1'b0;
+                walk_rest     <= desc_lanes;
                 walk_event    <= event_slot;
-            end else if (walk_step) begin
-                walk_valid  <= !walk_end;
-                walk_in     <= !walk_all_drop && walk_next_in;
-                walk_lane   <= walk_next_lane;
-                walk_onehot <= walk_next;
-                walk_rest   <= walk_rest & ~walk_next;
+                walk_entry    <= entry_lanes;
+                walk_pending  <= desc_lanes;
+                walk_hold     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
+                par_lanes     <= event_lost ? 16'd0 : par_ready;
+            end else begin
+                if (walk_step) begin
+                    walk_pending <= walk_pending & ~walk_onehot;
+                    walk_hold    <= walk_hold & ~walk_onehot;
+                    if (walk_end)
+                        walk_valid <= 1'b0;
+                end
+                if (walk_load) begin
+                    walk_valid  <= 1'b1;
+                    walk_in     <= !walk_all_drop && walk_next_in;
+                    walk_fix    <= !walk_all_drop && walk_next_fix;
+                    walk_lane   <= walk_next_lane;
+                    walk_onehot <= walk_next;
+                    walk_rest   <= walk_rest & ~walk_next;
+                end
             end
         end
     end
@@ -819,7 +870,8 @@ module ring_manager (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : compare
             assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
-            assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l];
+            assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l]
+                               && !walk_hold[l];
             assign enq_row[l]   = enq_new && desc_onehot[l];
             assign suc_row[l]   = suc_data && suc_lane == l;
             if (l > 0) begin : tie
@@ -882,7 +934,7 @@ module ring_manager (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : event_lane
             assign event_head[l]  = nonempty[l] && head_bus[12*l + 11] && slot[l] && !room_lock[l]
-                                 && !room_stale[l] && !pending_lanes[l];
+                                 && !room_stale[l];
             assign event_lanes[l] = event_head[l] && head_bus[12*l + 4 +: 5] == candidate;
         end
     endgenerate
@@ -1012,11 +1064,15 @@ module ring_manager (
     // A proposal records which of its lanes are usable now. A lane only
     // stops being usable by a lock, a pending descriptor or its own send,
     // and none of these is set for a lane between its proposal and commit.
-    wire [15:0]  usable        = slot & ~room_lock & ~room_stale & ~pending_lanes;
+    // An event may go to a lane whose data descriptor is being queued behind
+    // its marker, because the visit of the marker comes at least two clocks
+    // after the append.
+    wire [15:0]  usable        = slot & ~room_lock & ~room_stale & ~pending_lanes & ~walk_hold;
+    wire [15:0]  usable_event  = slot & ~room_lock & ~room_stale;
     reg          proposal_ok;
     wire         event_due     = event_overdue && event_waiting;
     wire         propose_ok    = decide_free && !proposal_valid && !go;
-    wire         propose_event = propose_ok && !event_hold && !retire_pending
+    wire         propose_event = propose_ok && !event_hold && !retire_pending && !walk_holding
                               && (event_due || (winner == 16'd0 && event_ready));
     wire         propose_data  = propose_ok && !event_due && winner != 16'd0;
     wire [15:0]  commit_lanes  = proposal_lanes;
@@ -1029,8 +1085,12 @@ module ring_manager (
                               && !fresh_any && !event_due;
 
     // every lane the sequencer may propose or commit in this clock or the next
-    assign seq_taking = winner | event_ready_lanes
+    // A data descriptor may be checked while its lane waits as an event
+    // candidate, because the event is proposed at the earliest in the same
+    // clock and visits the lane four clocks after that.
+    assign seq_data   = winner
                       | (proposal_valid ? (proposal_event ? proposal_lanes : proposal_onehot) : 16'd0);
+    assign seq_taking = seq_data | event_ready_lanes;
     wire         act_data     = pick_valid && !pick_event;
     wire         act_event    = pick_valid && pick_event;
     assign       visit_pause  = decide_data || decide_fast;
@@ -1046,7 +1106,7 @@ module ring_manager (
     reg  [11:0] head_new_mem [0:15];
     reg  [11:0] head_suc_mem [0:15];
     reg  [15:0] head_from_suc;
-    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy);
+    wire        head_new_write = enq_new || (walk_step && walk_in && (walk_fix || !walk_busy));
 
     always @(posedge link_clk) begin
         if (head_new_write)
@@ -1062,7 +1122,7 @@ module ring_manager (
             for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
                 if (suc_pending && suc_lane == k_win[3:0])
                     head_from_suc[k_win] <= 1'b1;
-                else if (head_new_write && enq_onehot[k_win])
+                else if ((head_new_write && enq_onehot[k_win]) || (par_insert && par_lanes[k_win]))
                     head_from_suc[k_win] <= 1'b0;
             end
         end
@@ -1187,9 +1247,9 @@ module ring_manager (
                 proposal_event  <= propose_event;
                 proposal_lane   <= pick_index;
                 proposal_onehot <= winner;
-                proposal_lanes  <= event_ready_lanes & usable & nonempty;
+                proposal_lanes  <= event_ready_lanes & usable_event & nonempty;
                 proposal_marker <= event_ready_marker;
-                proposal_ok     <= propose_event ? (event_ready_lanes & usable & nonempty) != 16'd0
+                proposal_ok     <= propose_event ? (event_ready_lanes & usable_event & nonempty) != 16'd0
                                                  : (winner & head_is_data & usable) != 16'd0;
             end
 
@@ -1521,7 +1581,8 @@ module ring_manager (
                     slot[k_lane] <= (send4_used & send4_size) == 21'd0;
             end
 
-            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes)) | lock_busy;
+            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes & ~walk_pending))
+                       | lock_busy;
             room_stale <= (room_stale | deq_onehot)
                         & ~({16{send4_valid && !send4_check}} & (16'd1 << send4_lane));
 
