@@ -1037,9 +1037,9 @@ module ring_manager (
     reg  [3:0]   visit_lane;
     reg  [15:0]  visit_onehot;
     reg  [15:0]  visit_rest;
-    reg  [15:0]  visit_early;
-    reg          visit_early_any;
-    wire [15:0]  visit_set   = visit_early_any ? visit_early : visit_rest;
+    reg  [15:0]  visit_urgent;
+    wire [15:0]  visit_hot   = visit_rest & visit_urgent;
+    wire [15:0]  visit_set   = visit_hot != 16'd0 ? visit_hot : visit_rest;
     wire         visit_pause;
 
     // A frame is proposed from the registered winner and event choice in
@@ -1201,8 +1201,7 @@ module ring_manager (
             visit_lane         <= 4'd0;
             visit_onehot       <= 16'd0;
             visit_rest         <= 16'd0;
-            visit_early        <= 16'd0;
-            visit_early_any    <= 1'b0;
+            visit_urgent       <= 16'd0;
             contest_any        <= 1'b0;
             no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
@@ -1301,8 +1300,6 @@ module ring_manager (
                     send_event_index <= pick_marker;
                     send_lanes       <= pick_lanes;
                     visit_rest       <= pick_lanes;
-                    visit_early      <= pick_lanes & ~single;
-                    visit_early_any  <= (pick_lanes & ~single) != 16'd0;
                     event_hold       <= 1'b1;
                 end else begin
                     send_event <= 1'b0;
@@ -1335,17 +1332,17 @@ module ring_manager (
             end
 
             // marker visits, one lane a clock
-            // Lanes with data behind their marker are visited first, and no
-            // visit falls in the clock in which a data frame dequeues.
-            visit_valid <= 1'b0;
+            // Lanes with data behind their marker, or with a data descriptor
+            // waiting for them, are visited first. No visit falls in the
+            // clock in which a data frame dequeues.
+            visit_urgent <= ~single | (desc_held && !desc_kind[1] ? desc_onehot : 16'd0);
+            visit_valid  <= 1'b0;
             if (!act_event && !visit_pause && visit_rest != 16'd0) begin
                 visit_valid    <= 1'b1;
                 visit_lane     <= lowest(visit_set);
                 visit_onehot   <= first_bit(visit_set);
                 visit_from_suc <= (first_bit(visit_set) & head_from_suc) != 16'd0;
                 visit_rest     <= visit_rest & ~first_bit(visit_set);
-                visit_early    <= visit_early & ~first_bit(visit_set);
-                visit_early_any <= visit_early_any && (visit_early & (visit_early - 16'd1)) != 16'd0;
             end
             if (visit_valid || visit_rest != 16'd0)
                 event_drain <= 3'd5;
