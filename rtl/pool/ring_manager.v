@@ -498,7 +498,10 @@ module ring_manager (
     // event walk: walk_lane is the current lane, walk_rest the ones after it
     reg         walk_active;
     reg         walk_start;
-    reg         walk_fix;
+    reg         fix_valid;
+    reg  [3:0]  fix_lane;
+    reg  [15:0] fix_onehot;
+    reg  [15:0] fix_rest;
     reg  [15:0] walk_entry;
     reg  [15:0] walk_pending;
     reg  [15:0] walk_hold;
@@ -565,31 +568,34 @@ module ring_manager (
     // The descriptor is released when its walk starts, and a data descriptor
     // that follows is handled while the walk goes on. A lane stays pending
     // until the walk has passed it. Empty lanes get their marker at once in
-    // their head registers (par_lanes) and are walked later only to write
-    // the tail and head memories. The walk spends a clock on each lane
-    // registering its busy flag, tail and occupancy, and may step in the
-    // next, but never in a clock that queues or drops a data envelope.
+    // their head registers (par_lanes) and are fixed up later, one a clock,
+    // only to write the tail and head memories. The other lanes are walked
+    // first. The walk spends a clock on each of them registering its busy
+    // flag, tail and occupancy, and may step in the next, but never in a
+    // clock that queues or drops a data envelope.
     reg         walk_in;
     reg         walk_settled;
     reg         walk_blocked;
     wire        walk_drop  = !walk_in;
-    wire        walk_step  = walk_valid && walk_settled && (walk_fix || !walk_blocked)
+    wire        walk_step  = walk_valid && walk_settled && !walk_blocked
                           && (walk_in || !drop_pending) && !go;
     // The next lane is prepared from walk_rest in the clock after it changes,
     // which is never a clock that loads a lane. The lane of a waiting data
-    // descriptor goes first, then the lanes that are not empty.
+    // descriptor goes first, in the walk and in the fix-ups.
     reg  [15:0] walk_next;
     reg  [3:0]  walk_next_lane;
     reg         walk_next_in;
-    reg         walk_next_fix;
     reg         walk_last;
     wire        walk_end   = walk_step && walk_last;
     wire        walk_first = walk_active && !walk_valid && !walk_start && walk_rest != 16'd0;
     wire        walk_load  = (walk_step && !walk_last) || walk_first;
-    wire        desc_wait  = desc_held && !desc_kind[1] && (walk_rest & desc_onehot) != 16'd0;
-    wire [15:0] walk_urgent = walk_rest & walk_hold;
-    wire [15:0] walk_choice = desc_wait ? desc_onehot
-                            : walk_urgent != 16'd0 ? walk_urgent : walk_rest;
+    wire        desc_data  = desc_held && !desc_kind[1];
+    wire        desc_wait  = desc_data && (walk_rest & desc_onehot) != 16'd0;
+    wire [15:0] walk_choice = desc_wait ? desc_onehot : walk_rest;
+
+    wire        fix_fire   = fix_valid && !walk_valid && !go;
+    wire        fix_load   = walk_active && fix_rest != 16'd0 && (!fix_valid || fix_fire);
+    wire [15:0] fix_choice = desc_data && (fix_rest & desc_onehot) != 16'd0 ? desc_onehot : fix_rest;
 
     reg         walk_done;
     wire        event_start = event_go && !event_none;
@@ -598,22 +604,23 @@ module ring_manager (
 
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
 
-    assign enq_fire   = data_add || (walk_step && !walk_drop);
+    assign enq_fire   = data_add || (walk_step && !walk_drop) || fix_fire;
     // A data enqueue and a walk step never fall in one clock, so the lane
     // of an enqueue is the OR of both, each gated by its own fire.
     assign enq_onehot = ({16{data_add}} & desc_onehot)
-                      | ({16{walk_step && !walk_drop && !walk_fix}} & walk_onehot);
+                      | ({16{walk_step && !walk_drop}} & walk_onehot);
     assign stamp_step = data_add;
 
-    assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && !walk_fix && walk_busy);
+    wire [3:0]  marker_lane     = walk_valid ? walk_lane : fix_lane;
+    assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = go ? go_tail : walk_tail;
-    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, walk_lane};
+    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, marker_lane};
 
     // List tails sit in LUT RAM. The enqueue and a lane reset start never
     // need the tail in the same clock, so they share one read. The walk and
     // the successor check have their own.
     reg  [11:0] tail_mem [0:15];
-    wire [3:0]  enq_lane  = go ? desc_dest : walk_lane;
+    wire [3:0]  enq_lane  = go ? desc_dest : marker_lane;
     wire [3:0]  tail_lane = flush_start ? flush_pick : desc_dest;
 
     always @(posedge link_clk) begin
@@ -663,12 +670,14 @@ module ring_manager (
             event_split   <= 1'b0;
             walk_active   <= 1'b0;
             walk_start    <= 1'b0;
-            walk_fix      <= 1'b0;
+            fix_valid     <= 1'b0;
+            fix_lane      <= 4'd0;
+            fix_onehot    <= 16'd0;
+            fix_rest      <= 16'd0;
             walk_entry    <= 16'd0;
             walk_pending  <= 16'd0;
             walk_hold     <= 16'd0;
             walk_holding  <= 1'b0;
-            walk_next_fix <= 1'b0;
             par_ready     <= 16'd0;
             par_lanes     <= 16'd0;
             par_insert    <= 1'b0;
@@ -751,8 +760,9 @@ module ring_manager (
                 pending_lanes <= 16'd0;
             end
 
-            // the walk ends one clock after its last lane
-            walk_done      <= walk_end;
+            // the walk ends one clock after its last lane and fix-up
+            walk_done      <= walk_active && !walk_start && !walk_done && !walk_valid && !fix_valid
+                           && walk_rest == 16'd0 && fix_rest == 16'd0;
             event_released <= event_go && event_none;
             if (walk_done)
                 walk_active <= 1'b0;
@@ -767,7 +777,6 @@ module ring_manager (
             walk_next      <= first_bit(walk_choice);
             walk_next_lane <= lowest(walk_choice);
             walk_next_in   <= (first_bit(walk_choice) & walk_entry) != 16'd0;
-            walk_next_fix  <= (first_bit(walk_choice) & par_lanes) != 16'd0;
             walk_last      <= walk_rest == 16'd0;
 
             // Lanes that are empty and out of the scheduler's reach while the
@@ -788,7 +797,9 @@ module ring_manager (
                 walk_active   <= 1'b1;
                 walk_all_drop <= event_lost;
                 walk_valid    <= 1'b0;
-                walk_rest     <= desc_lanes;
+                walk_rest     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
+                fix_valid     <= 1'b0;
+                fix_rest      <= event_lost ? 16'd0 : par_ready;
                 walk_event    <= event_slot;
                 walk_entry    <= entry_lanes;
                 walk_pending  <= desc_lanes;
@@ -796,18 +807,27 @@ module ring_manager (
                 par_lanes     <= event_lost ? 16'd0 : par_ready;
             end else begin
                 if (walk_step) begin
-                    walk_pending <= walk_pending & ~walk_onehot;
-                    walk_hold    <= walk_hold & ~walk_onehot;
+                    walk_hold <= walk_hold & ~walk_onehot;
                     if (walk_end)
                         walk_valid <= 1'b0;
                 end
                 if (walk_load) begin
                     walk_valid  <= 1'b1;
                     walk_in     <= !walk_all_drop && walk_next_in;
-                    walk_fix    <= !walk_all_drop && walk_next_fix;
                     walk_lane   <= walk_next_lane;
                     walk_onehot <= walk_next;
                     walk_rest   <= walk_rest & ~walk_next;
+                end
+                walk_pending <= walk_pending & ~({16{walk_step}} & walk_onehot)
+                                             & ~({16{fix_fire}} & fix_onehot);
+
+                if (fix_fire)
+                    fix_valid <= 1'b0;
+                if (fix_load) begin
+                    fix_valid  <= 1'b1;
+                    fix_lane   <= lowest(fix_choice);
+                    fix_onehot <= first_bit(fix_choice);
+                    fix_rest   <= fix_rest & ~first_bit(fix_choice);
                 end
             end
         end
@@ -1041,6 +1061,7 @@ module ring_manager (
     wire [15:0]  visit_hot   = visit_rest & visit_urgent;
     wire [15:0]  visit_set   = visit_hot != 16'd0 ? visit_hot : visit_rest;
     wire         visit_pause;
+    reg          pos_ready;
 
     // A frame is proposed from the registered winner and event choice in
     // one clock and committed in the next if its lanes are still usable,
@@ -1093,7 +1114,7 @@ module ring_manager (
     assign seq_taking = seq_data | event_ready_lanes;
     wire         act_data     = pick_valid && !pick_event;
     wire         act_event    = pick_valid && pick_event;
-    assign       visit_pause  = decide_data || decide_fast;
+    assign       visit_pause  = decide_data || decide_fast || pos_ready;
 
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
@@ -1106,7 +1127,7 @@ module ring_manager (
     reg  [11:0] head_new_mem [0:15];
     reg  [11:0] head_suc_mem [0:15];
     reg  [15:0] head_from_suc;
-    wire        head_new_write = enq_new || (walk_step && walk_in && (walk_fix || !walk_busy));
+    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy) || fix_fire;
 
     always @(posedge link_clk) begin
         if (head_new_write)
@@ -1334,7 +1355,8 @@ module ring_manager (
             // marker visits, one lane a clock
             // Lanes with data behind their marker, or with a data descriptor
             // waiting for them, are visited first. No visit falls in the
-            // clock in which a data frame dequeues.
+            // clock in which a data frame dequeues, and visits give way to a
+            // reader position, which needs a clock without a count update.
             visit_urgent <= ~single | (desc_held && !desc_kind[1] ? desc_onehot : 16'd0);
             visit_valid  <= 1'b0;
             if (!act_event && !visit_pause && visit_rest != 16'd0) begin
@@ -1421,11 +1443,10 @@ module ring_manager (
                           | ({16{send4_valid}} & (16'd1 << send4_lane))
                           | ({16{pick_valid && !pick_event}} & pick_onehot)
                           | ({16{pick_valid && pick_event}} & pick_lanes)
-                          | (event_hold ? send_lanes : 16'd0);
+                          | event_busy;
 
     // A locked lane is checked free of sends one clock before its position
     // or size change is started.
-    reg         pos_ready;
     reg         size_ready;
     wire        recheck    = send2_check || send3_check || send4_check;
     wire        pos_start  = pos_ready && position_valid && !upd_valid && !flush_arm && !recheck;
