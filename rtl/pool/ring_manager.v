@@ -590,12 +590,15 @@ module ring_manager (
     wire        walk_first = walk_active && !walk_valid && !walk_start && walk_rest != 16'd0;
     wire        walk_load  = (walk_step && !walk_last) || walk_first;
     wire        desc_data  = desc_held && !desc_kind[1];
-    wire        desc_wait  = desc_data && (walk_rest & desc_onehot) != 16'd0;
-    wire [15:0] walk_choice = desc_wait ? desc_onehot : walk_rest;
+    reg         walk_first_desc;
+    reg  [15:0] walk_first_onehot;
+    wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : walk_rest;
 
+    reg         fix_first;
+    reg  [15:0] fix_first_onehot;
     wire        fix_fire   = fix_valid && !walk_valid && !go;
     wire        fix_load   = walk_active && fix_rest != 16'd0 && (!fix_valid || fix_fire);
-    wire [15:0] fix_choice = desc_data && (fix_rest & desc_onehot) != 16'd0 ? desc_onehot : fix_rest;
+    wire [15:0] fix_choice = fix_first ? fix_first_onehot : fix_rest;
 
     reg         walk_done;
     wire        event_start = event_go && !event_none;
@@ -674,6 +677,10 @@ module ring_manager (
             fix_lane      <= 4'd0;
             fix_onehot    <= 16'd0;
             fix_rest      <= 16'd0;
+            fix_first     <= 1'b0;
+            fix_first_onehot <= 16'd0;
+            walk_first_desc <= 1'b0;
+            walk_first_onehot <= 16'd0;
             walk_entry    <= 16'd0;
             walk_pending  <= 16'd0;
             walk_hold     <= 16'd0;
@@ -773,6 +780,16 @@ module ring_manager (
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
             walk_tail    <= tail_mem[walk_lane];
             walk_holding <= walk_hold != 16'd0;
+
+            // A waiting data descriptor's lane is walked or fixed up next. The
+            // choice is registered and checked against the lane taken in the
+            // same clock, so a lane is never taken twice.
+            walk_first_desc   <= desc_data && (walk_rest & desc_onehot) != 16'd0
+                              && !(walk_load && (walk_next & desc_onehot) != 16'd0);
+            walk_first_onehot <= desc_onehot;
+            fix_first         <= desc_data && (fix_rest & desc_onehot) != 16'd0
+                              && !(fix_load && (first_bit(fix_choice) & desc_onehot) != 16'd0);
+            fix_first_onehot  <= desc_onehot;
 
             walk_next      <= first_bit(walk_choice);
             walk_next_lane <= lowest(walk_choice);
@@ -1058,8 +1075,9 @@ module ring_manager (
     reg  [15:0]  visit_onehot;
     reg  [15:0]  visit_rest;
     reg  [15:0]  visit_urgent;
-    wire [15:0]  visit_hot   = visit_rest & visit_urgent;
-    wire [15:0]  visit_set   = visit_hot != 16'd0 ? visit_hot : visit_rest;
+    reg  [15:0]  visit_early;
+    reg          visit_early_any;
+    wire [15:0]  visit_set   = visit_early_any ? visit_early : visit_rest;
     wire         visit_pause;
     reg          pos_ready;
 
@@ -1223,6 +1241,8 @@ module ring_manager (
             visit_onehot       <= 16'd0;
             visit_rest         <= 16'd0;
             visit_urgent       <= 16'd0;
+            visit_early        <= 16'd0;
+            visit_early_any    <= 1'b0;
             contest_any        <= 1'b0;
             no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
@@ -1321,6 +1341,8 @@ module ring_manager (
                     send_event_index <= pick_marker;
                     send_lanes       <= pick_lanes;
                     visit_rest       <= pick_lanes;
+                    visit_early      <= pick_lanes & visit_urgent;
+                    visit_early_any  <= (pick_lanes & visit_urgent) != 16'd0;
                     event_hold       <= 1'b1;
                 end else begin
                     send_event <= 1'b0;
@@ -1354,7 +1376,7 @@ module ring_manager (
 
             // marker visits, one lane a clock
             // Lanes with data behind their marker, or with a data descriptor
-            // waiting for them, are visited first. No visit falls in the
+            // waiting for them when the frame starts, are visited first. No visit falls in the
             // clock in which a data frame dequeues, and visits give way to a
             // reader position, which needs a clock without a count update.
             visit_urgent <= ~single | (desc_held && !desc_kind[1] ? desc_onehot : 16'd0);
@@ -1365,6 +1387,8 @@ module ring_manager (
                 visit_onehot   <= first_bit(visit_set);
                 visit_from_suc <= (first_bit(visit_set) & head_from_suc) != 16'd0;
                 visit_rest     <= visit_rest & ~first_bit(visit_set);
+                visit_early    <= visit_early & ~first_bit(visit_set);
+                visit_early_any <= visit_early_any && (visit_early & (visit_early - 16'd1)) != 16'd0;
             end
             if (visit_valid || visit_rest != 16'd0)
                 event_drain <= 3'd5;
