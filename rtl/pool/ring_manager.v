@@ -565,7 +565,8 @@ module ring_manager (
     wire        event_go   = is_event && event_sorted && !count_busy && !event_released;
     assign      event_alloc = event_go && !event_none && !event_lost;
 
-    // The descriptor is released when its walk starts, and a data descriptor
+    // The descriptor is released a clock after its walk starts, from a
+    // register to keep desc_ready short, and a data descriptor
     // that follows is handled while the walk goes on. A lane stays pending
     // until the walk has passed it. Empty lanes get their marker at once in
     // their head registers (par_lanes) and are fixed up later, one a clock,
@@ -602,7 +603,7 @@ module ring_manager (
 
     reg         walk_done;
     wire        event_start = event_go && !event_none;
-    wire        desc_done  = data_go || event_released || event_start;
+    wire        desc_done  = data_go || event_released || walk_start;
     assign      desc_ready = initialized && !draining && !reclaim && (!desc_held || desc_done);
 
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
@@ -1077,7 +1078,10 @@ module ring_manager (
     reg  [15:0]  visit_urgent;
     reg  [15:0]  visit_early;
     reg          visit_early_any;
-    wire [15:0]  visit_set   = visit_early_any ? visit_early : visit_rest;
+    reg          visit_first;
+    reg  [15:0]  visit_first_onehot;
+    wire [15:0]  visit_set   = visit_first ? visit_first_onehot
+                             : visit_early_any ? visit_early : visit_rest;
     wire         visit_pause;
     reg          pos_ready;
 
@@ -1133,6 +1137,7 @@ module ring_manager (
     wire         act_data     = pick_valid && !pick_event;
     wire         act_event    = pick_valid && pick_event;
     assign       visit_pause  = decide_data || decide_fast || pos_ready;
+    wire         visit_issue  = !act_event && !visit_pause && visit_rest != 16'd0;
 
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
@@ -1243,6 +1248,8 @@ module ring_manager (
             visit_urgent       <= 16'd0;
             visit_early        <= 16'd0;
             visit_early_any    <= 1'b0;
+            visit_first        <= 1'b0;
+            visit_first_onehot <= 16'd0;
             contest_any        <= 1'b0;
             no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
@@ -1375,13 +1382,16 @@ module ring_manager (
             end
 
             // marker visits, one lane a clock
-            // Lanes with data behind their marker, or with a data descriptor
-            // waiting for them when the frame starts, are visited first. No visit falls in the
+            // The lane of a waiting data descriptor is visited first, then the
+            // lanes that had data behind their marker when the frame started. No visit falls in the
             // clock in which a data frame dequeues, and visits give way to a
             // reader position, which needs a clock without a count update.
-            visit_urgent <= ~single | (desc_held && !desc_kind[1] ? desc_onehot : 16'd0);
+            visit_urgent <= ~single | (desc_data ? desc_onehot : 16'd0);
+            visit_first  <= desc_data && (visit_rest & desc_onehot) != 16'd0 && !act_event
+                         && !(visit_issue && (first_bit(visit_set) & desc_onehot) != 16'd0);
+            visit_first_onehot <= desc_onehot;
             visit_valid  <= 1'b0;
-            if (!act_event && !visit_pause && visit_rest != 16'd0) begin
+            if (visit_issue) begin
                 visit_valid    <= 1'b1;
                 visit_lane     <= lowest(visit_set);
                 visit_onehot   <= first_bit(visit_set);
@@ -1649,8 +1659,18 @@ module ring_manager (
     // Dropped counts are kept in registers, so an event frame takes the
     // counts of all its lanes in the clock it starts. A drop waits for a
     // clock without a clear.
+    // The increment is applied a clock after it is counted, and a clear in
+    // that clock leaves the count at 1, so the drop goes with the next frame.
     assign drop_hold = (upd_valid && upd_data) || flush_start || act_event;
     wire [LANES*16-1:0] dropped_bus;
+    reg  [15:0]         drop_add;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst)
+            drop_add <= 16'd0;
+        else
+            drop_add <= (drop_pending && !drop_hold) ? 16'd1 << drop_target : 16'd0;
+    end
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : lane_dropped
@@ -1659,8 +1679,8 @@ module ring_manager (
             always @(posedge link_clk) begin
                 if ((upd_valid && upd_data && upd_lane == l) || (flush_start && flush_lane == l)
                     || (act_event && pick_lanes[l]))
-                    count <= 16'd0;
-                else if (drop_pending && !drop_hold && drop_target == l && count != 16'hFFFF)
+                    count <= {15'd0, drop_add[l]};
+                else if (drop_add[l] && count != 16'hFFFF)
                     count <= count + 16'd1;
             end
 
