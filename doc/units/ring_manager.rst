@@ -22,6 +22,12 @@ and the 6-bit enqueue stamp of that node. Data behind a marker wait behind
 the event, and an event becomes ready in a lane once its marker is the head,
 so the per-lane order of data and events is the list order.
 
+A lane that is empty when an event is allocated takes the marker in its
+head registers at once. The tail and head memories of such a lane are
+written later by a fix-up, one lane a clock, and the lane accepts no data
+until its fix-up is done. Only lanes that hold nodes are walked, so an
+event becomes ready in every empty lane a clock after it is allocated.
+
 The free list is a 2,048 x 11 circular list in block RAM. After reset the
 addresses come from a counter (0 to 2,047), so the list needs no fill. Freed
 words are pushed on the list, and the head of the list is offered to the
@@ -32,8 +38,9 @@ head ages, the host room flags, the backlog flags and, of every head, the
 marker flag and event index are kept in registers. Everything that is read
 for one lane at a time is kept in LUT RAM: the list tails and heads, the
 enqueued and sent data word counts, whose difference is the lane's queue
-length, the frames sent, the low bits of the reader position, the dropped
-count, the quota and the ring size. The frame payload is not registered
+length, the frames sent, the low bits of the reader position, the quota
+and the ring size. The dropped counts are registers, so an event frame
+takes the counts of all its lanes in the clock it starts. The frame payload is not registered
 here. It is the buffer's read word with the filled-in fields laid over it.
 
 A head can be written twice in one clock, by a new head in an empty lane
@@ -64,7 +71,7 @@ ring size         16 x 5      LUT RAM   log2 of the slot count, with a written f
 ``deq_count``     16 x 12     LUT RAM   data words sent per lane, running count (two copies)
 ``sent_count``    16 x 32     LUT RAM   frames sent per lane
 ``reader``        16 x 21     LUT RAM   low bits of the last valid reader position
-``dropped``       16 x 16     LUT RAM   dropped envelopes per lane
+``dropped``       16 x 16     registers dropped envelopes per lane
 quota             16 x 11     LUT RAM   written quotas, with a written flag per lane
 event table       32 x 21     LUT RAM   word, lanes left, free index list
 handed-out queue  64 x 11     LUT RAM   free addresses handed out and not yet returned
@@ -222,6 +229,15 @@ follows the data by a clock. The read is started a clock after the
 descriptor appears because ``rd_en`` and ``rd_addr`` are registered on their
 way to the 64 pool blocks.
 
+An event adds little to the path of data that is not queued behind it. Its
+descriptor holds the descriptor stream for four clocks (sorting, allocation
+and release), and its frame takes the link for one frame time. An envelope
+queued behind the marker in an empty lane waits in addition for its lane's
+fix-up, at most the walk of the occupied lanes and one clock, and for its
+lane's visit after the event frame has started. An event frame is offered
+seven clocks after its commit, as an envelope frame is, whatever the number
+of its lanes.
+
 6. Behaviour
 ============
 
@@ -259,9 +275,11 @@ in the clock of a take may be one high. A data descriptor is handled in
 three clocks at best (50 M/s).
 
 A dropped envelope's word goes straight back to the free list and the
-lane's dropped count rises by one, saturating at 65,535, one clock later or
-when the count memory's port is free. A send of the same lane in between
-carries the earlier count, and the new drop goes with the lane's next frame.
+lane's dropped count rises by one, saturating at 65,535. The drop is
+counted in the first clock after it in which no envelope frame is counted,
+no event frame starts and no lane reset starts, and is added a clock later.
+A frame of the same lane in between carries the earlier count, and the new
+drop goes with the lane's next frame.
 The dropped count is carried in bytes 8 to 9 of the lane's next envelope
 frame, or in the lane's entry of its next event frame, and is then cleared.
 
@@ -269,9 +287,29 @@ frame, or in the lane's entry of its next event frame, and is then cleared.
 ----------
 
 An event descriptor (class 2 or 3) takes one of 32 event indexes and puts a
-marker into each lane of its mask at the lane's tail. The walk over the mask
-spends two clocks on each lane. The event word is shared by those lanes and
-is freed once every lane has sent the event or been reset.
+marker into each lane of its mask at the lane's tail. The event word is
+shared by those lanes and is freed once every lane has sent the event or
+been reset.
+
+The descriptor is released a clock after the event is allocated, and the
+marker is placed as follows:
+
+- a lane that is empty, has no frame decided and is not a candidate of the
+  scheduler takes the marker in its head registers a clock after the
+  allocation, and its tail and head memories are fixed up later,
+- every other lane of the mask is walked, two clocks a lane, before the
+  fix-ups start,
+- the fix-ups take one lane a clock, in clocks in which no lane is walked
+  and no data descriptor is queued or dropped.
+
+A lane of the mask accepts no data descriptor until it has been walked or
+fixed up. The lane of a data descriptor that waits for this is walked or
+fixed up next. Other lanes accept descriptors during the walk, so data
+queued after the event go behind its marker in every lane of the mask and
+are not held back in the other lanes. A lane that has not been walked is
+not sent from, and no event frame is proposed until the walked lanes are
+done. The next event descriptor waits until the fix-ups of the previous one
+are done.
 
 A lane without host room takes a new marker only while fewer than 16 events
 are held. Otherwise the event skips that lane, and the lane's dropped count
@@ -306,6 +344,13 @@ a pending descriptor are only set on lanes that are not candidates.
 3. If no lane is eligible, an event is sent for every lane whose head is
    that event's marker and which has host room. The event is the one at the
    head of the lowest such lane.
+
+A lane whose data descriptor is being queued behind the marker takes the
+event like the others, so the frame is not split. This is safe because the
+first marker visit comes four clocks after the proposal, and a descriptor
+checked before the proposal is queued two clocks after its check. A
+descriptor for a lane of a proposed or started event frame waits until that
+lane's visit has updated its room.
 
 An event is overdue when more data frames than the event wait limit (0x0721,
 default 16) have been taken while some event was ready to send. The count
@@ -364,6 +409,15 @@ one. In both kinds bit 7 of byte 1 is set when the read was uncorrectable.
 ``frm_valid`` stays high until ``frm_ready``, and the payload does not change
 meanwhile, because no read starts while a frame is offered and the buffer
 holds its read data until the next read.
+
+An event frame is offered as soon as its read is done. Its lanes' dropped
+counts are copied and cleared when the frame starts. The markers are then
+visited, one lane a clock, to dequeue them and update the sent counts and
+room. The lane of a waiting data descriptor is visited first, then the lanes
+that had data behind their marker when the frame started. Data frames are
+decided while the visits go on, and a visit gives way to the dequeue of a
+data frame and to a reader position. The next event frame waits until the
+visits are done and five clocks have passed.
 
 6.7 Freeing words
 -----------------

@@ -593,7 +593,8 @@ module ring_manager (
     wire        desc_data  = desc_held && !desc_kind[1];
     reg         walk_first_desc;
     reg  [15:0] walk_first_onehot;
-    wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : walk_rest;
+    reg  [3:0]  walk_first_lane;
+    wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_rest);
 
     reg         fix_first;
     reg  [15:0] fix_first_onehot;
@@ -682,6 +683,7 @@ module ring_manager (
             fix_first_onehot <= 16'd0;
             walk_first_desc <= 1'b0;
             walk_first_onehot <= 16'd0;
+            walk_first_lane <= 4'd0;
             walk_entry    <= 16'd0;
             walk_pending  <= 16'd0;
             walk_hold     <= 16'd0;
@@ -788,13 +790,14 @@ module ring_manager (
             walk_first_desc   <= desc_data && (walk_rest & desc_onehot) != 16'd0
                               && !(walk_load && (walk_next & desc_onehot) != 16'd0);
             walk_first_onehot <= desc_onehot;
+            walk_first_lane   <= desc_dest;
             fix_first         <= desc_data && (fix_rest & desc_onehot) != 16'd0
                               && !(fix_load && (first_bit(fix_choice) & desc_onehot) != 16'd0);
             fix_first_onehot  <= desc_onehot;
 
-            walk_next      <= first_bit(walk_choice);
-            walk_next_lane <= lowest(walk_choice);
-            walk_next_in   <= (first_bit(walk_choice) & walk_entry) != 16'd0;
+            walk_next      <= walk_choice;
+            walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_rest);
+            walk_next_in   <= (walk_choice & walk_entry) != 16'd0;
             walk_last      <= walk_rest == 16'd0;
 
             // Lanes that are empty and out of the scheduler's reach while the
@@ -1080,8 +1083,9 @@ module ring_manager (
     reg          visit_early_any;
     reg          visit_first;
     reg  [15:0]  visit_first_onehot;
-    wire [15:0]  visit_set   = visit_first ? visit_first_onehot
-                             : visit_early_any ? visit_early : visit_rest;
+    reg  [3:0]   visit_first_lane;
+    wire [15:0]  visit_order = visit_early_any ? visit_early : visit_rest;
+    wire [15:0]  visit_pick  = visit_first ? visit_first_onehot : first_bit(visit_order);
     wire         visit_pause;
     reg          pos_ready;
 
@@ -1173,13 +1177,12 @@ module ring_manager (
     end
 
     // The copy to read is registered with the lane that will be read. No
-    // head is written between a lane's choice and its read.
+    // head is written between a lane's choice and its read. A marker visit
+    // reads no copy, because the head it removes is its own event's marker.
     reg         proposal_from_suc;
     reg         pick_from_suc;
-    reg         visit_from_suc;
-    wire        deq_from_suc = visit_valid ? visit_from_suc : pick_from_suc;
-
-    wire [11:0] deq_head   = deq_from_suc ? head_suc_mem[deq_lane] : head_new_mem[deq_lane];
+    wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
+    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
     wire [11:0] flush_head = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
 
     always @(*) begin
@@ -1221,7 +1224,6 @@ module ring_manager (
             pick_word          <= 11'd0;
             proposal_from_suc  <= 1'b0;
             pick_from_suc      <= 1'b0;
-            visit_from_suc     <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok        <= 1'b0;
             send_event         <= 1'b0;
@@ -1250,6 +1252,7 @@ module ring_manager (
             visit_early_any    <= 1'b0;
             visit_first        <= 1'b0;
             visit_first_onehot <= 16'd0;
+            visit_first_lane   <= 4'd0;
             contest_any        <= 1'b0;
             no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
@@ -1388,16 +1391,16 @@ module ring_manager (
             // reader position, which needs a clock without a count update.
             visit_urgent <= ~single | (desc_data ? desc_onehot : 16'd0);
             visit_first  <= desc_data && (visit_rest & desc_onehot) != 16'd0 && !act_event
-                         && !(visit_issue && (first_bit(visit_set) & desc_onehot) != 16'd0);
+                         && !(visit_issue && (visit_pick & desc_onehot) != 16'd0);
             visit_first_onehot <= desc_onehot;
+            visit_first_lane   <= desc_dest;
             visit_valid  <= 1'b0;
             if (visit_issue) begin
                 visit_valid    <= 1'b1;
-                visit_lane     <= lowest(visit_set);
-                visit_onehot   <= first_bit(visit_set);
-                visit_from_suc <= (first_bit(visit_set) & head_from_suc) != 16'd0;
-                visit_rest     <= visit_rest & ~first_bit(visit_set);
-                visit_early    <= visit_early & ~first_bit(visit_set);
+                visit_lane     <= visit_first ? visit_first_lane : lowest(visit_order);
+                visit_onehot   <= visit_pick;
+                visit_rest     <= visit_rest & ~visit_pick;
+                visit_early    <= visit_early & ~visit_pick;
                 visit_early_any <= visit_early_any && (visit_early & (visit_early - 16'd1)) != 16'd0;
             end
             if (visit_valid || visit_rest != 16'd0)
