@@ -47,8 +47,9 @@ A head can be written twice in one clock, by a new head in an empty lane
 and by a successor in another lane. The heads are therefore held in two LUT
 RAM copies, one per writer, and a flag per lane records which copy holds
 the lane's head. The flag is registered with the lane when a frame is
-proposed, decided or visits a marker, so the head read that follows selects
-the copy without a selection by lane. No head is written between a lane's
+proposed or decided, so the head read that follows selects the copy without
+a selection by lane. A marker visit reads neither copy, because the head it
+removes is the marker of the event being sent. No head is written between a lane's
 choice and its read. The enqueue, the walk and the start of a lane reset
 never read a tail in the same clock and share one read port of the tails.
 The successor check has its own.
@@ -533,16 +534,17 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            3,892
-CCU2C           325
-TRELLIS_DPR16X4 94
-TRELLIS_FF      2,188
+LUT4            4,761
+CCU2C           452
+TRELLIS_DPR16X4 89
+TRELLIS_FF      2,615
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 5,392 logic cells. The largest structures are
+nextpnr packs the unit into 6,549 logic cells. The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
-ages, about 890 cells) and the frame overlay (about 320 LUT4). The routed
-out-of-context figures are kept in the pool run record. The unit closes
-near 150 MHz, which is its real clock, and not at the 200 MHz that is
-asked of it out of context.
+ages, about 890 cells), the sixteen dropped counts with their incrementers
+and the frame overlay (about 320 LUT4). The routed out-of-context figures
+are kept in the pool run record. The unit closes at 125 to 134 MHz, below
+its real clock of 150 MHz and the 200 MHz that is asked of it out of
+context.

@@ -285,3 +285,73 @@ A scratch bench (`build/ooc/lat/tb_lat.sv`, not committed) runs both units with 
 - The latency of seven clocks from descriptor to frame is unchanged, and the budget's allotment is still not met.
 - The pipelined tournament over head stamps suggested in section 8.7 was not built. It needs at least two more clocks from the contest set to the winner, which the proposal after a take does not have.
 - Hold times were not examined.
+
+## 10. Fourth revision: events off the data path
+
+### 10.1 Cause
+
+A per-entry latency trace of `wire_rate` showed every envelope over 700 ns waiting behind the channel reset event (all sixteen lanes) that follows each channel's first packet. The event held the descriptor stream for its whole walk of two clocks a lane, and its lanes were pending throughout, so no frame was sent either. Its frame was captured only after the sixteen marker visits and five hold clocks, and lanes whose data descriptor was in handling at the proposal were left out, which split the event into two frames:
+
+```
+frame 342950.0 342950.0 2 0 0 0 1 0 4 fe6f
+frame 343036.7 343036.7 2 0 0 0 1 0 4 0190
+entry 343250.0 7 1 B 1 7 ... 990.2 over
+```
+
+### 10.2 Fix
+
+The dropped counts moved from LUT RAM into registers, so an event frame takes and clears the counts of all its lanes when it starts and is offered as soon as its read is done. The visits then run in the background and give way to the dequeue of a data frame and to a reader position, and data frames are decided while they go on. An event lane is released to the enqueue stage by the room update of its own visit instead of at the end of the whole run.
+
+The event descriptor is released a clock after its allocation. Empty lanes that are out of the scheduler's reach take the marker in their head registers at once, and their tail and head memories are fixed up later, one lane a clock. Only occupied lanes are walked. Data descriptors are checked during the walk, and a lane of the mask accepts data once it has been walked or fixed up. The lane of a waiting descriptor is walked, fixed up and visited first. A lane whose data descriptor is only being appended behind the marker takes the event, so the frame no longer splits. The trace of the same event now reads:
+
+```
+frame 344196.7 344196.7 2 0 2 0 1 0 4 ffff
+```
+
+Two timing repairs followed the first placement (113 to 119 MHz): the walk, fix-up and visit priorities are registered and applied after the lane search, a visit no longer reads the head memories (the head it removes is its own event's marker), the descriptor is released from a register and the drop increment is registered.
+
+### 10.3 Results
+
+`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 3 --plusargs +latency_trace` was run on the eight scenarios of the following table, before (merged pool area round) and after. The count is the trace's count of live envelopes over 700 ns. No scenario reports a compare failure other than latency, before or after.
+
+| Scenario           | Best (ns) | Mean before | Mean after | Worst before | Worst after | Over before | Over after |
+|--------------------|-----------|-------------|------------|--------------|-------------|-------------|------------|
+| `wire_rate`        | 403.0     | 514.0       | 510.7      | 1,014.2      | 689.1       | 15          | 0          |
+| `gap_single`       | 416.5     | 499.2       | 497.9      | 785.6        | 614.2       | 2           | 0          |
+| `full_lane`        | 413.1     | 1,082.7     | 1,079.8    | 47,441.6     | 47,441.6    | 49          | 45         |
+| `l1_pool_full`     | 477.6     | 189,387.9   | 189,376.9  | 265,243.4    | 265,243.4   | 2,160       | 2,160      |
+| `l4_token_stopped` | 413.1     | 507.1       | 503.0      | 855.4        | 641.6       | 4           | 1          |
+| `r3_reissue_order` | 413.1     | 502.0       | 497.6      | 855.4        | 611.4       | 3           | 0          |
+| `link_drop`        | 413.1     | 1,182.2     | 1,180.5    | 17,365.6     | 17,365.6    | 263         | 253        |
+| `reset_decode`     | 413.1     | 501.1       | 495.9      | 1,015.4      | 655.4       | 10          | 0          |
+
+`wire_rate`, `gap_single`, `l4_token_stopped`, `r3_reissue_order` and `reset_decode` now pass. The envelope over 700 ns in `l4_token_stopped` is the exempt reissue. The worst cases of `full_lane`, `l1_pool_full` and `link_drop` are stopped lanes, a full pool and link retraining, and are unchanged. One event case remains in `full_lane`: two channel reset events 260 ns apart, where the second waits for the fix-ups of the first and an envelope of lane 0 waits behind both (797.1 ns).
+
+The unit was synthesized and placed with the commands of section 8.1, seeds 1 to 3 side by side. The results are listed in the following table.
+
+| Measure                 | Round a11 | This revision |
+|-------------------------|-----------|---------------|
+| LUT4                    | 3,892     | 4,761         |
+| CCU2C                   | 325       | 452           |
+| TRELLIS_DPR16X4         | 94        | 89            |
+| TRELLIS_FF              | 2,188     | 2,615         |
+| TRELLIS_COMB (seed 1)   | 5,392     | 6,549         |
+| Fmax seed 1, 2, 3 (MHz) | 152.23, 157.80, 149.59 | 127.88, 124.84, 133.51 |
+
+The first placement of the new logic gave 117.30, 113.12 and 118.85 MHz, and the round with registered priorities 130.67, 144.86 and 137.91 MHz. The worst paths of the final files end in the clock enables of the data check (`dest_busy`, which now includes the walk's pending lanes and the event lanes, then `check_in`, seven LUTs), and in the event allocation's status count, with routing two thirds of the delay:
+
+```
+Info: Max frequency for clock 'link_clk': 124.84 MHz (FAIL at 200.00 MHz)
+Info: 2.38 ns logic, 5.63 ns routing
+Info: Max frequency for clock 'link_clk': 133.51 MHz (FAIL at 200.00 MHz)
+Info: 1.84 ns logic, 5.66 ns routing
+```
+
+### 10.4 Not run or not met
+
+- `ring_manager` is slower than round a11 on every seed (124.8 to 133.5 MHz against 149.6 to 157.8 MHz) and misses the real 150 MHz. The check of a data descriptor against the busy, pending and scheduled lanes needs its own registered stage before this revision can be kept.
+- The unit grew by 1,157 TRELLIS_COMB cells, mostly the sixteen 16-bit dropped counters with their incrementers and 256 flops.
+- Two events in a row still delay data behind both (`full_lane`, 797.1 ns), because the next event waits for the previous one's fix-ups.
+- `make test-pool` (12,958 checks) passed after every step, but it did not catch a fault of an intermediate step in which the event lanes were released from the enqueue stage before their visits. That fault showed only in `link_drop` as a duplicated and a missing envelope. The unit bench has no check of a data descriptor arriving for a lane of an event frame whose visits are under way.
+- The latency histogram of `wire_rate` shows one envelope in the 700 to 750 ns bin while its worst figure is 689.1 ns and the check passes. The cause was not examined.
+- The four-state run in Icarus, the netlist smoke test and the other short scenarios were not run.
