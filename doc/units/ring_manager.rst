@@ -534,17 +534,17 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            4,761
-CCU2C           452
+LUT4            4,791
+CCU2C           453
 TRELLIS_DPR16X4 89
-TRELLIS_FF      2,615
+TRELLIS_FF      2,631
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 6,549 logic cells. The largest structures are
+nextpnr packs the unit into 6,581 logic cells. The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages, about 890 cells), the sixteen dropped counts with their incrementers
 and the frame overlay (about 320 LUT4). The routed out-of-context figures
-are kept in the pool run record. The unit closes at 125 to 134 MHz, below
+are kept in the pool run record. The unit closes at 130 to 136 MHz, below
 its real clock of 150 MHz and the 200 MHz that is asked of it out of
 context.

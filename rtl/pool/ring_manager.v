@@ -549,8 +549,12 @@ module ring_manager (
     wire [10:0] quota_now  = quota_written[desc_dest] ? quota_mem[desc_dest] : QUOTA_RESET[10:0];
     wire [15:0] seq_taking;
     wire [15:0] seq_data;
-    wire        dest_busy  = ((busy_lanes | event_busy | walk_pending | seq_data) & desc_onehot)
-                          != 16'd0;
+    // The busy, event and walk lanes are seen a clock late through
+    // dest_blocked. Each of them is set only on lanes that were scheduled,
+    // pending or sent on the idle path in the clock before, and those are
+    // registered into dest_blocked in that clock.
+    reg  [15:0] dest_blocked;
+    wire        dest_busy  = ((dest_blocked | seq_data) & desc_onehot) != 16'd0;
 
     wire        is_data    = desc_held && !desc_kind[1] && !flush_arm;
     wire        check_in   = is_data && !checked && !go && !dest_busy;
@@ -688,6 +692,7 @@ module ring_manager (
             walk_pending  <= 16'd0;
             walk_hold     <= 16'd0;
             walk_holding  <= 1'b0;
+            dest_blocked  <= 16'd0;
             par_ready     <= 16'd0;
             par_lanes     <= 16'd0;
             par_insert    <= 1'b0;
@@ -783,6 +788,8 @@ module ring_manager (
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
             walk_tail    <= tail_mem[walk_lane];
             walk_holding <= walk_hold != 16'd0;
+            dest_blocked <= busy_lanes | event_busy | walk_pending | seq_data
+                          | (decide_fast ? desc_onehot : 16'd0);
 
             // A waiting data descriptor's lane is walked or fixed up next. The
             // choice is registered and checked against the lane taken in the

@@ -308,49 +308,58 @@ The event descriptor is released a clock after its allocation. Empty lanes that 
 frame 344196.7 344196.7 2 0 2 0 1 0 4 ffff
 ```
 
-Two timing repairs followed the first placement (113 to 119 MHz): the walk, fix-up and visit priorities are registered and applied after the lane search, a visit no longer reads the head memories (the head it removes is its own event's marker), the descriptor is released from a register and the drop increment is registered.
+Three timing repairs followed the first placement: the walk, fix-up and visit priorities are registered and applied after the lane search, a visit no longer reads the head memories (the head it removes is its own event's marker), the descriptor is released from a register, the drop increment is registered, and the data check sees the busy, event and walk lanes through a register that also takes the lanes scheduled in the clock before.
 
 ### 10.3 Results
 
-`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 3 --plusargs +latency_trace` was run on the eight scenarios of the following table, before (merged pool area round) and after. The count is the trace's count of live envelopes over 700 ns. No scenario reports a compare failure other than latency, before or after.
+`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 3 --plusargs +latency_trace` was run on the eight scenarios of the following table, before (merged pool area round) and after (round e4 of section 10.3). The count is the trace's count of live envelopes over 700 ns. No scenario reports a compare failure other than latency, before or after.
 
 | Scenario           | Best (ns) | Mean before | Mean after | Worst before | Worst after | Over before | Over after |
 |--------------------|-----------|-------------|------------|--------------|-------------|-------------|------------|
 | `wire_rate`        | 403.0     | 514.0       | 510.7      | 1,014.2      | 689.1       | 15          | 0          |
 | `gap_single`       | 416.5     | 499.2       | 497.9      | 785.6        | 614.2       | 2           | 0          |
-| `full_lane`        | 413.1     | 1,082.7     | 1,079.8    | 47,441.6     | 47,441.6    | 49          | 45         |
-| `l1_pool_full`     | 477.6     | 189,387.9   | 189,376.9  | 265,243.4    | 265,243.4   | 2,160       | 2,160      |
-| `l4_token_stopped` | 413.1     | 507.1       | 503.0      | 855.4        | 641.6       | 4           | 1          |
+| `full_lane`        | 413.1     | 1,082.7     | 1,079.7    | 47,441.6     | 47,441.6    | 49          | 45         |
+| `l1_pool_full`     | 477.6     | 189,387.9   | 188,196.9  | 265,243.4    | 276,699.4   | 2,160       | 2,111      |
+| `l4_token_stopped` | 413.1     | 507.1       | 503.2      | 855.4        | 641.6       | 4           | 1          |
 | `r3_reissue_order` | 413.1     | 502.0       | 497.6      | 855.4        | 611.4       | 3           | 0          |
-| `link_drop`        | 413.1     | 1,182.2     | 1,180.5    | 17,365.6     | 17,365.6    | 263         | 253        |
-| `reset_decode`     | 413.1     | 501.1       | 495.9      | 1,015.4      | 655.4       | 10          | 0          |
+| `link_drop`        | 413.1     | 1,182.2     | 1,180.7    | 17,365.6     | 17,365.6    | 263         | 253        |
+| `reset_decode`     | 413.1     | 501.1       | 496.1      | 1,015.4      | 655.4       | 10          | 0          |
 
-`wire_rate`, `gap_single`, `l4_token_stopped`, `r3_reissue_order` and `reset_decode` now pass. The envelope over 700 ns in `l4_token_stopped` is the exempt reissue. The worst cases of `full_lane`, `l1_pool_full` and `link_drop` are stopped lanes, a full pool and link retraining, and are unchanged. One event case remains in `full_lane`: two channel reset events 260 ns apart, where the second waits for the fix-ups of the first and an envelope of lane 0 waits behind both (797.1 ns).
+`wire_rate`, `gap_single`, `l4_token_stopped`, `r3_reissue_order` and `reset_decode` now pass. The envelope over 700 ns in `l4_token_stopped` is the exempt reissue. The worst cases of `full_lane`, `l1_pool_full` and `link_drop` are stopped lanes, a full pool and link retraining. In `l1_pool_full` the worst figure rose from 265,243.4 to 276,699.4 ns, because a data descriptor is now checked a clock later after its lane is released, which changes which envelopes the full pool drops. The cause of the longer wait itself was not examined. One event case remains in `full_lane`: two channel reset events 260 ns apart, where the second waits for the fix-ups of the first and an envelope of lane 0 waits behind both (797.1 ns).
 
 The unit was synthesized and placed with the commands of section 8.1, seeds 1 to 3 side by side. The results are listed in the following table.
 
 | Measure                 | Round a11 | This revision |
 |-------------------------|-----------|---------------|
-| LUT4                    | 3,892     | 4,761         |
-| CCU2C                   | 325       | 452           |
+| LUT4                    | 3,892     | 4,791         |
+| CCU2C                   | 325       | 453           |
 | TRELLIS_DPR16X4         | 94        | 89            |
-| TRELLIS_FF              | 2,188     | 2,615         |
-| TRELLIS_COMB (seed 1)   | 5,392     | 6,549         |
-| Fmax seed 1, 2, 3 (MHz) | 152.23, 157.80, 149.59 | 127.88, 124.84, 133.51 |
+| TRELLIS_FF              | 2,188     | 2,631         |
+| TRELLIS_COMB (seed 1)   | 5,392     | 6,581         |
+| Fmax seed 1, 2, 3 (MHz) | 152.23, 157.80, 149.59 | 135.69, 129.80, 130.40 |
 
-The first placement of the new logic gave 117.30, 113.12 and 118.85 MHz, and the round with registered priorities 130.67, 144.86 and 137.91 MHz. The worst paths of the final files end in the clock enables of the data check (`dest_busy`, which now includes the walk's pending lanes and the event lanes, then `check_in`, seven LUTs), and in the event allocation's status count, with routing two thirds of the delay:
+The rounds of this revision are listed in the following table (MHz, seeds 1, 2, 3).
+
+| Round | Change                                                                   | Seed 1 | Seed 2 | Seed 3 |
+|-------|--------------------------------------------------------------------------|--------|--------|--------|
+| e1    | all of section 10.2, priorities chosen combinationally before the search | 117.30 | 113.12 | 118.85 |
+| e2    | walk and fix-up priorities registered, visit order fixed at frame start  | 130.67 | 144.86 | 137.91 |
+| e3    | visits read no head memory, priorities applied after the search, descriptor released from a register, drop increment registered | 127.88 | 124.84 | 133.51 |
+| e4    | busy, event and walk lanes seen by the data check through a register    | 135.69 | 129.80 | 130.40 |
+
+The worst paths of round e4 run from the proposal lanes through the data check into the speculative read start (nine LUTs), from the walk's priority choice into the drop counting, and from the visit's lane choice into the enqueue lane of the tail memory, with routing two thirds of the delay:
 
 ```
-Info: Max frequency for clock 'link_clk': 124.84 MHz (FAIL at 200.00 MHz)
-Info: 2.38 ns logic, 5.63 ns routing
-Info: Max frequency for clock 'link_clk': 133.51 MHz (FAIL at 200.00 MHz)
-Info: 1.84 ns logic, 5.66 ns routing
+Info: Max frequency for clock 'link_clk': 129.80 MHz (FAIL at 200.00 MHz)
+Info: 2.58 ns logic, 5.12 ns routing
+Info: Max frequency for clock 'link_clk': 130.40 MHz (FAIL at 200.00 MHz)
+Info: 2.18 ns logic, 5.49 ns routing
 ```
 
 ### 10.4 Not run or not met
 
-- `ring_manager` is slower than round a11 on every seed (124.8 to 133.5 MHz against 149.6 to 157.8 MHz) and misses the real 150 MHz. The check of a data descriptor against the busy, pending and scheduled lanes needs its own registered stage before this revision can be kept.
-- The unit grew by 1,157 TRELLIS_COMB cells, mostly the sixteen 16-bit dropped counters with their incrementers and 256 flops.
+- `ring_manager` is slower than round a11 on every seed (129.8 to 135.7 MHz against 149.6 to 157.8 MHz) and misses the real 150 MHz. The data check and the walk and visit choices, which now share the enqueue lane and the drop counting, need another registered stage each.
+- The unit grew by 1,189 TRELLIS_COMB cells, mostly the sixteen 16-bit dropped counters with their incrementers and 256 flops.
 - Two events in a row still delay data behind both (`full_lane`, 797.1 ns), because the next event waits for the previous one's fix-ups.
 - `make test-pool` (12,958 checks) passed after every step, but it did not catch a fault of an intermediate step in which the event lanes were released from the enqueue stage before their visits. That fault showed only in `link_drop` as a duplicated and a missing envelope. The unit bench has no check of a data descriptor arriving for a lane of an event frame whose visits are under way.
 - The latency histogram of `wire_rate` shows one envelope in the 700 to 750 ns bin while its worst figure is 689.1 ns and the check passes. The cause was not examined.
