@@ -195,6 +195,9 @@ module ring_manager (
     reg  [15:0] desc_lanes;
     reg  [1:0]  desc_source;
     reg  [15:0] pending_lanes;
+    reg  [4:0]  walk_event;
+    reg  [15:0] par_lanes;
+    reg         par_insert;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
@@ -507,14 +510,11 @@ module ring_manager (
     reg  [15:0] walk_hold;
     reg         walk_holding;
     reg  [15:0] par_ready;
-    reg  [15:0] par_lanes;
-    reg         par_insert;
     reg         walk_all_drop;
     reg         walk_valid;
     reg  [3:0]  walk_lane;
     reg  [15:0] walk_onehot;
     reg  [15:0] walk_rest;
-    reg  [4:0]  walk_event;
     reg  [15:0] entry_lanes;
     reg         event_sorted;
     reg         event_split;
@@ -554,6 +554,7 @@ module ring_manager (
     // pending or sent on the idle path in the clock before, and those are
     // registered into dest_blocked in that clock.
     reg  [15:0] dest_blocked;
+    wire        decide_fast;
     wire        dest_busy  = ((dest_blocked | seq_data) & desc_onehot) != 16'd0;
 
     wire        is_data    = desc_held && !desc_kind[1] && !flush_arm;
@@ -1135,7 +1136,7 @@ module ring_manager (
     wire         decide_event  = proposal_valid && decide_ok && proposal_event && proposal_ok;
     // A data envelope that enters an empty lane with room while no other
     // fresh lane is eligible is decided in the clock it is queued.
-    wire         decide_fast   = decide_free && !proposal_valid && data_add && fast_ready
+    assign       decide_fast   = decide_free && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
 
     // every lane the sequencer may propose or commit in this clock or the next

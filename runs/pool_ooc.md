@@ -363,4 +363,5 @@ Info: 2.18 ns logic, 5.49 ns routing
 - Two events in a row still delay data behind both (`full_lane`, 797.1 ns), because the next event waits for the previous one's fix-ups.
 - `make test-pool` (12,958 checks) passed after every step, but it did not catch a fault of an intermediate step in which the event lanes were released from the enqueue stage before their visits. That fault showed only in `link_drop` as a duplicated and a missing envelope. The unit bench has no check of a data descriptor arriving for a lane of an event frame whose visits are under way.
 - The latency histogram of `wire_rate` shows one envelope in the 700 to 750 ns bin while its worst figure is 689.1 ns and the check passes. The cause was not examined.
-- The four-state run in Icarus, the netlist smoke test and the other short scenarios were not run.
+- The four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) passes on the final files. It first failed to build, because the lane registers used three walk registers and `decide_fast` before their declarations, which Verilator and Yosys accept and Icarus does not.
+- The netlist smoke test and the other short scenarios were not run.
