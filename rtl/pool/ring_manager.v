@@ -194,10 +194,10 @@ module ring_manager (
     reg  [1:0]  desc_kind;
     reg  [15:0] desc_lanes;
     reg  [1:0]  desc_source;
-    reg  [3:0]  desc_first;
-    reg  [15:0] desc_first_onehot;
-    reg  [15:0] desc_rest;
     reg  [15:0] pending_lanes;
+    reg  [4:0]  walk_event;
+    reg  [15:0] par_lanes;
+    reg         par_insert;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
@@ -262,8 +262,10 @@ module ring_manager (
             reg        waited;
             reg        waited_last;
 
+            wire [3:0] lane_index = l;
             wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
+            wire par_here   = par_insert && par_lanes[l];
             wire emptied    = deq_onehot[l] && one;
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
@@ -282,6 +284,11 @@ module ring_manager (
                     if (new_head) begin
                         head <= enq_node;
                         busy <= 1'b1;
+                    end
+                    if (par_here) begin
+                        head <= {3'b100, walk_event, lane_index};
+                        busy <= 1'b1;
+                        one  <= 1'b1;
                     end
                     if (emptied)
                         busy <= 1'b0;
@@ -491,19 +498,29 @@ module ring_manager (
     // those that take a marker and those that count it as dropped, and is
     // then allocated and walked one lane a clock.
 
-    // event walk: walk_lane is the next lane, walk_rest the ones after it
+    // event walk: walk_lane is the current lane, walk_rest the ones after it
     reg         walk_active;
+    reg         walk_start;
+    reg         fix_valid;
+    reg  [3:0]  fix_lane;
+    reg  [15:0] fix_onehot;
+    reg  [15:0] fix_rest;
+    reg  [15:0] walk_entry;
+    reg  [15:0] walk_pending;
+    reg  [15:0] walk_hold;
+    reg         walk_holding;
+    reg  [15:0] par_ready;
     reg         walk_all_drop;
     reg         walk_valid;
     reg  [3:0]  walk_lane;
     reg  [15:0] walk_onehot;
     reg  [15:0] walk_rest;
-    reg  [4:0]  walk_event;
     reg  [15:0] entry_lanes;
     reg         event_sorted;
     reg         event_split;
 
     reg  [15:0] busy_lanes;
+    reg  [15:0] event_busy;
     reg         flush_arm;
     wire        port_claim;
     reg         pool_full;
@@ -511,6 +528,7 @@ module ring_manager (
 
     reg         drop_pending;
     reg  [3:0]  drop_target;
+    wire        drop_hold;
     reg         event_released;
     reg         fast_ready;
 
@@ -530,7 +548,14 @@ module ring_manager (
 
     wire [10:0] quota_now  = quota_written[desc_dest] ? quota_mem[desc_dest] : QUOTA_RESET[10:0];
     wire [15:0] seq_taking;
-    wire        dest_busy  = ((busy_lanes | seq_taking) & desc_onehot) != 16'd0;
+    wire [15:0] seq_data;
+    // The busy, event and walk lanes are seen a clock late through
+    // dest_blocked. Each of them is set only on lanes that were scheduled,
+    // pending or sent on the idle path in the clock before, and those are
+    // registered into dest_blocked in that clock.
+    reg  [15:0] dest_blocked;
+    wire        decide_fast;
+    wire        dest_busy  = ((dest_blocked | seq_data) & desc_onehot) != 16'd0;
 
     wire        is_data    = desc_held && !desc_kind[1] && !flush_arm;
     wire        check_in   = is_data && !checked && !go && !dest_busy;
@@ -545,46 +570,68 @@ module ring_manager (
     wire        event_go   = is_event && event_sorted && !count_busy && !event_released;
     assign      event_alloc = event_go && !event_none && !event_lost;
 
-    // The event lanes stay pending from the descriptor to the end of the
-    // walk, so busy_lanes can only clear for them. The walk spends a clock
-    // on each lane registering its busy flag, tail and occupancy, and may
-    // step in the next.
+    // The descriptor is released a clock after its walk starts, from a
+    // register to keep desc_ready short, and a data descriptor
+    // that follows is handled while the walk goes on. A lane stays pending
+    // until the walk has passed it. Empty lanes get their marker at once in
+    // their head registers (par_lanes) and are fixed up later, one a clock,
+    // only to write the tail and head memories. The other lanes are walked
+    // first. The walk spends a clock on each of them registering its busy
+    // flag, tail and occupancy, and may step in the next, but never in a
+    // clock that queues or drops a data envelope.
     reg         walk_in;
     reg         walk_settled;
     reg         walk_blocked;
     wire        walk_drop  = !walk_in;
     wire        walk_step  = walk_valid && walk_settled && !walk_blocked
-                          && (walk_in || !drop_pending);
-    // The next lane of the walk is prepared from walk_rest in the clock after
-    // it changes, which is always a clock without a step.
+                          && (walk_in || !drop_pending) && !go;
+    // The next lane is prepared from walk_rest in the clock after it changes,
+    // which is never a clock that loads a lane. The lane of a waiting data
+    // descriptor goes first, in the walk and in the fix-ups.
     reg  [15:0] walk_next;
     reg  [3:0]  walk_next_lane;
     reg         walk_next_in;
     reg         walk_last;
     wire        walk_end   = walk_step && walk_last;
+    wire        walk_first = walk_active && !walk_valid && !walk_start && walk_rest != 16'd0;
+    wire        walk_load  = (walk_step && !walk_last) || walk_first;
+    wire        desc_data  = desc_held && !desc_kind[1];
+    reg         walk_first_desc;
+    reg  [15:0] walk_first_onehot;
+    reg  [3:0]  walk_first_lane;
+    wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_rest);
+
+    reg         fix_first;
+    reg  [15:0] fix_first_onehot;
+    wire        fix_fire   = fix_valid && !walk_valid && !go;
+    wire        fix_load   = walk_active && fix_rest != 16'd0 && (!fix_valid || fix_fire);
+    wire [15:0] fix_choice = fix_first ? fix_first_onehot : fix_rest;
 
     reg         walk_done;
-    wire        desc_done  = data_go || event_released || walk_done;
+    wire        event_start = event_go && !event_none;
+    wire        desc_done  = data_go || event_released || walk_start;
     assign      desc_ready = initialized && !draining && !reclaim && (!desc_held || desc_done);
 
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
 
-    assign enq_fire   = data_add || (walk_step && !walk_drop);
+    assign enq_fire   = data_add || (walk_step && !walk_drop) || fix_fire;
     // A data enqueue and a walk step never fall in one clock, so the lane
     // of an enqueue is the OR of both, each gated by its own fire.
     assign enq_onehot = ({16{data_add}} & desc_onehot)
                       | ({16{walk_step && !walk_drop}} & walk_onehot);
     assign stamp_step = data_add;
 
+    wire [3:0]  marker_lane     = walk_valid ? walk_lane : fix_lane;
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
-    assign link_write_node = walk_active ? walk_tail : go_tail;
-    assign enq_node   = walk_active ? {3'b100, walk_event, walk_lane} : {1'b0, desc_word};
+    assign link_write_node = go ? go_tail : walk_tail;
+    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, marker_lane};
 
-    // List tails sit in LUT RAM. The enqueue, the walk and a lane reset
-    // start never need the tail in the same clock, so they share one read.
+    // List tails sit in LUT RAM. The enqueue and a lane reset start never
+    // need the tail in the same clock, so they share one read. The walk and
+    // the successor check have their own.
     reg  [11:0] tail_mem [0:15];
-    wire [3:0]  enq_lane  = walk_active ? walk_lane : desc_dest;
-    wire [3:0]  tail_lane = flush_start ? flush_pick : enq_lane;
+    wire [3:0]  enq_lane  = go ? desc_dest : marker_lane;
+    wire [3:0]  tail_lane = flush_start ? flush_pick : desc_dest;
 
     always @(posedge link_clk) begin
         if (enq_fire)
@@ -595,7 +642,7 @@ module ring_manager (
     assign tail_suc = tail_mem[suc_wait_lane2];
 
     assign drop_fire  = data_drop || (walk_step && walk_drop);
-    assign drop_lane  = walk_active ? walk_lane : desc_dest;
+    assign drop_lane  = go ? desc_dest : walk_lane;
 
     // A lane without host room takes a new event marker only while fewer
     // than 16 events are held, so stopped lanes cannot use up the reserve.
@@ -624,9 +671,6 @@ module ring_manager (
             desc_kind     <= 2'd0;
             desc_lanes    <= 16'd0;
             desc_source   <= 2'd0;
-            desc_first    <= 4'd0;
-            desc_first_onehot <= 16'd0;
-            desc_rest     <= 16'd0;
             pending_lanes <= 16'd0;
             entry_lanes   <= 16'd0;
             entry_count   <= 5'd0;
@@ -635,6 +679,24 @@ module ring_manager (
             event_sorted  <= 1'b0;
             event_split   <= 1'b0;
             walk_active   <= 1'b0;
+            walk_start    <= 1'b0;
+            fix_valid     <= 1'b0;
+            fix_lane      <= 4'd0;
+            fix_onehot    <= 16'd0;
+            fix_rest      <= 16'd0;
+            fix_first     <= 1'b0;
+            fix_first_onehot <= 16'd0;
+            walk_first_desc <= 1'b0;
+            walk_first_onehot <= 16'd0;
+            walk_first_lane <= 4'd0;
+            walk_entry    <= 16'd0;
+            walk_pending  <= 16'd0;
+            walk_hold     <= 16'd0;
+            walk_holding  <= 1'b0;
+            dest_blocked  <= 16'd0;
+            par_ready     <= 16'd0;
+            par_lanes     <= 16'd0;
+            par_insert    <= 1'b0;
             walk_all_drop <= 1'b0;
             walk_in       <= 1'b0;
             walk_valid    <= 1'b0;
@@ -705,9 +767,6 @@ module ring_manager (
                 desc_kind   <= desc_class;
                 desc_lanes  <= desc_mask;
                 desc_source <= desc_channel;
-                desc_first  <= lowest(desc_mask);
-                desc_first_onehot <= first_bit(desc_mask);
-                desc_rest   <= desc_mask & (desc_mask - 16'd1);
                 event_none  <= desc_mask == 16'd0;
                 event_split  <= 1'b0;
                 event_sorted <= 1'b0;
@@ -717,45 +776,88 @@ module ring_manager (
                 pending_lanes <= 16'd0;
             end
 
-            // the walk releases its descriptor one clock after its last lane
-            walk_done      <= walk_end;
+            // the walk ends one clock after its last lane and fix-up
+            walk_done      <= walk_active && !walk_start && !walk_done && !walk_valid && !fix_valid
+                           && walk_rest == 16'd0 && fix_rest == 16'd0;
             event_released <= event_go && event_none;
             if (walk_done)
                 walk_active <= 1'b0;
 
-            walk_settled <= walk_valid && !walk_step && !(event_go && !event_none);
-            walk_blocked <= (busy_lanes & walk_onehot) != 16'd0;
+            walk_start   <= event_start;
+            walk_settled <= walk_valid && !walk_step;
+            walk_blocked <= ((busy_lanes | event_busy) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
-            walk_tail    <= tail_enq;
+            walk_tail    <= tail_mem[walk_lane];
+            walk_holding <= walk_hold != 16'd0;
+            dest_blocked <= busy_lanes | event_busy | walk_pending | seq_data
+                          | (decide_fast ? desc_onehot : 16'd0);
 
-            walk_next      <= first_bit(walk_rest);
-            walk_next_lane <= lowest(walk_rest);
-            walk_next_in   <= (first_bit(walk_rest) & entry_lanes) != 16'd0;
+            // A waiting data descriptor's lane is walked or fixed up next. The
+            // choice is registered and checked against the lane taken in the
+            // same clock, so a lane is never taken twice.
+            walk_first_desc   <= desc_data && (walk_rest & desc_onehot) != 16'd0
+                              && !(walk_load && (walk_next & desc_onehot) != 16'd0);
+            walk_first_onehot <= desc_onehot;
+            walk_first_lane   <= desc_dest;
+            fix_first         <= desc_data && (fix_rest & desc_onehot) != 16'd0
+                              && !(fix_load && (first_bit(fix_choice) & desc_onehot) != 16'd0);
+            fix_first_onehot  <= desc_onehot;
+
+            walk_next      <= walk_choice;
+            walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_rest);
+            walk_next_in   <= (walk_choice & walk_entry) != 16'd0;
             walk_last      <= walk_rest == 16'd0;
+
+            // Lanes that are empty and out of the scheduler's reach while the
+            // event is sorted take its marker in their head registers a clock
+            // after the walk starts.
+            par_ready  <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
+            par_insert <= event_start && !event_lost;
 
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
                 drop_pending <= 1'b1;
                 drop_target  <= drop_lane;
-            end else if (!upd_valid && !flush_start) begin
+            end else if (!drop_hold) begin
                 drop_pending <= 1'b0;
             end
 
-            if (event_go && !event_none) begin
+            if (event_start) begin
                 walk_active   <= 1'b1;
                 walk_all_drop <= event_lost;
-                walk_in       <= !event_lost && (desc_first_onehot & entry_lanes) != 16'd0;
-                walk_valid    <= 1'b1;
-                walk_lane     <= desc_first;
-                walk_onehot   <= desc_first_onehot;
-                walk_rest     <= desc_rest;
+                walk_valid    <= 1'b0;
+                walk_rest     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
+                fix_valid     <= 1'b0;
+                fix_rest      <= event_lost ? 16'd0 : par_ready;
                 walk_event    <= event_slot;
-            end else if (walk_step) begin
-                walk_valid  <= !walk_end;
-                walk_in     <= !walk_all_drop && walk_next_in;
-                walk_lane   <= walk_next_lane;
-                walk_onehot <= walk_next;
-                walk_rest   <= walk_rest & ~walk_next;
+                walk_entry    <= entry_lanes;
+                walk_pending  <= desc_lanes;
+                walk_hold     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
+                par_lanes     <= event_lost ? 16'd0 : par_ready;
+            end else begin
+                if (walk_step) begin
+                    walk_hold <= walk_hold & ~walk_onehot;
+                    if (walk_end)
+                        walk_valid <= 1'b0;
+                end
+                if (walk_load) begin
+                    walk_valid  <= 1'b1;
+                    walk_in     <= !walk_all_drop && walk_next_in;
+                    walk_lane   <= walk_next_lane;
+                    walk_onehot <= walk_next;
+                    walk_rest   <= walk_rest & ~walk_next;
+                end
+                walk_pending <= walk_pending & ~({16{walk_step}} & walk_onehot)
+                                             & ~({16{fix_fire}} & fix_onehot);
+
+                if (fix_fire)
+                    fix_valid <= 1'b0;
+                if (fix_load) begin
+                    fix_valid  <= 1'b1;
+                    fix_lane   <= lowest(fix_choice);
+                    fix_onehot <= first_bit(fix_choice);
+                    fix_rest   <= fix_rest & ~first_bit(fix_choice);
+                end
             end
         end
     end
@@ -817,7 +919,8 @@ module ring_manager (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : compare
             assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
-            assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l];
+            assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l]
+                               && !walk_hold[l];
             assign enq_row[l]   = enq_new && desc_onehot[l];
             assign suc_row[l]   = suc_data && suc_lane == l;
             if (l > 0) begin : tie
@@ -880,7 +983,7 @@ module ring_manager (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : event_lane
             assign event_head[l]  = nonempty[l] && head_bus[12*l + 11] && slot[l] && !room_lock[l]
-                                 && !room_stale[l] && !pending_lanes[l];
+                                 && !room_stale[l];
             assign event_lanes[l] = event_head[l] && head_bus[12*l + 4 +: 5] == candidate;
         end
     endgenerate
@@ -983,6 +1086,16 @@ module ring_manager (
     reg  [3:0]   visit_lane;
     reg  [15:0]  visit_onehot;
     reg  [15:0]  visit_rest;
+    reg  [15:0]  visit_urgent;
+    reg  [15:0]  visit_early;
+    reg          visit_early_any;
+    reg          visit_first;
+    reg  [15:0]  visit_first_onehot;
+    reg  [3:0]   visit_first_lane;
+    wire [15:0]  visit_order = visit_early_any ? visit_early : visit_rest;
+    wire [15:0]  visit_pick  = visit_first ? visit_first_onehot : first_bit(visit_order);
+    wire         visit_pause;
+    reg          pos_ready;
 
     // A frame is proposed from the registered winner and event choice in
     // one clock and committed in the next if its lanes are still usable,
@@ -999,32 +1112,44 @@ module ring_manager (
     reg  [10:0]  proposal_event_word;
     reg  [10:0]  commit_head;
 
-    wire         decide_ok     = state == S_IDLE && !pick_valid && !event_hold && !flush_arm
-                              && !flush_recent;
+    // Data frames may be decided while the marker visits of the last event
+    // frame go on. A new event frame waits until they have settled.
+    wire         decide_free   = state == S_IDLE && !pick_valid && !flush_arm && !flush_recent;
+    wire         decide_ok     = decide_free && !event_hold;
     // A proposal records which of its lanes are usable now. A lane only
     // stops being usable by a lock, a pending descriptor or its own send,
     // and none of these is set for a lane between its proposal and commit.
-    wire [15:0]  usable        = slot & ~room_lock & ~room_stale & ~pending_lanes;
+    // An event may go to a lane whose data descriptor is being queued behind
+    // its marker, because the visit of the marker comes at least two clocks
+    // after the append.
+    wire [15:0]  usable        = slot & ~room_lock & ~room_stale & ~pending_lanes & ~walk_hold;
+    wire [15:0]  usable_event  = slot & ~room_lock & ~room_stale;
     reg          proposal_ok;
     wire         event_due     = event_overdue && event_waiting;
-    wire         propose_ok    = decide_ok && !proposal_valid && !go;
-    wire         propose_event = propose_ok && !retire_pending
+    wire         propose_ok    = decide_free && !proposal_valid && !go;
+    wire         propose_event = propose_ok && !event_hold && !retire_pending && !walk_holding
                               && (event_due || (winner == 16'd0 && event_ready));
     wire         propose_data  = propose_ok && !event_due && winner != 16'd0;
     wire [15:0]  commit_lanes  = proposal_lanes;
     wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
-    wire         decide_data   = proposal_valid && decide_ok && !proposal_event && proposal_ok;
+    wire         decide_data   = proposal_valid && decide_free && !proposal_event && proposal_ok;
     wire         decide_event  = proposal_valid && decide_ok && proposal_event && proposal_ok;
     // A data envelope that enters an empty lane with room while no other
     // fresh lane is eligible is decided in the clock it is queued.
-    wire         decide_fast   = decide_ok && !proposal_valid && data_add && fast_ready
+    assign       decide_fast   = decide_free && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
 
     // every lane the sequencer may propose or commit in this clock or the next
-    assign seq_taking = winner | event_ready_lanes
+    // A data descriptor may be checked while its lane waits as an event
+    // candidate, because the event is proposed at the earliest in the same
+    // clock and visits the lane four clocks after that.
+    assign seq_data   = winner
                       | (proposal_valid ? (proposal_event ? proposal_lanes : proposal_onehot) : 16'd0);
+    assign seq_taking = seq_data | event_ready_lanes;
     wire         act_data     = pick_valid && !pick_event;
     wire         act_event    = pick_valid && pick_event;
+    assign       visit_pause  = decide_data || decide_fast || pos_ready;
+    wire         visit_issue  = !act_event && !visit_pause && visit_rest != 16'd0;
 
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
@@ -1037,7 +1162,7 @@ module ring_manager (
     reg  [11:0] head_new_mem [0:15];
     reg  [11:0] head_suc_mem [0:15];
     reg  [15:0] head_from_suc;
-    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy);
+    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy) || fix_fire;
 
     always @(posedge link_clk) begin
         if (head_new_write)
@@ -1053,20 +1178,19 @@ module ring_manager (
             for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
                 if (suc_pending && suc_lane == k_win[3:0])
                     head_from_suc[k_win] <= 1'b1;
-                else if (head_new_write && enq_onehot[k_win])
+                else if ((head_new_write && enq_onehot[k_win]) || (par_insert && par_lanes[k_win]))
                     head_from_suc[k_win] <= 1'b0;
             end
         end
     end
 
     // The copy to read is registered with the lane that will be read. No
-    // head is written between a lane's choice and its read.
+    // head is written between a lane's choice and its read. A marker visit
+    // reads no copy, because the head it removes is its own event's marker.
     reg         proposal_from_suc;
     reg         pick_from_suc;
-    reg         visit_from_suc;
-    wire        deq_from_suc = visit_valid ? visit_from_suc : pick_from_suc;
-
-    wire [11:0] deq_head   = deq_from_suc ? head_suc_mem[deq_lane] : head_new_mem[deq_lane];
+    wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
+    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
     wire [11:0] flush_head = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
 
     always @(*) begin
@@ -1077,15 +1201,16 @@ module ring_manager (
     assign take = frm_valid && frm_ready;
 
     wire read_ready = read_done || frame_pipe[READ_LATENCY];
-    wire capture    = state == S_READ && read_ready && !visit_valid
-                   && visit_rest == 16'd0 && !upd_valid;
+    // A data frame is captured after its own count update, which loads the
+    // sequence word and the dropped count. Marker visits do not hold it.
+    wire capture    = state == S_READ && read_ready && !(upd_valid && upd_data);
 
     // A speculative read of a data descriptor's word starts as it arrives,
     // while the read port is free, and serves the frame when the word is
     // sent at once.
     reg  [10:0] spec_addr;
     wire spec_start = desc_valid && desc_ready && !desc_class[1] && state == S_IDLE
-                   && !pick_valid && !event_hold && !frm_valid;
+                   && !pick_valid && !frm_valid;
     wire spec_hit   = pick_fast && spec_live && spec_addr == pick_word;
 
     always @(posedge link_clk or posedge link_rst) begin
@@ -1107,7 +1232,6 @@ module ring_manager (
             pick_word          <= 11'd0;
             proposal_from_suc  <= 1'b0;
             pick_from_suc      <= 1'b0;
-            visit_from_suc     <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok        <= 1'b0;
             send_event         <= 1'b0;
@@ -1131,6 +1255,12 @@ module ring_manager (
             visit_lane         <= 4'd0;
             visit_onehot       <= 16'd0;
             visit_rest         <= 16'd0;
+            visit_urgent       <= 16'd0;
+            visit_early        <= 16'd0;
+            visit_early_any    <= 1'b0;
+            visit_first        <= 1'b0;
+            visit_first_onehot <= 16'd0;
+            visit_first_lane   <= 4'd0;
             contest_any        <= 1'b0;
             no_winner_last     <= 1'b0;
             flush_recent       <= 1'b0;
@@ -1175,9 +1305,9 @@ module ring_manager (
                 proposal_event  <= propose_event;
                 proposal_lane   <= pick_index;
                 proposal_onehot <= winner;
-                proposal_lanes  <= event_ready_lanes & usable & nonempty;
+                proposal_lanes  <= event_ready_lanes & usable_event & nonempty;
                 proposal_marker <= event_ready_marker;
-                proposal_ok     <= propose_event ? (event_ready_lanes & usable & nonempty) != 16'd0
+                proposal_ok     <= propose_event ? (event_ready_lanes & usable_event & nonempty) != 16'd0
                                                  : (winner & head_is_data & usable) != 16'd0;
             end
 
@@ -1229,6 +1359,8 @@ module ring_manager (
                     send_event_index <= pick_marker;
                     send_lanes       <= pick_lanes;
                     visit_rest       <= pick_lanes;
+                    visit_early      <= pick_lanes & visit_urgent;
+                    visit_early_any  <= (pick_lanes & visit_urgent) != 16'd0;
                     event_hold       <= 1'b1;
                 end else begin
                     send_event <= 1'b0;
@@ -1261,12 +1393,23 @@ module ring_manager (
             end
 
             // marker visits, one lane a clock
-            if (!act_event) begin
-                visit_valid  <= visit_rest != 16'd0;
-                visit_lane   <= lowest(visit_rest);
-                visit_onehot <= first_bit(visit_rest);
-                visit_from_suc <= (first_bit(visit_rest) & head_from_suc) != 16'd0;
-                visit_rest   <= visit_rest & (visit_rest - 16'd1);
+            // The lane of a waiting data descriptor is visited first, then the
+            // lanes that had data behind their marker when the frame started. No visit falls in the
+            // clock in which a data frame dequeues, and visits give way to a
+            // reader position, which needs a clock without a count update.
+            visit_urgent <= ~single | (desc_data ? desc_onehot : 16'd0);
+            visit_first  <= desc_data && (visit_rest & desc_onehot) != 16'd0 && !act_event
+                         && !(visit_issue && (visit_pick & desc_onehot) != 16'd0);
+            visit_first_onehot <= desc_onehot;
+            visit_first_lane   <= desc_dest;
+            visit_valid  <= 1'b0;
+            if (visit_issue) begin
+                visit_valid    <= 1'b1;
+                visit_lane     <= visit_first ? visit_first_lane : lowest(visit_order);
+                visit_onehot   <= visit_pick;
+                visit_rest     <= visit_rest & ~visit_pick;
+                visit_early    <= visit_early & ~visit_pick;
+                visit_early_any <= visit_early_any && (visit_early & (visit_early - 16'd1)) != 16'd0;
             end
             if (visit_valid || visit_rest != 16'd0)
                 event_drain <= 3'd5;
@@ -1285,15 +1428,14 @@ module ring_manager (
             upd_lane  <= deq_lane;
 
             // The enqueue stage keeps off a lane until its counts, room and
-            // acceptance flag have settled after the send.
+            // acceptance flag have settled after the send. An event lane is
+            // released by the room update of its own marker visit.
             if (decide_data || decide_fast) begin
                 busy_lanes <= decide_fast ? desc_onehot : proposal_onehot;
                 data_hold  <= 3'd6;
-            end else if (decide_event) begin
-                busy_lanes <= commit_lanes;
             end else if (data_hold != 3'd0) begin
                 data_hold <= data_hold - 3'd1;
-            end else if (!event_hold && !pick_valid) begin
+            end else if (!pick_valid) begin
                 busy_lanes <= 16'd0;
             end
         end
@@ -1308,11 +1450,11 @@ module ring_manager (
     // the sent count less 2^20, which leaves no room until a valid one.
     reg  [31:0] sent_count [0:15];
     reg  [20:0] reader     [0:15];
-    reg  [15:0] dropped    [0:15];
 
     // a send: read, count, difference, room (room_busy keeps others off)
     reg         send2_valid, send3_valid, send4_valid;
     reg         send2_data;
+    reg         send2_frame;
     reg  [3:0]  send2_lane, send3_lane, send4_lane;
     reg  [31:0] send2_sent;
     reg  [20:0] send2_reader, send3_reader;
@@ -1346,11 +1488,10 @@ module ring_manager (
                           | ({16{send4_valid}} & (16'd1 << send4_lane))
                           | ({16{pick_valid && !pick_event}} & pick_onehot)
                           | ({16{pick_valid && pick_event}} & pick_lanes)
-                          | (event_hold ? send_lanes : 16'd0);
+                          | event_busy;
 
     // A locked lane is checked free of sends one clock before its position
     // or size change is started.
-    reg         pos_ready;
     reg         size_ready;
     wire        recheck    = send2_check || send3_check || send4_check;
     wire        pos_start  = pos_ready && position_valid && !upd_valid && !flush_arm && !recheck;
@@ -1391,6 +1532,7 @@ module ring_manager (
             send3_valid    <= 1'b0;
             send4_valid    <= 1'b0;
             send2_data     <= 1'b0;
+            send2_frame    <= 1'b0;
             send2_lane     <= 4'd0;
             send3_lane     <= 4'd0;
             send4_lane     <= 4'd0;
@@ -1433,6 +1575,7 @@ module ring_manager (
             // send path
             send2_valid  <= upd_valid || size_start;
             send2_data   <= upd_valid;
+            send2_frame  <= upd_valid && upd_data;
             send2_lane   <= room_read;
             send2_sent   <= sent_count[room_read];
             send2_reader <= reader[room_read];
@@ -1442,7 +1585,7 @@ module ring_manager (
             send3_sent   <= send2_data ? send2_sent[20:0] + 21'd1 : send2_sent[20:0];
             send3_reader <= send2_reader;
             send3_size   <= size_mask(size_written[send2_lane], size_mem[send2_lane]);
-            if (send2_valid && send2_data)
+            if (send2_frame)
                 sequence_word <= send2_sent + 32'd1;
 
             send4_valid  <= send3_valid;
@@ -1501,7 +1644,8 @@ module ring_manager (
                     slot[k_lane] <= (send4_used & send4_size) == 21'd0;
             end
 
-            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes)) | lock_busy;
+            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes & ~walk_pending))
+                       | lock_busy;
             room_stale <= (room_stale | deq_onehot)
                         & ~({16{send4_valid && !send4_check}} & (16'd1 << send4_lane));
 
@@ -1512,17 +1656,48 @@ module ring_manager (
         end
     end
 
-    // dropped counts: a send clears, a drop counts, a lane reset clears
-    wire        drop_write = upd_valid || flush_start || drop_pending;
-    wire [3:0]  drop_index = upd_valid ? upd_lane : flush_start ? flush_lane : drop_target;
-    wire [15:0] drop_value = (upd_valid || flush_start) ? 16'd0
-                           : dropped[drop_target] == 16'hFFFF ? 16'hFFFF
-                           : dropped[drop_target] + 16'd1;
-
-    always @(posedge link_clk) begin
-        if (drop_write)
-            dropped[drop_index] <= drop_value;
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst)
+            event_busy <= 16'd0;
+        else if (decide_event)
+            event_busy <= commit_lanes;
+        else if (!event_hold && !pick_valid)
+            event_busy <= 16'd0;
+        else if (send4_valid && !send4_check)
+            event_busy <= event_busy & ~(16'd1 << send4_lane);
     end
+
+    // Dropped counts are kept in registers, so an event frame takes the
+    // counts of all its lanes in the clock it starts. A drop waits for a
+    // clock without a clear.
+    // The increment is applied a clock after it is counted, and a clear in
+    // that clock leaves the count at 1, so the drop goes with the next frame.
+    assign drop_hold = (upd_valid && upd_data) || flush_start || act_event;
+    wire [LANES*16-1:0] dropped_bus;
+    reg  [15:0]         drop_add;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst)
+            drop_add <= 16'd0;
+        else
+            drop_add <= (drop_pending && !drop_hold) ? 16'd1 << drop_target : 16'd0;
+    end
+
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : lane_dropped
+            reg [15:0] count;
+
+            always @(posedge link_clk) begin
+                if ((upd_valid && upd_data && upd_lane == l) || (flush_start && flush_lane == l)
+                    || (act_event && pick_lanes[l]))
+                    count <= {15'd0, drop_add[l]};
+                else if (drop_add[l] && count != 16'hFFFF)
+                    count <= count + 16'd1;
+            end
+
+            assign dropped_bus[16*l +: 16] = count;
+        end
+    endgenerate
 
     // ========================================================================
     // Lane reset
@@ -1744,7 +1919,7 @@ module ring_manager (
 
     always @(posedge link_clk) begin
         if (upd_valid && upd_data)
-            dropped_word <= dropped[upd_lane];
+            dropped_word <= dropped_bus[16*upd_lane +: 16];
         if (capture)
             dropped_sum <= dropped_total[16] ? 16'hFFFF : dropped_total[15:0];
     end
@@ -1753,9 +1928,7 @@ module ring_manager (
         for (l = 0; l < LANES; l = l + 1) begin : event_drop
             always @(posedge link_clk) begin
                 if (act_event)
-                    dropped_event[16*l +: 16] <= 16'd0;
-                else if (upd_valid && !upd_data && upd_lane == l)
-                    dropped_event[16*l +: 16] <= dropped[upd_lane];
+                    dropped_event[16*l +: 16] <= pick_lanes[l] ? dropped_bus[16*l +: 16] : 16'd0;
             end
         end
     endgenerate
