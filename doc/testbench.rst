@@ -751,66 +751,13 @@ model's, not the design's.
 The first run of ``run_verilator.sh ci`` against ``feed_top`` ended with
 0 passed, 24 failed, on the register map, the SRAM bus turnaround, the
 subscription command layout and the receive window. Each was fixed at its
-cause. The run on commit ``7865108`` (31 short scenarios, 3.6 minutes on 15
-processes) matched the reference model in every field and order in every
-scenario except ``reset_sys``, where two packet gap events after the reset
-are not predicted. Every scenario still fails its latency check, with the
-worst live envelope between 702 and 1,348 ns, and those failures are the
-listed known miss K7 of the README. The ``reset_sys`` and ``reset_return``
-scripts also run past their sync points, because the register path takes
-longer after those resets than the scenarios allow.
+cause. On commit ``a4e0976`` the 31 short scenarios match the reference
+model in every field and order, and 21 of them pass every check. The other
+10 fail only their latency check, for the reasons that the README lists
+under K7. The ``latency_trace`` run of section 6.1 found the largest cause
+before that commit: a channel reset event held the ring manager's
+descriptor path while it was placed in its sixteen lanes.
 
-The netlist smoke test and the coverage report were run as listed in the
-following table. The netlist was synthesized with the commands of
-``make synth`` (647 s) from a copy of the RTL that lies between commits
-``06a84bb`` and ``7404c40``, and the RTL runs of that copy were the
-reference. Coverage was measured on commit ``5ccb2e0`` with the working
-changes of ``seq_check.v`` and ``sram_ctrl.v``.
-
-=====================================================  ===========================
-Run                                                    Result
-=====================================================  ===========================
-``run_netlist.sh`` with the models of ``tb/prims``     0 passed, 1 failed, the
-                                                       build stops on the
-                                                       ``CLKAMUX`` and
-                                                       ``INITVAL_00`` parameters
-                                                       of inferred RAMs (90 s)
-The same with a ``DP16KD`` model that covers the       1 passed, 0 failed, by the
-settings of section 10                                 second criterion (build
-                                                       648 s, run 329 s)
-The same with one flop of ``item_data`` in packer 0    0 passed, 1 failed, 128
-loading the bit beside its own (planted)               capture lines differ
-``run_netlist.sh`` with no netlist, a missing          0 passed, 1 failed, each
-netlist, an unknown scenario and a missing model
-``run_verilator.sh --coverage ci`` (171 s) and         1 passed, 0 failed, 92.9%
-``coverage_report.py``                                 of 4,583 lines
-``coverage_report.py`` with ``--target 95``, with      0 passed, 1 failed, each
-the records of ``packer.v`` removed and with an
-unknown record
-=====================================================  ===========================
-
-The RTL fails ``gap_single`` on one live envelope 845.6 ns after its last
-byte (lane 6), and its compare passes 15 of 16 lanes. The netlist gives an
-identical capture of 492 lines, an identical compare report and the same
-check counts except the register passes (365 against 544, because the
-execute-once check is left out), so the second criterion decided. Gate-level
-Verilator runs 1.3 us of simulation per second against 19.7 for the RTL.
-Until ``tb/prims/DP16KD.v`` covers the inferred settings, the test cannot
-run from the repository alone.
-
-The files under the 90% target are listed in the following table. Every
-other file with line points is at 91.5% or above. Every scenario of the
-coverage run failed its own checks, so the figures show which lines ran,
-not which were checked.
-
-=========================  ======  ======  ======
-File                       Lines   Hit     Cover
-=========================  ======  ======  ======
-``common/secded72.vh``     41      12      29.3%
-``regs/regs.v``            215     163     75.8%
-``io/link_tx_io.v``        14      11      78.6%
-``link/link_tx.v``         410     328     80.0%
-``arbiter/ab_queue.v``     16      13      81.2%
-``link/link_rx.v``         130     106     81.5%
-total of ``rtl/``          4,583   4,257   92.9%
-=========================  ======  ======  ======
+The netlist smoke test and the coverage report are described with their
+runs in sections 10 and 11. On the netlist of commit ``2f652f5`` the smoke
+test gave the RTL's capture, compare and check counts on ``gap_single``.
