@@ -79,7 +79,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 |---|---|---|
 | K3 | sequence unit testbench: after a 45-entry failed copy the next packet's lookups wait (79 clocks from request to verdict in the burst) and keys can be dropped when the decoder drains at full speed | the checker holds later lookups until the failed copy's restores have been sent, and a restore bucket issues one restore every 4 cycles |
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
-| K7 | top-level testbench: live envelopes over 700 ns in 10 of 31 scenarios | three causes. (1) Envelopes of a lane without host slots (`full_lane`, `l1_pool_full`) and after a link drop (`link_drop`, `reset_link`, `l2_retrain_aligned`) wait tens of microseconds: the testbench exempts them only until the lane has a slot again or the bridge sees an idle frame, while the specification (8.6, 8.7) keeps such a lane backlogged until its queue has drained; which rule the check must follow is not settled. (2) `two_failed_copies` (4 envelopes, worst 1,213 ns) and `sub_change` (1, 742 ns): not yet traced. (3) `decode_mix`, `dead_mid` and `r2_full_retract` (1 to 4 envelopes): the testbench has no entry end time for the entry, cause not found; the model compare of those envelopes passes |
+| K7 | top-level testbench: live envelopes over 700 ns in 10 of 31 scenarios | three causes. (1) Envelopes of a lane without host slots (`full_lane`, `l1_pool_full`) and after a link drop (`link_drop`, `reset_link`, `l2_retrain_aligned`) wait tens of microseconds: the testbench exempts them only until the lane has a slot again or the bridge sees an idle frame, while the specification (8.6, 8.7) keeps such a lane backlogged until its queue has drained; which rule the check must follow is not settled. (2) In `two_failed_copies` (4 envelopes, worst 1,213 ns) the verdicts of the packet after a failed copy wait up to 832 ns behind its restores (K3), and in `sub_change` (1 envelope, 742 ns) the descriptor waits behind two channel reset events (K20), both seen in the `+latency_trace` records. (3) `decode_mix`, `dead_mid` and `r2_full_retract` (1 to 4 envelopes): the testbench has no entry end time for the entry, cause not found; the model compare of those envelopes passes |
 | K8 | logic cells at 80% of the device and 172 block RAMs against the customer's 137 | carries and LUT RAM on top of 49,315 LUT4; over their LUT budgets are the pool units (about 9,900 logic cells against 3,500), the decoders (5,638 against 5,000), the arbiters (2,575 against 1,800), the packers (2,270 against 2,000), the SRAM controller (2,456 against 1,500) and link framing (3,408 against 3,000); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
 | K9 | the whole design does not route | router2 comes within 52 overused wires (R16) and then diverges; the fill of K8 in the middle of the device, where the channels meet the envelope buffer, is the cause (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 129.8 to 135.7 MHz out of context against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's event rework for latency added a stage of decision logic (`runs/pool_ooc.md` section 10); `link_tx`'s CRC sum maps to five LUT levels |

@@ -2,66 +2,83 @@
 
 ## Result
 
-The whole design has not routed. Four attempts on the LFE5U-85F-8BG756 with
-the frozen pin file were stopped: one with the router making no progress,
-two with the static placer stuck in legalisation, and one with router2
-diverging. No routed Fmax, hold figure or bitstream exists yet. The cause is
-the logic-cell fill, 88% of the device against the plan's 65%.
+RESULT_PLACEHOLDER
 
 ## Runs
 
 All runs used `nextpnr-ecp5 0.11.1 --85k --package CABGA756 --speed 8
 --lpf constraints/feed_top.lpf` on the netlists of `runs/synth_full.md`.
+Runs R1 to R5 are from the first round; R6 onwards from this one. Router2
+ran on two threads (`--threads 2`) from R7 on.
 
 | Run | Netlist | Placer, router, seed | Outcome |
 |---|---|---|---|
-| R1 | S2 (75,789 cells, 90%) | static, router1, 1 | placed in 17 min; after 1,100 s of routing 309,000 of 344,000 arcs still unrouted and falling by under 100 a second; stopped |
-| R2 | S3 (74,138 cells, 88%) | static, router2, 1 | strict legalisation ran over 50 min without finishing; stopped |
+| R1 | S2 (75,789 cells, 90%) | static, router1, 1 | placed in 17 min; after 1,100 s of routing 309,000 of 344,000 arcs still unrouted; stopped |
+| R2 | S3 (74,138 cells, 88%) | static, router2, 1 | strict legalisation ran over 50 min; stopped |
 | R3 | S3 | static, router2, 2 | same as R2; stopped |
-| R4 | S3 | heap, router2, 1 | HeAP 990 s, annealing 25 min; router2 overuse fell from 99,557 to 13,470 wires in 13 passes, then rose every pass to 26,638 at pass 22; stopped |
-| R5 | S3 | heap, no route, 1 | placement only, for the picture `runs/placement_seed1.png` |
+| R4 | S3 | heap, router2, 1 | overuse fell from 99,557 to 13,470 wires in 13 passes, then rose to 26,638 at pass 22; stopped |
+| R5 | S3 | heap, no route, 1 | placement only |
+| R6 | S4 (72,453 cells, 86%) | static, router1, 1 | placed in 25 min; 330,000 arcs left after 20 min of routing, falling by tens a second; stopped |
+| R7 | S4 | static, router2, 1 | overuse fell to 6,553 wires at pass 16, rose to 19,000 at pass 32; stopped |
+| R8 | S4 | as R7, with congestion heat maps | heat maps of passes 1 to 24 (below); stopped |
+| R9 | S4 | static, no route, 1 | placement for the picture `runs/placement_seed1.png` |
+| R10 | S4 | static, router2, 1, `--no-tmdriv` | minimum 8,196 wires at pass 13, then rising; stopped |
+| R11 | S5 (67,571 cells, 80%) | static, router2, 1 | minimum 1,198 wires at pass 25, 10,136 at pass 50; stopped |
+| R12 | S5 | static, router2, 2 | minimum 4,245 at pass 18, then rising; stopped |
+| R13 | S5 | heap, router2, 1 | 8,254 at pass 15, falling slowly; stopped for CPU |
+| R14 | S6 (resets on clock networks, 80%) | static, router2, 1 | minimum 2,879 at pass 21, then rising; stopped |
+| R15 | S6 | static, router2, 2 | minimum 7,575 at pass 14; stopped |
+| R16 | S6 | static, router2, 3 | minimum 52 wires near pass 120, then rising to 2,648 at pass 292; stopped |
+| R17 | S6 | static, router2, 4 | R17_PLACEHOLDER |
+| R18 | S6 | static, router2, 3, `--no-tmdriv` | R18_PLACEHOLDER |
+| R19 | S6 | static, router2, 1, `--no-tmdriv` | R19_PLACEHOLDER |
 
-R1 and R4 reported the same utilisation after packing, listed in the
-following lines from the R4 log.
+S6 is the netlist of commit `2f652f5` (49,315 LUT4, 3,994 CCU2C, 1,229 LUT
+RAM blocks, 45,115 FF, 172 DP16KD), packed into 67,571 logic cells. It
+differs from S5 by the four reset buffers described below.
 
-    TRELLIS_IO:    161/   365    44%
-    DP16KD:        136/   208    65%
-    TRELLIS_FF:  47133/ 83640    56%
-    TRELLIS_COMB: 74138/ 83640    88%
-    TRELLIS_RAMW:  2040/ 10455    19%
-    EHXPLLL:         2/     4    50%
-    DCCA:           12/    56    21%
+## Cause and fixes
 
-R4's estimates after placement, before routing, are listed in the following
-table. They are nextpnr's placement-time estimates, not routed figures.
+The first round blamed the fill, 88% of the logic cells, and the unit
+rounds since then brought it to 80% (S5). Router2's congestion heat map of
+R8 put the overuse in the middle of the device, where the three channels'
+checkers, packers and decoders meet the envelope buffer's write side. The
+nets with the most overused wires were `decode_rst` (160), LUT RAM write
+ports of the checkers and packers, and the buffer's 3 to 1 selection. A count
+of the netlist's LSR pins showed why the reset led: `decode_rst` drives 19,802
+flops, `sys_rst` 4,109, `decode_cfg_rst` 2,525 and `link_rst` 2,238, all on
+general routing, because nextpnr promotes only nets that drive clock pins.
+The design had four primary clock networks to spare, so S6 puts those four
+resets on them through DCCA buffers in `feed_top`. R14 to R16 then reached
+lower minimums than R11 and R12, and seed 3 came within 52 wires.
 
-| Clock | Estimate | Target |
+Every router2 run so far turned back up after its minimum. In router2's
+wire cost (`score_wire_for_arc` in the nextpnr source), the present
+congestion term is scaled by 1 - crit squared, so an arc whose criticality is
+near 1 pays almost nothing for overuse. The placement estimates are half the
+targets (below), so most arcs of the three slow clocks are near-critical,
+keep their contested wires, and the history cost then spreads the others.
+R18 and R19 route the same netlist without timing weights (`--no-tmdriv`),
+which lets every arc yield. R10 had tried this at 86% fill and did not
+converge, so it was not repeated until the fill had come down.
+
+The placement estimates of R14 are listed in the following table. They are
+nextpnr's figures before routing, not routed figures.
+
+| Clock | Estimate (MHz) | Target (MHz) |
 |---|---|---|
-| sys_clk | 60.9 MHz | 125 |
-| decode_clk | 66.2 MHz | 93.75 |
-| link_clk | 99.3 MHz | 150 |
-| return_clk | 157.0 MHz | 150 |
-| rx_clk[0] to [5] | 116.1, 138.7, 107.7, 113.2, 148.1, 131.9 MHz | 125 |
+| sys_clk | 61.4 | 125 |
+| decode_clk | 62.7 | 93.75 |
+| link_clk | 100.9 | 150 |
+| return_clk | 215.9 | 150 |
+| rx_clk[0] to [5] | 152.7, 152.5, 144.7, 98.5, 88.2, 69.9 | 125 |
 
-## Cause
+ROUTED_PLACEHOLDER
 
-Each unit met its out-of-context target except the ring manager, so the
-misses come from the full device. The LUT4 count (49,716) is inside the
-customer's figure of about 54,400, but carries take 9,000 cells and LUT RAM
-8,000, and the fill leaves the placer no room to keep units compact: the
-estimates fall by a third to a half from the out-of-context figures. The
-units over their estimates are the envelope pool (about 10,300 cells against
-3,500), the decoders (6,135 each against 5,000), the arbiters (2,532 against
-1,800), the checkers and the SRAM controller (a third over), and link framing
-(15% over).
+## Open
 
-## Next steps
-
-The fixes that the reports justify, to go into one run together: replace the
-ring manager's 16 x 16 age matrix with a pipelined tournament over head
-stamps and move its list ends into LUT RAM; move the per-channel request and
-verdict FIFOs and the packers' queues from LUT RAM into EBR, where 72 blocks
-are free; share one IGMP frame generator among the six MACs; and floorplan
-the three channels with region constraints so that each channel's MACs,
-arbiter, decoder, checker and packer stay together between their banks and
-the pool. The target is under 70% of the logic cells before the next run.
+Timing is far from closure: every unit met a third above its clock out of
+context except the ring manager and one seed of link_tx, but inside the
+full device the estimates fall to half. The paths behind the estimates were
+not read in this round. The fill is still 80% of the logic cells against the
+plan's 65%, with 172 of 208 block RAMs.
