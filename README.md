@@ -66,7 +66,7 @@ The figures below come from the CI run on a clean clone of commit `CI_COMMIT`
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
 | Crossings bounded in routed delays | not run | needs a routed design, K9 |
 | Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed |
-| Line coverage 90% | met on `00b9ded` | 92.8% (4,151 of 4,472 lines), `make coverage`; not repeated on the landed tree, K11 |
+| Line coverage 90% | met | 92.9% of 4,738 RTL lines on the short scenarios, `make coverage` on `a4e0976` with the README changes after it; lines run, not lines checked, K11 |
 | Netlist smoke test | met on `2f652f5` | the synthesized netlist gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`; not in CI |
 | Bitstream | not made | K9 |
 
@@ -83,7 +83,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K8 | logic cells at 80% of the device and 172 block RAMs against the customer's 137 | carries and LUT RAM on top of 49,315 LUT4; over their LUT budgets are the pool units (about 9,900 logic cells against 3,500), the decoders (5,638 against 5,000), the arbiters (2,575 against 1,800), the packers (2,270 against 2,000), the SRAM controller (2,456 against 1,500) and link framing (3,408 against 3,000); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
 | K9 | the whole design does not route | router2 comes within 52 overused wires (R16) and then diverges; the fill of K8 in the middle of the device, where the channels meet the envelope buffer, is the cause (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 129.8 to 135.7 MHz out of context against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's event rework for latency added a stage of decision logic (`runs/pool_ooc.md` section 10); `link_tx`'s CRC sum maps to five LUT levels |
-| K11 | coverage is not measured on the landed tree, and the netlist smoke test runs outside CI on `gap_single` alone | each takes 10 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
+| K11 | coverage and the netlist smoke test run outside CI, the smoke test on `gap_single` alone, and coverage counts lines run in scenarios that fail their latency check | each takes 10 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |
 | K15 | RGMII input delay taps for lines 1, 3 and 5 are not set, and line 1's RXC pin has no dedicated clock path | the delay cell's tap size is not known to the flow; `doc/clocks.rst` 5.1 gives the formula and margins |
