@@ -212,6 +212,9 @@ module tb_pool;
   int           acc_lanes_left [0:MAXE-1];
   int           acc_frame   [0:MAXE-1];
   int           acc_desc_frames [0:MAXE-1];
+  int           acc_desc_cycle [0:MAXE-1];
+  logic [15:0]  acc_event_lanes [0:MAXE-1];
+  int           acc_event_frames [0:MAXE-1];
   int           id_to_acc   [0:MAXE-1];
   int           acc_count = 0;
   int           desc_count = 0;
@@ -350,6 +353,9 @@ module tb_pool;
     acc_sent[n]    = 1'b0;
     acc_freed[n]   = 1'b0;
     acc_frame[n]   = -1;
+    acc_desc_cycle[n] = -1;
+    acc_event_lanes[n] = '0;
+    acc_event_frames[n] = 0;
     if (item[517]) begin
       id_to_acc[d[63:32] & (MAXE - 1)] = n;
       mask = item[533:518];
@@ -462,6 +468,14 @@ module tb_pool;
   int ready_mode = 1;
   int pace_count = 0;
 
+  // An allocation and a release in one clock cancel in the events held
+  // count, so a release can go unseen but is never invented.
+  int events_held_last = 0;
+  int events_released = 0;
+  int events_done = 0;
+  bit event_watch = 1'b0;
+  bit strict_lanes = 1'b0;
+
   // frm_ready: 0 stalled, 1 always, 2 one clock in nine as link_tx takes frames
   always @(posedge link_clk) begin
     pace_count = (pace_count + 1) % 9;
@@ -482,6 +496,15 @@ module tb_pool;
     end
 
     for (int i = 0; i < 15; i++) if (stat[i] && !link_rst) stat_count[i]++;
+
+    // Event words released no sooner than their last lanes
+    if (!link_rst && status_pool[29:24] < events_held_last)
+      events_released += events_held_last - status_pool[29:24];
+    events_held_last = status_pool[29:24];
+    if (event_watch && !link_rst)
+      `CHECK_QUIET(events_released <= events_done,
+                   $sformatf("%0d event words released, only %0d events sent to all their lanes",
+                             events_released, events_done));
 
     // Descriptor: matched with the accepted envelopes in order. After a
     // reset, envelopes that may have been lost are passed over; an envelope
@@ -520,6 +543,7 @@ module tb_pool;
         acc_addr[n] = desc_addr;
         acc_vanish[n] = 1'b0;
         acc_desc_frames[n] = frame_count;
+        acc_desc_cycle[n] = link_cycle;
         addr_state[desc_addr] = 2;
         addr_owner[desc_addr] = n;
         if (acc_class[n] == 2'd1) reissue_descs++;
@@ -628,6 +652,9 @@ module tb_pool;
         check(1'b0, $sformatf("envelope id %0d on lane %0d out of lane order or sent twice", id, l));
         return;
       end
+      if (strict_lanes)
+        check_quiet(skipped == 0, $sformatf("envelope id %0d on lane %0d passed over %0d queued ahead of it",
+                                            id, l, skipped));
       cum_skipped[l] += skipped;
       cum_reported[l] += frm_payload[79:64];
       last_dropped[l] = frm_payload[79:64];
@@ -678,6 +705,9 @@ module tb_pool;
           if (skipped < 0) begin
             check(1'b0, $sformatf("event id %0d on lane %0d out of lane order or sent twice", id, l));
           end else begin
+            if (strict_lanes)
+              check_quiet(skipped == 0, $sformatf("event id %0d on lane %0d passed over %0d queued ahead of it",
+                                                  id, l, skipped));
             cum_skipped[l] += skipped;
             cum_reported[l] += frm_payload[160 + 16*l +: 16];
             last_dropped[l] = frm_payload[160 + 16*l +: 16];
@@ -693,6 +723,11 @@ module tb_pool;
         end
       end
       expected[511:480] = 32'd0;
+      `CHECK_QUIET((acc_event_lanes[n] & mask) == 0,
+                   $sformatf("event id %0d sent again to lanes %h", id, acc_event_lanes[n] & mask));
+      acc_event_lanes[n] |= mask;
+      acc_event_frames[n]++;
+      if (acc_lanes_left[n] == 0) events_done++;
       `CHECK_QUIET(frm_payload == expected,
                   $sformatf("event id %0d frame payload (byte 3 %h, sequence %h)", id,
                             frm_payload[31:24], frm_payload[511:480]));
@@ -1517,6 +1552,211 @@ module tb_pool;
     end_test();
   endtask
 
+  // ==========================================================================
+  // Data meeting an event placement
+  // ==========================================================================
+  localparam int STOPPED_LANE = 12;
+  localparam int OFFSET_SPAN  = 64;
+  int offset_seen [0:OFFSET_SPAN-1];
+  int case_before [$];
+  int case_after  [$];
+  int case_events [$];
+  int case_ids    [$];
+  int case_total  = 0;
+  logic [31:0] pick_state = 32'h1234_5678;
+
+  function automatic int pick(input int range);
+    pick_state = pick_state * 32'd1103515245 + 32'd12345;
+    return int'(pick_state[30:16]) % range;
+  endfunction
+
+  // The stopped lane is left with no free host slot and one envelope queued
+  task automatic stop_lane();
+    int first, second;
+    reader_position(STOPPED_LANE, tb_sent[STOPPED_LANE]);
+    first  = send_data(2, STOPPED_LANE, 1'b0);
+    second = send_data(2, STOPPED_LANE, 1'b0);
+    wait_queued(500);
+    wait_sent(second, 500);
+    case_ids.push_back(first);
+    case_ids.push_back(second);
+    case_ids.push_back(send_data(2, STOPPED_LANE, 1'b0));
+    wait_queued(500);
+  endtask
+
+  // Data on port 1 is held until the first event has been accepted on port
+  // 0 and then released after delay decode clocks. A delay of -1 lets the
+  // data contend with the event from the start.
+  task automatic event_case(input string label, input int delay, input logic [15:0] mask1,
+                            input logic [15:0] mask2, input bit stopped);
+    int target, tries, event_index;
+    logic [15:0] lanes;
+    test_name = $sformatf("%s, delay %0d", label, delay);
+    case_events.delete();
+    case_ids.delete();
+    if (stopped) stop_lane();
+
+    // Feed
+    hold[1] = (delay >= 0);
+    @(negedge decode_clk);
+    target = acc_count + case_before.size() + 1;
+    foreach (case_before[i]) case_ids.push_back(send_data(0, case_before[i], 1'b0));
+    case_events.push_back(send_event(0, 2, mask1, case_total));
+    if (mask2 != 0) case_events.push_back(send_event(0, 3, mask2, case_total));
+    foreach (case_after[i]) case_ids.push_back(send_data(1, case_after[i], 1'b0));
+    if (delay >= 0) begin
+      tries = 0;
+      while (acc_count < target && tries < 200) begin
+        @(negedge decode_clk);
+        tries++;
+      end
+      repeat (delay) @(negedge decode_clk);
+      hold[1] = 1'b0;
+    end
+    wait_queued(3000);
+
+    // Drain
+    tries = 0;
+    while (stopped && lane_head[STOPPED_LANE] != lane_tail[STOPPED_LANE] && tries < 20) begin
+      reader_position(STOPPED_LANE, tb_sent[STOPPED_LANE]);
+      repeat (30) @(posedge link_clk);
+      tries++;
+    end
+    wait_idle(4000);
+    repeat (20) @(posedge link_clk);
+
+    // Every envelope once, every event once per lane
+    foreach (case_ids[i])
+      check_quiet(was_sent(case_ids[i]), $sformatf("envelope id %0d for lane %0d never sent",
+                                                   case_ids[i], acc_lane[acc_of(case_ids[i])]));
+    foreach (case_events[i]) begin
+      int n;
+      n = acc_of(case_events[i]);
+      check_quiet(acc_event_lanes[n] == acc_mask[n],
+                  $sformatf("event id %0d sent to lanes %h of %h in %0d frames", case_events[i],
+                            acc_event_lanes[n], acc_mask[n], acc_event_frames[n]));
+    end
+    for (int l = 0; l < 16; l++)
+      check_quiet(lane_head[l] == lane_tail[l],
+                  $sformatf("lane %0d holds %0d entries never sent", l, lane_tail[l] - lane_head[l]));
+    check_quiet(status_pool[29:24] == 0 && status_pool[23:12] == 0,
+                $sformatf("drained pool still holds %0d events and %0d data words",
+                          status_pool[29:24], status_pool[23:12]));
+
+    // Descriptor offsets from the first event
+    event_index = acc_of(case_events[0]);
+    lanes = mask1 | mask2;
+    foreach (case_ids[i]) begin
+      int n, offset;
+      n = acc_of(case_ids[i]);
+      offset = acc_desc_cycle[n] - acc_desc_cycle[event_index];
+      if (lanes[acc_lane[n]] && offset >= 0 && offset < OFFSET_SPAN) offset_seen[offset]++;
+    end
+    case_total++;
+  endtask
+
+  task automatic event_sweep(input string label, input logic [15:0] mask1, input logic [15:0] mask2,
+                             input bit stopped);
+    begin_test(label);
+    for (int delay = -1; delay <= 26; delay++) begin
+      ready_mode = (delay % 2 == 0) ? 1 : 2;
+      if (delay % 3 == 0) @(posedge link_clk);
+      event_case(label, delay, mask1, mask2, stopped);
+    end
+    ready_mode = 1;
+    test_name = label;
+    end_test();
+  endtask
+
+  task automatic test_event_meets_data();
+    int lowest, missing;
+    begin_test("data during event placement");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, l == STOPPED_LANE ? 1 : 4);
+      set_auto(l, l != STOPPED_LANE);
+    end
+    for (int i = 0; i < OFFSET_SPAN; i++) offset_seen[i] = 0;
+    events_released = 0;
+    events_done = 0;
+    case_total = 0;
+    strict_lanes = 1'b1;
+    event_watch = 1'b1;
+
+    case_before = {};
+    case_after  = '{5, 5, 6, 9};
+    event_sweep("event to empty lanes, data behind it", 16'h0068, 16'h0000, 1'b0);
+
+    case_before = '{3, 3, 3, 5, 5, 10};
+    case_after  = '{3, 5, 10, 6};
+    event_sweep("event to lanes holding data, data behind it", 16'h0468, 16'h0000, 1'b0);
+
+    case_before = '{5};
+    case_after  = '{12, 5, 12, 6};
+    event_sweep("event to a lane without a free host slot", 16'h1060, 16'h0000, 1'b1);
+
+    case_before = '{3, 6};
+    case_after  = '{5, 6, 3, 10, 5};
+    event_sweep("two events back to back", 16'h0068, 16'h0460, 1'b0);
+
+    case_before = '{0, 7, 15};
+    case_after  = '{15, 0, 12, 7, 8};
+    event_sweep("event to all sixteen lanes", 16'hFFFF, 16'h0000, 1'b1);
+
+    // Random cases
+    begin_test("data during event placement, random");
+    for (int c = 0; c < 160; c++) begin
+      logic [15:0] mask1, mask2, lanes;
+      bit stopped;
+      int count;
+      stopped = pick(4) == 0;
+      mask1 = pick(65536);
+      mask2 = (pick(3) == 0) ? pick(65536) : 0;
+      if (!stopped) begin
+        mask1[STOPPED_LANE] = 1'b0;
+        mask2[STOPPED_LANE] = 1'b0;
+      end
+      if (mask1 == 0) mask1[pick(12)] = 1'b1;
+      lanes = mask1 | mask2;
+      case_before = {};
+      case_after = {};
+      count = pick(6);
+      for (int i = 0; i < count; i++) begin
+        int l;
+        l = pick(16);
+        if (l == STOPPED_LANE && !stopped) l = 2;
+        case_before.push_back(l);
+      end
+      count = 1 + pick(6);
+      for (int i = 0; i < count; i++) begin
+        int l;
+        l = pick(16);
+        while (pick(4) != 0 && !lanes[l]) l = pick(16);
+        if (l == STOPPED_LANE && !stopped) l = 2;
+        case_after.push_back(l);
+      end
+      ready_mode = 1 + pick(2);
+      repeat (pick(3)) @(posedge link_clk);
+      event_case("data during event placement, random", pick(28) - 1, mask1, mask2, stopped);
+    end
+    ready_mode = 1;
+    test_name = "data during event placement, random";
+    end_test();
+
+    // Offsets reached
+    test_name = "data during event placement, offsets";
+    lowest = -1;
+    missing = 0;
+    for (int i = 0; i < OFFSET_SPAN; i++) if (lowest < 0 && offset_seen[i] != 0) lowest = i;
+    for (int i = (lowest < 0 ? 0 : lowest); i <= 40; i++) if (offset_seen[i] == 0) missing++;
+    $display("INFO [%s] %0d cases, data descriptors from %0d clocks after the event, %0d offsets up to 40 missing",
+             test_name, case_total, lowest, missing);
+    check(lowest >= 0 && lowest <= 4 && missing == 0,
+          $sformatf("data descriptors at every offset from %0d to 40 clocks after an event, %0d missing",
+                    lowest, missing));
+    strict_lanes = 1'b0;
+    event_watch = 1'b0;
+  endtask
+
   task automatic test_lane_reset();
     int id, free_before;
     begin_test("lane reset");
@@ -1761,6 +2001,8 @@ module tb_pool;
     flush_and_account("events");
     full_reset();
     test_retract();
+    full_reset();
+    test_event_meets_data();
     full_reset();
     test_token();
     full_reset();
