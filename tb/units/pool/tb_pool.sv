@@ -215,6 +215,7 @@ module tb_pool;
   int           acc_desc_cycle [0:MAXE-1];
   logic [15:0]  acc_event_lanes [0:MAXE-1];
   int           acc_event_frames [0:MAXE-1];
+  int           acc_read_cycle [0:MAXE-1];
   int           id_to_acc   [0:MAXE-1];
   int           acc_count = 0;
   int           desc_count = 0;
@@ -356,6 +357,7 @@ module tb_pool;
     acc_desc_cycle[n] = -1;
     acc_event_lanes[n] = '0;
     acc_event_frames[n] = 0;
+    acc_read_cycle[n] = -1;
     if (item[517]) begin
       id_to_acc[d[63:32] & (MAXE - 1)] = n;
       mask = item[533:518];
@@ -576,6 +578,8 @@ module tb_pool;
     rd_pipe_en[0] = rd_en && !link_rst;
     rd_pipe_addr[0] = rd_addr;
     rd_pipe_owner[0] = (rd_en && addr_state[rd_addr] == 2) ? addr_owner[rd_addr] : -1;
+    if (rd_pipe_en[0] && rd_pipe_owner[0] >= 0 && acc_read_cycle[rd_pipe_owner[0]] < 0)
+      acc_read_cycle[rd_pipe_owner[0]] = link_cycle;
     if (rd_pipe_en[5] && rd_pipe_owner[5] >= 0 && addr_strict) begin
       int n;
       n = rd_pipe_owner[5];
@@ -1757,6 +1761,66 @@ module tb_pool;
     event_watch = 1'b0;
   endtask
 
+  // A descriptor taken after the event frame's read has started must wait
+  // for the visit and then see the lane without a slot and over 32 words.
+  task automatic test_event_room_edge();
+    int first, event_id, n, read_at, late_total, late_sent, early_lost;
+    int ids [$];
+    begin_test("data judged after the event takes the last slot");
+    set_ring_size(0, 4);
+    set_auto(0, 1'b1);
+    set_ring_size(13, 1);
+    set_auto(13, 1'b0);
+    first = send_data(0, 13, 1'b0);
+    wait_sent(first, 500);
+
+    // Event held back behind an offered frame
+    ready_mode = 0;
+    repeat (4) @(posedge link_clk);
+    void'(send_data(0, 0, 1'b0));
+    wait_queued(500);
+    event_id = send_event(0, 2, 16'h2000, 0);
+    for (int i = 0; i < 34; i++) ids.push_back(send_data(0, 13, 1'b0));
+    wait_queued(3000);
+
+    // Release the link with data streaming into the lane
+    for (int i = 0; i < 30; i++) ids.push_back(send_data(1, 13, 1'b0));
+    repeat (6) @(posedge decode_clk);
+    ready_mode = 1;
+    wait_queued(3000);
+    wait_idle(2000);
+    n = acc_of(event_id);
+    read_at = acc_read_cycle[n];
+    check(read_at >= 0 && acc_event_lanes[n] == 16'h2000,
+          $sformatf("event sent to lane 13 with its last slot (read at %0d, lanes %h, lane sent count %0d)",
+                    read_at, acc_event_lanes[n], tb_sent[13]));
+
+    // Drain
+    set_auto(13, 1'b1);
+    wait_idle(20000);
+    late_total = 0;
+    late_sent = 0;
+    early_lost = 0;
+    foreach (ids[i]) begin
+      int m;
+      m = acc_of(ids[i]);
+      if (acc_desc_cycle[m] > read_at) begin
+        late_total++;
+        if (acc_sent[m]) late_sent++;
+      end else if (i < 34 && !acc_sent[m]) begin
+        early_lost++;
+      end
+    end
+    $display("INFO [%s] %0d descriptors after the event read, %0d of them accepted", test_name,
+             late_total, late_sent);
+    check(early_lost == 0, $sformatf("%0d envelopes queued behind the event while the lane had room not sent",
+                                     early_lost));
+    check(late_total > 0 && late_sent == 0,
+          $sformatf("%0d of %0d descriptors taken after the event read accepted into a lane without a slot",
+                    late_sent, late_total));
+    end_test();
+  endtask
+
   task automatic test_lane_reset();
     int id, free_before;
     begin_test("lane reset");
@@ -2003,6 +2067,8 @@ module tb_pool;
     test_retract();
     full_reset();
     test_event_meets_data();
+    full_reset();
+    test_event_room_edge();
     full_reset();
     test_token();
     full_reset();
