@@ -62,7 +62,7 @@ The figures below come from the CI run on a clean clone of commit `CI_COMMIT`
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |
 | Synthesis and packing | met | CI_SYNTH, `runs/synth_full.md` |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 80%, 172 block RAMs, K8 |
-| Every clock met after routing, four seeds | not met | not routed; best run R16 ended 52 wires short of a legal route, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed1.png` |
+| Every clock met after routing, four seeds | not met | not routed; best run R16 ended 52 wires short of a legal route, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png` |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
 | Crossings bounded in routed delays | not run | needs a routed design, K9 |
 | Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed |

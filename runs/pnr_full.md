@@ -2,7 +2,15 @@
 
 ## Result
 
-RESULT_PLACEHOLDER
+The whole design has not routed. Every routing run on the LFE5U-85F-8BG756
+with the frozen pin file (R1 to R4, R6 to R8 and R10 to R19) was stopped. The closest, R16 (static placer, seed
+3, router2), came within 52 overused wires of a legal route at pass 126 and
+then diverged. No routed Fmax, hold figure, crossing delay or bitstream
+exists yet. Three different fixes were each run: the fill was cut from 86%
+to 80% of the logic cells, the four resets with the largest fan-out were
+moved onto primary clock networks, and the timing weights were taken out
+of the router. The cause that remains is the fill in the middle of the
+device.
 
 ## Runs
 
@@ -17,11 +25,11 @@ ran on two threads (`--threads 2`) from R7 on.
 | R2 | S3 (74,138 cells, 88%) | static, router2, 1 | strict legalisation ran over 50 min; stopped |
 | R3 | S3 | static, router2, 2 | same as R2; stopped |
 | R4 | S3 | heap, router2, 1 | overuse fell from 99,557 to 13,470 wires in 13 passes, then rose to 26,638 at pass 22; stopped |
-| R5 | S3 | heap, no route, 1 | placement only |
-| R6 | S4 (72,453 cells, 86%) | static, router1, 1 | placed in 25 min; 330,000 arcs left after 20 min of routing, falling by tens a second; stopped |
+| R5 | S3 | heap, no route, 1 | placement only, for the first picture |
+| R6 | S4 (72,453 cells, 86%) | static, router1, 1 | after about 15 min of routing 330,000 arcs were still unrouted, falling by under 1,000 in 16,000 iterations; stopped |
 | R7 | S4 | static, router2, 1 | overuse fell to 6,553 wires at pass 16, rose to 19,000 at pass 32; stopped |
 | R8 | S4 | as R7, with congestion heat maps | heat maps of passes 1 to 24 (below); stopped |
-| R9 | S4 | static, no route, 1 | placement for the picture `runs/placement_seed1.png` |
+| R9 | S4 | static, no route, 1 | placement only, for its timing estimates |
 | R10 | S4 | static, router2, 1, `--no-tmdriv` | minimum 8,196 wires at pass 13, then rising; stopped |
 | R11 | S5 (67,571 cells, 80%) | static, router2, 1 | minimum 1,198 wires at pass 25, 10,136 at pass 50; stopped |
 | R12 | S5 | static, router2, 2 | minimum 4,245 at pass 18, then rising; stopped |
@@ -29,9 +37,10 @@ ran on two threads (`--threads 2`) from R7 on.
 | R14 | S6 (resets on clock networks, 80%) | static, router2, 1 | minimum 2,879 at pass 21, then rising; stopped |
 | R15 | S6 | static, router2, 2 | minimum 7,575 at pass 14; stopped |
 | R16 | S6 | static, router2, 3 | minimum 52 wires near pass 120, then rising to 2,648 at pass 292; stopped |
-| R17 | S6 | static, router2, 4 | R17_PLACEHOLDER |
-| R18 | S6 | static, router2, 3, `--no-tmdriv` | R18_PLACEHOLDER |
-| R19 | S6 | static, router2, 1, `--no-tmdriv` | R19_PLACEHOLDER |
+| R17 | S6 | static, router2, 4 | minimum 257 wires at pass 61, 2,092 at pass 88; stopped |
+| R18 | S6 | static, router2, 3, `--no-tmdriv` | minimum 1,655 at pass 26, then rising; stopped |
+| R19 | S6 | static, router2, 1, `--no-tmdriv` | minimum 3,452 at pass 18, then rising; stopped |
+| R20 | S6 | static, no route, 3 | placement of R16 again, for the picture |
 
 S6 is the netlist of commit `2f652f5` (49,315 LUT4, 3,994 CCU2C, 1,229 LUT
 RAM blocks, 45,115 FF, 172 DP16KD), packed into 67,571 logic cells. It
@@ -58,9 +67,10 @@ congestion term is scaled by 1 - crit squared, so an arc whose criticality is
 near 1 pays almost nothing for overuse. The placement estimates are half the
 targets (below), so most arcs of the three slow clocks are near-critical,
 keep their contested wires, and the history cost then spreads the others.
-R18 and R19 route the same netlist without timing weights (`--no-tmdriv`),
-which lets every arc yield. R10 had tried this at 86% fill and did not
-converge, so it was not repeated until the fill had come down.
+R18 and R19 routed the same netlist without timing weights (`--no-tmdriv`),
+which lets every arc yield. They diverged as well, from 1,655 and 3,452
+wires, so the timing weight is not what stops these runs: the congestion
+itself is. R10 had tried this at 86% fill with the same outcome.
 
 The placement estimates of R14 are listed in the following table. They are
 nextpnr's figures before routing, not routed figures.
@@ -73,7 +83,20 @@ nextpnr's figures before routing, not routed figures.
 | return_clk | 215.9 | 150 |
 | rx_clk[0] to [5] | 152.7, 152.5, 144.7, 98.5, 88.2, 69.9 | 125 |
 
-ROUTED_PLACEHOLDER
+The picture `runs/placement_seed3.png` is the placement of S6 with seed 3,
+the placement that R16 routed (R20, `--no-route`), drawn by
+`scripts/placement_png.py` with one colour per unit.
+
+## Next
+
+Cutting the fill further is the fix that all runs point at, with the
+largest units over their estimates first: the pool (about 9,900 logic cells
+against 3,500), the SRAM controller and the arbiters. The middle of the
+device can also be relieved without removing logic: the envelope buffer's
+3 to 1 selection of 512-bit words draws all three channels to one spot, and
+a narrower write path from each packer (the packers need one envelope every
+25 cycles at most) would spread that traffic. Floorplan regions per channel
+were not tried.
 
 ## Open
 
