@@ -45,8 +45,8 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `CI_COMMIT`
-(CI_SUMMARY) or from the run record named.
+The figures below come from the CI run on a clean clone of commit `7efb71e`
+(9 passed, 0 failed, 9.8 minutes, empty HOME) or from the run record named.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -56,17 +56,17 @@ The figures below come from the CI run on a clean clone of commit `CI_COMMIT`
 | Protocol models | met | 3.0 M and 1.35 M states, no error, `runs/model.md` |
 | Reference model tests | met | 261 passed, 0 failed |
 | Front-end unit testbenches | met | 8,404 passed, 0 failed |
-| Back-end unit testbenches | partly | 14,628 passed, 5 failed, listed misses K3 and K5 |
+| Back-end unit testbenches | partly | 17,411 passed, 5 failed, listed misses K3 and K5 |
 | Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order apart from latency |
 | 700 ns latency of every live envelope | not met | 21 of 31 scenarios pass every check; `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; misses in 10 scenarios, K7 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |
-| Synthesis and packing | met | CI_SYNTH, `runs/synth_full.md` |
-| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 80%, 172 block RAMs, K8 |
+| Synthesis and packing | met | 50,092 LUT4, 4,135 CCU2C, 1,224 LUT RAM blocks, 172 block RAMs, 68,722 logic cells (82%), CI run; `runs/synth_full.md` |
+| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 82%, 172 block RAMs, K8 |
 | Every clock met after routing, four seeds | not met | not routed; best run R16 ended 52 wires short of a legal route, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png` |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
 | Crossings bounded in routed delays | not run | needs a routed design, K9 |
 | Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed |
-| Line coverage 90% | met | 92.9% of 4,738 RTL lines on the short scenarios, `make coverage` on `a4e0976` with the README changes after it; lines run, not lines checked, K11 |
+| Line coverage 90% | met | 92.9% of 4,738 RTL lines on the short scenarios, `make coverage` on the RTL of `a4e0976`, unchanged since; lines run, not lines checked, K11 |
 | Netlist smoke test | met on `2f652f5` | the synthesized netlist gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`; not in CI |
 | Bitstream | not made | K9 |
 
@@ -80,7 +80,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K3 | sequence unit testbench: after a 45-entry failed copy the next packet's lookups wait (79 clocks from request to verdict in the burst) and keys can be dropped when the decoder drains at full speed | the checker holds later lookups until the failed copy's restores have been sent, and a restore bucket issues one restore every 4 cycles |
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
 | K7 | top-level testbench: live envelopes over 700 ns in 10 of 31 scenarios | three causes. (1) Envelopes of a lane without host slots (`full_lane`, `l1_pool_full`) and after a link drop (`link_drop`, `reset_link`, `l2_retrain_aligned`) wait tens of microseconds: the testbench exempts them only until the lane has a slot again or the bridge sees an idle frame, while the specification (8.6, 8.7) keeps such a lane backlogged until its queue has drained; which rule the check must follow is not settled. (2) In `two_failed_copies` (4 envelopes, worst 1,213 ns) the verdicts of the packet after a failed copy wait up to 832 ns behind its restores (K3), and in `sub_change` (1 envelope, 742 ns) the descriptor waits behind two channel reset events (K20), both seen in the `+latency_trace` records. (3) `decode_mix`, `dead_mid` and `r2_full_retract` (1 to 4 envelopes): the testbench has no entry end time for the entry, cause not found; the model compare of those envelopes passes |
-| K8 | logic cells at 80% of the device and 172 block RAMs against the customer's 137 | carries and LUT RAM on top of 49,315 LUT4; over their LUT budgets are the pool units (about 9,900 logic cells against 3,500), the decoders (5,638 against 5,000), the arbiters (2,575 against 1,800), the packers (2,270 against 2,000), the SRAM controller (2,456 against 1,500) and link framing (3,408 against 3,000); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
+| K8 | logic cells at 82% of the device (80% in the netlist that was placed) and 172 block RAMs against the customer's 137 | carries and LUT RAM on top of 50,092 LUT4; over their LUT budgets are the pool units (about 9,900 logic cells against 3,500), the decoders (5,638 against 5,000), the arbiters (2,575 against 1,800), the packers (2,270 against 2,000), the SRAM controller (2,456 against 1,500) and link framing (3,408 against 3,000); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
 | K9 | the whole design does not route | router2 comes within 52 overused wires (R16) and then diverges; the fill of K8 in the middle of the device, where the channels meet the envelope buffer, is the cause (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 129.8 to 135.7 MHz out of context against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's event rework for latency added a stage of decision logic (`runs/pool_ooc.md` section 10); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage and the netlist smoke test run outside CI, the smoke test on `gap_single` alone, and coverage counts lines run in scenarios that fail their latency check | each takes 10 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |

@@ -13,6 +13,8 @@ The figures below are from `scripts/report.py`.
 | S3 | 17351f2 with the pool under rework | 12 min | 49,716 | 4,517 | 2,040 | 47,232 | 136 | 74,138 (88%) |
 | S4 | dc34d47, CI on a clean clone | 19 min beside the tests | 49,839 | 4,612 | 1,693 | 48,071 | 136 | 72,453 (86%) |
 | S5 | aeff3d4, area and latency rounds of every unit | 9 min | 49,251 | 3,999 | 1,229 | 45,118 | 172 | 67,571 (80%) |
+| S6 | 2f652f5, four resets on primary clock networks | 8 min | 49,315 | 3,994 | 1,229 | 45,115 | 172 | 67,571 (80%) |
+| S7 | 7efb71e, CI on a clean clone, with the ring manager's event rework | under 10 min beside the tests | 50,092 | 4,135 | 1,224 | 45,558 | 172 | 68,722 (82%) |
 
 ## Causes and fixes
 
@@ -34,7 +36,10 @@ bits into its word-0 block RAM and shares adders, and the MACs sum their
 checksums one term a cycle. The logic cells fell by 4,882 and the block RAMs
 rose by 36, which takes the design over the customer's figure of about 137
 block RAMs (K8). A run with `synth_ecp5 -abc9` gave the same cell counts,
-because this Yosys maps with ABC9 by default.
+because this Yosys runs the ABC9 pass by default (its `synth.log` shows it).
+S6 is the netlist that was placed and routed in `runs/pnr_full.md`. The ring
+manager's event rework, which removed the largest cause of latency misses,
+added about 1,150 logic cells in S7.
 
 ## Open
 
