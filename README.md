@@ -62,7 +62,7 @@ The figures below come from the CI run on a clean clone of commit `7efb71e`
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |
 | Synthesis and packing | met | 50,092 LUT4, 4,135 CCU2C, 1,224 LUT RAM blocks, 172 block RAMs, 68,722 logic cells (82%), CI run; `runs/synth_full.md` |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 82%, 172 block RAMs, K8 |
-| Every clock met after routing, four seeds | not met | not routed; best run R16 ended 52 wires short of a legal route, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png` |
+| Every clock met after routing, four seeds | not met | not routed; the best run, R16, came down to 52 overused wires and then diverged, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png` |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
 | Crossings bounded in routed delays | not run | needs a routed design, K9 |
 | Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed |

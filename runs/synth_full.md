@@ -13,7 +13,7 @@ The figures below are from `scripts/report.py`.
 | S3 | 17351f2 with the pool under rework | 12 min | 49,716 | 4,517 | 2,040 | 47,232 | 136 | 74,138 (88%) |
 | S4 | dc34d47, CI on a clean clone | 19 min beside the tests | 49,839 | 4,612 | 1,693 | 48,071 | 136 | 72,453 (86%) |
 | S5 | aeff3d4, area and latency rounds of every unit | 9 min | 49,251 | 3,999 | 1,229 | 45,118 | 172 | 67,571 (80%) |
-| S6 | 2f652f5, four resets on primary clock networks | 8 min | 49,315 | 3,994 | 1,229 | 45,115 | 172 | 67,571 (80%) |
+| S6 | 2f652f5, four resets on primary clock networks | 7 min | 49,315 | 3,994 | 1,229 | 45,115 | 172 | 67,571 (80%) |
 | S7 | 7efb71e, CI on a clean clone, with the ring manager's event rework | under 10 min beside the tests | 50,092 | 4,135 | 1,224 | 45,558 | 172 | 68,722 (82%) |
 
 ## Causes and fixes
