@@ -3,7 +3,7 @@
 ## Result
 
 The whole design has not routed. Every routing run on the LFE5U-85F-8BG756
-with the frozen pin file (R1 to R4, R6 to R8 and R10 to R19) was stopped. The closest, R16 (static placer, seed
+with the frozen pin file (R1 to R4, R6 to R8, R10 to R19 and R21) was stopped. The closest, R16 (static placer, seed
 3, router2), came within 52 overused wires of a legal route at pass 126 and
 then diverged. No routed Fmax, hold figure, crossing delay or bitstream
 exists yet. Three different fixes were each run: the fill was cut from 86%
@@ -41,6 +41,7 @@ ran on two threads (`--threads 2`) from R7 on.
 | R18 | S6 | static, router2, 3, `--no-tmdriv` | minimum 1,655 at pass 26, then rising; stopped |
 | R19 | S6 | static, router2, 1, `--no-tmdriv` | minimum 3,452 at pass 18, then rising; stopped |
 | R20 | S6 | static, no route, 3 | placement of R16 again, for the picture |
+| R21 | S7 (68,722 cells, 82%) | `make pnr SEED=3` on the CI clone of `7efb71e` | minimum 2,561 at pass 22, 3,932 at pass 30; stopped |
 
 S6 is the netlist of commit `2f652f5` (49,315 LUT4, 3,994 CCU2C, 1,229 LUT
 RAM blocks, 45,115 FF, 172 DP16KD), packed into 67,571 logic cells. It
