@@ -212,36 +212,23 @@ module link_rx (
     // reset two cycles of its own clock after both resets end.
     wire fifo_arst = return_rst | link_rst;
 
-    // The holds power up asserted, so the FIFO starts in reset even when
-    // neither reset shows an edge.
-    /* verilator lint_off PROCASSINIT */
-    reg  [1:0] fifo_wr_hold = 2'b11;
-    reg  [1:0] fifo_rd_hold = 2'b11;
-    /* verilator lint_on PROCASSINIT */
+    wire fifo_wr_rst;
+    wire fifo_rd_rst;
 
-    always @(posedge return_clk or posedge fifo_arst)
-        if (fifo_arst)
-            fifo_wr_hold <= 2'b11;
-        else
-            fifo_wr_hold <= {fifo_wr_hold[0], 1'b0};
-
-    always @(posedge link_clk or posedge fifo_arst)
-        if (fifo_arst)
-            fifo_rd_hold <= 2'b11;
-        else
-            fifo_rd_hold <= {fifo_rd_hold[0], 1'b0};
+    reset_sync #(.STAGES(2)) fifo_wr_sync (.clk(return_clk), .arst(fifo_arst), .rst(fifo_wr_rst));
+    reset_sync #(.STAGES(2)) fifo_rd_sync (.clk(link_clk),   .arst(fifo_arst), .rst(fifo_rd_rst));
 
     wire        fifo_valid;
     wire [63:0] fifo_body;
 
     async_fifo #(.WIDTH(64), .DEPTH_LOG2(3)) return_fifo (
         .wr_clk   (return_clk),
-        .wr_rst   (fifo_wr_hold[1]),
+        .wr_rst   (fifo_wr_rst),
         .wr_valid (deliver),
         .wr_ready (fifo_wr_ready),
         .wr_data  (deliver_body),
         .rd_clk   (link_clk),
-        .rd_rst   (fifo_rd_hold[1]),
+        .rd_rst   (fifo_rd_rst),
         .rd_valid (fifo_valid),
         .rd_ready (1'b1),
         .rd_data  (fifo_body)

@@ -28,6 +28,7 @@ BACK_RTL_seq        := $(BACK_ROOT)/rtl/seq/seq_check.v \
 BACK_TB_link        := $(BACK_ROOT)/tb/units/link/tb_link.sv
 BACK_RTL_link       := $(BACK_ROOT)/rtl/link/link_tx.v \
                        $(BACK_ROOT)/rtl/link/link_rx.v \
+                       $(BACK_ROOT)/rtl/io/reset_sync.v \
                        $(BACK_ROOT)/rtl/common/ebr_outreg.v \
                        $(BACK_ROOT)/tb/prims/DP16KD.v $(BACK_COMMON)
 BACK_TB_regs        := $(BACK_ROOT)/tb/units/regs/tb_regs.sv
