@@ -361,6 +361,8 @@ module tb_bridge
       last_byte = entry_lookup(2 * int'(channel) + int'(flags[3]), packet, index);
       if (exempt_active || lane_backlog[lane]) begin
         lat_exempt++;
+      end else if (last_byte == ENTRY_CUT) begin
+        lat_cut++;
       end else if (last_byte < 0.0) begin
         fail(CAT_LATENCY, $sformatf("lane %0d: no entry end recorded for channel %0d line %s packet %0d entry %0d",
                                     lane, channel, flags[3] ? "B" : "A", packet, index));

@@ -86,6 +86,7 @@ module tb_phy
   reg       current_er = 1'b0;
   int       frames_sent = 0;
   int       entries_timed = 0;
+  int       entries_cut = 0;
 
   function automatic logic [3:0] status_nibble();
     // full duplex, 125 MHz, link state
@@ -103,11 +104,16 @@ module tb_phy
   endfunction
 
   // Entry ends of one frame, for the latency check. The decode follows the
-  // wire format with the template table as reset.
+  // wire format with the template table as reset, and keeps the entries that
+  // the decoder sends before a malformed message ends the packet. An entry
+  // whose last byte lies past the UDP payload gets end -1 and is recorded as
+  // cut short.
+  localparam int MESSAGE_LIMIT = 2047;
+
   task automatic find_entries();
-    int start, ip, udp, payload, payload_end, position, size, block, template_id;
-    int schema, version, group, entry_length, count, index;
-    bit has_group;
+    int start, ip, udp, payload, payload_size, position, size, message_end, block, template_id;
+    int group, entry_length, count, offset, index;
+    bit stopped;
     entry_count = 0;
     start = -1;
     for (int i = 0; i < 8 && i < symbol_count; i++)
@@ -121,42 +127,53 @@ module tb_phy
     if (frame_byte(ip) >> 4 != 4 || frame_byte(ip + 9) != 17) return;
     udp = ip + 4 * (frame_byte(ip) & 15);
     payload = udp + 8;
-    payload_end = udp + (frame_byte(udp + 4) << 8 | frame_byte(udp + 5));
-    if (payload_end < payload + 12) return;
+    payload_size = (frame_byte(udp + 4) << 8 | frame_byte(udp + 5)) - 8;
+    if (payload_size < 12) return;
     entry_packet = frame_le(payload, 4);
-    position = payload + 12;
+
+    // positions count from the start of the UDP payload
+    position = 12;
     index = 0;
-    while (position < payload_end) begin
-      if (position + 2 > payload_end) break;
-      size = frame_le(position, 2);
-      if (size < 32 || position + size > payload_end) break;
-      block       = frame_le(position + 2, 2);
-      template_id = frame_le(position + 4, 2);
-      schema      = frame_le(position + 6, 2);
-      version     = frame_le(position + 8, 2);
-      if (schema != 1 || version != 1 || template_id < 1 || template_id > 4) begin
-        position += size;
+    stopped = 0;
+    while (position < payload_size && !stopped) begin
+      if (position + 10 > payload_size) break;
+      size = frame_le(payload + position, 2);
+      if (size < 32) break;
+      message_end = position + size < MESSAGE_LIMIT ? position + size : MESSAGE_LIMIT;
+      block       = frame_le(payload + position + 2, 2);
+      template_id = frame_le(payload + position + 4, 2);
+      if (frame_le(payload + position + 6, 2) != 1 || frame_le(payload + position + 8, 2) != 1 ||
+          template_id < 1 || template_id > 4) begin
+        position = message_end;
         continue;
       end
-      has_group = template_id != 4;
-      if (!has_group) begin
-        if (block < 22 || 10 + block > size) break;
-        position += size;
+      if (block < 19 || block > 255 || 10 + block + (template_id != 4 ? 3 : 0) > size) break;
+      if (template_id == 4) begin
+        position = message_end;
         continue;
       end
+
       group = position + 10 + block;
-      entry_length = frame_le(group, 2);
-      count = frame_byte(group + 2);
-      if (block < 19 || 10 + block + 3 > size || entry_length < 32 ||
-          10 + block + 3 + count * entry_length > size)
+      if (group + 3 > payload_size) break;
+      entry_length = frame_le(payload + group, 2);
+      count = frame_byte(payload + group + 2);
+      if (entry_length < 32 || entry_length > 255 || (count > 0 && group + 3 + entry_length > message_end))
         break;
-      for (int k = 0; k < count && entry_count < MAX_ENTRIES; k++) begin
-        entry_end[entry_count] = group + 3 + (k + 1) * entry_length - 1;
-        entry_index[entry_count] = index;
-        entry_count++;
+      for (int k = 0; k < count; k++) begin
+        offset = group + 3 + k * entry_length;
+        if (offset + entry_length > message_end) begin
+          stopped = 1;
+          break;
+        end
+        if (offset + 8 > payload_size) break;
+        if (entry_count < MAX_ENTRIES) begin
+          entry_end[entry_count] = offset + entry_length > payload_size ? -1 : payload + offset + entry_length - 1;
+          entry_index[entry_count] = index;
+          entry_count++;
+        end
         index++;
       end
-      position += size;
+      position = message_end;
     end
   endtask
 
@@ -232,11 +249,19 @@ module tb_phy
             rxd    <= current_byte[3:0];
             rx_ctl <= 1'b1;
             @(posedge clock_internal);
-            while (next_entry < entry_count && entry_end[next_entry] == i) begin
-              entry_record(LINE, entry_packet, entry_index[next_entry], $realtime);
-              entries_timed++;
+            while (next_entry < entry_count && entry_end[next_entry] >= 0 && entry_end[next_entry] <= i) begin
+              if (entry_end[next_entry] == i) begin
+                entry_record(LINE, entry_packet, entry_index[next_entry], $realtime);
+                entries_timed++;
+              end
               next_entry++;
             end
+          end
+
+          // entries whose last byte never came
+          for (int k = next_entry; k < entry_count; k++) begin
+            entry_record(LINE, entry_packet, entry_index[k], ENTRY_CUT);
+            entries_cut++;
           end
           drive_idle();
           frames_sent++;

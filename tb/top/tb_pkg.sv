@@ -144,10 +144,12 @@ package tb_pkg;
   // ==========================================================================
   // Keyed by line, packet number and entry index. The first record of a key
   // stands, so a repeated copy on the same line does not move it, unless the
-  // record is stale.
+  // record is stale or marks an entry cut short.
   localparam int ENTRY_SLOTS = 65536;
   localparam int ENTRY_PROBE = 16;
   localparam real ENTRY_STALE_NS = 400000.0;
+  // time of an entry whose frame ended before its last byte
+  localparam real ENTRY_CUT = -2.0;
 
   longint unsigned entry_key  [0:ENTRY_SLOTS-1];
   real             entry_time [0:ENTRY_SLOTS-1];
@@ -178,7 +180,8 @@ package tb_pkg;
     oldest = 1.0e30;
     for (int i = 0; i < ENTRY_PROBE; i++) begin
       s = (slot + i) % ENTRY_SLOTS;
-      if (!entry_used[s] || (entry_key[s] == key && at - entry_time[s] > ENTRY_STALE_NS)) begin
+      if (!entry_used[s] ||
+          (entry_key[s] == key && (at - entry_time[s] > ENTRY_STALE_NS || entry_time[s] == ENTRY_CUT))) begin
         entry_used[s] = 1;
         entry_key[s]  = key;
         entry_time[s] = at;
@@ -196,7 +199,7 @@ package tb_pkg;
     entry_records = entry_records + 1;
   endfunction
 
-  // time of the entry's last byte, or -1 when none was recorded
+  // time of the entry's last byte, ENTRY_CUT, or -1 when none was recorded
   function automatic real entry_lookup(input int line, input logic [31:0] packet,
                                        input logic [31:0] index);
     longint unsigned key;
@@ -262,6 +265,7 @@ package tb_pkg;
   int  lat_hist [0:LAT_BINS-1];
   int  lat_count = 0;
   int  lat_exempt = 0;
+  int  lat_cut = 0;
   real lat_sum = 0.0;
   real lat_worst = 0.0;
   real lat_best = 1.0e30;
@@ -278,7 +282,7 @@ package tb_pkg;
   endfunction
 
   function automatic void latency_report();
-    $display("latency: %0d live data envelopes checked, %0d exempt", lat_count, lat_exempt);
+    $display("latency: %0d live data envelopes checked, %0d exempt, %0d cut short", lat_count, lat_exempt, lat_cut);
     if (lat_count == 0) return;
     $display("latency: best %0.1f ns, mean %0.1f ns, worst %0.1f ns (limit %0.0f ns)",
              lat_best, lat_sum / lat_count, lat_worst, LAT_LIMIT_NS);

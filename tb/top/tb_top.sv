@@ -418,30 +418,37 @@ module tb_top;
   // far. It runs after every beat, because under cut-through an entry can
   // reach the link pins before its packet has ended.
   function automatic void stream_walk(input int stream, input int stage, input int channel);
-    int position, size, block, template_id, group, entry_length, count, index, last, taken;
+    int position, size, message_end, block, template_id, group, entry_length, count, index, last, taken;
     logic [31:0] packet;
     taken = stream_count[stream];
     if (taken < 12) return;
     packet = 32'(stream_le(stream, 0, 4));
     position = 12;
     index = 0;
-    while (position + 13 <= taken) begin
+    while (position + 10 <= taken) begin
       size        = stream_le(stream, position, 2);
       block       = stream_le(stream, position + 2, 2);
       template_id = stream_le(stream, position + 4, 2);
       if (size < 32) break;
+      message_end = position + size < 2047 ? position + size : 2047;
       if (stream_le(stream, position + 6, 2) != 1 || stream_le(stream, position + 8, 2) != 1 ||
-          template_id < 1 || template_id > 3) begin
-        position += size;
+          template_id < 1 || template_id > 4) begin
+        position = message_end;
+        continue;
+      end
+      if (block < 19 || block > 255 || 10 + block + (template_id != 4 ? 3 : 0) > size) break;
+      if (template_id == 4) begin
+        position = message_end;
         continue;
       end
       group = position + 10 + block;
       if (group + 3 > taken) break;
       entry_length = stream_le(stream, group, 2);
       count = stream_le(stream, group + 2, 1);
-      if (entry_length < 32 || 10 + block + 3 + count * entry_length > size) break;
+      if (entry_length < 32 || entry_length > 255) break;
       for (int k = 0; k < count; k++) begin
         last = group + 3 + (k + 1) * entry_length - 1;
+        if (last >= message_end) return;
         if (last >= taken) return;
         if (index >= stream_marked[stream]) begin
           trace_at[trace_key(stage, channel, stream_line[stream], packet, 32'(index))] =
@@ -450,7 +457,7 @@ module tb_top;
         end
         index++;
       end
-      position += size;
+      position = message_end;
     end
   endfunction
 
