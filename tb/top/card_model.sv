@@ -52,6 +52,9 @@ module card_model
   // ==========================================================================
   int  plant_bad_sequence = -1;
   int  plant_late = -1;
+  int  plant_late_lane = -1;
+  real plant_late_at = 0.0;
+  int  plant_late_record = -1;
   int  plant_skip = -1;
   int  plant_bad_crc = -1;
   int  plant_gap = -1;
@@ -60,9 +63,14 @@ module card_model
   bit  plant_bad_join = 0;
   bit  plant_sram_clash = 0;
 
+  initial queue_probe_present = 1;
+
   initial begin
+    int int_value;
     if ($value$plusargs("card_bad_seq=%d", plant_bad_sequence)) ;
     if ($value$plusargs("card_late=%d", plant_late)) ;
+    if ($value$plusargs("card_late_lane=%d", plant_late_lane)) ;
+    if ($value$plusargs("card_late_at=%d", int_value)) plant_late_at = int_value;
     if ($value$plusargs("card_skip=%d", plant_skip)) ;
     if ($value$plusargs("card_bad_crc=%d", plant_bad_crc)) ;
     if ($value$plusargs("card_gap=%d", plant_gap)) ;
@@ -421,6 +429,15 @@ module card_model
     return -1;
   endfunction
 
+  // The first live data envelope of the planted lane due after the planted
+  // time is held for 1 us.
+  function automatic bit late_by_lane(input int lane, input int r);
+    if (lane != plant_late_lane) return 0;
+    if (plant_late_record < 0 && !is_event(r) && !is_reissue(r) && record_due[r] >= plant_late_at)
+      plant_late_record = r;
+    return r == plant_late_record && record_due[r] + 1000.0 > $realtime;
+  endfunction
+
   function automatic int pick_lane();
     int best = -1, best_record = -1, candidate;
     real now = $realtime;
@@ -431,6 +448,7 @@ module card_model
         continue;
       end
       if (envelopes_sent + 1 == plant_late && record_due[candidate] + 1000.0 > now) continue;
+      if (late_by_lane(l, candidate)) continue;
       if (!plant_overwrite && free_slots(l) <= 0) begin
         lane_waited[l] = 1;
         continue;
@@ -455,7 +473,18 @@ module card_model
     return r;
   endfunction
 
+  // lane queues and link state as the testbench's latency rule reads them
   function automatic void next_frame();
+    logic [LANES-1:0] busy, room;
+    next_frame_body();
+    for (int l = 0; l < LANES; l++) begin
+      busy[l] = lane_head[l] >= 0 && record_due[lane_head[l]] <= $realtime;
+      room[l] = free_slots(l) > 0;
+    end
+    queue_sample(busy, room, link_state == L_NORMAL);
+  endfunction
+
+  function automatic void next_frame_body();
     logic [511:0] payload;
     int lane, r, s;
     logic [15:0] mask;
@@ -527,6 +556,8 @@ module card_model
       payload[480 +: 32] = 32'(lane_sent[lane] + 1);
       if (envelopes_sent == plant_bad_sequence) payload[480 +: 32] = payload[480 +: 32] + 32'd1;
       payload[13*32 +: 32] = payload[13*32 +: 32] + 32'($rtoi(time_base - time_set_at));
+      queue_dequeue(lane);
+      queue_taken(lane, payload);
       lane_sent[lane]++;
       sequence_frame(FT_ENVELOPE, lane, payload);
       return;

@@ -14,7 +14,6 @@ module tb_bridge
 
   localparam real UI              = 10.0 / 6.0;
   localparam real RETRY_NS        = 4000.0;
-  localparam real POSITION_LAG_NS = 1000.0;
   localparam int  SLOT_MEMORY     = 8192;
 
   // ==========================================================================
@@ -113,7 +112,9 @@ module tb_bridge
   bit          restart_handled = 0;
   int          restarts = 0;
   bit          disturbance_expected = 0;
-  bit          exempt_active = 1;
+  int          last_exemption = EXEMPT_NONE;
+  int          disturbances = 0;
+  bit          lane_filled = 0;
 
   int     trainings = 0;
   int     corrupt_every = 0;
@@ -140,7 +141,7 @@ module tb_bridge
     if (state != S_REQUEST) begin
       state = S_REQUEST;
       retrain_requests++;
-      exempt_active = 1;
+      disturbances++;
       note("bridge: requesting retraining");
     end
   endfunction
@@ -180,7 +181,7 @@ module tb_bridge
       if (state != S_TRAINING) begin
         state = S_TRAINING;
         trainings++;
-        exempt_active = 1;
+        if (link_ready) disturbances++;
         if (header[12]) note("bridge: training frames with the restart flag");
         else note("bridge: training frames");
       end
@@ -211,11 +212,6 @@ module tb_bridge
         if (payload != 512'd0) fail(CAT_LINK, "idle frame payload is not zero");
         if (number == expected) begin
           replaying = 0;
-          if (exempt_active) begin
-            exempt_active = 0;
-            if (verbose) note("bridge: backlog drained");
-          end
-          drain_lanes();
         end else if (!replaying) begin
           link_error($sformatf("idle frame number %0d, expected %0d", number, expected));
         end
@@ -244,12 +240,8 @@ module tb_bridge
   longint      consumed [0:LANES-1];
   real         next_read [0:LANES-1];
   bit          lane_full [0:LANES-1];
-  bit          lane_backlog [0:LANES-1];
   longint      lane_dropped [0:LANES-1];
   logic [31:0] slot_sequence [0:LANES-1][0:SLOT_MEMORY-1];
-  longint      position_now [0:LANES-1];
-  longint      position_before [0:LANES-1];
-  real         position_sent_at [0:LANES-1];
   int          capture_fd = 0;
   bit          any_written_since_restart = 0;
 
@@ -275,9 +267,6 @@ module tb_bridge
         written[lane] = 0;
         consumed[lane] = 0;
         lane_full[lane] = 0;
-        lane_backlog[lane] = 0;
-        position_now[lane] = 0;
-        position_before[lane] = 0;
         if (capture_fd != 0) $fwrite(capture_fd, "2 %0h\n", lane);
       end
     end
@@ -300,22 +289,10 @@ module tb_bridge
     written[lane]++;
     any_written_since_restart = 1;
     if (reader_period[lane] == 0) consumed[lane] = written[lane];
-    if (written[lane] - consumed[lane] >= size) lane_full[lane] = 1;
-    if (written[lane] - position_known(lane) >= size) lane_backlog[lane] = 1;
-  endfunction
-
-  // Reader position that the card has surely received: the latest one
-  // sent a microsecond ago or more.
-  function automatic longint position_known(input int lane);
-    return $realtime - position_sent_at[lane] >= POSITION_LAG_NS ? position_now[lane] : position_before[lane];
-  endfunction
-
-  // An idle frame means that the card had no eligible head, so a lane with
-  // free slots in the card's view has an empty queue.
-  function automatic void drain_lanes();
-    for (int lane = 0; lane < LANES; lane++)
-      if (lane_backlog[lane] && written[lane] - position_known(lane) < ring_size[lane])
-        lane_backlog[lane] = 0;
+    if (written[lane] - consumed[lane] >= size) begin
+      lane_full[lane] = 1;
+      lane_filled = 1;
+    end
   endfunction
 
   task automatic accept_frame(input int frame_type, input int lane, input logic [511:0] payload,
@@ -357,10 +334,16 @@ module tb_bridge
     sequenced_at_last = sequenced_total;
 
     // latency of live entries
+    last_exemption = queue_probe_present ? queue_exemption(envelope) : EXEMPT_NONE;
     if (kind == 8'd1 && !flags[2]) begin
       last_byte = entry_lookup(2 * int'(channel) + int'(flags[3]), packet, index);
-      if (exempt_active || lane_backlog[lane]) begin
-        lat_exempt++;
+      if (last_exemption == EXEMPT_LOST) begin
+        fail(CAT_LATENCY, $sformatf("lane %0d: no dequeue record for channel %0d packet %0d entry %0d",
+                                    lane, channel, packet, index));
+      end else if (last_exemption == EXEMPT_ROOM) begin
+        lat_exempt_room++;
+      end else if (last_exemption == EXEMPT_LINK) begin
+        lat_exempt_link++;
       end else if (last_byte == ENTRY_CUT) begin
         lat_cut++;
       end else if (last_byte < 0.0) begin
@@ -503,10 +486,6 @@ module tb_bridge
         body[3:0] = 4'(MT_POSITION);
         body[11:8] = 4'(cyclic_item - 1);
         body[63:32] = 32'(consumed[cyclic_item - 1]);
-        if ($realtime - position_sent_at[cyclic_item - 1] >= POSITION_LAG_NS)
-          position_before[cyclic_item - 1] = position_now[cyclic_item - 1];
-        position_now[cyclic_item - 1] = consumed[cyclic_item - 1];
-        position_sent_at[cyclic_item - 1] = $realtime;
       end
       cyclic_item = (cyclic_item + 1) % 17;
     end
@@ -636,7 +615,7 @@ module tb_bridge
       note($sformatf("bridge: forward and return link dropped for %0.0f ns", link_drop_length));
       drop_active = 1;
       disturbance_expected = 1;
-      exempt_active = 1;
+      disturbances++;
       locked = 0;
       #(link_drop_length);
       drop_active = 0;
@@ -651,7 +630,7 @@ module tb_bridge
       note($sformatf("bridge: return link silent for %0.0f ns, forward link kept", silence_length));
       silence_active = 1;
       disturbance_expected = 1;
-      exempt_active = 1;
+      disturbances++;
       #(silence_length);
       silence_active = 0;
       note("bridge: return link sending again");
@@ -674,11 +653,7 @@ module tb_bridge
       consumed[lane] = 0;
       next_read[lane] = 0.0;
       lane_full[lane] = 0;
-      lane_backlog[lane] = 0;
       lane_dropped[lane] = 0;
-      position_now[lane] = 0;
-      position_before[lane] = 0;
-      position_sent_at[lane] = 0.0;
     end
     for (int t = 0; t < 8; t++) begin
       frames_by_type[t] = 0;
@@ -730,6 +705,14 @@ module tb_bridge
                rate, window / 1.0e3, rate * 512.0 / 1.0e3);
       $display("bridge: link utilisation %0.1f%% (%0d sequenced of %0d frames)", utilisation,
                sequenced_window, frames_window);
+    end
+    if (queue_probe_present) begin
+      $display("bridge: queue probe saw %0d link drops and %0d drains, %0d frames lost, %0d without a dequeue",
+               queue_link_drops, queue_drains, records_lost, records_unmatched);
+    end else if (disturbances > 0 || lane_filled) begin
+      // without the queue probe the exemptions cannot be decided
+      fail(CAT_LATENCY, $sformatf("%0d link disturbances and %0s lane without host slots, but no queue probe",
+                                  disturbances, lane_filled ? "a" : "no"));
     end
     if (awaiting && run_truncated)
       note($sformatf("bridge: register request tag %0d in flight when the run was cut short", tag));

@@ -264,7 +264,8 @@ package tb_pkg;
   localparam real LAT_LIMIT_NS = 700.0;
   int  lat_hist [0:LAT_BINS-1];
   int  lat_count = 0;
-  int  lat_exempt = 0;
+  int  lat_exempt_room = 0;
+  int  lat_exempt_link = 0;
   int  lat_cut = 0;
   real lat_sum = 0.0;
   real lat_worst = 0.0;
@@ -282,7 +283,8 @@ package tb_pkg;
   endfunction
 
   function automatic void latency_report();
-    $display("latency: %0d live data envelopes checked, %0d exempt, %0d cut short", lat_count, lat_exempt, lat_cut);
+    $display("latency: %0d live data envelopes checked, %0d exempt (%0d backlogged lane, %0d link), %0d cut short",
+             lat_count, lat_exempt_room + lat_exempt_link, lat_exempt_room, lat_exempt_link, lat_cut);
     if (lat_count == 0) return;
     $display("latency: best %0.1f ns, mean %0.1f ns, worst %0.1f ns (limit %0.0f ns)",
              lat_best, lat_sum / lat_count, lat_worst, LAT_LIMIT_NS);
@@ -293,6 +295,111 @@ package tb_pkg;
         else
           $display("latency:  %4.0f-%4.0f ns %8d", b * LAT_BIN_NS, (b + 1) * LAT_BIN_NS, lat_hist[b]);
       end
+  endfunction
+
+  // ==========================================================================
+  // Lane queues and link state, for the latency exemptions
+  // ==========================================================================
+  // The card reports every sample of its lane queues and link, and every data
+  // envelope as it leaves its lane queue and as the link takes it. The flags
+  // of a dequeue travel with the envelope's payload to the bridge.
+  localparam int QUEUE_RECORDS = 4096;
+
+  localparam int EXEMPT_NONE = 0;
+  localparam int EXEMPT_ROOM = 1;
+  localparam int EXEMPT_LINK = 2;
+  localparam int EXEMPT_LOST = -1;
+
+  bit           queue_probe_present = 0;
+  bit           queue_backlog [0:LANES-1];
+  bit           queue_link_up = 0;
+  bit           queue_link_hold = 1;
+  int           queue_epoch = 0;
+  int           queue_link_drops = 0;
+  int           queue_drains = 0;
+
+  logic [511:0] record_payload [0:QUEUE_RECORDS-1];
+  bit   [3:0]   record_lane    [0:QUEUE_RECORDS-1];
+  bit           record_backlog [0:QUEUE_RECORDS-1];
+  bit           record_hold    [0:QUEUE_RECORDS-1];
+  int           record_epoch   [0:QUEUE_RECORDS-1];
+  int           record_head = 0;
+  int           record_taken = 0;
+  int           record_tail = 0;
+  int           records_lost = 0;
+  int           records_unmatched = 0;
+
+  // One sample of the card: lanes whose queue holds a node, lanes with host
+  // room, link in normal operation. A dequeue in the same sample is reported
+  // first, so it sees the flags before this sample.
+  function automatic void queue_sample(input logic [LANES-1:0] busy, input logic [LANES-1:0] room,
+                                       input bit link_up);
+    bit all_drained = 1;
+    if (link_up !== 1'b1 && queue_link_up) begin
+      queue_epoch++;
+      queue_link_drops++;
+      note("queue probe: link down");
+    end
+    queue_link_up = link_up === 1'b1;
+    for (int l = 0; l < LANES; l++) begin
+      queue_backlog[l] = busy[l] === 1'b1 && (queue_backlog[l] || room[l] !== 1'b1);
+      if (busy[l] !== 1'b0 && !queue_backlog[l]) all_drained = 0;
+    end
+    if (!queue_link_up) begin
+      queue_link_hold = 1;
+    end else if (queue_link_hold && all_drained) begin
+      queue_link_hold = 0;
+      queue_drains++;
+      note("queue probe: link up, lanes with host room drained");
+    end
+  endfunction
+
+  function automatic void queue_dequeue(input int lane);
+    int r = record_tail % QUEUE_RECORDS;
+    if (record_tail - record_head >= QUEUE_RECORDS) begin
+      fail(CAT_RUN, "lane queue records overflow");
+      return;
+    end
+    record_lane[r]    = 4'(lane);
+    record_backlog[r] = queue_backlog[lane];
+    record_hold[r]    = queue_link_hold;
+    record_epoch[r]   = queue_epoch;
+    record_tail++;
+  endfunction
+
+  function automatic void queue_taken(input int lane, input logic [511:0] payload);
+    int r = record_taken % QUEUE_RECORDS;
+    if (record_taken >= record_tail) begin
+      fail(CAT_RUN, $sformatf("lane %0d: envelope frame taken without a dequeue", lane));
+      return;
+    end
+    if (int'(record_lane[r]) != lane)
+      fail(CAT_RUN, $sformatf("envelope frame of lane %0d taken for a dequeue of lane %0d", lane, record_lane[r]));
+    record_payload[r] = payload;
+    record_taken++;
+  endfunction
+
+  // Dequeues not yet taken are lost when the link side of the card resets.
+  function automatic void queue_reset();
+    record_tail = record_taken;
+  endfunction
+
+  // Exemption of an envelope frame accepted by the bridge. Records passed
+  // over belong to frames that never arrived, which a link restart allows.
+  function automatic int queue_exemption(input logic [511:0] payload);
+    int r;
+    for (int i = record_head; i < record_taken; i++) begin
+      r = i % QUEUE_RECORDS;
+      if (record_payload[r] == payload) begin
+        records_lost += i - record_head;
+        record_head = i + 1;
+        if (record_backlog[r]) return EXEMPT_ROOM;
+        if (record_hold[r] || record_epoch[r] != queue_epoch) return EXEMPT_LINK;
+        return EXEMPT_NONE;
+      end
+    end
+    records_unmatched++;
+    return EXEMPT_LOST;
   endfunction
 
   // True when any bit is X or Z. Icarus 13 answers $isunknown of a

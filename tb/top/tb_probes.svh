@@ -9,6 +9,10 @@
 //   TB_CARD_TIME_CLK, TB_CARD_TIME
 //     the card time in ns (low 32 bits), to measure the offset left by a
 //     time set
+//   TB_QUEUE_*
+//     the ring manager's lane queues and host room, its data dequeues and
+//     frames, and the link state of link_tx, which decide the latency
+//     exemptions; the card model reports the same through tb_pkg itself
 // The latency trace (+latency_trace) reads the streams between units through
 // TB_TRACE_CORE. It keeps its times in associative arrays, which Icarus 13
 // does not support, so it runs on the RTL in Verilator only.
@@ -34,6 +38,16 @@
 `define TB_CFG_DATA      tb_top.dut.core.sys_cfg_data
 `define TB_CARD_TIME_CLK tb_top.dut.core.sys_clk
 `define TB_CARD_TIME     tb_top.dut.core.time_ns[31:0]
+`define TB_QUEUE_CLK       tb_top.dut.core.ring_manager.link_clk
+`define TB_QUEUE_RESET     tb_top.dut.core.ring_manager.link_rst
+`define TB_QUEUE_BUSY      tb_top.dut.core.ring_manager.nonempty
+`define TB_QUEUE_ROOM      tb_top.dut.core.ring_manager.slot
+`define TB_QUEUE_DEQUEUE   (tb_top.dut.core.ring_manager.pick_valid && !tb_top.dut.core.ring_manager.pick_event)
+`define TB_QUEUE_DEQ_LANE  tb_top.dut.core.ring_manager.pick_lane
+`define TB_QUEUE_TAKE      (tb_top.dut.core.frm_valid && tb_top.dut.core.frm_ready && tb_top.dut.core.frm_type == 3'd1)
+`define TB_QUEUE_TAKE_LANE tb_top.dut.core.frm_lane
+`define TB_QUEUE_PAYLOAD   tb_top.dut.core.frm_payload
+`define TB_QUEUE_LINK_UP   tb_top.dut.core.link_up
 `ifdef VERILATOR
 `define TB_TRACE_CORE    tb_top.dut.core
 `endif

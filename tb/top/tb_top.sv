@@ -191,6 +191,20 @@ module tb_top;
     end
 `endif
 
+`ifdef TB_QUEUE_CLK
+  initial queue_probe_present = 1;
+
+  always @(posedge `TB_QUEUE_CLK) begin
+    if (`TB_QUEUE_RESET !== 1'b0) begin
+      queue_reset();
+    end else begin
+      if (`TB_QUEUE_DEQUEUE === 1'b1) queue_dequeue(int'(`TB_QUEUE_DEQ_LANE));
+      if (`TB_QUEUE_TAKE === 1'b1) queue_taken(int'(`TB_QUEUE_TAKE_LANE), `TB_QUEUE_PAYLOAD);
+    end
+    queue_sample(`TB_QUEUE_BUSY, `TB_QUEUE_ROOM, `TB_QUEUE_LINK_UP);
+  end
+`endif
+
   task automatic measure_time_offset();
 `ifdef TB_CARD_TIME
     logic [31:0] card, bench;
@@ -595,7 +609,7 @@ module tb_top;
     real phy, previous, at, total;
     bit over;
     phy = entry_lookup(2 * channel + int'(line_b), packet, index);
-    if (phy < 0.0 || bridge.exempt_active) return;
+    if (phy < 0.0 || bridge.last_exemption == EXEMPT_LINK || bridge.last_exemption == EXEMPT_LOST) return;
     total = pin - phy;
     over = total > LAT_LIMIT_NS;
     trace_lines++;
