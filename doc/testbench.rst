@@ -149,10 +149,13 @@ of the same time, and the PHY takes them in the right order.
 Before a frame is sent, its payload is decoded by the wire format with the
 template table as reset, and the PHY records the end of the last byte of
 every entry (the clock edge that ends that byte) in a table keyed by line,
-packet number and entry index. The first record of a key stands, so a
-repeated copy later on the same line does not move it. The line files of
-the reference model do not mark where entries end, so this decode repeats
-the one of the model.
+packet number and entry index. The entries that fit in a group or message
+running past its bounds are kept, because the decoder sends them before the
+overrun is known. An entry whose last byte is past the UDP payload or after
+the end of a frame cut short is recorded as cut short. The first record of
+a key stands, so a repeated copy later on the same line does not move it,
+unless it is a cut-short record. The line files of the reference model do
+not mark where entries end, so this decode repeats the one of the model.
 
 On the transmit side the PHY samples TXD and TX_CTL 2 ns after each TXC edge
 and decodes every frame. It checks the FCS, that the frame is IPv4 IGMP, the
@@ -340,21 +343,56 @@ rest.
 For every data envelope without the reissue flag, the bridge takes the
 line from the channel and flag bit 3, looks up the end of that entry's last
 byte at the PHY pins, and checks that the frame's last bit at the link pins
-follows within 700 ns. An envelope is exempt, and counted as such, while the
-link is disturbed and until the backlog has drained, or while its lane has
-waited for host slots.
+follows within 700 ns. An entry whose frame ended before its last byte has
+no such time, because its line died in the packet or its group or message
+ran past the packet. Its envelope is counted as cut short and is not
+checked. An envelope whose entry has no record at all fails.
 
-The link is disturbed from a link error, a forced drop or the first training
-frame. The backlog has drained at the first idle frame with the expected
-frame number after training, because the card sends an idle frame only when
-no lane has an eligible head. A lane waits for host slots when its count
-reaches the ring size above the last reader position that the card surely
-has (sent 1 us before). It has drained at an idle frame when that position
-leaves a free slot.
+The specification exempts the envelopes of a backlogged lane (section 8.6)
+and those sent while the link retrains and replays and until the backlog
+built up meanwhile has drained (section 8.7). The testbench applies these
+rules to the card's own lane queues and link state, sampled on every
+``link_clk`` edge. An envelope is exempt when one of the following holds.
 
-The run reports the number checked and exempt, the best, mean and worst
-latency and a histogram in 50 ns bins. The compare checks latency again
-from the capture with the model's own latest last byte.
+- When its lane queue released it, the queue had held a node without a
+  break since an edge at which the lane had no host room.
+- When its lane queue released it, ``link_tx`` had left normal operation,
+  and there had been no edge since then at which ``link_tx`` was in normal
+  operation and every lane queue was either empty or backlogged.
+- ``link_tx`` left normal operation between the release and the frame's
+  arrival at the bridge, so the frame was lost or held by the replay.
+
+A lane with an empty queue is therefore never backlogged, so an envelope
+queued after its lane's queue emptied is checked, and a backlog in one lane
+never exempts an envelope of another. The link rule waits for every lane
+that is not backlogged to be empty at one edge, because until then live
+envelopes queue behind the older ones that built up during the outage.
+
+These states are read through the probes of ``tb_probes.svh``: the
+``nonempty`` and ``slot`` flags of ``ring_manager``, its data dequeue, the
+envelope frames that ``link_tx`` takes and ``link_up`` of ``link_tx``.
+The pins cannot show them. An idle frame is sent whenever ``link_tx`` has
+no finished frame at a frame boundary, for example just after a replay, so
+it does not prove that the queues are empty, and the frames of a backlogged
+lane interleave with those of other lanes. The flags of each release travel
+with the envelope's payload to the bridge, which matches every accepted
+envelope frame to its release. Releases whose frames never arrive, as in a
+link restart, are passed over and counted, and an accepted envelope frame
+without a release fails. The card model reports the same states through
+``tb_pkg``. A netlist run has no such probes, so no envelope is exempt
+there, and a run in which the link was disturbed after it came up or a
+host ring filled fails.
+
+Note that host room is taken from the card's own ``slot`` flags. A card
+that reported no room for a lane with free slots would have that lane's
+late envelopes exempted, and only the opposite error is caught, by the ring
+check of section 5.
+
+The run reports the number of envelopes checked, exempt under each rule
+and cut short, the best, mean and worst latency and a histogram in 50 ns
+bins. The compare checks latency again from the capture with the model's
+own latest last byte and its own exemptions (reference model document,
+section 7).
 
 6.1 Latency trace
 -----------------
@@ -399,8 +437,7 @@ the item can be negative for the same reason. Every frame taken by
 ``link_tx`` gives one ``frame`` line with its offer and take times, type,
 lane, channel, line, packet, index, kind and event mask, and register
 responses are listed as well, so the frames that held a late envelope can be
-read back. Envelopes that the bridge exempts while the link is disturbed are
-left out. At the end of the run ``sim.log`` gives the mean and worst time of
+read back. Envelopes exempt under the link rule are left out. At the end of the run ``sim.log`` gives the mean and worst time of
 each stage over all traced envelopes and the mean over those above 700 ns.
 
 7. Four-State Run
@@ -439,22 +476,27 @@ grouped into one frame for every lane whose head they are.
 
 ``run_verilator.sh --selftest ci`` runs every short scenario against the
 card model, and then one run per planted fault. A planted run passes only
-if its own check fails. The planted faults are listed in the following
-table.
+if its own check fails. ``+card_late=N`` holds the Nth envelope for 1 us,
+and ``+card_late_lane=L`` with ``+card_late_at=NS`` holds the first live
+data envelope of lane L due after NS. The planted faults are listed in the
+following table.
 
-=======================  ===============  ===================================
-Plusarg                  Scenario         Check that must fail
-=======================  ===============  ===================================
-``+card_bad_seq=40``     gap_single       ring (sequence word)
-``+card_late=60``        gap_single       latency
-``+card_bad_crc=100``    gap_single       link (CRC error)
-``+card_gap=120``        gap_single       link (frame number gap)
-``+card_skip=50``        gap_single       compare (missing envelope)
-``+card_overwrite``      full_lane        ring (unread slot overwritten)
-``+card_dup_exec``       gap_single       register (executed twice)
-``+card_bad_igmp``       gap_single       phy (join FCS)
-``+card_sram_clash``     gap_single       sram (read after write)
-=======================  ===============  ===================================
+============================================  ============  ===============================
+Plusarg                                       Scenario      Check that must fail
+============================================  ============  ===============================
+``+card_bad_seq=40``                          gap_single    ring (sequence word)
+``+card_late=60``                             gap_single    latency
+``+card_bad_crc=100``                         gap_single    link (CRC error)
+``+card_gap=120``                             gap_single    link (frame number gap)
+``+card_skip=50``                             gap_single    compare (missing envelope)
+``+card_overwrite``                           full_lane     ring (unread slot overwritten)
+``+card_late_lane=4 +card_late_at=280000``    full_lane     latency (lane 5 backlogged)
+``+card_late_lane=5 +card_late_at=400000``    full_lane     latency (lane 5 emptied)
+``+card_late_lane=3 +card_late_at=340000``    link_drop     latency (link backlog drained)
+``+card_dup_exec``                            gap_single    register (executed twice)
+``+card_bad_igmp``                            gap_single    phy (join FCS)
+``+card_sram_clash``                          gap_single    sram (read after write)
+============================================  ============  ===============================
 
 ``run_icarus.sh --card-model --plusargs +card_x_output`` drives ``phy_mdc``
 to X and must fail the four-state check.
