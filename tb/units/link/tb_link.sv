@@ -1081,8 +1081,11 @@ module tb_link;
                                                       rreq_seen, rreq_taken));
 
     // A second request while one is held is dropped and counted
+    // rreq_ready changes on a link_clk edge, where link_rx and the request
+    // monitor both sample it, so it is driven nonblocking. A blocking write
+    // lets Icarus run the monitor after the write and link_rx before it.
     drops_before = rx_link_count[5];
-    rreq_ready = 1'b0;
+    rreq_ready <= 1'b0;
     body = {32'h0000_0001, 16'h0008, 8'h13, 4'd0, 4'd3};
     special_q.push_back(body);
     body = {32'h0000_0002, 16'h0008, 8'h14, 4'd0, 4'd3};
@@ -1093,7 +1096,7 @@ module tb_link;
     repeat (60) @(posedge link_clk);
     check(rreq_valid && rreq_tag == 8'h13, "first request held while regs is busy");
     check(rx_link_count[5] == drops_before + 1, "second request dropped and counted");
-    rreq_ready = 1'b1;
+    rreq_ready <= 1'b1;
     repeat (4) @(posedge link_clk);
     check(!rreq_valid, "held request taken");
 
