@@ -190,8 +190,7 @@ module tb_link;
   endfunction
 
   // Drivers and intake monitor
-  bit frm_hold = 1'b0;
-  int taken_rsp_first = 0;
+  bit offer_hold = 1'b0;
   always @(negedge link_clk) link_cycle++;
 
   always @(posedge link_clk) begin
@@ -215,7 +214,7 @@ module tb_link;
       `CHECK_QUIET(!(frm_ready && rsp_ready && rsp_valid),
                   "frm_ready high while a response is offered");
 
-    if (offer_q.size() != 0 && !frm_hold) begin
+    if (offer_q.size() != 0 && !offer_hold) begin
       logic [515:0] item;
       item = offer_q[0];
       frm_valid   <= 1'b1;
@@ -223,7 +222,7 @@ module tb_link;
       frm_lane    <= item[515:512] & 4'hF;
       frm_type    <= item[514] ? 3'd2 : 3'd1;
     end else frm_valid <= 1'b0;
-    if (rsp_q.size() != 0) begin
+    if (rsp_q.size() != 0 && !offer_hold) begin
       rsp_valid   <= 1'b1;
       rsp_payload <= rsp_q[0];
     end else rsp_valid <= 1'b0;
@@ -755,15 +754,20 @@ module tb_link;
   endtask
 
   task automatic test_response_first();
-    int base, rsp_index;
+    int base;
     begin_test("register responses first");
     settle(4000);
     base = taken;
-    frm_hold = 1'b1;
+
+    // Both queues are held and released on a falling edge, so the response
+    // and the frames are first offered on the same rising edge in either
+    // simulator.
+    @(negedge link_clk);
+    offer_hold = 1'b1;
     for (int i = 0; i < 4; i++) offer_frame(1, 3);
     offer_response(8'hA1);
-    @(posedge link_clk);
-    frm_hold = 1'b0;
+    @(negedge link_clk);
+    offer_hold = 1'b0;
     settle(4000);
     check(exp_type[base] == 8'd3, $sformatf("response taken ahead of a frame offered with it (first type %0d)",
                                             exp_type[base]));
