@@ -94,14 +94,6 @@ module tb_link;
   string test_name = "init";
   int    quiet_ok = 0;
 
-  // Bit count of a vector, used instead of $countones
-  function automatic int ones(input logic [63:0] value);
-    int count;
-    count = 0;
-    for (int i = 0; i < 64; i++) count += value[i];
-    return count;
-  endfunction
-
   function automatic void check(input bit ok, input string what);
     if (ok) passed++;
     else begin
@@ -126,15 +118,23 @@ module tb_link;
   // ==========================================================================
   // CRCs
   // ==========================================================================
+  // The bridge checks a frame every nine cycles, so the CRC-32 goes a byte
+  // at a time through a table to keep the Icarus run short.
+  logic [31:0] crc32_table [0:255];
+
+  initial
+    for (int n = 0; n < 256; n++) begin
+      logic [31:0] c;
+      c = n;
+      for (int k = 0; k < 8; k++) c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
+      crc32_table[n] = c;
+    end
+
   function automatic [31:0] frame_crc(input [31:0] header, input [511:0] payload);
     logic [31:0] crc;
-    logic [7:0] b;
     crc = 32'hFFFF_FFFF;
-    for (int i = 0; i < 68; i++) begin
-      b = (i < 4) ? header[8*i +: 8] : payload[8*(i-4) +: 8];
-      crc = crc ^ {24'd0, b};
-      for (int k = 0; k < 8; k++) crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
-    end
+    for (int i = 0; i < 4; i++) crc = (crc >> 8) ^ crc32_table[crc[7:0] ^ header[8*i +: 8]];
+    for (int i = 0; i < 64; i++) crc = (crc >> 8) ^ crc32_table[crc[7:0] ^ payload[8*i +: 8]];
     return ~crc;
   endfunction
 
@@ -581,7 +581,8 @@ module tb_link;
         match_delivery(body, rreq_write ? 64'hFFFF_FFFF_FFFF_FF0F : 64'h0000_0000_FFFF_FF0F);
         if (!rreq_write) check(rreq_data == 32'd0, "read request carries data 0");
       end
-      `CHECK_QUIET(ones({ack_valid, rdpos_valid, retrain_req}) <= 1, "two messages in one cycle");
+      `CHECK_QUIET(!(ack_valid && rdpos_valid || ack_valid && retrain_req || rdpos_valid && retrain_req),
+                  "two messages in one cycle");
       rreq_prev_valid = rreq_valid;
       rreq_prev_taken = rreq_valid && rreq_ready;
       if (rreq_valid && rreq_ready) rreq_taken++;
@@ -602,11 +603,13 @@ module tb_link;
     for (int i = 0; i < 4; i++) rx_return_count[i] = 0;
   end
   always @(posedge link_clk) if (!link_rst) begin
-    for (int i = 0; i < 12; i++) if (tx_stat[i]) tx_stat_count[i]++;
-    for (int i = 0; i < 6; i++) if (stat_link[i]) rx_link_count[i]++;
+    if (tx_stat != 12'd0)
+      for (int i = 0; i < 12; i++) if (tx_stat[i]) tx_stat_count[i]++;
+    if (stat_link != 6'd0)
+      for (int i = 0; i < 6; i++) if (stat_link[i]) rx_link_count[i]++;
     if (msg_ok) msg_ok_count++;
   end
-  always @(posedge return_clk) if (!return_rst)
+  always @(posedge return_clk) if (!return_rst && stat_return != 4'd0)
     for (int i = 0; i < 4; i++) if (stat_return[i]) rx_return_count[i]++;
 
   // ==========================================================================
