@@ -592,6 +592,35 @@ module tb_link;
     end
   end
 
+  // ==========================================================================
+  // Unknown outputs
+  // ==========================================================================
+  // Only the Icarus run can fail these, because Verilator has no X. Data
+  // outputs are checked while their valid is high.
+
+  // Icarus 13 gives 1 for $isunknown of a concatenation, so the bits are
+  // passed through a function argument first.
+  function automatic bit unknown(input logic [127:0] value);
+    return $isunknown(value);
+  endfunction
+
+  always @(posedge link_clk) if (!link_rst) begin
+    `CHECK_QUIET(!unknown({frm_ready, rsp_ready, link_up, tx_stat, word}),
+                $sformatf("unknown link_tx output: frm_ready %b rsp_ready %b link_up %b stat %b word %h",
+                          frm_ready, rsp_ready, link_up, tx_stat, word));
+    `CHECK_QUIET(!unknown({ack_valid, retrain_req, rdpos_valid, msg_ok, rreq_valid, stat_link}),
+                $sformatf("unknown link_rx control output: ack %b retrain %b rdpos %b msg_ok %b rreq %b stat %b",
+                          ack_valid, retrain_req, rdpos_valid, msg_ok, rreq_valid, stat_link));
+    `CHECK_QUIET(!(ack_valid === 1'b1 && unknown(ack_seq)), $sformatf("unknown ack_seq %h", ack_seq));
+    `CHECK_QUIET(!(rdpos_valid === 1'b1 && unknown({rdpos_lane, rdpos_count})),
+                $sformatf("unknown read position %h %h", rdpos_lane, rdpos_count));
+    `CHECK_QUIET(!(rreq_valid === 1'b1 && unknown({rreq_write, rreq_tag, rreq_addr, rreq_data})),
+                $sformatf("unknown register request %b %h %h %h", rreq_write, rreq_tag, rreq_addr, rreq_data));
+  end
+
+  always @(posedge return_clk) if (!return_rst)
+    `CHECK_QUIET(!unknown(stat_return), $sformatf("unknown stat_return %b", stat_return));
+
   // Statistics pulses
   int tx_stat_count [0:11];
   int rx_link_count [0:5];
