@@ -417,6 +417,42 @@ run ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``. Defining
 design can list internal valid and ready signals as
 ``xcheck_signal("name", unknown(path));``.
 
+7.1 Link unit testbench
+-----------------------
+
+``make test-link-icarus`` runs the link unit testbench
+(``tb/units/link/tb_link.sv``) in Icarus with the same tests as
+``make test-link``. On every ``link_clk`` edge after reset each output of
+``link_tx`` and ``link_rx`` must be 0 or 1, and a data output must be known
+while its valid is high. The same check runs on ``stat_return`` at
+``return_clk``. Verilator cannot fail it.
+
+The two simulators order a clock edge differently. Verilator 5 applies a
+write that the testbench makes on an edge, blocking or not, before the
+always blocks of that edge run. Icarus, as the standard allows, can run
+them before or after a blocking write, and runs them before a nonblocking
+one takes effect. The testbench therefore drives every input that changes
+on an edge with a nonblocking assignment or on the falling edge, so the
+design and the monitors always see the same value. Stimulus can still land
+one cycle later in Icarus than in Verilator, and no check depends on that
+cycle.
+
+The results on the shared build machine are listed in the following table.
+The Verilator build used two jobs.
+
+=========================  ======  ==========  ====================
+Run                        Build   Simulation  Result
+=========================  ======  ==========  ====================
+``make test-link``         15 s    2 s         147 passed, 0 failed
+``make test-link-icarus``  1 s     7 min 48 s  146 passed, 0 failed
+=========================  ======  ==========  ====================
+
+Verilator counts one more check, because with its ordering the
+``stat_return`` check already runs on the edge that releases
+``return_rst``, before the first test starts. The wrap test at 2^16 sends
+66,000 frames and takes most of the Icarus time, so the Icarus run is kept
+out of CI. Its time-out is 1,200 s (``BACK_ICARUS_TIMEOUT``).
+
 8. Line Coverage
 ================
 

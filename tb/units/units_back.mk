@@ -47,10 +47,10 @@ BACK_VFLAGS    := --timing --binary -j 0 --x-assign unique --x-initial unique \
 # crash, a time-out or a missing file is a failure.
 define back_result
 	@status=0; \
-	timeout $(BACK_TIMEOUT) $(2) > $(BACK_BUILD)/$(1)/$(3).log 2>&1 || status=$$?; \
+	timeout $(4) $(2) > $(BACK_BUILD)/$(1)/$(3).log 2>&1 || status=$$?; \
 	grep -E '^(FAIL|INFO)' $(BACK_BUILD)/$(1)/$(3).log || true; \
 	line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(BACK_BUILD)/$(1)/$(3).log | tail -n 1); \
-	if [ $$status -eq 124 ]; then echo "FAIL [$(1)] time-out after $(BACK_TIMEOUT) s"; fi; \
+	if [ $$status -eq 124 ]; then echo "FAIL [$(1)] time-out after $(4) s"; fi; \
 	if [ -z "$$line" ]; then \
 	  echo "FAIL [$(1)] no summary line (exit $$status), see $(BACK_BUILD)/$(1)/$(3).log"; \
 	  line="0 passed, 1 failed"; status=1; \
@@ -84,7 +84,7 @@ $(addprefix test-,$(UNITS_BACK)): test-%:
 	  --top-module tb_$* -Mdir obj -o tb_$* $(BACK_TB_$*) $(BACK_RTL_$*) > build.log 2>&1 || \
 	  { tail -n 30 build.log; echo "FAIL [$*] Verilator build failed"; echo "0 passed, 1 failed"; \
 	    echo "0 passed, 1 failed" > verilator.result; exit 1; }
-	$(call back_result,$*,sh -c 'cd $(BACK_BUILD)/$* && ./obj/tb_$*',verilator)
+	$(call back_result,$*,sh -c 'cd $(BACK_BUILD)/$* && ./obj/tb_$*',verilator,$(BACK_TIMEOUT))
 
 # The unit names map onto the testbench that holds them
 test-envelope_buffer test-ring_manager: test-pool
@@ -114,6 +114,11 @@ test-units-back:
 # ============================================================================
 # Icarus runs (four-state, outside CI)
 # ============================================================================
+# The link run takes about 8 minutes in Icarus, against 15 s in Verilator,
+# because its 2^16 wrap test alone sends 66,000 frames. The Icarus limit is
+# kept well above that to leave room on a loaded machine.
+BACK_ICARUS_TIMEOUT ?= 1200
+
 .PHONY: test-units-back-icarus $(addsuffix -icarus,$(addprefix test-,$(UNITS_BACK)))
 
 $(addsuffix -icarus,$(addprefix test-,$(UNITS_BACK))): test-%-icarus:
@@ -124,7 +129,7 @@ $(addsuffix -icarus,$(addprefix test-,$(UNITS_BACK))): test-%-icarus:
 	  -o tb_$*.vvp $(BACK_TB_$*) $(BACK_RTL_$*) > icarus_build.log 2>&1 || \
 	  { tail -n 30 icarus_build.log; echo "FAIL [$*] Icarus build failed"; echo "0 passed, 1 failed"; \
 	    echo "0 passed, 1 failed" > icarus.result; exit 1; }
-	$(call back_result,$*,$(VVP) -n $(BACK_BUILD)/$*/tb_$*.vvp,icarus)
+	$(call back_result,$*,$(VVP) -n $(BACK_BUILD)/$*/tb_$*.vvp,icarus,$(BACK_ICARUS_TIMEOUT))
 
 test-units-back-icarus:
 	@status=0; passed=0; failed=0; \
