@@ -596,10 +596,8 @@ module tb_link;
   // Unknown outputs
   // ==========================================================================
   // Only the Icarus run can fail these, because Verilator has no X. Data
-  // outputs are checked while their valid is high.
-
-  // Icarus 13 gives 1 for $isunknown of a concatenation, so the bits are
-  // passed through a function argument first.
+  // outputs are checked while their valid is high. Icarus 13 gives 1 for
+  // $isunknown of any concatenation, so the bits go through a function first.
   function automatic bit unknown(input logic [127:0] value);
     return $isunknown(value);
   endfunction
@@ -1117,10 +1115,12 @@ module tb_link;
                                                       rreq_seen, rreq_taken));
 
     // A second request while one is held is dropped and counted
-    // rreq_ready changes on a link_clk edge, where link_rx and the request
-    // monitor both sample it, so it is driven nonblocking. A blocking write
-    // lets Icarus run the monitor after the write and link_rx before it.
     drops_before = rx_link_count[5];
+
+    // rreq_ready is driven nonblocking, because link_rx and the request
+    // monitor both sample it on this edge. In Icarus a blocking write can
+    // reach the monitor but not link_rx, and the held request then counts
+    // as delivered twice.
     rreq_ready <= 1'b0;
     body = {32'h0000_0001, 16'h0008, 8'h13, 4'd0, 4'd3};
     special_q.push_back(body);
