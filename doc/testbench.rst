@@ -438,14 +438,15 @@ one cycle later in Icarus than in Verilator, and no check depends on that
 cycle.
 
 The results on the shared build machine are listed in the following table.
-The Verilator build used two jobs.
+The Verilator build used two jobs. Two Icarus runs took 4 min 57 s and
+7 min 48 s, depending on the load of the machine.
 
-=========================  ======  ==========  ====================
-Run                        Build   Simulation  Result
-=========================  ======  ==========  ====================
-``make test-link``         15 s    2 s         147 passed, 0 failed
-``make test-link-icarus``  1 s     7 min 48 s  146 passed, 0 failed
-=========================  ======  ==========  ====================
+=========================  ======  ===========  ====================
+Run                        Build   Simulation   Result
+=========================  ======  ===========  ====================
+``make test-link``         15 s    2 s          147 passed, 0 failed
+``make test-link-icarus``  1 s     5 to 8 min   146 passed, 0 failed
+=========================  ======  ===========  ====================
 
 Verilator counts one more check, because with its ordering the
 ``stat_return`` check already runs on the edge that releases

@@ -114,7 +114,7 @@ test-units-back:
 # ============================================================================
 # Icarus runs (four-state, outside CI)
 # ============================================================================
-# The link run takes about 8 minutes in Icarus, against 15 s in Verilator,
+# The link run takes 5 to 8 minutes in Icarus, against 2 s in Verilator,
 # because its 2^16 wrap test alone sends 66,000 frames. The Icarus limit is
 # kept well above that to leave room on a loaded machine.
 BACK_ICARUS_TIMEOUT ?= 1200
