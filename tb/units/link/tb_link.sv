@@ -94,14 +94,6 @@ module tb_link;
   string test_name = "init";
   int    quiet_ok = 0;
 
-  // Bit count of a vector, used instead of $countones
-  function automatic int ones(input logic [63:0] value);
-    int count;
-    count = 0;
-    for (int i = 0; i < 64; i++) count += value[i];
-    return count;
-  endfunction
-
   function automatic void check(input bit ok, input string what);
     if (ok) passed++;
     else begin
@@ -126,15 +118,23 @@ module tb_link;
   // ==========================================================================
   // CRCs
   // ==========================================================================
+  // The bridge checks a frame every nine cycles, so the CRC-32 goes a byte
+  // at a time through a table to keep the Icarus run short.
+  logic [31:0] crc32_table [0:255];
+
+  initial
+    for (int n = 0; n < 256; n++) begin
+      logic [31:0] c;
+      c = n;
+      for (int k = 0; k < 8; k++) c = c[0] ? ((c >> 1) ^ 32'hEDB8_8320) : (c >> 1);
+      crc32_table[n] = c;
+    end
+
   function automatic [31:0] frame_crc(input [31:0] header, input [511:0] payload);
     logic [31:0] crc;
-    logic [7:0] b;
     crc = 32'hFFFF_FFFF;
-    for (int i = 0; i < 68; i++) begin
-      b = (i < 4) ? header[8*i +: 8] : payload[8*(i-4) +: 8];
-      crc = crc ^ {24'd0, b};
-      for (int k = 0; k < 8; k++) crc = crc[0] ? ((crc >> 1) ^ 32'hEDB8_8320) : (crc >> 1);
-    end
+    for (int i = 0; i < 4; i++) crc = (crc >> 8) ^ crc32_table[crc[7:0] ^ header[8*i +: 8]];
+    for (int i = 0; i < 64; i++) crc = (crc >> 8) ^ crc32_table[crc[7:0] ^ payload[8*i +: 8]];
     return ~crc;
   endfunction
 
@@ -190,8 +190,7 @@ module tb_link;
   endfunction
 
   // Drivers and intake monitor
-  bit frm_hold = 1'b0;
-  int taken_rsp_first = 0;
+  bit offer_hold = 1'b0;
   always @(negedge link_clk) link_cycle++;
 
   always @(posedge link_clk) begin
@@ -215,7 +214,7 @@ module tb_link;
       `CHECK_QUIET(!(frm_ready && rsp_ready && rsp_valid),
                   "frm_ready high while a response is offered");
 
-    if (offer_q.size() != 0 && !frm_hold) begin
+    if (offer_q.size() != 0 && !offer_hold) begin
       logic [515:0] item;
       item = offer_q[0];
       frm_valid   <= 1'b1;
@@ -223,7 +222,7 @@ module tb_link;
       frm_lane    <= item[515:512] & 4'hF;
       frm_type    <= item[514] ? 3'd2 : 3'd1;
     end else frm_valid <= 1'b0;
-    if (rsp_q.size() != 0) begin
+    if (rsp_q.size() != 0 && !offer_hold) begin
       rsp_valid   <= 1'b1;
       rsp_payload <= rsp_q[0];
     end else rsp_valid <= 1'b0;
@@ -582,7 +581,8 @@ module tb_link;
         match_delivery(body, rreq_write ? 64'hFFFF_FFFF_FFFF_FF0F : 64'h0000_0000_FFFF_FF0F);
         if (!rreq_write) check(rreq_data == 32'd0, "read request carries data 0");
       end
-      `CHECK_QUIET(ones({ack_valid, rdpos_valid, retrain_req}) <= 1, "two messages in one cycle");
+      `CHECK_QUIET(!(ack_valid && rdpos_valid || ack_valid && retrain_req || rdpos_valid && retrain_req),
+                  "two messages in one cycle");
       rreq_prev_valid = rreq_valid;
       rreq_prev_taken = rreq_valid && rreq_ready;
       if (rreq_valid && rreq_ready) rreq_taken++;
@@ -591,6 +591,33 @@ module tb_link;
       rreq_prev_taken = 1'b0;
     end
   end
+
+  // ==========================================================================
+  // Unknown outputs
+  // ==========================================================================
+  // Only the Icarus run can fail these, because Verilator has no X. Data
+  // outputs are checked while their valid is high. Icarus 13 gives 1 for
+  // $isunknown of any concatenation, so the bits go through a function first.
+  function automatic bit unknown(input logic [127:0] value);
+    return $isunknown(value);
+  endfunction
+
+  always @(posedge link_clk) if (!link_rst) begin
+    `CHECK_QUIET(!unknown({frm_ready, rsp_ready, link_up, tx_stat, word}),
+                $sformatf("unknown link_tx output: frm_ready %b rsp_ready %b link_up %b stat %b word %h",
+                          frm_ready, rsp_ready, link_up, tx_stat, word));
+    `CHECK_QUIET(!unknown({ack_valid, retrain_req, rdpos_valid, msg_ok, rreq_valid, stat_link}),
+                $sformatf("unknown link_rx control output: ack %b retrain %b rdpos %b msg_ok %b rreq %b stat %b",
+                          ack_valid, retrain_req, rdpos_valid, msg_ok, rreq_valid, stat_link));
+    `CHECK_QUIET(!(ack_valid === 1'b1 && unknown(ack_seq)), $sformatf("unknown ack_seq %h", ack_seq));
+    `CHECK_QUIET(!(rdpos_valid === 1'b1 && unknown({rdpos_lane, rdpos_count})),
+                $sformatf("unknown read position %h %h", rdpos_lane, rdpos_count));
+    `CHECK_QUIET(!(rreq_valid === 1'b1 && unknown({rreq_write, rreq_tag, rreq_addr, rreq_data})),
+                $sformatf("unknown register request %b %h %h %h", rreq_write, rreq_tag, rreq_addr, rreq_data));
+  end
+
+  always @(posedge return_clk) if (!return_rst)
+    `CHECK_QUIET(!unknown(stat_return), $sformatf("unknown stat_return %b", stat_return));
 
   // Statistics pulses
   int tx_stat_count [0:11];
@@ -603,11 +630,13 @@ module tb_link;
     for (int i = 0; i < 4; i++) rx_return_count[i] = 0;
   end
   always @(posedge link_clk) if (!link_rst) begin
-    for (int i = 0; i < 12; i++) if (tx_stat[i]) tx_stat_count[i]++;
-    for (int i = 0; i < 6; i++) if (stat_link[i]) rx_link_count[i]++;
+    if (tx_stat != 12'd0)
+      for (int i = 0; i < 12; i++) if (tx_stat[i]) tx_stat_count[i]++;
+    if (stat_link != 6'd0)
+      for (int i = 0; i < 6; i++) if (stat_link[i]) rx_link_count[i]++;
     if (msg_ok) msg_ok_count++;
   end
-  always @(posedge return_clk) if (!return_rst)
+  always @(posedge return_clk) if (!return_rst && stat_return != 4'd0)
     for (int i = 0; i < 4; i++) if (stat_return[i]) rx_return_count[i]++;
 
   // ==========================================================================
@@ -755,15 +784,20 @@ module tb_link;
   endtask
 
   task automatic test_response_first();
-    int base, rsp_index;
+    int base;
     begin_test("register responses first");
     settle(4000);
     base = taken;
-    frm_hold = 1'b1;
+
+    // Both queues are held and released on a falling edge, so the response
+    // and the frames are first offered on the same rising edge in either
+    // simulator.
+    @(negedge link_clk);
+    offer_hold = 1'b1;
     for (int i = 0; i < 4; i++) offer_frame(1, 3);
     offer_response(8'hA1);
-    @(posedge link_clk);
-    frm_hold = 1'b0;
+    @(negedge link_clk);
+    offer_hold = 1'b0;
     settle(4000);
     check(exp_type[base] == 8'd3, $sformatf("response taken ahead of a frame offered with it (first type %0d)",
                                             exp_type[base]));
@@ -1082,7 +1116,12 @@ module tb_link;
 
     // A second request while one is held is dropped and counted
     drops_before = rx_link_count[5];
-    rreq_ready = 1'b0;
+
+    // rreq_ready is driven nonblocking, because link_rx and the request
+    // monitor both sample it on this edge. In Icarus a blocking write can
+    // reach the monitor but not link_rx, and the held request then counts
+    // as delivered twice.
+    rreq_ready <= 1'b0;
     body = {32'h0000_0001, 16'h0008, 8'h13, 4'd0, 4'd3};
     special_q.push_back(body);
     body = {32'h0000_0002, 16'h0008, 8'h14, 4'd0, 4'd3};
@@ -1093,7 +1132,7 @@ module tb_link;
     repeat (60) @(posedge link_clk);
     check(rreq_valid && rreq_tag == 8'h13, "first request held while regs is busy");
     check(rx_link_count[5] == drops_before + 1, "second request dropped and counted");
-    rreq_ready = 1'b1;
+    rreq_ready <= 1'b1;
     repeat (4) @(posedge link_clk);
     check(!rreq_valid, "held request taken");
 
