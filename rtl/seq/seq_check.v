@@ -168,18 +168,30 @@ module seq_check (
                                 !slot_busy[1] ? 2'd1 :
                                 !slot_busy[2] ? 2'd2 : 2'd3;
 
+    // Each slot keeps its entries in sixteen chains by instrument hash,
+    // newest first, so one chain can be replayed ahead of the others.
+    reg [15:0] chain_used [0:3];
+    reg [3:0]  restore_pending;
+
+    // The controller's store hashes bits 7:4 as well. They are left out
+    // here, so one chain spreads over several of its buckets.
+    function [3:0] chain_of;
+        input [7:0] bits;
+        chain_of = bits[3:0] ^ bits[7:4];
+    endfunction
+
     // ------------------------------------------------------------------------
     // Lookup queue
     // ------------------------------------------------------------------------
     // One place per lookup from issue until its verdict. There are never more
     // lookups than records, so the queue cannot overflow.
-    reg  [51:0] lookup_req  [0:15];
+    reg  [55:0] lookup_req  [0:15];
     reg  [26:0] lookup_info [0:15];
     reg  [4:0]  lookup_tail;
     reg  [4:0]  lookup_send;
     reg  [4:0]  lookup_done;
     reg         lookup_push;
-    reg  [51:0] lookup_push_req;
+    reg  [55:0] lookup_push_req;
     reg  [26:0] lookup_push_info;
 
     always @(posedge clk) begin
@@ -189,7 +201,7 @@ module seq_check (
         end
     end
 
-    wire [51:0] send_req  = lookup_req[lookup_send[3:0]];
+    wire [55:0] send_req  = lookup_req[lookup_send[3:0]];
     wire [26:0] done_info = lookup_info[lookup_done[3:0]];
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
@@ -223,12 +235,12 @@ module seq_check (
     reg [1:0]  restore_state;
     reg        restore_hold_valid;
     reg [87:0] restore_hold;
-    reg        restore_hold_last;
+    reg  [3:0] hold_chain;
     reg [4:0]  fail_ends;
     reg        token_held;
 
     localparam [1:0] RS_IDLE     = 2'd0;
-    localparam [1:0] RS_AFTER    = 2'd1;
+    localparam [1:0] RS_PICK     = 2'd1;
     localparam [1:0] RS_BEFORE   = 2'd2;
     localparam [1:0] RS_ASSEMBLE = 2'd3;
 
@@ -262,7 +274,8 @@ module seq_check (
         order_push        = 1'b0;
         order_push_buffer = main_alloc;
         lookup_push       = 1'b0;
-        lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
+        lookup_push_req   = {chain_of({item_inst[11:8], item_inst[3:0]}), key_late, item_inst[31:18] == 14'd0,
+                             item_inst[17:0], item_seq};
         lookup_push_info  = {main_alloc, open_slot[item_side], open_ok[item_side], 1'b1, 1'b0,
                              item_inst[17:0]};
         key_taken         = 1'b0;
@@ -333,7 +346,7 @@ module seq_check (
                 order_push        = 1'b1;
                 order_push_buffer = again_head_buffer;
                 lookup_push       = 1'b1;
-                lookup_push_req   = {1'b1, again_head_key[50:0]};
+                lookup_push_req   = {chain_of({again_head_key[43:40], again_head_key[35:32]}), 1'b1, again_head_key[50:0]};
                 lookup_push_info  = {again_head_buffer, 2'b00, 1'b0, 1'b0, 1'b1,
                                      again_head_key[49:32]};
             end
@@ -353,7 +366,7 @@ module seq_check (
     reg  [26:0] taken_info;
     reg         log_second;
     reg  [8:0]  log_second_addr;
-    reg  [32:0] log_second_data;
+    reg  [39:0] log_second_data;
 
     wire [3:0]  done_buffer  = taken_info[26:23];
     wire [1:0]  done_slot    = taken_info[22:21];
@@ -402,16 +415,16 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Undo log memory
     // ------------------------------------------------------------------------
-    // Row 2i holds {instrument, before} and row 2i+1 holds after. A row is
-    // never read while it is written, because a slot is replayed only after
-    // every verdict of its packet has been taken.
+    // Row 2i holds {instrument, before} and row 2i+1 holds {link, after}.
+    // A row is never read while it is written, because a slot is replayed
+    // only after every verdict of its packet has been taken.
     (* no_rw_check *) reg [50:0] log_mem [0:511];
     reg  [50:0] log_rdata;
     reg  [8:0]  log_raddr;
     reg         log_read;
     wire        log_wen   = log_write || log_second;
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, done_index, 1'b0};
-    wire [50:0] log_wdata = log_second ? {18'd0, log_second_data}
+    wire [50:0] log_wdata = log_second ? {11'd0, log_second_data}
                                        : {done_inst, taken_before};
 
     always @(posedge clk) begin
@@ -471,7 +484,10 @@ module seq_check (
     // ------------------------------------------------------------------------
     reg  [1:0]  restore_slot;
     reg  [5:0]  restore_index;
+    reg  [3:0]  restore_chain;
     reg  [32:0] restore_after;
+    reg  [3:0]  want_chain;
+    reg         want_valid;
     wire        end_failed   = end_check && !end_good;
     wire        restore_push = end_failed;
     wire [1:0]  restore_next_slot = restore_queue[restore_queue_head][1:0];
@@ -480,52 +496,95 @@ module seq_check (
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
     wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now;
     wire        hold_free    = !restore_hold_valid || hold_taken;
+
+    // Next chain: the one the head lookup waits for, else the lowest
+    wire [15:0] replay_used = chain_used[restore_slot];
+    wire        pick_any    = replay_used != 16'd0;
+    reg  [3:0]  pick_low;
+    integer     k;
+
+    always @(*) begin
+        pick_low = 4'd0;
+        for (k = 15; k >= 0; k = k - 1)
+            if (replay_used[k])
+                pick_low = k[3:0];
+    end
+
+    wire [3:0]  pick_chain = (want_valid && replay_used[want_chain]) ? want_chain : pick_low;
+    wire [5:0]  pick_head;
+
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
-    wire        restore_finish = (restore_emit && restore_index == 6'd0) ||
+    wire        restore_next = (restore_state == RS_PICK || restore_emit) && pick_any;
+    wire        restore_finish = ((restore_state == RS_PICK || restore_emit) && !pick_any) ||
                                  (restore_load && restore_next_none);
     wire [1:0]  restore_finish_slot = restore_load ? restore_next_slot : restore_slot;
 
+    // Row 2i+1 of an entry holds its value after and the link to the next
+    // older entry of its chain, and row 2i its instrument and value before.
     always @(*) begin
-        log_read  = 1'b0;
-        log_raddr = {restore_slot, restore_index, 1'b1};
-        case (restore_state)
-            RS_AFTER: begin
-                log_read = 1'b1;
-            end
-            RS_BEFORE: begin
-                log_read  = 1'b1;
-                log_raddr = {restore_slot, restore_index, 1'b0};
-            end
-            RS_ASSEMBLE: begin
-                log_read  = restore_emit && restore_index != 6'd0;
-                log_raddr = {restore_slot, restore_index - 6'd1, 1'b1};
-            end
-            default: ;
-        endcase
+        log_read  = restore_next;
+        log_raddr = {restore_slot, pick_head, 1'b1};
+        if (restore_state == RS_BEFORE) begin
+            log_read  = 1'b1;
+            log_raddr = {restore_slot, restore_index, 1'b0};
+        end
     end
+
+    // Chain heads, one LUT RAM per slot. A slot is written either by its
+    // log or by its replay, never both, because it is replayed only after
+    // every verdict of its copy.
+    wire [3:0]  log_chain = chain_of({done_inst[11:8], done_inst[3:0]});
+    wire [5:0]  chain_head [0:3];
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 4; slot = slot + 1) begin : chain_ram
+            reg  [5:0] heads [0:15];
+            wire       replaying = restore_state != RS_IDLE && restore_slot == slot;
+            wire       write     = replaying ? restore_state == RS_BEFORE
+                                             : log_write && done_slot == slot;
+
+            always @(posedge clk) begin
+                if (write)
+                    heads[replaying ? restore_chain : log_chain] <= replaying ? log_rdata[38:33]
+                                                                            : done_index;
+            end
+
+            assign chain_head[slot] = heads[replaying ? pick_chain : log_chain];
+        end
+    endgenerate
+
+    assign pick_head = chain_head[restore_slot];
+
+    // A lookup waits while its chain holds a restore not yet on req_data
+    wire [3:0]  send_chain = send_req[55:52];
+    wire [3:0]  send_slots = {chain_used[3][send_chain], chain_used[2][send_chain],
+                              chain_used[1][send_chain], chain_used[0][send_chain]};
+    wire        send_clash = (send_slots & restore_pending) != 4'd0 ||
+                             ((restore_state == RS_BEFORE || restore_state == RS_ASSEMBLE) &&
+                              restore_chain == send_chain) ||
+                             (restore_hold_valid && hold_chain == send_chain);
 
     // ------------------------------------------------------------------------
     // Restore barriers
     // ------------------------------------------------------------------------
     // A failed first-copy end marks the lookup queue where it arrived.
-    // Lookups behind the mark wait until that copy's restores are all sent,
-    // so no lookup that follows a failure sees the failed copy's writes.
+    // Lookups behind the mark wait until every verdict of that copy is
+    // logged, and then only for the restores of their own chain.
     reg  [4:0] barrier [0:7];
     reg  [2:0] barrier_head;
     reg  [2:0] barrier_tail;
     reg  [3:0] barrier_count;
     reg  [4:0] barrier_front;
     wire       barrier_push = end_taken && item_data[1:0] != 2'd0;
-    // A barrier lifts when the copy's last restore has left on req_data, or
-    // at once for a copy with nothing to restore.
-    wire       barrier_pop  = (hold_taken && restore_hold_last) ||
-                              (restore_load && restore_next_none);
+    wire       barrier_pop  = end_failed;
 
-    assign send_ok = send_any && !(barrier_count != 4'd0 && lookup_send == barrier_front);
+    assign send_ok = send_any && !send_clash &&
+                     !(barrier_count != 4'd0 && lookup_send == barrier_front);
 
-    // A key that finds the lookup queue empty and no barrier goes to the
-    // request port in its own cycle, which saves a cycle of the round trip.
-    assign send_direct = key_taken && !send_any && barrier_count == 4'd0;
+    // A key that finds the lookup queue empty and no restore under way goes
+    // to the request port in its own cycle, which saves a cycle.
+    assign send_direct = key_taken && !send_any && barrier_count == 4'd0 && !restore_busy;
     assign send_now    = send_ok || send_direct;
 
     integer b;
@@ -605,14 +664,20 @@ module seq_check (
             restore_after       <= 33'd0;
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
-            restore_hold_last   <= 1'b0;
+            hold_chain          <= 4'd0;
+            restore_chain       <= 4'd0;
+            restore_pending     <= 4'd0;
+            want_chain          <= 4'd0;
+            want_valid          <= 1'b0;
+            for (i = 0; i < 4; i = i + 1)
+                chain_used[i] <= 16'd0;
             fail_ends      <= 5'd0;
             token_held     <= 1'b0;
             tok_free       <= 1'b0;
             reissue_go     <= 1'b0;
             log_second      <= 1'b0;
             log_second_addr <= 9'd0;
-            log_second_data <= 33'd0;
+            log_second_data <= 40'd0;
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -640,6 +705,7 @@ module seq_check (
                     open_slot[item_side]      <= slot_free_pick;
                     slot_busy[slot_free_pick] <= 1'b1;
                     log_count[slot_free_pick] <= 7'd0;
+                    chain_used[slot_free_pick] <= 16'd0;
                 end
             end
 
@@ -720,10 +786,13 @@ module seq_check (
             log_second <= log_write;
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
-                    if (done_slot == i[1:0])
+                    if (done_slot == i[1:0]) begin
                         log_count[i] <= log_count[i] + 7'd1;
+                        chain_used[i][log_chain] <= 1'b1;
+                    end
                 log_second_addr      <= {done_slot, done_index, 1'b1};
-                log_second_data      <= taken_after;
+                log_second_data      <= {chain_used[done_slot][log_chain], chain_head[done_slot],
+                                         taken_after};
             end
             if (log_lost)
                 stat[8] <= 1'b1;
@@ -803,33 +872,45 @@ module seq_check (
             case (restore_state)
                 RS_IDLE: begin
                     if (restore_load) begin
-                        restore_slot  <= restore_next_slot;
-                        restore_index <= log_count[restore_next_slot][5:0] - 6'd1;
+                        restore_slot <= restore_next_slot;
                         if (!restore_next_none)
-                            restore_state <= RS_AFTER;
+                            restore_state <= RS_PICK;
                     end
-                end
-                RS_AFTER: begin
-                    restore_state <= RS_BEFORE;
                 end
                 RS_BEFORE: begin
                     restore_after <= log_rdata[32:0];
                     restore_state <= RS_ASSEMBLE;
+                    for (i = 0; i < 4; i = i + 1)
+                        if (restore_slot == i[1:0])
+                            chain_used[i][restore_chain] <= log_rdata[39];
                 end
                 default: begin
-                    if (restore_emit) begin
-                        restore_index <= restore_index - 6'd1;
-                        restore_state <= (restore_index == 6'd0) ? RS_IDLE : RS_BEFORE;
-                    end
+                    if (restore_state == RS_PICK || restore_emit)
+                        restore_state <= pick_any ? RS_BEFORE : RS_IDLE;
                 end
             endcase
+            if (restore_next) begin
+                restore_chain <= pick_chain;
+                restore_index <= pick_head;
+            end
+
+            // slots whose chains hold restores not yet sent
+            for (i = 0; i < 4; i = i + 1) begin
+                if (restore_finish && !(restore_load && restore_next_skip) &&
+                    restore_finish_slot == i[1:0])
+                    restore_pending[i] <= 1'b0;
+                if (restore_push && end_slot_ok && end_slot == i[1:0])
+                    restore_pending[i] <= 1'b1;
+            end
+            want_chain <= send_chain;
+            want_valid <= send_any;
 
             if (restore_finish && !(restore_load && restore_next_skip))
                 slot_busy[restore_finish_slot] <= 1'b0;
 
             if (restore_emit) begin
                 restore_hold_valid <= 1'b1;
-                restore_hold_last  <= restore_index == 6'd0;
+                hold_chain         <= restore_chain;
                 restore_hold <= {restore_after, log_rdata[32:0], log_rdata[50:33],
                                  1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;
