@@ -53,6 +53,7 @@ module seq_check (
     localparam [2:0] REISSUE_BUFFERS = 3'd6;
     localparam [3:0] END_RESERVE     = 4'd2;
     localparam [6:0] LOG_ENTRIES     = 7'd64;
+    localparam [1:0] RESTORE_SPACING = 2'd3;
 
     // ------------------------------------------------------------------------
     // Item decode
@@ -206,6 +207,7 @@ module seq_check (
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
     wire        send_direct;
+    wire        send_clash;
     wire        send_now;
     wire        done_any  = lookup_done != lookup_send;
 
@@ -494,7 +496,13 @@ module seq_check (
     wire        restore_next_skip = restore_queue[restore_queue_head][2];
     wire        restore_next_none = restore_queue[restore_queue_head][3];
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
-    wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now;
+    // Restores that no lookup waits for go one per RESTORE_SPACING cycles,
+    // so the controller's store keeps up and later lookups find few ahead
+    // of them. A lookup that waits for its chain lifts the limit.
+    reg  [1:0]  restore_gap;
+    wire        hold_due     = restore_gap == 2'd0 || (send_any && send_clash);
+    wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now &&
+                               hold_due;
     wire        hold_free    = !restore_hold_valid || hold_taken;
 
     // Next chain: the one the head lookup waits for, else the lowest
@@ -560,7 +568,7 @@ module seq_check (
     wire [3:0]  send_chain = send_req[55:52];
     wire [3:0]  send_slots = {chain_used[3][send_chain], chain_used[2][send_chain],
                               chain_used[1][send_chain], chain_used[0][send_chain]};
-    wire        send_clash = (send_slots & restore_pending) != 4'd0 ||
+    assign      send_clash = (send_slots & restore_pending) != 4'd0 ||
                              ((restore_state == RS_BEFORE || restore_state == RS_ASSEMBLE) &&
                               restore_chain == send_chain) ||
                              (restore_hold_valid && hold_chain == send_chain);
@@ -665,6 +673,7 @@ module seq_check (
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
             hold_chain          <= 4'd0;
+            restore_gap         <= 2'd0;
             restore_chain       <= 4'd0;
             restore_pending     <= 4'd0;
             want_chain          <= 4'd0;
@@ -908,6 +917,11 @@ module seq_check (
             if (restore_finish && !(restore_load && restore_next_skip))
                 slot_busy[restore_finish_slot] <= 1'b0;
 
+            if (hold_taken)
+                restore_gap <= RESTORE_SPACING - 2'd1;
+            else if (restore_gap != 2'd0)
+                restore_gap <= restore_gap - 2'd1;
+
             if (restore_emit) begin
                 restore_hold_valid <= 1'b1;
                 hold_chain         <= restore_chain;
@@ -932,7 +946,7 @@ module seq_check (
                                     send_req[51], OP_LOOKUP};
                     lookup_send <= lookup_send + 5'd1;
                     stat[0]     <= 1'b1;
-                end else if (restore_hold_valid) begin
+                end else if (hold_taken) begin
                     req_valid <= 1'b1;
                     req_data  <= restore_hold;
                 end else begin

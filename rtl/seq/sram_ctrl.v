@@ -174,7 +174,7 @@ module sram_ctrl (
     reg  [65:0] restore_rdata;
     reg  [32:0] restore_before;
 
-    // enqueue register, checked one cycle and written the next
+    // enqueue register, loaded with its place and written the next cycle
     reg         enq_valid;
     reg  [1:0]  enq_channel;
     reg  [17:0] enq_inst;
@@ -223,13 +223,11 @@ module sram_ctrl (
     endgenerate
 
     // Enqueue pick, round robin over channels with a restore at the head.
-    // A channel is selected in one cycle and its head copied and popped in
-    // the next, when its snapshot is still the head.
+    // The head is copied and popped in the cycle it is picked, so one
+    // channel can hand over a restore every other cycle.
     reg  [1:0]  enq_last;
     reg  [2:0]  enq_pick;
-    reg         enq_select;
-    reg  [1:0]  enq_select_channel;
-    wire        enq_open = !enq_select && (!enq_valid || enq_write);
+    wire        enq_open = !enq_valid || enq_write;
 
     always @(*) begin
         enq_pick = 3'b000;
@@ -246,8 +244,13 @@ module sram_ctrl (
     end
 
     wire [1:0]  enq_pick_channel = enq_pick[1] ? 2'd1 : enq_pick[2] ? 2'd2 : 2'd0;
-    wire        enq_take         = enq_select;
-    wire        enq_take_restore = snap_op[enq_select_channel] == OP_RESTORE;
+    wire        enq_take         = enq_pick != 3'b000;
+    wire        enq_take_restore = snap_op[enq_pick_channel] == OP_RESTORE;
+
+    // The restore written in this cycle is not yet in its bucket's count
+    wire [3:0]  take_bucket = snap_bucket[enq_pick_channel];
+    wire [2:0]  take_count  = bucket_count[take_bucket] +
+                              {2'b00, enq_write && enq_bucket == take_bucket};
 
     // ------------------------------------------------------------------------
     // Register commands
@@ -316,7 +319,7 @@ module sram_ctrl (
 
     wire       issue_restore = decide && !cmd_pending && !issue_lookup && drain_ready;
 
-    assign pop = ((enq_take ? 3'b001 : 3'b000) << enq_select_channel) |
+    assign pop = ((enq_take ? 3'b001 : 3'b000) << enq_pick_channel) |
                  ((issue_lookup ? 3'b001 : 3'b000) << look_channel);
 
     always @(*)
@@ -701,8 +704,6 @@ module sram_ctrl (
             enq_full           <= 1'b0;
             enq_slot           <= 2'd0;
             enq_last           <= 2'd0;
-            enq_select         <= 1'b0;
-            enq_select_channel <= 2'd0;
             busy_channel       <= 3'b000;
             look_last          <= 2'd0;
             look_ready         <= 3'b000;
@@ -790,18 +791,17 @@ module sram_ctrl (
                 enq_valid   <= 1'b0;
                 enq_checked <= 1'b0;
             end
-            enq_select <= enq_pick != 3'b000;
-            if (enq_pick != 3'b000) begin
-                enq_last           <= enq_pick_channel;
-                enq_select_channel <= enq_pick_channel;
-            end
             if (enq_take) begin
+                enq_last <= enq_pick_channel;
                 if (enq_take_restore) begin
                     enq_valid   <= 1'b1;
-                    enq_channel <= enq_select_channel;
-                    enq_inst    <= snap_inst[enq_select_channel];
-                    enq_bucket  <= snap_bucket[enq_select_channel];
-                    enq_data    <= snap_restore[enq_select_channel];
+                    enq_checked <= 1'b1;
+                    enq_full    <= take_count == 3'd4;
+                    enq_slot    <= bucket_head[take_bucket] + take_count[1:0];
+                    enq_channel <= enq_pick_channel;
+                    enq_inst    <= snap_inst[enq_pick_channel];
+                    enq_bucket  <= take_bucket;
+                    enq_data    <= snap_restore[enq_pick_channel];
                 end else begin
                     stat[6] <= 1'b1;
                 end
@@ -813,8 +813,7 @@ module sram_ctrl (
             // cycle after the store takes it, so its next lookup sees the
             // bucket in use.
             busy_channel <= ((enq_valid ? 3'b001 : 3'b000) << enq_channel) |
-                            ((enq_take && enq_take_restore ? 3'b001 : 3'b000) << enq_select_channel) |
-                            enq_pick;
+                            ((enq_take && enq_take_restore ? 3'b001 : 3'b000) << enq_pick_channel);
 
             if (issue_lookup)
                 look_last <= look_channel;
