@@ -53,7 +53,7 @@ module seq_check (
     localparam [2:0] REISSUE_BUFFERS = 3'd6;
     localparam [3:0] END_RESERVE     = 4'd2;
     localparam [6:0] LOG_ENTRIES     = 7'd64;
-    localparam [1:0] RESTORE_SPACING = 2'd3;
+    localparam [2:0] RESTORE_SPACING = 3'd3;
 
     // ------------------------------------------------------------------------
     // Item decode
@@ -499,8 +499,8 @@ module seq_check (
     // Restores that no lookup waits for go one per RESTORE_SPACING cycles,
     // so the controller's store keeps up and later lookups find few ahead
     // of them. A lookup that waits for its chain lifts the limit.
-    reg  [1:0]  restore_gap;
-    wire        hold_due     = restore_gap == 2'd0 || (send_any && send_clash);
+    reg  [2:0]  restore_gap;
+    wire        hold_due     = restore_gap == 3'd0 || (send_any && send_clash);
     wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now &&
                                hold_due;
     wire        hold_free    = !restore_hold_valid || hold_taken;
@@ -673,7 +673,7 @@ module seq_check (
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
             hold_chain          <= 4'd0;
-            restore_gap         <= 2'd0;
+            restore_gap         <= 3'd0;
             restore_chain       <= 4'd0;
             restore_pending     <= 4'd0;
             want_chain          <= 4'd0;
@@ -918,9 +918,9 @@ module seq_check (
                 slot_busy[restore_finish_slot] <= 1'b0;
 
             if (hold_taken)
-                restore_gap <= RESTORE_SPACING - 2'd1;
-            else if (restore_gap != 2'd0)
-                restore_gap <= restore_gap - 2'd1;
+                restore_gap <= RESTORE_SPACING - 3'd1;
+            else if (restore_gap != 3'd0)
+                restore_gap <= restore_gap - 3'd1;
 
             if (restore_emit) begin
                 restore_hold_valid <= 1'b1;

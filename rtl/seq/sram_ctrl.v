@@ -174,7 +174,7 @@ module sram_ctrl (
     reg  [65:0] restore_rdata;
     reg  [32:0] restore_before;
 
-    // enqueue register, loaded with its place and written the next cycle
+    // enqueue register, checked one cycle and written the next
     reg         enq_valid;
     reg  [1:0]  enq_channel;
     reg  [17:0] enq_inst;
@@ -223,8 +223,9 @@ module sram_ctrl (
     endgenerate
 
     // Enqueue pick, round robin over channels with a restore at the head.
-    // The head is copied and popped in the cycle it is picked, so one
-    // channel can hand over a restore every other cycle.
+    // The head is copied and popped in the cycle it is picked, and the
+    // next one can be taken while the first is written, so the store takes
+    // a restore every other cycle.
     reg  [1:0]  enq_last;
     reg  [2:0]  enq_pick;
     wire        enq_open = !enq_valid || enq_write;
@@ -246,11 +247,6 @@ module sram_ctrl (
     wire [1:0]  enq_pick_channel = enq_pick[1] ? 2'd1 : enq_pick[2] ? 2'd2 : 2'd0;
     wire        enq_take         = enq_pick != 3'b000;
     wire        enq_take_restore = snap_op[enq_pick_channel] == OP_RESTORE;
-
-    // The restore written in this cycle is not yet in its bucket's count
-    wire [3:0]  take_bucket = snap_bucket[enq_pick_channel];
-    wire [2:0]  take_count  = bucket_count[take_bucket] +
-                              {2'b00, enq_write && enq_bucket == take_bucket};
 
     // ------------------------------------------------------------------------
     // Register commands
@@ -795,12 +791,9 @@ module sram_ctrl (
                 enq_last <= enq_pick_channel;
                 if (enq_take_restore) begin
                     enq_valid   <= 1'b1;
-                    enq_checked <= 1'b1;
-                    enq_full    <= take_count == 3'd4;
-                    enq_slot    <= bucket_head[take_bucket] + take_count[1:0];
                     enq_channel <= enq_pick_channel;
                     enq_inst    <= snap_inst[enq_pick_channel];
-                    enq_bucket  <= take_bucket;
+                    enq_bucket  <= snap_bucket[enq_pick_channel];
                     enq_data    <= snap_restore[enq_pick_channel];
                 end else begin
                     stat[6] <= 1'b1;
