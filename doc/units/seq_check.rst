@@ -14,7 +14,8 @@ key of the item stream into a lookup of the sequence table, pairs the
 verdicts that come back in request order with the entries, and passes the
 delivered entries and every end to the packer in check order. It logs every
 table write of the two first-copy contexts and replays the log of a failed
-copy as restores, ahead of every lookup of an item that came after the failure.
+copy as restores. A lookup of an item that came after the failure waits only
+for the restores of its own hash chain.
 It also keeps the packet marks that decide whether a stale
 entry is late or a duplicate, and it meters the reissue context through
 ``reissue_go`` and the reissue token. Three instances are used, one per
@@ -29,7 +30,8 @@ in arrival order by first-copy keys and ends. Buffers 10 to 15 hold reissue entr
 order only when they may be checked. A queue of buffer numbers gives the check
 order, and its head leaves as soon as its record is complete. A lookup queue
 of 16 places holds each lookup from its key until its verdict, and the undo
-logs are two DP16KD used as 512 rows of 51 bits.
+logs are two DP16KD used as 512 rows of 51 bits, with the heads of their
+hash chains in LUT RAM.
 
 2. Ports
 ========
@@ -101,10 +103,11 @@ A first-copy key takes the next buffer, enters the check order and queues a
 lookup in the same cycle. The lookup carries the key's instrument and
 sequence number, ``inrng`` set when the instrument is below 262,144, and the
 late bit of section 4.3. Lookups go to ``req_data`` in key order, one a cycle
-while ``req_ready`` is high, ahead of restores except where a failed end has
-placed a barrier (section 4.4). A key that finds the lookup queue empty and
-no barrier is placed on ``req_data`` in the cycle it arrives, one cycle
-sooner than through the queue. The entry that follows a key
+while ``req_ready`` is high, ahead of restores. The lookup at the head of the
+queue waits only behind a failed end's barrier or for a restore of its own
+chain (section 4.4). A key that finds the lookup queue empty and no restore
+under way is placed on ``req_data`` in the cycle it arrives, one cycle sooner
+than through the queue. The entry that follows a key
 on the same context is written into the key's buffer. An end that arrives
 while its context still waits for an entry marks that key as cut short, and
 the key's verdict is then only logged.
@@ -158,25 +161,39 @@ that the failed packet wrote.
 The log has four slots of 64 entries. A first-copy start takes a free slot for
 its packet, and every verdict with ``wrote`` set for that packet's lookups adds
 an entry of instrument, value before and value after, in two rows. A good end
-frees the slot when it leaves the checker. A failed end (status 1, 2 or 3)
-queues the slot for replay, and the replay sends the entries newest first as
-restores (op 2, ``seq`` and ``seen`` from the value before, ``aseq`` and
-``aseen`` from the value after) and then frees the slot. A restore is sent
-every two cycles while no lookup is waiting. A start that finds no free slot
+frees the slot when it leaves the checker. A start that finds no free slot
 leaves its packet unlogged, and each of its writes, and its failed end, pulse
 statistic 8.
 
-The end leaves the checker only after every earlier verdict, so the replay
-starts after all the copy's verdicts are back and logged.
+The entries of a slot are linked into 16 chains by the hash
+``inst[3:0] ^ inst[11:8]``, newest first. Each slot keeps its chain heads in a
+16 x 6 LUT RAM and a flag per chain that tells whether the chain holds an
+entry. Row 2i of an entry holds its instrument and value before, and row
+2i+1 its value after and the index of the next older entry of its chain.
 
-A failed first-copy end places a barrier in the lookup queue when it arrives.
-Lookups queued before it are sent as usual, and lookups queued after it wait
-until the copy's last restore has left on ``req_data``. ``sram_ctrl`` takes a
-channel's requests in order, so no lookup of an item that arrived after the
-failure sees the failed copy's writes. A failed end without a log lifts its
-barrier as soon as it leaves the checker. The barrier holds back the next
-packet for the rest of the copy's verdicts and two cycles per restore, about
-110 cycles for a copy of 45 entries (section 6).
+A failed end (status 1, 2 or 3) places a barrier in the lookup queue when it
+arrives. Lookups queued before it are sent as usual. The end leaves the
+checker only after every earlier verdict, so when it leaves, every write of
+its copy is logged. The barrier then lifts and the slot is queued for replay.
+From then on, a lookup at the head of the queue waits only while its chain
+holds an entry of a slot that is queued or being replayed, or while a
+restore of its chain is on its way to ``req_data``.
+
+A slot is replayed one entry at a time (op 2, ``seq`` and ``seen`` from the
+value before, ``aseq`` and ``aseen`` from the value after). The next entry is
+the head of the chain that the lookup at the head of the queue waits for, or
+else the head of the lowest chain that holds one. Each entry takes two
+cycles to read. A restore that no lookup waits for is sent at most every
+three cycles, so the controller's store keeps pace and a later lookup finds
+few restores ahead of it in the request FIFO. A restore that a lookup waits
+for is sent as soon as the port is free. Entries of one instrument stay in
+one chain, so they leave newest first. Slots are replayed in the order of
+their failed ends, and a slot is freed after its last entry.
+
+Restores of different instruments commute, so sending the chains in any
+order gives the same table. ``sram_ctrl`` takes a channel's requests in
+order, so every lookup of an item that arrived after the failure reaches it
+after the restores of its instrument.
 
 4.5 Reissue
 -----------
@@ -209,14 +226,14 @@ sent. A 1,472-byte payload holds at most 45 entries of 32 bytes, and a
 two packets per context. Each entry takes two 51-bit rows, 512 rows in all.
 
 A record is held from its key until its verdict, which takes 15 to 18 cycles
-unloaded, and during a restore barrier until the barrier lifts. At wire rate
-a key comes every 24 cycles per line, so about ten keys and two ends are held
-behind a barrier of 110 cycles with both lines carrying first copies. The ten
-first-copy buffers keep two for ends, and a key that finds fewer than three
-free is dropped with statistic 9. When the decoder drains at full speed right
-after a long failed copy, keys can arrive every eight cycles and some are
-dropped (section 8, item 1). The six reissue buffers cover the five items
-that can follow ``reissue_go``.
+unloaded. Behind a failed end, its lookup also waits for the rest of the
+failed copy's verdicts (about 12 cycles) and for the restores of its chain
+(two cycles each, about three for a copy of 45 entries). At full decoder
+speed a context brings a key every eight cycles, so a barrier holds about
+two keys of the other context and one of the same. The ten first-copy
+buffers keep two for ends, and a key that finds fewer than three free is
+dropped with statistic 9. The six reissue buffers cover the five items that
+can follow ``reissue_go``.
 
 The resources of one instance are listed in the following table, from the
 out-of-context run.
@@ -252,7 +269,7 @@ key to ``req_valid``, lookup queue empty         1
 key to verdict taken                             15 to 18 (160 to 192 ns)
 entry to ``chk_valid``, verdict already back     2
 entry to ``chk_valid``, decoder at full speed    12 to 17
-key to verdict behind a restore barrier          up to 47 in the wire-rate stress
+request to verdict during a 45-entry replay      14 to 39
 ================================================ ==================================
 
 Of the 15 to 18 cycles, ``sram_ctrl`` takes 11 to 14 ``sys_clk`` cycles from
@@ -261,9 +278,12 @@ own registers take the rest. At wire rate an entry's last byte comes 24 bytes,
 or 192 ns, after its first eight, so the verdict and the entry arrive at about
 the same time and the checker adds 2 cycles (21 ns). When the decoder drains
 at full speed the entry follows its key by six cycles and waits for the
-verdict. An entry of the packet that follows a failed copy waits for the
-barrier of section 4.4 as well, up to about 110 cycles (1.2 us) after a copy
-of 45 entries.
+verdict. A lookup of the packet that follows a failed copy waits in the
+checker for the rest of the copy's verdicts and for its own chain, and in
+``sram_ctrl`` behind the restores already in the request FIFO and for a
+bucket that holds a restore (``sram_ctrl`` section 7). The last row is from
+the unit testbench's 45-entry burst, whose first key after the failure is an
+instrument that the failed copy wrote.
 
 7. Resets
 =========
@@ -284,16 +304,18 @@ here.
 
 1. Keys that do not fit are dropped with their entries, and counted. Ends
    have a reserve of two buffers. An end that still does not fit is dropped
-   and its log slot freed, so its restores are lost, and counted. In the
-   self-check stress at full decoder speed with one copy in six failing, 8 of
-   about 2,800 keys were dropped in this way. 32 buffers remove the drops
-   but take 3,562 LUT sites and reach only 110 to 125 MHz.
+   and its log slot freed, so its restores are lost, and counted. The unit
+   testbench's 45-entry burst drops no key. The self-check stress that
+   dropped 8 of about 2,800 keys at full decoder speed ran with the earlier
+   barrier, which held every later lookup for the whole replay, and has not
+   been repeated.
 2. Context-2 keys and starts are not used. A context-2 entry without a key,
    or a key without an entry, is therefore handled without a lookup.
 3. A lookup of an item that arrived after a failed end waits for the failed
-   copy's restores (section 4.4). A lookup of the other line's packet that
-   was sent before the failed end arrived sees the failed copy's writes,
-   because the failure was not known yet.
+   copy's other verdicts and then only for the restores of its hash chain
+   (section 4.4). A lookup of the other line's packet that was sent before
+   the failed end arrived sees the failed copy's writes, because the failure
+   was not known yet.
 4. A failed packet counts toward the late bit of the other context until its
    restores are sent (section 4.3).
 5. A reset drops every entry in the checker, not only those whose verdicts
@@ -301,3 +323,6 @@ here.
    the checker is reset with its crossings.
 6. The statistics count verdicts as they are taken, reissue verdicts
    included.
+7. Restores leave newest first within a hash chain, and the chains in the
+   order that the waiting lookups ask for. Background restores are spaced
+   three cycles apart.

@@ -26,8 +26,8 @@ results instead (section 6).
 
 In front of the pipeline, each channel's FIFO head is registered as a
 snapshot. Restores are moved out of the FIFOs into a restore store of 64
-places, so they never block a channel's later lookups, and they are issued in
-read slots that no lookup needs. A lookup whose instrument hashes to an empty
+places, one every other cycle, so they do not hold up a channel's later
+lookups, and they are issued in read slots that no lookup needs. A lookup whose instrument hashes to an empty
 bucket of the store is issued in the next read slot. A lookup whose bucket
 holds restores waits while that bucket is drained, so every restore of its
 instrument is applied before it.
@@ -167,11 +167,13 @@ cycle after that. A bucket that has just issued a restore is passed over
 until its head has moved, so no bypass is needed. An issued restore leaves
 its bucket's head and count one cycle after the decision.
 
-A restore at a channel's head is selected in one cycle, copied and popped in
-the next, checked against its bucket's count in the cycle after, and written
-into the store in the next cycle. The channel counts as busy from the
-selection until the cycle after the write, so its next lookup sees the
-restore in its bucket.
+A restore at a channel's head is picked round robin, copied and popped in
+the cycle its snapshot is fresh, checked against its bucket's count in the
+next cycle and written into the store in the cycle after. The next restore
+can be taken in the write cycle, so the store takes one every other cycle,
+from one channel or several. The channel counts as busy from the pop until
+the cycle after the write, so its next lookup sees the restore in its
+bucket.
 
 5.3 Stage table
 ---------------
@@ -314,7 +316,11 @@ channel is limited by its own turnaround: after a pop its next head is
 eligible a cycle later and picked a cycle after that, which misses the other
 decision of the frame. 25 M lookups a second is 2.1 times what one channel's
 decoder can bring (11.7 M/s at 375 MB/s with 32-byte entries). Each channel may have four lookups between issue and verdict.
-Restores take read slots that no lookup uses.
+Restores take read slots that no lookup uses. In the unit testbench's
+45-entry restore burst, the next packet's lookups take 14 to 39
+``decode_clk`` cycles from request to verdict. The time above the unloaded
+figure is spent behind restores still in the request FIFO and in buckets
+that hold a restore of another instrument.
 
 9. Resources
 ============
@@ -374,7 +380,9 @@ here.
 4. A lookup whose bucket holds restores waits while the whole bucket is
    drained, rather than searching the bucket for its instrument. The result is
    the same, and the tag compare is saved.
-5. A full bucket holds up its channel until the bucket has room.
+5. A full bucket holds up its channel until the bucket has room. The checker
+   spaces the restores that no lookup waits for three ``decode_clk`` cycles
+   apart, which the store takes with room to spare.
 6. A lookup with ``inrng`` clear reports the aliased word in its values before
    and after.
 7. A request with op 0 or 3 is discarded and counted.

@@ -240,12 +240,12 @@ module sram_ctrl (
             default: enq_pick = head_other[0] ? 3'b001 : head_other[1] ? 3'b010 :
                                 head_other[2] ? 3'b100 : 3'b000;
         endcase
-        if (!enq_open)
-            enq_pick = 3'b000;
     end
 
+    // The pick is not masked by enq_open, which keeps the open flag off the
+    // path to the 88 enqueue flops.
     wire [1:0]  enq_pick_channel = enq_pick[1] ? 2'd1 : enq_pick[2] ? 2'd2 : 2'd0;
-    wire        enq_take         = enq_pick != 3'b000;
+    wire        enq_take         = enq_open && enq_pick != 3'b000;
     wire        enq_take_restore = snap_op[enq_pick_channel] == OP_RESTORE;
 
     // ------------------------------------------------------------------------
@@ -787,14 +787,18 @@ module sram_ctrl (
                 enq_valid   <= 1'b0;
                 enq_checked <= 1'b0;
             end
+            // The fields load whenever the register is open, so their enable
+            // does not wait for the pick.
+            if (enq_open) begin
+                enq_channel <= enq_pick_channel;
+                enq_inst    <= snap_inst[enq_pick_channel];
+                enq_bucket  <= snap_bucket[enq_pick_channel];
+                enq_data    <= snap_restore[enq_pick_channel];
+            end
             if (enq_take) begin
                 enq_last <= enq_pick_channel;
                 if (enq_take_restore) begin
                     enq_valid   <= 1'b1;
-                    enq_channel <= enq_pick_channel;
-                    enq_inst    <= snap_inst[enq_pick_channel];
-                    enq_bucket  <= snap_bucket[enq_pick_channel];
-                    enq_data    <= snap_restore[enq_pick_channel];
                 end else begin
                     stat[6] <= 1'b1;
                 end
