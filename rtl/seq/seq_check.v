@@ -234,17 +234,19 @@ module seq_check (
     reg [3:0]  restore_queue_count;
     reg [2:0]  restore_queue_head;
     reg [2:0]  restore_queue_tail;
-    reg [1:0]  restore_state;
+    reg [2:0]  restore_state;
     reg        restore_hold_valid;
     reg [87:0] restore_hold;
     reg  [3:0] hold_chain;
     reg [4:0]  fail_ends;
     reg        token_held;
 
-    localparam [1:0] RS_IDLE     = 2'd0;
-    localparam [1:0] RS_PICK     = 2'd1;
-    localparam [1:0] RS_BEFORE   = 2'd2;
-    localparam [1:0] RS_ASSEMBLE = 2'd3;
+    localparam [2:0] RS_IDLE     = 3'd0;
+    localparam [2:0] RS_PICK     = 3'd1;
+    localparam [2:0] RS_HEAD     = 3'd2;
+    localparam [2:0] RS_AFTER    = 3'd3;
+    localparam [2:0] RS_BEFORE   = 3'd4;
+    localparam [2:0] RS_ASSEMBLE = 3'd5;
 
     wire restore_busy = restore_state != RS_IDLE || restore_queue_count != 4'd0 ||
                         restore_hold_valid || fail_ends != 5'd0;
@@ -529,13 +531,11 @@ module seq_check (
 
     // Row 2i+1 of an entry holds its value after and the link to the next
     // older entry of its chain, and row 2i its instrument and value before.
+    // The chain and its head are registered before the log is read, to keep
+    // the pick off the block RAM address.
     always @(*) begin
-        log_read  = restore_next;
-        log_raddr = {restore_slot, pick_head, 1'b1};
-        if (restore_state == RS_BEFORE) begin
-            log_read  = 1'b1;
-            log_raddr = {restore_slot, restore_index, 1'b0};
-        end
+        log_read  = restore_state == RS_AFTER || restore_state == RS_BEFORE;
+        log_raddr = {restore_slot, restore_index, restore_state == RS_AFTER};
     end
 
     // Chain heads, one LUT RAM per slot. A slot is written either by its
@@ -558,7 +558,7 @@ module seq_check (
                                                                             : done_index;
             end
 
-            assign chain_head[slot] = heads[replaying ? pick_chain : log_chain];
+            assign chain_head[slot] = heads[replaying ? restore_chain : log_chain];
         end
     endgenerate
 
@@ -886,6 +886,13 @@ module seq_check (
                             restore_state <= RS_PICK;
                     end
                 end
+                RS_HEAD: begin
+                    restore_index <= pick_head;
+                    restore_state <= RS_AFTER;
+                end
+                RS_AFTER: begin
+                    restore_state <= RS_BEFORE;
+                end
                 RS_BEFORE: begin
                     restore_after <= log_rdata[32:0];
                     restore_state <= RS_ASSEMBLE;
@@ -895,13 +902,11 @@ module seq_check (
                 end
                 default: begin
                     if (restore_state == RS_PICK || restore_emit)
-                        restore_state <= pick_any ? RS_BEFORE : RS_IDLE;
+                        restore_state <= pick_any ? RS_HEAD : RS_IDLE;
                 end
             endcase
-            if (restore_next) begin
+            if (restore_next)
                 restore_chain <= pick_chain;
-                restore_index <= pick_head;
-            end
 
             // slots whose chains hold restores not yet sent
             for (i = 0; i < 4; i = i + 1) begin
