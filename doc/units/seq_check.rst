@@ -182,8 +182,10 @@ restore of its chain is on its way to ``req_data``.
 A slot is replayed one entry at a time (op 2, ``seq`` and ``seen`` from the
 value before, ``aseq`` and ``aseen`` from the value after). The next entry is
 the head of the chain that the lookup at the head of the queue waits for, or
-else the head of the lowest chain that holds one. Each entry takes two
-cycles to read. A restore that no lookup waits for is sent at most every
+else the head of the lowest chain that holds one. Each entry takes four
+cycles: the chain is picked, its head is read, and then its two rows. The
+chain and the head are registered first, because the pick is too slow to
+drive the block RAM address. A restore that no lookup waits for is sent at most every
 three cycles, so the controller's store keeps pace and a later lookup finds
 few restores ahead of it in the request FIFO. A restore that a lookup waits
 for is sent as soon as the port is free. Entries of one instrument stay in
@@ -228,7 +230,7 @@ two packets per context. Each entry takes two 51-bit rows, 512 rows in all.
 A record is held from its key until its verdict, which takes 15 to 18 cycles
 unloaded. Behind a failed end, its lookup also waits for the rest of the
 failed copy's verdicts (about 12 cycles) and for the restores of its chain
-(two cycles each, about three for a copy of 45 entries). At full decoder
+(four cycles each, about three for a copy of 45 entries). At full decoder
 speed a context brings a key every eight cycles, so a barrier holds about
 two keys of the other context and one of the same. The ten first-copy
 buffers keep two for ends, and a key that finds fewer than three free is
@@ -269,7 +271,7 @@ key to ``req_valid``, lookup queue empty         1
 key to verdict taken                             15 to 18 (160 to 192 ns)
 entry to ``chk_valid``, verdict already back     2
 entry to ``chk_valid``, decoder at full speed    12 to 17
-request to verdict during a 45-entry replay      14 to 39
+request to verdict during a 45-entry replay      14 to 24
 ================================================ ==================================
 
 Of the 15 to 18 cycles, ``sram_ctrl`` takes 11 to 14 ``sys_clk`` cycles from

@@ -208,6 +208,8 @@ module seq_check (
     wire        send_ok;
     wire        send_direct;
     wire        send_clash;
+    reg         head_clash;
+    reg         head_steady;
     wire        send_now;
     wire        done_any  = lookup_done != lookup_send;
 
@@ -502,7 +504,7 @@ module seq_check (
     // so the controller's store keeps up and later lookups find few ahead
     // of them. A lookup that waits for its chain lifts the limit.
     reg  [2:0]  restore_gap;
-    wire        hold_due     = restore_gap == 3'd0 || (send_any && send_clash);
+    wire        hold_due     = restore_gap == 3'd0 || (send_any && head_clash);
     wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now &&
                                hold_due;
     wire        hold_free    = !restore_hold_valid || hold_taken;
@@ -587,7 +589,9 @@ module seq_check (
     wire       barrier_push = end_taken && item_data[1:0] != 2'd0;
     wire       barrier_pop  = end_failed;
 
-    assign send_ok = send_any && !send_clash &&
+    // The clash test of the head is registered, so a head that is new, or
+    // that meets a slot queued in the last cycle, waits one cycle for it.
+    assign send_ok = send_any && head_steady && !head_clash &&
                      !(barrier_count != 4'd0 && lookup_send == barrier_front);
 
     // A key that finds the lookup queue empty and no restore under way goes
@@ -605,7 +609,12 @@ module seq_check (
             barrier_tail  <= 3'd0;
             barrier_count <= 4'd0;
             barrier_front <= 5'd0;
+            head_clash    <= 1'b0;
+            head_steady   <= 1'b0;
         end else begin
+            head_clash  <= send_clash;
+            head_steady <= send_any && !send_now && !restore_push;
+
             if (barrier_push) begin
                 barrier[barrier_tail] <= lookup_tail;
                 barrier_tail <= barrier_tail + 3'd1;

@@ -159,3 +159,50 @@ link.
 
 Not run: the controller was not placed with the rest of the design, and the
 back-end unit testbenches other than `test-seq` were not run.
+
+## Live lookups ahead of restores
+
+The unit testbench's 45-entry restore burst failed its latency check, with
+the next packet's lookups 79 `decode_clk` cycles from request to verdict.
+The store took a restore from the FIFO heads only every three cycles (pick,
+copy and pop, check, write in series), while the checker offered one every
+two `decode_clk` cycles, so the next packet's lookups queued in the request
+FIFO behind restores.
+
+A restore is now picked, copied and popped in the cycle its snapshot is
+fresh, checked in the next and written in the one after, and the next one
+can be taken in the write cycle. The store so takes one every other cycle.
+The first version computed the place in the pick cycle and missed 167 MHz at
+8.52 ns (`enq_pick` through the bucket count to `enq_slot`). The check stage
+came back, and the enqueue fields now load whenever the register is open, so
+their enable no longer waits for the pick (seed 2 was at 166.97 MHz before
+that). The same command as above gives the figures in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,801 | 1,828 |
+| CCU2C | 89 | 89 |
+| TRELLIS_FF | 1,934 | 1,931 |
+| TRELLIS_DPR16X4 (LUT RAM) | 74 | 74 |
+| DP16KD | 2 | 2 |
+| TRELLIS_COMB (placed) | 2,456 | 2,476 |
+| Fmax seed 1 / 2 (MHz) | 176.52 / 185.91 | 184.13 / 181.55 |
+
+```
+Info: Max frequency for clock 'clk': 184.13 MHz (PASS at 167.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 181.55 MHz (PASS at 167.00 MHz)    (seed 2)
+Info:      setup  0.00  5.43 Source enq_inst_TRELLIS_FF_Q_1.DI          (seed 1)
+Info:      setup  0.00  5.51 Source stage_forward[1]_TRELLIS_FF_Q_1.DI  (seed 2)
+```
+
+The before figures are a fresh synthesis of the previous RTL with the same
+Yosys. The worst paths are the pop mask into the enqueue fields and the s0
+address compare, both a third logic and two thirds routing. With the
+checker's chained undo log (`seq_check` run record), `make test-seq` passes
+every check but the K5 throughput row, and the burst lookups take 14 to 24
+cycles from request to verdict.
+
+A lookup still waits while its bucket holds any restore, and one bucket
+still issues at most one restore per frame. The K5 throughput row is
+unchanged (3,000 lookups in 7,510 cycles). The controller was not placed
+with the rest of the design.
