@@ -271,7 +271,7 @@ key to ``req_valid``, lookup queue empty         1
 key to verdict taken                             15 to 18 (160 to 192 ns)
 entry to ``chk_valid``, verdict already back     2
 entry to ``chk_valid``, decoder at full speed    12 to 17
-request to verdict during a 45-entry replay      14 to 24
+request to verdict during a 45-entry replay      14 to 27
 ================================================ ==================================
 
 Of the 15 to 18 cycles, ``sram_ctrl`` takes 11 to 14 ``sys_clk`` cycles from

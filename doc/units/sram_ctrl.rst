@@ -317,7 +317,7 @@ eligible a cycle later and picked a cycle after that, which misses the other
 decision of the frame. 25 M lookups a second is 2.1 times what one channel's
 decoder can bring (11.7 M/s at 375 MB/s with 32-byte entries). Each channel may have four lookups between issue and verdict.
 Restores take read slots that no lookup uses. In the unit testbench's
-45-entry restore burst, the next packet's lookups take 14 to 24
+45-entry restore burst, the next packet's lookups take 14 to 27
 ``decode_clk`` cycles from request to verdict. The time above the unloaded
 figure is spent behind restores still in the request FIFO and in buckets
 that hold a restore of another instrument.

@@ -155,3 +155,52 @@ following table. It was not placed.
 pack  DP16KD             172 /    208   82%
 pack  TRELLIS_COMB     71538 /  83640   85%
 ```
+
+## Live lookups ahead of restores
+
+The restore barrier held every lookup behind a failed copy until the copy's
+last restore had left, about 110 cycles for 45 entries, so the unit
+testbench's burst dropped keys and its top-level scenario `two_failed_copies`
+had 4 envelopes over 700 ns (worst 1,212.5 ns). The barrier now lifts when
+the failed end leaves, that is once every verdict of the copy is logged. The
+log entries of a slot are linked into 16 chains by instrument hash, and a
+lookup waits only for the restores of its own chain, which the replay sends
+first. Restores that no lookup waits for go at most every three cycles.
+
+The first placement missed 125 MHz by far (88.92 / 91.02 MHz), on the pick
+of the chain through the chain-head LUT RAM to the log EBR address. The
+chain and its head are now registered first (four cycles per entry), and the
+clash test of the queue head is registered (108.20 / 98.29 MHz before that,
+`lookup_send` through the lookup queue and the chain flags to the request
+port). The same command as above gives the figures in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,008 | 1,525 |
+| CCU2C | 100 | 100 |
+| TRELLIS_FF | 777 | 870 |
+| TRELLIS_DPR16X4 (LUT RAM) | 38 | 47 |
+| DP16KD | 14 | 14 |
+| TRELLIS_COMB (placed) | 1,514 | 2,085 |
+| Fmax seed 1 / 2 (MHz) | 144.57 / 134.39 | 130.31 / 136.89 |
+
+```
+Info: Max frequency for clock 'clk': 130.31 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 136.89 MHz (PASS at 125.00 MHz)    (seed 2)
+Info:   clk-to-q  4.10  4.10 Source log_mem.0.1.DOA3
+```
+
+Both worst paths start at the log EBR output (4.10 ns clock-to-out) and end
+at the log write data. The unit is now 485 LUT sites over its 1,600-LUT
+estimate. Most of the growth is the 64 chain flags with their two write
+sources and the chain multiplexers.
+
+`make test-seq` gives 195 passed and 1 failed (K5), and both K3 checks pass.
+The burst lookups take 14 to 27 cycles from request to verdict (limit 40),
+measured in a copy of the unit testbench that prints them (not kept).
+`make test-units-back` gives 17,413 passed and 1 failed, against 17,411 and
+5 before. The top-level scenarios `two_failed_copies`, `fcs_both`,
+`fcs_first`, `fcs_standby`, `r2_full_retract`, `wire_rate` and `gap_single`
+pass, and `sub_change` fails its latency check as before (741.6 ns, K20).
+These ran on commit d24be5c, before the replay and the clash test were
+registered, and were not repeated on the final RTL.

@@ -199,7 +199,7 @@ The before figures are a fresh synthesis of the previous RTL with the same
 Yosys. The worst paths are the pop mask into the enqueue fields and the s0
 address compare, both a third logic and two thirds routing. With the
 checker's chained undo log (`seq_check` run record), `make test-seq` passes
-every check but the K5 throughput row, and the burst lookups take 14 to 24
+every check but the K5 throughput row, and the burst lookups take 14 to 27
 cycles from request to verdict.
 
 A lookup still waits while its bucket holds any restore, and one bucket
