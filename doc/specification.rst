@@ -642,17 +642,24 @@ change exactly when its read is ordered after it.
 
 The checker logs every table write of every first copy in flight as
 instrument, value before and value after. When the copy's end reports a
-failure, and once all its verdicts are back, the log is replayed newest first
-as restores, and the copy's retract is queued for the lanes it reached. A
+failure, and once all its verdicts are back, the log is replayed as restores,
+newest first for each instrument, and the copy's retract is queued for the
+lanes it reached. Restores of different instruments can leave in any order,
+because they commute. A
 restore is a compare-and-restore on the sequence number and seen bit only:
 when the word still holds the logged value after, it gets the logged value
 before. The subscribed bit and the owner always stay as the word has them, so
 a subscription change made while the copy was in flight survives the undo.
 
-``sram_ctrl`` serves live lookups ahead of restores. A live lookup of an
-instrument whose restore is still pending applies the restore first and
-retires it, so a restore burst never delays the next packet and never lets a
-lookup see the failed copy's write. Restores of one channel are taken in that
+The log is kept as 16 chains by instrument hash (bits [3:0] XOR bits [11:8]
+of the index). A lookup of an item that arrived after the failure is sent
+once every verdict of the failed copy is back and every restore of its own
+chain has been sent, and the replay sends the chain of a waiting lookup
+first. Restores that no lookup waits for leave at most one every three
+``decode_clk`` cycles. A 45-entry burst therefore delays the next packet by
+the copy's remaining verdicts and the restores of one chain, not by the whole
+burst. In ``sram_ctrl`` a lookup waits while its bucket holds a restore, so it
+never sees the failed copy's write. Restores of one channel are taken in that
 channel's request order, so a later lookup from the channel always finds them.
 The reissued copy is then checked with late allowed.
 
