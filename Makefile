@@ -69,14 +69,18 @@ pack: $(BUILD)/synth/feed_top.json
 # Place and route, release
 # ============================================================================
 # Every seed runs with its own log. The placer uses one core and router2 two
-# threads, so seeds run side by side.
+# threads, so seeds run side by side. Router2 takes its cost settings only
+# from the netlist, so they are written into a copy of it first.
+ROUTER2 := router2/bbMargin/x=16 router2/bbMargin/y=16
+
 pnr: $(BUILD)/pnr/seed$(SEED)/feed_top.config
 
-$(BUILD)/pnr/seed%/feed_top.config: $(BUILD)/synth/feed_top.json $(LPF)
+$(BUILD)/pnr/seed%/feed_top.config: $(BUILD)/synth/feed_top.json $(LPF) scripts/route_settings.py
 	mkdir -p $(BUILD)/pnr/seed$*
-	$(STAGE) pnr-seed$* --in $^ --out $@ -- \
-	    nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --placer static \
-	    --router router2 --threads 2 --seed $* \
+	scripts/route_settings.py $< $(BUILD)/pnr/seed$*/netlist.json $(ROUTER2)
+	$(STAGE) pnr-seed$* --in $(BUILD)/pnr/seed$*/netlist.json $(LPF) --out $@ -- \
+	    nextpnr-ecp5 $(DEVICE) --json $(BUILD)/pnr/seed$*/netlist.json --lpf $(LPF) \
+	    --placer static --router router2 --threads 2 --seed $* \
 	    --report $(BUILD)/pnr/seed$*/report.json --detailed-timing-report \
 	    --write $(BUILD)/pnr/seed$*/routed.json \
 	    --textcfg $@ -l $(BUILD)/pnr/seed$*/pnr.log
