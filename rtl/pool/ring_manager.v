@@ -65,7 +65,7 @@ module ring_manager (
     localparam FL_HOLD  = 3'd3;
     localparam FL_FETCH = 3'd4;
 
-    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane;
+    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane, k_tail;
 
     function [15:0] first_bit;
         input [15:0] bits;
@@ -198,6 +198,8 @@ module ring_manager (
     reg  [4:0]  walk_event;
     reg  [15:0] par_lanes;
     reg         par_insert;
+    reg  [15:0] follow_lanes;
+    reg  [4:0]  follow_event;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
@@ -220,9 +222,11 @@ module ring_manager (
     wire [LANES*6-1:0]  age_bus;
     wire [LANES-1:0]    nonempty;
     wire [LANES-1:0]    single;
+    wire [LANES-1:0]    follow_bus;
     wire [LANES-1:0]    backlog;
     wire [LANES-1:0]    backlog_entry;
     wire [LANES-1:0]    head_is_data;
+    wire [LANES-1:0]    marker_heads;
 
     // ========================================================================
     // Per-lane state
@@ -258,6 +262,7 @@ module ring_manager (
             reg [11:0] head;
             reg        busy;
             reg        one;
+            reg        follow;
             reg [5:0]  age;
             reg        waited;
             reg        waited_last;
@@ -266,18 +271,25 @@ module ring_manager (
             wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
             wire par_here   = par_insert && par_lanes[l];
-            wire emptied    = deq_onehot[l] && one;
+            wire follow_here = par_insert && follow_lanes[l];
+            wire follow_step = deq_onehot[l] && follow;
+            wire emptied    = deq_onehot[l] && one && !follow;
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
 
             // list head
+            // A follower is a second event marker that waits behind a lone
+            // head marker without a link entry. one then flags the follower
+            // as the tail, and the head's dequeue makes it the head.
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
-                    head <= 12'd0;
-                    busy <= 1'b0;
-                    one  <= 1'b0;
+                    head   <= 12'd0;
+                    busy   <= 1'b0;
+                    one    <= 1'b0;
+                    follow <= 1'b0;
                 end else if (flush_here) begin
-                    busy <= 1'b0;
+                    busy   <= 1'b0;
+                    follow <= 1'b0;
                 end else begin
                     if (enq_here)
                         one <= !busy;
@@ -290,8 +302,14 @@ module ring_manager (
                         busy <= 1'b1;
                         one  <= 1'b1;
                     end
+                    if (follow_here)
+                        follow <= 1'b1;
                     if (emptied)
                         busy <= 1'b0;
+                    if (follow_step) begin
+                        head   <= {3'b100, follow_event, lane_index};
+                        follow <= 1'b0;
+                    end
                     if (suc_here) begin
                         head <= suc_node;
                         one  <= suc_single;
@@ -332,9 +350,11 @@ module ring_manager (
             assign age_bus[6*l +: 6]    = age;
             assign nonempty[l]          = busy;
             assign single[l]            = one;
+            assign follow_bus[l]        = follow;
             assign backlog[l]           = waited;
             assign backlog_entry[l]     = waited && !waited_last;
             assign head_is_data[l]      = busy && !head[11];
+            assign marker_heads[l]      = head[11];
         end
     endgenerate
 
@@ -501,15 +521,11 @@ module ring_manager (
     // event walk: walk_lane is the current lane, walk_rest the ones after it
     reg         walk_active;
     reg         walk_start;
-    reg         fix_valid;
-    reg  [3:0]  fix_lane;
-    reg  [15:0] fix_onehot;
-    reg  [15:0] fix_rest;
     reg  [15:0] walk_entry;
-    reg  [15:0] walk_pending;
     reg  [15:0] walk_hold;
     reg         walk_holding;
     reg  [15:0] par_ready;
+    reg  [15:0] follow_ready;
     reg         walk_all_drop;
     reg         walk_valid;
     reg  [3:0]  walk_lane;
@@ -571,14 +587,15 @@ module ring_manager (
     assign      event_alloc = event_go && !event_none && !event_lost;
 
     // The descriptor is released a clock after its walk starts, from a
-    // register to keep desc_ready short, and a data descriptor
-    // that follows is handled while the walk goes on. A lane stays pending
-    // until the walk has passed it. Empty lanes get their marker at once in
-    // their head registers (par_lanes) and are fixed up later, one a clock,
-    // only to write the tail and head memories. The other lanes are walked
-    // first. The walk spends a clock on each of them registering its busy
-    // flag, tail and occupancy, and may step in the next, but never in a
-    // clock that queues or drops a data envelope.
+    // register to keep desc_ready short, and a data descriptor that follows
+    // is handled while the walk goes on. Empty lanes take the marker in
+    // their head registers (par_lanes), and lanes whose only node is an
+    // earlier marker take it as a follower (follow_lanes). Neither writes
+    // a memory, because a lone marker tail is read back from the head
+    // registers. The other lanes are walked and stay pending until the walk
+    // has passed them. The walk spends a clock on each lane registering its
+    // busy flag and tail, and may step in the next, but never in a clock
+    // that queues or drops a data envelope.
     reg         walk_in;
     reg         walk_settled;
     reg         walk_blocked;
@@ -587,7 +604,7 @@ module ring_manager (
                           && (walk_in || !drop_pending) && !go;
     // The next lane is prepared from walk_rest in the clock after it changes,
     // which is never a clock that loads a lane. The lane of a waiting data
-    // descriptor goes first, in the walk and in the fix-ups.
+    // descriptor goes first.
     reg  [15:0] walk_next;
     reg  [3:0]  walk_next_lane;
     reg         walk_next_in;
@@ -601,12 +618,6 @@ module ring_manager (
     reg  [3:0]  walk_first_lane;
     wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_rest);
 
-    reg         fix_first;
-    reg  [15:0] fix_first_onehot;
-    wire        fix_fire   = fix_valid && !walk_valid && !go;
-    wire        fix_load   = walk_active && fix_rest != 16'd0 && (!fix_valid || fix_fire);
-    wire [15:0] fix_choice = fix_first ? fix_first_onehot : fix_rest;
-
     reg         walk_done;
     wire        event_start = event_go && !event_none;
     wire        desc_done  = data_go || event_released || walk_start;
@@ -614,23 +625,22 @@ module ring_manager (
 
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
 
-    assign enq_fire   = data_add || (walk_step && !walk_drop) || fix_fire;
+    assign enq_fire   = data_add || (walk_step && !walk_drop);
     // A data enqueue and a walk step never fall in one clock, so the lane
     // of an enqueue is the OR of both, each gated by its own fire.
     assign enq_onehot = ({16{data_add}} & desc_onehot)
                       | ({16{walk_step && !walk_drop}} & walk_onehot);
     assign stamp_step = data_add;
 
-    wire [3:0]  marker_lane     = walk_valid ? walk_lane : fix_lane;
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = go ? go_tail : walk_tail;
-    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, marker_lane};
+    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, walk_lane};
 
     // List tails sit in LUT RAM. The enqueue and a lane reset start never
     // need the tail in the same clock, so they share one read. The walk and
     // the successor check have their own.
     reg  [11:0] tail_mem [0:15];
-    wire [3:0]  enq_lane  = go ? desc_dest : marker_lane;
+    wire [3:0]  enq_lane  = go ? desc_dest : walk_lane;
     wire [3:0]  tail_lane = flush_start ? flush_pick : desc_dest;
 
     always @(posedge link_clk) begin
@@ -638,7 +648,47 @@ module ring_manager (
             tail_mem[enq_lane] <= enq_node;
     end
 
-    assign tail_enq = tail_mem[tail_lane];
+    // A lone marker and a follower are never written to the tail memory.
+    // Such a tail is rebuilt from the head registers, and the memory is
+    // read only for a tail that some enqueue has written. The successor
+    // check needs no rebuild, because a lane with a link to follow has
+    // had its tail written.
+    wire [15:0] tail_onehot = flush_start ? 16'd1 << flush_pick : desc_onehot;
+    reg  [4:0]  tail_event;
+    reg         tail_marker;
+    reg         tail_follow;
+    reg         tail_single;
+    reg  [4:0]  walk_event_at;
+    reg         walk_marker_at;
+    reg         walk_follow_at;
+    reg         walk_single_at;
+
+    always @(*) begin
+        tail_event     = 5'd0;
+        tail_marker    = 1'b0;
+        tail_follow    = 1'b0;
+        tail_single    = 1'b0;
+        walk_event_at  = 5'd0;
+        walk_marker_at = 1'b0;
+        walk_follow_at = 1'b0;
+        walk_single_at = 1'b0;
+        for (k_tail = 0; k_tail < LANES; k_tail = k_tail + 1) begin
+            tail_event     = tail_event     | ({5{tail_onehot[k_tail]}} & head_bus[12*k_tail + 4 +: 5]);
+            tail_marker    = tail_marker    | (tail_onehot[k_tail] & marker_heads[k_tail]);
+            tail_follow    = tail_follow    | (tail_onehot[k_tail] & follow_bus[k_tail]);
+            tail_single    = tail_single    | (tail_onehot[k_tail] & single[k_tail]);
+            walk_event_at  = walk_event_at  | ({5{walk_onehot[k_tail]}} & head_bus[12*k_tail + 4 +: 5]);
+            walk_marker_at = walk_marker_at | (walk_onehot[k_tail] & marker_heads[k_tail]);
+            walk_follow_at = walk_follow_at | (walk_onehot[k_tail] & follow_bus[k_tail]);
+            walk_single_at = walk_single_at | (walk_onehot[k_tail] & single[k_tail]);
+        end
+    end
+
+    wire        tail_lone = tail_single && (tail_marker || tail_follow);
+    wire        walk_lone = walk_single_at && (walk_marker_at || walk_follow_at);
+
+    assign tail_enq = tail_lone ? {3'b100, tail_follow ? follow_event : tail_event, tail_lane}
+                                : tail_mem[tail_lane];
     assign tail_suc = tail_mem[suc_wait_lane2];
 
     assign drop_fire  = data_drop || (walk_step && walk_drop);
@@ -680,23 +730,19 @@ module ring_manager (
             event_split   <= 1'b0;
             walk_active   <= 1'b0;
             walk_start    <= 1'b0;
-            fix_valid     <= 1'b0;
-            fix_lane      <= 4'd0;
-            fix_onehot    <= 16'd0;
-            fix_rest      <= 16'd0;
-            fix_first     <= 1'b0;
-            fix_first_onehot <= 16'd0;
             walk_first_desc <= 1'b0;
             walk_first_onehot <= 16'd0;
             walk_first_lane <= 4'd0;
             walk_entry    <= 16'd0;
-            walk_pending  <= 16'd0;
             walk_hold     <= 16'd0;
             walk_holding  <= 1'b0;
             dest_blocked  <= 16'd0;
             par_ready     <= 16'd0;
             par_lanes     <= 16'd0;
             par_insert    <= 1'b0;
+            follow_ready  <= 16'd0;
+            follow_lanes  <= 16'd0;
+            follow_event  <= 5'd0;
             walk_all_drop <= 1'b0;
             walk_in       <= 1'b0;
             walk_valid    <= 1'b0;
@@ -776,9 +822,9 @@ module ring_manager (
                 pending_lanes <= 16'd0;
             end
 
-            // the walk ends one clock after its last lane and fix-up
-            walk_done      <= walk_active && !walk_start && !walk_done && !walk_valid && !fix_valid
-                           && walk_rest == 16'd0 && fix_rest == 16'd0;
+            // the walk ends one clock after its last lane
+            walk_done      <= walk_active && !walk_start && !walk_done && !walk_valid
+                           && walk_rest == 16'd0;
             event_released <= event_go && event_none;
             if (walk_done)
                 walk_active <= 1'b0;
@@ -787,21 +833,19 @@ module ring_manager (
             walk_settled <= walk_valid && !walk_step;
             walk_blocked <= ((busy_lanes | event_busy) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
-            walk_tail    <= tail_mem[walk_lane];
+            walk_tail    <= walk_lone ? {3'b100, walk_follow_at ? follow_event : walk_event_at, walk_lane}
+                                      : tail_mem[walk_lane];
             walk_holding <= walk_hold != 16'd0;
-            dest_blocked <= busy_lanes | event_busy | walk_pending | seq_data
+            dest_blocked <= busy_lanes | event_busy | walk_hold | seq_data
                           | (decide_fast ? desc_onehot : 16'd0);
 
-            // A waiting data descriptor's lane is walked or fixed up next. The
-            // choice is registered and checked against the lane taken in the
-            // same clock, so a lane is never taken twice.
+            // A waiting data descriptor's lane is walked next. The choice is
+            // registered and checked against the lane taken in the same
+            // clock, so a lane is never taken twice.
             walk_first_desc   <= desc_data && (walk_rest & desc_onehot) != 16'd0
                               && !(walk_load && (walk_next & desc_onehot) != 16'd0);
             walk_first_onehot <= desc_onehot;
             walk_first_lane   <= desc_dest;
-            fix_first         <= desc_data && (fix_rest & desc_onehot) != 16'd0
-                              && !(fix_load && (first_bit(fix_choice) & desc_onehot) != 16'd0);
-            fix_first_onehot  <= desc_onehot;
 
             walk_next      <= walk_choice;
             walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_rest);
@@ -810,9 +854,15 @@ module ring_manager (
 
             // Lanes that are empty and out of the scheduler's reach while the
             // event is sorted take its marker in their head registers a clock
-            // after the walk starts.
-            par_ready  <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
-            par_insert <= event_start && !event_lost;
+            // after the walk starts. Lanes that hold one marker take it as a
+            // follower, unless that marker is in an event frame already
+            // proposed or started. A marker proposed later is visited four
+            // clocks after its proposal at the earliest, after the follower
+            // is in place. Only one event has followers at a time.
+            par_ready    <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
+            follow_ready <= entry_lanes & nonempty & single & marker_heads & ~event_busy & ~seq_data
+                          & {16{follow_bus == 16'd0}};
+            par_insert   <= event_start && !event_lost;
 
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
@@ -826,14 +876,14 @@ module ring_manager (
                 walk_active   <= 1'b1;
                 walk_all_drop <= event_lost;
                 walk_valid    <= 1'b0;
-                walk_rest     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
-                fix_valid     <= 1'b0;
-                fix_rest      <= event_lost ? 16'd0 : par_ready;
+                walk_rest     <= event_lost ? desc_lanes : desc_lanes & ~par_ready & ~follow_ready;
                 walk_event    <= event_slot;
                 walk_entry    <= entry_lanes;
-                walk_pending  <= desc_lanes;
-                walk_hold     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
+                walk_hold     <= event_lost ? desc_lanes : desc_lanes & ~par_ready & ~follow_ready;
                 par_lanes     <= event_lost ? 16'd0 : par_ready;
+                follow_lanes  <= event_lost ? 16'd0 : follow_ready;
+                if (follow_ready != 16'd0)
+                    follow_event <= event_slot;
             end else begin
                 if (walk_step) begin
                     walk_hold <= walk_hold & ~walk_onehot;
@@ -846,17 +896,6 @@ module ring_manager (
                     walk_lane   <= walk_next_lane;
                     walk_onehot <= walk_next;
                     walk_rest   <= walk_rest & ~walk_next;
-                end
-                walk_pending <= walk_pending & ~({16{walk_step}} & walk_onehot)
-                                             & ~({16{fix_fire}} & fix_onehot);
-
-                if (fix_fire)
-                    fix_valid <= 1'b0;
-                if (fix_load) begin
-                    fix_valid  <= 1'b1;
-                    fix_lane   <= lowest(fix_choice);
-                    fix_onehot <= first_bit(fix_choice);
-                    fix_rest   <= fix_rest & ~first_bit(fix_choice);
                 end
             end
         end
@@ -1154,21 +1193,21 @@ module ring_manager (
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
     assign deq_onehot = (act_data ? pick_onehot : 16'd0) | (visit_valid ? visit_onehot : 16'd0);
-    assign deq_last   = (deq_onehot & single) != 16'd0;
+    assign deq_last   = (deq_onehot & (single | follow_bus)) != 16'd0;
 
-    // Heads are read by lane from two LUT RAM copies, one written by new
-    // heads and one by successors, because both can be written in one
-    // clock. head_from_suc picks the copy that holds the lane's head.
-    reg  [11:0] head_new_mem [0:15];
-    reg  [11:0] head_suc_mem [0:15];
+    // Data heads are read by lane from two LUT RAM copies, one written by
+    // new heads and one by successors, because both can be written in one
+    // clock. head_from_suc picks the copy that holds the lane's head. A
+    // marker head is rebuilt from the head registers and never read here.
+    reg  [10:0] head_new_mem [0:15];
+    reg  [10:0] head_suc_mem [0:15];
     reg  [15:0] head_from_suc;
-    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy) || fix_fire;
 
     always @(posedge link_clk) begin
-        if (head_new_write)
-            head_new_mem[enq_lane] <= enq_node;
+        if (enq_new)
+            head_new_mem[desc_dest] <= desc_word;
         if (suc_pending)
-            head_suc_mem[suc_lane] <= suc_node;
+            head_suc_mem[suc_lane] <= suc_node[10:0];
     end
 
     always @(posedge link_clk or posedge link_rst) begin
@@ -1178,7 +1217,7 @@ module ring_manager (
             for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
                 if (suc_pending && suc_lane == k_win[3:0])
                     head_from_suc[k_win] <= 1'b1;
-                else if ((head_new_write && enq_onehot[k_win]) || (par_insert && par_lanes[k_win]))
+                else if (enq_new && desc_onehot[k_win])
                     head_from_suc[k_win] <= 1'b0;
             end
         end
@@ -1189,13 +1228,13 @@ module ring_manager (
     // reads no copy, because the head it removes is its own event's marker.
     reg         proposal_from_suc;
     reg         pick_from_suc;
-    wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
-    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
-    wire [11:0] flush_head = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
+    wire [10:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
+    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : {1'b0, pick_head};
+    wire [10:0] flush_word = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
+    wire [11:0] flush_head = tail_marker ? {3'b100, tail_event, flush_pick} : {1'b0, flush_word};
 
     always @(*) begin
-        commit_head = proposal_from_suc ? head_suc_mem[proposal_lane][10:0]
-                                        : head_new_mem[proposal_lane][10:0];
+        commit_head = proposal_from_suc ? head_suc_mem[proposal_lane] : head_new_mem[proposal_lane];
     end
 
     assign take = frm_valid && frm_ready;
@@ -1644,7 +1683,7 @@ module ring_manager (
                     slot[k_lane] <= (send4_used & send4_size) == 21'd0;
             end
 
-            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes & ~walk_pending))
+            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes & ~walk_hold))
                        | lock_busy;
             room_stale <= (room_stale | deq_onehot)
                         & ~({16{send4_valid && !send4_check}} & (16'd1 << send4_lane));
@@ -1708,6 +1747,8 @@ module ring_manager (
     // memories.
     reg  [2:0]  flush_state;
     reg  [11:0] flush_tail;
+    reg         flush_follow;
+    reg  [4:0]  flush_follower;
     reg         flush_free_pending;
     reg  [10:0] flush_free_addr;
     wire        flush_free_grant;
@@ -1735,6 +1776,8 @@ module ring_manager (
             flush_state        <= FL_IDLE;
             flush_node         <= 12'd0;
             flush_tail         <= 12'd0;
+            flush_follow       <= 1'b0;
+            flush_follower     <= 5'd0;
             flush_pick         <= 4'd0;
             flush_arm          <= 1'b0;
             flush_go           <= 1'b0;
@@ -1771,8 +1814,10 @@ module ring_manager (
                 FL_IDLE: begin
                     if (flush_start && nonempty[flush_pick]) begin
                         flush_state <= FL_NODE;
-                        flush_node  <= flush_head;
-                        flush_tail  <= tail_enq;
+                        flush_node     <= flush_head;
+                        flush_tail     <= tail_enq;
+                        flush_follow   <= tail_follow;
+                        flush_follower <= follow_event;
                     end
                 end
                 FL_NODE: begin
@@ -1793,9 +1838,13 @@ module ring_manager (
                     flush_state <= FL_HOLD;
                 FL_HOLD:
                     flush_state <= FL_FETCH;
+                // A follower has no link entry behind the head marker. Its
+                // event is kept here, because a new event may take
+                // followers while the discard goes on.
                 default: begin
-                    flush_node  <= link_out[11:0];
-                    flush_state <= FL_NODE;
+                    flush_node   <= flush_follow ? {3'b100, flush_follower, flush_pick} : link_out[11:0];
+                    flush_follow <= 1'b0;
+                    flush_state  <= FL_NODE;
                 end
             endcase
         end
