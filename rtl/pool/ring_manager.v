@@ -65,7 +65,7 @@ module ring_manager (
     localparam FL_HOLD  = 3'd3;
     localparam FL_FETCH = 3'd4;
 
-    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane, k_tail;
+    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane;
 
     function [15:0] first_bit;
         input [15:0] bits;
@@ -186,6 +186,10 @@ module ring_manager (
     reg  [3:0]  upd_lane;
     reg         fetch_valid;
     reg  [11:0] fetch_node;
+    reg         fetch_follow;
+    reg         fetch_lone;
+    reg  [1:0]  follow_wait;
+    reg  [1:0]  lone_wait;
 
     reg         desc_held;
     reg  [10:0] desc_word;
@@ -199,7 +203,8 @@ module ring_manager (
     reg  [15:0] par_lanes;
     reg         par_insert;
     reg  [15:0] follow_lanes;
-    reg  [4:0]  follow_event;
+    reg  [4:0]  lone_event;
+    reg  [4:0]  follow_head;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
@@ -223,18 +228,21 @@ module ring_manager (
     wire [LANES-1:0]    nonempty;
     wire [LANES-1:0]    single;
     wire [LANES-1:0]    follow_bus;
+    wire [LANES-1:0]    stale_bus;
     wire [LANES-1:0]    backlog;
     wire [LANES-1:0]    backlog_entry;
     wire [LANES-1:0]    head_is_data;
-    wire [LANES-1:0]    marker_heads;
 
     // ========================================================================
     // Per-lane state
     // ========================================================================
     // successor: link entry registered, then age and single flag, then apply
+    // A follower takes the place of the link entry, which it does not have.
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             suc_wait       <= 2'd0;
+            follow_wait    <= 2'd0;
+            lone_wait      <= 2'd0;
             suc_wait_lane  <= 4'd0;
             suc_wait_lane2 <= 4'd0;
             suc_pending    <= 1'b0;
@@ -245,14 +253,16 @@ module ring_manager (
             suc_data       <= 1'b0;
         end else begin
             suc_wait       <= {suc_wait[0], fetch_valid};
+            follow_wait    <= {follow_wait[0], fetch_follow};
+            lone_wait      <= {lone_wait[0], fetch_lone};
             suc_wait_lane  <= upd_lane;
             suc_wait_lane2 <= suc_wait_lane;
             suc_pending    <= suc_wait[1];
             suc_lane       <= suc_wait_lane2;
-            suc_node       <= link_out[11:0];
+            suc_node       <= follow_wait[1] ? {3'b100, lone_event, suc_wait_lane2} : link_out[11:0];
             suc_age        <= stamp - link_out[17:12] - (stamp_step ? 6'd0 : 6'd1);
-            suc_single     <= link_out[11:0] == tail_suc;
-            suc_data       <= suc_wait[1] && !link_out[11];
+            suc_single     <= follow_wait[1] ? lone_wait[1] : link_out[11:0] == tail_suc;
+            suc_data       <= suc_wait[1] && !follow_wait[1] && !link_out[11];
         end
     end
 
@@ -263,6 +273,7 @@ module ring_manager (
             reg        busy;
             reg        one;
             reg        follow;
+            reg        stale;
             reg [5:0]  age;
             reg        waited;
             reg        waited_last;
@@ -270,49 +281,55 @@ module ring_manager (
             wire [3:0] lane_index = l;
             wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
-            wire par_here   = par_insert && par_lanes[l];
-            wire follow_here = par_insert && follow_lanes[l];
-            wire follow_step = deq_onehot[l] && follow;
             wire emptied    = deq_onehot[l] && one && !follow;
+            wire par_here   = par_insert && (par_lanes[l] || (follow_lanes[l] && (!busy || emptied)));
+            wire follow_here = par_insert && follow_lanes[l] && busy && !emptied;
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
 
             // list head
-            // A follower is a second event marker that waits behind a lone
-            // head marker without a link entry. one then flags the follower
-            // as the tail, and the head's dequeue makes it the head.
+            // A stale lane's tail is the marker of lone_event, which is not
+            // in the tail memory. A follower is a second marker behind a
+            // lone head marker, without a link entry. one then flags the
+            // follower as the tail, and the successor update after the
+            // head's dequeue makes it the head. A lone marker that is
+            // dequeued as its follower arrives makes the follower a new head.
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
                     head   <= 12'd0;
                     busy   <= 1'b0;
                     one    <= 1'b0;
                     follow <= 1'b0;
+                    stale  <= 1'b0;
                 end else if (flush_here) begin
                     busy   <= 1'b0;
                     follow <= 1'b0;
+                    stale  <= 1'b0;
                 end else begin
                     if (enq_here)
                         one <= !busy;
+                    if (enq_here || !busy)
+                        stale <= 1'b0;
                     if (new_head) begin
                         head <= enq_node;
                         busy <= 1'b1;
                     end
-                    if (par_here) begin
-                        head <= {3'b100, walk_event, lane_index};
-                        busy <= 1'b1;
-                        one  <= 1'b1;
-                    end
-                    if (follow_here)
-                        follow <= 1'b1;
                     if (emptied)
                         busy <= 1'b0;
-                    if (follow_step) begin
-                        head   <= {3'b100, follow_event, lane_index};
-                        follow <= 1'b0;
+                    if (par_here) begin
+                        head  <= {3'b100, walk_event, lane_index};
+                        busy  <= 1'b1;
+                        one   <= 1'b1;
+                        stale <= 1'b1;
+                    end
+                    if (follow_here) begin
+                        follow <= 1'b1;
+                        stale  <= 1'b1;
                     end
                     if (suc_here) begin
-                        head <= suc_node;
-                        one  <= suc_single;
+                        head   <= suc_node;
+                        one    <= suc_single;
+                        follow <= 1'b0;
                     end
                 end
             end
@@ -351,10 +368,10 @@ module ring_manager (
             assign nonempty[l]          = busy;
             assign single[l]            = one;
             assign follow_bus[l]        = follow;
+            assign stale_bus[l]         = stale;
             assign backlog[l]           = waited;
             assign backlog_entry[l]     = waited && !waited_last;
             assign head_is_data[l]      = busy && !head[11];
-            assign marker_heads[l]      = head[11];
         end
     endgenerate
 
@@ -525,7 +542,7 @@ module ring_manager (
     reg  [15:0] walk_hold;
     reg         walk_holding;
     reg  [15:0] par_ready;
-    reg  [15:0] follow_ready;
+    reg         lone_ok;
     reg         walk_all_drop;
     reg         walk_valid;
     reg  [3:0]  walk_lane;
@@ -589,11 +606,13 @@ module ring_manager (
     // The descriptor is released a clock after its walk starts, from a
     // register to keep desc_ready short, and a data descriptor that follows
     // is handled while the walk goes on. Empty lanes take the marker in
-    // their head registers (par_lanes), and lanes whose only node is an
-    // earlier marker take it as a follower (follow_lanes). Neither writes
-    // a memory, because a lone marker tail is read back from the head
-    // registers. The other lanes are walked and stay pending until the walk
-    // has passed them. The walk spends a clock on each lane registering its
+    // their head registers (par_lanes), and stale lanes, whose only node is
+    // the previous such marker, take it as a follower (follow_lanes).
+    // Neither writes a memory, and both leave the lane stale. This is done
+    // only when every stale lane takes the follower and no follower is
+    // left from before, because lone_event names the tail of every stale
+    // lane. The other lanes are walked and stay pending until the walk has
+    // passed them. The walk spends a clock on each lane registering its
     // busy flag and tail, and may step in the next, but never in a clock
     // that queues or drops a data envelope.
     reg         walk_in;
@@ -620,6 +639,7 @@ module ring_manager (
 
     reg         walk_done;
     wire        event_start = event_go && !event_none;
+    wire [15:0] lone_lanes  = (event_lost || !lone_ok) ? 16'd0 : par_ready | (entry_lanes & stale_bus);
     wire        desc_done  = data_go || event_released || walk_start;
     assign      desc_ready = initialized && !draining && !reclaim && (!desc_held || desc_done);
 
@@ -648,47 +668,11 @@ module ring_manager (
             tail_mem[enq_lane] <= enq_node;
     end
 
-    // A lone marker and a follower are never written to the tail memory.
-    // Such a tail is rebuilt from the head registers, and the memory is
-    // read only for a tail that some enqueue has written. The successor
-    // check needs no rebuild, because a lane with a link to follow has
-    // had its tail written.
-    wire [15:0] tail_onehot = flush_start ? 16'd1 << flush_pick : desc_onehot;
-    reg  [4:0]  tail_event;
-    reg         tail_marker;
-    reg         tail_follow;
-    reg         tail_single;
-    reg  [4:0]  walk_event_at;
-    reg         walk_marker_at;
-    reg         walk_follow_at;
-    reg         walk_single_at;
-
-    always @(*) begin
-        tail_event     = 5'd0;
-        tail_marker    = 1'b0;
-        tail_follow    = 1'b0;
-        tail_single    = 1'b0;
-        walk_event_at  = 5'd0;
-        walk_marker_at = 1'b0;
-        walk_follow_at = 1'b0;
-        walk_single_at = 1'b0;
-        for (k_tail = 0; k_tail < LANES; k_tail = k_tail + 1) begin
-            tail_event     = tail_event     | ({5{tail_onehot[k_tail]}} & head_bus[12*k_tail + 4 +: 5]);
-            tail_marker    = tail_marker    | (tail_onehot[k_tail] & marker_heads[k_tail]);
-            tail_follow    = tail_follow    | (tail_onehot[k_tail] & follow_bus[k_tail]);
-            tail_single    = tail_single    | (tail_onehot[k_tail] & single[k_tail]);
-            walk_event_at  = walk_event_at  | ({5{walk_onehot[k_tail]}} & head_bus[12*k_tail + 4 +: 5]);
-            walk_marker_at = walk_marker_at | (walk_onehot[k_tail] & marker_heads[k_tail]);
-            walk_follow_at = walk_follow_at | (walk_onehot[k_tail] & follow_bus[k_tail]);
-            walk_single_at = walk_single_at | (walk_onehot[k_tail] & single[k_tail]);
-        end
-    end
-
-    wire        tail_lone = tail_single && (tail_marker || tail_follow);
-    wire        walk_lone = walk_single_at && (walk_marker_at || walk_follow_at);
-
-    assign tail_enq = tail_lone ? {3'b100, tail_follow ? follow_event : tail_event, tail_lane}
-                                : tail_mem[tail_lane];
+    // A stale lane's tail is rebuilt, because the marker placed in its
+    // head registers is not written to the tail memory. The successor check
+    // needs no rebuild, because a lane with a link to follow is not stale.
+    wire        tail_stale = stale_bus[tail_lane];
+    assign tail_enq = tail_stale ? {3'b100, lone_event, tail_lane} : tail_mem[tail_lane];
     assign tail_suc = tail_mem[suc_wait_lane2];
 
     assign drop_fire  = data_drop || (walk_step && walk_drop);
@@ -740,9 +724,10 @@ module ring_manager (
             par_ready     <= 16'd0;
             par_lanes     <= 16'd0;
             par_insert    <= 1'b0;
-            follow_ready  <= 16'd0;
+            lone_ok       <= 1'b0;
             follow_lanes  <= 16'd0;
-            follow_event  <= 5'd0;
+            lone_event    <= 5'd0;
+            follow_head   <= 5'd0;
             walk_all_drop <= 1'b0;
             walk_in       <= 1'b0;
             walk_valid    <= 1'b0;
@@ -833,8 +818,7 @@ module ring_manager (
             walk_settled <= walk_valid && !walk_step;
             walk_blocked <= ((busy_lanes | event_busy) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
-            walk_tail    <= walk_lone ? {3'b100, walk_follow_at ? follow_event : walk_event_at, walk_lane}
-                                      : tail_mem[walk_lane];
+            walk_tail    <= stale_bus[walk_lane] ? {3'b100, lone_event, walk_lane} : tail_mem[walk_lane];
             walk_holding <= walk_hold != 16'd0;
             dest_blocked <= busy_lanes | event_busy | walk_hold | seq_data
                           | (decide_fast ? desc_onehot : 16'd0);
@@ -854,15 +838,10 @@ module ring_manager (
 
             // Lanes that are empty and out of the scheduler's reach while the
             // event is sorted take its marker in their head registers a clock
-            // after the walk starts. Lanes that hold one marker take it as a
-            // follower, unless that marker is in an event frame already
-            // proposed or started. A marker proposed later is visited four
-            // clocks after its proposal at the earliest, after the follower
-            // is in place. Only one event has followers at a time.
+            // after the walk starts.
             par_ready    <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
-            follow_ready <= entry_lanes & nonempty & single & marker_heads & ~event_busy & ~seq_data
-                          & {16{follow_bus == 16'd0}};
-            par_insert   <= event_start && !event_lost;
+            lone_ok      <= follow_bus == 16'd0 && (stale_bus & ~entry_lanes) == 16'd0;
+            par_insert   <= event_start && !event_lost && lone_ok;
 
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
@@ -876,14 +855,16 @@ module ring_manager (
                 walk_active   <= 1'b1;
                 walk_all_drop <= event_lost;
                 walk_valid    <= 1'b0;
-                walk_rest     <= event_lost ? desc_lanes : desc_lanes & ~par_ready & ~follow_ready;
+                walk_rest     <= desc_lanes & ~lone_lanes;
                 walk_event    <= event_slot;
                 walk_entry    <= entry_lanes;
-                walk_hold     <= event_lost ? desc_lanes : desc_lanes & ~par_ready & ~follow_ready;
-                par_lanes     <= event_lost ? 16'd0 : par_ready;
-                follow_lanes  <= event_lost ? 16'd0 : follow_ready;
-                if (follow_ready != 16'd0)
-                    follow_event <= event_slot;
+                walk_hold     <= desc_lanes & ~lone_lanes;
+                par_lanes     <= par_ready;
+                follow_lanes  <= entry_lanes & stale_bus;
+                if (lone_lanes != 16'd0)
+                    lone_event <= event_slot;
+                if (lone_lanes != 16'd0)
+                    follow_head <= lone_event;
             end else begin
                 if (walk_step) begin
                     walk_hold <= walk_hold & ~walk_onehot;
@@ -1193,21 +1174,22 @@ module ring_manager (
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
     assign deq_onehot = (act_data ? pick_onehot : 16'd0) | (visit_valid ? visit_onehot : 16'd0);
-    assign deq_last   = (deq_onehot & (single | follow_bus)) != 16'd0;
+    assign deq_last   = (deq_onehot & single & ~follow_bus) != 16'd0;
 
-    // Data heads are read by lane from two LUT RAM copies, one written by
-    // new heads and one by successors, because both can be written in one
-    // clock. head_from_suc picks the copy that holds the lane's head. A
-    // marker head is rebuilt from the head registers and never read here.
-    reg  [10:0] head_new_mem [0:15];
-    reg  [10:0] head_suc_mem [0:15];
+    // Heads are read by lane from two LUT RAM copies, one written by new
+    // heads and one by successors, because both can be written in one
+    // clock. head_from_suc picks the copy that holds the lane's head. The
+    // head of a stale lane is in neither copy and is rebuilt.
+    reg  [11:0] head_new_mem [0:15];
+    reg  [11:0] head_suc_mem [0:15];
     reg  [15:0] head_from_suc;
+    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy);
 
     always @(posedge link_clk) begin
-        if (enq_new)
-            head_new_mem[desc_dest] <= desc_word;
+        if (head_new_write)
+            head_new_mem[enq_lane] <= enq_node;
         if (suc_pending)
-            head_suc_mem[suc_lane] <= suc_node[10:0];
+            head_suc_mem[suc_lane] <= suc_node;
     end
 
     always @(posedge link_clk or posedge link_rst) begin
@@ -1217,7 +1199,7 @@ module ring_manager (
             for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
                 if (suc_pending && suc_lane == k_win[3:0])
                     head_from_suc[k_win] <= 1'b1;
-                else if (enq_new && desc_onehot[k_win])
+                else if (head_new_write && enq_onehot[k_win])
                     head_from_suc[k_win] <= 1'b0;
             end
         end
@@ -1228,13 +1210,16 @@ module ring_manager (
     // reads no copy, because the head it removes is its own event's marker.
     reg         proposal_from_suc;
     reg         pick_from_suc;
-    wire [10:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
-    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : {1'b0, pick_head};
-    wire [10:0] flush_word = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
-    wire [11:0] flush_head = tail_marker ? {3'b100, tail_event, flush_pick} : {1'b0, flush_word};
+    wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
+    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
+    wire [11:0] flush_held = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
+    wire        flush_follower_at = follow_bus[flush_pick];
+    wire [11:0] flush_head = flush_follower_at    ? {3'b100, follow_head, flush_pick}
+                           : stale_bus[flush_pick] ? {3'b100, lone_event, flush_pick} : flush_held;
 
     always @(*) begin
-        commit_head = proposal_from_suc ? head_suc_mem[proposal_lane] : head_new_mem[proposal_lane];
+        commit_head = proposal_from_suc ? head_suc_mem[proposal_lane][10:0]
+                                        : head_new_mem[proposal_lane][10:0];
     end
 
     assign take = frm_valid && frm_ready;
@@ -1307,6 +1292,8 @@ module ring_manager (
             rd_addr            <= 11'd0;
             fetch_valid        <= 1'b0;
             fetch_node         <= 12'd0;
+            fetch_follow       <= 1'b0;
+            fetch_lone         <= 1'b0;
             upd_valid          <= 1'b0;
             upd_data           <= 1'b0;
             upd_lane           <= 4'd0;
@@ -1458,8 +1445,10 @@ module ring_manager (
                 event_hold <= 1'b0;
 
             // dequeue: fetch the next node unless the lane empties
-            fetch_valid <= deq_fire && !deq_last;
-            fetch_node  <= deq_head;
+            fetch_valid  <= deq_fire && !deq_last;
+            fetch_node   <= deq_head;
+            fetch_follow <= (deq_onehot & follow_bus) != 16'd0;
+            fetch_lone   <= (deq_onehot & single) != 16'd0;
 
             // counters follow one clock after the request
             upd_valid <= deq_fire;
@@ -1816,8 +1805,8 @@ module ring_manager (
                         flush_state <= FL_NODE;
                         flush_node     <= flush_head;
                         flush_tail     <= tail_enq;
-                        flush_follow   <= tail_follow;
-                        flush_follower <= follow_event;
+                        flush_follow   <= flush_follower_at;
+                        flush_follower <= lone_event;
                     end
                 end
                 FL_NODE: begin
