@@ -23,10 +23,14 @@ the event, and an event becomes ready in a lane once its marker is the head,
 so the per-lane order of data and events is the list order.
 
 A lane that is empty when an event is allocated takes the marker in its
-head registers at once. The tail and head memories of such a lane are
-written later by a fix-up, one lane a clock, and the lane accepts no data
-until its fix-up is done. Only lanes that hold nodes are walked, so an
-event becomes ready in every empty lane a clock after it is allocated.
+head registers at once, and a lane whose only node is such a marker takes
+the new marker as a follower behind it. Neither writes a memory. The lane
+is then stale: its tail is the marker of ``lone_event`` in that lane, and
+the tail and head are rebuilt from ``lone_event`` and the lane number when
+they are read. A follower has no link entry, so the successor update that
+follows the dequeue of the head marker takes the follower as the next node.
+The other lanes of the mask are walked, and the marker is linked behind
+their tails.
 
 The free list is a 2,048 x 11 circular list in block RAM. After reset the
 addresses come from a counter (0 to 2,047), so the list needs no fill. Freed
@@ -50,9 +54,11 @@ the lane's head. The flag is registered with the lane when a frame is
 proposed or decided, so the head read that follows selects the copy without
 a selection by lane. A marker visit reads neither copy, because the head it
 removes is the marker of the event being sent. No head is written between a lane's
-choice and its read. The enqueue, the walk and the start of a lane reset
-never read a tail in the same clock and share one read port of the tails.
-The successor check has its own.
+choice and its read. The enqueue and the start of a lane reset never read a
+tail in the same clock and share one read port of the tails. The walk and
+the successor check have their own. A stale lane's tail and head are
+rebuilt on the enqueue, walk and lane reset ports. The successor check needs
+no rebuild, because a lane whose head links to a next node is not stale.
 
 All block RAMs are instantiated through ``ebr_outreg`` with the output
 register enabled, so every read returns two clocks after its request and no
@@ -65,8 +71,10 @@ Memory            Size        Blocks    Contents
 ``pool_link``     2,048 x 18  2 DP16KD  next node and its stamp, per pool word
 ``marker_link``   512 x 18    1 DP16KD  next node and its stamp, per event marker
 free list         2,048 x 11  2 DP16KD  free word addresses
-tails             16 x 12     LUT RAM   last node per lane (two read copies)
-heads             2 x 16 x 12 LUT RAM   first node per lane, one copy per writer
+tails             16 x 12     LUT RAM   last node per lane (two read copies), not written
+                                        for a stale lane
+heads             2 x 16 x 12 LUT RAM   first node per lane, one copy per writer, not
+                                        written for a stale lane
 ring size         16 x 5      LUT RAM   log2 of the slot count, with a written flag per lane
 ``enq_count``     16 x 12     LUT RAM   data words queued per lane, running count
 ``deq_count``     16 x 12     LUT RAM   data words sent per lane, running count (two copies)
@@ -233,9 +241,10 @@ way to the 64 pool blocks.
 An event adds little to the path of data that is not queued behind it. Its
 descriptor holds the descriptor stream for four clocks (sorting, allocation
 and release), and its frame takes the link for one frame time. An envelope
-queued behind the marker in an empty lane waits in addition for its lane's
-fix-up, at most the walk of the occupied lanes and one clock, and for its
-lane's visit after the event frame has started. An event frame is offered
+for a lane that takes the marker in its head registers or as a follower can
+be queued behind it as soon as the descriptor is released. An envelope for
+a walked lane waits for its lane's walk, which takes it first. Either waits
+for its lane's visit after the event frame has started. An event frame is offered
 seven clocks after its commit, as an envelope frame is, whatever the number
 of its lanes.
 
@@ -297,20 +306,27 @@ marker is placed as follows:
 
 - a lane that is empty, has no frame decided and is not a candidate of the
   scheduler takes the marker in its head registers a clock after the
-  allocation, and its tail and head memories are fixed up later,
-- every other lane of the mask is walked, two clocks a lane, before the
-  fix-ups start,
-- the fix-ups take one lane a clock, in clocks in which no lane is walked
-  and no data descriptor is queued or dropped.
+  allocation,
+- a stale lane takes the marker as a follower in the same clock, or as a
+  new head if its only marker has been sent meanwhile,
+- every other lane of the mask is walked, two clocks a lane.
 
-A lane of the mask accepts no data descriptor until it has been walked or
-fixed up. The lane of a data descriptor that waits for this is walked or
-fixed up next. Other lanes accept descriptors during the walk, so data
-queued after the event go behind its marker in every lane of the mask and
-are not held back in the other lanes. A lane that has not been walked is
-not sent from, and no event frame is proposed until the walked lanes are
-done. The next event descriptor waits until the fix-ups of the previous one
-are done.
+The first two placements write no memory and leave the lane stale, with
+the new event as ``lone_event``. They are used only when every stale lane is
+in the mask and takes the marker, and no lane still holds a follower of an
+earlier event. Otherwise every lane of the mask is walked, and the stale
+lanes keep their tails. A follower may be placed behind a marker whose
+frame is already proposed or started, because its visit then fetches the
+follower as its successor.
+
+A lane of the mask that is walked accepts no data descriptor until it has
+been walked. The lane of a data descriptor that waits for this is walked
+next. Other lanes accept descriptors at once, so data queued after the
+event go behind its marker in every lane of the mask and are not held back
+in the other lanes. A lane that has not been walked is not sent from, and no
+event frame is proposed until the walked lanes are done. The next event
+descriptor waits until the walk of the previous one is done, which takes a
+clock when no lane is walked.
 
 A lane without host room takes a new marker only while fewer than 16 events
 are held. Otherwise the event skips that lane, and the lane's dropped count

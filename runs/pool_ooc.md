@@ -365,3 +365,63 @@ Info: 2.18 ns logic, 5.49 ns routing
 - The latency histogram of `wire_rate` shows one envelope in the 700 to 750 ns bin while its worst figure is 689.1 ns and the check passes. The cause was not examined.
 - The four-state run in Icarus (`tb/top/run_icarus.sh gap_single`) passes on the final files. It first failed to build, because the lane registers used three walk registers and `decide_fast` before their declarations, which Verilator and Yosys accept and Icarus does not.
 - The netlist smoke test and the other short scenarios were not run.
+
+## 11. Fifth revision: two events in a row
+
+### 11.1 Cause
+
+In `sub_change` one envelope of lane 8 arrived 741.6 ns after its entry's last byte. The trace shows it behind the channel 1 reset event, which was sent 267 ns after the channel 2 reset event:
+
+```
+frame 234236.7 234236.7 2 0 2 0 1 0 4 ffff
+frame 234503.3 234503.3 2 0 1 0 1 0 4 ffff
+frame 234576.7 234576.7 1 8 0 0 2 0 1 0000
+entry 234710.0 8 0 A 2 0 233968.4 83.6 21.3 -55.0 21.3 42.7 32.0 10.7 110.0 286.7 0.0 133.3 741.6 over
+```
+
+A scratch copy of the unit with `$display` on the enqueue stage and the sequencer gave the order of events. The first event found all sixteen lanes empty, took its markers in the head registers and then spent sixteen clocks on fix-ups of the tail and head memories (234,163 to 234,263 ns). The second event descriptor was taken at 234,157 ns and held `desc_ready` low until the fix-ups ended, 120 ns in all, so the envelope's descriptor waited in the FIFO behind it (110 ns in the `desc` stage). By then the first event frame had been sent and its visits had emptied lanes 0 to 5 only. The second event walked lanes 6 to 15 at two clocks a lane (234,303 to 234,437 ns), the envelope's descriptor waited for the walk of lane 8, and the second event frame could not be proposed until the walk was done.
+
+### 11.2 Fix
+
+The fix-ups are gone. A lane whose marker is placed in its head registers is flagged stale, and its tail is rebuilt as the marker of `lone_event` in that lane whenever the enqueue, the walk or a lane reset reads it. Only one event index is needed, because the next event places its markers this way only if every stale lane is in its mask. Such a lane holds a lone marker, and it takes the new marker as a follower, with no link entry. The visit of the lone marker then fetches as usual, and the successor update substitutes the follower for the link entry. A lone marker that is visited in the clock the follower arrives, or before it, leaves an empty lane, and the follower becomes a new head there, so followers need no exclusion of lanes in an event frame already proposed. A third event that finds followers still in place, or a stale lane outside its mask, walks all its lanes. Stale lanes accept data at once, and the walk flags (`walk_pending` and `walk_hold`) became one register.
+
+The trace of the same envelope now reads:
+
+```
+frame 234236.7 234236.7 2 0 2 0 1 0 4 ffff
+frame 234430.0 234430.0 2 0 1 0 1 0 4 ffff
+frame 234503.3 234503.3 1 8 0 0 2 0 1 0000
+entry 234650.0 8 0 A 2 0 233968.4 83.6 21.3 -55.0 21.3 42.7 32.0 10.7 43.3 280.0 0.0 146.7 681.6
+```
+
+The descriptor is taken at once (43.3 ns). The second event frame still waits for the 16 visits of the first and five clocks, by the rule of 6.6 in the ring manager datasheet, and the envelope waits behind it (280.0 ns).
+
+A first version rebuilt the tail of any lone marker lane from the event index in its head registers. The 16-way selection of those registers on two read ports cost 250 LUT4, and the shared `lone_event` replaced it.
+
+### 11.3 Results
+
+`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace` was run on the scenarios of the following table on the starting files (main at `56cec61`) and on this revision. Latency figures are in ns.
+
+BASE_TABLE
+
+`make test-pool` passes on this revision (15,740 passed, 0 failed), `make lint` is clean and the four-state run `tb/top/run_icarus.sh gap_single` passes (403,467 checks). The unit was synthesized and placed with the commands of section 8.1 before and after, seeds 1 to 3. The results are listed in the following table.
+
+| Measure                  | Starting files          | This revision           |
+|--------------------------|-------------------------|-------------------------|
+| LUT4                     | 4,796                   | 4,939                   |
+| CCU2C                    | 453                     | 445                     |
+| TRELLIS_DPR16X4          | 89                      | 89                      |
+| TRELLIS_FF               | 2,631                   | 2,649                   |
+| DP16KD                   | 5                       | 5                       |
+| TRELLIS_COMB (seed 1)    | 6,586                   | 6,709                   |
+| Fmax seed 1, 2, 3 (MHz)  | 132.71, 138.85, 135.57  | 135.06, 129.48, 131.80  |
+
+The starting figures differ slightly from those of section 10.3 (4,791 LUT4, 135.69, 129.80 and 130.40 MHz), which came from an earlier run of the same tools. The worst paths of this revision run from the sequencer's pick through the dequeue lane and the last-node test into the clock enables of the successor and lane registers (seed 2, 1.84 ns logic, 5.89 ns routing), and from a backlog flag into the event candidate (seed 1, 1.84 ns logic, 5.57 ns routing).
+
+### 11.4 Not run or not met
+
+- The unit grew by 143 LUT4 and 18 flops (123 TRELLIS_COMB cells), against the aim of no growth. The stale and follower logic (per-lane next-state terms of the head, stale and follower flags, and the rebuilt tails and heads) costs more than the removed fix-ups saved. No breakdown by structure was made beyond the 250 LUT4 of the first version's selection.
+- `ring_manager` still misses 150 MHz and 200 MHz on every seed. The change in the worst seed (132.71 to 129.48 MHz) is within the spread between seeds.
+- `sub_change` passes with 18 ns to spare. The second event frame waits for every visit of the first, which was not changed.
+- A third event that finds followers still in place walks all its lanes, as every second event did before this revision. Whether any scenario reaches that case was not measured.
+- The latency histogram of `sub_change` shows one envelope in the 700 to 750 ns bin while its worst figure is 681.6 ns and the check passes, as seen before in `wire_rate` (section 10.4). The cause was not examined.
