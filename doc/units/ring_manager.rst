@@ -25,10 +25,12 @@ so the per-lane order of data and events is the list order.
 A lane that is empty when an event is allocated takes the marker in its
 head registers at once, and a lane whose only node is such a marker takes
 the new marker as a follower behind it. Neither writes a memory. The lane
-is then stale: its tail is the marker of ``lone_event`` in that lane, and
-the tail and head are rebuilt from ``lone_event`` and the lane number when
-they are read. A follower has no link entry, so the successor update that
-follows the dequeue of the head marker takes the follower as the next node.
+is then stale: its tail is the marker of ``lone_event`` in that lane, and is
+rebuilt from ``lone_event`` and the lane number when it is read. So is its
+head, except in a lane with a follower, whose head is the marker of the
+previous ``lone_event`` (``follow_head``). A follower has no link entry, so
+the successor update that follows the dequeue of the head marker takes the
+follower as the next node.
 The other lanes of the mask are walked, and the marker is linked behind
 their tails.
 
@@ -474,8 +476,9 @@ and the next. The lane accepts new envelopes from the next clock, and its
 first frame carries sequence word 1. The words and markers that the lane
 held are then discarded in the background, three clocks a node: data words
 go back to the free list and each marker counts its event as sent in this
-lane. A second lane reset starts when the previous one has finished its
-discard. Reader positions of the lane's old count that arrive after the
+lane. A follower is discarded after the marker ahead of it, with the event
+index recorded when the discard started. A second lane reset starts when
+the previous one has finished its discard. Reader positions of the lane's old count that arrive after the
 reset give a room of zero until the bridge reports positions of the new
 count. An event whose walk was under way when the reset started may still
 enter the lane after it.
@@ -550,17 +553,17 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            4,791
-CCU2C           453
+LUT4            4,939
+CCU2C           445
 TRELLIS_DPR16X4 89
-TRELLIS_FF      2,631
+TRELLIS_FF      2,649
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 6,581 logic cells. The largest structures are
+nextpnr packs the unit into 6,709 logic cells. The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages, about 890 cells), the sixteen dropped counts with their incrementers
 and the frame overlay (about 320 LUT4). The routed out-of-context figures
-are kept in the pool run record. The unit closes at 130 to 136 MHz, below
+are kept in the pool run record. The unit closes at 129 to 135 MHz, below
 its real clock of 150 MHz and the 200 MHz that is asked of it out of
 context.
