@@ -400,9 +400,23 @@ A first version rebuilt the tail of any lone marker lane from the event index in
 
 ### 11.3 Results
 
-`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace` was run on the scenarios of the following table on the starting files (main at `56cec61`) and on this revision. Latency figures are in ns.
+`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace` was run on the scenarios of the following table on the starting files (main at `56cec61`) and on this revision. Latency figures are in ns, and a scenario passes when it reports no failed check. No scenario reports a compare failure other than latency, before or after. `two_failed_copies` fails its latency check on four envelopes in both runs, for the reason listed with it in the known issues.
 
-BASE_TABLE
+| Scenario            | Mean before | Worst before | Mean after | Worst after | Before | After |
+|---------------------|-------------|--------------|------------|-------------|--------|-------|
+| `sub_change`        | 445.2       | 741.6        | 444.9      | 681.6       | fail   | pass  |
+| `full_lane`         | 437.0       | 561.1        | 437.0      | 561.1       | pass   | pass  |
+| `wire_rate`         | 440.3       | 602.2        | 440.3      | 602.2       | pass   | pass  |
+| `gap_single`        | 424.4       | 542.2        | 424.4      | 542.2       | pass   | pass  |
+| `link_drop`         | 435.9       | 613.6        | 435.9      | 613.6       | pass   | pass  |
+| `fcs_first`         | 429.7       | 544.5        | 429.9      | 544.5       | pass   | pass  |
+| `fcs_standby`       | 446.9       | 587.4        | 446.9      | 587.4       | pass   | pass  |
+| `fcs_both`          | 446.0       | 556.0        | 446.0      | 556.0       | pass   | pass  |
+| `r1_overtake`       | 434.2       | 555.4        | 434.2      | 555.4       | pass   | pass  |
+| `r2_full_retract`   | 486.8       | 623.4        | 486.8      | 623.4       | pass   | pass  |
+| `r3_reissue_order`  | 430.5       | 593.6        | 430.5      | 593.6       | pass   | pass  |
+| `reset_decode`      | 420.4       | 595.4        | 420.5      | 595.4       | pass   | pass  |
+| `two_failed_copies` | 438.4       | 1,212.5      | 438.5      | 1,212.5     | fail   | fail  |
 
 `make test-pool` passes on this revision (15,740 passed, 0 failed), `make lint` is clean and the four-state run `tb/top/run_icarus.sh gap_single` passes (403,467 checks). The unit was synthesized and placed with the commands of section 8.1 before and after, seeds 1 to 3. The results are listed in the following table.
 
@@ -422,6 +436,7 @@ The starting figures differ slightly from those of section 10.3 (4,791 LUT4, 135
 
 - The unit grew by 143 LUT4 and 18 flops (123 TRELLIS_COMB cells), against the aim of no growth. The stale and follower logic (per-lane next-state terms of the head, stale and follower flags, and the rebuilt tails and heads) costs more than the removed fix-ups saved. No breakdown by structure was made beyond the 250 LUT4 of the first version's selection.
 - `ring_manager` still misses 150 MHz and 200 MHz on every seed. The change in the worst seed (132.71 to 129.48 MHz) is within the spread between seeds.
+- A lane reset of a lane that holds a follower is exercised by no test. In a scratch copy whose discard skipped the follower, `make test-pool` still passed (15,740 checks), while a copy whose successor update ignored the follower failed it (109,132 failed checks, first in the test of two events back to back).
 - `sub_change` passes with 18 ns to spare. The second event frame waits for every visit of the first, which was not changed.
 - A third event that finds followers still in place walks all its lanes, as every second event did before this revision. Whether any scenario reaches that case was not measured.
 - The latency histogram of `sub_change` shows one envelope in the 700 to 750 ns bin while its worst figure is 681.6 ns and the check passes, as seen before in `wire_rate` (section 10.4). The cause was not examined.
