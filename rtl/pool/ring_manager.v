@@ -861,10 +861,10 @@ module ring_manager (
                 walk_hold     <= desc_lanes & ~lone_lanes;
                 par_lanes     <= par_ready;
                 follow_lanes  <= entry_lanes & stale_bus;
-                if (lone_lanes != 16'd0)
-                    lone_event <= event_slot;
-                if (lone_lanes != 16'd0)
+                if (lone_lanes != 16'd0) begin
+                    lone_event  <= event_slot;
                     follow_head <= lone_event;
+                end
             end else begin
                 if (walk_step) begin
                     walk_hold <= walk_hold & ~walk_onehot;
