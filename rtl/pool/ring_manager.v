@@ -186,10 +186,6 @@ module ring_manager (
     reg  [3:0]  upd_lane;
     reg         fetch_valid;
     reg  [11:0] fetch_node;
-    reg         fetch_follow;
-    reg         fetch_lone;
-    reg  [1:0]  follow_wait;
-    reg  [1:0]  lone_wait;
 
     reg         desc_held;
     reg  [10:0] desc_word;
@@ -237,12 +233,9 @@ module ring_manager (
     // Per-lane state
     // ========================================================================
     // successor: link entry registered, then age and single flag, then apply
-    // A follower takes the place of the link entry, which it does not have.
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             suc_wait       <= 2'd0;
-            follow_wait    <= 2'd0;
-            lone_wait      <= 2'd0;
             suc_wait_lane  <= 4'd0;
             suc_wait_lane2 <= 4'd0;
             suc_pending    <= 1'b0;
@@ -253,16 +246,14 @@ module ring_manager (
             suc_data       <= 1'b0;
         end else begin
             suc_wait       <= {suc_wait[0], fetch_valid};
-            follow_wait    <= {follow_wait[0], fetch_follow};
-            lone_wait      <= {lone_wait[0], fetch_lone};
             suc_wait_lane  <= upd_lane;
             suc_wait_lane2 <= suc_wait_lane;
             suc_pending    <= suc_wait[1];
             suc_lane       <= suc_wait_lane2;
-            suc_node       <= follow_wait[1] ? {3'b100, lone_event, suc_wait_lane2} : link_out[11:0];
+            suc_node       <= link_out[11:0];
             suc_age        <= stamp - link_out[17:12] - (stamp_step ? 6'd0 : 6'd1);
-            suc_single     <= follow_wait[1] ? lone_wait[1] : link_out[11:0] == tail_suc;
-            suc_data       <= suc_wait[1] && !follow_wait[1] && !link_out[11];
+            suc_single     <= link_out[11:0] == tail_suc;
+            suc_data       <= suc_wait[1] && !link_out[11];
         end
     end
 
@@ -282,6 +273,7 @@ module ring_manager (
             wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
             wire emptied    = deq_onehot[l] && one && !follow;
+            wire follow_step = deq_onehot[l] && follow;
             wire par_here   = par_insert && (par_lanes[l] || (follow_lanes[l] && (!busy || emptied)));
             wire follow_here = par_insert && follow_lanes[l] && busy && !emptied;
             wire suc_here   = suc_pending && suc_lane == l;
@@ -291,9 +283,9 @@ module ring_manager (
             // A stale lane's tail is the marker of lone_event, which is not
             // in the tail memory. A follower is a second marker behind a
             // lone head marker, without a link entry. one then flags the
-            // follower as the tail, and the successor update after the
-            // head's dequeue makes it the head. A lone marker that is
-            // dequeued as its follower arrives makes the follower a new head.
+            // follower as the tail, and the dequeue of the head makes the
+            // follower the head. A lone marker that is dequeued as its
+            // follower arrives leaves the follower as a new head.
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
                     head   <= 12'd0;
@@ -316,8 +308,11 @@ module ring_manager (
                     end
                     if (emptied)
                         busy <= 1'b0;
+                    if (par_here || follow_step)
+                        head  <= {3'b100, lone_event, lane_index};
+                    if (follow_step)
+                        follow <= 1'b0;
                     if (par_here) begin
-                        head  <= {3'b100, walk_event, lane_index};
                         busy  <= 1'b1;
                         one   <= 1'b1;
                         stale <= 1'b1;
@@ -327,9 +322,8 @@ module ring_manager (
                         stale  <= 1'b1;
                     end
                     if (suc_here) begin
-                        head   <= suc_node;
-                        one    <= suc_single;
-                        follow <= 1'b0;
+                        head <= suc_node;
+                        one  <= suc_single;
                     end
                 end
             end
@@ -671,7 +665,8 @@ module ring_manager (
     // A stale lane's tail is rebuilt, because the marker placed in its
     // head registers is not written to the tail memory. The successor check
     // needs no rebuild, because a lane with a link to follow is not stale.
-    wire        tail_stale = stale_bus[tail_lane];
+    wire        tail_stale  = stale_bus[tail_lane];
+    wire        tail_follow = follow_bus[tail_lane];
     assign tail_enq = tail_stale ? {3'b100, lone_event, tail_lane} : tail_mem[tail_lane];
     assign tail_suc = tail_mem[suc_wait_lane2];
 
@@ -1174,7 +1169,7 @@ module ring_manager (
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
     assign deq_onehot = (act_data ? pick_onehot : 16'd0) | (visit_valid ? visit_onehot : 16'd0);
-    assign deq_last   = (deq_onehot & single & ~follow_bus) != 16'd0;
+    assign deq_last   = (deq_onehot & (single | follow_bus)) != 16'd0;
 
     // Heads are read by lane from two LUT RAM copies, one written by new
     // heads and one by successors, because both can be written in one
@@ -1213,9 +1208,8 @@ module ring_manager (
     wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
     wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
     wire [11:0] flush_held = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
-    wire        flush_follower_at = follow_bus[flush_pick];
-    wire [11:0] flush_head = flush_follower_at    ? {3'b100, follow_head, flush_pick}
-                           : stale_bus[flush_pick] ? {3'b100, lone_event, flush_pick} : flush_held;
+    wire [11:0] flush_head = tail_follow ? {3'b100, follow_head, flush_pick}
+                           : tail_stale  ? {3'b100, lone_event, flush_pick} : flush_held;
 
     always @(*) begin
         commit_head = proposal_from_suc ? head_suc_mem[proposal_lane][10:0]
@@ -1292,8 +1286,6 @@ module ring_manager (
             rd_addr            <= 11'd0;
             fetch_valid        <= 1'b0;
             fetch_node         <= 12'd0;
-            fetch_follow       <= 1'b0;
-            fetch_lone         <= 1'b0;
             upd_valid          <= 1'b0;
             upd_data           <= 1'b0;
             upd_lane           <= 4'd0;
@@ -1445,10 +1437,8 @@ module ring_manager (
                 event_hold <= 1'b0;
 
             // dequeue: fetch the next node unless the lane empties
-            fetch_valid  <= deq_fire && !deq_last;
-            fetch_node   <= deq_head;
-            fetch_follow <= (deq_onehot & follow_bus) != 16'd0;
-            fetch_lone   <= (deq_onehot & single) != 16'd0;
+            fetch_valid <= deq_fire && !deq_last;
+            fetch_node  <= deq_head;
 
             // counters follow one clock after the request
             upd_valid <= deq_fire;
@@ -1805,7 +1795,7 @@ module ring_manager (
                         flush_state <= FL_NODE;
                         flush_node     <= flush_head;
                         flush_tail     <= tail_enq;
-                        flush_follow   <= flush_follower_at;
+                        flush_follow   <= tail_follow;
                         flush_follower <= lone_event;
                     end
                 end
