@@ -28,9 +28,9 @@ the new marker as a follower behind it. Neither writes a memory. The lane
 is then stale: its tail is the marker of ``lone_event`` in that lane, and is
 rebuilt from ``lone_event`` and the lane number when it is read. So is its
 head, except in a lane with a follower, whose head is the marker of the
-previous ``lone_event`` (``follow_head``). A follower has no link entry, so
-the successor update that follows the dequeue of the head marker takes the
-follower as the next node.
+previous ``lone_event`` (``follow_head``). A follower has no link entry. The
+dequeue of the head marker fetches no successor and makes the follower the
+head, in the same clock.
 The other lanes of the mask are walked, and the marker is linked behind
 their tails.
 
@@ -318,8 +318,9 @@ the new event as ``lone_event``. They are used only when every stale lane is
 in the mask and takes the marker, and no lane still holds a follower of an
 earlier event. Otherwise every lane of the mask is walked, and the stale
 lanes keep their tails. A follower may be placed behind a marker whose
-frame is already proposed or started, because its visit then fetches the
-follower as its successor.
+frame is already proposed or started. If the marker is visited before the
+follower is in place, the lane is empty and the follower becomes a new head
+there.
 
 A lane of the mask that is walked accepts no data descriptor until it has
 been walked. The lane of a data descriptor that waits for this is walked
@@ -553,17 +554,17 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            4,939
+LUT4            4,922
 CCU2C           445
 TRELLIS_DPR16X4 89
-TRELLIS_FF      2,649
+TRELLIS_FF      2,643
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 6,709 logic cells. The largest structures are
+nextpnr packs the unit into 6,692 logic cells. The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages, about 890 cells), the sixteen dropped counts with their incrementers
 and the frame overlay (about 320 LUT4). The routed out-of-context figures
-are kept in the pool run record. The unit closes at 129 to 135 MHz, below
+are kept in the pool run record. The unit closes at 131 to 133 MHz, below
 its real clock of 150 MHz and the 200 MHz that is asked of it out of
 context.

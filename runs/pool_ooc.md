@@ -383,7 +383,7 @@ A scratch copy of the unit with `$display` on the enqueue stage and the sequence
 
 ### 11.2 Fix
 
-The fix-ups are gone. A lane whose marker is placed in its head registers is flagged stale, and its tail is rebuilt as the marker of `lone_event` in that lane whenever the enqueue, the walk or a lane reset reads it. Only one event index is needed, because the next event places its markers this way only if every stale lane is in its mask. Such a lane holds a lone marker, and it takes the new marker as a follower, with no link entry. The visit of the lone marker then fetches as usual, and the successor update substitutes the follower for the link entry. A lone marker that is visited in the clock the follower arrives, or before it, leaves an empty lane, and the follower becomes a new head there, so followers need no exclusion of lanes in an event frame already proposed. A third event that finds followers still in place, or a stale lane outside its mask, walks all its lanes. Stale lanes accept data at once, and the walk flags (`walk_pending` and `walk_hold`) became one register.
+The fix-ups are gone. A lane whose marker is placed in its head registers is flagged stale, and its tail is rebuilt as the marker of `lone_event` in that lane whenever the enqueue, the walk or a lane reset reads it. Only one event index is needed, because the next event places its markers this way only if every stale lane is in its mask. Such a lane holds a lone marker, and it takes the new marker as a follower, with no link entry. The visit of the lone marker fetches no successor and makes the follower the head from `lone_event`, as a marker placed in an empty lane is. A lone marker that is visited in the clock the follower arrives, or before it, leaves an empty lane, and the follower becomes a new head there, so followers need no exclusion of lanes in an event frame already proposed. A third event that finds followers still in place, or a stale lane outside its mask, walks all its lanes. Stale lanes accept data at once, and the walk flags (`walk_pending` and `walk_hold`) became one register.
 
 The trace of the same envelope now reads:
 
@@ -396,11 +396,11 @@ entry 234650.0 8 0 A 2 0 233968.4 83.6 21.3 -55.0 21.3 42.7 32.0 10.7 43.3 280.0
 
 The descriptor is taken at once (43.3 ns). The second event frame still waits for the 16 visits of the first and five clocks, by the rule of 6.6 in the ring manager datasheet, and the envelope waits behind it (280.0 ns).
 
-A first version rebuilt the tail of any lone marker lane from the event index in its head registers. The 16-way selection of those registers on two read ports cost 250 LUT4, and the shared `lone_event` replaced it.
+A first version rebuilt the tail of any lone marker lane from the event index in its head registers. The 16-way selection of those registers on two read ports cost 250 LUT4, and the shared `lone_event` replaced it. A second version made the follower the head through the successor pipeline, which carried two flags for three clocks and a selection of the successor node. The step at the dequeue replaced it (4,933 to 4,922 LUT4).
 
 ### 11.3 Results
 
-`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace` was run on the scenarios of the following table on the starting files (main at `56cec61`) and on this revision. Latency figures are in ns, and a scenario passes when it reports no failed check. No scenario reports a compare failure other than latency, before or after. `two_failed_copies` fails its latency check on four envelopes in both runs, for the reason listed with it in the known issues.
+`TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace` was run on the scenarios of the following table on the starting files (main at `56cec61`), and the same command with `--jobs 3` and `ci` on this revision. Latency figures are in ns, and a scenario passes when it reports no failed check. No scenario reports a compare failure other than latency, before or after. `two_failed_copies` fails its latency check on four envelopes in both runs, for the reason listed with it in the known issues. The other 18 short scenarios, run on this revision only, pass.
 
 | Scenario            | Mean before | Worst before | Mean after | Worst after | Before | After |
 |---------------------|-------------|--------------|------------|-------------|--------|-------|
@@ -422,21 +422,27 @@ A first version rebuilt the tail of any lone marker lane from the event index in
 
 | Measure                  | Starting files          | This revision           |
 |--------------------------|-------------------------|-------------------------|
-| LUT4                     | 4,796                   | 4,939                   |
+| LUT4                     | 4,796                   | 4,922                   |
 | CCU2C                    | 453                     | 445                     |
 | TRELLIS_DPR16X4          | 89                      | 89                      |
-| TRELLIS_FF               | 2,631                   | 2,649                   |
+| TRELLIS_FF               | 2,631                   | 2,643                   |
 | DP16KD                   | 5                       | 5                       |
-| TRELLIS_COMB (seed 1)    | 6,586                   | 6,709                   |
-| Fmax seed 1, 2, 3 (MHz)  | 132.71, 138.85, 135.57  | 135.06, 129.48, 131.80  |
+| TRELLIS_COMB (seed 1)    | 6,586                   | 6,692                   |
+| Fmax seed 1, 2, 3 (MHz)  | 132.71, 138.85, 135.57  | 132.49, 132.03, 131.48  |
 
-The starting figures differ slightly from those of section 10.3 (4,791 LUT4, 135.69, 129.80 and 130.40 MHz), which came from an earlier run of the same tools. The worst paths of this revision run from the sequencer's pick through the dequeue lane and the last-node test into the clock enables of the successor and lane registers (seed 2, 1.84 ns logic, 5.89 ns routing), and from a backlog flag into the event candidate (seed 1, 1.84 ns logic, 5.57 ns routing).
+The starting figures differ slightly from those of section 10.3 (4,791 LUT4, 135.69, 129.80 and 130.40 MHz), which came from an earlier run of the same tools. The worst paths of this revision start at the visit lane choice (seed 1, 2.46 ns logic, 5.09 ns routing), at the registered event lanes, ending in the event proposal (seed 2, 1.65 ns logic, 5.92 ns routing), and at the sequencer's pick flag through `act_event` (seed 3, 1.84 ns logic, 5.77 ns routing). The cell names that Yosys gives after ABC do not show where seeds 1 and 3 end, so it was not established whether they cross the new lane logic:
+
+```
+Info: Max frequency for clock 'link_clk': 132.49 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock 'link_clk': 132.03 MHz (FAIL at 200.00 MHz)
+Info: Max frequency for clock 'link_clk': 131.48 MHz (FAIL at 200.00 MHz)
+```
 
 ### 11.4 Not run or not met
 
-- The unit grew by 143 LUT4 and 18 flops (123 TRELLIS_COMB cells), against the aim of no growth. The stale and follower logic (per-lane next-state terms of the head, stale and follower flags, and the rebuilt tails and heads) costs more than the removed fix-ups saved. No breakdown by structure was made beyond the 250 LUT4 of the first version's selection.
-- `ring_manager` still misses 150 MHz and 200 MHz on every seed. The change in the worst seed (132.71 to 129.48 MHz) is within the spread between seeds.
-- A lane reset of a lane that holds a follower is exercised by no test. In a scratch copy whose discard skipped the follower, `make test-pool` still passed (15,740 checks), while a copy whose successor update ignored the follower failed it (109,132 failed checks, first in the test of two events back to back).
+- The unit grew by 126 LUT4 and 12 flops (106 TRELLIS_COMB cells), against the aim of no growth. The stale and follower logic costs more than the removed fix-ups saved. Scratch copies of the second version without one part each were 55 LUT4 smaller without the rebuilt heads of a lane reset, 51 without the rebuilt tails and 29 without the new head for a follower whose marker was sent first. Each of those parts is needed to keep the lists correct.
+- `ring_manager` still misses 150 MHz and 200 MHz on every seed. The worst seed went from 132.71 to 131.48 MHz, and the best from 138.85 to 132.49 MHz, both within the spread that section 9.3 found between rounds with no change on the worst path.
+- A lane reset of a lane that holds a follower is exercised by no test. In a scratch copy whose discard skipped the follower, `make test-pool` still passed (15,740 checks), while a copy in which the dequeue of a lone marker did not make its follower the head failed it (844,651 failed checks, the first in the test of two events back to back).
 - `sub_change` passes with 18 ns to spare. The second event frame waits for every visit of the first, which was not changed.
-- A third event that finds followers still in place walks all its lanes, as every second event did before this revision. Whether any scenario reaches that case was not measured.
+- A third event that finds followers still in place walks all its lanes, the empty ones included. Whether any scenario reaches that case was not measured.
 - The latency histogram of `sub_change` shows one envelope in the 700 to 750 ns bin while its worst figure is 681.6 ns and the check passes, as seen before in `wire_rate` (section 10.4). The cause was not examined.
