@@ -30,9 +30,8 @@ rebuilt from ``lone_event`` and the lane number when it is read. So is its
 head, except in a lane with a follower, whose head is the marker of the
 previous ``lone_event`` (``follow_head``). A follower has no link entry. The
 dequeue of the head marker fetches no successor and makes the follower the
-head, in the same clock.
-The other lanes of the mask are walked, and the marker is linked behind
-their tails.
+head, in the same clock. The other lanes of the mask are walked, and the
+marker is linked behind their tails.
 
 The free list is a 2,048 x 11 circular list in block RAM. After reset the
 addresses come from a counter (0 to 2,047), so the list needs no fill. Freed
@@ -246,9 +245,9 @@ and release), and its frame takes the link for one frame time. An envelope
 for a lane that takes the marker in its head registers or as a follower can
 be queued behind it as soon as the descriptor is released. An envelope for
 a walked lane waits for its lane's walk, which takes it first. Either waits
-for its lane's visit after the event frame has started. An event frame is offered
-seven clocks after its commit, as an envelope frame is, whatever the number
-of its lanes.
+for its lane's visit after the event frame has started. An event frame is
+offered seven clocks after its commit, as an envelope frame is, whatever the
+number of its lanes.
 
 6. Behaviour
 ============
@@ -328,8 +327,8 @@ next. Other lanes accept descriptors at once, so data queued after the
 event go behind its marker in every lane of the mask and are not held back
 in the other lanes. A lane that has not been walked is not sent from, and no
 event frame is proposed until the walked lanes are done. The next event
-descriptor waits until the walk of the previous one is done, which takes a
-clock when no lane is walked.
+descriptor waits until the walk of the previous one is done. When no lane is
+walked, the walk is done before the next descriptor has been sorted.
 
 A lane without host room takes a new marker only while fewer than 16 events
 are held. Otherwise the event skips that lane, and the lane's dropped count
@@ -479,9 +478,9 @@ held are then discarded in the background, three clocks a node: data words
 go back to the free list and each marker counts its event as sent in this
 lane. A follower is discarded after the marker ahead of it, with the event
 index recorded when the discard started. A second lane reset starts when
-the previous one has finished its discard. Reader positions of the lane's old count that arrive after the
-reset give a room of zero until the bridge reports positions of the new
-count. An event whose walk was under way when the reset started may still
+the previous one has finished its discard. Reader positions of the lane's
+old count that arrive after the reset give a room of zero until the bridge
+reports positions of the new count. An event whose walk was under way when the reset started may still
 enter the lane after it.
 
 6.10 Unit reset
