@@ -198,6 +198,9 @@ module ring_manager (
     reg  [4:0]  walk_event;
     reg  [15:0] par_lanes;
     reg         par_insert;
+    reg  [15:0] follow_lanes;
+    reg  [4:0]  lone_event;
+    reg  [4:0]  follow_head;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
@@ -220,6 +223,8 @@ module ring_manager (
     wire [LANES*6-1:0]  age_bus;
     wire [LANES-1:0]    nonempty;
     wire [LANES-1:0]    single;
+    wire [LANES-1:0]    follow_bus;
+    wire [LANES-1:0]    stale_bus;
     wire [LANES-1:0]    backlog;
     wire [LANES-1:0]    backlog_entry;
     wire [LANES-1:0]    head_is_data;
@@ -258,6 +263,8 @@ module ring_manager (
             reg [11:0] head;
             reg        busy;
             reg        one;
+            reg        follow;
+            reg        stale;
             reg [5:0]  age;
             reg        waited;
             reg        waited_last;
@@ -265,33 +272,55 @@ module ring_manager (
             wire [3:0] lane_index = l;
             wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
-            wire par_here   = par_insert && par_lanes[l];
-            wire emptied    = deq_onehot[l] && one;
+            wire emptied    = deq_onehot[l] && one && !follow;
+            wire follow_step = deq_onehot[l] && follow;
+            wire par_here   = par_insert && (par_lanes[l] || (follow_lanes[l] && (!busy || emptied)));
+            wire follow_here = par_insert && follow_lanes[l] && busy && !emptied;
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
 
             // list head
+            // A stale lane's tail is the marker of lone_event, which is not
+            // in the tail memory. A follower is a second marker behind a
+            // lone head marker, without a link entry. one then flags the
+            // follower as the tail, and the dequeue of the head makes the
+            // follower the head. A lone marker that is dequeued as its
+            // follower arrives leaves the follower as a new head.
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
-                    head <= 12'd0;
-                    busy <= 1'b0;
-                    one  <= 1'b0;
+                    head   <= 12'd0;
+                    busy   <= 1'b0;
+                    one    <= 1'b0;
+                    follow <= 1'b0;
+                    stale  <= 1'b0;
                 end else if (flush_here) begin
-                    busy <= 1'b0;
+                    busy   <= 1'b0;
+                    follow <= 1'b0;
+                    stale  <= 1'b0;
                 end else begin
                     if (enq_here)
                         one <= !busy;
+                    if (enq_here || !busy)
+                        stale <= 1'b0;
                     if (new_head) begin
                         head <= enq_node;
                         busy <= 1'b1;
                     end
-                    if (par_here) begin
-                        head <= {3'b100, walk_event, lane_index};
-                        busy <= 1'b1;
-                        one  <= 1'b1;
-                    end
                     if (emptied)
                         busy <= 1'b0;
+                    if (par_here || follow_step)
+                        head  <= {3'b100, lone_event, lane_index};
+                    if (follow_step)
+                        follow <= 1'b0;
+                    if (par_here) begin
+                        busy  <= 1'b1;
+                        one   <= 1'b1;
+                        stale <= 1'b1;
+                    end
+                    if (follow_here) begin
+                        follow <= 1'b1;
+                        stale  <= 1'b1;
+                    end
                     if (suc_here) begin
                         head <= suc_node;
                         one  <= suc_single;
@@ -332,6 +361,8 @@ module ring_manager (
             assign age_bus[6*l +: 6]    = age;
             assign nonempty[l]          = busy;
             assign single[l]            = one;
+            assign follow_bus[l]        = follow;
+            assign stale_bus[l]         = stale;
             assign backlog[l]           = waited;
             assign backlog_entry[l]     = waited && !waited_last;
             assign head_is_data[l]      = busy && !head[11];
@@ -501,15 +532,11 @@ module ring_manager (
     // event walk: walk_lane is the current lane, walk_rest the ones after it
     reg         walk_active;
     reg         walk_start;
-    reg         fix_valid;
-    reg  [3:0]  fix_lane;
-    reg  [15:0] fix_onehot;
-    reg  [15:0] fix_rest;
     reg  [15:0] walk_entry;
-    reg  [15:0] walk_pending;
     reg  [15:0] walk_hold;
     reg         walk_holding;
     reg  [15:0] par_ready;
+    reg         lone_ok;
     reg         walk_all_drop;
     reg         walk_valid;
     reg  [3:0]  walk_lane;
@@ -571,14 +598,17 @@ module ring_manager (
     assign      event_alloc = event_go && !event_none && !event_lost;
 
     // The descriptor is released a clock after its walk starts, from a
-    // register to keep desc_ready short, and a data descriptor
-    // that follows is handled while the walk goes on. A lane stays pending
-    // until the walk has passed it. Empty lanes get their marker at once in
-    // their head registers (par_lanes) and are fixed up later, one a clock,
-    // only to write the tail and head memories. The other lanes are walked
-    // first. The walk spends a clock on each of them registering its busy
-    // flag, tail and occupancy, and may step in the next, but never in a
-    // clock that queues or drops a data envelope.
+    // register to keep desc_ready short, and a data descriptor that follows
+    // is handled while the walk goes on. Empty lanes take the marker in
+    // their head registers (par_lanes), and stale lanes, whose only node is
+    // the previous such marker, take it as a follower (follow_lanes).
+    // Neither writes a memory, and both leave the lane stale. This is done
+    // only when every stale lane takes the follower and no follower is
+    // left from before, because lone_event names the tail of every stale
+    // lane. The other lanes are walked and stay pending until the walk has
+    // passed them. The walk spends a clock on each lane registering its
+    // busy flag and tail, and may step in the next, but never in a clock
+    // that queues or drops a data envelope.
     reg         walk_in;
     reg         walk_settled;
     reg         walk_blocked;
@@ -587,7 +617,7 @@ module ring_manager (
                           && (walk_in || !drop_pending) && !go;
     // The next lane is prepared from walk_rest in the clock after it changes,
     // which is never a clock that loads a lane. The lane of a waiting data
-    // descriptor goes first, in the walk and in the fix-ups.
+    // descriptor goes first.
     reg  [15:0] walk_next;
     reg  [3:0]  walk_next_lane;
     reg         walk_next_in;
@@ -601,36 +631,30 @@ module ring_manager (
     reg  [3:0]  walk_first_lane;
     wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_rest);
 
-    reg         fix_first;
-    reg  [15:0] fix_first_onehot;
-    wire        fix_fire   = fix_valid && !walk_valid && !go;
-    wire        fix_load   = walk_active && fix_rest != 16'd0 && (!fix_valid || fix_fire);
-    wire [15:0] fix_choice = fix_first ? fix_first_onehot : fix_rest;
-
     reg         walk_done;
     wire        event_start = event_go && !event_none;
+    wire [15:0] lone_lanes  = (event_lost || !lone_ok) ? 16'd0 : par_ready | (entry_lanes & stale_bus);
     wire        desc_done  = data_go || event_released || walk_start;
     assign      desc_ready = initialized && !draining && !reclaim && (!desc_held || desc_done);
 
     wire        enq_free   = data_drop || (event_go && (event_none || event_lost));
 
-    assign enq_fire   = data_add || (walk_step && !walk_drop) || fix_fire;
+    assign enq_fire   = data_add || (walk_step && !walk_drop);
     // A data enqueue and a walk step never fall in one clock, so the lane
     // of an enqueue is the OR of both, each gated by its own fire.
     assign enq_onehot = ({16{data_add}} & desc_onehot)
                       | ({16{walk_step && !walk_drop}} & walk_onehot);
     assign stamp_step = data_add;
 
-    wire [3:0]  marker_lane     = walk_valid ? walk_lane : fix_lane;
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = go ? go_tail : walk_tail;
-    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, marker_lane};
+    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, walk_lane};
 
     // List tails sit in LUT RAM. The enqueue and a lane reset start never
     // need the tail in the same clock, so they share one read. The walk and
     // the successor check have their own.
     reg  [11:0] tail_mem [0:15];
-    wire [3:0]  enq_lane  = go ? desc_dest : marker_lane;
+    wire [3:0]  enq_lane  = go ? desc_dest : walk_lane;
     wire [3:0]  tail_lane = flush_start ? flush_pick : desc_dest;
 
     always @(posedge link_clk) begin
@@ -638,7 +662,12 @@ module ring_manager (
             tail_mem[enq_lane] <= enq_node;
     end
 
-    assign tail_enq = tail_mem[tail_lane];
+    // A stale lane's tail is rebuilt, because the marker placed in its
+    // head registers is not written to the tail memory. The successor check
+    // needs no rebuild, because a lane with a link to follow is not stale.
+    wire        tail_stale  = stale_bus[tail_lane];
+    wire        tail_follow = follow_bus[tail_lane];
+    assign tail_enq = tail_stale ? {3'b100, lone_event, tail_lane} : tail_mem[tail_lane];
     assign tail_suc = tail_mem[suc_wait_lane2];
 
     assign drop_fire  = data_drop || (walk_step && walk_drop);
@@ -680,23 +709,20 @@ module ring_manager (
             event_split   <= 1'b0;
             walk_active   <= 1'b0;
             walk_start    <= 1'b0;
-            fix_valid     <= 1'b0;
-            fix_lane      <= 4'd0;
-            fix_onehot    <= 16'd0;
-            fix_rest      <= 16'd0;
-            fix_first     <= 1'b0;
-            fix_first_onehot <= 16'd0;
             walk_first_desc <= 1'b0;
             walk_first_onehot <= 16'd0;
             walk_first_lane <= 4'd0;
             walk_entry    <= 16'd0;
-            walk_pending  <= 16'd0;
             walk_hold     <= 16'd0;
             walk_holding  <= 1'b0;
             dest_blocked  <= 16'd0;
             par_ready     <= 16'd0;
             par_lanes     <= 16'd0;
             par_insert    <= 1'b0;
+            lone_ok       <= 1'b0;
+            follow_lanes  <= 16'd0;
+            lone_event    <= 5'd0;
+            follow_head   <= 5'd0;
             walk_all_drop <= 1'b0;
             walk_in       <= 1'b0;
             walk_valid    <= 1'b0;
@@ -776,9 +802,9 @@ module ring_manager (
                 pending_lanes <= 16'd0;
             end
 
-            // the walk ends one clock after its last lane and fix-up
-            walk_done      <= walk_active && !walk_start && !walk_done && !walk_valid && !fix_valid
-                           && walk_rest == 16'd0 && fix_rest == 16'd0;
+            // the walk ends one clock after its last lane
+            walk_done      <= walk_active && !walk_start && !walk_done && !walk_valid
+                           && walk_rest == 16'd0;
             event_released <= event_go && event_none;
             if (walk_done)
                 walk_active <= 1'b0;
@@ -787,21 +813,18 @@ module ring_manager (
             walk_settled <= walk_valid && !walk_step;
             walk_blocked <= ((busy_lanes | event_busy) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
-            walk_tail    <= tail_mem[walk_lane];
+            walk_tail    <= stale_bus[walk_lane] ? {3'b100, lone_event, walk_lane} : tail_mem[walk_lane];
             walk_holding <= walk_hold != 16'd0;
-            dest_blocked <= busy_lanes | event_busy | walk_pending | seq_data
+            dest_blocked <= busy_lanes | event_busy | walk_hold | seq_data
                           | (decide_fast ? desc_onehot : 16'd0);
 
-            // A waiting data descriptor's lane is walked or fixed up next. The
-            // choice is registered and checked against the lane taken in the
-            // same clock, so a lane is never taken twice.
+            // A waiting data descriptor's lane is walked next. The choice is
+            // registered and checked against the lane taken in the same
+            // clock, so a lane is never taken twice.
             walk_first_desc   <= desc_data && (walk_rest & desc_onehot) != 16'd0
                               && !(walk_load && (walk_next & desc_onehot) != 16'd0);
             walk_first_onehot <= desc_onehot;
             walk_first_lane   <= desc_dest;
-            fix_first         <= desc_data && (fix_rest & desc_onehot) != 16'd0
-                              && !(fix_load && (first_bit(fix_choice) & desc_onehot) != 16'd0);
-            fix_first_onehot  <= desc_onehot;
 
             walk_next      <= walk_choice;
             walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_rest);
@@ -811,8 +834,9 @@ module ring_manager (
             // Lanes that are empty and out of the scheduler's reach while the
             // event is sorted take its marker in their head registers a clock
             // after the walk starts.
-            par_ready  <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
-            par_insert <= event_start && !event_lost;
+            par_ready    <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
+            lone_ok      <= follow_bus == 16'd0 && (stale_bus & ~entry_lanes) == 16'd0;
+            par_insert   <= event_start && !event_lost && lone_ok;
 
             // drops are counted a clock later, when the port is free
             if (drop_fire) begin
@@ -826,14 +850,16 @@ module ring_manager (
                 walk_active   <= 1'b1;
                 walk_all_drop <= event_lost;
                 walk_valid    <= 1'b0;
-                walk_rest     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
-                fix_valid     <= 1'b0;
-                fix_rest      <= event_lost ? 16'd0 : par_ready;
+                walk_rest     <= desc_lanes & ~lone_lanes;
                 walk_event    <= event_slot;
                 walk_entry    <= entry_lanes;
-                walk_pending  <= desc_lanes;
-                walk_hold     <= event_lost ? desc_lanes : desc_lanes & ~par_ready;
-                par_lanes     <= event_lost ? 16'd0 : par_ready;
+                walk_hold     <= desc_lanes & ~lone_lanes;
+                par_lanes     <= par_ready;
+                follow_lanes  <= entry_lanes & stale_bus;
+                if (lone_lanes != 16'd0) begin
+                    lone_event  <= event_slot;
+                    follow_head <= lone_event;
+                end
             end else begin
                 if (walk_step) begin
                     walk_hold <= walk_hold & ~walk_onehot;
@@ -846,17 +872,6 @@ module ring_manager (
                     walk_lane   <= walk_next_lane;
                     walk_onehot <= walk_next;
                     walk_rest   <= walk_rest & ~walk_next;
-                end
-                walk_pending <= walk_pending & ~({16{walk_step}} & walk_onehot)
-                                             & ~({16{fix_fire}} & fix_onehot);
-
-                if (fix_fire)
-                    fix_valid <= 1'b0;
-                if (fix_load) begin
-                    fix_valid  <= 1'b1;
-                    fix_lane   <= lowest(fix_choice);
-                    fix_onehot <= first_bit(fix_choice);
-                    fix_rest   <= fix_rest & ~first_bit(fix_choice);
                 end
             end
         end
@@ -1154,15 +1169,16 @@ module ring_manager (
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
     assign deq_onehot = (act_data ? pick_onehot : 16'd0) | (visit_valid ? visit_onehot : 16'd0);
-    assign deq_last   = (deq_onehot & single) != 16'd0;
+    assign deq_last   = (deq_onehot & (single | follow_bus)) != 16'd0;
 
     // Heads are read by lane from two LUT RAM copies, one written by new
     // heads and one by successors, because both can be written in one
-    // clock. head_from_suc picks the copy that holds the lane's head.
+    // clock. head_from_suc picks the copy that holds the lane's head. The
+    // head of a stale lane is in neither copy and is rebuilt.
     reg  [11:0] head_new_mem [0:15];
     reg  [11:0] head_suc_mem [0:15];
     reg  [15:0] head_from_suc;
-    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy) || fix_fire;
+    wire        head_new_write = enq_new || (walk_step && walk_in && !walk_busy);
 
     always @(posedge link_clk) begin
         if (head_new_write)
@@ -1178,7 +1194,7 @@ module ring_manager (
             for (k_win = 0; k_win < LANES; k_win = k_win + 1) begin
                 if (suc_pending && suc_lane == k_win[3:0])
                     head_from_suc[k_win] <= 1'b1;
-                else if ((head_new_write && enq_onehot[k_win]) || (par_insert && par_lanes[k_win]))
+                else if (head_new_write && enq_onehot[k_win])
                     head_from_suc[k_win] <= 1'b0;
             end
         end
@@ -1191,7 +1207,9 @@ module ring_manager (
     reg         pick_from_suc;
     wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
     wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
-    wire [11:0] flush_head = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
+    wire [11:0] flush_held = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
+    wire [11:0] flush_head = tail_follow ? {3'b100, follow_head, flush_pick}
+                           : tail_stale  ? {3'b100, lone_event, flush_pick} : flush_held;
 
     always @(*) begin
         commit_head = proposal_from_suc ? head_suc_mem[proposal_lane][10:0]
@@ -1644,7 +1662,7 @@ module ring_manager (
                     slot[k_lane] <= (send4_used & send4_size) == 21'd0;
             end
 
-            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes & ~walk_pending))
+            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes & ~walk_hold))
                        | lock_busy;
             room_stale <= (room_stale | deq_onehot)
                         & ~({16{send4_valid && !send4_check}} & (16'd1 << send4_lane));
@@ -1708,6 +1726,8 @@ module ring_manager (
     // memories.
     reg  [2:0]  flush_state;
     reg  [11:0] flush_tail;
+    reg         flush_follow;
+    reg  [4:0]  flush_follower;
     reg         flush_free_pending;
     reg  [10:0] flush_free_addr;
     wire        flush_free_grant;
@@ -1735,6 +1755,8 @@ module ring_manager (
             flush_state        <= FL_IDLE;
             flush_node         <= 12'd0;
             flush_tail         <= 12'd0;
+            flush_follow       <= 1'b0;
+            flush_follower     <= 5'd0;
             flush_pick         <= 4'd0;
             flush_arm          <= 1'b0;
             flush_go           <= 1'b0;
@@ -1771,8 +1793,10 @@ module ring_manager (
                 FL_IDLE: begin
                     if (flush_start && nonempty[flush_pick]) begin
                         flush_state <= FL_NODE;
-                        flush_node  <= flush_head;
-                        flush_tail  <= tail_enq;
+                        flush_node     <= flush_head;
+                        flush_tail     <= tail_enq;
+                        flush_follow   <= tail_follow;
+                        flush_follower <= lone_event;
                     end
                 end
                 FL_NODE: begin
@@ -1793,9 +1817,13 @@ module ring_manager (
                     flush_state <= FL_HOLD;
                 FL_HOLD:
                     flush_state <= FL_FETCH;
+                // A follower has no link entry behind the head marker. Its
+                // event is kept here, because a new event may take
+                // followers while the discard goes on.
                 default: begin
-                    flush_node  <= link_out[11:0];
-                    flush_state <= FL_NODE;
+                    flush_node   <= flush_follow ? {3'b100, flush_follower, flush_pick} : link_out[11:0];
+                    flush_follow <= 1'b0;
+                    flush_state  <= FL_NODE;
                 end
             endcase
         end
