@@ -2,15 +2,18 @@
 
 ## Result
 
-The whole design has not routed. Every routing run on the LFE5U-85F-8BG756
-with the frozen pin file (R1 to R4, R6 to R8, R10 to R19 and R21) was stopped. The closest, R16 (static placer, seed
-3, router2), came within 52 overused wires of a legal route at pass 126 and
-then diverged. No routed Fmax, hold figure, crossing delay or bitstream
-exists yet. Three different fixes were each run: the fill was cut from 86%
-to 80% of the logic cells, the four resets with the largest fan-out were
-moved onto primary clock networks, and the timing weights were taken out
-of the router. The cause that remains is the fill in the middle of the
-device.
+The whole design has not routed. No routing run of a product netlist on the
+LFE5U-85F-8BG756 with the frozen pin file (R1 to R4, R6 to R8, R10 to R19,
+R21, R23 to R37 and R39 to R42) reached a legal route, so no routed Fmax,
+hold figure, crossing delay or bitstream of the product exists. The best
+runs, R16 (52 overused wires, netlist S6) and R29 (215 wires, netlist S8,
+router2 bounding-box margin 16), turned back up after their minimum. A
+diagnostic netlist with the six IGMP senders left out (R43, 77% of the logic
+cells, not the product) routed completely on seed 3 in 504 s of router2, so
+the fill at which this flow converges is about 77%, against 82% for S8 and
+about 84% after the restore and event changes that followed it. Its routed
+figures are given in the last section because they are the first routed
+paths of this design.
 
 ## Runs
 
@@ -84,25 +87,117 @@ nextpnr's figures before routing, not routed figures.
 | return_clk | 215.9 | 150 |
 | rx_clk[0] to [5] | 152.7, 152.5, 144.7, 98.5, 88.2, 69.9 | 125 |
 
-The picture `runs/placement_seed3.png` is the placement of S6 with seed 3,
-the placement that R16 routed (R20, `--no-route`), drawn by
-`scripts/placement_png.py` with one colour per unit.
+The picture `runs/placement_seed3.png` is now the placement of S8 with seed
+3 (R22), the placement that R29 routed, drawn by `scripts/placement_png.py`
+with one colour per unit. The picture of R20 (S6) is in the history of the
+file.
+
+## Router settings, seeds and fill (R22 to R44)
+
+These runs used netlist S8, the synthesis of commit `7f4e82f` (50,148 LUT4,
+4,135 CCU2C, 1,224 LUT RAM blocks, 45,558 FF, 172 DP16KD, 68,778 logic cells,
+82%). Each seed was placed once with `--placer static --no-route --write`
+(R22 for seeds 1 to 4, R38 for seeds 5 to 8, about 11 minutes each), and the
+routing runs read that placement with `--no-pack --no-place`. Router2's cost
+settings are not command-line options of nextpnr-ecp5 but are read from a
+`settings` object in the netlist, which `scripts/route_settings.py` writes,
+and a netlist's settings take precedence over the command line. Because the
+PLL output constraints are derived during packing, a `--pre-route` script
+gave `sys_clk`, `decode_clk`, `link_clk` and the link's edge clocks their
+frequencies again in these runs.
+
+The count of logic cells of S8 by mode shows where the fill comes from:
+50,150 logic LUTs, 11,284 carry cells (4,135 CCU2C in 749 chains, with their
+feed-in cells), and 7,344 cells for the 1,224 LUT RAM blocks (four RAM and
+two write-port cells each). The runs are listed in the following table
+(overused wires at the lowest pass, with the pass number).
+
+| Run | Seed | Setting | Lowest overuse | Then |
+|---|---|---|---|---|
+| R23 | 1 | committed flow (margin 3) | 4,445 at pass 19 | 7,008 at 27 |
+| R24 to R27 | 1 to 4 | bounding-box margin 8 | 2,881, 7,027, 426, 2,866 | rising |
+| R28 | 3 | margin 8, no timing weights | 1,053 at 29 | 4,564 at 57 |
+| R29 | 3 | margin 16 | 215 at 77 | 638 at 134 |
+| R30 to R32 | 3, 1, 4 | margin 16, no timing weights | 945, 2,453, 3,097 | rising |
+| R33, R34 | 1, 3 | margin 16, envelope buffer and replay block RAMs fixed (`doc/floorplan.rst` 4) | 4,220, 5,574 | rising |
+| R35 | 3 | margin 16, router2's alternate weights | 1,897 at 143 | 2,041 at 154 |
+| R36 | 3 | margin 32 | 443 at 65 | 1,637 at 108 |
+| R37 | 1 | margin 16, alternate weights | 7,393 at 30 | stopped |
+| R39 to R42 | 5 to 8 | margin 16 | 253, 284, 280, 2,296 | rising |
+| R43 | 3 | margin 16, diagnostic netlist at 77% | 0 at 145 | routed |
+| R44 | 5 | margin 16, diagnostic netlist at 77% | 192 at 45 | 670 at 146, stopped |
+
+Router2 keeps each net inside its bounding box plus a margin, and the margin
+of 3 tiles leaves no room to go around the crowded tiles. A margin of 16
+lowered the best overuse on every seed (seed 3 from 2,561 in R21 to 215),
+while 32 gave no further gain, so the committed flow now uses 16 (`make pnr`).
+Taking the timing weights out (R28, R30 to R32) and the alternate weights
+(constant present-congestion cost, R35, R37) were worse. A synthesis without
+`-nowidelut` (S9) gave 69,119 logic cells and 5,008 PFUMX, no gain.
+
+Router2's congestion maps of R30 and R33 show the overuse in small areas
+rather than in one region: the lower right corner, where `mac_line` 3's logic
+sits on line 5's pins, the top edge beside the lines' pins, and, with the
+block RAMs fixed, the decoders in the lower middle. Every seed stops between
+215 and 290 overused wires (R29, R39 to R41) and then diverges, which points
+at the fill and not at one seed's placement.
+
+The diagnostic netlist S10 is the RTL of `e998693` with the body of
+`mac_join` replaced by a register of the configuration writes (no IGMP
+sender, no group sweep): 47,200 LUT4, 3,874 CCU2C, 1,131 LUT RAM blocks,
+41,898 FF, 172 DP16KD, 64,554 logic cells (77%). It was placed and routed in
+one run with the committed settings (R43, seed 3) and came to a legal route.
+It is not a product netlist, and its files were not kept in the repository.
+
+## Routed timing of the diagnostic netlist (R43)
+
+The timing report of R43 is the first one after routing. Its figures are
+listed in the following table.
+
+| Clock | Routed Fmax (MHz) | Target (MHz) |
+|---|---|---|
+| sys_clk | 80.9 | 125 |
+| decode_clk | 67.5 | 93.75 |
+| link_clk | 98.4 | 150 |
+| return_clk | 160.8 | 150 |
+| rx_clk[0] to [5] | 101.0, 111.3, 97.2, 116.2, 101.9, 101.8 | 125 |
+| link edge clock | 733.7 | 300 |
+
+Routing takes most of every worst path (decode_clk 1.74 ns logic and 13.08
+ns routing, sys_clk 2.56 and 9.81, link_clk 1.65 and 8.51). The units
+themselves met a third above their clocks alone, so the loss is in the
+distances that the full device puts between their cells. The worst paths
+are:
+
+    decode_clk  packer 0: retract decision -> queue_push -> write enable of
+                the 116 LUT RAM blocks of the envelope queue
+                routing  7.95 14.56 Net core.channels[0].packer.queue_push (56,50) -> (69,40)
+    sys_clk     regs: request address -> register read selection, ten LUT
+                levels -> result_data
+    link_clk    ring_manager: proposal -> check_in -> accepted, two hops of
+                2.32 and 1.92 ns between rows 77 and 42
+    rx_clk[5]   mac_rx: receive byte -> word assembly enable, eight LUT
+                levels spread from (113,88) to (90,75) and back
+
+No hold check, crossing delay or clock skew of R43 was read, and no
+bitstream was made from it.
 
 ## Next
 
-Cutting the fill further is the fix that all runs point at, with the
-largest units over their estimates first: the pool (about 9,900 logic cells
-against 3,500), the SRAM controller and the arbiters. The middle of the
-device can also be relieved without removing logic: the envelope buffer's
-3 to 1 selection of 512-bit words draws all three channels to one spot, and
-a narrower write path from each packer (the packers need one envelope every
-25 cycles at most) would spread that traffic. Floorplan regions per channel
-were not tried.
+Routing needs about 6,000 fewer logic cells than the landed RTL. The
+largest units over their estimates are the pool (envelope buffer and ring
+manager, about 8,600 logic cells against 3,500), the packers (2,630 each
+against 2,000, of which 696 are the envelope queue in LUT RAM) and the
+checkers (2,085 each after the restore change, against 1,600). The IGMP
+senders of the six lines (about 950 logic cells each with their group
+registers) could share one frame builder. Timing then needs the paths above
+cut where they cross the device: a registered write enable for the packer
+queue, a pipelined register read in `regs`, and the MAC receiver's word
+assembly in fewer levels.
 
 ## Open
 
-Timing is far from closure: every unit met a third above its clock out of
-context except the ring manager and one seed of link_tx, but inside the
-full device the estimates fall to half. The paths behind the estimates were
-not read in this round. The fill is still 80% of the logic cells against the
-plan's 65%, with 172 of 208 block RAMs.
+Timing is far from closure in the one routed netlist (R43): every clock but
+the return and edge clocks misses its target, by up to 28% (decode_clk). The
+fill of the product is 82% to 84% of the logic cells against the plan's 65%,
+with 172 of 208 block RAMs.

@@ -15,6 +15,9 @@ The figures below are from `scripts/report.py`.
 | S5 | aeff3d4, area and latency rounds of every unit | 9 min | 49,251 | 3,999 | 1,229 | 45,118 | 172 | 67,571 (80%) |
 | S6 | 2f652f5, four resets on primary clock networks | 7 min | 49,315 | 3,994 | 1,229 | 45,115 | 172 | 67,571 (80%) |
 | S7 | 7efb71e, CI on a clean clone, with the ring manager's event rework | under 10 min beside the tests | 50,092 | 4,135 | 1,224 | 45,558 | 172 | 68,722 (82%) |
+| S8 | 7f4e82f, the netlist of R22 to R42 | 8 min | 50,148 | 4,135 | 1,224 | 45,558 | 172 | 68,778 (82%) |
+| S9 | 7f4e82f without `-nowidelut` (5,008 PFUMX, 23 L6MUX21) | 5 min | 50,495 | 4,132 | 1,224 | 45,558 | 172 | 69,119 (82%) |
+| S10 | e998693 with `mac_join` replaced by a configuration register, diagnostic only (R43, R44) | 6 min | 47,200 | 3,874 | 1,131 | 41,898 | 172 | 64,554 (77%) |
 
 ## Causes and fixes
 
