@@ -204,6 +204,12 @@ bridge does. A domain whose clock is absent stays in reset. No port accepts a
 transfer while the logic behind it is in reset, so the crossings of section 3
 need no ordering between domains.
 
+A crossing is reset when either of its domains is. The return message FIFO
+in ``link_rx`` holds both of its sides in reset while ``return_rst`` or
+``link_rst`` is asserted, and releases each side two edges of its own clock
+after both have ended, through ``reset_sync`` with two stages, so a reset of
+one side alone cannot leave a stale message behind.
+
 5  I/O Timing
 =============
 
