@@ -28,7 +28,7 @@ R1   serious  1,000-byte payloads, B 2 us behind A, A loses packet    Three deco
               N. A's N+1 was held and drained after B's N had gone     cut-through and logged; late, not duplicate,
               live, so X:101 was checked before X:100 and X:100 was    when the packet is older than the newest
               dropped as a duplicate.                                  checked or is a reissue (spec 8.2, 8.3).
-R2   serious  A retract that met a full lane was dropped, and a full  Sixteen lane queues over one pool with a     scenarios ``full_lane``, ``fcs_first``;
+R2   serious  A retract that met a full lane was dropped, and a full  Sixteen lane queues over one pool with a      scenarios ``full_lane``, ``fcs_first``;
               lane lost envelopes while the card's buffer was empty.  quota; a lane without a host slot waits;      model ``link_lanes``
                                                                       events have a reserve (spec 8.5).
 R3   serious  Thirty reissued envelopes ahead of a live X:101 in a    Data enter their lane in check order; a       scenario ``r3_reissue_order``;
@@ -65,7 +65,7 @@ ID   Severity Failing case                                            Fix       
 S1   serious  A first copy with bit 20 of its packet number flipped   The expected number, window and newest mark   scenario ``corrupt_header``
               moved the window, and a bad FCS left it there, so the   move only when a first copy passes its FCS
               channel discarded every later packet as old.            (spec 8.1).
-S2   serious  Two stopped consumers at the 1,024-word quota held the  A lane without a free host slot holds at     scenario ``full_lane`` (two stopped
+S2   serious  Two stopped consumers at the 1,024-word quota held the  A lane without a free host slot holds at      scenario ``full_lane`` (two stopped
               whole pool, and the other fourteen lanes starved.       most 32 words (spec 8.5).                     lanes); model ``link_lanes``
 S3   serious  A full lane that resumed sent its 1,024-envelope        A lane that waited is backlogged and served   scenario ``full_lane`` (latency of the
               backlog ahead of live envelopes for 61 us.              only when no other lane has an eligible       other lanes while the backlog drains)
@@ -81,3 +81,47 @@ S6   serious  A reissued envelope for a stopped lane held the only    The token 
               token and stopped recovery on every channel.            dropped, or finds its lane without a free     ``full_lane`` with an FCS failure
                                                                       host slot (spec 8.6).
 ==== ======== ======================================================= ============================================= ======================================
+
+4. Third Review
+===============
+
+The third review covered two changes of the architecture. The undo log is
+kept as 16 chains by instrument hash, and a lookup after a failure waits only
+for the failed copy's verdicts and the restores of its own chain (spec 8.3,
+8.4). In the ring manager, an event that finds lanes empty places its marker
+in their head registers, and a second event follows it without a link entry
+(spec 8.5, 8.6). Restore times below use the checker's replay of four
+``decode_clk`` cycles an entry. The cases that failed are listed in the
+following table.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+T1   serious  A failed 1,472-byte first copy holds 44 updates of      Open. A copy's writes of one instrument are   none yet
+              instrument X, and the next packet starts with X. The    to be merged into one log entry, and a lookup
+              44 restores share one chain and take 176 cycles         whose instrument is still logged is to carry
+              (1,877 ns). The next key on the same line arrives       its own compare-and-restore, so the wait no
+              114 bytes (912 ns) after the failure and is held about  longer depends on the hash (spec 8.4).
+              1.1 us, so its envelopes leave about 1.7 us after their
+              last byte. Later keys wait behind it in key order.
+T2   serious  Instrument X holds 100. A first copy that fails its     Open. The undo logs and the restore store     none yet (``reset_sys`` and
+              FCS carries X:2,147,483,749 (bit 31 of 101 flipped),    must survive a reset of one domain alone,     ``reset_decode`` have no failed copy
+              which is written. A reset of ``decode_clk`` or          and the reset table (spec 9) must state the   near the reset)
+              ``sys_clk`` alone comes before X's restore is sent      outcome.
+              (a window of up to 13.7 us). The log and the store are
+              lost while the table keeps its contents, so every
+              later X entry is dropped as a duplicate.
+T3   serious  Lane 15 is stopped while it holds a lone marker and a   Open. Only lanes that hold a follower, or     none yet (``sub_change`` has no
+              follower, which it keeps until its host reads. Every    stale lanes outside the mask, are to be       stopped lane)
+              later event then walks all its lanes at two clocks a    walked, with the follower's event kept per
+              lane. The two channel reset events of ``sub_change``    lane so that ``lone_event`` can move on.
+              both walk, the first event frame starts at least 32
+              clocks (213 ns) later, and the lane 8 envelope that
+              now leaves at 681.6 ns leaves at about 895 ns.
+==== ======== ======================================================= ============================================= ======================================
+
+The following cases were worked through without a fault: restores of
+different instruments in any order, two failed copies queued together, a
+lookup whose key arrives in the gap between two background restores, a
+follower whose lone marker is sent in the clock it arrives, data entering a
+stale lane, and a lane reset of a stale or follower lane.
