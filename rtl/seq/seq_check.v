@@ -169,16 +169,17 @@ module seq_check (
                                 !slot_busy[1] ? 2'd1 :
                                 !slot_busy[2] ? 2'd2 : 2'd3;
 
-    // Each slot keeps its entries in sixteen chains by instrument hash,
+    // Each slot keeps its entries in eight chains by instrument hash,
     // newest first, so one chain can be replayed ahead of the others.
-    reg [15:0] chain_used [0:3];
+    reg [7:0]  chain_used [0:3];
     reg [3:0]  restore_pending;
 
     // The controller's store hashes bits 7:4 as well. They are left out
     // here, so one chain spreads over several of its buckets.
-    function [3:0] chain_of;
-        input [7:0] bits;
-        chain_of = bits[3:0] ^ bits[7:4];
+    function [2:0] chain_of;
+        input [2:0] low;
+        input [2:0] high;
+        chain_of = low ^ high;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -186,13 +187,13 @@ module seq_check (
     // ------------------------------------------------------------------------
     // One place per lookup from issue until its verdict. There are never more
     // lookups than records, so the queue cannot overflow.
-    reg  [55:0] lookup_req  [0:15];
+    reg  [51:0] lookup_req  [0:15];
     reg  [26:0] lookup_info [0:15];
     reg  [4:0]  lookup_tail;
     reg  [4:0]  lookup_send;
     reg  [4:0]  lookup_done;
     reg         lookup_push;
-    reg  [55:0] lookup_push_req;
+    reg  [51:0] lookup_push_req;
     reg  [26:0] lookup_push_info;
 
     always @(posedge clk) begin
@@ -202,7 +203,7 @@ module seq_check (
         end
     end
 
-    wire [55:0] send_req  = lookup_req[lookup_send[3:0]];
+    wire [51:0] send_req  = lookup_req[lookup_send[3:0]];
     wire [26:0] done_info = lookup_info[lookup_done[3:0]];
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
@@ -239,7 +240,7 @@ module seq_check (
     reg [2:0]  restore_state;
     reg        restore_hold_valid;
     reg [87:0] restore_hold;
-    reg  [3:0] hold_chain;
+    reg  [2:0] hold_chain;
     reg [4:0]  fail_ends;
     reg        token_held;
 
@@ -280,8 +281,7 @@ module seq_check (
         order_push        = 1'b0;
         order_push_buffer = main_alloc;
         lookup_push       = 1'b0;
-        lookup_push_req   = {chain_of({item_inst[11:8], item_inst[3:0]}), key_late, item_inst[31:18] == 14'd0,
-                             item_inst[17:0], item_seq};
+        lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
         lookup_push_info  = {main_alloc, open_slot[item_side], open_ok[item_side], 1'b1, 1'b0,
                              item_inst[17:0]};
         key_taken         = 1'b0;
@@ -352,7 +352,7 @@ module seq_check (
                 order_push        = 1'b1;
                 order_push_buffer = again_head_buffer;
                 lookup_push       = 1'b1;
-                lookup_push_req   = {chain_of({again_head_key[43:40], again_head_key[35:32]}), 1'b1, again_head_key[50:0]};
+                lookup_push_req   = {1'b1, again_head_key[50:0]};
                 lookup_push_info  = {again_head_buffer, 2'b00, 1'b0, 1'b0, 1'b1,
                                      again_head_key[49:32]};
             end
@@ -490,9 +490,9 @@ module seq_check (
     // ------------------------------------------------------------------------
     reg  [1:0]  restore_slot;
     reg  [5:0]  restore_index;
-    reg  [3:0]  restore_chain;
+    reg  [2:0]  restore_chain;
     reg  [32:0] restore_after;
-    reg  [3:0]  want_chain;
+    reg  [2:0]  want_chain;
     reg         want_valid;
     wire        end_failed   = end_check && !end_good;
     wire        restore_push = end_failed;
@@ -510,19 +510,19 @@ module seq_check (
     wire        hold_free    = !restore_hold_valid || hold_taken;
 
     // Next chain: the one the head lookup waits for, else the lowest
-    wire [15:0] replay_used = chain_used[restore_slot];
-    wire        pick_any    = replay_used != 16'd0;
-    reg  [3:0]  pick_low;
+    wire [7:0]  replay_used = chain_used[restore_slot];
+    wire        pick_any    = replay_used != 8'd0;
+    reg  [2:0]  pick_low;
     integer     k;
 
     always @(*) begin
-        pick_low = 4'd0;
-        for (k = 15; k >= 0; k = k - 1)
+        pick_low = 3'd0;
+        for (k = 7; k >= 0; k = k - 1)
             if (replay_used[k])
-                pick_low = k[3:0];
+                pick_low = k[2:0];
     end
 
-    wire [3:0]  pick_chain = (want_valid && replay_used[want_chain]) ? want_chain : pick_low;
+    wire [2:0]  pick_chain = (want_valid && replay_used[want_chain]) ? want_chain : pick_low;
     wire [5:0]  pick_head;
 
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
@@ -543,13 +543,13 @@ module seq_check (
     // Chain heads, one LUT RAM per slot. A slot is written either by its
     // log or by its replay, never both, because it is replayed only after
     // every verdict of its copy.
-    wire [3:0]  log_chain = chain_of({done_inst[11:8], done_inst[3:0]});
+    wire [2:0]  log_chain = chain_of(done_inst[2:0], done_inst[10:8]);
     wire [5:0]  chain_head [0:3];
 
     genvar slot;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : chain_ram
-            reg  [5:0] heads [0:15];
+            reg  [5:0] heads [0:7];
             wire       replaying = restore_state != RS_IDLE && restore_slot == slot;
             wire       write     = replaying ? restore_state == RS_BEFORE
                                              : log_write && done_slot == slot;
@@ -567,7 +567,7 @@ module seq_check (
     assign pick_head = chain_head[restore_slot];
 
     // A lookup waits while its chain holds a restore not yet on req_data
-    wire [3:0]  send_chain = send_req[55:52];
+    wire [2:0]  send_chain = chain_of(send_req[34:32], send_req[42:40]);
     wire [3:0]  send_slots = {chain_used[3][send_chain], chain_used[2][send_chain],
                               chain_used[1][send_chain], chain_used[0][send_chain]};
     assign      send_clash = (send_slots & restore_pending) != 4'd0 ||
@@ -681,14 +681,14 @@ module seq_check (
             restore_after       <= 33'd0;
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
-            hold_chain          <= 4'd0;
+            hold_chain          <= 3'd0;
             restore_gap         <= 3'd0;
-            restore_chain       <= 4'd0;
+            restore_chain       <= 3'd0;
             restore_pending     <= 4'd0;
-            want_chain          <= 4'd0;
+            want_chain          <= 3'd0;
             want_valid          <= 1'b0;
             for (i = 0; i < 4; i = i + 1)
-                chain_used[i] <= 16'd0;
+                chain_used[i] <= 8'd0;
             fail_ends      <= 5'd0;
             token_held     <= 1'b0;
             tok_free       <= 1'b0;
@@ -723,7 +723,7 @@ module seq_check (
                     open_slot[item_side]      <= slot_free_pick;
                     slot_busy[slot_free_pick] <= 1'b1;
                     log_count[slot_free_pick] <= 7'd0;
-                    chain_used[slot_free_pick] <= 16'd0;
+                    chain_used[slot_free_pick] <= 8'd0;
                 end
             end
 
