@@ -109,21 +109,31 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Record state per buffer
     // ------------------------------------------------------------------------
-    // Fields written once when a buffer is taken sit in LUT RAM, as do the
-    // verdict fields, which have a single writer.
-    reg [15:0] rec_filled;
-    reg [15:0] rec_cut;
-    reg [15:0] rec_judged;
+    // Every record field sits in LUT RAM with a single writer. The entry
+    // state {filled, cut} is written by the item of the cycle, which either
+    // takes a buffer or settles the key waiting on its context.
     reg [4:0]  rec_static  [0:15];
     reg [2:0]  rec_verdict [0:15];
+    reg [1:0]  rec_entry   [0:15];
     reg        rec_static_write;
     reg [3:0]  rec_static_addr;
     reg [4:0]  rec_static_data;
+    reg        rec_entry_write;
+    reg [3:0]  rec_entry_addr;
+    reg [1:0]  rec_entry_data;
 
     always @(posedge clk) begin
         if (rec_static_write)
             rec_static[rec_static_addr] <= rec_static_data;
+        if (rec_entry_write)
+            rec_entry[rec_entry_addr] <= rec_entry_data;
     end
+
+    // Lookups are sent and answered in check order, so the head record's
+    // verdict is back once more verdicts are stored than lookup records
+    // have retired.
+    reg [4:0]  verdicts_stored;
+    reg [4:0]  lookups_retired;
 
     // check order
     reg [3:0]  order [0:15];
@@ -295,6 +305,9 @@ module seq_check (
         rec_static_write  = 1'b0;
         rec_static_addr   = main_alloc;
         rec_static_data   = {1'b0, item_side, open_slot[item_side], open_ok[item_side]};
+        rec_entry_write   = 1'b0;
+        rec_entry_addr    = wait_buffer[item_side];
+        rec_entry_data    = {!is_end, is_end};
 
         // first copies
         if (item_first && is_key) begin
@@ -303,15 +316,23 @@ module seq_check (
                 order_push       = 1'b1;
                 lookup_push      = 1'b1;
                 rec_static_write = 1'b1;
+                rec_entry_write  = 1'b1;
+                rec_entry_addr   = main_alloc;
+                rec_entry_data   = 2'b00;
             end else begin
                 item_overflow = 1'b1;
             end
         end
 
         if (item_first && is_entry && wait_valid[item_side] && !wait_skip[item_side]) begin
-            pool_write = 1'b1;
-            pool_addr  = wait_buffer[item_side];
+            pool_write      = 1'b1;
+            pool_addr       = wait_buffer[item_side];
+            rec_entry_write = 1'b1;
         end
+
+        // an end cuts short a key still waiting for its entry
+        if (item_first && is_end && wait_valid[item_side] && !wait_skip[item_side])
+            rec_entry_write = 1'b1;
 
         if (item_first && is_end) begin
             if (end_room) begin
@@ -335,6 +356,9 @@ module seq_check (
                 rec_static_write = 1'b1;
                 rec_static_addr  = REISSUE_BASE + {1'b0, again_alloc};
                 rec_static_data  = {is_end, 4'b0000};
+                rec_entry_write  = 1'b1;
+                rec_entry_addr   = REISSUE_BASE + {1'b0, again_alloc};
+                rec_entry_data   = 2'b10;
             end else begin
                 item_overflow = 1'b1;
             end
@@ -458,11 +482,11 @@ module seq_check (
     wire         head_side    = head_static[3];
     wire [1:0]   head_slot    = head_static[2:1];
     wire         head_slot_ok = head_static[0];
-    wire         head_ready   = head_end ||
-                                (rec_judged[head_buffer] &&
-                                 (rec_filled[head_buffer] || rec_cut[head_buffer]));
+    wire [1:0]   head_entry   = rec_entry[head_buffer];
+    wire         head_judged  = verdicts_stored != lookups_retired;
+    wire         head_ready   = head_end || (head_judged && head_entry != 2'b00);
     wire         head_retire  = head_fresh && head_ready;
-    wire         head_pass    = head_end || (head_verdict[2] && !rec_cut[head_buffer]);
+    wire         head_pass    = head_end || (head_verdict[2] && !head_entry[0]);
     wire         head_main    = !head_again;
 
     always @(posedge clk) begin
@@ -644,9 +668,8 @@ module seq_check (
             again_head     <= 3'd0;
             again_used     <= 3'd0;
             again_waiting  <= 3'd0;
-            rec_filled     <= 16'd0;
-            rec_cut        <= 16'd0;
-            rec_judged     <= 16'd0;
+            verdicts_stored <= 5'd0;
+            lookups_retired <= 5'd0;
             order_head     <= 5'd0;
             order_tail     <= 5'd0;
             head_buffer    <= 4'd0;
@@ -737,24 +760,14 @@ module seq_check (
                 live_failed[item_side] <= 1'b0;
             end
 
-            if (key_taken) begin
-                rec_filled[main_alloc] <= 1'b0;
-                rec_cut[main_alloc]    <= 1'b0;
-                rec_judged[main_alloc] <= 1'b0;
-            end
-
             // first-copy entries
             if (item_first && is_entry) begin
                 wait_valid[item_side] <= 1'b0;
-                if (wait_valid[item_side] && !wait_skip[item_side])
-                    rec_filled[wait_buffer[item_side]] <= 1'b1;
             end
 
             // first-copy ends, where a key still waiting was cut short
             if (item_first && is_end) begin
                 wait_valid[item_side] <= 1'b0;
-                if (wait_valid[item_side] && !wait_skip[item_side])
-                    rec_cut[wait_buffer[item_side]] <= 1'b1;
                 open_ok[item_side] <= 1'b0;
                 if (!end_taken && open_ok[item_side])
                     slot_busy[open_slot[item_side]] <= 1'b0;
@@ -765,9 +778,6 @@ module seq_check (
 
             // reissue arrivals
             if (again_taken) begin
-                rec_filled[REISSUE_BASE + {1'b0, again_alloc}] <= 1'b1;
-                rec_cut[REISSUE_BASE + {1'b0, again_alloc}]    <= 1'b0;
-                rec_judged[REISSUE_BASE + {1'b0, again_alloc}] <= 1'b0;
                 again_alloc <= again_next;
             end
 
@@ -795,7 +805,7 @@ module seq_check (
             if (verdict_take)
                 lookup_done <= lookup_done + 5'd1;
             if (taken_valid) begin
-                rec_judged[done_buffer] <= 1'b1;
+                verdicts_stored <= verdicts_stored + 5'd1;
                 stat[6:1] <= 6'd1 << taken_code;
                 if (done_again && taken_code > 3'd2)
                     tok_free <= 1'b1;
@@ -820,6 +830,8 @@ module seq_check (
             head_fresh  <= !head_retire && order_head != order_tail;
             if (head_retire)
                 order_head <= order_head + 5'd1;
+            if (head_retire && !head_end)
+                lookups_retired <= lookups_retired + 5'd1;
 
             chk_valid <= head_retire && head_pass;
             chk_ctx   <= head_again ? 2'd2 : {1'b0, head_side};
