@@ -257,8 +257,8 @@ module seq_check (
     localparam [2:0] RS_IDLE     = 3'd0;
     localparam [2:0] RS_PICK     = 3'd1;
     localparam [2:0] RS_HEAD     = 3'd2;
-    localparam [2:0] RS_AFTER    = 3'd3;
-    localparam [2:0] RS_BEFORE   = 3'd4;
+    localparam [2:0] RS_FIRST    = 3'd3;
+    localparam [2:0] RS_SECOND   = 3'd4;
     localparam [2:0] RS_ASSEMBLE = 3'd5;
 
     wire restore_busy = restore_state != RS_IDLE || restore_queue_count != 4'd0 ||
@@ -396,7 +396,6 @@ module seq_check (
     reg  [26:0] taken_info;
     reg         log_second;
     reg  [8:0]  log_second_addr;
-    reg  [39:0] log_second_data;
 
     wire [3:0]  done_buffer  = taken_info[26:23];
     wire [1:0]  done_slot    = taken_info[22:21];
@@ -445,17 +444,22 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Undo log memory
     // ------------------------------------------------------------------------
-    // Row 2i holds {instrument, before} and row 2i+1 holds {link, after}.
+    // Both rows of an entry hold the instrument and the value before in bits
+    // 50:0. Bits 70:51 hold the link and the low 13 bits of the value after
+    // in row 2i, and the high 20 bits of the value after in row 2i+1. The
+    // second row is written from the same verdict registers a cycle later,
+    // so only those 20 bits need a multiplexer.
     // A row is never read while it is written, because a slot is replayed
     // only after every verdict of its packet has been taken.
-    (* no_rw_check *) reg [50:0] log_mem [0:511];
-    reg  [50:0] log_rdata;
+    (* no_rw_check *) reg [70:0] log_mem [0:511];
+    reg  [70:0] log_rdata;
     reg  [8:0]  log_raddr;
     reg         log_read;
+    wire [6:0]  log_link;
     wire        log_wen   = log_write || log_second;
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, done_index, 1'b0};
-    wire [50:0] log_wdata = log_second ? {11'd0, log_second_data}
-                                       : {done_inst, taken_before};
+    wire [19:0] log_wtop  = log_second ? taken_after[32:13] : {log_link, taken_after[12:0]};
+    wire [70:0] log_wdata = {log_wtop, done_inst, taken_before};
 
     always @(posedge clk) begin
         if (log_wen)
@@ -515,7 +519,7 @@ module seq_check (
     reg  [1:0]  restore_slot;
     reg  [5:0]  restore_index;
     reg  [2:0]  restore_chain;
-    reg  [32:0] restore_after;
+    reg  [12:0] restore_after;
     reg  [2:0]  want_chain;
     reg         want_valid;
     wire        end_failed   = end_check && !end_good;
@@ -549,19 +553,25 @@ module seq_check (
     wire [2:0]  pick_chain = (want_valid && replay_used[want_chain]) ? want_chain : pick_low;
     wire [5:0]  pick_head;
 
+    // The replay stays on its chain, reading the next entry as this one
+    // leaves, unless the head lookup waits for another chain of the slot.
+    wire        chain_stay   = replay_used[restore_chain] &&
+                               !(want_valid && replay_used[want_chain] && want_chain != restore_chain);
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
-    wire        restore_next = (restore_state == RS_PICK || restore_emit) && pick_any;
-    wire        restore_finish = ((restore_state == RS_PICK || restore_emit) && !pick_any) ||
+    wire        restore_walk = restore_emit && chain_stay;
+    wire        restore_pick = restore_state == RS_PICK || (restore_emit && !chain_stay);
+    wire        restore_next = restore_pick && pick_any;
+    wire        restore_finish = (restore_pick && !pick_any) ||
                                  (restore_load && restore_next_none);
     wire [1:0]  restore_finish_slot = restore_load ? restore_next_slot : restore_slot;
 
-    // Row 2i+1 of an entry holds its value after and the link to the next
-    // older entry of its chain, and row 2i its instrument and value before.
-    // The chain and its head are registered before the log is read, to keep
-    // the pick off the block RAM address.
+    // Row 2i is read first for the link to the next older entry of the
+    // chain. A new chain and its head are registered before the log is
+    // read, to keep the pick off the block RAM address. Within a chain the
+    // link is registered, so an entry takes two cycles.
     always @(*) begin
-        log_read  = restore_state == RS_AFTER || restore_state == RS_BEFORE;
-        log_raddr = {restore_slot, restore_index, restore_state == RS_AFTER};
+        log_read  = restore_state == RS_FIRST || restore_state == RS_SECOND || restore_walk;
+        log_raddr = {restore_slot, restore_index, restore_state == RS_SECOND};
     end
 
     // Chain heads, one LUT RAM per slot. A slot is written either by its
@@ -575,12 +585,12 @@ module seq_check (
         for (slot = 0; slot < 4; slot = slot + 1) begin : chain_ram
             reg  [5:0] heads [0:7];
             wire       replaying = restore_state != RS_IDLE && restore_slot == slot;
-            wire       write     = replaying ? restore_state == RS_BEFORE
+            wire       write     = replaying ? restore_state == RS_SECOND
                                              : log_write && done_slot == slot;
 
             always @(posedge clk) begin
                 if (write)
-                    heads[replaying ? restore_chain : log_chain] <= replaying ? log_rdata[38:33]
+                    heads[replaying ? restore_chain : log_chain] <= replaying ? log_rdata[69:64]
                                                                             : done_index;
             end
 
@@ -589,13 +599,14 @@ module seq_check (
     endgenerate
 
     assign pick_head = chain_head[restore_slot];
+    assign log_link  = {chain_used[done_slot][log_chain], chain_head[done_slot]};
 
     // A lookup waits while its chain holds a restore not yet on req_data
     wire [2:0]  send_chain = chain_of(send_req[34:32], send_req[42:40]);
     wire [3:0]  send_slots = {chain_used[3][send_chain], chain_used[2][send_chain],
                               chain_used[1][send_chain], chain_used[0][send_chain]};
     assign      send_clash = (send_slots & restore_pending) != 4'd0 ||
-                             ((restore_state == RS_BEFORE || restore_state == RS_ASSEMBLE) &&
+                             ((restore_state == RS_SECOND || restore_state == RS_ASSEMBLE) &&
                               restore_chain == send_chain) ||
                              (restore_hold_valid && hold_chain == send_chain);
 
@@ -701,7 +712,7 @@ module seq_check (
             restore_state       <= RS_IDLE;
             restore_slot        <= 2'd0;
             restore_index       <= 6'd0;
-            restore_after       <= 33'd0;
+            restore_after       <= 13'd0;
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
             hold_chain          <= 3'd0;
@@ -718,7 +729,6 @@ module seq_check (
             reissue_go     <= 1'b0;
             log_second      <= 1'b0;
             log_second_addr <= 9'd0;
-            log_second_data <= 40'd0;
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -818,9 +828,7 @@ module seq_check (
                         log_count[i] <= log_count[i] + 7'd1;
                         chain_used[i][log_chain] <= 1'b1;
                     end
-                log_second_addr      <= {done_slot, done_index, 1'b1};
-                log_second_data      <= {chain_used[done_slot][log_chain], chain_head[done_slot],
-                                         taken_after};
+                log_second_addr <= {done_slot, done_index, 1'b1};
             end
             if (log_lost)
                 stat[8] <= 1'b1;
@@ -909,20 +917,23 @@ module seq_check (
                 end
                 RS_HEAD: begin
                     restore_index <= pick_head;
-                    restore_state <= RS_AFTER;
+                    restore_state <= RS_FIRST;
                 end
-                RS_AFTER: begin
-                    restore_state <= RS_BEFORE;
+                RS_FIRST: begin
+                    restore_state <= RS_SECOND;
                 end
-                RS_BEFORE: begin
-                    restore_after <= log_rdata[32:0];
+                RS_SECOND: begin
+                    restore_after <= log_rdata[63:51];
+                    restore_index <= log_rdata[69:64];
                     restore_state <= RS_ASSEMBLE;
                     for (i = 0; i < 4; i = i + 1)
                         if (restore_slot == i[1:0])
-                            chain_used[i][restore_chain] <= log_rdata[39];
+                            chain_used[i][restore_chain] <= log_rdata[70];
                 end
                 default: begin
-                    if (restore_state == RS_PICK || restore_emit)
+                    if (restore_walk)
+                        restore_state <= RS_SECOND;
+                    else if (restore_pick)
                         restore_state <= pick_any ? RS_HEAD : RS_IDLE;
                 end
             endcase
@@ -951,7 +962,7 @@ module seq_check (
             if (restore_emit) begin
                 restore_hold_valid <= 1'b1;
                 hold_chain         <= restore_chain;
-                restore_hold <= {restore_after, log_rdata[32:0], log_rdata[50:33],
+                restore_hold <= {log_rdata[70:51], restore_after, log_rdata[32:0], log_rdata[50:33],
                                  1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;
             end else if (hold_taken) begin
