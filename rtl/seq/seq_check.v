@@ -555,8 +555,10 @@ module seq_check (
 
     // The replay stays on its chain, reading the next entry as this one
     // leaves, unless the head lookup waits for another chain of the slot.
-    wire        chain_stay   = replay_used[restore_chain] &&
-                               !(want_valid && replay_used[want_chain] && want_chain != restore_chain);
+    // The choice is registered, to keep the chain flags off the log read.
+    reg         chain_stay;
+    wire        chain_more   = restore_state == RS_SECOND ? log_rdata[70] : replay_used[restore_chain];
+    wire        chain_other  = want_valid && replay_used[want_chain] && want_chain != restore_chain;
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
     wire        restore_walk = restore_emit && chain_stay;
     wire        restore_pick = restore_state == RS_PICK || (restore_emit && !chain_stay);
@@ -576,25 +578,27 @@ module seq_check (
 
     // Chain heads, one LUT RAM per slot. A slot is written either by its
     // log or by its replay, never both, because it is replayed only after
-    // every verdict of its copy.
+    // every verdict of its copy. The port follows the registered verdict,
+    // which keeps the replay state off the link path into the log.
     wire [2:0]  log_chain = chain_of(done_inst[2:0], done_inst[10:8]);
+    wire        log_owner = taken_valid && done_first && done_slot_ok;
     wire [5:0]  chain_head [0:3];
 
     genvar slot;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : chain_ram
             reg  [5:0] heads [0:7];
-            wire       replaying = restore_state != RS_IDLE && restore_slot == slot;
-            wire       write     = replaying ? restore_state == RS_SECOND
-                                             : log_write && done_slot == slot;
+            wire       logging   = log_owner && done_slot == slot;
+            wire [2:0] address   = logging ? log_chain : restore_chain;
+            wire       write     = logging ? log_write
+                                           : restore_state == RS_SECOND && restore_slot == slot;
 
             always @(posedge clk) begin
                 if (write)
-                    heads[replaying ? restore_chain : log_chain] <= replaying ? log_rdata[69:64]
-                                                                            : done_index;
+                    heads[address] <= logging ? done_index : log_rdata[69:64];
             end
 
-            assign chain_head[slot] = heads[replaying ? restore_chain : log_chain];
+            assign chain_head[slot] = heads[address];
         end
     endgenerate
 
@@ -721,6 +725,7 @@ module seq_check (
             restore_pending     <= 4'd0;
             want_chain          <= 3'd0;
             want_valid          <= 1'b0;
+            chain_stay          <= 1'b0;
             for (i = 0; i < 4; i = i + 1)
                 chain_used[i] <= 8'd0;
             fail_ends      <= 5'd0;
@@ -950,6 +955,7 @@ module seq_check (
             end
             want_chain <= send_chain;
             want_valid <= send_any;
+            chain_stay <= chain_more && !chain_other;
 
             if (restore_finish && !(restore_load && restore_next_skip))
                 slot_busy[restore_finish_slot] <= 1'b0;
