@@ -156,6 +156,13 @@ module seq_check (
     reg [1:0]  live_ok;
     reg [1:0]  live_failed;
 
+    // The end of the live packet is known by its buffer, which saves a
+    // 32-bit compare as the end leaves. Only the packet of the last key on a
+    // context can be live, so one end per context is tracked.
+    reg [1:0]  live_keyed;
+    reg [1:0]  live_end_valid;
+    reg [3:0]  live_end_buffer [0:1];
+
     // packet numbers compare by serial arithmetic
     function older;
         input [31:0] packet;
@@ -502,6 +509,8 @@ module seq_check (
     // An end's fields are copied out of the block RAM register before use,
     // because its clock-to-out leaves no time for the mark compare.
     reg          end_left;
+    reg  [3:0]   end_left_buffer;
+    reg  [3:0]   end_buffer;
     reg  [1:0]   end_left_slot;
     reg          end_left_slot_ok;
     reg          end_check;
@@ -694,6 +703,12 @@ module seq_check (
             live_seq[0]    <= 32'd0;
             live_seq[1]    <= 32'd0;
             live_ok        <= 2'b00;
+            live_keyed     <= 2'b00;
+            live_end_valid <= 2'b00;
+            live_end_buffer[0] <= 4'd0;
+            live_end_buffer[1] <= 4'd0;
+            end_left_buffer  <= 4'd0;
+            end_buffer       <= 4'd0;
             live_failed    <= 2'b00;
             slot_busy      <= 4'd0;
             open_slot[0]   <= 2'd0;
@@ -756,6 +771,7 @@ module seq_check (
 
             // log slot per first-copy packet
             if (item_first && is_start) begin
+                live_keyed[item_side] <= 1'b0;
                 open_ok[item_side] <= slot_free_any;
                 if (slot_free_any) begin
                     open_slot[item_side]      <= slot_free_pick;
@@ -773,6 +789,8 @@ module seq_check (
                 live_seq[item_side]    <= item_packet;
                 live_ok[item_side]     <= 1'b1;
                 live_failed[item_side] <= 1'b0;
+                live_keyed[item_side]  <= 1'b1;
+                live_end_valid[item_side] <= 1'b0;
             end
 
             // first-copy entries
@@ -852,6 +870,8 @@ module seq_check (
             chk_flags <= {4'd0, head_side_bits[0], head_again,
                           !head_end && head_verdict[1], !head_end && head_verdict[0]};
             end_left         <= head_retire && head_end && head_main;
+            end_left_buffer  <= head_buffer;
+            end_buffer       <= end_left_buffer;
             end_left_slot    <= head_slot;
             end_left_slot_ok <= head_slot_ok;
             end_check        <= end_left;
@@ -868,7 +888,9 @@ module seq_check (
 
             // end bookkeeping
             if (end_check) begin
-                if (live_ok[end_side] && live_seq[end_side] == end_packet) begin
+                if (live_ok[end_side] && live_end_valid[end_side] &&
+                    live_end_buffer[end_side] == end_buffer) begin
+                    live_end_valid[end_side] <= 1'b0;
                     if (end_good)
                         live_ok[end_side] <= 1'b0;
                     else
@@ -884,6 +906,12 @@ module seq_check (
                 end else if (!end_slot_ok) begin
                     stat[8] <= 1'b1;
                 end
+            end
+
+            // end of the live packet
+            if (item_first && is_end && live_keyed[item_side]) begin
+                live_end_valid[item_side]  <= end_taken;
+                live_end_buffer[item_side] <= main_alloc;
             end
 
             // A failed packet keeps counting as checked until its restores
