@@ -113,7 +113,6 @@ module seq_check (
     // state {filled, cut} is written by the item of the cycle, which either
     // takes a buffer or settles the key waiting on its context.
     reg [4:0]  rec_static  [0:15];
-    reg [2:0]  rec_verdict [0:15];
     reg [1:0]  rec_entry   [0:15];
     reg        rec_static_write;
     reg [3:0]  rec_static_addr;
@@ -129,9 +128,10 @@ module seq_check (
             rec_entry[rec_entry_addr] <= rec_entry_data;
     end
 
-    // Lookups are sent and answered in check order, so the head record's
-    // verdict is back once more verdicts are stored than lookup records
-    // have retired.
+    // Lookups are sent and answered in check order, so verdicts are kept by
+    // lookup number. The head record's verdict is back once more verdicts
+    // are stored than lookup records have retired.
+    reg [2:0]  rec_verdict [0:15];
     reg [4:0]  verdicts_stored;
     reg [4:0]  lookups_retired;
 
@@ -205,13 +205,13 @@ module seq_check (
     // One place per lookup from issue until its verdict. There are never more
     // lookups than records, so the queue cannot overflow.
     reg  [51:0] lookup_req  [0:15];
-    reg  [26:0] lookup_info [0:15];
+    reg  [21:0] lookup_info [0:15];
     reg  [4:0]  lookup_tail;
     reg  [4:0]  lookup_send;
     reg  [4:0]  lookup_done;
     reg         lookup_push;
     reg  [51:0] lookup_push_req;
-    reg  [26:0] lookup_push_info;
+    reg  [21:0] lookup_push_info;
 
     always @(posedge clk) begin
         if (lookup_push) begin
@@ -221,7 +221,7 @@ module seq_check (
     end
 
     wire [51:0] send_req  = lookup_req[lookup_send[3:0]];
-    wire [26:0] done_info = lookup_info[lookup_done[3:0]];
+    wire [21:0] done_info = lookup_info[lookup_done[3:0]];
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
     wire        send_direct;
@@ -299,8 +299,7 @@ module seq_check (
         order_push_buffer = main_alloc;
         lookup_push       = 1'b0;
         lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
-        lookup_push_info  = {main_alloc, open_slot[item_side], open_ok[item_side], 1'b1, 1'b0,
-                             item_inst[17:0]};
+        lookup_push_info  = {open_slot[item_side], open_ok[item_side], 1'b1, item_inst[17:0]};
         key_taken         = 1'b0;
         end_taken         = 1'b0;
         again_taken       = 1'b0;
@@ -384,8 +383,7 @@ module seq_check (
                 order_push_buffer = again_head_buffer;
                 lookup_push       = 1'b1;
                 lookup_push_req   = {1'b1, again_head_key[50:0]};
-                lookup_push_info  = {again_head_buffer, 2'b00, 1'b0, 1'b0, 1'b1,
-                                     again_head_key[49:32]};
+                lookup_push_info  = {2'b00, 1'b0, 1'b0, again_head_key[49:32]};
             end
         end
     end
@@ -400,22 +398,20 @@ module seq_check (
     reg         taken_wrote;
     reg  [32:0] taken_before;
     reg  [32:0] taken_after;
-    reg  [26:0] taken_info;
+    reg  [21:0] taken_info;
     reg         log_second;
     reg  [8:0]  log_second_addr;
 
-    wire [3:0]  done_buffer  = taken_info[26:23];
-    wire [1:0]  done_slot    = taken_info[22:21];
-    wire        done_slot_ok = taken_info[20];
-    wire        done_first   = taken_info[19];
-    wire        done_again   = taken_info[18];
+    wire [1:0]  done_slot    = taken_info[21:20];
+    wire        done_slot_ok = taken_info[19];
+    wire        done_first   = taken_info[18];
     wire [17:0] done_inst    = taken_info[17:0];
-    wire [5:0]  done_index   = log_count[done_slot][5:0];
+    wire [6:0]  done_count   = log_count[done_slot];
+    wire [5:0]  done_index   = done_count[5:0];
 
     wire        log_needed = taken_valid && taken_wrote && done_first;
-    wire [3:0]  log_full   = {log_count[3] == LOG_ENTRIES, log_count[2] == LOG_ENTRIES,
-                              log_count[1] == LOG_ENTRIES, log_count[0] == LOG_ENTRIES};
-    wire        log_write  = log_needed && done_slot_ok && !log_full[done_slot];
+    wire        log_full   = done_count == LOG_ENTRIES;
+    wire        log_write  = log_needed && done_slot_ok && !log_full;
     wire        log_lost   = log_needed && !log_write;
 
     assign vrd_ready = !rst && done_any && !log_needed;
@@ -429,7 +425,7 @@ module seq_check (
             taken_wrote  <= 1'b0;
             taken_before <= 33'd0;
             taken_after  <= 33'd0;
-            taken_info   <= 27'd0;
+            taken_info   <= 22'd0;
         end else begin
             taken_valid <= verdict_take;
             if (verdict_take) begin
@@ -444,7 +440,7 @@ module seq_check (
 
     always @(posedge clk) begin
         if (taken_valid)
-            rec_verdict[done_buffer] <= {taken_code <= 3'd2, taken_code == 3'd2,
+            rec_verdict[verdicts_stored[3:0]] <= {taken_code <= 3'd2, taken_code == 3'd2,
                                          taken_code == 3'd1};
     end
 
@@ -487,7 +483,7 @@ module seq_check (
     reg          head_fresh;
     wire [1:0]   head_side_bits = pool_side[head_buffer];
     wire [4:0]   head_static  = rec_static[head_buffer];
-    wire [2:0]   head_verdict = rec_verdict[head_buffer];
+    wire [2:0]   head_verdict = rec_verdict[lookups_retired[3:0]];
     wire         head_end     = head_static[4];
     wire         head_again   = head_buffer >= REISSUE_BASE;
     wire         head_side    = head_static[3];
@@ -533,10 +529,18 @@ module seq_check (
     reg         want_valid;
     wire        end_failed   = end_check && !end_good;
     wire        restore_push = end_failed;
+
+    always @(posedge clk) begin
+        if (restore_push)
+            restore_queue[restore_queue_tail] <= {!end_slot_ok || log_count[end_slot] == 7'd0,
+                                                  !end_slot_ok, end_slot};
+    end
+
     wire [1:0]  restore_next_slot = restore_queue[restore_queue_head][1:0];
     wire        restore_next_skip = restore_queue[restore_queue_head][2];
     wire        restore_next_none = restore_queue[restore_queue_head][3];
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
+
     // Restores that no lookup waits for go one per RESTORE_SPACING cycles,
     // so the controller's store keeps up and later lookups find few ahead
     // of them. A lookup that waits for its chain lifts the limit.
@@ -647,12 +651,13 @@ module seq_check (
     assign send_direct = key_taken && !send_any && barrier_count == 4'd0 && !restore_busy;
     assign send_now    = send_ok || send_direct;
 
-    integer b;
+    always @(posedge clk) begin
+        if (barrier_push)
+            barrier[barrier_tail] <= lookup_tail;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (b = 0; b < 8; b = b + 1)
-                barrier[b] <= 5'd0;
             barrier_head  <= 3'd0;
             barrier_tail  <= 3'd0;
             barrier_count <= 4'd0;
@@ -663,10 +668,8 @@ module seq_check (
             head_clash  <= send_clash;
             head_steady <= send_any && !send_now && !restore_push;
 
-            if (barrier_push) begin
-                barrier[barrier_tail] <= lookup_tail;
+            if (barrier_push)
                 barrier_tail <= barrier_tail + 3'd1;
-            end
             if (barrier_pop)
                 barrier_head <= barrier_head + 3'd1;
 
@@ -716,8 +719,6 @@ module seq_check (
             open_ok        <= 2'b00;
             for (i = 0; i < 4; i = i + 1)
                 log_count[i] <= 7'd0;
-            for (i = 0; i < 8; i = i + 1)
-                restore_queue[i] <= 4'd0;
             lookup_tail    <= 5'd0;
             lookup_send    <= 5'd0;
             lookup_done    <= 5'd0;
@@ -840,7 +841,7 @@ module seq_check (
             if (taken_valid) begin
                 verdicts_stored <= verdicts_stored + 5'd1;
                 stat[6:1] <= 6'd1 << taken_code;
-                if (done_again && taken_code > 3'd2)
+                if (!done_first && taken_code > 3'd2)
                     tok_free <= 1'b1;
             end
 
@@ -848,7 +849,7 @@ module seq_check (
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
                     if (done_slot == i[1:0]) begin
-                        log_count[i] <= log_count[i] + 7'd1;
+                        log_count[i] <= done_count + 7'd1;
                         chain_used[i][log_chain] <= 1'b1;
                     end
                 log_second_addr <= {done_slot, done_index, 1'b1};
@@ -930,11 +931,8 @@ module seq_check (
             // restore queue
             // A failed end without a log still takes a place, so barriers
             // lift in order.
-            if (restore_push) begin
-                restore_queue[restore_queue_tail] <= {!end_slot_ok || log_count[end_slot] == 7'd0,
-                                                      !end_slot_ok, end_slot};
+            if (restore_push)
                 restore_queue_tail <= restore_queue_tail + 3'd1;
-            end
             if (restore_load)
                 restore_queue_head <= restore_queue_head + 3'd1;
             restore_queue_count <= restore_queue_count + {3'd0, restore_push}
@@ -1004,22 +1002,25 @@ module seq_check (
             end
 
             // request port, lookups ahead of restores
+            // Bits 87:54 are restore fields only, so they are loaded from the
+            // hold whatever the op. This saves their multiplexer.
             if (!req_valid || req_ready) begin
+                req_data[87:54] <= restore_hold[87:54];
                 if (send_direct) begin
                     req_valid   <= 1'b1;
-                    req_data    <= {34'd0, item_seq, item_inst[17:0], item_inst[31:18] == 14'd0,
-                                    key_late, OP_LOOKUP};
+                    req_data[53:0] <= {item_seq, item_inst[17:0], item_inst[31:18] == 14'd0,
+                                       key_late, OP_LOOKUP};
                     lookup_send <= lookup_send + 5'd1;
                     stat[0]     <= 1'b1;
                 end else if (send_ok) begin
                     req_valid   <= 1'b1;
-                    req_data    <= {34'd0, send_req[31:0], send_req[49:32], send_req[50],
-                                    send_req[51], OP_LOOKUP};
+                    req_data[53:0] <= {send_req[31:0], send_req[49:32], send_req[50],
+                                       send_req[51], OP_LOOKUP};
                     lookup_send <= lookup_send + 5'd1;
                     stat[0]     <= 1'b1;
                 end else if (hold_taken) begin
                     req_valid <= 1'b1;
-                    req_data  <= restore_hold;
+                    req_data[53:0] <= restore_hold[53:0];
                 end else begin
                     req_valid <= 1'b0;
                 end
