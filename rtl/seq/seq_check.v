@@ -543,9 +543,11 @@ module seq_check (
 
     // Restores that no lookup waits for go one per RESTORE_SPACING cycles,
     // so the controller's store keeps up and later lookups find few ahead
-    // of them. A lookup that waits for its chain lifts the limit.
+    // of them. A restore of the chain that the head lookup waits for goes
+    // at once.
     reg  [2:0]  restore_gap;
-    wire        hold_due     = restore_gap == 3'd0 || (send_any && head_clash);
+    wire        hold_due     = restore_gap == 3'd0 ||
+                               (want_valid && head_clash && hold_chain == want_chain);
     wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now &&
                                hold_due;
     wire        hold_free    = !restore_hold_valid || hold_taken;
