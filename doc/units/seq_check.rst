@@ -30,7 +30,7 @@ in arrival order by first-copy keys and ends. Buffers 10 to 15 hold reissue entr
 order only when they may be checked. A queue of buffer numbers gives the check
 order, and its head leaves as soon as its record is complete. A lookup queue
 of 16 places holds each lookup from its key until its verdict, and the undo
-logs are two DP16KD used as 512 rows of 51 bits, with the heads of their
+logs are two DP16KD used as 512 rows of 71 bits, with the heads of their
 hash chains in LUT RAM.
 
 2. Ports
@@ -118,6 +118,18 @@ leaves when it is complete, that is an end, or a key whose verdict is back and
 whose entry has arrived or was cut short. The head index is registered, so a
 record leaves at most every other cycle, four times the highest key rate.
 
+Every record field is held in LUT RAM with one writer. The entry state
+(filled or cut short) is written by the item of the cycle, which either takes
+a buffer or settles the key that waits on its context. Verdicts are stored by
+lookup number, because lookups and verdicts keep the check order. The verdict
+of the head record is therefore back once more verdicts are stored than
+lookup records have left.
+
+Bits 87 to 54 of ``req_data`` are restore fields. They are loaded from the
+restore register whatever the op, so a lookup carries the value after of the
+last restore built there. The specification leaves these bits undefined for a
+lookup.
+
 4.2 Verdicts and output
 -----------------------
 
@@ -155,6 +167,11 @@ failed packet keeps counting until its restores are sent, so an older packet
 in flight on the other line is judged late, not duplicate, against the values
 that the failed packet wrote.
 
+Only the packet of the last key on a context can be in flight in this sense.
+Its end is recognized by the buffer that it takes, which is recorded per
+context when the end arrives after a key of its packet, and a later key on the
+context clears the record. No packet number is compared as the end leaves.
+
 4.4 Undo logs and restores
 --------------------------
 
@@ -165,11 +182,23 @@ frees the slot when it leaves the checker. A start that finds no free slot
 leaves its packet unlogged, and each of its writes, and its failed end, pulse
 statistic 8.
 
-The entries of a slot are linked into 16 chains by the hash
-``inst[3:0] ^ inst[11:8]``, newest first. Each slot keeps its chain heads in a
-16 x 6 LUT RAM and a flag per chain that tells whether the chain holds an
-entry. Row 2i of an entry holds its instrument and value before, and row
-2i+1 its value after and the index of the next older entry of its chain.
+The entries of a slot are linked into 8 chains by the hash
+``inst[2:0] ^ inst[10:8]``, newest first. Each slot keeps its chain heads in an
+8 x 6 LUT RAM and a flag per chain that tells whether the chain holds an
+entry. The two rows of an entry are laid out as in the following table.
+
+======== ======================================= ==============================
+Bits     Row 2i                                  Row 2i+1
+======== ======================================= ==============================
+[32:0]   value before                            value before
+[50:33]  instrument                              instrument
+[63:51]  value after, bits [12:0]                value after, bits [25:13]
+[70:64]  link valid [70], link index [69:64]     value after, bits [32:26]
+======== ======================================= ==============================
+
+Bits 50 to 0 are the same in both rows, so the second row, written a cycle
+after the first from the same verdict registers, needs a multiplexer on 20
+bits only. Row 2i is read first, for the link.
 
 A failed end (status 1, 2 or 3) places a barrier in the lookup queue when it
 arrives. Lookups queued before it are sent as usual. The end leaves the
@@ -180,17 +209,23 @@ holds an entry of a slot that is queued or being replayed, or while a
 restore of its chain is on its way to ``req_data``.
 
 A slot is replayed one entry at a time (op 2, ``seq`` and ``seen`` from the
-value before, ``aseq`` and ``aseen`` from the value after). The next entry is
-the head of the chain that the lookup at the head of the queue waits for, or
-else the head of the lowest chain that holds one. Each entry takes four
-cycles: the chain is picked, its head is read, and then its two rows. The
-chain and the head are registered first, because the pick is too slow to
-drive the block RAM address. A restore that no lookup waits for is sent at most every
-three cycles, so the controller's store keeps pace and a later lookup finds
-few restores ahead of it in the request FIFO. A restore that a lookup waits
-for is sent as soon as the port is free. Entries of one instrument stay in
-one chain, so they leave newest first. Slots are replayed in the order of
-their failed ends, and a slot is freed after its last entry.
+value before, ``aseq`` and ``aseen`` from the value after). A chain is
+started with the chain that the lookup at the head of the queue waits for,
+or else with the lowest chain that holds an entry. The first entry of a chain
+takes four cycles: the chain is picked, its head is read, and then its two
+rows. The chain and the head are registered first, because the pick is too
+slow to drive the block RAM address. The replay then stays on the chain and
+reads the next entry from the registered link as the current one leaves, two
+cycles an entry, until the chain is empty or the head lookup waits for
+another chain of the slot. The head of a chain is rewritten with the link of
+every entry sent, so a chain that is left can be resumed.
+
+A restore that no lookup waits for is sent at most every three cycles, so the
+controller's store keeps pace and a later lookup finds few restores ahead of
+it in the request FIFO. A restore of the chain that the head lookup waits for
+is sent as soon as the port is free. Entries of one instrument stay in one
+chain, so they leave newest first. Slots are replayed in the order of their
+failed ends, and a slot is freed after its last entry.
 
 Restores of different instruments commute, so sending the chains in any
 order gives the same table. ``sram_ctrl`` takes a channel's requests in
@@ -225,12 +260,14 @@ The undo log must cover a failing packet of each first-copy context and a new
 packet on the same context while the first one's restores are still being
 sent. A 1,472-byte payload holds at most 45 entries of 32 bytes, and a
 1,536-byte frame limit caps a packet at 47, so four slots of 64 entries cover
-two packets per context. Each entry takes two 51-bit rows, 512 rows in all.
+two packets per context. Each entry takes two 71-bit rows, 512 rows in all.
 
 A record is held from its key until its verdict, which takes 15 to 18 cycles
 unloaded. Behind a failed end, its lookup also waits for the rest of the
-failed copy's verdicts (about 12 cycles) and for the restores of its chain
-(four cycles each, about three for a copy of 45 entries). At full decoder
+failed copy's verdicts (about 12 cycles) and for the restores of its chain.
+A copy of 45 entries puts at most six in a chain when its instruments spread
+evenly, and they take 4 + 2 x 5 = 14 cycles (149 ns), four for the first and
+two for each further one. At full decoder
 speed a context brings a key every eight cycles, so a barrier holds about
 two keys of the other context and one of the same. The ten first-copy
 buffers keep two for ends, and a key that finds fewer than three free is
@@ -243,10 +280,15 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        1,514   of which 228 are 38 LUT RAM blocks
-Flip-flops       777     marks, queue pointers, request and output registers
-DP16KD           14      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 51)
+LUT sites        1,431   placed, of 935 LUT4, 76 carry cells and 49 LUT RAM blocks
+Flip-flops       681     marks, queue pointers, request and output registers
+DP16KD           14      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 71)
 ================ ======= =============================================================
+
+The LUT RAM blocks hold the lookup queue (13 for the requests, 6 for the
+verdict fields), the reissue keys (13), the chain heads (8), the record
+fields, check order, line bits and verdicts (6), the barrier marks (2) and
+the restore queue (1).
 
 The buffers take twelve block RAMs because a whole 434-bit item is written in
 one cycle and a DP16KD takes at most 36 bits a cycle. They replace 109 LUT RAM
@@ -262,7 +304,8 @@ cycle to every envelope.
 The latencies in the following table were measured in simulations of the
 three checkers, their FIFOs and ``sram_ctrl`` with no other load. The key to
 verdict figures are from a copy of the unit testbench, the others from the
-earlier self-check simulation, which the buffer change does not alter.
+earlier self-check simulation, which the buffer change does not alter. The
+last row was measured again with eight chains.
 
 ================================================ ==================================
 Path                                             Cycles of ``decode_clk``
@@ -271,7 +314,7 @@ key to ``req_valid``, lookup queue empty         1
 key to verdict taken                             15 to 18 (160 to 192 ns)
 entry to ``chk_valid``, verdict already back     2
 entry to ``chk_valid``, decoder at full speed    12 to 17
-request to verdict during a 45-entry replay      14 to 27
+request to verdict during a 45-entry replay      14 to 38
 ================================================ ==================================
 
 Of the 15 to 18 cycles, ``sram_ctrl`` takes 11 to 14 ``sys_clk`` cycles from
@@ -326,5 +369,7 @@ here.
 6. The statistics count verdicts as they are taken, reissue verdicts
    included.
 7. Restores leave newest first within a hash chain, and the chains in the
-   order that the waiting lookups ask for. Background restores are spaced
-   three cycles apart.
+   order that the waiting lookups ask for. A chain is sent to its end unless
+   the head lookup waits for another chain. Background restores are spaced
+   three cycles apart, restores of the chain that the head lookup waits for
+   are not.
