@@ -441,7 +441,7 @@ module seq_check (
     always @(posedge clk) begin
         if (taken_valid)
             rec_verdict[verdicts_stored[3:0]] <= {taken_code <= 3'd2, taken_code == 3'd2,
-                                         taken_code == 3'd1};
+                                                  taken_code == 3'd1};
     end
 
     // ------------------------------------------------------------------------
@@ -708,13 +708,11 @@ module seq_check (
             live_seq[0]    <= 32'd0;
             live_seq[1]    <= 32'd0;
             live_ok        <= 2'b00;
+            live_failed    <= 2'b00;
             live_keyed     <= 2'b00;
             live_end_valid <= 2'b00;
             live_end_buffer[0] <= 4'd0;
             live_end_buffer[1] <= 4'd0;
-            end_left_buffer  <= 4'd0;
-            end_buffer       <= 4'd0;
-            live_failed    <= 2'b00;
             slot_busy      <= 4'd0;
             open_slot[0]   <= 2'd0;
             open_slot[1]   <= 2'd0;
@@ -759,6 +757,8 @@ module seq_check (
             chk_kind       <= 3'd0;
             chk_flags      <= 8'd0;
             end_left         <= 1'b0;
+            end_left_buffer  <= 4'd0;
+            end_buffer       <= 4'd0;
             end_left_slot    <= 2'd0;
             end_left_slot_ok <= 1'b0;
             end_check      <= 1'b0;
@@ -792,16 +792,14 @@ module seq_check (
                 live_seq[item_side]    <= item_packet;
                 live_ok[item_side]     <= 1'b1;
                 live_failed[item_side] <= 1'b0;
-                live_keyed[item_side]  <= 1'b1;
+                live_keyed[item_side]     <= 1'b1;
                 live_end_valid[item_side] <= 1'b0;
             end
 
-            // first-copy entries
-            if (item_first && is_entry) begin
+            // first-copy entries and ends
+            if (item_first && is_entry)
                 wait_valid[item_side] <= 1'b0;
-            end
 
-            // first-copy ends, where a key still waiting was cut short
             if (item_first && is_end) begin
                 wait_valid[item_side] <= 1'b0;
                 open_ok[item_side] <= 1'b0;
@@ -813,9 +811,8 @@ module seq_check (
                 main_alloc <= main_next;
 
             // reissue arrivals
-            if (again_taken) begin
+            if (again_taken)
                 again_alloc <= again_next;
-            end
 
             if (promote_entry || promote_end)
                 again_head <= again_head_next;

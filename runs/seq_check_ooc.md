@@ -204,3 +204,86 @@ measured in a copy of the unit testbench that prints them (not kept).
 pass, and `sub_change` fails its latency check as before (741.6 ns, K20).
 These ran on commit d24be5c, before the replay and the clash test were
 registered, and were not repeated on the final RTL.
+
+## Area after the chained log
+
+The chained undo log took the unit from 1,514 to 2,085 LUT sites. Knocking
+out one group at a time in synthesis (copies not kept) showed where the LUT4
+went. The clash test of the head lookup, four 16:1 multiplexers of chain
+flags, took 135, and the pick took 73 more. The second write source of the
+flags cost one LUT4, so merging the flag writes would have gained nothing.
+In the first eight-chain version, older logic weighed as much: the 48 record
+flags with their indexed writes took 168, the second log row with its link
+118 and the 32-bit compare of the live packet 77.
+
+The log now has eight chains, hashed on `inst[2:0] ^ inst[10:8]`, and the
+chain of a lookup is computed from its instrument instead of being stored.
+Eight chains alone made `two_failed_copies` miss 700 ns on 4 envelopes
+(worst 776.5 ns), because a waiting lookup saw six restores of its chain at
+four cycles each. The replay therefore stays on a chain and reads the next
+entry from the registered link as the current one leaves, two cycles an
+entry, unless the head lookup waits for another chain. Both log rows carry
+the instrument and the value before, so the second row needs a 20-bit
+multiplexer and no data register. The record flags became one LUT RAM written
+by the item of the cycle, and the verdict of the head record is known from a
+count of verdicts stored against lookup records retired. The live packet's
+end is recognized by its buffer. Request bits 87 to 54, which a lookup does
+not use, follow the restore register for every op. The barrier and restore
+queues moved to LUT RAM, and the four log counters share one incrementer.
+
+The first placement with the link written straight into the log reached
+127.50 MHz on seed 1. Its worst path ran from the replay state through the
+chain-head address multiplexer and the link into the log data input. The
+chain-head port is now selected by the registered verdict, and the choice
+to stay on the chain is registered (the intermediate run without the latter
+failed at 120.77 MHz). Last, a restore skips the three-cycle spacing only
+when it belongs to the chain that the head lookup waits for, as the
+specification states.
+
+The rounds are listed in the following table (same commands as above).
+
+| Round | LUT4 + CCU2C | LUT RAM | TRELLIS_COMB | Fmax seeds 1 / 2 (MHz) | Change |
+|---|---|---|---|---|---|
+| 11 | 1,525 + 100 | 47 | 2,085 | 130.31 / 136.89 | 16 chains (previous version) |
+| 12 | 1,285 + 94 | 46 | 1,819 | 131.91 / 143.97 | 8 chains, chain from the instrument |
+| 13 | 1,121 + 88 | 47 | not placed | | record state in LUT RAM, verdict counts |
+| 14 | 1,096 + 88 | 47 | 1,616 | 127.50 / 135.08 | two-cycle chain walk, shared log row bits |
+| 15 | 1,090 + 88 | 47 | 1,610 | 138.89 / 138.97 | chain-head port and stay choice registered |
+| 16 | 1,056 + 88 | 47 | 1,576 | 143.35 / 145.03 | live packet end by its buffer |
+| 17 | 930 + 76 | 49 | 1,426 | 138.70 / 133.01 | request bits 87:54, verdicts by lookup, queues in LUT RAM |
+| 18 | 935 + 76 | 49 | 1,431 | 131.72 / 131.86 | spacing kept for chains no lookup waits for |
+
+The resources before and after are compared in the following table.
+
+| Figure | Before (round 11) | After (round 18) |
+|---|---|---|
+| LUT4 (synthesis) | 1,525 | 935 |
+| CCU2C | 100 | 76 |
+| TRELLIS_FF | 870 | 681 |
+| TRELLIS_DPR16X4 (LUT RAM) | 47 | 49 |
+| DP16KD | 14 | 14 |
+| TRELLIS_COMB (placed) | 2,085 | 1,431 |
+| Fmax seed 1 / 2 (MHz) | 130.31 / 136.89 | 131.72 / 131.86 |
+| burst lookups, request to verdict (cycles) | 14 to 27 | 14 to 38 |
+| `two_failed_copies`, worst latency (ns) | 656.5 | 656.5 |
+
+```
+Info:         TRELLIS_COMB:    1431/  83640     1%
+Info: Max frequency for clock 'clk': 131.72 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 131.86 MHz (PASS at 125.00 MHz)    (seed 2)
+Info:      setup  0.13  7.59 Source log_mem.0.1.DIB14
+```
+
+Both worst paths now run from the registered verdict through the chain-head
+LUT RAM and the link into the log data input, 7.59 ns with 5.8 ns of
+routing. The unit is 169 LUT sites under its 1,600-LUT estimate and 83 under
+the version before the chained log.
+
+`make test-seq` gives 195 passed and 1 failed (K5). The burst figures come
+from a copy of the unit testbench that prints every lookup of the burst
+(not kept). With eight chains each waiting lookup finds about six restores of
+its chain ahead of it in the controller, so the worst request to verdict
+time of the burst rose from 27 to 38 cycles against the testbench's limit of
+40, while the last restore of the burst left 67 cycles sooner. Spacing every
+restore instead gave 40. Specification 8.4 still states 16 chains and the
+hash `inst[3:0] ^ inst[11:8]`, and must be changed with this version.
