@@ -209,9 +209,9 @@ holds an entry of a slot that is queued or being replayed, or while a
 restore of its chain is on its way to ``req_data``.
 
 A slot is replayed one entry at a time (op 2, ``seq`` and ``seen`` from the
-value before, ``aseq`` and ``aseen`` from the value after). A chain is
-started with the chain that the lookup at the head of the queue waits for,
-or else with the lowest chain that holds an entry. The first entry of a chain
+value before, ``aseq`` and ``aseen`` from the value after). The replay starts
+the chain that the lookup at the head of the queue waits for, or else the
+lowest chain that holds an entry. The first entry of a chain
 takes four cycles: the chain is picked, its head is read, and then its two
 rows. The chain and the head are registered first, because the pick is too
 slow to drive the block RAM address. The replay then stays on the chain and
