@@ -265,7 +265,6 @@ The resources before and after are compared in the following table.
 | TRELLIS_COMB (placed) | 2,085 | 1,431 |
 | Fmax seed 1 / 2 (MHz) | 130.31 / 136.89 | 131.72 / 131.86 |
 | burst lookups, request to verdict (cycles) | 14 to 27 | 14 to 38 |
-| `two_failed_copies`, worst latency (ns) | 656.5 | 656.5 |
 
 ```
 Info:         TRELLIS_COMB:    1431/  83640     1%
@@ -279,11 +278,50 @@ LUT RAM and the link into the log data input, 7.59 ns with 5.8 ns of
 routing. The unit is 169 LUT sites under its 1,600-LUT estimate and 83 under
 the version before the chained log.
 
-`make test-seq` gives 195 passed and 1 failed (K5). The burst figures come
-from a copy of the unit testbench that prints every lookup of the burst
-(not kept). With eight chains each waiting lookup finds about six restores of
-its chain ahead of it in the controller, so the worst request to verdict
-time of the burst rose from 27 to 38 cycles against the testbench's limit of
-40, while the last restore of the burst left 67 cycles sooner. Spacing every
-restore instead gave 40. Specification 8.4 still states 16 chains and the
+The whole design was synthesized and packed with `make synth pack` on the
+previous version and on this one, as listed in the following table. Neither
+was placed.
+
+| Figure | e998693 | f85468e |
+|---|---|---|
+| LUT4 | 51,680 | 49,990 |
+| CCU2C | 4,121 | 4,051 |
+| TRELLIS_DPR16X4 | 1,251 | 1,257 |
+| TRELLIS_FF | 45,834 | 45,267 |
+| DP16KD | 172 | 172 |
+| TRELLIS_COMB after packing | 70,440 (84%) | 68,562 (81%) |
+
+```
+pack  TRELLIS_COMB     68562 /  83640   81%
+```
+
+`make test-seq` gives 195 passed and 1 failed (K5), and `make
+test-units-back` 17,413 passed and 1 failed (K5), as before. `make lint` is
+clean. The top-level scenarios were run on e998693 and on f85468e with
+`tb/top/run_verilator.sh --jobs 2`, and all pass on both. Their latencies
+are listed in the following table.
+
+| Scenario | Worst before (ns) | Worst after (ns) | Mean before (ns) | Mean after (ns) |
+|---|---|---|---|---|
+| `two_failed_copies` | 656.5 | 656.5 | 434.5 | 435.2 |
+| `fcs_both` | 556.0 | 556.0 | 446.4 | 446.0 |
+| `fcs_first` | 544.5 | 544.5 | 429.2 | 429.2 |
+| `fcs_standby` | 587.4 | 587.4 | 447.3 | 447.1 |
+| `r2_full_retract` | 623.4 | 623.4 | 486.8 | 486.8 |
+| `corrupt_overlap` | 565.6 | 565.6 | 445.2 | 445.2 |
+| `wire_rate` | 602.2 | 602.2 | 440.3 | 440.3 |
+| `gap_single` | 542.2 | 542.2 | 424.4 | 424.4 |
+
+The burst figures come from a copy of the unit testbench that prints every
+lookup of the burst (not kept). With eight chains each waiting lookup finds
+about six restores of its chain ahead of it in the controller, so the worst
+request to verdict time of the burst rose from 27 to 38 cycles against the
+testbench's limit of 40, while the last restore of the burst left 67 cycles
+sooner. Spacing every restore instead gave 40. Specification 8.4 still states 16 chains and the
 hash `inst[3:0] ^ inst[11:8]`, and must be changed with this version.
+
+The four-state run `make test-seq-icarus` gives 170 passed and 33 failed on
+both versions, with the same failing lines (the 19-cycle unloaded round trip
+and the `decode_clk` reset test). These misses are not in the known-issues
+list and were not investigated. The other 23 short scenarios, the front-end
+unit testbenches and a placement of the whole design were not run.
