@@ -109,21 +109,31 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Record state per buffer
     // ------------------------------------------------------------------------
-    // Fields written once when a buffer is taken sit in LUT RAM, as do the
-    // verdict fields, which have a single writer.
-    reg [15:0] rec_filled;
-    reg [15:0] rec_cut;
-    reg [15:0] rec_judged;
+    // Every record field sits in LUT RAM with a single writer. The entry
+    // state {filled, cut} is written by the item of the cycle, which either
+    // takes a buffer or settles the key waiting on its context.
     reg [4:0]  rec_static  [0:15];
-    reg [2:0]  rec_verdict [0:15];
+    reg [1:0]  rec_entry   [0:15];
     reg        rec_static_write;
     reg [3:0]  rec_static_addr;
     reg [4:0]  rec_static_data;
+    reg        rec_entry_write;
+    reg [3:0]  rec_entry_addr;
+    reg [1:0]  rec_entry_data;
 
     always @(posedge clk) begin
         if (rec_static_write)
             rec_static[rec_static_addr] <= rec_static_data;
+        if (rec_entry_write)
+            rec_entry[rec_entry_addr] <= rec_entry_data;
     end
+
+    // Lookups are sent and answered in check order, so verdicts are kept by
+    // lookup number. The head record's verdict is back once more verdicts
+    // are stored than lookup records have retired.
+    reg [2:0]  rec_verdict [0:15];
+    reg [4:0]  verdicts_stored;
+    reg [4:0]  lookups_retired;
 
     // check order
     reg [3:0]  order [0:15];
@@ -145,6 +155,13 @@ module seq_check (
     reg [31:0] live_seq [0:1];
     reg [1:0]  live_ok;
     reg [1:0]  live_failed;
+
+    // The end of the live packet is known by its buffer, which saves a
+    // 32-bit compare as the end leaves. Only the packet of the last key on a
+    // context can be live, so one end per context is tracked.
+    reg [1:0]  live_keyed;
+    reg [1:0]  live_end_valid;
+    reg [3:0]  live_end_buffer [0:1];
 
     // packet numbers compare by serial arithmetic
     function older;
@@ -169,16 +186,17 @@ module seq_check (
                                 !slot_busy[1] ? 2'd1 :
                                 !slot_busy[2] ? 2'd2 : 2'd3;
 
-    // Each slot keeps its entries in sixteen chains by instrument hash,
+    // Each slot keeps its entries in eight chains by instrument hash,
     // newest first, so one chain can be replayed ahead of the others.
-    reg [15:0] chain_used [0:3];
+    reg [7:0]  chain_used [0:3];
     reg [3:0]  restore_pending;
 
     // The controller's store hashes bits 7:4 as well. They are left out
     // here, so one chain spreads over several of its buckets.
-    function [3:0] chain_of;
-        input [7:0] bits;
-        chain_of = bits[3:0] ^ bits[7:4];
+    function [2:0] chain_of;
+        input [2:0] low;
+        input [2:0] high;
+        chain_of = low ^ high;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -186,14 +204,14 @@ module seq_check (
     // ------------------------------------------------------------------------
     // One place per lookup from issue until its verdict. There are never more
     // lookups than records, so the queue cannot overflow.
-    reg  [55:0] lookup_req  [0:15];
-    reg  [26:0] lookup_info [0:15];
+    reg  [51:0] lookup_req  [0:15];
+    reg  [21:0] lookup_info [0:15];
     reg  [4:0]  lookup_tail;
     reg  [4:0]  lookup_send;
     reg  [4:0]  lookup_done;
     reg         lookup_push;
-    reg  [55:0] lookup_push_req;
-    reg  [26:0] lookup_push_info;
+    reg  [51:0] lookup_push_req;
+    reg  [21:0] lookup_push_info;
 
     always @(posedge clk) begin
         if (lookup_push) begin
@@ -202,8 +220,8 @@ module seq_check (
         end
     end
 
-    wire [55:0] send_req  = lookup_req[lookup_send[3:0]];
-    wire [26:0] done_info = lookup_info[lookup_done[3:0]];
+    wire [51:0] send_req  = lookup_req[lookup_send[3:0]];
+    wire [21:0] done_info = lookup_info[lookup_done[3:0]];
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
     wire        send_direct;
@@ -239,15 +257,15 @@ module seq_check (
     reg [2:0]  restore_state;
     reg        restore_hold_valid;
     reg [87:0] restore_hold;
-    reg  [3:0] hold_chain;
+    reg  [2:0] hold_chain;
     reg [4:0]  fail_ends;
     reg        token_held;
 
     localparam [2:0] RS_IDLE     = 3'd0;
     localparam [2:0] RS_PICK     = 3'd1;
     localparam [2:0] RS_HEAD     = 3'd2;
-    localparam [2:0] RS_AFTER    = 3'd3;
-    localparam [2:0] RS_BEFORE   = 3'd4;
+    localparam [2:0] RS_FIRST    = 3'd3;
+    localparam [2:0] RS_SECOND   = 3'd4;
     localparam [2:0] RS_ASSEMBLE = 3'd5;
 
     wire restore_busy = restore_state != RS_IDLE || restore_queue_count != 4'd0 ||
@@ -280,10 +298,8 @@ module seq_check (
         order_push        = 1'b0;
         order_push_buffer = main_alloc;
         lookup_push       = 1'b0;
-        lookup_push_req   = {chain_of({item_inst[11:8], item_inst[3:0]}), key_late, item_inst[31:18] == 14'd0,
-                             item_inst[17:0], item_seq};
-        lookup_push_info  = {main_alloc, open_slot[item_side], open_ok[item_side], 1'b1, 1'b0,
-                             item_inst[17:0]};
+        lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
+        lookup_push_info  = {open_slot[item_side], open_ok[item_side], 1'b1, item_inst[17:0]};
         key_taken         = 1'b0;
         end_taken         = 1'b0;
         again_taken       = 1'b0;
@@ -295,6 +311,9 @@ module seq_check (
         rec_static_write  = 1'b0;
         rec_static_addr   = main_alloc;
         rec_static_data   = {1'b0, item_side, open_slot[item_side], open_ok[item_side]};
+        rec_entry_write   = 1'b0;
+        rec_entry_addr    = wait_buffer[item_side];
+        rec_entry_data    = {!is_end, is_end};
 
         // first copies
         if (item_first && is_key) begin
@@ -303,15 +322,23 @@ module seq_check (
                 order_push       = 1'b1;
                 lookup_push      = 1'b1;
                 rec_static_write = 1'b1;
+                rec_entry_write  = 1'b1;
+                rec_entry_addr   = main_alloc;
+                rec_entry_data   = 2'b00;
             end else begin
                 item_overflow = 1'b1;
             end
         end
 
         if (item_first && is_entry && wait_valid[item_side] && !wait_skip[item_side]) begin
-            pool_write = 1'b1;
-            pool_addr  = wait_buffer[item_side];
+            pool_write      = 1'b1;
+            pool_addr       = wait_buffer[item_side];
+            rec_entry_write = 1'b1;
         end
+
+        // an end cuts short a key still waiting for its entry
+        if (item_first && is_end && wait_valid[item_side] && !wait_skip[item_side])
+            rec_entry_write = 1'b1;
 
         if (item_first && is_end) begin
             if (end_room) begin
@@ -335,6 +362,9 @@ module seq_check (
                 rec_static_write = 1'b1;
                 rec_static_addr  = REISSUE_BASE + {1'b0, again_alloc};
                 rec_static_data  = {is_end, 4'b0000};
+                rec_entry_write  = 1'b1;
+                rec_entry_addr   = REISSUE_BASE + {1'b0, again_alloc};
+                rec_entry_data   = 2'b10;
             end else begin
                 item_overflow = 1'b1;
             end
@@ -352,9 +382,8 @@ module seq_check (
                 order_push        = 1'b1;
                 order_push_buffer = again_head_buffer;
                 lookup_push       = 1'b1;
-                lookup_push_req   = {chain_of({again_head_key[43:40], again_head_key[35:32]}), 1'b1, again_head_key[50:0]};
-                lookup_push_info  = {again_head_buffer, 2'b00, 1'b0, 1'b0, 1'b1,
-                                     again_head_key[49:32]};
+                lookup_push_req   = {1'b1, again_head_key[50:0]};
+                lookup_push_info  = {2'b00, 1'b0, 1'b0, again_head_key[49:32]};
             end
         end
     end
@@ -369,23 +398,20 @@ module seq_check (
     reg         taken_wrote;
     reg  [32:0] taken_before;
     reg  [32:0] taken_after;
-    reg  [26:0] taken_info;
+    reg  [21:0] taken_info;
     reg         log_second;
     reg  [8:0]  log_second_addr;
-    reg  [39:0] log_second_data;
 
-    wire [3:0]  done_buffer  = taken_info[26:23];
-    wire [1:0]  done_slot    = taken_info[22:21];
-    wire        done_slot_ok = taken_info[20];
-    wire        done_first   = taken_info[19];
-    wire        done_again   = taken_info[18];
+    wire [1:0]  done_slot    = taken_info[21:20];
+    wire        done_slot_ok = taken_info[19];
+    wire        done_first   = taken_info[18];
     wire [17:0] done_inst    = taken_info[17:0];
-    wire [5:0]  done_index   = log_count[done_slot][5:0];
+    wire [6:0]  done_count   = log_count[done_slot];
+    wire [5:0]  done_index   = done_count[5:0];
 
     wire        log_needed = taken_valid && taken_wrote && done_first;
-    wire [3:0]  log_full   = {log_count[3] == LOG_ENTRIES, log_count[2] == LOG_ENTRIES,
-                              log_count[1] == LOG_ENTRIES, log_count[0] == LOG_ENTRIES};
-    wire        log_write  = log_needed && done_slot_ok && !log_full[done_slot];
+    wire        log_full   = done_count == LOG_ENTRIES;
+    wire        log_write  = log_needed && done_slot_ok && !log_full;
     wire        log_lost   = log_needed && !log_write;
 
     assign vrd_ready = !rst && done_any && !log_needed;
@@ -399,7 +425,7 @@ module seq_check (
             taken_wrote  <= 1'b0;
             taken_before <= 33'd0;
             taken_after  <= 33'd0;
-            taken_info   <= 27'd0;
+            taken_info   <= 22'd0;
         end else begin
             taken_valid <= verdict_take;
             if (verdict_take) begin
@@ -414,24 +440,29 @@ module seq_check (
 
     always @(posedge clk) begin
         if (taken_valid)
-            rec_verdict[done_buffer] <= {taken_code <= 3'd2, taken_code == 3'd2,
-                                         taken_code == 3'd1};
+            rec_verdict[verdicts_stored[3:0]] <= {taken_code <= 3'd2, taken_code == 3'd2,
+                                                  taken_code == 3'd1};
     end
 
     // ------------------------------------------------------------------------
     // Undo log memory
     // ------------------------------------------------------------------------
-    // Row 2i holds {instrument, before} and row 2i+1 holds {link, after}.
+    // Both rows of an entry hold the instrument and the value before in bits
+    // 50:0. Bits 70:51 hold the link and the low 13 bits of the value after
+    // in row 2i, and the high 20 bits of the value after in row 2i+1. The
+    // second row is written from the same verdict registers a cycle later,
+    // so only those 20 bits need a multiplexer.
     // A row is never read while it is written, because a slot is replayed
     // only after every verdict of its packet has been taken.
-    (* no_rw_check *) reg [50:0] log_mem [0:511];
-    reg  [50:0] log_rdata;
+    (* no_rw_check *) reg [70:0] log_mem [0:511];
+    reg  [70:0] log_rdata;
     reg  [8:0]  log_raddr;
     reg         log_read;
+    wire [6:0]  log_link;
     wire        log_wen   = log_write || log_second;
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, done_index, 1'b0};
-    wire [50:0] log_wdata = log_second ? {11'd0, log_second_data}
-                                       : {done_inst, taken_before};
+    wire [19:0] log_wtop  = log_second ? taken_after[32:13] : {log_link, taken_after[12:0]};
+    wire [70:0] log_wdata = {log_wtop, done_inst, taken_before};
 
     always @(posedge clk) begin
         if (log_wen)
@@ -452,17 +483,17 @@ module seq_check (
     reg          head_fresh;
     wire [1:0]   head_side_bits = pool_side[head_buffer];
     wire [4:0]   head_static  = rec_static[head_buffer];
-    wire [2:0]   head_verdict = rec_verdict[head_buffer];
+    wire [2:0]   head_verdict = rec_verdict[lookups_retired[3:0]];
     wire         head_end     = head_static[4];
     wire         head_again   = head_buffer >= REISSUE_BASE;
     wire         head_side    = head_static[3];
     wire [1:0]   head_slot    = head_static[2:1];
     wire         head_slot_ok = head_static[0];
-    wire         head_ready   = head_end ||
-                                (rec_judged[head_buffer] &&
-                                 (rec_filled[head_buffer] || rec_cut[head_buffer]));
+    wire [1:0]   head_entry   = rec_entry[head_buffer];
+    wire         head_judged  = verdicts_stored != lookups_retired;
+    wire         head_ready   = head_end || (head_judged && head_entry != 2'b00);
     wire         head_retire  = head_fresh && head_ready;
-    wire         head_pass    = head_end || (head_verdict[2] && !rec_cut[head_buffer]);
+    wire         head_pass    = head_end || (head_verdict[2] && !head_entry[0]);
     wire         head_main    = !head_again;
 
     always @(posedge clk) begin
@@ -474,6 +505,8 @@ module seq_check (
     // An end's fields are copied out of the block RAM register before use,
     // because its clock-to-out leaves no time for the mark compare.
     reg          end_left;
+    reg  [3:0]   end_left_buffer;
+    reg  [3:0]   end_buffer;
     reg  [1:0]   end_left_slot;
     reg          end_left_slot_ok;
     reg          end_check;
@@ -490,88 +523,109 @@ module seq_check (
     // ------------------------------------------------------------------------
     reg  [1:0]  restore_slot;
     reg  [5:0]  restore_index;
-    reg  [3:0]  restore_chain;
-    reg  [32:0] restore_after;
-    reg  [3:0]  want_chain;
+    reg  [2:0]  restore_chain;
+    reg  [12:0] restore_after;
+    reg  [2:0]  want_chain;
     reg         want_valid;
     wire        end_failed   = end_check && !end_good;
     wire        restore_push = end_failed;
+
+    always @(posedge clk) begin
+        if (restore_push)
+            restore_queue[restore_queue_tail] <= {!end_slot_ok || log_count[end_slot] == 7'd0,
+                                                  !end_slot_ok, end_slot};
+    end
+
     wire [1:0]  restore_next_slot = restore_queue[restore_queue_head][1:0];
     wire        restore_next_skip = restore_queue[restore_queue_head][2];
     wire        restore_next_none = restore_queue[restore_queue_head][3];
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
+
     // Restores that no lookup waits for go one per RESTORE_SPACING cycles,
     // so the controller's store keeps up and later lookups find few ahead
-    // of them. A lookup that waits for its chain lifts the limit.
+    // of them. A restore of the chain that the head lookup waits for goes
+    // at once.
     reg  [2:0]  restore_gap;
-    wire        hold_due     = restore_gap == 3'd0 || (send_any && head_clash);
+    wire        hold_due     = restore_gap == 3'd0 ||
+                               (want_valid && head_clash && hold_chain == want_chain);
     wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now &&
                                hold_due;
     wire        hold_free    = !restore_hold_valid || hold_taken;
 
     // Next chain: the one the head lookup waits for, else the lowest
-    wire [15:0] replay_used = chain_used[restore_slot];
-    wire        pick_any    = replay_used != 16'd0;
-    reg  [3:0]  pick_low;
+    wire [7:0]  replay_used = chain_used[restore_slot];
+    wire        pick_any    = replay_used != 8'd0;
+    reg  [2:0]  pick_low;
     integer     k;
 
     always @(*) begin
-        pick_low = 4'd0;
-        for (k = 15; k >= 0; k = k - 1)
+        pick_low = 3'd0;
+        for (k = 7; k >= 0; k = k - 1)
             if (replay_used[k])
-                pick_low = k[3:0];
+                pick_low = k[2:0];
     end
 
-    wire [3:0]  pick_chain = (want_valid && replay_used[want_chain]) ? want_chain : pick_low;
+    wire [2:0]  pick_chain = (want_valid && replay_used[want_chain]) ? want_chain : pick_low;
     wire [5:0]  pick_head;
 
+    // The replay stays on its chain, reading the next entry as this one
+    // leaves, unless the head lookup waits for another chain of the slot.
+    // The choice is registered, to keep the chain flags off the log read.
+    reg         chain_stay;
+    wire        chain_more   = restore_state == RS_SECOND ? log_rdata[70] : replay_used[restore_chain];
+    wire        chain_other  = want_valid && replay_used[want_chain] && want_chain != restore_chain;
     wire        restore_emit = restore_state == RS_ASSEMBLE && hold_free;
-    wire        restore_next = (restore_state == RS_PICK || restore_emit) && pick_any;
-    wire        restore_finish = ((restore_state == RS_PICK || restore_emit) && !pick_any) ||
+    wire        restore_walk = restore_emit && chain_stay;
+    wire        restore_pick = restore_state == RS_PICK || (restore_emit && !chain_stay);
+    wire        restore_next = restore_pick && pick_any;
+    wire        restore_finish = (restore_pick && !pick_any) ||
                                  (restore_load && restore_next_none);
     wire [1:0]  restore_finish_slot = restore_load ? restore_next_slot : restore_slot;
 
-    // Row 2i+1 of an entry holds its value after and the link to the next
-    // older entry of its chain, and row 2i its instrument and value before.
-    // The chain and its head are registered before the log is read, to keep
-    // the pick off the block RAM address.
+    // Row 2i is read first for the link to the next older entry of the
+    // chain. A new chain and its head are registered before the log is
+    // read, to keep the pick off the block RAM address. Within a chain the
+    // link is registered, so an entry takes two cycles.
     always @(*) begin
-        log_read  = restore_state == RS_AFTER || restore_state == RS_BEFORE;
-        log_raddr = {restore_slot, restore_index, restore_state == RS_AFTER};
+        log_read  = restore_state == RS_FIRST || restore_state == RS_SECOND || restore_walk;
+        log_raddr = {restore_slot, restore_index, restore_state == RS_SECOND};
     end
 
     // Chain heads, one LUT RAM per slot. A slot is written either by its
     // log or by its replay, never both, because it is replayed only after
-    // every verdict of its copy.
-    wire [3:0]  log_chain = chain_of({done_inst[11:8], done_inst[3:0]});
+    // every verdict of its copy. The port follows the registered verdict,
+    // which keeps the replay state off the link path into the log.
+    wire [2:0]  log_chain = chain_of(done_inst[2:0], done_inst[10:8]);
+    wire        log_owner = taken_valid && done_first && done_slot_ok;
     wire [5:0]  chain_head [0:3];
 
     genvar slot;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : chain_ram
-            reg  [5:0] heads [0:15];
-            wire       replaying = restore_state != RS_IDLE && restore_slot == slot;
-            wire       write     = replaying ? restore_state == RS_BEFORE
-                                             : log_write && done_slot == slot;
+            reg  [5:0] heads [0:7];
+            wire       logging   = log_owner && done_slot == slot;
+            wire [2:0] address   = logging ? log_chain : restore_chain;
+            wire       write     = logging ? log_write
+                                           : restore_state == RS_SECOND && restore_slot == slot;
 
             always @(posedge clk) begin
                 if (write)
-                    heads[replaying ? restore_chain : log_chain] <= replaying ? log_rdata[38:33]
-                                                                            : done_index;
+                    heads[address] <= logging ? done_index : log_rdata[69:64];
             end
 
-            assign chain_head[slot] = heads[replaying ? restore_chain : log_chain];
+            assign chain_head[slot] = heads[address];
         end
     endgenerate
 
     assign pick_head = chain_head[restore_slot];
+    assign log_link  = {chain_used[done_slot][log_chain], chain_head[done_slot]};
 
     // A lookup waits while its chain holds a restore not yet on req_data
-    wire [3:0]  send_chain = send_req[55:52];
+    wire [2:0]  send_chain = chain_of(send_req[34:32], send_req[42:40]);
     wire [3:0]  send_slots = {chain_used[3][send_chain], chain_used[2][send_chain],
                               chain_used[1][send_chain], chain_used[0][send_chain]};
     assign      send_clash = (send_slots & restore_pending) != 4'd0 ||
-                             ((restore_state == RS_BEFORE || restore_state == RS_ASSEMBLE) &&
+                             ((restore_state == RS_SECOND || restore_state == RS_ASSEMBLE) &&
                               restore_chain == send_chain) ||
                              (restore_hold_valid && hold_chain == send_chain);
 
@@ -599,12 +653,13 @@ module seq_check (
     assign send_direct = key_taken && !send_any && barrier_count == 4'd0 && !restore_busy;
     assign send_now    = send_ok || send_direct;
 
-    integer b;
+    always @(posedge clk) begin
+        if (barrier_push)
+            barrier[barrier_tail] <= lookup_tail;
+    end
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            for (b = 0; b < 8; b = b + 1)
-                barrier[b] <= 5'd0;
             barrier_head  <= 3'd0;
             barrier_tail  <= 3'd0;
             barrier_count <= 4'd0;
@@ -615,10 +670,8 @@ module seq_check (
             head_clash  <= send_clash;
             head_steady <= send_any && !send_now && !restore_push;
 
-            if (barrier_push) begin
-                barrier[barrier_tail] <= lookup_tail;
+            if (barrier_push)
                 barrier_tail <= barrier_tail + 3'd1;
-            end
             if (barrier_pop)
                 barrier_head <= barrier_head + 3'd1;
 
@@ -644,9 +697,8 @@ module seq_check (
             again_head     <= 3'd0;
             again_used     <= 3'd0;
             again_waiting  <= 3'd0;
-            rec_filled     <= 16'd0;
-            rec_cut        <= 16'd0;
-            rec_judged     <= 16'd0;
+            verdicts_stored <= 5'd0;
+            lookups_retired <= 5'd0;
             order_head     <= 5'd0;
             order_tail     <= 5'd0;
             head_buffer    <= 4'd0;
@@ -657,14 +709,16 @@ module seq_check (
             live_seq[1]    <= 32'd0;
             live_ok        <= 2'b00;
             live_failed    <= 2'b00;
+            live_keyed     <= 2'b00;
+            live_end_valid <= 2'b00;
+            live_end_buffer[0] <= 4'd0;
+            live_end_buffer[1] <= 4'd0;
             slot_busy      <= 4'd0;
             open_slot[0]   <= 2'd0;
             open_slot[1]   <= 2'd0;
             open_ok        <= 2'b00;
             for (i = 0; i < 4; i = i + 1)
                 log_count[i] <= 7'd0;
-            for (i = 0; i < 8; i = i + 1)
-                restore_queue[i] <= 4'd0;
             lookup_tail    <= 5'd0;
             lookup_send    <= 5'd0;
             lookup_done    <= 5'd0;
@@ -678,24 +732,24 @@ module seq_check (
             restore_state       <= RS_IDLE;
             restore_slot        <= 2'd0;
             restore_index       <= 6'd0;
-            restore_after       <= 33'd0;
+            restore_after       <= 13'd0;
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
-            hold_chain          <= 4'd0;
+            hold_chain          <= 3'd0;
             restore_gap         <= 3'd0;
-            restore_chain       <= 4'd0;
+            restore_chain       <= 3'd0;
             restore_pending     <= 4'd0;
-            want_chain          <= 4'd0;
+            want_chain          <= 3'd0;
             want_valid          <= 1'b0;
+            chain_stay          <= 1'b0;
             for (i = 0; i < 4; i = i + 1)
-                chain_used[i] <= 16'd0;
+                chain_used[i] <= 8'd0;
             fail_ends      <= 5'd0;
             token_held     <= 1'b0;
             tok_free       <= 1'b0;
             reissue_go     <= 1'b0;
             log_second      <= 1'b0;
             log_second_addr <= 9'd0;
-            log_second_data <= 40'd0;
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -703,6 +757,8 @@ module seq_check (
             chk_kind       <= 3'd0;
             chk_flags      <= 8'd0;
             end_left         <= 1'b0;
+            end_left_buffer  <= 4'd0;
+            end_buffer       <= 4'd0;
             end_left_slot    <= 2'd0;
             end_left_slot_ok <= 1'b0;
             end_check      <= 1'b0;
@@ -718,12 +774,13 @@ module seq_check (
 
             // log slot per first-copy packet
             if (item_first && is_start) begin
+                live_keyed[item_side] <= 1'b0;
                 open_ok[item_side] <= slot_free_any;
                 if (slot_free_any) begin
                     open_slot[item_side]      <= slot_free_pick;
                     slot_busy[slot_free_pick] <= 1'b1;
                     log_count[slot_free_pick] <= 7'd0;
-                    chain_used[slot_free_pick] <= 16'd0;
+                    chain_used[slot_free_pick] <= 8'd0;
                 end
             end
 
@@ -735,26 +792,16 @@ module seq_check (
                 live_seq[item_side]    <= item_packet;
                 live_ok[item_side]     <= 1'b1;
                 live_failed[item_side] <= 1'b0;
+                live_keyed[item_side]     <= 1'b1;
+                live_end_valid[item_side] <= 1'b0;
             end
 
-            if (key_taken) begin
-                rec_filled[main_alloc] <= 1'b0;
-                rec_cut[main_alloc]    <= 1'b0;
-                rec_judged[main_alloc] <= 1'b0;
-            end
-
-            // first-copy entries
-            if (item_first && is_entry) begin
+            // first-copy entries and ends
+            if (item_first && is_entry)
                 wait_valid[item_side] <= 1'b0;
-                if (wait_valid[item_side] && !wait_skip[item_side])
-                    rec_filled[wait_buffer[item_side]] <= 1'b1;
-            end
 
-            // first-copy ends, where a key still waiting was cut short
             if (item_first && is_end) begin
                 wait_valid[item_side] <= 1'b0;
-                if (wait_valid[item_side] && !wait_skip[item_side])
-                    rec_cut[wait_buffer[item_side]] <= 1'b1;
                 open_ok[item_side] <= 1'b0;
                 if (!end_taken && open_ok[item_side])
                     slot_busy[open_slot[item_side]] <= 1'b0;
@@ -764,12 +811,8 @@ module seq_check (
                 main_alloc <= main_next;
 
             // reissue arrivals
-            if (again_taken) begin
-                rec_filled[REISSUE_BASE + {1'b0, again_alloc}] <= 1'b1;
-                rec_cut[REISSUE_BASE + {1'b0, again_alloc}]    <= 1'b0;
-                rec_judged[REISSUE_BASE + {1'b0, again_alloc}] <= 1'b0;
+            if (again_taken)
                 again_alloc <= again_next;
-            end
 
             if (promote_entry || promote_end)
                 again_head <= again_head_next;
@@ -795,9 +838,9 @@ module seq_check (
             if (verdict_take)
                 lookup_done <= lookup_done + 5'd1;
             if (taken_valid) begin
-                rec_judged[done_buffer] <= 1'b1;
+                verdicts_stored <= verdicts_stored + 5'd1;
                 stat[6:1] <= 6'd1 << taken_code;
-                if (done_again && taken_code > 3'd2)
+                if (!done_first && taken_code > 3'd2)
                     tok_free <= 1'b1;
             end
 
@@ -805,12 +848,10 @@ module seq_check (
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
                     if (done_slot == i[1:0]) begin
-                        log_count[i] <= log_count[i] + 7'd1;
+                        log_count[i] <= done_count + 7'd1;
                         chain_used[i][log_chain] <= 1'b1;
                     end
-                log_second_addr      <= {done_slot, done_index, 1'b1};
-                log_second_data      <= {chain_used[done_slot][log_chain], chain_head[done_slot],
-                                         taken_after};
+                log_second_addr <= {done_slot, done_index, 1'b1};
             end
             if (log_lost)
                 stat[8] <= 1'b1;
@@ -820,6 +861,8 @@ module seq_check (
             head_fresh  <= !head_retire && order_head != order_tail;
             if (head_retire)
                 order_head <= order_head + 5'd1;
+            if (head_retire && !head_end)
+                lookups_retired <= lookups_retired + 5'd1;
 
             chk_valid <= head_retire && head_pass;
             chk_ctx   <= head_again ? 2'd2 : {1'b0, head_side};
@@ -827,6 +870,8 @@ module seq_check (
             chk_flags <= {4'd0, head_side_bits[0], head_again,
                           !head_end && head_verdict[1], !head_end && head_verdict[0]};
             end_left         <= head_retire && head_end && head_main;
+            end_left_buffer  <= head_buffer;
+            end_buffer       <= end_left_buffer;
             end_left_slot    <= head_slot;
             end_left_slot_ok <= head_slot_ok;
             end_check        <= end_left;
@@ -843,7 +888,9 @@ module seq_check (
 
             // end bookkeeping
             if (end_check) begin
-                if (live_ok[end_side] && live_seq[end_side] == end_packet) begin
+                if (live_ok[end_side] && live_end_valid[end_side] &&
+                    live_end_buffer[end_side] == end_buffer) begin
+                    live_end_valid[end_side] <= 1'b0;
                     if (end_good)
                         live_ok[end_side] <= 1'b0;
                     else
@@ -859,6 +906,12 @@ module seq_check (
                 end else if (!end_slot_ok) begin
                     stat[8] <= 1'b1;
                 end
+            end
+
+            // end of the live packet
+            if (item_first && is_end && live_keyed[item_side]) begin
+                live_end_valid[item_side]  <= end_taken;
+                live_end_buffer[item_side] <= main_alloc;
             end
 
             // A failed packet keeps counting as checked until its restores
@@ -877,11 +930,8 @@ module seq_check (
             // restore queue
             // A failed end without a log still takes a place, so barriers
             // lift in order.
-            if (restore_push) begin
-                restore_queue[restore_queue_tail] <= {!end_slot_ok || log_count[end_slot] == 7'd0,
-                                                      !end_slot_ok, end_slot};
+            if (restore_push)
                 restore_queue_tail <= restore_queue_tail + 3'd1;
-            end
             if (restore_load)
                 restore_queue_head <= restore_queue_head + 3'd1;
             restore_queue_count <= restore_queue_count + {3'd0, restore_push}
@@ -897,20 +947,23 @@ module seq_check (
                 end
                 RS_HEAD: begin
                     restore_index <= pick_head;
-                    restore_state <= RS_AFTER;
+                    restore_state <= RS_FIRST;
                 end
-                RS_AFTER: begin
-                    restore_state <= RS_BEFORE;
+                RS_FIRST: begin
+                    restore_state <= RS_SECOND;
                 end
-                RS_BEFORE: begin
-                    restore_after <= log_rdata[32:0];
+                RS_SECOND: begin
+                    restore_after <= log_rdata[63:51];
+                    restore_index <= log_rdata[69:64];
                     restore_state <= RS_ASSEMBLE;
                     for (i = 0; i < 4; i = i + 1)
                         if (restore_slot == i[1:0])
-                            chain_used[i][restore_chain] <= log_rdata[39];
+                            chain_used[i][restore_chain] <= log_rdata[70];
                 end
                 default: begin
-                    if (restore_state == RS_PICK || restore_emit)
+                    if (restore_walk)
+                        restore_state <= RS_SECOND;
+                    else if (restore_pick)
                         restore_state <= pick_any ? RS_HEAD : RS_IDLE;
                 end
             endcase
@@ -927,6 +980,7 @@ module seq_check (
             end
             want_chain <= send_chain;
             want_valid <= send_any;
+            chain_stay <= chain_more && !chain_other;
 
             if (restore_finish && !(restore_load && restore_next_skip))
                 slot_busy[restore_finish_slot] <= 1'b0;
@@ -939,7 +993,7 @@ module seq_check (
             if (restore_emit) begin
                 restore_hold_valid <= 1'b1;
                 hold_chain         <= restore_chain;
-                restore_hold <= {restore_after, log_rdata[32:0], log_rdata[50:33],
+                restore_hold <= {log_rdata[70:51], restore_after, log_rdata[32:0], log_rdata[50:33],
                                  1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;
             end else if (hold_taken) begin
@@ -947,22 +1001,25 @@ module seq_check (
             end
 
             // request port, lookups ahead of restores
+            // Bits 87:54 are restore fields only, so they are loaded from the
+            // hold whatever the op. This saves their multiplexer.
             if (!req_valid || req_ready) begin
+                req_data[87:54] <= restore_hold[87:54];
                 if (send_direct) begin
                     req_valid   <= 1'b1;
-                    req_data    <= {34'd0, item_seq, item_inst[17:0], item_inst[31:18] == 14'd0,
-                                    key_late, OP_LOOKUP};
+                    req_data[53:0] <= {item_seq, item_inst[17:0], item_inst[31:18] == 14'd0,
+                                       key_late, OP_LOOKUP};
                     lookup_send <= lookup_send + 5'd1;
                     stat[0]     <= 1'b1;
                 end else if (send_ok) begin
                     req_valid   <= 1'b1;
-                    req_data    <= {34'd0, send_req[31:0], send_req[49:32], send_req[50],
-                                    send_req[51], OP_LOOKUP};
+                    req_data[53:0] <= {send_req[31:0], send_req[49:32], send_req[50],
+                                       send_req[51], OP_LOOKUP};
                     lookup_send <= lookup_send + 5'd1;
                     stat[0]     <= 1'b1;
                 end else if (hold_taken) begin
                     req_valid <= 1'b1;
-                    req_data  <= restore_hold;
+                    req_data[53:0] <= restore_hold[53:0];
                 end else begin
                     req_valid <= 1'b0;
                 end
