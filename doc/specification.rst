@@ -651,7 +651,7 @@ when the word still holds the logged value after, it gets the logged value
 before. The subscribed bit and the owner always stay as the word has them, so
 a subscription change made while the copy was in flight survives the undo.
 
-The log is kept as 16 chains by instrument hash (bits [3:0] XOR bits [11:8]
+The log is kept as 8 chains by instrument hash (bits [2:0] XOR bits [10:8]
 of the index). A lookup of an item that arrived after the failure is sent
 once every verdict of the failed copy is back and every restore of its own
 chain has been sent, and the replay sends the chain of a waiting lookup
