@@ -214,6 +214,7 @@ module tb_pool;
   int           acc_desc_frames [0:MAXE-1];
   int           acc_desc_cycle [0:MAXE-1];
   logic [15:0]  acc_event_lanes [0:MAXE-1];
+  logic [15:0]  acc_event_reset [0:MAXE-1];
   int           acc_event_frames [0:MAXE-1];
   int           acc_read_cycle [0:MAXE-1];
   int           id_to_acc   [0:MAXE-1];
@@ -357,6 +358,7 @@ module tb_pool;
     acc_desc_cycle[n] = -1;
     acc_event_lanes[n] = '0;
     acc_event_frames[n] = 0;
+    acc_event_reset[n] = '0;
     acc_read_cycle[n] = -1;
     if (item[517]) begin
       id_to_acc[d[63:32] & (MAXE - 1)] = n;
@@ -2038,6 +2040,373 @@ module tb_pool;
   endtask
 
   // ==========================================================================
+  // Lane reset of lanes holding event markers
+  // ==========================================================================
+  localparam int RESET_LANE = 12;
+  localparam int HELD_LANE  = 9;
+
+  // Model of a lane reset: the lane's words are gone uncounted, and every
+  // event it held counts as sent there
+  task automatic reset_lanes(input logic [15:0] lanes);
+    for (int l = 0; l < 16; l++) begin
+      if (lanes[l]) begin
+        for (int k = lane_head[l]; k < lane_tail[l]; k++) begin
+          int n;
+          n = lane_list[l][k];
+          if (acc_class[n][1]) begin
+            acc_lanes_left[n]--;
+            acc_event_reset[n][l] = 1'b1;
+            if (acc_lanes_left[n] == 0) begin
+              events_done++;
+              acc_sent[n] = 1'b1;
+            end
+          end else begin
+            acc_vanish[n] = 1'b1;
+          end
+        end
+        lane_head[l] = lane_tail[l];
+        tb_sent[l] = 0;
+        tb_reader[l] = 0;
+        cum_skipped[l] = 0;
+        cum_reported[l] = 0;
+        last_dropped[l] = 0;
+      end
+    end
+    cfg_write(16'h0720, lanes);
+  endtask
+
+  // Both slots of a two-slot ring taken and never read
+  task automatic fill_ring(input int l);
+    int last;
+    set_auto(l, 1'b0);
+    set_ring_size(l, 1);
+    void'(send_data(0, l, 1'b0));
+    last = send_data(1, l, 1'b0);
+    wait_queued(500);
+    wait_sent(last, 500);
+  endtask
+
+  task automatic marker_setup(input logic [15:0] stopped);
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    for (int l = 0; l < 16; l++) if (stopped[l]) fill_ring(l);
+    wait_idle(1000);
+    events_released = 0;
+    events_done = 0;
+    strict_lanes = 1'b1;
+    event_watch = 1'b1;
+  endtask
+
+  function automatic void check_event_lanes(input int id, input string what);
+    int n;
+    n = acc_of(id);
+    check(acc_event_lanes[n] == (acc_mask[n] & ~acc_event_reset[n]) &&
+          (acc_event_lanes[n] & acc_event_reset[n]) == 0,
+          $sformatf("%s: event id %0d of lanes %h sent to %h, reset in %h", what, id, acc_mask[n],
+                    acc_event_lanes[n], acc_event_reset[n]));
+  endfunction
+
+  function automatic void check_stopped(input int l, input bit stopped, input string what);
+    check(status_lanes[l] == stopped && status_lanes[16 + l] == stopped,
+          $sformatf("%s: lane %0d no-slot flag %b, backlog flag %b, both %b expected", what, l,
+                    status_lanes[l], status_lanes[16 + l], stopped));
+  endfunction
+
+  task automatic wait_drained(input logic [15:0] lanes, input int limit, input string what);
+    int t;
+    bit busy;
+    t = 0;
+    busy = 1'b1;
+    while (busy && t < limit) begin
+      @(posedge link_clk);
+      t++;
+      busy = 1'b0;
+      for (int l = 0; l < 16; l++) if (lanes[l] && lane_head[l] != lane_tail[l]) busy = 1'b1;
+    end
+    check(!busy, $sformatf("%s: lanes %h not drained within %0d clocks", what, lanes, limit));
+    wait_idle(1000);
+  endtask
+
+  // Pool back to its idle state once every lane has drained
+  task automatic check_pool_whole(input int idle_free, input string what);
+    wait_idle(500);
+    for (int l = 0; l < 16; l++)
+      check(lane_head[l] == lane_tail[l],
+            $sformatf("%s: lane %0d holds %0d entries never sent", what, l, lane_tail[l] - lane_head[l]));
+    check(status_pool[11:0] == idle_free && status_pool[23:12] == 0 && status_pool[29:24] == 0,
+          $sformatf("%s: %0d free (%0d when idle), %0d data words and %0d events held", what,
+                    status_pool[11:0], idle_free, status_pool[23:12], status_pool[29:24]));
+    strict_lanes = 1'b0;
+    event_watch = 1'b0;
+  endtask
+
+  // Traffic into a lane just reset with a two-slot ring: sequence words 1
+  // and 2 with dropped 0, the third waits for a reader position of the new
+  // count
+  task automatic check_restart(input int l, input string what);
+    int ids [0:2];
+    for (int i = 0; i < 3; i++) ids[i] = send_data(0, l, 1'b0);
+    wait_queued(500);
+    wait_sent(ids[1], 500);
+    repeat (100) @(posedge link_clk);
+    check(was_sent(ids[0]) && frame_drop[acc_frame[acc_of(ids[0])]] == 0,
+          $sformatf("%s: first frame of lane %0d after the reset carries dropped 0", what, l));
+    check(tb_sent[l] == 2 && !was_sent(ids[2]),
+          $sformatf("%s: lane %0d sent %0d frames into its two slots after the reset, 2 expected",
+                    what, l, tb_sent[l]));
+    reader_position(l, 2);
+    wait_sent(ids[2], 500);
+    check(tb_sent[l] == 3, $sformatf("%s: lane %0d sequence word 3 after a reader position of 2", what, l));
+  endtask
+
+  // One channel reset event finds the stopped lane empty, so the lane
+  // holds its marker alone. The lane also carries a drop that no frame
+  // has reported yet.
+  task automatic test_reset_lone_marker(input logic [15:0] mask);
+    int lane, event_id, after_id, before_id, idle_free, discards;
+    string what;
+    lane = RESET_LANE;
+    if (mask == 16'hFFFF) what = "lane reset, lone marker of a channel reset";
+    else what = "lane reset, lone marker of a one-lane event";
+    begin_test(what);
+    marker_setup(16'h0000);
+
+    // Stop the lane with a drop pending and no frame sent
+    set_ring_size(lane, 1);
+    set_auto(lane, 1'b0);
+    set_quota(lane, 0);
+    void'(send_data(0, lane, 1'b0));
+    wait_queued(500);
+    set_quota(lane, 1024);
+
+    // A reader position ahead of the sent count is invalid and leaves no slot
+    reader_position(lane, 200);
+    wait_idle(500);
+    check(stat_count[3] == 1, $sformatf("one drop over quota 0, %0d counted", stat_count[3]));
+    idle_free = status_pool[11:0];
+
+    // Marker alone in the stopped lane
+    event_id = send_event(0, 4, mask, 0);
+    wait_queued(500);
+    wait_idle(2000);
+    check(acc_event_lanes[acc_of(event_id)] == (mask & ~(16'd1 << lane)),
+          $sformatf("event sent to lanes %h before the reset", acc_event_lanes[acc_of(event_id)]));
+    check(status_pool[29:24] == 1 && status_pool[23:12] == 0,
+          $sformatf("stopped lane holds 1 event, %0d events and %0d data words held",
+                    status_pool[29:24], status_pool[23:12]));
+    check(status_pool[11:0] == idle_free - 1, "event word off the free list");
+    check_stopped(lane, 1'b1, "marker alone");
+
+    // Reset
+    discards = stat_count[11];
+    reset_lanes(16'd1 << lane);
+    repeat (60) @(posedge link_clk);
+    check(status_pool[29:24] == 0 && status_pool[11:0] == idle_free,
+          $sformatf("event word freed by the reset of its last lane: %0d events held, %0d free of %0d",
+                    status_pool[29:24], status_pool[11:0], idle_free));
+    check(stat_count[11] == discards,
+          $sformatf("marker counted as %0d discarded data words", stat_count[11] - discards));
+    check_stopped(lane, 1'b0, "after the reset");
+
+    // Later traffic
+    check_restart(lane, what);
+    set_auto(lane, 1'b1);
+    before_id = send_data(0, lane, 1'b0);
+    event_id  = send_event(0, 4, mask, 0);
+    after_id  = send_data(0, lane, 1'b0);
+    wait_queued(500);
+    wait_sent(after_id, 2000);
+    wait_idle(2000);
+    check_event_lanes(event_id, "event after the reset");
+    check(was_sent(after_id) && tb_sent[lane] == 6,
+          $sformatf("lane %0d: data, event, data after the reset, sequence word %0d, 6 expected",
+                    lane, tb_sent[lane]));
+    flush_and_account(what);
+    check_pool_whole(idle_free, what);
+    end_test();
+  endtask
+
+  // Two channel reset events: the stopped lanes hold a marker and its
+  // follower. The second event comes right behind the first, or after the
+  // first has reached the running lanes.
+  task automatic test_reset_follower(input bit spaced, input bit reset_both);
+    int first, second, idle_free, discards;
+    logic [15:0] stopped;
+    string what;
+    what = "lane reset, marker and follower";
+    what = {what, spaced ? ", spaced" : ", back to back"};
+    what = {what, reset_both ? ", both stopped lanes reset" : ", one stopped lane reset"};
+    begin_test(what);
+    stopped = (16'd1 << RESET_LANE) | (16'd1 << HELD_LANE);
+    marker_setup(stopped);
+    idle_free = status_pool[11:0];
+
+    // Two events
+    first = send_event(0, 4, 16'hFFFF, 0);
+    if (spaced) begin
+      wait_queued(500);
+      wait_idle(2000);
+      check(acc_event_lanes[acc_of(first)] == ~stopped, "first event sent to the running lanes");
+    end
+    second = send_event(1, 4, 16'hFFFF, 0);
+    wait_queued(500);
+    wait_idle(2000);
+    check(acc_event_lanes[acc_of(first)] == ~stopped && acc_event_lanes[acc_of(second)] == ~stopped,
+          $sformatf("both events sent to the running lanes (%h, %h)", acc_event_lanes[acc_of(first)],
+                    acc_event_lanes[acc_of(second)]));
+    check(status_pool[29:24] == 2 && status_pool[11:0] == idle_free - 2,
+          $sformatf("2 event words held, %0d", status_pool[29:24]));
+    check_stopped(RESET_LANE, 1'b1, "marker and follower");
+    check_stopped(HELD_LANE, 1'b1, "marker and follower");
+
+    // Reset
+    discards = stat_count[11];
+    if (reset_both) begin
+      reset_lanes(stopped);
+      repeat (100) @(posedge link_clk);
+      check(status_pool[29:24] == 0 && status_pool[11:0] == idle_free,
+            $sformatf("both event words freed by the resets: %0d events held, %0d free of %0d",
+                      status_pool[29:24], status_pool[11:0], idle_free));
+      check_stopped(HELD_LANE, 1'b0, "after the reset");
+    end else begin
+      reset_lanes(16'd1 << RESET_LANE);
+      repeat (60) @(posedge link_clk);
+      check(status_pool[29:24] == 2 && status_pool[11:0] == idle_free - 2,
+            $sformatf("both event words kept for lane %0d: %0d events held, %0d free of %0d",
+                      HELD_LANE, status_pool[29:24], status_pool[11:0], idle_free));
+      check_stopped(HELD_LANE, 1'b1, "other stopped lane");
+    end
+    check(stat_count[11] == discards,
+          $sformatf("markers counted as %0d discarded data words", stat_count[11] - discards));
+    check_stopped(RESET_LANE, 1'b0, "after the reset");
+
+    // Later traffic
+    check_restart(RESET_LANE, what);
+    if (reset_both) begin
+      check_restart(HELD_LANE, what);
+    end else begin
+      set_auto(HELD_LANE, 1'b1);
+      reader_position(HELD_LANE, 2);
+      wait_drained(16'd1 << HELD_LANE, 2000, what);
+      check(tb_sent[HELD_LANE] == 4 && status_pool[29:24] == 0,
+            $sformatf("lane %0d received both events (sequence word %0d), %0d events held", HELD_LANE,
+                      tb_sent[HELD_LANE], status_pool[29:24]));
+    end
+    check_event_lanes(first, what);
+    check_event_lanes(second, what);
+    flush_and_account(what);
+    check_pool_whole(idle_free, what);
+    end_test();
+  endtask
+
+  // Three events in a row, with data queued ahead of them and behind them.
+  // The stopped lanes are then released (0), both reset in one write (1),
+  // or one reset while it holds only the three markers and the other
+  // released (2).
+  task automatic test_reset_three_events(input int mode);
+    int events [0:2];
+    int idle_free, discards, held_reset, held_other;
+    logic [15:0] stopped;
+    string what;
+    case (mode)
+      0: what = "three events in a row, stopped lanes released";
+      1: what = "three events in a row, both stopped lanes reset";
+      default: what = "three events in a row, lane reset holding only markers";
+    endcase
+    begin_test(what);
+    stopped = (16'd1 << RESET_LANE) | (16'd1 << HELD_LANE);
+    marker_setup(stopped);
+    idle_free = status_pool[11:0];
+
+    // Data ahead, held behind a stalled link
+    ready_mode = 0;
+    repeat (4) @(posedge link_clk);
+    void'(send_data(0, 3, 1'b0));
+    void'(send_data(0, 3, 1'b0));
+    void'(send_data(0, 5, 1'b0));
+    void'(send_data(0, 5, 1'b0));
+    void'(send_data(0, HELD_LANE, 1'b0));
+    wait_queued(500);
+
+    // Events and the data behind them on one port, so nothing comes between
+    events[0] = send_event(0, 4, 16'hFFFF, 0);
+    events[1] = send_event(0, 3, 16'hFFFF, 5);
+    events[2] = send_event(0, 2, 16'h1E2A, 0);
+    // The data word ahead of the events counts in the held lane
+    held_reset = 0;
+    held_other = 1;
+    for (int round = 0; round < 2; round++)
+      for (int l = 0; l < 16; l++) begin
+        if (l == RESET_LANE && mode == 2) continue;
+        void'(send_data(0, l, 1'b0));
+        if (l == RESET_LANE) held_reset++;
+        if (l == HELD_LANE) held_other++;
+      end
+    wait_queued(3000);
+    ready_mode = 1;
+    wait_idle(4000);
+    for (int l = 0; l < 16; l++)
+      if (!stopped[l])
+        check(lane_head[l] == lane_tail[l],
+              $sformatf("running lane %0d holds %0d entries", l, lane_tail[l] - lane_head[l]));
+    for (int e = 0; e < 3; e++)
+      check(acc_event_lanes[acc_of(events[e])] == (acc_mask[acc_of(events[e])] & ~stopped),
+            $sformatf("event %0d sent to lanes %h", e, acc_event_lanes[acc_of(events[e])]));
+    check(status_pool[29:24] == 3 && status_pool[23:12] == held_reset + held_other,
+          $sformatf("stopped lanes hold 3 events and %0d data words: %0d and %0d held",
+                    held_reset + held_other, status_pool[29:24], status_pool[23:12]));
+    check_stopped(RESET_LANE, 1'b1, "three events");
+    check_stopped(HELD_LANE, 1'b1, "three events");
+
+    // Release or reset
+    discards = stat_count[11];
+    case (mode)
+      0: begin
+        set_auto(RESET_LANE, 1'b1);
+        set_auto(HELD_LANE, 1'b1);
+        reader_position(RESET_LANE, 2);
+        reader_position(HELD_LANE, 2);
+      end
+      1: begin
+        reset_lanes(stopped);
+        repeat (200) @(posedge link_clk);
+        check(stat_count[11] - discards == held_reset + held_other,
+              $sformatf("%0d data words discarded, %0d held", stat_count[11] - discards,
+                        held_reset + held_other));
+        check(status_pool[29:24] == 0 && status_pool[23:12] == 0 && status_pool[11:0] == idle_free,
+              $sformatf("resets free every word: %0d events and %0d data words held, %0d free of %0d",
+                        status_pool[29:24], status_pool[23:12], status_pool[11:0], idle_free));
+        check_stopped(HELD_LANE, 1'b0, "after the reset");
+        check_restart(HELD_LANE, what);
+      end
+      default: begin
+        reset_lanes(16'd1 << RESET_LANE);
+        repeat (60) @(posedge link_clk);
+        check(stat_count[11] == discards,
+              $sformatf("markers counted as %0d discarded data words", stat_count[11] - discards));
+        check(status_pool[29:24] == 3 && status_pool[23:12] == held_other,
+              $sformatf("lane %0d still holds 3 events and %0d data words: %0d and %0d held", HELD_LANE,
+                        held_other, status_pool[29:24], status_pool[23:12]));
+        set_auto(HELD_LANE, 1'b1);
+        reader_position(HELD_LANE, 2);
+      end
+    endcase
+    if (mode != 0) begin
+      check_stopped(RESET_LANE, 1'b0, "after the reset");
+      check_restart(RESET_LANE, what);
+    end
+    wait_drained(stopped, 4000, what);
+
+    // Every event once in each lane of its mask
+    for (int e = 0; e < 3; e++) check_event_lanes(events[e], what);
+    flush_and_account(what);
+    check_pool_whole(idle_free, what);
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2077,6 +2446,20 @@ module tb_pool;
     test_secded();
     full_reset();
     test_lane_reset();
+    full_reset();
+    test_reset_lone_marker(16'hFFFF);
+    full_reset();
+    test_reset_lone_marker(16'd1 << RESET_LANE);
+    full_reset();
+    test_reset_follower(1'b0, 1'b0);
+    full_reset();
+    test_reset_follower(1'b1, 1'b1);
+    full_reset();
+    test_reset_three_events(0);
+    full_reset();
+    test_reset_three_events(1);
+    full_reset();
+    test_reset_three_events(2);
     full_reset();
     test_both_resets(1'b1);
     test_both_resets(1'b0);
