@@ -2045,8 +2045,8 @@ module tb_pool;
   localparam int RESET_LANE = 12;
   localparam int HELD_LANE  = 9;
 
-  // Model of a lane reset: the lane's words are gone uncounted, and every
-  // event it held counts as sent there
+  // Lane reset in the model. The lane's words go uncounted, and every event
+  // it held counts as sent there.
   task automatic reset_lanes(input logic [15:0] lanes);
     for (int l = 0; l < 16; l++) begin
       if (lanes[l]) begin
@@ -2142,9 +2142,9 @@ module tb_pool;
     event_watch = 1'b0;
   endtask
 
-  // Traffic into a lane just reset with a two-slot ring: sequence words 1
-  // and 2 with dropped 0, the third waits for a reader position of the new
-  // count
+  // A lane just reset with a two-slot ring sends sequence words 1 and 2
+  // with dropped 0, and the third envelope waits for a reader position of
+  // the new count.
   task automatic check_restart(input int l, input string what);
     int ids [0:2];
     for (int i = 0; i < 3; i++) ids[i] = send_data(0, l, 1'b0);
