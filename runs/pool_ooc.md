@@ -442,7 +442,7 @@ Info: Max frequency for clock 'link_clk': 131.48 MHz (FAIL at 200.00 MHz)
 
 - The unit grew by 126 LUT4 and 12 flops (106 TRELLIS_COMB cells), against the aim of no growth. The stale and follower logic costs more than the removed fix-ups saved. Scratch copies of the second version without one part each were 55 LUT4 smaller without the rebuilt heads of a lane reset, 51 without the rebuilt tails and 29 without the new head for a follower whose marker was sent first. Each of those parts is needed to keep the lists correct.
 - `ring_manager` still misses 150 MHz and 200 MHz on every seed. The worst seed went from 132.71 to 131.48 MHz, and the best from 138.85 to 132.49 MHz, both within the spread that section 9.3 found between rounds with no change on the worst path.
-- A lane reset of a stale lane is exercised by no committed test. Scratch copies with the rebuilt head of a stale lane or the follower removed from the discard still passed `make test-pool` (15,740 checks). Copies with the rebuilt tails of the enqueue or the walk removed, or with no follower step at the dequeue, failed it (165,125, 52,730 and 844,651 failed checks). A scratch copy of the unit testbench, not committed, resets a stopped lane that holds a lone marker, and one that holds a marker and its follower, and checks that no event is held afterwards. It passes on this revision and fails with either part of the discard removed.
+- A lane reset of a stale lane was exercised by no committed test when this revision was made. Scratch copies with the rebuilt head of a stale lane or the follower removed from the discard still passed `make test-pool` (15,740 checks), while copies with the rebuilt tails of the enqueue or the walk removed, or with no follower step at the dequeue, failed it (165,125, 52,730 and 844,651 failed checks). The pool unit testbench has since gained lane reset tests of a lone marker, a marker and its follower and three events in a row (testbench document section 13), and both scratch copies fail them.
 - `sub_change` passes with 18 ns to spare. The second event frame waits for every visit of the first, which was not changed.
 - A third event that finds followers still in place walks all its lanes, the empty ones included. Whether any scenario reaches that case was not measured.
 - The latency histogram of `sub_change` shows one envelope in the 700 to 750 ns bin while its worst figure is 681.6 ns and the check passes, as seen before in `wire_rate` (section 10.4). The cause was not examined.
