@@ -25,7 +25,8 @@ table. Channel ``c`` uses lines ``2c`` (A) and ``2c+1`` (B).
 ========================= ============ ===== ===========================================
 Module                    Clock        Count Function
 ========================= ============ ===== ===========================================
-``mac_line``              rx_clk[n]    6     RGMII receive, FCS, multicast filter, joins
+``mac_line``              rx_clk[n]    6     RGMII receive, FCS, multicast filter, join jobs
+``mac_igmp``              sys_clk      1     IGMP report and leave frames of all six lines
 ``ab_arbiter``            decode_clk   3     first-copy choice, gaps, standby buffer
 ``decoder``               decode_clk   3     SBE decode, 4 bytes a cycle, 3 contexts
 ``seq_check``             decode_clk   3     table requests, undo logs, packet marks
