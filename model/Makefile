@@ -4,7 +4,8 @@
 
 BUILD   ?= $(CURDIR)/../build/model
 TIMEOUT ?= 300
-MODELS  := link_lanes seq_pipeline
+THREADS ?= 2
+MODELS  := link_lanes seq_pipeline seq_pipeline_shared
 
 .PHONY: all tools mutants $(MODELS)
 
@@ -17,10 +18,18 @@ tools:
 	@command -v timeout >/dev/null 2>&1 || { echo "model: timeout not found" >&2; exit 1; }
 	@mkdir -p $(BUILD)
 
+# Second layout of the sequence model: X and Y in one chain and one bucket
+seq_pipeline_shared: SOURCE = $(BUILD)/seq_pipeline_shared.m
+seq_pipeline_shared: $(BUILD)/seq_pipeline_shared.m
+
+$(BUILD)/seq_pipeline_shared.m: seq_pipeline.m | tools
+	sed 's/^  SHARED   : 0;$$/  SHARED   : 1;/' seq_pipeline.m > $@
+	@if cmp -s seq_pipeline.m $@; then echo "seq_pipeline_shared: FAIL, layout edit did not apply" >&2; rm -f $@; exit 1; fi
+
 # A run passes only on exit status 0 and a "No error found" line. An error,
 # deadlock, liveness failure, uncovered cover or time-out fails the target.
 $(MODELS): tools
-	rumur --output $(BUILD)/$@.c $@.m
+	rumur --threads $(THREADS) --output $(BUILD)/$@.c $(or $(SOURCE),$@.m)
 	cc -O2 -mcx16 -o $(BUILD)/$@ $(BUILD)/$@.c -lpthread
 	@status=0; \
 	timeout $(TIMEOUT) $(BUILD)/$@ > $(BUILD)/$@.log 2>&1 || status=$$?; \
@@ -31,7 +40,8 @@ $(MODELS): tools
 	echo "$@: PASS"
 
 # Each copy has one rule broken and must be caught.
-MUTANTS := link_gap_accepted link_token_twice seq_no_forwarding seq_early_reissue
+MUTANTS := link_gap_accepted link_token_twice seq_no_forwarding seq_early_reissue \
+           seq_own_chain_overtaken
 
 # bridge accepts a frame one ahead of the expected number
 link_gap_accepted: MODEL = link_lanes
@@ -45,9 +55,13 @@ link_token_twice: EDIT  = s/^  if env\[e\].token then$$/  if env[e].token | e = 
 seq_no_forwarding: MODEL = seq_pipeline
 seq_no_forwarding: EDIT  = s/^        pipe\[s\].data := write_word;$$/        pipe[s].data := pipe[s].data;/
 
-# reissue starts before the restores are applied
+# failed slot closed, and its reissue started, with one restore still to send
 seq_early_reissue: MODEL = seq_pipeline
-seq_early_reissue: EDIT  = s/= C_UNDOING & !restores_out(c)$$/= C_UNDOING/
+seq_early_reissue: EDIT  = s/= C_UNDOING & checker\[c\].logged = 0 then$$/= C_UNDOING \& checker[c].logged <= 1 then/
+
+# lookup sent past a restore of its own chain that is still to be sent
+seq_own_chain_overtaken: MODEL = seq_pipeline
+seq_own_chain_overtaken: EDIT  = s/^  & !chain_held(chain(lookups\[0\].inst))$$/  \& true/
 
 .PHONY: $(MUTANTS)
 mutants: $(MUTANTS)
@@ -56,7 +70,7 @@ $(MUTANTS): tools
 	@mkdir -p $(BUILD)/mutants
 	sed '$(EDIT)' $(MODEL).m > $(BUILD)/mutants/$@.m
 	@if cmp -s $(MODEL).m $(BUILD)/mutants/$@.m; then echo "$@: FAIL, edit did not apply" >&2; exit 1; fi
-	rumur --quiet --output $(BUILD)/mutants/$@.c $(BUILD)/mutants/$@.m
+	rumur --quiet --threads $(THREADS) --output $(BUILD)/mutants/$@.c $(BUILD)/mutants/$@.m
 	cc -O2 -mcx16 -o $(BUILD)/mutants/$@ $(BUILD)/mutants/$@.c -lpthread
 	@status=0; \
 	timeout $(TIMEOUT) $(BUILD)/mutants/$@ > $(BUILD)/mutants/$@.log 2>&1 || status=$$?; \

@@ -6,9 +6,13 @@ const
   INSTS    : 2;
   TOP      : 3;
   LATENCY  : 4;
+  QUEUE    : 2;
   DEPTH    : 2;
-  RESTORES : 4;
+  BUCKETS  : 2;
+  PLACES   : 1;
   COPIES   : 4;
+  SHARED   : 0;
+  NONE     : 4;
   P        : 0;
   Q        : 1;
   X        : 0;
@@ -18,11 +22,14 @@ type
   inst_t    : 0..INSTS-1;
   seq_t     : 0..TOP;
   copy_t    : 0..COPIES-1;
+  writer_t  : 0..NONE;
   first_t   : 0..1;
   entry_t   : 0..1;
   stage_t   : 1..LATENCY;
+  queue_t   : 0..QUEUE;
   depth_t   : 0..DEPTH;
-  rq_t      : 0..RESTORES;
+  bucket_t  : 0..BUCKETS-1;
+  place_t   : 0..PLACES;
 
   word_t : record
     seq   : seq_t;
@@ -48,11 +55,15 @@ type
                      V_UNSUBSCRIBED, V_NONE };
   status_t  : enum { C_IDLE, C_RUNNING, C_FAILED, C_UNDOING, C_PASSED, C_DONE };
 
+  -- after[f] is set for an item that arrived once copy f had failed
   request_t : record
+    kind    : kind_t;
     inst    : inst_t;
     seq     : seq_t;
     late_ok : boolean;
     copy    : copy_t;
+    after   : array [first_t] of boolean;
+    restore : restore_t;
   end;
 
   op_t : record
@@ -61,8 +72,8 @@ type
     seq     : seq_t;
     late_ok : boolean;
     copy    : copy_t;
+    after   : array [first_t] of boolean;
     restore : restore_t;
-    taken   : array [first_t] of restore_t;
     data    : word_t;
     expect  : word_t;
     verdict : verdict_t;
@@ -84,32 +95,56 @@ type
   end;
 
 var
-  -- SRAM and controller
+  -- SRAM and pipeline
   mem        : array [inst_t] of word_t;
   pipe       : array [stage_t] of op_t;
   write_busy : boolean;
   write_inst : inst_t;
   write_word : word_t;
 
-  -- queues
+  -- sram_ctrl front end and restore store
   fifo       : array [0..DEPTH-1] of request_t;
   fifo_count : depth_t;
-  restores   : array [0..RESTORES-1] of restore_t;
-  rq_count   : rq_t;
+  eligible   : boolean;
+  enq_check  : restore_t;
+  enq_write  : restore_t;
+  store      : array [bucket_t] of array [0..PLACES-1] of restore_t;
+  held       : array [bucket_t] of place_t;
   reg_kind   : kind_t;
   reg_inst   : inst_t;
-  reg_state  : enum { R_WAIT, R_PENDING, R_DONE };
+  reg_state  : enum { R_WAIT, R_DONE };
 
-  -- checkers (P, Q, then their reissues) and arbiter
+  -- checker: lookup queue, copies P, Q and their reissues, undo order
+  lookups    : array [0..QUEUE-1] of request_t;
+  lq_count   : queue_t;
   checker    : array [copy_t] of checker_t;
+  undo_order : array [first_t] of first_t;
+  undo_count : 0..2;
   newest     : 0..2;
 
   -- sequential reference
   shadow     : array [inst_t] of word_t;
+  writer     : array [inst_t] of writer_t;
   subscribed : array [inst_t] of boolean;
   owned      : array [inst_t] of boolean;
   before     : array [first_t] of array [inst_t] of mark_t;
   overwritten: array [first_t] of array [inst_t] of boolean;
+
+-- ============================================================================
+-- Layout
+-- ============================================================================
+
+-- X and Y are in different chains and buckets (instruments 0x000 and
+-- 0x001), or with SHARED = 1 in one chain and one bucket (0x000 and 0x101).
+function chain(i : inst_t) : inst_t;
+begin
+  return (i = Y & SHARED = 0 ? 1 : 0);
+end;
+
+function bucket(i : inst_t) : bucket_t;
+begin
+  return (i = Y & SHARED = 0 ? 1 : 0);
+end;
 
 -- ============================================================================
 -- Table operations
@@ -159,8 +194,7 @@ begin
 end;
 
 -- Applies op o to word w, as the controller does when the read returns and
--- as the reference does at issue. The caller first applies any restores
--- that a lookup has taken.
+-- as the reference does at issue
 procedure execute(var w : word_t; o : op_t; var verdict : verdict_t);
 begin
   verdict := V_NONE;
@@ -187,11 +221,20 @@ begin
   return c = P | c = Q;
 end;
 
--- Lookups of copy c still queued or in the pipeline
+function failed(c : first_t) : boolean;
+begin
+  return checker[c].status = C_FAILED | checker[c].status = C_UNDOING
+         | checker[c].status = C_DONE;
+end;
+
+-- Lookups of copy c in the checker, the request FIFO or the pipeline
 function lookups_out(c : copy_t) : boolean;
 begin
-  for i : 0..DEPTH-1 do
-    if i < fifo_count & fifo[i].copy = c then return true; endif;
+  for k : 0..QUEUE-1 do
+    if k < lq_count & lookups[k].copy = c then return true; endif;
+  endfor;
+  for k : 0..DEPTH-1 do
+    if k < fifo_count & fifo[k].kind = K_LOOKUP & fifo[k].copy = c then return true; endif;
   endfor;
   for s : stage_t do
     if !isundefined(pipe[s].kind) & pipe[s].kind = K_LOOKUP & pipe[s].copy = c then
@@ -201,36 +244,82 @@ begin
   return false;
 end;
 
--- Restores of copy c queued, in the pipeline, or taken by a lookup in flight
-function restores_out(c : first_t) : boolean;
+-- Lookups queued ahead of the failed end of copy f without a verdict yet
+function earlier_out(f : first_t) : boolean;
 begin
-  for i : 0..RESTORES-1 do
-    if i < rq_count & restores[i].copy = c then return true; endif;
+  for k : 0..QUEUE-1 do
+    if k < lq_count & !lookups[k].after[f] then return true; endif;
+  endfor;
+  for k : 0..DEPTH-1 do
+    if k < fifo_count & fifo[k].kind = K_LOOKUP & !fifo[k].after[f] then return true; endif;
   endfor;
   for s : stage_t do
-    if !isundefined(pipe[s].kind) then
-      if pipe[s].kind = K_RESTORE & pipe[s].restore.copy = c then return true; endif;
-      if pipe[s].kind = K_LOOKUP then
-        for i : first_t do
-          if !isundefined(pipe[s].taken[i].inst) & pipe[s].taken[i].copy = c then
-            return true;
-          endif;
-        endfor;
-      endif;
+    if !isundefined(pipe[s].kind) & pipe[s].kind = K_LOOKUP & !pipe[s].after[f] then
+      return true;
     endif;
   endfor;
   return false;
 end;
 
--- Coalesce per instrument, so that a copy has one restore per instrument
-procedure log_write(c : first_t; i : inst_t; old, new : mark_t);
+function finished(c : copy_t) : boolean;
 begin
-  for k : entry_t do
-    if k < checker[c].logged & checker[c].log[k].inst = i then
-      checker[c].log[k].after := new;
-      return;
+  switch checker[c].status
+  case C_IDLE, C_PASSED, C_DONE:
+    return true;
+  case C_RUNNING:
+    return !first_copy(c) & checker[c].pushed = checker[c].size & !lookups_out(c);
+  else
+    return false;
+  endswitch;
+end;
+
+-- A queued or replaying log still holds an entry of chain h
+function chain_held(h : inst_t) : boolean;
+begin
+  for c : first_t do
+    if checker[c].status = C_UNDOING then
+      for k : entry_t do
+        if k < checker[c].logged & chain(checker[c].log[k].inst) = h then
+          return true;
+        endif;
+      endfor;
     endif;
   endfor;
+  return false;
+end;
+
+-- Restore of copy c and instrument i not yet issued to the SRAM
+function restore_waiting(c : first_t; i : inst_t) : boolean;
+begin
+  if checker[c].status = C_FAILED | checker[c].status = C_UNDOING then
+    for k : entry_t do
+      if k < checker[c].logged & checker[c].log[k].inst = i then return true; endif;
+    endfor;
+  endif;
+  for k : 0..DEPTH-1 do
+    if k < fifo_count & fifo[k].kind = K_RESTORE & fifo[k].restore.copy = c
+       & fifo[k].inst = i then
+      return true;
+    endif;
+  endfor;
+  if !isundefined(enq_check.inst) & enq_check.copy = c & enq_check.inst = i then
+    return true;
+  endif;
+  if !isundefined(enq_write.inst) & enq_write.copy = c & enq_write.inst = i then
+    return true;
+  endif;
+  for b : bucket_t do
+    for k : 0..PLACES-1 do
+      if k < held[b] & store[b][k].copy = c & store[b][k].inst = i then return true; endif;
+    endfor;
+  endfor;
+  return false;
+end;
+
+-- Every table write of a first copy in flight is logged, so one copy can
+-- leave two entries of one instrument in one chain.
+procedure log_write(c : first_t; i : inst_t; old, new : mark_t);
+begin
   assert checker[c].logged < 2 "undo log overflow";
   checker[c].log[checker[c].logged].inst := i;
   checker[c].log[checker[c].logged].before := old;
@@ -239,18 +328,18 @@ begin
   checker[c].logged := checker[c].logged + 1;
 end;
 
-procedure replay_log(c : first_t);
+procedure fifo_push(r : request_t);
 begin
-  for k := 1 to 0 by -1 do
-    if k < checker[c].logged then
-      assert rq_count < RESTORES "restore queue overflow";
-      restores[rq_count] := checker[c].log[k];
-      rq_count := rq_count + 1;
-    endif;
-  endfor;
-  undefine checker[c].log;
-  checker[c].logged := 0;
-  checker[c].status := C_UNDOING;
+  assert fifo_count < DEPTH "request FIFO overflow";
+  fifo[fifo_count] := r;
+  fifo_count := fifo_count + 1;
+end;
+
+procedure fifo_pop();
+begin
+  for k := 0 to DEPTH-2 do fifo[k] := fifo[k+1]; endfor;
+  undefine fifo[DEPTH-1];
+  fifo_count := fifo_count - 1;
 end;
 
 -- ============================================================================
@@ -269,6 +358,7 @@ begin
         overwritten[f][i] := true;
       endif;
     endfor;
+    writer[i] := (k = K_LOOKUP & first_copy(c) ? c : NONE);
   endif;
   shadow[i] := w;
 end;
@@ -278,16 +368,6 @@ end;
 procedure reference(var o : op_t);
 var w : word_t; v : verdict_t;
 begin
-  if o.kind = K_LOOKUP then
-    for k : first_t do
-      if !isundefined(o.taken[k].inst) then
-        w := shadow[o.inst];
-        apply_restore(w, o.taken[k]);
-        shadow_write(o.inst, w, K_RESTORE, o.taken[k].copy);
-      endif;
-    endfor;
-  endif;
-
   w := shadow[o.inst];
   o.expect := w;
   execute(w, o, v);
@@ -297,6 +377,39 @@ begin
   else
     shadow_write(o.inst, w, o.kind, o.copy);
   endif;
+end;
+
+-- Checked once the last restore of copy c and instrument i has been issued
+procedure check_undo(c : first_t; i : inst_t);
+begin
+  if !isundefined(before[c][i].seen) & !overwritten[c][i] then
+    assert marks(shadow[i]) = before[c][i] "failed packet not undone exactly";
+  endif;
+  undefine before[c][i];
+  overwritten[c][i] := false;
+end;
+
+-- A replayed log ends its slot and starts the reissue of the copy.
+procedure finish_undo();
+var c : first_t;
+begin
+  for n : 0..1 do
+    if undo_count > 0 then
+      c := undo_order[0];
+      if checker[c].status = C_UNDOING & checker[c].logged = 0 then
+        checker[c].status := C_DONE;
+        if undo_count = 2 then undo_order[0] := undo_order[1]; else undefine undo_order[0]; endif;
+        undefine undo_order[1];
+        undo_count := undo_count - 1;
+        checker[c + 2].status := C_RUNNING;
+        checker[c + 2].size := checker[c].size;
+        checker[c + 2].entry := checker[c].entry;
+        for i : inst_t do
+          if !restore_waiting(c, i) then check_undo(c, i); endif;
+        endfor;
+      endif;
+    endif;
+  endfor;
 end;
 
 -- ============================================================================
@@ -310,6 +423,7 @@ begin
   mem[Y].seq := 0;  mem[Y].seen := false; mem[Y].sub := true;  mem[Y].owned := true;
   shadow := mem;
   for i : inst_t do
+    writer[i] := NONE;
     subscribed[i] := mem[i].sub;
     owned[i] := mem[i].owned;
   endfor;
@@ -324,8 +438,11 @@ begin
   undefine write_word;
   undefine fifo;
   fifo_count := 0;
-  undefine restores;
-  rq_count := 0;
+  eligible := false;
+  undefine enq_check;
+  undefine enq_write;
+  undefine store;
+  for b : bucket_t do held[b] := 0; endfor;
 
   -- One register change at any time
   switch reg
@@ -338,6 +455,10 @@ begin
   -- One channel has two first copies in flight, P (packet N) and Q (packet
   -- N+1), and a reissue of each copy that fails. P is X:1, then nothing, X:2
   -- or Y:1. Q is X:3, Y:2, or X:3 then Y:2.
+  undefine lookups;
+  lq_count := 0;
+  undefine undo_order;
+  undo_count := 0;
   undefine checker;
   for c : copy_t do
     checker[c].status := C_IDLE;
@@ -376,28 +497,48 @@ ruleset p2 : 0..2; q2 : 0..2; reg : 0..2 do
 end;
 
 -- ============================================================================
--- Decode side
+-- Decode side and checker
 -- ============================================================================
 
 -- Packet N of P is 1, packet N+1 of Q is 2. An entry not newer than the
 -- table is late when its packet is older than the newest packet checked.
 -- That mark moves when a first copy's first entry is checked, because
 -- waiting for its FCS drops an older copy's entry as a duplicate.
+-- A reissued entry joins the check order only with no failed end waiting
+-- and no restore left to send.
 ruleset c : copy_t do
   rule "push entry"
-    checker[c].status = C_RUNNING & checker[c].pushed < checker[c].size & fifo_count < DEPTH
+    checker[c].status = C_RUNNING & checker[c].pushed < checker[c].size
+    & lq_count < QUEUE & (first_copy(c) | undo_count = 0)
   ==>
   var r : request_t;
   begin
+    undefine r;
     if first_copy(c) & newest < c + 1 then newest := c + 1; endif;
+    r.kind := K_LOOKUP;
     r.inst := checker[c].entry[checker[c].pushed].inst;
     r.seq := checker[c].entry[checker[c].pushed].seq;
     r.late_ok := !first_copy(c) | c + 1 < newest;
     r.copy := c;
-    fifo[fifo_count] := r;
-    fifo_count := fifo_count + 1;
+    for f : first_t do r.after[f] := failed(f); endfor;
+    lookups[lq_count] := r;
+    lq_count := lq_count + 1;
     checker[c].pushed := checker[c].pushed + 1;
   end;
+end;
+
+-- The head waits behind the barrier of a copy that failed before its item
+-- arrived, and while its chain holds a restore still to be sent.
+rule "send lookup"
+  lq_count > 0 & fifo_count < DEPTH
+  & forall f : first_t do !(lookups[0].after[f] & checker[f].status = C_FAILED) endforall
+  & !chain_held(chain(lookups[0].inst))
+==>
+begin
+  fifo_push(lookups[0]);
+  for k := 0 to QUEUE-2 do lookups[k] := lookups[k+1]; endfor;
+  undefine lookups[QUEUE-1];
+  lq_count := lq_count - 1;
 end;
 
 ruleset c : first_t do
@@ -409,6 +550,11 @@ ruleset c : first_t do
     checker[c].status := C_PASSED;
     undefine checker[c].log;
     checker[c].logged := 0;
+    undefine before[c];
+    for i : inst_t do
+      overwritten[c][i] := false;
+      if writer[i] = c then writer[i] := NONE; endif;
+    endfor;
   end;
 
   rule "FCS fails"
@@ -416,49 +562,63 @@ ruleset c : first_t do
   ==>
   begin
     checker[c].status := C_FAILED;
+    undo_order[undo_count] := c;
+    undo_count := undo_count + 1;
   end;
 
-  -- The log is complete only once every lookup of the copy has returned.
-  rule "replay undo log"
-    checker[c].status = C_FAILED & !lookups_out(c)
+  -- The failed end leaves in check order once every earlier verdict is
+  -- back, so its log is complete.
+  rule "barrier lifts"
+    checker[c].status = C_FAILED & !earlier_out(c)
+    & (undo_order[0] = c | checker[undo_order[0]].status = C_UNDOING)
   ==>
   begin
-    replay_log(c);
+    checker[c].status := C_UNDOING;
+    finish_undo();
   end;
+end;
 
-  rule "undo complete"
-    checker[c].status = C_UNDOING & !restores_out(c)
-  ==>
-  begin
-    for i : inst_t do
-      if !isundefined(before[c][i].seen) & !overwritten[c][i] then
-        assert marks(shadow[i]) = before[c][i] "failed packet not undone exactly";
+-- Slots replay in the order of their failed ends, newest entry first within
+-- a chain. The chain that the head lookup waits for goes first, else the
+-- lowest chain.
+function replay_chain(c : first_t) : inst_t;
+begin
+  if lq_count > 0 then
+    for k : entry_t do
+      if k < checker[c].logged
+         & chain(checker[c].log[k].inst) = chain(lookups[0].inst) then
+        return chain(lookups[0].inst);
       endif;
     endfor;
-    undefine before[c];
-    for i : inst_t do overwritten[c][i] := false; endfor;
-    checker[c].status := C_DONE;
-    checker[c + 2].status := C_RUNNING;
-    checker[c + 2].size := checker[c].size;
-    checker[c + 2].entry := checker[c].entry;
-  end;
+  endif;
+  for k : entry_t do
+    if k < checker[c].logged & chain(checker[c].log[k].inst) = 0 then return 0; endif;
+  endfor;
+  return 1;
 end;
 
-ruleset c : copy_t do
-  rule "reissue complete"
-    c >= 2 & checker[c].status = C_RUNNING & checker[c].pushed = checker[c].size
-    & !lookups_out(c)
-  ==>
-  begin
-    checker[c].status := C_DONE;
-  end;
-end;
-
-rule "register change"
-  reg_state = R_WAIT
+rule "send restore"
+  undo_count > 0 & checker[undo_order[0]].status = C_UNDOING
+  & checker[undo_order[0]].logged > 0 & fifo_count < DEPTH
 ==>
+var r : request_t; c : first_t; k : entry_t;
 begin
-  reg_state := R_PENDING;
+  c := undo_order[0];
+  k := 0;
+  for m : entry_t do
+    if m < checker[c].logged & chain(checker[c].log[m].inst) = replay_chain(c) then
+      k := m;
+    endif;
+  endfor;
+  undefine r;
+  r.kind := K_RESTORE;
+  r.inst := checker[c].log[k].inst;
+  r.restore := checker[c].log[k];
+  fifo_push(r);
+  if k = 0 & checker[c].logged = 2 then checker[c].log[0] := checker[c].log[1]; endif;
+  checker[c].logged := checker[c].logged - 1;
+  undefine checker[c].log[checker[c].logged];
+  finish_undo();
 end;
 
 -- ============================================================================
@@ -467,17 +627,30 @@ end;
 
 function idle() : boolean;
 begin
-  return !write_busy & fifo_count = 0 & rq_count = 0 & reg_state != R_PENDING
+  return !write_busy & fifo_count = 0
+         & isundefined(enq_check.inst) & isundefined(enq_write.inst)
+         & (forall b : bucket_t do held[b] = 0 endforall)
          & forall s : stage_t do isundefined(pipe[s].kind) endforall;
 end;
 
+function enq_busy() : boolean;
+begin
+  return !isundefined(enq_check.inst) | !isundefined(enq_write.inst);
+end;
+
+-- A table command takes the first free decision after it is written, so
+-- the clock with a command may fire in any cycle without a write.
+ruleset command : boolean do
 rule "clock"
-  !idle()
+  (!command & !idle()) | (command & reg_state = R_WAIT & !write_busy)
 ==>
-var o : op_t; issued : boolean; w : word_t; v : verdict_t; n : 0..2;
+var o : op_t; issued : boolean; popped : boolean;
+    full : boolean; drain : bucket_t; w : word_t; v : verdict_t;
 begin
   undefine o;
   issued := false;
+  popped := false;
+  full := !isundefined(enq_write.inst) & held[bucket(enq_write.inst)] = PLACES;
 
   -- Port: the write of the result computed last cycle goes first, so a read
   -- issued in cycle t returns in t+4 and its write goes in t+5. Reads in
@@ -493,8 +666,8 @@ begin
     undefine write_inst;
     undefine write_word;
 
-  -- Live requests ahead of restores
-  elsif reg_state = R_PENDING then
+  -- Table command, then an eligible lookup, then a restore
+  elsif command then
     o.kind := reg_kind;
     o.inst := reg_inst;
     o.copy := P;
@@ -505,70 +678,89 @@ begin
     case K_DISOWN: owned[reg_inst] := false;
     endswitch;
     issued := true;
-  elsif fifo_count > 0 then
+  elsif eligible & !full then
+    assert fifo_count > 0 & fifo[0].kind = K_LOOKUP "eligible flag without a lookup";
+    for f : first_t do
+      if fifo[0].after[f] then
+        assert !restore_waiting(f, fifo[0].inst) "lookup ahead of a restore of its instrument";
+        assert writer[fifo[0].inst] != f "lookup after a failure sees the failed copy's write";
+      endif;
+    endfor;
     o.kind := K_LOOKUP;
     o.inst := fifo[0].inst;
     o.seq := fifo[0].seq;
     o.late_ok := fifo[0].late_ok;
     o.copy := fifo[0].copy;
-    for i := 0 to DEPTH-2 do fifo[i] := fifo[i+1]; endfor;
-    undefine fifo[DEPTH-1];
-    fifo_count := fifo_count - 1;
-
-    -- A lookup takes every restore pending for its instrument, in order.
-    n := 0;
-    for k := 0 to RESTORES-1 do
-      if k < rq_count then
-        if restores[k].inst = o.inst then
-          assert n < 2 "more than two restores pending for one instrument";
-          o.taken[n] := restores[k];
-          n := n + 1;
-          undefine restores[k];
-        endif;
-      endif;
-    endfor;
-    for k := 0 to RESTORES-1 do
-      for m := 0 to RESTORES-2 do
-        if isundefined(restores[m].inst) & !isundefined(restores[m+1].inst) then
-          restores[m] := restores[m+1];
-          undefine restores[m+1];
-        endif;
-      endfor;
-    endfor;
-    rq_count := 0;
-    for k := 0 to RESTORES-1 do
-      if !isundefined(restores[k].inst) then rq_count := rq_count + 1; endif;
-    endfor;
+    o.after := fifo[0].after;
+    fifo_pop();
+    popped := true;
     issued := true;
-  elsif rq_count > 0 then
+  elsif exists b : bucket_t do held[b] > 0 endexists then
+    -- Drain bucket: a full one, else the waiting lookup's, else the lowest
+    if full then
+      drain := bucket(enq_write.inst);
+    elsif fifo_count > 0 & fifo[0].kind = K_LOOKUP & held[bucket(fifo[0].inst)] > 0 then
+      drain := bucket(fifo[0].inst);
+    elsif held[0] > 0 then
+      drain := 0;
+    else
+      drain := 1;
+    endif;
     o.kind := K_RESTORE;
-    o.inst := restores[0].inst;
-    o.restore := restores[0];
-    for i := 0 to RESTORES-2 do restores[i] := restores[i+1]; endfor;
-    undefine restores[RESTORES-1];
-    rq_count := rq_count - 1;
+    o.inst := store[drain][0].inst;
+    o.restore := store[drain][0];
+    for k : 0..PLACES-1 do
+      if k + 1 < held[drain] then store[drain][k] := store[drain][k+1]; endif;
+    endfor;
+    undefine store[drain][held[drain]-1];
+    held[drain] := held[drain] - 1;
     issued := true;
   endif;
 
   if issued then
     o.data := mem[o.inst];
     reference(o);
+    if o.kind = K_RESTORE then
+      if !restore_waiting(o.restore.copy, o.inst) then
+        check_undo(o.restore.copy, o.inst);
+      endif;
+    endif;
   endif;
+
+  -- Restore store: popped, checked against the bucket, written
+  if !isundefined(enq_write.inst) & !full then
+    store[bucket(enq_write.inst)][held[bucket(enq_write.inst)]] := enq_write;
+    held[bucket(enq_write.inst)] := held[bucket(enq_write.inst)] + 1;
+    undefine enq_write;
+  endif;
+  if isundefined(enq_write.inst) & !isundefined(enq_check.inst) then
+    enq_write := enq_check;
+    undefine enq_check;
+  elsif isundefined(enq_check.inst) & !popped & fifo_count > 0
+        & fifo[0].kind = K_RESTORE then
+    enq_check := fifo[0].restore;
+    fifo_pop();
+    popped := true;
+  endif;
+
+  -- Eligibility registered for the next decision. The channel is busy
+  -- from the pop of a restore until its write, and the bucket count is
+  -- read after the write, so the datasheet's extra busy cycle is left out.
+  eligible := !popped & fifo_count > 0 & fifo[0].kind = K_LOOKUP
+              & held[bucket(fifo[0].inst)] = 0 & !enq_busy();
 
   -- Read data returns, the new value is computed and its write prepared.
   if !isundefined(pipe[LATENCY].kind) then
     w := pipe[LATENCY].data;
-    for k : first_t do
-      if pipe[LATENCY].kind = K_LOOKUP & !isundefined(pipe[LATENCY].taken[k].inst) then
-        apply_restore(w, pipe[LATENCY].taken[k]);
-      endif;
-    endfor;
     assert w = pipe[LATENCY].expect "stale table value read";
     execute(w, pipe[LATENCY], v);
     assert v = pipe[LATENCY].verdict "verdict differs from reference";
 
     if pipe[LATENCY].kind = K_LOOKUP then
-      if v = V_DUPLICATE then checker[pipe[LATENCY].copy].duplicate := true; endif;
+      if v = V_DUPLICATE & checker[pipe[LATENCY].copy].status = C_RUNNING
+         & first_copy(pipe[LATENCY].copy) then
+        checker[pipe[LATENCY].copy].duplicate := true;
+      endif;
       if first_copy(pipe[LATENCY].copy) & marks(w) != marks(pipe[LATENCY].expect) then
         if checker[pipe[LATENCY].copy].status = C_RUNNING
            | checker[pipe[LATENCY].copy].status = C_FAILED then
@@ -588,14 +780,14 @@ begin
   endfor;
   if issued then pipe[1] := o; else undefine pipe[1]; endif;
 end;
+end;
 
 -- Start again once everything has drained, so that the final state has a
 -- successor and the deadlock check only fires on a real stall.
 ruleset p2 : 0..2; q2 : 0..2; reg : 0..2 do
   rule "next scenario"
-    idle() & reg_state = R_DONE
-    & forall c : copy_t do checker[c].status = C_DONE | checker[c].status = C_PASSED
-                             | checker[c].status = C_IDLE endforall
+    idle() & reg_state = R_DONE & lq_count = 0
+    & (forall c : copy_t do finished(c) endforall)
     & checker[P].status != C_IDLE & checker[Q].status != C_IDLE
   ==>
   begin
@@ -615,27 +807,32 @@ invariant "subscription and owner only set by registers"
     shadow[i].sub = subscribed[i] & shadow[i].owned = owned[i]
   endforall;
 
-invariant "reissue only after its restores"
+invariant "reissue only after its restores are sent"
   forall c : first_t do
-    checker[c + 2].status = C_IDLE | !restores_out(c)
+    checker[c + 2].status = C_IDLE
+    | (checker[c].status = C_DONE & checker[c].logged = 0)
+  endforall;
+
+invariant "reissue lookup only after the restores of its instrument"
+  forall s : stage_t do
+    isundefined(pipe[s].kind) | pipe[s].kind != K_LOOKUP | first_copy(pipe[s].copy)
+    | !restore_waiting(pipe[s].copy - 2, pipe[s].inst)
   endforall;
 
 liveness "drains with every copy finished"
-  idle() & reg_state = R_DONE
-  & forall c : copy_t do checker[c].status = C_DONE | checker[c].status = C_PASSED
-                           | checker[c].status = C_IDLE endforall;
+  idle() & reg_state = R_DONE & lq_count = 0
+  & forall c : copy_t do finished(c) endforall;
 
-cover "back-to-back lookups of one instrument forwarded"
+cover "lookups of one instrument forwarded"
   exists s : stage_t do
-    !isundefined(pipe[s].kind) & s < LATENCY & !isundefined(pipe[s+1].kind)
-    & pipe[s].inst = pipe[s+1].inst & pipe[s].kind = K_LOOKUP
-    & pipe[s+1].kind = K_LOOKUP
+    exists t : stage_t do
+      s < t & !isundefined(pipe[s].kind) & !isundefined(pipe[t].kind)
+      & pipe[s].inst = pipe[t].inst & pipe[s].kind = K_LOOKUP
+      & pipe[t].kind = K_LOOKUP
+    endexists
   endexists;
-cover "lookup takes a pending restore"
-  exists s : stage_t do
-    !isundefined(pipe[s].kind) & pipe[s].kind = K_LOOKUP
-    & !isundefined(pipe[s].taken[0].inst)
-  endexists;
+cover "lookup waits for a restore in its bucket"
+  fifo_count > 0 & fifo[0].kind = K_LOOKUP & held[bucket(fifo[0].inst)] > 0;
 cover "restore in flight"
   exists s : stage_t do !isundefined(pipe[s].kind) & pipe[s].kind = K_RESTORE endexists;
 cover "subscribed while the failed write is in place"
@@ -645,3 +842,28 @@ cover "late entry of a first copy"
   & pipe[LATENCY].verdict = V_LATE & first_copy(pipe[LATENCY].copy);
 cover "both copies undone"
   checker[P].status = C_UNDOING & checker[Q].status = C_UNDOING;
+cover "lookup held by a restore of its own chain"
+  lq_count > 0 & chain_held(chain(lookups[0].inst))
+  & exists f : first_t do lookups[0].after[f] & checker[f].status = C_UNDOING endexists;
+cover "lookup sent ahead of a restore of another chain, or held by it when shared"
+  exists f : first_t do
+    checker[f].status = C_UNDOING & checker[f].logged > 0
+    & (SHARED = 0
+       -> exists k : 0..DEPTH-1 do
+            k < fifo_count & fifo[k].kind = K_LOOKUP & fifo[k].after[f]
+          endexists)
+    & (SHARED = 1
+       -> lq_count > 0 & lookups[0].after[f]
+          & exists k : entry_t do
+              k < checker[f].logged & checker[f].log[k].inst != lookups[0].inst
+            endexists)
+  endexists;
+cover "lookup issued ahead of a restore in another bucket, or held when shared"
+  (SHARED = 0
+   -> !isundefined(pipe[1].kind) & pipe[1].kind = K_LOOKUP
+      & exists b : bucket_t do held[b] > 0 endexists)
+  & (SHARED = 1
+     -> fifo_count > 0 & fifo[0].kind = K_LOOKUP & held[0] > 0
+        & store[0][0].inst != fifo[0].inst);
+cover "restore waits for a full bucket"
+  !isundefined(enq_write.inst) & held[bucket(enq_write.inst)] = PLACES;
