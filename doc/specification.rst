@@ -849,9 +849,13 @@ reissue rate instead: one token round trip per entry.
 
 Two Murphi models were checked with Rumur before the RTL of the blocks they
 cover: the link and lane protocol, and the sequence table's read-modify-write
-pipeline. Their sizes, state counts and what they leave out are recorded in
+pipeline. The sequence model was checked again after the undo rule of 8.4
+changed to hash chains. It runs in two layouts, one with the two instruments
+in different chains and buckets and one with both shared, so that a lookup is
+seen both overtaking the restores of another chain and held by those of its
+own. Their sizes, state counts and what they leave out are recorded in
 ``runs/model.md``. The faults they found, and the rules adopted above, are
-listed in the following table. Each counterexample is a scenario in
+listed in the following table. Each counterexample up to S2 is a scenario in
 ``tests/cases``.
 
 ==== ============================================================ ============================== ======================
@@ -875,7 +879,20 @@ S1   An entry of packet N was checked after one of N+1 from the   Late is allowe
 S2   A copy failed while one of its lookups was still open, and   The undo log is replayed only  ``s2_open_lookup``
      the empty log was replayed.                                  after every verdict of the
                                                                   copy is back (8.4).
+S3   Both copies failed, the later one's barrier lifted on its    A failed end lifts its barrier none yet
+     own verdicts, and the earlier one's lookup then waited for   only once every earlier
+     the later one's chain while the earlier slot waited for      verdict is back, in the order
+     that lookup (deadlock).                                      of failed ends (``seq_check``
+                                                                  4.4).
 ==== ============================================================ ============================== ======================
+
+With that barrier, both layouts pass every property. A lookup of an item that
+arrived after a failure is issued only after the failed copy's restores of its
+instrument and never reads a value that the failed copy wrote. Restores of
+another chain may still be in the checker, or in another bucket of the
+restore store, when it is issued. A reissue starts once its copy's restores
+are sent, not applied, and each of its lookups is issued after the restores of
+its own instrument.
 
 Two cases are allowed by these rules and are listed as known weaknesses. When
 both first copies that wrote one instrument fail, the second restore puts back

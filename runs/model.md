@@ -2,11 +2,13 @@
 
 ## 1. Models
 
-Two Murphi models were checked with Rumur 2025.02.02 (Debian package `rumur`) before the RTL of the link, lane and sequence-table blocks. `make -C model` generates each verifier, compiles it with `cc -O2 -mcx16` and runs it with a 300 s limit. A run passes only when the verifier exits with status 0 and prints `No error found`. Every model also carries cover properties, and an uncovered one is an error, so no check passes without reaching its case.
+Two Murphi models were checked with Rumur 2025.02.02 (Debian package `rumur`) before the RTL of the link, lane and sequence-table blocks. `make -C model` generates each verifier with two threads (`THREADS`), compiles it with `cc -O2 -mcx16` and runs it with a 300 s limit. A run passes only when the verifier exits with status 0 and prints `No error found`. Every model also carries cover properties, and an uncovered one is an error, so no check passes without reaching its case.
 
 `link_lanes.m` holds the card's lane queues over the shared pool (quota, cap for a lane without host slots, event reserve), the per-lane event queues with lane masks, the reissue token, the scheduler, frame numbering, the replay buffer and the retrain state machine. The forward link loses or corrupts frames, and the return link loses messages. The bridge accepts frames in order, discards old ones, requests retraining, checks the sequence word, fans out events and repeats acknowledgements and reader positions. Host consumers read at any time and may stop for good.
 
-`seq_pipeline.m` is cycle accurate in `sys_clk`. It holds the SRAM with its four-cycle read latency, forwarding of in-flight writes, the request queue, the restore queue, register changes as read-modify-writes, the checkers' undo logs, FCS pass and fail, and the start of a reissue. A shadow table executes every access atomically in issue order.
+`seq_pipeline.m` is cycle accurate in `sys_clk`. It holds the SRAM with its four-cycle read latency, forwarding of in-flight writes, one channel's request FIFO carrying lookups and restores, the restore store of `sram_ctrl` with its enqueue path, bucket stall and full-bucket stall, register changes as read-modify-writes, FCS pass and fail, and the start of a reissue. The checker side holds the lookup queue, the failed-end barrier, the undo logs as hash chains replayed newest first, and the wait of a lookup for its own chain. It runs in `decode_clk` and is modelled as rules that fire between any two `sys_clk` cycles. A shadow table executes every access atomically in issue order.
+
+The undo rule was changed after the first version of this model. A lookup used to take every pending restore of its instrument at issue in `sram_ctrl`. It now waits in the checker behind the failed end and the restores of its own chain, and in `sram_ctrl` while its bucket holds a restore. `make -C model` runs the sequence model in two layouts, because the chain and bucket of X and Y decide which of these stalls apply. In `seq_pipeline` X and Y have different chains and buckets (instruments 0x000 and 0x001). In `seq_pipeline_shared` they share both (0x000 and 0x101), which the Makefile generates from the same source with `SHARED` set to 1.
 
 ## 2. Sizes
 
@@ -21,24 +23,44 @@ The sizes were chosen as the smallest at which the requests collide, and are lis
 |                | training length              | 1 frame                                       |
 |                | traffic                      | 2 data envelopes, 1 retract, 1 reissued entry |
 | `seq_pipeline` | instruments, sequence values | 2 (X, Y), 0 to 3                              |
+|                | layout of X and Y            | different chains and buckets, or shared (`_shared`) |
 |                | read latency                 | 4 cycles, write issued in cycle t+5           |
-|                | request queue, restore queue | 2, 4 entries                                  |
+|                | checker lookup queue         | 2 lookups                                     |
+|                | request FIFO                 | 2 requests, lookups and restores              |
+|                | undo log                     | 2 entries per first copy, 2 chains            |
+|                | restore store                | 2 buckets (1 when shared) of 1 place          |
+|                | restore enqueue path         | 2 stages (checked, written)                   |
 |                | copies                       | P (packet N), Q (packet N+1), their reissues  |
 |                | packet contents              | P 1 or 2 entries, Q 1 or 2 entries, 9 choices |
 |                | register changes             | 1 (subscribe X, unsubscribe Y or disown X)    |
 
 Lane 0 has a one-slot ring so that a retract can find one of its lanes full while the other is ready. Both rings at two slots need a third data envelope to reach that case. That version has 70 million states and its liveness pass did not finish in 300 s, so it is not run.
 
+The restore store has one place per bucket instead of the datasheet's four, because the model holds at most four restores and a full bucket would otherwise never be reached. The first version of the new model had a checker lookup queue of 3, the four combinations of chain and bucket in one run and nondeterministic chain order in the replay. It reached 40.7 million states, and a run of two layouts reached 20.2 million states and was stopped in its liveness pass after 600 s. The queue of 2, the datasheet's replay order (section 5), the split into two runs and a table command that takes any free decision instead of a pending state brought `seq_pipeline` under the limit.
+
 Two-bit frame numbers are safe with a two-frame window. The card replays from the last acknowledgement, which is never older than its oldest unacknowledged frame, so a sequenced frame reaching the bridge is between W behind and W-1 ahead of the expected number. An idle frame carries between 0 and W ahead. Both ranges fit in 2^k values when 2W <= 2^k, and the bridge treats a good frame as already written when the expected number minus the frame number, modulo 2^k, lies in 1 to W. At full size this is 2 x 512 <= 65,536. A run with one-bit numbers and a two-frame window fails (section 4).
 
 ## 3. Results
 
-The final runs are listed in the following table (15 threads).
+The runs of `make model` with two threads are listed in the following table. Memory was not measured in these runs.
 
-| Model          | State  | States    | Rules fired | Time  | Memory | Result         |
-|----------------|--------|-----------|-------------|-------|--------|----------------|
-| `link_lanes`   | 29 B   | 3,046,044 | 19,947,842  | 53 s  | 175 MB | No error found |
-| `seq_pipeline` | 85 B   | 1,350,083 | 3,005,138   | 42 s  | 153 MB | No error found |
+| Model                 | State  | States    | Rules fired | Time  | Result         |
+|-----------------------|--------|-----------|-------------|-------|----------------|
+| `link_lanes`          | 29 B   | 3,046,044 | 19,947,842  | 69 s  | No error found |
+| `seq_pipeline`        | 88 B   | 7,514,551 | 17,702,541  | 285 s | No error found |
+| `seq_pipeline_shared` | 88 B   | SH_STATES | SH_RULES    | SH_TIME | No error found |
+
+The sequence model before and after the change of the undo rule compares as follows. The old figures are from a rerun of the old model with two threads.
+
+| Model                       | Rule for a lookup with restores pending       | States    | Time  |
+|-----------------------------|-----------------------------------------------|-----------|-------|
+| old `seq_pipeline`          | takes them at issue in `sram_ctrl`            | 1,350,083 | 38 s  |
+| `seq_pipeline`              | waits for its chain and its bucket, separate  | 7,514,551 | 285 s |
+| `seq_pipeline_shared`       | the same, X and Y in one chain and bucket     | SH_STATES | SH_TIME |
+
+The separate layout runs within 15 s of the limit on this machine, so a slower machine or a busier one can fail it on time alone. It is then cut further, not given a longer limit.
+
+`link_lanes` is unchanged. Its earlier run with 15 threads took 53 s.
 
 The properties checked are listed in the following table.
 
@@ -58,10 +80,32 @@ The properties checked are listed in the following table.
 |                | verdict equals the shadow's verdict                                | assertion           |
 |                | table equals the shadow whenever the pipeline is empty             | invariant           |
 |                | subscribed and owner changed only by register writes               | invariant           |
-|                | failed copy's {seq, seen} back to the value before it, unless a later access wrote them | assertion |
+|                | failed copy's {seq, seen} back to the value before it, unless a later access wrote them, checked per instrument when its last restore is issued | assertion |
 |                | no entry of a passing first copy dropped as duplicate              | assertion           |
-|                | reissue only after its copy's restores are applied                 | invariant           |
+|                | reissue only after every restore of its copy has been sent          | invariant           |
+|                | reissue lookup only after every restore of its copy and instrument has been issued | invariant |
+|                | lookup of an item that arrived after a failure issued only after the failed copy's restores of its instrument | assertion at issue |
+|                | lookup of an item that arrived after a failure never reads a value the failed copy wrote | assertion at issue |
 |                | every state can drain with every copy finished                     | liveness            |
+
+The old invariant that a reissue starts only after its copy's restores are applied no longer describes the design. The checker now starts the reissue once the restores are sent, and a restore of another instrument can still wait in the store while a reissued lookup goes ahead. The invariant was therefore split into the two reissue rows above. The last two assertions are new. They check the rule that the old model enforced by construction, that an item arriving after a failure never sees the failed copy's write, and the planted fault of section 7 is caught by them.
+
+The covers are listed in the following table. Every cover must be hit in both layouts, so the two layout covers name one case for each.
+
+| Cover                                                      | Case                                                              |
+|------------------------------------------------------------|-------------------------------------------------------------------|
+| lookups of one instrument forwarded                        | two lookups of one instrument in the pipeline at once              |
+| lookup waits for a restore in its bucket                   | replaces "lookup takes a pending restore" of the old rule          |
+| restore in flight                                          | unchanged                                                          |
+| subscribed while the failed write is in place              | unchanged                                                          |
+| late entry of a first copy                                 | unchanged                                                          |
+| both copies undone                                         | unchanged                                                          |
+| lookup held by a restore of its own chain                  | item after a failure waits in the checker                          |
+| lookup sent ahead of a restore of another chain, or held by it when shared | other chain overtakes, or same chain holds, in the checker |
+| lookup issued ahead of a restore in another bucket, or held when shared | other bucket overtakes, or same bucket holds, in `sram_ctrl` |
+| restore waits for a full bucket                            | full-bucket stall                                                  |
+
+The old cover of back-to-back lookups in adjacent stages cannot be reached any more. The eligibility of a channel's lookup is registered, and a channel popped in one cycle is not picked in the next, so one channel issues at most every other cycle. Forwarding is still exercised, because a read issued two cycles after a lookup of the same instrument returns before that lookup's write.
 
 Both models use Rumur's default stuttering deadlock check. The sequence pipeline starts a new scenario once it has drained, so that a drained state has a successor and the check fires only on a stall. Rumur's liveness property holds when some state satisfying it is reachable from every reachable state. It assumes no fairness, so the check shows that no state is stuck, not that every run finishes.
 
@@ -77,6 +121,7 @@ Each case below was run on a copy of the model with the draft rule in place of t
 | L4   | at most one reissued envelope in the pool          | `one reissued envelope in the pool`                       | 2,920  | wording only, token rule kept                           |
 | S1   | newest-packet mark advances on FCS pass            | `entry of a good packet dropped as duplicate`             | 32,815 | mark advances when a first copy's first entry is checked |
 | S2   | log replayed when the FCS fails                    | `failed packet not undone exactly`                        | 280    | log replayed once every lookup of the copy has returned |
+| S3   | barrier lifts when the copy's own verdicts are back | deadlock                                                 | S3_STATES | barrier lifts once every earlier verdict is back        |
 
 **L1.** D1 is queued on lane 0 and D2 on lane 1, which uses both data words of the three-word pool. The packet fails, the retract takes the reserve word, and the reissued D1 finds lane 0 at one word, under its quota of two, so it is accepted with no word left. At full size the quotas add up to 16 x 1,024 words against 2,016 data words, and two lanes at quota already overfill the pool. An envelope that finds no free data word is now dropped and counted on its lane like an over-quota drop.
 
@@ -89,6 +134,8 @@ Each case below was run on a copy of the model with the draft rule in place of t
 **S1.** P is packet N with X:1 and Q is packet N+1 with X:3, both first copies in flight. Q's lookup is issued first and writes X = 3. P's X:1 is not newer, and its packet is not older than the newest packet checked, because that mark waits for Q's FCS. The entry is dropped as a duplicate and P then passes. This is the failing case of review finding R1 again. The mark now advances when a first copy's first entry is checked, while the expected packet number and the 64-packet window still advance only on an FCS pass.
 
 **S2.** P's lookup of X:1 is still in the request queue when P's FCS fails. The log is empty, nothing is restored, and the lookup then writes X = 1, which stays. The checker now replays the log only once every lookup of the copy has returned its verdict.
+
+**S3.** P is X:1 and Q is X:3, and Q's key is still in the checker's lookup queue behind P's lookup. Q's end fails, then P's. P's verdict comes back, so under the specification's wording P's barrier lifts and P's log holds X in chain 0. Q's lookup is at the head of the queue and waits for chain 0, while P's slot waits for Q's slot, which was failed first and cannot lift until Q's lookup returns. In the checker datasheet a failed end leaves only after every earlier verdict, so P's slot is not queued while Q's lookup is open and the lookup goes. The specification should say the same, or limit the chain wait to items that arrived after the failure.
 
 ## 5. Decisions
 
@@ -109,15 +156,21 @@ The draft rules left the following points open. The models take the choice given
 | Lanes    | event frame subset                      | every lane ready at the time                                                  |
 | Lanes    | token return                            | once per envelope, at the first of sent, dropped or lane without a free slot  |
 | Lanes    | retract and reissued entry              | reach the lane queues in order, on one path                                   |
-| Table    | undo log                                | one entry per instrument per copy (oldest before, newest after)               |
-| Table    | lookup with restores pending            | takes every pending restore of its instrument at issue, in queue order        |
-| Table    | arbitration                             | write, then register change, then lookup, then restore                        |
+| Table    | undo log                                | every write logged, in chains by instrument hash, newest first in a chain     |
+| Table    | failed-end barrier                      | lifts once every earlier lookup has its verdict, in the order of failed ends  |
+| Table    | lookup after a failure                  | waits for the barrier and the restores of its own chain, then for its bucket  |
+| Table    | lookup queued before a failed end       | sent as usual, may see the failed copy's writes, still waits for its chain    |
+| Table    | replay order                            | chain of the waiting head lookup, else the lowest chain, newest entry first   |
+| Table    | reissue start                           | every restore of its copy sent and no failed end waiting                      |
+| Table    | arbitration                             | write, then table command, then eligible lookup, then restore of drain bucket |
 | Table    | write-back                              | every access writes, unchanged words too, in the cycle after the read returns |
-| Table    | restores applied                        | their new value has been computed                                             |
+| Table    | restores applied                        | issued to the SRAM, because later reads take their result by forwarding       |
 | Table    | verdicts after an FCS pass              | not logged, so verdicts carry the copy they belong to                         |
 | Table    | reissued copy                           | never fails, its FCS is known before it starts                                |
 
-A lookup takes its pending restores when it is issued. Taken at read return, a restore issued in between would be missed by the lookup's verdict. A copy that wrote one instrument twice would otherwise leave two restores of it, and a lookup taking only the first would see a value between the two. The coalesced log removes that case within one copy, and a lookup still takes every match because two failed copies can each hold one.
+The log is no longer coalesced. A copy that writes one instrument twice leaves two entries in one chain, and the newer one is sent first, so the compare-and-restore of the older one finds the value it wrote. Both reach the same bucket of the store and are issued in arrival order.
+
+The barrier follows the checker datasheet, not the wording of the specification, which waits only for the failed copy's own verdicts (case S3). Restores of different chains are sent in the datasheet's order. Their order does not change the table, so a nondeterministic order was dropped to fit the time limit.
 
 ## 6. Not checked
 
@@ -129,6 +182,14 @@ The following are outside both models:
 - a dropped count left pending when its lane sends nothing more (the count waits for the lane's next envelope, and this traffic cannot produce the case)
 - saturation of the 16-bit dropped count, and events beyond the reserve while a stopped lane holds event words
 - a second channel in the sequence pipeline, CLEAR, indices above 262,143, and the verdict crossing into `decode_clk` (a write is logged in the cycle its value is computed)
+- the five-cycle bus frame of `sram_ctrl`, its write in r+7 and its forwarding stages (the model writes in t+5 and forwards to every read in flight)
+- the snapshot registers, the round-robin pick and the verdict places of `sram_ctrl`, which one channel does not need (one registered eligibility flag is kept)
+- the busy cycle after a restore is written into the store, because the model reads the bucket count after the write in the same cycle, so the stall is redundant there
+- the `decode_clk` timing of the checker, the three-cycle spacing of background restores and the priority of lookups over restores on `req_data` (every order is explored)
+- the replay of restores of different chains in any order other than the datasheet's, and the layouts in which X and Y share only a chain or only a bucket
+- more than one place per bucket, key and buffer overflow (a full lookup queue holds the decoder back instead of dropping a key), and the reissue token
+
+The two layouts bound the others. A shared chain or bucket only adds stalls, so the layout with neither shared has every order of X and Y that the mixed layouts have, and the shared layout has every stall that they have. This argument was not checked by running the mixed layouts.
 
 One reachable case is not covered by any property. P writes X:1 and Q writes X:3 on one instrument, then both fail. P's restore runs first and does nothing because X holds 3, and Q's restore returns X to 1, a value of the failed P, until P's reissue checks X:1 again as late. Compare-and-restore cannot undo two interleaved failed copies when the older one is restored first. The effect is limited to the gap and late flags of entries checked in between.
 
@@ -141,6 +202,7 @@ One reachable case is not covered by any property. P writes X:1 and Q writes X:3
 | `link_gap_accepted` | bridge accepts a frame one ahead of the expected one | `envelope written twice or never sent`       |
 | `link_token_twice`  | token returned on every return event                | `second reissue token`                       |
 | `seq_no_forwarding` | reads in flight ignore the write of an earlier access | `stale table value read`                   |
-| `seq_early_reissue` | reissue starts before the restores are applied      | `failed packet not undone exactly`           |
+| `seq_early_reissue` | slot closed and reissue started with a restore unsent | EARLY_ERR |
+| `seq_own_chain_overtaken` | lookup sent past a restore of its own chain   | OWN_ERR |
 
 `make -C model TIMEOUT=2 link_lanes` fails with `time-out after 2 s`, and a run without `rumur` on the path fails with `rumur not found`.
