@@ -48,7 +48,7 @@ The runs of `make model` with two threads are listed in the following table. Mem
 |-----------------------|--------|-----------|-------------|-------|----------------|
 | `link_lanes`          | 29 B   | 3,046,044 | 19,947,842  | 69 s  | No error found |
 | `seq_pipeline`        | 88 B   | 7,514,551 | 17,702,541  | 285 s | No error found |
-| `seq_pipeline_shared` | 88 B   | SH_STATES | SH_RULES    | SH_TIME | No error found |
+| `seq_pipeline_shared` | 88 B   | 5,165,578 | 12,267,103  | 178 s | No error found |
 
 The sequence model before and after the change of the undo rule compares as follows. The old figures are from a rerun of the old model with two threads.
 
@@ -56,7 +56,7 @@ The sequence model before and after the change of the undo rule compares as foll
 |-----------------------------|-----------------------------------------------|-----------|-------|
 | old `seq_pipeline`          | takes them at issue in `sram_ctrl`            | 1,350,083 | 38 s  |
 | `seq_pipeline`              | waits for its chain and its bucket, separate  | 7,514,551 | 285 s |
-| `seq_pipeline_shared`       | the same, X and Y in one chain and bucket     | SH_STATES | SH_TIME |
+| `seq_pipeline_shared`       | the same, X and Y in one chain and bucket     | 5,165,578 | 178 s |
 
 The separate layout runs within 15 s of the limit on this machine, so a slower machine or a busier one can fail it on time alone. It is then cut further, not given a longer limit.
 
@@ -121,7 +121,7 @@ Each case below was run on a copy of the model with the draft rule in place of t
 | L4   | at most one reissued envelope in the pool          | `one reissued envelope in the pool`                       | 2,920  | wording only, token rule kept                           |
 | S1   | newest-packet mark advances on FCS pass            | `entry of a good packet dropped as duplicate`             | 32,815 | mark advances when a first copy's first entry is checked |
 | S2   | log replayed when the FCS fails                    | `failed packet not undone exactly`                        | 280    | log replayed once every lookup of the copy has returned |
-| S3   | barrier lifts when the copy's own verdicts are back | deadlock                                                 | S3_STATES | barrier lifts once every earlier verdict is back        |
+| S3   | barrier lifts when the copy's own verdicts are back | deadlock                                                  | 355,377 | barrier lifts once every earlier verdict is back        |
 
 **L1.** D1 is queued on lane 0 and D2 on lane 1, which uses both data words of the three-word pool. The packet fails, the retract takes the reserve word, and the reissued D1 finds lane 0 at one word, under its quota of two, so it is accepted with no word left. At full size the quotas add up to 16 x 1,024 words against 2,016 data words, and two lanes at quota already overfill the pool. An envelope that finds no free data word is now dropped and counted on its lane like an over-quota drop.
 
@@ -195,14 +195,16 @@ One reachable case is not covered by any property. P writes X:1 and Q writes X:3
 
 ## 7. Broken copies
 
-`make -C model mutants` breaks one rule in a copy of each model and requires the verifier to report an error. The last run gave the following.
+`make -C model mutants` breaks one rule in a copy of each model and requires the verifier to report an error. The last run gave the following. With two threads the first error found can differ from run to run, as it did for `link_gap_accepted`.
 
 | Copy                | Rule broken                                         | Error reported                               |
 |---------------------|-----------------------------------------------------|----------------------------------------------|
-| `link_gap_accepted` | bridge accepts a frame one ahead of the expected one | `envelope written twice or never sent`       |
+| `link_gap_accepted` | bridge accepts a frame one ahead of the expected one | `retract before packet envelope`             |
 | `link_token_twice`  | token returned on every return event                | `second reissue token`                       |
 | `seq_no_forwarding` | reads in flight ignore the write of an earlier access | `stale table value read`                   |
-| `seq_early_reissue` | slot closed and reissue started with a restore unsent | EARLY_ERR |
-| `seq_own_chain_overtaken` | lookup sent past a restore of its own chain   | OWN_ERR |
+| `seq_early_reissue` | slot closed and reissue started with a restore unsent | `failed packet not undone exactly`         |
+| `seq_own_chain_overtaken` | lookup sent past a restore of its own chain   | `lookup ahead of a restore of its instrument` |
+
+In `seq_own_chain_overtaken` the checker's wait for its own chain is removed, and the error is found after 344,595 states. P is X:1 and Q is X:3. P's lookup is sent, P's FCS fails and Q's key arrives after the failure. P's lookup writes X = 1 and its verdict returns, so P's barrier lifts with its restore of X still in the log. Q's lookup is sent at once, reaches the head of the request FIFO with an empty bucket and is issued, and the assertion fires because the restore it had to follow has not left the checker. Without the check, Q's X:3 would be judged against P's X = 1, and P's restore would then find X = 3 and do nothing.
 
 `make -C model TIMEOUT=2 link_lanes` fails with `time-out after 2 s`, and a run without `rumur` on the path fails with `rumur not found`.
