@@ -869,7 +869,8 @@ L2   A lost return message made the card retrain while the        An aligned bri
      bridge stayed aligned.                                       training frames (8.7).
 L3   With 1-bit frame numbers and a 2-frame window, a stale       Numbers wrap at 2^16 against   link unit testbench
      acknowledgement made the card replay a written frame.        a window of 512, and an old    (number wrap)
-                                                                  frame is 1 to 512 behind (5.1).
+                                                                  frame is 1 to 512 behind
+                                                                  (5.1).
 L4   A reissued envelope in a stopped lane held the only token    The token returns when its     ``l4_token_stopped``
      while a second reissue waited.                               lane has no free host slot
                                                                   (8.6).

@@ -36,7 +36,7 @@ The sizes were chosen as the smallest at which the requests collide, and are lis
 
 Lane 0 has a one-slot ring so that a retract can find one of its lanes full while the other is ready. Both rings at two slots need a third data envelope to reach that case. That version has 70 million states and its liveness pass did not finish in 300 s, so it is not run.
 
-The restore store has one place per bucket instead of the datasheet's four, because the model holds at most four restores and a full bucket would otherwise never be reached. The first version of the new model had a checker lookup queue of 3, the four combinations of chain and bucket in one run and nondeterministic chain order in the replay. It reached 40.7 million states, and a run of two layouts reached 20.2 million states and was stopped in its liveness pass after 600 s. The queue of 2, the datasheet's replay order (section 5), the split into two runs and a table command that takes any free decision instead of a pending state brought `seq_pipeline` under the limit.
+The restore store has one place per bucket instead of the datasheet's four, because the model holds at most four restores and a full bucket would otherwise never be reached. The first version of the new model had a checker lookup queue of 3, the four combinations of chain and bucket in one run and nondeterministic chain order in the replay. It reached 40.7 million states in 390 s, and a run of two layouts reached 20.2 million states and was stopped in its liveness pass after 600 s. The queue of 2, the datasheet's replay order (section 5), the split into two runs and a table command that takes any free decision instead of a pending state brought `seq_pipeline` under the limit.
 
 Two-bit frame numbers are safe with a two-frame window. The card replays from the last acknowledgement, which is never older than its oldest unacknowledged frame, so a sequenced frame reaching the bridge is between W behind and W-1 ahead of the expected number. An idle frame carries between 0 and W ahead. Both ranges fit in 2^k values when 2W <= 2^k, and the bridge treats a good frame as already written when the expected number minus the frame number, modulo 2^k, lies in 1 to W. At full size this is 2 x 512 <= 65,536. A run with one-bit numbers and a two-frame window fails (section 4).
 
