@@ -34,9 +34,9 @@ R2   serious  A retract that met a full lane was dropped, and a full  Sixteen la
 R3   serious  Thirty reissued envelopes ahead of a live X:101 in a    Data enter their lane in check order; a       scenario ``r3_reissue_order``;
               catch-up FIFO; the host saw X:101 before X:100.         reissued entry is checked only with the       model ``link_lanes``
                                                                       single reissue token (spec 8.6).
-R4   serious  90 restores after a failed 1,472-byte packet held the   Live lookups ahead of restores; compare-and-  scenario ``fcs_first``; model
-              next packet's lookups past 700 ns.                      restore; a lookup applies a pending restore   ``seq_pipeline``
-                                                                      first (spec 8.4).
+R4   serious  90 restores after a failed 1,472-byte packet held the   Compare-and-restore; the undo log kept in     scenario ``fcs_first``; model
+              next packet's lookups past 700 ns.                      hash chains, so a later lookup waits only     ``seq_pipeline``
+                                                                      for its own chain (spec 8.4).
 R5   serious  An event frame could not carry the lane list of a       Event frame with a 16-bit lane mask and       scenario ``fcs_first`` (retract to
               44-entry retract, and queued events pushed live         per-lane dropped counts; events wait until    several lanes); latency check of every
               envelopes to 908 ns.                                    no data head is eligible (spec 5.2, 8.6).     live envelope in the testbench

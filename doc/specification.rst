@@ -653,7 +653,10 @@ before. The subscribed bit and the owner always stay as the word has them, so
 a subscription change made while the copy was in flight survives the undo.
 
 The log is kept as 8 chains by instrument hash (bits [2:0] XOR bits [10:8]
-of the index). A lookup of an item that arrived after the failure is sent
+of the index). Failed ends are taken in their order, and a failed end lifts
+its barrier only once every earlier verdict is back, so the log of one failed
+copy never waits behind a lookup of another. A lookup of an item that
+arrived after the failure is sent
 once every verdict of the failed copy is back and every restore of its own
 chain has been sent, and the replay sends the chain of a waiting lookup
 first. Restores that no lookup waits for leave at most one every three
