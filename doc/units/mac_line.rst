@@ -20,12 +20,17 @@ SFD, stamps it with the card time, checks the Ethernet, IPv4 and UDP headers
 against the group table, computes the CRC-32 over the whole frame, and packs
 the payload into beats. The beats cross to ``decode_clk`` through a 512-word
 FIFO in one block RAM. In ``sys_clk`` the unit keeps its registers, the
-master copy of the group table and the join sender, which drives the RGMII
-output cells. The group table reaches ``rx_clk`` through a handshake.
+master copy of the group table, the report rounds and the leave queue. It
+decides which IGMP frames its line needs and hands each one as a job to
+``mac_igmp``, the frame sender that all six lines share. The sender builds
+the frame and drives it back to the line, which registers it once more
+before the RGMII output cells. The group table reaches ``rx_clk`` through a
+handshake.
 
 The module files are ``mac_line`` (top), ``mac_rx`` (receive parser),
 ``mac_fifo`` (crossing FIFO), ``mac_stream`` (line stream formatter),
-``mac_join`` (registers and sender) and ``mac_crc`` (CRC-32 byte step).
+``mac_join`` (registers, rounds and job scan), ``mac_crc`` (CRC-32 byte
+step) and ``mac_igmp`` (shared sender, one instance in ``feed_core``).
 
 2. Ports
 ========
@@ -56,17 +61,44 @@ Port             Clock      Width Dir  Meaning
 ``line_up``      decode_clk 1     out  link up and the receive side out of reset
 ``sys_clk``      own        1     in   system clock, 125 MHz
 ``sys_rst``      sys_clk    1     in   system reset, active high
-``tx_en``        sys_clk    1     out  transmit enable to the output cells
-``tx_er``        sys_clk    1     out  transmit error, always low
-``tx_data``      sys_clk    8     out  transmit byte
 ``cfg_valid``    sys_clk    1     in   configuration write strobe
 ``cfg_addr``     sys_clk    16    in   configuration address
 ``cfg_data``     sys_clk    32    in   configuration data
+``job_valid``    sys_clk    1     out  a job is offered to the sender, section 8.4
+``job_ready``    sys_clk    1     in   the sender takes the job in this cycle
+``job_leave``    sys_clk    1     out  job kind, 1 leave, 0 report
+``job_group``    sys_clk    32    out  group G of the job
+``job_mac``      sys_clk    48    out  ``{SOURCE_MAC_HIGH, SOURCE_MAC_LOW}``
+``job_ip``       sys_clk    32    out  ``SOURCE_IP``
+``send_en``      sys_clk    1     in   the sender drives a byte of this line
+``send_data``    sys_clk    8     in   sender byte, shared by the six lines
+``tx_en``        sys_clk    1     out  transmit enable to the output cells
+``tx_er``        sys_clk    1     out  transmit error, always low
+``tx_data``      sys_clk    8     out  transmit byte, zero while ``tx_en`` is low
 ``stat_tx``      sys_clk    2     out  statistics pulses, section 9
 ================ ========== ===== ==== ==============================================
 
 ``time_gray`` changes in ``sys_clk`` and is synchronized inside the unit.
 The parameter ``LINE`` (0 to 5) selects the register block.
+
+The ports of ``mac_igmp`` are listed in the following table. Line n uses bit
+n of every 1-bit vector and the n-th field of every wider one (``job_group``
+bits [32n+31:32n], for example).
+
+================ ========== ===== ==== ==============================================
+Port             Clock      Width Dir  Meaning
+================ ========== ===== ==== ==============================================
+``sys_clk``      own        1     in   system clock, 125 MHz
+``sys_rst``      sys_clk    1     in   system reset, active high
+``job_valid``    sys_clk    6     in   job offered by line n
+``job_ready``    sys_clk    6     out  job of line n taken, at most one bit set
+``job_leave``    sys_clk    6     in   job kind of line n
+``job_group``    sys_clk    192   in   group of line n
+``job_mac``      sys_clk    288   in   source MAC of line n
+``job_ip``       sys_clk    192   in   source IP of line n
+``send_en``      sys_clk    6     out  byte for line n, at most one bit set
+``send_data``    sys_clk    8     out  frame byte, zero while ``send_en`` is zero
+================ ========== ===== ==== ==============================================
 
 3. Registers
 ============
@@ -253,8 +285,9 @@ Bytes    Contents
 60 to 63 FCS, CRC-32 of bytes 0 to 59, least significant byte first
 ======== ======================================================================
 
-``SOURCE_IP`` is taken when the frame starts, and the MAC registers are read
-while it is sent.
+``SOURCE_IP`` and both MAC registers are taken in the cycle in which the
+sender accepts the job (section 8.4), so a write to them while the job
+waits or while the frame is sent applies to the next frame.
 
 8.2 Reports
 -----------
@@ -280,6 +313,49 @@ sent the table is searched, and the leave is skipped if another valid entry
 still holds the group. Leaves go ahead of reports, and a frame in progress
 is never cut.
 
+8.4 Hand-off to the sender
+--------------------------
+
+A line takes every decision about its frames itself: the round, the leave
+queue and the scan of section 8.2 and 8.3. Only a frame that will be sent
+becomes a job, and a job is never dropped afterwards. The line raises
+``job_valid`` with ``job_leave`` and ``job_group`` and holds all three
+unchanged until the cycle in which ``job_ready`` is high. The job is taken
+in that cycle (the handshake cycle H), and ``job_valid`` falls in the next
+one. ``job_mac`` and ``job_ip`` are the live registers and are sampled in
+cycle H. A line offers one job at a time, so its own jobs leave in the
+order in which it decided them. The line does not look at ``job_ready``
+before it raises ``job_valid``, but ``job_ready`` depends on ``job_valid``
+in the same cycle.
+
+The sender is free while it is idle and in the last cycle of a frame
+(position 83). In a free cycle it sets ``job_ready`` for one line with
+``job_valid`` high. The lines are served in round robin: after line n,
+lines n + 1, n + 2 and so on (modulo 6) are tried in that order, and line 0
+is tried first after a reset. A line therefore waits at most five frames of
+other lines for each of its jobs.
+
+8.5 Frame timing
+----------------
+
+A frame occupies the sender for 84 cycles, positions 0 to 83, and position
+0 is the cycle after H. The byte of position p (0 to 71) is driven on
+``send_data`` with ``send_en`` of that line set in cycle H + 2 + p, and it
+reaches ``tx_en`` and ``tx_data`` of the line in cycle H + 3 + p. Positions
+0 to 6 carry 0x55, position 7 the SFD, positions 8 to 67 bytes 0 to 59 of
+section 8.1 and positions 68 to 71 the FCS. ``send_en`` is low for
+positions 72 to 83, and the next job can be taken in the cycle of position
+83. The six lines together therefore see at least 12 idle cycles between
+any two frames, and one frame every 84 cycles at most. ``send_data`` is
+zero while no line is driven, and a line forces ``tx_data`` to zero while
+its ``tx_en`` is low.
+
+A full report round of all six lines with eight distinct groups each is 48
+frames, or 4,032 cycles (32.3 µs at 125 MHz). That is 3.2 millionths of the
+default interval of 10 s, so rounds of different lines never overlap in a
+way that delays a report noticeably, and leaves wait at most 5 x 84 cycles
+(3.4 µs) for the sender.
+
 9. Statistics
 =============
 
@@ -304,6 +380,9 @@ Vector      Bit  Event
 \           1    leave sent
 =========== ==== ===============================================================
 
+``stat_tx`` pulses for one cycle in cycle H + 1 of the frame's job, before
+its first byte is at the pins. A frame cut by a reset has been counted.
+
 10. Resets
 ==========
 
@@ -312,8 +391,11 @@ the two sides of the crossing FIFO. The FIFO and any packet in it are
 discarded, no end token is sent for a packet cut by the reset, and
 ``line_up`` is low until the in-band status reports link up again. During
 ``decode_rst`` the line stream is idle. ``sys_rst`` returns the registers to
-their reset values, clears the leave queue, stops the rounds and ends a
-frame in progress at once. The receive copy of the table is cleared by the
+their reset values, clears the leave queue, stops the rounds and drops a
+job that was offered but not taken. The sender is reset with the
+``sys_clk`` domain of ``feed_core``, from the same source as the six line
+resets, so a frame in progress ends at once and ``job_ready`` stays low
+while the sender is in reset. The receive copy of the table is cleared by the
 refresh within 1 µs. The first write after any reset is accepted.
 
 11. Resources
