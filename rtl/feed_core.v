@@ -146,6 +146,14 @@ module feed_core (
     wire [41:0]  mac_stat_rx;
     /* verilator lint_on UNUSEDSIGNAL */
     wire [11:0]  mac_stat_tx;
+    wire [5:0]   job_valid;
+    wire [5:0]   job_ready;
+    wire [5:0]   job_leave;
+    wire [191:0] job_group;
+    wire [287:0] job_mac;
+    wire [191:0] job_ip;
+    wire [5:0]   send_en;
+    wire [7:0]   send_data;
 
     genvar line;
     generate
@@ -171,16 +179,37 @@ module feed_core (
                 .line_up     (line_up[line]),
                 .sys_clk     (sys_clk),
                 .sys_rst     (mac_sys_rst[line]),
-                .tx_en       (tx_en[line]),
-                .tx_er       (tx_er[line]),
-                .tx_data     (tx_data[8*line +: 8]),
                 .cfg_valid   (sys_cfg_valid),
                 .cfg_addr    (sys_cfg_addr),
                 .cfg_data    (sys_cfg_data),
+                .job_valid   (job_valid[line]),
+                .job_ready   (job_ready[line]),
+                .job_leave   (job_leave[line]),
+                .job_group   (job_group[32*line +: 32]),
+                .job_mac     (job_mac[48*line +: 48]),
+                .job_ip      (job_ip[32*line +: 32]),
+                .send_en     (send_en[line]),
+                .send_data   (send_data),
+                .tx_en       (tx_en[line]),
+                .tx_er       (tx_er[line]),
+                .tx_data     (tx_data[8*line +: 8]),
                 .stat_tx     (mac_stat_tx[2*line +: 2])
             );
         end
     endgenerate
+
+    mac_igmp igmp_sender (
+        .sys_clk   (sys_clk),
+        .sys_rst   (sys_rst),
+        .job_valid (job_valid),
+        .job_ready (job_ready),
+        .job_leave (job_leave),
+        .job_group (job_group),
+        .job_mac   (job_mac),
+        .job_ip    (job_ip),
+        .send_en   (send_en),
+        .send_data (send_data)
+    );
 
     // ========================================================================
     // Channels

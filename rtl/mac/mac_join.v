@@ -1,5 +1,5 @@
 // ============================================================================
-// mac_join.v  Group registers and IGMPv2 report and leave sender
+// mac_join.v  Group registers, report rounds and IGMP job scan
 // ============================================================================
 
 module mac_join #(
@@ -17,9 +17,12 @@ module mac_join #(
     input  wire        table_ready,
     output wire [51:0] table_data,
 
-    output reg         tx_en,
-    output reg         tx_er,
-    output reg  [7:0]  tx_data,
+    output wire        job_valid,
+    input  wire        job_ready,
+    output reg         job_leave,
+    output reg  [31:0] job_group,
+    output wire [47:0] job_mac,
+    output wire [31:0] job_ip,
 
     output reg  [1:0]  stat_tx
 );
@@ -35,12 +38,10 @@ module mac_join #(
     localparam [4:0] REG_INTERVAL      = 5'h06;
     localparam [4:0] REG_CONTROL       = 5'h07;
 
-    localparam [31:0] ALL_ROUTERS = 32'hE0000002;
-
-    localparam [2:0] IDLE  = 3'd0;
-    localparam [2:0] FETCH = 3'd1;
-    localparam [2:0] SCAN  = 3'd2;
-    localparam [2:0] SEND  = 3'd3;
+    localparam [1:0] IDLE  = 2'd0;
+    localparam [1:0] FETCH = 2'd1;
+    localparam [1:0] SCAN  = 2'd2;
+    localparam [1:0] OFFER = 2'd3;
 
     // ------------------------------------------------------------------------
     // Registers
@@ -231,160 +232,51 @@ module mac_join #(
     end
 
     // ------------------------------------------------------------------------
-    // Sender
+    // Job scan and offer
     // ------------------------------------------------------------------------
-    reg  [2:0]  state;
-    reg         job_leave;
-    reg  [31:0] target;
-    reg  [31:0] job_ip;
+    reg  [1:0]  state;
     reg  [7:0]  scan_judged;
     reg  [7:0]  scan_done;
     reg  [7:0]  scan_mask;
     reg         scan_hit;
     reg         scan_seen;
-    reg  [6:0]  position;
-    reg  [7:0]  content_low;
-    reg  [7:0]  content_high;
-    reg         content_half;
-    reg  [7:0]  content;
-    reg  [31:0] crc;
-    wire [31:0] crc_next;
-    reg  [16:0] sum;
-    reg  [15:0] ip_check;
-    reg  [15:0] igmp_check;
 
     wire        pick_leave  = (state == IDLE) && !leave_empty;
     wire        fetch_hit   = (state == FETCH) && sweep_live && (sweep_index == round_index[2:0]);
     wire        scan_match  = (state == SCAN) && sweep_live && scan_mask[sweep_index] && sweep_used &&
-                              (sweep_address == target);
-    wire [31:0] dest_ip     = job_leave ? ALL_ROUTERS : target;
-    wire [7:0]  igmp_type   = job_leave ? 8'h17 : 8'h16;
-    reg  [5:0]  byte_index;
+                              (sweep_address == job_group);
 
     assign leave_pop  = pick_leave;
     assign round_step = fetch_hit;
-
-    // Checksum terms, one per preamble position
-    // The term is registered, so each sum uses the term chosen one position
-    // before. The carry out of each sum is added with the next term, and two
-    // positions add nothing so that the last carries are folded in.
-    reg  [15:0] sum_term;
-    wire        sum_load  = position == 7'd1 || position == 7'd8;
-    wire [16:0] sum_next  = {1'b0, sum[15:0]} + {1'b0, sum_term} + {16'd0, sum[16]};
-
-    always @(posedge sys_clk) begin
-        case (position[3:0])
-            4'd0:    sum_term <= 16'hDBE6;
-            4'd1:    sum_term <= job_ip[31:16];
-            4'd2:    sum_term <= job_ip[15:0];
-            4'd3:    sum_term <= dest_ip[31:16];
-            4'd4:    sum_term <= dest_ip[15:0];
-            4'd7:    sum_term <= {igmp_type, 8'h00};
-            4'd8:    sum_term <= target[31:16];
-            4'd9:    sum_term <= target[15:0];
-            default: sum_term <= 16'h0000;
-        endcase
-    end
-
-    mac_crc join_crc (
-        .crc  (crc),
-        .data (content),
-        .next (crc_next)
-    );
-
-    // Frame contents, two positions ahead of the output
-    // Bytes 0 to 31 and 32 to 63 are chosen in separate registers and
-    // joined in the next cycle, to keep the byte multiplexer short.
-    always @(posedge sys_clk) begin
-        content_half <= byte_index[5];
-        content      <= content_half ? content_high : content_low;
-    end
-
-    always @(posedge sys_clk) begin
-        case (byte_index[4:0])
-            5'd0:    content_low <= 8'h01;
-            5'd1:    content_low <= 8'h00;
-            5'd2:    content_low <= 8'h5E;
-            5'd3:    content_low <= {1'b0, dest_ip[22:16]};
-            5'd4:    content_low <= dest_ip[15:8];
-            5'd5:    content_low <= dest_ip[7:0];
-            5'd6:    content_low <= mac_high[15:8];
-            5'd7:    content_low <= mac_high[7:0];
-            5'd8:    content_low <= mac_low[31:24];
-            5'd9:    content_low <= mac_low[23:16];
-            5'd10:   content_low <= mac_low[15:8];
-            5'd11:   content_low <= mac_low[7:0];
-            5'd12:   content_low <= 8'h08;
-            5'd14:   content_low <= 8'h46;
-            5'd15:   content_low <= 8'hC0;
-            5'd17:   content_low <= 8'h20;
-            5'd22:   content_low <= 8'h01;
-            5'd23:   content_low <= 8'h02;
-            5'd24:   content_low <= ip_check[15:8];
-            5'd25:   content_low <= ip_check[7:0];
-            5'd26:   content_low <= job_ip[31:24];
-            5'd27:   content_low <= job_ip[23:16];
-            5'd28:   content_low <= job_ip[15:8];
-            5'd29:   content_low <= job_ip[7:0];
-            5'd30:   content_low <= dest_ip[31:24];
-            5'd31:   content_low <= dest_ip[23:16];
-            default: content_low <= 8'h00;
-        endcase
-
-        case (byte_index[4:0])
-            5'd0:    content_high <= dest_ip[15:8];
-            5'd1:    content_high <= dest_ip[7:0];
-            5'd2:    content_high <= 8'h94;
-            5'd3:    content_high <= 8'h04;
-            5'd6:    content_high <= igmp_type;
-            5'd8:    content_high <= igmp_check[15:8];
-            5'd9:    content_high <= igmp_check[7:0];
-            5'd10:   content_high <= target[31:24];
-            5'd11:   content_high <= target[23:16];
-            5'd12:   content_high <= target[15:8];
-            5'd13:   content_high <= target[7:0];
-            default: content_high <= 8'h00;
-        endcase
-    end
+    assign job_valid  = (state == OFFER);
+    assign job_mac    = {mac_high, mac_low};
+    assign job_ip     = source_ip;
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
-            state      <= IDLE;
-            job_leave  <= 1'b0;
-            target     <= 32'd0;
-            job_ip     <= 32'd0;
+            state       <= IDLE;
+            job_leave   <= 1'b0;
+            job_group   <= 32'd0;
             scan_judged <= 8'd0;
-            scan_done  <= 8'd0;
-            scan_mask  <= 8'd0;
-            scan_hit   <= 1'b0;
-            scan_seen  <= 1'b0;
-            position   <= 7'd0;
-            byte_index <= 6'd0;
-            crc        <= 32'hFFFFFFFF;
-            sum        <= 17'd0;
-            ip_check   <= 16'd0;
-            igmp_check <= 16'd0;
-            tx_en      <= 1'b0;
-            tx_er      <= 1'b0;
-            tx_data    <= 8'd0;
-            stat_tx    <= 2'd0;
+            scan_done   <= 8'd0;
+            scan_mask   <= 8'd0;
+            scan_hit    <= 1'b0;
+            scan_seen   <= 1'b0;
+            stat_tx     <= 2'd0;
         end else begin
-            stat_tx   <= 2'd0;
-            tx_er     <= 1'b0;
-            scan_seen <= scan_match;
+            stat_tx     <= 2'd0;
+            scan_seen   <= scan_match;
             scan_judged <= (state == SCAN && sweep_live) ? 8'd1 << sweep_index : 8'd0;
 
             case (state)
                 IDLE: begin
-                    tx_en   <= 1'b0;
-                    tx_data <= 8'd0;
                     if (pick_leave) begin
-                        state      <= SCAN;
-                        job_leave  <= 1'b1;
-                        target     <= leave_mem[leave_head[3:0]];
-                        scan_mask  <= 8'hFF;
-                        scan_done  <= 8'd0;
-                        scan_hit   <= 1'b0;
+                        state     <= SCAN;
+                        job_leave <= 1'b1;
+                        job_group <= leave_mem[leave_head[3:0]];
+                        scan_mask <= 8'hFF;
+                        scan_done <= 8'd0;
+                        scan_hit  <= 1'b0;
                     end else if (round_active) begin
                         state <= FETCH;
                     end
@@ -394,12 +286,12 @@ module mac_join #(
                 FETCH: begin
                     if (fetch_hit) begin
                         if (sweep_used) begin
-                            state      <= SCAN;
-                            job_leave  <= 1'b0;
-                            target     <= sweep_address;
-                            scan_mask  <= ~(8'hFF << round_index[2:0]);
-                            scan_done  <= 8'd0;
-                            scan_hit   <= 1'b0;
+                            state     <= SCAN;
+                            job_leave <= 1'b0;
+                            job_group <= sweep_address;
+                            scan_mask <= ~(8'hFF << round_index[2:0]);
+                            scan_done <= 8'd0;
+                            scan_hit  <= 1'b0;
                         end else if (round_index == 4'd7) begin
                             state <= IDLE;
                         end
@@ -416,54 +308,15 @@ module mac_join #(
                     scan_done <= scan_done | scan_judged;
                     if (scan_seen)
                         scan_hit <= 1'b1;
-                    if ((scan_done | scan_judged) == 8'hFF) begin
-                        if (scan_hit || scan_seen) begin
-                            state <= IDLE;
-                        end else begin
-                            state      <= SEND;
-                            position   <= 7'd0;
-                            byte_index <= 6'd58;
-                            crc      <= 32'hFFFFFFFF;
-                            job_ip   <= source_ip;
-                            stat_tx  <= job_leave ? 2'b10 : 2'b01;
-                        end
-                    end
+                    if ((scan_done | scan_judged) == 8'hFF)
+                        state <= (scan_hit || scan_seen) ? IDLE : OFFER;
                 end
 
-                SEND: begin
-                    position   <= position + 7'd1;
-                    byte_index <= byte_index + 6'd1;
-
-                    // Checksums, IPv4 from position 1 and IGMP from 8
-                    sum <= sum_load ? {1'b0, sum_term} : sum_next;
-                    if (position == 7'd8)
-                        ip_check <= ~sum[15:0];
-                    if (position == 7'd13)
-                        igmp_check <= ~sum[15:0];
-
-                    if (position < 7'd7) begin
-                        tx_en   <= 1'b1;
-                        tx_data <= 8'h55;
-                    end else if (position == 7'd7) begin
-                        tx_en   <= 1'b1;
-                        tx_data <= 8'hD5;
-                    end else if (position < 7'd68) begin
-                        tx_en   <= 1'b1;
-                        tx_data <= content;
-                        crc     <= crc_next;
-                    end else if (position < 7'd72) begin
-                        tx_en <= 1'b1;
-                        case (position[1:0])
-                            2'd0:    tx_data <= ~crc[7:0];
-                            2'd1:    tx_data <= ~crc[15:8];
-                            2'd2:    tx_data <= ~crc[23:16];
-                            default: tx_data <= ~crc[31:24];
-                        endcase
-                    end else begin
-                        tx_en   <= 1'b0;
-                        tx_data <= 8'd0;
-                        if (position == 7'd83)
-                            state <= IDLE;
+                // Hold the job until the shared sender takes it
+                OFFER: begin
+                    if (job_ready) begin
+                        state   <= IDLE;
+                        stat_tx <= job_leave ? 2'b10 : 2'b01;
                     end
                 end
 

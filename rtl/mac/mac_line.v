@@ -30,12 +30,20 @@ module mac_line #(
     // Joins and configuration, sys_clk
     input  wire        sys_clk,
     input  wire        sys_rst,
-    output wire        tx_en,
-    output wire        tx_er,
-    output wire [7:0]  tx_data,
     input  wire        cfg_valid,
     input  wire [15:0] cfg_addr,
     input  wire [31:0] cfg_data,
+    output wire        job_valid,
+    input  wire        job_ready,
+    output wire        job_leave,
+    output wire [31:0] job_group,
+    output wire [47:0] job_mac,
+    output wire [31:0] job_ip,
+    input  wire        send_en,
+    input  wire [7:0]  send_data,
+    output reg         tx_en,
+    output wire        tx_er,
+    output reg  [7:0]  tx_data,
     output wire [1:0]  stat_tx
 );
 
@@ -140,10 +148,31 @@ module mac_line #(
         .table_valid (table_src_valid),
         .table_ready (table_src_ready),
         .table_data  (table_src_data),
-        .tx_en       (tx_en),
-        .tx_er       (tx_er),
-        .tx_data     (tx_data),
+        .job_valid   (job_valid),
+        .job_ready   (job_ready),
+        .job_leave   (job_leave),
+        .job_group   (job_group),
+        .job_mac     (job_mac),
+        .job_ip      (job_ip),
         .stat_tx     (stat_tx)
     );
+
+    // ------------------------------------------------------------------------
+    // Transmit register
+    // ------------------------------------------------------------------------
+    // The shared sender sits in one place and drives all six lines. Each
+    // line registers its bytes once more, so the long route from the sender
+    // ends in a flop of the line and not at the output cells.
+    assign tx_er = 1'b0;
+
+    always @(posedge sys_clk or posedge sys_rst) begin
+        if (sys_rst) begin
+            tx_en   <= 1'b0;
+            tx_data <= 8'd0;
+        end else begin
+            tx_en   <= send_en;
+            tx_data <= send_en ? send_data : 8'd0;
+        end
+    end
 
 endmodule
