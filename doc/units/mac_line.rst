@@ -332,8 +332,9 @@ The sender is free while it is idle and in the last cycle of a frame
 (position 83). In a free cycle it sets ``job_ready`` for one line with
 ``job_valid`` high. The lines are served in round robin: after line n,
 lines n + 1, n + 2 and so on (modulo 6) are tried in that order, and line 0
-is tried first after a reset. A line therefore waits at most five frames of
-other lines for each of its jobs.
+is tried first after a reset. A job therefore waits at most for the rest of
+the frame in progress and one frame of each other line, 6 x 84 = 504
+cycles (4.0 µs).
 
 8.5 Frame timing
 ----------------
@@ -352,9 +353,8 @@ its ``tx_en`` is low.
 
 A full report round of all six lines with eight distinct groups each is 48
 frames, or 4,032 cycles (32.3 µs at 125 MHz). That is 3.2 millionths of the
-default interval of 10 s, so rounds of different lines never overlap in a
-way that delays a report noticeably, and leaves wait at most 5 x 84 cycles
-(3.4 µs) for the sender.
+default interval of 10 s, so sharing the sender delays a report by
+microseconds against a period of seconds.
 
 9. Statistics
 =============
