@@ -329,10 +329,12 @@ before it raises ``job_valid``, but ``job_ready`` depends on ``job_valid``
 in the same cycle.
 
 The sender is free while it is idle and in the last cycle of a frame
-(position 83). In a free cycle it sets ``job_ready`` for one line with
-``job_valid`` high. The lines are served in round robin: after line n,
-lines n + 1, n + 2 and so on (modulo 6) are tried in that order, and line 0
-is tried first after a reset. A job therefore waits at most for the rest of
+(position 83). In a free cycle it sets ``job_ready`` for at most one line.
+That line is chosen from the ``job_valid`` bits of the cycle before, so a
+job is taken no earlier than the second cycle in which it is offered. The
+lines are served in round robin: after line n, lines n + 1, n + 2 and so on
+(modulo 6) are tried in that order, and line 0 is tried first after a
+reset. A job therefore waits at most for the rest of
 the frame in progress and one frame of each other line, 6 x 84 = 504
 cycles (4.0 µs).
 

@@ -20,7 +20,6 @@ module mac_igmp #(
 );
 
     localparam [31:0] ALL_ROUTERS = 32'hE0000002;
-    localparam [3:0]  LINE_COUNT  = LINES;
 
     localparam IDLE = 1'b0;
     localparam SEND = 1'b1;
@@ -32,29 +31,52 @@ module mac_igmp #(
     // ------------------------------------------------------------------------
     // Round-robin choice
     // ------------------------------------------------------------------------
-    reg  [2:0] last;
-    reg  [2:0] pick;
-    reg        found;
-    reg  [3:0] candidate;
-    integer    k;
+    // The grant is chosen one cycle ahead from the registered valid bits, so
+    // the priority chain stays off the job multiplexer. A job holds its
+    // valid until it is taken, and the cycle after a take is never free, so
+    // the early choice cannot point at a job already taken.
+    reg  [LINES-1:0] after_last;
+    reg  [LINES-1:0] grant;
+    wire [LINES-1:0] later      = job_valid & after_last;
+    wire [LINES-1:0] candidates = (|later) ? later : job_valid;
+    wire [LINES-1:0] lowest     = candidates & (~candidates + {{(LINES-1){1'b0}}, 1'b1});
 
-    always @(*) begin
-        pick  = 3'd0;
-        found = 1'b0;
-        for (k = 1; k <= LINES; k = k + 1) begin
-            candidate = {1'b0, last} + k[3:0];
-            if (candidate >= LINE_COUNT)
-                candidate = candidate - LINE_COUNT;
-            if (!found && job_valid[candidate[2:0]]) begin
-                found = 1'b1;
-                pick  = candidate[2:0];
-            end
+    assign job_ready = (free && !sys_rst) ? (grant & job_valid) : {LINES{1'b0}};
+
+    wire take = |job_ready;
+
+    always @(posedge sys_clk or posedge sys_rst) begin
+        if (sys_rst) begin
+            grant      <= {LINES{1'b0}};
+            after_last <= {LINES{1'b1}};
+        end else begin
+            grant <= lowest;
+            if (take)
+                after_last <= ~((job_ready << 1) - {{(LINES-1){1'b0}}, 1'b1});
         end
     end
 
-    wire take = free && found && !sys_rst;
+    // ------------------------------------------------------------------------
+    // Job multiplexer
+    // ------------------------------------------------------------------------
+    reg              chosen_leave;
+    reg [31:0]       chosen_group;
+    reg [47:0]       chosen_mac;
+    reg [31:0]       chosen_ip;
+    integer          n;
 
-    assign job_ready = take ? ({{(LINES-1){1'b0}}, 1'b1} << pick) : {LINES{1'b0}};
+    always @(*) begin
+        chosen_leave = 1'b0;
+        chosen_group = 32'd0;
+        chosen_mac   = 48'd0;
+        chosen_ip    = 32'd0;
+        for (n = 0; n < LINES; n = n + 1) begin
+            chosen_leave = chosen_leave | (job_leave[n] & grant[n]);
+            chosen_group = chosen_group | (job_group[32*n +: 32] & {32{grant[n]}});
+            chosen_mac   = chosen_mac   | (job_mac[48*n +: 48]   & {48{grant[n]}});
+            chosen_ip    = chosen_ip    | (job_ip[32*n +: 32]    & {32{grant[n]}});
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Job registers
@@ -68,12 +90,14 @@ module mac_igmp #(
     wire [31:0] dest_ip   = job_is_leave ? ALL_ROUTERS : target;
     wire [7:0]  igmp_type = job_is_leave ? 8'h17 : 8'h16;
 
+    // Loaded in every free cycle, so the load does not wait for the take.
+    // Nothing reads them until a frame starts.
     always @(posedge sys_clk) begin
-        if (take) begin
-            job_is_leave <= job_leave[pick];
-            target       <= job_group[32*pick +: 32];
-            source_mac   <= job_mac[48*pick +: 48];
-            source_ip    <= job_ip[32*pick +: 32];
+        if (free) begin
+            job_is_leave <= chosen_leave;
+            target       <= chosen_group;
+            source_mac   <= chosen_mac;
+            source_ip    <= chosen_ip;
         end
     end
 
@@ -182,7 +206,6 @@ module mac_igmp #(
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
             state       <= IDLE;
-            last        <= LINE_COUNT[2:0] - 3'd1;
             line_select <= {LINES{1'b0}};
             position    <= 7'd0;
             byte_index  <= 6'd0;
@@ -231,7 +254,6 @@ module mac_igmp #(
 
             if (take) begin
                 state       <= SEND;
-                last        <= pick;
                 line_select <= job_ready;
                 position    <= 7'd0;
                 byte_index  <= 6'd58;
