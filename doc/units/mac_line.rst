@@ -324,9 +324,10 @@ unchanged until the cycle in which ``job_ready`` is high. The job is taken
 in that cycle (the handshake cycle H), and ``job_valid`` falls in the next
 one. ``job_mac`` and ``job_ip`` are the live registers and are sampled in
 cycle H. A line offers one job at a time, so its own jobs leave in the
-order in which it decided them. The line does not look at ``job_ready``
-before it raises ``job_valid``, but ``job_ready`` depends on ``job_valid``
-in the same cycle.
+order in which it decided them. Neither signal depends on the other in the
+same cycle. ``job_ready`` is raised only for a line whose ``job_valid`` was
+high in the cycle before, and because a job is held until it is taken,
+``job_ready`` never meets a low ``job_valid``.
 
 The sender is free while it is idle and in the last cycle of a frame
 (position 83). In a free cycle it sets ``job_ready`` for at most one line.

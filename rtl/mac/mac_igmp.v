@@ -26,24 +26,24 @@ module mac_igmp #(
 
     reg        state;
     reg  [6:0] position;
-    wire       free = (state == IDLE) || (position == 7'd83);
+    reg        free;
 
     // ------------------------------------------------------------------------
     // Round-robin choice
     // ------------------------------------------------------------------------
     // The grant is chosen one cycle ahead from the registered valid bits, so
-    // the priority chain stays off the job multiplexer. A job holds its
-    // valid until it is taken, and the cycle after a take is never free, so
-    // the early choice cannot point at a job already taken.
+    // neither the priority chain nor the lines' valid bits reach the job
+    // multiplexer or the take. A job holds its valid until it is taken, the
+    // cycle after a take is never free, and every line is reset with the
+    // sender, so a granted line still has its job when the sender is free.
     reg  [LINES-1:0] after_last;
     reg  [LINES-1:0] grant;
     wire [LINES-1:0] later      = job_valid & after_last;
     wire [LINES-1:0] candidates = (|later) ? later : job_valid;
     wire [LINES-1:0] lowest     = candidates & (~candidates + {{(LINES-1){1'b0}}, 1'b1});
+    wire             take       = free && (|grant);
 
-    assign job_ready = (free && !sys_rst) ? (grant & job_valid) : {LINES{1'b0}};
-
-    wire take = |job_ready;
+    assign job_ready = free ? grant : {LINES{1'b0}};
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
@@ -52,7 +52,7 @@ module mac_igmp #(
         end else begin
             grant <= lowest;
             if (take)
-                after_last <= ~((job_ready << 1) - {{(LINES-1){1'b0}}, 1'b1});
+                after_last <= ~((grant << 1) - {{(LINES-1){1'b0}}, 1'b1});
         end
     end
 
@@ -83,11 +83,11 @@ module mac_igmp #(
     // ------------------------------------------------------------------------
     reg              job_is_leave;
     reg [31:0]       target;
+    reg [31:0]       dest_ip;
     reg [47:0]       source_mac;
     reg [31:0]       source_ip;
     reg [LINES-1:0]  line_select;
 
-    wire [31:0] dest_ip   = job_is_leave ? ALL_ROUTERS : target;
     wire [7:0]  igmp_type = job_is_leave ? 8'h17 : 8'h16;
 
     // Loaded in every free cycle, so the load does not wait for the take.
@@ -96,6 +96,7 @@ module mac_igmp #(
         if (free) begin
             job_is_leave <= chosen_leave;
             target       <= chosen_group;
+            dest_ip      <= chosen_leave ? ALL_ROUTERS : chosen_group;
             source_mac   <= chosen_mac;
             source_ip    <= chosen_ip;
         end
@@ -206,6 +207,7 @@ module mac_igmp #(
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
             state       <= IDLE;
+            free        <= 1'b1;
             line_select <= {LINES{1'b0}};
             position    <= 7'd0;
             byte_index  <= 6'd0;
@@ -218,6 +220,7 @@ module mac_igmp #(
         end else begin
             position   <= position + 7'd1;
             byte_index <= byte_index + 6'd1;
+            free       <= !take && (state == IDLE || position == 7'd82 || position == 7'd83);
 
             // Checksums, IPv4 from position 1 and IGMP from 8
             sum <= sum_load ? {1'b0, sum_term} : sum_next;
@@ -254,7 +257,7 @@ module mac_igmp #(
 
             if (take) begin
                 state       <= SEND;
-                line_select <= job_ready;
+                line_select <= grant;
                 position    <= 7'd0;
                 byte_index  <= 6'd58;
                 crc         <= 32'hFFFFFFFF;

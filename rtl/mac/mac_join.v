@@ -149,8 +149,7 @@ module mac_join #(
 
     // A removed group, or a valid entry given a new address, leaves its old
     // group. The staged address cannot change in the cycle after a commit.
-    wire leave_push = !sweep_live && sweep_used &&
-                      (!stage_valid || stage_address != sweep_address);
+    wire leave_wanted = sweep_used && (!stage_valid || stage_address != sweep_address);
 
     // ------------------------------------------------------------------------
     // Table refresh towards the receive clock
@@ -177,17 +176,26 @@ module mac_join #(
     wire       leave_full  = (leave_tail == {~leave_head[4], leave_head[3:0]});
     wire       leave_pop;
 
+    // The old group is written into the free slot in the commit read cycle
+    // and the tail advances a cycle later, only if the compare asked for a
+    // leave. This keeps the address compare off the RAM write enable. The
+    // next commit read is at least two cycles later.
+    wire       leave_slot = !sweep_live && !leave_full;
+    reg        leave_push;
+
     always @(posedge sys_clk) begin
-        if (leave_push && !leave_full)
+        if (leave_slot)
             leave_mem[leave_tail[3:0]] <= sweep_address;
     end
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
+            leave_push <= 1'b0;
             leave_head <= 5'd0;
             leave_tail <= 5'd0;
         end else begin
-            if (leave_push && !leave_full)
+            leave_push <= leave_slot && leave_wanted;
+            if (leave_push)
                 leave_tail <= leave_tail + 5'd1;
             if (leave_pop)
                 leave_head <= leave_head + 5'd1;
