@@ -404,10 +404,21 @@ refresh within 1 µs. The first write after any reset is accepted.
 11. Resources
 =============
 
-Out of context the unit takes 2,187 LUT sites, 1,602 flip-flops and one
-DP16KD, and it meets 167 MHz on ``rx_clk`` and ``sys_clk`` and 125 MHz on
-``decode_clk`` (``runs/mac_line_ooc.md``). The group table is kept in
-flip-flops in ``rx_clk``, because all eight entries are compared in one
-cycle. The join frames are built from the registers, and both checksums are
-summed one 16-bit term per cycle during the preamble, so the unit uses one
-block RAM.
+The resources from ``synth_ecp5 -nowidelut`` are given in the following
+table (``runs/mac_igmp_ooc.md``). The line figures include the receive side
+and the crossing FIFO, and the sender is counted once for all six lines.
+
+================== ========= ========= ================ ===========
+Module             LUT4      CCU2C     TRELLIS_DPR16X4  TRELLIS_FF
+================== ========= ========= ================ ===========
+``mac_line``       1,318     95        20               1,436
+``mac_igmp``       923       27        0                314
+================== ========= ========= ================ ===========
+
+Each line also uses one DP16KD. The group table is kept in flip-flops in
+``rx_clk``, because all eight entries are compared in one cycle. The join
+frames are built from the job registers, and both checksums are summed one
+16-bit term per cycle during the preamble. Out of context ``mac_igmp``
+meets 167 MHz on ``sys_clk`` (177.8 MHz on the slower of two seeds). The
+whole unit was last timed before the sender was shared
+(``runs/mac_line_ooc.md``).

@@ -1,0 +1,122 @@
+# mac_igmp_ooc.md  Shared IGMP sender, area and timing runs
+
+## Cause
+
+The whole design did not route at 84% of the logic cells (`runs/pnr_full.md`,
+R43). Every line carried its own IGMP frame builder in `mac_join`: the
+content multiplexer, CRC-32, both checksums, the send sequencer and the
+transmit registers, about 950 logic cells a line. Frames are rare (one round
+per interval, 10 s by default, and a leave per table change), so one builder
+can serve all six lines.
+
+## Change
+
+The builder moved to `mac_igmp`, one instance in `feed_core`. Each line
+keeps its registers, group table, sweep, refresh, leave queue, rounds and
+duplicate scan, and offers a finished decision as a job (kind, group, source
+MAC and IP). The sender takes the jobs in round robin and drives a shared
+byte bus with one enable per line, and each line registers its own bytes
+before the output cells. The frame bytes, preamble, checksums, FCS and gap
+are those of the former `mac_join`.
+
+## Flow
+
+```
+yosys -p "read_verilog rtl/mac/mac_igmp.v rtl/mac/mac_crc.v; synth_ecp5 -nowidelut -top mac_igmp -json mac_igmp.json"
+nextpnr-ecp5 --85k --package CABGA756 --speed 8 --json mac_igmp.json --out-of-context \
+    --placer static --freq 167 --seed N
+```
+
+The area comparison used two scratch wrappers, not kept in the repository,
+with one configuration bus and no receive side: six former `mac_join`
+(main at bb34948), and six new `mac_join` with the line's transmit register
+and one `mac_igmp`. The second wrapper was also placed and routed with the
+same command, to time the paths between the lines and the sender.
+
+## Area
+
+The figures from `synth_ecp5 -nowidelut` are listed in the following table.
+
+| Resource        | Six former `mac_join` | Six line parts and `mac_igmp` | `mac_igmp` alone |
+|-----------------|----------------------:|------------------------------:|-----------------:|
+| LUT4            | 4,407                 | 2,735                         | 923              |
+| CCU2C           | 258                   | 159                           | 27               |
+| TRELLIS_DPR16X4 | 120                   | 120                           | 0                |
+| TRELLIS_FF      | 3,120                 | 2,438                         | 314              |
+
+The saving is 1,672 LUT4, 99 CCU2C and 682 flip-flops. About 450 of the
+sender's LUT4 are the six-way job multiplexer (113 bits), measured by
+synthesizing the sender for one line, which takes 495 LUT4. `mac_line` alone
+now synthesizes to 1,318 LUT4, 95 CCU2C, 20 TRELLIS_DPR16X4, 1,436
+TRELLIS_FF and one DP16KD.
+
+```
+Info:           TRELLIS_COMB:    1007/  83640     1%     (mac_igmp)
+Info:           TRELLIS_COMB:    3875/  83640     4%     (six line parts and mac_igmp)
+```
+
+## Timing
+
+The runs are listed in the following table in the order in which they were
+made. Each step keeps the ones before it. The target is 167 MHz.
+
+| Step | Change                                                       | `mac_igmp` seed 1 / 2 | Wrapper seed 1 / 2 |
+|------|--------------------------------------------------------------|-----------------------|--------------------|
+| 1    | first version, grant from the valid bits of the same cycle   | 118.91 / 118.34       | 104.72 / not run   |
+| 2    | grant registered a cycle ahead, job registers loaded when free | 179.50 / 178.38     | 153.59 / not run   |
+| 3    | leave tail advanced a cycle after the slot write             | not run               | 162.15 / 159.34    |
+| 4    | free flag registered, take from the grant only, leave destination registered | 181.23 / 177.78 | 158.63 / 170.44 |
+
+In step 1 the path ran from the round-robin pointer through the six-way
+priority chain into the job multiplexer enable, ten LUTs deep:
+
+```
+Info:   clk-to-q  0.40  0.40 Source pick_LUT4_Z_2_A_TRELLIS_FF_Q.Q
+Info:      setup  0.00  8.41 Source source_mac_TRELLIS_FF_Q_17.DI
+Info: 1.84 ns logic, 6.57 ns routing
+```
+
+The grant is now chosen a cycle ahead from the lines' registered valid bits,
+and the job registers load in every free cycle. A line holds its job until
+it is taken and the cycle after a take is never free, so the early grant
+cannot point at a job already taken. In the wrapper, step 2 exposed the
+leave queue of a line (the 32-bit address compare driving the LUT RAM write
+enable), and step 3 exposed the sender's take, which still waited for the
+lines' valid bits, and the content multiplexer behind the leave destination
+select. After step 4 the worst paths of `mac_igmp` alone run from the byte
+index into the content registers, with about 1.5 ns of logic in 5.5 ns.
+
+## Functional check
+
+A scratch testbench, not kept in the repository, drove the six former
+`mac_join` and six new `mac_line` with one `mac_igmp` from the same
+configuration writes, in Icarus: set-up of all groups with one shared
+group per line, report rounds on all lines at once, four rounds of random
+removals and readdressing with leaves, and periodic rounds of 5,000 cycles.
+It compared every frame of every line byte for byte and in order, and the
+`stat_tx` pulse counts, and it checked that at most one line is driven,
+that `job_ready` never meets a low `job_valid`, that `tx_data` is zero while
+`tx_en` is low and that no job waits more than 504 cycles. All 454 frames
+matched, and the longest wait was 492 cycles. Two planted faults were seen
+to fail it: a wrong Router Alert byte (454 frame mismatches) and a fixed
+priority in place of the round robin (a job waited 2,917 cycles).
+
+The top-level scenarios `gap_single`, `wire_rate`, `reset_sys`, `bad_line`
+and `dead_mid` pass in Verilator with the final RTL, and every line sent its
+join without a PHY-side error. `make lint` is clean.
+
+## Not checked
+
+The wrapper fails 167 MHz on seed 1 (158.63 MHz). The path is inside a line,
+from the sweep address through the duplicate-scan compare into `scan_match`,
+six LUTs deep because Yosys shares the compare with the sender's job
+multiplexer across the flattened boundary. It was not fixed in this round.
+The `mac_line` unit testbench (`make test-mac_line`) still drives the former
+ports. It builds with the job and send ports left open, and it reports 156
+passed and 6 failed: the five join checks find no frame because no sender
+is connected, and the run then stops at its 20 ms time-out. It is to be
+updated from the datasheet. A reset
+of one line's `sys_clk` domain alone was not simulated. It cannot happen in
+the design, where the six line resets and the sender's reset come from the
+same source. Hold time, and the sender inside the whole design, were not
+examined.
