@@ -12,8 +12,9 @@ mac_line: Line Receiver, Filter and Joins
 ``mac_line`` takes one gigabit line from the RGMII input cells, keeps the
 UDP payload of every frame addressed to one of its eight multicast groups,
 and hands that payload to the arbiter as 4-byte beats on the decode clock.
-It also sends the IGMPv2 membership reports and leave messages that keep the
-line's groups joined. Six instances are used, one per line.
+It also decides the IGMPv2 membership reports and leave messages that keep
+the line's groups joined, and a sender shared by the six lines transmits
+them. Six instances are used, one per line.
 
 The unit works in three clocks. In ``rx_clk`` a byte-wide parser finds the
 SFD, stamps it with the card time, checks the Ethernet, IPv4 and UDP headers
@@ -317,7 +318,7 @@ is never cut.
 --------------------------
 
 A line takes every decision about its frames itself: the round, the leave
-queue and the scan of section 8.2 and 8.3. Only a frame that will be sent
+queue and the scan of sections 8.2 and 8.3. Only a frame that will be sent
 becomes a job, and a job is never dropped afterwards. The line raises
 ``job_valid`` with ``job_leave`` and ``job_group`` and holds all three
 unchanged until the cycle in which ``job_ready`` is high. The job is taken
@@ -335,9 +336,8 @@ That line is chosen from the ``job_valid`` bits of the cycle before, so a
 job is taken no earlier than the second cycle in which it is offered. The
 lines are served in round robin: after line n, lines n + 1, n + 2 and so on
 (modulo 6) are tried in that order, and line 0 is tried first after a
-reset. A job therefore waits at most for the rest of
-the frame in progress and one frame of each other line, 6 x 84 = 504
-cycles (4.0 µs).
+reset. A job therefore waits at most for the rest of the frame in
+progress and one frame of each other line, 6 x 84 = 504 cycles (4.0 µs).
 
 8.5 Frame timing
 ----------------
@@ -418,7 +418,7 @@ Module             LUT4      CCU2C     TRELLIS_DPR16X4  TRELLIS_FF
 Each line also uses one DP16KD. The group table is kept in flip-flops in
 ``rx_clk``, because all eight entries are compared in one cycle. The join
 frames are built from the job registers, and both checksums are summed one
-16-bit term per cycle during the preamble. Out of context ``mac_igmp``
-meets 167 MHz on ``sys_clk`` (177.8 MHz on the slower of two seeds). The
-whole unit was last timed before the sender was shared
-(``runs/mac_line_ooc.md``).
+16-bit term per cycle during the preamble. Out of context ``mac_line``
+packs into 1,698 LUT sites and meets 167 MHz on ``rx_clk`` and ``sys_clk``
+and 125 MHz on ``decode_clk``, and ``mac_igmp`` meets 167 MHz on
+``sys_clk``, each on seeds 1 and 2.

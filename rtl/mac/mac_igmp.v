@@ -91,7 +91,7 @@ module mac_igmp #(
     wire [7:0]  igmp_type = job_is_leave ? 8'h17 : 8'h16;
 
     // Loaded in every free cycle, so the load does not wait for the take.
-    // Nothing reads them until a frame starts.
+    // Their values matter only from position 0 of the next frame.
     always @(posedge sys_clk) begin
         if (free) begin
             job_is_leave <= chosen_leave;

@@ -44,16 +44,30 @@ The figures from `synth_ecp5 -nowidelut` are listed in the following table.
 | TRELLIS_DPR16X4 | 120                   | 120                           | 0                |
 | TRELLIS_FF      | 3,120                 | 2,438                         | 314              |
 
-The saving is 1,672 LUT4, 99 CCU2C and 682 flip-flops. About 450 of the
+The saving is 1,672 LUT4, 99 CCU2C and 682 flip-flops. Packed by nextpnr,
+the six former `mac_join` take 5,837 LUT sites (`--pack-only`) and the new
+wrapper 3,875, so 1,962 fewer. About 450 of the
 sender's LUT4 are the six-way job multiplexer (113 bits), measured by
 synthesizing the sender for one line, which takes 495 LUT4. `mac_line` alone
 now synthesizes to 1,318 LUT4, 95 CCU2C, 20 TRELLIS_DPR16X4, 1,436
 TRELLIS_FF and one DP16KD.
 
 ```
-Info:           TRELLIS_COMB:    1007/  83640     1%     (mac_igmp)
+Info:           TRELLIS_COMB:    5837/  83640     6%     (six former mac_join)
 Info:           TRELLIS_COMB:    3875/  83640     4%     (six line parts and mac_igmp)
+Info:           TRELLIS_COMB:    1007/  83640     1%     (mac_igmp)
 ```
+
+`mac_line` alone was placed and routed with the flow of
+`runs/mac_line_ooc.md` (three clocks from a pre-pack script) on seeds 1 and
+2. The results are listed in the following table.
+
+| Seed | LUT sites | rx_clk (MHz) | sys_clk (MHz) | decode_clk (MHz) |
+|------|----------:|-------------:|--------------:|-----------------:|
+| 1    | 1,698     | 176.30       | 196.31        | 139.59           |
+| 2    | 1,698     | 169.72       | 181.62        | 137.04           |
+
+The unit took 2,187 LUT sites before, and all three clocks still pass.
 
 ## Timing
 
