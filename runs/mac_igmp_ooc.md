@@ -123,8 +123,16 @@ join without a PHY-side error. `make lint` is clean.
 
 The wrapper fails 167 MHz on seed 1 (158.63 MHz). The path is inside a line,
 from the sweep address through the duplicate-scan compare into `scan_match`,
-six LUTs deep because Yosys shares the compare with the sender's job
-multiplexer across the flattened boundary. It was not fixed in this round.
+six LUTs deep. It was not fixed in this round. The wrapper of the six former
+`mac_join`, run with the same command for comparison, fails both seeds
+(159.77 and 154.06 MHz) on the content multiplexer of a line:
+
+```
+Info:   clk-to-q  0.40  0.40 Source lines[2].joiner.byte_index_CCU2C_B1_S0_LUT4_D_Z_TRELLIS_FF_DI_1_Q_TRELLIS_
+Info: 1.65 ns logic, 4.84 ns routing
+Info:                          Sink lines[2].joiner.content_low_TRELLIS_FF_Q_7.DI
+```
+
 The `mac_line` unit testbench (`make test-mac_line`) still drives the former
 ports. It builds with the job and send ports left open, and it reports 156
 passed and 6 failed: the five join checks find no frame because no sender
