@@ -132,63 +132,74 @@ module mac_igmp #(
     // ------------------------------------------------------------------------
     // Frame contents, two positions ahead of the output
     // ------------------------------------------------------------------------
-    // Bytes 0 to 31 and 32 to 63 are chosen in separate registers and joined
-    // in the next cycle, to keep the byte multiplexer short.
+    // Bytes 0 to 15, 16 to 31 and 32 to 47 are chosen in separate registers
+    // and joined in the next cycle, to keep the byte multiplexer short.
+    // Bytes 48 to 63 are zero.
     reg  [5:0]  byte_index;
-    reg  [7:0]  content_low;
-    reg  [7:0]  content_high;
-    reg         content_half;
+    reg  [7:0]  content_first;
+    reg  [7:0]  content_second;
+    reg  [7:0]  content_third;
+    reg  [1:0]  content_part;
     reg  [7:0]  content;
 
     always @(posedge sys_clk) begin
-        content_half <= byte_index[5];
-        content      <= content_half ? content_high : content_low;
+        content_part <= byte_index[5:4];
+        case (content_part)
+            2'd0:    content <= content_first;
+            2'd1:    content <= content_second;
+            2'd2:    content <= content_third;
+            default: content <= 8'h00;
+        endcase
     end
 
     always @(posedge sys_clk) begin
-        case (byte_index[4:0])
-            5'd0:    content_low <= 8'h01;
-            5'd1:    content_low <= 8'h00;
-            5'd2:    content_low <= 8'h5E;
-            5'd3:    content_low <= {1'b0, dest_ip[22:16]};
-            5'd4:    content_low <= dest_ip[15:8];
-            5'd5:    content_low <= dest_ip[7:0];
-            5'd6:    content_low <= source_mac[47:40];
-            5'd7:    content_low <= source_mac[39:32];
-            5'd8:    content_low <= source_mac[31:24];
-            5'd9:    content_low <= source_mac[23:16];
-            5'd10:   content_low <= source_mac[15:8];
-            5'd11:   content_low <= source_mac[7:0];
-            5'd12:   content_low <= 8'h08;
-            5'd14:   content_low <= 8'h46;
-            5'd15:   content_low <= 8'hC0;
-            5'd17:   content_low <= 8'h20;
-            5'd22:   content_low <= 8'h01;
-            5'd23:   content_low <= 8'h02;
-            5'd24:   content_low <= ip_check[15:8];
-            5'd25:   content_low <= ip_check[7:0];
-            5'd26:   content_low <= source_ip[31:24];
-            5'd27:   content_low <= source_ip[23:16];
-            5'd28:   content_low <= source_ip[15:8];
-            5'd29:   content_low <= source_ip[7:0];
-            5'd30:   content_low <= dest_ip[31:24];
-            5'd31:   content_low <= dest_ip[23:16];
-            default: content_low <= 8'h00;
+        case (byte_index[3:0])
+            4'd0:    content_first <= 8'h01;
+            4'd1:    content_first <= 8'h00;
+            4'd2:    content_first <= 8'h5E;
+            4'd3:    content_first <= {1'b0, dest_ip[22:16]};
+            4'd4:    content_first <= dest_ip[15:8];
+            4'd5:    content_first <= dest_ip[7:0];
+            4'd6:    content_first <= source_mac[47:40];
+            4'd7:    content_first <= source_mac[39:32];
+            4'd8:    content_first <= source_mac[31:24];
+            4'd9:    content_first <= source_mac[23:16];
+            4'd10:   content_first <= source_mac[15:8];
+            4'd11:   content_first <= source_mac[7:0];
+            4'd12:   content_first <= 8'h08;
+            4'd14:   content_first <= 8'h46;
+            4'd15:   content_first <= 8'hC0;
+            default: content_first <= 8'h00;
         endcase
 
-        case (byte_index[4:0])
-            5'd0:    content_high <= dest_ip[15:8];
-            5'd1:    content_high <= dest_ip[7:0];
-            5'd2:    content_high <= 8'h94;
-            5'd3:    content_high <= 8'h04;
-            5'd6:    content_high <= igmp_type;
-            5'd8:    content_high <= igmp_check[15:8];
-            5'd9:    content_high <= igmp_check[7:0];
-            5'd10:   content_high <= target[31:24];
-            5'd11:   content_high <= target[23:16];
-            5'd12:   content_high <= target[15:8];
-            5'd13:   content_high <= target[7:0];
-            default: content_high <= 8'h00;
+        case (byte_index[3:0])
+            4'd1:    content_second <= 8'h20;
+            4'd6:    content_second <= 8'h01;
+            4'd7:    content_second <= 8'h02;
+            4'd8:    content_second <= ip_check[15:8];
+            4'd9:    content_second <= ip_check[7:0];
+            4'd10:   content_second <= source_ip[31:24];
+            4'd11:   content_second <= source_ip[23:16];
+            4'd12:   content_second <= source_ip[15:8];
+            4'd13:   content_second <= source_ip[7:0];
+            4'd14:   content_second <= dest_ip[31:24];
+            4'd15:   content_second <= dest_ip[23:16];
+            default: content_second <= 8'h00;
+        endcase
+
+        case (byte_index[3:0])
+            4'd0:    content_third <= dest_ip[15:8];
+            4'd1:    content_third <= dest_ip[7:0];
+            4'd2:    content_third <= 8'h94;
+            4'd3:    content_third <= 8'h04;
+            4'd6:    content_third <= igmp_type;
+            4'd8:    content_third <= igmp_check[15:8];
+            4'd9:    content_third <= igmp_check[7:0];
+            4'd10:   content_third <= target[31:24];
+            4'd11:   content_third <= target[23:16];
+            4'd12:   content_third <= target[15:8];
+            4'd13:   content_third <= target[7:0];
+            default: content_third <= 8'h00;
         endcase
     end
 

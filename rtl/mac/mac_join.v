@@ -247,12 +247,12 @@ module mac_join #(
     reg  [7:0]  scan_done;
     reg  [7:0]  scan_mask;
     reg         scan_hit;
-    reg         scan_seen;
+    reg         scan_equal;
+    reg         scan_eligible;
 
     wire        pick_leave  = (state == IDLE) && !leave_empty;
     wire        fetch_hit   = (state == FETCH) && sweep_live && (sweep_index == round_index[2:0]);
-    wire        scan_match  = (state == SCAN) && sweep_live && scan_mask[sweep_index] && sweep_used &&
-                              (sweep_address == job_group);
+    wire        scan_seen   = scan_equal && scan_eligible;
 
     assign leave_pop  = pick_leave;
     assign round_step = fetch_hit;
@@ -262,19 +262,24 @@ module mac_join #(
 
     always @(posedge sys_clk or posedge sys_rst) begin
         if (sys_rst) begin
-            state       <= IDLE;
-            job_leave   <= 1'b0;
-            job_group   <= 32'd0;
-            scan_judged <= 8'd0;
-            scan_done   <= 8'd0;
-            scan_mask   <= 8'd0;
-            scan_hit    <= 1'b0;
-            scan_seen   <= 1'b0;
-            stat_tx     <= 2'd0;
+            state         <= IDLE;
+            job_leave     <= 1'b0;
+            job_group     <= 32'd0;
+            scan_judged   <= 8'd0;
+            scan_done     <= 8'd0;
+            scan_mask     <= 8'd0;
+            scan_hit      <= 1'b0;
+            scan_equal    <= 1'b0;
+            scan_eligible <= 1'b0;
+            stat_tx       <= 2'd0;
         end else begin
-            stat_tx     <= 2'd0;
-            scan_seen   <= scan_match;
-            scan_judged <= (state == SCAN && sweep_live) ? 8'd1 << sweep_index : 8'd0;
+            stat_tx       <= 2'd0;
+            scan_judged   <= (state == SCAN && sweep_live) ? 8'd1 << sweep_index : 8'd0;
+
+            // The address compare and its qualifiers are registered apart
+            // and joined after the flops, to keep the compare short.
+            scan_equal    <= (sweep_address == job_group);
+            scan_eligible <= (state == SCAN) && sweep_live && scan_mask[sweep_index] && sweep_used;
 
             case (state)
                 IDLE: begin
