@@ -411,14 +411,14 @@ and the crossing FIFO, and the sender is counted once for all six lines.
 ================== ========= ========= ================ ===========
 Module             LUT4      CCU2C     TRELLIS_DPR16X4  TRELLIS_FF
 ================== ========= ========= ================ ===========
-``mac_line``       1,318     95        20               1,436
-``mac_igmp``       923       27        0                314
+``mac_line``       1,314     95        20               1,437
+``mac_igmp``       906       27        0                323
 ================== ========= ========= ================ ===========
 
 Each line also uses one DP16KD. The group table is kept in flip-flops in
 ``rx_clk``, because all eight entries are compared in one cycle. The join
 frames are built from the job registers, and both checksums are summed one
 16-bit term per cycle during the preamble. Out of context ``mac_line``
-packs into 1,698 LUT sites and meets 167 MHz on ``rx_clk`` and ``sys_clk``
+packs into 1,694 LUT sites and meets 167 MHz on ``rx_clk`` and ``sys_clk``
 and 125 MHz on ``decode_clk``, and ``mac_igmp`` meets 167 MHz on
 ``sys_clk``, each on seeds 1 and 2.

@@ -35,51 +35,45 @@ same command, to time the paths between the lines and the sender.
 
 ## Area
 
-The figures from `synth_ecp5 -nowidelut` are listed in the following table.
+The figures from `synth_ecp5 -nowidelut` on the final RTL are listed in the
+following table.
 
 | Resource        | Six former `mac_join` | Six line parts and `mac_igmp` | `mac_igmp` alone |
 |-----------------|----------------------:|------------------------------:|-----------------:|
-| LUT4            | 4,407                 | 2,735                         | 923              |
+| LUT4            | 4,407                 | 2,644                         | 906              |
 | CCU2C           | 258                   | 159                           | 27               |
 | TRELLIS_DPR16X4 | 120                   | 120                           | 0                |
-| TRELLIS_FF      | 3,120                 | 2,438                         | 314              |
+| TRELLIS_FF      | 3,120                 | 2,453                         | 323              |
+| LUT sites       | 5,837                 | 3,784                         | 990              |
 
-The saving is 1,672 LUT4, 99 CCU2C and 682 flip-flops. Packed by nextpnr,
-the six former `mac_join` take 5,837 LUT sites (`--pack-only`) and the new
-wrapper 3,875, so 1,962 fewer. About 450 of the
-sender's LUT4 are the six-way job multiplexer (113 bits), measured by
-synthesizing the sender for one line, which takes 495 LUT4. `mac_line` alone
-now synthesizes to 1,318 LUT4, 95 CCU2C, 20 TRELLIS_DPR16X4, 1,436
-TRELLIS_FF and one DP16KD.
+The saving is 1,763 LUT4, 99 CCU2C and 667 flip-flops, and 2,053 LUT sites
+once packed. The LUT sites come from nextpnr (`--pack-only` for the former
+wrapper, the placement report for the others):
 
 ```
 Info:           TRELLIS_COMB:    5837/  83640     6%     (six former mac_join)
-Info:           TRELLIS_COMB:    3875/  83640     4%     (six line parts and mac_igmp)
-Info:           TRELLIS_COMB:    1007/  83640     1%     (mac_igmp)
+Info:           TRELLIS_COMB:    3784/  83640     4%     (six line parts and mac_igmp)
+Info:           TRELLIS_COMB:     990/  83640     1%     (mac_igmp)
 ```
 
-`mac_line` alone was placed and routed with the flow of
-`runs/mac_line_ooc.md` (three clocks from a pre-pack script) on seeds 1 and
-2. The results are listed in the following table.
-
-| Seed | LUT sites | rx_clk (MHz) | sys_clk (MHz) | decode_clk (MHz) |
-|------|----------:|-------------:|--------------:|-----------------:|
-| 1    | 1,698     | 176.30       | 196.31        | 139.59           |
-| 2    | 1,698     | 169.72       | 181.62        | 137.04           |
-
-The unit took 2,187 LUT sites before, and all three clocks still pass.
+The sender synthesized for one line takes 544 LUT4, so about 360 LUT4 of
+`mac_igmp` are the six-way job multiplexer (113 bits) and the round robin.
+`mac_line` alone now synthesizes to 1,314 LUT4, 95 CCU2C, 20
+TRELLIS_DPR16X4, 1,437 TRELLIS_FF and one DP16KD.
 
 ## Timing
 
 The runs are listed in the following table in the order in which they were
 made. Each step keeps the ones before it. The target is 167 MHz.
 
-| Step | Change                                                       | `mac_igmp` seed 1 / 2 | Wrapper seed 1 / 2 |
-|------|--------------------------------------------------------------|-----------------------|--------------------|
-| 1    | first version, grant from the valid bits of the same cycle   | 118.91 / 118.34       | 104.72 / not run   |
-| 2    | grant registered a cycle ahead, job registers loaded when free | 179.50 / 178.38     | 153.59 / not run   |
-| 3    | leave tail advanced a cycle after the slot write             | not run               | 162.15 / 159.34    |
-| 4    | free flag registered, take from the grant only, leave destination registered | 181.23 / 177.78 | 158.63 / 170.44 |
+| Step | Change                                                                 | `mac_igmp` seed 1 / 2 | Wrapper seed 1 / 2 |
+|------|------------------------------------------------------------------------|-----------------------|--------------------|
+| 1    | first version, grant from the valid bits of the same cycle             | 118.91 / 118.34       | 104.72 / not run   |
+| 2    | grant registered a cycle ahead, job registers loaded when free         | 179.50 / 178.38       | 153.59 / not run   |
+| 3    | leave tail advanced a cycle after the slot write                       | not run               | 162.15 / 159.34    |
+| 4    | free flag registered, take from the grant only, destination registered | 181.23 / 177.78       | 158.63 / 170.44    |
+| 5    | scan compare and its qualifiers registered apart                       | not run               | 162.60 / 160.51    |
+| 6    | frame content chosen in three 16-byte parts                            | 187.34 / 197.98       | 171.67 / 165.65    |
 
 In step 1 the path ran from the round-robin pointer through the six-way
 priority chain into the job multiplexer enable, ten LUTs deep:
@@ -93,12 +87,25 @@ Info: 1.84 ns logic, 6.57 ns routing
 The grant is now chosen a cycle ahead from the lines' registered valid bits,
 and the job registers load in every free cycle. A line holds its job until
 it is taken and the cycle after a take is never free, so the early grant
-cannot point at a job already taken. In the wrapper, step 2 exposed the
-leave queue of a line (the 32-bit address compare driving the LUT RAM write
-enable), and step 3 exposed the sender's take, which still waited for the
-lines' valid bits, and the content multiplexer behind the leave destination
-select. After step 4 the worst paths of `mac_igmp` alone run from the byte
-index into the content registers, with about 1.5 ns of logic in 5.5 ns.
+cannot point at a job already taken. The wrapper then showed, one after the
+other, the leave queue of a line (the 32-bit address compare driving the
+LUT RAM write enable), the sender's take, which still waited for the lines'
+valid bits, the duplicate-scan compare of a line (six LUTs into
+`scan_match`), and the 32-way content multiplexer of the sender (seven LUTs
+from the byte index). Each was cut where the table says. The content is now
+chosen on four index bits in three registers and joined by a four-way
+select in the next cycle, with the same two positions of lead.
+
+`mac_line` alone was placed and routed with the flow of
+`runs/mac_line_ooc.md` (three clocks from a pre-pack script) after step 5,
+which is its final RTL. The results are listed in the following table.
+
+| Seed | LUT sites | rx_clk (MHz) | sys_clk (MHz) | decode_clk (MHz) |
+|------|----------:|-------------:|--------------:|-----------------:|
+| 1    | 1,694     | 194.70       | 189.25        | 142.88           |
+| 2    | 1,694     | 187.55       | 181.85        | 140.35           |
+
+The unit took 2,187 LUT sites before, and all three clocks pass.
 
 ## Functional check
 
@@ -110,10 +117,12 @@ removals and readdressing with leaves, and periodic rounds of 5,000 cycles.
 It compared every frame of every line byte for byte and in order, and the
 `stat_tx` pulse counts, and it checked that at most one line is driven,
 that `job_ready` never meets a low `job_valid`, that `tx_data` is zero while
-`tx_en` is low and that no job waits more than 504 cycles. All 454 frames
-matched, and the longest wait was 492 cycles. Two planted faults were seen
-to fail it: a wrong Router Alert byte (454 frame mismatches) and a fixed
-priority in place of the round robin (a job waited 2,917 cycles).
+`tx_en` is low and that no job waits more than 504 cycles. On the final RTL
+all 454 frames matched, and the longest wait was 492 cycles. Three planted
+faults were seen to fail it: a wrong Router Alert byte (454 frame
+mismatches), a fixed priority in place of the round robin (a job waited
+2,917 cycles), and a scan that ignores its entry mask (every report was
+skipped as a duplicate of itself).
 
 The top-level scenarios `gap_single`, `wire_rate`, `reset_sys`, `bad_line`
 and `dead_mid` pass in Verilator with the final RTL, and every line sent its
@@ -121,11 +130,13 @@ join without a PHY-side error. `make lint` is clean.
 
 ## Not checked
 
-The wrapper fails 167 MHz on seed 1 (158.63 MHz). The path is inside a line,
-from the sweep address through the duplicate-scan compare into `scan_match`,
-six LUTs deep. It was not fixed in this round. The wrapper of the six former
-`mac_join`, run with the same command for comparison, fails both seeds
-(159.77 and 154.06 MHz) on the content multiplexer of a line:
+The wrapper misses 167 MHz on seed 2 (165.65 MHz). The path is inside a
+line, from the interval timer through the `timer == 1` compare and
+`round_start` into the enable of the round registers, 1.29 ns of logic in
+6.04 ns. That logic is unchanged from the former `mac_join`. It was not
+fixed in this round. The wrapper of the six former `mac_join`, run with the
+same command for comparison, fails both seeds (159.77 and 154.06 MHz) on the
+content multiplexer of a line:
 
 ```
 Info:   clk-to-q  0.40  0.40 Source lines[2].joiner.byte_index_CCU2C_B1_S0_LUT4_D_Z_TRELLIS_FF_DI_1_Q_TRELLIS_
@@ -137,8 +148,7 @@ The `mac_line` unit testbench (`make test-mac_line`) still drives the former
 ports. It builds with the job and send ports left open, and it reports 156
 passed and 6 failed: the five join checks find no frame because no sender
 is connected, and the run then stops at its 20 ms time-out. It is to be
-updated from the datasheet. A reset
-of one line's `sys_clk` domain alone was not simulated. It cannot happen in
-the design, where the six line resets and the sender's reset come from the
-same source. Hold time, and the sender inside the whole design, were not
-examined.
+updated from the datasheet. A reset of one line's `sys_clk` domain alone was
+not simulated. It cannot happen in the design, where the six line resets and
+the sender's reset come from the same source. Hold time, and the sender
+inside the whole design, were not examined.
