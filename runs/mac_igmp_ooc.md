@@ -61,6 +61,22 @@ The sender synthesized for one line takes 544 LUT4, so about 360 LUT4 of
 `mac_line` alone now synthesizes to 1,314 LUT4, 95 CCU2C, 20
 TRELLIS_DPR16X4, 1,437 TRELLIS_FF and one DP16KD.
 
+The whole design was synthesized with `make synth pack` on the final RTL,
+and the same Yosys and nextpnr commands were run on the base commit
+(bb34948) for comparison. The results are listed in the following table.
+
+| Resource           | Base (bb34948) | Shared sender | Change |
+|--------------------|---------------:|--------------:|-------:|
+| LUT4               | 51,747         | 50,003        | -1,744 |
+| CCU2C              | 4,114          | 4,014         | -100   |
+| TRELLIS_DPR16X4    | 1,251          | 1,251         | 0      |
+| TRELLIS_FF         | 45,846         | 45,179        | -667   |
+| LUT sites (packed) | 70,489 (84%)   | 68,453 (81%)  | -2,036 |
+
+```
+pack  TRELLIS_COMB     68453 /  83640   81%
+```
+
 ## Timing
 
 The runs are listed in the following table in the order in which they were
