@@ -164,6 +164,9 @@ the destination MAC is the group's. Every join is logged. A line whose group
 was configured must have sent a join by the end of the run, because the
 player asks for one at once after each group write. TX_CTL outside a frame
 and ``phy_reset_n`` low after the set-up are failures.
+The sharing of ``mac_igmp`` by the six lines is checked in the ``mac_line``
+unit testbench, which runs six ``mac_line`` instances and the sender, and
+compares every frame of every line byte for byte with the job it was taken for.
 
 ``phy_mdio`` has a pull-up and no PHY answers on it.
 

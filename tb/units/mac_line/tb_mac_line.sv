@@ -6,6 +6,7 @@
 module tb_mac_line;
 
   localparam int LINE = 3;
+  localparam int LINES = 6;
   localparam int MAX_FRAME = 2200;
   localparam int MAX_BEATS = 8192;
 
@@ -45,16 +46,83 @@ module tb_mac_line;
   always #5.3333 decode_clk = ~decode_clk;
   always #4.001 sys_clk = ~sys_clk;
 
-  mac_line #(.LINE(LINE)) dut (
-    .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_dv(rx_dv), .rx_er(rx_er), .rx_data(rx_data),
-    .time_gray(time_gray), .stat_rx(stat_rx),
-    .decode_clk(decode_clk), .decode_rst(decode_rst),
-    .line_valid(line_valid), .line_ready(line_ready), .line_data(line_data),
-    .line_bytes(line_bytes), .line_first(line_first), .line_end(line_end),
-    .line_status(line_status), .line_time(line_time), .line_up(line_up),
-    .sys_clk(sys_clk), .sys_rst(sys_rst), .tx_en(tx_en), .tx_er(tx_er), .tx_data(tx_data),
-    .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data), .stat_tx(stat_tx)
+  // --------------------------------------------------------------------------
+  // Six lines and the shared sender
+  // --------------------------------------------------------------------------
+  // Line LINE carries the receive tests. Every line has its own register bus
+  // besides the shared one, so that several lines can be written in the same
+  // cycle.
+  wire  [6:0]          stat_rx_all [0:LINES-1];
+  wire  [LINES-1:0]    line_valid_all;
+  wire  [31:0]         line_data_all [0:LINES-1];
+  wire  [2:0]          line_bytes_all [0:LINES-1];
+  wire  [LINES-1:0]    line_first_all;
+  wire  [LINES-1:0]    line_end_all;
+  wire  [1:0]          line_status_all [0:LINES-1];
+  wire  [31:0]         line_time_all [0:LINES-1];
+  wire  [LINES-1:0]    line_up_all;
+  wire  [LINES-1:0]    tx_en_all;
+  wire  [LINES-1:0]    tx_er_all;
+  wire  [7:0]          tx_data_all [0:LINES-1];
+  wire  [1:0]          stat_tx_all [0:LINES-1];
+  logic [LINES-1:0]    cfg_valid_line = '0;
+  logic [15:0]         cfg_addr_line [0:LINES-1];
+  logic [31:0]         cfg_data_line [0:LINES-1];
+
+  wire  [LINES-1:0]    job_valid;
+  wire  [LINES-1:0]    job_ready;
+  wire  [LINES-1:0]    job_leave;
+  wire  [32*LINES-1:0] job_group;
+  wire  [48*LINES-1:0] job_mac;
+  wire  [32*LINES-1:0] job_ip;
+  wire  [LINES-1:0]    send_en;
+  wire  [7:0]          send_data;
+
+  for (genvar n = 0; n < LINES; n++) begin : lines
+    wire        own_write = cfg_valid_line[n];
+    wire        line_rx_dv = (n == LINE) ? rx_dv : 1'b0;
+    wire        line_rx_er = (n == LINE) ? rx_er : 1'b0;
+    wire [7:0]  line_rx_data = (n == LINE) ? rx_data : 8'hDD;
+    wire        line_take = (n == LINE) ? line_ready : 1'b1;
+
+    mac_line #(.LINE(n)) mac (
+      .rx_clk(rx_clk), .rx_rst(rx_rst), .rx_dv(line_rx_dv), .rx_er(line_rx_er), .rx_data(line_rx_data),
+      .time_gray(time_gray), .stat_rx(stat_rx_all[n]),
+      .decode_clk(decode_clk), .decode_rst(decode_rst),
+      .line_valid(line_valid_all[n]), .line_ready(line_take), .line_data(line_data_all[n]),
+      .line_bytes(line_bytes_all[n]), .line_first(line_first_all[n]), .line_end(line_end_all[n]),
+      .line_status(line_status_all[n]), .line_time(line_time_all[n]), .line_up(line_up_all[n]),
+      .sys_clk(sys_clk), .sys_rst(sys_rst),
+      .cfg_valid(cfg_valid || own_write),
+      .cfg_addr(own_write ? cfg_addr_line[n] : cfg_addr),
+      .cfg_data(own_write ? cfg_data_line[n] : cfg_data),
+      .job_valid(job_valid[n]), .job_ready(job_ready[n]), .job_leave(job_leave[n]),
+      .job_group(job_group[32 * n +: 32]), .job_mac(job_mac[48 * n +: 48]), .job_ip(job_ip[32 * n +: 32]),
+      .send_en(send_en[n]), .send_data(send_data),
+      .tx_en(tx_en_all[n]), .tx_er(tx_er_all[n]), .tx_data(tx_data_all[n]), .stat_tx(stat_tx_all[n])
+    );
+  end
+
+  mac_igmp #(.LINES(LINES)) sender (
+    .sys_clk(sys_clk), .sys_rst(sys_rst),
+    .job_valid(job_valid), .job_ready(job_ready), .job_leave(job_leave),
+    .job_group(job_group), .job_mac(job_mac), .job_ip(job_ip),
+    .send_en(send_en), .send_data(send_data)
   );
+
+  assign stat_rx     = stat_rx_all[LINE];
+  assign line_valid  = line_valid_all[LINE];
+  assign line_data   = line_data_all[LINE];
+  assign line_bytes  = line_bytes_all[LINE];
+  assign line_first  = line_first_all[LINE];
+  assign line_end    = line_end_all[LINE];
+  assign line_status = line_status_all[LINE];
+  assign line_time   = line_time_all[LINE];
+  assign line_up     = line_up_all[LINE];
+  assign tx_en       = tx_en_all[LINE];
+  assign tx_er       = tx_er_all[LINE];
+  assign tx_data     = tx_data_all[LINE];
+  assign stat_tx     = stat_tx_all[LINE];
 
   // ==========================================================================
   // Check accounting
@@ -729,64 +797,218 @@ module tb_mac_line;
 
   // --------------------------------------------------------------------------
   // Join frames on the transmit side
-  localparam int TX_LOG = 4096;
-  logic [7:0] tx_bytes [0:TX_LOG-1];
-  int         tx_frame_start [0:63];
-  int         tx_frame_len [0:63];
-  int         tx_gap [0:63];
-  int         tx_count = 0;
-  int         tx_frames = 0;
-  int         tx_idle = 100;
-  logic       tx_prev = 1'b0;
+  // The monitor follows tx_en through resets as well, so that a frame cut
+  // by sys_rst is logged with its real length.
+  localparam int TX_LOG = 8192;
+  localparam int FRAME_LOG = 128;
+  int         cycle = 0;
+  logic [7:0] tx_bytes [0:LINES-1][0:TX_LOG-1];
+  int         tx_frame_start [0:LINES-1][0:FRAME_LOG-1];
+  int         tx_frame_len [0:LINES-1][0:FRAME_LOG-1];
+  int         tx_frame_cycle [0:LINES-1][0:FRAME_LOG-1];
+  int         tx_gap [0:LINES-1][0:FRAME_LOG-1];
+  int         tx_count [0:LINES-1];
+  int         tx_frames [0:LINES-1];
+  int         tx_idle [0:LINES-1];
+  logic       tx_prev [0:LINES-1];
+  int         tx_in_reset = 0;
+  int         tx_data_stray = 0;
 
-  always @(posedge sys_clk) begin
-    if (sys_rst) tx_prev <= 1'b0;
-    else begin
-      if (tx_en) begin
-        if (!tx_prev && tx_frames < 64) begin
-          tx_frame_start[tx_frames] <= tx_count;
-          tx_gap[tx_frames] <= tx_idle;
-        end
-        if (tx_count < TX_LOG) tx_bytes[tx_count] <= tx_data;
-        tx_count <= tx_count + 1;
-        tx_idle <= 0;
-      end else begin
-        if (tx_prev) begin
-          tx_frame_len[tx_frames] <= tx_count - tx_frame_start[tx_frames];
-          tx_frames <= tx_frames + 1;
-        end
-        tx_idle <= tx_idle + 1;
-      end
-      tx_prev <= tx_en;
+  initial
+    for (int n = 0; n < LINES; n++) begin
+      tx_count[n] = 0;
+      tx_frames[n] = 0;
+      tx_idle[n] = 100;
+      tx_prev[n] = 1'b0;
     end
+
+  always @(posedge sys_clk) cycle <= cycle + 1;
+
+  always @(posedge sys_clk)
+    for (int n = 0; n < LINES; n++) begin
+      if (sys_rst && tx_en_all[n]) tx_in_reset <= tx_in_reset + 1;
+      if (!tx_en_all[n] && tx_data_all[n] != 8'h00) tx_data_stray <= tx_data_stray + 1;
+      if (tx_en_all[n]) begin
+        if (!tx_prev[n] && tx_frames[n] < FRAME_LOG) begin
+          tx_frame_start[n][tx_frames[n]] <= tx_count[n];
+          tx_frame_cycle[n][tx_frames[n]] <= cycle;
+          tx_gap[n][tx_frames[n]] <= tx_idle[n];
+        end
+        if (tx_count[n] < TX_LOG) tx_bytes[n][tx_count[n]] <= tx_data_all[n];
+        tx_count[n] <= tx_count[n] + 1;
+        tx_idle[n] <= 0;
+      end else begin
+        if (tx_prev[n]) begin
+          if (tx_frames[n] < FRAME_LOG) tx_frame_len[n][tx_frames[n]] <= tx_count[n] - tx_frame_start[n][tx_frames[n]];
+          tx_frames[n] <= tx_frames[n] + 1;
+        end
+        tx_idle[n] <= tx_idle[n] + 1;
+      end
+      tx_prev[n] <= tx_en_all[n];
+    end
+
+  task automatic clear_tx();
+    for (int n = 0; n < LINES; n++) begin
+      tx_frames[n] = 0;
+      tx_count[n] = 0;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Job hand-off monitor
+  // --------------------------------------------------------------------------
+  // Every cycle is judged against the hand-off rules of the datasheet: at
+  // most one job_ready bit, held offers, a take in every free cycle with a
+  // line that offered in the cycle before, the round-robin turn among those
+  // lines and the wait bound. The frames and statistics pulses are matched
+  // to the logged jobs afterwards.
+  localparam int JOB_LOG = 1024;
+  localparam int FRAME_CYCLES = 84;
+  int          jobs_taken = 0;
+  int          job_line [0:JOB_LOG-1];
+  logic        job_was_leave [0:JOB_LOG-1];
+  logic [31:0] job_was_group [0:JOB_LOG-1];
+  logic [47:0] job_was_mac [0:JOB_LOG-1];
+  logic [31:0] job_was_ip [0:JOB_LOG-1];
+  int          job_cycle [0:JOB_LOG-1];
+  int          line_jobs [0:LINES-1];
+  int          line_job [0:LINES-1][0:FRAME_LOG-1];
+  int          stat_pulses [0:LINES-1];
+  int          stat_cycle [0:LINES-1][0:FRAME_LOG-1];
+  logic [1:0]  stat_kind [0:LINES-1][0:FRAME_LOG-1];
+  int          offer_cycle [0:LINES-1];
+
+  int          ready_several = 0;
+  int          ready_idle = 0;
+  int          ready_in_reset = 0;
+  int          offer_broken = 0;
+  int          take_busy = 0;
+  int          take_missed = 0;
+  int          take_out_of_turn = 0;
+  int          wait_worst = 0;
+  int          send_several = 0;
+  int          send_stray = 0;
+
+  int               turn = LINES - 1;
+  int               last_take = -1000;
+  logic [LINES-1:0] valid_before = '0;
+  logic [LINES-1:0] ready_before = '0;
+  logic [LINES-1:0] leave_before = '0;
+  logic [31:0]      group_before [0:LINES-1];
+
+  initial
+    for (int n = 0; n < LINES; n++) begin
+      line_jobs[n] = 0;
+      stat_pulses[n] = 0;
+      offer_cycle[n] = 0;
+    end
+
+  always @(posedge sys_clk) begin : hand_off
+    int next;
+    int index;
+    if (sys_rst) begin
+      if (job_ready != '0) ready_in_reset++;
+      turn = LINES - 1;
+      last_take = -1000;
+      valid_before = '0;
+    end else begin
+      if ($countones(job_ready) > 1) ready_several++;
+      if ((job_ready & ~(job_valid & valid_before)) != '0) ready_idle++;
+      if (job_ready != '0 && cycle - last_take < FRAME_CYCLES) take_busy++;
+      if (job_ready == '0 && (job_valid & valid_before) != '0 && cycle - last_take >= FRAME_CYCLES) take_missed++;
+
+      next = -1;
+      for (int k = 1; k <= LINES; k++)
+        if (next < 0 && valid_before[(turn + k) % LINES]) next = (turn + k) % LINES;
+
+      for (int n = 0; n < LINES; n++) begin
+        if (valid_before[n] && !ready_before[n] &&
+            (!job_valid[n] || job_leave[n] != leave_before[n] || job_group[32 * n +: 32] != group_before[n]))
+          offer_broken++;
+        if (job_valid[n] && !valid_before[n]) offer_cycle[n] = cycle;
+        if (job_valid[n] && job_ready[n]) begin
+          if (n != next) take_out_of_turn++;
+          if (cycle - offer_cycle[n] > wait_worst) wait_worst = cycle - offer_cycle[n];
+          index = jobs_taken;
+          if (index < JOB_LOG) begin
+            job_line[index] = n;
+            job_was_leave[index] = job_leave[n];
+            job_was_group[index] = job_group[32 * n +: 32];
+            job_was_mac[index] = job_mac[48 * n +: 48];
+            job_was_ip[index] = job_ip[32 * n +: 32];
+            job_cycle[index] = cycle;
+          end
+          if (line_jobs[n] < FRAME_LOG) line_job[n][line_jobs[n]] = index;
+          line_jobs[n]++;
+          jobs_taken++;
+          turn = n;
+          last_take = cycle;
+        end
+        if (stat_tx_all[n] != 2'b00) begin
+          if (stat_pulses[n] < FRAME_LOG) begin
+            stat_cycle[n][stat_pulses[n]] = cycle;
+            stat_kind[n][stat_pulses[n]] = stat_tx_all[n];
+          end
+          stat_pulses[n]++;
+        end
+        group_before[n] = job_group[32 * n +: 32];
+      end
+      valid_before = job_valid;
+      ready_before = job_ready;
+      leave_before = job_leave;
+    end
+
+    if ($countones(send_en) > 1) send_several++;
+    if (send_en == '0 && send_data != 8'h00) send_stray++;
   end
+
+  task automatic clear_jobs();
+    jobs_taken = 0;
+    for (int n = 0; n < LINES; n++) begin
+      line_jobs[n] = 0;
+      stat_pulses[n] = 0;
+    end
+    ready_several = 0;
+    ready_idle = 0;
+    ready_in_reset = 0;
+    offer_broken = 0;
+    take_busy = 0;
+    take_missed = 0;
+    take_out_of_turn = 0;
+    wait_worst = 0;
+    send_several = 0;
+    send_stray = 0;
+    tx_in_reset = 0;
+    tx_data_stray = 0;
+  endtask
 
   localparam logic [47:0] SOURCE_MAC = 48'h02AB_CDEF_0123;
   localparam logic [31:0] SOURCE_IP  = 32'h0A00_0107;
 
-  // Checks join frame f against its group and type
-  task automatic check_join(input int f, input [31:0] group, input [7:0] igmp_type, input string what);
+  // Checks join frame f of a line against its group, type and sources
+  task automatic check_frame(input int line, input int f, input [31:0] group, input [7:0] igmp_type,
+                             input [47:0] mac, input [31:0] ip, input string what);
     int at;
     logic [31:0] dest;
     logic [31:0] crc;
     logic [15:0] sum;
     logic [7:0] want [0:59];
     int wrong;
-    at = tx_frame_start[f];
+    at = tx_frame_start[line][f];
     dest = (igmp_type == 8'h17) ? 32'hE000_0002 : group;
-    check(tx_frame_len[f] == 72, $sformatf("%s: frame %0d is %0d bytes with preamble, expected 72", what, f, tx_frame_len[f]));
+    check(tx_frame_len[line][f] == 72, $sformatf("%s: line %0d frame %0d is %0d bytes with preamble, expected 72", what, line, f, tx_frame_len[line][f]));
     wrong = 0;
-    for (int k = 0; k < 7; k++) if (tx_bytes[at + k] != 8'h55) wrong++;
-    check(wrong == 0 && tx_bytes[at + 7] == 8'hD5, $sformatf("%s: frame %0d preamble and SFD", what, f));
+    for (int k = 0; k < 7; k++) if (tx_bytes[line][at + k] != 8'h55) wrong++;
+    check(wrong == 0 && tx_bytes[line][at + 7] == 8'hD5, $sformatf("%s: line %0d frame %0d preamble and SFD", what, line, f));
     at = at + 8;
     for (int k = 0; k < 60; k++) want[k] = 8'h00;
     want[0] = 8'h01; want[1] = 8'h00; want[2] = 8'h5E;
     want[3] = {1'b0, dest[22:16]}; want[4] = dest[15:8]; want[5] = dest[7:0];
-    for (int k = 0; k < 6; k++) want[6 + k] = SOURCE_MAC[47 - 8 * k -: 8];
+    for (int k = 0; k < 6; k++) want[6 + k] = mac[47 - 8 * k -: 8];
     want[12] = 8'h08; want[13] = 8'h00;
     want[14] = 8'h46; want[15] = 8'hC0; want[16] = 8'h00; want[17] = 8'd32;
     want[22] = 8'd1; want[23] = 8'd2;
-    for (int k = 0; k < 4; k++) want[26 + k] = SOURCE_IP[31 - 8 * k -: 8];
+    for (int k = 0; k < 4; k++) want[26 + k] = ip[31 - 8 * k -: 8];
     for (int k = 0; k < 4; k++) want[30 + k] = dest[31 - 8 * k -: 8];
     want[34] = 8'h94; want[35] = 8'h04;
     want[38] = igmp_type;
@@ -802,28 +1024,32 @@ module tb_mac_line;
     want[41] = ~sum[7:0];
     wrong = 0;
     for (int k = 0; k < 60; k++)
-      if (tx_bytes[at + k] != want[k]) begin
+      if (tx_bytes[line][at + k] != want[k]) begin
         if (wrong < 4)
-          $display("FAIL [%s] %s: frame %0d byte %0d is %02h, expected %02h", test_name, what, f, k, tx_bytes[at + k], want[k]);
+          $display("FAIL [%s] %s: line %0d frame %0d byte %0d is %02h, expected %02h", test_name, what, line, f, k, tx_bytes[line][at + k], want[k]);
         wrong++;
       end
-    check(wrong == 0, $sformatf("%s: frame %0d contents (%0d bytes differ)", what, f, wrong));
+    check(wrong == 0, $sformatf("%s: line %0d frame %0d contents (%0d bytes differ)", what, line, f, wrong));
     sum = 16'd0;
-    for (int k = 14; k < 38; k += 2) sum = ones_add(sum, {tx_bytes[at + k], tx_bytes[at + k + 1]});
-    check(sum == 16'hFFFF, $sformatf("%s: frame %0d IPv4 header checksum", what, f));
+    for (int k = 14; k < 38; k += 2) sum = ones_add(sum, {tx_bytes[line][at + k], tx_bytes[line][at + k + 1]});
+    check(sum == 16'hFFFF, $sformatf("%s: line %0d frame %0d IPv4 header checksum", what, line, f));
     sum = 16'd0;
-    for (int k = 38; k < 46; k += 2) sum = ones_add(sum, {tx_bytes[at + k], tx_bytes[at + k + 1]});
-    check(sum == 16'hFFFF, $sformatf("%s: frame %0d IGMP checksum", what, f));
+    for (int k = 38; k < 46; k += 2) sum = ones_add(sum, {tx_bytes[line][at + k], tx_bytes[line][at + k + 1]});
+    check(sum == 16'hFFFF, $sformatf("%s: line %0d frame %0d IGMP checksum", what, line, f));
     crc = 32'hFFFF_FFFF;
-    for (int k = 0; k < 64; k++) crc = crc32_byte(crc, tx_bytes[at + k]);
-    check(crc == 32'hDEBB_20E3, $sformatf("%s: frame %0d FCS residue %08h", what, f, crc));
-    check(f == 0 || tx_gap[f] >= 12, $sformatf("%s: frame %0d follows %0d idle bytes", what, f, tx_gap[f]));
+    for (int k = 0; k < 64; k++) crc = crc32_byte(crc, tx_bytes[line][at + k]);
+    check(crc == 32'hDEBB_20E3, $sformatf("%s: line %0d frame %0d FCS residue %08h", what, line, f, crc));
+    check(f == 0 || tx_gap[line][f] >= 12, $sformatf("%s: line %0d frame %0d follows %0d idle bytes", what, line, f, tx_gap[line][f]));
+  endtask
+
+  task automatic check_join(input int f, input [31:0] group, input [7:0] igmp_type, input string what);
+    check_frame(LINE, f, group, igmp_type, SOURCE_MAC, SOURCE_IP, what);
   endtask
 
   task automatic wait_tx(input int frames, input int limit_ns);
     int waited;
     waited = 0;
-    while (tx_frames < frames && waited < limit_ns) begin
+    while (tx_frames[LINE] < frames && waited < limit_ns) begin
       #100;
       waited += 100;
     end
@@ -835,13 +1061,12 @@ module tb_mac_line;
     cfg_write(16'h03, SOURCE_MAC[31:0]);
     cfg_write(16'h04, {16'd0, SOURCE_MAC[47:32]});
     cfg_write(16'h05, SOURCE_IP);
-    tx_frames = 0;
-    tx_count = 0;
+    clear_tx();
     // Entries 0 (A), 5 (B) and 6 (A again) are valid
     cfg_write(16'h07, 32'd1);
     wait_tx(2, 20000);
-    check(tx_frames == 2, $sformatf("%0d report frames for two distinct groups, expected 2", tx_frames));
-    if (tx_frames >= 2) begin
+    check(tx_frames[LINE] == 2, $sformatf("%0d report frames for two distinct groups, expected 2", tx_frames[LINE]));
+    if (tx_frames[LINE] >= 2) begin
       check_join(0, GROUP_A, 8'h16, "report of entry 0");
       check_join(1, GROUP_B, 8'h16, "report of entry 5");
     end
@@ -849,29 +1074,27 @@ module tb_mac_line;
 
     // Leave: entry 5 switched off sends a leave for B; entry 0 switched off
     // sends none because entry 6 still holds A
-    tx_frames = 0;
-    tx_count = 0;
+    clear_tx();
     set_group(5, GROUP_B, PORT_B, 1'b0);
     set_group(0, GROUP_A, PORT_A, 1'b0);
     wait_tx(2, 10000);
-    check(tx_frames == 1, $sformatf("%0d leave frames, expected 1", tx_frames));
-    if (tx_frames >= 1) check_join(0, GROUP_B, 8'h17, "leave of entry 5");
+    check(tx_frames[LINE] == 1, $sformatf("%0d leave frames, expected 1", tx_frames[LINE]));
+    if (tx_frames[LINE] >= 1) check_join(0, GROUP_B, 8'h17, "leave of entry 5");
     check(stat_tx_count[1] == 1, $sformatf("stat leaves %0d, expected 1", stat_tx_count[1]));
 
     // Periodic rounds
-    tx_frames = 0;
-    tx_count = 0;
+    clear_tx();
     set_group(5, GROUP_B, PORT_B, 1'b1);
     set_group(0, GROUP_A, PORT_A, 1'b1);
     cfg_write(16'h06, 32'd2000);
     cfg_write(16'h07, 32'd1);
     #(2000 * 8 * 3 + 4000);
     cfg_write(16'h06, 32'd0);
-    check(tx_frames >= 6 && tx_frames <= 8, $sformatf("%0d report frames in three 16 us rounds, expected 6 to 8", tx_frames));
-    for (int f = 0; f < tx_frames && f < 8; f++) check_join(f, (f % 2) ? GROUP_B : GROUP_A, 8'h16, "periodic report");
-    tx_frames = 0;
+    check(tx_frames[LINE] >= 6 && tx_frames[LINE] <= 8, $sformatf("%0d report frames in three 16 us rounds, expected 6 to 8", tx_frames[LINE]));
+    for (int f = 0; f < tx_frames[LINE] && f < 8; f++) check_join(f, (f % 2) ? GROUP_B : GROUP_A, 8'h16, "periodic report");
+    clear_tx();
     #(2000 * 8 * 2);
-    check(tx_frames == 0, $sformatf("%0d frames after the interval was set to 0", tx_frames));
+    check(tx_frames[LINE] == 0, $sformatf("%0d frames after the interval was set to 0", tx_frames[LINE]));
   endtask
 
   // --------------------------------------------------------------------------
@@ -930,7 +1153,7 @@ module tb_mac_line;
   // --------------------------------------------------------------------------
   task automatic test_sys_reset();
     start_test("sys_reset");
-    tx_frames = 0;
+    clear_tx();
     cfg_write(16'h07, 32'd1);
     // Reset in the middle of the first report
     while (!tx_en) @(negedge sys_clk);
@@ -948,13 +1171,393 @@ module tb_mac_line;
     filtered_frame(GROUP_A, PORT_A, 60);
     filtered_frame(GROUP_B, PORT_B, 60);
     check(line_up == 1'b1, "line_up stays high through sys_rst");
-    tx_frames = 0;
+    clear_tx();
     #3000;
-    check(tx_frames == 0, "no report after sys_rst with registers at reset values");
+    check(tx_frames[LINE] == 0, "no report after sys_rst with registers at reset values");
     set_group(1, GROUP_B, PORT_A, 1'b1);
     wait_ns(1200);
     good_frame(GROUP_B, PORT_A, 70, 2'd0);
     finish_line("table cleared by sys_rst and written again");
+  endtask
+
+  // ==========================================================================
+  // Shared sender
+  // ==========================================================================
+  logic [31:0] line_word [0:LINES-1];
+  logic [31:0] model_group [0:LINES-1][0:7];
+  logic [15:0] model_port [0:LINES-1][0:7];
+  logic        model_valid [0:LINES-1][0:7];
+  int          want_count [0:LINES-1];
+  logic        want_leave [0:LINES-1][0:FRAME_LOG-1];
+  logic [31:0] want_group [0:LINES-1][0:FRAME_LOG-1];
+  logic [47:0] want_mac [0:LINES-1][0:FRAME_LOG-1];
+  logic [31:0] want_ip [0:LINES-1][0:FRAME_LOG-1];
+  logic [47:0] source_mac_now [0:LINES-1];
+  logic [31:0] source_ip_now [0:LINES-1];
+
+  localparam logic [LINES-1:0] ALL_LINES = '1;
+
+  function automatic [47:0] line_mac(input int n);
+    return 48'h02AB_CD00_0123 | (48'(n) << 16) | (48'(n) << 42);
+  endfunction
+
+  function automatic [31:0] line_ip(input int n);
+    return 32'h0A00_0007 | (32'(n + 1) << 8);
+  endfunction
+
+  function automatic [31:0] line_group(input int n, input int entry);
+    return {8'd239, 8'(16 + n), 8'(entry), 8'(16 * n + entry + 1)};
+  endfunction
+
+  // Writes line_word[n] to one offset of every line in the mask, all in the
+  // same cycle, and keeps the three-cycle spacing of register writes
+  task automatic cfg_write_lines(input logic [LINES-1:0] mask, input [15:0] offset);
+    @(negedge sys_clk);
+    for (int n = 0; n < LINES; n++)
+      if (mask[n]) begin
+        cfg_valid_line[n] = 1'b1;
+        cfg_addr_line[n]  = 16'h0100 + 16'h20 * n + offset;
+        cfg_data_line[n]  = line_word[n];
+      end
+    @(negedge sys_clk);
+    cfg_valid_line = '0;
+    @(negedge sys_clk);
+  endtask
+
+  task automatic write_entries(input logic [LINES-1:0] mask, input int entry);
+    for (int n = 0; n < LINES; n++) line_word[n] = model_group[n][entry];
+    cfg_write_lines(mask, 16'h00);
+    for (int n = 0; n < LINES; n++) line_word[n] = {15'd0, model_valid[n][entry], model_port[n][entry]};
+    cfg_write_lines(mask, 16'h01);
+    for (int n = 0; n < LINES; n++) line_word[n] = entry;
+    cfg_write_lines(mask, 16'h02);
+  endtask
+
+  task automatic write_sources(input logic [LINES-1:0] mask);
+    for (int n = 0; n < LINES; n++) line_word[n] = source_mac_now[n][31:0];
+    cfg_write_lines(mask, 16'h03);
+    for (int n = 0; n < LINES; n++) line_word[n] = {16'd0, source_mac_now[n][47:32]};
+    cfg_write_lines(mask, 16'h04);
+    for (int n = 0; n < LINES; n++) line_word[n] = source_ip_now[n];
+    cfg_write_lines(mask, 16'h05);
+  endtask
+
+  task automatic reset_sources();
+    for (int n = 0; n < LINES; n++) begin
+      source_mac_now[n] = line_mac(n);
+      source_ip_now[n] = line_ip(n);
+    end
+  endtask
+
+  task automatic join_now(input logic [LINES-1:0] mask);
+    for (int n = 0; n < LINES; n++) line_word[n] = 32'd1;
+    cfg_write_lines(mask, 16'h07);
+  endtask
+
+  // Entries 0 to 7 of every line, entry 6 repeating the group of entry 2 on
+  // another port, entry 7 valid on even lines only
+  task automatic load_tables(input int entries);
+    for (int n = 0; n < LINES; n++)
+      for (int e = 0; e < 8; e++) begin
+        model_group[n][e] = line_group(n, e);
+        model_port[n][e]  = 16'd30100 + 16'(e);
+        model_valid[n][e] = (e < entries);
+      end
+    if (entries == 8)
+      for (int n = 0; n < LINES; n++) begin
+        model_group[n][6] = line_group(n, 2);
+        model_valid[n][7] = (n % 2 == 0);
+      end
+    for (int e = 0; e < 8; e++) write_entries(ALL_LINES, e);
+  endtask
+
+  task automatic clear_wants();
+    for (int n = 0; n < LINES; n++) want_count[n] = 0;
+  endtask
+
+  function automatic void want_job(input int n, input bit leave, input [31:0] group);
+    if (want_count[n] < FRAME_LOG) begin
+      want_leave[n][want_count[n]] = leave;
+      want_group[n][want_count[n]] = group;
+      want_mac[n][want_count[n]] = source_mac_now[n];
+      want_ip[n][want_count[n]] = source_ip_now[n];
+    end
+    want_count[n]++;
+  endfunction
+
+  // One report for each valid entry whose group no lower valid entry has
+  function automatic void want_round(input int n);
+    bit repeated;
+    for (int e = 0; e < 8; e++)
+      if (model_valid[n][e]) begin
+        repeated = 0;
+        for (int lower = 0; lower < e; lower++)
+          if (model_valid[n][lower] && model_group[n][lower] == model_group[n][e]) repeated = 1;
+        if (!repeated) want_job(n, 1'b0, model_group[n][e]);
+      end
+  endfunction
+
+  task automatic wait_all_frames(input int limit_ns);
+    int waited;
+    int short;
+    waited = 0;
+    short = 1;
+    while (short != 0 && waited < limit_ns) begin
+      #100;
+      waited += 100;
+      short = 0;
+      for (int n = 0; n < LINES; n++) if (tx_frames[n] < want_count[n]) short++;
+    end
+    #3000;
+  endtask
+
+  // Frames of every line against its expected jobs, in order
+  task automatic check_line_frames(input string what);
+    int gaps;
+    for (int n = 0; n < LINES; n++) begin
+      if (want_count[n] == 0)
+        check(tx_frames[n] == 0, $sformatf("%s: line %0d did not ask and sent %0d frames", what, n, tx_frames[n]));
+      else
+        check(tx_frames[n] == want_count[n],
+              $sformatf("%s: line %0d sent %0d frames, expected %0d", what, n, tx_frames[n], want_count[n]));
+      for (int f = 0; f < tx_frames[n] && f < want_count[n] && f < FRAME_LOG; f++)
+        check_frame(n, f, want_group[n][f], want_leave[n][f] ? 8'h17 : 8'h16, want_mac[n][f], want_ip[n][f], what);
+      gaps = 0;
+      for (int f = 0; f < tx_frames[n] && f < FRAME_LOG; f++) if (tx_gap[n][f] < 12) gaps++;
+      check(gaps == 0, $sformatf("%s: line %0d has %0d frames after fewer than 12 idle bytes", what, n, gaps));
+    end
+  endtask
+
+  // Frames and statistics pulses against the logged jobs. A job of
+  // "cut_line" may be cut by a reset to "cut_bytes" at the pins.
+  task automatic check_hand_off(input string what, input int cut_line, input int cut_bytes);
+    int job;
+    int frames;
+    int bad;
+    int stats_bad;
+    for (int n = 0; n < LINES; n++) begin
+      frames = line_jobs[n];
+      if (n == cut_line && cut_bytes == 0) frames--;
+      check(tx_frames[n] == frames,
+            $sformatf("%s: line %0d shows %0d frames for %0d jobs taken", what, n, tx_frames[n], line_jobs[n]));
+      bad = 0;
+      for (int f = 0; f < tx_frames[n] && f < frames && f < FRAME_LOG; f++) begin
+        job = line_job[n][f];
+        if (tx_frame_cycle[n][f] != job_cycle[job] + 3) begin
+          if (bad == 0)
+            $display("FAIL [%s] %s: line %0d frame %0d starts in cycle %0d, its job was taken in cycle %0d",
+                     test_name, what, n, f, tx_frame_cycle[n][f], job_cycle[job]);
+          bad++;
+        end
+        if (tx_frame_len[n][f] != ((n == cut_line && cut_bytes > 0 && f == frames - 1) ? cut_bytes : 72)) begin
+          if (bad == 0)
+            $display("FAIL [%s] %s: line %0d frame %0d is %0d bytes at the pins", test_name, what, n, f, tx_frame_len[n][f]);
+          bad++;
+        end
+      end
+      check(bad == 0, $sformatf("%s: line %0d frames start three cycles after their own job and run whole (%0d wrong)",
+                                what, n, bad));
+      if (cut_line < 0) begin
+        stats_bad = 0;
+        for (int f = 0; f < stat_pulses[n] && f < line_jobs[n] && f < FRAME_LOG; f++) begin
+          job = line_job[n][f];
+          if (stat_cycle[n][f] != job_cycle[job] + 1 || stat_kind[n][f] != (job_was_leave[job] ? 2'b10 : 2'b01))
+            stats_bad++;
+        end
+        check(stat_pulses[n] == line_jobs[n] && stats_bad == 0,
+              $sformatf("%s: line %0d has %0d stat_tx pulses for %0d jobs, %0d not in the cycle after the take or of the wrong kind",
+                        what, n, stat_pulses[n], line_jobs[n], stats_bad));
+      end
+    end
+    check(ready_several == 0, $sformatf("%s: job_ready had several bits set in %0d cycles", what, ready_several));
+    check(ready_idle == 0, $sformatf("%s: job_ready without job_valid in that cycle and the one before in %0d cycles",
+                                     what, ready_idle));
+    check(ready_in_reset == 0, $sformatf("%s: job_ready high in %0d reset cycles", what, ready_in_reset));
+    check(offer_broken == 0, $sformatf("%s: %0d offers dropped or changed before they were taken", what, offer_broken));
+    check(take_busy == 0, $sformatf("%s: %0d jobs taken while the sender was busy", what, take_busy));
+    check(take_missed == 0, $sformatf("%s: a waiting job was not taken in %0d free cycles", what, take_missed));
+    check(take_out_of_turn == 0, $sformatf("%s: %0d jobs taken out of round-robin turn", what, take_out_of_turn));
+    check(wait_worst <= 6 * FRAME_CYCLES, $sformatf("%s: a job waited %0d cycles, bound 504", what, wait_worst));
+    check(send_several == 0 && send_stray == 0,
+          $sformatf("%s: send_en had several bits in %0d cycles, send_data not zero while idle in %0d", what,
+                    send_several, send_stray));
+    check(tx_in_reset == 0 && tx_data_stray == 0,
+          $sformatf("%s: tx_en high in %0d reset cycles, tx_data not zero with tx_en low in %0d", what,
+                    tx_in_reset, tx_data_stray));
+  endtask
+
+  task automatic pulse_sys_reset();
+    @(negedge sys_clk);
+    #1 sys_rst = 1'b1;
+    repeat (4) @(negedge sys_clk);
+    sys_rst = 1'b0;
+  endtask
+
+  task automatic start_shared(input string name);
+    start_test(name);
+    clear_tx();
+    clear_jobs();
+    clear_wants();
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_shared_rounds();
+    start_test("shared_setup");
+    pulse_sys_reset();
+    reset_sources();
+    write_sources(ALL_LINES);
+    load_tables(8);
+    wait_ns(1200);
+
+    // All six lines start a round in the same cycle
+    start_shared("shared_rounds");
+    for (int n = 0; n < LINES; n++) want_round(n);
+    join_now(ALL_LINES);
+    wait_all_frames(60000);
+    check_line_frames("six lines in one round");
+    check_hand_off("six lines in one round", -1, 0);
+    $display("INFO [%s] %0d jobs, longest wait %0d cycles", test_name, jobs_taken, wait_worst);
+
+    // Lines 1 and 4 hold groups but do not ask
+    start_shared("shared_some_lines");
+    for (int n = 0; n < LINES; n++) if (n != 1 && n != 4) want_round(n);
+    join_now(6'b101101);
+    wait_all_frames(60000);
+    check_line_frames("four of six lines in one round");
+    check_hand_off("four of six lines in one round", -1, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  task automatic test_shared_leaves();
+    // Entries 0, 1 and 3 leave on every line, then line 3 reports alone,
+    // so its last frames follow each other at the shortest gap
+    start_shared("shared_leaves");
+    for (int n = 0; n < LINES; n++) begin
+      want_job(n, 1'b1, model_group[n][0]);
+      want_job(n, 1'b1, model_group[n][1]);
+      want_job(n, 1'b1, model_group[n][3]);
+      model_valid[n][0] = 1'b0;
+      model_valid[n][1] = 1'b0;
+      model_valid[n][3] = 1'b0;
+    end
+    write_entries(ALL_LINES, 0);
+    write_entries(ALL_LINES, 1);
+    write_entries(ALL_LINES, 3);
+    join_now(6'b001000);
+    want_round(3);
+    wait_all_frames(60000);
+    check_line_frames("leaves of six lines, then reports of line 3");
+    check_hand_off("leaves of six lines, then reports of line 3", -1, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // New sources are written to lines 0 and 5 while line 0 sends its first
+  // report and line 5 waits. Line 0 keeps the old ones in that frame.
+  task automatic test_shared_sources();
+    int taken;
+    start_shared("shared_sources");
+    pulse_sys_reset();
+    reset_sources();
+    write_sources(ALL_LINES);
+    load_tables(2);
+    clear_tx();
+    clear_jobs();
+    for (int n = 0; n < LINES; n++) want_round(n);
+    join_now(ALL_LINES);
+    while (jobs_taken < 1) @(negedge sys_clk);
+    taken = job_cycle[0];
+    while (cycle < taken + 3) @(negedge sys_clk);
+    for (int n = 0; n < LINES; n += 5) begin
+      source_mac_now[n] = line_mac(n) ^ 48'h0000_A5C3_0F0F;
+      source_ip_now[n] = line_ip(n) ^ 32'h00C0_3300;
+    end
+    write_sources(6'b100001);
+    check(cycle < taken + 80, $sformatf("sources written %0d cycles after the take, within the frame", cycle - taken));
+    check(jobs_taken == 1, $sformatf("%0d jobs taken before the new sources, expected 1", jobs_taken));
+    for (int f = 0; f < want_count[5]; f++) begin
+      want_mac[5][f] = source_mac_now[5];
+      want_ip[5][f] = source_ip_now[5];
+    end
+    want_mac[0][1] = source_mac_now[0];
+    want_ip[0][1] = source_ip_now[0];
+    wait_all_frames(20000);
+    check_line_frames("sources written while jobs wait and while a frame is sent");
+    check_hand_off("sources written while jobs wait and while a frame is sent", -1, 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // sys_rst lands "delay" cycles after the take of job "victim". The line of
+  // that job may show a cut frame, every other line only whole frames, and
+  // after the reset only frames of new jobs appear.
+  task automatic shared_reset_at(input int victim, input int delay);
+    int line;
+    int taken;
+    int cut;
+    string what;
+    start_shared($sformatf("shared_reset_%0d_%0d", victim, delay));
+    pulse_sys_reset();
+    reset_sources();
+    write_sources(ALL_LINES);
+    load_tables(8);
+    wait_ns(1200);
+    clear_tx();
+    clear_jobs();
+    join_now(ALL_LINES);
+    while (jobs_taken <= victim) @(negedge sys_clk);
+    line = job_line[victim];
+    taken = job_cycle[victim];
+    while (cycle < taken + delay) @(negedge sys_clk);
+    #1 sys_rst = 1'b1;
+    @(negedge sys_clk);
+    check(tx_en_all == '0, "every tx_en low at once with sys_rst");
+    repeat (3) @(negedge sys_clk);
+    cut = delay - 3;
+    if (cut < 0) cut = 0;
+    if (cut > 72) cut = 72;
+    what = $sformatf("reset %0d cycles after the take of job %0d (line %0d)", delay, victim, line);
+    check(jobs_taken == victim + 1, $sformatf("%s: %0d jobs taken, expected %0d", what, jobs_taken, victim + 1));
+    check_hand_off(what, line, cut);
+
+    // Registers written again from the first cycle after the reset
+    clear_tx();
+    clear_jobs();
+    clear_wants();
+    @(negedge sys_clk);
+    sys_rst = 1'b0;
+    for (int n = 0; n < LINES; n++) begin
+      cfg_valid_line[n] = 1'b1;
+      cfg_addr_line[n]  = 16'h0100 + 16'h20 * n + 16'h05;
+      cfg_data_line[n]  = line_ip(n);
+    end
+    @(negedge sys_clk);
+    cfg_valid_line = '0;
+    @(negedge sys_clk);
+    for (int n = 0; n < LINES; n++) line_word[n] = source_mac_now[n][31:0];
+    cfg_write_lines(ALL_LINES, 16'h03);
+    for (int n = 0; n < LINES; n++) line_word[n] = {16'd0, source_mac_now[n][47:32]};
+    cfg_write_lines(ALL_LINES, 16'h04);
+    load_tables(2);
+    join_now(ALL_LINES);
+    for (int n = 0; n < LINES; n++) want_round(n);
+    wait_all_frames(20000);
+    what = $sformatf("after the reset that cut line %0d", line);
+    check_line_frames(what);
+    check_hand_off(what, -1, 0);
+    check(jobs_taken == 0 || job_line[0] == 0, $sformatf("%s: first job after the reset from line %0d, expected 0",
+                                                       what, job_line[0]));
+  endtask
+
+  task automatic test_shared_reset();
+    shared_reset_at(0, 1);
+    shared_reset_at(1, 2);
+    shared_reset_at(2, 3);
+    shared_reset_at(3, 4);
+    shared_reset_at(5, 40);
+    shared_reset_at(7, 74);
+    shared_reset_at(8, 75);
+    shared_reset_at(10, 83);
+    shared_reset_at(12, 84);
+    shared_reset_at(16, 20);
   endtask
 
   // ==========================================================================
@@ -975,6 +1578,10 @@ module tb_mac_line;
     test_joins();
     test_rx_reset();
     test_sys_reset();
+    test_shared_rounds();
+    test_shared_leaves();
+    test_shared_sources();
+    test_shared_reset();
     $display("INFO latency mac_line last byte of a beat at rx_data to line_valid: %0.1f to %0.1f ns",
              beat_latency_min, beat_latency_max);
     $display("INFO receive time %0.1f to %0.1f ns before the card time at the SFD edge", time_error_min, time_error_max);
