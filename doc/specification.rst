@@ -757,8 +757,9 @@ in the following table.
 Domain         Effect of its reset alone
 ============== =================================================================
 rx_clk[n]      line n goes down: its packet in flight fails as cut short and the
-               other line takes over; its group table is rebuilt from the
-               ``sys_clk`` copy when the reset ends
+               other line takes over; its receive copy of the group table is
+               kept, so a frame in the first cycle after the reset is filtered
+               as before it, and the refresh from the ``sys_clk`` copy goes on
 decode_clk     the arbiters, decoders, checkers, packers, the receive sides of
                all six MACs and the pool's write side are reset, so packets in
                flight are lost with their undo logs; each channel restarts on

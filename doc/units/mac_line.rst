@@ -134,9 +134,10 @@ other offsets of the block are ignored. Writes must be at least three
 The ``sys_clk`` copy of the table is read at a free-running index, and every
 entry is sent to ``rx_clk`` in turn through ``cdc_handshake`` without end.
 One transfer takes about six cycles of each clock, so a change reaches the
-filter within eight transfers, under 1 µs. The receive copy is rebuilt the
-same way after a reset of either side, and a reset of ``sys_clk`` alone
-clears the receive copy within that time.
+filter within eight transfers, under 1 µs. The receive copy is not reset
+by ``rx_rst``, so a frame in the first cycle after a line reset is filtered
+as before it, and a reset of ``sys_clk`` alone clears the receive copy
+within that time through the refresh.
 
 The filter samples the table once per frame, in the cycle that registers
 frame byte 38 (byte 0 is the first destination MAC byte). A change applied
@@ -392,7 +393,8 @@ its first byte is at the pins. A frame cut by a reset has been counted.
 ``rx_rst`` and ``decode_rst`` must be asserted together, because they reset
 the two sides of the crossing FIFO. The FIFO and any packet in it are
 discarded, no end token is sent for a packet cut by the reset, and
-``line_up`` is low until the in-band status reports link up again. During
+``line_up`` is low until the in-band status reports link up again. The
+receive copy of the group table keeps its entries through ``rx_rst``. During
 ``decode_rst`` the line stream is idle. ``sys_rst`` returns the registers to
 their reset values, clears the leave queue, stops the rounds and drops a
 job that was offered but not taken. The sender is reset with the

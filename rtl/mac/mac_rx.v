@@ -91,10 +91,13 @@ module mac_rx (
     reg [15:0] table_port  [0:7];
     reg [7:0]  table_used;
 
-    always @(posedge rx_clk or posedge rx_rst) begin
-        if (rx_rst)
-            table_used <= 8'd0;
-        else if (table_valid)
+    // The copy is kept through rx_rst, so a frame in the first cycle after a
+    // line reset is filtered as before it. The refresh from sys_clk rewrites
+    // every entry in turn, and a sys_clk reset clears them that way.
+    initial table_used = 8'd0;
+
+    always @(posedge rx_clk) begin
+        if (table_valid)
             table_used[table_data[51:49]] <= table_data[48];
     end
 
