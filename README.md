@@ -45,50 +45,54 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `7efb71e`
-(9 passed, 0 failed, 9.8 minutes, empty HOME) or from the run record named.
+The figures below come from the CI run on a clean clone of commit `CICOMMIT`
+(CIRESULT, empty HOME) or from the run record named.
 
 | Target | Status | Figure and run |
 |---|---|---|
-| Whole function at full size | built | every unit of the plan in `rtl/`, wired in `feed_core` |
+| Whole function at full size | built | every unit of the plan in `rtl/`, wired in `feed_core`; the six lines share one IGMP sender (`mac_igmp`) |
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py` |
-| Protocol models | met | 3.0 M and 1.35 M states, no error, `runs/model.md` |
-| Reference model tests | met | 261 passed, 0 failed |
-| Front-end unit testbenches | met | 8,404 passed, 0 failed |
-| Back-end unit testbenches | partly | 17,411 passed, 5 failed, listed misses K3 and K5 |
-| Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order apart from latency |
-| 700 ns latency of every live envelope | not met | 21 of 31 scenarios pass every check; `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; misses in 10 scenarios, K7 |
+| Protocol models | met | 3.0 M, 7.5 M and 5.2 M states, no error, `runs/model.md`; `seq_pipeline` takes 285 s of its 300 s limit |
+| Reference model tests | met | REFMODEL |
+| Front-end unit testbenches | met | FRONT |
+| Back-end unit testbenches | partly | BACK, listed miss K5 |
+| Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order |
+| 700 ns latency of every live envelope | met in the short scenarios | all 31 pass their latency check; worst 681.6 ns (`sub_change`), `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; exemptions follow specification 8.6 and 8.7 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |
-| Synthesis and packing | met | 50,092 LUT4, 4,135 CCU2C, 1,224 LUT RAM blocks, 172 block RAMs, 68,722 logic cells (82%), CI run; `runs/synth_full.md` |
-| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 82%, 172 block RAMs, K8 |
-| Every clock met after routing, four seeds | not met | not routed; the best run, R16, came down to 52 overused wires and then diverged, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png` |
+| Synthesis and packing | met | SYNTH, CI run; `runs/synth_full.md` |
+| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at FILL, 172 block RAMs, K8 |
+| Every clock met after routing, four seeds | not met | no product netlist has routed; best R29, 215 overused wires at 82% fill; a diagnostic netlist at 77% routed (R43) with `decode_clk` at 67.5 MHz against 93.75, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png`, floorplan `doc/floorplan.rst` |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
-| Crossings bounded in routed delays | not run | needs a routed design, K9 |
-| Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed |
-| Line coverage 90% | met | 92.9% of 4,738 RTL lines on the short scenarios, `make coverage` on the RTL of `a4e0976`, unchanged since; lines run, not lines checked, K11 |
-| Netlist smoke test | met on `2f652f5` | the synthesized netlist gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`; not in CI |
+| Crossings bounded in routed delays | not run | needs a routed product netlist, K9 |
+| Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed; link unit testbench in Icarus 146 passed, 0 failed (`make test-link-icarus`, 5 to 8 minutes, not in CI) |
+| Line coverage 90% | met | 92.8% of 4,764 RTL lines on the short scenarios, `make coverage` on the RTL of `e0c2bc8`; lines run, not lines checked, K11 |
+| Netlist smoke test | met on `2f652f5` | the synthesized netlist gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`; not run on this RTL, not in CI, K11 |
 | Bitstream | not made | K9 |
 
 ## Known issues
 
-Each row gives the issue and its reason. Rows K3, K5 and K7 are the failing
-checks that `tests/known_misses.tsv` names; they stay in the tests.
+Each row gives the issue and its reason. Row K5 is the failing check that
+`tests/known_misses.tsv` names; it stays in the tests.
 
 | ID | Issue | Reason |
 |---|---|---|
-| K3 | sequence unit testbench: after a 45-entry failed copy the next packet's lookups wait (79 clocks from request to verdict in the burst) and keys can be dropped when the decoder drains at full speed | the checker holds later lookups until the failed copy's restores have been sent, and a restore bucket issues one restore every 4 cycles |
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
-| K7 | top-level testbench: live envelopes over 700 ns in 10 of 31 scenarios | three causes. (1) Envelopes of a lane without host slots (`full_lane`, `l1_pool_full`) and after a link drop (`link_drop`, `reset_link`, `l2_retrain_aligned`) wait tens of microseconds: the testbench exempts them only until the lane has a slot again or the bridge sees an idle frame, while the specification (8.6, 8.7) keeps such a lane backlogged until its queue has drained; which rule the check must follow is not settled. (2) In `two_failed_copies` (4 envelopes, worst 1,213 ns) the verdicts of the packet after a failed copy wait up to 832 ns behind its restores (K3), and in `sub_change` (1 envelope, 742 ns) the descriptor waits behind two channel reset events (K20), both seen in the `+latency_trace` records. (3) `decode_mix`, `dead_mid` and `r2_full_retract` (1 to 4 envelopes): the testbench has no entry end time for the entry, cause not found; the model compare of those envelopes passes |
-| K8 | logic cells at 82% of the device (80% in the netlist that was placed) and 172 block RAMs against the customer's 137 | carries and LUT RAM on top of 50,092 LUT4; over their LUT budgets are the pool units (about 9,900 logic cells against 3,500), the decoders (5,638 against 5,000), the arbiters (2,575 against 1,800), the packers (2,270 against 2,000), the SRAM controller (2,456 against 1,500) and link framing (3,408 against 3,000); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
-| K9 | the whole design does not route | router2 comes within 52 overused wires (R16) and then diverges; the fill of K8 in the middle of the device, where the channels meet the envelope buffer, is the cause (`runs/pnr_full.md`) |
-| K10 | the ring manager closes 129.8 to 135.7 MHz out of context against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's event rework for latency added a stage of decision logic (`runs/pool_ooc.md` section 10); `link_tx`'s CRC sum maps to five LUT levels |
-| K11 | coverage and the netlist smoke test run outside CI, the smoke test on `gap_single` alone, and coverage counts lines run in scenarios that fail their latency check | each takes 10 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
+| K8 | logic cells at FILL of the device and 172 block RAMs against the customer's 137 | carries (11,284 cells in S8) and LUT RAM (7,344 cells) come on top of the LUT4; over their estimates, in the placement of S8 (R22), are the pool units (envelope buffer and ring manager, about 8,600 logic cells against 3,500), the packers (2,630 each against 2,000), the decoders (5,260 each against 5,000), the SRAM controller (about 2,000 against 1,500) and the arbiters (1,900 each against 1,800); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
+| K9 | the whole design does not route, so no routed Fmax, hold figure, crossing delay or bitstream exists | router2 with a 16-tile bounding-box margin comes within 211 to 290 overused wires on every seed of S8 and S11 and then diverges (R29, R39 to R41, R45 to R47); a diagnostic netlist at 77% routed on one seed of two (R43), so the product needs about 3,000 fewer logic cells than S11 (80%); the one routed netlist misses every core clock, `decode_clk` by 28%, with routing 80% of the worst paths (`runs/pnr_full.md`) |
+| K10 | the ring manager closes 131.5 to 132.5 MHz out of context against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's decision logic for events and proposals (`runs/pool_ooc.md` sections 10 and 11); `link_tx`'s CRC sum maps to five LUT levels |
+| K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test ran on `gap_single` alone and last on the netlist of `2f652f5` | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |
 | K15 | RGMII input delay taps for lines 1, 3 and 5 are not set, and line 1's RXC pin has no dedicated clock path | the delay cell's tap size is not known to the flow; `doc/clocks.rst` 5.1 gives the formula and margins |
 | K16 | a ring manager drop of an envelope that carries a packer drop count loses that count; only the drop itself is counted | the count is added when the envelope is sent |
-| K20 | two events in a row still delay the data behind both; in `full_lane` one envelope waits 797 ns behind two channel reset events 260 ns apart | the second event waits for the first one's memory writes |
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
+| K24 | a failed copy whose entries fall in one undo-log chain (for example 44 updates of one instrument) holds the next packet's lookups of that chain for about 90 `decode_clk` cycles, so its envelopes can miss 700 ns; no scenario has this case (design review T1) | the log does not merge writes to one instrument, and a chain is replayed at two cycles an entry |
+| K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore store are reset while the table survives (specification 9) |
+| K26 | a stopped lane that holds a lone event marker and a follower makes every later event walk all its lanes, which delays the data behind those events by at least 213 ns (design review T3) | an event is placed without a walk only when no follower is held |
+| K27 | four-state unit runs outside CI: `make test-seq-icarus` gives 170 passed and 33 failed (round-trip and `decode_clk` reset checks), `make test-pool-icarus` 1 failed (one descriptor offset of the event-placement sweep) | the same before and after this round's changes; causes not examined |
+| K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
+| K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario; the model covers only the two extreme chain layouts and takes 285 s of its 300 s limit; three channels replaying at once would offer about 70 M restores/s against the store's 62.5 M/s, not reduced to a failing case | time; `runs/model.md` 6 lists what the model leaves out |
+| K30 | unit testbench gaps: the `seq_check` burst check passes at 38 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone; the ring manager datasheet 6.9 says an event walk may meet a lane reset, while the RTL holds the reset off during a walk | found while this round's changes were tested and reviewed; not yet addressed |

@@ -4,16 +4,17 @@
 
 The whole design has not routed. No routing run of a product netlist on the
 LFE5U-85F-8BG756 with the frozen pin file (R1 to R4, R6 to R8, R10 to R19,
-R21, R23 to R37 and R39 to R42) reached a legal route, so no routed Fmax,
+R21, R23 to R37, R39 to R42 and R45 to R47) reached a legal route, so no routed Fmax,
 hold figure, crossing delay or bitstream of the product exists. The best
 runs, R16 (52 overused wires, netlist S6) and R29 (215 wires, netlist S8,
 router2 bounding-box margin 16), turned back up after their minimum. A
 diagnostic netlist with the six IGMP senders left out (R43, 77% of the logic
 cells, not the product) routed completely on seed 3 in 504 s of router2, so
-the fill at which this flow converges is about 77%, against 82% for S8 and
-about 84% after the restore and event changes that followed it. Its routed
-figures are given in the last section because they are the first routed
-paths of this design.
+the fill at which this flow converges is about 77%, against 82% for S8,
+84% after the restore and event changes that followed it, and 80% for S11,
+with the smaller checker and the shared IGMP sender. The routed figures of
+R43 are the first routed paths of this design and have a section of their
+own below.
 
 ## Runs
 
@@ -126,6 +127,7 @@ two write-port cells each). The runs are listed in the following table
 | R39 to R42 | 5 to 8 | margin 16 | 253, 284, 280, 2,296 | rising |
 | R43 | 3 | margin 16, diagnostic netlist at 77% | 0 at 145 | routed |
 | R44 | 5 | margin 16, diagnostic netlist at 77% | 192 at 45 | 670 at 146, stopped |
+| R45 to R47 | 3, 1, 7 | margin 16, netlist S11 at 80% (`make pnr` flow in one run) | 529, 1,559, 211 | rising |
 
 Router2 keeps each net inside its bounding box plus a margin, and the margin
 of 3 tiles leaves no room to go around the crowded tiles. A margin of 16
@@ -148,6 +150,12 @@ sender, no group sweep): 47,200 LUT4, 3,874 CCU2C, 1,131 LUT RAM blocks,
 41,898 FF, 172 DP16KD, 64,554 logic cells (77%). It was placed and routed in
 one run with the committed settings (R43, seed 3) and came to a legal route.
 It is not a product netlist, and its files were not kept in the repository.
+
+S11 is the shared IGMP sender (the `igmp` work at `f0d9e18`) merged with
+`9ac2e97`, which has the smaller checker: 48,549 LUT4, 3,941 CCU2C, 1,257 LUT
+RAM blocks, 44,597 FF, 172 DP16KD and 66,801 logic cells (80%). Its three
+seeds (R45 to R47) stopped at 211 to 1,559 overused wires, so the 2,000 cells
+that the shared sender saved were not enough.
 
 ## Routed timing of the diagnostic netlist (R43)
 
@@ -184,20 +192,20 @@ bitstream was made from it.
 
 ## Next
 
-Routing needs about 6,000 fewer logic cells than the landed RTL. The
-largest units over their estimates are the pool (envelope buffer and ring
-manager, about 8,600 logic cells against 3,500), the packers (2,630 each
-against 2,000, of which 696 are the envelope queue in LUT RAM) and the
-checkers (2,085 each after the restore change, against 1,600). The IGMP
-senders of the six lines (about 950 logic cells each with their group
-registers) could share one frame builder. Timing then needs the paths above
-cut where they cross the device: a registered write enable for the packer
-queue, a pipelined register read in `regs`, and the MAC receiver's word
-assembly in fewer levels.
+Routing needs about 3,000 fewer logic cells than S11, the last netlist that
+was placed. The largest units over their estimates are the pool (envelope
+buffer and ring manager, about 8,600 logic cells against 3,500), the packers
+(2,630 each against 2,000, of which 696 are the envelope queue in LUT RAM),
+the decoders (5,260 each against 5,000) and the SRAM controller (about 2,000
+against 1,500). The checkers are back under their estimate (1,431), and the
+six lines now share one IGMP sender. Timing then needs the paths above cut
+where they cross the device: a registered write enable for the packer queue,
+a pipelined register read in `regs`, and the MAC receiver's word assembly in
+fewer levels.
 
 ## Open
 
 Timing is far from closure in the one routed netlist (R43): every clock but
 the return and edge clocks misses its target, by up to 28% (decode_clk). The
-fill of the product is 82% to 84% of the logic cells against the plan's 65%,
-with 172 of 208 block RAMs.
+fill of the product is about 80% of the logic cells (S11) against the plan's
+65%, with 172 of 208 block RAMs.
