@@ -45,8 +45,8 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `CICOMMIT`
-(CIRESULT, empty HOME) or from the run record named.
+The figures below come from the CI run on a clean clone of commit `2f9075c`
+(9 passed, 0 failed, 6.4 minutes, empty HOME) or from the run record named.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -54,14 +54,14 @@ The figures below come from the CI run on a clean clone of commit `CICOMMIT`
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py` |
 | Protocol models | met | 3.0 M, 7.5 M and 5.2 M states, no error, `runs/model.md`; `seq_pipeline` takes 285 s of its 300 s limit |
-| Reference model tests | met | REFMODEL |
-| Front-end unit testbenches | met | FRONT |
-| Back-end unit testbenches | partly | BACK, listed miss K5 |
+| Reference model tests | met | 261 passed, 0 failed |
+| Front-end unit testbenches | met | 10,742 passed, 0 failed |
+| Back-end unit testbenches | partly | 18,352 passed, 1 failed, listed miss K5 |
 | Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order |
 | 700 ns latency of every live envelope | met in the short scenarios | all 31 pass their latency check; worst 681.6 ns (`sub_change`), `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; exemptions follow specification 8.6 and 8.7 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |
-| Synthesis and packing | met | SYNTH, CI run; `runs/synth_full.md` |
-| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at FILL, 172 block RAMs, K8 |
+| Synthesis and packing | met | 48,345 LUT4, 3,944 CCU2C, 1,257 LUT RAM blocks, 172 block RAMs, 66,607 logic cells (79%), CI run; `runs/synth_full.md` |
+| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 79%, 172 block RAMs, K8 |
 | Every clock met after routing, four seeds | not met | no product netlist has routed; best R29, 215 overused wires at 82% fill; a diagnostic netlist at 77% routed (R43) with `decode_clk` at 67.5 MHz against 93.75, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png`, floorplan `doc/floorplan.rst` |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
 | Crossings bounded in routed delays | not run | needs a routed product netlist, K9 |
@@ -78,7 +78,7 @@ Each row gives the issue and its reason. Row K5 is the failing check that
 | ID | Issue | Reason |
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
-| K8 | logic cells at FILL of the device and 172 block RAMs against the customer's 137 | carries (11,284 cells in S8) and LUT RAM (7,344 cells) come on top of the LUT4; over their estimates, in the placement of S8 (R22), are the pool units (envelope buffer and ring manager, about 8,600 logic cells against 3,500), the packers (2,630 each against 2,000), the decoders (5,260 each against 5,000), the SRAM controller (about 2,000 against 1,500) and the arbiters (1,900 each against 1,800); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
+| K8 | logic cells at 79% of the device and 172 block RAMs against the customer's 137 | carries (11,284 cells in S8) and LUT RAM (7,344 cells) come on top of the LUT4; over their estimates, in the placement of S8 (R22), are the pool units (envelope buffer and ring manager, about 8,600 logic cells against 3,500), the packers (2,630 each against 2,000), the decoders (5,260 each against 5,000), the SRAM controller (about 2,000 against 1,500) and the arbiters (1,900 each against 1,800); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
 | K9 | the whole design does not route, so no routed Fmax, hold figure, crossing delay or bitstream exists | router2 with a 16-tile bounding-box margin comes within 211 to 290 overused wires on every seed of S8 and S11 and then diverges (R29, R39 to R41, R45 to R47); a diagnostic netlist at 77% routed on one seed of two (R43), so the product needs about 3,000 fewer logic cells than S11 (80%); the one routed netlist misses every core clock, `decode_clk` by 28%, with routing 80% of the worst paths (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 131.5 to 132.5 MHz out of context against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's decision logic for events and proposals (`runs/pool_ooc.md` sections 10 and 11); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test ran on `gap_single` alone and last on the netlist of `2f652f5` | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |

@@ -19,6 +19,7 @@ The figures below are from `scripts/report.py`.
 | S9 | 7f4e82f without `-nowidelut` (5,008 PFUMX, 23 L6MUX21) | 5 min | 50,495 | 4,132 | 1,224 | 45,558 | 172 | 69,119 (82%) |
 | S10 | e998693 with `mac_join` replaced by a configuration register, diagnostic only (R43, R44) | 6 min | 47,200 | 3,874 | 1,131 | 41,898 | 172 | 64,554 (77%) |
 | S11 | `f0d9e18` (shared IGMP sender) merged with `9ac2e97` (smaller checker), the netlist of R45 to R47 | 7 min | 48,549 | 3,941 | 1,257 | 44,597 | 172 | 66,801 (80%) |
+| S12 | 2f9075c, CI on a clean clone | 6.4 min for the whole CI | 48,345 | 3,944 | 1,257 | 44,612 | 172 | 66,607 (79%) |
 
 ## Causes and fixes
 
