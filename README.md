@@ -18,6 +18,7 @@ copy.
 | `doc/interface.rst` | pins, register map, outcomes where requests meet |
 | `doc/pins.rst`, `constraints/feed_top.lpf` | pin and bank plan (frozen) |
 | `doc/clocks.rst` | clocks, crossings, resets, I/O timing budgets |
+| `doc/floorplan.rst` | device resources, where the units are placed, routing hot spots |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/model.rst` | reference model, scenario language, compare rules |
 | `doc/testbench.rst` | top-level testbench |
