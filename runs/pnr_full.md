@@ -4,7 +4,7 @@
 
 The whole design has not routed. No routing run of a product netlist on the
 LFE5U-85F-8BG756 with the frozen pin file (R1 to R4, R6 to R8, R10 to R19,
-R21, R23 to R37, R39 to R42 and R45 to R47) reached a legal route, so no routed Fmax,
+R21, R23 to R37, R39 to R42 and R45 to R50) reached a legal route, so no routed Fmax,
 hold figure, crossing delay or bitstream of the product exists. The best
 runs, R16 (52 overused wires, netlist S6) and R29 (215 wires, netlist S8,
 router2 bounding-box margin 16), turned back up after their minimum. A
@@ -128,6 +128,7 @@ two write-port cells each). The runs are listed in the following table
 | R43 | 3 | margin 16, diagnostic netlist at 77% | 0 at 145 | routed |
 | R44 | 5 | margin 16, diagnostic netlist at 77% | 192 at 45 | 670 at 146, stopped |
 | R45 to R47 | 3, 1, 7 | margin 16, netlist S11 at 80% (`make pnr` flow in one run) | 529, 1,559, 211 | rising |
+| R48 to R50 | 3, 7, 5 | `make pnr SEED=n` on the CI clone of `2f9075c` (S12, 79%) | 1,150, 1,328, 2,253 | rising |
 
 Router2 keeps each net inside its bounding box plus a margin, and the margin
 of 3 tiles leaves no room to go around the crowded tiles. A margin of 16
@@ -156,6 +157,8 @@ S11 is the shared IGMP sender (the `igmp` work at `f0d9e18`) merged with
 RAM blocks, 44,597 FF, 172 DP16KD and 66,801 logic cells (80%). Its three
 seeds (R45 to R47) stopped at 211 to 1,559 overused wires, so the 2,000 cells
 that the shared sender saved were not enough.
+S12, the landed RTL (`2f9075c`, 66,607 logic cells, 79%), did no better with
+the committed flow on seeds 3, 7 and 5 (R48 to R50, lowest 1,150 wires).
 
 ## Routed timing of the diagnostic netlist (R43)
 
@@ -192,8 +195,7 @@ bitstream was made from it.
 
 ## Next
 
-Routing needs about 3,000 fewer logic cells than S11, the last netlist that
-was placed. The largest units over their estimates are the pool (envelope
+Routing needs about 3,000 fewer logic cells than S12, the landed netlist. The largest units over their estimates are the pool (envelope
 buffer and ring manager, about 8,600 logic cells against 3,500), the packers
 (2,630 each against 2,000, of which 696 are the envelope queue in LUT RAM),
 the decoders (5,260 each against 5,000) and the SRAM controller (about 2,000
@@ -207,5 +209,5 @@ fewer levels.
 
 Timing is far from closure in the one routed netlist (R43): every clock but
 the return and edge clocks misses its target, by up to 28% (decode_clk). The
-fill of the product is about 80% of the logic cells (S11) against the plan's
-65%, with 172 of 208 block RAMs.
+fill of the product is 79% of the logic cells (S12) against the plan's 65%,
+with 172 of 208 block RAMs.
