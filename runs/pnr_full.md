@@ -141,8 +141,8 @@ Taking the timing weights out (R28, R30 to R32) and the alternate weights
 Router2's congestion maps of R30 and R33 show the overuse in small areas
 rather than in one region: the lower right corner, where `mac_line` 3's logic
 sits on line 5's pins, the top edge beside the lines' pins, and, with the
-block RAMs fixed, the decoders in the lower middle. Every seed stops between
-215 and 290 overused wires (R29, R39 to R41) and then diverges, which points
+block RAMs fixed, the decoders in the lower middle. Four of the eight seeds stop between 215 and 284 overused wires (R29, R39
+to R41) and the other four higher, and every one then diverges, which points
 at the fill and not at one seed's placement.
 
 The diagnostic netlist S10 is the RTL of `e998693` with the body of
