@@ -77,7 +77,9 @@ pnr: $(BUILD)/pnr/seed$(SEED)/feed_top.config
 
 $(BUILD)/pnr/seed%/feed_top.config: $(BUILD)/synth/feed_top.json $(LPF) scripts/route_settings.py
 	mkdir -p $(BUILD)/pnr/seed$*
-	scripts/route_settings.py $< $(BUILD)/pnr/seed$*/netlist.json $(ROUTER2)
+	$(STAGE) settings-seed$* --in $< scripts/route_settings.py \
+	    --out $(BUILD)/pnr/seed$*/netlist.json -- \
+	    scripts/route_settings.py $< $(BUILD)/pnr/seed$*/netlist.json $(ROUTER2)
 	$(STAGE) pnr-seed$* --in $(BUILD)/pnr/seed$*/netlist.json $(LPF) --out $@ -- \
 	    nextpnr-ecp5 $(DEVICE) --json $(BUILD)/pnr/seed$*/netlist.json --lpf $(LPF) \
 	    --placer static --router router2 --threads 2 --seed $* \
