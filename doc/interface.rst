@@ -181,11 +181,9 @@ replayed frame whose stored word was uncorrectable is sent with flags bit 7
 set and a CRC that matches, so it passes the bridge's check.
 
 Envelopes leave the link pins within 700 ns of their entry's last byte at the
-PHY pins, as budgeted in specification section 10.2. Reissued entries are
-exempt, and so is every envelope from the start of a retraining until the
-backlog built up meanwhile has drained. An envelope that waits for a host
-slot of its lane cannot meet the bound, and the specification does not list
-it among the exemptions.
+PHY pins, as budgeted in specification section 10.2, which also lists the
+exemptions (reissued entries, retraining and its backlog, a lane that waits
+for host slots, a lane reset, and an offered rate above the link's).
 
 2.2 Return pairs
 ----------------
@@ -232,6 +230,8 @@ The card relies on the bridge to do all of the following:
 - on a training frame with header bit 12 set, take that frame's number as
   the next expected number and restart every lane, so that its ring, its
   sequence count and its reader position start again from zero,
+- restart a lane reset by ``LANE_RESET`` when the write is answered
+  (section 4.8),
 - write each envelope frame into slot ``(sequence - 1) mod S`` of its lane
   after checking that the sequence word equals its own count plus one, with
   the sequence word last,
@@ -496,6 +496,9 @@ while the bit is high, or with a code other than 1 to 5, is ignored, and its
 register write is still answered with status 0. A read shows the word
 without the restores that are still waiting in ``sram_ctrl``. A clear writes
 the 262,144 words in 4.2 ms, and no lookup or restore is issued meanwhile.
+A clear is made with both line bits of every channel's ``ENABLES`` clear.
+Entries that arrive during it may be dropped without a retract, gap event or
+flag.
 
 3.10 Block 0x0600 (``packer``)
 ------------------------------
@@ -642,166 +645,80 @@ counted on either side of it. An index that no event uses reads 0. Each
 domain's events reach the counters through one ``stat_bridge``, whose base
 and width are listed in the following table.
 
-==============  ====  =====  ===========  ==================  ========================================
-Domain          Base  Width  Counters     Addresses           Vector, lowest bits first
-==============  ====  =====  ===========  ==================  ========================================
-``rx_clk[n]``   7n    7      0 to 41      0x1000 to 0x1029    ``mac_line`` n ``stat_rx``
-``decode_clk``  64    117    64 to 180    0x1040 to 0x10B4    ``ab_arbiter`` 0 to 2, ``decoder`` 0 to
-                                                              2, ``seq_check`` 0 to 2, ``packer`` 0 to 2
-``sys_clk``     192   20     192 to 211   0x10C0 to 0x10D3    ``mac_line`` 0 to 5 ``stat_tx``,
-                                                              ``sram_ctrl``
-``link_clk``    224   33     224 to 256   0x10E0 to 0x1100    ``ring_manager``, ``link_tx``,
-                                                              ``link_rx`` ``stat_link``
-``return_clk``  264   4      264 to 267   0x1108 to 0x110B    ``link_rx`` ``stat_return``
-==============  ====  =====  ===========  ==================  ========================================
+==============  =========  =====  ==========================================
+Domain          Base       Width  Counters
+==============  =========  =====  ==========================================
+``rx_clk[n]``   8n         6      0 to 5, 8 to 13, ..., 40 to 45
+``decode_clk``  64 + 16c   16     64 to 79, 80 to 95, 96 to 111
+``sys_clk``     128        3      128 to 130
+``link_clk``    160        11     160 to 170
+``return_clk``  176        4      176 to 179
+==============  =========  =====  ==========================================
 
-The receive counters of line ``n`` are listed in the following table.
+The receive counters of line ``n`` are listed in the following table. A frame
+is counted at its decision (offset 0, 2, 4 or 5), and an accepted frame at
+most once more at its end (offset 1, 3 or 4).
 
-===  ======================================================  ====  ====  ====  ====  ====  ====
-Bit  Event                                                   0     1     2     3     4     5
-===  ======================================================  ====  ====  ====  ====  ====  ====
-0    frame, SFD seen                                         0     7     14    21    28    35
-1    accepted                                                1     8     15    22    29    36
-2    FCS error (end status 1)                                2     9     16    23    30    37
-3    filtered out                                            3     10    17    24    31    38
-4    cut short (end status 2)                                4     11    18    25    32    39
-5    overrun                                                 5     12    19    26    33    40
-6    IPv4 header checksum error                              6     13    20    27    34    41
-===  ======================================================  ====  ====  ====  ====  ====  ====
+======  ==================================================  ====  ====  ====  ====  ====  ====
+Offset  Event                                               0     1     2     3     4     5
+======  ==================================================  ====  ====  ====  ====  ====  ====
+0       frame accepted                                      0     8     16    24    32    40
+1       FCS error (end status 1)                            1     9     17    25    33    41
+2       filtered out                                        2     10    18    26    34    42
+3       cut short (end status 2)                            3     11    19    27    35    43
+4       overrun                                             4     12    20    28    36    44
+5       IPv4 header checksum error                          5     13    21    29    37    45
+======  ==================================================  ====  ====  ====  ====  ====  ====
 
-The join counters of line ``n`` are listed in the following table.
+The counters of channel ``c`` are listed in the following table. Offsets 6
+to 8 count the decoder's three contexts together, so events of two contexts
+in one cycle count once, and offset 13 counts both overflows of the checker.
 
-===  ======================================================  ====  ====  ====  ====  ====  ====
-Bit  Event                                                   0     1     2     3     4     5
-===  ======================================================  ====  ====  ====  ====  ====  ====
-0    report sent                                             192   194   196   198   200   202
-1    leave sent                                              193   195   197   199   201   203
-===  ======================================================  ====  ====  ====  ====  ====  ====
+======  ======================  ==========================================  ====  ====  ====
+Offset  Unit                    Event                                       0     1     2
+======  ======================  ==========================================  ====  ====  ====
+0       ``ab_arbiter``          reissue queued                              64    80    96
+1       ``ab_arbiter``          packet gap event written                    65    81    97
+2       ``ab_arbiter``          demotion                                    66    82    98
+3       ``ab_arbiter``          failover, a copy ended by the arbiter       67    83    99
+4       ``ab_arbiter``          channel reset event written                 68    84    100
+5       ``ab_arbiter``          buffer full drop                            69    85    101
+6       ``decoder``             entry decoded                               70    86    102
+7       ``decoder``             message skipped, template not decodable     71    87    103
+8       ``decoder``             packet malformed                            72    88    104
+9       ``seq_check``           verdict deliver with gap                    73    89    105
+10      ``seq_check``           verdict deliver late                        74    90    106
+11      ``seq_check``           verdict drop duplicate                      75    91    107
+12      ``seq_check``           verdict drop foreign                        76    92    108
+13      ``seq_check``           log or item overflow                        77    93    109
+14      ``packer``              retract sent                                78    94    110
+15      ``packer``              data entry dropped, packer queue full       79    95    111
+======  ======================  ==========================================  ====  ====  ====
 
-The arbiter counters of channel ``c`` are listed in the following table.
-
-===  ====================================================================  ====  ====  ====
-Bit  Event                                                                 0     1     2
-===  ====================================================================  ====  ====  ====
-0    first copy from line A                                                64    77    90
-1    first copy from line B                                                65    78    91
-2    standby copy stored                                                   66    79    92
-3    standby copy discarded, its packet settled                            67    80    93
-4    reissue queued                                                        68    81    94
-5    packet gap event written                                              69    82    95
-6    demotion                                                              70    83    96
-7    failover, a copy ended by the arbiter                                 71    84    97
-8    channel reset event written                                           72    85    98
-9    buffer full drop                                                      73    86    99
-10   standby copy ended with a bad status                                  74    87    100
-11   word lost, line queue full                                            75    88    101
-12   event lost, previous channel reset not yet written                    76    89    102
-===  ====================================================================  ====  ====  ====
-
-The decoder counters are listed in the following table, by channel and
-context.
-
-=======  =======  ========  =======  ========  =========
-Channel  Context  Message   Entry    Message   Packet
-                  decoded   decoded  skipped   malformed
-=======  =======  ========  =======  ========  =========
-0        0        103       104      105       106
-0        1        107       108      109       110
-0        2        111       112      113       114
-1        0        115       116      117       118
-1        1        119       120      121       122
-1        2        123       124      125       126
-2        0        127       128      129       130
-2        1        131       132      133       134
-2        2        135       136      137       138
-=======  =======  ========  =======  ========  =========
-
-The checker counters of channel ``c`` are listed in the following table.
-
-===  ====================================================================  ====  ====  ====
-Bit  Event                                                                 0     1     2
-===  ====================================================================  ====  ====  ====
-0    lookup sent                                                           139   149   159
-1    verdict deliver                                                       140   150   160
-2    verdict deliver with gap                                              141   151   161
-3    verdict deliver late                                                  142   152   162
-4    verdict drop duplicate                                                143   153   163
-5    verdict drop unsubscribed                                             144   154   164
-6    verdict drop foreign                                                  145   155   165
-7    restore sent                                                          146   156   166
-8    log overflow, a table write not logged or a failed copy without log   147   157   167
-9    item overflow, a key, end or reissue item dropped                     148   158   168
-===  ====================================================================  ====  ====  ====
-
-The ``sram_ctrl`` counters are listed in the following table.
-
-=====  ==================================================================
-Index  Event
-=====  ==================================================================
-204    lookup issued
-205    restore issued
-206    restore wrote its value before
-207    restore issued ahead of a lookup of a matching bucket
-208    cycle in which a restore waits for a full bucket
-209    table command finished, a clear counted once
-210    request with an unknown op discarded
-211    clear finished
-=====  ==================================================================
-
-The packer counters of channel ``c`` are listed in the following table.
-
-===  ====================================================================  ====  ====  ====
-Bit  Event                                                                 0     1     2
-===  ====================================================================  ====  ====  ====
-0    data envelope sent to the pool                                        169   173   177
-1    retract sent                                                          170   174   178
-2    arbiter event sent                                                    171   175   179
-3    data entry dropped, packer queue full                                 172   176   180
-===  ====================================================================  ====  ====  ====
-
-The counters of the ``link_clk`` and ``return_clk`` domains are listed in the
-following table.
+The counters of the ``sys_clk``, ``link_clk`` and ``return_clk`` domains are
+listed in the following table.
 
 =====  ==================  ==================================================================
 Index  Unit                Event
 =====  ==================  ==================================================================
-224    ``ring_manager``    data envelope of channel 0 queued
-225    ``ring_manager``    data envelope of channel 1 queued
-226    ``ring_manager``    data envelope of channel 2 queued
-227    ``ring_manager``    data envelope dropped, lane over its quota
-228    ``ring_manager``    data envelope dropped, lane over 32 words without host slots
-229    ``ring_manager``    data envelope dropped, pool data limit reached
-230    ``ring_manager``    event queued
-231    ``ring_manager``    event dropped, reserve full or empty mask
-232    ``ring_manager``    a lane became backlogged
-233    ``ring_manager``    envelope frame taken by ``link_tx``
-234    ``ring_manager``    event frame taken by ``link_tx``
-235    ``ring_manager``    data word discarded by a lane reset
-236    ``ring_manager``    frame read with a corrected error
-237    ``ring_manager``    frame read with an uncorrectable error
-238    ``ring_manager``    reissue token returned
-239    ``link_tx``         envelope frame sent for the first time
-240    ``link_tx``         event frame sent for the first time
-241    ``link_tx``         register-response frame sent for the first time
-242    ``link_tx``         idle frame sent
-243    ``link_tx``         training frame sent
-244    ``link_tx``         frame replayed
-245    ``link_tx``         retraining started by a retrain request
-246    ``link_tx``         retraining started by the silence timeout
-247    ``link_tx``         retraining started by ``LINK_CONTROL``
-248    ``link_tx``         replayed word corrected
-249    ``link_tx``         replayed word uncorrectable
-250    ``link_tx``         acknowledgement outside the window
-251    ``link_rx``         acknowledge message
-252    ``link_rx``         reader position message
-253    ``link_rx``         register request passed to ``regs``
-254    ``link_rx``         retrain request message
-255    ``link_rx``         message of unknown type
-256    ``link_rx``         register request dropped, previous one still held
-264    ``link_rx``         good message delivered
-265    ``link_rx``         CRC error at a locked position
-266    ``link_rx``         lock lost
-267    ``link_rx``         message dropped, crossing FIFO full
+128    ``sram_ctrl``       restore issued
+129    ``sram_ctrl``       request with an unknown op discarded
+130    ``mac_line``        IGMP report or leave sent, any line
+160    ``ring_manager``    data envelope dropped, lane over its quota
+161    ``ring_manager``    data envelope dropped, lane over 32 words without host slots
+162    ``ring_manager``    data envelope dropped, pool data limit reached
+163    ``ring_manager``    event queued
+164    ``ring_manager``    event dropped, reserve full or empty mask
+165    ``ring_manager``    a lane became backlogged
+166    ``ring_manager``    frame read with an uncorrectable error
+167    ``ring_manager``    reissue token returned
+168    ``link_tx``         frame replayed
+169    ``link_tx``         retraining started, any cause
+170    ``link_rx``         message of unknown type
+176    ``link_rx``         good return message delivered
+177    ``link_rx``         CRC error at a locked position
+178    ``link_rx``         lock lost
+179    ``link_rx``         return message dropped, crossing FIFO full
 =====  ==================  ==================================================================
 
 4. Requests That Meet
@@ -826,11 +743,10 @@ failing copy is in flight survives its undo.
 ``sram_ctrl`` serves live lookups ahead of restores. A lookup of an
 instrument whose restore is already in ``sram_ctrl`` applies that restore
 first, and restores of one instrument are applied in the order they arrived.
-The checker, however, sends its lookups ahead of the restores that it has
-not yet sent, so a lookup of a later packet that leaves the checker before
-the failed copy's restores sees the failed copy's writes. The specification
-(section 8.4) says that no lookup sees them, so this outcome is a conflict
-between the two, and which of them holds is not specified. A restore and a
+A lookup sent before the failed copy's end reaches the checker may see the
+failed copy's writes. A lookup of an item that arrives after it waits for
+the restores of its instrument's chain and never sees them (specification
+8.4). A restore and a
 lookup of the same instrument from different channels may be applied in
 either order, which changes nothing because the lookup is foreign. A restore
 writes the logged value before only when the word still holds the logged
@@ -843,6 +759,10 @@ the real entries are delivered late (flags bit 1), the undo of the corrupted
 copy then restores the words to their values before both, the next entry of
 each instrument carries the gap flag (flags bit 0), and a repeat of the real
 entries would be delivered again.
+Likewise, a reissued entry checked after a newer live entry of its
+instrument writes nothing, so when that live copy then fails, its undo
+restores the value from before both, and the instrument's next entry carries
+the gap flag although nothing was missed.
 
 4.3 Two first copies of one packet
 ----------------------------------
@@ -957,8 +877,10 @@ event held in the lane counts as sent there, so the event reaches its other
 lanes. A reissued envelope discarded this way returns the token. A second
 lane reset starts when the discard of the first has finished. Reader
 positions of the old count that arrive after the reset give no free slot
-until the bridge reports positions of the new count. How the bridge learns
-that a lane was reset by this register is not specified.
+until the bridge reports positions of the new count. The bridge restarts
+the lane when the write is answered. Software resets a lane only while no
+frame of it is queued or in flight, because an event frame carries no
+sequence word and could belong to either count.
 
 4.9 Register request repeated with the same tag
 -----------------------------------------------
@@ -970,8 +892,8 @@ even when it arrives while the first is still executing. Only the last tag
 is remembered, and a ``sys_clk`` reset forgets it, so the first request after
 that reset is always executed. A new request that reuses the last tag is
 answered with the earlier response. ``link_rx`` holds one request until
-``regs`` takes it, and a request that arrives meanwhile is dropped and
-counted (counter 256), so the bridge's retry is its only recovery.
+``regs`` takes it, and a request that arrives meanwhile is dropped without a count, so the bridge's retry is its
+only recovery.
 
 4.10 Soft reset and a register access after it
 ----------------------------------------------

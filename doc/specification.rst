@@ -627,7 +627,9 @@ seq <= last                     drop duplicate            unchanged none
 =============================== ========================= ========= ==============
 
 A delivering verdict on an unsubscribed instrument becomes drop unsubscribed.
-Sequence numbers compare as unsigned 32-bit integers. Late is allowed when the
+Sequence numbers compare as unsigned 32-bit integers. last + 1 does not wrap,
+so after 0xFFFFFFFF every entry of the instrument is a duplicate until its
+word is written, and a feed must not wrap an instrument's number. Late is allowed when the
 entry is a reissue, or when its packet is older than the newest packet checked
 on the channel, counting the committed mark and every first copy in flight
 that has checked an entry.
@@ -742,7 +744,7 @@ which leaves 46 us for training and the acknowledgement round trip. 128
 frames fit with a margin of more than five times.
 
 Latency is exempt while the link retrains and replays and until the backlog
-built up meanwhile has drained.
+built up meanwhile has drained (10.2).
 
 9. Resets
 =========
@@ -807,7 +809,9 @@ SRAM accesses            2 per entry: 22.4 M/s at wire rate, 70.3 M/s 87.5 M/s (
                          restore
 Link frames              11.2 M/s of envelopes at wire rate (5.74     16.67 M/s (8.53 Gb/s of
                          Gb/s of envelope bytes), plus events and     envelope bytes)
-                         register responses
+                         register responses, one first copy per
+                         channel; up to 22.4 M/s with two first
+                         copies on every channel
 Return messages          16 reader positions and 1 acknowledgement    6.25 M/s
                          every 32 messages, plus register requests
 ======================== ========================================== ==========================
@@ -816,6 +820,14 @@ The customer's figures give a fully subscribed output of twice the wire bytes,
 6 Gb/s in all, against a framed capacity of 8.53 Gb/s, which meets the
 required 6.5 Gb/s after framing. Decoders drain at three times the wire rate,
 so a burst held on the standby line drains at 250 MB/s above live traffic.
+
+A channel decodes two first copies at once when line A's packet N + 1 arrives
+while B's copy of N is decoded after A lost N (8.2). With two first copies on
+every channel at wire rate and 32-byte entries, the card offers up to 22.4 M
+envelopes/s. The link carries 16.67 M frames/s, and even without framing its
+9.6 Gb/s would carry only 18.75 M envelopes/s, so the excess queues in the
+pool, and envelopes reach 1.1 to 1.4 us after their last byte. The
+customer's figures allow no design to keep 700 ns while this lasts.
 
 10.2 Latency
 ------------
@@ -845,9 +857,24 @@ The 65 ns left is margin. The lookup of an entry is issued after its first
 eight bytes, which arrive at least 24 bytes, or 192 ns at wire rate, before
 its last byte. The round trip through the request FIFO, the SRAM pipeline and
 the verdict FIFO must therefore take under 200 ns, so that the verdict waits
-for the entry and not the reverse. A reissued entry is exempt, because its bytes arrived on the
-standby line before the failure was known. Its latency is bounded by the
-reissue rate instead: one token round trip per entry.
+for the entry and not the reverse.
+
+The bound holds for every live envelope, with the exemptions listed below.
+
+- A reissued entry is exempt, because its bytes arrived on the standby line
+  before the failure was known. Its latency is bounded by the reissue rate
+  instead, one token round trip per entry.
+- Every envelope is exempt from the start of a retraining until the backlog
+  built up meanwhile has drained (8.7).
+- An envelope that waits for a host slot of its lane is exempt, and so is
+  every envelope of that lane until its backlog has drained (8.6), because
+  only the host can free a slot.
+- A reset lane's envelopes are exempt from its ``LANE_RESET`` write until the
+  bridge reports a reader position of its new count. Other lanes keep the
+  bound.
+- While the offered envelope rate exceeds the link's frame rate, for example
+  with two first copies on every channel (10.1), envelopes queue in the pool
+  and the bound holds again once the queues have drained.
 
 11. Protocol Model Results
 ==========================

@@ -286,21 +286,9 @@ it.
 
 Each clock domain has one ``stat_bridge`` per source, whose ``BASE`` is the
 first counter of its block. Bit k of the bridge's pulse vector is counted in
-counter ``BASE`` + k, read at 0x1000 + ``BASE`` + k. ``feed_core`` selects
-the events that are counted from the units' pulse vectors, and
-``doc/interface.rst`` lists every counter. The blocks are listed in the
-following table.
-
-================== ========= ===== ==========================================================
-Domain             Base      Size  Events
-================== ========= ===== ==========================================================
-``rx_clk[n]``      8n        6     ``mac_line`` ``stat_rx`` bits 1 to 6
-``decode_clk``     64 + 16c  16    channel c: arbiter, decoder, checker and packer events
-``sys_clk``        128       3     restores issued, requests discarded, IGMP frames sent
-``link_clk``       160       11    ring manager drops, events, backlog, uncorrectable reads,
-                                   token returns, replays, retrains, unknown messages
-``return_clk``     176       4     ``link_rx`` ``stat_return``
-================== ========= ===== ==========================================================
+counter ``BASE`` + k. ``feed_core`` selects the counted events from the
+units' pulse vectors, and the Port and Register Interface, section 3.17,
+gives the bases and the event of every counter.
 
 5.3 Bridge
 ----------
@@ -314,12 +302,25 @@ scan moves on; zero snapshots are skipped without a crossing.
 A counter must not overflow between visits. A visit comes at least once per N
 handshakes, and a handshake takes three cycles of the domain's clock plus
 four ``sys_clk`` cycles and the wait for its ``stats`` port, at most PORTS
-``sys_clk`` cycles. The width must therefore satisfy
-2^``COUNT_W`` > N (3 + (4 + PORTS) f / 125 MHz), where f is the domain's
-clock. The default of 10 covers N = 32 at 150 MHz with 12 ports, and N = 117
-at 93.75 MHz with 10 ports needs 11. Synthesized alone, a bridge costs about
-22 LUTs per event at the default width (N = 32: 366 LUT4 and 168 carry
-cells).
+(10) ``sys_clk`` cycles. The visit interval is therefore at most
+T = N (3 + (4 + PORTS) f / 125 MHz) cycles of the domain's clock f, and a
+counter must hold the most events that its busiest source can give in T. The
+bridges of ``feed_core`` are listed in the following table.
+
+==============  ====  ========  =====  ============================  =========
+Domain          N     COUNT_W   T      Busiest event                 Most in T
+==============  ====  ========  =====  ============================  =========
+``rx_clk[n]``   6     6         102    frame decision, 84 cycles     2
+``decode_clk``  48    8         648    message or entry, 8 cycles    81
+``sys_clk``     3     6         51     any, every cycle              51
+``link_clk``    11    8         218    any, every cycle              218
+``return_clk``  4     6         80     message, 24 cycles            4
+==============  ====  ========  =====  ============================  =========
+
+Messages and entries are at least 32 bytes, so the decoder, at four bytes a
+cycle, gives at most one of each per counter every eight cycles. Synthesized
+alone, a bridge costs about 22 LUTs per event at a width of 10 (N = 32: 366
+LUT4 and 168 carry cells).
 
 6. Configuration Bus
 ====================
