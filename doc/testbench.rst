@@ -351,9 +351,9 @@ no such time, because its line died in the packet or its group or message
 ran past the packet. Its envelope is counted as cut short and is not
 checked. An envelope whose entry has no record at all fails.
 
-The specification exempts the envelopes of a backlogged lane (section 8.6)
+The specification (section 10.2) exempts the envelopes of a backlogged lane
 and those sent while the link retrains and replays and until the backlog
-built up meanwhile has drained (section 8.7). The testbench applies these
+built up meanwhile has drained. The testbench applies these
 rules to the card's own lane queues and link state, sampled on every
 ``link_clk`` edge. An envelope is exempt when one of the following holds.
 
