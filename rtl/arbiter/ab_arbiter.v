@@ -188,7 +188,8 @@ module ab_arbiter #(
         .line_end      (lineA_end),
         .line_status   (lineA_status),
         .line_time     (lineA_time),
-        .line_live     (live[0]),
+        .line_up       (lineA_up),
+        .line_on       (enables[0]),
         .silence_limit (silence_limit),
         .event_req     (event_req[0]),
         .event_header  (event_header[0]),
@@ -229,7 +230,8 @@ module ab_arbiter #(
         .line_end      (lineB_end),
         .line_status   (lineB_status),
         .line_time     (lineB_time),
-        .line_live     (live[1]),
+        .line_up       (lineB_up),
+        .line_on       (enables[1]),
         .silence_limit (silence_limit),
         .event_req     (event_req[1]),
         .event_header  (event_header[1]),
@@ -343,7 +345,7 @@ module ab_arbiter #(
     reg  [1:0]  copy_role    [0:1];
     reg  [1:0]  copy_slot    [0:1];
     reg  [1:0]  demoted;
-    reg  [7:0]  good_run     [0:1];
+    reg  [7:0]  good_run;
     reg         run_open;
     reg  [31:0] run_seq;
     reg  [31:0] run_count;
@@ -549,18 +551,25 @@ module ab_arbiter #(
     wire       held_line  = slot_line[held_index];
 
     // A demoted line's copy is kept back only while the other line's copy
-    // can still go first, so two standby copies of one packet never meet
-    wire header_standby = live[me] &&
-                          (c_inflight[other] ||
-                           (!resolved && demoted[me] && demotion_on && live[other] && !(|mate)));
-    wire header_first   = live[me] && !c_inflight[other] && !resolved && !header_standby;
+    // can still go first, so two standby copies of one packet never meet.
+    // With every slot in use it goes first instead, because it may be the
+    // only copy of its packet.
+    wire header_backup = live[me] && c_inflight[other];
+    wire header_keep   = live[me] && !resolved && demoted[me] && demotion_on &&
+                         live[other] && !(|mate);
+    wire header_first  = live[me] && !c_inflight[other] && !resolved &&
+                         !(header_keep && (|slot_free));
 
     wire [1:0] header_role = header_first ? ROLE_FIRST :
-                             (header_standby && (|slot_free)) ? ROLE_STANDBY : ROLE_DROP;
+                             ((header_backup || header_keep) && (|slot_free)) ? ROLE_STANDBY :
+                             ROLE_DROP;
 
     wire scan_issue = c_passed[!held_line] || !live[!held_line] ||
                       slot_first_failed[held_index] || c_timer_out;
-    wire scan_gap   = (&c_passed) || ((|c_passed) && (!(&live) || c_timer_out));
+    // One line's pass makes E a gap only when the other line is down or the
+    // wait timer has run out
+    wire scan_gap   = (&c_passed) || (c_passed[0] && !live[1]) || (c_passed[1] && !live[0]) ||
+                      ((|c_passed) && c_timer_out);
 
     reg  [2:0] d_scan;
     reg  [1:0] d_role;
@@ -611,7 +620,7 @@ module ab_arbiter #(
             case (ev_kind)
                 EV_HEADER: begin
                     d_role    <= header_role;
-                    d_full    <= header_standby && !(|slot_free);
+                    d_full    <= header_backup && !(|slot_free);
                     d_discard <= live[me] && resolved && !c_inflight[other];
                 end
 
@@ -739,6 +748,7 @@ module ab_arbiter #(
             reset_seq         <= 32'd0;
             wait_timer        <= 24'd0;
             wait_timed        <= 1'b0;
+            good_run          <= 8'd0;
             slot_line         <= 4'd0;
             slot_first_failed <= 4'd0;
             for (k = 0; k < 4; k = k + 1) begin
@@ -752,7 +762,6 @@ module ab_arbiter #(
                 failed_seq[k]   <= 32'd0;
                 copy_role[k]    <= ROLE_NONE;
                 copy_slot[k]    <= 2'd0;
-                good_run[k]     <= 8'd0;
             end
             role_drop    <= 2'b00;
             reissue_push <= 1'b0;
@@ -829,19 +838,22 @@ module ab_arbiter #(
                         stat[STAT_FAILOVER] <= ev_abort;
                         stat[STAT_DISCARD]  <= d_discard;
 
-                        if (good && !c_passed[me]) begin
+                        // A line that is down or out of use passes nothing
+                        if (good && !c_passed[me] && live[me]) begin
                             last_valid[me] <= 1'b1;
                             last_seq[me]   <= ev_seq;
                         end
 
-                        if (demoted[me]) begin
+                        // One run counter serves both lines, because the
+                        // two are never demoted together
+                        if (demoted[me] && live[me]) begin
                             if (!good)
-                                good_run[me] <= 8'd0;
-                            else if (good_run[me] + 8'd1 >= run_length) begin
+                                good_run <= 8'd0;
+                            else if (good_run + 8'd1 >= run_length) begin
                                 demoted[me]  <= 1'b0;
-                                good_run[me] <= 8'd0;
+                                good_run <= 8'd0;
                             end else
-                                good_run[me] <= good_run[me] + 8'd1;
+                                good_run <= good_run + 8'd1;
                         end
 
                         if (role == ROLE_FIRST) begin
@@ -918,7 +930,7 @@ module ab_arbiter #(
                 // Demotion of a line whose copy failed while the other was good
                 if (demotion_on && (|d_demote)) begin
                     demoted             <= d_demote;
-                    good_run[d_demote[1]] <= 8'd0;
+                    good_run            <= 8'd0;
                     stat[STAT_DEMOTE]   <= 1'b1;
                 end
             end

@@ -14,7 +14,8 @@ module ab_line (
     input  wire        line_end,
     input  wire [1:0]  line_status,
     input  wire [31:0] line_time,
-    input  wire        line_live,
+    input  wire        line_up,
+    input  wire        line_on,
     input  wire [15:0] silence_limit,
 
     output reg         event_req,
@@ -152,8 +153,10 @@ module ab_line (
     wire       write_free = !write_valid || write_taken;
     // A line that reports link down is dead only once its words stop,
     // because the link status reaches this clock three cycles ahead of the
-    // MAC's last beats.
-    wire       dead       = (!line_live && queue_empty && silence[15:3] != 13'd0)
+    // MAC's last beats. Clearing the line's enable ends a first or standby
+    // copy at once, and a dropped copy runs to its end.
+    wire       dead       = (!line_on && copy_role != ROLE_DROP)
+                         || (!line_up && queue_empty && silence[15:3] != 13'd0)
                          || (queue_empty && silent);
     wire       cut        = overflow || dead || (!queue_empty && head_first && header_out);
     reg        pop_body;
@@ -318,9 +321,13 @@ module ab_line (
                 ctx_first  <= head_first;
                 ctx_end    <= head_end;
                 ctx_status <= head_end ? head_code : 2'd0;
-                ctx_seq    <= copy_seq;
-                if (!header_out)
-                    ctx_time <= time_held;
+            end
+
+            // The packet number and receive time are loaded while the copy
+            // waits for its role, which keeps them off the dispatch decision
+            if (state == WAIT_ROLE && out_free) begin
+                ctx_seq  <= copy_seq;
+                ctx_time <= time_held;
             end
 
             if (pop_body && copy_role == ROLE_STANDBY && !head_end) begin
