@@ -590,8 +590,10 @@ have passed it. When one line is down, the packet is declared missing as soon
 as the other line has passed it. When a line is up but silent, the packet is
 declared missing 100 us after the first later packet. A line whose copy fails while the other line's copy of the
 same packet is intact is demoted. A demoted line's copies are stored only as
-standby copies until it has delivered 16 good packets in a row. A line that
-corrupts every packet is therefore failed over as surely as a silent one.
+standby copies until it has delivered 16 good packets in a row, except that a
+copy finding every standby slot in use is forwarded as the first copy. A line
+that corrupts every packet is therefore failed over as surely as a silent one.
+A line that is down or not in use passes no packet.
 
 8.2 Decoding
 ------------

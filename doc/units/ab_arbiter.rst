@@ -120,9 +120,10 @@ that has been queued) or when it has been reported as a gap.
 - The window: one bit per packet from E to E + 63, set when the packet is
   settled out of order. Packets E - 64 to E - 1 count as settled.
 - Per line: the packet number of the first copy in flight, the last first
-  copy that failed, the newest packet number of a copy whose FCS passed (the
-  line has "passed" every packet up to it), the demotion flag and its run of
-  good copies.
+  copy that failed, the newest packet number of a copy whose FCS passed while
+  the line was live (the line has "passed" every packet up to it), and the
+  demotion flag.
+- One run of good copies, which belongs to the demoted line.
 - Per standby slot: state (free, filling, held, queued), line, packet number,
   beat count and whether its first copy has failed.
 
@@ -147,8 +148,11 @@ Order Condition                                                        Role
 5     otherwise                                                        first copy
 ===== ================================================================ ===========
 
-A copy that should be kept as standby but finds no free slot is dropped and
-counted as a buffer full drop. A first copy goes cut-through on its line's
+Rule 4 applies only while a slot is free. With all four slots in use, a
+demoted line's copy becomes a first copy, because it may be the only copy of
+its packet. A copy under rule 2 that finds no free slot is dropped and
+counted as a buffer full drop. Its packet is then lost only if the first copy
+in flight fails as well. A first copy goes cut-through on its line's
 context. Because a failed first copy leaves its packet unsettled, a copy of
 the same packet that arrives later is judged afresh and normally becomes a
 first copy itself. Two first copies can therefore be in flight at once, one
@@ -195,8 +199,8 @@ actions, in this order:
    has passed E, or the other line is down, or E's first copy has failed, or
    the wait timer has reached ``GAP_TIMEOUT``.
 5. If no copy of E exists, E is a gap when both lines have passed it, or
-   when one line has passed it and the other is down or the wait timer has
-   reached ``GAP_TIMEOUT``. E then advances by one.
+   when one line has passed it and the other line is down or the wait timer
+   has reached ``GAP_TIMEOUT``. E then advances by one.
 6. Otherwise the scan waits.
 
 The wait timer counts ``decode_clk`` cycles while exactly one line has
@@ -215,11 +219,11 @@ packer. While it is full the scan takes no action and waits.
 ---------
 
 The 8 KB buffer holds four slots of 512 words. A copy takes a whole slot,
-whatever its length: word 511 holds its receive time, and words 0 to 510
+whatever its length. Word 511 holds its receive time, and words 0 to 510
 its beats, each with its byte count. The largest payload the MAC forwards
-(1,490 bytes) needs 373 beats. A copy that finds all four slots in use is
-not stored, and a later need for it becomes a gap. Both lines write through
-one port, alternating when both have a beat in the same cycle.
+(1,490 bytes) needs 373 beats. When all four slots are in use, section 5
+decides what becomes of the copy. Both lines write through one port,
+alternating when both have a beat in the same cycle.
 
 8.2 Reissue
 -----------
@@ -250,14 +254,22 @@ decision.
 ============
 
 A copy whose line has shown no word for ``SILENCE_TIMEOUT`` cycles, once the
-words already queued have been sent, or whose line goes down, is ended by
-the arbiter with status 2.
+words already queued have been sent, or whose line reports link down, is
+ended by the arbiter with status 2. Link down takes effect once the queue is
+empty and 8 cycles have passed without a word, because ``lineX_up`` falls
+a few cycles ahead of the MAC's last beats.
+
+Clearing a line's ``ENABLES`` bit ends its first copy or standby copy in
+flight with status 2 in the second cycle after the write, whatever is still
+queued. A dropped copy on that line runs to its end token and passes
+nothing (section 15).
+
 For a first copy whose first beat has been sent, the arbiter sends the end
 token on its context itself. Words of the copy that arrive later, and its
 end token, are discarded until the next first beat. The copy then counts as
 a failed copy of section 6, so its standby copy is reissued, and the other
-line's copies take every later packet because the dead line sends no
-headers. Failover therefore completes within one packet.
+line's copies take every later packet because the dead line's copies are
+absent or dropped. Failover therefore completes within one packet.
 
 10. Statistics
 ==============
@@ -276,9 +288,10 @@ Bit Event
 4   reissue queued
 5   packet gap event written
 6   demotion
-7   failover: a copy ended by the arbiter (silence or line down)
+7   failover: a copy ended by the arbiter (silence, link down or
+    ``ENABLES`` bit cleared)
 8   channel reset event written
-9   buffer full drop: a standby copy found no free slot
+9   buffer full drop: a copy under rule 2 of section 5 found no free slot
 10  standby copy ended with a bad status
 11  word lost because a line queue was full, or a first beat that found the
     held receive time in use (section 14)
@@ -291,12 +304,13 @@ Bit Event
 A line is demoted when its first copy fails while the other line's copy of
 the same packet is intact: the other copy is reissued from the buffer, or it
 arrives later and passes as a first copy. Demoting a line clears the
-demotion of the other, so both lines are never demoted together. A demoted
-line's copies are kept as standby copies (rule 4 of section 5) until it has
-ended ``DEMOTION_RUN`` copies in a row with status 0, whatever their role,
-and a bad status restarts the count. Demotion is not applied while the other
-line is down, and a held copy of a demoted line is reissued by the scan when
-the other line lost the packet.
+demotion of the other, so both lines are never demoted together and one run
+counter serves both. A demoted line's copies are kept as standby copies
+(rule 4 of section 5) until it has ended ``DEMOTION_RUN`` copies in a row
+with status 0, whatever their role, and a bad status restarts the count.
+Only ends taken while the line is live count. Demotion is not applied while
+the other line is down, and a held copy of a demoted line is reissued by the
+scan when the other line lost the packet.
 
 12. Numbering
 =============
@@ -373,9 +387,18 @@ a context held for a whole packet.
 - A copy that arrives after its first copy has failed is not a standby copy
   but a new first copy. Only a copy kept while its first copy was in flight,
   or held for a demoted line, is reissued.
-- The line "passes" a packet through its newest FCS-good copy of any role,
-  so a line that only delivers bad copies never passes anything and its
-  packets become gaps through the wait timer.
+- The line "passes" a packet through its newest FCS-good copy of any role
+  whose end is taken while the line is live. A line that is down or not in
+  use passes nothing, so its copies never cause a gap. A mark left from
+  before the line went down still counts as that line's pass, and a gap
+  then needs the other line to pass the packet, be down, or time out. A line
+  that only delivers bad copies never passes anything, and its packets become
+  gaps through the wait timer.
+- A demoted line's copy that finds no free slot goes first rather than being
+  dropped. A copy under rule 2 that finds no free slot is still dropped,
+  because the packet's first copy is already in flight on the other line.
+- Clearing an ``ENABLES`` line bit ends first and standby copies, not dropped
+  copies, so the failover statistic counts only copies that mattered.
 - The window is 64 packets: numbers from E - 64 to E - 1 are late copies,
   numbers outside E - 64 to E + 63 restart the numbering.
 - The standby buffer is four fixed slots, so it holds at most four copies.
@@ -384,11 +407,9 @@ a context held for a whole packet.
 16. Resources
 =============
 
-Out of context the unit takes 2,575 TRELLIS_COMB cells (1,881 LUT4, 206
-CCU2C and 30 LUT RAM blocks), 1,569 flip-flops and four DP16KD, and it meets
-125 MHz. The budget is 1,800 LUTs and four block RAMs, so the unit is 43%
-over in logic. The early header path costs about 250 LUT4 (the select of the
-header number ahead of the compares, a second read of the window and the
-early role), and the narrower line queues and the single event register
-saved 34 LUT RAM blocks. The figures of each run are kept in
-``runs/ab_arbiter_ooc.md``.
+Out of context (run f1 of ``runs/ab_arbiter_ooc.md``) the unit takes 2,544
+TRELLIS_COMB cells (1,850 LUT4, 206 CCU2C and 30 LUT RAM blocks), 1,561
+flip-flops and four DP16KD, and it meets 125 MHz on seeds 1 to 4. The budget
+is 1,800 LUTs and four block RAMs, so the unit is 41% over in logic. The
+early header path costs about 250 LUT4 (the select of the header number
+ahead of the compares, a second read of the window and the early role).

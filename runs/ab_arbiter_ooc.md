@@ -184,3 +184,53 @@ followed the figure of the former unit document. The testbench now checks
 
 Hold time was not examined, seeds 3 and 4 were not run, and the unit was
 not placed inside `feed_core`.
+
+## Line state round
+
+Three rules of the arbiter changed in this round. A line that is down or
+out of use no longer passes packets, and the gap scan pairs one line's pass
+with the other line's state. A demoted line's copy goes first when every
+standby slot is in use instead of being dropped. Clearing an `ENABLES` line
+bit ends that line's first or standby copy at once, through an enable input
+to `ab_line` kept apart from the PHY state. The unit document states the
+rules.
+
+Two area and timing changes went in with them. Both lines share one
+demotion run counter, since only one line is demoted at a time. The context
+number and receive time are loaded while a copy waits for its role, so the
+dispatch decision drives only the context word and `ctx_valid`. Before this,
+the worst path on seed 2 ran from the line queue head through the dispatch
+decision into the clock enable of the 32 `ctx1_time` flip-flops:
+
+```
+clk-to-q 0.40  line_b.input_queue.read_ptr
+logic          queue head, pop decision, line_b.send_first (seven LUTs)
+setup          ctx1_time CE
+Info: 1.84 ns logic, 6.19 ns routing
+ERROR: Max frequency for clock 'decode_clk': 124.55 MHz (FAIL at 125.00 MHz)
+```
+
+The rule changes alone (run r1) added 22 LUT4 and failed 125 MHz on seeds 2
+and 4 on the same early-role path. Runs b0 and f1 used the flow of the
+first section on seeds 1 to 4, side by side, and the figures are in the
+following table (LUT4 from the synthesis log, TRELLIS_COMB from the
+placement, post-route MHz).
+
+| Run | RTL                                     | LUT4 | FF   | COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----|-----------------------------------------|------|------|------|--------|--------|--------|--------|
+| b0  | start of the round                      | 1892 | 1569 | 2586 | 127.42 | 124.55 | 129.90 | 131.35 |
+| r1  | rule changes only                       | 1914 | 1569 | 2608 | 132.36 | 128.85 | n/r    | n/r    |
+| r2  | r1 and one demotion run counter         | 1864 | 1561 | 2558 | 129.94 | 118.55 | 131.91 | 123.70 |
+| f1  | r2 and early context number and time    | 1850 | 1561 | 2544 | 137.42 | 134.39 | 128.24 | 127.80 |
+
+Run f1 meets 125 MHz on all four seeds and is 42 cells smaller than b0.
+Its worst path on seed 1 is the window read into the look registers
+(2.99 ns logic, 4.28 ns routing). LUT RAM (30 blocks) and the four DP16KD
+did not change. A trial that dropped the channel reset number register in
+favour of the expected number saved 32 flip-flops but gave 20 more LUT4
+after mapping, and it was not kept.
+
+The unit testbench passes 451 checks, and the 31 short top-level scenarios
+pass on f1. The three new rules have no test in the committed testbenches
+yet. Hold time was not examined, and the unit was not placed inside
+`feed_core`.
