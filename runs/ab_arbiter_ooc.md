@@ -210,16 +210,18 @@ Info: 1.84 ns logic, 6.19 ns routing
 ERROR: Max frequency for clock 'decode_clk': 124.55 MHz (FAIL at 125.00 MHz)
 ```
 
-The rule changes alone (run r1) added 22 LUT4 and failed 125 MHz on seeds 2
-and 4 on the same early-role path. Runs b0 and f1 used the flow of the
+The rule changes alone added 14 to 22 LUT4 (runs r1 and r1b), and with the
+shared run counter (r2) seeds 2 and 4 failed 125 MHz on the early-role path
+into the same context registers. Runs b0 and f1 used the flow of the
 first section on seeds 1 to 4, side by side, and the figures are in the
 following table (LUT4 from the synthesis log, TRELLIS_COMB from the
-placement, post-route MHz).
+placement, post-route MHz, a dash where the run was not made).
 
 | Run | RTL                                     | LUT4 | FF   | COMB | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |-----|-----------------------------------------|------|------|------|--------|--------|--------|--------|
 | b0  | start of the round                      | 1892 | 1569 | 2586 | 127.42 | 124.55 | 129.90 | 131.35 |
-| r1  | rule changes only                       | 1914 | 1569 | 2608 | 132.36 | 128.85 | n/r    | n/r    |
+| r1  | rules, first form with a fourth role code for copies of a down line | 1914 | 1569 | 2608 | 132.36 | 128.85 | - | - |
+| r1b | rules as kept, pass gated by the line state | 1906 | 1569 | - | - | - | - | - |
 | r2  | r1 and one demotion run counter         | 1864 | 1561 | 2558 | 129.94 | 118.55 | 131.91 | 123.70 |
 | f1  | r2 and early context number and time    | 1850 | 1561 | 2544 | 137.42 | 134.39 | 128.24 | 127.80 |
 
