@@ -101,6 +101,8 @@ Directive                                       Meaning
 ``owner I C|none [sub]``                        owner of one instrument, unsubscribed unless ``sub``
 ``steer C I L``                                 steering entry of channel C for instrument I
 ``subscribe I at T``, ``unsubscribe I at T``    subscription change during the run
+``enables C VALUE at T``                        ``ENABLES`` of channel C's arbiter written VALUE,
+                                                which must keep bit 2 (demotion) set
 ``traffic C from T count N [options]``          generated packets, see 3.3
 ``packet C SEQ at T [trailer N] MESSAGES``      one explicit packet, see 3.4
 ``fault C SEQ[-LAST[/STEP]] A|B KIND [VALUE]``  fault on one line's copies, see 3.5
@@ -280,6 +282,7 @@ Action Name             Fields
 10     link drop        the bridge drops the forward link for A ns
 11     return silence   the bridge sends nothing on the return pairs for A ns and
                         keeps taking frames from the forward link
+12     arbiter enables  channel A, ``ENABLES`` value B
 ====== ================ ============================================================
 
 The table may be filled by loading the SRAM model instead of action 01, and
@@ -302,7 +305,7 @@ Action             Requests
 05 source          3
 06 steering        1, or 2 when the index does not follow the
                    channel's previous entry
-07 to 0A, 0D       1
+07 to 0A, 0D, 12   1
 0B time set        2
 0C reset           1 for ``sys_clk``, ``link_clk`` and ``return_clk``,
                    and 2 for the others, whose bit is cleared again
@@ -346,8 +349,9 @@ offset record. On a ``link_clk`` reset the bridge resets its rings and its
 sequence counts when the restart training arrives, and writes a lane reset
 record (section 4.6) for every lane.
 
-Action 11 was added for the return silence and is the only change to the
-file formats. A testbench that does not know it must fail the run on it.
+Actions 11 (return silence) and 12 (arbiter enables) are the only changes
+to the file formats. A testbench that does not know one of them must fail the
+run on it.
 
 4.5 Expected lanes
 ------------------
@@ -414,13 +418,20 @@ the unit datasheets', with the choices of section 8 where both are silent.
 In normal operation they are as follows.
 
 A copy whose first beat reaches the arbiter gets its role in the order of the
-arbiter datasheet. It is dropped when its line is down. It is kept as the
+arbiter datasheet. It is dropped when its line is down or its ``ENABLES``
+bit is clear, and it then passes no packet. It is kept as the
 standby copy when the other line's first copy of the same packet is in
 flight. It is dropped when its packet is settled (delivered, reissued or
 reported missing, or 1 to 64 packets below the expected one). It is kept as a
-standby copy when its line is demoted, the other line is up and no standby
-copy from the other line is kept. Otherwise it is a first copy, and two first
-copies of different packets may be in flight at once, one on each line.
+standby copy when its line is demoted, the other line is up, no standby
+copy from the other line is kept and one of the four slots is free. Otherwise
+it is a first copy, and two first copies of different packets may be in
+flight at once, one on each line.
+
+Clearing a line's ``ENABLES`` bit takes the line down when the write is made,
+so a copy in flight on it ends there with status 2, as when the line dies.
+Envelopes of that line's copies decided within 2.5 us of the write are
+optional, because the register guard moves the write by 2 us.
 
 Entries of a first copy are looked up in the order of their keys. An entry
 whose key arrived gets a lookup even if the copy then ends before the entry
@@ -479,8 +490,9 @@ Domain         Effect in the model
                while the receive table is rebuilt
 ``decode_clk`` every line is down for the reset and filters frames for 1 us
                after it, the copies in flight, standby copies and pending
-               reissues are lost, and the arbiters restart unsynchronized,
-               while the group, steering and template tables are kept
+               reissues are lost, and the arbiters restart unsynchronized
+               with ``ENABLES`` at 7, while the group, steering and template
+               tables are kept
 ``sys_clk``    the lines filter every frame until the script has written the
                groups again, the checkers lose their marks, copies and
                pending restores, the arbiters keep their numbering, standby
@@ -581,7 +593,8 @@ Guard                Shift       Covers
 line                 B by -500,  first copy, standby arrival against a failure,
                      -250, 250,  the check order of two first copies, gap and
                      500 ns      demotion decisions against arrivals
-register             -2, 0, 2 us subscription changes and resets against entries
+register             -2, 0, 2 us subscription changes, ``ENABLES`` writes and
+                                 resets against entries
 reissue and restore  window      the check time of reissued entries, early or
                                  late, and restores sent at the failure or from
                                  400 ns after it, one every 32 ns
@@ -601,6 +614,8 @@ latency and lookups sent ahead of the restores.
 
 Some constraints are checked directly. Frames on one line must not overlap.
 The standby copies and queued reissues of a channel must fit in four slots.
+A queued reissue may free its slot at any time in its window, so a demoted
+line's copy must not arrive while the slot count depends on that time.
 An envelope must be decided at least 10 us before the end of the run. After
 a ``decode_clk`` or ``sys_clk`` reset, an instrument that was looked up from
 5 us before the reset to 2.5 us after its end, or by a first copy in flight at
@@ -684,6 +699,14 @@ No. Decision
 7   Lanes that a link drop can fill are marked as lanes with drops (section 5.3).
 8   The set-up fills the table with owner 3, unsubscribed and unseen, and then sets the
     owner and subscription of each instrument of the scenario.
+9   A copy on a line that is down or out of use passes no packet. The arbiter datasheet
+    (section 15) counts a good copy of any role, which would let a line out of use
+    declare a packet missing before the line in use has passed it, against the
+    specification (section 8.1).
+10  A demoted line's copy that finds every standby slot in use goes first. The arbiter
+    datasheet (section 5) drops it, which loses the packet when the other line has lost
+    it too, against the requirement that each packet is taken from the line whose header
+    arrives first.
 === ====================================================================================
 
 Two results of the rules should be looked at when the specification is
@@ -710,6 +733,11 @@ parentheses. ``long_run`` is the full-length run and the others are short.
 ====================== =========== ============================================
 Scenario               Envelopes   Contents
 ====================== =========== ============================================
+``a1_idle_line``       50          B out of use leads A by a whole copy, no gap
+``a2_demoted_full``    104         a demoted line leads by six packets with the
+                                   slots full, the other line loses one
+``a3_disable_mid``     138 (29)    ``ENABLES`` cleared inside B's first copy,
+                                   retract and reissue from A
 ``wire_rate``          1,659       all six lines at wire rate, mixed templates,
                                    drifting clocks, standby copies filtered
 ``long_run``           84,883      1,400 packets per channel at wire rate with

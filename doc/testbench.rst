@@ -285,6 +285,7 @@ Action  Name                Register writes
 0D      probe               read of 0x0000, which must be 0x435A4648
 0F      reader              bridge reader of the lane
 10      link drop           bridge link drop
+12      arbiter enables     0x0203+0x20c ``ENABLES``
 ======  ==================  ====================================================
 
 The blocks of ``regs``, ``mac_line``, ``ab_arbiter``, ``packer`` and

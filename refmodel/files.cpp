@@ -91,7 +91,8 @@ int action_requests(const ScriptLine& line, bool setup, uint32_t steer_next[kCha
     case kActQuota:
     case kActTimeout:
     case kActDemoteRun:
-    case kActProbe: return 1;
+    case kActProbe:
+    case kActEnables: return 1;
     case kActTimeSet: return 2;
     case kActReset: return self_timed(int(line.a)) ? 1 : 2;
     default: return 0;
@@ -139,6 +140,8 @@ std::vector<ScriptLine> make_script(const Scenario& s) {
   for (const ReaderSpec& r : s.readers)
     if (r.time != 0)
       timed.push_back({r.time, kActReader, uint32_t(r.lane), reader_period(r.period), uint32_t(r.report), 0});
+  for (const EnableSpec& spec : s.enables)
+    timed.push_back({spec.time, kActEnables, uint32_t(spec.channel), uint32_t(spec.value), 0, 0});
   for (const auto& drop : s.link_drops)
     timed.push_back({drop.first, kActLinkDrop, uint32_t(drop.second), 0, 0, 0});
   for (const auto& silence : s.silences)

@@ -28,7 +28,8 @@ enum Action {
   kActSync = 0x0E,
   kActReader = 0x0F,
   kActLinkDrop = 0x10,
-  kActSilence = 0x11
+  kActSilence = 0x11,
+  kActEnables = 0x12
 };
 
 struct ScriptLine {

@@ -88,7 +88,7 @@ namespace {
 
 enum EventType {
   kLineDown, kLineUp, kCopyEnd, kKey, kHeader, kRegister,
-  kResetStart, kResetEnd, kAccept, kTimer, kReissue
+  kResetStart, kResetEnd, kAccept, kTimer, kReissue, kEnables
 };
 
 struct Event {
@@ -159,6 +159,7 @@ struct Channel {
   std::deque<Restore> restores;
   std::map<uint32_t, Standby> standby;
   std::map<uint32_t, Reissue> reissue;
+  std::vector<Reissue> reissue_slots;
   bool demoted[2] = {};
   int good_run[2] = {};
   int64_t passed[2] = {-1, -1};
@@ -201,9 +202,9 @@ class Run {
   uint64_t order = 0;
   uint32_t next_source = 1;
   Time reissue_free = 0;
-  std::vector<Time> slot_release;
   bool phy_up[kLines] = {true, true, true, true, true, true};
   bool line_reset[kLines] = {};
+  bool enabled[kLines] = {true, true, true, true, true, true};
   bool decode_reset = false;
   Time accept_from[kLines] = {};
   std::vector<Window> cut_windows[kLines];
@@ -220,7 +221,7 @@ class Run {
   Time shift(const Copy& copy) const { return copy.side ? p.line_b_shift : 0; }
   bool up(int c, int side) const {
     int line = 2 * c + side;
-    return phy_up[line] && !line_reset[line] && !decode_reset;
+    return phy_up[line] && enabled[line] && !line_reset[line] && !decode_reset;
   }
   void count(const std::string& key, long n = 1) { out.counts[key] += n; }
 
@@ -242,8 +243,10 @@ class Run {
   void on_end(const Event& e);
   void on_reset(const Event& e, bool start);
   void on_reissue(const Event& e);
+  void on_enables(const Event& e);
 
   void store_standby(Channel& ch, uint32_t packet, int copy, Time t);
+  int slots_held(const Channel& ch, Time t, bool surely) const;
   void start_flight(Channel& ch, int side, int copy);
   void finish_copy(int copy, Time t, int status);
   void fail_flight(Channel& ch, int side, Time t);
@@ -378,8 +381,16 @@ void Run::on_header(const Event& e) {
   auto kept = ch.standby.find(packet);
   bool kept_other = kept != ch.standby.end() && kept->second.side == other;
   if (ch.demoted[side] && up(copy.channel, other) && !kept_other) {
-    store_standby(ch, packet, e.a, e.time);
-    return;
+    int surely = slots_held(ch, e.time, true);
+    int maybe = slots_held(ch, e.time, false);
+    if (maybe < kStandbySlots) {
+      store_standby(ch, packet, e.a, e.time);
+      return;
+    }
+    if (surely < kStandbySlots)
+      reject("channel " + std::to_string(copy.channel) + ": a demoted line's copy at " +
+             format_time(e.time) + " finds a standby slot free or not, depending on when a reissue ends");
+    count("demoted_first_copies");
   }
   if (kept != ch.standby.end() && kept->second.side == side) {
     count("copies_dropped");
@@ -388,14 +399,21 @@ void Run::on_header(const Event& e) {
   start_flight(ch, side, e.a);
 }
 
+// A queued reissue frees its slot once its end token is queued on context 2,
+// which is somewhere between its start and end. The lower count takes every
+// such slot as free, the upper one as held.
+int Run::slots_held(const Channel& ch, Time t, bool surely) const {
+  int held = int(ch.standby.size());
+  for (const Reissue& r : ch.reissue_slots) held += (surely ? r.start : r.end) > t;
+  return held;
+}
+
 void Run::store_standby(Channel& ch, uint32_t packet, int copy, Time t) {
   if (ch.standby.count(packet)) {
     count("copies_dropped");
     return;
   }
-  size_t used = ch.standby.size() + ch.reissue.size();
-  for (Time release : slot_release) used += release > t;
-  if (used >= size_t(kStandbySlots))
+  if (slots_held(ch, t, false) >= kStandbySlots)
     reject("channel " + std::to_string(wire.copies[size_t(copy)].channel) +
            " needs more than four standby slots at " + format_time(t));
   ch.standby[packet] = Standby{copy, wire.copies[size_t(copy)].side, false, false};
@@ -645,9 +663,24 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
           kReissuePerEntry * Time(standby.decoded.entries.size());
   reissue_free = r.end;
   ch.reissue[packet] = r;
+  ch.reissue_slots.push_back(r);
   count("reissues");
   commit(ch, c, packet, t);
   push(p.reissue_late ? r.end : r.start, kReissue, c, packet, ch.epoch);
+}
+
+// Clearing a line bit takes the line down at once, so a copy in flight on it
+// ends with status 2 like a copy on a line that died.
+void Run::on_enables(const Event& e) {
+  const EnableSpec& spec = s.enables[size_t(e.a)];
+  for (int side = 0; side < 2; ++side) {
+    int line = 2 * spec.channel + side;
+    bool on = (spec.value >> side) & 1;
+    bool cleared = enabled[line] && !on;
+    enabled[line] = on;
+    if (cleared) cut_line(line, e.time);
+  }
+  evaluate(spec.channel, e.time);
 }
 
 void Run::on_reissue(const Event& e) {
@@ -658,7 +691,6 @@ void Run::on_reissue(const Event& e) {
   if (found == ch.reissue.end()) return;
   Reissue info = found->second;
   ch.reissue.erase(found);
-  slot_release.push_back(info.end);
   apply_restores(ch, kNever);
   const Copy& copy = wire.copies[size_t(info.copy)];
   uint32_t source = next_source++;
@@ -831,8 +863,10 @@ void Run::on_reset(const Event& e, bool start) {
   }
   if (reset.domain == kDomainDecode) {
     decode_reset = start;
-    for (int line = 0; line < kLines; ++line)
+    for (int line = 0; line < kLines; ++line) {
       accept_from[line] = start ? kNever : e.time + kTableRefresh;
+      enabled[line] = true;
+    }
     if (start) restart_channels();
     return;
   }
@@ -887,6 +921,11 @@ Prediction Run::go() {
                                            reset.start + kGuardRegister + kGuardLine});
     if (reset.domain == kDomainSys) time_resets.push_back(reset.start);
   }
+  for (const EnableSpec& spec : s.enables)
+    for (int side = 0; side < 2; ++side)
+      if (!((spec.value >> side) & 1))
+        cut_windows[2 * spec.channel + side].push_back(
+            {spec.time - kGuardRegister - kGuardLine, spec.time + kGuardRegister + kGuardLine});
   for (auto& drop : s.link_drops)
     exempt_windows.push_back({drop.first - 1000, drop.first + drop.second + kLinkDrain});
   for (auto& silence : s.silences)
@@ -937,6 +976,8 @@ Prediction Run::go() {
   }
   for (size_t k = 0; k < s.subscriptions.size(); ++k)
     push(s.subscriptions[k].time + p.register_shift, kRegister, int(k));
+  for (size_t k = 0; k < s.enables.size(); ++k)
+    push(s.enables[k].time + p.register_shift, kEnables, int(k));
   for (size_t k = 0; k < s.resets.size(); ++k) {
     const ResetSpec& reset = s.resets[k];
     ResetTiming timing = reset_timing(s, reset);
@@ -972,6 +1013,7 @@ Prediction Run::go() {
         if (e.epoch == channel[e.a].epoch) evaluate(e.a, e.time);
         break;
       case kReissue: on_reissue(e); break;
+      case kEnables: on_enables(e); break;
     }
   }
 

@@ -245,6 +245,14 @@ void Parser::parse_line(const std::string& text) {
     uint32_t instrument = uint32_t(number());
     expect("at");
     s.subscriptions.push_back({time(), instrument, key == "subscribe"});
+  } else if (key == "enables") {
+    EnableSpec spec;
+    spec.channel = channel();
+    spec.value = int(bounded(0, 7, "enables"));
+    if (!(spec.value & 4)) fail("demotion cannot be switched off");
+    expect("at");
+    spec.time = time();
+    s.enables.push_back(spec);
   } else if (key == "packet") {
     parse_packet();
   } else if (key == "traffic") {

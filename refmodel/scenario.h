@@ -69,6 +69,14 @@ struct ResetSpec {
   Time length = 0;
 };
 
+// ENABLES of one channel's arbiter: bit 0 line A, bit 1 line B, bit 2
+// demotion.
+struct EnableSpec {
+  Time time = 0;
+  int channel = 0;
+  int value = 7;
+};
+
 struct ReaderSpec {
   int lane = 0;
   Time time = 0;
@@ -100,6 +108,7 @@ struct Scenario {
   std::vector<Fault> faults;
   std::vector<DeadSpec> dead;
   std::vector<SubscriptionSpec> subscriptions;
+  std::vector<EnableSpec> enables;
   std::vector<ResetSpec> resets;
   std::vector<std::pair<Time, Time>> link_drops;
   std::vector<std::pair<Time, Time>> silences;

@@ -674,6 +674,9 @@ static void test_guards() {
   CHECK(!rejects(base + "reset rx 0 A at 256us for 1us\n"));
   CHECK_MSG(rejects(base + "reset decode at 248us for 1us\n"), "frame at the end of a decode_clk reset");
   CHECK_MSG(rejects(base + "owner 999 0 sub\npacket 0 7 at 300us t1 999\n"), "delivery without a steering entry");
+  CHECK_MSG(rejects(base + "enables 0 3 at 245us\n"), "ENABLES with demotion off");
+  CHECK(!rejects(base + "enables 0 6 at 245us\n"));
+  CHECK_MSG(rejects(base + "enables 0 6 at 251us\n"), "line taken out of use near a header");
 }
 
 // ============================================================================
@@ -812,6 +815,9 @@ struct Counts {
 // gap_single data total (144 + 120 + 179 = 443) was derived by hand from its
 // packet sizes and templates, the rest are regression values of the model.
 static const Counts kCounts[] = {
+    {"a1_idle_line", {4, 4, 4, 4, 4, 4, 4, 4, 3, 3, 2, 2, 2, 2, 2, 2}, 0},
+    {"a2_demoted_full", {8, 8, 8, 8, 8, 8, 8, 8, 5, 5, 5, 5, 5, 5, 5, 5}, 0},
+    {"a3_disable_mid", {7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 6, 6, 6}, 29},
     {"bad_line", {36, 36, 36, 36, 36, 36, 36, 36, 34, 34, 32, 32, 32, 32, 32, 32}, 0},
     {"corrupt_header", {37, 37, 37, 37, 37, 37, 37, 37, 9, 9, 9, 9, 9, 9, 9, 9}, 0},
     {"corrupt_overlap", {27, 27, 27, 27, 27, 27, 27, 27, 13, 13, 13, 13, 13, 13, 13, 13}, 0},
@@ -886,7 +892,40 @@ static void test_scenarios(const std::string& cases) {
     CHECK_MSG(same, name + ": envelopes per lane");
 
     // scenario-specific expectations
-    if (name == "gap_single") {
+    auto data_of = [&](int channel, uint32_t packet) {
+      std::vector<const Record*> list;
+      for (const Record& r : p.records)
+        if (r.envelope.kind() == kKindData && r.envelope.channel() == channel &&
+            r.envelope.packet() == packet)
+          list.push_back(&r);
+      return list;
+    };
+    if (name == "a1_idle_line") {
+      CHECK(p.counts["packet_gaps"] == 0);
+      for (uint32_t packet = 4; packet <= 7; ++packet) {
+        std::vector<const Record*> list = data_of(1, packet);
+        CHECK_MSG(!list.empty(), "a1_idle_line: packet " + std::to_string(packet) + " delivered");
+        for (const Record* r : list) CHECK(r->envelope.flags() == 0 && !r->optional);
+      }
+    } else if (name == "a2_demoted_full") {
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["demoted_first_copies"] == 2);
+      std::vector<const Record*> list = data_of(0, 8);
+      CHECK_MSG(!list.empty(), "a2_demoted_full: packet 8 delivered");
+      for (const Record* r : list) CHECK(r->envelope.flags() == 0 && !r->optional);
+    } else if (name == "a3_disable_mid") {
+      CHECK(p.counts["reissues"] == 1 && p.counts["packet_gaps"] == 0);
+      const Record* retract = find_record(p, [](const Record& r) {
+        return r.envelope.kind() == kKindRetract && r.envelope.channel() == 2 && !r.optional;
+      });
+      CHECK(retract && retract->follow != 0);
+      int reissued = 0;
+      for (const Record* r : data_of(2, 3)) {
+        if (r->envelope.flags() == kFlagReissue) ++reissued;
+        else CHECK_MSG(r->envelope.flags() == kFlagLineB && (r->optional || r->time_high < 182500),
+                       "a3_disable_mid: B's entries of packet 3 end with the write");
+      }
+      CHECK(reissued == 39);
+    } else if (name == "gap_single") {
       CHECK(p.counts["verdict_deliver"] == 443 && p.counts["packet_gaps"] == 0);
     } else if (name == "gap_double") {
       CHECK(p.counts["packet_gaps"] == 3 && p.counts["packets_missing"] == 4 && p.counts["timeouts"] == 1);

@@ -51,6 +51,7 @@ localparam logic [15:0] ARBITER_BASE      = 16'h0200;
 localparam int          ARBITER_STRIDE    = 'h20;
 localparam int          ARBITER_GAP       = 'h01;
 localparam int          ARBITER_DEMOTE    = 'h02;
+localparam int          ARBITER_ENABLES   = 'h03;
 localparam real         DECODE_MHZ        = 93.75;
 
 localparam logic [15:0] STEER_BASE        = 16'h0600;
@@ -132,6 +133,7 @@ task automatic map_action(input int action, input logic [31:0] a, input logic [3
     'h09: push_write(ARBITER_BASE + 16'(ARBITER_STRIDE * a + ARBITER_GAP),
                      32'($rtoi(real'(b) * DECODE_MHZ / 1000.0 + 0.5)));
     'h0A: push_write(ARBITER_BASE + 16'(ARBITER_STRIDE * a + ARBITER_DEMOTE), b);
+    'h12: push_write(ARBITER_BASE + 16'(ARBITER_STRIDE * a + ARBITER_ENABLES), {29'd0, b[2:0]});
     'h0B: begin
       push_request(1, REG_TIME_SET_LO, 32'd0, 1);
       push_write(REG_TIME_SET_HI, 32'd0);
