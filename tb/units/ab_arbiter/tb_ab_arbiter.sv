@@ -850,6 +850,110 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // Line B out of use: its good copies end before A's copies start, and
+  // must neither pass a packet nor cost A's copy its delivery
+  task automatic test_line_out_of_use();
+    int base;
+    int p;
+    int index;
+    fresh("line_out_of_use", 120);
+    p = period();
+    base = cycle + 10;
+    index = add_copy(0, 1100, base, 2'd0, -1, 3);
+    index = add_copy(1, 1100, base + 30, 2'd0, -1, 3);
+    want(0, 1100, 2'd0, 0, -1);
+    want_event(3'd4, 32'd1100, 32'd0);
+    wait_lines();
+    settle(50);
+    cfg_write(16'h03, 32'h5);
+
+    base = cycle + 10;
+    for (int i = 1; i < 5; i++) begin
+      index = add_copy(1, 1100 + i, base + i * 2 * p, 2'd0, -1, 3);
+      index = add_copy(0, 1100 + i, base + i * 2 * p + p, 2'd0, -1, 3);
+      want(0, 1100 + i, 2'd0, 0, -1);
+    end
+    wait_lines();
+    settle(300);
+    compare_all("B out of use leads 1101 to 1104 by a whole copy");
+    check(stat_count[5] == 0, $sformatf("%0d packet gap events from a line out of use", stat_count[5]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A is demoted by 1201 and then leads B by six copies while B loses 1206.
+  // A's 1202 to 1205 fill the slots, so 1206 and 1207 must go first from A.
+  task automatic test_demoted_slots_full();
+    int base;
+    int p;
+    int index;
+    fresh("demoted_slots_full", 120);
+    p = period();
+    base = cycle + 10;
+    index = add_copy(0, 1200, base, 2'd0, -1, 3);
+    index = add_copy(1, 1200, base + 30, 2'd0, -1, 3);
+    index = add_copy(0, 1201, base + p, 2'd1, -1, 3);
+    index = add_copy(1, 1201, base + 2 * p, 2'd0, -1, 3);
+    for (int i = 2; i < 8; i++) begin
+      index = add_copy(0, 1200 + i, base + (i + 1) * p, 2'd0, -1, 3);
+      if (i != 6) index = add_copy(1, 1200 + i, base + (i + 8) * p, 2'd0, -1, 3);
+    end
+    want(0, 1200, 2'd0, 0, -1);
+    want(0, 1201, 2'd1, 0, -1);
+    want(0, 1206, 2'd0, 0, -1);
+    want(0, 1207, 2'd0, 0, -1);
+    for (int i = 1; i < 6; i++) want(1, 1200 + i, 2'd0, 1, -1);
+    want_event(3'd4, 32'd1200, 32'd0);
+    wait_lines();
+    settle(300);
+    compare_all("demoted A leads 1202 to 1207, B loses 1206");
+    check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+    check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ENABLES cleared for line B 204 bytes into B's first copy of 1301: the
+  // copy ends with status 2 at once and A's standby copy is reissued
+  task automatic test_enable_cleared();
+    int base;
+    int p;
+    int index;
+    int written;
+    int cut_bytes;
+    fresh("enable_cleared", 400);
+    p = period();
+    base = cycle + 10;
+    index = add_copy(0, 1300, base, 2'd0, -1, 3);
+    index = add_copy(1, 1300, base + 30, 2'd0, -1, 3);
+    index = add_copy(1, 1301, base + p, 2'd0, -1, 3);
+    index = add_copy(0, 1301, base + p + 38, 2'd0, -1, 3);
+    index = add_copy(0, 1302, base + 2 * p, 2'd0, -1, 3);
+    index = add_copy(1, 1302, base + 2 * p + 30, 2'd0, -1, 3);
+    while (cycle < base + p + 3 * 51) @(negedge clk);
+    cfg_write(16'h03, 32'h5);
+    written = cycle;
+    wait_lines();
+    settle(300);
+
+    // The cut point follows the write, so it is checked on its own
+    cut_bytes = (pkt_count[1] > 0) ? pkt_bytes[1][0] : -1;
+    check(cut_bytes >= 200 && cut_bytes <= 240,
+          $sformatf("B's 1301 carried %0d bytes, the write came after 204", cut_bytes));
+    want(0, 1300, 2'd0, 0, -1);
+    want(0, 1302, 2'd0, 0, -1);
+    want(1, 1301, 2'd2, 1, cut_bytes);
+    want(2, 1301, 2'd0, 0, -1);
+    want_event(3'd4, 32'd1300, 32'd0);
+    compare_all("ENABLES 5 written inside B's 1301");
+    if (pkt_count[1] > 0) begin
+      check(pkt_end_cycle[1][0] - written <= 12,
+            $sformatf("B's copy ended %0d cycles after ENABLES was written", pkt_end_cycle[1][0] - written));
+      $display("INFO [%s] copy ended %0d cycles after the write, %0d bytes sent", test_name,
+               pkt_end_cycle[1][0] - written, cut_bytes);
+    end
+    check(stat_count[4] == 1, $sformatf("%0d reissues queued, expected 1", stat_count[4]));
+  endtask
+
+  // --------------------------------------------------------------------------
   // Second-review case 1: a corrupted header with a bad FCS costs nothing
   task automatic test_corrupt_header();
     int base;
@@ -981,6 +1085,9 @@ module tb_ab_arbiter;
     test_reissue_complete();
     test_dead_line();
     test_gaps();
+    test_line_out_of_use();
+    test_demoted_slots_full();
+    test_enable_cleared();
     test_corrupt_header();
     test_reset_mid_traffic();
     test_latency();
