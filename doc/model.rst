@@ -699,14 +699,6 @@ No. Decision
 7   Lanes that a link drop can fill are marked as lanes with drops (section 5.3).
 8   The set-up fills the table with owner 3, unsubscribed and unseen, and then sets the
     owner and subscription of each instrument of the scenario.
-9   A copy on a line that is down or out of use passes no packet. The arbiter datasheet
-    (section 15) counts a good copy of any role, which would let a line out of use
-    declare a packet missing before the line in use has passed it, against the
-    specification (section 8.1).
-10  A demoted line's copy that finds every standby slot in use goes first. The arbiter
-    datasheet (section 5) drops it, which loses the packet when the other line has lost
-    it too, against the requirement that each packet is taken from the line whose header
-    arrives first.
 === ====================================================================================
 
 Two results of the rules should be looked at when the specification is
