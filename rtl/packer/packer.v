@@ -156,8 +156,9 @@ module packer #(
     reg  [ITEM_WIDTH-1:0] queue [0:QUEUE_DEPTH-1];
     reg  [QUEUE_LOG2:0]   queue_head;
     reg  [QUEUE_LOG2:0]   queue_tail;
+    reg                   queue_full;
+    reg                   queue_empty;
     wire [QUEUE_LOG2:0]   queue_used = queue_tail - queue_head;
-    wire                  queue_empty = queue_used == 0;
 
     // The last two places are kept for retracts, so a retract is never lost
     // to a burst of data that the pool cannot take.
@@ -165,13 +166,13 @@ module packer #(
                                      : (item_entry && queue_used < QUEUE_DEPTH - 2);
     wire queue_drop = item_entry && !(queue_used < QUEUE_DEPTH - 2);
 
-    // A retract keeps its lanes in the mask field. A data item's lane bit is
-    // decoded at the output, so the block output reaches the queue through
-    // one LUT.
-
+    // Every item is written into the free place at the tail, and only a push
+    // moves the tail. The write enable is then a register, so the retract
+    // decision does not reach the 116 LUT RAM blocks. Only ends that retract
+    // are pushed, so the end bit marks a retract in the queue.
     always @(posedge clk) begin
-        if (queue_push)
-            queue[queue_tail[QUEUE_LOG2-1:0]] <= {item_retract, item_ctx[1], item_flags,
+        if (!queue_full)
+            queue[queue_tail[QUEUE_LOG2-1:0]] <= {item_end, item_ctx[1], item_flags,
                                                   item_lane, ending_lanes, item_data};
     end
 
@@ -183,46 +184,12 @@ module packer #(
     wire [15:0]  head_mask    = head[ITEM_WIDTH-15:ITEM_WIDTH-30];
     wire [431:0] head_data    = head[431:0];
 
-    // ------------------------------------------------------------------------
-    // Upstream drop counts
-    // ------------------------------------------------------------------------
-    reg  [15:0] lane_dropped [0:15];
-    wire        output_free = !env_valid || env_ready;
-    wire        take_queue  = output_free && !queue_empty;
-    wire        take_event  = output_free && queue_empty && evt_valid;
-    wire        take_data   = take_queue && !head_retract;
-
-    // A drop is counted a cycle after the item, which keeps the block output
-    // out of the sixteen counters
-    reg         drop_valid;
-    reg  [3:0]  drop_lane;
-
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            drop_valid <= 1'b0;
-            drop_lane  <= 4'd0;
-        end else begin
-            drop_valid <= queue_drop;
-            drop_lane  <= item_lane;
-        end
-    end
+    wire output_free = !env_valid || env_ready;
+    wire take_queue  = output_free && !queue_empty;
+    wire take_event  = output_free && queue_empty && evt_valid;
+    wire take_data   = take_queue && !head_retract;
 
     assign evt_ready = take_event && !rst;
-
-    integer lane;
-    always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            for (lane = 0; lane < 16; lane = lane + 1)
-                lane_dropped[lane] <= 16'd0;
-        end else begin
-            for (lane = 0; lane < 16; lane = lane + 1) begin
-                if (take_data && head_lane == lane[3:0])
-                    lane_dropped[lane] <= (drop_valid && drop_lane == lane[3:0]) ? 16'd1 : 16'd0;
-                else if (drop_valid && drop_lane == lane[3:0] && lane_dropped[lane] != 16'hFFFF)
-                    lane_dropped[lane] <= lane_dropped[lane] + 16'd1;
-            end
-        end
-    end
 
     always @(posedge clk or posedge rst) begin
         if (rst)
@@ -238,46 +205,148 @@ module packer #(
             queue_tail <= queue_tail + 1'b1;
     end
 
+    // Full and empty flags
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            queue_full  <= 1'b0;
+            queue_empty <= 1'b1;
+        end else begin
+            queue_full  <= (queue_full || (queue_push && queue_used == QUEUE_DEPTH - 1)) &&
+                           !take_queue;
+            queue_empty <= (queue_empty || (take_queue && queue_used == 1)) && !queue_push;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Upstream drop counts
+    // ------------------------------------------------------------------------
+    // A drop is counted a cycle after the item, which keeps the block output
+    // out of the count update.
+    reg         drop_valid;
+    reg  [3:0]  drop_lane;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            drop_valid <= 1'b0;
+            drop_lane  <= 4'd0;
+        end else begin
+            drop_valid <= queue_drop;
+            drop_lane  <= item_lane;
+        end
+    end
+
+    // The counts are kept in LUT RAM. A lane whose count was sent, or which
+    // was reset, is marked zero instead of being written, because the take
+    // and the drop can meet two lanes in one cycle and the RAM has one
+    // write port.
+    reg  [15:0] dropped_count [0:15];
+    reg  [15:0] lane_zero;
+    integer     lane;
+    wire        head_zero    = lane_zero[head_lane];
+    wire [15:0] head_dropped = dropped_count[head_lane];
+    wire        take_drop    = take_data && head_lane == drop_lane;
+    wire        drop_restart = lane_zero[drop_lane] || take_drop;
+    wire [15:0] drop_stored  = dropped_count[drop_lane];
+    wire        drop_write   = drop_valid && (drop_restart || drop_stored != 16'hFFFF);
+
+    always @(posedge clk) begin
+        if (drop_write)
+            dropped_count[drop_lane] <= drop_restart ? 16'd1 : drop_stored + 16'd1;
+    end
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            lane_zero <= 16'hFFFF;
+        end else begin
+            for (lane = 0; lane < 16; lane = lane + 1) begin
+                if (drop_valid && drop_lane == lane[3:0])
+                    lane_zero[lane] <= 1'b0;
+                else if (take_data && head_lane == lane[3:0])
+                    lane_zero[lane] <= 1'b1;
+            end
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Envelope build
     // ------------------------------------------------------------------------
-    wire [31:0] head_packet = head_data[431:400];
+    wire [31:0] head_packet   = head_data[431:400];
     wire [15:0] head_template = head_data[399:384];
-
-    wire [95:0] data_header = {head_template, lane_dropped[head_lane], head_packet,
-                               8'd0, CHANNEL[7:0], head_flags, ENV_DATA};
-    wire [95:0] retract_header = {16'd0, 16'd0, head_packet,
-                                  8'd0, CHANNEL[7:0], 8'd0, ENV_RETRACT};
-    wire [95:0] event_header = {16'd0, 16'd0, evt_seq,
-                                8'd0, CHANNEL[7:0], 8'd0, {5'd0, evt_kind}};
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             env_valid <= 1'b0;
-            env_data  <= 512'd0;
             env_lane  <= 4'd0;
             env_class <= CLASS_DATA;
             env_mask  <= 16'd0;
         end else if (output_free) begin
             env_valid <= take_queue || take_event;
             if (take_queue && head_retract) begin
-                env_data  <= {32'd0, 384'd0, retract_header};
                 env_lane  <= 4'd0;
                 env_class <= CLASS_EVENT;
                 env_mask  <= head_mask;
             end else if (take_queue) begin
-                env_data  <= {32'd0, head_data[383:0], data_header};
                 env_lane  <= head_lane;
                 env_class <= head_reissue ? CLASS_REISSUE : CLASS_DATA;
                 env_mask  <= 16'd1 << head_lane;
             end else if (take_event) begin
-                env_data  <= {32'd0, 352'd0, (evt_kind == 3'd3) ? evt_count : 32'd0,
-                              event_header};
                 env_lane  <= 4'd0;
                 env_class <= CLASS_EVENT;
                 env_mask  <= 16'hFFFF;
             end
         end
+    end
+
+    // The envelope words have no reset and hold whatever they last took
+    // while env_valid is low. Every zero field of an envelope then uses the
+    // flip-flops' synchronous reset, and the queue output reaches the payload
+    // registers through no LUT.
+    wire env_take  = output_free && (take_queue || take_event);
+    wire env_blank = output_free && ((take_queue && head_retract) || take_event);
+    wire env_fill  = take_data;
+
+    always @(posedge clk) begin
+        if (env_blank)
+            env_data[479:128] <= 352'd0;
+        else if (env_fill)
+            env_data[479:128] <= head_data[383:32];
+    end
+
+    always @(posedge clk) begin
+        if (env_blank && !(take_event && evt_kind == 3'd3))
+            env_data[127:96] <= 32'd0;
+        else if (env_take)
+            env_data[127:96] <= take_queue ? head_data[31:0] : evt_count;
+    end
+
+    always @(posedge clk) begin
+        if (env_blank) begin
+            env_data[95:80] <= 16'd0;
+            env_data[15:8]  <= 8'd0;
+        end else if (env_fill) begin
+            env_data[95:80] <= head_template;
+            env_data[15:8]  <= head_flags;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (env_blank || (env_fill && head_zero))
+            env_data[79:64] <= 16'd0;
+        else if (env_fill)
+            env_data[79:64] <= head_dropped;
+    end
+
+    always @(posedge clk) begin
+        if (env_take) begin
+            env_data[63:32] <= take_queue ? head_packet : evt_seq;
+            env_data[31:16] <= {8'd0, CHANNEL[7:0]};
+            env_data[7:0]   <= !take_queue ? {5'd0, evt_kind} :
+                               head_retract ? ENV_RETRACT : ENV_DATA;
+        end
+    end
+
+    always @(posedge clk) begin
+        env_data[511:480] <= 32'd0;
     end
 
     // ------------------------------------------------------------------------
