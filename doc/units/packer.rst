@@ -74,11 +74,21 @@ An item is registered in the cycle that the steering table is read, and its
 lane is taken from the block output in the next cycle, when the item enters
 the envelope queue. The lane reaches the queue through one LUT and no other
 logic, because the block's clock to output is 4.26 ns. The queue holds 16
-items. Data use at most 14 places, so that the last two stay free for
-retracts. A data entry that finds no place is dropped, and the drop is added
-to its lane's count one cycle later. The ``dropped`` field of the first
-envelope of that lane to leave the queue after the count was updated carries
-the count, saturating at 65,535, and the count is then cleared.
+items in LUT RAM. Every item is written into the free place at the tail, and
+only an item that is pushed moves the tail, so the write enable is the
+registered inverse of the full flag and the push decision reaches only the
+tail pointer and the lane masks. Data use at most 14 places, so that the last
+two stay free for retracts. A data entry that finds no place is dropped, and
+the drop is added to its lane's count one cycle later. The ``dropped`` field
+of the first envelope of that lane to leave the queue after the count was
+updated carries the count, saturating at 65,535, and the count is then
+cleared. When that envelope leaves in the same cycle as a new drop of its
+lane, the new drop starts the next count at 1.
+
+The sixteen counts are held in LUT RAM with one write port. Sending a count
+sets the lane's zero flag instead of writing the RAM, because a send and a
+drop can meet two different lanes in one cycle. A drop into a lane whose flag
+is set writes 1 and clears the flag. A reset sets every flag.
 
 Each first-copy context keeps the mask of lanes that its current packet's
 envelopes entered. An end clears the mask. A failed end (status not 0) with a
@@ -93,6 +103,12 @@ its lanes in the queue's mask field, and the lane bit of a data envelope is
 decoded from its lane at the output. Word 0 of a packet gap carries
 ``evt_count``, and word 0 of a channel reset is zero.
 
+``env_data`` has no reset. Its zero fields are cleared by the flip-flops'
+synchronous reset when an envelope is loaded, so the queue output reaches the
+payload registers directly. While ``env_valid`` is low, ``env_data`` holds the
+last envelope loaded (or, during a reset, an event header that was not taken)
+and must be ignored. It is unknown in simulation until the first envelope.
+
 5. Latency
 ==========
 
@@ -106,14 +122,25 @@ together.
 6. Resources
 ============
 
-Out of context the unit takes 2,270 TRELLIS_COMB cells (1,204 LUT4, 144
-CCU2C and 116 LUT RAM blocks), 1,271 flip-flops and four DP16KD, and it
-meets 125 MHz. The four DP16KD hold the steering table (16,384 x 4 bits).
-The 116 LUT RAM blocks are the envelope queue (16 x 462 bits). The queue
-cannot move into block RAM within the budget, because 462 bits need 13
-DP16KD at 36 bits each, against four for the whole unit, and the steering
-table already fills those four. Against the budget of 2,000 LUTs the unit
-is 14% over, and the LUT RAM alone takes about 460 cells.
+Out of context the unit takes 1,162 TRELLIS_COMB cells (346 LUT4, 24 CCU2C
+and 124 LUT RAM blocks), 1,033 flip-flops and four DP16KD, and it meets
+125 MHz on seeds 1 and 2 (run p7 of the packer's out-of-context record). The
+resources are listed in the following table.
+
+=================== ===================== =====================================
+Part                Resources             Contents
+=================== ===================== =====================================
+steering table      4 DP16KD              16,384 x 4 bits
+envelope queue      116 LUT RAM blocks    16 x 462 bits (696 cells)
+drop counts         8 LUT RAM blocks      16 x 16 bits, two read ports
+=================== ===================== =====================================
+
+The queue stays in LUT RAM. In block RAM its 462 bits would need 13 DP16KD
+(36 bits each), and even the 384 payload bits would need 11, against four for
+the whole unit, all of which hold the steering table. A block RAM read is
+also registered, which would add a cycle to the three of section 5 unless the
+block output drove ``env_data`` directly, and then the pool's input
+multiplexer would start 4.26 ns into its cycle.
 
 7. Statistics
 =============

@@ -156,7 +156,7 @@ module packer #(
     reg  [ITEM_WIDTH-1:0] queue [0:QUEUE_DEPTH-1];
     reg  [QUEUE_LOG2:0]   queue_head;
     reg  [QUEUE_LOG2:0]   queue_tail;
-    reg                   queue_full;
+    reg                   queue_room;
     reg                   queue_empty;
     wire [QUEUE_LOG2:0]   queue_used = queue_tail - queue_head;
 
@@ -171,7 +171,7 @@ module packer #(
     // decision does not reach the 116 LUT RAM blocks. Only ends that retract
     // are pushed, so the end bit marks a retract in the queue.
     always @(posedge clk) begin
-        if (!queue_full)
+        if (queue_room)
             queue[queue_tail[QUEUE_LOG2-1:0]] <= {item_end, item_ctx[1], item_flags,
                                                   item_lane, ending_lanes, item_data};
     end
@@ -205,14 +205,14 @@ module packer #(
             queue_tail <= queue_tail + 1'b1;
     end
 
-    // Full and empty flags
+    // Room and empty flags
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            queue_full  <= 1'b0;
+            queue_room  <= 1'b1;
             queue_empty <= 1'b1;
         end else begin
-            queue_full  <= (queue_full || (queue_push && queue_used == QUEUE_DEPTH - 1)) &&
-                           !take_queue;
+            queue_room  <= (queue_room && !(queue_push && queue_used == QUEUE_DEPTH - 1)) ||
+                           take_queue;
             queue_empty <= (queue_empty || (take_queue && queue_used == 1)) && !queue_push;
         end
     end
