@@ -122,7 +122,7 @@ together.
 6. Resources
 ============
 
-Out of context the unit takes 1,162 TRELLIS_COMB cells (346 LUT4, 24 CCU2C
+Out of context the unit takes 1,159 TRELLIS_COMB cells (345 LUT4, 24 CCU2C
 and 124 LUT RAM blocks), 1,033 flip-flops and four DP16KD, and it meets
 125 MHz on seeds 1 and 2 (run p7 of the packer's out-of-context record). The
 resources are listed in the following table.

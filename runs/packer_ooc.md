@@ -91,3 +91,74 @@ The unit testbench (`make test-packer`) at first passed 816 checks and
 failed one, its check that an entry takes four cycles, which followed the
 former unit document. The testbench now checks three cycles and passes 829
 checks. Hold time was not examined, and seeds 3 and 4 were not run.
+
+## Area round
+
+In the one routed netlist of the whole design the packer took about 2,630
+logic cells against the customer's 2,000 LUTs, and its worst `decode_clk`
+path ran from the retract decision through `queue_push` into the write
+enable of the 116 LUT RAM blocks of the envelope queue, with 14.6 ns of
+routing. This round cut both. The flow is that of the latency round, seeds
+1 and 2 side by side (post-route MHz, TRELLIS_COMB from the packer's
+utilisation report).
+
+| Run | Change                                                         | LUT4  | CCU2C | LUT RAM | FF    | COMB  | Seed 1 | Seed 2 |
+|-----|----------------------------------------------------------------|-------|-------|---------|-------|-------|--------|--------|
+| p4  | start of the round (committed RTL, run again)                  | 1,204 | 144   | 116     | 1,271 | 2,270 | 134.95 | 126.97 |
+| p5  | registered queue write enable, drop counts in LUT RAM          | 767   | 24    | 124     | 1,032 | 1,581 | 135.06 | 137.80 |
+| p6  | zero fields by synchronous reset, registered empty flag        | 346   | 24    | 124     | 1,033 | 1,160 | 140.13 | 138.43 |
+| p7  | no reset on `env_data`, write enable from the room flag itself | 345   | 24    | 124     | 1,033 | 1,159 | 142.35 | 142.13 |
+
+```
+p4  Info:         TRELLIS_COMB:    2270/  83640     2%
+p7  Info:         TRELLIS_COMB:    1159/  83640     1%
+p7  Info: Max frequency for clock 'clk': 142.35 MHz (PASS at 125.00 MHz)
+p7  Info: Max frequency for clock 'clk': 142.13 MHz (PASS at 125.00 MHz)
+```
+
+The queue now takes every item into the free place at its tail, and only a
+push moves the tail. The write enable is the registered room flag, which is
+low only when all 16 places hold items. In the p7 netlist all 116 `WRE`
+inputs of the queue are driven by one TRELLIS_FF. The retract decision now
+ends at the tail pointer, the lane masks and the two flags.
+
+The sixteen 16-bit saturating drop counters took about 600 cells as
+registers, with their adders, the clear on a send and a 16:1 multiplexer
+for the header. They are now one 16 x 16 LUT RAM with two read ports (eight
+blocks), one shared incrementer and a zero flag per lane. A send sets the
+flag, because a send and a drop of two lanes can meet in one cycle and the
+RAM has one write port.
+
+After p5 about 460 LUT4 still stood in front of `env_data`, one for each bit
+that an envelope of another class clears. `env_data` had an asynchronous
+reset, so Yosys could not give it a second, synchronous one. In p6 each
+field is written with a clear condition of its own (a retract or an event
+clears the payload, template, flags and dropped fields), which maps to the
+flip-flops' synchronous reset, and the queue output reaches the payload
+registers through no LUT. p6 still cleared `env_data` at the first edge of
+`rst`, which `make lint` rejects (SYNCASYNCNET on `decode_rst`). In p7
+`env_data` has no reset at all. It is read only while `env_valid` is high,
+and the pool masks it with its grant. p6 also registered the queue's empty
+flag, because the worst path of p5 on seed 1 (7.40 ns) ran from the queue
+pointers through their subtraction, the empty compare and `take_event` into
+the clock enable of `env_data`.
+
+The worst path of p7 on both seeds is the steering block output (4.26 ns
+clock to out) through the lane XOR and the lane mask update:
+
+```
+clk-to-q 4.26  steering.0.0.DOB0
+logic          item_lane, packet_lanes update (two LUTs)
+setup          packet_lanes register, 7.03 ns in all (seed 1), 7.04 ns (seed 2)
+```
+
+The queue stays in LUT RAM. Its 462 bits would need 13 DP16KD and its
+payload alone 11, and the four block RAMs of the budget hold the steering
+table. The queue is now 696 of the 1,159 cells.
+
+`make test-packer` passes 829 checks, 0 failed, with the three-cycle
+latency check. Two planted faults in scratch copies were caught: a queue
+write enable held high failed `retract_full_queue` (828 passed, 1 failed),
+and a drop that ignores a send of its lane in the same cycle failed
+`backpressure` (825 passed, 4 failed). Hold time was not examined, and
+seeds 3 and 4 were not run.
