@@ -201,7 +201,6 @@ module decoder (
 
     wire [31:0]  instrument_c  [0:2];
     wire [31:0]  inst_seq_c    [0:2];
-    wire [191:0] fields_c      [0:2];
     wire [5:0]   zero_c        [0:2];
     wire [31:0]  time_low_c    [0:2];
     wire [31:0]  time_high_c   [0:2];
@@ -409,14 +408,12 @@ module decoder (
                 .s3_entry_fits    (s3_entry_fits),
                 .s3_hit_field     (s3_hit_field),
                 .s3_field_target  (s3_field_target),
-                .s3_field_data    (s3_field_value),
                 .s3_raw_time      (s3_raw_time),
                 .s3_reload        (reload_c[g]),
                 .s3_rot_time      (rot_time_c[g]),
 
                 .instrument       (instrument_c[g]),
                 .instrument_seq   (inst_seq_c[g]),
-                .field_value      (fields_c[g]),
                 .field_zero       (zero_c[g]),
                 .time_low         (time_low_c[g]),
                 .time_high        (time_high_c[g]),
@@ -705,19 +702,43 @@ module decoder (
     wire s3_is_start = s3_item == ITEM_START;
     wire s3_is_end   = s3_item == ITEM_END;
 
-    // Fields captured in the emitting beat itself are written only at the end
-    // of this stage, so they are taken from the stage registers instead.
-    reg [191:0] entry_fields;
+    // Field store
+    // The field values of the three contexts are held in LUT RAM addressed
+    // by the context, so its read port is the context multiplexer. A field
+    // captured in the emitting beat itself is written only at the end of this
+    // stage, so it is taken from the stage register instead.
+    wire         s3_store_take = |s3_mine && !s3_end && !s3_first;
+    wire         s3_store_load = |reload_c;
+    wire [191:0] stored_fields;
+    reg  [5:0]   s3_field_zero;
+    reg  [5:0]   take_stage;
+    reg  [5:0]   take_store;
+    reg  [191:0] entry_fields;
+
+    generate
+        for (g = 0; g < 6; g = g + 1) begin : field_store
+            reg [31:0] store [0:3];
+
+            always @(posedge clk) begin
+                if (s3_store_load || (s3_store_take && s3_hit_field[g]))
+                    store[s3_ctx] <= s3_field_value[32*g +: 32];
+            end
+
+            assign stored_fields[32*g +: 32] = store[s3_ctx];
+        end
+    endgenerate
 
     always @(*) begin
-        entry_fields = 192'd0;
-        for (b = 0; b < 3; b = b + 1)
-            for (n = 0; n < 6; n = n + 1)
-                if (s3_mine[b] && !s3_bypass[n] && !zero_c[b][n])
-                    entry_fields[32*n +: 32] = entry_fields[32*n +: 32] | fields_c[b][32*n +: 32];
-        for (n = 0; n < 6; n = n + 1)
-            if (s3_bypass[n])
-                entry_fields[32*n +: 32] = entry_fields[32*n +: 32] | s3_field_value[32*n +: 32];
+        for (n = 0; n < 6; n = n + 1) begin
+            s3_field_zero[n] = 1'b0;
+            for (b = 0; b < 3; b = b + 1)
+                if (s3_mine[b] && zero_c[b][n])
+                    s3_field_zero[n] = 1'b1;
+            take_stage[n] = s3_is_entry && s3_bypass[n];
+            take_store[n] = s3_is_entry && !s3_bypass[n] && !s3_field_zero[n];
+            entry_fields[32*n +: 32] = ({32{take_stage[n]}} & s3_field_value[32*n +: 32]) |
+                                       ({32{take_store[n]}} & stored_fields[32*n +: 32]);
+        end
     end
 
     // End of packet: a good packet must end exactly where its last message does
@@ -756,8 +777,7 @@ module decoder (
         end
         if (key_early)
             next_data[63:32] = s1_raw_key;
-        if (s3_is_entry)
-            next_data[255:64] = entry_fields;
+        next_data[255:64] = entry_fields;
         if (s3_is_end) begin
             next_data[1:0] = s3_status;
             next_data[433] = s3_bad_end;

@@ -95,7 +95,6 @@ module decoder_context (
     input  wire         s3_entry_fits,
     input  wire [5:0]   s3_hit_field,
     input  wire [71:0]  s3_field_target,
-    input  wire [191:0] s3_field_data,
     input  wire [31:0]  s3_raw_time,
     output wire         s3_reload,
     output wire [1:0]   s3_rot_time,
@@ -103,7 +102,6 @@ module decoder_context (
     // Collected fields
     output reg  [31:0]  instrument,
     output reg  [31:0]  instrument_seq,
-    output wire [191:0] field_value,
     output reg  [5:0]   field_zero,
     output reg  [31:0]  time_low,
     output reg  [31:0]  time_high,
@@ -187,9 +185,6 @@ module decoder_context (
     reg [4:0]  row_index;
     reg [5:0]  field_need;
     reg [5:0]  field_taken;
-    reg [191:0] field_reg;
-
-    assign field_value = field_reg;
 
     // ------------------------------------------------------------------------
     // Issue
@@ -428,20 +423,17 @@ module decoder_context (
     end
 
     // ------------------------------------------------------------------------
-    // Field registers
+    // Field targets
     // ------------------------------------------------------------------------
-    // These take data only from the shared setup stage, which supplies the
-    // constant on a reload and the captured value otherwise.
+    // The field values are written with the targets, into the decoder's
+    // shared field store.
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            field_reg    <= 192'd0;
             field_target <= 72'd0;
         end else begin
             for (f = 0; f < 6; f = f + 1) begin
-                if (s3_load || (s3_take && s3_hit_field[f])) begin
-                    field_reg[32*f +: 32]    <= s3_field_data[32*f +: 32];
+                if (s3_load || (s3_take && s3_hit_field[f]))
                     field_target[12*f +: 12] <= s3_field_target[12*f +: 12];
-                end
             end
         end
     end
