@@ -51,6 +51,12 @@ after ``version``, is compared in the setup stage itself. This is how the
 next-item recurrence through the length fields and the byte-lane shifter is
 pipelined, with every path inside one cycle and no multicycle constraint.
 
+The field values of the three contexts are held in one LUT RAM store of
+six 32-bit words per context, addressed by the context in the setup stage.
+Its read port is the context multiplexer of the entry's fields. A field
+captured in the beat that emits the entry is written only at the end of that
+stage, so the item takes it from the stage register instead.
+
 The template table (section 8) holds 32 rows. Row bits 1 to 95 sit in
 three EBR, read with the index formed in the capture stage. The valid bit is
 in registers so that a reset can restore it, and bits 96 to 111 are in LUT
@@ -398,7 +404,10 @@ fails check 2 or 3 is not counted as decoded.
 =========
 
 While ``rst`` is high, ``ctxN_ready``, ``item_valid`` and ``stat`` are low.
-Reset empties the queues and the pipeline and clears every context. A packet
+Reset empties the queues and the pipeline and clears every context. The
+field store is not cleared, because the row load at a message's ``version``
+field writes all six fields of its context before any entry of the message
+can leave. A packet
 whose first beat arrives after reset is decoded completely. Beats of a packet
 cut by the reset are lost, and a context that resumes in the middle of a
 packet produces no items until its next first beat.
@@ -413,16 +422,18 @@ following table.
 ================= ==========================================================
 Item              Result
 ================= ==========================================================
-LUT sites         5,638 (LUT4 4,420, CCU2C 299, LUT RAM 62 blocks)
-Flip-flops        3,884
+LUT sites         5,551 (LUT4 4,045, CCU2C 299, LUT RAM 110 blocks)
+Flip-flops        3,308
 EBR               3
-Fmax, seeds 1-2   128.73, 136.78 MHz
+Fmax, seeds 1-4   138.26, 137.27, 133.85, 131.68 MHz
 ================= ==========================================================
 
-The LUT count is 13% above the 5,000 planned. The largest parts are the
-item multiplexer over three contexts (about 790 LUT sites), the six field
-rotations with their width and sign extension, and the three context queues
-(324). The early key path of section 4 costs about 130 LUT sites, of which
-the seq word beside the setup-stage item takes about 70, and clearing the
-transact time at the row load instead of masking it gives about 60 back. The
-shares are measured in ``runs/decoder_ooc.md``.
+The LUT count is 11% above the 5,000 planned. The largest parts are the
+item multiplexer over three contexts for the words other than the fields,
+the six field rotations with their width and sign extension, the three
+context queues (324) and the field store (48 LUT RAM blocks, 288 LUT sites,
+which replaced 576 flip-flops and about 380 LUT4 of multiplexer). The early
+key path of section 4 costs about 130 LUT sites, of which the seq word beside
+the setup-stage item takes about 70, and clearing the transact time at the
+row load instead of masking it gives about 60 back. The figures come from
+run d1 of the decoder's out-of-context record.

@@ -353,3 +353,56 @@ The specification's reset section keeps template rows 1 to 4 across a
 `decode_clk` reset, while this unit reloads their defaults, as the interface
 document and the unit testbench's `after_reset` test describe. The
 difference is not resolved in this round.
+
+## Field store round
+
+The decoder was still 5,638 LUT sites against 5,000. This round moved the
+per-context field registers (three contexts of six 32-bit fields) into LUT
+RAM, with the flow of the first section and a pre-pack script holding
+`ctx.addClock("clk", 125)`, seeds 1 and 2 side by side.
+
+| Run | Change                                                      | LUT4  | CCU2C | LUT RAM | FF    | LUT sites | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----|-------------------------------------------------------------|-------|-------|---------|-------|-----------|--------|--------|--------|--------|
+| d0  | start of the round (committed RTL, run again)               | 4,420 | 299   | 62      | 3,884 | 5,638     | 128.73 | 136.78 | not run | not run |
+| d1  | field values in a LUT RAM store addressed by context        | 4,045 | 299   | 110     | 3,308 | 5,551     | 138.26 | 137.27 | 133.85 | 131.68 |
+| d2  | d1 with instrument, its seq and packet fields in LUT RAM too | 3,855 | 299   | 135     | 3,017 | 5,511     | 123.79 | 132.87 | 133.23 | 130.26 |
+
+```
+d0  Info:         TRELLIS_COMB:    5638/  83640     6%
+d1  Info:         TRELLIS_COMB:    5551/  83640     6%
+d1  Info: Max frequency for clock 'clk': 138.26 MHz (PASS at 125.00 MHz)
+d1  Info: Max frequency for clock 'clk': 137.27 MHz (PASS at 125.00 MHz)
+d2  ERROR: Max frequency for clock 'clk': 123.79 MHz (FAIL at 125.00 MHz)
+```
+
+Before d1 each field bit of the item was an OR over three context registers
+and the setup-stage value, each gated by its select, which took three LUT4 a
+bit. The fields are written only by the setup stage, for the context in that
+stage, and read by the item of the same stage, so one RAM with write and read
+address `s3_ctx` replaces the registers and the multiplexer. A field captured
+in the emitting beat is still taken from `s3_field_value`. With the selects
+formed once per field, each bit of the item is then one LUT4. The store costs
+48 LUT RAM blocks (288 LUT sites) and saves 375 LUT4 and 576 flip-flops, 87
+LUT sites in all. The RAM is not reset, because the row load writes all six
+fields of a context before any entry of its message.
+
+d2 moved the instrument, its seq and the packet number and line the same way,
+written by the schedule stage at `s2_ctx` and read at the item's context. It
+saved 40 more LUT sites, but seed 1 failed at 123.79 MHz on a path from the
+template EBR output (4.10 ns clock to out) through the version decision into a
+queue clock enable, which d1 meets with 7.23 ns. The change was dropped. Its
+path does not pass the new RAM, so the failure follows the placement, but one
+seed of two failing is a loss against d1.
+
+The worst path of d1 seed 1 runs from the template EBR output through the row
+group and the entry fit check into an item register enable (7.23 ns, 4.64 ns
+of it logic). Seed 2 runs from the template index register through the item
+selects into an item register enable (7.28 ns).
+
+`make test-decoder` passes 6,879 checks, 0 failed, before and after d1, and
+also on d2. The decoder remains 551 LUT sites over its budget. The remaining
+three-way multiplexers (the item words other than the fields, the schedule
+operands and the issue outputs) each cost two LUT4 a bit, and the context
+state is spread over registers written by three stages, so a further cut
+needs the structure named under Open points. Seeds 3 and 4 of d0 were not
+run, and hold time was not examined.
