@@ -20,6 +20,8 @@ The figures below are from `scripts/report.py`.
 | S10 | e998693 with `mac_join` replaced by a configuration register, diagnostic only (R43, R44) | 6 min | 47,200 | 3,874 | 1,131 | 41,898 | 172 | 64,554 (77%) |
 | S11 | `f0d9e18` (shared IGMP sender) merged with `9ac2e97` (smaller checker), the netlist of R45 to R47 | 7 min | 48,549 | 3,941 | 1,257 | 44,597 | 172 | 66,801 (80%) |
 | S12 | 2f9075c, CI on a clean clone | 6.4 min for the whole CI | 48,345 | 3,944 | 1,257 | 44,612 | 172 | 66,607 (79%) |
+| S13 | 94ca121, packer area round, `make synth pack` | not timed | 45,721 | 3,585 | 1,281 | 43,896 | 172 | 63,229 (75%) |
+| S14 | dabe619, S13 with the decoder's field store, `make synth pack` | not timed | 44,702 | 3,581 | 1,425 | 42,168 | 172 | 63,062 (75%) |
 
 ## Causes and fixes
 
@@ -45,6 +47,13 @@ because this Yosys runs the ABC9 pass by default (its `synth.log` shows it).
 S6 is the netlist that was placed and routed in `runs/pnr_full.md`. The ring
 manager's event rework, which removed the largest cause of latency misses,
 added about 1,150 logic cells in S7.
+
+S13 takes 3,378 logic cells off S12, about 1,126 per packer, against 1,111
+out of context. The packer's drop counters moved into LUT RAM (24 blocks
+more) and its envelope register lost about 420 LUT4 of clearing logic. S14
+takes 167 more off the three decoders, fewer than the 261 of their
+out-of-context runs, and adds 144 LUT RAM blocks for their field stores.
+Neither netlist was placed.
 
 ## Open
 
