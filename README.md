@@ -79,7 +79,7 @@ Each row gives the issue and its reason. Row K5 is the failing check that
 | ID | Issue | Reason |
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
-| K8 | logic cells at 79% of the device and 172 block RAMs against the customer's 137 | carries (11,284 cells in S8) and LUT RAM (7,344 cells) come on top of the LUT4; over their estimates, in the placement of S8 (R22), are the pool units (envelope buffer and ring manager, about 8,600 logic cells against 3,500), the decoders (5,260 each against 5,000; 5,551 LUT sites out of context after the field store, run d1); the packers were 2,630 each and are 1,159 out of context since their area round (run p7), and the whole design packs into 63,062 logic cells (75%, S14, not placed), the SRAM controller (about 2,000 against 1,500) and the arbiters (1,900 each against 1,800); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
+| K8 | logic cells at 75% of the device (63,062 in S14, not placed; 66,607 in the CI run S12) and 172 block RAMs against the customer's 137 | carries (11,284 cells in S8) and LUT RAM (7,344 cells) come on top of the LUT4; over their estimates, in the placement of S8 (R22), are the pool units (envelope buffer and ring manager, about 8,600 logic cells against 3,500), the decoders (5,260 each against 5,000; 5,551 LUT sites out of context after the field store, run d1), the SRAM controller (about 2,000 against 1,500) and the arbiters (1,900 each against 1,800); the packers, 2,630 each in S8, take 1,159 out of context since their area round (run p7); the checkers hold their item buffers in 12 block RAMs each instead of LUT RAM |
 | K9 | the whole design does not route, so no routed Fmax, hold figure, crossing delay or bitstream exists | router2 with a 16-tile bounding-box margin comes down to between 211 and 2,296 overused wires in each of its eleven runs on S8, S11 and the landed S12 and then diverges (R29, R39 to R42, R45 to R50); a diagnostic netlist at 77% routed on one seed of two (R43), so the product needs about 3,000 fewer logic cells than S12 (79%); the one routed netlist misses every core clock, `decode_clk` by 28%, with routing 80% of the worst paths (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 131.5 to 132.5 MHz out of context against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's decision logic for events and proposals (`runs/pool_ooc.md` sections 10 and 11); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test ran on `gap_single` alone and last on the netlist of `2f652f5` | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
