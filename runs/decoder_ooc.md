@@ -406,3 +406,6 @@ operands and the issue outputs) each cost two LUT4 a bit, and the context
 state is spread over registers written by three stages, so a further cut
 needs the structure named under Open points. Seeds 3 and 4 of d0 were not
 run, and hold time was not examined.
+
+The top-level checks of d1 are listed at the end of the packer's
+out-of-context record, because they were run on both units together.

@@ -162,3 +162,15 @@ write enable held high failed `retract_full_queue` (828 passed, 1 failed),
 and a drop that ignores a send of its lane in the same cycle failed
 `backpressure` (825 passed, 4 failed). Hold time was not examined, and
 seeds 3 and 4 were not run.
+
+The top-level checks were run on the packer of p7, first alone and then
+with the decoder field store of the decoder's run d1. Each time
+`tb/top/run_verilator.sh --jobs 2 ci` gave `31 passed, 0 failed`, every
+scenario with its latency check, and `wire_rate` kept best 330.2 ns, mean
+440.3 ns and worst 602.2 ns over 1,611 envelopes. The captures of
+`wire_rate`, `r2_full_retract`, `l1_pool_full`, `reset_decode` and
+`two_failed_copies` are byte for byte those of commit 4d60710 in both runs.
+The other 26 captures were not compared. On the tree with both units, `make
+test-xcheck` gave `1 passed, 0 failed`, `make mutants` `4 passed, 0 failed`
+and `make lint` no warning. Coverage and the netlist smoke test were not
+run.
