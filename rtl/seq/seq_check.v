@@ -53,7 +53,7 @@ module seq_check (
     localparam [2:0] REISSUE_BUFFERS = 3'd6;
     localparam [3:0] END_RESERVE     = 4'd2;
     localparam [6:0] LOG_ENTRIES     = 7'd64;
-    localparam [2:0] RESTORE_SPACING = 3'd3;
+    localparam [2:0] RESTORE_SPACING = 3'd2;
 
     // ------------------------------------------------------------------------
     // Item decode
@@ -409,10 +409,24 @@ module seq_check (
     wire [6:0]  done_count   = log_count[done_slot];
     wire [5:0]  done_index   = done_count[5:0];
 
+    // A write that continues the last entry logged, same slot and
+    // instrument with its value before equal to that entry's value after,
+    // only moves the entry's value after. Restoring the merged entry gives
+    // the same word as restoring both, and a run of updates to one
+    // instrument keeps one entry and one restore.
+    reg         last_valid;
+    reg  [1:0]  last_slot;
+    reg  [5:0]  last_index;
+    reg  [17:0] last_inst;
+    reg  [32:0] last_after;
+    reg  [6:0]  last_link;
+
     wire        log_needed = taken_valid && taken_wrote && done_first;
     wire        log_full   = done_count == LOG_ENTRIES;
-    wire        log_write  = log_needed && done_slot_ok && !log_full;
-    wire        log_lost   = log_needed && !log_write;
+    wire        log_merge  = log_needed && done_slot_ok && last_valid && last_slot == done_slot &&
+                             last_inst == done_inst && last_after == taken_before;
+    wire        log_write  = log_needed && done_slot_ok && !log_full && !log_merge;
+    wire        log_lost   = log_needed && !log_write && !log_merge;
 
     assign vrd_ready = !rst && done_any && !log_needed;
 
@@ -453,25 +467,33 @@ module seq_check (
     // second row is written from the same verdict registers a cycle later,
     // so only those 20 bits need a multiplexer.
     // A row is never read while it is written, because a slot is replayed
-    // only after every verdict of its packet has been taken.
-    (* no_rw_check *) reg [70:0] log_mem [0:511];
+    // only after every verdict of its packet has been taken. Bits 35:0, the
+    // value before and the low instrument bits, sit in their own block RAM,
+    // so a merge rewrites only the upper one.
+    (* no_rw_check *) reg [35:0] log_low  [0:511];
+    (* no_rw_check *) reg [34:0] log_high [0:511];
     reg  [70:0] log_rdata;
     reg  [8:0]  log_raddr;
     reg         log_read;
+    reg         log_second_merge;
     wire [6:0]  log_link;
-    wire        log_wen   = log_write || log_second;
-    wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, done_index, 1'b0};
-    wire [19:0] log_wtop  = log_second ? taken_after[32:13] : {log_link, taken_after[12:0]};
+    wire        log_wen   = log_write || log_merge || log_second;
+    wire [5:0]  log_windex = log_merge ? last_index : done_index;
+    wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b0};
+    wire [19:0] log_wtop  = log_second ? taken_after[32:13]
+                                       : {log_merge ? last_link : log_link, taken_after[12:0]};
     wire [70:0] log_wdata = {log_wtop, done_inst, taken_before};
 
     always @(posedge clk) begin
         if (log_wen)
-            log_mem[log_waddr] <= log_wdata;
+            log_high[log_waddr] <= log_wdata[70:36];
+        if (log_wen && !log_merge && !(log_second && log_second_merge))
+            log_low[log_waddr] <= log_wdata[35:0];
     end
 
     always @(posedge clk) begin
         if (log_read)
-            log_rdata <= log_mem[log_raddr];
+            log_rdata <= {log_high[log_raddr], log_low[log_raddr]};
     end
 
     // ------------------------------------------------------------------------
@@ -749,7 +771,14 @@ module seq_check (
             tok_free       <= 1'b0;
             reissue_go     <= 1'b0;
             log_second      <= 1'b0;
+            log_second_merge <= 1'b0;
             log_second_addr <= 9'd0;
+            last_valid      <= 1'b0;
+            last_slot       <= 2'd0;
+            last_index      <= 6'd0;
+            last_inst       <= 18'd0;
+            last_after      <= 33'd0;
+            last_link       <= 7'd0;
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -844,7 +873,22 @@ module seq_check (
                     tok_free <= 1'b1;
             end
 
-            log_second <= log_write;
+            log_second       <= log_write || log_merge;
+            log_second_merge <= log_merge;
+            if (log_merge) begin
+                last_after      <= taken_after;
+                log_second_addr <= {done_slot, last_index, 1'b1};
+            end
+            if (log_write) begin
+                last_valid <= 1'b1;
+                last_slot  <= done_slot;
+                last_index <= done_index;
+                last_inst  <= done_inst;
+                last_after <= taken_after;
+                last_link  <= log_link;
+            end
+            if (log_lost || (item_first && is_start && slot_free_any && slot_free_pick == last_slot))
+                last_valid <= 1'b0;
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
                     if (done_slot == i[1:0]) begin

@@ -11,7 +11,10 @@ module sram_ctrl (
     input  wire [263:0] req_data,
 
     output wire [2:0]   vrd_valid,
+    // The verdict FIFOs cannot fill (see the verdict output).
+    /* verilator lint_off UNUSEDSIGNAL */
     input  wire [2:0]   vrd_ready,
+    /* verilator lint_on UNUSEDSIGNAL */
     output wire [209:0] vrd_data,
 
     input  wire         cfg_valid,
@@ -60,7 +63,7 @@ module sram_ctrl (
     localparam [2:0] FROM_6    = 3'd4;
     localparam [2:0] FROM_9    = 3'd5;
 
-    integer i, j, m, n, p, q, r, u;
+    integer i, j, m, n, q, r, u;
 
     // ------------------------------------------------------------------------
     // Slot frame
@@ -208,7 +211,6 @@ module sram_ctrl (
     wire [17:0] drain_tag [0:3];
 
     genvar slot;
-    genvar c;
     generate
         for (slot = 0; slot < 4; slot = slot + 1) begin : tag_ram
             reg [17:0] tags [0:15];
@@ -281,11 +283,10 @@ module sram_ctrl (
     // Restores of different words commute, so that changes no result.
     // Eligibility is registered with the snapshot, and the channel to issue
     // is picked from it in the next cycle and registered, so a decision
-    // reads only flops. Busy and reserved are then a cycle or two old, which
+    // reads only flops. Busy is then a cycle or two old, which
     // only delays a lookup. A channel popped in one cycle is masked in the
     // next, and one issued now is left out of the pick.
     reg  [2:0] busy_channel;
-    reg  [2:0] reserved [0:2];
     reg  [1:0] look_last;
     reg  [2:0] look_ready;
     reg  [2:0] look_popped;
@@ -630,55 +631,27 @@ module sram_ctrl (
     assign wdata_oe = write_due[1];
 
     // ------------------------------------------------------------------------
-    // Verdict buffers
+    // Verdict output
     // ------------------------------------------------------------------------
-    // Four places per channel in LUT RAM. A lookup is issued only with a
-    // place reserved, so a verdict never waits on a full FIFO.
-    reg  [1:0]  verdict_wr   [0:2];
-    reg  [1:0]  verdict_rd   [0:2];
-    reg  [2:0]  verdict_fill [0:2];
-
-    wire        verdict_push    = stage_valid[7] && stage_kind[7] == KIND_LOOKUP;
-    wire [1:0]  verdict_channel = stage_channel[7];
-    wire [2:0]  verdict_pop     = vrd_valid & vrd_ready;
-
-    generate
-        for (c = 0; c < 3; c = c + 1) begin : verdict_port
-            reg  [69:0] places [0:3];
-
-            always @(posedge clk) begin
-                if (verdict_push && verdict_channel == c)
-                    places[verdict_wr[c]] <= verdict;
-            end
-
-            assign vrd_valid[c] = !rst && verdict_fill[c] != 3'd0;
-            assign vrd_data[70*c+69:70*c] = places[verdict_rd[c]];
-        end
-    endgenerate
+    // Verdicts go straight into the verdict FIFOs without a ready. A checker
+    // holds at most nine lookups open and the FIFO has 16 places, so even
+    // with its read pointer a few cycles stale the FIFO never fills.
+    reg  [2:0]  verdict_valid;
+    reg  [69:0] verdict_word;
 
     always @(posedge clk or posedge rst) begin
-        if (rst) begin
-            for (p = 0; p < 3; p = p + 1) begin
-                verdict_wr[p]   <= 2'd0;
-                verdict_rd[p]   <= 2'd0;
-                verdict_fill[p] <= 3'd0;
-                reserved[p]     <= 3'd0;
-            end
-        end else begin
-            for (p = 0; p < 3; p = p + 1) begin
-                if (verdict_push && verdict_channel == p[1:0])
-                    verdict_wr[p] <= verdict_wr[p] + 2'd1;
-                if (verdict_pop[p])
-                    verdict_rd[p] <= verdict_rd[p] + 2'd1;
-                verdict_fill[p] <= verdict_fill[p]
-                                 + {2'b00, verdict_push && verdict_channel == p[1:0]}
-                                 - {2'b00, verdict_pop[p]};
-                reserved[p] <= reserved[p]
-                             + {2'b00, issue_lookup && look_channel == p[1:0]}
-                             - {2'b00, verdict_pop[p]};
-            end
-        end
+        if (rst)
+            verdict_valid <= 3'b000;
+        else
+            verdict_valid <= (stage_valid[7] && stage_kind[7] == KIND_LOOKUP ? 3'b001 : 3'b000)
+                             << stage_channel[7];
     end
+
+    always @(posedge clk)
+        verdict_word <= verdict;
+
+    assign vrd_valid = verdict_valid;
+    assign vrd_data  = {3{verdict_word}};
 
     // ------------------------------------------------------------------------
     // Front-end state
@@ -821,7 +794,7 @@ module sram_ctrl (
                 look_ready[r] <= req_valid[r] && req_data[88*r +: 2] == OP_LOOKUP &&
                                  !bucket_used[snap_fresh[r] ? snap_bucket[r]
                                                             : bucket_of(req_data[88*r + 4 +: 18])] &&
-                                 !busy_channel[r] && reserved[r] != 3'd4;
+                                 !busy_channel[r];
 
             // register commands
             if (cfg_valid && cfg_addr == CFG_INSTRUMENT)
