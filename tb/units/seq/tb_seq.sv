@@ -771,6 +771,13 @@ module tb_seq;
   always @(posedge decode_clk)
     for (int c = 0; c < 3; c++) if (check_stat[c][9] && !check_decode_rst) stat9_count[c]++;
 
+  // The controller writes verdicts without a ready, so the verdict FIFO
+  // must always have room.
+  int verdicts_refused = 0;
+  always @(posedge sys_clk)
+    for (int c = 0; c < 3; c++)
+      if (!direct && tvrd_valid[c] && !fifo_vrd_ready[c]) verdicts_refused++;
+
   bit measure_on = 1'b0;
   int measure_taken = 0;
   always @(posedge sys_clk)
@@ -1379,6 +1386,8 @@ module tb_seq;
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
+    check(verdicts_refused == 0, $sformatf("verdict FIFO never full when a verdict is written (%0d refused)",
+                                           verdicts_refused));
     check(read_after_write == 0, $sformatf("no read in the clock after a write (%0d seen)", read_after_write));
     $display("INFO [end] %0d SRAM reads, %0d writes", sram_reads, sram_writes);
     $display("%0d passed, %0d failed", passed, failed);
