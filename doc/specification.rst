@@ -642,7 +642,11 @@ change exactly when its read is ordered after it.
 --------------------
 
 The checker logs every table write of every first copy in flight as
-instrument, value before and value after. When the copy's end reports a
+instrument, value before and value after. A write that continues the last
+entry logged, for the same copy and instrument and with a value before equal
+to that entry's value after, moves the entry's value after instead of adding
+an entry, so a run of updates to one instrument is undone by one restore.
+When the copy's end reports a
 failure, and once all its verdicts are back, the log is replayed as restores,
 newest first for each instrument, and the copy's retract is queued for the
 lanes it reached. Restores of different instruments can leave in any order,
@@ -659,7 +663,7 @@ copy never waits behind a lookup of another. A lookup of an item that
 arrived after the failure is sent
 once every verdict of the failed copy is back and every restore of its own
 chain has been sent, and the replay sends the chain of a waiting lookup
-first. Restores that no lookup waits for leave at most one every three
+first. Restores that no lookup waits for leave at most one every two
 ``decode_clk`` cycles. A 45-entry burst therefore delays the next packet by
 the copy's remaining verdicts and the restores of one chain, not by the whole
 burst. In ``sram_ctrl`` a lookup waits while its bucket holds a restore, so it
@@ -855,7 +859,8 @@ reissue rate instead: one token round trip per entry.
 Two Murphi models were checked with Rumur before the RTL of the blocks they
 cover: the link and lane protocol, and the sequence table's read-modify-write
 pipeline. The sequence model was checked again after the undo rule of 8.4
-changed to hash chains. It runs in two layouts, one with the two instruments
+changed to hash chains, and again after runs of writes to one instrument
+were merged in the log. It runs in two layouts, one with the two instruments
 in different chains and buckets and one with both shared, so that a lookup is
 seen both overtaking the restores of another chain and held by those of its
 own. Their sizes, state counts and what they leave out are recorded in

@@ -316,10 +316,20 @@ begin
   return false;
 end;
 
--- Every table write of a first copy in flight is logged, so one copy can
--- leave two entries of one instrument in one chain.
+-- Every table write of a first copy in flight is logged. A write that
+-- continues the copy's last entry (same instrument, value before equal to
+-- that entry's value after) only moves the entry's value after.
 procedure log_write(c : first_t; i : inst_t; old, new : mark_t);
+var k : entry_t;
 begin
+  if checker[c].logged > 0 then
+    k := checker[c].logged - 1;
+    if checker[c].log[k].inst = i & checker[c].log[k].after.seq = old.seq &
+       checker[c].log[k].after.seen = old.seen then
+      checker[c].log[k].after := new;
+      return;
+    endif;
+  endif;
   assert checker[c].logged < 2 "undo log overflow";
   checker[c].log[checker[c].logged].inst := i;
   checker[c].log[checker[c].logged].before := old;

@@ -182,6 +182,14 @@ frees the slot when it leaves the checker. A start that finds no free slot
 leaves its packet unlogged, and each of its writes, and its failed end, pulse
 statistic 8.
 
+A write is merged into the last entry logged when it belongs to the same slot
+and instrument and its value before equals that entry's value after. Only the
+entry's value after changes, so 44 updates of one instrument leave one entry
+and one restore. A merge needs no free entry, so it is made in a full slot
+too. The last entry is kept in registers (slot, index, instrument, value
+after, link) and is forgotten when its slot is taken by a new start or a
+write is lost. A write to another slot in between ends the run.
+
 The entries of a slot are linked into 8 chains by the hash
 ``inst[2:0] ^ inst[10:8]``, newest first. Each slot keeps its chain heads in an
 8 x 6 LUT RAM and a flag per chain that tells whether the chain holds an
@@ -192,13 +200,16 @@ Bits     Row 2i                                  Row 2i+1
 ======== ======================================= ==============================
 [32:0]   value before                            value before
 [50:33]  instrument                              instrument
-[63:51]  value after, bits [12:0]                value after, bits [25:13]
-[70:64]  link valid [70], link index [69:64]     value after, bits [32:26]
+[63:51]  value after, bits [32:20]               value after, bits [12:0]
+[70:64]  link valid [70], link index [69:64]     value after, bits [19:13]
 ======== ======================================= ==============================
 
-Bits 50 to 0 are the same in both rows, so the second row, written a cycle
-after the first from the same verdict registers, needs a multiplexer on 20
-bits only. Row 2i is read first, for the link.
+Bits 50 to 0 are the same in both rows. Row 2i+1 is written first, and row
+2i a cycle later from the same verdict registers and the link, which is
+registered as the chain head is read, so the head's LUT RAM does not drive
+the log's data input. Row 2i is read first, for the link. Bits 35 to 0 are held in a
+block RAM of their own, which a merge leaves as it is, so the value before
+stays that of the first write of the run.
 
 A failed end (status 1, 2 or 3) places a barrier in the lookup queue when it
 arrives. Lookups queued before it are sent as usual. The end leaves the
@@ -220,9 +231,10 @@ cycles an entry, until the chain is empty or the head lookup waits for
 another chain of the slot. The head of a chain is rewritten with the link of
 every entry sent, so a chain that is left can be resumed.
 
-A restore that no lookup waits for is sent at most every three cycles, so the
-controller's store keeps pace and a later lookup finds few restores ahead of
-it in the request FIFO. A restore of the chain that the head lookup waits for
+A restore that no lookup waits for is sent at most every two cycles, the rate
+of the chain walk. The controller's store takes one every 1.5 ``decode_clk``
+cycles, so a later lookup of the channel finds few restores ahead of it in
+the request FIFO. A restore of the chain that the head lookup waits for
 is sent as soon as the port is free. Entries of one instrument stay in one
 chain, so they leave newest first. Slots are replayed in the order of their
 failed ends, and a slot is freed after its last entry.
@@ -280,8 +292,8 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        1,431   placed, of 935 LUT4, 76 carry cells and 49 LUT RAM blocks
-Flip-flops       681     marks, queue pointers, request and output registers
+LUT sites        1,530   placed, of 1,034 LUT4, 76 carry cells and 49 LUT RAM blocks
+Flip-flops       749     marks, queue pointers, request and output registers
 DP16KD           14      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 71)
 ================ ======= =============================================================
 
@@ -305,7 +317,7 @@ The latencies in the following table were measured in simulations of the
 three checkers, their FIFOs and ``sram_ctrl`` with no other load. The key to
 verdict figures are from a copy of the unit testbench, the others from the
 earlier self-check simulation, which the buffer change does not alter. The
-last row was measured again with eight chains.
+last row was measured again with eight chains and restores two cycles apart.
 
 ================================================ ==================================
 Path                                             Cycles of ``decode_clk``
@@ -314,7 +326,7 @@ key to ``req_valid``, lookup queue empty         1
 key to verdict taken                             15 to 18 (160 to 192 ns)
 entry to ``chk_valid``, verdict already back     2
 entry to ``chk_valid``, decoder at full speed    12 to 17
-request to verdict during a 45-entry replay      14 to 38
+request to verdict during a 45-entry replay      14 to 39
 ================================================ ==================================
 
 Of the 15 to 18 cycles, ``sram_ctrl`` takes 11 to 14 ``sys_clk`` cycles from
@@ -371,5 +383,9 @@ here.
 7. Restores leave newest first within a hash chain, and the chains in the
    order that the waiting lookups ask for. A chain is sent to its end unless
    the head lookup waits for another chain. Background restores are spaced
-   three cycles apart, restores of the chain that the head lookup waits for
+   two cycles apart, restores of the chain that the head lookup waits for
    are not.
+8. Only a write that follows the last entry logged is merged, because a
+   search of the slot for the instrument would cost a comparator per entry.
+   A run broken by a write of the other context, or of another instrument,
+   leaves one entry per part.

@@ -24,6 +24,14 @@ after its read, unchanged when it makes no change. A read that is still ahead
 of the writes of the three operations before it takes the newest of their
 results instead (section 6).
 
+Verdicts are written into the channels' verdict FIFOs as they are computed,
+without a ready. A checker holds at most nine lookups open (eight first-copy
+keys and one reissued entry), so a verdict FIFO of 16 places never holds more
+than nine verdicts. Its write side sees the read pointer a few cycles late,
+which can add at most four to the count it sees, so it never reports full
+when a verdict is written. The unit testbench fails on any verdict written
+into a full FIFO.
+
 In front of the pipeline, each channel's FIFO head is registered as a
 snapshot. Restores are moved out of the FIFOs into a restore store of 64
 places, one every other cycle, so they do not hold up a channel's later
@@ -48,8 +56,8 @@ Port            Width Dir  Meaning
 ``req_valid``   3     in   request FIFO heads valid
 ``req_ready``   3     out  request taken (read strobe of the FIFO)
 ``req_data``    264   in   request FIFO heads
-``vrd_valid``   3     out  verdict to the verdict FIFO
-``vrd_ready``   3     in   verdict FIFO not full
+``vrd_valid``   3     out  verdict to the verdict FIFO, one-cycle pulse
+``vrd_ready``   3     in   verdict FIFO not full, not used (section 1)
 ``vrd_data``    210   out  verdicts
 ``cfg_valid``   1     in   configuration write strobe
 ``cfg_addr``    16    in   configuration address
@@ -147,9 +155,8 @@ A request at a channel's FIFO head is registered as a snapshot in the cycle
 it is first at the head (cycle 0). The snapshot data is loaded only while
 the snapshot is not fresh and the head is valid, so a head popped in a
 decision stays in the snapshot for the next cycle, where s0 takes its value. In the same cycle a
-lookup's eligibility is registered: its bucket in the store is empty, its
-channel is not entering a restore, and one of its four verdict places is
-free. In cycle 1 the channel to issue is picked round robin among the
+lookup's eligibility is registered: its bucket in the store is empty and its
+channel is not entering a restore. In cycle 1 the channel to issue is picked round robin among the
 eligible ones and registered, leaving out a channel popped in that cycle or
 the one before, and from cycle 2 the lookup is issued at the next decision.
 Every input of a decision is a flop. A decision issues, in order of
@@ -196,9 +203,8 @@ s5     r+5    The current word chosen unless the source is one cycle ahead.
               chosen, and for both results that the operation one cycle ahead
               can give.
 s6     r+6    The new word computed and registered, write command loaded.
-s7     r+7    Write command at the ports. Verdict computed and written into
-              its channel's buffer.
-s8     r+8    Verdict on ``vrd_valid``.
+s7     r+7    Write command at the ports. Verdict computed and registered.
+s8     r+8    Verdict on ``vrd_valid`` of its channel for one cycle.
 s9     r+9    New word on ``wdata`` with ``wdata_oe``.
 ====== ====== ==================================================================
 
@@ -315,7 +321,7 @@ decoders drain at full speed, so the SRAM is 70% busy in that case. One
 channel is limited by its own turnaround: after a pop its next head is
 eligible a cycle later and picked a cycle after that, which misses the other
 decision of the frame. 25 M lookups a second is 2.1 times what one channel's
-decoder can bring (11.7 M/s at 375 MB/s with 32-byte entries). Each channel may have four lookups between issue and verdict.
+decoder can bring (11.7 M/s at 375 MB/s with 32-byte entries).
 Restores take read slots that no lookup uses. In the unit testbench's
 45-entry restore burst, the next packet's lookups take 14 to 27
 ``decode_clk`` cycles from request to verdict. The time above the unloaded
@@ -330,17 +336,15 @@ The resources in the following table are from the out-of-context run.
 ================ ======= ===========================================================
 Resource         Count   Use
 ================ ======= ===========================================================
-LUT sites        2,456   of which 444 are 74 LUT RAM blocks: 54 for the verdict
-                         buffers (four places per channel) and 20 for the restore
+LUT sites        2,092   of which 120 are the 20 LUT RAM blocks of the restore
                          instruments
-Flip-flops       1,934   pipeline stages, snapshots, forwarding results
+Flip-flops       1,974   pipeline stages, snapshots, forwarding results
 DP16KD           2       restore values, 64 x 66 bits
 ================ ======= ===========================================================
 
-The unit is 64% over its 1,500-LUT estimate and 23% over its own size before
-the frame of section 5.1 (1,999). The growth is the forwarding of section 6,
-which now prepares two outcomes of the operation ahead, and the registers
-that keep every input of a decision a flop.
+The unit is 39% over its 1,500-LUT estimate. Most of the rest is the
+forwarding of section 6, which prepares two outcomes of the operation ahead,
+the 16 bucket counters and the three-way snapshot multiplexers.
 
 The request and verdict FIFOs are the ``async_fifo`` crossings outside the
 controller, in LUT RAM, so the two block RAMs hold the restore values
@@ -349,8 +353,8 @@ instead.
 10. Resets
 ==========
 
-A reset clears the pipeline, the store, the snapshots and the verdict
-buffers, deselects the SRAM and holds ``req_ready`` and ``vrd_valid`` low.
+A reset clears the pipeline, the store and the snapshots, deselects the SRAM
+and holds ``req_ready`` and ``vrd_valid`` low.
 Requests are taken from the first cycle after the reset. The table contents
 stay as last written. Restores in the store, operations in the pipeline and
 verdicts not yet taken are lost.
@@ -359,10 +363,10 @@ The write data flops after the command port have no reset. A write whose
 command reached the pins before the reset therefore still gets its word two
 cycles later, and the table word is not left undefined.
 
-The controller holds registered copies of the FIFO heads and up to four
-verdicts per channel. It must therefore be reset whenever the checkers' side
-of the crossings is, or a verdict of the old traffic would be paired with a
-new lookup.
+The controller holds registered copies of the FIFO heads and the lookups in
+its pipeline. It must therefore be reset whenever the checkers' side of the
+crossings is, or a verdict of the old traffic would be paired with a new
+lookup.
 
 11. Decisions
 =============
@@ -390,3 +394,6 @@ here.
    store to be applied afterwards.
 9. A clear writes one word every other cycle, which the interface map gives
    as 4.2 ms.
+10. Verdicts are written without a ready, on the checker's bound of open
+    lookups (section 1). A verdict buffer of four places would cost 18 LUT
+    RAM blocks a channel.

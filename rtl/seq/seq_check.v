@@ -423,8 +423,11 @@ module seq_check (
 
     wire        log_needed = taken_valid && taken_wrote && done_first;
     wire        log_full   = done_count == LOG_ENTRIES;
-    wire        log_merge  = log_needed && done_slot_ok && last_valid && last_slot == done_slot &&
-                             last_inst == done_inst && last_after == taken_before;
+    // The merge compare is made as the verdict is taken, a cycle early. The
+    // last entry cannot change in between, because a logged verdict holds
+    // vrd_ready low for a cycle.
+    reg         taken_merge;
+    wire        log_merge  = log_needed && done_slot_ok && last_valid && taken_merge;
     wire        log_write  = log_needed && done_slot_ok && !log_full && !log_merge;
     wire        log_lost   = log_needed && !log_write && !log_merge;
 
@@ -440,9 +443,12 @@ module seq_check (
             taken_before <= 33'd0;
             taken_after  <= 33'd0;
             taken_info   <= 22'd0;
+            taken_merge  <= 1'b0;
         end else begin
             taken_valid <= verdict_take;
             if (verdict_take) begin
+                taken_merge  <= last_valid && last_slot == done_info[21:20] &&
+                                last_inst == done_info[17:0] && last_after == vrd_data[36:4];
                 taken_code   <= vrd_data[2:0];
                 taken_wrote  <= vrd_data[3];
                 taken_before <= vrd_data[36:4];
@@ -462,10 +468,10 @@ module seq_check (
     // Undo log memory
     // ------------------------------------------------------------------------
     // Both rows of an entry hold the instrument and the value before in bits
-    // 50:0. Bits 70:51 hold the link and the low 13 bits of the value after
-    // in row 2i, and the high 20 bits of the value after in row 2i+1. The
-    // second row is written from the same verdict registers a cycle later,
-    // so only those 20 bits need a multiplexer.
+    // 50:0. Bits 70:51 hold the link and the high 13 bits of the value after
+    // in row 2i, and the low 20 bits of the value after in row 2i+1. Row
+    // 2i+1 is written first, and row 2i a cycle later with the link from its
+    // register, which keeps the chain-head read off the log data input.
     // A row is never read while it is written, because a slot is replayed
     // only after every verdict of its packet has been taken. Bits 35:0, the
     // value before and the low instrument bits, sit in their own block RAM,
@@ -479,9 +485,8 @@ module seq_check (
     wire [6:0]  log_link;
     wire        log_wen   = log_write || log_merge || log_second;
     wire [5:0]  log_windex = log_merge ? last_index : done_index;
-    wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b0};
-    wire [19:0] log_wtop  = log_second ? taken_after[32:13]
-                                       : {log_merge ? last_link : log_link, taken_after[12:0]};
+    wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b1};
+    wire [19:0] log_wtop  = log_second ? {last_link, taken_after[32:20]} : taken_after[19:0];
     wire [70:0] log_wdata = {log_wtop, done_inst, taken_before};
 
     always @(posedge clk) begin
@@ -877,7 +882,7 @@ module seq_check (
             log_second_merge <= log_merge;
             if (log_merge) begin
                 last_after      <= taken_after;
-                log_second_addr <= {done_slot, last_index, 1'b1};
+                log_second_addr <= {done_slot, last_index, 1'b0};
             end
             if (log_write) begin
                 last_valid <= 1'b1;
@@ -895,7 +900,7 @@ module seq_check (
                         log_count[i] <= done_count + 7'd1;
                         chain_used[i][log_chain] <= 1'b1;
                     end
-                log_second_addr <= {done_slot, done_index, 1'b1};
+                log_second_addr <= {done_slot, done_index, 1'b0};
             end
             if (log_lost)
                 stat[8] <= 1'b1;
@@ -1037,7 +1042,7 @@ module seq_check (
             if (restore_emit) begin
                 restore_hold_valid <= 1'b1;
                 hold_chain         <= restore_chain;
-                restore_hold <= {log_rdata[70:51], restore_after, log_rdata[32:0], log_rdata[50:33],
+                restore_hold <= {restore_after, log_rdata[70:51], log_rdata[32:0], log_rdata[50:33],
                                  1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;
             end else if (hold_taken) begin

@@ -54,7 +54,7 @@ The figures below come from the CI run on a clean clone of commit `2f9075c`
 | Whole function at full size | built | every unit of the plan in `rtl/`, wired in `feed_core`; the six lines share one IGMP sender (`mac_igmp`) |
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py` |
-| Protocol models | met | 3.0 M, 7.5 M and 5.2 M states, no error, `runs/model.md`; `seq_pipeline` takes 285 s of its 300 s limit |
+| Protocol models | met | 3.0 M, 7.1 M and 4.9 M states, no error, `runs/model.md`; `seq_pipeline` takes 265 s of its 300 s limit |
 | Reference model tests | met | 261 passed, 0 failed |
 | Front-end unit testbenches | met | 10,742 passed, 0 failed |
 | Back-end unit testbenches | partly | 18,352 passed, 1 failed, listed miss K5 |
@@ -90,10 +90,10 @@ Each row gives the issue and its reason. Row K5 is the failing check that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a failed copy whose entries fall in one undo-log chain (for example 44 updates of one instrument) holds the next packet's lookups of that chain for about 90 `decode_clk` cycles, so its envelopes can miss 700 ns; no scenario has this case (design review T1) | the log does not merge writes to one instrument, and a chain is replayed at two cycles an entry |
+| K24 | a failed copy with many different instruments in one undo-log chain (for example instruments 8 apart, which the hash `inst[2:0] ^ inst[10:8]` puts in one chain 32 at a time) holds the next packet's lookups of that chain for up to about 90 `decode_clk` cycles, so its envelopes can miss 700 ns; no scenario has this case (design review T1). A run of updates to one instrument is merged into one entry and no longer causes it | a chain is replayed at two cycles an entry, and the log only merges a write into the entry logged just before it |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore store are reset while the table survives (specification 9) |
 | K26 | a stopped lane that holds a lone event marker and a follower makes every later event walk all its lanes, which delays the data behind those events by at least 213 ns (design review T3) | an event is placed without a walk only when no follower is held |
 | K27 | four-state unit runs outside CI: `make test-seq-icarus` gives 170 passed and 33 failed (round-trip and `decode_clk` reset checks), `make test-pool-icarus` 1 failed (one descriptor offset of the event-placement sweep) | the same before and after this round's changes; causes not examined |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
-| K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario; the model covers only the two extreme chain layouts and takes 285 s of its 300 s limit; three channels replaying at once would offer about 70 M restores/s against the store's 62.5 M/s, not reduced to a failing case | time; `runs/model.md` 6 lists what the model leaves out |
-| K30 | unit testbench gaps: the `seq_check` burst check passes at 38 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone; the ring manager datasheet 6.9 says an event walk may meet a lane reset, while the RTL holds the reset off during a walk | found while this round's changes were tested and reviewed; not yet addressed |
+| K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario, and the model covers only the two extreme chain layouts; three channels that each fail a 40-entry first copy at once delay the next packets' verdicts by up to 2.9 us and lose entries for lack of a buffer (a local scenario of six 1,324-byte packets per channel at wire rate, B 2 us behind, packet 3 bad on every channel: worst envelope 3,537 ns, 6 entries missing) | the checkers offer up to 140 M restores/s, the store takes 62.5 M/s from all three FIFOs and issues one restore per five-cycle frame while it drains one bucket, so restores queue in the request FIFOs ahead of later lookups, and a lookup whose bucket holds any restore waits for it; a mend needs lookups ordered only behind restores of their own instrument and a paced replay (an architecture change) |
+| K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone; the ring manager datasheet 6.9 says an event walk may meet a lane reset, while the RTL holds the reset off during a walk | found while this round's changes were tested and reviewed; not yet addressed |

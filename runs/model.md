@@ -47,8 +47,8 @@ The runs of `make model` with two threads are listed in the following table. Mem
 | Model                 | State  | States    | Rules fired | Time  | Result         |
 |-----------------------|--------|-----------|-------------|-------|----------------|
 | `link_lanes`          | 29 B   | 3,046,044 | 19,947,842  | 69 s  | No error found |
-| `seq_pipeline`        | 88 B   | 7,514,551 | 17,702,541  | 285 s | No error found |
-| `seq_pipeline_shared` | 88 B   | 5,165,578 | 12,267,103  | 178 s | No error found |
+| `seq_pipeline`        | 88 B   | 7,078,452 | 16,651,357  | 265 s | No error found |
+| `seq_pipeline_shared` | 88 B   | 4,864,992 | 11,536,363  | 184 s | No error found |
 
 The sequence model before and after the change of the undo rule compares as follows. The old figures are from a rerun of the old model with two threads.
 
@@ -58,7 +58,11 @@ The sequence model before and after the change of the undo rule compares as foll
 | `seq_pipeline`              | waits for its chain and its bucket, separate  | 7,514,551 | 285 s |
 | `seq_pipeline_shared`       | the same, X and Y in one chain and bucket     | 5,165,578 | 178 s |
 
-The separate layout runs within 15 s of the limit on this machine, so a slower machine or a busier one can fail it on time alone. It is then cut further, not given a longer limit.
+The last two rows are from the model before undo entries were merged
+(section 5). With the merge, the runs of the results table above have fewer
+states, because a copy that writes X twice in a row keeps one entry.
+
+The separate layout runs within 35 s of the limit on this machine, so a slower machine or a busier one can fail it on time alone. It is then cut further, not given a longer limit.
 
 `link_lanes` is unchanged. Its earlier run with 15 threads took 53 s.
 
@@ -168,7 +172,7 @@ The draft rules left the following points open. The models take the choice given
 | Table    | verdicts after an FCS pass              | not logged, so verdicts carry the copy they belong to                         |
 | Table    | reissued copy                           | never fails, its FCS is known before it starts                                |
 
-The log is no longer coalesced. A copy that writes one instrument twice leaves two entries in one chain, and the newer one is sent first, so the compare-and-restore of the older one finds the value it wrote. Both reach the same bucket of the store and are issued in arrival order.
+A write is merged into the copy's last log entry when it has the same instrument and its value before equals that entry's value after, as in `seq_check` 4.4. The model merges whenever that holds. The RTL merges only into the entry logged just before, so it also leaves two entries where the model merges, and that case is the unmerged log that the model checked before this change. A copy that writes one instrument twice with the other copy's write in between still leaves two entries in one chain, and the newer one is sent first.
 
 The barrier follows the checker datasheet, not the wording of the specification, which waits only for the failed copy's own verdicts (case S3). Restores of different chains are sent in the datasheet's order. Their order does not change the table, so a nondeterministic order was dropped to fit the time limit.
 
@@ -185,7 +189,7 @@ The following are outside both models:
 - the five-cycle bus frame of `sram_ctrl`, its write in r+7 and its forwarding stages (the model writes in t+5 and forwards to every read in flight)
 - the snapshot registers, the round-robin pick and the verdict places of `sram_ctrl`, which one channel does not need (one registered eligibility flag is kept)
 - the busy cycle after a restore is written into the store, because the model reads the bucket count after the write in the same cycle, so the stall is redundant there
-- the `decode_clk` timing of the checker, the three-cycle spacing of background restores and the priority of lookups over restores on `req_data` (every order is explored)
+- the `decode_clk` timing of the checker, the two-cycle spacing of background restores and the priority of lookups over restores on `req_data` (every order is explored)
 - the replay of restores of different chains in any order other than the datasheet's, and the layouts in which X and Y share only a chain or only a bucket
 - more than one place per bucket, key and buffer overflow (a full lookup queue holds the decoder back instead of dropping a key), and the reissue token
 

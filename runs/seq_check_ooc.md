@@ -325,3 +325,74 @@ both versions, with the same failing lines (the 19-cycle unloaded round trip
 and the `decode_clk` reset test). These misses are not in the known-issues
 list and were not investigated. The other 23 short scenarios, the front-end
 unit testbenches and a placement of the whole design were not run.
+
+## Undo entries merged, restores two cycles apart
+
+A late FCS failure held the next packet's lookups, so their envelopes missed
+700 ns. Local top-level scenarios on the previous RTL (not kept, because the
+latency tests are written separately) showed the wait in the verdict stage
+of the latency trace. A 44-entry failed copy over all eight chains with the
+next packet right behind it on the same line gave 721.6 ns (verdict 288 ns
+after the entry). A copy of 44 updates of one instrument, with the next
+packet looking up instruments of the same chain, gave 1,441.6 ns (verdict
+981 ns), because its chain held 44 entries at two cycles each.
+
+Two changes mend these cases. A write that continues the last logged entry
+of its slot (same instrument, value before equal to that entry's value
+after) now only moves the entry's value after, so a run of updates to one
+instrument is one restore. The value before sits in a block RAM of its own,
+which a merge does not write. Background restores are spaced two cycles
+instead of three, the rate of the chain walk, so a 44-entry log is mostly
+sent before the next packet's keys arrive at wire rate.
+
+The first placement with the merge failed 125 MHz on both seeds (121.40 and
+122.73 MHz), on two paths: the 53-bit merge compare into the log write
+enables, and the new link multiplexer after the chain-head LUT RAM into the
+log data input. The compare is now made as the verdict is taken, a cycle
+early, and the link row is written in the second write cycle from a
+register, so the chain-head read ends at a flip-flop. The same commands as
+above give the figures in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 935 | 1,034 |
+| CCU2C | 76 | 76 |
+| TRELLIS_FF | 681 | 749 |
+| TRELLIS_DPR16X4 (LUT RAM) | 49 | 49 |
+| DP16KD | 14 | 14 |
+| TRELLIS_COMB (placed) | 1,431 | 1,530 |
+| Fmax seed 1 / 2 (MHz) | 131.72 / 131.86 | 140.49 / 132.17 |
+
+```
+Info:         TRELLIS_COMB:    1530/  83640     1%
+Info: Max frequency for clock 'clk': 140.49 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 132.17 MHz (PASS at 125.00 MHz)    (seed 2)
+Info:      setup  0.00  7.57 Source restore_index_TRELLIS_FF_Q_1.DI     (seed 2)
+```
+
+The before column is the previous record's figures, and a fresh synthesis
+of the previous RTL gave the same 935 LUT4. The merge costs 99 LUT sites,
+and the unit stays 70 under its 1,600-LUT estimate.
+
+`make test-seq` gives 196 passed and 1 failed (K5). The 45-entry burst of
+the unit testbench, whose instruments are all different, takes 14 to 39
+cycles from request to verdict (limit 40), measured in a copy of the
+testbench that prints it (not kept). `make lint` is clean, and
+`tb/top/run_verilator.sh --jobs 3 ci` gives 31 passed, 0 failed on the
+final RTL. The sequence model with the merge passes in both layouts
+(`runs/model.md`).
+
+The local scenarios gave the figures in the following table, worst live
+envelope in ns, on the previous RTL and on the final one.
+
+| Case | Before | After |
+|---|---|---|
+| 44 entries over eight chains, next packet right behind | 721.6 | 617.6 |
+| 44 updates of one instrument, next packet in its chain | 1,441.6 | 613.1 |
+| three channels, a 40-entry first copy fails on each at once | 3,537.1 | 3,537.1 |
+| `two_failed_copies` | 656.5 | 656.5 |
+
+The three-channel case still fails, with verdicts up to 2.9 us late and six
+entries dropped for lack of a buffer (README K29). Not run: the other back-end
+unit testbenches, the four-state unit runs and a placement of the whole
+design.

@@ -206,3 +206,59 @@ A lookup still waits while its bucket holds any restore, and one bucket
 still issues at most one restore per frame. The K5 throughput row is
 unchanged (3,000 lookups in 7,510 cycles). The controller was not placed
 with the rest of the design.
+
+## Verdicts without buffers
+
+The controller was 2,476 LUT sites against its 1,500-LUT estimate, and 324 of
+them were the 54 LUT RAM blocks of the verdict buffers, four places of 70
+bits per channel, each block using 4 of its 16 words. The yosys log names
+the snapshot arrays (`Replacing memory \snap_inst with list of
+registers`). They cannot move to LUT RAM, because all three are written in
+one cycle and a LUT RAM block has one write port, and they cost no LUT
+sites as flip-flops beyond their read multiplexers.
+
+The buffers were only there so that a verdict never met a full verdict FIFO.
+A checker holds at most nine lookups open (eight first-copy keys, because a
+key needs three free buffers of ten, and one reissued entry under the
+token), so a 16-place verdict FIFO never holds more than nine verdicts, and
+its write side sees at most four more because its read pointer is late. The
+verdict is now registered in s7 and written straight into its channel's
+FIFO in s8, without a ready, and the per-channel reservation counters went
+with the buffers. The unit testbench counts verdicts written into a full
+FIFO and fails on any. That check was seen to fail once, on a copy of the
+testbench that sent the controller-alone lookups into the FIFOs and never
+read them (`FAIL [end] verdict FIFO never full when a verdict is written
+(2952 refused)`).
+
+The same commands as above give the figures in the following table. The
+before column is a fresh synthesis and placement of the previous RTL.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,828 | 1,768 |
+| CCU2C | 89 | 89 |
+| TRELLIS_FF | 1,931 | 1,974 |
+| TRELLIS_DPR16X4 (LUT RAM) | 74 | 20 |
+| DP16KD | 2 | 2 |
+| TRELLIS_COMB (placed) | 2,476 | 2,092 |
+| Fmax seed 1 / 2 (MHz) | 184.13 / 181.55 | 177.27 / 171.26 |
+
+```
+Info:         TRELLIS_COMB:    2092/  83640     2%
+Info: Max frequency for clock 'clk': 177.27 MHz (PASS at 167.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 171.26 MHz (PASS at 167.00 MHz)    (seed 2)
+Info:      setup  0.00  5.84 Source addr_TRELLIS_FF_Q_4.DI              (seed 2)
+Info: 1.48 ns logic, 4.36 ns routing
+```
+
+The before Fmax figures are those of the last section, not a new run. Both
+worst paths end in the decision registers, three quarters of them routing.
+The unit is still 592 LUT sites over its estimate. What is left is mostly
+logic: the forwarding compares and the two prepared outcomes of section 6
+(four 32-bit and four 33-bit compares), the 16 bucket counters and the
+three-way snapshot multiplexers.
+
+`make test-seq` gives 196 passed and 1 failed (K5), with the new check.
+The top-level short scenarios all pass (`tb/top/run_verilator.sh --jobs 3
+ci`, 31 passed, 0 failed). The controller was not placed with the rest of
+the design.
