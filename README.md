@@ -57,7 +57,7 @@ The figures below come from the CI run on a clean clone of commit `2f9075c`
 | Protocol models | met | 3.0 M, 7.1 M and 4.9 M states, no error, `runs/model.md`; `seq_pipeline` takes 265 s of its 300 s limit |
 | Reference model tests | met | 261 passed, 0 failed |
 | Front-end unit testbenches | met | 10,742 passed, 0 failed |
-| Back-end unit testbenches | partly | 18,352 passed, 1 failed, listed miss K5 |
+| Back-end unit testbenches | partly | 18,353 passed, 1 failed, listed miss K5 |
 | Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order |
 | 700 ns latency of every live envelope | met in the short scenarios | all 31 pass their latency check; worst 681.6 ns (`sub_change`), `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; exemptions follow specification 8.6 and 8.7 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |

@@ -393,6 +393,6 @@ envelope in ns, on the previous RTL and on the final one.
 | `two_failed_copies` | 656.5 | 656.5 |
 
 The three-channel case still fails, with verdicts up to 2.9 us late and six
-entries dropped for lack of a buffer (README K29). Not run: the other back-end
-unit testbenches, the four-state unit runs and a placement of the whole
-design.
+entries dropped for lack of a buffer (README K29). `make test-units-back`
+gives 18,353 passed and 1 failed (K5). Not run: the four-state unit runs,
+`make synth pack` and a placement of the whole design.
