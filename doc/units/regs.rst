@@ -270,9 +270,19 @@ counter read                    9
 counter reads as zero when its epoch differs from the current one, so a clear
 flips the current epoch and takes effect at once. A sweep then rewrites every
 stale counter in idle cycles; a second clear waits for the sweep, and
-``clear_busy`` is high meanwhile. Reset starts a clear, because the block RAM
-keeps its contents, so every counter reads zero after reset. Counters wrap at
-2^32.
+``clear_busy`` is high meanwhile. Counters wrap at 2^32.
+
+The epoch bits cannot be trusted after reset, because the block RAM keeps
+what an earlier run or the configuration left in it. Reset therefore starts a
+wipe, a sweep that writes zero into every counter whatever it holds, and
+``clear_busy`` is high until the wipe ends, at least 1,024 cycles later. An
+update or a read of counter k waits until the wipe has taken 64 (k / 64 + 1)
+steps, that is, until it has left the counter's block of 64, so every
+counter reads zero after reset and events counted during the wipe are kept.
+The wipe takes a step in every cycle in which no read or update is issued.
+A read during the wipe can therefore take up to about 1,030 cycles instead
+of the 9 of section 4.3, and a waiting update holds the round robin. A clear
+written during the wipe starts when the wipe ends.
 
 Updates, reads and sweep steps share one read-modify-write pipeline: an
 operation waits in stage 0 while its index is still in flight, reads in stage

@@ -29,6 +29,7 @@ module stats #(
     localparam [1:0] OP_UPDATE = 2'd0;
     localparam [1:0] OP_READ   = 2'd1;
     localparam [1:0] OP_SCRUB  = 2'd2;
+    localparam [1:0] OP_WIPE   = 2'd3;
 
     // ========================================================================
     // Update ports
@@ -90,10 +91,14 @@ module stats #(
 
     // A clear flips the epoch bit, so every counter reads as zero at once. A
     // sweep then rewrites stale entries, and a further clear waits for it.
-    // Reset starts a clear, because the memory keeps its contents.
+    //
+    // Reset starts a wipe instead, a sweep that writes zero whatever the entry
+    // holds, because the block RAM keeps the epoch bits of an earlier run.
+    // Updates and reads of a counter wait until the wipe has passed it.
     reg        epoch;
     reg        clear_pending;
     reg        sweeping;
+    reg        wiping;
     reg  [9:0] sweep_index;
     wire       sweep_issue;
 
@@ -102,8 +107,9 @@ module stats #(
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             epoch         <= 1'b0;
-            clear_pending <= 1'b1;
-            sweeping      <= 1'b0;
+            clear_pending <= 1'b0;
+            sweeping      <= 1'b1;
+            wiping        <= 1'b1;
             sweep_index   <= 10'd0;
         end else begin
             if (clear)
@@ -115,8 +121,10 @@ module stats #(
                 sweep_index   <= 10'd0;
             end else if (sweep_issue) begin
                 sweep_index <= sweep_index + 10'd1;
-                if (sweep_index == 10'd1023)
+                if (sweep_index == 10'd1023) begin
                     sweeping <= 1'b0;
+                    wiping   <= 1'b0;
+                end
             end
         end
     end
@@ -159,9 +167,32 @@ module stats #(
     wire issue      = op_valid && !op_blocked;
     wire op_free    = !op_valid || !op_blocked;
 
-    wire read_take  = op_free && read_pending;
-    assign cand_issue  = op_free && !read_pending && cand_valid;
-    assign sweep_issue = op_free && !read_pending && !cand_valid && sweeping;
+    // Counters not yet wiped. The block test is registered to keep it off the
+    // issue path, so an index is held in the cycle after it is loaded, and a
+    // counter waits until the wipe has left its block of 64.
+    reg read_unwiped, read_fresh;
+    reg cand_unwiped, cand_fresh;
+
+    wire read_go = read_pending && !(wiping && (read_unwiped || read_fresh));
+    wire cand_go = cand_valid && !(wiping && (cand_unwiped || cand_fresh));
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            read_unwiped <= 1'b1;
+            read_fresh   <= 1'b1;
+            cand_unwiped <= 1'b1;
+            cand_fresh   <= 1'b1;
+        end else begin
+            read_unwiped <= read_index[9:6] >= sweep_index[9:6];
+            read_fresh   <= rd_valid;
+            cand_unwiped <= cand_index[9:6] >= sweep_index[9:6];
+            cand_fresh   <= !cand_valid || cand_issue;
+        end
+    end
+
+    wire read_take  = op_free && read_go;
+    assign cand_issue  = op_free && !read_go && cand_go;
+    assign sweep_issue = op_free && !read_go && !cand_go && sweeping;
 
     wire [31:0] current = (mem_q_r[32] == epoch) ? mem_q_r[31:0] : 32'd0;
 
@@ -170,7 +201,7 @@ module stats #(
             mem_q <= counter_mem[op_index];
         if (stage_valid[2] && stage_op3 != OP_READ)
             counter_mem[stage_index3] <= write_data;
-        mem_q_r <= mem_q;
+        mem_q_r <= (stage_op1 == OP_WIPE) ? 33'd0 : mem_q;
     end
 
     always @(posedge clk or posedge rst) begin
@@ -195,8 +226,8 @@ module stats #(
             end
 
             if (op_free) begin
-                op_valid <= read_pending || cand_valid || sweeping;
-                op_kind  <= read_pending ? OP_READ : (cand_valid ? OP_UPDATE : OP_SCRUB);
+                op_valid <= read_go || cand_go || sweeping;
+                op_kind  <= read_go ? OP_READ : (cand_go ? OP_UPDATE : (wiping ? OP_WIPE : OP_SCRUB));
             end
 
             stage_valid <= {stage_valid[1:0], issue};
@@ -213,13 +244,13 @@ module stats #(
 
     always @(posedge clk) begin
         if (op_free) begin
-            op_index  <= read_pending ? read_index : (cand_valid ? cand_index : sweep_index);
-            op_amount <= (!read_pending && cand_valid) ? cand_amount : 16'd0;
+            op_index  <= read_go ? read_index : (cand_go ? cand_index : sweep_index);
+            op_amount <= cand_amount;
         end
         stage_index1  <= op_index;
         stage_index2  <= stage_index1;
         stage_index3  <= stage_index2;
-        stage_amount1 <= op_amount;
+        stage_amount1 <= (op_kind == OP_UPDATE) ? op_amount : 16'd0;
         stage_amount2 <= stage_amount1;
     end
 

@@ -83,6 +83,34 @@ across the design brings the group to the budget. The shadow needs one EBR
 (512 words for 0x0100 to 0x08FF) and the counters two, so the fourth EBR is
 unused.
 
+## Reset wipe of stats
+
+Reset used to start an ordinary clear, which flips the epoch and keeps every
+counter whose stored epoch bit matches the new one. Counters written since
+the previous reset carry that epoch, so a second `sys_clk` reset left their
+counts in place. Reset now starts a wipe that writes zero whatever the entry
+holds, and updates and reads of a counter wait until the wipe has left its
+block of 64.
+
+The first version compared each waiting index with the wipe position in the
+issue cycle. It added 83 logic cells and a LUT level on the issue path
+(seed 3 at 163.24 MHz). Registering the block test, zeroing the wipe's read
+data through the synchronous reset of `mem_q_r` and gating the amount in
+stage 1 brought it to the figures below. `stats` was synthesized with
+`chparam -set PORTS 10`, as `feed_core` uses it, and routed at 167 MHz on
+seeds 1 to 3.
+
+| `stats`, PORTS = 10 | TRELLIS_COMB | FF  | EBR | Seed 1     | Seed 2     | Seed 3     |
+|---------------------|--------------|-----|-----|------------|------------|------------|
+| before              | 393          | 258 | 2   | 185.01 MHz | 176.58 MHz | 177.81 MHz |
+| after               | 405          | 263 | 2   | 186.57 MHz | 187.72 MHz | 190.80 MHz |
+
+A scratch testbench (Icarus, not committed) wrote counters, reset, updated
+and read during the wipe, reset again, cleared, and filled the memory with
+random words before a last reset. The old `stats` failed 527 of 1,051 checks
+(`counter 700 reads 9, want 0`), the new one none. `make test-regs` and
+`make test-regs-icarus` give 1330 passed, 0 failed.
+
 ## Checks run
 
 A scratch testbench in the build folder (Icarus 13, not committed) ran
