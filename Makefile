@@ -87,8 +87,17 @@ $(BUILD)/pnr/seed%/feed_top.config: $(BUILD)/synth/feed_top.json $(LPF) scripts/
 	    --write $(BUILD)/pnr/seed$*/routed.json \
 	    --textcfg $@ -l $(BUILD)/pnr/seed$*/pnr.log
 
+# The release judges every seed on its log (each clock against its required
+# frequency, hold) and on its timing report (each crossing against its
+# bound), and fails after all of them have been printed.
 release-pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/feed_top.config)
-	scripts/report.py pnr $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/pnr.log)
+	status=0; \
+	scripts/report.py pnr $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/pnr.log) || status=1; \
+	for seed in $(SEEDS); do \
+	  echo "crossings of seed $$seed"; \
+	  scripts/crossings.py $(BUILD)/pnr/seed$$seed/report.json || status=1; \
+	done; \
+	exit $$status
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/feed_top.config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/feed_top.bit

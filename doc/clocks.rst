@@ -137,12 +137,22 @@ given in the pin and bank plan, section Design Notes.
 
 Every crossing of the architecture is listed in the following table with its
 mechanism. Each synchronizer has two flops. nextpnr does not time a path
-between unrelated clocks, but it reports the longest routed delay for every
-ordered pair of domains ("Max delay posedge A -> posedge B"). The closure run
-compares each reported delay with the bound in the last column, which is the
-period of the faster clock of the pair. For a Gray-coded pointer this keeps the
-skew between its bits below one destination cycle, and for a handshake it
-keeps the request, acknowledge and held data within one cycle of each side.
+between unrelated clocks, but its timing report (``--report``) holds the
+longest routed path for every ordered pair of domains. The bound of a
+crossing, in the last column, is the period of the faster clock of the pair
+at its required frequency. For a Gray-coded pointer this keeps the skew
+between its bits below one destination cycle, and for a handshake it keeps
+the request, acknowledge and held data within one cycle of each side.
+
+``make release-pnr`` runs ``scripts/crossings.py`` on the report of every
+seed. A row covers both directions, because every FIFO and handshake returns
+a pointer or an acknowledge. The check fails on a path at or above its bound,
+on a pair of clocks that no row lists, and on a row with no path in the
+report. Paths from a pin or into a reset synchronizer have no launching clock
+in the report and are counted but not bounded. The same target runs
+``scripts/report.py pnr`` on every log, which fails on a clock missing from
+the Fmax lines after routing, on a clock constrained below the frequency of
+section 2, and on any hold violation.
 
 ==============  ==============  ==========================================  =========================================  =======
 From            To              Data                                        Mechanism                                  Bound

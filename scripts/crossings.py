@@ -4,71 +4,98 @@
 # ============================================================================
 """Usage: crossings.py REPORT.json
 
-Reads the critical paths that nextpnr reports per pair of clocks. A pair of
-different clocks is a crossing. Every crossing in this design goes through
-a two-flop synchronizer, a Gray pointer or a handshake with held data, so its
-worst routed path must stay below the shorter of the two clock periods: then
-a Gray count changes by one bit per sample and held data settles before the
-synchronized request is seen. Exits non-zero on a longer path, or on a report
-without crossings or clock figures.
+Reads the worst path that nextpnr reports for each ordered pair of clocks.
+Every pair of different clocks must be a crossing of the clock plan, every
+crossing of the plan must be in the report, and each worst routed path must
+be shorter than the period of the faster clock of its pair, taken from the
+required frequencies in report.py. Paths that start or end outside any clock
+(reset synchronizer inputs, pins) are counted but not bounded. Exits 1 on a
+longer path, a missing or unplanned crossing, a clock without a required
+frequency, or a report that is missing or lacks its path section, and 2 on
+a usage error.
 """
 
 import json
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from report import TARGETS_MHZ, clock_key  # noqa: E402
 
-def period_ns(fmax, name):
-    for clock, figures in fmax.items():
-        if clock == name:
-            return 1000.0 / figures["constraint"]
-    return None
+# Crossings of the clock plan, either direction
+PLAN = [("decode_clk", "sys_clk"), ("decode_clk", "link_clk"), ("return_clk", "link_clk"),
+        ("link_clk", "sys_clk"), ("return_clk", "sys_clk")]
+PLAN += [(f"rx_clk[{n}]", "decode_clk") for n in range(6)]
+PLAN += [(f"rx_clk[{n}]", "sys_clk") for n in range(6)]
+
+
+def check(path):
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        print(f"crossings.py: cannot read {path}: {error}")
+        return 1
+    paths = report.get("critical_paths") if isinstance(report, dict) else None
+    if not isinstance(paths, list) or not paths:
+        print(f"crossings.py: {path} has no critical_paths section")
+        return 1
+
+    crossings = {}
+    unclocked = 0
+    for entry in paths:
+        try:
+            source = re.sub(r"^(pos|neg)edge ", "", entry["from"])
+            target = re.sub(r"^(pos|neg)edge ", "", entry["to"])
+            delay = sum(step["delay"] for step in entry["path"])
+        except (KeyError, TypeError):
+            print(f"crossings.py: {path} has a path entry that cannot be read: {entry!r:.120}")
+            return 1
+        if source == target:
+            continue
+        if "<async>" in (source, target):
+            unclocked += 1
+            continue
+        crossings[(source, target)] = max(delay, crossings.get((source, target), 0.0))
+
+    passed = 0
+    failed = 0
+    seen = set()
+    print(f"{'from':28s} {'to':28s} {'delay ns':>9s} {'bound ns':>9s}")
+    for (source, target), delay in sorted(crossings.items()):
+        keys = (clock_key(source), clock_key(target))
+        if None in keys:
+            print(f"{source:28s} {target:28s} {delay:9.2f} {'':9s} no required frequency")
+            failed += 1
+            continue
+        if keys not in PLAN and keys[::-1] not in PLAN:
+            print(f"{source:28s} {target:28s} {delay:9.2f} {'':9s} not a crossing of the plan")
+            failed += 1
+            continue
+        seen.add(frozenset(keys))
+        bound = 1000.0 / max(TARGETS_MHZ[keys[0]], TARGETS_MHZ[keys[1]])
+        verdict = "ok" if delay < bound else "OVER"
+        if delay < bound:
+            passed += 1
+        else:
+            failed += 1
+        print(f"{source:28s} {target:28s} {delay:9.2f} {bound:9.2f} {verdict}")
+
+    for pair in PLAN:
+        if frozenset(pair) not in seen:
+            print(f"{pair[0]:28s} {pair[1]:28s} {'':9s} {'':9s} missing from the report")
+            failed += 1
+    print(f"paths without a clock at one end, not bounded: {unclocked}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
 
 
 def main():
     if len(sys.argv) != 2:
         print("usage: crossings.py REPORT.json")
-        return 1
-    try:
-        with open(sys.argv[1]) as handle:
-            report = json.load(handle)
-    except (OSError, ValueError) as error:
-        print(f"crossings.py: cannot read {sys.argv[1]}: {error}")
-        return 1
-    fmax = report.get("fmax")
-    paths = report.get("critical_paths")
-    if not fmax or paths is None:
-        print("crossings.py: report has no fmax or critical_paths section")
-        return 1
-
-    crossings = []
-    for path in paths:
-        source = re.sub(r"^(pos|neg)edge ", "", path["from"])
-        target = re.sub(r"^(pos|neg)edge ", "", path["to"])
-        if source == target:
-            continue
-        delay = sum(step["delay"] for step in path["path"])
-        crossings.append((source, target, delay))
-
-    if not crossings:
-        print("crossings.py: no crossing paths in the report")
-        return 1
-
-    failed = 0
-    print(f"{'from':34s} {'to':34s} {'delay ns':>9s} {'bound ns':>9s}")
-    for source, target, delay in sorted(crossings):
-        periods = [p for p in (period_ns(fmax, source), period_ns(fmax, target)) if p]
-        if not periods:
-            print(f"{source:34s} {target:34s} {delay:9.2f}   no clock figure")
-            failed += 1
-            continue
-        bound = min(periods)
-        verdict = "ok" if delay < bound else "OVER"
-        if delay >= bound:
-            failed += 1
-        print(f"{source:34s} {target:34s} {delay:9.2f} {bound:9.2f} {verdict}")
-    print(f"{len(crossings) - failed} passed, {failed} failed")
-    return 1 if failed else 0
+        return 2
+    return check(sys.argv[1])
 
 
 if __name__ == "__main__":
