@@ -42,8 +42,11 @@ test-units: test-units-front test-units-back
 test-top:
 	TBTOP_BUILD=$(abspath $(BUILD))/tbtop tb/top/run_verilator.sh ci
 
+# The four-state run goes to the end of a scenario whose traffic starts
+# right after its short set-up, so the SRAM and the link are checked under
+# envelope traffic, and the lanes are compared with the model.
 test-xcheck:
-	TBTOP_BUILD=$(abspath $(BUILD))/tbtop-icarus tb/top/run_icarus.sh gap_single
+	TBTOP_BUILD=$(abspath $(BUILD))/tbtop-icarus tb/top/run_icarus.sh --full --min-envelopes 1 xcheck_short
 
 include tb/units/units.mk
 include tb/units/units_back.mk

@@ -758,6 +758,8 @@ Scenario               Envelopes   Contents
                                    is open, the reissue is in order
 ``two_failed_copies``  575         two first copies writing one instrument fail,
                                    the reissue carries the weakness's gap flag
+``xcheck_short``      118         four instruments per channel and three packets
+                                   right after the set-up, for the four-state run
 ====================== =========== ============================================
 
 The scenarios ``l1_pool_full`` to ``s2_open_lookup`` are the protocol model's

@@ -447,12 +447,53 @@ each stage over all traced envelopes and the mean over those above 700 ns.
 =================
 
 ``tb/top/run_icarus.sh`` builds the RTL, the primitive models and the
-testbench in Icarus and runs the first 30 us of ``gap_single`` with
-``+xcheck``. From 1.5 us after the PLLs lock, every output of ``feed_top``
-is sampled every nanosecond and must be 0 or 1. ``phy_mdio`` may float
-(it has a pull-up) and ``sram_dq`` may float, but neither may be X while the
-SRAM model is silent. The rest of the testbench's checks run as well. The
-run ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``. Defining
+testbench in Icarus and runs one scenario with ``+xcheck``. From 1.5 us
+after the PLLs lock, every output of ``feed_top`` is sampled every
+nanosecond and must be 0 or 1. ``phy_mdio`` may float (it has a pull-up)
+and ``sram_dq`` may float, but neither may be X while the SRAM model is
+silent. The rest of the testbench's checks run as well. The run ends with
+``1 passed, 0 failed`` or ``0 passed, 1 failed``.
+
+``make test-xcheck`` runs ``xcheck_short`` to its end (``--full``), so the
+lanes are also compared with the model. Its set-up has four instruments per
+channel and is complete at 57 us in Icarus and 64 us in Verilator, whose PLL
+model locks later. Three packets per channel follow from 71 us, so the SRAM
+pins and the link are checked under traffic within a 100 us run. The script prints the bridge's count of data and event envelopes
+and the SRAM model's count of reads and writes. ``--min-envelopes N`` fails
+a run that wrote fewer than N data envelopes, and CI asks for one, so a
+run that ends before the traffic cannot pass. The options are listed in the
+following table.
+
+=====================  ==========================================================
+Option                 Meaning
+=====================  ==========================================================
+``NAME``               scenario of ``tests/cases`` (default ``gap_single``)
+``--full``             run to the end of the scenario and compare the lanes
+``--stop-us N``        stop after N us without a compare (default 30)
+``--min-envelopes N``  fail below N data envelopes written (default 0)
+``--card-model``       run ``card_model`` instead of the RTL
+``--plusargs ARGS``    further plusargs for the simulation
+``--timeout S``        limit of the simulation in seconds (default 3,600)
+=====================  ==========================================================
+
+``make test-xcheck`` on the RTL of commit ``538259d`` gave the following
+lines.
+
+::
+
+  bridge: 70 data and 48 event envelopes written, 0 replayed frames discarded
+  sram: 70 reads, 70 writes, 0 bus clashes
+  xcheck: 95179 samples of every output from 4820 ns
+  checks: xcheck      1522865 passed       0 failed
+  PASS icarus_xcheck_short: four-state run to the end, lanes compared
+
+It took 1 min 12 s on the shared machine, and ``xcheck_short`` passes in
+Verilator as well. The same script
+fails ``gap_single`` with ``--min-envelopes 1`` when stopped at 30 us
+(``0 data envelopes, at least 1 wanted``), and fails the card model with
+``+card_x_output``.
+
+Defining
 ``TB_XCHECK_INTERNAL`` includes ``tb_xcheck_internal.svh``, in which the
 design can list internal valid and ready signals as
 ``xcheck_signal("name", unknown(path));``.

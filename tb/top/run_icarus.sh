@@ -12,6 +12,7 @@ TIMEOUT=3600
 CASE=gap_single
 LOCK_NS=2000
 EXTRA=""
+MIN_ENVELOPES=0
 
 while [ $# -gt 0 ]; do
   case "$1" in
@@ -20,6 +21,7 @@ while [ $# -gt 0 ]; do
     --full)       STOP_US=0 ;;
     --timeout)    TIMEOUT=$2; shift ;;
     --plusargs)   EXTRA=$2; shift ;;
+    --min-envelopes) MIN_ENVELOPES=$2; shift ;;
     -*)           echo "run_icarus.sh: unknown option $1"; echo "0 passed, 1 failed"; exit 2 ;;
     *)            CASE=$1 ;;
   esac
@@ -78,8 +80,17 @@ if [ "$STOP_US" = 0 ]; then
   COMPARE=$?
   tail -1 "$DIR/compare.log"
 fi
-grep -E '^(FAIL|checks:|xcheck:|tb:)' "$DIR/sim.log" | head -40
+grep -E '^(FAIL|checks:|xcheck:|tb:|sram:|bridge: [0-9]+ data)' "$DIR/sim.log" | head -40
 RESULT=$(grep -o 'TB RESULT [A-Z]*' "$DIR/sim.log" | tail -1)
+
+# A run cut short before the traffic would check the idle card only
+ENVELOPES=$(sed -nE 's/^bridge: ([0-9]+) data and [0-9]+ event envelopes written.*/\1/p' "$DIR/sim.log" | tail -1)
+if [ $STATUS = 0 ] && [ "$RESULT" = "TB RESULT PASS" ] && [ $COMPARE = 0 ] &&
+   { [ -z "$ENVELOPES" ] || [ "$ENVELOPES" -lt "$MIN_ENVELOPES" ]; }; then
+  echo "FAIL $NAME: ${ENVELOPES:-no count of} data envelopes, at least $MIN_ENVELOPES wanted, see $DIR/sim.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
 if [ $STATUS = 0 ] && [ "$RESULT" = "TB RESULT PASS" ] && [ $COMPARE = 0 ]; then
   if [ "$STOP_US" = 0 ]; then echo "PASS $NAME: four-state run to the end, lanes compared"
   else echo "PASS $NAME: four-state run to $STOP_US us"; fi

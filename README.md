@@ -58,15 +58,15 @@ The figures below come from the CI run on a clean clone of commit `2f9075c`
 | Reference model tests | met | 261 passed, 0 failed |
 | Front-end unit testbenches | met | 10,742 passed, 0 failed |
 | Back-end unit testbenches | partly | 18,352 passed, 1 failed, listed miss K5 |
-| Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order |
+| Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order; `xcheck_short`, added for the four-state run, matches and passes every check in Verilator and Icarus, the other 31 not rerun since |
 | 700 ns latency of every live envelope | met in the short scenarios | all 31 pass their latency check; worst 681.6 ns (`sub_change`), `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; exemptions follow specification 8.6 and 8.7 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |
 | Synthesis and packing | met | 48,345 LUT4, 3,944 CCU2C, 1,257 LUT RAM blocks, 172 block RAMs, 66,607 logic cells (79%), CI run; `runs/synth_full.md` |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 79%, 172 block RAMs, K8 |
 | Every clock met after routing, four seeds | not met | no product netlist has routed; best R29, 215 overused wires at 82% fill; a diagnostic netlist at 77% routed (R43) with `decode_clk` at 67.5 MHz against 93.75, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png`, floorplan `doc/floorplan.rst` |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
-| Crossings bounded in routed delays | not run | needs a routed product netlist, K9 |
-| Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed; link unit testbench in Icarus 146 passed, 0 failed (`make test-link-icarus`, 5 to 8 minutes, not in CI) |
+| Crossings bounded in routed delays | not run | `make release-pnr` runs `scripts/crossings.py` on every seed's timing report; needs a routed product netlist, K9 |
+| Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 70 data envelopes, 70 SRAM reads and 70 writes, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7); link unit testbench in Icarus 146 passed, 0 failed (`make test-link-icarus`, 5 to 8 minutes, not in CI) |
 | Line coverage 90% | met | 92.8% of 4,764 RTL lines on the short scenarios, `make coverage` on the RTL of `e0c2bc8`; lines run, not lines checked, K11 |
 | Netlist smoke test | met on `2f652f5` | the synthesized netlist gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`; not run on this RTL, not in CI, K11 |
 | Bitstream | not made | K9 |
