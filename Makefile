@@ -42,8 +42,11 @@ test-units: test-units-front test-units-back
 test-top:
 	TBTOP_BUILD=$(abspath $(BUILD))/tbtop tb/top/run_verilator.sh ci
 
+# The four-state run goes to the end of a scenario whose traffic starts
+# right after its short set-up, so the SRAM and the link are checked under
+# envelope traffic, and the lanes are compared with the model.
 test-xcheck:
-	TBTOP_BUILD=$(abspath $(BUILD))/tbtop-icarus tb/top/run_icarus.sh gap_single
+	TBTOP_BUILD=$(abspath $(BUILD))/tbtop-icarus tb/top/run_icarus.sh --full --min-envelopes 1 xcheck_short
 
 include tb/units/units.mk
 include tb/units/units_back.mk
@@ -87,8 +90,17 @@ $(BUILD)/pnr/seed%/feed_top.config: $(BUILD)/synth/feed_top.json $(LPF) scripts/
 	    --write $(BUILD)/pnr/seed$*/routed.json \
 	    --textcfg $@ -l $(BUILD)/pnr/seed$*/pnr.log
 
+# The release judges every seed on its log (each clock against its required
+# frequency, hold) and on its timing report (each crossing against its
+# bound), and fails after all of them have been printed.
 release-pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/feed_top.config)
-	scripts/report.py pnr $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/pnr.log)
+	status=0; \
+	scripts/report.py pnr $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/pnr.log) || status=1; \
+	for seed in $(SEEDS); do \
+	  echo "crossings of seed $$seed"; \
+	  scripts/crossings.py $(BUILD)/pnr/seed$$seed/report.json || status=1; \
+	done; \
+	exit $$status
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/feed_top.config
 	ecppack --compress $< $(BUILD)/pnr/seed$(SEED)/feed_top.bit

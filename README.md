@@ -65,8 +65,8 @@ The figures below come from the CI run on a clean clone of commit `2f9075c`
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 79%, 172 block RAMs, K8 |
 | Every clock met after routing, four seeds | not met | no product netlist has routed; best R29, 215 overused wires at 82% fill; a diagnostic netlist at 77% routed (R43) with `decode_clk` at 67.5 MHz against 93.75, K9; `runs/pnr_full.md`, placement picture `runs/placement_seed3.png`, floorplan `doc/floorplan.rst` |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager and one seed of `link_tx`, K10 |
-| Crossings bounded in routed delays | not run | needs a routed product netlist, K9 |
-| Four-state run without unknown outputs | met | Icarus, `gap_single`, 1 passed, 0 failed; link unit testbench in Icarus 146 passed, 0 failed (`make test-link-icarus`, 5 to 8 minutes, not in CI) |
+| Crossings bounded in routed delays | not run | `make release-pnr` runs `scripts/crossings.py` on every seed's timing report; needs a routed product netlist, K9 |
+| Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 70 data envelopes, 70 SRAM reads and 70 writes, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7); link unit testbench in Icarus 146 passed, 0 failed (`make test-link-icarus`, 5 to 8 minutes, not in CI) |
 | Line coverage 90% | met | 92.8% of 4,764 RTL lines on the short scenarios, `make coverage` on the RTL of `e0c2bc8`; lines run, not lines checked, K11 |
 | Netlist smoke test | met on `2f652f5` | the synthesized netlist gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`; not run on this RTL, not in CI, K11 |
 | Bitstream | not made | K9 |
