@@ -13,7 +13,7 @@ PRIMS     := $(sort $(wildcard tb/prims/*.v))
 STAGE     := BUILD=$(BUILD) scripts/stage.py
 export TMPDIR ?= /tmp
 
-.PHONY: ci test lint test-model test-pins test-units test-top test-xcheck \
+.PHONY: ci test lint test-model test-pins test-flow-reports test-units test-top test-xcheck \
         synth pack pnr release release-pnr bitstream coverage netlist-smoke \
         model mutants clean
 
@@ -36,6 +36,10 @@ test-model:
 test-pins:
 	scripts/test_check_pins.sh
 	python3 scripts/check_pins.py --top rtl/feed_top.v $(LPF)
+	$(MAKE) -s test-flow-reports
+
+test-flow-reports:
+	scripts/test_flow_reports.sh
 
 test-units: test-units-front test-units-back
 
