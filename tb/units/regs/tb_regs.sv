@@ -158,16 +158,18 @@ module tb_regs;
     .out_valid(decode_out_valid), .out_addr(decode_out_addr), .out_data(decode_out_data)
   );
 
+  // The statistics bridges too. A bridge whose sys_clk side alone is reset
+  // would see the source's request toggle again and add its last update twice.
   stat_bridge #(.N(LINK_N), .BASE(LINK_BASE)) u_stat_link (
-    .clk(link_clk), .rst(link_rst), .stat(link_stat),
-    .sys_clk(sys_clk), .sys_rst(sys_reset),
+    .clk(link_clk), .rst(link_rst | sys_reset), .stat(link_stat),
+    .sys_clk(sys_clk), .sys_rst(sys_reset | link_rst),
     .upd_valid(upd_valid[0]), .upd_ready(upd_ready[0]),
     .upd_index(upd_index[9:0]), .upd_amount(upd_amount[15:0])
   );
 
   stat_bridge #(.N(DEC_N), .BASE(DEC_BASE)) u_stat_decode (
-    .clk(decode_clk), .rst(decode_rst), .stat(decode_stat),
-    .sys_clk(sys_clk), .sys_rst(sys_reset),
+    .clk(decode_clk), .rst(decode_rst | sys_reset), .stat(decode_stat),
+    .sys_clk(sys_clk), .sys_rst(sys_reset | decode_rst),
     .upd_valid(upd_valid[1]), .upd_ready(upd_ready[1]),
     .upd_index(upd_index[19:10]), .upd_amount(upd_amount[31:16])
   );
@@ -980,6 +982,113 @@ module tb_regs;
     check(phy_reset_n == 1'b1, "PHYs keep running through a sys_clk reset");
   endtask
 
+  // ==========================================================================
+  // Counters across resets
+  // ==========================================================================
+  task automatic wait_clear_done(input string what);
+    logic [31:0] value;
+    int t;
+    t = 0;
+    do begin
+      read_value(A_STATUS, value);
+      t++;
+    end while (value[3] && t < 400);
+    check(!value[3], $sformatf("%s: statistics clear finishes", what));
+  endtask
+
+  task automatic zero_counts();
+    for (int i = 0; i < LINK_N; i++) link_counts[i] = 0;
+    for (int i = 0; i < DEC_N; i++) decode_counts[i] = 0;
+  endtask
+
+  function automatic int expected_count(input int index);
+    if (index >= LINK_BASE && index < LINK_BASE + LINK_N) return link_counts[index - LINK_BASE];
+    if (index >= DEC_BASE && index < DEC_BASE + DEC_N) return decode_counts[index - DEC_BASE];
+    return 0;
+  endfunction
+
+  // Reads all 1,024 counters and reports the first few that differ
+  task automatic check_every_counter(input string what);
+    logic [31:0] value;
+    int wrong;
+    wrong = 0;
+    for (int index = 0; index < 1024; index++) begin
+      read_value(A_COUNTERS + 16'(index), value);
+      if (value != 32'(expected_count(index))) begin
+        if (wrong < 5)
+          $display("INFO [%s] %s: counter %0d reads %0d, expected %0d", test_name, what, index, value,
+                   expected_count(index));
+        wrong++;
+      end
+    end
+    check(wrong == 0, $sformatf("%s: %0d of 1,024 counters read a wrong value", what, wrong));
+  endtask
+
+  task automatic pulse_for(input int cycles);
+    pulses_on = 1'b1;
+    repeat (cycles) @(posedge sys_clk);
+    pulses_on = 1'b0;
+    repeat (400) @(posedge sys_clk);
+  endtask
+
+  task automatic sys_soft_reset();
+    logic [7:0] tag;
+    int t;
+    tag = tag_new();
+    request(1'b1, tag, A_SOFT_RESET, 32'h0000_0200, 4000);
+    t = 0;
+    while (!sys_reset && t < 2000) begin
+      @(posedge sys_clk);
+      t++;
+    end
+    check(sys_reset, "SOFT_RESET bit 9 starts a sys_clk reset");
+    while (sys_reset) @(posedge sys_clk);
+  endtask
+
+  task automatic test_counter_resets();
+    begin_test("counters across sys_clk resets");
+
+    // Counts since a first reset
+    sys_soft_reset();
+    wait_clear_done("first soft reset");
+    zero_counts();
+    pulse_for(3000);
+    check_counters("traffic after a sys_clk reset");
+
+    // Second soft reset, read 14 us later
+    sys_soft_reset();
+    repeat (1750) @(posedge sys_clk);
+    zero_counts();
+    check_every_counter("14 us after a second soft reset");
+
+    pulse_for(2000);
+    check_counters("traffic after the second soft reset");
+
+    // Hard reset for 1 us, with a counter read waiting through it
+    @(posedge sys_clk);
+    #1 sys_rst = 1'b1;
+    repeat (125) @(posedge sys_clk);
+    rreq_valid <= 1'b1;
+    rreq_write <= 1'b0;
+    rreq_tag   <= tag_new();
+    rreq_addr  <= A_COUNTERS + 16'(LINK_BASE);
+    sys_rst <= 1'b0;
+    while (!(rreq_valid && rreq_ready)) @(posedge sys_clk);
+    @(posedge sys_clk);
+    rreq_valid <= 1'b0;
+    while (!rrsp_valid) @(posedge sys_clk);
+    last_response = rrsp_payload;
+    @(posedge sys_clk);
+    check(last_response[15:8] == 8'd0 && last_response[95:64] == 32'd0,
+          $sformatf("counter read in the first cycle after the reset reads 0 (%s)", response_text()));
+
+    // Events during the reset sweep are kept
+    zero_counts();
+    pulse_for(600);
+    wait_clear_done("hard reset");
+    check_every_counter("events counted during the reset sweep");
+  endtask
+
   task automatic test_hold_response();
     int rsp_target;
     bit ok;
@@ -1026,6 +1135,7 @@ module tb_regs;
     test_soft_resets();
     test_sys_soft_reset();
     test_sys_reset();
+    test_counter_resets();
 
     test_name = "end";
     $display("%0d passed, %0d failed", passed, failed);
