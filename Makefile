@@ -24,7 +24,7 @@ export TMPDIR ?= /tmp
 # twenty minutes; "make ci" runs the same steps one after the other.
 ci: test synth pack
 
-test: lint test-model test-pins test-units test-top test-xcheck mutants
+test: lint test-model test-pins test-flow-reports test-units test-top test-xcheck mutants
 
 lint:
 	verilator --lint-only -Wall --timescale 1ns/1ps -Irtl/common \
@@ -36,7 +36,6 @@ test-model:
 test-pins:
 	scripts/test_check_pins.sh
 	python3 scripts/check_pins.py --top rtl/feed_top.v $(LPF)
-	$(MAKE) -s test-flow-reports
 
 test-flow-reports:
 	scripts/test_flow_reports.sh

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 BUILD=${BUILD:-build}
 mkdir -p "$BUILD/ci"
 LOGS=$BUILD/ci
-STEPS=(lint test-model test-pins test-units-front test-units-back test-top test-xcheck mutants)
+STEPS=(lint test-model test-pins test-flow-reports test-units-front test-units-back test-top test-xcheck mutants)
 
 # Synthesis runs beside the tests because it is the longest step.
 ( make -s BUILD="$BUILD" synth pack > "$LOGS/synth.log" 2>&1; echo $? > "$LOGS/synth.status" ) &

@@ -31,7 +31,8 @@ copy.
 scripts/ci.sh
 ```
 
-It runs lint, the reference model's tests, the pin checker, the unit
+It runs lint, the reference model's tests, the pin checker, the self-test
+of the routing report checks (`make test-flow-reports`), the unit
 testbenches, the top-level testbench in Verilator on the short scenarios, the
 four-state run in Icarus and the planted-fault check, with synthesis and
 packing of the whole design beside them, and ends with one `N passed, M
