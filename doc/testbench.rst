@@ -86,23 +86,25 @@ Each run writes ``sim.log``, ``capture.txt`` and ``compare.log`` into
 ``build/tbtop/runs/NAME``. The plusargs of the testbench are listed in the
 following table.
 
-=========================  ====================================================
-Plusarg                    Effect
-=========================  ====================================================
-``+case=DIR``              directory written by ``refmodel gen`` (required)
-``+out=DIR``               directory of ``capture.txt`` (default: ``+case``)
-``+stop_ns=N``             end the run at N ns instead of the scenario's end
-``+table_regs``            owners and subscriptions of the set-up by register
-``+drop_response=N``       discard the first answer to the Nth register request
-``+corrupt_every=N``       flip one payload bit of every Nth frame received
-``+ret_ppm=N``             return clock offset in ppm (default 50)
-``+phy_clock_runs``        keep a dead line's receive clock running
-``+sram_trace``            log every SRAM command
-``+latency_trace``         stage times of every live entry (section 6.1)
-``+xcheck``                check every output for X and Z (section 7)
-``+xcheck_from_ns=N``      start of that check
-``+verbose``               more progress lines
-=========================  ====================================================
+=============================  ====================================================
+Plusarg                        Effect
+=============================  ====================================================
+``+case=DIR``                  directory written by ``refmodel gen`` (required)
+``+out=DIR``                   directory of ``capture.txt`` (default: ``+case``)
+``+stop_ns=N``                 end the run at N ns instead of the scenario's end
+``+table_regs``                owners and subscriptions of the set-up by register
+``+drop_response=N``           discard the first answer to the Nth register request
+``+corrupt_every=N``           flip one payload bit of every Nth frame received
+``+ret_ppm=N``                 return clock offset in ppm (default 50)
+``+phy_clock_runs``            keep a dead line's receive clock running
+``+sram_trace``                log every SRAM command
+``+latency_trace``             stage times of every live entry (section 6.1)
+``+xcheck``                    check every output for X and Z (section 7)
+``+xcheck_from_ns=N``          start of that check
+``+xcheck_min_envelopes=N``    data envelopes that a four-state run must deliver
+                               (default 16)
+``+verbose``                   more progress lines
+=============================  ====================================================
 
 The run script passes ``+drop_response=4`` to every run, so every scenario
 exercises a register retry and the execute-once rule. ``+corrupt_every``
@@ -298,6 +300,16 @@ subscription changes always go through the registers. The model assumes
 that instrument ``i`` is SRAM word ``i`` with the table word on
 ``sram_dq[35:0]`` as is.
 
+Ten microseconds before the end of a run that is not cut short, the player
+reads ``POOL_STATUS`` and then the accepted-frame counter of every line
+(counter 8n for line n, regs unit document 5.2). A line cannot accept more
+frames than reached its pins since the last ``sys_clk`` reset, so each
+counter must stay at or below that number of frames. Frames that ended up to
+2 us before the reset write count as reached, because the write executes
+about 500 ns after it is sent and a count takes up to a microsecond to cross
+into ``sys_clk``. ``sim.log`` gives both numbers per line. A run that ends
+before the counters are read fails.
+
 After a time set the testbench reads the card time through the probe of
 ``tb_probes.svh`` on a ``sys_clk`` edge and writes the difference to
 testbench time as a type 3 record into ``capture.txt``, which the compare
@@ -323,7 +335,7 @@ ring        kind, lane and channel of every envelope, sequence word equal to
 latency     700 ns for every live data envelope (section 6)
 register    tag, operation, address and status of every answer, repeated
             answers equal, execute-once (with the probe), no request left
-            unanswered
+            unanswered, accepted-frame counters at the end (section 4.5)
 sram        no read in the cycle after a write, bus equal to the SRAM's
             value while it drives, no X on write data of enabled lanes, no X
             on controls
@@ -331,7 +343,7 @@ phy         join frames: FCS, IPv4 and IGMP checksums, destination MAC; a
             join from every configured line; TX_CTL idle between frames;
             ``phy_reset_n`` high during traffic
 script      every sync reached in time, the script finished
-xcheck      no X or Z on an output (section 7)
+xcheck      no X or Z on an output, traffic through the card (section 7)
 run         files present and parsed, link up
 ==========  ===================================================================
 
@@ -452,7 +464,14 @@ testbench in Icarus and runs the first 30 us of ``gap_single`` with
 is sampled every nanosecond and must be 0 or 1. ``phy_mdio`` may float
 (it has a pull-up) and ``sram_dq`` may float, but neither may be X while the
 SRAM model is silent. The rest of the testbench's checks run as well. The
-run ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``. Defining
+run ends with ``1 passed, 0 failed`` or ``0 passed, 1 failed``.
+
+Outputs that stay known while the card is idle prove little, so the run must
+also carry traffic through the decoders, the SRAM and the link. At its end
+at least ``+xcheck_min_envelopes`` data envelopes (16 unless given) must
+have reached the rings, and the SRAM bus must have seen at least one read
+and one write. A window that closes before the first packets of its
+scenario have passed the card fails. Defining
 ``TB_XCHECK_INTERNAL`` includes ``tb_xcheck_internal.svh``, in which the
 design can list internal valid and ready signals as
 ``xcheck_signal("name", unknown(path));``.

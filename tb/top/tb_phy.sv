@@ -85,12 +85,20 @@ module tb_phy
   reg       current_dv = 1'b0;
   reg       current_er = 1'b0;
   int       frames_sent = 0;
+  real      frame_ends [$];
   int       entries_timed = 0;
   int       entries_cut = 0;
 
   function automatic logic [3:0] status_nibble();
     // full duplex, 125 MHz, link state
     return {1'b1, 2'b10, link_up};
+  endfunction
+
+  function automatic int frames_ended_since(input real from_ns);
+    int count;
+    count = 0;
+    foreach (frame_ends[i]) if (frame_ends[i] >= from_ns) count++;
+    return count;
   endfunction
 
   function automatic int frame_byte(input int at);
@@ -265,6 +273,7 @@ module tb_phy
           end
           drive_idle();
           frames_sent++;
+          frame_ends.push_back($realtime);
         end
         1: begin
           while ($realtime < at) @(posedge clock_internal);

@@ -24,6 +24,8 @@ module tb_player
   bit          finished = 0;
   int          syncs_passed = 0;
   int          preloaded = 0;
+  real         sys_reset_issued_ns = -1.0e15;
+  bit          counters_checked = 0;
 
   function automatic string domain_name(input int domain);
     if (domain < 6) return $sformatf("rx_clk[%0d]", domain);
@@ -118,6 +120,7 @@ module tb_player
       'h0C: begin
         note($sformatf("player: soft reset of %s for %0d ns", domain_name(int'(a)), b));
         if (a == 8 || a == 9) expected_disturbances = expected_disturbances + 1;
+        if (a == 6) sys_reset_issued_ns = $realtime;
         reset_domain(int'(a), b);
       end
       default: begin
@@ -164,6 +167,7 @@ module tb_player
     end
     finished = 1;
     check_idle_pool();
+    check_line_counters();
   end
 
   // Pool at the end of the run
@@ -199,10 +203,49 @@ module tb_player
 `endif
   endtask
 
+  // Line counters at the end of the run. A line cannot accept more frames
+  // than reached it since the last sys_clk reset. Frames that ended up to
+  // 2 us before the reset write are included, because the write executes
+  // later and a frame's count still has to cross into sys_clk.
+  localparam real RESET_MARGIN_NS = 2000.0;
+
+  task automatic check_line_counters();
+    int          frames [0:LINES-1];
+    real         from_ns;
+    logic [31:0] accepted;
+    string       seen;
+`ifdef TB_CARD_MODEL
+    note("player: the card model keeps no counters, the line counters are not checked");
+    counters_checked = 1;
+`else
+    if (run_truncated) return;
+    from_ns = sys_reset_issued_ns - RESET_MARGIN_NS;
+    frames[0] = tb_top.line[0].phy.frames_ended_since(from_ns);
+    frames[1] = tb_top.line[1].phy.frames_ended_since(from_ns);
+    frames[2] = tb_top.line[2].phy.frames_ended_since(from_ns);
+    frames[3] = tb_top.line[3].phy.frames_ended_since(from_ns);
+    frames[4] = tb_top.line[4].phy.frames_ended_since(from_ns);
+    frames[5] = tb_top.line[5].phy.frames_ended_since(from_ns);
+    seen = "";
+    for (int n = 0; n < LINES; n++) begin
+      push_request(0, REG_COUNTERS + 16'(LINE_ACCEPTED * n), 32'd0, 0);
+      wait (req_done == req_issued);
+      accepted = req_rdata[(req_done - 1) % REQ_DEPTH];
+      check(CAT_REG, int'(accepted) <= frames[n],
+            $sformatf("line %0d accepted %0d frames, but %0d reached it since the last sys_clk reset", n,
+                      accepted, frames[n]));
+      seen = {seen, $sformatf(" %0d/%0d", accepted, frames[n])};
+    end
+    note({"player: frames accepted of frames reached, lines 0 to 5:", seen});
+    counters_checked = 1;
+`endif
+  endtask
+
   function automatic void report();
     $display("player: %0d of %0d actions done, %0d syncs passed, %0d register requests",
              actions_done, action_count, syncs_passed, req_done);
     if (!finished && run_truncated) return;
+    if (!run_truncated) check(CAT_REG, counters_checked, "the line counters were not read before the end of the run");
     check(CAT_SCRIPT, finished, $sformatf("script stopped at action %0d of %0d (kind %02h, time %0d ns)",
                                           actions_done + 1, action_count,
                                           actions_done < action_count ? action_kind[actions_done] : 0,

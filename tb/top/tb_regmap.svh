@@ -16,6 +16,11 @@ localparam logic [15:0] REG_TIME_SET_LO = 16'h000A;
 localparam logic [15:0] REG_TIME_SET_HI = 16'h000B;
 localparam logic [31:0] IDENTITY_VALUE  = 32'h435A_4648;
 
+// Counters follow the regs unit document (section 5.2): line n counts its
+// stat_rx bits 1 to 6 from counter 8n, so 8n is its accepted frames.
+localparam logic [15:0] REG_COUNTERS     = 16'h1000;
+localparam int          LINE_ACCEPTED    = 8;
+
 // The time loads when TIME_SET_HI executes, one register round trip after
 // TIME_SET_LO is sent, so the low word carries the testbench time at its
 // sending plus this lead. The offset that remains is measured afterwards

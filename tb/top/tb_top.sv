@@ -116,6 +116,7 @@ module tb_top;
   real stop_ns = 0.0;
   bit  xcheck_enabled = 0;
   real xcheck_from_ns = 10000.0;
+  int  xcheck_min_envelopes = 16;
 
   task automatic load_bench();
     int fd, got;
@@ -159,6 +160,7 @@ module tb_top;
     if ($test$plusargs("verbose")) verbose = 1;
     if ($test$plusargs("xcheck")) xcheck_enabled = 1;
     if ($value$plusargs("xcheck_from_ns=%d", value)) xcheck_from_ns = value;
+    if ($value$plusargs("xcheck_min_envelopes=%d", value)) xcheck_min_envelopes = value;
     load_bench();
     if (stop_ns > 0.0 && (run_end_ns == 0.0 || stop_ns < run_end_ns)) begin
       run_end_ns = stop_ns;
@@ -693,6 +695,16 @@ module tb_top;
       check(CAT_PHY, !groups_configured[5] || line[5].phy.joins_seen > 0, "line 5 sent no join");
     end
     if (xcheck_enabled) check(CAT_XCHECK, xcheck_samples > 0, "no output sampled");
+
+    // Outputs free of X while idle prove little, so the four-state run must
+    // carry envelopes through the decoders, the SRAM and the link.
+    if (xcheck_enabled) begin
+      check(CAT_XCHECK, bridge.envelopes_written >= xcheck_min_envelopes,
+            $sformatf("%0d data envelopes reached the rings during the four-state run, at least %0d needed",
+                      bridge.envelopes_written, xcheck_min_envelopes));
+      check(CAT_XCHECK, sram.reads > 0 && sram.writes > 0,
+            $sformatf("SRAM bus saw %0d reads and %0d writes during the four-state run", sram.reads, sram.writes));
+    end
     for (int c = 0; c < CATS; c++)
       if (check_pass[c] + check_fail[c] > 0)
         $display("checks: %s %9d passed %7d failed", padded(cat_name(c), 9), check_pass[c], check_fail[c]);
