@@ -9,9 +9,8 @@ cases=$root/tests/cases/flow_reports
 passed=0
 failed=0
 
-# The excerpts come from out-of-context nextpnr 0.11.1 runs of a wrapper that
-# has the eleven product clocks. The hold lines, the over-bound delays and
-# the absent clock were edited in, because no small run produced them.
+# The excerpts are written by tests/cases/flow_reports/make_excerpts.py from
+# out-of-context nextpnr 0.11.1 runs, with a few faults edited in.
 if [ ! -f "$cases/cases.txt" ]; then
     echo "FAIL  no case list in tests/cases/flow_reports"
     echo "0 passed, 1 failed"
