@@ -158,8 +158,9 @@ module tb_regs;
     .out_valid(decode_out_valid), .out_addr(decode_out_addr), .out_data(decode_out_data)
   );
 
-  // The statistics bridges too. A bridge whose sys_clk side alone is reset
-  // would see the source's request toggle again and add its last update twice.
+  // The statistics bridges are reset from both domains as well. With its
+  // sys_clk side reset alone, a bridge sees the source's request toggle again
+  // and adds its last update twice.
   stat_bridge #(.N(LINK_N), .BASE(LINK_BASE)) u_stat_link (
     .clk(link_clk), .rst(link_rst | sys_reset), .stat(link_stat),
     .sys_clk(sys_clk), .sys_rst(sys_reset | link_rst),
