@@ -1088,6 +1088,14 @@ module tb_regs;
     pulse_for(600);
     wait_clear_done("hard reset");
     check_every_counter("events counted during the reset sweep");
+
+    // Second soft reset while the first one's sweep runs
+    pulse_for(2000);
+    sys_soft_reset();
+    sys_soft_reset();
+    repeat (1750) @(posedge sys_clk);
+    zero_counts();
+    check_every_counter("14 us after a soft reset that met the sweep of another");
   endtask
 
   task automatic test_hold_response();

@@ -9,7 +9,7 @@ the following table.
 
 | Check                                   | Command                                                  | Result on `4d60710`      |
 |-----------------------------------------|----------------------------------------------------------|--------------------------|
-| regs unit bench, counters across resets | `make test-regs`                                         | 8,444 passed, 31 failed  |
+| regs unit bench, counters across resets | `make test-regs`                                         | 11,522 passed, 32 failed |
 | line counters at the end of a run       | `tb/top/run_verilator.sh --jobs 3 ci`                    | 30 passed, 1 failed      |
 | four-state run carries traffic          | `tb/top/run_icarus.sh gap_single` (30 us)                | 0 passed, 1 failed       |
 | routing report self-test                | `make test-flow-reports`                                 | 7 passed, 12 failed      |
@@ -20,7 +20,10 @@ the following table.
 Counters written since the last reset already carry epoch 1, so they read as
 current again and keep their old counts. The unit bench now takes a soft
 reset, counts traffic, takes a second soft reset and reads all 1,024
-counters 14 us later. On `4d60710` 27 counters still held their counts:
+counters 14 us later. It then checks a counter read held through a 1 us hard
+reset, the events counted during the sweep after it, and a soft reset that
+meets the sweep of the one before. On `4d60710` 27 counters still held their
+counts:
 
 ```
 INFO [counters across sys_clk resets] 14 us after a second soft reset: counter 67 reads 208, expected 0
@@ -45,9 +48,17 @@ The statistics bridges of the bench are reset from both domains, as in
 source's request toggle again after the reset and adds the last update a
 second time (1 to 3 counts in this bench).
 
-A trial build of `stats` whose epoch bit is kept through reset passed all
-8,475 checks of the bench and `reset_sys`. It was not committed, and it
-leaves open a second reset before the sweep of the first one ends.
+Two trial builds of `stats` were run and not committed. Their results are
+listed in the following table.
+
+| Trial                                                         | Bench                     | `reset_sys` |
+|---------------------------------------------------------------|---------------------------|-------------|
+| epoch bit kept through reset                                  | 11,553 passed, 1 failed   | pass        |
+| epoch bit and sweep kept, a reset during a sweep restarts it  | 11,554 passed, 0 failed   | not run     |
+
+The first trial fails the reset that meets a sweep, because the second flip
+of the epoch makes the counters that the sweep has not reached current
+again.
 
 ## 3. Four-State Run
 
