@@ -86,23 +86,25 @@ Each run writes ``sim.log``, ``capture.txt`` and ``compare.log`` into
 ``build/tbtop/runs/NAME``. The plusargs of the testbench are listed in the
 following table.
 
-=========================  ====================================================
-Plusarg                    Effect
-=========================  ====================================================
-``+case=DIR``              directory written by ``refmodel gen`` (required)
-``+out=DIR``               directory of ``capture.txt`` (default: ``+case``)
-``+stop_ns=N``             end the run at N ns instead of the scenario's end
-``+table_regs``            owners and subscriptions of the set-up by register
-``+drop_response=N``       discard the first answer to the Nth register request
-``+corrupt_every=N``       flip one payload bit of every Nth frame received
-``+ret_ppm=N``             return clock offset in ppm (default 50)
-``+phy_clock_runs``        keep a dead line's receive clock running
-``+sram_trace``            log every SRAM command
-``+latency_trace``         stage times of every live entry (section 6.1)
-``+xcheck``                check every output for X and Z (section 7)
-``+xcheck_from_ns=N``      start of that check
-``+verbose``               more progress lines
-=========================  ====================================================
+=============================  ====================================================
+Plusarg                        Effect
+=============================  ====================================================
+``+case=DIR``                  directory written by ``refmodel gen`` (required)
+``+out=DIR``                   directory of ``capture.txt`` (default: ``+case``)
+``+stop_ns=N``                 end the run at N ns instead of the scenario's end
+``+table_regs``                owners and subscriptions of the set-up by register
+``+drop_response=N``           discard the first answer to the Nth register request
+``+corrupt_every=N``           flip one payload bit of every Nth frame received
+``+ret_ppm=N``                 return clock offset in ppm (default 50)
+``+phy_clock_runs``            keep a dead line's receive clock running
+``+sram_trace``                log every SRAM command
+``+latency_trace``             stage times of every live entry (section 6.1)
+``+xcheck``                    check every output for X and Z (section 7)
+``+xcheck_from_ns=N``          start of that check
+``+xcheck_min_envelopes=N``    data envelopes that a four-state run must deliver
+                               (default 16)
+``+verbose``                   more progress lines
+=============================  ====================================================
 
 The run script passes ``+drop_response=4`` to every run, so every scenario
 exercises a register retry and the execute-once rule. ``+corrupt_every``
@@ -299,6 +301,16 @@ subscription changes always go through the registers. The model assumes
 that instrument ``i`` is SRAM word ``i`` with the table word on
 ``sram_dq[35:0]`` as is.
 
+Ten microseconds before the end of a run that is not cut short, the player
+reads ``POOL_STATUS`` and then the accepted-frame counter of every line
+(counter 8n for line n, regs unit document 5.2). A line cannot accept more
+frames than reached its pins since the last ``sys_clk`` reset, so each
+counter must stay at or below that number of frames. Frames that ended up to
+2 us before the reset write count as reached, because the write executes
+about 500 ns after it is sent and a count takes up to a microsecond to cross
+into ``sys_clk``. ``sim.log`` gives both numbers per line. A run that ends
+before the counters are read fails.
+
 After a time set the testbench reads the card time through the probe of
 ``tb_probes.svh`` on a ``sys_clk`` edge and writes the difference to
 testbench time as a type 3 record into ``capture.txt``, which the compare
@@ -324,7 +336,7 @@ ring        kind, lane and channel of every envelope, sequence word equal to
 latency     700 ns for every live data envelope (section 6)
 register    tag, operation, address and status of every answer, repeated
             answers equal, execute-once (with the probe), no request left
-            unanswered
+            unanswered, accepted-frame counters at the end (section 4.5)
 sram        no read in the cycle after a write, bus equal to the SRAM's
             value while it drives, no X on write data of enabled lanes, no X
             on controls
@@ -332,7 +344,7 @@ phy         join frames: FCS, IPv4 and IGMP checksums, destination MAC; a
             join from every configured line; TX_CTL idle between frames;
             ``phy_reset_n`` high during traffic
 script      every sync reached in time, the script finished
-xcheck      no X or Z on an output (section 7)
+xcheck      no X or Z on an output, traffic through the card (section 7)
 run         files present and parsed, link up
 ==========  ===================================================================
 
@@ -465,37 +477,7 @@ a run that wrote fewer than N data envelopes, and CI asks for one, so a
 run that ends before the traffic cannot pass. The options are listed in the
 following table.
 
-=====================  ==========================================================
-Option                 Meaning
-=====================  ==========================================================
-``NAME``               scenario of ``tests/cases`` (default ``gap_single``)
-``--full``             run to the end of the scenario and compare the lanes
-``--stop-us N``        stop after N us without a compare (default 30)
-``--min-envelopes N``  fail below N data envelopes written (default 0)
-``--card-model``       run ``card_model`` instead of the RTL
-``--plusargs ARGS``    further plusargs for the simulation
-``--timeout S``        limit of the simulation in seconds (default 3,600)
-=====================  ==========================================================
-
-``make test-xcheck`` on the RTL of commit ``538259d`` gave the following
-lines.
-
-::
-
-  bridge: 70 data and 48 event envelopes written, 0 replayed frames discarded
-  sram: 70 reads, 70 writes, 0 bus clashes
-  xcheck: 95179 samples of every output from 4820 ns
-  checks: xcheck      1522865 passed       0 failed
-  PASS icarus_xcheck_short: four-state run to the end, lanes compared
-
-It took 1 min 12 s on the shared machine, and ``xcheck_short`` passes in
-Verilator as well. The same script
-fails ``gap_single`` with ``--min-envelopes 1`` when stopped at 30 us
-(``0 data envelopes, at least 1 wanted``), and fails the card model with
-``+card_x_output``.
-
-Defining
-``TB_XCHECK_INTERNAL`` includes ``tb_xcheck_internal.svh``, in which the
+=====================  ===================================================``TB_XCHECK_INTERNAL`` includes ``tb_xcheck_internal.svh``, in which the
 design can list internal valid and ready signals as
 ``xcheck_signal("name", unknown(path));``.
 
