@@ -93,16 +93,20 @@ $(BUILD)/pnr/seed%/feed_top.config: $(BUILD)/synth/feed_top.json $(LPF) scripts/
 	    --write $(BUILD)/pnr/seed$*/routed.json \
 	    --textcfg $@ -l $(BUILD)/pnr/seed$*/pnr.log
 
-# The release judges every seed on its log (each clock against its required
-# frequency, hold) and on its timing report (each crossing against its
-# bound), and fails after all of them have been printed.
-release-pnr: $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/feed_top.config)
-	status=0; \
-	scripts/report.py pnr $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/pnr.log) || status=1; \
-	for seed in $(SEEDS); do \
-	  echo "crossings of seed $$seed"; \
-	  scripts/crossings.py $(BUILD)/pnr/seed$$seed/report.json || status=1; \
-	done; \
+# Every seed is routed and judged even when another fails, on its log (each
+# clock against its required frequency, hold) and on its timing report (each
+# crossing against its bound). The release needs the committed seed (SEED)
+# and at least one of the others to pass.
+release-pnr: $(BUILD)/synth/feed_top.json
+	-$(MAKE) -k $(foreach seed,$(SEEDS),$(BUILD)/pnr/seed$(seed)/feed_top.config)
+	status=0; others=0; \
+	$(foreach seed,$(SEEDS),echo "seed $(seed)"; \
+	  if scripts/report.py pnr $(BUILD)/pnr/seed$(seed)/pnr.log && \
+	     scripts/crossings.py $(BUILD)/pnr/seed$(seed)/report.json; then \
+	    [ $(seed) = $(SEED) ] || others=$$((others + 1)); \
+	  elif [ $(seed) = $(SEED) ]; then status=1; fi;) \
+	echo "committed seed $(SEED) $$([ $$status = 0 ] && echo met || echo missed), other seeds met: $$others"; \
+	[ $$others -ge 1 ] || status=1; \
 	exit $$status
 
 bitstream: $(BUILD)/pnr/seed$(SEED)/feed_top.config

@@ -11,8 +11,8 @@ be shorter than the period of the faster clock of its pair, taken from the
 required frequencies in report.py. Paths that start or end outside any clock
 (reset synchronizer inputs, pins) are counted but not bounded. Exits 1 on a
 longer path, a missing or unplanned crossing, a clock without a required
-frequency, or a report that is missing or lacks its path section, and 2 on
-a usage error.
+frequency, a crossing clock without an Fmax figure, or a report that is
+missing or lacks its path section, and 2 on a usage error.
 """
 
 import json
@@ -81,6 +81,11 @@ def check(path):
         else:
             failed += 1
         print(f"{source:28s} {target:28s} {delay:9.2f} {bound:9.2f} {verdict}")
+
+    timed = {clock_key(name) for name in report.get("fmax", {})}
+    for key in sorted({key for pair in seen for key in pair} - timed):
+        print(f"{key:28s} {'':28s} {'':9s} {'':9s} no Fmax figure, so its paths were not timed")
+        failed += 1
 
     for pair in PLAN:
         if frozenset(pair) not in seen:

@@ -21,7 +21,7 @@ DEVICE = ["--85k", "--package", "CABGA756", "--speed", "8"]
 
 REQUIRED = [(f"rx_clk[{n}]", 125) for n in range(6)] + [
     ("decode_clk", 93.75), ("sys_clk", 125), ("link_clk", 150),
-    ("link_eclk", 300), ("return_clk", 150)]
+    ("link_eclk", 300), ("link_pll_clk", 300), ("return_clk", 150)]
 
 # Constraint sets: all required, link_clk left out, sys_clk too low
 VARIANTS = {
@@ -78,9 +78,10 @@ def routed_part(work, variant):
 
 def excerpt(after):
     head = after[:3]
+    reports = [line for line in after if line.startswith("Info: Critical path report for")]
     clocks = [line for line in after if line.startswith("Info: Max frequency for clock")]
     delays = [line for line in after if line.startswith("Info: Max delay")]
-    return head + [""] + clocks + [""] + delays + [""]
+    return head + [""] + reports + [""] + clocks + [""] + delays + [""]
 
 
 def write_log(name, lines):

@@ -1,5 +1,5 @@
 // ============================================================================
-// ooc_clocks.v  Eleven-clock wrapper for routing report excerpts
+// ooc_clocks.v  Twelve-clock wrapper for routing report excerpts
 // ============================================================================
 
 module ooc_clocks (
@@ -8,6 +8,7 @@ module ooc_clocks (
     input  wire        sys_clk,
     input  wire        link_clk,
     input  wire        link_eclk,
+    input  wire        link_pll_clk,
     input  wire        return_clk,
     input  wire        rst,
 
@@ -23,7 +24,10 @@ module ooc_clocks (
     output wire [31:0] rd_data,
     output wire [15:0] beat,
     output wire [15:0] message,
-    output reg  [15:0] edge_count
+    output reg  [15:0] edge_count,
+    output reg  [3:0]  sequence_count,
+    output wire [5:0]  tick_seen,
+    output wire [7:0]  status_seen
 );
 
     // ========================================================================
@@ -68,6 +72,9 @@ module ooc_clocks (
     always @(posedge link_eclk)
         edge_count <= edge_count + 16'd1;
 
+    always @(posedge link_pll_clk)
+        sequence_count <= sequence_count + 4'd1;
+
     // ========================================================================
     // Statistics into sys_clk
     // ========================================================================
@@ -86,5 +93,54 @@ module ooc_clocks (
         .upd_valid(upd_valid), .upd_ready(upd_ready), .upd_index(upd_index), .upd_amount(upd_amount),
         .rd_valid(rd_valid), .rd_index(rd_index), .rd_done(rd_done), .rd_data(rd_data),
         .clear(1'b0), .clear_busy());
+
+    // ========================================================================
+    // Time into the lines, line, link and return status into sys_clk
+    // ========================================================================
+    reg [1:0] tick;
+
+    always @(posedge sys_clk or posedge rst)
+        if (rst)
+            tick <= 2'd0;
+        else
+            tick <= {tick[0], ~tick[1]};
+
+    reg [5:0] line_flag;
+    reg       link_flag;
+    reg       return_flag;
+    wire [1:0] tick_link;
+
+    generate
+        for (n = 0; n < 6; n = n + 1) begin : time_sync
+            wire [1:0] tick_rx;
+
+            sync_bits #(.WIDTH(2)) to_line (.clk(rx_clk[n]), .rst(rst), .in(tick), .out(tick_rx));
+
+            always @(posedge rx_clk[n] or posedge rst)
+                if (rst)
+                    line_flag[n] <= 1'b0;
+                else
+                    line_flag[n] <= rx_valid[n] ^ tick_rx[0] ^ tick_rx[1];
+
+            assign tick_seen[n] = line_flag[n];
+        end
+    endgenerate
+
+    always @(posedge link_clk or posedge rst)
+        if (rst)
+            link_flag <= 1'b0;
+        else
+            link_flag <= ^beat ^ tick_link[0];
+
+    always @(posedge return_clk or posedge rst)
+        if (rst)
+            return_flag <= 1'b0;
+        else
+            return_flag <= ret_valid;
+
+    sync_bits #(.WIDTH(2)) to_link_tick (.clk(link_clk), .rst(rst), .in(tick), .out(tick_link));
+
+    sync_bits #(.WIDTH(8)) to_sys (.clk(sys_clk), .rst(rst),
+        .in({line_flag, link_flag, return_flag}), .out(status_seen));
 
 endmodule
