@@ -850,6 +850,7 @@ static const Counts kCounts[] = {
     {"two_failed_copies", {37, 37, 36, 36, 36, 40, 35, 35, 36, 36, 35, 36, 35, 35, 35, 35}, 0},
     {"unsub_undo", {20, 19, 18, 18, 27, 25, 25, 25, 24, 24, 24, 24, 16, 16, 16, 16}, 0},
     {"wire_rate", {104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 103, 103, 101}, 0},
+    {"xcheck_short", {9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 8, 8, 3, 3, 3, 3}, 0},
 };
 
 static const Record* find_record(const Prediction& p, std::function<bool(const Record&)> match) {
