@@ -594,13 +594,17 @@ measured on the design. The register guard covers the bridge, the return
 link, the configuration handshake and the SRAM pipeline. A reissue of a
 packet is checked between the moment it is ready (the failure, or the end of
 its standby copy) and 2 us plus 1 us per entry after every reissue queued
-before it has finished, because one token serves all channels. The checker
+before it has finished, because one token serves all channels. The token is
+granted to the channels in turn, so a reissue of another channel that is
+queued while the window is open can take every other turn, and it widens the
+window by 1 us per entry of its own. The checker
 replays a failed copy's log once its verdicts are back, one restore every two
 cycles, and the late edge of 400 ns and 32 ns per restore covers the verdict
 latency and lookups sent ahead of the restores.
 
 Some constraints are checked directly. Frames on one line must not overlap.
-The standby copies and queued reissues of a channel must fit in four slots.
+The standby copies and queued reissues of a channel must fit in that
+channel's four slots, where a reissue keeps its slot until its window ends.
 An envelope must be decided at least 10 us before the end of the run. After
 a ``decode_clk`` or ``sys_clk`` reset, an instrument that was looked up from
 5 us before the reset to 2.5 us after its end, or by a first copy in flight at

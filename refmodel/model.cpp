@@ -138,6 +138,17 @@ struct Reissue {
   Time end = 0;
 };
 
+// A reissue whose window is still open, with the records and the slot
+// release that follow its end.
+struct OpenReissue {
+  int channel = 0;
+  uint32_t packet = 0;
+  Time end = 0;
+  bool checked = false;
+  std::vector<size_t> records;
+  size_t release = 0;
+};
+
 struct Restore {
   Time time;
   LogEntry entry;
@@ -159,6 +170,7 @@ struct Channel {
   std::deque<Restore> restores;
   std::map<uint32_t, Standby> standby;
   std::map<uint32_t, Reissue> reissue;
+  std::vector<Time> slot_release;
   bool demoted[2] = {};
   int good_run[2] = {};
   int64_t passed[2] = {-1, -1};
@@ -201,7 +213,7 @@ class Run {
   uint64_t order = 0;
   uint32_t next_source = 1;
   Time reissue_free = 0;
-  std::vector<Time> slot_release;
+  std::vector<OpenReissue> open_reissues;
   bool phy_up[kLines] = {true, true, true, true, true, true};
   bool line_reset[kLines] = {};
   bool decode_reset = false;
@@ -394,7 +406,7 @@ void Run::store_standby(Channel& ch, uint32_t packet, int copy, Time t) {
     return;
   }
   size_t used = ch.standby.size() + ch.reissue.size();
-  for (Time release : slot_release) used += release > t;
+  for (Time release : ch.slot_release) used += release > t;
   if (used >= size_t(kStandbySlots))
     reject("channel " + std::to_string(wire.copies[size_t(copy)].channel) +
            " needs more than four standby slots at " + format_time(t));
@@ -641,9 +653,26 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   Reissue r;
   r.copy = copy;
   r.start = t;
-  r.end = std::max(t, reissue_free) + kReissueBase +
-          kReissuePerEntry * Time(standby.decoded.entries.size());
+  Time length = kReissuePerEntry * Time(standby.decoded.entries.size());
+  r.end = std::max(t, reissue_free) + kReissueBase + length;
   reissue_free = r.end;
+
+  // The token is granted round robin, so a later reissue of another channel
+  // can take every other entry's turn from one that is still open.
+  for (OpenReissue& open : open_reissues) {
+    if (open.channel == c || open.end <= t) continue;
+    open.end += length;
+    reissue_free = std::max(reissue_free, open.end);
+    Channel& owner = channel[open.channel];
+    if (!open.checked) {
+      auto queued = owner.reissue.find(open.packet);
+      if (queued != owner.reissue.end()) queued->second.end = open.end;
+      continue;
+    }
+    owner.slot_release[open.release] = open.end;
+    for (size_t index : open.records) out.records[index].time_high = open.end;
+  }
+  open_reissues.push_back({c, packet, r.end, false, {}, 0});
   ch.reissue[packet] = r;
   count("reissues");
   commit(ch, c, packet, t);
@@ -657,8 +686,19 @@ void Run::on_reissue(const Event& e) {
   auto found = ch.reissue.find(packet);
   if (found == ch.reissue.end()) return;
   Reissue info = found->second;
+  if (p.reissue_late && info.end > e.time) {
+    push(info.end, kReissue, e.a, e.b, e.epoch);
+    return;
+  }
   ch.reissue.erase(found);
-  slot_release.push_back(info.end);
+  ch.slot_release.push_back(info.end);
+  OpenReissue* open = nullptr;
+  for (OpenReissue& o : open_reissues)
+    if (o.channel == e.a && o.packet == packet && !o.checked) open = &o;
+  if (open) {
+    open->checked = true;
+    open->release = ch.slot_release.size() - 1;
+  }
   apply_restores(ch, kNever);
   const Copy& copy = wire.copies[size_t(info.copy)];
   uint32_t source = next_source++;
@@ -680,7 +720,8 @@ void Run::on_reissue(const Event& e) {
     receive_window(r, copy);
     int flags = verdict_flags(v) | kFlagReissue | (copy.side ? kFlagLineB : 0);
     r.envelope = data_envelope(copy.channel, r.lane, packet, entry, flags);
-    add(r);
+    size_t index = add(r);
+    if (open) open->records.push_back(index);
   }
 }
 
@@ -782,6 +823,7 @@ void Run::restart_channels() {
     fresh.epoch = channel[c].epoch + 1;
     channel[c] = fresh;
   }
+  open_reissues.clear();
   for (const Copy& copy : wire.copies) {
     int& current = state[size_t(copy.id)];
     if (current == kFirst || current == kStandby || current == kDiscarded) current = kIgnored;

@@ -677,6 +677,39 @@ static void test_guards() {
 }
 
 // ============================================================================
+// Standby slots and reissue windows
+// ============================================================================
+
+static Time reissue_window(const Prediction& p, int c) {
+  for (const Record& r : p.records)
+    if (r.envelope.channel() == c && (r.envelope.flags() & kFlagReissue)) return r.time_high - r.time_low;
+  return -1;
+}
+
+static void test_reissue_sharing() {
+  // A demoted line that leads by 20 us needs a slot for every copy in
+  // flight on the other line, so one channel still runs out of slots.
+  std::string lead = std::string(kPrologue) + "lag 0 20us\n" +
+                     "traffic 0 from 230us count 40 every 1.5us size 200 templates 1 pool 100 16\n" +
+                     "fault 0 2 A fcs\n";
+  CHECK_MSG(rejects(lead), "five standby copies of one channel");
+
+  // The token is granted round robin, so a reissue of channel 1 queued while
+  // channel 0's is open widens channel 0's window by its own length.
+  std::string base = std::string(kPrologue) +
+                     "traffic 0 from 230us count 2 every 20us size 364 templates 1 pool 100 16\n" +
+                     "traffic 1 from 231us count 2 every 20us size 364 templates 1 pool 20000 16\n" +
+                     "fault 0 2 A fcs\n";
+  Scenario alone = parse_scenario_text(base, "alone");
+  Scenario shared = parse_scenario_text(base + "fault 1 2 A fcs\n", "shared");
+  Time window_alone = reissue_window(predict(alone, build_wire(alone)), 0);
+  Time window_shared = reissue_window(predict(shared, build_wire(shared)), 0);
+  CHECK_MSG(window_alone == kReissueBase + 10 * kReissuePerEntry, "reissue window of ten entries");
+  CHECK_MSG(window_shared == window_alone + 10 * kReissuePerEntry,
+            "a later reissue of another channel widens an open window");
+}
+
+// ============================================================================
 // Numbering restart, return silence and reset scripts
 // ============================================================================
 
@@ -1031,6 +1064,7 @@ int main(int argc, char** argv) {
     test_steering();
     test_packing();
     test_guards();
+    test_reissue_sharing();
     test_compare(cases);
     test_receive_window(cases);
     test_lane_reset(cases);
