@@ -762,6 +762,19 @@ Scenario               Envelopes   Contents
                                    is open, the reissue is in order
 ``two_failed_copies``  575         two first copies writing one instrument fail,
                                    the reissue carries the weakness's gap flag
+``lat_fail_chains``    1,428       nine failed copies over all eight undo chains,
+                                   each with a live packet right behind
+``lat_fail_one_chain`` 495         three failed copies of 44 updates of one
+                                   instrument, the next packet in its chain
+``lat_fail_run``       1,344       packets 3 to 6 fail on line A of every
+                                   channel, channels 4 us apart
+``lat_fail_together``  1,344       the same with the channels 0.4 us apart
+``lat_restart_events`` 936         three channels restart their numbering within
+                                   300 ns, six times
+``lat_gap_events``     1,092       packet gap events on three channels at once,
+                                   six times
+``lat_backlog_drain``  2,160       two 16-slot lanes stop and drain twice beside
+                                   wire-rate traffic in runs per lane
 ====================== =========== ============================================
 
 The scenarios ``l1_pool_full`` to ``s2_open_lookup`` are the protocol model's
@@ -773,6 +786,13 @@ those two are not shown by the unit tests. The unit tests check the counts of
 this table per lane. The data total of ``gap_single``
 (443) was derived by hand from its packet sizes and templates, and the other
 counts are the model's own and guard against regressions.
+
+The scenarios from ``lat_fail_chains`` on hold the cases in which live
+envelopes have been seen to leave more than 700 ns after their last byte.
+None of them retrains the link or holds a live lane without host room, so
+the unit tests check that the model gives a last byte, and with it a latency
+check, to every live envelope outside a lane with drops. Their results on
+the design are kept in the run records.
 
 Traffic in ``reset_sys`` resumes at 320 us. The reset at 285.9 us ends
 8.692 us later, and the source and group registers of the six lines then take

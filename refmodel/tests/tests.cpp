@@ -861,6 +861,13 @@ static const Counts kCounts[] = {
     {"l1_pool_full", {1458, 1455, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3}, 0},
     {"l2_retrain_aligned", {123, 123, 123, 123, 123, 123, 123, 122, 122, 120, 120, 120, 120, 120, 120, 120}, 0},
     {"l4_token_stopped", {3, 3, 3, 3, 3, 3, 3, 19, 54, 54, 51, 53, 52, 52, 52, 52}, 0},
+    {"lat_backlog_drain", {135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135}, 0},
+    {"lat_fail_chains", {96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 69, 69, 69, 69}, 0},
+    {"lat_fail_one_chain", {282, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 12, 12, 9}, 0},
+    {"lat_fail_run", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
+    {"lat_fail_together", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
+    {"lat_gap_events", {69, 69, 63, 63, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69}, 0},
+    {"lat_restart_events", {60, 60, 60, 60, 54, 54, 60, 60, 60, 60, 54, 54, 60, 60, 60, 60}, 0},
     {"link_drop", {177, 177, 176, 176, 175, 175, 175, 175, 175, 175, 175, 174, 174, 174, 174, 174}, 0},
     {"long_run", {5307, 5306, 5307, 5308, 5307, 5306, 5305, 5305, 5305, 5305, 5304, 5304, 5303, 5303, 5304, 5304}, 0},
     {"r1_overtake", {32, 32, 32, 32, 31, 31, 31, 31, 31, 35, 29, 29, 28, 28, 28, 28}, 0},
@@ -917,6 +924,15 @@ static void test_scenarios(const std::string& cases) {
     bool same = optional == c.optional;
     for (int l = 0; l < kLanes; ++l) same &= lane[l] == c.lane[l];
     CHECK_MSG(same, name + ": envelopes per lane");
+
+    // the latency scenarios exempt no live envelope outside a lane with drops
+    if (name.rfind("lat_", 0) == 0) {
+      int unchecked = 0;
+      for (const Record& r : p.records)
+        unchecked += r.envelope.kind() == kKindData && !(r.envelope.flags() & kFlagReissue) &&
+                     !p.drops_possible[r.lane] && r.last_byte == 0;
+      CHECK_MSG(unchecked == 0, name + ": latency of every live envelope is checked");
+    }
 
     // scenario-specific expectations
     if (name == "gap_single") {
@@ -1038,6 +1054,18 @@ static void test_scenarios(const std::string& cases) {
                     again->envelope.flags() == (kFlagReissue | kFlagGap),
                 "two_failed_copies: reissued X:3 carries the gap flag of the known weakness");
       CHECK(p.counts["packet_gaps"] == 1 && p.counts["packets_missing"] == 1);
+    } else if (name == "lat_fail_chains") {
+      CHECK(p.counts["failed_first_copies"] == 9 && p.counts["reissues"] == 9);
+    } else if (name == "lat_fail_one_chain") {
+      CHECK(p.counts["failed_first_copies"] == 3 && p.counts["reissues"] == 3);
+    } else if (name == "lat_fail_run" || name == "lat_fail_together") {
+      CHECK(p.counts["failed_first_copies"] == 6 && p.counts["reissues"] == 6 && p.counts["demotions"] == 3);
+    } else if (name == "lat_restart_events") {
+      CHECK(p.counts["channel_resets"] == 18);
+    } else if (name == "lat_gap_events") {
+      CHECK(p.counts["packet_gaps"] == 18 && p.counts["channel_resets"] == 3);
+    } else if (name == "lat_backlog_drain") {
+      for (int l = 0; l < kLanes; ++l) CHECK(p.drops_possible[l] == (l == 3 || l == 9));
     } else if (name == "corrupt_overlap") {
       int late = 0, gap = 0;
       for (const Record& r : p.records) {
