@@ -55,11 +55,11 @@ The figures below come from the CI run on a clean clone of commit `2f9075c`
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py` |
 | Protocol models | met | 3.0 M, 7.5 M and 5.2 M states, no error, `runs/model.md`; `seq_pipeline` takes 285 s of its 300 s limit |
-| Reference model tests | met | 261 passed, 0 failed |
+| Reference model tests | met | 300 passed, 0 failed |
 | Front-end unit testbenches | met | 10,742 passed, 0 failed |
 | Back-end unit testbenches | partly | 18,352 passed, 1 failed, listed miss K5 |
-| Top-level testbench, short scenarios, against the model | met | all 31 scenarios match the model in every field and order |
-| 700 ns latency of every live envelope | met in the short scenarios | all 31 pass their latency check; worst 681.6 ns (`sub_change`), `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; exemptions follow specification 8.6 and 8.7 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| Top-level testbench, short scenarios, against the model | not met | 37 of the 38 scenarios match the model in every field and order; `lat_fail_together` loses three envelopes, K32 |
+| 700 ns latency of every live envelope | not met | the seven `lat_` scenarios fail their latency check, worst 2,885 ns (`lat_fail_together`), K31 and `runs/latency_scenarios.md`; the other 31 pass it; worst 681.6 ns (`sub_change`), `wire_rate` worst 602 ns, mean 440 ns over 1,611 envelopes; exemptions follow specification 8.6 and 8.7 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv` |
 | Synthesis and packing | met | 48,345 LUT4, 3,944 CCU2C, 1,257 LUT RAM blocks, 172 block RAMs, 66,607 logic cells (79%), CI run; `runs/synth_full.md` |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 79%, 172 block RAMs, K8 |
@@ -90,10 +90,12 @@ Each row gives the issue and its reason. Row K5 is the failing check that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a failed copy whose entries fall in one undo-log chain (for example 44 updates of one instrument) holds the next packet's lookups of that chain for about 90 `decode_clk` cycles, so its envelopes can miss 700 ns; no scenario has this case (design review T1) | the log does not merge writes to one instrument, and a chain is replayed at two cycles an entry |
+| K24 | a failed copy whose entries fall in one undo-log chain (for example 44 updates of one instrument) holds the next packet's lookups of that chain for about 90 `decode_clk` cycles, so its envelopes can miss 700 ns; scenario `lat_fail_one_chain`, K31 (design review T1) | the log does not merge writes to one instrument, and a chain is replayed at two cycles an entry |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore store are reset while the table survives (specification 9) |
 | K26 | a stopped lane that holds a lone event marker and a follower makes every later event walk all its lanes, which delays the data behind those events by at least 213 ns (design review T3) | an event is placed without a walk only when no follower is held |
 | K27 | four-state unit runs outside CI: `make test-seq-icarus` gives 170 passed and 33 failed (round-trip and `decode_clk` reset checks), `make test-pool-icarus` 1 failed (one descriptor offset of the event-placement sweep) | the same before and after this round's changes; causes not examined |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario; the model covers only the two extreme chain layouts and takes 285 s of its 300 s limit; three channels replaying at once would offer about 70 M restores/s against the store's 62.5 M/s, not reduced to a failing case | time; `runs/model.md` 6 lists what the model leaves out |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 38 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone; the ring manager datasheet 6.9 says an event walk may meet a lane reset, while the RTL holds the reset off during a walk | found while this round's changes were tested and reviewed; not yet addressed |
+| K31 | live envelopes miss 700 ns after a late FCS failure (`lat_fail_chains`, `lat_fail_one_chain`, `lat_fail_run`), behind channel reset and packet gap events of several channels (`lat_restart_events`, `lat_gap_events`) and beside lanes that drain a backlog (`lat_backlog_drain`); worst 797 to 1,419 ns | the checker and `sram_ctrl` hold the lookups after a failure for the replay, each event walks its lanes before the next one and before their data, and a backlogged lane wins every contest in which the live lanes' room is stale (`runs/latency_scenarios.md`) |
+| K32 | with the same failures in a row on three channels 0.4 us apart (`lat_fail_together`) three envelopes of channel 2 are lost, live envelopes take up to 2,885 ns, and the latency check fails | the three checkers replay at once, and channel 2's checker drops three keys for want of a buffer (statistic 9, `seq_check` datasheet decision 1), seen at 1,187.3, 1,187.8 and 1,188.3 us through a scratch probe of `stat[9]` |

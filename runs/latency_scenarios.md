@@ -1,0 +1,102 @@
+# latency_scenarios.md  Latency scenarios on the RTL of 4d60710
+
+## Scenarios
+
+Seven scenarios were added to `tests/cases` for live envelopes that leave
+the link pins more than 700 ns after their entry's last byte (specification
+10.2). None of them retrains the link or holds a live lane without host
+room, so every live envelope outside the two stopped lanes of
+`lat_backlog_drain` is checked. The scenarios are listed in the following
+table.
+
+| Scenario | Case |
+|---|---|
+| `lat_fail_chains` | nine first copies of 44 entries over all eight undo chains fail, each with a live packet back to back behind it, whose instruments start at chain 7 |
+| `lat_fail_one_chain` | three first copies of 44 updates of one instrument fail, the packet behind uses 31 other instruments of the same chain |
+| `lat_fail_run` | eight packets of 40 entries back to back on line A of every channel, packets 3 to 6 with a bad FCS, line B 2 us behind, channels 4 us apart |
+| `lat_fail_together` | the same with the channels 0.4 us apart |
+| `lat_restart_events` | the three channels jump 1,000 packets ahead within 300 ns, six times, with six-entry packets |
+| `lat_gap_events` | the three channels lose one packet on both lines at once, six times |
+| `lat_backlog_drain` | lanes 3 and 9 (16-slot rings) stop twice for 60 to 70 us and then drain while all three channels run at wire rate, steered in runs of four entries per lane |
+
+## Results
+
+The runs used `tb/top/run_verilator.sh --jobs 3 ci` on the RTL and
+testbench of `4d60710` with the reference model of this change, and were
+repeated with the same figures by `make test-top` (`31 passed, 7 failed`,
+every failure a listed known miss). The 31 earlier short scenarios pass.
+The results of the new ones are listed in the following table. The wall
+times are from the first run, and under a heavier load the second took 21
+to 61 s a scenario.
+
+| Scenario | Live envelopes checked | Over 700 ns | Worst (ns) | Compare | Wall time (s) |
+|---|---|---|---|---|---|
+| `lat_fail_chains` | 840 | 11 | 797.1 | latency only | 25 |
+| `lat_fail_one_chain` | 312 | 12 | 1,419.4 | latency only | 17 |
+| `lat_fail_run` | 960 | 3 | 793.6 | latency only | 45 |
+| `lat_fail_together` | 957 | 47 | 2,885.1 | latency, 3 envelopes missing | 52 |
+| `lat_restart_events` | 648 | 5 | 837.1 | latency only | 11 |
+| `lat_gap_events` | 756 | 43 | 1,173.1 | latency only | 13 |
+| `lat_backlog_drain` | 1,956 (138 exempt) | 185 | 1,161.1 | latency only | 19 |
+
+Some lines of the reports follow.
+
+```
+FAIL 444289.2 ns [latency] lane 1: 797.1 ns from the last byte of channel 2 packet 4 entry 1
+FAIL 344629.2 ns [latency] lane 0: 1419.4 ns from the last byte of channel 1 packet 4 entry 0
+FAIL 269329.2 ns [latency] lane 1: 837.1 ns from the last byte of channel 2 packet 1007 entry 5
+FAIL 433729.2 ns [latency] lane 10: 941.1 ns from the last byte of channel 2 packet 7 entry 34
+    missing data ch 2 packet 4 instrument 40128 seq 1 entry 8 flags 0
+```
+
+The `+latency_trace` runs place the time in the `verdict` stage after a
+failure (up to 363 ns in `lat_fail_chains` and 2,400 ns in
+`lat_fail_together`) and in the `offer` stage behind events and backlogged
+lanes. The first failures of `lat_restart_events` and `lat_gap_events`, at
+253 us, follow the channel reset events of the first synchronization, which
+arrive in the same way.
+
+## Forms that passed
+
+The following forms were tried first and met 700 ns on the same RTL, so a
+pass of the committed scenarios depends on their timing. In
+`lat_fail_chains` the misses come from the first two entries behind the
+failure, and three of its nine failures stayed under 700 ns.
+
+| Form | Worst (ns) |
+|---|---|
+| failures in a row on channel 0 alone, other inputs as `lat_fail_run` | 517.6 |
+| restarts with the channels 8 ns apart and one lane pattern for all | 645.1 |
+| backlog drain with instruments steered in turn over the lanes | 601.1 |
+| `lat_backlog_drain` without the stopped readers (control) | 629.1 |
+
+## Reference model
+
+The reference model rejected the first form of `lat_fail_run` with
+`channel 0 needs more than four standby slots at 295.040 us`. It counted
+the open reissue windows of all channels against the four slots of one
+channel, while each arbiter has slots of its own. The count is now kept per
+channel. With that fixed, the compare of the 4 us form reported
+`placed after later envelopes of its channel` for entries 37 to 39 of
+channel 0's reissue of packet 3. The envelope buffer grants the reissue
+token to the channels in turn, so a later reissue of another channel slows
+an open one, which the window did not allow for. An open window now widens
+by 1 us per entry of every reissue of another channel queued while it is
+open. The model tests were seen to fail on that rule with the widening
+removed (`299 passed, 1 failed`).
+
+| Check | Before | After |
+|---|---|---|
+| `lat_fail_run`, three channels | rejected, four standby slots | generated, 1,344 envelopes |
+| `lat_fail_run`, compare other than latency | 3 errors (order in channel) | 0 |
+| `make test-model` | 261 passed, 0 failed | 300 passed, 0 failed |
+| the 31 earlier short scenarios | 31 passed | 31 passed |
+
+## Loss and what was not checked
+
+The three envelopes lost in `lat_fail_together` are keys that channel 2's
+checker dropped for want of a buffer. A scratch copy of the testbench that
+printed `stat[9]` of each `seq_check` showed three item overflows on
+channel 2, at 1,187.268, 1,187.780 and 1,188.292 us, and none elsewhere.
+That copy is not kept. The new scenarios were not run in Icarus, on the netlist or under
+coverage. The figures above are from one seed of each scenario.
