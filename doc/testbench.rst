@@ -512,7 +512,12 @@ addresses no scenario uses. It replays the expected lanes of the scenario
 from ``expect.txt`` as the card would: each envelope after its decision
 and last byte plus 300 ns, with lane order kept, optional envelopes left
 out, reissues at most one per 250 ns, a backlogged lane last and events
-grouped into one frame for every lane whose head they are.
+grouped into one frame for every lane whose head they are. A live data
+envelope may pass up to 255 queued reissues of other instruments in its
+lane, as the card may check them anywhere in their window. The card model
+still sends live envelopes of ``lat_fail_run`` and ``lat_fail_together`` up
+to 40 us late, and those two scenarios fail their latency check against
+it. The cause in the card model has not been traced.
 
 ``run_verilator.sh --selftest ci`` runs every short scenario against the
 card model, and then one run per planted fault. A planted run passes only
@@ -802,7 +807,7 @@ The runs against ``card_model`` are listed in the following table.
 ===========================================================  ======================
 Run                                                          Result
 ===========================================================  ======================
-``run_verilator.sh --selftest ci`` (24 scenarios and the 9   31 passed, 2 failed
+``run_verilator.sh --selftest ci`` (38 scenarios and the 12  48 passed, 2 failed
 planted faults of section 9)
 ``run_verilator.sh --card-model long_run`` (12 ms,           1 passed, 0 failed
 78 s wall clock)
@@ -814,11 +819,8 @@ four-state check on, lanes compared)
 --coverage gap_single``                                      testbench files
 ===========================================================  ======================
 
-The two self-test failures follow from the register map of ``regs``:
-``reset_sys`` cannot run, because ``SOFT_RESET`` has no bit for
-``sys_clk``, and in ``reset_return`` the fixed 8.2 us reset pulse of
-``return_clk`` holds the return link past the sync that the script places
-3 us after the reset's end.
+The two self-test failures are ``lat_fail_run`` and ``lat_fail_together``
+(section 9). Every planted fault is caught.
 
 The ``long_run`` report of the card model shows the form of the release
 figures, as in the following lines from ``sim.log``. They are the card

@@ -392,6 +392,7 @@ module card_model
   // check later anywhere in their window. Reissues leave at most one per token round trip. A
   // lane that had to wait for host slots goes last until it is empty.
   localparam real REISSUE_GAP_NS = 250.0;
+  localparam int  REISSUE_DEPTH  = 256;
   real last_reissue = -1.0e9;
 
   function automatic bit is_reissue(input int r);
@@ -407,9 +408,9 @@ module card_model
   function automatic int lane_candidate(input int lane);
     int r = lane_head[lane];
     int held = -1;
-    int held_records [0:15];
+    int held_records [0:REISSUE_DEPTH-1];
     candidate_previous = -1;
-    for (int depth = 0; depth < 16 && r >= 0; depth++) begin
+    for (int depth = 0; depth < REISSUE_DEPTH && r >= 0; depth++) begin
       if (record_due[r] > $realtime) return -1;
       if (depth == 0) begin
         if (!is_reissue(r) || $realtime - last_reissue >= REISSUE_GAP_NS) return r;
