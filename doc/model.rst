@@ -607,13 +607,17 @@ measured on the design. The register guard covers the bridge, the return
 link, the configuration handshake and the SRAM pipeline. A reissue of a
 packet is checked between the moment it is ready (the failure, or the end of
 its standby copy) and 2 us plus 1 us per entry after every reissue queued
-before it has finished, because one token serves all channels. The checker
+before it has finished, because one token serves all channels. The token is
+granted to the channels in turn, so a reissue of another channel that is
+queued while the window is open can take every other turn, and it widens the
+window by 1 us per entry of its own. The checker
 replays a failed copy's log once its verdicts are back, one restore every two
 cycles, and the late edge of 400 ns and 32 ns per restore covers the verdict
 latency and lookups sent ahead of the restores.
 
 Some constraints are checked directly. Frames on one line must not overlap.
-The standby copies and queued reissues of a channel must fit in four slots.
+The standby copies and queued reissues of a channel must fit in that
+channel's four slots, where a reissue keeps its slot until its window ends.
 A queued reissue may free its slot at any time in its window, so a demoted
 line's copy must not arrive while the slot count depends on that time.
 An envelope must be decided at least 10 us before the end of the run. After
@@ -778,7 +782,20 @@ Scenario               Envelopes   Contents
                                    is open, the reissue is in order
 ``two_failed_copies``  575         two first copies writing one instrument fail,
                                    the reissue carries the weakness's gap flag
-``xcheck_short``      118         four instruments per channel and three packets
+``lat_fail_chains``    1,428       nine failed copies over all eight undo chains,
+                                   each with a live packet right behind
+``lat_fail_one_chain`` 495         three failed copies of 44 updates of one
+                                   instrument, the next packet in its chain
+``lat_fail_run``       1,344       packets 3 to 6 fail on line A of every
+                                   channel, channels 4 us apart
+``lat_fail_together``  1,344       the same with the channels 0.4 us apart
+``lat_restart_events`` 936         three channels restart their numbering within
+                                   300 ns, six times
+``lat_gap_events``     1,092       packet gap events on three channels at once,
+                                   six times
+``lat_backlog_drain``  2,160       two 16-slot lanes stop and drain twice beside
+                                   wire-rate traffic in runs per lane
+``xcheck_short``       118         four instruments per channel and three packets
                                    right after the set-up, for the four-state run
 ====================== =========== ============================================
 
@@ -791,6 +808,13 @@ those two are not shown by the unit tests. The unit tests check the counts of
 this table per lane. The data total of ``gap_single``
 (443) was derived by hand from its packet sizes and templates, and the other
 counts are the model's own and guard against regressions.
+
+The scenarios from ``lat_fail_chains`` on hold the cases in which live
+envelopes have been seen to leave more than 700 ns after their last byte.
+None of them retrains the link or holds a live lane without host room, so
+the unit tests check that the model gives a last byte, and with it a latency
+check, to every live envelope outside a lane with drops. Their results on
+the design are kept in the run records.
 
 Traffic in ``reset_sys`` resumes at 320 us. The reset at 285.9 us ends
 8.692 us later, and the source and group registers of the six lines then take

@@ -138,6 +138,17 @@ struct Reissue {
   Time end = 0;
 };
 
+// A reissue whose window is still open, with the records and the slot
+// release that follow its end.
+struct OpenReissue {
+  int channel = 0;
+  uint32_t packet = 0;
+  Time end = 0;
+  bool checked = false;
+  std::vector<size_t> records;
+  size_t slot = 0;
+};
+
 struct Restore {
   Time time;
   LogEntry entry;
@@ -202,6 +213,7 @@ class Run {
   uint64_t order = 0;
   uint32_t next_source = 1;
   Time reissue_free = 0;
+  std::vector<OpenReissue> open_reissues;
   bool phy_up[kLines] = {true, true, true, true, true, true};
   bool line_reset[kLines] = {};
   bool enabled[kLines] = {true, true, true, true, true, true};
@@ -659,9 +671,26 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   Reissue r;
   r.copy = copy;
   r.start = t;
-  r.end = std::max(t, reissue_free) + kReissueBase +
-          kReissuePerEntry * Time(standby.decoded.entries.size());
+  Time length = kReissuePerEntry * Time(standby.decoded.entries.size());
+  r.end = std::max(t, reissue_free) + kReissueBase + length;
   reissue_free = r.end;
+
+  // The token is granted round robin, so a later reissue of another channel
+  // can take every other entry's turn from one that is still open.
+  for (OpenReissue& open : open_reissues) {
+    if (open.channel == c || open.end <= t) continue;
+    open.end += length;
+    reissue_free = std::max(reissue_free, open.end);
+    Channel& owner = channel[open.channel];
+    owner.reissue_slots[open.slot].end = open.end;
+    if (!open.checked) {
+      auto queued = owner.reissue.find(open.packet);
+      if (queued != owner.reissue.end()) queued->second.end = open.end;
+      continue;
+    }
+    for (size_t index : open.records) out.records[index].time_high = open.end;
+  }
+  open_reissues.push_back({c, packet, r.end, false, {}, ch.reissue_slots.size()});
   ch.reissue[packet] = r;
   ch.reissue_slots.push_back(r);
   count("reissues");
@@ -690,7 +719,13 @@ void Run::on_reissue(const Event& e) {
   auto found = ch.reissue.find(packet);
   if (found == ch.reissue.end()) return;
   Reissue info = found->second;
+  if (p.reissue_late && info.end > e.time) {
+    push(info.end, kReissue, e.a, e.b, e.epoch);
+    return;
+  }
   ch.reissue.erase(found);
+  for (OpenReissue& o : open_reissues)
+    if (o.channel == e.a && o.packet == packet && !o.checked) o.checked = true;
   apply_restores(ch, kNever);
   const Copy& copy = wire.copies[size_t(info.copy)];
   uint32_t source = next_source++;
@@ -712,7 +747,8 @@ void Run::on_reissue(const Event& e) {
     receive_window(r, copy);
     int flags = verdict_flags(v) | kFlagReissue | (copy.side ? kFlagLineB : 0);
     r.envelope = data_envelope(copy.channel, r.lane, packet, entry, flags);
-    add(r);
+    size_t index = add(r);
+    if (open) open->records.push_back(index);
   }
 }
 
@@ -814,6 +850,7 @@ void Run::restart_channels() {
     fresh.epoch = channel[c].epoch + 1;
     channel[c] = fresh;
   }
+  open_reissues.clear();
   for (const Copy& copy : wire.copies) {
     int& current = state[size_t(copy.id)];
     if (current == kFirst || current == kStandby || current == kDiscarded) current = kIgnored;

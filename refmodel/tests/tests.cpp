@@ -680,6 +680,39 @@ static void test_guards() {
 }
 
 // ============================================================================
+// Standby slots and reissue windows
+// ============================================================================
+
+static Time reissue_window(const Prediction& p, int c) {
+  for (const Record& r : p.records)
+    if (r.envelope.channel() == c && (r.envelope.flags() & kFlagReissue)) return r.time_high - r.time_low;
+  return -1;
+}
+
+static void test_reissue_sharing() {
+  // A demoted line that leads by 20 us needs a slot for every copy in
+  // flight on the other line, so one channel still runs out of slots.
+  std::string lead = std::string(kPrologue) + "lag 0 20us\n" +
+                     "traffic 0 from 230us count 40 every 1.5us size 200 templates 1 pool 100 16\n" +
+                     "fault 0 2 A fcs\n";
+  CHECK_MSG(rejects(lead), "five standby copies of one channel");
+
+  // The token is granted round robin, so a reissue of channel 1 queued while
+  // channel 0's is open widens channel 0's window by its own length.
+  std::string base = std::string(kPrologue) +
+                     "traffic 0 from 230us count 2 every 20us size 364 templates 1 pool 100 16\n" +
+                     "traffic 1 from 231us count 2 every 20us size 364 templates 1 pool 20000 16\n" +
+                     "fault 0 2 A fcs\n";
+  Scenario alone = parse_scenario_text(base, "alone");
+  Scenario shared = parse_scenario_text(base + "fault 1 2 A fcs\n", "shared");
+  Time window_alone = reissue_window(predict(alone, build_wire(alone)), 0);
+  Time window_shared = reissue_window(predict(shared, build_wire(shared)), 0);
+  CHECK_MSG(window_alone == kReissueBase + 10 * kReissuePerEntry, "reissue window of ten entries");
+  CHECK_MSG(window_shared == window_alone + 10 * kReissuePerEntry,
+            "a later reissue of another channel widens an open window");
+}
+
+// ============================================================================
 // Numbering restart, return silence and reset scripts
 // ============================================================================
 
@@ -834,6 +867,13 @@ static const Counts kCounts[] = {
     {"l1_pool_full", {1458, 1455, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3}, 0},
     {"l2_retrain_aligned", {123, 123, 123, 123, 123, 123, 123, 122, 122, 120, 120, 120, 120, 120, 120, 120}, 0},
     {"l4_token_stopped", {3, 3, 3, 3, 3, 3, 3, 19, 54, 54, 51, 53, 52, 52, 52, 52}, 0},
+    {"lat_backlog_drain", {135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135}, 0},
+    {"lat_fail_chains", {96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 69, 69, 69, 69}, 0},
+    {"lat_fail_one_chain", {282, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 12, 12, 9}, 0},
+    {"lat_fail_run", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
+    {"lat_fail_together", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
+    {"lat_gap_events", {69, 69, 63, 63, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69}, 0},
+    {"lat_restart_events", {60, 60, 60, 60, 54, 54, 60, 60, 60, 60, 54, 54, 60, 60, 60, 60}, 0},
     {"link_drop", {177, 177, 176, 176, 175, 175, 175, 175, 175, 175, 175, 174, 174, 174, 174, 174}, 0},
     {"long_run", {5307, 5306, 5307, 5308, 5307, 5306, 5305, 5305, 5305, 5305, 5304, 5304, 5303, 5303, 5304, 5304}, 0},
     {"r1_overtake", {32, 32, 32, 32, 31, 31, 31, 31, 31, 35, 29, 29, 28, 28, 28, 28}, 0},
@@ -891,6 +931,15 @@ static void test_scenarios(const std::string& cases) {
     bool same = optional == c.optional;
     for (int l = 0; l < kLanes; ++l) same &= lane[l] == c.lane[l];
     CHECK_MSG(same, name + ": envelopes per lane");
+
+    // the latency scenarios exempt no live envelope outside a lane with drops
+    if (name.rfind("lat_", 0) == 0) {
+      int unchecked = 0;
+      for (const Record& r : p.records)
+        unchecked += r.envelope.kind() == kKindData && !(r.envelope.flags() & kFlagReissue) &&
+                     !p.drops_possible[r.lane] && r.last_byte == 0;
+      CHECK_MSG(unchecked == 0, name + ": latency of every live envelope is checked");
+    }
 
     // scenario-specific expectations
     auto data_of = [&](int channel, uint32_t packet) {
@@ -1045,6 +1094,18 @@ static void test_scenarios(const std::string& cases) {
                     again->envelope.flags() == (kFlagReissue | kFlagGap),
                 "two_failed_copies: reissued X:3 carries the gap flag of the known weakness");
       CHECK(p.counts["packet_gaps"] == 1 && p.counts["packets_missing"] == 1);
+    } else if (name == "lat_fail_chains") {
+      CHECK(p.counts["failed_first_copies"] == 9 && p.counts["reissues"] == 9);
+    } else if (name == "lat_fail_one_chain") {
+      CHECK(p.counts["failed_first_copies"] == 3 && p.counts["reissues"] == 3);
+    } else if (name == "lat_fail_run" || name == "lat_fail_together") {
+      CHECK(p.counts["failed_first_copies"] == 6 && p.counts["reissues"] == 6 && p.counts["demotions"] == 3);
+    } else if (name == "lat_restart_events") {
+      CHECK(p.counts["channel_resets"] == 18);
+    } else if (name == "lat_gap_events") {
+      CHECK(p.counts["packet_gaps"] == 18 && p.counts["channel_resets"] == 3);
+    } else if (name == "lat_backlog_drain") {
+      for (int l = 0; l < kLanes; ++l) CHECK(p.drops_possible[l] == (l == 3 || l == 9));
     } else if (name == "corrupt_overlap") {
       int late = 0, gap = 0;
       for (const Record& r : p.records) {
@@ -1071,6 +1132,7 @@ int main(int argc, char** argv) {
     test_steering();
     test_packing();
     test_guards();
+    test_reissue_sharing();
     test_compare(cases);
     test_receive_window(cases);
     test_lane_reset(cases);

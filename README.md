@@ -98,3 +98,5 @@ Each row gives the issue and its reason. Row K5 is the failing check that
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario, and the model covers only the two extreme chain layouts; three channels that each fail a 40-entry first copy at once delay the next packets' verdicts by up to 2.9 us and lose entries for lack of a buffer (a local scenario of six 1,324-byte packets per channel at wire rate, B 2 us behind, packet 3 bad on every channel: worst envelope 3,537 ns, 6 entries missing) | the checkers offer up to 140 M restores/s, the store takes 62.5 M/s from all three FIFOs and issues one restore per five-cycle frame while it drains one bucket, so restores queue in the request FIFOs ahead of later lookups, and a lookup whose bucket holds any restore waits for it; a mend needs lookups ordered only behind restores of their own instrument and a paced replay (an architecture change) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone; the ring manager datasheet 6.9 says an event walk may meet a lane reset, while the RTL holds the reset off during a walk | found while this round's changes were tested and reviewed; not yet addressed |
+| K31 | live envelopes miss 700 ns after a late FCS failure (`lat_fail_chains`, `lat_fail_one_chain`, `lat_fail_run`), behind channel reset and packet gap events of several channels (`lat_restart_events`, `lat_gap_events`) and beside lanes that drain a backlog (`lat_backlog_drain`); worst 797 to 1,419 ns | the checker and `sram_ctrl` hold the lookups after a failure for the replay, each event walks its lanes before the next one and before their data, and a backlogged lane wins every contest in which the live lanes' room is stale (`runs/latency_scenarios.md`) |
+| K32 | with the same failures in a row on three channels 0.4 us apart (`lat_fail_together`) three envelopes of channel 2 are lost, live envelopes take up to 2,885 ns, and the latency check fails | the three checkers replay at once, and channel 2's checker drops three keys for want of a buffer (statistic 9, `seq_check` datasheet decision 1), seen at 1,187.3, 1,187.8 and 1,188.3 us through a scratch probe of `stat[9]` |
