@@ -724,8 +724,10 @@ void Run::on_reissue(const Event& e) {
     return;
   }
   ch.reissue.erase(found);
+  OpenReissue* open = nullptr;
   for (OpenReissue& o : open_reissues)
-    if (o.channel == e.a && o.packet == packet && !o.checked) o.checked = true;
+    if (o.channel == e.a && o.packet == packet && !o.checked) open = &o;
+  if (open) open->checked = true;
   apply_restores(ch, kNever);
   const Copy& copy = wire.copies[size_t(info.copy)];
   uint32_t source = next_source++;
