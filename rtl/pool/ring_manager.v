@@ -198,9 +198,10 @@ module ring_manager (
     reg  [4:0]  walk_event;
     reg  [15:0] par_lanes;
     reg         par_insert;
-    reg  [15:0] follow_lanes;
+    reg  [15:0] chain_lanes;
     reg  [4:0]  lone_event;
-    reg  [4:0]  follow_head;
+    wire        chain_step;
+    wire [4:0]  chain_next;
 
     wire        flush_start;
     wire [3:0]  flush_lane;
@@ -223,7 +224,7 @@ module ring_manager (
     wire [LANES*6-1:0]  age_bus;
     wire [LANES-1:0]    nonempty;
     wire [LANES-1:0]    single;
-    wire [LANES-1:0]    follow_bus;
+    wire [LANES-1:0]    chain_bus;
     wire [LANES-1:0]    stale_bus;
     wire [LANES-1:0]    backlog;
     wire [LANES-1:0]    backlog_entry;
@@ -263,7 +264,7 @@ module ring_manager (
             reg [11:0] head;
             reg        busy;
             reg        one;
-            reg        follow;
+            reg        chain;
             reg        stale;
             reg [5:0]  age;
             reg        waited;
@@ -272,31 +273,31 @@ module ring_manager (
             wire [3:0] lane_index = l;
             wire enq_here   = enq_onehot[l];
             wire new_head   = enq_here && !busy;
-            wire emptied    = deq_onehot[l] && one && !follow;
-            wire follow_step = deq_onehot[l] && follow;
-            wire par_here   = par_insert && (par_lanes[l] || (follow_lanes[l] && (!busy || emptied)));
-            wire follow_here = par_insert && follow_lanes[l] && busy && !emptied;
+            wire step_here  = deq_onehot[l] && chain_step;
+            wire emptied    = deq_onehot[l] && one && !chain_step;
+            wire par_here   = par_insert && (par_lanes[l] || (chain_lanes[l] && (!busy || emptied)));
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
 
             // list head
-            // A stale lane's tail is the marker of lone_event, which is not
-            // in the tail memory. A follower is a second marker behind a
-            // lone head marker, without a link entry. one then flags the
-            // follower as the tail, and the dequeue of the head makes the
-            // follower the head. A lone marker that is dequeued as its
-            // follower arrives leaves the follower as a new head.
+            // A lane that takes markers without a walk holds a run of the
+            // lone chain. While it is stale the run ends at lone_event,
+            // which is not in the tail memory, and later lone events extend
+            // it without touching the lane. The dequeue of a run marker
+            // other than the last steps to the next chain event without a
+            // fetch. A lone marker that is dequeued as the next one arrives
+            // leaves the new marker as the head.
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
-                    head   <= 12'd0;
-                    busy   <= 1'b0;
-                    one    <= 1'b0;
-                    follow <= 1'b0;
-                    stale  <= 1'b0;
+                    head  <= 12'd0;
+                    busy  <= 1'b0;
+                    one   <= 1'b0;
+                    chain <= 1'b0;
+                    stale <= 1'b0;
                 end else if (flush_here) begin
-                    busy   <= 1'b0;
-                    follow <= 1'b0;
-                    stale  <= 1'b0;
+                    busy  <= 1'b0;
+                    chain <= 1'b0;
+                    stale <= 1'b0;
                 end else begin
                     if (enq_here)
                         one <= !busy;
@@ -308,18 +309,16 @@ module ring_manager (
                     end
                     if (emptied)
                         busy <= 1'b0;
-                    if (par_here || follow_step)
-                        head  <= {3'b100, lone_event, lane_index};
-                    if (follow_step)
-                        follow <= 1'b0;
+                    if (deq_onehot[l] && !chain_step)
+                        chain <= 1'b0;
+                    if (step_here)
+                        head <= {3'b100, chain_next, lane_index};
                     if (par_here) begin
+                        head  <= {3'b100, lone_event, lane_index};
                         busy  <= 1'b1;
                         one   <= 1'b1;
+                        chain <= 1'b1;
                         stale <= 1'b1;
-                    end
-                    if (follow_here) begin
-                        follow <= 1'b1;
-                        stale  <= 1'b1;
                     end
                     if (suc_here) begin
                         head <= suc_node;
@@ -361,7 +360,7 @@ module ring_manager (
             assign age_bus[6*l +: 6]    = age;
             assign nonempty[l]          = busy;
             assign single[l]            = one;
-            assign follow_bus[l]        = follow;
+            assign chain_bus[l]         = chain;
             assign stale_bus[l]         = stale;
             assign backlog[l]           = waited;
             assign backlog_entry[l]     = waited && !waited_last;
@@ -463,7 +462,8 @@ module ring_manager (
     reg  [4:0]  count_minus;
     reg         alloc_done;
     reg         release_done;
-    wire        count_from_retire = retire_pending && !event_free_pending && !count_busy;
+    wire        visit_busy;
+    wire        count_from_retire = retire_pending && !event_free_pending && !count_busy && !visit_busy;
     wire        count_from_flush  = flush_count && !retire_pending && !event_free_pending
                                  && !count_busy;
     wire        count_step        = count_from_retire || count_from_flush;
@@ -541,6 +541,10 @@ module ring_manager (
     reg         walk_valid;
     reg  [3:0]  walk_lane;
     reg  [15:0] walk_onehot;
+    // The lane being walked leaves the contest, so the sequencer lets go of
+    // it within a few clocks, and the walk steps only while the sequencer
+    // cannot take it.
+    wire [15:0] walk_lane_held = {16{walk_valid}} & walk_onehot;
     reg  [15:0] walk_rest;
     reg  [15:0] entry_lanes;
     reg         event_sorted;
@@ -600,15 +604,15 @@ module ring_manager (
     // The descriptor is released a clock after its walk starts, from a
     // register to keep desc_ready short, and a data descriptor that follows
     // is handled while the walk goes on. Empty lanes take the marker in
-    // their head registers (par_lanes), and stale lanes, whose only node is
-    // the previous such marker, take it as a follower (follow_lanes).
-    // Neither writes a memory, and both leave the lane stale. This is done
-    // only when every stale lane takes the follower and no follower is
-    // left from before, because lone_event names the tail of every stale
-    // lane. The other lanes are walked and stay pending until the walk has
-    // passed them. The walk spends a clock on each lane registering its
-    // busy flag and tail, and may step in the next, but never in a clock
-    // that queues or drops a data envelope.
+    // their head registers (par_lanes), and stale lanes, whose run ends at
+    // the previous lone event, take it through the chain (chain_lanes).
+    // Neither writes a lane memory, and both leave the lane stale. This is
+    // done only when every stale lane takes the event, because lone_event
+    // names the tail of every stale lane. The other lanes are walked, and a
+    // data descriptor for a lane not yet walked waits. The walk spends a
+    // clock on each lane registering its busy flag and tail, and may step
+    // in the next, but never in a clock that queues or drops a data
+    // envelope or while the sequencer may take the lane.
     reg         walk_in;
     reg         walk_settled;
     reg         walk_blocked;
@@ -629,7 +633,11 @@ module ring_manager (
     reg         walk_first_desc;
     reg  [15:0] walk_first_onehot;
     reg  [3:0]  walk_first_lane;
-    wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_rest);
+    // Lanes that the sequencer holds are walked last, because a step on
+    // them must wait until their send has settled.
+    wire [15:0] walk_free   = walk_rest & ~(busy_lanes | event_busy | seq_data);
+    wire [15:0] walk_order  = walk_free != 16'd0 ? walk_free : walk_rest;
+    wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_order);
 
     reg         walk_done;
     wire        event_start = event_go && !event_none;
@@ -666,7 +674,6 @@ module ring_manager (
     // head registers is not written to the tail memory. The successor check
     // needs no rebuild, because a lane with a link to follow is not stale.
     wire        tail_stale  = stale_bus[tail_lane];
-    wire        tail_follow = follow_bus[tail_lane];
     assign tail_enq = tail_stale ? {3'b100, lone_event, tail_lane} : tail_mem[tail_lane];
     assign tail_suc = tail_mem[suc_wait_lane2];
 
@@ -720,9 +727,8 @@ module ring_manager (
             par_lanes     <= 16'd0;
             par_insert    <= 1'b0;
             lone_ok       <= 1'b0;
-            follow_lanes  <= 16'd0;
+            chain_lanes   <= 16'd0;
             lone_event    <= 5'd0;
-            follow_head   <= 5'd0;
             walk_all_drop <= 1'b0;
             walk_in       <= 1'b0;
             walk_valid    <= 1'b0;
@@ -811,7 +817,7 @@ module ring_manager (
 
             walk_start   <= event_start;
             walk_settled <= walk_valid && !walk_step;
-            walk_blocked <= ((busy_lanes | event_busy) & walk_onehot) != 16'd0;
+            walk_blocked <= ((busy_lanes | event_busy | seq_data) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
             walk_tail    <= stale_bus[walk_lane] ? {3'b100, lone_event, walk_lane} : tail_mem[walk_lane];
             walk_holding <= walk_hold != 16'd0;
@@ -827,7 +833,7 @@ module ring_manager (
             walk_first_lane   <= desc_dest;
 
             walk_next      <= walk_choice;
-            walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_rest);
+            walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_order);
             walk_next_in   <= (walk_choice & walk_entry) != 16'd0;
             walk_last      <= walk_rest == 16'd0;
 
@@ -835,7 +841,7 @@ module ring_manager (
             // event is sorted take its marker in their head registers a clock
             // after the walk starts.
             par_ready    <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
-            lone_ok      <= follow_bus == 16'd0 && (stale_bus & ~entry_lanes) == 16'd0;
+            lone_ok      <= (stale_bus & ~entry_lanes) == 16'd0;
             par_insert   <= event_start && !event_lost && lone_ok;
 
             // drops are counted a clock later, when the port is free
@@ -855,11 +861,9 @@ module ring_manager (
                 walk_entry    <= entry_lanes;
                 walk_hold     <= desc_lanes & ~lone_lanes;
                 par_lanes     <= par_ready;
-                follow_lanes  <= entry_lanes & stale_bus;
-                if (lone_lanes != 16'd0) begin
-                    lone_event  <= event_slot;
-                    follow_head <= lone_event;
-                end
+                chain_lanes   <= entry_lanes & stale_bus;
+                if (lone_lanes != 16'd0)
+                    lone_event <= event_slot;
             end else begin
                 if (walk_step) begin
                     walk_hold <= walk_hold & ~walk_onehot;
@@ -914,7 +918,11 @@ module ring_manager (
 
     // Backlogged lanes compete only when no other lane is eligible. The
     // contest set and the winner are registered, one clock each.
+    // A lane with a live data head and host room keeps the backlogged lanes
+    // out of the contest even in the clocks in which it is not eligible
+    // itself (a descriptor pending, its room stale after a send).
     wire [15:0] eligible_fresh = eligible & ~backlog;
+    wire [15:0] live_heads     = head_is_data & slot & ~backlog;
     reg  [15:0] contest;
     reg  [15:0] winner;
     reg         fresh_any;
@@ -935,7 +943,7 @@ module ring_manager (
         for (l = 0; l < LANES; l = l + 1) begin : compare
             assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
             assign eligible[l]  = head_is_data[l] && slot[l] && !room_stale[l] && !pending_lanes[l]
-                               && !walk_hold[l];
+                               && !walk_lane_held[l];
             assign enq_row[l]   = enq_new && desc_onehot[l];
             assign suc_row[l]   = suc_data && suc_lane == l;
             if (l > 0) begin : tie
@@ -992,6 +1000,7 @@ module ring_manager (
     // ========================================================================
     wire [15:0] event_head;
     wire [15:0] event_lanes;
+    wire [15:0] event_later;
     reg  [4:0]  candidate;
     reg         candidate_valid;
 
@@ -1000,6 +1009,8 @@ module ring_manager (
             assign event_head[l]  = nonempty[l] && head_bus[12*l + 11] && slot[l] && !room_lock[l]
                                  && !room_stale[l];
             assign event_lanes[l] = event_head[l] && head_bus[12*l + 4 +: 5] == candidate;
+            assign event_later[l] = nonempty[l] && head_bus[12*l + 11] && slot[l]
+                                 && (room_lock[l] || room_stale[l]) && head_bus[12*l + 4 +: 5] == candidate;
         end
     endgenerate
 
@@ -1037,11 +1048,12 @@ module ring_manager (
             candidate          <= candidate_next;
             candidate_valid    <= event_head != 16'd0;
             fallback           <= contest & (~contest + 16'd1);
-            contest            <= eligible_fresh != 16'd0 ? eligible_fresh : eligible;
+            contest            <= live_heads != 16'd0 ? eligible_fresh : eligible;
             fresh_any          <= eligible_fresh != 16'd0;
             winner             <= pick_set;
             event_waiting      <= candidate_valid && event_lanes != 16'd0;
-            event_ready        <= eligible == 16'd0 && candidate_valid && event_lanes != 16'd0;
+            event_ready        <= (head_is_data & slot) == 16'd0 && event_later == 16'd0
+                               && candidate_valid && event_lanes != 16'd0;
             event_ready_lanes  <= event_lanes;
             event_ready_marker <= candidate;
         end
@@ -1137,7 +1149,7 @@ module ring_manager (
     // An event may go to a lane whose data descriptor is being queued behind
     // its marker, because the visit of the marker comes at least two clocks
     // after the append.
-    wire [15:0]  usable        = slot & ~room_lock & ~room_stale & ~pending_lanes & ~walk_hold;
+    wire [15:0]  usable        = slot & ~room_lock & ~room_stale & ~pending_lanes;
     wire [15:0]  usable_event  = slot & ~room_lock & ~room_stale;
     reg          proposal_ok;
     wire         event_due     = event_overdue && event_waiting;
@@ -1165,11 +1177,35 @@ module ring_manager (
     wire         act_event    = pick_valid && pick_event;
     assign       visit_pause  = decide_data || decide_fast || pos_ready;
     wire         visit_issue  = !act_event && !visit_pause && visit_rest != 16'd0;
+    assign       visit_busy   = visit_valid || visit_rest != 16'd0;
 
     assign deq_fire = act_data || visit_valid;
     assign deq_lane   = visit_valid ? visit_lane : pick_lane;
     assign deq_onehot = (act_data ? pick_onehot : 16'd0) | (visit_valid ? visit_onehot : 16'd0);
-    assign deq_last   = (deq_onehot & (single | follow_bus)) != 16'd0;
+    assign deq_last   = (deq_onehot & single) != 16'd0 || chain_step;
+
+    // ========================================================================
+    // Lone chain
+    // ========================================================================
+    // Lone events are chained in the order they are placed. A run that was
+    // closed by an explicit enqueue keeps its last event in chain_end_mem,
+    // and a stale run ends at lone_event. An event is not retired while its
+    // visits go on, so its chain entry cannot be reused under them.
+    reg  [4:0]  event_next    [0:31];
+    reg  [4:0]  chain_end_mem [0:15];
+
+    always @(posedge link_clk) begin
+        if (event_start && lone_lanes != 16'd0)
+            event_next[lone_event] <= event_slot;
+        if (enq_fire && stale_bus[enq_lane])
+            chain_end_mem[enq_lane] <= lone_event;
+    end
+
+    wire        visit_chain = (visit_onehot & chain_bus) != 16'd0;
+    wire        visit_stale = (visit_onehot & stale_bus) != 16'd0;
+    wire [4:0]  visit_end   = visit_stale ? lone_event : chain_end_mem[visit_lane];
+    assign      chain_step  = visit_valid && visit_chain && send_event_index != visit_end;
+    assign      chain_next  = event_next[send_event_index];
 
     // Heads are read by lane from two LUT RAM copies, one written by new
     // heads and one by successors, because both can be written in one
@@ -1208,8 +1244,18 @@ module ring_manager (
     wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
     wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
     wire [11:0] flush_held = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
-    wire [11:0] flush_head = tail_follow ? {3'b100, follow_head, flush_pick}
-                           : tail_stale  ? {3'b100, lone_event, flush_pick} : flush_held;
+    reg  [4:0]  flush_run_head;
+
+    always @(*) begin
+        flush_run_head = 5'd0;
+        for (k_win = 0; k_win < LANES; k_win = k_win + 1)
+            flush_run_head = flush_run_head
+                           | ({5{k_win[3:0] == flush_pick}} & head_bus[12*k_win + 4 +: 5]);
+    end
+
+    wire        flush_chain_now = chain_bus[flush_pick];
+    wire [11:0] flush_head      = flush_chain_now ? {3'b100, flush_run_head, flush_pick} : flush_held;
+    wire [4:0]  flush_end_now   = tail_stale ? lone_event : chain_end_mem[flush_pick];
 
     always @(*) begin
         commit_head = proposal_from_suc ? head_suc_mem[proposal_lane][10:0]
@@ -1662,7 +1708,7 @@ module ring_manager (
                     slot[k_lane] <= (send4_used & send4_size) == 21'd0;
             end
 
-            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes & ~walk_hold))
+            room_lock <= (lock_want & (room_lock | ~seq_taking & ~pending_lanes))
                        | lock_busy;
             room_stale <= (room_stale | deq_onehot)
                         & ~({16{send4_valid && !send4_check}} & (16'd1 << send4_lane));
@@ -1726,8 +1772,8 @@ module ring_manager (
     // memories.
     reg  [2:0]  flush_state;
     reg  [11:0] flush_tail;
-    reg         flush_follow;
-    reg  [4:0]  flush_follower;
+    reg         flush_chain;
+    reg  [4:0]  flush_chain_end;
     reg         flush_free_pending;
     reg  [10:0] flush_free_addr;
     wire        flush_free_grant;
@@ -1755,8 +1801,8 @@ module ring_manager (
             flush_state        <= FL_IDLE;
             flush_node         <= 12'd0;
             flush_tail         <= 12'd0;
-            flush_follow       <= 1'b0;
-            flush_follower     <= 5'd0;
+            flush_chain        <= 1'b0;
+            flush_chain_end    <= 5'd0;
             flush_pick         <= 4'd0;
             flush_arm          <= 1'b0;
             flush_go           <= 1'b0;
@@ -1795,8 +1841,8 @@ module ring_manager (
                         flush_state <= FL_NODE;
                         flush_node     <= flush_head;
                         flush_tail     <= tail_enq;
-                        flush_follow   <= tail_follow;
-                        flush_follower <= lone_event;
+                        flush_chain     <= flush_chain_now;
+                        flush_chain_end <= flush_end_now;
                     end
                 end
                 FL_NODE: begin
@@ -1805,9 +1851,15 @@ module ring_manager (
                             flush_free_pending <= 1'b1;
                             flush_free_addr    <= flush_node[10:0];
                         end
+                        // Inside a run the next marker comes from the chain.
+                        // Its entry is read before this marker's event is
+                        // counted, so it cannot have been reused.
                         if (flush_last) begin
                             flush_state <= FL_IDLE;
+                        end else if (flush_chain && !flush_data && flush_event != flush_chain_end) begin
+                            flush_node <= {3'b100, event_next[flush_event], flush_pick};
                         end else begin
+                            flush_chain <= 1'b0;
                             flush_fetch <= 1'b1;
                             flush_state <= FL_WAIT;
                         end
@@ -1817,13 +1869,9 @@ module ring_manager (
                     flush_state <= FL_HOLD;
                 FL_HOLD:
                     flush_state <= FL_FETCH;
-                // A follower has no link entry behind the head marker. Its
-                // event is kept here, because a new event may take
-                // followers while the discard goes on.
                 default: begin
-                    flush_node   <= flush_follow ? {3'b100, flush_follower, flush_pick} : link_out[11:0];
-                    flush_follow <= 1'b0;
-                    flush_state  <= FL_NODE;
+                    flush_node  <= link_out[11:0];
+                    flush_state <= FL_NODE;
                 end
             endcase
         end
