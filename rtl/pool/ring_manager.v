@@ -595,7 +595,7 @@ module ring_manager (
     wire        data_drop  = go && !go_add && !drop_pending;
     wire        data_go    = data_add || data_drop;
 
-    wire        is_event   = desc_held && desc_kind[1] && !walk_active && !flush_arm;
+    wire        is_event   = desc_held && desc_kind[1] && !q_valid && !walk_start && !flush_arm;
     reg         event_none;
     reg         event_lost;
     wire        event_go   = is_event && event_sorted && !count_busy && !event_released;
@@ -619,15 +619,36 @@ module ring_manager (
     wire        walk_drop  = !walk_in;
     wire        walk_step  = walk_valid && walk_settled && !walk_blocked
                           && (walk_in || !drop_pending) && !go;
-    // The next lane is prepared from walk_rest in the clock after it changes,
-    // which is never a clock that loads a lane. The lane of a waiting data
-    // descriptor goes first.
+    // A second event is queued behind the walk (q_*) and its lanes are
+    // walked as soon as the first walk has passed them, so an event
+    // descriptor holds the stream only while two walks are outstanding. The
+    // queued walk takes the place of the first once that is done.
+    reg         q_valid;
+    reg  [15:0] q_rest;
+    reg  [15:0] q_hold;
+    reg  [15:0] q_entry;
+    reg  [4:0]  q_event;
+    reg         q_all_drop;
+    reg         walk_sel;
+    reg  [4:0]  walk_step_event;
+    reg         walk_shift;
+    wire [15:0] walk_avail   = walk_rest | (q_rest & ~walk_hold);
+    wire        walk_promote = q_valid && walk_rest == 16'd0 && walk_hold == 16'd0 && !walk_valid
+                            && !walk_start && !walk_shift;
+
+    // The next lane is prepared from the lanes left in the clock after they
+    // change, which is never a clock that loads a lane. The lane of a
+    // waiting data descriptor goes first, and a lane is walked for the
+    // first event before the queued one.
     reg  [15:0] walk_next;
     reg  [3:0]  walk_next_lane;
     reg         walk_next_in;
+    reg         walk_next_sel;
+    reg         walk_next_any;
     reg         walk_last;
     wire        walk_end   = walk_step && walk_last;
-    wire        walk_first = walk_active && !walk_valid && !walk_start && walk_rest != 16'd0;
+    wire        walk_first = walk_active && !walk_valid && !walk_start && !walk_shift && !walk_promote
+                          && walk_next_any;
     wire        walk_load  = (walk_step && !walk_last) || walk_first;
     wire        desc_data  = desc_held && !desc_kind[1];
     reg         walk_first_desc;
@@ -635,8 +656,8 @@ module ring_manager (
     reg  [3:0]  walk_first_lane;
     // Lanes that the sequencer holds are walked last, because a step on
     // them must wait until their send has settled.
-    wire [15:0] walk_free   = walk_rest & ~(busy_lanes | event_busy | seq_data);
-    wire [15:0] walk_order  = walk_free != 16'd0 ? walk_free : walk_rest;
+    wire [15:0] walk_free   = walk_avail & ~(busy_lanes | event_busy | seq_data);
+    wire [15:0] walk_order  = walk_free != 16'd0 ? walk_free : walk_avail;
     wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_order);
 
     reg         walk_done;
@@ -656,7 +677,7 @@ module ring_manager (
 
     assign link_write      = data_add ? !go_fresh : (walk_step && walk_in && walk_busy);
     assign link_write_node = go ? go_tail : walk_tail;
-    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_event, walk_lane};
+    assign enq_node   = go ? {1'b0, desc_word} : {3'b100, walk_step_event, walk_lane};
 
     // List tails sit in LUT RAM. The enqueue and a lane reset start never
     // need the tail in the same clock, so they share one read. The walk and
@@ -741,6 +762,17 @@ module ring_manager (
             walk_last     <= 1'b0;
             walk_event    <= 5'd0;
             walk_done     <= 1'b0;
+            q_valid       <= 1'b0;
+            q_rest        <= 16'd0;
+            q_hold        <= 16'd0;
+            q_entry       <= 16'd0;
+            q_event       <= 5'd0;
+            q_all_drop    <= 1'b0;
+            walk_sel      <= 1'b0;
+            walk_step_event <= 5'd0;
+            walk_shift    <= 1'b0;
+            walk_next_sel <= 1'b0;
+            walk_next_any <= 1'b0;
             event_released <= 1'b0;
             walk_settled  <= 1'b0;
             walk_blocked  <= 1'b0;
@@ -810,9 +842,9 @@ module ring_manager (
 
             // the walk ends one clock after its last lane
             walk_done      <= walk_active && !walk_start && !walk_done && !walk_valid
-                           && walk_rest == 16'd0;
+                           && walk_rest == 16'd0 && !q_valid && !event_start;
             event_released <= event_go && event_none;
-            if (walk_done)
+            if (walk_done && !q_valid)
                 walk_active <= 1'b0;
 
             walk_start   <= event_start;
@@ -820,28 +852,36 @@ module ring_manager (
             walk_blocked <= ((busy_lanes | event_busy | seq_data) & walk_onehot) != 16'd0;
             walk_busy    <= (nonempty & walk_onehot) != 16'd0;
             walk_tail    <= stale_bus[walk_lane] ? {3'b100, lone_event, walk_lane} : tail_mem[walk_lane];
-            walk_holding <= walk_hold != 16'd0;
-            dest_blocked <= busy_lanes | event_busy | walk_hold | seq_data
+            walk_holding <= (walk_hold | q_hold) != 16'd0;
+            dest_blocked <= busy_lanes | event_busy | walk_hold | q_hold | seq_data
                           | (decide_fast ? desc_onehot : 16'd0);
 
             // A waiting data descriptor's lane is walked next. The choice is
             // registered and checked against the lane taken in the same
             // clock, so a lane is never taken twice.
-            walk_first_desc   <= desc_data && (walk_rest & desc_onehot) != 16'd0
+            walk_first_desc   <= desc_data && (walk_avail & desc_onehot) != 16'd0
                               && !(walk_load && (walk_next & desc_onehot) != 16'd0);
             walk_first_onehot <= desc_onehot;
             walk_first_lane   <= desc_dest;
 
             walk_next      <= walk_choice;
             walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_order);
-            walk_next_in   <= (walk_choice & walk_entry) != 16'd0;
-            walk_last      <= walk_rest == 16'd0;
+            walk_next_sel  <= (walk_choice & walk_rest) == 16'd0;
+            walk_next_in   <= (walk_choice & walk_rest) != 16'd0
+                            ? !walk_all_drop && (walk_choice & walk_entry) != 16'd0
+                            : !q_all_drop && (walk_choice & q_entry) != 16'd0;
+            walk_next_any  <= walk_choice != 16'd0;
+            walk_last      <= walk_avail == 16'd0;
+            walk_shift     <= walk_promote;
 
             // Lanes that are empty and out of the scheduler's reach while the
             // event is sorted take its marker in their head registers a clock
             // after the walk starts.
-            par_ready    <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking;
-            lone_ok      <= (stale_bus & ~entry_lanes) == 16'd0;
+            // A lane still to be walked for an earlier event takes no lone
+            // marker, because it would pass that event.
+            par_ready    <= entry_lanes & ~nonempty & ~busy_lanes & ~event_busy & ~seq_taking
+                          & ~walk_hold & ~q_hold;
+            lone_ok      <= (stale_bus & ~entry_lanes) == 16'd0 && (stale_bus & (walk_hold | q_hold)) == 16'd0;
             par_insert   <= event_start && !event_lost && lone_ok;
 
             // drops are counted a clock later, when the port is free
@@ -853,30 +893,60 @@ module ring_manager (
             end
 
             if (event_start) begin
-                walk_active   <= 1'b1;
+                walk_active <= 1'b1;
+                par_lanes   <= par_ready;
+                chain_lanes <= entry_lanes & stale_bus;
+                if (lone_lanes != 16'd0)
+                    lone_event <= event_slot;
+            end
+
+            // A first walk starts only while the walker is idle, and a
+            // second is queued only while none is queued.
+            if (event_start && !walk_active) begin
                 walk_all_drop <= event_lost;
-                walk_valid    <= 1'b0;
                 walk_rest     <= desc_lanes & ~lone_lanes;
                 walk_event    <= event_slot;
                 walk_entry    <= entry_lanes;
                 walk_hold     <= desc_lanes & ~lone_lanes;
-                par_lanes     <= par_ready;
-                chain_lanes   <= entry_lanes & stale_bus;
-                if (lone_lanes != 16'd0)
-                    lone_event <= event_slot;
-            end else begin
-                if (walk_step) begin
+            end else if (event_start) begin
+                q_valid    <= 1'b1;
+                q_all_drop <= event_lost;
+                q_rest     <= desc_lanes & ~lone_lanes;
+                q_event    <= event_slot;
+                q_entry    <= entry_lanes;
+                q_hold     <= desc_lanes & ~lone_lanes;
+            end else if (walk_promote) begin
+                walk_all_drop <= q_all_drop;
+                walk_rest     <= q_rest;
+                walk_event    <= q_event;
+                walk_entry    <= q_entry;
+                walk_hold     <= q_hold;
+                q_valid       <= 1'b0;
+                q_rest        <= 16'd0;
+                q_hold        <= 16'd0;
+            end else if (q_valid && q_hold == 16'd0) begin
+                q_valid <= 1'b0;
+            end
+
+            if (walk_step) begin
+                if (walk_sel)
+                    q_hold <= q_hold & ~walk_onehot;
+                else
                     walk_hold <= walk_hold & ~walk_onehot;
-                    if (walk_end)
-                        walk_valid <= 1'b0;
-                end
-                if (walk_load) begin
-                    walk_valid  <= 1'b1;
-                    walk_in     <= !walk_all_drop && walk_next_in;
-                    walk_lane   <= walk_next_lane;
-                    walk_onehot <= walk_next;
-                    walk_rest   <= walk_rest & ~walk_next;
-                end
+                if (walk_end)
+                    walk_valid <= 1'b0;
+            end
+            if (walk_load) begin
+                walk_valid      <= 1'b1;
+                walk_in         <= walk_next_in;
+                walk_lane       <= walk_next_lane;
+                walk_onehot     <= walk_next;
+                walk_sel        <= walk_next_sel;
+                walk_step_event <= walk_next_sel ? q_event : walk_event;
+                if (walk_next_sel)
+                    q_rest <= q_rest & ~walk_next;
+                else
+                    walk_rest <= walk_rest & ~walk_next;
             end
         end
     end
