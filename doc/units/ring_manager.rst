@@ -22,16 +22,19 @@ and the 6-bit enqueue stamp of that node. Data behind a marker wait behind
 the event, and an event becomes ready in a lane once its marker is the head,
 so the per-lane order of data and events is the list order.
 
-A lane that is empty when an event is allocated takes the marker in its
-head registers at once, and a lane whose only node is such a marker takes
-the new marker as a follower behind it. Neither writes a memory. The lane
-is then stale: its tail is the marker of ``lone_event`` in that lane, and is
-rebuilt from ``lone_event`` and the lane number when it is read. So is its
-head, except in a lane with a follower, whose head is the marker of the
-previous ``lone_event`` (``follow_head``). A follower has no link entry. The
-dequeue of the head marker fetches no successor and makes the follower the
-head, in the same clock. The other lanes of the mask are walked, and the
-marker is linked behind their tails.
+Events that are placed without a walk form the lone chain. Each such
+event is linked to the next one through ``event_next`` (32 entries), and
+``lone_event`` names the newest. A lane that is empty when an event is
+allocated takes the marker in its head registers at once. It then holds a
+run of the chain and is stale: its tail is the marker of ``lone_event`` in
+that lane, and is rebuilt from ``lone_event`` and the lane number when it
+is read. Every later lone event extends the run of every stale lane
+without touching the lane, so a stale lane takes any number of events.
+The dequeue of a run marker other than the last fetches no successor and
+makes the next chain event the head, in the same clock. An explicit
+enqueue into a stale lane (data or a walked marker) closes its run, and the
+last event of the run is kept in ``chain_end_mem``. The other lanes of the
+mask are walked, and the marker is linked behind their tails.
 
 The free list is a 2,048 x 11 circular list in block RAM. After reset the
 addresses come from a counter (0 to 2,047), so the list needs no fill. Freed
@@ -45,21 +48,24 @@ for one lane at a time is kept in LUT RAM: the list tails and heads, the
 enqueued and sent data word counts, whose difference is the lane's queue
 length, the frames sent, the low bits of the reader position, the quota
 and the ring size. The dropped counts are registers, so an event frame
-takes the counts of all its lanes in the clock it starts. The frame payload is not registered
-here. It is the buffer's read word with the filled-in fields laid over it.
+carries the counts of all its lanes at once. The frame payload is not
+registered here. It is the buffer's read word with the filled-in fields
+laid over it.
 
 A head can be written twice in one clock, by a new head in an empty lane
 and by a successor in another lane. The heads are therefore held in two LUT
 RAM copies, one per writer, and a flag per lane records which copy holds
 the lane's head. The flag is registered with the lane when a frame is
-proposed or decided, so the head read that follows selects the copy without
-a selection by lane. A marker visit reads neither copy, because the head it
-removes is the marker of the event being sent. No head is written between a lane's
-choice and its read. The enqueue and the start of a lane reset never read a
-tail in the same clock and share one read port of the tails. The walk and
-the successor check have their own. A stale lane's tail and head are
-rebuilt on the enqueue, walk and lane reset ports. The successor check needs
-no rebuild, because a lane whose head links to a next node is not stale.
+proposed, so the commit reads the copy without a selection by lane. No
+head is written between a lane's proposal and its commit. A dequeue reads
+neither copy, because the head it removes is the word being sent or the
+marker of the event being sent. The enqueue and the start of a lane reset
+never read a tail in the same clock and share one read port of the tails.
+The walk and the successor check have their own. A stale lane's tail is
+rebuilt on the enqueue, walk and lane reset ports. The successor check
+needs no rebuild, because a lane whose head links to a next node is not
+stale. A lane reset of a lane whose head is in a run takes the head event
+from the head registers.
 
 All block RAMs are instantiated through ``ebr_outreg`` with the output
 register enabled, so every read returns two clocks after its request and no
@@ -84,6 +90,8 @@ ring size         16 x 5      LUT RAM   log2 of the slot count, with a written f
 ``dropped``       16 x 16     registers dropped envelopes per lane
 quota             16 x 11     LUT RAM   written quotas, with a written flag per lane
 event table       32 x 21     LUT RAM   word, lanes left, free index list
+``event_next``    32 x 5      LUT RAM   next event of the lone chain
+``chain_end_mem`` 16 x 5      LUT RAM   last event of a closed run (two read copies)
 handed-out queue  64 x 11     LUT RAM   free addresses handed out and not yet returned
 ================= =========== ========= =================================================
 
@@ -161,7 +169,8 @@ listed in the following table.
 ================ ======= =====================================================
 Word             Bits    Meaning
 ================ ======= =====================================================
-``status_pool``  11:0    words on the free list, including the offered one
+``status_pool``  11:0    words on the free list, including the offered one, two
+                         clocks late for a push
 ``status_pool``  23:12   data words held (queued or being sent)
 ``status_pool``  29:24   events held
 ``status_lanes`` 15:0    lanes without host room
@@ -241,13 +250,17 @@ way to the 64 pool blocks.
 
 An event adds little to the path of data that is not queued behind it. Its
 descriptor holds the descriptor stream for four clocks (sorting, allocation
-and release), and its frame takes the link for one frame time. An envelope
-for a lane that takes the marker in its head registers or as a follower can
-be queued behind it as soon as the descriptor is released. An envelope for
-a walked lane waits for its lane's walk, which takes it first. Either waits
-for its lane's visit after the event frame has started. An event frame is
-offered seven clocks after its commit, as an envelope frame is, whatever the
-number of its lanes.
+and release), and its frame takes the link for one frame time. Data already
+queued are sent while the event is walked, and only the lane loaded in the
+walk leaves the contest, for the two clocks of its step. An envelope for a
+lane that takes the marker without a walk can be queued behind it as soon
+as the descriptor is released. An envelope for a walked lane waits for its
+lane's walk, which takes that lane first, two clocks for each walk the lane
+still owes. A second event descriptor is taken while the first is walked,
+and a third waits until the first walk is done. Data queued behind an event
+wait for its frame and for their lane's visit. An event frame is offered
+seven clocks after its commit, as an envelope frame is, whatever the number
+of its lanes.
 
 6. Behaviour
 ============
@@ -288,7 +301,8 @@ three clocks at best (50 M/s).
 A dropped envelope's word goes straight back to the free list and the
 lane's dropped count rises by one, saturating at 65,535. The drop is
 counted in the first clock after it in which no envelope frame is counted,
-no event frame starts and no lane reset starts, and is added a clock later.
+no lane reset starts and no event frame to the lane is started or offered,
+and is added a clock later.
 A frame of the same lane in between carries the earlier count, and the new
 drop goes with the lane's next frame.
 The dropped count is carried in bytes 8 to 9 of the lane's next envelope
@@ -305,30 +319,38 @@ been reset.
 The descriptor is released a clock after the event is allocated, and the
 marker is placed as follows:
 
-- a lane that is empty, has no frame decided and is not a candidate of the
-  scheduler takes the marker in its head registers a clock after the
-  allocation,
-- a stale lane takes the marker as a follower in the same clock, or as a
-  new head if its only marker has been sent meanwhile,
+- a lane that is empty, has no frame decided, is not a candidate of the
+  scheduler and owes no walk takes the marker in its head registers a clock
+  after the allocation,
+- a stale lane takes the marker through the lone chain in the same clock,
+  or as a new head if its last marker has been sent meanwhile,
 - every other lane of the mask is walked, two clocks a lane.
 
-The first two placements write no memory and leave the lane stale, with
-the new event as ``lone_event``. They are used only when every stale lane is
-in the mask and takes the marker, and no lane still holds a follower of an
-earlier event. Otherwise every lane of the mask is walked, and the stale
-lanes keep their tails. A follower may be placed behind a marker whose
-frame is already proposed or started. If the marker is visited before the
-follower is in place, the lane is empty and the follower becomes a new head
-there.
+The first two placements write no lane memory and leave the lane stale,
+with the new event as ``lone_event``. They are used only when every stale
+lane is in the mask and takes the marker, and no stale lane owes a walk.
+Otherwise every lane of the mask is walked, and the stale lanes keep their
+tails. A chain event may be placed behind a marker whose frame is already
+proposed or started. If the marker is visited before the new event is in
+place, the lane is empty and the new event becomes its head there.
 
 A lane of the mask that is walked accepts no data descriptor until it has
 been walked. The lane of a data descriptor that waits for this is walked
 next. Other lanes accept descriptors at once, so data queued after the
 event go behind its marker in every lane of the mask and are not held back
-in the other lanes. A lane that has not been walked is not sent from, and no
-event frame is proposed until the walked lanes are done. The next event
-descriptor waits until the walk of the previous one is done. When no lane is
-walked, the walk is done before the next descriptor has been sorted.
+in the other lanes. A lane that owes a walk is still sent from. The lane
+loaded in the walk leaves the contest, and its step waits while the
+sequencer holds the lane or may take it (a winner, a proposal, a frame in
+progress or its room update). Lanes that the sequencer held a clock before
+are walked after the others. No event frame is proposed until every walk is
+done.
+
+One further event is queued while a walk runs. Its lone placements are
+made at once, and its other lanes are walked as soon as the first walk has
+passed them, so each lane takes the two events in order. The queued walk
+then takes the place of the first, and the next event descriptor is taken.
+When no lane is walked, the walk is done before the next descriptor has
+been sorted.
 
 A lane without host room takes a new marker only while fewer than 16 events
 are held. Otherwise the event skips that lane, and the lane's dropped count
@@ -346,9 +368,11 @@ loss.
 --------------
 
 A lane is eligible when its head is a data word, it has host room, no
-descriptor for it is being handled and its room has been updated after its
-last send. The set of contending lanes is registered every clock and the
-winner among them in the next. A frame is proposed in one clock from the
+descriptor for it is being handled, it is not loaded in an event walk and
+its room has been updated after its last send. A lane is live when its head
+is a data word, it has host room and it is not backlogged. The set of
+contending lanes is registered every clock and the winner among them in the
+next. A frame is proposed in one clock from the
 registered winner and event choice, recording whether its lanes are usable
 now, and committed in the next. A lane whose reader position is being
 applied stays in the contest, and a frame for it waits until the position
@@ -357,12 +381,15 @@ usable between proposal and commit, because a lock for a reader position and
 a pending descriptor are only set on lanes that are not candidates.
 
 1. If an event is overdue, it is sent first.
-2. If any eligible lane is not backlogged, the oldest head among those lanes
-   is sent. Otherwise the oldest head among the backlogged eligible lanes is
-   sent.
-3. If no lane is eligible, an event is sent for every lane whose head is
-   that event's marker and which has host room. The event is the one at the
-   head of the lowest such lane.
+2. If any lane is live, the oldest head among the eligible lanes that are
+   not backlogged is sent, and a backlogged lane is not sent even in a clock
+   in which the live lane is not eligible. Otherwise the oldest head among
+   the backlogged eligible lanes is sent.
+3. If no lane has a data head with host room, an event is sent for every
+   lane whose head is that event's marker and which has host room. The
+   event is the one at the head of the lowest such lane. It waits while a
+   lane that holds its marker has its room being updated, so a send or a
+   reader position in progress does not split the frame.
 
 A lane whose data descriptor is being queued behind the marker takes the
 event like the others, so the frame is not split. This is safe because the
@@ -430,13 +457,16 @@ meanwhile, because no read starts while a frame is offered and the buffer
 holds its read data until the next read.
 
 An event frame is offered as soon as its read is done. Its lanes' dropped
-counts are copied and cleared when the frame starts. The markers are then
-visited, one lane a clock, to dequeue them and update the sent counts and
-room. The lane of a waiting data descriptor is visited first, then the lanes
-that had data behind their marker when the frame started. Data frames are
-decided while the visits go on, and a visit gives way to the dequeue of a
-data frame and to a reader position. The next event frame waits until the
-visits are done and five clocks have passed.
+counts are laid over the payload from their registers, held still until
+the frame is taken and then cleared. The markers are visited from the start
+of the frame, one lane a clock, to dequeue them and update the sent counts
+and room. A run marker other than the last of its run steps the head to
+the next chain event. The event is retired only after its visits, because a
+visit reads its chain entry. The lane of a waiting data descriptor is
+visited first, then the lanes that had data behind their marker when the
+frame started. Data frames are decided while the visits go on, and a visit
+gives way to the dequeue of a data frame and to a reader position. The next
+event frame waits until the visits are done and five clocks have passed.
 
 6.7 Freeing words
 -----------------
@@ -468,20 +498,21 @@ forgotten, because the write side's reset has already sent the token home.
 
 Writing a 1 to bit ``l`` of 0x0720 resets lane ``l``. The reset is armed for
 one clock, waits until no frame is being prepared, no descriptor is being
-handled, no reader position is being applied and no drop is pending, is
-started a clock later, and then in one clock empties the lane and clears its
+handled, no reader position is being applied, no drop is pending, no event
+is walked and no event frame or its visits are in progress, is started a
+clock later, and then in one clock empties the lane and clears its
 sent count, reader position, dropped count, data word counts and backlog
 flag, and gives it room. The reset blocks frame decisions in its own clock
 and the next. The lane accepts new envelopes from the next clock, and its
 first frame carries sequence word 1. The words and markers that the lane
 held are then discarded in the background, three clocks a node: data words
 go back to the free list and each marker counts its event as sent in this
-lane. A follower is discarded after the marker ahead of it, with the event
-index recorded when the discard started. A second lane reset starts when
-the previous one has finished its discard. Reader positions of the lane's
-old count that arrive after the reset give a room of zero until the bridge
-reports positions of the new count. An event whose walk was under way when the reset started may still
-enter the lane after it.
+lane. Inside a run the discard follows the lone chain up to the run's last
+event, recorded when the discard started, and reads each chain entry before
+it counts that marker. A second lane reset starts when the previous one has
+finished its discard. Reader positions of the lane's old count that arrive
+after the reset give a room of zero until the bridge reports positions of
+the new count.
 
 6.10 Unit reset
 ---------------
@@ -543,7 +574,11 @@ The following points are left open by the specification and are fixed here:
 - when two lanes hold different events at their heads, the lowest lane's
   event is sent first,
 - a lane is backlogged while its queue holds any node, data or marker, and
-  has no host room, until the queue empties (section 6.4).
+  has no host room, until the queue empties (section 6.4),
+- one event is queued behind a running walk, and a third event descriptor
+  waits for the first walk (section 6.3),
+- a drop to a lane of an event frame waits until the frame is taken, so the
+  frame's dropped counts stay still while it is offered (section 6.6).
 
 8. Resources and Timing
 =======================

@@ -87,14 +87,15 @@ module pool_free_list (
         end
     end
 
-    // Words held here, from the clock after their push until their take.
+    // Words held here, counted from the registered push so that the push
+    // logic stays off the count's carry chain.
     reg  [11:0] held;
 
     always @(posedge clk or posedge rst) begin
         if (rst)
             held <= 12'd2048;
         else
-            held <= held + {11'd0, push_valid} - {11'd0, take};
+            held <= held + {11'd0, push_hold} - {11'd0, take};
     end
 
     assign free_count = held;

@@ -225,6 +225,7 @@ module ring_manager (
     wire [LANES-1:0]    nonempty;
     wire [LANES-1:0]    single;
     wire [LANES-1:0]    chain_bus;
+    wire [LANES-1:0]    more_bus;
     wire [LANES-1:0]    stale_bus;
     wire [LANES-1:0]    backlog;
     wire [LANES-1:0]    backlog_entry;
@@ -266,6 +267,8 @@ module ring_manager (
             reg        one;
             reg        chain;
             reg        stale;
+            reg [4:0]  run_end;
+            reg        more;
             reg [5:0]  age;
             reg        waited;
             reg        waited_last;
@@ -327,6 +330,21 @@ module ring_manager (
                 end
             end
 
+            // A run that an explicit enqueue closes ends at the lone event
+            // of that clock. more is a clock late, which is safe: the head
+            // changes only by its own visit, and a lone event that arrives
+            // meanwhile is taken as a new head after the lane empties.
+            always @(posedge link_clk or posedge link_rst) begin
+                if (link_rst) begin
+                    run_end <= 5'd0;
+                    more    <= 1'b0;
+                end else begin
+                    if (enq_here && stale)
+                        run_end <= lone_event;
+                    more <= chain && head[8:4] != (stale ? lone_event : run_end);
+                end
+            end
+
             // head age
             always @(posedge link_clk or posedge link_rst) begin
                 if (link_rst) begin
@@ -361,6 +379,7 @@ module ring_manager (
             assign nonempty[l]          = busy;
             assign single[l]            = one;
             assign chain_bus[l]         = chain;
+            assign more_bus[l]          = more;
             assign stale_bus[l]         = stale;
             assign backlog[l]           = waited;
             assign backlog_entry[l]     = waited && !waited_last;
@@ -642,23 +661,25 @@ module ring_manager (
     // first event before the queued one.
     reg  [15:0] walk_next;
     reg  [3:0]  walk_next_lane;
-    reg         walk_next_in;
-    reg         walk_next_sel;
     reg         walk_next_any;
-    reg         walk_last;
-    wire        walk_end   = walk_step && walk_last;
+    wire        walk_end   = walk_step && !walk_next_any;
     wire        walk_first = walk_active && !walk_valid && !walk_start && !walk_shift && !walk_promote
                           && walk_next_any;
-    wire        walk_load  = (walk_step && !walk_last) || walk_first;
+    wire        walk_load  = (walk_step && walk_next_any) || walk_first;
+    wire        walk_load_q = (walk_next & walk_rest) == 16'd0;
     wire        desc_data  = desc_held && !desc_kind[1];
     reg         walk_first_desc;
     reg  [15:0] walk_first_onehot;
     reg  [3:0]  walk_first_lane;
-    // Lanes that the sequencer holds are walked last, because a step on
-    // them must wait until their send has settled.
-    wire [15:0] walk_free   = walk_avail & ~(busy_lanes | event_busy | seq_data);
-    wire [15:0] walk_order  = walk_free != 16'd0 ? walk_free : walk_avail;
-    wire [15:0] walk_choice = walk_first_desc ? walk_first_onehot : first_bit(walk_order);
+    // Lanes that the sequencer held a clock ago are walked last, because a
+    // step on them must wait until their send has settled. Whether any
+    // other lane is left is a clock late, so a clock may pass without a
+    // choice. A lane owed to both walks is walked for the first one first.
+    reg  [15:0] walk_avoid;
+    reg         walk_avoid_ok;
+    wire [15:0] walk_order  = walk_first_desc ? walk_first_onehot
+                            : walk_avail & ~(walk_avoid & {16{walk_avoid_ok}});
+    wire [15:0] walk_choice = first_bit(walk_order);
 
     reg         walk_done;
     wire        event_start = event_go && !event_none;
@@ -758,8 +779,8 @@ module ring_manager (
             walk_rest     <= 16'd0;
             walk_next     <= 16'd0;
             walk_next_lane <= 4'd0;
-            walk_next_in  <= 1'b0;
-            walk_last     <= 1'b0;
+            walk_avoid    <= 16'd0;
+            walk_avoid_ok <= 1'b0;
             walk_event    <= 5'd0;
             walk_done     <= 1'b0;
             q_valid       <= 1'b0;
@@ -771,7 +792,6 @@ module ring_manager (
             walk_sel      <= 1'b0;
             walk_step_event <= 5'd0;
             walk_shift    <= 1'b0;
-            walk_next_sel <= 1'b0;
             walk_next_any <= 1'b0;
             event_released <= 1'b0;
             walk_settled  <= 1'b0;
@@ -866,12 +886,9 @@ module ring_manager (
 
             walk_next      <= walk_choice;
             walk_next_lane <= walk_first_desc ? walk_first_lane : lowest(walk_order);
-            walk_next_sel  <= (walk_choice & walk_rest) == 16'd0;
-            walk_next_in   <= (walk_choice & walk_rest) != 16'd0
-                            ? !walk_all_drop && (walk_choice & walk_entry) != 16'd0
-                            : !q_all_drop && (walk_choice & q_entry) != 16'd0;
-            walk_next_any  <= walk_choice != 16'd0;
-            walk_last      <= walk_avail == 16'd0;
+            walk_avoid     <= busy_lanes | event_busy | seq_data;
+            walk_avoid_ok  <= (walk_avail & ~walk_avoid) != 16'd0;
+            walk_next_any  <= walk_order != 16'd0;
             walk_shift     <= walk_promote;
 
             // Lanes that are empty and out of the scheduler's reach while the
@@ -938,12 +955,13 @@ module ring_manager (
             end
             if (walk_load) begin
                 walk_valid      <= 1'b1;
-                walk_in         <= walk_next_in;
+                walk_in         <= walk_load_q ? !q_all_drop && (walk_next & q_entry) != 16'd0
+                                               : !walk_all_drop && (walk_next & walk_entry) != 16'd0;
                 walk_lane       <= walk_next_lane;
                 walk_onehot     <= walk_next;
-                walk_sel        <= walk_next_sel;
-                walk_step_event <= walk_next_sel ? q_event : walk_event;
-                if (walk_next_sel)
+                walk_sel        <= walk_load_q;
+                walk_step_event <= walk_load_q ? q_event : walk_event;
+                if (walk_load_q)
                     q_rest <= q_rest & ~walk_next;
                 else
                     walk_rest <= walk_rest & ~walk_next;
@@ -1258,8 +1276,8 @@ module ring_manager (
     // Lone chain
     // ========================================================================
     // Lone events are chained in the order they are placed. A run that was
-    // closed by an explicit enqueue keeps its last event in chain_end_mem,
-    // and a stale run ends at lone_event. An event is not retired while its
+    // closed by an explicit enqueue keeps its last event in run_end and in
+    // chain_end_mem for the lane reset, and a stale run ends at lone_event. An event is not retired while its
     // visits go on, so its chain entry cannot be reused under them.
     reg  [4:0]  event_next    [0:31];
     reg  [4:0]  chain_end_mem [0:15];
@@ -1271,10 +1289,7 @@ module ring_manager (
             chain_end_mem[enq_lane] <= lone_event;
     end
 
-    wire        visit_chain = (visit_onehot & chain_bus) != 16'd0;
-    wire        visit_stale = (visit_onehot & stale_bus) != 16'd0;
-    wire [4:0]  visit_end   = visit_stale ? lone_event : chain_end_mem[visit_lane];
-    assign      chain_step  = visit_valid && visit_chain && send_event_index != visit_end;
+    assign      chain_step  = visit_valid && (visit_onehot & more_bus) != 16'd0;
     assign      chain_next  = event_next[send_event_index];
 
     // Heads are read by lane from two LUT RAM copies, one written by new
@@ -1306,13 +1321,12 @@ module ring_manager (
         end
     end
 
-    // The copy to read is registered with the lane that will be read. No
-    // head is written between a lane's choice and its read. A marker visit
-    // reads no copy, because the head it removes is its own event's marker.
+    // The copy to read is registered with the proposal. No head is written
+    // between a lane's proposal and its commit. A dequeue reads no copy,
+    // because the head it removes is the word being sent or the marker of
+    // the event being sent.
     reg         proposal_from_suc;
-    reg         pick_from_suc;
-    wire [11:0] pick_head  = pick_from_suc ? head_suc_mem[pick_lane] : head_new_mem[pick_lane];
-    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : pick_head;
+    wire [11:0] deq_head   = visit_valid ? {3'b100, send_event_index, visit_lane} : {1'b0, pick_word};
     wire [11:0] flush_held = head_from_suc[flush_pick] ? head_suc_mem[flush_pick] : head_new_mem[flush_pick];
     reg  [4:0]  flush_run_head;
 
@@ -1365,7 +1379,6 @@ module ring_manager (
             pick_marker        <= 5'd0;
             pick_word          <= 11'd0;
             proposal_from_suc  <= 1'b0;
-            pick_from_suc      <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok        <= 1'b0;
             send_event         <= 1'b0;
@@ -1453,7 +1466,6 @@ module ring_manager (
                 pick_fast   <= decide_fast;
                 pick_lane   <= decide_fast ? desc_dest : proposal_lane;
                 pick_onehot <= decide_fast ? desc_onehot : proposal_onehot;
-                pick_from_suc <= !decide_fast && proposal_from_suc;
             end
             if (decide_event) begin
                 pick_lanes  <= commit_lanes;
@@ -1801,12 +1813,28 @@ module ring_manager (
             event_busy <= event_busy & ~(16'd1 << send4_lane);
     end
 
-    // Dropped counts are kept in registers, so an event frame takes the
-    // counts of all its lanes in the clock it starts. A drop waits for a
-    // clock without a clear.
-    // The increment is applied a clock after it is counted, and a clear in
-    // that clock leaves the count at 1, so the drop goes with the next frame.
-    assign drop_hold = (upd_valid && upd_data) || flush_start || act_event;
+    // Dropped counts are kept in registers, and an event frame carries the
+    // counts of its lanes straight from them. Drops to those lanes wait from
+    // the start of the frame until it is taken, which clears the counts, so
+    // the payload stays still while it is offered. A drop also waits for a
+    // clock without a clear. The increment is applied a clock after it is
+    // counted, and a clear in that clock leaves the count at 1, so the drop
+    // goes with the next frame.
+    reg         event_counts_held;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst)
+            event_counts_held <= 1'b0;
+        else if (act_event)
+            event_counts_held <= 1'b1;
+        else if (take)
+            event_counts_held <= 1'b0;
+    end
+
+    wire [15:0] drop_target_onehot = 16'd1 << drop_target;
+    wire        drop_to_event      = (act_event && (pick_lanes & drop_target_onehot) != 16'd0)
+                                  || (event_counts_held && (send_lanes & drop_target_onehot) != 16'd0);
+    assign drop_hold = (upd_valid && upd_data) || flush_start || drop_to_event;
     wire [LANES*16-1:0] dropped_bus;
     reg  [15:0]         drop_add;
 
@@ -1814,7 +1842,7 @@ module ring_manager (
         if (link_rst)
             drop_add <= 16'd0;
         else
-            drop_add <= (drop_pending && !drop_hold) ? 16'd1 << drop_target : 16'd0;
+            drop_add <= (drop_pending && !drop_hold) ? drop_target_onehot : 16'd0;
     end
 
     generate
@@ -1823,7 +1851,7 @@ module ring_manager (
 
             always @(posedge link_clk) begin
                 if ((upd_valid && upd_data && upd_lane == l) || (flush_start && flush_lane == l)
-                    || (act_event && pick_lanes[l]))
+                    || (take && send_event && send_lanes[l]))
                     count <= {15'd0, drop_add[l]};
                 else if (drop_add[l] && count != 16'hFFFF)
                     count <= count + 16'd1;
@@ -2057,7 +2085,7 @@ module ring_manager (
     // the next read, which starts only after the frame is taken.
     reg  [15:0]  dropped_word;
     reg  [15:0]  dropped_sum;
-    reg  [255:0] dropped_event;
+    wire [255:0] dropped_event;
 
     wire [16:0]  dropped_total = {1'b0, rd_data[79:64]} + {1'b0, dropped_word};
     wire         frame_bad     = read_pipe[READ_LATENCY] ? rd_uncorrectable : read_uncorrectable;
@@ -2072,10 +2100,7 @@ module ring_manager (
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : event_drop
-            always @(posedge link_clk) begin
-                if (act_event)
-                    dropped_event[16*l +: 16] <= pick_lanes[l] ? dropped_bus[16*l +: 16] : 16'd0;
-            end
+            assign dropped_event[16*l +: 16] = send_lanes[l] ? dropped_bus[16*l +: 16] : 16'd0;
         end
     endgenerate
 
