@@ -560,6 +560,15 @@ module ring_manager (
     reg         walk_valid;
     reg  [3:0]  walk_lane;
     reg  [15:0] walk_onehot;
+    reg         q_valid;
+    reg  [15:0] q_rest;
+    reg  [15:0] q_hold;
+    reg  [15:0] q_entry;
+    reg  [4:0]  q_event;
+    reg         q_all_drop;
+    reg         walk_sel;
+    reg  [4:0]  walk_step_event;
+    reg         walk_shift;
     // The lane being walked leaves the contest, so the sequencer lets go of
     // it within a few clocks, and the walk steps only while the sequencer
     // cannot take it.
@@ -642,15 +651,6 @@ module ring_manager (
     // walked as soon as the first walk has passed them, so an event
     // descriptor holds the stream only while two walks are outstanding. The
     // queued walk takes the place of the first once that is done.
-    reg         q_valid;
-    reg  [15:0] q_rest;
-    reg  [15:0] q_hold;
-    reg  [15:0] q_entry;
-    reg  [4:0]  q_event;
-    reg         q_all_drop;
-    reg         walk_sel;
-    reg  [4:0]  walk_step_event;
-    reg         walk_shift;
     wire [15:0] walk_avail   = walk_rest | (q_rest & ~walk_hold);
     wire        walk_promote = q_valid && walk_rest == 16'd0 && walk_hold == 16'd0 && !walk_valid
                             && !walk_start && !walk_shift;
