@@ -1279,12 +1279,26 @@ module ring_manager (
     // closed by an explicit enqueue keeps its last event in run_end and in
     // chain_end_mem for the lane reset, and a stale run ends at lone_event. An event is not retired while its
     // visits go on, so its chain entry cannot be reused under them.
+    // The chain entry is written a clock after the placement. No visit can
+    // step through it earlier, because more is a clock late too.
     reg  [4:0]  event_next    [0:31];
     reg  [4:0]  chain_end_mem [0:15];
+    reg         chain_write;
+    reg  [4:0]  chain_prev;
+    reg  [4:0]  chain_new;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst)
+            chain_write <= 1'b0;
+        else
+            chain_write <= event_start && lone_lanes != 16'd0;
+    end
 
     always @(posedge link_clk) begin
-        if (event_start && lone_lanes != 16'd0)
-            event_next[lone_event] <= event_slot;
+        chain_prev <= lone_event;
+        chain_new  <= event_slot;
+        if (chain_write)
+            event_next[chain_prev] <= chain_new;
         if (enq_fire && stale_bus[enq_lane])
             chain_end_mem[enq_lane] <= lone_event;
     end
