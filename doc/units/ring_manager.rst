@@ -588,17 +588,17 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            4,922
+LUT4            5,603
 CCU2C           445
-TRELLIS_DPR16X4 89
-TRELLIS_FF      2,643
+TRELLIS_DPR16X4 93
+TRELLIS_FF      2,567
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 6,692 logic cells. The largest structures are
+nextpnr packs the unit into 7,397 logic cells. The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages, about 890 cells), the sixteen dropped counts with their incrementers
 and the frame overlay (about 320 LUT4). The routed out-of-context figures
-are kept in the pool run record. The unit closes at 131 to 133 MHz, below
-its real clock of 150 MHz and the 200 MHz that is asked of it out of
-context.
+are kept in the pool run record (section 12). The unit closes at 125.7 and
+128.2 MHz on two seeds, below its real clock of 150 MHz and the 200 MHz
+that is asked of it out of context.

@@ -446,3 +446,65 @@ Info: Max frequency for clock 'link_clk': 131.48 MHz (FAIL at 200.00 MHz)
 - `sub_change` passes with 18 ns to spare. The second event frame waits for every visit of the first, which was not changed.
 - A third event that finds followers still in place walks all its lanes, the empty ones included. Whether any scenario reaches that case was not measured.
 - The latency histogram of `sub_change` shows one envelope in the 700 to 750 ns bin while its worst figure is 681.6 ns and the check passes, as seen before in `wire_rate` (section 10.4). The cause was not examined.
+
+## 12. Sixth revision: events beside live data
+
+### 12.1 Cause
+
+Two rules of the scheduler held live envelopes. An event walk kept every lane it had not reached out of the contest, and the next event descriptor, with every descriptor behind it, waited until the walk was done. A third event that found a follower still in place walked all sixteen lanes, two clocks a lane, so a burst of all-lane events (a channel reset on each channel, packet gap events on several channels, a `decode_clk` reset) held data for hundreds of nanoseconds. Separately, a lane with a live data head and host room dropped out of `eligible` while a descriptor for it was pending or its room was stale after a send, and in those clocks `eligible_fresh` was empty and a backlogged lane won the contest.
+
+### 12.2 Fix
+
+Only the lane loaded in the walk leaves the contest now, and its step waits while the sequencer holds the lane or may take it. Lanes the sequencer held a clock earlier are walked last. The lone markers form a chain (`event_next`), so a stale lane takes any number of events without a walk and the follower register is gone. A run closed by an explicit enqueue keeps its last event per lane (`run_end`), and a registered flag per lane says whether the head marker is the last of its run, which keeps the chain-end read off the dequeue. One further event is queued behind a running walk and its lanes are walked once the first walk has passed them. An event frame waits while a lane still has a data head with room, or holds the candidate marker while its room is updated, because the first placement showed frames split by a send in flight (`make test-pool`, "events to ready lanes", four failures). The contest keeps backlogged lanes out whenever any lane is live.
+
+Rounds r3 to r7 took the worst paths that the placements showed: the walk's next-lane choice (5 LUTs and a 16-bit carry into `walk_next_in`, 89.7 to 90.0 MHz in r2), the chain-end compare on the dequeue (r3), and the event start into the chain entry's write enable (r6). In the same rounds the event frame's 256-bit copy of the dropped counts was replaced by the count registers themselves, held still from the frame's start to its take, the dequeue stopped reading the head copies, and the free list counts from its registered push. Two faults of intermediate rounds were caught: an event started twice from one descriptor (unit testbench, 857,965 failed checks) and a queued walk lost when the first walk ended in the clock that queued it (scratch scenario below, a lane left holding an event word). A third, the queued lanes cleared by a load in the clock that queued them, was caught by the unit testbench ("two events back to back").
+
+### 12.3 Results
+
+The unit was synthesized and placed with the commands of section 8.1 (`--freq 200`), seeds 1 and 2 side by side, on main at `4d60710` and on the final files. The results are listed in the following table.
+
+| Measure                  | `4d60710`        | This revision    |
+|--------------------------|------------------|------------------|
+| LUT4 (Yosys)             | 4,922            | 5,603            |
+| CCU2C                    | 445              | 445              |
+| TRELLIS_DPR16X4          | 89               | 93               |
+| TRELLIS_FF               | 2,643            | 2,567            |
+| TRELLIS_COMB (seed 1)    | 6,692            | 7,397            |
+| Fmax seed 1, 2 (MHz)     | 132.49, 132.03   | 128.22, 125.72   |
+
+The rounds are listed in the following table (MHz at 200 MHz requested).
+
+| Round | Change                                                                  | LUT4  | TRELLIS_COMB | Seed 1 | Seed 2 |
+|-------|-------------------------------------------------------------------------|-------|--------------|--------|--------|
+| r1    | starting point, `4d60710`                                               | 4,922 | 6,692        | 132.49 | 132.03 |
+| r2    | walk beside live data, lone chain, live-lane rule, queued walk          | 5,413 | 7,255        | 89.98  | 89.65  |
+| r3    | walk choice from one mask, event counts from the registers, no head read at the dequeue | 5,567 | 7,373 | 96.76 | 90.40 |
+| r4    | run-end flag registered per lane                                        | 5,582 | 7,376        | 116.13 | 109.08 |
+| r5    | walk owner decided at the load                                          | 5,567 | 7,361        | 123.64 | 120.28 |
+| r6    | free count from the registered push                                     | 5,571 | 7,365        | 126.63 | 129.94 |
+| r7    | chain entry written a clock after the placement                         | 5,603 | 7,397        | 128.22 | 125.72 |
+
+The worst paths of r7 are routing for three quarters of their delay:
+
+```
+Info: Max frequency for clock 'link_clk': 128.22 MHz (FAIL at 200.00 MHz)
+Info: 1.65 ns logic, 6.14 ns routing
+Info: Max frequency for clock 'link_clk': 125.72 MHz (FAIL at 200.00 MHz)
+Info: 1.84 ns logic, 6.12 ns routing
+```
+
+`make test-pool` passes on every round from r2 (16,681 passed, 0 failed on r7), `make lint` is clean, and `tb/top/run_icarus.sh gap_single` passes on the files of r6 (403,467 checks). `TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 3 --plusargs +latency_trace ci` passes all 31 short scenarios on each committed step, with the same worst latency as before in every scenario that was compared (`sub_change` 681.6 ns, `link_drop` 613.6 ns, `wire_rate` 602.2 ns, `reset_decode` 595.4 ns, `full_lane` 561.1 ns, `gap_single` 542.2 ns). A scratch scenario, not committed, in which the three channels send six-entry packets and restart their numbering together three times, was run on `4d60710` and on r7. The results are listed in the following table.
+
+| Measure                                   | `4d60710`            | r7                   |
+|-------------------------------------------|----------------------|----------------------|
+| worst live latency                        | 657.1 ns             | 637.1 ns             |
+| mean live latency                         | 482.8 ns             | 482.6 ns             |
+| event frames of the first burst (masks)   | `ffff`, `bfff`, `4000` | `ffff`, `ffff`, `ffff` |
+| spacing of event frames in a burst        | 173 to 360 ns        | 187 to 220 ns        |
+
+### 12.4 Not run or not met
+
+- The case of three channel resets whose last envelopes left 747 to 749 ns after their last byte was not reproduced here, and no committed test measures it. The scratch scenario places its events after the packets' data. The backlog rule has no committed test either.
+- A third event descriptor still waits until the first walk is done, two clocks for each lane it walks, so a burst of three or more events with data in many lanes can still hold the descriptor stream. The next event frame still waits for every visit of the previous one and five clocks (`sub_change`, unchanged at 681.6 ns).
+- The unit grew by 705 TRELLIS_COMB cells against the aim of 4,000, and no cut of the age order, the per-lane counts or the payload overlay was made. It misses 200 MHz and the real 150 MHz on both seeds, 4 to 6 MHz below the starting point.
+- Seeds 3 and 4, hold times, the netlist smoke test and the whole-design synthesis were not run.
