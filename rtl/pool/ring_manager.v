@@ -1277,8 +1277,9 @@ module ring_manager (
     // ========================================================================
     // Lone events are chained in the order they are placed. A run that was
     // closed by an explicit enqueue keeps its last event in run_end and in
-    // chain_end_mem for the lane reset, and a stale run ends at lone_event. An event is not retired while its
-    // visits go on, so its chain entry cannot be reused under them.
+    // chain_end_mem for the lane reset, and a stale run ends at lone_event.
+    // An event is not retired while its visits go on, so its chain entry
+    // cannot be reused under them.
     // The chain entry is written a clock after the placement. No visit can
     // step through it earlier, because more is a clock late too.
     reg  [4:0]  event_next    [0:31];
