@@ -843,10 +843,10 @@ steering entry     An entry takes its lane when the packer reads the table, two 
                    envelope queue. A write applies to every later read, and the order against
                    entries near the write is free. Entries of one packet may then reach two lanes,
                    and its retract goes to both.
-group entry        The filter samples the table at frame byte 38. A change that reaches the
-                   receive clock before that decides the frame, a later one the next frame, and a
-                   change reaches it within 1 us of the write. A frame already accepted is
-                   forwarded to its end.
+group entry        The filter uses the table as it stands at frame byte 30. An entry is rewritten
+                   in the receive clock in six cycles that never overlap frame bytes 30 to 37, so a
+                   frame sees each entry whole, old or new. A change reaches the filter within
+                   1 us of the write. A frame already accepted is forwarded to its end.
 quota              The quota is compared at each data envelope's accept or drop decision, so a
                    write applies to decisions after it reaches ``link_clk``, and the order against
                    descriptors in flight is free. Words already held stay queued.

@@ -133,17 +133,27 @@ other offsets of the block are ignored. Writes must be at least three
 
 The ``sys_clk`` copy of the table is read at a free-running index, and every
 entry is sent to ``rx_clk`` in turn through ``cdc_handshake`` without end.
-One transfer takes about six cycles of each clock, so a change reaches the
-filter within eight transfers, under 1 µs. The receive copy is not reset
-by ``rx_rst``, so a frame in the first cycle after a line reset is filtered
-as before it, and a reset of ``sys_clk`` alone clears the receive copy
-within that time through the refresh.
+The receive copy is held in LUT RAM by header byte. Each of the six bytes of
+an entry (four of the group, two of the port) sits at the address given by
+the low three bits of its frame byte number, so the address during the header
+is the low three bits of the byte index. A transfer is written into the copy
+in six consecutive ``rx_clk`` cycles, one byte per cycle, with the valid bit
+in the last one. The handshake is acknowledged at the last byte, and one
+transfer takes about seven cycles of each clock. A change therefore reaches
+the filter within eight transfers and one frame header, under 1 µs.
 
-The filter samples the table once per frame, in the cycle that registers
-frame byte 38 (byte 0 is the first destination MAC byte). A change applied
-before that cycle decides the frame, a later one decides the next frame. A
-frame already accepted is forwarded to its end even if its group is removed
-meanwhile, and a frame already refused stays refused.
+The filter compares frame bytes 30 to 33 and 36 and 37 (byte 0 is the first
+destination MAC byte) with the same byte of all eight entries as they pass.
+To keep the entry whole for a frame, a rewrite may start only where its six
+cycles end before frame byte 30 is registered, or after byte 37. A rewrite
+that would start between byte 25 and byte 37 waits for byte 38. The frame is
+therefore decided by the table as it stands at byte 30. A frame already
+accepted is forwarded to its end even if its group is removed meanwhile, and
+a frame already refused stays refused.
+
+The receive copy is not reset by ``rx_rst``, so a frame in the first cycle
+after a line reset is filtered as before it, and a reset of ``sys_clk``
+alone clears the receive copy within 1 µs through the refresh.
 
 5. Receive path
 ===============
@@ -215,9 +225,12 @@ line stream.
 5.4 Receive time
 ----------------
 
-``time_gray`` is synchronized by two flops in ``rx_clk`` and converted to
-binary in a third register. The stamp is that count times 8 in the cycle
-after the SFD byte is registered, so ``line_time`` is the count that
+``time_gray`` is synchronized by two flops in ``rx_clk``. Outside a frame
+the synchronized Gray count is loaded every cycle into the stamp register,
+and the load stops at the edge that registers the SFD byte. The stamp is
+then converted to binary in place, one bit per frame byte from the most
+significant bit, and the conversion ends at frame byte 28, long before the
+start word is written at byte 41. The stamp is that count times 8, so ``line_time`` is the count that
 ``time_gray`` held at the ``rx_clk`` edge two cycles before the edge that
 registers the SFD byte at the ``rx_data`` port, times 8. It is therefore 16
 to 24 ns older than that edge, before the delay of the input cells. In
@@ -394,7 +407,10 @@ its first byte is at the pins. A frame cut by a reset has been counted.
 the two sides of the crossing FIFO. The FIFO and any packet in it are
 discarded, no end token is sent for a packet cut by the reset, and
 ``line_up`` is low until the in-band status reports link up again. The
-receive copy of the group table keeps its entries through ``rx_rst``. During
+receive copy of the group table keeps its entries through ``rx_rst``. A
+line reset that meets a rewrite of an entry stops it after the bytes already
+written, so an entry that was changing at that moment can hold a mix of its
+old and new bytes until the refresh rewrites it, within 1 µs. During
 ``decode_rst`` the line stream is idle. ``sys_rst`` returns the registers to
 their reset values, clears the leave queue, stops the rounds and drops a
 job that was offered but not taken. The sender is reset with the
@@ -413,14 +429,14 @@ and the crossing FIFO, and the sender is counted once for all six lines.
 ================== ========= ========= ================ ===========
 Module             LUT4      CCU2C     TRELLIS_DPR16X4  TRELLIS_FF
 ================== ========= ========= ================ ===========
-``mac_line``       1,314     95        20               1,437
+``mac_line``       963       95        36               983
 ``mac_igmp``       906       27        0                323
 ================== ========= ========= ================ ===========
 
-Each line also uses one DP16KD. The group table is kept in flip-flops in
-``rx_clk``, because all eight entries are compared in one cycle. The join
-frames are built from the job registers, and both checksums are summed one
-16-bit term per cycle during the preamble. Out of context ``mac_line``
-packs into 1,694 LUT sites and meets 167 MHz on ``rx_clk`` and ``sys_clk``
-and 125 MHz on ``decode_clk``, and ``mac_igmp`` meets 167 MHz on
-``sys_clk``, each on seeds 1 and 2.
+Each line also uses one DP16KD. The receive copy of the group table takes
+16 of the 36 LUT RAM blocks. The join frames are built from the job
+registers, and both checksums are summed one 16-bit term per cycle during
+the preamble. Out of context ``mac_line`` packs into 1,439 LUT sites and
+meets 167 MHz on ``rx_clk`` and ``sys_clk`` and 125 MHz on ``decode_clk``
+(``runs/mac_line_ooc.md``, section Receive filter in LUT RAM), and
+``mac_igmp`` meets 167 MHz on ``sys_clk``, each on seeds 1 and 2.

@@ -54,6 +54,7 @@ module mac_line #(
     wire        table_src_ready;
     wire [51:0] table_src_data;
     wire        table_valid;
+    wire        table_ready;
     wire [51:0] table_data;
 
     cdc_handshake #(.WIDTH(52)) table_crossing (
@@ -65,7 +66,7 @@ module mac_line #(
         .dst_clk   (rx_clk),
         .dst_rst   (rx_rst),
         .dst_valid (table_valid),
-        .dst_ready (1'b1),
+        .dst_ready (table_ready),
         .dst_data  (table_data)
     );
 
@@ -85,6 +86,7 @@ module mac_line #(
         .rx_data     (rx_data),
         .time_gray   (time_gray),
         .table_valid (table_valid),
+        .table_ready (table_ready),
         .table_data  (table_data),
         .fifo_write  (fifo_write),
         .fifo_word   (fifo_word),

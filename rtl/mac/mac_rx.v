@@ -11,6 +11,7 @@ module mac_rx (
     input  wire [28:0] time_gray,
 
     input  wire        table_valid,
+    output wire        table_ready,
     input  wire [51:0] table_data,
 
     output reg         fifo_write,
@@ -44,9 +45,6 @@ module mac_rx (
     localparam STAT_OVERRUN  = 5;
     localparam STAT_CHECKSUM = 6;
 
-    integer n;
-    integer e;
-
     // ------------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------------
@@ -70,7 +68,6 @@ module mac_rx (
     // Time of day in 8 ns ticks
     // ------------------------------------------------------------------------
     wire [28:0] time_sync;
-    reg  [28:0] ticks;
 
     sync_bits #(.WIDTH(29)) sync_time (
         .clk (rx_clk),
@@ -78,35 +75,6 @@ module mac_rx (
         .in  (time_gray),
         .out (time_sync)
     );
-
-    always @(posedge rx_clk) begin
-        for (n = 0; n < 29; n = n + 1)
-            ticks[n] <= ^(time_sync >> n);
-    end
-
-    // ------------------------------------------------------------------------
-    // Group table copy
-    // ------------------------------------------------------------------------
-    reg [31:0] table_group [0:7];
-    reg [15:0] table_port  [0:7];
-    reg [7:0]  table_used;
-
-    // The copy is kept through rx_rst, so a frame in the first cycle after a
-    // line reset is filtered as before it. The refresh from sys_clk rewrites
-    // every entry in turn, and a sys_clk reset clears them that way.
-    initial table_used = 8'd0;
-
-    always @(posedge rx_clk) begin
-        if (table_valid)
-            table_used[table_data[51:49]] <= table_data[48];
-    end
-
-    always @(posedge rx_clk) begin
-        if (table_valid) begin
-            table_port[table_data[51:49]]  <= table_data[47:32];
-            table_group[table_data[51:49]] <= table_data[31:0];
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Frame CRC
@@ -125,16 +93,16 @@ module mac_rx (
     // ------------------------------------------------------------------------
     reg  [1:0]  state;
     reg  [10:0] index;
-    reg  [31:0] sfd_time;
+    reg  [29:0] stamp;
+    reg         stamping;
     reg         ip_bad;
     reg         filter_bad;
     reg  [22:0] mac_group;
-    reg  [31:0] ip_dst;
-    reg  [15:0] udp_port;
     reg  [15:0] udp_length;
     reg  [7:0]  sum_high;
     reg  [16:0] sum;
     reg  [7:0]  match;
+    wire [7:0]  entry_equal;
     reg         mac_match;
     reg         accepted;
     reg         ended;
@@ -150,6 +118,7 @@ module mac_rx (
     reg  [1:0]  end_status;
 
     wire        byte_in   = (state == FRAME) && in_dv;
+    wire        sfd_seen  = (state == HUNT) && in_dv && !in_er && in_data == 8'hD5;
     wire        frame_end = (state == FRAME) && !in_dv;
     // Position flags of the byte in the input register, set as the index
     // steps, so that no index compare sits in front of the FIFO strobe
@@ -159,6 +128,7 @@ module mac_rx (
     wire [5:0]  header_index = past_header ? 6'd63 : index[5:0];
     reg         sum_add;
     reg         sum_fold;
+    reg         filter_window;
     wire        decide    = byte_in && !in_er && !too_long && at_decision;
     wire        in_payload = accepted && !ended && !payload_done && past_header;
 
@@ -200,10 +170,72 @@ module mac_rx (
         else if (beat_done)
             word_next = {KIND_BEAT, position, beat_next};
         else if (start_now)
-            word_next = {KIND_START, 2'b00, sfd_time};
+            word_next = {KIND_START, 2'b00, stamp[28:0], 3'b000};
         else
             word_next = {KIND_END, end_status, 32'd0};
     end
+
+    // ------------------------------------------------------------------------
+    // Group table copy
+    // ------------------------------------------------------------------------
+    // Each entry is held by header byte, at the low three bits of the frame
+    // index of that byte (30 to 33 the group, 36 and 37 the port), so the
+    // filter compares one byte of all eight entries as it passes.
+    reg  [7:0] table_used;
+    reg  [2:0] load_address;
+    reg  [7:0] load_byte;
+    wire [2:0] load_entry = table_data[51:49];
+    wire       load_last  = load_address == 3'd7;
+
+    // An entry is rewritten in six consecutive cycles, and a rewrite may
+    // only begin where it ends before frame byte 30 or starts after byte 37.
+    // A frame therefore never sees an entry half old and half new.
+    wire       load_step  = table_valid &&
+                            (load_address != 3'd0 || !(filter_window && state == FRAME));
+
+    assign table_ready = load_step && load_last;
+
+    always @(*) begin
+        case (load_address)
+            3'd6:    load_byte = table_data[31:24];
+            3'd7:    load_byte = table_data[23:16];
+            3'd0:    load_byte = table_data[15:8];
+            3'd1:    load_byte = table_data[7:0];
+            3'd4:    load_byte = table_data[47:40];
+            default: load_byte = table_data[39:32];
+        endcase
+    end
+
+    always @(posedge rx_clk or posedge rx_rst) begin
+        if (rx_rst)
+            load_address <= 3'd0;
+        else if (load_step)
+            load_address <= (load_address == 3'd1) ? 3'd4 : load_address + 3'd1;
+    end
+
+    // The copy is kept through rx_rst, so a frame in the first cycle after a
+    // line reset is filtered as before it. The refresh from sys_clk rewrites
+    // every entry in turn, and a sys_clk reset clears them that way.
+    initial table_used = 8'd0;
+
+    always @(posedge rx_clk) begin
+        if (table_ready)
+            table_used[load_entry] <= table_data[48];
+    end
+
+    genvar entry;
+    generate
+        for (entry = 0; entry < 8; entry = entry + 1) begin : table_entry
+            reg [7:0] bytes [0:7];
+
+            always @(posedge rx_clk) begin
+                if (load_step && load_entry == entry)
+                    bytes[load_address] <= load_byte;
+            end
+
+            assign entry_equal[entry] = bytes[index[2:0]] == in_data;
+        end
+    endgenerate
 
     always @(posedge rx_clk or posedge rx_rst) begin
         if (rx_rst) begin
@@ -211,12 +243,12 @@ module mac_rx (
             index         <= 11'd0;
             crc           <= 32'hFFFFFFFF;
             crc_good      <= 1'b0;
-            sfd_time      <= 32'd0;
+            stamp         <= 30'd0;
+            stamping      <= 1'b0;
+            filter_window <= 1'b0;
             ip_bad        <= 1'b0;
             filter_bad    <= 1'b0;
             mac_group     <= 23'd0;
-            ip_dst        <= 32'd0;
-            udp_port      <= 16'd0;
             udp_length    <= 16'd0;
             sum_high      <= 8'd0;
             sum           <= 17'd0;
@@ -259,6 +291,15 @@ module mac_rx (
             if (end_pending && !fifo_full && !word_fresh)
                 end_pending <= 1'b0;
 
+            // SFD time, Gray to binary one bit per byte. Each step rotates the
+            // next Gray bit into bit 0, XORed with the binary bit before it.
+            // Bit 0 is loaded with zero, so the first step needs no flag, and
+            // after 29 steps bits 28 to 0 hold the binary count.
+            if (state != FRAME && !sfd_seen)
+                stamp <= {time_sync, 1'b0};
+            else if (byte_in && stamping)
+                stamp <= {stamp[28:0], stamp[29] ^ stamp[0]};
+
             case (state)
                 // Preamble and SFD
                 HUNT: begin
@@ -270,7 +311,8 @@ module mac_rx (
                             index         <= 11'd0;
                             crc           <= 32'hFFFFFFFF;
                             crc_good      <= 1'b0;
-                            sfd_time      <= {ticks, 3'b000};
+                            stamping      <= 1'b1;
+                            filter_window <= 1'b0;
                             ip_bad        <= 1'b0;
                             filter_bad    <= 1'b0;
                             sum           <= 17'd0;
@@ -304,6 +346,8 @@ module mac_rx (
                             sum_add     <= (header_index >= 6'd14 && header_index <= 6'd34 &&
                                             !index[0]) || header_index == 6'd33;
                             sum_fold    <= header_index == 6'd33 || header_index == 6'd34;
+                            stamping    <= stamping && header_index != 6'd28;
+                            filter_window <= header_index >= 6'd24 && header_index <= 6'd36;
                         end
                     end
                 end
@@ -330,20 +374,25 @@ module mac_rx (
                     6'd13: if (in_data != 8'h00) ip_bad <= 1'b1;
                     6'd14: if (in_data != 8'h45) ip_bad <= 1'b1;
                     6'd23: if (in_data != 8'h11) filter_bad <= 1'b1;
-                    6'd30, 6'd31, 6'd32, 6'd33:
-                            ip_dst <= {ip_dst[23:0], in_data};
+                    6'd30: match <= table_used & entry_equal;
+                    6'd31: begin
+                        match     <= match & entry_equal;
+                        mac_match <= in_data[6:0] == mac_group[22:16];
+                    end
+                    6'd32: begin
+                        match     <= match & entry_equal;
+                        mac_match <= mac_match && in_data == mac_group[15:8];
+                    end
+                    6'd33: begin
+                        match     <= match & entry_equal;
+                        mac_match <= mac_match && in_data == mac_group[7:0];
+                    end
+                    6'd36: match <= match & entry_equal;
                     6'd37: begin
+                        match       <= match & entry_equal;
                         checksum_ok <= (sum[15:0] == 16'hFFFF);
-                        udp_port    <= {udp_port[7:0], in_data};
                     end
-                    6'd36: udp_port <= {udp_port[7:0], in_data};
-                    6'd38: begin
-                        udp_length <= {udp_length[7:0], in_data};
-                        mac_match  <= (mac_group == ip_dst[22:0]);
-                        for (e = 0; e < 8; e = e + 1)
-                            match[e] <= table_used[e] && (table_group[e] == ip_dst) &&
-                                        (table_port[e] == udp_port);
-                    end
+                    6'd38: udp_length <= {udp_length[7:0], in_data};
                     6'd39: udp_length <= {udp_length[7:0], in_data};
                     6'd40: begin
                         // A UDP length of 2,048 or more can never end inside

@@ -701,6 +701,27 @@ module tb_mac_line;
     wait_ns(1000);
     good_frame(GROUP_A, PORT_A, 60, 2'd0);
     finish_line("group changes take effect within 1 us");
+
+    // Entry 0 swings between (B, port B) and (A, port A) while frames to
+    // (B, port A) stream in. A rewrite that met the header compare would let
+    // one of them match half the old entry and half the new one.
+    start_test("filter_torn");
+    fork
+      begin
+        for (int n = 0; n < 800; n++) begin
+          if (n % 2 == 0) set_group(0, GROUP_B, PORT_B, 1'b1);
+          else            set_group(0, GROUP_A, PORT_A, 1'b1);
+          repeat (next_random() % 128) @(posedge sys_clk);
+        end
+      end
+      begin
+        build_frame(GROUP_B, PORT_A, 46);
+        repeat (500) send_frame(-1, -1);
+      end
+    join
+    finish_line("no frame matches an entry half rewritten");
+    set_group(0, GROUP_A, PORT_A, 1'b1);
+    wait_ns(1000);
   endtask
 
   // --------------------------------------------------------------------------

@@ -189,3 +189,71 @@ Each loop of `mac_rx` now has its own index, and `make synth` on the final
 MAC RTL prints no conflicting-driver warning for `mac_rx`. The only ones
 left are for `ring_manager.\k_lane`. Hold time and the routed delay of the
 crossings were not examined.
+
+## Receive filter in LUT RAM
+
+In the whole-design routing the overused wires gathered in the receive logic
+of the six lines, next to their PHY pins. The worst nets were the group
+filter (the 8 x 49 flip-flop copy of the table and its eight parallel 48-bit
+compares against `ip_dst` and `udp_port`) and the 29-bit Gray-to-binary
+prefix XOR that ran every `rx_clk` cycle.
+
+Both were replaced in `mac_rx`. The receive copy of the table is now held in
+LUT RAM by header byte, at the low three bits of the frame byte number, and
+each header byte is compared with the same byte of all eight entries as it
+passes. `ip_dst` and `udp_port` are gone, and the MAC group check is done
+byte by byte as well. A table transfer is written in six consecutive cycles
+and acknowledged at the last one, and a rewrite never overlaps frame bytes
+30 to 37. The SFD time is captured as a Gray count and converted in place,
+one bit per byte, by frame byte 28. The line's ports behave as before.
+
+The flow is the one above, seeds 1 and 2 side by side, on the RTL before the
+change (commit 0d8fc62) and after it. Resources are from the synthesis log
+and the seed 1 placement.
+
+| Figure                         | Before          | After           |
+|--------------------------------|-----------------|-----------------|
+| LUT4                           | 1,310           | 963             |
+| CCU2C                          | 95              | 95              |
+| TRELLIS_DPR16X4                | 20              | 36              |
+| TRELLIS_COMB (logic cells)     | 1,690           | 1,439           |
+| TRELLIS_FF                     | 1,437           | 983             |
+| rx_clk seed 1 / 2 (MHz)        | 175.65 / 181.39 | 174.19 / 175.62 |
+| sys_clk seed 1 / 2 (MHz)       | 209.78 / 209.69 | 184.54 / 186.22 |
+| decode_clk seed 1 / 2 (MHz)    | 144.78 / 147.15 | 140.35 / 145.24 |
+
+```
+Info:          TRELLIS_FF:     983/  83640     1%
+Info:        TRELLIS_COMB:    1439/  83640     1%
+Info:        TRELLIS_RAMW:      36/  10455     0%
+Info: Max frequency for clock    'sys_clk': 184.54 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock     'rx_clk': 174.19 MHz (PASS at 167.00 MHz)
+Info: Max frequency for clock 'decode_clk': 140.35 MHz (PASS at 125.00 MHz)
+```
+
+Over six lines that is 1,506 fewer logic cells and 2,724 fewer flip-flops.
+Every clock passes on both seeds. The `sys_clk` logic did not change, and its
+lower figures come from placement (the worst path is the leave compare in
+`mac_join` on both seeds). The worst `rx_clk` paths end in the statistics
+pulses (seed 1) and in the FIFO full logic (seed 2), and neither passes
+through the new compare.
+
+The unit testbench gained the check `filter_torn`: entry 0 swings 800 times
+between two entries while 500 frames whose group matches one entry and port
+the other stream in, and none may pass. It passes on this RTL and on the RTL
+before the change. With the rewrite allowed to start at any time it failed
+with 5 packets on the line stream. Planted faults in the byte compare and in
+the Gray conversion were caught by the checks `filtered frames leave
+nothing` and the receive time check. `make test-mac_line` gives 2,585
+passed, 0 failed.
+
+The 42 top-level scenarios (`tb/top/run_verilator.sh --jobs 3 ci`) gave 36
+passed and 6 failed. The six failures are latency scenarios listed as known
+misses, with no compare failure other than latency except in
+`lat_fail_together`, which shows 2. The RTL before the change gives the same
+result for `lat_fail_together` (2) and `lat_fail_one_chain` (pass), and the
+other scenarios were not repeated on it. Note that the listed pattern of
+`lat_fail_together` expects 3 such failures, so it does not match either run.
+
+`mac_join` was not changed. The whole design was not synthesized or routed
+with this change, so its effect on the congestion is not measured.
