@@ -1242,7 +1242,10 @@ module ring_manager (
     reg          proposal_ok;
     wire         event_due     = event_overdue && event_waiting;
     wire         propose_ok    = decide_free && !proposal_valid && !go;
+    // A reader position may lock a ready lane in the clock its readiness is
+    // registered. The event then waits a clock rather than leave it out.
     wire         propose_event = propose_ok && !event_hold && !retire_pending && !walk_holding
+                              && (event_ready_lanes & ~usable_event) == 16'd0
                               && (event_due || (winner == 16'd0 && event_ready));
     wire         propose_data  = propose_ok && !event_due && winner != 16'd0;
     wire [15:0]  commit_lanes  = proposal_lanes;

@@ -455,7 +455,7 @@ Two rules of the scheduler held live envelopes. An event walk kept every lane it
 
 ### 12.2 Fix
 
-Only the lane loaded in the walk leaves the contest now, and its step waits while the sequencer holds the lane or may take it. Lanes the sequencer held a clock earlier are walked last. The lone markers form a chain (`event_next`), so a stale lane takes any number of events without a walk and the follower register is gone. A run closed by an explicit enqueue keeps its last event per lane (`run_end`), and a registered flag per lane says whether the head marker is the last of its run, which keeps the chain-end read off the dequeue. One further event is queued behind a running walk and its lanes are walked once the first walk has passed them. An event frame waits while a lane still has a data head with room, or holds the candidate marker while its room is updated, because the first placement showed frames split by a send in flight (`make test-pool`, "events to ready lanes", four failures). The contest keeps backlogged lanes out whenever any lane is live.
+Only the lane loaded in the walk leaves the contest now, and its step waits while the sequencer holds the lane or may take it. Lanes the sequencer held a clock earlier are walked last. The lone markers form a chain (`event_next`), so a stale lane takes any number of events without a walk and the follower register is gone. A run closed by an explicit enqueue keeps its last event per lane (`run_end`), and a registered flag per lane says whether the head marker is the last of its run, which keeps the chain-end read off the dequeue. One further event is queued behind a running walk and its lanes are walked once the first walk has passed them. An event frame waits while a lane still has a data head with room, or holds the candidate marker while its room is updated, because the first placement showed frames split by a send in flight (`make test-pool`, "events to ready lanes", four failures). The contest keeps backlogged lanes out whenever any lane is live. After r7, the four-state unit run (`make test-pool-icarus`) showed the same split once more, in a clock in which a reader position locked a lane as its readiness was registered, so an event is now proposed only while every one of its ready lanes is usable.
 
 Rounds r3 to r7 took the worst paths that the placements showed: the walk's next-lane choice (5 LUTs and a 16-bit carry into `walk_next_in`, 89.7 to 90.0 MHz in r2), the chain-end compare on the dequeue (r3), and the event start into the chain entry's write enable (r6). In the same rounds the event frame's 256-bit copy of the dropped counts was replaced by the count registers themselves, held still from the frame's start to its take, the dequeue stopped reading the head copies, and the free list counts from its registered push. Two faults of intermediate rounds were caught: an event started twice from one descriptor (unit testbench, 857,965 failed checks) and a queued walk lost when the first walk ended in the clock that queued it (scratch scenario below, a lane left holding an event word). A third, the queued lanes cleared by a load in the clock that queued them, was caught by the unit testbench ("two events back to back").
 
@@ -493,7 +493,7 @@ Info: Max frequency for clock 'link_clk': 125.72 MHz (FAIL at 200.00 MHz)
 Info: 1.84 ns logic, 6.12 ns routing
 ```
 
-`make test-pool` passes on every round from r2 (16,681 passed, 0 failed on r7), `make lint` is clean, and `tb/top/run_icarus.sh gap_single` passes on the files of r6 (403,467 checks). `TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 3 --plusargs +latency_trace ci` passes all 31 short scenarios on each committed step, with the same worst latency as before in every scenario that was compared (`sub_change` 681.6 ns, `link_drop` 613.6 ns, `wire_rate` 602.2 ns, `reset_decode` 595.4 ns, `full_lane` 561.1 ns, `gap_single` 542.2 ns). A scratch scenario, not committed, in which the three channels send six-entry packets and restart their numbering together three times, was run on `4d60710` and on r7. The results are listed in the following table.
+`make test-pool` passes on every round from r2 (16,681 passed, 0 failed on r7, 16,680 on the final files), `make test-pool-icarus` passes on the final files (16,680 passed, 0 failed), `make lint` is clean, and `tb/top/run_icarus.sh gap_single` passes on the files of r6 (403,467 checks). `TBTOP_BUILD=$PWD/build/tbtop tb/top/run_verilator.sh --jobs 3 --plusargs +latency_trace ci` passes all 31 short scenarios on each committed step, with the same worst latency as before in every scenario that was compared (`sub_change` 681.6 ns, `link_drop` 613.6 ns, `wire_rate` 602.2 ns, `reset_decode` 595.4 ns, `full_lane` 561.1 ns, `gap_single` 542.2 ns). A scratch scenario, not committed, in which the three channels send six-entry packets and restart their numbering together three times, was run on `4d60710` and on r7. The results are listed in the following table.
 
 | Measure                                   | `4d60710`            | r7                   |
 |-------------------------------------------|----------------------|----------------------|
@@ -507,4 +507,5 @@ Info: 1.84 ns logic, 6.12 ns routing
 - The case of three channel resets whose last envelopes left 747 to 749 ns after their last byte was not reproduced here, and no committed test measures it. The scratch scenario places its events after the packets' data. The backlog rule has no committed test either.
 - A third event descriptor still waits until the first walk is done, two clocks for each lane it walks, so a burst of three or more events with data in many lanes can still hold the descriptor stream. The next event frame still waits for every visit of the previous one and five clocks (`sub_change`, unchanged at 681.6 ns).
 - The unit grew by 705 TRELLIS_COMB cells against the aim of 4,000, and no cut of the age order, the per-lane counts or the payload overlay was made. It misses 200 MHz and the real 150 MHz on both seeds, 4 to 6 MHz below the starting point.
+- The last change (an event proposal waits while one of its ready lanes is locked) was not synthesized or placed, so the figures above are those of r7 without it.
 - Seeds 3 and 4, hold times, the netlist smoke test and the whole-design synthesis were not run.
