@@ -138,9 +138,10 @@ an entry (four of the group, two of the port) sits at the address given by
 the low three bits of its frame byte number, so the address during the header
 is the low three bits of the byte index. A transfer is written into the copy
 in six consecutive ``rx_clk`` cycles, one byte per cycle, with the valid bit
-in the last one. The handshake is acknowledged at the last byte, and one
-transfer takes about seven cycles of each clock. A change therefore reaches
-the filter within eight transfers and one frame header, under 1 µs.
+in the last one. The handshake holds the word in its output register until
+the last byte is written, and one transfer takes about seven ``rx_clk``
+cycles. A change therefore reaches the filter within eight transfers and one
+frame header, under 1 µs.
 
 The filter compares frame bytes 30 to 33 and 36 and 37 (byte 0 is the first
 destination MAC byte) with the same byte of all eight entries as they pass.
