@@ -65,7 +65,7 @@ module ring_manager (
     localparam FL_HOLD  = 3'd3;
     localparam FL_FETCH = 3'd4;
 
-    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane;
+    integer k_pick, k_size, k_reset, k_win, k_cand, k_lane, k_flush;
 
     function [15:0] first_bit;
         input [15:0] bits;
@@ -1350,9 +1350,9 @@ module ring_manager (
 
     always @(*) begin
         flush_run_head = 5'd0;
-        for (k_win = 0; k_win < LANES; k_win = k_win + 1)
+        for (k_flush = 0; k_flush < LANES; k_flush = k_flush + 1)
             flush_run_head = flush_run_head
-                           | ({5{k_win[3:0] == flush_pick}} & head_bus[12*k_win + 4 +: 5]);
+                           | ({5{k_flush[3:0] == flush_pick}} & head_bus[12*k_flush + 4 +: 5]);
     end
 
     wire        flush_chain_now = chain_bus[flush_pick];
