@@ -87,6 +87,13 @@ pins, and along the top edge beside the lines' pins. With the envelope
 buffer's block RAMs fixed on the right (section 4) they move to the
 decoders in the lower middle.
 
+Router2's congestion by net (run R58) then showed that the overuse that
+stays is in the MAC lines' receive logic beside their pins. Lines 0, 1, 2
+and 4 sit on the top edge, and lines 1 and 4 share the top right corner. The
+receiver keeps its group table copy in LUT RAM and compares each header byte
+as it passes, so no wide compare or table bus is placed at the pins. With
+that change the design routes on three seeds of four (runs R60 to R62).
+
 4  Fixed Block RAM Trial
 ========================
 

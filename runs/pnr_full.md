@@ -2,19 +2,15 @@
 
 ## Result
 
-The whole design has not routed. No routing run of a product netlist on the
-LFE5U-85F-8BG756 with the frozen pin file (R1 to R4, R6 to R8, R10 to R19,
-R21, R23 to R37, R39 to R42 and R45 to R50) reached a legal route, so no routed Fmax,
-hold figure, crossing delay or bitstream of the product exists. The best
-runs, R16 (52 overused wires, netlist S6) and R29 (215 wires, netlist S8,
-router2 bounding-box margin 16), turned back up after their minimum. A
-diagnostic netlist with the six IGMP senders left out (R43, 77% of the logic
-cells, not the product) routed completely on seed 3 in 504 s of router2, so
-the fill at which this flow converges is about 77%, against 82% for S8,
-84% after the restore and event changes that followed it, and 80% for S11,
-with the smaller checker and the shared IGMP sender. The routed figures of
-R43 are the first routed paths of this design and have a section of their
-own below.
+The product routes. Netlist S17 (`runs/synth_full.md`, 61,977 logic cells,
+74%) reached a legal route with the committed flow (`--placer static`,
+router2 with a 16-tile bounding-box margin) on seeds 1, 2 and 3 (R60 to
+R62), in 301 to 497 s of router2. Timing is far from closure on every seed:
+`decode_clk` reaches 61.1 to 68.1 MHz against 93.75, `sys_clk` 69.7 to 73.9
+against 125 and `link_clk` 73.7 to 93.7 against 150, with routing 75% to 85%
+of each worst path. No hold violation was reported on any routed seed.
+Earlier netlists (R1 to R59, up to 88% fill) did not route, apart from the
+diagnostic R43.
 
 ## Runs
 
@@ -88,10 +84,10 @@ nextpnr's figures before routing, not routed figures.
 | return_clk | 215.9 | 150 |
 | rx_clk[0] to [5] | 152.7, 152.5, 144.7, 98.5, 88.2, 69.9 | 125 |
 
-The picture `runs/placement_seed3.png` is now the placement of S8 with seed
-3 (R22), the placement that R29 routed, drawn by `scripts/placement_png.py`
-with one colour per unit. The picture of R20 (S6) is in the history of the
-file.
+The picture `runs/placement_seed1.png` is the placement of S17 with seed 1
+(R60), the first routed product netlist, drawn by `scripts/placement_png.py`
+with one colour per unit. Earlier pictures are in the history of the
+repository.
 
 ## Router settings, seeds and fill (R22 to R44)
 
@@ -193,21 +189,90 @@ are:
 No hold check, crossing delay or clock skew of R43 was read, and no
 bitstream was made from it.
 
+## Routing of S15 to S17 (R51 to R63)
+
+These runs followed the packer, arbiter, checker, ring manager and MAC
+rounds. R51 and R52 tried the heap placer on S12 with the committed router
+settings. R53 to R55 ran the committed flow in one process per seed on S15,
+R56 to R59 placed S16 alone and routed the placement in a second process, and
+R60 to R63 ran the committed flow on S17.
+
+| Run | Netlist | Placer, seed | Lowest overuse | Then |
+|---|---|---|---|---|
+| R51 | S12 | heap, 3 | 2,402 at pass 25 | 4,614 at 36, stopped |
+| R52 | S12 | heap with `--placer-heap-beta 0.84`, 1 | 4,159 at 20 | 5,512 at 25, stopped |
+| R53 to R55 | S15 (75%) | static, 3, 5, 7 | 218 at 66, 1,394 at 23, 7,081 at 10 | 588 at 232; rising; stopped for CPU |
+| R56 to R59 | S16 (75%) | static, 1 to 4 | 116, 126, 715, 275 | all rising, stopped |
+| R60 to R62 | S17 (74%) | static, 1, 2, 3 | 0 at 58, 114 and 50 | routed |
+| R63 | S17 | static, 4 | 8,086 at 9 | still falling when this record was written |
+
+Router2's congestion by net (`--router2-heatmap`) for R58 put 1,446 overused
+wires at pass 32 almost entirely in the MAC lines' receive logic beside their
+pins: 487 in line 4's receiver, 135 and 86 in logic named after the RGMII
+inputs of lines 1 and 5, and 28 to 102 in the other receivers, against a few
+in the core. The worst nets were the receiver's destination address and port
+registers, the group table copy (8 entries of 49 flops with eight 48-bit
+compares) and its update bus. Lines 0, 1, 2 and 4 sit on the top edge, and
+lines 1 and 4 share the top right corner. The fill alone was therefore not
+the cause, as the failure of S16 at 75% showed after S10 had routed at 77%.
+S17 holds each line's group table in LUT RAM laid out by header byte, so
+every header byte is compared with the eight entries as it passes, and
+converts the SFD time from Gray code one bit per byte instead of every
+cycle. This took 251 logic cells and 454 flops off each line (run record of
+`mac_line`), and S17 routed on three seeds of four.
+
+The routed figures of S17 are listed in the following table (MHz, from
+`scripts/report.py pnr`).
+
+| Clock | Target | R60 (seed 1) | R61 (seed 2) | R62 (seed 3) |
+|---|---|---|---|---|
+| sys_clk | 125 | 69.66 | 72.17 | 73.87 |
+| decode_clk | 93.75 | 68.06 | 62.10 | 61.10 |
+| link_clk | 150 | 93.73 | 73.66 | 76.83 |
+| return_clk | 150 | 175.96 | 166.20 | 149.25 |
+| rx_clk[0] to [5] | 125 | 136.8, 108.1, 73.1, 103.2, 113.8, 115.2 | 126.3, 136.7, 107.8, 107.4, 134.6, 69.5 | 123.5, 90.0, 107.6, 134.0, 99.7, 114.0 |
+| link_pll_clk (sequencer) | 300 | 552.18 | 712.76 | 788.64 |
+| hold violations | 0 | 0 | 0 | 0 |
+
+The worst paths of R60 are short in logic and long in wire:
+
+    decode_clk  2.56 ns logic, 12.14 ns routing
+                channels[1].arbiter.line_b.input_queue.read_ptr -> arbiter.standby.write_addr
+    sys_clk     2.19 ns logic, 12.16 ns routing
+                regs.shadow_index -> regs.result_data
+    link_clk    1.84 ns logic, 8.83 ns routing
+                ring_manager.drop_fire -> ring_manager.lane_dropped[14].count
+    rx_clk[2]   1.65 ns logic, 12.03 ns routing
+                rgmii[2].receive.rx_dv -> lines[2].mac.receiver.fifo_word
+
+`scripts/crossings.py` on the timing reports found every planned crossing
+within its bound on R62 and two over it on R60 (`sys_clk` to `return_clk`
+7.86 ns against 6.67, `sys_clk` to `rx_clk[3]` 8.16 against 8.00) and one on
+R61 (`sys_clk` to `return_clk` 7.60). These are configuration writes, which
+the clock plan holds quasi-static. The sequencer clock's path into
+`link_clk` (3.40 to 3.57 ns) is listed in the clock plan as a timing arc and
+not a crossing, so the script rejects it as unplanned, and it is longer
+than the one `link_pll_clk` cycle (3.33 ns) that the plan allows.
+`scripts/report.py` also fails every seed because nextpnr prints no Fmax
+line for the edge clock (`link_eclk`), which clocks only the output gearing
+primitives. The bitstream of R60 was packed with `ecppack --compress`
+(1.7 MB) as a check of the flow only and was not kept.
+
 ## Next
 
-Routing needs about 3,000 fewer logic cells than S12, the landed netlist. The largest units over their estimates are the pool (envelope
-buffer and ring manager, about 8,600 logic cells against 3,500), the packers
-(2,630 each against 2,000, of which 696 are the envelope queue in LUT RAM),
-the decoders (5,260 each against 5,000) and the SRAM controller (about 2,000
-against 1,500). The checkers are back under their estimate (1,431), and the
-six lines now share one IGMP sender. Timing then needs the paths above cut
-where they cross the device: a registered write enable for the packer queue,
-a pipelined register read in `regs`, and the MAC receiver's word assembly in
-fewer levels.
+Timing needs the units' long intra-unit wires cut. The placer spreads units
+that talk to the whole device (the register block, the arbiters' standby
+buffers, the ring manager's per-lane state), so their worst paths are 12 ns
+of wire between registers of one unit. Registering the register read and the
+configuration bus at their far ends, splitting the ring manager's per-lane
+updates from its decision, and keeping each arbiter's line queue and standby
+buffer together are the first steps, followed by a timing-driven placement
+run per fix.
 
 ## Open
 
-Timing is far from closure in the one routed netlist (R43): every clock but
-the return and edge clocks misses its target, by up to 28% (decode_clk). The
-fill of the product is 79% of the logic cells (S12) against the plan's 65%,
-with 172 of 208 block RAMs.
+Every core clock misses its target on every routed seed, `sys_clk` by up to
+44% and `decode_clk` by up to 35%, and seed 4 had not finished routing when
+this record was written. The release checks fail on the edge clock's missing
+Fmax line and on the sequencer path as described above. The fill is 74% of
+the logic cells against the plan's 65%, with 172 of 208 block RAMs.

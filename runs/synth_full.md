@@ -22,6 +22,9 @@ The figures below are from `scripts/report.py`.
 | S12 | 2f9075c, CI on a clean clone | 6.4 min for the whole CI | 48,345 | 3,944 | 1,257 | 44,612 | 172 | 66,607 (79%) |
 | S13 | 94ca121, packer area round, `make synth pack` | not timed | 45,721 | 3,585 | 1,281 | 43,896 | 172 | 63,229 (75%) |
 | S14 | dabe619, S13 with the decoder's field store, `make synth pack` | not timed | 44,702 | 3,581 | 1,425 | 42,168 | 172 | 63,062 (75%) |
+| S15 | 9489228, S14 with the arbiter mends, the netlist of R53 to R55 | about 6 min | 44,572 | 3,580 | 1,425 | 42,144 | 172 | not packed alone |
+| S16 | a3634f4, S15 with the checker's merged undo log and the smaller `sram_ctrl`, the netlist of R56 to R59 | about 6 min | 44,783 | 3,581 | 1,371 | 42,391 | 172 | 62,819 (75%) |
+| S17 | c2c0f11, S16 with the ring manager's event changes and the MAC group filter in LUT RAM, the netlist of R60 to R63 | about 6 min | 43,329 | 3,585 | 1,471 | 39,596 | 172 | 61,977 (74%) |
 
 ## Causes and fixes
 
@@ -55,10 +58,17 @@ takes 167 more off the three decoders, fewer than the 261 of their
 out-of-context runs, and adds 144 LUT RAM blocks for their field stores.
 Neither netlist was placed.
 
+S16 takes 54 LUT RAM blocks off S15 with the controller's verdict buffers.
+S17 takes 1,506 logic cells and 2,724 flops off the six MAC lines and adds
+about 700 to the ring manager, whose walk changes removed latency misses but
+no area. The landed RTL differs from S17 only in a loop variable of the ring
+manager, and its CI synthesis gives 43,332 LUT4, 3,584 CCU2C and 61,978
+logic cells.
+
 ## Open
 
-The logic cell count is the figure that decides routing. At 88% the first
-place-and-route attempt did not converge (see `runs/pnr_full.md`). The LUT4
+S17, at 74% of the logic cells, is the first product netlist that routed
+(`runs/pnr_full.md`), once the congestion at the MAC lines' pins was cut. The LUT4
 count is within the customer's figure of about 54,400, but carries and LUT
 RAM take another 24,000 cells. The units over their LUT estimates are listed
 in their own run records and in the README's known issues.
