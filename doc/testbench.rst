@@ -339,7 +339,8 @@ register    tag, operation, address and status of every answer, repeated
             unanswered, accepted-frame counters at the end (section 4.5)
 sram        no read in the cycle after a write, bus equal to the SRAM's
             value while it drives, no X on write data of enabled lanes, no X
-            on controls
+            on controls, no verdict written into a full verdict FIFO (with
+            the probe)
 phy         join frames: FCS, IPv4 and IGMP checksums, destination MAC; a
             join from every configured line; TX_CTL idle between frames;
             ``phy_reset_n`` high during traffic

@@ -13,6 +13,10 @@
 //     the ring manager's lane queues and host room, its data dequeues and
 //     frames, and the link state of link_tx, which decide the latency
 //     exemptions; the card model reports the same through tb_pkg itself
+//   TB_VERDICT_CLK, TB_VERDICT_LOST
+//     a verdict that sram_ctrl writes while its verdict FIFO is full, which
+//     the controller does not check because a checker keeps too few lookups
+//     open to fill it
 // The latency trace (+latency_trace) reads the streams between units through
 // TB_TRACE_CORE. It keeps its times in associative arrays, which Icarus 13
 // does not support, so it runs on the RTL in Verilator only.
@@ -48,6 +52,8 @@
 `define TB_QUEUE_TAKE_LANE tb_top.dut.core.frm_lane
 `define TB_QUEUE_PAYLOAD   tb_top.dut.core.frm_payload
 `define TB_QUEUE_LINK_UP   tb_top.dut.core.link_up
+`define TB_VERDICT_CLK     tb_top.dut.core.sys_clk
+`define TB_VERDICT_LOST    (tb_top.dut.core.table_vrd_valid & ~tb_top.dut.core.table_vrd_ready)
 `ifdef VERILATOR
 `define TB_TRACE_CORE    tb_top.dut.core
 `endif

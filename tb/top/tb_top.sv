@@ -207,6 +207,13 @@ module tb_top;
   end
 `endif
 
+`ifdef TB_VERDICT_CLK
+  int verdicts_lost = 0;
+
+  always @(posedge `TB_VERDICT_CLK)
+    if (|(`TB_VERDICT_LOST) === 1'b1) verdicts_lost++;
+`endif
+
   task automatic measure_time_offset();
 `ifdef TB_CARD_TIME
     logic [31:0] card, bench;
@@ -695,6 +702,10 @@ module tb_top;
       check(CAT_PHY, !groups_configured[5] || line[5].phy.joins_seen > 0, "line 5 sent no join");
     end
     if (xcheck_enabled) check(CAT_XCHECK, xcheck_samples > 0, "no output sampled");
+`ifdef TB_VERDICT_CLK
+    check(CAT_SRAM, verdicts_lost == 0,
+          $sformatf("%0d verdicts written into a full verdict FIFO", verdicts_lost));
+`endif
 
     // Outputs free of X while idle prove little, so the four-state run must
     // carry envelopes through the decoders, the SRAM and the link.

@@ -100,7 +100,7 @@ failing checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K27 | `make test-seq-icarus` gave 170 passed and 33 failed (round-trip and `decode_clk` reset checks) when last run, before this round | cause not examined; `make test-pool-icarus` now passes (16,680 passed, 0 failed) |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario, and the model covers only the two extreme chain layouts; three channels that fail first copies at once delay the next packets' verdicts by microseconds and lose entries, K32; the controller drains restores at about 25 M/s, not 62.5 M/s, because a bucket cannot issue in two decisions running | the checkers offer up to 140 M restores/s, the store takes 62.5 M/s from all three FIFOs and issues one restore per five-cycle frame while it drains one bucket, so restores queue in the request FIFOs ahead of later lookups, and a lookup whose bucket holds any restore waits for it; a mend needs lookups ordered only behind restores of their own instrument and a paced replay (an architecture change) |
-| K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked only in the unit testbench | found while this round's changes were tested and reviewed |
+| K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
 | K31 | live envelopes miss 700 ns after late FCS failures in a row on several channels (`lat_fail_chains` 759 ns, 10 of 840; `lat_fail_run` 701 ns, 1 of 960), behind channel reset and packet gap events of several channels (`lat_restart_events` 717 ns, 1 of 648; `lat_gap_events` 961 ns, 32 of 756) and beside lanes that drain a backlog (`lat_backlog_drain` 701 ns, 1 of 1,956) | after a failure the checker holds the lookups of the failed copy's chains for its replay, and `sram_ctrl` holds a lookup whose bucket holds a restore; each event frame waits for the previous one's visits (K26); the figures are from the CI scenarios (`runs/latency_scenarios.md`) |
 | K32 | with late FCS failures in a row on three channels 0.4 us apart (`lat_fail_together`) two envelopes of channel 2 are lost and live envelopes take up to 2,809 ns | the three checkers replay at once, restores queue ahead of later lookups (K29), and channel 2's checker drops keys for want of a buffer (statistic 9, `seq_check` datasheet decision 1) |
 | K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the reference model rejects such scenarios | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5) |
