@@ -47,8 +47,8 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `e324f58`
-(10 passed, 0 failed, 6.7 minutes, empty HOME) or from the run record named.
+The figures below come from the CI run on a clean clone of commit `58d8a02`
+(10 passed, 0 failed, 6.6 minutes, empty HOME) or from the run record named.
 
 | Target | Status | Figure and run |
 |---|---|---|
