@@ -136,11 +136,25 @@ link_clk        150 MHz     CLKDIVF of ``link_eclk``         primary, DCCA      
 return_clk      150 MHz     R26 (PCLKT3_0), dedicated path   primary, DCCA               RDCC2
 ==============  ==========  ===============================  ==========================  ===========
 
-Two more primary nets are not among the eleven clocks: the reference into
-the core PLL (25 MHz) and the copy of ``link_pll_clk`` that clocks the ten
-sequencer registers of section 1.4. Twelve of the sixteen primary clocks
-are therefore in use. The pad-to-DCCA delays of the receive clocks are
-given in the pin and bank plan, section Design Notes.
+Six more primary nets are not among the eleven clocks. Two are clocks, the
+reference into the core PLL (25 MHz) and the copy of ``link_pll_clk`` that
+clocks the ten sequencer registers of section 1.4. Four are the resets with
+the largest fan-out, which ``feed_top`` drives through DCCA buffers because
+on general routing they were the most congested nets of the device. They are
+listed in the following table, with the sites of the routed builds R73 to
+R76.
+
+==================  ==========  =======================================  =============
+Reset               Domain      Source                                   Site
+==================  ==========  =======================================  =============
+``decode_rst``      decode_clk  ``decode_sync``, last synchronizer flop  TDCC5
+``sys_rst``         sys_clk     ``sys_sync``, last synchronizer flop     TDCC2
+``link_rst``        link_clk    ``link_sync``, last synchronizer flop    TDCC3
+``decode_cfg_rst``  decode_clk  ``decode_cfg_sync``, last flop           LDCC0
+==================  ==========  =======================================  =============
+
+All sixteen primary networks are therefore in use. The pad-to-DCCA delays of
+the receive clocks are given in the pin and bank plan, section Design Notes.
 
 3  Clock Crossings
 ==================
@@ -239,6 +253,14 @@ link_eclk       link PLL unlocked                                     start-up s
 link_clk        ``board_reset_n`` low or link PLL unlocked            3 ``link_clk`` edges after the sequence
 return_clk      ``board_reset_n`` low                                 3 ``return_clk`` edges after it clears
 ==============  ====================================================  ==========================================
+
+The release of the four resets of section 2 that ride primary networks is
+an ordinary path of its domain. It starts at the last synchronizer flop,
+which is clocked by the domain's clock, and passes the DCCA and the network
+to the LSR pins, and nextpnr times it against one period of that clock like
+any other register-to-register path. The network part of that path is 1.3 to
+5.5 ns on R73 to R76, with ``decode_cfg_rst`` the slowest. The other resets
+are released on general routing and timed in the same way.
 
 At power-up the release order follows from the clocks. Both PLLs lock
 together, ``sys_clk`` is released 24 ns and ``decode_clk`` 32 ns after lock,

@@ -1028,17 +1028,16 @@ Domain          Effect of its reset alone
                 numbering and a channel reset event (kind 4) follows it to all sixteen lanes. The
                 arbiter registers return to their reset values, template rows 1 to 4 to their
                 reset contents, every other row becomes invalid, and the steering tables are
-                kept. The pool reclaims the words held on the decode side.
+                kept.
 ``sys_clk``     The registers of block 0x0000, the time and the counters return to their reset
                 values, the remembered tag is forgotten, and the shadow keeps its contents. The
                 group tables and join registers of all six lines are cleared and the join
                 rounds stop. Every line filters out every frame whose filter decision (frame
                 byte 30) comes three ``rx_clk`` cycles or more after the reset is asserted,
-                until its groups are written again. The PHYs keep running. The sequence table contents survive.
-                The checkers drop the entries whose verdicts were in flight and then every
-                entry until the table is back. The arbiters are not in this domain, so they
-                keep their packet numbering and no channel reset event is sent. Restores
-                waiting in ``sram_ctrl`` are lost, so words written by a failed copy may stay.
+                until its groups are written again. The PHYs keep running, and the sequence
+                table contents survive. The arbiters are not in this domain, so they keep
+                their packet numbering and no channel reset event is sent. Restores waiting in
+                ``sram_ctrl`` are lost, so words written by a failed copy may stay.
 ``link_clk``    Queued envelopes are lost, the replay buffer is emptied, frame numbers restart
                 at 0 and every lane restarts at sequence word 1. Training frames carry the
                 restart flag until the first acknowledgement. Ring sizes, quotas and the link
@@ -1049,10 +1048,8 @@ Domain          Effect of its reset alone
                 default), which the 8.2 us pulse of ``SOFT_RESET`` bit 8 alone does not.
 ==============  ================================================================================
 
-How the pool reclaims the decode side's words after a ``decode_clk`` reset
-alone is not specified, because the pool units require that reset together
-with the ``link_clk`` reset. The checkers' response to a ``sys_clk`` reset
-alone is given only as far as the table above goes, because the checker
-datasheet leaves the rest open. After a reset, the
+After a ``decode_clk`` reset alone the ring manager returns the words that
+the write side held, and a ``sys_clk`` reset resets the checkers with their
+crossings, which drop every entry that they hold. After a reset, the
 configuration held in the reset domain must be written again before traffic
 relies on it.

@@ -587,8 +587,10 @@ failed packet's standby copy, once it has arrived in full with a good FCS, is
 reissued on context 2. Without such a copy the packet is declared missing.
 
 While the standby copy of a failed first copy is still arriving, the packet
-waits for it. A later copy of the packet on either line is dropped, also a
-repeat on the failed line, and the standby copy is reissued if it ends good.
+waits for it. A later copy on the standby copy's line is dropped. One on the
+failed line is kept as a repeat while a slot is free, and is reissued only if
+the standby copy ends bad (interface 4.3). A standby copy that ends good is
+reissued.
 
 A packet missing on both lines becomes a packet gap event once both lines
 have passed it. When one line is down, the packet is declared missing as soon
@@ -887,7 +889,8 @@ while B's copy of N is decoded after A lost N (8.2). With two first copies on
 every channel at wire rate and 32-byte entries, the card offers up to 22.4 M
 envelopes/s. The link carries 16.67 M frames/s, and even without framing its
 9.6 Gb/s would carry only 18.75 M envelopes/s, so the excess queues in the
-pool, and envelopes reach 1.1 to 1.4 us after their last byte. The
+pool, and the wait grows by one frame time (60 ns) for each envelope queued
+ahead. The
 customer's figures allow no design to keep 700 ns while this lasts.
 
 10.2 Latency
