@@ -5,7 +5,7 @@
 BUILD   ?= $(CURDIR)/../build/model
 TIMEOUT ?= 300
 THREADS ?= 2
-MODELS  := link_lanes seq_pipeline seq_pipeline_shared
+MODELS  := link_lanes seq_pipeline seq_pipeline_queued
 
 .PHONY: all tools mutants $(MODELS)
 
@@ -18,13 +18,14 @@ tools:
 	@command -v timeout >/dev/null 2>&1 || { echo "model: timeout not found" >&2; exit 1; }
 	@mkdir -p $(BUILD)
 
-# Second layout of the sequence model: X and Y in one chain
-seq_pipeline_shared: SOURCE = $(BUILD)/seq_pipeline_shared.m
-seq_pipeline_shared: $(BUILD)/seq_pipeline_shared.m
+# Second form of the sequence model: P and Q fail and a third copy's lookup
+# walks the queued one
+seq_pipeline_queued: SOURCE = $(BUILD)/seq_pipeline_queued.m
+seq_pipeline_queued: $(BUILD)/seq_pipeline_queued.m
 
-$(BUILD)/seq_pipeline_shared.m: seq_pipeline.m | tools
-	sed 's/^  SHARED   : 0;$$/  SHARED   : 1;/' seq_pipeline.m > $@
-	@if cmp -s seq_pipeline.m $@; then echo "seq_pipeline_shared: FAIL, layout edit did not apply" >&2; rm -f $@; exit 1; fi
+$(BUILD)/seq_pipeline_queued.m: seq_pipeline.m | tools
+	sed 's/^  QUEUED   : 0;$$/  QUEUED   : 1;/' seq_pipeline.m > $@
+	@if cmp -s seq_pipeline.m $@; then echo "seq_pipeline_queued: FAIL, edit did not apply" >&2; rm -f $@; exit 1; fi
 
 # A run passes only on exit status 0 and a "No error found" line. An error,
 # deadlock, liveness failure, uncovered cover or time-out fails the target.
@@ -41,7 +42,7 @@ $(MODELS): tools
 
 # Each copy has one rule broken and must be caught.
 MUTANTS := link_gap_accepted link_token_twice seq_no_forwarding seq_early_reissue \
-           seq_own_restore_overtaken seq_filter_blind seq_register_overtaken
+           seq_own_restore_overtaken seq_queued_blind seq_register_overtaken
 
 # bridge accepts a frame one ahead of the expected number
 link_gap_accepted: MODEL = link_lanes
@@ -63,9 +64,9 @@ seq_early_reissue: EDIT  = s/= C_UNDOING & checker\[c\].logged = 0 then$$/= C_UN
 seq_own_restore_overtaken: MODEL = seq_pipeline
 seq_own_restore_overtaken: EDIT  = s/^  & !lookup_held(lookups\[0\].inst)$$/  \& true/
 
-# write filter never set, so the replayed copy seems to have written nothing
-seq_filter_blind: MODEL = seq_pipeline
-seq_filter_blind: EDIT  = s/^  checker\[c\].written\[i\] := true;$$/  checker[c].written[i] := false;/
+# lookup walks only the replayed copy, not the one queued behind it
+seq_queued_blind: MODEL = seq_pipeline
+seq_queued_blind: EDIT  = s/^  QUEUED   : 0;$$/  QUEUED   : 1;/; s/^    if checker\[c\].status = C_UNDOING \& own_has(c, i) then return true; endif;$$/    if checker[c].status = C_UNDOING \& own_has(c, i) \& c = undo_order[0] then return true; endif;/
 
 # lookup eligible while the restore register holds its instrument
 seq_register_overtaken: MODEL = seq_pipeline

@@ -3,16 +3,17 @@
 -- ============================================================================
 
 const
+  QUEUED   : 0;
   INSTS    : 2;
-  TOP      : 3;
+  TOP      : 3 + QUEUED;
   LATENCY  : 4;
   QUEUE    : 2;
   DEPTH    : 2;
-  COPIES   : 4;
-  SHARED   : 0;
-  NONE     : 4;
+  COPIES   : 5;
+  NONE     : 5;
   P        : 0;
   Q        : 1;
+  R        : 4;
   X        : 0;
   Y        : 1;
 
@@ -87,8 +88,6 @@ type
     pushed    : 0..2;
     log       : array [entry_t] of restore_t;
     logged    : 0..2;
-    written   : array [inst_t] of boolean;
-    full      : array [inst_t] of boolean;
     duplicate : boolean;
   end;
 
@@ -115,11 +114,7 @@ var
   checker    : array [copy_t] of checker_t;
   undo_order : array [first_t] of first_t;
   undo_count : 0..2;
-  newest     : 0..2;
-
-  -- write filter answer for the head lookup, and the copy it was read from
-  probe_copy  : first_t;
-  probe_clear : boolean;
+  newest     : 0..3;
 
   -- sequential reference
   shadow     : array [inst_t] of word_t;
@@ -128,17 +123,6 @@ var
   owned      : array [inst_t] of boolean;
   before     : array [first_t] of array [inst_t] of mark_t;
   overwritten: array [first_t] of array [inst_t] of boolean;
-
--- ============================================================================
--- Layout
--- ============================================================================
-
--- X and Y are in different chains (instruments 0x000 and 0x001), or with
--- SHARED = 1 in one chain (0x000 and 0x101).
-function chain(i : inst_t) : inst_t;
-begin
-  return (i = Y & SHARED = 0 ? 1 : 0);
-end;
 
 -- ============================================================================
 -- Table operations
@@ -212,7 +196,13 @@ end;
 
 function first_copy(c : copy_t) : boolean;
 begin
-  return c = P | c = Q;
+  return c = P | c = Q | c = R;
+end;
+
+-- Packet N of P is 1, N+1 of Q is 2 and N+2 of R is 3.
+function packet(c : copy_t) : 0..3;
+begin
+  return (c = R ? 3 : (c = P | c = Q ? c + 1 : 0));
 end;
 
 function failed(c : first_t) : boolean;
@@ -267,15 +257,7 @@ begin
   endswitch;
 end;
 
--- Entry of copy c left in chain ch, or of instrument i
-function chain_has(c : first_t; ch : inst_t) : boolean;
-begin
-  for k : entry_t do
-    if k < checker[c].logged & chain(checker[c].log[k].inst) = ch then return true; endif;
-  endfor;
-  return false;
-end;
-
+-- Entry of copy c and instrument i not yet sent
 function own_has(c : first_t; i : inst_t) : boolean;
 begin
   for k : entry_t do
@@ -284,36 +266,13 @@ begin
   return false;
 end;
 
--- Filter word of instrument i in copy c: clear when c did not write i, a
--- single entry when the set holds only i, full otherwise. Sets are the
--- chains here (0x000, 0x001 and 0x101 give the same split).
-function filter_clear(c : first_t; i : inst_t) : boolean;
-begin
-  return !checker[c].written[i] & !checker[c].full[chain(i)];
-end;
-
--- The head lookup of instrument i waits while its chain holds an entry of a
--- failed copy that is queued. For the copy being replayed it waits for its
--- chain until the filter answer is back. An answer counts only for the copy
--- it was read from: clear lets the lookup go, a single entry makes it wait
--- for that entry alone, and a full set for the chain.
+-- The head lookup of instrument i waits while a failed copy whose barrier
+-- has lifted, replayed or queued, still holds an unsent entry of i. The
+-- walk of its write filter set compares instruments exactly.
 function lookup_held(i : inst_t) : boolean;
 begin
   for c : first_t do
-    if checker[c].status = C_UNDOING & chain_has(c, chain(i)) then
-      if undo_order[0] != c | isundefined(probe_copy) then
-        return true;
-      endif;
-      if probe_copy != c then
-        return true;
-      endif;
-      if !probe_clear & checker[c].full[chain(i)] then
-        return true;
-      endif;
-      if !probe_clear & own_has(c, i) then
-        return true;
-      endif;
-    endif;
+    if checker[c].status = C_UNDOING & own_has(c, i) then return true; endif;
   endfor;
   return false;
 end;
@@ -344,7 +303,6 @@ end;
 procedure log_write(c : first_t; i : inst_t; old, new : mark_t);
 var k : entry_t;
 begin
-  checker[c].written[i] := true;
   if checker[c].logged > 0 then
     k := checker[c].logged - 1;
     if checker[c].log[k].inst = i & checker[c].log[k].after.seq = old.seq &
@@ -354,7 +312,6 @@ begin
     endif;
   endif;
   assert checker[c].logged < 2 "undo log overflow";
-  if chain_has(c, chain(i)) then checker[c].full[chain(i)] := true; endif;
   checker[c].log[checker[c].logged].inst := i;
   checker[c].log[checker[c].logged].before := old;
   checker[c].log[checker[c].logged].after := new;
@@ -450,7 +407,7 @@ end;
 -- Start
 -- ============================================================================
 
-procedure start(p2 : 0..2; q2 : 0..2; reg : 0..2);
+procedure start(p2 : 0..2; q2 : 0..2; reg : 0..2; r2 : inst_t);
 begin
   -- X holds 0 unsubscribed, Y is unseen and subscribed.
   mem[X].seq := 0;  mem[X].seen := true;  mem[X].sub := false; mem[X].owned := true;
@@ -490,17 +447,11 @@ begin
   lq_count := 0;
   undefine undo_order;
   undo_count := 0;
-  undefine probe_copy;
-  undefine probe_clear;
   undefine checker;
   for c : copy_t do
     checker[c].status := C_IDLE;
     checker[c].pushed := 0;
     checker[c].logged := 0;
-    for i : inst_t do
-      checker[c].written[i] := false;
-      checker[c].full[i] := false;
-    endfor;
     checker[c].duplicate := false;
   endfor;
   checker[P].entry[0].inst := X;
@@ -523,13 +474,24 @@ begin
   endif;
   checker[P].status := C_RUNNING;
   checker[Q].status := C_RUNNING;
+
+  -- With QUEUED set, P (X:1 only) and Q both fail, the register change is
+  -- the subscription of X, and a third first copy R (packet N+2, X:4 or
+  -- Y:4) arrives after both failures, so that its lookup waits for a copy
+  -- queued behind the replay of the other.
+  if QUEUED = 1 then
+    checker[R].size := 1;
+    checker[R].entry[0].inst := r2;
+    checker[R].entry[0].seq := TOP;
+    checker[R].status := C_RUNNING;
+  endif;
   newest := 0;
 end;
 
-ruleset p2 : 0..2; q2 : 0..2; reg : 0..2 do
+ruleset p2 : 0..2-2*QUEUED; q2 : 0..2; reg : 0..2-2*QUEUED; r2 : 0..QUEUED do
   startstate "scenario"
   begin
-    start(p2, q2, reg);
+    start(p2, q2, reg, r2);
   end;
 end;
 
@@ -537,8 +499,7 @@ end;
 -- Decode side and checker
 -- ============================================================================
 
--- Packet N of P is 1, packet N+1 of Q is 2. An entry not newer than the
--- table is late when its packet is older than the newest packet checked.
+-- An entry not newer than the table is late when its packet is older than the newest packet checked.
 -- That mark moves when a first copy's first entry is checked, because
 -- waiting for its FCS drops an older copy's entry as a duplicate.
 -- A reissued entry joins the check order only with no failed end waiting
@@ -547,15 +508,16 @@ ruleset c : copy_t do
   rule "push entry"
     checker[c].status = C_RUNNING & checker[c].pushed < checker[c].size
     & lq_count < QUEUE & (first_copy(c) | undo_count = 0)
+    & (c != R | (failed(P) & failed(Q)))
   ==>
   var r : request_t;
   begin
     undefine r;
-    if first_copy(c) & newest < c + 1 then newest := c + 1; endif;
+    if first_copy(c) & newest < packet(c) then newest := packet(c); endif;
     r.kind := K_LOOKUP;
     r.inst := checker[c].entry[checker[c].pushed].inst;
     r.seq := checker[c].entry[checker[c].pushed].seq;
-    r.late_ok := !first_copy(c) | c + 1 < newest;
+    r.late_ok := !first_copy(c) | packet(c) < newest;
     r.copy := c;
     for f : first_t do r.after[f] := failed(f); endfor;
     lookups[lq_count] := r;
@@ -572,40 +534,21 @@ rule "send lookup"
   & !lookup_held(lookups[0].inst)
 ==>
 begin
-  undefine probe_copy;
-  undefine probe_clear;
   fifo_push(lookups[0]);
   for k := 0 to QUEUE-2 do lookups[k] := lookups[k+1]; endfor;
   undefine lookups[QUEUE-1];
   lq_count := lq_count - 1;
 end;
 
--- The write filter is read for the head lookup in the copy being replayed,
--- and its answer is used some cycles later, when that copy may have ended
--- and the next one started.
-rule "filter answer"
-  lq_count > 0 & undo_count > 0 & checker[undo_order[0]].status = C_UNDOING
-  & chain_has(undo_order[0], chain(lookups[0].inst))
-  & (isundefined(probe_copy) | probe_copy != undo_order[0])
-==>
-begin
-  probe_copy := undo_order[0];
-  probe_clear := filter_clear(undo_order[0], lookups[0].inst);
-end;
-
 ruleset c : first_t do
   rule "FCS passes"
-    checker[c].status = C_RUNNING & checker[c].pushed = checker[c].size
+    checker[c].status = C_RUNNING & checker[c].pushed = checker[c].size & QUEUED = 0
   ==>
   begin
     assert !checker[c].duplicate "entry of a good packet dropped as duplicate";
     checker[c].status := C_PASSED;
     undefine checker[c].log;
     checker[c].logged := 0;
-    for i : inst_t do
-      checker[c].written[i] := false;
-      checker[c].full[i] := false;
-    endfor;
     undefine before[c];
     for i : inst_t do
       overwritten[c][i] := false;
@@ -634,40 +577,53 @@ ruleset c : first_t do
   end;
 end;
 
--- Slots replay in the order of their failed ends, newest entry first within
--- a chain. When the filter answer of the head lookup is a single entry of
--- the copy being replayed, that entry goes first, out of chain order.
--- Otherwise the chain that the head lookup waits for goes first, else the
--- lowest chain.
-function replay_chain(c : first_t) : inst_t;
+-- R never fails. Its writes are not logged, because no undo of R is
+-- checked.
+rule "R passes"
+  checker[R].status = C_RUNNING & checker[R].pushed = checker[R].size
+==>
+begin
+  assert !checker[R].duplicate "entry of a good packet dropped as duplicate";
+  checker[R].status := C_PASSED;
+  for i : inst_t do
+    if writer[i] = R then writer[i] := NONE; endif;
+  endfor;
+end;
+
+-- The head lookup walks its write filter set in every copy whose barrier
+-- has lifted, in the order of their failed ends, and sends the unsent
+-- entries of its instrument newest first. The background walk sends the
+-- replayed copy's entries from the newest down. A background entry already
+-- read can still leave while the head lookup waits, so both orders are
+-- explored whenever both apply.
+function walk_copy() : 0..2;
 begin
   if lq_count > 0 then
-    if chain_has(c, chain(lookups[0].inst)) then
-      return chain(lookups[0].inst);
-    endif;
+    for n : 0..1 do
+      if n < undo_count then
+        if checker[undo_order[n]].status = C_UNDOING
+           & own_has(undo_order[n], lookups[0].inst) then
+          return undo_order[n];
+        endif;
+      endif;
+    endfor;
   endif;
-  if chain_has(c, 0) then return 0; endif;
-  return 1;
+  return 2;
 end;
 
-function jump_wanted(c : first_t) : boolean;
-begin
-  return lq_count > 0 & !isundefined(probe_copy) & probe_copy = c & !probe_clear
-         & !checker[c].full[chain(lookups[0].inst)] & own_has(c, lookups[0].inst);
-end;
-
+ruleset walk : boolean do
 rule "send restore"
-  undo_count > 0 & checker[undo_order[0]].status = C_UNDOING
-  & checker[undo_order[0]].logged > 0 & fifo_count < DEPTH
+  fifo_count < DEPTH
+  & (walk ? walk_copy() != 2
+          : undo_count > 0 & checker[undo_order[0]].status = C_UNDOING
+            & checker[undo_order[0]].logged > 0)
 ==>
 var r : request_t; c : first_t; k : entry_t;
 begin
-  c := undo_order[0];
+  c := (walk ? walk_copy() : undo_order[0]);
   k := 0;
   for m : entry_t do
-    if m < checker[c].logged
-       & (jump_wanted(c) ? checker[c].log[m].inst = lookups[0].inst
-                         : chain(checker[c].log[m].inst) = replay_chain(c)) then
+    if m < checker[c].logged & (!walk | checker[c].log[m].inst = lookups[0].inst) then
       k := m;
     endif;
   endfor;
@@ -680,6 +636,7 @@ begin
   checker[c].logged := checker[c].logged - 1;
   undefine checker[c].log[checker[c].logged];
   finish_undo();
+end;
 end;
 
 -- ============================================================================
@@ -793,7 +750,8 @@ begin
          & first_copy(pipe[LATENCY].copy) then
         checker[pipe[LATENCY].copy].duplicate := true;
       endif;
-      if first_copy(pipe[LATENCY].copy) & marks(w) != marks(pipe[LATENCY].expect) then
+      if (pipe[LATENCY].copy = P | pipe[LATENCY].copy = Q)
+         & marks(w) != marks(pipe[LATENCY].expect) then
         if checker[pipe[LATENCY].copy].status = C_RUNNING
            | checker[pipe[LATENCY].copy].status = C_FAILED then
           log_write(pipe[LATENCY].copy, pipe[LATENCY].inst,
@@ -816,14 +774,14 @@ end;
 
 -- Start again once everything has drained, so that the final state has a
 -- successor and the deadlock check only fires on a real stall.
-ruleset p2 : 0..2; q2 : 0..2; reg : 0..2 do
+ruleset p2 : 0..2-2*QUEUED; q2 : 0..2; reg : 0..2-2*QUEUED; r2 : 0..QUEUED do
   rule "next scenario"
     idle() & reg_state = R_DONE & lq_count = 0
     & (forall c : copy_t do finished(c) endforall)
     & checker[P].status != C_IDLE & checker[Q].status != C_IDLE
   ==>
   begin
-    start(p2, q2, reg);
+    start(p2, q2, reg, r2);
   end;
 end;
 
@@ -875,24 +833,25 @@ cover "late entry of a first copy"
   & pipe[LATENCY].verdict = V_LATE & first_copy(pipe[LATENCY].copy);
 cover "both copies undone"
   checker[P].status = C_UNDOING & checker[Q].status = C_UNDOING;
-cover "lookup held by the chain of an instrument its failed copy wrote"
+cover "lookup held by a restore of its own instrument"
   lq_count > 0 & lookup_held(lookups[0].inst)
-  & exists f : first_t do
-      lookups[0].after[f] & checker[f].status = C_UNDOING & checker[f].written[lookups[0].inst]
-    endexists;
+  & exists f : first_t do lookups[0].after[f] & checker[f].status = C_UNDOING endexists;
 cover "lookup free to go past an unsent restore of another instrument"
   lq_count > 0 & !lookup_held(lookups[0].inst)
   & exists f : first_t do
       lookups[0].after[f] & checker[f].status = C_UNDOING
       & exists k : entry_t do
           k < checker[f].logged & checker[f].log[k].inst != lookups[0].inst
-          & (SHARED = 1 -> chain(checker[f].log[k].inst) = chain(lookups[0].inst))
         endexists
     endexists;
-cover "restore of the head lookup's own instrument sent ahead of its chain"
-  undo_count > 0 & checker[undo_order[0]].status = C_UNDOING & jump_wanted(undo_order[0]);
-cover "filter answer of a copy that is no longer replayed"
-  lq_count > 0 & undo_count > 0 & !isundefined(probe_copy) & probe_copy != undo_order[0];
+cover "restore of the head lookup's instrument sent ahead of the background order"
+  undo_count > 0 & checker[undo_order[0]].status = C_UNDOING & walk_copy() = undo_order[0]
+  & checker[undo_order[0]].logged = 2
+  & checker[undo_order[0]].log[1].inst != lookups[0].inst;
+cover "head lookup walks a copy queued behind the replay"
+  QUEUED = 0
+  | (undo_count = 2 & checker[undo_order[0]].status = C_UNDOING
+     & checker[undo_order[0]].logged > 0 & walk_copy() = undo_order[1]);
 cover "lookup issued while the restore register holds another instrument"
   !isundefined(pipe[1].kind) & pipe[1].kind = K_LOOKUP & !isundefined(hold.inst)
   & hold.inst != pipe[1].inst;
