@@ -195,18 +195,10 @@ module seq_check (
         set_of = instrument[7:0] ^ instrument[15:8];
     endfunction
 
-    // Each slot keeps its entries in eight chains by instrument hash,
-    // newest first, so one chain can be replayed ahead of the others.
-    reg [7:0]  chain_used [0:3];
+    // Slots whose replay has not finished, each with the pending slots
+    // that failed before it, so that a lookup walks them in replay order
     reg [3:0]  restore_pending;
-
-    // The controller's store hashes bits 7:4 as well. They are left out
-    // here, so one chain spreads over several of its buckets.
-    function [2:0] chain_of;
-        input [2:0] low;
-        input [2:0] high;
-        chain_of = low ^ high;
-    endfunction
+    reg [3:0]  slot_older [0:3];
 
     // ------------------------------------------------------------------------
     // Lookup queue
@@ -234,8 +226,6 @@ module seq_check (
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
     wire        send_direct;
-    wire        send_clash;
-    reg         head_clash;
     reg         head_steady;
     wire        send_now;
     wire        done_any  = lookup_done != lookup_send;
@@ -266,16 +256,13 @@ module seq_check (
     reg [2:0]  restore_state;
     reg        restore_hold_valid;
     reg [87:0] restore_hold;
-    reg  [2:0] hold_chain;
     reg [4:0]  fail_ends;
     reg        token_held;
 
     localparam [2:0] RS_IDLE     = 3'd0;
     localparam [2:0] RS_PICK     = 3'd1;
-    localparam [2:0] RS_HEAD     = 3'd2;
-    localparam [2:0] RS_FIRST    = 3'd3;
-    localparam [2:0] RS_SECOND   = 3'd4;
-    localparam [2:0] RS_ASSEMBLE = 3'd5;
+    localparam [2:0] RS_SECOND   = 3'd2;
+    localparam [2:0] RS_ASSEMBLE = 3'd3;
 
     wire restore_busy = restore_state != RS_IDLE || restore_queue_count != 4'd0 ||
                         restore_hold_valid || fail_ends != 5'd0;
@@ -484,28 +471,33 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Write filter
     // ------------------------------------------------------------------------
-    // One 18-bit word per slot and set: tag (instrument bits 11:8), full
-    // flag, log index of the set's entry and generation. A word is current
-    // when its generation is the slot's. A second entry in a current set
-    // marks it full, so a set that is not full holds exactly one entry.
-    // Port A reads the set as the verdict is taken and writes it two cycles
-    // later. Port B reads the set of the head lookup in the slot replayed.
+    // One word per slot and set holds the log index of the set's newest
+    // entry and the slot's generation when it was written. A word is
+    // current when its generation is the slot's, so a new packet needs no
+    // clearing. Every new entry links to the word's entry and becomes the
+    // head, so the entries of a set form one chain, newest first. Port A
+    // reads the set as the verdict is taken and writes it two cycles later.
+    // Port B reads the set of the head lookup in the slot it walks.
     (* no_rw_check *) reg [17:0] filter [0:1023];
-    // Port A needs only the full flag and the generation of its word.
     /* verilator lint_off UNUSEDSIGNAL */
     reg  [17:0] filter_rdata_a;
-    /* verilator lint_on UNUSEDSIGNAL */
     reg  [17:0] filter_rdata_b;
-    reg  [7:0]  filter_word;
+    /* verilator lint_on UNUSEDSIGNAL */
+    reg  [12:0] filter_word;
     reg         filter_pending;
     reg  [1:0]  filter_slot;
     reg  [15:0] filter_inst;
     reg  [5:0]  filter_index;
 
+    // A word from 128 starts back can read as current. Its index is linked
+    // only when it is older than the new entry, so links always point down
+    // and a walk ends.
     wire [6:0]  filter_gen     = slot_gen[filter_slot];
     wire        filter_current = filter_word[6:0] == filter_gen;
-    wire        filter_write   = filter_pending && !(filter_current && filter_word[7]);
-    wire [17:0] filter_wdata   = {filter_inst[11:8], filter_current, filter_index, filter_gen};
+    wire [6:0]  filter_link    = {filter_current && filter_word[12:7] < filter_index,
+                                  filter_word[12:7]};
+    wire        filter_write   = filter_pending;
+    wire [17:0] filter_wdata   = {5'd0, filter_index, filter_gen};
     wire [9:0]  filter_addr_a  = filter_write ? {filter_slot, set_of(filter_inst[15:0])}
                                               : {done_info[21:20], set_of(done_info[15:0])};
     wire [9:0]  filter_addr_b;
@@ -529,13 +521,13 @@ module seq_check (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            filter_word    <= 8'd0;
+            filter_word    <= 13'd0;
             filter_pending <= 1'b0;
             filter_slot    <= 2'd0;
             filter_inst    <= 16'd0;
             filter_index   <= 6'd0;
         end else begin
-            filter_word    <= {filter_rdata_a[13], filter_rdata_a[6:0]};
+            filter_word    <= filter_rdata_a[12:0];
             filter_pending <= log_write;
             filter_slot    <= done_slot;
             filter_inst    <= done_inst[15:0];
@@ -549,8 +541,8 @@ module seq_check (
     // Both rows of an entry hold the instrument and the value before in bits
     // 50:0. Bits 70:51 hold the link and the high 13 bits of the value after
     // in row 2i, and the low 20 bits of the value after in row 2i+1. Row
-    // 2i+1 is written first, and row 2i a cycle later with the link from its
-    // register, which keeps the chain-head read off the log data input.
+    // 2i+1 is written first, and row 2i a cycle later with the link from the
+    // filter word, which is registered by then.
     // A row is never read while it is written, because a slot is replayed
     // only after every verdict of its packet has been taken. Bits 35:0, the
     // value before and the low instrument bits, sit in their own block RAM,
@@ -566,11 +558,11 @@ module seq_check (
     reg  [8:0]  log_raddr;
     reg         log_read;
     reg         log_second_merge;
-    wire [6:0]  log_link;
     wire        log_wen   = log_write || log_merge || log_second;
     wire [5:0]  log_windex = log_merge ? last_index : done_index;
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b1};
-    wire [19:0] log_wtop  = log_second ? {last_link, taken_after[32:20]} : taken_after[19:0];
+    wire [6:0]  log_wlink = log_second_merge ? last_link : filter_link;
+    wire [19:0] log_wtop  = log_second ? {log_wlink, taken_after[32:20]} : taken_after[19:0];
     wire [70:0] log_wdata = {log_wtop, done_inst, taken_before};
 
     // A waiting mark is written within two cycles, because a logged verdict
@@ -641,11 +633,7 @@ module seq_check (
     // Restore sender
     // ------------------------------------------------------------------------
     reg  [1:0]  restore_slot;
-    reg  [5:0]  restore_index;
-    reg  [2:0]  restore_chain;
     reg  [12:0] restore_after;
-    reg  [2:0]  want_chain;
-    reg         want_valid;
     wire        end_failed   = end_check && !end_good;
     wire        restore_push = end_failed;
 
@@ -660,165 +648,135 @@ module seq_check (
     wire        restore_next_none = restore_queue[restore_queue_head][3];
     wire        restore_load = restore_state == RS_IDLE && restore_queue_count != 4'd0;
 
-    // Every restore adds RESTORE_SPACING cycles to the spacing count, and
-    // one that no lookup waits for leaves only at zero, so a channel
-    // averages at most one restore per RESTORE_SPACING cycles. Restores that
-    // a lookup waits for go at once: a jump, the chain of a full set, and
-    // the slot replayed while the head lookup waits for a queued slot.
+    // Every restore adds RESTORE_SPACING cycles to the spacing count, and a
+    // background restore leaves only at zero, so a channel averages at most
+    // one restore per RESTORE_SPACING cycles. The restores of a lookup's
+    // walk go at once.
     reg  [11:0] restore_gap;
-    reg         head_hit;
-    reg         head_queued;
-    reg         jumping;
-    reg         jump_done;
-    reg         hold_jump;
-    reg  [4:0]  jump_lookup;
-    reg  [17:0] jump_inst;
-    reg         jump_in_range;
+
+    // One read port serves two walks. The background walk sends the
+    // replayed slot's entries from the newest index down. The head lookup
+    // walks its set's chain in every slot not yet replayed, oldest failure
+    // first, and sends the unsent entries of its instrument. An entry takes
+    // a pick, a read of each row and an assembly. Within a chain the next
+    // entry's row 2i is read during the assembly, from the registered link,
+    // whenever the entry in hand cannot stall, so a chain costs two cycles
+    // an entry.
+    reg  [5:0]  bg_index;
+    reg         bg_left;
+    reg         fetch_walk;
+    reg  [1:0]  fetch_slot;
+    reg  [5:0]  fetch_index;
+    reg         walk_next;
+    reg  [5:0]  walk_link;
+    reg  [3:0]  need;
+    reg         head_sent;
+    reg  [17:0] walk_inst;
+    reg  [7:0]  walk_set;
+
     reg  [5:0]  entry_index;
-    reg         entry_link;
+    reg         entry_link_valid;
+    reg  [5:0]  entry_link;
     reg  [34:0] entry_row;
     reg         entry_read_marked;
     reg         entry_marked;
     reg  [17:0] entry_inst;
-    wire        jump_want;
-    wire        hold_taken   = restore_hold_valid && (!req_valid || req_ready) && !send_now;
-    wire        emit_due     = restore_gap == 12'd0 || head_queued || jumping ||
-                               (want_valid && head_hit && restore_chain == want_chain);
+    reg  [7:0]  entry_set;
+    wire        hold_taken = restore_hold_valid && (!req_valid || req_ready) && !send_now;
+    wire        walk_wait  = send_any && need != 4'd0;
 
-    // The entry in hand is passed over when it was sent before, and a jump
-    // sends nothing when its entry is not the instrument of the lookup. Row
-    // 2i is registered before either test, because the block RAM's
-    // clock-to-out leaves no time for them.
-    wire        entry_match  = jump_in_range && entry_inst == jump_inst;
-    wire        entry_skip   = entry_marked || (jumping && !entry_match);
-
-    // Next chain: the one the head lookup waits for, else the lowest
-    wire [7:0]  replay_used = chain_used[restore_slot];
-    wire        pick_any    = replay_used != 8'd0;
-    reg  [2:0]  pick_low;
+    // Filter probe of the head, or of the lookup that becomes the head next
+    // cycle, in the oldest slot that it has still to walk. The answer is
+    // tagged with the lookup and the slot, and counts only while both are
+    // unchanged. A head is never sent while it has a slot to walk, so an
+    // answer cannot outlive its head. The word is registered out of the
+    // block RAM before use, because its clock-to-out leaves no time for the
+    // compare. A lookup that enters an empty queue during a replay is a
+    // first-copy key, because reissues wait for the replay, so its
+    // instrument is taken from the item itself.
+    wire [15:0] probe_inst = send_any ? send_req[47:32] : item_inst[15:0];
+    reg  [3:1]  need_first;
+    reg  [1:0]  probe_slot;
     integer     k;
 
     always @(*) begin
-        pick_low = 3'd0;
-        for (k = 7; k >= 0; k = k - 1)
-            if (replay_used[k])
-                pick_low = k[2:0];
+        for (k = 1; k < 4; k = k + 1)
+            need_first[k] = need[k] && (need & slot_older[k]) == 4'd0;
+        probe_slot = {need_first[3] || need_first[2], need_first[3] || need_first[1]};
     end
 
-    wire [2:0]  pick_chain = (want_valid && replay_used[want_chain]) ? want_chain : pick_low;
-    wire [5:0]  pick_head;
+    assign filter_addr_b = {probe_slot, set_of(probe_inst)};
 
-    // The replay stays on its chain, reading the next entry as this one
-    // leaves, unless the head lookup waits for another chain of the slot.
-    // The choice is registered, to keep the chain flags off the log read.
-    reg         chain_stay;
-    wire        chain_more   = restore_state == RS_SECOND   ? log_rdata[70] :
-                               restore_state == RS_ASSEMBLE ? entry_link : replay_used[restore_chain];
-    wire        chain_other  = want_valid && replay_used[want_chain] && want_chain != restore_chain;
-    wire        restore_emit = restore_state == RS_ASSEMBLE && !entry_skip &&
-                               !restore_hold_valid && !mark_valid && emit_due;
-    wire        restore_done = restore_emit || (restore_state == RS_ASSEMBLE && entry_skip);
-    wire        jump_start   = jump_want && (restore_state == RS_PICK || restore_state == RS_HEAD ||
-                                             restore_state == RS_ASSEMBLE);
-    wire        restore_walk = restore_done && chain_stay && !jumping && !jump_want;
-    wire        restore_pick = !jump_start && restore_state == RS_PICK;
-    wire        restore_next = restore_pick && pick_any;
-    wire        restore_finish = (restore_pick && !pick_any) ||
-                                 (restore_load && restore_next_none);
+    reg         probe_valid;
+    reg  [4:0]  probe_lookup;
+    reg  [1:0]  probe_held_slot;
+    reg  [6:0]  probe_gen;
+    reg  [6:0]  probe_count;
+    reg  [12:0] probe_word;
+    reg         answer_ok;
+    reg  [1:0]  answer_slot;
+    reg  [6:0]  answer_gen;
+    reg  [6:0]  answer_count;
+    wire        answer_hit = probe_word[6:0] == answer_gen && {1'b0, probe_word[12:7]} < answer_count;
+
+    // pick
+    wire        in_pick     = restore_state == RS_PICK;
+    wire        pick_link   = in_pick && walk_next;
+    wire        pick_answer = in_pick && !walk_next && answer_ok;
+    wire        pick_bg     = in_pick && !walk_next && !answer_ok && !walk_wait && bg_left &&
+                              restore_gap <= 12'd2;
+    wire        pick_finish = in_pick && !walk_next && !answer_ok && !walk_wait && !bg_left;
+
+    // The entry in hand is passed over when it was sent before, or on a
+    // walk when it is of another instrument. Row 2i is registered before
+    // either test, because the block RAM's clock-to-out leaves no time for
+    // them. A walk follows the link while it stays in its set, which ends a
+    // chain that a stale filter word joined to another set. A walk entry
+    // waits for the restore register and the mark to be free whether or not
+    // it is sent, which keeps the instrument compare off the walk's next
+    // state.
+    wire        in_assemble  = restore_state == RS_ASSEMBLE;
+    wire        walk_stall   = restore_hold_valid || mark_valid;
+    wire        entry_match  = entry_inst == walk_inst;
+    wire        entry_skip   = entry_marked || (fetch_walk && !entry_match);
+    wire        restore_emit = in_assemble && !entry_skip && !walk_stall &&
+                               (fetch_walk || restore_gap == 12'd0);
+    wire        restore_done = in_assemble && (fetch_walk ? !walk_stall : entry_marked || restore_emit);
+    wire        walk_follow  = entry_link_valid && entry_set == walk_set;
+    wire        bg_drop      = in_assemble && !restore_done && !fetch_walk && walk_wait;
+    wire        walk_chain   = in_assemble && fetch_walk && entry_link_valid && !walk_stall;
+
+    // A walk of a slot ends on a missing filter answer or at its chain's end
+    wire        walk_end     = (pick_answer && !answer_hit) ||
+                               (restore_done && fetch_walk && !walk_follow);
+    wire [1:0]  walk_end_slot = pick_answer ? answer_slot : fetch_slot;
+    wire        restore_finish = pick_finish || (restore_load && restore_next_none);
     wire [1:0]  restore_finish_slot = restore_load ? restore_next_slot : restore_slot;
 
-    // Row 2i is read first for the link to the next older entry of the
-    // chain. A new chain and its head are registered before the log is
-    // read, to keep the pick off the block RAM address. Within a chain the
-    // link is registered, so an entry takes two cycles.
+    wire [3:0]  push_bits   = (restore_push && end_slot_ok) ? 4'b0001 << end_slot : 4'b0000;
+    wire [3:0]  finish_bits = (restore_finish && !(restore_load && restore_next_skip)) ?
+                              4'b0001 << restore_finish_slot : 4'b0000;
+    wire [3:0]  walked_bits = walk_end ? 4'b0001 << walk_end_slot : 4'b0000;
+    wire [3:0]  pending_next = (restore_pending | push_bits) & ~finish_bits;
+    wire [3:0]  need_keep    = need & ~walked_bits & ~finish_bits;
+
     always @(*) begin
-        log_read  = restore_state == RS_FIRST || restore_state == RS_SECOND || restore_walk;
-        log_raddr = {restore_slot, restore_index, restore_state == RS_SECOND};
+        log_read  = in_pick || restore_state == RS_SECOND || walk_chain;
+        log_raddr = {fetch_slot, fetch_index, 1'b1};
+        if (in_assemble)
+            log_raddr = {fetch_slot, entry_link, 1'b0};
+        if (in_pick)
+            log_raddr = walk_next ? {fetch_slot, walk_link, 1'b0} :
+                        answer_ok ? {answer_slot, probe_word[12:7], 1'b0} :
+                                    {restore_slot, bg_index, 1'b0};
     end
-
-    // Chain heads, one LUT RAM per slot. A slot is written either by its
-    // log or by its replay, never both, because it is replayed only after
-    // every verdict of its copy. The port follows the registered verdict,
-    // which keeps the replay state off the link path into the log. A chain
-    // head moves on only when its entry has left, so an entry in hand can
-    // be dropped for a jump and read again later.
-    wire [2:0]  log_chain = chain_of(done_inst[2:0], done_inst[10:8]);
-    wire        log_owner = taken_valid && done_first && done_slot_ok;
-    wire [5:0]  chain_head [0:3];
-
-    genvar slot;
-    generate
-        for (slot = 0; slot < 4; slot = slot + 1) begin : chain_ram
-            reg  [5:0] heads [0:7];
-            wire       logging   = log_owner && done_slot == slot;
-            wire [2:0] address   = logging ? log_chain : restore_chain;
-            wire       write     = logging ? log_write
-                                           : restore_done && !jumping && restore_slot == slot;
-
-            always @(posedge clk) begin
-                if (write)
-                    heads[address] <= logging ? done_index : restore_index;
-            end
-
-            assign chain_head[slot] = heads[address];
-        end
-    endgenerate
-
-    assign pick_head = chain_head[restore_slot];
-    assign log_link  = {chain_used[done_slot][log_chain], chain_head[done_slot]};
-
-    // A lookup waits while the restore register holds its instrument, while
-    // its chain holds an entry of a slot queued for replay, or while its
-    // chain holds an entry of the slot being replayed and the write filter
-    // does not clear it.
-    wire [2:0]  send_chain   = chain_of(send_req[34:32], send_req[42:40]);
-    wire [3:0]  send_slots   = {chain_used[3][send_chain], chain_used[2][send_chain],
-                                chain_used[1][send_chain], chain_used[0][send_chain]};
-    wire        replay_on    = restore_state != RS_IDLE;
-    wire [3:0]  replay_mask  = replay_on ? 4'b0001 << restore_slot : 4'b0000;
-    wire        send_queued  = (send_slots & restore_pending & ~replay_mask) != 4'd0;
-    assign      send_clash   = restore_hold_valid && hold_chain == send_chain;
-    wire        send_replay  = (send_slots & restore_pending & replay_mask) != 4'd0 ||
-                               ((restore_state == RS_SECOND || restore_state == RS_ASSEMBLE) &&
-                                restore_chain == send_chain);
-
-    // Filter probe of the head, or of the lookup that becomes the head
-    // next cycle, in the slot being replayed. The answer counts only while
-    // that lookup is still the head and the slot it was read from is still
-    // the one replayed. The filter word is registered out of the block RAM
-    // before the compare, because its clock-to-out leaves no time for it.
-    wire [15:0] probe_inst   = send_any ? send_req[47:32] : lookup_push_req[47:32];
-    reg         probe_valid;
-    reg  [4:0]  probe_index;
-    reg  [1:0]  probe_slot;
-    reg  [3:0]  probe_tag;
-    reg         probe_held;
-    reg  [4:0]  probe_held_index;
-    reg  [1:0]  probe_held_slot;
-    reg  [3:0]  probe_held_tag;
-    reg  [17:0] probe_word;
-    reg  [6:0]  replay_gen;
-    reg         head_replay;
-    reg         head_exempt;
-    reg         head_jump;
-    reg  [5:0]  head_jump_index;
-
-    assign filter_addr_b = {restore_slot, set_of(probe_inst[15:0])};
-
-    // answer: clear, a single entry at the word's index, or full
-    wire        probe_current = probe_word[6:0] == replay_gen;
-    wire        probe_full    = probe_current && probe_word[13];
-    wire        probe_single  = probe_current && !probe_word[13] &&
-                                probe_word[17:14] == probe_held_tag;
-    wire        probe_live   = probe_held && probe_held_index == lookup_send &&
-                               probe_held_slot == restore_slot && !send_now && !restore_load;
 
     // ------------------------------------------------------------------------
     // Restore barriers
     // ------------------------------------------------------------------------
     // A failed first-copy end marks the lookup queue where it arrived.
     // Lookups behind the mark wait until every verdict of that copy is
-    // logged, and then only for the restores of their own chain.
+    // logged, and then for the walks of their instrument.
     reg  [4:0] barrier [0:7];
     reg  [2:0] barrier_head;
     reg  [2:0] barrier_tail;
@@ -827,14 +785,12 @@ module seq_check (
     wire       barrier_push = end_taken && item_data[1:0] != 2'd0;
     wire       barrier_pop  = end_failed;
 
-    // The clash test of the head is registered, so a head that is new, or
-    // that meets a slot queued in the last cycle, waits one cycle for it.
-    // After its jump a lookup may pass the restore register, because the
-    // only restore of its instrument has already left.
-    assign send_ok = send_any && head_steady && !head_queued && !(head_clash && !jump_done) &&
-                     (!head_replay || head_exempt || jump_done) &&
+    // A head that is new, or that meets a slot queued in the last cycle,
+    // waits a cycle for its walks to be known. No lookup passes the restore
+    // register, so a restore of its instrument that a walk or the
+    // background has sent is always ahead of it.
+    assign send_ok = send_any && head_steady && need == 4'd0 && !restore_hold_valid &&
                      !(barrier_count != 4'd0 && lookup_send == barrier_front);
-    assign jump_want = head_jump && replay_on && !jumping && !jump_done;
 
     // A key that finds the lookup queue empty and no restore under way goes
     // to the request port in its own cycle, which saves a cycle.
@@ -852,44 +808,35 @@ module seq_check (
             barrier_tail  <= 3'd0;
             barrier_count <= 4'd0;
             barrier_front <= 5'd0;
-            head_clash    <= 1'b0;
             head_steady   <= 1'b0;
-            head_replay   <= 1'b0;
-            head_exempt   <= 1'b0;
-            head_hit      <= 1'b0;
-            head_jump     <= 1'b0;
-            head_jump_index <= 6'd0;
-            head_queued   <= 1'b0;
             probe_valid   <= 1'b0;
-            probe_index   <= 5'd0;
-            probe_slot    <= 2'd0;
-            probe_tag     <= 4'd0;
-            probe_held    <= 1'b0;
-            probe_held_index <= 5'd0;
-            probe_held_slot  <= 2'd0;
-            probe_held_tag   <= 4'd0;
-            probe_word    <= 18'd0;
-            replay_gen    <= 7'd0;
+            probe_lookup  <= 5'd0;
+            probe_held_slot <= 2'd0;
+            probe_gen     <= 7'd0;
+            probe_count   <= 7'd0;
+            probe_word    <= 13'd0;
+            answer_ok     <= 1'b0;
+            answer_slot   <= 2'd0;
+            answer_gen    <= 7'd0;
+            answer_count  <= 7'd0;
+            walk_inst     <= 18'd0;
+            walk_set      <= 8'd0;
         end else begin
-            head_clash  <= send_clash;
-            head_replay <= send_replay;
             head_steady <= send_any && !send_now && !restore_push;
-            head_exempt <= probe_live && !probe_full && !probe_single;
-            head_hit    <= probe_live && probe_full;
-            head_jump   <= probe_live && probe_single;
-            head_jump_index <= probe_word[12:7];
-            head_queued <= send_queued;
-            probe_valid <= send_any || lookup_push;
-            probe_index <= send_any ? lookup_send : lookup_tail;
-            probe_slot  <= restore_slot;
-            probe_tag   <= probe_inst[11:8];
-            probe_held       <= probe_valid && !send_now && !restore_load;
-            probe_held_index <= probe_index;
-            probe_held_slot  <= probe_slot;
-            probe_held_tag   <= probe_tag;
-            probe_word       <= filter_rdata_b;
-            if (restore_load)
-                replay_gen <= slot_gen[restore_next_slot];
+
+            probe_valid     <= (send_any || lookup_push) && need != 4'd0 && !head_sent;
+            probe_lookup    <= send_any ? lookup_send : lookup_tail;
+            probe_held_slot <= probe_slot;
+            probe_gen       <= slot_gen[probe_slot];
+            probe_count     <= log_count[probe_slot];
+            probe_word      <= filter_rdata_b[12:0];
+            answer_ok       <= probe_valid && send_any && probe_lookup == lookup_send &&
+                               need_keep[probe_held_slot];
+            answer_slot     <= probe_held_slot;
+            answer_gen      <= probe_gen;
+            answer_count    <= probe_count;
+            walk_inst       <= send_any ? send_req[49:32] : item_inst[17:0];
+            walk_set        <= set_of(probe_inst);
 
             if (barrier_push)
                 barrier_tail <= barrier_tail + 3'd1;
@@ -954,34 +901,33 @@ module seq_check (
             restore_queue_tail  <= 3'd0;
             restore_state       <= RS_IDLE;
             restore_slot        <= 2'd0;
-            restore_index       <= 6'd0;
             restore_after       <= 13'd0;
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
-            hold_chain          <= 3'd0;
             restore_gap         <= 12'd0;
-            jumping             <= 1'b0;
-            jump_done           <= 1'b0;
-            hold_jump           <= 1'b0;
-            jump_lookup         <= 5'd0;
-            jump_inst           <= 18'd0;
-            jump_in_range       <= 1'b0;
+            bg_index            <= 6'd0;
+            bg_left             <= 1'b0;
+            fetch_walk          <= 1'b0;
+            fetch_slot          <= 2'd0;
+            fetch_index         <= 6'd0;
+            walk_next           <= 1'b0;
+            walk_link           <= 6'd0;
+            need                <= 4'd0;
+            head_sent           <= 1'b0;
             entry_index         <= 6'd0;
-            entry_link          <= 1'b0;
+            entry_link_valid    <= 1'b0;
+            entry_link          <= 6'd0;
             entry_row           <= 35'd0;
             entry_read_marked   <= 1'b0;
             entry_marked        <= 1'b0;
             entry_inst          <= 18'd0;
+            entry_set           <= 8'd0;
             mark_valid          <= 1'b0;
             mark_entry          <= 8'd0;
             mark_data           <= 35'd0;
-            restore_chain       <= 3'd0;
             restore_pending     <= 4'd0;
-            want_chain          <= 3'd0;
-            want_valid          <= 1'b0;
-            chain_stay          <= 1'b0;
             for (i = 0; i < 4; i = i + 1)
-                chain_used[i] <= 8'd0;
+                slot_older[i] <= 4'd0;
             fail_ends      <= 5'd0;
             token_held     <= 1'b0;
             tok_free       <= 1'b0;
@@ -1026,7 +972,6 @@ module seq_check (
                     slot_busy[slot_free_pick] <= 1'b1;
                     slot_gen[slot_free_pick]  <= slot_gen[slot_free_pick] + 7'd1;
                     log_count[slot_free_pick] <= 7'd0;
-                    chain_used[slot_free_pick] <= 8'd0;
                 end
             end
 
@@ -1094,6 +1039,8 @@ module seq_check (
                     tok_free <= 1'b1;
             end
 
+            if (log_second && !log_second_merge)
+                last_link <= filter_link;
             log_second       <= log_write || log_merge;
             log_second_merge <= log_merge;
             if (log_merge) begin
@@ -1106,16 +1053,13 @@ module seq_check (
                 last_index <= done_index;
                 last_inst  <= done_inst;
                 last_after <= taken_after;
-                last_link  <= log_link;
             end
             if (log_lost || (item_first && is_start && slot_free_any && slot_free_pick == last_slot))
                 last_valid <= 1'b0;
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
-                    if (done_slot == i[1:0]) begin
+                    if (done_slot == i[1:0])
                         log_count[i] <= done_count + 7'd1;
-                        chain_used[i][log_chain] <= 1'b1;
-                    end
                 log_second_addr <= {done_slot, done_index, 1'b0};
             end
             if (log_lost)
@@ -1206,87 +1150,91 @@ module seq_check (
                 RS_IDLE: begin
                     if (restore_load) begin
                         restore_slot <= restore_next_slot;
+                        bg_index     <= log_count[restore_next_slot][5:0] - 6'd1;
+                        bg_left      <= 1'b1;
                         if (!restore_next_none)
                             restore_state <= RS_PICK;
                     end
                 end
-                RS_HEAD: begin
-                    restore_index <= jump_start ? head_jump_index : pick_head;
-                    restore_state <= RS_FIRST;
-                end
-                RS_FIRST: begin
-                    restore_state <= RS_SECOND;
+                RS_PICK: begin
+                    if (pick_link) begin
+                        fetch_index   <= walk_link;
+                        restore_state <= RS_SECOND;
+                    end else if (pick_answer) begin
+                        fetch_walk  <= 1'b1;
+                        fetch_slot  <= answer_slot;
+                        fetch_index <= probe_word[12:7];
+                        if (answer_hit)
+                            restore_state <= RS_SECOND;
+                    end else if (pick_bg) begin
+                        fetch_walk    <= 1'b0;
+                        fetch_slot    <= restore_slot;
+                        fetch_index   <= bg_index;
+                        restore_state <= RS_SECOND;
+                    end else if (pick_finish) begin
+                        restore_state <= RS_IDLE;
+                    end
+                    walk_next <= 1'b0;
                 end
                 RS_SECOND: begin
-                    restore_after <= log_rdata[63:51];
-                    restore_index <= log_rdata[69:64];
                     restore_state <= RS_ASSEMBLE;
                 end
                 default: begin
-                    if (jump_start) begin
-                        restore_index <= head_jump_index;
-                        restore_state <= RS_FIRST;
-                    end else if (restore_walk) begin
+                    if (restore_done && walk_chain && walk_follow) begin
+                        fetch_index   <= entry_link;
                         restore_state <= RS_SECOND;
-                    end else if (restore_pick) begin
-                        restore_state <= pick_any ? RS_HEAD : RS_IDLE;
-                    end else if (restore_done) begin
+                    end else if (restore_done || bg_drop) begin
                         restore_state <= RS_PICK;
+                    end
+                    if (restore_done && fetch_walk) begin
+                        walk_next <= walk_follow && !walk_chain;
+                        walk_link <= entry_link;
+                    end
+                    if (restore_done && !fetch_walk) begin
+                        bg_index <= bg_index - 6'd1;
+                        if (bg_index == 6'd0)
+                            bg_left <= 1'b0;
                     end
                 end
             endcase
 
             // entry in hand and its sent mark
-            if (restore_done && !jumping)
-                for (i = 0; i < 4; i = i + 1)
-                    if (restore_slot == i[1:0])
-                        chain_used[i][restore_chain] <= entry_link;
             if (log_read && !log_raddr[0])
                 entry_read_marked <= mark_valid && mark_entry == log_raddr[8:1];
             if (restore_state == RS_SECOND) begin
-                entry_index  <= restore_index;
-                entry_link   <= log_rdata[70];
-                entry_row    <= log_rdata[70:36];
-                entry_marked <= log_rdata[71] || entry_read_marked;
-                entry_inst   <= log_rdata[50:33];
+                restore_after    <= log_rdata[63:51];
+                entry_index      <= fetch_index;
+                entry_link_valid <= log_rdata[70];
+                entry_link       <= log_rdata[69:64];
+                entry_row        <= log_rdata[70:36];
+                entry_marked     <= log_rdata[71] || entry_read_marked;
+                entry_inst       <= log_rdata[50:33];
+                entry_set        <= set_of(log_rdata[48:33]);
             end
             if (restore_emit) begin
                 mark_valid <= 1'b1;
-                mark_entry <= {restore_slot, entry_index};
+                mark_entry <= {fetch_slot, entry_index};
                 mark_data  <= entry_row;
             end else if (mark_write) begin
                 mark_valid <= 1'b0;
             end
 
-            // jump to the single entry of the head lookup's instrument
-            if (jump_start) begin
-                jumping       <= 1'b1;
-                jump_lookup   <= lookup_send;
-                jump_inst     <= send_req[49:32];
-                jump_in_range <= {1'b0, head_jump_index} < log_count[restore_slot];
-            end else if (restore_done) begin
-                jumping <= 1'b0;
-            end
-            if (restore_emit)
-                hold_jump <= jumping;
-            if (send_now || restore_load)
-                jump_done <= 1'b0;
-            else if ((hold_taken && hold_jump) || (restore_done && jumping && entry_skip))
-                jump_done <= jump_lookup == lookup_send;
-            if (restore_next)
-                restore_chain <= pick_chain;
-
-            // slots whose chains hold restores not yet sent
+            // slots not yet replayed, in the order of their failures, and
+            // the ones that the head lookup has still to walk
+            restore_pending <= pending_next;
             for (i = 0; i < 4; i = i + 1) begin
-                if (restore_finish && !(restore_load && restore_next_skip) &&
-                    restore_finish_slot == i[1:0])
-                    restore_pending[i] <= 1'b0;
-                if (restore_push && end_slot_ok && end_slot == i[1:0])
-                    restore_pending[i] <= 1'b1;
+                if (push_bits[i])
+                    slot_older[i] <= restore_pending & ~push_bits;
+                else
+                    slot_older[i] <= slot_older[i] & ~push_bits;
             end
-            want_chain <= send_chain;
-            want_valid <= send_any && !head_exempt && !head_jump;
-            chain_stay <= chain_more && !chain_other;
+            // The slots of a new head are taken in its first cycle, in which
+            // it is never sent, to keep the request path off this register.
+            head_sent <= send_now;
+            if (head_sent || !send_any)
+                need <= pending_next;
+            else
+                need <= (need_keep | push_bits) & ~finish_bits;
 
             if (restore_finish && !(restore_load && restore_next_skip))
                 slot_busy[restore_finish_slot] <= 1'b0;
@@ -1298,7 +1246,6 @@ module seq_check (
 
             if (restore_emit) begin
                 restore_hold_valid <= 1'b1;
-                hold_chain         <= restore_chain;
                 restore_hold <= {restore_after, log_rdata[70:51], log_rdata[32:0], log_rdata[50:33],
                                  1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;

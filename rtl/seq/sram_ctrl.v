@@ -191,12 +191,13 @@ module sram_ctrl (
     // Decision
     // ------------------------------------------------------------------------
     // A lookup goes in the next read slot unless its channel's restore
-    // register holds its instrument, and then it follows that restore and
-    // takes its result by forwarding. Eligibility is registered with the
-    // snapshot, and the channel to issue is picked from it in the next cycle
-    // and registered, so a decision reads only flops. A channel popped in
-    // one cycle is masked in the next, and one issued now is left out of the
-    // pick.
+    // register holds its instrument. That restore is then issued in slot A
+    // of the next frame, ahead of every lookup, and the lookup in slot B,
+    // where it takes the restore's result by forwarding from one cycle
+    // ahead. Eligibility is registered with the snapshot, and the channel to
+    // issue is picked from it in the next cycle and registered, so a
+    // decision reads only flops. A channel popped in one cycle is masked in
+    // the next, and one issued now is left out of the pick.
     reg  [1:0] look_last;
     reg  [2:0] look_ready;
     reg  [2:0] look_match;
@@ -207,6 +208,16 @@ module sram_ctrl (
     reg  [1:0] pick_last;
     reg  [1:0] pick_channel;
 
+    // The pair is picked in phase 3, where no decision falls, so its test
+    // reads only flops. A table command at the slot A decision cancels the
+    // lookup's place in slot B.
+    reg  [2:0] pair_able;
+    reg  [1:0] pair_pick;
+    reg        pair_now;
+    reg  [1:0] pair_channel;
+    wire       pair_start  = phase == 3'd3 && pair_able != 3'b000;
+    wire       pair_follow = pair_now && !cmd_pending;
+
     wire       issue_cmd     = decide && cmd_pending && !cmd_clear;
     wire       issue_lookup  = decide && !cmd_pending && look_valid;
     wire       issue_restore = decide && !cmd_pending && !issue_lookup && hold_ready;
@@ -216,7 +227,9 @@ module sram_ctrl (
             look_able[m] = look_ready[m] && !look_popped[m] &&
                            !(issue_lookup && look_channel == m[1:0]);
             hold_able[m] = hold_valid[m] && !(issue_restore && hold_channel == m[1:0]);
+            pair_able[m] = look_match[m] && !look_popped[m] && hold_valid[m];
         end
+        pair_pick = pair_able[0] ? 2'd0 : pair_able[1] ? 2'd1 : 2'd2;
         pick_last = issue_lookup ? look_channel : look_last;
         case (pick_last)
             2'd0:    pick_channel = look_able[1] ? 2'd1 : look_able[2] ? 2'd2 : 2'd0;
@@ -578,6 +591,8 @@ module sram_ctrl (
             hold_last          <= 2'd0;
             hold_channel       <= 2'd0;
             hold_ready         <= 1'b0;
+            pair_now           <= 1'b0;
+            pair_channel       <= 2'd0;
             look_last          <= 2'd0;
             look_ready         <= 3'b000;
             look_match         <= 3'b000;
@@ -611,8 +626,11 @@ module sram_ctrl (
             end
             if (issue_restore)
                 hold_last <= hold_channel;
-            hold_channel <= hold_next;
-            hold_ready   <= hold_able != 3'b000;
+            hold_channel <= pair_start ? pair_pick : hold_next;
+            hold_ready   <= pair_start || hold_able != 3'b000;
+            pair_now     <= pair_start;
+            if (pair_start)
+                pair_channel <= pair_pick;
 
             if (head_discard != 3'b000)
                 stat[6] <= 1'b1;
@@ -625,10 +643,11 @@ module sram_ctrl (
             if (issue_lookup)
                 look_last <= look_channel;
             look_popped  <= pop;
-            look_channel <= pick_channel;
-            look_valid   <= look_able != 3'b000;
+            look_channel <= pair_follow ? pair_channel : pick_channel;
+            look_valid   <= pair_follow || (look_able != 3'b000 && !pair_start);
             for (r = 0; r < 3; r = r + 1) begin
-                look_match[r] <= hold_valid[r] && hold_inst[r] == req_data[88*r + 4 +: 18];
+                look_match[r] <= req_valid[r] && req_data[88*r +: 2] == OP_LOOKUP &&
+                                 hold_valid[r] && hold_inst[r] == req_data[88*r + 4 +: 18];
                 look_ready[r] <= req_valid[r] && req_data[88*r +: 2] == OP_LOOKUP &&
                                  !(hold_valid[r] && hold_inst[r] == req_data[88*r + 4 +: 18]);
             end

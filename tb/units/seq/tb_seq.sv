@@ -1087,7 +1087,7 @@ module tb_seq;
         if (look_vcycle[2][n] - key_cycle[2][look_key[2][n]] > worst)
           worst = look_vcycle[2][n] - key_cycle[2][look_key[2][n]];
     $display("INFO [%s] worst key to verdict %0d clocks", test_name, worst);
-    check(worst <= 32, $sformatf("next packet's keys to verdict within 32 clocks, %0d", worst));
+    check(worst <= 26, $sformatf("next packet's keys to verdict within 26 clocks, %0d", worst));
     for (int i = 0; i < 16; i++) begin
       check(code_of(2, q_first + i) == 0 && before_of(2, q_first + i) == 100,
             $sformatf("%0d:101 after the undo: deliver on 100 (%0d, %0d)", 32'h20000 + 8 * i,
@@ -1106,8 +1106,9 @@ module tb_seq;
   // 34000 arrives at several offsets around the change of the replayed slot
   // and must always see the value before S2.
   task automatic test_two_queued_copies();
-    int slot, serial, first_end;
+    int slot, serial, first_end, worst;
     begin_test("two queued copies and a lookup of the second one's instrument");
+    worst = 0;
     for (int d = 0; d < 96; d += 6) begin
       table_set(34000, 100, 1'b1, 1'b1, 2'd0);
       for (int i = 0; i < 6; i++) table_set(34008 + 8 * i, 100, 1'b1, 1'b1, 2'd0);
@@ -1132,8 +1133,68 @@ module tb_seq;
       check(code_of(0, serial) == 0 && before_of(0, serial) == 100,
             $sformatf("offset %0d: 34000:101 delivered on 100 after both undos (%0d, %0d)", d,
                       code_of(0, serial), before_of(0, serial)));
+      // From offset 18 on the second copy's barrier has lifted when the key arrives
+      for (int n = 0; n < look_count[0]; n++)
+        if (d >= 18 && look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == serial &&
+            look_vcycle[0][n] - key_cycle[0][look_key[0][n]] > worst)
+          worst = look_vcycle[0][n] - key_cycle[0][look_key[0][n]];
     end
+    $display("INFO [%s] worst key to verdict from offset 18 %0d clocks", test_name, worst);
+    check(worst <= 30, $sformatf("lookup of the queued copy's instrument within 30 clocks of its key, %0d", worst));
   endtask
+
+  // A failed copy whose instruments X and X' share a write filter set,
+  // with X logged twice because X' broke its run, and 20 more entries in the
+  // same undo chain of the earlier hash. Each lookup of the next packet
+  // must wait only for the entries of its own instrument, and X must be
+  // restored newest first.
+  task automatic test_full_set();
+    int slot, q_first, worst, base;
+    int next_inst [0:3];
+    begin_test("full filter set waits for its own instrument");
+    base = 32'h30000;
+    table_set(base, 100, 1'b1, 1'b1, 2'd1);
+    table_set(base + 257, 100, 1'b1, 1'b1, 2'd1);
+    for (int m = 1; m <= 20; m++) table_set(base + 8 * m, 100, 1'b1, 1'b1, 2'd1);
+    packet_list_clear();
+    insts[0] = base;       seqs[0] = 101;
+    insts[1] = base + 257; seqs[1] = 101;
+    insts[2] = base;       seqs[2] = 102;
+    for (int m = 1; m <= 20; m++) begin
+      insts[2 + m] = base + 8 * m;
+      seqs[2 + m] = 101;
+    end
+    slot = put_packet(1, 0, sched_pos[1] + 4, 32'd900, 1'b0, 23, 2'd1, 8, 6, 64);
+    next_inst[0] = base;
+    next_inst[1] = base + 257;
+    next_inst[2] = base + 8;
+    next_inst[3] = base + 16;
+    packet_list_clear();
+    for (int j = 0; j < 4; j++) begin
+      insts[j] = next_inst[j];
+      seqs[j] = 101;
+    end
+    q_first = entry_serial;
+    void'(put_packet(1, 1, slot + 20, 32'd901, 1'b1, 4, 2'd0, 24, 18, 64));
+    wait_quiet(8000);
+    wait_replays(8000);
+    worst = 0;
+    for (int n = 0; n < look_count[1]; n++)
+      if (look_key[1][n] >= 0 && key_packet[1][look_key[1][n]] == 901)
+        if (look_vcycle[1][n] - key_cycle[1][look_key[1][n]] > worst)
+          worst = look_vcycle[1][n] - key_cycle[1][look_key[1][n]];
+    $display("INFO [%s] worst key to verdict %0d clocks", test_name, worst);
+    check(worst <= 30, $sformatf("next packet's keys to verdict within 30 clocks, %0d", worst));
+    for (int j = 0; j < 4; j++) begin
+      check(code_of(1, q_first + j) == 0 && before_of(1, q_first + j) == 100,
+            $sformatf("%0d:101 after the undo: deliver on 100 (%0d, %0d)", next_inst[j],
+                      code_of(1, q_first + j), before_of(1, q_first + j)));
+      check_table(next_inst[j], {2'd1, 1'b1, 1'b1, 32'd101}, "rewritten by the next packet");
+    end
+    for (int m = 3; m <= 20; m++)
+      check_table(base + 8 * m, {2'd1, 1'b1, 1'b1, 32'd100}, "restored");
+  endtask
+
 
   // The reissue token is neither requested nor kept while a replay waits
   task automatic test_token_in_replay();
@@ -1543,6 +1604,7 @@ module tb_seq;
     test_filter_single_entry();
     test_token_in_replay();
     test_two_queued_copies();
+    test_full_set();
     test_restore_keeps_subscription();
     test_commands();
     test_throughput();
