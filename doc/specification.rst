@@ -675,45 +675,48 @@ when the word still holds the logged value after, it gets the logged value
 before. The subscribed bit and the owner always stay as the word has them, so
 a subscription change made while the copy was in flight survives the undo.
 
-The log is kept as 8 chains by instrument hash (bits [2:0] XOR bits [10:8]
-of the index). Beside it, a write filter records for each of a copy's 256
-sets whether the copy logged one entry there, and at which index, or more
-than one. Failed ends are taken in their order, and a failed end lifts its
+The entries of a copy are linked into one chain per write filter set
+(``inst[7:0] ^ inst[15:8]``, 256 sets), newest first. The filter holds, for
+each log slot and set, the index of the set's newest entry and the slot's
+generation when it was written, so the chains of a new copy need no
+clearing. Failed ends are taken in their order, and a failed end lifts its
 barrier only once every earlier verdict is back, so the log of one failed
 copy never waits behind a lookup of another.
 
 A lookup of an item that arrived after the failure is sent once every
-verdict of the failed copy is back and no restore of its own instrument is
-left in the checker. The filter of the copy being replayed decides how that
-is known. When the copy did not write the instrument, the lookup goes at
-once. When the instrument's set holds its single entry, the replay sends
-that entry next, out of chain order, and the lookup follows it. When the set
-holds more than one entry, the lookup waits until its chain has been sent,
-and the replay sends that chain first. A filter answer counts only for the
-copy that it was read from. A failed copy queued behind the replay of another
-counts as having written every instrument of its chains until its own replay
-starts, and while a lookup waits for it, the replay in progress is sent
-without spacing.
+verdict of the failed copy is back and every restore of its own instrument
+has been sent. It finds those restores by walking its set's chain in every
+failed copy whose barrier has lifted and whose replay has not ended, in the
+order of the failed ends, and compares the whole instrument of each entry.
+The walk sends the unsent entries of its instrument at once, newest first,
+and passes over the others. A lookup is never sent while the checker's
+restore register holds a restore, so a restore of its instrument that the
+background replay sent is always ahead of it.
 
-Other restores are spaced so that a channel averages at most one restore
-every ten ``decode_clk`` cycles, counting the restores sent without spacing,
-and they leave only when no lookup is ready. The SRAM load of three channels
-replaying at once is derived in 10.1, and a 45-entry log takes about 4.8 us.
-Background restores leave the request FIFO with one or two restores, while a
-chain sent without spacing can fill it ahead of the lookup that waits.
+In the background, the replayed copy's entries are sent from the newest
+index down, and entries that a walk has sent are passed over. Both send the
+entries of one instrument in one copy newest first, and the copies in the
+order of their failed ends. Background restores are spaced so that a
+channel averages at most one restore every ten ``decode_clk`` cycles,
+counting the restores of walks, and they leave only when no lookup is
+ready. The SRAM load of three channels replaying at once is derived in
+10.1, and a 45-entry log takes about 4.8 us. A walk sends one restore for
+each entry of its instrument, so the request FIFO holds one or two restores
+ahead of the lookup that waits.
 
 ``sram_ctrl`` takes each channel's requests in order. A restore moves from
 the FIFO head into the channel's restore register, and the requests behind
 it go on. A second restore of the channel waits at the FIFO head, with the
 requests behind it, until the register is issued, and a register is filled
 at most once a controller frame. A lookup waits only while that register
-holds a restore of its own instrument. It is then issued after the restore
-and takes the restored word through the forwarding path, so it never sees
-the failed copy's write. Restores are issued in read slots that no lookup
-needs. The reissued copy is then checked with late allowed, once every
-restore of its copy has been sent. A checker neither requests nor keeps the
-reissue token while it has restores to send or a failed end waiting, so the
-other channels can reissue during its replay.
+holds a restore of its own instrument. That restore is then issued in the
+first read slot of the next frame, ahead of every lookup, and the lookup in
+the second, where it takes the restored word through the forwarding path,
+so it never sees the failed copy's write. Other restores are issued in read
+slots that no lookup needs. The reissued copy is then checked with late
+allowed, once every restore of its copy has been sent. A checker neither
+requests nor keeps the reissue token while it has restores to send or a
+failed end waiting, so the other channels can reissue during its replay.
 
 8.5 Lanes and the pool
 ----------------------
@@ -957,17 +960,20 @@ offered 9 clocks later, so under load the 14 clocks overlap the frames
 ahead and add one frame time, 33.3 ns less than the table counts. The
 measured figures are kept in the run record of the latency scenarios.
 
-A lookup that follows a late FCS failure, of an instrument that the failed
-copy wrote once, also waits for that one restore (8.4). The filter answer,
-two log reads, the checker's restore register and the request port add
-about nine ``decode_clk`` cycles, and in ``sram_ctrl`` the lookup follows its
-restore by about one frame of 40 ns. Its verdict then comes up to 117 ns
-after the last byte (29 cycles from key to verdict in the unit testbench)
-instead of 16 ns, and with every other stage at its allocation the envelope
-would take 736 ns, over the bound. A lookup whose filter set is full, or one
-that waits for a copy queued behind another replay, waits for a chain that
-``sram_ctrl`` takes at one restore a frame, and can take longer. These cases
-are not exempt and are listed as known issues.
+A lookup that follows a late FCS failure also waits for the restores of its
+own instrument (8.4). When the failed copy did not write the instrument, the
+walk of the copy's filter set adds three ``decode_clk`` cycles (32 ns). When
+the copy wrote it once and no other entry shares its set, the filter
+answer, two log reads, the checker's restore register and the request port
+add six cycles, and ``sram_ctrl`` issues the restore and the lookup in one
+frame, so the verdict comes 25 cycles after the key in the unit testbench
+instead of 15 to 18. At wire rate that is 267 ns after the key and 75 ns
+after the last byte, 59 ns more than the stage table allows, and with every
+other stage at its allocation the envelope would take 794 ns. Each further
+entry of its set in the failed copy adds two cycles (21 ns), each further
+failed copy not yet replayed about three (32 ns), and each further restore
+of its instrument one controller frame (40 ns). These cases are not exempt,
+and with the full allowance they exceed the bound as the normal path does.
 
 The bound holds for every live envelope, with the exemptions listed below.
 
@@ -991,15 +997,12 @@ The bound holds for every live envelope, with the exemptions listed below.
 
 Two Murphi models were checked with Rumur before the RTL of the blocks they
 cover: the link and lane protocol, and the sequence table's read-modify-write
-pipeline. The sequence model was checked again after the undo rule of 8.4
-changed to hash chains, again after runs of writes to one instrument were
-merged in the log, again after the write filter and the restore
-registers of 8.4 replaced the chain wait and the controller's restore store,
-and again after the filter answer was registered with the copy that it was
-read from and a single entry of the waiting instrument was sent first.
-It runs in two layouts, one with the two instruments in different chains and
-one with both in one chain, so that a lookup is seen both overtaking the
-restores of another chain and passing or waiting for those of its own. Their sizes, state counts and what they leave out are recorded in
+pipeline. The sequence model holds the undo rule of 8.4 as it stands, with
+each lookup walking its own set in every failed copy whose barrier has
+lifted. It runs in two forms. In the first, each of two first copies passes
+or fails. In the second, both fail, and a lookup of a third copy that
+arrived after both failures walks the copy queued behind the replay of the
+other. Their sizes, state counts and what they leave out are recorded in
 ``runs/model.md``. The faults they found, and the rules adopted above, are
 listed in the following table. Each counterexample other than L3 is a
 scenario in ``tests/cases``.
@@ -1033,11 +1036,11 @@ S3   Both copies failed, the later one's barrier lifted on its    A failed end l
                                                                   4.4).
 ==== ============================================================ ============================== ======================
 
-With that barrier, both layouts pass every property. A lookup of an item that
-arrived after a failure is issued only after the failed copy's restores of its
-instrument and never reads a value that the failed copy wrote. Restores of
-other instruments, in its chain or another, may still be in the checker or
-in the restore register when it is issued. A reissue starts once its copy's restores
+With that barrier, both forms pass every property. A lookup of an item that
+arrived after a failure is issued only after the failed copies' restores of
+its instrument, queued copies included, and never reads a value that a
+failed copy wrote. Restores of other instruments may still be in the checker
+or in the controller's restore register when it is issued. A reissue starts once its copy's restores
 are sent, not applied, and each of its lookups is issued after the restores of
 its own instrument.
 

@@ -15,8 +15,8 @@ verdicts that come back in request order with the entries, and passes the
 delivered entries and every end to the packer in check order. It logs every
 table write of the two first-copy contexts and replays the log of a failed
 copy as restores. A lookup of an item that came after the failure waits only
-for the restores of its own instrument, which a write filter beside the log
-identifies.
+for the restores of its own instrument, which it finds by walking one short
+chain of the log in each failed copy.
 It also keeps the packet marks that decide whether a stale
 entry is late or a duplicate, and it meters the reissue context through
 ``reissue_go`` and the reissue token. Three instances are used, one per
@@ -31,8 +31,9 @@ in arrival order by first-copy keys and ends. Buffers 10 to 15 hold reissue entr
 order only when they may be checked. A queue of buffer numbers gives the check
 order, and its head leaves as soon as its record is complete. A lookup queue
 of 16 places holds each lookup from its key until its verdict, and the undo
-logs are two DP16KD used as 512 rows of 71 bits, with the heads of their
-hash chains in LUT RAM. The write filter is one more DP16KD.
+logs are two DP16KD used as 512 rows of 71 bits. Their entries are linked
+into one chain per write filter set, and the filter, one more DP16KD, holds
+the chains' heads.
 
 2. Ports
 ========
@@ -105,8 +106,9 @@ lookup in the same cycle. The lookup carries the key's instrument and
 sequence number, ``inrng`` set when the instrument is below 262,144, and the
 late bit of section 4.3. Lookups go to ``req_data`` in key order, one a cycle
 while ``req_ready`` is high, ahead of restores. The lookup at the head of the
-queue waits only behind a failed end's barrier or for a restore of its own
-instrument (section 4.4). A key that finds the lookup queue empty and no restore
+queue waits only behind a failed end's barrier, for the walks that send the
+restores of its own instrument and for an empty restore register (section
+4.4). A key that finds the lookup queue empty and no restore
 under way is placed on ``req_data`` in the cycle it arrives, one cycle sooner
 than through the queue. The entry that follows a key
 on the same context is written into the key's buffer. An end that arrives
@@ -192,10 +194,9 @@ too. The last entry is kept in registers (slot, index, instrument, value
 after, link) and is forgotten when its slot is taken by a new start or a
 write is lost. A write to another slot in between ends the run.
 
-The entries of a slot are linked into 8 chains by the hash
-``inst[2:0] ^ inst[10:8]``, newest first. Each slot keeps its chain heads in an
-8 x 6 LUT RAM and a flag per chain that tells whether the chain holds an
-entry. The two rows of an entry are laid out as in the following table.
+The entries of a slot are linked into one chain per write filter set
+``inst[7:0] ^ inst[15:8]``, newest first. The two rows of an entry are laid
+out as in the following table.
 
 ======== ======================================= ==============================
 Bits     Row 2i                                  Row 2i+1
@@ -208,118 +209,91 @@ Bits     Row 2i                                  Row 2i+1
 ======== ======================================= ==============================
 
 Bits 50 to 0 are the same in both rows. Row 2i+1 is written first, and row
-2i a cycle later from the same verdict registers and the link, which is
-registered as the chain head is read, so the head's LUT RAM does not drive
-the log's data input. Row 2i is read first, for the link. Bits 35 to 0 are held in a
-block RAM of their own, which a merge leaves as it is, so the value before
-stays that of the first write of the run.
+2i a cycle later with the link, which comes from the filter word read for
+the same verdict and registered by then. Row 2i is read first, for the
+instrument, the link and the sent mark. Bits 35 to 0 are held in a block RAM
+of their own, which a merge leaves as it is, so the value before stays that
+of the first write of the run.
 
-Every logged write that is not merged also enters the write filter, a
-DP16KD of 1,024 words of 18 bits. Word {slot, set} holds, for the slot's set
-``inst[7:0] ^ inst[15:8]``, the fields in the following table.
+The write filter is a DP16KD of 1,024 words of 18 bits. Word {slot, set}
+holds the fields in the following table.
 
 ======= ============ =========================================================
 Bits    Field        Meaning
 ======= ============ =========================================================
-[17:14] tag          instrument bits [11:8] of the set's first entry
-[13]    full         the set holds a second entry
-[12:7]  index        log index of the set's first entry
+[17:13] unused       zero
+[12:7]  head         log index of the set's newest entry
 [6:0]   generation   the slot's generation when the word was written
 ======= ============ =========================================================
 
 A word is current when its generation equals the slot's, which counts up
 when a start takes the slot, so the words of an earlier packet need no
-clearing. Port A reads the set in the cycle the verdict is taken and writes
-it two cycles later. A word that is not current takes the new entry's tag and
-index with full clear. A current word that is not full becomes full, whether
-the second entry is of another instrument or of the same one, so a set that
-is not full holds exactly one entry of the slot. A merge leaves the word as it
-is. A copy of 45 different instruments makes about four of its 256 sets
-full.
+clearing. Port A reads the set in the cycle the verdict is taken and, for
+every logged write that is not merged, writes it two cycles later with the
+new entry as the head. The new entry links to the old head when the word is
+current and the old head is below the new index. A generation matches an
+old word again after 128 starts of its slot, and the index test keeps every
+link pointing to an older entry, so every chain ends. A merge leaves the
+word as it is. A copy of 45 different instruments leaves about four of its
+256 sets with two entries.
 
-Port B reads the set of the head lookup in the slot being replayed, or of
-the lookup that enters an empty queue. Its word is registered out of the
-block RAM before the compare, so the answer is known two cycles after the
-read. The answer is one of the following:
-
-- clear, when the word is not current or holds another tag,
-- a single entry, when the word is current, not full and of the same tag,
-- full, when the word is current and full.
-
-The answer carries the slot that it was read from, and it counts only while
-that slot is still the one replayed and the lookup is still the head. When
-the replayed slot changes, the lookup waits for its chain until the new
-slot's answer is back. A tag covers four instrument bits, so a single entry
-can belong to another instrument of the set, and a generation matches an
-old word again after 128 starts of its slot. Both cases are caught when the
-entry is read, as described below, and they only add a wait. Slots queued
-behind the replay are tested by their chains alone.
+Port B reads the set of the head lookup, or of the key that enters an empty
+queue, in the oldest slot that the lookup has still to walk. The word is
+registered out of the block RAM before use, so its answer is known two
+cycles after the read. The answer carries the lookup and the slot that it
+was read from, and it counts only while both are unchanged.
 
 A failed end (status 1, 2 or 3) places a barrier in the lookup queue when it
 arrives. Lookups queued before it are sent as usual. The end leaves the
 checker only after every earlier verdict, so when it leaves, every write of
 its copy is logged. The barrier then lifts and the slot is queued for replay.
 
-From then on, a lookup at the head of the queue waits while the restore
-register holds a restore of its chain, while its chain holds an entry of a
-slot that is queued and not yet replayed, or while its chain holds an entry
-of the slot being replayed, until the filter answer allows it to go. Clear
-lets it go at once. A single entry makes it wait for that entry alone, which
-the replay sends next. Full makes it wait for the rest of its chain. The
-chain test is registered a cycle after the head moves.
+From then on, every head lookup walks its set in each slot that is replayed
+or queued, oldest failure first. A word that is not current, or whose head
+is not below the slot's count, ends the walk of that slot at once.
+Otherwise the walk reads the chain's entries in turn, compares the whole
+instrument of each with the lookup's, sends the entries of its own
+instrument that were not sent before and passes over the others. It
+follows a link only while the entry is in the lookup's set, which ends a
+chain that a stale word joined to another set. A walk's restores go without
+waiting for the spacing count. The lookup may leave once it has walked every
+such slot and the restore register is empty, so every restore of its
+instrument is in the request FIFO ahead of it. A slot queued while the
+lookup waits is added to its walk. The slots of a new head are taken in its
+first cycle, in which it is never sent.
 
-A slot is replayed one entry at a time (op 2, ``seq`` and ``seen`` from the
-value before, ``aseq`` and ``aseen`` from the value after). In the
-background it walks the chains, the one that a waiting head lookup needs
-first, or else the lowest chain that holds an entry. The first entry of a
-chain takes five cycles: the chain is picked in the cycle after the last
-entry left, its head is read, and then its two rows. The chain and the head
-are registered first, because the pick is too slow to drive the block RAM
-address. The replay then stays on the chain and reads the next entry from
-the registered link as the current one leaves, two cycles an entry, until
-the chain is empty or the head lookup waits for another chain of the slot.
-The head of a chain is rewritten with the link of every entry that leaves,
-so a chain that is left can be resumed.
+In the background, the replayed slot's entries are read from the newest
+index down. An entry takes three cycles: a pick, in which row 2i is read, a
+cycle for row 2i+1 and an assembly. Within a walk the next entry's row 2i is read from the registered
+link during the assembly, so a chain costs two cycles an entry. A
+background entry is read only when the spacing count is two or less, and an
+entry in hand is dropped when a head lookup has a slot to walk, and read
+again later. The walk and the background send the entries of one instrument
+in one slot newest first, and the slots in the order of their failed ends.
 
-A single-entry answer makes the replay jump to that entry's index. An entry
-in hand that has not left is dropped, and it is read again when its chain is
-resumed. The jump reads the two rows, checks that the index is below the
-slot's count, that the instrument is the lookup's and that the entry was not
-sent before, and then sends it. The lookup may leave once that restore has
-left the checker's restore register, and it may then pass a later restore of
-its chain, because its instrument has no other entry in the slot. When a
-check fails, nothing is sent and the lookup goes, because its instrument has
-no unsent entry in the slot. The jump leaves the chain heads as they are, so
-the entry is still linked into its chain.
-
-Every entry sent, by the walk or by a jump, sets a sent mark in bit 71 of its
-row 2i. The walk reads the mark with the row and passes over a marked entry
-without sending it. The mark is written back into the log with the rest of
-the row, in the first cycle in which no verdict is logged, and an entry whose
-mark is still waiting to be written counts as marked. Log writes clear the
-mark, so only entries of the current packet are compared. The mark and the
-instrument of a jump are tested on row 2i and registered, so that the block
+Every entry sent, by the background or by a walk, sets a sent mark in bit
+71 of its row 2i. Both read the mark with the row and pass over a marked
+entry. The mark is written back into the log with the rest of the row, in
+the first cycle in which no verdict is logged, and an entry whose mark is
+still waiting to be written counts as marked. Log writes clear the mark, so
+only entries of the current packet are compared. The mark and the
+instrument are tested on row 2i after it is registered, so that the block
 RAM's output drives no further logic. A restore leaves the log only into an
-empty restore register and with no mark waiting, so the walk's two cycles an
-entry stretch while lookups hold the request port or verdicts are logged.
+empty restore register and with no mark waiting. A walk's entry waits for
+both whether or not it is sent, which keeps the instrument compare off the
+walk's next step, and the background's three cycles an entry stretch while
+lookups hold the request port or verdicts are logged.
 
 Every restore adds ten cycles to a spacing count, which falls by one a
 cycle. A background restore is sent only when the count is zero and no
 lookup is sent in that cycle, so the restores of a channel average at most
-one every ten cycles whatever else is sent. Three kinds of restore go
-without waiting for the count: the entry of a jump, the chain that a head
-lookup with a full answer waits for, and every entry of the replayed slot
-while the head lookup waits for a queued slot. Background restores alone leave the
-request FIFO with at most one or two restores, but an unpaced chain can put
-the whole chain into it ahead of the lookup. Entries of one instrument stay
-in one chain, so the walk sends them newest first, and a jump sends only the
-single entry of its instrument. Slots are replayed in the order of their
-failed ends, and a slot is freed after its last entry.
+one every ten cycles whatever else is sent. Slots are replayed in the order
+of their failed ends, and a slot is freed after its last entry.
 
-Restores of different instruments commute, so sending the chains in any
-order gives the same table. ``sram_ctrl`` takes a channel's requests in
-order, so every lookup of an item that arrived after the failure reaches it
-after the restores of its instrument.
+Restores of different instruments commute, so sending the entries of other
+instruments in any order gives the same table. ``sram_ctrl`` takes a
+channel's requests in order, so every lookup of an item that arrived after
+the failure reaches it after the restores of its instrument.
 
 4.5 Reissue
 -----------
@@ -355,14 +329,11 @@ two packets per context. Each entry takes two 71-bit rows, 512 rows in all.
 
 A record is held from its key until its verdict, which takes 15 to 18 cycles
 unloaded. Behind a failed end, its lookup also waits for the rest of the
-failed copy's verdicts (about 12 cycles), and, when the failed copy wrote its
-instrument, for the jump that sends its entry. Only when the instrument's set
-is full does it wait for the rest of its chain. A copy of 45 entries puts at
-most six in a chain when its instruments spread evenly, and they take
-5 + 2 x 5 = 15 cycles (160 ns), five for the first and two for each further
-one. At full decoder
-speed a context brings a key every eight cycles, so a barrier holds about
-two keys of the other context and one of the same. The ten first-copy
+failed copy's verdicts (about 12 cycles) and for its walks. A copy of 45
+instruments spread evenly over the 256 sets leaves about four sets with two
+entries, so a walk rarely passes over more than one entry of another
+instrument. At full decoder speed a context brings a key every eight cycles,
+so a barrier holds about two keys of the other context and one of the same. The ten first-copy
 buffers keep two for ends, and a key that finds fewer than three free is
 dropped with statistic 9. The six reissue buffers cover the five items that
 can follow ``reissue_go``.
@@ -373,15 +344,14 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        1,845   placed, of 1,295 LUT4, 95 carry cells and 49 LUT RAM blocks
-Flip-flops       971     marks, queue pointers, request and output registers
+LUT sites        1,631   placed, of 1,085 LUT4, 109 carry cells and 41 LUT RAM blocks
+Flip-flops       964     marks, queue pointers, request and output registers
 DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 71),
-                         1 for the write filter (1,024 x 18)
+                         1 for the write filter and chain heads (1,024 x 18)
 ================ ======= =============================================================
 
 The LUT RAM blocks hold the lookup queue (13 for the requests, 6 for the
-verdict fields), the reissue keys (13), the chain heads (8), the record
-fields, check order, line bits and verdicts (6), the barrier marks (2) and
+verdict fields), the reissue keys (13), the record fields, check order, line bits and verdicts (6), the barrier marks (2) and
 the restore queue (1).
 
 The buffers take twelve block RAMs because a whole 434-bit item is written in
@@ -391,10 +361,8 @@ budget's 6, and the whole design 173 of the device's 208 against the
 requirements' 137. The last synthesis of the whole design gave 172, before
 each checker gained its filter and the controller lost the two of its
 restore store, and the design has not been synthesized since. The unit is
-245 LUT sites over its 1,600-LUT estimate. The write filter takes its address
-multiplexer, set hashes and compares, and the jump, the sent marks and the
-spacing count took 173 more (the instrument compare, the log row write-back
-multiplexer and the 12-bit count). The alternative, writing an item in
+31 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
 
@@ -403,12 +371,13 @@ cycle to every envelope.
 
 The latencies in the following table were measured in simulations of the
 three checkers, their FIFOs and ``sram_ctrl`` with no other load. The key to
-verdict figures are from a copy of the unit testbench, the others from the
+verdict figures are from the unit testbench, the entry figures from the
 earlier self-check simulation, which the buffer change does not alter. The
-last row is the unit testbench's bound for the write filter and the restore
-registers, which passes. Its range was not measured in this version. The
-row after it is the worst of the unit testbench's test of a single filter
-entry, whose bound is 32 cycles.
+rows after a failure are the worst of the unit testbench's tests of one
+failed copy (the burst, the single filter entry and the full set) and of two
+queued copies from the offsets at which the second one's barrier has
+lifted. Their bounds in the testbench are 26, 30 and 30 cycles for the last
+three rows.
 
 ================================================ ==================================
 Path                                             Cycles of ``decode_clk``
@@ -418,8 +387,14 @@ key to verdict taken                             15 to 18 (160 to 192 ns)
 entry to ``chk_valid``, verdict already back     2
 entry to ``chk_valid``, decoder at full speed    12 to 17
 request to verdict during a 45-entry replay      40 or fewer
-key to verdict after a failure, instrument       29 or fewer (309 ns)
-written by the failed copy, one entry in its set
+key to verdict after a failure, instrument not   18 to 21
+written by the failed copy
+key to verdict after a failure, instrument       25 or fewer (267 ns)
+written once, no other entry in its set
+key to verdict after a failure, instrument       29 or fewer
+written twice, one other instrument in its set
+key to verdict after two failures, instrument    28 or fewer
+written by the copy queued behind the replay
 ================================================ ==================================
 
 Of the 15 to 18 cycles, ``sram_ctrl`` takes 11 to 14 ``sys_clk`` cycles from
@@ -428,19 +403,21 @@ own registers take the rest. At wire rate an entry's last byte comes 24 bytes,
 or 192 ns, after its first eight, so the verdict and the entry arrive at about
 the same time and the checker adds 2 cycles (21 ns). When the decoder drains
 at full speed the entry follows its key by six cycles and waits for the
-verdict. A lookup of the packet that follows a failed copy waits in the
-checker for the rest of the copy's verdicts. A lookup that the write filter
-clears takes one or two cycles more than one whose chain is clear. When the
-copy wrote its instrument once, the lookup waits for the jump: the filter
-answer, two row reads, the restore register and the request port take about
-nine cycles, and in ``sram_ctrl`` the lookup then follows its restore by
-about a frame. At wire rate its verdict comes about 120 ns after the entry's
-last byte instead of 16 ns. A lookup whose set is full waits for its chain,
-which ``sram_ctrl`` takes at one restore a frame (``sram_ctrl`` section 7),
-and with background restores alone it finds at most one or two restores
-ahead of it in the request FIFO. The 45-entry row is from the unit
-testbench's burst, whose first key after the failure is an instrument that
-the failed copy wrote.
+verdict.
+
+A lookup of the packet that follows a failed copy waits in the checker for
+the rest of the copy's verdicts and then for its walks. The walk of a slot
+that holds no entry of its set takes three cycles (the filter read, its
+register and the answer). When the copy wrote its instrument once, the
+filter answer, the two row reads, the restore register and the request port
+take six cycles, and in ``sram_ctrl`` the lookup shares a frame with its
+restore (``sram_ctrl`` section 7), so at wire rate its verdict comes about
+75 ns after the entry's last byte instead of 16 ns. Each further entry of
+its set in the copy adds two cycles, each further failed slot about three,
+and each further restore of its instrument one controller frame (40 ns),
+because a second restore waits at the FIFO head for the channel's restore
+register. The 45-entry row is from the unit testbench's burst, whose first
+key after the failure is an instrument that the failed copy wrote.
 
 7. Resets
 =========
@@ -469,12 +446,11 @@ here.
 2. Context-2 keys and starts are not used. A context-2 entry without a key,
    or a key without an entry, is therefore handled without a lookup.
 3. A lookup of an item that arrived after a failed end waits for the failed
-   copy's other verdicts and then only for the restores of its instrument.
-   For a set with one entry that is the entry itself, sent by a jump, and
-   for a full set the rest of the instrument's hash chain (section 4.4). A
-   lookup of the other line's packet that was sent before
-   the failed end arrived sees the failed copy's writes, because the failure
-   was not known yet.
+   copy's other verdicts and then only for the restores of its instrument,
+   which it sends itself by walking its set in every failed slot not yet
+   replayed (section 4.4). A lookup of the other line's packet that was sent
+   before the failed end arrived sees the failed copy's writes, because the
+   failure was not known yet.
 4. A failed packet counts toward the late bit of the other context until its
    restores are sent (section 4.3).
 5. A reset drops every entry in the checker, not only those whose verdicts
@@ -482,18 +458,22 @@ here.
    the checker is reset with its crossings.
 6. The statistics count verdicts as they are taken, reissue verdicts
    included.
-7. Restores leave newest first within a hash chain, and the chains in the
-   order that the waiting lookups ask for. A chain is sent to its end unless
-   the head lookup waits for another chain or for a jump. Every restore adds
-   ten cycles to the spacing count, and background restores wait for it, so
-   a channel averages at most one restore every ten cycles. The spacing is
-   fixed, because the checker cannot see the load of the other channels.
+7. The background sends a slot's entries from the newest index down, and a
+   walk the entries of its instrument newest first, so the entries of one
+   instrument leave in the order that compare-and-restore needs. Every
+   restore adds ten cycles to the spacing count, and background restores
+   wait for it, so a channel averages at most one restore every ten cycles.
+   The spacing is fixed, because the checker cannot see the load of the
+   other channels.
 8. Only a write that follows the last entry logged is merged, because a
    search of the slot for the instrument would cost a comparator per entry.
    A run broken by a write of the other context, or of another instrument,
    leaves one entry per part.
-9. The filter keeps one entry per set and marks the set full on a second
-   one, instead of linking the entries of each instrument, because the log
-   rows have no room for a second link. A set with two instruments, or an
-   instrument logged twice in a run broken by another write, therefore
-   falls back to its chain.
+9. The log links the entries of a set rather than of an instrument, because
+   the filter word has room for one head and the log row for one link. A
+   walk therefore passes over the entries of other instruments in its set,
+   at two cycles each. Instruments chosen so that many share a set would
+   lengthen every walk in that set, up to 45 entries for one copy.
+10. A lookup is never sent while the restore register holds a restore,
+    whatever its instrument, because that costs at most a cycle and saves
+    an instrument compare on the request path.

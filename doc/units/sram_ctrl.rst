@@ -36,8 +36,9 @@ In front of the pipeline, each channel's FIFO head is registered as a
 snapshot. A restore at the head moves into the channel's restore register,
 so it does not hold up the lookups behind it, and it is issued in a read
 slot that no lookup needs. A lookup waits only while its channel's restore
-register holds a restore of the same instrument. It is then issued after
-that restore and reads the restored word through the forwarding path.
+register holds a restore of the same instrument. That restore is then
+issued in slot A of the next frame and the lookup in slot B, where it reads
+the restored word through the forwarding path.
 
 2. Ports
 ========
@@ -162,8 +163,17 @@ and from cycle 2 the lookup is issued at the next decision. Every input of a
 decision is a flop. A decision issues, in order of priority:
 
 1. a table command other than a clear,
-2. an eligible lookup,
-3. the restore of a channel's restore register, round robin.
+2. in slot A, the restore of a channel whose FIFO head is a lookup of the
+   same instrument, and in the slot B decision that follows, that lookup,
+3. an eligible lookup,
+4. the restore of a channel's restore register, round robin.
+
+The pair of rule 2 is picked in phase 3, in which no decision falls, from the
+registered match of each channel's head with its register, the lowest
+channel first. It is registered as the restore to issue with no lookup
+eligible for slot A, and in phase 4 as the lookup to issue in slot B. A
+table command that takes the slot A decision cancels the pair, and the
+lookup then waits for the next one.
 
 A restore at a fresh snapshot is copied into its channel's restore register
 and popped in the same cycle, when that register is empty. The channel's
@@ -264,16 +274,18 @@ the FIFO head until the first is issued, and the channel's later requests
 wait behind it. A register is filled at most once a frame, so restores that
 arrive together drain at one a frame (40 ns). The checker spaces background
 restores to one every ten ``decode_clk`` cycles on average, and these find
-the register empty. Restores that the checker sends without spacing, a
-chain for a lookup with a full filter set, or a replay while a lookup waits
-for a queued copy, queue at the head in this way, with the lookups behind
-them.
+the register empty. Restores that the checker sends without spacing, such as
+those of a walk that finds two entries of its instrument, or of walks in
+several slots, queue at the head in this way, with the lookups behind them.
 
 A lookup whose instrument equals that of its channel's register is not
-eligible until the restore is issued. It is issued at the next decision that
-picks it, at least a frame later, and takes the restore's result as a
-forwarded word. Restores and lookups of one instrument from one channel are
-so applied in request order.
+eligible on its own. Its restore is issued in slot A of the next frame, ahead
+of every lookup, and the lookup in slot B, one cycle later, where it takes
+the restore's result from the operation one cycle ahead (section 6).
+Restores and lookups of one instrument from one channel are so applied in
+request order. The pair is picked once a frame, so the lookup can wait up to
+a frame for it, and the other channels' lookups can then wait one frame
+more.
 
 7.2 Order
 ---------
@@ -325,13 +337,13 @@ The resources in the following table are from the out-of-context run.
 ================ ======= ===========================================================
 Resource         Count   Use
 ================ ======= ===========================================================
-LUT sites        1,552   of 1,348 LUT4 and 89 carry cells
-Flip-flops       1,963   pipeline stages, snapshots, restore registers, forwarding
+LUT sites        1,602   of 1,398 LUT4 and 89 carry cells
+Flip-flops       1,966   pipeline stages, snapshots, restore registers, forwarding
                          results
 DP16KD           0
 ================ ======= ===========================================================
 
-The unit is 3% over its 1,500-LUT estimate. Most of it is the forwarding of
+The unit is 7% over its 1,500-LUT estimate. Most of it is the forwarding of
 section 6, which prepares two outcomes of the operation ahead, and the
 three-way snapshot and restore register multiplexers.
 
@@ -369,13 +381,14 @@ here.
    rules out.
 3. Every operation writes its word back, so the write slot is fixed before the
    result is known. A lookup that makes no change writes the word it read.
-4. A lookup of the instrument of its channel's restore register waits until
-   that restore is issued, rather than being issued with it in one
-   operation. Forwarding gives the same word, and the pipeline keeps one
-   kind of operation per slot.
+4. A lookup of the instrument of its channel's restore register is issued in
+   slot B of the frame whose slot A issues that restore, rather than with it
+   in one operation. Forwarding from one cycle ahead gives the same word, and
+   the pipeline keeps one kind of operation per slot. The pair is taken only
+   with slot A first, so that it is picked in a phase without a decision.
 5. Each channel has one restore register. A second restore waits at its
    FIFO head. The checker's spacing of ten ``decode_clk`` cycles makes this
-   rare for background restores, but a chain sent without spacing waits
+   rare for background restores, but a walk that sends two restores waits
    there one restore a frame.
 6. A lookup with ``inrng`` clear reports the aliased word in its values before
    and after.

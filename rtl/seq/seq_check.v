@@ -658,10 +658,10 @@ module seq_check (
     // replayed slot's entries from the newest index down. The head lookup
     // walks its set's chain in every slot not yet replayed, oldest failure
     // first, and sends the unsent entries of its instrument. An entry takes
-    // a pick, a read of each row and an assembly. Within a chain the next
-    // entry's row 2i is read during the assembly, from the registered link,
-    // whenever the entry in hand cannot stall, so a chain costs two cycles
-    // an entry.
+    // a pick, in which row 2i is read, a read of row 2i+1 and an assembly.
+    // Within a chain the next entry's row 2i is read during the assembly,
+    // from the registered link, whenever the entry in hand cannot stall, so
+    // a chain costs two cycles an entry.
     reg  [5:0]  bg_index;
     reg         bg_left;
     reg         fetch_walk;

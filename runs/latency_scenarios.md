@@ -257,3 +257,49 @@ entry 1203950.0 7 1 B 5 7 1203411.8 80.2 21.3 -58.4 21.3 85.3 32.0 10.7 47.3 73.
 No scenario yet has a packet update instruments whose filter sets are full,
 which still wait for their whole chain (README K24). `lat_fail_together` was
 not traced.
+
+## After the per-set undo chains
+
+The checker now links its undo log per write filter set and a lookup walks
+its own set in every failed slot not yet replayed, and `sram_ctrl` issues a
+restore and the lookup behind it in one frame (`seq_check` and `sram_ctrl`
+run records). `tb/top/run_verilator.sh --jobs 3 ci` gives 57 passed and 0
+failed, against 55 passed and 2 failed before, and every lane matches the
+model. The scenarios after late FCS failures give the figures in the
+following table. The before column of the first five rows is a run of the
+previous RTL with the same command and `--plusargs +latency_trace`, the
+others are from the README's status.
+
+| Scenario | Worst before (ns) | Worst after (ns) | Over 700 ns after |
+|---|---|---|---|
+| `lat_filter_set` | 921.1 | 567.4 | 0 of 408 |
+| `lat_filter_generation` | 805.6 | 501.6 | 0 of 352 |
+| `lat_hot_instruments` | 597.1 | 535.4 | 0 of 420 |
+| `lat_fail_chains` | 555.4 | 553.1 | 0 of 840 |
+| `lat_fail_run` | 645.1 | 614.2 | 0 of 960 |
+| `lat_fail_replaying` | 617.1 | 557.1 | 0 of 444 |
+| `lat_restore_behind` | 665.6 | 609.6 | 0 of 420 |
+| `lat_fail_together` | not recorded | 600.5 | 0 of 960 |
+
+The traced runs (`--jobs 2 --plusargs +latency_trace` on the five first
+scenarios, 5 passed, 0 failed) give the verdict stage, which holds the
+checker's and the controller's waits, in the following table.
+
+| Scenario | Verdict mean before (ns) | Worst before | Mean after | Worst after |
+|---|---|---|---|---|
+| `lat_filter_set` | 37.5 | 501.3 | 35.2 | 138.7 |
+| `lat_filter_generation` | 29.3 | 384.0 | 28.8 | 96.0 |
+| `lat_hot_instruments` | 38.9 | 170.7 | 34.4 | 106.7 |
+| `lat_fail_chains` | 33.6 | 96.0 | 38.0 | 96.0 |
+| `lat_fail_run` | 31.6 | 96.0 | 32.2 | 85.3 |
+
+```
+latency: best 395.4 ns, mean 440.9 ns, worst 567.4 ns (limit 700 ns)      (lat_filter_set)
+latency: best 397.6 ns, mean 427.9 ns, worst 501.6 ns (limit 700 ns)      (lat_filter_generation)
+trace: verdict           35.2      138.7               0.0                (lat_filter_set)
+```
+
+The mean verdict stage of `lat_fail_chains` rose by 4.4 ns, because every
+lookup behind a failure now walks its set, three cycles when the failed
+copy did not write its instrument. Not run: `long_run`, the netlist smoke
+test and a placement of the whole design.

@@ -6,9 +6,11 @@ Two Murphi models were checked with Rumur 2025.02.02 (Debian package `rumur`) be
 
 `link_lanes.m` holds the card's lane queues over the shared pool (quota, cap for a lane without host slots, event reserve), the per-lane event queues with lane masks, the reissue token, the scheduler, frame numbering, the replay buffer and the retrain state machine. The forward link loses or corrupts frames, and the return link loses messages. The bridge accepts frames in order, discards old ones, requests retraining, checks the sequence word, fans out events and repeats acknowledgements and reader positions. Host consumers read at any time and may stop for good.
 
-`seq_pipeline.m` is cycle accurate in `sys_clk`. It holds the SRAM with its four-cycle read latency, forwarding of in-flight writes, one channel's request FIFO carrying lookups and restores, the restore register of `sram_ctrl` with the wait of a lookup of its instrument, register changes as read-modify-writes, FCS pass and fail, and the start of a reissue. The checker side holds the lookup queue, the failed-end barrier, the undo logs as hash chains replayed newest first, and the wait of a lookup for a chain into which its failed copy wrote its instrument (the write filter). It runs in `decode_clk` and is modelled as rules that fire between any two `sys_clk` cycles. A shadow table executes every access atomically in issue order.
+`seq_pipeline.m` is cycle accurate in `sys_clk`. It holds the SRAM with its four-cycle read latency, forwarding of in-flight writes, one channel's request FIFO carrying lookups and restores, the restore register of `sram_ctrl` with the wait of a lookup of its instrument, register changes as read-modify-writes, FCS pass and fail, and the start of a reissue. The checker side holds the lookup queue, the failed-end barrier, the undo logs, the background replay of the oldest failed copy from its newest entry down, and the walk of the head lookup, which sends the unsent entries of its own instrument in every failed copy whose barrier has lifted, oldest failure first, newest entry first. It runs in `decode_clk` and is modelled as rules that fire between any two `sys_clk` cycles. A shadow table executes every access atomically in issue order.
 
-The undo rule has changed four times since the first version of this model. A lookup used to take every pending restore of its instrument at issue in `sram_ctrl`. It then waited in the checker behind the failed end and the restores of its own chain, and in `sram_ctrl` while its bucket held a restore. It then waited for its chain only when the write filter showed that the failed copy wrote its instrument. Now the filter answer is read into a register (`probe_copy`, `probe_clear`) by a rule of its own and used later, and it counts only for the copy it was read from. Until an answer for the copy being replayed is back, the lookup waits for its chain. A clear answer lets it go. When the copy holds a single entry in the instrument's set, the replay sends that entry first, out of chain order, and the lookup follows it. A full set, with two entries, makes it wait for its chain. A copy queued behind the replay holds every lookup of its chains. In `sram_ctrl` a lookup waits only while its channel's restore register holds its instrument. The model's sets are its two chains, which is how `inst[7:0] ^ inst[15:8]` splits the instruments of both layouts, and the filter's tag is exact. The RTL's four-bit tag and its generations can report a write that did not happen, which the RTL checks when it reads the entry and which only adds waits. `make -C model` runs the sequence model in two layouts, because the chains of X and Y decide which waits apply. In `seq_pipeline` X and Y have different chains (instruments 0x000 and 0x001). In `seq_pipeline_shared` they share one (0x000 and 0x101), which the Makefile generates from the same source with `SHARED` set to 1.
+The undo rule has changed five times since the first version of this model. A lookup used to take every pending restore of its instrument at issue in `sram_ctrl`, then waited in the checker for its hash chain, then for its chain only when the write filter showed a write of its instrument, and then for a single entry sent out of chain order when its filter set held one entry. Now the log is linked per filter set, and the model's walk compares instruments exactly, as the RTL's walk does, so a lookup waits while any failed copy whose barrier has lifted, replayed or queued, holds an unsent entry of its instrument. The restore that a walk sends goes next, or a background restore that was already read goes first, and the model explores both orders. The filter answer register, the chains and the two layouts of X and Y are gone, because the exact walk makes the checker's rule independent of which set X and Y share. In `sram_ctrl` a lookup waits only while its channel's restore register holds its instrument, and that restore is then issued next and the lookup after it, which with one channel is the pair of one frame that the controller now issues (`sram_ctrl` datasheet 5.2).
+
+`make -C model` runs the sequence model in two forms. In `seq_pipeline` each of P and Q passes or fails. With two first copies every lookup that waits for a replay belongs to a copy that has not failed, so none can wait for a copy queued behind another. `seq_pipeline_queued`, which the Makefile generates from the same source with `QUEUED` set to 1, makes P and Q fail and adds a third first copy R (packet N+2), whose one entry arrives after both failures and whose lookup therefore walks the copy queued behind the replay of the other (review finding F2). To stay small it fixes P to X:1 and the register change to the subscription of X.
 
 ## 2. Sizes
 
@@ -22,16 +24,16 @@ The sizes were chosen as the smallest at which the requests collide, and are lis
 |                | replay window, frame number  | 2 frames, 2 bits                              |
 |                | training length              | 1 frame                                       |
 |                | traffic                      | 2 data envelopes, 1 retract, 1 reissued entry |
-| `seq_pipeline` | instruments, sequence values | 2 (X, Y), 0 to 3                              |
-|                | layout of X and Y            | different chains, or one chain (`_shared`)    |
+| `seq_pipeline` | instruments, sequence values | 2 (X, Y), 0 to 3 (0 to 4 in `_queued`)         |
 |                | read latency                 | 4 cycles, write issued in cycle t+5           |
 |                | checker lookup queue         | 2 lookups                                     |
 |                | request FIFO                 | 2 requests, lookups and restores              |
-|                | undo log                     | 2 entries per first copy, 2 chains            |
+|                | undo log size                | 2 entries per first copy                      |
 |                | restore register             | 1                                             |
-|                | copies                       | P (packet N), Q (packet N+1), their reissues  |
-|                | packet contents              | P 1 or 2 entries, Q 1 or 2 entries, 9 choices |
-|                | register changes             | 1 (subscribe X, unsubscribe Y or disown X)    |
+|                | undo log                     | exact walk of the head lookup's instrument    |
+|                | copies                       | P (packet N), Q (packet N+1), their reissues; R (packet N+2) in `_queued` |
+|                | packet contents              | P 1 or 2 entries, Q 1 or 2 entries, 9 choices; in `_queued` P X:1, Q 3 choices, R X:4 or Y:4 |
+|                | register changes             | 1 (subscribe X, unsubscribe Y or disown X; subscribe X in `_queued`) |
 
 Lane 0 has a one-slot ring so that a retract can find one of its lanes full while the other is ready. Both rings at two slots need a third data envelope to reach that case. That version has 70 million states and its liveness pass did not finish in 300 s, so it is not run.
 
@@ -46,8 +48,8 @@ The runs of `make model` with two threads are listed in the following table. Mem
 | Model                 | State  | States    | Rules fired | Time  | Result         |
 |-----------------------|--------|-----------|-------------|-------|----------------|
 | `link_lanes`          | 29 B   | 3,046,044 | 19,947,842  | 69 s  | No error found |
-| `seq_pipeline`        | 84 B   | 6,146,514 | 14,331,619  | 211 s | No error found |
-| `seq_pipeline_shared` | 84 B   | 4,893,837 | 11,426,589  | 164 s | No error found |
+| `seq_pipeline`        | 88 B   | 4,972,136 | 11,768,808  | 168 s | No error found |
+| `seq_pipeline_queued` | 88 B   | 1,362,575 | 3,384,409   | 34 s  | No error found |
 
 The sequence model before and after the change of the undo rule compares as follows. The old figures are from a rerun of the old model with two threads.
 
@@ -60,12 +62,14 @@ The sequence model before and after the change of the undo rule compares as foll
 | `seq_pipeline_shared`, merged log | the same, shared                        | 4,864,992 | 184 s |
 | `seq_pipeline`, filter      | filter and chain, restore register            | 6,058,795 | 181 s |
 | `seq_pipeline_shared`, filter | the same, X and Y in one chain              | 4,818,275 | 150 s |
-| `seq_pipeline`, now         | registered filter answer, single entry first  | 6,146,514 | 211 s |
-| `seq_pipeline_shared`, now  | the same, X and Y in one chain and set        | 4,893,837 | 164 s |
+| `seq_pipeline`, answer      | registered filter answer, single entry first  | 6,146,514 | 211 s |
+| `seq_pipeline_shared`, answer | the same, X and Y in one chain and set      | 4,893,837 | 164 s |
+| `seq_pipeline`, now         | exact walk of every failed copy, either order of walk and background | 4,972,136 | 168 s |
+| `seq_pipeline_queued`, now  | the same, P and Q fail, R's lookup walks the queued copy | 1,362,575 | 34 s |
 
-The second and third rows are from the model before undo entries were merged (section 5). The last two rows are the runs of the results table. The restore register holds one restore where the store held up to two, so the controller has fewer states, while the filter lets more lookups go and adds orders in the checker. The registered answer adds about 1.5% of states.
+The second and third rows are from the model before undo entries were merged (section 5). The last two rows are the runs of the results table. The exact walk removes the answer register and the chain flags from the state, so `seq_pipeline` has about a fifth fewer states than with the registered answer, although both orders of a walk restore and a background restore are explored. The first run of `seq_pipeline_queued` left every start state of `seq_pipeline` in place and had passed 64 million states after 390 s when it was stopped; fixing P and the register change brought it to the figure above.
 
-The separate layout runs 119 s inside the limit on this machine. A model that reaches the limit is cut further, not given a longer one.
+`seq_pipeline` runs 132 s inside the limit on this machine. A model that reaches the limit is cut further, not given a longer one.
 
 `link_lanes` is unchanged. Its earlier run with 15 threads took 53 s.
 
@@ -97,7 +101,7 @@ The properties checked are listed in the following table.
 
 The old invariant that a reissue starts only after its copy's restores are applied no longer describes the design. The checker now starts the reissue once the restores are sent, and a restore of another instrument can still wait in the store while a reissued lookup goes ahead. The invariant was therefore split into the two reissue rows above. The last two assertions are new. They check the rule that the old model enforced by construction, that an item arriving after a failure never sees the failed copy's write, and the planted fault of section 7 is caught by them.
 
-The covers are listed in the following table. Every cover must be hit in both layouts, so the two layout covers name one case for each.
+The covers are listed in the following table. Every cover must be hit in both forms. The cover of a walk into a queued copy is reachable only in `seq_pipeline_queued` and holds trivially in `seq_pipeline`.
 
 | Cover                                                      | Case                                                              |
 |------------------------------------------------------------|-------------------------------------------------------------------|
@@ -107,10 +111,10 @@ The covers are listed in the following table. Every cover must be hit in both la
 | subscribed while the failed write is in place              | unchanged                                                          |
 | late entry of a first copy                                 | unchanged                                                          |
 | both copies undone                                         | unchanged                                                          |
-| lookup held by the chain of an instrument its failed copy wrote | item after a failure waits in the checker                     |
-| lookup free to go past an unsent restore of another instrument (in its own chain when shared) | the filter lets it pass in the checker |
-| restore of the head lookup's own instrument sent ahead of its chain | single entry sent out of chain order                      |
-| filter answer of a copy that is no longer replayed        | the answer was read before the replayed copy changed              |
+| lookup held by a restore of its own instrument             | item after a failure waits in the checker for its walk            |
+| lookup free to go past an unsent restore of another instrument | the walk passes over other instruments                        |
+| restore of the head lookup's instrument sent ahead of the background order | the walk sends an entry that is not the replayed copy's newest |
+| head lookup walks a copy queued behind the replay          | R's walk into the second failed copy while the first still has entries (`_queued` only) |
 | lookup issued while the restore register holds another instrument | lookup overtakes a restore in `sram_ctrl`                  |
 | restore waits at the FIFO head for the register            | second restore of the channel behind a full register               |
 
@@ -120,7 +124,7 @@ Both models use Rumur's default stuttering deadlock check. The sequence pipeline
 
 ## 4. Counterexamples and fixes
 
-Each case below was run on a copy of the model with the draft rule in place of the rule now in the model. The write filter and the restore register passed both layouts on their first run, so they added no counterexample and no scenario. The results are listed in the following table.
+Each case below was run on a copy of the model with the draft rule in place of the rule now in the model. The write filter and the restore register passed both layouts on their first run, so they added no counterexample and no scenario. The exact walk passed `seq_pipeline` on its first run. Its second form failed once on its own stimulus (M1), which was then corrected, and no rule of the design changed. The results are listed in the following table.
 
 | Case | Draft rule                                         | Draft result                                              | States | Rule now in the model                                   |
 |------|----------------------------------------------------|-----------------------------------------------------------|--------|---------------------------------------------------------|
@@ -131,6 +135,7 @@ Each case below was run on a copy of the model with the draft rule in place of t
 | S1   | newest-packet mark advances on FCS pass            | `entry of a good packet dropped as duplicate`             | 32,815 | mark advances when a first copy's first entry is checked |
 | S2   | log replayed when the FCS fails                    | `failed packet not undone exactly`                        | 280    | log replayed once every lookup of the copy has returned |
 | S3   | barrier lifts when the copy's own verdicts are back | deadlock                                                  | 355,377 | barrier lifts once every earlier verdict is back        |
+| M1   | (stimulus of `seq_pipeline_queued`) R is X:3        | `entry of a good packet dropped as duplicate`             | not recorded | R is X:4, newer than every entry of P and Q     |
 
 **L1.** D1 is queued on lane 0 and D2 on lane 1, which uses both data words of the three-word pool. The packet fails, the retract takes the reserve word, and the reissued D1 finds lane 0 at one word, under its quota of two, so it is accepted with no word left. At full size the quotas add up to 16 x 1,024 words against 2,016 data words, and two lanes at quota already overfill the pool. An envelope that finds no free data word is now dropped and counted on its lane like an over-quota drop.
 
@@ -143,6 +148,8 @@ Each case below was run on a copy of the model with the draft rule in place of t
 **S1.** P is packet N with X:1 and Q is packet N+1 with X:3, both first copies in flight. Q's lookup is issued first and writes X = 3. P's X:1 is not newer, and its packet is not older than the newest packet checked, because that mark waits for Q's FCS. The entry is dropped as a duplicate and P then passes. This is the failing case of review finding R1 again. The mark now advances when a first copy's first entry is checked, while the expected packet number and the 64-packet window still advance only on an FCS pass.
 
 **S2.** P's lookup of X:1 is still in the request queue when P's FCS fails. The log is empty, nothing is restored, and the lookup then writes X = 1, which stays. The checker now replays the log only once every lookup of the copy has returned its verdict.
+
+**M1.** P is X:1 and Q is X:3, both fail, P first, and R, the third copy, carries X:3. After both undos Q's reissue checks X:3 late and writes 3, and R's X:3 is then a duplicate of it. The design's verdict is right, because a later packet repeating an instrument's sequence number is a duplicate, and R's entry was made X:4. No state count was kept for this run.
 
 **S3.** P is X:1 and Q is X:3, and Q's key is still in the checker's lookup queue behind P's lookup. Q's end fails, then P's. P's verdict comes back, so under the specification's wording P's barrier lifts and P's log holds X in chain 0. Q's lookup is at the head of the queue and waits for chain 0, while P's slot waits for Q's slot, which was failed first and cannot lift until Q's lookup returns. In the checker datasheet a failed end leaves only after every earlier verdict, so P's slot is not queued while Q's lookup is open and the lookup goes. The specification should say the same, or limit the chain wait to items that arrived after the failure.
 
@@ -165,13 +172,13 @@ The draft rules left the following points open. The models take the choice given
 | Lanes    | event frame subset                      | every lane ready at the time                                                  |
 | Lanes    | token return                            | once per envelope, at the first of sent, dropped or lane without a free slot  |
 | Lanes    | retract and reissued entry              | reach the lane queues in order, on one path                                   |
-| Table    | undo log                                | every write logged, in chains by instrument hash, newest first in a chain     |
+| Table    | undo log                                | every write logged, found by instrument exactly, newest first per instrument  |
 | Table    | failed-end barrier                      | lifts once every earlier lookup has its verdict, in the order of failed ends  |
-| Table    | lookup after a failure                  | waits for the barrier, then for its chain while the copy is queued or no answer of the replayed copy is back, for its single entry or its chain as the answer gives, then while the restore register holds its instrument |
+| Table    | lookup after a failure                  | waits for the barrier, then while any failed copy whose barrier has lifted holds an unsent entry of its instrument, then while the restore register holds its instrument |
 | Table    | lookup queued before a failed end       | sent as usual, may see the failed copy's writes, waits as above               |
-| Table    | replay order                            | single entry of the head lookup's instrument, else the chain of the waiting head lookup, else the lowest chain, newest entry first |
+| Table    | replay order                            | either the head lookup's walk, newest entry of its instrument in the oldest failed copy that holds one, or the background, newest entry of the replayed copy |
 | Table    | reissue start                           | every restore of its copy sent and no failed end waiting                      |
-| Table    | arbitration                             | write, then table command, then eligible lookup, then the restore register   |
+| Table    | arbitration                             | write, then table command, then eligible lookup, then the restore register; with one channel the register is issued next when the head lookup waits for it, which is the pair of one frame |
 | Table    | restore register                        | filled from the FIFO head when it was empty at the start of the cycle         |
 | Table    | write-back                              | every access writes, unchanged words too, in the cycle after the read returns |
 | Table    | restores applied                        | issued to the SRAM, because later reads take their result by forwarding       |
@@ -180,7 +187,7 @@ The draft rules left the following points open. The models take the choice given
 
 A write is merged into the copy's last log entry when it has the same instrument and its value before equals that entry's value after, as in `seq_check` 4.4. The model merges whenever that holds. The RTL merges only into the entry logged just before, so it also leaves two entries where the model merges, and that case is the unmerged log that the model checked before this change. A copy that writes one instrument twice with the other copy's write in between still leaves two entries in one chain, and the newer one is sent first.
 
-The barrier follows the checker datasheet, not the wording of the specification, which waits only for the failed copy's own verdicts (case S3). Restores of different chains are sent in the datasheet's order. Their order does not change the table, so a nondeterministic order was dropped to fit the time limit.
+The barrier follows the checker datasheet, not the wording of the specification, which waits only for the failed copy's own verdicts (case S3). The background replay sends the replayed copy's newest entry, and the walk the newest entry of its instrument. The RTL prefers the walk, but a background entry already read can still leave while the head lookup waits, so the model lets either go whenever both apply.
 
 ## 6. Not checked
 
@@ -193,21 +200,20 @@ The following are outside both models:
 - saturation of the 16-bit dropped count, and events beyond the reserve while a stopped lane holds event words
 - a second channel in the sequence pipeline, CLEAR, indices above 262,143, and the verdict crossing into `decode_clk` (a write is logged in the cycle its value is computed)
 - the five-cycle bus frame of `sram_ctrl`, its write in r+7 and its forwarding stages (the model writes in t+5 and forwards to every read in flight)
-- the snapshot registers, the round-robin pick and the verdict places of `sram_ctrl`, which one channel does not need (one registered eligibility flag is kept)
+- the snapshot registers, the round-robin pick, the pair of a restore and its lookup in one frame with its priority over other channels' lookups, and the verdict places of `sram_ctrl`, which one channel does not need (one registered eligibility flag is kept)
 - the `decode_clk` timing of the checker, the spacing of background restores and the priority of lookups over restores on `req_data` (every order is explored)
-- the write filter's tags and generations: the model's tag is exact, and the RTL's false hits only add waits
-- the sent marks of the log rows: the model removes an entry from its log when it is sent, and the RTL's check of a jump's entry is not modelled
-- the replay of restores of different chains in any order other than the datasheet's, and the layouts in which X and Y share only a chain or only a bucket
+- the write filter's sets, links and generations: the model finds an instrument's entries exactly, as the RTL's walk does by comparing whole instruments, so which set X and Y share is not modelled. A stale filter word joined to another set's chain, which the RTL's index and set tests end, is not modelled either
+- the sent marks of the log rows: the model removes an entry from its log when it is sent
+- the walk's cost, two cycles for each entry passed over, and the list of slots that a head lookup still has to walk, which the model reads from the copies' state
+- in `seq_pipeline_queued`, the other contents of P and the other register changes, which `seq_pipeline` covers with two copies
 - key and buffer overflow (a full lookup queue holds the decoder back instead of dropping a key), and the reissue token
-- a lookup of a third packet behind two queued failed copies: with two first copies, every lookup that waits for a replay belongs to a copy that has not failed, so no lookup waits across a change of the replayed copy for a chain of that copy. The copy tag of the filter answer is therefore not checked. A copy of the model that uses the answer for whichever copy is replayed (`if probe_copy != c` made false) passes with one thread, so it is not kept among the broken copies
-
-The controller's restore register compares whole instruments, so the layout of X and Y matters only in the checker, and the two layouts cover both cases of one chain.
+- a third packet with two entries, or a lookup that arrives between the two failures of `seq_pipeline_queued`
 
 One reachable case is not covered by any property. P writes X:1 and Q writes X:3 on one instrument, then both fail. P's restore runs first and does nothing because X holds 3, and Q's restore returns X to 1, a value of the failed P, until P's reissue checks X:1 again as late. Compare-and-restore cannot undo two interleaved failed copies when the older one is restored first. The effect is limited to the gap and late flags of entries checked in between.
 
 ## 7. Broken copies
 
-`make -C model mutants` breaks one rule in a copy of each model and requires the verifier to report an error. The last run gave the following. With two threads the first error found can differ from run to run, as it did for `link_gap_accepted`. The five sequence copies were run again on the model with the registered filter answer and the single-entry replay (`make -C model THREADS=1` with their names), and all were caught. The link copies were not run again, because `link_lanes.m` did not change.
+`make -C model mutants` breaks one rule in a copy of each model and requires the verifier to report an error. The last run, with two threads on the model with the exact walk, gave the following, all seven caught in 90 s. With two threads the first error found can differ from run to run, as it did for `link_gap_accepted`. `seq_filter_blind` left the table with the filter answer that it broke, and `seq_queued_blind` takes its place.
 
 | Copy                | Rule broken                                         | Error reported                               |
 |---------------------|-----------------------------------------------------|----------------------------------------------|
@@ -216,9 +222,9 @@ One reachable case is not covered by any property. P writes X:1 and Q writes X:3
 | `seq_no_forwarding` | reads in flight ignore the write of an earlier access | `stale table value read`                   |
 | `seq_early_reissue` | slot closed and reissue started with a restore unsent | `failed packet not undone exactly`         |
 | `seq_own_restore_overtaken` | lookup sent past a restore of its own instrument | `lookup ahead of a restore of its instrument` |
-| `seq_filter_blind`  | write filter never set                              | `lookup ahead of a restore of its instrument` |
+| `seq_queued_blind`  | in `seq_pipeline_queued`, a lookup waits only for the replayed copy, not for the one queued behind it | `lookup ahead of a restore of its instrument` |
 | `seq_register_overtaken` | lookup eligible while the restore register holds its instrument | `lookup ahead of a restore of its instrument` |
 
-In `seq_own_restore_overtaken` the checker's wait for the chain is removed, and the error is found after 360,461 states with one thread. P is X:1 and Q is X:3. P's lookup is sent, P's FCS fails and Q's key arrives after the failure. P's lookup writes X = 1 and its verdict returns, so P's barrier lifts with its restore of X still in the log. Q's lookup is sent at once and issued, and the assertion fires because the restore it had to follow has not left the checker. Without the check, Q's X:3 would be judged against P's X = 1, and P's restore would then find X = 3 and do nothing. `seq_filter_blind` fails on the same trace, because a filter that records nothing lets Q's lookup past the chain. In `seq_register_overtaken` the error is found after 584,499 states: P's restore of X waits in the restore register and Q's lookup of X, right behind it in the FIFO, is issued first.
+In `seq_own_restore_overtaken` the checker's wait for its walk is removed, and the error is found after 353,147 states. P is X:1 and Q is X:3. P's lookup is sent, P's FCS fails and Q's key arrives after the failure. P's lookup writes X = 1 and its verdict returns, so P's barrier lifts with its restore of X still in the log. Q's lookup is sent at once and issued, and the assertion fires because the restore it had to follow has not left the checker. Without the check, Q's X:3 would be judged against P's X = 1, and P's restore would then find X = 3 and do nothing. In `seq_queued_blind` the error is found after 78,620 states: Q (Y:2) fails before P (X:1), so P's copy is queued behind Q's replay, and R's lookup of X finds no entry of X in Q and is sent while P's restore of X is still in the log. In `seq_register_overtaken` the error is found after 568,065 states: P's restore of X waits in the restore register and Q's lookup of X, right behind it in the FIFO, is issued first.
 
 `make -C model TIMEOUT=2 link_lanes` fails with `time-out after 2 s`, and a run without `rumur` on the path fails with `rumur not found`.

@@ -562,3 +562,75 @@ Info: 1.84 ns logic, 5.97 ns routing                                    (seed 2)
 
 Both worst paths run from the logged verdict through the chain-head LUT
 RAM's address into `restore_index`, about three quarters routing.
+
+## Undo chains per filter set and the lookup's own walk
+
+After a late FCS failure a lookup whose write filter set held two entries
+waited for its whole hash chain, and a lookup behind a copy queued for
+replay waited for every entry of its chain in that copy. `lat_filter_set`
+reached 921.1 ns and `lat_filter_generation` 805.6 ns. The log is now linked
+into one chain per filter set, with the chain's head and the slot's
+generation in the filter word, so the eight chain-head LUT RAMs and their
+flags are gone. A head lookup walks its set in every failed slot not yet
+replayed, oldest failure first, compares whole instruments and sends the
+unsent entries of its own instrument. The background walk runs from the
+newest index down.
+
+The first placement failed 125 MHz on seed 1 (121.71 MHz) on a path from
+the request port through `send_now` into the register of slots that the
+head still has to walk. That register now takes a new head's slots in the
+head's first cycle, in which it is never sent, so `send_now` no longer
+feeds it. The next placement gave 122.49 MHz on seed 1, from the entering
+key's instrument through the reissue multiplexer to the filter's port B
+address. The probe of a key that enters an empty queue now takes the
+instrument from the item, because a reissue never enters during a replay.
+The third gave 127.71 MHz, from the instrument compare of the entry in hand
+through the end of the walk into the same register. A walk's entry now
+waits for the restore register and the mark whether or not it is sent, so
+its next step no longer depends on the compare. The same commands as above
+give the figures in the following table. The before column is a fresh
+synthesis and placement of the previous RTL.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,295 | 1,085 |
+| CCU2C | 95 | 109 |
+| TRELLIS_FF | 971 | 964 |
+| TRELLIS_DPR16X4 (LUT RAM) | 49 | 41 |
+| DP16KD | 15 | 15 |
+| TRELLIS_COMB (placed) | 1,845 | 1,631 |
+| Fmax seed 1 / 2 (MHz) | 139.31 / 128.06 | 143.51 / 136.52 |
+| deepest path, `scripts/lut_levels.py` | 8 LUT levels | 7 LUT levels |
+
+```
+Info:         TRELLIS_COMB:    1631/  83640     1%
+Info: Max frequency for clock 'clk': 143.51 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 136.52 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: 1.78 ns logic, 5.18 ns routing                                    (seed 1)
+```
+
+The worst path of seed 1 now runs from the filter word's generation compare
+into the link of the log's row 2i, that of seed 2 from the lookup queue to
+the check order head. The unit is 31 LUT sites over its 1,600-LUT estimate.
+
+`make test-seq` gives 343 passed and 1 failed (K5). The three new or
+tightened bounds are listed in the following table, with the figures of
+the same testbench on the previous RTL, where each of them fails.
+
+| Test | Bound (cycles) | Previous RTL | This RTL |
+|---|---|---|---|
+| filter hit waits for its own entry, worst key to verdict | 26 | 29 | 25 |
+| full filter set waits for its own instrument (X twice, X' in its set, 20 more in X's hash chain) | 30 | 104 | 29 |
+| two queued copies, lookup of the second one's instrument, offsets 18 to 90 | 30 | 44 | 28 |
+
+```
+INFO [filter hit waits for its own entry] worst key to verdict 25 clocks
+INFO [two queued copies and a lookup of the second one's instrument] worst key to verdict from offset 18 28 clocks
+INFO [full filter set waits for its own instrument] worst key to verdict 29 clocks
+343 passed, 1 failed
+```
+
+A lookup whose instrument the failed copy did not write waits three cycles
+more than without the failure (key to request 4 cycles in the burst test,
+against 1). Not run: the four-state unit run (`make test-seq-icarus`,
+K27), `make synth pack` and a placement of the whole design.

@@ -318,3 +318,44 @@ same commands on this version give the same figures as the last section,
 Info: Max frequency for clock 'clk': 178.67 MHz (PASS at 167.00 MHz)    (seed 1)
 Info: Max frequency for clock 'clk': 178.67 MHz (PASS at 167.00 MHz)    (seed 2)
 ```
+
+## Restore and lookup in one frame
+
+A lookup of the instrument in its channel's restore register was eligible
+only a cycle after that restore was issued, and restores took only the
+read slots that no lookup needed, so the lookup followed its restore by
+about a frame (40 ns) and longer under load. The pair is now picked in
+phase 3 from the registered match of each head with its register. The
+restore takes slot A of the next frame ahead of every lookup, and the
+lookup slot B, forwarding from the operation one cycle ahead. The pick
+overrides the registered choices of the decision (`hold_channel`,
+`hold_ready`, `look_channel`, `look_valid`), so the decision itself is
+unchanged.
+
+The same commands as above give the figures in the following table. The
+before column is a fresh synthesis and placement of the previous RTL.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,348 | 1,398 |
+| CCU2C | 89 | 89 |
+| TRELLIS_FF | 1,963 | 1,966 |
+| TRELLIS_COMB (placed) | 1,552 | 1,602 |
+| Fmax seed 1 / 2 (MHz) | 178.67 / 178.67 | 208.59 / 189.79 |
+| deepest path, `scripts/lut_levels.py` | 6 LUT levels | 6 LUT levels |
+
+```
+Info:         TRELLIS_COMB:    1602/  83640     1%
+Info: Max frequency for clock 'clk': 208.59 MHz (PASS at 167.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 189.79 MHz (PASS at 167.00 MHz)    (seed 2)
+```
+
+The deepest path is six LUT levels before and after, from the frame phase
+into the address register, and the new pick adds paths of six levels into
+`hold_channel` and `look_channel`. In the unit testbench's single-entry test
+the request to verdict time of the lookups right behind their restores fell
+from 15 to 20 to 15 to 18 `decode_clk` cycles (14 to 17 unloaded), and the
+worst key to verdict from 28 to 25 cycles with the new checker on both. `make test-seq` gives 343
+passed and 1 failed (K5), and the K5 throughput row is unchanged (3,000
+lookups in 7,510 cycles). The controller was not placed with the rest of
+the design.
