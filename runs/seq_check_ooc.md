@@ -632,5 +632,9 @@ INFO [full filter set waits for its own instrument] worst key to verdict 29 cloc
 
 A lookup whose instrument the failed copy did not write waits three cycles
 more than without the failure (key to request 4 cycles in the burst test,
-against 1). Not run: the four-state unit run (`make test-seq-icarus`,
-K27), `make synth pack` and a placement of the whole design.
+against 1). `make test-seq-icarus` gives 318 passed and 33 failed, the same
+33 checks of K27 as before (the unloaded round trip, 31 checks of the
+`decode_clk` reset test and the K5 throughput row), and `make test-xcheck`
+passes (`PASS icarus_xcheck_short: four-state run to the end, lanes
+compared`). Not run: `make synth pack` and a placement of the whole
+design.
