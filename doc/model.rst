@@ -835,6 +835,9 @@ Scenario                  Envelopes   Contents
                                       replay, with a live packet right behind
 ``lat_restore_behind``    642         lookups right behind the restore of their
                                       own instrument, three channels at once
+``lat_two_first_copies``  188         two first copies at once on channels 0 and
+                                      2 and one on channel 1, below the link's
+                                      frame rate
 ``xcheck_short``          118         four instruments per channel and three packets
                                       right after the set-up, for the four-state run
 ``repeat_before_standby`` 170         a failed first copy repeated on its line while

@@ -965,6 +965,7 @@ static const Counts kCounts[] = {
     {"lat_hot_instruments", {48, 48, 48, 48, 48, 54, 54, 54, 33, 33, 33, 33, 24, 30, 30, 30}, 0},
     {"lat_restart_events", {60, 60, 60, 60, 54, 54, 60, 60, 60, 60, 54, 54, 60, 60, 60, 60}, 0},
     {"lat_restore_behind", {63, 63, 60, 60, 60, 60, 36, 36, 33, 33, 33, 33, 33, 33, 3, 3}, 0},
+    {"lat_two_first_copies", {15, 15, 14, 14, 12, 12, 12, 12, 10, 10, 10, 10, 10, 10, 10, 12}, 0},
     {"link_drop", {177, 177, 176, 176, 175, 175, 175, 175, 175, 175, 175, 174, 174, 174, 174, 174}, 0},
     {"long_run", {5307, 5306, 5307, 5308, 5307, 5306, 5305, 5305, 5305, 5305, 5304, 5304, 5303, 5303, 5304, 5304}, 0},
     {"r1_overtake", {32, 32, 32, 32, 31, 31, 31, 31, 31, 35, 29, 29, 28, 28, 28, 28}, 0},
@@ -1291,6 +1292,13 @@ static void test_scenarios(const std::string& cases) {
       CHECK(p.counts["channel_resets"] == 18);
     } else if (name == "lat_gap_events") {
       CHECK(p.counts["packet_gaps"] == 18 && p.counts["channel_resets"] == 3);
+    } else if (name == "lat_two_first_copies") {
+      CHECK(p.counts["failed_first_copies"] == 1 && p.counts["reissues"] == 0 &&
+            p.counts["packet_gaps"] == 0);
+      int from_b = 0;
+      for (const Record* r : data_of(0, 1004)) from_b += r->envelope.flags() == kFlagLineB;
+      for (const Record* r : data_of(2, 3007)) from_b += r->envelope.flags() == kFlagLineB;
+      CHECK_MSG(from_b == 10, "lat_two_first_copies: B's 1004 and 3007 are live first copies");
     } else if (name == "lat_backlog_drain") {
       for (int l = 0; l < kLanes; ++l) CHECK(p.drops_possible[l] == (l == 3 || l == 9));
     } else if (name == "event_offered_retrain") {
