@@ -831,8 +831,16 @@ Scenario                  Envelopes   Contents
 ``lat_filter_generation`` 400         a failure after 132 copies through one log
                                       slot, whose filter words from 128 copies
                                       back read as current
+``lat_fail_random``       3,627       random packets from 1,200 bytes, five
+                                      failed copies, the next packet in full
+                                      write filter sets of the failed one
 ``lat_fail_replaying``    684         a second copy fails during the first one's
                                       replay, with a live packet right behind
+``lat_fail_run_sets``     1,344       ``lat_fail_run`` with the packets after
+                                      each failure in its full write filter sets
+``lat_fail_shared_sets``  540         a live packet of 44 other instruments in
+                                      the full write filter sets of a failed
+                                      44-entry copy
 ``lat_restore_behind``    642         lookups right behind the restore of their
                                       own instrument, three channels at once
 ``lat_two_first_copies``  188         two first copies at once on channels 0 and

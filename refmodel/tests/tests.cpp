@@ -956,8 +956,11 @@ static const Counts kCounts[] = {
     {"lat_backlog_drain", {135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135}, 0},
     {"lat_fail_chains", {96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 69, 69, 69, 69}, 0},
     {"lat_fail_one_chain", {282, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 12, 12, 9}, 0},
+    {"lat_fail_random", {228, 228, 227, 227, 227, 228, 228, 228, 228, 228, 227, 225, 225, 224, 225, 224}, 0},
     {"lat_fail_replaying", {63, 63, 63, 63, 51, 51, 51, 51, 33, 33, 33, 33, 24, 24, 24, 24}, 0},
     {"lat_fail_run", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
+    {"lat_fail_run_sets", {111, 111, 111, 111, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75}, 0},
+    {"lat_fail_shared_sets", {45, 45, 45, 45, 45, 45, 27, 27, 27, 27, 27, 27, 27, 27, 27, 27}, 0},
     {"lat_fail_together", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
     {"lat_filter_generation", {49, 48, 46, 46, 42, 42, 42, 42, 6, 6, 6, 5, 5, 5, 5, 5}, 0},
     {"lat_filter_set", {68, 65, 57, 60, 48, 49, 52, 39, 24, 24, 24, 24, 24, 24, 24, 24}, 0},
@@ -1292,6 +1295,13 @@ static void test_scenarios(const std::string& cases) {
       CHECK(p.counts["channel_resets"] == 18);
     } else if (name == "lat_gap_events") {
       CHECK(p.counts["packet_gaps"] == 18 && p.counts["channel_resets"] == 3);
+    } else if (name == "lat_fail_shared_sets") {
+      CHECK(p.counts["failed_first_copies"] == 3 && p.counts["reissues"] == 3);
+      for (int c = 0; c < kChannels; ++c) {
+        std::vector<const Record*> live = data_of(c, 4);
+        CHECK(live.size() == 44);
+        for (const Record* r : live) CHECK(r->envelope.flags() == 0 && r->last_byte != 0);
+      }
     } else if (name == "lat_two_first_copies") {
       CHECK(p.counts["failed_first_copies"] == 1 && p.counts["reissues"] == 0 &&
             p.counts["packet_gaps"] == 0);
