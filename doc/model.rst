@@ -113,6 +113,9 @@ Directive                                       Meaning
 ``silence at T for T``                          the bridge sends nothing on the return pairs and
                                                 keeps taking forward frames
 ``lanereset L at T``                            ``LANE_RESET`` written for lane L
+``retrain at T frames N``                       ``LINK_TRAIN_FRAMES`` written N, then
+                                                ``LINK_CONTROL`` written 1, which starts a
+                                                retraining of at least N frames
 =============================================== ===================================================
 
 Every instrument that a channel delivers must have a steering entry. Two
@@ -286,6 +289,8 @@ Action Name             Fields
                         keeps taking frames from the forward link
 12     arbiter enables  channel A, ``ENABLES`` value B
 13     lane reset       ``LANE_RESET`` written for lane A
+14     retrain          ``LINK_TRAIN_FRAMES`` written A, then a retraining started
+                        by ``LINK_CONTROL``
 ====== ================ ============================================================
 
 The table may be filled by loading the SRAM model instead of action 01, and
@@ -310,7 +315,7 @@ Action             Requests
                    channel's previous entry
 07 to 0A, 0D, 12,  1
 13
-0B time set        2
+0B time set, 14    2
 0C reset           1 for ``sys_clk``, ``link_clk`` and ``return_clk``,
                    and 2 for the others, whose bit is cleared again
 0E, 0F, 10, 11     none
@@ -353,17 +358,20 @@ offset record. On a ``link_clk`` reset the bridge resets its rings and its
 sequence counts when the restart training arrives, and writes a lane reset
 record (section 4.6) for every lane.
 
-Actions 11 (return silence), 12 (arbiter enables) and 13 (lane reset) are
+Actions 11 (return silence), 12 (arbiter enables), 13 (lane reset) and 14
+(retrain), and the event drop records of ``expect.txt`` (section 4.5), are
 the only changes to the file formats. A testbench that does not know one of
-them must fail the run on it.
+the actions must fail the run on it.
 
 4.5 Expected lanes
 ------------------
 
 ``expect.txt`` starts with one lane record per lane, ``1 LANE DROPS COUNT``,
 where DROPS is 1 when quota drops are possible in the lane and COUNT is the
-number of envelope records that follow for it. Envelope records follow, per
-lane in time order, as 28 fields.
+number of envelope records that follow for it. An event drop record
+``4 LANE TIME 0`` follows for each event that the lane does not receive and
+counts as dropped, decided at TIME (section 5.5). Envelope records follow,
+per lane in time order, as 28 fields.
 
 ===== ============== ===========================================================
 Field Name           Meaning
@@ -375,7 +383,8 @@ Field Name           Meaning
                      1 for data, FFFFFFFF for a retract or packet gap
 4, 5  time           earliest and latest time at which the card decides the
                      envelope (key arrival, or the event's cause)
-6     optional       1 when the envelope may be missing (resets)
+6     optional       1 when the envelope may be missing (resets, or an event
+                     whose order decides whether it gets an event word)
 7     flag mask      flag bits that must match (FF)
 8, 9  receive window lowest and highest receive time (word 10) in testbench time
 10    last byte      latest time of the entry's last byte at the PHY pins, or 0
@@ -597,6 +606,37 @@ assumes. The lower edge is therefore one tick lower, and the window is
 S - 7 to S + 27 ns. The window rests on the latencies of the I/O cell models
 in simulation, which the silicon may not share.
 
+5.5 Event words
+---------------
+
+The ring manager holds at most 32 events, and a lane without host room
+takes a new event only while fewer than 16 are held (interface document,
+section 4.11). The model counts the event words held when each event
+arrives. A word is held until the last lane that took its event has sent
+it: within 2 us while the link is up and the lanes have room, until the
+link takes frames again after an outage, and until a reader position gives
+room back to a lane without it. An event that arrives while 32 are held is
+dropped, and one that a lane without room may not take skips that lane.
+Each lane that does not receive an event counts it as dropped, and an event
+drop record of that lane stands for the count.
+
+The link takes no frame from a ``retrain`` action, within its register
+guard, until its training frames have been sent and a round of
+acknowledgements (6 us) has passed, and from 10 us after the start of a link
+drop or of a return silence of 9 us or more until it ends. The model follows
+host room only for a lane whose reader stops after reading at once. The
+bridge has then reported the lane's count at the stop, and the lane has no
+room from 2 us after the envelope that fills its ring until 6 us after its
+reader resumes. Elsewhere its room is unknown, and a scenario in which an
+event meets the limit of 16 in such a lane is rejected.
+
+Events decided less than 200 ns apart may reach the ring manager in either
+order. The model tries every order, with the fewest and with the most words
+that may still be held, and an event that a lane receives in some of these
+runs only is optional in that lane. The number of events that each lane
+counts as dropped must be the same in all of them, or the scenario is
+rejected, and so is a group of more than six events.
+
 6. Timing Guards
 ================
 
@@ -681,16 +721,19 @@ instrument order                 an envelope not flagged late is newer than
 missing envelopes                only optional ones, or data envelopes of a lane
                                  with drops, and never events
 dropped counts                   their sum lies between the missing required and
-                                 the missing data envelopes, and every missing
-                                 envelope decided more than 1 us before an
-                                 envelope is counted by the time it arrives; in a
-                                 lane without drops the sum is at most the
-                                 number of optional data envelopes missing
+                                 the missing data envelopes, each plus the
+                                 lane's event drop records, and every missing
+                                 envelope or dropped event decided more than
+                                 1 us before an envelope is counted by the time
+                                 it arrives; in a lane without drops the sum
+                                 is at least the event drop records and at most
+                                 these and the optional data envelopes missing
 ================================ ================================================
 
 Latency is not checked for reissued entries, events, optional envelopes, lanes
-with drops, entries decided from 1 us before a link drop, or a return silence
-of 9 us or more, until 100 us after it ends, entries decided from 1 us before
+with drops, entries decided from 1 us before a link drop, a return silence
+of 9 us or more or a ``retrain`` action until 100 us after it ends, entries
+decided from 1 us before
 a ``link_clk`` reset until 100 us after its sync, entries of a reset lane
 decided from 2 us before its lane reset until 5.5 us after it, or entries
 whose last byte never arrived. A shorter silence stays below the card's 10 us
@@ -865,6 +908,12 @@ Scenario                  Envelopes   Contents
 ``event_offered_retrain`` 496         an event frame that took a stopped lane's last
                                       slot stays offered through a retraining while
                                       that lane drops
+``event_reserve_full``    576 (48)    39 packet gap events in rounds of three
+                                      during a 3,000-frame retraining, 32 held
+                                      and 7 dropped in every lane
+``event_stopped_limit``   379 (3)     20 packet gap events in rounds of three
+                                      while a 16-slot lane without room holds
+                                      16 of them and counts 4
 ``lane_reset_events``     816 (108)   a stopped lane holding two events is reset, an
                                       event meets the reset and three follow it
 ``credit_recheck``        708         stale positions of a 256-slot lane and a
@@ -921,8 +970,11 @@ The model predicts the lanes and nothing else. Join frames on the transmit
 pins, statistics counters, MDIO, register read data and the link's frame
 sequence are not modelled. Template table writes and the second schema
 version are not supported by the scenario language. Quota drops are not
-predicted, only allowed and counted, and the model assumes that events never
-meet an exhausted reserve. The reissue token is modelled only through the
+predicted, only allowed and counted. The event words are followed as in
+section 5.5, and a lane whose host room the model does not follow is taken
+to have room while fewer than 16 events are held. The compare checks the
+number of events that a lane counts as dropped, but not which of a group of
+optional events it received. The reissue token is modelled only through the
 reissue window, and a token lost with a reset is not. The guards are sampled
 at their edges and centre, so a result that changes only between two samples
 is not caught.

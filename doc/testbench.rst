@@ -297,9 +297,11 @@ Action  Name                Register writes
 10      link drop           bridge link drop
 12      arbiter enables     0x0203+0x20c ``ENABLES``
 13      lane reset          0x0720 with bit A set
+14      retrain             0x0800 ``LINK_TRAIN_FRAMES`` A, then 0x0802
+                            ``LINK_CONTROL`` 1
 ======  ==================  ====================================================
 
-The blocks of ``regs``, ``mac_line``, ``ab_arbiter``, ``packer`` and
+The blocks of ``regs``, ``mac_line``, ``ab_arbiter``, ``packer``, ``link_tx``,
 ``ring_manager`` and ``sram_ctrl`` follow their unit documents.
 
 The set-up owners and subscriptions are loaded into the SRAM model with the
@@ -546,7 +548,10 @@ addresses no scenario uses. It replays the expected lanes of the scenario
 from ``expect.txt`` as the card would: each envelope after its decision
 and last byte plus 300 ns, with lane order kept, optional envelopes left
 out, reissues at most one per 250 ns, a backlogged lane last and events
-grouped into one frame for every lane whose head they are. A live data
+grouped into one frame for every lane whose head they are. Each event drop
+record adds one to the dropped count of its lane's first frame after the
+record's time, and a ``LINK_CONTROL`` write starts a retraining of
+``LINK_TRAIN_FRAMES`` frames. A live data
 envelope may pass up to 255 queued reissues of other instruments in its
 lane, as the card may check them anywhere in their window. The card model
 still sends live envelopes of ``lat_fail_run`` and ``lat_fail_together`` up

@@ -52,6 +52,24 @@ constexpr Time kLaneResetSettle = 3000;
 constexpr Time kRestoreStart = 400;
 constexpr Time kRestoreEach = 32;
 
+// link frames and the event reserve
+constexpr Time kLinkFrame = 60;
+constexpr Time kSilenceTimeout = 10000;
+// the bridge acknowledges within one round of its 32 return messages
+constexpr Time kAckRound = 6000;
+// every unacknowledged frame replayed after a retraining
+constexpr Time kReplayAll = 512 * kLinkFrame;
+// Events decided closer together than this may reach the ring manager in
+// either order.
+constexpr Time kEventOrder = 200;
+// An event of a lane with host room leaves it within this, link up.
+constexpr Time kEventSettle = 2000;
+// A lane's room follows a frame sent, or a reader's position, within this.
+constexpr Time kRoomSettle = 2000;
+constexpr Time kPositionDelay = 6000;
+constexpr int kEventWords = 32;
+constexpr int kStoppedEvents = 16;
+
 // pool and standby sizes
 constexpr int kStandbySlots = 4;
 constexpr int kPoolDataLimit = 2000;

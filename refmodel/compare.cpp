@@ -213,15 +213,22 @@ std::vector<std::string> check_lane(const Expected& expected, int lane,
     }
   }
   int missing = int(missing_times.size());
+  // Events that the lane did not receive are counted as well.
+  const std::vector<Time>& event_drops = expected.event_drops[lane];
+  int events_dropped = int(event_drops.size());
+  missing_times.insert(missing_times.end(), event_drops.begin(), event_drops.end());
   // An optional envelope may be missing because it was dropped and counted,
   // so a lane without drops may report at most that many.
-  if (!drops && total_dropped > missing_optional)
+  if (!drops && (total_dropped > missing_optional + events_dropped || total_dropped < events_dropped))
     errors.push_back("dropped count " + std::to_string(total_dropped) +
                      " in a lane without drops, with " + std::to_string(missing_optional) +
-                     " optional envelopes missing");
-  if (drops && (total_dropped < missing || total_dropped > missing + missing_optional))
+                     " optional envelopes missing and " + std::to_string(events_dropped) +
+                     " events dropped");
+  if (drops && (total_dropped < missing + events_dropped ||
+                total_dropped > missing + missing_optional + events_dropped))
     errors.push_back("dropped counts sum to " + std::to_string(total_dropped) + " but " +
-                     std::to_string(missing) + " envelopes are missing");
+                     std::to_string(missing) + " envelopes are missing and " +
+                     std::to_string(events_dropped) + " events dropped");
   std::sort(missing_times.begin(), missing_times.end());
   long reported = 0;
   size_t behind = 0;

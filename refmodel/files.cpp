@@ -94,7 +94,8 @@ int action_requests(const ScriptLine& line, bool setup, uint32_t steer_next[kCha
     case kActProbe:
     case kActEnables:
     case kActLaneReset: return 1;
-    case kActTimeSet: return 2;
+    case kActTimeSet:
+    case kActRetrain: return 2;
     case kActReset: return self_timed(int(line.a)) ? 1 : 2;
     default: return 0;
   }
@@ -149,6 +150,8 @@ std::vector<ScriptLine> make_script(const Scenario& s) {
     timed.push_back({silence.first, kActSilence, uint32_t(silence.second), 0, 0, 0});
   for (const auto& reset : s.lane_resets)
     timed.push_back({reset.second, kActLaneReset, uint32_t(reset.first), 0, 0, 0});
+  for (const RetrainSpec& retrain : s.retrains)
+    timed.push_back({retrain.time, kActRetrain, uint32_t(retrain.frames), 0, 0, 0});
   for (const ResetSpec& reset : s.resets) {
     ResetTiming timing = reset_timing(s, reset);
     Time ready = timing.ready;
@@ -254,6 +257,10 @@ void write_outputs(const std::string& directory, const Scenario& s, const Wire& 
         out.hex_field(v);
       out.end_line();
     }
+    for (const EventDrop& d : prediction.event_drops) {
+      for (uint64_t v : {uint64_t(4), uint64_t(d.lane), uint64_t(d.time), uint64_t(0)}) out.hex_field(v);
+      out.end_line();
+    }
     for (const Record& r : prediction.records) {
       for (uint64_t v : {uint64_t(2), uint64_t(r.lane), uint64_t(r.source), uint64_t(r.index),
                          uint64_t(r.time_low), uint64_t(r.time_high), uint64_t(r.optional),
@@ -340,6 +347,8 @@ Expected read_expected(const std::string& directory) {
     if (f[0] == 1 && f.size() == 4 && f[1] < kLanes) {
       e.drops_possible[f[1]] = f[2] != 0;
       declared[f[1]] = int(f[3]);
+    } else if (f[0] == 4 && f.size() == 4 && f[1] < kLanes) {
+      e.event_drops[f[1]].push_back(Time(f[2]));
     } else if (f[0] == 2 && f.size() == 28 && f[1] < kLanes) {
       Record r;
       r.lane = int(f[1]);

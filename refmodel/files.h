@@ -30,7 +30,8 @@ enum Action {
   kActLinkDrop = 0x10,
   kActSilence = 0x11,
   kActEnables = 0x12,
-  kActLaneReset = 0x13
+  kActLaneReset = 0x13,
+  kActRetrain = 0x14
 };
 
 struct ScriptLine {
@@ -52,6 +53,7 @@ struct Expected {
   bool drops_possible[kLanes] = {};
   int ring[kLanes] = {};
   std::vector<Record> lane[kLanes];
+  std::vector<Time> event_drops[kLanes];
 };
 
 Expected read_expected(const std::string& directory);

@@ -278,6 +278,29 @@ class Run {
   void restart_channels();
   void reset_checkers(Time t);
   void mark_link_drops();
+
+  // event reserve
+  struct Fill {
+    Time low;
+    Time high;
+    bool sure;
+  };
+  struct Hold {
+    Time low;
+    Time high;
+  };
+  struct Outage {
+    Time sure_low, sure_high;
+    Time maybe_low, maybe_high;
+    Time release_low, release_high;
+  };
+  enum Room { kRoomFree, kRoomNone, kRoomUnknown };
+  std::vector<Outage> outages;
+  std::vector<Fill> fills[kLanes];
+  void collect_outages();
+  Room room_at(int lane, Time low, Time high, int peers) const;
+  Hold lane_hold(int lane, Time low, Time high, Room room) const;
+  void apply_event_limits();
 };
 
 int Run::steer(int c, uint32_t instrument) {
@@ -972,9 +995,15 @@ void Run::on_reset(const Event& e, bool start) {
 // from the drop until the replay ends are counted against the lane quota and
 // the pool's data limit.
 void Run::mark_link_drops() {
-  for (const auto& drop : s.link_drops) {
-    Time low = drop.first;
-    Time high = drop.first + drop.second + kLinkRestart + 31000;
+  std::vector<std::pair<Time, Time>> outages_of_link;
+  for (const auto& drop : s.link_drops)
+    outages_of_link.push_back({drop.first, drop.first + drop.second + kLinkRestart + 31000});
+  for (const RetrainSpec& retrain : s.retrains)
+    outages_of_link.push_back({retrain.time, retrain.time + 2 * kRequestTime + kGuardRegister +
+                                                 retrain.frames * kLinkFrame + kAckRound + 31000});
+  for (const auto& outage : outages_of_link) {
+    Time low = outage.first;
+    Time high = outage.second;
     long lane_count[kLanes] = {};
     long total = 0;
     for (const Record& r : out.records)
@@ -1020,6 +1049,9 @@ Prediction Run::go() {
             {spec.time - kGuardRegister - kGuardLine, spec.time + kGuardRegister + kGuardLine});
   for (auto& drop : s.link_drops)
     exempt_windows.push_back({drop.first - 1000, drop.first + drop.second + kLinkDrain});
+  for (const RetrainSpec& retrain : s.retrains)
+    exempt_windows.push_back({retrain.time - 1000, retrain.time + 2 * kRequestTime + kGuardRegister +
+                                                       retrain.frames * kLinkFrame + kAckRound + kLinkDrain});
   for (auto& silence : s.silences)
     if (silence.second >= kSilenceNoRetrain)
       exempt_windows.push_back({silence.first - 1000, silence.first + silence.second + kLinkDrain});
@@ -1113,6 +1145,7 @@ Prediction Run::go() {
   }
 
   mark_link_drops();
+  apply_event_limits();
 
   // Lane resets discard what the lane holds without a count, and its
   // envelopes are exempt until the bridge reports the new count.
@@ -1148,6 +1181,314 @@ Prediction Run::go() {
 }
 
 // ============================================================================
+// Event reserve
+// ============================================================================
+
+// Windows in which the link takes no frame, so events stay held. A
+// retraining by LINK_CONTROL starts with its write and lasts its training
+// frames and an acknowledgement round. A link drop or a long return silence
+// retrains after the card's silence timeout and until the bridge answers.
+void Run::collect_outages() {
+  outages.clear();
+  for (const RetrainSpec& retrain : s.retrains) {
+    Time start_high = retrain.time + 2 * kRequestTime + kGuardRegister;
+    Time end_low = retrain.time + retrain.frames * kLinkFrame;
+    Time end_high = start_high + retrain.frames * kLinkFrame + kAckRound;
+    outages.push_back({start_high, end_low, retrain.time - kEventSettle, end_high, end_low,
+                       end_high + kReplayAll + kEventSettle});
+  }
+  std::vector<std::pair<Time, Time>> silent;
+  for (const auto& drop : s.link_drops) silent.push_back(drop);
+  for (const auto& silence : s.silences)
+    if (silence.second >= kSilenceNoRetrain) silent.push_back(silence);
+  for (const auto& quiet : silent) {
+    Time end = quiet.first + quiet.second;
+    Time release_high = end + kLinkRestart + kReplayAll + kEventSettle;
+    Time sure_low = quiet.first + kSilenceTimeout + kEventSettle;
+    if (sure_low < end)
+      outages.push_back({sure_low, end, quiet.first - kEventSettle, end + kLinkRestart, end, release_high});
+    else
+      outages.push_back({kNever, kNever, quiet.first - kEventSettle, end + kLinkRestart, end, release_high});
+  }
+  for (const ResetSpec& reset : s.resets)
+    if (reset.domain == kDomainLink) {
+      ResetTiming timing = reset_timing(s, reset);
+      outages.push_back({kNever, kNever, reset.start - kResetMargin, timing.sync + kLinkRestart,
+                         reset.start, timing.sync + kLinkRestart + kReplayAll + kEventSettle});
+    }
+}
+
+// Host room of a lane while events arrive. The model follows it only for a
+// lane whose reader stops after reading at once: the bridge then reports the
+// lane's count at the stop, and the lane has no room once a ring size more
+// has been sent. Any other case is unknown.
+Run::Room Run::room_at(int lane, Time low, Time high, int peers) const {
+  std::vector<const ReaderSpec*> specs;
+  for (const ReaderSpec& r : s.readers)
+    if (r.lane == lane) specs.push_back(&r);
+  std::stable_sort(specs.begin(), specs.end(),
+                   [](const ReaderSpec* a, const ReaderSpec* b) { return a->time < b->time; });
+  static const ReaderSpec at_once;
+  auto in_effect = [&](Time t) {
+    int index = -1;
+    for (size_t k = 0; k < specs.size(); ++k)
+      if (specs[k]->time <= t) index = int(k);
+    return index;
+  };
+  int index = in_effect(low);
+  if (in_effect(high) != index) return kRoomUnknown;
+  const ReaderSpec& spec = index < 0 ? at_once : *specs[size_t(index)];
+  const ReaderSpec& before = index <= 0 ? at_once : *specs[size_t(index) - 1];
+  if (spec.period > 0) return kRoomUnknown;
+  if (spec.period == 0) {
+    if (index >= 0 && before.period != 0 && low < spec.time + kPositionDelay) return kRoomUnknown;
+    return kRoomFree;
+  }
+  if (before.period != 0) return kRoomUnknown;
+  Time stop = spec.time;
+  for (const auto& reset : s.lane_resets)
+    if (reset.first == lane && reset.second >= stop - kGuardRegister && reset.second <= high)
+      return kRoomUnknown;
+  for (const Outage& o : outages)
+    if (o.maybe_high >= stop - kRoomSettle && o.maybe_low <= high) return kRoomUnknown;
+
+  // count reported at the stop, then frames sent since
+  long read_sure = 0, read_maybe = 0;
+  for (const Fill& f : fills[lane]) {
+    read_sure += f.sure && f.high + kRoomSettle <= stop;
+    read_maybe += f.low <= stop;
+  }
+  if (read_sure != read_maybe) return kRoomUnknown;
+  long position = read_sure / before.report * before.report;
+  long sent_sure = 0, sent_maybe = peers;
+  for (const Fill& f : fills[lane]) {
+    sent_sure += f.sure && f.high + kRoomSettle <= low;
+    sent_maybe += f.low <= high;
+  }
+  long limit = position + s.ring[lane];
+  if (sent_sure >= limit) return kRoomNone;
+  if (sent_maybe < limit) return kRoomFree;
+  return kRoomUnknown;
+}
+
+// When a lane can free an event word: at once after the event with the link
+// up, after an outage, or once a lane without room gets a reader again.
+Run::Hold Run::lane_hold(int lane, Time low, Time high, Room room) const {
+  Hold hold{low, high + kEventSettle};
+  for (const Outage& o : outages) {
+    if (low >= o.sure_low && high <= o.sure_high) {
+      hold.low = std::max(hold.low, o.release_low);
+      hold.high = std::max(hold.high, o.release_high);
+    } else if (high >= o.maybe_low && low <= o.maybe_high) {
+      hold.high = std::max(hold.high, o.release_high);
+    }
+  }
+  if (room == kRoomFree) return hold;
+  Time resume = kNever;
+  for (const ReaderSpec& r : s.readers)
+    if (r.lane == lane && r.period == 0 && r.time > high && r.time < resume) resume = r.time;
+  Time reset = kNever;
+  for (const auto& lane_reset : s.lane_resets)
+    if (lane_reset.first == lane && lane_reset.second > high && lane_reset.second < reset)
+      reset = lane_reset.second;
+  Time freed = resume == kNever ? kNever : resume + kPositionDelay + kEventSettle;
+  if (reset != kNever) freed = std::min(freed, reset + kGuardRegister + kLaneResetSettle);
+  if (room == kRoomNone) hold.low = std::max(hold.low, std::min(resume, reset));
+  hold.high = std::max(hold.high, freed);
+  return hold;
+}
+
+// The 32 event words and the limit of 16 for lanes without host room
+// (ring manager datasheet, events). Events that may reach the ring manager
+// in either order are tried in every order, at the fewest and at the most
+// words that can still be held. A lane that receives such an event in some
+// orders only gets it as optional, and the number of events that each lane
+// counts as dropped must be the same in every order.
+void Run::apply_event_limits() {
+  collect_outages();
+  for (int lane = 0; lane < kLanes; ++lane) fills[lane].clear();
+  struct Pending {
+    std::vector<size_t> records;
+    Time low = 0;
+    Time high = 0;
+    bool uncertain = false;
+  };
+  std::map<std::pair<int, uint32_t>, Pending> by_event;
+  for (size_t k = 0; k < out.records.size(); ++k) {
+    const Record& r = out.records[k];
+    if (r.envelope.kind() == kKindData) {
+      fills[r.lane].push_back({r.time_low, r.time_high, !r.optional});
+      continue;
+    }
+    Pending& e = by_event[{r.envelope.kind(), r.source}];
+    if (e.records.empty()) {
+      e.low = r.time_low;
+      e.high = r.time_high;
+    }
+    e.records.push_back(k);
+    e.uncertain |= r.optional;
+  }
+  std::vector<Pending> events;
+  for (auto& entry : by_event) events.push_back(entry.second);
+  std::stable_sort(events.begin(), events.end(),
+                   [](const Pending& a, const Pending& b) { return a.low < b.low; });
+
+  std::vector<Hold> words;
+  std::vector<bool> removed(out.records.size(), false);
+  size_t next = 0;
+  while (next < events.size()) {
+    size_t end = next + 1;
+    while (end < events.size() && events[end].low < events[end - 1].high + kEventOrder) ++end;
+    Time low = events[next].low, high = events[next].high;
+    for (size_t k = next; k < end; ++k) high = std::max(high, events[k].high);
+
+    long sure = 0, most = 0;
+    for (const Hold& w : words) {
+      sure += w.low > high;
+      most += w.high > low;
+    }
+    std::vector<size_t> decided;
+    for (size_t k = next; k < end; ++k) {
+      if (events[k].uncertain) ++most;
+      else decided.push_back(k);
+    }
+    if (decided.size() > 6)
+      reject("more than six events within " + format_time(kEventOrder) + " at " + format_time(low));
+
+    // room of every lane of every event, with the other events of the group
+    // as possible frames of its lane
+    std::map<std::pair<size_t, int>, Room> room;
+    for (size_t k : decided)
+      for (size_t index : events[k].records) {
+        int lane = out.records[index].lane;
+        int peers = 0;
+        for (size_t j = next; j < end; ++j)
+          if (j != k)
+            for (size_t other : events[j].records) peers += out.records[other].lane == lane;
+        room[{k, lane}] = room_at(lane, events[k].low, events[k].high, peers);
+      }
+
+    std::map<std::pair<size_t, int>, Hold> lane_holds;
+    for (const auto& entry : room) {
+      const Pending& e = events[entry.first.first];
+      lane_holds[entry.first] = lane_hold(entry.first.second, e.low, e.high, entry.second);
+    }
+
+    // every order, at both counts
+    std::vector<size_t> order = decided;
+    std::vector<Time> lows, highs;
+    std::map<std::pair<size_t, int>, int> delivered;
+    int runs = 0;
+    std::vector<int> lane_drops_first;
+    int allocations_first = -1;
+    std::vector<long> bases = {sure};
+    if (most != sure) bases.push_back(most);
+    for (long base : bases) {
+      std::sort(order.begin(), order.end());
+      do {
+        ++runs;
+        long held = base;
+        std::vector<int> lane_drops(kLanes, 0);
+        int allocations = 0;
+        std::vector<Time> run_lows, run_highs;
+        for (size_t k : order) {
+          int taken = 0;
+          std::vector<int> lanes_taking;
+          for (size_t index : events[k].records) {
+            int lane = out.records[index].lane;
+            bool takes = held < kEventWords;
+            if (takes && held >= kStoppedEvents) {
+              Room r = room[{k, lane}];
+              if (r == kRoomUnknown)
+                reject("event at " + format_time(events[k].low) + " meets the limit of " +
+                       std::to_string(kStoppedEvents) + " held events in lane " +
+                       std::to_string(lane) + ", whose host room is not known");
+              takes = r == kRoomFree;
+            }
+            if (takes) {
+              ++taken;
+              lanes_taking.push_back(lane);
+            } else {
+              ++lane_drops[size_t(lane)];
+            }
+          }
+          if (taken > 0) {
+            ++held;
+            ++allocations;
+            Hold word{events[k].low, events[k].high + kEventSettle};
+            for (int lane : lanes_taking) {
+              ++delivered[{k, lane}];
+              word.low = std::max(word.low, lane_holds[{k, lane}].low);
+              word.high = std::max(word.high, lane_holds[{k, lane}].high);
+            }
+            run_lows.push_back(word.low);
+            run_highs.push_back(word.high);
+          }
+        }
+        // the words held after the group, at their earliest and latest release
+        std::sort(run_lows.rbegin(), run_lows.rend());
+        std::sort(run_highs.rbegin(), run_highs.rend());
+        if (lows.empty()) {
+          lows = run_lows;
+          highs = run_highs;
+        } else if (run_lows.size() == lows.size()) {
+          for (size_t n = 0; n < lows.size(); ++n) {
+            lows[n] = std::min(lows[n], run_lows[n]);
+            highs[n] = std::max(highs[n], run_highs[n]);
+          }
+        }
+        if (lane_drops_first.empty()) {
+          lane_drops_first = lane_drops;
+          allocations_first = allocations;
+        } else if (lane_drops != lane_drops_first || allocations != allocations_first) {
+          reject("events at " + format_time(low) + " are dropped or held depending on their order");
+        }
+      } while (std::next_permutation(order.begin(), order.end()));
+    }
+
+    // outcome in each lane and the counted drops
+    for (size_t k : decided) {
+      for (size_t index : events[k].records) {
+        Record& r = out.records[index];
+        int got = delivered[{k, r.lane}];
+        if (got == runs) {
+          fills[r.lane].push_back({r.time_low, r.time_high, true});
+        } else if (got == 0) {
+          removed[index] = true;
+        } else {
+          r.optional = true;
+          r.last_byte = 0;
+          fills[r.lane].push_back({r.time_low, r.time_high, false});
+        }
+      }
+    }
+    for (size_t n = 0; n < lows.size(); ++n) words.push_back({lows[n], highs[n]});
+    for (int lane = 0; lane < kLanes && !lane_drops_first.empty(); ++lane)
+      for (int n = 0; n < lane_drops_first[size_t(lane)]; ++n) {
+        out.event_drops.push_back({lane, high});
+        count("event_drops");
+      }
+    for (size_t k = next; k < end; ++k) {
+      if (!events[k].uncertain) continue;
+      Time free_high = events[k].high + kEventSettle;
+      for (size_t index : events[k].records) {
+        const Record& r = out.records[index];
+        Room lane_room = room_at(r.lane, events[k].low, events[k].high, 0);
+        free_high = std::max(free_high, lane_hold(r.lane, events[k].low, events[k].high, lane_room).high);
+        fills[r.lane].push_back({r.time_low, r.time_high, false});
+      }
+      words.push_back({low - 1, free_high});
+    }
+    next = end;
+  }
+
+  std::vector<Record> kept;
+  for (size_t k = 0; k < out.records.size(); ++k)
+    if (!removed[k]) kept.push_back(out.records[k]);
+  out.records.swap(kept);
+}
+
+// ============================================================================
 // Perturbation check
 // ============================================================================
 
@@ -1169,6 +1510,7 @@ std::multiset<std::string> required(const Prediction& p) {
   std::multiset<std::string> set;
   for (const Record& r : p.records)
     if (!r.optional) set.insert(canonical(r));
+  for (const EventDrop& d : p.event_drops) set.insert("lane " + std::to_string(d.lane) + " event dropped");
   return set;
 }
 

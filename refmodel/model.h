@@ -60,9 +60,16 @@ struct Perturbation {
   bool reissue_late = false;
 };
 
+// An event that a lane does not receive and counts as dropped.
+struct EventDrop {
+  int lane = 0;
+  Time time = 0;
+};
+
 struct Prediction {
   std::vector<Record> records;
   bool drops_possible[kLanes] = {};
+  std::vector<EventDrop> event_drops;
   std::map<std::string, long> counts;
 };
 

@@ -280,6 +280,13 @@ void Parser::parse_line(const std::string& text) {
     Time when = time();
     expect("for");
     s.silences.push_back({when, time()});
+  } else if (key == "retrain") {
+    RetrainSpec spec;
+    expect("at");
+    spec.time = time();
+    expect("frames");
+    spec.frames = int(bounded(2, 65535, "training frames"));
+    s.retrains.push_back(spec);
   } else if (key == "lanereset") {
     int l = lane();
     expect("at");

@@ -84,6 +84,13 @@ struct ReaderSpec {
   int report = 1;
 };
 
+// A LINK_TRAIN_FRAMES write of the training length, then a LINK_CONTROL
+// write that starts a retraining.
+struct RetrainSpec {
+  Time time = 0;
+  int frames = 128;
+};
+
 struct InstrumentSpec {
   int owner = 3;
   bool subscribed = false;
@@ -112,6 +119,7 @@ struct Scenario {
   std::vector<ResetSpec> resets;
   std::vector<std::pair<Time, Time>> link_drops;
   std::vector<std::pair<Time, Time>> silences;
+  std::vector<RetrainSpec> retrains;
   std::vector<std::pair<int, Time>> lane_resets;
 
   Scenario();

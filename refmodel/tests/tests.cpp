@@ -274,12 +274,17 @@ static void test_packing() {
 // Compare tool
 // ============================================================================
 
+// Each event drop of a lane is carried by the first envelope decided more
+// than the order tolerance after it, or else by the lane's last envelope.
 static std::vector<Slot> ideal_capture(const Expected& e) {
   std::vector<Slot> slots;
   for (int lane = 0; lane < kLanes; ++lane) {
     uint32_t seq = 1;
+    size_t first = slots.size();
+    std::vector<Time> decided;
     for (const Record& r : e.lane[lane]) {
       if (r.optional) continue;
+      decided.push_back(r.time_low);
       Slot s;
       s.lane = lane;
       s.envelope = r.envelope;
@@ -291,6 +296,12 @@ static std::vector<Slot> ideal_capture(const Expected& e) {
       s.line = int(slots.size()) + 1;
       slots.push_back(s);
       ++seq;
+    }
+    for (Time drop : e.event_drops[lane]) {
+      if (slots.size() == first) break;
+      size_t k = 0;
+      while (k + 1 < decided.size() && decided[k] <= drop + kOrderTolerance) ++k;
+      slots[first + k].envelope.word[2] += 1;
     }
   }
   return slots;
@@ -439,6 +450,79 @@ static void test_compare(const std::string& cases) {
     std::swap(w[a], w[b]);
     renumber(w, 5, full);
     CHECK_MSG(lane_failures(full, w) == 1, "compare catches two entries of one packet swapped");
+  }
+}
+
+// Events beyond the 32 event words, and beyond 16 held events for a lane
+// without host room, are dropped and counted in each lane of their mask.
+static void test_event_limits(const std::string& cases) {
+  Expected e = generate(cases, "event_reserve_full");
+  std::vector<Slot> good = ideal_capture(e);
+  CHECK_MSG(lane_failures(e, good) == 0, "event_reserve_full: 32 events and 7 drops pass");
+  CHECK(e.event_drops[0].size() == 7 && e.event_drops[15].size() == 7);
+  int optional = 0;
+  for (const Record& r : e.lane[4]) optional += r.optional;
+  CHECK_MSG(optional == 3, "event_reserve_full: the eleventh round is optional");
+
+  auto gap = [](const Slot& x, int lane, uint32_t packet) {
+    return x.lane == lane && x.envelope.kind() == kKindGap && x.envelope.packet() == packet;
+  };
+  {
+    std::vector<Slot> s = good;
+    size_t i = find_slot(s, [&](const Slot& x) { return gap(x, 2, 3023); });
+    CHECK(i < s.size());
+    if (i < s.size()) {
+      s[i].envelope.word[1] = 3025;
+      Slot again = s[i];
+      s.insert(s.begin() + long(i) + 1, again);
+      renumber(s, 2, e);
+      CHECK_MSG(lane_failures(e, s) == 1, "compare catches an event word given to two events");
+    }
+  }
+  {
+    std::vector<Slot> s = good;
+    size_t i = find_slot(s, [&](const Slot& x) { return gap(x, 6, 3023); });
+    if (i < s.size()) {
+      Slot later = s[i];
+      later.envelope.word[1] = 1027;
+      later.envelope.word[0] = (later.envelope.word[0] & 0xFF00FFFF);
+      s.insert(s.begin() + long(i) + 1, later);
+      renumber(s, 6, e);
+    }
+    CHECK_MSG(lane_failures(e, s) == 1, "compare catches a dropped event that is delivered");
+  }
+  {
+    std::vector<Slot> s = good;
+    for (Slot& x : s)
+      if (x.lane == 9 && (x.envelope.word[2] & 0xFFFF) != 0) {
+        x.envelope.word[2] -= 1;
+        break;
+      }
+    CHECK_MSG(lane_failures(e, s) == 1, "compare catches an event drop that is not counted");
+  }
+
+  // a stopped lane that takes a seventeenth event counts one drop less
+  Expected stopped = generate(cases, "event_stopped_limit");
+  std::vector<Slot> held = ideal_capture(stopped);
+  CHECK_MSG(lane_failures(stopped, held) == 0, "event_stopped_limit: 16 events and 4 drops pass");
+  const Record* extra = nullptr;
+  for (const Record& r : stopped.lane[5])
+    if (r.optional) extra = &r;
+  size_t last = held.size();
+  for (size_t k = 0; k < held.size(); ++k)
+    if (held[k].lane == 5) last = k;
+  CHECK(extra && last < held.size());
+  if (extra && last < held.size()) {
+    Slot seventeenth = held[last];
+    seventeenth.envelope = extra->envelope;
+    held.insert(held.begin() + long(last) + 1, seventeenth);
+    for (Slot& x : held)
+      if (x.lane == 5 && (x.envelope.word[2] & 0xFFFF) != 0) {
+        x.envelope.word[2] -= 1;
+        break;
+      }
+    renumber(held, 5, stopped);
+    CHECK_MSG(lane_failures(stopped, held) == 1, "compare catches a seventeenth event in a stopped lane");
   }
 }
 
@@ -942,6 +1026,8 @@ static const Counts kCounts[] = {
     {"decode_mix", {15, 15, 14, 14, 14, 14, 14, 14, 14, 14, 14, 12, 10, 10, 11, 11}, 0},
     {"duplicates", {22, 22, 24, 21, 21, 22, 21, 21, 20, 20, 20, 20, 20, 20, 20, 20}, 0},
     {"event_beside_backlog", {191, 191, 191, 191, 189, 189, 189, 189, 176, 176, 176, 176, 176, 176, 176, 176}, 0},
+    {"event_stopped_limit", {23, 23, 23, 23, 23, 31, 23, 23, 23, 23, 23, 23, 23, 23, 23, 23}, 3},
+    {"event_reserve_full", {33, 33, 33, 33, 33, 33, 33, 33, 33, 33, 33, 33, 33, 33, 33, 33}, 48},
     {"event_offered_retrain", {24, 22, 22, 22, 20, 20, 13, 13, 13, 120, 42, 42, 39, 28, 28, 28}, 0},
     {"fcs_both", {29, 29, 29, 29, 30, 30, 31, 31, 29, 29, 26, 26, 25, 25, 25, 25}, 0},
     {"fcs_first", {27, 27, 27, 27, 25, 25, 25, 25, 28, 28, 26, 26, 28, 28, 26, 26}, 0},
@@ -1302,6 +1388,14 @@ static void test_scenarios(const std::string& cases) {
         CHECK(live.size() == 44);
         for (const Record* r : live) CHECK(r->envelope.flags() == 0 && r->last_byte != 0);
       }
+    } else if (name == "event_stopped_limit") {
+      CHECK(p.counts["packet_gaps"] == 20 && p.drops_possible[5]);
+      int lane5 = 0;
+      for (const EventDrop& d : p.event_drops) lane5 += d.lane == 5;
+      CHECK_MSG(lane5 == 4 && p.event_drops.size() == 4, "event_stopped_limit: lane 5 counts four drops");
+    } else if (name == "event_reserve_full") {
+      CHECK(p.counts["packet_gaps"] == 39 && p.counts["channel_resets"] == 3);
+      CHECK_MSG(p.event_drops.size() == 7 * kLanes, "event_reserve_full: seven drops in every lane");
     } else if (name == "lat_two_first_copies") {
       CHECK(p.counts["failed_first_copies"] == 1 && p.counts["reissues"] == 0 &&
             p.counts["packet_gaps"] == 0);
@@ -1356,6 +1450,7 @@ int main(int argc, char** argv) {
     test_guards();
     test_reissue_sharing();
     test_compare(cases);
+    test_event_limits(cases);
     test_receive_window(cases);
     test_lane_reset(cases);
     test_counterexamples(cases);

@@ -135,6 +135,10 @@ module card_model
   int          join_in = 0;
   int          join_out = 0;
 
+  // LINK_CONTROL starts a retraining of at least LINK_TRAIN_FRAMES frames
+  bit          retrain_request = 0;
+  int          training_min = TRAINING_MIN;
+
   task automatic execute(input int i);
     logic [95:0] response;
     logic [31:0] value;
@@ -164,6 +168,8 @@ module card_model
           join_in++;
         end
         if (request_addr[i] == 16'h0010) soft_reset(request_data[i]);
+        if (request_addr[i] == 16'h0800) training_min = request_data[i][15:0] < 2 ? 2 : int'(request_data[i][15:0]);
+        if (request_addr[i] == 16'h0802 && request_data[i][0]) retrain_request = 1;
       end else begin
         value = request_addr[i] == 16'h0000 ? 32'h435A_4648 : registers[request_addr[i]];
       end
@@ -211,7 +217,6 @@ module card_model
   real         last_good = 0.0;
   logic [15:0] acked = 16'hFFFF;
   bit          ack_since_training = 0;
-  bit          retrain_request = 0;
   longint      reader_position [0:LANES-1];
   int          messages_good = 0;
 
@@ -277,6 +282,23 @@ module card_model
   int          records = 0;
   int          chain [0:MAX_RECORDS-1];
 
+  // events that a lane counts as dropped, carried by its next frame
+  localparam int MAX_EVENT_DROPS = 4096;
+  int          event_drops = 0;
+  int          event_drop_lane [0:MAX_EVENT_DROPS-1];
+  real         event_drop_time [0:MAX_EVENT_DROPS-1];
+  bit          event_drop_sent [0:MAX_EVENT_DROPS-1];
+
+  function automatic logic [15:0] drops_due(input int lane);
+    int due = 0;
+    for (int k = 0; k < event_drops; k++)
+      if (!event_drop_sent[k] && event_drop_lane[k] == lane && event_drop_time[k] <= $realtime) begin
+        event_drop_sent[k] = 1;
+        due++;
+      end
+    return 16'(due);
+  endfunction
+
   task automatic load_expected();
     int fd, got, field_count, length;
     logic [63:0] f [0:27];
@@ -294,8 +316,14 @@ module card_model
     forever begin
       got = $fscanf(fd, "%h", f[0]);
       if (got != 1) break;
-      field_count = f[0] == 1 ? 4 : 28;
+      field_count = (f[0] == 1 || f[0] == 4) ? 4 : 28;
       for (int k = 1; k < field_count; k++) got = $fscanf(fd, "%h", f[k]);
+      if (f[0] == 4 && event_drops < MAX_EVENT_DROPS) begin
+        event_drop_lane[event_drops] = int'(f[1]);
+        event_drop_time[event_drops] = real'(f[2]);
+        event_drop_sent[event_drops] = 0;
+        event_drops++;
+      end
       // an optional envelope is left out, as a reset would lose it
       if (f[0] != 2 || f[6] != 0 || records == MAX_RECORDS) continue;
       record_lane[records] = int'(f[1]);
@@ -514,7 +542,7 @@ module card_model
     retrain_request = 0;
 
     if (link_state == L_TRAIN) begin
-      if (training_sent >= TRAINING_MIN && ack_since_training) begin
+      if (training_sent >= training_min && ack_since_training) begin
         link_state = L_REPLAY;
         replay_number = acked + 16'd1;
       end else begin
@@ -553,7 +581,7 @@ module card_model
     end
     if (!is_event(r)) begin
       for (int k = 0; k < 16; k++) payload[32*k +: 32] = record_word[r][k];
-      payload[79:64] = 16'd0;
+      payload[79:64] = drops_due(lane);
       payload[480 +: 32] = 32'(lane_sent[lane] + 1);
       if (envelopes_sent == plant_bad_sequence) payload[480 +: 32] = payload[480 +: 32] + 32'd1;
       payload[13*32 +: 32] = payload[13*32 +: 32] + 32'($rtoi(time_base - time_set_at));
@@ -582,6 +610,7 @@ module card_model
     payload[79:64] = 16'd0;
     payload[96 +: 32] = record_word[r][3];
     payload[128 +: 16] = mask;
+    for (int l = 0; l < LANES; l++) if (mask[l]) payload[(20 + 2 * l) * 8 +: 16] = drops_due(l);
     sequence_frame(FT_EVENT, 0, payload);
   endfunction
 

@@ -3,7 +3,7 @@
 // ============================================================================
 
 // Every register address and field that the testbench uses is in this file.
-// The blocks of regs, mac_line, ab_arbiter, packer and ring_manager follow
+// The blocks of regs, mac_line, ab_arbiter, packer, ring_manager and link_tx follow
 // their unit documents. The sram_ctrl block (table commands) follows no
 // published table yet and is the testbench's own choice.
 
@@ -70,6 +70,12 @@ localparam logic [15:0] POOL_STATUS       = 16'h0730;
 // An idle pool shows 2,030 free words, not 2,048, because the write side
 // keeps two prefetched addresses and sixteen more in its address FIFO.
 localparam int          POOL_IDLE_FREE    = 2048 - 2 - 16;
+
+// ============================================================================
+// link_tx (link unit document, section 3)
+// ============================================================================
+localparam logic [15:0] LINK_TRAIN_FRAMES = 16'h0800;
+localparam logic [15:0] LINK_CONTROL      = 16'h0802;
 
 // ============================================================================
 // Actions
@@ -142,6 +148,10 @@ task automatic map_action(input int action, input logic [31:0] a, input logic [3
     'h0A: push_write(ARBITER_BASE + 16'(ARBITER_STRIDE * a + ARBITER_DEMOTE), b);
     'h12: push_write(ARBITER_BASE + 16'(ARBITER_STRIDE * a + ARBITER_ENABLES), {29'd0, b[2:0]});
     'h13: push_write(LANE_RESET, 32'd1 << a[3:0]);
+    'h14: begin
+      push_write(LINK_TRAIN_FRAMES, {16'd0, a[15:0]});
+      push_write(LINK_CONTROL, 32'd1);
+    end
     'h0B: begin
       push_request(1, REG_TIME_SET_LO, 32'd0, 1);
       push_write(REG_TIME_SET_HI, 32'd0);
