@@ -554,9 +554,9 @@ record's time, and a ``LINK_CONTROL`` write starts a retraining of
 ``LINK_TRAIN_FRAMES`` frames. A live data
 envelope may pass up to 255 queued reissues of other instruments in its
 lane, as the card may check them anywhere in their window. The card model
-still sends live envelopes of ``lat_fail_run`` and ``lat_fail_together`` up
-to 40 us late, and those two scenarios fail their latency check against
-it. The cause in the card model has not been traced.
+still sends live envelopes of ``lat_fail_run``, ``lat_fail_run_sets`` and
+``lat_fail_together`` up to 40 us late, and those three scenarios fail their
+latency check against it. The cause in the card model has not been traced.
 
 ``run_verilator.sh --selftest ci`` runs every short scenario against the
 card model, and then one run per planted fault. A planted run passes only
@@ -846,7 +846,7 @@ The runs against ``card_model`` are listed in the following table.
 ===========================================================  ======================
 Run                                                          Result
 ===========================================================  ======================
-``run_verilator.sh --selftest ci`` (38 scenarios and the 12  48 passed, 2 failed
+``run_verilator.sh --selftest ci`` (63 scenarios and the 12  72 passed, 3 failed
 planted faults of section 9)
 ``run_verilator.sh --card-model long_run`` (12 ms,           1 passed, 0 failed
 78 s wall clock)
@@ -858,8 +858,8 @@ four-state check on, lanes compared)
 with ``COVERAGE_PREFIX=tb/top/``                             testbench files
 ===========================================================  ======================
 
-The two self-test failures are ``lat_fail_run`` and ``lat_fail_together``
-(section 9). Every planted fault is caught.
+The three self-test failures are ``lat_fail_run``, ``lat_fail_run_sets``
+and ``lat_fail_together`` (section 9). Every planted fault is caught.
 
 The ``long_run`` report of the card model shows the form of the release
 figures, as in the following lines from ``sim.log``. They are the card
