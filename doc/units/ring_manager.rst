@@ -152,7 +152,7 @@ Word             Bits    Meaning
 ``status_pool``  11:0    words on the free list, including the offered one, two
                          clocks late for a push
 ``status_pool``  23:12   data words held (queued or being sent)
-``status_pool``  29:24   events held
+``status_pool``  29:24   events held (section 6.3)
 ``status_lanes`` 15:0    lanes without host room
 ``status_lanes`` 31:16   backlogged lanes
 ================ ======= =====================================================
@@ -306,17 +306,36 @@ and a data word queued after the event carries the new count as its epoch
 and waits behind it. A lane holds each held event at most once, so its queue
 of 32 cannot overflow.
 
-A lane without host room takes a new event only while fewer than 16 events
-are held. Otherwise the event skips that lane, and the lane's dropped count
-rises by one. Stopped lanes therefore hold at most 16 of the 32 indexes
-through events they took while stopped, and the rest stay available to the
-running lanes. Which lanes take the event is decided once, as the
-descriptor is taken.
+An event counts as held from the clock after its allocation to the clock
+after the release of its index, both included. The index is released when
+the event has left its last lane, two clocks after the take of that lane's
+frame at the earliest, or a clock after a lane reset counts it as sent
+(section 6.9). The release waits while the word of an earlier event waits
+for the free list port (section 6.7) or another count update is being
+written. An event therefore stops counting in the fourth clock after its
+last frame is taken at the earliest. An event that is dropped is never
+held.
 
-An event whose mask is empty is dropped. An event that arrives while 32
-events are held, or that no lane of its mask takes, is dropped, and the
-dropped count of every lane of its mask rises by one, so the host sees the
-loss.
+The rules below are applied with the count of the clock in which the
+descriptor is taken. The next descriptor is taken in the clock after an
+allocation at the earliest, so every earlier event that was not dropped
+counts, and the reserve may fill a few clocks early after a release but
+never late. The count is shown in ``status_pool``, which takes an
+allocation a clock later.
+
+A lane without host room in that clock takes the event only while fewer
+than 16 events are held. Otherwise the event skips that lane, and the
+lane's dropped count rises by one. Stopped lanes therefore hold at most 16
+of the 32 indexes through events they took while stopped, and the rest stay
+available to the running lanes. The count also holds events that are
+waiting for or being sent to lanes with room, so it can stand above 16
+while the stopped lanes hold 16. Which lanes take the event is decided
+once, as the descriptor is taken.
+
+An event whose mask is empty is dropped. An event whose descriptor is taken
+while 32 events are held, or that no lane of its mask takes, is dropped, and
+the dropped count of every lane of its mask rises by one, so the host sees
+the loss.
 
 6.4 Scheduling
 --------------

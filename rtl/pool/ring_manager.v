@@ -502,7 +502,10 @@ module ring_manager (
     reg  [4:0]  spare_write;
     reg  [4:0]  spare_read;
     reg  [5:0]  event_count;
-    wire        event_full = event_count[5];
+    reg         count_few;
+    reg         count_few_alloc;
+    reg         count_full;
+    reg         count_full_alloc;
     assign      event_slot = event_fresh[5] ? event_spare[spare_read] : event_fresh[4:0];
 
     reg         retire_pending;
@@ -531,6 +534,13 @@ module ring_manager (
     wire [4:0]  count_less        = count_left - count_minus;
     wire        event_release     = count_busy && count_less == 5'd0;
 
+    // An allocation enters event_count two clocks late, and the next
+    // descriptor is tested in the clock after it. The tests therefore add
+    // alloc_done, through flags registered for both outcomes.
+    wire [5:0]  count_update      = event_count + {5'd0, alloc_done} - {5'd0, release_done};
+    wire        event_few         = alloc_done ? count_few_alloc : count_few;
+    wire        event_full        = alloc_done ? count_full_alloc : count_full;
+
     always @(posedge link_clk) begin
         if (event_alloc) begin
             event_word[event_slot] <= desc_word;
@@ -548,6 +558,10 @@ module ring_manager (
             spare_write        <= 5'd0;
             spare_read         <= 5'd0;
             event_count        <= 6'd0;
+            count_few          <= 1'b1;
+            count_few_alloc    <= 1'b1;
+            count_full         <= 1'b0;
+            count_full_alloc   <= 1'b0;
             event_free_pending <= 1'b0;
             event_free_addr    <= 11'd0;
             count_busy         <= 1'b0;
@@ -575,9 +589,13 @@ module ring_manager (
                 else
                     event_fresh <= event_fresh + 6'd1;
             end
-            alloc_done   <= event_alloc;
-            release_done <= event_release;
-            event_count  <= event_count + {5'd0, alloc_done} - {5'd0, release_done};
+            alloc_done       <= event_alloc;
+            release_done     <= event_release;
+            event_count      <= count_update;
+            count_few        <= count_update < EVENTS_STOPPED[5:0];
+            count_few_alloc  <= count_update < EVENTS_STOPPED[5:0] - 6'd1;
+            count_full       <= count_update[5];
+            count_full_alloc <= count_update >= 6'd31;
         end
     end
 
@@ -667,7 +685,7 @@ module ring_manager (
 
     // A lane without host room takes a new event only while fewer than 16
     // events are held, so stopped lanes cannot use up the reserve.
-    wire [15:0] event_open = slot | {16{event_count < EVENTS_STOPPED[5:0]}};
+    wire [15:0] event_open = slot | {16{event_few}};
 
     always @(posedge link_clk) begin
         if (data_add)
