@@ -580,16 +580,17 @@ The synthesis figures are listed in the following table.
 Cell            Count
 =============== =======
 LUT4            5,365
-CCU2C           608
+CCU2C           614
 TRELLIS_DPR16X4 144
-TRELLIS_FF      2,811
+TRELLIS_FF      2,814
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 7,995 logic cells. The largest structures are
+nextpnr packs the unit into 8,015 logic cells. The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages), the sixteen event queues (64 LUT RAM blocks), the sixteen dropped
 counts with their incrementers and the frame overlay. The routed
-out-of-context figures are kept in the pool run record (section 14). The
-unit closes at 137.3 and 133.7 MHz on two seeds, below its real clock of
-150 MHz and the 200 MHz that is asked of it out of context.
+out-of-context figures are kept in the pool run record (section 15). The
+unit closes at 138.5 and 134.9 MHz on seeds 1 and 2 and at 130.2 and
+131.5 MHz on seeds 3 and 4, below its real clock of 150 MHz and the 200 MHz
+that is asked of it out of context.

@@ -655,3 +655,71 @@ FAIL a2_demoted_full: scenario could not be generated
 - The unit grew by 89 logic cells (7,906 to 7,995), mostly the registered event lanes, heads and room write values. It did not shrink.
 - The pool read address was not duplicated, and the whole design was not synthesized or placed on this revision.
 - Seeds 3 and 4, hold times and the netlist smoke test were not run.
+
+## 15. Ninth revision: event count at the descriptor tests
+
+### 15.1 Cause
+
+An event descriptor is tested against the event count in the clock it is taken: the reserve of 32 (`event_full`) and the 16-event limit of lanes without host room (`event_open`). Both were formed from `event_count`, which takes an allocation through `alloc_done`, two clocks after `event_alloc`. The next descriptor is taken in the placement clock, the clock after the allocation, so it saw the count one short. With 32 events held it was allocated a 33rd index, `event_spare[spare_read]` beyond the freed indexes, which is still in use, and that event's `event_word` and `event_left` were overwritten. A lane without host room took a 17th event.
+
+A scratch bench of the unit alone (Verilator, in the build folder, not committed) sends event descriptors back to back. The results on `d65a483` and on the mend (`53ba08f`) are listed in the following table.
+
+| Case                                                      | `d65a483`                         | `53ba08f`                         |
+|-----------------------------------------------------------|-----------------------------------|-----------------------------------|
+| 40 events to every lane, no frame taken                   | 33 queued, 7 dropped, 33 held     | 32 queued, 8 dropped, 32 held     |
+| lane 0 without room, 20 events to lane 0 only             | 17 queued, 3 dropped, 17 held     | 16 queued, 4 dropped, 16 held     |
+
+### 15.2 Fix
+
+The tests now add `alloc_done` to the count. Flags are registered from the count's next value for both outcomes, fewer than 16 and 32 held, each with and without one more event, and `alloc_done` selects between them. The lane's room flag, the two flags and `alloc_done` fit one LUT, as before the mend, so the take path into `entry_lanes` and `event_lost` is no deeper. `event_count` and `status_pool` are unchanged, and the datasheet (6.3) states when an event counts as held and that the status takes an allocation a clock later.
+
+A count that takes the allocation in its own clock (`event_alloc` into `event_count`) was tried first (round a in the table below). It puts the allocation's four LUT levels in front of the count's adder, five levels in all against two, and was not kept.
+
+The same pattern was looked for in the other counts that a decision reads. None was found:
+
+- The pool's data word count is taken into `pool_full` a clock after the count, and the next data decision comes two clocks after the previous word is queued, so it sees that word. Freed words leave the count a clock late, which is the safe side.
+- A lane's queued words (`enq_count`) are written in the clock the word is queued, before the next check of any lane. The sent words (`deq_count`) follow the take, so a count may be one high, never low.
+- Host credits are taken off in the clock a frame starts, together with the room flag, and the room pipeline counts the frames started while it runs.
+- `unfold_full` is registered a clock after the unfold counts, but no frame is proposed in the clock after a start, so it is exact at every proposal.
+- The held drop requests are registered, and no drop is made between a descriptor's take and its decision or placement.
+
+The data limit of a lane (quota or 32 words) is taken from its host room in the check clock, a clock before the decision, as datasheet 6.2 says. An event frame that starts for the lane in that clock can take its last credit, and the envelope is then judged against the quota.
+
+### 15.3 Results
+
+The unit was synthesized and placed with the commands of section 8.1, `--freq 200` and `--threads 1`, two seeds at a time side by side (Yosys 0.69, nextpnr-ecp5 0.11.1). LUT levels were counted with `scripts/lut_levels.py` on the Yosys netlist. Rounds b and c have the same logic as the committed file, with other register names (b) and without the `count_full` register, which Yosys merges with `event_count[5]` (c). The results are listed in the following table.
+
+| Round                 | LUT4  | CCU2C | DPR16X4 | FF    | TRELLIS_COMB | Deepest | Inputs over 4 LUTs | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----------------------|-------|-------|---------|-------|--------------|---------|--------------------|--------|--------|--------|--------|
+| start, `d65a483`      | 5,365 | 608   | 144     | 2,811 | 7,995        | 8       | 1,197              | 137.32 | 133.69 | 139.18 | 139.20 |
+| a, count at decision  | 5,378 | 608   | 144     | 2,811 | 8,008        | 8       | 1,192              | 136.65 | 124.19 | not run | not run |
+| b                     | 5,357 | 614   | 144     | 2,814 | 8,007        | 7       | 1,217              | 139.59 | 130.43 | not run | not run |
+| c                     | 5,410 | 614   | 144     | 2,814 | 8,060        | 8       | 1,212              | 128.85 | 129.89 | not run | not run |
+| committed, `53ba08f`  | 5,365 | 614   | 144     | 2,814 | 8,015        | 7       | 1,227              | 138.48 | 134.86 | 130.19 | 131.54 |
+
+On seeds 1 and 2 the committed file is 1.2 MHz faster than the start. On seeds 3 and 4 it is 9.0 and 7.7 MHz slower:
+
+```
+start      ERROR: Max frequency for clock 'link_clk': 139.18 MHz (FAIL at 200.00 MHz)
+start      ERROR: Max frequency for clock 'link_clk': 139.20 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 130.19 MHz (FAIL at 200.00 MHz)
+committed  Info: 2.16 ns logic, 5.52 ns routing
+committed  ERROR: Max frequency for clock 'link_clk': 131.54 MHz (FAIL at 200.00 MHz)
+committed  Info: 2.21 ns logic, 5.39 ns routing
+```
+
+The worst paths of the committed file on seeds 3 and 4 are the lane reset's ring size read into its credit, the path of the start's seed 1, and do not pass the event count. The paths that start at the lane reset's pick are at most seven LUT levels deep in both netlists. Rounds b and c, the same logic as the committed file, spread from 128.85 to 139.59 MHz over two seeds, so the synthesis and the placement move the figure by about 10 MHz when a few registers change, and these runs cannot resolve a change in the event logic itself. The descriptor mask reaches its registers through at most five LUT levels before and after the mend.
+
+`make lint` is clean. `make test-units-back`, run with Verilator's `-j 2` in place of `-j 0`, gives 29,070 passed, 1 failed, the failure being the K5 throughput row (pool 17,539 passed, 0 failed). `tb/top/run_verilator.sh --jobs 4 ci`, the step of `make test-top` with four jobs, gives 55 passed, 2 failed, the failures being `lat_filter_generation` and `lat_filter_set` (K24):
+
+```
+FAIL lat_filter_generation: sim exit 0, TB RESULT FAIL, compare 15 passed, 1 failed, failed checks: latency; compare failures other than latency: 0
+FAIL lat_filter_set: sim exit 0, TB RESULT FAIL, compare 14 passed, 2 failed, failed checks: latency; compare failures other than latency: 0
+55 passed, 2 failed
+```
+
+### 15.4 Not run or not met
+
+- The unit misses 200 MHz and its real clock of 150 MHz on every seed (130.19 to 138.48 MHz). On seeds 3 and 4 the committed file is slower than the start, for the reason given in 15.3.
+- The fault has no committed test. The scratch bench above is not a project test, and the tests of the two cases are written separately from the datasheet.
+- The whole design was not synthesized or placed on this revision. Hold times, coverage and the netlist smoke test were not run.
