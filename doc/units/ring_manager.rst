@@ -318,9 +318,9 @@ held.
 
 The rules below are applied with the count of the clock in which the
 descriptor is taken. The next descriptor is taken in the clock after an
-allocation at the earliest, so every earlier event that was not dropped
-counts, and the reserve may fill a few clocks early after a release but
-never late. The count is shown in ``status_pool``, which takes an
+allocation at the earliest, so every earlier event that was neither
+dropped nor released counts, and the reserve may fill a few clocks early
+after a release but never late. The count is shown in ``status_pool``, which takes an
 allocation a clock later.
 
 A lane without host room in that clock takes the event only while fewer
