@@ -853,6 +853,12 @@ void Run::evaluate(int c, Time t) {
           overtaken || expired) {
         if (expired) count("timeouts");
         if (overtaken) count("overtaken_releases");
+        // A release by a later good end of the held copy's own line ends
+        // that line's demotion
+        if (overtaken && ch.demoted[sb->second.side]) {
+          ch.demoted[sb->second.side] = false;
+          count("overtaken_promotions");
+        }
         flush();
         int copy = sb->second.copy;
         ch.standby.erase(sb);

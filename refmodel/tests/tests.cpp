@@ -619,7 +619,8 @@ static void test_counterexamples(const std::string& cases) {
   }
 
   // a held copy moved behind a later live packet, as a release by the gap
-  // timeout would place it, and one sent as a first copy
+  // timeout would place it, one sent as a first copy, and a copy after the
+  // demotion ended sent as a reissue
   Expected held = generate(cases, "silent_line_held");
   s = ideal_capture(held);
   CHECK(lane_failures(held, s) == 0);
@@ -645,11 +646,18 @@ static void test_counterexamples(const std::string& cases) {
       CHECK_MSG(lane_failures(held, timed) == 1, "silent_line_held fails when 1004 waits for the gap timeout");
     }
   }
-  i = find_slot(s, of_packet(1008, kFlagReissue | kFlagLineB));
+  i = find_slot(s, of_packet(1005, kFlagReissue | kFlagLineB));
   CHECK(i < s.size());
   if (i < s.size()) {
-    s[i].envelope.word[0] &= ~(uint32_t(kFlagReissue) << 8);
-    CHECK_MSG(lane_failures(held, s) == 1, "silent_line_held fails when 1008 goes first");
+    std::vector<Slot> first = s;
+    first[i].envelope.word[0] &= ~(uint32_t(kFlagReissue) << 8);
+    CHECK_MSG(lane_failures(held, first) == 1, "silent_line_held fails when 1005 goes first");
+  }
+  i = find_slot(s, of_packet(1006, kFlagLineB));
+  CHECK(i < s.size());
+  if (i < s.size()) {
+    s[i].envelope.word[0] |= uint32_t(kFlagReissue) << 8;
+    CHECK_MSG(lane_failures(held, s) == 1, "silent_line_held fails when 1006 is reissued");
   }
 
   // the repeat of 5 reissued in place of B's failed copy, not lost to a gap
@@ -1218,12 +1226,19 @@ static void test_scenarios(const std::string& cases) {
                 "repeat_standby_bad: A's failed copy of 5 and its repeat, reissued, each once");
     } else if (name == "silent_line_held") {
       CHECK(p.counts["packet_gaps"] == 0 && p.counts["channel_resets"] == 1);
-      CHECK(p.counts["timeouts"] == 0 && p.counts["overtaken_releases"] == 13);
+      CHECK(p.counts["timeouts"] == 0 && p.counts["overtaken_releases"] == 2 &&
+            p.counts["overtaken_promotions"] == 1);
       for (uint32_t packet = 996; packet <= 1079; ++packet)
         CHECK_MSG(!data_of(0, packet).empty(),
                   "silent_line_held: packet " + std::to_string(packet) + " delivered");
-      // each held copy leaves when B's next copy ends
-      for (uint32_t packet = 1004; packet <= 1016; ++packet) {
+      // 1004 leaves when B's 1005 ends, which ends B's demotion, so 1005
+      // leaves when 1006 ends and B's later copies go first
+      for (uint32_t packet = 1006; packet <= 1079; ++packet) {
+        bool first = true;
+        for (const Record* r : data_of(0, packet)) first &= r->envelope.flags() == kFlagLineB;
+        CHECK_MSG(first, "silent_line_held: " + std::to_string(packet) + " goes first from B");
+      }
+      for (uint32_t packet = 1004; packet <= 1005; ++packet) {
         const Copy* next = nullptr;
         for (const Copy& copy : copies)
           if (copy.side == 1 && copy.header_seq == packet + 1) next = &copy;

@@ -574,9 +574,11 @@ module ab_arbiter #(
 
     // A held copy also leaves once its own line has ended a later copy good,
     // because a line whose upstream stops with its PHY up is neither down
-    // nor passing, and the copy would otherwise wait for GAP_TIMEOUT
-    wire scan_issue = c_passed[!held_line] || !live[!held_line] ||
-                      !(newest_held[held_line] && newest_slot[held_line] == held_index) ||
+    // nor passing, and the copy would otherwise wait for GAP_TIMEOUT. That
+    // release also ends the line's demotion, so its later copies go first
+    // instead of queueing one reissue per packet behind the shared token.
+    wire overtaken  = !(newest_held[held_line] && newest_slot[held_line] == held_index);
+    wire scan_issue = c_passed[!held_line] || !live[!held_line] || overtaken ||
                       slot_first_failed[held_index] || c_timer_out;
     // One line's pass makes E a gap only when the other line is down or the
     // wait timer has run out
@@ -590,6 +592,7 @@ module ab_arbiter #(
     reg        d_reissue;
     reg  [1:0] d_reissue_slot;
     reg  [1:0] d_demote;
+    reg  [1:0] d_promote;
     reg        d_hold;
     reg        d_free_own;
     reg        d_discard;
@@ -607,6 +610,7 @@ module ab_arbiter #(
             d_reissue      <= 1'b0;
             d_reissue_slot <= 2'd0;
             d_demote       <= 2'b00;
+            d_promote      <= 2'b00;
             d_hold         <= 1'b0;
             d_free_own     <= 1'b0;
             d_discard      <= 1'b0;
@@ -621,6 +625,7 @@ module ab_arbiter #(
             d_reissue      <= 1'b0;
             d_reissue_slot <= own_slot;
             d_demote       <= 2'b00;
+            d_promote      <= 2'b00;
             d_hold         <= 1'b0;
             d_free_own     <= 1'b0;
             d_discard      <= 1'b0;
@@ -698,6 +703,7 @@ module ab_arbiter #(
                                 d_drop_mates    <= (here_filling | here_held) &
                                                    ~(4'd1 << held_index);
                                 d_demote[!held_line] <= slot_first_failed[held_index];
+                                d_promote[held_line] <= overtaken;
                             end else begin
                                 d_scan <= SCAN_TIMED;
                             end
@@ -959,6 +965,10 @@ module ab_arbiter #(
                     reissue_slot       <= d_reissue_slot;
                     stat[STAT_REISSUE] <= 1'b1;
                 end
+
+                // Demotion ended by a held copy that its own line overtook
+                if (|d_promote)
+                    demoted <= demoted & ~d_promote;
 
                 // Demotion of a line whose copy failed while the other was good
                 if (demotion_on && (|d_demote)) begin

@@ -881,10 +881,10 @@ module tb_ab_arbiter;
 
   // --------------------------------------------------------------------------
   // A is demoted by 1201 and then leads B by six copies while B loses 1206.
-  // Context 2 is held back, so A's held copies that its later ends release
-  // keep their slots as queued reissues. 1202 to 1205 then fill the four
-  // slots, and 1206 and 1207 must go first from A. A's good 1206 releases
-  // 1205 as well.
+  // Context 2 is held back, so released copies keep their slots as queued
+  // reissues. A's good 1203 releases the held 1202 and so ends A's demotion,
+  // 1204 releases 1203, and 1204 to 1207 go first from A with two slots
+  // still free.
   task automatic test_demoted_slots_full();
     int base;
     int p;
@@ -903,10 +903,9 @@ module tb_ab_arbiter;
     end
     want(0, 1200, 2'd0, 0, -1);
     want(0, 1201, 2'd1, 0, -1);
-    want(0, 1206, 2'd0, 0, -1);
-    want(0, 1207, 2'd0, 0, -1);
+    for (int i = 4; i < 8; i++) want(0, 1200 + i, 2'd0, 0, -1);
     want(1, 1201, 2'd0, 1, -1);
-    for (int i = 2; i < 6; i++) want(2, 1200 + i, 2'd0, 0, -1);
+    for (int i = 2; i < 4; i++) want(2, 1200 + i, 2'd0, 0, -1);
     want_event(3'd4, 32'd1200, 32'd0);
     wait_lines();
     ctx_ready[2] = 1'b1;
@@ -918,8 +917,9 @@ module tb_ab_arbiter;
 
   // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
-  // PHY up. Each held copy of B is reissued once B has ended its next copy
-  // good, and the last one when the wait timer runs out.
+  // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
+  // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
+  // first.
   task automatic test_held_copy_release();
     int base;
     int p;
@@ -935,9 +935,10 @@ module tb_ab_arbiter;
       if (i < 4) index = add_copy(0, 1100 + i, base + i * p + 30, 2'd0, -1, 3);
     end
     want(1, 1100, 2'd1, 1, -1);
+    for (int i = 6; i < 8; i++) want(1, 1100 + i, 2'd0, 1, -1);
     for (int i = 1; i < 4; i++) want(0, 1100 + i, 2'd0, 0, -1);
     want(2, 1100, 2'd0, 0, -1);
-    for (int i = 4; i < 8; i++) want(2, 1100 + i, 2'd0, 1, -1);
+    for (int i = 4; i < 6; i++) want(2, 1100 + i, 2'd0, 1, -1);
     want_event(3'd4, 32'd1100, 32'd0);
     wait_lines();
     settle(3500);
