@@ -800,6 +800,21 @@ and if the standby copy then ends bad, the packet is reported in a packet
 gap event once both lines have passed it. The dropped repeat counts as its
 line's pass.
 
+A line whose first copy fails while the other line's copy of the packet is
+intact is demoted (``ab_arbiter`` datasheet 11). While a standby slot is
+free and the other line is up, a demoted line's copy of a packet that is not
+settled, has no first copy in flight and has no kept copy from the other
+line is kept as a standby copy, and the other line's copy that arrives later
+becomes the first copy. With all four slots in use, the demoted line's copy
+is the first copy. A kept copy of a demoted line is reissued once the other
+line has passed the packet, is down or has failed it, once the demoted line
+has ended a later copy good, or after ``GAP_TIMEOUT``. When such a reissue
+is made after the demoted line has ended a later copy good, it also ends the
+demotion, so that line's copies whose headers reach the arbiter after it are
+first copies (flags bit 2 clear) until the line is demoted again by a later
+failure. The demotion otherwise ends after ``DEMOTION_RUN`` good copies in a
+row.
+
 First copies of two different packets can be in flight together (A's N + 1
 while B's N arrives after A lost N). Both are decoded as they arrive. An
 entry of N checked after an entry of N + 1 of the same instrument is

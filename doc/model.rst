@@ -469,7 +469,8 @@ it does, and no line is demoted. A good first copy settles its packet and demote
 that line's last failed first copy was the same packet. Demoting one line
 clears the demotion of the other, and no line is demoted while the other is
 down. A demoted line is promoted after its demotion run of good copies of any
-role.
+role, or when the scan reissues a held copy of it after the line has ended a
+later copy good.
 
 A line has passed every packet up to its newest copy that ended good, in any
 role. The arbiter then scans the expected packet E in packet order. A held
@@ -846,8 +847,9 @@ Scenario                  Envelopes   Contents
 ``sys_reset_old_groups``  192         frames of the old groups during and just after
                                       a ``sys_clk`` reset, then a packet gap event
 ``silent_line_held``      360         a demoted line's copies held while the other
-                                      line is silent with its PHY up, each reissued
-                                      when the next one ends
+                                      line is silent with its PHY up, the first
+                                      reissued when the next one ends, which ends
+                                      the demotion
 ``repeat_standby_bad``    170         a repeat kept while the standby copy is
                                       written, which then fails, so the repeat is
                                       reissued
@@ -866,7 +868,8 @@ counterexamples L1, L2, L4, S1, S2 and S3 at full size. For L4, S1 and S2, and f
 the two weaknesses above, the unit tests show that the compare fails when the
 lanes hold what the draft rule or an exact undo would give. They also show
 it for a held copy of ``silent_line_held`` that waits for the gap timeout or
-goes first, and for a packet gap of ``repeat_standby_bad`` or a reissued
+goes first, for a copy of that scenario's line after its demotion ended that
+is reissued, and for a packet gap of ``repeat_standby_bad`` or a reissued
 entry missing in its place. The draft rules of
 L1 and L2 go wrong in the pool and on the link rather than in the lanes, so
 those two are not shown by the unit tests. The draft rule of S3 stops the

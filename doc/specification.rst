@@ -599,16 +599,20 @@ declared missing 100 us after the first later packet. A line that is down or
 not in use passes no packet.
 
 A line whose copy fails while the other line's copy of the same packet is
-intact is demoted. A demoted line's copies are stored only as standby copies
-until it has delivered 16 good packets in a row. A line that corrupts every
-packet is therefore failed over as surely as a silent one. A demoted line's
-copy is forwarded as the first copy when every standby slot is in use. A
-stored copy of a demoted line is discarded when the other line's copy of its
-packet passes. It is reissued on context 2 instead once the other line has
-passed the packet, is down or has failed the packet, or once the demoted
-line has ended a later copy good. When the other line's upstream stops
-while its PHY stays up, each held copy therefore leaves one packet after it
-arrived, and none is lost.
+intact is demoted. A demoted line's copies are stored only as standby copies,
+so a line that corrupts every packet is failed over as surely as a silent
+one. A demoted line's copy is forwarded as the first copy when every standby
+slot is in use. A stored copy of a demoted line is discarded when the other
+line's copy of its packet passes. It is reissued on context 2 instead once
+the other line has passed the packet, is down or has failed the packet, or
+once the demoted line has ended a later copy good. The demotion ends when
+the line has delivered 16 good packets in a row, or when a stored copy is
+reissued after the demoted line has ended a later copy good, because the
+other line's upstream has then stopped or lags. When that upstream stops
+while its PHY stays up, the copies already stored leave one packet after
+they arrived, the demoted line's later copies go first, and none is lost.
+The line is demoted again on its next failure while the other line's copy
+is intact.
 
 8.2 Decoding
 ------------

@@ -953,9 +953,10 @@ Scenario                    Case
                             packets. The kept repeat is reissued, so packet 5 arrives once
                             and no gap is reported.
 ``silent_line_held``        B leads, fails a packet and is demoted, and A stops sending
-                            with its PHY up. Each copy of B held in a standby slot must be
-                            reissued when B's next copy ends, with no gap and no channel
-                            reset event.
+                            with its PHY up. B's first held copy must be reissued when
+                            B's next copy ends, which ends the demotion, so the copy held
+                            beside it follows one packet later and B's later copies go
+                            first, with no gap and no channel reset event.
 ``a2_demoted_full``         A is demoted and loses a packet, so its held copies fill the
                             four slots, and its later copies must go first.
 ``sys_reset_old_groups``    Frames of the old groups during and just after a ``sys_clk``

@@ -158,14 +158,15 @@ packet that arrives later is judged afresh and normally becomes a first copy
 itself. Two first copies can therefore be in flight at once, one on each
 line (A's packet N + 1 while B's packet N arrives after A lost N).
 
-Rules 2, 4 and 5 need a free slot. A copy under rule 2 that finds no free
-slot is dropped and counted as a buffer full drop. Its packet is then lost
-only if the first copy in flight fails as well. A repeat that finds no free
-slot is dropped and counted in the same way, and its packet is then lost
-only if the standby copy ends bad. A repeat is also dropped when a copy of
-the packet from its own line is already kept. With all four slots in use, a
-demoted line's copy under rule 5 becomes a first copy instead, because it
-may be the only copy of its packet.
+Rules 2, 4 and 5 need a free slot, and any free slot serves all three. A
+copy under rule 2 that finds no free slot is dropped and counted as a buffer
+full drop. Its packet is then lost only if the first copy in flight fails as
+well. A repeat that finds no free slot is dropped and counted in the same
+way, and its packet is then lost only if the standby copy ends bad. A repeat
+is also dropped when a copy of the packet from its own line is already kept.
+With all four slots in use, a demoted line's copy under rule 5 becomes a
+first copy instead, because it may be the only copy of its packet. Section
+11 gives when a line is demoted and when the demotion ends.
 
 6. End of a copy
 ================
@@ -218,7 +219,8 @@ actions, in this order:
    E's first copy has failed, the held copy's own line has ended a later
    copy with status 0 while live, or the wait timer has reached
    ``GAP_TIMEOUT``. Step 3 has already made sure that no copy of E is in
-   flight on the other line.
+   flight on the other line. When the held copy's own line has ended such a
+   later copy, the reissue also ends that line's demotion (section 11).
 5. If no copy of E exists, E is a gap when both lines have passed it, or
    when one line has passed it and the other line is down or the wait timer
    has reached ``GAP_TIMEOUT``. E then advances by one.
@@ -336,24 +338,40 @@ A line is demoted when its first copy fails while the other line's copy of
 the same packet is intact: the other copy is reissued from the buffer, or it
 arrives later and passes as a first copy. Demoting a line clears the
 demotion of the other, so both lines are never demoted together and one run
-counter serves both. A demoted line's copies are kept as standby copies
-(rule 5 of section 5) until it has ended ``DEMOTION_RUN`` copies in a row
-with status 0, whatever their role, and a bad status restarts the count.
-Only ends taken while the line is live count. Demotion is not applied while
-the other line is down, and a held copy of a demoted line is reissued by the
-scan when the other line lost the packet.
+counter serves both. Demotion is not applied while the other line is down.
+A demoted line's copies are kept as standby copies (rule 5 of section 5),
+and a held copy of a demoted line is reissued by the scan when the other
+line lost the packet.
 
-A line whose upstream stops while its PHY stays up is neither down nor
-passing packets. A demoted line's copy held against it is reissued by the
-scan once the demoted line has ended its next copy good, so each held copy
-leaves one packet after it arrived. The demotion then ends after
-``DEMOTION_RUN`` good copies as usual, and the demoted line's copies go
-first from then on.
+The demotion ends in either of two ways:
+
+- The line has ended ``DEMOTION_RUN`` copies in a row with status 0,
+  whatever their role. A bad status restarts the count, and only ends taken
+  while the line is live count.
+- The scan reissues a held copy of the line while the line has ended a later
+  copy with status 0 while live (step 4 of section 7), whether or not
+  another release condition of step 4 holds as well.
+
+The second way covers a line whose upstream stops while its PHY stays up,
+or that lags the demoted line by more than one packet. Such a line is
+neither down nor passing the demoted line's packets. The demoted line's
+first held copy is reissued once E reaches it and the line has ended a later
+copy good, and the demotion ends with that reissue. Copies of the line that
+are already held are reissued in turn as E reaches them, and the line's
+later copies go first, so its held copies no longer take one slot per packet
+while the reissue token is busy. The line is demoted again by the rule above
+on its next first copy that fails while the other line's copy is intact.
+
+With the control idle, the demotion ends 11 cycles after the releasing end
+token enters its line port, 5 cycles before the reissue's first beat is
+offered (section 8.3), and each line event that the control takes first
+delays it by 4 cycles. A copy whose header the control takes before then is
+still given the role of a demoted line's copy.
 
 The last copy held before a pause of its own line has no later good end to
 release it. It waits at E for the other line's pass or for the wait timer,
 so it is reissued at most ``GAP_TIMEOUT`` cycles (100 µs at reset) after E
-reaches it.
+reaches it, and the line stays demoted.
 
 12. Numbering
 =============
@@ -448,9 +466,20 @@ a context held for a whole packet.
   500 ns. A later good end of the held copy's own line releases it instead,
   and the last held copy before a pause waits for the bound of section 11.
 - While the other line lags by more than one packet, a demoted line's held
-  copies are reissued one packet after they arrive rather than waiting for
-  the other line's copies, until the demotion ends. Reissues share one
-  token for the whole card, so they are slower than first copies.
+  copy is reissued one packet after it arrived rather than waiting for the
+  other line's copy. That reissue ends the demotion, because every further
+  held copy would become a queued reissue that keeps its slot until the
+  card's one reissue token has sent it. Once such copies fill the four
+  slots, the demoted line's next copy goes first for want of a slot, and if
+  it fails, the other line's intact copy finds no slot and the packet is
+  lost.
+- Copies under rules 2, 4 and 5 take any free slot. A slot kept free for
+  rule 2 would cover only the first failure of a run, because a demoted
+  line's copy that goes first and fails makes its packet's repair a queued
+  reissue that keeps a slot. A repeat keeps its slot only until the standby
+  copy beside it ends, and meanwhile neither line can bring a copy under
+  rule 2, because the standby copy's line is still sending that copy, so it
+  neither starts another copy nor has a first copy in flight.
 - The line "passes" a packet through its newest FCS-good copy of any role
   whose end is taken while the line is live. A line that is down or not in
   use passes nothing, so its copies never cause a gap. A mark left from
@@ -471,11 +500,11 @@ a context held for a whole packet.
 16. Resources
 =============
 
-Out of context (run h1 of the arbiter's out-of-context run record) the unit
-takes 2,511 TRELLIS_COMB cells (1,841 LUT4, 194 CCU2C and 30 LUT RAM
-blocks), 1,517 flip-flops and four DP16KD. It meets 125 MHz on seed 4
-(126.10 MHz) and misses it on seeds 1, 2, 3 and 5 (124.29, 123.69, 124.02
-and 118.16 MHz). The budget is 1,800 LUTs and four
-block RAMs, so the unit is 39% over in logic. The early header path costs
+Out of context (run i2 of the arbiter's out-of-context run record) the unit
+takes 2,523 TRELLIS_COMB cells (1,853 LUT4, 194 CCU2C and 30 LUT RAM
+blocks), 1,519 flip-flops and four DP16KD. It meets 125 MHz on seed 1
+(128.09 MHz) and misses it on seed 2 (121.64 MHz). Seeds 3 to 5 were not
+run on this RTL. The budget is 1,800 LUTs and four block RAMs, so the unit
+is 40% over in logic. The early header path costs
 about 250 LUT4 (the select of the header number ahead of the compares, a
 second read of the window and the early role).
