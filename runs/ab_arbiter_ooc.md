@@ -327,3 +327,84 @@ tests `repeat_standby_bad` (two passes, the repeat still arriving and
 already held when the standby copy fails) and `standby_behind_repeat`
 failed 12 checks on the RTL before this round. Hold time was not examined,
 and the unit was not placed inside `feed_core`.
+
+## Standby slot round
+
+A packet intact on line B was lost while line A was demoted and the card's
+reissue token was held by the other channels. A's held copies of packets
+that B never sent were each released one packet later as queued reissues,
+and a queued reissue keeps its slot until the token has sent it, so four of
+them filled the slots. A's next copy then went first for want of a slot,
+B's intact copy of that packet found no slot and was dropped, and A's copy
+failed its FCS.
+
+The trials ran in a copy of the unit testbench in the build folder, with
+120-byte copies one period (133 cycles) apart. A is demoted by 1201, sends
+k copies that B never sends, and then f copies with a bad FCS whose B
+copies follow lag cycles behind, with context 2 held back for the whole run.
+A packet counts as lost when no good copy of it reached a context.
+
+The first form kept slots back: copies under rules 4 and 5 took a slot only
+while two (or three) were free, and a demoted line's copy that found fewer
+went first. On the 24 cells with k + f of at most 8 and a lag of 38 cycles
+(400 ns) the committed rule lost 4 cells (k = 4), the two-free reserve 7
+(k of 3 or more with f of 2 or more) and the three-free reserve 8 (k of 2
+or more with f of 3 or more). A demoted line's copy that goes first because
+the reserve is reached and then fails makes its packet's repair a queued
+reissue, so the reserve covers only the first failure of a run. That form
+was not built.
+
+The rule built ends the demotion when a held copy of the demoted line is
+reissued after that line has ended a later copy good (`ab_arbiter`
+datasheet 11), so the line's later copies go first and its held copies stop
+taking a slot per packet. The slot rules are unchanged. The trials of the
+kept RTL (i2) gave the following losses, cells with a loss against cells
+run.
+
+| Case                                                          | Committed | i2     |
+|---------------------------------------------------------------|-----------|--------|
+| k = 0 to 4, f = 1 to 5, lag 38 cycles                         | 5 of 25   | 0 of 25 |
+| the same grid, lag 188 cycles (2 us, more than one packet)    | 0 of 25   | 0 of 25 |
+| the same grid, lag 1,875 cycles (20 us)                       | 0 of 25   | 0 of 25 |
+| fault case: four copies of A alone back to back, then a bad A copy with B 38 cycles behind, token held (120 and 1,400 bytes, and 1,400 bytes with B 188 cycles behind) | 3 of 3 | 0 of 3 |
+| A demoted, six copies back to back, B 20 us behind loses the fifth (120 and 1,400 bytes, context 2 ready or held) | 0 of 4 | 0 of 4 |
+| 400 random mixes of 8 to 15 packets (both good, A alone, B alone, one copy bad), lags of 38 to 1,875 cycles, context 2 held in two of three | 17 of 400 | 13 of 400 |
+
+Every loss left in the random mixes has four reissues queued in the channel
+when a first copy fails and the other line's copy of it finds no slot, as in
+README K33. A variant that ends the demotion at the demoted line's good end
+while any copy of that line is held lost the same cells. It also ends the
+demotion when the other line's copy of the held packet arrives late and goes
+first, and by its rule it would let A's copies of `a2_demoted_full` go
+first before the slots fill (not run at top level), so it was not kept.
+
+The runs used the flow of the first section, seeds 1 and 2 side by side
+(post-route MHz, TRELLIS_COMB from the seed 1 placement, LUT4 and FF from
+the synthesis log).
+
+| Run | RTL                                                  | LUT4 | FF   | COMB | Seed 1 | Seed 2 |
+|-----|------------------------------------------------------|------|------|------|--------|--------|
+| i0  | start of the round (h1, same tools)                  | 1841 | 1517 | 2511 | 124.29 | 123.69 |
+| i1  | held copy's release ends the demotion, run count cleared | 1864 | 1519 | 2534 | 121.43 | 123.24 |
+| i2  | as i1, run count left as it is                       | 1853 | 1519 | 2523 | 128.09 | 121.64 |
+
+Run i2 is kept. The run count needs no clearing, because it counts only
+while the line is demoted and every demotion clears it. The new terms are two
+decide flags and the update of the demotion flags in act, and neither the
+first-copy decision nor the header number select was changed. The worst
+paths are those of h1:
+
+```
+i1 seed 1  decide register -> early role -> line_a.send_first -> ctx0_status CE
+                                                                    2.02 ns logic, 6.22 ns routing
+i2 seed 2  line_b.input_queue.read_ptr -> queue head -> line_b.send_first -> ctx1_bytes CE
+                                                                    2.02 ns logic, 6.21 ns routing
+ERROR: Max frequency for clock 'decode_clk': 121.64 MHz (FAIL at 125.00 MHz)
+```
+
+The unit testbench passes 666 checks (`make test-ab_arbiter`), and the first
+beat still takes 3 to 4 cycles. The changed expectations of
+`demoted_slots_full` and `held_copy_release` failed 8 checks on the
+committed RTL. With the control idle, the demotion ended 11 cycles after the
+releasing end token in both tests. Seeds 3 to 5 were not run, hold time was
+not examined, and the unit was not placed inside `feed_core`.
