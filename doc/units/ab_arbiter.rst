@@ -362,11 +362,11 @@ later copies go first, so its held copies no longer take one slot per packet
 while the reissue token is busy. The line is demoted again by the rule above
 on its next first copy that fails while the other line's copy is intact.
 
-With the control idle, the demotion ends 11 cycles after the releasing end
-token enters its line port, 5 cycles before the reissue's first beat is
-offered (section 8.3), and each line event that the control takes first
-delays it by 4 cycles. A copy whose header the control takes before then is
-still given the role of a demoted line's copy.
+With the control idle, the demotion flag is cleared 10 cycles after the
+releasing end token enters its line port, 6 cycles before the context takes
+the reissue's first beat (section 8.3), and each line event that the
+control takes first delays it by 4 cycles. A copy whose header the control
+takes before then is still given the role of a demoted line's copy.
 
 The last copy held before a pause of its own line has no later good end to
 release it. It waits at E for the other line's pass or for the wait timer,

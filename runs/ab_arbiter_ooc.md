@@ -405,6 +405,7 @@ ERROR: Max frequency for clock 'decode_clk': 121.64 MHz (FAIL at 125.00 MHz)
 The unit testbench passes 666 checks (`make test-ab_arbiter`), and the first
 beat still takes 3 to 4 cycles. The changed expectations of
 `demoted_slots_full` and `held_copy_release` failed 8 checks on the
-committed RTL. With the control idle, the demotion ended 11 cycles after the
-releasing end token in both tests. Seeds 3 to 5 were not run, hold time was
+committed RTL. With the control idle, the demotion flag was cleared 10
+cycles after the releasing end token entered the line port, and the
+reissue's first beat was taken 16 cycles after it, in both tests. Seeds 3 to 5 were not run, hold time was
 not examined, and the unit was not placed inside `feed_core`.
