@@ -425,14 +425,15 @@ A copy whose first beat reaches the arbiter gets its role in the order of the
 arbiter datasheet. It is dropped when its line is down or its ``ENABLES``
 bit is clear, and it then passes no packet. It is kept as the
 standby copy when the other line's first copy of the same packet is in
-flight. It is dropped when its packet is settled (delivered, reissued or
-reported missing, or 1 to 64 packets below the expected one). While its
-failed first copy's standby copy is still arriving it is kept as a repeat in
-a free slot, and it is dropped when no slot is free. It is kept as a
-standby copy when its line is demoted, the other line is up, no standby
-copy from the other line is kept and one of the four slots is free. Otherwise
-it is a first copy, and two first copies of different packets may be in
-flight at once, one on each line.
+flight, and it may take the last free slot. It is dropped when its packet is
+settled (delivered, reissued or reported missing, or 1 to 64 packets below
+the expected one). While its failed first copy's standby copy is still
+arriving it is kept as a repeat in a free slot, and it is dropped when no
+slot is free. It is kept as a standby copy when its line is demoted, the
+other line is up, no standby copy from the other line is kept and at least
+two of the four slots are free, so one slot stays free for the other line's
+copy of a packet in flight. Otherwise it is a first copy, and two first
+copies of different packets may be in flight at once, one on each line.
 
 Clearing a line's ``ENABLES`` bit takes the line down when the write is made,
 so a copy in flight on it ends there with status 2, as when the line dies.
@@ -634,9 +635,11 @@ latency and lookups sent ahead of the restores.
 Some constraints are checked directly. Frames on one line must not overlap.
 The standby copies and queued reissues of a channel must fit in that
 channel's four slots, where a reissue keeps its slot until its window ends.
-A queued reissue may free its slot at any time in its window, so a demoted
-line's copy or a repeat must not arrive while the slot count depends on that
-time.
+A queued reissue may free its slot at any time in its window, so a copy
+whose role depends on the number of free slots must not arrive while that
+number depends on the time. This holds for the two slots that a demoted
+line's copy needs and for the one slot that a repeat or the other line's
+copy of a packet in flight needs.
 An envelope must be decided at least 10 us before the end of the run. After
 a ``decode_clk`` or ``sys_clk`` reset, an instrument that was looked up from
 5 us before the reset to 2.5 us after its end, or by a first copy in flight at
@@ -727,6 +730,8 @@ No. Decision
 7   Lanes that a link drop can fill are marked as lanes with drops (section 5.3).
 8   The set-up fills the table with owner 3, unsubscribed and unseen, and then sets the
     owner and subscription of each instrument of the scenario.
+9   A repeat takes any free standby slot. Only a demoted line's copy leaves the last
+    slot free.
 === ====================================================================================
 
 Two results of the rules should be looked at when the specification is
@@ -755,10 +760,13 @@ Scenario                  Envelopes   Contents
 ========================= =========== ============================================
 ``a1_idle_line``          50          B out of use leads A by a whole copy, no gap
 ``a2_demoted_full``       112         a demoted line's held copies wait behind a
-                                      packet it lost and fill the slots, so its
-                                      next two copies go first
+                                      packet it lost and take three slots, so its
+                                      next three copies go first
 ``a3_disable_mid``        138 (29)    ``ENABLES`` cleared inside B's first copy,
                                       retract and reissue from A
+``a4_demoted_repair``     1,084       a demoted line's copy goes first for want of
+                                      a slot and fails, and the other line's copy
+                                      takes the last slot and is reissued
 ``wire_rate``             1,659       all six lines at wire rate, mixed templates,
                                       drifting clocks, standby copies filtered
 ``long_run``              84,883      1,400 packets per channel at wire rate with

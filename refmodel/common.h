@@ -54,6 +54,11 @@ constexpr Time kRestoreEach = 32;
 
 // pool and standby sizes
 constexpr int kStandbySlots = 4;
+// Free slots that a copy needs to take one. A demoted line's copy leaves
+// the last slot to the other line's copy of a packet whose first copy is in
+// flight, because that copy may be the only repair of its packet.
+constexpr int kFreeForDemoted = 2;
+constexpr int kFreeForRepeat = 1;
 constexpr int kPoolDataLimit = 2000;
 constexpr int kLaneCap = 32;
 

@@ -264,6 +264,7 @@ class Run {
   void store_repeat(Channel& ch, Standby& kept, int copy, Time t);
   void discard_standby(Channel& ch, std::map<uint32_t, Standby>::iterator sb);
   int slots_held(const Channel& ch, Time t, bool surely) const;
+  bool slots_free(const Channel& ch, int c, Time t, int needed, const std::string& what);
   void start_flight(Channel& ch, int side, int copy);
   void finish_copy(int copy, Time t, int status);
   void fail_flight(Channel& ch, int side, Time t);
@@ -404,15 +405,10 @@ void Run::on_header(const Event& e) {
   }
   bool kept_other = kept != ch.standby.end() && kept->second.side == other;
   if (ch.demoted[side] && up(copy.channel, other) && !kept_other) {
-    int surely = slots_held(ch, e.time, true);
-    int maybe = slots_held(ch, e.time, false);
-    if (maybe < kStandbySlots) {
+    if (slots_free(ch, copy.channel, e.time, kFreeForDemoted, "a demoted line's copy")) {
       store_standby(ch, packet, e.a, e.time);
       return;
     }
-    if (surely < kStandbySlots)
-      reject("channel " + std::to_string(copy.channel) + ": a demoted line's copy at " +
-             format_time(e.time) + " finds a standby slot free or not, depending on when a reissue ends");
     count("demoted_first_copies");
   }
   if (kept != ch.standby.end() && kept->second.side == side) {
@@ -432,18 +428,25 @@ int Run::slots_held(const Channel& ch, Time t, bool surely) const {
   return held;
 }
 
+// Whether at least `needed` slots are free at t, which must not depend on
+// when a queued reissue frees its slot.
+bool Run::slots_free(const Channel& ch, int c, Time t, int needed, const std::string& what) {
+  bool surely = slots_held(ch, t, false) + needed <= kStandbySlots;
+  bool maybe = slots_held(ch, t, true) + needed <= kStandbySlots;
+  if (surely != maybe)
+    reject("channel " + std::to_string(c) + ": " + what + " at " + format_time(t) + " finds " +
+           std::to_string(needed) + (needed == 1 ? " standby slot" : " standby slots") +
+           " free or not, depending on when a reissue ends");
+  return surely;
+}
+
 void Run::store_repeat(Channel& ch, Standby& kept, int copy, Time t) {
   const Copy& c = wire.copies[size_t(copy)];
   if (kept.repeat >= 0 || kept.side == c.side) {
     count("copies_dropped");
     return;
   }
-  int surely = slots_held(ch, t, true);
-  int maybe = slots_held(ch, t, false);
-  if (maybe >= kStandbySlots) {
-    if (surely < kStandbySlots)
-      reject("channel " + std::to_string(c.channel) + ": a repeat at " + format_time(t) +
-             " finds a standby slot free or not, depending on when a reissue ends");
+  if (!slots_free(ch, c.channel, t, kFreeForRepeat, "a repeat")) {
     count("copies_dropped");
     count("repeats_dropped_full");
     return;
@@ -469,9 +472,9 @@ void Run::store_standby(Channel& ch, uint32_t packet, int copy, Time t) {
     count("copies_dropped");
     return;
   }
-  if (slots_held(ch, t, false) >= kStandbySlots)
-    reject("channel " + std::to_string(wire.copies[size_t(copy)].channel) +
-           " needs more than four standby slots at " + format_time(t));
+  int c = wire.copies[size_t(copy)].channel;
+  if (!slots_free(ch, c, t, 1, "a standby copy"))
+    reject("channel " + std::to_string(c) + " needs more than four standby slots at " + format_time(t));
   ch.standby[packet] = Standby{copy, wire.copies[size_t(copy)].side, false, false};
   state[size_t(copy)] = kStandby;
   count("standby_stored");

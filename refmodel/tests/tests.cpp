@@ -46,6 +46,16 @@ static bool rejects(const std::string& text) {
   return false;
 }
 
+static std::string rejection(const std::string& text) {
+  try {
+    Scenario s = parse_scenario_text(text, "inline");
+    predict(s, build_wire(s));
+  } catch (const ScenarioError& error) {
+    return error.what();
+  }
+  return "";
+}
+
 static const char* kPrologue =
     "start 200us\nend 400us\nlag 0 1us\nlag 1 1us\nlag 2 1us\n"
     "instruments 0 100 16\ninstruments 1 20000 16\ninstruments 2 40000 16\n";
@@ -766,6 +776,90 @@ static void test_reissue_sharing() {
             "a later reissue of another channel widens an open window");
 }
 
+// A demoted line on channel 0 fails packet 2 while B's copy passes, both
+// lines lose 3, and A sends `held` more copies of eight entries back to back
+// that wait in standby slots behind packet 3.
+static std::string held_copies(int held) {
+  return std::string(kPrologue) + "instruments 0 200 64\ntimeout 0 100us\n" +
+         "traffic 0 from 230us count 2 every 10us size 300 templates 1 pool 100 8\n" +
+         "fault 0 2 A fcs\nfault 0 2 B delay 4us\n" +
+         "traffic 0 from 250us count 1 size 300 templates 1 pool 108 8\nfault 0 3 A lost\n" +
+         "traffic 0 from 0us count " + std::to_string(held) + " wire size 300 templates 1 pool 200 " +
+         std::to_string(8 * held) + "\n";
+}
+
+static void test_slot_reserve() {
+  auto of_packet = [](const Prediction& p, uint32_t packet) {
+    std::vector<const Record*> list;
+    for (const Record& r : p.records)
+      if (r.envelope.kind() == kKindData && r.envelope.channel() == 0 && r.envelope.packet() == packet)
+        list.push_back(&r);
+    return list;
+  };
+
+  // With three slots held, A's 7 goes first. A's 8 goes first as well and
+  // fails, and B's copy behind it takes the last slot and repairs it.
+  std::string repair = held_copies(3) +
+                       "traffic 0 from 0us count 1 wire size 300 templates 1 pool 100 8\n" +
+                       "traffic 0 from 0us count 1 wire size 300 templates 1 pool 224 8\n" +
+                       "fault 0 3-7 B lost\nfault 0 8 A fcs\n";
+  std::string why = rejection(repair);
+  CHECK_MSG(why.empty(), "last slot kept for the other line's copy: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(repair, "repair");
+    Prediction p = predict(s, build_wire(s));
+    CHECK(p.counts["demoted_first_copies"] == 2 && p.counts["reissues"] == 4);
+    CHECK(p.counts["packet_gaps"] == 1 && p.counts["packets_missing"] == 1);
+    std::vector<const Record*> first = of_packet(p, 7);
+    CHECK_MSG(first.size() == 8, "A's 7 delivered");
+    for (const Record* r : first) CHECK_MSG(r->envelope.flags() == 0, "A's 7 goes first");
+    int repaired = 0;
+    for (const Record* r : of_packet(p, 8))
+      repaired += r->envelope.flags() == (kFlagReissue | kFlagLineB);
+    CHECK_MSG(repaired == 8, "A's failed 8 reissued from B's copy");
+    for (uint32_t packet = 4; packet <= 6; ++packet)
+      for (const Record* r : of_packet(p, packet))
+        CHECK(r->envelope.flags() == kFlagReissue);
+  }
+
+  // Two slots free only if queued reissues have ended: B's 2 ends while A's
+  // 3 is stored, B's 3 fails and A's 3 is reissued, A's 4 fails and B's 4 is
+  // reissued, and A's 5 arrives inside all three check windows.
+  std::string windows = std::string(kPrologue) + "instruments 0 200 40\n" +
+                        "traffic 0 from 230us count 5 every 4us size 300 templates 1 pool 200 40\n" +
+                        "fault 0 2 A fcs\nfault 0 3 B fcs\nfault 0 4 A fcs\n";
+  why = rejection(windows);
+  CHECK_MSG(why.find("a demoted line's copy") != std::string::npos &&
+                why.find("2 standby slots free or not") != std::string::npos,
+            "two free slots that depend on queued reissues: " + why);
+
+  // B's copy of 9 needs the last slot while the reissues of 4 to 6 and 8
+  // may or may not have ended.
+  std::string last = repair + "traffic 0 from 0us count 1 wire size 300 templates 1 pool 232 8\n";
+  why = rejection(last);
+  CHECK_MSG(why.find("a standby copy") != std::string::npos &&
+                why.find("1 standby slot free or not") != std::string::npos,
+            "last slot that depends on queued reissues: " + why);
+
+  // A repeat takes any free slot: B's 6 leads and fails while A's copy is
+  // being stored in the third slot, and B's repeat takes the fourth.
+  std::string repeat = held_copies(2) +
+                       "traffic 0 from 0us count 1 wire size 300 templates 1 pool 216 8\n" +
+                       "fault 0 3-5 B lost\nfault 0 6 A delay 2us\nfault 0 6 B fcs\n" +
+                       "fault 0 6 B dup 3us\n";
+  why = rejection(repeat);
+  CHECK_MSG(why.empty(), "repeat beside three held slots: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(repeat, "repeat");
+    Prediction p = predict(s, build_wire(s));
+    CHECK_MSG(p.counts["repeats_kept"] == 1 && p.counts["repeats_dropped_full"] == 0,
+              "a repeat takes the last free slot");
+    int reissued = 0;
+    for (const Record* r : of_packet(p, 6)) reissued += r->envelope.flags() == kFlagReissue;
+    CHECK(reissued == 8 && p.counts["packet_gaps"] == 1);
+  }
+}
+
 // ============================================================================
 // Numbering restart, return silence and reset scripts
 // ============================================================================
@@ -932,6 +1026,7 @@ static const Counts kCounts[] = {
     {"a1_idle_line", {4, 4, 4, 4, 4, 4, 4, 4, 3, 3, 2, 2, 2, 2, 2, 2}, 0},
     {"a2_demoted_full", {8, 8, 8, 8, 8, 8, 8, 8, 6, 6, 6, 6, 6, 6, 6, 6}, 0},
     {"a3_disable_mid", {7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 6, 6, 6}, 29},
+    {"a4_demoted_repair", {72, 72, 72, 72, 68, 68, 68, 68, 68, 68, 68, 68, 63, 63, 63, 63}, 0},
     {"bad_line", {36, 36, 36, 36, 36, 36, 36, 36, 34, 34, 32, 32, 32, 32, 32, 32}, 0},
     {"bucket_restores", {113, 113, 113, 113, 111, 111, 111, 111, 106, 106, 106, 106, 100, 100, 100, 100}, 0},
     {"credit_recheck", {3, 3, 3, 3, 399, 3, 3, 3, 3, 3, 3, 3, 267, 3, 3, 3}, 0},
@@ -1057,15 +1152,31 @@ static void test_scenarios(const std::string& cases) {
         for (const Record* r : list) CHECK(r->envelope.flags() == 0 && !r->optional);
       }
     } else if (name == "a2_demoted_full") {
-      CHECK(p.counts["packet_gaps"] == 0 && p.counts["demoted_first_copies"] == 2);
-      CHECK(p.counts["reissues"] == 4 && p.counts["overtaken_releases"] == 4);
-      std::vector<const Record*> list = data_of(0, 9);
-      CHECK_MSG(!list.empty(), "a2_demoted_full: packet 9 delivered");
-      for (const Record* r : list) CHECK(r->envelope.flags() == 0 && !r->optional);
-      for (uint32_t packet = 5; packet <= 8; ++packet)
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["demoted_first_copies"] == 3);
+      CHECK(p.counts["reissues"] == 3 && p.counts["overtaken_releases"] == 3);
+      for (uint32_t packet = 8; packet <= 10; ++packet) {
+        std::vector<const Record*> list = data_of(0, packet);
+        CHECK_MSG(!list.empty(), "a2_demoted_full: packet " + std::to_string(packet) + " delivered");
+        for (const Record* r : list)
+          CHECK_MSG(r->envelope.flags() == 0 && !r->optional,
+                    "a2_demoted_full: A's " + std::to_string(packet) + " goes first");
+      }
+      for (uint32_t packet = 5; packet <= 7; ++packet)
         for (const Record* r : data_of(0, packet))
           CHECK_MSG(r->envelope.flags() & kFlagReissue,
                     "a2_demoted_full: held copy of " + std::to_string(packet) + " reissued");
+    } else if (name == "a4_demoted_repair") {
+      CHECK(p.counts["packet_gaps"] == 1 && p.counts["packets_missing"] == 1);
+      CHECK(p.counts["demoted_first_copies"] == 2 && p.counts["reissues"] == 8);
+      int repaired = 0;
+      for (const Record* r : data_of(0, 8))
+        repaired += r->envelope.flags() == (kFlagReissue | kFlagLineB) && !r->optional;
+      CHECK_MSG(repaired == 44, "a4_demoted_repair: A's failed 8 reissued from B's copy");
+      for (const Record* r : data_of(0, 7))
+        CHECK_MSG(r->envelope.flags() == 0, "a4_demoted_repair: A's 7 goes first");
+      for (uint32_t packet = 4; packet <= 6; ++packet)
+        CHECK_MSG(data_of(0, packet).size() == 44,
+                  "a4_demoted_repair: held copy of " + std::to_string(packet) + " delivered");
     } else if (name == "a3_disable_mid") {
       CHECK(p.counts["reissues"] == 1 && p.counts["packet_gaps"] == 0);
       const Record* retract = find_record(p, [](const Record& r) {
@@ -1337,6 +1448,7 @@ int main(int argc, char** argv) {
     test_packing();
     test_guards();
     test_reissue_sharing();
+    test_slot_reserve();
     test_compare(cases);
     test_receive_window(cases);
     test_lane_reset(cases);
