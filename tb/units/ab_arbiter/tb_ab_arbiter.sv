@@ -882,9 +882,9 @@ module tb_ab_arbiter;
   // --------------------------------------------------------------------------
   // A is demoted by 1201 and then leads B by six copies while B loses 1206.
   // Context 2 is held back, so A's held copies that its later ends release
-  // keep their slots as queued reissues. 1202 to 1205 then fill the four
-  // slots, and 1206 and 1207 must go first from A. A's good 1206 releases
-  // 1205 as well.
+  // keep their slots as queued reissues. 1202 to 1204 then take three slots
+  // and the last is kept for a copy of B, so 1205 to 1207 must go first from
+  // A. A's good 1205 releases 1204.
   task automatic test_demoted_slots_full();
     int base;
     int p;
@@ -903,10 +903,9 @@ module tb_ab_arbiter;
     end
     want(0, 1200, 2'd0, 0, -1);
     want(0, 1201, 2'd1, 0, -1);
-    want(0, 1206, 2'd0, 0, -1);
-    want(0, 1207, 2'd0, 0, -1);
+    for (int i = 5; i < 8; i++) want(0, 1200 + i, 2'd0, 0, -1);
     want(1, 1201, 2'd0, 1, -1);
-    for (int i = 2; i < 6; i++) want(2, 1200 + i, 2'd0, 0, -1);
+    for (int i = 2; i < 5; i++) want(2, 1200 + i, 2'd0, 0, -1);
     want_event(3'd4, 32'd1200, 32'd0);
     wait_lines();
     ctx_ready[2] = 1'b1;
@@ -914,6 +913,50 @@ module tb_ab_arbiter;
     compare_all("demoted A leads 1202 to 1207, B loses 1206");
     check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
     check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A is demoted by 1401 and sends 1402 to 1405 that B never sends. Context 2
+  // is held back, so 1402 to 1404 keep three slots as queued reissues and
+  // 1405 goes first. A's 1406 goes first as well. In the first pass it fails
+  // and B's intact copy 400 ns behind must take the last slot and be
+  // reissued. In the second B never sends 1406 and A's copy must pass.
+  task automatic test_demoted_repair();
+    int base;
+    int p;
+    int index;
+    for (int pass = 0; pass < 2; pass++) begin
+      fresh(pass ? "demoted_first_kept" : "demoted_repair", 120);
+      // A 1,000-cycle GAP_TIMEOUT reports a lost 1406 inside the wait below
+      cfg_write(16'h01, 32'd1000);
+      ctx_ready[2] = 1'b0;
+      p = period();
+      base = cycle + 10;
+      index = add_copy(0, 1400, base, 2'd0, -1, 3);
+      index = add_copy(1, 1400, base + 30, 2'd0, -1, 3);
+      index = add_copy(0, 1401, base + p, 2'd1, -1, 3);
+      index = add_copy(1, 1401, base + 2 * p, 2'd0, -1, 3);
+      for (int i = 2; i < 6; i++) index = add_copy(0, 1400 + i, base + (i + 1) * p, 2'd0, -1, 3);
+      index = add_copy(0, 1406, base + 7 * p, pass ? 2'd0 : 2'd1, -1, 3);
+      if (pass == 0) index = add_copy(1, 1406, base + 7 * p + 38, 2'd0, -1, 3);
+      want(0, 1400, 2'd0, 0, -1);
+      want(0, 1401, 2'd1, 0, -1);
+      want(0, 1405, 2'd0, 0, -1);
+      want(0, 1406, pass ? 2'd0 : 2'd1, 0, -1);
+      want(1, 1401, 2'd0, 1, -1);
+      for (int i = 2; i < 5; i++) want(2, 1400 + i, 2'd0, 0, -1);
+      if (pass == 0) want(2, 1406, 2'd0, 1, -1);
+      want_event(3'd4, 32'd1400, 32'd0);
+      wait_lines();
+      repeat (100) @(negedge clk);
+      ctx_ready[2] = 1'b1;
+      settle(1500);
+      compare_all(pass ? "demoted A's 1406 passes, B never sends it" :
+                         "demoted A's 1406 fails, B's copy 400 ns behind");
+      check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+      check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+      check(stat_count[4] == 4 - pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 4 - pass));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -1215,6 +1258,7 @@ module tb_ab_arbiter;
     test_gaps();
     test_line_out_of_use();
     test_demoted_slots_full();
+    test_demoted_repair();
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();
