@@ -940,7 +940,9 @@ and every live envelope within 700 ns except the exemptions of
 specification 10.2. Each was seen to fail on the RTL before its fix, except
 ``bucket_restores``, ``lane_reset_events``, ``credit_recheck``,
 ``lat_restore_behind`` and ``s3_failed_ends``, which passed when written.
-The results of the last CI run are in the README.
+``a4_demoted_repair`` and ``a2_demoted_full`` fail on the current RTL, which
+gives a demoted line's copy the last free slot (README K33). The results of
+the last CI run are in the README.
 
 =========================== ==============================================================
 Scenario                    Case
@@ -956,8 +958,11 @@ Scenario                    Case
                             with its PHY up. Each copy of B held in a standby slot must be
                             reissued when B's next copy ends, with no gap and no channel
                             reset event.
-``a2_demoted_full``         A is demoted and loses a packet, so its held copies fill the
-                            four slots, and its later copies must go first.
+``a2_demoted_full``         A is demoted and loses a packet, so its held copies take three
+                            slots, and its later copies must go first.
+``a4_demoted_repair``       As above, but A's first copy sent for want of a slot fails, and
+                            B's intact copy behind it must take the last slot and be
+                            reissued, so only the packet lost on both lines is missing.
 ``sys_reset_old_groups``    Frames of the old groups during and just after a ``sys_clk``
                             reset must be filtered out and reported as one gap.
 ``bucket_restores``         Three failed 44-entry copies whose restores share one hash,

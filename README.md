@@ -80,8 +80,8 @@ on the netlist of that RTL (S20).
 
 ## Known issues
 
-Each row gives the issue and its reason. Rows K5 and K24 are the failing
-checks that `tests/known_misses.tsv` names; they stay in the tests.
+Each row gives the issue and its reason. Rows K5, K24 and K33 are the
+failing checks that `tests/known_misses.tsv` names; they stay in the tests.
 
 | ID | Issue | Reason |
 |---|---|---|
@@ -103,7 +103,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario; the model's filter tag is exact and its generations are not modelled, and with two first copies it cannot reach a lookup that waits across a change of the replayed copy (F4, covered by the unit testbench); every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, but a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave; a second restore of a channel waits at its FIFO head, with the lookups behind it, until the first leaves the controller's restore register | the checker cannot see the other channels' load, and the controller keeps one restore register per channel |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
-| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the reference model rejects such scenarios | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5) |
+| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the unit tests `demoted_repair`, `demoted_first_kept` and `demoted_slots_full` and the scenarios `a4_demoted_repair` and `a2_demoted_full` expect a demoted line's copy to leave the last free slot to the other line's copy, and fail; the reference model leaves that slot free and rejects scenarios in which such a copy still finds no slot | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5), and a demoted line's copy takes the last free one |
 | K34 | `scripts/mutants.py` counts a planted fault as caught on any failure of its check and does not first show that the check passes on the unmutated tree | CI's own steps run each check on the tree, but a step that already fails would hide a surviving fault |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
@@ -111,7 +111,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
 | K39 | the last rounds of the ring manager (registered event placement and room credit) and of the checker (single-entry filter, sent marks, spacing count) were not given to a reviewer again; the review of the ring manager's event queues read documents that were still being written; findings E2 (two event frames ahead of an envelope) and F2 stay open, and the latency budget of specification 10.2 sums to 735 ns on its normal path | time; the earlier plans of all four changes were reviewed (`doc/design_review.rst` 5 to 7), and each change was tested by an engineer who did not write it |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
-| K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench covers full slots with context 2 held back (test `demoted_slots_full`) |
+| K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), `a2_demoted_full` and `a4_demoted_repair` fill three slots with held copies rather than queued reissues, and `lat_fail_run` and `lat_fail_together` send A's copy of packet 8 3.2 us after packet 7 rather than back to back | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench covers full slots with context 2 held back (tests `demoted_slots_full` and `demoted_repair`) |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
 | K48 | an event frame reports ring manager drops that came after the event in its lane's order; a lane reset clears the dropped count, so drops before the reset are never reported; the bridge restarts a lane when the `LANE_RESET` write is answered, which interface 3.3 lets happen before the reset takes effect in `link_clk` (0.47 us of margin in `lane_reset_events`); interface 4.8 asks for no frame of the lane queued or in flight at a lane reset, which a lane holding events does not meet | found while `event_offered_retrain` and `lane_reset_events` were written; the compare checks only a lower bound of the dropped count |
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
