@@ -760,6 +760,10 @@ Scenario                  Envelopes   Contents
                                       next two copies go first
 ``a3_disable_mid``        138 (29)    ``ENABLES`` cleared inside B's first copy,
                                       retract and reissue from A
+``a4_demoted_repair``     1,068       a demoted line alone sends four copies while
+                                      the other channels hold the reissue token,
+                                      and its next copy fails and is reissued from
+                                      the other line
 ``wire_rate``             1,659       all six lines at wire rate, mixed templates,
                                       drifting clocks, standby copies filtered
 ``long_run``              84,883      1,400 packets per channel at wire rate with

@@ -959,6 +959,10 @@ Scenario                    Case
                             first, with no gap and no channel reset event.
 ``a2_demoted_full``         A is demoted and loses a packet, so its held copies fill the
                             four slots, and its later copies must go first.
+``a4_demoted_repair``       A is demoted and then alone sends four copies while the other
+                            channels' reissues hold the token. A's next copy goes first and
+                            fails, and B's intact copy 2 us behind it must be reissued, with
+                            no gap.
 ``sys_reset_old_groups``    Frames of the old groups during and just after a ``sys_clk``
                             reset must be filtered out and reported as one gap.
 ``bucket_restores``         Three failed 44-entry copies whose restores share one hash,

@@ -46,6 +46,16 @@ static bool rejects(const std::string& text) {
   return false;
 }
 
+static std::string rejection(const std::string& text) {
+  try {
+    Scenario s = parse_scenario_text(text, "inline");
+    predict(s, build_wire(s));
+  } catch (const ScenarioError& error) {
+    return error.what();
+  }
+  return "";
+}
+
 static const char* kPrologue =
     "start 200us\nend 400us\nlag 0 1us\nlag 1 1us\nlag 2 1us\n"
     "instruments 0 100 16\ninstruments 1 20000 16\ninstruments 2 40000 16\n";
@@ -774,6 +784,89 @@ static void test_reissue_sharing() {
             "a later reissue of another channel widens an open window");
 }
 
+// A demoted line on channel 0 fails packet 2 while B's copy passes, both
+// lines lose 3, and A sends `held` more copies of eight entries back to back
+// that wait in standby slots behind packet 3.
+static std::string held_copies(int held) {
+  return std::string(kPrologue) + "instruments 0 200 64\ntimeout 0 100us\n" +
+         "traffic 0 from 230us count 2 every 10us size 300 templates 1 pool 100 8\n" +
+         "fault 0 2 A fcs\nfault 0 2 B delay 4us\n" +
+         "traffic 0 from 250us count 1 size 300 templates 1 pool 108 8\nfault 0 3 A lost\n" +
+         "traffic 0 from 0us count " + std::to_string(held) + " wire size 300 templates 1 pool 200 " +
+         std::to_string(8 * held) + "\n";
+}
+
+static void test_slot_sharing() {
+  auto of_packet = [](const Prediction& p, uint32_t packet) {
+    std::vector<const Record*> list;
+    for (const Record& r : p.records)
+      if (r.envelope.kind() == kKindData && r.envelope.channel() == 0 && r.envelope.packet() == packet)
+        list.push_back(&r);
+    return list;
+  };
+
+  // A is demoted by 2 and alone sends 3 to 6, then a bad 7 with B's copy
+  // behind. A's good 4 releases the held 3 and ends the demotion, so 5 to 7
+  // go first and B's copy of 7 finds a free slot and repairs it.
+  std::string repair = std::string(kPrologue) + "instruments 0 200 56\ntimeout 0 100us\n" +
+                       "traffic 0 from 230us count 2 every 10us size 300 templates 1 pool 100 8\n" +
+                       "fault 0 2 A fcs\nfault 0 2 B delay 4us\n" +
+                       "traffic 0 from 250us count 5 wire size 300 templates 1 pool 200 40\n" +
+                       "fault 0 3-6 B lost\nfault 0 7 A fcs\n";
+  std::string why = rejection(repair);
+  CHECK_MSG(why.empty(), "demoted line's first copy repaired from the other line: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(repair, "repair");
+    Prediction p = predict(s, build_wire(s));
+    CHECK(p.counts["overtaken_promotions"] == 1 && p.counts["overtaken_releases"] == 2);
+    CHECK(p.counts["demoted_first_copies"] == 0 && p.counts["reissues"] == 3);
+    CHECK(p.counts["packet_gaps"] == 0);
+    for (uint32_t packet = 3; packet <= 4; ++packet) {
+      std::vector<const Record*> list = of_packet(p, packet);
+      CHECK_MSG(list.size() == 8, "A's held " + std::to_string(packet) + " delivered");
+      for (const Record* r : list) CHECK(r->envelope.flags() == kFlagReissue);
+    }
+    for (uint32_t packet = 5; packet <= 6; ++packet) {
+      std::vector<const Record*> list = of_packet(p, packet);
+      CHECK_MSG(list.size() == 8, "A's " + std::to_string(packet) + " delivered");
+      for (const Record* r : list)
+        CHECK_MSG(r->envelope.flags() == 0, "A's " + std::to_string(packet) + " goes first");
+    }
+    int repaired = 0;
+    for (const Record* r : of_packet(p, 7))
+      repaired += r->envelope.flags() == (kFlagReissue | kFlagLineB);
+    CHECK_MSG(repaired == 8, "A's failed 7 reissued from B's copy");
+  }
+
+  // Four held copies behind packet 3 take every slot, A's 8 goes first and
+  // fails, and B's copy behind it finds no slot. That packet would be lost,
+  // and the model rejects the scenario.
+  std::string full = held_copies(4) +
+                     "traffic 0 from 0us count 1 wire size 300 templates 1 pool 100 8\n" +
+                     "fault 0 3-7 B lost\nfault 0 8 A fcs\n";
+  why = rejection(full);
+  CHECK_MSG(why.find("needs more than four standby slots") != std::string::npos,
+            "other line's copy beside four held copies: " + why);
+
+  // A repeat takes any free slot: B's 6 leads and fails while A's copy is
+  // being stored in the third slot, and B's repeat takes the fourth.
+  std::string repeat = held_copies(2) +
+                       "traffic 0 from 0us count 1 wire size 300 templates 1 pool 216 8\n" +
+                       "fault 0 3-5 B lost\nfault 0 6 A delay 2us\nfault 0 6 B fcs\n" +
+                       "fault 0 6 B dup 3us\n";
+  why = rejection(repeat);
+  CHECK_MSG(why.empty(), "repeat beside three held slots: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(repeat, "repeat");
+    Prediction p = predict(s, build_wire(s));
+    CHECK_MSG(p.counts["repeats_kept"] == 1 && p.counts["repeats_dropped_full"] == 0,
+              "a repeat takes the last free slot");
+    int reissued = 0;
+    for (const Record* r : of_packet(p, 6)) reissued += r->envelope.flags() == kFlagReissue;
+    CHECK(reissued == 8 && p.counts["packet_gaps"] == 1);
+  }
+}
+
 // ============================================================================
 // Numbering restart, return silence and reset scripts
 // ============================================================================
@@ -940,6 +1033,7 @@ static const Counts kCounts[] = {
     {"a1_idle_line", {4, 4, 4, 4, 4, 4, 4, 4, 3, 3, 2, 2, 2, 2, 2, 2}, 0},
     {"a2_demoted_full", {8, 8, 8, 8, 8, 8, 8, 8, 6, 6, 6, 6, 6, 6, 6, 6}, 0},
     {"a3_disable_mid", {7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 7, 6, 6, 6}, 29},
+    {"a4_demoted_repair", {69, 69, 69, 69, 69, 69, 69, 69, 65, 65, 65, 65, 64, 64, 64, 64}, 0},
     {"bad_line", {36, 36, 36, 36, 36, 36, 36, 36, 34, 34, 32, 32, 32, 32, 32, 32}, 0},
     {"bucket_restores", {113, 113, 113, 113, 111, 111, 111, 111, 106, 106, 106, 106, 100, 100, 100, 100}, 0},
     {"credit_recheck", {3, 3, 3, 3, 399, 3, 3, 3, 3, 3, 3, 3, 267, 3, 3, 3}, 0},
@@ -1074,6 +1168,23 @@ static void test_scenarios(const std::string& cases) {
         for (const Record* r : data_of(0, packet))
           CHECK_MSG(r->envelope.flags() & kFlagReissue,
                     "a2_demoted_full: held copy of " + std::to_string(packet) + " reissued");
+    } else if (name == "a4_demoted_repair") {
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["demoted_first_copies"] == 0);
+      CHECK(p.counts["overtaken_promotions"] == 1 && p.counts["overtaken_releases"] == 2);
+      CHECK(p.counts["reissues"] == 7);
+      int repaired = 0;
+      for (const Record* r : data_of(0, 7))
+        repaired += r->envelope.flags() == (kFlagReissue | kFlagLineB) && !r->optional;
+      CHECK_MSG(repaired == 44, "a4_demoted_repair: A's failed 7 reissued from B's copy");
+      for (uint32_t packet = 3; packet <= 6; ++packet) {
+        std::vector<const Record*> list = data_of(0, packet);
+        CHECK_MSG(list.size() == 44, "a4_demoted_repair: A's " + std::to_string(packet) + " delivered");
+        int want = packet <= 4 ? kFlagReissue : 0;
+        for (const Record* r : list)
+          CHECK_MSG(r->envelope.flags() == want && !r->optional,
+                    "a4_demoted_repair: A's " + std::to_string(packet) +
+                        (packet <= 4 ? " reissued" : " goes first"));
+      }
     } else if (name == "a3_disable_mid") {
       CHECK(p.counts["reissues"] == 1 && p.counts["packet_gaps"] == 0);
       const Record* retract = find_record(p, [](const Record& r) {
@@ -1352,6 +1463,7 @@ int main(int argc, char** argv) {
     test_packing();
     test_guards();
     test_reissue_sharing();
+    test_slot_sharing();
     test_compare(cases);
     test_receive_window(cases);
     test_lane_reset(cases);

@@ -916,6 +916,63 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // A is demoted by 1401 and context 2 is held back, so every reissue keeps
+  // its slot. In the first pass A sends 1402 to 1405 that B never sends, then
+  // a bad 1406 with B's intact copy 400 ns behind. A's good 1403 releases the
+  // held 1402 and ends A's demotion, 1404 releases 1403, and 1404 to 1406 go
+  // first with two slots free, so B's 1406 is stored and reissued. In the
+  // second pass A sends 1402 to 1407 and B the same copies 20 us behind,
+  // except 1406, which only A delivers.
+  task automatic test_demoted_repair();
+    int base;
+    int p;
+    int index;
+    for (int pass = 0; pass < 2; pass++) begin
+      fresh(pass ? "demoted_first_kept" : "demoted_repair", 120);
+      // A 1,000-cycle GAP_TIMEOUT reports a lost 1406 inside the wait below
+      cfg_write(16'h01, 32'd1000);
+      ctx_ready[2] = 1'b0;
+      p = period();
+      base = cycle + 10;
+      index = add_copy(0, 1400, base, 2'd0, -1, 3);
+      index = add_copy(1, 1400, base + 30, 2'd0, -1, 3);
+      index = add_copy(0, 1401, base + p, 2'd1, -1, 3);
+      index = add_copy(1, 1401, base + 2 * p, 2'd0, -1, 3);
+      if (pass == 0) begin
+        for (int i = 2; i < 6; i++) index = add_copy(0, 1400 + i, base + (i + 1) * p, 2'd0, -1, 3);
+        index = add_copy(0, 1406, base + 7 * p, 2'd1, -1, 3);
+        index = add_copy(1, 1406, base + 7 * p + 38, 2'd0, -1, 3);
+      end else begin
+        for (int i = 2; i < 8; i++) begin
+          index = add_copy(0, 1400 + i, base + (i + 1) * p, 2'd0, -1, 3);
+          if (i != 6) index = add_copy(1, 1400 + i, base + (i + 1) * p + 1875, 2'd0, -1, 3);
+        end
+      end
+      want(0, 1400, 2'd0, 0, -1);
+      want(0, 1401, 2'd1, 0, -1);
+      want(0, 1404, 2'd0, 0, -1);
+      want(0, 1405, 2'd0, 0, -1);
+      want(0, 1406, pass ? 2'd0 : 2'd1, 0, -1);
+      if (pass == 1) want(0, 1407, 2'd0, 0, -1);
+      want(1, 1401, 2'd0, 1, -1);
+      want(2, 1402, 2'd0, 0, -1);
+      want(2, 1403, 2'd0, 0, -1);
+      if (pass == 0) want(2, 1406, 2'd0, 1, -1);
+      want_event(3'd4, 32'd1400, 32'd0);
+      wait_lines();
+      repeat (100) @(negedge clk);
+      ctx_ready[2] = 1'b1;
+      settle(1500);
+      compare_all(pass ? "demoted A leads 1402 to 1407 by 20 us, B loses 1406" :
+                         "demoted A alone sends 1402 to 1405, A's 1406 fails, B's copy 400 ns behind");
+      check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+      check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+      check(stat_count[4] == 3 - pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 3 - pass));
+      check(stat_count[6] == 2 - pass, $sformatf("%0d demotions, expected %0d", stat_count[6], 2 - pass));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
   // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
   // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
@@ -1216,6 +1273,7 @@ module tb_ab_arbiter;
     test_gaps();
     test_line_out_of_use();
     test_demoted_slots_full();
+    test_demoted_repair();
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();
