@@ -973,6 +973,52 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // A is demoted by 1501 and B then stays silent with its PHY up. A sends
+  // 1502 to 1505 six periods apart, so each is held with no later end of A
+  // to release it and leaves at the 300-cycle GAP_TIMEOUT. A stays demoted,
+  // and with context 2 held back the four queued reissues keep every slot,
+  // so A's 1506 goes first. In the first pass it passes. In the second it
+  // fails, and B's intact copy 400 ns behind must be reissued. The arbiter
+  // drops that copy for want of a slot and reports 1506 as a packet gap, so
+  // the second pass fails and stays in as a known miss.
+  task automatic test_demoted_queued();
+    int base;
+    int p;
+    int index;
+    for (int pass = 0; pass < 2; pass++) begin
+      fresh(pass ? "demoted_queued_repair" : "demoted_queued_first", 120);
+      cfg_write(16'h01, 32'd300);
+      ctx_ready[2] = 1'b0;
+      p = period();
+      base = cycle + 10;
+      index = add_copy(0, 1500, base, 2'd0, -1, 3);
+      index = add_copy(1, 1500, base + 30, 2'd0, -1, 3);
+      index = add_copy(0, 1501, base + p, 2'd1, -1, 3);
+      index = add_copy(1, 1501, base + 2 * p, 2'd0, -1, 3);
+      for (int i = 2; i < 7; i++)
+        index = add_copy(0, 1500 + i, base + 3 * p + (i - 2) * 6 * p, (pass && i == 6) ? 2'd1 : 2'd0, -1, 3);
+      if (pass == 1) index = add_copy(1, 1506, base + 27 * p + 38, 2'd0, -1, 3);
+      want(0, 1500, 2'd0, 0, -1);
+      want(0, 1501, 2'd1, 0, -1);
+      want(0, 1506, pass ? 2'd1 : 2'd0, 0, -1);
+      want(1, 1501, 2'd0, 1, -1);
+      for (int i = 2; i < 6; i++) want(2, 1500 + i, 2'd0, 0, -1);
+      if (pass == 1) want(2, 1506, 2'd0, 1, -1);
+      want_event(3'd4, 32'd1500, 32'd0);
+      wait_lines();
+      repeat (100) @(negedge clk);
+      ctx_ready[2] = 1'b1;
+      settle(1000);
+      compare_all(pass ? "demoted A's 1506 sent into four queued reissues fails, B's copy 400 ns behind" :
+                         "demoted A's 1506 sent into four queued reissues passes");
+      check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+      check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+      check(stat_count[4] == 4 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 4 + pass));
+      if (pass == 0) check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
   // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
   // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
@@ -1274,6 +1320,7 @@ module tb_ab_arbiter;
     test_line_out_of_use();
     test_demoted_slots_full();
     test_demoted_repair();
+    test_demoted_queued();
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();
