@@ -881,10 +881,10 @@ module tb_ab_arbiter;
 
   // --------------------------------------------------------------------------
   // A is demoted by 1201 and then leads B by six copies while B loses 1206.
-  // Context 2 is held back, so A's held copies that its later ends release
-  // keep their slots as queued reissues. 1202 to 1205 then fill the four
-  // slots, and 1206 and 1207 must go first from A. A's good 1206 releases
-  // 1205 as well.
+  // Context 2 is held back, so released copies keep their slots as queued
+  // reissues. A's good 1203 releases the held 1202 and so ends A's demotion,
+  // 1204 releases 1203, and 1204 to 1207 go first from A with two slots
+  // still free.
   task automatic test_demoted_slots_full();
     int base;
     int p;
@@ -903,10 +903,9 @@ module tb_ab_arbiter;
     end
     want(0, 1200, 2'd0, 0, -1);
     want(0, 1201, 2'd1, 0, -1);
-    want(0, 1206, 2'd0, 0, -1);
-    want(0, 1207, 2'd0, 0, -1);
+    for (int i = 4; i < 8; i++) want(0, 1200 + i, 2'd0, 0, -1);
     want(1, 1201, 2'd0, 1, -1);
-    for (int i = 2; i < 6; i++) want(2, 1200 + i, 2'd0, 0, -1);
+    for (int i = 2; i < 4; i++) want(2, 1200 + i, 2'd0, 0, -1);
     want_event(3'd4, 32'd1200, 32'd0);
     wait_lines();
     ctx_ready[2] = 1'b1;
@@ -917,9 +916,113 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // A is demoted by 1401 and context 2 is held back, so every reissue keeps
+  // its slot. In the first pass A sends 1402 to 1405 that B never sends, then
+  // a bad 1406 with B's intact copy 400 ns behind. A's good 1403 releases the
+  // held 1402 and ends A's demotion, 1404 releases 1403, and 1404 to 1406 go
+  // first with two slots free, so B's 1406 is stored and reissued. In the
+  // second pass A sends 1402 to 1407 and B the same copies 20 us behind,
+  // except 1406, which only A delivers.
+  task automatic test_demoted_repair();
+    int base;
+    int p;
+    int index;
+    for (int pass = 0; pass < 2; pass++) begin
+      fresh(pass ? "demoted_first_kept" : "demoted_repair", 120);
+      // A 1,000-cycle GAP_TIMEOUT reports a lost 1406 inside the wait below
+      cfg_write(16'h01, 32'd1000);
+      ctx_ready[2] = 1'b0;
+      p = period();
+      base = cycle + 10;
+      index = add_copy(0, 1400, base, 2'd0, -1, 3);
+      index = add_copy(1, 1400, base + 30, 2'd0, -1, 3);
+      index = add_copy(0, 1401, base + p, 2'd1, -1, 3);
+      index = add_copy(1, 1401, base + 2 * p, 2'd0, -1, 3);
+      if (pass == 0) begin
+        for (int i = 2; i < 6; i++) index = add_copy(0, 1400 + i, base + (i + 1) * p, 2'd0, -1, 3);
+        index = add_copy(0, 1406, base + 7 * p, 2'd1, -1, 3);
+        index = add_copy(1, 1406, base + 7 * p + 38, 2'd0, -1, 3);
+      end else begin
+        for (int i = 2; i < 8; i++) begin
+          index = add_copy(0, 1400 + i, base + (i + 1) * p, 2'd0, -1, 3);
+          if (i != 6) index = add_copy(1, 1400 + i, base + (i + 1) * p + 1875, 2'd0, -1, 3);
+        end
+      end
+      want(0, 1400, 2'd0, 0, -1);
+      want(0, 1401, 2'd1, 0, -1);
+      want(0, 1404, 2'd0, 0, -1);
+      want(0, 1405, 2'd0, 0, -1);
+      want(0, 1406, pass ? 2'd0 : 2'd1, 0, -1);
+      if (pass == 1) want(0, 1407, 2'd0, 0, -1);
+      want(1, 1401, 2'd0, 1, -1);
+      want(2, 1402, 2'd0, 0, -1);
+      want(2, 1403, 2'd0, 0, -1);
+      if (pass == 0) want(2, 1406, 2'd0, 1, -1);
+      want_event(3'd4, 32'd1400, 32'd0);
+      wait_lines();
+      repeat (100) @(negedge clk);
+      ctx_ready[2] = 1'b1;
+      settle(1500);
+      compare_all(pass ? "demoted A leads 1402 to 1407 by 20 us, B loses 1406" :
+                         "demoted A alone sends 1402 to 1405, A's 1406 fails, B's copy 400 ns behind");
+      check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+      check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+      check(stat_count[4] == 3 - pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 3 - pass));
+      check(stat_count[6] == 2 - pass, $sformatf("%0d demotions, expected %0d", stat_count[6], 2 - pass));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A is demoted by 1501 and B then stays silent with its PHY up. A sends
+  // 1502 to 1505 six periods apart, so each is held with no later end of A
+  // to release it and leaves at the 300-cycle GAP_TIMEOUT. A stays demoted,
+  // and with context 2 held back the four queued reissues keep every slot,
+  // so A's 1506 goes first. In the first pass it passes. In the second it
+  // fails, and B's intact copy 400 ns behind must be reissued. The arbiter
+  // drops that copy for want of a slot and reports 1506 as a packet gap, so
+  // the second pass fails and stays in as a known miss.
+  task automatic test_demoted_queued();
+    int base;
+    int p;
+    int index;
+    for (int pass = 0; pass < 2; pass++) begin
+      fresh(pass ? "demoted_queued_repair" : "demoted_queued_first", 120);
+      cfg_write(16'h01, 32'd300);
+      ctx_ready[2] = 1'b0;
+      p = period();
+      base = cycle + 10;
+      index = add_copy(0, 1500, base, 2'd0, -1, 3);
+      index = add_copy(1, 1500, base + 30, 2'd0, -1, 3);
+      index = add_copy(0, 1501, base + p, 2'd1, -1, 3);
+      index = add_copy(1, 1501, base + 2 * p, 2'd0, -1, 3);
+      for (int i = 2; i < 7; i++)
+        index = add_copy(0, 1500 + i, base + 3 * p + (i - 2) * 6 * p, (pass && i == 6) ? 2'd1 : 2'd0, -1, 3);
+      if (pass == 1) index = add_copy(1, 1506, base + 27 * p + 38, 2'd0, -1, 3);
+      want(0, 1500, 2'd0, 0, -1);
+      want(0, 1501, 2'd1, 0, -1);
+      want(0, 1506, pass ? 2'd1 : 2'd0, 0, -1);
+      want(1, 1501, 2'd0, 1, -1);
+      for (int i = 2; i < 6; i++) want(2, 1500 + i, 2'd0, 0, -1);
+      if (pass == 1) want(2, 1506, 2'd0, 1, -1);
+      want_event(3'd4, 32'd1500, 32'd0);
+      wait_lines();
+      repeat (100) @(negedge clk);
+      ctx_ready[2] = 1'b1;
+      settle(1000);
+      compare_all(pass ? "demoted A's 1506 sent into four queued reissues fails, B's copy 400 ns behind" :
+                         "demoted A's 1506 sent into four queued reissues passes");
+      check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+      check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+      check(stat_count[4] == 4 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 4 + pass));
+      if (pass == 0) check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
-  // PHY up. Each held copy of B is reissued once B has ended its next copy
-  // good, and the last one when the wait timer runs out.
+  // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
+  // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
+  // first.
   task automatic test_held_copy_release();
     int base;
     int p;
@@ -935,9 +1038,10 @@ module tb_ab_arbiter;
       if (i < 4) index = add_copy(0, 1100 + i, base + i * p + 30, 2'd0, -1, 3);
     end
     want(1, 1100, 2'd1, 1, -1);
+    for (int i = 6; i < 8; i++) want(1, 1100 + i, 2'd0, 1, -1);
     for (int i = 1; i < 4; i++) want(0, 1100 + i, 2'd0, 0, -1);
     want(2, 1100, 2'd0, 0, -1);
-    for (int i = 4; i < 8; i++) want(2, 1100 + i, 2'd0, 1, -1);
+    for (int i = 4; i < 6; i++) want(2, 1100 + i, 2'd0, 1, -1);
     want_event(3'd4, 32'd1100, 32'd0);
     wait_lines();
     settle(3500);
@@ -1215,6 +1319,8 @@ module tb_ab_arbiter;
     test_gaps();
     test_line_out_of_use();
     test_demoted_slots_full();
+    test_demoted_repair();
+    test_demoted_queued();
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();
