@@ -210,6 +210,8 @@ module ring_manager (
     wire        take;
     reg         send_event;
     reg  [3:0]  send_lane;
+    reg         offer_event;
+    reg  [10:0] offer_word;
 
     // room pipeline result
     reg         room_write;
@@ -692,9 +694,9 @@ module ring_manager (
             enq_count[desc_dest] <= enq_count[desc_dest] + 12'd1;
         else if (flush_start)
             enq_count[flush_lane] <= 12'd0;
-        if (take && !send_event) begin
-            deq_count[send_lane]  <= deq_shadow[send_lane] + 12'd1;
-            deq_shadow[send_lane] <= deq_shadow[send_lane] + 12'd1;
+        if (take && !offer_event) begin
+            deq_count[frm_lane]  <= deq_shadow[frm_lane] + 12'd1;
+            deq_shadow[frm_lane] <= deq_shadow[frm_lane] + 12'd1;
         end else if (flush_start) begin
             deq_count[flush_lane]  <= 12'd0;
             deq_shadow[flush_lane] <= 12'd0;
@@ -808,7 +810,9 @@ module ring_manager (
             lone_lanes <= entry_lanes & slot & ~data_busy & ~room_rewrite;
             lone_any   <= (entry_lanes & slot & ~data_busy & ~room_rewrite) != 16'd0;
 
-            dest_blocked <= busy_lanes | seq_data | (decide_fast ? desc_onehot : 16'd0);
+            // A failed proposal, of a lane with a descriptor in hand, is
+            // left out, so that descriptor is checked in the clock after.
+            dest_blocked <= busy_lanes | (proposal_ok ? seq_data : 16'd0) | (decide_fast ? desc_onehot : 16'd0);
         end
     end
 
@@ -872,7 +876,7 @@ module ring_manager (
     generate
         for (l = 0; l < LANES; l = l + 1) begin : compare
             assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
-            assign eligible[l]  = head_is_data[l] && slot[l] && !pending_lanes[l];
+            assign eligible[l]  = head_is_data[l] && slot[l];
             assign enq_row[l]   = enq_new && desc_onehot[l];
             assign suc_row[l]   = suc_pending && suc_lane == l;
             if (l > 0) begin : tie
@@ -1019,7 +1023,7 @@ module ring_manager (
             event_overdue <= 1'b0;
         end else begin
             event_overdue <= event_age > wait_limit;
-            if (!event_waiting || (take && send_event))
+            if (!event_waiting || (take && offer_event))
                 event_age <= 8'd0;
             else if (take && event_age != 8'hFF)
                 event_age <= event_age + 8'd1;
@@ -1061,15 +1065,26 @@ module ring_manager (
     reg  [10:0]  proposal_event_word;
     reg  [10:0]  commit_head;
     reg          proposal_ok;
+    reg          read_wait;
 
-    wire         decide_free   = state == S_IDLE && !pick_valid && !flush_arm && !flush_recent;
-    // A proposal records which of its lanes are usable now. A data lane only
-    // stops being usable by a pending descriptor or its own send, and
-    // neither is set for a lane between its proposal and commit.
+    // The next frame is committed while a data frame is offered, and its
+    // read starts with the take, because the offered payload is the read
+    // port's data. The offer of an event frame holds the next commit until
+    // the take, which reads the event's index, lanes and dropped counts.
+    wire         seq_idle      = state == S_IDLE && !pick_valid && !flush_arm && !flush_recent;
+    wire         decide_free   = (state == S_IDLE || (state == S_OFFER && !offer_event)) && !read_wait
+                              && !pick_valid && !flush_arm && !flush_recent;
+    wire         read_resume   = read_wait && (take || state != S_OFFER);
+    // A proposal records which of its lanes are usable now. A lane with a
+    // data descriptor in hand stays the winner but is not committed until
+    // the descriptor is queued, so the oldest head keeps its turn. A
+    // descriptor taken in the proposal clock waits for the commit, because
+    // its check is held off the proposed lane.
     wire [15:0]  usable        = slot & ~pending_lanes;
     wire         event_due     = event_overdue && event_waiting;
     // No proposal is made while a data envelope may take the idle path.
-    wire         propose_ok    = decide_free && !proposal_valid && !(go && go_add && fast_ready && !fresh_any);
+    wire         propose_ok    = decide_free && !proposal_valid
+                              && !(state == S_IDLE && go && go_add && fast_ready && !fresh_any);
     // A position may take a ready lane's last slot in the clock its
     // readiness is registered. The event then waits a clock rather than
     // leave it out.
@@ -1085,13 +1100,12 @@ module ring_manager (
     // fresh lane is eligible is decided in the clock it is queued. An event
     // that finds no data head and no other event is decided in the clock it
     // is placed, for the lanes of its mask with room and no data word.
-    assign       decide_fast   = decide_free && !proposal_valid && data_add && fast_ready
+    assign       decide_fast   = seq_idle && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
-    wire         decide_lone   = decide_free && !proposal_valid && lone_go && lone_any;
+    wire         decide_lone   = seq_idle && !proposal_valid && lone_go && lone_any;
 
-    // every data lane the sequencer may propose or commit in this clock or
-    // the next
-    assign seq_data  = winner | (proposal_valid && !proposal_event ? proposal_onehot : 16'd0);
+    // the data lane that may be committed in this clock
+    assign seq_data  = proposal_valid && !proposal_event ? proposal_onehot : 16'd0;
     assign act_data  = pick_valid && !pick_event;
     assign act_event = pick_valid && pick_event;
 
@@ -1164,6 +1178,7 @@ module ring_manager (
             pick_lanes          <= 16'd0;
             pick_marker         <= 5'd0;
             pick_word           <= 11'd0;
+            read_wait           <= 1'b0;
             proposal_from_suc   <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok         <= 1'b0;
@@ -1245,13 +1260,25 @@ module ring_manager (
                 pick_lanes  <= decide_lone ? lone_lanes : proposal_lanes;
                 pick_marker <= decide_lone ? place_slot : proposal_marker;
             end
-            pick_word <= (decide_fast || decide_lone) ? desc_word : commit_word;
+            if (decide_data || decide_fast || decide_event || decide_lone)
+                pick_word <= (decide_fast || decide_lone) ? desc_word : commit_word;
 
-            // A committed frame starts its read with the decision. It wins
-            // over a speculative read in the same clock.
-            if (decide_data || decide_event) begin
+            // A committed frame starts its read with the decision, or with
+            // the take of the offered frame. The decision wins over a
+            // speculative read in the same clock.
+            if ((decide_data || decide_event) && state != S_OFFER) begin
                 rd_en      <= 1'b1;
                 rd_addr    <= commit_word;
+                frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
+                read_done  <= 1'b0;
+                spec_live  <= 1'b0;
+            end
+            if ((decide_data || decide_event) && state == S_OFFER)
+                read_wait <= 1'b1;
+            if (read_resume) begin
+                read_wait  <= 1'b0;
+                rd_en      <= 1'b1;
+                rd_addr    <= pick_word;
                 frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                 read_done  <= 1'b0;
                 spec_live  <= 1'b0;
@@ -1259,7 +1286,8 @@ module ring_manager (
 
             // act
             if (pick_valid) begin
-                state <= S_READ;
+                if (state != S_OFFER)
+                    state <= S_READ;
                 if (pick_fast) begin
                     read_done <= 1'b0;
                     if (spec_hit) begin
@@ -1292,10 +1320,10 @@ module ring_manager (
             if (capture)
                 state <= S_OFFER;
             if (state == S_OFFER && take)
-                state <= S_IDLE;
+                state <= read_wait ? S_READ : S_IDLE;
 
             // event count release after the frame is taken
-            if (take && send_event) begin
+            if (take && offer_event) begin
                 retire_pending <= 1'b1;
                 retire_event   <= send_event_index;
                 retire_lanes   <= ones(send_lanes);
@@ -1410,7 +1438,8 @@ module ring_manager (
             fold_base   <= count_base;
             fold_amount <= count_unfold;
         end
-        sequence_word <= seq_base + {28'd0, seq_unfold};
+        if (capture)
+            sequence_word <= seq_base + {28'd0, seq_unfold};
 
         if (r5_valid && r5_position)
             reader[r5_lane] <= r5_reader;
@@ -1618,7 +1647,7 @@ module ring_manager (
 
             always @(posedge link_clk) begin
                 if ((upd_valid && upd_data && upd_lane == l) || (flush_start && flush_lane == l)
-                    || (take && send_event && send_lanes[l]))
+                    || (take && offer_event && send_lanes[l]))
                     count <= {15'd0, drop_add[l]};
                 else if (drop_add[l] && count != 16'hFFFF)
                     count <= count + 16'd1;
@@ -1844,9 +1873,9 @@ module ring_manager (
             send_free_pending <= 1'b0;
             send_free_addr    <= 11'd0;
         end else begin
-            if (take && !send_event) begin
+            if (take && !offer_event) begin
                 send_free_pending <= 1'b1;
-                send_free_addr    <= send_word;
+                send_free_addr    <= offer_word;
             end else if (send_free_grant) begin
                 send_free_pending <= 1'b0;
             end
@@ -1885,26 +1914,30 @@ module ring_manager (
     assign frm_payload[14:0]    = rd_data[14:0];
     assign frm_payload[15]      = rd_data[15] | frame_bad;
     assign frm_payload[23:16]   = rd_data[23:16];
-    assign frm_payload[31:24]   = send_event ? 8'hFF : {4'd0, send_lane};
+    assign frm_payload[31:24]   = offer_event ? 8'hFF : {4'd0, frm_lane};
     assign frm_payload[63:32]   = rd_data[63:32];
-    assign frm_payload[79:64]   = send_event ? rd_data[79:64] : dropped_sum;
+    assign frm_payload[79:64]   = offer_event ? rd_data[79:64] : dropped_sum;
     assign frm_payload[127:80]  = rd_data[127:80];
-    assign frm_payload[143:128] = send_event ? send_lanes : rd_data[143:128];
+    assign frm_payload[143:128] = offer_event ? send_lanes : rd_data[143:128];
     assign frm_payload[159:144] = rd_data[159:144];
-    assign frm_payload[415:160] = send_event ? dropped_event : rd_data[415:160];
+    assign frm_payload[415:160] = offer_event ? dropped_event : rd_data[415:160];
     assign frm_payload[479:416] = rd_data[479:416];
-    assign frm_payload[511:480] = send_event ? 32'd0 : sequence_word;
+    assign frm_payload[511:480] = offer_event ? 32'd0 : sequence_word;
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
-            frm_valid <= 1'b0;
-            frm_type  <= 3'd0;
-            frm_lane  <= 4'd0;
+            frm_valid   <= 1'b0;
+            frm_type    <= 3'd0;
+            frm_lane    <= 4'd0;
+            offer_event <= 1'b0;
+            offer_word  <= 11'd0;
         end else begin
             if (capture) begin
-                frm_valid <= 1'b1;
-                frm_type  <= send_event ? 3'd2 : 3'd1;
-                frm_lane  <= send_event ? 4'd0 : send_lane;
+                frm_valid   <= 1'b1;
+                frm_type    <= send_event ? 3'd2 : 3'd1;
+                frm_lane    <= send_event ? 4'd0 : send_lane;
+                offer_event <= send_event;
+                offer_word  <= send_word;
             end else if (take) begin
                 frm_valid <= 1'b0;
             end
@@ -1967,8 +2000,8 @@ module ring_manager (
             stat[6]  <= event_alloc;
             stat[7]  <= event_go && (event_none || event_lost);
             stat[8]  <= backlog_entry != 16'd0;
-            stat[9]  <= take && !send_event;
-            stat[10] <= take && send_event;
+            stat[9]  <= take && !offer_event;
+            stat[10] <= take && offer_event;
             stat[11] <= flush_act;
             stat[12] <= take && frame_fixed;
             stat[13] <= take && frame_bad;

@@ -1337,9 +1337,11 @@ module tb_pool;
     check(got && was_sent(r1), "token back after the reissued envelope is sent, channel 2 granted");
     check(tok_returns == 1, $sformatf("one tok_return, %0d", tok_returns));
 
-    // Reissue waiting in a lane with room keeps the token (L4)
+    // Reissue waiting in a lane with room keeps the token (L4). The first
+    // frame is offered and the second committed behind it.
     ready_mode = 0;
     repeat (4) @(posedge link_clk);
+    x = send_data(0, 10, 1'b0);
     x = send_data(0, 10, 1'b0);
     wait_queued(500);
     r2 = send_data(2, 9, 1'b1);
@@ -1365,6 +1367,7 @@ module tb_pool;
     // Second reissue waits in a lane with room; the first regains room
     ready_mode = 0;
     repeat (4) @(posedge link_clk);
+    x = send_data(2, 10, 1'b0);
     x = send_data(2, 10, 1'b0);
     wait_queued(500);
     r4 = send_data(1, 12, 1'b1);
@@ -1776,9 +1779,10 @@ module tb_pool;
     first = send_data(0, 13, 1'b0);
     wait_sent(first, 500);
 
-    // Event held back behind an offered frame
+    // Event held back behind an offered frame and the one committed after it
     ready_mode = 0;
     repeat (4) @(posedge link_clk);
+    void'(send_data(0, 0, 1'b0));
     void'(send_data(0, 0, 1'b0));
     wait_queued(500);
     event_id = send_event(0, 2, 16'h2000, 0);
