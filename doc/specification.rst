@@ -952,10 +952,14 @@ arithmetic every case on the normal path with the full allowance exceeds
 it, by 35 ns without other frames and by 215 ns with a response frame and
 two event frames. The sum is an upper bound, because it counts the ring
 manager's normal path in series with the frames ahead of it. A frame that
-waits behind another is proposed in the clock after that frame is taken and
-offered 9 clocks later, so under load the 14 clocks overlap the frames
-ahead and add one frame time, 33.3 ns less than the table counts. The
-measured figures are kept in the run record of the latency scenarios.
+waits behind a data frame is committed while that frame is offered, and its
+read starts with the take, so it is offered 7 or 8 clocks after the take,
+within the 9 clocks of a link frame. Under load the 14 clocks therefore
+overlap the frames ahead, and ``link_tx`` sends the frame right behind them.
+In ``lat_two_first_copies`` the link sent the frames of the busiest 1.5 us
+back to back, 60 ns apart at the pins (pool run record, section 16). The
+measured figures of the other scenarios are kept in the run record of the
+latency scenarios.
 
 A lookup that follows a late FCS failure, of an instrument that the failed
 copy wrote once, also waits for that one restore (8.4). The filter answer,

@@ -214,10 +214,21 @@ Otherwise the frame starts its own read two clocks after the decision, and
 ``frm_valid`` follows eight clocks after the decision.
 
 On the normal path a frame is proposed from the registered winner or event
-choice in one clock and committed in the next, with its read started on the
-commit. ``frm_valid`` rises seven clocks after the commit. The next frame is
-proposed in the clock after a take, so under load frames are offered nine
-clocks apart, the rate of the link.
+choice in one clock and committed in the next. A frame committed while no
+frame is offered starts its read on the commit, and ``frm_valid`` rises
+seven clocks after the commit. While a data frame is offered, the next frame
+is proposed in the clock after ``frm_valid`` rises and committed in the
+clock after that, and its read starts in the clock of the take, because the
+offered payload is the read port's data. It is then offered seven clocks
+after the take, or eight when the take comes in the first two clocks of the
+offer. Under load the next frame is therefore offered seven or eight
+clocks after a take, within the nine clocks of a link frame, and the frame
+queue of ``link_tx`` stays filled, so the link sends data frames back to
+back while data are queued. A clock lost to an acknowledgement in
+``link_tx``, a reader position or a failed proposal then costs no link
+frame. The offer of an event frame holds the next commit until its take, so
+the frame that follows an event is offered nine clocks after the event's
+take.
 
 Measured in a bench of both pool units with an always-ready link, every
 one of 200 spaced-out envelopes was offered seven clocks after its
@@ -274,8 +285,8 @@ the following hold at the decision, and is otherwise dropped:
 - fewer than 2,000 data words are held in the pool.
 
 A data word counts against its lane's limit from its acceptance until its
-frame is taken. The count is read only while the lane is not a candidate of
-the scheduler and not within seven clocks of a frame decision. A count read
+frame is taken. The count is read only while no frame of the lane is
+proposed and not within seven clocks of a frame decision. A count read
 in the clock of a take may be one high. A data descriptor is handled in
 three clocks at best (50 M/s).
 
@@ -343,16 +354,24 @@ the loss.
 A lane's head is data when its first data word's epoch equals its
 ``event_read`` and no successor is on its way after a send, and is an event
 when the lane holds an event ahead of every data word. A lane is eligible
-when its head is data, it has host room and no data descriptor for it is
-being handled. A lane is live when it has host room, is not backlogged and
-has a data head, a successor on its way or a data descriptor being handled.
-The set of contending lanes is registered every clock and the winner among
-them in the next. A frame is proposed in one clock from the registered
-winner and event choice, recording whether its lanes are usable now, and
-committed in the next. A lane cannot stop being usable between proposal
-and commit, because a pending descriptor is only set on lanes that are not
-candidates, and a room recomputation never gives less credit than the
-slots left after the sends it has seen.
+when its head is data and it has host room. A lane is live when it has host
+room, is not backlogged and has a data head, a successor on its way or a
+data descriptor being handled. The set of contending lanes is registered
+every clock and the winner among them in the next. A frame is proposed in
+one clock from the registered winner and event choice, recording whether
+its lanes are usable now, and committed in the next.
+
+A data lane is not usable while a data descriptor for it is being handled,
+from the clock after its take to the clock in which it is queued or
+dropped, because a send could otherwise empty the lane under the word being
+linked to its tail. Such a lane stays the winner, its proposals fail, and it
+is committed once the descriptor is done, so the oldest head keeps its turn
+at a cost of usually four clocks of the sequencer. A descriptor taken in the
+proposal clock does not stop the commit, because the check of a descriptor
+waits while its lane is proposed and for seven clocks after a commit of the
+lane. A room recomputation never gives less credit than the slots left after
+the sends it has seen, so no lane stops being usable between proposal and
+commit.
 
 1. If an event is overdue, it is sent first.
 2. If any lane is live, the oldest head among the eligible lanes that are
@@ -447,14 +466,21 @@ event frame. These are the lanes' counts as they stand, so a drop during the
 offer is carried by the frame, and ``link_tx`` registers the payload in the
 clock it takes the frame.
 
+A frame starts in the clock after its commit. Its lane's head, host credit,
+sent count and dropped count are then updated and its reissue token is
+returned (6.8), so under load the next frame starts while a data frame is
+offered. The offered frame's kind, lane, word, dropped count and sequence
+word are registered as its read is done and are not changed by the next
+start.
+
 An event frame is offered as soon as its read is done. Its lanes' dropped
 counts are laid over the payload from their registers and are cleared in the
 clock the frame is taken. The event leaves all its lanes in the
 clock the frame starts, when their ``event_read`` counts up and their
 credits go down. It is retired after the frame is taken, and its word is
 freed with its last lane. The sequence word of an envelope frame is read
-from the count port in the clock after the frame starts and added two
-clocks later, before the read of the frame is done.
+from the count port in the clock after the frame starts and is added in the
+clock its read is done.
 
 6.7 Freeing words
 -----------------
@@ -569,7 +595,11 @@ The following points are left open by the specification and are fixed here:
   clock it is placed (section 6.4),
 - the dropped counts of an event frame are those of the clock in which it is
   taken, so a drop never waits for an event frame (section 6.6),
-- an event goes ahead of the data of backlogged lanes (section 6.4).
+- an event goes ahead of the data of backlogged lanes (section 6.4),
+- the next frame is committed and started while a data frame is offered,
+  and its read starts with the take (section 5),
+- a lane whose data descriptor is being handled keeps its turn and is
+  committed after the descriptor is done (section 6.4).
 
 8. Resources and Timing
 =======================
@@ -579,18 +609,17 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            5,365
+LUT4            5,343
 CCU2C           614
 TRELLIS_DPR16X4 144
-TRELLIS_FF      2,814
+TRELLIS_FF      2,826
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 8,015 logic cells. The largest structures are
+nextpnr packs the unit into 7,993 logic cells. The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages), the sixteen event queues (64 LUT RAM blocks), the sixteen dropped
 counts with their incrementers and the frame overlay. The routed
-out-of-context figures are kept in the pool run record (section 15). The
-unit closes at 138.5 and 134.9 MHz on seeds 1 and 2 and at 130.2 and
-131.5 MHz on seeds 3 and 4, below its real clock of 150 MHz and the 200 MHz
-that is asked of it out of context.
+out-of-context figures are kept in the pool run record (section 16). The
+unit closes at 135.7, 128.5, 134.9 and 139.3 MHz on seeds 1 to 4, below its
+real clock of 150 MHz and the 200 MHz that is asked of it out of context.

@@ -723,3 +723,73 @@ FAIL lat_filter_set: sim exit 0, TB RESULT FAIL, compare 14 passed, 2 failed, fa
 - The unit misses 200 MHz and its real clock of 150 MHz on every seed (130.19 to 138.48 MHz). On seeds 3 and 4 the committed file is slower than the start, for the reason given in 15.3.
 - The fault has no committed test. The scratch bench above is not a project test, and the tests of the two cases are written separately from the datasheet.
 - The whole design was not synthesized or placed on this revision. Hold times, coverage and the netlist smoke test were not run.
+
+## 16. Tenth revision: frame rate and age order under load
+
+### 16.1 Cause
+
+Scenario `lat_two_first_copies` offers envelopes below the link's frame rate (served at 60 ns a frame, its queue never holds more than four frames), yet entries 3 and 4 of channel 0's packet 1008 left 769.6 and 753.6 ns after their last byte. The latency trace (`+latency_trace`) showed two causes.
+
+The next frame was proposed only in the clock after the take of the frame before, so frames were offered exactly nine clocks apart, the link's own rate, and `link_tx` always found its frame queue empty. Any lost clock then cost a whole link frame: the takes were 60 ns apart with gaps of 73.3 and 93.3 ns every four or five frames, and one link slot went out as an idle frame in the busiest 1.5 us.
+
+A data descriptor for a lane took that lane out of the contest from its take until it was queued. Lane 6 held 1008 e3 from 267,383 ns, and 3008 e3's descriptor for lane 6 was taken at 267,590 ns, while lane 6 was the winner. Its proposal failed, the contest moved to lane 1, and 3007 e3 (queued 190 ns after 1008 e3) went first. The failed proposal also cost two clocks, which made one of the 73.3 ns gaps. The 6-bit age stamps, the host room credits and the event logic played no part.
+
+### 16.2 Fix
+
+- The next frame is proposed in the clock after `frm_valid` rises and committed in the clock after that, unless an event frame is offered, and its read starts in the clock of the take (`read_wait`). The offered frame's kind and word (`offer_event`, `offer_word`) and its sequence word are registered as its read is done, so the next frame can start while it is offered. The take updates the sent count, the free list and the event retire from those registers. The offer of an event frame still holds the next commit until its take, because the take reads the event's index, lanes and dropped counts.
+- A lane with a data descriptor in hand stays eligible. Its proposals fail until the descriptor is done, so it keeps its turn. The check of a descriptor is held off by a proposal that can commit and by the busy hold after a commit, and no longer by the winner, because a failed proposal would otherwise hold the descriptor off for good (a first trial that also put the failed proposal term into the combinational hold added a LUT level on the check path and fell to 126.63 MHz on seed 1).
+
+The fixed latency was looked at as well. The descriptor stage (43 to 78 ns, buffer write to descriptor taken) is the crossing FIFO and the three clocks a data descriptor holds the descriptor port, both outside the scheduler. The normal path of 14 clocks keeps its registered contest and winner, because proposing from the contest would put the 16 x 16 order matrix in front of the proposal registers. Nothing was cut.
+
+### 16.3 Results
+
+The unit was synthesized and placed with the commands of section 8.1, `--freq 200` and `--threads 1`, before and after side by side (Yosys 0.69, nextpnr-ecp5 0.11.1). LUT levels were counted with `scripts/lut_levels.py`. The results are listed in the following table.
+
+| Round                 | LUT4  | CCU2C | DPR16X4 | FF    | TRELLIS_COMB | Deepest | Inputs over 4 LUTs | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|-----------------------|-------|-------|---------|-------|--------------|---------|--------------------|--------|--------|--------|--------|
+| start, `05dbfa3`      | 5,365 | 614   | 144     | 2,814 | 8,015        | 7       | 1,227              | 138.48 | 134.86 | 130.19 | 131.54 |
+| first trial           | not counted | not counted | not counted | not counted | not counted | not counted | not counted | 126.63 | 135.12 | not run | not run |
+| committed, `a5f580f`  | 5,343 | 614   | 144     | 2,826 | 7,993        | 8       | 1,214              | 135.70 | 128.52 | 134.93 | 139.28 |
+
+```
+start      ERROR: Max frequency for clock 'link_clk': 138.48 MHz (FAIL at 200.00 MHz)
+start      ERROR: Max frequency for clock 'link_clk': 134.86 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 135.70 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 128.52 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 134.93 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 139.28 MHz (FAIL at 200.00 MHz)
+```
+
+The committed file is 2.8 and 6.3 MHz slower on seeds 1 and 2 and 4.7 and 7.7 MHz faster on seeds 3 and 4. Its worst seed (128.52 MHz) is 1.7 MHz below the start's worst (130.19 MHz). The worst paths are the event head readiness (seed 1) and the ring size read into the lane reset's credit (seed 2), which this revision does not touch. Twenty register inputs are now eight LUT levels deep (none before): sixteen registers of the contest and winner stage, two of the event candidate stage and two of the sequencer (one of them a bit of `rd_addr`), all from a lane's head registers. Why the mapping came out one level deeper after a term was removed from the eligible set was not traced.
+
+`lat_two_first_copies` was run with `tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace` before and after. The results are listed in the following table.
+
+| Figure                                     | `05dbfa3`                          | `a5f580f`                        |
+|--------------------------------------------|------------------------------------|----------------------------------|
+| result                                     | 0 passed, 1 failed (latency)       | 1 passed, 0 failed               |
+| worst live latency                         | 769.6 ns (1008 e3), 753.6 ns (e4)  | 649.6 ns (1008 e3), 633.6 ns (e4)|
+| mean live latency                          | 476.1 ns                           | 472.5 ns                         |
+| takes, 266.8 to 268.2 us                   | 60 ns, gaps of 73.3 and 93.3 ns    | 53.3 ns, gaps of 60 to 80 ns     |
+| link pins over the same frames             | one idle slot (267,710 to 267,830) | 60 ns apart throughout           |
+| 1008 e3 against 3007 e3                    | sent after                         | sent before                      |
+| offer stage, mean and worst                | 82.7 and 360.0 ns                  | 72.8 and 206.7 ns                |
+| pin stage, mean and worst                  | 148.8 and 173.3 ns                 | 155.1 and 200.0 ns               |
+
+The pin stage grows because frames now wait in the frame queue of `link_tx` instead of in the pool, while the whole path shrinks.
+
+`tb/top/run_verilator.sh --jobs 4 ci` on `a5f580f` gives 56 passed, 2 failed, the failures being `lat_filter_generation` (805.6 ns) and `lat_filter_set` (921.1 ns), the K24 misses of section 15 with the same worst figures. `lat_backlog_drain` falls from 669.1 to 661.1 ns, and `wire_rate` (602.2 ns), `lat_fail_run` (645.1 ns) and `lat_restore_behind` (665.6 ns) keep their worst figures:
+
+```
+FAIL lat_filter_generation: sim exit 0, TB RESULT FAIL, compare 15 passed, 1 failed, failed checks: latency; compare failures other than latency: 0
+FAIL lat_filter_set: sim exit 0, TB RESULT FAIL, compare 14 passed, 2 failed, failed checks: latency; compare failures other than latency: 0
+56 passed, 2 failed
+```
+
+`make lint` is clean. `make test-pool`, run with Verilator's `-j 2`, gives 17,551 passed, 0 failed. Three stimuli of the pool testbench send one more envelope ahead of the case, because with the link stalled the frame after the offered one is now committed and started: the two reissue token cases in which a reissue must wait in its lane, and the event that takes a lane's last slot, whose envelopes behind it were judged from the event's read clock. With the old stimuli an intermediate version of this RTL gave 17,538 passed, 5 failed on exactly those checks, the frame start having moved ahead of the read.
+
+### 16.4 Not run or not met
+
+- The unit misses 200 MHz and its real clock of 150 MHz on every seed (128.52 to 139.28 MHz), and is slower than the start on seeds 1 and 2.
+- The ordering change has no test of its own in the pool testbench, and the early commit none beyond the top-level scenario.
+- The whole design was not synthesized or placed on this revision. Hold times, coverage, the netlist smoke test and the self-test were not run.
+- The change to the scheduling pipeline was not given to a design review.
