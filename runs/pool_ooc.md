@@ -785,7 +785,7 @@ FAIL lat_filter_set: sim exit 0, TB RESULT FAIL, compare 14 passed, 2 failed, fa
 56 passed, 2 failed
 ```
 
-`make lint` is clean. `make test-pool`, run with Verilator's `-j 2`, gives 17,551 passed, 0 failed. Three stimuli of the pool testbench send one more envelope ahead of the case, because with the link stalled the frame after the offered one is now committed and started: the two reissue token cases in which a reissue must wait in its lane, and the event that takes a lane's last slot, whose envelopes behind it were judged from the event's read clock. With the old stimuli an intermediate version of this RTL gave 17,538 passed, 5 failed on exactly those checks, the frame start having moved ahead of the read.
+`make lint` is clean. `make test-units-back`, run with Verilator's `-j 2` in place of `-j 0`, gives 29,082 passed, 1 failed, the failure being the K5 throughput row (pool 17,551 passed, 0 failed). Three stimuli of the pool testbench send one more envelope ahead of the case, because with the link stalled the frame after the offered one is now committed and started: the two reissue token cases in which a reissue must wait in its lane, and the event that takes a lane's last slot, whose envelopes behind it were judged from the event's read clock. With the old stimuli an intermediate version of this RTL gave 17,538 passed, 5 failed on exactly those checks, the frame start having moved ahead of the read.
 
 ### 16.4 Not run or not met
 
