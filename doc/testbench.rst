@@ -297,9 +297,11 @@ Action  Name                Register writes
 10      link drop           bridge link drop
 12      arbiter enables     0x0203+0x20c ``ENABLES``
 13      lane reset          0x0720 with bit A set
+14      retrain             0x0800 ``LINK_TRAIN_FRAMES`` A, then 0x0802
+                            ``LINK_CONTROL`` 1
 ======  ==================  ====================================================
 
-The blocks of ``regs``, ``mac_line``, ``ab_arbiter``, ``packer`` and
+The blocks of ``regs``, ``mac_line``, ``ab_arbiter``, ``packer``, ``link_tx``,
 ``ring_manager`` and ``sram_ctrl`` follow their unit documents.
 
 The set-up owners and subscriptions are loaded into the SRAM model with the
@@ -546,12 +548,15 @@ addresses no scenario uses. It replays the expected lanes of the scenario
 from ``expect.txt`` as the card would: each envelope after its decision
 and last byte plus 300 ns, with lane order kept, optional envelopes left
 out, reissues at most one per 250 ns, a backlogged lane last and events
-grouped into one frame for every lane whose head they are. A live data
+grouped into one frame for every lane whose head they are. Each event drop
+record adds one to the dropped count of its lane's first frame after the
+record's time, and a ``LINK_CONTROL`` write starts a retraining of
+``LINK_TRAIN_FRAMES`` frames. A live data
 envelope may pass up to 255 queued reissues of other instruments in its
 lane, as the card may check them anywhere in their window. The card model
-still sends live envelopes of ``lat_fail_run`` and ``lat_fail_together`` up
-to 40 us late, and those two scenarios fail their latency check against
-it. The cause in the card model has not been traced.
+still sends live envelopes of ``lat_fail_run``, ``lat_fail_run_sets`` and
+``lat_fail_together`` up to 40 us late, and those three scenarios fail their
+latency check against it. The cause in the card model has not been traced.
 
 ``run_verilator.sh --selftest ci`` runs every short scenario against the
 card model, and then one run per planted fault. A planted run passes only
@@ -841,7 +846,7 @@ The runs against ``card_model`` are listed in the following table.
 ===========================================================  ======================
 Run                                                          Result
 ===========================================================  ======================
-``run_verilator.sh --selftest ci`` (38 scenarios and the 12  48 passed, 2 failed
+``run_verilator.sh --selftest ci`` (63 scenarios and the 12  72 passed, 3 failed
 planted faults of section 9)
 ``run_verilator.sh --card-model long_run`` (12 ms,           1 passed, 0 failed
 78 s wall clock)
@@ -853,8 +858,8 @@ four-state check on, lanes compared)
 with ``COVERAGE_PREFIX=tb/top/``                             testbench files
 ===========================================================  ======================
 
-The two self-test failures are ``lat_fail_run`` and ``lat_fail_together``
-(section 9). Every planted fault is caught.
+The three self-test failures are ``lat_fail_run``, ``lat_fail_run_sets``
+and ``lat_fail_together`` (section 9). Every planted fault is caught.
 
 The ``long_run`` report of the card model shows the form of the release
 figures, as in the following lines from ``sim.log``. They are the card
