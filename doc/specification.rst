@@ -970,8 +970,10 @@ frame, so the verdict comes 25 cycles after the key in the unit testbench
 instead of 15 to 18. At wire rate that is 267 ns after the key and 75 ns
 after the last byte, 59 ns more than the stage table allows, and with every
 other stage at its allocation the envelope would take 794 ns. Each further
-entry of its set in the failed copy adds two cycles (21 ns), each further
-failed copy not yet replayed about three (32 ns), and each further restore
+entry of its set in the failed copy adds one cycle (10.7 ns) when the fold
+``inst[3:0] ^ inst[7:4]`` of its instrument differs from the lookup's and
+two cycles (21 ns) otherwise, each further failed copy not yet replayed
+about three (32 ns), and each further restore
 of its instrument one controller frame (40 ns). These cases are not exempt,
 and with the full allowance they exceed the bound as the normal path does.
 

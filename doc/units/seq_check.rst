@@ -201,17 +201,19 @@ out as in the following table.
 ======== ======================================= ==============================
 Bits     Row 2i                                  Row 2i+1
 ======== ======================================= ==============================
-[32:0]   value before                            value before
+[3:0]    fold of the linked entry                value before, bits [3:0]
+[32:4]   value before                            value before
 [50:33]  instrument                              instrument
 [63:51]  value after, bits [32:20]               value after, bits [12:0]
 [70:64]  link valid [70], link index [69:64]     value after, bits [19:13]
 [71]     sent mark                               unused
 ======== ======================================= ==============================
 
-Bits 50 to 0 are the same in both rows. Row 2i+1 is written first, and row
-2i a cycle later with the link, which comes from the filter word read for
-the same verdict and registered by then. Row 2i is read first, for the
-instrument, the link and the sent mark. Bits 35 to 0 are held in a block RAM
+Bits 50 to 4 are the same in both rows. Row 2i+1 is written first, and row
+2i a cycle later with the link and the fold of the linked entry, which come
+from the filter word read for the same verdict and registered by then. The
+fold of an instrument is ``inst[3:0] ^ inst[7:4]``. Row 2i is read first,
+for the instrument, the link and the sent mark. Bits 35 to 0 are held in a block RAM
 of their own, which a merge leaves as it is, so the value before stays that
 of the first write of the run.
 
@@ -221,7 +223,8 @@ holds the fields in the following table.
 ======= ============ =========================================================
 Bits    Field        Meaning
 ======= ============ =========================================================
-[17:13] unused       zero
+[17]    unused       zero
+[16:13] fold         fold of the instrument of the set's newest entry
 [12:7]  head         log index of the set's newest entry
 [6:0]   generation   the slot's generation when the word was written
 ======= ============ =========================================================
@@ -264,9 +267,17 @@ first cycle, in which it is never sent.
 
 In the background, the replayed slot's entries are read from the newest
 index down. An entry takes three cycles: a pick, in which row 2i is read, a
-cycle for row 2i+1 and an assembly. Within a walk the next entry's row 2i is read from the registered
-link during the assembly, so a chain costs two cycles an entry. A
-background entry is read only when the spacing count is two or less, and an
+cycle for row 2i+1 and an assembly. Within a walk, an entry whose fold
+differs from the lookup's is of another instrument, and two instruments of
+one set, which differ in their low byte, mostly differ in their fold. The
+walk knows an entry's fold before it reads the entry, from the filter
+answer or from the row that links to it. The row 2i+1 of such an entry is
+not read. In the cycle in which its row 2i leaves the block RAM, the next
+entry's row 2i is read from the link in that row, and the registered set
+test of the following cycle decides whether that read is used, so such an
+entry costs one cycle. Any other entry goes through the assembly, where the
+next entry's row 2i is read from the registered link, and costs two cycles.
+A background entry is read only when the spacing count is two or less, and an
 entry in hand is dropped when a head lookup has a slot to walk, and read
 again later. The walk and the background send the entries of one instrument
 in one slot newest first, and the slots in the order of their failed ends.
@@ -278,11 +289,13 @@ the first cycle in which no verdict is logged, and an entry whose mark is
 still waiting to be written counts as marked. Log writes clear the mark, so
 only entries of the current packet are compared. The mark and the
 instrument are tested on row 2i after it is registered, so that the block
-RAM's output drives no further logic. A restore leaves the log only into an
-empty restore register and with no mark waiting. A walk's entry waits for
-both whether or not it is sent, which keeps the instrument compare off the
-walk's next step, and the background's three cycles an entry stretch while
-lookups hold the request port or verdicts are logged.
+RAM's output drives no further logic, apart from the link of a walk's next
+read and the fold compare of the entry that it links to, which is
+registered. A restore leaves the log only into an empty restore register
+and with no mark waiting. A walk's entry that reaches the assembly waits
+for both whether or not it is sent, which keeps the instrument compare off
+the walk's next step, and the background's three cycles an entry stretch
+while lookups hold the request port or verdicts are logged.
 
 Every restore adds ten cycles to a spacing count, which falls by one a
 cycle. A background restore is sent only when the count is zero and no
@@ -344,8 +357,8 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        1,631   placed, of 1,085 LUT4, 109 carry cells and 41 LUT RAM blocks
-Flip-flops       964     marks, queue pointers, request and output registers
+LUT sites        1,688   placed, of 1,142 LUT4, 109 carry cells and 41 LUT RAM blocks
+Flip-flops       990     marks, queue pointers, request and output registers
 DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 71),
                          1 for the write filter and chain heads (1,024 x 18)
 ================ ======= =============================================================
@@ -361,7 +374,7 @@ budget's 6, and the whole design 173 of the device's 208 against the
 requirements' 137. The last synthesis of the whole design gave 172, before
 each checker gained its filter and the controller lost the two of its
 restore store, and the design has not been synthesized since. The unit is
-31 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+88 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
@@ -374,10 +387,10 @@ three checkers, their FIFOs and ``sram_ctrl`` with no other load. The key to
 verdict figures are from the unit testbench, the entry figures from the
 earlier self-check simulation, which the buffer change does not alter. The
 rows after a failure are the worst of the unit testbench's tests of one
-failed copy (the burst, the single filter entry and the full set) and of two
-queued copies from the offsets at which the second one's barrier has
-lifted. Their bounds in the testbench are 26, 30 and 30 cycles for the last
-three rows.
+failed copy (the burst, the single filter entry, the full set and the set
+of other instruments) and of two queued copies from the offsets at which
+the second one's barrier has lifted. Their bounds in the testbench are 26,
+30, 30 and 30 cycles for the last four rows.
 
 ================================================ ==================================
 Path                                             Cycles of ``decode_clk``
@@ -391,8 +404,10 @@ key to verdict after a failure, instrument not   18 to 21
 written by the failed copy
 key to verdict after a failure, instrument       25 or fewer (267 ns)
 written once, no other entry in its set
-key to verdict after a failure, instrument       29 or fewer
+key to verdict after a failure, instrument       26 or fewer
 written twice, one other instrument in its set
+key to verdict after a failure, instrument not   29 or fewer
+written, eight other instruments in its set
 key to verdict after two failures, instrument    28 or fewer
 written by the copy queued behind the replay
 ================================================ ==================================
@@ -413,7 +428,8 @@ filter answer, the two row reads, the restore register and the request port
 take six cycles, and in ``sram_ctrl`` the lookup shares a frame with its
 restore (``sram_ctrl`` section 7), so at wire rate its verdict comes about
 75 ns after the entry's last byte instead of 16 ns. Each further entry of
-its set in the copy adds two cycles, each further failed slot about three,
+its set in the copy adds one cycle when its fold differs from the lookup's
+and two otherwise, each further failed slot about three,
 and each further restore of its instrument one controller frame (40 ns),
 because a second restore waits at the FIFO head for the channel's restore
 register. The 45-entry row is from the unit testbench's burst, whose first
@@ -472,8 +488,9 @@ here.
 9. The log links the entries of a set rather than of an instrument, because
    the filter word has room for one head and the log row for one link. A
    walk therefore passes over the entries of other instruments in its set,
-   at two cycles each. Instruments chosen so that many share a set would
-   lengthen every walk in that set, up to 45 entries for one copy.
+   at one cycle each when their fold differs from the lookup's and two
+   otherwise. Instruments chosen so that many share a set would lengthen
+   every walk in that set, up to 45 entries for one copy.
 10. A lookup is never sent while the restore register holds a restore,
     whatever its instrument, because that costs at most a cycle and saves
     an instrument compare on the request path.

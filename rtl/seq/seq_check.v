@@ -195,6 +195,13 @@ module seq_check (
         set_of = instrument[7:0] ^ instrument[15:8];
     endfunction
 
+    // Two instruments of one set differ in their low byte, and mostly in
+    // this fold of it.
+    function [3:0] fold_of;
+        input [7:0] instrument;
+        fold_of = instrument[3:0] ^ instrument[7:4];
+    endfunction
+
     // Slots whose replay has not finished, each with the pending slots
     // that failed before it, so that a lookup walks them in replay order
     reg [3:0]  restore_pending;
@@ -263,6 +270,7 @@ module seq_check (
     localparam [2:0] RS_PICK     = 3'd1;
     localparam [2:0] RS_SECOND   = 3'd2;
     localparam [2:0] RS_ASSEMBLE = 3'd3;
+    localparam [2:0] RS_SKIM     = 3'd4;
 
     wire restore_busy = restore_state != RS_IDLE || restore_queue_count != 4'd0 ||
                         restore_hold_valid || fail_ends != 5'd0;
@@ -483,7 +491,7 @@ module seq_check (
     reg  [17:0] filter_rdata_a;
     reg  [17:0] filter_rdata_b;
     /* verilator lint_on UNUSEDSIGNAL */
-    reg  [12:0] filter_word;
+    reg  [16:0] filter_word;
     reg         filter_pending;
     reg  [1:0]  filter_slot;
     reg  [15:0] filter_inst;
@@ -497,7 +505,7 @@ module seq_check (
     wire [6:0]  filter_link    = {filter_current && filter_word[12:7] < filter_index,
                                   filter_word[12:7]};
     wire        filter_write   = filter_pending;
-    wire [17:0] filter_wdata   = {5'd0, filter_index, filter_gen};
+    wire [17:0] filter_wdata   = {1'b0, fold_of(filter_inst[7:0]), filter_index, filter_gen};
     wire [9:0]  filter_addr_a  = filter_write ? {filter_slot, set_of(filter_inst[15:0])}
                                               : {done_info[21:20], set_of(done_info[15:0])};
     wire [9:0]  filter_addr_b;
@@ -521,13 +529,13 @@ module seq_check (
 
     always @(posedge clk or posedge rst) begin
         if (rst) begin
-            filter_word    <= 13'd0;
+            filter_word    <= 17'd0;
             filter_pending <= 1'b0;
             filter_slot    <= 2'd0;
             filter_inst    <= 16'd0;
             filter_index   <= 6'd0;
         end else begin
-            filter_word    <= filter_rdata_a[12:0];
+            filter_word    <= filter_rdata_a[16:0];
             filter_pending <= log_write;
             filter_slot    <= done_slot;
             filter_inst    <= done_inst[15:0];
@@ -556,6 +564,7 @@ module seq_check (
     reg  [7:0]  mark_entry;
     reg  [34:0] mark_data;
     reg  [8:0]  log_raddr;
+    reg  [8:0]  held_raddr;
     reg         log_read;
     reg         log_second_merge;
     wire        log_wen   = log_write || log_merge || log_second;
@@ -563,7 +572,8 @@ module seq_check (
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b1};
     wire [6:0]  log_wlink = log_second_merge ? last_link : filter_link;
     wire [19:0] log_wtop  = log_second ? {log_wlink, taken_after[32:20]} : taken_after[19:0];
-    wire [70:0] log_wdata = {log_wtop, done_inst, taken_before};
+    wire [3:0]  log_wfold = log_second ? filter_word[16:13] : taken_before[3:0];
+    wire [70:0] log_wdata = {log_wtop, done_inst, taken_before[32:4], log_wfold};
 
     // A waiting mark is written within two cycles, because a logged verdict
     // leaves every third cycle free. A slot freed by its replay is logged
@@ -661,7 +671,8 @@ module seq_check (
     // a pick, in which row 2i is read, a read of row 2i+1 and an assembly.
     // Within a chain the next entry's row 2i is read during the assembly,
     // from the registered link, whenever the entry in hand cannot stall, so
-    // a chain costs two cycles an entry.
+    // a chain costs two cycles an entry, or one for an entry that the skim
+    // below passes over.
     reg  [5:0]  bg_index;
     reg         bg_left;
     reg         fetch_walk;
@@ -673,12 +684,16 @@ module seq_check (
     reg         head_sent;
     reg  [17:0] walk_inst;
     reg  [7:0]  walk_set;
+    reg  [3:0]  walk_fold;
+    reg         next_other;
+    reg  [3:0]  entry_next_fold;
 
     reg  [5:0]  entry_index;
     reg         entry_link_valid;
     reg  [5:0]  entry_link;
     reg  [34:0] entry_row;
-    reg         entry_read_marked;
+    reg         read_mark_valid;
+    reg  [7:0]  read_mark_entry;
     reg         entry_marked;
     reg  [17:0] entry_inst;
     reg  [7:0]  entry_set;
@@ -712,7 +727,7 @@ module seq_check (
     reg  [1:0]  probe_held_slot;
     reg  [6:0]  probe_gen;
     reg  [6:0]  probe_count;
-    reg  [12:0] probe_word;
+    reg  [16:0] probe_word;
     reg         answer_ok;
     reg  [1:0]  answer_slot;
     reg  [6:0]  answer_gen;
@@ -732,9 +747,9 @@ module seq_check (
     // either test, because the block RAM's clock-to-out leaves no time for
     // them. A walk follows the link while it stays in its set, which ends a
     // chain that a stale filter word joined to another set. A walk entry
-    // waits for the restore register and the mark to be free whether or not
-    // it is sent, which keeps the instrument compare off the walk's next
-    // state.
+    // in the assembly waits for the restore register and the mark to be
+    // free whether or not it is sent, which keeps the instrument compare off
+    // the walk's next state.
     wire        in_assemble  = restore_state == RS_ASSEMBLE;
     wire        walk_stall   = restore_hold_valid || mark_valid;
     wire        entry_match  = entry_inst == walk_inst;
@@ -746,8 +761,26 @@ module seq_check (
     wire        bg_drop      = in_assemble && !restore_done && !fetch_walk && walk_wait;
     wire        walk_chain   = in_assemble && fetch_walk && entry_link_valid && !walk_stall;
 
+    // Skim of a walk
+    // The filter word and row 2i carry the fold of the entry they point to,
+    // so it is known before that entry is read whether it is of another
+    // instrument. Such an entry's row 2i+1 is not read. The next entry's row
+    // 2i is read from the link straight out of the block RAM instead, and
+    // the entry costs one cycle. The registered set test then decides
+    // whether that read is used.
+    wire        in_skim      = restore_state == RS_SKIM;
+    wire        skim_follow  = in_skim && walk_follow;
+    wire        skim_end     = in_skim && !walk_follow;
+    wire        entry_take   = restore_state == RS_SECOND || skim_follow;
+    wire        entry_other  = fetch_walk && next_other;
+    wire [5:0]  take_index   = skim_follow ? entry_link : fetch_index;
+
+    // A mark still waiting when the row was read counts, and the row read
+    // is the one of the entry taken.
+    wire        entry_read_marked = read_mark_valid && read_mark_entry == {fetch_slot, take_index};
+
     // A walk of a slot ends on a missing filter answer or at its chain's end
-    wire        walk_end     = (pick_answer && !answer_hit) ||
+    wire        walk_end     = (pick_answer && !answer_hit) || skim_end ||
                                (restore_done && fetch_walk && !walk_follow);
     wire [1:0]  walk_end_slot = pick_answer ? answer_slot : fetch_slot;
     wire        restore_finish = pick_finish || (restore_load && restore_next_none);
@@ -761,14 +794,17 @@ module seq_check (
     wire [3:0]  need_keep    = need & ~walked_bits & ~finish_bits;
 
     always @(*) begin
-        log_read  = in_pick || restore_state == RS_SECOND || walk_chain;
-        log_raddr = {fetch_slot, fetch_index, 1'b1};
+        log_read   = in_pick || restore_state == RS_SECOND || walk_chain || in_skim;
+        held_raddr = {fetch_slot, take_index, 1'b1};
         if (in_assemble)
-            log_raddr = {fetch_slot, entry_link, 1'b0};
+            held_raddr = {fetch_slot, entry_link, 1'b0};
         if (in_pick)
-            log_raddr = walk_next ? {fetch_slot, walk_link, 1'b0} :
-                        answer_ok ? {answer_slot, probe_word[12:7], 1'b0} :
-                                    {restore_slot, bg_index, 1'b0};
+            held_raddr = walk_next ? {fetch_slot, walk_link, 1'b0} :
+                         answer_ok ? {answer_slot, probe_word[12:7], 1'b0} :
+                                     {restore_slot, bg_index, 1'b0};
+
+        // the skim's link from the block RAM goes in last
+        log_raddr = (entry_take && entry_other) ? {fetch_slot, log_rdata[69:64], 1'b0} : held_raddr;
     end
 
     // ------------------------------------------------------------------------
@@ -814,13 +850,14 @@ module seq_check (
             probe_held_slot <= 2'd0;
             probe_gen     <= 7'd0;
             probe_count   <= 7'd0;
-            probe_word    <= 13'd0;
+            probe_word    <= 17'd0;
             answer_ok     <= 1'b0;
             answer_slot   <= 2'd0;
             answer_gen    <= 7'd0;
             answer_count  <= 7'd0;
             walk_inst     <= 18'd0;
             walk_set      <= 8'd0;
+            walk_fold     <= 4'd0;
         end else begin
             head_steady <= send_any && !send_now && !restore_push;
 
@@ -829,7 +866,7 @@ module seq_check (
             probe_held_slot <= probe_slot;
             probe_gen       <= slot_gen[probe_slot];
             probe_count     <= log_count[probe_slot];
-            probe_word      <= filter_rdata_b[12:0];
+            probe_word      <= filter_rdata_b[16:0];
             answer_ok       <= probe_valid && send_any && probe_lookup == lookup_send &&
                                need_keep[probe_held_slot];
             answer_slot     <= probe_held_slot;
@@ -837,6 +874,7 @@ module seq_check (
             answer_count    <= probe_count;
             walk_inst       <= send_any ? send_req[49:32] : item_inst[17:0];
             walk_set        <= set_of(probe_inst);
+            walk_fold       <= fold_of(probe_inst[7:0]);
 
             if (barrier_push)
                 barrier_tail <= barrier_tail + 3'd1;
@@ -918,7 +956,10 @@ module seq_check (
             entry_link_valid    <= 1'b0;
             entry_link          <= 6'd0;
             entry_row           <= 35'd0;
-            entry_read_marked   <= 1'b0;
+            read_mark_valid     <= 1'b0;
+            next_other          <= 1'b0;
+            entry_next_fold     <= 4'd0;
+            read_mark_entry     <= 8'd0;
             entry_marked        <= 1'b0;
             entry_inst          <= 18'd0;
             entry_set           <= 8'd0;
@@ -1164,6 +1205,7 @@ module seq_check (
                         fetch_walk  <= 1'b1;
                         fetch_slot  <= answer_slot;
                         fetch_index <= probe_word[12:7];
+                        next_other  <= probe_word[16:13] != walk_fold;
                         if (answer_hit)
                             restore_state <= RS_SECOND;
                     end else if (pick_bg) begin
@@ -1176,8 +1218,14 @@ module seq_check (
                     end
                     walk_next <= 1'b0;
                 end
-                RS_SECOND: begin
-                    restore_state <= RS_ASSEMBLE;
+                RS_SECOND, RS_SKIM: begin
+                    if (entry_take) begin
+                        fetch_index   <= take_index;
+                        next_other    <= log_rdata[3:0] != walk_fold;
+                        restore_state <= entry_other ? RS_SKIM : RS_ASSEMBLE;
+                    end else begin
+                        restore_state <= RS_PICK;
+                    end
                 end
                 default: begin
                     if (restore_done && walk_chain && walk_follow) begin
@@ -1187,8 +1235,9 @@ module seq_check (
                         restore_state <= RS_PICK;
                     end
                     if (restore_done && fetch_walk) begin
-                        walk_next <= walk_follow && !walk_chain;
-                        walk_link <= entry_link;
+                        walk_next  <= walk_follow && !walk_chain;
+                        walk_link  <= entry_link;
+                        next_other <= entry_next_fold != walk_fold;
                     end
                     if (restore_done && !fetch_walk) begin
                         bg_index <= bg_index - 6'd1;
@@ -1199,11 +1248,12 @@ module seq_check (
             endcase
 
             // entry in hand and its sent mark
-            if (log_read && !log_raddr[0])
-                entry_read_marked <= mark_valid && mark_entry == log_raddr[8:1];
-            if (restore_state == RS_SECOND) begin
+            read_mark_valid <= mark_valid;
+            read_mark_entry <= mark_entry;
+            if (entry_take) begin
+                entry_next_fold  <= log_rdata[3:0];
                 restore_after    <= log_rdata[63:51];
-                entry_index      <= fetch_index;
+                entry_index      <= take_index;
                 entry_link_valid <= log_rdata[70];
                 entry_link       <= log_rdata[69:64];
                 entry_row        <= log_rdata[70:36];

@@ -1196,6 +1196,51 @@ module tb_seq;
   endtask
 
 
+  // A failed copy of eight instruments that share one write filter set
+  // with the next packet's first instrument, which the copy did not write.
+  // That lookup passes over the whole chain of other instruments, and a
+  // lookup of an instrument in the middle of the chain finds its own entry.
+  task automatic test_set_of_others();
+    int slot, q_first, worst, base;
+    int next_inst [0:1];
+    begin_test("walk over a set of other instruments");
+    base = 32'h34000;
+    for (int j = 1; j <= 9; j++) table_set(base + 257 * j, 100, 1'b1, 1'b1, 2'd1);
+    packet_list_clear();
+    for (int j = 1; j <= 8; j++) begin
+      insts[j - 1] = base + 257 * j;
+      seqs[j - 1] = 101;
+    end
+    slot = put_packet(1, 0, sched_pos[1] + 4, 32'd910, 1'b0, 8, 2'd1, 8, 6, 64);
+    next_inst[0] = base + 257 * 9;
+    next_inst[1] = base + 257 * 4;
+    packet_list_clear();
+    for (int j = 0; j < 2; j++) begin
+      insts[j] = next_inst[j];
+      seqs[j] = 101;
+    end
+    q_first = entry_serial;
+    void'(put_packet(1, 1, slot + 20, 32'd911, 1'b1, 2, 2'd0, 24, 18, 64));
+    wait_quiet(8000);
+    wait_replays(8000);
+    worst = 0;
+    for (int n = 0; n < look_count[1]; n++)
+      if (look_key[1][n] >= 0 && key_serial[1][look_key[1][n]] == q_first &&
+          look_vcycle[1][n] - key_cycle[1][look_key[1][n]] > worst)
+        worst = look_vcycle[1][n] - key_cycle[1][look_key[1][n]];
+    $display("INFO [%s] key to verdict past eight entries of other instruments %0d clocks", test_name, worst);
+    check(worst <= 30, $sformatf("unwritten instrument's key to verdict within 30 clocks, %0d", worst));
+    for (int j = 0; j < 2; j++) begin
+      check(code_of(1, q_first + j) == 0 && before_of(1, q_first + j) == 100,
+            $sformatf("%0d:101 after the undo: deliver on 100 (%0d, %0d)", next_inst[j],
+                      code_of(1, q_first + j), before_of(1, q_first + j)));
+      check_table(next_inst[j], {2'd1, 1'b1, 1'b1, 32'd101}, "rewritten by the next packet");
+    end
+    for (int j = 1; j <= 8; j++)
+      if (j != 4) check_table(base + 257 * j, {2'd1, 1'b1, 1'b1, 32'd100}, "restored");
+  endtask
+
+
   // The reissue token is neither requested nor kept while a replay waits
   task automatic test_token_in_replay();
     int slot, t, serial, frees_before;
@@ -1605,6 +1650,7 @@ module tb_seq;
     test_token_in_replay();
     test_two_queued_copies();
     test_full_set();
+    test_set_of_others();
     test_restore_keeps_subscription();
     test_commands();
     test_throughput();

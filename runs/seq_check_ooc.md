@@ -638,3 +638,118 @@ against 1). `make test-seq-icarus` gives 318 passed and 33 failed, the same
 passes (`PASS icarus_xcheck_short: four-state run to the end, lanes
 compared`). Not run: `make synth pack` and a placement of the whole
 design.
+
+## Skim of a walk over other instruments
+
+In `lat_fail_random`, entry 0 of channel 0's packet 5, the packet right
+behind a failed copy on line A, left 721.6 ns after its last byte, with a
+verdict stage of 213.3 ns. A probe of the checker and `sram_ctrl` in the
+top-level testbench (hierarchical `$display` of the restore state, the
+walk's answer, the lookup queue pointers and the request port each
+`decode_clk` cycle from 1,175.3 to 1,175.9 us, in a separate build outside
+the tree) showed the cause. The key (instrument 106,096, not written by the
+failed copy) arrived at 1,175,513.3 ns. Its filter answer hit a set that
+held six entries of other instruments, because the pool's step of 680 puts
+its 240 instruments in 42 sets. The walk read them at two cycles each
+(`RS_SECOND`, `RS_ASSEMBLE`), the lookup was sent 17 cycles after its key,
+and the verdict came 17 cycles after the request, the usual round trip. The
+restore register, the barrier, the spacing count and the request port
+added nothing.
+
+```
+D 1175513.3 it=10/2 pk=5 inst=106096 | ... rs=1 ... pend=0001
+D 1175545.3 ... rs=1 fw=0 ans=1/1 ...                  pick of the answer
+D 1175556.0 ... rs=2 fw=1 ...  (rs 2, 3 six times to 1175673.3)
+D 1175694.7 ... req=1/1 op=1 inst=106096                lookup sent
+D 1175876.0 ... vrd=1/1                                 verdict taken
+```
+
+The filter word now holds, in bits 16 to 13, the fold `inst[3:0] ^ inst[7:4]`
+of its head entry's instrument, and row 2i of every entry holds, in bits 3
+to 0, the fold of the entry it links to. Both bits were free, because row
+2i's copy of the value before is not read. A walk therefore knows before it
+reads an entry whether that entry is of another instrument. Such an entry's
+row 2i+1 is not read, the next entry's row 2i is read from the link as it
+leaves the block RAM, and the registered set test decides one cycle later
+whether that read is used. An entry of another instrument now costs one
+cycle when its fold differs from the lookup's, and two otherwise.
+
+The first form compared the fold of the entry just read from the block RAM
+output and failed 125 MHz (seed 1 102.74 MHz, seed 2 103.14 MHz), from
+`log_high` through six LUT levels into the log's read address. With the
+fold carried one entry ahead, the block RAM output passes only the link's
+multiplexer. The pending mark of an entry is now compared as the entry is
+taken, from registered copies of the mark, and no longer from the read
+address. The commands above give the figures in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,085 | 1,142 |
+| CCU2C | 109 | 109 |
+| TRELLIS_FF | 964 | 990 |
+| TRELLIS_DPR16X4 (LUT RAM) | 41 | 41 |
+| DP16KD | 15 | 15 |
+| TRELLIS_COMB (placed) | 1,631 | 1,688 |
+| Fmax seed 1 / 2 (MHz) | 143.51 / 136.52 | 135.59 / 129.18 |
+
+```
+Info:         TRELLIS_COMB:    1688/  83640     2%
+Info: Max frequency for clock 'clk': 135.59 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 129.18 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: 4.80 ns logic, 2.94 ns routing                                    (seed 2)
+```
+
+Both worst paths run from the block RAM output of `log_high` (4.26 ns
+clock to out) through the link's multiplexer into the read address of
+`log_low`. The unit is 88 LUT sites over its 1,600-LUT estimate. `sram_ctrl`
+is unchanged and was not placed again (208.59 / 189.79 MHz in its own run
+record).
+
+The unit testbench has a new test, a failed copy of eight instruments in
+one write filter set and a lookup of a ninth instrument of that set. Its
+key to verdict is 36 cycles on the previous RTL, where the bound of 30
+fails, and 29 on this one. `make test-seq` gives 358 passed and 1 failed
+(K5), and `make test-units-back` 29,116 passed and 1 failed (the same K5
+row). On the previous RTL the same testbench gives 357 passed and 2 failed.
+`make test-seq-icarus` gives 333 passed and 33 failed, the same 33 checks
+of K27 as before, and the new test's key to verdict there is 30 cycles,
+at its bound.
+
+| Test | Bound (cycles) | Previous RTL | This RTL |
+|---|---|---|---|
+| filter hit waits for its own entry | 26 | 25 | 25 |
+| two queued copies, offsets 18 to 90 | 30 | 28 | 28 |
+| full filter set waits for its own instrument | 30 | 29 | 26 |
+| walk over a set of other instruments | 30 | 36 | 29 |
+
+`tb/top/run_verilator.sh --jobs 4 ci` gives 60 passed and 3 failed, the
+listed misses K50 (`lat_two_first_copies`, 769.6 ns), K52
+(`event_reserve_full`) and K53 (`event_stopped_limit`). The worst live
+latency of every latency scenario is listed in the following table, the
+before column from the same script on the previous RTL.
+
+| Scenario | Before (ns) | After (ns) |
+|---|---|---|
+| `lat_backlog_drain` | 669.1 | 669.1 |
+| `lat_fail_chains` | 553.1 | 553.1 |
+| `lat_fail_one_chain` | 547.4 | 547.4 |
+| `lat_fail_random` | 721.6 | 647.4 |
+| `lat_fail_replaying` | 557.1 | 557.1 |
+| `lat_fail_run` | 614.2 | 614.2 |
+| `lat_fail_run_sets` | 651.4 | 636.5 |
+| `lat_fail_shared_sets` | 551.4 | 543.4 |
+| `lat_fail_together` | 600.5 | 600.5 |
+| `lat_filter_generation` | 501.6 | 501.6 |
+| `lat_filter_set` | 567.4 | 541.1 |
+| `lat_gap_events` | 661.1 | 661.1 |
+| `lat_hot_instruments` | 535.4 | 535.4 |
+| `lat_restart_events` | 577.1 | 577.1 |
+| `lat_restore_behind` | 609.6 | 609.6 |
+| `lat_two_first_copies` | 769.6 | 769.6 |
+
+The worst verdict stage of `lat_fail_random` fell from 224.0 to 160.0 ns.
+An entry of another instrument with the lookup's fold still costs two
+cycles, and instruments chosen to share a set and a fold lengthen every
+walk in that set as before. The order of restores and lookups is unchanged,
+so the sequence models were not run again. Not run: `make synth pack`, a
+placement of the whole design, and the card-model self-test.
