@@ -868,19 +868,24 @@ void Run::evaluate(int c, Time t) {
                      (ch.flying[1] && ch.flight[1].packet == e);
     auto sb = ch.standby.find(e);
     if (in_flight || (sb != ch.standby.end() && !sb->second.ended)) break;
+    // E + 63 settled means that the next pass would leave the window, so E
+    // is released as if its timer had run out
+    bool full = ch.settled.count(e + kWindow - 1) > 0;
     if (sb != ch.standby.end()) {
       int other = 1 - sb->second.side;
-      bool expired = timer_expired(ch, c, t);
+      bool expired = timer_expired(ch, c, t) || full;
       bool overtaken = sb->second.own_good;
-      if (ch.passed[other] >= int64_t(e) || !up(c, other) || ch.last_failed[other] == int64_t(e) ||
-          overtaken || expired) {
-        if (expired) count("timeouts");
+      bool passed = ch.passed[other] >= int64_t(e);
+      bool failed = ch.last_failed[other] == int64_t(e);
+      if (passed || !up(c, other) || failed || overtaken || expired) {
+        if (expired) count(full ? "window_releases" : "timeouts");
         if (overtaken) count("overtaken_releases");
-        // A release by a later good end of the held copy's own line ends
-        // that line's demotion
-        if (overtaken && ch.demoted[sb->second.side]) {
+        // A release that the other line gave no cause for ends the held
+        // copy's line's demotion
+        bool idle = !passed && up(c, other) && !failed && !ch.flying[other];
+        if ((overtaken || expired) && idle && ch.demoted[sb->second.side]) {
           ch.demoted[sb->second.side] = false;
-          count("overtaken_promotions");
+          count(overtaken ? "overtaken_promotions" : "timeout_promotions");
         }
         flush();
         int copy = sb->second.copy;
@@ -895,12 +900,17 @@ void Run::evaluate(int c, Time t) {
     if (passed[0] != passed[1]) {
       int silent = passed[0] ? 1 : 0;
       bool expired = timer_expired(ch, c, t);
-      if (!up(c, silent) || expired) {
+      if (!up(c, silent) || expired || full) {
         if (expired) count("timeouts");
+        else if (full) count("window_releases");
         passed[silent] = true;
       } else {
         start_timer(ch, c, t);
       }
+    }
+    if (full && !passed[0] && !passed[1]) {
+      count("window_releases");
+      passed[0] = passed[1] = true;
     }
     if (!passed[0] || !passed[1]) break;
     if (run_count && run_first + run_count != e) flush();

@@ -932,9 +932,9 @@ static void test_slot_sharing() {
   CHECK_MSG(why.find("needs more than four standby slots") != std::string::npos,
             "other line's copy beside four held copies: " + why);
 
-  // B stays silent after 2, so A's 3 to 6, each alone, leave at the gap
-  // timeout as queued reissues and A stays demoted. A's 7 arrives inside
-  // all four check windows and finds a slot free or not.
+  // B stays silent after 2, so A's 3, alone, leaves at the gap timeout. B
+  // gave no cause for that release, so it ends A's demotion, and A's 4 to 7
+  // go first without taking a slot.
   auto alone = [](int count) {
     return std::string("start 500us\nend 1000us\nlag 0 1us\n") +
            "instruments 0 200 308\ntimeout 0 1us\n" +
@@ -943,20 +943,17 @@ static void test_slot_sharing() {
            "traffic 0 from 590us count " + std::to_string(count) +
            " every 13.3us size 1452 templates 1 pool 288 220\nfault 0 3-7 B lost\n";
   };
-  why = rejection(alone(4));
-  CHECK_MSG(why.empty(), "four copies of a demoted line released by the gap timeout: " + why);
-  if (why.empty()) {
-    Scenario s = parse_scenario_text(alone(4), "alone");
+  for (int count = 4; count <= 5; ++count) {
+    why = rejection(alone(count));
+    CHECK_MSG(why.empty(), "copies of a demoted line after a release by the gap timeout: " + why);
+    if (!why.empty()) continue;
+    Scenario s = parse_scenario_text(alone(count), "alone");
     Prediction p = predict(s, build_wire(s));
-    CHECK(p.counts["timeouts"] == 4 && p.counts["reissues"] == 4);
-    CHECK_MSG(p.counts["demotions"] == 1 && p.counts["overtaken_promotions"] == 0 &&
-                  p.counts["promotions"] == 0,
-              "a release by the gap timeout keeps the demotion");
+    CHECK(p.counts["timeouts"] == 1 && p.counts["reissues"] == 1);
+    CHECK_MSG(p.counts["demotions"] == 1 && p.counts["timeout_promotions"] == 1 &&
+                  p.counts["demoted_first_copies"] == 0,
+              "a release by the gap timeout ends the demotion");
   }
-  why = rejection(alone(5));
-  CHECK_MSG(why.find("a demoted line's copy") != std::string::npos &&
-                why.find("finds a standby slot free or not") != std::string::npos,
-            "demoted line's copy beside four queued reissues: " + why);
 
   // A repeat takes any free slot: B's 6 leads and fails while A's copy is
   // being stored in the third slot, and B's repeat takes the fourth.

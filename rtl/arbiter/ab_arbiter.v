@@ -383,6 +383,7 @@ module ab_arbiter #(
     reg  [3:0]  c_slot;
     reg         c_done;
     reg         c_timer_out;
+    reg         c_full;
 
     wire take_a = event_req[0] && (!event_req[1] || !pick_b);
     wire take_b = event_req[1] && !take_a;
@@ -421,6 +422,12 @@ module ab_arbiter #(
     wire [3:0] look_index   = look_seq[5:2];
     wire [3:0] look_word    = window_stale[look_index] ? 4'd0 : window_ram[look_index];
     wire [3:0] look_bit     = 4'd1 << look_seq[1:0];
+
+    // Packet E + 63 shares its bit with E - 1, which the scan cleared
+    wire [5:0] last_place   = expected[5:0] - 6'd1;
+    wire [3:0] last_index   = last_place[5:2];
+    wire [3:0] last_word    = window_stale[last_index] ? 4'd0 : window_ram[last_index];
+    wire       window_full  = last_word[last_place[1:0]];
 
     always @(posedge clk) begin
         if (window_write)
@@ -463,6 +470,7 @@ module ab_arbiter #(
             c_slot      <= 4'd0;
             c_done      <= 1'b0;
             c_timer_out <= 1'b0;
+            c_full      <= 1'b0;
         end else begin
             phase    <= fast_take ? PHASE_DECIDE : phase + 2'd1;
             look_own <= (phase == PHASE_PICK) && !fast_take && (take_a || take_b);
@@ -500,6 +508,7 @@ module ab_arbiter #(
                 c_passed    <= {last_valid[1] && reached_b, last_valid[0] && reached_a};
                 c_done      <= |(look_word & look_bit);
                 c_timer_out <= (wait_timer >= gap_timeout);
+                c_full      <= window_full;
                 for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
                     c_slot[slot_index] <= (slot_seq[slot_index] == look_seq);
             end
@@ -574,16 +583,25 @@ module ab_arbiter #(
 
     // A held copy also leaves once its own line has ended a later copy good,
     // because a line whose upstream stops with its PHY up is neither down
-    // nor passing, and the copy would otherwise wait for GAP_TIMEOUT. That
-    // release also ends the line's demotion, so its later copies go first
-    // instead of queueing one reissue per packet behind the shared token.
+    // nor passing, and the copy would otherwise wait for GAP_TIMEOUT. A full
+    // window releases E like the timer, so that the next pass cannot restart
+    // the numbering and discard the held copies behind E.
     wire overtaken  = !(newest_held[held_line] && newest_slot[held_line] == held_index);
+    wire waited     = c_timer_out || c_full;
     wire scan_issue = c_passed[!held_line] || !live[!held_line] || overtaken ||
-                      slot_first_failed[held_index] || c_timer_out;
-    // One line's pass makes E a gap only when the other line is down or the
-    // wait timer has run out
+                      slot_first_failed[held_index] || waited;
+
+    // A release that the other line gave no cause for ends the demotion, so
+    // the demoted line's later copies go first instead of queueing one
+    // reissue per packet behind the shared token. A first copy in flight on
+    // the other line shows that line still delivering.
+    wire other_idle = !c_passed[!held_line] && live[!held_line] && !inflight_valid[!held_line] &&
+                      !slot_first_failed[held_index];
+
+    // One line's pass makes E a gap only when the other line is down, the
+    // wait timer has run out or the window is full
     wire scan_gap   = (&c_passed) || (c_passed[0] && !live[1]) || (c_passed[1] && !live[0]) ||
-                      ((|c_passed) && c_timer_out);
+                      ((|c_passed) && c_timer_out) || c_full;
 
     reg  [2:0] d_scan;
     reg  [1:0] d_role;
@@ -703,7 +721,7 @@ module ab_arbiter #(
                                 d_drop_mates    <= (here_filling | here_held) &
                                                    ~(4'd1 << held_index);
                                 d_demote[!held_line] <= slot_first_failed[held_index];
-                                d_promote[held_line] <= overtaken;
+                                d_promote[held_line] <= (overtaken || waited) && other_idle;
                             end else begin
                                 d_scan <= SCAN_TIMED;
                             end
@@ -966,7 +984,7 @@ module ab_arbiter #(
                     stat[STAT_REISSUE] <= 1'b1;
                 end
 
-                // Demotion ended by a held copy that its own line overtook
+                // Demotion ended by a release the other line gave no cause for
                 if (|d_promote)
                     demoted <= demoted & ~d_promote;
 

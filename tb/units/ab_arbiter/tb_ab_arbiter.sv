@@ -974,13 +974,12 @@ module tb_ab_arbiter;
 
   // --------------------------------------------------------------------------
   // A is demoted by 1501 and B then stays silent with its PHY up. A sends
-  // 1502 to 1505 six periods apart, so each is held with no later end of A
-  // to release it and leaves at the 300-cycle GAP_TIMEOUT. A stays demoted,
-  // and with context 2 held back the four queued reissues keep every slot,
-  // so A's 1506 goes first. In the first pass it passes. In the second it
-  // fails, and B's intact copy 400 ns behind must be reissued. The arbiter
-  // drops that copy for want of a slot and reports 1506 as a packet gap, so
-  // the second pass fails and stays in as a known miss.
+  // 1502 to 1505 six periods apart, so 1502 is held with no later end of A
+  // to release it and leaves at the 300-cycle GAP_TIMEOUT. B has given no
+  // cause for that release, so it ends A's demotion, and 1503 to 1506 go
+  // first while context 2 is held back with 1502 queued. In the first pass
+  // 1506 passes. In the second it fails, and B's intact copy 400 ns behind
+  // finds a free slot and is reissued.
   task automatic test_demoted_queued();
     int base;
     int p;
@@ -1000,21 +999,22 @@ module tb_ab_arbiter;
       if (pass == 1) index = add_copy(1, 1506, base + 27 * p + 38, 2'd0, -1, 3);
       want(0, 1500, 2'd0, 0, -1);
       want(0, 1501, 2'd1, 0, -1);
+      for (int i = 3; i < 6; i++) want(0, 1500 + i, 2'd0, 0, -1);
       want(0, 1506, pass ? 2'd1 : 2'd0, 0, -1);
       want(1, 1501, 2'd0, 1, -1);
-      for (int i = 2; i < 6; i++) want(2, 1500 + i, 2'd0, 0, -1);
+      want(2, 1502, 2'd0, 0, -1);
       if (pass == 1) want(2, 1506, 2'd0, 1, -1);
       want_event(3'd4, 32'd1500, 32'd0);
       wait_lines();
       repeat (100) @(negedge clk);
       ctx_ready[2] = 1'b1;
       settle(1000);
-      compare_all(pass ? "demoted A's 1506 sent into four queued reissues fails, B's copy 400 ns behind" :
-                         "demoted A's 1506 sent into four queued reissues passes");
+      compare_all(pass ? "timeout release ends A's demotion, A's 1506 fails, B's copy 400 ns behind" :
+                         "timeout release ends A's demotion, A's 1503 to 1506 go first");
       check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
       check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
-      check(stat_count[4] == 4 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 4 + pass));
-      if (pass == 0) check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+      check(stat_count[4] == 1 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 1 + pass));
+      check(stat_count[6] == 1 + pass, $sformatf("%0d demotions, expected %0d", stat_count[6], 1 + pass));
     end
   endtask
 
