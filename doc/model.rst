@@ -478,8 +478,10 @@ it does, and no line is demoted. A good first copy settles its packet and demote
 that line's last failed first copy was the same packet. Demoting one line
 clears the demotion of the other, and no line is demoted while the other is
 down. A demoted line is promoted after its demotion run of good copies of any
-role, or when the scan reissues a held copy of it after the line has ended a
-later copy good.
+role, or when the scan reissues a held copy of it because the line has ended
+a later copy good, the gap timeout has run or the window is full, while the
+other line has not passed the packet, is up, has not failed it and has no
+first copy in flight.
 
 A line has passed every packet up to its newest copy that ended good, in any
 role. The arbiter then scans the expected packet E in packet order. A held
@@ -487,7 +489,8 @@ standby copy of E is reissued once the other line has passed E, is down, or
 has failed its first copy of E, once its own line has ended a later copy
 good, or after the gap timeout. Without any copy,
 E is a gap once both lines have passed it, or once one has and the other is
-down or the gap timeout has run. The scan stops at the first packet that
+down or the gap timeout has run. Once packet E + 63 is settled the window is
+full, and E is released as if the gap timeout had run. The scan stops at the first packet that
 must wait, and consecutive gaps found together form one packet gap event.
 
 After power-up and every ``decode_clk`` reset the arbiter is unsynchronized.

@@ -595,8 +595,10 @@ reissued.
 A packet missing on both lines becomes a packet gap event once both lines
 have passed it. When one line is down, the packet is declared missing as soon
 as the other line has passed it. When a line is up but silent, the packet is
-declared missing 100 us after the first later packet. A line that is down or
-not in use passes no packet.
+declared missing 100 us after the first later packet, or as soon as the
+packet 63 places after it has been delivered, whichever comes first, so
+that a line delivering in order never leaves the 64-packet window. A line
+that is down or not in use passes no packet.
 
 A line whose copy fails while the other line's copy of the same packet is
 intact is demoted. A demoted line's copies are stored only as standby copies,
@@ -604,15 +606,18 @@ so a line that corrupts every packet is failed over as surely as a silent
 one. A demoted line's copy is forwarded as the first copy when every standby
 slot is in use. A stored copy of a demoted line is discarded when the other
 line's copy of its packet passes. It is reissued on context 2 instead once
-the other line has passed the packet, is down or has failed the packet, or
-once the demoted line has ended a later copy good. The demotion ends when
-the line has delivered 16 good packets in a row, or when a stored copy is
-reissued after the demoted line has ended a later copy good, because the
-other line's upstream has then stopped or lags. When that upstream stops
-while its PHY stays up, the copies already stored leave one packet after
-they arrived, the demoted line's later copies go first, and none is lost.
-The line is demoted again on its next failure while the other line's copy
-is intact.
+the other line has passed the packet, is down or has failed the packet, once
+the demoted line has ended a later copy good, or once the silent-line limit
+above (100 us or 63 later packets) has been reached. The demotion ends when the line
+has ended 16 copies in a row good, of any role, or when such a reissue is
+made while the other line has not passed the packet, is up, has not failed
+it and has no first copy in flight. The other line's upstream has then
+stopped or lags by more than a packet, and a single-packet gap on a line
+that keeps pace does not end the demotion. When that upstream stops while
+its PHY stays up, the copies already stored leave one packet after they
+arrived, the demoted line's later copies go first, and none is lost. The
+line is demoted again on its next failure while the other line's copy is
+intact.
 
 8.2 Decoding
 ------------

@@ -217,17 +217,30 @@ actions, in this order:
 4. If a standby copy of E is held, it is reissued as soon as one of the
    following holds: the other line has passed E, the other line is down,
    E's first copy has failed, the held copy's own line has ended a later
-   copy with status 0 while live, or the wait timer has reached
-   ``GAP_TIMEOUT``. Step 3 has already made sure that no copy of E is in
-   flight on the other line. When the held copy's own line has ended such a
-   later copy, the reissue also ends that line's demotion (section 11).
-5. If no copy of E exists, E is a gap when both lines have passed it, or
-   when one line has passed it and the other line is down or the wait timer
-   has reached ``GAP_TIMEOUT``. E then advances by one.
+   copy with status 0 while live, the wait timer has reached
+   ``GAP_TIMEOUT``, or the window is full. Step 3 has already made sure
+   that no copy of E is in flight on the other line. The reissue can also
+   end the held copy's line's demotion (section 11).
+5. If no copy of E exists, E is a gap when both lines have passed it, when
+   one line has passed it and the other line is down or the wait timer has
+   reached ``GAP_TIMEOUT``, or when the window is full. E then advances by
+   one.
 6. Otherwise the scan waits.
 
+The window is full when packet E + 63 is settled. The next packet in order
+then lies outside the window, and its pass would restart the numbering
+(section 12) and discard every held copy. Releasing E instead keeps a line
+that delivers packets in order inside the window however long the other
+line is silent. With 100-byte payloads a line passes 63 packets in about
+84 µs, inside the 100 µs of ``GAP_TIMEOUT`` at reset. E needs at most two
+scans (a reissue and an advance) for each packet of that line, and the end
+tokens of one line are at least 46 cycles apart. A line that skips packets
+while E waits can still pass a packet outside the window and restart the
+numbering.
+
 The wait timer counts ``decode_clk`` cycles while exactly one line has
-passed E, or while a held copy waits at E, and restarts when E moves.
+passed E, or while a held copy waits at E, and restarts when E moves or a
+held copy of E is reissued.
 Consecutive gaps form one run, and the run is reported as one packet gap
 event (``evt_seq`` the first missing packet, ``evt_count`` the number) in the
 first scan that does not find another gap. A run holds at most 63 packets,
@@ -348,9 +361,11 @@ The demotion ends in either of two ways:
 - The line has ended ``DEMOTION_RUN`` copies in a row with status 0,
   whatever their role. A bad status restarts the count, and only ends taken
   while the line is live count.
-- The scan reissues a held copy of the line while the line has ended a later
-  copy with status 0 while live (step 4 of section 7), whether or not
-  another release condition of step 4 holds as well.
+- The scan reissues a held copy of the line (step 4 of section 7) because
+  the line has ended a later copy with status 0 while live, because the wait
+  timer has reached ``GAP_TIMEOUT`` or because the window is full, and the
+  other line gives no sign of delivering. That is, the other line has not
+  passed E, is up, has not failed E and has no first copy in flight.
 
 The second way covers a line whose upstream stops while its PHY stays up,
 or that lags the demoted line by more than one packet. Such a line is
@@ -362,16 +377,27 @@ later copies go first, so its held copies no longer take one slot per packet
 while the reissue token is busy. The line is demoted again by the rule above
 on its next first copy that fails while the other line's copy is intact.
 
+A single-line gap on the other line keeps the demotion. When that line runs
+within one packet of the demoted line and loses E, its copy of E + 1 is in
+flight or has passed by the time the scan reissues the demoted line's held
+copy of E, so the line stays demoted. A gap of two or more packets on the other line leaves it without a
+first copy in flight at that scan, and it then ends the demotion like a
+pause of that line.
+
 With the control idle, the demotion flag is cleared 10 cycles after the
 releasing end token enters its line port, 6 cycles before the context takes
 the reissue's first beat (section 8.3), and each line event that the
 control takes first delays it by 4 cycles. A copy whose header the control
-takes before then is still given the role of a demoted line's copy.
+takes before then is still given the role of a demoted line's copy. After a
+release by the timer or a full window the flag is cleared in the act of the
+scan that reissues the copy.
 
 The last copy held before a pause of its own line has no later good end to
 release it. It waits at E for the other line's pass or for the wait timer,
 so it is reissued at most ``GAP_TIMEOUT`` cycles (100 µs at reset) after E
-reaches it, and the line stays demoted.
+reaches it. A release by the timer ends the demotion when the other line is
+idle as above, so copies held one at a time across pauses do not fill the
+slots with queued reissues.
 
 12. Numbering
 =============
@@ -472,14 +498,24 @@ a context held for a whole packet.
   card's one reissue token has sent it. Once such copies fill the four
   slots, the demoted line's next copy goes first for want of a slot, and if
   it fails, the other line's intact copy finds no slot and the packet is
-  lost.
+  lost. A release by the wait timer ends the demotion for the same reason.
+- A reissue ends the demotion only while the other line shows no sign of
+  delivering (section 11). A line that corrupts every second packet would
+  otherwise go first again after every single-line gap on the other line,
+  and its next corrupt first copy would cost a retract and a reissue.
+- A full window releases E like the wait timer rather than letting the next
+  pass restart the numbering. Both lose E if its copy was still to come,
+  but the restart would also discard the held copies behind E and report no
+  gap.
 - Copies under rules 2, 4 and 5 take any free slot. A slot kept free for
   rule 2 would cover only the first failure of a run, because a demoted
   line's copy that goes first and fails makes its packet's repair a queued
-  reissue that keeps a slot. A repeat keeps its slot only until the standby
-  copy beside it ends, and meanwhile neither line can bring a copy under
-  rule 2, because the standby copy's line is still sending that copy, so it
-  neither starts another copy nor has a first copy in flight.
+  reissue that keeps a slot. A repeat gives up its slot when the standby
+  copy beside it ends good, and keeps it as the queued reissue when that
+  copy ends bad (section 6.2). While that standby copy is still arriving,
+  neither line can bring a copy under rule 2, because the standby copy's
+  line is still sending that copy, so it neither starts another copy nor
+  has a first copy in flight.
 - The line "passes" a packet through its newest FCS-good copy of any role
   whose end is taken while the line is live. A line that is down or not in
   use passes nothing, so its copies never cause a gap. A mark left from
