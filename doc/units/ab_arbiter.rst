@@ -536,11 +536,11 @@ a context held for a whole packet.
 16. Resources
 =============
 
-Out of context (run i2 of the arbiter's out-of-context run record) the unit
-takes 2,523 TRELLIS_COMB cells (1,853 LUT4, 194 CCU2C and 30 LUT RAM
-blocks), 1,519 flip-flops and four DP16KD. It meets 125 MHz on seed 1
-(128.09 MHz) and misses it on seed 2 (121.64 MHz). Seeds 3 to 5 were not
-run on this RTL. The budget is 1,800 LUTs and four block RAMs, so the unit
-is 40% over in logic. The early header path costs
-about 250 LUT4 (the select of the header number ahead of the compares, a
-second read of the window and the early role).
+Out of context (run i3 of the arbiter's out-of-context run record) the unit
+takes 2,540 TRELLIS_COMB cells (1,854 LUT4, 197 CCU2C and 31 LUT RAM
+blocks), 1,520 flip-flops and four DP16KD. It misses 125 MHz on seed 1
+(117.99 MHz) and on seed 2 (122.56 MHz). Seeds 3 to 5 were not run on this
+RTL. The budget is 1,800 LUTs and four block RAMs, so the unit is 41% over
+in logic. The early header path costs about 250 LUT4 (the select of the
+header number ahead of the compares, a second read of the window and the
+early role).

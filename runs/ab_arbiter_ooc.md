@@ -409,3 +409,34 @@ committed RTL. With the control idle, the demotion flag was cleared 10
 cycles after the releasing end token entered the line port, and the
 reissue's first beat was taken 16 cycles after it, in both tests. Seeds 3 to 5 were not run, hold time was
 not examined, and the unit was not placed inside `feed_core`.
+
+## Window release and demotion end while the other line is idle (i3)
+
+The scan now also releases E when packet E + 63 is settled, as if the wait
+timer had run out, and a release by the own line's later good end, the
+timer or a full window ends the demotion only while the other line has not
+passed E, is up, has not failed E and has no first copy in flight
+(`ab_arbiter` datasheet 7 and 11). The window test reads a third copy of
+the 16 x 4 window at E - 1, from the `expected` register, so it stays off
+the header number select. The run used the flow of the first section,
+seeds 1 and 2 side by side.
+
+| Run | RTL                                  | LUT4 | CCU2C | LUT RAM | FF   | COMB | Seed 1 | Seed 2 |
+|-----|--------------------------------------|------|-------|---------|------|------|--------|--------|
+| i2  | held copy's release ends the demotion | 1853 | 194   | 30      | 1519 | 2523 | 128.09 | 121.64 |
+| i3  | as i2, window release, idle test     | 1854 | 197   | 31      | 1520 | 2540 | 117.99 | 122.56 |
+
+```
+i3 seed 1  decide register -> lineB_up term -> line_b queue head -> line_b.send_first -> ctx1_first CE
+                                                                    2.02 ns logic, 6.46 ns routing
+i3 seed 2  line_a.input_queue.write_ptr -> standby write select -> standby.write_addr
+                                                                    2.02 ns logic, 6.14 ns routing
+ERROR: Max frequency for clock 'decode_clk': 117.99 MHz (FAIL at 125.00 MHz)
+ERROR: Max frequency for clock 'decode_clk': 122.56 MHz (FAIL at 125.00 MHz)
+```
+
+Both worst paths have the logic depth of i1 and i2 and differ in routing
+only. Neither touches the new terms, and the first-copy decision and the
+header select are unchanged, so the 10 MHz loss on seed 1 is taken as
+placement spread. Both seeds miss 125 MHz. Seeds 3 to 5 were not run, hold
+time was not examined, and the unit was not placed inside `feed_core`.
