@@ -380,9 +380,9 @@ on its next first copy that fails while the other line's copy is intact.
 A single-line gap on the other line keeps the demotion. When that line runs
 within one packet of the demoted line and loses E, its copy of E + 1 is in
 flight or has passed by the time the scan reissues the demoted line's held
-copy of E, so the line stays demoted. A gap of two or more packets on the other line leaves it without a
-first copy in flight at that scan, and it then ends the demotion like a
-pause of that line.
+copy of E, so the line stays demoted. A gap of two or more packets on the
+other line leaves it without a first copy in flight at that scan, and it
+then ends the demotion like a pause of that line.
 
 With the control idle, the demotion flag is cleared 10 cycles after the
 releasing end token enters its line port, 6 cycles before the context takes
