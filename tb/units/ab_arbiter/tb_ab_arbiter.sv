@@ -1019,6 +1019,50 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // A is demoted by 1601 while B runs beside it and loses 1602 alone. In the
+  // first pass A leads 1603 by 30 cycles, so A's held 1603 ends good while
+  // B's first copy of 1603 is in flight. In the second B's header of 1603
+  // comes 2 cycles ahead, A's copy is its standby copy, and the two end
+  // almost together. Either way A's held 1602 is reissued, and B has given
+  // cause for it, so A stays demoted and its copies of 1604 and 1605, which
+  // lead again, are held and dropped when B's copies pass.
+  task automatic test_single_gap_demoted();
+    int base;
+    int p;
+    int index;
+    for (int pass = 0; pass < 2; pass++) begin
+      fresh(pass ? "single_gap_standby_demoted" : "single_gap_held_demoted", 120);
+      p = period();
+      base = cycle + 10;
+      index = add_copy(0, 1600, base, 2'd0, -1, 3);
+      index = add_copy(1, 1600, base + 30, 2'd0, -1, 3);
+      index = add_copy(0, 1601, base + p, 2'd1, -1, 3);
+      index = add_copy(1, 1601, base + p + 30, 2'd0, -1, 3);
+      index = add_copy(0, 1602, base + 2 * p, 2'd0, -1, 3);
+      index = add_copy(0, 1603, base + 3 * p + (pass ? 2 : 0), 2'd0, -1, 3);
+      index = add_copy(1, 1603, base + 3 * p + (pass ? 0 : 30), 2'd0, -1, 3);
+      for (int i = 4; i < 6; i++) begin
+        index = add_copy(0, 1600 + i, base + i * p, 2'd0, -1, 3);
+        index = add_copy(1, 1600 + i, base + i * p + 30, 2'd0, -1, 3);
+      end
+      want(0, 1600, 2'd0, 0, -1);
+      want(0, 1601, 2'd1, 0, -1);
+      for (int i = 3; i < 6; i++) want(1, 1600 + i, 2'd0, 1, -1);
+      want(2, 1601, 2'd0, 1, -1);
+      want(2, 1602, 2'd0, 0, -1);
+      want_event(3'd4, 32'd1600, 32'd0);
+      wait_lines();
+      settle(300);
+      compare_all(pass ? "B's 1603 leads A's standby copy after B lost 1602, A stays demoted" :
+                         "A's held 1603 ends beside B's first copy after B lost 1602, A stays demoted");
+      check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+      check(stat_count[4] == 2, $sformatf("%0d reissues queued, expected 2", stat_count[4]));
+      check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+      check(stat_count[0] == 2, $sformatf("%0d first copies from A, expected 2", stat_count[0]));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
   // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
   // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
@@ -1321,6 +1365,7 @@ module tb_ab_arbiter;
     test_demoted_slots_full();
     test_demoted_repair();
     test_demoted_queued();
+    test_single_gap_demoted();
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();
