@@ -810,6 +810,10 @@ Scenario                  Envelopes   Contents
                                       the other channels hold the reissue token,
                                       and its next copy fails and is reissued from
                                       the other line
+``window_release_held``   187         a demoted line's held copies wait behind a
+                                      packet it failed while the other line is
+                                      silent with its PHY up, until the window is
+                                      full, then one gap and four reissues
 ``wire_rate``             1,659       all six lines at wire rate, mixed templates,
                                       drifting clocks, standby copies filtered
 ``long_run``              84,883      1,400 packets per channel at wire rate with

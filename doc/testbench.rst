@@ -962,6 +962,11 @@ Scenario                    Case
                             B's next copy ends, which ends the demotion, so the copy held
                             beside it follows one packet later and B's later copies go
                             first, with no gap and no channel reset event.
+``window_release_held``     A is demoted, B stops with its PHY up, and A fails the next
+                            packet and fills the four slots with held copies. The
+                            100-byte packets that follow fill the window inside the gap
+                            timeout, so the failed packet must be one gap and the held
+                            copies reissued, with no channel reset event.
 ``a2_demoted_full``         A is demoted and loses a packet, so its held copies fill the
                             four slots, and its later copies must go first.
 ``a4_demoted_repair``       A is demoted and then alone sends four copies while the other
