@@ -1063,6 +1063,47 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // A is demoted by 1701 and leads B by 30 cycles while B loses 1702, 1704
+  // and 1706 alone. Context 2 is held back, so the reissue of B's 1701 and
+  // those of A's held 1702 and 1704 keep their slots, and A stays demoted
+  // because B passes each of them. A's held 1706 takes the fourth slot, so
+  // A's 1707 goes first and fails. B's intact copy 30 cycles behind must be
+  // reissued. The arbiter drops it for want of a slot and reports 1707 as a
+  // packet gap, so the test fails and stays in as a known miss.
+  task automatic test_single_gaps_slots_full();
+    int base;
+    int p;
+    int index;
+    fresh("single_gaps_slots_full", 120);
+    // A 1,000-cycle GAP_TIMEOUT reports a lost 1707 inside the wait below
+    cfg_write(16'h01, 32'd1000);
+    ctx_ready[2] = 1'b0;
+    p = period();
+    base = cycle + 10;
+    for (int i = 0; i < 8; i++) begin
+      index = add_copy(0, 1700 + i, base + i * p, (i == 1 || i == 7) ? 2'd1 : 2'd0, -1, 3);
+      if (i < 2 || i % 2 == 1) index = add_copy(1, 1700 + i, base + i * p + 30, 2'd0, -1, 3);
+    end
+    want(0, 1700, 2'd0, 0, -1);
+    want(0, 1701, 2'd1, 0, -1);
+    want(0, 1707, 2'd1, 0, -1);
+    want(1, 1703, 2'd0, 1, -1);
+    want(1, 1705, 2'd0, 1, -1);
+    want(2, 1701, 2'd0, 1, -1);
+    for (int i = 2; i < 7; i += 2) want(2, 1700 + i, 2'd0, 0, -1);
+    want(2, 1707, 2'd0, 1, -1);
+    want_event(3'd4, 32'd1700, 32'd0);
+    wait_lines();
+    repeat (100) @(negedge clk);
+    ctx_ready[2] = 1'b1;
+    settle(1500);
+    compare_all("demoted A beside B's single gaps fills the slots, A's 1707 fails, B's copy 30 cycles behind");
+    check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+    check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+    check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+  endtask
+
+  // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
   // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
   // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
@@ -1366,6 +1407,7 @@ module tb_ab_arbiter;
     test_demoted_repair();
     test_demoted_queued();
     test_single_gap_demoted();
+    test_single_gaps_slots_full();
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();

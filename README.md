@@ -103,7 +103,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 (two failed copies, the later one's verdicts back first) has no top-level scenario; the model's filter tag is exact and its generations are not modelled, and with two first copies it cannot reach a lookup that waits across a change of the replayed copy (F4, covered by the unit testbench); every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, but a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave; a second restore of a channel waits at its FIFO head, with the lookups behind it, until the first leaves the controller's restore register | the checker cannot see the other channels' load, and the controller keeps one restore register per channel |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
-| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the reference model rejects such scenarios | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5) |
+| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the reference model rejects such scenarios; unit test `single_gaps_slots_full` (a demoted line beside single-line gaps of the other line, context 2 held back) fails on it | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5) |
 | K34 | `scripts/mutants.py` counts a planted fault as caught on any failure of its check and does not first show that the check passes on the unmutated tree | CI's own steps run each check on the tree, but a step that already fails would hide a surviving fault |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
