@@ -49,3 +49,33 @@ no reissue for the same case. Tests for the window release and the
 single-line gap are not part of this change.
 
 Out-of-context figures are in the arbiter's out-of-context run record (i3).
+
+## Tests of the window release and the demotion end
+
+The scenario `window_release_held` holds the full-window case: A demoted
+by a bad 1001, B silent with its PHY up from 1004, A's 1004 bad, A's held
+1005 to 1008 in the four slots and A's 1004 to 1093 back to back in
+100-byte packets under the 100 us gap timeout. The model expects one
+packet gap for 1004, reissues of 1005 to 1008 and one channel reset
+event. The unit tests `single_gap_held_demoted` and
+`single_gap_standby_demoted` hold the single-line gap: B loses 1602 alone
+beside a demoted A, and A must stay demoted. `single_gaps_slots_full`
+repeats such gaps with context 2 held back until the slots are full and
+A's next first copy fails, and it expects B's intact copy to be reissued.
+
+| Run                                          | integ arbiter                    | arb17c arbiter          |
+|----------------------------------------------|----------------------------------|-------------------------|
+| `window_release_held`, model of this branch  | 0 passed, 1 failed (compare 0 of 16 lanes: gap of 1004 and held 1005 to 1008 missing) | 1 passed, 0 failed |
+| `window_release_held`, model and tree of integ | 1 passed, 0 failed (the model of integ predicts the restart: 2 channel resets, 1 reissue, no gap) | not run |
+| `make test-ab_arbiter`                       | 838 passed, 23 failed (both `single_gap` tests, and the two `demoted_queued` tests under their new expectation) | 926 passed, 4 failed |
+| `make test-model`                            | not run                          | 1,396 passed, 0 failed  |
+| `make test-units-front`                      | not run                          | 11,221 passed, 4 failed |
+| `run_verilator.sh --jobs 4 ci`               | not run                          | 63 passed, 2 failed     |
+
+The integ arbiter was run from this tree with `rtl/arbiter` of integ, so the
+expected lanes are those of the datasheet as it stands. The unit run on
+integ was made before `single_gaps_slots_full` was written. The four unit
+failures on arb17c are `single_gaps_slots_full`, listed under K33: B's copy
+of 1707 is dropped for want of a slot and 1707 becomes a packet gap. The
+two top-level failures are `lat_fail_random` and `lat_two_first_copies`,
+on latency only (K51 and K50).
