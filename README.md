@@ -111,7 +111,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
 | K39 | the last rounds of the ring manager (registered event placement and room credit) and of the checker (single-entry filter, sent marks, spacing count) were not given to a reviewer again; the review of the ring manager's event queues read documents that were still being written; findings E2 (two event frames ahead of an envelope) and F2 stay open, and the latency budget of specification 10.2 sums to 735 ns on its normal path | time; the earlier plans of all four changes were reviewed (`doc/design_review.rst` 5 to 7), and each change was tested by an engineer who did not write it |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
-| K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench covers full slots with context 2 held back (test `demoted_slots_full`) |
+| K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench fills the slots with queued reissues while context 2 is held back in test `single_gaps_slots_full` (K33); `demoted_slots_full` now ends the demotion with two slots free |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
 | K48 | an event frame reports ring manager drops that came after the event in its lane's order; a lane reset clears the dropped count, so drops before the reset are never reported; the bridge restarts a lane when the `LANE_RESET` write is answered, which interface 3.3 lets happen before the reset takes effect in `link_clk` (0.47 us of margin in `lane_reset_events`); interface 4.8 asks for no frame of the lane queued or in flight at a lane reset, which a lane holding events does not meet | found while `event_offered_retrain` and `lane_reset_events` were written; the compare checks only a lower bound of the dropped count |
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
