@@ -207,6 +207,12 @@ module seq_check (
     reg [3:0]  restore_pending;
     reg [3:0]  slot_older [0:3];
 
+    // Entries of a failed slot not yet sent. A failed slot gains no entry,
+    // so it leaves every walk and its replay ends with its last restore.
+    reg [6:0]  slot_unsent [0:3];
+    reg [3:0]  unsent_one;
+    reg [3:0]  unsent_none;
+
     // ------------------------------------------------------------------------
     // Lookup queue
     // ------------------------------------------------------------------------
@@ -687,6 +693,8 @@ module seq_check (
     reg  [3:0]  walk_fold;
     reg         next_other;
     reg  [3:0]  entry_next_fold;
+    reg         bg_turn;
+    reg         bg_kept;
 
     reg  [5:0]  entry_index;
     reg         entry_link_valid;
@@ -735,12 +743,16 @@ module seq_check (
     wire        answer_hit = probe_word[6:0] == answer_gen && {1'b0, probe_word[12:7]} < answer_count;
 
     // pick
+    // The background takes one entry after every walking lookup whenever
+    // its spacing allows, and keeps that entry, so that a stream of walking
+    // lookups cannot hold a replay open.
     wire        in_pick     = restore_state == RS_PICK;
+    wire        bg_ready    = bg_left && restore_gap <= 12'd2;
     wire        pick_link   = in_pick && walk_next;
-    wire        pick_answer = in_pick && !walk_next && answer_ok;
-    wire        pick_bg     = in_pick && !walk_next && !answer_ok && !walk_wait && bg_left &&
-                              restore_gap <= 12'd2;
-    wire        pick_finish = in_pick && !walk_next && !answer_ok && !walk_wait && !bg_left;
+    wire        pick_finish = in_pick && !walk_next && !bg_left;
+    wire        pick_bg     = in_pick && !walk_next && bg_ready &&
+                              (bg_turn || (!answer_ok && !walk_wait));
+    wire        pick_answer = in_pick && !walk_next && bg_left && answer_ok && !(bg_ready && bg_turn);
 
     // The entry in hand is passed over when it was sent before, or on a
     // walk when it is of another instrument. Row 2i is registered before
@@ -758,7 +770,12 @@ module seq_check (
                                (fetch_walk || restore_gap == 12'd0);
     wire        restore_done = in_assemble && (fetch_walk ? !walk_stall : entry_marked || restore_emit);
     wire        walk_follow  = entry_link_valid && entry_set == walk_set;
-    wire        bg_drop      = in_assemble && !restore_done && !fetch_walk && walk_wait;
+    wire        bg_drop      = in_assemble && !restore_done && !fetch_walk && walk_wait && !bg_kept;
+
+    // The last unsent entry of a slot ends the slot's walk and replay
+    wire        emit_last    = restore_emit && unsent_one[fetch_slot];
+    wire        walk_go      = walk_follow && !(fetch_walk && !entry_skip && unsent_one[fetch_slot]);
+    wire [3:0]  sent_bits    = emit_last ? 4'b0001 << fetch_slot : 4'b0000;
     wire        walk_chain   = in_assemble && fetch_walk && entry_link_valid && !walk_stall;
 
     // Skim of a walk
@@ -783,15 +800,16 @@ module seq_check (
     wire        walk_end     = (pick_answer && !answer_hit) || skim_end ||
                                (restore_done && fetch_walk && !walk_follow);
     wire [1:0]  walk_end_slot = pick_answer ? answer_slot : fetch_slot;
-    wire        restore_finish = pick_finish || (restore_load && restore_next_none);
+    wire        load_none      = restore_next_none || unsent_none[restore_next_slot];
+    wire        restore_finish = pick_finish || (restore_load && load_none);
     wire [1:0]  restore_finish_slot = restore_load ? restore_next_slot : restore_slot;
 
     wire [3:0]  push_bits   = (restore_push && end_slot_ok) ? 4'b0001 << end_slot : 4'b0000;
     wire [3:0]  finish_bits = (restore_finish && !(restore_load && restore_next_skip)) ?
                               4'b0001 << restore_finish_slot : 4'b0000;
     wire [3:0]  walked_bits = walk_end ? 4'b0001 << walk_end_slot : 4'b0000;
-    wire [3:0]  pending_next = (restore_pending | push_bits) & ~finish_bits;
-    wire [3:0]  need_keep    = need & ~walked_bits & ~finish_bits;
+    wire [3:0]  pending_next = (restore_pending | push_bits) & ~finish_bits & ~sent_bits;
+    wire [3:0]  need_keep    = need & ~walked_bits & ~finish_bits & ~sent_bits;
 
     always @(*) begin
         log_read   = in_pick || restore_state == RS_SECOND || walk_chain || in_skim;
@@ -945,6 +963,12 @@ module seq_check (
             restore_gap         <= 12'd0;
             bg_index            <= 6'd0;
             bg_left             <= 1'b0;
+            bg_turn             <= 1'b0;
+            bg_kept             <= 1'b0;
+            unsent_one          <= 4'd0;
+            unsent_none         <= 4'd0;
+            for (i = 0; i < 4; i = i + 1)
+                slot_unsent[i] <= 7'd0;
             fetch_walk          <= 1'b0;
             fetch_slot          <= 2'd0;
             fetch_index         <= 6'd0;
@@ -1193,7 +1217,7 @@ module seq_check (
                         restore_slot <= restore_next_slot;
                         bg_index     <= log_count[restore_next_slot][5:0] - 6'd1;
                         bg_left      <= 1'b1;
-                        if (!restore_next_none)
+                        if (!load_none)
                             restore_state <= RS_PICK;
                     end
                 end
@@ -1209,6 +1233,7 @@ module seq_check (
                         if (answer_hit)
                             restore_state <= RS_SECOND;
                     end else if (pick_bg) begin
+                        bg_kept       <= bg_turn;
                         fetch_walk    <= 1'b0;
                         fetch_slot    <= restore_slot;
                         fetch_index   <= bg_index;
@@ -1228,14 +1253,14 @@ module seq_check (
                     end
                 end
                 default: begin
-                    if (restore_done && walk_chain && walk_follow) begin
+                    if (restore_done && walk_chain && walk_go) begin
                         fetch_index   <= entry_link;
                         restore_state <= RS_SECOND;
                     end else if (restore_done || bg_drop) begin
                         restore_state <= RS_PICK;
                     end
                     if (restore_done && fetch_walk) begin
-                        walk_next  <= walk_follow && !walk_chain;
+                        walk_next  <= walk_go && !walk_chain;
                         walk_link  <= entry_link;
                         next_other <= entry_next_fold != walk_fold;
                     end
@@ -1244,6 +1269,8 @@ module seq_check (
                         if (bg_index == 6'd0)
                             bg_left <= 1'b0;
                     end
+                    if (emit_last && fetch_slot == restore_slot)
+                        bg_left <= 1'b0;
                 end
             endcase
 
@@ -1267,6 +1294,25 @@ module seq_check (
                 mark_data  <= entry_row;
             end else if (mark_write) begin
                 mark_valid <= 1'b0;
+            end
+
+            // background turn after every walking lookup
+            if (pick_bg)
+                bg_turn <= 1'b0;
+            else if ((walk_end || (emit_last && fetch_walk)) && need_keep == 4'd0)
+                bg_turn <= 1'b1;
+
+            // unsent entries of each failed slot
+            for (i = 0; i < 4; i = i + 1) begin
+                if (push_bits[i]) begin
+                    slot_unsent[i] <= log_count[i];
+                    unsent_one[i]  <= log_count[i] == 7'd1;
+                    unsent_none[i] <= log_count[i] == 7'd0;
+                end else if (restore_emit && fetch_slot == i[1:0]) begin
+                    slot_unsent[i] <= slot_unsent[i] - 7'd1;
+                    unsent_one[i]  <= slot_unsent[i] == 7'd2;
+                    unsent_none[i] <= unsent_one[i];
+                end
             end
 
             // slots not yet replayed, in the order of their failures, and
