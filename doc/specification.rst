@@ -691,7 +691,9 @@ order of the failed ends, and compares the whole instrument of each entry.
 The walk sends the unsent entries of its instrument at once, newest first,
 and passes over the others. A lookup is never sent while the checker's
 restore register holds a restore, so a restore of its instrument that the
-background replay sent is always ahead of it.
+background replay sent is always ahead of it. A failed copy gains no
+entries, so once its last unsent entry is sent, by a walk or by the
+background, its replay ends and no lookup walks it again.
 
 In the background, the replayed copy's entries are sent from the newest
 index down, and entries that a walk has sent are passed over. Both send the
@@ -699,10 +701,13 @@ entries of one instrument in one copy newest first, and the copies in the
 order of their failed ends. Background restores are spaced so that a
 channel averages at most one restore every ten ``decode_clk`` cycles,
 counting the restores of walks, and they leave only when no lookup is
-ready. The SRAM load of three channels replaying at once is derived in
-10.1, and a 45-entry log takes about 4.8 us. A walk sends one restore for
-each entry of its instrument, so the request FIFO holds one or two restores
-ahead of the lookup that waits.
+ready. The background reads at least one entry after every lookup that
+walked, so a replay ends in bounded time however many lookups walk its
+copy (``seq_check`` section 5). The SRAM load of three channels replaying
+at once is derived in 10.1, and a 45-entry log takes about 4.8 us. A walk
+sends one restore for each unmerged entry of its instrument in the failed
+copies, up to 23 for a copy whose entries alternate between two
+instruments, and these wait in the request FIFO ahead of the lookup.
 
 ``sram_ctrl`` takes each channel's requests in order. A restore moves from
 the FIFO head into the channel's restore register, and the requests behind
@@ -710,9 +715,10 @@ it go on. A second restore of the channel waits at the FIFO head, with the
 requests behind it, until the register is issued, and a register is filled
 at most once a controller frame. A lookup waits only while that register
 holds a restore of its own instrument. That restore is then issued in the
-first read slot of the next frame, ahead of every lookup, and the lookup in
+first read slot of a later frame, ahead of every lookup, and the lookup in
 the second, where it takes the restored word through the forwarding path,
-so it never sees the failed copy's write. Other restores are issued in read
+so it never sees the failed copy's write. The frame is the next one unless
+a table command or a lower channel's pair takes it. Other restores are issued in read
 slots that no lookup needs. The reissued copy is then checked with late
 allowed, once every restore of its copy has been sent. A checker neither
 requests nor keeps the reissue token while it has restores to send or a
@@ -960,8 +966,10 @@ offered 9 clocks later, so under load the 14 clocks overlap the frames
 ahead and add one frame time, 33.3 ns less than the table counts. The
 measured figures are kept in the run record of the latency scenarios.
 
-A lookup that follows a late FCS failure also waits for the restores of its
-own instrument (8.4). When the failed copy did not write the instrument, the
+A lookup that follows a late FCS failure first waits at the failed end's
+barrier until the failed copy's open verdicts are back, up to 18
+``decode_clk`` cycles (192 ns), the longest key to verdict of an unloaded
+lookup. It then waits for the restores of its own instrument (8.4). When the failed copy did not write the instrument, the
 walk of the copy's filter set adds three ``decode_clk`` cycles (32 ns). When
 the copy wrote it once and no other entry shares its set, the filter
 answer, two log reads, the checker's restore register and the request port
@@ -969,13 +977,20 @@ add six cycles, and ``sram_ctrl`` issues the restore and the lookup in one
 frame, so the verdict comes 25 cycles after the key in the unit testbench
 instead of 15 to 18. At wire rate that is 267 ns after the key and 75 ns
 after the last byte, 59 ns more than the stage table allows, and with every
-other stage at its allocation the envelope would take 794 ns. Each further
+other stage at its allocation the envelope would take 794 ns, and 986 ns
+with the whole barrier wait ahead of it. Each further
 entry of its set in the failed copy adds one cycle (10.7 ns) when the fold
 ``inst[3:0] ^ inst[7:4]`` of its instrument differs from the lookup's and
 two cycles (21 ns) otherwise, each further failed copy not yet replayed
 about three (32 ns), and each further restore
-of its instrument one controller frame (40 ns). These cases are not exempt,
-and with the full allowance they exceed the bound as the normal path does.
+of its instrument one controller frame (40 ns). No lookup walks a copy
+whose entries have all been sent. In a copy of 22 entries that alternate
+between two instruments of one set, the first lookups of the two
+instruments send every entry, so the next packet's keys at wire rate wait
+at most 105 cycles (1.12 us) from key to verdict, and no key is dropped
+(``seq_check`` section 6).
+These cases are not exempt, and with the full allowance they exceed the
+bound as the normal path does.
 
 The bound holds for every live envelope, with the exemptions listed below.
 
@@ -1001,7 +1016,8 @@ Two Murphi models were checked with Rumur before the RTL of the blocks they
 cover: the link and lane protocol, and the sequence table's read-modify-write
 pipeline. The sequence model holds the undo rule of 8.4 as it stands, with
 each lookup walking its own set in every failed copy whose barrier has
-lifted. It runs in two forms. In the first, each of two first copies passes
+lifted. It leaves out the filter sets, links and generations, the sent
+marks and unsent counts, the cost of a walk and the restore spacing. It runs in two forms. In the first, each of two first copies passes
 or fails. In the second, both fail, and a lookup of a third copy that
 arrived after both failures walks the copy queued behind the replay of the
 other. Their sizes, state counts and what they leave out are recorded in

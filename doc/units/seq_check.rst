@@ -31,7 +31,7 @@ in arrival order by first-copy keys and ends. Buffers 10 to 15 hold reissue entr
 order only when they may be checked. A queue of buffer numbers gives the check
 order, and its head leaves as soon as its record is complete. A lookup queue
 of 16 places holds each lookup from its key until its verdict, and the undo
-logs are two DP16KD used as 512 rows of 71 bits. Their entries are linked
+logs are two DP16KD used as 512 rows of 72 bits. Their entries are linked
 into one chain per write filter set, and the filter, one more DP16KD, holds
 the chains' heads.
 
@@ -259,7 +259,12 @@ instrument of each with the lookup's, sends the entries of its own
 instrument that were not sent before and passes over the others. It
 follows a link only while the entry is in the lookup's set, which ends a
 chain that a stale word joined to another set. A walk's restores go without
-waiting for the spacing count. The lookup may leave once it has walked every
+waiting for the spacing count. Each failed slot counts its entries not yet
+sent, from its log count when its end is queued. A failed slot gains no
+entry, so when its last unsent entry is sent, by a walk or by the
+background, the slot leaves every walk at once, the walk in progress ends
+there, and the slot's replay ends at the next pick, or as it is loaded
+when it is still queued. The lookup may leave once it has walked every
 such slot and the restore register is empty, so every restore of its
 instrument is in the request FIFO ahead of it. A slot queued while the
 lookup waits is added to its walk. The slots of a new head are taken in its
@@ -277,9 +282,13 @@ entry's row 2i is read from the link in that row, and the registered set
 test of the following cycle decides whether that read is used, so such an
 entry costs one cycle. Any other entry goes through the assembly, where the
 next entry's row 2i is read from the registered link, and costs two cycles.
-A background entry is read only when the spacing count is two or less, and an
-entry in hand is dropped when a head lookup has a slot to walk, and read
-again later. The walk and the background send the entries of one instrument
+A background entry is read only when the spacing count is two or less.
+After every lookup that walked, the background has the next pick if its
+spacing count allows, and keeps the entry that it reads on that turn.
+Otherwise the walks come first, and an entry in hand is dropped when a
+head lookup has a slot to walk, and read again later. The background
+therefore reads at least one entry between two walking lookups, so a
+stream of lookups that walk the slot cannot hold its replay open. The walk and the background send the entries of one instrument
 in one slot newest first, and the slots in the order of their failed ends.
 
 Every entry sent, by the background or by a walk, sets a sent mark in bit
@@ -338,17 +347,30 @@ The undo log must cover a failing packet of each first-copy context and a new
 packet on the same context while the first one's restores are still being
 sent. A 1,472-byte payload holds at most 45 entries of 32 bytes, and a
 1,536-byte frame limit caps a packet at 47, so four slots of 64 entries cover
-two packets per context. Each entry takes two 71-bit rows, 512 rows in all.
+two packets per context. Each entry takes two 72-bit rows, 512 rows in all.
 
 A record is held from its key until its verdict, which takes 15 to 18 cycles
 unloaded. Behind a failed end, its lookup also waits for the rest of the
-failed copy's verdicts (about 12 cycles) and for its walks. A copy of 45
-instruments spread evenly over the 256 sets leaves about four sets with two
-entries, so a walk rarely passes over more than one entry of another
-instrument. At full decoder speed a context brings a key every eight cycles,
-so a barrier holds about two keys of the other context and one of the same. The ten first-copy
-buffers keep two for ends, and a key that finds fewer than three free is
-dropped with statistic 9. The six reissue buffers cover the five items that
+failed copy's verdicts, up to 18 cycles, and for its walks. The walk of one
+failed slot reads each entry of the lookup's set once, after three cycles
+for the filter answer, so with E entries in the set it takes at most
+3 + 2E cycles, 93 for a copy of 45 entries that share one set and one fold.
+Its restores then leave ``sram_ctrl`` at one a controller frame. A slot is
+walked only while it holds an unsent entry, and the background reads at
+least one entry after every walking lookup, so a replay of n entries ends
+after at most n background entries. Each is separated from the next by at
+most one walking lookup and the spacing count, which bounds a 45-entry
+replay at about 45 x (93 + 3 + 10) = 4,770 cycles (51 us) whatever the
+lookups do.
+
+The ten first-copy buffers keep two for ends, so at most eight keys are
+open, and a key that finds fewer than three free is dropped with
+statistic 9. At wire rate eight keys span 192 cycles. The stream of two
+instruments in one set in section 6 waits at most 80 cycles and drops no
+key. A failed copy whose entries crowd one set and one fold makes every
+lookup of that set wait up to 93 cycles for its walk, more than three keys
+at wire rate, so keys of such a set can be dropped until the slot's last
+unsent entry is sent (decision 9). The six reissue buffers cover the five items that
 can follow ``reissue_go``.
 
 The resources of one instance are listed in the following table, from the
@@ -357,9 +379,9 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        1,688   placed, of 1,142 LUT4, 109 carry cells and 41 LUT RAM blocks
-Flip-flops       990     marks, queue pointers, request and output registers
-DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 71),
+LUT sites        1,790   placed, of 1,196 LUT4, 125 carry cells and 41 LUT RAM blocks
+Flip-flops       1,028   marks, queue pointers, request and output registers
+DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 72),
                          1 for the write filter and chain heads (1,024 x 18)
 ================ ======= =============================================================
 
@@ -374,7 +396,7 @@ budget's 6, and the whole design 173 of the device's 208 against the
 requirements' 137. The last synthesis of the whole design gave 172, before
 each checker gained its filter and the controller lost the two of its
 restore store, and the design has not been synthesized since. The unit is
-88 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+190 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
@@ -404,7 +426,7 @@ key to verdict after a failure, instrument not   18 to 21
 written by the failed copy
 key to verdict after a failure, instrument       25 or fewer (267 ns)
 written once, no other entry in its set
-key to verdict after a failure, instrument       26 or fewer
+key to verdict after a failure, instrument       27 or fewer
 written twice, one other instrument in its set
 key to verdict after a failure, instrument not   29 or fewer
 written, eight other instruments in its set
@@ -434,6 +456,39 @@ and each further restore of its instrument one controller frame (40 ns),
 because a second restore waits at the FIFO head for the channel's restore
 register. The 45-entry row is from the unit testbench's burst, whose first
 key after the failure is an instrument that the failed copy wrote.
+
+Two instruments that alternate in one set give the longest walks that a
+first copy at wire rate repeats, and the following stream is the bound
+that verification uses. Channel 0 owns X = 0x00101 and Y = 0x00202, both
+in set 0x00, with folds 1 and 2. The first copy of packet N carries 22
+entries that write X and Y in turn, X first, each with the next sequence
+number of its instrument, so none is merged and the set holds 22 entries.
+N ends with a failed FCS. Packets N+1 and later are first copies on the
+other line with the same 22 entries in the same order, at wire rate, one
+key every 24 cycles, and the first key of N+1 arrives at any time after
+N's failed end. The bounds of this stream are listed in the following
+table.
+
+============================================ ==================================
+Quantity                                     Bound
+============================================ ==================================
+walk of the first lookup of X, and of Y      36 cycles (3 + 11 x 2 + 11 x 1),
+                                             11 restores each
+lookups that walk the failed slot            the first of X and the first of Y
+key to verdict, every key of N+1 and later   105 cycles or fewer (1.12 us)
+keys dropped (statistic 9)                   none
+============================================ ==================================
+
+The first X key waits up to 18 cycles for the barrier and 3 for the filter
+answer, and its 11 restores leave ``sram_ctrl`` one a frame from about 3
+cycles into its walk, so its verdict comes at most 18 + 3 + 3 + 41 + 18 =
+83 cycles after its key. The first Y key comes 24 cycles later. Its walk
+starts when X is sent and its restores follow X's, so its verdict comes at
+most 22 frames after X's first restore and 18 cycles more, 101 cycles
+after its key. The two walks send every entry of the slot, so every later
+lookup goes without a walk and waits only for the restores still in the
+request FIFO. At most six keys are open at once, within the eight that
+the buffers allow.
 
 7. Resets
 =========
@@ -484,13 +539,25 @@ here.
 8. Only a write that follows the last entry logged is merged, because a
    search of the slot for the instrument would cost a comparator per entry.
    A run broken by a write of the other context, or of another instrument,
-   leaves one entry per part.
+   leaves one entry per part. A merge into the set's head entry would not
+   help the alternating stream of section 6, whose head is always the other
+   instrument's entry.
 9. The log links the entries of a set rather than of an instrument, because
    the filter word has room for one head and the log row for one link. A
    walk therefore passes over the entries of other instruments in its set,
    at one cycle each when their fold differs from the lookup's and two
    otherwise. Instruments chosen so that many share a set would lengthen
-   every walk in that set, up to 45 entries for one copy.
+   every walk in that set, up to 45 entries for one copy, and keys of that
+   set can then be dropped until the slot's last unsent entry is sent
+   (section 5).
+11. A failed slot leaves every walk as soon as its count of unsent entries
+    reaches zero, rather than when the background reaches its last index,
+    so entries that walks have already sent are not walked again. Sent
+    entries stay linked, because unlinking one in the middle of a chain
+    would rewrite its predecessor's row.
+12. The background takes a turn after every walking lookup and keeps the
+    entry that it reads on that turn, so a replay ends in bounded time
+    whatever the lookups do. This costs a walk at most three cycles.
 10. A lookup is never sent while the restore register holds a restore,
     whatever its instrument, because that costs at most a cycle and saves
     an instrument compare on the request path.

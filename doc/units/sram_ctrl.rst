@@ -37,8 +37,9 @@ snapshot. A restore at the head moves into the channel's restore register,
 so it does not hold up the lookups behind it, and it is issued in a read
 slot that no lookup needs. A lookup waits only while its channel's restore
 register holds a restore of the same instrument. That restore is then
-issued in slot A of the next frame and the lookup in slot B, where it reads
-the restored word through the forwarding path.
+issued in slot A of a later frame and the lookup in slot B, where it reads
+the restored word through the forwarding path. The frame is the next one
+unless a table command or a lower channel's pair takes it.
 
 2. Ports
 ========
@@ -274,18 +275,22 @@ the FIFO head until the first is issued, and the channel's later requests
 wait behind it. A register is filled at most once a frame, so restores that
 arrive together drain at one a frame (40 ns). The checker spaces background
 restores to one every ten ``decode_clk`` cycles on average, and these find
-the register empty. Restores that the checker sends without spacing, such as
-those of a walk that finds two entries of its instrument, or of walks in
-several slots, queue at the head in this way, with the lookups behind them.
+the register empty. Restores that the checker sends without spacing, the restores of a walk
+or of walks in several slots, queue at the head in this way, with the
+lookups behind them. A walk sends every unmerged entry of its instrument in
+the failed copies, up to 23 for one copy whose entries alternate between
+two instruments, so its lookup can wait that many frames.
 
 A lookup whose instrument equals that of its channel's register is not
-eligible on its own. Its restore is issued in slot A of the next frame, ahead
-of every lookup, and the lookup in slot B, one cycle later, where it takes
-the restore's result from the operation one cycle ahead (section 6).
+eligible on its own. Its restore is issued in slot A of a later frame,
+ahead of every lookup, and the lookup in slot B, one cycle later, where it
+takes the restore's result from the operation one cycle ahead (section 6).
 Restores and lookups of one instrument from one channel are so applied in
-request order. The pair is picked once a frame, so the lookup can wait up to
-a frame for it, and the other channels' lookups can then wait one frame
-more.
+request order. The pair is picked once a frame, and the next frame is used
+unless a table command (section 5.2) or the pair of a lower channel takes
+it. The lookup therefore waits up to a frame, one frame more for each lower
+channel with a pair in the same frame, and longer while table commands
+are written. The other channels' lookups can wait one frame more.
 
 7.2 Order
 ---------
@@ -388,8 +393,8 @@ here.
    with slot A first, so that it is picked in a phase without a decision.
 5. Each channel has one restore register. A second restore waits at its
    FIFO head. The checker's spacing of ten ``decode_clk`` cycles makes this
-   rare for background restores, but a walk that sends two restores waits
-   there one restore a frame.
+   rare for background restores, but the restores of a walk wait there one
+   a frame, up to 23 for one failed copy (section 7.1).
 6. A lookup with ``inrng`` clear reports the aliased word in its values before
    and after.
 7. A request with op 0 or 3 is discarded and counted.

@@ -753,3 +753,84 @@ cycles, and instruments chosen to share a set and a fold lengthen every
 walk in that set as before. The order of restores and lookups is unchanged,
 so the sequence models were not run again. Not run: `make synth pack`, a
 placement of the whole design, and the card-model self-test.
+
+## Unsent counts and the background's turn
+
+A failed copy that writes two instruments of one set in turn leaves a chain
+of one entry per write, because no write follows an entry of its own
+instrument. Every later lookup of either instrument walked the whole chain,
+entries already sent included, while the slot waited for the background,
+and the background dropped its entry in hand whenever a head lookup had the
+slot to walk. A copy of the unit testbench outside the tree, with X =
+0x00101 and Y = 0x00202 alternating in a 22-entry failed copy and six
+packets of the same entries behind it, showed the effect on the previous
+RTL. With a key every 24 cycles every lookup of the first packet behind the
+failure waited 51 to 63 cycles, and with a key every 8 cycles keys were
+dropped for lack of a buffer from the sixth key on (`key 514:106 of packet
+901 got no lookup`).
+
+Each failed slot now counts its entries not yet sent, loaded from its log
+count when its failed end is queued and lowered by every restore. The
+restore that sends the last one removes the slot from the pending and walk
+sets, ends the walk in progress at that entry and clears the background's
+remaining entries, so the slot is freed at the next pick. A slot queued
+behind the replay whose count is already zero is freed as it is loaded.
+After every lookup that walked, the background has the next pick when its
+spacing count allows, and it keeps the entry read on that turn. A replay
+therefore ends in bounded time whatever the lookups do. The turn is given
+per lookup rather than per walked slot, because a turn between the two
+slots of one lookup put three cycles into the two-queued-copies test
+(31 cycles against its bound of 30). A pick with no background entry left
+now ends the replay without waiting for the head lookup's walks.
+
+The same copy of the testbench gives the figures in the following table,
+worst key to verdict in cycles of packets N+1 to N+6, with N+1 placed 20
+cycles after N's failed end.
+
+| Key spacing | Previous RTL | This RTL |
+|---|---|---|
+| 24 cycles, wire rate | 63, every later key 51 to 54 | 63, from the third key on 15 to 19 |
+| 8 cycles, full decoder speed | keys dropped | 85, none dropped |
+
+With N+1 placed two cycles after the failed end, so that its first key
+waits at the barrier, this RTL gives 73 at wire rate and 103 at full
+decoder speed, again with no key dropped.
+
+That copy is not kept. The test of this stream is written from the bound
+in `doc/units/seq_check.rst` section 6 (105 cycles, no key dropped), which
+is derived from the cycle figures and not from these runs.
+
+The commands of the first section give the figures in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 (synthesis) | 1,142 | 1,196 |
+| CCU2C | 109 | 125 |
+| TRELLIS_FF | 990 | 1,028 |
+| TRELLIS_DPR16X4 (LUT RAM) | 41 | 41 |
+| DP16KD | 15 | 15 |
+| TRELLIS_COMB (placed) | 1,688 | 1,790 |
+| Fmax seed 1 / 2 (MHz) | 135.59 / 129.18 | 132.56 / 135.81 |
+
+```
+Info:         TRELLIS_COMB:    1790/  83640     2%
+Info: Max frequency for clock 'clk': 132.56 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 135.81 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: 2.51 ns logic, 4.72 ns routing                                    (seed 1, mark_valid to bg_turn)
+```
+
+The unit is now 190 LUT sites over its 1,600-LUT estimate. `make test-seq`
+gives 358 passed and 1 failed (K5). The unit test bounds hold, as listed
+in the following table.
+
+| Test | Bound (cycles) | Previous RTL | This RTL |
+|---|---|---|---|
+| filter hit waits for its own entry | 26 | 25 | 25 |
+| two queued copies, offsets 18 to 90 | 30 | 28 | 28 |
+| full filter set waits for its own instrument | 30 | 26 | 27 |
+| walk over a set of other instruments | 30 | 29 | 29 |
+
+The order in which the restores of one instrument leave is unchanged, since
+a slot is removed only when it holds no unsent entry, and the sequence model
+already waits only for unsent entries of the lookup's instrument. The
+sequence models were therefore not run again.
