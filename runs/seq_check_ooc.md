@@ -834,3 +834,34 @@ The order in which the restores of one instrument leave is unchanged, since
 a slot is removed only when it holds no unsent entry, and the sequence model
 already waits only for unsent entries of the lookup's instrument. The
 sequence models were therefore not run again.
+
+`make test-units-back` gives 29,116 passed and 1 failed (K5).
+`tb/top/run_verilator.sh --jobs 4 ci` gives 60 passed and 3 failed, the
+listed misses K50, K52 and K53, as before. The worst live latency of every
+latency scenario is the same as on the previous RTL, as listed in the
+following table.
+
+| Scenario | Before (ns) | After (ns) |
+|---|---|---|
+| `lat_backlog_drain` | 669.1 | 669.1 |
+| `lat_fail_chains` | 553.1 | 553.1 |
+| `lat_fail_one_chain` | 547.4 | 547.4 |
+| `lat_fail_random` | 647.4 | 647.4 |
+| `lat_fail_replaying` | 557.1 | 557.1 |
+| `lat_fail_run` | 614.2 | 614.2 |
+| `lat_fail_run_sets` | 636.5 | 636.5 |
+| `lat_fail_shared_sets` | 543.4 | 543.4 |
+| `lat_fail_together` | 600.5 | 600.5 |
+| `lat_filter_generation` | 501.6 | 501.6 |
+| `lat_filter_set` | 541.1 | 541.1 |
+| `lat_gap_events` | 661.1 | 661.1 |
+| `lat_hot_instruments` | 535.4 | 535.4 |
+| `lat_restart_events` | 577.1 | 577.1 |
+| `lat_restore_behind` | 609.6 | 609.6 |
+| `lat_two_first_copies` | 769.6 | 769.6 |
+
+A failed copy whose entries crowd one set and one fold still costs up to
+93 cycles a walk, and keys of that set can then be dropped until the slot's
+last unsent entry is sent. No test covers that case yet. Not run: `make
+synth pack`, a placement of the whole design, the four-state unit run and
+the card-model self-test.
