@@ -1005,7 +1005,11 @@ at most 105 cycles (1.12 us) from key to verdict, and no key is dropped
 These cases are not exempt, and with the full allowance they exceed the
 bound as the normal path does.
 
-The bound holds for every live envelope, with the exemptions listed below.
+The bound of the requirements applies to every live envelope, with the
+exemptions listed below. The sums above do not show it for the normal path
+with the full allowance, nor for a lookup behind a late FCS failure, and
+these cases are known issues. The testbench checks every live envelope of
+every scenario against 700 ns.
 
 - A reissued entry is exempt, because its bytes arrived on the standby line
   before the failure, or the absence of the other line's copy, was known. Its latency is bounded by the reissue rate
