@@ -290,6 +290,7 @@ module tb_pool;
     accept_last = 2;
     reissue_descs = 0;
     addr_strict = 1'b1;
+    starve_scan = 0;
   endtask
 
   // ==========================================================================
@@ -304,7 +305,15 @@ module tb_pool;
   int           ready_in_reset = 0;
   int           valid_ready_multi = 0;
 
-  initial for (int p = 0; p < 3; p++) hold[p] = 1'b0;
+  // Decode clocks from one accepted envelope of a port to its next, 0 or 1
+  // for back to back
+  int           feed_pace = 0;
+  int           pace_left [0:2];
+
+  initial for (int p = 0; p < 3; p++) begin
+    hold[p] = 1'b0;
+    pace_left[p] = 0;
+  end
 
   function automatic int feed_size(input int p);
     case (p)
@@ -403,6 +412,7 @@ module tb_pool;
                     $sformatf("port %0d accepted, round robin expected port %0d", p, expected_port));
         accept_last = p;
         accept_cycle[p] = decode_cycle;
+        pace_left[p] = feed_pace;
         record_accept(p, feed_front(p));
         feed_pop(p);
       end
@@ -410,8 +420,12 @@ module tb_pool;
     if (accepted > 1) valid_ready_multi++;
 
     for (int p = 0; p < 3; p++) begin
-      if (feed_size(p) != 0 && !hold[p]) begin
+      if (pace_left[p] > 1) begin
+        pace_left[p]--;
+        env_valid[p] <= 1'b0;
+      end else if (feed_size(p) != 0 && !hold[p]) begin
         logic [533:0] item;
+        pace_left[p] = 0;
         item = feed_front(p);
         env_valid[p] <= 1'b1;
         env_data[p]  <= item[511:0];
@@ -480,18 +494,94 @@ module tb_pool;
   bit event_watch = 1'b0;
   bit strict_lanes = 1'b0;
 
-  // frm_ready: 0 stalled, 1 always, 2 one clock in nine as link_tx takes frames
+  // Frame log by clock: offer and take of every frame
+  int  frame_offer_cycle [0:MAXE-1];
+  int  frame_take_cycle  [0:MAXE-1];
+  int  offer_cycle = -1;
+  bit  offer_held = 1'b0;
+  logic [511:0] offer_payload;
+  logic [2:0]   offer_type;
+  logic [3:0]   offer_lane;
+
+  // link_tx-like consumer: intake as in the link datasheet 4.1, and one
+  // frame sent at phase 0 of every nine-clock link frame once its header
+  // has been the queue head for a clock
+  int  room_watch = -1;
+  int  room_lost_at = -1;
+  int  ready_pulses = 0;
+  int  consumer_phase = 0;
+  int  consumer_waiting [$];
+  int  consumer_last_take = -100;
+  int  link_slots = 0;
+  int  idle_slots = 0;
+  int  starved_slots = 0;
+  int  starve_scan = 0;
+
+  // Data envelope whose descriptor was taken by the given clock and whose
+  // frame has not been taken
+  function automatic bit data_waiting_since(input int limit);
+    while (starve_scan < acc_count && (acc_sent[starve_scan] || acc_vanish[starve_scan] ||
+                                       acc_class[starve_scan][1]))
+      starve_scan++;
+    for (int n = starve_scan; n < acc_count; n++)
+      if (!acc_sent[n] && !acc_vanish[n] && !acc_class[n][1] && acc_desc_cycle[n] >= 0 &&
+          acc_desc_cycle[n] <= limit)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   always @(posedge link_clk) begin
+    bit taken;
+    link_cycle++;
+    taken = frm_valid && frm_ready && !link_rst;
+
+    // frm_ready: 0 stalled, 1 always, 2 one clock in nine, 3 single takes
+    // on request, 4 link_tx-like consumer
     pace_count = (pace_count + 1) % 9;
+    consumer_phase = (consumer_phase + 1) % 9;
+    if (ready_mode == 4 && consumer_phase == 0) begin
+      link_slots++;
+      if (consumer_waiting.size() != 0 && consumer_waiting[0] <= link_cycle - 1) begin
+        void'(consumer_waiting.pop_front());
+      end else begin
+        idle_slots++;
+        if (data_waiting_since(link_cycle - 21)) starved_slots++;
+      end
+    end
+    if (ready_mode != 4) consumer_waiting.delete();
+    if (taken && ready_mode == 4) begin
+      consumer_waiting.push_back(link_cycle + 6);
+      consumer_last_take = link_cycle;
+    end
     case (ready_mode)
       0: frm_ready <= 1'b0;
       1: frm_ready <= 1'b1;
-      default: frm_ready <= (pace_count == 0);
+      2: frm_ready <= (pace_count == 0);
+      3: begin
+        frm_ready <= ready_pulses > 0 && frm_valid && !taken;
+        if (ready_pulses > 0 && frm_valid && !taken) ready_pulses--;
+      end
+      default: frm_ready <= (consumer_waiting.size() <= 2) && !taken &&
+                            (link_cycle - consumer_last_take >= 3);
     endcase
-  end
 
-  always @(posedge link_clk) begin
-    link_cycle++;
+    // First clock in which the watched lane shows no host room
+    if (room_watch >= 0 && room_lost_at < 0 && !link_rst && status_lanes[room_watch]) room_lost_at = link_cycle;
+
+    // An offered frame holds its kind, lane and payload until it is taken,
+    // except for the dropped counts of an event frame (bytes 20 to 51)
+    if (frm_valid && !link_rst && !offer_held) offer_cycle = link_cycle;
+    if (frm_valid && !link_rst && offer_held)
+      `CHECK_QUIET(frm_type == offer_type && frm_lane == offer_lane &&
+                   (frm_type == 3'd2 ? ({frm_payload[511:416], frm_payload[159:0]} ==
+                                        {offer_payload[511:416], offer_payload[159:0]})
+                                     : frm_payload == offer_payload),
+                   $sformatf("offered frame changed before its take (type %0d lane %0d, sequence %0d to %0d)",
+                             frm_type, frm_lane, offer_payload[511:480], frm_payload[511:480]));
+    offer_held = frm_valid && !taken && !link_rst;
+    offer_payload = frm_payload;
+    offer_type = frm_type;
+    offer_lane = frm_lane;
     if (link_rst && (desc_ready || free_valid || frm_valid || rd_en || tok_return || free_ready)) begin
       if (link_reset_leaks < 4)
         $display("INFO [%s] in link reset: desc_ready %b free_valid %b frm_valid %b rd_en %b tok_return %b free_ready %b",
@@ -611,7 +701,11 @@ module tb_pool;
       tok_out = 1'b0;
     end
 
-    if (frm_valid && frm_ready && !link_rst) take_frame();
+    if (taken) begin
+      frame_offer_cycle[frame_count] = offer_cycle;
+      frame_take_cycle[frame_count] = link_cycle;
+      take_frame();
+    end
   end
 
   // ==========================================================================
@@ -932,6 +1026,7 @@ module tb_pool;
   // ==========================================================================
   task automatic full_reset();
     ready_mode = 1;
+    feed_pace = 0;
     for (int p = 0; p < 3; p++) hold[p] = 1'b0;
     feed0.delete();
     feed1.delete();
@@ -1766,10 +1861,12 @@ module tb_pool;
     event_watch = 1'b0;
   endtask
 
-  // A descriptor taken after the event frame's read has started must wait
-  // for the visit and then see the lane without a slot and over 32 words.
+  // A data descriptor taken once the event frame has started, and with it
+  // taken the lane's last slot, must be judged against the cap of 32 of a
+  // lane without room. The frame starts up to a frame ahead of its read, so
+  // the start is taken from the lane's no-slot flag.
   task automatic test_event_room_edge();
-    int first, event_id, n, read_at, late_total, late_sent, early_lost;
+    int first, event_id, n, read_at, start_at, late_total, late_sent, early_lost;
     int ids [$];
     begin_test("data judged after the event takes the last slot");
     set_ring_size(0, 4);
@@ -1779,7 +1876,8 @@ module tb_pool;
     first = send_data(0, 13, 1'b0);
     wait_sent(first, 500);
 
-    // Event held back behind an offered frame and the one committed after it
+    // Event held back behind an offered frame and the one committed after
+    // it, so that it starts only once the link is released
     ready_mode = 0;
     repeat (4) @(posedge link_clk);
     void'(send_data(0, 0, 1'b0));
@@ -1788,18 +1886,25 @@ module tb_pool;
     event_id = send_event(0, 2, 16'h2000, 0);
     for (int i = 0; i < 34; i++) ids.push_back(send_data(0, 13, 1'b0));
     wait_queued(3000);
+    check(status_lanes[13] == 1'b0, "lane 13 keeps its last slot while the link is stalled");
 
     // Release the link with data streaming into the lane
+    room_lost_at = -1;
+    room_watch = 13;
     for (int i = 0; i < 30; i++) ids.push_back(send_data(1, 13, 1'b0));
     repeat (6) @(posedge decode_clk);
     ready_mode = 1;
     wait_queued(3000);
     wait_idle(2000);
+    room_watch = -1;
     n = acc_of(event_id);
     read_at = acc_read_cycle[n];
+    start_at = room_lost_at - 1;
     check(read_at >= 0 && acc_event_lanes[n] == 16'h2000,
           $sformatf("event sent to lane 13 with its last slot (read at %0d, lanes %h, lane sent count %0d)",
                     read_at, acc_event_lanes[n], tb_sent[13]));
+    check(room_lost_at >= 0 && start_at <= read_at,
+          $sformatf("event frame started at %0d, read at %0d", start_at, read_at));
 
     // Drain
     set_auto(13, 1'b1);
@@ -1810,19 +1915,19 @@ module tb_pool;
     foreach (ids[i]) begin
       int m;
       m = acc_of(ids[i]);
-      if (acc_desc_cycle[m] > read_at) begin
+      if (acc_desc_cycle[m] >= start_at) begin
         late_total++;
         if (acc_sent[m]) late_sent++;
       end else if (i < 34 && !acc_sent[m]) begin
         early_lost++;
       end
     end
-    $display("INFO [%s] %0d descriptors after the event read, %0d of them accepted", test_name,
-             late_total, late_sent);
+    $display("INFO [%s] event started %0d clocks before its read, %0d descriptors from the start, %0d of them accepted",
+             test_name, read_at - start_at, late_total, late_sent);
     check(early_lost == 0, $sformatf("%0d envelopes queued behind the event while the lane had room not sent",
                                      early_lost));
     check(late_total > 0 && late_sent == 0,
-          $sformatf("%0d of %0d descriptors taken after the event read accepted into a lane without a slot",
+          $sformatf("%0d of %0d descriptors taken from the event frame's start accepted into a lane without a slot",
                     late_sent, late_total));
     end_test();
   endtask
@@ -2121,6 +2226,307 @@ module tb_pool;
     wait_idle(500);
     check(status_pool[11:0] == idle_free, $sformatf("pool whole again: %0d free when idle, %0d before",
                                                     status_pool[11:0], idle_free));
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Frame rate under load and age order
+  // ==========================================================================
+  // A data envelope other than frame f's could be proposed in the first
+  // clock of f's offer: its descriptor was taken six clocks before and its
+  // frame came after f
+  function automatic bit successor_ready(input int f);
+    for (int n = 0; n < acc_count; n++)
+      if (!acc_class[n][1] && acc_desc_cycle[n] >= 0 && acc_desc_cycle[n] <= frame_offer_cycle[f] - 6 &&
+          acc_frame[n] > f)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // A data descriptor for the lane was taken in the clocks given
+  function automatic bit lane_descriptor(input int l, input int from, input int to);
+    for (int n = 0; n < acc_count; n++)
+      if (!acc_class[n][1] && acc_lane[n] == l && acc_desc_cycle[n] >= from && acc_desc_cycle[n] <= to)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Offer of the frame after f, counted from f's take: 7 clocks, or 8 when
+  // the take came in the first two clocks of f's offer, and 9 after an
+  // event frame
+  function automatic int offer_after(input int f);
+    if (frame_kind[f] == 2) return 9;
+    return (frame_take_cycle[f] - frame_offer_cycle[f] <= 1) ? 8 : 7;
+  endfunction
+
+  // Frames [first, last) under load. A frame whose successor could be
+  // proposed in its first offer clock must be followed on time, unless a
+  // descriptor for the successor's lane was in hand then, which makes the
+  // proposal fail (datasheet 6.4).
+  task automatic check_offer_gaps(input int first, input int last, input string what);
+    int timed, late, blocked, worst;
+    timed = 0;
+    late = 0;
+    blocked = 0;
+    worst = 0;
+    for (int f = first; f < last - 1; f++) begin
+      int gap;
+      gap = frame_offer_cycle[f + 1] - frame_take_cycle[f];
+      if (!successor_ready(f)) continue;
+      if (frame_kind[f + 1] == 1 && (frame_lane[f + 1] == frame_lane[f] ||
+          lane_descriptor(frame_lane[f + 1], frame_offer_cycle[f] - 12, frame_offer_cycle[f] + 1))) begin
+        blocked++;
+        if (gap > worst) worst = gap;
+        continue;
+      end
+      timed++;
+      if (gap != offer_after(f)) begin
+        late++;
+        if (late <= 4)
+          check(1'b0, $sformatf("frame %0d offered %0d clocks after the take of frame %0d (lane %0d), %0d expected",
+                                f + 1, gap, f, frame_lane[f], offer_after(f)));
+      end
+    end
+    $display("INFO [%s] %0d frames timed, %0d late; %0d after a frame of their lane or behind a descriptor for it, up to %0d clocks after the take",
+             what, timed, late, blocked, worst);
+    check(timed > 0 && late == 0, $sformatf("%0d of %0d frames offered later than 7 or 8 clocks after the take",
+                                            late, timed));
+  endtask
+
+  // Sixteen or three lanes fed by three ports at the decoders' entry rate
+  // of 32-byte entries (one envelope in eight decode clocks each), over
+  // twice the link's frame rate, with an always-ready or a link_tx-like
+  // consumer
+  task automatic test_sustained_load(input int mode, input int lanes);
+    int first, first_slots, first_starved;
+    string what;
+    if (mode == 1) what = $sformatf("sustained load, always ready, %0d lanes", lanes);
+    else what = $sformatf("sustained load, link_tx-like consumer, %0d lanes", lanes);
+    begin_test(what);
+    for (int l = 0; l < 16; l++) set_ring_size(l, 10);
+    wait_idle(200);
+    strict_lanes = 1'b1;
+    feed_pace = 8;
+    ready_mode = mode;
+    first = frame_count;
+    first_slots = link_slots;
+    first_starved = starved_slots;
+    for (int i = 0; i < 200; i++)
+      for (int p = 0; p < 3; p++) void'(send_data(p, pick(lanes), 1'b0));
+    wait_queued(20000);
+    wait_idle(20000);
+    check(frame_count - first == 600, $sformatf("%0d of 600 envelopes sent", frame_count - first));
+    for (int l = 0; l < 16; l++)
+      check_quiet(lane_head[l] == lane_tail[l],
+                  $sformatf("lane %0d holds %0d envelopes never sent", l, lane_tail[l] - lane_head[l]));
+    check_offer_gaps(first, frame_count, what);
+    if (mode == 4) begin
+      $display("INFO [%s] %0d link frames, %0d idle while envelopes were queued", what,
+               link_slots - first_slots, starved_slots - first_starved);
+      check(starved_slots == first_starved,
+            $sformatf("%0d link frames idle while envelopes were queued", starved_slots - first_starved));
+    end
+    ready_mode = 1;
+    feed_pace = 0;
+    strict_lanes = 1'b0;
+    end_test();
+  endtask
+
+  // Lane 6 holds the oldest head and lane 1 a younger one when a further
+  // descriptor for lane 6 is taken, at a swept offset. Lane 6 must keep its
+  // turn (datasheet 6.4).
+  task automatic test_age_with_descriptor();
+    int x, older, younger, later, covered;
+    begin_test("oldest head keeps its turn with a descriptor in hand");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    strict_lanes = 1'b1;
+    covered = 0;
+    for (int offset = 0; offset < 32; offset++) begin
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      hold[1] = 1'b1;
+      @(negedge decode_clk);
+      x       = send_data(0, 3, 1'b0);
+      older   = send_data(0, 6, 1'b0);
+      younger = send_data(0, 1, 1'b0);
+      later   = send_data(1, 6, 1'b0);
+      while (!(id_to_acc[younger] >= 0 && id_to_acc[younger] < acc_count)) @(negedge decode_clk);
+      repeat (offset / 2) @(negedge decode_clk);
+      hold[1] = 1'b0;
+      wait_queued(500);
+      wait_idle(500);
+      check_quiet(was_sent(x) && was_sent(older) && was_sent(younger) && was_sent(later),
+                  $sformatf("offset %0d: not every envelope sent", offset));
+      check_quiet(acc_frame[acc_of(older)] < acc_frame[acc_of(younger)] &&
+                  acc_frame[acc_of(younger)] < acc_frame[acc_of(later)],
+                  $sformatf("offset %0d: frames %0d (lane 6, oldest), %0d (lane 1), %0d (lane 6, newest) out of age order",
+                            offset, acc_frame[acc_of(older)], acc_frame[acc_of(younger)], acc_frame[acc_of(later)]));
+      // The later descriptor came after the older head was queued and
+      // before its frame could have been committed
+      if (acc_desc_cycle[acc_of(later)] >= acc_desc_cycle[acc_of(older)] + 3 &&
+          acc_desc_cycle[acc_of(later)] <= frame_offer_cycle[acc_frame[acc_of(older)]] - 7)
+        covered++;
+    end
+    $display("INFO [%s] %0d of 32 offsets with the descriptor taken while lane 6 waited for its commit",
+             test_name, covered);
+    check(covered > 0, "no offset put the descriptor before the commit of lane 6");
+    ready_mode = 1;
+    strict_lanes = 1'b0;
+    end_test();
+  endtask
+
+  // Single takes on request
+  task automatic take_one(input int limit);
+    int count, t;
+    count = frame_count;
+    @(negedge link_clk);
+    ready_pulses = 1;
+    t = 0;
+    while (frame_count == count && t < limit) begin
+      @(negedge link_clk);
+      t++;
+    end
+    ready_pulses = 0;
+    check(t < limit, $sformatf("no frame taken within %0d clocks", limit));
+  endtask
+
+  task automatic wait_offer(input int limit);
+    int t;
+    t = 0;
+    while (!frm_valid && t < limit) begin
+      @(posedge link_clk);
+      t++;
+    end
+    check(t < limit, $sformatf("no frame offered within %0d clocks", limit));
+  endtask
+
+  task automatic get_token(input int c);
+    bit got;
+    tok_req[c] = 1'b1;
+    wait_grant(c, 100, got);
+    check(got, $sformatf("token granted to channel %0d", c));
+  endtask
+
+  // While a data frame is offered, the next frame starts: its lane's
+  // credit, sent count and dropped count are taken and its reissue token
+  // is returned before the offered frame is taken (datasheet 6.6)
+  task automatic test_start_before_read();
+    int x, r, z, w, y, returns, drops, f;
+    begin_test("frame start ahead of its read");
+    set_ring_size(5, 1);
+    set_auto(5, 1'b0);
+    ready_mode = 3;
+    repeat (4) @(posedge link_clk);
+
+    // Credit and token of the frame behind an offered one
+    x = send_data(0, 5, 1'b0);
+    wait_queued(500);
+    wait_offer(200);
+    get_token(1);
+    returns = tok_returns;
+    r = send_data(1, 5, 1'b1);
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+    check(frm_valid && frame_count == 0, "first frame still offered");
+    check(tok_returns == returns + 1,
+          $sformatf("%0d token returns while the frame ahead is offered, 1 expected", tok_returns - returns));
+    check(status_lanes[5] == 1'b1, "lane 5 without host room once the second of its two slots is started");
+    take_one(100);
+    wait_offer(100);
+    check(frame_offer_cycle[0] >= 0 && link_cycle - frame_take_cycle[0] <= 8,
+          $sformatf("reissued frame offered %0d clocks after the take", link_cycle - frame_take_cycle[0]));
+    take_one(100);
+    check(was_sent(x) && was_sent(r) && tb_sent[5] == 2, "both frames sent with sequence words 1 and 2");
+    check(frame_offer_cycle[1] - frame_take_cycle[0] == 7,
+          $sformatf("reissued frame offered %0d clocks after a late take, 7 expected",
+                    frame_offer_cycle[1] - frame_take_cycle[0]));
+    check(tok_returns == returns + 1, "one token return for the reissued envelope");
+    z = send_data(0, 5, 1'b0);
+    wait_queued(500);
+    repeat (40) @(posedge link_clk);
+    check(!frm_valid && !was_sent(z), "third envelope waits for a slot");
+    set_auto(5, 1'b1);
+    take_one(200);
+    check(was_sent(z) && tb_sent[5] == 3, "third envelope sent after the reader position");
+    tok_req = 3'b000;
+    pulse_free(1);
+
+    // Dropped count of the frame behind an offered one
+    set_ring_size(6, 4);
+    set_auto(6, 1'b1);
+    set_quota(6, 2);
+    x = send_data(0, 6, 1'b0);
+    y = send_data(0, 6, 1'b0);
+    wait_queued(500);
+    wait_offer(200);
+    repeat (12) @(posedge link_clk);
+    drops = stat_count[3];
+    w = send_data(0, 6, 1'b0);
+    wait_queued(500);
+    check(frm_valid && stat_count[3] == drops + 1,
+          $sformatf("envelope behind the started frame dropped over quota 2 while the first is offered (%0d drops)",
+                    stat_count[3] - drops));
+    take_one(100);
+    take_one(100);
+    z = send_data(0, 6, 1'b0);
+    wait_queued(500);
+    take_one(100);
+    check(was_sent(x) && was_sent(y) && was_sent(z), "lane 6 envelopes sent");
+    check(frame_drop[acc_frame[acc_of(x)]] == 0 && frame_drop[acc_frame[acc_of(y)]] == 0,
+          $sformatf("frames started before the drop carry dropped %0d and %0d, 0 expected",
+                    frame_drop[acc_frame[acc_of(x)]], frame_drop[acc_frame[acc_of(y)]]));
+    f = acc_frame[acc_of(z)];
+    check(frame_drop[f] == 1, $sformatf("frame after the drop carries dropped %0d, 1 expected", frame_drop[f]));
+    ready_mode = 1;
+    wait_idle(500);
+    end_test();
+  endtask
+
+  // The offer of an event frame holds the next commit until its take, and
+  // the offer of a data frame does not (datasheet 5)
+  task automatic test_event_holds_commit();
+    int e, r, d, returns, fe, fr;
+    begin_test("event frame holds the next commit");
+    for (int l = 7; l < 10; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    ready_mode = 3;
+    repeat (4) @(posedge link_clk);
+    e = send_event(0, 3, 16'h0080, 0);
+    wait_queued(500);
+    wait_offer(200);
+    check(frm_type == 3'd2, "event frame offered");
+    get_token(1);
+    returns = tok_returns;
+    r = send_data(1, 8, 1'b1);
+    d = send_data(1, 9, 1'b0);
+    wait_queued(500);
+    repeat (30) @(posedge link_clk);
+    check(tok_returns == returns, "no token return while the event frame is offered");
+    take_one(100);
+    wait_offer(100);
+    check(tok_returns == returns + 1, "token returned between the event's take and the next offer");
+    repeat (20) @(posedge link_clk);
+    take_one(100);
+    wait_offer(100);
+    repeat (20) @(posedge link_clk);
+    take_one(100);
+    fe = acc_frame[acc_of(e)];
+    fr = acc_frame[acc_of(r)];
+    check(fe >= 0 && fr == fe + 1 && acc_frame[acc_of(d)] == fr + 1, "event, reissue and data frames in order");
+    check(frame_offer_cycle[fr] - frame_take_cycle[fe] == 9,
+          $sformatf("frame after the event offered %0d clocks after its take, 9 expected",
+                    frame_offer_cycle[fr] - frame_take_cycle[fe]));
+    check(frame_offer_cycle[fr + 1] - frame_take_cycle[fr] == 7,
+          $sformatf("frame after a data frame offered %0d clocks after its late take, 7 expected",
+                    frame_offer_cycle[fr + 1] - frame_take_cycle[fr]));
+    tok_req = 3'b000;
+    pulse_free(1);
+    ready_mode = 1;
+    wait_idle(500);
     end_test();
   endtask
 
@@ -2526,6 +2932,20 @@ module tb_pool;
     test_event_beside_resumed_backlog();
     full_reset();
     test_drops_beside_offered_event();
+    full_reset();
+    test_age_with_descriptor();
+    full_reset();
+    test_start_before_read();
+    full_reset();
+    test_event_holds_commit();
+    full_reset();
+    test_sustained_load(1, 16);
+    full_reset();
+    test_sustained_load(4, 16);
+    full_reset();
+    test_sustained_load(1, 3);
+    full_reset();
+    test_sustained_load(4, 3);
     full_reset();
     test_token();
     full_reset();
