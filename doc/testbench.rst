@@ -934,6 +934,61 @@ before ``fa33bb5``, both tests                 17,496 passed, 27 failed (offsets
                                                and 3 in the second test)
 =============================================  =========================================
 
+Four tests cover the frame timing of the ring manager datasheet (sections
+5, 6.4 and 6.6). ``sustained load`` feeds 600 envelopes from the three
+ports, one envelope in eight decode clocks on each port (the decoders' rate
+for 32-byte entries), into sixteen or three lanes. The link is always ready,
+or takes frames as ``link_tx`` does (intake as in the link datasheet 4.1, one
+frame sent at phase 0 of every nine-clock link frame once its header has been
+the queue head for a clock). A frame whose successor was queued six clocks
+before its offer must be followed 7 clocks after its take, or 8 when the take
+came in the first two clocks of the offer. Successors in the lane of the
+frame before and successors whose lane had a data descriptor in hand from 12
+clocks before the offer are left out and counted. With the ``link_tx``-like
+consumer no link frame may go out idle while an envelope queued 21 clocks
+earlier waits. ``oldest head keeps its turn with a descriptor in hand`` queues
+a head in lane 6 and a younger one in lane 1, and takes a further descriptor
+for lane 6 at 32 offsets. The three frames must leave in age order, and at
+least one offset must put the descriptor before the commit of lane 6.
+``frame start ahead of its read`` checks that the frame behind an offered
+data frame returns its reissue token, takes its lane's last slot and reads
+its lane's dropped count before the offered frame is taken, and that a drop
+after that start goes with the lane's next frame. ``event frame holds the next
+commit`` checks that no token is returned while an event frame is offered and
+that the next frame follows the event's take by 9 clocks and a data frame's
+late take by 7. A monitor in every test checks that an offered frame keeps its
+kind, lane and payload until its take, apart from an event frame's dropped
+counts. ``data judged after the event takes the last slot`` counts the
+descriptors that must be judged without room from the clock in which the
+event frame starts (the lane's no-slot flag rises a clock later) rather than
+from its read.
+
+The results on the committed ``ring_manager``, on that of ``d65a483`` and on
+scratch copies outside the repository with one rule broken are listed in the
+following table. The failures on the committed file are the known misses K58
+and K59.
+
+===================================================== ========================= ==========================================
+``ring_manager.v``                                    ``make test-pool``        Failing tests
+===================================================== ========================= ==========================================
+as committed (``a5f580f``)                            20,190 passed, 7 failed   sustained load, always ready, 16 and 3
+                                                                                lanes (K58); ``link_tx``-like consumer,
+                                                                                3 lanes, 11 idle link frames (K59)
+``d65a483``                                           20,175 passed, 35 failed  all four sustained loads (every timed
+                                                                                frame 9 to 12 clocks after its take, 2
+                                                                                and 1 idle link frames), age order at 7
+                                                                                of 32 offsets, frame start, event hold
+                                                                                (the data frame's 7 clocks)
+limit of a lane without room not applied              20,235 passed, 12 failed  event last slot (27 of 27 accepted),
+                                                                                stopped lanes, drops beside an event
+sequence word not held from the capture               20,190 passed, 189 failed offered frame changed before its take
+                                                                                (91 times, in 7 tests and the event
+                                                                                placement sweeps)
+next frame committed while an event frame is offered  20,028 passed, 36,814     event hold (token returned during the
+                                                      failed                    offer, next frame 7 clocks after the
+                                                                                take), event placement sweeps
+===================================================== ========================= ==========================================
+
 14. Scenarios of the Architecture Changes
 =========================================
 

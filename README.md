@@ -61,7 +61,7 @@ on the netlist of that RTL (S20).
 | Reference model tests | met | 837 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | met | 10,961 passed, 0 failed |
-| Back-end unit testbenches | partly | 29,070 passed, 1 failed, listed miss K5 |
+| Back-end unit testbenches | partly | 31,752 passed, 8 failed, listed misses K5, K58 and K59 (`make test-units-back`, Verilator `-j 4`) |
 | Top-level testbench, short scenarios, against the model | met | 57 of 57 scenarios match the model in every field and order |
 | 700 ns latency of every live envelope | not met | 55 of 57 scenarios pass their latency check (worst 669.1 ns in `lat_backlog_drain`; `wire_rate` worst 602.2 ns, mean 439.7 ns; after late FCS failures `lat_fail_run` 645.1 ns, `lat_restore_behind` 665.6 ns); `lat_filter_set` (921.1 ns) and `lat_filter_generation` (805.6 ns) miss it, K24; the budget of specification 10.2 sums to 735 ns, K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
@@ -80,8 +80,8 @@ on the netlist of that RTL (S20).
 
 ## Known issues
 
-Each row gives the issue and its reason. Rows K5 and K24 are the failing
-checks that `tests/known_misses.tsv` names; they stay in the tests.
+Each row gives the issue and its reason. The rows that
+`tests/known_misses.tsv` names are failing checks; they stay in the tests.
 
 | ID | Issue | Reason |
 |---|---|---|
@@ -115,3 +115,5 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
 | K48 | an event frame reports ring manager drops that came after the event in its lane's order; a lane reset clears the dropped count, so drops before the reset are never reported; the bridge restarts a lane when the `LANE_RESET` write is answered, which interface 3.3 lets happen before the reset takes effect in `link_clk` (0.47 us of margin in `lane_reset_events`); interface 4.8 asks for no frame of the lane queued or in flight at a lane reset, which a lane holding events does not meet | found while `event_offered_retrain` and `lane_reset_events` were written; the compare checks only a lower bound of the dropped count |
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
+| K58 | pool unit testbench, sustained load with an always-ready link: of the frames whose successor was in another lane with no descriptor for it in hand, 3 of 541 (sixteen lanes) and 1 of 372 (three lanes) are offered 14 to 22 clocks after a take, against the 7 or 8 of ring manager datasheet 5 | one case of an earlier run of the same load was traced: no frame was proposed for 10 clocks because a lane's unfold count reached 8 (datasheet 6.5); why the fold fell behind and the other cases were not traced |
+| K59 | pool unit testbench, sustained load on three lanes with a `link_tx`-like consumer: 11 of 615 link frames go out idle while envelopes are queued (with the ring manager of `d65a483`, 1 of 606 on three lanes and 2 of 608 on sixteen) | data descriptors for the winning lane taken back to back keep its proposals failing (datasheet 6.4), so frames follow a take by up to 26 clocks in this load, longer than the frames that the frame queue of `link_tx` holds |

@@ -793,3 +793,43 @@ FAIL lat_filter_set: sim exit 0, TB RESULT FAIL, compare 14 passed, 2 failed, fa
 - The ordering change has no test of its own in the pool testbench, and the early commit none beyond the top-level scenario.
 - The whole design was not synthesized or placed on this revision. Hold times, coverage, the netlist smoke test and the self-test were not run.
 - The change to the scheduling pipeline was not given to a design review.
+
+## 17. Tests of the early commit and the age order
+
+### 17.1 Cause
+
+Revision 16 had no test of its own in the pool testbench for the early commit or for the lane that keeps its turn with a descriptor in hand (16.4). Four tests were written from the ring manager datasheet (5, 6.4 and 6.6) and run against the committed file and against the file of `d65a483`, each through `make test-pool` with `BACK_RTL_pool` pointing at a copy outside the repository and Verilator's `-j 4` in place of `-j 0`.
+
+The three stimuli that revision 16 changed were read against the datasheet. The two reissue token cases keep their purpose, because with the frame behind the offered one committed and started, a second envelope ahead is what keeps the reissue waiting in its lane with room. The event that takes lane 13's last slot kept its stimulus but not its check, which counted the descriptors judged without room from the event's read. The frame now starts, and takes the slot, up to a frame before its read, so the check counts from the start, seen as the lane's no-slot flag.
+
+### 17.2 Results
+
+The results are listed in the following table.
+
+| Test                                              | `d65a483`                                   | `a5f580f`                                   |
+|---------------------------------------------------|---------------------------------------------|---------------------------------------------|
+| sustained load, always ready, 16 lanes            | 301 of 301 timed frames late (9 to 11)      | 3 of 541 late (14 and 22 clocks), K58       |
+| sustained load, `link_tx`-like consumer, 16 lanes | 300 of 300 late, 2 idle link frames of 608  | passed, 0 idle link frames of 605           |
+| sustained load, always ready, 3 lanes             | 127 of 127 late                             | 1 of 372 late (22 clocks), K58              |
+| sustained load, `link_tx`-like consumer, 3 lanes  | 97 of 97 late, 1 idle link frame of 606     | timing passed, 11 idle link frames of 615, K59 |
+| oldest head keeps its turn                        | 7 of 32 offsets out of age order            | passed, 9 offsets before the commit         |
+| frame start ahead of its read                     | 5 failed                                    | passed                                      |
+| event frame holds the next commit                 | 1 failed (9 clocks after a data frame)      | passed                                      |
+| `make test-pool`                                  | 20,175 passed, 35 failed                    | 20,190 passed, 7 failed                     |
+
+```
+FAIL [sustained load, always ready, 16 lanes] frame 464 offered 22 clocks after the take of frame 463 (lane 9), 8 expected
+FAIL [sustained load, link_tx-like consumer, 3 lanes] 11 link frames idle while envelopes were queued
+```
+
+The idle link frames of K59 were traced in an earlier run of the same load: lane 0 took five descriptors in a row, 3 to 4 clocks apart, while it was the winner, so each of its proposals failed, the pending flag never cleared between two descriptors, and the next frame followed the take by 20 to 24 clocks. The file of `d65a483` sends another lane in that case and loses fewer link frames, but it breaks the age order. One late frame of K58 (an earlier run, 14 clocks) was traced to an unfold count of 8 that held all proposals for 10 clocks. Why that lane's fold fell behind was not traced. A fold slot of the 16-clock rotation that meets the sequence word read of frames 8 clocks apart would explain it. The other late frames were not traced.
+
+Scratch copies with one rule broken were run to see the new checks fail. Applying the quota to a lane without room let 27 of 27 descriptors from the event's start into lane 13. Loading the sequence word in every clock changed 91 offered frames before their take. Committing while an event frame is offered returned the token during the offer and offered the next frame 7 clocks after the event's take.
+
+`make test-units-back`, with `-j 4` in place of `-j 0`, gives 31,752 passed, 8 failed, the failures being K5, K58 and K59.
+
+### 17.3 Not run or not met
+
+- K58 and K59 are open. No RTL was changed.
+- The datasheet sentences that frames follow a take by 7 or 8 clocks under load and that a failed proposal costs no link frame hold only without runs of descriptors for the winning lane and without a fold stall.
+- The top-level scenarios, the Icarus run of the pool testbench and the out-of-context runs were not run on this tree.
