@@ -178,6 +178,8 @@ struct Channel {
   int good_run[2] = {};
   int64_t passed[2] = {-1, -1};
   int64_t last_failed[2] = {-1, -1};
+  bool reach_valid = false;
+  uint32_t reach = 0;
   bool timing = false;
   uint32_t timer_packet = 0;
   Time timer_start = 0;
@@ -253,6 +255,7 @@ class Run {
   void poison_check(int c, uint32_t instrument, Time t, const char* what);
 
   void on_header(const Event& e);
+  void note_reach(const Event& e);
   void on_key(const Event& e);
   void on_orphan_key(const Copy& copy, const DecodedEntry& entry, Time nominal);
   void on_end(const Event& e);
@@ -735,6 +738,7 @@ void Run::restart(Channel& ch, int c, uint32_t packet, Time t) {
   ch.settled.clear();
   while (!ch.standby.empty()) discard_standby(ch, ch.standby.begin());
   ch.passed[0] = ch.passed[1] = -1;
+  ch.reach_valid = false;
   ch.timing = false;
   add_all_lanes(kKindReset, c, packet, 0, next_source++, t, t);
   count("channel_resets");
@@ -840,6 +844,19 @@ bool Run::timer_expired(const Channel& ch, int c, Time t) const {
   return ch.timing && ch.timer_packet == ch.expected && t >= ch.timer_start + s.timeout[c];
 }
 
+// A live header at E + 63 or E + 64 fills the window, so E moves on before
+// that copy ends and its pass cannot restart the numbering.
+void Run::note_reach(const Event& e) {
+  const Copy& copy = wire.copies[size_t(e.a)];
+  Channel& ch = channel[copy.channel];
+  if (!ch.synced || state[size_t(e.a)] == kIgnored) return;
+  uint32_t ahead = copy.header_seq - ch.expected;
+  if (ahead != kWindow - 1 && ahead != kWindow) return;
+  ch.reach_valid = true;
+  ch.reach = copy.header_seq;
+  evaluate(copy.channel, e.time);
+}
+
 // The scan of the expected packet E, in the order of the arbiter datasheet.
 // It stops at the first packet that must wait, so gaps and reissues are
 // declared in packet order, and consecutive gaps found together form one
@@ -870,7 +887,9 @@ void Run::evaluate(int c, Time t) {
     if (in_flight || (sb != ch.standby.end() && !sb->second.ended)) break;
     // E + 63 settled means that the next pass would leave the window, so E
     // is released as if its timer had run out
-    bool full = ch.settled.count(e + kWindow - 1) > 0;
+    uint32_t reach_ahead = ch.reach - e;
+    bool full = ch.settled.count(e + kWindow - 1) > 0 ||
+                (ch.reach_valid && (reach_ahead == kWindow - 1 || reach_ahead == kWindow));
     if (sb != ch.standby.end()) {
       int other = 1 - sb->second.side;
       bool expired = timer_expired(ch, c, t) || full;
@@ -882,8 +901,12 @@ void Run::evaluate(int c, Time t) {
         if (overtaken) count("overtaken_releases");
         // A release that the other line gave no cause for ends the held
         // copy's line's demotion
+        // A timer release alone keeps it while the other line has passed
+        // E - 1, because that line may only have lost E before a pause
         bool idle = !passed && up(c, other) && !failed && !ch.flying[other];
-        if ((overtaken || expired) && idle && ch.demoted[sb->second.side]) {
+        bool before = ch.passed[other] >= int64_t(e) - 1;
+        bool cause = overtaken || full || !before;
+        if (cause && idle && ch.demoted[sb->second.side]) {
           ch.demoted[sb->second.side] = false;
           count(overtaken ? "overtaken_promotions" : "timeout_promotions");
         }
@@ -1136,7 +1159,10 @@ Prediction Run::go() {
     Event e = queue.top();
     queue.pop();
     switch (e.type) {
-      case kHeader: on_header(e); break;
+      case kHeader:
+        on_header(e);
+        note_reach(e);
+        break;
       case kKey: on_key(e); break;
       case kCopyEnd: on_end(e); break;
       case kLineDown:

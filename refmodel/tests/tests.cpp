@@ -932,9 +932,10 @@ static void test_slot_sharing() {
   CHECK_MSG(why.find("needs more than four standby slots") != std::string::npos,
             "other line's copy beside four held copies: " + why);
 
-  // B stays silent after 2, so A's 3, alone, leaves at the gap timeout. B
-  // gave no cause for that release, so it ends A's demotion, and A's 4 to 7
-  // go first without taking a slot.
+  // B stays silent after 2, so A's 3, alone, leaves at the gap timeout and
+  // A stays demoted, because B has passed 2. A's 4 leaves the same way, and
+  // B has not passed 3, so that release ends A's demotion and A's 5 to 7 go
+  // first without taking a slot.
   auto alone = [](int count) {
     return std::string("start 500us\nend 1000us\nlag 0 1us\n") +
            "instruments 0 200 308\ntimeout 0 1us\n" +
@@ -949,7 +950,7 @@ static void test_slot_sharing() {
     if (!why.empty()) continue;
     Scenario s = parse_scenario_text(alone(count), "alone");
     Prediction p = predict(s, build_wire(s));
-    CHECK(p.counts["timeouts"] == 1 && p.counts["reissues"] == 1);
+    CHECK(p.counts["timeouts"] == 2 && p.counts["reissues"] == 2);
     CHECK_MSG(p.counts["demotions"] == 1 && p.counts["timeout_promotions"] == 1 &&
                   p.counts["demoted_first_copies"] == 0,
               "a release by the gap timeout ends the demotion");

@@ -355,6 +355,8 @@ module ab_arbiter #(
     reg  [31:0] reset_seq;
     reg  [23:0] wait_timer;
     reg         wait_timed;
+    reg         reach_valid;
+    reg  [31:0] reach_seq;
 
     // ------------------------------------------------------------------------
     // Pick and look
@@ -384,6 +386,8 @@ module ab_arbiter #(
     reg         c_done;
     reg         c_timer_out;
     reg         c_full;
+    reg  [1:0]  c_before;
+    reg         c_far;
 
     wire take_a = event_req[0] && (!event_req[1] || !pick_b);
     wire take_b = event_req[1] && !take_a;
@@ -429,6 +433,12 @@ module ab_arbiter #(
     wire [3:0] last_word    = window_stale[last_index] ? 4'd0 : window_ram[last_index];
     wire       window_full  = last_word[last_place[1:0]];
 
+    // A header at E + 63 or E + 64 also fills the window, so that E moves
+    // on before that copy ends and a lost or failed E + 63 cannot lead to a
+    // restart that discards the held copies behind E
+    wire [31:0] reach_delta = reach_seq - expected;
+    wire        reach_full  = reach_valid && (reach_delta == 32'd63 || reach_delta == 32'd64);
+
     always @(posedge clk) begin
         if (window_write)
             window_ram[window_index] <= window_data;
@@ -471,6 +481,8 @@ module ab_arbiter #(
             c_done      <= 1'b0;
             c_timer_out <= 1'b0;
             c_full      <= 1'b0;
+            c_before    <= 2'b00;
+            c_far       <= 1'b0;
         end else begin
             phase    <= fast_take ? PHASE_DECIDE : phase + 2'd1;
             look_own <= (phase == PHASE_PICK) && !fast_take && (take_a || take_b);
@@ -508,7 +520,10 @@ module ab_arbiter #(
                 c_passed    <= {last_valid[1] && reached_b, last_valid[0] && reached_a};
                 c_done      <= |(look_word & look_bit);
                 c_timer_out <= (wait_timer >= gap_timeout);
-                c_full      <= window_full;
+                c_full      <= window_full || reach_full;
+                c_before    <= {last_valid[1] && (reached_b || (&ahead_b)),
+                                last_valid[0] && (reached_a || (&ahead_a))};
+                c_far       <= (delta == 32'd63) || (delta == 32'd64);
                 for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
                     c_slot[slot_index] <= (slot_seq[slot_index] == look_seq);
             end
@@ -597,6 +612,10 @@ module ab_arbiter #(
     // the other line shows that line still delivering.
     wire other_idle = !c_passed[!held_line] && live[!held_line] && !inflight_valid[!held_line] &&
                       !slot_first_failed[held_index];
+
+    // A timer release alone keeps the demotion while the other line has
+    // passed E - 1, because that line may only have lost E before a pause
+    wire promote_cause = overtaken || c_full || (c_timer_out && !c_before[!held_line]);
 
     // One line's pass makes E a gap only when the other line is down, the
     // wait timer has run out or the window is full
@@ -721,7 +740,7 @@ module ab_arbiter #(
                                 d_drop_mates    <= (here_filling | here_held) &
                                                    ~(4'd1 << held_index);
                                 d_demote[!held_line] <= slot_first_failed[held_index];
-                                d_promote[held_line] <= (overtaken || waited) && other_idle;
+                                d_promote[held_line] <= promote_cause && other_idle;
                             end else begin
                                 d_scan <= SCAN_TIMED;
                             end
@@ -795,6 +814,8 @@ module ab_arbiter #(
             reset_seq         <= 32'd0;
             wait_timer        <= 24'd0;
             wait_timed        <= 1'b0;
+            reach_valid       <= 1'b0;
+            reach_seq         <= 32'd0;
             good_run          <= 8'd0;
             slot_line         <= 4'd0;
             slot_first_failed <= 4'd0;
@@ -841,6 +862,7 @@ module ab_arbiter #(
                     window_stale  <= 16'hFFFF;
                     wait_timer    <= 24'd0;
                     wait_timed    <= 1'b0;
+                    reach_valid   <= 1'b0;
                     last_valid    <= 2'b00;
                     reset_pending <= 1'b1;
                     reset_seq     <= ev_seq;
@@ -864,6 +886,11 @@ module ab_arbiter #(
                 case (ev_kind)
                     // Header of a copy
                     EV_HEADER: begin
+                        if (synced && c_far && live[me]) begin
+                            reach_valid <= 1'b1;
+                            reach_seq   <= ev_seq;
+                        end
+
                         copy_role[me]  <= d_role;
                         copy_slot[me]  <= d_free_index;
                         stat[STAT_FULL]    <= d_full;

@@ -974,12 +974,14 @@ module tb_ab_arbiter;
 
   // --------------------------------------------------------------------------
   // A is demoted by 1501 and B then stays silent with its PHY up. A sends
-  // 1502 to 1505 six periods apart, so 1502 is held with no later end of A
-  // to release it and leaves at the 300-cycle GAP_TIMEOUT. B has given no
-  // cause for that release, so it ends A's demotion, and 1503 to 1506 go
-  // first while context 2 is held back with 1502 queued. In the first pass
-  // 1506 passes. In the second it fails, and B's intact copy 400 ns behind
-  // finds a free slot and is reissued.
+  // 1502 to 1506 six periods apart, so 1502 is held with no later end of A
+  // to release it and leaves at the 300-cycle GAP_TIMEOUT. B has passed
+  // 1501, so that release keeps A demoted, and 1503 is held and leaves at
+  // the timer in the same way. B has not passed 1502 at that release, so it
+  // ends A's demotion, and 1504 to 1506 go first while context 2 is held
+  // back with 1502 and 1503 queued. In the first pass 1506 passes. In the
+  // second it fails, and B's intact copy 400 ns behind finds a free slot and
+  // is reissued.
   task automatic test_demoted_queued();
     int base;
     int p;
@@ -999,21 +1001,22 @@ module tb_ab_arbiter;
       if (pass == 1) index = add_copy(1, 1506, base + 27 * p + 38, 2'd0, -1, 3);
       want(0, 1500, 2'd0, 0, -1);
       want(0, 1501, 2'd1, 0, -1);
-      for (int i = 3; i < 6; i++) want(0, 1500 + i, 2'd0, 0, -1);
+      for (int i = 4; i < 6; i++) want(0, 1500 + i, 2'd0, 0, -1);
       want(0, 1506, pass ? 2'd1 : 2'd0, 0, -1);
       want(1, 1501, 2'd0, 1, -1);
       want(2, 1502, 2'd0, 0, -1);
+      want(2, 1503, 2'd0, 0, -1);
       if (pass == 1) want(2, 1506, 2'd0, 1, -1);
       want_event(3'd4, 32'd1500, 32'd0);
       wait_lines();
       repeat (100) @(negedge clk);
       ctx_ready[2] = 1'b1;
       settle(1000);
-      compare_all(pass ? "timeout release ends A's demotion, A's 1506 fails, B's copy 400 ns behind" :
-                         "timeout release ends A's demotion, A's 1503 to 1506 go first");
+      compare_all(pass ? "second timeout release ends A's demotion, A's 1506 fails, B's copy 400 ns behind" :
+                         "second timeout release ends A's demotion, A's 1504 to 1506 go first");
       check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
       check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
-      check(stat_count[4] == 1 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 1 + pass));
+      check(stat_count[4] == 2 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 2 + pass));
       check(stat_count[6] == 1 + pass, $sformatf("%0d demotions, expected %0d", stat_count[6], 1 + pass));
     end
   endtask
