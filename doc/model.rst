@@ -481,7 +481,8 @@ down. A demoted line is promoted after its demotion run of good copies of any
 role, or when the scan reissues a held copy of it because the line has ended
 a later copy good, the gap timeout has run or the window is full, while the
 other line has not passed the packet, is up, has not failed it and has no
-first copy in flight.
+first copy in flight. After the gap timeout alone the other line must not
+have passed the packet before it either.
 
 A line has passed every packet up to its newest copy that ended good, in any
 role. The arbiter then scans the expected packet E in packet order. A held
@@ -489,15 +490,18 @@ standby copy of E is reissued once the other line has passed E, is down, or
 has failed its first copy of E, once its own line has ended a later copy
 good, or after the gap timeout. Without any copy,
 E is a gap once both lines have passed it, or once one has and the other is
-down or the gap timeout has run. Once packet E + 63 is settled the window is
-full, and E is released as if the gap timeout had run. The scan stops at the first packet that
+down or the gap timeout has run. Once packet E + 63 is settled, or while the
+newest header taken at E + 63 or E + 64 on a live line is still at that
+distance, the window is full, and E is released as if the gap timeout had
+run. The scan stops at the first packet that
 must wait, and consecutive gaps found together form one packet gap event.
 
 After power-up and every ``decode_clk`` reset the arbiter is unsynchronized.
 The first copy that passes its FCS, or whose standby copy is reissued,
 restarts the numbering at its packet, and a channel reset event carrying that
-number follows its data in every lane. A first copy 64 or more packets away
-from the expected one restarts the numbering the same way when it passes.
+number follows its data in every lane. A first copy that lies outside the
+window when it passes restarts the numbering the same way, which takes a
+forward jump of 65 or more packets.
 
 5.2 Resets
 ----------

@@ -596,8 +596,10 @@ A packet missing on both lines becomes a packet gap event once both lines
 have passed it. When one line is down, the packet is declared missing as soon
 as the other line has passed it. When a line is up but silent, the packet is
 declared missing 100 us after the first later packet, or as soon as the
-packet 63 places after it has been delivered, whichever comes first, so
-that a line delivering in order never leaves the 64-packet window. A line
+packet 63 places after it has been delivered or a copy 63 or 64 places
+after it has started arriving, whichever comes first, so that a line
+delivering in order never leaves the 64-packet window, even when one of its
+copies fails. A line
 that is down or not in use passes no packet.
 
 A line whose copy fails while the other line's copy of the same packet is
@@ -611,11 +613,16 @@ the demoted line has ended a later copy good, or once the silent-line limit
 above (100 us or 63 later packets) has been reached. The demotion ends when the line
 has ended 16 copies in a row good, of any role, or when such a reissue is
 made while the other line has not passed the packet, is up, has not failed
-it and has no first copy in flight. The other line's upstream has then
-stopped or lags by more than a packet, and a single-packet gap on a line
-that keeps pace does not end the demotion. When that upstream stops while
-its PHY stays up, the copies already stored leave one packet after they
-arrived, the demoted line's later copies go first, and none is lost. The
+it and has no first copy in flight. After the 100 us limit alone the other
+line must not have passed the packet before it either. The other line's
+upstream has then stopped or lags by more than a packet, and a
+single-packet gap on a line that keeps pace does not end the demotion, also
+before a quiet period. When that upstream stops while its PHY stays up, the
+copies already stored leave one packet after they arrived, or, when the
+packet ahead of them is missing on both lines, once the window is full or
+the 100 us limit has run. The demoted line's later copies go first, and none
+is lost unless the demoted line skips two or more packets meanwhile, which
+restarts the numbering and discards the stored copies. The
 line is demoted again on its next failure while the other line's copy is
 intact.
 

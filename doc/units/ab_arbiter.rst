@@ -227,16 +227,21 @@ actions, in this order:
    one.
 6. Otherwise the scan waits.
 
-The window is full when packet E + 63 is settled. The next packet in order
-then lies outside the window, and its pass would restart the numbering
+The window is full when packet E + 63 is settled, or when the newest header
+taken on a live line at E + 63 or E + 64 since the last restart is still
+at E + 63 or E + 64. The next packet in order would
+otherwise lie outside the window, and its pass would restart the numbering
 (section 12) and discard every held copy. Releasing E instead keeps a line
 that delivers packets in order inside the window however long the other
-line is silent. With 100-byte payloads a line passes 63 packets in about
-84 µs, inside the 100 µs of ``GAP_TIMEOUT`` at reset. E needs at most two
-scans (a reissue and an advance) for each packet of that line, and the end
-tokens of one line are at least 46 cycles apart. A line that skips packets
-while E waits can still pass a packet outside the window and restart the
-numbering.
+line is silent. The header test covers a copy of E + 63 that fails its FCS
+or is lost upstream, because the header of E + 64 then fills the window and
+E moves on before that copy ends. With 100-byte payloads a line passes 63
+packets in about 84 µs, inside the 100 µs of ``GAP_TIMEOUT`` at reset. E
+needs at most two scans (a reissue and an advance) for each packet of that
+line, and the end tokens of one line are at least 46 cycles apart. A line
+that skips two or more packets while E waits can still pass a packet
+outside the window and restart the numbering, and the held copies behind E
+are then discarded.
 
 The wait timer counts ``decode_clk`` cycles while exactly one line has
 passed E, or while a held copy waits at E, and restarts when E moves or a
@@ -365,7 +370,9 @@ The demotion ends in either of two ways:
   the line has ended a later copy with status 0 while live, because the wait
   timer has reached ``GAP_TIMEOUT`` or because the window is full, and the
   other line gives no sign of delivering. That is, the other line has not
-  passed E, is up, has not failed E and has no first copy in flight.
+  passed E, is up, has not failed E and has no first copy in flight. When
+  the wait timer is the only reason, the other line must not have passed
+  E - 1 either.
 
 The second way covers a line whose upstream stops while its PHY stays up,
 or that lags the demoted line by more than one packet. Such a line is
@@ -396,21 +403,29 @@ The last copy held before a pause of its own line has no later good end to
 release it. It waits at E for the other line's pass or for the wait timer,
 so it is reissued at most ``GAP_TIMEOUT`` cycles (100 µs at reset) after E
 reaches it. A release by the timer ends the demotion when the other line is
-idle as above, so copies held one at a time across pauses do not fill the
-slots with queued reissues.
+idle as above and has missed at least E - 1 and E, so copies held one at a
+time across pauses do not fill the slots with queued reissues. A single-line
+gap of the other line just before a quiet period keeps the demotion. If
+that line has stopped instead, the release of the next held copy ends it,
+so one more reissue is queued.
 
 12. Numbering
 =============
 
 A first copy whose packet number lies outside E - 64 to E + 63 (a forward
-jump of 64 or more, or a restart of the numbering) is still sent
-cut-through. If its FCS passes, or its standby copy is reissued, the control
-restarts at that number: E becomes that packet (already settled), the window
-is cleared, every standby copy that is not queued is discarded, both lines'
-newest-packet marks are cleared, and a channel reset event (``evt_seq`` the
-new number, ``evt_count`` 0) follows in the next scan, after any gap run of
-the old numbering. Packets skipped by the jump are not reported as gaps. A
-copy with a corrupted number fails its FCS, so it changes nothing.
+jump, or a restart of the numbering) is still sent cut-through. If the
+number still lies outside when its FCS passes, or when its standby copy is
+reissued, the control restarts at that number: E becomes that packet
+(already settled), the window is cleared, every standby copy that is not
+queued is discarded, both lines' newest-packet marks are cleared, and a
+channel reset event (``evt_seq`` the new number, ``evt_count`` 0) follows in
+the next scan, after any gap run of the old numbering. Packets skipped by
+the jump are not reported as gaps. A header numbered E + 64 fills the window
+(section 7), so E moves on before that copy ends. A forward jump therefore
+restarts the numbering only from 65 packets, and a jump of exactly 64 is
+reported as gaps. A copy with a corrupted number fails its FCS, so it
+changes nothing, unless the number is E + 63 or E + 64, which releases E
+early.
 
 After ``decode_rst`` the arbiter is not synchronized: every packet counts as
 outside the window, and the first copy that passes its FCS sets the
@@ -498,7 +513,9 @@ a context held for a whole packet.
   card's one reissue token has sent it. Once such copies fill the four
   slots, the demoted line's next copy goes first for want of a slot, and if
   it fails, the other line's intact copy finds no slot and the packet is
-  lost. A release by the wait timer ends the demotion for the same reason.
+  lost. A release by the wait timer ends the demotion for the same reason,
+  but only when the other line has missed E - 1 as well. A single-line gap
+  just before a quiet period would otherwise end the demotion like a pause.
 - A reissue ends the demotion only while the other line shows no sign of
   delivering (section 11). A line that corrupts every second packet would
   otherwise go first again after every single-line gap on the other line,
@@ -506,7 +523,9 @@ a context held for a whole packet.
 - A full window releases E like the wait timer rather than letting the next
   pass restart the numbering. Both lose E if its copy was still to come,
   but the restart would also discard the held copies behind E and report no
-  gap.
+  gap. The header of E + 63 or E + 64 counts, whatever the copy's status,
+  because a failed or lost E + 63 would otherwise never fill the window.
+  Held copies are still discarded at a restart rather than reissued.
 - Copies under rules 2, 4 and 5 take any free slot. A slot kept free for
   rule 2 would cover only the first failure of a run, because a demoted
   line's copy that goes first and fails makes its packet's repair a queued
@@ -536,11 +555,11 @@ a context held for a whole packet.
 16. Resources
 =============
 
-Out of context (run i3 of the arbiter's out-of-context run record) the unit
-takes 2,540 TRELLIS_COMB cells (1,854 LUT4, 197 CCU2C and 31 LUT RAM
-blocks), 1,520 flip-flops and four DP16KD. It misses 125 MHz on seed 1
-(117.99 MHz) and on seed 2 (122.56 MHz). Seeds 3 to 5 were not run on this
-RTL. The budget is 1,800 LUTs and four block RAMs, so the unit is 41% over
+Out of context (run i4 of the arbiter's out-of-context run record) the unit
+takes 2,638 TRELLIS_COMB cells (1,916 LUT4, 213 CCU2C and 31 LUT RAM
+blocks), 1,556 flip-flops and four DP16KD. It meets 125 MHz on seed 1
+(125.16 MHz) and on seed 2 (130.19 MHz). Seeds 3 to 5 were not run on this
+RTL. The budget is 1,800 LUTs and four block RAMs, so the unit is 47% over
 in logic. The early header path costs about 250 LUT4 (the select of the
 header number ahead of the compares, a second read of the window and the
 early role).

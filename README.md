@@ -88,7 +88,7 @@ checks that `tests/known_misses.tsv` names; they stay in the tests.
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
 | K8 | logic cells at 74% of the device and 173 block RAMs against the customer's 137 | carries (about 7,500 cells) and LUT RAM (about 9,000 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (8,015 logic cells; with the envelope buffer about 10,300 against 3,500), the decoders (5,551 each against 5,000), the arbiters (2,511 each against 1,800), the checkers (1,845 each against 1,600) and the SRAM controller (1,552 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S20) |
 | K9 | every core clock misses its target after routing on all four seeds (R73 to R76), so no release bitstream exists, and the release checks of the routed seeds fail on the clocks and, on three seeds, on configuration crossings from `sys_clk` (7.25 to 9.99 ns against 6.67 and 8.00) | the placer spreads each unit over a large part of the device at 74% fill, so routing is most of every worst path; three placement methods (heap placer, unit regions, block RAMs fixed in unit regions, R64 to R66) gave no faster clock, and the RTL rounds of S18 to S20 (registered `sys_clk` boundaries, packer load, ring manager pipelining) cut the failing register inputs from 6,842 to 2,778 on the best seed and raised the best `sys_clk` from 73.9 to 98.1 MHz, `decode_clk` from 68.1 to 79.2 and `link_clk` from 93.7 to 105.8; the ring manager (K10) holds most failing `link_clk` inputs, an arbiter input round that reached 136 MHz out of context cost a `decode_clk` cycle of latency and was not merged, and the configuration transfers are quasi-static but bounded at one period (`runs/pnr_full.md`) |
-| K10 | the ring manager closes 138.5 and 134.9 MHz out of context on seeds 1 and 2 and 130.2 and 131.5 MHz on seeds 3 and 4 against 200 (clock 150), the arbiter 117.99 and 122.56 MHz on seeds 1 and 2 of its latest RTL against 125 (run i3; earlier rounds gave 118.2 to 128.1), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's lane reset credit and the lane choice of its count port are six to seven LUT levels with three quarters of the delay in routing, its deepest register inputs are seven levels, and a few changed registers move its figure by about 10 MHz (`runs/pool_ooc.md` 15); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
+| K10 | the ring manager closes 138.5 and 134.9 MHz out of context on seeds 1 and 2 and 130.2 and 131.5 MHz on seeds 3 and 4 against 200 (clock 150), the arbiter 125.16 and 130.19 MHz on seeds 1 and 2 of its latest RTL against 125 (run i4, seeds 3 to 5 not run; earlier rounds gave 117.99 to 128.1), and `link_tx` 185.3 MHz on one seed of three against 200 | the ring manager's lane reset credit and the lane choice of its count port are six to seven LUT levels with three quarters of the delay in routing, its deepest register inputs are seven levels, and a few changed registers move its figure by about 10 MHz (`runs/pool_ooc.md` 15); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |

@@ -440,3 +440,35 @@ only. Neither touches the new terms, and the first-copy decision and the
 header select are unchanged, so the 10 MHz loss on seed 1 is taken as
 placement spread. Both seeds miss 125 MHz. Seeds 3 to 5 were not run, hold
 time was not examined, and the unit was not placed inside `feed_core`.
+
+## Header at E + 63 and timer release after a single-line gap (i4)
+
+The control keeps the newest live header numbered E + 63 or E + 64 and
+counts the window as full while it stays at that distance, and a release by
+the wait timer alone keeps the demotion while the other line has passed
+E - 1 (`ab_arbiter` datasheet 7 and 11). The new terms are a 32-bit
+register with its valid bit, two look flags and a compare of that register
+with `expected`, all registered in look, so the first-copy decision and the
+header number select are unchanged. The run used the flow of the first
+section, seeds 1 and 2 side by side.
+
+| Run | RTL                                    | LUT4 | CCU2C | LUT RAM | FF   | COMB | Seed 1 | Seed 2 |
+|-----|----------------------------------------|------|-------|---------|------|------|--------|--------|
+| i3  | as i2, window release, idle test       | 1854 | 197   | 31      | 1520 | 2540 | 117.99 | 122.56 |
+| i4  | as i3, header fills window, E - 1 test | 1916 | 213   | 31      | 1556 | 2638 | 125.16 | 130.19 |
+
+```
+i4 seed 1  line_b.input_queue.write_ptr -> ctx1_valid terms -> lineA_up term -> ctx1_bytes CE
+                                                                    2.02 ns logic, 5.97 ns routing
+i4 seed 2  look_seq -> line_a.push_lost
+                                                                    2.43 ns logic, 5.26 ns routing
+Info: Max frequency for clock 'decode_clk': 125.16 MHz (PASS at 125.00 MHz)
+Info: Max frequency for clock 'decode_clk': 130.19 MHz (PASS at 125.00 MHz)
+```
+
+Both seeds pass 125 MHz, seed 1 by 0.16 MHz. The worst paths have the
+depth of i1 to i3 and touch none of the new terms, so the gain over i3 is
+taken as placement spread, not as a property of the change. The unit grows
+by 98 LUT sites to 2,638, 47% over the 1,800 of the budget. Seeds 3 to 5
+were not run, hold time was not examined, and the unit was not placed
+inside `feed_core`.

@@ -79,3 +79,55 @@ failures on arb17c are `single_gaps_slots_full`, listed under K33: B's copy
 of 1707 is dropped for want of a slot and 1707 becomes a packet gap. The
 two top-level failures are `lat_fail_random` and `lat_two_first_copies`,
 on latency only (K51 and K50).
+
+## Header at E + 63 and timer release after a single-line gap
+
+### Cause
+
+The full-window release needed packet E + 63 to be settled. In the case of
+`window_release_held`, a bad or lost copy of 1067 (E + 63 while E waits at
+1004) left the window short of full, and A's 1068 passed before the 100 us
+timer, outside the window. It restarted the numbering, discarded the good
+held copies of 1005 to 1008 and reported no gap. Separately, a held copy
+released by the timer ended the demotion when B had lost only E before a
+quiet period, because B then had no first copy in flight.
+
+### Fix
+
+The control keeps the newest live header at E + 63 or E + 64 and counts
+the window as full while that header stays at that distance, whatever the
+copy's status. E then moves on at the header of 1068, at least 46 cycles
+before its end, and 1068 passes inside the window. A release by the timer
+alone ends the demotion only when the other line has not passed E - 1
+either. The model follows both rules. `demoted_queued_first`,
+`demoted_queued_repair` and the model's timeout case of `test_slot_sharing`
+now expect the first timer release to keep the demotion (B has passed the
+packet before) and the second to end it. Held copies are still discarded,
+not reissued, when a line that skips two or more packets restarts the
+numbering.
+
+### Results
+
+| Run                                  | old expectations         | new expectations         |
+|--------------------------------------|--------------------------|--------------------------|
+| `make lint`                          | passed                   | not rerun (tests only)   |
+| `make test-model`                    | 1,394 passed, 2 failed   | 1,396 passed, 0 failed   |
+| `make test-ab_arbiter`               | 899 passed, 25 failed    | 926 passed, 4 failed     |
+| `make test-units-front`              | not run                  | 11,221 passed, 4 failed  |
+| `run_verilator.sh --jobs 4 ci`       | not run                  | 65 passed, 0 failed      |
+
+Both columns are the RTL and model of this change. The 21 extra unit
+failures with the old expectations were the checks of the two
+`demoted_queued` tests, which saw 1503 reissued instead of sent first, and
+the 2 model failures were the timeout case of `test_slot_sharing`. The four
+unit failures that remain are `single_gaps_slots_full` (K33), as on the
+previous RTL. These runs were not repeated on integ.
+
+The failed-1067 case was run once at top level as an uncommitted copy of
+`window_release_held` with `fault 0 1067 A fcs` added and the end moved to
+500 us. The model predicted two packet gaps (1004 and 1067), five reissues
+(1001 and 1005 to 1008), one window release and one channel reset event.
+The branch RTL passed it (16 lanes compared, 0 failed). The integ arbiter
+was not run on it. No committed test holds the failed-1067 case or the
+single-line gap before a quiet period. Out-of-context figures are in the
+arbiter's out-of-context run record (i4).
