@@ -412,7 +412,7 @@ rows after a failure are the worst of the unit testbench's tests of one
 failed copy (the burst, the single filter entry, the full set and the set
 of other instruments) and of two queued copies from the offsets at which
 the second one's barrier has lifted. Their bounds in the testbench are 26,
-30, 30 and 30 cycles for the last four rows.
+30, 29 and 30 cycles for the last four rows.
 
 ================================================ ==================================
 Path                                             Cycles of ``decode_clk``

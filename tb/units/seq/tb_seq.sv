@@ -430,6 +430,9 @@ module tb_seq;
   int          vrd_count   [0:2];
   int          next_key    [0:2];
   int          restores    [0:2];
+  logic [87:0] restore_req   [0:2][0:MAXL-1];
+  int          restore_cycle [0:2][0:MAXL-1];
+  int          end_cycle     [0:2][0:1];
   logic [433:0] reissue_entries [0:2][0:1023];
   int           reissue_head [0:2];
   int           reissue_tail [0:2];
@@ -530,6 +533,10 @@ module tb_seq;
         end else if (r[1:0] == 2'd2) begin
           if (restores[c] == 0) restore_first_cycle[c] = decode_cycle;
           restore_last_cycle[c] = decode_cycle;
+          if (restores[c] < MAXL) begin
+            restore_req[c][restores[c]] = r;
+            restore_cycle[c][restores[c]] = decode_cycle;
+          end
           restores[c]++;
           if (r[21:4] == 5000) restore_5000_sent = 1'b1;
           rest_inst.push_back(r[21:4]);
@@ -654,6 +661,7 @@ module tb_seq;
       key_cycle[c][n] = decode_cycle;
       key_count[c]++;
     end
+    if (item[436:434] == 3'd4 && item[438:437] != 2'd2) end_cycle[c][item[437]] = decode_cycle;
     if (item[436:434] == 3'd3 && item[438:437] == 2'd2) begin
       reissue_entries[c][reissue_tail[c] % 1024] = d;
       reissue_tail[c]++;
@@ -791,9 +799,17 @@ module tb_seq;
   // Tests
   // ==========================================================================
   int stat9_count [0:2];
-  initial for (int c = 0; c < 3; c++) stat9_count[c] = 0;
+  int stat8_count [0:2];
+  initial
+    for (int c = 0; c < 3; c++) begin
+      stat9_count[c] = 0;
+      stat8_count[c] = 0;
+    end
   always @(posedge decode_clk)
-    for (int c = 0; c < 3; c++) if (check_stat[c][9] && !check_decode_rst) stat9_count[c]++;
+    for (int c = 0; c < 3; c++) begin
+      if (check_stat[c][9] && !check_decode_rst) stat9_count[c]++;
+      if (check_stat[c][8] && !check_decode_rst) stat8_count[c]++;
+    end
 
   // The controller writes verdicts without a ready, so the verdict FIFO
   // must always have room.
@@ -1229,7 +1245,7 @@ module tb_seq;
           look_vcycle[1][n] - key_cycle[1][look_key[1][n]] > worst)
         worst = look_vcycle[1][n] - key_cycle[1][look_key[1][n]];
     $display("INFO [%s] key to verdict past eight entries of other instruments %0d clocks", test_name, worst);
-    check(worst <= 30, $sformatf("unwritten instrument's key to verdict within 30 clocks, %0d", worst));
+    check(worst <= 29, $sformatf("unwritten instrument's key to verdict within 29 clocks, %0d", worst));
     for (int j = 0; j < 2; j++) begin
       check(code_of(1, q_first + j) == 0 && before_of(1, q_first + j) == 100,
             $sformatf("%0d:101 after the undo: deliver on 100 (%0d, %0d)", next_inst[j],
@@ -1238,6 +1254,169 @@ module tb_seq;
     end
     for (int j = 1; j <= 8; j++)
       if (j != 4) check_table(base + 257 * j, {2'd1, 1'b1, 1'b1, 32'd100}, "restored");
+  endtask
+
+
+  // Open keys and the end of the replay on channel 0
+  bit alternate_watch = 1'b0;
+  int open_keys_worst = 0;
+  int open_keys_base = 0;
+  bit replay_fell = 1'b0;
+  int replay_end_at = -1;
+  always @(posedge decode_clk)
+    if (alternate_watch && !check_decode_rst) begin
+      if (key_count[0] - vrd_count[0] - open_keys_base > open_keys_worst)
+        open_keys_worst = key_count[0] - vrd_count[0] - open_keys_base;
+      if (!reissue_go[0]) replay_fell = 1'b1;
+      else if (replay_fell && replay_end_at < 0) replay_end_at = decode_cycle;
+    end
+
+  // X = 0x00101 and Y = 0x00202 share filter set 0x00 with folds 1 and 2.
+  // A failed copy writes them in turn, so none of its 22 entries is merged,
+  // and six first copies of the same entries follow on the other line at
+  // wire rate, a key every 24 clocks. The first of them carries the failed
+  // copy's own sequence numbers, so each of its lookups must see the value
+  // before the failed copy, and the later ones continue each instrument.
+  // The first key comes at several offsets after the failed end.
+  task automatic test_alternating_set();
+    localparam int X = 32'h00101;
+    localparam int Y = 32'h00202;
+    localparam int LENGTH = 22;
+    localparam int PACKETS = 6;
+    localparam int SPACING = 24;
+    localparam int ENTRY_GAP = 18;
+    localparam int VERDICT_BOUND = 105;
+    // Barrier, then one background entry per walk of 36 clocks, pick and spacing
+    localparam int REPLAY_BOUND = 18 + LENGTH * (36 + 3 + 10);
+    int offsets [21] = '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000};
+    int round_worst, worst, first_y, look_first, rest_first, drops_before, unlogged_before;
+    int slot, key_slot, entry_slot, end_slot, start_slot, packet, serial, sent;
+    int seq_base [0:1];
+    logic [31:0] instrument;
+    logic [31:0] seq_number;
+    begin_test("two instruments alternating in one filter set (wire rate)");
+    worst = 0;
+    open_keys_worst = 0;
+    foreach (offsets[o]) begin
+      schedule_clear();
+      table_set(X, 100, 1'b1, 1'b1, 2'd0);
+      table_set(Y, 100, 1'b1, 1'b1, 2'd0);
+      packet = 3000 + 16 * o;
+      look_first = look_count[0];
+      rest_first = restores[0];
+      drops_before = stat9_count[0];
+      unlogged_before = stat8_count[0];
+      replay_fell = 1'b0;
+      replay_end_at = -1;
+      open_keys_base = key_count[0] - vrd_count[0];
+      alternate_watch = 1'b1;
+
+      // Failed copy N, context 0 on line A
+      start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+      for (int k = 0; k < LENGTH; k++) begin
+        instrument = (k % 2 == 0) ? X : Y;
+        seq_number = 101 + k / 2;
+        key_slot = place(0, start_slot + 1 + SPACING * k, 2'd0, 3'd2,
+                         key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
+        entry_slot = place(0, key_slot + ENTRY_GAP, 2'd0, 3'd3,
+                           entry_item(packet, 1'b0, instrument, seq_number, entry_serial));
+        serial_chan[entry_serial] = 0;
+        entry_serial++;
+      end
+      end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+
+      // N+1 to N+6, context 1 on line B
+      key_slot = end_slot + offsets[o];
+      serial = entry_serial;
+      for (int p = 1; p <= PACKETS; p++) begin
+        slot = (p == 1 && key_slot - 3 <= end_slot) ? end_slot - 3 : key_slot - 3;
+        void'(place(0, slot, 2'd1, 3'd1, start_item(packet + p, 1'b1)));
+        for (int k = 0; k < LENGTH; k++) begin
+          instrument = (k % 2 == 0) ? X : Y;
+          seq_number = ((p == 1) ? 101 : 101 + (LENGTH / 2) * (p - 1)) + k / 2;
+          key_slot = place(0, key_slot, 2'd1, 3'd2,
+                           key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
+          entry_slot = place(0, key_slot + ENTRY_GAP, 2'd1, 3'd3,
+                             entry_item(packet + p, 1'b1, instrument, seq_number, entry_serial));
+          serial_chan[entry_serial] = 0;
+          entry_serial++;
+          key_slot += SPACING;
+        end
+        void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
+      end
+      wait_quiet(20000);
+      wait_replays(8000);
+      alternate_watch = 1'b0;
+
+      // Keys and latency
+      check(stat9_count[0] == drops_before,
+            $sformatf("offset %0d: no key dropped, statistic 9 pulsed %0d times", offsets[o],
+                      stat9_count[0] - drops_before));
+      check(stat8_count[0] == unlogged_before,
+            $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offsets[o],
+                      stat8_count[0] - unlogged_before));
+      check(look_count[0] - look_first == LENGTH * (PACKETS + 1),
+            $sformatf("offset %0d: %0d lookups for %0d keys", offsets[o], look_count[0] - look_first,
+                      LENGTH * (PACKETS + 1)));
+      round_worst = 0;
+      first_y = -1;
+      for (int n = look_first; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_ctx[0][look_key[0][n]] == 1) begin
+          if (look_vcycle[0][n] - key_cycle[0][look_key[0][n]] > round_worst)
+            round_worst = look_vcycle[0][n] - key_cycle[0][look_key[0][n]];
+          if (first_y < 0 && look_req[0][n][21:4] == Y) first_y = n;
+        end
+      if (round_worst > worst) worst = round_worst;
+      check(round_worst <= VERDICT_BOUND,
+            $sformatf("offset %0d: every key of N+1 and later to verdict within %0d clocks, worst %0d",
+                      offsets[o], VERDICT_BOUND, round_worst));
+
+      // Verdicts on the restored values
+      for (int p = 1; p <= PACKETS; p++)
+        for (int k = 0; k < LENGTH; k++) begin
+          int expected;
+          expected = ((p == 1) ? 100 : 100 + (LENGTH / 2) * (p - 1)) + k / 2;
+          `CHECK_QUIET(code_of(0, serial + LENGTH * (p - 1) + k) == 0 &&
+                       before_of(0, serial + LENGTH * (p - 1) + k) == expected,
+                       $sformatf("offset %0d: packet N+%0d entry %0d delivered on %0d (code %0d, read %0d)",
+                                 offsets[o], p, k, expected, code_of(0, serial + LENGTH * (p - 1) + k),
+                                 before_of(0, serial + LENGTH * (p - 1) + k)));
+        end
+      check_table(X, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * PACKETS}, "X after the last packet");
+      check_table(Y, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * PACKETS}, "Y after the last packet");
+
+      // Restores, newest first per instrument
+      sent = restores[0] - rest_first;
+      check(sent == LENGTH, $sformatf("offset %0d: %0d restores for %0d entries", offsets[o], sent, LENGTH));
+      seq_base[0] = 111;
+      seq_base[1] = 111;
+      for (int i = rest_first; i < restores[0] && i < MAXL; i++) begin
+        logic [87:0] r;
+        int which;
+        r = restore_req[0][i];
+        which = (r[21:4] == Y) ? 1 : 0;
+        `CHECK_QUIET((r[21:4] == X || r[21:4] == Y) &&
+                     {r[87], r[86:55]} == {1'b1, seq_base[which][31:0]} &&
+                     {r[54], r[53:22]} == {1'b1, seq_base[which][31:0] - 32'd1},
+                     $sformatf("offset %0d: restore %0d of %h is %0d/%b to %0d/%b, expected %0d to %0d",
+                               offsets[o], i - rest_first, r[21:4], r[86:55], r[87], r[53:22], r[54],
+                               seq_base[which], seq_base[which] - 1));
+        seq_base[which]--;
+      end
+
+      // End of the replay
+      check(first_y >= 0 && restore_last_cycle[0] < look_rcycle[0][first_y],
+            $sformatf("offset %0d: last restore (clock %0d) sent before the first Y lookup of N+1 (clock %0d)",
+                      offsets[o], restore_last_cycle[0], first_y >= 0 ? look_rcycle[0][first_y] : -1));
+      check(replay_end_at >= 0 && replay_end_at - end_cycle[0][0] <= REPLAY_BOUND,
+            $sformatf("offset %0d: replay ended %0d clocks after the failed end, bound %0d", offsets[o],
+                      replay_end_at < 0 ? -1 : replay_end_at - end_cycle[0][0], REPLAY_BOUND));
+      $display("INFO [%s] offset %0d: worst key to verdict %0d, replay end %0d clocks after the failed end",
+               test_name, offsets[o], round_worst, replay_end_at < 0 ? -1 : replay_end_at - end_cycle[0][0]);
+    end
+    $display("INFO [%s] worst key to verdict %0d clocks, %0d keys open at most", test_name, worst,
+             open_keys_worst);
+    check(open_keys_worst <= 6, $sformatf("at most six keys open at once, %0d", open_keys_worst));
   endtask
 
 
@@ -1651,6 +1830,7 @@ module tb_seq;
     test_two_queued_copies();
     test_full_set();
     test_set_of_others();
+    test_alternating_set();
     test_restore_keeps_subscription();
     test_commands();
     test_throughput();
