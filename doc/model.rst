@@ -818,6 +818,10 @@ Scenario                  Envelopes   Contents
                                       packet it failed while the other line is
                                       silent with its PHY up, until the window is
                                       full, then one gap and four reissues
+``window_release_failed`` 204         as above, with the copy that would fill the
+                                      window failed, so its header fills it, and
+                                      a second gap by the gap timeout
+``window_release_lost``   202         as above, with that copy lost upstream
 ``wire_rate``             1,659       all six lines at wire rate, mixed templates,
                                       drifting clocks, standby copies filtered
 ``long_run``              84,883      1,400 packets per channel at wire rate with

@@ -1022,6 +1022,12 @@ Scenario                    Case
                             100-byte packets that follow fill the window inside the gap
                             timeout, so the failed packet must be one gap and the held
                             copies reissued, with no channel reset event.
+``window_release_failed``   As ``window_release_held``, but A's copy of the packet that
+                            would fill the window fails its FCS. Its header fills the
+                            window, so the held copies must still be reissued, and the
+                            failed packet is a second gap by the gap timeout.
+``window_release_lost``     As above, but that copy is lost upstream, so the header of the
+                            next packet fills the window.
 ``a2_demoted_full``         A is demoted and loses a packet, so its held copies fill the
                             four slots, and its later copies must go first.
 ``a4_demoted_repair``       A is demoted and then alone sends four copies while the other

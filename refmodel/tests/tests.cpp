@@ -1201,7 +1201,9 @@ static const Counts kCounts[] = {
     {"sys_reset_old_groups", {12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12, 12}, 0},
     {"two_failed_copies", {37, 37, 36, 36, 36, 40, 35, 35, 36, 36, 35, 36, 35, 35, 35, 35}, 0},
     {"unsub_undo", {20, 19, 18, 18, 27, 25, 25, 25, 24, 24, 24, 24, 16, 16, 16, 16}, 0},
+    {"window_release_failed", {13, 14, 14, 14, 14, 14, 12, 12, 12, 12, 11, 13, 12, 12, 12, 13}, 0},
     {"window_release_held", {12, 13, 13, 13, 13, 13, 11, 11, 11, 11, 10, 12, 11, 11, 11, 11}, 0},
+    {"window_release_lost", {13, 14, 14, 14, 14, 14, 12, 12, 12, 12, 11, 13, 12, 12, 12, 11}, 0},
     {"wire_rate", {104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 104, 103, 103, 101}, 0},
     {"xcheck_short", {9, 9, 9, 9, 9, 9, 9, 9, 9, 9, 8, 8, 3, 3, 3, 3}, 0},
 };
@@ -1490,6 +1492,26 @@ static void test_scenarios(const std::string& cases) {
         bool right = !list.empty();
         for (const Record* r : list) right &= !r->optional && bool(r->envelope.flags() & kFlagReissue) == held;
         CHECK_MSG(right, "window_release_held: " + std::to_string(packet) +
+                             (held ? " reissued from its held copy" : " delivered live"));
+      }
+    } else if (name == "window_release_failed" || name == "window_release_lost") {
+      // the header of 1067 or 1068 fills the window while E waits at 1004,
+      // so 1004 is one gap, the held 1005 to 1008 are reissued, and 1067 is
+      // a gap by the timer with no restart
+      CHECK(p.counts["channel_resets"] == 1 && p.counts["timeouts"] == 1);
+      CHECK(p.counts["packet_gaps"] == 2 && p.counts["packets_missing"] == 2 && p.counts["reissues"] == 5);
+      int gaps = 0;
+      for (const Record& r : p.records)
+        gaps += r.envelope.kind() == kKindGap && r.envelope.data(0) == 1 &&
+                (r.envelope.packet() == 1004 || r.envelope.packet() == 1067);
+      CHECK_MSG(gaps == 2 * kLanes, name + ": one gap event each for 1004 and 1067 in every lane");
+      for (uint32_t packet = 1000; packet <= 1093; ++packet) {
+        if (packet == 1001 || packet == 1004 || packet == 1067) continue;
+        std::vector<const Record*> list = data_of(0, packet);
+        bool held = packet >= 1005 && packet <= 1008;
+        bool right = !list.empty();
+        for (const Record* r : list) right &= !r->optional && bool(r->envelope.flags() & kFlagReissue) == held;
+        CHECK_MSG(right, name + ": " + std::to_string(packet) +
                              (held ? " reissued from its held copy" : " delivered live"));
       }
     } else if (name == "sys_reset_old_groups") {
