@@ -1066,6 +1066,48 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // A is demoted by 1801 and the lines run in lockstep, A 30 cycles ahead.
+  // B loses 1804, the last packet before a pause of three GAP_TIMEOUTs, so
+  // A's held 1804 is reissued by the wait timer alone. B has passed 1803, so
+  // A stays demoted, its copies of 1805 and 1806 after the pause are held
+  // and dropped when B's copies pass.
+  task automatic test_single_gap_pause();
+    int base;
+    int p;
+    int index;
+    int a_end;
+    int delay;
+    fresh("single_gap_pause_demoted", 120);
+    cfg_write(16'h01, 32'd400);
+    p = period();
+    base = cycle + 10;
+    for (int i = 0; i < 7; i++) begin
+      index = add_copy(0, 1800 + i, base + i * p + ((i > 4) ? 1200 : 0), (i == 1) ? 2'd1 : 2'd0, -1, 3);
+      if (i == 4) a_end = index;
+      if (i != 4) index = add_copy(1, 1800 + i, base + i * p + ((i > 4) ? 1200 : 0) + 30, 2'd0, -1, 3);
+    end
+    want(0, 1800, 2'd0, 0, -1);
+    want(0, 1801, 2'd1, 0, -1);
+    for (int i = 2; i < 7; i++) if (i != 4) want(1, 1800 + i, 2'd0, 1, -1);
+    want(2, 1801, 2'd0, 1, -1);
+    want(2, 1804, 2'd0, 0, -1);
+    want_event(3'd4, 32'd1800, 32'd0);
+    wait_lines();
+    settle(300);
+    compare_all("B lost 1804 before a pause, timer reissue of A's held 1804, A stays demoted");
+    check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+    check(stat_count[4] == 2, $sformatf("%0d reissues queued, expected 2", stat_count[4]));
+    check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+    check(stat_count[0] == 2, $sformatf("%0d first copies from A, expected 2", stat_count[0]));
+    if (pkt_count[2] > 1) begin
+      delay = pkt_first_cycle[2][1] - (copy_end_cycle[0][a_end] - 1);
+      check(delay >= 400 && delay <= 400 + 30,
+            $sformatf("held 1804 reissued %0d cycles after A's end of 1804, GAP_TIMEOUT is 400", delay));
+      $display("INFO [%s] held copy reissued %0d cycles after A's end of 1804", test_name, delay);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // A is demoted by 1701 and leads B by 30 cycles while B loses 1702, 1704
   // and 1706 alone. Context 2 is held back, so the reissue of B's 1701 and
   // those of A's held 1702 and 1704 keep their slots, and A stays demoted
@@ -1410,6 +1452,7 @@ module tb_ab_arbiter;
     test_demoted_repair();
     test_demoted_queued();
     test_single_gap_demoted();
+    test_single_gap_pause();
     test_single_gaps_slots_full();
     test_held_copy_release();
     test_repeat_during_standby();
