@@ -131,3 +131,42 @@ The branch RTL passed it (16 lanes compared, 0 failed). The integ arbiter
 was not run on it. No committed test holds the failed-1067 case or the
 single-line gap before a quiet period. Out-of-context figures are in the
 arbiter's out-of-context run record (i4).
+
+## Tests of the header release and the timer demotion end
+
+The scenarios `window_release_failed` and `window_release_lost` repeat
+`window_release_held` with A's copy of 1067 failed or lost upstream, and
+end at 420 us so that the gap timeout of 1067 runs out inside them. The
+model expects a packet gap of one for 1004 and for 1067 in every lane,
+reissues of the held 1005 to 1008, every other packet from 1000 to 1093
+live and one channel reset event. The unit test `single_gap_pause_demoted`
+demotes A by 1801 with the lines in lockstep, A 30 cycles ahead, lets B
+lose 1804 and then pauses both lines for 1,200 cycles with a 400-cycle
+`GAP_TIMEOUT`. A's held 1804 must be reissued 400 to 430 cycles after A's
+end token, and A's 1805 and 1806 after the pause must be held while B's
+copies pass.
+
+The arb17c arbiter was run from a scratch copy of this tree outside the
+repository, with only `rtl/arbiter/ab_arbiter.v` taken from arb17c, so the
+testbench, the model and the expected lanes are those of this branch.
+
+| Run                                              | integ arbiter            | arb17c arbiter           |
+|--------------------------------------------------|--------------------------|--------------------------|
+| `run_verilator.sh --jobs 3` on the two new scenarios and `window_release_held` | 3 passed, 0 failed | 1 passed, 2 failed |
+| `make test-ab_arbiter`                           | 964 passed, 4 failed     | 928 passed, 28 failed    |
+| `make test-model`                                | 1,586 passed, 0 failed   | not run                  |
+
+On arb17c both new scenarios fail in all 16 lanes. Each lane misses the gap
+events of 1004 and 1067 and carries a channel reset event for 1068, and the
+lanes of the held 1005 to 1008 miss their reissues. This is the restart
+that the header release removes. `window_release_held` passes on both. The
+new unit test fails on arb17c with A's 1805 and 1806 sent first on context
+0 and four first copies from A instead of two, because the timer release of
+1804 ends the demotion. On integ it passes, with the held 1804 reissued 419
+cycles after A's end token. The other arb17c unit failures are
+`demoted_queued_first` and `demoted_queued_repair`, which expect the new
+rule, and `single_gaps_slots_full`. The four integ failures are
+`single_gaps_slots_full` (K33). The unit runs used `-j 3` in place of
+`-j 0` in `UNIT_VFLAGS`, which limits the build to three jobs.
+`make test-units-front`, `make lint` and the CI set of scenarios were not
+run.
