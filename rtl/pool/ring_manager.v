@@ -231,6 +231,7 @@ module ring_manager (
     wire [LANES-1:0]    data_busy;
     wire [LANES-1:0]    single;
     wire [LANES-1:0]    slot;
+    wire [LANES-1:0]    ample;
     wire [LANES-1:0]    exact;
     wire [LANES-1:0]    credit_low;
     wire [LANES-1:0]    events_held;
@@ -302,6 +303,10 @@ module ring_manager (
             reg [4:0]  marker;
             reg        marker_ok;
             reg        sent_last;
+            reg [10:0] unsent;
+            reg [5:0]  held_events;
+            reg [11:0] held_total;
+            reg        spare;
 
             // A send in the clock before a room write or in its own clock.
             // No frame is decided in the clock in which the previous one
@@ -441,10 +446,32 @@ module ring_manager (
                 end
             end
 
+            // Data words not yet started and events held, plus two, and
+            // whether the credit covers them. The flag is two clocks late,
+            // and in that time at most one more descriptor can have entered
+            // the lane, while a start lowers the credit and the counts alike.
+            always @(posedge link_clk or posedge link_rst) begin
+                if (link_rst) begin
+                    unsent      <= 11'd0;
+                    held_events <= 6'd0;
+                    held_total  <= 12'd2;
+                    spare       <= 1'b0;
+                end else begin
+                    if (flush_here)
+                        unsent <= 11'd0;
+                    else
+                        unsent <= unsent + {10'd0, enq_here} - {10'd0, deq_here};
+                    held_events <= held_events + {5'd0, place_here} - {5'd0, event_step[l]};
+                    held_total  <= {1'b0, unsent} + {6'd0, held_events} + 12'd2;
+                    spare       <= !waited && held_total[11:6] == 6'd0 && credit >= held_total[5:0];
+                end
+            end
+
             assign nonempty[l]      = busy || any_event;
             assign data_busy[l]     = busy;
             assign single[l]        = one;
             assign slot[l]          = room;
+            assign ample[l]         = spare;
             assign exact[l]         = credit_exact;
             assign credit_low[l]    = !credit[5];
             assign events_held[l]   = any_event;
@@ -685,9 +712,10 @@ module ring_manager (
 
     assign tail_suc = tail_mem[suc_wait_lane2];
 
-    // A lane without host room takes a new event only while fewer than 16
-    // events are held, so stopped lanes cannot use up the reserve.
-    wire [15:0] event_open = slot | {16{event_few}};
+    // A lane takes a new event beyond 16 held only if it is not backlogged
+    // and its credit covers all it holds, so every event taken that way can
+    // be sent and stopped lanes cannot use up the reserve.
+    wire [15:0] event_open = ample | {16{event_few}};
 
     always @(posedge link_clk) begin
         if (data_add)
