@@ -278,3 +278,33 @@ E3   wording  Interface 4.11 still describes an event whose head is   Interface 
               no lane has an eligible data head. Specification 8.6
               and 10.2 do not follow the datasheet.
 ==== ======== ======================================================= ============================================= ======================================
+
+8. Ring Manager Frame Rate and Event Reserve
+============================================
+
+A review of the early commit and of the event count rule found the faults
+in the following table.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+J1   serious  Every steering index on lane 0 and 14.95 M envelopes/s  Open. Datasheet 5 and specification 10.1      none, derived in ``ring_manager`` 5
+              offered. The lane's proposals fail while each           derive the single-lane rate. Committing a
+              descriptor is handled, and the check waits eight clocks lane of two or more words with its descriptor
+              after each commit, so the lane sends one frame every 13 in hand was tried and failed two pool unit
+              or 14 clocks and its queue grows without bound.         checks.
+J2   serious  A backlogged lane with a credit of 1 takes 16 retracts  While 16 or more events are held, a lane      pool unit tests (no case of its own
+              while it has room, then loses its room and holds them   takes an event only if it is not backlogged   yet)
+              with a stopped lane's 16, so all 32 indexes are held    and its credit covers all it holds and two
+              and every later event is dropped.                       more (``ring_manager`` 6.3).
+J3   minor    Offers are never closer than nine clocks, so the frame  Datasheet 5 and specification 10.2 state the  arithmetic in specification 10.2
+              queue of ``link_tx`` does not fill and a lost clock     nine-clock spacing and the slack of 0 to 8
+              beyond the first frame's slack costs a link frame.      clocks. The payload is not registered ahead.
+J4   wording  The rules did not say when a failed proposal is         Datasheet 6.4 defines the proposed clock and  documents only
+              retried, so a descriptor's check could be read as held  the retry two clocks later.
+              for good.
+J5   wording  Datasheet 6.2 held the count read off any frame         Datasheet 6.2 uses the rule of 6.4, eight     documents only
+              decision.                                               clocks after a commit of the lane.
+J6   wording  Datasheet 5 said that an event offer holds the next     It holds the next proposal.                   documents only
+              commit.
+==== ======== ======================================================= ============================================= ======================================

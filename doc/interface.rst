@@ -973,10 +973,11 @@ An event is sent to the subset of its lanes that have a free host slot and
 whose head is the event, as one frame, and its word is freed after its last
 lane. A lane without a host slot keeps the event at its head and receives it
 once a reader position frees a slot, while the other lanes receive it at
-once. Data queued behind the event in that lane wait for it. A lane without a
-host slot takes a new event only while fewer than 16 events are held, and
-otherwise counts it as dropped, so lanes without host slots hold at most 16
-of the 32 event words through events they took while stopped. When all 32
+once. Data queued behind the event in that lane wait for it. While 16 or more events
+are held, a lane takes a new event only if it is not backlogged and its
+host room covers every envelope and event that it holds and two more, and
+otherwise counts it as dropped. Lanes that stop therefore hold at most 16
+of the 32 event words for longer than their room lasts. When all 32
 are held, every new event (retract, packet gap or channel reset) is dropped
 and counted in the dropped count of each lane in its mask. A lane without a host
 slot holds at most 32 data words, and further data envelopes for it are

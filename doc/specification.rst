@@ -753,8 +753,10 @@ of the lane's next envelope. An envelope that the packer cannot queue, because
 the pool has no free word, is counted the same way: the packer puts its own
 count into the envelope's ``dropped`` field and the ring manager adds it to
 the lane's. An event that finds the reserve full is dropped and counted in
-every lane of its mask, so events addressed to stopped lanes cannot hold the
-reserve for good.
+every lane of its mask. Once 16 events are held, a lane takes a new event
+only if it is not backlogged and its free host slots cover everything that
+it holds, so events addressed to stopped lanes cannot hold the reserve for
+good.
 
 The ring manager keeps, for each lane, the ring size ``S``, the running count
 of envelopes sent and the last reader position ``R`` from the bridge. The lane
@@ -911,6 +913,17 @@ pool, and the wait grows by one frame time (60 ns) for each envelope queued
 ahead. The
 customer's figures allow no design to keep 700 ns while this lasts.
 
+One lane sends at most one frame every 9 clocks, the link's own rate. A
+lane that gets a data descriptor in every frame time is slower, because its
+proposals fail while the descriptor is handled and the descriptor's check
+waits 8 clocks after each commit of the lane. It then sends one frame every
+13 or 14 clocks, 10.7 to 11.5 M frames/s (ring manager datasheet, section
+5). A load above that rate steered into one lane, for example two first
+copies on channel 0 and wire rate on channels 1 and 2 with every steering
+index on lane 0 (14.95 M envelopes/s), queues without bound although it is
+below the link's capacity. This case is not one of the exemptions of 10.2,
+and the bound of 700 ns is not met in it.
+
 10.2 Latency
 ------------
 
@@ -971,9 +984,12 @@ it, by 35 ns without other frames and by 215 ns with a response frame and
 two event frames. The sum is an upper bound, because it counts the ring
 manager's normal path in series with the frames ahead of it. A frame that
 waits behind a data frame is committed while that frame is offered, and its
-read starts with the take, so it is offered 7 or 8 clocks after the take,
-within the 9 clocks of a link frame. Under load the 14 clocks therefore
-overlap the frames ahead, and ``link_tx`` sends the frame right behind them.
+read starts with the take, so it is offered 9 clocks after the offer ahead
+of it rises or 7 clocks after that offer's take, whichever is later. Under
+load the 14 clocks therefore overlap the frames ahead, and ``link_tx`` sends
+the frame right behind them as long as the first frame of the burst met its
+link frame with slack. That slack is 0 to 8 clocks, and a clock lost beyond
+it delays the rest of the burst by one frame time.
 In ``lat_two_first_copies`` the link sent the frames of the busiest 1.5 us
 back to back, 60 ns apart at the pins (pool run record, section 16). The
 measured figures of the other scenarios are kept in the run record of the

@@ -219,16 +219,39 @@ frame is offered starts its read on the commit, and ``frm_valid`` rises
 seven clocks after the commit. While a data frame is offered, the next frame
 is proposed in the clock after ``frm_valid`` rises and committed in the
 clock after that, and its read starts in the clock of the take, because the
-offered payload is the read port's data. It is then offered seven clocks
-after the take, or eight when the take comes in the first two clocks of the
-offer. Under load the next frame is therefore offered seven or eight
-clocks after a take, within the nine clocks of a link frame, and the frame
-queue of ``link_tx`` stays filled, so the link sends data frames back to
-back while data are queued. A clock lost to an acknowledgement in
-``link_tx``, a reader position or a failed proposal then costs no link
-frame. The offer of an event frame holds the next commit until its take, so
-the frame that follows an event is offered nine clocks after the event's
-take.
+offered payload is the read port's data. A frame whose offer rises in clock
+``V`` and is taken in clock ``T`` is therefore followed by an offer in clock
+``V + 9`` or ``T + 7``, whichever is later. Offers are at least nine clocks
+apart, the rate of the link, and a frame that ``link_tx`` takes in its first
+clock leaves the frame queue of ``link_tx`` empty.
+
+Under load the link therefore sends data frames back to back only while
+each frame is offered before its link frame boundary. The first frame of a
+burst is offered 0 to 8 clocks ahead of its boundary, depending on the phase
+of the link, and every clock lost later in the burst is taken from that
+slack. A clock lost to an acknowledgement in ``link_tx``, a reader position
+or a failed proposal costs no link frame while slack is left, and otherwise
+delays the rest of the burst by one link frame (60 ns). The offered payload
+is not registered here to read a frame ahead, because that would add 512
+registers behind the capture enable, which is already among the longest
+paths of the unit. The sums of specification section 10.2 count the ring
+manager in series with the frames ahead and also bound this case.
+
+The offer of an event frame holds the next proposal until its take, so the
+frame that follows an event is proposed in the clock after the take and
+offered nine clocks after it.
+
+A single lane sends at most one frame every nine clocks, because its next
+head is a data head five clocks after a start and the contest, the winner,
+the proposal and the commit take four more. A lane that gets a data
+descriptor in every frame time is slower, however many words it holds. The
+descriptor's check waits eight clocks after the commit (section 6.2), the
+descriptor is queued two clocks later, and the lane's next proposal, which
+fails while the descriptor is in hand, is made in the clock after that or
+the one after. Such a lane sends one frame every 13 or 14 clocks, 10.7 to
+11.5 M frames/s, and a load above that rate steered into one lane queues
+without bound. These figures are derived from
+the clock counts of sections 6.2 and 6.4 and have not been measured.
 
 Measured in a bench of both pool units with an always-ready link, every
 one of 200 spaced-out envelopes was offered seven clocks after its
@@ -285,9 +308,10 @@ the following hold at the decision, and is otherwise dropped:
 - fewer than 2,000 data words are held in the pool.
 
 A data word counts against its lane's limit from its acceptance until its
-frame is taken. The count is read only while no frame of the lane is
-proposed and not within seven clocks of a frame decision. A count read
-in the clock of a take may be one high. A data descriptor is handled in
+frame is taken. The count is read only while the lane is not proposed
+(section 6.4) and not within eight clocks after a commit of the lane, so it
+is read no earlier than the ninth clock after the commit. A count read in
+the clock of a take may be one high. A data descriptor is handled in
 three clocks at best (50 M/s).
 
 A dropped envelope's word goes straight back to the free list and the
@@ -334,10 +358,18 @@ dropped nor released counts, and the reserve may fill a few clocks early
 after a release but never late. The count is shown in ``status_pool``, which takes an
 allocation a clock later.
 
-A lane without host room in that clock takes the event only while fewer
-than 16 events are held. Otherwise the event skips that lane, and the
-lane's dropped count rises by one. Stopped lanes therefore hold at most 16
-of the 32 indexes through events they took while stopped, and the rest stay
+A lane takes the event whatever the count only if it is not backlogged and
+its credit exceeds by at least two the data words not yet started and the
+events that it holds. This condition is registered in two stages and is
+two clocks old at the take, and since descriptors finish at least three
+clocks apart, at most one more can have entered the lane meanwhile. A start
+lowers the credit and the counts alike, so every event taken this way can be
+sent from credit in hand. Any other lane takes the
+event only while fewer than 16 events are held. Otherwise the event skips
+that lane, and the lane's dropped count rises by one. A lane that stops
+therefore holds beyond the first 16 only events that its credit covers, and
+these are sent without a reader position. Stopped lanes hold at most 16 of
+the 32 indexes for longer than their credit lasts, and the rest stay
 available to the running lanes. The count also holds events that are
 waiting for or being sent to lanes with room, so it can stand above 16
 while the stopped lanes hold 16. Which lanes take the event is decided
@@ -361,15 +393,22 @@ every clock and the winner among them in the next. A frame is proposed in
 one clock from the registered winner and event choice, recording whether
 its lanes are usable now, and committed in the next.
 
+A lane counts as proposed in the clock in which its proposal is committed
+or fails, the clock after the proposal is made. A proposal is made only
+while none is pending, so a failed proposal is made again two clocks later
+at the earliest, and the lane is not proposed in the clock between.
+
 A data lane is not usable while a data descriptor for it is being handled,
 from the clock after its take to the clock in which it is queued or
 dropped, because a send could otherwise empty the lane under the word being
 linked to its tail. Such a lane stays the winner, its proposals fail, and it
-is committed once the descriptor is done, so the oldest head keeps its turn
-at a cost of usually four clocks of the sequencer. A descriptor taken in the
-proposal clock does not stop the commit, because the check of a descriptor
-waits while its lane is proposed and for seven clocks after a commit of the
-lane. A room recomputation never gives less credit than the slots left after
+is committed once the descriptor is done, so the oldest head keeps its turn.
+A descriptor taken in the proposal clock does not stop the commit, because
+the check of a descriptor waits while its lane is proposed and for eight
+clocks after a commit of the lane. A failed proposal holds the check for
+one clock, and the clock after it is free, so no descriptor waits for good.
+When the descriptor is taken just after a commit of its lane, the lane's
+next commit comes 13 or 14 clocks after that one (section 5). A room recomputation never gives less credit than the slots left after
 the sends it has seen, so no lane stops being usable between proposal and
 commit.
 
@@ -568,8 +607,9 @@ The following points are left open by the specification and are fixed here:
   circulating (section 6.1),
 - an event beyond the reserve of 32, with an empty mask or taken by no lane,
   is dropped and counted in every lane of its mask (section 6.3),
-- a lane without host room takes an event only while fewer than 16
-  events are held, and otherwise counts the event as dropped (section 6.3),
+- a lane takes an event while 16 or more are held only if it is not
+  backlogged and its credit covers all it holds and two more, and otherwise
+  counts the event as dropped (section 6.3),
 - an event waits at most the event wait limit (default 16) of data frames
   before it is sent ahead of data heads (section 6.4),
 - the ring size and quota reset to two slots and 1,024 words,
@@ -609,17 +649,18 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            5,343
-CCU2C           614
+LUT4            6,092
+CCU2C           902
 TRELLIS_DPR16X4 144
-TRELLIS_FF      2,826
+TRELLIS_FF      3,306
 DP16KD          5
 =============== =======
 
-nextpnr packs the unit into 7,993 logic cells. The largest structures are
+The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages), the sixteen event queues (64 LUT RAM blocks), the sixteen dropped
-counts with their incrementers and the frame overlay. The routed
-out-of-context figures are kept in the pool run record (section 16). The
-unit closes at 135.7, 128.5, 134.9 and 139.3 MHz on seeds 1 to 4, below its
+counts with their incrementers, the sixteen counts of words and events held
+behind the event rule of section 6.3, and the frame overlay. The routed
+out-of-context figures are kept in the pool run record (section 17). The
+unit closes at 122.0, 125.7, 124.4 and 129.4 MHz on seeds 1 to 4, below its
 real clock of 150 MHz and the 200 MHz that is asked of it out of context.

@@ -793,3 +793,51 @@ FAIL lat_filter_set: sim exit 0, TB RESULT FAIL, compare 14 passed, 2 failed, fa
 - The ordering change has no test of its own in the pool testbench, and the early commit none beyond the top-level scenario.
 - The whole design was not synthesized or placed on this revision. Hold times, coverage, the netlist smoke test and the self-test were not run.
 - The change to the scheduling pipeline was not given to a design review.
+
+## 17. Eleventh revision: event reserve held by lanes with room
+
+### 17.1 Cause
+
+A lane took an event with no regard to the 16-event limit whenever it had host room in the take clock. A backlogged lane with a credit of 1, passed over for live lanes during an overload, could take one retract a microsecond for 16 us, then send its data head, fall to a credit of 0 and keep all 16 events while its consumer stayed paused. With a stopped lane's 16 that held all 32 indexes, and every later event of every lane was dropped.
+
+The frame rate of a single lane was also derived from the clock counts. A lane with a data descriptor in hand has its proposals fail, and the descriptor's check waits eight clocks after each commit of the lane (the busy hold is set in the commit clock and seen through `dest_blocked` until the eighth clock after it). A lane that gets a descriptor in every frame time therefore sends one frame every 13 or 14 clocks, 10.7 to 11.5 M frames/s, below the 14.95 M/s that one lane can be offered within the link's capacity.
+
+### 17.2 Fix
+
+- Each lane counts its data words not yet started and its events, adds two, and registers whether its credit covers that sum, in two stages. While 16 or more events are held, a lane takes a new event only if that flag is set and it is not backlogged. Descriptors finish at least three clocks apart, so one more at most can have entered the lane in the two clocks, and a start lowers the credit and the counts alike. Every event taken beyond the limit can therefore be sent from credit in hand.
+- The single-lane rate was not changed in the RTL. A trial that committed a lane of two or more words while its descriptor was in hand and held the check only off one-word lanes (with the successor's one-word flag cleared by an enqueue in the successor's compare or apply clock) passed an invariant check on every start in the pool testbench, but gave 17,278 passed, 3 failed: `per-lane quota` (the first lane 6 frame started before the drops and carried 0, its second frame 4) and `link_clk reset alone` (276 of 4,445 envelopes accepted after the reset were not seen to arrive). Every lane had drained to its last word when that check ran, and the cause of the second failure was not found in the time, so the trial was not committed. Datasheet section 5 and specification 10.1 state the rate that holds now.
+
+### 17.3 Results
+
+The unit was synthesized and placed with the commands of section 8.1 (with `rtl/common/ebr_outreg.v`), `--freq 200` and `--threads 1`, two seeds at a time side by side (Yosys 0.69, nextpnr-ecp5 0.11.1). The results are listed in the following table.
+
+| Round                                   | LUT4  | CCU2C | FF    | Seed 1 | Seed 2 | Seed 3  | Seed 4  |
+|-----------------------------------------|-------|-------|-------|--------|--------|---------|---------|
+| start, `a5f580f` (section 16)           | 5,343 | 614   | 2,826 | 135.70 | 128.52 | 134.93  | 139.28  |
+| event rule, flag in one stage           | 5,953 | 950   | 3,018 | 130.48 | 124.70 | not run | not run |
+| event rule, two stages (committed)      | 6,092 | 902   | 3,306 | 122.01 | 125.68 | 124.39  | 129.42  |
+
+```
+one stage  ERROR: Max frequency for clock 'link_clk': 130.48 MHz (FAIL at 200.00 MHz)
+one stage  ERROR: Max frequency for clock 'link_clk': 124.70 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 122.01 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 125.68 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 124.39 MHz (FAIL at 200.00 MHz)
+committed  ERROR: Max frequency for clock 'link_clk': 129.42 MHz (FAIL at 200.00 MHz)
+```
+
+With the flag in one stage both worst paths ran from a lane's event counts through the subtraction, the sum and the credit compare into the flag. With two stages the worst paths are the event proposal (seed 1) and the lane reset's pick into the room pipeline (seed 2), which this revision does not touch, but the unit grew by 749 LUT4, 288 CCU2C and 480 registers, and it is 13.7, 2.8, 10.5 and 9.9 MHz slower than the start on seeds 1 to 4. The loss is seen on three of four seeds and is not the spread of about 10 MHz between rounds of equal logic (section 15.3), which moves seeds in both directions.
+
+`make test-pool`, with Verilator's `-j 2` in place of `-j 0`, gives 17,551 passed, 0 failed on the committed logic. `tb/top/run_verilator.sh --jobs 4 ci` gives 65 passed, 0 failed, and `lat_two_first_copies` keeps its worst figure:
+
+```
+latency: best 403.4 ns, mean 472.5 ns, worst 649.6 ns (limit 700 ns)
+65 passed, 0 failed
+```
+
+### 17.4 Not run or not met
+
+- The unit misses 200 MHz and its real clock of 150 MHz on every seed, and is 2.8 to 13.7 MHz slower than the start (worst seed 122.01 against 128.52 MHz). The per-lane counts were not reduced further, for example by sharing one count of words and events per lane.
+- The new event rule has no test of its own (a backlogged lane at credit 1 during an overload), and the single-lane rate has no scenario.
+- A lane whose credit is cut to zero by a reader position that is not valid (section 6.5) keeps events it took beyond the limit until a valid position arrives or the lane is reset.
+- A single lane offered more than about 11 M frames/s queues without bound (datasheet section 5).
