@@ -835,6 +835,8 @@ latency: best 403.4 ns, mean 472.5 ns, worst 649.6 ns (limit 700 ns)
 65 passed, 0 failed
 ```
 
+`make lint` is clean. `make test-units-back`, with Verilator's `-j 2` in place of `-j 0`, gives 29,128 passed, 1 failed, the failure being the K5 throughput row (pool 17,551 passed, 0 failed).
+
 ### 17.4 Not run or not met
 
 - The unit misses 200 MHz and its real clock of 150 MHz on every seed, and is 2.8 to 13.7 MHz slower than the start (worst seed 122.01 against 128.52 MHz). The per-lane counts were not reduced further, for example by sharing one count of words and events per lane.
