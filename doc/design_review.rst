@@ -308,3 +308,76 @@ J5   wording  Datasheet 6.2 held the count read off any frame         Datasheet 
 J6   wording  Datasheet 5 said that an event offer holds the next     It holds the next proposal.                   documents only
               commit.
 ==== ======== ======================================================= ============================================= ======================================
+
+9. Undo Chains per Set and End of Demotion
+==========================================
+
+A review of the per-set undo chains of the checker and of the end of a
+demotion at a held copy's release found the faults in the following table.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+G1   serious  Instruments X and Y share filter set 0x00. A failed     Each failed slot counts its unsent entries    unit test two instruments alternating
+              copy holds 22 entries alternating X, Y, none merged.    and leaves every walk when the count reaches  in one filter set (``seq_check``)
+              The first X and Y lookups send every restore, but the   zero, and the background walk takes a turn
+              slot still counts as not replayed, so every later X or  after every lookup that walked. An entry of
+              Y lookup walks 22 sent entries (47 cycles) while keys   another instrument whose fold differs costs
+              arrive every 24 cycles, the background walk never gets  one cycle. The stream is bounded at 105
+              the log, and once 8 keys are open about every second    cycles key to verdict with no key dropped
+              entry of the next packets is dropped.                   (seq_check 6).
+G2   serious  By the sums of specification 10.2 a lookup behind a     Open. Specification 10.2 states that its sums latency check of every scenario;
+              late FCS failure takes 751 to 794 ns, and about 1.2 us  do not show the bound for this case, which is ``lat_fail_random``,
+              in the G1 stream, and no exemption covers it.           a known issue. The testbench checks every     ``lat_fail_run_sets``,
+                                                                      live envelope, and no scenario misses 700 ns. ``lat_fail_shared_sets``
+G3   minor    The after-failure sum of 10.2 left out the barrier wait Specification 10.2 adds the barrier term.     arithmetic in specification 10.2
+              of up to 18 cycles behind the failed copy's open
+              verdicts.
+G4   wording  Specification 8.4 put one or two restores ahead of a    The bound is the number of unmerged entries   documents only
+              waiting lookup, although a walk can queue up to 23.     of the instrument in the failed copies (8.4,
+                                                                      sram_ctrl 7.1).
+G5   wording  The paired restore was said to go in the next frame,    "A later frame, the next one unless a table   documents only
+              although a table command or a lower channel's pair can  command or a lower channel's pair takes it"
+              take that frame.                                        (8.4, sram_ctrl 1 and 7.1).
+G6   wording  Log rows were called 71 bits wide, although bit 71      72 bits throughout seq_check.                 documents only
+              holds the sent mark.
+G7   wording  Specification 11 did not say what the sequence model    Specification 11 names the omitted filter     documents only
+              leaves out.                                             sets, links, generations, walk cost and
+                                                                      spacing.
+H1   serious  A demoted, B up but silent. A's N-1 ends bad, so E      A full window (E + 63 settled) releases E     scenario ``window_release_held``
+              waits at N-1 for GAP_TIMEOUT while A's held N to N+3    like the wait timer (ab_arbiter 7).
+              fill the slots. With 100-byte payloads A's N+63 ends
+              after about 84 us and restarts the numbering, which
+              discards the four good held copies and reports no gap.
+H2   minor    A demoted and B in lockstep; B loses E. A's E+1 ends    A release ends the demotion only when the     unit tests
+              good and B's E+1 passes, so the demotion ended at a     other line has not passed E, is up, has not   ``single_gap_held_demoted``,
+              single-line gap of B.                                   failed E and has no first copy in flight      ``single_gap_standby_demoted``
+                                                                      (ab_arbiter 11).
+H3   wording  Interface 4.3, specification 8.1 and datasheet 15       Aligned with datasheet 5, 6.2 and 11.         documents only
+              disagreed with datasheet 5, 6.2 and 11 on when the
+              line's copies are first copies, on the demotion run and
+              on a repeat's slot.
+==== ======== ======================================================= ============================================= ======================================
+
+10. Window Release Behind a Failed Packet
+=========================================
+
+A review of the window release and of the demotion end at a timer release
+found the faults in the following table.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+M1   serious  As H1, but the demoted line's copy of E+63 fails its    The window also counts as full while the      scenarios ``window_release_failed``,
+              FCS, so the window never becomes full, and E+64 passes  newest live header numbered E+63 or E+64 is   ``window_release_lost``; the skipped-
+              outside the window and restarts the numbering,          that far ahead, whatever its status           packet case is untested
+              discarding the good held copies.                        (ab_arbiter 7). Good held copies are still
+                                                                      discarded at a restart by a line that skips
+                                                                      two or more packets while E waits.
+M2   minor    A single-line gap of B just before a pause longer than  A timer release ends the demotion only if the unit test ``single_gap_pause_demoted``
+              GAP_TIMEOUT ends the demotion through the timer         other line has not passed E-1 either          (``ab_arbiter``)
+              release.                                                (ab_arbiter 11).
+M3   wording  Interface 4.3 gave only the release after an own-line   Interface 4.3 and specification 8.1 name the  documents only
+              good end, and specification 8.1 did not cover copies    timer and window releases.
+              held behind a missing packet.
+==== ======== ======================================================= ============================================= ======================================
