@@ -1029,9 +1029,13 @@ module seq_check (
             tok_free <= 1'b0;
 
             // log slot per first-copy packet
+            // A start on a context whose last packet had no end releases
+            // that packet's slot, because no end will ever free it.
             if (item_first && is_start) begin
                 live_keyed[item_side] <= 1'b0;
                 open_ok[item_side] <= slot_free_any;
+                if (open_ok[item_side])
+                    slot_busy[open_slot[item_side]] <= 1'b0;
                 if (slot_free_any) begin
                     open_slot[item_side]      <= slot_free_pick;
                     slot_busy[slot_free_pick] <= 1'b1;
