@@ -184,7 +184,10 @@ its packet, and every verdict with ``wrote`` set for that packet's lookups adds
 an entry of instrument, value before and value after, in two rows. A good end
 frees the slot when it leaves the checker. A start that finds no free slot
 leaves its packet unlogged, and each of its writes, and its failed end, pulse
-statistic 8.
+statistic 8. A start on a context whose last packet had no end releases that
+packet's slot before it takes one, because no end will ever free it. The
+item stream of the specification never sends such a start, so this only
+keeps a malformed stream from holding a slot until a reset.
 
 A write is merged into the last entry logged when it belongs to the same slot
 and instrument and its value before equals that entry's value after. Only the
@@ -365,9 +368,9 @@ lookups do.
 
 The ten first-copy buffers keep two for ends, so at most eight keys are
 open, and a key that finds fewer than three free is dropped with
-statistic 9. At wire rate eight keys span 192 cycles. The stream of two
-instruments in one set in section 6 waits at most 80 cycles and drops no
-key. A failed copy whose entries crowd one set and one fold makes every
+statistic 9. At wire rate eight keys span 192 cycles, so the stream of two
+instruments in one set in section 6 drops no key. At full decoder speed it
+does (section 6). A failed copy whose entries crowd one set and one fold makes every
 lookup of that set wait up to 93 cycles for its walk, more than three keys
 at wire rate, so keys of such a set can be dropped until the slot's last
 unsent entry is sent (decision 9). The six reissue buffers cover the five items that
@@ -489,6 +492,19 @@ after its key. The two walks send every entry of the slot, so every later
 lookup goes without a walk and waits only for the restores still in the
 request FIFO. At most six keys are open at once, within the eight that
 the buffers allow.
+
+At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
+no bound is given for the stream, and keys are dropped. The first X and Y lookups
+still wait for the barrier, their walks and the 22 restores, which takes
+about 100 cycles, while eight open keys span only 64 cycles. The keys
+that arrive after the eighth open one find no buffer and are dropped with
+their entries (statistic 9) until the first verdicts return. Keeping
+every key at this rate would take about 13 open keys. The unit
+testbench's stream at that rate dropped 3 to 7 keys in every round whose
+first key came within 200 cycles of the failed end and none at 400 and
+1,000 cycles, and the keys that were kept had their verdicts within 111
+cycles (run record Alternating stream of one filter set, section Full
+decoder speed).
 
 7. Resets
 =========
