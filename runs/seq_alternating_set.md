@@ -64,3 +64,72 @@ a failed copy finds no slot, its writes are not undone (statistic 8), and
 the next packet's entries are dropped as duplicates. At wire rate the three
 free slots are enough and no write goes unlogged. Not run: the four-state
 unit run, the top-level testbench and any synthesis.
+
+## Log slot leak
+
+The slot left busy by the S2 test was traced with a probe of `slot_busy`
+in a scratch copy of the unit testbench. The test places a start on
+context 0 and then a whole packet, whose own start comes second. The
+second start took slot 1 and overwrote `open_slot`, so slot 0 lost its
+packet and no end could free it. The full-speed stream does the same on
+context 1. Its start of packet N+p is placed 3 clocks ahead of the first
+key, which at a key every 8 clocks is ahead of the end of N+p-1, so each
+of those ends also cleared `open_ok` of the next packet and left its
+writes unlogged (statistic 8). The checker of main (d65a483) leaks slot 0
+after the S2 test in the same way, so the fault came with the first log
+slots and not with the unsent counts.
+
+The specification's item stream never sends a start before the end of
+the context's last packet, so both are out-of-order streams of the
+testbench. The checker now releases the slot of a context's last packet
+when a start comes before its end. The S2 test checks the restores and
+the table but not that the slot is freed, so the probe is the only check
+of the release.
+
+The probe gave the results in the following table, slots busy on
+channel 0 after each test or round.
+
+| Run | integ | this RTL |
+|---|---|---|
+| after the S2 test | 0001 | 0000 |
+| full speed, starts ahead of the previous end, after offset 1 / 2 / 400 | 0101 / 1101 / 1111 | 0000 / 0000 / 0000 |
+| full speed, every start after the previous end, every round | 0001 (from S2) | 0000 |
+
+With starts ahead of the previous end, statistic 8 still pulses 110 times
+a round on this RTL, because the early start's packet loses its log to the
+previous end. That stream is outside the specification and is not a test.
+
+## Full decoder speed
+
+The scratch copy was run with a key every 8 clocks, the entry 6 clocks
+behind, and every start of N+2 to N+6 moved behind the previous end. The
+figures are the same on integ and on this RTL, as listed in the following
+table.
+
+| Offset of the first key (clocks) | Keys dropped (statistic 9) |
+|---|---|
+| 1 | 7 |
+| 2 to 6 | 6 |
+| 8 to 16 | 5 |
+| 18 to 100 | 4 |
+| 200 | 3 |
+| 400, 1,000 | 0 |
+
+```
+INFO [two instruments alternating in one filter set (wire rate)] worst key to verdict 111 clocks, 14 keys open at most
+```
+
+The open-key count of that line includes the dropped keys, which never get
+a verdict. The first X and Y lookups wait about 100 clocks for the barrier,
+both walks and the 22 restores, and eight open keys span 64 clocks at this
+rate, so the keys behind them find no buffer. The datasheet now states
+this case without a bound. The figure of 85 clocks with no key dropped,
+found for this stream at full speed when the unsent counts were built,
+came from another copy of the testbench and is not reproduced by this one.
+
+On this RTL `make test-seq` gives 591 passed and 1 failed (K5), `make
+test-units-back` 32,000 passed and 8 failed (K5, K58 and K59, all listed),
+and `tb/top/run_verilator.sh --jobs 4 ci` 65 passed and 0 failed. The
+latency figures of the top-level scenarios were not compared with those of
+the previous RTL. The full-speed and probe copies are not kept, and no
+test checks that a slot is freed.

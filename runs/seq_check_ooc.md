@@ -865,3 +865,31 @@ A failed copy whose entries crowd one set and one fold still costs up to
 last unsent entry is sent. No test covers that case yet. Not run: `make
 synth pack`, a placement of the whole design, the four-state unit run and
 the card-model self-test.
+
+## Slot release on a start without an end
+
+A first-copy start now releases the log slot of its context's last packet
+when that packet had no end (`open_ok` still set), before it takes a new
+slot. The change adds one decoded clear of `slot_busy`. Seed 1 only was
+placed for this change, with the commands above.
+
+```
+Info: Max frequency for clock 'clk': 131.54 MHz (PASS at 125.00 MHz)
+Info: 2.19 ns logic, 5.41 ns routing
+```
+
+The result is compared with the previous RTL's seed 1 in the following
+table.
+
+| Figure | Previous RTL (seed 1) | This RTL (seed 1) |
+|---|---|---|
+| Fmax (MHz) | 132.56 | 131.54 |
+| Worst path | `mark_valid` to `bg_turn` | `entry_link_valid` through `bg_turn` to the log read address (`log_low` ADB9), 7.60 ns |
+| LUT4 / CCU2C | 1,196 / 125 | 1,211 / 125 |
+| TRELLIS_COMB (LUT sites) | 1,790 | 1,805 |
+| TRELLIS_FF | 1,028 | 1,028 |
+| DP16KD | 15 | 15 |
+
+The worst path does not pass the new clear. The estimate before routing
+was 117.91 MHz, and the routed figure is the one that counts. Seed 2 was
+not run, so the spread between seeds on this RTL is not known.
