@@ -382,7 +382,7 @@ out-of-context run.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        1,790   placed, of 1,196 LUT4, 125 carry cells and 41 LUT RAM blocks
+LUT sites        1,805   placed, of 1,211 LUT4, 125 carry cells and 41 LUT RAM blocks
 Flip-flops       1,028   marks, queue pointers, request and output registers
 DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 72),
                          1 for the write filter and chain heads (1,024 x 18)
@@ -399,7 +399,7 @@ budget's 6, and the whole design 173 of the device's 208 against the
 requirements' 137. The last synthesis of the whole design gave 172, before
 each checker gained its filter and the controller lost the two of its
 restore store, and the design has not been synthesized since. The unit is
-190 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+205 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
