@@ -2013,6 +2013,157 @@ module tb_pool;
     end_test();
   endtask
 
+  // Stopped lane holding 16 events, so that every later event is beyond the limit
+  task automatic hold_sixteen_events(input int l);
+    set_ring_size(l, 1);
+    set_auto(l, 1'b0);
+    void'(send_data(0, l, 1'b0));
+    void'(send_data(0, l, 1'b0));
+    wait_queued(500);
+    wait_idle(500);
+    for (int i = 0; i < 16; i++) void'(send_event(0, 2, 16'd1 << l, 0));
+    wait_queued(2000);
+    repeat (20) @(posedge link_clk);
+    check(status_pool[29:24] == 16, $sformatf("stopped lane %0d holds 16 events, %0d held", l, status_pool[29:24]));
+  endtask
+
+  task automatic test_event_limit_backlog();
+    int live_ids [$];
+    int retracts [$];
+    int late, peak, taken, backlog_head;
+    bit overload;
+    begin_test("events beyond 16 held, backlogged lane at credit 1");
+    hold_sixteen_events(8);
+
+    // Lane 5 backlogged with three words queued
+    set_ring_size(5, 1);
+    set_auto(5, 1'b0);
+    void'(send_data(1, 5, 1'b0));
+    void'(send_data(1, 5, 1'b0));
+    backlog_head = send_data(1, 5, 1'b0);
+    void'(send_data(1, 5, 1'b0));
+    void'(send_data(1, 5, 1'b0));
+    wait_queued(500);
+    wait_idle(500);
+    check(tb_sent[5] == 2 && status_lanes[21] == 1'b1, "lane 5 backlogged behind two slots");
+
+    // Overload on live lanes 0 to 4
+    for (int l = 0; l < 5; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    for (int i = 0; i < 90; i++)
+      for (int l = 0; l < 5; l++) live_ids.push_back(send_data(i % 2, l, 1'b0));
+    repeat (60) @(posedge link_clk);
+    reader_position(5, 1);
+    check(!was_sent(backlog_head), "lane 5 at credit 1 waits behind the live heads");
+
+    // A retract for lane 5 every microsecond
+    peak = 0;
+    overload = 1'b1;
+    fork
+      while (overload) begin
+        @(posedge link_clk);
+        if (status_pool[29:24] > peak) peak = status_pool[29:24];
+      end
+      begin
+        for (int i = 0; i < 20; i++) begin
+          retracts.push_back(send_event(2, 2, 16'h0020, 0));
+          repeat (150) @(posedge link_clk);
+        end
+      end
+    join_any
+    check(!was_sent(live_ids[live_ids.size() - 1]), "live lanes still busy after the last retract");
+    check(!was_sent(backlog_head), "lane 5 not served during the overload");
+    wait_sent(live_ids[live_ids.size() - 1], 20000);
+    wait_sent(backlog_head, 2000);
+    wait_idle(2000);
+    overload = 1'b0;
+    @(posedge link_clk);
+
+    // Reserve after the overload
+    check(peak <= 16, $sformatf("events held peaked at %0d during the overload, 16 expected", peak));
+    check(status_pool[29:24] == 16,
+          $sformatf("only the stopped lane's 16 events held once lane 5 used its credit, %0d held",
+                    status_pool[29:24]));
+    late = send_event(0, 2, 16'h0004, 0);
+    wait_queued(500);
+    wait_sent(late, 2000);
+    check(was_sent(late), "retract of running lane 2 after the overload held and sent");
+
+    // Drain lanes 5 and 8
+    set_auto(5, 1'b1);
+    set_auto(8, 1'b1);
+    reader_position(5, tb_sent[5]);
+    reader_position(8, tb_sent[8]);
+    wait_idle(20000);
+    taken = 0;
+    foreach (retracts[i]) if (acc_event_lanes[acc_of(retracts[i])][5]) taken++;
+    check(taken == 0, $sformatf("backlogged lane 5 took %0d of 20 retracts beyond the limit", taken));
+    check(cum_reported[5] == 20, $sformatf("20 retracts counted as dropped on lane 5, %0d", cum_reported[5]));
+    end_test();
+  endtask
+
+  task automatic test_event_credit_edge();
+    int exact_id, short_id, probe;
+    begin_test("credit edge for an event beyond 16 held");
+    hold_sixteen_events(8);
+
+    // Lane 2 at credit 2, lane 3 at credit 1, both empty
+    set_ring_size(2, 2);
+    set_ring_size(3, 2);
+    for (int i = 0; i < 2; i++) void'(send_data(0, 2, 1'b0));
+    for (int i = 0; i < 3; i++) void'(send_data(0, 3, 1'b0));
+    wait_queued(500);
+    wait_idle(500);
+    check(tb_sent[2] == 2 && tb_sent[3] == 3 && status_lanes[19:18] == 2'b00,
+          "lanes 2 and 3 empty and not backlogged at credits 2 and 1");
+
+    // Words 0 and events 0, so a credit of 2 takes the event and 1 does not
+    exact_id = send_event(1, 2, 16'h0004, 0);
+    short_id = send_event(1, 2, 16'h0008, 0);
+    wait_queued(500);
+    wait_idle(500);
+    check(was_sent(exact_id), "lane 2 at credit 2 takes the event");
+    check(!acc_event_lanes[acc_of(short_id)][3], "lane 3 at credit 1 does not take the event");
+
+    set_auto(3, 1'b1);
+    reader_position(3, tb_sent[3]);
+    probe = send_data(1, 3, 1'b0);
+    wait_queued(500);
+    wait_sent(probe, 2000);
+    check(cum_reported[3] == 1, $sformatf("lane 3 counts the dropped event, %0d", cum_reported[3]));
+
+    // Link stalled with 14 and 15 words queued at a credit of 16
+    set_auto(2, 1'b0);
+    set_auto(3, 1'b0);
+    set_ring_size(2, 4);
+    set_ring_size(3, 4);
+    reader_position(2, tb_sent[2]);
+    reader_position(3, tb_sent[3]);
+    ready_mode = 0;
+    repeat (4) @(posedge link_clk);
+    for (int i = 0; i < 14; i++) void'(send_data(0, 2, 1'b0));
+    for (int i = 0; i < 15; i++) void'(send_data(1, 3, 1'b0));
+    wait_queued(1000);
+    repeat (20) @(posedge link_clk);
+    check(status_lanes[3:2] == 2'b00 && status_lanes[19:18] == 2'b00,
+          "lanes 2 and 3 keep host room behind the stalled link");
+    exact_id = send_event(2, 2, 16'h0004, 0);
+    short_id = send_event(2, 2, 16'h0008, 0);
+    wait_queued(500);
+    ready_mode = 1;
+    wait_idle(2000);
+    check(was_sent(exact_id), "lane 2 with 14 words at credit 16 takes the event");
+    check(!acc_event_lanes[acc_of(short_id)][3], "lane 3 with 15 words at credit 16 does not take the event");
+    check(cum_reported[3] == 2, $sformatf("lane 3 counts its second dropped event, %0d", cum_reported[3]));
+
+    set_auto(8, 1'b1);
+    reader_position(8, tb_sent[8]);
+    wait_idle(20000);
+    end_test();
+  endtask
+
   task automatic test_lane_reset();
     int id, free_before;
     begin_test("lane reset");
@@ -2932,6 +3083,12 @@ module tb_pool;
     test_event_beside_resumed_backlog();
     full_reset();
     test_drops_beside_offered_event();
+    full_reset();
+    test_event_limit_backlog();
+    flush_and_account("events beyond 16 held");
+    full_reset();
+    test_event_credit_edge();
+    flush_and_account("credit edge");
     full_reset();
     test_age_with_descriptor();
     full_reset();
