@@ -989,6 +989,35 @@ next frame committed while an event frame is offered  20,028 passed, 36,814     
                                                                                 take), event placement sweeps
 ===================================================== ========================= ==========================================
 
+Two tests cover the event rule beyond 16 held events (ring manager
+datasheet 6.3). Both start with lane 8 stopped behind its two slots and
+holding 16 retracts. ``events beyond 16 held, backlogged lane at credit 1``
+backlogs lane 5 with three data words, keeps it from being served with 450
+envelopes for lanes 0 to 4, gives it a credit of 1 and sends it a retract
+every microsecond, 20 in all. Lane 5 must take none of them and must report
+all 20 in its dropped count. The events held must never exceed 16, must be
+the 16 of lane 8 once lane 5 has sent its head, and a retract sent to the
+running lane 2 after the load must be taken and sent. ``credit edge for an
+event beyond 16 held`` sends an event to lane 2 with a credit of exactly its
+data words not yet started plus its events plus two, and one to lane 3 with
+one less. This is done once with both lanes empty (credits 2 and 1) and once
+with the link stalled and 14 and 15 words queued at a credit of 16. Lane 2
+must send the event and lane 3 must drop and count it. The results on the
+committed ``ring_manager``, on the file before the rule (``767d456``) and on
+a scratch copy that requires the credit to exceed the sum are listed in the
+following table. The other failures are the known misses K58 and K59.
+
+=================================== ========================= ==========================================
+``ring_manager.v``                  ``make test-pool``        Failing checks of the two tests
+=================================== ========================= ==========================================
+as committed (``b68714b``)          20,851 passed, 5 failed   none
+``767d456``                         20,840 passed, 16 failed  10: events held peak at 32 and stay at 32,
+                                                              lane 5 takes 16 of 20 retracts and
+                                                              reports 4, lane 2's retract is dropped,
+                                                              lane 3 takes both events
+credit must exceed the sum          20,849 passed, 7 failed   2: lane 2 takes neither event
+=================================== ========================= ==========================================
+
 14. Scenarios of the Architecture Changes
 =========================================
 

@@ -883,3 +883,37 @@ latency: best 403.4 ns, mean 472.5 ns, worst 649.6 ns (limit 700 ns)
 - The new event rule has no test of its own (a backlogged lane at credit 1 during an overload), and the single-lane rate has no scenario.
 - A lane whose credit is cut to zero by a reader position that is not valid (section 6.5) keeps events it took beyond the limit until a valid position arrives or the lane is reset.
 - A single lane offered more than about 11 M frames/s queues without bound (datasheet section 5).
+
+## 19. Tests of the event rule beyond 16 held
+
+### 19.1 Cases
+
+The pool testbench gained two tests of the rule of section 18.2. In `events beyond 16 held, backlogged lane at credit 1`, lane 8 is stopped with 16 retracts and lane 5 is backlogged with three data words and a credit of 1. Lanes 0 to 4 are kept busy with 450 envelopes, so lane 5 is not served, while a retract for lane 5 arrives every microsecond (20 in all). After the load a retract is sent to the running lane 2. In `credit edge for an event beyond 16 held`, with lane 8 holding 16 retracts, lane 2 gets an event at a credit of exactly its unsent words plus its events plus two, and lane 3 at one less. This is done with both lanes empty (credits 2 and 1) and with the link stalled and 14 and 15 words queued at a credit of 16.
+
+### 19.2 Results
+
+`make test-pool` was run with Verilator's `-j 4` in place of `-j 0`, on the committed file and on two scratch copies outside the repository. The results are listed in the following table.
+
+| `ring_manager.v`               | `make test-pool`         | Failing checks of the two tests |
+|--------------------------------|--------------------------|---------------------------------|
+| as committed (`b68714b`)       | 20,851 passed, 5 failed  | none                            |
+| before the rule (`767d456`)    | 20,840 passed, 16 failed | 10                              |
+| credit must exceed the sum     | 20,849 passed, 7 failed  | 2                               |
+
+```
+767d456    FAIL [events beyond 16 held, backlogged lane at credit 1] events held peaked at 32 during the overload, 16 expected
+767d456    FAIL [events beyond 16 held, backlogged lane at credit 1] backlogged lane 5 took 16 of 20 retracts beyond the limit
+767d456    FAIL [events beyond 16 held, backlogged lane at credit 1] retract of running lane 2 after the overload held and sent
+767d456    FAIL [credit edge for an event beyond 16 held] lane 3 at credit 1 does not take the event
+767d456    FAIL [credit edge for an event beyond 16 held] lane 3 with 15 words at credit 16 does not take the event
+exceeds    FAIL [credit edge for an event beyond 16 held] lane 2 at credit 2 takes the event
+exceeds    FAIL [credit edge for an event beyond 16 held] lane 2 with 14 words at credit 16 takes the event
+```
+
+The other failures on every file are the sustained-load checks of the known misses K58 and K59. On `767d456` they include the 3-lane always-ready load, which passed in this run on the committed file. `make test-units-back`, with `-j 4` in place of `-j 0`, gives 32,661 passed, 6 failed (pool 20,851 passed, 5 failed, K58 and K59; seq 591 passed, 1 failed, K5; link 147 passed, 0 failed; regs 11,072 passed, 0 failed), and `scripts/known_misses.py` matches every failure to a listed miss.
+
+### 19.3 Not run or not met
+
+- The take checks of the credit edge cannot fail on `767d456`, because a lane with room took every event there. They were seen to fail only on the copy that requires the credit to exceed the sum.
+- The case is run at unit level only. No top-level scenario drives a late FCS retract every microsecond during an overload.
+- The Icarus run of the pool testbench was not made.
