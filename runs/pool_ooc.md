@@ -916,4 +916,9 @@ The other failures on every file are the sustained-load checks of the known miss
 
 - The take checks of the credit edge cannot fail on `767d456`, because a lane with room took every event there. They were seen to fail only on the copy that requires the credit to exceed the sum.
 - The case is run at unit level only. No top-level scenario drives a late FCS retract every microsecond during an overload.
-- The Icarus run of the pool testbench was not made.
+- `make test-pool-icarus` does not build, so the new tests have no four-state run. Icarus stops at elaboration on two uses before declaration that the new tests do not touch:
+
+```
+tb/units/pool/tb_pool.sv:293: error: Could not find variable ``starve_scan'' in ``tb_pool.clear_model''
+rtl/pool/ring_manager.v:843: error: Unable to bind wire/reg/memory `proposal_ok' in `tb_pool.u_ring'
+```
