@@ -676,6 +676,7 @@ module ring_manager (
     // set only on lanes that were scheduled or sent on the idle path in the
     // clock before, and those are registered into dest_blocked in that clock.
     reg  [15:0] dest_blocked;
+    reg         proposal_ok;
     wire        decide_fast;
     wire        dest_busy  = ((dest_blocked | seq_data) & desc_onehot) != 16'd0;
 
@@ -1092,7 +1093,6 @@ module ring_manager (
     reg  [4:0]   proposal_marker;
     reg  [10:0]  proposal_event_word;
     reg  [10:0]  commit_head;
-    reg          proposal_ok;
     reg          read_wait;
 
     // The next frame is committed while a data frame is offered, and its

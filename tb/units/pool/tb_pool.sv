@@ -260,6 +260,7 @@ module tb_pool;
   bit  spec_latency_checked = 1'b0;
   int  accept_last = 2;
   int  reissue_descs = 0;
+  int  starve_scan = 0;
 
   task automatic clear_model();
     acc_count = 0;
@@ -515,7 +516,6 @@ module tb_pool;
   int  link_slots = 0;
   int  idle_slots = 0;
   int  starved_slots = 0;
-  int  starve_scan = 0;
 
   // Data envelope whose descriptor was taken by the given clock and whose
   // frame has not been taken
