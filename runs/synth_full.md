@@ -28,6 +28,8 @@ The figures below are from `scripts/report.py`.
 | S18 | 6b0da88, registered `sys_clk` boundaries of the register block, the IGMP sender and the lines, `make synth pack` | about 6 min | 43,176 | 3,584 | 1,471 | 40,672 | 172 | 61,810 (73%) |
 | S19 | 10864aa, S18 with the write filter, the ring manager's event queues and room credits, the arbiter's kept repeats and the packer's free-output load, the netlist of R69 to R72 | about 6 min | 42,978 | 3,783 | 1,502 | 41,497 | 173 | 62,452 (74%) |
 | S20 | 52c6955, S19 with three real copies of the link gearbox reset, the netlist of R73 to R76 | about 6 min | 43,051 | 3,777 | 1,502 | 41,499 | 173 | see R73 |
+| S21 | 9c0df8f, S20 with the event count mend, the early commit and age order of the ring manager, the per-set undo chains and fold of the checker, the controller's restore and lookup pair, and the arbiter's demotion end and window release, the netlist of R77 to R80 | about 6 min | 42,897 | 3,875 | 1,481 | 41,700 | 173 | not packed alone |
+| S22 | 4dead50, S21 with the ring manager's event rule beyond 16 held, the arbiter's far-ahead window release, the checker's unsent counts and log slot release, the netlist of R81 to R84 | about 6 min | 43,701 | 4,216 | 1,445 | 41,808 | 173 | 64,079 (76%) |
 
 ## Causes and fixes
 
@@ -85,6 +87,22 @@ grew by 598 (7,397 to 7,995) and each checker by 315 (1,530 to 1,845), while
 the SRAM controller lost 540 (2,092 to 1,552). S20 differs from S19 only in two
 flip-flops of `link_tx_io`, and its 73 more LUT4 are a different mapping
 of the same logic by ABC, not new logic.
+
+S21 and S22 carry the mends of the latest fault round. S22 is 1,566 logic
+cells above S20 (62,513 to 64,079, 76%). Most of it is the ring manager's
+event rule beyond 16 held, which added about 750 LUT4 and 290 carry cells
+out of context (`runs/pool_ooc.md` 18); the checkers' per-set chains took
+about 200 LUT sites each off and their unsent counts and fold added about
+170 back, and the arbiters grew by about 130 each. The block RAM count is
+unchanged at 173.
+
+One CI run of S22 on a clean clone stopped in Yosys with a segmentation
+fault (exit -11); the kernel log put the fault just below the stack pointer
+of a thread, a stack overflow. A second run of the same clone finished, with
+43,593 LUT4 and 41,488 flip-flops against 43,701 and 41,808 from the
+working tree, so this Yosys does not give the same mapping for every path of
+the sources. The synthesis recipe now raises the stack limit to 1 GB before
+Yosys starts.
 
 ## Open
 
