@@ -61,8 +61,9 @@ synth: $(BUILD)/synth/feed_top.json
 
 $(BUILD)/synth/feed_top.json: $(RTL) $(INCLUDES)
 	mkdir -p $(BUILD)/synth
-	# Yosys has overflowed the default 8 MB stack on this design
-	ulimit -s 1048576 2>/dev/null || ulimit -s unlimited 2>/dev/null || true; \
+	# Yosys runs single-threaded, because its threaded passes overflowed a
+	# thread stack on this design and gave netlists that differ run to run.
+	export YOSYS_MAX_THREADS=1; \
 	$(STAGE) synth --in $(RTL) $(INCLUDES) --out $@ -- \
 	    yosys -q -l $(BUILD)/synth/synth.log -p "read_verilog -Irtl/common $(RTL); \
 	    synth_ecp5 -nowidelut -top feed_top -json $@"

@@ -2,15 +2,15 @@
 
 ## Result
 
-The product routes. Netlist S17 (`runs/synth_full.md`, 61,977 logic cells,
-74%) reached a legal route with the committed flow (`--placer static`,
-router2 with a 16-tile bounding-box margin) on seeds 1, 2 and 3 (R60 to
-R62), in 301 to 497 s of router2. Timing is far from closure on every seed:
-`decode_clk` reaches 61.1 to 68.1 MHz against 93.75, `sys_clk` 69.7 to 73.9
-against 125 and `link_clk` 73.7 to 93.7 against 150, with routing 75% to 85%
-of each worst path. No hold violation was reported on any routed seed.
-Earlier netlists (R1 to R59, up to 88% fill) did not route, apart from the
-diagnostic R43.
+The product routes, but not on every seed. The latest netlist, S22
+(`runs/synth_full.md`, 64,079 logic cells, 76%), routed on seed 4 of four
+with the committed flow (`--placer static`, router2 with a 16-tile
+bounding-box margin, R84), and seeds 1 to 3 did not converge (R81 to R83).
+Timing is far from closure: `sys_clk` reaches 105.90 MHz against 125,
+`decode_clk` 71.02 against 93.75 and `link_clk` 83.35 against 150. No hold
+violation was reported on any routed seed. S20, at 74%, routed on all four
+seeds (R73 to R76). Earlier netlists (R1 to R59, up to 88% fill) did not
+route, apart from the diagnostic R43.
 
 ## Runs
 
@@ -339,7 +339,52 @@ packs with `ecppack --compress` (1.7 MB); it was not kept.
     R76  Info: Max frequency for clock        '$glbnet$link_clk': 105.81 MHz (FAIL at 150.01 MHz)
     R74  link_tx_io.sequence_clk      $glbnet$link_clk                  2.61      3.33 ok (arc)
 
-The placement picture is `runs/placement_seed4.png` (R76).
+The placement picture of R76 was replaced by that of R84.
+
+## Routing of S21 and S22 (R77 to R84)
+
+S21 and S22 carry the mends of the latest fault round: the ring manager's
+event count, early commit, age order and event rule beyond 16 held, the
+checker's per-set undo chains, fold, unsent counts and log slot release, the
+controller's restore and lookup pair, and the arbiter's demotion end and
+window releases (`runs/synth_full.md`). S21 (R77 to R80) was routed while
+the last mends were still being made, and S22 (R81 to R84) is the netlist of
+the RTL on the branch that landed, whose later commits move one declaration
+and change no logic. Both used the committed flow on all four seeds.
+
+The outcomes and routed figures are listed in the following table (MHz,
+from `scripts/report.py pnr --routed`; crossings from `scripts/crossings.py`).
+
+| Run | Netlist, seed | Outcome | sys_clk | decode_clk | link_clk | rx_clk worst | hold | crossings over bound |
+|---|---|---|---|---|---|---|---|---|
+| R77 | S21, 1 | router2 overuse rising from 3,598 wires at pass 65 to 5,742 at pass 77; stopped | | | | | | |
+| R78 | S21, 2 | routed, router2 295 s | 87.92 | 71.51 | 82.99 | 83.11 | 0 | 0 |
+| R79 | S21, 3 | routed, router2 425 s | 91.47 | 53.84 | 79.23 | 104.24 | 0 | 0 |
+| R80 | S21, 4 | routed, router2 377 s | 79.34 | 65.54 | 92.46 | 75.08 | 0 | 7 |
+| R81 | S22, 1 | router2 overuse down to 48 wires at pass 85, back up to 2,544 at pass 169; stopped after about 35 min of routing | | | | | | |
+| R82 | S22, 2 | router2 overuse rising to 4,681 wires at pass 64, whose passes took minutes each; stopped | | | | | | |
+| R83 | S22, 3 | router2 overuse rising to 2,210 wires at pass 48; stopped | | | | | | |
+| R84 | S22, 4 | routed, router2 279 s | 105.90 | 71.02 | 83.35 | 59.70 | 0 | 0 |
+
+R84 gives the best `sys_clk` of any run, 105.90 MHz against 125, but
+`decode_clk` (71.02 against 93.75) and `link_clk` (83.35 against 150) are
+below the best seeds of S20 (79.23 and 105.81 on R76). About 3,290 register
+inputs arrive after their clock period on R84 (2,160 in `link_clk`, 910 in
+`decode_clk` and 215 in `sys_clk`, counted from the latest arrival of each
+endpoint in the timing report, without the setup time). The worst paths of
+R78 to R80 start in `link_tx` and end in the ring manager's dropped counts
+and order matrix, run inside a checker into its item buffer and from a reset register into a packer's drop counts, and cross the
+line joiners and the statistics bridges in `sys_clk`. The edge clock passes
+and the sequencer arc takes 2.18 to 2.56 ns against 3.33 on every routed
+seed. Three of the four S22 seeds did not converge, against none of S20's
+four, at 76% of the logic cells against 74%, so the routing margin of the
+flow at this fill is gone. The placement picture is `runs/placement_seed4.png`
+(R84).
+
+    R84  Info: Max frequency for clock         '$glbnet$sys_clk': 105.90 MHz (FAIL at 125.00 MHz)
+    R84  Info: Max frequency for clock      '$glbnet$decode_clk': 71.02 MHz (FAIL at 93.76 MHz)
+    R84  Info: Max frequency for clock        '$glbnet$link_clk': 83.35 MHz (FAIL at 150.01 MHz)
+    R84  link_tx_io.sequence_clk      $glbnet$link_clk                  2.31      3.33 ok (arc)
 
 ## Next
 
@@ -351,8 +396,8 @@ or a bound that the clock plan derives for quasi-static transfers.
 
 ## Open
 
-Every core clock misses its target on every routed seed of S20, `sys_clk` by
-22% to 47%, `decode_clk` by 15% to 35% and `link_clk` by 29% to 55%. The
-fill is 74% of the logic cells (62,513) with 173 of 208 block RAMs. Three
-placement methods (R64 to R66) and the RTL rounds of S18 to S20 have been
-tried against the spread of the units.
+Every core clock misses its target on every routed seed. On S22 only seed
+4 routed (R84): `sys_clk` misses by 15%, `decode_clk` by 24% and `link_clk`
+by 44%. The fill is 76% of the logic cells (64,079) with 173 of 208 block
+RAMs. Three placement methods (R64 to R66) and the RTL rounds of S18 to S22
+have been tried against the spread of the units.

@@ -97,12 +97,16 @@ about 200 LUT sites each off and their unsent counts and fold added about
 unchanged at 173.
 
 One CI run of S22 on a clean clone stopped in Yosys with a segmentation
-fault (exit -11); the kernel log put the fault just below the stack pointer
-of a thread, a stack overflow. A second run of the same clone finished, with
-43,593 LUT4 and 41,488 flip-flops against 43,701 and 41,808 from the
-working tree, so this Yosys does not give the same mapping for every path of
-the sources. The synthesis recipe now raises the stack limit to 1 GB before
-Yosys starts.
+fault (exit -11), and two of three later runs of trees that differed from it
+in one unit stopped the same way; the kernel log put each fault just below
+the stack pointer of a thread. Runs that finished gave different mappings of
+the same sources (43,593 LUT4 and 41,488 flip-flops on the clean clone
+against 43,701 and 41,808 from the working tree), and the netlist of the
+working tree failed the netlist smoke test, while the three trees that
+replaced the arbiter, the checker or the ring manager by its earlier version
+passed it. The synthesis recipe now sets `YOSYS_MAX_THREADS=1`, and the two
+runs made so, without any segmentation fault, passed the smoke test. Whether
+the netlist of the final tree passes with it is recorded in the README.
 
 ## Open
 
