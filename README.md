@@ -47,8 +47,8 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `@CI@`
-(@CIRES@, empty HOME), or from the run record named. Place and route is
+The figures below come from the CI run on a clean clone of commit `2fcaf28`
+(10 passed, 0 failed, about 8 minutes, empty HOME), or from the run record named. Place and route is
 from runs R81 to R84 on the netlist of commit `4dead50` (S22), whose logic
 is that of the tree; the later commits move one declaration and change
 documents, tests and the synthesis recipe.
@@ -59,12 +59,12 @@ documents, tests and the synthesis recipe.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04` (`runs/model.md`) |
-| Reference model tests | met | @MODEL@ (`make test-model`) |
+| Reference model tests | met | 1,586 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
-| Front-end unit testbenches | partly | @FRONT@, listed miss K33 |
-| Back-end unit testbenches | partly | @BACK@, listed misses K5, K58 and K59 |
-| Top-level testbench, short scenarios, against the model | met | @TOP@; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | every live envelope of the short scenarios passes its latency check, worst @LATW@; the sums of specification 10.2 do not show the bound for the normal path with the full allowance (735 ns) nor behind a late FCS failure (751 to 986 ns), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
+| Back-end unit testbenches | partly | 32,661 passed, 6 failed, listed misses K5, K58 and K59 |
+| Top-level testbench, short scenarios, against the model | met | 67 of 67 scenarios pass; every scenario matches the model in every field and order |
+| 700 ns latency of every live envelope | partly | every live envelope of the short scenarios passes its latency check, worst 681.6 ns in `reset_link` (`lat_backlog_drain` and `lat_gap_events` 661.1 ns, `lat_fail_run_sets` 654.2 ns, `lat_two_first_copies` 649.6 ns); the sums of specification 10.2 do not show the bound for the normal path with the full allowance (735 ns) nor behind a late FCS failure (751 to 986 ns), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 43,701 LUT4, 4,216 CCU2C, 1,445 LUT RAM blocks, 41,808 flops, 173 block RAMs, 64,079 logic cells (76%); `runs/synth_full.md` S22 |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 76%, 173 block RAMs, K8 |
@@ -74,9 +74,9 @@ documents, tests and the synthesis recipe.
 | Hold after routing | met on the routed seeds | 0 hold violations on R78 to R80 and R84 |
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager 122.01 to 129.42 MHz on four seeds against 200, and one seed of `link_tx`, K10; the arbiter meets 125 on the two seeds of its last round (125.16 and 130.19) |
 | Crossings bounded in routed delays | met on R84 | every crossing within its bound on R84, R78 and R79; configuration paths from `sys_clk` over their bound on R80 (7); the sequencer arc into `link_clk` takes 2.18 to 2.56 ns against 3.33 on every routed seed, K9 |
-| Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, @XCHECK@ (`make test-xcheck`, `doc/testbench.rst` 7) |
+| Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
 | Line coverage 90% | met | 94.0% of 5,139 RTL lines on the short scenarios, `make coverage` on `07ffc04`; lines run, not lines checked, K11 |
-| Netlist smoke test | @SMOKES@ | @SMOKE@ |
+| Netlist smoke test | met on `gap_single` | the single-threaded synthesized netlist of `2fcaf28` gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`, 1 passed, 0 failed; a threaded netlist of `4dead50` failed it (`runs/synth_full.md`); not in CI, K11 |
 | Bitstream | packs | the configuration of R84 packs with `ecppack --compress` (1.7 MB); not a release, since timing is not met, K9 |
 
 ## Known issues

@@ -105,8 +105,8 @@ against 43,701 and 41,808 from the working tree), and the netlist of the
 working tree failed the netlist smoke test, while the three trees that
 replaced the arbiter, the checker or the ring manager by its earlier version
 passed it. The synthesis recipe now sets `YOSYS_MAX_THREADS=1`, and the two
-runs made so, without any segmentation fault, passed the smoke test. Whether
-the netlist of the final tree passes with it is recorded in the README.
+runs made so, without any segmentation fault, passed the smoke test. The single-threaded netlist of `2fcaf28` passes it too, and the CI run of
+that commit gave 43,788 LUT4, 4,224 CCU2C and 64,402 logic cells.
 
 ## Open
 
