@@ -90,7 +90,7 @@ Each row gives the issue and its reason. The rows that
 | K8 | logic cells at 76% of the device and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (1,805 LUT sites each against 1,600) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
 | K9 | every core clock misses its target after routing, and S22 routed on one seed of four (R84; R81 to R83 did not converge), so no release bitstream exists and the release checks fail on the clocks; R80 of S21 also had configuration crossings from `sys_clk` over their bound | the placer spreads each unit over a large part of the device at 76% fill, so routing is most of every worst path, and the mends of this round added about 1,570 logic cells; three placement methods (heap placer, unit regions, block RAMs fixed in unit regions, R64 to R66) gave no faster clock; R84 reaches 105.90 MHz in `sys_clk` (best so far), but `decode_clk` (71.02) and `link_clk` (83.35) are below R76 (79.23 and 105.81); the ring manager (K10) holds most failing `link_clk` inputs, and the configuration transfers are quasi-static but bounded at one period (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 122.01 to 129.42 MHz out of context on four seeds against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | the ring manager's event proposal and the lane reset's ring-size read into the credit are its worst paths, with three quarters of the delay in routing, and its event rule beyond 16 held cost 3 to 14 MHz (`runs/pool_ooc.md` 18); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
-| K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
+| K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold; the routed netlist S22 (R81 to R84) was synthesized before Yosys was made single-threaded and was not smoke-tested, so it may differ in logic from the RTL, as one threaded netlist of the same sources did | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does; a single-threaded netlist was routed in no run yet |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |
 | K15 | RGMII input delay taps for lines 1, 3 and 5 are not set, and line 1's RXC pin has no dedicated clock path | the delay cell's tap size is not known to the flow; `doc/clocks.rst` 5.1 gives the formula and margins |

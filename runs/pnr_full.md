@@ -350,7 +350,10 @@ controller's restore and lookup pair, and the arbiter's demotion end and
 window releases (`runs/synth_full.md`). S21 (R77 to R80) was routed while
 the last mends were still being made, and S22 (R81 to R84) is the netlist of
 the RTL on the branch that landed, whose later commits move one declaration
-and change no logic. Both used the committed flow on all four seeds.
+and change no logic. Both used the committed flow on all four seeds. Both netlists
+came from multi-threaded Yosys, before the synthesis recipe was made
+single-threaded (`runs/synth_full.md`), and neither was smoke-tested, so
+their logic is not shown to equal the RTL's.
 
 The outcomes and routed figures are listed in the following table (MHz,
 from `scripts/report.py pnr --routed`; crossings from `scripts/crossings.py`).
