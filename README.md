@@ -49,9 +49,9 @@ full-length runs).
 
 The figures below come from the CI run on a clean clone of commit `2fcaf28`
 (10 passed, 0 failed, about 8 minutes, empty HOME), or from the run record named. Place and route is
-from runs R81 to R84 on the netlist of commit `4dead50` (S22), whose logic
+from runs R81 to R84 on the netlist of commit `4dead50` (S22), whose RTL
 is that of the tree; the later commits move one declaration and change
-documents, tests and the synthesis recipe.
+documents, tests and the synthesis recipe (K11).
 
 | Target | Status | Figure and run |
 |---|---|---|
