@@ -4,7 +4,8 @@
 
 module link_tx #(
     parameter [15:0] TRAIN_FRAMES   = 16'd128,
-    parameter [15:0] SILENCE_CYCLES = 16'd1500
+    parameter [15:0] SILENCE_CYCLES = 16'd1500,
+    parameter [8:0]  RESPONSE_WAIT  = 9'd384
 ) (
     input  wire         clk,
     input  wire         rst,
@@ -418,12 +419,33 @@ module link_tx #(
                        && !read_valid4 && !read_valid5 && !read_valid6;
     reg  can_accept;
 
-    assign rsp_ready = can_accept;
-    assign frm_ready = can_accept && !rsp_valid;
+    // A frame goes ahead of a response offered with it. A response that has
+    // waited RESPONSE_WAIT cycles goes ahead of frames, so it is answered
+    // before the bridge retries even while frames are offered back to back.
+    reg  [8:0] response_wait;
+    reg        response_due;
 
-    wire       accept      = (rsp_valid || frm_valid) && can_accept;
-    wire [2:0] accept_type = rsp_valid ? TYPE_RESPONSE : frm_type;
-    wire [3:0] accept_lane = (!rsp_valid && frm_type == TYPE_ENVELOPE) ? frm_lane : 4'd0;
+    // The flag outlives rsp_valid by a cycle when the response crossing is
+    // reset alone, so the frame port tests both.
+    assign frm_ready = can_accept && !(rsp_valid && response_due);
+    assign rsp_ready = can_accept && (!frm_valid || response_due);
+
+    wire       take_response   = rsp_valid && rsp_ready;
+    wire       select_response = rsp_valid && (!frm_valid || response_due);
+    wire       accept          = (rsp_valid || frm_valid) && can_accept;
+    wire [2:0] accept_type     = select_response ? TYPE_RESPONSE : frm_type;
+    wire [3:0] accept_lane     = (!select_response && frm_type == TYPE_ENVELOPE) ? frm_lane : 4'd0;
+
+    always @(posedge clk or posedge rst) begin
+        if (rst) begin
+            response_wait <= 9'd0;
+            response_due  <= 1'b0;
+        end else begin
+            response_wait <= (rsp_valid && !take_response) ? response_wait + 9'd1 : 9'd0;
+            response_due  <= rsp_valid && !take_response
+                             && (response_due || response_wait == RESPONSE_WAIT - 9'd1);
+        end
+    end
 
     // Chunk 1 goes straight to the CRC stage and chunks 2 to 4 wait here. The
     // wide registers load whenever the gate is open, which keeps the
@@ -432,7 +454,7 @@ module link_tx #(
 
     always @(posedge clk) begin
         if (can_accept)
-            payload_hold <= rsp_valid ? 384'd0 : frm_payload[511:128];
+            payload_hold <= select_response ? 384'd0 : frm_payload[511:128];
     end
 
     always @(posedge clk or posedge rst) begin
@@ -680,7 +702,7 @@ module link_tx #(
 
     always @(posedge clk) begin
         if (can_accept)
-            stream_chunk <= rsp_valid ? {32'd0, rsp_payload} : frm_payload[127:0];
+            stream_chunk <= select_response ? {32'd0, rsp_payload} : frm_payload[127:0];
         else if (chunk_left != 2'd0)
             stream_chunk <= payload_hold[128*chunk_index +: 128];
         else
@@ -688,7 +710,7 @@ module link_tx #(
 
         if (can_accept)
             stream_info <= {next_seq, 1'b0, accept_type, accept_lane,
-                            rsp_valid ? rsp_payload[15] : frm_payload[15]};
+                            select_response ? rsp_payload[15] : frm_payload[15]};
         else if (read_header)
             stream_info <= {read_seq, 1'b1, side_hold, read_word[15]};
 

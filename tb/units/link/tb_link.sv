@@ -211,8 +211,8 @@ module tb_link;
       void'(offer_q.pop_front());
     end
     if (!link_rst)
-      `CHECK_QUIET(!(frm_ready && rsp_ready && rsp_valid),
-                  "frm_ready high while a response is offered");
+      `CHECK_QUIET(!(frm_valid && frm_ready && rsp_valid && rsp_ready),
+                  "a frame and a response taken in one cycle");
 
     if (offer_q.size() != 0 && !offer_hold) begin
       logic [515:0] item;
@@ -783,9 +783,9 @@ module tb_link;
     $display("INFO [%s] header %0d to %0d cycles after the frame is taken", test_name, latency_min, latency_max);
   endtask
 
-  task automatic test_response_first();
-    int base;
-    begin_test("register responses first");
+  task automatic test_response_with_frames();
+    int base, responses;
+    begin_test("register response offered with frames");
     settle(4000);
     base = taken;
 
@@ -799,8 +799,11 @@ module tb_link;
     @(negedge link_clk);
     offer_hold = 1'b0;
     settle(4000);
-    check(exp_type[base] == 8'd3, $sformatf("response taken ahead of a frame offered with it (first type %0d)",
-                                            exp_type[base]));
+    responses = 0;
+    for (int i = base; i < base + 5 && i < taken; i++) if (exp_type[i] == 8'd3) responses++;
+    check(taken - base == 5 && responses == 1,
+          $sformatf("response and four frames offered together all taken: %0d taken, %0d responses",
+                    taken - base, responses));
   endtask
 
   task automatic test_window();
@@ -1265,7 +1268,7 @@ module tb_link;
     test_startup();
     test_traffic();
     test_latency();
-    test_response_first();
+    test_response_with_frames();
     test_window();
     test_lost_frame();
     test_silence();
