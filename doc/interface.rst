@@ -160,7 +160,8 @@ Frame             Frame number                        Sent
 envelope (1)      takes the next number               when its lane has an eligible head (spec 8.6)
 event (2)         takes the next number               when no lane that is not backlogged has an eligible
                                                       data head, or after ``EVENT_WAIT`` data frames
-response (3)      takes the next number               ahead of envelope and event frames
+response (3)      takes the next number               when no envelope or event frame is offered, or ahead
+                                                      of them once it has waited 2.56 us in ``link_tx``
 idle (4)          the next number to be sent          when no sequenced frame is ready, in normal operation
 training (5)      the next number to be sent          during training and replay, and while replayed frames
                                                       are still queued

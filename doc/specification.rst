@@ -537,7 +537,9 @@ a one-cycle ``tok_return`` pulse in ``link_clk``.
 ``link_tx`` raises ``frm_ready`` only while the link is up, it is not
 replaying, and the replay buffer has room. Register responses reach
 ``link_tx`` on ``rsp_valid``, ``rsp_ready`` and ``rsp_payload[95:0]`` (the
-first twelve payload bytes) and are sent ahead of envelopes.
+first twelve payload bytes). A frame goes ahead of a response offered with
+it, and a response goes ahead of frames once it has waited 384 ``link_clk``
+cycles (2.56 us, link datasheet, section 4.1).
 
 7.11 Return messages (``link_rx``)
 ----------------------------------
@@ -773,9 +775,10 @@ unread slot is overwritten and a full lane never blocks the others.
 8.6 Scheduling
 --------------
 
-Register responses are sent first. Otherwise the oldest eligible data head is
-sent. A lane that has waited for host slots is backlogged until its queue
-empties, and is served only when no other lane has an eligible data head, so
+The oldest eligible data head is sent first. A register response is sent
+when no frame is offered, or once it has waited 2.56 us (7.10). A lane that
+has waited for host slots is backlogged until its queue empties, and is
+served only when no other lane has an eligible data head, so
 a lane that resumes with a long queue does not hold up live envelopes in the
 others. An event goes to a lane after every data envelope queued before it in
 that lane, and data queued after it wait behind it. Events are sent when no

@@ -127,10 +127,17 @@ last frames sent before training must land before the replay reads them.
 4.1 Intake and numbering
 ------------------------
 
-``frm_ready`` and ``rsp_ready`` are driven from a register, so they depend on
-``rsp_valid`` only in that ``frm_ready`` is low while a response is offered. A
-response always goes ahead of a frame in the same cycle. The ports are ready
-in a cycle only if all of the following held in the previous cycle:
+The ports take at most one frame or response a cycle. A frame goes ahead of
+a response offered in the same cycle, and a response is taken in a cycle in
+which the ports are ready and no frame is offered. Once a response has been
+offered for ``RESPONSE_WAIT`` cycles (384, 2.56 us, section 4.6), counted from
+the first cycle of ``rsp_valid``, it goes ahead of a frame instead, and
+``frm_ready`` stays low until the response is taken. ``frm_ready`` and
+``rsp_ready`` are driven from registers and depend only on the other port's
+valid: ``rsp_ready`` is low while a frame is offered and the response has not
+waited out ``RESPONSE_WAIT``, and ``frm_ready`` is low while a response that
+has waited it out is offered. The ports are ready in a cycle only if all of
+the following held in the previous cycle:
 
 - the link was in normal operation and no retraining started,
 - fewer than 511 frames were unacknowledged,
@@ -297,6 +304,51 @@ The total stays under the 55 us that the buffer budget allows for retraining
 and replay. The training length may be raised to 229 frames before the total
 reaches 55 us.
 
+4.6 Response wait
+-----------------
+
+Frames go first because live envelopes have a latency bound and register
+responses have none. A response still has to be answered before the bridge
+repeats its request after 4 us (the specification, section 6), and the ring
+manager can offer a frame at every intake for as long as an overload lasts,
+for example two first copies on every channel. ``RESPONSE_WAIT`` bounds the
+wait and is derived from that 4 us. The round trip of a request other than
+the wait is listed in the following table, for a read of a statistics
+counter, the slowest access of ``regs`` in normal operation.
+
+=============================================== ========
+Part                                            Time
+=============================================== ========
+Request message on the return pairs             160 ns
+``link_rx`` to its ``link_clk`` outputs (6.3)   73 ns
+Request crossing into ``sys_clk``               40 ns
+``regs`` intake and counter read, 12 cycles     96 ns
+Response crossing into ``link_clk``             28 ns
+Intake gate after the wait, two frame times     120 ns
+Two frames queued ahead, CRC, own frame to the  300 ns
+last bit at the pins (4.4)
+Total                                           817 ns
+=============================================== ========
+
+The wait may therefore be up to 3.18 us (477 cycles) before the bridge
+repeats. ``RESPONSE_WAIT`` = 384 cycles (2.56 us) leaves 0.62 us of margin,
+and the answer reaches the bridge within 3.38 us. A repeat that does happen,
+for example after a retraining, is answered from the remembered response of
+``regs`` and costs nothing else.
+
+A response taken at the end of its wait delays the frame offered in that
+cycle by one frame time (60 ns). For the wait to run out, frames must be
+offered at every intake for 384 cycles, so the link sends at least 42 frames
+back to back. If these are live envelopes that keep the 700 ns bound, their
+entries all ended within the 3.26 us from 700 ns before the wait began to its
+end, which is 12.9 M envelopes/s against at most 11.2 M/s at wire rate. A
+response therefore goes ahead of a frame only while the link carries frames
+that are exempt from the bound: during the overloads of the specification,
+section 10.1, the drain of a backlogged lane and the backlog after a
+retraining. The wait is counted while the link retrains as well, so a
+response that has waited it out before the link resumes is the first frame
+taken after it.
+
 6. Return Link Receive
 ======================
 
@@ -418,6 +470,8 @@ them as stated:
 - ``link_rx`` resets its own crossing from both resets, so it does not rely
   on the core resetting both of its sides together.
 - A register request that meets a held request is dropped.
+- A frame goes ahead of a register response offered with it, and a response
+  goes first only after ``RESPONSE_WAIT`` cycles, section 4.6.
 - The side memory for type and lane is a 17th EBR, because the 16 EBR of the
   replay buffer are full with codewords.
 - The restart flag ends with the first acknowledgement that passes the window
