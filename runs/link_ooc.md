@@ -344,3 +344,95 @@ correction and CRC together.
 Not run: the full unit and top-level suites, gate-level simulation, and
 timing with the I/O gearing of `link_tx_io`. The pin figures of the unit
 datasheet follow from the ODDRX2F model, not from a routed design.
+
+## Response order in link_tx
+
+### Cause and fix
+
+`link_tx` took a register response ahead of a frame offered in the same
+cycle, so every live envelope carried a response frame in its latency
+budget. A frame now goes first, and a response is taken when no frame is
+offered or once it has waited `RESPONSE_WAIT` = 384 `link_clk` cycles
+(2.56 us), which keeps it inside the bridge's 4 us retry (link datasheet,
+section 4.6). A counter runs while `rsp_valid` is high and the response is
+not taken.
+
+The first build gated the intake with the wait flag,
+`accept = can_accept && (rsp_valid || (frm_valid && !response_due))`, so that
+a flag left over when the response crossing is reset could not take a
+frame. The extra term put a second LUT level between `frm_valid` and the
+`reserved` adder, which became the worst path on seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source frm_ready_LUT4_Z_D_TRELLIS_FF_Q.Q
+Info:    routing  1.48  3.03 Net frm_lane_LUT4_B_Z_LUT4_Z_5_D_LUT4_D_Z_LUT4_Z_101_D[2] (46,52) -> (59,43)
+Info:      logic  0.18  3.21 Source accept_LUT4_Z.F
+Info: 1.62 ns logic, 4.08 ns routing
+```
+
+The committed build keeps the old intake term, `(rsp_valid || frm_valid) &&
+can_accept`, and moves the flag into the ready outputs and the payload
+select instead: `frm_ready` is low only while the flag and `rsp_valid` are
+both high, so a stale flag lets a frame through.
+
+### Commands
+
+The file of the main branch and the new file were run side by side, with the
+commands of the third revision, Yosys single-threaded and nextpnr with
+`--threads 1`.
+
+### Results
+
+The runs are listed in the following table (MHz at a 200 MHz target).
+
+| File                       | LUT4  | COMB  | FF    | Seed 1 | Seed 2 | Seed 3 |
+|----------------------------|-------|-------|-------|--------|--------|--------|
+| before (run 19)            | 2,506 | 3,028 | 2,181 | 185.29 | 201.41 | 201.41 |
+| first build, gated intake  | 2,512 | 3,048 | 2,191 | 175.53 | 174.86 |        |
+| committed                  | 2,516 | 3,052 | 2,191 | 196.85 | 190.66 | 189.04 |
+
+On seeds 1 and 2 the committed file averages 193.8 MHz against 193.4 before.
+Seed 3, run afterwards, is 12.4 MHz lower. The worst path of the committed
+file is the CRC sum on every seed (seed 1 into the chunk sums, seeds 2 and 3
+into the descriptor queue), as in run 19, and no path through the new logic
+is among them. Every seed meets the 150 MHz of `link_clk` with more than
+1.3 ns of slack.
+
+### Checks run
+
+- `make lint` is clean.
+- `make test-link` (Verilator, build limited to two jobs): 147 passed, 0
+  failed. Before the testbench was changed it gave 146 passed, 2 failed,
+  both on the old order (next item).
+- Two checks of `tb/units/link/tb_link.sv` asserted the old order and were
+  changed. The intake monitor's `frm_ready high while a response is offered`
+  now fails when a frame and a response are taken in one cycle. The test
+  `register responses first` is now `register response offered with frames`
+  and checks that the response and the four frames offered with it are all
+  taken, in either order. The monitor check failed on a copy of `link_tx`
+  whose `rsp_ready` ignored `frm_valid` (`a frame and a response taken in
+  one cycle`), and the test check on a copy that refused responses during
+  the test (`4 taken, 0 responses`).
+
+- `tb/top/run_verilator.sh --jobs 4 ci`: 66 passed, 1 failed (67 passed
+  before). Every scenario matches the model, and `reset_link` fails only its
+  script check:
+
+  ```
+  FAIL reset_link: sim exit 0, TB RESULT FAIL, compare 16 passed, 0 failed, failed checks: script; compare failures other than latency: 0
+      FAIL 321489.2 ns [script] actions before the sync at 320192 ns finished at 321489 ns
+  ```
+
+  The 17 register requests that follow the `link_clk` reset start at
+  308.7 us, while the link is busy with the traffic held during the
+  retraining, and the reference model allows 500 ns a request before the
+  sync. With frames first, a request can take up to 3.4 us while frames are
+  offered back to back. The same scenario on the tree before the change
+  gives `1 passed, 0 failed`. The miss is listed as K60, and the model's
+  allowance is unchanged.
+
+Not run: a test of the new order itself and of the wait, a top-level
+scenario that holds frames back to back long enough for the wait to run
+out, the rest of `make test`, gate-level simulation, and timing of the
+whole design. The time each register request took in `reset_link` was not
+measured.
