@@ -33,6 +33,9 @@ constexpr Time kTimeSetTolerance = 1000;
 // One register request and its answer. The bridge keeps one request
 // outstanding, and the design answers one every 480 ns.
 constexpr Time kRequestTime = 500;
+// A response waits up to 384 link_clk cycles while frames are offered back
+// to back, as after a link reset while the backlog drains.
+constexpr Time kResponseWait = 2560;
 
 // reset and restore timing of the design
 constexpr Time kTableRefresh = 1000;

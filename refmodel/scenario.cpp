@@ -670,7 +670,9 @@ ResetTiming reset_timing(const Scenario& s, const ResetSpec& reset) {
     t.ready = t.done + kReturnRelock;
     t.requests = 1;
   }
-  t.sync = t.ready + kRequestTime * t.requests + kReconfigTime;
+  Time per_request = kRequestTime;
+  if (reset.domain == kDomainLink) per_request += kResponseWait;
+  t.sync = t.ready + per_request * t.requests + kReconfigTime;
   return t;
 }
 

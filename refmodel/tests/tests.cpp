@@ -1189,7 +1189,7 @@ static const Counts kCounts[] = {
     {"repeat_before_standby", {11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 9, 9, 9}, 0},
     {"repeat_standby_bad", {11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 11, 9, 9, 9}, 0},
     {"reset_decode", {57, 57, 57, 57, 56, 55, 55, 55, 54, 54, 53, 53, 53, 53, 53, 52}, 56},
-    {"reset_link", {96, 94, 94, 94, 92, 92, 93, 93, 94, 94, 94, 94, 94, 93, 93, 94}, 411},
+    {"reset_link", {72, 71, 71, 71, 69, 69, 69, 69, 69, 69, 69, 70, 71, 70, 70, 70}, 790},
     {"reset_return", {120, 120, 120, 119, 118, 118, 118, 118, 118, 118, 118, 117, 117, 117, 117, 117}, 0},
     {"reset_rx", {36, 36, 34, 34, 32, 34, 34, 34, 34, 34, 34, 32, 31, 31, 31, 31}, 24},
     {"reset_sys", {54, 54, 54, 54, 53, 52, 52, 52, 51, 51, 50, 50, 50, 50, 50, 49}, 58},
@@ -1247,7 +1247,9 @@ static void test_scenarios(const std::string& cases) {
     for (const Record& r : p.records) (r.optional ? optional : lane[r.lane])++;
     bool same = optional == c.optional;
     for (int l = 0; l < kLanes; ++l) same &= lane[l] == c.lane[l];
-    CHECK_MSG(same, name + ": envelopes per lane");
+    std::string got;
+    for (int l = 0; l < kLanes; ++l) got += std::to_string(lane[l]) + " ";
+    CHECK_MSG(same, name + ": envelopes per lane " + got + "optional " + std::to_string(optional));
 
     // the latency scenarios exempt no live envelope outside a lane with drops
     if (name.rfind("lat_", 0) == 0 || name == "bucket_restores" || name == "event_beside_backlog" ||

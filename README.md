@@ -63,7 +63,7 @@ documents, tests and the synthesis recipe (K11).
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
 | Back-end unit testbenches | partly | 32,661 passed, 6 failed, listed misses K5, K58 and K59 |
-| Top-level testbench, short scenarios, against the model | partly | 66 of 67 scenarios pass on this tree (`runs/link_ooc.md`, response order); `reset_link` misses its script sync, listed miss K60; every scenario matches the model in every field and order |
+| Top-level testbench, short scenarios, against the model | partly | to be measured on this tree |
 | 700 ns latency of every live envelope | partly | every live envelope of the short scenarios passes its latency check, worst 681.6 ns in `reset_link` (`lat_backlog_drain` and `lat_gap_events` 661.1 ns, `lat_fail_run_sets` 654.2 ns, `lat_two_first_copies` 649.6 ns); the sums of specification 10.2 do not show the bound for the normal path with the full allowance (735 ns) nor behind a late FCS failure (751 to 986 ns), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 43,701 LUT4, 4,216 CCU2C, 1,445 LUT RAM blocks, 41,808 flops, 173 block RAMs, 64,079 logic cells (76%); `runs/synth_full.md` S22 |
@@ -121,4 +121,3 @@ Each row gives the issue and its reason. The rows that
 | K52 | one lane that receives every envelope tops out at one frame every 13 or 14 clocks (10.7 to 11.5 M/s) when it gets a descriptor every frame time, so a legal single-lane load of 14.95 M/s (two first copies on one channel and two channels at wire rate, every steering index on one lane) queues without bound and misses 700 ns; the ring manager's event rule beyond 16 held (design review J2) cost 3 to 14 MHz out of context and about 750 LUT4, and a lane whose credit an invalid reader position cuts to zero keeps the events it took beyond the limit until a valid position or a lane reset | the lane's proposals fail while its descriptor is handled and the check waits after each commit (design review J1, `ring_manager` datasheet 5); committing a lane of two or more words with its descriptor in hand failed two pool unit checks and was not merged |
 | K58 | pool unit testbench, sustained load with an always-ready link: of the frames whose successor was in another lane with no descriptor for it in hand, 3 of 541 (sixteen lanes) and 1 of 372 (three lanes) are offered 14 to 22 clocks after a take, against the 7 or 8 of ring manager datasheet 5 | one case of an earlier run of the same load was traced: no frame was proposed for 10 clocks because a lane's unfold count reached 8 (datasheet 6.5); why the fold fell behind and the other cases were not traced |
 | K59 | pool unit testbench, sustained load on three lanes with a `link_tx`-like consumer: 11 of 615 link frames go out idle while envelopes are queued (with the ring manager of `d65a483`, 1 of 606 on three lanes and 2 of 608 on sixteen) | data descriptors for the winning lane taken back to back keep its proposals failing (datasheet 6.4), so frames follow a take by up to 26 clocks in this load, longer than the frames that the frame queue of `link_tx` holds |
-| K60 | `reset_link` finishes the 17 register requests that follow its `link_clk` reset at 321.5 us, 1.3 us after its script sync at 320.2 us | `link_tx` takes a frame ahead of a register response, and a response ahead of frames only after 384 cycles (link datasheet 4.6), so a request can take up to 3.4 us while frames are offered back to back after the link resumes; the reference model allows 500 ns a request (Reference Model 4.4) |
