@@ -113,6 +113,8 @@ Directive                                       Meaning
 ``silence at T for T``                          the bridge sends nothing on the return pairs and
                                                 keeps taking forward frames
 ``lanereset L at T``                            ``LANE_RESET`` written for lane L
+``probe at T``                                  a read of the identity register (script action
+                                                0D), answered by a register-response frame
 ``retrain at T frames N``                       ``LINK_TRAIN_FRAMES`` written N, then
                                                 ``LINK_CONTROL`` written 1, which starts a
                                                 retraining of at least N frames

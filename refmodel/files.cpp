@@ -150,6 +150,8 @@ std::vector<ScriptLine> make_script(const Scenario& s) {
     timed.push_back({silence.first, kActSilence, uint32_t(silence.second), 0, 0, 0});
   for (const auto& reset : s.lane_resets)
     timed.push_back({reset.second, kActLaneReset, uint32_t(reset.first), 0, 0, 0});
+  for (Time probe : s.probes)
+    timed.push_back({probe, kActProbe, 0, 0, 0, 0});
   for (const RetrainSpec& retrain : s.retrains)
     timed.push_back({retrain.time, kActRetrain, uint32_t(retrain.frames), 0, 0, 0});
   for (const ResetSpec& reset : s.resets) {

@@ -287,6 +287,9 @@ void Parser::parse_line(const std::string& text) {
     expect("frames");
     spec.frames = int(bounded(2, 65535, "training frames"));
     s.retrains.push_back(spec);
+  } else if (key == "probe") {
+    expect("at");
+    s.probes.push_back(time());
   } else if (key == "lanereset") {
     int l = lane();
     expect("at");

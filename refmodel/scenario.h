@@ -121,6 +121,7 @@ struct Scenario {
   std::vector<std::pair<Time, Time>> silences;
   std::vector<RetrainSpec> retrains;
   std::vector<std::pair<int, Time>> lane_resets;
+  std::vector<Time> probes;
 
   Scenario();
   bool drifting(int channel) const {

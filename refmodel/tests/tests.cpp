@@ -1054,6 +1054,17 @@ static void test_restart_and_silence(const std::string& cases) {
     if (r.lane == 5) (r.optional ? before : after_reset) += 1;
   CHECK_MSG(before > 0 && after_reset > 0, "lane reset: envelopes before it optional, after it required");
 
+  // a timed probe is one register read in the script and changes no lane
+  Scenario probed = parse_scenario_text(base + "probe at 255.004us\n", "probe");
+  int probes = 0;
+  for (const ScriptLine& line : make_script(probed))
+    probes += line.action == kActProbe && line.time == 255004;
+  CHECK(probes == 1);
+  Scenario unprobed = parse_scenario_text(base, "no probe");
+  CHECK_MSG(required_set(predict(probed, build_wire(probed))) ==
+                required_set(predict(unprobed, build_wire(unprobed))),
+            "a probe leaves the lanes unchanged");
+
   // configuration written again after each reset
   auto after = [&](const char* name, int domain) {
     Scenario r = parse_scenario(cases + "/" + name + ".scn");
