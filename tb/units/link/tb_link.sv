@@ -803,6 +803,79 @@ module tb_link;
                                             exp_type[base]));
   endtask
 
+  // Response rule: a frame offered with a response is taken first, and a
+  // response behind frames offered back to back waits RESPONSE_WAIT cycles.
+  localparam int RESPONSE_WAIT = 1024;
+  int rsp_offered = -1;
+
+  always @(posedge link_clk)
+    if (!link_rst && rsp_valid && rsp_offered < 0) rsp_offered = link_cycle;
+
+  function automatic int response_index(input int from);
+    for (int i = from; i < taken; i++)
+      if (exp_type[i] == 8'd3) return i;
+    return -1;
+  endfunction
+
+  task automatic offer_together(input int frames, input [7:0] tag);
+    @(negedge link_clk);
+    offer_hold = 1'b1;
+    for (int i = 0; i < frames; i++) offer_frame(1, 5);
+    if (tag != 8'd0) offer_response(tag);
+    rsp_offered = -1;
+    @(negedge link_clk);
+    offer_hold = 1'b0;
+  endtask
+
+  task automatic test_response_rule();
+    int base, index, wait_cycles, frames_between;
+
+    begin_test("response rule, frame and response together");
+    settle(4000);
+    base = taken;
+    offer_together(1, 8'hB1);
+    settle(4000);
+    index = response_index(base);
+    check(exp_type[base] == 8'd1 && index == base + 1,
+          $sformatf("frame taken before the response offered with it (types %0d, %0d)",
+                    exp_type[base], exp_type[base + 1]));
+    if (index >= 0) begin
+      wait_cycles = exp_cycle[index] - rsp_offered;
+      check(wait_cycles < RESPONSE_WAIT,
+            $sformatf("response behind one frame taken after %0d cycles", wait_cycles));
+    end
+
+    begin_test("response rule, frames back to back");
+    base = taken;
+    offer_together(300, 8'hB2);
+    settle(20000);
+    index = response_index(base);
+    check(index >= 0, "response taken");
+    if (index >= 0) begin
+      wait_cycles = exp_cycle[index] - rsp_offered;
+      frames_between = index - base;
+      check(wait_cycles >= RESPONSE_WAIT && wait_cycles <= RESPONSE_WAIT + 18,
+            $sformatf("response taken %0d cycles after its offer, %0d frames ahead of it (wait %0d)",
+                      wait_cycles, frames_between, RESPONSE_WAIT));
+      check(frames_between >= RESPONSE_WAIT / 9 - 2,
+            $sformatf("frames taken back to back meanwhile (%0d)", frames_between));
+      $display("INFO [%s] response taken %0d cycles after its offer, behind %0d frames",
+               test_name, wait_cycles, frames_between);
+    end
+
+    begin_test("response rule, no frame offered");
+    base = taken;
+    offer_together(0, 8'hB3);
+    settle(4000);
+    index = response_index(base);
+    check(index == base, "response taken");
+    if (index >= 0) begin
+      wait_cycles = exp_cycle[index] - rsp_offered;
+      check(wait_cycles == 0, $sformatf("response taken %0d cycles after its offer on an idle link",
+                                        wait_cycles));
+    end
+  endtask
+
   task automatic test_window();
     int t, idle_before;
     begin_test("512 unacknowledged frames");
@@ -1266,6 +1339,7 @@ module tb_link;
     test_traffic();
     test_latency();
     test_response_first();
+    test_response_rule();
     test_window();
     test_lost_frame();
     test_silence();
