@@ -267,11 +267,12 @@ E1   serious  Lane 9 stalls with one free slot, and a packet gap      An event f
               second one stops the descriptor stream, and the packers 6.6).
               then drop the data of all three channels, about 300
               envelopes that the replay cannot restore.
-E2   minor    Channels 1 and 2 lose the same packet window on both    Open. Specification 10.2 gives event frames   arithmetic in specification 10.2,
-              lines, so two packet gap events go to all sixteen lanes their share of 60 ns each and records that    scenario ``lat_gap_events`` (bursts of
-              just ahead of channel 0's next envelope. It waits two   this case exceeds the 700 ns bound, which is  three gap events)
-              event frames (120 ns) beyond the allowance of 10.2 and  kept. Ordering an event only against its own
-              leaves about 755 ns after its last byte.                channel's data was not adopted.
+E2   minor    Channels 1 and 2 lose the same packet window on both    Open. Specification 10.3 and 10.4 bound this  arithmetic in specification 10.4,
+              lines, so two packet gap events go to all sixteen lanes case at 864.7 to 911.3 ns, and up to 1.81 us  scenarios ``lat_gap_events`` (bursts
+              just ahead of channel 0's next envelope. It waits two   while other lanes keep live heads, above the  of three gap events) and
+              event frames (120 ns) beyond the allowance of 10.2 and  700 ns bound, which is kept. Ordering an      ``lat_stacked`` (929.6 ns)
+              leaves about 755 ns after its last byte.                event only against its own channel's data was
+                                                                      not adopted.
 E3   wording  Interface 4.11 still describes an event whose head is   Interface 2.1, 4.5 and 4.11 and specification documents only
               its marker and says that a stopped lane can exhaust the 8.6 follow the datasheet, with one bound for
               reserve. Interface 2.1 and 4.5 send an event only when  held events. Specification 10.2 as for C3.
@@ -326,11 +327,12 @@ G1   serious  Instruments X and Y share filter set 0x00. A failed     Each faile
               arrive every 24 cycles, the background walk never gets  one cycle. The stream is bounded at 105
               the log, and once 8 keys are open about every second    cycles key to verdict with no key dropped
               entry of the next packets is dropped.                   (seq_check 6).
-G2   serious  By the sums of specification 10.2 a lookup behind a     Open. Specification 10.2 states that its sums latency check of every scenario;
-              late FCS failure takes 751 to 794 ns, and about 1.2 us  do not show the bound for this case, which is ``lat_fail_random``,
-              in the G1 stream, and no exemption covers it.           a known issue. The testbench checks every     ``lat_fail_run_sets``,
-                                                                      live envelope, and no scenario misses 700 ns. ``lat_fail_shared_sets``
-G3   minor    The after-failure sum of 10.2 left out the barrier wait Specification 10.2 adds the barrier term.     arithmetic in specification 10.2
+G2   serious  By the sums of specification 10.2 a lookup behind a     Open. Specification 10.5 bounds each case     latency check of every scenario;
+              late FCS failure takes 751 to 794 ns, and about 1.2 us  after a failure, and with the full allowance  ``lat_fail_random``,
+              in the G1 stream, and no exemption covers it.           of frames ahead every one exceeds 700 ns, a   ``lat_fail_run_sets``,
+                                                                      known issue. The testbench checks every live  ``lat_fail_shared_sets``
+                                                                      envelope.
+G3   minor    The after-failure sum of 10.2 left out the barrier wait Specification 10.5 adds the barrier term.     arithmetic in specification 10.5
               of up to 18 cycles behind the failed copy's open
               verdicts.
 G4   wording  Specification 8.4 put one or two restores ahead of a    The bound is the number of unmerged entries   documents only

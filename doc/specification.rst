@@ -936,107 +936,16 @@ and the bound of 700 ns is not met in it.
 
 The budget runs from an entry's last byte at the PHY pins, on the copy that
 is decoded, to its envelope's last bit at the link pins, and must stay under
-700 ns. It is allocated in the following table. The ring manager and link
-figures are the clock counts of their datasheets at 150 MHz (6.67 ns). The
-routed figures of each stage are recorded in the run records, and the
-testbench checks every live envelope against 700 ns.
-
-================================================================= ====== ======
-Stage                                                             Clocks ns
-================================================================= ====== ======
-RGMII input, MAC, beat assembly (up to three bytes of wait)              72
-Line FIFO crossing, arbiter                                              64
-Decoder, including one beat of the other first copy                      64
-Verdict after the last beat (lookup issued 24 bytes earlier)             16
-Packer, ECC encode, buffer write, descriptor crossing                    59
-Ring manager, descriptor to frame offered, normal path            14     93.3
-``link_tx`` CRC and frame queue, frame taken to header out        7      46.7
-Frame in progress, older envelope of each other channel, reissue         240
-Own frame, gearing, pad                                           12     80
-Total                                                                    735
-================================================================= ====== ======
-
-The ring manager takes 7 clocks (46.7 ns) on its idle path and 14 clocks
-(93.3 ns) otherwise. On the normal path the word is queued in clock 3, the
-contenders and the winner are registered in the next two clocks, the frame
-is proposed and committed in two more, and ``frm_valid`` follows 7 clocks
-after the commit, which include the 576-bit read and the ECC correction.
-The lookup of an entry is issued after its first eight bytes, which arrive
-at least 24 bytes, or 192 ns at wire rate, before its last byte. The round
-trip through the request FIFO, the SRAM pipeline and the verdict FIFO must
-therefore take under 200 ns, so that the verdict waits for the entry and not
-the reverse.
-
-Frames that are not envelopes of other channels can also be ahead of an
-envelope. Each takes one frame time of 9 clocks (60 ns). A register-response
-frame goes ahead of envelope and event frames, and one can be pending at a
-time. An event frame goes ahead of the data queued behind it in its lanes,
-so an envelope waits for every event queued in its lane before it. The sums
-with these frames are listed in the following table.
-
-========================================================= ========
-Case                                                      ns
-========================================================= ========
-Idle path, no frame ahead                                 448.3
-Idle path, frame in progress (8 clocks), response frame   561.7
-Normal path, full allowance of the stage table            735.0
-Normal path, full allowance, response frame               795.0
-Normal path, full allowance, response frame, one event    855.0
-Normal path, full allowance, response frame, two events   915.0
-========================================================= ========
-
-The requirements fix the bound at 700 ns, and it is kept. By this
-arithmetic every case on the normal path with the full allowance exceeds
-it, by 35 ns without other frames and by 215 ns with a response frame and
-two event frames. The sum is an upper bound, because it counts the ring
-manager's normal path in series with the frames ahead of it. A frame that
-waits behind a data frame is committed while that frame is offered, and its
-read starts with the take, so it is offered 9 clocks after the offer ahead
-of it rises or 7 clocks after that offer's take, whichever is later. Under
-load the 14 clocks therefore overlap the frames ahead, and ``link_tx`` sends
-the frame right behind them as long as the first frame of the burst met its
-link frame with slack. That slack is 0 to 8 clocks, and a clock lost beyond
-it delays the rest of the burst by one frame time.
-In ``lat_two_first_copies`` the link sent the frames of the busiest 1.5 us
-back to back, 60 ns apart at the pins (pool run record, section 16). The
-measured figures of the other scenarios are kept in the run record of the
-latency scenarios.
-
-A lookup that follows a late FCS failure first waits at the failed end's
-barrier until the failed copy's open verdicts are back, up to 18
-``decode_clk`` cycles (192 ns), the longest key to verdict of an unloaded
-lookup. It then waits for the restores of its own instrument (8.4). When the failed copy did not write the instrument, the
-walk of the copy's filter set adds three ``decode_clk`` cycles (32 ns). When
-the copy wrote it once and no other entry shares its set, the filter
-answer, two log reads, the checker's restore register and the request port
-add six cycles, and ``sram_ctrl`` issues the restore and the lookup in one
-frame, so the verdict comes 25 cycles after the key in the unit testbench
-instead of 15 to 18. At wire rate that is 267 ns after the key and 75 ns
-after the last byte, 59 ns more than the stage table allows, and with every
-other stage at its allocation the envelope would take 794 ns, and 986 ns
-with the whole barrier wait ahead of it. Each further
-entry of its set in the failed copy adds one cycle (10.7 ns) when the fold
-``inst[3:0] ^ inst[7:4]`` of its instrument differs from the lookup's and
-two cycles (21 ns) otherwise, each further failed copy not yet replayed
-about three (32 ns), and each further restore
-of its instrument one controller frame (40 ns). No lookup walks a copy
-whose entries have all been sent. In a copy of 22 entries that alternate
-between two instruments of one set, the first lookups of the two
-instruments send every entry, so the next packet's keys at wire rate wait
-at most 105 cycles (1.12 us) from key to verdict, and no key is dropped
-(``seq_check`` section 6).
-These cases are not exempt, and with the full allowance they exceed the
-bound as the normal path does.
-
-The bound of the requirements applies to every live envelope, with the
-exemptions listed below. The sums above do not show it for the normal path
-with the full allowance, nor for a lookup behind a late FCS failure, and
-these cases are known issues. The testbench checks every live envelope of
-every scenario against 700 ns.
+700 ns. It is split at the clock in which ``ring_manager`` takes the
+envelope's descriptor. The stages before that clock serve the envelope on
+its own, and the time after it is set by the frames that leave the link
+ahead of it. The testbench checks every live envelope against 700 ns. The
+bound applies to every live envelope, with the following exemptions.
 
 - A reissued entry is exempt, because its bytes arrived on the standby line
-  before the failure, or the absence of the other line's copy, was known. Its latency is bounded by the reissue rate
-  instead, one token round trip per entry.
+  before the failure, or the absence of the other line's copy, was known.
+  Its latency is bounded by the reissue rate instead, one token round trip
+  per entry.
 - Every envelope is exempt from the start of a retraining until the backlog
   built up meanwhile has drained (8.7).
 - An envelope that waits for a host slot of its lane is exempt, and so is
@@ -1048,6 +957,225 @@ every scenario against 700 ns.
 - While the offered envelope rate exceeds the link's frame rate, for example
   with two first copies on every channel (10.1), envelopes queue in the pool
   and the bound holds again once the queues have drained.
+
+The upstream time ``U`` of an envelope that finds no descriptor ahead of it
+is the sum of the stages in the following table, each at the worst figure
+of its datasheet. A checker figure holds at wire rate, where the key beat
+comes at least 17 cycles before the beat with the entry's last byte and the
+verdict, 15 to 18 cycles after the key, is back by the time the entry item
+is.
+
+==================================================== ========== ======== ===============================
+Stage                                                Cycles     ns       Source
+==================================================== ========== ======== ===============================
+RGMII input, MAC, line FIFO crossing, up to three    none       92.0     ``mac_line`` 7, 68 ns measured
+bytes of beat assembly                                                   and 24 ns of assembly
+Arbiter, beat to context                             2 decode   21.3     ``ab_arbiter`` 13
+Decoder, one beat of the other first copy ahead      6 decode   64.0     ``decoder`` 4
+Checker, entry item to ``chk_valid``                 2 decode   21.3     ``seq_check`` 6
+Packer, pool ready and queue empty                   3 decode   32.0     ``packer`` 5
+Write pipeline and descriptor crossing to the take   none       67.4     top-level latency trace, write
+                                                                         and descriptor stages
+Total ``U``                                                     298.0
+==================================================== ========== ======== ===============================
+
+The last row is the worst write and descriptor time of the traced scenarios
+in which no descriptor was ahead (``gap_single``, ``lat_gap_events``). The
+same path measured 41.3 to 48.0 ns in the pool bench (``ring_manager``
+section 5), and 65 ns follow from its clock counts. The shortest ``U`` seen
+is 162 ns for short emission bytes and 227 ns for 32-byte entries, so two
+entries of one channel reach ``ring_manager`` at least 256 - 136 = 120 ns
+apart at wire rate.
+
+The link sends one frame every 9 ``link_clk`` clocks. A frame's header
+goes out at the later of the previous header plus 9 clocks and the first
+frame boundary after its own ready time. A frame that follows another on
+the ring manager's normal path is offered 9 clocks after the previous offer
+or 7 clocks after its take (``ring_manager`` section 5), so it is ready
+before the previous header plus 9. Its 7 extra clocks therefore overlap the
+frames ahead and add nothing. Let ``N`` be the number of frames that leave
+the link after the descriptor's take clock and ahead of the envelope. The
+time from the take to the pins is then at most the largest of three chains:
+from the frame in progress at the take (21 + 9N clocks), from the first
+frame ahead that became ready by itself, whose descriptor was taken at least
+3 clocks earlier (31 + 9N + d), and from the envelope itself (34 + d). The
+terms are listed in the following table.
+
+========================================================= ======= =========================
+Term                                                      Clocks  Source
+========================================================= ======= =========================
+descriptor to ``frm_valid``, idle path                    7       ``ring_manager`` 5
+take to header, frame in progress                         7 to 15 link datasheet 4.4
+header to the last bit at the pins                        12      link datasheet 4.4
+``d``, normal path with no frame ahead (a reader          0 to 7  ``ring_manager`` 5
+position applied to the lane, or a frame decided while
+another is read or offered)
+each frame ahead                                          9       link frame
+descriptor of the first frame ahead taken earlier         -3      ``ring_manager`` 6.2
+each link frame lost beyond the burst's slack             9       ``ring_manager`` 5
+========================================================= ======= =========================
+
+The latency is therefore at most ``U + (34 + d) x 6.67 ns`` with no frame
+ahead and ``U + (31 + d + 9N) x 6.67 ns`` otherwise, plus 60 ns for each
+lost link frame. The first frame of a burst is offered 0 to 8 clocks ahead
+of its boundary, and a clock lost later in the burst costs a link frame
+only beyond that slack. Clocks are lost while proposals fail because a
+descriptor of the winning lane is in hand (13 or 14 clocks between commits
+of one lane, and the idle link frames of README K59), while an unfold count
+of 8 holds proposals (K58), and in an intake cycle of ``link_tx`` skipped
+for an acknowledgement (one clock).
+
+The bound was compared with the traced frames of six scenarios
+(``gap_single``, ``lat_gap_events``, ``lat_fail_run``,
+``lat_two_first_copies``, ``reset_link`` outside its retraining and
+``lat_stacked``). The worst time from the descriptor's take to the pins for
+each ``N`` is listed in the following table (run record Latency bound,
+section Measured).
+
+=== ======================== ===================
+N   Worst measured (clocks)  Bound, d = 7
+=== ======================== ===================
+0   36                       41
+1   44                       47
+2   49                       56
+3   56                       65
+4   61                       74
+5   66                       83
+6   79                       92
+7   89                       101
+=== ======================== ===================
+
+10.3 Frames Ahead of an Envelope
+--------------------------------
+
+``ring_manager`` serves the oldest eligible data head, so most frames ahead
+of an envelope are older than it. Younger frames go ahead of it in three
+cases: a register response, an event that is overdue, and data of other
+lanes while the envelope's own lane has no data head. That lane has none
+while an event is its head and for the five clocks after each start of one
+of its frames, until the successor becomes the head. The sources of frames
+ahead of a live envelope at wire rate are listed in the following table.
+
+============================================ ========= ================================================
+Source                                       Frames    Reason
+============================================ ========= ================================================
+frame on the link at the take                0         covered by the 7 to 15 clocks of ``link_tx``
+data of each other channel                   1, or 2   entries are at least 32 bytes (256 ns) apart at
+                                                       the pins and at least 120 ns apart at
+                                                       ``ring_manager``, so a second one can be ahead
+                                                       when the frames ahead take longer than 120 ns
+data of its own channel                      0, or 1   as above, one entry back
+reissue                                      1         one token, returned when the envelope is sent;
+                                                       the next reissue comes a key-to-verdict round
+                                                       trip later (400 ns or more measured)
+register response                            1         one request outstanding, responses at least
+                                                       473 ns apart in every traced run; a response
+                                                       taken between two offers takes a link frame
+event queued before it in its lane           1 each    its own channel's retract, other channels'
+                                                       retracts, packet gap and channel reset events
+younger data of other lanes                  1 per     while its lane's successor is on its way, or
+                                             frame of  while a descriptor of its lane is in hand
+                                             its lane
+                                             ahead
+younger data while an event heads its lane   up to 18  the event goes only when no lane without
+                                                       backlog has an eligible data head, or once
+                                                       overdue: 16 data frames (0x0721) plus 2
+overdue event of another lane                1         rule 1 of ``ring_manager`` 6.4
+backlogged lanes                             0         served only when no live lane is eligible
+============================================ ========= ================================================
+
+A single lane must send one frame every 9 clocks while it holds the oldest
+head, also while a descriptor for it is in hand. Each frame ahead of an
+envelope in its own lane then costs one link frame and lets no younger frame
+go first. The present rule commits a lane 13 or 14 clocks after its previous
+commit when a descriptor for it arrives in between, so a frame of its own
+lane ahead costs up to 5 clocks beyond the slack of the burst and can let a
+younger frame of another lane go first. The same rule bounds the rate of one
+lane at 10.7 to 11.5 M frames/s (10.1).
+
+10.4 Latency Cases
+------------------
+
+The bound of 10.2 for the cases of the normal path is listed in the
+following table, without and with the 7 clocks of ``d``, and with no link
+frame lost. The measured figures are the worst live envelope of the named
+scenario on the RTL (run record Latency bound, section Measured).
+
+=========================================================== === ======== ========= ============= ===================
+Case                                                        N   d = 0    d = 7     700 ns        Measured
+=========================================================== === ======== ========= ============= ===================
+idle link, no frame ahead                                   0   524.7    571.3     met
+one frame ahead                                             1   564.7    611.3     met
+two frames ahead                                            2   624.7    671.3     met
+older envelope of each other channel and a reissue          3   684.7    731.3     d <= 2 only
+as above, and a register response                           4   744.7    791.3     exceeded
+as above, and one event in its lane                         5   804.7    851.3     exceeded
+as above, and two packet gap events in its lane (E2)        6   864.7    911.3     exceeded      ``lat_gap_events``
+                                                                                                 661.1
+three channels' entries in one lane behind two packet gap   7   924.7    971.3     exceeded      ``lat_stacked``
+events, with a reissue and a response                                                            929.6
+an event in its lane while other lanes keep live heads      21  1,764.7  1,811.3   exceeded
+(18 data frames, two events, a response)
+=========================================================== === ======== ========= ============= ===================
+
+Every lost link frame adds 60 ns to a row. The bound of 700 ns is shown by
+arithmetic for up to two frames ahead, and for three when no reader position
+is applied to the lane's first frame of the burst. The full allowance with
+a reader position (731.3 ns) and every row below it exceed the bound. The
+figure of the last row is reached only if live data keep some other lane
+eligible at every decision for 18 data frames (1.08 us), which needs about
+three rounds of aligned entries of all three channels with the extra frames
+of a reissue and a response. ``lat_stacked`` reaches seven frames ahead
+when the three channels' entries of one round share a lane: envelope 2 of
+channel 0, packet 6, left 929.6 ns after its last byte, behind two packet
+gap events, the other two channels' envelopes of its lane, a reissue, a
+register response and an envelope of lane 11 that was 256 ns younger.
+
+10.5 Latency After a Late FCS Failure
+-------------------------------------
+
+A lookup that follows a late FCS failure waits in the checker (8.4), so
+its key-to-verdict time ``K`` grows beyond 18 cycles, and ``U`` grows by
+``K - 18`` cycles of ``decode_clk``. The cases are listed in the following
+table with the key-to-verdict figures of ``seq_check`` section 6.
+
+=========================================================== ========= ========= =========== ===========
+Case                                                        K         Added     N = 0,      N = 3,
+                                                            (cycles)  (ns)      d = 0 to 7  d = 0 to 7
+=========================================================== ========= ========= =========== ===========
+walk of a set without its instrument                        21        32.0      556.7 to    716.7 to
+                                                                                603.3       763.3
+paired restore: instrument written once, no other entry in  25        74.7      599.3 to    759.3 to
+its set                                                                         646.0       806.0
+instrument written twice, one other instrument in its set   27        96.0      620.7 to    780.7 to
+                                                                                667.3       827.3
+instrument not written, eight other instruments in its set  29        117.3     642.0 to    802.0 to
+                                                                                688.7       848.7
+two failures, instrument written by the queued copy         28        106.7     631.3 to    791.3 to
+                                                                                678.0       838.0
+lookup during its own channel's 45-entry replay             41        245.3     770.0 to    930.0 to
+                                                                                816.7       976.7
+crowded set: 22 entries alternating X and Y                 105       928.0     1,452.7 to  1,612.7 to
+                                                                                1,499.3     1,659.3
+=========================================================== ========= ========= =========== ===========
+
+A failed end's barrier adds up to 18 cycles (192 ns) to any row when the
+lookup's key follows the failed copy's last key within 18 cycles, which
+only a second first copy of the other line can do. The paired restore with
+the barrier then gives 791.3 to 838.0 ns with no frame ahead. Each further
+entry of the lookup's set in the failed copy adds one cycle (10.7 ns) when
+the fold ``inst[3:0] ^ inst[7:4]`` of its instrument differs from the
+lookup's and two (21.3 ns) otherwise, each further failed copy not yet
+replayed about three (32 ns), and each further restore of its instrument one
+controller frame (40 ns). With no frame ahead, the walk, the paired restore,
+the two-instrument and eight-instrument sets and the queued copy meet 700
+ns, and the own replay, the barrier and the crowded set do not. With the
+full allowance every row exceeds it.
+
+The key-to-verdict figures were measured with the three checkers and
+``sram_ctrl`` alone. A table command takes a controller frame ahead of every
+lookup, and a third lookup in one frame waits for the next, so each can add
+40 ns to ``K`` that no figure above includes.
 
 11. Protocol Model Results
 ==========================

@@ -520,13 +520,16 @@ The Verilator build used two jobs. Two Icarus runs took 4 min 57 s and
 =========================  ======  ===========  ====================
 Run                        Build   Simulation   Result
 =========================  ======  ===========  ====================
-``make test-link``         15 s    2 s          147 passed, 0 failed
+``make test-link``         15 s    2 s          162 passed, 3 failed (K61)
 ``make test-link-icarus``  1 s     5 to 8 min   146 passed, 0 failed
 =========================  ======  ===========  ====================
 
-Verilator counts one more check, because with its ordering the
-``stat_return`` check already runs on the edge that releases
-``return_rst``, before the first test starts. The wrap test at 2^16 sends
+The three failures are the response rule tests of a frame offered with a
+response and of frames offered back to back, which this ``link_tx`` does
+not follow. The Icarus figure is from before those tests were added, and
+they were not run in Icarus. Verilator counts one more check, because with
+its ordering the ``stat_return`` check already runs on the edge that
+releases ``return_rst``, before the first test starts. The wrap test at 2^16 sends
 66,000 frames and takes most of the Icarus time, so the Icarus run is kept
 out of CI. Its time-out is 1,200 s (``BACK_ICARUS_TIMEOUT``).
 

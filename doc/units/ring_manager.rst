@@ -234,8 +234,8 @@ or a failed proposal costs no link frame while slack is left, and otherwise
 delays the rest of the burst by one link frame (60 ns). The offered payload
 is not registered here to read a frame ahead, because that would add 512
 registers behind the capture enable, which is already among the longest
-paths of the unit. The sums of specification section 10.2 count the ring
-manager in series with the frames ahead and also bound this case.
+paths of the unit. The latency bound of specification section 10.2 adds a
+link frame for each clock lost beyond the slack.
 
 The offer of an event frame holds the next proposal until its take, so the
 frame that follows an event is proposed in the clock after the take and

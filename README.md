@@ -62,9 +62,9 @@ documents, tests and the synthesis recipe (K11).
 | Reference model tests | met | 1,586 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
-| Back-end unit testbenches | partly | 32,661 passed, 6 failed, listed misses K5, K58 and K59 |
+| Back-end unit testbenches | partly | 32,661 passed, 6 failed in the last full run, listed misses K5, K58 and K59; `make test-link` on this tree 162 passed, 3 failed, K61 |
 | Top-level testbench, short scenarios, against the model | met | 67 of 67 scenarios pass; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | every live envelope of the short scenarios passes its latency check, worst 681.6 ns in `reset_link` (`lat_backlog_drain` and `lat_gap_events` 661.1 ns, `lat_fail_run_sets` 654.2 ns, `lat_two_first_copies` 649.6 ns); the sums of specification 10.2 do not show the bound for the normal path with the full allowance (735 ns) nor behind a late FCS failure (751 to 986 ns), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 929.6 ns with seven frames ahead of one envelope, K60; the other short scenarios passed their latency check in the last full CI run, worst 681.6 ns in `reset_link`; the bound of specification 10.2 to 10.5 shows 700 ns for up to two frames ahead (671.3 ns) and exceeds it from three frames ahead with a reader position applied (731.3 ns), for an event heading a lane while other lanes keep live heads (up to 1.81 us) and behind a late FCS failure with the full allowance (716.7 ns and up), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 43,701 LUT4, 4,216 CCU2C, 1,445 LUT RAM blocks, 41,808 flops, 173 block RAMs, 64,079 logic cells (76%); `runs/synth_full.md` S22 |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 76%, 173 block RAMs, K8 |
@@ -110,7 +110,7 @@ Each row gives the issue and its reason. The rows that
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
 | K37 | a clear of `ENABLES` in the cycle between an arbiter role decision and the role reaching the line fails the copy with no beat sent, and its header is then presented again and dropped; a copy that started while its line was down and ends after it returns passes its packet | the same handling as a link-down; the reference model ignores such a copy |
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
-| K39 | the latency budget of specification 10.2 sums to 735 ns on its normal path with the full allowance and to 751 to 986 ns behind a late FCS failure, so the bound of the requirements is shown by the testbench's check of every live envelope, not by arithmetic; findings E2 (two event frames ahead of an envelope), F2's budget term and G2 stay open; the changes of this round were reviewed from their documents (`doc/design_review.rst` 8 to 10), but the mends of those findings (the event rule beyond 16 held, the window release behind a failed packet, the checker's log slot release) were not reviewed again | the stacked sum counts every stage at its worst in series; the measured worst live envelope of the short scenarios is 681.6 ns (`reset_link`) |
+| K39 | the latency bound of specification 10.2 (upstream 298.0 ns, then 31 + d + 9N link clocks for N frames ahead and d of 0 to 7) exceeds 700 ns for three frames ahead when a reader position is applied to the first frame of the burst (731.3 ns), for four or more frames ahead (744.7 ns and up), for an event at the head of a lane while other lanes keep live heads (up to 1,811.3 ns, 18 data frames before the event is overdue), and behind a late FCS failure with three frames ahead (716.7 to 1,659.3 ns) or with the barrier, the own replay or a crowded set (specification 10.5); each clock lost beyond a burst's slack adds 60 ns; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open; the changes of this round were reviewed from their documents (`doc/design_review.rst` 8 to 10), but the mends of those findings (the event rule beyond 16 held, the window release behind a failed packet, the checker's log slot release) were not reviewed again | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way, and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
 | K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench fills the slots with queued reissues while context 2 is held back in test `single_gaps_slots_full` (K33); `demoted_slots_full` now ends the demotion with two slots free |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
@@ -121,3 +121,5 @@ Each row gives the issue and its reason. The rows that
 | K52 | one lane that receives every envelope tops out at one frame every 13 or 14 clocks (10.7 to 11.5 M/s) when it gets a descriptor every frame time, so a legal single-lane load of 14.95 M/s (two first copies on one channel and two channels at wire rate, every steering index on one lane) queues without bound and misses 700 ns; the ring manager's event rule beyond 16 held (design review J2) cost 3 to 14 MHz out of context and about 750 LUT4, and a lane whose credit an invalid reader position cuts to zero keeps the events it took beyond the limit until a valid position or a lane reset | the lane's proposals fail while its descriptor is handled and the check waits after each commit (design review J1, `ring_manager` datasheet 5); committing a lane of two or more words with its descriptor in hand failed two pool unit checks and was not merged |
 | K58 | pool unit testbench, sustained load with an always-ready link: of the frames whose successor was in another lane with no descriptor for it in hand, 3 of 541 (sixteen lanes) and 1 of 372 (three lanes) are offered 14 to 22 clocks after a take, against the 7 or 8 of ring manager datasheet 5 | one case of an earlier run of the same load was traced: no frame was proposed for 10 clocks because a lane's unfold count reached 8 (datasheet 6.5); why the fold fell behind and the other cases were not traced |
 | K59 | pool unit testbench, sustained load on three lanes with a `link_tx`-like consumer: 11 of 615 link frames go out idle while envelopes are queued (with the ring manager of `d65a483`, 1 of 606 on three lanes and 2 of 608 on sixteen) | data descriptors for the winning lane taken back to back keep its proposals failing (datasheet 6.4), so frames follow a take by up to 26 clocks in this load, longer than the frames that the frame queue of `link_tx` holds |
+| K60 | `lat_stacked` fails its latency check: envelope 2 of channel 0, packet 6, leaves 929.6 ns after its last byte behind two packet gap events, the other two channels' envelopes of its lane, a reissue, a register response and a 256 ns younger envelope of another lane; every lane matches the model | the steering puts entry k of every channel in one lane, the lane's successor becomes its head five clocks after a start and a descriptor in hand holds its commit, so a younger lane goes first, and packet gap events go to all sixteen lanes (specification 10.3 and 10.4, `runs/latency_bound.md`) |
+| K61 | link unit testbench: the response rule tests (a frame offered with a response is taken first, a response behind frames offered back to back waits 1,024 cycles, a response with no frame offered is taken at once) fail their first two cases, 162 passed, 3 failed in `make test-link` | this `link_tx` takes a response ahead of any frame (link datasheet 4.1), so a response can add a link frame ahead of a live envelope offered with it; the wait of 1,024 cycles is assumed |

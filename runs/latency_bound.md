@@ -1,0 +1,138 @@
+# latency_bound.md  Latency bound of the busy period on the RTL of 15fd864
+
+## Cause
+
+The latency budget of specification 10.2 added every stage at its worst in
+series: the ring manager's normal path of 14 clocks, a frame in progress of
+a whole frame time and 60 ns for each frame ahead. Under load the 7 extra
+clocks of the normal path overlap the frame ahead, so the sum was loose
+there, while the upstream stages had allocations below their own
+datasheets. The section now bounds the time from the descriptor's take to
+the pins by the busy period of the link: 34 + d clocks with no frame ahead
+and 31 + d + 9N clocks with N frames ahead, d being the 0 to 7 clocks of a
+normal path with no frame ahead, plus 60 ns for each lost link frame.
+
+The upstream allocations and the figures of the stage datasheets differ as
+listed in the following table.
+
+| Stage | Allocation (ns) | Datasheet worst (ns) | Source |
+|---|---|---|---|
+| RGMII input, MAC, beat assembly | 72 | 92.0 with the FIFO crossing | `mac_line` 7: 59 to 68 ns measured, plus 24 ns of assembly |
+| line FIFO crossing, arbiter | 64 | 21.3 | `ab_arbiter` 13, 2 cycles |
+| decoder | 64 | 64.0 | `decoder` 4, 6 cycles |
+| verdict after the last beat | 16 | 21.3 | `seq_check` 6, 2 cycles |
+| packer, ECC, buffer write, descriptor crossing | 59 | 99.4 | `packer` 5 (32.0) and the traced write and descriptor stages (67.4) |
+| sum to the descriptor's take | 275 | 298.0 | |
+
+The pool bench gives 41.3 to 48.0 ns from the write side's acceptance to
+the descriptor (`ring_manager` 5, 88.0 to 94.7 ns to the offer less 7
+clocks), while the top-level trace gives 52.7 to 67.4 ns for the same span
+with no descriptor ahead. The cause of the difference was not traced, and
+the bound uses the larger figure.
+
+## Measured
+
+`tb/top/run_verilator.sh --jobs 2 --plusargs +latency_trace` (and `--jobs
+3`, `--jobs 1`) was run on `reset_link`, `lat_two_first_copies`,
+`lat_gap_events`, `lat_fail_run`, `gap_single` and `lat_stacked`. A
+scratch script (not kept) rebuilt the header time of every frame from the
+take times in `latency_trace.txt` and the pin times of the envelopes, with
+no mismatch against any envelope's pin time, counted for each live envelope
+the frames whose header left after its descriptor's take and before it, and
+took the worst time from the take to the pins for each count. The window
+of the link reset of `reset_link` (279 to 300 us) was left out. The results
+are listed in the following table, in clocks of `link_clk`.
+
+| N | gap_single | lat_gap_events | lat_fail_run | lat_two_first_copies | reset_link | lat_stacked | Bound, d = 7 |
+|---|---|---|---|---|---|---|---|
+| 0 | 36 | 36 | 36 | 36 | 36 | 36 | 41 |
+| 1 | 43 | 43 | 43 | 40 | 44 | 44 | 47 |
+| 2 | | 49 | 48 | 46 | 48 | 47 | 56 |
+| 3 | | 49 | 52 | 46 | 46 | 56 | 65 |
+| 4 | | 52 | | 51 | 55 | 61 | 74 |
+| 5 | | | | 61 | 65 | 66 | 83 |
+| 6 | | | | | 78 | 79 | 92 |
+| 7 | | | | | 89 | 85 | 101 |
+
+The worst upstream time, from the last byte to the descriptor's take, was
+279.3 ns in `lat_two_first_copies` and 281.0 ns in `lat_gap_events`,
+under the bound's 298.0 ns, and the shortest 162.2 ns (`reset_link`). The
+stage maxima were 87.1 ns for the MAC stage and 21.3 ns for the arbiter in
+every run. Consecutive register responses were never closer than 473.3 ns.
+
+```
+latency: best 330.2 ns, mean 438.2 ns, worst 681.6 ns (limit 700 ns)      (reset_link)
+latency: best 403.4 ns, mean 472.5 ns, worst 649.6 ns (limit 700 ns)      (lat_two_first_copies)
+latency: best 395.4 ns, mean 454.3 ns, worst 661.1 ns (limit 700 ns)      (lat_gap_events)
+latency: best 397.6 ns, mean 466.8 ns, worst 632.0 ns (limit 700 ns)      (lat_fail_run)
+latency: best 336.5 ns, mean 424.0 ns, worst 542.2 ns (limit 700 ns)      (gap_single)
+```
+
+## lat_stacked
+
+`lat_stacked` lines up the three channels' 32-byte entries at the PHY
+pins in twelve rounds, with a reissue, two packet gap events for all
+sixteen lanes and four register reads in each round. The scenario language
+gained the `probe at T` directive for the reads. The reference model
+rejected the first forms as depending on timing within its guards: failures
+inside a round with line B 0.5 or 1.0 us behind, because a shift of line B
+by 500 ns swaps the first and standby copies or the demotion, and a 900-byte
+failing packet. The committed form has line B 1.536 us behind. An earlier
+form, whose gap events came when the reissue had ended, passed with 692.0
+ns.
+
+The committed form fails on latency alone, every lane otherwise matching
+the model:
+
+```
+FAIL lat_stacked: sim exit 0, TB RESULT FAIL, compare 10 passed, 6 failed, failed checks: latency; compare failures other than latency: 0
+    FAIL 307249.2 ns [latency] lane 10: 929.6 ns from the last byte of channel 0 packet 6 entry 2
+latency: best 397.6 ns, mean 538.5 ns, worst 929.6 ns (limit 700 ns)
+entry 307250.0 10 0 A 6 2 306320.4 83.6 21.3 -55.0 21.3 64.0 32.0 10.7 70.0 413.3 13.3 200.0 929.6 over
+```
+
+The steering tables give entry k of every channel the same lane, so the
+three channels' entry 2 all went to lane 10. The worst envelope's
+descriptor was taken at 306,623 ns, and the frames in the following table
+left ahead of it.
+
+| Take (ns) | Frame |
+|---|---|
+| 306,663.3 | packet gap event of channel 1 |
+| 306,723.3 | packet gap event of channel 2 |
+| 306,783.3 | lane 10, channel 1 entry 2 |
+| 306,836.7 | lane 13, reissue of channel 0 packet 4 entry 5 |
+| 306,876.7 | register response |
+| 306,930.0 | lane 10, channel 2 entry 2, offered 40 ns before its take |
+| 306,990.0 | lane 11, channel 1 entry 3, 256 ns younger |
+| 307,050.0 | the envelope |
+
+Seven frames were ahead, one of them younger than the envelope, because
+its lane had no head while the successor of channel 2's frame was on its
+way. Its upstream time was 302.9 ns, 70.0 ns of it in the descriptor stage
+behind the other two channels' descriptors, and 413.3 ns went from the take
+to the offer. The bound for seven frames ahead is 924.7 to 971.3 ns.
+
+## Link response rule
+
+The link unit testbench gained three tests of the response rule of the link
+datasheet (a frame and a response offered together, frames offered back to
+back for `RESPONSE_WAIT` = 1,024 cycles, no frame offered). On the
+`link_tx` of this tree, which always takes a response first, `make
+test-link` gave `162 passed, 3 failed`:
+
+```
+FAIL [response rule, frame and response together] frame taken before the response offered with it (types 3, 1)
+FAIL [response rule, frames back to back] response taken 0 cycles after its offer, 0 frames ahead of it (wait 1024)
+FAIL [response rule, frames back to back] frames taken back to back meanwhile (0)
+```
+
+## Not run
+
+The new tests were not run in Icarus, on the netlist or under coverage, and
+each scenario on one seed. The key-to-verdict figures of the checker were
+not measured with a table command or three lookups in one controller frame,
+which can each add 40 ns. No scenario holds an event at the head of a lane
+while other lanes keep live heads for 18 data frames, the largest row of
+specification 10.4. The response rule tests ran only against the
+`link_tx` that takes a response first.
