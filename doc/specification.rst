@@ -983,7 +983,8 @@ The last row is the worst write and descriptor time of the traced scenarios
 in which no descriptor was ahead (``gap_single``, ``lat_gap_events``). The
 same path measured 41.3 to 48.0 ns in the pool bench (``ring_manager``
 section 5), and 65 ns follow from its clock counts. The shortest ``U`` seen
-is 162 ns for short emission bytes and 227 ns for 32-byte entries, so two
+is 162 ns, for entries whose emission byte lies before their last beat, and
+227 ns for 32-byte entries, so two
 entries of one channel reach ``ring_manager`` at least 256 - 136 = 120 ns
 apart at wire rate.
 
@@ -1084,12 +1085,14 @@ overdue event of another lane                1         rule 1 of ``ring_manager`
 backlogged lanes                             0         served only when no live lane is eligible
 ============================================ ========= ================================================
 
-A single lane must send one frame every 9 clocks while it holds the oldest
-head, also while a descriptor for it is in hand. Each frame ahead of an
-envelope in its own lane then costs one link frame and lets no younger frame
-go first. The present rule commits a lane 13 or 14 clocks after its previous
-commit when a descriptor for it arrives in between, so a frame of its own
-lane ahead costs up to 5 clocks beyond the slack of the burst and can let a
+The row of younger data behind a frame of its own lane vanishes only if a
+single lane can send one frame every 9 clocks while it holds the oldest
+head, also while a descriptor for it is in hand, and its successor is a head
+in time for the next proposal of a burst. Each frame ahead of an envelope in
+its own lane then costs one link frame and lets no younger frame go first.
+The present rule commits a lane 13 or 14 clocks after its previous commit
+when a descriptor for it arrives in between, so a frame of its own lane
+ahead costs up to 5 clocks beyond the slack of the burst and can let a
 younger frame of another lane go first. The same rule bounds the rate of one
 lane at 10.7 to 11.5 M frames/s (10.1).
 
@@ -1119,13 +1122,12 @@ an event in its lane while other lanes keep live heads      21  1,764.7  1,811.3
 =========================================================== === ======== ========= ============= ===================
 
 Every lost link frame adds 60 ns to a row. The bound of 700 ns is shown by
-arithmetic for up to two frames ahead, and for three when no reader position
-is applied to the lane's first frame of the burst. The full allowance with
-a reader position (731.3 ns) and every row below it exceed the bound. The
-figure of the last row is reached only if live data keep some other lane
-eligible at every decision for 18 data frames (1.08 us), which needs about
-three rounds of aligned entries of all three channels with the extra frames
-of a reissue and a response. ``lat_stacked`` reaches seven frames ahead
+arithmetic for up to two frames ahead, and for three when ``d`` is at most
+2 clocks. The full allowance with a reader position (731.3 ns) and every
+row below it exceed the bound. The figure of the last row is reached only
+if live data keep some other lane eligible at every decision for 18 data
+frames (1.08 us), which wire-rate entries of the three channels can do only
+while extra frames keep the link busy, and no scenario holds that case. ``lat_stacked`` reaches seven frames ahead
 when the three channels' entries of one round share a lane: envelope 2 of
 channel 0, packet 6, left 929.6 ns after its last byte, behind two packet
 gap events, the other two channels' envelopes of its lane, a reissue, a
