@@ -268,7 +268,7 @@ E1   serious  Lane 9 stalls with one free slot, and a packet gap      An event f
               then drop the data of all three channels, about 300
               envelopes that the replay cannot restore.
 E2   minor    Channels 1 and 2 lose the same packet window on both    Open. Specification 10.3 and 10.4 bound this  arithmetic in specification 10.4,
-              lines, so two packet gap events go to all sixteen lanes case at 864.7 to 911.3 ns, and up to 1.81 us  scenarios ``lat_gap_events`` (bursts
+              lines, so two packet gap events go to all sixteen lanes case at 884.7 to 931.3 ns, and up to 1.83 us  scenarios ``lat_gap_events`` (bursts
               just ahead of channel 0's next envelope. It waits two   while other lanes keep live heads, above the  of three gap events) and
               event frames (120 ns) beyond the allowance of 10.2 and  700 ns bound, which is kept. Ordering an      ``lat_stacked`` (929.6 ns)
               leaves about 755 ns after its last byte.                event only against its own channel's data was

@@ -998,9 +998,10 @@ frames ahead and add nothing. Let ``N`` be the number of frames that leave
 the link after the descriptor's take clock and ahead of the envelope. The
 time from the take to the pins is then at most the largest of three chains:
 from the frame in progress at the take (21 + 9N clocks), from the first
-frame ahead that became ready by itself, whose descriptor was taken at least
-3 clocks earlier (31 + 9N + d), and from the envelope itself (34 + d). The
-terms are listed in the following table.
+frame ahead that became ready by itself (31 + 9N + d when it is a frame of
+``ring_manager``, whose descriptor was taken at least 3 clocks earlier, and
+34 + 9N + d when it is a register response taken after the take), and from
+the envelope itself (34 + d). The terms are listed in the following table.
 
 ========================================================= ======= =========================
 Term                                                      Clocks  Source
@@ -1012,13 +1013,13 @@ header to the last bit at the pins                        12      link datasheet
 position applied to the lane, or a frame decided while
 another is read or offered)
 each frame ahead                                          9       link frame
-descriptor of the first frame ahead taken earlier         -3      ``ring_manager`` 6.2
+first frame ahead from ``ring_manager``, taken earlier    -3      ``ring_manager`` 6.2
 each link frame lost beyond the burst's slack             9       ``ring_manager`` 5
 ========================================================= ======= =========================
 
-The latency is therefore at most ``U + (34 + d) x 6.67 ns`` with no frame
-ahead and ``U + (31 + d + 9N) x 6.67 ns`` otherwise, plus 60 ns for each
-lost link frame. The first frame of a burst is offered 0 to 8 clocks ahead
+The latency is therefore at most ``U + (34 + d + 9N) x 6.67 ns``, and 3
+clocks less when the first frame ahead comes from ``ring_manager``, plus 60
+ns for each lost link frame. The first frame of a burst is offered 0 to 8 clocks ahead
 of its boundary, and a clock lost later in the burst costs a link frame
 only beyond that slack. Clocks are lost while proposals fail because a
 descriptor of the winning lane is in hand (13 or 14 clocks between commits
@@ -1033,18 +1034,18 @@ The bound was compared with the traced frames of six scenarios
 each ``N`` is listed in the following table (run record Latency bound,
 section Measured).
 
-=== ======================== ===================
-N   Worst measured (clocks)  Bound, d = 7
-=== ======================== ===================
+=== ======================== =========================
+N   Worst measured (clocks)  Bound 34 + 7 + 9N (clocks)
+=== ======================== =========================
 0   36                       41
-1   44                       47
-2   49                       56
-3   56                       65
-4   61                       74
-5   66                       83
-6   79                       92
-7   89                       101
-=== ======================== ===================
+1   44                       50
+2   49                       59
+3   56                       68
+4   61                       77
+5   66                       86
+6   79                       95
+7   89                       104
+=== ======================== =========================
 
 10.3 Frames Ahead of an Envelope
 --------------------------------
@@ -1101,7 +1102,8 @@ lane at 10.7 to 11.5 M frames/s (10.1).
 
 The bound of 10.2 for the cases of the normal path is listed in the
 following table, without and with the 7 clocks of ``d``, and with no link
-frame lost. The measured figures are the worst live envelope of the named
+frame lost. The rows with a register response take it as the first frame
+ahead. The measured figures are the worst live envelope of the named
 scenario on the RTL (run record Latency bound, section Measured).
 
 =========================================================== === ======== ========= ============= ===================
@@ -1111,13 +1113,13 @@ idle link, no frame ahead                                   0   524.7    571.3  
 one frame ahead                                             1   564.7    611.3     met
 two frames ahead                                            2   624.7    671.3     met
 older envelope of each other channel and a reissue          3   684.7    731.3     d <= 2 only
-as above, and a register response                           4   744.7    791.3     exceeded
-as above, and one event in its lane                         5   804.7    851.3     exceeded
-as above, and two packet gap events in its lane (E2)        6   864.7    911.3     exceeded      ``lat_gap_events``
+as above, and a register response                           4   764.7    811.3     exceeded
+as above, and one event in its lane                         5   824.7    871.3     exceeded
+as above, and two packet gap events in its lane (E2)        6   884.7    931.3     exceeded      ``lat_gap_events``
                                                                                                  661.1
-three channels' entries in one lane behind two packet gap   7   924.7    971.3     exceeded      ``lat_stacked``
+three channels' entries in one lane behind two packet gap   7   944.7    991.3     exceeded      ``lat_stacked``
 events, with a reissue and a response                                                            929.6
-an event in its lane while other lanes keep live heads      21  1,764.7  1,811.3   exceeded
+an event in its lane while other lanes keep live heads      21  1,784.7  1,831.3   exceeded
 (18 data frames, two events, a response)
 =========================================================== === ======== ========= ============= ===================
 

@@ -64,7 +64,7 @@ documents, tests and the synthesis recipe (K11).
 | Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
 | Back-end unit testbenches | partly | 32,661 passed, 6 failed in the last full run, listed misses K5, K58 and K59; `make test-link` on this tree 162 passed, 3 failed, K61 |
 | Top-level testbench, short scenarios, against the model | met | 67 of 67 scenarios pass; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 929.6 ns with seven frames ahead of one envelope, K60; the other short scenarios passed their latency check in the last full CI run, worst 681.6 ns in `reset_link`; the bound of specification 10.2 to 10.5 shows 700 ns for up to two frames ahead (671.3 ns) and exceeds it from three frames ahead with a reader position applied (731.3 ns), for an event heading a lane while other lanes keep live heads (up to 1.81 us) and behind a late FCS failure with the full allowance (716.7 ns and up), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 929.6 ns with seven frames ahead of one envelope, K60; the other short scenarios passed their latency check in the last full CI run, worst 681.6 ns in `reset_link`; the bound of specification 10.2 to 10.5 shows 700 ns for up to two frames ahead (671.3 ns) and exceeds it from three frames ahead with a reader position applied (731.3 ns), for an event heading a lane while other lanes keep live heads (up to 1.83 us) and behind a late FCS failure with the full allowance (716.7 ns and up), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 43,701 LUT4, 4,216 CCU2C, 1,445 LUT RAM blocks, 41,808 flops, 173 block RAMs, 64,079 logic cells (76%); `runs/synth_full.md` S22 |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 76%, 173 block RAMs, K8 |
@@ -110,7 +110,7 @@ Each row gives the issue and its reason. The rows that
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
 | K37 | a clear of `ENABLES` in the cycle between an arbiter role decision and the role reaching the line fails the copy with no beat sent, and its header is then presented again and dropped; a copy that started while its line was down and ends after it returns passes its packet | the same handling as a link-down; the reference model ignores such a copy |
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
-| K39 | the latency bound of specification 10.2 (upstream 298.0 ns, then 31 + d + 9N link clocks for N frames ahead and d of 0 to 7) exceeds 700 ns for three frames ahead when a reader position is applied to the first frame of the burst (731.3 ns), for four or more frames ahead (744.7 ns and up), for an event at the head of a lane while other lanes keep live heads (up to 1,811.3 ns, 18 data frames before the event is overdue), and behind a late FCS failure with three frames ahead (716.7 to 1,659.3 ns) or with the barrier, the own replay or a crowded set (specification 10.5); each clock lost beyond a burst's slack adds 60 ns; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open; the changes of this round were reviewed from their documents (`doc/design_review.rst` 8 to 10), but the mends of those findings (the event rule beyond 16 held, the window release behind a failed packet, the checker's log slot release) were not reviewed again | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way, and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
+| K39 | the latency bound of specification 10.2 (upstream 298.0 ns, then 34 + d + 9N link clocks for N frames ahead, 3 fewer when the first comes from the ring manager, and d of 0 to 7) exceeds 700 ns for three frames ahead when a reader position is applied to the first frame of the burst (731.3 ns), for four or more frames ahead (744.7 ns and up), for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns, 18 data frames before the event is overdue), and behind a late FCS failure with three frames ahead (716.7 to 1,659.3 ns) or with the barrier, the own replay or a crowded set (specification 10.5); each clock lost beyond a burst's slack adds 60 ns; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open; the changes of this round were reviewed from their documents (`doc/design_review.rst` 8 to 10), but the mends of those findings (the event rule beyond 16 held, the window release behind a failed packet, the checker's log slot release) were not reviewed again | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way, and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
 | K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench fills the slots with queued reissues while context 2 is held back in test `single_gaps_slots_full` (K33); `demoted_slots_full` now ends the demotion with two slots free |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |

@@ -9,8 +9,9 @@ clocks of the normal path overlap the frame ahead, so the sum was loose
 there, while the upstream stages had allocations below their own
 datasheets. The section now bounds the time from the descriptor's take to
 the pins by the busy period of the link: 34 + d clocks with no frame ahead
-and 31 + d + 9N clocks with N frames ahead, d being the 0 to 7 clocks of a
-normal path with no frame ahead, plus 60 ns for each lost link frame.
+and 34 + d + 9N clocks with N frames ahead (3 fewer when the first frame
+ahead comes from the ring manager), d being the 0 to 7 clocks of a normal
+path with no frame ahead, plus 60 ns for each lost link frame.
 
 The upstream allocations and the figures of the stage datasheets differ as
 listed in the following table.
@@ -43,16 +44,16 @@ took the worst time from the take to the pins for each count. The window
 of the link reset of `reset_link` (279 to 300 us) was left out. The results
 are listed in the following table, in clocks of `link_clk`.
 
-| N | gap_single | lat_gap_events | lat_fail_run | lat_two_first_copies | reset_link | lat_stacked | Bound, d = 7 |
+| N | gap_single | lat_gap_events | lat_fail_run | lat_two_first_copies | reset_link | lat_stacked | Bound, 34 + 7 + 9N |
 |---|---|---|---|---|---|---|---|
 | 0 | 36 | 36 | 36 | 36 | 36 | 36 | 41 |
-| 1 | 43 | 43 | 43 | 40 | 44 | 44 | 47 |
-| 2 | | 49 | 48 | 46 | 48 | 47 | 56 |
-| 3 | | 49 | 52 | 46 | 46 | 56 | 65 |
-| 4 | | 52 | | 51 | 55 | 61 | 74 |
-| 5 | | | | 61 | 65 | 66 | 83 |
-| 6 | | | | | 78 | 79 | 92 |
-| 7 | | | | | 89 | 85 | 101 |
+| 1 | 43 | 43 | 43 | 40 | 44 | 44 | 50 |
+| 2 | | 49 | 48 | 46 | 48 | 47 | 59 |
+| 3 | | 49 | 52 | 46 | 46 | 56 | 68 |
+| 4 | | 52 | | 51 | 55 | 61 | 77 |
+| 5 | | | | 61 | 65 | 66 | 86 |
+| 6 | | | | | 78 | 79 | 95 |
+| 7 | | | | | 89 | 85 | 104 |
 
 The worst upstream time, from the last byte to the descriptor's take, was
 279.3 ns in `lat_two_first_copies` and 281.0 ns in `lat_gap_events`,
@@ -107,11 +108,12 @@ left ahead of it.
 | 306,990.0 | lane 11, channel 1 entry 3, 256 ns younger |
 | 307,050.0 | the envelope |
 
-Seven frames were ahead, one of them younger than the envelope, because
-its lane had no head while the successor of channel 2's frame was on its
-way. Its upstream time was 302.9 ns, 70.0 ns of it in the descriptor stage
+Seven frames were ahead, one of them younger than the envelope, because its
+lane had no head while the successor of channel 2's frame was on its way.
+Its upstream time was 302.9 ns, 70.0 ns of it in the descriptor stage
 behind the other two channels' descriptors, and 413.3 ns went from the take
-to the offer. The bound for seven frames ahead is 924.7 to 971.3 ns.
+to the offer. The bound for seven frames ahead with a response is 944.7 to
+991.3 ns.
 
 ## Link response rule
 
