@@ -1075,7 +1075,9 @@ reissue                                      1         one token, returned when 
                                                        trip later (400 ns or more measured)
 register response                            1         one request outstanding, responses at least
                                                        473 ns apart in every traced run; a response
-                                                       taken between two offers takes a link frame
+                                                       goes after a frame offered with it (7.10), but
+                                                       one taken while no frame is offered, between
+                                                       two offers, takes the next link frame
 event queued before it in its lane           1 each    its own channel's retract, other channels'
                                                        retracts, packet gap and channel reset events
 younger data of other lanes                  1 per     while its lane's successor is on its way, or

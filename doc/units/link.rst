@@ -347,7 +347,10 @@ that are exempt from the bound: during the overloads of the specification,
 section 10.1, the drain of a backlogged lane and the backlog after a
 retraining. The wait is counted while the link retrains as well, so a
 response that has waited it out before the link resumes is the first frame
-taken after it.
+taken after it. A response taken while no frame is offered, for example in
+the clocks between two offers of ``ring_manager``, still takes the next link
+frame ahead of the frames offered after it, and specification section 10.3
+counts one such response ahead of a live envelope.
 
 6. Return Link Receive
 ======================
