@@ -63,8 +63,8 @@ documents, tests and the synthesis recipe (K11).
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
 | Back-end unit testbenches | partly | 32,661 passed, 6 failed, listed misses K5, K58 and K59 |
-| Top-level testbench, short scenarios, against the model | partly | 66 of 67 scenarios pass on this tree (`runs/link_ooc.md`, response order); `reset_link` misses its script sync, listed miss K60; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 929.6 ns with seven frames ahead of one envelope, K61; the other short scenarios passed their latency check in the last full CI run, worst 681.6 ns in `reset_link`; the bound of specification 10.2 to 10.5 shows 700 ns for up to two frames ahead (671.3 ns) and exceeds it from three frames ahead with a reader position applied (731.3 ns), for an event heading a lane while other lanes keep live heads (up to 1.83 us) and behind a late FCS failure with the full allowance (716.7 ns and up), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| Top-level testbench, short scenarios, against the model | partly | 66 of 68 scenarios pass on this tree (`runs/latency_bound.md`, CI runs); `reset_link` misses its script sync, listed miss K60, and `lat_stacked` its latency check, listed miss K61; every scenario matches the model in every field and order |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 929.6 ns with seven frames ahead of one envelope, K61; every live envelope of the other short scenarios passes its latency check on this tree, worst 661.1 ns (`lat_gap_events`, `lat_backlog_drain`); the bound of specification 10.2 to 10.5 shows 700 ns for up to two frames ahead (671.3 ns) and exceeds it from three frames ahead with a reader position applied (731.3 ns), for an event heading a lane while other lanes keep live heads (up to 1.83 us) and behind a late FCS failure with the full allowance (716.7 ns and up), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 43,701 LUT4, 4,216 CCU2C, 1,445 LUT RAM blocks, 41,808 flops, 173 block RAMs, 64,079 logic cells (76%); `runs/synth_full.md` S22 |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 76%, 173 block RAMs, K8 |

@@ -119,15 +119,37 @@ to the offer. The bound for seven frames ahead with a response is 944.7 to
 
 The link unit testbench gained three tests of the response rule of the link
 datasheet (a frame and a response offered together, frames offered back to
-back for `RESPONSE_WAIT` = 1,024 cycles, no frame offered). On the
-`link_tx` of this tree, which always takes a response first, `make
-test-link` gave `162 passed, 3 failed`:
+back for `RESPONSE_WAIT` = 384 cycles, no frame offered). On the
+`link_tx` that always took a response first, `make test-link` gave `162
+passed, 3 failed`, and with the response order of the link datasheet 4.1
+`165 passed, 0 failed`, the response taken 388 cycles after its offer
+behind 44 frames:
 
 ```
 FAIL [response rule, frame and response together] frame taken before the response offered with it (types 3, 1)
-FAIL [response rule, frames back to back] response taken 0 cycles after its offer, 0 frames ahead of it (wait 1024)
+FAIL [response rule, frames back to back] response taken 0 cycles after its offer, 0 frames ahead of it (wait 384)
 FAIL [response rule, frames back to back] frames taken back to back meanwhile (0)
 ```
+
+## CI runs
+
+`tb/top/run_verilator.sh --jobs 4 ci` on the tree before the response order
+of `link_tx` was merged gave `67 passed, 1 failed`, the failure being
+`lat_stacked` (K61), with `reset_link` the worst of the others at 681.6 ns.
+With the response order merged, the same command in a separate build folder
+gave `66 passed, 2 failed`, `lat_stacked` (K61) and `reset_link` (K60, its
+script sync), and `scripts/known_misses.py test-top` matched both. A traced
+run of `lat_stacked` on that tree gave the same frames ahead of the worst
+envelope and the same 929.6 ns: the register response was taken at
+306,876.7 ns, 13.3 ns before the next offer, so the new order does not keep
+it out of the envelope's latency.
+
+| Run | Result | Worst live envelope of the passing scenarios |
+|---|---|---|
+| `ci`, before the response order | 67 passed, 1 failed | 681.6 ns, `reset_link` |
+| `ci`, with the response order | 66 passed, 2 failed | 661.1 ns, `lat_gap_events` and `lat_backlog_drain` |
+| `make test-link`, with the response order | 165 passed, 0 failed | |
+| `make test-link`, `link_tx` before the response order | 162 passed, 3 failed | |
 
 ## Not run
 
@@ -136,5 +158,5 @@ each scenario on one seed. The key-to-verdict figures of the checker were
 not measured with a table command or three lookups in one controller frame,
 which can each add 40 ns. No scenario holds an event at the head of a lane
 while other lanes keep live heads for 18 data frames, the largest row of
-specification 10.4. The response rule tests ran only against the
-`link_tx` that takes a response first.
+specification 10.4. Only `make test-link` of the back-end unit testbenches
+was run.
