@@ -59,7 +59,7 @@ documents, tests and the synthesis recipe (K11).
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04` (`runs/model.md`) |
-| Reference model tests | met | 1,586 passed, 0 failed (`make test-model`) |
+| Reference model tests | met | 1,590 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
 | Back-end unit testbenches | partly | 32,661 passed, 6 failed, listed misses K5, K58 and K59 |
