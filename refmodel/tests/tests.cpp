@@ -1054,6 +1054,17 @@ static void test_restart_and_silence(const std::string& cases) {
     if (r.lane == 5) (r.optional ? before : after_reset) += 1;
   CHECK_MSG(before > 0 && after_reset > 0, "lane reset: envelopes before it optional, after it required");
 
+  // a timed probe is one register read in the script and changes no lane
+  Scenario probed = parse_scenario_text(base + "probe at 255.004us\n", "probe");
+  int probes = 0;
+  for (const ScriptLine& line : make_script(probed))
+    probes += line.action == kActProbe && line.time == 255004;
+  CHECK(probes == 1);
+  Scenario unprobed = parse_scenario_text(base, "no probe");
+  CHECK_MSG(required_set(predict(probed, build_wire(probed))) ==
+                required_set(predict(unprobed, build_wire(unprobed))),
+            "a probe leaves the lanes unchanged");
+
   // configuration written again after each reset
   auto after = [&](const char* name, int domain) {
     Scenario r = parse_scenario(cases + "/" + name + ".scn");
@@ -1180,6 +1191,7 @@ static const Counts kCounts[] = {
     {"lat_hot_instruments", {48, 48, 48, 48, 48, 54, 54, 54, 33, 33, 33, 33, 24, 30, 30, 30}, 0},
     {"lat_restart_events", {60, 60, 60, 60, 54, 54, 60, 60, 60, 60, 54, 54, 60, 60, 60, 60}, 0},
     {"lat_restore_behind", {63, 63, 60, 60, 60, 60, 36, 36, 33, 33, 33, 33, 33, 33, 3, 3}, 0},
+    {"lat_stacked", {135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135}, 0},
     {"lat_two_first_copies", {15, 15, 14, 14, 12, 12, 12, 12, 10, 10, 10, 10, 10, 10, 10, 12}, 0},
     {"link_drop", {177, 177, 176, 176, 175, 175, 175, 175, 175, 175, 175, 174, 174, 174, 174, 174}, 0},
     {"long_run", {5307, 5306, 5307, 5308, 5307, 5306, 5305, 5305, 5305, 5305, 5304, 5304, 5303, 5303, 5304, 5304}, 0},
