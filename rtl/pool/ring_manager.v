@@ -258,6 +258,7 @@ module ring_manager (
     // ========================================================================
     // successor: link entry registered, then age and single flag, then apply
     wire [10:0] tail_suc;
+    wire        tail_moving;
 
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
@@ -279,7 +280,7 @@ module ring_manager (
             suc_node       <= link_out[10:0];
             suc_age        <= stamp - link_out[16:11] - (stamp_step ? 6'd0 : 6'd1);
             suc_epoch      <= link_out[22:17];
-            suc_single     <= link_out[10:0] == tail_suc;
+            suc_single     <= link_out[10:0] == tail_suc && !tail_moving;
         end
     end
 
@@ -346,7 +347,7 @@ module ring_manager (
                     if (deq_here && !one)
                         head_wait <= 1'b1;
                     if (suc_here) begin
-                        one       <= suc_single;
+                        one       <= suc_single && !enq_here;
                         epoch     <= suc_epoch;
                         head_wait <= 1'b0;
                     end
@@ -635,7 +636,6 @@ module ring_manager (
     // applied in three clocks. An event descriptor has its lanes sorted into
     // those that take it and those that count it as dropped, and is then
     // placed in every lane's event queue in one clock.
-    reg  [15:0] busy_lanes;
     reg         flush_arm;
     wire        port_claim;
     reg         pool_full;
@@ -672,9 +672,9 @@ module ring_manager (
 
     wire [10:0] quota_now  = quota_written[desc_dest] ? quota_mem[desc_dest] : QUOTA_RESET[10:0];
     wire [15:0] seq_data;
-    // The busy lanes are seen a clock late through dest_blocked. They are
-    // set only on lanes that were scheduled or sent on the idle path in the
-    // clock before, and those are registered into dest_blocked in that clock.
+    // The check keeps off a lane in its commit clock and the clock after,
+    // so a descriptor behind the lane's last word is decided after the send
+    // has cleared the lane and enters it as a new head.
     reg  [15:0] dest_blocked;
     reg         proposal_ok;
     wire        decide_fast;
@@ -711,7 +711,11 @@ module ring_manager (
             tail_mem[desc_dest] <= desc_word;
     end
 
-    assign tail_suc = tail_mem[suc_wait_lane2];
+    // An enqueue may meet a send of the same lane. A tail written in the
+    // compare clock or the apply clock of the successor leaves it not the
+    // last word.
+    assign tail_suc    = tail_mem[suc_wait_lane2];
+    assign tail_moving = data_add && desc_dest == suc_wait_lane2;
 
     // A lane takes a new event beyond 16 held only if it is not backlogged
     // and its credit covers all it holds, so every event taken that way can
@@ -841,7 +845,7 @@ module ring_manager (
 
             // A failed proposal, of a lane with a descriptor in hand, is
             // left out, so that descriptor is checked in the clock after.
-            dest_blocked <= busy_lanes | (proposal_ok ? seq_data : 16'd0) | (decide_fast ? desc_onehot : 16'd0);
+            dest_blocked <= (proposal_ok ? seq_data : 16'd0) | (decide_fast ? desc_onehot : 16'd0);
         end
     end
 
@@ -1082,7 +1086,6 @@ module ring_manager (
     reg          read_done;
     reg          read_corrected;
     reg          read_uncorrectable;
-    reg  [2:0]   data_hold;
 
     reg          flush_recent;
     reg          proposal_valid;
@@ -1103,12 +1106,12 @@ module ring_manager (
     wire         decide_free   = (state == S_IDLE || (state == S_OFFER && !offer_event)) && !read_wait
                               && !pick_valid && !flush_arm && !flush_recent;
     wire         read_resume   = read_wait && (take || state != S_OFFER);
-    // A proposal records which of its lanes are usable now. A lane with a
-    // data descriptor in hand stays the winner but is not committed until
-    // the descriptor is queued, so the oldest head keeps its turn. A
-    // descriptor taken in the proposal clock waits for the commit, because
-    // its check is held off the proposed lane.
-    wire [15:0]  usable        = slot & ~pending_lanes;
+    // A proposal records which of its lanes are usable now. A lane that
+    // holds one word and has a data descriptor in hand stays the winner but
+    // is not committed until the descriptor is queued, because the send
+    // would free the word that the descriptor links to. A lane of two or
+    // more words is committed with its descriptor in hand.
+    wire [15:0]  usable        = slot & ~(pending_lanes & single);
     wire         event_due     = event_overdue && event_waiting;
     // No proposal is made while a data envelope may take the idle path.
     wire         propose_ok    = decide_free && !proposal_valid
@@ -1224,7 +1227,6 @@ module ring_manager (
             read_done           <= 1'b0;
             read_corrected      <= 1'b0;
             read_uncorrectable  <= 1'b0;
-            data_hold           <= 3'd0;
             contest_any         <= 1'b0;
             no_winner_last      <= 1'b0;
             flush_recent        <= 1'b0;
@@ -1235,7 +1237,6 @@ module ring_manager (
             upd_valid           <= 1'b0;
             upd_data            <= 1'b0;
             upd_lane            <= 4'd0;
-            busy_lanes          <= 16'd0;
             retire_pending      <= 1'b0;
             retire_event        <= 5'd0;
             retire_lanes        <= 5'd0;
@@ -1367,17 +1368,6 @@ module ring_manager (
             upd_valid <= act_data;
             upd_data  <= act_data;
             upd_lane  <= pick_lane;
-
-            // The enqueue stage keeps off a lane until its successor and
-            // counts have settled after the send.
-            if (decide_data || decide_fast) begin
-                busy_lanes <= decide_fast ? desc_onehot : proposal_onehot;
-                data_hold  <= 3'd6;
-            end else if (data_hold != 3'd0) begin
-                data_hold <= data_hold - 3'd1;
-            end else if (!pick_valid) begin
-                busy_lanes <= 16'd0;
-            end
         end
     end
 
@@ -1535,7 +1525,7 @@ module ring_manager (
             // count port: the sequence word is read the clock after a data
             // frame starts, which has counted itself in unfold
             seq_read     <= act_data;
-            fold_pointer <= fold_pointer + 4'd1;
+            fold_pointer <= fold_pointer + {3'd0, fold_read};
             fold_go      <= fold_read;
             fold_lane    <= fold_pointer;
             fold_onehot  <= fold_read ? 16'd1 << fold_pointer : 16'd0;

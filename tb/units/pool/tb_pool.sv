@@ -1171,7 +1171,7 @@ module tb_pool;
   endtask
 
   task automatic test_quota();
-    int first, x, f0;
+    int first, x, f0, f1;
     begin_test("per-lane quota");
     set_ring_size(6, 12);
     set_auto(6, 1'b1);
@@ -1190,10 +1190,17 @@ module tb_pool;
     ready_mode = 1;
     wait_idle(2000);
     check(tb_sent[6] == 8, $sformatf("8 frames on lane 6, %0d", tb_sent[6]));
+    // The first lane 6 frame may start behind the offered lane 10 frame
+    // before the drops, and then the second carries them.
     f0 = acc_frame[acc_of(first)];
-    check(f0 >= 0 && frame_drop[f0] == 4, $sformatf("first lane 6 frame carries dropped 4, %0d",
-                                                     (f0 >= 0) ? frame_drop[f0] : -1));
-    for (int f = f0 + 1; f < frame_count; f++)
+    f1 = -1;
+    for (int f = f0 + 1; f >= 0 && f < frame_count && f1 < 0; f++)
+      if (frame_kind[f] == 1 && frame_lane[f] == 6) f1 = f;
+    check(f0 >= 0 && f1 >= 0 && (frame_drop[f0] == 4 && frame_drop[f1] == 0 ||
+                                 frame_drop[f0] == 0 && frame_drop[f1] == 4),
+          $sformatf("first or second lane 6 frame carries dropped 4, the other 0: %0d and %0d",
+                    (f0 >= 0) ? frame_drop[f0] : -1, (f1 >= 0) ? frame_drop[f1] : -1));
+    for (int f = f1 + 1; f1 >= 0 && f < frame_count; f++)
       `CHECK_QUIET(frame_drop[f] == 0, "later frames carry dropped 0");
 
     // A frame of the lane waiting for the link counts against the quota
@@ -2052,6 +2059,10 @@ module tb_pool;
       set_ring_size(l, 4);
       set_auto(l, 1'b1);
     end
+    // The new sizes reach the credits through the room pipeline, eight
+    // clocks a lane, and a lane that starts frames before that runs out of
+    // its reset credit and is backlogged.
+    repeat (150) @(posedge link_clk);
     for (int i = 0; i < 90; i++)
       for (int l = 0; l < 5; l++) live_ids.push_back(send_data(i % 2, l, 1'b0));
     repeat (60) @(posedge link_clk);
@@ -2240,7 +2251,7 @@ module tb_pool;
 
   // Link domain reset alone, mid-traffic
   task automatic test_link_reset();
-    int id, first_after, lost, fed;
+    int id, first_after, lost, fed, pool_drops;
     begin_test("link_clk reset alone");
     for (int l = 0; l < 16; l++) begin
       set_ring_size(l, 8);
@@ -2291,7 +2302,10 @@ module tb_pool;
                                       tb_sent[3]));
     set_auto(3, 1'b1);
 
-    // Traffic after the reset must come through whole while every word is reused
+    // Traffic after the reset must come through whole while every word is
+    // reused. The load is above the link's rate, so envelopes beyond the
+    // pool's data limit are dropped and counted.
+    pool_drops = stat_count[5];
     for (int i = 0; i < 1200; i++)
       for (int p = 0; p < 3; p++) void'(send_data(p, (i * 5 + p) % 16, 1'b0));
     wait_queued(40000);
@@ -2302,7 +2316,10 @@ module tb_pool;
       fed++;
       if (!acc_sent[n] && !acc_vanish[n]) lost++;
     end
-    check(lost == 0, $sformatf("%0d of %0d envelopes accepted after the link reset never arrived", lost, fed));
+    pool_drops = stat_count[5] - pool_drops;
+    $display("INFO [%s] %0d of %0d envelopes dropped at the pool's data limit", test_name, pool_drops, fed);
+    check(lost == pool_drops, $sformatf("%0d of %0d envelopes accepted after the link reset never arrived, %0d dropped at the pool's data limit",
+                                        lost, fed, pool_drops));
     flush_and_account("after link reset");
     end_test();
   endtask
