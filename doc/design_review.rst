@@ -288,11 +288,12 @@ in the following table.
 ==== ======== ======================================================= ============================================= ======================================
 ID   Severity Failing case                                            Fix                                           Covering test or run
 ==== ======== ======================================================= ============================================= ======================================
-J1   serious  Every steering index on lane 0 and 14.95 M envelopes/s  Open. Datasheet 5 and specification 10.1      none, derived in ``ring_manager`` 5
-              offered. The lane's proposals fail while each           derive the single-lane rate. Committing a
-              descriptor is handled, and the check waits eight clocks lane of two or more words with its descriptor
-              after each commit, so the lane sends one frame every 13 in hand was tried and failed two pool unit
-              or 14 clocks and its queue grows without bound.         checks.
+J1   serious  Every steering index on lane 0 and 14.95 M envelopes/s  A lane of two or more words is committed      pool unit test one lane sends a
+              offered. The lane's proposals fail while each           with its descriptor in hand, the check waits  frame every nine clocks; scenario
+              descriptor is handled, and the check waits eight clocks only in the commit clock and the next, and a  ``lat_single_lane``
+              after each commit, so the lane sends one frame every 13 successor that meets an enqueue of its lane
+              or 14 clocks and its queue grows without bound.         is not the last word (``ring_manager`` 5,
+                                                                      6.2, 6.4).
 J2   serious  A backlogged lane with a credit of 1 takes 16 retracts  While 16 or more events are held, a lane      pool unit tests (no case of its own
               while it has room, then loses its room and holds them   takes an event only if it is not backlogged   yet)
               with a stopped lane's 16, so all 32 indexes are held    and its credit covers all it holds and two
@@ -303,8 +304,8 @@ J3   minor    Offers are never closer than nine clocks, so the frame  Datasheet 
 J4   wording  The rules did not say when a failed proposal is         Datasheet 6.4 defines the proposed clock and  documents only
               retried, so a descriptor's check could be read as held  the retry two clocks later.
               for good.
-J5   wording  Datasheet 6.2 held the count read off any frame         Datasheet 6.2 uses the rule of 6.4, eight     documents only
-              decision.                                               clocks after a commit of the lane.
+J5   wording  Datasheet 6.2 held the count read off any frame         Datasheet 6.2 uses the rule of 6.4.           documents only
+              decision.
 J6   wording  Datasheet 5 said that an event offer holds the next     It holds the next proposal.                   documents only
               commit.
 ==== ======== ======================================================= ============================================= ======================================

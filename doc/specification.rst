@@ -920,16 +920,17 @@ pool, and the wait grows by one frame time (60 ns) for each envelope queued
 ahead. The
 customer's figures allow no design to keep 700 ns while this lasts.
 
-One lane sends at most one frame every 9 clocks, the link's own rate. A
-lane that gets a data descriptor in every frame time is slower, because its
-proposals fail while the descriptor is handled and the descriptor's check
-waits 8 clocks after each commit of the lane. It then sends one frame every
-13 or 14 clocks, 10.7 to 11.5 M frames/s (ring manager datasheet, section
-5). A load above that rate steered into one lane, for example two first
-copies on channel 0 and wire rate on channels 1 and 2 with every steering
-index on lane 0 (14.95 M envelopes/s), queues without bound although it is
-below the link's capacity. This case is not one of the exemptions of 10.2,
-and the bound of 700 ns is not met in it.
+One lane sends at most one frame every 9 clocks, the link's own rate, and
+keeps that rate while data descriptors arrive for it, because a lane that
+holds two or more words is committed with a descriptor in hand. A load
+steered into one lane, for example two first copies on channel 0 and wire
+rate on channels 1 and 2 with every steering index on lane 0 (14.95 M
+envelopes/s), is therefore sent as it arrives. In the pool unit bench, lane
+0 fed from three ports at 17.6 M envelopes/s was sent one frame every 9.00
+clocks, and at 14.1 M envelopes/s every 10.66 clocks, the rate of its load
+(ring manager datasheet, section 5). The scenario ``lat_single_lane`` offers
+14.55 M envelopes/s to lane 0 in two stretches of 30 us, and its worst live
+envelope leaves 629.6 ns after its last byte.
 
 10.2 Latency
 ------------

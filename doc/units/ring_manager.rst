@@ -211,7 +211,12 @@ lane with host room that no reader position is being applied to. The
 speculative read is made whenever a data descriptor is taken while no frame
 is being read or offered, and is used if its word is sent on the idle path.
 Otherwise the frame starts its own read two clocks after the decision, and
-``frm_valid`` follows eight clocks after the decision.
+``frm_valid`` follows eight clocks after the decision. The speculative read
+waits for the take of an offered frame, so a frame on the idle path is
+offered eight clocks after the previous take at the earliest, whatever its
+lane. With a consumer that takes every frame in its first clock, a lane fed
+one envelope every eight clocks is therefore sent on the idle path at that
+rate.
 
 On the normal path a frame is proposed from the registered winner or event
 choice in one clock and committed in the next. A frame committed while no
@@ -221,8 +226,8 @@ is proposed in the clock after ``frm_valid`` rises and committed in the
 clock after that, and its read starts in the clock of the take, because the
 offered payload is the read port's data. A frame whose offer rises in clock
 ``V`` and is taken in clock ``T`` is therefore followed by an offer in clock
-``V + 9`` or ``T + 7``, whichever is later. Offers are at least nine clocks
-apart, the rate of the link, and a frame that ``link_tx`` takes in its first
+``V + 9`` or ``T + 7``, whichever is later. Offers on the normal path are
+at least nine clocks apart, the rate of the link, and a frame that ``link_tx`` takes in its first
 clock leaves the frame queue of ``link_tx`` empty.
 
 Under load the link therefore sends data frames back to back only while
@@ -243,15 +248,29 @@ offered nine clocks after it.
 
 A single lane sends at most one frame every nine clocks, because its next
 head is a data head five clocks after a start and the contest, the winner,
-the proposal and the commit take four more. A lane that gets a data
-descriptor in every frame time is slower, however many words it holds. The
-descriptor's check waits eight clocks after the commit (section 6.2), the
-descriptor is queued two clocks later, and the lane's next proposal, which
-fails while the descriptor is in hand, is made in the clock after that or
-the one after. Such a lane sends one frame every 13 or 14 clocks, 10.7 to
-11.5 M frames/s, and a load above that rate steered into one lane queues
-without bound. These figures are derived from
-the clock counts of sections 6.2 and 6.4 and have not been measured.
+the proposal and the commit take four more. Data descriptors for the lane do
+not slow it while it holds two or more words. Such a lane is committed with
+a descriptor in hand, and the descriptor's check waits only in the commit
+clock and the clock after it (sections 6.2 and 6.4). A lane that holds one
+word and has a descriptor in hand is committed within three clocks after
+the descriptor is queued, and then holds two words. A lane fed at or above the
+link's rate therefore sends one frame every nine clocks (16.67 M frames/s),
+and a slower load is sent as it arrives.
+
+The rate was measured in a bench of both pool units with an always-ready
+link, with 450 envelopes fed to lane 0 from the three ports (pool run
+record, section 20). The mean spacing of the takes, over the middle 250
+frames, is listed in the following table.
+
+======================== ======================
+Offered to lane 0        Mean spacing of takes
+======================== ======================
+35.2 M envelopes/s       9.00 clocks
+17.6 M envelopes/s       9.00 clocks
+16.5 M envelopes/s       9.06 clocks
+15.6 M envelopes/s       9.60 clocks
+14.1 M envelopes/s       10.66 clocks
+======================== ======================
 
 Measured in a bench of both pool units with an always-ready link, every
 one of 200 spaced-out envelopes was offered seven clocks after its
@@ -308,9 +327,10 @@ the following hold at the decision, and is otherwise dropped:
 - fewer than 2,000 data words are held in the pool.
 
 A data word counts against its lane's limit from its acceptance until its
-frame is taken. The count is read only while the lane is not proposed
-(section 6.4) and not within eight clocks after a commit of the lane, so it
-is read no earlier than the ninth clock after the commit. A count read in
+frame is taken. The count is not read while the lane is proposed (section
+6.4) nor in the clock after a commit of the lane or after a send on the idle
+path. A descriptor behind the lane's last word is therefore decided after
+the send has emptied the lane and enters it as a new head. A count read in
 the clock of a take may be one high. A data descriptor is handled in
 three clocks at best (50 M/s).
 
@@ -398,19 +418,21 @@ or fails, the clock after the proposal is made. A proposal is made only
 while none is pending, so a failed proposal is made again two clocks later
 at the earliest, and the lane is not proposed in the clock between.
 
-A data lane is not usable while a data descriptor for it is being handled,
-from the clock after its take to the clock in which it is queued or
-dropped, because a send could otherwise empty the lane under the word being
-linked to its tail. Such a lane stays the winner, its proposals fail, and it
-is committed once the descriptor is done, so the oldest head keeps its turn.
-A descriptor taken in the proposal clock does not stop the commit, because
-the check of a descriptor waits while its lane is proposed and for eight
-clocks after a commit of the lane. A failed proposal holds the check for
-one clock, and the clock after it is free, so no descriptor waits for good.
-When the descriptor is taken just after a commit of its lane, the lane's
-next commit comes 13 or 14 clocks after that one (section 5). A room recomputation never gives less credit than the slots left after
-the sends it has seen, so no lane stops being usable between proposal and
-commit.
+A data lane that holds one word is not usable while a data descriptor for
+it is being handled, from the clock after its take to the clock in which it
+is queued or dropped, because a send would otherwise free the word that the
+descriptor is being linked to. Such a lane stays the winner, its proposals
+fail, and it is committed once the descriptor is done, so the oldest head
+keeps its turn. A lane of two or more words is usable with a descriptor in
+hand, because the send takes its head and the descriptor is linked to its
+tail. A descriptor taken in the proposal clock does not stop the commit,
+because the check of a descriptor waits while its lane is proposed and in
+the clock after a commit of the lane. A failed proposal holds the check for
+one clock only, so no descriptor waits for good. A successor whose link
+entry is compared with the lane's tail, or applied, in the clock of an
+enqueue into its lane is not taken as the last word. A room recomputation
+never gives less credit than the slots left after the sends it has seen, so
+no lane stops being usable between proposal and commit.
 
 1. If an event is overdue, it is sent first.
 2. If any lane is live, the oldest head among the eligible lanes that are
@@ -459,9 +481,10 @@ A lane has room while its credit is above zero. The credit is the number of
 free host slots, capped at 63, and goes down by one in the clock a frame for
 the lane starts, data or event. The sent count of a lane is its word in
 ``sent_count`` plus its 4-bit ``unfold`` count of frames started since the
-last fold. A rotating pointer folds one lane a clock into the memory when
-the memory's read port is free, and no frame is proposed while an unfold
-count is 8 or more.
+last fold. A pointer folds one lane into the memory in every clock in which
+the memory's read port is free and then moves to the next lane, so every
+lane is folded within 16 free clocks of the port. No frame is proposed while
+an unfold count is 8 or more.
 
 A reader position is valid when sent - ``rdpos_count``, as a 32-bit
 difference, is below the ring size. It is applied in seven clocks. The
@@ -638,8 +661,10 @@ The following points are left open by the specification and are fixed here:
 - an event goes ahead of the data of backlogged lanes (section 6.4),
 - the next frame is committed and started while a data frame is offered,
   and its read starts with the take (section 5),
-- a lane whose data descriptor is being handled keeps its turn and is
-  committed after the descriptor is done (section 6.4).
+- a lane that holds one word and whose data descriptor is being handled
+  keeps its turn and is committed after the descriptor is done, and a lane
+  of two or more words is committed with its descriptor in hand (section
+  6.4).
 
 8. Resources and Timing
 =======================
@@ -649,10 +674,10 @@ The synthesis figures are listed in the following table.
 =============== =======
 Cell            Count
 =============== =======
-LUT4            6,092
+LUT4            6,076
 CCU2C           902
 TRELLIS_DPR16X4 144
-TRELLIS_FF      3,306
+TRELLIS_FF      3,287
 DP16KD          5
 =============== =======
 
@@ -661,6 +686,6 @@ the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages), the sixteen event queues (64 LUT RAM blocks), the sixteen dropped
 counts with their incrementers, the sixteen counts of words and events held
 behind the event rule of section 6.3, and the frame overlay. The routed
-out-of-context figures are kept in the pool run record (section 18). The
-unit closes at 122.0, 125.7, 124.4 and 129.4 MHz on seeds 1 to 4, below its
-real clock of 150 MHz and the 200 MHz that is asked of it out of context.
+out-of-context figures are kept in the pool run record (section 20). The
+unit closes at 135.9 and 139.6 MHz on seeds 1 and 2, below the 200 MHz that
+is asked of it out of context and below its real clock of 150 MHz.

@@ -922,3 +922,44 @@ The other failures on every file are the sustained-load checks of the known miss
 tb/units/pool/tb_pool.sv:293: error: Could not find variable ``starve_scan'' in ``tb_pool.clear_model''
 rtl/pool/ring_manager.v:843: error: Unable to bind wire/reg/memory `proposal_ok' in `tb_pool.u_ring'
 ```
+
+## 20. Twelfth revision: single-lane frame rate
+
+A lane that received a data descriptor in every frame time sent one frame
+every 11 clocks in the pool bench (13.6 M frames/s), because every proposal
+of the lane failed while a descriptor for it was in hand and the check of
+the next descriptor waited eight clocks after each commit. A load steered
+into one lane above that rate, such as two first copies on channel 0 with
+channels 1 and 2 at wire rate, queued without bound. The unfold pointer also
+moved on while the read port was busy, so an unfold count could reach 8 and
+hold every proposal (known miss K58), and the failing proposals left link
+frames idle (K59).
+
+A lane of two or more words is now committed with its descriptor in hand,
+the check waits only in the commit clock and the next, and the unfold
+pointer moves only after a fold. Three existing pool checks were corrected,
+because they relied on the slower intake: the `link_clk` reset test now
+counts the envelopes that the pool's data limit dropped (statistic 5), the
+quota test lets the drops ride on the first or the second frame of lane 6,
+and the test of events beyond 16 held waits 150 clocks for the ring-size
+writes before its load.
+
+The unit was synthesized and placed out of context on seeds 1 and 2 side
+by side (`--threads 1`), against the figures of section 18.
+
+| Figure | Section 18 | This revision |
+|---|---|---|
+| LUT4 | 6,092 | 6,076 |
+| TRELLIS_FF | 3,306 | 3,287 |
+| Seed 1 (MHz) | 122.01 | 135.87 |
+| Seed 2 (MHz) | 125.68 | 139.59 |
+
+```
+seed 1  ERROR: Max frequency for clock 'link_clk': 135.87 MHz (FAIL at 200.00 MHz)
+seed 2  ERROR: Max frequency for clock 'link_clk': 139.59 MHz (FAIL at 200.00 MHz)
+```
+
+`make test-pool` (Verilator `-j 4`) gives 20,615 passed, 0 failed, against
+20,851 passed, 5 failed before (K58 and K59). `make test-units-back` gives
+32,425 passed, 1 failed (K5), and `tb/top/run_verilator.sh --jobs 4 ci` 67
+passed, 0 failed. Seeds 3 and 4 were not run.
