@@ -276,6 +276,7 @@ module tb_pool;
       tb_reader[l] = 0;
       tb_size[l] = 2;
       tb_auto[l] = 1'b0;
+      auto_last[l] = 0;
     end
     for (int a = 0; a < WORDS; a++) begin
       addr_state[a] = 0;
@@ -517,6 +518,14 @@ module tb_pool;
   int  idle_slots = 0;
   int  starved_slots = 0;
 
+  // One watched lane: envelopes held (offered to the write side and not
+  // yet taken as frames), their peak, and the clocks in which its reader
+  // positions came
+  int  rate_lane = -1;
+  int  rate_held = 0;
+  int  rate_held_peak = 0;
+  int  rate_positions [$];
+
   // Data envelope whose descriptor was taken by the given clock and whose
   // frame has not been taken
   function automatic bit data_waiting_since(input int limit);
@@ -701,6 +710,12 @@ module tb_pool;
       tok_out = 1'b0;
     end
 
+    if (rate_lane >= 0 && !link_rst) begin
+      if (taken && frm_type == 3'd1 && frm_lane == rate_lane) rate_held--;
+      if (rate_held > rate_held_peak) rate_held_peak = rate_held;
+      if (rdpos_valid && rdpos_lane == rate_lane) rate_positions.push_back(link_cycle);
+    end
+
     if (taken) begin
       frame_offer_cycle[frame_count] = offer_cycle;
       frame_take_cycle[frame_count] = link_cycle;
@@ -846,6 +861,11 @@ module tb_pool;
   int rdpos_gap = 0;
   int auto_next = 0;
 
+  // Clocks between two automatic positions of one lane, 0 for as often as
+  // the port allows
+  int auto_spacing = 0;
+  int auto_last [0:15];
+
   always @(posedge link_clk) begin
     rdpos_valid <= 1'b0;
     if (rdpos_gap > 0) rdpos_gap--;
@@ -861,13 +881,15 @@ module tb_pool;
         for (int k = 0; k < 16; k++) begin
           int l;
           l = (auto_next + k) % 16;
-          if (rdpos_gap == 0 && tb_auto[l] && tb_reader[l] != tb_sent[l]) begin
+          if (rdpos_gap == 0 && tb_auto[l] && tb_reader[l] != tb_sent[l] &&
+              link_cycle - auto_last[l] >= auto_spacing) begin
             rdpos_valid <= 1'b1;
             rdpos_lane  <= l[3:0];
             rdpos_count <= tb_sent[l];
             tb_reader[l] = tb_sent[l];
             rdpos_gap = 7;
             auto_next = l + 1;
+            auto_last[l] = link_cycle;
           end
         end
       end
@@ -1027,6 +1049,8 @@ module tb_pool;
   task automatic full_reset();
     ready_mode = 1;
     feed_pace = 0;
+    auto_spacing = 0;
+    rate_lane = -1;
     for (int p = 0; p < 3; p++) hold[p] = 1'b0;
     feed0.delete();
     feed1.delete();
@@ -2483,6 +2507,123 @@ module tb_pool;
     end_test();
   endtask
 
+  // One lane with host room is offered a data envelope every period
+  // clocks. A frame whose successor was offered 24 clocks or more before its
+  // own offer must be followed at V + 9 or T + 7, whichever is later (offer
+  // V, take T), because a lane sends one frame every nine clocks (ring
+  // manager datasheet 5). The 24 clocks cover the write side, the crossing
+  // and the 11 clocks from a descriptor to a commit. A reader position of
+  // the lane in between may cost one clock. The positions come every 768
+  // clocks, as the bridge's return link repeats them.
+  task automatic test_single_lane_rate(input int period, input int mode);
+    int first, first_acc, first_starved, count, held_at_end;
+    int timed, late, early, slipped, worst, gap_sum;
+    int pushed [$];
+    real desc_interval;
+    string what, consumer;
+    count = 2100;
+    if (mode == 1) consumer = "always ready";
+    else consumer = "link_tx-like consumer";
+    what = $sformatf("one lane sends a frame every nine clocks, an envelope every %0d clocks, %s",
+                     period, consumer);
+    begin_test(what);
+    set_ring_size(0, 12);
+    set_auto(0, 1'b1);
+    auto_spacing = 768;
+    wait_idle(200);
+    strict_lanes = 1'b1;
+    ready_mode = mode;
+    first = frame_count;
+    first_acc = acc_count;
+    first_starved = starved_slots;
+    rate_positions.delete();
+    rate_held = 0;
+    rate_held_peak = 0;
+    rate_lane = 0;
+
+    // Offer
+    for (int i = 0; i < count; i++) begin
+      void'(send_data(0, 0, 1'b0));
+      pushed.push_back(link_cycle);
+      rate_held++;
+      repeat (period) @(posedge link_clk);
+    end
+    held_at_end = rate_held;
+    wait_queued(40000);
+    wait_idle(40000);
+    rate_lane = -1;
+    check(frame_count - first == count, $sformatf("%0d of %0d envelopes sent", frame_count - first, count));
+    check(lane_head[0] == lane_tail[0],
+          $sformatf("lane 0 holds %0d envelopes never sent", lane_tail[0] - lane_head[0]));
+
+    // Descriptors taken as often as envelopes are offered
+    desc_interval = real'(acc_desc_cycle[acc_count - 1] - acc_desc_cycle[first_acc]) / (count - 1);
+    $display("INFO [%s] descriptors taken every %0.3f clocks on average", what, desc_interval);
+    check(desc_interval < period + 0.05,
+          $sformatf("descriptors taken every %0.3f clocks, envelopes offered every %0d", desc_interval, period));
+
+    // Offer rate of the lane
+    timed = 0;
+    late = 0;
+    early = 0;
+    slipped = 0;
+    worst = 0;
+    gap_sum = 0;
+    for (int f = first; f < frame_count - 1; f++) begin
+      int offer, take, next, expected;
+      bit position;
+      offer = frame_offer_cycle[f];
+      take = frame_take_cycle[f];
+      next = frame_offer_cycle[f + 1];
+      if (next - offer < 9) begin
+        early++;
+        if (early <= 4)
+          check(1'b0, $sformatf("frame %0d offered %0d clocks after the offer of frame %0d", f + 1, next - offer, f));
+      end
+      if (pushed[f + 1 - first] > offer - 24) continue;
+      timed++;
+      gap_sum += next - offer;
+      expected = (offer + 9 > take + 7) ? offer + 9 : take + 7;
+      if (next - expected > worst) worst = next - expected;
+      if (next <= expected) continue;
+      position = 1'b0;
+      foreach (rate_positions[k])
+        if (rate_positions[k] >= offer - 9 && rate_positions[k] <= next) position = 1'b1;
+      if (next == expected + 1 && position) begin
+        slipped++;
+        continue;
+      end
+      late++;
+      if (late <= 4)
+        check(1'b0, $sformatf("frame %0d offered %0d clocks after the offer and %0d after the take of frame %0d, %0d expected",
+                              f + 1, next - offer, next - take, f, expected - take));
+    end
+    $display("INFO [%s] %0d frames with the next envelope offered in time, %0d late, %0d one clock late beside a reader position, worst %0d clocks over, %0.2f clocks from offer to offer",
+             what, timed, late, slipped, worst, timed > 0 ? real'(gap_sum) / timed : 0.0);
+    $display("INFO [%s] %0d envelopes held at the end of the offer, at most %0d", what, held_at_end, rate_held_peak);
+    check(early == 0, $sformatf("%0d frames of one lane offered less than 9 clocks apart", early));
+    check(late == 0, $sformatf("%0d of %0d frames offered later than V + 9 or T + 7 with the next envelope waiting",
+                               late, timed));
+    if (period < 9)
+      check(timed >= count / 2, $sformatf("only %0d of %0d frames had the next envelope offered in time", timed, count));
+
+    // An envelope takes about 32 clocks from its offer to its take: the
+    // write side and the crossing, 14 clocks in the ring manager and up to
+    // nine for a link_tx-like take. At one envelope in nine clocks the lane
+    // therefore holds at most five.
+    if (period >= 9)
+      check(rate_held_peak <= 5, $sformatf("lane 0 held up to %0d envelopes at one every %0d clocks, 5 allowed",
+                                           rate_held_peak, period));
+    if (mode == 4)
+      check(starved_slots == first_starved,
+            $sformatf("%0d link frames idle while envelopes were queued", starved_slots - first_starved));
+    ready_mode = 1;
+    auto_spacing = 0;
+    set_auto(0, 1'b0);
+    strict_lanes = 1'b0;
+    end_test();
+  endtask
+
   // Lane 6 holds the oldest head and lane 1 a younger one when a further
   // descriptor for lane 6 is taken, at a swept offset. Lane 6 must keep its
   // turn (datasheet 6.4).
@@ -3103,6 +3244,14 @@ module tb_pool;
     test_sustained_load(1, 3);
     full_reset();
     test_sustained_load(4, 3);
+    full_reset();
+    test_single_lane_rate(9, 1);
+    full_reset();
+    test_single_lane_rate(9, 4);
+    full_reset();
+    test_single_lane_rate(8, 1);
+    full_reset();
+    test_single_lane_rate(8, 4);
     full_reset();
     test_token();
     full_reset();
