@@ -12,7 +12,8 @@ cause. The count of a queue includes the frame being sent.
 usage: offered_queue.py EXPECT_DIR [--frame NS] [--limit N] [--from NS]
          [--to NS]
 
-The script prints the largest count and when it was reached. With --limit it
+The script prints the offered rate, the largest count and when it was
+reached. With --limit it
 exits with status 1 when the count exceeds N, and with status 2 when the file
 cannot be read or holds no frame.
 """
@@ -88,6 +89,10 @@ def main():
 
     count, frame = worst
     print(f"frames {len(frames)}, from {frames[0][0]} to {frames[-1][0]} ns")
+    span = frames[-1][0] - frames[0][0]
+    if span > 0:
+        print(f"offered rate {(len(frames) - 1) / span * 1e3:.2f} M frames/s, "
+              f"link {1e3 / args.frame:.2f} M frames/s")
     print(f"largest queue {count} frames at {frame[0]} ns, {frame[1]} of channel {frame[2]} "
           f"packet {frame[3]}")
     if args.limit is not None:
