@@ -1018,6 +1018,32 @@ as committed (``b68714b``)          20,851 passed, 5 failed   none
 credit must exceed the sum          20,849 passed, 7 failed   2: lane 2 takes neither event
 =================================== ========================= ==========================================
 
+Four tests cover the frame rate of a single lane (ring manager datasheet 5,
+specification 10.1). ``one lane sends a frame every nine clocks`` offers
+2,100 envelopes to lane 0 from one port, one every 9 link clocks or one
+every 8, with an always-ready link or the ``link_tx``-like consumer. The
+lane's reader position arrives every 768 clocks, as the return link repeats
+it. A frame whose successor was offered to the write side 24 clocks or more
+before its own offer must be followed at V + 9 or T + 7, whichever is
+later (offer V, take T), or one clock later when a reader position of the
+lane came in between. No two frames may be offered less than 9 clocks
+apart, and the descriptors must be taken as often as the envelopes are
+offered. At one envelope in 9 clocks the lane may hold at most five
+envelopes between their offer and their take, which allows about 32 clocks
+for the write side, the crossing, the ring manager's normal path and a
+``link_tx`` take. The results on the committed ``ring_manager`` are listed
+in the following table. The other failures are the known misses K58 and
+K59.
+
+=================================== ========================= ==========================================
+``ring_manager.v``                  ``make test-pool``        Failing checks of the four tests
+=================================== ========================= ==========================================
+as committed (``15fd864``)          29,275 passed, 31 failed  26: every test, frames 11.00 clocks apart,
+                                                              descriptors taken every 10.996 clocks, up
+                                                              to 384 envelopes held at one per 9 clocks
+                                                              (K52)
+=================================== ========================= ==========================================
+
 14. Scenarios of the Architecture Changes
 =========================================
 
@@ -1082,6 +1108,11 @@ Scenario                    Case
                             the reset and three follow it.
 ``credit_recheck``          Stale reader positions of a 256-slot lane and a filled
                             128-slot lane, each during an 8.5 us return silence.
+``lat_single_lane``         Every instrument steered to lane 0. For two stretches of
+                            30.2 us channel 0 decodes two first copies at once beside
+                            channels 1 and 2 at wire rate, 14.49 M envelopes/s of
+                            32-byte entries into one lane. It fails on the committed
+                            RTL (K52).
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a
