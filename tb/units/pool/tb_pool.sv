@@ -2528,15 +2528,16 @@ module tb_pool;
   // clocks. A frame whose successor was offered 24 clocks or more before its
   // own offer must be followed at V + 9 or T + 7, whichever is later (offer
   // V, take T), because a lane sends one frame every nine clocks (ring
-  // manager datasheet 5). The 24 clocks cover the write side, the crossing
+  // manager datasheet 5). Frames of an empty lane follow the envelopes and
+  // are not timed. The 24 clocks cover the write side, the crossing
   // and the 11 clocks from a descriptor to a commit. A reader position of
   // the lane in between may cost one clock. The positions come every 768
   // clocks, as the bridge's return link repeats them.
   task automatic test_single_lane_rate(input int period, input int mode);
     int first, first_acc, first_starved, count, held_at_end;
-    int timed, late, early, slipped, worst, gap_sum;
+    int timed, late, early, close, slipped, worst, gap_sum;
     int pushed [$];
-    real desc_interval;
+    real desc_interval, offer_interval;
     string what, consumer;
     count = 2100;
     if (mode == 1) consumer = "always ready";
@@ -2583,6 +2584,7 @@ module tb_pool;
     timed = 0;
     late = 0;
     early = 0;
+    close = 0;
     slipped = 0;
     worst = 0;
     gap_sum = 0;
@@ -2592,17 +2594,20 @@ module tb_pool;
       offer = frame_offer_cycle[f];
       take = frame_take_cycle[f];
       next = frame_offer_cycle[f + 1];
-      if (next - offer < 9) begin
-        early++;
-        if (early <= 4)
-          check(1'b0, $sformatf("frame %0d offered %0d clocks after the offer of frame %0d", f + 1, next - offer, f));
-      end
+      if (next - offer < 9) close++;
       if (pushed[f + 1 - first] > offer - 24) continue;
       timed++;
       gap_sum += next - offer;
       expected = (offer + 9 > take + 7) ? offer + 9 : take + 7;
       if (next - expected > worst) worst = next - expected;
-      if (next <= expected) continue;
+      if (next == expected) continue;
+      if (next < expected) begin
+        early++;
+        if (early <= 4)
+          check(1'b0, $sformatf("frame %0d offered %0d clocks after the offer and %0d after the take of frame %0d, %0d expected",
+                                f + 1, next - offer, next - take, f, expected - take));
+        continue;
+      end
       position = 1'b0;
       foreach (rate_positions[k])
         if (rate_positions[k] >= offer - 9 && rate_positions[k] <= next) position = 1'b1;
@@ -2617,12 +2622,22 @@ module tb_pool;
     end
     $display("INFO [%s] %0d frames with the next envelope offered in time, %0d late, %0d one clock late beside a reader position, worst %0d clocks over, %0.2f clocks from offer to offer",
              what, timed, late, slipped, worst, timed > 0 ? real'(gap_sum) / timed : 0.0);
+    offer_interval = real'(frame_offer_cycle[frame_count - 1] - frame_offer_cycle[first]) / (count - 1);
+    $display("INFO [%s] frames offered every %0.3f clocks on average, %0d less than 9 clocks after the one before",
+             what, offer_interval, close);
     $display("INFO [%s] %0d envelopes held at the end of the offer, at most %0d", what, held_at_end, rate_held_peak);
-    check(early == 0, $sformatf("%0d frames of one lane offered less than 9 clocks apart", early));
-    check(late == 0, $sformatf("%0d of %0d frames offered later than V + 9 or T + 7 with the next envelope waiting",
-                               late, timed));
-    if (period < 9)
+    check(early == 0 && late == 0,
+          $sformatf("%0d of %0d frames offered earlier and %0d later than V + 9 or T + 7 with the next envelope waiting",
+                    early, timed, late));
+
+    // Above the link's rate the lane keeps one frame every nine clocks and
+    // queues the rest
+    if (period < 9) begin
       check(timed >= count / 2, $sformatf("only %0d of %0d frames had the next envelope offered in time", timed, count));
+      check(offer_interval > 8.95 && offer_interval < 9.05,
+            $sformatf("frames offered every %0.3f clocks on average with envelopes every %0d, 9 expected",
+                      offer_interval, period));
+    end
 
     // An envelope takes about 32 clocks from its offer to its take: the
     // write side and the crossing, 14 clocks in the ring manager and up to
