@@ -1024,24 +1024,28 @@ specification 10.1). ``one lane sends a frame every nine clocks`` offers
 every 8, with an always-ready link or the ``link_tx``-like consumer. The
 lane's reader position arrives every 768 clocks, as the return link repeats
 it. A frame whose successor was offered to the write side 24 clocks or more
-before its own offer must be followed at V + 9 or T + 7, whichever is
-later (offer V, take T), or one clock later when a reader position of the
-lane came in between. No two frames may be offered less than 9 clocks
-apart, and the descriptors must be taken as often as the envelopes are
-offered. At one envelope in 9 clocks the lane may hold at most five
-envelopes between their offer and their take, which allows about 32 clocks
-for the write side, the crossing, the ring manager's normal path and a
-``link_tx`` take. The results on the committed ``ring_manager`` are listed
-in the following table. The other failures are the known misses K58 and
-K59.
+before its own offer must be followed at exactly V + 9 or T + 7, whichever
+is later (offer V, take T), or one clock later when a reader position of
+the lane came in between. Frames of an empty lane follow their envelopes
+and are not timed. The descriptors must be taken as often as the envelopes
+are offered. At one envelope in 8 clocks the lane must offer one frame
+every 9 clocks on average (8.95 to 9.05) and queue the rest, and at one in
+9 clocks it may hold at most five envelopes between their offer and their
+take, which allows about 32 clocks for the write side, the crossing, the
+ring manager's normal path and a ``link_tx`` take. The results are listed
+in the following table. On ``15fd864`` the other failures are the known
+misses K58 and K59.
 
 =================================== ========================= ==========================================
 ``ring_manager.v``                  ``make test-pool``        Failing checks of the four tests
 =================================== ========================= ==========================================
-as committed (``15fd864``)          29,275 passed, 31 failed  26: every test, frames 11.00 clocks apart,
+``15fd864``                         29,271 passed, 33 failed  28: every test, frames 11.00 clocks apart,
                                                               descriptors taken every 10.996 clocks, up
                                                               to 384 envelopes held at one per 9 clocks
                                                               (K52)
+as committed (``f0eecf4``)          29,045 passed, 2 failed   2: one envelope every 8 clocks with an
+                                                              always-ready link, frames 8.000 clocks
+                                                              apart and none queued
 =================================== ========================= ==========================================
 
 14. Scenarios of the Architecture Changes
@@ -1111,8 +1115,8 @@ Scenario                    Case
 ``lat_single_lane``         Every instrument steered to lane 0. For two stretches of
                             30.2 us channel 0 decodes two first copies at once beside
                             channels 1 and 2 at wire rate, 14.49 M envelopes/s of
-                            32-byte entries into one lane. It fails on the committed
-                            RTL (K52).
+                            32-byte entries into one lane. It failed on the RTL of
+                            ``15fd864`` (K52).
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a
