@@ -1022,6 +1022,36 @@ as committed (``b68714b``)          20,851 passed, 5 failed   none
 credit must exceed the sum          20,849 passed, 7 failed   2: lane 2 takes neither event
 =================================== ========================= ==========================================
 
+Four tests cover the frame rate of a single lane (ring manager datasheet 5,
+specification 10.1). ``one lane sends a frame every nine clocks`` offers
+2,100 envelopes to lane 0 from one port, one every 9 link clocks or one
+every 8, with an always-ready link or the ``link_tx``-like consumer. The
+lane's reader position arrives every 768 clocks, as the return link repeats
+it. A frame whose successor was offered to the write side 24 clocks or more
+before its own offer must be followed at exactly V + 9 or T + 7, whichever
+is later (offer V, take T), or one clock later when a reader position of
+the lane came in between. Frames of an empty lane follow their envelopes
+and are not timed. The descriptors must be taken as often as the envelopes
+are offered. At one envelope in 8 clocks the lane must offer one frame
+every 9 clocks on average (8.95 to 9.05) and queue the rest, and at one in
+9 clocks it may hold at most five envelopes between their offer and their
+take, which allows about 32 clocks for the write side, the crossing, the
+ring manager's normal path and a ``link_tx`` take. The results are listed
+in the following table. On ``15fd864`` the other failures are the known
+misses K58 and K59.
+
+=================================== ========================= ==========================================
+``ring_manager.v``                  ``make test-pool``        Failing checks of the four tests
+=================================== ========================= ==========================================
+``15fd864``                         29,271 passed, 33 failed  28: every test, frames 11.00 clocks apart,
+                                                              descriptors taken every 10.996 clocks, up
+                                                              to 384 envelopes held at one per 9 clocks
+                                                              (K52)
+as committed (``f0eecf4``)          29,045 passed, 2 failed   2: one envelope every 8 clocks with an
+                                                              always-ready link, frames 8.000 clocks
+                                                              apart and none queued
+=================================== ========================= ==========================================
+
 14. Scenarios of the Architecture Changes
 =========================================
 
@@ -1086,6 +1116,11 @@ Scenario                    Case
                             the reset and three follow it.
 ``credit_recheck``          Stale reader positions of a 256-slot lane and a filled
                             128-slot lane, each during an 8.5 us return silence.
+``lat_single_lane``         Every instrument steered to lane 0. For two stretches of
+                            30.2 us channel 0 decodes two first copies at once beside
+                            channels 1 and 2 at wire rate, 14.49 M envelopes/s of
+                            32-byte entries into one lane. It failed on the RTL of
+                            ``15fd864`` (K52).
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a
