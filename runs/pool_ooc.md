@@ -963,3 +963,12 @@ seed 2  ERROR: Max frequency for clock 'link_clk': 139.59 MHz (FAIL at 200.00 MH
 20,851 passed, 5 failed before (K58 and K59). `make test-units-back` gives
 32,425 passed, 1 failed (K5), and `tb/top/run_verilator.sh --jobs 4 ci` 67
 passed, 0 failed. Seeds 3 and 4 were not run.
+
+Each corrected check was seen to fail on a copy of the ring manager with one
+planted fault, run in the pool bench outside the repository.
+
+| Planted fault | Corrected check | Failing line |
+|---|---|---|
+| statistic 5 never pulsed | `link_clk` reset alone | `245 of 4439 envelopes accepted after the link reset never arrived, 0 dropped at the pool's data limit` |
+| dropped count held at 3 | per-lane quota | `first or second lane 6 frame carries dropped 4, the other 0: 0 and 3` |
+| contest without the fresh-head rule | events beyond 16 held | `lane 5 not served during the overload` |
