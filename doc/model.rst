@@ -339,9 +339,10 @@ lost, and the link relocks within two messages, so after a ``return_clk``
 reset the actions wait a further 500 ns. After a ``link_clk`` reset they wait
 20 us for the link to retrain. The sync follows by 500 ns per request, the
 clearing write included, plus 3 us. After a ``link_clk`` reset each request
-is allowed 2.56 us more, because the link then sends its backlog back to
+is allowed 3.4 us instead, because the link then sends its backlog back to
 back and ``link_tx`` takes a response ahead of frames only after it has
-waited 384 cycles (link datasheet 4.1). The timing of each domain is listed in
+waited 384 cycles, so a request is answered within 3.38 us (link datasheet
+4.6). The timing of each domain is listed in
 the following table, from the reset's time T and its length L.
 
 ============== ========================================= ======== ============= ================
@@ -352,7 +353,7 @@ Domain         Repeated after the reset                  Requests Actions from  
 ``decode_clk`` gap timeouts and demotion runs            8        T + L         T + L + 7 us
 ``sys_clk``    time set first, then source and group of  39       T + 8.692 us  T + 31.192 us
                every line
-``link_clk``   ring sizes of all lanes, quotas other     17 or    T + 28.692 us T + 83.712 us or
+``link_clk``   ring sizes of all lanes, quotas other     17 or    T + 28.692 us T + 89.492 us or
                than 1,024                                more                   later
 ``return_clk`` nothing                                   1        T + 9.192 us  T + 12.692 us
 ============== ========================================= ======== ============= ================

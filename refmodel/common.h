@@ -34,8 +34,9 @@ constexpr Time kTimeSetTolerance = 1000;
 // outstanding, and the design answers one every 480 ns.
 constexpr Time kRequestTime = 500;
 // A response waits up to 384 link_clk cycles while frames are offered back
-// to back, as after a link reset while the backlog drains.
-constexpr Time kResponseWait = 2560;
+// to back, as after a link reset while the backlog drains, and then reaches
+// the bridge within 3.38 us of its request (link datasheet 4.6).
+constexpr Time kResponseWait = 2900;
 
 // reset and restore timing of the design
 constexpr Time kTableRefresh = 1000;
