@@ -2,15 +2,16 @@
 
 ## Result
 
-The product routes, but not on every seed. The latest netlist, S22
-(`runs/synth_full.md`, 64,079 logic cells, 76%), routed on seed 4 of four
-with the committed flow (`--placer static`, router2 with a 16-tile
-bounding-box margin, R84), and seeds 1 to 3 did not converge (R81 to R83).
-Timing is far from closure: `sys_clk` reaches 105.90 MHz against 125,
-`decode_clk` 71.02 against 93.75 and `link_clk` 83.35 against 150. No hold
-violation was reported on any routed seed. S20, at 74%, routed on all four
-seeds (R73 to R76). Earlier netlists (R1 to R59, up to 88% fill) did not
-route, apart from the diagnostic R43.
+The product routes, but not on every seed. The latest netlist, S24
+(`runs/synth_full.md`, 64,522 logic cells, 77%, single-threaded Yosys),
+routed on seeds 1 to 3 of four with the committed flow (`--placer static`,
+router2 with a 16-tile bounding-box margin, R89 to R91), and seed 4 did not
+converge (R92). Timing is far from closure: on the committed seed (R89)
+`sys_clk` reaches 81.01 MHz against 125, `decode_clk` 70.04 against 93.75
+and `link_clk` 71.14 against 150, and the best of any run remain R84's
+105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz. No hold violation
+was reported on any routed seed. Earlier netlists (R1 to R59, up to 88%
+fill) did not route, apart from the diagnostic R43.
 
 ## Runs
 
@@ -389,9 +390,52 @@ flow at this fill is gone. The placement picture is `runs/placement_seed4.png`
     R84  Info: Max frequency for clock        '$glbnet$link_clk': 83.35 MHz (FAIL at 150.01 MHz)
     R84  link_tx_io.sequence_clk      $glbnet$link_clk                  2.31      3.33 ok (arc)
 
+## Routing of S23 and S24 (R85 to R92)
+
+S23 is the single-threaded netlist of `15fd864`, whose RTL is that of
+`2fcaf28`, and S24 the single-threaded netlist of `4aaf15f`, which adds the
+single-lane rate of the ring manager and the response order of `link_tx`
+(`runs/synth_full.md`). Both are the first single-threaded netlists to be
+routed. Both used the committed flow on four seeds side by side. The netlist
+smoke test passed on S24 (`make netlist-smoke`, 1 passed, 0 failed).
+
+The outcomes and routed figures are listed in the following table (MHz,
+from `scripts/report.py pnr --routed`; crossings from `scripts/crossings.py`).
+
+| Run | Netlist, seed | Outcome | sys_clk | decode_clk | link_clk | rx_clk worst | return_clk | hold | crossings over bound |
+|---|---|---|---|---|---|---|---|---|---|
+| R85 | S23, 1 | router2 overuse rising from 3,575 wires at pass 16 to 8,793 at pass 27; stopped | | | | | | | |
+| R86 | S23, 2 | overuse down to 4 wires at pass 157, back up to 2,168 at pass 520; stopped | | | | | | | |
+| R87 | S23, 3 | overuse down to 97 at pass 69, 1,822 at pass 128; stopped | | | | | | | |
+| R88 | S23, 4 | routed, router2 455 s | 79.30 | 66.90 | 82.13 | 87.71 | 182.95 | 0 | 8 |
+| R89 | S24, 1 | routed, router2 426 s | 81.01 | 70.04 | 71.14 | 84.96 | 166.72 | 0 | 0 |
+| R90 | S24, 2 | routed, router2 356 s | 80.14 | 69.87 | 96.61 | 79.67 | 187.44 | 0 | 1 |
+| R91 | S24, 3 | routed, router2 472 s | 74.85 | 66.09 | 81.94 | 90.31 | 159.31 | 0 | 1 |
+| R92 | S24, 4 | overuse down to 83 at pass 68, 2,645 at pass 145; stopped | | | | | | | |
+
+S24 routed on three seeds of four, against one of four for S22 and S23,
+but every core clock is slower than on R84. The worst paths of R89 are
+almost all routing: `sys_clk` 10.51 of 12.35 ns, from the statistics
+block's operation index to a candidate register's clock enable;
+`decode_clk` 11.62 of 14.28 ns, inside channel 2's arbiter window RAM;
+`link_clk` 13.40 of 14.05 ns, the ring manager's read enable to the clock
+enable of block 60 of the 64 pool blocks. The crossing over its bound on
+R90 and R91 is a `sys_clk` path into an `rx_clk` domain (8.04 ns against
+8.00 on R90). Router2's congestion map of R87 (`--router2-heatmap`) put the
+overuse in the middle of the device, in the envelope buffer (816 wires at
+pass 129), channel 1's decoder (461) and the packers (369, 293 and 180),
+not at the line pins as in R58. The placement picture is
+`runs/placement_seed1.png` (R89, the committed seed).
+
+    R89  ERROR: Max frequency for clock        '$glbnet$link_clk': 71.14 MHz (FAIL at 150.01 MHz)
+    R89  ERROR: Max frequency for clock      '$glbnet$decode_clk': 70.04 MHz (FAIL at 93.76 MHz)
+    R89  ERROR: Max frequency for clock         '$glbnet$sys_clk': 81.01 MHz (FAIL at 125.00 MHz)
+    R90  $glbnet$sys_clk              rx_clk[3]                         8.04      8.00 OVER
+
 ## Next
 
-The ring manager needs its decision and per-lane updates cut to four LUT
+The pool's read enable and address reach 64 block RAMs from one register
+each, so they need copies at the source, one per group of blocks. The ring manager needs its decision and per-lane updates cut to four LUT
 levels before it can meet `link_clk` in the device. `decode_clk` needs the
 arbiter's line paths shortened without a cycle of latency, and the
 configuration crossings need their data registered at the destination side
@@ -399,8 +443,9 @@ or a bound that the clock plan derives for quasi-static transfers.
 
 ## Open
 
-Every core clock misses its target on every routed seed. On S22 only seed
-4 routed (R84): `sys_clk` misses by 15%, `decode_clk` by 24% and `link_clk`
-by 44%. The fill is 76% of the logic cells (64,079) with 173 of 208 block
-RAMs. Three placement methods (R64 to R66) and the RTL rounds of S18 to S22
-have been tried against the spread of the units.
+Every core clock misses its target on every routed seed. On S24 the
+committed seed (R89) misses `sys_clk` by 35%, `decode_clk` by 25% and
+`link_clk` by 53%, and each `rx_clk` domain misses 125 MHz on at least
+one routed seed. The fill is 77% of the logic cells (64,522) with 173 of 208
+block RAMs. Three placement methods (R64 to R66) and the RTL rounds of S18
+to S24 have been tried against the spread of the units.

@@ -30,6 +30,8 @@ The figures below are from `scripts/report.py`.
 | S20 | 52c6955, S19 with three real copies of the link gearbox reset, the netlist of R73 to R76 | about 6 min | 43,051 | 3,777 | 1,502 | 41,499 | 173 | see R73 |
 | S21 | 9c0df8f, S20 with the event count mend, the early commit and age order of the ring manager, the per-set undo chains and fold of the checker, the controller's restore and lookup pair, and the arbiter's demotion end and window release, the netlist of R77 to R80 | about 6 min | 42,897 | 3,875 | 1,481 | 41,700 | 173 | not packed alone |
 | S22 | 4dead50, S21 with the ring manager's event rule beyond 16 held, the arbiter's far-ahead window release, the checker's unsent counts and log slot release, the netlist of R81 to R84 | about 6 min | 43,701 | 4,216 | 1,445 | 41,808 | 173 | 64,079 (76%) |
+| S23 | 15fd864 (RTL of 2fcaf28), single-threaded Yosys, the netlist of R85 to R88 | about 10 min | 43,788 | 4,224 | 1,481 | 42,288 | 173 | 64,402 (77%, CI run of 2fcaf28) |
+| S24 | 4aaf15f, S23 with the single-lane rate of the ring manager and the response order of `link_tx`, single-threaded Yosys, the netlist of R89 to R92 | about 10 min | 43,914 | 4,221 | 1,481 | 42,279 | 173 | 64,522 (77%) |
 
 ## Causes and fixes
 
@@ -107,6 +109,14 @@ replaced the arbiter, the checker or the ring manager by its earlier version
 passed it. The synthesis recipe now sets `YOSYS_MAX_THREADS=1`, and the two
 runs made so, without any segmentation fault, passed the smoke test. The single-threaded netlist of `2fcaf28` passes it too, and the CI run of
 that commit gave 43,788 LUT4, 4,224 CCU2C and 64,402 logic cells.
+
+S23 and S24 come from single-threaded Yosys. S23 matches the CI run of
+`2fcaf28` cell for cell, so the mapping now repeats from run to run. S24
+adds 126 LUT4 over S23 and packs 120 more logic cells; the ring manager
+alone lost 16 LUT4 and 19 flops out of context (`runs/pool_ooc.md` 20), and
+the rest is `link_tx`'s response wait and a different mapping elsewhere.
+The netlist smoke test passed on S24 (`make netlist-smoke`, 1 passed,
+0 failed).
 
 ## Open
 
