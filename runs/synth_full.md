@@ -113,8 +113,8 @@ that commit gave 43,788 LUT4, 4,224 CCU2C and 64,402 logic cells.
 S23 and S24 come from single-threaded Yosys. S23 matches the CI run of
 `2fcaf28` cell for cell, so the mapping now repeats from run to run. S24
 adds 126 LUT4 over S23 and packs 120 more logic cells; the ring manager
-alone lost 16 LUT4 and 19 flops out of context (`runs/pool_ooc.md` 20), and
-the rest is `link_tx`'s response wait and a different mapping elsewhere.
+alone lost 16 LUT4 and 19 flops out of context (`runs/pool_ooc.md` 20),
+and the rest was not traced to a unit.
 The netlist smoke test passed on S24 (`make netlist-smoke`, 1 passed,
 0 failed).
 
