@@ -923,9 +923,10 @@ pool, and the wait grows by one frame time (60 ns) for each envelope queued
 ahead. The
 customer's figures allow no design to keep 700 ns while this lasts.
 
-One lane sends at most one frame every 9 clocks, the link's own rate, and
-keeps that rate while data descriptors arrive for it, because a lane that
-holds two or more words is committed with a descriptor in hand. A load
+On the normal path one lane sends at most one frame every 9 clocks, the
+link's own rate, and keeps that rate while data descriptors arrive for it,
+because a lane that holds two or more words is committed with a descriptor
+in hand. The idle path can offer a frame 8 clocks after the previous take. A load
 steered into one lane, for example two first copies on channel 0 and wire
 rate on channels 1 and 2 with every steering index on lane 0 (14.95 M
 envelopes/s), is therefore sent as it arrives. In the pool unit bench, lane
@@ -1005,12 +1006,20 @@ from the frame in progress at the take (21 + 9N clocks), from the first
 frame ahead that became ready by itself (31 + 9N + d when it is a frame of
 ``ring_manager``, whose descriptor was taken at least 3 clocks earlier, and
 34 + 9N + d when it is a register response taken after the take), and from
-the envelope itself (34 + d). The terms are listed in the following table.
+the envelope itself (34 + d). An event on the slow path of ``ring_manager``
+is offered 18 clocks after its descriptor, so a first frame ahead that is
+such an event, with its descriptor taken k >= 3 clocks before the take, has
+its header out by 33 - k and gives 45 - k + 9N clocks. That is 42 + 9N for
+one event (k = 3) and 39 + 9N when two events lead (k >= 6). A frame that
+follows an event is offered 9 clocks after the event's take and is ready
+before the event's header plus 9. The terms are listed in the following
+table.
 
 ========================================================= ======= =========================
 Term                                                      Clocks  Source
 ========================================================= ======= =========================
 descriptor to ``frm_valid``, idle path                    7       ``ring_manager`` 5
+descriptor to ``frm_valid``, event on the slow path       18      ``ring_manager`` 5
 take to header, frame in progress                         7 to 15 link datasheet 4.4
 header to the last bit at the pins                        12      link datasheet 4.4
 ``d``, normal path with no frame ahead (a reader          0 to 7  ``ring_manager`` 5
@@ -1018,38 +1027,49 @@ position applied to the lane, or a frame decided while
 another is read or offered)
 each frame ahead                                          9       link frame
 first frame ahead from ``ring_manager``, taken earlier    -3      ``ring_manager`` 6.2
+first frame ahead a slow-path event, taken k earlier      -k      ``ring_manager`` 6.3
 each link frame lost beyond the burst's slack             9       ``ring_manager`` 5
 ========================================================= ======= =========================
 
-The latency is therefore at most ``U + (34 + d + 9N) x 6.67 ns``, and 3
-clocks less when the first frame ahead comes from ``ring_manager``, plus 60
-ns for each lost link frame. The first frame of a burst is offered 0 to 8 clocks ahead
-of its boundary, and a clock lost later in the burst costs a link frame
-only beyond that slack. Clocks are lost while proposals fail because a
-descriptor of the winning lane is in hand (13 or 14 clocks between commits
-of one lane, and the idle link frames of README K59), while an unfold count
-of 8 holds proposals (K58), and in an intake cycle of ``link_tx`` skipped
-for an acknowledgement (one clock).
+The latency is therefore at most ``U + (34 + d + 9N) x 6.67 ns`` when the
+first frame ahead is a register response, 3 clocks less when it is a data
+frame of ``ring_manager``, and ``U + (42 + 9N) x 6.67 ns`` when it is an
+event on the slow path, plus 60 ns for each lost link frame. The first frame
+of a burst is offered 0 to 8 clocks ahead of its boundary, and a clock lost
+later in the burst costs a link frame only beyond that slack. Clocks are
+lost in the following cases:
+
+- up to 4 clocks while a lane of one word has a data descriptor in hand and
+  its proposals fail (``ring_manager`` 6.4), for example a word queued at 3
+  whose lane takes a second descriptor at 5, so that the proposals at 6 and
+  8 fail and the commit comes at 11 instead of 7,
+- while a reader position is applied to the lane,
+- while an unfold count of 8 holds proposals,
+- in an intake cycle of ``link_tx`` skipped for an acknowledgement (one
+  clock).
 
 The bound was compared with the traced frames of six scenarios
 (``gap_single``, ``lat_gap_events``, ``lat_fail_run``,
 ``lat_two_first_copies``, ``reset_link`` outside its retraining and
-``lat_stacked``). The worst time from the descriptor's take to the pins for
-each ``N`` is listed in the following table (run record Latency bound,
-section Measured).
+``lat_stacked``), all traced on a ring manager that predates the
+single-lane rate of 10.1. The worst time from the descriptor's take to the
+pins for each ``N`` is listed in the following table (run record Latency
+bound, section Measured). The bound is 34 + 7 clocks with no frame ahead and
+42 + 9N clocks otherwise.
 
-=== ======================== =========================
-N   Worst measured (clocks)  Bound 34 + 7 + 9N (clocks)
-=== ======================== =========================
+=== ======================== ==============
+N   Worst measured (clocks)  Bound (clocks)
+=== ======================== ==============
 0   36                       41
-1   44                       50
-2   49                       59
-3   56                       68
-4   61                       77
-5   66                       86
-6   79                       95
-7   89                       104
-=== ======================== =========================
+1   44                       51
+2   49                       60
+3   56                       69
+4   61                       78
+5   66                       87
+6   79                       96
+7   89                       105
+8   94                       114
+=== ======================== ==============
 
 10.3 Frames Ahead of an Envelope
 --------------------------------
@@ -1081,65 +1101,103 @@ register response                            1         one request outstanding, 
                                                        two offers, takes the next link frame
 event queued before it in its lane           1 each    its own channel's retract, other channels'
                                                        retracts, packet gap and channel reset events
-younger data of other lanes                  1 per     while its lane's successor is on its way, or
-                                             frame of  while a descriptor of its lane is in hand
+younger data of other lanes                  1 per     while its lane's successor is on its way
+                                             frame of
                                              its lane
                                              ahead
 younger data while an event heads its lane   up to 18  the event goes only when no lane without
                                                        backlog has an eligible data head, or once
                                                        overdue: 16 data frames (0x0721) plus 2
 overdue event of another lane                1         rule 1 of ``ring_manager`` 6.4
-backlogged lanes                             0         served only when no live lane is eligible
+backlogged lanes                             up to 3   at most 2 taken by ``link_tx`` and not yet sent,
+                                                       and 1 committed before a live lane reaches the
+                                                       winner, later ones only when no live lane is
+                                                       eligible
 ============================================ ========= ================================================
 
-The row of younger data behind a frame of its own lane vanishes only if a
-single lane can send one frame every 9 clocks while it holds the oldest
-head, also while a descriptor for it is in hand, and its successor is a head
-in time for the next proposal of a burst. Each frame ahead of an envelope in
-its own lane then costs one link frame and lets no younger frame go first.
-The present rule commits a lane 13 or 14 clocks after its previous commit
-when a descriptor for it arrives in between, so a frame of its own lane
-ahead costs up to 5 clocks beyond the slack of the burst and can let a
-younger frame of another lane go first. The same rule bounds the rate of one
-lane at 10.7 to 11.5 M frames/s (10.1).
+An event on the slow path counts once in its row but is offered 18 clocks
+after its descriptor, so 10.2 gives it its own chain. A lane whose host
+room has come back drains at link rate, and the proposal after a lone live
+envelope's take still uses the winner registered before that lane was live.
+The drain's frames then go ahead of it and are bounded by the chain of the
+frame in progress (21 + 9N).
 
 10.4 Latency Cases
 ------------------
 
 The bound of 10.2 for the cases of the normal path is listed in the
 following table, without and with the 7 clocks of ``d``, and with no link
-frame lost. The rows with a register response take it as the first frame
-ahead. The measured figures are the worst live envelope of the named
-scenario on the RTL (run record Latency bound, section Measured).
+frame lost. Each row takes the largest chain that its frames allow. A chain
+led by an event on the slow path does not depend on ``d``, and a packet gap
+event, which heads every lane, can lead the frames of all other lanes. The
+measured figures are the worst live envelope of the named scenario (run
+record Latency bound, section Measured).
 
-=========================================================== === ======== ========= ============= ===================
-Case                                                        N   d = 0    d = 7     700 ns        Measured
-=========================================================== === ======== ========= ============= ===================
-idle link, no frame ahead                                   0   524.7    571.3     met
-one frame ahead                                             1   564.7    611.3     met
-two frames ahead                                            2   624.7    671.3     met
-older envelope of each other channel and a reissue          3   684.7    731.3     d <= 2 only
-as above, and a register response                           4   764.7    811.3     exceeded
-as above, and one event in its lane                         5   824.7    871.3     exceeded
-as above, and two packet gap events in its lane (E2)        6   884.7    931.3     exceeded      ``lat_gap_events``
-                                                                                                 661.1
-three channels' entries in one lane behind two packet gap   7   944.7    991.3     exceeded      ``lat_stacked``
-events, with a reissue and a response                                                            929.6
-an event in its lane while other lanes keep live heads      21  1,784.7  1,831.3   exceeded
+=========================================================== === ========= ======== ======== ============= ===================
+Case                                                        N   First     d = 0    d = 7    700 ns        Measured
+=========================================================== === ========= ======== ======== ============= ===================
+idle link, no frame ahead                                   0   none      524.7    571.3    met
+lone live envelope behind a draining backlog                3   frame in  618.0    618.0    met
+                                                                progress
+one frame ahead                                             1   data      564.7    611.3    met
+one event ahead on the slow path                            1   event     638.0    638.0    met
+two frames ahead                                            2   data      624.7    671.3    met
+an event on the slow path, then a register response taken   2   event     698.0    698.0    met
+between its take and the next offer
+older envelope of each other channel and a reissue          3   data      684.7    731.3    d <= 2 only
+two packet gap events on the slow path, then a register     3   two       738.0    738.0    exceeded
+response                                                        events
+older envelope of each other channel, a reissue and a       4   response  764.7    811.3    exceeded
+register response
+as above, and one event in its lane                         5   event     878.0    878.0    exceeded
+as above, and two packet gap events in its lane (E2)        6   two       918.0    931.3    exceeded      ``lat_gap_events``
+                                                                events,                                   661.1
+                                                                response
+three channels' entries in one lane behind two packet gap   7   two       978.0    991.3    exceeded      ``lat_stacked``
+events, with a reissue and a response                           events,                                   929.6
+                                                                response
+an event in its lane while other lanes keep live heads      21  response  1,784.7  1,831.3  exceeded
 (18 data frames, two events, a response)
-=========================================================== === ======== ========= ============= ===================
+=========================================================== === ========= ======== ======== ============= ===================
 
-Every lost link frame adds 60 ns to a row. The bound of 700 ns is shown by
-arithmetic for up to two frames ahead, and for three when ``d`` is at most
-2 clocks. The full allowance with a reader position (731.3 ns) and every
-row below it exceed the bound. The figure of the last row is reached only
-if live data keep some other lane eligible at every decision for 18 data
-frames (1.08 us), which wire-rate entries of the three channels can do only
-while extra frames keep the link busy, and no scenario holds that case. ``lat_stacked`` reaches seven frames ahead
-when the three channels' entries of one round share a lane: envelope 2 of
-channel 0, packet 6, left 929.6 ns after its last byte, behind two packet
-gap events, the other two channels' envelopes of its lane, a reissue, a
-register response and an envelope of lane 11 that was 256 ns younger.
+Every lost link frame adds 60 ns to a row, and a draining backlog can add
+its frames to the frames ahead of any row. The bound of 700 ns is shown by
+arithmetic for up to two frames ahead, with one event on the slow path and
+a response, and for three data frames when ``d`` is at most 2 clocks. It is
+exceeded with three data frames ahead and ``d`` of 3 or more (704.7 ns),
+with two slow-path events and a response (738.0 ns, which a lane stopped
+with an earlier event held and packet gap events of two channels can
+cause), and in every row below. In the backlog row the drain's frames are
+taken 9 clocks apart, so the worst phase gives 45 clocks (598.0 ns) against
+the 48 of the chain. The last row is reached only if live data keep some
+other lane eligible at every decision for 18 data frames (1.08 us), which
+wire-rate entries of the three channels can do only while extra frames keep
+the link busy, and no scenario holds that case. The drain and the
+slow-path event rows were worked by hand and not traced.
+
+``lat_stacked`` reaches seven frames ahead when the three channels' entries
+of one round share a lane. Envelope 2 of channel 0, packet 6, left 929.6 ns
+after its last byte, 94 clocks after its take. The frame in progress at the
+take was followed by one more of the previous round (its header 1 clock
+after the take), an idle frame, and then the two packet gap events, the
+other two channels' envelopes of its lane, a reissue, a register response
+and an envelope of lane 11 that was 256 ns younger, so eight frames were
+ahead. The first gap event's header left 19 clocks after the take, and the
+seven frames from it give 19 + 63 + 12 = 94 clocks, the figure of the data
+chain at ``d`` = 0.
+
+The rules of event and response order can be changed as follows. If every
+event takes its age turn like data, the 10.3 row of younger data while an
+event heads its lane falls to zero and the last row of this table no longer
+arises. If ``link_tx`` takes a response only while no frame is offered or
+being prepared, a response ahead is taken before the first other frame
+ahead is committed, and the response chain of 10.2 falls within the others.
+The rows of an event and a response and of two events and a response then
+give at most 644.7 and 684.7 ns (both met), the row of a reissue and a
+response gives 744.7 to 791.3 ns, and the rows of two packet gap events in
+its lane and of ``lat_stacked`` give 918.0 and 978.0 ns for every ``d``.
+The other rows keep their figures, provided that the slow path keeps its 18
+clocks.
 
 10.5 Latency After a Late FCS Failure
 -------------------------------------
