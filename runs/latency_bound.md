@@ -42,18 +42,20 @@ no mismatch against any envelope's pin time, counted for each live envelope
 the frames whose header left after its descriptor's take and before it, and
 took the worst time from the take to the pins for each count. The window
 of the link reset of `reset_link` (279 to 300 us) was left out. The results
-are listed in the following table, in clocks of `link_clk`.
+are listed in the following table, in clocks of `link_clk`, with the bound
+of specification 10.2 (41 clocks with no frame ahead, 42 + 9N otherwise).
 
-| N | gap_single | lat_gap_events | lat_fail_run | lat_two_first_copies | reset_link | lat_stacked | Bound, 34 + 7 + 9N |
+| N | gap_single | lat_gap_events | lat_fail_run | lat_two_first_copies | reset_link | lat_stacked | Bound, 41 or 42 + 9N |
 |---|---|---|---|---|---|---|---|
 | 0 | 36 | 36 | 36 | 36 | 36 | 36 | 41 |
-| 1 | 43 | 43 | 43 | 40 | 44 | 44 | 50 |
-| 2 | | 49 | 48 | 46 | 48 | 47 | 59 |
-| 3 | | 49 | 52 | 46 | 46 | 56 | 68 |
-| 4 | | 52 | | 51 | 55 | 61 | 77 |
-| 5 | | | | 61 | 65 | 66 | 86 |
-| 6 | | | | | 78 | 79 | 95 |
-| 7 | | | | | 89 | 85 | 104 |
+| 1 | 43 | 43 | 43 | 40 | 44 | 44 | 51 |
+| 2 | | 49 | 48 | 46 | 48 | 47 | 60 |
+| 3 | | 49 | 52 | 46 | 46 | 56 | 69 |
+| 4 | | 52 | | 51 | 55 | 61 | 78 |
+| 5 | | | | 61 | 65 | 66 | 87 |
+| 6 | | | | | 78 | 79 | 96 |
+| 7 | | | | | 89 | 85 | 105 |
+| 8 | | | | | | 94 | 114 |
 
 The worst upstream time, from the last byte to the descriptor's take, was
 279.3 ns in `lat_two_first_copies` and 281.0 ns in `lat_gap_events`,
@@ -108,12 +110,56 @@ left ahead of it.
 | 306,990.0 | lane 11, channel 1 entry 3, 256 ns younger |
 | 307,050.0 | the envelope |
 
-Seven frames were ahead, one of them younger than the envelope, because its
+Eight frames were ahead. The frame of lane 9 for channel 0, taken at
+306,563.3 ns, left its header at 306,630.0 ns (its last bit at 306,710.0 ns
+less 80 ns), one clock after the take, and an idle frame followed it before
+the first gap event. One frame was younger than the envelope, because its
 lane had no head while the successor of channel 2's frame was on its way.
 Its upstream time was 302.9 ns, 70.0 ns of it in the descriptor stage
 behind the other two channels' descriptors, and 413.3 ns went from the take
-to the offer. The bound for seven frames ahead with a response is 944.7 to
-991.3 ns.
+to the offer. From the take at 306,623.3 ns to the last bit at 307,250.0 ns
+is 626.7 ns, or 94 clocks, with N = 8. The first gap event's header left at
+306,750.0 ns, 19 clocks after the take, and the seven frames from it give
+19 + 63 + 12 = 94 clocks, the data chain's figure at d = 0.
+
+## Event and drain terms
+
+The bound assumed that a first frame ahead from the ring manager is offered
+within 7 + d clocks of its descriptor. An event on the slow path is offered
+18 clocks after its descriptor, so an event whose descriptor was taken k
+clocks before the take has its header out by 33 - k, and the chain is
+45 - k + 9N clocks. Worked by hand from the ring manager datasheet 5: one
+event taken 3 clocks before the take (51 clocks, 638.0 ns), the same event
+with a register response taken between its take and the next offer
+(60 clocks, 698.0 ns), and two packet gap events on the slow path at -6 and
+-3 with a response (66 clocks, 738.0 ns, over 700 ns). A backlog that drains
+at link rate leaves up to three frames ahead of a lone live envelope, which
+the chain of the frame in progress bounds at 48 clocks (618.0 ns), and the
+worst phase gives 45 (598.0 ns). The specification now carries both terms.
+
+The measured table missed the worst traced envelope of `lat_stacked`. It
+was recounted by hand from the frame lines of `latency_trace.txt` of the
+traced run above and has eight frames ahead, 94 clocks, now in row 8. A
+scratch script (not kept) that rebuilt the headers on the 9-clock grid of
+the envelopes' pin times agreed for N = 6, 7 and 8 (79, 85 and 94 clocks)
+and did not reproduce the rows below N = 6, so those were left as recorded.
+
+The bound of the changed rows of specification 10.4 before and after is
+listed in the following table.
+
+| Case | Before (ns) | After (ns) |
+|---|---|---|
+| one event ahead on the slow path | 564.7 to 611.3 (as one frame) | 638.0 |
+| event and a response | 624.7 to 671.3 (as two frames) | 698.0 |
+| two slow-path events and a response | 684.7 to 731.3 (as three frames) | 738.0, exceeded |
+| lone live envelope behind a drain | 524.7 to 571.3 (no frame ahead) | 618.0 |
+| three older frames, a response and one event in its lane (N = 5) | 824.7 to 871.3 | 878.0 |
+| as above and two packet gap events (N = 6) | 884.7 to 931.3 | 918.0 to 931.3 |
+| `lat_stacked` case (N = 7) | 944.7 to 991.3 | 978.0 to 991.3 |
+
+None of the new cases was simulated. All traces of this record were made on
+the ring manager of 15fd864, before the single-lane rate change, and were not
+repeated on the present one.
 
 ## Link response rule
 
