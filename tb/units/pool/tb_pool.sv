@@ -2706,6 +2706,189 @@ module tb_pool;
     end_test();
   endtask
 
+  // ==========================================================================
+  // Age turn of events and successors
+  // ==========================================================================
+  // Frames [first, first + count) against the ids in enqueue order, an
+  // event taking one or more frames whose masks add up to its lanes
+  task automatic check_frame_order(input int first, input int ids [$], input string what);
+    int f, misses;
+    f = first;
+    misses = 0;
+    foreach (ids[i]) begin
+      int n;
+      n = acc_of(ids[i]);
+      if (acc_class[n][1]) begin
+        logic [15:0] lanes;
+        int parts;
+        lanes = '0;
+        parts = 0;
+        while (f < frame_count && frame_kind[f] == 2 && frame_acc[f] == n) begin
+          lanes |= frame_mask[f];
+          parts++;
+          f++;
+        end
+        if (lanes != acc_mask[n] && misses < 4)
+          check(1'b0, $sformatf("%s: event id %0d expected as frame %0d after %0d older frames, its frames there cover lanes %h of %h (frame %0d is id %0d)",
+                                what, ids[i], f - parts, i, lanes, acc_mask[n], f,
+                                (f < frame_count && frame_acc[f] >= 0) ? acc_data[frame_acc[f]][127:96] : -1));
+        if (lanes != acc_mask[n]) misses++;
+        if (parts > 1) $display("INFO [%s] %s: event id %0d sent in %0d frames", test_name, what, ids[i], parts);
+      end else begin
+        if (!(f < frame_count && frame_kind[f] == 1 && frame_acc[f] == n)) begin
+          if (misses < 4)
+            check(1'b0, $sformatf("%s: frame %0d is %s, expected id %0d (lane %0d, %0d in enqueue order)",
+                                  what, f, (f >= frame_count) ? "missing" :
+                                  (frame_kind[f] == 2) ? $sformatf("event id %0d", acc_data[frame_acc[f]][63:32]) :
+                                  $sformatf("id %0d of lane %0d", acc_data[frame_acc[f]][127:96], frame_lane[f]),
+                                  ids[i], acc_lane[n], i));
+          misses++;
+        end
+        f++;
+      end
+    end
+    check(misses == 0, $sformatf("%s: %0d frames away from their place in age order", what, misses));
+
+    // Younger frames ahead of each event and older frames behind it
+    foreach (ids[i]) begin
+      int n, event_first, ahead, behind;
+      n = acc_of(ids[i]);
+      if (!acc_class[n][1]) continue;
+      event_first = -1;
+      for (int g = first; g < frame_count && event_first < 0; g++)
+        if (frame_kind[g] == 2 && frame_acc[g] == n) event_first = g;
+      ahead = 0;
+      behind = 0;
+      foreach (ids[k]) begin
+        if (k > i && acc_frame[acc_of(ids[k])] < event_first) ahead++;
+        if (k < i && acc_frame[acc_of(ids[k])] > event_first) behind++;
+      end
+      check(event_first >= 0 && ahead == 0 && behind == 0,
+            $sformatf("%s: event id %0d sent as frame %0d, behind %0d younger data frames and ahead of %0d older ones",
+                      what, ids[i], event_first - first, ahead, behind));
+    end
+  endtask
+
+  // Lanes 0 to 7 hold data older than an event for lanes 8 to 11, and data
+  // younger than it is queued behind it and in every lane. With older_own
+  // set, lane 8 holds an older word ahead of the event as well. The
+  // younger data is queued once the event has been placed and the link is
+  // stalled meanwhile, so every decision after the first sees all heads.
+  task automatic test_event_age_turn(input int mode, input int older_count, input bit older_own);
+    int ids [$];
+    int old_lanes [0:7];
+    int young_lanes [0:15];
+    int first;
+    string what;
+    what = $sformatf("%0d older", older_count);
+    if (older_own) what = {what, ", one in lane 8"};
+    if (mode == 1) what = {what, ", always ready"};
+    else what = {what, ", link_tx-like"};
+    begin_test($sformatf("event takes its age turn, %s", what));
+    old_lanes = '{5, 2, 7, 0, 3, 6, 1, 4};
+    young_lanes = '{8, 12, 0, 9, 13, 1, 10, 14, 2, 11, 15, 3, 8, 4, 12, 9};
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    strict_lanes = 1'b1;
+    ready_mode = 0;
+    repeat (4) @(posedge link_clk);
+    first = frame_count;
+
+    // Older data and the event
+    for (int i = 0; i < older_count; i++) ids.push_back(send_data(0, old_lanes[i], 1'b0));
+    if (older_own) ids.push_back(send_data(0, 8, 1'b0));
+    ids.push_back(send_event(0, 3, 16'h0F00, 1));
+    wait_queued(1000);
+    repeat (40) @(posedge link_clk);
+
+    // Younger data, behind the event and beside it
+    for (int i = 0; i < 16; i++) ids.push_back(send_data(0, young_lanes[i], 1'b0));
+    wait_queued(1000);
+    repeat (20) @(posedge link_clk);
+    ready_mode = mode;
+    wait_idle(4000);
+    check(frame_count - first >= ids.size(),
+          $sformatf("%s: %0d frames for %0d envelopes", what, frame_count - first, ids.size()));
+    check_frame_order(first, ids, what);
+    ready_mode = 1;
+    strict_lanes = 1'b0;
+    end_test();
+  endtask
+
+  // Lane 6 holds the two oldest words, and a younger head for lane 1 is
+  // queued at a swept offset so that it meets lane 6's successor on its way
+  // to the head. With with_descriptor set, a further descriptor for lane 6
+  // follows the younger head at the same offset, so lane 6 may also have a
+  // descriptor in hand. Lane 6's second word must go before the younger
+  // head (datasheet 6.4).
+  task automatic test_age_with_successor(input bit with_descriptor);
+    int x, first_word, second_word, younger, later, met, covered;
+    int ids [$];
+    if (with_descriptor) begin_test("oldest head keeps its turn after a start, descriptor in hand");
+    else begin_test("oldest head keeps its turn after a start");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    strict_lanes = 1'b1;
+    covered = 0;
+    met = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      int first, base, f1, f2;
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      wait_idle(500);
+      first = frame_count;
+      base = acc_count;
+      hold[1] = 1'b1;
+      @(negedge decode_clk);
+      x           = send_data(0, 3, 1'b0);
+      first_word  = send_data(0, 6, 1'b0);
+      second_word = send_data(0, 6, 1'b0);
+      younger     = send_data(1, 1, 1'b0);
+      if (with_descriptor) later = send_data(1, 6, 1'b0);
+      while (acc_count < base + 3) @(negedge decode_clk);
+      repeat (offset / 2) @(negedge decode_clk);
+      hold[1] = 1'b0;
+      wait_queued(500);
+      wait_idle(500);
+      ids.delete();
+      ids.push_back(x);
+      ids.push_back(first_word);
+      ids.push_back(second_word);
+      ids.push_back(younger);
+      if (with_descriptor) ids.push_back(later);
+      check_quiet(frame_count - first == ids.size(),
+                  $sformatf("offset %0d: %0d frames for %0d envelopes", offset, frame_count - first, ids.size()));
+      f1 = acc_frame[acc_of(first_word)];
+      f2 = acc_frame[acc_of(second_word)];
+      check_quiet(f1 < f2 && f2 < acc_frame[acc_of(younger)] &&
+                  (!with_descriptor || acc_frame[acc_of(younger)] < acc_frame[acc_of(later)]),
+                  $sformatf("offset %0d: frames %0d, %0d (lane 6), %0d (lane 1, younger), %0d (lane 6, newest) out of age order, younger descriptor %0d clocks before the offer of lane 6's first word",
+                            offset, f1, f2, acc_frame[acc_of(younger)],
+                            with_descriptor ? acc_frame[acc_of(later)] : -1,
+                            frame_offer_cycle[f1] - acc_desc_cycle[acc_of(younger)]));
+
+      // The younger descriptor came between the commit of the first word
+      // and the offer of the second, so its head met the successor
+      if (f1 >= 0 && f2 >= 0 &&
+          acc_desc_cycle[acc_of(younger)] >= frame_offer_cycle[f1] - 7 &&
+          acc_desc_cycle[acc_of(younger)] <= frame_offer_cycle[f2] - 7)
+        met++;
+      if (with_descriptor && f1 >= 0 && f2 >= 0 &&
+          acc_desc_cycle[acc_of(later)] <= frame_offer_cycle[f2] - 7)
+        covered++;
+    end
+    $display("INFO [%s] %0d of 48 offsets with the younger head queued while lane 6's successor was on its way, %0d with a lane 6 descriptor in hand before its commit",
+             test_name, met, covered);
+    check(met > 0, "no offset queued the younger head while lane 6's successor was on its way");
+    if (with_descriptor) check(covered > 0, "no offset put a lane 6 descriptor before the commit of its second word");
+    ready_mode = 1;
+    strict_lanes = 1'b0;
+    end_test();
+  endtask
+
   // Single takes on request
   task automatic take_one(input int limit);
     int count, t;
@@ -3269,6 +3452,26 @@ module tb_pool;
     flush_and_account("credit edge");
     full_reset();
     test_age_with_descriptor();
+    full_reset();
+    test_event_age_turn(1, 8, 1'b0);
+    full_reset();
+    test_event_age_turn(1, 3, 1'b0);
+    full_reset();
+    test_event_age_turn(1, 8, 1'b1);
+    full_reset();
+    test_event_age_turn(1, 3, 1'b1);
+    full_reset();
+    test_event_age_turn(4, 8, 1'b0);
+    full_reset();
+    test_event_age_turn(4, 3, 1'b0);
+    full_reset();
+    test_event_age_turn(4, 8, 1'b1);
+    full_reset();
+    test_event_age_turn(4, 3, 1'b1);
+    full_reset();
+    test_age_with_successor(1'b0);
+    full_reset();
+    test_age_with_successor(1'b1);
     full_reset();
     test_start_before_read();
     full_reset();
