@@ -384,3 +384,42 @@ M3   wording  Interface 4.3 gave only the release after an own-line   Interface 
               good end, and specification 8.1 did not cover copies    timer and window releases.
               held behind a missing packet.
 ==== ======== ======================================================= ============================================= ======================================
+
+11. Single-Lane Rate, Response Order and Latency Bound
+======================================================
+
+A review of the single-lane rate of the ring manager, of the order of
+frames and register responses in ``link_tx`` and of the busy-period bound of
+specification 10.2 to 10.5 found the faults in the following table. It was
+made from the documents and one excerpt of ``link_tx``, and nothing was
+simulated.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+P1   serious  Two packet gap events take the slow path (18 clocks)    Open in part. Specification 10.2 adds the     arithmetic in specification 10.4; no
+              because a stopped lane holds an earlier event, and a    event chains (42 + 9N, and 39 + 9N behind two scenario
+              register response is taken in the gap after them. The   events) and 10.4 lists the case as over 700
+              live envelope behind them leaves 738.0 ns after its     ns.
+              last byte, while the bound assumed every ring manager
+              frame ahead offered within 7 + d clocks.
+P2   minor    Specification 10.2 and 10.3 still gave the former       Specification 10.1 to 10.3 give the rate of   documents only
+              single-lane rate of 13 or 14 clocks, and a lane of one  the normal path, the idle path offered eight
+              word with a descriptor in hand loses up to 4 clocks,    clocks after a take, and the 4 lost clocks.
+              which no document stated.
+P3   minor    A lane whose host room has come back drains at the link Specification 10.3 counts up to three frames  arithmetic in specification 10.4
+              rate, and a lone live envelope of another lane finds up of a draining backlog, and 10.4 lists the
+              to three frames of the drain ahead of it (598.0 ns),    case.
+              while 10.3 counted none.
+P4   minor    The measured table of the bound left out its own worst  The latency bound run record recounts it with runs/latency_bound.md
+              traced envelope of lat_stacked, 94 clocks from its      eight frames ahead.
+              descriptor to the pins.
+P5   minor    After a link_clk reset the reference model allowed 3.06 The model allows 3.4 us a request after a     scenario reset_link
+              us a request, below the 3.38 us of a response that      link_clk reset (Reference Model, register
+              waits out RESPONSE_WAIT, so the sync could come before  timing).
+              the last answer.
+P6   wording  Link datasheet 4.6 argued that a response that waited   The argument is dropped, and specification    documents only
+              out RESPONSE_WAIT goes ahead only of exempt frames,     10.3 counts one response ahead.
+              although reissue and event frames fill the link beside
+              live envelopes.
+==== ======== ======================================================= ============================================= ======================================

@@ -337,20 +337,13 @@ for example after a retraining, is answered from the remembered response of
 ``regs`` and costs nothing else.
 
 A response taken at the end of its wait delays the frame offered in that
-cycle by one frame time (60 ns). For the wait to run out, frames must be
-offered at every intake for 384 cycles, so the link sends at least 42 frames
-back to back. If these are live envelopes that keep the 700 ns bound, their
-entries all ended within the 3.26 us from 700 ns before the wait began to its
-end, which is 12.9 M envelopes/s against at most 11.2 M/s at wire rate. A
-response therefore goes ahead of a frame only while the link carries frames
-that are exempt from the bound: during the overloads of the specification,
-section 10.1, the drain of a backlogged lane and the backlog after a
-retraining. The wait is counted while the link retrains as well, so a
+cycle by one frame time (60 ns). A response taken while no frame is
+offered, for example in the clocks between two offers of ``ring_manager``,
+still takes the next link frame ahead of the frames offered after it.
+Specification section 10.3 counts one response ahead of a live envelope for
+either case. The wait is counted while the link retrains as well, so a
 response that has waited it out before the link resumes is the first frame
-taken after it. A response taken while no frame is offered, for example in
-the clocks between two offers of ``ring_manager``, still takes the next link
-frame ahead of the frames offered after it, and specification section 10.3
-counts one such response ahead of a live envelope.
+taken after it.
 
 6. Return Link Receive
 ======================

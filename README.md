@@ -47,11 +47,11 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `2fcaf28`
-(10 passed, 0 failed, about 8 minutes, empty HOME), or from the run record named. Place and route is
-from runs R81 to R84 on the netlist of commit `4dead50` (S22), whose RTL
-is that of the tree; the later commits move one declaration and change
-documents, tests and the synthesis recipe (K11).
+The figures below come from the CI run on a clean clone of commit `CICOMMIT`
+(CIRESULT, empty HOME), or from the run record named. Synthesis S24 and
+place and route R89 to R92 are of the netlist of commit `4aaf15f`, whose
+RTL is that of the tree; the later commits change documents, tests and the
+reference model.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -59,25 +59,25 @@ documents, tests and the synthesis recipe (K11).
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04` (`runs/model.md`) |
-| Reference model tests | met | 1,590 passed, 0 failed (`make test-model`) |
+| Reference model tests | met | REFMODEL (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
-| Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
-| Back-end unit testbenches | partly | 32,661 passed, 6 failed, listed misses K5, K58 and K59 |
-| Top-level testbench, short scenarios, against the model | partly | to be measured on this tree; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 929.6 ns with seven frames ahead of one envelope, K61; every live envelope of the other short scenarios passes its latency check on this tree, worst 661.1 ns (`lat_gap_events`, `lat_backlog_drain`); the bound of specification 10.2 to 10.5 shows 700 ns for up to two frames ahead (671.3 ns) and exceeds it from three frames ahead with a reader position applied (731.3 ns), for an event heading a lane while other lanes keep live heads (up to 1.83 us) and behind a late FCS failure with the full allowance (716.7 ns and up), K24 and K39; one lane offered 14.95 M envelopes/s misses it, K52; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| Front-end unit testbenches | partly | FRONTEND, listed miss K33 |
+| Back-end unit testbenches | partly | BACKEND, listed misses K5, K62 and K63 |
+| Top-level testbench, short scenarios, against the model | partly | TOPLEVEL; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_drain`; `lat_gap_events` 661.1, `lat_two_first_copies` and `reset_link` 649.6, `lat_single_lane` 629.6), `tb/top/run_verilator.sh --jobs 4 ci` on `4aaf15f`; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
-| Synthesis and packing | met | 43,701 LUT4, 4,216 CCU2C, 1,445 LUT RAM blocks, 41,808 flops, 173 block RAMs, 64,079 logic cells (76%); `runs/synth_full.md` S22 |
-| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 76%, 173 block RAMs, K8 |
-| Routing of the whole design | met on one seed of four | S22 routed on seed 4 (R84, router2 279 s); seeds 1 to 3 did not converge (R81 to R83); S21 routed on seeds 2 to 4 (R78 to R80); `runs/pnr_full.md`, placement picture `runs/placement_seed4.png` (R84), floorplan `doc/floorplan.rst` |
-| Every clock met after routing, four seeds | not met | R84: `sys_clk` 105.90 MHz against 125, `decode_clk` 71.02 against 93.75, `link_clk` 83.35 against 150, `rx_clk` 59.70 to 155.13 against 125, `return_clk` 159.64 against 150, K9 |
-| Edge clock | met | `link_eclk` loads only gearing pins on R78 to R80 and R84, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
-| Hold after routing | met on the routed seeds | 0 hold violations on R78 to R80 and R84 |
-| Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager 122.01 to 129.42 MHz on four seeds against 200, and one seed of `link_tx`, K10; the arbiter meets 125 on the two seeds of its last round (125.16 and 130.19) |
-| Crossings bounded in routed delays | met on R84 | every crossing within its bound on R84, R78 and R79; configuration paths from `sys_clk` over their bound on R80 (7); the sequencer arc into `link_clk` takes 2.18 to 2.56 ns against 3.33 on every routed seed, K9 |
+| Synthesis and packing | met | 43,914 LUT4, 4,221 CCU2C, 1,481 LUT RAM blocks, 42,279 flops, 173 block RAMs, 64,522 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S24 |
+| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 77%, 173 block RAMs, K8 |
+| Routing of the whole design | met on three seeds of four | S24 routed on seeds 1 to 3 (R89 to R91, router2 356 to 472 s); seed 4 did not converge (R92); `runs/pnr_full.md`, placement picture `runs/placement_seed1.png` (R89), floorplan `doc/floorplan.rst` |
+| Every clock met after routing, four seeds | not met | R89 (committed seed): `sys_clk` 81.01 MHz against 125, `decode_clk` 70.04 against 93.75, `link_clk` 71.14 against 150, `rx_clk` 84.96 to 118.05 against 125, `return_clk` 166.72 against 150; R90 and R91 no better in any core clock (best `link_clk` 96.61 on R90), K9 |
+| Edge clock | met | `link_eclk` loads only gearing pins on R89 to R91, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
+| Hold after routing | met on the routed seeds | 0 hold violations on R88 to R91 |
+| Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager 135.87 and 139.59 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 20), and `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), K10; the arbiter meets 125 on the two seeds of its last round (125.16 and 130.19) |
+| Crossings bounded in routed delays | met on R89 | every crossing within its bound on R89; one `sys_clk` path into `rx_clk[3]` over its bound on R90 (8.04 ns against 8.00) and one on R91, and 8 on R88 of S23, K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
 | Line coverage 90% | met | 94.0% of 5,139 RTL lines on the short scenarios, `make coverage` on `07ffc04`; lines run, not lines checked, K11 |
-| Netlist smoke test | met on `gap_single` | the single-threaded synthesized netlist of `2fcaf28` gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`, 1 passed, 0 failed; a threaded netlist of `4dead50` failed it (`runs/synth_full.md`); not in CI, K11 |
-| Bitstream | packs | the configuration of R84 packs with `ecppack --compress` (1.7 MB); not a release, since timing is not met, K9 |
+| Netlist smoke test | met on `gap_single` | the single-threaded netlist S24 of `4aaf15f` gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`, 1 passed, 0 failed; not in CI, K11 |
+| Bitstream | packs | the configuration of R89 packs with `ecppack --compress` (1.7 MB); not a release, since timing is not met, K9 |
 
 ## Known issues
 
@@ -88,9 +88,9 @@ Each row gives the issue and its reason. The rows that
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
 | K8 | logic cells at 76% of the device and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (1,805 LUT sites each against 1,600) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
-| K9 | every core clock misses its target after routing, and S22 routed on one seed of four (R84; R81 to R83 did not converge), so no release bitstream exists and the release checks fail on the clocks; R80 of S21 also had configuration crossings from `sys_clk` over their bound | the placer spreads each unit over a large part of the device at 76% fill, so routing is most of every worst path, and the mends of this round added about 1,570 logic cells; three placement methods (heap placer, unit regions, block RAMs fixed in unit regions, R64 to R66) gave no faster clock; R84 reaches 105.90 MHz in `sys_clk` (best so far), but `decode_clk` (71.02) and `link_clk` (83.35) are below R76 (79.23 and 105.81); the ring manager (K10) holds most failing `link_clk` inputs, and the configuration transfers are quasi-static but bounded at one period (`runs/pnr_full.md`) |
-| K10 | the ring manager closes 122.01 to 129.42 MHz out of context on four seeds against 200 (clock 150), and `link_tx` 185.3 MHz on one seed of three against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | the ring manager's event proposal and the lane reset's ring-size read into the credit are its worst paths, with three quarters of the delay in routing, and its event rule beyond 16 held cost 3 to 14 MHz (`runs/pool_ooc.md` 18); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
-| K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold; the routed netlist S22 (R81 to R84) was synthesized before Yosys was made single-threaded and was not smoke-tested, so it may differ in logic from the RTL, as one threaded netlist of the same sources did | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does; a single-threaded netlist was routed in no run yet |
+| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S24 routed on three seeds of four (R89 to R91, R92 did not converge), and one `sys_clk` path into an `rx_clk` domain is over its bound on R90 and R91 | routing is most of every worst path (R89: 10.51 of 12.35 ns in `sys_clk`, 11.62 of 14.28 in `decode_clk`, 13.40 of 14.05 in `link_clk`), and the worst `link_clk` path is the ring manager's read enable, one register that reaches all 64 pool block RAMs; router2's overuse sits in the middle of the device (envelope buffer, decoder, packers); three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
+| K10 | the ring manager closes 135.87 and 139.59 MHz out of context on seeds 1 and 2 against 200 (clock 150), seeds 3 and 4 not run; `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18 and 20); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
+| K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold; coverage was last measured on `07ffc04` | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |
 | K15 | RGMII input delay taps for lines 1, 3 and 5 are not set, and line 1's RXC pin has no dedicated clock path | the delay cell's tap size is not known to the flow; `doc/clocks.rst` 5.1 gives the formula and margins |
@@ -98,7 +98,7 @@ Each row gives the issue and its reason. The rows that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by the sums of specification 10.2 such a lookup takes 751 to 794 ns, and up to 986 ns behind the whole barrier wait, so the arithmetic does not show the 700 ns bound for it (design review G2), although no scenario misses it (`lat_fail_random` 653.1 ns, `lat_fail_run_sets` 654.2 ns, `lat_filter_set` and `lat_filter_generation` below 570 ns); a copy whose entries crowd one set and one fold makes every walk of that set up to 93 cycles | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
+| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 928 ns for a copy whose entries crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2), although no scenario misses it (`lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns, `lat_filter_set` and `lat_filter_generation` below 545 ns) | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
 | K27 | `make test-seq-icarus` gives 333 passed and 33 failed (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test and the K5 throughput row), the same checks that failed before the write filter; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
@@ -110,7 +110,7 @@ Each row gives the issue and its reason. The rows that
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
 | K37 | a clear of `ENABLES` in the cycle between an arbiter role decision and the role reaching the line fails the copy with no beat sent, and its header is then presented again and dropped; a copy that started while its line was down and ends after it returns passes its packet | the same handling as a link-down; the reference model ignores such a copy |
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
-| K39 | the latency bound of specification 10.2 (upstream 298.0 ns, then 34 + d + 9N link clocks for N frames ahead, 3 fewer when the first comes from the ring manager, and d of 0 to 7) exceeds 700 ns for three frames ahead when a reader position is applied to the first frame of the burst (731.3 ns), for four or more frames ahead (744.7 ns and up), for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns, 18 data frames before the event is overdue), and behind a late FCS failure with three frames ahead (716.7 to 1,659.3 ns) or with the barrier, the own replay or a crowded set (specification 10.5); each clock lost beyond a burst's slack adds 60 ns; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open; the changes of this round were reviewed from their documents (`doc/design_review.rst` 8 to 10), but the mends of those findings (the event rule beyond 16 held, the window release behind a failed packet, the checker's log slot release) were not reviewed again | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way, and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
+| K39 | the latency bound of specification 10.2 to 10.4 (upstream 298.0 ns, then 34 + d + 9N link clocks for N frames ahead, 42 + 9N behind a slow-path event and 39 + 9N behind two, d of 0 to 7) exceeds 700 ns for three frames ahead with d of 3 or more (704.7 to 731.3 ns), for two slow-path packet gap events and a response (738.0 ns, no scenario yet), for four or more frames ahead (764.7 ns and up) and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns); each clock lost beyond a burst's slack adds 60 ns; the measured figures of `runs/latency_bound.md` were traced on the ring manager of `15fd864`; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open, and the review of this round's changes (`doc/design_review.rst` 11) was of their documents only | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way (K62, K63), and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
 | K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench fills the slots with queued reissues while context 2 is held back in test `single_gaps_slots_full` (K33); `demoted_slots_full` now ends the demotion with two slots free |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
@@ -118,7 +118,7 @@ Each row gives the issue and its reason. The rows that
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
 | K50 | a demoted line that skips two or more packets while the arbiter waits at E can still pass a packet outside the window and restart the numbering, which discards the good held copies behind E without a gap event; a copy with a corrupted header number that lands on E + 63 or E + 64 releases E early, so E can be reported as a gap while its copy is still coming; a forward jump of exactly 64 packets is reported as gaps, and a restart needs 65 or more | the window release reads the newest far-ahead header, not every skipped number (`ab_arbiter` datasheet 7 and 12); design review M1 |
 | K51 | at full decoder speed (a key every 8 clocks) two instruments alternating in one filter set of a failed copy make the checker drop 3 to 7 keys with their entries while the first walks and restores last (about 100 clocks), and no bound is given for that case; the S2 unit test feeds two starts for one packet, and no unit test checks that a log slot is freed | eight open keys cover only 64 clocks of keys; the buffers would need about 13 (`seq_check` datasheet 6) |
-| K52 | one lane that receives every envelope tops out at one frame every 13 or 14 clocks (10.7 to 11.5 M/s) when it gets a descriptor every frame time, so a legal single-lane load of 14.95 M/s (two first copies on one channel and two channels at wire rate, every steering index on one lane) queues without bound and misses 700 ns; the ring manager's event rule beyond 16 held (design review J2) cost 3 to 14 MHz out of context and about 750 LUT4, and a lane whose credit an invalid reader position cuts to zero keeps the events it took beyond the limit until a valid position or a lane reset | the lane's proposals fail while its descriptor is handled and the check waits after each commit (design review J1, `ring_manager` datasheet 5); committing a lane of two or more words with its descriptor in hand failed two pool unit checks and was not merged |
-| K58 | pool unit testbench, sustained load with an always-ready link: of the frames whose successor was in another lane with no descriptor for it in hand, 3 of 541 (sixteen lanes) and 1 of 372 (three lanes) are offered 14 to 22 clocks after a take, against the 7 or 8 of ring manager datasheet 5 | one case of an earlier run of the same load was traced: no frame was proposed for 10 clocks because a lane's unfold count reached 8 (datasheet 6.5); why the fold fell behind and the other cases were not traced |
-| K59 | pool unit testbench, sustained load on three lanes with a `link_tx`-like consumer: 11 of 615 link frames go out idle while envelopes are queued (with the ring manager of `d65a483`, 1 of 606 on three lanes and 2 of 608 on sixteen) | data descriptors for the winning lane taken back to back keep its proposals failing (datasheet 6.4), so frames follow a take by up to 26 clocks in this load, longer than the frames that the frame queue of `link_tx` holds |
-| K61 | `lat_stacked` fails its latency check: envelope 2 of channel 0, packet 6, leaves 929.6 ns after its last byte behind two packet gap events, the other two channels' envelopes of its lane, a reissue, a register response and a 256 ns younger envelope of another lane; every lane matches the model | the steering puts entry k of every channel in one lane, the lane's successor becomes its head five clocks after a start and a descriptor in hand holds its commit, so a younger lane goes first, and packet gap events go to all sixteen lanes (specification 10.3 and 10.4, `runs/latency_bound.md`) |
+| K61 | `lat_stacked` fails its latency check: a live envelope of channel 0 leaves 785.6 ns after its last byte (929.6 ns before the single-lane rate and response order of this tree), behind packet gap events, the other two channels' envelopes of its lane, a reissue and younger data of other lanes; every lane matches the model | an event at the head of a lane is sent only when no live lane has an eligible data head, or when it is overdue, so younger data go first while the data behind the event wait (K62), and a lane's successor is not eligible while it is on its way to the head (K63); specification 10.3 and 10.4, `runs/latency_bound.md` |
+| K62 | pool unit testbench, event age order: an event for lanes 8 to 11 that is younger than 3 or 8 data heads and older than 16 data envelopes queued after it leaves behind 9 or 10 of the younger data frames, against the age turn of the ring manager's scheduling rule | the ring manager sends an event only when no live lane has an eligible data head, or once it is overdue (datasheet 6.4) |
+| K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
+| K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |

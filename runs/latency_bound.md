@@ -206,3 +206,27 @@ which can each add 40 ns. No scenario holds an event at the head of a lane
 while other lanes keep live heads for 18 data frames, the largest row of
 specification 10.4. Only `make test-link` of the back-end unit testbenches
 was run.
+
+## Trial of event age order and a response gate
+
+A trial version of the ring manager gave every event index a 6-bit age and
+sent an event before younger data heads, and gave `link_tx` a registered
+signal from the ring manager (a frame in preparation) that held a register
+response until no frame was offered or prepared, or until its wait ran out.
+It was run on the tree of `4aaf15f` and was not merged. The figures are
+listed in the following table.
+
+| Figure | Tree | Trial |
+|---|---|---|
+| `lat_stacked` worst live envelope | 785.6 ns | 757.1 ns, still over 700 ns |
+| `reset_sys` | passes | fails its script check: the register actions before the sync at 317,092 ns finish at 321,409 ns |
+| Ring manager out of context, seeds 1 and 2 | 135.87 and 139.59 MHz | 131.96 and 134.46 MHz, 513 LUT4 more |
+| `make test-units-back` | 40,874 passed, 1 failed (K5) | the same |
+
+The gate holds a response whenever a frame is being prepared, so under
+traffic most register requests take up to the full wait of 2.56 us, and
+the scenario's register script no longer fits its timing. A response can
+still be taken in the clocks before a lane's heads become eligible, which
+leaves one frame ahead in `lat_stacked`, and a lane's successor still loses
+its turn (K63). The pool test of the event age turn (K62) passed on the
+trial and the successor test did not.
