@@ -1033,12 +1033,14 @@ is later (offer V, take T), or one clock later when a reader position of
 the lane came in between. Frames of an empty lane follow their envelopes
 and are not timed. The descriptors must be taken as often as the envelopes
 are offered. At one envelope in 8 clocks the lane must offer one frame
-every 9 clocks on average (8.95 to 9.05) and queue the rest, and at one in
+every 9 clocks on average (8.95 to 9.05) and queue the rest with the
+``link_tx``-like consumer, and follow its load with the always-ready link,
+whose takes let the idle path offer a frame 8 clocks after a take. At one in
 9 clocks it may hold at most five envelopes between their offer and their
 take, which allows about 32 clocks for the write side, the crossing, the
 ring manager's normal path and a ``link_tx`` take. The results are listed
-in the following table. On ``15fd864`` the other failures are the known
-misses K58 and K59.
+in the following table. On ``15fd864`` the other failures are the
+sustained-load checks that the same mend cleared.
 
 =================================== ========================= ==========================================
 ``ring_manager.v``                  ``make test-pool``        Failing checks of the four tests
@@ -1046,10 +1048,11 @@ misses K58 and K59.
 ``15fd864``                         29,271 passed, 33 failed  28: every test, frames 11.00 clocks apart,
                                                               descriptors taken every 10.996 clocks, up
                                                               to 384 envelopes held at one per 9 clocks
-                                                              (K52)
-as committed (``f0eecf4``)          29,045 passed, 2 failed   2: one envelope every 8 clocks with an
+``f0eecf4``                         29,045 passed, 2 failed   2: one envelope every 8 clocks with an
                                                               always-ready link, frames 8.000 clocks
-                                                              apart and none queued
+                                                              apart and none queued, before the check
+                                                              followed the idle path of datasheet 5
+as committed (``4aaf15f``)          29,046 passed, 0 failed   none
 =================================== ========================= ==========================================
 
 14. Scenarios of the Architecture Changes
@@ -1120,7 +1123,7 @@ Scenario                    Case
                             30.2 us channel 0 decodes two first copies at once beside
                             channels 1 and 2 at wire rate, 14.49 M envelopes/s of
                             32-byte entries into one lane. It failed on the RTL of
-                            ``15fd864`` (K52).
+                            ``15fd864`` (design review J1).
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a

@@ -47,8 +47,8 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `CICOMMIT`
-(CIRESULT, empty HOME), or from the run record named. Synthesis S24 and
+The figures below come from the CI run on a clean clone of commit `146f9d7`
+(10 passed, 0 failed, 9.5 minutes, empty HOME), or from the run record named. Synthesis S24 and
 place and route R89 to R92 are of the netlist of commit `4aaf15f`, whose
 RTL is that of the tree; the later commits change documents, tests and the
 reference model.
@@ -59,14 +59,14 @@ reference model.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04` (`runs/model.md`) |
-| Reference model tests | met | REFMODEL (`make test-model`) |
+| Reference model tests | met | 1,592 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
-| Front-end unit testbenches | partly | FRONTEND, listed miss K33 |
-| Back-end unit testbenches | partly | BACKEND, listed misses K5, K62 and K63 |
-| Top-level testbench, short scenarios, against the model | partly | TOPLEVEL; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
+| Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
+| Back-end unit testbenches | partly | 41,615 passed, 69 failed, listed misses K5, K62 and K63 |
+| Top-level testbench, short scenarios, against the model | partly | 68 of 69 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
 | 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_drain`; `lat_gap_events` 661.1, `lat_two_first_copies` and `reset_link` 649.6, `lat_single_lane` 629.6), `tb/top/run_verilator.sh --jobs 4 ci` on `4aaf15f`; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
-| Synthesis and packing | met | 43,914 LUT4, 4,221 CCU2C, 1,481 LUT RAM blocks, 42,279 flops, 173 block RAMs, 64,522 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S24 |
+| Synthesis and packing | met | 43,914 LUT4, 4,221 CCU2C, 1,481 LUT RAM blocks, 42,279 flops, 173 block RAMs, 64,522 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S24, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 77%, 173 block RAMs, K8 |
 | Routing of the whole design | met on three seeds of four | S24 routed on seeds 1 to 3 (R89 to R91, router2 356 to 472 s); seed 4 did not converge (R92); `runs/pnr_full.md`, placement picture `runs/placement_seed1.png` (R89), floorplan `doc/floorplan.rst` |
 | Every clock met after routing, four seeds | not met | R89 (committed seed): `sys_clk` 81.01 MHz against 125, `decode_clk` 70.04 against 93.75, `link_clk` 71.14 against 150, `rx_clk` 84.96 to 118.05 against 125, `return_clk` 166.72 against 150; R90 and R91 no better in any core clock (best `link_clk` 96.61 on R90), K9 |
@@ -75,7 +75,7 @@ reference model.
 | Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager 135.87 and 139.59 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 20), and `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), K10; the arbiter meets 125 on the two seeds of its last round (125.16 and 130.19) |
 | Crossings bounded in routed delays | met on R89 | every crossing within its bound on R89; one `sys_clk` path into `rx_clk[3]` over its bound on R90 (8.04 ns against 8.00) and one on R91, and 8 on R88 of S23, K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
-| Line coverage 90% | met | 94.0% of 5,139 RTL lines on the short scenarios, `make coverage` on `07ffc04`; lines run, not lines checked, K11 |
+| Line coverage 90% | met | 94.0% of 5,138 RTL lines on the short scenarios, `make coverage` on `146f9d7`; lines run, not lines checked, K11 |
 | Netlist smoke test | met on `gap_single` | the single-threaded netlist S24 of `4aaf15f` gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`, 1 passed, 0 failed; not in CI, K11 |
 | Bitstream | packs | the configuration of R89 packs with `ecppack --compress` (1.7 MB); not a release, since timing is not met, K9 |
 
@@ -90,7 +90,7 @@ Each row gives the issue and its reason. The rows that
 | K8 | logic cells at 76% of the device and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (1,805 LUT sites each against 1,600) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
 | K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S24 routed on three seeds of four (R89 to R91, R92 did not converge), and one `sys_clk` path into an `rx_clk` domain is over its bound on R90 and R91 | routing is most of every worst path (R89: 10.51 of 12.35 ns in `sys_clk`, 11.62 of 14.28 in `decode_clk`, 13.40 of 14.05 in `link_clk`), and the worst `link_clk` path is the ring manager's read enable, one register that reaches all 64 pool block RAMs; router2's overuse sits in the middle of the device (envelope buffer, decoder, packers); three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 135.87 and 139.59 MHz out of context on seeds 1 and 2 against 200 (clock 150), seeds 3 and 4 not run; `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18 and 20); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
-| K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold; coverage was last measured on `07ffc04` | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
+| K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |
 | K15 | RGMII input delay taps for lines 1, 3 and 5 are not set, and line 1's RXC pin has no dedicated clock path | the delay cell's tap size is not known to the flow; `doc/clocks.rst` 5.1 gives the formula and margins |
