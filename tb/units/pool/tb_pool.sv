@@ -2769,6 +2769,10 @@ module tb_pool;
     end
   endtask
 
+  // consumers and older head counts of the event age runs
+  int age_turn_modes [2] = '{1, 4};
+  int age_turn_older [2] = '{8, 3};
+
   // Lanes 0 to 7 hold data older than an event for lanes 8 to 11, and data
   // younger than it is queued behind it and in every lane. With older_own
   // set, lane 8 holds an older word ahead of the event as well. The
@@ -3453,22 +3457,12 @@ module tb_pool;
     full_reset();
     test_age_with_descriptor();
     full_reset();
-    test_event_age_turn(1, 8, 1'b0);
-    full_reset();
-    test_event_age_turn(1, 3, 1'b0);
-    full_reset();
-    test_event_age_turn(1, 8, 1'b1);
-    full_reset();
-    test_event_age_turn(1, 3, 1'b1);
-    full_reset();
-    test_event_age_turn(4, 8, 1'b0);
-    full_reset();
-    test_event_age_turn(4, 3, 1'b0);
-    full_reset();
-    test_event_age_turn(4, 8, 1'b1);
-    full_reset();
-    test_event_age_turn(4, 3, 1'b1);
-    full_reset();
+    foreach (age_turn_modes[m])
+      for (int own = 0; own < 2; own++)
+        foreach (age_turn_older[o]) begin
+          test_event_age_turn(age_turn_modes[m], age_turn_older[o], own[0]);
+          full_reset();
+        end
     test_age_with_successor(1'b0);
     full_reset();
     test_age_with_successor(1'b1);
