@@ -899,16 +899,11 @@ void Run::evaluate(int c, Time t) {
       if (passed || !up(c, other) || failed || overtaken || expired) {
         if (expired) count(full ? "window_releases" : "timeouts");
         if (overtaken) count("overtaken_releases");
-        // A release that the other line gave no cause for ends the held
-        // copy's line's demotion
-        // A timer release alone keeps it while the other line has passed
-        // E - 1, because that line may only have lost E before a pause
-        bool idle = !passed && up(c, other) && !failed && !ch.flying[other];
-        bool before = ch.passed[other] >= int64_t(e) - 1;
-        bool cause = overtaken || full || !before;
-        if (cause && idle && ch.demoted[sb->second.side]) {
+        // The held copy is the only good copy of E, so its line's
+        // demotion ends whatever the other line is doing
+        if (ch.demoted[sb->second.side]) {
           ch.demoted[sb->second.side] = false;
-          count(overtaken ? "overtaken_promotions" : "timeout_promotions");
+          count("release_promotions");
         }
         flush();
         int copy = sb->second.copy;

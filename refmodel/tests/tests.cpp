@@ -902,7 +902,7 @@ static void test_slot_sharing() {
   if (why.empty()) {
     Scenario s = parse_scenario_text(repair, "repair");
     Prediction p = predict(s, build_wire(s));
-    CHECK(p.counts["overtaken_promotions"] == 1 && p.counts["overtaken_releases"] == 2);
+    CHECK(p.counts["release_promotions"] == 1 && p.counts["overtaken_releases"] == 2);
     CHECK(p.counts["demoted_first_copies"] == 0 && p.counts["reissues"] == 3);
     CHECK(p.counts["packet_gaps"] == 0);
     for (uint32_t packet = 3; packet <= 4; ++packet) {
@@ -932,10 +932,9 @@ static void test_slot_sharing() {
   CHECK_MSG(why.find("needs more than four standby slots") != std::string::npos,
             "other line's copy beside four held copies: " + why);
 
-  // B stays silent after 2, so A's 3, alone, leaves at the gap timeout and
-  // A stays demoted, because B has passed 2. A's 4 leaves the same way, and
-  // B has not passed 3, so that release ends A's demotion and A's 5 to 7 go
-  // first without taking a slot.
+  // B stays silent after 2, so A's 3, alone, leaves at the gap timeout.
+  // That release ends A's demotion although B has passed 2, and A's 4 to 7
+  // go first without taking a slot.
   auto alone = [](int count) {
     return std::string("start 500us\nend 1000us\nlag 0 1us\n") +
            "instruments 0 200 308\ntimeout 0 1us\n" +
@@ -950,8 +949,8 @@ static void test_slot_sharing() {
     if (!why.empty()) continue;
     Scenario s = parse_scenario_text(alone(count), "alone");
     Prediction p = predict(s, build_wire(s));
-    CHECK(p.counts["timeouts"] == 2 && p.counts["reissues"] == 2);
-    CHECK_MSG(p.counts["demotions"] == 1 && p.counts["timeout_promotions"] == 1 &&
+    CHECK(p.counts["timeouts"] == 1 && p.counts["reissues"] == 1);
+    CHECK_MSG(p.counts["demotions"] == 1 && p.counts["release_promotions"] == 1 &&
                   p.counts["demoted_first_copies"] == 0,
               "a release by the gap timeout ends the demotion");
   }
@@ -1302,7 +1301,7 @@ static void test_scenarios(const std::string& cases) {
                     "a2_demoted_full: held copy of " + std::to_string(packet) + " reissued");
     } else if (name == "a4_demoted_repair") {
       CHECK(p.counts["packet_gaps"] == 0 && p.counts["demoted_first_copies"] == 0);
-      CHECK(p.counts["overtaken_promotions"] == 1 && p.counts["overtaken_releases"] == 2);
+      CHECK(p.counts["release_promotions"] == 1 && p.counts["overtaken_releases"] == 2);
       CHECK(p.counts["reissues"] == 7);
       int repaired = 0;
       for (const Record* r : data_of(0, 7))
@@ -1470,7 +1469,7 @@ static void test_scenarios(const std::string& cases) {
     } else if (name == "silent_line_held") {
       CHECK(p.counts["packet_gaps"] == 0 && p.counts["channel_resets"] == 1);
       CHECK(p.counts["timeouts"] == 0 && p.counts["overtaken_releases"] == 2 &&
-            p.counts["overtaken_promotions"] == 1);
+            p.counts["release_promotions"] == 1);
       for (uint32_t packet = 996; packet <= 1079; ++packet)
         CHECK_MSG(!data_of(0, packet).empty(),
                   "silent_line_held: packet " + std::to_string(packet) + " delivered");

@@ -386,7 +386,6 @@ module ab_arbiter #(
     reg         c_done;
     reg         c_timer_out;
     reg         c_full;
-    reg  [1:0]  c_before;
     reg         c_far;
 
     wire take_a = event_req[0] && (!event_req[1] || !pick_b);
@@ -481,7 +480,6 @@ module ab_arbiter #(
             c_done      <= 1'b0;
             c_timer_out <= 1'b0;
             c_full      <= 1'b0;
-            c_before    <= 2'b00;
             c_far       <= 1'b0;
         end else begin
             phase    <= fast_take ? PHASE_DECIDE : phase + 2'd1;
@@ -521,8 +519,6 @@ module ab_arbiter #(
                 c_done      <= |(look_word & look_bit);
                 c_timer_out <= (wait_timer >= gap_timeout);
                 c_full      <= window_full || reach_full;
-                c_before    <= {last_valid[1] && (reached_b || (&ahead_b)),
-                                last_valid[0] && (reached_a || (&ahead_a))};
                 c_far       <= (delta == 32'd63) || (delta == 32'd64);
                 for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1)
                     c_slot[slot_index] <= (slot_seq[slot_index] == look_seq);
@@ -605,17 +601,6 @@ module ab_arbiter #(
     wire waited     = c_timer_out || c_full;
     wire scan_issue = c_passed[!held_line] || !live[!held_line] || overtaken ||
                       slot_first_failed[held_index] || waited;
-
-    // A release that the other line gave no cause for ends the demotion, so
-    // the demoted line's later copies go first instead of queueing one
-    // reissue per packet behind the shared token. A first copy in flight on
-    // the other line shows that line still delivering.
-    wire other_idle = !c_passed[!held_line] && live[!held_line] && !inflight_valid[!held_line] &&
-                      !slot_first_failed[held_index];
-
-    // A timer release alone keeps the demotion while the other line has
-    // passed E - 1, because that line may only have lost E before a pause
-    wire promote_cause = overtaken || c_full || (c_timer_out && !c_before[!held_line]);
 
     // One line's pass makes E a gap only when the other line is down, the
     // wait timer has run out or the window is full
@@ -740,7 +725,12 @@ module ab_arbiter #(
                                 d_drop_mates    <= (here_filling | here_held) &
                                                    ~(4'd1 << held_index);
                                 d_demote[!held_line] <= slot_first_failed[held_index];
-                                d_promote[held_line] <= promote_cause && other_idle;
+
+                                // The held copy is the only good copy of E, so
+                                // the other line has lost it. The demotion ends,
+                                // because every later copy kept back would become
+                                // a queued reissue holding a slot for the token.
+                                d_promote[held_line] <= 1'b1;
                             end else begin
                                 d_scan <= SCAN_TIMED;
                             end
@@ -1011,7 +1001,7 @@ module ab_arbiter #(
                     stat[STAT_REISSUE] <= 1'b1;
                 end
 
-                // Demotion ended by a release the other line gave no cause for
+                // Demotion ended by a scan release of a held copy
                 if (|d_promote)
                     demoted <= demoted & ~d_promote;
 

@@ -975,13 +975,11 @@ module tb_ab_arbiter;
   // --------------------------------------------------------------------------
   // A is demoted by 1501 and B then stays silent with its PHY up. A sends
   // 1502 to 1506 six periods apart, so 1502 is held with no later end of A
-  // to release it and leaves at the 300-cycle GAP_TIMEOUT. B has passed
-  // 1501, so that release keeps A demoted, and 1503 is held and leaves at
-  // the timer in the same way. B has not passed 1502 at that release, so it
-  // ends A's demotion, and 1504 to 1506 go first while context 2 is held
-  // back with 1502 and 1503 queued. In the first pass 1506 passes. In the
-  // second it fails, and B's intact copy 400 ns behind finds a free slot and
-  // is reissued.
+  // to release it and leaves at the 300-cycle GAP_TIMEOUT. That release
+  // ends A's demotion, and 1503 to 1506 go first while context 2 is held
+  // back with 1502 queued. In the first pass 1506 passes. In the second it
+  // fails, and B's intact copy 400 ns behind finds a free slot and is
+  // reissued.
   task automatic test_demoted_queued();
     int base;
     int p;
@@ -1001,22 +999,21 @@ module tb_ab_arbiter;
       if (pass == 1) index = add_copy(1, 1506, base + 27 * p + 38, 2'd0, -1, 3);
       want(0, 1500, 2'd0, 0, -1);
       want(0, 1501, 2'd1, 0, -1);
-      for (int i = 4; i < 6; i++) want(0, 1500 + i, 2'd0, 0, -1);
+      for (int i = 3; i < 6; i++) want(0, 1500 + i, 2'd0, 0, -1);
       want(0, 1506, pass ? 2'd1 : 2'd0, 0, -1);
       want(1, 1501, 2'd0, 1, -1);
       want(2, 1502, 2'd0, 0, -1);
-      want(2, 1503, 2'd0, 0, -1);
       if (pass == 1) want(2, 1506, 2'd0, 1, -1);
       want_event(3'd4, 32'd1500, 32'd0);
       wait_lines();
       repeat (100) @(negedge clk);
       ctx_ready[2] = 1'b1;
       settle(1000);
-      compare_all(pass ? "second timeout release ends A's demotion, A's 1506 fails, B's copy 400 ns behind" :
-                         "second timeout release ends A's demotion, A's 1504 to 1506 go first");
+      compare_all(pass ? "timeout release ends A's demotion, A's 1506 fails, B's copy 400 ns behind" :
+                         "timeout release ends A's demotion, A's 1503 to 1506 go first");
       check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
       check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
-      check(stat_count[4] == 2 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 2 + pass));
+      check(stat_count[4] == 1 + pass, $sformatf("%0d reissues queued, expected %0d", stat_count[4], 1 + pass));
       check(stat_count[6] == 1 + pass, $sformatf("%0d demotions, expected %0d", stat_count[6], 1 + pass));
     end
   endtask
@@ -1026,9 +1023,9 @@ module tb_ab_arbiter;
   // first pass A leads 1603 by 30 cycles, so A's held 1603 ends good while
   // B's first copy of 1603 is in flight. In the second B's header of 1603
   // comes 2 cycles ahead, A's copy is its standby copy, and the two end
-  // almost together. Either way A's held 1602 is reissued, and B has given
-  // cause for it, so A stays demoted and its copies of 1604 and 1605, which
-  // lead again, are held and dropped when B's copies pass.
+  // almost together. Either way A's held 1602 is reissued, which ends A's
+  // demotion although B is still delivering, so A's copies of 1604 and 1605
+  // go first and B's copies are their standby copies.
   task automatic test_single_gap_demoted();
     int base;
     int p;
@@ -1050,27 +1047,28 @@ module tb_ab_arbiter;
       end
       want(0, 1600, 2'd0, 0, -1);
       want(0, 1601, 2'd1, 0, -1);
-      for (int i = 3; i < 6; i++) want(1, 1600 + i, 2'd0, 1, -1);
+      for (int i = 4; i < 6; i++) want(0, 1600 + i, 2'd0, 0, -1);
+      want(1, 1603, 2'd0, 1, -1);
       want(2, 1601, 2'd0, 1, -1);
       want(2, 1602, 2'd0, 0, -1);
       want_event(3'd4, 32'd1600, 32'd0);
       wait_lines();
       settle(300);
-      compare_all(pass ? "B's 1603 leads A's standby copy after B lost 1602, A stays demoted" :
-                         "A's held 1603 ends beside B's first copy after B lost 1602, A stays demoted");
+      compare_all(pass ? "B's 1603 leads A's standby copy after B lost 1602, A's demotion ends" :
+                         "A's held 1603 ends beside B's first copy after B lost 1602, A's demotion ends");
       check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
       check(stat_count[4] == 2, $sformatf("%0d reissues queued, expected 2", stat_count[4]));
       check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
-      check(stat_count[0] == 2, $sformatf("%0d first copies from A, expected 2", stat_count[0]));
+      check(stat_count[0] == 4, $sformatf("%0d first copies from A, expected 4", stat_count[0]));
     end
   endtask
 
   // --------------------------------------------------------------------------
   // A is demoted by 1801 and the lines run in lockstep, A 30 cycles ahead.
   // B loses 1804, the last packet before a pause of three GAP_TIMEOUTs, so
-  // A's held 1804 is reissued by the wait timer alone. B has passed 1803, so
-  // A stays demoted, its copies of 1805 and 1806 after the pause are held
-  // and dropped when B's copies pass.
+  // A's held 1804 is reissued by the wait timer alone. That reissue ends A's
+  // demotion although B has passed 1803, so A's copies of 1805 and 1806
+  // after the pause go first.
   task automatic test_single_gap_pause();
     int base;
     int p;
@@ -1088,17 +1086,18 @@ module tb_ab_arbiter;
     end
     want(0, 1800, 2'd0, 0, -1);
     want(0, 1801, 2'd1, 0, -1);
-    for (int i = 2; i < 7; i++) if (i != 4) want(1, 1800 + i, 2'd0, 1, -1);
+    for (int i = 2; i < 4; i++) want(1, 1800 + i, 2'd0, 1, -1);
+    for (int i = 5; i < 7; i++) want(0, 1800 + i, 2'd0, 0, -1);
     want(2, 1801, 2'd0, 1, -1);
     want(2, 1804, 2'd0, 0, -1);
     want_event(3'd4, 32'd1800, 32'd0);
     wait_lines();
     settle(300);
-    compare_all("B lost 1804 before a pause, timer reissue of A's held 1804, A stays demoted");
+    compare_all("B lost 1804 before a pause, timer reissue of A's held 1804 ends A's demotion");
     check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
     check(stat_count[4] == 2, $sformatf("%0d reissues queued, expected 2", stat_count[4]));
     check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
-    check(stat_count[0] == 2, $sformatf("%0d first copies from A, expected 2", stat_count[0]));
+    check(stat_count[0] == 4, $sformatf("%0d first copies from A, expected 4", stat_count[0]));
     if (pkt_count[2] > 1) begin
       delay = pkt_first_cycle[2][1] - (copy_end_cycle[0][a_end] - 1);
       check(delay >= 400 && delay <= 400 + 30,
@@ -1109,12 +1108,12 @@ module tb_ab_arbiter;
 
   // --------------------------------------------------------------------------
   // A is demoted by 1701 and leads B by 30 cycles while B loses 1702, 1704
-  // and 1706 alone. Context 2 is held back, so the reissue of B's 1701 and
-  // those of A's held 1702 and 1704 keep their slots, and A stays demoted
-  // because B passes each of them. A's held 1706 takes the fourth slot, so
-  // A's 1707 goes first and fails. B's intact copy 30 cycles behind must be
-  // reissued. The arbiter drops it for want of a slot and reports 1707 as a
-  // packet gap, so the test fails and stays in as a known miss.
+  // and 1706 alone. Context 2 is held back, so every queued reissue keeps its
+  // slot. A's 1703 is held while B's goes first, and the reissue of A's held
+  // 1702 ends A's demotion, so 1704 to 1707 go first from A. A's 1707 fails,
+  // and B's intact copy 30 cycles behind must find a slot and be reissued.
+  // A demotion kept across B's single gaps fills the four slots with queued
+  // reissues, drops B's copy as a buffer full drop and reports 1707 as a gap.
   task automatic test_single_gaps_slots_full();
     int base;
     int p;
@@ -1131,11 +1130,11 @@ module tb_ab_arbiter;
     end
     want(0, 1700, 2'd0, 0, -1);
     want(0, 1701, 2'd1, 0, -1);
+    for (int i = 4; i < 7; i++) want(0, 1700 + i, 2'd0, 0, -1);
     want(0, 1707, 2'd1, 0, -1);
     want(1, 1703, 2'd0, 1, -1);
-    want(1, 1705, 2'd0, 1, -1);
     want(2, 1701, 2'd0, 1, -1);
-    for (int i = 2; i < 7; i += 2) want(2, 1700 + i, 2'd0, 0, -1);
+    want(2, 1702, 2'd0, 0, -1);
     want(2, 1707, 2'd0, 1, -1);
     want_event(3'd4, 32'd1700, 32'd0);
     wait_lines();
@@ -1145,7 +1144,7 @@ module tb_ab_arbiter;
     compare_all("demoted A beside B's single gaps fills the slots, A's 1707 fails, B's copy 30 cycles behind");
     check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
     check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
-    check(stat_count[6] == 1, $sformatf("%0d demotions, expected 1", stat_count[6]));
+    check(stat_count[6] == 2, $sformatf("%0d demotions, expected 2", stat_count[6]));
   endtask
 
   // --------------------------------------------------------------------------
