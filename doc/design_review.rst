@@ -352,10 +352,11 @@ H1   serious  A demoted, B up but silent. A's N-1 ends bad, so E      A full win
               fill the slots. With 100-byte payloads A's N+63 ends
               after about 84 us and restarts the numbering, which
               discards the four good held copies and reports no gap.
-H2   minor    A demoted and B in lockstep; B loses E. A's E+1 ends    A release ends the demotion only when the     unit tests
-              good and B's E+1 passes, so the demotion ended at a     other line has not passed E, is up, has not   ``single_gap_held_demoted``,
-              single-line gap of B.                                   failed E and has no first copy in flight      ``single_gap_standby_demoted``
-                                                                      (ab_arbiter 11).
+H2   minor    A demoted and B in lockstep; B loses E. A's E+1 ends    None. Every scan release ends the demotion,   unit tests
+              good and B's E+1 passes, so the demotion ended at a     because a demotion kept across such gaps      ``single_gap_held_demoted``,
+              single-line gap of B.                                   fills the slots with queued reissues and      ``single_gap_standby_demoted``,
+                                                                      loses a packet. The cost is a retract and a   ``single_gaps_slots_full``
+                                                                      reissue (ab_arbiter 11 and 15).
 H3   wording  Interface 4.3, specification 8.1 and datasheet 15       Aligned with datasheet 5, 6.2 and 11.         documents only
               disagreed with datasheet 5, 6.2 and 11 on when the
               line's copies are first copies, on the demotion run and
@@ -377,9 +378,9 @@ M1   serious  As H1, but the demoted line's copy of E+63 fails its    The window
               discarding the good held copies.                        (ab_arbiter 7). Good held copies are still
                                                                       discarded at a restart by a line that skips
                                                                       two or more packets while E waits.
-M2   minor    A single-line gap of B just before a pause longer than  A timer release ends the demotion only if the unit test ``single_gap_pause_demoted``
-              GAP_TIMEOUT ends the demotion through the timer         other line has not passed E-1 either          (``ab_arbiter``)
-              release.                                                (ab_arbiter 11).
+M2   minor    A single-line gap of B just before a pause longer than  None, for the reason given under H2           unit test ``single_gap_pause_demoted``
+              GAP_TIMEOUT ends the demotion through the timer         (ab_arbiter 11).                              (``ab_arbiter``)
+              release.
 M3   wording  Interface 4.3 gave only the release after an own-line   Interface 4.3 and specification 8.1 name the  documents only
               good end, and specification 8.1 did not cover copies    timer and window releases.
               held behind a missing packet.

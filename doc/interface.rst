@@ -811,19 +811,16 @@ is the first copy. A kept copy of a demoted line is reissued once the other
 line has passed the packet, is down or has failed it, once the demoted line
 has ended a later copy good, after ``GAP_TIMEOUT``, or once the window is
 full (the packet 63 places later is settled, or a header 63 or 64 places
-later has been taken). A reissue made for one of the last three reasons
-while the other line has not passed the packet, is up, has not failed it and
-has no first copy in flight also ends the demotion. A reissue after
-``GAP_TIMEOUT`` alone ends it only if the other line has not passed the
-packet before it either. From then on the line's
+later has been taken). Every such reissue also ends the demotion, because
+the other line has lost the packet. From then on the line's
 copies are judged by rules 1 to 4 and 6 of ``ab_arbiter`` datasheet 5, so a
 copy of a packet with the other line's copy in flight is still kept, and one
 of a settled packet is dropped. A copy whose header the arbiter takes within
 10 cycles of the releasing end token, plus 4 for each line event taken
 first, is still kept as a demoted line's copy (``ab_arbiter`` datasheet 11).
-After a reissue by ``GAP_TIMEOUT`` or a full window the demotion ends in the
-act of the scan that makes the reissue, and a header taken before that act
-is still kept as a demoted line's copy.
+After a reissue for any other reason the demotion ends in the act of the
+scan that makes the reissue, and a header taken before that act is still
+kept as a demoted line's copy.
 The demotion otherwise ends after ``DEMOTION_RUN`` copies of the line, of any
 role, have ended good in a row while the line was live.
 

@@ -484,11 +484,8 @@ it does, and no line is demoted. A good first copy settles its packet and demote
 that line's last failed first copy was the same packet. Demoting one line
 clears the demotion of the other, and no line is demoted while the other is
 down. A demoted line is promoted after its demotion run of good copies of any
-role, or when the scan reissues a held copy of it because the line has ended
-a later copy good, the gap timeout has run or the window is full, while the
-other line has not passed the packet, is up, has not failed it and has no
-first copy in flight. After the gap timeout alone the other line must not
-have passed the packet before it either.
+role, or when the scan reissues a held copy of it for any reason, because
+the other line has then lost that packet.
 
 A line has passed every packet up to its newest copy that ended good, in any
 role. The arbiter then scans the expected packet E in packet order. A held

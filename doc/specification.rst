@@ -613,20 +613,18 @@ line's copy of its packet passes. It is reissued on context 2 instead once
 the other line has passed the packet, is down or has failed the packet, once
 the demoted line has ended a later copy good, or once the silent-line limit
 above (100 us or 63 later packets) has been reached. The demotion ends when the line
-has ended 16 copies in a row good, of any role, or when such a reissue is
-made while the other line has not passed the packet, is up, has not failed
-it and has no first copy in flight. After the 100 us limit alone the other
-line must not have passed the packet before it either. The other line's
-upstream has then stopped or lags by more than a packet, and a
-single-packet gap on a line that keeps pace does not end the demotion, also
-before a quiet period. When that upstream stops while its PHY stays up, the
-copies already stored leave one packet after they arrived, or, when the
-packet ahead of them is missing on both lines, once the window is full or
-the 100 us limit has run. The demoted line's later copies go first, and none
-is lost unless the demoted line skips two or more packets meanwhile, which
-restarts the numbering and discards the stored copies. The
-line is demoted again on its next failure while the other line's copy is
-intact.
+has ended 16 copies in a row good, of any role, or at every such reissue,
+because the other line has then lost the packet. This holds whether the
+other line keeps pace with single-packet gaps, lags by more than a packet,
+pauses or has stopped. The demoted line's later copies then go first, so a
+packet lost on the other line costs one reissue and not a standby slot for
+every later packet. When the other line's upstream stops while its PHY
+stays up, the copies already stored leave one packet after they arrived,
+or, when the packet ahead of them is missing on both lines, once the window
+is full or the 100 us limit has run. None is lost unless the demoted line
+skips two or more packets meanwhile, which restarts the numbering and
+discards the stored copies. The line is demoted again on its next failure
+while the other line's copy is intact.
 
 8.2 Decoding
 ------------
@@ -741,6 +739,65 @@ slots that no lookup needs. The reissued copy is then checked with late
 allowed, once every restore of its copy has been sent. A checker neither
 requests nor keeps the reissue token while it has restores to send or a
 failed end waiting, so the other channels can reissue during its replay.
+
+A channel repairs failed first copies only as fast as the card reissues
+them. Its four standby slots are shared by stored copies and queued
+reissues, and a queued reissue keeps its slot until the decoder has taken
+its end token, which follows its last entries into the checker. The card
+checks one reissued entry per round trip of the single reissue token (8.6).
+The terms of one round trip on an idle link are listed in the following
+table.
+
+=============================================== ================ ============== ============================
+Step                                            Cycles           ns             Source
+=============================================== ================ ============== ============================
+token home to ``tok_gnt``                       1 decode         10.7           ``envelope_buffer`` 5
+grant to lookup sent                            1 to 2 decode    10.7 to 21.3   ``seq_check`` 4.5 and 6
+lookup to verdict taken                         15 to 18 decode  160.0 to 192.0 ``seq_check`` 6
+verdict to ``chk_valid``                        2 decode         21.3           ``seq_check`` 6
+packer                                          3 decode         32.0           ``packer`` 5
+write pipeline and descriptor crossing          none             41.3 to 67.4   10.2
+descriptor taken to frame started               4 link           26.7           ``ring_manager`` 5 and 6.8
+(``tok_return``)
+``tok_return`` to token home                    3 to 4 decode    32.0 to 42.7   ``envelope_buffer`` 5
+round trip ``t``                                                 335 to 414
+=============================================== ================ ============== ============================
+
+Each frame that leaves the link ahead of the reissued envelope adds 60 ns
+to ``t``, and a checker that is replaying a failed copy's log takes no
+token. The token is granted to the requesting channels in turn, so while
+``k`` channels reissue, each gets one round trip in ``k``. A reissue of
+``E`` entries therefore keeps its slot for about ``E x k x t`` after the
+replay of the failed copy's log, less the six items that the checker
+buffers. For a 44-entry packet (1,452-byte payload, 1,518 byte times or
+12.1 us on the wire) that is 14.7 to 18.2 us with ``k = 1`` and 44.2 to
+54.7 us with ``k = 3``.
+
+A failed first copy is repaired only if its standby copy found a free slot
+when its header arrived, so at most three earlier reissues of the channel
+may still hold slots at that moment. The capacity limit is therefore:
+
+- Sustained, a channel's failed first copies must be at least
+  ``E x k x t`` apart, the time their reissues take.
+- A run of closer failures is absorbed only while no more than three
+  reissues of the channel are queued when the next failing copy's standby
+  copy arrives.
+
+When all three channels fail 44-entry packets back to back at wire rate
+(``k = 3``), a channel's first reissue becomes ready after its packet has
+ended (12.1 us) and its log has been replayed (about 4.8 us), and it holds
+its slot until about 61 to 72 us, less the buffered entries. The fifth
+failing packet's standby copy arrives 400 ns behind its first copy at
+49.0 us, finds the four slots held by the reissues of the first four, and
+is dropped as a buffer full drop, so that packet is lost. A channel that alone fails every such packet falls
+behind by 2.6 to 6.1 us a packet (14.7 to 18.2 us of reissue against 12.1
+us of packet), so a long enough run of failures fills its slots as well.
+In the top-level runs on 8b6ccc9, consecutive reissued envelopes of a
+channel that reissued alone (``fcs_first``, ``fcs_standby``) left the link
+pins 360 to 480 ns apart, 420 ns at the median, because a frame starts only
+on a 60 ns link frame. With all three channels reissuing (``lat_fail_run``,
+``a4_demoted_repair``) the median was 1,260 ns, three round trips. The
+example above keeps its result with these figures.
 
 8.5 Lanes and the pool
 ----------------------

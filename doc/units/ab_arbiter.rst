@@ -219,8 +219,8 @@ actions, in this order:
    E's first copy has failed, the held copy's own line has ended a later
    copy with status 0 while live, the wait timer has reached
    ``GAP_TIMEOUT``, or the window is full. Step 3 has already made sure
-   that no copy of E is in flight on the other line. The reissue can also
-   end the held copy's line's demotion (section 11).
+   that no copy of E is in flight on the other line. The reissue ends the
+   demotion of the held copy's line (section 11).
 5. If no copy of E exists, E is a gap when both lines have passed it, when
    one line has passed it and the other line is down or the wait timer has
    reached ``GAP_TIMEOUT``, or when the window is full. E then advances by
@@ -279,7 +279,10 @@ Reissues leave in the order they were queued. The reader sends the copy's
 beats on context 2 with ``ctx2_seq``, ``ctx2_line`` and ``ctx2_time`` of the
 stored copy, then an end token with status 0, and frees the slot when the
 end token has been queued. Context 2 may be held back by the decoder for any
-time, and queued copies keep their slots meanwhile.
+time, and queued copies keep their slots meanwhile. How fast the card
+reissues, and so how many failed first copies a channel can repair before
+its queued reissues hold every slot, is derived in the specification,
+section Late FCS failure.
 
 8.3 Reissue timing
 ------------------
@@ -366,48 +369,33 @@ The demotion ends in either of two ways:
 - The line has ended ``DEMOTION_RUN`` copies in a row with status 0,
   whatever their role. A bad status restarts the count, and only ends taken
   while the line is live count.
-- The scan reissues a held copy of the line (step 4 of section 7) because
-  the line has ended a later copy with status 0 while live, because the wait
-  timer has reached ``GAP_TIMEOUT`` or because the window is full, and the
-  other line gives no sign of delivering. That is, the other line has not
-  passed E, is up, has not failed E and has no first copy in flight. When
-  the wait timer is the only reason, the other line must not have passed
-  E - 1 either.
+- The scan reissues a held copy of the line (step 4 of section 7), for any
+  of the reasons listed there.
 
-The second way covers a line whose upstream stops while its PHY stays up,
-or that lags the demoted line by more than one packet. Such a line is
-neither down nor passing the demoted line's packets. The demoted line's
-first held copy is reissued once E reaches it and the line has ended a later
-copy good, and the demotion ends with that reissue. Copies of the line that
-are already held are reissued in turn as E reaches them, and the line's
-later copies go first, so its held copies no longer take one slot per packet
-while the reissue token is busy. The line is demoted again by the rule above
-on its next first copy that fails while the other line's copy is intact.
-
-A single-line gap on the other line keeps the demotion. When that line runs
-within one packet of the demoted line and loses E, its copy of E + 1 is in
-flight or has passed by the time the scan reissues the demoted line's held
-copy of E, so the line stays demoted. A gap of two or more packets on the
-other line leaves it without a first copy in flight at that scan, and it
-then ends the demotion like a pause of that line.
+At that reissue the held copy is the only good copy of E. A copy of E that
+passed would have settled it, and a first copy of E in flight or a standby
+copy still being written makes the scan wait. The other line has therefore
+lost E, and the demotion ends whether that line keeps pace with
+single-packet gaps, lags by more than one packet, pauses or has stopped with
+its PHY up. Copies of the line that are already held are
+reissued in turn as E reaches them, and the line's later copies go first.
+A packet that the other line loses then costs one queued reissue, not one
+held slot for every later packet while the reissue token is busy. The line
+is demoted again by the rule above on its next first copy that fails while
+the other line's copy is intact.
 
 With the control idle, the demotion flag is cleared 10 cycles after the
 releasing end token enters its line port, 6 cycles before the context takes
 the reissue's first beat (section 8.3), and each line event that the
 control takes first delays it by 4 cycles. A copy whose header the control
 takes before then is still given the role of a demoted line's copy. After a
-release by the timer or a full window the flag is cleared in the act of the
-scan that reissues the copy.
+release for any other reason the flag is cleared in the act of the scan
+that reissues the copy.
 
 The last copy held before a pause of its own line has no later good end to
 release it. It waits at E for the other line's pass or for the wait timer,
 so it is reissued at most ``GAP_TIMEOUT`` cycles (100 µs at reset) after E
-reaches it. A release by the timer ends the demotion when the other line is
-idle as above and has missed at least E - 1 and E, so copies held one at a
-time across pauses do not fill the slots with queued reissues. A single-line
-gap of the other line just before a quiet period keeps the demotion. If
-that line has stopped instead, the release of the next held copy ends it,
-so one more reissue is queued.
+reaches it, and that reissue ends the demotion as well.
 
 12. Numbering
 =============
@@ -508,18 +496,16 @@ a context held for a whole packet.
   and the last held copy before a pause waits for the bound of section 11.
 - While the other line lags by more than one packet, a demoted line's held
   copy is reissued one packet after it arrived rather than waiting for the
-  other line's copy. That reissue ends the demotion, because every further
-  held copy would become a queued reissue that keeps its slot until the
-  card's one reissue token has sent it. Once such copies fill the four
-  slots, the demoted line's next copy goes first for want of a slot, and if
-  it fails, the other line's intact copy finds no slot and the packet is
-  lost. A release by the wait timer ends the demotion for the same reason,
-  but only when the other line has missed E - 1 as well. A single-line gap
-  just before a quiet period would otherwise end the demotion like a pause.
-- A reissue ends the demotion only while the other line shows no sign of
-  delivering (section 11). A line that corrupts every second packet would
-  otherwise go first again after every single-line gap on the other line,
-  and its next corrupt first copy would cost a retract and a reissue.
+  other line's copy.
+- Every reissue of a demoted line's held copy by the scan ends the
+  demotion. A line kept demoted would turn every packet that the other line
+  loses into a queued reissue that keeps its slot until the card's one
+  reissue token has sent it. Once such reissues fill the four slots, the
+  demoted line's next copy goes first for want of a slot, and if it fails,
+  the other line's intact copy finds no slot and the packet is lost. The
+  cost of the rule is latency, not loss. A line that corrupts every second
+  packet goes first again after each single-line gap of the other line, and
+  its next corrupt first copy costs a retract and a reissue.
 - A full window releases E like the wait timer rather than letting the next
   pass restart the numbering. Both lose E if its copy was still to come,
   but the restart would also discard the held copies behind E and report no
@@ -527,9 +513,11 @@ a context held for a whole packet.
   because a failed or lost E + 63 would otherwise never fill the window.
   Held copies are still discarded at a restart rather than reissued.
 - Copies under rules 2, 4 and 5 take any free slot. A slot kept free for
-  rule 2 would cover only the first failure of a run, because a demoted
+  rule 2, for example by storing a demoted line's copy only while two slots
+  are free, would cover only the first failure of a run, because a demoted
   line's copy that goes first and fails makes its packet's repair a queued
-  reissue that keeps a slot. A repeat gives up its slot when the standby
+  reissue that keeps a slot. It would also put a count of free slots on the
+  header role path. A repeat gives up its slot when the standby
   copy beside it ends good, and keeps it as the queued reissue when that
   copy ends bad (section 6.2). While that standby copy is still arriving,
   neither line can bring a copy under rule 2, because the standby copy's
