@@ -375,19 +375,20 @@ The demotion ends in either of two ways:
 At that reissue the held copy is the only good copy of E. A copy of E that
 passed would have settled it, and a first copy of E in flight or a standby
 copy still being written makes the scan wait. The other line has therefore
-lost E, and the demotion ends whether that line keeps pace with
-single-packet gaps, lags by more than one packet, pauses or has stopped with
-its PHY up. Copies of the line that are already held are
-reissued in turn as E reaches them, and the line's later copies go first.
-A packet that the other line loses then costs one queued reissue, not one
-held slot for every later packet while the reissue token is busy. The line
-is demoted again by the rule above on its next first copy that fails while
-the other line's copy is intact.
+not delivered E, and the demotion ends whether that line keeps pace with
+single-packet gaps, lags by more than one packet, pauses or has stopped
+with its PHY up. Copies of the line that are already held are reissued in
+turn as E reaches them, and the line's later copies go first. A packet that
+the other line loses then costs one queued reissue, not one held slot for
+every later packet while the reissue token is busy. The line is demoted
+again by the rule above on its next first copy that fails while the other
+line's copy is intact.
 
-With the control idle, the demotion flag is cleared 10 cycles after the
-releasing end token enters its line port, 6 cycles before the context takes
-the reissue's first beat (section 8.3), and each line event that the
-control takes first delays it by 4 cycles. A copy whose header the control
+When the release follows a later good end of the held copy's own line and
+the control is idle, the demotion flag is cleared 10 cycles after that end
+token enters its line port, 6 cycles before the context takes the
+reissue's first beat (section 8.3), and each line event that the control
+takes first delays it by 4 cycles. A copy whose header the control
 takes before then is still given the role of a demoted line's copy. After a
 release for any other reason the flag is cleared in the act of the scan
 that reissues the copy.
@@ -503,9 +504,9 @@ a context held for a whole packet.
   reissue token has sent it. Once such reissues fill the four slots, the
   demoted line's next copy goes first for want of a slot, and if it fails,
   the other line's intact copy finds no slot and the packet is lost. The
-  cost of the rule is latency, not loss. A line that corrupts every second
-  packet goes first again after each single-line gap of the other line, and
-  its next corrupt first copy costs a retract and a reissue.
+  rule costs latency instead. A line that corrupts every second packet goes
+  first again after each single-line gap of the other line, and its next
+  corrupt first copy costs a retract and a reissue.
 - A full window releases E like the wait timer rather than letting the next
   pass restart the numbering. Both lose E if its copy was still to come,
   but the restart would also discard the held copies behind E and report no
@@ -517,9 +518,9 @@ a context held for a whole packet.
   are free, would cover only the first failure of a run, because a demoted
   line's copy that goes first and fails makes its packet's repair a queued
   reissue that keeps a slot. It would also put a count of free slots on the
-  header role path. A repeat gives up its slot when the standby
-  copy beside it ends good, and keeps it as the queued reissue when that
-  copy ends bad (section 6.2). While that standby copy is still arriving,
+  header role path. A repeat gives up its slot when the standby copy beside
+  it ends good, and keeps it as the queued reissue when that copy ends bad
+  (section 6.2). While that standby copy is still arriving,
   neither line can bring a copy under rule 2, because the standby copy's
   line is still sending that copy, so it neither starts another copy nor
   has a first copy in flight.
@@ -543,11 +544,11 @@ a context held for a whole packet.
 16. Resources
 =============
 
-Out of context (run i4 of the arbiter's out-of-context run record) the unit
-takes 2,638 TRELLIS_COMB cells (1,916 LUT4, 213 CCU2C and 31 LUT RAM
-blocks), 1,556 flip-flops and four DP16KD. It meets 125 MHz on seed 1
-(125.16 MHz) and on seed 2 (130.19 MHz). Seeds 3 to 5 were not run on this
-RTL. The budget is 1,800 LUTs and four block RAMs, so the unit is 47% over
-in logic. The early header path costs about 250 LUT4 (the select of the
+Out of context (run i5 of the arbiter's out-of-context run record, RTL of
+8b6ccc9) the unit takes 2,605 TRELLIS_COMB cells (1,883 LUT4, 213 CCU2C and
+31 LUT RAM blocks), 1,554 flip-flops and four DP16KD. It meets 125 MHz on
+seed 1 (130.67 MHz) and seed 3 (129.87 MHz) and misses it on seed 2
+(124.98 MHz). Seeds 4 and 5 were not run on this RTL. The budget is 1,800
+LUTs and four block RAMs, so the unit is 45% over in logic. The early header path costs about 250 LUT4 (the select of the
 header number ahead of the compares, a second read of the window and the
 early role).

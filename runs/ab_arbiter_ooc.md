@@ -472,3 +472,35 @@ taken as placement spread, not as a property of the change. The unit grows
 by 98 LUT sites to 2,638, 47% over the 1,800 of the budget. Seeds 3 to 5
 were not run, hold time was not examined, and the unit was not placed
 inside `feed_core`.
+
+## Demotion end at every scan reissue (i5)
+
+A scan reissue of a held copy now ends its line's demotion whatever the
+other line is doing (`ab_arbiter` datasheet 11). The look flag `c_before`
+and the decide terms `other_idle` and `promote_cause` are gone, and the
+decide register `d_promote` is set on every scan reissue. The header
+select, the early role and the dispatchers are unchanged. The run used the
+flow of the first section with the same Yosys (0.69) and nextpnr (0.11.1)
+for both columns, seeds 1 and 2 side by side and seed 3 after them. The i4
+row was run again from the RTL of `636b831` and gave its recorded figures.
+
+| Run | RTL                                      | LUT4 | CCU2C | LUT RAM | FF   | COMB | Seed 1 | Seed 2 | Seed 3 |
+|-----|------------------------------------------|------|-------|---------|------|------|--------|--------|--------|
+| i4  | as i3, header fills window, E - 1 test   | 1916 | 213   | 31      | 1556 | 2638 | 125.16 | 130.19 | 127.11 |
+| i5  | as i4, every scan reissue ends demotion  | 1883 | 213   | 31      | 1554 | 2605 | 130.67 | 124.98 | 129.87 |
+
+```
+i5 seed 1  line_a.input_queue.write_ptr -> lineA_up term -> line_a.push_lost -> ctx0_ready term -> line_a.input_queue.read_ptr CE
+                                                                    1.84 ns logic, 5.82 ns routing
+i5 seed 2  line_a.push_lost -> line_b.role_now -> line_b.send_first -> ctx1_ready term -> ctx1_status CE
+                                                                    1.84 ns logic, 6.17 ns routing
+Info: Max frequency for clock 'decode_clk': 130.67 MHz (PASS at 125.00 MHz)
+ERROR: Max frequency for clock 'decode_clk': 124.98 MHz (FAIL at 125.00 MHz)
+Info: Max frequency for clock 'decode_clk': 129.87 MHz (PASS at 125.00 MHz)
+```
+
+The unit is 33 LUT4 smaller. Seed 2 misses 125 MHz by 0.02 MHz on a
+dispatcher path that the change does not touch, with the logic depth of i1
+to i4, so the swap between seeds 1 and 2 is taken as placement spread.
+Seeds 4 and 5 were not run, hold time was not examined, and the unit was
+not placed inside `feed_core`.
