@@ -72,7 +72,7 @@ file mentions a bad FCS, among them `a2_demoted_full`, `a4_demoted_repair`,
 run i5 of the arbiter's out-of-context run record.
 
 Six unit tests expected the old rule, and their expectations were changed
-where the new rule demands it. The failed checks of the branch testbench on
+where the new rule demands it. The failed checks of this testbench on
 each RTL are counted in the following table.
 
 | Test                         | 636b831 RTL | 8b6ccc9 | Change of expectation                                  |
