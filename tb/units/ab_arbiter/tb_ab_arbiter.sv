@@ -362,6 +362,25 @@ module tb_ab_arbiter;
   endtask
 
   // ==========================================================================
+  // Shared reissue token
+  // ==========================================================================
+  // While token_hold is above 0, every reissue offered on context 2 waits that
+  // many cycles before its first beat is taken, as while the other channels'
+  // reissues hold the card's one reissue token.
+  int token_hold = 0;
+
+  initial forever begin
+    @(negedge clk);
+    if (token_hold > 0 && ctx_valid[2] && ctx_first[2] && !ctx_ready[2]) begin
+      repeat (token_hold - 1) @(negedge clk);
+      ctx_ready[2] = 1'b1;
+      do @(negedge clk); while (!(ctx_valid[2] && ctx_end[2]));
+      @(negedge clk);
+      ctx_ready[2] = 1'b0;
+    end
+  end
+
+  // ==========================================================================
   // Expected results
   // ==========================================================================
   int          want_count [0:2];
@@ -1149,6 +1168,88 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // A's copy of "first" fails and A is demoted. A then sends the next 14
+  // packets back to back at wire rate with B 38 cycles (400 ns) behind, except
+  // that B never sends the packets of "lost_on_b" and A's copies of
+  // "bad_on_a" fail. Every reissue waits "wait_us" for the token, so queued
+  // reissues keep their slots for about that long. Every packet must arrive
+  // once, a packet that A failed from B's copy, with no buffer full drop and
+  // no packet gap event.
+  task automatic test_demoted_gaps(input string name, input int first, input bit [15:0] lost_on_b,
+                                   input bit [15:0] bad_on_a, input int wait_us);
+    int base;
+    int p;
+    int index;
+    int good;
+    int delivered_line;
+    string seen;
+    fresh($sformatf("%s_%0dus", name, wait_us), 1449);
+    ctx_ready[2] = 1'b0;
+    token_hold = (wait_us * 3000 + 31) / 32;
+
+    // 1,452 payload bytes and 66 of framing take 12,144 ns on the wire
+    p = 1139;
+    base = cycle + 10;
+    index = add_copy(0, first - 1, base, 2'd0, -1, 3);
+    index = add_copy(1, first - 1, base + 38, 2'd0, -1, 3);
+    index = add_copy(0, first, base + p, 2'd1, -1, 3);
+    index = add_copy(1, first, base + p + 38, 2'd0, -1, 3);
+    for (int k = 1; k < 15; k++) begin
+      index = add_copy(0, first + k, base + (k + 1) * p, bad_on_a[k] ? 2'd1 : 2'd0, -1, 3);
+      if (!lost_on_b[k]) index = add_copy(1, first + k, base + (k + 1) * p + 38, 2'd0, -1, 3);
+    end
+    wait_lines();
+    settle(token_hold + 1000);
+
+    // Each packet once and whole
+    for (int seq = first - 1; seq < first + 15; seq++) begin
+      good = 0;
+      delivered_line = -1;
+      seen = "";
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < pkt_count[c] && i < MAX_PACKETS; i++)
+          if (pkt_seq[c][i] == seq) begin
+            seen = {seen, $sformatf(" context %0d line %0d status %0d,", c, pkt_line[c][i], pkt_status[c][i])};
+            if (pkt_status[c][i] == 2'd0) begin
+              good++;
+              delivered_line = pkt_line[c][i];
+              check(pkt_bad[c][i] == 0 && pkt_bytes[c][i] == length_of(seq) &&
+                    pkt_time[c][i] == time_of(seq, pkt_line[c][i]),
+                    $sformatf("%0d on context %0d has %0d bytes (%0d wrong) and time %08h, expected %0d bytes",
+                              seq, c, pkt_bytes[c][i], pkt_bad[c][i], pkt_time[c][i], length_of(seq)));
+            end
+          end
+      check(good == 1, $sformatf("%0d delivered %0d times, expected once (seen:%s)", seq, good, seen));
+      if (good == 1 && (seq == first || bad_on_a[seq - first]))
+        check(delivered_line == 1, $sformatf("%0d delivered from line %0d, but only B's copy is intact",
+                                             seq, delivered_line));
+    end
+
+    // Nothing else on the contexts
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < pkt_count[c] && i < MAX_PACKETS; i++)
+        check(pkt_seq[c][i] >= first - 1 && pkt_seq[c][i] < first + 15,
+              $sformatf("context %0d carried %0d, which was never sent", c, pkt_seq[c][i]));
+      check(stray_words[c] == 0, $sformatf("context %0d had %0d words outside a packet", c, stray_words[c]));
+    end
+    check(!ctx_valid[2], "a reissue still waits on context 2");
+    check(line_not_ready == 0, $sformatf("a line not ready in %0d cycles outside reset", line_not_ready));
+
+    // Events and statistics
+    seen = "";
+    for (int i = 0; i < evt_total && i < 16; i++)
+      seen = {seen, $sformatf(" (%0d %0d %0d)", evt_kinds[i], evt_seqs[i], evt_counts[i])};
+    check(evt_total == 1 && evt_kinds[0] == 3'd4 && evt_seqs[0] == first - 1,
+          $sformatf("%0d events, expected the channel reset at %0d alone (seen:%s)", evt_total, first - 1, seen));
+    check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+    check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+    $display("INFO [%s] %0d reissues, %0d demotions, %0d buffer full drops", test_name,
+             stat_count[4], stat_count[6], stat_count[9]);
+    token_hold = 0;
+    ctx_ready[2] = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
   // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
   // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
@@ -1454,6 +1555,12 @@ module tb_ab_arbiter;
     test_single_gap_demoted();
     test_single_gap_pause();
     test_single_gaps_slots_full();
+    test_demoted_gaps("demoted_gaps", 1901, 16'h0AAA, 16'h6000, 45);
+    test_demoted_gaps("demoted_gaps", 2001, 16'h0AAA, 16'h6000, 48);
+    test_demoted_gaps("demoted_gaps", 2101, 16'h0AAA, 16'h6000, 50);
+    test_demoted_gaps("demoted_gaps", 2201, 16'h0AAA, 16'h6000, 52);
+    test_demoted_gaps("demoted_even_gaps", 2301, 16'h1554, 16'h6000, 52);
+    test_demoted_gaps("demoted_mixed_gaps", 2401, 16'h0A52, 16'h6000, 45);
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();
