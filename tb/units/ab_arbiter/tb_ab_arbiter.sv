@@ -1168,21 +1168,75 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // Every packet from "lowest" on arrives once and whole, one marked in
+  // "only_a" or "only_b" from that line's copy. Nothing else may reach the
+  // contexts, the channel reset at "lowest" must be the only event, and no
+  // copy may be dropped for want of a slot.
+  task automatic check_each_once(input int lowest, input int count, input bit [15:0] only_a,
+                                 input bit [15:0] only_b);
+    int good;
+    int delivered_line;
+    string seen;
+
+    // Each packet once and whole
+    for (int seq = lowest; seq < lowest + count; seq++) begin
+      good = 0;
+      delivered_line = -1;
+      seen = "";
+      for (int c = 0; c < 3; c++)
+        for (int i = 0; i < pkt_count[c] && i < MAX_PACKETS; i++)
+          if (pkt_seq[c][i] == seq) begin
+            seen = {seen, $sformatf(" context %0d line %0d status %0d,", c, pkt_line[c][i], pkt_status[c][i])};
+            if (pkt_status[c][i] == 2'd0) begin
+              good++;
+              delivered_line = pkt_line[c][i];
+              check(pkt_bad[c][i] == 0 && pkt_bytes[c][i] == length_of(seq) &&
+                    pkt_time[c][i] == time_of(seq, pkt_line[c][i]),
+                    $sformatf("%0d on context %0d has %0d bytes (%0d wrong) and time %08h, expected %0d and %08h",
+                              seq, c, pkt_bytes[c][i], pkt_bad[c][i], pkt_time[c][i], length_of(seq),
+                              time_of(seq, pkt_line[c][i])));
+            end
+          end
+      check(good == 1, $sformatf("%0d delivered %0d times, expected once (seen:%s)", seq, good, seen));
+      if (good == 1 && (only_a[seq - lowest] || only_b[seq - lowest]))
+        check(delivered_line == only_b[seq - lowest],
+              $sformatf("%0d delivered from line %0d, but only line %0d's copy is intact",
+                        seq, delivered_line, only_b[seq - lowest]));
+    end
+
+    // Nothing else on the contexts
+    for (int c = 0; c < 3; c++) begin
+      for (int i = 0; i < pkt_count[c] && i < MAX_PACKETS; i++)
+        check(pkt_seq[c][i] >= lowest && pkt_seq[c][i] < lowest + count,
+              $sformatf("context %0d carried %0d, which was never sent", c, pkt_seq[c][i]));
+      check(stray_words[c] == 0, $sformatf("context %0d had %0d words outside a packet", c, stray_words[c]));
+    end
+    check(!ctx_valid[2], "a reissue still waits on context 2");
+    check(line_not_ready == 0, $sformatf("a line not ready in %0d cycles outside reset", line_not_ready));
+
+    // Events and statistics
+    seen = "";
+    for (int i = 0; i < evt_total && i < 16; i++)
+      seen = {seen, $sformatf(" (%0d %0d %0d)", evt_kinds[i], evt_seqs[i], evt_counts[i])};
+    check(evt_total == 1 && evt_kinds[0] == 3'd4 && evt_seqs[0] == lowest,
+          $sformatf("%0d events, expected the channel reset at %0d alone (seen:%s)", evt_total, lowest, seen));
+    check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
+    check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
+    $display("INFO [%s] %0d reissues, %0d demotions, %0d buffer full drops", test_name,
+             stat_count[4], stat_count[6], stat_count[9]);
+  endtask
+
+  // --------------------------------------------------------------------------
   // A's copy of "first" fails and A is demoted. A then sends the next 14
   // packets back to back at wire rate with B 38 cycles (400 ns) behind, except
   // that B never sends the packets of "lost_on_b" and A's copies of
   // "bad_on_a" fail. Every reissue waits "wait_us" for the token, so queued
-  // reissues keep their slots for about that long. Every packet must arrive
-  // once, a packet that A failed from B's copy, with no buffer full drop and
-  // no packet gap event.
+  // reissues keep their slots for about that long.
   task automatic test_demoted_gaps(input string name, input int first, input bit [15:0] lost_on_b,
                                    input bit [15:0] bad_on_a, input int wait_us);
     int base;
     int p;
     int index;
-    int good;
-    int delivered_line;
-    string seen;
     fresh($sformatf("%s_%0dus", name, wait_us), 1449);
     ctx_ready[2] = 1'b0;
     token_hold = (wait_us * 3000 + 31) / 32;
@@ -1200,51 +1254,38 @@ module tb_ab_arbiter;
     end
     wait_lines();
     settle(token_hold + 1000);
+    check_each_once(first - 1, 16, {lost_on_b[14:0], 1'b0}, {bad_on_a[14:1], 1'b1, 1'b0});
+    token_hold = 0;
+    ctx_ready[2] = 1'b1;
+  endtask
 
-    // Each packet once and whole
-    for (int seq = first - 1; seq < first + 15; seq++) begin
-      good = 0;
-      delivered_line = -1;
-      seen = "";
-      for (int c = 0; c < 3; c++)
-        for (int i = 0; i < pkt_count[c] && i < MAX_PACKETS; i++)
-          if (pkt_seq[c][i] == seq) begin
-            seen = {seen, $sformatf(" context %0d line %0d status %0d,", c, pkt_line[c][i], pkt_status[c][i])};
-            if (pkt_status[c][i] == 2'd0) begin
-              good++;
-              delivered_line = pkt_line[c][i];
-              check(pkt_bad[c][i] == 0 && pkt_bytes[c][i] == length_of(seq) &&
-                    pkt_time[c][i] == time_of(seq, pkt_line[c][i]),
-                    $sformatf("%0d on context %0d has %0d bytes (%0d wrong) and time %08h, expected %0d bytes",
-                              seq, c, pkt_bytes[c][i], pkt_bad[c][i], pkt_time[c][i], length_of(seq)));
-            end
-          end
-      check(good == 1, $sformatf("%0d delivered %0d times, expected once (seen:%s)", seq, good, seen));
-      if (good == 1 && (seq == first || bad_on_a[seq - first]))
-        check(delivered_line == 1, $sformatf("%0d delivered from line %0d, but only B's copy is intact",
-                                             seq, delivered_line));
+  // --------------------------------------------------------------------------
+  // Six packets back to back at wire rate, each with a first copy that fails
+  // and an intact copy 38 cycles (400 ns) behind on the other line. A leads
+  // the first, third and fifth and B the others, so each failure moves the
+  // demotion to the failing line. Every reissue waits "wait_us" for the
+  // token, so up to four are queued when the fifth first copy fails.
+  task automatic test_failing_run(input int first, input int wait_us);
+    int base;
+    int p;
+    int index;
+    int lead;
+    fresh($sformatf("failing_run_%0dus", wait_us), 1449);
+    ctx_ready[2] = 1'b0;
+    token_hold = (wait_us * 3000 + 31) / 32;
+
+    p = 1139;
+    base = cycle + 10;
+    index = add_copy(0, first - 1, base, 2'd0, -1, 3);
+    index = add_copy(1, first - 1, base + 38, 2'd0, -1, 3);
+    for (int k = 0; k < 6; k++) begin
+      lead = k % 2;
+      index = add_copy(lead, first + k, base + (k + 1) * p, 2'd1, -1, 3);
+      index = add_copy(1 - lead, first + k, base + (k + 1) * p + 38, 2'd0, -1, 3);
     end
-
-    // Nothing else on the contexts
-    for (int c = 0; c < 3; c++) begin
-      for (int i = 0; i < pkt_count[c] && i < MAX_PACKETS; i++)
-        check(pkt_seq[c][i] >= first - 1 && pkt_seq[c][i] < first + 15,
-              $sformatf("context %0d carried %0d, which was never sent", c, pkt_seq[c][i]));
-      check(stray_words[c] == 0, $sformatf("context %0d had %0d words outside a packet", c, stray_words[c]));
-    end
-    check(!ctx_valid[2], "a reissue still waits on context 2");
-    check(line_not_ready == 0, $sformatf("a line not ready in %0d cycles outside reset", line_not_ready));
-
-    // Events and statistics
-    seen = "";
-    for (int i = 0; i < evt_total && i < 16; i++)
-      seen = {seen, $sformatf(" (%0d %0d %0d)", evt_kinds[i], evt_seqs[i], evt_counts[i])};
-    check(evt_total == 1 && evt_kinds[0] == 3'd4 && evt_seqs[0] == first - 1,
-          $sformatf("%0d events, expected the channel reset at %0d alone (seen:%s)", evt_total, first - 1, seen));
-    check(stat_count[9] == 0, $sformatf("%0d buffer full drops, expected 0", stat_count[9]));
-    check(stat_count[5] == 0, $sformatf("%0d packet gap events, expected 0", stat_count[5]));
-    $display("INFO [%s] %0d reissues, %0d demotions, %0d buffer full drops", test_name,
-             stat_count[4], stat_count[6], stat_count[9]);
+    wait_lines();
+    settle(token_hold + 1000);
+    check_each_once(first - 1, 7, 16'b0101_0100, 16'b0010_1010);
     token_hold = 0;
     ctx_ready[2] = 1'b1;
   endtask
@@ -1561,6 +1602,8 @@ module tb_ab_arbiter;
     test_demoted_gaps("demoted_gaps", 2201, 16'h0AAA, 16'h6000, 52);
     test_demoted_gaps("demoted_even_gaps", 2301, 16'h1554, 16'h6000, 52);
     test_demoted_gaps("demoted_mixed_gaps", 2401, 16'h0A52, 16'h6000, 45);
+    test_failing_run(2501, 45);
+    test_failing_run(2601, 52);
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();

@@ -104,7 +104,7 @@ Each row gives the issue and its reason. The rows that
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
-| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the reference model rejects such scenarios; unit test `single_gaps_slots_full` (a demoted line beside single-line gaps of the other line, context 2 held back) fails on it, and so do the `demoted_gaps` tests, in which a demoted line sends 1,452-byte packets at wire rate beside single-line gaps of the other line while every reissue waits 45 to 52 us for the token (a buffer full drop in each, and a lost packet at 50 and 52 us and in the even and mixed gap patterns) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5) |
+| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the reference model rejects such scenarios; unit test `single_gaps_slots_full` (a demoted line beside single-line gaps of the other line, context 2 held back) fails on it, and so do the `demoted_gaps` tests, in which a demoted line sends 1,452-byte packets at wire rate beside single-line gaps of the other line while every reissue waits 45 to 52 us for the token (a buffer full drop in each, and a lost packet at 50 and 52 us and in the even and mixed gap patterns), and the `failing_run` tests, in which six back-to-back packets each fail their first copy, on alternating lines, and the fifth is lost with four reissues queued; the reference model rejects the `demoted_gaps` input at top level (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5) |
 | K34 | `scripts/mutants.py` counts a planted fault as caught on any failure of its check and does not first show that the check passes on the unmutated tree | CI's own steps run each check on the tree, but a step that already fails would hide a surviving fault |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
