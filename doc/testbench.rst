@@ -1129,3 +1129,84 @@ Scenario                    Case
 A backlogged lane that holds every event index has no scenario. It needs a
 lane with host room and a long queue, which only a link outage can build,
 because a lane without host room holds at most 32 words.
+
+15. Arbiter Unit Testbench
+==========================
+
+``tb/units/ab_arbiter/tb_ab_arbiter.sv`` runs one ``ab_arbiter`` with a
+driver on each line and a monitor on the three contexts and the event port
+(``make test-ab_arbiter``). A line sends one beat every three cycles, which
+is wire rate, and the bytes of a packet follow from its number, so every
+copy on a context is checked on its own.
+
+15.1 Queued Reissues and the Standby Slots
+------------------------------------------
+
+In the tests of this section, context 2 is held for a fixed wait at the
+start of every reissue. The wait stands for the other two channels' reissues
+holding the card's one reissue token, so a queued reissue keeps its standby
+slot for at least that long. Each packet has a payload of 1,449 to 1,452
+bytes, and the packets are sent back to back, one every 1,139 cycles
+(12.144 us), with the second copy 38 cycles (400 ns) behind the first. Each
+test requires that:
+
+- every packet is delivered exactly once, by a first copy that passes or by
+  one reissue, with its bytes and receive time intact
+- a packet whose copy failed on one line is delivered from the other line's
+  copy
+- no other packet reaches a context, and no reissue is still waiting at the
+  end
+- the channel reset event is the only event, and the buffer full drop
+  statistic (bit 9) stays at 0
+
+The inputs are listed in the following table, where N is the first packet
+whose first copy fails.
+
+=========================== =============================================== =========
+Test                        Input                                           Wait (us)
+=========================== =============================================== =========
+``demoted_gaps``            A's copy of N fails and B's passes, so A is     45, 48,
+                            demoted. A sends N + 1 to N + 14, and B loses   50, 52
+                            N + 1, N + 3, N + 5, N + 7, N + 9 and N + 11
+                            alone. A's copies of N + 13 and N + 14 fail.
+``demoted_even_gaps``       As above, but B loses N + 2, N + 4, N + 6,      52
+                            N + 8, N + 10 and N + 12.
+``demoted_mixed_gaps``      As above, but B loses N + 1, N + 4, N + 6,      45
+                            N + 9 and N + 11.
+``failing_run``             The first copies of N to N + 5 all fail. A      45, 52
+                            leads N, N + 2 and N + 4 and B the others, so
+                            the demotion moves to the failing line each
+                            time.
+=========================== =============================================== =========
+
+The results on the RTL of commit ``f16769c`` are listed in the following
+table. Every failure is known miss K33.
+
+=========================== ============= ================= =================
+Run                         Failed checks Buffer full drops Packets lost
+=========================== ============= ================= =================
+``demoted_gaps_45us``       1             1                 none
+``demoted_gaps_48us``       1             1                 none
+``demoted_gaps_50us``       4             2                 N + 14
+``demoted_gaps_52us``       4             3                 N + 14
+``demoted_even_gaps_52us``  4             2                 N + 14
+``demoted_mixed_gaps_45us`` 4             2                 N + 13
+``failing_run_45us``        4             1                 N + 4
+``failing_run_52us``        5             2                 N + 4, N + 5
+=========================== ============= ================= =================
+
+At every buffer full drop in these runs, the four slots held four queued
+reissues, or three and a held copy. A packet was lost where its first copy
+failed after its copy on the other line had been dropped, and it was then
+reported in a packet gap event. ``make test-ab_arbiter`` gave 1,403 passed and
+31 failed, and ``make test-ab_arbiter-icarus`` gave the same. The other 4
+failures are those of ``single_gaps_slots_full``. The line and byte checks,
+which this RTL passes, were seen to fail on scratch copies of
+``ab_standby`` that invert the reissue's line bit (119 failures in these
+runs) or one data bit (73). The checks for a duplicate, for a packet that
+was never sent and for a reissue still waiting have not been seen to fail.
+
+The ``demoted_gaps`` input has no top-level scenario. With channels 1 and 2
+failing the first copies of six packets each, 40 us apart, the reference
+model rejects it with ``a demoted line's copy at 1073.488 us finds a standby
+slot free or not, depending on when a reissue ends`` (K45).
