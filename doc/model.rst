@@ -912,6 +912,10 @@ Scenario                  Envelopes   Contents
                                       44-entry copy
 ``lat_restore_behind``    642         lookups right behind the restore of their
                                       own instrument, three channels at once
+``lat_fail_alternating``  300         a failed copy of 22 entries that alternate
+                                      between two instruments of one write filter
+                                      set, the next packet right behind it, on
+                                      channels 0 and 1
 ``lat_two_first_copies``  188         two first copies at once on channels 0 and
                                       2 and one on channel 1, below the link's
                                       frame rate
@@ -984,6 +988,18 @@ sent (specification 8.4). Closer timing is rejected as depending on a guard.
 The reissue windows open only after these entries, because line B is 8 us
 behind, and in ``s3_failed_ends`` the two failed copies write different
 instruments, so the undo does not depend on the order of their ends.
+
+In ``lat_fail_alternating`` the first X entry of packet 3 comes about 0.9 us
+after the failure, before the last restore of X that the model may send
+(1.07 us for 22 entries). Every restore timing of the guard has undone at
+least one write of X by then (the first at 432 ns at the latest), so the
+entry finds X below 22, the failed copy's last value, and carries the gap
+flag either way. The first Y entry follows 256 ns later and does the same.
+Line B is 2.5 us behind, because a lag within the 500 ns line guard would
+make the first copy depend on the guard. The reissue window of packet 2
+opens with the end of B's copy, 2 us or more after the failure, so the
+reissue finds X and Y newer than all its entries. Packet 3 goes first on
+line A, which the reissue then demotes, so packets 4 and 5 come from line B.
 
 Traffic in ``reset_sys`` resumes at 320 us. The reset at 285.9 us ends
 8.692 us later, and the source and group registers of the six lines then take

@@ -1177,6 +1177,7 @@ static const Counts kCounts[] = {
     {"l4_token_stopped", {3, 3, 3, 3, 3, 3, 3, 19, 54, 54, 51, 53, 52, 52, 52, 52}, 0},
     {"lane_reset_events", {39, 39, 39, 39, 39, 39, 123, 39, 39, 39, 39, 39, 39, 39, 39, 39}, 108},
     {"lat_backlog_drain", {135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135}, 0},
+    {"lat_fail_alternating", {2, 2, 2, 69, 2, 69, 2, 69, 2, 69, 2, 2, 2, 2, 2, 2}, 0},
     {"lat_fail_chains", {96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 69, 69, 69, 69}, 0},
     {"lat_fail_one_chain", {282, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 12, 12, 9}, 0},
     {"lat_fail_random", {228, 228, 227, 227, 227, 228, 228, 228, 228, 228, 227, 225, 225, 224, 225, 224}, 0},
@@ -1566,6 +1567,22 @@ static void test_scenarios(const std::string& cases) {
                              r.envelope.flags() == 0;
                     }),
                     "lat_filter_set: unwritten instruments of chain 7 delivered without flags");
+    } else if (name == "lat_fail_alternating") {
+      // the first X and Y entries after the failure find the undone values,
+      // and the reissue from line B delivers the failed packet late
+      CHECK(p.counts["failed_first_copies"] == 2 && p.counts["reissues"] == 2 && p.counts["demotions"] == 2);
+      CHECK(p.counts["verdict_deliver_gap"] == 4 && p.counts["verdict_deliver_late"] == 44);
+      for (int c = 0; c < 2; ++c) {
+        std::vector<const Record*> live = data_of(c, 3);
+        CHECK(live.size() == 22);
+        for (const Record* r : live)
+          CHECK(r->envelope.flags() == (r->index <= 2 ? kFlagGap : 0) && r->last_byte != 0 && !r->optional);
+        for (uint32_t packet = 4; packet <= 5; ++packet) {
+          std::vector<const Record*> later = data_of(c, packet);
+          CHECK(later.size() == 22);
+          for (const Record* r : later) CHECK(r->envelope.flags() == kFlagLineB && r->last_byte != 0);
+        }
+      }
     } else if (name == "lat_fail_replaying") {
       CHECK(p.counts["failed_first_copies"] == 6 && p.counts["reissues"] == 3);
       for (const Record* r : data_of(0, 5)) CHECK(r->envelope.flags() == 0 && r->last_byte != 0);
