@@ -1109,6 +1109,9 @@ Scenario                    Case
 ``lat_filter_generation``   A failure after 132 copies through one undo-log slot.
 ``lat_fail_replaying``      A second copy fails during the first one's replay.
 ``lat_restore_behind``      Lookups right behind the restore of their own instrument.
+``lat_fail_alternating``    Two instruments alternate in one write filter set, 22 entries
+                            a packet. The next packet's first lookups of both walk the 22
+                            log entries of a failed copy, on channels 0 and 1.
 ``s3_failed_ends``          Two failed copies end in the reverse order of their verdicts.
 ``event_beside_backlog``    Packet gap events while a 16-slot lane drains a backlog beside
                             wire-rate traffic.
@@ -1129,3 +1132,40 @@ Scenario                    Case
 A backlogged lane that holds every event index has no scenario. It needs a
 lane with host room and a long queue, which only a link outage can build,
 because a lane without host room holds at most 32 words.
+
+The sequence unit testbench (``tb/units/seq/tb_seq.sv``) runs the stream of
+``lat_fail_alternating`` into the checker in its test ``live keys after a
+failed alternating copy (700 ns)``. The failed copy of packet N is followed
+by N+1 to N+3 on the other context at wire rate, a key every 24 clocks with
+its entry 18 clocks behind, and the first key of N+1 comes 1 to 1,000 clocks
+after the failed end in 21 rounds. An envelope with no frame ahead reaches
+the link pins at most 571.3 ns after its last byte when its verdict comes 18
+clocks after its key (specification 10.4, idle link with ``d`` of 7), and
+each further clock adds 10.7 ns (specification 10.5). The 128.7 ns left
+allow 12 more clocks, so the test checks that every key of N+1 to N+3 gets
+its verdict within 30 clocks. Frames ahead leave less, so a key within the
+bound can still miss 700 ns at the top level. The test also checks the verdicts on the values from
+before N, and that the restores of each instrument, one to eleven of them,
+take its value back to that before N.
+
+The results on the checker of commit ``636b831`` are listed in the following
+table. The two planted faults were run in scratch copies of the checker
+outside the repository, with the unit test alone.
+
+============================================  ==========================================
+Run                                           Result
+============================================  ==========================================
+``lat_fail_alternating``                      latency 214 passed, 6 failed (the first
+                                              three entries of packet 3 on each
+                                              channel), worst 1,031.4 ns on channel 1
+                                              and 1,013.6 ns on channel 0, compare
+                                              failures other than latency 0
+unit test                                     19 of 21 rounds over 30 clocks (68 to 84),
+                                              18 and 17 clocks at offsets 400 and
+                                              1,000, 11 restores of each instrument
+unit test, sent marks ignored                 up to 16 restores of one instrument, 19
+                                              first lookups read 101 instead of 100, and
+                                              the restores stop above 100
+unit test, head lookup sent without its       38 first lookups read the failed copy's
+walks                                         111, and the restores stop above 100
+============================================  ==========================================

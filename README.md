@@ -64,7 +64,7 @@ reference model.
 | Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
 | Back-end unit testbenches | partly | 41,615 passed, 69 failed, listed misses K5, K62 and K63 |
 | Top-level testbench, short scenarios, against the model | partly | 68 of 69 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_drain`; `lat_gap_events` 661.1, `lat_two_first_copies` and `reset_link` 649.6, `lat_single_lane` 629.6), `tb/top/run_verilator.sh --jobs 4 ci` on `4aaf15f`; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_alternating` at 1,031.4 ns on `636b831`, K24; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_drain`; `lat_gap_events` 661.1, `lat_two_first_copies` and `reset_link` 649.6, `lat_single_lane` 629.6), `tb/top/run_verilator.sh --jobs 4 ci` on `4aaf15f`; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 43,914 LUT4, 4,221 CCU2C, 1,481 LUT RAM blocks, 42,279 flops, 173 block RAMs, 64,522 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S24, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 77%, 173 block RAMs, K8 |
@@ -98,7 +98,7 @@ Each row gives the issue and its reason. The rows that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 928 ns for a copy whose entries crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2), although no scenario misses it (`lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns, `lat_filter_set` and `lat_filter_generation` below 545 ns) | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
+| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 928 ns for a copy whose entries crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2); two instruments that alternate in one write filter set of a failed copy make `lat_fail_alternating` miss it at up to 1,031.4 ns, and the unit test `live keys after a failed alternating copy (700 ns)` miss its bound of 30 clocks from key to verdict at up to 84, on `636b831` (listed misses), while `lat_fail_random` (647.4 ns), `lat_fail_run_sets` (636.5 ns), `lat_filter_set` and `lat_filter_generation` (below 545 ns) meet it | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
 | K27 | `make test-seq-icarus` gives 333 passed and 33 failed (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test and the K5 throughput row), the same checks that failed before the write filter; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
