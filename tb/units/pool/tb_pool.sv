@@ -8,7 +8,7 @@
 
 module tb_pool;
 
-  localparam int MAXE  = 32768;
+  localparam int MAXE  = 65536;
   localparam int LMAX  = 8192;
   localparam int WORDS = 2048;
 
@@ -3047,6 +3047,109 @@ module tb_pool;
   endtask
 
   // ==========================================================================
+  // Backlog drain beside a live head
+  // ==========================================================================
+  localparam int BACKLOG_LANE  = 5;
+  localparam int BACKLOG_WORDS = 24;
+
+  // Lane 5 drains a backlog of 24 words while one live envelope for another
+  // lane is queued at a swept offset from the reader position that gives
+  // the room back. A backlog frame may be committed up to the clock after
+  // the live descriptor's take, when the lane starts to count as live, and
+  // never later (specification 8.6). Commits are not visible at the ports,
+  // so each is bounded from below by the offer of the frame before it plus
+  // two clocks (datasheet 5).
+  task automatic test_backlog_beside_live(input int mode);
+    int live, live_lane, live_frame, position, first, late, worst_ahead;
+    int phase_seen [0:3];
+    string what;
+    if (mode == 1) what = "backlog drains beside a live head, always ready";
+    else what = "backlog drains beside a live head, link_tx-like";
+    begin_test(what);
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, l == BACKLOG_LANE ? 5 : 10);
+      set_auto(l, l != BACKLOG_LANE);
+    end
+    foreach (phase_seen[k]) phase_seen[k] = 0;
+    late = 0;
+    worst_ahead = 0;
+    strict_lanes = 1'b1;
+
+    // Fill the 32-slot ring
+    for (int i = 0; i < 32; i++) void'(send_data(2, BACKLOG_LANE, 1'b0));
+    wait_queued(2000);
+    wait_idle(2000);
+    check(status_lanes[BACKLOG_LANE] == 1'b1, "lane 5 without room after 32 frames");
+
+    for (int offset = 0; offset < 48; offset++) begin
+      int ahead, decision, late_frame;
+      ready_mode = mode;
+
+      // Backlog
+      for (int i = 0; i < BACKLOG_WORDS; i++) void'(send_data(2, BACKLOG_LANE, 1'b0));
+      wait_queued(2000);
+      check_quiet(status_lanes[16 + BACKLOG_LANE] == 1'b1,
+                  $sformatf("offset %0d: lane 5 not backlogged with %0d words", offset, BACKLOG_WORDS));
+      first = frame_count;
+
+      // Room for exactly the backlog, then the live envelope
+      live_lane = offset % 15;
+      if (live_lane >= BACKLOG_LANE) live_lane++;
+      position = tb_sent[BACKLOG_LANE] - 32 + BACKLOG_WORDS;
+      rdpos_req_lane.push_back(BACKLOG_LANE);
+      rdpos_req_count.push_back(position);
+      while (rdpos_req_lane.size() != 0) @(posedge link_clk);
+      @(posedge link_clk);
+      tb_reader[BACKLOG_LANE] = position;
+      repeat (offset) @(posedge link_clk);
+      live = send_data(offset % 2, live_lane, 1'b0);
+      wait_queued(2000);
+      wait_idle(2000);
+
+      check_quiet(was_sent(live), $sformatf("offset %0d: live envelope of lane %0d never sent", offset, live_lane));
+      check_quiet(lane_head[BACKLOG_LANE] == lane_tail[BACKLOG_LANE],
+                  $sformatf("offset %0d: lane 5 holds %0d words after its drain", offset,
+                            lane_tail[BACKLOG_LANE] - lane_head[BACKLOG_LANE]));
+      if (!was_sent(live)) continue;
+
+      // Backlog frames ahead of the live frame
+      live_frame = acc_frame[acc_of(live)];
+      decision = acc_desc_cycle[acc_of(live)];
+      ahead = 0;
+      late_frame = -1;
+      for (int f = first; f < live_frame; f++) begin
+        if (frame_lane[f] != BACKLOG_LANE) continue;
+        if (frame_offer_cycle[f] > decision) ahead++;
+        if (f > first && frame_offer_cycle[f - 1] >= decision && late_frame < 0) late_frame = f;
+      end
+      if (ahead > worst_ahead) worst_ahead = ahead;
+      if (late_frame >= 0) begin
+        late++;
+        check(1'b0, $sformatf("offset %0d: lane 5 frame %0d committed %0d or more clocks after the take of lane %0d's descriptor and sent ahead of it (frame %0d, %0d lane 5 frames offered after the take)",
+                              offset, late_frame - first, frame_offer_cycle[late_frame - 1] + 2 - decision,
+                              live_lane, live_frame - first, ahead));
+      end
+
+      // Takes from the clock before a lane 5 offer to its commit clock
+      for (int f = first; f < frame_count; f++)
+        if (frame_lane[f] == BACKLOG_LANE && decision - frame_offer_cycle[f] >= -1 &&
+            decision - frame_offer_cycle[f] <= 2)
+          phase_seen[decision - frame_offer_cycle[f] + 1]++;
+    end
+
+    $display("INFO [%s] %0d of 48 offsets with a late backlog commit, up to %0d lane 5 frames offered after the live take and ahead of the live frame",
+             test_name, late, worst_ahead);
+    $display("INFO [%s] live takes -1 to 2 clocks after a lane 5 offer: %0d %0d %0d %0d", test_name,
+             phase_seen[0], phase_seen[1], phase_seen[2], phase_seen[3]);
+    foreach (phase_seen[k])
+      check(phase_seen[k] > 0, $sformatf("no live take %0d clocks after a lane 5 offer", k - 1));
+    check(late == 0, $sformatf("%0d of 48 offsets with a backlog frame committed after the live take", late));
+    ready_mode = 1;
+    strict_lanes = 1'b0;
+    end_test();
+  endtask
+
+  // ==========================================================================
   // Lane reset of lanes holding event markers
   // ==========================================================================
   localparam int RESET_LANE = 12;
@@ -3466,6 +3569,10 @@ module tb_pool;
     test_age_with_successor(1'b0);
     full_reset();
     test_age_with_successor(1'b1);
+    full_reset();
+    test_backlog_beside_live(1);
+    full_reset();
+    test_backlog_beside_live(4);
     full_reset();
     test_start_before_read();
     full_reset();
