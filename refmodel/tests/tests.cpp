@@ -1177,6 +1177,7 @@ static const Counts kCounts[] = {
     {"l4_token_stopped", {3, 3, 3, 3, 3, 3, 3, 19, 54, 54, 51, 53, 52, 52, 52, 52}, 0},
     {"lane_reset_events", {39, 39, 39, 39, 39, 39, 123, 39, 39, 39, 39, 39, 39, 39, 39, 39}, 108},
     {"lat_backlog_drain", {135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135}, 0},
+    {"lat_backlog_resume", {750, 750, 747, 747, 738, 735, 735, 735, 702, 702, 702, 702, 684, 684, 684, 681}, 0},
     {"lat_fail_chains", {96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 96, 69, 69, 69, 69}, 0},
     {"lat_fail_one_chain", {282, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 12, 12, 9}, 0},
     {"lat_fail_random", {228, 228, 227, 227, 227, 228, 228, 228, 228, 228, 227, 225, 225, 224, 225, 224}, 0},
@@ -1611,6 +1612,9 @@ static void test_scenarios(const std::string& cases) {
       CHECK_MSG(from_b == 10, "lat_two_first_copies: B's 1004 and 3007 are live first copies");
     } else if (name == "lat_backlog_drain") {
       for (int l = 0; l < kLanes; ++l) CHECK(p.drops_possible[l] == (l == 3 || l == 9));
+    } else if (name == "lat_backlog_resume") {
+      CHECK(p.counts["first_copies"] == 420);
+      for (int l = 0; l < kLanes; ++l) CHECK(p.drops_possible[l] == (l == 4 || l == 11));
     } else if (name == "event_offered_retrain") {
       CHECK(p.counts["packet_gaps"] == 1 && p.counts["channel_resets"] == 3);
       for (int l = 0; l < kLanes; ++l) CHECK(p.drops_possible[l] == (l == 9));

@@ -122,4 +122,4 @@ Each row gives the issue and its reason. The rows that
 | K62 | pool unit testbench, event age order: an event for lanes 8 to 11 that is younger than 3 or 8 data heads and older than 16 data envelopes queued after it leaves behind 9 or 10 of the younger data frames, against the age turn of the ring manager's scheduling rule | the ring manager sends an event only when no live lane has an eligible data head, or once it is overdue (datasheet 6.4) |
 | K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
 | K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |
-| K65 | pool unit testbench, backlog drain beside a live head: while lane 5 drains 24 words, a lane 5 frame is committed 2 or 3 clocks after the take of a live lane's descriptor and sent ahead of it, at 9 of 48 offsets with an always-ready consumer and 11 of 48 with the `link_tx`-like one | the ring manager decides the next frame while the previous one is offered, and commits a backlogged lane's proposal that was made before the live lane counted as live, so the live frame has two backlog frames ahead of it instead of one (specification 8.6, ring_manager datasheet 6.4) |
+| K65 | pool unit testbench, backlog drain beside a live head: while lane 5 drains 24 words, a lane 5 frame is committed 2 or 3 clocks after the take of a live lane's descriptor and sent ahead of it, at 9 of 48 offsets with an always-ready consumer and 11 of 48 with the `link_tx`-like one; `lat_backlog_resume` fails its latency check, 5 live envelopes of lanes with host room leaving 701.1 to 713.6 ns after their last byte while lanes 4 and 11 drain, and every lane matches the model; neither was part of the CI run of the status table | the ring manager decides the next frame while the previous one is offered, and commits a backlogged lane's proposal that was made before the live lane counted as live, so the live frame has two backlog frames ahead of it instead of one (specification 8.6, ring_manager datasheet 6.4) |
