@@ -891,6 +891,9 @@ Scenario                  Envelopes   Contents
                                       six times
 ``lat_backlog_drain``     2,160       two 16-slot lanes stop and drain twice beside
                                       wire-rate traffic in runs per lane
+``lat_backlog_resume``    11,478      two 16-slot lanes stop in twelve rounds of
+                                      wire-rate bursts and catch up during the
+                                      second burst of each round
 ``lat_hot_instruments``   648         the next packet updates 16 instruments that
                                       a failed copy wrote, with gap flags, and the
                                       reissue delivers them late

@@ -1055,6 +1055,32 @@ sustained-load checks that the same mend cleared.
 as committed (``4aaf15f``)          29,046 passed, 0 failed   none
 =================================== ========================= ==========================================
 
+``backlog drains beside a live head`` gives lane 5 back 24 slots while it
+holds 24 words without host room, and queues one envelope for another lane
+at 48 offsets from that reader position, with an always-ready and a
+``link_tx``-like consumer. A backlogged lane is served only when no other
+lane has an eligible data head (specification 8.6), and the live lane counts
+from the clock after its descriptor's take (ring manager datasheet 6.4), so
+no lane 5 frame may be committed later than that clock. Commits are not seen
+at the ports, and a commit comes at least two clocks after the offer of the
+frame before it (ring manager datasheet 5). The test therefore fails a lane 5
+frame that precedes the live frame while the frame before it was offered in
+or after the take clock. At least one live take must fall in each clock from
+the one before a lane 5 offer to two after it. The results on the committed
+``ring_manager`` and on a scratch copy outside the repository that does not
+commit a backlogged lane's proposal while another lane is live are listed in
+the following table. The other failures are the known misses K62 and K63.
+
+=================================== ========================= ==========================================
+``ring_manager.v``                  ``make test-pool``        Failing checks of the two tests
+=================================== ========================= ==========================================
+as committed (``e870873``)          32,457 passed, 90 failed  22: a lane 5 frame committed 2 or 3 clocks
+                                                              after the take and sent ahead of the live
+                                                              frame at 9 of 48 offsets (always ready)
+                                                              and 11 of 48 (``link_tx``-like), K65
+scratch copy                        32,458 passed, 68 failed  none
+=================================== ========================= ==========================================
+
 14. Scenarios of the Architecture Changes
 =========================================
 
@@ -1124,6 +1150,12 @@ Scenario                    Case
                             channels 1 and 2 at wire rate, 14.49 M envelopes/s of
                             32-byte entries into one lane. It failed on the RTL of
                             ``15fd864`` (design review J1).
+``lat_backlog_resume``      Lanes 4 and 11 have 16-slot rings whose readers stop in each
+                            of twelve rounds. All three channels send a 60 us burst of
+                            20- to 40-entry packets at wire rate, and after 10 us a
+                            30 us burst, 12 us into which both readers catch up. Five
+                            live envelopes leave 701.1 to 713.6 ns after their last
+                            byte on the RTL of ``2b7a3e1`` (K65).
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a
