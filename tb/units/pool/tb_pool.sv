@@ -3082,7 +3082,7 @@ module tb_pool;
     check(status_lanes[BACKLOG_LANE] == 1'b1, "lane 5 without room after 32 frames");
 
     for (int offset = 0; offset < 48; offset++) begin
-      int ahead, decision, late_frame;
+      int ahead, live_take, late_frame;
       ready_mode = mode;
 
       // Backlog
@@ -3114,27 +3114,27 @@ module tb_pool;
 
       // Backlog frames ahead of the live frame
       live_frame = acc_frame[acc_of(live)];
-      decision = acc_desc_cycle[acc_of(live)];
+      live_take = acc_desc_cycle[acc_of(live)];
       ahead = 0;
       late_frame = -1;
       for (int f = first; f < live_frame; f++) begin
         if (frame_lane[f] != BACKLOG_LANE) continue;
-        if (frame_offer_cycle[f] > decision) ahead++;
-        if (f > first && frame_offer_cycle[f - 1] >= decision && late_frame < 0) late_frame = f;
+        if (frame_offer_cycle[f] > live_take) ahead++;
+        if (f > first && frame_offer_cycle[f - 1] >= live_take && late_frame < 0) late_frame = f;
       end
       if (ahead > worst_ahead) worst_ahead = ahead;
       if (late_frame >= 0) begin
         late++;
         check(1'b0, $sformatf("offset %0d: lane 5 frame %0d committed %0d or more clocks after the take of lane %0d's descriptor and sent ahead of it (frame %0d, %0d lane 5 frames offered after the take)",
-                              offset, late_frame - first, frame_offer_cycle[late_frame - 1] + 2 - decision,
+                              offset, late_frame - first, frame_offer_cycle[late_frame - 1] + 2 - live_take,
                               live_lane, live_frame - first, ahead));
       end
 
       // Takes from the clock before a lane 5 offer to its commit clock
       for (int f = first; f < frame_count; f++)
-        if (frame_lane[f] == BACKLOG_LANE && decision - frame_offer_cycle[f] >= -1 &&
-            decision - frame_offer_cycle[f] <= 2)
-          phase_seen[decision - frame_offer_cycle[f] + 1]++;
+        if (frame_lane[f] == BACKLOG_LANE && live_take - frame_offer_cycle[f] >= -1 &&
+            live_take - frame_offer_cycle[f] <= 2)
+          phase_seen[live_take - frame_offer_cycle[f] + 1]++;
     end
 
     $display("INFO [%s] %0d of 48 offsets with a late backlog commit, up to %0d lane 5 frames offered after the live take and ahead of the live frame",
