@@ -419,28 +419,57 @@ module seq_check (
     wire [6:0]  done_count   = log_count[done_slot];
     wire [5:0]  done_index   = done_count[5:0];
 
-    // A write that continues the last entry logged, same slot and
-    // instrument with its value before equal to that entry's value after,
-    // only moves the entry's value after. Restoring the merged entry gives
-    // the same word as restoring both, and a run of updates to one
-    // instrument keeps one entry and one restore.
-    reg         last_valid;
-    reg  [1:0]  last_slot;
-    reg  [5:0]  last_index;
-    reg  [17:0] last_inst;
-    reg  [32:0] last_after;
-    reg  [6:0]  last_link;
+    // The last four entries logged are kept in registers, each replaced
+    // in turn by a write that is not merged. A write whose slot and
+    // instrument match one of them, with its value before equal to that
+    // entry's value after, only moves the entry's value after. A new entry
+    // drops any held entry of its slot and instrument, so a match is always
+    // the newest entry of its instrument in the slot, and restoring it gives
+    // the same word as restoring both.
+    localparam integer RECENT = 4;
+
+    reg  [3:0]  recent_valid;
+    reg  [1:0]  recent_slot  [0:3];
+    reg  [5:0]  recent_index [0:3];
+    reg  [17:0] recent_inst  [0:3];
+    reg  [32:0] recent_after [0:3];
+    reg  [6:0]  recent_link  [0:3];
+    reg  [1:0]  recent_next;
+    reg  [6:0]  merge_link;
 
     wire        log_needed = taken_valid && taken_wrote && done_first;
     // A slot never counts past 64, so bit 6 alone tells that it is full.
     wire        log_full   = done_count[6];
-    // The merge compare is made as the verdict is taken, a cycle early. The
-    // last entry cannot change in between, because a logged verdict holds
-    // vrd_ready low for a cycle.
-    reg         taken_merge;
-    wire        log_merge  = log_needed && done_slot_ok && last_valid && taken_merge;
+    // The compares are made as the verdict is taken, a cycle early. The held
+    // entries cannot change in between, because a logged verdict holds
+    // vrd_ready low for two cycles. Only a start can drop one meanwhile.
+    reg  [3:0]  taken_same;
+    reg  [3:0]  taken_match;
+    wire [3:0]  merge_hit  = taken_match & recent_valid;
+    wire        merge_any  = merge_hit != 4'd0;
+    wire        log_merge  = log_needed && done_slot_ok && merge_any;
     wire        log_write  = log_needed && done_slot_ok && !log_full && !log_merge;
     wire        log_lost   = log_needed && !log_write && !log_merge;
+
+    reg  [5:0]  merge_index;
+    reg  [6:0]  merge_link_hit;
+    reg  [3:0]  recent_same;
+    reg  [3:0]  recent_match;
+    integer     r;
+
+    always @(*) begin
+        merge_index    = 6'd0;
+        merge_link_hit = 7'd0;
+        for (r = 0; r < RECENT; r = r + 1) begin
+            recent_same[r]  = recent_valid[r] && recent_slot[r] == done_info[21:20] &&
+                              recent_inst[r] == done_info[17:0];
+            recent_match[r] = recent_same[r] && recent_after[r] == vrd_data[36:4];
+            if (merge_hit[r]) begin
+                merge_index    = merge_index | recent_index[r];
+                merge_link_hit = merge_link_hit | recent_link[r];
+            end
+        end
+    end
 
     // The write filter is written two cycles after its set is read, on the
     // port that reads it, so a logged verdict holds the next one a cycle
@@ -459,14 +488,15 @@ module seq_check (
             taken_before <= 33'd0;
             taken_after  <= 33'd0;
             taken_info   <= 22'd0;
-            taken_merge  <= 1'b0;
+            taken_same   <= 4'd0;
+            taken_match  <= 4'd0;
             log_settle   <= 1'b0;
         end else begin
             taken_valid <= verdict_take;
             log_settle  <= log_needed;
             if (verdict_take) begin
-                taken_merge  <= last_valid && last_slot == done_info[21:20] &&
-                                last_inst == done_info[17:0] && last_after == vrd_data[36:4];
+                taken_same   <= recent_same;
+                taken_match  <= recent_match;
                 taken_code   <= vrd_data[2:0];
                 taken_wrote  <= vrd_data[3];
                 taken_before <= vrd_data[36:4];
@@ -574,9 +604,9 @@ module seq_check (
     reg         log_read;
     reg         log_second_merge;
     wire        log_wen   = log_write || log_merge || log_second;
-    wire [5:0]  log_windex = log_merge ? last_index : done_index;
+    wire [5:0]  log_windex = merge_any ? merge_index : done_index;
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b1};
-    wire [6:0]  log_wlink = log_second_merge ? last_link : filter_link;
+    wire [6:0]  log_wlink = log_second_merge ? merge_link : filter_link;
     wire [19:0] log_wtop  = log_second ? {log_wlink, taken_after[32:20]} : taken_after[19:0];
     wire [3:0]  log_wfold = log_second ? filter_word[16:13] : taken_before[3:0];
     wire [70:0] log_wdata = {log_wtop, done_inst, taken_before[32:4], log_wfold};
@@ -1000,12 +1030,16 @@ module seq_check (
             log_second      <= 1'b0;
             log_second_merge <= 1'b0;
             log_second_addr <= 9'd0;
-            last_valid      <= 1'b0;
-            last_slot       <= 2'd0;
-            last_index      <= 6'd0;
-            last_inst       <= 18'd0;
-            last_after      <= 33'd0;
-            last_link       <= 7'd0;
+            recent_valid    <= 4'd0;
+            recent_next     <= 2'd0;
+            merge_link      <= 7'd0;
+            for (i = 0; i < RECENT; i = i + 1) begin
+                recent_slot[i]  <= 2'd0;
+                recent_index[i] <= 6'd0;
+                recent_inst[i]  <= 18'd0;
+                recent_after[i] <= 33'd0;
+                recent_link[i]  <= 7'd0;
+            end
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -1108,23 +1142,36 @@ module seq_check (
                     tok_free <= 1'b1;
             end
 
-            if (log_second && !log_second_merge)
-                last_link <= filter_link;
+            // held entries for merges
+            // A new entry takes its place in the write cycle and its link a
+            // cycle later, when the filter word is registered, and only
+            // then passes the turn on.
+            if (log_second && !log_second_merge) begin
+                recent_link[recent_next] <= filter_link;
+                recent_next              <= recent_next + 2'd1;
+            end
             log_second       <= log_write || log_merge;
             log_second_merge <= log_merge;
             if (log_merge) begin
-                last_after      <= taken_after;
-                log_second_addr <= {done_slot, last_index, 1'b0};
+                merge_link      <= merge_link_hit;
+                log_second_addr <= {done_slot, merge_index, 1'b0};
             end
-            if (log_write) begin
-                last_valid <= 1'b1;
-                last_slot  <= done_slot;
-                last_index <= done_index;
-                last_inst  <= done_inst;
-                last_after <= taken_after;
+            for (i = 0; i < RECENT; i = i + 1) begin
+                if (log_merge && merge_hit[i])
+                    recent_after[i] <= taken_after;
+                if (log_write && taken_same[i])
+                    recent_valid[i] <= 1'b0;
+                if (log_write && recent_next == i[1:0]) begin
+                    recent_valid[i] <= 1'b1;
+                    recent_slot[i]  <= done_slot;
+                    recent_index[i] <= done_index;
+                    recent_inst[i]  <= done_inst;
+                    recent_after[i] <= taken_after;
+                end
+                if (log_lost || (item_first && is_start && slot_free_any &&
+                                 slot_free_pick == recent_slot[i]))
+                    recent_valid[i] <= 1'b0;
             end
-            if (log_lost || (item_first && is_start && slot_free_any && slot_free_pick == last_slot))
-                last_valid <= 1'b0;
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
                     if (done_slot == i[1:0])

@@ -1272,12 +1272,13 @@ module tb_seq;
     end
 
   // X = 0x00101 and Y = 0x00202 share filter set 0x00 with folds 1 and 2.
-  // A failed copy writes them in turn, so none of its 22 entries is merged,
-  // and six first copies of the same entries follow on the other line at
-  // wire rate, a key every 24 clocks. The first of them carries the failed
-  // copy's own sequence numbers, so each of its lookups must see the value
-  // before the failed copy, and the later ones continue each instrument.
-  // The first key comes at several offsets after the failed end.
+  // A failed copy writes them in turn, and its 22 writes merge into one
+  // entry per instrument. Six first copies of the same entries follow on
+  // the other line at wire rate, a key every 24 clocks. The first of them
+  // carries the failed copy's own sequence numbers, so each of its lookups
+  // must see the value before the failed copy, and the later ones continue
+  // each instrument. The first key comes at several offsets after the
+  // failed end.
   task automatic test_alternating_set();
     localparam int X = 32'h00101;
     localparam int Y = 32'h00202;
@@ -1285,9 +1286,11 @@ module tb_seq;
     localparam int PACKETS = 6;
     localparam int SPACING = 24;
     localparam int ENTRY_GAP = 18;
-    localparam int VERDICT_BOUND = 105;
-    // Barrier, then one background entry per walk of 36 clocks, pick and spacing
-    localparam int REPLAY_BOUND = 18 + LENGTH * (36 + 3 + 10);
+    // Merges leave one entry per instrument
+    localparam int ENTRIES = 2;
+    localparam int VERDICT_BOUND = 30;
+    // Barrier, then one background entry per walk of 6 clocks, pick and spacing
+    localparam int REPLAY_BOUND = 18 + ENTRIES * (6 + 3 + 10);
     int offsets [21] = '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000};
     int round_worst, worst, first_y, look_first, rest_first, drops_before, unlogged_before;
     int slot, key_slot, entry_slot, end_slot, start_slot, packet, serial, sent;
@@ -1387,7 +1390,7 @@ module tb_seq;
 
       // Restores, newest first per instrument
       sent = restores[0] - rest_first;
-      check(sent == LENGTH, $sformatf("offset %0d: %0d restores for %0d entries", offsets[o], sent, LENGTH));
+      check(sent == ENTRIES, $sformatf("offset %0d: %0d restores for %0d entries", offsets[o], sent, ENTRIES));
       seq_base[0] = 111;
       seq_base[1] = 111;
       for (int i = rest_first; i < restores[0] && i < MAXL; i++) begin
@@ -1397,11 +1400,11 @@ module tb_seq;
         which = (r[21:4] == Y) ? 1 : 0;
         `CHECK_QUIET((r[21:4] == X || r[21:4] == Y) &&
                      {r[87], r[86:55]} == {1'b1, seq_base[which][31:0]} &&
-                     {r[54], r[53:22]} == {1'b1, seq_base[which][31:0] - 32'd1},
-                     $sformatf("offset %0d: restore %0d of %h is %0d/%b to %0d/%b, expected %0d to %0d",
+                     {r[54], r[53:22]} == {1'b1, 32'd100},
+                     $sformatf("offset %0d: restore %0d of %h is %0d/%b to %0d/%b, expected %0d to 100",
                                offsets[o], i - rest_first, r[21:4], r[86:55], r[87], r[53:22], r[54],
-                               seq_base[which], seq_base[which] - 1));
-        seq_base[which]--;
+                               seq_base[which]));
+        seq_base[which] = 100;
       end
 
       // End of the replay
