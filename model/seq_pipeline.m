@@ -297,15 +297,23 @@ begin
   return false;
 end;
 
--- Every table write of a first copy in flight is logged. A write that
--- continues the copy's last entry (same instrument, value before equal to
--- that entry's value after) only moves the entry's value after.
+-- Every table write of a first copy in flight is logged. A write whose
+-- value before equals the value after of the copy's newest entry of its
+-- instrument only moves that entry's value after. The checker holds the
+-- last four entries for this, and a copy here logs at most two.
 procedure log_write(c : first_t; i : inst_t; old, new : mark_t);
-var k : entry_t;
+var found : boolean;
+    k     : entry_t;
 begin
-  if checker[c].logged > 0 then
-    k := checker[c].logged - 1;
-    if checker[c].log[k].inst = i & checker[c].log[k].after.seq = old.seq &
+  found := false;
+  for e : entry_t do
+    if e < checker[c].logged & checker[c].log[e].inst = i then
+      found := true;
+      k := e;
+    endif;
+  endfor;
+  if found then
+    if checker[c].log[k].after.seq = old.seq &
        checker[c].log[k].after.seen = old.seen then
       checker[c].log[k].after := new;
       return;
