@@ -679,10 +679,11 @@ change exactly when its read is ordered after it.
 --------------------
 
 The checker logs every table write of every first copy in flight as
-instrument, value before and value after. A write that continues the last
-entry logged, for the same copy and instrument and with a value before equal
+instrument, value before and value after. A write of the same copy and
+instrument as one of the last four entries logged, with a value before equal
 to that entry's value after, moves the entry's value after instead of adding
-an entry, so a run of updates to one instrument is undone by one restore.
+an entry, so a run of updates to one instrument, or to up to four
+instruments in turn, is undone by one restore per instrument.
 When the copy's end reports a
 failure, and once all its verdicts are back, the log is replayed as restores,
 newest first for each instrument, and the copy's retract is queued for the
@@ -724,8 +725,8 @@ walked, so a replay ends in bounded time however many lookups walk its
 copy (``seq_check`` section 5). The SRAM load of three channels replaying
 at once is derived in 10.1, and a 45-entry log takes about 4.8 us. A walk
 sends one restore for each unmerged entry of its instrument in the failed
-copies, up to 23 for a copy whose entries alternate between two
-instruments, and these wait in the request FIFO ahead of the lookup.
+copies, up to 9 for a copy of 45 entries whose instruments rotate through
+five, and these wait in the request FIFO ahead of the lookup.
 
 ``sram_ctrl`` takes each channel's requests in order. A restore moves from
 the FIFO head into the channel's restore register, and the requests behind
@@ -1223,8 +1224,10 @@ two failures, instrument written by the queued copy         28        106.7     
                                                                                 678.0       838.0
 lookup during its own channel's 45-entry replay             41        245.3     770.0 to    930.0 to
                                                                                 816.7       976.7
-crowded set: 22 entries alternating X and Y                 105       928.0     1,452.7 to  1,612.7 to
-                                                                                1,499.3     1,659.3
+two instruments alternating in one set, 22 writes merged    30        128.0     652.7 to    812.7 to
+into two entries                                                                699.3       859.3
+crowded set: 45 entries in one set and one fold             117       1,056.0   1,580.7 to  1,740.7 to
+                                                                                1,627.3     1,787.3
 =========================================================== ========= ========= =========== ===========
 
 A failed end's barrier adds up to 18 cycles (192 ns) to any row when the
@@ -1236,11 +1239,19 @@ the fold ``inst[3:0] ^ inst[7:4]`` of its instrument differs from the
 lookup's and two (21.3 ns) otherwise, each further failed copy not yet
 replayed about three (32 ns), and each further restore of its instrument one
 controller frame (40 ns). With no frame ahead, the walk, the paired restore,
-the two-instrument and eight-instrument sets and the queued copy meet 700
-ns, and the own replay, the barrier and the crowded set do not. With the
-full allowance every row exceeds it.
+the two-instrument and eight-instrument sets, the queued copy and the
+alternating pair meet 700 ns, and the own replay, the barrier and the
+crowded set do not. With the full allowance every row exceeds it.
 
-The key-to-verdict figures were measured with the three checkers and
+The alternating pair's ``K`` is the unit testbench's bound for that stream
+(``seq_check`` section 6), which measured 18 to 29 cycles on commit
+37dfc91. The crowded set's is derived from the walk of ``seq_check``
+section 5 (93 cycles), the restore and the request port (6) and the round
+trip (18), and was not measured. A copy whose writes rotate through more
+than four instruments gets no merge, so every write is an entry, and 45 of
+them in one set and one fold fall in the crowded-set row.
+
+The other key-to-verdict figures were measured with the three checkers and
 ``sram_ctrl`` alone. A table command takes a controller frame ahead of every
 lookup, and a third lookup in one frame waits for the next, so each can add
 40 ns to ``K`` that no figure above includes.

@@ -189,13 +189,29 @@ packet's slot before it takes one, because no end will ever free it. The
 item stream of the specification never sends such a start, so this only
 keeps a malformed stream from holding a slot until a reset.
 
-A write is merged into the last entry logged when it belongs to the same slot
-and instrument and its value before equals that entry's value after. Only the
-entry's value after changes, so 44 updates of one instrument leave one entry
-and one restore. A merge needs no free entry, so it is made in a full slot
-too. The last entry is kept in registers (slot, index, instrument, value
-after, link) and is forgotten when its slot is taken by a new start or a
-write is lost. A write to another slot in between ends the run.
+The last four entries logged are held in registers (slot, index,
+instrument, value after and link) for merging. A write is merged into a
+held entry of the same slot and instrument when its value before equals
+that entry's value after. Only the entry's value after changes, so 44
+updates of one instrument leave one entry and one restore, and so do 22
+writes that alternate between two instruments. A merge needs no free entry,
+so it is made in a full slot too. Every write that is not merged takes the
+place of the oldest held entry and drops any other held entry of its slot
+and instrument, so a held entry is always the newest entry of its
+instrument in its slot. The held entries of a slot are dropped when a new
+start takes the slot, and all four are dropped when a write is lost.
+
+A merge into an entry that entries of other instruments have followed
+gives the same table as the two entries would. Restores of different
+instruments commute, and the entry is the newest of its instrument in the
+slot, so compare-and-restore of the merged entry gives the word that the
+two restores give whenever the word holds the new value after. A write of
+the other context or a restore that changed the word in between makes the
+value before differ from the held value after, so such a write is never
+merged. The entry keeps its index, instrument, link and the fold of its
+linked entry, so the chain, the filter word, the walk and the background
+are unchanged. A slot gains merges only while its packet is in flight,
+before any of its entries can be sent, so no sent mark is lost.
 
 The entries of a slot are linked into one chain per write filter set
 ``inst[7:0] ^ inst[15:8]``, newest first. The two rows of an entry are laid
@@ -218,7 +234,8 @@ from the filter word read for the same verdict and registered by then. The
 fold of an instrument is ``inst[3:0] ^ inst[7:4]``. Row 2i is read first,
 for the instrument, the link and the sent mark. Bits 35 to 0 are held in a block RAM
 of their own, which a merge leaves as it is, so the value before stays that
-of the first write of the run.
+of the first write of the run. A merge rewrites bits 71 to 36 of both
+rows of its entry, with the link of row 2i taken from the held entry.
 
 The write filter is a DP16KD of 1,024 words of 18 bits. Word {slot, set}
 holds the fields in the following table.
@@ -369,21 +386,23 @@ lookups do.
 The ten first-copy buffers keep two for ends, so at most eight keys are
 open, and a key that finds fewer than three free is dropped with
 statistic 9. At wire rate eight keys span 192 cycles, so the stream of two
-instruments in one set in section 6 drops no key. At full decoder speed it
-does (section 6). A failed copy whose entries crowd one set and one fold makes every
+instruments in one set in section 6 drops no key. At full decoder speed,
+where eight keys span 64 cycles, it kept at most six open in the run that
+section 6 gives. A failed copy whose entries crowd one set and one fold makes every
 lookup of that set wait up to 93 cycles for its walk, more than three keys
 at wire rate, so keys of such a set can be dropped until the slot's last
 unsent entry is sent (decision 9). The six reissue buffers cover the five items that
 can follow ``reissue_go``.
 
 The resources of one instance are listed in the following table, from the
-out-of-context run.
+out-of-context run of commit 37dfc91.
 
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        1,805   placed, of 1,211 LUT4, 125 carry cells and 41 LUT RAM blocks
-Flip-flops       1,028   marks, queue pointers, request and output registers
+LUT sites        2,025   placed, of 1,431 LUT4, 125 carry cells and 41 LUT RAM blocks
+Flip-flops       1,245   marks, queue pointers, held log entries, request and output
+                         registers
 DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 72),
                          1 for the write filter and chain heads (1,024 x 18)
 ================ ======= =============================================================
@@ -399,7 +418,7 @@ budget's 6, and the whole design 173 of the device's 208 against the
 requirements' 137. The last synthesis of the whole design gave 172, before
 each checker gained its filter and the controller lost the two of its
 restore store, and the design has not been synthesized since. The unit is
-205 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+425 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
@@ -460,51 +479,52 @@ because a second restore waits at the FIFO head for the channel's restore
 register. The 45-entry row is from the unit testbench's burst, whose first
 key after the failure is an instrument that the failed copy wrote.
 
-Two instruments that alternate in one set give the longest walks that a
-first copy at wire rate repeats, and the following stream is the bound
-that verification uses. Channel 0 owns X = 0x00101 and Y = 0x00202, both
-in set 0x00, with folds 1 and 2. The first copy of packet N carries 22
-entries that write X and Y in turn, X first, each with the next sequence
-number of its instrument, so none is merged and the set holds 22 entries.
-N ends with a failed FCS. Packets N+1 and later are first copies on the
-other line with the same 22 entries in the same order, at wire rate, one
-key every 24 cycles, and the first key of N+1 arrives at any time after
-N's failed end. The bounds of this stream are listed in the following
-table.
+Two instruments that alternate in one set are the stream that
+verification uses for the merges of section 4.4. Channel 0 owns X = 0x00101
+and Y = 0x00202, both in set 0x00, with folds 1 and 2. The first copy of
+packet N carries 22 entries that write X and Y in turn, X first, each with
+the next sequence number of its instrument. Every write after the first of
+its instrument merges into that instrument's entry, so the slot holds two
+entries. N ends with a failed FCS. Packets N+1 and later are first copies
+on the other line with the same 22 entries in the same order, at wire
+rate, one key every 24 cycles, and the first key of N+1 arrives at any
+time after N's failed end. The bounds of this stream are listed in the
+following table.
 
 ============================================ ==================================
 Quantity                                     Bound
 ============================================ ==================================
-walk of the first lookup of X, and of Y      36 cycles (3 + 11 x 2 + 11 x 1),
-                                             11 restores each
-lookups that walk the failed slot            the first of X and the first of Y
-key to verdict, every key of N+1 and later   105 cycles or fewer (1.12 us)
+entries in the failed slot                   2, one restore per instrument,
+                                             from 111 to 100
+end of the replay after the failed end       56 cycles (18 + 2 x (6 + 3 + 10))
+key to verdict, every key of N+1 and later   30 cycles or fewer (320 ns)
 keys dropped (statistic 9)                   none
 ============================================ ==================================
 
-The first X key waits up to 18 cycles for the barrier and 3 for the filter
-answer, and its 11 restores leave ``sram_ctrl`` one a frame from about 3
-cycles into its walk, so its verdict comes at most 18 + 3 + 3 + 41 + 18 =
-83 cycles after its key. The first Y key comes 24 cycles later. Its walk
-starts when X is sent and its restores follow X's, so its verdict comes at
-most 22 frames after X's first restore and 18 cycles more, 101 cycles
-after its key. The two walks send every entry of the slot, so every later
-lookup goes without a walk and waits only for the restores still in the
-request FIFO. At most six keys are open at once, within the eight that
-the buffers allow.
+When the barrier lifts, the background sends Y's entry and, after the
+spacing count, X's, so the replay ends about 20 cycles later and every
+later lookup goes without a walk. A first X key that comes before that
+waits for the rest of the barrier, walks Y's entry in one cycle, because
+the folds differ, and its own in two, and shares a controller frame with
+its restore, like the row of an instrument written once in the table
+above. The unit testbench measured 18 to 29 cycles from key to verdict and
+replay ends 15 to 24 cycles after the failed end, for first keys 1 to
+1,000 cycles after the failed end, with at most two keys open (commit
+37dfc91).
+
+A copy that writes more than four instruments in turn gets no merge
+(decision 8), and each of its writes adds an entry. A lookup after its
+failure then waits as section 5 gives, for a walk of up to 3 + 2E cycles
+for E entries of its set and one controller frame for each further restore
+of its instrument. Five instruments of one set and one fold, written in
+turn by a copy of 45 entries, give a walk of 93 cycles and nine restores.
 
 At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
-no bound is given for the stream, and keys are dropped. The first X and Y lookups
-still wait for the barrier, their walks and the 22 restores, which takes
-about 100 cycles, while eight open keys span only 64 cycles. The keys
-that arrive after the eighth open one find no buffer and are dropped with
-their entries (statistic 9) until the first verdicts return. Keeping
-every key at this rate would take about 13 open keys. The unit
-testbench's stream at that rate dropped 3 to 7 keys in every round whose
-first key came within 200 cycles of the failed end and none at 400 and
-1,000 cycles, and the keys that were kept had their verdicts within 111
-cycles (run record Alternating stream of one filter set, section Full
-decoder speed).
+the stream has no bound of its own. A copy of the unit testbench's stream
+at that rate, with every start of N+2 and later placed after the previous
+end, dropped no key, kept at most six open and gave 18 to 42 cycles from
+key to verdict, the highest for first keys within 12 cycles of the failed
+end (commit 37dfc91, run record Alternating stream of one filter set).
 
 7. Resets
 =========
@@ -552,12 +572,17 @@ here.
    wait for it, so a channel averages at most one restore every ten cycles.
    The spacing is fixed, because the checker cannot see the load of the
    other channels.
-8. Only a write that follows the last entry logged is merged, because a
-   search of the slot for the instrument would cost a comparator per entry.
-   A run broken by a write of the other context, or of another instrument,
-   leaves one entry per part. A merge into the set's head entry would not
-   help the alternating stream of section 6, whose head is always the other
-   instrument's entry.
+8. A write is merged only into one of the last four entries logged,
+   because a search of the slot for the instrument would cost a comparator
+   per entry. Four held entries cover a copy that rotates through up to
+   four instruments, such as the alternating stream of section 6. The two
+   first-copy contexts share them, so every write of the other context
+   that is not merged also takes a place. A longer rotation adds an entry
+   for every write, and its lookups wait as section 6 gives after that
+   stream. Each held entry beyond the first costs about 73 LUT sites and
+   72 flip-flops out of context (commit 37dfc91). A merge into the set's
+   head entry alone would not help the alternating stream, whose head is
+   always the other instrument's entry.
 9. The log links the entries of a set rather than of an instrument, because
    the filter word has room for one head and the log row for one link. A
    walk therefore passes over the entries of other instruments in its set,

@@ -87,7 +87,7 @@ Each row gives the issue and its reason. The rows that
 | ID | Issue | Reason |
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
-| K8 | logic cells at 76% of the device and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (1,805 LUT sites each against 1,600) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
+| K8 | logic cells at 76% of the device and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (2,025 LUT sites each against 1,600, with four log entries held for merging) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
 | K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S24 routed on three seeds of four (R89 to R91, R92 did not converge), and one `sys_clk` path into an `rx_clk` domain is over its bound on R90 and R91 | routing is most of every worst path (R89: 10.51 of 12.35 ns in `sys_clk`, 11.62 of 14.28 in `decode_clk`, 13.40 of 14.05 in `link_clk`), and the worst `link_clk` path is the ring manager's read enable, one register that reaches all 64 pool block RAMs; router2's overuse sits in the middle of the device (envelope buffer, decoder, packers); three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 135.87 and 139.59 MHz out of context on seeds 1 and 2 against 200 (clock 150), seeds 3 and 4 not run; `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18 and 20); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
@@ -98,7 +98,7 @@ Each row gives the issue and its reason. The rows that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 928 ns for a copy whose entries crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2), although no scenario misses it (`lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns, `lat_filter_set` and `lat_filter_generation` below 545 ns) | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
+| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, 128 ns for two instruments that alternate in one set (their writes merge into one entry each), and about 1,056 ns for a copy of 45 entries that crowd one set and one fold, which a copy rotating through more than four instruments of one set can leave because a write merges only into one of the last four entries logged, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2), although no scenario misses it (`lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns, `lat_filter_set` and `lat_filter_generation` below 545 ns) | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
 | K27 | `make test-seq-icarus` gives 333 passed and 33 failed (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test and the K5 throughput row), the same checks that failed before the write filter; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
@@ -117,7 +117,7 @@ Each row gives the issue and its reason. The rows that
 | K48 | an event frame reports ring manager drops that came after the event in its lane's order; a lane reset clears the dropped count, so drops before the reset are never reported; the bridge restarts a lane when the `LANE_RESET` write is answered, which interface 3.3 lets happen before the reset takes effect in `link_clk` (0.47 us of margin in `lane_reset_events`); interface 4.8 asks for no frame of the lane queued or in flight at a lane reset, which a lane holding events does not meet | found while `event_offered_retrain` and `lane_reset_events` were written; the compare checks only a lower bound of the dropped count |
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
 | K50 | a demoted line that skips two or more packets while the arbiter waits at E can still pass a packet outside the window and restart the numbering, which discards the good held copies behind E without a gap event; a copy with a corrupted header number that lands on E + 63 or E + 64 releases E early, so E can be reported as a gap while its copy is still coming; a forward jump of exactly 64 packets is reported as gaps, and a restart needs 65 or more | the window release reads the newest far-ahead header, not every skipped number (`ab_arbiter` datasheet 7 and 12); design review M1 |
-| K51 | at full decoder speed (a key every 8 clocks) two instruments alternating in one filter set of a failed copy make the checker drop 3 to 7 keys with their entries while the first walks and restores last (about 100 clocks), and no bound is given for that case; the S2 unit test feeds two starts for one packet, and no unit test checks that a log slot is freed | eight open keys cover only 64 clocks of keys; the buffers would need about 13 (`seq_check` datasheet 6) |
+| K51 | the S2 unit test feeds two starts for one packet, and no unit test checks that a log slot is freed; no bound is given at full decoder speed (a key every 8 clocks) for two instruments alternating in one filter set of a failed copy, and a scratch run of that stream (not kept) dropped no key with verdicts within 42 clocks | the slot release is seen only with a probe, and the full-speed figure comes from a copy of the unit testbench (`seq_check` datasheet 6) |
 | K61 | `lat_stacked` fails its latency check: a live envelope of channel 0 leaves 785.6 ns after its last byte (929.6 ns before the single-lane rate and response order of this tree), behind packet gap events, the other two channels' envelopes of its lane, a reissue and younger data of other lanes; every lane matches the model | an event at the head of a lane is sent only when no live lane has an eligible data head, or when it is overdue, so younger data go first while the data behind the event wait (K62), and a lane's successor is not eligible while it is on its way to the head (K63); specification 10.3 and 10.4, `runs/latency_bound.md` |
 | K62 | pool unit testbench, event age order: an event for lanes 8 to 11 that is younger than 3 or 8 data heads and older than 16 data envelopes queued after it leaves behind 9 or 10 of the younger data frames, against the age turn of the ring manager's scheduling rule | the ring manager sends an event only when no live lane has an eligible data head, or once it is overdue (datasheet 6.4) |
 | K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |

@@ -133,3 +133,90 @@ and `tb/top/run_verilator.sh --jobs 4 ci` 65 passed and 0 failed. The
 latency figures of the top-level scenarios were not compared with those of
 the previous RTL. The full-speed and probe copies are not kept, and no
 test checks that a slot is freed.
+
+## Four held entries for merging
+
+### Cause
+
+The stream of `seq_check` datasheet 6 still left 22 log entries in one
+set after the failed copy, 11 per instrument. A write was merged only
+into the very last entry logged, and X and Y alternate, so no write was
+ever merged. Every lookup of X or Y that walked the slot read 22 entries,
+each instrument needed 11 restores at one a controller frame, and the
+background needed 22 restores at its ten-cycle spacing before the slot
+left the walks. The unit figure was 69 to 82 clocks from key to verdict,
+and specification 10.5 gave 1,452.7 to 1,499.3 ns for the envelopes of
+N+1 with no frame ahead, from the bound of 105 clocks.
+
+### Fix
+
+The checker now holds the last four entries logged (slot, index,
+instrument, value after and link) in registers. A write merges into a
+held entry of its slot and instrument when its value before equals that
+entry's value after, and only the entry's value after changes, in the
+upper block RAM of rows 2i and 2i+1. A write that is not merged takes the
+place of the oldest held entry and drops any other held entry of its slot
+and instrument, so a match is always the newest entry of its instrument
+in the slot. The compares stay where the single one was, registered as
+the verdict is taken. The stream now leaves two entries, one per
+instrument, and the background replays both within about 20 clocks of
+the barrier lifting.
+
+The unit test of the stream checked 22 one-step restores and a bound of
+105 clocks. It now checks one restore per instrument from 111 to 100, 30
+clocks from key to verdict and a replay end within 18 + 2 x 19 clocks,
+the bounds that the datasheet now gives. On the previous RTL the changed
+test fails (530 passed, 524 failed, for example `offset 1: every key of
+N+1 and later to verdict within 30 clocks, worst 81` and `22 restores for
+2 entries`).
+
+### Results
+
+The figures before (636b831) and after (37dfc91) are listed in the
+following table.
+
+| Figure | Before | After |
+|---|---|---|
+| key to verdict over the 21 offsets (clocks) | 69 to 82 | 18 to 29 |
+| replay end after the failed end (clocks) | 81 to 276 | 15 to 24 |
+| keys open at most | 4 | 2 |
+| restores sent per round | 22 | 2 |
+| full decoder speed, keys dropped per round | 3 to 7 | 0 |
+| full decoder speed, worst key to verdict (clocks) | 111 | 42 |
+| `make test-seq` | 591 passed, 1 failed | 591 passed, 1 failed |
+| out of context, Fmax seed 1 / 2 (MHz) | 131.54 / 132.40 | 134.92 / 128.58 |
+| out of context, LUT4 / TRELLIS_FF | 1,211 / 1,028 | 1,431 / 1,245 |
+| out of context, LUT sites placed | 1,805 | 2,025 |
+
+```
+INFO [two instruments alternating in one filter set (wire rate)] worst key to verdict 82 clocks, 4 keys open at most
+INFO [two instruments alternating in one filter set (wire rate)] worst key to verdict 29 clocks, 2 keys open at most
+```
+
+The failing row of `make test-seq` is K5 in both runs. The full-speed
+rows come from a scratch copy of the testbench with a key every 8 clocks,
+the entry 6 clocks behind and every start after the previous end, as in
+section Full decoder speed. On this RTL it passes every check of the test
+except the wire-rate bound of 30 clocks, which rounds whose first key
+comes within 12 clocks of the failed end exceed (33 to 42 clocks). The
+out-of-context run used the commands of `runs/seq_check_ooc.md`. Neither
+worst path passes the new compares (seed 1 ends at the lookup queue's
+write data after the late compare, seed 2 at the log read address from
+`entry_link_valid`, 7.78 ns).
+
+The 35 top-level scenarios that fail a first copy or name a late FCS
+(every `tests/cases` file with an `fcs` fault, and `s1_check_order`) gave
+34 passed and 1 failed on both RTLs, the failure being `lat_stacked` at
+785.6 ns (K61). Every scenario's latency line is the same before and
+after, worst 647.4 ns in `lat_fail_random`, so none of them reaches a
+merge past another entry in a way that changes a verdict's timing.
+
+### Not run
+
+The stream of the datasheet was not run at the ports of `feed_top`,
+because its regression scenario is written separately. A scratch
+scenario of it with line B 400 ns or 1 us behind was rejected by the
+reference model as timing dependent, and was not pursued. The four-state
+unit run, `make synth pack` and a placement of the whole design were not
+run. The Murphi sequence model reaches no merge past an entry of another
+instrument of the same copy (`runs/model.md` section 5).

@@ -893,3 +893,34 @@ table.
 The worst path does not pass the new clear. The estimate before routing
 was 117.91 MHz, and the routed figure is the one that counts. Seed 2 was
 not run, so the spread between seeds on this RTL is not known.
+
+## Four held entries for merging
+
+The single last entry for merges became four held entries (slot, index,
+instrument, value after and link), with one compare each made as the
+verdict is taken and registered, as before. Both seeds were placed on
+the previous RTL (636b831) and on this one (37dfc91) with the commands of
+the first section, as listed in the following table.
+
+| Figure | Before | After |
+|---|---|---|
+| LUT4 / CCU2C (synthesis) | 1,211 / 125 | 1,431 / 125 |
+| TRELLIS_FF | 1,028 | 1,245 |
+| TRELLIS_DPR16X4 (LUT RAM) | 41 | 41 |
+| DP16KD | 15 | 15 |
+| TRELLIS_COMB (placed) | 1,805 | 2,025 |
+| Fmax seed 1 / 2 (MHz) | 131.54 / 132.40 | 134.92 / 128.58 |
+
+```
+Info: Max frequency for clock 'clk': 134.92 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 128.58 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: 2.19 ns logic, 5.59 ns routing                                    (seed 2)
+```
+
+The worst path of seed 1 runs from a packet mark through the 32-bit
+late compare into the lookup queue's write data, and that of seed 2 from
+`entry_link_valid` to the read address of the log (`log_high` ADB11).
+Neither passes the new compares. The three added places cost 220 LUT
+sites and 217 flip-flops, and the unit is now 425 LUT sites over its
+1,600-LUT estimate. Not run: `make synth pack` and a placement of the
+whole design.
