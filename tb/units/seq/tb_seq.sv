@@ -1385,8 +1385,8 @@ module tb_seq;
                                  offsets[o], p, k, expected, code_of(0, serial + LENGTH * (p - 1) + k),
                                  before_of(0, serial + LENGTH * (p - 1) + k)));
         end
-      check_table(X, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * PACKETS}, "X after the last packet");
-      check_table(Y, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * PACKETS}, "Y after the last packet");
+      check_table(X, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * PACKETS)}, "X after the last packet");
+      check_table(Y, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * PACKETS)}, "Y after the last packet");
 
       // Restores, newest first per instrument
       sent = restores[0] - rest_first;

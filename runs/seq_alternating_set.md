@@ -210,13 +210,21 @@ The 35 top-level scenarios that fail a first copy or name a late FCS
 785.6 ns (K61). Every scenario's latency line is the same before and
 after, worst 647.4 ns in `lat_fail_random`, so none of them reaches a
 merge past another entry in a way that changes a verdict's timing.
+`tb/top/run_verilator.sh --jobs 4 ci` on 37dfc91 gave 68 passed and 1
+failed, the same `lat_stacked` (K61), and the worst of the other
+scenarios was 681.1 ns in `lat_backlog_drain`. `make lint` is clean.
+
+The four-state unit run `make test-seq-icarus` had stopped at
+elaboration since the alternating test came in, because two expected
+table words in that test were concatenations of an unsized sum. With
+those operands cast to 32 bits it gives 565 passed and 34 failed on this
+RTL and on 636b831 alike (README K27).
 
 ### Not run
 
 The stream of the datasheet was not run at the ports of `feed_top`,
 because its regression scenario is written separately. A scratch
 scenario of it with line B 400 ns or 1 us behind was rejected by the
-reference model as timing dependent, and was not pursued. The four-state
-unit run, `make synth pack` and a placement of the whole design were not
-run. The Murphi sequence model reaches no merge past an entry of another
+reference model as timing dependent, and was not pursued. `make synth
+pack` and a placement of the whole design were not run. The Murphi sequence model reaches no merge past an entry of another
 instrument of the same copy (`runs/model.md` section 5).
