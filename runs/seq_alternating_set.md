@@ -196,7 +196,10 @@ INFO [two instruments alternating in one filter set (wire rate)] worst key to ve
 The failing row of `make test-seq` is K5 in both runs. The full-speed
 rows come from a scratch copy of the testbench with a key every 8 clocks,
 the entry 6 clocks behind and every start after the previous end, as in
-section Full decoder speed. On this RTL it passes every check of the test
+section Full decoder speed. On 636b831 it gave the drops of that
+section for offsets 1 to 10 (7 down to 5) and a worst of 111 clocks, and
+the later offsets' drop counts were cut off by the testbench's limit of
+300 printed failures. On this RTL it passes every check of the test
 except the wire-rate bound of 30 clocks, which rounds whose first key
 comes within 12 clocks of the failed end exceed (33 to 42 clocks). The
 out-of-context run used the commands of `runs/seq_check_ooc.md`. Neither
@@ -222,9 +225,10 @@ RTL and on 636b831 alike (README K27).
 
 ### Not run
 
-The stream of the datasheet was not run at the ports of `feed_top`,
-because its regression scenario is written separately. A scratch
-scenario of it with line B 400 ns or 1 us behind was rejected by the
-reference model as timing dependent, and was not pursued. `make synth
-pack` and a placement of the whole design were not run. The Murphi sequence model reaches no merge past an entry of another
-instrument of the same copy (`runs/model.md` section 5).
+The stream of the datasheet was not run at the ports of `feed_top`, and
+no scenario of it is in `tests/cases`. A scratch scenario of it with line
+B 400 ns or 1 us behind was rejected by the reference model as timing
+dependent, and was not pursued. `make synth pack` and a placement of the
+whole design were not run. The Murphi sequence model reaches no merge
+past an entry of another instrument of the same copy (`runs/model.md`
+section 5).
