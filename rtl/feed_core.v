@@ -509,8 +509,8 @@ module feed_core (
     wire         free_valid;
     wire         free_ready;
     wire [10:0]  free_addr;
-    wire         rd_en;
-    wire [10:0]  rd_addr;
+    wire [7:0]   rd_en;
+    wire [87:0]  rd_addr;
     wire [511:0] rd_data;
     wire         rd_corrected;
     wire         rd_uncorrectable;

@@ -46,8 +46,8 @@ module envelope_buffer (
     output wire         free_ready,
     input  wire [10:0]  free_addr,
 
-    input  wire         rd_en,
-    input  wire [10:0]  rd_addr,
+    input  wire [7:0]   rd_en,
+    input  wire [87:0]  rd_addr,
     output reg  [511:0] rd_data,
     output reg          rd_corrected,
     output reg          rd_uncorrectable,
@@ -204,19 +204,24 @@ module envelope_buffer (
     // Pool memory (write decode_clk, read link_clk)
     // ========================================================================
     // The read data come from the block output registers, two link_clk
-    // clocks after rd_en, and hold until the next read.
+    // clocks after rd_en, and hold until the next read. Each codeword's
+    // eight blocks take their own copy of rd_en and rd_addr.
     wire [575:0] pool_out;
 
-    ebr_outreg #(.WIDTH(576), .ADDR_BITS(11)) pool (
-        .write_clk    (decode_clk),
-        .write_enable (b_valid),
-        .write_addr   (b_addr),
-        .write_data   (b_code),
-        .read_clk     (link_clk),
-        .read_enable  (rd_en),
-        .read_addr    (rd_addr),
-        .read_data    (pool_out)
-    );
+    generate
+        for (codeword = 0; codeword < 8; codeword = codeword + 1) begin : pool
+            ebr_outreg #(.WIDTH(72), .ADDR_BITS(11)) group (
+                .write_clk    (decode_clk),
+                .write_enable (b_valid),
+                .write_addr   (b_addr),
+                .write_data   (b_code[72*codeword +: 72]),
+                .read_clk     (link_clk),
+                .read_enable  (rd_en[codeword]),
+                .read_addr    (rd_addr[11*codeword +: 11]),
+                .read_data    (pool_out[72*codeword +: 72])
+            );
+        end
+    endgenerate
 
     // ========================================================================
     // Descriptor queue (decode_clk to link_clk)
@@ -376,7 +381,7 @@ module envelope_buffer (
             rd_corrected     <= 1'b0;
             rd_uncorrectable <= 1'b0;
         end else begin
-            read_valid       <= {read_valid[2:0], rd_en};
+            read_valid       <= {read_valid[2:0], rd_en[0]};
             flags_valid      <= read_valid[3];
             rd_corrected     <= flags_valid && odd_words != 8'd0;
             rd_uncorrectable <= flags_valid && bad_words != 8'd0;

@@ -19,8 +19,8 @@ module ring_manager (
     input  wire         free_ready,
     output wire [10:0]  free_addr,
 
-    output reg          rd_en,
-    output reg  [10:0]  rd_addr,
+    output wire [7:0]   rd_en,
+    output wire [87:0]  rd_addr,
     input  wire [511:0] rd_data,
     input  wire         rd_corrected,
     input  wire         rd_uncorrectable,
@@ -1208,6 +1208,14 @@ module ring_manager (
     wire spec_start = desc_valid && desc_ready && state == S_IDLE && !pick_valid && !frm_valid;
     wire spec_hit   = pick_fast && spec_live && spec_addr == pick_word;
 
+    // pool read: a commit wins over a speculative read in the same clock
+    wire        commit_read = (decide_data || decide_event) && state != S_OFFER;
+    wire        fast_read   = pick_valid && pick_fast && !spec_hit;
+    wire        read_start  = spec_start || commit_read || read_resume || fast_read;
+    wire [10:0] read_word   = (fast_read || read_resume) ? pick_word
+                            : commit_read ? commit_word
+                            : spec_start  ? desc_addr : pick_word;
+
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             state               <= S_IDLE;
@@ -1247,8 +1255,6 @@ module ring_manager (
             contest_any         <= 1'b0;
             no_winner_last      <= 1'b0;
             flush_recent        <= 1'b0;
-            rd_en               <= 1'b0;
-            rd_addr             <= 11'd0;
             fetch_valid         <= 1'b0;
             fetch_node          <= 11'd0;
             upd_valid           <= 1'b0;
@@ -1263,14 +1269,11 @@ module ring_manager (
             flush_recent   <= flush_start;
             frame_pipe     <= {frame_pipe[READ_LATENCY:0], 1'b0};
             spec_pipe      <= {spec_pipe[READ_LATENCY:0], 1'b0};
-            read_pipe      <= {read_pipe[READ_LATENCY-1:0], rd_en};
-            rd_en          <= 1'b0;
+            read_pipe      <= {read_pipe[READ_LATENCY-1:0], rd_en[0]};
 
             if (spec_pipe[READ_LATENCY])
                 spec_done <= 1'b1;
             if (spec_start) begin
-                rd_en     <= 1'b1;
-                rd_addr   <= desc_addr;
                 spec_addr <= desc_addr;
                 spec_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                 spec_live <= 1'b1;
@@ -1313,9 +1316,7 @@ module ring_manager (
             // A committed frame starts its read with the decision, or with
             // the take of the offered frame. The decision wins over a
             // speculative read in the same clock.
-            if ((decide_data || decide_event) && state != S_OFFER) begin
-                rd_en      <= 1'b1;
-                rd_addr    <= commit_word;
+            if (commit_read) begin
                 frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                 read_done  <= 1'b0;
                 spec_live  <= 1'b0;
@@ -1324,8 +1325,6 @@ module ring_manager (
                 read_wait <= 1'b1;
             if (read_resume) begin
                 read_wait  <= 1'b0;
-                rd_en      <= 1'b1;
-                rd_addr    <= pick_word;
                 frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                 read_done  <= 1'b0;
                 spec_live  <= 1'b0;
@@ -1341,8 +1340,6 @@ module ring_manager (
                         frame_pipe <= {spec_pipe[READ_LATENCY:0], 1'b0};
                         read_done  <= spec_done || spec_pipe[READ_LATENCY];
                     end else begin
-                        rd_en      <= 1'b1;
-                        rd_addr    <= pick_word;
                         frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                         spec_live  <= 1'b0;
                     end
@@ -1388,6 +1385,38 @@ module ring_manager (
             upd_lane  <= pick_lane;
         end
     end
+
+    // ========================================================================
+    // Pool read registers
+    // ========================================================================
+    // Each group of eight pool blocks, one codeword, has its own copy of the
+    // read enable and address, so no register drives more than one group.
+    // The processes carry keep because Yosys's opt_merge joins identical
+    // flip-flops otherwise. The address is loaded every clock, because the
+    // blocks sample it only with the enable, and an address enable would
+    // reach all 88 copies.
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : read_copy
+            reg        enable;
+            reg [10:0] address;
+
+            (* keep *)
+            always @(posedge link_clk or posedge link_rst) begin
+                if (link_rst)
+                    enable <= 1'b0;
+                else
+                    enable <= read_start;
+            end
+
+            (* keep *)
+            always @(posedge link_clk)
+                address <= read_word;
+
+            assign rd_en[g]            = enable;
+            assign rd_addr[11*g +: 11] = address;
+        end
+    endgenerate
 
     // ========================================================================
     // Sent counts, reader positions and host ring room

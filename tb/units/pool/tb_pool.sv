@@ -47,8 +47,10 @@ module tb_pool;
   wire  [1:0]   desc_channel;
   wire          free_valid, free_ready;
   wire  [10:0]  free_addr;
-  wire          rd_en;
-  wire  [10:0]  rd_addr;
+  wire  [7:0]   pool_rd_en;
+  wire  [87:0]  pool_rd_addr;
+  wire          rd_en = pool_rd_en[0];
+  wire  [10:0]  rd_addr = pool_rd_addr[10:0];
   wire  [511:0] rd_data;
   wire          rd_corrected, rd_uncorrectable;
   wire          tok_return;
@@ -105,7 +107,7 @@ module tb_pool;
     .desc_lane(desc_lane), .desc_class(desc_class), .desc_mask(desc_mask),
     .desc_channel(desc_channel),
     .free_valid(free_valid), .free_ready(free_ready), .free_addr(free_addr),
-    .rd_en(rd_en), .rd_addr(rd_addr), .rd_data(rd_data),
+    .rd_en(pool_rd_en), .rd_addr(pool_rd_addr), .rd_data(rd_data),
     .rd_corrected(rd_corrected), .rd_uncorrectable(rd_uncorrectable),
     .tok_return(tok_return)
   );
@@ -116,7 +118,7 @@ module tb_pool;
     .desc_lane(desc_lane), .desc_class(desc_class), .desc_mask(desc_mask),
     .desc_channel(desc_channel),
     .free_valid(free_valid), .free_ready(free_ready), .free_addr(free_addr),
-    .rd_en(rd_en), .rd_addr(rd_addr), .rd_data(rd_data),
+    .rd_en(pool_rd_en), .rd_addr(pool_rd_addr), .rd_data(rd_data),
     .rd_corrected(rd_corrected), .rd_uncorrectable(rd_uncorrectable),
     .rdpos_valid(rdpos_valid), .rdpos_lane(rdpos_lane), .rdpos_count(rdpos_count),
     .frm_valid(frm_valid), .frm_ready(frm_ready), .frm_type(frm_type),
@@ -591,7 +593,7 @@ module tb_pool;
     offer_payload = frm_payload;
     offer_type = frm_type;
     offer_lane = frm_lane;
-    if (link_rst && (desc_ready || free_valid || frm_valid || rd_en || tok_return || free_ready)) begin
+    if (link_rst && (desc_ready || free_valid || frm_valid || pool_rd_en != 0 || tok_return || free_ready)) begin
       if (link_reset_leaks < 4)
         $display("INFO [%s] in link reset: desc_ready %b free_valid %b frm_valid %b rd_en %b tok_return %b free_ready %b",
                  test_name, desc_ready, free_valid, frm_valid, rd_en, tok_return, free_ready);
@@ -1615,7 +1617,8 @@ module tb_pool;
 
   // Error injection into the stored word. The unit names no test hook, so
   // the memory is reached by its hierarchical name: 64 DP16KD of 2,048 x 9
-  // behind ebr_outreg, block b holding word bits [9b+8:9b].
+  // behind ebr_outreg, eight per codeword, block b holding word bits
+  // [9b+8:9b].
   int flip_count = 0;
   int flip_addr = 0;
   int flip_position = 0;
@@ -1628,8 +1631,8 @@ module tb_pool;
     for (block = 0; block < 64; block++) begin : pool_flip
       always @(flip_count)
         if (flip_count != 0 && flip_position / 9 == block)
-          u_buf.pool.block[block].ram.mem[flip_addr][flip_position % 9] =
-            ~u_buf.pool.block[block].ram.mem[flip_addr][flip_position % 9];
+          u_buf.pool[block / 8].group.block[block % 8].ram.mem[flip_addr][flip_position % 9] =
+            ~u_buf.pool[block / 8].group.block[block % 8].ram.mem[flip_addr][flip_position % 9];
     end
   endgenerate
 `endif
