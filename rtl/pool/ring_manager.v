@@ -677,7 +677,7 @@ module ring_manager (
     // has cleared the lane and enters it as a new head.
     reg  [15:0] dest_blocked;
     reg         proposal_ok;
-    wire        proposal_withdrawn;
+    reg         proposal_withdrawn;
     wire        decide_fast;
     wire        dest_busy  = ((dest_blocked | seq_data) & desc_onehot) != 16'd0;
 
@@ -897,12 +897,12 @@ module ring_manager (
 
     // The contest, winner and proposal take three clocks, so a lane can turn
     // live after a backlogged lane has won. Such a proposal is withdrawn at
-    // its commit while live_seen is set. The flag is registered to keep the
-    // 16-lane reduction off the decision, so it also counts a data descriptor
-    // in its take clock and one being handled for a lane without room,
-    // because either can make its lane live in the next clock.
+    // its commit if a lane was live in its proposal clock. The test is
+    // registered with the proposal to keep it off the commit, so it also
+    // counts a data descriptor in its take clock and one being handled for a
+    // lane without room, because either can make its lane live in the next.
     wire        data_take = desc_valid && desc_ready && !desc_class[1];
-    reg         live_seen;
+    wire        live_now  = live_heads != 16'd0 || (pending_lanes & ~backlog) != 16'd0 || data_take;
 
     // A new head clears its row (it is the newest) and sets its column. A
     // successor rewrites its row and column from the age compares. The clear
@@ -1015,7 +1015,6 @@ module ring_manager (
             candidate_valid      <= 1'b0;
             fallback             <= 16'd0;
             contest              <= 16'd0;
-            live_seen            <= 1'b0;
             winner               <= 16'd0;
             fresh_any            <= 1'b0;
             event_lanes_held     <= 16'd0;
@@ -1033,8 +1032,6 @@ module ring_manager (
             candidate_valid      <= event_head_held != 16'd0;
             fallback             <= contest & (~contest + 16'd1);
             contest              <= live_heads != 16'd0 ? eligible_fresh : eligible;
-            live_seen            <= live_heads != 16'd0 || (pending_lanes & ~backlog) != 16'd0
-                                 || data_take;
             fresh_any            <= eligible_fresh != 16'd0;
             winner               <= pick_set;
 
@@ -1103,7 +1100,6 @@ module ring_manager (
     reg          flush_recent;
     reg          proposal_valid;
     reg          proposal_event;
-    reg          proposal_backlog;
     reg  [3:0]   proposal_lane;
     reg  [15:0]  proposal_onehot;
     reg  [15:0]  proposal_lanes;
@@ -1139,7 +1135,6 @@ module ring_manager (
                               && (event_ready_lanes & ~slot) == 16'd0 && event_first_now;
     wire         propose_data  = propose_ok && !event_first_now && winner != 16'd0 && !unfold_full;
     wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
-    assign       proposal_withdrawn = proposal_backlog && live_seen;
     wire         decide_data   = proposal_valid && decide_free && !proposal_event && proposal_ok
                               && !proposal_withdrawn;
     wire         decide_event  = proposal_valid && decide_free && proposal_event && proposal_ok;
@@ -1222,7 +1217,6 @@ module ring_manager (
             pick_valid          <= 1'b0;
             proposal_valid      <= 1'b0;
             proposal_event      <= 1'b0;
-            proposal_backlog    <= 1'b0;
             proposal_lane       <= 4'd0;
             proposal_onehot     <= 16'd0;
             proposal_lanes      <= 16'd0;
@@ -1238,6 +1232,7 @@ module ring_manager (
             proposal_from_suc   <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok         <= 1'b0;
+            proposal_withdrawn  <= 1'b0;
             send_event          <= 1'b0;
             send_lane           <= 4'd0;
             send_word           <= 11'd0;
@@ -1288,13 +1283,13 @@ module ring_manager (
                 proposal_from_suc   <= (winner & head_from_suc) != 16'd0;
                 proposal_event_word <= event_word[event_ready_marker];
                 proposal_event      <= propose_event;
-                proposal_backlog    <= (winner & backlog) != 16'd0;
                 proposal_lane       <= pick_index;
                 proposal_onehot     <= winner;
                 proposal_lanes      <= event_ready_lanes & slot & head_is_event;
                 proposal_marker     <= event_ready_marker;
                 proposal_ok         <= propose_event ? (event_ready_lanes & slot & head_is_event) != 16'd0
                                                      : (winner & head_is_data & usable) != 16'd0;
+                proposal_withdrawn  <= (winner & backlog) != 16'd0 && live_now;
             end
 
             // decide
