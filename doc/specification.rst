@@ -522,8 +522,9 @@ round robin, one a cycle, into free words, and sends a descriptor per word to
 ``link_clk``: ``desc_addr[10:0]``, ``desc_lane[3:0]``, ``desc_class[1:0]``,
 ``desc_mask[15:0]`` and ``desc_channel[1:0]``. Free addresses come back from
 the ring manager through a FIFO (``free_valid``, ``free_addr[10:0]``). The
-ring manager reads a word with ``rd_en`` and ``rd_addr[10:0]`` and gets the
-corrected envelope a fixed number of cycles later
+ring manager reads a word with ``rd_en[7:0]`` and ``rd_addr[87:0]``, one
+copy of the enable and of the 11-bit address for each codeword's eight
+blocks, and gets the corrected envelope a fixed number of cycles later
 (``doc/units/envelope_buffer.rst``) on ``rd_data[511:0]`` with
 ``rd_corrected`` and ``rd_uncorrectable``. It returns the reissue token with
 a one-cycle ``tok_return`` pulse in ``link_clk``.
@@ -1109,18 +1110,23 @@ younger data while an event heads its lane   up to 18  the event goes only when 
                                                        backlog has an eligible data head, or once
                                                        overdue: 16 data frames (0x0721) plus 2
 overdue event of another lane                1         rule 1 of ``ring_manager`` 6.4
-backlogged lanes                             up to 3   at most 2 taken by ``link_tx`` and not yet sent,
-                                                       and 1 committed before a live lane reaches the
-                                                       winner, later ones only when no live lane is
-                                                       eligible
+backlogged lanes                             up to 3   those committed no later than the take clock of
+                                                       the busy period's first live descriptor, at
+                                                       most 2 taken by ``link_tx`` and not yet sent and
+                                                       1 in ``ring_manager``, or 1 taken and 2 in
+                                                       ``ring_manager`` (offered, and committed during
+                                                       the offer), and none while a lane is live
+                                                       (``ring_manager`` 6.4)
 ============================================ ========= ================================================
 
 An event on the slow path counts once in its row but is offered 18 clocks
 after its descriptor, so 10.2 gives it its own chain. A lane whose host
-room has come back drains at link rate, and the proposal after a lone live
-envelope's take still uses the winner registered before that lane was live.
-The drain's frames then go ahead of it and are bounded by the chain of the
-frame in progress (21 + 9N).
+room has come back drains at link rate. A proposal of the drain that meets
+a live lane at its commit is withdrawn, so the drain's frames ahead of a
+live envelope are those committed by the take clock of the first live
+descriptor of its busy period, the run of clocks in which some lane is live
+without a break. They go ahead of it back to back and are bounded by the
+chain of the frame in progress (21 + 9N).
 
 10.4 Latency Cases
 ------------------
@@ -1160,20 +1166,21 @@ an event in its lane while other lanes keep live heads      21  response  1,784.
 (18 data frames, two events, a response)
 =========================================================== === ========= ======== ======== ============= ===================
 
-Every lost link frame adds 60 ns to a row, and a draining backlog can add
-its frames to the frames ahead of any row. The bound of 700 ns is shown by
-arithmetic for up to two frames ahead, with one event on the slow path and
-a response, and for three data frames when ``d`` is at most 2 clocks. It is
-exceeded with three data frames ahead and ``d`` of 3 or more (704.7 ns),
-with two slow-path events and a response (738.0 ns, which a lane stopped
-with an earlier event held and packet gap events of two channels can
-cause), and in every row below. In the backlog row the drain's frames are
-taken 9 clocks apart, so the worst phase gives 45 clocks (598.0 ns) against
-the 48 of the chain. The last row is reached only if live data keep some
-other lane eligible at every decision for 18 data frames (1.08 us), which
-wire-rate entries of the three channels can do only while extra frames keep
-the link busy, and no scenario holds that case. The drain and the
-slow-path event rows were worked by hand and not traced.
+Every lost link frame adds 60 ns to a row. A draining backlog can add up to
+three frames to the frames ahead of any row, all of them committed by the
+take of the first live descriptor of the busy period (10.3). The bound of
+700 ns is shown by arithmetic for up to two frames ahead, with one event on
+the slow path and a response, and for three data frames when ``d`` is at
+most 2 clocks. It is exceeded with three data frames ahead and ``d`` of 3 or
+more (704.7 ns), with two slow-path events and a response (738.0 ns, which a
+lane stopped with an earlier event held and packet gap events of two
+channels can cause), and in every row below. In the backlog row the drain's
+frames are taken 9 clocks apart, so the worst phase gives 45 clocks (598.0
+ns) against the 48 of the chain. The last row is reached only if live data
+keep some other lane eligible at every decision for 18 data frames (1.08
+us), which wire-rate entries of the three channels can do only while extra
+frames keep the link busy, and no scenario holds that case. The drain and
+the slow-path event rows were worked by hand and not traced.
 
 ``lat_stacked`` reaches seven frames ahead when the three channels' entries
 of one round share a lane. Envelope 2 of channel 0, packet 6, left 929.6 ns

@@ -12,10 +12,10 @@ envelope_buffer Datasheet
 ``envelope_buffer`` holds the envelope pool: 2,048 words of 576 bits, each
 word eight SECDED codewords in the buffer word layout of the specification
 (section 4). The pool is 64 DP16KD blocks in 2,048 x 9 mode, instantiated
-through ``ebr_outreg`` with the read port's output register enabled. Its
-write port is clocked by ``decode_clk`` and its read port by ``link_clk``.
-Every block holds nine bits of every word, so neither port needs an output
-multiplexer.
+through ``ebr_outreg`` with the read port's output register enabled, as
+eight groups of eight blocks, one group per codeword. Its write port is
+clocked by ``decode_clk`` and its read port by ``link_clk``. Every block
+holds nine bits of every word, so neither port needs an output multiplexer.
 
 The blocks are instantiated rather than inferred because Yosys maps an
 inferred block RAM with ``REGMODE_B = NOREG``. Its library for ``memory_libmap``
@@ -70,8 +70,8 @@ Port                   Clock      Width Dir Meaning
 ``free_valid``         link_clk   1     in  free word address offered
 ``free_ready``         link_clk   1     out free address taken (FIFO not full)
 ``free_addr``          link_clk   11    in  free word address
-``rd_en``              link_clk   1     in  read the word at ``rd_addr``
-``rd_addr``            link_clk   11    in  word address
+``rd_en``              link_clk   8     in  read the word at ``rd_addr``, one copy per codeword
+``rd_addr``            link_clk   88    in  word address, one 11-bit copy per codeword
 ``rd_data``            link_clk   512   out corrected envelope, five clocks after ``rd_en``
 ``rd_corrected``       link_clk   1     out a codeword of that read had a single-bit error, six clocks after ``rd_en``
 ``rd_uncorrectable``   link_clk   1     out a codeword of that read had a double-bit error, six clocks after ``rd_en``
@@ -130,6 +130,12 @@ ports. No path between the ports needs a timing exception.
 
 4. Read Path
 ============
+
+The eight blocks of codeword ``g`` take bit ``g`` of ``rd_en`` as their
+clock enable and bits ``11g`` to ``11g + 10`` of ``rd_addr`` as their
+address. ``ring_manager`` drives the eight copies from identical registers,
+so each register reaches eight blocks rather than 64. The copies must be
+equal. The read pipeline's own valid flag follows bit 0.
 
 The read latency is five ``link_clk`` clocks: ``rd_data`` belongs to a read
 whose ``rd_en`` was high in clock t when it is seen in clock t+5, and
@@ -205,12 +211,12 @@ routed out-of-context figures, at 125 MHz for ``decode_clk`` and 200 MHz for
 ``link_clk``, are kept in the pool run record. Both clocks meet their
 targets on seeds 1 to 3.
 
-The synthesis figures are listed in the following table.
+The synthesis figures of ``332b671`` are listed in the following table.
 
 =============== =======
 Cell            Count
 =============== =======
-LUT4            3,196
+LUT4            3,208
 CCU2C           12
 TRELLIS_DPR16X4 21
 TRELLIS_FF      3,277

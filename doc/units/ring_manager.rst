@@ -99,8 +99,8 @@ Port                   Width Dir Meaning
 ``free_valid``         1     out free word address offered
 ``free_ready``         1     in  address taken by the free address FIFO
 ``free_addr``          11    out free word address
-``rd_en``              1     out read a pool word
-``rd_addr``            11    out word address
+``rd_en``              8     out read a pool word, one copy per codeword
+``rd_addr``            88    out word address, one 11-bit copy per codeword
 ``rd_data``            512   in  corrected envelope, five clocks after ``rd_en``
 ``rd_corrected``       1     in  single-bit error corrected, six clocks after ``rd_en``
 ``rd_uncorrectable``   1     in  double-bit error, six clocks after ``rd_en``
@@ -120,6 +120,15 @@ Port                   Width Dir Meaning
 ``status_lanes``       32    out lane flags (section 3)
 ``stat``               15    out statistics pulses (section 4)
 ====================== ===== === ================================================================
+
+Bit ``g`` of ``rd_en`` and bits ``11g`` to ``11g + 10`` of ``rd_addr``
+drive the eight pool blocks of codeword ``g`` in ``envelope_buffer``. The
+eight copies are identical registers, so no register drives more than eight
+blocks. Each copy's process carries a ``keep`` attribute, because the
+``opt_merge`` pass of Yosys joins identical flip-flops otherwise. The
+address copies are loaded in every clock and hold the word address only
+while ``rd_en`` is high, because an address enable would reach all 88
+registers.
 
 ``frm_payload`` is ``rd_data`` with the filled-in fields multiplexed in
 from registers. The path from the buffer's output register to ``link_tx``
@@ -279,7 +288,7 @@ clocks are set by the buffer's read. The frame cannot be offered with the
 data in clock 6, because the uncorrectable flag, which sets bit 7 of byte 1,
 follows the data by a clock. The read is started a clock after the
 descriptor appears because ``rd_en`` and ``rd_addr`` are registered on their
-way to the 64 pool blocks.
+way to the 64 pool blocks (section 2).
 
 An event costs data that are not queued behind it no more than its frame
 time on the link. Its descriptor holds the descriptor stream for three
@@ -443,6 +452,25 @@ no lane stops being usable between proposal and commit.
    successor on its way, and no such lane is the winner, an event is sent
    ahead of any backlog, for every lane whose head is that event and which
    has host room. The event is the one at the head of the lowest such lane.
+
+The contest, the winner and the proposal take three clocks, so a lane can
+turn live after a backlogged lane has won. A proposal therefore records
+whether its lane is backlogged, and such a proposal is withdrawn at the
+commit, as a failed proposal, when in the clock before a lane was live, a
+data descriptor was taken, or a data descriptor was being handled for a lane
+that is not backlogged, with or without host room. The condition is
+registered with the proposal to keep the reduction over sixteen lanes off
+the commit. Every lane that turns live in a commit clock meets one of these
+conditions a clock earlier. The one exception is a lane whose backlog ends
+while a descriptor for it is being handled, and its envelopes are exempt
+until the backlog has drained (specification 10.2). No frame is committed
+between an event frame's commit and its take, so the start of an event frame
+makes no lane live in a commit clock. A backlogged lane therefore never
+takes a frame that a live lane could have used, apart from the frames of the
+backlog that are already offered or committed when the first lane turns
+live. These are at most one offered frame and one more committed no later
+than the take clock of the first live descriptor, and they cannot be taken
+back.
 
 An event that finds no data head with host room outside a backlog, no
 successor on its way, no winner outside a backlog, no other event held and
@@ -664,20 +692,23 @@ The following points are left open by the specification and are fixed here:
 - a lane that holds one word and whose data descriptor is being handled
   keeps its turn and is committed after the descriptor is done, and a lane
   of two or more words is committed with its descriptor in hand (section
-  6.4).
+  6.4),
+- a proposal of a backlogged lane is withdrawn at the commit when a lane was
+  live, a data descriptor was taken, or one was being handled for a lane
+  without backlog in the clock before (section 6.4).
 
 8. Resources and Timing
 =======================
 
-The synthesis figures are listed in the following table.
+The synthesis figures of ``332b671`` are listed in the following table.
 
 =============== =======
 Cell            Count
 =============== =======
-LUT4            6,076
+LUT4            6,099
 CCU2C           902
 TRELLIS_DPR16X4 144
-TRELLIS_FF      3,287
+TRELLIS_FF      3,372
 DP16KD          5
 =============== =======
 
@@ -685,7 +716,9 @@ The largest structures are
 the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
 ages), the sixteen event queues (64 LUT RAM blocks), the sixteen dropped
 counts with their incrementers, the sixteen counts of words and events held
-behind the event rule of section 6.3, and the frame overlay. The routed
-out-of-context figures are kept in the pool run record (section 20). The
-unit closes at 135.9 and 139.6 MHz on seeds 1 and 2, below the 200 MHz that
-is asked of it out of context and below its real clock of 150 MHz.
+behind the event rule of section 6.3, and the frame overlay. The eight
+copies of the pool read enable and address take 96 registers. The routed
+out-of-context figures are kept in the pool run record (section 21). The
+unit closes at 131.8 and 132.8 MHz on seeds 1 and 2, and at 122.0 to 133.7
+MHz on seeds 1 to 8, below the 200 MHz that is asked of it out of context
+and below its real clock of 150 MHz.

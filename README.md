@@ -72,7 +72,7 @@ reference model.
 | Every clock met after routing, four seeds | not met | R89 (committed seed): `sys_clk` 81.01 MHz against 125, `decode_clk` 70.04 against 93.75, `link_clk` 71.14 against 150, `rx_clk` 84.96 to 118.05 against 125, `return_clk` 166.72 against 150; R90 and R91 no better in any core clock (best `link_clk` 96.61 on R90), K9 |
 | Edge clock | met | `link_eclk` loads only gearing pins on R89 to R91, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
 | Hold after routing | met on the routed seeds | 0 hold violations on R88 to R91 |
-| Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager 135.87 and 139.59 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 20), and `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), K10; the arbiter meets 125 on the two seeds of its last round (125.16 and 130.19) |
+| Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), and `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), K10; the arbiter meets 125 on the two seeds of its last round (125.16 and 130.19) |
 | Crossings bounded in routed delays | met on R89 | every crossing within its bound on R89; one `sys_clk` path into `rx_clk[3]` over its bound on R90 (8.04 ns against 8.00) and one on R91, and 8 on R88 of S23, K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
 | Line coverage 90% | met | 94.0% of 5,138 RTL lines on the short scenarios, `make coverage` on `146f9d7`; lines run, not lines checked, K11 |
@@ -88,8 +88,8 @@ Each row gives the issue and its reason. The rows that
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
 | K8 | logic cells at 76% of the device and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (1,805 LUT sites each against 1,600) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
-| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S24 routed on three seeds of four (R89 to R91, R92 did not converge), and one `sys_clk` path into an `rx_clk` domain is over its bound on R90 and R91 | routing is most of every worst path (R89: 10.51 of 12.35 ns in `sys_clk`, 11.62 of 14.28 in `decode_clk`, 13.40 of 14.05 in `link_clk`), and the worst `link_clk` path is the ring manager's read enable, one register that reaches all 64 pool block RAMs; router2's overuse sits in the middle of the device (envelope buffer, decoder, packers); three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
-| K10 | the ring manager closes 135.87 and 139.59 MHz out of context on seeds 1 and 2 against 200 (clock 150), seeds 3 and 4 not run; `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18 and 20); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
+| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S24 routed on three seeds of four (R89 to R91, R92 did not converge), and one `sys_clk` path into an `rx_clk` domain is over its bound on R90 and R91 | routing is most of every worst path (R89: 10.51 of 12.35 ns in `sys_clk`, 11.62 of 14.28 in `decode_clk`, 13.40 of 14.05 in `link_clk`), and the worst `link_clk` path of R89 is the ring manager's read enable, one register that reached all 64 pool block RAMs, which now has one copy per codeword's eight blocks (`332b671`, not yet routed); router2's overuse sits in the middle of the device (envelope buffer, decoder, packers); three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
+| K10 | the ring manager closes 131.77 and 132.75 MHz out of context on seeds 1 and 2 against 200 (clock 150), and 122.03 to 133.69 MHz on seeds 1 to 8 (`332b671`); `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18, 20 and 21); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |

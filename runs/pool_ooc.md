@@ -972,3 +972,135 @@ planted fault, run in the pool bench outside the repository.
 | statistic 5 never pulsed | `link_clk` reset alone | `245 of 4439 envelopes accepted after the link reset never arrived, 0 dropped at the pool's data limit` |
 | dropped count held at 3 | per-lane quota | `first or second lane 6 frame carries dropped 4, the other 0: 0 and 3` |
 | contest without the fresh-head rule | events beyond 16 held | `lane 5 not served during the overload` |
+
+## 21. Thirteenth revision: backlog commit and pool read copies
+
+A backlogged lane competes only while no lane is live, but the contest,
+the winner and the proposal take three clocks. A backlogged lane that won
+while no lane was live was therefore committed even after a live lane's
+data descriptor had been taken, and its frame went ahead of that envelope
+and of the live envelopes queued behind it. Specification 10.3 and 10.4
+counted such frames as up to three backlog frames that a draining backlog
+could add to any row.
+
+The proposal now registers, beside `proposal_ok`, whether its lane is
+backlogged while a lane is live in the proposal clock (`proposal_withdrawn`),
+and the commit drops such a proposal as a failed one. Because the test sees
+the proposal clock, it also counts a data descriptor in its take clock and
+a descriptor being handled for a lane without backlog, with or without
+room, which covers the ways a lane can turn live in the commit clock itself
+(ring_manager datasheet 6.4). The idle path
+sends only into an empty lane with room and the lone path sends only
+events, so neither can commit a backlogged lane's data. Successor frames of
+a backlogged lane and the commit during an offer pass through the same
+commit. The frames of the backlog that are offered or committed by the take
+clock of the first live descriptor are still sent, so the row of 10.3 keeps
+its three frames, with no later one.
+
+The pool's read enable and address were one register each, reaching the
+clock enables and address pins of all 64 blocks, the worst `link_clk` path
+of R89 (13.40 of 14.05 ns, `runs/pnr_full.md`). `rd_en` and `rd_addr` are
+now 8 and 88 bits wide, one copy per codeword's eight blocks, and
+`envelope_buffer` instantiates the pool as eight `ebr_outreg` groups. The
+address copies load every clock, because an address enable would fan out to
+all 88 of them. Yosys joined the copies, so their processes carry `(* keep *)`.
+
+| `synth_ecp5 -nowidelut` netlist | `rd_en` registers | `rd_addr` registers |
+|---|---|---|
+| copies without `keep` | 1 | 11 |
+| copies with `keep` (committed) | 8 | 88 |
+
+The ring manager was synthesized and placed with the commands of section
+8.1, `--freq 200` and `--threads 1`, on seeds 1 to 8, four at a time. Three
+forms of the commit test were placed: the first (`996a762`, a liveness flag
+and a backlog flag tested together at the commit), the test folded into
+`proposal_ok`, and the committed one. The results are listed in the
+following table (MHz).
+
+| Netlist | LUT4 | FF | Seed 1 | Seed 2 | Seeds 3 to 8 | Mean of 8 |
+|---|---|---|---|---|---|---|
+| before, `636b831` | 6,076 | 3,287 | 135.87 | 139.59 | 133.39 128.73 127.19 123.64 134.79 132.59 | 131.97 |
+| first test, no copies (`996a762`) | 6,117 | 3,289 | 123.08 | 137.32 | 131.01 128.60 124.94 132.22 134.63 133.99 | 130.72 |
+| first test and copies (`2e81766`) | 6,103 | 3,373 | 130.14 | 126.79 | 126.57 131.87 129.90 131.41 127.80 131.73 | 129.53 |
+| test in `proposal_ok`, copies | 6,078 | 3,371 | 125.08 | 123.85 | 122.31 120.80 122.94 124.29 124.39 122.79 | 123.31 |
+| committed test, no copies | 6,129 | 3,288 | 136.65 | 126.09 | 138.08 135.96 135.06 132.78 129.90 129.72 | 133.03 |
+| committed test and copies (`332b671`) | 6,099 | 3,372 | 131.77 | 132.75 | 122.03 132.00 130.63 128.98 133.69 132.15 | 130.50 |
+
+```
+636b831  ERROR: Max frequency for clock 'link_clk': 135.87 MHz (FAIL at 200.00 MHz)
+636b831  ERROR: Max frequency for clock 'link_clk': 139.59 MHz (FAIL at 200.00 MHz)
+332b671  ERROR: Max frequency for clock 'link_clk': 131.77 MHz (FAIL at 200.00 MHz)
+332b671  ERROR: Max frequency for clock 'link_clk': 132.75 MHz (FAIL at 200.00 MHz)
+```
+
+A single seed moves by up to 13.5 MHz between these netlists, and the worst
+paths looked at (seeds 1 and 2 of the first form, seeds 1, 3 and 6 of the
+committed one) do not pass through the new logic, so the forms were compared
+on the mean of eight seeds. The committed test costs nothing measurable
+(133.03 against 131.97 without the copies), while the test in `proposal_ok`
+lost 6.2 MHz against the first form. The copies cost about 2.5 MHz out of
+context, where no block RAM is placed and only their 84 extra registers and
+the fan-out of their inputs show. The worst paths of the committed netlist
+on seeds 1 and 3 run from `upd_data` through the count port's lane select
+into `seq_unfold` and `count_unfold`, and on seed 6 from the lane reset's
+pick into a status register.
+
+`make test-pool` (Verilator `-j 3` or `-j 4`) and `tb/top/run_verilator.sh
+ci` gave the following results.
+
+| Run | `636b831` | `332b671` |
+|---|---|---|
+| `make test-pool` | 29,787 passed, 68 failed | 29,786 passed, 68 failed |
+| top-level `ci` | 68 passed, 1 failed (`lat_stacked`, 785.6 ns) | 68 passed, 1 failed (`lat_stacked`, 785.6 ns) |
+| `lat_backlog_drain`, worst live | 681.1 ns | 665.1 ns |
+| `reset_link`, worst live | 649.6 ns | 621.6 ns |
+| `event_beside_backlog`, worst live | 591.4 ns | 561.6 ns |
+| `lane_reset_events`, worst live | 569.1 ns | 545.1 ns |
+| `full_lane`, worst live | 561.1 ns | 553.6 ns |
+
+The 68 pool failures are the same lines on both (K62 and K63). The pass
+count moves with the number of frames in the single-lane rate test. The
+other 64 scenarios keep their worst latency.
+
+Six scratch inputs outside the repository stop the readers of lanes 3 and 9
+(16-slot rings) and run the three channels back to back on line A with B's
+copies 2 us behind, seven packets of 640 to 1,280 bytes per channel and,
+70 us after the start, four more. They steer 64 instruments per channel over
+all sixteen lanes and release both readers 12 us into the second burst. Frames of lanes 3 and
+9 taken by `link_tx` between a live envelope's descriptor take and its own
+take were counted from `+latency_trace`.
+
+| Input | Worst live, `636b831` | Worst live, `332b671` | Envelopes with 2 such frames, before and after |
+|---|---|---|---|
+| seed 11 | 657.1 ns | 617.1 ns | 9, 0 |
+| seed 12 | 605.6 ns | 605.6 ns | 5, 2 |
+| seed 13 | 689.1 ns | 657.1 ns | 8, 0 |
+| seed 14 | 671.4 ns | 631.4 ns | 11, 1 |
+| seed 15 | 663.4 ns | 643.4 ns | 9, 1 |
+| seed 16 | 621.6 ns | 607.4 ns | 3, 1 |
+| `lat_backlog_drain` | 681.1 ns | 665.1 ns | 11, 1 |
+
+No envelope had three. In the six cases that keep two, the first frame was
+offered before the descriptor's take and the second was committed during
+that offer, no later than the take clock.
+
+A copy of the ring manager whose group 5 address register loaded the word
+of the last commit in every clock, run in the pool bench outside the
+repository, gave 29,784 passed, 47,033 failed, the first failure being
+`read of address 1 five clocks after rd_en: not the envelope of its
+descriptor (id 3)`, so the existing read checks see a wrong copy.
+
+Not run or not met:
+
+- The fault was not reproduced here. No scenario of the repository and none
+  of the scratch inputs left a live envelope over 700 ns on `636b831`, so
+  the figures above show the change and not the fix of a miss.
+- The whole design was not synthesized or routed, so the effect of the
+  copies on the R89 path is not measured.
+- `envelope_buffer` was synthesized (3,208 LUT4 against 3,196, 3,277 FF as
+  before) but not placed out of context on this revision.
+- `make test-units-back` (Verilator `-j 3`) gives 41,614 passed, 69 failed
+  (pool as above, seq 591 passed, 1 failed, K5), and `make test-xcheck`
+  1 passed, 0 failed, both on `332b671`. `make test-pool-icarus`, coverage,
+  the netlist smoke test and the self-test were not run.
+- The unit still misses 200 MHz and its real clock of 150 MHz on every seed.
