@@ -19,8 +19,8 @@ module ring_manager (
     input  wire         free_ready,
     output wire [10:0]  free_addr,
 
-    output reg          rd_en,
-    output reg  [10:0]  rd_addr,
+    output wire [7:0]   rd_en,
+    output wire [87:0]  rd_addr,
     input  wire [511:0] rd_data,
     input  wire         rd_corrected,
     input  wire         rd_uncorrectable,
@@ -677,6 +677,7 @@ module ring_manager (
     // has cleared the lane and enters it as a new head.
     reg  [15:0] dest_blocked;
     reg         proposal_ok;
+    reg         proposal_withdrawn;
     wire        decide_fast;
     wire        dest_busy  = ((dest_blocked | seq_data) & desc_onehot) != 16'd0;
 
@@ -845,7 +846,8 @@ module ring_manager (
 
             // A failed proposal, of a lane with a descriptor in hand, is
             // left out, so that descriptor is checked in the clock after.
-            dest_blocked <= (proposal_ok ? seq_data : 16'd0) | (decide_fast ? desc_onehot : 16'd0);
+            dest_blocked <= (proposal_ok && !proposal_withdrawn ? seq_data : 16'd0)
+                          | (decide_fast ? desc_onehot : 16'd0);
         end
     end
 
@@ -886,13 +888,21 @@ module ring_manager (
 
     // Backlogged lanes compete only when no other lane is live. A lane is
     // live while it has host room, is not backlogged and has a data head, a
-    // successor on its way or a data descriptor being queued, so a
-    // backlogged lane never takes a frame that a live lane could have used.
+    // successor on its way or a data descriptor being queued.
     wire [15:0] eligible_fresh = eligible & ~backlog;
     wire [15:0] live_heads     = (head_is_data | (data_busy & head_wait_bus) | pending_lanes)
                                & slot & ~backlog;
     reg  [15:0] contest;
     reg         fresh_any;
+
+    // The contest, winner and proposal take three clocks, so a lane can turn
+    // live after a backlogged lane has won. Such a proposal is withdrawn at
+    // its commit if a lane was live in its proposal clock. The test is
+    // registered with the proposal to keep it off the commit, so it also
+    // counts a data descriptor in its take clock and one being handled for a
+    // lane without room, because either can make its lane live in the next.
+    wire        data_take = desc_valid && desc_ready && !desc_class[1];
+    wire        live_now  = live_heads != 16'd0 || (pending_lanes & ~backlog) != 16'd0 || data_take;
 
     // A new head clears its row (it is the newest) and sets its column. A
     // successor rewrites its row and column from the age compares. The clear
@@ -1125,7 +1135,8 @@ module ring_manager (
                               && (event_ready_lanes & ~slot) == 16'd0 && event_first_now;
     wire         propose_data  = propose_ok && !event_first_now && winner != 16'd0 && !unfold_full;
     wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
-    wire         decide_data   = proposal_valid && decide_free && !proposal_event && proposal_ok;
+    wire         decide_data   = proposal_valid && decide_free && !proposal_event && proposal_ok
+                              && !proposal_withdrawn;
     wire         decide_event  = proposal_valid && decide_free && proposal_event && proposal_ok;
     // A data envelope that enters an empty lane with room while no other
     // fresh lane is eligible is decided in the clock it is queued. An event
@@ -1192,6 +1203,14 @@ module ring_manager (
     wire spec_start = desc_valid && desc_ready && state == S_IDLE && !pick_valid && !frm_valid;
     wire spec_hit   = pick_fast && spec_live && spec_addr == pick_word;
 
+    // pool read: a commit wins over a speculative read in the same clock
+    wire        commit_read = (decide_data || decide_event) && state != S_OFFER;
+    wire        fast_read   = pick_valid && pick_fast && !spec_hit;
+    wire        read_start  = spec_start || commit_read || read_resume || fast_read;
+    wire [10:0] read_word   = (fast_read || read_resume) ? pick_word
+                            : commit_read ? commit_word
+                            : spec_start  ? desc_addr : pick_word;
+
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
             state               <= S_IDLE;
@@ -1213,6 +1232,7 @@ module ring_manager (
             proposal_from_suc   <= 1'b0;
             proposal_event_word <= 11'd0;
             proposal_ok         <= 1'b0;
+            proposal_withdrawn  <= 1'b0;
             send_event          <= 1'b0;
             send_lane           <= 4'd0;
             send_word           <= 11'd0;
@@ -1230,8 +1250,6 @@ module ring_manager (
             contest_any         <= 1'b0;
             no_winner_last      <= 1'b0;
             flush_recent        <= 1'b0;
-            rd_en               <= 1'b0;
-            rd_addr             <= 11'd0;
             fetch_valid         <= 1'b0;
             fetch_node          <= 11'd0;
             upd_valid           <= 1'b0;
@@ -1246,14 +1264,11 @@ module ring_manager (
             flush_recent   <= flush_start;
             frame_pipe     <= {frame_pipe[READ_LATENCY:0], 1'b0};
             spec_pipe      <= {spec_pipe[READ_LATENCY:0], 1'b0};
-            read_pipe      <= {read_pipe[READ_LATENCY-1:0], rd_en};
-            rd_en          <= 1'b0;
+            read_pipe      <= {read_pipe[READ_LATENCY-1:0], rd_en[0]};
 
             if (spec_pipe[READ_LATENCY])
                 spec_done <= 1'b1;
             if (spec_start) begin
-                rd_en     <= 1'b1;
-                rd_addr   <= desc_addr;
                 spec_addr <= desc_addr;
                 spec_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                 spec_live <= 1'b1;
@@ -1274,6 +1289,7 @@ module ring_manager (
                 proposal_marker     <= event_ready_marker;
                 proposal_ok         <= propose_event ? (event_ready_lanes & slot & head_is_event) != 16'd0
                                                      : (winner & head_is_data & usable) != 16'd0;
+                proposal_withdrawn  <= (winner & backlog) != 16'd0 && live_now;
             end
 
             // decide
@@ -1295,9 +1311,7 @@ module ring_manager (
             // A committed frame starts its read with the decision, or with
             // the take of the offered frame. The decision wins over a
             // speculative read in the same clock.
-            if ((decide_data || decide_event) && state != S_OFFER) begin
-                rd_en      <= 1'b1;
-                rd_addr    <= commit_word;
+            if (commit_read) begin
                 frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                 read_done  <= 1'b0;
                 spec_live  <= 1'b0;
@@ -1306,8 +1320,6 @@ module ring_manager (
                 read_wait <= 1'b1;
             if (read_resume) begin
                 read_wait  <= 1'b0;
-                rd_en      <= 1'b1;
-                rd_addr    <= pick_word;
                 frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                 read_done  <= 1'b0;
                 spec_live  <= 1'b0;
@@ -1323,8 +1335,6 @@ module ring_manager (
                         frame_pipe <= {spec_pipe[READ_LATENCY:0], 1'b0};
                         read_done  <= spec_done || spec_pipe[READ_LATENCY];
                     end else begin
-                        rd_en      <= 1'b1;
-                        rd_addr    <= pick_word;
                         frame_pipe <= {{(READ_LATENCY+1){1'b0}}, 1'b1};
                         spec_live  <= 1'b0;
                     end
@@ -1370,6 +1380,38 @@ module ring_manager (
             upd_lane  <= pick_lane;
         end
     end
+
+    // ========================================================================
+    // Pool read registers
+    // ========================================================================
+    // Each group of eight pool blocks, one codeword, has its own copy of the
+    // read enable and address, so no register drives more than one group.
+    // The processes carry keep because Yosys's opt_merge joins identical
+    // flip-flops otherwise. The address is loaded every clock, because the
+    // blocks sample it only with the enable, and an address enable would
+    // reach all 88 copies.
+    genvar g;
+    generate
+        for (g = 0; g < 8; g = g + 1) begin : read_copy
+            reg        enable;
+            reg [10:0] address;
+
+            (* keep *)
+            always @(posedge link_clk or posedge link_rst) begin
+                if (link_rst)
+                    enable <= 1'b0;
+                else
+                    enable <= read_start;
+            end
+
+            (* keep *)
+            always @(posedge link_clk)
+                address <= read_word;
+
+            assign rd_en[g]            = enable;
+            assign rd_addr[11*g +: 11] = address;
+        end
+    endgenerate
 
     // ========================================================================
     // Sent counts, reader positions and host ring room
