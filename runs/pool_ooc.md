@@ -1084,6 +1084,17 @@ No envelope had three. In the six cases that keep two, the first frame was
 offered before the descriptor's take and the second was committed during
 that offer, no later than the take clock.
 
+`envelope_buffer` (3,208 LUT4 against 3,196, 3,277 FF as before) was
+placed with the command of section 8.1 and `--threads 1` on seeds 1 and 2.
+Its read port takes the copies as input ports here, so the run shows only
+that the unit still meets both targets with the eight groups. The results
+are listed in the following table (MHz).
+
+| Netlist | `link_clk` seed 1 | `link_clk` seed 2 | `decode_clk` seed 1 | `decode_clk` seed 2 |
+|---|---|---|---|---|
+| `636b831` | 228.94 | 233.70 | 193.27 | 184.57 |
+| `332b671` | 229.57 | 218.87 | 176.52 | 200.40 |
+
 A copy of the ring manager whose group 5 address register loaded the word
 of the last commit in every clock, run in the pool bench outside the
 repository, gave 29,784 passed, 47,033 failed, the first failure being
@@ -1097,8 +1108,6 @@ Not run or not met:
   the figures above show the change and not the fix of a miss.
 - The whole design was not synthesized or routed, so the effect of the
   copies on the R89 path is not measured.
-- `envelope_buffer` was synthesized (3,208 LUT4 against 3,196, 3,277 FF as
-  before) but not placed out of context on this revision.
 - `make test-units-back` (Verilator `-j 3`) gives 41,614 passed, 69 failed
   (pool as above, seq 591 passed, 1 failed, K5), and `make test-xcheck`
   1 passed, 0 failed, both on `332b671`. `make test-pool-icarus`, coverage,
