@@ -780,20 +780,25 @@ when its header arrived, so at most three earlier reissues of the channel
 may still hold slots at that moment. The capacity limit is therefore:
 
 - Sustained, a channel's failed first copies must be at least
-  ``E x k x t`` apart, the time their reissues take.
+  ``E x k x t`` apart, the time their reissues take, plus the replay of each
+  failed copy's log (about 4.8 us for 45 entries), because the channel takes
+  no token while it replays.
 - A run of closer failures is absorbed only while no more than three
   reissues of the channel are queued when the next failing copy's standby
   copy arrives.
 
 When all three channels fail 44-entry packets back to back at wire rate
 (``k = 3``), a channel's first reissue becomes ready after its packet has
-ended (12.1 us) and its log has been replayed (about 4.8 us), and it holds
-its slot until about 61 to 72 us, less the buffered entries. The fifth
-failing packet's standby copy arrives 400 ns behind its first copy at
-49.0 us, finds the four slots held by the reissues of the first four, and
-is dropped as a buffer full drop, so that packet is lost. A channel that alone fails every such packet falls
-behind by 2.6 to 6.1 us a packet (14.7 to 18.2 us of reissue against 12.1
-us of packet), so a long enough run of failures fills its slots as well.
+ended (12.1 us) and its log has been replayed (about 4.8 us). The replay
+of each later failed copy then stops the channel's reissue for about 4.8 us
+of every 12.1 us, so with the three channels failing in step the first
+reissue holds its slot until about 90 to 105 us, less the buffered entries.
+The fifth failing packet's standby copy arrives 400 ns behind its first copy
+at 49.0 us, finds the four slots held by the reissues of the first four, and
+is dropped as a buffer full drop, so that packet is lost. A channel that
+alone fails every such packet falls behind by 7.4 to 10.9 us a packet (4.8
+us of replay and 14.7 to 18.2 us of reissue against 12.1 us of packet), so a
+long enough run of failures fills its slots as well.
 In the top-level runs on 8b6ccc9, consecutive reissued envelopes of a
 channel that reissued alone (``fcs_first``, ``fcs_standby``) left the link
 pins 360 to 480 ns apart, 420 ns at the median, because a frame starts only
