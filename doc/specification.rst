@@ -779,13 +779,28 @@ A failed first copy is repaired only if its standby copy found a free slot
 when its header arrived, so at most three earlier reissues of the channel
 may still hold slots at that moment. The capacity limit is therefore:
 
-- Sustained, a channel's failed first copies must be at least
-  ``E x k x t`` apart, the time their reissues take, plus the replay of each
-  failed copy's log (about 4.8 us for 45 entries), because the channel takes
-  no token while it replays.
+- Sustained, a channel's reissues must be at least ``E x k x t`` apart,
+  the time they take, plus the replay of each failed copy's log (about
+  4.8 us for 45 entries), because the channel takes no token while it
+  replays.
 - A run of closer failures is absorbed only while no more than three
   reissues of the channel are queued when the next failing copy's standby
   copy arrives.
+
+The reissues are the repairs of failed first copies and the scan reissues
+of a demoted line's held copies (8.1).
+Every scan reissue ends the demotion, so a line that still fails some of
+its copies goes first again and can add a failed first copy, and its
+repair, for each packet that the other line loses. For example, line A
+runs 400 ns ahead of line B and fails every odd 44-entry packet, and B
+loses one even packet in six, on all three channels. Each loss of B then
+costs the reissue of A's held copy and the repair of A's next odd packet,
+two reissues every 72.9 us. At ``k = 3`` they need 88.4 to 109.3 us of
+token time and 4.8 us of replay in that period, so the queued reissues
+grow by 20 to 41 us of work a period and fill the four slots four to seven
+periods later (0.3 to 0.5 ms), although the failed first copies are 72.9 us
+apart. With the demotion kept across B's losses the same stream needs one
+reissue a period and is absorbed.
 
 When all three channels fail 44-entry packets back to back at wire rate
 (``k = 3``), a channel's first reissue becomes ready after its packet has
