@@ -682,7 +682,11 @@ instrument, value before and value after. A write of the same copy and
 instrument as one of the last four entries logged, with a value before equal
 to that entry's value after, moves the entry's value after instead of adding
 an entry, so a run of updates to one instrument, or to up to four
-instruments in turn, is undone by one restore per instrument.
+instruments in turn, is undone by one restore per instrument while the
+other first-copy context logs nothing. The two contexts share the four
+entries, so when a first copy of the other line logs a write of another
+instrument after each write of the copy, a run of one instrument keeps an
+entry for every fourth write (12 for 45 writes).
 When the copy's end reports a
 failure, and once all its verdicts are back, the log is replayed as restores,
 newest first for each instrument, and the copy's retract is queued for the
@@ -725,7 +729,9 @@ copy (``seq_check`` section 5). The SRAM load of three channels replaying
 at once is derived in 10.1, and a 45-entry log takes about 4.8 us. A walk
 sends one restore for each unmerged entry of its instrument in the failed
 copies, up to 9 for a copy of 45 entries whose instruments rotate through
-five, and these wait in the request FIFO ahead of the lookup.
+five, or up to 15 when the other context logs as above and the instrument
+takes every third write of the copy, and these wait in the request FIFO
+ahead of the lookup.
 
 ``sram_ctrl`` takes each channel's requests in order. A restore moves from
 the FIFO head into the channel's restore register, and the requests behind
