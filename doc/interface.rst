@@ -812,7 +812,7 @@ line has passed the packet, is down or has failed it, once the demoted line
 has ended a later copy good, after ``GAP_TIMEOUT``, or once the window is
 full (the packet 63 places later is settled, or a header 63 or 64 places
 later has been taken). Every such reissue also ends the demotion, because
-the other line has lost the packet. From then on the line's
+the other line has not delivered the packet by then. From then on the line's
 copies are judged by rules 1 to 4 and 6 of ``ab_arbiter`` datasheet 5, so a
 copy of a packet with the other line's copy in flight is still kept, and one
 of a settled packet is dropped. A copy whose header the arbiter takes within

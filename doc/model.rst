@@ -485,7 +485,7 @@ that line's last failed first copy was the same packet. Demoting one line
 clears the demotion of the other, and no line is demoted while the other is
 down. A demoted line is promoted after its demotion run of good copies of any
 role, or when the scan reissues a held copy of it for any reason, because
-the other line has then lost that packet.
+the other line has not delivered that packet by then.
 
 A line has passed every packet up to its newest copy that ended good, in any
 role. The arbiter then scans the expected packet E in packet order. A held

@@ -615,9 +615,9 @@ the other line has passed the packet, is down or has failed the packet, once
 the demoted line has ended a later copy good, or once the silent-line limit
 above (100 us or 63 later packets) has been reached. The demotion ends when the line
 has ended 16 copies in a row good, of any role, or at every such reissue,
-because the other line has then lost the packet. This holds whether the
-other line keeps pace with single-packet gaps, lags by more than a packet,
-pauses or has stopped. The demoted line's later copies then go first, so a
+because the other line has not delivered the packet by then. This holds
+whether the other line keeps pace with single-packet gaps, lags by more than
+a packet, pauses or has stopped. The demoted line's later copies then go first, so a
 packet lost on the other line costs one reissue and not a standby slot for
 every later packet. When the other line's upstream stops while its PHY
 stays up, the copies already stored leave one packet after they arrived,
