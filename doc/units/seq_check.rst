@@ -206,9 +206,12 @@ gives the same table as the two entries would. Restores of different
 instruments commute, and the entry is the newest of its instrument in the
 slot, so compare-and-restore of the merged entry gives the word that the
 two restores give whenever the word holds the new value after. A write of
-the other context or a restore that changed the word in between makes the
-value before differ from the held value after, so such a write is never
-merged. The entry keeps its index, instrument, link and the fold of its
+the other context or a restore in between makes the value before differ
+from the held value after, and the write is not merged, unless the word
+has come back to that value. That happens when the other line's failed
+copy wrote the instrument and its restore put the value back, and the
+merged entry then still restores the word that the two entries would.
+The entry keeps its index, instrument, link and the fold of its
 linked entry, so the chain, the filter word, the walk and the background
 are unchanged. A slot gains merges only while its packet is in flight,
 before any of its entries can be sent, so no sent mark is lost.
