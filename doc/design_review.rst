@@ -424,3 +424,74 @@ P6   wording  Link datasheet 4.6 argued that a response that waited   The argume
               although reissue and event frames fill the link beside
               live envelopes.
 ==== ======== ======================================================= ============================================= ======================================
+
+12. End of Demotion, Held Merge Entries and Backlog Withdraw
+============================================================
+
+A review of the end of a demotion at every scan reissue, of the checker's
+four held merge entries, and of the ring manager's backlog withdraw and pool
+read copies found the faults in the following table. It was made from the
+documents and the RTL of the three units. The unit testbenches of the
+arbiter, the checker and the pool were run on ``f4a0f26`` and failed only on
+listed misses, and the cases of Q1 and Q4 were run on scratch copies of two
+of them. The pool read copies gave no failing case.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+Q1   minor    Line A runs 400 ns ahead of B and fails every odd       Specification 8.4 counts every reissue, scan  scratch copy of the arbiter unit
+              1,452-byte packet, and B loses single even packets.     reissues included, and gives the case. The    testbench, not kept, with the
+              Each scan reissue of A's held copy ends A's demotion,   loss itself is none yet, because a demotion   ``demoted_gaps`` input, B losing
+              so A's next odd copy goes first and fails, and every    kept across such gaps lost packets in the     N + 2, N + 6 and N + 10 and A failing
+              loss of B queues two reissues instead of one. With B    ``demoted_gaps`` tests (H2, K33).             its odd copies, 45 us a reissue.
+              losing one packet in six on all three channels they                                                   N + 11 and N + 13 are lost on f4a0f26
+              need 93 to 114 us of token time and replay every                                                      (3 buffer full drops) and none with
+              72.9 us, and the slots fill within 0.3 to 0.5 ms,                                                     the arbiter of 636b831
+              although the failed first copies are 72.9 us apart,
+              more than the 44.2 to 54.7 us that specification 8.4
+              asked of them.
+Q2   minor    Specification 8.4 let a channel that alone fails every  Specification 8.4 corrected. The fifth packet arithmetic in specification 8.4
+              44-entry packet fall behind by 2.6 to 6.1 us a packet,  of the example is still lost at 49.0 us.
+              and the first reissue of the three-channel example hold
+              its slot until 61 to 72 us. A replaying checker takes
+              no token, so each later failed copy stops the reissue
+              for 4.8 us of every 12.1 us, and the figures are 7.4 to
+              10.9 us and about 90 to 105 us.
+Q3   minor    Specification 8.4 undid a run of one instrument, or of  Specification 8.4 gives both counts and the   counts from the replacement rule of
+              up to four in turn, with one restore per instrument,    condition.                                    ``seq_check`` datasheet 4.4, and the
+              and a walk sent at most 9 restores. Both first-copy                                                   scratch run of Q4
+              contexts share the four held entries. When a first copy
+              of the other line logs a write of another instrument
+              after each write of the copy, a run of one instrument
+              keeps an entry every fourth write (12 of 45), and an
+              instrument on every third write keeps 15.
+Q4   serious  The alternating stream of ``seq_check`` datasheet 6,    None yet. The four held entries are shared by scratch copy of the sequence unit
+              with A's copy of N - 1 lost, so that B's copy is        the two contexts (``seq_check`` decision 8),  testbench, not kept, with the
+              decoded as a first copy beside A's failed N and writes  and the case adds to K24.                     alternating stream beside a first copy
+              22 other instruments, one after each write of N. N                                                    of the other line at 16 to 400 cycles
+              keeps 6 entries of X and 6 of Y instead of 2 and sends                                                after the failed end, on f4a0f26.
+              12 restores, and the keys of N + 1 take 40 to 44 cycles                                               Every verdict and table word is right
+              to verdict against the bound of 30 that specification
+              10.5 uses. With no frame ahead an envelope then leaves
+              802.0 to 848.7 ns after its last byte, where 10.5 lists
+              the stream as met.
+Q5   wording  Specification 8.1, interface 4.3 and model 5.1 said     The other line has not delivered the packet   documents only
+              that a scan reissue ends the demotion because the other by then (8.1, interface 4.3, model 5.1).
+              line has lost the packet. A line that lags by more than
+              a packet delivers its copy after the reissue, and that
+              copy is dropped as settled.
+Q6   wording  ``seq_check`` datasheet 4.4 said that a write after a   The datasheet names the case.                 documents only
+              change by the other context or a restore is never
+              merged. When the other line's failed copy wrote the
+              instrument and its restore put the value back, the
+              write is merged, and the merged entry restores the same
+              word as two entries would.
+Q7   minor    The pool unit test of a backlog drain beside a live     None yet. Commits are not seen at the ports,  none
+              head fails a backlog frame only if the frame before it  so the test needs the commit clock from a
+              was offered in or after the live take clock, so it      probe to check the rule exactly.
+              passes a commit in the clock after the take. Ring
+              manager datasheet 6.4 forbids that commit, and only the
+              withdraw's term for a data descriptor taken in the
+              clock before prevents it. The testbench document states
+              the looser rule.
+==== ======== ======================================================= ============================================= ======================================
