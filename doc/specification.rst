@@ -679,14 +679,11 @@ change exactly when its read is ordered after it.
 
 The checker logs every table write of every first copy in flight as
 instrument, value before and value after. A write of the same copy and
-instrument as one of the last four entries logged, with a value before equal
-to that entry's value after, moves the entry's value after instead of adding
-an entry, so a run of updates to one instrument, or to up to four
-instruments in turn, is undone by one restore per instrument while the
-other first-copy context logs nothing. The two contexts share the four
-entries, so when a first copy of the other line logs a write of another
-instrument after each write of the copy, a run of one instrument keeps an
-entry for every fourth write (12 for 45 writes).
+instrument as one of the last four entries that its context logged, with a
+value before equal to that entry's value after, moves the entry's value
+after instead of adding an entry, so a run of updates to one instrument, or
+to up to four instruments in turn, is undone by one restore per instrument,
+whatever the other first-copy context logs meanwhile.
 When the copy's end reports a
 failure, and once all its verdicts are back, the log is replayed as restores,
 newest first for each instrument, and the copy's retract is queued for the

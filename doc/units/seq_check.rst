@@ -189,17 +189,19 @@ packet's slot before it takes one, because no end will ever free it. The
 item stream of the specification never sends such a start, so this only
 keeps a malformed stream from holding a slot until a reset.
 
-The last four entries logged are held in registers (slot, index,
-instrument, value after and link) for merging. A write is merged into a
-held entry of the same slot and instrument when its value before equals
-that entry's value after. Only the entry's value after changes, so 44
+Each first-copy context holds the last four entries that its packets
+logged in registers (slot, index, instrument, value after and link) for
+merging, eight entries in all. The bank of a slot is that of the context
+whose start took it. A write is merged into a held entry of the same slot
+and instrument when its value before equals that entry's value after. Only the entry's value after changes, so 44
 updates of one instrument leave one entry and one restore, and so do 22
 writes that alternate between two instruments. A merge needs no free entry,
 so it is made in a full slot too. Every write that is not merged takes the
-place of the oldest held entry and drops any other held entry of its slot
-and instrument, so a held entry is always the newest entry of its
-instrument in its slot. The held entries of a slot are dropped when a new
-start takes the slot, and all four are dropped when a write is lost.
+place of the oldest held entry of its context's bank and drops any other
+held entry of its slot and instrument, so a held entry is always the newest
+entry of its instrument in its slot. The writes of the other context never
+take a place in the bank. The held entries of a slot are dropped when a new
+start takes the slot, and all eight are dropped when a write is lost.
 
 A merge into an entry that entries of other instruments have followed
 gives the same table as the two entries would. Restores of different
@@ -403,8 +405,8 @@ out-of-context run of commit 37dfc91.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        2,025   placed, of 1,431 LUT4, 125 carry cells and 41 LUT RAM blocks
-Flip-flops       1,245   marks, queue pointers, held log entries, request and output
+LUT sites        2,339   placed, of 1,745 LUT4, 125 carry cells and 41 LUT RAM blocks
+Flip-flops       1,530   marks, queue pointers, held log entries, request and output
                          registers
 DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 72),
                          1 for the write filter and chain heads (1,024 x 18)
@@ -420,8 +422,8 @@ blocks (654 LUT sites). The three checkers so use 45 DP16KD against the
 budget's 6, and the whole design 173 of the device's 208 against the
 requirements' 137. The last synthesis of the whole design gave 172, before
 each checker gained its filter and the controller lost the two of its
-restore store, and the design has not been synthesized since. The unit is
-425 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+restore store. The unit is
+739 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
@@ -575,15 +577,15 @@ here.
    wait for it, so a channel averages at most one restore every ten cycles.
    The spacing is fixed, because the checker cannot see the load of the
    other channels.
-8. A write is merged only into one of the last four entries logged,
-   because a search of the slot for the instrument would cost a comparator
-   per entry. Four held entries cover a copy that rotates through up to
-   four instruments, such as the alternating stream of section 6. The two
-   first-copy contexts share them, so every write of the other context
-   that is not merged also takes a place. A longer rotation adds an entry
-   for every write, and its lookups wait as section 6 gives after that
-   stream. Each held entry beyond the first costs about 73 LUT sites and
-   72 flip-flops out of context (commit 37dfc91). A merge into the set's
+8. A write is merged only into one of the last four entries that its
+   context logged, because a search of the slot for the instrument would
+   cost a comparator per entry. Four held entries cover a copy that
+   rotates through up to four instruments, such as the alternating stream
+   of section 6, whatever the other context writes meanwhile, because each
+   context has a bank of its own. A longer rotation adds an entry for
+   every write, and its lookups wait as section 6 gives after that stream.
+   Each held entry beyond the first costs about 73 LUT sites and 72
+   flip-flops out of context (commit 37dfc91). A merge into the set's
    head entry alone would not help the alternating stream, whose head is
    always the other instrument's entry.
 9. The log links the entries of a set rather than of an instrument, because

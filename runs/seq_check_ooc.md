@@ -924,3 +924,30 @@ Neither passes the new compares. The three added places cost 220 LUT
 sites and 217 flip-flops, and the unit is now 425 LUT sites over its
 1,600-LUT estimate. Not run: `make synth pack` and a placement of the
 whole design.
+
+## Held merge entries per context
+
+Design review Q4 showed the four shared held entries failing the
+alternating stream when the other line's first copy logs a write after
+each write of the copy: the copy kept 12 entries and its next packet's keys
+took 40 to 44 cycles to verdict. Each first-copy context now has its own
+bank of four held entries (eight in all), chosen by the context that took
+the slot. The compares are made and registered as before. Both seeds were
+placed with the commands of the first section on `65de3e3`.
+
+| Figure | Four shared (37dfc91) | Four per context (65de3e3) |
+|---|---|---|
+| LUT4 / CCU2C (synthesis) | 1,431 / 125 | 1,745 / 125 |
+| TRELLIS_FF | 1,245 | 1,530 |
+| TRELLIS_COMB (placed) | 2,025 | 2,339 |
+| Fmax seed 1 / 2 (MHz) | 134.92 / 128.58 | 127.44 / 127.23 |
+
+```
+Info: Max frequency for clock 'clk': 127.44 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 127.23 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: 2.56 ns logic, 5.28 ns routing                                    (seed 1)
+```
+
+Both seeds keep the third above `decode_clk` (125 MHz), by 2.2 to 2.4 MHz.
+The unit is now 739 LUT sites over its 1,600-LUT estimate. The worst paths
+were not traced to their cells. Not run: seeds 3 and 4 and hold.
