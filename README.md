@@ -98,7 +98,7 @@ Each row gives the issue and its reason. The rows that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, 128 ns for two instruments that alternate in one set (their writes merge into one entry each), and about 1,056 ns for a copy of 45 entries that crowd one set and one fold, which a copy rotating through more than four instruments of one set can leave because a write merges only into one of the last four entries logged, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2), although no scenario misses it (`lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns, `lat_filter_set` and `lat_filter_generation` below 545 ns) | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
+| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, 128 ns for two instruments that alternate in one set (their writes merge into one entry each), and about 1,056 ns for a copy of 45 entries that crowd one set and one fold, which a copy rotating through more than four instruments of one set can leave because a write merges only into one of the last four entries logged, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2), although no scenario misses it (`lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns, `lat_filter_set` and `lat_filter_generation` below 545 ns). The sequence unit test `live keys beside a first copy of the other line (700 ns)` misses its bound of 30 clocks from key to verdict at 40 to 45 clocks for first keys 16 to 100 clocks after the failed end, because the other context's writes push the alternating instruments out of the shared held entries and leave 6 restores of each (`seq_check` decision 8, design review Q4), `make test-seq` on `deaba24` | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
 | K27 | `make test-seq-icarus` gives 565 passed and 34 failed (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
