@@ -471,9 +471,9 @@ Q4   serious  The alternating stream of ``seq_check`` datasheet 6,    None yet. 
               22 other instruments, one after each write of N. N                                                    of the other line at 16 to 400 cycles
               keeps 6 entries of X and 6 of Y instead of 2 and sends                                                after the failed end, on f4a0f26.
               12 restores, and the keys of N + 1 take 40 to 44 cycles                                               Every verdict and table word is right
-              to verdict against the bound of 30 that specification
-              10.5 uses. With no frame ahead an envelope then leaves
-              802.0 to 848.7 ns after its last byte, where 10.5 lists
+              to verdict against the bound of 30 that specification                                                 in that run. The unit test ``live keys
+              10.5 uses. With no frame ahead an envelope then leaves                                                beside a first copy of the other line
+              802.0 to 848.7 ns after its last byte, where 10.5 lists                                               (700 ns)`` keeps the case (K24).
               the stream as met.
 Q5   wording  Specification 8.1, interface 4.3 and model 5.1 said     The other line has not delivered the packet   documents only
               that a scan reissue ends the demotion because the other by then (8.1, interface 4.3, model 5.1).

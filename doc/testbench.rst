@@ -1281,3 +1281,36 @@ unit test, sent marks ignored                 up to 16 restores of one instrumen
 unit test, head lookup sent without its       38 first lookups read the failed copy's
 walks                                         111, and the restores stop above 100
 ============================================  ==========================================
+
+The test ``live keys beside a first copy of the other line (700 ns)`` runs
+the same stream while line B's copy of N-1, decoded as a first copy on
+context 1 because line A lost its own, writes 22 other instruments (0x31000
+upward in steps of 8, outside set 0xFE). Each of these writes comes 12 clocks
+after a write of N, so the logged writes of the two contexts interleave. N+1
+starts on context 1 after the end of N-1, and its first key comes 16 to 1,000
+clocks after the failed end in 11 rounds. The test checks the bound of 30
+clocks for every key of N+1 to N+3, every verdict of N-1 and of N+1 to N+3,
+and that the restores touch only X and Y and take each back to 100. It does
+not check for one restore per instrument, because the four held merge entries
+are shared by both first-copy contexts (``seq_check`` decision 8) and the
+writes of N-1 push X and Y out of them. The latency check misses the bound
+(K24), and the results on the checker of commit ``deaba24`` are listed in the
+following table.
+
+==============  ========================  ========================
+First key at    Worst key to verdict      Restores of X and Y
+==============  ========================  ========================
+16 clocks       43 clocks                 6 and 6
+18 clocks       45 clocks                 6 and 6
+20 clocks       44 clocks                 6 and 6
+24 clocks       43 clocks                 6 and 6
+32 clocks       42 clocks                 6 and 6
+48 clocks       43 clocks                 6 and 6
+64 clocks       40 clocks                 6 and 6
+100 clocks      41 clocks                 6 and 6
+200 clocks      18 clocks                 6 and 6
+400 clocks      18 clocks                 6 and 6
+1,000 clocks    18 clocks                 6 and 6
+==============  ========================  ========================
+
+Every verdict, table word and restore check of the test passed in that run.
