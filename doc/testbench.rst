@@ -1314,3 +1314,6 @@ First key at    Worst key to verdict      Restores of X and Y
 ==============  ========================  ========================
 
 Every verdict, table word and restore check of the test passed in that run.
+A scratch copy of the testbench that ends N-1 with a failed FCS fails the
+table checks of its 22 instruments and the check that every restore is of X
+or Y.
