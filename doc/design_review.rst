@@ -457,23 +457,23 @@ Q2   minor    Specification 8.4 let a channel that alone fails every  Specificat
               no token, so each later failed copy stops the reissue
               for 4.8 us of every 12.1 us, and the figures are 7.4 to
               10.9 us and about 90 to 105 us.
-Q3   minor    Specification 8.4 undid a run of one instrument, or of  Specification 8.4 gives both counts and the   counts from the replacement rule of
-              up to four in turn, with one restore per instrument,    condition.                                    ``seq_check`` datasheet 4.4, and the
-              and a walk sent at most 9 restores. Both first-copy                                                   scratch run of Q4
-              contexts share the four held entries. When a first copy
+Q3   minor    Specification 8.4 undid a run of one instrument, or of  Each first-copy context has a bank of four    unit test ``live keys beside a first
+              up to four in turn, with one restore per instrument,    held entries, so the other context's writes   copy of the other line (700 ns)``: one
+              and a walk sent at most 9 restores. Both first-copy     take no place (``seq_check`` datasheet 4.4,   restore of X and one of Y
+              contexts share the four held entries. When a first copy decision 8), and specification 8.4 says so.
               of the other line logs a write of another instrument
               after each write of the copy, a run of one instrument
               keeps an entry every fourth write (12 of 45), and an
               instrument on every third write keeps 15.
-Q4   serious  The alternating stream of ``seq_check`` datasheet 6,    None yet. The four held entries are shared by scratch copy of the sequence unit
-              with A's copy of N - 1 lost, so that B's copy is        the two contexts (``seq_check`` decision 8),  testbench, not kept, with the
-              decoded as a first copy beside A's failed N and writes  and the case adds to K24.                     alternating stream beside a first copy
-              22 other instruments, one after each write of N. N                                                    of the other line at 16 to 400 cycles
-              keeps 6 entries of X and 6 of Y instead of 2 and sends                                                after the failed end, on f4a0f26.
-              12 restores, and the keys of N + 1 take 40 to 44 cycles                                               Every verdict and table word is right
-              to verdict against the bound of 30 that specification                                                 in that run. The unit test ``live keys
-              10.5 uses. With no frame ahead an envelope then leaves                                                beside a first copy of the other line
-              802.0 to 848.7 ns after its last byte, where 10.5 lists                                               (700 ns)`` keeps the case (K24).
+Q4   serious  The alternating stream of ``seq_check`` datasheet 6,    Each first-copy context has a bank of four    unit test ``live keys beside a first
+              with A's copy of N - 1 lost, so that B's copy is        held entries (``seq_check`` datasheet 4.4),   copy of the other line (700 ns)``: 40
+              decoded as a first copy beside A's failed N and writes  so N keeps one entry of X and one of Y        to 45 cycles at 8 of 11 offsets on
+              22 other instruments, one after each write of N. N      whatever the other line's first copy writes.  deaba24, 17 to 26 cycles with one
+              keeps 6 entries of X and 6 of Y instead of 2 and sends                                                restore each on 411b86b
+              12 restores, and the keys of N + 1 take 40 to 44 cycles
+              to verdict against the bound of 30 that specification
+              10.5 uses. With no frame ahead an envelope then leaves
+              802.0 to 848.7 ns after its last byte, where 10.5 lists
               the stream as met.
 Q5   wording  Specification 8.1, interface 4.3 and model 5.1 said     The other line has not delivered the packet   documents only
               that a scan reissue ends the demotion because the other by then (8.1, interface 4.3, model 5.1).
