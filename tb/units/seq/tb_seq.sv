@@ -1529,8 +1529,7 @@ module tb_seq;
       check_table(X, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "X after the last packet");
       check_table(Y, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "Y after the last packet");
 
-      // Restores of N: each instrument's, in the order sent, must take its
-      // value after N back to the value before N
+      // Restores of N: one merged entry each, back to the value before N
       sent[0] = 0;
       sent[1] = 0;
       undone[0] = {1'b1, 32'd111};
@@ -1546,9 +1545,9 @@ module tb_seq;
         sent[which]++;
       end
       for (int which = 0; which < 2; which++) begin
-        check(sent[which] >= 1 && sent[which] <= LENGTH / 2,
-              $sformatf("offset %0d: %0d restores of %s, one to %0d needed", offsets[o], sent[which],
-                        which ? "Y" : "X", LENGTH / 2));
+        check(sent[which] == 1,
+              $sformatf("offset %0d: %0d restores of %s, one expected from the merged entry", offsets[o],
+                        sent[which], which ? "Y" : "X"));
         check(undone[which] == {1'b1, 32'd100},
               $sformatf("offset %0d: restores of %s take 111 back to %0d/%b, 100 needed", offsets[o],
                         which ? "Y" : "X", undone[which][31:0], undone[which][32]));
@@ -1688,7 +1687,7 @@ module tb_seq;
       check_table(X, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "X after the last packet");
       check_table(Y, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "Y after the last packet");
 
-      // Restores of N alone, back to 100
+      // Restores of N alone, one each, back to 100
       sent[0] = 0;
       sent[1] = 0;
       undone[0] = {1'b1, 32'd111};
@@ -1704,9 +1703,9 @@ module tb_seq;
         sent[which]++;
       end
       for (int which = 0; which < 2; which++) begin
-        check(sent[which] >= 1 && sent[which] <= LENGTH / 2,
-              $sformatf("offset %0d: %0d restores of %s, one to %0d needed", offsets[o], sent[which],
-                        which ? "Y" : "X", LENGTH / 2));
+        check(sent[which] == 1,
+              $sformatf("offset %0d: %0d restores of %s, one expected from the merged entry", offsets[o],
+                        sent[which], which ? "Y" : "X"));
         check(undone[which] == {1'b1, 32'd100},
               $sformatf("offset %0d: restores of %s take 111 back to %0d/%b, 100 needed", offsets[o],
                         which ? "Y" : "X", undone[which][31:0], undone[which][32]));
