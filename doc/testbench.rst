@@ -1257,8 +1257,9 @@ each further clock adds 10.7 ns (specification 10.5). The 128.7 ns left
 allow 12 more clocks, so the test checks that every key of N+1 to N+3 gets
 its verdict within 30 clocks. Frames ahead leave less, so a key within the
 bound can still miss 700 ns at the top level. The test also checks the verdicts on the values from
-before N, and that the restores of each instrument, one to eleven of them,
-take its value back to that before N.
+before N, and that one restore of each instrument is sent and takes its
+value back to that before N, because the 22 writes of N merge into one
+entry per instrument (``seq_check`` datasheet 4.4).
 
 The results on the checker of commit ``636b831`` are listed in the following
 table. The two planted faults were run in scratch copies of the checker
@@ -1290,30 +1291,36 @@ after a write of N, so the logged writes of the two contexts interleave. N+1
 starts on context 1 after the end of N-1, and its first key comes 16 to 1,000
 clocks after the failed end in 11 rounds. The test checks the bound of 30
 clocks for every key of N+1 to N+3, every verdict of N-1 and of N+1 to N+3,
-and that the restores touch only X and Y and take each back to 100. It does
-not check for one restore per instrument, because the four held merge entries
-are shared by both first-copy contexts (``seq_check`` decision 8) and the
-writes of N-1 push X and Y out of them. The latency check misses the bound
-(K24), and the results on the checker of commit ``deaba24`` are listed in the
+and that the restores touch only X and Y, take each back to 100 and number
+one for each. Each first-copy context merges into a bank of held entries of
+its own (``seq_check`` decision 8), so the writes of N-1 leave the merges of
+N intact. The results on the checker of commit ``fec87be`` are listed in the
 following table.
 
 ==============  ========================  ========================
 First key at    Worst key to verdict      Restores of X and Y
 ==============  ========================  ========================
-16 clocks       43 clocks                 6 and 6
-18 clocks       45 clocks                 6 and 6
-20 clocks       44 clocks                 6 and 6
-24 clocks       43 clocks                 6 and 6
-32 clocks       42 clocks                 6 and 6
-48 clocks       43 clocks                 6 and 6
-64 clocks       40 clocks                 6 and 6
-100 clocks      41 clocks                 6 and 6
-200 clocks      18 clocks                 6 and 6
-400 clocks      18 clocks                 6 and 6
-1,000 clocks    18 clocks                 6 and 6
+16 clocks       24 clocks                 1 and 1
+18 clocks       26 clocks                 1 and 1
+20 clocks       25 clocks                 1 and 1
+24 clocks       24 clocks                 1 and 1
+32 clocks       19 clocks                 1 and 1
+48 clocks       18 clocks                 1 and 1
+64 clocks       17 clocks                 1 and 1
+100 clocks      18 clocks                 1 and 1
+200 clocks      18 clocks                 1 and 1
+400 clocks      18 clocks                 1 and 1
+1,000 clocks    18 clocks                 1 and 1
 ==============  ========================  ========================
 
 Every verdict, table word and restore check of the test passed in that run.
 A scratch copy of the testbench that ends N-1 with a failed FCS fails the
 table checks of its 22 instruments and the check that every restore is of X
-or Y.
+or Y. The restore count of both tests was run against two checkers outside
+the repository with the testbench of commit ``fec87be``. A copy of the
+checker with merging disabled sends 11 restores of X and 11 of Y in every
+round and fails all 64 count checks. The limit of 300 printed failures was
+raised for that run, because the wire-rate test ahead prints more. The
+checker of commit ``deaba24``, whose held entries were shared by both
+contexts, sends 6 and 6 in every round of this test and fails its 22 count
+checks, while the test of the failed copy alone passes.
