@@ -457,7 +457,7 @@ Q2   minor    Specification 8.4 let a channel that alone fails every  Specificat
               no token, so each later failed copy stops the reissue
               for 4.8 us of every 12.1 us, and the figures are 7.4 to
               10.9 us and about 90 to 105 us.
-Q3   minor    Specification 8.4 undid a run of one instrument, or of  Each first-copy context has a bank of four    unit test ``live keys beside a first
+Q3   minor    Specification 8.4 undid a run of one instrument, or of  Each first-copy context has a bank of two     unit test ``live keys beside a first
               up to four in turn, with one restore per instrument,    held entries, so the other context's writes   copy of the other line (700 ns)``: one
               and a walk sent at most 9 restores. Both first-copy     take no place (``seq_check`` datasheet 4.4,   restore of X and one of Y
               contexts share the four held entries. When a first copy decision 8), and specification 8.4 says so.
@@ -465,7 +465,7 @@ Q3   minor    Specification 8.4 undid a run of one instrument, or of  Each first
               after each write of the copy, a run of one instrument
               keeps an entry every fourth write (12 of 45), and an
               instrument on every third write keeps 15.
-Q4   serious  The alternating stream of ``seq_check`` datasheet 6,    Each first-copy context has a bank of four    unit test ``live keys beside a first
+Q4   serious  The alternating stream of ``seq_check`` datasheet 6,    Each first-copy context has a bank of two     unit test ``live keys beside a first
               with A's copy of N - 1 lost, so that B's copy is        held entries (``seq_check`` datasheet 4.4),   copy of the other line (700 ns)``: 40
               decoded as a first copy beside A's failed N and writes  so N keeps one entry of X and one of Y        to 45 cycles at 8 of 11 offsets on
               22 other instruments, one after each write of N. N      whatever the other line's first copy writes.  deaba24, 17 to 26 cycles with one

@@ -679,10 +679,10 @@ change exactly when its read is ordered after it.
 
 The checker logs every table write of every first copy in flight as
 instrument, value before and value after. A write of the same copy and
-instrument as one of the last four entries that its context logged, with a
+instrument as one of the last two entries that its context logged, with a
 value before equal to that entry's value after, moves the entry's value
 after instead of adding an entry, so a run of updates to one instrument, or
-to up to four instruments in turn, is undone by one restore per instrument,
+to two instruments in turn, is undone by one restore per instrument,
 whatever the other first-copy context logs meanwhile.
 When the copy's end reports a
 failure, and once all its verdicts are back, the log is replayed as restores,

@@ -189,9 +189,9 @@ packet's slot before it takes one, because no end will ever free it. The
 item stream of the specification never sends such a start, so this only
 keeps a malformed stream from holding a slot until a reset.
 
-Each first-copy context holds the last four entries that its packets
+Each first-copy context holds the last two entries that its packets
 logged in registers (slot, index, instrument, value after and link) for
-merging, eight entries in all. The bank of a slot is that of the context
+merging, four entries in all. The bank of a slot is that of the context
 whose start took it. A write is merged into a held entry of the same slot
 and instrument when its value before equals that entry's value after. Only the entry's value after changes, so 44
 updates of one instrument leave one entry and one restore, and so do 22
@@ -201,7 +201,7 @@ place of the oldest held entry of its context's bank and drops any other
 held entry of its slot and instrument, so a held entry is always the newest
 entry of its instrument in its slot. The writes of the other context never
 take a place in the bank. The held entries of a slot are dropped when a new
-start takes the slot, and all eight are dropped when a write is lost.
+start takes the slot, and all four are dropped when a write is lost.
 
 A merge into an entry that entries of other instruments have followed
 gives the same table as the two entries would. Restores of different
@@ -517,12 +517,12 @@ replay ends 15 to 24 cycles after the failed end, for first keys 1 to
 1,000 cycles after the failed end, with at most two keys open (commit
 37dfc91).
 
-A copy that writes more than four instruments in turn gets no merge
+A copy that writes more than two instruments in turn gets no merge
 (decision 8), and each of its writes adds an entry. A lookup after its
 failure then waits as section 5 gives, for a walk of up to 3 + 2E cycles
 for E entries of its set and one controller frame for each further restore
-of its instrument. Five instruments of one set and one fold, written in
-turn by a copy of 45 entries, give a walk of 93 cycles and nine restores.
+of its instrument. Three instruments of one set and one fold, written in
+turn by a copy of 45 entries, give a walk of 93 cycles and 15 restores.
 
 At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
 the stream has no bound of its own. A copy of the unit testbench's stream
@@ -577,15 +577,18 @@ here.
    wait for it, so a channel averages at most one restore every ten cycles.
    The spacing is fixed, because the checker cannot see the load of the
    other channels.
-8. A write is merged only into one of the last four entries that its
+8. A write is merged only into one of the last two entries that its
    context logged, because a search of the slot for the instrument would
-   cost a comparator per entry. Four held entries cover a copy that
-   rotates through up to four instruments, such as the alternating stream
-   of section 6, whatever the other context writes meanwhile, because each
-   context has a bank of its own. A longer rotation adds an entry for
-   every write, and its lookups wait as section 6 gives after that stream.
-   Each held entry beyond the first costs about 73 LUT sites and 72
-   flip-flops out of context (commit 37dfc91). A merge into the set's
+   cost a comparator per entry. Two held entries cover a copy that
+   alternates between two instruments, such as the stream of section 6,
+   whatever the other context writes meanwhile, because each context has
+   a bank of its own. A longer rotation adds an entry for every write, and
+   its lookups wait as section 6 gives after that stream. Each held entry
+   beyond the first costs about 73 LUT sites and 72 flip-flops out of
+   context (commit 37dfc91). Banks of four per context (eight entries)
+   were built and merged a rotation of four instruments, but the whole
+   design then did not route on any of four seeds (``runs/pnr_full.md``,
+   R97 to R100), so the banks hold two. A merge into the set's
    head entry alone would not help the alternating stream, whose head is
    always the other instrument's entry.
 9. The log links the entries of a set rather than of an instrument, because

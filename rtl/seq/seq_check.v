@@ -420,8 +420,8 @@ module seq_check (
     wire [6:0]  done_count   = log_count[done_slot];
     wire [5:0]  done_index   = done_count[5:0];
 
-    // Each first-copy context keeps the last four entries that its packets
-    // logged in registers (entries 0 to 3 for context 0, 4 to 7 for
+    // Each first-copy context keeps the last two entries that its packets
+    // logged in registers (entries 0 and 1 for context 0, 2 and 3 for
     // context 1), each replaced in turn by a write that is not merged. A
     // write whose slot and instrument match one of them, with its value
     // before equal to that entry's value after, only moves the entry's value
@@ -429,16 +429,16 @@ module seq_check (
     // a match is always the newest entry of its instrument in the slot, and
     // restoring it gives the same word as restoring both. The banks keep the
     // other context's writes from pushing a copy's entries out.
-    localparam integer RECENT = 8;
+    localparam integer RECENT = 4;
 
-    reg  [7:0]  recent_valid;
-    reg  [1:0]  recent_slot  [0:7];
-    reg  [5:0]  recent_index [0:7];
-    reg  [17:0] recent_inst  [0:7];
-    reg  [32:0] recent_after [0:7];
-    reg  [6:0]  recent_link  [0:7];
-    reg  [1:0]  recent_next  [0:1];
-    reg  [2:0]  recent_new;
+    reg  [3:0]  recent_valid;
+    reg  [1:0]  recent_slot  [0:3];
+    reg  [5:0]  recent_index [0:3];
+    reg  [17:0] recent_inst  [0:3];
+    reg  [32:0] recent_after [0:3];
+    reg  [6:0]  recent_link  [0:3];
+    reg  [1:0]  recent_next;
+    reg  [1:0]  recent_new;
     reg  [6:0]  merge_link;
 
     wire        done_side  = slot_side[done_slot];
@@ -449,18 +449,18 @@ module seq_check (
     // The compares are made as the verdict is taken, a cycle early. The held
     // entries cannot change in between, because a logged verdict holds
     // vrd_ready low for two cycles. Only a start can drop one meanwhile.
-    reg  [7:0]  taken_same;
-    reg  [7:0]  taken_match;
-    wire [7:0]  merge_hit  = taken_match & recent_valid;
-    wire        merge_any  = merge_hit != 8'd0;
+    reg  [3:0]  taken_same;
+    reg  [3:0]  taken_match;
+    wire [3:0]  merge_hit  = taken_match & recent_valid;
+    wire        merge_any  = merge_hit != 4'd0;
     wire        log_merge  = log_needed && done_slot_ok && merge_any;
     wire        log_write  = log_needed && done_slot_ok && !log_full && !log_merge;
     wire        log_lost   = log_needed && !log_write && !log_merge;
 
     reg  [5:0]  merge_index;
     reg  [6:0]  merge_link_hit;
-    reg  [7:0]  recent_same;
-    reg  [7:0]  recent_match;
+    reg  [3:0]  recent_same;
+    reg  [3:0]  recent_match;
     integer     r;
 
     always @(*) begin
@@ -494,8 +494,8 @@ module seq_check (
             taken_before <= 33'd0;
             taken_after  <= 33'd0;
             taken_info   <= 22'd0;
-            taken_same   <= 8'd0;
-            taken_match  <= 8'd0;
+            taken_same   <= 4'd0;
+            taken_match  <= 4'd0;
             log_settle   <= 1'b0;
         end else begin
             taken_valid <= verdict_take;
@@ -1037,10 +1037,9 @@ module seq_check (
             log_second      <= 1'b0;
             log_second_merge <= 1'b0;
             log_second_addr <= 9'd0;
-            recent_valid    <= 8'd0;
-            recent_next[0]  <= 2'd0;
-            recent_next[1]  <= 2'd0;
-            recent_new      <= 3'd0;
+            recent_valid    <= 4'd0;
+            recent_next     <= 2'd0;
+            recent_new      <= 2'd0;
             merge_link      <= 7'd0;
             for (i = 0; i < RECENT; i = i + 1) begin
                 recent_slot[i]  <= 2'd0;
@@ -1157,8 +1156,8 @@ module seq_check (
             // cycle later, when the filter word is registered, and only
             // then passes the turn on.
             if (log_second && !log_second_merge) begin
-                recent_link[recent_new]            <= filter_link;
-                recent_next[recent_new[2]]         <= recent_new[1:0] + 2'd1;
+                recent_link[recent_new]         <= filter_link;
+                recent_next[recent_new[1]]      <= !recent_new[0];
             end
             if (log_write)
                 recent_new <= {done_side, recent_next[done_side]};
@@ -1173,7 +1172,7 @@ module seq_check (
                     recent_after[i] <= taken_after;
                 if (log_write && taken_same[i])
                     recent_valid[i] <= 1'b0;
-                if (log_write && {done_side, recent_next[done_side]} == i[2:0]) begin
+                if (log_write && {done_side, recent_next[done_side]} == i[1:0]) begin
                     recent_valid[i] <= 1'b1;
                     recent_slot[i]  <= done_slot;
                     recent_index[i] <= done_index;
