@@ -469,7 +469,7 @@ Q4   serious  The alternating stream of ``seq_check`` datasheet 6,    Each first
               with A's copy of N - 1 lost, so that B's copy is        held entries (``seq_check`` datasheet 4.4),   copy of the other line (700 ns)``: 40
               decoded as a first copy beside A's failed N and writes  so N keeps one entry of X and one of Y        to 45 cycles at 8 of 11 offsets on
               22 other instruments, one after each write of N. N      whatever the other line's first copy writes.  deaba24, 17 to 26 cycles with one
-              keeps 6 entries of X and 6 of Y instead of 2 and sends                                                restore each on 411b86b
+              keeps 6 entries of X and 6 of Y instead of 2 and sends                                                restore each on f44eaa9
               12 restores, and the keys of N + 1 take 40 to 44 cycles
               to verdict against the bound of 30 that specification
               10.5 uses. With no frame ahead an envelope then leaves
