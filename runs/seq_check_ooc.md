@@ -951,3 +951,31 @@ Info: 2.56 ns logic, 5.28 ns routing                                    (seed 1)
 Both seeds keep the third above `decode_clk` (125 MHz), by 2.2 to 2.4 MHz.
 The unit is now 739 LUT sites over its 1,600-LUT estimate. The worst paths
 were not traced to their cells. Not run: seeds 3 and 4 and hold.
+
+## Two held entries per context
+
+The whole design with eight held entries per checker (S26) did not route on
+any of four seeds (`runs/pnr_full.md`, R97 to R100), so each context's bank
+now holds two entries, four in all as in the shared form. The stream of
+two instruments in turn still merges to one entry each beside the other
+line's first copy. Both seeds were placed on `f44eaa9` with the commands
+of the first section.
+
+| Figure | Four per context (65de3e3) | Two per context (f44eaa9) |
+|---|---|---|
+| LUT4 / CCU2C (synthesis) | 1,745 / 125 | 1,439 / 125 |
+| TRELLIS_FF | 1,530 | 1,251 |
+| TRELLIS_COMB (placed) | 2,339 | 2,033 |
+| Fmax seed 1 / 2 (MHz) | 127.44 / 127.23 | 124.01 / 127.15 |
+
+```
+ERROR: Max frequency for clock 'clk': 124.01 MHz (FAIL at 125.00 MHz)   (seed 1)
+Info: Max frequency for clock 'clk': 127.15 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: 1.96 ns logic, 6.10 ns routing                                    (seed 1)
+```
+
+Seed 1 misses the third above `decode_clk` by 0.99 MHz. Its worst path runs
+from `taken_info` through the merge decision into `log_write` and on to the
+write data of the log's upper block RAM, 6.10 of 8.06 ns routing. The merge
+decision was on that path with a single held entry too. Not run: seeds 3
+and 4 and hold.

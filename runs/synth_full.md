@@ -32,6 +32,8 @@ The figures below are from `scripts/report.py`.
 | S22 | 4dead50, S21 with the ring manager's event rule beyond 16 held, the arbiter's far-ahead window release, the checker's unsent counts and log slot release, the netlist of R81 to R84 | about 6 min | 43,701 | 4,216 | 1,445 | 41,808 | 173 | 64,079 (76%) |
 | S23 | 15fd864 (RTL of 2fcaf28), single-threaded Yosys, the netlist of R85 to R88 | about 10 min | 43,788 | 4,224 | 1,481 | 42,288 | 173 | 64,402 (77%, CI run of 2fcaf28) |
 | S24 | 4aaf15f, S23 with the single-lane rate of the ring manager and the response order of `link_tx`, single-threaded Yosys, the netlist of R89 to R92 | about 10 min | 43,914 | 4,221 | 1,481 | 42,279 | 173 | 64,522 (77%) |
+| S25 | 849b6e7, S24 with the end of demotion at every scan reissue, four shared held merge entries in each checker, the backlog withdraw and one pool read register copy per eight blocks, single-threaded Yosys in the CI run, the netlist of R93 to R96 | about 6 min | 44,485 | 4,222 | 1,481 | 43,009 | 173 | 65,095 (77%) |
+| S26 | 411b86b, S25 with the held merge entries banked per first-copy context (eight per checker), single-threaded Yosys in the CI run, the netlist of R97 to R100 | about 6 min | 45,308 | 4,229 | 1,481 | 43,864 | 173 | 65,936 (78%) |
 
 ## Causes and fixes
 
@@ -117,6 +119,14 @@ alone lost 16 LUT4 and 19 flops out of context (`runs/pool_ooc.md` 20),
 and the rest was not traced to a unit.
 The netlist smoke test passed on S24 (`make netlist-smoke`, 1 passed,
 0 failed).
+
+S25 adds 571 LUT4 and 730 flops over S24. Out of context the checkers' four
+held merge entries take 220 LUT sites and 217 flops each
+(`runs/seq_check_ooc.md`), and the pool read copies add 77 flops to the ring
+manager (`runs/pool_ooc.md` 21). S26 banks the held entries per context and
+adds 823 LUT4 and 855 flops over S25, close to three times the 314 LUT4 and
+285 flops that the change took out of context. The netlist smoke test passed
+on S25 (1 passed, 0 failed).
 
 ## Open
 
