@@ -405,8 +405,8 @@ out-of-context run of commit 37dfc91.
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        2,339   placed, of 1,745 LUT4, 125 carry cells and 41 LUT RAM blocks
-Flip-flops       1,530   marks, queue pointers, held log entries, request and output
+LUT sites        2,033   placed, of 1,439 LUT4, 125 carry cells and 41 LUT RAM blocks
+Flip-flops       1,251   marks, queue pointers, held log entries, request and output
                          registers
 DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 72),
                          1 for the write filter and chain heads (1,024 x 18)
@@ -423,7 +423,7 @@ budget's 6, and the whole design 173 of the device's 208 against the
 requirements' 137. The last synthesis of the whole design gave 172, before
 each checker gained its filter and the controller lost the two of its
 restore store. The unit is
-739 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+433 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
