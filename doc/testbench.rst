@@ -1077,8 +1077,9 @@ the following table. The other failures are the known misses K62 and K63.
 as committed (``e870873``)          32,457 passed, 90 failed  22: a lane 5 frame committed 2 or 3 clocks
                                                               after the take and sent ahead of the live
                                                               frame at 9 of 48 offsets (always ready)
-                                                              and 11 of 48 (``link_tx``-like), K65
-scratch copy                        32,458 passed, 68 failed  none
+                                                              and 11 of 48 (``link_tx``-like)
+with the backlog withdraw           32,458 passed, 68 failed  none
+(``332b671``)
 =================================== ========================= ==========================================
 
 14. Scenarios of the Architecture Changes
@@ -1158,7 +1159,8 @@ Scenario                    Case
                             20- to 40-entry packets at wire rate, and after 10 us a
                             30 us burst, 12 us into which both readers catch up. Five
                             live envelopes leave 701.1 to 713.6 ns after their last
-                            byte on the RTL of ``2b7a3e1`` (K65).
+                            byte on the RTL of ``2b7a3e1``, and the worst is 681.1 ns
+                            with the backlog withdraw of ``332b671``.
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a
@@ -1214,28 +1216,33 @@ Test                        Input                                           Wait
                             time.
 =========================== =============================================== =========
 
-The results on the RTL of commit ``f16769c`` are listed in the following
-table. Every failure is known miss K33.
+The results on the RTL of commit ``f16769c``, whose scan reissue of a held
+copy ended the demotion only while the other line gave no sign of
+delivering, and on that of ``17fd33b``, where every scan reissue ends it,
+are listed in the following table. The failures on ``17fd33b`` are known
+miss K33.
 
-=========================== ============= ================= =================
-Run                         Failed checks Buffer full drops Packets lost
-=========================== ============= ================= =================
-``demoted_gaps_45us``       1             1                 none
-``demoted_gaps_48us``       1             1                 none
-``demoted_gaps_50us``       4             2                 N + 14
-``demoted_gaps_52us``       4             3                 N + 14
-``demoted_even_gaps_52us``  4             2                 N + 14
-``demoted_mixed_gaps_45us`` 4             2                 N + 13
-``failing_run_45us``        4             1                 N + 4
-``failing_run_52us``        5             2                 N + 4, N + 5
-=========================== ============= ================= =================
+=========================== ============= ================= ================= =================
+Run                         Failed checks Buffer full drops Packets lost      On ``17fd33b``
+=========================== ============= ================= ================= =================
+``demoted_gaps_45us``       1             1                 none              pass
+``demoted_gaps_48us``       1             1                 none              pass
+``demoted_gaps_50us``       4             2                 N + 14            pass
+``demoted_gaps_52us``       4             3                 N + 14            pass
+``demoted_even_gaps_52us``  4             2                 N + 14            pass
+``demoted_mixed_gaps_45us`` 4             2                 N + 13            pass
+``failing_run_45us``        4             1                 N + 4             as before
+``failing_run_52us``        5             2                 N + 4, N + 5      as before
+=========================== ============= ================= ================= =================
 
 At every buffer full drop in these runs, the four slots held four queued
 reissues, or three and a held copy. A packet was lost where its first copy
 failed after its copy on the other line had been dropped, and it was then
-reported in a packet gap event. ``make test-ab_arbiter`` gave 1,403 passed and
-31 failed, and ``make test-ab_arbiter-icarus`` gave the same. The other 4
-failures are those of ``single_gaps_slots_full``. The line and byte checks,
+reported in a packet gap event. On ``f16769c`` ``make test-ab_arbiter`` gave
+1,403 passed and 31 failed, and ``make test-ab_arbiter-icarus`` gave the
+same. The other 4 failures were those of ``single_gaps_slots_full``. On
+``17fd33b`` it gives 1,436 passed and 9 failed, all in ``failing_run``, which
+exceeds the reissue rate of specification 8.4. The line and byte checks,
 which this RTL passes, were seen to fail on scratch copies of
 ``ab_standby`` that invert the reissue's line bit (119 failures in these
 runs) or one data bit (73). The checks for a duplicate, for a packet that

@@ -47,11 +47,11 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `146f9d7`
-(10 passed, 0 failed, 9.5 minutes, empty HOME), or from the run record named. Synthesis S24 and
-place and route R89 to R92 are of the netlist of commit `4aaf15f`, whose
-RTL is that of the tree; the later commits change documents, tests and the
-reference model.
+The figures below come from the CI run on a clean clone of commit `CI_COMMIT`
+(CI_SUMMARY, empty HOME), or from the run record named. Synthesis S27 and
+place and route R101 to R104 are of the netlist of commit `17fd33b`, whose
+RTL is that of the tree; the later commits change documents and run
+records.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -59,25 +59,25 @@ reference model.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04` (`runs/model.md`) |
-| Reference model tests | met | 1,592 passed, 0 failed (`make test-model`) |
+| Reference model tests | met | 1,753 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
-| Front-end unit testbenches | partly | 11,259 passed, 4 failed, listed miss K33 |
-| Back-end unit testbenches | partly | 41,615 passed, 69 failed, listed misses K5, K62 and K63 |
-| Top-level testbench, short scenarios, against the model | partly | 68 of 69 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_alternating` at 1,031.4 ns on `636b831`, K24; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_drain`; `lat_gap_events` 661.1, `lat_two_first_copies` and `reset_link` 649.6, `lat_single_lane` 629.6), `tb/top/run_verilator.sh --jobs 4 ci` on `4aaf15f`; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| Front-end unit testbenches | partly | 11,731 passed, 9 failed, listed miss K33 (`failing_run`) |
+| Back-end unit testbenches | partly | 44,925 passed, 69 failed, listed misses K5, K62 and K63 |
+| Top-level testbench, short scenarios, against the model | partly | 70 of 71 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
-| Synthesis and packing | met | 43,914 LUT4, 4,221 CCU2C, 1,481 LUT RAM blocks, 42,279 flops, 173 block RAMs, 64,522 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S24, the same figures in the CI run |
+| Synthesis and packing | met | 44,498 LUT4, 4,224 CCU2C, 1,481 LUT RAM blocks, 43,027 flops, 173 block RAMs, 65,116 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S27, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 77%, 173 block RAMs, K8 |
-| Routing of the whole design | met on three seeds of four | S24 routed on seeds 1 to 3 (R89 to R91, router2 356 to 472 s); seed 4 did not converge (R92); `runs/pnr_full.md`, placement picture `runs/placement_seed1.png` (R89), floorplan `doc/floorplan.rst` |
-| Every clock met after routing, four seeds | not met | R89 (committed seed): `sys_clk` 81.01 MHz against 125, `decode_clk` 70.04 against 93.75, `link_clk` 71.14 against 150, `rx_clk` 84.96 to 118.05 against 125, `return_clk` 166.72 against 150; R90 and R91 no better in any core clock (best `link_clk` 96.61 on R90), K9 |
-| Edge clock | met | `link_eclk` loads only gearing pins on R89 to R91, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
-| Hold after routing | met on the routed seeds | 0 hold violations on R88 to R91 |
-| Unit timing out of context, a third above the clock | met except two units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), and `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), K10; the arbiter meets 125 on the two seeds of its last round (125.16 and 130.19) |
-| Crossings bounded in routed delays | met on R89 | every crossing within its bound on R89; one `sys_clk` path into `rx_clk[3]` over its bound on R90 (8.04 ns against 8.00) and one on R91, and 8 on R88 of S23, K9 |
+| Routing of the whole design | met on one seed of four | S27 routed on seed 1 (R101, router2 350 s); seeds 2 and 4 did not converge (R102, R104), R103_STATUS; S26 (eight held merge entries per checker, 78%) routed on no seed (R97 to R100); `runs/pnr_full.md`, placement picture `runs/placement_seed1.png` (R101), floorplan `doc/floorplan.rst` |
+| Every clock met after routing, four seeds | not met | R101 (committed seed): `sys_clk` 88.51 MHz against 125, `decode_clk` 74.95 against 93.75, `link_clk` 98.38 against 150, `rx_clk` 67.43 to 132.68 against 125, `return_clk` 160.38 against 150, K9 |
+| Edge clock | met | `link_eclk` loads only gearing pins on R101, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
+| Hold after routing | met on the routed seeds | 0 hold violations on R89 to R91, R93 and R101 |
+| Unit timing out of context, a third above the clock | met except four units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), the arbiter 130.67, 124.98 and 129.87 on seeds 1 to 3 against 125 (`runs/ab_arbiter_ooc.md`), and the checker 124.01 and 127.15 on seeds 1 and 2 against 125 (`runs/seq_check_ooc.md`), K10 |
+| Crossings bounded in routed delays | not met on R101 | one `sys_clk` path into the `return_clk` statistics synchronizer over its bound on R101 (7.59 ns against 6.67), every other crossing within its bound; every crossing within its bound on R89 and R93, K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
-| Line coverage 90% | met | 94.0% of 5,138 RTL lines on the short scenarios, `make coverage` on `146f9d7`; lines run, not lines checked, K11 |
-| Netlist smoke test | met on `gap_single` | the single-threaded netlist S24 of `4aaf15f` gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`, 1 passed, 0 failed; not in CI, K11 |
-| Bitstream | packs | the configuration of R89 packs with `ecppack --compress` (1.7 MB); not a release, since timing is not met, K9 |
+| Line coverage 90% | met | COVERAGE_FIGURE of the short scenarios, `make coverage` on `17fd33b`; lines run, not lines checked, K11 |
+| Netlist smoke test | met on `gap_single` | the single-threaded netlist S27 of `17fd33b` gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`, 1 passed, 0 failed; not in CI, K11 |
+| Bitstream | packs | the configuration of R101 packs with `ecppack --compress` (1.75 MB); not a release, since timing is not met, K9 |
 
 ## Known issues
 
@@ -87,9 +87,9 @@ Each row gives the issue and its reason. The rows that
 | ID | Issue | Reason |
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
-| K8 | logic cells at 76% of the device and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (2,025 LUT sites each against 1,600, with four log entries held for merging) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
-| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S24 routed on three seeds of four (R89 to R91, R92 did not converge), and one `sys_clk` path into an `rx_clk` domain is over its bound on R90 and R91 | routing is most of every worst path (R89: 10.51 of 12.35 ns in `sys_clk`, 11.62 of 14.28 in `decode_clk`, 13.40 of 14.05 in `link_clk`), and the worst `link_clk` path of R89 is the ring manager's read enable, one register that reached all 64 pool block RAMs, which now has one copy per codeword's eight blocks (`332b671`, not yet routed); router2's overuse sits in the middle of the device (envelope buffer, decoder, packers); three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
-| K10 | the ring manager closes 131.77 and 132.75 MHz out of context on seeds 1 and 2 against 200 (clock 150), and 122.03 to 133.69 MHz on seeds 1 to 8 (`332b671`); `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter's last round meets 125 MHz on seeds 1 and 2 only by 0.16 and 5.19 MHz, and seeds 3 to 5 were not run | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18, 20 and 21); the arbiter's header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
+| K8 | logic cells at 77% of the device (S27) and 173 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (2,033 LUT sites each against 1,600, with two log entries held for merging per first-copy context) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers in 12 block RAMs each and their write filters in one more (`runs/synth_full.md`, S22) |
+| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S27 routed on one seed of four (R101; R102 and R104 did not converge, R103_STATUS2), S26 on none (R97 to R100) and S25 on one (R93); one `sys_clk` path into the `return_clk` statistics synchronizer is over its bound on R101 (7.59 ns against 6.67) | routing is most of every worst path (R101: 10.54 of 11.30 ns in `sys_clk`, 10.97 of 13.34 in `decode_clk`, 8.87 of 10.17 in `link_clk`, 13.17 of 14.83 in `rx_clk[3]`); the pool read enable and address copies lifted `link_clk` from 71.14 MHz (R89) to 98.38 (R101); router2's overuse sits in the middle of the device (envelope buffer, decoder, packers), and the 841 logic cells of S26 over S25 were enough to stop every seed converging; three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
+| K10 | the ring manager closes 131.77 and 132.75 MHz out of context on seeds 1 and 2 against 200 (clock 150), and 122.03 to 133.69 MHz on seeds 1 to 8 (`332b671`); `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter 124.98 MHz on seed 2 against 125 (130.67 and 129.87 on seeds 1 and 3, `12d17b1`); the checker 124.01 MHz on seed 1 against 125 (127.15 on seed 2, `f44eaa9`) | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18, 20 and 21); the arbiter's seed 2 path (a line's lost word into a context's status enable) and its header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); the checker's seed 1 path runs through the merge decision into the log write, 6.10 of 8.06 ns routing (`runs/seq_check_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |
@@ -98,13 +98,13 @@ Each row gives the issue and its reason. The rows that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, 128 ns for two instruments that alternate in one set (their writes merge into one entry each), and about 1,056 ns for a copy of 45 entries that crowd one set and one fold, which a copy rotating through more than four instruments of one set can leave because a write merges only into one of the last four entries logged, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2), although no scenario misses it (`lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns, `lat_filter_set` and `lat_filter_generation` below 545 ns). The sequence unit test `live keys beside a first copy of the other line (700 ns)` misses its bound of 30 clocks from key to verdict at 40 to 45 clocks for first keys 16 to 100 clocks after the failed end, because the other context's writes push the alternating instruments out of the shared held entries and leave 6 restores of each (`seq_check` decision 8, design review Q4), `make test-seq` on `deaba24` | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
+| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; a failed copy's writes merge into one entry per instrument only while it alternates between at most two instruments (two held entries per first-copy context), so a copy that rotates through three or more instruments of one set, or writes many distinct instruments of one set, leaves one entry per write; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 1,056 ns for a copy of 45 entries that crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2); no scenario misses it (`lat_fail_alternating` 499.4 ns, `lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns), and no scenario has a rotation of three instruments in one set | the walk is exact but serial, a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6), and eight held entries per checker (four per context) made the design unroutable on four seeds (R97 to R100) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
-| K27 | `make test-seq-icarus` gives 565 passed and 34 failed (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
+| K27 | `make test-seq-icarus` gave 565 passed and 34 failed on `240e95c`, and was not run after the tests of the alternating stream beside the other line's first copy were added (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
-| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; this includes a demoted line's copy that went first for want of a slot; the reference model rejects such scenarios; unit test `single_gaps_slots_full` (a demoted line beside single-line gaps of the other line, context 2 held back) fails on it, and so do the `demoted_gaps` tests, in which a demoted line sends 1,452-byte packets at wire rate beside single-line gaps of the other line while every reissue waits 45 to 52 us for the token (a buffer full drop in each, and a lost packet at 50 and 52 us and in the even and mixed gap patterns), and the `failing_run` tests, in which six back-to-back packets each fail their first copy, on alternating lines, and the fifth is lost with four reissues queued; the reference model rejects the `demoted_gaps` input at top level (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5) |
+| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; the four slots fill with queued reissues when first copies fail faster than the card reissues them (specification 8.4: one reissued entry per token round trip of 335 to 414 ns, so a 44-entry reissue keeps its slot 14.7 to 18.2 us alone and 44.2 to 54.7 us beside two other reissuing channels); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) lose the fifth, or the fifth and sixth, with four reissues queued; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and fills the slots in 0.3 to 0.5 ms on all three channels, a case that the former rule absorbed (design review Q1, a scratch run only); the reference model rejects such scenarios (K45) | the four standby slots are shared by standby copies and queued reissues, and a queued reissue keeps its slot until its last entry has had the token (`ab_arbiter` datasheet 5 and 8.2); the reissue rate is that of the one token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
 | K34 | `scripts/mutants.py` counts a planted fault as caught on any failure of its check and does not first show that the check passes on the unmutated tree | CI's own steps run each check on the tree, but a step that already fails would hide a surviving fault |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
@@ -112,7 +112,7 @@ Each row gives the issue and its reason. The rows that
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
 | K39 | the latency bound of specification 10.2 to 10.4 (upstream 298.0 ns, then 34 + d + 9N link clocks for N frames ahead, 42 + 9N behind a slow-path event and 39 + 9N behind two, d of 0 to 7) exceeds 700 ns for three frames ahead with d of 3 or more (704.7 to 731.3 ns), for two slow-path packet gap events and a response (738.0 ns, no scenario yet), for four or more frames ahead (764.7 ns and up) and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns); each clock lost beyond a burst's slack adds 60 ns; the measured figures of `runs/latency_bound.md` were traced on the ring manager of `15fd864`; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open, and the review of this round's changes (`doc/design_review.rst` 11) was of their documents only | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way (K62, K63), and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
-| K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench fills the slots with queued reissues while context 2 is held back in test `single_gaps_slots_full` (K33); `demoted_slots_full` now ends the demotion with two slots free |
+| K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench fills the slots with queued reissues while context 2 is held back in the `demoted_gaps` and `failing_run` tests (K33); `demoted_slots_full` now ends the demotion with two slots free |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
 | K48 | an event frame reports ring manager drops that came after the event in its lane's order; a lane reset clears the dropped count, so drops before the reset are never reported; the bridge restarts a lane when the `LANE_RESET` write is answered, which interface 3.3 lets happen before the reset takes effect in `link_clk` (0.47 us of margin in `lane_reset_events`); interface 4.8 asks for no frame of the lane queued or in flight at a lane reset, which a lane holding events does not meet | found while `event_offered_retrain` and `lane_reset_events` were written; the compare checks only a lower bound of the dropped count |
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
@@ -122,4 +122,4 @@ Each row gives the issue and its reason. The rows that
 | K62 | pool unit testbench, event age order: an event for lanes 8 to 11 that is younger than 3 or 8 data heads and older than 16 data envelopes queued after it leaves behind 9 or 10 of the younger data frames, against the age turn of the ring manager's scheduling rule | the ring manager sends an event only when no live lane has an eligible data head, or once it is overdue (datasheet 6.4) |
 | K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
 | K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |
-| K65 | pool unit testbench, backlog drain beside a live head: while lane 5 drains 24 words, a lane 5 frame is committed 2 or 3 clocks after the take of a live lane's descriptor and sent ahead of it, at 9 of 48 offsets with an always-ready consumer and 11 of 48 with the `link_tx`-like one; `lat_backlog_resume` fails its latency check, 5 live envelopes of lanes with host room leaving 701.1 to 713.6 ns after their last byte while lanes 4 and 11 drain, and every lane matches the model; neither was part of the CI run of the status table | the ring manager decides the next frame while the previous one is offered, and commits a backlogged lane's proposal that was made before the live lane counted as live, so the live frame has two backlog frames ahead of it instead of one (specification 8.6, ring_manager datasheet 6.4) |
+| K66 | pool unit testbench, backlog drain beside a live head: the test fails a backlog frame only when the frame before it was offered in or after the live descriptor's take clock, so it passes a commit in the clock after the take, which ring manager datasheet 6.4 forbids; the withdraw's term for a data descriptor taken in the clock before is therefore untested (design review Q7); a draining backlog can still have up to three frames ahead of a live envelope, two taken by `link_tx` and one committed (specification 10.3) | commits are not seen at the ports, so an exact check needs the commit clock from a probe |

@@ -2,16 +2,17 @@
 
 ## Result
 
-The product routes, but not on every seed. The latest netlist, S24
-(`runs/synth_full.md`, 64,522 logic cells, 77%, single-threaded Yosys),
-routed on seeds 1 to 3 of four with the committed flow (`--placer static`,
-router2 with a 16-tile bounding-box margin, R89 to R91), and seed 4 did not
-converge (R92). Timing is far from closure: on the committed seed (R89)
-`sys_clk` reaches 81.01 MHz against 125, `decode_clk` 70.04 against 93.75
-and `link_clk` 71.14 against 150, and the best of any run remain R84's
-105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz. No hold violation
-was reported on any routed seed. Earlier netlists (R1 to R59, up to 88%
-fill) did not route, apart from the diagnostic R43.
+The product routes, but not on every seed. The latest netlist, S27
+(`runs/synth_full.md`, 65,116 logic cells, 77%, single-threaded Yosys),
+routed on seed 1 of four with the committed flow (`--placer static`,
+router2 with a 16-tile bounding-box margin, R101), and seeds 2 and 4 did
+not converge (R102 and R104, R103 below). Timing is far from closure: on
+the committed seed (R101) `sys_clk` reaches 88.51 MHz against 125,
+`decode_clk` 74.95 against 93.75 and `link_clk` 98.38 against 150, and the
+best of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and
+105.81 MHz. No hold violation was reported on any routed seed. Earlier
+netlists (R1 to R59, up to 88% fill) did not route, apart from the
+diagnostic R43.
 
 ## Runs
 
@@ -431,6 +432,58 @@ not at the line pins as in R58. The placement picture is
     R89  ERROR: Max frequency for clock      '$glbnet$decode_clk': 70.04 MHz (FAIL at 93.76 MHz)
     R89  ERROR: Max frequency for clock         '$glbnet$sys_clk': 81.01 MHz (FAIL at 125.00 MHz)
     R90  $glbnet$sys_clk              rx_clk[3]                         8.04      8.00 OVER
+
+## Routing of S25 to S27 (R93 to R104)
+
+S25 is the netlist of `849b6e7` (the end of demotion at every scan reissue,
+four shared held merge entries in each checker, the ring manager's backlog
+withdraw and one pool read register copy per eight blocks), S26 that of
+`411b86b` (eight held entries per checker, four per context) and S27 that
+of `17fd33b` (two per context, four in all). All three come from the CI
+runs of their commits (`runs/synth_full.md`) and used the committed flow on
+four seeds side by side. The outcomes and routed figures are listed in the
+following table (MHz, from `scripts/report.py pnr --routed`; crossings from
+`scripts/crossings.py`).
+
+| Run | Netlist, seed | Outcome | sys_clk | decode_clk | link_clk | rx_clk worst | return_clk | hold | crossings over bound |
+|---|---|---|---|---|---|---|---|---|---|
+| R93 | S25, 1 | routed, router2 391 s | 90.07 | 68.72 | 96.26 | 96.77 | 172.53 | 0 | 0 |
+| R94 | S25, 2 | overuse down to 869 wires at pass 20, 3,392 at pass 59; stopped | | | | | | | |
+| R95 | S25, 3 | 3,932 wires at pass 20, 4,127 at pass 21; stopped when S26 replaced the netlist | | | | | | | |
+| R96 | S25, 4 | overuse down to 1,285 at pass 19, 5,722 at pass 44; stopped | | | | | | | |
+| R97 | S26, 1 | overuse down to 4,115 at pass 16, 5,866 at pass 24; stopped | | | | | | | |
+| R98 | S26, 2 | overuse down to 549 at pass 40, 3,192 at pass 83; stopped | | | | | | | |
+| R99 | S26, 3 | overuse down to 3,398 at pass 19, 5,093 at pass 26; stopped | | | | | | | |
+| R100 | S26, 4 | overuse down to 4,292 at pass 18, 6,001 at pass 24; stopped | | | | | | | |
+| R101 | S27, 1 | routed, router2 350 s | 88.51 | 74.95 | 98.38 | 67.43 | 160.38 | 0 | 1 |
+| R102 | S27, 2 | overuse down to 2,417 at pass 24, 5,042 at pass 33; stopped | | | | | | | |
+| R103 | S27, 3 | R103_OUTCOME | | | | | | | |
+| R104 | S27, 4 | overuse down to 32 at pass 93, 3,141 at pass 184; stopped | | | | | | | |
+
+The pool read copies took the read enable off the worst `link_clk` path:
+`link_clk` rose from 71.14 MHz on R89 to 96.26 on R93 and 98.38 on R101,
+whose worst path now runs from the ring manager's `accepted` register into
+the event proposal (8.87 of 10.17 ns routing). `sys_clk` and `decode_clk`
+gained 7.5 and 4.9 MHz on R101 over R89, with worst paths from the MDIO
+busy flag into the timebase (10.54 of 11.30 ns routing) and from channel
+0's template index into a decoder queue (10.97 of 13.34 ns). `rx_clk[3]`
+fell to 67.43 MHz on R101, on a path from its line's `rx_er` input register
+to the receiver's FIFO word that is 13.17 of 14.83 ns routing, so that line
+was placed far from its pins. The crossing over its bound on R101 is a
+`regs` register into the `return_clk` statistics synchronizer (7.59 ns
+against 6.67).
+
+S26, at 78% of the logic cells (65,936), routed on no seed, and the checker
+went back to two held entries per context (S27, 65,116 cells). S25 and S27
+routed on one seed of four each, against three for S24 at 64,522 cells.
+The netlist smoke test passed on S25, S26 and S27 (1 passed, 0 failed each),
+and the configuration of R101 packs with `ecppack --compress` (1.75 MB).
+The placement picture `runs/placement_seed1.png` is now of R101.
+
+    R101 ERROR: Max frequency for clock        '$glbnet$link_clk': 98.38 MHz (FAIL at 150.01 MHz)
+    R101 ERROR: Max frequency for clock      '$glbnet$decode_clk': 74.95 MHz (FAIL at 93.76 MHz)
+    R101 ERROR: Max frequency for clock         '$glbnet$sys_clk': 88.51 MHz (FAIL at 125.00 MHz)
+    R101 $glbnet$sys_clk              return_clk                        7.59      6.67 OVER
 
 ## Next
 
