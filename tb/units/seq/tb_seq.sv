@@ -1428,29 +1428,37 @@ module tb_seq;
   // as the line delivers them. The first X and Y entries of N+1 find the
   // undone values and carry the gap flag. Every key of N+1 and later must
   // get its verdict within 30 clocks, the most that still lets its envelope
-  // leave within 700 ns on an idle link.
-  task automatic test_alternating_live();
+  // leave within 700 ns on an idle link. With beside set, B's copy of N-1
+  // is decoded as a first copy beside A's failed N, because A lost its own
+  // copy. Its 22 writes of other instruments come 12 clocks after each
+  // write of N, so the two contexts' logged writes interleave, and N+1
+  // starts once N-1 has ended on context 1.
+  task automatic run_alternating_live(input string name, input bit beside, input int offsets [$],
+                                      input int packet_base);
     localparam int X = 32'h2956B;
     localparam int Y = 32'h0748A;
+    localparam int OTHERS = 32'h31000;
     localparam int LENGTH = 22;
     localparam int PACKETS = 3;
     localparam int SPACING = 24;
     localparam int ENTRY_GAP = 18;
+    localparam int STAGGER = 12;
     localparam int VERDICT_BOUND = 30;
-    int offsets [21] = '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000};
     int round_worst, worst, look_first, rest_first, drops_before, unlogged_before;
-    int key_slot, entry_slot, end_slot, start_slot, packet, serial;
+    int key_slot, entry_slot, end_slot, start_slot, prior_end, packet, serial, prior_serial;
     int sent [0:1];
     logic [32:0] undone [0:1];
     logic [31:0] instrument;
     logic [31:0] seq_number;
-    begin_test("live keys after a failed alternating copy (700 ns)");
+    begin_test(name);
     worst = 0;
     foreach (offsets[o]) begin
       schedule_clear();
       table_set(X, 100, 1'b1, 1'b1, 2'd0);
       table_set(Y, 100, 1'b1, 1'b1, 2'd0);
-      packet = 5000 + 16 * o;
+      if (beside)
+        for (int m = 0; m < LENGTH; m++) table_set(OTHERS + 8 * m, 100, 1'b1, 1'b1, 2'd0);
+      packet = packet_base + 16 * o;
       look_first = look_count[0];
       rest_first = restores[0];
       drops_before = stat9_count[0];
@@ -1470,9 +1478,28 @@ module tb_seq;
       end
       end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
 
+      // N-1, context 1 on line B, one write after each write of N
+      prior_serial = entry_serial;
+      prior_end = 0;
+      if (beside) begin
+        void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+        for (int k = 0; k < LENGTH; k++) begin
+          key_slot = place(0, start_slot + 1 + SPACING * k + STAGGER, 2'd1, 3'd2,
+                           key_item(packet - 1, 1'b1, OTHERS + 8 * k, 101, entry_serial, 1'b0));
+          entry_slot = place(0, key_slot + ENTRY_GAP, 2'd1, 3'd3,
+                             entry_item(packet - 1, 1'b1, OTHERS + 8 * k, 101, entry_serial));
+          serial_chan[entry_serial] = 0;
+          entry_serial++;
+        end
+        prior_end = place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd0));
+      end
+
       // N+1 to N+3, context 1 on line B
       key_slot = end_slot + offsets[o];
       serial = entry_serial;
+      if (beside)
+        check(key_slot - 3 > prior_end,
+              $sformatf("offset %0d: N+1 starts after the end of N-1", offsets[o]));
       for (int p = 1; p <= PACKETS; p++) begin
         void'(place(0, (p == 1 && key_slot - 3 <= end_slot) ? end_slot - 3 : key_slot - 3, 2'd1, 3'd1,
                     start_item(packet + p, 1'b1)));
@@ -1499,12 +1526,12 @@ module tb_seq;
       check(stat8_count[0] == unlogged_before,
             $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offsets[o],
                       stat8_count[0] - unlogged_before));
-      check(look_count[0] - look_first == LENGTH * (PACKETS + 1),
+      check(look_count[0] - look_first == LENGTH * (PACKETS + 1 + beside),
             $sformatf("offset %0d: %0d lookups for %0d keys", offsets[o], look_count[0] - look_first,
-                      LENGTH * (PACKETS + 1)));
+                      LENGTH * (PACKETS + 1 + beside)));
       round_worst = 0;
       for (int n = look_first; n < look_count[0]; n++)
-        if (look_key[0][n] >= 0 && key_ctx[0][look_key[0][n]] == 1 &&
+        if (look_key[0][n] >= 0 && key_packet[0][look_key[0][n]] > packet &&
             look_vcycle[0][n] - key_cycle[0][look_key[0][n]] > round_worst)
           round_worst = look_vcycle[0][n] - key_cycle[0][look_key[0][n]];
       if (round_worst > worst) worst = round_worst;
@@ -1512,7 +1539,14 @@ module tb_seq;
             $sformatf("offset %0d: every key of N+1 and later to verdict within %0d clocks, worst %0d",
                       offsets[o], VERDICT_BOUND, round_worst));
 
-      // Verdicts on the values from before N
+      // Verdicts of N-1 and of N+1 to N+3, on the values from before N
+      if (beside)
+        for (int k = 0; k < LENGTH; k++) begin
+          `CHECK_QUIET(code_of(0, prior_serial + k) == 0 && before_of(0, prior_serial + k) == 100,
+                       $sformatf("offset %0d: packet N-1 entry %0d delivered on 100 (code %0d, read %0d)",
+                                 offsets[o], k, code_of(0, prior_serial + k), before_of(0, prior_serial + k)));
+          check_table(OTHERS + 8 * k, {2'd0, 1'b1, 1'b1, 32'd101}, "written by N-1");
+        end
       for (int p = 1; p <= PACKETS; p++)
         for (int k = 0; k < LENGTH; k++) begin
           int prior, expected;
@@ -1530,164 +1564,6 @@ module tb_seq;
       check_table(Y, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "Y after the last packet");
 
       // Restores of N: one merged entry each, back to the value before N
-      sent[0] = 0;
-      sent[1] = 0;
-      undone[0] = {1'b1, 32'd111};
-      undone[1] = {1'b1, 32'd111};
-      for (int i = rest_first; i < restores[0] && i < MAXL; i++) begin
-        logic [87:0] r;
-        int which;
-        r = restore_req[0][i];
-        which = (r[21:4] == Y) ? 1 : 0;
-        `CHECK_QUIET(r[21:4] == X || r[21:4] == Y,
-                     $sformatf("offset %0d: restore of %h, which N did not write", offsets[o], r[21:4]));
-        undone[which] = apply_restore(undone[which], {r[87], r[86:55], r[54], r[53:22]});
-        sent[which]++;
-      end
-      for (int which = 0; which < 2; which++) begin
-        check(sent[which] == 1,
-              $sformatf("offset %0d: %0d restores of %s, one expected from the merged entry", offsets[o],
-                        sent[which], which ? "Y" : "X"));
-        check(undone[which] == {1'b1, 32'd100},
-              $sformatf("offset %0d: restores of %s take 111 back to %0d/%b, 100 needed", offsets[o],
-                        which ? "Y" : "X", undone[which][31:0], undone[which][32]));
-      end
-      $display("INFO [%s] offset %0d: worst key to verdict %0d, %0d and %0d restores", test_name,
-               offsets[o], round_worst, sent[0], sent[1]);
-    end
-    $display("INFO [%s] worst key to verdict %0d clocks", test_name, worst);
-  endtask
-
-
-  // The live stream again, with B's copy of N-1 decoded as a first copy
-  // beside A's failed N, because A lost its own copy. Its 22 writes of
-  // other instruments come 12 clocks after each write of N, so the two
-  // contexts' logged writes interleave. N+1 starts once N-1 has ended on
-  // context 1.
-  task automatic test_alternating_beside();
-    localparam int X = 32'h2956B;
-    localparam int Y = 32'h0748A;
-    localparam int OTHERS = 32'h31000;
-    localparam int LENGTH = 22;
-    localparam int PACKETS = 3;
-    localparam int SPACING = 24;
-    localparam int ENTRY_GAP = 18;
-    localparam int STAGGER = 12;
-    localparam int VERDICT_BOUND = 30;
-    int offsets [11] = '{16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000};
-    int round_worst, worst, look_first, rest_first, drops_before, unlogged_before;
-    int key_slot, entry_slot, end_slot, start_slot, prior_end, packet, serial, prior_serial;
-    int sent [0:1];
-    logic [32:0] undone [0:1];
-    logic [31:0] instrument;
-    logic [31:0] seq_number;
-    begin_test("live keys beside a first copy of the other line (700 ns)");
-    worst = 0;
-    foreach (offsets[o]) begin
-      schedule_clear();
-      table_set(X, 100, 1'b1, 1'b1, 2'd0);
-      table_set(Y, 100, 1'b1, 1'b1, 2'd0);
-      for (int m = 0; m < LENGTH; m++) table_set(OTHERS + 8 * m, 100, 1'b1, 1'b1, 2'd0);
-      packet = 7000 + 16 * o;
-      look_first = look_count[0];
-      rest_first = restores[0];
-      drops_before = stat9_count[0];
-      unlogged_before = stat8_count[0];
-
-      // Failed copy N, context 0 on line A
-      start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
-      for (int k = 0; k < LENGTH; k++) begin
-        instrument = (k % 2 == 0) ? X : Y;
-        seq_number = 101 + k / 2;
-        key_slot = place(0, start_slot + 1 + SPACING * k, 2'd0, 3'd2,
-                         key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
-        entry_slot = place(0, key_slot + ENTRY_GAP, 2'd0, 3'd3,
-                           entry_item(packet, 1'b0, instrument, seq_number, entry_serial));
-        serial_chan[entry_serial] = 0;
-        entry_serial++;
-      end
-      end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
-
-      // N-1, context 1 on line B, one write after each write of N
-      void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
-      prior_serial = entry_serial;
-      for (int k = 0; k < LENGTH; k++) begin
-        key_slot = place(0, start_slot + 1 + SPACING * k + STAGGER, 2'd1, 3'd2,
-                         key_item(packet - 1, 1'b1, OTHERS + 8 * k, 101, entry_serial, 1'b0));
-        entry_slot = place(0, key_slot + ENTRY_GAP, 2'd1, 3'd3,
-                           entry_item(packet - 1, 1'b1, OTHERS + 8 * k, 101, entry_serial));
-        serial_chan[entry_serial] = 0;
-        entry_serial++;
-      end
-      prior_end = place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd0));
-
-      // N+1 to N+3, context 1 on line B
-      key_slot = end_slot + offsets[o];
-      serial = entry_serial;
-      check(key_slot - 3 > prior_end,
-            $sformatf("offset %0d: N+1 starts after the end of N-1", offsets[o]));
-      for (int p = 1; p <= PACKETS; p++) begin
-        void'(place(0, key_slot - 3, 2'd1, 3'd1, start_item(packet + p, 1'b1)));
-        for (int k = 0; k < LENGTH; k++) begin
-          instrument = (k % 2 == 0) ? X : Y;
-          seq_number = 101 + (LENGTH / 2) * p + k / 2;
-          key_slot = place(0, key_slot, 2'd1, 3'd2,
-                           key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
-          entry_slot = place(0, key_slot + ENTRY_GAP, 2'd1, 3'd3,
-                             entry_item(packet + p, 1'b1, instrument, seq_number, entry_serial));
-          serial_chan[entry_serial] = 0;
-          entry_serial++;
-          key_slot += SPACING;
-        end
-        void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
-      end
-      wait_quiet(20000);
-      wait_replays(8000);
-
-      // Keys and latency
-      check(stat9_count[0] == drops_before,
-            $sformatf("offset %0d: no key dropped, statistic 9 pulsed %0d times", offsets[o],
-                      stat9_count[0] - drops_before));
-      check(stat8_count[0] == unlogged_before,
-            $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offsets[o],
-                      stat8_count[0] - unlogged_before));
-      check(look_count[0] - look_first == LENGTH * (PACKETS + 2),
-            $sformatf("offset %0d: %0d lookups for %0d keys", offsets[o], look_count[0] - look_first,
-                      LENGTH * (PACKETS + 2)));
-      round_worst = 0;
-      for (int n = look_first; n < look_count[0]; n++)
-        if (look_key[0][n] >= 0 && key_packet[0][look_key[0][n]] > packet &&
-            look_vcycle[0][n] - key_cycle[0][look_key[0][n]] > round_worst)
-          round_worst = look_vcycle[0][n] - key_cycle[0][look_key[0][n]];
-      if (round_worst > worst) worst = round_worst;
-      check(round_worst <= VERDICT_BOUND,
-            $sformatf("offset %0d: every key of N+1 and later to verdict within %0d clocks, worst %0d",
-                      offsets[o], VERDICT_BOUND, round_worst));
-
-      // Verdicts of N-1 and of N+1 to N+3
-      for (int k = 0; k < LENGTH; k++) begin
-        `CHECK_QUIET(code_of(0, prior_serial + k) == 0 && before_of(0, prior_serial + k) == 100,
-                     $sformatf("offset %0d: packet N-1 entry %0d delivered on 100 (code %0d, read %0d)",
-                               offsets[o], k, code_of(0, prior_serial + k), before_of(0, prior_serial + k)));
-        check_table(OTHERS + 8 * k, {2'd0, 1'b1, 1'b1, 32'd101}, "written by N-1");
-      end
-      for (int p = 1; p <= PACKETS; p++)
-        for (int k = 0; k < LENGTH; k++) begin
-          int prior, expected;
-          bit first;
-          first = p == 1 && k < 2;
-          prior = first ? 100 : 100 + (LENGTH / 2) * p + k / 2;
-          expected = first ? 1 : 0;
-          `CHECK_QUIET(code_of(0, serial + LENGTH * (p - 1) + k) == expected &&
-                       before_of(0, serial + LENGTH * (p - 1) + k) == prior,
-                       $sformatf("offset %0d: packet N+%0d entry %0d verdict %0d on %0d (code %0d, read %0d)",
-                                 offsets[o], p, k, expected, prior, code_of(0, serial + LENGTH * (p - 1) + k),
-                                 before_of(0, serial + LENGTH * (p - 1) + k)));
-        end
-      check_table(X, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "X after the last packet");
-      check_table(Y, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "Y after the last packet");
-
-      // Restores of N alone, one each, back to 100
       sent[0] = 0;
       sent[1] = 0;
       undone[0] = {1'b1, 32'd111};
@@ -2128,8 +2004,11 @@ module tb_seq;
     test_full_set();
     test_set_of_others();
     test_alternating_set();
-    test_alternating_live();
-    test_alternating_beside();
+    run_alternating_live("live keys after a failed alternating copy (700 ns)", 1'b0,
+                         '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000},
+                         5000);
+    run_alternating_live("live keys beside a first copy of the other line (700 ns)", 1'b1,
+                         '{16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000}, 7000);
     test_restore_keeps_subscription();
     test_commands();
     test_throughput();
