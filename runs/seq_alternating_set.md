@@ -232,3 +232,31 @@ dependent, and was not pursued. `make synth pack` and a placement of the
 whole design were not run. The Murphi sequence model reaches no merge
 past an entry of another instrument of the same copy (`runs/model.md`
 section 5).
+
+## Held entries per context
+
+The four held entries were shared by both first-copy contexts, so a first
+copy of the other line that logs a write after each write of the failed
+copy pushed the copy's entries out (design review Q4). With A's copy of
+N - 1 lost, B's N - 1 ran beside A's failed N and wrote 22 other
+instruments, N kept six entries of X and six of Y, sent 12 restores, and
+the keys of N + 1 took 40 to 45 cycles to verdict against the bound of 30.
+Each context now has a bank of held entries of its own, chosen by the
+context whose start took the slot. Banks of four (eight entries) made the
+whole design unroutable on four seeds (`runs/pnr_full.md`, R97 to R100), so
+the banks hold two, four entries in all as before.
+
+The results of the two live tests of the unit testbench are listed in the
+following table (`make test-seq`, worst key to verdict over all offsets,
+restores of X and Y).
+
+| Test | deaba24 (four shared) | 65de3e3 (four per context) | f44eaa9 (two per context) |
+|---|---|---|---|
+| live keys after a failed alternating copy | 29, 1 and 1 | 29, 1 and 1 | 29, 1 and 1 |
+| live keys beside a first copy of the other line | 40 to 45 at 8 of 11 offsets, 6 and 6 | 17 to 26, 1 and 1 | 17 to 26, 1 and 1 |
+
+`lat_fail_alternating` (the stream at the ports of `feed_top`, channels 0
+and 1) gives a worst envelope of 499.4 ns on `17fd33b`, against 1,031.4 ns
+on `636b831`. A copy that rotates through three instruments of one set
+gets no merge with two held entries, and no scenario or unit test has that
+stream (README K24). `make test-seq` gives 1,230 passed and 1 failed (K5).
