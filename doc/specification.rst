@@ -1331,11 +1331,11 @@ alternating pair meet 700 ns, and the own replay, the barrier and the
 crowded set do not. With the full allowance every row exceeds it.
 
 The alternating pair's ``K`` is the unit testbench's bound for that stream
-(``seq_check`` section 6), which measured 18 to 29 cycles on commit
-37dfc91. The crowded set's is derived from the walk of ``seq_check``
+(``seq_check`` section 6), which measured 18 to 29 cycles on commits
+37dfc91 and f44eaa9, also beside a first copy of the other line. The crowded set's is derived from the walk of ``seq_check``
 section 5 (93 cycles), the restore and the request port (6) and the round
 trip (18), and was not measured. A copy whose writes rotate through more
-than four instruments gets no merge, so every write is an entry, and 45 of
+than two instruments gets no merge, so every write is an entry, and 45 of
 them in one set and one fold fall in the crowded-set row.
 
 The other key-to-verdict figures were measured with the three checkers and
