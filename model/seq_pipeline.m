@@ -299,8 +299,9 @@ end;
 
 -- Every table write of a first copy in flight is logged. A write whose
 -- value before equals the value after of the copy's newest entry of its
--- instrument only moves that entry's value after. The checker holds the
--- last four entries for this, and a copy here logs at most two.
+-- instrument only moves that entry's value after. Each first-copy context
+-- of the checker holds its last two entries for this, and a copy here logs
+-- at most two.
 procedure log_write(c : first_t; i : inst_t; old, new : mark_t);
 var found : boolean;
     k     : entry_t;
