@@ -185,7 +185,7 @@ The draft rules left the following points open. The models take the choice given
 | Table    | verdicts after an FCS pass              | not logged, so verdicts carry the copy they belong to                         |
 | Table    | reissued copy                           | never fails, its FCS is known before it starts                                |
 
-A write is merged into the copy's newest entry of its instrument when its value before equals that entry's value after, as in `seq_check` 4.4. The RTL holds the last four entries logged for this, and a copy of the model logs at most two, so within the model's traffic the two merge in the same cases, a write of the other copy in between included. A copy that writes one instrument twice with the other copy's write of that instrument in between still leaves two entries in one chain, and the newer one is sent first. A merge into an entry that an entry of another instrument of the same copy follows needs three writes of one copy, so the model does not reach it. The rule was written as a search for the newest entry of the instrument when the RTL gained its four held entries. At the model's size it is the same as the merge into the last entry, and the two sequence models explored the same states as before (4,972,136 and 1,362,575, 167 s and 37 s with two threads), and `make -C model mutants` caught all seven broken copies in 89 s.
+A write is merged into the copy's newest entry of its instrument when its value before equals that entry's value after, as in `seq_check` 4.4. The RTL holds the last two entries that each first-copy context logged for this (four shared entries when this run was made), and a copy of the model logs at most two, so within the model's traffic the two merge in the same cases, a write of the other copy in between included. A copy that writes one instrument twice with the other copy's write of that instrument in between still leaves two entries in one chain, and the newer one is sent first. A merge into an entry that an entry of another instrument of the same copy follows needs three writes of one copy, so the model does not reach it. The rule was written as a search for the newest entry of the instrument when the RTL gained its four held entries. At the model's size it is the same as the merge into the last entry, and the two sequence models explored the same states as before (4,972,136 and 1,362,575, 167 s and 37 s with two threads), and `make -C model mutants` caught all seven broken copies in 89 s.
 
 The barrier follows the checker datasheet, not the wording of the specification, which waits only for the failed copy's own verdicts (case S3). The background replay sends the replayed copy's newest entry, and the walk the newest entry of its instrument. The RTL prefers the walk, but a background entry already read can still leave while the head lookup waits, so the model lets either go whenever both apply.
 

@@ -5,8 +5,8 @@
 The product routes, but not on every seed. The latest netlist, S27
 (`runs/synth_full.md`, 65,116 logic cells, 77%, single-threaded Yosys),
 routed on seed 1 of four with the committed flow (`--placer static`,
-router2 with a 16-tile bounding-box margin, R101), and seeds 2 and 4 did
-not converge (R102 and R104, R103 below). Timing is far from closure: on
+router2 with a 16-tile bounding-box margin, R101), and seeds 2 to 4 did
+not converge (R102 to R104). Timing is far from closure: on
 the committed seed (R101) `sys_clk` reaches 88.51 MHz against 125,
 `decode_clk` 74.95 against 93.75 and `link_clk` 98.38 against 150, and the
 best of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and
@@ -457,7 +457,7 @@ following table (MHz, from `scripts/report.py pnr --routed`; crossings from
 | R100 | S26, 4 | overuse down to 4,292 at pass 18, 6,001 at pass 24; stopped | | | | | | | |
 | R101 | S27, 1 | routed, router2 350 s | 88.51 | 74.95 | 98.38 | 67.43 | 160.38 | 0 | 1 |
 | R102 | S27, 2 | overuse down to 2,417 at pass 24, 5,042 at pass 33; stopped | | | | | | | |
-| R103 | S27, 3 | R103_OUTCOME | | | | | | | |
+| R103 | S27, 3 | overuse down to 2,866 at pass 18, 3,179 at pass 22; stopped | | | | | | | |
 | R104 | S27, 4 | overuse down to 32 at pass 93, 3,141 at pass 184; stopped | | | | | | | |
 
 The pool read copies took the read enable off the worst `link_clk` path:
@@ -487,18 +487,20 @@ The placement picture `runs/placement_seed1.png` is now of R101.
 
 ## Next
 
-The pool's read enable and address reach 64 block RAMs from one register
-each, so they need copies at the source, one per group of blocks. The ring manager needs its decision and per-lane updates cut to four LUT
+The ring manager needs its decision and per-lane updates cut to four LUT
 levels before it can meet `link_clk` in the device. `decode_clk` needs the
 arbiter's line paths shortened without a cycle of latency, and the
 configuration crossings need their data registered at the destination side
-or a bound that the clock plan derives for quasi-static transfers.
+or a bound that the clock plan derives for quasi-static transfers. Each
+line's receive logic needs to be kept near its pins (`rx_clk[3]` on R101).
+The fill must come down before more seeds converge: S26, 821 logic cells
+above S27, routed on none.
 
 ## Open
 
-Every core clock misses its target on every routed seed. On S24 the
-committed seed (R89) misses `sys_clk` by 35%, `decode_clk` by 25% and
-`link_clk` by 53%, and each `rx_clk` domain misses 125 MHz on at least
-one routed seed. The fill is 77% of the logic cells (64,522) with 173 of 208
-block RAMs. Three placement methods (R64 to R66) and the RTL rounds of S18
-to S24 have been tried against the spread of the units.
+Every core clock misses its target on every routed seed. On S27 the
+committed seed (R101) misses `sys_clk` by 29%, `decode_clk` by 20% and
+`link_clk` by 34%, and five `rx_clk` domains miss 125 MHz. The fill is 77%
+of the logic cells (65,116) with 173 of 208 block RAMs. Three placement
+methods (R64 to R66) and the RTL rounds of S18 to S27 have been tried
+against the spread of the units.
