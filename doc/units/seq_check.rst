@@ -599,6 +599,9 @@ here.
    every walk in that set, up to 45 entries for one copy, and keys of that
    set can then be dropped until the slot's last unsent entry is sent
    (section 5).
+10. A lookup is never sent while the restore register holds a restore,
+    whatever its instrument, because that costs at most a cycle and saves
+    an instrument compare on the request path.
 11. A failed slot leaves every walk as soon as its count of unsent entries
     reaches zero, rather than when the background reaches its last index,
     so entries that walks have already sent are not walked again. Sent
@@ -607,6 +610,3 @@ here.
 12. The background takes a turn after every walking lookup and keeps the
     entry that it reads on that turn, so a replay ends in bounded time
     whatever the lookups do. This costs a walk at most three cycles.
-10. A lookup is never sent while the restore register holds a restore,
-    whatever its instrument, because that costs at most a cycle and saves
-    an instrument compare on the request path.
