@@ -47,11 +47,11 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `CI_COMMIT`
-(CI_SUMMARY, empty HOME), or from the run record named. Synthesis S27 and
+The figures below come from the CI run on a clean clone of commit `8b784b0`
+(10 passed, 0 failed, 9.8 minutes, empty HOME), or from the run record named. Synthesis S27 and
 place and route R101 to R104 are of the netlist of commit `17fd33b`, whose
-RTL is that of the tree; the later commits change documents and run
-records.
+RTL is that of the tree; the later commits change documents, run records
+and the form of the checker's unit testbench, whose results are unchanged.
 
 | Target | Status | Figure and run |
 |---|---|---|
