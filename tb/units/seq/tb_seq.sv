@@ -1271,6 +1271,57 @@ module tb_seq;
       else if (replay_fell && replay_end_at < 0) replay_end_at = decode_cycle;
     end
 
+  // Alternating stream of two instruments in one filter set
+  localparam int ALTERNATE_LENGTH = 22;
+  localparam int ALTERNATE_SPACING = 24;
+  localparam int ALTERNATE_GAP = 18;
+
+  // Failed copy N, context 0 on line A, writing x and y in turn from 101
+  task automatic place_alternating_failed(input int x, input int y, input int packet,
+                                          output int start_slot, output int end_slot);
+    int key_slot, entry_slot;
+    logic [31:0] instrument;
+    logic [31:0] seq_number;
+    start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+    for (int k = 0; k < ALTERNATE_LENGTH; k++) begin
+      instrument = (k % 2 == 0) ? x : y;
+      seq_number = 101 + k / 2;
+      key_slot = place(0, start_slot + 1 + ALTERNATE_SPACING * k, 2'd0, 3'd2,
+                       key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + ALTERNATE_GAP, 2'd0, 3'd3,
+                         entry_item(packet, 1'b0, instrument, seq_number, entry_serial));
+      serial_chan[entry_serial] = 0;
+      entry_serial++;
+    end
+    end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+  endtask
+
+  // Packets N+1 to N+count, context 1 on line B at wire rate, the first key
+  // at first_key and each packet's numbers first_seq plus 11 per packet
+  task automatic place_alternating_live(input int x, input int y, input int packet, input int count,
+                                        input int end_slot, input int first_key, input int first_seq);
+    int key_slot, entry_slot;
+    logic [31:0] instrument;
+    logic [31:0] seq_number;
+    key_slot = first_key;
+    for (int p = 1; p <= count; p++) begin
+      void'(place(0, (p == 1 && key_slot - 3 <= end_slot) ? end_slot - 3 : key_slot - 3, 2'd1, 3'd1,
+                  start_item(packet + p, 1'b1)));
+      for (int k = 0; k < ALTERNATE_LENGTH; k++) begin
+        instrument = (k % 2 == 0) ? x : y;
+        seq_number = first_seq + (ALTERNATE_LENGTH / 2) * (p - 1) + k / 2;
+        key_slot = place(0, key_slot, 2'd1, 3'd2,
+                         key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
+        entry_slot = place(0, key_slot + ALTERNATE_GAP, 2'd1, 3'd3,
+                           entry_item(packet + p, 1'b1, instrument, seq_number, entry_serial));
+        serial_chan[entry_serial] = 0;
+        entry_serial++;
+        key_slot += ALTERNATE_SPACING;
+      end
+      void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
+    end
+  endtask
+
   // X = 0x00101 and Y = 0x00202 share filter set 0x00 with folds 1 and 2.
   // A failed copy writes them in turn, and its 22 writes merge into one
   // entry per instrument. Six first copies of the same entries follow on
@@ -1282,10 +1333,8 @@ module tb_seq;
   task automatic test_alternating_set();
     localparam int X = 32'h00101;
     localparam int Y = 32'h00202;
-    localparam int LENGTH = 22;
+    localparam int LENGTH = ALTERNATE_LENGTH;
     localparam int PACKETS = 6;
-    localparam int SPACING = 24;
-    localparam int ENTRY_GAP = 18;
     // Merges leave one entry per instrument
     localparam int ENTRIES = 2;
     localparam int VERDICT_BOUND = 30;
@@ -1293,10 +1342,8 @@ module tb_seq;
     localparam int REPLAY_BOUND = 18 + ENTRIES * (6 + 3 + 10);
     int offsets [21] = '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000};
     int round_worst, worst, first_y, look_first, rest_first, drops_before, unlogged_before;
-    int slot, key_slot, entry_slot, end_slot, start_slot, packet, serial, sent;
+    int end_slot, start_slot, packet, serial, sent;
     int seq_base [0:1];
-    logic [31:0] instrument;
-    logic [31:0] seq_number;
     begin_test("two instruments alternating in one filter set (wire rate)");
     worst = 0;
     open_keys_worst = 0;
@@ -1314,39 +1361,11 @@ module tb_seq;
       open_keys_base = key_count[0] - vrd_count[0];
       alternate_watch = 1'b1;
 
-      // Failed copy N, context 0 on line A
-      start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
-      for (int k = 0; k < LENGTH; k++) begin
-        instrument = (k % 2 == 0) ? X : Y;
-        seq_number = 101 + k / 2;
-        key_slot = place(0, start_slot + 1 + SPACING * k, 2'd0, 3'd2,
-                         key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
-        entry_slot = place(0, key_slot + ENTRY_GAP, 2'd0, 3'd3,
-                           entry_item(packet, 1'b0, instrument, seq_number, entry_serial));
-        serial_chan[entry_serial] = 0;
-        entry_serial++;
-      end
-      end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+      place_alternating_failed(X, Y, packet, start_slot, end_slot);
 
-      // N+1 to N+6, context 1 on line B
-      key_slot = end_slot + offsets[o];
+      // N+1 to N+6, the first with the failed copy's own numbers
       serial = entry_serial;
-      for (int p = 1; p <= PACKETS; p++) begin
-        slot = (p == 1 && key_slot - 3 <= end_slot) ? end_slot - 3 : key_slot - 3;
-        void'(place(0, slot, 2'd1, 3'd1, start_item(packet + p, 1'b1)));
-        for (int k = 0; k < LENGTH; k++) begin
-          instrument = (k % 2 == 0) ? X : Y;
-          seq_number = ((p == 1) ? 101 : 101 + (LENGTH / 2) * (p - 1)) + k / 2;
-          key_slot = place(0, key_slot, 2'd1, 3'd2,
-                           key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
-          entry_slot = place(0, key_slot + ENTRY_GAP, 2'd1, 3'd3,
-                             entry_item(packet + p, 1'b1, instrument, seq_number, entry_serial));
-          serial_chan[entry_serial] = 0;
-          entry_serial++;
-          key_slot += SPACING;
-        end
-        void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
-      end
+      place_alternating_live(X, Y, packet, PACKETS, end_slot, end_slot + offsets[o], 101);
       wait_quiet(20000);
       wait_replays(8000);
       alternate_watch = 1'b0;
@@ -1438,18 +1457,14 @@ module tb_seq;
     localparam int X = 32'h2956B;
     localparam int Y = 32'h0748A;
     localparam int OTHERS = 32'h31000;
-    localparam int LENGTH = 22;
+    localparam int LENGTH = ALTERNATE_LENGTH;
     localparam int PACKETS = 3;
-    localparam int SPACING = 24;
-    localparam int ENTRY_GAP = 18;
     localparam int STAGGER = 12;
     localparam int VERDICT_BOUND = 30;
     int round_worst, worst, look_first, rest_first, drops_before, unlogged_before;
     int key_slot, entry_slot, end_slot, start_slot, prior_end, packet, serial, prior_serial;
     int sent [0:1];
     logic [32:0] undone [0:1];
-    logic [31:0] instrument;
-    logic [31:0] seq_number;
     begin_test(name);
     worst = 0;
     foreach (offsets[o]) begin
@@ -1464,19 +1479,7 @@ module tb_seq;
       drops_before = stat9_count[0];
       unlogged_before = stat8_count[0];
 
-      // Failed copy N, context 0 on line A
-      start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
-      for (int k = 0; k < LENGTH; k++) begin
-        instrument = (k % 2 == 0) ? X : Y;
-        seq_number = 101 + k / 2;
-        key_slot = place(0, start_slot + 1 + SPACING * k, 2'd0, 3'd2,
-                         key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
-        entry_slot = place(0, key_slot + ENTRY_GAP, 2'd0, 3'd3,
-                           entry_item(packet, 1'b0, instrument, seq_number, entry_serial));
-        serial_chan[entry_serial] = 0;
-        entry_serial++;
-      end
-      end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+      place_alternating_failed(X, Y, packet, start_slot, end_slot);
 
       // N-1, context 1 on line B, one write after each write of N
       prior_serial = entry_serial;
@@ -1484,9 +1487,9 @@ module tb_seq;
       if (beside) begin
         void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
         for (int k = 0; k < LENGTH; k++) begin
-          key_slot = place(0, start_slot + 1 + SPACING * k + STAGGER, 2'd1, 3'd2,
+          key_slot = place(0, start_slot + 1 + ALTERNATE_SPACING * k + STAGGER, 2'd1, 3'd2,
                            key_item(packet - 1, 1'b1, OTHERS + 8 * k, 101, entry_serial, 1'b0));
-          entry_slot = place(0, key_slot + ENTRY_GAP, 2'd1, 3'd3,
+          entry_slot = place(0, key_slot + ALTERNATE_GAP, 2'd1, 3'd3,
                              entry_item(packet - 1, 1'b1, OTHERS + 8 * k, 101, entry_serial));
           serial_chan[entry_serial] = 0;
           entry_serial++;
@@ -1494,28 +1497,12 @@ module tb_seq;
         prior_end = place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd0));
       end
 
-      // N+1 to N+3, context 1 on line B
-      key_slot = end_slot + offsets[o];
+      // N+1 to N+3, continuing each instrument's numbers
       serial = entry_serial;
       if (beside)
-        check(key_slot - 3 > prior_end,
+        check(end_slot + offsets[o] - 3 > prior_end,
               $sformatf("offset %0d: N+1 starts after the end of N-1", offsets[o]));
-      for (int p = 1; p <= PACKETS; p++) begin
-        void'(place(0, (p == 1 && key_slot - 3 <= end_slot) ? end_slot - 3 : key_slot - 3, 2'd1, 3'd1,
-                    start_item(packet + p, 1'b1)));
-        for (int k = 0; k < LENGTH; k++) begin
-          instrument = (k % 2 == 0) ? X : Y;
-          seq_number = 101 + (LENGTH / 2) * p + k / 2;
-          key_slot = place(0, key_slot, 2'd1, 3'd2,
-                           key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
-          entry_slot = place(0, key_slot + ENTRY_GAP, 2'd1, 3'd3,
-                             entry_item(packet + p, 1'b1, instrument, seq_number, entry_serial));
-          serial_chan[entry_serial] = 0;
-          entry_serial++;
-          key_slot += SPACING;
-        end
-        void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
-      end
+      place_alternating_live(X, Y, packet, PACKETS, end_slot, end_slot + offsets[o], 101 + LENGTH / 2);
       wait_quiet(20000);
       wait_replays(8000);
 
