@@ -748,7 +748,10 @@ failed end waiting, so the other channels can reissue during its replay.
 A channel repairs failed first copies only as fast as the card reissues
 them. Its four standby slots are shared by stored copies and queued
 reissues, and a queued reissue keeps its slot until the decoder has taken
-its end token, which follows its last entries into the checker. The card
+its end token. The decoder takes context 2 in the cycles that first copies
+leave while the checker's reissue ring has room, and the items wait in the
+ring for the token (``seq_check`` 4.5). The ring holds 496 entries and ends
+of the channel and is closed to the decoder at 480. The card
 checks one reissued entry per round trip of the single reissue token (8.6).
 The terms of one round trip on an idle link are listed in the following
 table.
@@ -771,24 +774,26 @@ round trip ``t``                                                 335 to 414
 Each frame that leaves the link ahead of the reissued envelope adds 60 ns
 to ``t``, and a checker that is replaying a failed copy's log takes no
 token. The token is granted to the requesting channels in turn, so while
-``k`` channels reissue, each gets one round trip in ``k``. A reissue of
-``E`` entries therefore keeps its slot for about ``E x k x t`` after the
-replay of the failed copy's log, less the six items that the checker
-buffers. For a 44-entry packet (1,452-byte payload, 1,518 byte times or
-12.1 us on the wire) that is 14.7 to 18.2 us with ``k = 1`` and 44.2 to
-54.7 us with ``k = 3``.
+``k`` channels reissue, each gets one round trip in ``k``, and the ``E``
+entries of a reissue are checked in about ``E x k x t``. For a 44-entry
+packet (1,452-byte payload, 1,518 byte times or 12.1 us on the wire) that
+is 14.7 to 18.2 us with ``k = 1`` and 44.2 to 54.7 us with ``k = 3``.
 
-A failed first copy is repaired only if its standby copy found a free slot
-when its header arrived, so at most three earlier reissues of the channel
-may still hold slots at that moment. The capacity limit is therefore:
+The slot is held only while the reissue is decoded. The 363 beats of a
+44-entry packet's payload take 3.9 us of ``decode_clk`` cycles alone, 5.8 us beside
+one first copy at wire rate and 11.6 us beside two, after the reissues
+queued ahead of it on the channel's context 2. At wire rate a reissue
+therefore leaves its slot before the next packet has arrived, and the
+capacity limit is set by the ring and the token:
 
-- Sustained, a channel's reissues must be at least ``E x k x t`` apart,
-  the time they take, plus the replay of each failed copy's log (about
-  4.8 us for 45 entries), because the channel takes no token while it
-  replays.
-- A run of closer failures is absorbed only while no more than three
-  reissues of the channel are queued when the next failing copy's standby
-  copy arrives.
+- Sustained, the card checks one reissued entry per round trip (2.4 to 3.0
+  M entries/s), shared by the channels that reissue, and a channel takes no
+  token while it replays a failed copy's log (about 4.8 us for 45 entries).
+- A run of faster failures is absorbed while the channel's ring holds the
+  items not yet checked, up to 480, ten 44-entry reissues with their ends.
+  Once the ring is closed, the reissue on context 2 keeps its slot, and a
+  failing first copy whose standby copy then finds four slots in use is
+  lost.
 
 The reissues are the repairs of failed first copies and the scan reissues
 of a demoted line's held copies (8.1).
@@ -798,25 +803,22 @@ repair, for each packet that the other line loses. For example, line A
 runs 400 ns ahead of line B and fails every odd 44-entry packet, and B
 loses one even packet in six, on all three channels. Each loss of B then
 costs the reissue of A's held copy and the repair of A's next odd packet,
-two reissues every 72.9 us. At ``k = 3`` they need 88.4 to 109.3 us of
-token time and 4.8 us of replay in that period, so the queued reissues
-grow by 20 to 41 us of work a period and fill the four slots four to seven
-periods later (0.3 to 0.5 ms), although the failed first copies are 72.9 us
-apart. With the demotion kept across B's losses the same stream needs one
-reissue a period and is absorbed.
+two reissues every 72.9 us, 90 items. At ``k = 3`` the token checks 55 to
+69 entries of the channel in that period, less its replay, so the ring
+gains 21 to 35 items a period and closes after 14 to 23 periods (1.0 to 1.7
+ms), although the
+failed first copies are 72.9 us apart. With the demotion kept across B's
+losses the same stream needs one reissue a period and is absorbed.
 
 When all three channels fail 44-entry packets back to back at wire rate
-(``k = 3``), a channel's first reissue becomes ready after its packet has
-ended (12.1 us) and its log has been replayed (about 4.8 us). The replay
-of each later failed copy then stops the channel's reissue for about 4.8 us
-of every 12.1 us, so with the three channels failing in step the first
-reissue holds its slot until about 90 to 105 us, less the buffered entries.
-The fifth failing packet's standby copy arrives 400 ns behind its first copy
-at 49.0 us, finds the four slots held by the reissues of the first four, and
-is dropped as a buffer full drop, so that packet is lost. A channel that
-alone fails every such packet falls behind by 7.4 to 10.9 us a packet (4.8
-us of replay and 14.7 to 18.2 us of reissue against 12.1 us of packet), so a
-long enough run of failures fills its slots as well.
+(``k = 3``), each ring gains 45 items every 12.1 us. The channels replay
+their logs of 44 entries at the same time, about 4.8 us of every 12.1 us,
+so the token checks only 6 to 7 entries of each channel a packet. The rings
+close after about 12 packets (150 us), the reissue on context 2 and the
+standby copies of the next three packets then hold the four slots, and a
+run of about 15 failing packets a channel is repaired whole. A channel
+that alone fails every such packet checks 18 to 22 entries a packet, so its
+ring closes after 18 to 21 packets.
 In the top-level runs on 8b6ccc9, consecutive reissued envelopes of a
 channel that reissued alone (``fcs_first``, ``fcs_standby``) left the link
 pins 360 to 480 ns apart, 420 ns at the median, because a frame starts only

@@ -22,14 +22,15 @@ entry is late or a duplicate, and it meters the reissue context through
 ``reissue_go`` and the reissue token. Three instances are used, one per
 channel, all in ``decode_clk``.
 
-Items are taken in every cycle. Every key and first-copy end takes one of 16
+Items are taken in every cycle. Every key and first-copy end takes one of ten
 buffers of 434 bits, so an entry that arrives before its verdict waits there.
-Bits 431 to 0 of the buffers are twelve DP16KD, 36 bits wide, whose read
-register is ``chk_data`` itself, and the line and malformed bits are LUT RAM,
-because the line flag is needed as the record leaves. Buffers 0 to 9 are used
-in arrival order by first-copy keys and ends. Buffers 10 to 15 hold reissue entries and ends, which join the check
-order only when they may be checked. A queue of buffer numbers gives the check
-order, and its head leaves as soon as its record is complete. A lookup queue
+The buffers are rows 0 to 9 of twelve DP16KD, 36 bits wide, whose read
+register is ``chk_data`` itself, and their line and malformed bits are LUT
+RAM, because the line flag is needed as the record leaves. Rows 16 to 511 of
+the same block RAMs are the reissue ring, which holds context-2 entries and
+ends until they may be checked, so the decoder takes a reissue at its own
+speed whatever the token does. A queue of pool rows gives the check order,
+and its head leaves as soon as its record is complete. A lookup queue
 of 16 places holds each lookup from its key until its verdict, and the undo
 logs are two DP16KD used as 512 rows of 72 bits. Their entries are linked
 into one chain per write filter set, and the filter, one more DP16KD, holds
@@ -346,11 +347,16 @@ the failure reaches it after the restores of its instrument.
 -----------
 
 Context-2 starts and keys are ignored, because an entry carries its instrument
-and sequence number in words 0 and 1. A context-2 entry or end takes one of
-the reissue buffers on arrival. The oldest one joins the check order in a
-cycle with no first-copy key or end: an end at once, an entry only while the
-checker holds the reissue token and has no restore to send and no failed end
-waiting. The entry's lookup is sent with the late bit set and is not logged.
+and sequence number in words 0 and 1. A context-2 entry or end takes the next
+row of the reissue ring on arrival, rows 16 to 511 in turn, and its key, line
+bits and end flag go into a block RAM of their own at the same index. The
+oldest keys are read ahead into a window of six places in LUT RAM, which an
+item reaches two cycles after its arrival. The oldest item of the window
+joins the check order in a cycle with no first-copy key or end: an end at
+once, an entry only while the checker holds the reissue token and has no
+restore to send and no failed end waiting. The entry's lookup is sent with
+the late bit set and is not logged. Its row is freed when its record leaves
+the check order.
 
 ``tok_req`` is high while the oldest reissue item is an entry, the token is
 not held, and the checker has no restore to send and no failed end waiting.
@@ -360,10 +366,13 @@ the verdict is taken. A delivered entry keeps the token with its envelope. A
 token that is held while a restore or a failed end waits is returned at once
 with ``tok_free``, so that another channel can reissue during the replay.
 
-``reissue_go`` is high only while all six reissue buffers are free, no restore
-is waiting and no failed end is waiting. The decoder keeps up to 16 reissue
-beats after ``reissue_go`` falls, which can still bring about five entries and
-ends.
+``reissue_go`` is registered, and is high in the cycle after one in which
+fewer than 480 of the ring's 496 rows were in use. The decoder keeps up to 16
+reissue beats after ``reissue_go`` falls, which can still bring about five
+entries and ends, and the 16 rows held back cover them. A reissue is
+therefore decoded in the cycles that first copies leave, also while the
+checker replays a failed copy, and its items wait in the ring for the token.
+A context-2 item that finds the ring full is lost and raises statistic 9.
 
 5. Sizes
 ========
@@ -396,8 +405,14 @@ where eight keys span 64 cycles, it kept at most six open in the run that
 section 6 gives. A failed copy whose entries crowd one set and one fold makes every
 lookup of that set wait up to 93 cycles for its walk, more than three keys
 at wire rate, so keys of such a set can be dropped until the slot's last
-unsent entry is sent (decision 9). The six reissue buffers cover the five items that
-can follow ``reissue_go``.
+unsent entry is sent (decision 9).
+
+The reissue ring takes the block RAM rows that the first-copy buffers leave.
+Its 480 open rows hold ten reissues of 44 entries with their ends, while the
+card checks one reissued entry per token round trip of 335 to 414 ns
+(specification, section Late FCS failure), so a channel's run of failed
+first copies no longer holds the arbiter's standby slots for the time that
+their checking takes.
 
 The resources of one instance are listed in the following table, from the
 out-of-context run of commit 37dfc91.
@@ -408,8 +423,9 @@ Resource         Count   Use
 LUT sites        2,033   placed, of 1,439 LUT4, 125 carry cells and 41 LUT RAM blocks
 Flip-flops       1,251   marks, queue pointers, held log entries, request and output
                          registers
-DP16KD           15      12 for buffer bits 431 to 0, 2 for the undo logs (512 x 72),
-                         1 for the write filter and chain heads (1,024 x 18)
+DP16KD           17      12 for buffer bits 431 to 0 and the reissue ring, 2 for the
+                         undo logs (512 x 72), 1 for the write filter and chain heads
+                         (1,024 x 18), 2 for the ring's keys (512 x 54)
 ================ ======= =============================================================
 
 The LUT RAM blocks hold the lookup queue (13 for the requests, 6 for the

@@ -49,9 +49,12 @@ module seq_check (
     localparam [1:0] OP_RESTORE = 2'd2;
 
     localparam [3:0] MAIN_BUFFERS    = 4'd10;
-    localparam [3:0] REISSUE_BASE    = 4'd10;
-    localparam [2:0] REISSUE_BUFFERS = 3'd6;
     localparam [3:0] END_RESERVE     = 4'd2;
+    localparam [8:0] AGAIN_FIRST     = 9'd16;
+    localparam [8:0] AGAIN_LAST      = 9'd511;
+    localparam [8:0] AGAIN_ROWS      = 9'd496;
+    localparam [8:0] AGAIN_RESERVE   = 9'd16;
+    localparam [2:0] WINDOW_PLACES   = 3'd6;
     localparam [11:0] RESTORE_SPACING = 12'd10;
 
     // ------------------------------------------------------------------------
@@ -71,36 +74,40 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Buffer pool
     // ------------------------------------------------------------------------
-    // Buffers 0-9 hold first-copy keys and ends in arrival order, and 10-15
-    // hold reissue entries and ends, which join the check order later.
+    // Rows 0-9 hold first-copy keys and ends in arrival order. Rows 16-511
+    // are the reissue ring, whose entries and ends join the check order
+    // later, so the decoder takes a reissue at its own speed and the
+    // standby slot is freed long before the token has passed every entry.
     // Bits 431:0 sit in twelve block RAMs whose output register is the
-    // checked data, and the line and malformed bits in LUT RAM, because the
-    // line flag is needed as the record leaves.
-    (* ram_style = "block", no_rw_check *) reg [431:0] pool [0:15];
+    // checked data. The line and malformed bits of rows 0-9 sit in LUT RAM,
+    // because the line flag is needed as the record leaves, and those of
+    // the ring travel with the record.
+    (* ram_style = "block", no_rw_check *) reg [431:0] pool [0:511];
     reg  [1:0]   pool_side [0:15];
     reg  [431:0] pool_rdata;
     reg  [1:0]   side_rdata;
     reg          pool_write;
-    reg  [3:0]   pool_addr;
+    reg  [8:0]   pool_addr;
 
     reg  [3:0]   main_alloc;
     reg  [3:0]   main_used;
-    reg  [2:0]   again_alloc;
-    reg  [2:0]   again_head;
-    reg  [2:0]   again_used;
-    reg  [2:0]   again_waiting;
+    reg  [8:0]   again_alloc;
+    reg  [8:0]   again_fetch;
+    reg  [8:0]   again_head;
+    reg  [8:0]   again_used;
+    reg  [8:0]   again_stored;
 
     wire [3:0]   main_free  = MAIN_BUFFERS - main_used;
     wire [3:0]   main_next  = (main_alloc == MAIN_BUFFERS - 4'd1) ? 4'd0 : main_alloc + 4'd1;
-    wire [2:0]   again_next = (again_alloc == REISSUE_BUFFERS - 3'd1) ? 3'd0 : again_alloc + 3'd1;
-    wire [2:0]   again_head_next = (again_head == REISSUE_BUFFERS - 3'd1) ? 3'd0
-                                                                          : again_head + 3'd1;
+    wire [8:0]   again_next = (again_alloc == AGAIN_LAST) ? AGAIN_FIRST : again_alloc + 9'd1;
+    wire [8:0]   again_fetch_next = (again_fetch == AGAIN_LAST) ? AGAIN_FIRST : again_fetch + 9'd1;
+    wire [8:0]   again_head_next  = (again_head == AGAIN_LAST) ? AGAIN_FIRST : again_head + 9'd1;
 
     always @(posedge clk) begin
-        if (pool_write) begin
-            pool[pool_addr]      <= item_data[431:0];
-            pool_side[pool_addr] <= item_data[433:432];
-        end
+        if (pool_write)
+            pool[pool_addr] <= item_data[431:0];
+        if (pool_write && pool_addr[8:4] == 5'd0)
+            pool_side[pool_addr[3:0]] <= item_data[433:432];
     end
 
     assign chk_data = {side_rdata, pool_rdata};
@@ -135,11 +142,13 @@ module seq_check (
     reg [4:0]  lookups_retired;
 
     // check order
-    reg [3:0]  order [0:15];
+    // A place holds a pool row. A ring row also carries its end flag and
+    // line bits, and its other record fields are fixed.
+    reg [12:0] order [0:15];
     reg [4:0]  order_head;
     reg [4:0]  order_tail;
     reg        order_push;
-    reg [3:0]  order_push_buffer;
+    reg [12:0] order_push_buffer;
 
     always @(posedge clk) begin
         if (order_push)
@@ -247,18 +256,34 @@ module seq_check (
     // ------------------------------------------------------------------------
     // Reissue keys
     // ------------------------------------------------------------------------
-    reg  [51:0] again_key [0:7];
+    // Each ring row's key, line bits and end flag sit in a block RAM of their
+    // own. The oldest ones are read ahead into a window in LUT RAM, so the
+    // head key is at hand as it joins the check order.
+    (* ram_style = "block", no_rw_check *) reg [53:0] again_store [0:511];
+    reg  [53:0] again_store_rdata;
     reg         again_key_write;
-    reg  [51:0] again_key_data;
+    reg  [53:0] again_key_data;
+
+    reg  [53:0] again_key [0:7];
+    reg  [2:0]  window_head;
+    reg  [2:0]  window_tail;
+    reg  [2:0]  window_count;
+    reg  [2:0]  again_waiting;
+    reg         window_land;
+
+    wire        window_fetch = again_stored != 9'd0 && window_count != WINDOW_PLACES;
 
     always @(posedge clk) begin
         if (again_key_write)
-            again_key[again_alloc] <= again_key_data;
+            again_store[again_alloc] <= again_key_data;
+        again_store_rdata <= again_store[again_fetch];
+        if (window_land)
+            again_key[window_tail] <= again_store_rdata;
     end
 
-    wire [3:0]  again_head_buffer = REISSUE_BASE + {1'b0, again_head};
-    wire [51:0] again_head_key    = again_key[again_head];
+    wire [53:0] again_head_key    = again_key[window_head];
     wire        again_head_end    = again_head_key[51];
+    wire [12:0] again_head_record = {1'b1, again_head_end, again_head_key[53:52], again_head};
 
     // ------------------------------------------------------------------------
     // Restore path state
@@ -298,16 +323,16 @@ module seq_check (
 
     wire key_room   = main_free > END_RESERVE;
     wire end_room   = main_free != 4'd0;
-    wire again_room = again_used != REISSUE_BUFFERS;
+    wire again_room = again_used != AGAIN_ROWS;
 
     wire promote_ready = again_waiting != 3'd0;
     wire entry_ready   = token_held && !restore_busy;
 
     always @(*) begin
         pool_write        = 1'b0;
-        pool_addr         = main_alloc;
+        pool_addr         = {5'd0, main_alloc};
         order_push        = 1'b0;
-        order_push_buffer = main_alloc;
+        order_push_buffer = {9'd0, main_alloc};
         lookup_push       = 1'b0;
         lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
         lookup_push_info  = {open_slot[item_side], open_ok[item_side], 1'b1, item_inst[17:0]};
@@ -318,7 +343,8 @@ module seq_check (
         promote_end       = 1'b0;
         item_overflow     = 1'b0;
         again_key_write   = 1'b0;
-        again_key_data    = {is_end, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
+        again_key_data    = {item_data[433:432], is_end, item_inst[31:18] == 14'd0,
+                             item_inst[17:0], item_seq};
         rec_static_write  = 1'b0;
         rec_static_addr   = main_alloc;
         rec_static_data   = {1'b0, item_side, open_slot[item_side], open_ok[item_side]};
@@ -343,7 +369,7 @@ module seq_check (
 
         if (item_first && is_entry && wait_valid[item_side] && !wait_skip[item_side]) begin
             pool_write      = 1'b1;
-            pool_addr       = wait_buffer[item_side];
+            pool_addr       = {5'd0, wait_buffer[item_side]};
             rec_entry_write = 1'b1;
         end
 
@@ -363,19 +389,13 @@ module seq_check (
             end
         end
 
-        // reissue items wait in their own buffers
+        // reissue items wait in the ring
         if (item_again && (is_entry || is_end)) begin
             if (again_room) begin
-                again_taken      = 1'b1;
-                pool_write       = 1'b1;
-                pool_addr        = REISSUE_BASE + {1'b0, again_alloc};
-                again_key_write  = 1'b1;
-                rec_static_write = 1'b1;
-                rec_static_addr  = REISSUE_BASE + {1'b0, again_alloc};
-                rec_static_data  = {is_end, 4'b0000};
-                rec_entry_write  = 1'b1;
-                rec_entry_addr   = REISSUE_BASE + {1'b0, again_alloc};
-                rec_entry_data   = 2'b10;
+                again_taken     = 1'b1;
+                pool_write      = 1'b1;
+                pool_addr       = again_alloc;
+                again_key_write = 1'b1;
             end else begin
                 item_overflow = 1'b1;
             end
@@ -387,11 +407,11 @@ module seq_check (
             if (again_head_end) begin
                 promote_end       = 1'b1;
                 order_push        = 1'b1;
-                order_push_buffer = again_head_buffer;
+                order_push_buffer = again_head_record;
             end else if (entry_ready) begin
                 promote_entry     = 1'b1;
                 order_push        = 1'b1;
-                order_push_buffer = again_head_buffer;
+                order_push_buffer = again_head_record;
                 lookup_push       = 1'b1;
                 lookup_push_req   = {1'b1, again_head_key[50:0]};
                 lookup_push_info  = {2'b00, 1'b0, 1'b0, again_head_key[49:32]};
@@ -642,17 +662,19 @@ module seq_check (
     // ------------------------------------------------------------------------
     // The head index is registered, so a record retires at most every other
     // cycle. That is four times the highest record rate.
-    reg  [3:0]   head_buffer;
+    reg  [12:0]  head_record;
     reg          head_fresh;
-    wire [1:0]   head_side_bits = pool_side[head_buffer];
-    wire [4:0]   head_static  = rec_static[head_buffer];
+    wire [8:0]   head_row     = head_record[8:0];
+    wire [3:0]   head_buffer  = head_record[3:0];
+    wire         head_again   = head_record[12];
+    wire [1:0]   head_side_bits = head_again ? head_record[10:9] : pool_side[head_buffer];
+    wire [4:0]   head_static  = head_again ? {head_record[11], 4'b0000} : rec_static[head_buffer];
     wire [2:0]   head_verdict = rec_verdict[lookups_retired[3:0]];
     wire         head_end     = head_static[4];
-    wire         head_again   = head_buffer >= REISSUE_BASE;
     wire         head_side    = head_static[3];
     wire [1:0]   head_slot    = head_static[2:1];
     wire         head_slot_ok = head_static[0];
-    wire [1:0]   head_entry   = rec_entry[head_buffer];
+    wire [1:0]   head_entry   = head_again ? 2'b10 : rec_entry[head_buffer];
     wire         head_judged  = verdicts_stored != lookups_retired;
     wire         head_ready   = head_end || (head_judged && head_entry != 2'b00);
     wire         head_retire  = head_fresh && head_ready;
@@ -660,7 +682,7 @@ module seq_check (
     wire         head_main    = !head_again;
 
     always @(posedge clk) begin
-        pool_rdata <= pool[head_buffer];
+        pool_rdata <= pool[head_row];
         side_rdata <= head_side_bits;
     end
 
@@ -953,15 +975,21 @@ module seq_check (
         if (rst) begin
             main_alloc     <= 4'd0;
             main_used      <= 4'd0;
-            again_alloc    <= 3'd0;
-            again_head     <= 3'd0;
-            again_used     <= 3'd0;
+            again_alloc    <= AGAIN_FIRST;
+            again_fetch    <= AGAIN_FIRST;
+            again_head     <= AGAIN_FIRST;
+            again_used     <= 9'd0;
+            again_stored   <= 9'd0;
+            window_head    <= 3'd0;
+            window_tail    <= 3'd0;
+            window_count   <= 3'd0;
+            window_land    <= 1'b0;
             again_waiting  <= 3'd0;
             verdicts_stored <= 5'd0;
             lookups_retired <= 5'd0;
             order_head     <= 5'd0;
             order_tail     <= 5'd0;
-            head_buffer    <= 4'd0;
+            head_record    <= 13'd0;
             head_fresh     <= 1'b0;
             mark_seq       <= 32'd0;
             mark_ok        <= 1'b0;
@@ -1113,13 +1141,23 @@ module seq_check (
             if (key_taken || end_taken)
                 main_alloc <= main_next;
 
-            // reissue arrivals
+            // reissue arrivals and the window
             if (again_taken)
                 again_alloc <= again_next;
+            again_stored <= again_stored + {8'd0, again_taken} - {8'd0, window_fetch};
+            if (window_fetch)
+                again_fetch <= again_fetch_next;
+            window_land <= window_fetch;
+            if (window_land)
+                window_tail <= window_tail + 3'd1;
 
-            if (promote_entry || promote_end)
-                again_head <= again_head_next;
-            again_waiting <= again_waiting + {2'b00, again_taken}
+            if (promote_entry || promote_end) begin
+                again_head  <= again_head_next;
+                window_head <= window_head + 3'd1;
+            end
+            window_count  <= window_count + {2'b00, window_fetch}
+                                          - {2'b00, promote_entry || promote_end};
+            again_waiting <= again_waiting + {2'b00, window_land}
                                            - {2'b00, promote_entry || promote_end};
 
             if (order_push)
@@ -1193,7 +1231,7 @@ module seq_check (
                 stat[8] <= 1'b1;
 
             // output and retirement
-            head_buffer <= order[order_head[3:0]];
+            head_record <= order[order_head[3:0]];
             head_fresh  <= !head_retire && order_head != order_tail;
             if (head_retire)
                 order_head <= order_head + 5'd1;
@@ -1219,8 +1257,8 @@ module seq_check (
 
             main_used <= main_used + {3'd0, key_taken || end_taken}
                                    - {3'd0, head_retire && head_main};
-            again_used <= again_used + {2'b00, again_taken}
-                                     - {2'b00, head_retire && head_again};
+            again_used <= again_used + {8'd0, again_taken}
+                                     - {8'd0, head_retire && head_again};
 
             // end bookkeeping
             if (end_check) begin
@@ -1440,8 +1478,8 @@ module seq_check (
                 stat[9] <= 1'b1;
 
             // The decoder keeps up to sixteen reissue beats after this falls,
-            // so it is raised only with every reissue buffer free.
-            reissue_go <= again_used == 3'd0 && !again_taken && !restore_busy;
+            // which the reserved rows cover.
+            reissue_go <= again_used < AGAIN_ROWS - AGAIN_RESERVE;
         end
     end
 
