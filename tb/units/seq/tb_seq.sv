@@ -739,11 +739,20 @@ module tb_seq;
     repeat (40) @(posedge sys_clk);
   endtask
 
-  // reissue_go is high only once a checker has no restore left to send
+  // The checkers' replay state is read by hierarchical reference, because
+  // no port shows it. It is registered here, so that it falls one clock
+  // after the last restore has left or the last failed end has been taken.
+  logic replaying [0:2];
+  always @(posedge decode_clk) begin
+    replaying[0] <= lane[0].u_check.restore_busy;
+    replaying[1] <= lane[1].u_check.restore_busy;
+    replaying[2] <= lane[2].u_check.restore_busy;
+  end
+
   task automatic wait_replays(input int limit);
     int t;
     t = 0;
-    while (!(reissue_go[0] && reissue_go[1] && reissue_go[2]) && t < limit) begin
+    while ((replaying[0] || replaying[1] || replaying[2]) && t < limit) begin
       @(posedge decode_clk);
       t++;
     end
@@ -1267,7 +1276,7 @@ module tb_seq;
     if (alternate_watch && !check_decode_rst) begin
       if (key_count[0] - vrd_count[0] - open_keys_base > open_keys_worst)
         open_keys_worst = key_count[0] - vrd_count[0] - open_keys_base;
-      if (!reissue_go[0]) replay_fell = 1'b1;
+      if (replaying[0]) replay_fell = 1'b1;
       else if (replay_fell && replay_end_at < 0) replay_end_at = decode_cycle;
     end
 
