@@ -1976,6 +1976,431 @@ module tb_seq;
   endtask
 
   // ==========================================================================
+  // Reissue ring
+  // ==========================================================================
+  localparam int RING_ROWS     = 496;
+  localparam int RING_OPEN     = 480;
+  localparam int RING_LENGTH   = 44;
+  localparam int RING_RECORD   = 2048;
+  localparam int DECODER_SLACK = 16;
+
+  // Entries and ends of context 2, in arrival order
+  bit           ring_watch   [0:2];
+  logic [436:0] ring_item    [0:2][0:RING_RECORD-1];
+  int           ring_fed     [0:2];
+  int           ring_arrived [0:2];
+  int           ring_out     [0:2];
+
+  // reissue_go against the rows in use, while nothing leaves the ring
+  bit    ring_rule_on     [0:2];
+  int    ring_before      [0:2];
+  int    ring_before2     [0:2];
+  int    ring_edge        [0:2];
+  int    ring_full_edge   [0:2];
+  int    ring_fall_edge   [0:2];
+  int    ring_go_low      [0:2];
+  int    ring_rule_misses [0:2];
+  string ring_rule_first  [0:2];
+
+  function automatic void ring_clear();
+    for (int c = 0; c < 3; c++) begin
+      ring_watch[c] = 1'b0;
+      ring_fed[c] = 0;
+      ring_arrived[c] = 0;
+      ring_out[c] = 0;
+      ring_rule_on[c] = 1'b0;
+      ring_before[c] = 0;
+      ring_before2[c] = 0;
+      ring_edge[c] = 0;
+      ring_full_edge[c] = -1;
+      ring_fall_edge[c] = -1;
+      ring_go_low[c] = 0;
+      ring_rule_misses[c] = 0;
+      ring_rule_first[c] = "";
+    end
+  endfunction
+
+  // Misses of the reissue_go rule since the last call
+  function automatic void check_ring_rule(input int c);
+    check(ring_rule_misses[c] == 0, $sformatf("channel %0d: reissue_go missed its rule in %0d clocks, first %s", c,
+                                              ring_rule_misses[c], ring_rule_first[c]));
+    ring_rule_misses[c] = 0;
+  endfunction
+
+  initial ring_clear();
+
+  always @(posedge decode_clk)
+    for (int c = 0; c < 3; c++)
+      if (ring_watch[c] && !check_decode_rst) begin
+        bit arrival;
+        ring_edge[c]++;
+        arrival = item_valid[c] && item_ctx[c] == 2'd2 && (item_kind[c] == 3'd3 || item_kind[c] == 3'd4);
+
+        // A cycle's reissue_go follows the rows in use in the cycle before
+        if (ring_rule_on[c] && reissue_go[c] != (ring_before2[c] < RING_OPEN)) begin
+          if (ring_rule_misses[c] == 0)
+            ring_rule_first[c] = $sformatf("clock %0d, reissue_go %b with %0d rows in use the clock before",
+                                           ring_edge[c], reissue_go[c], ring_before2[c]);
+          ring_rule_misses[c]++;
+        end
+        if (!reissue_go[c]) begin
+          ring_go_low[c]++;
+          if (ring_fall_edge[c] < 0) ring_fall_edge[c] = ring_edge[c];
+        end
+        if (arrival) begin
+          ring_item[c][ring_fed[c] % RING_RECORD] = {item_kind[c], item_data[c]};
+          ring_fed[c]++;
+          ring_arrived[c]++;
+          if (ring_arrived[c] == RING_OPEN) ring_full_edge[c] = ring_edge[c];
+        end
+        ring_before2[c] = ring_before[c];
+        ring_before[c] = ring_arrived[c];
+
+        // Checked stream: every context-2 item as it arrived, in arrival order
+        if (chk_valid[c] && chk_ctx[c] == 2'd2) begin
+          logic [436:0] expected;
+          if (ring_out[c] >= ring_fed[c])
+            check(1'b0, $sformatf("channel %0d: context-2 item %0d passed, only %0d fed", c, ring_out[c],
+                                  ring_fed[c]));
+          else begin
+            expected = ring_item[c][ring_out[c] % RING_RECORD];
+            `CHECK_QUIET(chk_kind[c] == expected[436:434] && chk_data[c] == expected[433:0],
+                         $sformatf("channel %0d: context-2 item %0d left as kind %0d with data %h, fed as kind %0d with %h",
+                                   c, ring_out[c], chk_kind[c], chk_data[c], expected[436:434], expected[433:0]));
+            `CHECK_QUIET(chk_flags[c][2] && chk_flags[c][3] == expected[432],
+                         $sformatf("channel %0d: context-2 item %0d flags %b", c, ring_out[c], chk_flags[c]));
+          end
+          ring_out[c]++;
+        end
+      end
+
+  // Decoder model of context 2: a start, a key every 8 clocks with its entry
+  // 6 clocks behind, then the end. Its queued beats keep items coming for
+  // DECODER_SLACK clocks after reissue_go falls. feed_force ignores
+  // reissue_go, and feed_limit caps the entries and ends offered.
+  int feed_limit   [0:2];
+  bit feed_force   [0:2];
+  bit feed_busy    [0:2];
+  int feed_offered [0:2];
+
+  initial
+    for (int c = 0; c < 3; c++) begin
+      feed_limit[c] = 1 << 30;
+      feed_force[c] = 1'b0;
+      feed_busy[c] = 1'b0;
+      feed_offered[c] = 0;
+    end
+
+  function automatic [433:0] ring_entry(input [31:0] packet, input bit line, input [31:0] instrument,
+                                        input int serial);
+    logic [433:0] d;
+    d = entry_item(packet, line, instrument, 32'd1, serial);
+    d[351:320] = serial * 32'h9E37_79B9;
+    d[399:384] = 16'(serial * 5 + 3);
+    return d;
+  endfunction
+
+  task automatic feed_reissues(input int c, input int count, input int first_packet, input int first_inst);
+    int since_go, wait_left, serial;
+    bit line, ring;
+    logic [2:0] kind;
+    logic [433:0] d;
+    feed_busy[c] = 1'b1;
+    since_go = 0;
+    serial = 0;
+    for (int r = 0; r < count; r++) begin
+      line = r % 2;
+
+      // Item k: -1 start, 2i key i, 2i+1 entry i, 2 x RING_LENGTH end
+      for (int k = -1; k <= 2 * RING_LENGTH; k++) begin
+        if (k < 0) begin
+          kind = 3'd1;
+          d = start_item(first_packet + r, line);
+          wait_left = 1;
+        end else if (k == 2 * RING_LENGTH) begin
+          kind = 3'd4;
+          d = end_item(first_packet + r, line, 2'd0);
+          d[433] = (r % 3 == 2);
+          wait_left = 1;
+        end else if (k % 2 == 0) begin
+          kind = 3'd2;
+          serial = entry_serial;
+          serial_chan[serial] = c;
+          entry_serial++;
+          d = key_item(first_packet + r, line, first_inst + RING_LENGTH * r + k / 2, 32'd1, serial, 1'b0);
+          wait_left = (k == 0) ? 1 : 2;
+        end else begin
+          kind = 3'd3;
+          d = ring_entry(first_packet + r, line, first_inst + RING_LENGTH * r + k / 2, serial);
+          wait_left = 6;
+        end
+        ring = kind == 3'd3 || kind == 3'd4;
+        forever begin
+          @(negedge decode_clk);
+          if (reissue_go[c]) since_go = 0;
+          else since_go++;
+          if (ring && feed_offered[c] >= feed_limit[c]) continue;
+          if (!feed_force[c] && since_go > DECODER_SLACK) continue;
+          if (wait_left > 1) begin
+            wait_left--;
+            continue;
+          end
+          break;
+        end
+        void'(place(c, sched_pos[c], 2'd2, kind, d));
+        if (ring) feed_offered[c]++;
+      end
+    end
+    feed_busy[c] = 1'b0;
+  endtask
+
+  // Two first copies of 20 entries on contexts 0 and 1, a key every 8 clocks
+  task automatic ring_first_copies(input int c, input int packet, input int first_inst, output int fastest,
+                                   output int slowest, output int delivered);
+    int look_first, latency;
+    look_first = look_count[c];
+    for (int i = 0; i < 40; i++) table_set(first_inst + i, 0, 1'b1, 1'b1, c[1:0]);
+    packet_list_clear();
+    for (int i = 0; i < 20; i++) begin
+      insts[i] = first_inst + i;
+      seqs[i] = 1;
+    end
+    void'(put_packet(c, 0, sched_pos[c] + 4, packet, 1'b0, 20, 2'd0, 16, 6, 64));
+    for (int i = 0; i < 20; i++) insts[i] = first_inst + 20 + i;
+    void'(put_packet(c, 1, sched_pos[c] + 12, packet + 1, 1'b1, 20, 2'd0, 16, 6, 64));
+    wait_quiet(4000);
+    fastest = 1000;
+    slowest = 0;
+    delivered = 0;
+    for (int n = look_first; n < look_count[c]; n++)
+      if (look_key[c][n] >= 0) begin
+        latency = look_vcycle[c][n] - key_cycle[c][look_key[c][n]];
+        if (latency < fastest) fastest = latency;
+        if (latency > slowest) slowest = latency;
+        if (look_code[c][n] == 0) delivered++;
+      end
+  endtask
+
+  // Lookups of the ring's instruments from lookup "first" on, and how many
+  // of them carry the late bit
+  task automatic count_ring_lookups(input int c, input int first, input int first_inst, input int count,
+                                    output int lookups, output int late);
+    lookups = 0;
+    late = 0;
+    for (int n = first; n < look_count[c]; n++)
+      if (look_req[c][n][21:4] >= first_inst && look_req[c][n][21:4] < first_inst + count) begin
+        lookups++;
+        if (look_req[c][n][2]) late++;
+      end
+  endtask
+
+  // A failed first copy of 45 entries on channel 1, and four reissues
+  // offered at full speed from 200 clocks before its failed end until
+  // after its replay
+  task automatic test_ring_in_replay();
+    localparam int C = 1;
+    localparam int REISSUES = 4;
+    localparam int FIRST_INST = 71000;
+    int t, drops_before, restores_before, look_first, during_replay, lookups, late;
+    bit replay_seen;
+    begin_test("reissue ring open during a failed end and its replay");
+    for (int i = 0; i < 45; i++) table_set(70000 + i, 100, 1'b1, 1'b1, 2'd1);
+    for (int i = 0; i < REISSUES * RING_LENGTH; i++) table_set(FIRST_INST + i, 0, 1'b1, 1'b1, 2'd1);
+    drops_before = stat9_count[C];
+    restores_before = restores[C];
+    look_first = look_count[C];
+    ring_watch[C] = 1'b1;
+    packet_list_clear();
+    for (int i = 0; i < 45; i++) begin
+      insts[i] = 70000 + i;
+      seqs[i] = 101;
+    end
+    void'(put_packet(C, 0, sched_pos[C] + 4, 32'd1100, 1'b0, 45, 2'd1, 8, 6, 64));
+    repeat (170) @(posedge decode_clk);
+    fork
+      feed_reissues(C, REISSUES, 1200, FIRST_INST);
+    join_none
+    wait (feed_busy[C]);
+
+    // Arrivals while the failed end waits or its replay runs
+    t = 0;
+    during_replay = 0;
+    replay_seen = 1'b0;
+    while ((feed_busy[C] || ring_out[C] < ring_fed[C]) && t < 20000) begin
+      int arrived;
+      arrived = ring_arrived[C];
+      @(posedge decode_clk);
+      t++;
+      if (replaying[C]) begin
+        replay_seen = 1'b1;
+        during_replay += ring_arrived[C] - arrived;
+      end
+    end
+    check(t < 20000, $sformatf("every reissued item passed within 20,000 clocks (%0d of %0d)", ring_out[C],
+                               ring_fed[C]));
+    wait_quiet(4000);
+    wait_replays(4000);
+    check(replay_seen && restores[C] - restores_before == 45,
+          $sformatf("the failed copy was replayed, %0d restores", restores[C] - restores_before));
+    check(during_replay >= 40, $sformatf("%0d entries and ends arrived during the failed end and replay",
+                                         during_replay));
+    check(ring_go_low[C] == 0, $sformatf("reissue_go low in %0d clocks", ring_go_low[C]));
+    check(stat9_count[C] == drops_before, $sformatf("statistic 9 pulsed %0d times", stat9_count[C] - drops_before));
+    check(ring_fed[C] == REISSUES * (RING_LENGTH + 1) && ring_out[C] == ring_fed[C],
+          $sformatf("%0d entries and ends passed of %0d arrived, %0d sent", ring_out[C], ring_fed[C],
+                    REISSUES * (RING_LENGTH + 1)));
+    count_ring_lookups(C, look_first, FIRST_INST, REISSUES * RING_LENGTH, lookups, late);
+    check(lookups == REISSUES * RING_LENGTH && late == lookups,
+          $sformatf("%0d reissue lookups, %0d with the late bit, %0d entries", lookups, late,
+                    REISSUES * RING_LENGTH));
+    $display("INFO [%s] %0d entries and ends arrived during the failed end and replay", test_name, during_replay);
+    ring_watch[C] = 1'b0;
+  endtask
+
+  // Channel 0 with the token held elsewhere: 24 reissues at full speed
+  // until the ring closes
+  localparam int RING_REISSUES = 24;
+  localparam int RING_INST     = 80000;
+  int ring_look_first = 0;
+  int ring_drops_before = 0;
+
+  task automatic test_ring_fill();
+    localparam int C = 0;
+    int t, fastest, slowest, delivered;
+    begin_test("reissue ring closes at 480 rows");
+    for (int i = 0; i < RING_REISSUES * RING_LENGTH; i++) table_set(RING_INST + i, 0, 1'b1, 1'b1, 2'd0);
+    token_holder = 3;
+    ring_first_copies(C, 1300, 82000, fastest, slowest, delivered);
+    check(fastest >= 15 && slowest <= 18 && delivered == 40,
+          $sformatf("ring empty: 40 first-copy keys to verdict in %0d to %0d clocks, 15 to 18, %0d delivered",
+                    fastest, slowest, delivered));
+    $display("INFO [%s] first copies, ring empty: key to verdict %0d to %0d clocks", test_name, fastest, slowest);
+
+    ring_look_first = look_count[C];
+    ring_drops_before = stat9_count[C];
+    ring_watch[C] = 1'b1;
+    ring_rule_on[C] = 1'b1;
+    fork
+      feed_reissues(C, RING_REISSUES, 2000, RING_INST);
+    join_none
+    t = 0;
+    while (ring_fall_edge[C] < 0 && t < 20000) begin
+      @(posedge decode_clk);
+      t++;
+    end
+    repeat (200) @(posedge decode_clk);
+    check(ring_full_edge[C] >= 0 && ring_fall_edge[C] == ring_full_edge[C] + 2,
+          $sformatf("480th item in clock %0d, reissue_go first low in clock %0d, expected two clocks later",
+                    ring_full_edge[C], ring_fall_edge[C]));
+    check_ring_rule(C);
+    check(ring_arrived[C] >= RING_OPEN && ring_arrived[C] <= RING_ROWS,
+          $sformatf("%0d entries and ends held once the decoder stopped, 480 to 496", ring_arrived[C]));
+    check(stat9_count[C] == ring_drops_before,
+          $sformatf("statistic 9 pulsed %0d times", stat9_count[C] - ring_drops_before));
+    check(ring_out[C] == 0 && tok_req[C], $sformatf("%0d context-2 items passed without the token, tok_req %b",
+                                                    ring_out[C], tok_req[C]));
+    $display("INFO [%s] %0d entries and ends arrived, reissue_go fell in clock %0d", test_name,
+             ring_arrived[C], ring_fall_edge[C]);
+  endtask
+
+  // The decoder overruns the closed ring: it fills the 496 rows and one
+  // entry more
+  task automatic test_ring_overflow();
+    localparam int C = 0;
+    int t;
+    logic [436:0] lost;
+    begin_test("context-2 item with the ring full");
+    feed_force[C] = 1'b1;
+    feed_limit[C] = RING_ROWS;
+    t = 0;
+    while (ring_arrived[C] < RING_ROWS && t < 2000) begin
+      @(posedge decode_clk);
+      t++;
+    end
+    repeat (20) @(posedge decode_clk);
+    check(ring_arrived[C] == RING_ROWS && stat9_count[C] == ring_drops_before,
+          $sformatf("%0d entries and ends arrived, statistic 9 pulsed %0d times", ring_arrived[C],
+                    stat9_count[C] - ring_drops_before));
+
+    feed_limit[C] = RING_ROWS + 1;
+    t = 0;
+    while (ring_arrived[C] < RING_ROWS + 1 && t < 2000) begin
+      @(posedge decode_clk);
+      t++;
+    end
+    repeat (20) @(posedge decode_clk);
+    feed_force[C] = 1'b0;
+    check(stat9_count[C] - ring_drops_before == 1,
+          $sformatf("the 497th item pulsed statistic 9 %0d times", stat9_count[C] - ring_drops_before));
+
+    // The lost item is the last one recorded
+    lost = ring_item[C][(ring_fed[C] - 1) % RING_RECORD];
+    check(lost[436:434] == 3'd3, $sformatf("the 497th item is an entry (kind %0d)", lost[436:434]));
+    ring_fed[C]--;
+    if (lost[436:434] == 3'd3) reissue_tail[C]--;
+    repeat (100) @(posedge decode_clk);
+    check_ring_rule(C);
+    check(ring_out[C] == 0 && !reissue_go[C] && tok_req[C],
+          $sformatf("%0d context-2 items passed, reissue_go %b, tok_req %b", ring_out[C], reissue_go[C], tok_req[C]));
+  endtask
+
+  // First copies while the 496 rows wait for the token
+  task automatic test_ring_full_first_copies();
+    localparam int C = 0;
+    int fastest, slowest, delivered, entries_before;
+    begin_test("first copies beside a full reissue ring");
+    check(ring_arrived[C] == RING_ROWS + 1 && stat9_count[C] - ring_drops_before == 1,
+          $sformatf("ring full: %0d items arrived, %0d lost", ring_arrived[C], stat9_count[C] - ring_drops_before));
+    entries_before = chk_entries[C];
+    ring_first_copies(C, 1400, 82100, fastest, slowest, delivered);
+    check(fastest >= 15 && slowest <= 18 && delivered == 40,
+          $sformatf("ring full: 40 first-copy keys to verdict in %0d to %0d clocks, 15 to 18, %0d delivered",
+                    fastest, slowest, delivered));
+    check(chk_entries[C] - entries_before == 40, $sformatf("%0d first-copy entries passed, 40 sent",
+                                                           chk_entries[C] - entries_before));
+    check(ring_out[C] == 0 && stat9_count[C] - ring_drops_before == 1 && !reissue_go[C],
+          $sformatf("%0d context-2 items passed, statistic 9 pulsed %0d times, reissue_go %b", ring_out[C],
+                    stat9_count[C] - ring_drops_before, reissue_go[C]));
+    check_ring_rule(C);
+    $display("INFO [%s] first copies, ring full: key to verdict %0d to %0d clocks", test_name, fastest, slowest);
+  endtask
+
+  // The token is granted again, one entry at a time, and the decoder goes
+  // on with the reissues while reissue_go allows
+  task automatic test_ring_drain();
+    localparam int C = 0;
+    int t, lookups, late;
+    begin_test("reissue ring drains under the token and wraps");
+    ring_rule_on[C] = 1'b0;
+    feed_limit[C] = 1 << 30;
+    token_holder = -1;
+    t = 0;
+    while ((feed_busy[C] || ring_out[C] < ring_fed[C]) && t < 80000) begin
+      @(posedge decode_clk);
+      t++;
+    end
+    check(t < 80000, $sformatf("every reissued item passed within 80,000 clocks (%0d of %0d)", ring_out[C],
+                               ring_fed[C]));
+    wait_quiet(4000);
+    check(ring_fed[C] == RING_REISSUES * (RING_LENGTH + 1) - 1 && ring_out[C] == ring_fed[C],
+          $sformatf("%0d entries and ends passed of %0d held, %0d sent less the lost one", ring_out[C],
+                    ring_fed[C], RING_REISSUES * (RING_LENGTH + 1) - 1));
+    check(ring_arrived[C] > 2 * RING_ROWS, $sformatf("%0d items through 496 rows, the ring wrapped twice",
+                                                     ring_arrived[C]));
+    check(stat9_count[C] - ring_drops_before == 1,
+          $sformatf("decoder's queued beats within the 16 rows held back: statistic 9 pulsed %0d times in all",
+                    stat9_count[C] - ring_drops_before));
+    count_ring_lookups(C, ring_look_first, RING_INST, RING_REISSUES * RING_LENGTH, lookups, late);
+    check(lookups == RING_REISSUES * RING_LENGTH - 1 && late == lookups,
+          $sformatf("%0d reissue lookups, %0d with the late bit, %0d entries held", lookups, late,
+                    RING_REISSUES * RING_LENGTH - 1));
+    check(reissue_go[C] && !tok_req[C], $sformatf("ring empty: reissue_go %b, tok_req %b", reissue_go[C], tok_req[C]));
+    $display("INFO [%s] %0d entries and ends through the ring, %0d clocks with the token", test_name,
+             ring_arrived[C], t);
+    ring_watch[C] = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2011,6 +2436,13 @@ module tb_seq;
     test_controller_throughput();
     test_resets();
     test_clear();
+    reset_all();
+    ring_clear();
+    test_ring_in_replay();
+    test_ring_fill();
+    test_ring_overflow();
+    test_ring_full_first_copies();
+    test_ring_drain();
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
