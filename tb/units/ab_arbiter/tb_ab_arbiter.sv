@@ -381,6 +381,48 @@ module tb_ab_arbiter;
   end
 
   // ==========================================================================
+  // Checker's reissue ring
+  // ==========================================================================
+  // While ring_wait is above 0, context 2 is taken as the checker's ring
+  // lets the decoder take it: in cycles without a first-copy beat, while the
+  // ring holds fewer than 480 entries and ends. Each reissue adds its 44
+  // entries and its end when its first beat is taken. From then on the ring
+  // checks one entry every ring_wait / 44 cycles, and the end leaves with
+  // the reissue's last entry.
+  localparam int RING_OPEN    = 480;
+  localparam int RING_ENTRIES = 44;
+  int ring_wait = 0;
+  int ring_items = 0;
+  int ring_items_max = 0;
+  int ring_credit = 0;
+  int ring_left [$];
+
+  initial forever begin
+    @(negedge clk);
+    if (ring_wait > 0) begin
+      if (ring_left.size() > 0) begin
+        ring_credit += RING_ENTRIES;
+        if (ring_credit >= ring_wait) begin
+          ring_credit -= ring_wait;
+          ring_items--;
+          ring_left[0]--;
+          if (ring_left[0] == 0) begin
+            void'(ring_left.pop_front());
+            ring_items--;
+          end
+        end
+      end else
+        ring_credit = 0;
+      ctx_ready[2] = ring_items < RING_OPEN && !ctx_valid[0] && !ctx_valid[1];
+      if (ctx_valid[2] && ctx_ready[2] && ctx_first[2]) begin
+        ring_left.push_back(RING_ENTRIES);
+        ring_items += RING_ENTRIES + 1;
+        if (ring_items > ring_items_max) ring_items_max = ring_items;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Expected results
   // ==========================================================================
   int          want_count [0:2];
@@ -1290,6 +1332,40 @@ module tb_ab_arbiter;
   endtask
 
   // --------------------------------------------------------------------------
+  // The same six failing packets, with context 2 taken as the checker's
+  // reissue ring allows. The ring checks the 44 entries of a reissue in
+  // "wait_us", one every wait_us / 44 us.
+  task automatic test_failing_run_ring(input int first, input int wait_us);
+    int base;
+    int p;
+    int index;
+    int lead;
+    fresh($sformatf("failing_run_ring_%0dus", wait_us), 1449);
+    ring_items = 0;
+    ring_items_max = 0;
+    ring_credit = 0;
+    ring_left.delete();
+    ring_wait = (wait_us * 3000 + 16) / 32;
+
+    p = 1139;
+    base = cycle + 10;
+    index = add_copy(0, first - 1, base, 2'd0, -1, 3);
+    index = add_copy(1, first - 1, base + 38, 2'd0, -1, 3);
+    for (int k = 0; k < 6; k++) begin
+      lead = k % 2;
+      index = add_copy(lead, first + k, base + (k + 1) * p, 2'd1, -1, 3);
+      index = add_copy(1 - lead, first + k, base + (k + 1) * p + 38, 2'd0, -1, 3);
+    end
+    wait_lines();
+    settle(1000);
+    check_each_once(first - 1, 7, 16'b0101_0100, 16'b0010_1010);
+    $display("INFO [%s] ring held at most %0d entries and ends, %0d still held at the end", test_name,
+             ring_items_max, ring_items);
+    ring_wait = 0;
+    ctx_ready[2] = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
   // B is demoted by 1100 and leads A. A's upstream stops after 1103 with its
   // PHY up. B's held 1104 is reissued once B has ended 1105 good, which ends
   // B's demotion, so 1105 is reissued when 1106 ends and 1106 and 1107 go
@@ -1603,6 +1679,8 @@ module tb_ab_arbiter;
     test_demoted_gaps("demoted_mixed_gaps", 2401, 16'h0A52, 16'h6000, 45);
     test_failing_run(2501, 45);
     test_failing_run(2601, 52);
+    test_failing_run_ring(2701, 45);
+    test_failing_run_ring(2801, 52);
     test_held_copy_release();
     test_repeat_during_standby();
     test_repeat_standby_bad();
