@@ -1331,3 +1331,77 @@ raised for that run, because the wire-rate test ahead prints more. The
 checker of commit ``deaba24``, whose held entries were shared by both
 contexts, sends 6 and 6 in every round of this test and fails its 22 count
 checks, while the test of the failed copy alone passes.
+
+15.2 Reissue Ring
+-----------------
+
+The last five tests of the sequence unit testbench run the checker's
+reissue ring (``seq_check`` datasheet 4.5). A decoder model in the
+testbench offers reissues of 44 entries and an end at full decoder speed,
+a key every 8 clocks with its entry 6 clocks behind, and goes on for 16
+clocks after ``reissue_go`` falls, as the decoder's queued beats do. Every
+context-2 entry and end on the checked stream is compared in all 434 bits,
+and in arrival order, with the item that was fed. The tests are listed in
+the following table.
+
+===================================================== ================================= =========================================
+Test                                                  Input                             Checks
+===================================================== ================================= =========================================
+reissue ring open during a failed end and its replay  channel 1, a failed first copy    ``reissue_go`` high in every clock, no
+                                                      of 45 entries, four reissues      statistic 9, every item passes, every
+                                                      from about 190 clocks before      reissue lookup has the late bit
+                                                      its end
+reissue ring closes at 480 rows                       channel 0, the token held by      ``reissue_go`` high in a clock exactly
+                                                      another channel, 24 reissues      when fewer than 480 rows were in use in
+                                                                                        the clock before, so it falls two clocks
+                                                                                        after the 480th item, no statistic 9,
+                                                                                        nothing passes
+context-2 item with the ring full                     the decoder model overruns the    no loss up to 496 items, the 497th
+                                                      ring by one entry                 pulses statistic 9 once and gets no
+                                                                                        lookup
+first copies beside a full reissue ring               40 first-copy keys on contexts 0  key to verdict 15 to 18 clocks, as on the
+                                                      and 1, one every 8 clocks         empty ring, every entry delivered
+reissue ring drains under the token and wraps         the token granted again and       every item passes bit-exact, the lost
+                                                      returned 20 clocks after each     one excepted, no further statistic 9
+                                                      reissued entry
+===================================================== ================================= =========================================
+
+The results on the checker of commit ``58c7cde`` and, with the same
+testbench, on the checker of commit ``3e204a9``, which kept six reissue
+buffers, are listed in the following table.
+
+===================================================== ================================= =====================================
+Test                                                  ``58c7cde``                       ``3e204a9``
+===================================================== ================================= =====================================
+reissue ring open during a failed end and its replay  pass, 59 items arrived during     fail, ``reissue_go`` low in 7,879
+                                                      the failed end and replay         clocks, no item during the replay
+reissue ring closes at 480 rows                       pass, 482 items held              fail, ``reissue_go`` falls at the
+                                                                                        first item, 3 items arrive
+context-2 item with the ring full                     pass                              fail, 491 items lost
+first copies beside a full reissue ring               pass, 15 to 18 clocks             fail, the ring is not full (the
+                                                                                        first copies keep 15 to 18 clocks)
+reissue ring drains under the token and wraps         pass, 1,080 arrivals through the  fail, items lost and out of order
+                                                      496 rows, 1,079 items passed
+``make test-seq``                                     1,268 passed, 1 failed (K5)       1,254 passed, 151,547 failed
+===================================================== ================================= =====================================
+
+Scratch copies of the checker outside the repository were run with this
+testbench. A ring that closes at 479 rows fails the ``reissue_go`` rule, a
+ring of 497 rows fails the rule and the overflow, and a write pointer that
+wraps from row 511 to row 17 fails the drain test on the data of the items
+after the wrap.
+
+The arbiter tests ``failing_run_ring_45us`` and ``failing_run_ring_52us``
+send the input of ``failing_run`` (section 15.1), but context 2 follows a
+model of the channel's ring instead of a fixed wait. Context 2 is ready in
+cycles without a first-copy beat while the model holds fewer than 480
+entries and ends. A reissue adds 45 items when its first beat is taken,
+and from then on the model checks one entry every 45/44 or 52/44 us, the
+end leaving with its last entry. On the RTL of commit ``58c7cde`` both
+tests deliver every packet once with no buffer full drop, and the model
+holds at most 210 and 218 items. A scratch copy of the testbench whose
+model closes at 45 items fails both, with one buffer full drop each.
+These tests show how the arbiter's slots behave when context 2 is taken
+as an open ring allows. The model does not follow the checker, whose
+drain pauses during replays and depends on the other channels' use of the
+token, nor the decoder's own queue.
