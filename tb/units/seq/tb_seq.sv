@@ -1556,8 +1556,8 @@ module tb_seq;
                                  offsets[o], p, k, expected, prior, code_of(0, serial + LENGTH * (p - 1) + k),
                                  before_of(0, serial + LENGTH * (p - 1) + k)));
         end
-      check_table(X, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "X after the last packet");
-      check_table(Y, {2'd0, 1'b1, 1'b1, 32'd100 + (LENGTH / 2) * (PACKETS + 1)}, "Y after the last packet");
+      check_table(X, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "X after the last packet");
+      check_table(Y, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "Y after the last packet");
 
       // Restores of N: one merged entry each, back to the value before N
       sent[0] = 0;

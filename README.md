@@ -100,7 +100,7 @@ Each row gives the issue and its reason. The rows that
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
 | K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; a failed copy's writes merge into one entry per instrument only while it alternates between at most two instruments (two held entries per first-copy context), so a copy that rotates through three or more instruments of one set, or writes many distinct instruments of one set, leaves one entry per write; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 1,056 ns for a copy of 45 entries that crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2); no scenario misses it (`lat_fail_alternating` 499.4 ns, `lat_fail_random` 647.4 ns, `lat_fail_run_sets` 636.5 ns), and no scenario has a rotation of three instruments in one set | the walk is exact but serial, a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6), and eight held entries per checker (four per context) made the design unroutable on four seeds (R97 to R100) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
-| K27 | `make test-seq-icarus` gave 565 passed and 34 failed on `240e95c`, and was not run after the tests of the alternating stream beside the other line's first copy were added (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
+| K27 | `make test-seq-icarus` gave 565 passed and 34 failed on `240e95c` (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; on the checker of `58c7cde` its simulator stopped with a segmentation fault in the wire-rate test of the alternating stream, after the same round-trip failure, so the later tests, the reissue ring tests among them, have not run in Icarus; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
