@@ -979,3 +979,33 @@ from `taken_info` through the merge decision into `log_write` and on to the
 write data of the log's upper block RAM, 6.10 of 8.06 ns routing. The merge
 decision was on that path with a single held entry too. Not run: seeds 3
 and 4 and hold.
+
+## Reissue ring
+
+Context-2 entries and ends now wait in a ring of 496 rows of the item block
+RAMs, with their keys in two block RAMs of their own, so that `reissue_go`
+can stay high while the token is elsewhere. The unit was placed on
+`58c7cde` with the commands of the first section, on seeds 1 to 3.
+
+| Figure | Two per context (f44eaa9) | Reissue ring (58c7cde) |
+|---|---|---|
+| LUT4 / CCU2C (synthesis) | 1,439 / 125 | 1,480 / 150 |
+| TRELLIS_FF | 1,251 | 1,306 |
+| TRELLIS_DPR16X4 (LUT RAM) | 41 | 45 |
+| DP16KD | 15 | 17 |
+| TRELLIS_COMB (placed) | 2,033 | 2,168 |
+| Fmax seed 1 / 2 / 3 (MHz) | 124.01 / 127.15 / not run | 116.36 / 129.75 / 124.64 |
+
+```
+ERROR: Max frequency for clock 'clk': 116.36 MHz (FAIL at 125.00 MHz)   (seed 1)
+Info: Max frequency for clock 'clk': 129.75 MHz (PASS at 125.00 MHz)    (seed 2)
+ERROR: Max frequency for clock 'clk': 124.64 MHz (FAIL at 125.00 MHz)   (seed 3)
+```
+
+The worst paths of seeds 1 and 3 run from `entry_link_valid` through the
+walk's end, `pick_answer` and the pending slots into the enable of
+`bg_turn`, nine LUT levels in 8.59 and 8.02 ns. The ring's logic is on
+none of them, and the same path was the worst of the slot release round at
+131.54 MHz, so the loss on seed 1 comes from the placement of a larger
+unit. The 9-bit ring counters add the 25 carry cells. Not run: seed 4 and
+hold.
