@@ -684,10 +684,20 @@ latency and lookups sent ahead of the restores.
 
 Some constraints are checked directly. Frames on one line must not overlap.
 The standby copies and queued reissues of a channel must fit in that
-channel's four slots, where a reissue keeps its slot until its window ends.
-A queued reissue may free its slot at any time in its window, so a demoted
-line's copy or a repeat must not arrive while the slot count depends on that
-time.
+channel's four slots. A queued reissue frees its slot when the decoder has
+taken its end token, which the model places anywhere from the reissue's
+start to a release bound. Context 2 of a channel takes one reissue at a
+time, in the cycles that first copies leave, which are at least one
+``decode_clk`` cycle in three. The bound is therefore 1 us after the later
+of the reissue's start and the bound of the channel's previous reissue, plus
+32 ns per payload beat (12.6 us for a 1,452-byte payload), and the 1 us
+covers the arbiter's start of the reissue with margin. A demoted line's copy
+or a repeat must not arrive while the slot count depends on when a slot is
+freed. The bound holds only while the checker's reissue ring is open, so a
+scenario is rejected when the entries and ends of a channel's reissues whose
+check windows have not ended could reach the ring's 480 open rows. With the
+check windows above, a channel alone that fails a 44-entry packet every
+12.8 us reaches it at the 14th failure.
 An envelope must be decided at least 10 us before the end of the run. After
 a ``decode_clk`` or ``sys_clk`` reset, an instrument that was looked up from
 5 us before the reset to 2.5 us after its end, or by a first copy in flight at

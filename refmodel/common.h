@@ -76,6 +76,14 @@ constexpr int kStoppedEvents = 16;
 
 // pool and standby sizes
 constexpr int kStandbySlots = 4;
+// A queued reissue's slot is freed once context 2 has taken its end token.
+// Context 2 takes one reissue of its channel at a time, at one beat in three
+// decode_clk cycles or better, after the arbiter's start, which the base
+// covers with margin.
+constexpr Time kSlotReleaseBase = 1000;
+constexpr Time kSlotReleasePerBeat = 32;
+// rows of the checker's reissue ring open to the decoder
+constexpr int kReissueRingOpen = 480;
 constexpr int kPoolDataLimit = 2000;
 constexpr int kLaneCap = 32;
 

@@ -139,6 +139,8 @@ struct Reissue {
   int copy = -1;
   Time start = 0;
   Time end = 0;
+  Time release = 0;
+  int items = 0;
 };
 
 // A reissue whose window is still open, with the records and the slot
@@ -174,6 +176,7 @@ struct Channel {
   std::map<uint32_t, Standby> standby;
   std::map<uint32_t, Reissue> reissue;
   std::vector<Reissue> reissue_slots;
+  Time context_free = 0;
   bool demoted[2] = {};
   int good_run[2] = {};
   int64_t passed[2] = {-1, -1};
@@ -448,13 +451,13 @@ void Run::on_header(const Event& e) {
   start_flight(ch, side, e.a);
 }
 
-// A queued reissue frees its slot once its end token is queued on context 2,
-// which is somewhere between its start and end. The lower count takes every
-// such slot as free, the upper one as held.
+// A queued reissue frees its slot once the decoder has taken its end token,
+// somewhere between its start and its release bound. The lower count takes
+// every such slot as free, the upper one as held.
 int Run::slots_held(const Channel& ch, Time t, bool surely) const {
   int held = int(ch.standby.size());
   for (const auto& entry : ch.standby) held += entry.second.repeat >= 0;
-  for (const Reissue& r : ch.reissue_slots) held += (surely ? r.start : r.end) > t;
+  for (const Reissue& r : ch.reissue_slots) held += (surely ? r.start : r.release) > t;
   return held;
 }
 
@@ -752,6 +755,12 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   Time length = kReissuePerEntry * Time(standby.decoded.entries.size());
   r.end = std::max(t, reissue_free) + kReissueBase + length;
   reissue_free = r.end;
+  r.items = int(standby.decoded.entries.size()) + 1;
+
+  // context 2 of the channel decodes one reissue at a time
+  Time beats = (standby.forwarded() + 3) / 4;
+  r.release = std::max(t, ch.context_free) + kSlotReleaseBase + kSlotReleasePerBeat * beats;
+  ch.context_free = r.release;
 
   // The token is granted round robin, so a later reissue of another channel
   // can take every other entry's turn from one that is still open.
@@ -772,6 +781,15 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   ch.reissue[packet] = r;
   ch.reissue_slots.push_back(r);
   count("reissues");
+
+  // The release bound holds only while the checker's reissue ring stays open,
+  // so every item not yet checked is counted up to its window's end.
+  int waiting = 0;
+  for (const Reissue& queued : ch.reissue_slots) waiting += queued.end > t ? queued.items : 0;
+  if (waiting >= kReissueRingOpen)
+    reject("channel " + std::to_string(c) + ": " + std::to_string(waiting) +
+           " reissued entries and ends may wait in the checker's ring at " + format_time(t) +
+           ", which closes at " + std::to_string(kReissueRingOpen));
   commit(ch, c, packet, t);
   push(p.reissue_late ? r.end : r.start, kReissue, c, packet, ch.epoch);
 }

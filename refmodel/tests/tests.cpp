@@ -974,6 +974,51 @@ static void test_slot_sharing() {
   }
 }
 
+// Channel 0 sends an intact packet and then `failing` packets of 44 entries
+// that fail on the leading line, 12.8 us apart. The lead changes line with
+// every packet and the other copy follows 0.6 us behind, so the failing line
+// is never the demoted one.
+static std::string failing_run(int failing) {
+  std::string text = "start 120us\nend 1000us\ninstruments 0 100 " +
+                     std::to_string(4 * (failing + 1)) + "\n";
+  for (int k = 0; k <= failing; ++k) {
+    char line[200];
+    std::snprintf(line, sizeof line,
+                  "traffic 0 from %.1fus count 1 size 1452 templates 1 pool %d 4\n"
+                  "fault 0 %d %c delay 0.6us\n",
+                  130 + 12.8 * k, 100 + 4 * k, k + 1, k % 2 ? 'A' : 'B');
+    text += line;
+    if (k > 0) text += "fault 0 " + std::to_string(k + 1) + (k % 2 ? " B" : " A") + " fcs\n";
+  }
+  return text;
+}
+
+static void test_reissue_ring() {
+  // Thirteen failures in a row keep at most ten reissues of 45 items inside
+  // their check windows at once, so the ring stays open, each reissue frees
+  // its slot once decoded and no standby copy is dropped.
+  std::string thirteen = failing_run(13);
+  std::string why = rejection(thirteen);
+  CHECK_MSG(why.empty(), "thirteen failed first copies in a row: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(thirteen, "thirteen");
+    Prediction p = predict(s, build_wire(s));
+    CHECK(p.counts["reissues"] == 13 && p.counts["packet_gaps"] == 0);
+    for (uint32_t packet = 2; packet <= 14; ++packet) {
+      int reissued = 0;
+      for (const Record& r : p.records)
+        reissued += r.envelope.kind() == kKindData && r.envelope.packet() == packet &&
+                    (r.envelope.flags() & kFlagReissue);
+      CHECK_MSG(reissued == 44, "failed packet " + std::to_string(packet) + " reissued");
+    }
+  }
+
+  // A fourteenth leaves eleven inside their windows, 495 items that may wait
+  // unchecked, so the ring may close and the slot bound no longer holds.
+  why = rejection(failing_run(14));
+  CHECK_MSG(why.find("closes at 480") != std::string::npos, "fourteen failed first copies: " + why);
+}
+
 // ============================================================================
 // Numbering restart, return silence and reset scripts
 // ============================================================================
@@ -1676,6 +1721,7 @@ int main(int argc, char** argv) {
     test_guards();
     test_reissue_sharing();
     test_slot_sharing();
+    test_reissue_ring();
     test_compare(cases);
     test_event_limits(cases);
     test_receive_window(cases);

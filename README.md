@@ -104,7 +104,7 @@ Each row gives the issue and its reason. The rows that
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
-| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; the four slots fill with queued reissues when first copies fail faster than the card reissues them (specification 8.4: one reissued entry per token round trip of 335 to 414 ns, so a 44-entry reissue keeps its slot 14.7 to 18.2 us alone and 44.2 to 54.7 us beside two other reissuing channels); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) lose the fifth, or the fifth and sixth, with four reissues queued; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and fills the slots in 0.3 to 0.5 ms on all three channels, a case that the former rule absorbed (design review Q1, a scratch run only); the reference model rejects such scenarios (K45) | the four standby slots are shared by standby copies and queued reissues, and a queued reissue keeps its slot until its last entry has had the token (`ab_arbiter` datasheet 5 and 8.2); the reissue rate is that of the one token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
+| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; the four slots fill with queued reissues when first copies fail faster than the card reissues them (specification 8.4: one reissued entry per token round trip of 335 to 414 ns, so a 44-entry reissue keeps its slot 14.7 to 18.2 us alone and 44.2 to 54.7 us beside two other reissuing channels); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) lose the fifth, or the fifth and sixth, with four reissues queued; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and fills the slots in 0.3 to 0.5 ms on all three channels, a case that the former rule absorbed (design review Q1, a scratch run only); the reference model predicts a run of failures only while no channel's reissue ring can close (K45) | the four standby slots are shared by standby copies and queued reissues, and a queued reissue keeps its slot until its last entry has had the token (`ab_arbiter` datasheet 5 and 8.2); the reissue rate is that of the one token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
 | K34 | `scripts/mutants.py` counts a planted fault as caught on any failure of its check and does not first show that the check passes on the unmutated tree | CI's own steps run each check on the tree, but a step that already fails would hide a surviving fault |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
@@ -112,7 +112,7 @@ Each row gives the issue and its reason. The rows that
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
 | K39 | the latency bound of specification 10.2 to 10.4 (upstream 298.0 ns, then 34 + d + 9N link clocks for N frames ahead, 42 + 9N behind a slow-path event and 39 + 9N behind two, d of 0 to 7) exceeds 700 ns for three frames ahead with d of 3 or more (704.7 to 731.3 ns), for two slow-path packet gap events and a response (738.0 ns, no scenario yet), for four or more frames ahead (764.7 ns and up) and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns); each clock lost beyond a burst's slack adds 60 ns; the measured figures of `runs/latency_bound.md` were traced on the ring manager of `15fd864`; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open, and the review of this round's changes (`doc/design_review.rst` 11) was of their documents only | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way (K62, K63), and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
-| K45 | the reference model keeps a queued reissue's standby slot for its whole check window (2 us plus 1 us per entry), so a demoted line's copies that meet queued reissues are predicted only when packets are spaced wider than that window; `silent_line_held` therefore sends 200-byte packets of four entries 6 us apart instead of 300-byte packets at wire rate (2.93 us), and `a2_demoted_full` fills the four slots with held copies, not with queued reissues | the slot is freed when the reissue's end token is queued on context 2, which waits for the decoder and the card's one reissue token, and the model does not time that moment (as for K33); the unit testbench fills the slots with queued reissues while context 2 is held back in the `demoted_gaps` and `failing_run` tests (K33); `demoted_slots_full` now ends the demotion with two slots free |
+| K45 | the reference model frees a queued reissue's standby slot at an unknown moment between the reissue's start and a bound of 1 us plus 32 ns per payload beat after the later of that start and the channel's previous bound (model document 6), so a demoted line's copy or a repeat that meets queued reissues is predicted only where the slot count is the same throughout that range; `silent_line_held` sends 200-byte packets of four entries 6 us apart, and `a2_demoted_full` fills the four slots with held copies, not with queued reissues; a scenario in which a channel's reissued entries and ends still inside their check windows could reach 480 is rejected, because the checker's reissue ring could then close and the bound would not hold | the slot is freed when the decoder has taken the reissue's end token, which waits for the beats of the first copies and for room in the checker's reissue ring (specification 8.4), and the model bounds that moment without timing it; the unit testbench fills the slots with queued reissues while context 2 is held back in the `demoted_gaps` and `failing_run` tests (K33); `demoted_slots_full` now ends the demotion with two slots free |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
 | K48 | an event frame reports ring manager drops that came after the event in its lane's order; a lane reset clears the dropped count, so drops before the reset are never reported; the bridge restarts a lane when the `LANE_RESET` write is answered, which interface 3.3 lets happen before the reset takes effect in `link_clk` (0.47 us of margin in `lane_reset_events`); interface 4.8 asks for no frame of the lane queued or in flight at a lane reset, which a lane holding events does not meet | found while `event_offered_retrain` and `lane_reset_events` were written; the compare checks only a lower bound of the dropped count |
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
