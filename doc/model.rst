@@ -851,6 +851,11 @@ Scenario                  Envelopes   Contents
                                       demotes it, bad standby copies, a demoted line's
                                       copy reissued
 ``fcs_both``              448         both copies bad, retract and packet gap
+``fcs_run_alternating``   2,784       eight failed first copies of 44 entries in
+                                      a row on every channel, the lead changing
+                                      line with every packet
+``fcs_run_beside``        3,312       the same on channels 1 and 2, while
+                                      channel 0 fails every third packet
 ``dead_mid``              441         lines die inside first and standby copies
 ``dead_between``          433         lines die between packets, gap while one is down
 ``bad_line``              548         a line fails ten packets, is demoted and promoted

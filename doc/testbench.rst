@@ -1127,6 +1127,15 @@ Scenario                    Case
                             channels' reissues hold the token. A's next copy goes first and
                             fails, and B's intact copy 2 us behind it must be reissued, with
                             no gap.
+``fcs_run_alternating``     Every channel fails eight 44-entry packets in a row, 12.8 us
+                            apart, with two intact packets before and after them. The
+                            lead changes line with every packet, so the failing line is
+                            never the demoted one, and the other copy follows 0.6 us
+                            behind. Every packet must be delivered once, with no gap.
+``fcs_run_beside``          Channels 1 and 2 fail as above, while channel 0 fails every
+                            third of 24 packets of 44 entries. These are 12.3 us apart,
+                            and 12.8 us where the lead changes line after each failure.
+                            Every packet must be delivered once, with no gap.
 ``sys_reset_old_groups``    Frames of the old groups during and just after a ``sys_clk``
                             reset must be filtered out and reported as one gap.
 ``bucket_restores``         Three failed 44-entry copies whose restores share one hash,

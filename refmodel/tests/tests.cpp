@@ -1212,6 +1212,8 @@ static const Counts kCounts[] = {
     {"event_offered_retrain", {24, 22, 22, 22, 20, 20, 13, 13, 13, 120, 42, 42, 39, 28, 28, 28}, 0},
     {"fcs_both", {29, 29, 29, 29, 30, 30, 31, 31, 29, 29, 26, 26, 25, 25, 25, 25}, 0},
     {"fcs_first", {27, 27, 27, 27, 25, 25, 25, 25, 28, 28, 26, 26, 28, 28, 26, 26}, 0},
+    {"fcs_run_alternating", {273, 273, 273, 273, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
+    {"fcs_run_beside", {405, 405, 405, 405, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
     {"fcs_standby", {27, 27, 27, 27, 27, 27, 27, 27, 24, 24, 22, 22, 22, 22, 22, 22}, 0},
     {"full_lane", {21, 21, 21, 21, 261, 341, 101, 21, 20, 20, 20, 20, 20, 20, 20, 20}, 0},
     {"gap_double", {30, 30, 30, 30, 30, 29, 29, 28, 28, 28, 27, 27, 27, 27, 26, 26}, 0},
@@ -1382,6 +1384,21 @@ static void test_scenarios(const std::string& cases) {
       CHECK(p.counts["packet_gaps"] == 3 && p.counts["packets_missing"] == 4 && p.counts["timeouts"] == 1);
     } else if (name == "fcs_first") {
       CHECK(p.counts["reissues"] == 2 && p.counts["failed_first_copies"] == 3);
+    } else if (name == "fcs_run_alternating" || name == "fcs_run_beside") {
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["reissues"] == 24 &&
+            p.counts["failed_first_copies"] == 24);
+      for (int c = 0; c < kChannels; ++c) {
+        uint32_t last = name == "fcs_run_beside" && c == 0 ? 24 : 12;
+        for (uint32_t packet = 1; packet <= last; ++packet) {
+          int first = 0, reissued = 0;
+          for (const Record* r : data_of(c, packet))
+            (r->envelope.flags() & kFlagReissue ? reissued : first)++;
+          bool failing = c == 0 && name == "fcs_run_beside" ? packet % 3 == 0 : packet >= 3 && packet <= 10;
+          CHECK_MSG(first == 44 && reissued == (failing ? 44 : 0),
+                    name + ": channel " + std::to_string(c) + " packet " + std::to_string(packet) +
+                        " delivered");
+        }
+      }
     } else if (name == "fcs_both") {
       CHECK(p.counts["packet_gaps"] == 3 && p.counts["reissues"] == 0);
     } else if (name == "bad_line") {
