@@ -59,11 +59,11 @@ and the form of the checker's unit testbench, whose results are unchanged.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04`, and the same state counts after the merge rule became a search for the newest entry of the instrument (`45dbcd2`, `runs/model.md`) |
-| Reference model tests | met | 1,753 passed, 0 failed (`make test-model`) |
+| Reference model tests | met | 1,857 passed, 0 failed (`make test-model` on `7b79b2e`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,731 passed, 9 failed, listed miss K33 (`failing_run`) |
 | Back-end unit testbenches | partly | 44,925 passed, 69 failed, listed misses K5, K62 and K63 |
-| Top-level testbench, short scenarios, against the model | partly | 70 of 71 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
+| Top-level testbench, short scenarios, against the model | partly | 72 of 73 scenarios pass on `7b79b2e` (`tb/top/run_verilator.sh --jobs 6 ci`); `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
 | 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 44,498 LUT4, 4,224 CCU2C, 1,481 LUT RAM blocks, 43,027 flops, 173 block RAMs, 65,116 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S27, the same figures in the CI run |
