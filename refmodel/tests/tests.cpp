@@ -974,6 +974,51 @@ static void test_slot_sharing() {
   }
 }
 
+// Channel 0 sends an intact packet and then `failing` packets of 44 entries
+// that fail on the leading line, 12.8 us apart. The lead changes line with
+// every packet and the other copy follows 0.6 us behind, so the failing line
+// is never the demoted one.
+static std::string failing_run(int failing) {
+  std::string text = "start 120us\nend 1000us\ninstruments 0 100 " +
+                     std::to_string(4 * (failing + 1)) + "\n";
+  for (int k = 0; k <= failing; ++k) {
+    char line[200];
+    std::snprintf(line, sizeof line,
+                  "traffic 0 from %.1fus count 1 size 1452 templates 1 pool %d 4\n"
+                  "fault 0 %d %c delay 0.6us\n",
+                  130 + 12.8 * k, 100 + 4 * k, k + 1, k % 2 ? 'A' : 'B');
+    text += line;
+    if (k > 0) text += "fault 0 " + std::to_string(k + 1) + (k % 2 ? " B" : " A") + " fcs\n";
+  }
+  return text;
+}
+
+static void test_reissue_ring() {
+  // Thirteen failures in a row keep at most ten reissues of 45 items inside
+  // their check windows at once, so the ring stays open, each reissue frees
+  // its slot once decoded and no standby copy is dropped.
+  std::string thirteen = failing_run(13);
+  std::string why = rejection(thirteen);
+  CHECK_MSG(why.empty(), "thirteen failed first copies in a row: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(thirteen, "thirteen");
+    Prediction p = predict(s, build_wire(s));
+    CHECK(p.counts["reissues"] == 13 && p.counts["packet_gaps"] == 0);
+    for (uint32_t packet = 2; packet <= 14; ++packet) {
+      int reissued = 0;
+      for (const Record& r : p.records)
+        reissued += r.envelope.kind() == kKindData && r.envelope.packet() == packet &&
+                    (r.envelope.flags() & kFlagReissue);
+      CHECK_MSG(reissued == 44, "failed packet " + std::to_string(packet) + " reissued");
+    }
+  }
+
+  // A fourteenth leaves eleven inside their windows, 495 items that may wait
+  // unchecked, so the ring may close and the slot bound no longer holds.
+  why = rejection(failing_run(14));
+  CHECK_MSG(why.find("closes at 480") != std::string::npos, "fourteen failed first copies: " + why);
+}
+
 // ============================================================================
 // Numbering restart, return silence and reset scripts
 // ============================================================================
@@ -1167,6 +1212,8 @@ static const Counts kCounts[] = {
     {"event_offered_retrain", {24, 22, 22, 22, 20, 20, 13, 13, 13, 120, 42, 42, 39, 28, 28, 28}, 0},
     {"fcs_both", {29, 29, 29, 29, 30, 30, 31, 31, 29, 29, 26, 26, 25, 25, 25, 25}, 0},
     {"fcs_first", {27, 27, 27, 27, 25, 25, 25, 25, 28, 28, 26, 26, 28, 28, 26, 26}, 0},
+    {"fcs_run_alternating", {273, 273, 273, 273, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
+    {"fcs_run_beside", {405, 405, 405, 405, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
     {"fcs_standby", {27, 27, 27, 27, 27, 27, 27, 27, 24, 24, 22, 22, 22, 22, 22, 22}, 0},
     {"full_lane", {21, 21, 21, 21, 261, 341, 101, 21, 20, 20, 20, 20, 20, 20, 20, 20}, 0},
     {"gap_double", {30, 30, 30, 30, 30, 29, 29, 28, 28, 28, 27, 27, 27, 27, 26, 26}, 0},
@@ -1337,6 +1384,21 @@ static void test_scenarios(const std::string& cases) {
       CHECK(p.counts["packet_gaps"] == 3 && p.counts["packets_missing"] == 4 && p.counts["timeouts"] == 1);
     } else if (name == "fcs_first") {
       CHECK(p.counts["reissues"] == 2 && p.counts["failed_first_copies"] == 3);
+    } else if (name == "fcs_run_alternating" || name == "fcs_run_beside") {
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["reissues"] == 24 &&
+            p.counts["failed_first_copies"] == 24);
+      for (int c = 0; c < kChannels; ++c) {
+        uint32_t last = name == "fcs_run_beside" && c == 0 ? 24 : 12;
+        for (uint32_t packet = 1; packet <= last; ++packet) {
+          int first = 0, reissued = 0;
+          for (const Record* r : data_of(c, packet))
+            (r->envelope.flags() & kFlagReissue ? reissued : first)++;
+          bool failing = c == 0 && name == "fcs_run_beside" ? packet % 3 == 0 : packet >= 3 && packet <= 10;
+          CHECK_MSG(first == 44 && reissued == (failing ? 44 : 0),
+                    name + ": channel " + std::to_string(c) + " packet " + std::to_string(packet) +
+                        " delivered");
+        }
+      }
     } else if (name == "fcs_both") {
       CHECK(p.counts["packet_gaps"] == 3 && p.counts["reissues"] == 0);
     } else if (name == "bad_line") {
@@ -1676,6 +1738,7 @@ int main(int argc, char** argv) {
     test_guards();
     test_reissue_sharing();
     test_slot_sharing();
+    test_reissue_ring();
     test_compare(cases);
     test_event_limits(cases);
     test_receive_window(cases);
