@@ -2,15 +2,14 @@
 
 ## Result
 
-The product routes, but not on every seed. The latest netlist, S27
-(`runs/synth_full.md`, 65,116 logic cells, 77%, single-threaded Yosys),
-routed on seed 1 of four with the committed flow (`--placer static`,
-router2 with a 16-tile bounding-box margin, R101), and seeds 2 to 4 did
-not converge (R102 to R104). Timing is far from closure: on
-the committed seed (R101) `sys_clk` reaches 88.51 MHz against 125,
-`decode_clk` 74.95 against 93.75 and `link_clk` 98.38 against 150, and the
-best of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and
-105.81 MHz. No hold violation was reported on any routed seed. Earlier
+The product routes, but not on every seed. The latest netlist, S28
+(`runs/synth_full.md`, 65,538 logic cells, 78%, single-threaded Yosys),
+routed on seed 2 of four with the committed flow (`--placer static`,
+router2 with a 16-tile bounding-box margin, R106), and seeds 1, 3 and 4
+did not converge (R105, R107, R108). Timing is far from closure: on R106
+`sys_clk` reaches 88.09 MHz against 125, `decode_clk` 71.66 against 93.75
+and `link_clk` 85.22 against 150, and the best of any run remain R84's
+105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz. No hold violation was reported on any routed seed. Earlier
 netlists (R1 to R59, up to 88% fill) did not route, apart from the
 diagnostic R43.
 
@@ -426,7 +425,7 @@ R90 and R91 is a `sys_clk` path into an `rx_clk` domain (8.04 ns against
 overuse in the middle of the device, in the envelope buffer (816 wires at
 pass 129), channel 1's decoder (461) and the packers (369, 293 and 180),
 not at the line pins as in R58. The placement picture is
-`runs/placement_seed1.png` (R89, the committed seed).
+the placement picture of R89, since replaced.
 
     R89  ERROR: Max frequency for clock        '$glbnet$link_clk': 71.14 MHz (FAIL at 150.01 MHz)
     R89  ERROR: Max frequency for clock      '$glbnet$decode_clk': 70.04 MHz (FAIL at 93.76 MHz)
@@ -478,12 +477,49 @@ went back to two held entries per context (S27, 65,116 cells). S25 and S27
 routed on one seed of four each, against three for S24 at 64,522 cells.
 The netlist smoke test passed on S25, S26 and S27 (1 passed, 0 failed each),
 and the configuration of R101 packs with `ecppack --compress` (1.75 MB).
-The placement picture `runs/placement_seed1.png` is now of R101.
+The placement picture was then of R101.
 
     R101 ERROR: Max frequency for clock        '$glbnet$link_clk': 98.38 MHz (FAIL at 150.01 MHz)
     R101 ERROR: Max frequency for clock      '$glbnet$decode_clk': 74.95 MHz (FAIL at 93.76 MHz)
     R101 ERROR: Max frequency for clock         '$glbnet$sys_clk': 88.51 MHz (FAIL at 125.00 MHz)
     R101 $glbnet$sys_clk              return_clk                        7.59      6.67 OVER
+
+## Routing of S28 (R105 to R108)
+
+S28 is the netlist of `58c7cde`, S27 with the checkers' reissue rings
+(422 logic cells and six block RAMs more). It ran with the committed flow
+on four seeds side by side. The outcomes are listed in the following table,
+in the form of the table above.
+
+| Run | Netlist, seed | Outcome | sys_clk | decode_clk | link_clk | rx_clk worst | return_clk | hold | crossings over bound |
+|---|---|---|---|---|---|---|---|---|---|
+| R105 | S28, 1 | overuse down to 430 wires at pass 34, 949 at pass 58; stopped | | | | | | | |
+| R106 | S28, 2 | routed, router2 474 s | 88.09 | 71.66 | 85.22 | 87.09 | 147.30 | 0 | 1 |
+| R107 | S28, 3 | overuse down to 828 at pass 27, 6,632 at pass 56; stopped | | | | | | | |
+| R108 | S28, 4 | overuse down to 929 at pass 30, 3,505 at pass 69; stopped | | | | | | | |
+
+The worst paths of R106 are mostly routing, as before: `link_clk` from the
+ring manager's `flush_pick` (10.51 ns routing, 1.22 ns logic), `decode_clk`
+from channel 0's arbiter window RAM (11.94 and 2.02), `sys_clk` from line
+0's group join bus into the shared IGMP sender (10.96 and 0.40), and
+`rx_clk[2]`, `[4]` and `[5]` from the reset register of their line's
+crossing FIFO (9.30 to 10.80 ns routing, 0.68 ns logic). `return_clk`
+misses 150 MHz for the first time, by 2.70 MHz, on a path from
+`link_rx`'s `check_body` (5.67 of 6.79 ns routing). The crossing over its
+bound is a `sys_clk` path into `rx_clk[3]` (8.04 ns against 8.00), and the
+`sys_clk` path into the `return_clk` statistics synchronizer that was over
+on R101 is within its bound. The configuration of R106 packs with
+`ecppack --compress` (1.78 MB), and the placement picture is now
+`runs/placement.png` (R106).
+
+    R106 ERROR: Max frequency for clock        '$glbnet$link_clk': 85.22 MHz (FAIL at 150.01 MHz)
+    R106 ERROR: Max frequency for clock      '$glbnet$decode_clk': 71.66 MHz (FAIL at 93.76 MHz)
+    R106 ERROR: Max frequency for clock         '$glbnet$sys_clk': 88.09 MHz (FAIL at 125.00 MHz)
+    R106 $glbnet$sys_clk              rx_clk[3]                         8.04      8.00 OVER
+
+The committed seed 1 did not converge on S28, which routed on one seed of
+four, as S25 and S27 did. The fill rose from 77% to 78% (422 logic cells),
+less than the 821 cells by which S26 stopped every seed.
 
 ## Next
 
@@ -498,9 +534,10 @@ above S27, routed on none.
 
 ## Open
 
-Every core clock misses its target on every routed seed. On S27 the
-committed seed (R101) misses `sys_clk` by 29%, `decode_clk` by 20% and
-`link_clk` by 34%, and five `rx_clk` domains miss 125 MHz. The fill is 77%
-of the logic cells (65,116) with 173 of 208 block RAMs. Three placement
+Every core clock misses its target on every routed seed. On S28 the only
+routed seed (R106) misses `sys_clk` by 30%, `decode_clk` by 24% and
+`link_clk` by 43%, all six `rx_clk` domains miss 125 MHz and `return_clk`
+misses 150 MHz by 2%. The committed seed 1 did not converge. The fill is
+78% of the logic cells (65,538) with 179 of 208 block RAMs. Three placement
 methods (R64 to R66) and the RTL rounds of S18 to S27 have been tried
 against the spread of the units.

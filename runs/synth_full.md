@@ -34,6 +34,8 @@ The figures below are from `scripts/report.py`.
 | S24 | 4aaf15f, S23 with the single-lane rate of the ring manager and the response order of `link_tx`, single-threaded Yosys, the netlist of R89 to R92 | about 10 min | 43,914 | 4,221 | 1,481 | 42,279 | 173 | 64,522 (77%) |
 | S25 | 849b6e7, S24 with the end of demotion at every scan reissue, four shared held merge entries in each checker, the backlog withdraw and one pool read register copy per eight blocks, single-threaded Yosys in the CI run, the netlist of R93 to R96 | about 6 min | 44,485 | 4,222 | 1,481 | 43,009 | 173 | 65,095 (77%) |
 | S26 | 411b86b, S25 with the held merge entries banked per first-copy context (eight per checker), single-threaded Yosys in the CI run, the netlist of R97 to R100 | about 6 min | 45,308 | 4,229 | 1,481 | 43,864 | 173 | 65,936 (78%) |
+| S27 | 17fd33b, S25 with two held merge entries per first-copy context (four per checker), single-threaded Yosys in the CI run, the netlist of R101 to R104 | about 6 min | 44,498 | 4,224 | 1,481 | 43,027 | 173 | 65,116 (77%) |
+| S28 | 58c7cde, S27 with the checker's reissue ring (496 rows in the item block RAMs, two block RAMs for its keys), single-threaded Yosys, the netlist of R105 to R108; the CI run of 79e891b gave the same figures | about 6 min | 44,646 | 4,297 | 1,493 | 43,189 | 179 | 65,538 (78%) |
 
 ## Causes and fixes
 
@@ -127,6 +129,13 @@ manager (`runs/pool_ooc.md` 21). S26 banks the held entries per context and
 adds 823 LUT4 and 855 flops over S25, close to three times the 314 LUT4 and
 285 flops that the change took out of context. The netlist smoke test passed
 on S25 (1 passed, 0 failed).
+
+S28 adds the checkers' reissue rings to S27: 148 LUT4, 73 carry cells, 12
+LUT RAM blocks, 162 flops and six block RAMs (two per checker, for the
+ring's keys), 422 logic cells in all, against 41 LUT4, 25 carry cells and
+55 flops out of context (`runs/seq_check_ooc.md`). The ring's data take the
+unused rows of the twelve item block RAMs of each checker, so 179 of the
+device's 208 block RAMs are used.
 
 ## Open
 
