@@ -415,13 +415,13 @@ first copies no longer holds the arbiter's standby slots for the time that
 their checking takes.
 
 The resources of one instance are listed in the following table, from the
-out-of-context run of commit 37dfc91.
+out-of-context run of commit 58c7cde.
 
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        2,033   placed, of 1,439 LUT4, 125 carry cells and 41 LUT RAM blocks
-Flip-flops       1,251   marks, queue pointers, held log entries, request and output
+LUT sites        2,168   placed, of 1,480 LUT4, 150 carry cells and 45 LUT RAM blocks
+Flip-flops       1,306   marks, queue pointers, held log entries, request and output
                          registers
 DP16KD           17      12 for buffer bits 431 to 0 and the reissue ring, 2 for the
                          undo logs (512 x 72), 1 for the write filter and chain heads
@@ -429,17 +429,14 @@ DP16KD           17      12 for buffer bits 431 to 0 and the reissue ring, 2 for
 ================ ======= =============================================================
 
 The LUT RAM blocks hold the lookup queue (13 for the requests, 6 for the
-verdict fields), the reissue keys (13), the record fields, check order, line bits and verdicts (6), the barrier marks (2) and
+verdict fields), the window of reissue keys (14), the record fields, check order, line bits and verdicts (9), the barrier marks (2) and
 the restore queue (1).
 
 The buffers take twelve block RAMs because a whole 434-bit item is written in
 one cycle and a DP16KD takes at most 36 bits a cycle. They replace 109 LUT RAM
-blocks (654 LUT sites). The three checkers so use 45 DP16KD against the
-budget's 6, and the whole design 173 of the device's 208 against the
-requirements' 137. The last synthesis of the whole design gave 172, before
-each checker gained its filter and the controller lost the two of its
-restore store. The unit is
-433 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+blocks (654 LUT sites). The three checkers so use 51 DP16KD against the
+budget's 6, and the whole design 179 of the device's 208 against the
+requirements' 137. The unit is 568 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
