@@ -75,8 +75,8 @@ and documents.
 | Unit timing out of context, a third above the clock | met except four units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), the arbiter 130.67, 124.98 and 129.87 on seeds 1 to 3 against 125 (`runs/ab_arbiter_ooc.md`), and the checker with its reissue ring 116.36, 129.75 and 124.64 on seeds 1 to 3 against 125 (`runs/seq_check_ooc.md`), K10 |
 | Crossings bounded in routed delays | not met on R106 | one `sys_clk` path into `rx_clk[3]` over its bound on R106 (8.04 ns against 8.00), every other crossing within its bound; every crossing within its bound on R89 and R93, K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
-| Line coverage 90% | met | 94.0% of 5,160 RTL lines on the short scenarios, `make coverage` on `17fd33b`; lines run, not lines checked, K11 |
-| Netlist smoke test | met on `gap_single` | the single-threaded netlist S27 of `17fd33b` gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke`, 1 passed, 0 failed; not in CI, K11 |
+| Line coverage 90% | met | 94.1% of 5,177 RTL lines on the short scenarios, `make coverage` on `79e891b`; lines run, not lines checked, K11 |
+| Netlist smoke test | met on `gap_single` | the single-threaded netlist S28 gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke` on `79e891b`, 1 passed, 0 failed; not in CI, K11 |
 | Bitstream | packs | the configuration of R106 packs with `ecppack --compress` (1.78 MB); not a release, since timing is not met, K9 |
 
 ## Known issues
