@@ -47,8 +47,9 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run of commit `79e891b` (10 passed, 0
-failed), or from the run record named. Synthesis S28 and place and route
+The figures below come from the CI run on a clean clone of commit `bac1e49`
+(10 passed, 0 failed, 10.5 minutes, empty HOME), or from the run record
+named. Synthesis S28 and place and route
 R105 to R108 are of the netlist of commit `58c7cde`, whose RTL is that of
 the tree; the later commits add tests, the reference model's slot window
 and documents.
