@@ -707,8 +707,16 @@ verdict of the failed copy is back and every restore of its own instrument
 has been sent. It finds those restores by walking its set's chain in every
 failed copy whose barrier has lifted and whose replay has not ended, in the
 order of the failed ends, and compares the whole instrument of each entry.
-The walk sends the unsent entries of its instrument at once, newest first,
-and passes over the others. A lookup is never sent while the checker's
+The walk sends the newest unsent entry of its instrument in each copy at
+once and passes over the other instruments. It joins the older unsent
+entries of its instrument in that copy while each one's value after equals
+the value before of the entry joined last, and sends them as one restore
+from the first one's value after to the last one's value before when the
+copy's walk ends, or when an entry does not join. That composite gives the
+word that restoring the entries one by one, newest first, gives whenever the
+word still holds the newest value after, so a walk sends two restores of its
+instrument per failed copy, one when it wrote the instrument once, and more
+only where another copy's write broke the chain. A lookup is never sent while the checker's
 restore register holds a restore, so a restore of its instrument that the
 background replay sent is always ahead of it. A failed copy gains no
 entries, so once its last unsent entry is sent, by a walk or by the
@@ -723,12 +731,9 @@ counting the restores of walks, and they leave only when no lookup is
 ready. The background reads at least one entry after every lookup that
 walked, so a replay ends in bounded time however many lookups walk its
 copy (``seq_check`` section 5). The SRAM load of three channels replaying
-at once is derived in 10.1, and a 45-entry log takes about 4.8 us. A walk
-sends one restore for each unmerged entry of its instrument in the failed
-copies, up to 9 for a copy of 45 entries whose instruments rotate through
-five, or up to 15 when the other context logs as above and the instrument
-takes every third write of the copy, and these wait in the request FIFO
-ahead of the lookup.
+at once is derived in 10.1, and a 45-entry log takes about 4.8 us. The restores
+of a walk, at most two per failed copy unless a chain breaks, wait in the
+request FIFO ahead of the lookup.
 
 ``sram_ctrl`` takes each channel's requests in order. A restore moves from
 the FIFO head into the channel's restore register, and the requests behind

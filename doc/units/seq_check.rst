@@ -317,6 +317,19 @@ therefore reads at least one entry between two walking lookups, so a
 stream of lookups that walk the slot cannot hold its replay open. The walk and the background send the entries of one instrument
 in one slot newest first, and the slots in the order of their failed ends.
 
+A walk sends the first unsent entry of its instrument in a slot as a
+restore of its own, as the background does. It joins every later one in a
+composite: the first joined entry sets the composite's value after and value
+before, and each further entry whose value after equals the composite's
+value before moves the value before to its own. An entry that does not join
+sends the composite and starts a new one. A joined entry is registered for a
+cycle before the compare, because the block RAM's clock-to-out leaves no
+time for it. When the slot's chain ends, the composite is sent before any
+other pick, so neither the background nor the walk of the next slot can
+send an older entry of the instrument ahead of it, and the lookup waits for
+it as for any restore. Every joined entry sets its sent mark as a sent
+entry does.
+
 Every entry sent, by the background or by a walk, sets a sent mark in bit
 71 of its row 2i. Both read the mark with the row and pass over a marked
 entry. The mark is written back into the log with the rest of the row, in

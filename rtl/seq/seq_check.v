@@ -800,6 +800,29 @@ module seq_check (
     reg  [6:0]  answer_count;
     wire        answer_hit = probe_word[6:0] == answer_gen && {1'b0, probe_word[12:7]} < answer_count;
 
+    // Composite restore of a walk
+    // The first entry of a walk's instrument in a slot leaves as its own
+    // restore, at once. The later ones are joined while each undoes the
+    // write before it, and leave as one restore from the newest value after
+    // to the oldest value before, so a lookup waits for at most two
+    // controller frames per failed copy, not one per write. A joined entry
+    // is registered before the compare, because the block RAM's
+    // clock-to-out leaves no time for it, and the next walk entry waits for
+    // that cycle. The composite leaves before any other pick, so the
+    // background never sends an older entry of the instrument ahead of it.
+    reg         walk_sent;
+    reg         join_valid;
+    reg  [32:0] join_after;
+    reg  [32:0] join_before;
+    reg  [17:0] join_inst;
+    reg         comp_valid;
+    reg  [32:0] comp_after;
+    reg  [32:0] comp_before;
+    reg  [17:0] comp_inst;
+    wire        comp_joins = comp_valid && join_after == comp_before;
+    wire        comp_split = join_valid && comp_valid && !comp_joins;
+    wire        comp_wait  = !walk_next && (comp_valid || join_valid);
+
     // pick
     // The background takes one entry after every walking lookup whenever
     // its spacing allows, and keeps that entry, so that a stream of walking
@@ -807,10 +830,12 @@ module seq_check (
     wire        in_pick     = restore_state == RS_PICK;
     wire        bg_ready    = bg_left && restore_gap <= 12'd2;
     wire        pick_link   = in_pick && walk_next;
-    wire        pick_finish = in_pick && !walk_next && !bg_left;
-    wire        pick_bg     = in_pick && !walk_next && bg_ready &&
+    wire        pick_finish = in_pick && !walk_next && !bg_left && !comp_wait;
+    wire        pick_bg     = in_pick && !walk_next && bg_ready && !comp_wait &&
                               (bg_turn || (!answer_ok && !walk_wait));
-    wire        pick_answer = in_pick && !walk_next && bg_left && answer_ok && !(bg_ready && bg_turn);
+    wire        pick_answer = in_pick && !walk_next && bg_left && answer_ok && !(bg_ready && bg_turn) &&
+                              !comp_wait;
+    wire        comp_flush  = in_pick && !walk_next && comp_valid && !join_valid && !restore_hold_valid;
 
     // The entry in hand is passed over when it was sent before, or on a
     // walk when it is of another instrument. Row 2i is registered before
@@ -821,12 +846,15 @@ module seq_check (
     // free whether or not it is sent, which keeps the instrument compare off
     // the walk's next state.
     wire        in_assemble  = restore_state == RS_ASSEMBLE;
-    wire        walk_stall   = restore_hold_valid || mark_valid;
+    wire        walk_stall   = restore_hold_valid || mark_valid || join_valid;
     wire        entry_match  = entry_inst == walk_inst;
     wire        entry_skip   = entry_marked || (fetch_walk && !entry_match);
     wire        restore_emit = in_assemble && !entry_skip && !walk_stall &&
                                (fetch_walk || restore_gap == 12'd0);
     wire        restore_done = in_assemble && (fetch_walk ? !walk_stall : entry_marked || restore_emit);
+    wire        walk_join    = restore_emit && fetch_walk && walk_sent;
+    wire        entry_emit   = restore_emit && !walk_join;
+    wire        hold_load    = entry_emit || comp_split || comp_flush;
     wire        walk_follow  = entry_link_valid && entry_set == walk_set;
     wire        bg_drop      = in_assemble && !restore_done && !fetch_walk && walk_wait && !bg_kept;
 
@@ -902,6 +930,7 @@ module seq_check (
     // register, so a restore of its instrument that a walk or the
     // background has sent is always ahead of it.
     assign send_ok = send_any && head_steady && need == 4'd0 && !restore_hold_valid &&
+                     !comp_valid && !join_valid &&
                      !(barrier_count != 4'd0 && lookup_send == barrier_front);
 
     // A key that finds the lookup queue empty and no restore under way goes
@@ -1025,6 +1054,15 @@ module seq_check (
             restore_after       <= 13'd0;
             restore_hold_valid  <= 1'b0;
             restore_hold        <= 88'd0;
+            walk_sent           <= 1'b0;
+            join_valid          <= 1'b0;
+            join_after          <= 33'd0;
+            join_before         <= 33'd0;
+            join_inst           <= 18'd0;
+            comp_valid          <= 1'b0;
+            comp_after          <= 33'd0;
+            comp_before         <= 33'd0;
+            comp_inst           <= 18'd0;
             restore_gap         <= 12'd0;
             bg_index            <= 6'd0;
             bg_left             <= 1'b0;
@@ -1435,15 +1473,41 @@ module seq_check (
             if (restore_finish && !(restore_load && restore_next_skip))
                 slot_busy[restore_finish_slot] <= 1'b0;
 
-            if (restore_emit)
+            if (hold_load)
                 restore_gap <= restore_gap + RESTORE_SPACING - 12'd1;
             else if (restore_gap != 12'd0)
                 restore_gap <= restore_gap - 12'd1;
 
-            if (restore_emit) begin
+            // composite of a walk
+            if (restore_emit && fetch_walk)
+                walk_sent <= 1'b1;
+            else if (in_pick && !walk_next)
+                walk_sent <= 1'b0;
+            join_valid <= walk_join;
+            if (walk_join) begin
+                join_after  <= {restore_after, log_rdata[70:51]};
+                join_before <= log_rdata[32:0];
+                join_inst   <= log_rdata[50:33];
+            end
+            if (join_valid && !comp_joins) begin
+                comp_valid  <= 1'b1;
+                comp_after  <= join_after;
+                comp_before <= join_before;
+                comp_inst   <= join_inst;
+            end else if (join_valid) begin
+                comp_before <= join_before;
+            end else if (comp_flush) begin
+                comp_valid <= 1'b0;
+            end
+
+            if (entry_emit) begin
                 restore_hold_valid <= 1'b1;
                 restore_hold <= {restore_after, log_rdata[70:51], log_rdata[32:0], log_rdata[50:33],
                                  1'b1, 1'b0, OP_RESTORE};
+                stat[7] <= 1'b1;
+            end else if (comp_split || comp_flush) begin
+                restore_hold_valid <= 1'b1;
+                restore_hold <= {comp_after, comp_before, comp_inst, 1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;
             end else if (hold_taken) begin
                 restore_hold_valid <= 1'b0;
