@@ -1348,7 +1348,8 @@ The last five tests of the sequence unit testbench run the checker's
 reissue ring (``seq_check`` datasheet 4.5). A decoder model in the
 testbench offers reissues of 44 entries and an end at full decoder speed,
 a key every 8 clocks with its entry 6 clocks behind, and goes on for 16
-clocks after ``reissue_go`` falls, as the decoder's queued beats do. Every
+clocks after ``reissue_go`` falls, more than the decoder, which issues no
+context-2 beat while ``reissue_go`` is low, can still deliver. Every
 context-2 entry and end on the checked stream is compared in all 434 bits,
 and in arrival order, with the item that was fed. The tests are listed in
 the following table.
