@@ -634,10 +634,12 @@ Each decoder has three contexts over one shared datapath that takes one
 4-byte beat a cycle. Contexts 0 and 1 carry first copies, cut-through, so two
 first copies in flight at once (A's N+1 while B's N is still arriving) are
 both decoded as they arrive. Context 2 carries reissues from the standby
-buffer and takes only the cycles that first copies leave, which are at least
-two in three at wire rate. Item starts are at least 32 bytes apart, so a
-context starts a new item at most every eight of its beats, and the
-next-offset recurrence may take several pipelined cycles.
+buffer and takes only the cycles that first copies leave. A first copy at
+wire rate takes at most a beat every three cycles, so these are at least
+two in three beside one first copy and one in three beside two. Item starts
+are at least 32 bytes apart, so a context starts a new item at most every
+eight of its beats, and the next-offset recurrence may take several
+pipelined cycles.
 
 8.3 Sequence checking
 ---------------------
