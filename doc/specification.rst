@@ -811,9 +811,9 @@ runs 400 ns ahead of line B and fails every odd 44-entry packet, and B
 loses one even packet in six, on all three channels. Each loss of B then
 costs the reissue of A's held copy and the repair of A's next odd packet,
 two reissues every 72.9 us, 90 items. At ``k = 3`` the token checks 55 to
-69 entries of the channel in that period, less its replay, so the ring
-gains 21 to 35 items a period and closes after 14 to 23 periods (1.0 to 1.7
-ms), although the
+68 entries of the channel in the 68.1 us that its replay leaves of that
+period, so the ring gains 22 to 35 items a period and closes after 14 to 22
+periods (1.0 to 1.6 ms), although the
 failed first copies are 72.9 us apart. With the demotion kept across B's
 losses the same stream needs one reissue a period and is absorbed.
 

@@ -104,7 +104,7 @@ Each row gives the issue and its reason. The rows that
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
-| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; a queued reissue keeps its slot until the decoder has taken its end token, which the checker's reissue ring lets it do at its own speed until the ring holds 480 entries and ends, after about 12 back-to-back failing 44-entry packets on all three channels (specification 8.4); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) hold context 2 for 45 or 52 us at the start of every reissue, as a closed ring would, and lose the fifth, or the fifth and sixth, with four reissues queued, while `failing_run_ring_45us` and `failing_run_ring_52us`, whose context 2 follows a model of the open ring, deliver all six with no buffer full drop; at the top level `fcs_run_alternating` and `fcs_run_beside` (eight failing 44-entry packets in a row on three or on two channels) lose no packet on the RTL of `58c7cde`, and eight and six packets on that of `3e204a9`; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and closes the rings after 1.0 to 1.7 ms on all three channels (specification 8.4, no scenario); the reference model predicts a run of failures only while no channel's ring can close (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5 and 8.2), and the ring drains at the rate of the one reissue token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
+| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; a queued reissue keeps its slot until the decoder has taken its end token, which the checker's reissue ring lets it do at its own speed until the ring holds 480 entries and ends, after about 12 back-to-back failing 44-entry packets on all three channels (specification 8.4); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) hold context 2 for 45 or 52 us at the start of every reissue, as a closed ring would, and lose the fifth, or the fifth and sixth, with four reissues queued, while `failing_run_ring_45us` and `failing_run_ring_52us`, whose context 2 follows a model of the open ring, deliver all six with no buffer full drop; at the top level `fcs_run_alternating` and `fcs_run_beside` (eight failing 44-entry packets in a row on three or on two channels) lose no packet on the RTL of `58c7cde`, and eight and six packets on that of `3e204a9`; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and closes the rings after 1.0 to 1.6 ms on all three channels (specification 8.4, no scenario); the reference model predicts a run of failures only while no channel's ring can close (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5 and 8.2), and the ring drains at the rate of the one reissue token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
 | K34 | `scripts/mutants.py` counts a planted fault as caught on any failure of its check and does not first show that the check passes on the unmutated tree | CI's own steps run each check on the tree, but a step that already fails would hide a surviving fault |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
