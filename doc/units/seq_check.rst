@@ -552,9 +552,11 @@ replay ends 15 to 24 cycles after the failed end, for first keys 1 to
 A copy that writes more than two instruments in turn gets no merge
 (decision 8), and each of its writes adds an entry. A lookup after its
 failure then waits as section 5 gives, for a walk of up to 3 + 2E cycles
-for E entries of its set and one controller frame for each further restore
-of its instrument. Three instruments of one set and one fold, written in
-turn by a copy of 45 entries, give a walk of 93 cycles and 15 restores.
+for E entries of its set and one controller frame for the second restore of
+its instrument, because the walk joins the later entries of its instrument
+into one composite (section 4.4). Three instruments of one set and one
+fold, written in turn by a copy of 45 entries, give a walk of 93 cycles and
+two restores.
 
 At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
 the stream has no bound of its own. A copy of the unit testbench's stream
