@@ -495,3 +495,88 @@ Q7   minor    The pool unit test of a backlog drain beside a live     None yet. 
               clock before prevents it. The testbench document states
               the looser rule.
 ==== ======== ======================================================= ============================================= ======================================
+
+13. Reissue Ring and Composite Walk Restore
+===========================================
+
+A review of the checker's reissue ring and of the composite restore of a
+walk found the faults in the following table. It was made from the
+documents and the RTL of the checker and the decoder. ``make test-seq`` was
+run on ``e1e0198`` and failed only on K5. Scratch copies of its testbench
+ran the composite with one copy writing an instrument 1 to 15 times in a
+rotation of three instruments, with a chain broken by the other context's
+write, and with two failed copies writing one instrument, for lookups 0 to
+160 cycles after the failed end, and every lookup saw the word that
+restoring the entries one by one gives. A composite differs from one-by-one
+restores only when the word holds the value before of a joined entry other
+than the first. The word returns to a value that the failed copy overwrote
+only through the restore of another copy's write from that value, whose
+entry is then sent, and no such case was found. The round trip, the fill
+times of the three-channel and one-channel runs and the model's slot bound
+in specification 8.4 and model 6 were recomputed without a fault, and the
+16 rows that the ring holds back cover what the decoder can still deliver.
+Two failed copies that wrote one instrument are restored in the order of
+their failed ends, which is the known weakness of specification 11.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+R11  minor    A ``sys_clk`` reset alone resets the checkers, and with None yet. The loss needs either a report from none, derived from specification 8.4
+              them every item in the reissue rings. In                the checker, such as a packet gap event for   and interface 5.2
+              ``fcs_run_alternating`` on all three channels each ring every packet whose items it drops, or a
+              gains about 38 items a failing packet (specification    statement in specification 9, interface 5.2
+              8.4), so after the eighth about 300 entries and ends,   and the model that the ring's packets are
+              some six 44-entry packets a channel, wait for the token lost unreported.
+              and take 0.3 to 0.4 ms to drain. A ``SOFT_RESET`` bit 9
+              write in that time drops them. The arbiters settled
+              these packets when their reissues were queued and freed
+              the slots when the decoder took the end tokens, and
+              they are not reset, so no packet gap or channel reset
+              event follows. Specification 9 says that the checkers
+              lose only the entries whose verdicts were in flight,
+              and the model's optional window covers lookups from 5
+              us before the reset.
+R12  minor    Specification 10.5 lists which cases meet 700 ns with   None yet. The composite saves a controller    scratch copy of the unit testbench,
+              no frame ahead, but not an instrument that the failed   frame for every write after the second, but   not kept (one copy writing X 1 to 15
+              copy wrote several times while its writes rotated       the walk cost stays. The case belongs in the  times in a rotation with Y and Z)
+              through three instruments, so that nothing merges. The  table of 10.5 and in the known issues.
+              walk then costs two cycles a further entry and the
+              composite one controller frame. A scratch copy of the
+              unit testbench on ``e1e0198``, with the lookup 20 to 58
+              cycles after the failed end, measured ``K`` of 28 to 32
+              cycles for three writes, 32 to 35 for five and 52 to 55
+              for fifteen, which gives up to 720.7, 752.7 and 966.0
+              ns.
+R13  minor    No test of the unit testbench walks two entries of one  None yet. The unit testbench needs the broken scratch copy of the unit testbench,
+              instrument, so the composite's join compare is never    chain above and a rotation of three           not kept: 2,046 passed, 0 failed on
+              exercised. A scratch copy of ``seq_check`` that joins   instruments, whose lookups must see the word  ``e1e0198``, 6 failed with the join
+              every later entry whatever its value after passes       that one-by-one restores give.                that ignores the compare
+              ``make test-seq`` exactly as the design does (1,268
+              passed, 1 failed, K5). A copy whose chain of X is
+              broken by the other context's write (X 101, 102, 104
+              and 105, with 103 written by the other context) then
+              restores X to 100 instead of 103, and the next packet's
+              X:106 is judged against 100.
+R14  wording  ``seq_check`` datasheet 4.5 said that the decoder keeps The datasheet and testbench document 15.2     unit test ``reissue ring closes at 480
+              up to 16 reissue beats after ``reissue_go`` falls,      state the decoder's rule. The 16-row reserve  rows`` (482 items with a 16-clock
+              which can bring about five entries and ends. The        holds with room.                              decoder model)
+              decoder issues no context-2 beat while ``reissue_go``
+              is low, and 16 beats of 4 bytes cannot hold five
+              entries and ends anyway. Only the beats issued in the
+              last five cycles still bring items, at most an entry
+              and its end.
+R15  wording  Specification 8.2 gave context 2 at least two cycles in Specification 8.2 corrected.                  documents only
+              three at wire rate. Beside two first copies, each
+              taking at most a beat every three cycles, it gets one
+              in three, which specification 8.4 (11.6 us for a
+              44-entry reissue) and the model's slot bound use.
+R16  wording  In the demotion example of specification 8.4, the 68.1  Specification 8.4 and README K33 corrected.   arithmetic in specification 8.4
+              us that the replay leaves of a 72.9 us period check     The conclusion stands.
+              54.8 to 67.8 entries at ``k = 3``, not 55 to 69. The
+              ring then gains 22 to 35 items a period and closes
+              after 14 to 22 periods (1.0 to 1.6 ms).
+R17  wording  ``seq_check`` datasheet 6 gave 15 restores for a lookup Datasheet 6 corrected.                        scratch run of R12 with the three
+              after a copy that rotates three instruments through one                                               instruments in one set and one fold:
+              set and one fold. With the composite a walk sends two.                                                at most two walk restores, ``K`` of
+                                                                                                                    112 to 115 cycles
+==== ======== ======================================================= ============================================= ======================================
