@@ -1062,7 +1062,11 @@ Domain          Effect of its reset alone
                 until its groups are written again. The PHYs keep running, and the sequence
                 table contents survive. The arbiters are not in this domain, so they keep
                 their packet numbering and no channel reset event is sent. Restores waiting in
-                ``sram_ctrl`` are lost, so words written by a failed copy may stay.
+                ``sram_ctrl`` are lost, so words written by a failed copy may stay. Entries
+                whose verdicts were in flight are lost, and so is every reissued entry still
+                waiting in a checker's reissue ring (up to 480 per channel), with no packet
+                gap event, because the arbiters settled those packets when their reissues
+                were queued.
 ``link_clk``    Queued envelopes are lost, the replay buffer is emptied, frame numbers restart
                 at 0 and every lane restarts at sequence word 1. Training frames carry the
                 restart flag until the first acknowledgement. Ring sizes, quotas and the link

@@ -945,7 +945,9 @@ sys_clk        every register in ``sys_clk`` returns to its reset value, so the
                the time restarts; the MACs' receive copies of the group tables
                are invalid from the reset on, so no frame is accepted until the
                groups are written again; the checkers are reset with it, losing the
-               entries whose verdicts were in flight; the sequence table's
+               entries whose verdicts were in flight and every reissued entry
+               and end in their reissue rings, whose packets the arbiters
+               have already settled, so no event reports them; the sequence table's
                contents survive; the PHYs keep running
 link_clk       the link restarts: queued envelopes and the replay buffer are
                lost, frame numbers and lane counts restart, and training frames
