@@ -809,16 +809,15 @@ module seq_check (
     // is registered before the compare, because the block RAM's
     // clock-to-out leaves no time for it, and the next walk entry waits for
     // that cycle. The composite leaves before any other pick, so the
-    // background never sends an older entry of the instrument ahead of it.
+    // background never sends an older entry of the instrument ahead of it,
+    // and it takes the head lookup's instrument, which cannot change first.
     reg         walk_sent;
     reg         join_valid;
     reg  [32:0] join_after;
     reg  [32:0] join_before;
-    reg  [17:0] join_inst;
     reg         comp_valid;
     reg  [32:0] comp_after;
     reg  [32:0] comp_before;
-    reg  [17:0] comp_inst;
     wire        comp_joins = comp_valid && join_after == comp_before;
     wire        comp_split = join_valid && comp_valid && !comp_joins;
     wire        comp_wait  = !walk_next && (comp_valid || join_valid);
@@ -1058,11 +1057,9 @@ module seq_check (
             join_valid          <= 1'b0;
             join_after          <= 33'd0;
             join_before         <= 33'd0;
-            join_inst           <= 18'd0;
             comp_valid          <= 1'b0;
             comp_after          <= 33'd0;
             comp_before         <= 33'd0;
-            comp_inst           <= 18'd0;
             restore_gap         <= 12'd0;
             bg_index            <= 6'd0;
             bg_left             <= 1'b0;
@@ -1487,13 +1484,11 @@ module seq_check (
             if (walk_join) begin
                 join_after  <= {restore_after, log_rdata[70:51]};
                 join_before <= log_rdata[32:0];
-                join_inst   <= log_rdata[50:33];
             end
             if (join_valid && !comp_joins) begin
                 comp_valid  <= 1'b1;
                 comp_after  <= join_after;
                 comp_before <= join_before;
-                comp_inst   <= join_inst;
             end else if (join_valid) begin
                 comp_before <= join_before;
             end else if (comp_flush) begin
@@ -1507,7 +1502,7 @@ module seq_check (
                 stat[7] <= 1'b1;
             end else if (comp_split || comp_flush) begin
                 restore_hold_valid <= 1'b1;
-                restore_hold <= {comp_after, comp_before, comp_inst, 1'b1, 1'b0, OP_RESTORE};
+                restore_hold <= {comp_after, comp_before, walk_inst, 1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;
             end else if (hold_taken) begin
                 restore_hold_valid <= 1'b0;
