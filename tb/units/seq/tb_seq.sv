@@ -2401,6 +2401,386 @@ module tb_seq;
   endtask
 
   // ==========================================================================
+  // Composite restores of a walk
+  // ==========================================================================
+  localparam int ROTATION_LENGTH  = 45;
+  localparam int ROTATION_SPACING = 24;
+  localparam int ROTATION_GAP     = 18;
+
+  function automatic int rotation_inst(input int x, input int y, input int z, input int k);
+    return (k % 3 == 0) ? x : (k % 3 == 1) ? y : z;
+  endfunction
+
+  // Failed copy N, context 0 on line A, writing x, y and z in turn from 101
+  task automatic place_rotation_failed(input int x, input int y, input int z, input int packet,
+                                       output int end_slot);
+    int start_slot, key_slot, entry_slot;
+    logic [31:0] instrument;
+    logic [31:0] seq_number;
+    start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+    for (int k = 0; k < ROTATION_LENGTH; k++) begin
+      instrument = rotation_inst(x, y, z, k);
+      seq_number = 101 + k / 3;
+      key_slot = place(0, start_slot + 1 + ROTATION_SPACING * k, 2'd0, 3'd2,
+                       key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + ROTATION_GAP, 2'd0, 3'd3,
+                         entry_item(packet, 1'b0, instrument, seq_number, entry_serial));
+      serial_chan[entry_serial] = 0;
+      entry_serial++;
+    end
+    end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+  endtask
+
+  // Packets N+1 to N+count, context 1 on line B at wire rate, length entries
+  // each, continuing every instrument's numbers from first_seq
+  task automatic place_rotation_live(input int x, input int y, input int z, input int packet, input int count,
+                                     input int length, input int first_key, input int first_seq);
+    int key_slot, entry_slot;
+    logic [31:0] instrument;
+    logic [31:0] seq_number;
+    key_slot = first_key;
+    for (int p = 1; p <= count; p++) begin
+      void'(place(0, key_slot - 3, 2'd1, 3'd1, start_item(packet + p, 1'b1)));
+      for (int k = 0; k < length; k++) begin
+        instrument = rotation_inst(x, y, z, k);
+        seq_number = first_seq + (length / 3) * (p - 1) + k / 3;
+        key_slot = place(0, key_slot, 2'd1, 3'd2,
+                         key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
+        entry_slot = place(0, key_slot + ROTATION_GAP, 2'd1, 3'd3,
+                           entry_item(packet + p, 1'b1, instrument, seq_number, entry_serial));
+        serial_chan[entry_serial] = 0;
+        entry_serial++;
+        key_slot += ROTATION_SPACING;
+      end
+      void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
+    end
+  endtask
+
+  // Clock in which channel 0's last failed end left on the checked stream,
+  // which is when its barrier lifts
+  int failed_end_out = -1;
+  always @(posedge decode_clk)
+    if (!check_decode_rst && chk_valid[0] && chk_kind[0] == 3'd4 && chk_data[0][1:0] != 2'd0)
+      failed_end_out = decode_cycle;
+
+  // Restores of one instrument on channel 0 from request first_restore on,
+  // applied in request order to value, and counted
+  function automatic logic [32:0] undo_of(input int instrument, input int first_restore, input logic [32:0] value,
+                                          output int count);
+    count = 0;
+    for (int i = first_restore; i < restores[0] && i < MAXL; i++)
+      if (restore_req[0][i][21:4] == instrument[17:0]) begin
+        value = apply_restore(value, {restore_req[0][i][87:55], restore_req[0][i][54:22]});
+        count++;
+      end
+    return value;
+  endfunction
+
+  // Restores of the lookup's own instrument that reached the request port
+  // from its key to its lookup. A restore seen at the port in the clock in
+  // which the checker takes the key, or earlier, was sent before the key.
+  function automatic int restores_waited(input int n, input int first_restore);
+    int count;
+    count = 0;
+    for (int i = first_restore; i < restores[0] && i < MAXL; i++)
+      if (restore_req[0][i][21:4] == look_req[0][n][21:4] && restore_cycle[0][i] > key_cycle[0][look_key[0][n]] + 1 &&
+          restore_cycle[0][i] <= look_rcycle[0][n])
+        count++;
+    return count;
+  endfunction
+
+  // A failed copy of 45 entries writes x, y and z in turn, 15 times each,
+  // and three live packets of the same rotation follow on the other line at
+  // wire rate, continuing every instrument's numbers. No write merges, so
+  // the slot holds 45 entries. Every live lookup may wait for two restores
+  // of its instrument, and the first live entry of each instrument reads
+  // the value from before the failed copy and carries the gap flag. The
+  // first live key walks alone and is held to walk_bound, plus 18 clocks
+  // when it arrives before the failed end has left. The keys queued behind
+  // it also wait for the walks ahead of them, for which no bound is set.
+  task automatic run_rotation(input string name, input int x, input int y, input int z, input int offsets [$],
+                              input int packet_base, input int walk_bound);
+    localparam int PACKETS = 3;
+    localparam int WRITES = ROTATION_LENGTH / 3;
+    int look_first, rest_first, drops_before, unlogged_before, end_slot, packet, serial;
+    int round_worst, worst, waited, waited_worst, drops, dropped_worst, lone, lone_bound, lone_worst;
+    int count [0:2];
+    int first_k [0:2];
+    logic [32:0] undone;
+    begin_test(name);
+    worst = 0;
+    waited_worst = 0;
+    dropped_worst = 0;
+    lone_worst = 0;
+    foreach (offsets[o]) begin
+      int rotation [0:2];
+      schedule_clear();
+      rotation[0] = x;
+      rotation[1] = y;
+      rotation[2] = z;
+      for (int w = 0; w < 3; w++) table_set(rotation[w], 100, 1'b1, 1'b1, 2'd0);
+      packet = packet_base + 8 * o;
+      look_first = look_count[0];
+      rest_first = restores[0];
+      drops_before = stat9_count[0];
+      unlogged_before = stat8_count[0];
+
+      place_rotation_failed(x, y, z, packet, end_slot);
+      serial = entry_serial;
+      place_rotation_live(x, y, z, packet, PACKETS, ROTATION_LENGTH, end_slot + offsets[o], 101 + WRITES);
+      wait_quiet(40000);
+      wait_replays(8000);
+
+      // Keys and logging
+      drops = stat9_count[0] - drops_before;
+      if (drops > dropped_worst) dropped_worst = drops;
+      check(drops == 0, $sformatf("offset %0d: no key dropped, statistic 9 pulsed %0d times", offsets[o], drops));
+      check(stat8_count[0] == unlogged_before,
+            $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offsets[o],
+                      stat8_count[0] - unlogged_before));
+      check(look_count[0] - look_first == ROTATION_LENGTH * (PACKETS + 1),
+            $sformatf("offset %0d: %0d lookups for %0d keys", offsets[o], look_count[0] - look_first,
+                      ROTATION_LENGTH * (PACKETS + 1)));
+
+      // Key to verdict and restores waited for, live keys only
+      round_worst = 0;
+      waited = 0;
+      for (int w = 0; w < 3; w++) first_k[w] = -1;
+      for (int n = look_first; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_packet[0][look_key[0][n]] > packet) begin
+          int k;
+          k = look_vcycle[0][n] - key_cycle[0][look_key[0][n]];
+          if (k > round_worst) round_worst = k;
+          if (restores_waited(n, rest_first) > waited) waited = restores_waited(n, rest_first);
+          for (int w = 0; w < 3; w++)
+            if (first_k[w] < 0 && look_req[0][n][21:4] == rotation[w][17:0]) first_k[w] = k;
+        end
+      if (round_worst > worst) worst = round_worst;
+      if (waited > waited_worst) waited_worst = waited;
+      lone = first_k[0];
+      if (lone > lone_worst) lone_worst = lone;
+      lone_bound = walk_bound;
+      for (int n = look_first; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == serial &&
+            key_cycle[0][look_key[0][n]] < failed_end_out)
+          lone_bound = walk_bound + 18;
+      check(lone >= 0 && lone <= lone_bound,
+            $sformatf("offset %0d: first live key to verdict within %0d clocks, %0d", offsets[o], lone_bound, lone));
+      check(waited <= 2, $sformatf("offset %0d: a live lookup waited for %0d restores of its instrument, two at most",
+                                   offsets[o], waited));
+
+      // Verdicts on the values that one-by-one restores give
+      for (int p = 1; p <= PACKETS; p++)
+        for (int k = 0; k < ROTATION_LENGTH; k++) begin
+          int prior, expected, entry;
+          bit first;
+          first = p == 1 && k < 3;
+          prior = first ? 100 : 100 + WRITES * p + k / 3;
+          expected = first ? 1 : 0;
+          entry = serial + ROTATION_LENGTH * (p - 1) + k;
+          `CHECK_QUIET(code_of(0, entry) == expected && before_of(0, entry) == prior,
+                       $sformatf("offset %0d: packet N+%0d entry %0d verdict %0d on %0d (code %0d, read %0d)",
+                                 offsets[o], p, k, expected, prior, code_of(0, entry), before_of(0, entry)));
+        end
+
+      // Restores of N, in request order, against the one-by-one undo
+      for (int w = 0; w < 3; w++) begin
+        undone = undo_of(rotation[w], rest_first, {1'b1, 32'(100 + WRITES)}, count[w]);
+        check(undone == {1'b1, 32'd100},
+              $sformatf("offset %0d: restores of %h take %0d back to %0d/%b, 100 needed", offsets[o], rotation[w],
+                        100 + WRITES, undone[31:0], undone[32]));
+        check_table(rotation[w], {2'd0, 1'b1, 1'b1, 32'(100 + WRITES * (PACKETS + 1))}, "after the last packet");
+      end
+      check(restores[0] - rest_first == count[0] + count[1] + count[2],
+            $sformatf("offset %0d: %0d restores, %0d of the failed copy's instruments", offsets[o],
+                      restores[0] - rest_first, count[0] + count[1] + count[2]));
+      $display("INFO [%s] offset %0d: worst key to verdict %0d, first X, Y, Z %0d, %0d, %0d, restores %0d, %0d, %0d, at most %0d waited for, %0d keys dropped",
+               test_name, offsets[o], round_worst, first_k[0], first_k[1], first_k[2], count[0], count[1], count[2],
+               waited, drops);
+    end
+    $display("INFO [%s] first live key to verdict %0d clocks at worst, any live key %0d, at most %0d restores waited for, at most %0d keys dropped",
+             test_name, lone_worst, worst, waited_worst, dropped_worst);
+  endtask
+
+  // Copy P on context 0 writes x, y and z in turn and fails. Copy Q of the
+  // packet before, decoded beside it on context 1, writes x once between
+  // P's first two writes of x and passes. P's entries of x then form two
+  // runs, 105 to 102 and 101 to 100, and the composite must split between
+  // them, so that x keeps Q's 102 as one-by-one restores leave it.
+  task automatic run_chain_break(input string name, input int x, input int y, input int z, input int offsets [$],
+                                 input int packet_base);
+    localparam int LENGTH = 12;
+    int start_slot, key_slot, entry_slot, end_slot, packet, look_first, rest_first;
+    int p_serial, q_serial, live_serial, x_key, before_key, after_key;
+    int count [0:2];
+    int x_seq [0:3] = '{101, 103, 104, 105};
+    bit spans, ends_at_break, oldest_run;
+    logic [32:0] undone;
+    begin_test(name);
+    foreach (offsets[o]) begin
+      int rotation [0:2];
+      schedule_clear();
+      rotation[0] = x;
+      rotation[1] = y;
+      rotation[2] = z;
+      for (int w = 0; w < 3; w++) table_set(rotation[w], 100, 1'b1, 1'b1, 2'd0);
+      packet = packet_base + 8 * o;
+      look_first = look_count[0];
+      rest_first = restores[0];
+
+      // P, packet N on line A
+      p_serial = entry_serial;
+      start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+      for (int k = 0; k < LENGTH; k++) begin
+        logic [31:0] seq_number;
+        seq_number = (k % 3 == 0) ? x_seq[k / 3] : 101 + k / 3;
+        key_slot = place(0, start_slot + 1 + ROTATION_SPACING * k, 2'd0, 3'd2,
+                         key_item(packet, 1'b0, rotation_inst(x, y, z, k), seq_number, entry_serial, 1'b0));
+        entry_slot = place(0, key_slot + ROTATION_GAP, 2'd0, 3'd3,
+                           entry_item(packet, 1'b0, rotation_inst(x, y, z, k), seq_number, entry_serial));
+        serial_chan[entry_serial] = 0;
+        entry_serial++;
+      end
+      end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+
+      // Q, packet N-1 on line B, between P's writes 101 and 103 of x
+      q_serial = entry_serial;
+      void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+      key_slot = place(0, start_slot + 1 + ROTATION_SPACING + ROTATION_SPACING / 2, 2'd1, 3'd2,
+                       key_item(packet - 1, 1'b1, x, 102, entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + ROTATION_GAP, 2'd1, 3'd3, entry_item(packet - 1, 1'b1, x, 102, entry_serial));
+      serial_chan[entry_serial] = 0;
+      entry_serial++;
+      void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd0)));
+
+      // N+1 on line B: x, y and z at 106, x first
+      live_serial = entry_serial;
+      place_rotation_live(x, y, z, packet, 1, 3, end_slot + offsets[o], 106);
+      wait_quiet(8000);
+      wait_replays(8000);
+
+      check(code_of(0, q_serial) == 0 && before_of(0, q_serial) == 101,
+            $sformatf("offset %0d: Q's x:102 delivered on P's 101 (code %0d, read %0d)", offsets[o],
+                      code_of(0, q_serial), before_of(0, q_serial)));
+      check(code_of(0, p_serial + 3) == 0 && before_of(0, p_serial + 3) == 102,
+            $sformatf("offset %0d: P's x:103 delivered on Q's 102 (code %0d, read %0d)", offsets[o],
+                      code_of(0, p_serial + 3), before_of(0, p_serial + 3)));
+
+      // The live lookups read what one-by-one restores leave
+      check(code_of(0, live_serial) == 1 && before_of(0, live_serial) == 102,
+            $sformatf("offset %0d: x:106 of N+1 delivered with a gap on Q's 102 (code %0d, read %0d)", offsets[o],
+                      code_of(0, live_serial), before_of(0, live_serial)));
+      for (int k = 1; k < 3; k++)
+        check(code_of(0, live_serial + k) == 1 && before_of(0, live_serial + k) == 100,
+              $sformatf("offset %0d: %h:106 of N+1 delivered with a gap on 100 (code %0d, read %0d)", offsets[o],
+                        rotation[k], code_of(0, live_serial + k), before_of(0, live_serial + k)));
+      undone = undo_of(x, rest_first, {1'b1, 32'd105}, count[0]);
+      check(undone == {1'b1, 32'd102}, $sformatf("offset %0d: restores of x take 105 to %0d/%b, 102 needed",
+                                                 offsets[o], undone[31:0], undone[32]));
+      for (int w = 1; w < 3; w++) begin
+        undone = undo_of(rotation[w], rest_first, {1'b1, 32'd104}, count[w]);
+        check(undone == {1'b1, 32'd100}, $sformatf("offset %0d: restores of %h take 104 to %0d/%b, 100 needed",
+                                                   offsets[o], rotation[w], undone[31:0], undone[32]));
+      end
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'd106}, "x after N+1");
+      check_table(y, {2'd0, 1'b1, 1'b1, 32'd106}, "y after N+1");
+      check_table(z, {2'd0, 1'b1, 1'b1, 32'd106}, "z after N+1");
+
+      // Restores of x: none across Q's write, and the walk's own split
+      x_key = -1;
+      for (int n = look_first; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == live_serial) x_key = key_cycle[0][look_key[0][n]];
+      before_key = 0;
+      after_key = 0;
+      spans = 1'b0;
+      ends_at_break = 1'b0;
+      oldest_run = 1'b0;
+      for (int i = rest_first; i < restores[0] && i < MAXL; i++)
+        if (restore_req[0][i][21:4] == x[17:0]) begin
+          logic [31:0] value_after, value_before;
+          value_after = restore_req[0][i][86:55];
+          value_before = restore_req[0][i][53:22];
+          if (restore_cycle[0][i] < x_key) before_key++;
+          else after_key++;
+          if (value_after >= 103 && value_before <= 101) spans = 1'b1;
+          if (value_after >= 103 && value_before == 102) ends_at_break = 1'b1;
+          if (value_after == 101 && value_before == 100) oldest_run = 1'b1;
+        end
+      check(!spans && ends_at_break && oldest_run,
+            $sformatf("offset %0d: restores of x split at Q's write (across %b, to 102 %b, 101 to 100 %b)", offsets[o],
+                      spans, ends_at_break, oldest_run));
+      check(after_key <= 3, $sformatf("offset %0d: %0d restores of x after its key, three at most (one split)",
+                                      offsets[o], after_key));
+      $display("INFO [%s] offset %0d: restores of x %0d before its key and %0d after, of y %0d, of z %0d", test_name,
+               offsets[o], before_key, after_key, count[1], count[2]);
+    end
+  endtask
+
+  // A failed copy as in run_rotation, and one live key of x that arrives
+  // while the background replay is under way and has sent some of x's
+  // entries. The walk sends the rest, and x must still read 100.
+  task automatic run_rotation_background(input string name, input int x, input int y, input int z,
+                                         input int first_offset, input int last_offset, input int step,
+                                         input int packet_base);
+    localparam int WRITES = ROTATION_LENGTH / 3;
+    int look_first, rest_first, end_slot, packet, serial, before_key, waited, waited_worst, runs, rounds;
+    int count [0:2];
+    logic [32:0] undone;
+    begin_test(name);
+    waited_worst = 0;
+    runs = 0;
+    rounds = 0;
+    for (int offset = first_offset; offset <= last_offset; offset += step) begin
+      int rotation [0:2];
+      schedule_clear();
+      rotation[0] = x;
+      rotation[1] = y;
+      rotation[2] = z;
+      for (int w = 0; w < 3; w++) table_set(rotation[w], 100, 1'b1, 1'b1, 2'd0);
+      packet = packet_base + 4 * rounds;
+      rounds++;
+      look_first = look_count[0];
+      rest_first = restores[0];
+
+      place_rotation_failed(x, y, z, packet, end_slot);
+      serial = entry_serial;
+      place_rotation_live(x, y, z, packet, 1, 1, end_slot + offset, 101 + WRITES);
+      wait_quiet(8000);
+      wait_replays(8000);
+
+      check(code_of(0, serial) == 1 && before_of(0, serial) == 100,
+            $sformatf("offset %0d: x:116 delivered with a gap on 100 (code %0d, read %0d)", offset,
+                      code_of(0, serial), before_of(0, serial)));
+      for (int w = 0; w < 3; w++) begin
+        undone = undo_of(rotation[w], rest_first, {1'b1, 32'(100 + WRITES)}, count[w]);
+        check(undone == {1'b1, 32'd100}, $sformatf("offset %0d: restores of %h take %0d back to %0d/%b, 100 needed",
+                                                   offset, rotation[w], 100 + WRITES, undone[31:0], undone[32]));
+      end
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'(101 + WRITES)}, "x after its live entry");
+      check_table(y, {2'd0, 1'b1, 1'b1, 32'd100}, "y restored");
+      check_table(z, {2'd0, 1'b1, 1'b1, 32'd100}, "z restored");
+
+      before_key = 0;
+      waited = 0;
+      for (int n = look_first; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == serial) begin
+          waited = restores_waited(n, rest_first);
+          for (int i = rest_first; i < restores[0] && i < MAXL; i++)
+            if (restore_req[0][i][21:4] == x[17:0] && restore_cycle[0][i] < key_cycle[0][look_key[0][n]]) before_key++;
+        end
+      if (before_key > 0 && before_key < WRITES) runs++;
+      if (waited > waited_worst) waited_worst = waited;
+      check(waited <= 2, $sformatf("offset %0d: the lookup of x waited for %0d restores of x, two at most", offset,
+                                   waited));
+      $display("INFO [%s] offset %0d: restores of x %0d before its key, %0d waited for, %0d in all", test_name, offset,
+               before_key, waited, count[0]);
+    end
+    check(runs >= rounds / 2, $sformatf("%0d of %0d keys came after some but not all of x's entries were sent", runs,
+                                        rounds));
+    $display("INFO [%s] at most %0d restores of x waited for", test_name, waited_worst);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2443,6 +2823,20 @@ module tb_seq;
     test_ring_overflow();
     test_ring_full_first_copies();
     test_ring_drain();
+    reset_all();
+
+    // A lone walk's bound is the 25 clocks of an instrument written once,
+    // with two more for each further entry of its fold, one for each entry
+    // of another fold in its set, and four (40 ns) for the second restore.
+    // One set: 25 + 14 x 2 + 30 + 4. Three sets: 25 + 14 x 2 + 4.
+    run_rotation("three instruments in turn in one filter set", 32'h00101, 32'h00202, 32'h00303,
+                 '{1, 4, 12, 20, 40, 80, 160, 400}, 10000, 87);
+    run_rotation("three instruments in turn in three filter sets", 32'h00101, 32'h00203, 32'h00305,
+                 '{1, 4, 12, 20, 40, 80, 160, 400}, 11000, 57);
+    run_chain_break("composite restore split by the other context's write", 32'h00101, 32'h00202, 32'h00303,
+                    '{1, 2, 4, 8, 12}, 12000);
+    run_rotation_background("walk after the background has sent some entries", 32'h00101, 32'h00202, 32'h00303,
+                            20, 420, 10, 13000);
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
