@@ -1229,6 +1229,7 @@ static const Counts kCounts[] = {
     {"lat_fail_one_chain", {282, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 15, 12, 12, 9}, 0},
     {"lat_fail_random", {228, 228, 227, 227, 227, 228, 228, 228, 228, 228, 227, 225, 225, 224, 225, 224}, 0},
     {"lat_fail_replaying", {63, 63, 63, 63, 51, 51, 51, 51, 33, 33, 33, 33, 24, 24, 24, 24}, 0},
+    {"lat_fail_rotation", {1, 1, 1, 92, 1, 92, 1, 92, 1, 1, 1, 1, 1, 1, 1, 1}, 0},
     {"lat_fail_run", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
     {"lat_fail_run_sets", {111, 111, 111, 111, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75}, 0},
     {"lat_fail_shared_sets", {45, 45, 45, 45, 45, 45, 27, 27, 27, 27, 27, 27, 27, 27, 27, 27}, 0},
@@ -1644,6 +1645,19 @@ static void test_scenarios(const std::string& cases) {
           CHECK(later.size() == 22);
           for (const Record* r : later) CHECK(r->envelope.flags() == kFlagLineB && r->last_byte != 0);
         }
+      }
+    } else if (name == "lat_fail_rotation") {
+      // as lat_fail_alternating, with X, Y and Z in turn in 45-entry packets
+      CHECK(p.counts["failed_first_copies"] == 1 && p.counts["reissues"] == 1 && p.counts["demotions"] == 1);
+      CHECK(p.counts["verdict_deliver_gap"] == 3 && p.counts["verdict_deliver_late"] == 45);
+      std::vector<const Record*> live = data_of(0, 3);
+      CHECK(live.size() == 45);
+      for (const Record* r : live)
+        CHECK(r->envelope.flags() == (r->index <= 3 ? kFlagGap : 0) && r->last_byte != 0 && !r->optional);
+      for (uint32_t packet = 4; packet <= 5; ++packet) {
+        std::vector<const Record*> later = data_of(0, packet);
+        CHECK(later.size() == 45);
+        for (const Record* r : later) CHECK(r->envelope.flags() == kFlagLineB && r->last_byte != 0);
       }
     } else if (name == "lat_fail_replaying") {
       CHECK(p.counts["failed_first_copies"] == 6 && p.counts["reissues"] == 3);
