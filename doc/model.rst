@@ -931,6 +931,9 @@ Scenario                  Envelopes   Contents
                                       between two instruments of one write filter
                                       set, the next packet right behind it, on
                                       channels 0 and 1
+``lat_fail_rotation``     289         a failed copy of 45 entries that update three
+                                      instruments of one write filter set in turn,
+                                      the next packet right behind it
 ``lat_two_first_copies``  188         two first copies at once on channels 0 and
                                       2 and one on channel 1, below the link's
                                       frame rate
@@ -1015,6 +1018,13 @@ make the first copy depend on the guard. The reissue window of packet 2
 opens with the end of B's copy, 2 us or more after the failure, so the
 reissue finds X and Y newer than all its entries. Packet 3 goes first on
 line A, which the reissue then demotes, so packets 4 and 5 come from line B.
+
+``lat_fail_rotation`` follows the same plan with X, Y and Z in 45-entry
+packets, the first X, Y and Z entries of packet 3 coming about 0.9, 1.2
+and 1.4 us after the failure. With line B 0.6 us behind, the reissue window
+of packet 2 would open before the first X entry of packet 3 on either line,
+and the scenario is rejected as depending on the reissue guard, so line B
+is 2.5 us behind.
 
 Traffic in ``reset_sys`` resumes at 320 us. The reset at 285.9 us ends
 8.692 us later, and the source and group registers of the six lines then take

@@ -1092,8 +1092,10 @@ expects what the requirements ask of a correct card: no loss, no duplicate,
 and every live envelope within 700 ns except the exemptions of
 specification 10.2. Each was seen to fail on the RTL before its fix, except
 ``bucket_restores``, ``lane_reset_events``, ``credit_recheck``,
-``lat_restore_behind`` and ``s3_failed_ends``, which passed when written.
-The results of the last CI run are in the README.
+``lat_restore_behind`` and ``s3_failed_ends``, which passed when written,
+and ``lat_fail_rotation``, which fails its latency check on the RTL of both
+``79e891b`` and ``e1e0198`` (README K67). The results of the last CI run
+are in the README.
 
 =========================== ==============================================================
 Scenario                    Case
@@ -1148,6 +1150,10 @@ Scenario                    Case
 ``lat_fail_alternating``    Two instruments alternate in one write filter set, 22 entries
                             a packet. The next packet's first lookups of both walk the 22
                             log entries of a failed copy, on channels 0 and 1.
+``lat_fail_rotation``       Three instruments of one write filter set are updated in turn,
+                            45 entries a packet, so the failed copy logs 45 unmerged
+                            entries in one chain, and the next packet's first X, Y and
+                            Z lookups each walk it.
 ``s3_failed_ends``          Two failed copies end in the reverse order of their verdicts.
 ``event_beside_backlog``    Packet gap events while a 16-slot lane drains a backlog beside
                             wire-rate traffic.
@@ -1414,3 +1420,62 @@ These tests show how the arbiter's slots behave when context 2 is taken
 as an open ring allows. The model does not follow the checker, whose
 drain pauses during replays and depends on the other channels' use of the
 token, nor the decoder's own queue.
+
+15.3 Composite Restores
+-----------------------
+
+Four tests at the end of the sequence unit testbench run failed copies
+that write X, Y and Z in turn, 15 times each, so no write merges and a walk
+meets many entries of its own instrument in one slot (``seq_check``
+datasheet 4.4). Each test counts the restores of an instrument that reach
+the request port between a live key and its lookup, at most two for one
+failed copy, and applies every restore of the slot in request order to the
+failed copy's last value, which must give what one-by-one restores give.
+The tests are listed in the following table.
+
+===================================== ====================================== ==================================
+Test                                  Input                                  Checks
+===================================== ====================================== ==================================
+three instruments in turn in one      a failed copy of 45 entries, X, Y      restores waited for, every live
+filter set                            and Z in set 0x00 with folds 1, 2      verdict and final word, the first
+                                      and 0, three live packets of the       live key within 87 clocks (18 more
+                                      rotation at wire rate, first key 1     behind the failed end)
+                                      to 400 clocks after the failed end
+three instruments in turn in three    as above, X, Y and Z in sets 0x00,     as above, the first live key within
+filter sets                           0x01 and 0x06                          57 clocks
+composite restore split by the other  a failed copy of 12 entries, and a     X reads 102, no restore of X
+context's write                       passing copy on context 1 that         across the other copy's write,
+                                      writes X:102 between its X:101 and     three restores of X after its key
+                                      X:103
+walk after the background has sent    one live key of X 20 to 420 clocks     X reads 100, Y and Z restored to
+some entries                          after the failed end, 41 points        100, two restores of X waited for
+===================================== ====================================== ==================================
+
+The first live key's bounds follow from specification 10.5: 25 clocks for
+an instrument written once, two for each further entry of its fold, one for
+each entry of another fold in its set and four for the second restore. The
+keys queued behind it also wait for the walks ahead of them. No document
+bounds that wait, so their figures are printed only. The results on the
+checker of ``e1e0198`` and, with the same testbench, on the checker of
+``79e891b`` are listed in the following table.
+
+===================================== ====================================== ==================================
+Test                                  ``e1e0198``                            ``79e891b``
+===================================== ====================================== ==================================
+one filter set                        pass, first key 82 to 88 clocks,       7 of 8 rounds fail, up to 15
+                                      queued keys up to 175                  restores waited for, queued keys
+                                                                             up to 168
+three filter sets                     pass, first key 53 to 62 clocks,       14 failures, first key 51 to 81
+                                      queued keys up to 92                   clocks, queued keys up to 142
+split by the other context's write    pass                                   5 failures, four restores of X
+background has sent some entries      pass                                   37 of 41 points fail, up to 15
+                                                                             restores waited for
+``make test-seq``                     1,982 passed, 1 failed (K5)            1,919 passed, 64 failed
+``lat_fail_rotation``                 worst live envelope 2,069.6 ns,        2,009.6 ns, 9 over 700 ns
+                                      10 over 700 ns
+===================================== ====================================== ==================================
+
+The value checks pass on ``79e891b`` too, because one restore per entry is
+exact. A scratch copy of the checker whose composite joins every entry
+fails the split test, and one whose composite keeps its first value before
+fails all four (run record Walk's composite restore).

@@ -551,7 +551,12 @@ A copy that writes more than two instruments in turn gets no merge
 failure then waits as section 5 gives, for a walk of up to 3 + 2E cycles
 for E entries of its set and one controller frame for each further restore
 of its instrument. Three instruments of one set and one fold, written in
-turn by a copy of 45 entries, give a walk of 93 cycles and 15 restores.
+turn by a copy of 45 entries, give a walk of 93 cycles and two restores.
+With three folds the unit testbench measured 82 to 88 cycles from key to
+verdict for the first live key, which walks alone, and up to 175 for the
+third, which waits in the lookup queue for the two walks ahead of it. With
+the three instruments in three sets the figures were 53 to 62 and 92
+(commit ``e413779``, run record Walk's composite restore).
 
 At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
 the stream has no bound of its own. A copy of the unit testbench's stream

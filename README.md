@@ -59,12 +59,12 @@ and the form of the checker's unit testbench, whose results are unchanged.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04`, and the same state counts after the merge rule became a search for the newest entry of the instrument (`45dbcd2`, `runs/model.md`) |
-| Reference model tests | met | 1,857 passed, 0 failed (`make test-model` on `7b79b2e`) |
+| Reference model tests | met | 1,999 passed, 0 failed (`make test-model` on `56880e1`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,731 passed, 9 failed, listed miss K33 (`failing_run`) |
 | Back-end unit testbenches | partly | 44,925 passed, 69 failed, listed misses K5, K62 and K63 |
 | Top-level testbench, short scenarios, against the model | partly | 72 of 73 scenarios pass on `7b79b2e` (`tb/top/run_verilator.sh --jobs 6 ci`); `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_rotation` misses it at 2,069.6 ns (`tb/top/run_verilator.sh lat_fail_rotation` on `56880e1`), K67; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
 | Synthesis and packing | met | 44,498 LUT4, 4,224 CCU2C, 1,481 LUT RAM blocks, 43,027 flops, 173 block RAMs, 65,116 logic cells (77%), single-threaded Yosys; `runs/synth_full.md` S27, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 77%, 173 block RAMs, K8 |
@@ -123,4 +123,4 @@ Each row gives the issue and its reason. The rows that
 | K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
 | K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |
 | K66 | pool unit testbench, backlog drain beside a live head: the test fails a backlog frame only when the frame before it was offered in or after the live descriptor's take clock, so it passes a commit in the clock after the take, which ring manager datasheet 6.4 forbids; the withdraw's term for a data descriptor taken in the clock before is therefore untested (design review Q7); a draining backlog can still have up to three frames ahead of a live envelope, two taken by `link_tx` and one committed (specification 10.3) | commits are not seen at the ports, so an exact check needs the commit clock from a probe |
-| K67 | `lat_fail_rotation` fails its latency check: the first X, Y and Z entries of packet 3 after a failed 45-entry copy that wrote X, Y and Z of one write filter set in turn leave 1,141.6, 1,605.6 and 2,069.6 ns after their last byte, and entries 3 to 9 of the packet follow them in check order (10 of 225 live envelopes over 700 ns, `e413779` with the RTL of `e1e0198`; 2,009.6 ns and 9 over on the RTL of `79e891b`); in the checker unit testbench the same stream gives 82 to 88 clocks from key to verdict for the first live key and up to 175 for the third, against 168 on `79e891b`; every lane matches the model | each of the three lookups walks the whole 45-entry chain of the set (about 60 clocks), and the Y and Z lookups wait in the queue for the walks ahead of them; the composite restore cuts the restores of each walk to two, but the walk, not the restores, sets the time, and each joined entry holds the walk a clock (`seq_check` datasheet 4.4 and 6) |
+| K67 | `lat_fail_rotation` fails its latency check: the first X, Y and Z entries of packet 3 after a failed 45-entry copy that wrote X, Y and Z of one write filter set in turn leave 1,141.6, 1,605.6 and 2,069.6 ns after their last byte, and entries 3 to 9 of the packet follow them in check order (10 of 225 live envelopes over 700 ns on `56880e1`, whose checker is that of `e1e0198`; 2,009.6 ns and 9 over with the checker of `79e891b`); in the checker unit testbench the same stream gives 82 to 88 clocks from key to verdict for the first live key and up to 175 for the third, against 168 on `79e891b`; every lane matches the model | each of the three lookups walks the whole 45-entry chain of the set (about 60 clocks), and the Y and Z lookups wait in the queue for the walks ahead of them; the composite restore cuts the restores of each walk to two, but the walk, not the restores, sets the time, and each joined entry holds the walk a clock (`seq_check` datasheet 4.4 and 6) |
