@@ -521,12 +521,12 @@ their failed ends, which is the known weakness of specification 11.
 ==== ======== ======================================================= ============================================= ======================================
 ID   Severity Failing case                                            Fix                                           Covering test or run
 ==== ======== ======================================================= ============================================= ======================================
-R11  minor    A ``sys_clk`` reset alone resets the checkers, and with None yet. The loss needs either a report from none, derived from specification 8.4
-              them every item in the reissue rings. In                the checker, such as a packet gap event for   and interface 5.2
-              ``fcs_run_alternating`` on all three channels each ring every packet whose items it drops, or a
-              gains about 38 items a failing packet (specification    statement in specification 9, interface 5.2
-              8.4), so after the eighth about 300 entries and ends,   and the model that the ring's packets are
-              some six 44-entry packets a channel, wait for the token lost unreported.
+R11  minor    A ``sys_clk`` reset alone resets the checkers, and with None. Specification 9 and interface 5.2 state none, derived from specification 8.4
+              them every item in the reissue rings. In                the loss, and it is listed as K68. A report   and interface 5.2
+              ``fcs_run_alternating`` on all three channels each ring of the lost packets would need the checker to
+              gains about 38 items a failing packet (specification    tell the arbiter which reissues it dropped.
+              8.4), so after the eighth about 300 entries and ends,
+              some six 44-entry packets a channel, wait for the token
               and take 0.3 to 0.4 ms to drain. A ``SOFT_RESET`` bit 9
               write in that time drops them. The arbiters settled
               these packets when their reissues were queued and freed
@@ -536,10 +536,10 @@ R11  minor    A ``sys_clk`` reset alone resets the checkers, and with None yet. 
               lose only the entries whose verdicts were in flight,
               and the model's optional window covers lookups from 5
               us before the reset.
-R12  minor    Specification 10.5 lists which cases meet 700 ns with   None yet. The composite saves a controller    scratch copy of the unit testbench,
-              no frame ahead, but not an instrument that the failed   frame for every write after the second, but   not kept (one copy writing X 1 to 15
-              copy wrote several times while its writes rotated       the walk cost stays. The case belongs in the  times in a rotation with Y and Z)
-              through three instruments, so that nothing merges. The  table of 10.5 and in the known issues.
+R12  minor    Specification 10.5 lists which cases meet 700 ns with   None. The walk is serial, and the case is     top-level scenario
+              no frame ahead, but not an instrument that the failed   listed as K67 with the scenario that misses.  ``lat_fail_rotation`` (K67), unit
+              copy wrote several times while its writes rotated                                                     tests of the rotation in one set and
+              through three instruments, so that nothing merges. The                                                in three sets
               walk then costs two cycles a further entry and the
               composite one controller frame. A scratch copy of the
               unit testbench on ``e1e0198``, with the lookup 20 to 58
@@ -547,11 +547,11 @@ R12  minor    Specification 10.5 lists which cases meet 700 ns with   None yet. 
               cycles for three writes, 32 to 35 for five and 52 to 55
               for fifteen, which gives up to 720.7, 752.7 and 966.0
               ns.
-R13  minor    No test of the unit testbench walks two entries of one  None yet. The unit testbench needs the broken scratch copy of the unit testbench,
-              instrument, so the composite's join compare is never    chain above and a rotation of three           not kept: 2,046 passed, 0 failed on
-              exercised. A scratch copy of ``seq_check`` that joins   instruments, whose lookups must see the word  ``e1e0198``, 6 failed with the join
-              every later entry whatever its value after passes       that one-by-one restores give.                that ignores the compare
-              ``make test-seq`` exactly as the design does (1,268
+R13  minor    No test of the unit testbench walks two entries of one  Unit tests of a rotation of three instruments ``make test-seq``, 1,982 passed, 1
+              instrument, so the composite's join compare is never    in one set and in three sets, of a chain      failed (K5); a join that ignores its
+              exercised. A scratch copy of ``seq_check`` that joins   broken by the other context, and of a lookup  compare fails 15 checks
+              every later entry whatever its value after passes       during the background replay, each checking
+              ``make test-seq`` exactly as the design does (1,268     the restores against one-by-one restores.
               passed, 1 failed, K5). A copy whose chain of X is
               broken by the other context's write (X 101, 102, 104
               and 105, with 103 written by the other context) then

@@ -1326,6 +1326,14 @@ two instruments alternating in one set, 22 writes merged    30        128.0     
 into two entries                                                                699.3       859.3
 crowded set: 45 entries in one set and one fold             117       1,056.0   1,580.7 to  1,740.7 to
                                                                                 1,627.3     1,787.3
+rotation of three instruments of one set, 45 writes, first  88        746.7     1,271.3 to  1,431.3 to
+lookup                                                                          1,318.0     1,478.0
+the same, third lookup, behind two walks                    175       1,674.7   2,199.3 to  2,359.3 to
+                                                                                2,246.0     2,406.0
+rotation of three instruments in three sets, 45 writes,     62        469.3     994.0 to    1,154.0 to
+first lookup                                                                    1,040.7     1,200.7
+the same, a later lookup behind other walks                 92        789.3     1,314.0 to  1,474.0 to
+                                                                                1,360.7     1,520.7
 =========================================================== ========= ========= =========== ===========
 
 A failed end's barrier adds up to 18 cycles (192 ns) to any row when the
@@ -1335,11 +1343,11 @@ the barrier then gives 791.3 to 838.0 ns with no frame ahead. Each further
 entry of the lookup's set in the failed copy adds one cycle (10.7 ns) when
 the fold ``inst[3:0] ^ inst[7:4]`` of its instrument differs from the
 lookup's and two (21.3 ns) otherwise, each further failed copy not yet
-replayed about three (32 ns), and each further restore of its instrument one
-controller frame (40 ns). With no frame ahead, the walk, the paired restore,
+replayed about three (32 ns), and the second restore of its instrument in a
+failed copy one controller frame (40 ns). With no frame ahead, the walk, the paired restore,
 the two-instrument and eight-instrument sets, the queued copy and the
-alternating pair meet 700 ns, and the own replay, the barrier and the
-crowded set do not. With the full allowance every row exceeds it.
+alternating pair meet 700 ns, and the own replay, the barrier, the
+crowded set and the rotations do not. With the full allowance every row exceeds it.
 
 The alternating pair's ``K`` is the unit testbench's bound for that stream
 (``seq_check`` section 6), which measured 18 to 29 cycles on commits
@@ -1347,7 +1355,11 @@ The alternating pair's ``K`` is the unit testbench's bound for that stream
 section 5 (93 cycles), the restore and the request port (6) and the round
 trip (18), and was not measured. A copy whose writes rotate through more
 than two instruments gets no merge, so every write is an entry, and 45 of
-them in one set and one fold fall in the crowded-set row.
+them in one set and one fold fall in the crowded-set row. A rotation through
+three instruments costs two restores of the instrument per failed copy
+(8.4), but the walk reads every entry of the set, and a lookup queued behind
+the walks of other lookups waits for them as well. The rotation rows were
+measured by the unit testbench on commit ``e413779`` with three folds.
 
 The other key-to-verdict figures were measured with the three checkers and
 ``sram_ctrl`` alone. A table command takes a controller frame ahead of every
