@@ -98,7 +98,7 @@ Each row gives the issue and its reason. The rows that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; a failed copy's writes merge into one entry per instrument only while it alternates between at most two instruments (two held entries per first-copy context), so a copy that rotates through three or more instruments of one set, or writes many distinct instruments of one set, leaves one entry per write; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 1,056 ns for a copy of 45 entries that crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2); `lat_fail_alternating` (499.4 ns), `lat_fail_random` (647.4 ns) and `lat_fail_run_sets` (636.5 ns) meet it, and `lat_fail_rotation`, a rotation of three instruments in one set, misses it (K67) | the walk is exact but serial, a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6), and eight held entries per checker (four per context) made the design unroutable on four seeds (R97 to R100) |
+| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; a failed copy's writes merge into one entry per instrument only while it alternates between at most two instruments (two held entries per first-copy context), so a copy that rotates through three or more instruments of one set, or writes many distinct instruments of one set, leaves one entry per write, and the walk joins the later entries of its instrument into one composite restore, so a lookup waits for two restores per failed copy but reads every entry of its set; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, about 1,056 ns for a copy of 45 entries that crowd one set and one fold, and 469 to 1,675 ns for rotations of three instruments, so the arithmetic shows 700 ns only with few or no frames ahead and no rotation (design review G2 and R12); `lat_fail_alternating` (499.4 ns), `lat_fail_random` (647.4 ns) and `lat_fail_run_sets` (636.5 ns) meet it, and `lat_fail_rotation`, a rotation of three instruments in one set, misses it (K67) | the walk is exact but serial, a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6), and eight held entries per checker (four per context) made the design unroutable on four seeds (R97 to R100) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
 | K27 | `make test-seq-icarus` gave 565 passed and 34 failed on `240e95c` (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; on the checker of `58c7cde` its simulator stopped with a segmentation fault in the wire-rate test of the alternating stream, after the same round-trip failure, so the later tests, the reissue ring tests among them, have not run in Icarus; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the release's full-length runs were not made | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
