@@ -634,10 +634,12 @@ Each decoder has three contexts over one shared datapath that takes one
 4-byte beat a cycle. Contexts 0 and 1 carry first copies, cut-through, so two
 first copies in flight at once (A's N+1 while B's N is still arriving) are
 both decoded as they arrive. Context 2 carries reissues from the standby
-buffer and takes only the cycles that first copies leave, which are at least
-two in three at wire rate. Item starts are at least 32 bytes apart, so a
-context starts a new item at most every eight of its beats, and the
-next-offset recurrence may take several pipelined cycles.
+buffer and takes only the cycles that first copies leave. A first copy at
+wire rate takes at most a beat every three cycles, so these are at least
+two in three beside one first copy and one in three beside two. Item starts
+are at least 32 bytes apart, so a context starts a new item at most every
+eight of its beats, and the next-offset recurrence may take several
+pipelined cycles.
 
 8.3 Sequence checking
 ---------------------
@@ -707,8 +709,16 @@ verdict of the failed copy is back and every restore of its own instrument
 has been sent. It finds those restores by walking its set's chain in every
 failed copy whose barrier has lifted and whose replay has not ended, in the
 order of the failed ends, and compares the whole instrument of each entry.
-The walk sends the unsent entries of its instrument at once, newest first,
-and passes over the others. A lookup is never sent while the checker's
+The walk sends the newest unsent entry of its instrument in each copy at
+once and passes over the other instruments. It joins the older unsent
+entries of its instrument in that copy while each one's value after equals
+the value before of the entry joined last, and sends them as one restore
+from the first one's value after to the last one's value before when the
+copy's walk ends, or when an entry does not join. That composite gives the
+word that restoring the entries one by one, newest first, gives whenever the
+word still holds the newest value after, so a walk sends two restores of its
+instrument per failed copy, one when it wrote the instrument once, and more
+only where another copy's write broke the chain. A lookup is never sent while the checker's
 restore register holds a restore, so a restore of its instrument that the
 background replay sent is always ahead of it. A failed copy gains no
 entries, so once its last unsent entry is sent, by a walk or by the
@@ -723,12 +733,9 @@ counting the restores of walks, and they leave only when no lookup is
 ready. The background reads at least one entry after every lookup that
 walked, so a replay ends in bounded time however many lookups walk its
 copy (``seq_check`` section 5). The SRAM load of three channels replaying
-at once is derived in 10.1, and a 45-entry log takes about 4.8 us. A walk
-sends one restore for each unmerged entry of its instrument in the failed
-copies, up to 9 for a copy of 45 entries whose instruments rotate through
-five, or up to 15 when the other context logs as above and the instrument
-takes every third write of the copy, and these wait in the request FIFO
-ahead of the lookup.
+at once is derived in 10.1, and a 45-entry log takes about 4.8 us. The restores
+of a walk, at most two per failed copy unless a chain breaks, wait in the
+request FIFO ahead of the lookup.
 
 ``sram_ctrl`` takes each channel's requests in order. A restore moves from
 the FIFO head into the channel's restore register, and the requests behind
@@ -804,9 +811,9 @@ runs 400 ns ahead of line B and fails every odd 44-entry packet, and B
 loses one even packet in six, on all three channels. Each loss of B then
 costs the reissue of A's held copy and the repair of A's next odd packet,
 two reissues every 72.9 us, 90 items. At ``k = 3`` the token checks 55 to
-69 entries of the channel in that period, less its replay, so the ring
-gains 21 to 35 items a period and closes after 14 to 23 periods (1.0 to 1.7
-ms), although the
+68 entries of the channel in the 68.1 us that its replay leaves of that
+period, so the ring gains 22 to 35 items a period and closes after 14 to 22
+periods (1.0 to 1.6 ms), although the
 failed first copies are 72.9 us apart. With the demotion kept across B's
 losses the same stream needs one reissue a period and is absorbed.
 
@@ -938,7 +945,9 @@ sys_clk        every register in ``sys_clk`` returns to its reset value, so the
                the time restarts; the MACs' receive copies of the group tables
                are invalid from the reset on, so no frame is accepted until the
                groups are written again; the checkers are reset with it, losing the
-               entries whose verdicts were in flight; the sequence table's
+               entries whose verdicts were in flight and every reissued entry
+               and end in their reissue rings, whose packets the arbiters
+               have already settled, so no event reports them; the sequence table's
                contents survive; the PHYs keep running
 link_clk       the link restarts: queued envelopes and the replay buffer are
                lost, frame numbers and lane counts restart, and training frames
@@ -1317,6 +1326,14 @@ two instruments alternating in one set, 22 writes merged    30        128.0     
 into two entries                                                                699.3       859.3
 crowded set: 45 entries in one set and one fold             117       1,056.0   1,580.7 to  1,740.7 to
                                                                                 1,627.3     1,787.3
+rotation of three instruments of one set, 45 writes, first  88        746.7     1,271.3 to  1,431.3 to
+lookup                                                                          1,318.0     1,478.0
+the same, third lookup, behind two walks                    175       1,674.7   2,199.3 to  2,359.3 to
+                                                                                2,246.0     2,406.0
+rotation of three instruments in three sets, 45 writes,     62        469.3     994.0 to    1,154.0 to
+first lookup                                                                    1,040.7     1,200.7
+the same, a later lookup behind other walks                 92        789.3     1,314.0 to  1,474.0 to
+                                                                                1,360.7     1,520.7
 =========================================================== ========= ========= =========== ===========
 
 A failed end's barrier adds up to 18 cycles (192 ns) to any row when the
@@ -1326,11 +1343,11 @@ the barrier then gives 791.3 to 838.0 ns with no frame ahead. Each further
 entry of the lookup's set in the failed copy adds one cycle (10.7 ns) when
 the fold ``inst[3:0] ^ inst[7:4]`` of its instrument differs from the
 lookup's and two (21.3 ns) otherwise, each further failed copy not yet
-replayed about three (32 ns), and each further restore of its instrument one
-controller frame (40 ns). With no frame ahead, the walk, the paired restore,
+replayed about three (32 ns), and the second restore of its instrument in a
+failed copy one controller frame (40 ns). With no frame ahead, the walk, the paired restore,
 the two-instrument and eight-instrument sets, the queued copy and the
-alternating pair meet 700 ns, and the own replay, the barrier and the
-crowded set do not. With the full allowance every row exceeds it.
+alternating pair meet 700 ns, and the own replay, the barrier, the
+crowded set and the rotations do not. With the full allowance every row exceeds it.
 
 The alternating pair's ``K`` is the unit testbench's bound for that stream
 (``seq_check`` section 6), which measured 18 to 29 cycles on commits
@@ -1338,7 +1355,11 @@ The alternating pair's ``K`` is the unit testbench's bound for that stream
 section 5 (93 cycles), the restore and the request port (6) and the round
 trip (18), and was not measured. A copy whose writes rotate through more
 than two instruments gets no merge, so every write is an entry, and 45 of
-them in one set and one fold fall in the crowded-set row.
+them in one set and one fold fall in the crowded-set row. A rotation through
+three instruments costs two restores of the instrument per failed copy
+(8.4), but the walk reads every entry of the set, and a lookup queued behind
+the walks of other lookups waits for them as well. The rotation rows were
+measured by the unit testbench on commit ``e413779`` with three folds.
 
 The other key-to-verdict figures were measured with the three checkers and
 ``sram_ctrl`` alone. A table command takes a controller frame ahead of every

@@ -317,6 +317,19 @@ therefore reads at least one entry between two walking lookups, so a
 stream of lookups that walk the slot cannot hold its replay open. The walk and the background send the entries of one instrument
 in one slot newest first, and the slots in the order of their failed ends.
 
+A walk sends the first unsent entry of its instrument in a slot as a
+restore of its own, as the background does. It joins every later one in a
+composite: the first joined entry sets the composite's value after and value
+before, and each further entry whose value after equals the composite's
+value before moves the value before to its own. An entry that does not join
+sends the composite and starts a new one. A joined entry is registered for a
+cycle before the compare, because the block RAM's clock-to-out leaves no
+time for it. When the slot's chain ends, the composite is sent before any
+other pick, so neither the background nor the walk of the next slot can
+send an older entry of the instrument ahead of it, and the lookup waits for
+it as for any restore. Every joined entry sets its sent mark as a sent
+entry does.
+
 Every entry sent, by the background or by a walk, sets a sent mark in bit
 71 of its row 2i. Both read the mark with the row and pass over a marked
 entry. The mark is written back into the log with the rest of the row, in
@@ -367,11 +380,14 @@ token that is held while a restore or a failed end waits is returned at once
 with ``tok_free``, so that another channel can reissue during the replay.
 
 ``reissue_go`` is registered, and is high in the cycle after one in which
-fewer than 480 of the ring's 496 rows were in use. The decoder keeps up to 16
-reissue beats after ``reissue_go`` falls, which can still bring about five
-entries and ends, and the 16 rows held back cover them. A reissue is
-therefore decoded in the cycles that first copies leave, also while the
-checker replays a failed copy, and its items wait in the ring for the token.
+fewer than 480 of the ring's 496 rows were in use. The decoder issues no
+context-2 beat while ``reissue_go`` is low (``decoder`` section 3), so once
+it falls, items arrive only from beats issued before, for at most five
+cycles. The items that arrive after the 480th are then at most an entry and
+the end that follows it, because the entries of a packet are at least eight
+beats apart, and the 16 rows held back cover them. A reissue is therefore decoded in the cycles that first copies leave,
+also while the checker replays a failed copy, and its items wait in the ring
+for the token.
 A context-2 item that finds the ring full is lost and raises statistic 9.
 
 5. Sizes
@@ -533,9 +549,15 @@ replay ends 15 to 24 cycles after the failed end, for first keys 1 to
 A copy that writes more than two instruments in turn gets no merge
 (decision 8), and each of its writes adds an entry. A lookup after its
 failure then waits as section 5 gives, for a walk of up to 3 + 2E cycles
-for E entries of its set and one controller frame for each further restore
-of its instrument. Three instruments of one set and one fold, written in
-turn by a copy of 45 entries, give a walk of 93 cycles and 15 restores.
+for E entries of its set and one controller frame for the second restore of
+its instrument, because the walk joins the later entries of its instrument
+into one composite (section 4.4). Three instruments of one set and one
+fold, written in turn by a copy of 45 entries, give a walk of 93 cycles and
+two restores. With three folds the unit testbench measured 82 to 88 cycles
+from key to verdict for the first live key, which walks alone, and up to
+175 for the third, which waits in the lookup queue for the two walks ahead
+of it. With the three instruments in three sets the figures were 53 to 62
+and 92 (commit ``e413779``, run record Walk's composite restore).
 
 At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
 the stream has no bound of its own. A copy of the unit testbench's stream
