@@ -807,10 +807,12 @@ module seq_check (
     // to the oldest value before, so a lookup waits for at most two
     // controller frames per failed copy, not one per write. A joined entry
     // is registered before the compare, because the block RAM's
-    // clock-to-out leaves no time for it, and the next walk entry waits for
-    // that cycle. The composite leaves before any other pick, so the
-    // background never sends an older entry of the instrument ahead of it,
-    // and it takes the head lookup's instrument, which cannot change first.
+    // clock-to-out leaves no time for it. Every entry sent sets a sent mark,
+    // which holds the next one until it is written, so a join is settled
+    // before the next entry and a split finds the restore register free. The composite leaves before
+    // any other pick, so the background never sends an older entry of the
+    // instrument ahead of it, and it takes the head lookup's instrument,
+    // which cannot change first.
     reg         walk_sent;
     reg         join_valid;
     reg  [32:0] join_after;
@@ -845,7 +847,7 @@ module seq_check (
     // free whether or not it is sent, which keeps the instrument compare off
     // the walk's next state.
     wire        in_assemble  = restore_state == RS_ASSEMBLE;
-    wire        walk_stall   = restore_hold_valid || mark_valid || join_valid;
+    wire        walk_stall   = restore_hold_valid || mark_valid;
     wire        entry_match  = entry_inst == walk_inst;
     wire        entry_skip   = entry_marked || (fetch_walk && !entry_match);
     wire        restore_emit = in_assemble && !entry_skip && !walk_stall &&

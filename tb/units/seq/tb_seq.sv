@@ -268,6 +268,13 @@ module tb_seq;
     return slot;
   endfunction
 
+  // joined walk entries, read in the checkers
+  int joins_seen = 0;
+  always @(posedge decode_clk)
+    if (!check_decode_rst &&
+        (lane[0].u_check.join_valid || lane[1].u_check.join_valid || lane[2].u_check.join_valid))
+      joins_seen++;
+
   always @(posedge decode_clk) begin
     decode_cycle++;
     for (int c = 0; c < 3; c++) begin
@@ -2843,6 +2850,7 @@ module tb_seq;
     check(verdicts_refused == 0, $sformatf("verdict FIFO never full when a verdict is written (%0d refused)",
                                            verdicts_refused));
     check(read_after_write == 0, $sformatf("no read in the clock after a write (%0d seen)", read_after_write));
+    check(joins_seen > 0, $sformatf("walk entries joined into a composite (%0d seen)", joins_seen));
     $display("INFO [end] %0d SRAM reads, %0d writes", sram_reads, sram_writes);
     $display("%0d passed, %0d failed", passed, failed);
     if (failed != 0) $fatal(1, "seq unit test failed");
