@@ -1497,14 +1497,18 @@ module seq_check (
                 comp_valid <= 1'b0;
             end
 
-            if (entry_emit) begin
+            // The empty register loads in every cycle, because every restore
+            // finds it empty. A composite can only leave in a pick or in
+            // the cycle after a joined entry, when no entry is sent.
+            if (!restore_hold_valid) begin
+                if (join_valid || in_pick)
+                    restore_hold <= {comp_after, comp_before, walk_inst, 1'b1, 1'b0, OP_RESTORE};
+                else
+                    restore_hold <= {restore_after, log_rdata[70:51], log_rdata[32:0], log_rdata[50:33],
+                                     1'b1, 1'b0, OP_RESTORE};
+            end
+            if (hold_load) begin
                 restore_hold_valid <= 1'b1;
-                restore_hold <= {restore_after, log_rdata[70:51], log_rdata[32:0], log_rdata[50:33],
-                                 1'b1, 1'b0, OP_RESTORE};
-                stat[7] <= 1'b1;
-            end else if (comp_split || comp_flush) begin
-                restore_hold_valid <= 1'b1;
-                restore_hold <= {comp_after, comp_before, walk_inst, 1'b1, 1'b0, OP_RESTORE};
                 stat[7] <= 1'b1;
             end else if (hold_taken) begin
                 restore_hold_valid <= 1'b0;
