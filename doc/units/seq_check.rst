@@ -431,14 +431,14 @@ first copies no longer holds the arbiter's standby slots for the time that
 their checking takes.
 
 The resources of one instance are listed in the following table, from the
-out-of-context run of commit 58c7cde.
+out-of-context run of commit fbfcb0b.
 
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        2,168   placed, of 1,480 LUT4, 150 carry cells and 45 LUT RAM blocks
-Flip-flops       1,306   marks, queue pointers, held log entries, request and output
-                         registers
+LUT sites        2,305   placed, of 1,617 LUT4, 150 carry cells and 45 LUT RAM blocks
+Flip-flops       1,454   marks, queue pointers, held log entries, the walk's composite,
+                         request and output registers
 DP16KD           17      12 for buffer bits 431 to 0 and the reissue ring, 2 for the
                          undo logs (512 x 72), 1 for the write filter and chain heads
                          (1,024 x 18), 2 for the ring's keys (512 x 54)
@@ -452,7 +452,7 @@ The buffers take twelve block RAMs because a whole 434-bit item is written in
 one cycle and a DP16KD takes at most 36 bits a cycle. They replace 109 LUT RAM
 blocks (654 LUT sites). The three checkers so use 51 DP16KD against the
 budget's 6, and the whole design 179 of the device's 208 against the
-requirements' 137. The unit is 568 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
+requirements' 137. The unit is 705 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
 RAM because they share the filter's block RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.

@@ -49,10 +49,9 @@ full-length runs).
 
 The figures below come from the CI run on a clean clone of commit `bac1e49`
 (10 passed, 0 failed, 10.5 minutes, empty HOME), or from the run record
-named. Synthesis S28 and place and route
-R105 to R108 are of the netlist of commit `58c7cde`, whose RTL is that of
-the tree; the later commits add tests, the reference model's slot window
-and documents.
+named. Synthesis S30 and place and route
+R113 to R116 are of the netlist of commit `57ff4ba`, whose RTL is that of
+the tree.
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -67,18 +66,18 @@ and documents.
 | Top-level testbench, short scenarios, against the model | partly | 72 of 74 scenarios pass; `lat_stacked` and `lat_fail_rotation` miss their latency checks, listed misses K61 and K67; every scenario matches the model in every field and order, `fcs_run_alternating` and `fcs_run_beside` (eight failing first copies in a row on three or two channels) among them |
 | 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_rotation` misses it at 2,069.6 ns, K67; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
-| Synthesis and packing | met | 44,646 LUT4, 4,297 CCU2C, 1,493 LUT RAM blocks, 43,189 flops, 179 block RAMs, 65,538 logic cells (78%), single-threaded Yosys; `runs/synth_full.md` S28, the same figures in the CI run |
+| Synthesis and packing | met | 45,001 LUT4, 4,304 CCU2C, 1,493 LUT RAM blocks, 43,633 flops, 179 block RAMs, 65,911 logic cells (78%), single-threaded Yosys; `runs/synth_full.md` S30, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 78%, 179 block RAMs, K8 |
-| Routing of the whole design | met on one seed of four | S28 routed on seed 2 (R106, router2 474 s); seeds 1, 3 and 4 did not converge (R105, R107, R108), so the committed seed 1 did not route; `runs/pnr_full.md`, placement picture `runs/placement.png` (R106), floorplan `doc/floorplan.rst` |
-| Every clock met after routing, four seeds | not met | R106: `sys_clk` 88.09 MHz against 125, `decode_clk` 71.66 against 93.75, `link_clk` 85.22 against 150, `rx_clk` 87.09 to 119.55 against 125, `return_clk` 147.30 against 150, K9 |
-| Edge clock | met | `link_eclk` loads only gearing pins on R106, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
-| Hold after routing | met on the routed seeds | 0 hold violations on R89 to R91, R93, R101 and R106 |
-| Unit timing out of context, a third above the clock | met except four units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), the arbiter 130.67, 124.98 and 129.87 on seeds 1 to 3 against 125 (`runs/ab_arbiter_ooc.md`), and the checker with its reissue ring 116.36, 129.75 and 124.64 on seeds 1 to 3 against 125 (`runs/seq_check_ooc.md`), K10 |
-| Crossings bounded in routed delays | not met on R106 | one `sys_clk` path into `rx_clk[3]` over its bound on R106 (8.04 ns against 8.00), every other crossing within its bound; every crossing within its bound on R89 and R93, K9 |
+| Routing of the whole design | met on two seeds of four | S30 routed on the committed seed 1 (R113, router2 699 s) and on seed 4 (R116, 469 s); seeds 2 and 3 did not converge (R114, R115); S29 (65,949 logic cells) routed on no seed (R109 to R112); `runs/pnr_full.md`, placement picture `runs/placement.png` (R113), floorplan `doc/floorplan.rst` |
+| Every clock met after routing, four seeds | not met | R113 (committed seed): `sys_clk` 75.04 MHz against 125, `decode_clk` 53.77 against 93.75, `link_clk` 77.84 against 150, `rx_clk` 108.06 to 128.30 against 125, `return_clk` 171.26 against 150; R116: 85.47, 71.65, 85.75, 91.12 to 111.94 and 156.15 MHz, K9 |
+| Edge clock | met | `link_eclk` loads only gearing pins on R113 and R116, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
+| Hold after routing | met on the routed seeds | 0 hold violations on R89 to R91, R93, R101, R106, R113 and R116 |
+| Unit timing out of context, a third above the clock | met except four units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), the arbiter 130.67, 124.98 and 129.87 on seeds 1 to 3 against 125 (`runs/ab_arbiter_ooc.md`), and the checker 120.67, 126.25 and 127.19 on seeds 1 to 3 against 125 (`runs/seq_check_ooc.md`), K10 |
+| Crossings bounded in routed delays | met on R113, not on R116 | every crossing within its bound on the committed seed (R113, `scripts/crossings.py`, 35 passed, 0 failed); on R116 the `sys_clk` register that feeds the six lines' table clear synchronizers is over its bound into `rx_clk[3]` and `rx_clk[5]` (8.88 and 9.31 ns against 8.00), K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
 | Line coverage 90% | met | 94.1% of 5,177 RTL lines on the short scenarios, `make coverage` on `79e891b`; lines run, not lines checked, K11 |
 | Netlist smoke test | met on `gap_single` | the single-threaded netlist S28 gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke` on `79e891b`, 1 passed, 0 failed; not in CI, K11 |
-| Bitstream | packs | the configuration of R106 packs with `ecppack --compress` (1.78 MB); not a release, since timing is not met, K9 |
+| Bitstream | packs | the configuration of R113 packs with `ecppack --compress` (1.80 MB); not a release, since timing is not met, K9 |
 
 ## Known issues
 
@@ -88,9 +87,9 @@ Each row gives the issue and its reason. The rows that
 | ID | Issue | Reason |
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
-| K8 | logic cells at 78% of the device (S28) and 179 block RAMs against the customer's 137 | carries (8,432 cells) and LUT RAM with the rest (about 11,900 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (2,168 LUT sites each against 1,600, with two log entries held for merging per first-copy context and the reissue ring) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers and reissue rings in 12 block RAMs each, the ring's keys in two more and their write filters in one more (`runs/synth_full.md`, S22 and S28) |
-| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S28 routed on one seed of four (R106; R105, R107 and R108 did not converge, the committed seed 1 among them), S27 on one (R101), S26 on none (R97 to R100) and S25 on one (R93); `return_clk` misses 150 MHz on R106 by 2.70 MHz; one `sys_clk` path into `rx_clk[3]` is over its bound on R106 (8.04 ns against 8.00) | routing is most of every worst path (R106: 10.96 of 11.36 ns in `sys_clk`, 11.94 of 13.96 in `decode_clk`, 10.51 of 11.73 in `link_clk`, and 9.30 to 10.80 ns from the reset register of three lines' crossing FIFOs in `rx_clk`); the pool read enable and address copies lifted `link_clk` from 71.14 MHz (R89) to 98.38 (R101); router2's overuse sits in the middle of the device (envelope buffer, decoder, packers), and the 841 logic cells of S26 over S25 were enough to stop every seed converging; three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
-| K10 | the ring manager closes 131.77 and 132.75 MHz out of context on seeds 1 and 2 against 200 (clock 150), and 122.03 to 133.69 MHz on seeds 1 to 8 (`332b671`); `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter 124.98 MHz on seed 2 against 125 (130.67 and 129.87 on seeds 1 and 3, `12d17b1`); the checker with its reissue ring 116.36 and 124.64 MHz on seeds 1 and 3 against 125 (129.75 on seed 2, `58c7cde`) | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18, 20 and 21); the arbiter's seed 2 path (a line's lost word into a context's status enable) and its header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); the checker's seed 1 and 3 paths run through the walk's end into the background turn, nine LUT levels (`runs/seq_check_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
+| K8 | logic cells at 78% of the device (S30) and 179 block RAMs against the customer's 137 | carries (8,608 cells) and LUT RAM with the rest (about 12,300 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (about 9,300 logic cells, of them 6,092 LUT4 and 902 carry cells, after its event rule beyond 16 held; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (2,305 LUT sites each against 1,600, with two log entries held for merging per first-copy context, the reissue ring and the walk's composite restore) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers and reissue rings in 12 block RAMs each, the ring's keys in two more and their write filters in one more (`runs/synth_full.md`, S22 and S28) |
+| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S30 routed on two seeds of four (R113, the committed seed, and R116), S29 on none (R109 to R112), S28 on one (R106), S27 on one (R101), S26 on none (R97 to R100) and S25 on one (R93); on R116 one `sys_clk` register, which Yosys shares among the six lines' table clear synchronizers, is over its bound into `rx_clk[3]` and `rx_clk[5]` (8.88 and 9.31 ns against 8.00) | routing is most of every worst path (R113: 17.28 of 18.60 ns in `decode_clk`, from channel 0's checker into the write address of its item block RAMs, 11.85 of 13.33 in `sys_clk`, 12.13 of 12.85 in `link_clk`; R116: 10.77 of 11.71 ns in `sys_clk`, from the reset register into a line's table crossing); the pool read enable and address copies lifted `link_clk` from 71.14 MHz (R89) to 98.38 (R101); router2's overuse sits in the middle of the device (envelope buffer, decoder, packers), and the 841 logic cells of S26 over S25 were enough to stop every seed converging; three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
+| K10 | the ring manager closes 131.77 and 132.75 MHz out of context on seeds 1 and 2 against 200 (clock 150), and 122.03 to 133.69 MHz on seeds 1 to 8 (`332b671`); `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter 124.98 MHz on seed 2 against 125 (130.67 and 129.87 on seeds 1 and 3, `12d17b1`); the checker 120.67 MHz on seed 1 against 125 (126.25 and 127.19 on seeds 2 and 3, `fbfcb0b`) | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18, 20 and 21); the arbiter's seed 2 path (a line's lost word into a context's status enable) and its header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); the checker's seed 1 path runs through the merge decision into the log write, 6.27 of 8.28 ns routing (`runs/seq_check_ooc.md`); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |
 | K13 | a corrupted first copy beside the real copy of the same entries makes the real entries late and the next entry of each instrument carry a gap flag | the undo restores the value before both copies; scenario `corrupt_overlap` |

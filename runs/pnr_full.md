@@ -2,14 +2,15 @@
 
 ## Result
 
-The product routes, but not on every seed. The latest netlist, S28
-(`runs/synth_full.md`, 65,538 logic cells, 78%, single-threaded Yosys),
-routed on seed 2 of four with the committed flow (`--placer static`,
-router2 with a 16-tile bounding-box margin, R106), and seeds 1, 3 and 4
-did not converge (R105, R107, R108). Timing is far from closure: on R106
-`sys_clk` reaches 88.09 MHz against 125, `decode_clk` 71.66 against 93.75
-and `link_clk` 85.22 against 150, and the best of any run remain R84's
-105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz. No hold violation was reported on any routed seed. Earlier
+The product routes, but not on every seed. The latest netlist, S30
+(`runs/synth_full.md`, 65,911 logic cells, 78%, single-threaded Yosys),
+routed on the committed seed 1 and on seed 4 of four with the committed
+flow (`--placer static`, router2 with a 16-tile bounding-box margin, R113
+and R116), and seeds 2 and 3 did not converge (R114, R115). Timing is far
+from closure: on R113 `sys_clk` reaches 75.04 MHz against 125,
+`decode_clk` 53.77 against 93.75 and `link_clk` 77.84 against 150, and on
+R116 85.47, 71.65 and 85.75 MHz. The best of any run remain R84's 105.90
+MHz in `sys_clk` and R76's 79.23 and 105.81 MHz. No hold violation was reported on any routed seed. Earlier
 netlists (R1 to R59, up to 88% fill) did not route, apart from the
 diagnostic R43.
 
@@ -509,8 +510,8 @@ misses 150 MHz for the first time, by 2.70 MHz, on a path from
 bound is a `sys_clk` path into `rx_clk[3]` (8.04 ns against 8.00), and the
 `sys_clk` path into the `return_clk` statistics synchronizer that was over
 on R101 is within its bound. The configuration of R106 packs with
-`ecppack --compress` (1.78 MB), and the placement picture is now
-`runs/placement.png` (R106).
+`ecppack --compress` (1.78 MB), and the placement picture was then of
+R106.
 
     R106 ERROR: Max frequency for clock        '$glbnet$link_clk': 85.22 MHz (FAIL at 150.01 MHz)
     R106 ERROR: Max frequency for clock      '$glbnet$decode_clk': 71.66 MHz (FAIL at 93.76 MHz)
@@ -520,6 +521,50 @@ on R101 is within its bound. The configuration of R106 packs with
 The committed seed 1 did not converge on S28, which routed on one seed of
 four, as S25 and S27 did. The fill rose from 77% to 78% (422 logic cells),
 less than the 821 cells by which S26 stopped every seed.
+
+## Routing of S29 and S30 (R109 to R116)
+
+S29 is S28 with the walk's composite restore in each checker (411 logic
+cells more), and S30 the same with the join stall and the restore
+register's enable taken off the walk's paths (38 cells fewer). Each ran
+with the committed flow on four seeds side by side. The outcomes are
+listed in the following table.
+
+| Run | Netlist, seed | Outcome | sys_clk | decode_clk | link_clk | rx_clk worst | return_clk | hold | crossings over bound |
+|---|---|---|---|---|---|---|---|---|---|
+| R109 | S29, 1 | overuse down to 710 wires at pass 24, 2,931 at pass 45; stopped | | | | | | | |
+| R110 | S29, 2 | overuse down to 735 at pass 27, 3,186 at pass 44; stopped | | | | | | | |
+| R111 | S29, 3 | 5,143 at pass 15, 5,903 at pass 18; stopped with R109 and R110 | | | | | | | |
+| R112 | S29, 4 | 7,025 at pass 13; stopped with R109 and R110 | | | | | | | |
+| R113 | S30, 1 | routed, router2 699 s | 75.04 | 53.77 | 77.84 | 108.06 | 171.26 | 0 | 0 |
+| R114 | S30, 2 | overuse down to 2,961 at pass 15, 4,313 at pass 24; stopped | | | | | | | |
+| R115 | S30, 3 | overuse down to 42 at pass 94, 537 at pass 178; stopped | | | | | | | |
+| R116 | S30, 4 | routed, router2 469 s | 85.47 | 71.65 | 85.75 | 91.12 | 156.15 | 0 | 2 |
+
+On R113 the worst `decode_clk` path runs from channel 0's checker
+`item_side` to the write address of one of its twelve item block RAMs,
+17.28 of 18.60 ns routing, so those block RAMs were placed far apart; the
+write address is nine bits wide since the reissue ring. The worst
+`link_clk` path is a pool block RAM's output into the envelope buffer's
+read register (12.13 ns routing), and the worst `sys_clk` path runs from
+the register block's request address into the soft reset logic (11.85 ns
+routing). On R116 the worst `sys_clk` path runs from the `sys_clk` reset
+register into line 3's group-table crossing (10.77 ns routing), because
+the reset also gates the crossing's ready, and the two crossings over
+their bound are the same register into line 3's and line 5's table clear
+synchronizers (8.88 and 9.31 ns against 8.00), because Yosys shares one
+source register among the six lines. Every crossing is within its bound on
+R113. The configuration of R113 packs with `ecppack --compress` (1.80 MB),
+and the placement picture `runs/placement.png` is now of R113.
+
+    R113 ERROR: Max frequency for clock        '$glbnet$link_clk': 77.84 MHz (FAIL at 150.01 MHz)
+    R113 ERROR: Max frequency for clock      '$glbnet$decode_clk': 53.77 MHz (FAIL at 93.76 MHz)
+    R113 ERROR: Max frequency for clock         '$glbnet$sys_clk': 75.04 MHz (FAIL at 125.00 MHz)
+    R116 $glbnet$sys_clk              rx_clk[5]                         9.31      8.00 OVER
+
+S29 routed on no seed, as S26 (65,936 cells) did not, and S30, 38 cells
+smaller, routed on two. The fill of 78% sits at the edge of what router2
+converges on with this flow.
 
 ## Next
 
@@ -534,10 +579,10 @@ above S27, routed on none.
 
 ## Open
 
-Every core clock misses its target on every routed seed. On S28 the only
-routed seed (R106) misses `sys_clk` by 30%, `decode_clk` by 24% and
-`link_clk` by 43%, all six `rx_clk` domains miss 125 MHz and `return_clk`
-misses 150 MHz by 2%. The committed seed 1 did not converge. The fill is
-78% of the logic cells (65,538) with 179 of 208 block RAMs. Three placement
+Every core clock misses its target on every routed seed. On S30 the
+committed seed (R113) misses `sys_clk` by 40%, `decode_clk` by 43% and
+`link_clk` by 48%, and four `rx_clk` domains miss 125 MHz; `return_clk`
+meets 150 MHz. The fill is 78% of the logic cells (65,911) with 179 of 208
+block RAMs. Three placement
 methods (R64 to R66) and the RTL rounds of S18 to S27 have been tried
 against the spread of the units.

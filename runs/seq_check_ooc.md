@@ -1009,3 +1009,35 @@ none of them, and the same path was the worst of the slot release round at
 131.54 MHz, so the loss on seed 1 comes from the placement of a larger
 unit. The 9-bit ring counters add the 25 carry cells. Not run: seed 4 and
 hold.
+
+## Composite restore of a walk
+
+The walk joins the later entries of its instrument in a slot into one
+composite restore. Its first forms (e1e0198, 22f3798) made the next walk
+entry wait for the join compare, and seed 3 of 22f3798 ran from
+`entry_link_valid` through that stall and `entry_take` into the log read
+address (111.10 MHz). The
+stall was not needed, because every sent entry's mark already holds the
+next one (405a2d9). Seed 1 then ran from `restore_gap` through
+`restore_emit` into the enable of the 88-bit restore register, which the
+register now takes from its valid flag alone (fbfcb0b). The unit was
+placed on each form with the commands of the first section.
+
+| Figure | Reissue ring (58c7cde) | Composite (e1e0198) | Composite, final (fbfcb0b) |
+|---|---|---|---|
+| LUT4 / CCU2C (synthesis) | 1,480 / 150 | 1,621 / 150 | 1,617 / 150 |
+| TRELLIS_FF | 1,306 | 1,490 | 1,454 |
+| TRELLIS_COMB (placed) | 2,168 | 2,309 | 2,305 |
+| Fmax seed 1 / 2 / 3 (MHz) | 116.36 / 129.75 / 124.64 | 129.87 / 122.49 / 127.24 | 120.67 / 126.25 / 127.19 |
+
+```
+ERROR: Max frequency for clock 'clk': 120.67 MHz (FAIL at 125.00 MHz)   (seed 1)
+Info: Max frequency for clock 'clk': 126.25 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: Max frequency for clock 'clk': 127.19 MHz (PASS at 125.00 MHz)    (seed 3)
+```
+
+Seed 1 of the final form misses 125 MHz on the path that missed on
+`f44eaa9`, from `taken_info` through the merge decision into the log
+write, 6.27 of 8.28 ns routing. The form of `22f3798`, which takes the
+composite's instrument from the head lookup, gave 126.95, 116.74 and 111.10
+MHz, and `405a2d9` 122.77, 125.42 and 120.29 MHz. Not run: seed 4 and hold.

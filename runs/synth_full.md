@@ -36,6 +36,8 @@ The figures below are from `scripts/report.py`.
 | S26 | 411b86b, S25 with the held merge entries banked per first-copy context (eight per checker), single-threaded Yosys in the CI run, the netlist of R97 to R100 | about 6 min | 45,308 | 4,229 | 1,481 | 43,864 | 173 | 65,936 (78%) |
 | S27 | 17fd33b, S25 with two held merge entries per first-copy context (four per checker), single-threaded Yosys in the CI run, the netlist of R101 to R104 | about 6 min | 44,498 | 4,224 | 1,481 | 43,027 | 173 | 65,116 (77%) |
 | S28 | 58c7cde, S27 with the checker's reissue ring (496 rows in the item block RAMs, two block RAMs for its keys), single-threaded Yosys, the netlist of R105 to R108; the CI run of 79e891b gave the same figures | about 6 min | 44,646 | 4,297 | 1,493 | 43,189 | 179 | 65,538 (78%) |
+| S29 | 17e5f02, S28 with the walk's composite restore in each checker, single-threaded Yosys, the netlist of R109 to R112 | about 6 min | 45,039 | 4,304 | 1,493 | 43,633 | 179 | 65,949 (78%) |
+| S30 | 57ff4ba (RTL of fbfcb0b), S29 without the join stall and with the restore register's enable on its valid flag alone, single-threaded Yosys, the netlist of R113 to R116 | about 6 min | 45,001 | 4,304 | 1,493 | 43,633 | 179 | 65,911 (78%) |
 
 ## Causes and fixes
 
@@ -136,6 +138,11 @@ ring's keys), 422 logic cells in all, against 41 LUT4, 25 carry cells and
 55 flops out of context (`runs/seq_check_ooc.md`). The ring's data take the
 unused rows of the twelve item block RAMs of each checker, so 179 of the
 device's 208 block RAMs are used.
+
+S29 adds the walk's composite restore to S28, 393 LUT4 and 444 flops, close
+to three times the 137 LUT4 and 148 flops of one checker out of context,
+and 411 logic cells. S30 takes the join stall off the walk's next read and
+the send decision off the restore register's enable, 38 LUT4 fewer.
 
 ## Open
 
