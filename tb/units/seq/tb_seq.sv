@@ -1292,16 +1292,21 @@ module tb_seq;
   localparam int ALTERNATE_SPACING = 24;
   localparam int ALTERNATE_GAP = 18;
 
-  // Failed copy N, context 0 on line A, writing x and y in turn from 101
-  task automatic place_alternating_failed(input int x, input int y, input int packet,
-                                          output int start_slot, output int end_slot);
+  function automatic int turn_inst(input int x, input int y, input int z, input int ways, input int k);
+    return (k % ways == 0) ? x : (k % ways == 1) ? y : z;
+  endfunction
+
+  // Failed copy N, context 0 on line A, length writes of x, y and z (ways of
+  // them) in turn from 101
+  task automatic place_turns_failed(input int x, input int y, input int z, input int ways, input int length,
+                                    input int packet, output int start_slot, output int end_slot);
     int key_slot, entry_slot;
     logic [31:0] instrument;
     logic [31:0] seq_number;
     start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
-    for (int k = 0; k < ALTERNATE_LENGTH; k++) begin
-      instrument = (k % 2 == 0) ? x : y;
-      seq_number = 101 + k / 2;
+    for (int k = 0; k < length; k++) begin
+      instrument = turn_inst(x, y, z, ways, k);
+      seq_number = 101 + k / ways;
       key_slot = place(0, start_slot + 1 + ALTERNATE_SPACING * k, 2'd0, 3'd2,
                        key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
       entry_slot = place(0, key_slot + ALTERNATE_GAP, 2'd0, 3'd3,
@@ -1312,10 +1317,13 @@ module tb_seq;
     end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
   endtask
 
-  // Packets N+1 to N+count, context 1 on line B at wire rate, the first key
-  // at first_key and each packet's numbers first_seq plus 11 per packet
-  task automatic place_alternating_live(input int x, input int y, input int packet, input int count,
-                                        input int end_slot, input int first_key, input int first_seq);
+  // Packets N+1 to N+count, context 1 on line B at wire rate, length entries
+  // each, the first key at first_key and every instrument's numbers
+  // continuing from first_seq. The first start goes ahead of end_slot when
+  // the key would otherwise come too close behind it.
+  task automatic place_turns_live(input int x, input int y, input int z, input int ways, input int length,
+                                  input int packet, input int count, input int end_slot, input int first_key,
+                                  input int first_seq);
     int key_slot, entry_slot;
     logic [31:0] instrument;
     logic [31:0] seq_number;
@@ -1323,9 +1331,9 @@ module tb_seq;
     for (int p = 1; p <= count; p++) begin
       void'(place(0, (p == 1 && key_slot - 3 <= end_slot) ? end_slot - 3 : key_slot - 3, 2'd1, 3'd1,
                   start_item(packet + p, 1'b1)));
-      for (int k = 0; k < ALTERNATE_LENGTH; k++) begin
-        instrument = (k % 2 == 0) ? x : y;
-        seq_number = first_seq + (ALTERNATE_LENGTH / 2) * (p - 1) + k / 2;
+      for (int k = 0; k < length; k++) begin
+        instrument = turn_inst(x, y, z, ways, k);
+        seq_number = first_seq + (length / ways) * (p - 1) + k / ways;
         key_slot = place(0, key_slot, 2'd1, 3'd2,
                          key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
         entry_slot = place(0, key_slot + ALTERNATE_GAP, 2'd1, 3'd3,
@@ -1336,6 +1344,16 @@ module tb_seq;
       end
       void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
     end
+  endtask
+
+  task automatic place_alternating_failed(input int x, input int y, input int packet,
+                                          output int start_slot, output int end_slot);
+    place_turns_failed(x, y, y, 2, ALTERNATE_LENGTH, packet, start_slot, end_slot);
+  endtask
+
+  task automatic place_alternating_live(input int x, input int y, input int packet, input int count,
+                                        input int end_slot, input int first_key, input int first_seq);
+    place_turns_live(x, y, y, 2, ALTERNATE_LENGTH, packet, count, end_slot, first_key, first_seq);
   endtask
 
   // X = 0x00101 and Y = 0x00202 share filter set 0x00 with folds 1 and 2.
@@ -2415,52 +2433,18 @@ module tb_seq;
   localparam int ROTATION_GAP     = 18;
 
   function automatic int rotation_inst(input int x, input int y, input int z, input int k);
-    return (k % 3 == 0) ? x : (k % 3 == 1) ? y : z;
+    return turn_inst(x, y, z, 3, k);
   endfunction
 
-  // Failed copy N, context 0 on line A, writing x, y and z in turn from 101
   task automatic place_rotation_failed(input int x, input int y, input int z, input int packet,
                                        output int end_slot);
-    int start_slot, key_slot, entry_slot;
-    logic [31:0] instrument;
-    logic [31:0] seq_number;
-    start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
-    for (int k = 0; k < ROTATION_LENGTH; k++) begin
-      instrument = rotation_inst(x, y, z, k);
-      seq_number = 101 + k / 3;
-      key_slot = place(0, start_slot + 1 + ROTATION_SPACING * k, 2'd0, 3'd2,
-                       key_item(packet, 1'b0, instrument, seq_number, entry_serial, 1'b0));
-      entry_slot = place(0, key_slot + ROTATION_GAP, 2'd0, 3'd3,
-                         entry_item(packet, 1'b0, instrument, seq_number, entry_serial));
-      serial_chan[entry_serial] = 0;
-      entry_serial++;
-    end
-    end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+    int start_slot;
+    place_turns_failed(x, y, z, 3, ROTATION_LENGTH, packet, start_slot, end_slot);
   endtask
 
-  // Packets N+1 to N+count, context 1 on line B at wire rate, length entries
-  // each, continuing every instrument's numbers from first_seq
   task automatic place_rotation_live(input int x, input int y, input int z, input int packet, input int count,
                                      input int length, input int first_key, input int first_seq);
-    int key_slot, entry_slot;
-    logic [31:0] instrument;
-    logic [31:0] seq_number;
-    key_slot = first_key;
-    for (int p = 1; p <= count; p++) begin
-      void'(place(0, key_slot - 3, 2'd1, 3'd1, start_item(packet + p, 1'b1)));
-      for (int k = 0; k < length; k++) begin
-        instrument = rotation_inst(x, y, z, k);
-        seq_number = first_seq + (length / 3) * (p - 1) + k / 3;
-        key_slot = place(0, key_slot, 2'd1, 3'd2,
-                         key_item(packet + p, 1'b1, instrument, seq_number, entry_serial, 1'b0));
-        entry_slot = place(0, key_slot + ROTATION_GAP, 2'd1, 3'd3,
-                           entry_item(packet + p, 1'b1, instrument, seq_number, entry_serial));
-        serial_chan[entry_serial] = 0;
-        entry_serial++;
-        key_slot += ROTATION_SPACING;
-      end
-      void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet + p, 1'b1, 2'd0)));
-    end
+    place_turns_live(x, y, z, 3, length, packet, count, -1, first_key, first_seq);
   endtask
 
   // Clock in which channel 0's last failed end left on the checked stream,
