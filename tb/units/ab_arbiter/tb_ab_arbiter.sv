@@ -1304,17 +1304,12 @@ module tb_ab_arbiter;
   // Six packets back to back at wire rate, each with a first copy that fails
   // and an intact copy 38 cycles (400 ns) behind on the other line. A leads
   // the first, third and fifth and B the others, so each failure moves the
-  // demotion to the failing line. Every reissue waits "wait_us" for the
-  // token, so up to four are queued when the fifth first copy fails.
-  task automatic test_failing_run(input int first, input int wait_us);
+  // demotion to the failing line.
+  task automatic send_failing_run(input int first);
     int base;
     int p;
     int index;
     int lead;
-    fresh($sformatf("failing_run_%0dus", wait_us), 1449);
-    ctx_ready[2] = 1'b0;
-    token_hold = (wait_us * 3000 + 31) / 32;
-
     p = 1139;
     base = cycle + 10;
     index = add_copy(0, first - 1, base, 2'd0, -1, 3);
@@ -1325,6 +1320,15 @@ module tb_ab_arbiter;
       index = add_copy(1 - lead, first + k, base + (k + 1) * p + 38, 2'd0, -1, 3);
     end
     wait_lines();
+  endtask
+
+  // Every reissue waits "wait_us" for the token, so up to four are queued
+  // when the fifth first copy fails.
+  task automatic test_failing_run(input int first, input int wait_us);
+    fresh($sformatf("failing_run_%0dus", wait_us), 1449);
+    ctx_ready[2] = 1'b0;
+    token_hold = (wait_us * 3000 + 31) / 32;
+    send_failing_run(first);
     settle(token_hold + 1000);
     check_each_once(first - 1, 7, 16'b0101_0100, 16'b0010_1010);
     token_hold = 0;
@@ -1336,27 +1340,13 @@ module tb_ab_arbiter;
   // reissue ring allows. The ring checks the 44 entries of a reissue in
   // "wait_us", one every wait_us / 44 us.
   task automatic test_failing_run_ring(input int first, input int wait_us);
-    int base;
-    int p;
-    int index;
-    int lead;
     fresh($sformatf("failing_run_ring_%0dus", wait_us), 1449);
     ring_items = 0;
     ring_items_max = 0;
     ring_credit = 0;
     ring_left.delete();
     ring_wait = (wait_us * 3000 + 16) / 32;
-
-    p = 1139;
-    base = cycle + 10;
-    index = add_copy(0, first - 1, base, 2'd0, -1, 3);
-    index = add_copy(1, first - 1, base + 38, 2'd0, -1, 3);
-    for (int k = 0; k < 6; k++) begin
-      lead = k % 2;
-      index = add_copy(lead, first + k, base + (k + 1) * p, 2'd1, -1, 3);
-      index = add_copy(1 - lead, first + k, base + (k + 1) * p + 38, 2'd0, -1, 3);
-    end
-    wait_lines();
+    send_failing_run(first);
     settle(1000);
     check_each_once(first - 1, 7, 16'b0101_0100, 16'b0010_1010);
     $display("INFO [%s] ring held at most %0d entries and ends, %0d still held at the end", test_name,
