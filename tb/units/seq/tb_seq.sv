@@ -2436,6 +2436,15 @@ module tb_seq;
     return turn_inst(x, y, z, 3, k);
   endfunction
 
+  // A new round, with x, y and z at 100, seen and subscribed
+  task automatic start_rotation_round(input int x, input int y, input int z, output int rotation [0:2]);
+    schedule_clear();
+    rotation[0] = x;
+    rotation[1] = y;
+    rotation[2] = z;
+    for (int w = 0; w < 3; w++) table_set(rotation[w], 100, 1'b1, 1'b1, 2'd0);
+  endtask
+
   task automatic place_rotation_failed(input int x, input int y, input int z, input int packet,
                                        output int end_slot);
     int start_slot;
@@ -2505,11 +2514,7 @@ module tb_seq;
     lone_worst = 0;
     foreach (offsets[o]) begin
       int rotation [0:2];
-      schedule_clear();
-      rotation[0] = x;
-      rotation[1] = y;
-      rotation[2] = z;
-      for (int w = 0; w < 3; w++) table_set(rotation[w], 100, 1'b1, 1'b1, 2'd0);
+      start_rotation_round(x, y, z, rotation);
       packet = packet_base + 8 * o;
       look_first = look_count[0];
       rest_first = restores[0];
@@ -2610,11 +2615,7 @@ module tb_seq;
     begin_test(name);
     foreach (offsets[o]) begin
       int rotation [0:2];
-      schedule_clear();
-      rotation[0] = x;
-      rotation[1] = y;
-      rotation[2] = z;
-      for (int w = 0; w < 3; w++) table_set(rotation[w], 100, 1'b1, 1'b1, 2'd0);
+      start_rotation_round(x, y, z, rotation);
       packet = packet_base + 8 * o;
       look_first = look_count[0];
       rest_first = restores[0];
@@ -2723,11 +2724,7 @@ module tb_seq;
     rounds = 0;
     for (int offset = first_offset; offset <= last_offset; offset += step) begin
       int rotation [0:2];
-      schedule_clear();
-      rotation[0] = x;
-      rotation[1] = y;
-      rotation[2] = z;
-      for (int w = 0; w < 3; w++) table_set(rotation[w], 100, 1'b1, 1'b1, 2'd0);
+      start_rotation_round(x, y, z, rotation);
       packet = packet_base + 4 * rounds;
       rounds++;
       look_first = look_count[0];
