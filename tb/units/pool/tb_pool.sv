@@ -545,6 +545,7 @@ module tb_pool;
     bit taken;
     link_cycle++;
     taken = frm_valid && frm_ready && !link_rst;
+    probe_commits();
 
     // frm_ready: 0 stalled, 1 always, 2 one clock in nine, 3 single takes
     // on request, 4 link_tx-like consumer
@@ -3055,15 +3056,57 @@ module tb_pool;
   localparam int BACKLOG_LANE  = 5;
   localparam int BACKLOG_WORDS = 24;
 
+  // Commits seen through a probe of the ring manager
+  bit          commit_watch = 1'b0;
+  int          commit_cycle [$];
+  int          commit_lane  [$];
+  int          take_only_proposals = 0;
+  bit          proposed_backlogged = 1'b0;
+  logic [15:0] proposed_live = 16'd0;
+  logic [15:0] proposed_handled = 16'd0;
+  bit          proposed_take = 1'b0;
+
+  // A backlogged lane's proposal may be committed only if no lane was live,
+  // no data descriptor was taken and none was being handled for a lane
+  // without backlog in its proposal clock (ring manager datasheet 6.4). The
+  // lane flags are read from the unit, the take from its ports. Called from
+  // the link side monitor, so that the clocks match its frame log.
+  function automatic void probe_commits();
+    logic [15:0] live_lanes;
+    if (commit_watch && !link_rst) begin
+      if (u_ring.decide_data) begin
+        commit_cycle.push_back(link_cycle);
+        commit_lane.push_back(int'(u_ring.proposal_lane));
+        if (proposed_backlogged)
+          `CHECK_QUIET(proposed_live == 16'd0 && proposed_handled == 16'd0 && !proposed_take,
+                       $sformatf("clock %0d: backlogged lane %0d committed, in its proposal clock live lanes %h, handled %h, data take %b",
+                                 link_cycle, u_ring.proposal_lane, proposed_live, proposed_handled, proposed_take));
+      end
+      if (proposed_backlogged && proposed_take && proposed_live == 16'd0 && proposed_handled == 16'd0)
+        take_only_proposals++;
+      if (u_ring.decide_fast) begin
+        commit_cycle.push_back(link_cycle);
+        commit_lane.push_back(int'(u_ring.desc_dest));
+      end
+    end
+
+    // proposal clock
+    live_lanes = u_ring.slot & ~u_ring.backlog
+               & (u_ring.head_is_data | (u_ring.data_busy & u_ring.head_wait_bus) | u_ring.pending_lanes);
+    proposed_backlogged = u_ring.propose_data && (u_ring.winner & u_ring.backlog) != 16'd0;
+    proposed_live = live_lanes;
+    proposed_handled = u_ring.pending_lanes & ~u_ring.backlog;
+    proposed_take = desc_valid && desc_ready && !desc_class[1];
+  endfunction
+
   // Lane 5 drains a backlog of 24 words while one live envelope for another
   // lane is queued at a swept offset from the reader position that gives
-  // the room back. A backlog frame may be committed up to the clock after
-  // the live descriptor's take, when the lane starts to count as live, and
-  // never later (specification 8.6). Commits are not visible at the ports,
-  // so each is bounded from below by the offer of the frame before it plus
-  // two clocks (datasheet 5).
+  // the room back. A backlog frame may be committed up to the live
+  // descriptor's take clock and not again before the live frame's commit
+  // (specification 8.6). The offer bound is kept beside the probed commits.
   task automatic test_backlog_beside_live(input int mode);
     int live, live_lane, live_frame, position, first, late, worst_ahead;
+    int probed_late, take_only_first;
     int phase_seen [0:3];
     string what;
     if (mode == 1) what = "backlog drains beside a live head, always ready";
@@ -3075,7 +3118,9 @@ module tb_pool;
     end
     foreach (phase_seen[k]) phase_seen[k] = 0;
     late = 0;
+    probed_late = 0;
     worst_ahead = 0;
+    take_only_first = take_only_proposals;
     strict_lanes = 1'b1;
 
     // Fill the 32-slot ring
@@ -3085,7 +3130,7 @@ module tb_pool;
     check(status_lanes[BACKLOG_LANE] == 1'b1, "lane 5 without room after 32 frames");
 
     for (int offset = 0; offset < 48; offset++) begin
-      int ahead, live_take, late_frame;
+      int ahead, live_take, late_frame, live_commit, commits_inside;
       ready_mode = mode;
 
       // Backlog
@@ -3094,6 +3139,9 @@ module tb_pool;
       check_quiet(status_lanes[16 + BACKLOG_LANE] == 1'b1,
                   $sformatf("offset %0d: lane 5 not backlogged with %0d words", offset, BACKLOG_WORDS));
       first = frame_count;
+      commit_cycle.delete();
+      commit_lane.delete();
+      commit_watch = 1'b1;
 
       // Room for exactly the backlog, then the live envelope
       live_lane = offset % 15;
@@ -3108,6 +3156,7 @@ module tb_pool;
       live = send_data(offset % 2, live_lane, 1'b0);
       wait_queued(2000);
       wait_idle(2000);
+      commit_watch = 1'b0;
 
       check_quiet(was_sent(live), $sformatf("offset %0d: live envelope of lane %0d never sent", offset, live_lane));
       check_quiet(lane_head[BACKLOG_LANE] == lane_tail[BACKLOG_LANE],
@@ -3133,6 +3182,22 @@ module tb_pool;
                               live_lane, live_frame - first, ahead));
       end
 
+      // Lane 5 commits between the live take and the live commit
+      live_commit = -1;
+      foreach (commit_cycle[i])
+        if (live_commit < 0 && commit_lane[i] == live_lane && commit_cycle[i] > live_take)
+          live_commit = commit_cycle[i];
+      check_quiet(live_commit > live_take,
+                  $sformatf("offset %0d: no commit of lane %0d seen after its take", offset, live_lane));
+      commits_inside = 0;
+      foreach (commit_cycle[i])
+        if (commit_lane[i] == BACKLOG_LANE && commit_cycle[i] > live_take && commit_cycle[i] < live_commit) begin
+          commits_inside++;
+          check(1'b0, $sformatf("offset %0d: lane 5 committed at take + %0d of lane %0d's descriptor, ahead of that lane's commit at take + %0d",
+                                offset, commit_cycle[i] - live_take, live_lane, live_commit - live_take));
+        end
+      if (commits_inside != 0) probed_late++;
+
       // Takes from the clock before a lane 5 offer to its commit clock
       for (int f = first; f < frame_count; f++)
         if (frame_lane[f] == BACKLOG_LANE && live_take - frame_offer_cycle[f] >= -1 &&
@@ -3144,9 +3209,13 @@ module tb_pool;
              test_name, late, worst_ahead);
     $display("INFO [%s] live takes -1 to 2 clocks after a lane 5 offer: %0d %0d %0d %0d", test_name,
              phase_seen[0], phase_seen[1], phase_seen[2], phase_seen[3]);
+    $display("INFO [%s] %0d of 48 offsets with a probed lane 5 commit between the live take and the live commit, %0d backlogged proposals in a data take clock with no lane live",
+             test_name, probed_late, take_only_proposals - take_only_first);
     foreach (phase_seen[k])
       check(phase_seen[k] > 0, $sformatf("no live take %0d clocks after a lane 5 offer", k - 1));
     check(late == 0, $sformatf("%0d of 48 offsets with a backlog frame committed after the live take", late));
+    check(probed_late == 0, $sformatf("%0d of 48 offsets with a lane 5 commit between the live take and the live commit", probed_late));
+    check(take_only_proposals > take_only_first, "no backlogged proposal in a data take clock with no lane live");
     ready_mode = 1;
     strict_lanes = 1'b0;
     end_test();
