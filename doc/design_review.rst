@@ -486,11 +486,11 @@ Q6   wording  ``seq_check`` datasheet 4.4 said that a write after a   The datash
               instrument and its restore put the value back, the
               write is merged, and the merged entry restores the same
               word as two entries would.
-Q7   minor    The pool unit test of a backlog drain beside a live     None yet. Commits are not seen at the ports,  none
-              head fails a backlog frame only if the frame before it  so the test needs the commit clock from a
-              was offered in or after the live take clock, so it      probe to check the rule exactly.
-              passes a commit in the clock after the take. Ring
-              manager datasheet 6.4 forbids that commit, and only the
+Q7   minor    The pool unit test of a backlog drain beside a live     The test reads the ring manager's commits     unit test ``backlog drains beside a
+              head fails a backlog frame only if the frame before it  through a probe and checks the withdraw rule  live head``, both consumers: a copy
+              was offered in or after the live take clock, so it      at every commit of a backlogged lane.         without the take term of the withdraw
+              passes a commit in the clock after the take. Ring       Testbench document 13 states the exact rule.  fails at 4 of 48 offsets in each,
+              manager datasheet 6.4 forbids that commit, and only the                                               the committed RTL at none (``96b1fe3``)
               withdraw's term for a data descriptor taken in the
               clock before prevents it. The testbench document states
               the looser rule.

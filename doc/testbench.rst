@@ -1059,27 +1059,44 @@ as committed (``4aaf15f``)          29,046 passed, 0 failed   none
 holds 24 words without host room, and queues one envelope for another lane
 at 48 offsets from that reader position, with an always-ready and a
 ``link_tx``-like consumer. A backlogged lane is served only when no other
-lane has an eligible data head (specification 8.6), and the live lane counts
-from the clock after its descriptor's take (ring manager datasheet 6.4), so
-no lane 5 frame may be committed later than that clock. Commits are not seen
-at the ports, and a commit comes at least two clocks after the offer of the
-frame before it (ring manager datasheet 5). The test therefore fails a lane 5
-frame that precedes the live frame while the frame before it was offered in
-or after the take clock. At least one live take must fall in each clock from
-the one before a lane 5 offer to two after it. The results on the committed
-``ring_manager`` and on a scratch copy outside the repository that does not
-commit a backlogged lane's proposal while another lane is live are listed in
-the following table. The other failures are the known misses K62 and K63.
+lane has an eligible data head (specification 8.6). Commits are not seen at
+the ports, so the testbench reads them by hierarchical reference into
+``u_ring``. It takes the commit (``decide_data``, or ``decide_fast`` on the
+idle path) and the committed lane, and in the clock before a commit it
+takes the data proposal of a backlogged lane (``propose_data`` with the
+winner's ``backlog`` bit) and the lane flags of the liveness rule
+(``slot``, ``backlog``, ``head_is_data``, ``data_busy``, ``head_wait_bus``
+and ``pending_lanes``). The data descriptor take is read at the ports. The
+test fails on any of the following:
+
+- a backlogged lane's proposal committed although, in its proposal clock, a
+  lane was live, a data descriptor was taken, or one was being handled for
+  a lane without backlog (ring manager datasheet 6.4),
+- a lane 5 commit after the take clock of the live descriptor and before
+  the commit of the live frame, with the take clock taken from the
+  testbench's own descriptor log,
+- a lane 5 frame ahead of the live frame whose previous frame was offered
+  in or after the take clock, because a commit comes at least two clocks
+  after that offer (ring manager datasheet 5).
+
+At least one live take must fall in each clock from the one before a lane 5
+offer to two after it, and in each mode at least one backlogged proposal
+must be made in a take clock while no lane is live, so that the take term
+of the withdraw decides a commit. The results on the committed
+``ring_manager`` and on a scratch copy outside the repository whose
+withdraw lacks the data descriptor take term (``data_take`` removed from
+``live_now``) are listed in the following table. The other failures are the
+known misses K62 and K63.
 
 =================================== ========================= ==========================================
 ``ring_manager.v``                  ``make test-pool``        Failing checks of the two tests
 =================================== ========================= ==========================================
-as committed (``e870873``)          32,457 passed, 90 failed  22: a lane 5 frame committed 2 or 3 clocks
-                                                              after the take and sent ahead of the live
-                                                              frame at 9 of 48 offsets (always ready)
-                                                              and 11 of 48 (``link_tx``-like)
-with the backlog withdraw           32,458 passed, 68 failed  none
-(``332b671``)
+as committed (``96b1fe3``)          32,462 passed, 68 failed  none
+without the take term               32,461 passed, 86 failed  18: a lane 5 commit in the clock after the
+                                                              take at 4 of 48 offsets in each mode, 8 by
+                                                              the withdraw rule, 8 by the live window and
+                                                              2 summaries, while the offer check passes
+                                                              every offset
 =================================== ========================= ==========================================
 
 14. Scenarios of the Architecture Changes

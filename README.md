@@ -122,6 +122,5 @@ Each row gives the issue and its reason. The rows that
 | K62 | pool unit testbench, event age order: an event for lanes 8 to 11 that is younger than 3 or 8 data heads and older than 16 data envelopes queued after it leaves behind 9 or 10 of the younger data frames, against the age turn of the ring manager's scheduling rule | the ring manager sends an event only when no live lane has an eligible data head, or once it is overdue (datasheet 6.4) |
 | K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
 | K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |
-| K66 | pool unit testbench, backlog drain beside a live head: the test fails a backlog frame only when the frame before it was offered in or after the live descriptor's take clock, so it passes a commit in the clock after the take, which ring manager datasheet 6.4 forbids; the withdraw's term for a data descriptor taken in the clock before is therefore untested (design review Q7); a draining backlog can still have up to three frames ahead of a live envelope, two taken by `link_tx` and one committed (specification 10.3) | commits are not seen at the ports, so an exact check needs the commit clock from a probe |
 | K67 | `lat_fail_rotation` fails its latency check: the first X, Y and Z entries of packet 3 after a failed 45-entry copy that wrote X, Y and Z of one write filter set in turn leave 1,141.6, 1,605.6 and 2,069.6 ns after their last byte, and entries 3 to 9 of the packet follow them in check order (10 of 225 live envelopes over 700 ns on `56880e1`, whose checker is that of `e1e0198`; 2,009.6 ns and 9 over with the checker of `79e891b`); in the checker unit testbench the same stream gives 82 to 88 clocks from key to verdict for the first live key and up to 175 for the third, against 168 on `79e891b`; every lane matches the model | each of the three lookups walks the whole 45-entry chain of the set (about 60 clocks), and the Y and Z lookups wait in the queue for the walks ahead of them; the composite restore cuts the restores of each walk to two, but the walk, not the restores, sets the time, and each joined entry holds the walk a clock (`seq_check` datasheet 4.4 and 6) |
 | K68 | a reset of `sys_clk` alone loses every reissued entry and end still waiting in the checkers' reissue rings, up to 480 a channel, with no packet gap or channel reset event; after eight failing 44-entry packets in a row on all three channels about 300 wait per channel for 0.3 to 0.4 ms (design review R11) | the checkers are reset with `sys_clk`, while the arbiters, which settled those packets when their reissues were queued and freed their standby slots when the decoder took them, are not (specification 9, interface 5.2); the checker does not tell the arbiter which reissues it dropped |

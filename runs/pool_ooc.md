@@ -1113,3 +1113,54 @@ Not run or not met:
   1 passed, 0 failed, both on `332b671`. `make test-pool-icarus`, coverage,
   the netlist smoke test and the self-test were not run.
 - The unit still misses 200 MHz and its real clock of 150 MHz on every seed.
+
+## 22. Backlog withdraw checked at the commit clock
+
+The unit test `backlog drains beside a live head` bounded each commit by the
+offer of the frame before it, so it failed a lane 5 frame only when that
+offer came in or after the live take clock. A commit in the clock after the
+take, which ring_manager datasheet 6.4 forbids, passed. Only the withdraw's
+term for a data descriptor taken in the proposal clock (`data_take` in
+`live_now`) prevents that commit, and nothing tested it.
+
+The testbench now reads the commits by hierarchical reference into the ring
+manager (`decide_data`, `decide_fast`, the committed lane) and, in each
+proposal clock, the backlogged data proposal and the lane flags of the
+liveness rule. The take is read at the ports. Every commit of a backlogged
+proposal is checked against the rule, and every lane 5 commit between the
+live take and the live lane's own commit fails. The offer check is kept.
+
+A scratch copy of `rtl/pool/ring_manager.v` outside the repository, with
+`|| data_take` removed from `live_now`, was run in the pool bench of
+`96b1fe3` with `make test-pool` (Verilator `-j 4`). The tree's RTL was run
+with the same bench. The results are listed in the following table.
+
+| `ring_manager.v` | Bench before (`9f4522b`) | Bench of `96b1fe3` |
+|---|---|---|
+| as committed | 32,458 passed, 68 failed | 32,462 passed, 68 failed |
+| without the take term | not run | 32,461 passed, 86 failed |
+
+```
+FAIL [backlog drains beside a live head, always ready] clock 111354: backlogged lane 5 committed, in its proposal clock live lanes 0000, handled 0000, data take 1
+FAIL [backlog drains beside a live head, always ready] offset 16: lane 5 committed at take + 1 of lane 1's descriptor, ahead of that lane's commit at take + 9
+INFO [backlog drains beside a live head, always ready] 0 of 48 offsets with a late backlog commit, up to 1 lane 5 frames offered after the live take and ahead of the live frame
+INFO [backlog drains beside a live head, link_tx-like] 4 of 48 offsets with a probed lane 5 commit between the live take and the live commit, 4 backlogged proposals in a data take clock with no lane live
+```
+
+The copy commits lane 5 in the clock after the take at offsets 16, 25, 26
+and 43 (always ready) and 7, 25, 26 and 43 (`link_tx`-like). Each gives one
+failure of the rule and one of the window, and each mode one summary, 18 in
+all, while the offer check reports no late commit at any offset. On the
+tree's RTL 3 and 4 backlogged proposals fall in a take clock with no lane
+live, and all are withdrawn. The 68 failures on both benches are the same
+lines (K62 and K63). On the tree's RTL the four added passes are the two
+new summary checks of each mode.
+
+Not run or not met:
+
+- The copy was not run in the old bench, whose offer check the log above
+  shows passing it at every offset.
+- The probe reads the unit's own lane flags, so a fault in those flags is
+  found only by the window check, which sees the live envelope of this test
+  alone. The rule is checked only in this test, not in the other pool tests.
+- `make test-pool-icarus` was not run (K27).
