@@ -1163,4 +1163,8 @@ Not run or not met:
 - The probe reads the unit's own lane flags, so a fault in those flags is
   found only by the window check, which sees the live envelope of this test
   alone. The rule is checked only in this test, not in the other pool tests.
-- `make test-pool-icarus` was not run (K27).
+- `make test-units-back` (Verilator `-j 4`) gave 45,682 passed, 69 failed on
+  `96b1fe3` (pool as above, seq 1,983 passed, 1 failed, K5, link and regs
+  with none), and `scripts/known_misses.py` passed every failure as a listed
+  miss. `make test-pool-icarus` (K27), the top-level testbench and
+  `scripts/ci.sh` were not run.
