@@ -4,11 +4,14 @@
 # ============================================================================
 """Usage:
   mutants.py draw --seed N --count K --check TARGET FILE...   print new rows
-  mutants.py run [--table T] [--only ID...]                     plant and check
+  mutants.py run [--table T] [--only ID...] [--timeout S]     plant and check
 
 A row names a file, the text of the line that the fault goes into, the
 operator and the make target that must fail on the planted copy. The line is
 found by its text, so the fault follows the line when it moves.
+
+Each check named by the rows first runs on an unplanted copy of the tree, and
+a row counts as caught only if its check passed there and fails on its copy.
 """
 
 import argparse
@@ -21,7 +24,9 @@ import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = os.path.join(ROOT, "tests", "mutants.tsv")
+KNOWN_MISSES = os.path.join(ROOT, "scripts", "known_misses.py")
 COLUMNS = ["id", "file", "operator", "check", "line"]
+SUMMARY = re.compile(r"^(\d+) passed, (\d+) failed")
 
 
 def swap_first(pattern, replacement):
@@ -150,6 +155,51 @@ def plant(row, tree):
     return None
 
 
+def copy_tree(files, tree):
+    shutil.rmtree(tree, ignore_errors=True)
+    for name in files:
+        source = os.path.join(ROOT, name)
+        if os.path.isfile(source):
+            target = os.path.join(tree, name)
+            os.makedirs(os.path.dirname(target), exist_ok=True)
+            shutil.copy2(source, target)
+
+
+# A check passes on exit 0 with every summary line at 0 failed, or when each
+# of its FAIL lines is a known miss listed under its own target. The same
+# rule judges the unplanted tree and every planted copy.
+def run_check(tree, check, timeout):
+    log = os.path.join(tree, "check.log")
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(
+                ["make", "-C", tree, check, f"BUILD={tree}/build"],
+                stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        return False, f"time-out after {timeout} s"
+    except OSError as error:
+        return False, f"make did not start ({error})"
+
+    with open(log, errors="replace") as handle:
+        summaries = [SUMMARY.match(line) for line in handle.read().splitlines()]
+    summaries = [match for match in summaries if match]
+    if not summaries:
+        return False, f"exit {result.returncode}, no summary line"
+    last = summaries[-1].group(0)
+    clean = all(match.group(2) == "0" for match in summaries)
+    if result.returncode == 0 and clean and int(summaries[-1].group(1)) > 0:
+        return True, last
+
+    known = subprocess.run([sys.executable, KNOWN_MISSES, check, log],
+                           capture_output=True, text=True)
+    if known.returncode == 0:
+        misses = sorted(set(re.findall(r"known miss (K\d+):", known.stdout)))
+        return True, f"{last}, every failure a listed known miss ({', '.join(misses)})"
+    unlisted = re.search(r"not a known miss: (.*)", known.stdout)
+    detail = f", first unlisted: {unlisted.group(1)[:90]}" if unlisted else ""
+    return False, f"exit {result.returncode}, {last}{detail}"
+
+
 def run(args):
     rows = read_table(args.table)
     if args.only:
@@ -161,31 +211,40 @@ def run(args):
     build = os.path.realpath(os.environ.get("BUILD", os.path.join(ROOT, "build")))
     files = subprocess.run(["git", "ls-files"], cwd=ROOT, capture_output=True,
                            text=True, check=True).stdout.split()
+
+    # Checks on the unplanted tree
+    baseline = {}
+    for check in dict.fromkeys(row["check"] for row in rows):
+        tree = os.path.join(build, "mutants", "tree", check)
+        copy_tree(files, tree)
+        ok, detail = run_check(tree, check, args.timeout)
+        baseline[check] = ok
+        if ok:
+            print(f"{check} on the unplanted tree: {detail}")
+        else:
+            print(f"FAIL {check} does not pass on the unplanted tree ({detail})")
+
+    # Planted copies
     passed = failed = 0
     for row in rows:
+        name = f"{row['id']} {row['operator']} {row['file']}"
+        if not baseline[row["check"]]:
+            print(f"{name}: not counted, {row['check']} fails on the unplanted tree")
+            failed += 1
+            continue
         tree = os.path.join(build, "mutants", row["id"])
-        shutil.rmtree(tree, ignore_errors=True)
-        for name in files:
-            source = os.path.join(ROOT, name)
-            if os.path.isfile(source):
-                target = os.path.join(tree, name)
-                os.makedirs(os.path.dirname(target), exist_ok=True)
-                shutil.copy2(source, target)
+        copy_tree(files, tree)
         problem = plant(row, tree)
         if problem:
             print(f"{row['id']} {row['file']}: not planted ({problem})")
             failed += 1
             continue
-        log = os.path.join(tree, "check.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(
-                ["make", "-C", tree, row["check"], f"BUILD={tree}/build"],
-                stdout=handle, stderr=subprocess.STDOUT)
-        if result.returncode != 0:
-            print(f"{row['id']} {row['operator']} {row['file']}: caught by {row['check']}")
+        ok, detail = run_check(tree, row["check"], args.timeout)
+        if not ok:
+            print(f"{name}: caught by {row['check']} ({detail})")
             passed += 1
         else:
-            print(f"{row['id']} {row['operator']} {row['file']}: SURVIVED {row['check']}")
+            print(f"{name}: SURVIVED {row['check']} ({detail})")
             failed += 1
     print(f"{passed} passed, {failed} failed")
     return 1 if failed else 0
@@ -202,6 +261,7 @@ def main():
     run_parser = commands.add_parser("run")
     run_parser.add_argument("--table", default=TABLE)
     run_parser.add_argument("--only", nargs="*")
+    run_parser.add_argument("--timeout", type=int, default=900)
     args = parser.parse_args()
     if args.command == "draw":
         draw(args)
