@@ -170,24 +170,28 @@ def copy_tree(files, tree):
 # rule judges the unplanted tree and every planted copy.
 def run_check(tree, check, timeout):
     log = os.path.join(tree, "check.log")
+
+    # GNU timeout signals its whole process group, so no Verilator or
+    # compiler child of make outlives a time-out.
     try:
         with open(log, "w") as handle:
-            result = subprocess.run(
-                ["make", "-C", tree, check, f"BUILD={tree}/build"],
-                stdout=handle, stderr=subprocess.STDOUT, timeout=timeout)
-    except subprocess.TimeoutExpired:
-        return False, f"time-out after {timeout} s"
+            process = subprocess.run(
+                ["timeout", "-k", "10", str(timeout),
+                 "make", "-C", tree, check, f"BUILD={tree}/build"],
+                stdout=handle, stderr=subprocess.STDOUT)
     except OSError as error:
         return False, f"make did not start ({error})"
+    if process.returncode in (124, 137):
+        return False, f"time-out after {timeout} s"
 
     with open(log, errors="replace") as handle:
         summaries = [SUMMARY.match(line) for line in handle.read().splitlines()]
     summaries = [match for match in summaries if match]
     if not summaries:
-        return False, f"exit {result.returncode}, no summary line"
+        return False, f"exit {process.returncode}, no summary line"
     last = summaries[-1].group(0)
     clean = all(match.group(2) == "0" for match in summaries)
-    if result.returncode == 0 and clean and int(summaries[-1].group(1)) > 0:
+    if process.returncode == 0 and clean and int(summaries[-1].group(1)) > 0:
         return True, last
 
     known = subprocess.run([sys.executable, KNOWN_MISSES, check, log],
@@ -197,7 +201,7 @@ def run_check(tree, check, timeout):
         return True, f"{last}, every failure a listed known miss ({', '.join(misses)})"
     unlisted = re.search(r"not a known miss: (.*)", known.stdout)
     detail = f", first unlisted: {unlisted.group(1)[:90]}" if unlisted else ""
-    return False, f"exit {result.returncode}, {last}{detail}"
+    return False, f"exit {process.returncode}, {last}{detail}"
 
 
 def run(args):
