@@ -1480,3 +1480,80 @@ The value checks pass on ``79e891b`` too, because one restore per entry is
 exact. A scratch copy of the checker whose composite joins every entry
 fails the split test, and one whose composite keeps its first value before
 fails all four (run record Walk's composite restore).
+
+16. Planted Faults
+==================
+
+``scripts/mutants.py`` plants each fault of ``tests/mutants.tsv`` in its own
+copy of the tracked files and runs the row's make target there (``make
+mutants``, a CI step). A row gives the file, the text of the line, the
+operator and the target that must fail. The line is found by its text, so a
+fault follows its line when the line moves. When the line is rewritten, the
+row's text is changed to the new line and the operator stays.
+
+16.1 Drawing Rows
+-----------------
+
+``mutants.py draw --seed N --count K --check TARGET FILE...`` lists every
+line of the files that occurs once and that an operator applies to, shuffles
+the list with the seed and prints K new rows on different lines. Their
+numbers follow the last row of the table. Rows are only added, and a row is
+removed only when its copy does not build or its line is deleted from the
+design. The fixed operators are listed in the following table.
+
+==================  ===========  ==============================================
+Operator            Files        Fault
+==================  ===========  ==============================================
+``cond-invert``     RTL          ``if (c)`` becomes ``if (!(c))``
+``eq-ne``           RTL          first ``==`` becomes ``!=``
+``ne-eq``           RTL          first ``!=`` becomes ``==``
+``and-or``          RTL          first ``&&`` becomes ``||``
+``or-and``          RTL          first ``||`` becomes ``&&``
+``add-sub``         RTL          first ``+`` becomes ``-``
+``const-inc``       RTL          first decimal constant plus one
+``bit-flip``        RTL          first ``1'b0`` or ``1'b1`` inverted
+``lpf-iotype``      pin file     ``IO_TYPE=LVDS`` becomes ``LVCMOS25``
+``lpf-site``        pin file     site becomes ``AG1``
+``lpf-freq``        pin file     ``FREQUENCY`` constraint halved
+==================  ===========  ==============================================
+
+16.2 Pass Rule
+--------------
+
+Every target named by the rows runs first on an unplanted copy of the tree,
+in the same way as on a planted copy. One rule judges both runs. A target
+passes when make exits 0 and every ``N passed, M failed`` line of its output
+has M of 0 and the last has N above 0. It also passes when each of its
+``FAIL`` lines matches a row of ``tests/known_misses.tsv`` listed under that
+same target (``test-ab_arbiter`` carries K33). Anything else fails: another
+exit, a missing summary line, a missing tool or file, or the 900 s time-out
+(``--timeout``).
+
+A target that does not pass on the unplanted tree is reported on a ``FAIL``
+line, and each of its rows fails without being planted. A planted copy is
+caught when its target does not pass. A fault whose only failures are lines
+of a listed known miss is therefore reported as ``SURVIVED``. The last line
+of the run counts the rows.
+
+16.3 Results
+------------
+
+The results of ``make mutants`` on ``c69198e`` are listed in the following
+table. The step took 74 s, against 40 s without the runs on the unplanted
+tree.
+
+====  =================================  ==========  ===================  ========================  ================
+Row   File                               Operator    Target               Unplanted tree            Planted copy
+====  =================================  ==========  ===================  ========================  ================
+M1    ``rtl/packer/packer.v``            and-or      ``test-packer``      829 passed, 0 failed      816 passed,
+                                                                                                    9 failed
+M2    ``rtl/decoder/decoder_context.v``  and-or      ``test-decoder``     6,879 passed, 0 failed    6,876 passed,
+                                                                                                    3 failed
+M3    ``rtl/arbiter/ab_arbiter.v``       eq-ne       ``test-ab_arbiter``  1,518 passed, 9 failed,   1,485 passed,
+                                                                          all K33                   32 failed
+M4    ``constraints/feed_top.lpf``       lpf-site    ``test-pins``        15 passed, 0 failed       14 passed,
+                                                                                                    1 failed
+====  =================================  ==========  ===================  ========================  ================
+
+Every row is caught (4 passed, 0 failed). M3's first failure outside K33 is
+in ``first_copy_either_line``.

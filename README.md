@@ -21,7 +21,7 @@ copy.
 | `doc/floorplan.rst` | device resources, where the units are placed, routing hot spots |
 | `doc/design_review.rst` | review findings, fixes and covering tests |
 | `doc/model.rst` | reference model, scenario language, compare rules |
-| `doc/testbench.rst` | top-level testbench |
+| `doc/testbench.rst` | top-level testbench, planted faults |
 | `doc/units/*.rst` | one datasheet per unit |
 | `runs/*.md` | run records: what was run, figures, causes and fixes |
 
@@ -65,7 +65,7 @@ the tree.
 | Back-end unit testbenches | partly | 45,678 passed, 69 failed, listed misses K5, K62 and K63 |
 | Top-level testbench, short scenarios, against the model | partly | 72 of 74 scenarios pass; `lat_stacked` and `lat_fail_rotation` miss their latency checks, listed misses K61 and K67; every scenario matches the model in every field and order, `fcs_run_alternating` and `fcs_run_beside` (eight failing first copies in a row on three or two channels) among them |
 | 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_rotation` misses it at 2,069.6 ns, K67; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
-| Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, K34 |
+| Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
 | Synthesis and packing | met | 45,001 LUT4, 4,304 CCU2C, 1,493 LUT RAM blocks, 43,633 flops, 179 block RAMs, 65,911 logic cells (78%), single-threaded Yosys; `runs/synth_full.md` S30, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 78%, 179 block RAMs, K8 |
 | Routing of the whole design | met on two seeds of four | S30 routed on the committed seed 1 (R113, router2 699 s) and on seed 4 (R116, 469 s); seeds 2 and 3 did not converge (R114, R115); S29 (65,949 logic cells) routed on no seed (R109 to R112); `runs/pnr_full.md`, placement picture `runs/placement.png` (R113), floorplan `doc/floorplan.rst` |
@@ -105,7 +105,6 @@ Each row gives the issue and its reason. The rows that
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
 | K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; a queued reissue keeps its slot until the decoder has taken its end token, which the checker's reissue ring lets it do at its own speed until the ring holds 480 entries and ends, after about 12 back-to-back failing 44-entry packets on all three channels (specification 8.4); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) hold context 2 for 45 or 52 us at the start of every reissue, as a closed ring would, and lose the fifth, or the fifth and sixth, with four reissues queued, while `failing_run_ring_45us` and `failing_run_ring_52us`, whose context 2 follows a model of the open ring, deliver all six with no buffer full drop; at the top level `fcs_run_alternating` and `fcs_run_beside` (eight failing 44-entry packets in a row on three or on two channels) lose no packet on the RTL of `58c7cde`, and eight and six packets on that of `3e204a9`; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and closes the rings after 1.0 to 1.6 ms on all three channels (specification 8.4, no scenario); the reference model predicts a run of failures only while no channel's ring can close (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5 and 8.2), and the ring drains at the rate of the one reissue token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
-| K34 | `scripts/mutants.py` counts a planted fault as caught on any failure of its check and does not first show that the check passes on the unmutated tree | CI's own steps run each check on the tree, but a step that already fails would hide a surviving fault |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
 | K37 | a clear of `ENABLES` in the cycle between an arbiter role decision and the role reaching the line fails the copy with no beat sent, and its header is then presented again and dropped; a copy that started while its line was down and ends after it returns passes its packet | the same handling as a link-down; the reference model ignores such a copy |
