@@ -33,11 +33,11 @@ M3 eq-ne rtl/arbiter/ab_arbiter.v: caught by test-ab_arbiter (exit 2, 1485 passe
 
 ## Bad inputs
 
-Four inputs were run in a scratch clone of `c69198e` outside the
-repository, each with one row. The pin file of the clone had `sram_dq[0]`
-moved to site AG1, which `check_pins.py` rejects (`AG1 is in bank 8
-(bottom), plan allows bank 6 or 7`). The results of the former script and of
-the new one are listed in the following table.
+Four inputs were run in a scratch clone of `da11973`, with the script of
+`c69198e`, outside the repository, each with one row. The pin file of the
+clone had `sram_dq[0]` moved to site AG1, which `check_pins.py` rejects
+(`AG1 is in bank 8 (bottom), plan allows bank 6 or 7`). The results of the
+former script and of the new one are listed in the following table.
 
 | Input | Row | Former script | New script |
 |---|---|---|---|
