@@ -53,7 +53,8 @@ caught and M4 not counted (3 passed, 1 failed, 68 s).
 
 The step took 39.7 s before and 74 s after on the tree, because each of the
 four targets now runs twice. The planted copies take the same time as
-before.
+before. In `scripts/ci.sh` on `9af3b90` the step took 68 s (4 passed, 0
+failed), and the whole run gave 10 passed, 0 failed in 11.5 minutes.
 
 ## Not checked
 
