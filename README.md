@@ -47,8 +47,8 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `23b86c4`
-(10 passed, 0 failed, 10.5 minutes, empty HOME), or from the run record
+The figures below come from the CI run on a clean clone of commit `e560b79`
+(10 passed, 0 failed, 11.3 minutes, empty HOME), or from the run record
 named. Synthesis S30 and place and route
 R113 to R116 are of the netlist of commit `57ff4ba`, whose RTL is that of
 the tree.
@@ -62,7 +62,7 @@ the tree.
 | Reference model tests | met | 1,999 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,813 passed, 9 failed, listed miss K33 (`failing_run`, which holds context 2 as a closed reissue ring does) |
-| Back-end unit testbenches | partly | 45,678 passed, 69 failed, listed misses K5, K62 and K63 |
+| Back-end unit testbenches | partly | 45,682 passed, 69 failed, listed misses K5, K62 and K63 |
 | Top-level testbench, short scenarios, against the model | partly | 72 of 74 scenarios pass; `lat_stacked` and `lat_fail_rotation` miss their latency checks, listed misses K61 and K67; every scenario matches the model in every field and order, `fcs_run_alternating` and `fcs_run_beside` (eight failing first copies in a row on three or two channels) among them |
 | 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_rotation` misses it at 2,069.6 ns, K67; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run; the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); full-length runs not made, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
