@@ -566,6 +566,27 @@ S29 routed on no seed, as S26 (65,936 cells) did not, and S30, 38 cells
 smaller, routed on two. The fill of 78% sits at the edge of what router2
 converges on with this flow.
 
+## Trial S31 (R117 to R120)
+
+S31 was a trial netlist of S30 with two changes aimed at R116's worst
+`sys_clk` path and its two crossings: the crossing handshake took its word
+on valid and an idle handshake alone, with its reset gating only the ready
+port, and each line registered the `sys_clk` reset level for its table
+clear on its own. It was 93 logic cells smaller than S30 (65,818, 44,908
+LUT4) and passed CI, but routed on no seed, so the changes were not kept.
+The outcomes are listed in the following table.
+
+| Run | Netlist, seed | Outcome |
+|---|---|---|
+| R117 | S31, 1 | overuse down to 4,352 wires at pass 17, 7,293 at pass 23; stopped |
+| R118 | S31, 2 | overuse down to 7,845 at pass 14, 11,968 at pass 21; stopped |
+| R119 | S31, 3 | overuse down to 5,726 at pass 14, 6,401 at pass 18; stopped |
+| R120 | S31, 4 | overuse down to 1,536 at pass 27, 3,826 at pass 40; stopped |
+
+A smaller netlist that routes on no seed where S30 routed on two shows
+that at 78% of the logic cells convergence depends on the placement that a
+netlist happens to get more than on its size.
+
 ## Next
 
 The ring manager needs its decision and per-lane updates cut to four LUT
