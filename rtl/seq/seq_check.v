@@ -809,10 +809,10 @@ module seq_check (
     // is registered before the compare, because the block RAM's
     // clock-to-out leaves no time for it. Every entry sent sets a sent mark,
     // which holds the next one until it is written, so a join is settled
-    // before the next entry and a split finds the restore register free. The composite leaves before
-    // any other pick, so the background never sends an older entry of the
-    // instrument ahead of it, and it takes the head lookup's instrument,
-    // which cannot change first.
+    // before the next entry and a split finds the restore register free.
+    // The composite leaves before any other pick, so the background never
+    // sends an older entry of the instrument ahead of it, and it takes the
+    // head lookup's instrument, which cannot change first.
     reg         walk_sent;
     reg         join_valid;
     reg  [32:0] join_after;

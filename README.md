@@ -50,8 +50,8 @@ full-length runs).
 The figures below come from the CI run on a clean clone of commit `e560b79`
 (10 passed, 0 failed, 11.3 minutes, empty HOME), or from the run record
 named. Synthesis S30 and place and route
-R113 to R116 are of the netlist of commit `57ff4ba`, whose RTL is that of
-the tree.
+R113 to R116 are of the netlist of commit `57ff4ba`, whose RTL differs from
+that of the tree only in one comment.
 
 | Target | Status | Figure and run |
 |---|---|---|
