@@ -385,10 +385,10 @@ context-2 beat while ``reissue_go`` is low (``decoder`` section 3), so once
 it falls, items arrive only from beats issued before, for at most five
 cycles. The items that arrive after the 480th are then at most an entry and
 the end that follows it, because the entries of a packet are at least eight
-beats apart, and the 16 rows held back cover them. A reissue is therefore decoded in the cycles that first copies leave,
-also while the checker replays a failed copy, and its items wait in the ring
-for the token.
-A context-2 item that finds the ring full is lost and raises statistic 9.
+beats apart, and the 16 rows held back cover them. A reissue is therefore
+decoded in the cycles that first copies leave, also while the checker
+replays a failed copy, and its items wait in the ring for the token. A
+context-2 item that finds the ring full is lost and raises statistic 9.
 
 5. Sizes
 ========
