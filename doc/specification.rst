@@ -758,10 +758,9 @@ reissues, and a queued reissue keeps its slot until the decoder has taken
 its end token. The decoder takes context 2 in the cycles that first copies
 leave while the checker's reissue ring has room, and the items wait in the
 ring for the token (``seq_check`` 4.5). The ring holds 496 entries and ends
-of the channel and is closed to the decoder at 480. The card
-checks one reissued entry per round trip of the single reissue token (8.6).
-The terms of one round trip on an idle link are listed in the following
-table.
+of the channel and is closed to the decoder at 480. The card checks one
+reissued entry per round trip of the single reissue token (8.6). The terms
+of one round trip on an idle link are listed in the following table.
 
 =============================================== ================ ============== ============================
 Step                                            Cycles           ns             Source
@@ -787,9 +786,9 @@ packet (1,452-byte payload, 1,518 byte times or 12.1 us on the wire) that
 is 14.7 to 18.2 us with ``k = 1`` and 44.2 to 54.7 us with ``k = 3``.
 
 The slot is held only while the reissue is decoded. The 363 beats of a
-44-entry packet's payload take 3.9 us of ``decode_clk`` cycles alone, 5.8 us beside
-one first copy at wire rate and 11.6 us beside two, after the reissues
-queued ahead of it on the channel's context 2. At wire rate a reissue
+44-entry packet's payload take 3.9 us of ``decode_clk`` cycles alone, 5.8
+us beside one first copy at wire rate and 11.6 us beside two, after the
+reissues queued ahead of it on the channel's context 2. At wire rate a reissue
 therefore leaves its slot before the next packet has arrived, and the
 capacity limit is set by the ring and the token:
 
@@ -813,8 +812,8 @@ costs the reissue of A's held copy and the repair of A's next odd packet,
 two reissues every 72.9 us, 90 items. At ``k = 3`` the token checks 55 to
 68 entries of the channel in the 68.1 us that its replay leaves of that
 period, so the ring gains 22 to 35 items a period and closes after 14 to 22
-periods (1.0 to 1.6 ms), although the
-failed first copies are 72.9 us apart. With the demotion kept across B's
+periods (1.0 to 1.6 ms), although the failed first copies are 72.9 us
+apart. With the demotion kept across B's
 losses the same stream needs one reissue a period and is absorbed.
 
 When all three channels fail 44-entry packets back to back at wire rate
@@ -826,6 +825,7 @@ standby copies of the next three packets then hold the four slots, and a
 run of about 15 failing packets a channel is repaired whole. A channel
 that alone fails every such packet checks 18 to 22 entries a packet, so its
 ring closes after 18 to 21 packets.
+
 In the top-level runs on 8b6ccc9, consecutive reissued envelopes of a
 channel that reissued alone (``fcs_first``, ``fcs_standby``) left the link
 pins 360 to 480 ns apart, 420 ns at the median, because a frame starts only
