@@ -122,7 +122,7 @@ bitstream: $(BUILD)/pnr/seed$(SEED)/feed_top.config
 # short scenario, and fails on a missing one.
 TB_JOBS        ?= $(shell nproc)
 COVERAGE_BUILD := $(abspath $(BUILD))/tbtop-coverage
-SHORT_CASES    := $(filter-out long_run,$(basename $(notdir $(wildcard tests/cases/*.scn))))
+SHORT_CASES    := $(filter-out long_run long_full,$(basename $(notdir $(wildcard tests/cases/*.scn))))
 
 coverage:
 	rm -rf $(COVERAGE_BUILD)/runs

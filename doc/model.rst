@@ -812,7 +812,8 @@ exact undo would give.
 
 The scenarios in ``tests/cases/`` are listed in the following table with the
 envelopes expected in all lanes, with the optional ones among them in
-parentheses. ``long_run`` is the full-length run and the others are short.
+parentheses. ``long_run`` and ``long_full`` are the full-length runs and the
+others are short.
 
 ========================= =========== ============================================
 Scenario                  Envelopes   Contents
@@ -839,6 +840,9 @@ Scenario                  Envelopes   Contents
                                       drifting clocks, standby copies filtered
 ``long_run``              84,883      1,400 packets per channel at wire rate with
                                       single- and double-line losses
+``long_full``             33,048      250 packets per channel at wire rate, each of
+                                      44 32-byte entries of subscribed instruments,
+                                      17 single-line losses
 ``decode_mix``            210         skipped and malformed messages, foreign and
                                       unsubscribed instruments
 ``gap_single``            491         one line of each channel loses packets

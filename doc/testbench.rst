@@ -72,8 +72,8 @@ table.
 Argument               Effect
 =====================  =========================================================
 ``NAME``               one scenario of ``tests/cases``
-``ci``, ``short``      every scenario except ``long_run``
-``release``            every scenario, ``long_run`` included
+``ci``, ``short``      every scenario except ``long_run`` and ``long_full``
+``release``            every scenario, the two full-length runs included
 ``--coverage``         line coverage build, report per RTL file (section 8)
 ``--card-model``       build against ``card_model`` instead of ``feed_top``
 ``--selftest``         card-model runs plus the planted faults of section 9

@@ -1244,6 +1244,7 @@ static const Counts kCounts[] = {
     {"lat_single_lane", {1807, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3, 3}, 0},
     {"lat_two_first_copies", {15, 15, 14, 14, 12, 12, 12, 12, 10, 10, 10, 10, 10, 10, 10, 12}, 0},
     {"link_drop", {177, 177, 176, 176, 175, 175, 175, 175, 175, 175, 175, 174, 174, 174, 174, 174}, 0},
+    {"long_full", {2067, 2067, 2067, 2067, 2067, 2067, 2067, 2067, 2064, 2064, 2064, 2064, 2064, 2064, 2064, 2064}, 0},
     {"long_run", {5307, 5306, 5307, 5308, 5307, 5306, 5305, 5305, 5305, 5305, 5304, 5304, 5303, 5303, 5304, 5304}, 0},
     {"r1_overtake", {32, 32, 32, 32, 31, 31, 31, 31, 31, 35, 29, 29, 28, 28, 28, 28}, 0},
     {"r2_full_retract", {3, 3, 3, 135, 3, 3, 3, 20, 15, 15, 14, 13, 16, 16, 16, 16}, 0},
@@ -1315,7 +1316,7 @@ static void test_scenarios(const std::string& cases) {
 
     // the latency scenarios exempt no live envelope outside a lane with drops
     if (name.rfind("lat_", 0) == 0 || name == "bucket_restores" || name == "event_beside_backlog" ||
-        name == "credit_recheck") {
+        name == "credit_recheck" || name == "long_full") {
       int unchecked = 0;
       for (const Record& r : p.records)
         unchecked += r.envelope.kind() == kKindData && !(r.envelope.flags() & kFlagReissue) &&
@@ -1735,6 +1736,17 @@ static void test_scenarios(const std::string& cases) {
       CHECK(find_record(p, [](const Record& r) {
         return r.envelope.kind() == kKindRetract && r.envelope.packet() == (5u ^ (1u << 20));
       }));
+    } else if (name == "long_full") {
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["reissues"] == 0);
+      CHECK(p.counts["first_copies"] == 750 && p.counts["standby_stored"] == 733);
+      for (int l = 0; l < kLanes; ++l) CHECK(!p.drops_possible[l]);
+
+      // a copy lost on the leading line is delivered live from the lagging one
+      int failed_over = 0;
+      for (const Record* r : data_of(0, 81)) failed_over += r->envelope.flags() == kFlagLineB;
+      for (const Record* r : data_of(1, 97)) failed_over += r->envelope.flags() == 0;
+      for (const Record* r : data_of(2, 113)) failed_over += r->envelope.flags() == kFlagLineB;
+      CHECK_MSG(failed_over == 3 * 44, "long_full: lost leading copies failed over live");
     }
   }
 }

@@ -31,12 +31,13 @@ done
 # ============================================================================
 # Scenario lists
 # ============================================================================
-SHORT=$(cd "$ROOT/tests/cases" && ls *.scn | sed 's/\.scn$//' | grep -v '^long_run$')
+LONG="long_run long_full"
+SHORT=$(cd "$ROOT/tests/cases" && ls *.scn | sed 's/\.scn$//' | grep -v -x -e long_run -e long_full)
 expand_cases() {
   for c in "$@"; do
     case "$c" in
       ci|short) echo "$SHORT" ;;
-      release)  echo "$SHORT"; echo long_run ;;
+      release)  echo "$SHORT"; echo $LONG | tr ' ' '\n' ;;
       *)        echo "$c" ;;
     esac
   done
