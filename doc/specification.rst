@@ -995,6 +995,19 @@ The customer's figures give a fully subscribed output of twice the wire bytes,
 required 6.5 Gb/s after framing. Decoders drain at three times the wire rate,
 so a burst held on the standby line drains at 250 MB/s above live traffic.
 
+Twice the wire bytes is a bound that no feed reaches, because every frame
+spends 66 bytes on framing, 12 on the packet header and 32 on the message
+header. A payload of at most 1,472 bytes therefore holds at most 44 entries
+of 32 bytes, which fill a 1,452-byte payload and 1,518 byte times on the
+line. A channel at wire rate then brings 3.62 M entries/s and the card
+10.87 M envelopes/s, 5.57 Gb/s of envelope bytes or 1.855 times the wire
+bytes. The 11.2 M entries/s of the table counts the whole payload as
+entries. The 6 Gb/s would need 11.72 M envelopes/s and stays the figure
+against which the link is sized. The release scenario ``long_full`` offers
+the 10.87 M envelopes/s for 3.0 ms, and on commit ``c7099b9`` every live
+envelope left within 609.1 ns (run record Full-length run at the fully
+subscribed rate).
+
 The SRAM row includes restores after late FCS failures. A checker averages
 at most one restore every ten ``decode_clk`` cycles (8.4), 9.375 M/s, so three
 channels replaying at once while all three run at wire rate need

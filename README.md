@@ -59,12 +59,12 @@ the tree.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04`, and the same state counts after the merge rule became a search for the newest entry of the instrument (`45dbcd2`, `runs/model.md`) |
-| Reference model tests | met | 1,999 passed, 0 failed (`make test-model`) |
+| Reference model tests | met | 2,020 passed, 0 failed (`make test-model` on `c7099b9`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,813 passed, 9 failed, listed miss K33 (`failing_run`, which holds context 2 as a closed reissue ring does) |
 | Back-end unit testbenches | partly | 45,682 passed, 69 failed, listed misses K5, K62 and K63 |
 | Top-level testbench, short scenarios, against the model | partly | 72 of 74 scenarios pass; `lat_stacked` and `lat_fail_rotation` miss their latency checks, listed misses K61 and K67; every scenario matches the model in every field and order, `fcs_run_alternating` and `fcs_run_beside` (eight failing first copies in a row on three or two channels) among them |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_rotation` misses it at 2,069.6 ns, K67; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run, and 621.7 ns in the full-length run `long_run` (`runs/long_run.md`); the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); the full-length run covers wire rate with gaps, not a fully subscribed card, K28 |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_rotation` misses it at 2,069.6 ns, K67; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run, 621.7 ns in the full-length run `long_run` (`runs/long_run.md`) and 609.1 ns in `long_full` at 10.87 M envelopes/s with no envelope exempt (`runs/long_full.md`, `c7099b9`); the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); the full-length runs cover wire rate with gaps and a fully subscribed card at 5.57 Gb/s of envelope bytes, not 6 Gb/s, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
 | Synthesis and packing | met | 45,001 LUT4, 4,304 CCU2C, 1,493 LUT RAM blocks, 43,633 flops, 179 block RAMs, 65,911 logic cells (78%), single-threaded Yosys; `runs/synth_full.md` S30, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 78%, 179 block RAMs, K8 |
@@ -101,7 +101,7 @@ Each row gives the issue and its reason. The rows that
 | K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; a failed copy's writes merge into one entry per instrument only while it alternates between at most two instruments (two held entries per first-copy context), so a copy that rotates through three or more instruments of one set, or writes many distinct instruments of one set, leaves one entry per write, and the walk joins the later entries of its instrument into one composite restore, so a lookup waits for two restores per failed copy but reads every entry of its set; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, about 1,056 ns for a copy of 45 entries that crowd one set and one fold, and 469 to 1,675 ns for rotations of three instruments, so the arithmetic shows 700 ns only with few or no frames ahead and no rotation (design review G2 and R12); `lat_fail_alternating` (499.4 ns), `lat_fail_random` (647.4 ns) and `lat_fail_run_sets` (636.5 ns) meet it, and `lat_fail_rotation`, a rotation of three instruments in one set, misses it (K67) | the walk is exact but serial, a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6), and eight held entries per checker (four per context) made the design unroutable on four seeds (R97 to R100) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
 | K27 | `make test-seq-icarus` gave 565 passed and 34 failed on `240e95c` (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; on the checker of `58c7cde` its simulator stopped with a segmentation fault in the wire-rate test of the alternating stream, after the same round-trip failure, so the later tests, the reissue ring tests among them, have not run in Icarus; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
-| K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the full-length run `long_run` passes on `272b298` (8.80 M envelopes/s, 4.50 Gb/s of envelope bytes, worst live envelope 621.7 ns, `runs/long_run.md`), but no full-length scenario offers the requirements' 6 Gb/s of a fully subscribed card | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6) |
+| K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the full-length runs pass, `long_run` on `272b298` (8.80 M envelopes/s, 4.50 Gb/s of envelope bytes, worst live envelope 621.7 ns, `runs/long_run.md`) and `long_full` on `c7099b9` (every instrument subscribed, 10.87 M envelopes/s, 5.57 Gb/s of envelope bytes, link utilisation 65.2%, worst live envelope 609.1 ns, `runs/long_full.md`), but no run shows the requirements' 6 Gb/s of a fully subscribed card, which needs 11.72 M envelopes/s | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6); a frame at wire rate spends 110 bytes on framing, packet header and message header, so its envelopes carry at most 1.855 times its wire bytes (specification 10.1) and `long_full` offers the most that three channels at wire rate can |
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before its reissue starts, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
 | K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; a queued reissue keeps its slot until the decoder has taken its end token, which the checker's reissue ring lets it do at its own speed until the ring holds 480 entries and ends, after about 12 back-to-back failing 44-entry packets on all three channels (specification 8.4); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) hold context 2 for 45 or 52 us at the start of every reissue, as a closed ring would, and lose the fifth, or the fifth and sixth, with four reissues queued, while `failing_run_ring_45us` and `failing_run_ring_52us`, whose context 2 follows a model of the open ring, deliver all six with no buffer full drop; at the top level `fcs_run_alternating` and `fcs_run_beside` (eight failing 44-entry packets in a row on three or on two channels) lose no packet on the RTL of `58c7cde`, and eight and six packets on that of `3e204a9`; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and closes the rings after 1.0 to 1.6 ms on all three channels (specification 8.4, no scenario); the reference model predicts a run of failures only while no channel's ring can close (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5 and 8.2), and the ring drains at the rate of the one reissue token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
