@@ -6,7 +6,9 @@ one message of 44 entries of 32 bytes, which fills a 1,452-byte payload
 with no padding. Its frame takes 1,506 bytes from preamble to FCS, and
 frames follow each other after the 12-byte gap, so each of the six lines
 runs at wire rate for 3.04 ms (250 packets from 1.21 ms). Every instrument
-of the three pools is subscribed. Each channel loses 4 or 5 copies on its
+of the three pools is subscribed. The frame period is given with `every`,
+because the generator's `wire` option spaces frames 1,522 byte times apart,
+four bytes more than the gap. Each channel loses 4 or 5 copies on its
 leading line, which the lagging line's copy replaces as a live first copy
 with no reissue, and one copy on its lagging line. The lines do not drift
 and no other fault is injected.
@@ -39,7 +41,7 @@ The scenario was run against `feed_top` in Verilator on commit `c7099b9`,
 whose RTL is that of `272b298` (S30).
 
 ```
-TBTOP_BUILD=/var/cache/cierzo-fh/tfull/tbtop tb/top/run_verilator.sh --jobs 2 long_full
+tb/top/run_verilator.sh --jobs 2 long_full
 ```
 
 It passed. Every lane matches the reference model and every live envelope
@@ -58,7 +60,18 @@ tb: 306918 passed, 0 failed
 - Verilator: $finish at 4ms; walltime 152.693 s; speed 28.824 us/s
 ```
 
-The two full-length runs are compared in the following table.
+The card model, run on the same scenario with `--card-model`, gave the
+same envelope rate and a lower latency, as in the following lines. They are
+the card model's, not the design's.
+
+```
+bridge: 10.870 M data envelopes/s over 3035.7 us, 5.57 Gb/s of envelope bytes
+bridge: link utilisation 65.2% (33003 sequenced of 50585 frames)
+latency: best 363.2 ns, mean 433.0 ns, worst 542.9 ns (limit 700 ns)
+```
+
+The two full-length runs of the design are compared in the following
+table.
 
 | Run | Envelopes/s | Envelope bytes | Link utilisation | Latency worst (mean) |
 |---|---|---|---|---|
@@ -73,6 +86,6 @@ worst envelope is 91 ns inside the limit.
 
 ## Not run
 
-The card model, the netlist and Icarus were not run on `long_full`. The
-scenario has no drifting line, no double-line gap and no late FCS failure,
-which `long_run` and the short scenarios cover at lower rates.
+The netlist and Icarus were not run on `long_full`. The scenario has no
+drifting line, no double-line gap and no late FCS failure, which `long_run`
+and the short scenarios cover at lower rates.
