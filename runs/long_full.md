@@ -80,9 +80,19 @@ table.
 
 The mean latency is 54 ns higher than in `long_run`. The leading lines of
 channels 0 and 2 start together and keep the same frame times, so their
-entries end in the same clock and one of the two envelopes waits a frame
-time behind the other. No latency trace was taken to confirm this. The
-worst envelope is 91 ns inside the limit.
+entries end together and one of the two envelopes waits about a frame time
+behind the other on the link. A second run with `+latency_trace` gave the
+same latency lines and shows this in the time from the descriptor's take to
+the pins, as listed in the following table.
+
+| Channel | Envelopes | Mean latency | Worst latency | Mean from take to pins |
+|---|---|---|---|---|
+| 0 | 11,000 | 531.4 ns | 597.6 ns | 269.5 ns |
+| 1 | 11,000 | 446.7 ns | 558.2 ns | 203.8 ns |
+| 2 | 11,000 | 487.0 ns | 609.1 ns | 243.3 ns |
+
+Channel 1, whose leading line runs 0.8 us apart from the others, stays
+near the mean of `long_run`. The worst envelope is 91 ns inside the limit.
 
 ## Not run
 
