@@ -47,8 +47,8 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `e560b79`
-(10 passed, 0 failed, 11.3 minutes, empty HOME), or from the run record
+The figures below come from the CI run on a clean clone of commit `58abfcf`
+(10 passed, 0 failed, 10.1 minutes, empty HOME), or from the run record
 named. Synthesis S30 and place and route
 R113 to R116 are of the netlist of commit `57ff4ba`, whose RTL differs from
 that of the tree only in one comment.
@@ -59,7 +59,7 @@ that of the tree only in one comment.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04`, and the same state counts after the merge rule became a search for the newest entry of the instrument (`45dbcd2`, `runs/model.md`) |
-| Reference model tests | met | 2,020 passed, 0 failed (`make test-model` on `c7099b9`) |
+| Reference model tests | met | 2,020 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,813 passed, 9 failed, listed miss K33 (`failing_run`, which holds context 2 as a closed reissue ring does) |
 | Back-end unit testbenches | partly | 45,682 passed, 69 failed, listed misses K5, K62 and K63 |
