@@ -1428,9 +1428,9 @@ With that barrier, both forms pass every property. A lookup of an item that
 arrived after a failure is issued only after the failed copies' restores of
 its instrument, queued copies included, and never reads a value that a
 failed copy wrote. Restores of other instruments may still be in the checker
-or in the controller's restore register when it is issued. A reissue starts once its copy's restores
-are sent, not applied, and each of its lookups is issued after the restores of
-its own instrument.
+or in the controller's restore register when it is issued. A reissue's
+entries are checked once its copy's restores are sent, not applied, and each
+of its lookups is issued after the restores of its own instrument.
 
 Two cases are allowed by these rules and are listed as known weaknesses. When
 both first copies that wrote one instrument fail, the second restore puts back
