@@ -1287,6 +1287,20 @@ module tb_seq;
       else if (replay_fell && replay_end_at < 0) replay_end_at = decode_cycle;
     end
 
+  // Channel 0 over a round: no key dropped, every write logged, one lookup
+  // a key
+  function automatic void check_round_keys(input int offset, input int drops_before, input int unlogged_before,
+                                           input int look_first, input int keys);
+    check(stat9_count[0] == drops_before,
+          $sformatf("offset %0d: no key dropped, statistic 9 pulsed %0d times", offset,
+                    stat9_count[0] - drops_before));
+    check(stat8_count[0] == unlogged_before,
+          $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offset,
+                    stat8_count[0] - unlogged_before));
+    check(look_count[0] - look_first == keys,
+          $sformatf("offset %0d: %0d lookups for %0d keys", offset, look_count[0] - look_first, keys));
+  endfunction
+
   // Alternating stream of two instruments in one filter set
   localparam int ALTERNATE_LENGTH = 22;
   localparam int ALTERNATE_SPACING = 24;
@@ -1405,15 +1419,7 @@ module tb_seq;
       alternate_watch = 1'b0;
 
       // Keys and latency
-      check(stat9_count[0] == drops_before,
-            $sformatf("offset %0d: no key dropped, statistic 9 pulsed %0d times", offsets[o],
-                      stat9_count[0] - drops_before));
-      check(stat8_count[0] == unlogged_before,
-            $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offsets[o],
-                      stat8_count[0] - unlogged_before));
-      check(look_count[0] - look_first == LENGTH * (PACKETS + 1),
-            $sformatf("offset %0d: %0d lookups for %0d keys", offsets[o], look_count[0] - look_first,
-                      LENGTH * (PACKETS + 1)));
+      check_round_keys(offsets[o], drops_before, unlogged_before, look_first, LENGTH * (PACKETS + 1));
       round_worst = 0;
       first_y = -1;
       for (int n = look_first; n < look_count[0]; n++)
@@ -1541,15 +1547,8 @@ module tb_seq;
       wait_replays(8000);
 
       // Keys and latency
-      check(stat9_count[0] == drops_before,
-            $sformatf("offset %0d: no key dropped, statistic 9 pulsed %0d times", offsets[o],
-                      stat9_count[0] - drops_before));
-      check(stat8_count[0] == unlogged_before,
-            $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offsets[o],
-                      stat8_count[0] - unlogged_before));
-      check(look_count[0] - look_first == LENGTH * (PACKETS + 1 + beside),
-            $sformatf("offset %0d: %0d lookups for %0d keys", offsets[o], look_count[0] - look_first,
-                      LENGTH * (PACKETS + 1 + beside)));
+      check_round_keys(offsets[o], drops_before, unlogged_before, look_first,
+                       LENGTH * (PACKETS + 1 + beside));
       round_worst = 0;
       for (int n = look_first; n < look_count[0]; n++)
         if (look_key[0][n] >= 0 && key_packet[0][look_key[0][n]] > packet &&
@@ -2530,13 +2529,7 @@ module tb_seq;
       // Keys and logging
       drops = stat9_count[0] - drops_before;
       if (drops > dropped_worst) dropped_worst = drops;
-      check(drops == 0, $sformatf("offset %0d: no key dropped, statistic 9 pulsed %0d times", offsets[o], drops));
-      check(stat8_count[0] == unlogged_before,
-            $sformatf("offset %0d: every write logged, statistic 8 pulsed %0d times", offsets[o],
-                      stat8_count[0] - unlogged_before));
-      check(look_count[0] - look_first == ROTATION_LENGTH * (PACKETS + 1),
-            $sformatf("offset %0d: %0d lookups for %0d keys", offsets[o], look_count[0] - look_first,
-                      ROTATION_LENGTH * (PACKETS + 1)));
+      check_round_keys(offsets[o], drops_before, unlogged_before, look_first, ROTATION_LENGTH * (PACKETS + 1));
 
       // Key to verdict and restores waited for, live keys only
       round_worst = 0;
