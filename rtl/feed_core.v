@@ -540,6 +540,7 @@ module feed_core (
         .tok_req          (tok_req),
         .tok_gnt          (tok_gnt),
         .tok_free         (tok_free),
+        .check_rst        (check_decode_rst),
         .link_clk         (link_clk),
         .link_rst         (pool_link_rst),
         .desc_valid       (desc_valid),

@@ -143,7 +143,11 @@ module feed_top (
     wire decode_rst;
     wire sys_rst;
     wire link_rst;
+    // The pool reads the checkers' reset as a level, to bring home the
+    // reissue credits that they held.
+    /* verilator lint_off SYNCASYNCNET */
     wire check_decode_rst;
+    /* verilator lint_on SYNCASYNCNET */
     wire check_sys_rst;
     wire pool_decode_rst;
     // The ring manager also reads the pool's link-side reset as a level, to

@@ -1,5 +1,5 @@
 // ============================================================================
-// envelope_buffer.v  Dual-clock SECDED envelope pool and token
+// envelope_buffer.v  Dual-clock SECDED envelope pool and reissue credits
 // ============================================================================
 
 module envelope_buffer (
@@ -30,6 +30,7 @@ module envelope_buffer (
     input  wire [2:0]   tok_req,
     output reg  [2:0]   tok_gnt,
     input  wire [2:0]   tok_free,
+    input  wire         check_rst,
 
     input  wire         link_clk,
     input  wire         link_rst,
@@ -389,56 +390,122 @@ module envelope_buffer (
     end
 
     // ========================================================================
-    // Reissue token (decode_clk, returns from link_clk)
+    // Reissue credits (decode_clk, returns from link_clk)
     // ========================================================================
-    reg  return_toggle;
-    wire return_seen;
-    reg  return_seen_last;
+    localparam [1:0] CREDITS = 2'd3;
+    localparam [3:0] SPACING = 4'd12;
+
+    // Returns come at most one a link_clk cycle and are counted in Gray
+    // code, so none is lost however close together they come.
+    reg  [2:0] return_count;
+    reg  [2:0] return_gray;
+    wire [2:0] return_seen_gray;
 
     always @(posedge link_clk or posedge link_rst) begin
-        if (link_rst)
-            return_toggle <= 1'b0;
-        else if (tok_return)
-            return_toggle <= !return_toggle;
+        if (link_rst) begin
+            return_count <= 3'd0;
+            return_gray  <= 3'd0;
+        end else if (tok_return) begin
+            return_count <= return_count + 3'd1;
+            return_gray  <= (return_count + 3'd1) ^ ((return_count + 3'd1) >> 1);
+        end
     end
 
-    sync_bits sync_return (
+    sync_bits #(.WIDTH(3)) sync_return (
         .clk (decode_clk),
         .rst (decode_rst),
-        .in  (return_toggle),
-        .out (return_seen)
+        .in  (return_gray),
+        .out (return_seen_gray)
     );
 
-    reg       token_home;
-    reg [1:0] token_last;
-    reg [2:0] token_grant;
+    wire [2:0] return_seen = {return_seen_gray[2],
+                              return_seen_gray[2] ^ return_seen_gray[1],
+                              return_seen_gray[2] ^ return_seen_gray[1] ^ return_seen_gray[0]};
+    reg  [2:0] return_taken;
+    wire [2:0] returns_new = return_seen - return_taken;
+
+    // Credits held by each checker, from its grant until its envelope
+    // reaches the pool or its tok_free. A checker reset loses them, so they
+    // are brought home as the reset ends.
+    wire [2:0] reissue_in = {env2_valid && env2_ready && env2_class == 2'd1,
+                             env1_valid && env1_ready && env1_class == 2'd1,
+                             env0_valid && env0_ready && env0_class == 2'd1};
+    reg  [1:0] at_checker [0:2];
+    reg        check_rst_last;
+    wire       check_done = check_rst_last && !check_rst;
+    reg  [3:0] recovered;
+    integer    c;
 
     always @(*) begin
-        case (token_last)
-            2'd0:    token_grant = tok_req[1] ? 3'b010 : tok_req[2] ? 3'b100 : tok_req[0] ? 3'b001 : 3'b000;
-            2'd1:    token_grant = tok_req[2] ? 3'b100 : tok_req[0] ? 3'b001 : tok_req[1] ? 3'b010 : 3'b000;
-            default: token_grant = tok_req[0] ? 3'b001 : tok_req[1] ? 3'b010 : tok_req[2] ? 3'b100 : 3'b000;
+        recovered = 4'd0;
+        for (c = 0; c < 3; c = c + 1)
+            recovered = recovered + {2'd0, at_checker[c]};
+        if (!check_done)
+            recovered = 4'd0;
+    end
+
+    // saturating at 0 and 3
+    function [1:0] checker_next;
+        input [1:0] held;
+        input       granted;
+        input       freed;
+        input       passed;
+        reg   [3:0] count;
+        begin
+            count = {2'b00, held} + {3'd0, granted} + 4'd2 - {3'd0, freed} - {3'd0, passed};
+            checker_next = count < 4'd2 ? 2'd0 : count > 4'd5 ? 2'd3 : count[1:0] - 2'd2;
+        end
+    endfunction
+
+    reg  [1:0] credits;
+    reg  [3:0] spacing;
+    reg  [1:0] grant_last;
+    reg  [2:0] grant_pick;
+    wire [2:0] grant_want = tok_req & ~tok_gnt;
+
+    always @(*) begin
+        case (grant_last)
+            2'd0:    grant_pick = grant_want[1] ? 3'b010 : grant_want[2] ? 3'b100 : grant_want[0] ? 3'b001 : 3'b000;
+            2'd1:    grant_pick = grant_want[2] ? 3'b100 : grant_want[0] ? 3'b001 : grant_want[1] ? 3'b010 : 3'b000;
+            default: grant_pick = grant_want[0] ? 3'b001 : grant_want[1] ? 3'b010 : grant_want[2] ? 3'b100 : 3'b000;
         endcase
     end
 
+    wire       grant_go  = credits != 2'd0 && spacing == 4'd0 && grant_pick != 3'd0;
+    wire [4:0] credits_sum = {3'd0, credits} + {2'd0, returns_new} + {4'd0, tok_free[0]}
+                           + {4'd0, tok_free[1]} + {4'd0, tok_free[2]} + {1'b0, recovered}
+                           - {4'd0, grant_go};
+
     always @(posedge decode_clk or posedge decode_rst) begin
         if (decode_rst) begin
-            return_seen_last <= 1'b0;
-            token_home       <= 1'b1;
-            token_last       <= 2'd2;
-            tok_gnt          <= 3'd0;
+            return_taken   <= 3'd0;
+            credits        <= CREDITS;
+            spacing        <= 4'd0;
+            grant_last     <= 2'd2;
+            tok_gnt        <= 3'd0;
+            check_rst_last <= 1'b0;
+            for (c = 0; c < 3; c = c + 1)
+                at_checker[c] <= 2'd0;
         end else begin
-            return_seen_last <= return_seen;
-            tok_gnt          <= 3'd0;
-            if (token_home) begin
-                if (token_grant != 3'd0) begin
-                    tok_gnt    <= token_grant;
-                    token_home <= 1'b0;
-                    token_last <= token_grant[0] ? 2'd0 : token_grant[1] ? 2'd1 : 2'd2;
-                end
-            end else if (tok_free != 3'd0 || return_seen != return_seen_last) begin
-                token_home <= 1'b1;
+            return_taken   <= return_seen;
+            check_rst_last <= check_rst;
+            tok_gnt        <= grant_go ? grant_pick : 3'd0;
+
+            // capped, so a credit brought home twice is dropped
+            credits <= credits_sum > {3'd0, CREDITS} ? CREDITS : credits_sum[1:0];
+
+            if (grant_go) begin
+                spacing    <= SPACING - 4'd1;
+                grant_last <= grant_pick[0] ? 2'd0 : grant_pick[1] ? 2'd1 : 2'd2;
+            end else if (spacing != 4'd0) begin
+                spacing <= spacing - 4'd1;
             end
+
+            for (c = 0; c < 3; c = c + 1)
+                if (check_done)
+                    at_checker[c] <= 2'd0;
+                else
+                    at_checker[c] <= checker_next(at_checker[c], tok_gnt[c], tok_free[c], reissue_in[c]);
         end
     end
 

@@ -2005,39 +2005,64 @@ module ring_manager (
     end
 
     // ========================================================================
-    // Reissue token
+    // Reissue credits
     // ========================================================================
-    // A reclaim forgets the tracked reissue without a return, because the
-    // write side's reset has already sent the token home.
-    reg         reissue_valid;
-    reg  [10:0] reissue_word;
-    reg  [3:0]  reissue_lane;
+    // A reclaim forgets the tracked reissues and the waiting returns,
+    // because the write side's reset has already brought every credit home.
+    localparam integer TRACKERS = 3;
 
-    wire reissue_in      = desc_kind == 2'd1;
-    wire reissue_drop    = data_drop && reissue_in;
-    wire reissue_stuck   = data_add && reissue_in && !slot[desc_dest];
-    wire reissue_track   = data_add && reissue_in && slot[desc_dest];
-    wire reissue_sent    = reissue_valid && upd_valid && upd_data && send_word == reissue_word;
-    wire reissue_no_room = reissue_valid && !slot[reissue_lane];
-    wire reissue_flushed = reissue_valid && flush_start && flush_lane == reissue_lane;
+    reg  [TRACKERS-1:0] reissue_valid;
+    reg  [10:0]         reissue_word [0:TRACKERS-1];
+    reg  [3:0]          reissue_lane [0:TRACKERS-1];
+    reg  [2:0]          returns_waiting;
 
+    wire reissue_in    = desc_kind == 2'd1;
+    wire reissue_drop  = data_drop && reissue_in;
+    wire reissue_stuck = data_add && reissue_in && !slot[desc_dest];
+    wire reissue_track = data_add && reissue_in && slot[desc_dest];
+
+    reg  [TRACKERS-1:0] reissue_done;
+    reg  [TRACKERS-1:0] reissue_free;
+    reg  [2:0]          returns_now;
+    wire [2:0]          returns_all = returns_waiting + returns_now;
+    integer             t;
+
+    always @(*) begin
+        returns_now = {2'd0, reissue_drop || reissue_stuck};
+        for (t = 0; t < TRACKERS; t = t + 1) begin
+            reissue_done[t] = reissue_valid[t] &&
+                              ((upd_valid && upd_data && send_word == reissue_word[t]) ||
+                               !slot[reissue_lane[t]] ||
+                               (flush_start && flush_lane == reissue_lane[t]));
+            returns_now = returns_now + {2'd0, reissue_done[t]};
+        end
+        reissue_free = ~reissue_valid & ~(~reissue_valid - {{(TRACKERS-1){1'b0}}, 1'b1});
+    end
+
+    // one return a clock, the rest wait
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
-            reissue_valid <= 1'b0;
-            reissue_word  <= 11'd0;
-            reissue_lane  <= 4'd0;
-            tok_return    <= 1'b0;
+            reissue_valid   <= {TRACKERS{1'b0}};
+            returns_waiting <= 3'd0;
+            tok_return      <= 1'b0;
+        end else if (reclaim) begin
+            reissue_valid   <= {TRACKERS{1'b0}};
+            returns_waiting <= 3'd0;
+            tok_return      <= 1'b0;
         end else begin
-            tok_return <= !reclaim && (reissue_drop || reissue_stuck || reissue_sent
-                       || reissue_no_room || reissue_flushed);
-            if (reissue_sent || reissue_no_room || reissue_flushed || reclaim)
-                reissue_valid <= 1'b0;
-            if (reissue_track && !reclaim) begin
-                reissue_valid <= 1'b1;
-                reissue_word  <= desc_word;
-                reissue_lane  <= desc_dest;
-            end
+            tok_return      <= returns_all != 3'd0;
+            returns_waiting <= returns_all - {2'd0, returns_all != 3'd0};
+            reissue_valid   <= (reissue_valid & ~reissue_done)
+                             | (reissue_track ? reissue_free : {TRACKERS{1'b0}});
         end
+    end
+
+    always @(posedge link_clk) begin
+        for (t = 0; t < TRACKERS; t = t + 1)
+            if (reissue_track && reissue_free[t]) begin
+                reissue_word[t] <= desc_word;
+                reissue_lane[t] <= desc_dest;
+            end
     end
 
     // ========================================================================

@@ -297,6 +297,7 @@ module seq_check (
     reg [87:0] restore_hold;
     reg [4:0]  fail_ends;
     reg        token_held;
+    reg  [1:0] tok_owed;
 
     localparam [2:0] RS_IDLE     = 3'd0;
     localparam [2:0] RS_PICK     = 3'd1;
@@ -464,6 +465,11 @@ module seq_check (
     wire        done_side  = slot_side[done_slot];
 
     wire        log_needed = taken_valid && taken_wrote && done_first;
+
+    // A dropped reissue's credit and a held credit can both be returned in
+    // one cycle, so returns wait in a count and leave one a cycle.
+    wire [1:0]  free_owed = tok_owed + {1'b0, token_held && restore_busy}
+                          + {1'b0, taken_valid && !done_first && taken_code > 3'd2};
     // A slot never counts past 64, so bit 6 alone tells that it is full.
     wire        log_full   = done_count[6];
     // The compares are made as the verdict is taken, a cycle early. The held
@@ -1098,6 +1104,7 @@ module seq_check (
             fail_ends      <= 5'd0;
             token_held     <= 1'b0;
             tok_free       <= 1'b0;
+            tok_owed       <= 2'd0;
             reissue_go     <= 1'b0;
             log_second      <= 1'b0;
             log_second_merge <= 1'b0;
@@ -1133,7 +1140,8 @@ module seq_check (
             stat           <= 10'd0;
         end else begin
             stat     <= 10'd0;
-            tok_free <= 1'b0;
+            tok_free <= free_owed != 2'd0;
+            tok_owed <= free_owed - {1'b0, free_owed != 2'd0};
 
             // log slot per first-copy packet
             // A start on a context whose last packet had no end releases
@@ -1207,10 +1215,8 @@ module seq_check (
                 token_held <= 1'b1;
             if (promote_entry)
                 token_held <= 1'b0;
-            if (token_held && restore_busy) begin
+            if (token_held && restore_busy)
                 token_held <= 1'b0;
-                tok_free   <= 1'b1;
-            end
 
             // failed ends waiting in the check order
             fail_ends <= fail_ends + {4'd0, end_taken && item_data[1:0] != 2'd0}
@@ -1222,8 +1228,6 @@ module seq_check (
             if (taken_valid) begin
                 verdicts_stored <= verdicts_stored + 5'd1;
                 stat[6:1] <= 6'd1 << taken_code;
-                if (!done_first && taken_code > 3'd2)
-                    tok_free <= 1'b1;
             end
 
             // held entries for merges

@@ -101,7 +101,7 @@ module tb_pool;
     .env1_lane(env_lane[1]), .env1_class(env_class[1]), .env1_mask(env_mask[1]),
     .env2_valid(env_valid[2]), .env2_ready(env_ready[2]), .env2_data(env_data[2]),
     .env2_lane(env_lane[2]), .env2_class(env_class[2]), .env2_mask(env_mask[2]),
-    .tok_req(tok_req), .tok_gnt(tok_gnt), .tok_free(tok_free),
+    .tok_req(tok_req), .tok_gnt(tok_gnt), .tok_free(tok_free), .check_rst(1'b0),
     .link_clk(link_clk), .link_rst(pool_link_rst),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_addr(desc_addr),
     .desc_lane(desc_lane), .desc_class(desc_class), .desc_mask(desc_mask),
