@@ -1,5 +1,5 @@
 .. ============================================================================
-.. envelope_buffer.rst  Envelope pool write side, read port and token
+.. envelope_buffer.rst  Envelope pool write side, read port and credits
 .. ============================================================================
 
 ==========================
@@ -32,7 +32,7 @@ each envelope, writes it, and then sends a descriptor of the word to
 descriptors leave in the same order, which ``ring_manager`` relies on to
 reclaim the words lost by a write side reset. The read side returns a
 corrected envelope a fixed five clocks after ``rd_en``. The unit also holds
-the card's single reissue token.
+the card's three reissue credits.
 
 The two clock crossings are ``async_fifo`` instances of depth 16. The
 descriptor FIFO is 35 bits wide and the free address FIFO 11 bits wide. Both
@@ -55,9 +55,10 @@ Port                   Clock      Width Dir Meaning
 ``envN_lane``          decode_clk 4     in  lane of a data envelope
 ``envN_class``         decode_clk 2     in  0 data, 1 reissued data, 2 event
 ``envN_mask``          decode_clk 16    in  lanes of an event
-``tok_req``            decode_clk 3     in  token request per channel, level
-``tok_gnt``            decode_clk 3     out token grant per channel, one-clock pulse
-``tok_free``           decode_clk 3     in  token given back by the holder, pulse
+``tok_req``            decode_clk 3     in  credit request per channel, level
+``tok_gnt``            decode_clk 3     out credit grant per channel, one-clock pulse
+``tok_free``           decode_clk 3     in  credit given back by a checker, pulse
+``check_rst``          decode_clk 1     in  the checkers' reset, level
 ``link_clk``                      1     in  read side clock, 150 MHz
 ``link_rst``           link_clk   1     in  read side reset, active high
 ``desc_valid``         link_clk   1     out descriptor of a written word
@@ -75,7 +76,7 @@ Port                   Clock      Width Dir Meaning
 ``rd_data``            link_clk   512   out corrected envelope, five clocks after ``rd_en``
 ``rd_corrected``       link_clk   1     out a codeword of that read had a single-bit error, six clocks after ``rd_en``
 ``rd_uncorrectable``   link_clk   1     out a codeword of that read had a double-bit error, six clocks after ``rd_en``
-``tok_return``         link_clk   1     in  token returned from the link side, pulse
+``tok_return``         link_clk   1     in  credit returned from the link side, pulse
 ====================== ========== ===== === ==================================================
 
 The unit has no registers and no statistics outputs. Corrected and
@@ -172,27 +173,44 @@ behind the correction.
 clocks after the next ``rd_en``. ``ring_manager`` passes it to ``link_tx``
 without a register and starts no read while a frame is offered.
 
-5. Reissue Token
-================
+5. Reissue Credits
+==================
 
-The card has one reissue token, held here in ``decode_clk``. While the token
-is home and any ``tok_req`` bit is high, the token is granted to the first
-requesting channel after the one granted last, with a one-clock ``tok_gnt``
-pulse, and is then out. It comes home on a ``tok_free`` pulse from the
-holding checker, or on a ``tok_return`` pulse from ``ring_manager`` in
-``link_clk``. ``tok_return`` toggles a flop in ``link_clk``, the toggle passes
-two synchronizer flops in ``decode_clk``, and its change sets the token home
-three to four ``decode_clk`` clocks after the pulse. A grant can follow in
-the next clock. A return that arrives while the token is home is ignored,
-and two returns closer than the synchronizer delay would be merged, which
-one token never produces.
+The card holds three reissue credits, counted here in ``decode_clk``. A
+checker checks one reissued entry per credit, so up to three reissued entries
+are in flight at once, against one with a single token. While a credit is
+home, no grant was made in the last 11 cycles and a ``tok_req`` bit is high,
+one credit is granted with a one-clock ``tok_gnt`` pulse to the first
+requesting channel after the one granted last. A channel whose ``tok_gnt``
+is high in the cycle is passed over, because its ``tok_req`` falls only in
+the next. The spacing of 12 cycles (128 ns) lets a reissued envelope leave
+the link before the next one reaches ``ring_manager`` whenever the link keeps
+up, so the credits raise the reissue rate without queuing reissued frames
+ahead of live ones on a link that is not loaded.
+
+A credit comes home on each ``tok_free`` bit (several in one cycle count
+separately) and on each ``tok_return`` pulse of ``ring_manager``. The pulses
+come at most one a ``link_clk`` cycle and advance a 3-bit Gray count, which
+passes two synchronizer flops into ``decode_clk``, so no return is merged
+however close together they come. The difference of the count since the
+previous cycle is added to the credits home three to four ``decode_clk``
+cycles after the pulse. The credits home never exceed three, and a return
+beyond that is dropped.
+
+The credits held by each checker are counted from its grant until its
+reissued envelope is taken from its packer (class 1) or until its
+``tok_free``, saturating at 0 and 3. A reset of the checkers alone
+(``check_rst``, the ``sys_clk`` reset) loses the entries that held them, so
+as ``check_rst`` falls these counts are added to the credits home and
+cleared. An envelope that was still in the packer's queue at that moment
+brings its credit home a second time, and the cap drops it.
 
 6. Resets
 =========
 
 ``decode_rst`` clears the write pipeline, the holding queue, the prefetched
-addresses and the round robin state, and sets the token home. ``link_rst``
-clears the read flags and the return toggle. The two FIFOs are reset from
+addresses and the round robin state, and sets the three credits home.
+``link_rst`` clears the read flags and the return count. The two FIFOs are reset from
 both domains' resets together, and neither side of a FIFO accepts a transfer
 while its reset is asserted. The pool contents are not cleared.
 
@@ -241,5 +259,5 @@ The following points are left open by the specification and are fixed here:
 - the channel number of a descriptor is the index of the input port,
 - ``envN_mask`` is passed unchanged for every class, and a class value of 3
   is passed as it is (``ring_manager`` treats it as an event),
-- the round robin of the inputs and of the token starts after port 2, so
+- the round robin of the inputs and of the credits starts after port 2, so
   port 0 is first after reset.

@@ -112,7 +112,7 @@ Port                   Width Dir Meaning
 ``frm_type``           3     out 1 envelope, 2 event
 ``frm_lane``           4     out lane of an envelope frame, 0 for an event frame
 ``frm_payload``        512   out payload, fields filled in (section 6.6), not registered
-``tok_return``         1     out reissue token returned, one-clock pulse
+``tok_return``         1     out reissue credit returned, one-clock pulse
 ``cfg_valid``          1     in  configuration write
 ``cfg_addr``           16    in  register address
 ``cfg_data``           32    in  register data
@@ -191,7 +191,7 @@ Bit Event
 11  data word discarded by a lane reset
 12  frame taken whose read had a corrected error
 13  frame taken whose read had an uncorrectable error
-14  reissue token returned
+14  reissue credit returned
 === ===============================================================
 
 5. Latency
@@ -557,7 +557,7 @@ offer is carried by the frame, and ``link_tx`` registers the payload in the
 clock it takes the frame.
 
 A frame starts in the clock after its commit. Its lane's head, host credit,
-sent count and dropped count are then updated and its reissue token is
+sent count and dropped count are then updated and its reissue credit is
 returned (6.8), so under load the next frame starts while a data frame is
 offered. The offered frame's kind, lane, word, dropped count and sequence
 word are registered as its read is done and are not changed by the next
@@ -582,11 +582,12 @@ freed after its frame, then a word discarded by a lane reset, then an event
 word, then a reclaimed word. Every waiting word is held in its own register
 until it gets the port.
 
-6.8 Reissue token
------------------
+6.8 Reissue credits
+-------------------
 
-At most one reissued envelope (class 1) is tracked. The token is returned
-with a ``tok_return`` pulse when that envelope is:
+Up to three reissued envelopes (class 1), one per credit, are tracked, each
+by its word and lane. The credit of a tracked envelope is returned when the
+envelope is:
 
 - dropped on arrival (over its limit or the pool limit),
 - queued into a lane without host room, in the clock of queuing,
@@ -594,8 +595,11 @@ with a ``tok_return`` pulse when that envelope is:
 - started as a frame (its counts updated), or
 - discarded by a reset of its lane.
 
-While ``reclaim`` is high no token is returned and the tracked envelope is
-forgotten, because the write side's reset has already sent the token home.
+Returns are sent as ``tok_return`` pulses one a clock, in the clock after
+their cause, and returns that fall in the same clock wait in a count and
+follow in the next clocks. While ``reclaim`` is high no credit is returned,
+and the tracked envelopes and the waiting returns are forgotten, because the
+write side's reset has already brought every credit home.
 
 6.9 Lane reset
 --------------
@@ -670,7 +674,7 @@ The following points are left open by the specification and are fixed here:
   plus the lane's own, saturating; the packer's count in an envelope that
   this unit drops is lost, only the drop itself is counted,
 - ages are compared with 6-bit stamps (section 6.4),
-- the token returns when the reissued envelope's frame is started rather
+- a credit returns when the reissued envelope's frame is started rather
   than when ``link_tx`` takes it, and when it is queued into a lane without
   room (section 6.8),
 - a lane reset discards what the lane holds without counting it as dropped

@@ -19,7 +19,7 @@ for the restores of its own instrument, which it finds by walking one short
 chain of the log in each failed copy.
 It also keeps the packet marks that decide whether a stale
 entry is late or a duplicate, and it meters the reissue context through
-``reissue_go`` and the reissue token. Three instances are used, one per
+``reissue_go`` and the reissue credits. Three instances are used, one per
 channel, all in ``decode_clk``.
 
 Items are taken in every cycle. Every key and first-copy end takes one of ten
@@ -29,7 +29,7 @@ register is ``chk_data`` itself, and their line and malformed bits are LUT
 RAM, because the line flag is needed as the record leaves. Rows 16 to 511 of
 the same block RAMs are the reissue ring, which holds context-2 entries and
 ends until they may be checked, so the decoder takes a reissue at its own
-speed whatever the token does. A queue of pool rows gives the check order,
+speed whatever the credits do. A queue of pool rows gives the check order,
 and its head leaves as soon as its record is complete. A lookup queue
 of 16 places holds each lookup from its key until its verdict, and the undo
 logs are two DP16KD used as 512 rows of 72 bits. Their entries are linked
@@ -64,9 +64,9 @@ Port            Width Dir  Meaning
 ``chk_kind``    3     out  3 entry, 4 end
 ``chk_data``    434   out  the item as it arrived
 ``chk_flags``   8     out  envelope flags, section 4.2
-``tok_req``     1     out  reissue token wanted (level)
-``tok_gnt``     1     in   reissue token granted (pulse)
-``tok_free``    1     out  reissue token returned (pulse)
+``tok_req``     1     out  reissue credit wanted (level)
+``tok_gnt``     1     in   reissue credit granted (pulse)
+``tok_free``    1     out  reissue credit returned (pulse)
 ``cfg_valid``   1     in   configuration write strobe (unused)
 ``cfg_addr``    16    in   configuration address (unused)
 ``cfg_data``    32    in   configuration data (unused)
@@ -366,18 +366,22 @@ bits and end flag go into a block RAM of their own at the same index. The
 oldest keys are read ahead into a window of six places in LUT RAM, which an
 item reaches two cycles after its arrival. The oldest item of the window
 joins the check order in a cycle with no first-copy key or end: an end at
-once, an entry only while the checker holds the reissue token and has no
+once, an entry only while the checker holds a reissue credit and has no
 restore to send and no failed end waiting. The entry's lookup is sent with
 the late bit set and is not logged. Its row is freed when its record leaves
 the check order.
 
-``tok_req`` is high while the oldest reissue item is an entry, the token is
-not held, and the checker has no restore to send and no failed end waiting.
-It falls in the cycle after ``tok_gnt``. The token is used by the promoted
-entry. A verdict that drops the entry pulses ``tok_free`` two cycles after
-the verdict is taken. A delivered entry keeps the token with its envelope. A
-token that is held while a restore or a failed end waits is returned at once
-with ``tok_free``, so that another channel can reissue during the replay.
+``tok_req`` is high while the oldest reissue item is an entry, no credit is
+held, and the checker has no restore to send and no failed end waiting. It
+falls in the cycle after ``tok_gnt``. The credit is used by the promoted
+entry, and ``tok_req`` rises again for the next entry, so a checker can have
+several reissued entries in flight, up to the card's three credits. A
+delivered entry keeps its credit with its envelope. A verdict that drops the
+entry returns the credit, and so does a credit that is held while a restore
+or a failed end waits, so that another channel can reissue during the
+replay. Both can fall in one cycle, so the returns wait in a count and
+``tok_free`` pulses once a cycle, two cycles after the dropping verdict is
+taken when nothing waits.
 
 ``reissue_go`` is registered, and is high in the cycle after one in which
 fewer than 480 of the ring's 496 rows were in use. The decoder issues no
@@ -387,7 +391,7 @@ cycles. The items that arrive after the 480th are then at most an entry and
 the end that follows it, because the entries of a packet are at least eight
 beats apart, and the 16 rows held back cover them. A reissue is therefore
 decoded in the cycles that first copies leave, also while the checker
-replays a failed copy, and its items wait in the ring for the token. A
+replays a failed copy, and its items wait in the ring for a credit. A
 context-2 item that finds the ring full is lost and raises statistic 9.
 
 5. Sizes
@@ -425,8 +429,8 @@ unsent entry is sent (decision 9).
 
 The reissue ring takes the block RAM rows that the first-copy buffers leave.
 Its 480 open rows hold ten reissues of 44 entries with their ends, while the
-card checks one reissued entry per token round trip of 335 to 414 ns
-(specification, section Late FCS failure), so a channel's run of failed
+card checks up to three reissued entries per credit round trip of 335 to
+414 ns (specification, section Late FCS failure), so a channel's run of failed
 first copies no longer holds the arbiter's standby slots for the time that
 their checking takes.
 
@@ -569,9 +573,11 @@ end (commit 37dfc91, run record Alternating stream of one filter set).
 7. Resets
 =========
 
-A reset clears every buffer, queue, log slot, mark and the token flag, and
-holds ``req_valid``, ``vrd_ready``, ``chk_valid``, ``tok_req`` and
-``reissue_go`` low. A token held at the time of the reset is not returned.
+A reset clears every buffer, queue, log slot, mark, the credit flag and the
+count of owed returns, and holds ``req_valid``, ``vrd_ready``, ``chk_valid``,
+``tok_req`` and ``reissue_go`` low. Credits held at the time of the reset are
+not returned here. ``envelope_buffer`` counts them and brings them home as
+the reset ends.
 Lookups in flight are forgotten, so the checker, its two crossings and
 ``sram_ctrl`` must be reset together. A checker that kept running across a
 reset of the other side would wait for verdicts that never come, and a
