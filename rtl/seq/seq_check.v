@@ -188,7 +188,6 @@ module seq_check (
     reg [1:0] open_slot [0:1];
     reg [1:0] open_ok;
     reg [6:0] log_count [0:3];
-    reg [3:0] slot_side;
 
     wire       slot_free_any = slot_busy != 4'b1111;
     wire [1:0] slot_free_pick = !slot_busy[0] ? 2'd0 :
@@ -229,13 +228,13 @@ module seq_check (
     // One place per lookup from issue until its verdict. There are never more
     // lookups than records, so the queue cannot overflow.
     reg  [51:0] lookup_req  [0:15];
-    reg  [21:0] lookup_info [0:15];
+    reg  [22:0] lookup_info [0:15];
     reg  [4:0]  lookup_tail;
     reg  [4:0]  lookup_send;
     reg  [4:0]  lookup_done;
     reg         lookup_push;
     reg  [51:0] lookup_push_req;
-    reg  [21:0] lookup_push_info;
+    reg  [22:0] lookup_push_info;
 
     always @(posedge clk) begin
         if (lookup_push) begin
@@ -245,7 +244,8 @@ module seq_check (
     end
 
     wire [51:0] send_req  = lookup_req[lookup_send[3:0]];
-    wire [21:0] done_info = lookup_info[lookup_done[3:0]];
+    reg  [22:0] done_info;
+    reg  [3:0]  done_fold;
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
     wire        send_direct;
@@ -335,7 +335,8 @@ module seq_check (
         order_push_buffer = {9'd0, main_alloc};
         lookup_push       = 1'b0;
         lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
-        lookup_push_info  = {open_slot[item_side], open_ok[item_side], 1'b1, item_inst[17:0]};
+        lookup_push_info  = {item_side, open_slot[item_side], open_ok[item_side], 1'b1,
+                             item_inst[17:0]};
         key_taken         = 1'b0;
         end_taken         = 1'b0;
         again_taken       = 1'b0;
@@ -414,7 +415,7 @@ module seq_check (
                 order_push_buffer = again_head_record;
                 lookup_push       = 1'b1;
                 lookup_push_req   = {1'b1, again_head_key[50:0]};
-                lookup_push_info  = {2'b00, 1'b0, 1'b0, again_head_key[49:32]};
+                lookup_push_info  = {1'b0, 2'b00, 1'b0, 1'b0, again_head_key[49:32]};
             end
         end
     end
@@ -440,62 +441,50 @@ module seq_check (
     wire [6:0]  done_count   = log_count[done_slot];
     wire [5:0]  done_index   = done_count[5:0];
 
-    // Each first-copy context keeps the last two entries that its packets
-    // logged in registers (entries 0 and 1 for context 0, 2 and 3 for
-    // context 1), each replaced in turn by a write that is not merged. A
-    // write whose slot and instrument match one of them, with its value
-    // before equal to that entry's value after, only moves the entry's value
-    // after. A new entry drops any held entry of its slot and instrument, so
-    // a match is always the newest entry of its instrument in the slot, and
-    // restoring it gives the same word as restoring both. The banks keep the
-    // other context's writes from pushing a copy's entries out.
-    localparam integer RECENT = 4;
-
-    reg  [3:0]  recent_valid;
-    reg  [1:0]  recent_slot  [0:3];
-    reg  [5:0]  recent_index [0:3];
-    reg  [17:0] recent_inst  [0:3];
-    reg  [32:0] recent_after [0:3];
-    reg  [6:0]  recent_link  [0:3];
-    reg  [1:0]  recent_next;
-    reg  [1:0]  recent_new;
-    reg  [6:0]  merge_link;
-
-    wire        done_side  = slot_side[done_slot];
-
     wire        log_needed = taken_valid && taken_wrote && done_first;
     // A slot never counts past 64, so bit 6 alone tells that it is full.
     wire        log_full   = done_count[6];
-    // The compares are made as the verdict is taken, a cycle early. The held
-    // entries cannot change in between, because a logged verdict holds
-    // vrd_ready low for two cycles. Only a start can drop one meanwhile.
-    reg  [3:0]  taken_same;
-    reg  [3:0]  taken_match;
-    wire [3:0]  merge_hit  = taken_match & recent_valid;
-    wire        merge_any  = merge_hit != 4'd0;
-    wire        log_merge  = log_needed && done_slot_ok && merge_any;
-    wire        log_write  = log_needed && done_slot_ok && !log_full && !log_merge;
+
+    // Merge table
+    // Place {context, fold} holds the newest entry of one instrument in one
+    // slot. Instrument bits 3:0 follow from the fold and bits 7:4, so they
+    // are not stored. The context is that of the key, whose start took the
+    // slot.
+    (* ram_style = "distributed" *) reg [61:0] merge_table [0:31];
+    reg  [31:0] merge_valid;
+    reg         taken_match;
+    reg         taken_side;
+    reg  [3:0]  taken_fold;
+    reg  [5:0]  taken_place_index;
+    reg  [6:0]  taken_place_link;
+
+    wire        done_side   = done_info[22];
+    wire [4:0]  done_place  = {done_side, done_fold};
+    wire [4:0]  taken_place = {taken_side, taken_fold};
+
+    wire [61:0] place       = merge_table[done_place];
+    wire [6:0]  place_link  = place[61:55];
+    wire [32:0] place_after = place[54:22];
+    wire [13:0] place_inst  = place[21:8];
+    wire [5:0]  place_index = place[7:2];
+    wire [1:0]  place_slot  = place[1:0];
+
+    wire        log_merge  = log_needed && done_slot_ok && taken_match;
+    wire        log_write  = log_needed && done_slot_ok && !log_full && !taken_match;
     wire        log_lost   = log_needed && !log_write && !log_merge;
 
-    reg  [5:0]  merge_index;
-    reg  [6:0]  merge_link_hit;
-    reg  [3:0]  recent_same;
-    reg  [3:0]  recent_match;
-    integer     r;
+    // A start clears its context's places and a lost write clears all
+    wire [1:0]  start_clear = {2{item_first && is_start}} & {item_side, !item_side};
+    wire [1:0]  merge_clear = start_clear | {2{log_lost}};
 
-    always @(*) begin
-        merge_index    = 6'd0;
-        merge_link_hit = 7'd0;
-        for (r = 0; r < RECENT; r = r + 1) begin
-            recent_same[r]  = recent_valid[r] && recent_slot[r] == done_info[21:20] &&
-                              recent_inst[r] == done_info[17:0];
-            recent_match[r] = recent_same[r] && recent_after[r] == vrd_data[36:4];
-            if (merge_hit[r]) begin
-                merge_index    = merge_index | recent_index[r];
-                merge_link_hit = merge_link_hit | recent_link[r];
-            end
-        end
-    end
+    // The compare is made as the verdict is taken, a cycle before the merge
+    // decision. The place cannot change in between, because a logged verdict
+    // holds vrd_ready low for two cycles, and a start in the cycle of the
+    // take is applied here.
+    wire        place_match = merge_valid[done_place] && !start_clear[done_side] &&
+                              place_slot == done_info[21:20] &&
+                              place_inst == done_info[17:4] &&
+                              place_after == vrd_data[36:4];
 
     // The write filter is written two cycles after its set is read, on the
     // port that reads it, so a logged verdict holds the next one a cycle
@@ -506,6 +495,11 @@ module seq_check (
 
     wire        verdict_take = vrd_valid && vrd_ready;
 
+    // The head lookup's fields are read a cycle ahead, so that the merge
+    // table is addressed from a register.
+    wire [3:0]  done_next      = verdict_take ? lookup_done[3:0] + 4'd1 : lookup_done[3:0];
+    wire [22:0] done_next_info = lookup_info[done_next];
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             taken_valid  <= 1'b0;
@@ -514,20 +508,30 @@ module seq_check (
             taken_before <= 33'd0;
             taken_after  <= 33'd0;
             taken_info   <= 22'd0;
-            taken_same   <= 4'd0;
-            taken_match  <= 4'd0;
+            taken_match  <= 1'b0;
+            taken_side   <= 1'b0;
+            taken_fold   <= 4'd0;
+            taken_place_index <= 6'd0;
+            taken_place_link  <= 7'd0;
+            done_info    <= 23'd0;
+            done_fold    <= 4'd0;
             log_settle   <= 1'b0;
         end else begin
             taken_valid <= verdict_take;
             log_settle  <= log_needed;
+            done_info   <= done_next_info;
+            done_fold   <= fold_of(done_next_info[7:0]);
             if (verdict_take) begin
-                taken_same   <= recent_same;
-                taken_match  <= recent_match;
+                taken_match       <= place_match;
+                taken_side        <= done_side;
+                taken_fold        <= done_fold;
+                taken_place_index <= place_index;
+                taken_place_link  <= place_link;
                 taken_code   <= vrd_data[2:0];
                 taken_wrote  <= vrd_data[3];
                 taken_before <= vrd_data[36:4];
                 taken_after  <= vrd_data[69:37];
-                taken_info   <= done_info;
+                taken_info   <= done_info[21:0];
             end
         end
     end
@@ -630,9 +634,9 @@ module seq_check (
     reg         log_read;
     reg         log_second_merge;
     wire        log_wen   = log_write || log_merge || log_second;
-    wire [5:0]  log_windex = merge_any ? merge_index : done_index;
+    wire [5:0]  log_windex = taken_match ? taken_place_index : done_index;
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b1};
-    wire [6:0]  log_wlink = log_second_merge ? merge_link : filter_link;
+    wire [6:0]  log_wlink = log_second_merge ? taken_place_link : filter_link;
     wire [19:0] log_wtop  = log_second ? {log_wlink, taken_after[32:20]} : taken_after[19:0];
     wire [3:0]  log_wfold = log_second ? filter_word[16:13] : taken_before[3:0];
     wire [70:0] log_wdata = {log_wtop, done_inst, taken_before[32:4], log_wfold};
@@ -655,6 +659,13 @@ module seq_check (
     always @(posedge clk) begin
         if (log_read)
             log_rdata <= {log_high[log_raddr], log_low[log_raddr]};
+    end
+
+    // A place is written with its link, in the cycle of the entry's row 2i
+    always @(posedge clk) begin
+        if (log_second)
+            merge_table[taken_place] <= {log_wlink, taken_after, done_inst[17:4],
+                                         log_second_addr[6:1], done_slot};
     end
 
     // ------------------------------------------------------------------------
@@ -1032,7 +1043,6 @@ module seq_check (
             live_end_buffer[0] <= 4'd0;
             live_end_buffer[1] <= 4'd0;
             slot_busy      <= 4'd0;
-            slot_side      <= 4'd0;
             open_slot[0]   <= 2'd0;
             open_slot[1]   <= 2'd0;
             open_ok        <= 2'b00;
@@ -1102,17 +1112,7 @@ module seq_check (
             log_second      <= 1'b0;
             log_second_merge <= 1'b0;
             log_second_addr <= 9'd0;
-            recent_valid    <= 4'd0;
-            recent_next     <= 2'd0;
-            recent_new      <= 2'd0;
-            merge_link      <= 7'd0;
-            for (i = 0; i < RECENT; i = i + 1) begin
-                recent_slot[i]  <= 2'd0;
-                recent_index[i] <= 6'd0;
-                recent_inst[i]  <= 18'd0;
-                recent_after[i] <= 33'd0;
-                recent_link[i]  <= 7'd0;
-            end
+            merge_valid     <= 32'd0;
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -1145,7 +1145,6 @@ module seq_check (
                     slot_busy[open_slot[item_side]] <= 1'b0;
                 if (slot_free_any) begin
                     open_slot[item_side]      <= slot_free_pick;
-                    slot_side[slot_free_pick] <= item_side;
                     slot_busy[slot_free_pick] <= 1'b1;
                     slot_gen[slot_free_pick]  <= slot_gen[slot_free_pick] + 7'd1;
                     log_count[slot_free_pick] <= 7'd0;
@@ -1226,43 +1225,21 @@ module seq_check (
                     tok_free <= 1'b1;
             end
 
-            // held entries for merges
-            // A new entry takes its place in the write cycle and its link a
-            // cycle later, when the filter word is registered, and only
-            // then passes the turn on.
-            if (log_second && !log_second_merge) begin
-                recent_link[recent_new]         <= filter_link;
-                recent_next[recent_new[1]]      <= !recent_new[0];
+            // merge table places
+            for (i = 0; i < 32; i = i + 1) begin
+                if (merge_clear[i >> 4])
+                    merge_valid[i] <= 1'b0;
+                else if (log_second && taken_place == i[4:0])
+                    merge_valid[i] <= 1'b1;
             end
-            if (log_write)
-                recent_new <= {done_side, recent_next[done_side]};
             log_second       <= log_write || log_merge;
             log_second_merge <= log_merge;
-            if (log_merge) begin
-                merge_link      <= merge_link_hit;
-                log_second_addr <= {done_slot, merge_index, 1'b0};
-            end
-            for (i = 0; i < RECENT; i = i + 1) begin
-                if (log_merge && merge_hit[i])
-                    recent_after[i] <= taken_after;
-                if (log_write && taken_same[i])
-                    recent_valid[i] <= 1'b0;
-                if (log_write && {done_side, recent_next[done_side]} == i[1:0]) begin
-                    recent_valid[i] <= 1'b1;
-                    recent_slot[i]  <= done_slot;
-                    recent_index[i] <= done_index;
-                    recent_inst[i]  <= done_inst;
-                    recent_after[i] <= taken_after;
-                end
-                if (log_lost || (item_first && is_start && slot_free_any &&
-                                 slot_free_pick == recent_slot[i]))
-                    recent_valid[i] <= 1'b0;
-            end
+            if (log_write || log_merge)
+                log_second_addr <= {done_slot, log_windex, 1'b0};
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
                     if (done_slot == i[1:0])
                         log_count[i] <= done_count + 7'd1;
-                log_second_addr <= {done_slot, done_index, 1'b0};
             end
             if (log_lost)
                 stat[8] <= 1'b1;
