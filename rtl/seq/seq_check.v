@@ -226,7 +226,9 @@ module seq_check (
     // Lookup queue
     // ------------------------------------------------------------------------
     // One place per lookup from issue until its verdict. There are never more
-    // lookups than records, so the queue cannot overflow.
+    // lookups than records, so the queue cannot overflow. The info word keeps
+    // the fold in place of instrument bits 3:0, because the fold addresses
+    // the merge table.
     reg  [51:0] lookup_req  [0:15];
     reg  [22:0] lookup_info [0:15];
     reg  [4:0]  lookup_tail;
@@ -245,7 +247,6 @@ module seq_check (
 
     wire [51:0] send_req  = lookup_req[lookup_send[3:0]];
     reg  [22:0] done_info;
-    reg  [3:0]  done_fold;
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
     wire        send_direct;
@@ -336,7 +337,7 @@ module seq_check (
         lookup_push       = 1'b0;
         lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
         lookup_push_info  = {item_side, open_slot[item_side], open_ok[item_side], 1'b1,
-                             item_inst[17:0]};
+                             item_inst[17:4], fold_of(item_inst[7:0])};
         key_taken         = 1'b0;
         end_taken         = 1'b0;
         again_taken       = 1'b0;
@@ -415,7 +416,8 @@ module seq_check (
                 order_push_buffer = again_head_record;
                 lookup_push       = 1'b1;
                 lookup_push_req   = {1'b1, again_head_key[50:0]};
-                lookup_push_info  = {1'b0, 2'b00, 1'b0, 1'b0, again_head_key[49:32]};
+                lookup_push_info  = {1'b0, 2'b00, 1'b0, 1'b0, again_head_key[49:36],
+                                     fold_of(again_head_key[39:32])};
             end
         end
     end
@@ -459,7 +461,9 @@ module seq_check (
     reg  [6:0]  taken_place_link;
 
     wire        done_side   = done_info[22];
+    wire [3:0]  done_fold   = done_info[3:0];
     wire [4:0]  done_place  = {done_side, done_fold};
+    wire [17:0] done_info_inst = {done_info[17:4], done_fold ^ done_info[7:4]};
     wire [4:0]  taken_place = {taken_side, taken_fold};
 
     wire [61:0] place       = merge_table[done_place];
@@ -514,13 +518,11 @@ module seq_check (
             taken_place_index <= 6'd0;
             taken_place_link  <= 7'd0;
             done_info    <= 23'd0;
-            done_fold    <= 4'd0;
             log_settle   <= 1'b0;
         end else begin
             taken_valid <= verdict_take;
             log_settle  <= log_needed;
             done_info   <= done_next_info;
-            done_fold   <= fold_of(done_next_info[7:0]);
             if (verdict_take) begin
                 taken_match       <= place_match;
                 taken_side        <= done_side;
@@ -531,7 +533,7 @@ module seq_check (
                 taken_wrote  <= vrd_data[3];
                 taken_before <= vrd_data[36:4];
                 taken_after  <= vrd_data[69:37];
-                taken_info   <= done_info[21:0];
+                taken_info   <= {done_info[21:18], done_info_inst};
             end
         end
     end
@@ -573,7 +575,7 @@ module seq_check (
     wire        filter_write   = filter_pending;
     wire [17:0] filter_wdata   = {1'b0, fold_of(filter_inst[7:0]), filter_index, filter_gen};
     wire [9:0]  filter_addr_a  = filter_write ? {filter_slot, set_of(filter_inst[15:0])}
-                                              : {done_info[21:20], set_of(done_info[15:0])};
+                                              : {done_info[21:20], set_of(done_info_inst[15:0])};
     wire [9:0]  filter_addr_b;
 
     // The block RAM powers up all zero, generation 0, which no slot has
