@@ -14,7 +14,8 @@ key of the item stream into a lookup of the sequence table, pairs the
 verdicts that come back in request order with the entries, and passes the
 delivered entries and every end to the packer in check order. It logs every
 table write of the two first-copy contexts and replays the log of a failed
-copy as restores. A lookup of an item that came after the failure waits only
+copy as restores. Repeated writes of an instrument by one copy are merged
+into one log entry. A lookup of an item that came after the failure waits only
 for the restores of its own instrument, which it finds by walking one short
 chain of the log in each failed copy.
 It also keeps the packet marks that decide whether a stale
@@ -190,19 +191,47 @@ packet's slot before it takes one, because no end will ever free it. The
 item stream of the specification never sends such a start, so this only
 keeps a malformed stream from holding a slot until a reset.
 
-Each first-copy context holds the last two entries that its packets
-logged in registers (slot, index, instrument, value after and link) for
-merging, four entries in all. The bank of a slot is that of the context
-whose start took it. A write is merged into a held entry of the same slot
-and instrument when its value before equals that entry's value after. Only the entry's value after changes, so 44
-updates of one instrument leave one entry and one restore, and so do 22
-writes that alternate between two instruments. A merge needs no free entry,
-so it is made in a full slot too. Every write that is not merged takes the
-place of the oldest held entry of its context's bank and drops any other
-held entry of its slot and instrument, so a held entry is always the newest
-entry of its instrument in its slot. The writes of the other context never
-take a place in the bank. The held entries of a slot are dropped when a new
-start takes the slot, and all four are dropped when a write is lost.
+Repeated writes of an instrument are merged through a merge table per
+first-copy context. The table has 16 places, one for each fold
+``inst[3:0] ^ inst[7:4]``, and the table of a write is that of the key's
+context, whose start took the write's slot. The fields of a place are held
+in LUT RAM and its valid bit in a register (``merge_valid``, bit {context,
+fold}), as listed in the following table.
+
+============ ===== ============================================================
+Field        Bits  Content
+============ ===== ============================================================
+slot         2     log slot of the entry
+index        6     log index of the entry
+instrument   14    instrument bits [17:4], bits [3:0] follow from the fold
+value after  33    value after of the newest write merged into the entry
+link         7     link valid and link index of row 2i
+valid        1     the place holds an entry (register)
+============ ===== ============================================================
+
+A logged write is merged into the place of its fold when the place is
+valid, holds the write's slot and instrument, and its value after equals
+the write's value before. Only the entry's value after moves, so 44 updates
+of one instrument leave one entry and one restore, and a copy that rotates
+through up to 16 instruments of different folds leaves one entry per
+instrument. A merge needs no free entry, so it is made in a full slot too.
+Every logged write that is not merged takes the place of its fold, which
+is then valid with the new entry's slot, index, instrument, value after and
+link. A valid place therefore always holds the newest entry of its
+instrument in its slot. A first-copy start clears the 16 valid bits of its
+context's table, and a write that is not logged (statistic 8) clears all
+32. Instruments of one fold evict each other from a place, and the writes
+of the other context never take a place in the table.
+
+The compare is made in the cycle in which the verdict is taken and is
+registered (``taken_match``). The merge decision (``log_merge``) follows in
+the next cycle, with the write of row 2i+1, and the place is written in the
+cycle after that with row 2i, when the link is known. A logged verdict
+holds ``vrd_ready`` low for those two cycles, so the next verdict is
+compared against the updated place. The lookup queue's info word of the
+head lookup is read a cycle ahead and registered, so the table is addressed
+from a register. A start in the cycle of the take stops the merge, and a
+start in the cycle after it does not clear the place that the write takes.
 
 A merge into an entry that entries of other instruments have followed
 gives the same table as the two entries would. Restores of different
@@ -210,7 +239,7 @@ instruments commute, and the entry is the newest of its instrument in the
 slot, so compare-and-restore of the merged entry gives the word that the
 two restores give whenever the word holds the new value after. A write of
 the other context or a restore in between makes the value before differ
-from the held value after, and the write is not merged, unless the word
+from the place's value after, and the write is not merged, unless the word
 has come back to that value. That happens when the other line's failed
 copy wrote the instrument and its restore put the value back, and the
 merged entry then still restores the word that the two entries would.
@@ -241,7 +270,7 @@ fold of an instrument is ``inst[3:0] ^ inst[7:4]``. Row 2i is read first,
 for the instrument, the link and the sent mark. Bits 35 to 0 are held in a block RAM
 of their own, which a merge leaves as it is, so the value before stays that
 of the first write of the run. A merge rewrites bits 71 to 36 of both
-rows of its entry, with the link of row 2i taken from the held entry.
+rows of its entry, with the link of row 2i taken from the place.
 
 The write filter is a DP16KD of 1,024 words of 18 bits. Word {slot, set}
 holds the fields in the following table.
@@ -431,29 +460,31 @@ first copies no longer holds the arbiter's standby slots for the time that
 their checking takes.
 
 The resources of one instance are listed in the following table, from the
-out-of-context run of commit fbfcb0b.
+out-of-context run of commit 2ef7fa5.
 
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        2,305   placed, of 1,617 LUT4, 150 carry cells and 45 LUT RAM blocks
-Flip-flops       1,454   marks, queue pointers, held log entries, the walk's composite,
+LUT sites        2,391   placed, of 1,511 LUT4, 150 carry cells and 77 LUT RAM blocks
+Flip-flops       1,237   marks, queue pointers, merge valid bits, the walk's composite,
                          request and output registers
 DP16KD           17      12 for buffer bits 431 to 0 and the reissue ring, 2 for the
                          undo logs (512 x 72), 1 for the write filter and chain heads
                          (1,024 x 18), 2 for the ring's keys (512 x 54)
 ================ ======= =============================================================
 
-The LUT RAM blocks hold the lookup queue (13 for the requests, 6 for the
-verdict fields), the window of reissue keys (14), the record fields, check order, line bits and verdicts (9), the barrier marks (2) and
-the restore queue (1).
+The LUT RAM blocks hold the two merge tables (32), the lookup queue (13 for
+the requests, 6 for the verdict fields), the window of reissue keys (14),
+the record fields, check order, line bits and verdicts (9), the barrier
+marks (2) and the restore queue (1).
 
 The buffers take twelve block RAMs because a whole 434-bit item is written in
 one cycle and a DP16KD takes at most 36 bits a cycle. They replace 109 LUT RAM
 blocks (654 LUT sites). The three checkers so use 51 DP16KD against the
 budget's 6, and the whole design 179 of the device's 208 against the
-requirements' 137. The unit is 705 LUT sites over its 1,600-LUT estimate, and the chain heads take no LUT
-RAM because they share the filter's block RAM. The alternative, writing an item in
+requirements' 137. The unit is 791 LUT sites over its 1,600-LUT estimate,
+and the chain heads take no LUT RAM because they share the filter's block
+RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
 cycle to every envelope.
 
@@ -546,18 +577,24 @@ replay ends 15 to 24 cycles after the failed end, for first keys 1 to
 1,000 cycles after the failed end, with at most two keys open (commit
 37dfc91).
 
-A copy that writes more than two instruments in turn gets no merge
-(decision 8), and each of its writes adds an entry. A lookup after its
-failure then waits as section 5 gives, for a walk of up to 3 + 2E cycles
-for E entries of its set and one controller frame for the second restore of
-its instrument, because the walk joins the later entries of its instrument
-into one composite (section 4.4). Three instruments of one set and one
-fold, written in turn by a copy of 45 entries, give a walk of 93 cycles and
-two restores. With three folds the unit testbench measured 82 to 88 cycles
-from key to verdict for the first live key, which walks alone, and up to
-175 for the third, which waits in the lookup queue for the two walks ahead
-of it. With the three instruments in three sets the figures were 53 to 62
-and 92 (commit ``e413779``, run record Walk's composite restore).
+A copy that writes up to 16 instruments of different folds in turn leaves
+one entry per instrument (section 4.4). Three instruments written in turn
+by a copy of 45 entries, in one set with three folds, leave three entries
+and one restore each. The unit testbench measured at most 31 cycles from
+key to verdict for any live key, for a first key one cycle after the failed
+end, and at most 18 when the first key comes 40 cycles or more after it.
+With the three instruments in three sets the worst was 29 cycles (commit
+2ef7fa5). Before the merge table the same streams gave up to 175 and 92
+cycles.
+
+Instruments that share a fold evict each other from the place, so a copy
+that rotates through instruments of one fold gets no merge, and each of its
+writes adds an entry. A lookup after its failure then waits as section 5
+gives, for a walk of up to 3 + 2E cycles for E entries of its set and one
+controller frame for the second restore of its instrument, because the walk
+joins the later entries of its instrument into one composite (section 4.4).
+Three instruments of one set and one fold, written in turn by a copy of 45
+entries, give a walk of 93 cycles and two restores.
 
 At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
 the stream has no bound of its own. A copy of the unit testbench's stream
@@ -612,20 +649,18 @@ here.
    wait for it, so a channel averages at most one restore every ten cycles.
    The spacing is fixed, because the checker cannot see the load of the
    other channels.
-8. A write is merged only into one of the last two entries that its
-   context logged, because a search of the slot for the instrument would
-   cost a comparator per entry. Two held entries cover a copy that
-   alternates between two instruments, such as the stream of section 6,
-   whatever the other context writes meanwhile, because each context has
-   a bank of its own. A longer rotation adds an entry for every write, and
-   its lookups wait as section 6 gives after that stream. Each held entry
-   beyond the first costs about 73 LUT sites and 72 flip-flops out of
-   context (commit 37dfc91). Banks of four per context (eight entries)
-   were built and merged a rotation of four instruments, but the whole
-   design then did not route on any of four seeds (``runs/pnr_full.md``,
-   R97 to R100), so the banks hold two. A merge into the set's
-   head entry alone would not help the alternating stream, whose head is
-   always the other instrument's entry.
+8. A write is merged only into the place of its fold in its context's
+   merge table, because a search of the slot for the instrument would cost
+   a comparator per entry. The table covers a rotation through up to 16
+   instruments of different folds, whatever the other context writes
+   meanwhile, because each context has a table of its own. It is held in
+   LUT RAM, because banks of four held entries per context in registers
+   made the whole design unroutable on four seeds (``runs/pnr_full.md``,
+   R97 to R100). Out of context the table takes 390 LUT sites and 76
+   flip-flops, against 304 LUT sites and 293 flip-flops for the four held
+   entries that it replaces (run record Merge table). A
+   merge into the set's head entry alone would not help the alternating
+   stream, whose head is always the other instrument's entry.
 9. The log links the entries of a set rather than of an instrument, because
    the filter word has room for one head and the log row for one link. A
    walk therefore passes over the entries of other instruments in its set,
