@@ -460,11 +460,11 @@ module seq_check (
     reg  [5:0]  taken_place_index;
     reg  [6:0]  taken_place_link;
 
-    wire        done_side   = done_info[22];
-    wire [3:0]  done_fold   = done_info[3:0];
-    wire [4:0]  done_place  = {done_side, done_fold};
+    wire        done_side      = done_info[22];
+    wire [3:0]  done_fold      = done_info[3:0];
+    wire [4:0]  done_place     = {done_side, done_fold};
     wire [17:0] done_info_inst = {done_info[17:4], done_fold ^ done_info[7:4]};
-    wire [4:0]  taken_place = {taken_side, taken_fold};
+    wire [4:0]  taken_place    = {taken_side, taken_fold};
 
     wire [61:0] place       = merge_table[done_place];
     wire [6:0]  place_link  = place[61:55];
