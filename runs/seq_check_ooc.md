@@ -1041,3 +1041,120 @@ Seed 1 of the final form misses 125 MHz on the path that missed on
 write, 6.27 of 8.28 ns routing. The form of `22f3798`, which takes the
 composite's instrument from the head lookup, gave 126.95, 116.74 and 111.10
 MHz, and `405a2d9` 122.77, 125.42 and 120.29 MHz. Not run: seed 4 and hold.
+
+## Merge table
+
+The two held entries per first-copy context merged only a copy that
+alternates between two instruments. A copy that wrote three instruments of
+one write filter set in turn left one entry per write, and every lookup
+after its failure walked the whole chain, one entry a cycle. The unit
+testbench gave up to 175 cycles from key to verdict for that stream, and
+the top-level scenario `lat_fail_rotation` missed 700 ns at 2,069.6 ns.
+
+The held entries are replaced by a merge table of 16 places per context,
+one per fold `inst[3:0] ^ inst[7:4]`, in LUT RAM, with the 32 valid bits in
+registers. The compare stays at the verdict take and the logged verdict
+still holds `vrd_ready` low for two cycles. The place is written with row
+2i of the log, when its link is known. The first form (04ea2c5) addressed
+the table from a prefetched copy of the head lookup's info word, with the
+fold computed after the lookup RAM. Seed 2 then ran from `lookup_done`
+through `vrd_ready`, `verdict_take`, the prefetch address and the fold XOR
+into `done_fold` (7.95 ns). The lookup queue now stores the fold in place
+of instrument bits 3:0 (2ef7fa5), and the instrument is rebuilt from it
+after the register.
+
+Both forms were placed with the commands of the first section, on seeds 1
+to 3, as listed in the following table.
+
+| Figure | Composite, final (fbfcb0b) | Merge table (04ea2c5) | Merge table (2ef7fa5) |
+|---|---|---|---|
+| LUT4 / CCU2C (synthesis) | 1,617 / 150 | 1,495 / 150 | 1,511 / 150 |
+| TRELLIS_FF | 1,454 | 1,241 | 1,237 |
+| TRELLIS_DPR16X4 (LUT RAM) | 45 | 77 | 77 |
+| DP16KD | 17 | 17 | 17 |
+| TRELLIS_COMB (placed) | 2,305 | 2,375 | 2,391 |
+| Fmax seed 1 / 2 / 3 (MHz) | 120.67 / 126.25 / 127.19 | 120.50 / 125.71 / 112.98 | 127.37 / 132.73 / 125.44 |
+
+```
+Info: Max frequency for clock 'clk': 127.37 MHz (PASS at 125.00 MHz)    (seed 1)
+Info: Max frequency for clock 'clk': 132.73 MHz (PASS at 125.00 MHz)    (seed 2)
+Info: Max frequency for clock 'clk': 125.44 MHz (PASS at 125.00 MHz)    (seed 3)
+Info: 1.65 ns logic, 6.32 ns routing                                    (seed 3)
+```
+
+All three seeds of 2ef7fa5 meet 125 MHz. Seed 1 runs from
+`entry_link_valid` through `bg_turn` to the read address of `log_low`
+(7.85 ns), and seed 3 from the walk's entry through `hold_load` into the
+enable of `bg_turn` (7.97 ns). Seed 2 runs from the reissue key window
+through the fold of `lookup_push_info` into the lookup RAM's write data
+(7.53 ns), so the fold on the push side is the table's nearest path. The
+merge decision, which missed on seed 1 of fbfcb0b, is on none of them. The
+two seed 1 and seed 3 misses of 04ea2c5 were on the walk's path to the log
+read address, which no merge logic feeds.
+
+A copy of fbfcb0b whose compare was tied off, so that synthesis removes
+the held entries, gives 2,001 LUT sites and 1,161 flip-flops after packing
+(copy not kept). The cost of each form of merge logic against that copy is
+listed in the following table.
+
+| Merge logic | LUT sites | Flip-flops | LUT RAM blocks |
+|---|---|---|---|
+| four held entries (fbfcb0b) | 304 | 293 | 0 |
+| merge table with its prefetch (2ef7fa5) | 390 | 76 | 32 |
+
+The table misses the aim of no more LUT sites than the held entries by 86.
+The 32 LUT RAM blocks take 192 LUT sites. The 32 valid bits with their
+read take about 85 LUT4 (a copy of 04ea2c5 that reads no valid bit is
+85 LUT4 smaller), and the compare multiplexes every field between the two
+contexts' tables. The table saves 217 flip-flops. The unit is now 791 LUT
+sites over its 1,600-LUT estimate.
+
+`make test-seq` gives 1,983 passed and 1 failed (K5) on both forms, as on
+the previous RTL. Every INFO line of the two rotation tests, the split
+composite and the walk after the background changed, and no other line
+did. The rotation tests now leave one restore per instrument, as listed in
+the following table (worst key to verdict of any live key, in cycles).
+
+| Test | Previous RTL | Merge table |
+|---|---|---|
+| three instruments in turn in one filter set | 175 (first key 88) | 31 |
+| three instruments in turn in three filter sets | 92 (first key 62) | 29 |
+
+The split composite now sends two restores of x after its key and one of
+y and z, against three, two and three. The walk after the background waits
+for one restore of x at most, against two. Both tests were written to
+build chains of several entries of one instrument through a rotation, and
+with the table those chains are one entry long, so the composite join is
+no longer exercised by them.
+
+The latency scenarios of failed copies were run with
+`tb/top/run_verilator.sh --jobs 3` on an export of the previous RTL
+(357e580) and on 2ef7fa5. `lat_fail_rotation` now passes, with 0 of 225
+live envelopes over 700 ns against 10, and every other scenario passes on
+both. The worst live latency of each is listed in the following table.
+
+| Scenario | Before (ns) | After (ns) |
+|---|---|---|
+| `lat_fail_alternating` | 487.4 | 487.4 |
+| `lat_fail_chains` | 555.4 | 555.4 |
+| `lat_fail_one_chain` | 537.1 | 537.1 |
+| `lat_fail_random` | 647.4 | 647.4 |
+| `lat_fail_replaying` | 557.1 | 557.1 |
+| `lat_fail_rotation` | 2,069.6 | 481.6 |
+| `lat_fail_run` | 632.0 | 632.0 |
+| `lat_fail_run_sets` | 635.4 | 608.5 |
+| `lat_fail_shared_sets` | 543.4 | 525.1 |
+| `lat_fail_together` | 600.5 | 600.5 |
+| `lat_filter_generation` | 501.6 | 501.6 |
+| `lat_filter_set` | 541.1 | 541.1 |
+| `lat_two_first_copies` | 649.6 | 649.6 |
+
+```
+FAIL 275989.2 ns [latency] lane 7: 2069.6 ns from the last byte of channel 0 packet 3 entry 2   (before)
+latency: best 396.5 ns, mean 435.8 ns, worst 481.6 ns (limit 700 ns)                          (after)
+```
+
+Not run: seed 4, hold, the other top-level scenarios, `make synth pack`
+and a placement of the whole design, which decides whether the 86 LUT
+sites route. The sequence models were not run again, because the table
+changes which entries exist but not the order of restores and lookups.
