@@ -448,13 +448,18 @@ module seq_check (
     wire        log_full   = done_count[6];
 
     // Merge table
-    // Place {context, fold} holds the newest entry of one instrument in one
-    // slot. Instrument bits 3:0 follow from the fold and bits 7:4, so they
-    // are not stored. The context is that of the key, whose start took the
+    // Set {context, fold[2:0]} has two ways, each holding the newest entry of
+    // one instrument in one slot, and a bit naming its older way. Instrument
+    // bits 3:0 follow from the fold and bits 7:4, so a way keeps only fold
+    // bit 3 of them. The context is that of the key, whose start took the
     // slot.
-    (* ram_style = "distributed" *) reg [61:0] merge_table [0:31];
-    reg  [31:0] merge_valid;
+    (* ram_style = "distributed" *) reg [62:0] merge_way0 [0:15];
+    (* ram_style = "distributed" *) reg [62:0] merge_way1 [0:15];
+    reg  [15:0] merge_valid0;
+    reg  [15:0] merge_valid1;
+    reg  [15:0] merge_older;
     reg         taken_match;
+    reg         taken_way;
     reg         taken_side;
     reg  [3:0]  taken_fold;
     reg  [5:0]  taken_place_index;
@@ -462,33 +467,36 @@ module seq_check (
 
     wire        done_side      = done_info[22];
     wire [3:0]  done_fold      = done_info[3:0];
-    wire [4:0]  done_place     = {done_side, done_fold};
+    wire [3:0]  done_place     = {done_side, done_fold[2:0]};
     wire [17:0] done_info_inst = {done_info[17:4], done_fold ^ done_info[7:4]};
-    wire [4:0]  taken_place    = {taken_side, taken_fold};
+    wire [16:0] done_tag       = {done_info[17:4], done_fold[3], done_info[21:20]};
+    wire [3:0]  taken_place    = {taken_side, taken_fold[2:0]};
 
-    wire [61:0] place       = merge_table[done_place];
-    wire [6:0]  place_link  = place[61:55];
-    wire [32:0] place_after = place[54:22];
-    wire [13:0] place_inst  = place[21:8];
-    wire [5:0]  place_index = place[7:2];
-    wire [1:0]  place_slot  = place[1:0];
+    // Way fields {link, value after, index, instrument[17:4], fold[3], slot}
+    wire [62:0] way0       = merge_way0[done_place];
+    wire [62:0] way1       = merge_way1[done_place];
 
     wire        log_merge  = log_needed && done_slot_ok && taken_match;
     wire        log_write  = log_needed && done_slot_ok && !log_full && !taken_match;
     wire        log_lost   = log_needed && !log_write && !log_merge;
 
-    // A start clears its context's places and a lost write clears all
+    // A start clears its context's sets and a lost write clears both
     wire [1:0]  start_clear = {2{item_first && is_start}} & {item_side, !item_side};
     wire [1:0]  merge_clear = start_clear | {2{log_lost}};
 
     // The compare is made as the verdict is taken, a cycle before the merge
-    // decision. The place cannot change in between, because a logged verdict
+    // decision. The set cannot change in between, because a logged verdict
     // holds vrd_ready low for two cycles, and a start in the cycle of the
     // take is applied here.
-    wire        place_match = merge_valid[done_place] && !start_clear[done_side] &&
-                              place_slot == done_info[21:20] &&
-                              place_inst == done_info[17:4] &&
-                              place_after == vrd_data[36:4];
+    // A new entry takes the way that holds its slot and instrument before
+    // the older way, so no set holds two entries of one instrument in one
+    // slot and a merge always lands on the newest of them.
+    wire        way0_same  = merge_valid0[done_place] && !start_clear[done_side] &&
+                             way0[16:0] == done_tag;
+    wire        way1_same  = merge_valid1[done_place] && !start_clear[done_side] &&
+                             way1[16:0] == done_tag;
+    wire        way0_match = way0_same && way0[55:23] == vrd_data[36:4];
+    wire        way1_match = way1_same && way1[55:23] == vrd_data[36:4];
 
     // The write filter is written two cycles after its set is read, on the
     // port that reads it, so a logged verdict holds the next one a cycle
@@ -513,6 +521,7 @@ module seq_check (
             taken_after  <= 33'd0;
             taken_info   <= 22'd0;
             taken_match  <= 1'b0;
+            taken_way    <= 1'b0;
             taken_side   <= 1'b0;
             taken_fold   <= 4'd0;
             taken_place_index <= 6'd0;
@@ -524,11 +533,12 @@ module seq_check (
             log_settle  <= log_needed;
             done_info   <= done_next_info;
             if (verdict_take) begin
-                taken_match       <= place_match;
+                taken_match       <= way0_match || way1_match;
+                taken_way         <= way1_same || (!way0_same && merge_older[done_place]);
                 taken_side        <= done_side;
                 taken_fold        <= done_fold;
-                taken_place_index <= place_index;
-                taken_place_link  <= place_link;
+                taken_place_index <= way1_same ? way1[22:17] : way0[22:17];
+                taken_place_link  <= way1_same ? way1[62:56] : way0[62:56];
                 taken_code   <= vrd_data[2:0];
                 taken_wrote  <= vrd_data[3];
                 taken_before <= vrd_data[36:4];
@@ -663,11 +673,17 @@ module seq_check (
             log_rdata <= {log_high[log_raddr], log_low[log_raddr]};
     end
 
-    // A place is written with its link, in the cycle of the entry's row 2i
+    // A way is written with its link, in the cycle of the entry's row 2i.
+    // The earliest next take is in the following cycle, so its compare reads
+    // the new way, link and older bit without forwarding.
+    wire [62:0] way_data = {log_wlink, taken_after, log_second_addr[6:1], done_inst[17:4],
+                            taken_fold[3], done_slot};
+
     always @(posedge clk) begin
-        if (log_second)
-            merge_table[taken_place] <= {log_wlink, taken_after, done_inst[17:4],
-                                         log_second_addr[6:1], done_slot};
+        if (log_second && !taken_way)
+            merge_way0[taken_place] <= way_data;
+        if (log_second && taken_way)
+            merge_way1[taken_place] <= way_data;
     end
 
     // ------------------------------------------------------------------------
@@ -1114,7 +1130,9 @@ module seq_check (
             log_second      <= 1'b0;
             log_second_merge <= 1'b0;
             log_second_addr <= 9'd0;
-            merge_valid     <= 32'd0;
+            merge_valid0    <= 16'd0;
+            merge_valid1    <= 16'd0;
+            merge_older     <= 16'd0;
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -1227,12 +1245,20 @@ module seq_check (
                     tok_free <= 1'b1;
             end
 
-            // merge table places
-            for (i = 0; i < 32; i = i + 1) begin
-                if (merge_clear[i >> 4])
-                    merge_valid[i] <= 1'b0;
-                else if (log_second && taken_place == i[4:0])
-                    merge_valid[i] <= 1'b1;
+            // merge table sets
+            // The way written becomes the newer one, by a merge too.
+            for (i = 0; i < 16; i = i + 1) begin
+                if (merge_clear[i >> 3]) begin
+                    merge_valid0[i] <= 1'b0;
+                    merge_valid1[i] <= 1'b0;
+                end else if (log_second && taken_place == i[3:0]) begin
+                    if (taken_way)
+                        merge_valid1[i] <= 1'b1;
+                    else
+                        merge_valid0[i] <= 1'b1;
+                end
+                if (log_second && taken_place == i[3:0])
+                    merge_older[i] <= !taken_way;
             end
             log_second       <= log_write || log_merge;
             log_second_merge <= log_merge;
