@@ -192,46 +192,82 @@ item stream of the specification never sends such a start, so this only
 keeps a malformed stream from holding a slot until a reset.
 
 Repeated writes of an instrument are merged through a merge table per
-first-copy context. The table has 16 places, one for each fold
-``inst[3:0] ^ inst[7:4]``, and the table of a write is that of the key's
-context, whose start took the write's slot. The fields of a place are held
-in LUT RAM and its valid bit in a register (``merge_valid``, bit {context,
-fold}), as listed in the following table.
+first-copy context. The table of a write is that of the key's context,
+whose start took the write's slot. It has eight merge sets, one for each
+value of ``fold[2:0]``, where the fold is ``inst[3:0] ^ inst[7:4]``, and
+each merge set has two ways. The ways are two LUT RAMs of 16 rows
+(``merge_way0`` and ``merge_way1``) addressed by {context, fold[2:0]}. The
+valid bit of each way and the older-way bit of each merge set are
+registers with the same bit order (``merge_valid0``, ``merge_valid1`` and
+``merge_older``). The fields are listed in the following table.
 
 ============ ===== ============================================================
 Field        Bits  Content
 ============ ===== ============================================================
 slot         2     log slot of the entry
 index        6     log index of the entry
-instrument   14    instrument bits [17:4], bits [3:0] follow from the fold
+instrument   14    instrument bits [17:4]
+fold bit 3   1     bits [3:0] of the instrument follow from the fold and bits
+                   [7:4]
 value after  33    value after of the newest write merged into the entry
 link         7     link valid and link index of row 2i
-valid        1     the place holds an entry (register)
+valid        1     the way holds an entry (register, one per way)
+older        1     way 1 is the older way of the merge set (register, one per
+                   merge set)
 ============ ===== ============================================================
 
-A logged write is merged into the place of its fold when the place is
-valid, holds the write's slot and instrument, and its value after equals
-the write's value before. Only the entry's value after moves, so 44 updates
-of one instrument leave one entry and one restore, and a copy that rotates
-through up to 16 instruments of different folds leaves one entry per
-instrument. A merge needs no free entry, so it is made in a full slot too.
-Every logged write that is not merged takes the place of its fold, which
-is then valid with the new entry's slot, index, instrument, value after and
-link. A valid place therefore always holds the newest entry of its
-instrument in its slot. A first-copy start clears the 16 valid bits of its
-context's table, and a write that is not logged (statistic 8) clears all
-32. Instruments of one fold evict each other from a place, and the writes
-of the other context never take a place in the table.
+A logged write is merged into a way of its merge set when the way is valid,
+holds the write's slot and instrument, and its value after equals the
+write's value before. Only the entry's value after moves, so 44 updates of
+one instrument leave one entry and one restore. A merge needs no free
+entry, so it is made in a full slot too. Every logged write that is not
+merged is a new entry. It takes the way that holds its slot and instrument
+when either way does, and the older way otherwise, and the way is then
+valid with the new entry's slot, index, instrument, value after and link.
+A merge or a new entry makes its way the newer one. No merge set therefore
+holds two entries of one instrument in one slot, and a valid way always
+holds the newest entry of its instrument in its slot, which the merge
+needs.
 
-The compare is made in the cycle in which the verdict is taken and is
-registered (``taken_match``). The merge decision (``log_merge``) follows in
-the next cycle, with the write of row 2i+1, and the place is written in the
-cycle after that with row 2i, when the link is known. A logged verdict
-holds ``vrd_ready`` low for those two cycles, so the next verdict is
-compared against the updated place. The lookup queue's info word of the
-head lookup is read a cycle ahead and registered, so the table is addressed
-from a register. A start in the cycle of the take stops the merge, and a
-start in the cycle after it does not clear the place that the write takes.
+The newest entries of the last two instruments written in a merge set are
+always held, and with them the two newest entries of the context unless
+both are of one instrument. A copy that writes two instruments in turn,
+while nothing else writes them, leaves one entry per instrument whatever
+their folds, for example 5 and 65,541, which share a write filter set and a
+fold. A copy that rotates through up to 16 instruments leaves one entry per
+instrument while no merge set receives more than two of them. Three or more
+instruments of one merge set, written in turn, evict each other. A
+first-copy start clears the 16 valid bits of its context, and a write that
+is not logged (statistic 8) clears all 32. The older-way bits are not
+cleared. The writes of the other context do not take a way in the table.
+
+The compare is made in the cycle in which the verdict is taken, from a
+registered address, and a logged verdict holds ``vrd_ready`` low for the
+two cycles that follow. The lookup queue's info word of the head lookup is
+read a cycle ahead and registered (``done_info``) for this. The steps of a
+logged verdict taken in cycle T are listed in the following table.
+
+===== ========================================================================
+Cycle Step
+===== ========================================================================
+T     Both ways of the merge set, their valid bits and the older bit are
+      read. The compare result (``taken_match``), the way to write
+      (``taken_way``) and the index and link of the way that holds the
+      instrument are registered. Port A of the write filter reads the set.
+T+1   The merge decision (``log_merge``) is made and row 2i+1 is written.
+T+2   Row 2i is written with the link, which comes from the registered
+      filter word for a new entry and from the way for a merge. The way is
+      written with the same fields and link at the end of the cycle, and
+      its valid bit and the older bit with it.
+T+3   The next verdict can be taken. Its compare reads the way, link,
+      valid bit and older bit written at the end of T+2.
+===== ========================================================================
+
+A verdict taken two cycles after a logged write (row 2i+1 in T+1) is
+therefore compared against that write's way and link, and a merge into
+that entry carries its link. The LUT RAM write lands before the read, so
+no forwarding is needed. A start in cycle T stops the merge, and a start
+in cycle T+1 does not clear the way that the write takes.
 
 A merge into an entry that entries of other instruments have followed
 gives the same table as the two entries would. Restores of different
@@ -239,7 +275,7 @@ instruments commute, and the entry is the newest of its instrument in the
 slot, so compare-and-restore of the merged entry gives the word that the
 two restores give whenever the word holds the new value after. A write of
 the other context or a restore in between makes the value before differ
-from the place's value after, and the write is not merged, unless the word
+from the way's value after, and the write is not merged, unless the word
 has come back to that value. That happens when the other line's failed
 copy wrote the instrument and its restore put the value back, and the
 merged entry then still restores the word that the two entries would.
@@ -270,7 +306,7 @@ fold of an instrument is ``inst[3:0] ^ inst[7:4]``. Row 2i is read first,
 for the instrument, the link and the sent mark. Bits 35 to 0 are held in a block RAM
 of their own, which a merge leaves as it is, so the value before stays that
 of the first write of the run. A merge rewrites bits 71 to 36 of both
-rows of its entry, with the link of row 2i taken from the place.
+rows of its entry, with the link of row 2i taken from the way.
 
 The write filter is a DP16KD of 1,024 words of 18 bits. Word {slot, set}
 holds the fields in the following table.
@@ -460,20 +496,20 @@ first copies no longer holds the arbiter's standby slots for the time that
 their checking takes.
 
 The resources of one instance are listed in the following table, from the
-out-of-context run of commit 2ef7fa5.
+out-of-context run of commit f400af5.
 
 ================ ======= =============================================================
 Resource         Count   Use
 ================ ======= =============================================================
-LUT sites        2,391   placed, of 1,511 LUT4, 150 carry cells and 77 LUT RAM blocks
-Flip-flops       1,237   marks, queue pointers, merge valid bits, the walk's composite,
-                         request and output registers
+LUT sites        2,422   placed, of 1,542 LUT4, 150 carry cells and 77 LUT RAM blocks
+Flip-flops       1,254   marks, queue pointers, merge valid and older-way bits, the
+                         walk's composite, request and output registers
 DP16KD           17      12 for buffer bits 431 to 0 and the reissue ring, 2 for the
                          undo logs (512 x 72), 1 for the write filter and chain heads
                          (1,024 x 18), 2 for the ring's keys (512 x 54)
 ================ ======= =============================================================
 
-The LUT RAM blocks hold the two merge tables (32), the lookup queue (13 for
+The LUT RAM blocks hold the two ways of the merge table (32), the lookup queue (13 for
 the requests, 6 for the verdict fields), the window of reissue keys (14),
 the record fields, check order, line bits and verdicts (9), the barrier
 marks (2) and the restore queue (1).
@@ -482,7 +518,7 @@ The buffers take twelve block RAMs because a whole 434-bit item is written in
 one cycle and a DP16KD takes at most 36 bits a cycle. They replace 109 LUT RAM
 blocks (654 LUT sites). The three checkers so use 51 DP16KD against the
 budget's 6, and the whole design 179 of the device's 208 against the
-requirements' 137. The unit is 791 LUT sites over its 1,600-LUT estimate,
+requirements' 137. The unit is 822 LUT sites over its 1,600-LUT estimate,
 and the chain heads take no LUT RAM because they share the filter's block
 RAM. The alternative, writing an item in
 two cycles into seven DP16KD, would need a 434-bit staging register and add a
@@ -577,24 +613,24 @@ replay ends 15 to 24 cycles after the failed end, for first keys 1 to
 1,000 cycles after the failed end, with at most two keys open (commit
 37dfc91).
 
-A copy that writes up to 16 instruments of different folds in turn leaves
-one entry per instrument (section 4.4). Three instruments written in turn
-by a copy of 45 entries, in one set with three folds, leave three entries
-and one restore each. The unit testbench measured at most 31 cycles from
-key to verdict for any live key, for a first key one cycle after the failed
-end, and at most 18 when the first key comes 40 cycles or more after it.
-With the three instruments in three sets the worst was 29 cycles (commit
-2ef7fa5). Before the merge table the same streams gave up to 175 and 92
-cycles.
+A copy that writes up to 16 instruments in turn leaves one entry per
+instrument while no merge set receives more than two of them (section 4.4).
+Three instruments written in turn by a copy of 45 entries, in one filter
+set with folds 1, 2 and 3, leave three entries and one restore each. The
+unit testbench measured at most 31 cycles from key to verdict for any live
+key, for a first key one cycle after the failed end, and at most 18 when
+the first key comes 40 cycles or more after it. With the three instruments
+in three filter sets the worst was 29 cycles (commits 2ef7fa5 and f400af5).
+Before the merge table the same streams gave up to 175 and 92 cycles.
 
-Instruments that share a fold evict each other from the place, so a copy
-that rotates through instruments of one fold gets no merge, and each of its
-writes adds an entry. A lookup after its failure then waits as section 5
-gives, for a walk of up to 3 + 2E cycles for E entries of its set and one
-controller frame for the second restore of its instrument, because the walk
-joins the later entries of its instrument into one composite (section 4.4).
-Three instruments of one set and one fold, written in turn by a copy of 45
-entries, give a walk of 93 cycles and two restores.
+Three or more instruments of one merge set evict each other, so a copy that
+rotates through them gets no merge, and each of its writes adds an entry. A
+lookup after its failure then waits as section 5 gives, for a walk of up to
+3 + 2E cycles for E entries of its set and one controller frame for the
+second restore of its instrument, because the walk joins the later entries
+of its instrument into one composite (section 4.4). Three instruments of
+one filter set and one fold, written in turn by a copy of 45 entries, give
+a walk of 93 cycles and two restores.
 
 At full decoder speed (a key every 8 cycles, the entry 6 cycles behind)
 the stream has no bound of its own. A copy of the unit testbench's stream
@@ -649,17 +685,19 @@ here.
    wait for it, so a channel averages at most one restore every ten cycles.
    The spacing is fixed, because the checker cannot see the load of the
    other channels.
-8. A write is merged only into the place of its fold in its context's
+8. A write is merged only into a way of its merge set in its context's
    merge table, because a search of the slot for the instrument would cost
-   a comparator per entry. The table covers a rotation through up to 16
-   instruments of different folds, whatever the other context writes
-   meanwhile, because each context has a table of its own. It is held in
-   LUT RAM, because banks of four held entries per context in registers
-   made the whole design unroutable on four seeds (``runs/pnr_full.md``,
-   R97 to R100). Out of context the table takes 390 LUT sites and 76
-   flip-flops, against 304 LUT sites and 293 flip-flops for the four held
-   entries that it replaces (run record Merge table). A
-   merge into the set's head entry alone would not help the alternating
+   a comparator per entry. Two ways, with the older one replaced, hold the
+   newest entries of the last two instruments of each merge set and so
+   cover two instruments in turn whatever their folds, which one place per
+   fold did not. Each context has a table of its own, so the other
+   context's writes take no way. The table is held in LUT RAM, because
+   banks of four held entries per context in registers made the whole
+   design unroutable on four seeds (run record Whole-design place and
+   route, R97 to R100). The two ways take the 32 LUT RAM blocks of 16
+   places per context, and out of context the unit grew by 31 LUT sites and
+   17 flip-flops over the one-way table (run record Merge table, two ways).
+   A merge into the set's head entry alone would not help the alternating
    stream, whose head is always the other instrument's entry.
 9. The log links the entries of a set rather than of an instrument, because
    the filter word has room for one head and the log row for one link. A
