@@ -1158,3 +1158,66 @@ Not run: seed 4, hold, the other top-level scenarios, `make synth pack`
 and a placement of the whole design, which decides whether the 86 LUT
 sites route. The sequence models were not run again, because the table
 changes which entries exist but not the order of restores and lookups.
+
+## Merge table, two ways
+
+The table of 16 places per context kept one entry per fold. Two
+instruments of one write filter set and one fold, such as 5 and 65,541,
+evicted each other at every write, so a copy of 22 writes that alternated
+between them kept 22 entries, and a lookup after its failure walked all 22.
+
+Each context now has eight merge sets on `fold[2:0]` with two ways, held in
+two LUT RAMs of 16 rows (`merge_way0`, `merge_way1`), and a register bit
+per set names the older way (`merge_older`). A new entry takes the way
+that holds its slot and instrument when there is one, and the older way
+otherwise, so a set never holds two entries of one instrument in one slot.
+The way written by a merge or a new entry becomes the newer. The compare
+stays at the verdict take and the way is written at the end of the second
+held cycle, which the earliest next take reads (f400af5).
+
+Both the one-way table (8199631, placed again with the same tools) and the
+two-way table were placed with the commands of the first section on seeds
+1 to 3, as listed in the following table.
+
+| Figure | One way (8199631) | Two ways (f400af5) |
+|---|---|---|
+| LUT4 / CCU2C (synthesis) | 1,511 / 150 | 1,542 / 150 |
+| TRELLIS_FF | 1,237 | 1,254 |
+| TRELLIS_DPR16X4 (LUT RAM) | 77 | 77 |
+| DP16KD | 17 | 17 |
+| TRELLIS_COMB (placed) | 2,391 | 2,422 |
+| Fmax seed 1 / 2 / 3 (MHz) | 127.37 / 132.73 / 125.44 | 121.77 / 124.32 / 121.67 |
+
+```
+ERROR: Max frequency for clock 'clk': 121.77 MHz (FAIL at 125.00 MHz)   (seed 1)
+ERROR: Max frequency for clock 'clk': 124.32 MHz (FAIL at 125.00 MHz)   (seed 2)
+ERROR: Max frequency for clock 'clk': 121.67 MHz (FAIL at 125.00 MHz)   (seed 3)
+Info: 2.01 ns logic, 6.21 ns routing                                    (seed 3)
+```
+
+No seed meets 125 MHz. Seed 1 runs through `log_write` and the select
+between the log row and a waiting mark into the data of `log_high` (8.21
+ns). Seed 2 runs from the lookup request RAM through `walk_join` and
+`hold_load` into the enable of `restore_hold_valid` (8.04 ns), and seed 3
+from `entry_link_valid` through `entry_take` to the read address of
+`log_low` (8.22 ns). None of them passes through the compare, the way
+choice or the way write. The table's 31 added LUT4 (a second compare of 50
+bits, the select of index and link, and the read of the older bit) moved
+the placement, and paths that were 0.03 to 0.47 ns inside the 8 ns period
+before now miss it. The LUT RAM holds 63 bits by 16 rows per way, the same
+32 blocks as before.
+
+`make test-seq` gives 1,983 passed and 1 failed (K5), with every INFO and
+FAIL line, start times included, the same as on 8199631. None of its tests
+puts two instruments in one merge set (folds 1, 2 and 3, and 1, 3 and 5),
+so the second way and the older bit change nothing there. A scratch copy
+of the RTL (not kept) printed every verdict taken in the cycle after a way
+write. Over `make test-seq` there were 7, none of them in the set just
+written, because the testbench's verdicts rarely come at the three-cycle
+spacing. That a take in that cycle reads the new way, link and older bit
+therefore rests on the cycle order of the RTL (datasheet 4.4) and was not
+seen in simulation.
+
+Not run: the tests of the two-way rule, seed 4, hold, the top-level
+latency scenarios, `make synth pack`, a placement of the whole design and
+the sequence models.
