@@ -188,7 +188,6 @@ module seq_check (
     reg [1:0] open_slot [0:1];
     reg [1:0] open_ok;
     reg [6:0] log_count [0:3];
-    reg [3:0] slot_side;
 
     wire       slot_free_any = slot_busy != 4'b1111;
     wire [1:0] slot_free_pick = !slot_busy[0] ? 2'd0 :
@@ -227,15 +226,17 @@ module seq_check (
     // Lookup queue
     // ------------------------------------------------------------------------
     // One place per lookup from issue until its verdict. There are never more
-    // lookups than records, so the queue cannot overflow.
+    // lookups than records, so the queue cannot overflow. The info word keeps
+    // the fold in place of instrument bits 3:0, because the fold addresses
+    // the merge table.
     reg  [51:0] lookup_req  [0:15];
-    reg  [21:0] lookup_info [0:15];
+    reg  [22:0] lookup_info [0:15];
     reg  [4:0]  lookup_tail;
     reg  [4:0]  lookup_send;
     reg  [4:0]  lookup_done;
     reg         lookup_push;
     reg  [51:0] lookup_push_req;
-    reg  [21:0] lookup_push_info;
+    reg  [22:0] lookup_push_info;
 
     always @(posedge clk) begin
         if (lookup_push) begin
@@ -245,7 +246,7 @@ module seq_check (
     end
 
     wire [51:0] send_req  = lookup_req[lookup_send[3:0]];
-    wire [21:0] done_info = lookup_info[lookup_done[3:0]];
+    reg  [22:0] done_info;
     wire        send_any  = lookup_send != lookup_tail;
     wire        send_ok;
     wire        send_direct;
@@ -336,7 +337,8 @@ module seq_check (
         order_push_buffer = {9'd0, main_alloc};
         lookup_push       = 1'b0;
         lookup_push_req   = {key_late, item_inst[31:18] == 14'd0, item_inst[17:0], item_seq};
-        lookup_push_info  = {open_slot[item_side], open_ok[item_side], 1'b1, item_inst[17:0]};
+        lookup_push_info  = {item_side, open_slot[item_side], open_ok[item_side], 1'b1,
+                             item_inst[17:4], fold_of(item_inst[7:0])};
         key_taken         = 1'b0;
         end_taken         = 1'b0;
         again_taken       = 1'b0;
@@ -415,7 +417,8 @@ module seq_check (
                 order_push_buffer = again_head_record;
                 lookup_push       = 1'b1;
                 lookup_push_req   = {1'b1, again_head_key[50:0]};
-                lookup_push_info  = {2'b00, 1'b0, 1'b0, again_head_key[49:32]};
+                lookup_push_info  = {1'b0, 2'b00, 1'b0, 1'b0, again_head_key[49:36],
+                                     fold_of(again_head_key[39:32])};
             end
         end
     end
@@ -441,29 +444,6 @@ module seq_check (
     wire [6:0]  done_count   = log_count[done_slot];
     wire [5:0]  done_index   = done_count[5:0];
 
-    // Each first-copy context keeps the last two entries that its packets
-    // logged in registers (entries 0 and 1 for context 0, 2 and 3 for
-    // context 1), each replaced in turn by a write that is not merged. A
-    // write whose slot and instrument match one of them, with its value
-    // before equal to that entry's value after, only moves the entry's value
-    // after. A new entry drops any held entry of its slot and instrument, so
-    // a match is always the newest entry of its instrument in the slot, and
-    // restoring it gives the same word as restoring both. The banks keep the
-    // other context's writes from pushing a copy's entries out.
-    localparam integer RECENT = 4;
-
-    reg  [3:0]  recent_valid;
-    reg  [1:0]  recent_slot  [0:3];
-    reg  [5:0]  recent_index [0:3];
-    reg  [17:0] recent_inst  [0:3];
-    reg  [32:0] recent_after [0:3];
-    reg  [6:0]  recent_link  [0:3];
-    reg  [1:0]  recent_next;
-    reg  [1:0]  recent_new;
-    reg  [6:0]  merge_link;
-
-    wire        done_side  = slot_side[done_slot];
-
     wire        log_needed = taken_valid && taken_wrote && done_first;
 
     // A dropped reissue's credit and a held credit can both be returned in
@@ -472,36 +452,57 @@ module seq_check (
                           + {1'b0, taken_valid && !done_first && taken_code > 3'd2};
     // A slot never counts past 64, so bit 6 alone tells that it is full.
     wire        log_full   = done_count[6];
-    // The compares are made as the verdict is taken, a cycle early. The held
-    // entries cannot change in between, because a logged verdict holds
-    // vrd_ready low for two cycles. Only a start can drop one meanwhile.
-    reg  [3:0]  taken_same;
-    reg  [3:0]  taken_match;
-    wire [3:0]  merge_hit  = taken_match & recent_valid;
-    wire        merge_any  = merge_hit != 4'd0;
-    wire        log_merge  = log_needed && done_slot_ok && merge_any;
-    wire        log_write  = log_needed && done_slot_ok && !log_full && !log_merge;
+
+    // Merge table
+    // Set {context, fold[2:0]} has two ways, each holding the newest entry of
+    // one instrument in one slot, and a bit naming its older way. Instrument
+    // bits 3:0 follow from the fold and bits 7:4, so a way keeps only fold
+    // bit 3 of them. The context is that of the key, whose start took the
+    // slot.
+    (* ram_style = "distributed" *) reg [62:0] merge_way0 [0:15];
+    (* ram_style = "distributed" *) reg [62:0] merge_way1 [0:15];
+    reg  [15:0] merge_valid0;
+    reg  [15:0] merge_valid1;
+    reg  [15:0] merge_older;
+    reg         taken_match;
+    reg         taken_way;
+    reg         taken_side;
+    reg  [3:0]  taken_fold;
+    reg  [5:0]  taken_place_index;
+    reg  [6:0]  taken_place_link;
+
+    wire        done_side      = done_info[22];
+    wire [3:0]  done_fold      = done_info[3:0];
+    wire [3:0]  done_place     = {done_side, done_fold[2:0]};
+    wire [17:0] done_info_inst = {done_info[17:4], done_fold ^ done_info[7:4]};
+    wire [16:0] done_tag       = {done_info[17:4], done_fold[3], done_info[21:20]};
+    wire [3:0]  taken_place    = {taken_side, taken_fold[2:0]};
+
+    // Way fields {link, value after, index, instrument[17:4], fold[3], slot}
+    wire [62:0] way0       = merge_way0[done_place];
+    wire [62:0] way1       = merge_way1[done_place];
+
+    wire        log_merge  = log_needed && done_slot_ok && taken_match;
+    wire        log_write  = log_needed && done_slot_ok && !log_full && !taken_match;
     wire        log_lost   = log_needed && !log_write && !log_merge;
 
-    reg  [5:0]  merge_index;
-    reg  [6:0]  merge_link_hit;
-    reg  [3:0]  recent_same;
-    reg  [3:0]  recent_match;
-    integer     r;
+    // A start clears its context's sets and a lost write clears both
+    wire [1:0]  start_clear = {2{item_first && is_start}} & {item_side, !item_side};
+    wire [1:0]  merge_clear = start_clear | {2{log_lost}};
 
-    always @(*) begin
-        merge_index    = 6'd0;
-        merge_link_hit = 7'd0;
-        for (r = 0; r < RECENT; r = r + 1) begin
-            recent_same[r]  = recent_valid[r] && recent_slot[r] == done_info[21:20] &&
-                              recent_inst[r] == done_info[17:0];
-            recent_match[r] = recent_same[r] && recent_after[r] == vrd_data[36:4];
-            if (merge_hit[r]) begin
-                merge_index    = merge_index | recent_index[r];
-                merge_link_hit = merge_link_hit | recent_link[r];
-            end
-        end
-    end
+    // The compare is made as the verdict is taken, a cycle before the merge
+    // decision. The set cannot change in between, because a logged verdict
+    // holds vrd_ready low for two cycles, and a start in the cycle of the
+    // take is applied here.
+    // A new entry takes the way that holds its slot and instrument before
+    // the older way, so no set holds two entries of one instrument in one
+    // slot and a merge always lands on the newest of them.
+    wire        way0_same  = merge_valid0[done_place] && !start_clear[done_side] &&
+                             way0[16:0] == done_tag;
+    wire        way1_same  = merge_valid1[done_place] && !start_clear[done_side] &&
+                             way1[16:0] == done_tag;
+    wire        way0_match = way0_same && way0[55:23] == vrd_data[36:4];
+    wire        way1_match = way1_same && way1[55:23] == vrd_data[36:4];
 
     // The write filter is written two cycles after its set is read, on the
     // port that reads it, so a logged verdict holds the next one a cycle
@@ -512,6 +513,11 @@ module seq_check (
 
     wire        verdict_take = vrd_valid && vrd_ready;
 
+    // The head lookup's fields are read a cycle ahead, so that the merge
+    // table is addressed from a register.
+    wire [3:0]  done_next      = verdict_take ? lookup_done[3:0] + 4'd1 : lookup_done[3:0];
+    wire [22:0] done_next_info = lookup_info[done_next];
+
     always @(posedge clk or posedge rst) begin
         if (rst) begin
             taken_valid  <= 1'b0;
@@ -520,20 +526,30 @@ module seq_check (
             taken_before <= 33'd0;
             taken_after  <= 33'd0;
             taken_info   <= 22'd0;
-            taken_same   <= 4'd0;
-            taken_match  <= 4'd0;
+            taken_match  <= 1'b0;
+            taken_way    <= 1'b0;
+            taken_side   <= 1'b0;
+            taken_fold   <= 4'd0;
+            taken_place_index <= 6'd0;
+            taken_place_link  <= 7'd0;
+            done_info    <= 23'd0;
             log_settle   <= 1'b0;
         end else begin
             taken_valid <= verdict_take;
             log_settle  <= log_needed;
+            done_info   <= done_next_info;
             if (verdict_take) begin
-                taken_same   <= recent_same;
-                taken_match  <= recent_match;
+                taken_match       <= way0_match || way1_match;
+                taken_way         <= way1_same || (!way0_same && merge_older[done_place]);
+                taken_side        <= done_side;
+                taken_fold        <= done_fold;
+                taken_place_index <= way1_same ? way1[22:17] : way0[22:17];
+                taken_place_link  <= way1_same ? way1[62:56] : way0[62:56];
                 taken_code   <= vrd_data[2:0];
                 taken_wrote  <= vrd_data[3];
                 taken_before <= vrd_data[36:4];
                 taken_after  <= vrd_data[69:37];
-                taken_info   <= done_info;
+                taken_info   <= {done_info[21:18], done_info_inst};
             end
         end
     end
@@ -575,7 +591,7 @@ module seq_check (
     wire        filter_write   = filter_pending;
     wire [17:0] filter_wdata   = {1'b0, fold_of(filter_inst[7:0]), filter_index, filter_gen};
     wire [9:0]  filter_addr_a  = filter_write ? {filter_slot, set_of(filter_inst[15:0])}
-                                              : {done_info[21:20], set_of(done_info[15:0])};
+                                              : {done_info[21:20], set_of(done_info_inst[15:0])};
     wire [9:0]  filter_addr_b;
 
     // The block RAM powers up all zero, generation 0, which no slot has
@@ -636,9 +652,9 @@ module seq_check (
     reg         log_read;
     reg         log_second_merge;
     wire        log_wen   = log_write || log_merge || log_second;
-    wire [5:0]  log_windex = merge_any ? merge_index : done_index;
+    wire [5:0]  log_windex = taken_match ? taken_place_index : done_index;
     wire [8:0]  log_waddr = log_second ? log_second_addr : {done_slot, log_windex, 1'b1};
-    wire [6:0]  log_wlink = log_second_merge ? merge_link : filter_link;
+    wire [6:0]  log_wlink = log_second_merge ? taken_place_link : filter_link;
     wire [19:0] log_wtop  = log_second ? {log_wlink, taken_after[32:20]} : taken_after[19:0];
     wire [3:0]  log_wfold = log_second ? filter_word[16:13] : taken_before[3:0];
     wire [70:0] log_wdata = {log_wtop, done_inst, taken_before[32:4], log_wfold};
@@ -661,6 +677,19 @@ module seq_check (
     always @(posedge clk) begin
         if (log_read)
             log_rdata <= {log_high[log_raddr], log_low[log_raddr]};
+    end
+
+    // A way is written with its link, in the cycle of the entry's row 2i.
+    // The earliest next take is in the following cycle, so its compare reads
+    // the new way, link and older bit without forwarding.
+    wire [62:0] way_data = {log_wlink, taken_after, log_second_addr[6:1], done_inst[17:4],
+                            taken_fold[3], done_slot};
+
+    always @(posedge clk) begin
+        if (log_second && !taken_way)
+            merge_way0[taken_place] <= way_data;
+        if (log_second && taken_way)
+            merge_way1[taken_place] <= way_data;
     end
 
     // ------------------------------------------------------------------------
@@ -1038,7 +1067,6 @@ module seq_check (
             live_end_buffer[0] <= 4'd0;
             live_end_buffer[1] <= 4'd0;
             slot_busy      <= 4'd0;
-            slot_side      <= 4'd0;
             open_slot[0]   <= 2'd0;
             open_slot[1]   <= 2'd0;
             open_ok        <= 2'b00;
@@ -1109,17 +1137,9 @@ module seq_check (
             log_second      <= 1'b0;
             log_second_merge <= 1'b0;
             log_second_addr <= 9'd0;
-            recent_valid    <= 4'd0;
-            recent_next     <= 2'd0;
-            recent_new      <= 2'd0;
-            merge_link      <= 7'd0;
-            for (i = 0; i < RECENT; i = i + 1) begin
-                recent_slot[i]  <= 2'd0;
-                recent_index[i] <= 6'd0;
-                recent_inst[i]  <= 18'd0;
-                recent_after[i] <= 33'd0;
-                recent_link[i]  <= 7'd0;
-            end
+            merge_valid0    <= 16'd0;
+            merge_valid1    <= 16'd0;
+            merge_older     <= 16'd0;
             req_valid      <= 1'b0;
             req_data       <= 88'd0;
             chk_valid      <= 1'b0;
@@ -1153,7 +1173,6 @@ module seq_check (
                     slot_busy[open_slot[item_side]] <= 1'b0;
                 if (slot_free_any) begin
                     open_slot[item_side]      <= slot_free_pick;
-                    slot_side[slot_free_pick] <= item_side;
                     slot_busy[slot_free_pick] <= 1'b1;
                     slot_gen[slot_free_pick]  <= slot_gen[slot_free_pick] + 7'd1;
                     log_count[slot_free_pick] <= 7'd0;
@@ -1230,43 +1249,29 @@ module seq_check (
                 stat[6:1] <= 6'd1 << taken_code;
             end
 
-            // held entries for merges
-            // A new entry takes its place in the write cycle and its link a
-            // cycle later, when the filter word is registered, and only
-            // then passes the turn on.
-            if (log_second && !log_second_merge) begin
-                recent_link[recent_new]         <= filter_link;
-                recent_next[recent_new[1]]      <= !recent_new[0];
+            // merge table sets
+            // The way written becomes the newer one, by a merge too.
+            for (i = 0; i < 16; i = i + 1) begin
+                if (merge_clear[i >> 3]) begin
+                    merge_valid0[i] <= 1'b0;
+                    merge_valid1[i] <= 1'b0;
+                end else if (log_second && taken_place == i[3:0]) begin
+                    if (taken_way)
+                        merge_valid1[i] <= 1'b1;
+                    else
+                        merge_valid0[i] <= 1'b1;
+                end
+                if (log_second && taken_place == i[3:0])
+                    merge_older[i] <= !taken_way;
             end
-            if (log_write)
-                recent_new <= {done_side, recent_next[done_side]};
             log_second       <= log_write || log_merge;
             log_second_merge <= log_merge;
-            if (log_merge) begin
-                merge_link      <= merge_link_hit;
-                log_second_addr <= {done_slot, merge_index, 1'b0};
-            end
-            for (i = 0; i < RECENT; i = i + 1) begin
-                if (log_merge && merge_hit[i])
-                    recent_after[i] <= taken_after;
-                if (log_write && taken_same[i])
-                    recent_valid[i] <= 1'b0;
-                if (log_write && {done_side, recent_next[done_side]} == i[1:0]) begin
-                    recent_valid[i] <= 1'b1;
-                    recent_slot[i]  <= done_slot;
-                    recent_index[i] <= done_index;
-                    recent_inst[i]  <= done_inst;
-                    recent_after[i] <= taken_after;
-                end
-                if (log_lost || (item_first && is_start && slot_free_any &&
-                                 slot_free_pick == recent_slot[i]))
-                    recent_valid[i] <= 1'b0;
-            end
+            if (log_write || log_merge)
+                log_second_addr <= {done_slot, log_windex, 1'b0};
             if (log_write) begin
                 for (i = 0; i < 4; i = i + 1)
                     if (done_slot == i[1:0])
                         log_count[i] <= done_count + 7'd1;
-                log_second_addr <= {done_slot, done_index, 1'b0};
             end
             if (log_lost)
                 stat[8] <= 1'b1;
