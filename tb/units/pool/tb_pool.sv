@@ -38,6 +38,7 @@ module tb_pool;
   logic [2:0]   tok_req  = 3'b000;
   wire  [2:0]   tok_gnt;
   logic [2:0]   tok_free = 3'b000;
+  logic         check_rst = 1'b0;
 
   wire          desc_valid, desc_ready;
   wire  [10:0]  desc_addr;
@@ -101,7 +102,7 @@ module tb_pool;
     .env1_lane(env_lane[1]), .env1_class(env_class[1]), .env1_mask(env_mask[1]),
     .env2_valid(env_valid[2]), .env2_ready(env_ready[2]), .env2_data(env_data[2]),
     .env2_lane(env_lane[2]), .env2_class(env_class[2]), .env2_mask(env_mask[2]),
-    .tok_req(tok_req), .tok_gnt(tok_gnt), .tok_free(tok_free), .check_rst(1'b0),
+    .tok_req(tok_req), .tok_gnt(tok_gnt), .tok_free(tok_free), .check_rst(check_rst),
     .link_clk(link_clk), .link_rst(pool_link_rst),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_addr(desc_addr),
     .desc_lane(desc_lane), .desc_class(desc_class), .desc_mask(desc_mask),
@@ -252,10 +253,17 @@ module tb_pool;
   int  frame_drop  [0:MAXE-1];
 
   int  stat_count [0:14];
+  localparam int CREDITS = 3;
+  localparam int GRANT_SPACING = 12;
   int  tok_returns = 0;
   int  tok_grants = 0;
-  bit  tok_out = 1'b0;
+  int  credits_out = 0;
   int  tok_last = 2;
+  int  checker_held [0:2];
+  int  grant_cycle = -1000;
+  int  grant_channels [$];
+  int  grant_gaps [$];
+  int  return_cycles [$];
   int  rd_corr_count = 0;
   int  rd_unc_count = 0;
   int  rd_seen = 0;
@@ -287,8 +295,12 @@ module tb_pool;
     for (int i = 0; i < 15; i++) stat_count[i] = 0;
     tok_returns = 0;
     tok_grants = 0;
-    tok_out = 1'b0;
+    credits_out = 0;
     tok_last = 2;
+    for (int c = 0; c < 3; c++) checker_held[c] = 0;
+    grant_channels.delete();
+    grant_gaps.delete();
+    return_cycles.delete();
     rd_corr_count = 0;
     rd_unc_count = 0;
     accept_last = 2;
@@ -363,6 +375,7 @@ module tb_pool;
     acc_class[n]   = item[517:516];
     acc_mask[n]    = item[533:518];
     acc_channel[n] = p[1:0];
+    if (item[517:516] == 2'd1 && checker_held[p] > 0) checker_held[p]--;
     acc_addr[n]    = -1;
     acc_vanish[n]  = 1'b0;
     acc_sent[n]    = 1'b0;
@@ -443,39 +456,76 @@ module tb_pool;
   end
 
   // ==========================================================================
-  // Token monitor
+  // Reissue credit monitor
   // ==========================================================================
   logic [2:0] tok_req_seen = 3'b000;
+  logic [2:0] tok_gnt_seen = 3'b000;
+  bit         check_rst_seen = 1'b0;
+  int         credit_cycle = 0;
   bit tok_trace = 1'b0;
   always @(posedge decode_clk)
     if (tok_trace && (tok_gnt != 0 || tok_free != 0))
       $display("TRACE %0t gnt %b free %b req %b", $time, tok_gnt, tok_free, tok_req);
   always @(posedge link_clk)
     if (tok_trace && tok_return) $display("TRACE %0t tok_return", $time);
+
+  function automatic void credit_home();
+    if (credits_out > 0) credits_out--;
+  endfunction
+
+  // The model takes a tok_return home in its link clock, three to four
+  // decode clocks before the pool does, so a grant can only be later than
+  // the model allows, never earlier.
   always @(posedge decode_clk) begin
-    logic [2:0] req;
+    logic [2:0] req, gnt_before;
+    credit_cycle++;
     req = tok_req_seen;
+    gnt_before = tok_gnt_seen;
     tok_req_seen = tok_req;
-    if (tok_gnt != 0 && !decode_rst) begin
+    tok_gnt_seen = tok_gnt;
+    if (tok_gnt != 0 && !pool_decode_rst) begin
       int expected;
       expected = -1;
       for (int k = 1; k <= 3; k++) begin
         int c;
         c = (tok_last + k) % 3;
-        if (expected < 0 && req[c]) expected = c;
+        if (expected < 0 && req[c] && !gnt_before[c]) expected = c;
       end
       check(ones(tok_gnt) == 1, $sformatf("tok_gnt %b not one-hot", tok_gnt));
-      check(!tok_out, $sformatf("tok_gnt %b while the token is out", tok_gnt));
+      check(credits_out < CREDITS, $sformatf("tok_gnt %b with all %0d credits out", tok_gnt, CREDITS));
+      check(credit_cycle - grant_cycle >= GRANT_SPACING,
+            $sformatf("tok_gnt %b %0d clocks after the previous grant", tok_gnt, credit_cycle - grant_cycle));
       check(expected >= 0 && tok_gnt[expected],
             $sformatf("tok_gnt %b, round robin expected channel %0d (req %b)", tok_gnt, expected, req));
-      for (int c = 0; c < 3; c++) if (tok_gnt[c]) tok_last = c;
-      tok_out = 1'b1;
+      for (int c = 0; c < 3; c++)
+        if (tok_gnt[c]) begin
+          tok_last = c;
+          grant_channels.push_back(c);
+          if (checker_held[c] < 3) checker_held[c]++;
+        end
+      grant_gaps.push_back(credit_cycle - grant_cycle);
+      grant_cycle = credit_cycle;
+      credits_out++;
       tok_grants++;
     end
-    if (tok_free != 0) tok_out = 1'b0;
-    if (decode_rst) begin
-      tok_out = 1'b0;
+    for (int c = 0; c < 3; c++)
+      if (tok_free[c] && !pool_decode_rst) begin
+        credit_home();
+        if (checker_held[c] > 0) checker_held[c]--;
+      end
+
+    // Credits held at the checkers come home as check_rst falls
+    if (check_rst_seen && !check_rst && !pool_decode_rst)
+      for (int c = 0; c < 3; c++) begin
+        repeat (checker_held[c]) credit_home();
+        checker_held[c] = 0;
+      end
+    check_rst_seen = check_rst;
+
+    if (pool_decode_rst) begin
+      credits_out = 0;
       tok_last = 2;
+      for (int c = 0; c < 3; c++) checker_held[c] = 0;
     end
   end
 
@@ -710,7 +760,8 @@ module tb_pool;
 
     if (tok_return && !link_rst) begin
       tok_returns++;
-      tok_out = 1'b0;
+      return_cycles.push_back(link_cycle);
+      credit_home();
     end
 
     if (rate_lane >= 0 && !link_rst) begin
@@ -1449,16 +1500,22 @@ module tb_pool;
     for (int l = 0; l < 16; l++) set_ring_size(l, 4);
     for (int l = 8; l < 11; l++) set_auto(l, 1'b1);
 
-    // Grant, free by the checker, grant to the next requester
-    tok_req = 3'b011;
+    // Three grants in turn, none while all are out, and a tok_free brings
+    // one home. Channels 1 and 2 keep their first credits to the end of
+    // the test, so one credit is passed around below, as the token was.
+    tok_req = 3'b111;
     wait_grant(0, 20, got);
     check(got, "first grant goes to channel 0");
+    wait_grant(1, 40, got);
+    check(got, "second credit granted to channel 1");
+    wait_grant(2, 40, got);
+    check(got, "third credit granted to channel 2");
+    tok_req = 3'b010;
     wait_grant(1, 60, got);
-    check(!got, "no second grant while the token is out");
+    check(!got, "no fourth grant while the three credits are out");
     pulse_free(0);
-    tok_req[0] = 1'b0;
     wait_grant(1, 20, got);
-    check(got, "tok_free returns the token, channel 1 granted");
+    check(got, "tok_free returns a credit, channel 1 granted");
     r1 = send_data(1, 8, 1'b1);
     tok_req[1] = 1'b0;
     tok_req[2] = 1'b1;
@@ -1568,6 +1625,14 @@ module tb_pool;
     check(tok_returns == reissue_descs, $sformatf("%0d returns for %0d reissued envelopes",
                                                   tok_returns, reissue_descs));
     check(stat_count[14] == tok_returns, "statistics count every token return");
+
+    // Credits kept by channels 1 and 2 since the start
+    pulse_free(1);
+    pulse_free(2);
+    tok_req = 3'b111;
+    repeat (3 * GRANT_SPACING + 20) @(posedge decode_clk);
+    check(credits_out == 3, $sformatf("all three credits granted again at the end (%0d out)", credits_out));
+    tok_req = 3'b000;
     end_test();
   endtask
 
