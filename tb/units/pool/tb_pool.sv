@@ -1636,6 +1636,417 @@ module tb_pool;
     end_test();
   endtask
 
+  // ==========================================================================
+  // Reissue credits
+  // ==========================================================================
+  task automatic pulse_free_bits(input logic [2:0] bits);
+    @(posedge decode_clk);
+    tok_free <= bits;
+    @(posedge decode_clk);
+    tok_free <= 3'b000;
+  endtask
+
+  // A credit for channel c, then its reissued envelope into the lane
+  task automatic reissue_with_credit(input int c, input int lane, output int id);
+    get_token(c);
+    id = send_data(c, lane, 1'b1);
+  endtask
+
+  // Live frames of lanes 8 and 9 hold the link, one offered and one
+  // started behind it, so that later envelopes wait in their lanes
+  task automatic stall_link();
+    set_auto(8, 1'b1);
+    set_auto(9, 1'b1);
+    ready_mode = 0;
+    repeat (4) @(posedge link_clk);
+    void'(send_data(0, 8, 1'b0));
+    void'(send_data(0, 9, 1'b0));
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+  endtask
+
+  // Model side of a lane reset that has already been written
+  function automatic void lane_reset_model(input int l);
+    for (int k = lane_head[l]; k < lane_tail[l]; k++) acc_vanish[lane_list[l][k]] = 1'b1;
+    lane_head[l] = lane_tail[l];
+    tb_sent[l] = 0;
+    tb_reader[l] = 0;
+    cum_skipped[l] = 0;
+    cum_reported[l] = 0;
+    last_dropped[l] = 0;
+  endfunction
+
+  // A run of count returns in consecutive link clocks among those from
+  // index first on
+  function automatic bit returns_consecutive(input int first, input int count);
+    for (int i = first; i + count <= return_cycles.size(); i++) begin
+      bit run;
+      run = 1'b1;
+      for (int k = 1; k < count; k++)
+        if (return_cycles[i + k] != return_cycles[i + k - 1] + 1) run = 1'b0;
+      if (run) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic grants_within(input logic [2:0] requests, input int clocks, output int count);
+    int start_count;
+    start_count = tok_grants;
+    tok_req = requests;
+    repeat (clocks) @(posedge decode_clk);
+    tok_req = 3'b000;
+    count = tok_grants - start_count;
+  endtask
+
+  task automatic test_credit_grants();
+    int count;
+    begin_test("credit grants, spacing and tok_free bits");
+
+    // All three channels asking
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3 && credits_out == 3, $sformatf("three grants for three requests held (%0d)", count));
+    check(grant_channels.size() == 3 && grant_channels[0] == 0 && grant_channels[1] == 1 &&
+          grant_channels[2] == 2, "grants in turn to channels 0, 1 and 2");
+    check(grant_gaps.size() == 3 && grant_gaps[1] == GRANT_SPACING && grant_gaps[2] == GRANT_SPACING,
+          $sformatf("grants %0d and %0d clocks apart, %0d expected", grant_gaps[1], grant_gaps[2],
+                    GRANT_SPACING));
+
+    // Two and three tok_free bits in one clock
+    pulse_free_bits(3'b011);
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 2, $sformatf("two tok_free bits in one clock bring two credits home (%0d grants)", count));
+    check(grant_channels[3] == 0 && grant_channels[4] == 1 && grant_gaps[4] == GRANT_SPACING,
+          "round robin goes on after channel 2, grants twelve clocks apart");
+    pulse_free_bits(3'b111);
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three tok_free bits in one clock bring three credits home (%0d grants)", count));
+
+    // Two channels asking
+    pulse_free_bits(3'b111);
+    grants_within(3'b101, 3 * GRANT_SPACING + 40, count);
+    check(count == 3 && grant_channels[8] == 2 && grant_channels[9] == 0 && grant_channels[10] == 2,
+          $sformatf("channels 0 and 2 asking after channel 1's grant: %0d grants, to %0d, %0d and %0d", count,
+                    grant_channels[8], grant_channels[9], grant_channels[10]));
+
+    // Cap at three
+    pulse_free_bits(3'b111);
+    pulse_free_bits(3'b111);
+    pulse_free_bits(3'b111);
+    grants_within(3'b111, 6 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("extra tok_free pulses are dropped at three credits home (%0d grants)", count));
+    pulse_free_bits(3'b111);
+    end_test();
+  endtask
+
+  task automatic test_three_in_flight();
+    int ids [0:2];
+    int count;
+    bit got;
+    begin_test("three reissued envelopes in flight");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    stall_link();
+    for (int c = 0; c < 3; c++) reissue_with_credit(c, 1 + c, ids[c]);
+    wait_queued(500);
+    tok_req = 3'b001;
+    wait_grant(0, 200, got);
+    check(!got && tok_returns == 0,
+          $sformatf("no fourth grant while three reissued envelopes wait (grant %0d, %0d returns)", got, tok_returns));
+
+    // A frame starts while the one ahead is offered, so each take starts
+    // the next reissued frame, which returns its own credit
+    tok_req = 3'b001;
+    ready_mode = 3;
+    for (int k = 0; k < 4; k++) begin
+      take_one(100);
+      repeat (3 * GRANT_SPACING) @(posedge link_clk);
+      check(tok_returns == ((k < 3) ? k + 1 : 3) && tok_grants == ((k < 3) ? 4 + k : 6),
+            $sformatf("take %0d: %0d returns, %0d grants", k + 1, tok_returns, tok_grants));
+    end
+    tok_req = 3'b000;
+    ready_mode = 1;
+    wait_idle(1000);
+    check(was_sent(ids[0]) && was_sent(ids[1]) && was_sent(ids[2]), "three reissued envelopes sent");
+    check(tok_returns == 3 && reissue_descs == 3, $sformatf("%0d returns for %0d reissued envelopes", tok_returns,
+                                                            reissue_descs));
+    for (int k = 0; k < 3; k++) pulse_free(0);
+    end_test();
+  endtask
+
+  // Returns on arrival, with none, one and two other tracked envelopes
+  // waiting: dropped over the quota of lane 13, and queued into lane 11,
+  // which has no host room
+  task automatic test_returns_on_arrival();
+    int waiting [$];
+    int queued [$];
+    int id, returns;
+    begin_test("credit returns on arrival beside tracked envelopes");
+    for (int l = 0; l < 16; l++) set_ring_size(l, 4);
+    for (int l = 0; l < 10; l++) set_auto(l, 1'b1);
+    fill_ring(11);
+    set_quota(13, 1);
+    set_auto(13, 1'b1);
+    stall_link();
+    void'(send_data(1, 13, 1'b0));
+    wait_queued(500);
+
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0) begin
+        returns = tok_returns;
+        reissue_with_credit(k, k, id);
+        waiting.push_back(id);
+        wait_queued(500);
+        repeat (20) @(posedge link_clk);
+        check(tok_returns == returns, $sformatf("reissue waiting in lane %0d keeps its credit", k));
+      end
+      returns = tok_returns;
+      reissue_with_credit(0, 13, id);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      check(tok_returns == returns + 1,
+            $sformatf("reissue dropped over quota returns its credit, %0d others tracked", k));
+      reissue_with_credit(0, 11, id);
+      queued.push_back(id);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      check(tok_returns == returns + 2 && !was_sent(id),
+            $sformatf("reissue queued without host room returns its credit, %0d others tracked", k));
+    end
+    check(stat_count[3] == 3, $sformatf("three over-quota drops counted (%0d)", stat_count[3]));
+
+    // The waiting ones return as they start, the queued ones never again
+    returns = tok_returns;
+    ready_mode = 1;
+    wait_idle(2000);
+    check(tok_returns == returns + 2 && was_sent(waiting[0]) && was_sent(waiting[1]),
+          $sformatf("two waiting reissues sent, %0d returns", tok_returns - returns));
+    set_auto(11, 1'b1);
+    reader_position(11, tb_sent[11]);
+    wait_idle(2000);
+    foreach (queued[i]) check(was_sent(queued[i]), $sformatf("reissue %0d queued in lane 11 sent later", i));
+    check(tok_returns == returns + 2 && tok_returns == reissue_descs,
+          $sformatf("one return for each of %0d reissued envelopes, %0d seen", reissue_descs, tok_returns));
+    check(stat_count[14] == tok_returns, "statistics count every credit return");
+    end_test();
+  endtask
+
+  // Lane 14 has two host slots and two live words ahead of the reissues,
+  // so it loses its room as the second live frame starts. n reissues wait
+  // in lane 14 and the others in lane 1.
+  task automatic test_returns_room_lost();
+    int ids [0:2];
+    int returns, first;
+    begin_test("credit returns when a lane loses its room");
+    for (int l = 0; l < 16; l++) set_ring_size(l, 4);
+    for (int l = 0; l < 11; l++) set_auto(l, 1'b1);
+    set_ring_size(14, 1);
+    set_auto(14, 1'b0);
+    for (int n = 1; n <= 3; n++) begin
+      reader_position(14, tb_sent[14]);
+      stall_link();
+      void'(send_data(1, 14, 1'b0));
+      void'(send_data(1, 14, 1'b0));
+      wait_queued(500);
+      for (int c = 0; c < 3; c++) reissue_with_credit(c, (c < n) ? 14 : 1, ids[c]);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      returns = tok_returns;
+      first = return_cycles.size();
+      ready_mode = 1;
+      wait_idle(2000);
+      check(tok_returns == returns + 3,
+            $sformatf("%0d in lane 14 and %0d in lane 1: %0d returns, 3 expected", n, 3 - n, tok_returns - returns));
+      for (int c = 0; c < n; c++)
+        check(!was_sent(ids[c]), $sformatf("%0d in lane 14: reissue %0d not sent without room", n, c));
+      if (n > 1)
+        check(returns_consecutive(first, n),
+              $sformatf("%0d returns of one clock as pulses in consecutive link clocks", n));
+
+      // Room again: sent without a second return
+      set_auto(14, 1'b1);
+      reader_position(14, tb_sent[14]);
+      wait_idle(2000);
+      set_auto(14, 1'b0);
+      for (int c = 0; c < n; c++) check(was_sent(ids[c]), $sformatf("%0d in lane 14: reissue %0d sent later", n, c));
+      check(tok_returns == returns + 3, $sformatf("%0d in lane 14: no second return", n));
+    end
+    check(tok_returns == reissue_descs && stat_count[14] == tok_returns,
+          $sformatf("%0d returns for %0d reissued envelopes", tok_returns, reissue_descs));
+    end_test();
+  endtask
+
+  // Lane 5 holds a live word and n reissues behind it. The reset is
+  // written while the link is held, and can only start once nothing is
+  // offered. That happens after the live frame is taken, while its
+  // successor is on its way to the head and the lane is not eligible.
+  task automatic test_returns_lane_reset();
+    int ids [0:2];
+    int live, returns, first, count, discards;
+    begin_test("credit returns at lane resets");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    for (int n = 1; n <= 3; n++) begin
+      stall_link();
+      live = send_data(1, 5, 1'b0);
+      wait_queued(500);
+      for (int c = 0; c < n; c++) reissue_with_credit(c, 5, ids[c]);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      returns = tok_returns;
+      first = return_cycles.size();
+      discards = stat_count[11];
+      cfg_write(16'h0720, 32'h0020);
+      ready_mode = 1;
+      wait_sent(live, 500);
+      lane_reset_model(5);
+      repeat (100) @(posedge link_clk);
+      check(tok_returns == returns + n && (n == 1 || returns_consecutive(first, n)),
+            $sformatf("lane reset with %0d reissues: %0d returns, one a clock expected", n, tok_returns - returns));
+      check(stat_count[11] == discards + n, $sformatf("lane reset with %0d reissues: %0d discards", n,
+                                                      stat_count[11] - discards));
+    end
+
+    // Every pulse crossed: three credits home
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits home after returns in consecutive clocks (%0d grants)", count));
+    pulse_free_bits(3'b111);
+    check(tok_returns == reissue_descs && stat_count[14] == tok_returns,
+          $sformatf("%0d returns for %0d reissued envelopes", tok_returns, reissue_descs));
+    end_test();
+  endtask
+
+  task automatic test_checker_reset_credits();
+    int id, count;
+    bit got;
+    begin_test("credits held by the checkers at check_rst");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    get_token(0);
+    get_token(0);
+    get_token(1);
+
+    // Channel 2 asks throughout, to show when a credit comes home
+    @(posedge decode_clk);
+    check_rst <= 1'b1;
+    tok_req = 3'b100;
+    wait_grant(2, 150, got);
+    check(!got, "no credit comes home while check_rst is high");
+
+    // Taken from its packer during the reset, so its credit comes home
+    // through the ring manager and not at the fall
+    id = send_data(0, 2, 1'b1);
+    wait_grant(2, 300, got);
+    check(got && was_sent(id), "reissue taken during check_rst returns its credit when sent");
+    tok_req = 3'b100;
+    wait_grant(2, 150, got);
+    check(!got, "no further credit while check_rst is high");
+    tok_req = 3'b000;
+    repeat (2 * GRANT_SPACING) @(posedge decode_clk);
+    @(posedge decode_clk);
+    check_rst <= 1'b0;
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits held at the checkers come home as check_rst falls (%0d grants)",
+                                count));
+
+    // An envelope still in its packer's queue brings its credit home twice,
+    // and the cap drops the second
+    pulse_free_bits(3'b110);
+    hold[0] = 1'b1;
+    id = send_data(0, 3, 1'b1);
+    repeat (10) @(posedge decode_clk);
+    check_rst <= 1'b1;
+    repeat (20) @(posedge decode_clk);
+    check_rst <= 1'b0;
+    repeat (10) @(posedge decode_clk);
+    hold[0] = 1'b0;
+    wait_sent(id, 1000);
+    repeat (40) @(posedge link_clk);
+    grants_within(3'b111, 6 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("credit home twice is capped at three (%0d grants)", count));
+    pulse_free_bits(3'b111);
+    end_test();
+  endtask
+
+  // The write side is reset at the negative edge after the first return
+  // pulse, so the pool's link side sees reclaim before the next one.
+  bit reset_on_return = 1'b0;
+  always @(negedge link_clk)
+    if (reset_on_return && tok_return) begin
+      decode_rst = 1'b1;
+      reset_on_return = 1'b0;
+    end
+
+  task automatic write_side_reset_end();
+    for (int a = 0; a < WORDS; a++)
+      if (addr_state[a] == 1) addr_state[a] = 3;
+    repeat (20) @(posedge link_clk);
+    @(posedge decode_clk);
+    decode_rst <= 1'b0;
+    repeat (40) @(posedge link_clk);
+  endtask
+
+  task automatic test_reclaim_forgets();
+    int ids [0:2];
+    int returns, count;
+    begin_test("reclaim forgets tracked reissues and waiting returns");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+
+    // Three returns of one clock, as lane 14 loses its room
+    set_ring_size(14, 1);
+    set_auto(14, 1'b0);
+    reader_position(14, 0);
+    stall_link();
+    void'(send_data(1, 14, 1'b0));
+    void'(send_data(1, 14, 1'b0));
+    wait_queued(500);
+    for (int c = 0; c < 3; c++) reissue_with_credit(c, 14, ids[c]);
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+    reset_on_return = 1'b1;
+    ready_mode = 1;
+    repeat (200) @(posedge link_clk);
+    check(!reset_on_return && decode_rst, "write side reset at the first return");
+    check(tok_returns == 1, $sformatf("%0d returns, the two waiting ones forgotten under reclaim", tok_returns));
+    write_side_reset_end();
+    returns = tok_returns;
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits home after the write side reset (%0d grants)", count));
+    set_auto(14, 1'b1);
+    reader_position(14, tb_sent[14]);
+    wait_idle(2000);
+    check(was_sent(ids[0]) && was_sent(ids[1]) && was_sent(ids[2]), "lane 14 reissues sent once it has room");
+    check(tok_returns == returns, $sformatf("no return after the reset (%0d)", tok_returns - returns));
+    pulse_free_bits(3'b111);
+
+    // Three tracked reissues waiting as the write side is reset
+    stall_link();
+    for (int c = 0; c < 3; c++) reissue_with_credit(c, 1 + c, ids[c]);
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+    #1 decode_rst = 1'b1;
+    write_side_reset_end();
+    returns = tok_returns;
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits home after the second reset (%0d grants)", count));
+    ready_mode = 1;
+    wait_idle(2000);
+    check(was_sent(ids[0]) && was_sent(ids[1]) && was_sent(ids[2]), "forgotten reissues sent");
+    check(tok_returns == returns, $sformatf("forgotten reissues sent without a return (%0d)", tok_returns - returns));
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 0, $sformatf("no credit beyond three after the reset (%0d grants)", count));
+    pulse_free_bits(3'b111);
+    end_test();
+  endtask
+
   task automatic test_pool_exhaustion();
     bit got;
     int r, e, flush2, flush3, held;
@@ -3732,6 +4143,20 @@ module tb_pool;
     test_single_lane_rate(8, 4);
     full_reset();
     test_token();
+    full_reset();
+    test_credit_grants();
+    full_reset();
+    test_three_in_flight();
+    full_reset();
+    test_returns_on_arrival();
+    full_reset();
+    test_returns_room_lost();
+    full_reset();
+    test_returns_lane_reset();
+    full_reset();
+    test_checker_reset_credits();
+    full_reset();
+    test_reclaim_forgets();
     full_reset();
     test_pool_exhaustion();
     full_reset();
