@@ -686,8 +686,9 @@ module tb_seq;
   bit  token_auto_return = 1'b1;
   int  reissue_delivered = 0;
   int  token_late_grant = -1;
+  bit  credit_pool = 1'b0;
 
-  always @(posedge decode_clk) begin
+  always @(posedge decode_clk) if (!credit_pool) begin
     for (int c = 0; c < 3; c++) tok_gnt[c] <= 1'b0;
     // A grant that crosses a falling request, as the pool can give it
     if (token_late_grant >= 0) begin
@@ -2762,6 +2763,209 @@ module tb_seq;
   endtask
 
   // ==========================================================================
+  // Reissue credits
+  // ==========================================================================
+  localparam int CREDITS = 3;
+  localparam int GRANT_SPACING = 12;
+
+  // Three credits, granted in turn at most once every GRANT_SPACING clocks.
+  // credit_hold stops the grants, credit_late_grant gives one at once to a
+  // channel whether it asks or not, and credit_give takes credits home as
+  // sent envelopes would.
+  int credits_home = CREDITS;
+  int credit_last = 2;
+  int credit_clock = 0;
+  int credit_grant_clock = -1000;
+  bit credit_hold = 1'b0;
+  int credit_late_grant = -1;
+  int credit_give = 0;
+  int credit_grants [0:2];
+  int credit_frees [0:2];
+  int free_clocks [$];
+  initial
+    for (int c = 0; c < 3; c++) begin
+      credit_grants[c] = 0;
+      credit_frees[c] = 0;
+    end
+
+  function automatic void credit_home();
+    if (credits_home < CREDITS) credits_home++;
+  endfunction
+
+  always @(posedge decode_clk)
+    if (credit_pool) begin
+      bit granted;
+      credit_clock++;
+      for (int c = 0; c < 3; c++) tok_gnt[c] <= 1'b0;
+      for (int c = 0; c < 3; c++)
+        if (tok_free[c] && !check_decode_rst) begin
+          credit_home();
+          credit_frees[c]++;
+          if (c == 0) free_clocks.push_back(credit_clock);
+        end
+      while (credit_give > 0) begin
+        credit_home();
+        credit_give--;
+      end
+      granted = 1'b0;
+      if (credit_late_grant >= 0) begin
+        tok_gnt[credit_late_grant] <= 1'b1;
+        credit_grants[credit_late_grant]++;
+        credit_last = credit_late_grant;
+        if (credits_home > 0) credits_home--;
+        credit_late_grant = -1;
+        granted = 1'b1;
+      end else if (!credit_hold && credits_home > 0 && credit_clock - credit_grant_clock >= GRANT_SPACING)
+        for (int k = 1; k <= 3 && !granted; k++) begin
+          int c;
+          c = (credit_last + k) % 3;
+          if (tok_req[c] && !tok_gnt[c] && !check_decode_rst) begin
+            tok_gnt[c] <= 1'b1;
+            credit_grants[c]++;
+            credit_last = c;
+            credits_home--;
+            granted = 1'b1;
+          end
+        end
+      if (granted) credit_grant_clock = credit_clock;
+    end
+
+  function automatic int reissue_lookups(input int c);
+    int count;
+    count = 0;
+    for (int n = 0; n < look_count[c]; n++) if (look_key[c][n] <= -2) count++;
+    return count;
+  endfunction
+
+  // Four reissued entries on channel 0. The three credits are kept with
+  // their envelopes, so the fourth waits until one is given back.
+  task automatic test_credits_in_flight();
+    int serials [0:3];
+    int slot, grants, t, first_look, overlap;
+    begin_test("reissued entries under three credits");
+    credit_pool = 1'b1;
+    credits_home = CREDITS;
+    credit_hold = 1'b0;
+    grants = credit_grants[0];
+    slot = sched_pos[0] + 4;
+    for (int i = 0; i < 4; i++) begin
+      table_set(35000 + i, 5, 1'b1, 1'b1, 2'd0);
+      slot = put_reissue(0, slot + 2, 32'd800 + i, 35000 + i, 6);
+      serials[i] = last_serial;
+    end
+    repeat (400) @(posedge decode_clk);
+    check(credit_grants[0] - grants == 3, $sformatf("three credits granted to channel 0 (%0d)",
+                                                    credit_grants[0] - grants));
+    for (int i = 0; i < 3; i++)
+      check(code_of(0, serials[i]) == 0, $sformatf("reissued entry %0d delivered (%0d)", i, code_of(0, serials[i])));
+    check(code_of(0, serials[3]) == -1 && tok_req[0],
+          $sformatf("fourth entry waits for a credit (verdict %0d, tok_req %b)", code_of(0, serials[3]), tok_req[0]));
+
+    // Lookups of two reissued entries outstanding at once
+    first_look = -1;
+    overlap = 0;
+    for (int n = 0; n < look_count[0]; n++)
+      if (look_key[0][n] <= -2) begin
+        if (first_look >= 0 && look_rcycle[0][n] < look_vcycle[0][first_look]) overlap++;
+        first_look = n;
+      end
+    check(overlap > 0, $sformatf("a reissue lookup sent before the previous one's verdict (%0d times)", overlap));
+
+    credit_give = 1;
+    t = 0;
+    while (code_of(0, serials[3]) < 0 && t < 400) begin
+      @(posedge decode_clk);
+      t++;
+    end
+    check(code_of(0, serials[3]) == 0, $sformatf("fourth entry delivered once a credit is home (%0d)",
+                                                code_of(0, serials[3])));
+    check(reissue_lookups(0) <= credit_grants[0], $sformatf("%0d reissue lookups under %0d grants",
+                                                          reissue_lookups(0), credit_grants[0]));
+    wait_quiet(2000);
+    credit_give = CREDITS;
+    @(posedge decode_clk);
+  endtask
+
+  // Verdicts written for channel 0, counted in sys_clk
+  int verdict_writes = 0;
+  always @(posedge sys_clk)
+    if (!direct && !check_sys_rst && tvrd_valid[0] && fifo_vrd_ready[0]) verdict_writes++;
+
+  // Entry A is reissued and dropped unsubscribed, and a failed first copy
+  // follows it. A credit granted while that failed end waits is given
+  // back. The grant is swept from the clock in which A's verdict is
+  // written, so at some offset both returns fall in one clock. Entry B
+  // goes through after the replay.
+  task automatic test_owed_returns();
+    int slot, serial_a, serial_b, look_at, writes, t, frees, consecutive, packet, n;
+    begin_test("dropped entry's return and a held credit's return");
+    credit_pool = 1'b1;
+    credit_hold = 1'b1;
+    consecutive = 0;
+    n = 0;
+    for (int round = 0; round < 2; round++)
+      for (int k = 0; k < 8; k++) begin
+        credits_home = CREDITS;
+        free_clocks.delete();
+        table_set(36000 + n, 7, 1'b1, 1'b0, 2'd0);
+        table_set(36100 + n, 100, 1'b1, 1'b1, 2'd0);
+        table_set(36200 + n, 7, 1'b1, 1'b1, 2'd0);
+        packet = 900 + 4 * n;
+        slot = put_reissue(0, sched_pos[0] + 2, packet, 36000 + n, 6);
+        serial_a = last_serial;
+        packet_list_clear();
+        insts[0] = 36100 + n;
+        seqs[0] = 101;
+        slot = put_packet(0, 0, slot + 2, packet + 1, 1'b0, 1, 2'd1, 1, 1, 64);
+        slot = put_reissue(0, slot + 2, packet + 2, 36200 + n, 8);
+        serial_b = last_serial;
+
+        // A's credit as soon as it asks
+        t = 0;
+        while (!tok_req[0] && t < 100) begin
+          @(posedge decode_clk);
+          t++;
+        end
+        look_at = reissue_lookups(0);
+        writes = verdict_writes;
+        credit_late_grant = 0;
+        t = 0;
+        while (verdict_writes == writes && t < 200) begin
+          @(posedge decode_clk);
+          t++;
+        end
+        check(t < 200 && reissue_lookups(0) == look_at + 1, $sformatf("offset %0d: A looked up and its verdict written", k));
+
+        repeat (k) @(posedge decode_clk);
+        check(replaying[0], $sformatf("offset %0d: failed copy still waiting at the grant", k));
+        credit_late_grant = 0;
+        repeat (150) @(posedge decode_clk);
+        frees = free_clocks.size();
+        check(frees == 2, $sformatf("offset %0d: %0d tok_free pulses, 2 expected", k, frees));
+        if (frees == 2 && free_clocks[1] == free_clocks[0] + 1) consecutive++;
+        check(code_of(0, serial_a) == 4, $sformatf("offset %0d: A dropped unsubscribed (%0d)", k, code_of(0, serial_a)));
+
+        credit_hold = 1'b0;
+        wait_quiet(4000);
+        wait_replays(4000);
+        t = 0;
+        while (code_of(0, serial_b) < 0 && t < 1000) begin
+          @(posedge decode_clk);
+          t++;
+        end
+        check(code_of(0, serial_b) == 0, $sformatf("offset %0d: B delivered after the replay (%0d)", k,
+                                                  code_of(0, serial_b)));
+        check_table(36100 + n, {2'd0, 1'b1, 1'b1, 32'd100}, $sformatf("offset %0d: failed copy undone", k));
+        credit_hold = 1'b1;
+        n++;
+      end
+    $display("INFO [%s] pulses in consecutive clocks at %0d of %0d offsets", test_name, consecutive, n);
+    credit_hold = 1'b0;
+    credits_home = CREDITS;
+    credit_pool = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2818,6 +3022,9 @@ module tb_seq;
                     '{1, 2, 4, 8, 12}, 12000);
     run_rotation_background("walk after the background has sent some entries", 32'h00101, 32'h00202, 32'h00303,
                             20, 420, 10, 13000);
+    reset_all();
+    test_credits_in_flight();
+    test_owed_returns();
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
