@@ -38,6 +38,7 @@ module tb_pool;
   logic [2:0]   tok_req  = 3'b000;
   wire  [2:0]   tok_gnt;
   logic [2:0]   tok_free = 3'b000;
+  logic         check_rst = 1'b0;
 
   wire          desc_valid, desc_ready;
   wire  [10:0]  desc_addr;
@@ -101,7 +102,7 @@ module tb_pool;
     .env1_lane(env_lane[1]), .env1_class(env_class[1]), .env1_mask(env_mask[1]),
     .env2_valid(env_valid[2]), .env2_ready(env_ready[2]), .env2_data(env_data[2]),
     .env2_lane(env_lane[2]), .env2_class(env_class[2]), .env2_mask(env_mask[2]),
-    .tok_req(tok_req), .tok_gnt(tok_gnt), .tok_free(tok_free), .check_rst(1'b0),
+    .tok_req(tok_req), .tok_gnt(tok_gnt), .tok_free(tok_free), .check_rst(check_rst),
     .link_clk(link_clk), .link_rst(pool_link_rst),
     .desc_valid(desc_valid), .desc_ready(desc_ready), .desc_addr(desc_addr),
     .desc_lane(desc_lane), .desc_class(desc_class), .desc_mask(desc_mask),
@@ -252,10 +253,17 @@ module tb_pool;
   int  frame_drop  [0:MAXE-1];
 
   int  stat_count [0:14];
+  localparam int CREDITS = 3;
+  localparam int GRANT_SPACING = 12;
   int  tok_returns = 0;
   int  tok_grants = 0;
-  bit  tok_out = 1'b0;
+  int  credits_out = 0;
   int  tok_last = 2;
+  int  checker_held [0:2];
+  int  grant_cycle = -1000;
+  int  grant_channels [$];
+  int  grant_gaps [$];
+  int  return_cycles [$];
   int  rd_corr_count = 0;
   int  rd_unc_count = 0;
   int  rd_seen = 0;
@@ -287,8 +295,12 @@ module tb_pool;
     for (int i = 0; i < 15; i++) stat_count[i] = 0;
     tok_returns = 0;
     tok_grants = 0;
-    tok_out = 1'b0;
+    credits_out = 0;
     tok_last = 2;
+    for (int c = 0; c < 3; c++) checker_held[c] = 0;
+    grant_channels.delete();
+    grant_gaps.delete();
+    return_cycles.delete();
     rd_corr_count = 0;
     rd_unc_count = 0;
     accept_last = 2;
@@ -363,6 +375,7 @@ module tb_pool;
     acc_class[n]   = item[517:516];
     acc_mask[n]    = item[533:518];
     acc_channel[n] = p[1:0];
+    if (item[517:516] == 2'd1 && checker_held[p] > 0) checker_held[p]--;
     acc_addr[n]    = -1;
     acc_vanish[n]  = 1'b0;
     acc_sent[n]    = 1'b0;
@@ -443,39 +456,76 @@ module tb_pool;
   end
 
   // ==========================================================================
-  // Token monitor
+  // Reissue credit monitor
   // ==========================================================================
   logic [2:0] tok_req_seen = 3'b000;
+  logic [2:0] tok_gnt_seen = 3'b000;
+  bit         check_rst_seen = 1'b0;
+  int         credit_cycle = 0;
   bit tok_trace = 1'b0;
   always @(posedge decode_clk)
     if (tok_trace && (tok_gnt != 0 || tok_free != 0))
       $display("TRACE %0t gnt %b free %b req %b", $time, tok_gnt, tok_free, tok_req);
   always @(posedge link_clk)
     if (tok_trace && tok_return) $display("TRACE %0t tok_return", $time);
+
+  function automatic void credit_home();
+    if (credits_out > 0) credits_out--;
+  endfunction
+
+  // The model takes a tok_return home in its link clock, three to four
+  // decode clocks before the pool does, so a grant can only be later than
+  // the model allows, never earlier.
   always @(posedge decode_clk) begin
-    logic [2:0] req;
+    logic [2:0] req, gnt_before;
+    credit_cycle++;
     req = tok_req_seen;
+    gnt_before = tok_gnt_seen;
     tok_req_seen = tok_req;
-    if (tok_gnt != 0 && !decode_rst) begin
+    tok_gnt_seen = tok_gnt;
+    if (tok_gnt != 0 && !pool_decode_rst) begin
       int expected;
       expected = -1;
       for (int k = 1; k <= 3; k++) begin
         int c;
         c = (tok_last + k) % 3;
-        if (expected < 0 && req[c]) expected = c;
+        if (expected < 0 && req[c] && !gnt_before[c]) expected = c;
       end
       check(ones(tok_gnt) == 1, $sformatf("tok_gnt %b not one-hot", tok_gnt));
-      check(!tok_out, $sformatf("tok_gnt %b while the token is out", tok_gnt));
+      check(credits_out < CREDITS, $sformatf("tok_gnt %b with all %0d credits out", tok_gnt, CREDITS));
+      check(credit_cycle - grant_cycle >= GRANT_SPACING,
+            $sformatf("tok_gnt %b %0d clocks after the previous grant", tok_gnt, credit_cycle - grant_cycle));
       check(expected >= 0 && tok_gnt[expected],
             $sformatf("tok_gnt %b, round robin expected channel %0d (req %b)", tok_gnt, expected, req));
-      for (int c = 0; c < 3; c++) if (tok_gnt[c]) tok_last = c;
-      tok_out = 1'b1;
+      for (int c = 0; c < 3; c++)
+        if (tok_gnt[c]) begin
+          tok_last = c;
+          grant_channels.push_back(c);
+          if (checker_held[c] < 3) checker_held[c]++;
+        end
+      grant_gaps.push_back(credit_cycle - grant_cycle);
+      grant_cycle = credit_cycle;
+      credits_out++;
       tok_grants++;
     end
-    if (tok_free != 0) tok_out = 1'b0;
-    if (decode_rst) begin
-      tok_out = 1'b0;
+    for (int c = 0; c < 3; c++)
+      if (tok_free[c] && !pool_decode_rst) begin
+        credit_home();
+        if (checker_held[c] > 0) checker_held[c]--;
+      end
+
+    // Credits held at the checkers come home as check_rst falls
+    if (check_rst_seen && !check_rst && !pool_decode_rst)
+      for (int c = 0; c < 3; c++) begin
+        repeat (checker_held[c]) credit_home();
+        checker_held[c] = 0;
+      end
+    check_rst_seen = check_rst;
+
+    if (pool_decode_rst) begin
+      credits_out = 0;
       tok_last = 2;
+      for (int c = 0; c < 3; c++) checker_held[c] = 0;
     end
   end
 
@@ -710,7 +760,8 @@ module tb_pool;
 
     if (tok_return && !link_rst) begin
       tok_returns++;
-      tok_out = 1'b0;
+      return_cycles.push_back(link_cycle);
+      credit_home();
     end
 
     if (rate_lane >= 0 && !link_rst) begin
@@ -1449,16 +1500,22 @@ module tb_pool;
     for (int l = 0; l < 16; l++) set_ring_size(l, 4);
     for (int l = 8; l < 11; l++) set_auto(l, 1'b1);
 
-    // Grant, free by the checker, grant to the next requester
-    tok_req = 3'b011;
+    // Three grants in turn, none while all are out, and a tok_free brings
+    // one home. Channels 1 and 2 keep their first credits to the end of
+    // the test, so one credit is passed around below, as the token was.
+    tok_req = 3'b111;
     wait_grant(0, 20, got);
     check(got, "first grant goes to channel 0");
+    wait_grant(1, 40, got);
+    check(got, "second credit granted to channel 1");
+    wait_grant(2, 40, got);
+    check(got, "third credit granted to channel 2");
+    tok_req = 3'b010;
     wait_grant(1, 60, got);
-    check(!got, "no second grant while the token is out");
+    check(!got, "no fourth grant while the three credits are out");
     pulse_free(0);
-    tok_req[0] = 1'b0;
     wait_grant(1, 20, got);
-    check(got, "tok_free returns the token, channel 1 granted");
+    check(got, "tok_free returns a credit, channel 1 granted");
     r1 = send_data(1, 8, 1'b1);
     tok_req[1] = 1'b0;
     tok_req[2] = 1'b1;
@@ -1568,6 +1625,425 @@ module tb_pool;
     check(tok_returns == reissue_descs, $sformatf("%0d returns for %0d reissued envelopes",
                                                   tok_returns, reissue_descs));
     check(stat_count[14] == tok_returns, "statistics count every token return");
+
+    // Credits kept by channels 1 and 2 since the start
+    pulse_free(1);
+    pulse_free(2);
+    tok_req = 3'b111;
+    repeat (3 * GRANT_SPACING + 20) @(posedge decode_clk);
+    check(credits_out == 3, $sformatf("all three credits granted again at the end (%0d out)", credits_out));
+    tok_req = 3'b000;
+    end_test();
+  endtask
+
+  // ==========================================================================
+  // Reissue credits
+  // ==========================================================================
+  task automatic pulse_free_bits(input logic [2:0] bits);
+    @(posedge decode_clk);
+    tok_free <= bits;
+    @(posedge decode_clk);
+    tok_free <= 3'b000;
+  endtask
+
+  // A credit for channel c, then its reissued envelope into the lane
+  task automatic reissue_with_credit(input int c, input int lane, output int id);
+    get_token(c);
+    id = send_data(c, lane, 1'b1);
+  endtask
+
+  // Live frames of lanes 8 and 9 hold the link, one offered and one
+  // started behind it, so that later envelopes wait in their lanes
+  task automatic stall_link();
+    set_auto(8, 1'b1);
+    set_auto(9, 1'b1);
+    ready_mode = 0;
+    repeat (4) @(posedge link_clk);
+    void'(send_data(0, 8, 1'b0));
+    void'(send_data(0, 9, 1'b0));
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+  endtask
+
+  // Model side of a lane reset that has already been written
+  function automatic void lane_reset_model(input int l);
+    for (int k = lane_head[l]; k < lane_tail[l]; k++) acc_vanish[lane_list[l][k]] = 1'b1;
+    lane_head[l] = lane_tail[l];
+    tb_sent[l] = 0;
+    tb_reader[l] = 0;
+    cum_skipped[l] = 0;
+    cum_reported[l] = 0;
+    last_dropped[l] = 0;
+  endfunction
+
+  // A run of count returns in consecutive link clocks among those from
+  // index first on
+  function automatic bit returns_consecutive(input int first, input int count);
+    for (int i = first; i + count <= return_cycles.size(); i++) begin
+      bit run;
+      run = 1'b1;
+      for (int k = 1; k < count; k++)
+        if (return_cycles[i + k] != return_cycles[i + k - 1] + 1) run = 1'b0;
+      if (run) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic grants_within(input logic [2:0] requests, input int clocks, output int count);
+    int start_count;
+    start_count = tok_grants;
+    tok_req = requests;
+    repeat (clocks) @(posedge decode_clk);
+    tok_req = 3'b000;
+    count = tok_grants - start_count;
+  endtask
+
+  task automatic test_credit_grants();
+    int count;
+    begin_test("credit grants, spacing and tok_free bits");
+
+    // All three channels asking
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3 && credits_out == 3, $sformatf("three grants for three requests held (%0d)", count));
+    check(grant_channels.size() == 3 && grant_channels[0] == 0 && grant_channels[1] == 1 &&
+          grant_channels[2] == 2, "grants in turn to channels 0, 1 and 2");
+    check(grant_gaps.size() == 3 && grant_gaps[1] == GRANT_SPACING && grant_gaps[2] == GRANT_SPACING,
+          $sformatf("grants %0d and %0d clocks apart, %0d expected", grant_gaps[1], grant_gaps[2],
+                    GRANT_SPACING));
+
+    // Two and three tok_free bits in one clock
+    pulse_free_bits(3'b011);
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 2, $sformatf("two tok_free bits in one clock bring two credits home (%0d grants)", count));
+    check(grant_channels[3] == 0 && grant_channels[4] == 1 && grant_gaps[4] == GRANT_SPACING,
+          "round robin goes on after channel 2, grants twelve clocks apart");
+    pulse_free_bits(3'b111);
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three tok_free bits in one clock bring three credits home (%0d grants)", count));
+
+    // Two channels asking
+    pulse_free_bits(3'b111);
+    grants_within(3'b101, 3 * GRANT_SPACING + 40, count);
+    check(count == 3 && grant_channels[8] == 2 && grant_channels[9] == 0 && grant_channels[10] == 2,
+          $sformatf("channels 0 and 2 asking after channel 1's grant: %0d grants, to %0d, %0d and %0d", count,
+                    grant_channels[8], grant_channels[9], grant_channels[10]));
+
+    // Cap at three
+    pulse_free_bits(3'b111);
+    pulse_free_bits(3'b111);
+    pulse_free_bits(3'b111);
+    grants_within(3'b111, 6 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("extra tok_free pulses are dropped at three credits home (%0d grants)", count));
+    pulse_free_bits(3'b111);
+    end_test();
+  endtask
+
+  task automatic test_three_in_flight();
+    int ids [0:2];
+    int count;
+    bit got;
+    begin_test("three reissued envelopes in flight");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    stall_link();
+    for (int c = 0; c < 3; c++) reissue_with_credit(c, 1 + c, ids[c]);
+    wait_queued(500);
+    tok_req = 3'b001;
+    wait_grant(0, 200, got);
+    check(!got && tok_returns == 0,
+          $sformatf("no fourth grant while three reissued envelopes wait (grant %0d, %0d returns)", got, tok_returns));
+
+    // A frame starts while the one ahead is offered, so each take starts
+    // the next reissued frame, which returns its own credit
+    tok_req = 3'b001;
+    ready_mode = 3;
+    for (int k = 0; k < 4; k++) begin
+      take_one(100);
+      repeat (3 * GRANT_SPACING) @(posedge link_clk);
+      check(tok_returns == ((k < 3) ? k + 1 : 3) && tok_grants == ((k < 3) ? 4 + k : 6),
+            $sformatf("take %0d: %0d returns, %0d grants", k + 1, tok_returns, tok_grants));
+    end
+    tok_req = 3'b000;
+    ready_mode = 1;
+    wait_idle(1000);
+    check(was_sent(ids[0]) && was_sent(ids[1]) && was_sent(ids[2]), "three reissued envelopes sent");
+    check(tok_returns == 3 && reissue_descs == 3, $sformatf("%0d returns for %0d reissued envelopes", tok_returns,
+                                                            reissue_descs));
+    for (int k = 0; k < 3; k++) pulse_free(0);
+    end_test();
+  endtask
+
+  // Returns on arrival, with none, one and two other tracked envelopes
+  // waiting: dropped over the quota of lane 13, and queued into lane 11,
+  // which has no host room
+  task automatic test_returns_on_arrival();
+    int waiting [$];
+    int queued [$];
+    int id, returns;
+    begin_test("credit returns on arrival beside tracked envelopes");
+    for (int l = 0; l < 16; l++) set_ring_size(l, 4);
+    for (int l = 0; l < 10; l++) set_auto(l, 1'b1);
+    fill_ring(11);
+    set_quota(13, 1);
+    set_auto(13, 1'b1);
+    stall_link();
+    void'(send_data(1, 13, 1'b0));
+    wait_queued(500);
+
+    for (int k = 0; k < 3; k++) begin
+      if (k > 0) begin
+        returns = tok_returns;
+        reissue_with_credit(k, k, id);
+        waiting.push_back(id);
+        wait_queued(500);
+        repeat (20) @(posedge link_clk);
+        check(tok_returns == returns, $sformatf("reissue waiting in lane %0d keeps its credit", k));
+      end
+      returns = tok_returns;
+      reissue_with_credit(0, 13, id);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      check(tok_returns == returns + 1,
+            $sformatf("reissue dropped over quota returns its credit, %0d others tracked", k));
+      reissue_with_credit(0, 11, id);
+      queued.push_back(id);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      check(tok_returns == returns + 2 && !was_sent(id),
+            $sformatf("reissue queued without host room returns its credit, %0d others tracked", k));
+    end
+    check(stat_count[3] == 3, $sformatf("three over-quota drops counted (%0d)", stat_count[3]));
+
+    // The waiting ones return as they start, the queued ones never again
+    returns = tok_returns;
+    ready_mode = 1;
+    wait_idle(2000);
+    check(tok_returns == returns + 2 && was_sent(waiting[0]) && was_sent(waiting[1]),
+          $sformatf("two waiting reissues sent, %0d returns", tok_returns - returns));
+    set_auto(11, 1'b1);
+    reader_position(11, tb_sent[11]);
+    wait_idle(2000);
+    foreach (queued[i]) check(was_sent(queued[i]), $sformatf("reissue %0d queued in lane 11 sent later", i));
+    check(tok_returns == returns + 2 && tok_returns == reissue_descs,
+          $sformatf("one return for each of %0d reissued envelopes, %0d seen", reissue_descs, tok_returns));
+    check(stat_count[14] == tok_returns, "statistics count every credit return");
+    end_test();
+  endtask
+
+  // Lane 14 has two host slots and two live words ahead of the reissues,
+  // so it loses its room as the second live frame starts. n reissues wait
+  // in lane 14 and the others in lane 1.
+  task automatic test_returns_room_lost();
+    int ids [0:2];
+    int returns, first;
+    begin_test("credit returns when a lane loses its room");
+    for (int l = 0; l < 16; l++) set_ring_size(l, 4);
+    for (int l = 0; l < 11; l++) set_auto(l, 1'b1);
+    set_ring_size(14, 1);
+    set_auto(14, 1'b0);
+    for (int n = 1; n <= 3; n++) begin
+      reader_position(14, tb_sent[14]);
+      stall_link();
+      void'(send_data(1, 14, 1'b0));
+      void'(send_data(1, 14, 1'b0));
+      wait_queued(500);
+      for (int c = 0; c < 3; c++) reissue_with_credit(c, (c < n) ? 14 : 1, ids[c]);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      returns = tok_returns;
+      first = return_cycles.size();
+      ready_mode = 1;
+      wait_idle(2000);
+      check(tok_returns == returns + 3,
+            $sformatf("%0d in lane 14 and %0d in lane 1: %0d returns, 3 expected", n, 3 - n, tok_returns - returns));
+      for (int c = 0; c < n; c++)
+        check(!was_sent(ids[c]), $sformatf("%0d in lane 14: reissue %0d not sent without room", n, c));
+      if (n > 1)
+        check(returns_consecutive(first, n),
+              $sformatf("%0d returns of one clock as pulses in consecutive link clocks", n));
+
+      // Room again: sent without a second return
+      set_auto(14, 1'b1);
+      reader_position(14, tb_sent[14]);
+      wait_idle(2000);
+      set_auto(14, 1'b0);
+      for (int c = 0; c < n; c++) check(was_sent(ids[c]), $sformatf("%0d in lane 14: reissue %0d sent later", n, c));
+      check(tok_returns == returns + 3, $sformatf("%0d in lane 14: no second return", n));
+    end
+    check(tok_returns == reissue_descs && stat_count[14] == tok_returns,
+          $sformatf("%0d returns for %0d reissued envelopes", tok_returns, reissue_descs));
+    end_test();
+  endtask
+
+  // Lane 5 holds a live word and n reissues behind it. The reset is
+  // written while the link is held, and can only start once nothing is
+  // offered. That happens after the live frame is taken, while its
+  // successor is on its way to the head and the lane is not eligible.
+  task automatic test_returns_lane_reset();
+    int ids [0:2];
+    int live, returns, first, count, discards;
+    begin_test("credit returns at lane resets");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    for (int n = 1; n <= 3; n++) begin
+      stall_link();
+      live = send_data(1, 5, 1'b0);
+      wait_queued(500);
+      for (int c = 0; c < n; c++) reissue_with_credit(c, 5, ids[c]);
+      wait_queued(500);
+      repeat (20) @(posedge link_clk);
+      returns = tok_returns;
+      first = return_cycles.size();
+      discards = stat_count[11];
+      cfg_write(16'h0720, 32'h0020);
+      ready_mode = 1;
+      wait_sent(live, 500);
+      lane_reset_model(5);
+      repeat (100) @(posedge link_clk);
+      check(tok_returns == returns + n && (n == 1 || returns_consecutive(first, n)),
+            $sformatf("lane reset with %0d reissues: %0d returns, one a clock expected", n, tok_returns - returns));
+      check(stat_count[11] == discards + n, $sformatf("lane reset with %0d reissues: %0d discards", n,
+                                                      stat_count[11] - discards));
+    end
+
+    // Every pulse crossed: three credits home
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits home after returns in consecutive clocks (%0d grants)", count));
+    pulse_free_bits(3'b111);
+    check(tok_returns == reissue_descs && stat_count[14] == tok_returns,
+          $sformatf("%0d returns for %0d reissued envelopes", tok_returns, reissue_descs));
+    end_test();
+  endtask
+
+  task automatic test_checker_reset_credits();
+    int id, count;
+    bit got;
+    begin_test("credits held by the checkers at check_rst");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+    get_token(0);
+    get_token(0);
+    get_token(1);
+
+    // Channel 2 asks throughout, to show when a credit comes home
+    @(posedge decode_clk);
+    check_rst <= 1'b1;
+    tok_req = 3'b100;
+    wait_grant(2, 150, got);
+    check(!got, "no credit comes home while check_rst is high");
+
+    // Taken from its packer during the reset, so its credit comes home
+    // through the ring manager and not at the fall
+    id = send_data(0, 2, 1'b1);
+    wait_grant(2, 300, got);
+    check(got && was_sent(id), "reissue taken during check_rst returns its credit when sent");
+    tok_req = 3'b100;
+    wait_grant(2, 150, got);
+    check(!got, "no further credit while check_rst is high");
+    tok_req = 3'b000;
+    repeat (2 * GRANT_SPACING) @(posedge decode_clk);
+    @(posedge decode_clk);
+    check_rst <= 1'b0;
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits held at the checkers come home as check_rst falls (%0d grants)",
+                                count));
+
+    // An envelope still in its packer's queue brings its credit home twice,
+    // and the cap drops the second
+    pulse_free_bits(3'b110);
+    hold[0] = 1'b1;
+    id = send_data(0, 3, 1'b1);
+    repeat (10) @(posedge decode_clk);
+    check_rst <= 1'b1;
+    repeat (20) @(posedge decode_clk);
+    check_rst <= 1'b0;
+    repeat (10) @(posedge decode_clk);
+    hold[0] = 1'b0;
+    wait_sent(id, 1000);
+    repeat (40) @(posedge link_clk);
+    grants_within(3'b111, 6 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("credit home twice is capped at three (%0d grants)", count));
+    pulse_free_bits(3'b111);
+    end_test();
+  endtask
+
+  // The write side is reset at the negative edge after the first return
+  // pulse, so the pool's link side sees reclaim before the next one.
+  bit reset_on_return = 1'b0;
+  always @(negedge link_clk)
+    if (reset_on_return && tok_return) begin
+      decode_rst = 1'b1;
+      reset_on_return = 1'b0;
+    end
+
+  task automatic write_side_reset_end();
+    for (int a = 0; a < WORDS; a++)
+      if (addr_state[a] == 1) addr_state[a] = 3;
+    repeat (20) @(posedge link_clk);
+    @(posedge decode_clk);
+    decode_rst <= 1'b0;
+    repeat (40) @(posedge link_clk);
+  endtask
+
+  task automatic test_reclaim_forgets();
+    int ids [0:2];
+    int returns, count;
+    begin_test("reclaim forgets tracked reissues and waiting returns");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 4);
+      set_auto(l, 1'b1);
+    end
+
+    // Three returns of one clock, as lane 14 loses its room
+    set_ring_size(14, 1);
+    set_auto(14, 1'b0);
+    reader_position(14, 0);
+    stall_link();
+    void'(send_data(1, 14, 1'b0));
+    void'(send_data(1, 14, 1'b0));
+    wait_queued(500);
+    for (int c = 0; c < 3; c++) reissue_with_credit(c, 14, ids[c]);
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+    reset_on_return = 1'b1;
+    ready_mode = 1;
+    repeat (200) @(posedge link_clk);
+    check(!reset_on_return && decode_rst, "write side reset at the first return");
+    check(tok_returns == 1, $sformatf("%0d returns, the two waiting ones forgotten under reclaim", tok_returns));
+    write_side_reset_end();
+    returns = tok_returns;
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits home after the write side reset (%0d grants)", count));
+    set_auto(14, 1'b1);
+    reader_position(14, tb_sent[14]);
+    wait_idle(2000);
+    check(was_sent(ids[0]) && was_sent(ids[1]) && was_sent(ids[2]), "lane 14 reissues sent once it has room");
+    check(tok_returns == returns, $sformatf("no return after the reset (%0d)", tok_returns - returns));
+    pulse_free_bits(3'b111);
+
+    // Three tracked reissues waiting as the write side is reset
+    stall_link();
+    for (int c = 0; c < 3; c++) reissue_with_credit(c, 1 + c, ids[c]);
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+    #1 decode_rst = 1'b1;
+    write_side_reset_end();
+    returns = tok_returns;
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 3, $sformatf("three credits home after the second reset (%0d grants)", count));
+    ready_mode = 1;
+    wait_idle(2000);
+    check(was_sent(ids[0]) && was_sent(ids[1]) && was_sent(ids[2]), "forgotten reissues sent");
+    check(tok_returns == returns, $sformatf("forgotten reissues sent without a return (%0d)", tok_returns - returns));
+    grants_within(3'b111, 3 * GRANT_SPACING + 40, count);
+    check(count == 0, $sformatf("no credit beyond three after the reset (%0d grants)", count));
+    pulse_free_bits(3'b111);
     end_test();
   endtask
 
@@ -3667,6 +4143,20 @@ module tb_pool;
     test_single_lane_rate(8, 4);
     full_reset();
     test_token();
+    full_reset();
+    test_credit_grants();
+    full_reset();
+    test_three_in_flight();
+    full_reset();
+    test_returns_on_arrival();
+    full_reset();
+    test_returns_room_lost();
+    full_reset();
+    test_returns_lane_reset();
+    full_reset();
+    test_checker_reset_credits();
+    full_reset();
+    test_reclaim_forgets();
     full_reset();
     test_pool_exhaustion();
     full_reset();
