@@ -23,8 +23,6 @@ constexpr uint32_t kSteerMask = 0x3FFF;
 constexpr Time kGuardLine = 500;
 constexpr Time kGuardRegister = 2000;
 constexpr Time kOrderTolerance = 1000;
-constexpr Time kReissueBase = 2000;
-constexpr Time kReissuePerEntry = 1000;
 constexpr Time kResetMargin = 5000;
 constexpr Time kReconfigTime = 3000;
 constexpr Time kLinkDrain = 100000;
@@ -55,6 +53,12 @@ constexpr Time kSilenceNoRetrain = 9000;
 constexpr Time kLaneResetSettle = 3000;
 constexpr Time kRestoreStart = 400;
 constexpr Time kRestoreEach = 32;
+
+// reissue check window and the replay that holds it back
+constexpr Time kReissueBase = 1000;
+constexpr Time kReissuePerEntry = 200;
+constexpr Time kReplayBase = 400;
+constexpr Time kReplayPerRestore = 110;
 
 // link frames and the event reserve
 constexpr Time kLinkFrame = 60;

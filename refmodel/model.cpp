@@ -148,6 +148,9 @@ struct Reissue {
 struct OpenReissue {
   int channel = 0;
   uint32_t packet = 0;
+  int copy = -1;
+  int entries = 0;
+  Time start = 0;
   Time end = 0;
   bool checked = false;
   std::vector<size_t> records;
@@ -177,6 +180,7 @@ struct Channel {
   std::map<uint32_t, Reissue> reissue;
   std::vector<Reissue> reissue_slots;
   Time context_free = 0;
+  Time check_free = 0;
   bool demoted[2] = {};
   int good_run[2] = {};
   int64_t passed[2] = {-1, -1};
@@ -220,7 +224,6 @@ class Run {
   std::priority_queue<Event, std::vector<Event>, Later> queue;
   uint64_t order = 0;
   uint32_t next_source = 1;
-  Time reissue_free = 0;
   std::vector<OpenReissue> open_reissues;
   bool phy_up[kLines] = {true, true, true, true, true, true};
   bool line_reset[kLines] = {};
@@ -277,6 +280,7 @@ class Run {
   void commit(Channel& ch, int c, uint32_t packet, Time t);
   void restart(Channel& ch, int c, uint32_t packet, Time t);
   void queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t);
+  void widen(OpenReissue& open, Time length);
   void start_timer(Channel& ch, int c, Time t);
   bool timer_expired(const Channel& ch, int c, Time t) const;
   void evaluate(int c, Time t);
@@ -709,6 +713,15 @@ void Run::fail_flight(Channel& ch, int side, Time t) {
   ch.fading_until[side] = when;
   apply_restores(ch, t);
   count("failed_first_copies");
+
+  // The checker takes no credit while it replays the log, so every reissue
+  // of the channel not yet checked waits for the whole replay.
+  Time replay = kReplayBase + kReplayPerRestore * Time(f.log.size());
+  Time free = std::max(ch.check_free, t) + replay;
+  for (OpenReissue& open : open_reissues)
+    if (open.channel == copy.channel && open.end > t) widen(open, replay);
+  ch.check_free = std::max(ch.check_free, free);
+
   for (int lane : f.lanes) {
     Record r;
     r.lane = lane;
@@ -749,35 +762,32 @@ void Run::restart(Channel& ch, int c, uint32_t packet, Time t) {
 
 void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   const Copy& standby = wire.copies[size_t(copy)];
+  int entries = int(standby.decoded.entries.size());
   Reissue r;
   r.copy = copy;
   r.start = t;
-  Time length = kReissuePerEntry * Time(standby.decoded.entries.size());
-  r.end = std::max(t, reissue_free) + kReissueBase + length;
-  reissue_free = r.end;
-  r.items = int(standby.decoded.entries.size()) + 1;
+  r.items = entries + 1;
 
   // context 2 of the channel decodes one reissue at a time
   Time beats = (standby.forwarded() + 3) / 4;
   r.release = std::max(t, ch.context_free) + kSlotReleaseBase + kSlotReleasePerBeat * beats;
   ch.context_free = r.release;
 
-  // The token is granted round robin, so a later reissue of another channel
-  // can take every other entry's turn from one that is still open.
+  // Credits are granted to the channels in turn, so every entry of another
+  // channel's open reissue can take one grant ahead of this one's entries,
+  // and this one's entries widen the other open windows in the same way.
+  int shared = 0;
   for (OpenReissue& open : open_reissues) {
     if (open.channel == c || open.end <= t) continue;
-    open.end += length;
-    reissue_free = std::max(reissue_free, open.end);
-    Channel& owner = channel[open.channel];
-    owner.reissue_slots[open.slot].end = open.end;
-    if (!open.checked) {
-      auto queued = owner.reissue.find(open.packet);
-      if (queued != owner.reissue.end()) queued->second.end = open.end;
-      continue;
-    }
-    for (size_t index : open.records) out.records[index].time_high = open.end;
+    shared += open.entries;
+    widen(open, kReissuePerEntry * entries);
   }
-  open_reissues.push_back({c, packet, r.end, false, {}, ch.reissue_slots.size()});
+  r.end = std::max(t, ch.check_free) + kReissueBase + kReissuePerEntry * (entries + shared);
+  // no entry is checked before context 2 has decoded it
+  r.end = std::max(r.end, r.release + kReissueBase);
+  ch.check_free = r.end;
+
+  open_reissues.push_back({c, packet, copy, entries, t, r.end, false, {}, ch.reissue_slots.size()});
   ch.reissue[packet] = r;
   ch.reissue_slots.push_back(r);
   count("reissues");
@@ -786,12 +796,27 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   // so every item not yet checked is counted up to its window's end.
   int waiting = 0;
   for (const Reissue& queued : ch.reissue_slots) waiting += queued.end > t ? queued.items : 0;
+  long& peak = out.counts["reissue_ring_peak"];
+  peak = std::max(peak, long(waiting));
   if (waiting >= kReissueRingOpen)
     reject("channel " + std::to_string(c) + ": " + std::to_string(waiting) +
            " reissued entries and ends may wait in the checker's ring at " + format_time(t) +
            ", which closes at " + std::to_string(kReissueRingOpen));
   commit(ch, c, packet, t);
   push(p.reissue_late ? r.end : r.start, kReissue, c, packet, ch.epoch);
+}
+
+void Run::widen(OpenReissue& open, Time length) {
+  open.end += length;
+  Channel& owner = channel[open.channel];
+  owner.check_free = std::max(owner.check_free, open.end);
+  owner.reissue_slots[open.slot].end = open.end;
+  if (!open.checked) {
+    auto queued = owner.reissue.find(open.packet);
+    if (queued != owner.reissue.end()) queued->second.end = open.end;
+    return;
+  }
+  for (size_t index : open.records) out.records[index].time_high = open.end;
 }
 
 // Clearing a line bit takes the line down at once, so a copy in flight on it

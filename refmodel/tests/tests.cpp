@@ -853,19 +853,53 @@ static void test_reissue_sharing() {
                      "fault 0 2 A fcs\n";
   CHECK_MSG(rejects(lead), "five standby copies of one channel");
 
-  // The token is granted round robin, so a reissue of channel 1 queued while
-  // channel 0's is open widens channel 0's window by its own length.
+  // Channel 0's reissue of 44 entries waits for the replay of its own failed
+  // copy, which ended 1 us before B's standby copy.
   std::string base = std::string(kPrologue) +
-                     "traffic 0 from 230us count 2 every 20us size 364 templates 1 pool 100 16\n" +
-                     "traffic 1 from 231us count 2 every 20us size 364 templates 1 pool 20000 16\n" +
+                     "traffic 0 from 230us count 2 every 20us size 1452 templates 1 pool 100 16\n" +
+                     "traffic 1 from 231us count 2 every 20us size 1452 templates 1 pool 20000 16\n" +
                      "fault 0 2 A fcs\n";
   Scenario alone = parse_scenario_text(base, "alone");
-  Scenario shared = parse_scenario_text(base + "fault 1 2 A fcs\n", "shared");
   Time window_alone = reissue_window(predict(alone, build_wire(alone)), 0);
-  Time window_shared = reissue_window(predict(shared, build_wire(shared)), 0);
-  CHECK_MSG(window_alone == kReissueBase + 10 * kReissuePerEntry, "reissue window of ten entries");
-  CHECK_MSG(window_shared == window_alone + 10 * kReissuePerEntry,
+  Time replay = kReplayBase + 44 * kReplayPerRestore;
+  CHECK_MSG(window_alone == replay - 1000 + kReissueBase + 44 * kReissuePerEntry,
+            "reissue window of 44 entries after the replay of 44 writes");
+
+  // Credits are granted in turn, so channel 1's reissue, queued 1 us after
+  // channel 0's, widens channel 0's window by its own entries, and channel
+  // 0's open reissue adds its entries to channel 1's window.
+  Scenario shared = parse_scenario_text(base + "fault 1 2 A fcs\n", "shared");
+  Prediction both = predict(shared, build_wire(shared));
+  CHECK_MSG(reissue_window(both, 0) == window_alone + 44 * kReissuePerEntry,
             "a later reissue of another channel widens an open window");
+  CHECK_MSG(reissue_window(both, 1) == window_alone + 44 * kReissuePerEntry,
+            "an open reissue of another channel widens a new window");
+
+  // A second failure of channel 0 inside the window, on line B since the
+  // reissue demotes A, replays its log first.
+  std::string twice = std::string(kPrologue) +
+                      "traffic 0 from 230us count 1 size 1452 templates 1 pool 100 4\n" +
+                      "traffic 0 from 250us count 1 size 1452 templates 1 pool 104 4\n" +
+                      "traffic 0 from 262.8us count 1 size 1452 templates 1 pool 108 4\n" +
+                      "fault 0 2 A fcs\nfault 0 3 A delay 2us\nfault 0 3 B fcs\n";
+  Scenario again = parse_scenario_text(twice, "again");
+  Time window_again = reissue_window(predict(again, build_wire(again)), 0);
+  CHECK_MSG(window_again == window_alone + replay,
+            "a failure of the same channel widens its open window by the replay");
+
+  // A reissue of 10 entries is bound by its decoding, one beat in three
+  // decode_clk cycles, rather than by its checks.
+  std::string small = std::string(kPrologue) +
+                      "traffic 0 from 230us count 2 every 20us size 364 templates 1 pool 100 16\n" +
+                      "fault 0 2 A fcs\n";
+  Scenario short_copy = parse_scenario_text(small, "short");
+  Wire short_wire = build_wire(short_copy);
+  Time beats = 0;
+  for (const Copy& copy : short_wire.copies)
+    if (copy.channel == 0 && copy.header_seq == 2 && copy.side == 1) beats = (copy.forwarded() + 3) / 4;
+  Time window_short = reissue_window(predict(short_copy, short_wire), 0);
+  CHECK_MSG(beats > 0 && window_short == kSlotReleaseBase + kSlotReleasePerBeat * beats + kReissueBase,
+            "a short reissue's window ends a base after its release bound");
 }
 
 // A demoted line on channel 0 fails packet 2 while B's copy passes, both
@@ -979,14 +1013,14 @@ static void test_slot_sharing() {
 // every packet and the other copy follows 0.6 us behind, so the failing line
 // is never the demoted one.
 static std::string failing_run(int failing) {
-  std::string text = "start 120us\nend 1000us\ninstruments 0 100 " +
+  std::string text = "start 340us\nend " + std::to_string(520 + 13 * failing) + "us\ninstruments 0 100 " +
                      std::to_string(4 * (failing + 1)) + "\n";
   for (int k = 0; k <= failing; ++k) {
     char line[200];
     std::snprintf(line, sizeof line,
                   "traffic 0 from %.1fus count 1 size 1452 templates 1 pool %d 4\n"
                   "fault 0 %d %c delay 0.6us\n",
-                  130 + 12.8 * k, 100 + 4 * k, k + 1, k % 2 ? 'A' : 'B');
+                  350 + 12.8 * k, 100 + 4 * k, k + 1, k % 2 ? 'A' : 'B');
     text += line;
     if (k > 0) text += "fault 0 " + std::to_string(k + 1) + (k % 2 ? " B" : " A") + " fcs\n";
   }
@@ -994,17 +1028,18 @@ static std::string failing_run(int failing) {
 }
 
 static void test_reissue_ring() {
-  // Thirteen failures in a row keep at most ten reissues of 45 items inside
+  // Forty failures in a row keep at most ten reissues of 45 items inside
   // their check windows at once, so the ring stays open, each reissue frees
   // its slot once decoded and no standby copy is dropped.
-  std::string thirteen = failing_run(13);
-  std::string why = rejection(thirteen);
-  CHECK_MSG(why.empty(), "thirteen failed first copies in a row: " + why);
+  std::string forty = failing_run(40);
+  std::string why = rejection(forty);
+  CHECK_MSG(why.empty(), "forty failed first copies in a row: " + why);
   if (why.empty()) {
-    Scenario s = parse_scenario_text(thirteen, "thirteen");
+    Scenario s = parse_scenario_text(forty, "forty");
     Prediction p = predict(s, build_wire(s));
-    CHECK(p.counts["reissues"] == 13 && p.counts["packet_gaps"] == 0);
-    for (uint32_t packet = 2; packet <= 14; ++packet) {
+    CHECK(p.counts["reissues"] == 40 && p.counts["packet_gaps"] == 0);
+    CHECK(p.counts["reissue_ring_peak"] == 450);
+    for (uint32_t packet = 2; packet <= 41; ++packet) {
       int reissued = 0;
       for (const Record& r : p.records)
         reissued += r.envelope.kind() == kKindData && r.envelope.packet() == packet &&
@@ -1013,10 +1048,10 @@ static void test_reissue_ring() {
     }
   }
 
-  // A fourteenth leaves eleven inside their windows, 495 items that may wait
-  // unchecked, so the ring may close and the slot bound no longer holds.
-  why = rejection(failing_run(14));
-  CHECK_MSG(why.find("closes at 480") != std::string::npos, "fourteen failed first copies: " + why);
+  // A forty-first leaves eleven inside their windows, 495 items that may
+  // wait unchecked, so the ring may close and the slot bound no longer holds.
+  why = rejection(failing_run(41));
+  CHECK_MSG(why.find("closes at 480") != std::string::npos, "forty-one failed first copies: " + why);
 }
 
 // ============================================================================
@@ -1214,6 +1249,7 @@ static const Counts kCounts[] = {
     {"fcs_first", {27, 27, 27, 27, 25, 25, 25, 25, 28, 28, 26, 26, 28, 28, 26, 26}, 0},
     {"fcs_run_alternating", {273, 273, 273, 273, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
     {"fcs_run_beside", {405, 405, 405, 405, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
+    {"fcs_run_long", {173, 173, 173, 173, 185, 185, 185, 185, 185, 185, 185, 185, 163, 163, 162, 162}, 0},
     {"fcs_standby", {27, 27, 27, 27, 27, 27, 27, 27, 24, 24, 22, 22, 22, 22, 22, 22}, 0},
     {"full_lane", {21, 21, 21, 21, 261, 341, 101, 21, 20, 20, 20, 20, 20, 20, 20, 20}, 0},
     {"gap_double", {30, 30, 30, 30, 30, 29, 29, 28, 28, 28, 27, 27, 27, 27, 26, 26}, 0},
@@ -1400,6 +1436,18 @@ static void test_scenarios(const std::string& cases) {
                     name + ": channel " + std::to_string(c) + " packet " + std::to_string(packet) +
                         " delivered");
         }
+      }
+    } else if (name == "fcs_run_long") {
+      // thirty failures in a row on channel 1 alone, all repaired
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["reissues"] == 30 &&
+            p.counts["failed_first_copies"] == 30 && p.counts["copies_dropped"] == 0);
+      CHECK(p.counts["reissue_ring_peak"] == 360);
+      for (uint32_t packet = 1; packet <= 32; ++packet) {
+        int first = 0, reissued = 0;
+        for (const Record* r : data_of(1, packet)) (r->envelope.flags() & kFlagReissue ? reissued : first)++;
+        bool failing = packet >= 2 && packet <= 31;
+        CHECK_MSG(first == (packet == 32 ? 2 : 44) && reissued == (failing ? 44 : 0),
+                  "fcs_run_long: packet " + std::to_string(packet) + " delivered");
       }
     } else if (name == "fcs_both") {
       CHECK(p.counts["packet_gaps"] == 3 && p.counts["reissues"] == 0);
