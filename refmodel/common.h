@@ -153,6 +153,7 @@ struct Record {
   uint32_t receive_high = 0;
   Time last_byte = 0;
   uint32_t follow = 0;
+  bool order_free = false;
   Envelope envelope;
 };
 

@@ -157,6 +157,14 @@ struct OpenReissue {
   size_t slot = 0;
 };
 
+// A live entry and the time at which it was checked.
+struct LiveCheck {
+  size_t record;
+  int channel;
+  uint32_t instrument;
+  Time time;
+};
+
 struct Restore {
   Time time;
   LogEntry entry;
@@ -225,6 +233,7 @@ class Run {
   uint64_t order = 0;
   uint32_t next_source = 1;
   std::vector<OpenReissue> open_reissues;
+  std::vector<LiveCheck> live_checks;
   bool phy_up[kLines] = {true, true, true, true, true, true};
   bool line_reset[kLines] = {};
   bool enabled[kLines] = {true, true, true, true, true, true};
@@ -281,6 +290,7 @@ class Run {
   void restart(Channel& ch, int c, uint32_t packet, Time t);
   void queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t);
   void widen(OpenReissue& open, Time length);
+  void free_check_order();
   void start_timer(Channel& ch, int c, Time t);
   bool timer_expired(const Channel& ch, int c, Time t) const;
   void evaluate(int c, Time t);
@@ -565,7 +575,7 @@ void Run::on_key(const Event& e) {
   receive_window(r, copy);
   int flags = verdict_flags(v) | (copy.side ? kFlagLineB : 0);
   r.envelope = data_envelope(copy.channel, r.lane, f.packet, entry, flags);
-  add(r);
+  live_checks.push_back({add(r), copy.channel, entry.instrument, e.time});
   f.lanes.insert(r.lane);
   if (!r.optional) f.firm_lanes.insert(r.lane);
 }
@@ -804,6 +814,27 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
            ", which closes at " + std::to_string(kReissueRingOpen));
   commit(ch, c, packet, t);
   push(p.reissue_late ? r.end : r.start, kReissue, c, packet, ch.epoch);
+}
+
+// A live entry checked inside the window of a reissue of its channel that
+// carries its instrument may go before or after the reissued entries, so
+// the gap and late flags of both can depend on that order.
+void Run::free_check_order() {
+  for (const OpenReissue& open : open_reissues) {
+    if (!open.checked) continue;
+    std::set<uint32_t> carried;
+    for (const DecodedEntry& entry : wire.copies[size_t(open.copy)].decoded.entries)
+      carried.insert(entry.instrument);
+    std::set<uint32_t> met;
+    for (const LiveCheck& live : live_checks) {
+      if (live.channel != open.channel || live.time < open.start || live.time > open.end) continue;
+      if (!carried.count(live.instrument)) continue;
+      out.records[live.record].order_free = true;
+      met.insert(live.instrument);
+    }
+    for (size_t index : open.records)
+      if (met.count(out.records[index].envelope.data(0))) out.records[index].order_free = true;
+  }
 }
 
 void Run::widen(OpenReissue& open, Time length) {
@@ -1224,6 +1255,7 @@ Prediction Run::go() {
     }
   }
 
+  free_check_order();
   mark_link_drops();
   apply_event_limits();
 
@@ -1572,10 +1604,10 @@ void Run::apply_event_limits() {
 // Perturbation check
 // ============================================================================
 
-std::string canonical(const Record& r) {
+std::string canonical(const Record& r, uint8_t mask = 0xFF) {
   const Envelope& e = r.envelope;
   std::ostringstream text;
-  text << "lane " << r.lane << " kind " << e.kind() << " flags " << hex(e.flags() & r.flag_mask)
+  text << "lane " << r.lane << " kind " << e.kind() << " flags " << hex(e.flags() & r.flag_mask & mask)
        << " channel " << e.channel() << " packet " << e.packet() << " template "
        << e.template_id();
   if (e.kind() == kKindData)
@@ -1592,6 +1624,39 @@ std::multiset<std::string> required(const Prediction& p) {
     if (!r.optional) set.insert(canonical(r));
   for (const EventDrop& d : p.event_drops) set.insert("lane " + std::to_string(d.lane) + " event dropped");
   return set;
+}
+
+constexpr uint8_t kOrderFlags = kFlagGap | kFlagLate;
+
+// Required envelopes that differ between two runs are accepted when each is
+// order-free in its own run and the two sides match without their gap and
+// late flags. The envelopes concerned are returned without those flags.
+bool order_only(const Prediction& a, const Prediction& b, std::multiset<std::string>* loosened) {
+  auto differing = [](const Prediction& x, const Prediction& y, std::multiset<std::string>* free) {
+    std::multiset<std::string> other = required(y);
+    std::multiset<std::string> own;
+    for (const Record& r : x.records) {
+      if (r.optional) continue;
+      std::string text = canonical(r);
+      auto found = other.find(text);
+      if (found != other.end()) {
+        other.erase(found);
+        continue;
+      }
+      if (!r.order_free) return false;
+      free->insert(canonical(r, uint8_t(~kOrderFlags)));
+    }
+    for (const EventDrop& d : x.event_drops) {
+      auto found = other.find("lane " + std::to_string(d.lane) + " event dropped");
+      if (found == other.end()) return false;
+      other.erase(found);
+    }
+    return true;
+  };
+  std::multiset<std::string> from_a, from_b;
+  if (!differing(a, b, &from_a) || !differing(b, a, &from_b) || from_a != from_b) return false;
+  loosened->insert(from_a.begin(), from_a.end());
+  return true;
 }
 
 std::string describe(const Perturbation& p) {
@@ -1618,6 +1683,7 @@ Prediction predict(const Scenario& scenario, const Wire& wire) {
 
   const Time line_shifts[] = {-kGuardLine, -kGuardLine / 2, 0, kGuardLine / 2, kGuardLine};
   const Time register_shifts[] = {-kGuardRegister, 0, kGuardRegister};
+  std::multiset<std::string> loosened;
   for (Time line : line_shifts)
     for (Time reg : register_shifts)
       for (int late = 0; late < 2; ++late) {
@@ -1630,7 +1696,7 @@ Prediction predict(const Scenario& scenario, const Wire& wire) {
           throw ScenarioError(std::string(error.what()) + " (with " + describe(p) + ")");
         }
         std::multiset<std::string> set = required(other);
-        if (set != reference) {
+        if (set != reference && !order_only(nominal, other, &loosened)) {
           std::string detail;
           for (const std::string& k : reference)
             if (!set.count(k)) { detail = "missing " + k; break; }
@@ -1643,6 +1709,9 @@ Prediction predict(const Scenario& scenario, const Wire& wire) {
         for (const Record& r : other.records)
           if (r.optional && present.insert(canonical(r)).second) nominal.records.push_back(r);
       }
+  for (Record& r : nominal.records)
+    if (r.order_free && loosened.count(canonical(r, uint8_t(~kOrderFlags))))
+      r.flag_mask = uint8_t(r.flag_mask & ~kOrderFlags);
   std::stable_sort(nominal.records.begin(), nominal.records.end(),
                    [](const Record& a, const Record& b) {
                      if (a.lane != b.lane) return a.lane < b.lane;

@@ -1055,6 +1055,81 @@ static void test_reissue_ring() {
 }
 
 // ============================================================================
+// Reissue and live checks of one instrument
+// ============================================================================
+
+// Channel 0 sends X:1, then X:2 and 15 entries of three other instruments
+// in packet 2, whose copy on A fails while B's follows 504 ns behind, and B
+// sends packet 3 right after it with X at `third` and two new instruments.
+static std::string reissue_beside_live(int third) {
+  return std::string("start 200us\nend 400us\ninstruments 0 100 6\n") +
+         "packet 0 1 at 230us t1 100 101 102 103\nfault 0 1 B delay 0.504us\n" +
+         "packet 0 2 at 240us t1 100:2 101 102 103 101 102 103 101 102 103 101 102 103 101 102 103\n" +
+         "fault 0 2 B delay 0.504us\nfault 0 2 A fcs\n" +
+         "packet 0 3 at 245.48us t1 100:" + std::to_string(third) + " 104 105\n" +
+         "fault 0 3 A lost\n";
+}
+
+static void test_check_order(const std::string& cases) {
+  // The reissue of X:2 and the live X:3 may be checked in either order, so
+  // the gap flag of X:3 and the late flag of X:2 are free, and nothing else.
+  std::string text = reissue_beside_live(3);
+  std::string why = rejection(text);
+  CHECK_MSG(why.empty(), "reissue beside a live entry of its instrument: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(text, "beside");
+    Prediction p = predict(s, build_wire(s));
+    int free = 0, wrong = 0;
+    for (const Record& r : p.records) {
+      if (r.envelope.kind() != kKindData) continue;
+      bool loose = r.flag_mask == uint8_t(~(kFlagGap | kFlagLate));
+      bool reissued = r.envelope.flags() & kFlagReissue;
+      bool contested = r.envelope.data(0) == 100 &&
+                       (r.envelope.data(1) == 3 || (r.envelope.data(1) == 2 && reissued));
+      free += loose && contested;
+      wrong += contested ? !loose : r.flag_mask != 0xFF;
+    }
+    CHECK_MSG(free == 2, "X:2 reissued and X:3 live have free gap and late flags");
+    CHECK_MSG(wrong == 0, "every other data envelope keeps every flag");
+  }
+
+  // A live X:2 is a duplicate when the reissue goes first and is delivered
+  // when it goes after, so the scenario still depends on the order.
+  why = rejection(reissue_beside_live(2));
+  CHECK_MSG(why.find("depends on timing within a guard") != std::string::npos,
+            "a live repeat of a reissued entry: " + why);
+
+  // The compare accepts either gap flag on a free entry, but a reissued entry
+  // without its late flag behind the newer live one is still out of order.
+  Expected e = generate(cases, "lat_fail_rotation_lines");
+  std::vector<Slot> good = ideal_capture(e);
+  CHECK(lane_failures(e, good) == 0);
+  std::vector<Slot> s = good;
+  size_t live = find_slot(s, [](const Slot& x) {
+    return x.lane == 3 && x.envelope.packet() == 3 && x.envelope.data(0) == 4112;
+  });
+  CHECK(live < s.size() && !(s[live].envelope.flags() & kFlagGap));
+  if (live < s.size()) s[live].envelope.word[0] |= kFlagGap << 8;
+  CHECK_MSG(lane_failures(e, s) == 0, "a free gap flag set on the first live X");
+  s = good;
+  size_t reissued = find_slot(s, [](const Slot& x) {
+    return x.lane == 3 && x.envelope.packet() == 2 && (x.envelope.flags() & kFlagReissue);
+  });
+  CHECK(reissued < live);
+  if (reissued < live && live < s.size()) {
+    Slot moved = s[reissued];
+    s.erase(s.begin() + long(reissued));
+    s.insert(s.begin() + long(live), moved);
+    renumber(s, 3, e);
+    int envelopes = 0, dropped = 0;
+    bool order_error = false;
+    for (const std::string& error : check_lane(e, 3, s, &envelopes, &dropped))
+      order_error |= error.find("not newer") != std::string::npos;
+    CHECK_MSG(order_error, "a reissued entry without its late flag after the newer live entry");
+  }
+}
+
+// ============================================================================
 // Numbering restart, return silence and reset scripts
 // ============================================================================
 
@@ -1266,6 +1341,7 @@ static const Counts kCounts[] = {
     {"lat_fail_random", {228, 228, 227, 227, 227, 228, 228, 228, 228, 228, 227, 225, 225, 224, 225, 224}, 0},
     {"lat_fail_replaying", {63, 63, 63, 63, 51, 51, 51, 51, 33, 33, 33, 33, 24, 24, 24, 24}, 0},
     {"lat_fail_rotation", {1, 1, 1, 92, 1, 92, 1, 92, 1, 1, 1, 1, 1, 1, 1, 1}, 0},
+    {"lat_fail_rotation_lines", {79, 79, 1, 79, 1, 79, 79, 73, 79, 79, 79, 73, 73, 1, 73, 1}, 0},
     {"lat_fail_run", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
     {"lat_fail_run_sets", {111, 111, 111, 111, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75}, 0},
     {"lat_fail_shared_sets", {45, 45, 45, 45, 45, 45, 27, 27, 27, 27, 27, 27, 27, 27, 27, 27}, 0},
@@ -1448,6 +1524,30 @@ static void test_scenarios(const std::string& cases) {
         bool failing = packet >= 2 && packet <= 31;
         CHECK_MSG(first == (packet == 32 ? 2 : 44) && reissued == (failing ? 44 : 0),
                   "fcs_run_long: packet " + std::to_string(packet) + " delivered");
+      }
+    } else if (name == "lat_fail_rotation_lines") {
+      // per round: the failed N is reissued and N+1 to N+3 come live from the
+      // other line, whose first X, Y and Z entries of N+1 have free flags
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["reissues"] == 4 &&
+            p.counts["failed_first_copies"] == 4);
+      for (uint32_t round = 0; round < 4; ++round) {
+        uint32_t failed = 6 * round + 2;
+        int reissued = 0;
+        for (const Record* r : data_of(2, failed))
+          if (r->envelope.flags() & kFlagReissue) {
+            ++reissued;
+            CHECK(r->flag_mask == uint8_t(~(kFlagGap | kFlagLate)));
+          }
+        CHECK(reissued == 44);
+        for (uint32_t packet = failed + 1; packet <= failed + 3; ++packet) {
+          std::vector<const Record*> live = data_of(2, packet);
+          CHECK(live.size() == 44);
+          for (const Record* r : live) {
+            bool free = packet == failed + 1 && r->index <= 3;
+            CHECK(r->last_byte != 0 && !r->optional &&
+                  r->flag_mask == (free ? uint8_t(~(kFlagGap | kFlagLate)) : 0xFF));
+          }
+        }
       }
     } else if (name == "fcs_both") {
       CHECK(p.counts["packet_gaps"] == 3 && p.counts["reissues"] == 0);
@@ -1813,6 +1913,7 @@ int main(int argc, char** argv) {
     test_reissue_sharing();
     test_slot_sharing();
     test_reissue_ring();
+    test_check_order(cases);
     test_compare(cases);
     test_event_limits(cases);
     test_receive_window(cases);
