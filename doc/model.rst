@@ -391,7 +391,8 @@ Field Name           Meaning
                      envelope (key arrival, or the event's cause)
 6     optional       1 when the envelope may be missing (resets, or an event
                      whose order decides whether it gets an event word)
-7     flag mask      flag bits that must match (FF)
+7     flag mask      flag bits that must match (``FF``, or ``FC`` where the gap
+                     and late flags are free, section 6)
 8, 9  receive window lowest and highest receive time (word 10) in testbench time
 10    last byte      latest time of the entry's last byte at the PHY pins, or 0
                      when latency is not checked
@@ -671,16 +672,61 @@ The line guard of 500 ns is about five times the difference estimated
 between the two lines' paths to the checker (beat assembly, the crossing
 into ``decode_clk`` and one beat of the other context), which has not been
 measured on the design. The register guard covers the bridge, the return
-link, the configuration handshake and the SRAM pipeline. A reissue of a
-packet is checked between the moment it is ready (the failure, or the end of
-its standby copy) and 2 us plus 1 us per entry after every reissue queued
-before it has finished, because one token serves all channels. The token is
-granted to the channels in turn, so a reissue of another channel that is
-queued while the window is open can take every other turn, and it widens the
-window by 1 us per entry of its own. The checker
+link, the configuration handshake and the SRAM pipeline. The checker
 replays a failed copy's log once its verdicts are back, one restore every two
 cycles, and the late edge of 400 ns and 32 ns per restore covers the verdict
 latency and lookups sent ahead of the restores.
+
+A reissue of a packet is checked between the moment it is ready (the
+failure, or the end of its standby copy) and a late edge. The card holds four
+reissue credits and grants one a ``decode_clk`` cycle to the requesting
+checkers in turn. A credit comes home one round trip after its grant, 335 to
+414 ns on an idle link (specification 8.4), so a channel that reissues alone
+is checked at up to four entries per round trip, one every 84 to 104 ns. A
+parked reissued frame leaves only in link frames that live envelopes leave,
+and every frame taken ahead of it adds 60 ns to its round trip. The model
+allows 200 ns per entry, which is a round trip of 800 ns, or six frames
+ahead of every reissued frame. The terms of the late edge are listed in the
+following table.
+
+=============================== ============================== ================================================
+Term                            Late edge                      Reason
+=============================== ============================== ================================================
+start                           the later of the reissue's     the reissues of one channel are checked in
+                                start and the late edge of     order
+                                the channel's previous
+                                reissue
+base                            1 us                           the arbiter's start of the reissue, the
+                                                               decoding of its first entry and the last
+                                                               verdict
+each entry                      200 ns                         four credits per round trip of up to 800 ns
+each entry of another           200 ns                         credits are granted in turn, so each such
+channel's reissue open beside                                  entry can take a grant ahead of this one's
+it, queued before or after it                                  entries
+each failed first copy of the   400 ns plus 110 ns per logged  the checker takes no credit while it replays
+channel while the window is     write                          the log, about 4.8 us for 45 entries
+open                                                           (specification 8.4)
+floor                           1 us after the slot release    no entry is checked before context 2 has
+                                bound below                    decoded it
+=============================== ============================== ================================================
+
+With three channels reissuing at once, an entry of one channel can
+therefore take 600 ns. A failed 44-entry copy adds 5.24 us for its replay.
+A channel that fails a 44-entry packet every 12.744 us, as in
+``fcs_run_long``, adds 15.04 us of late edge with each failure (5.24 us of
+replay, the 1 us base and 8.8 us for the entries), so its late edges fall
+2.3 us further behind with every packet.
+
+A live entry that is checked inside the window of a reissue of its channel
+that carries its instrument can be checked before or after the reissued
+entries of that instrument, because nothing orders a reissued lookup against
+a live one. The gap flag of the live entry and the late flags of the
+reissued entries then depend on that order. Where the guard runs differ only
+in these two flags of such entries, the flags are left free (flag mask
+``FC``), and the compare still checks the instrument order of what arrives
+(section 7). Any other difference rejects the scenario, for example a live
+entry that repeats a reissued sequence number, which is a duplicate in one
+order and a delivery in the other.
 
 Some constraints are checked directly. Frames on one line must not overlap.
 The standby copies and queued reissues of a channel must fit in that
@@ -696,8 +742,9 @@ or a repeat must not arrive while the slot count depends on when a slot is
 freed. The bound holds only while the checker's reissue ring is open, so a
 scenario is rejected when the entries and ends of a channel's reissues whose
 check windows have not ended could reach the ring's 480 open rows. With the
-check windows above, a channel alone that fails a 44-entry packet every
-12.8 us reaches it at the 14th failure.
+late edges above, a channel alone that fails a 44-entry packet every 12.8 us
+reaches it at the 41st failure, and ``fcs_run_long`` keeps at most eight
+reissues (360 items) inside their windows.
 An envelope must be decided at least 10 us before the end of the run. After
 a ``decode_clk`` or ``sys_clk`` reset, an instrument that was looked up from
 5 us before the reset to 2.5 us after its end, or by a first copy in flight at
@@ -815,164 +862,173 @@ envelopes expected in all lanes, with the optional ones among them in
 parentheses. ``long_run`` and ``long_full`` are the full-length runs and the
 others are short.
 
-========================= =========== ============================================
-Scenario                  Envelopes   Contents
-========================= =========== ============================================
-``a1_idle_line``          50          B out of use leads A by a whole copy, no gap
-``a2_demoted_full``       112         a demoted line's held copies wait behind a
-                                      packet it lost and fill the slots, so its
-                                      next two copies go first
-``a3_disable_mid``        138 (29)    ``ENABLES`` cleared inside B's first copy,
-                                      retract and reissue from A
-``a4_demoted_repair``     1,068       a demoted line alone sends four copies while
-                                      the other channels hold the reissue token,
-                                      and its next copy fails and is reissued from
-                                      the other line
-``window_release_held``   187         a demoted line's held copies wait behind a
-                                      packet it failed while the other line is
-                                      silent with its PHY up, until the window is
-                                      full, then one gap and four reissues
-``window_release_failed`` 204         as above, with the copy that would fill the
-                                      window failed, so its header fills it, and
-                                      a second gap by the gap timeout
-``window_release_lost``   202         as above, with that copy lost upstream
-``wire_rate``             1,659       all six lines at wire rate, mixed templates,
-                                      drifting clocks, standby copies filtered
-``long_run``              84,883      1,400 packets per channel at wire rate with
-                                      single- and double-line losses
-``long_full``             33,048      250 packets per channel at wire rate, each of
-                                      44 32-byte entries of subscribed instruments,
-                                      17 single-line losses
-``decode_mix``            210         skipped and malformed messages, foreign and
-                                      unsubscribed instruments
-``gap_single``            491         one line of each channel loses packets
-``gap_double``            452         both lines lose packets, one gap by timeout
-``duplicates``            334         repeated copies after their packet settled,
-                                      repeated and old entries
-``fcs_first``             424         late FCS failure with standby reissue, with live
-                                      B copy, and a copy cut inside an entry
-``fcs_standby``           396         a first copy on the lagging line fails and
-                                      demotes it, bad standby copies, a demoted line's
-                                      copy reissued
-``fcs_both``              448         both copies bad, retract and packet gap
-``fcs_run_alternating``   2,784       eight failed first copies of 44 entries in
-                                      a row on every channel, the lead changing
-                                      line with every packet
-``fcs_run_beside``        3,312       the same on channels 1 and 2, while
-                                      channel 0 fails every third packet
-``dead_mid``              441         lines die inside first and standby copies
-``dead_between``          433         lines die between packets, gap while one is down
-``bad_line``              548         a line fails ten packets, is demoted and promoted
-``sub_change``            449         eight subscription changes in wire-rate bursts
-``full_lane``             968         a stopped reader and a slow one, counted drops
-``link_drop``             2,801       a forced 20 us link drop at wire rate
-``reset_rx``              556 (24)    line A reset inside its first copy
-``reset_sys``             884 (58)    ``sys_clk`` reset with every line in a frame
-``reset_decode``          930 (56)    ``decode_clk`` reset with every line in a frame
-``reset_link``            1,909 (411) ``link_clk`` reset at wire rate
-``reset_return``          1,890       ``return_clk`` reset, lanes as without it
-``corrupt_header``        368         bit 20 of a packet number flipped, three timings
-``corrupt_overlap``       320         corrupt number beside the real copy, gap flags
-                                      on the next entries
-``unsub_undo``            337         subscription swapped inside a copy that fails
-``r1_overtake``           488         B lags 2 us, A loses a 1,004-byte packet, X:100
-                                      is delivered late after X:101
-``r2_full_retract``       294         a retract meets a full lane, positions reported
-                                      every 64 slots of a 128-slot ring
-``r3_reissue_order``      423         two channels reissue at once beside live traffic
-``l1_pool_full``          2,955       two lanes and the pool full during a 240 us link
-                                      drop, a reissue into the full pool
-``l2_retrain_aligned``    1,945       the card retrains on a 12 us return silence
-                                      while the bridge is aligned
-``l4_token_stopped``      460         a reissue into a stopped lane, and a second
-                                      channel's reissue within its window
-``s1_check_order``        488         X:3 of packet 6 checked before X:1 of packet 5,
-                                      X:1 delivered late
-``s2_open_lookup``        307         a copy fails while the lookup of its only entry
-                                      is open, the reissue is in order
-``s3_failed_ends``        140         two failed copies end in the reverse order
-                                      of their verdicts, one lookup still open
-``two_failed_copies``     575         two first copies writing one instrument fail,
-                                      the reissue carries the weakness's gap flag
-``lat_fail_chains``       1,428       nine failed copies over all eight undo chains,
-                                      each with a live packet right behind
-``lat_fail_one_chain``    495         three failed copies of 44 updates of one
-                                      instrument, the next packet in its chain
-``lat_fail_run``          1,344       packets 3 to 6 fail on line A of every
-                                      channel, channels 4 us apart
-``lat_fail_together``     1,344       the same with the channels 0.4 us apart
-``lat_restart_events``    936         three channels restart their numbering within
-                                      300 ns, six times
-``lat_gap_events``        1,092       packet gap events on three channels at once,
-                                      six times
-``lat_backlog_drain``     2,160       two 16-slot lanes stop and drain twice beside
-                                      wire-rate traffic in runs per lane
-``lat_backlog_resume``    11,478      two 16-slot lanes stop in twelve rounds of
-                                      wire-rate bursts and catch up during the
-                                      second burst of each round
-``lat_hot_instruments``   648         the next packet updates 16 instruments that
-                                      a failed copy wrote, with gap flags, and the
-                                      reissue delivers them late
-``lat_filter_set``        630         an instrument that the failed copy did not
-                                      write waits for its chain in a full write
-                                      filter set
-``lat_filter_generation`` 400         a failure after 132 copies through one log
-                                      slot, whose filter words from 128 copies
-                                      back read as current
-``lat_fail_random``       3,627       random packets from 1,200 bytes, five
-                                      failed copies, the next packet in full
-                                      write filter sets of the failed one
-``lat_fail_replaying``    684         a second copy fails during the first one's
-                                      replay, with a live packet right behind
-``lat_fail_run_sets``     1,344       ``lat_fail_run`` with the packets after
-                                      each failure in its full write filter sets
-``lat_fail_shared_sets``  540         a live packet of 44 other instruments in
-                                      the full write filter sets of a failed
-                                      44-entry copy
-``lat_restore_behind``    642         lookups right behind the restore of their
-                                      own instrument, three channels at once
-``lat_fail_alternating``  300         a failed copy of 22 entries that alternate
-                                      between two instruments of one write filter
-                                      set, the next packet right behind it, on
-                                      channels 0 and 1
-``lat_fail_rotation``     289         a failed copy of 45 entries that update three
-                                      instruments of one write filter set in turn,
-                                      the next packet right behind it
-``lat_two_first_copies``  188         two first copies at once on channels 0 and
-                                      2 and one on channel 1, below the link's
-                                      frame rate
-``xcheck_short``          118         four instruments per channel and three packets
-                                      right after the set-up, for the four-state run
-``repeat_before_standby`` 170         a failed first copy repeated on its line while
-                                      its standby copy is still being written
-``bucket_restores``       1,720       three failed copies whose restores share one
-                                      ``sram_ctrl`` bucket, two channels at wire rate
-``event_beside_backlog``  2,928       packet gap events while a 16-slot lane drains
-                                      a backlog beside wire-rate traffic
-``sys_reset_old_groups``  192         frames of the old groups during and just after
-                                      a ``sys_clk`` reset, then a packet gap event
-``silent_line_held``      360         a demoted line's copies held while the other
-                                      line is silent with its PHY up, the first
-                                      reissued when the next one ends, which ends
-                                      the demotion
-``repeat_standby_bad``    170         a repeat kept while the standby copy is
-                                      written, which then fails, so the repeat is
-                                      reissued
-``event_offered_retrain`` 496         an event frame that took a stopped lane's last
-                                      slot stays offered through a retraining while
-                                      that lane drops
-``event_reserve_full``    576 (48)    39 packet gap events in rounds of three
-                                      during a 3,000-frame retraining, 32 held
-                                      and 7 dropped in every lane
-``event_stopped_limit``   379 (3)     20 packet gap events in rounds of three
-                                      while a 16-slot lane without room holds
-                                      16 of them and counts 4
-``lane_reset_events``     816 (108)   a stopped lane holding two events is reset, an
-                                      event meets the reset and three follow it
-``credit_recheck``        708         stale positions of a 256-slot lane and a
-                                      128-slot lane filled, each during an 8.5 us
-                                      return silence
-========================= =========== ============================================
+=========================== =========== ============================================
+Scenario                    Envelopes   Contents
+=========================== =========== ============================================
+``a1_idle_line``            50          B out of use leads A by a whole copy, no gap
+``a2_demoted_full``         112         a demoted line's held copies wait behind a
+                                        packet it lost and fill the slots, so its
+                                        next two copies go first
+``a3_disable_mid``          138 (29)    ``ENABLES`` cleared inside B's first copy,
+                                        retract and reissue from A
+``a4_demoted_repair``       1,068       a demoted line alone sends four copies while
+                                        the other channels reissue, and its next
+                                        copy fails and is reissued from the other
+                                        line
+``window_release_held``     187         a demoted line's held copies wait behind a
+                                        packet it failed while the other line is
+                                        silent with its PHY up, until the window is
+                                        full, then one gap and four reissues
+``window_release_failed``   204         as above, with the copy that would fill the
+                                        window failed, so its header fills it, and
+                                        a second gap by the gap timeout
+``window_release_lost``     202         as above, with that copy lost upstream
+``wire_rate``               1,659       all six lines at wire rate, mixed templates,
+                                        drifting clocks, standby copies filtered
+``long_run``                84,883      1,400 packets per channel at wire rate with
+                                        single- and double-line losses
+``long_full``               33,048      250 packets per channel at wire rate, each of
+                                        44 32-byte entries of subscribed instruments,
+                                        17 single-line losses
+``decode_mix``              210         skipped and malformed messages, foreign and
+                                        unsubscribed instruments
+``gap_single``              491         one line of each channel loses packets
+``gap_double``              452         both lines lose packets, one gap by timeout
+``duplicates``              334         repeated copies after their packet settled,
+                                        repeated and old entries
+``fcs_first``               424         late FCS failure with standby reissue, with live
+                                        B copy, and a copy cut inside an entry
+``fcs_standby``             396         a first copy on the lagging line fails and
+                                        demotes it, bad standby copies, a demoted line's
+                                        copy reissued
+``fcs_both``                448         both copies bad, retract and packet gap
+``fcs_run_alternating``     2,784       eight failed first copies of 44 entries in
+                                        a row on every channel, the lead changing
+                                        line with every packet
+``fcs_run_beside``          3,312       the same on channels 1 and 2, while
+                                        channel 0 fails every third packet
+``fcs_run_long``            2,822       thirty failed first copies of 44 entries
+                                        in a row on channel 1 alone, 12.744 us
+                                        apart, the lead changing line with every
+                                        packet and the other copy 504 ns behind
+``dead_mid``                441         lines die inside first and standby copies
+``dead_between``            433         lines die between packets, gap while one is down
+``bad_line``                548         a line fails ten packets, is demoted and promoted
+``sub_change``              449         eight subscription changes in wire-rate bursts
+``full_lane``               968         a stopped reader and a slow one, counted drops
+``link_drop``               2,801       a forced 20 us link drop at wire rate
+``reset_rx``                556 (24)    line A reset inside its first copy
+``reset_sys``               884 (58)    ``sys_clk`` reset with every line in a frame
+``reset_decode``            930 (56)    ``decode_clk`` reset with every line in a frame
+``reset_link``              1,909 (411) ``link_clk`` reset at wire rate
+``reset_return``            1,890       ``return_clk`` reset, lanes as without it
+``corrupt_header``          368         bit 20 of a packet number flipped, three timings
+``corrupt_overlap``         320         corrupt number beside the real copy, gap flags
+                                        on the next entries
+``unsub_undo``              337         subscription swapped inside a copy that fails
+``r1_overtake``             488         B lags 2 us, A loses a 1,004-byte packet, X:100
+                                        is delivered late after X:101
+``r2_full_retract``         294         a retract meets a full lane, positions reported
+                                        every 64 slots of a 128-slot ring
+``r3_reissue_order``        423         two channels reissue at once beside live traffic
+``l1_pool_full``            2,955       two lanes and the pool full during a 240 us link
+                                        drop, a reissue into the full pool
+``l2_retrain_aligned``      1,945       the card retrains on a 12 us return silence
+                                        while the bridge is aligned
+``l4_token_stopped``        460         a reissue into a stopped lane, and a second
+                                        channel's reissue within its window
+``s1_check_order``          488         X:3 of packet 6 checked before X:1 of packet 5,
+                                        X:1 delivered late
+``s2_open_lookup``          307         a copy fails while the lookup of its only entry
+                                        is open, the reissue is in order
+``s3_failed_ends``          140         two failed copies end in the reverse order
+                                        of their verdicts, one lookup still open
+``two_failed_copies``       575         two first copies writing one instrument fail,
+                                        the reissue carries the weakness's gap flag
+``lat_fail_chains``         1,428       nine failed copies over all eight undo chains,
+                                        each with a live packet right behind
+``lat_fail_one_chain``      495         three failed copies of 44 updates of one
+                                        instrument, the next packet in its chain
+``lat_fail_run``            1,344       packets 3 to 6 fail on line A of every
+                                        channel, channels 4 us apart
+``lat_fail_together``       1,344       the same with the channels 0.4 us apart
+``lat_restart_events``      936         three channels restart their numbering within
+                                        300 ns, six times
+``lat_gap_events``          1,092       packet gap events on three channels at once,
+                                        six times
+``lat_backlog_drain``       2,160       two 16-slot lanes stop and drain twice beside
+                                        wire-rate traffic in runs per lane
+``lat_backlog_resume``      11,478      two 16-slot lanes stop in twelve rounds of
+                                        wire-rate bursts and catch up during the
+                                        second burst of each round
+``lat_hot_instruments``     648         the next packet updates 16 instruments that
+                                        a failed copy wrote, with gap flags, and the
+                                        reissue delivers them late
+``lat_filter_set``          630         an instrument that the failed copy did not
+                                        write waits for its chain in a full write
+                                        filter set
+``lat_filter_generation``   400         a failure after 132 copies through one log
+                                        slot, whose filter words from 128 copies
+                                        back read as current
+``lat_fail_random``         3,627       random packets from 1,200 bytes, five
+                                        failed copies, the next packet in full
+                                        write filter sets of the failed one
+``lat_fail_replaying``      684         a second copy fails during the first one's
+                                        replay, with a live packet right behind
+``lat_fail_run_sets``       1,344       ``lat_fail_run`` with the packets after
+                                        each failure in its full write filter sets
+``lat_fail_shared_sets``    540         a live packet of 44 other instruments in
+                                        the full write filter sets of a failed
+                                        44-entry copy
+``lat_restore_behind``      642         lookups right behind the restore of their
+                                        own instrument, three channels at once
+``lat_fail_alternating``    300         a failed copy of 22 entries that alternate
+                                        between two instruments of one write filter
+                                        set, the next packet right behind it, on
+                                        channels 0 and 1
+``lat_fail_rotation``       289         a failed copy of 45 entries that update three
+                                        instruments of one write filter set in turn,
+                                        the next packet right behind it
+``lat_fail_rotation_lines`` 928         four rounds of a failed 44-entry copy that
+                                        rotates three instruments of one write
+                                        filter set, the other line's copy 504 ns
+                                        behind it and then three live packets of
+                                        the rotation back to back
+``lat_two_first_copies``    188         two first copies at once on channels 0 and
+                                        2 and one on channel 1, below the link's
+                                        frame rate
+``xcheck_short``            118         four instruments per channel and three packets
+                                        right after the set-up, for the four-state run
+``repeat_before_standby``   170         a failed first copy repeated on its line while
+                                        its standby copy is still being written
+``bucket_restores``         1,720       three failed copies whose restores share one
+                                        ``sram_ctrl`` bucket, two channels at wire rate
+``event_beside_backlog``    2,928       packet gap events while a 16-slot lane drains
+                                        a backlog beside wire-rate traffic
+``sys_reset_old_groups``    192         frames of the old groups during and just after
+                                        a ``sys_clk`` reset, then a packet gap event
+``silent_line_held``        360         a demoted line's copies held while the other
+                                        line is silent with its PHY up, the first
+                                        reissued when the next one ends, which ends
+                                        the demotion
+``repeat_standby_bad``      170         a repeat kept while the standby copy is
+                                        written, which then fails, so the repeat is
+                                        reissued
+``event_offered_retrain``   496         an event frame that took a stopped lane's last
+                                        slot stays offered through a retraining while
+                                        that lane drops
+``event_reserve_full``      576 (48)    39 packet gap events in rounds of three
+                                        during a 3,000-frame retraining, 32 held
+                                        and 7 dropped in every lane
+``event_stopped_limit``     379 (3)     20 packet gap events in rounds of three
+                                        while a 16-slot lane without room holds
+                                        16 of them and counts 4
+``lane_reset_events``       816 (108)   a stopped lane holding two events is reset, an
+                                        event meets the reset and three follow it
+``credit_recheck``          708         stale positions of a 256-slot lane and a
+                                        128-slot lane filled, each during an 8.5 us
+                                        return silence
+=========================== =========== ============================================
 
 The scenarios ``l1_pool_full`` to ``s3_failed_ends`` are the protocol model's
 counterexamples L1, L2, L4, S1, S2 and S3 at full size. For L4, S1 and S2, and for
@@ -1025,10 +1081,18 @@ line A, which the reissue then demotes, so packets 4 and 5 come from line B.
 
 ``lat_fail_rotation`` follows the same plan with X, Y and Z in 45-entry
 packets, the first X, Y and Z entries of packet 3 coming about 0.9, 1.2
-and 1.4 us after the failure. With line B 0.6 us behind, the reissue window
-of packet 2 would open before the first X entry of packet 3 on either line,
-and the scenario is rejected as depending on the reissue guard, so line B
-is 2.5 us behind.
+and 1.4 us after the failure. With line B 1.2 us or less behind, the line
+guard moves the end of B's copy of packet 2, and with it the start of the
+reissue window and the demotion of line A, across the first entries of
+packet 3, and the scenario is rejected, so line B is 2.5 us behind.
+
+In ``lat_fail_rotation_lines`` the other line's copy of packet N ends 504 ns
+after the failure and N+1 follows it on the same line, so the first X, Y and
+Z entries of N+1 always fall inside the reissue window of N. Their gap flags
+and the late flags of the 44 reissued entries are free (section 6), and
+every other flag of the round is checked. In ``fcs_run_long`` each failed
+packet updates four instruments of its own, so no reissued verdict depends
+on its check time.
 
 Traffic in ``reset_sys`` resumes at 320 us. The reset at 285.9 us ends
 8.692 us later, and the source and group registers of the six lines then take
@@ -1047,7 +1111,7 @@ predicted, only allowed and counted. The event words are followed as in
 section 5.5, and a lane whose host room the model does not follow is taken
 to have room while fewer than 16 events are held. The compare checks the
 number of events that a lane counts as dropped, but not which of a group of
-optional events it received. The reissue token is modelled only through the
-reissue window, and a token lost with a reset is not. The guards are sampled
-at their edges and centre, so a result that changes only between two samples
-is not caught.
+optional events it received. The reissue credits are modelled only through
+the reissue window, and a credit lost with a reset is not. The guards are
+sampled at their edges and centre, so a result that changes only between two
+samples is not caught.

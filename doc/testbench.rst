@@ -1111,8 +1111,10 @@ specification 10.2. Each was seen to fail on the RTL before its fix, except
 ``bucket_restores``, ``lane_reset_events``, ``credit_recheck``,
 ``lat_restore_behind`` and ``s3_failed_ends``, which passed when written,
 and ``lat_fail_rotation``, which fails its latency check on the RTL of both
-``79e891b`` and ``e1e0198`` (README K67). The results of the last CI run
-are in the README.
+``79e891b`` and ``e1e0198`` (README K67). ``fcs_run_long`` and
+``lat_fail_rotation_lines`` hold the cases that four reissue credits,
+parked reissues and the checker's merge table are to repair, and both fail
+on the RTL of ``357e580``. The results of the last CI run are in the README.
 
 =========================== ==============================================================
 Scenario                    Case
@@ -1155,6 +1157,13 @@ Scenario                    Case
                             third of 24 packets of 44 entries. These are 12.3 us apart,
                             and 12.8 us where the lead changes line after each failure.
                             Every packet must be delivered once, with no gap.
+``fcs_run_long``            Channel 1 alone fails thirty 44-entry packets in a row,
+                            12.744 us apart, the lead changing line with every packet and
+                            the other copy 504 ns behind. Every packet must be delivered
+                            once, with no gap. On ``357e580``, with one reissue token,
+                            each reissue takes about 27 us, packets 26 and 30 are
+                            reported as packet gap events, and when the run ends only
+                            packets 2 to 19 and 31 entries of packet 20 are reissued.
 ``sys_reset_old_groups``    Frames of the old groups during and just after a ``sys_clk``
                             reset must be filtered out and reported as one gap.
 ``bucket_restores``         Three failed 44-entry copies whose restores share one hash,
@@ -1171,6 +1180,13 @@ Scenario                    Case
                             45 entries a packet, so the failed copy logs 45 unmerged
                             entries in one chain, and the next packet's first X, Y and
                             Z lookups each walk it.
+``lat_fail_rotation_lines`` In four rounds a failed 44-entry copy rotates X, Y and Z of
+                            one write filter set with three folds, and the other line,
+                            504 ns behind, then sends three live packets of the rotation
+                            back to back. Every live envelope must leave within 700 ns.
+                            On ``357e580`` the first entries of the packet after the
+                            failure leave up to 2,057.1 ns after their last byte, 40 of
+                            724 over 700 ns.
 ``s3_failed_ends``          Two failed copies end in the reverse order of their verdicts.
 ``event_beside_backlog``    Packet gap events while a 16-slot lane drains a backlog beside
                             wire-rate traffic.
