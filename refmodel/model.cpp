@@ -148,10 +148,21 @@ struct Reissue {
 struct OpenReissue {
   int channel = 0;
   uint32_t packet = 0;
+  int copy = -1;
+  int entries = 0;
+  Time start = 0;
   Time end = 0;
   bool checked = false;
   std::vector<size_t> records;
   size_t slot = 0;
+};
+
+// A live entry and the time at which it was checked.
+struct LiveCheck {
+  size_t record;
+  int channel;
+  uint32_t instrument;
+  Time time;
 };
 
 struct Restore {
@@ -177,6 +188,7 @@ struct Channel {
   std::map<uint32_t, Reissue> reissue;
   std::vector<Reissue> reissue_slots;
   Time context_free = 0;
+  Time check_free = 0;
   bool demoted[2] = {};
   int good_run[2] = {};
   int64_t passed[2] = {-1, -1};
@@ -220,8 +232,8 @@ class Run {
   std::priority_queue<Event, std::vector<Event>, Later> queue;
   uint64_t order = 0;
   uint32_t next_source = 1;
-  Time reissue_free = 0;
   std::vector<OpenReissue> open_reissues;
+  std::vector<LiveCheck> live_checks;
   bool phy_up[kLines] = {true, true, true, true, true, true};
   bool line_reset[kLines] = {};
   bool enabled[kLines] = {true, true, true, true, true, true};
@@ -277,6 +289,8 @@ class Run {
   void commit(Channel& ch, int c, uint32_t packet, Time t);
   void restart(Channel& ch, int c, uint32_t packet, Time t);
   void queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t);
+  void widen(OpenReissue& open, Time length);
+  void free_check_order();
   void start_timer(Channel& ch, int c, Time t);
   bool timer_expired(const Channel& ch, int c, Time t) const;
   void evaluate(int c, Time t);
@@ -561,7 +575,7 @@ void Run::on_key(const Event& e) {
   receive_window(r, copy);
   int flags = verdict_flags(v) | (copy.side ? kFlagLineB : 0);
   r.envelope = data_envelope(copy.channel, r.lane, f.packet, entry, flags);
-  add(r);
+  live_checks.push_back({add(r), copy.channel, entry.instrument, e.time});
   f.lanes.insert(r.lane);
   if (!r.optional) f.firm_lanes.insert(r.lane);
 }
@@ -709,6 +723,15 @@ void Run::fail_flight(Channel& ch, int side, Time t) {
   ch.fading_until[side] = when;
   apply_restores(ch, t);
   count("failed_first_copies");
+
+  // The checker takes no credit while it replays the log, so every reissue
+  // of the channel not yet checked waits for the whole replay.
+  Time replay = kReplayBase + kReplayPerRestore * Time(f.log.size());
+  Time free = std::max(ch.check_free, t) + replay;
+  for (OpenReissue& open : open_reissues)
+    if (open.channel == copy.channel && open.end > t) widen(open, replay);
+  ch.check_free = std::max(ch.check_free, free);
+
   for (int lane : f.lanes) {
     Record r;
     r.lane = lane;
@@ -749,35 +772,32 @@ void Run::restart(Channel& ch, int c, uint32_t packet, Time t) {
 
 void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   const Copy& standby = wire.copies[size_t(copy)];
+  int entries = int(standby.decoded.entries.size());
   Reissue r;
   r.copy = copy;
   r.start = t;
-  Time length = kReissuePerEntry * Time(standby.decoded.entries.size());
-  r.end = std::max(t, reissue_free) + kReissueBase + length;
-  reissue_free = r.end;
-  r.items = int(standby.decoded.entries.size()) + 1;
+  r.items = entries + 1;
 
   // context 2 of the channel decodes one reissue at a time
   Time beats = (standby.forwarded() + 3) / 4;
   r.release = std::max(t, ch.context_free) + kSlotReleaseBase + kSlotReleasePerBeat * beats;
   ch.context_free = r.release;
 
-  // The token is granted round robin, so a later reissue of another channel
-  // can take every other entry's turn from one that is still open.
+  // Credits are granted to the channels in turn, so every entry of another
+  // channel's open reissue can take one grant ahead of this one's entries,
+  // and this one's entries widen the other open windows in the same way.
+  int shared = 0;
   for (OpenReissue& open : open_reissues) {
     if (open.channel == c || open.end <= t) continue;
-    open.end += length;
-    reissue_free = std::max(reissue_free, open.end);
-    Channel& owner = channel[open.channel];
-    owner.reissue_slots[open.slot].end = open.end;
-    if (!open.checked) {
-      auto queued = owner.reissue.find(open.packet);
-      if (queued != owner.reissue.end()) queued->second.end = open.end;
-      continue;
-    }
-    for (size_t index : open.records) out.records[index].time_high = open.end;
+    shared += open.entries;
+    widen(open, kReissuePerEntry * entries);
   }
-  open_reissues.push_back({c, packet, r.end, false, {}, ch.reissue_slots.size()});
+  r.end = std::max(t, ch.check_free) + kReissueBase + kReissuePerEntry * (entries + shared);
+  // no entry is checked before context 2 has decoded it
+  r.end = std::max(r.end, r.release + kReissueBase);
+  ch.check_free = r.end;
+
+  open_reissues.push_back({c, packet, copy, entries, t, r.end, false, {}, ch.reissue_slots.size()});
   ch.reissue[packet] = r;
   ch.reissue_slots.push_back(r);
   count("reissues");
@@ -786,12 +806,48 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   // so every item not yet checked is counted up to its window's end.
   int waiting = 0;
   for (const Reissue& queued : ch.reissue_slots) waiting += queued.end > t ? queued.items : 0;
+  long& peak = out.counts["reissue_ring_peak"];
+  peak = std::max(peak, long(waiting));
   if (waiting >= kReissueRingOpen)
     reject("channel " + std::to_string(c) + ": " + std::to_string(waiting) +
            " reissued entries and ends may wait in the checker's ring at " + format_time(t) +
            ", which closes at " + std::to_string(kReissueRingOpen));
   commit(ch, c, packet, t);
   push(p.reissue_late ? r.end : r.start, kReissue, c, packet, ch.epoch);
+}
+
+// A live entry checked inside the window of a reissue of its channel that
+// carries its instrument may go before or after the reissued entries, so
+// the gap and late flags of both can depend on that order.
+void Run::free_check_order() {
+  for (const OpenReissue& open : open_reissues) {
+    if (!open.checked) continue;
+    std::set<uint32_t> carried;
+    for (const DecodedEntry& entry : wire.copies[size_t(open.copy)].decoded.entries)
+      carried.insert(entry.instrument);
+    std::set<uint32_t> met;
+    for (const LiveCheck& live : live_checks) {
+      if (live.channel != open.channel || live.time < open.start || live.time > open.end) continue;
+      if (!carried.count(live.instrument)) continue;
+      out.records[live.record].order_free = true;
+      met.insert(live.instrument);
+    }
+    for (size_t index : open.records)
+      if (met.count(out.records[index].envelope.data(0))) out.records[index].order_free = true;
+  }
+}
+
+void Run::widen(OpenReissue& open, Time length) {
+  open.end += length;
+  Channel& owner = channel[open.channel];
+  owner.check_free = std::max(owner.check_free, open.end);
+  owner.reissue_slots[open.slot].end = open.end;
+  if (!open.checked) {
+    auto queued = owner.reissue.find(open.packet);
+    if (queued != owner.reissue.end()) queued->second.end = open.end;
+    return;
+  }
+  for (size_t index : open.records) out.records[index].time_high = open.end;
 }
 
 // Clearing a line bit takes the line down at once, so a copy in flight on it
@@ -1199,6 +1255,7 @@ Prediction Run::go() {
     }
   }
 
+  free_check_order();
   mark_link_drops();
   apply_event_limits();
 
@@ -1547,10 +1604,10 @@ void Run::apply_event_limits() {
 // Perturbation check
 // ============================================================================
 
-std::string canonical(const Record& r) {
+std::string canonical(const Record& r, uint8_t mask = 0xFF) {
   const Envelope& e = r.envelope;
   std::ostringstream text;
-  text << "lane " << r.lane << " kind " << e.kind() << " flags " << hex(e.flags() & r.flag_mask)
+  text << "lane " << r.lane << " kind " << e.kind() << " flags " << hex(e.flags() & r.flag_mask & mask)
        << " channel " << e.channel() << " packet " << e.packet() << " template "
        << e.template_id();
   if (e.kind() == kKindData)
@@ -1567,6 +1624,39 @@ std::multiset<std::string> required(const Prediction& p) {
     if (!r.optional) set.insert(canonical(r));
   for (const EventDrop& d : p.event_drops) set.insert("lane " + std::to_string(d.lane) + " event dropped");
   return set;
+}
+
+constexpr uint8_t kOrderFlags = kFlagGap | kFlagLate;
+
+// Required envelopes that differ between two runs are accepted when each is
+// order-free in its own run and the two sides match without their gap and
+// late flags. The envelopes concerned are returned without those flags.
+bool order_only(const Prediction& a, const Prediction& b, std::multiset<std::string>* loosened) {
+  auto differing = [](const Prediction& x, const Prediction& y, std::multiset<std::string>* free) {
+    std::multiset<std::string> other = required(y);
+    std::multiset<std::string> own;
+    for (const Record& r : x.records) {
+      if (r.optional) continue;
+      std::string text = canonical(r);
+      auto found = other.find(text);
+      if (found != other.end()) {
+        other.erase(found);
+        continue;
+      }
+      if (!r.order_free) return false;
+      free->insert(canonical(r, uint8_t(~kOrderFlags)));
+    }
+    for (const EventDrop& d : x.event_drops) {
+      auto found = other.find("lane " + std::to_string(d.lane) + " event dropped");
+      if (found == other.end()) return false;
+      other.erase(found);
+    }
+    return true;
+  };
+  std::multiset<std::string> from_a, from_b;
+  if (!differing(a, b, &from_a) || !differing(b, a, &from_b) || from_a != from_b) return false;
+  loosened->insert(from_a.begin(), from_a.end());
+  return true;
 }
 
 std::string describe(const Perturbation& p) {
@@ -1593,6 +1683,7 @@ Prediction predict(const Scenario& scenario, const Wire& wire) {
 
   const Time line_shifts[] = {-kGuardLine, -kGuardLine / 2, 0, kGuardLine / 2, kGuardLine};
   const Time register_shifts[] = {-kGuardRegister, 0, kGuardRegister};
+  std::multiset<std::string> loosened;
   for (Time line : line_shifts)
     for (Time reg : register_shifts)
       for (int late = 0; late < 2; ++late) {
@@ -1605,7 +1696,7 @@ Prediction predict(const Scenario& scenario, const Wire& wire) {
           throw ScenarioError(std::string(error.what()) + " (with " + describe(p) + ")");
         }
         std::multiset<std::string> set = required(other);
-        if (set != reference) {
+        if (set != reference && !order_only(nominal, other, &loosened)) {
           std::string detail;
           for (const std::string& k : reference)
             if (!set.count(k)) { detail = "missing " + k; break; }
@@ -1618,6 +1709,9 @@ Prediction predict(const Scenario& scenario, const Wire& wire) {
         for (const Record& r : other.records)
           if (r.optional && present.insert(canonical(r)).second) nominal.records.push_back(r);
       }
+  for (Record& r : nominal.records)
+    if (r.order_free && loosened.count(canonical(r, uint8_t(~kOrderFlags))))
+      r.flag_mask = uint8_t(r.flag_mask & ~kOrderFlags);
   std::stable_sort(nominal.records.begin(), nominal.records.end(),
                    [](const Record& a, const Record& b) {
                      if (a.lane != b.lane) return a.lane < b.lane;

@@ -853,19 +853,53 @@ static void test_reissue_sharing() {
                      "fault 0 2 A fcs\n";
   CHECK_MSG(rejects(lead), "five standby copies of one channel");
 
-  // The token is granted round robin, so a reissue of channel 1 queued while
-  // channel 0's is open widens channel 0's window by its own length.
+  // Channel 0's reissue of 44 entries waits for the replay of its own failed
+  // copy, which ended 1 us before B's standby copy.
   std::string base = std::string(kPrologue) +
-                     "traffic 0 from 230us count 2 every 20us size 364 templates 1 pool 100 16\n" +
-                     "traffic 1 from 231us count 2 every 20us size 364 templates 1 pool 20000 16\n" +
+                     "traffic 0 from 230us count 2 every 20us size 1452 templates 1 pool 100 16\n" +
+                     "traffic 1 from 231us count 2 every 20us size 1452 templates 1 pool 20000 16\n" +
                      "fault 0 2 A fcs\n";
   Scenario alone = parse_scenario_text(base, "alone");
-  Scenario shared = parse_scenario_text(base + "fault 1 2 A fcs\n", "shared");
   Time window_alone = reissue_window(predict(alone, build_wire(alone)), 0);
-  Time window_shared = reissue_window(predict(shared, build_wire(shared)), 0);
-  CHECK_MSG(window_alone == kReissueBase + 10 * kReissuePerEntry, "reissue window of ten entries");
-  CHECK_MSG(window_shared == window_alone + 10 * kReissuePerEntry,
+  Time replay = kReplayBase + 44 * kReplayPerRestore;
+  CHECK_MSG(window_alone == replay - 1000 + kReissueBase + 44 * kReissuePerEntry,
+            "reissue window of 44 entries after the replay of 44 writes");
+
+  // Credits are granted in turn, so channel 1's reissue, queued 1 us after
+  // channel 0's, widens channel 0's window by its own entries, and channel
+  // 0's open reissue adds its entries to channel 1's window.
+  Scenario shared = parse_scenario_text(base + "fault 1 2 A fcs\n", "shared");
+  Prediction both = predict(shared, build_wire(shared));
+  CHECK_MSG(reissue_window(both, 0) == window_alone + 44 * kReissuePerEntry,
             "a later reissue of another channel widens an open window");
+  CHECK_MSG(reissue_window(both, 1) == window_alone + 44 * kReissuePerEntry,
+            "an open reissue of another channel widens a new window");
+
+  // A second failure of channel 0 inside the window, on line B since the
+  // reissue demotes A, replays its log first.
+  std::string twice = std::string(kPrologue) +
+                      "traffic 0 from 230us count 1 size 1452 templates 1 pool 100 4\n" +
+                      "traffic 0 from 250us count 1 size 1452 templates 1 pool 104 4\n" +
+                      "traffic 0 from 262.8us count 1 size 1452 templates 1 pool 108 4\n" +
+                      "fault 0 2 A fcs\nfault 0 3 A delay 2us\nfault 0 3 B fcs\n";
+  Scenario again = parse_scenario_text(twice, "again");
+  Time window_again = reissue_window(predict(again, build_wire(again)), 0);
+  CHECK_MSG(window_again == window_alone + replay,
+            "a failure of the same channel widens its open window by the replay");
+
+  // A reissue of 10 entries is bound by its decoding, one beat in three
+  // decode_clk cycles, rather than by its checks.
+  std::string small = std::string(kPrologue) +
+                      "traffic 0 from 230us count 2 every 20us size 364 templates 1 pool 100 16\n" +
+                      "fault 0 2 A fcs\n";
+  Scenario short_copy = parse_scenario_text(small, "short");
+  Wire short_wire = build_wire(short_copy);
+  Time beats = 0;
+  for (const Copy& copy : short_wire.copies)
+    if (copy.channel == 0 && copy.header_seq == 2 && copy.side == 1) beats = (copy.forwarded() + 3) / 4;
+  Time window_short = reissue_window(predict(short_copy, short_wire), 0);
+  CHECK_MSG(beats > 0 && window_short == kSlotReleaseBase + kSlotReleasePerBeat * beats + kReissueBase,
+            "a short reissue's window ends a base after its release bound");
 }
 
 // A demoted line on channel 0 fails packet 2 while B's copy passes, both
@@ -979,14 +1013,14 @@ static void test_slot_sharing() {
 // every packet and the other copy follows 0.6 us behind, so the failing line
 // is never the demoted one.
 static std::string failing_run(int failing) {
-  std::string text = "start 120us\nend 1000us\ninstruments 0 100 " +
+  std::string text = "start 340us\nend " + std::to_string(520 + 13 * failing) + "us\ninstruments 0 100 " +
                      std::to_string(4 * (failing + 1)) + "\n";
   for (int k = 0; k <= failing; ++k) {
     char line[200];
     std::snprintf(line, sizeof line,
                   "traffic 0 from %.1fus count 1 size 1452 templates 1 pool %d 4\n"
                   "fault 0 %d %c delay 0.6us\n",
-                  130 + 12.8 * k, 100 + 4 * k, k + 1, k % 2 ? 'A' : 'B');
+                  350 + 12.8 * k, 100 + 4 * k, k + 1, k % 2 ? 'A' : 'B');
     text += line;
     if (k > 0) text += "fault 0 " + std::to_string(k + 1) + (k % 2 ? " B" : " A") + " fcs\n";
   }
@@ -994,17 +1028,18 @@ static std::string failing_run(int failing) {
 }
 
 static void test_reissue_ring() {
-  // Thirteen failures in a row keep at most ten reissues of 45 items inside
+  // Forty failures in a row keep at most ten reissues of 45 items inside
   // their check windows at once, so the ring stays open, each reissue frees
   // its slot once decoded and no standby copy is dropped.
-  std::string thirteen = failing_run(13);
-  std::string why = rejection(thirteen);
-  CHECK_MSG(why.empty(), "thirteen failed first copies in a row: " + why);
+  std::string forty = failing_run(40);
+  std::string why = rejection(forty);
+  CHECK_MSG(why.empty(), "forty failed first copies in a row: " + why);
   if (why.empty()) {
-    Scenario s = parse_scenario_text(thirteen, "thirteen");
+    Scenario s = parse_scenario_text(forty, "forty");
     Prediction p = predict(s, build_wire(s));
-    CHECK(p.counts["reissues"] == 13 && p.counts["packet_gaps"] == 0);
-    for (uint32_t packet = 2; packet <= 14; ++packet) {
+    CHECK(p.counts["reissues"] == 40 && p.counts["packet_gaps"] == 0);
+    CHECK(p.counts["reissue_ring_peak"] == 450);
+    for (uint32_t packet = 2; packet <= 41; ++packet) {
       int reissued = 0;
       for (const Record& r : p.records)
         reissued += r.envelope.kind() == kKindData && r.envelope.packet() == packet &&
@@ -1013,10 +1048,85 @@ static void test_reissue_ring() {
     }
   }
 
-  // A fourteenth leaves eleven inside their windows, 495 items that may wait
-  // unchecked, so the ring may close and the slot bound no longer holds.
-  why = rejection(failing_run(14));
-  CHECK_MSG(why.find("closes at 480") != std::string::npos, "fourteen failed first copies: " + why);
+  // A forty-first leaves eleven inside their windows, 495 items that may
+  // wait unchecked, so the ring may close and the slot bound no longer holds.
+  why = rejection(failing_run(41));
+  CHECK_MSG(why.find("closes at 480") != std::string::npos, "forty-one failed first copies: " + why);
+}
+
+// ============================================================================
+// Reissue and live checks of one instrument
+// ============================================================================
+
+// Channel 0 sends X:1, then X:2 and 15 entries of three other instruments
+// in packet 2, whose copy on A fails while B's follows 504 ns behind, and B
+// sends packet 3 right after it with X at `third` and two new instruments.
+static std::string reissue_beside_live(int third) {
+  return std::string("start 200us\nend 400us\ninstruments 0 100 6\n") +
+         "packet 0 1 at 230us t1 100 101 102 103\nfault 0 1 B delay 0.504us\n" +
+         "packet 0 2 at 240us t1 100:2 101 102 103 101 102 103 101 102 103 101 102 103 101 102 103\n" +
+         "fault 0 2 B delay 0.504us\nfault 0 2 A fcs\n" +
+         "packet 0 3 at 245.48us t1 100:" + std::to_string(third) + " 104 105\n" +
+         "fault 0 3 A lost\n";
+}
+
+static void test_check_order(const std::string& cases) {
+  // The reissue of X:2 and the live X:3 may be checked in either order, so
+  // the gap flag of X:3 and the late flag of X:2 are free, and nothing else.
+  std::string text = reissue_beside_live(3);
+  std::string why = rejection(text);
+  CHECK_MSG(why.empty(), "reissue beside a live entry of its instrument: " + why);
+  if (why.empty()) {
+    Scenario s = parse_scenario_text(text, "beside");
+    Prediction p = predict(s, build_wire(s));
+    int free = 0, wrong = 0;
+    for (const Record& r : p.records) {
+      if (r.envelope.kind() != kKindData) continue;
+      bool loose = r.flag_mask == uint8_t(~(kFlagGap | kFlagLate));
+      bool reissued = r.envelope.flags() & kFlagReissue;
+      bool contested = r.envelope.data(0) == 100 &&
+                       (r.envelope.data(1) == 3 || (r.envelope.data(1) == 2 && reissued));
+      free += loose && contested;
+      wrong += contested ? !loose : r.flag_mask != 0xFF;
+    }
+    CHECK_MSG(free == 2, "X:2 reissued and X:3 live have free gap and late flags");
+    CHECK_MSG(wrong == 0, "every other data envelope keeps every flag");
+  }
+
+  // A live X:2 is a duplicate when the reissue goes first and is delivered
+  // when it goes after, so the scenario still depends on the order.
+  why = rejection(reissue_beside_live(2));
+  CHECK_MSG(why.find("depends on timing within a guard") != std::string::npos,
+            "a live repeat of a reissued entry: " + why);
+
+  // The compare accepts either gap flag on a free entry, but a reissued entry
+  // without its late flag behind the newer live one is still out of order.
+  Expected e = generate(cases, "lat_fail_rotation_lines");
+  std::vector<Slot> good = ideal_capture(e);
+  CHECK(lane_failures(e, good) == 0);
+  std::vector<Slot> s = good;
+  size_t live = find_slot(s, [](const Slot& x) {
+    return x.lane == 3 && x.envelope.packet() == 3 && x.envelope.data(0) == 4112;
+  });
+  CHECK(live < s.size() && !(s[live].envelope.flags() & kFlagGap));
+  if (live < s.size()) s[live].envelope.word[0] |= kFlagGap << 8;
+  CHECK_MSG(lane_failures(e, s) == 0, "a free gap flag set on the first live X");
+  s = good;
+  size_t reissued = find_slot(s, [](const Slot& x) {
+    return x.lane == 3 && x.envelope.packet() == 2 && (x.envelope.flags() & kFlagReissue);
+  });
+  CHECK(reissued < live);
+  if (reissued < live && live < s.size()) {
+    Slot moved = s[reissued];
+    s.erase(s.begin() + long(reissued));
+    s.insert(s.begin() + long(live), moved);
+    renumber(s, 3, e);
+    int envelopes = 0, dropped = 0;
+    bool order_error = false;
+    for (const std::string& error : check_lane(e, 3, s, &envelopes, &dropped))
+      order_error |= error.find("not newer") != std::string::npos;
+    CHECK_MSG(order_error, "a reissued entry without its late flag after the newer live entry");
+  }
 }
 
 // ============================================================================
@@ -1214,6 +1324,7 @@ static const Counts kCounts[] = {
     {"fcs_first", {27, 27, 27, 27, 25, 25, 25, 25, 28, 28, 26, 26, 28, 28, 26, 26}, 0},
     {"fcs_run_alternating", {273, 273, 273, 273, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
     {"fcs_run_beside", {405, 405, 405, 405, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141, 141}, 0},
+    {"fcs_run_long", {173, 173, 173, 173, 185, 185, 185, 185, 185, 185, 185, 185, 163, 163, 162, 162}, 0},
     {"fcs_standby", {27, 27, 27, 27, 27, 27, 27, 27, 24, 24, 22, 22, 22, 22, 22, 22}, 0},
     {"full_lane", {21, 21, 21, 21, 261, 341, 101, 21, 20, 20, 20, 20, 20, 20, 20, 20}, 0},
     {"gap_double", {30, 30, 30, 30, 30, 29, 29, 28, 28, 28, 27, 27, 27, 27, 26, 26}, 0},
@@ -1230,6 +1341,7 @@ static const Counts kCounts[] = {
     {"lat_fail_random", {228, 228, 227, 227, 227, 228, 228, 228, 228, 228, 227, 225, 225, 224, 225, 224}, 0},
     {"lat_fail_replaying", {63, 63, 63, 63, 51, 51, 51, 51, 33, 33, 33, 33, 24, 24, 24, 24}, 0},
     {"lat_fail_rotation", {1, 1, 1, 92, 1, 92, 1, 92, 1, 1, 1, 1, 1, 1, 1, 1}, 0},
+    {"lat_fail_rotation_lines", {79, 79, 1, 79, 1, 79, 79, 73, 79, 79, 79, 73, 73, 1, 73, 1}, 0},
     {"lat_fail_run", {84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84, 84}, 0},
     {"lat_fail_run_sets", {111, 111, 111, 111, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75, 75}, 0},
     {"lat_fail_shared_sets", {45, 45, 45, 45, 45, 45, 27, 27, 27, 27, 27, 27, 27, 27, 27, 27}, 0},
@@ -1399,6 +1511,42 @@ static void test_scenarios(const std::string& cases) {
           CHECK_MSG(first == 44 && reissued == (failing ? 44 : 0),
                     name + ": channel " + std::to_string(c) + " packet " + std::to_string(packet) +
                         " delivered");
+        }
+      }
+    } else if (name == "fcs_run_long") {
+      // thirty failures in a row on channel 1 alone, all repaired
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["reissues"] == 30 &&
+            p.counts["failed_first_copies"] == 30 && p.counts["copies_dropped"] == 0);
+      CHECK(p.counts["reissue_ring_peak"] == 360);
+      for (uint32_t packet = 1; packet <= 32; ++packet) {
+        int first = 0, reissued = 0;
+        for (const Record* r : data_of(1, packet)) (r->envelope.flags() & kFlagReissue ? reissued : first)++;
+        bool failing = packet >= 2 && packet <= 31;
+        CHECK_MSG(first == (packet == 32 ? 2 : 44) && reissued == (failing ? 44 : 0),
+                  "fcs_run_long: packet " + std::to_string(packet) + " delivered");
+      }
+    } else if (name == "lat_fail_rotation_lines") {
+      // per round: the failed N is reissued and N+1 to N+3 come live from the
+      // other line, whose first X, Y and Z entries of N+1 have free flags
+      CHECK(p.counts["packet_gaps"] == 0 && p.counts["reissues"] == 4 &&
+            p.counts["failed_first_copies"] == 4);
+      for (uint32_t round = 0; round < 4; ++round) {
+        uint32_t failed = 6 * round + 2;
+        int reissued = 0;
+        for (const Record* r : data_of(2, failed))
+          if (r->envelope.flags() & kFlagReissue) {
+            ++reissued;
+            CHECK(r->flag_mask == uint8_t(~(kFlagGap | kFlagLate)));
+          }
+        CHECK(reissued == 44);
+        for (uint32_t packet = failed + 1; packet <= failed + 3; ++packet) {
+          std::vector<const Record*> live = data_of(2, packet);
+          CHECK(live.size() == 44);
+          for (const Record* r : live) {
+            bool free = packet == failed + 1 && r->index <= 3;
+            CHECK(r->last_byte != 0 && !r->optional &&
+                  r->flag_mask == (free ? uint8_t(~(kFlagGap | kFlagLate)) : 0xFF));
+          }
         }
       }
     } else if (name == "fcs_both") {
@@ -1765,6 +1913,7 @@ int main(int argc, char** argv) {
     test_reissue_sharing();
     test_slot_sharing();
     test_reissue_ring();
+    test_check_order(cases);
     test_compare(cases);
     test_event_limits(cases);
     test_receive_window(cases);
