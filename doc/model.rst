@@ -972,9 +972,9 @@ Scenario                  Envelopes   Contents
 ``credit_recheck``        708         stale positions of a 256-slot lane and a
                                       128-slot lane filled, each during an 8.5 us
                                       return silence
-``lat_reissue_ahead``     168         a reissue of 40 entries while two channels
-                                      decode two one-entry first copies at once
-                                      every 2.4 us
+``lat_reissue_ahead``     304         three reissues of 28 entries while two
+                                      channels decode two one-entry first copies
+                                      at once every 2.4 us
 ========================= =========== ============================================
 
 The scenarios ``l1_pool_full`` to ``s3_failed_ends`` are the protocol model's

@@ -1196,13 +1196,16 @@ Scenario                    Case
 ``lat_reissue_ahead``       Channels 0 and 2 lose every even one-entry packet on line A,
                             so B's copy of it is decoded beside A's copy of the next
                             one, and every 2.4 us the four entries end within 6 ns of
-                            each other. Meanwhile channel 1 reissues a 40-entry packet
-                            whose copy on line A failed. On the RTL of ``357e580`` the
-                            last envelope of a round leaves 672.5 ns after its last
-                            byte, and 732.5 ns in the two rounds in which a reissued
-                            envelope is older than it and leaves ahead of it. In those
-                            rounds the reissue's lookup also delays its verdict by
-                            32 ns (README K69).
+                            each other. Meanwhile channel 1 fails three 28-entry first
+                            copies, whose other copies are reissued, and its live
+                            envelopes reach the ring manager between rounds. On the RTL
+                            of ``357e580`` the last envelope of a round leaves 672.5 ns
+                            after its last byte, and 732.5 ns in the three rounds in
+                            which a reissued envelope is older than it and leaves ahead
+                            of it. In those rounds the reissue's lookup also delays its
+                            verdict by 32 ns. The ring manager of ``8b2e454``, with
+                            three reissue credits, gives the same figures in two rounds
+                            (README K69).
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a

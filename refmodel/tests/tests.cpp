@@ -1238,7 +1238,7 @@ static const Counts kCounts[] = {
     {"lat_filter_set", {68, 65, 57, 60, 48, 49, 52, 39, 24, 24, 24, 24, 24, 24, 24, 24}, 0},
     {"lat_gap_events", {69, 69, 63, 63, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69, 69}, 0},
     {"lat_hot_instruments", {48, 48, 48, 48, 48, 54, 54, 54, 33, 33, 33, 33, 24, 30, 30, 30}, 0},
-    {"lat_reissue_ahead", {7, 7, 7, 7, 7, 7, 7, 7, 14, 14, 14, 14, 14, 14, 14, 14}, 0},
+    {"lat_reissue_ahead", {11, 11, 11, 11, 11, 11, 11, 11, 28, 28, 28, 28, 26, 26, 26, 26}, 0},
     {"lat_restart_events", {60, 60, 60, 60, 54, 54, 60, 60, 60, 60, 54, 54, 60, 60, 60, 60}, 0},
     {"lat_restore_behind", {63, 63, 60, 60, 60, 60, 36, 36, 33, 33, 33, 33, 33, 33, 3, 3}, 0},
     {"lat_stacked", {135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135, 135}, 0},
@@ -1705,16 +1705,19 @@ static void test_scenarios(const std::string& cases) {
       for (const Record* r : data_of(2, 3007)) from_b += r->envelope.flags() == kFlagLineB;
       CHECK_MSG(from_b == 10, "lat_two_first_copies: B's 1004 and 3007 are live first copies");
     } else if (name == "lat_reissue_ahead") {
-      CHECK(p.counts["failed_first_copies"] == 1 && p.counts["reissues"] == 1 &&
+      CHECK(p.counts["failed_first_copies"] == 3 && p.counts["reissues"] == 3 &&
             p.counts["packet_gaps"] == 0);
       int from_b = 0, reissued = 0;
-      for (uint32_t packet = 2; packet <= 16; packet += 2) {
+      for (uint32_t packet = 2; packet <= 32; packet += 2) {
         for (const Record* r : data_of(0, 1000 + packet)) from_b += r->envelope.flags() == kFlagLineB;
         for (const Record* r : data_of(2, 3000 + packet)) from_b += r->envelope.flags() == kFlagLineB;
       }
-      for (const Record* r : data_of(1, 2001)) reissued += r->envelope.flags() == (kFlagReissue | kFlagLineB);
-      CHECK_MSG(from_b == 16, "lat_reissue_ahead: B's even packets are live first copies");
-      CHECK_MSG(reissued == 40, "lat_reissue_ahead: B's 2001 is reissued whole");
+      for (uint32_t packet = 2001; packet <= 2003; ++packet) {
+        uint8_t standby = packet == 2002 ? 0 : kFlagLineB;
+        for (const Record* r : data_of(1, packet)) reissued += r->envelope.flags() == (kFlagReissue | standby);
+      }
+      CHECK_MSG(from_b == 32, "lat_reissue_ahead: B's even packets are live first copies");
+      CHECK_MSG(reissued == 3 * 28, "lat_reissue_ahead: every packet of channel 1 is reissued whole");
     } else if (name == "lat_backlog_drain") {
       for (int l = 0; l < kLanes; ++l) CHECK(p.drops_possible[l] == (l == 3 || l == 9));
     } else if (name == "lat_backlog_resume") {
