@@ -997,6 +997,9 @@ Scenario                    Envelopes   Contents
 ``lat_two_first_copies``    188         two first copies at once on channels 0 and
                                         2 and one on channel 1, below the link's
                                         frame rate
+``lat_reissue_ahead``       304         three reissues of 28 entries while two
+                                        channels decode two one-entry first copies
+                                        at once every 2.4 us
 ``xcheck_short``            118         four instruments per channel and three packets
                                         right after the set-up, for the four-state run
 ``repeat_before_standby``   170         a failed first copy repeated on its line while
