@@ -17,8 +17,9 @@ frames for ``link_tx``.
 Each lane keeps its data words as a linked list and its events as a queue of
 event indexes. A pool word links to the next word of its lane through
 ``pool_link`` (2,048 entries). A link entry holds the next word (11 bits),
-its 6-bit enqueue stamp and its 6-bit epoch, which is the number of events
-that had entered the lane when the word was queued. Each lane counts the
+its 6-bit enqueue stamp, its 6-bit epoch, which is the number of events
+that had entered the lane when the word was queued, and its class bit (1
+for a reissued envelope). Each lane counts the
 events that have entered it (``event_write``) and those it has sent or
 discarded (``event_read``), and holds the indexes in between in its own
 32-entry LUT RAM. The head of a lane is its first data word when that
@@ -59,12 +60,13 @@ listed in the following table.
 ================= =========== ========= =================================================
 Memory            Size        Blocks    Contents
 ================= =========== ========= =================================================
-``pool_link``     2,048 x 23  3 DP16KD  next word, its stamp and its epoch, per pool word
+``pool_link``     2,048 x 24  3 DP16KD  next word, its stamp, epoch and class bit, per pool word
 free list         2,048 x 11  2 DP16KD  free word addresses
 event queues      16 x 32 x 5 LUT RAM   event indexes of each lane in placement order
 tails             16 x 11     LUT RAM   last data word per lane
 heads             2 x 16 x 11 LUT RAM   first data word per lane, one copy per writer
 ring size         16 x 5      LUT RAM   log2 of the slot count, with a written flag per lane
+reset credit      16 x 7      LUT RAM   credit that a lane reset gives, written with the size
 ``enq_count``     16 x 12     LUT RAM   data words queued per lane, running count
 ``deq_count``     16 x 12     LUT RAM   data words sent per lane, running count (two copies)
 ``sent_count``    16 x 32     LUT RAM   frames sent per lane, less the unfolded ones
@@ -76,7 +78,9 @@ handed-out queue  64 x 11     LUT RAM   free addresses handed out and not yet re
 ================= =========== ========= =================================================
 
 The free list needs its own two blocks, because the link memory's two ports
-are taken by the enqueue write and the dequeue read.
+are taken by the enqueue write and the dequeue read. The three link blocks
+hold 27 bits of every word in 2,048 x 9 mode, so the class bit needs no
+further block.
 
 2. Ports
 ========
@@ -112,7 +116,7 @@ Port                   Width Dir Meaning
 ``frm_type``           3     out 1 envelope, 2 event
 ``frm_lane``           4     out lane of an envelope frame, 0 for an event frame
 ``frm_payload``        512   out payload, fields filled in (section 6.6), not registered
-``tok_return``         1     out reissue credit returned, one-clock pulse
+``tok_return``         1     out reissue credit returned, one-clock pulse per credit
 ``cfg_valid``          1     in  configuration write
 ``cfg_addr``           16    in  register address
 ``cfg_data``           32    in  register data
@@ -214,9 +218,10 @@ Clock Step
 7     ``frm_valid`` high with the filled-in payload
 ===== ====================================================================
 
-The idle path applies when no other lane without backlog is eligible, no
-event is overdue, no frame is being prepared, and the word enters an empty
-lane with host room that no reader position is being applied to. The
+The idle path applies when no other lane that is neither backlogged nor
+parked is eligible, no event is overdue, no frame is being prepared, and a
+live word (class 0) enters an empty lane with host room that no reader
+position is being applied to. A reissued word never takes it (6.4). The
 speculative read is made whenever a data descriptor is taken while no frame
 is being read or offered, and is used if its word is sent on the idle path.
 Otherwise the frame starts its own read two clocks after the decision, and
@@ -416,11 +421,22 @@ A lane's head is data when its first data word's epoch equals its
 ``event_read`` and no successor is on its way after a send, and is an event
 when the lane holds an event ahead of every data word. A lane is eligible
 when its head is data and it has host room. A lane is live when it has host
-room, is not backlogged and has a data head, a successor on its way or a
-data descriptor being handled. The set of contending lanes is registered
-every clock and the winner among them in the next. A frame is proposed in
-one clock from the registered winner and event choice, recording whether
-its lanes are usable now, and committed in the next.
+room, is neither backlogged nor parked and has a data head, a successor on
+its way or a data descriptor being handled. The set of contending lanes is
+registered every clock and the winner among them in the next. A frame is
+proposed in one clock from the registered winner and event choice, recording
+whether its lanes are usable now, and committed in the next.
+
+A lane is parked while it has host room, is not backlogged, holds no event
+and holds data words that are all reissued envelopes (class 1). The lane
+learns the class of each new head from its descriptor or from the link
+entry, and counts its reissued words modulo 8 beside its count of words not
+yet started. It holds only reissued words exactly when that count of
+unstarted words is 1 to 7 and equal to the reissued count. The parked flag
+is a register. It is set a clock early when a reissued word enters an empty
+lane or a lane's last event leaves, and cleared a clock early when a live
+word or an event enters a parked lane or the lane is reset, so that it is
+exact in every clock in which the lane can be eligible.
 
 A lane counts as proposed in the clock in which its proposal is committed
 or fails, the clock after the proposal is made. A proposal is made only
@@ -445,32 +461,49 @@ no lane stops being usable between proposal and commit.
 
 1. If an event is overdue, it is sent first.
 2. If any lane is live, the oldest head among the eligible lanes that are
-   not backlogged is sent, and a backlogged lane is not sent even in a clock
-   in which the live lane is not eligible. Otherwise the oldest head among
-   the backlogged eligible lanes is sent.
+   neither backlogged nor parked is sent, and a backlogged or parked lane
+   is not sent even in a clock in which the live lane is not eligible.
+   Otherwise the oldest head among the eligible backlogged and parked lanes
+   is sent.
 3. If no lane that is not backlogged has a data head with host room or a
    successor on its way, and no such lane is the winner, an event is sent
    ahead of any backlog, for every lane whose head is that event and which
    has host room. The event is the one at the head of the lowest such lane.
 
+A parked lane is proposed only while no frame is being read or offered and
+14 clocks or more after the last take of any frame. A frame taken in clock
+``t`` has its header on the link by ``t + 15`` at the latest (link
+datasheet 4.4). A data descriptor taken in the proposal clock ``P``
+withdraws the proposal (below), so the first live descriptor that the
+parked frame can go ahead of is taken in ``P + 1``. With ``t + 15 <= P +
+1`` every frame taken earlier has started by then, and the parked frame is
+the only one of its tier ahead of that envelope. A reissued word never
+takes the idle path, so every parked frame passes this gate. On an
+otherwise idle link the gate allows one parked frame every 22 clocks (6.82
+M frames/s), because the commit follows the proposal by a clock, the offer
+comes seven clocks after the commit and the next proposal 14 clocks after
+the take.
+
 The contest, the winner and the proposal take three clocks, so a lane can
-turn live after a backlogged lane has won. A proposal therefore records
-whether its lane is backlogged, and such a proposal is withdrawn at the
-commit, as a failed proposal, when in the clock before a lane was live, a
-data descriptor was taken, or a data descriptor was being handled for a lane
-that is not backlogged, with or without host room. The condition is
-registered with the proposal to keep the reduction over sixteen lanes off
-the commit. Every lane that turns live in a commit clock meets one of these
-conditions a clock earlier. The one exception is a lane whose backlog ends
+turn live after a backlogged or parked lane has won. A proposal therefore
+records whether it comes from a contest in which no lane was live, and such
+a proposal is withdrawn at the commit, as a failed proposal, when in the
+clock before a lane was live, a data descriptor was taken, or a data
+descriptor was being handled for a lane that is not backlogged, with or
+without host room. The condition is registered with the proposal to keep
+the reduction over sixteen lanes off the commit. Every lane that turns live
+in a commit clock meets one of these conditions a clock earlier. The one exception is a lane whose backlog ends
 while a descriptor for it is being handled, and its envelopes are exempt
 until the backlog has drained (specification 10.2). No frame is committed
 between an event frame's commit and its take, so the start of an event frame
-makes no lane live in a commit clock. A backlogged lane therefore never
-takes a frame that a live lane could have used, apart from the frames of the
-backlog that are already offered or committed when the first lane turns
-live. These are at most one offered frame and one more committed no later
-than the take clock of the first live descriptor, and they cannot be taken
-back.
+makes no lane live in a commit clock. A backlogged or parked lane therefore
+never takes a frame that a live lane could have used, apart from the frames
+that are already offered or committed when the first lane turns live, and
+these cannot be taken back. For a backlog they are at most one offered frame
+and one more committed no later than the take clock of the first live
+descriptor. For the parked lanes the gate leaves one frame, committed no
+later than that take clock, and every frame taken before it has started by
+then.
 
 An event that finds no data head with host room outside a backlog, no
 successor on its way, no winner outside a backlog, no other event held and
@@ -501,6 +534,18 @@ among contending lanes, the lowest contending lane is taken for one
 decision, so a corrupted order cannot stop the lanes. A lane is backlogged
 from the clock in which it holds a data word or an event and has no host
 room until it holds neither.
+
+A live word queued into a parked lane ends the parking and gives the lane
+the age of the new word. The lane's row and column of the order matrix are
+rewritten and its age register cleared, as for a head that enters an empty
+lane, so the reissued head leaves at the live word's turn, immediately
+before it. A reissued word that becomes the head after that takes the age
+of its own stamp, like any successor. That age is older than the live
+word's, so the word leaves no later than the live word's turn. An event
+placed into a parked lane also ends the parking, and the head keeps its own
+age. A reissued word in a lane that is not parked, for example one queued
+behind a live word that is still waiting, contends at its own age like a
+live word.
 
 6.5 Host ring room
 ------------------
@@ -557,11 +602,11 @@ offer is carried by the frame, and ``link_tx`` registers the payload in the
 clock it takes the frame.
 
 A frame starts in the clock after its commit. Its lane's head, host credit,
-sent count and dropped count are then updated and its reissue credit is
-returned (6.8), so under load the next frame starts while a data frame is
-offered. The offered frame's kind, lane, word, dropped count and sequence
-word are registered as its read is done and are not changed by the next
-start.
+sent count and dropped count are then updated and the credit of a tracked
+reissue is returned (6.8), so under load the next frame starts while a data
+frame is offered. The offered frame's kind, lane, word, dropped count and
+sequence word are registered as its read is done and are not changed by the
+next start.
 
 An event frame is offered as soon as its read is done. Its lanes' dropped
 counts are laid over the payload from their registers and are cleared in the
@@ -585,9 +630,22 @@ until it gets the port.
 6.8 Reissue credits
 -------------------
 
-Up to three reissued envelopes (class 1), one per credit, are tracked, each
-by its word and lane. The credit of a tracked envelope is returned when the
-envelope is:
+The card holds three reissue credits (``envelope_buffer`` section 5), and a
+reissued envelope (class 1) that arrives here holds one of them. Up to three
+such envelopes are tracked, each by its word and lane, in the trackers of
+the following table.
+
+====================== ==== ==============================================
+Register               Bits Contents
+====================== ==== ==============================================
+``tracker_valid``      3    tracker ``t`` holds a reissued envelope
+``tracker[t].word``    11   word of the envelope
+``tracker[t].dest``    4    lane of the envelope
+``return_found``       4    returns found in the clock before
+``return_owed``        3    returns counted and not yet sent
+====================== ==== ==============================================
+
+The credit is returned with a ``tok_return`` pulse when the envelope is:
 
 - dropped on arrival (over its limit or the pool limit),
 - queued into a lane without host room, in the clock of queuing,
@@ -595,11 +653,19 @@ envelope is:
 - started as a frame (its counts updated), or
 - discarded by a reset of its lane.
 
-Returns are sent as ``tok_return`` pulses one a clock, in the clock after
-their cause, and returns that fall in the same clock wait in a count and
-follow in the next clocks. While ``reclaim`` is high no credit is returned,
-and the tracked envelopes and the waiting returns are forgotten, because the
-write side's reset has already brought every credit home.
+The first two return without a tracker. The returns found in a clock are
+registered before they are counted, and a pulse leaves two clocks after the
+clock in which its condition is seen, which is three clocks after the start
+of a reissued frame. A pulse returns one credit, so returns that fall in
+one clock, for example those of a lane reset that discards two tracked
+envelopes, wait in ``return_owed`` and leave one a clock.
+
+A reissued envelope that finds all three trackers in use is queued
+untracked and returns nothing. That happens only while a checker still
+holds a credit granted before a reset of the write side, so the excess
+credit is removed. While ``reclaim`` is high no credit is returned, and the
+trackers and the waiting returns are cleared, because the write side's
+reset has already set every credit home.
 
 6.9 Lane reset
 --------------
@@ -677,6 +743,8 @@ The following points are left open by the specification and are fixed here:
 - a credit returns when the reissued envelope's frame is started rather
   than when ``link_tx`` takes it, and when it is queued into a lane without
   room (section 6.8),
+- returns of one clock are sent one a clock, and a reissued envelope that
+  finds no free tracker returns nothing (section 6.8),
 - a lane reset discards what the lane holds without counting it as dropped
   (section 6.9),
 - when two lanes hold different events at their heads, the lowest lane's
@@ -697,32 +765,43 @@ The following points are left open by the specification and are fixed here:
   keeps its turn and is committed after the descriptor is done, and a lane
   of two or more words is committed with its descriptor in hand (section
   6.4),
-- a proposal of a backlogged lane is withdrawn at the commit when a lane was
-  live, a data descriptor was taken, or one was being handled for a lane
-  without backlog in the clock before (section 6.4).
+- a proposal of a backlogged or parked lane is withdrawn at the commit when
+  a lane was live, a data descriptor was taken, or one was being handled for
+  a lane without backlog in the clock before (section 6.4),
+- a parked lane contends with the backlogged lanes by age, and is proposed
+  only while no frame is read or offered and 14 clocks or more after the
+  last take (section 6.4),
+- a reissued word never takes the idle path (section 5),
+- a live word that ends a lane's parking gives the lane its age, and the
+  reissued words behind the head keep the ages of their stamps (section
+  6.4),
+- reissued words are counted modulo 8 per lane, and a lane is seen as
+  parked only while it holds 1 to 7 words, which covers the three reissued
+  envelopes that the credits allow (section 6.4).
 
 8. Resources and Timing
 =======================
 
-The synthesis figures of ``332b671`` are listed in the following table.
+The synthesis figures of ``46864bd`` are listed in the following table.
 
 =============== =======
 Cell            Count
 =============== =======
-LUT4            6,099
+LUT4            6,601
 CCU2C           902
 TRELLIS_DPR16X4 144
-TRELLIS_FF      3,372
+TRELLIS_FF      3,516
 DP16KD          5
 =============== =======
 
-The largest structures are
-the head order (the 16 x 16 matrix, its winner logic and the sixteen 6-bit
-ages), the sixteen event queues (64 LUT RAM blocks), the sixteen dropped
-counts with their incrementers, the sixteen counts of words and events held
-behind the event rule of section 6.3, and the frame overlay. The eight
-copies of the pool read enable and address take 96 registers. The routed
-out-of-context figures are kept in the pool run record (section 21). The
-unit closes at 131.8 and 132.8 MHz on seeds 1 and 2, and at 122.0 to 133.7
-MHz on seeds 1 to 8, below the 200 MHz that is asked of it out of context
-and below its real clock of 150 MHz.
+The largest structures are the head order (the 16 x 16 matrix, its winner
+logic and the sixteen 6-bit ages), the sixteen event queues (64 LUT RAM
+blocks), the sixteen dropped counts with their incrementers, the sixteen
+counts of words and events held behind the event rule of section 6.3, and
+the frame overlay. The eight copies of the pool read enable and address take
+96 registers. The parked lanes, the three reissue trackers and the reset
+credit table added 502 LUT4 and 144 registers to the figures of
+``332b671``. The routed out-of-context figures are kept in the
+pool run record (section 23). The unit closes at 131.8 and 132.2 MHz on
+seeds 1 and 2, and at 128.2 to 138.2 MHz on seeds 1 to 8, below the 200 MHz
+that is asked of it out of context and below its real clock of 150 MHz.

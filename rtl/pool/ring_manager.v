@@ -55,6 +55,8 @@ module ring_manager (
     localparam EVENTS_STOPPED = 16;
     localparam READ_LATENCY   = 5;
     localparam CREDIT_MAX     = 63;
+    localparam PARK_GAP       = 14;
+    localparam TRACKERS       = 3;
 
     localparam S_IDLE  = 2'd0;
     localparam S_READ  = 2'd1;
@@ -126,11 +128,17 @@ module ring_manager (
     reg  [4:0]  size_mem [0:15];
     reg  [15:0] size_written;
 
+    // The credit that a lane reset gives is kept beside the ring size, so
+    // the reset does not compute it from the size behind the lane select.
+    reg  [6:0]  reset_credit_mem [0:15];
+
     always @(posedge link_clk) begin
         if (cfg_quota)
             quota_mem[cfg_addr[3:0]] <= cfg_data[10:0];
-        if (cfg_size)
-            size_mem[cfg_addr[3:0]] <= cfg_log2;
+        if (cfg_size) begin
+            size_mem[cfg_addr[3:0]]         <= cfg_log2;
+            reset_credit_mem[cfg_addr[3:0]] <= {cfg_log2 <= 5'd5, cfg_log2 > 5'd5 ? CREDIT_MAX[5:0] : 6'd1 << cfg_log2};
+        end
     end
 
     always @(posedge link_clk or posedge link_rst) begin
@@ -154,6 +162,7 @@ module ring_manager (
     wire        data_add;
     wire        data_drop;
     reg         go_fresh;
+    reg         go_park;
     reg  [5:0]  go_epoch;
     reg  [10:0] go_tail;
 
@@ -168,7 +177,8 @@ module ring_manager (
     reg  [5:0]  suc_age;
     reg  [5:0]  suc_epoch;
     reg         suc_single;
-    wire [22:0] link_out;
+    reg         suc_class;
+    wire [23:0] link_out;
 
     reg         upd_valid;
     reg         upd_data;
@@ -201,6 +211,7 @@ module ring_manager (
     wire        stamp_step;
 
     reg  [15:0]  winner;
+    reg          winner_second;
     reg          pick_valid;
     reg          pick_event;
     reg  [3:0]   pick_lane;
@@ -246,6 +257,7 @@ module ring_manager (
     wire [LANES*6-1:0]  event_write_bus;
     wire [LANES*6-1:0]  event_read_bus;
     wire [LANES*4-1:0]  unfold_bus;
+    wire [LANES-1:0]    parked;
 
     reg  [15:0] flush_onehot;
     wire [15:0] room_rewrite = {16{room_write}} & (16'd1 << room_write_lane);
@@ -271,6 +283,7 @@ module ring_manager (
             suc_age        <= 6'd0;
             suc_epoch      <= 6'd0;
             suc_single     <= 1'b0;
+            suc_class      <= 1'b0;
         end else begin
             suc_wait       <= {suc_wait[0], fetch_valid};
             suc_wait_lane  <= upd_lane;
@@ -281,6 +294,7 @@ module ring_manager (
             suc_age        <= stamp - link_out[16:11] - (stamp_step ? 6'd0 : 6'd1);
             suc_epoch      <= link_out[22:17];
             suc_single     <= link_out[10:0] == tail_suc && !tail_moving;
+            suc_class      <= link_out[23];
         end
     end
 
@@ -308,6 +322,9 @@ module ring_manager (
             reg [5:0]  held_events;
             reg [11:0] held_total;
             reg        spare;
+            reg        reissued_head;
+            reg [2:0]  reissued;
+            reg        park;
 
             // A send in the clock before a room write or in its own clock.
             // No frame is decided in the clock in which the previous one
@@ -316,6 +333,7 @@ module ring_manager (
 
             wire enq_here   = data_add && desc_onehot[l];
             wire new_head   = enq_here && go_fresh;
+            wire park_end   = enq_here && go_park;
             wire deq_here   = act_data && pick_onehot[l];
             wire suc_here   = suc_pending && suc_lane == l;
             wire flush_here = flush_start && flush_lane == l;
@@ -388,7 +406,7 @@ module ring_manager (
                 if (link_rst) begin
                     age <= 6'd0;
                 end else begin
-                    if (new_head)
+                    if (new_head || park_end)
                         age <= 6'd0;
                     else if (suc_here)
                         age <= (stamp_step && suc_age != 6'd63) ? suc_age + 6'd1 : suc_age;
@@ -468,6 +486,42 @@ module ring_manager (
                 end
             end
 
+            // Reissued words are counted modulo 8. The lane holds nothing
+            // but reissued words exactly when its unsent count is 1 to 7 and
+            // equal to that count.
+            wire reissued_only = unsent[10:3] == 8'd0 && unsent[2:0] != 3'd0 && unsent[2:0] == reissued;
+            wire park_now      = reissued_only && room && !waited && !any_event;
+
+            // The parked flag is registered to keep the count compare off
+            // the contest. It is set or cleared a clock early where that
+            // clock changes the lane's head: a reissued word into an empty
+            // lane, the last event leaving, a live word or an event into a
+            // parked lane, and a lane reset.
+            wire park_enter    = (new_head && desc_kind[0] && !any_event)
+                              || (event_step[l] && held_events == 6'd1 && !place_here && reissued_only
+                                  && !(enq_here && !desc_kind[0]));
+            wire park_leave    = park_end || place_here || flush_here;
+
+            always @(posedge link_clk or posedge link_rst) begin
+                if (link_rst) begin
+                    reissued_head <= 1'b0;
+                    reissued      <= 3'd0;
+                    park          <= 1'b0;
+                end else begin
+                    if (new_head)
+                        reissued_head <= desc_kind[0];
+                    else if (suc_here)
+                        reissued_head <= suc_class;
+                    if (flush_here)
+                        reissued <= 3'd0;
+                    else
+                        reissued <= reissued + {2'd0, enq_here && desc_kind[0]}
+                                  - {2'd0, deq_here && reissued_head};
+                    park <= (park_now || park_enter) && !park_leave;
+                end
+            end
+
+            assign parked[l]        = park;
             assign nonempty[l]      = busy || any_event;
             assign data_busy[l]     = busy;
             assign single[l]        = one;
@@ -502,19 +556,19 @@ module ring_manager (
     // Queue links
     // ========================================================================
     // A pool word links to the next word of its lane. The entry holds the
-    // next word, its enqueue stamp and its epoch, and reads two clocks after
-    // the request.
+    // next word, its enqueue stamp, its epoch and its class bit, and reads
+    // two clocks after the request.
     reg         flush_fetch;
     reg  [10:0] flush_node;
 
     wire        link_read      = fetch_valid || flush_fetch;
     wire [10:0] link_read_node = fetch_valid ? fetch_node : flush_node;
 
-    ebr_outreg #(.WIDTH(23), .ADDR_BITS(11)) pool_link (
+    ebr_outreg #(.WIDTH(24), .ADDR_BITS(11)) pool_link (
         .write_clk    (link_clk),
         .write_enable (data_add && !go_fresh),
         .write_addr   (go_tail),
-        .write_data   ({go_epoch, stamp, desc_word}),
+        .write_data   ({desc_kind[0], go_epoch, stamp, desc_word}),
         .read_clk     (link_clk),
         .read_enable  (link_read),
         .read_addr    (link_read_node),
@@ -771,6 +825,7 @@ module ring_manager (
             go_room        <= 1'b0;
             go_full        <= 1'b0;
             go_fresh       <= 1'b0;
+            go_park        <= 1'b0;
             go_epoch       <= 6'd0;
             go_tail        <= 11'd0;
             fast_ready     <= 1'b0;
@@ -790,9 +845,10 @@ module ring_manager (
                 go_room    <= (slot & desc_onehot) != 16'd0;
                 go_full    <= pool_full;
                 go_fresh   <= (data_busy & desc_onehot) == 16'd0;
+                go_park    <= !desc_kind[0] && (parked & desc_onehot) != 16'd0;
                 go_epoch   <= event_write_bus[6*desc_dest +: 6];
                 go_tail    <= tail_enq;
-                fast_ready <= accepted && ((nonempty | ~slot) & desc_onehot) == 16'd0;
+                fast_ready <= accepted && !desc_kind[0] && ((nonempty | ~slot) & desc_onehot) == 16'd0;
             end else if (data_go) begin
                 go <= 1'b0;
             end
@@ -883,32 +939,37 @@ module ring_manager (
     wire [15:0] age_less;
     wire [15:1] age_same;
     wire        enq_new = data_add && go_fresh;
+    wire        age_new = data_add && (go_fresh || go_park);
     wire [15:0] eligible;
     wire [15:0] win;
 
-    // Backlogged lanes compete only when no other lane is live. A lane is
-    // live while it has host room, is not backlogged and has a data head, a
-    // successor on its way or a data descriptor being queued.
-    wire [15:0] eligible_fresh = eligible & ~backlog;
+    // Backlogged and parked lanes compete only when no other lane is live.
+    // A lane is live while it has host room, is not backlogged or parked and
+    // has a data head, a successor on its way or a data descriptor being
+    // queued.
+    wire [15:0] eligible_fresh = eligible & ~backlog & ~parked;
     wire [15:0] live_heads     = (head_is_data | (data_busy & head_wait_bus) | pending_lanes)
-                               & slot & ~backlog;
+                               & slot & ~backlog & ~parked;
     reg  [15:0] contest;
+    reg         contest_second;
     reg         fresh_any;
 
     // The contest, winner and proposal take three clocks, so a lane can turn
-    // live after a backlogged lane has won. Such a proposal is withdrawn at
-    // its commit if a lane was live in its proposal clock. The test is
-    // registered with the proposal to keep it off the commit, so it also
-    // counts a data descriptor in its take clock and one being handled for a
-    // lane without room, because either can make its lane live in the next.
+    // live after a backlogged or parked lane has won. Such a proposal, from
+    // a contest in which no lane was live, is withdrawn at its commit if a
+    // lane was live in its proposal clock. The test is registered with the
+    // proposal to keep it off the commit, so it also counts a data
+    // descriptor in its take clock and one being handled for a lane without
+    // room, because either can make its lane live in the next.
     wire        data_take = desc_valid && desc_ready && !desc_class[1];
     wire        live_now  = live_heads != 16'd0 || (pending_lanes & ~backlog) != 16'd0 || data_take;
 
-    // A new head clears its row (it is the newest) and sets its column. A
-    // successor rewrites its row and column from the age compares. The clear
-    // is the flop's synchronous reset, so every cell needs one LUT for its
-    // data. Cells are not reset with the unit, because a lane's row and
-    // column are rewritten whenever it gets a head, before it can contend.
+    // A new head clears its row (it is the newest) and sets its column, and
+    // so does a live word that ends a lane's parking. A successor rewrites
+    // its row and column from the age compares. The clear is the flop's
+    // synchronous reset, so every cell needs one LUT for its data. Cells are
+    // not reset with the unit, because a lane's row and column are rewritten
+    // whenever it gets a head, before it can contend.
     wire [15:0] enq_row;
     wire [15:0] suc_row;
     wire [15:1] row_later;
@@ -920,7 +981,7 @@ module ring_manager (
         for (l = 0; l < LANES; l = l + 1) begin : compare
             assign age_less[l]  = age_bus[6*l +: 6] < suc_age;
             assign eligible[l]  = head_is_data[l] && slot[l];
-            assign enq_row[l]   = enq_new && desc_onehot[l];
+            assign enq_row[l]   = age_new && desc_onehot[l];
             assign suc_row[l]   = suc_pending && suc_lane == l;
             if (l > 0) begin : tie
                 assign age_same[l]  = age_bus[6*l +: 6] == suc_age;
@@ -1015,7 +1076,9 @@ module ring_manager (
             candidate_valid      <= 1'b0;
             fallback             <= 16'd0;
             contest              <= 16'd0;
+            contest_second       <= 1'b0;
             winner               <= 16'd0;
+            winner_second        <= 1'b0;
             fresh_any            <= 1'b0;
             event_lanes_held     <= 16'd0;
             candidate_held       <= 5'd0;
@@ -1032,8 +1095,10 @@ module ring_manager (
             candidate_valid      <= event_head_held != 16'd0;
             fallback             <= contest & (~contest + 16'd1);
             contest              <= live_heads != 16'd0 ? eligible_fresh : eligible;
+            contest_second       <= live_heads == 16'd0;
             fresh_any            <= eligible_fresh != 16'd0;
             winner               <= pick_set;
+            winner_second        <= contest_second;
 
             // The lanes of the candidate and the live heads are registered
             // from one clock, and the readiness is formed from them in the
@@ -1130,18 +1195,30 @@ module ring_manager (
     // readiness is registered. The event then waits a clock rather than
     // leave it out.
     // An event goes ahead of the data of backlogged lanes.
-    wire         event_first_now = event_due || (event_ready && (winner & ~backlog) == 16'd0);
+    wire         winner_fresh  = (winner & ~backlog) != 16'd0;
+    wire         event_first_now = event_due || (event_ready && !winner_fresh);
     wire         propose_event = propose_ok && (!retire_pending || count_from_retire) && !unfold_full
                               && (event_ready_lanes & ~slot) == 16'd0 && event_first_now;
-    wire         propose_data  = propose_ok && !event_first_now && winner != 16'd0 && !unfold_full;
+    // A parked winner is proposed only while no frame is read or offered,
+    // and PARK_GAP clocks or more after the last take. A frame's header is
+    // on the link 15 clocks after its take at the latest, and a live
+    // descriptor taken in the proposal clock withdraws the proposal, so
+    // every earlier frame has started by the take of the first live
+    // descriptor that a parked frame can go ahead of.
+    reg  [3:0]   park_wait;
+    wire         park_hold     = winner_second && winner_fresh && !(state == S_IDLE && park_wait == 4'd0);
+    wire         propose_data  = propose_ok && !event_first_now && winner != 16'd0 && !unfold_full
+                              && !park_hold;
     wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
     wire         decide_data   = proposal_valid && decide_free && !proposal_event && proposal_ok
                               && !proposal_withdrawn;
     wire         decide_event  = proposal_valid && decide_free && proposal_event && proposal_ok;
-    // A data envelope that enters an empty lane with room while no other
-    // fresh lane is eligible is decided in the clock it is queued. An event
-    // that finds no data head and no other event is decided in the clock it
-    // is placed, for the lanes of its mask with room and no data word.
+    // A live data envelope that enters an empty lane with room while no
+    // other fresh lane is eligible is decided in the clock it is queued. A
+    // reissued one never is, so every parked frame passes the proposal gate.
+    // An event that finds no data head and no other event is decided in the
+    // clock it is placed, for the lanes of its mask with room and no data
+    // word.
     assign       decide_fast   = seq_idle && !proposal_valid && data_add && fast_ready
                               && !fresh_any && !event_due;
     wire         decide_lone   = seq_idle && !proposal_valid && lone_go && lone_any;
@@ -1258,7 +1335,13 @@ module ring_manager (
             retire_pending      <= 1'b0;
             retire_event        <= 5'd0;
             retire_lanes        <= 5'd0;
+            park_wait           <= 4'd0;
         end else begin
+            if (take)
+                park_wait <= PARK_GAP[3:0] - 4'd1;
+            else if (park_wait != 4'd0)
+                park_wait <= park_wait - 4'd1;
+
             contest_any    <= contest != 16'd0;
             no_winner_last <= no_winner;
             flush_recent   <= flush_start;
@@ -1289,7 +1372,7 @@ module ring_manager (
                 proposal_marker     <= event_ready_marker;
                 proposal_ok         <= propose_event ? (event_ready_lanes & slot & head_is_event) != 16'd0
                                                      : (winner & head_is_data & usable) != 16'd0;
-                proposal_withdrawn  <= (winner & backlog) != 16'd0 && live_now;
+                proposal_withdrawn  <= winner_second && live_now;
             end
 
             // decide
@@ -1479,7 +1562,8 @@ module ring_manager (
     // clock before its write and taken off the new credit. A send in the
     // write clock itself is taken off by the lane.
     wire [4:0]  room_lane_log2 = size_written[room_lane] ? size_mem[room_lane] : SIZE_RESET[4:0];
-    wire [4:0]  flush_log2     = size_written[flush_pick] ? size_mem[flush_pick] : SIZE_RESET[4:0];
+    wire [6:0]  flush_room     = size_written[flush_pick] ? reset_credit_mem[flush_pick]
+                                                          : {1'b1, 6'd1 << SIZE_RESET};
     wire        r3_room        = (!r3_position || r3_used[31:21] == 11'd0)
                               && (r3_used[20:0] & r3_mask) == 21'd0;
 
@@ -1653,8 +1737,8 @@ module ring_manager (
             r5_reader   <= r4_reader;
 
             // the credit of a lane reset, ready when the reset starts
-            flush_credit <= flush_log2 > 5'd5 ? CREDIT_MAX[5:0] : 6'd1 << flush_log2;
-            flush_exact  <= flush_log2 <= 5'd5;
+            flush_credit <= flush_room[5:0];
+            flush_exact  <= flush_room[6];
         end
     end
 
@@ -2007,62 +2091,72 @@ module ring_manager (
     // ========================================================================
     // Reissue credits
     // ========================================================================
-    // A reclaim forgets the tracked reissues and the waiting returns,
-    // because the write side's reset has already brought every credit home.
-    localparam integer TRACKERS = 3;
-
-    reg  [TRACKERS-1:0] reissue_valid;
-    reg  [10:0]         reissue_word [0:TRACKERS-1];
-    reg  [3:0]          reissue_lane [0:TRACKERS-1];
-    reg  [2:0]          returns_waiting;
+    // A reclaim forgets the tracked reissues and the returns still owed,
+    // because the write side's reset has already sent every credit home. A
+    // reissue that finds no free tracker can only hold a credit granted
+    // before such a reset, so it is queued without a return.
+    reg  [TRACKERS-1:0] tracker_valid;
+    reg  [TRACKERS:0]   return_found;
+    reg  [2:0]          return_owed;
 
     wire reissue_in    = desc_kind == 2'd1;
     wire reissue_drop  = data_drop && reissue_in;
     wire reissue_stuck = data_add && reissue_in && !slot[desc_dest];
-    wire reissue_track = data_add && reissue_in && slot[desc_dest];
+    wire reissue_track = data_add && reissue_in && slot[desc_dest] && !reclaim;
+    wire frame_started = upd_valid && upd_data;
 
-    reg  [TRACKERS-1:0] reissue_done;
-    reg  [TRACKERS-1:0] reissue_free;
-    reg  [2:0]          returns_now;
-    wire [2:0]          returns_all = returns_waiting + returns_now;
-    integer             t;
+    wire [TRACKERS-1:0] tracker_free = ~tracker_valid & (tracker_valid + 1'b1);
+    wire [TRACKERS-1:0] tracker_done;
+
+    genvar t;
+    generate
+        for (t = 0; t < TRACKERS; t = t + 1) begin : tracker
+            reg [10:0] word;
+            reg [3:0]  dest;
+
+            always @(posedge link_clk) begin
+                if (reissue_track && tracker_free[t]) begin
+                    word <= desc_word;
+                    dest <= desc_dest;
+                end
+            end
+
+            assign tracker_done[t] = tracker_valid[t]
+                                  && ((frame_started && send_word == word) || !slot[dest]
+                                      || (flush_start && flush_lane == dest));
+        end
+    endgenerate
+
+    // The returns found are registered before they are counted, which
+    // keeps the lane room selects off the count. More than one return in a
+    // clock waits in return_owed.
+    reg  [2:0] returns_now;
+    integer    r_count;
 
     always @(*) begin
-        returns_now = {2'd0, reissue_drop || reissue_stuck};
-        for (t = 0; t < TRACKERS; t = t + 1) begin
-            reissue_done[t] = reissue_valid[t] &&
-                              ((upd_valid && upd_data && send_word == reissue_word[t]) ||
-                               !slot[reissue_lane[t]] ||
-                               (flush_start && flush_lane == reissue_lane[t]));
-            returns_now = returns_now + {2'd0, reissue_done[t]};
-        end
-        reissue_free = ~reissue_valid & ~(~reissue_valid - {{(TRACKERS-1){1'b0}}, 1'b1});
+        returns_now = 3'd0;
+        for (r_count = 0; r_count <= TRACKERS; r_count = r_count + 1)
+            returns_now = returns_now + {2'd0, return_found[r_count]};
     end
+    wire [3:0] returns_due = {1'b0, return_owed} + {1'b0, returns_now};
 
-    // one return a clock, the rest wait
     always @(posedge link_clk or posedge link_rst) begin
         if (link_rst) begin
-            reissue_valid   <= {TRACKERS{1'b0}};
-            returns_waiting <= 3'd0;
-            tok_return      <= 1'b0;
+            tracker_valid <= {TRACKERS{1'b0}};
+            return_found  <= {(TRACKERS+1){1'b0}};
+            return_owed   <= 3'd0;
+            tok_return    <= 1'b0;
         end else if (reclaim) begin
-            reissue_valid   <= {TRACKERS{1'b0}};
-            returns_waiting <= 3'd0;
-            tok_return      <= 1'b0;
+            tracker_valid <= {TRACKERS{1'b0}};
+            return_found  <= {(TRACKERS+1){1'b0}};
+            return_owed   <= 3'd0;
+            tok_return    <= 1'b0;
         end else begin
-            tok_return      <= returns_all != 3'd0;
-            returns_waiting <= returns_all - {2'd0, returns_all != 3'd0};
-            reissue_valid   <= (reissue_valid & ~reissue_done)
-                             | (reissue_track ? reissue_free : {TRACKERS{1'b0}});
+            tracker_valid <= (tracker_valid & ~tracker_done) | (reissue_track ? tracker_free : {TRACKERS{1'b0}});
+            return_found  <= {reissue_drop || reissue_stuck, tracker_done};
+            return_owed   <= returns_due > 4'd8 ? 3'd7 : returns_due == 4'd0 ? 3'd0 : returns_due[2:0] - 3'd1;
+            tok_return    <= returns_due != 4'd0;
         end
-    end
-
-    always @(posedge link_clk) begin
-        for (t = 0; t < TRACKERS; t = t + 1)
-            if (reissue_track && reissue_free[t]) begin
-                reissue_word[t] <= desc_word;
-                reissue_lane[t] <= desc_dest;
-            end
     end
 
     // ========================================================================

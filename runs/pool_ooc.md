@@ -1168,3 +1168,107 @@ Not run or not met:
   with none), and `scripts/known_misses.py` passed every failure as a listed
   miss. `make test-pool-icarus` (K27), the top-level testbench and
   `scripts/ci.sh` were not run.
+
+## 23. Reissue credits and parked reissues
+
+The card checked one reissued entry per round trip of its single reissue
+token, 335 to 414 ns, which is below one channel's entry rate at wire rate.
+`envelope_buffer` now counts four credits and crosses the returns as a Gray
+count, and `ring_manager` tracks four reissued envelopes and returns their
+credits one a clock. A lane that holds only reissued words is parked: it
+contends only when no lane is live, together with the backlogged lanes, and
+is proposed only 14 clocks after the last take with no frame read or
+offered (ring_manager datasheet 6.4 and 6.8).
+
+The first committed form (`904e5b4`, then `5299bda`) lost about 14 MHz out
+of context. On five of eight seeds of `5299bda` the worst path ran from the
+lane reset's pick through the ring size LUT RAM and the credit compare into
+`flush_credit`, a path of the tree before the change that had been 7.53 ns
+on seed 2 and was now 8.3 to 9.3 ns, mostly routing. On two seeds it ran
+from a lane's credit through the tracker's room select and the count of
+returns into `return_owed`. `46864bd` keeps the reset credit in a table
+written with the ring size and registers the returns found before they are
+counted, which moves `tok_return` a clock later. Its worst paths on seeds 1
+to 8 run from the lane reset or the sequencer into the room pipeline, as
+before the change, and none passes through the new logic.
+
+```
+332b671  ERROR: Max frequency for clock 'link_clk': 131.77 MHz (FAIL at 200.00 MHz)
+332b671  ERROR: Max frequency for clock 'link_clk': 132.75 MHz (FAIL at 200.00 MHz)
+46864bd  ERROR: Max frequency for clock 'link_clk': 131.79 MHz (FAIL at 200.00 MHz)
+46864bd  ERROR: Max frequency for clock 'link_clk': 132.17 MHz (FAIL at 200.00 MHz)
+```
+
+The ring manager was synthesized with the commands of section 8.1 and
+placed with `--freq 200 --threads 1`, up to four seeds at a time. The run of
+`332b671` on seeds 1 and 2 was repeated on this machine and gave the same
+figures, and its seeds 3 to 8 are those of section 21. The results are
+listed in the following table (MHz).
+
+| Netlist | LUT4 | CCU2C | LUT RAM | FF | Seed 1 | Seed 2 | Seeds 3 to 8 | Mean of 8 |
+|---|---|---|---|---|---|---|---|---|
+| before, `332b671` (tree of `357e580`) | 6,099 | 902 | 144 | 3,372 | 131.77 | 132.75 | 122.03 132.00 130.63 128.98 133.69 132.15 | 130.50 |
+| parked flag from the counts (not committed) | 6,575 | 902 | 144 | 3,511 | 113.25 | 116.55 | not run | |
+| `904e5b4` | 6,644 | 902 | 144 | 3,527 | 116.73 | 117.97 | not run | |
+| `5299bda` | 6,598 | 902 | 144 | 3,511 | 118.64 | 116.93 | 115.10 120.64 107.94 115.66 114.82 119.98 | 116.21 |
+| reset credit table alone (not committed) | 6,538 | 902 | 144 | 3,511 | 115.04 | 121.65 | 120.45 120.38 121.43 118.57 121.51 121.32 | 120.04 |
+| `46864bd` | 6,601 | 902 | 144 | 3,516 | 131.79 | 132.17 | 135.28 128.24 135.06 138.20 131.42 128.27 | 132.55 |
+
+The two block RAM counts are unchanged, 5 DP16KD, because the class bit
+takes the 24th of the 27 bits that the three `pool_link` blocks hold. The
+added logic is 502 LUT4 and 144 registers. Knock-out syntheses of
+`904e5b4`'s tree gave 483 LUT4 for the parked lanes with everything that
+depends on them, 111 of them for keeping the live word's age on the
+reissued words behind the head (removed in `5299bda`), and 64 LUT4 for the
+three trackers beyond the first. `scripts/lut_levels.py` gives 8 LUT levels
+before the change, 10 with the parked flag formed from the counts and 9
+with it registered.
+
+`make test-pool` (Verilator `-j 2`) gave 32,452 passed, 87 failed on
+`904e5b4`, `5299bda` and `46864bd`, against 32,462 passed, 68 failed
+before. The 68 failures of the tree before are the same lines (K62 and
+K63). The 19 new ones are in three tests, and each test relies on the rules
+that this change replaces:
+
+| Test | New failures | What the test assumes |
+|---|---|---|
+| `reissue token` | 11 | one token: no second grant while it is out, a grant only after a return, and a reissue in a lane with room sent ahead of an older reissue in a backlogged lane |
+| `frame start ahead of its read` | 4 | a reissued envelope behind an offered frame of its lane is committed during that offer and returns its token then |
+| `event frame holds the next commit` | 4 | a reissued envelope sent in age order ahead of a younger live envelope of another lane |
+
+The tests were not changed. `make test-units-back` (Verilator `-j 2`) gave
+45,672 passed, 88 failed on `5299bda` (pool as above, seq 1,983 passed, 1
+failed, K5, link 165 and regs 11,072 with none). `make lint` passes on
+every commit of this section.
+
+A scratch copy of the pool bench outside the repository, with the link
+always ready and no other traffic, showed the following on `46864bd`. The
+bench sends reissued descriptors without credits, so eight of the twelve
+in the second case were queued untracked.
+
+| Case | Result |
+|---|---|
+| one reissued descriptor into an empty lane | queued 3 clocks after its take, proposed at 6, committed at 7, `tok_return` at 11, where the idle path of `332b671` gives 6 by its clock counts |
+| twelve reissued envelopes into lanes 4 to 7 | parked frames taken 22 clocks apart, each proposal 14 clocks after the take before it |
+| same, while reissued descriptors arrive every 3 clocks | every parked proposal withdrawn until the descriptors stop |
+| two more reissued words into lane 6, which still held reissued words of the burst, then live words into lanes 9, 6 and 10 in that order | the head of lane 6 sent at the live word's turn, after lane 9 and before lane 10, and the other words of lane 6 after lane 10 |
+
+`envelope_buffer` of `46864bd` (3,211 LUT4 and 3,289 FF against 3,208 and
+3,277) was synthesized and placed with the commands of section 8.1 and
+`--threads 1` on seeds 1 and 2. The results are listed in the following
+table (MHz).
+
+| Netlist | `link_clk` seed 1 | `link_clk` seed 2 | `decode_clk` seed 1 | `decode_clk` seed 2 |
+|---|---|---|---|---|
+| `332b671` | 229.57 | 218.87 | 176.52 | 200.40 |
+| `46864bd` | 243.19 | 215.56 | 168.01 | 175.16 |
+
+Not run or not met:
+
+- The unit still misses 200 MHz and its real clock of 150 MHz on every seed.
+  The whole design was not synthesized or routed with the change.
+- `envelope_buffer` was placed on seeds 1 and 2 only.
+- No test of the new rules was written here. The top-level testbench,
+  `make test-pool-icarus` (K27) and `scripts/ci.sh` were not run, so the
+  reissue rate under live traffic and the latency of live envelopes beside
+  parked reissues were not measured.
