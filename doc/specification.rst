@@ -494,10 +494,10 @@ The checker passes every delivered entry and every end, in check order, as
 ``chk_data[433:0]`` (the item layout) and ``chk_flags[7:0]`` (the envelope
 flags). Dropped entries are not passed. The stream has no ``ready``.
 
-The reissue token is requested per channel with ``tok_req`` (level) and
-granted with ``tok_gnt`` (pulse), both in ``decode_clk``. A checker holding
-the token checks one reissued entry. It returns the token with ``tok_free``
-when the verdict drops the entry. A delivered reissue keeps the token in the
+Reissue credits are requested per channel with ``tok_req`` (level) and
+granted with ``tok_gnt`` (pulse), both in ``decode_clk``. A checker checks
+one reissued entry per credit. It returns the credit with ``tok_free`` when
+the verdict drops the entry. A delivered reissue keeps its credit in the
 pool until the link side returns it (section 8).
 
 7.8 Envelope stream (``packer`` to ``envelope_buffer``)
@@ -526,8 +526,9 @@ ring manager reads a word with ``rd_en[7:0]`` and ``rd_addr[87:0]``, one
 copy of the enable and of the 11-bit address for each codeword's eight
 blocks, and gets the corrected envelope a fixed number of cycles later
 (``doc/units/envelope_buffer.rst``) on ``rd_data[511:0]`` with
-``rd_corrected`` and ``rd_uncorrectable``. It returns the reissue token with
-a one-cycle ``tok_return`` pulse in ``link_clk``.
+``rd_corrected`` and ``rd_uncorrectable``. It returns each reissue credit
+with a one-cycle ``tok_return`` pulse in ``link_clk``. The buffer also reads
+the checkers' reset (``check_rst``) to bring home the credits that they held.
 
 7.10 Frame stream (``ring_manager`` to ``link_tx``)
 ---------------------------------------------------
@@ -680,12 +681,16 @@ change exactly when its read is ordered after it.
 --------------------
 
 The checker logs every table write of every first copy in flight as
-instrument, value before and value after. A write of the same copy and
-instrument as one of the last two entries that its context logged, with a
-value before equal to that entry's value after, moves the entry's value
-after instead of adding an entry, so a run of updates to one instrument, or
-to two instruments in turn, is undone by one restore per instrument,
-whatever the other first-copy context logs meanwhile.
+instrument, value before and value after. Each first-copy context keeps its
+newest entries in a merge table of eight sets, chosen by bits [2:0] of the
+fold ``inst[3:0] ^ inst[7:4]``, with two entries in each set. A write of the
+same copy and instrument as an entry held in its set, with a value before
+equal to that entry's value after, moves the entry's value after instead of
+adding an entry. A run of updates to one instrument, two instruments in
+turn, or a rotation through up to 16 instruments of which no three share a
+set is therefore undone by one restore per instrument, whatever the other
+first-copy context logs meanwhile. Three or more instruments of one set
+written in turn evict each other and leave one entry per write.
 When the copy's end reports a
 failure, and once all its verdicts are back, the log is replayed as restores,
 newest first for each instrument, and the copy's retract is queued for the

@@ -435,11 +435,12 @@ module envelope_buffer (
     wire       check_done = check_rst_last && !check_rst;
     reg  [3:0] recovered;
     integer    c;
+    integer    held;
 
     always @(*) begin
         recovered = 4'd0;
-        for (c = 0; c < 3; c = c + 1)
-            recovered = recovered + {2'd0, at_checker[c]};
+        for (held = 0; held < 3; held = held + 1)
+            recovered = recovered + {2'd0, at_checker[held]};
         if (!check_done)
             recovered = 4'd0;
     end
