@@ -435,12 +435,12 @@ module envelope_buffer (
     wire       check_done = check_rst_last && !check_rst;
     reg  [3:0] recovered;
     integer    c;
-    integer    held;
+    integer    checker;
 
     always @(*) begin
         recovered = 4'd0;
-        for (held = 0; held < 3; held = held + 1)
-            recovered = recovered + {2'd0, at_checker[held]};
+        for (checker = 0; checker < 3; checker = checker + 1)
+            recovered = recovered + {2'd0, at_checker[checker]};
         if (!check_done)
             recovered = 4'd0;
     end
