@@ -2762,6 +2762,169 @@ module tb_seq;
   endtask
 
   // ==========================================================================
+  // Merge table
+  // ==========================================================================
+  localparam int MERGE_LENGTH  = 44;
+  localparam int MERGE_SPACING = 24;
+  localparam int MERGE_GAP     = 18;
+
+  logic [31:0] next_number [0:ENTRIES-1];
+  int          placed_inst   [$];
+  int          placed_number [$];
+  int          placed_serial [$];
+
+  function automatic int fold_of(input int instrument);
+    return (instrument ^ (instrument >> 4)) & 15;
+  endfunction
+
+  function automatic int set_of(input int instrument);
+    return (instrument ^ (instrument >> 8)) & 255;
+  endfunction
+
+  // Instruments at 100, seen and subscribed, each next write numbered 101
+  task automatic start_merge_round(input int instruments [$]);
+    schedule_clear();
+    foreach (instruments[i]) begin
+      table_set(instruments[i], 100, 1'b1, 1'b1, 2'd0);
+      next_number[instruments[i]] = 101;
+    end
+    placed_inst.delete();
+    placed_number.delete();
+    placed_serial.delete();
+  endtask
+
+  // One first copy on channel 0 that writes the instruments of order in
+  // turn, each with the next number of its instrument. The start goes three
+  // clocks ahead of the first key, each entry 18 clocks after its key.
+  task automatic place_copy(input int ctx, input int packet, input int order [$], input int first_key,
+                            input int spacing, input [1:0] status, output int end_slot);
+    int key_slot, entry_slot;
+    bit line;
+    line = ctx == 1;
+    entry_slot = first_key;
+    void'(place(0, first_key - 3, ctx[1:0], 3'd1, start_item(packet, line)));
+    foreach (order[k]) begin
+      key_slot = place(0, first_key + spacing * k, ctx[1:0], 3'd2,
+                       key_item(packet, line, order[k], next_number[order[k]], entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + MERGE_GAP, ctx[1:0], 3'd3,
+                         entry_item(packet, line, order[k], next_number[order[k]], entry_serial));
+      placed_inst.push_back(order[k]);
+      placed_number.push_back(next_number[order[k]]);
+      placed_serial.push_back(entry_serial);
+      next_number[order[k]]++;
+      entry_serial++;
+    end
+    end_slot = place(0, entry_slot + 1, ctx[1:0], 3'd4, end_item(packet, line, status));
+  endtask
+
+  // A failed copy of 44 entries on line A writes x, y and z in turn, three
+  // instruments of one filter set with three folds. Three first copies of
+  // the next packets follow on line B at wire rate with the same rotation,
+  // their first key offset clocks after the failed end. Offset 0 places no
+  // live packet. The merge table leaves one entry per instrument, so every
+  // lookup after the failure walks three entries of its set.
+  //
+  // The bound of 31 clocks (330.7 ns) is the 25 clocks of an instrument
+  // written once and alone in its set, one for each of the two entries of
+  // other folds, three for the background's turn after a walk and one for a
+  // restore register still full. The same terms give the alternating pair
+  // of two folds its 30.
+  task automatic run_merged_rotation(input string name, input int x, input int y, input int z, input int offsets [$],
+                                     input int packet_base);
+    localparam int PACKETS = 3;
+    localparam int VERDICT_BOUND = 31;
+    int rotation [$];
+    int order [$];
+    int look_first, rest_first, drops_before, unlogged_before, end_slot, packet, first_key;
+    int round_worst, worst, which;
+    int count [0:2];
+    int first_k [0:2];
+    logic [31:0] failed_last [0:2];
+    logic [31:0] prior [0:2];
+    logic [32:0] undone;
+    begin_test(name);
+    rotation = '{x, y, z};
+    check(set_of(x) == set_of(y) && set_of(x) == set_of(z) && fold_of(x) != fold_of(y) &&
+          fold_of(x) != fold_of(z) && fold_of(y) != fold_of(z),
+          $sformatf("%h, %h and %h share filter set %h with three folds", x, y, z, set_of(x)));
+    for (int k = 0; k < MERGE_LENGTH; k++) order.push_back(rotation[k % 3]);
+    worst = 0;
+    foreach (offsets[o]) begin
+      start_merge_round(rotation);
+      packet = packet_base + 8 * o;
+      look_first = look_count[0];
+      rest_first = restores[0];
+      drops_before = stat9_count[0];
+      unlogged_before = stat8_count[0];
+
+      place_copy(0, packet, order, 5, MERGE_SPACING, 2'd1, end_slot);
+      for (int w = 0; w < 3; w++) failed_last[w] = next_number[rotation[w]] - 1;
+
+      // Next packets on line B
+      placed_inst.delete();
+      placed_number.delete();
+      placed_serial.delete();
+      first_key = end_slot + offsets[o];
+      if (offsets[o] > 0)
+        for (int p = 1; p <= PACKETS; p++) begin
+          place_copy(1, packet + p, order, first_key, MERGE_SPACING, 2'd0, end_slot);
+          first_key = end_slot + 5;
+        end
+      wait_quiet(40000);
+      wait_replays(8000);
+
+      // Keys and latency
+      check_round_keys(offsets[o], drops_before, unlogged_before, look_first,
+                       MERGE_LENGTH * (offsets[o] > 0 ? PACKETS + 1 : 1));
+      round_worst = 0;
+      for (int w = 0; w < 3; w++) first_k[w] = -1;
+      for (int n = look_first; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_packet[0][look_key[0][n]] > packet) begin
+          int k;
+          k = look_vcycle[0][n] - key_cycle[0][look_key[0][n]];
+          if (k > round_worst) round_worst = k;
+          for (int w = 0; w < 3; w++)
+            if (first_k[w] < 0 && look_req[0][n][21:4] == rotation[w][17:0]) first_k[w] = k;
+        end
+      if (round_worst > worst) worst = round_worst;
+      check(round_worst <= VERDICT_BOUND,
+            $sformatf("offset %0d: every lookup after the failure to verdict within %0d clocks, worst %0d",
+                      offsets[o], VERDICT_BOUND, round_worst));
+
+      // Verdicts on the restored words
+      for (int w = 0; w < 3; w++) prior[w] = 100;
+      foreach (placed_inst[i]) begin
+        int expected;
+        which = 0;
+        for (int w = 0; w < 3; w++) if (placed_inst[i] == rotation[w]) which = w;
+        expected = (placed_number[i] == prior[which] + 1) ? 0 : 1;
+        `CHECK_QUIET(code_of(0, placed_serial[i]) == expected && before_of(0, placed_serial[i]) == prior[which],
+                     $sformatf("offset %0d: %h:%0d verdict %0d on %0d (code %0d, read %0d)", offsets[o],
+                               placed_inst[i], placed_number[i], expected, prior[which],
+                               code_of(0, placed_serial[i]), before_of(0, placed_serial[i])));
+        prior[which] = placed_number[i];
+      end
+
+      // One entry per instrument, restored exactly
+      for (int w = 0; w < 3; w++) begin
+        undone = undo_of(rotation[w], rest_first, {1'b1, failed_last[w]}, count[w]);
+        check(count[w] == 1, $sformatf("offset %0d: %0d restores of %h, one entry per instrument", offsets[o],
+                                       count[w], rotation[w]));
+        check(undone == {1'b1, 32'd100},
+              $sformatf("offset %0d: restores of %h take %0d back to %0d/%b, 100 needed", offsets[o], rotation[w],
+                        failed_last[w], undone[31:0], undone[32]));
+        check_table(rotation[w], {2'd0, 1'b1, 1'b1, prior[w]}, "after the replay and the live packets");
+      end
+      check(restores[0] - rest_first == count[0] + count[1] + count[2],
+            $sformatf("offset %0d: %0d restores, %0d of the failed copy's instruments", offsets[o],
+                      restores[0] - rest_first, count[0] + count[1] + count[2]));
+      $display("INFO [%s] offset %0d: worst key to verdict %0d, first x, y, z %0d, %0d, %0d, restores %0d, %0d, %0d",
+               test_name, offsets[o], round_worst, first_k[0], first_k[1], first_k[2], count[0], count[1], count[2]);
+    end
+    $display("INFO [%s] worst key to verdict after the failure %0d clocks", test_name, worst);
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2818,6 +2981,17 @@ module tb_seq;
                     '{1, 2, 4, 8, 12}, 12000);
     run_rotation_background("walk after the background has sent some entries", 32'h00101, 32'h00202, 32'h00303,
                             20, 420, 10, 13000);
+    reset_all();
+
+    // Rotations that the merge table leaves at one entry per instrument
+    run_merged_rotation("rotation of three folds in filter set 00, 44 writes", 32'h00101, 32'h00202, 32'h00303,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20000);
+    run_merged_rotation("rotation of three folds in filter set FE, 44 writes", 32'h2956B, 32'h0748A, 32'h101FF,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20100);
+    run_merged_rotation("rotation of three folds in filter set 5A, 44 writes", 32'h13B61, 32'h2346E, 32'h33369,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20200);
+    run_merged_rotation("rotation of three folds in filter set 3C, 44 writes", 32'h3E5D9, 32'h0063A, 32'h24579,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20300);
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
