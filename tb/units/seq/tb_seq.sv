@@ -2924,6 +2924,81 @@ module tb_seq;
     $display("INFO [%s] worst key to verdict after the failure %0d clocks", test_name, worst);
   endtask
 
+  // A failed copy writes the instruments in turn and is replayed with no
+  // lookup behind it, or with one live packet of one key per instrument.
+  // Without lookups every log entry leaves as a restore of its own, so the
+  // restores count the entries that the merge table left.
+  task automatic run_replay(input string name, input int instruments [$], input int writes, input int entries,
+                            input bit live, input int packet);
+    int order [$];
+    int look_first, rest_first, drops_before, unlogged_before, end_slot, count, total;
+    logic [31:0] failed_last [0:15];
+    logic [32:0] undone;
+    begin_test(name);
+    start_merge_round(instruments);
+    for (int k = 0; k < writes; k++) order.push_back(instruments[k % instruments.size()]);
+    look_first = look_count[0];
+    rest_first = restores[0];
+    drops_before = stat9_count[0];
+    unlogged_before = stat8_count[0];
+
+    place_copy(0, packet, order, 5, MERGE_SPACING, 2'd1, end_slot);
+    foreach (instruments[i]) failed_last[i] = next_number[instruments[i]] - 1;
+    placed_inst.delete();
+    placed_number.delete();
+    placed_serial.delete();
+    if (live) place_copy(1, packet + 1, instruments, end_slot + 20, MERGE_SPACING, 2'd0, end_slot);
+    wait_quiet(20000);
+    wait_replays(8000);
+
+    check(stat9_count[0] == drops_before, $sformatf("no key dropped, statistic 9 pulsed %0d times",
+                                                    stat9_count[0] - drops_before));
+    check(stat8_count[0] == unlogged_before, $sformatf("every write logged, statistic 8 pulsed %0d times",
+                                                       stat8_count[0] - unlogged_before));
+    check(look_count[0] - look_first == writes + placed_inst.size(),
+          $sformatf("%0d lookups for %0d keys", look_count[0] - look_first, writes + placed_inst.size()));
+
+    // Live verdicts on the restored words
+    foreach (placed_inst[i])
+      check(code_of(0, placed_serial[i]) == (placed_number[i] == 101 ? 0 : 1) &&
+            before_of(0, placed_serial[i]) == 100,
+            $sformatf("%h:%0d of the next packet delivered on 100 (code %0d, read %0d)", placed_inst[i],
+                      placed_number[i], code_of(0, placed_serial[i]), before_of(0, placed_serial[i])));
+
+    // Restores against the one-by-one undo
+    total = 0;
+    foreach (instruments[i]) begin
+      undone = undo_of(instruments[i], rest_first, {1'b1, failed_last[i]}, count);
+      total += count;
+      check(undone == {1'b1, 32'd100}, $sformatf("restores of %h take %0d back to %0d/%b, 100 needed",
+                                                 instruments[i], failed_last[i], undone[31:0], undone[32]));
+      if (!live && entries == instruments.size())
+        check(count == 1, $sformatf("%0d restores of %h, one entry per instrument", count, instruments[i]));
+      check_table(instruments[i], {2'd0, 1'b1, 1'b1, live ? next_number[instruments[i]] - 1 : 32'd100},
+                  "after the replay");
+    end
+    check(restores[0] - rest_first == total, $sformatf("%0d restores, %0d of the failed copy's instruments",
+                                                       restores[0] - rest_first, total));
+    if (!live)
+      check(total == entries, $sformatf("%0d restores for %0d writes, %0d entries expected", total, writes, entries));
+    $display("INFO [%s] %0d writes of %0d instruments, %0d restores", test_name, writes, instruments.size(), total);
+  endtask
+
+  // 16 instruments of set 0x93, one of each fold
+  task automatic run_fold_sweep(input string name, input int packet);
+    int sweep [$];
+    for (int fold = 0; fold < 16; fold++) begin
+      int high, low;
+      high = (3 * fold + 1) % 16;
+      low = 16 * high + (high ^ fold);
+      sweep.push_back(((fold % 4) << 16) | ((low ^ 32'h93) << 8) | low);
+    end
+    foreach (sweep[i])
+      check(set_of(sweep[i]) == 32'h93 && fold_of(sweep[i]) == i,
+            $sformatf("%h is in set 93 with fold %0d", sweep[i], i));
+    run_replay(name, sweep, MERGE_LENGTH, 16, 1'b0, packet);
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -2992,6 +3067,16 @@ module tb_seq;
                         '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20200);
     run_merged_rotation("rotation of three folds in filter set 3C, 44 writes", 32'h3E5D9, 32'h0063A, 32'h24579,
                         '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20300);
+    run_replay("rotation through filter sets 16, 24 and 4F with folds 12, 14 and 7",
+               '{32'h2A1B7, 32'h0C4E0, 32'h31D52}, MERGE_LENGTH, 3, 1'b0, 21000);
+    run_fold_sweep("rotation through 16 folds of one filter set", 21010);
+
+    // Instruments of one fold evict each other
+    run_replay("three instruments of one set and one fold in turn", '{32'h00101, 32'h01010, 32'h02323}, 12, 12,
+               1'b0, 21020);
+    run_replay("three instruments of one fold in turn, then live keys", '{32'h00101, 32'h01010, 32'h02323}, 12,
+               12, 1'b1, 21030);
+    run_replay("two instruments of one fold in two sets in turn", '{32'h00101, 32'h1A554}, 12, 12, 1'b0, 21040);
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
