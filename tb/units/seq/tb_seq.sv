@@ -2999,6 +2999,203 @@ module tb_seq;
     run_replay(name, sweep, MERGE_LENGTH, 16, 1'b0, packet);
   endtask
 
+  // Copy P on line A writes x and y in turn, 8 writes, and fails. Copy Q
+  // of the packet before, on line B, writes x:102 once, its key 6 clocks
+  // after P's x:101. When Q passes, P's writes of x on either side of it
+  // stay two entries, and undoing P leaves Q's 102. When Q fails, its
+  // restore takes x back to 101 before P's next lookup of x, so P's next
+  // write may merge again, and undoing P must reach 100.
+  task automatic run_between(input string name, input bit q_fails, input int x, input int y, input int packet);
+    localparam int LENGTH = 8;
+    int start_slot, key_slot, entry_slot, end_slot, rest_first, p_serial, q_serial, count, others, x_second;
+    int q_restore;
+    int pair [$];
+    int x_numbers [0:3] = '{101, 103, 104, 105};
+    logic [32:0] undone;
+    begin_test(name);
+    pair = '{x, y};
+    start_merge_round(pair);
+    rest_first = restores[0];
+
+    // P, packet N on line A
+    p_serial = entry_serial;
+    start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+    for (int k = 0; k < LENGTH; k++) begin
+      logic [31:0] number;
+      number = (k % 2 == 0) ? x_numbers[k / 2] : 101 + k / 2;
+      key_slot = place(0, start_slot + 1 + MERGE_SPACING * k, 2'd0, 3'd2,
+                       key_item(packet, 1'b0, pair[k % 2], number, entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + MERGE_GAP, 2'd0, 3'd3,
+                         entry_item(packet, 1'b0, pair[k % 2], number, entry_serial));
+      entry_serial++;
+    end
+    end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+
+    // Q, packet N-1 on line B
+    q_serial = entry_serial;
+    void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+    key_slot = place(0, start_slot + 7, 2'd1, 3'd2, key_item(packet - 1, 1'b1, x, 102, entry_serial, 1'b0));
+    entry_slot = place(0, key_slot + MERGE_GAP, 2'd1, 3'd3, entry_item(packet - 1, 1'b1, x, 102, entry_serial));
+    entry_serial++;
+    void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, q_fails ? 2'd1 : 2'd0)));
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    // Q's write between P's first two writes of x
+    check(code_of(0, q_serial) == 0 && before_of(0, q_serial) == 101,
+          $sformatf("Q's x:102 delivered on P's 101 (code %0d, read %0d)", code_of(0, q_serial),
+                    before_of(0, q_serial)));
+    x_second = p_serial + 2;
+    if (q_fails) begin
+      q_restore = -1;
+      for (int i = rest_first; i < restores[0] && i < MAXL; i++)
+        if (restore_req[0][i][21:4] == x[17:0] && restore_req[0][i][86:55] == 102 && q_restore < 0)
+          q_restore = restore_cycle[0][i];
+      for (int n = 0; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == x_second)
+          check(q_restore >= 0 && q_restore < look_rcycle[0][n],
+                $sformatf("Q's restore of x (clock %0d) sent before P's lookup of x:103 (clock %0d)", q_restore,
+                          look_rcycle[0][n]));
+      check(code_of(0, x_second) == 1 && before_of(0, x_second) == 101,
+            $sformatf("P's x:103 delivered with a gap on 101 after Q's restore (code %0d, read %0d)",
+                      code_of(0, x_second), before_of(0, x_second)));
+    end else
+      check(code_of(0, x_second) == 0 && before_of(0, x_second) == 102,
+            $sformatf("P's x:103 delivered on Q's 102 (code %0d, read %0d)", code_of(0, x_second),
+                      before_of(0, x_second)));
+
+    // P's restores against the one-by-one undo
+    undone = undo_of(x, rest_first, {1'b1, 32'd105}, count);
+    if (q_fails) begin
+      check(undone == {1'b1, 32'd100}, $sformatf("restores of x take 105 to %0d/%b, 100 needed", undone[31:0],
+                                                 undone[32]));
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'd100}, "x after both undos");
+    end else begin
+      check(count == 2, $sformatf("%0d restores of x, two entries on either side of Q's write", count));
+      check(undone == {1'b1, 32'd102}, $sformatf("restores of x take 105 to %0d/%b, Q's 102 needed", undone[31:0],
+                                                 undone[32]));
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'd102}, "x keeps Q's write");
+    end
+    undone = undo_of(y, rest_first, {1'b1, 32'd104}, others);
+    check(others == 1, $sformatf("%0d restores of y, one entry", others));
+    check(undone == {1'b1, 32'd100}, $sformatf("restores of y take 104 to %0d/%b, 100 needed", undone[31:0],
+                                               undone[32]));
+    check_table(y, {2'd0, 1'b1, 1'b1, 32'd100}, "y undone");
+    $display("INFO [%s] %0d restores of x, %0d in all", test_name, count, restores[0] - rest_first);
+  endtask
+
+  // Line A carries x in packet P0, w of another fold in the next between
+  // packets and x again in the last, which fails. Each packet ends before
+  // the next starts, so with the lowest free slot taken they share one
+  // slot. The failing write of x must not merge into P0's entry, so its
+  // undo leaves P0's 101. Copy Q on line B starts first, stays open and
+  // writes v before and after the last start. A start clears only its own
+  // context's table, so Q's writes of v still merge into one entry.
+  task automatic run_start_clears(input string name, input int between, input int packet);
+    localparam int X = 32'h0A1C3;
+    localparam int W = 32'h0B2D4;
+    localparam int V = 32'h1C3E5;
+    int rest_first, at, last_start, end_slot, count;
+    logic [32:0] undone;
+    begin_test(name);
+    start_merge_round('{X, W, V});
+    rest_first = restores[0];
+
+    // Q's first v, then the packets of line A
+    void'(place(0, 4, 2'd1, 3'd1, start_item(packet + 8, 1'b1)));
+    void'(place(0, 6, 2'd1, 3'd2, key_item(packet + 8, 1'b1, V, 101, entry_serial, 1'b0)));
+    void'(place(0, 6 + MERGE_GAP, 2'd1, 3'd3, entry_item(packet + 8, 1'b1, V, 101, entry_serial)));
+    entry_serial++;
+    at = 40;
+    place_copy(0, packet, '{X}, at, MERGE_SPACING, 2'd0, end_slot);
+    for (int p = 1; p <= between; p++) begin
+      at = end_slot + 40;
+      place_copy(0, packet + p, '{W}, at, MERGE_SPACING, 2'd0, end_slot);
+    end
+    last_start = end_slot + 40;
+    place_copy(0, packet + between + 1, '{X}, last_start, MERGE_SPACING, 2'd1, end_slot);
+
+    // Q's second v after the last start, then Q fails
+    at = place(0, last_start + 30, 2'd1, 3'd2, key_item(packet + 8, 1'b1, V, 102, entry_serial, 1'b0));
+    at = place(0, at + MERGE_GAP, 2'd1, 3'd3, entry_item(packet + 8, 1'b1, V, 102, entry_serial));
+    entry_serial++;
+    void'(place(0, at + 1, 2'd1, 3'd4, end_item(packet + 8, 1'b1, 2'd1)));
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    undone = undo_of(X, rest_first, {1'b1, 32'd102}, count);
+    check(count == 1 && undone == {1'b1, 32'd101},
+          $sformatf("%0d restores of x take 102 to %0d/%b, one from 102 to P0's 101 needed", count, undone[31:0],
+                    undone[32]));
+    check_table(X, {2'd0, 1'b1, 1'b1, 32'd101}, "x keeps P0's write");
+    undone = undo_of(V, rest_first, {1'b1, 32'd102}, count);
+    check(count == 1 && undone == {1'b1, 32'd100},
+          $sformatf("%0d restores of v take 102 to %0d/%b, one from 102 to 100 needed", count, undone[31:0],
+                    undone[32]));
+    check_table(V, {2'd0, 1'b1, 1'b1, 32'd100}, "v undone");
+    check_table(W, {2'd0, 1'b1, 1'b1, 32'(100 + between)}, "w written by the packets that passed");
+    check(restores[0] - rest_first == 2, $sformatf("%0d restores, one of x and one of v expected",
+                                                   restores[0] - rest_first));
+  endtask
+
+  // First and last clock in which channel 0 lost a write
+  int unlogged_first = -1;
+  int unlogged_last = -1;
+  always @(posedge decode_clk)
+    if (!check_decode_rst && check_stat[0][8]) begin
+      if (unlogged_first < 0) unlogged_first = decode_cycle;
+      unlogged_last = decode_cycle;
+    end
+
+  // A copy of 66 instruments on one line fills its slot's 64 entries and
+  // loses its last two writes. The copy on the other line writes x before
+  // the first lost write and again after the second, and fails. The lost
+  // write clears both tables, so x keeps two entries.
+  task automatic run_lost_write(input string name, input int full_ctx, input int x, input int packet);
+    localparam int FULL_LENGTH = 66;
+    localparam int FULL_SPACING = 24;
+    localparam int FULL_FIRST = 20;
+    int order [$];
+    int lost_at, end_slot, rest_first, unlogged_before, count, x_first, other, first_write, second_write;
+    logic [32:0] undone;
+    begin_test(name);
+    for (int m = 0; m < FULL_LENGTH; m++) order.push_back(32'h38000 + 5 * m);
+    start_merge_round(order);
+    table_set(x, 100, 1'b1, 1'b1, 2'd0);
+    next_number[x] = 101;
+    rest_first = restores[0];
+    unlogged_before = stat8_count[0];
+    other = 1 - full_ctx;
+    unlogged_first = -1;
+    unlogged_last = -1;
+
+    place_copy(full_ctx, packet, order, FULL_FIRST, FULL_SPACING, 2'd0, end_slot);
+    lost_at = FULL_FIRST + FULL_SPACING * 64;
+    x_first = entry_serial;
+    place_copy(other, packet + 1, '{x, x}, lost_at - 100, 160, 2'd1, end_slot);
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    check(stat8_count[0] - unlogged_before == 2, $sformatf("two writes beyond 64 entries lost, statistic 8 pulsed %0d times",
+                                                           stat8_count[0] - unlogged_before));
+    first_write = -1;
+    second_write = -1;
+    for (int n = 0; n < look_count[0]; n++)
+      if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == x_first) first_write = look_vcycle[0][n];
+      else if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == x_first + 1) second_write = look_vcycle[0][n];
+    check(first_write >= 0 && first_write < unlogged_first && unlogged_last < second_write,
+          $sformatf("writes of x at clocks %0d and %0d, lost writes from %0d to %0d", first_write, second_write,
+                    unlogged_first, unlogged_last));
+    undone = undo_of(x, rest_first, {1'b1, 32'd102}, count);
+    check(count == 2, $sformatf("%0d restores of x, two entries on either side of the lost write", count));
+    check(undone == {1'b1, 32'd100}, $sformatf("restores of x take 102 to %0d/%b, 100 needed", undone[31:0],
+                                               undone[32]));
+    check_table(x, {2'd0, 1'b1, 1'b1, 32'd100}, "x undone");
+    check(restores[0] - rest_first == 2, $sformatf("%0d restores, only x's expected", restores[0] - rest_first));
+    foreach (order[m]) `CHECK_QUIET(sram_mem[order[m]] == {2'd0, 1'b1, 1'b1, 32'd101},
+                                    $sformatf("%h written by the full copy", order[m]));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -3077,6 +3274,17 @@ module tb_seq;
     run_replay("three instruments of one fold in turn, then live keys", '{32'h00101, 32'h01010, 32'h02323}, 12,
                12, 1'b1, 21030);
     run_replay("two instruments of one fold in two sets in turn", '{32'h00101, 32'h1A554}, 12, 12, 1'b0, 21040);
+
+    // Writes and restores between two writes of one instrument
+    run_between("write of the other line's copy between two writes of x", 1'b0, 32'h00101, 32'h00202, 21501);
+    run_between("restore of the other line's copy between two writes of x", 1'b1, 32'h00101, 32'h00202, 21511);
+
+    // Starts and lost writes
+    for (int between = 0; between < 4; between++)
+      run_start_clears($sformatf("start clears its own table, %0d packets between", between), between,
+                       22000 + 16 * between);
+    run_lost_write("lost write on line A clears line B's table", 0, 32'h12345, 23000);
+    run_lost_write("lost write on line B clears line A's table", 1, 32'h12345, 23100);
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
