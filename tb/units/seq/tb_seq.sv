@@ -2927,7 +2927,9 @@ module tb_seq;
   // A failed copy writes the instruments in turn and is replayed with no
   // lookup behind it, or with one live packet of one key per instrument.
   // Without lookups every log entry leaves as a restore of its own, so the
-  // restores count the entries that the merge table left.
+  // restores count the entries that the merge table left. With lookups a
+  // walk joins older entries into a composite, so only one entry per
+  // instrument can still be told from the restores.
   task automatic run_replay(input string name, input int instruments [$], input int writes, input int entries,
                             input bit live, input int packet);
     int order [$];
@@ -2972,7 +2974,7 @@ module tb_seq;
       total += count;
       check(undone == {1'b1, 32'd100}, $sformatf("restores of %h take %0d back to %0d/%b, 100 needed",
                                                  instruments[i], failed_last[i], undone[31:0], undone[32]));
-      if (!live && entries == instruments.size())
+      if (entries == instruments.size())
         check(count == 1, $sformatf("%0d restores of %h, one entry per instrument", count, instruments[i]));
       check_table(instruments[i], {2'd0, 1'b1, 1'b1, live ? next_number[instruments[i]] - 1 : 32'd100},
                   "after the replay");
@@ -2984,7 +2986,8 @@ module tb_seq;
     $display("INFO [%s] %0d writes of %0d instruments, %0d restores", test_name, writes, instruments.size(), total);
   endtask
 
-  // 16 instruments of set 0x93, one of each fold
+  // 16 instruments of filter set 0x93, one of each fold, so two in each
+  // merge set
   task automatic run_fold_sweep(input string name, input int packet);
     int sweep [$];
     for (int fold = 0; fold < 16; fold++) begin
@@ -3268,12 +3271,22 @@ module tb_seq;
                '{32'h2A1B7, 32'h0C4E0, 32'h31D52}, MERGE_LENGTH, 3, 1'b0, 21000);
     run_fold_sweep("rotation through 16 folds of one filter set", 21010);
 
-    // Instruments of one fold evict each other
+    // Three instruments of one fold evict each other
     run_replay("three instruments of one set and one fold in turn", '{32'h00101, 32'h01010, 32'h02323}, 12, 12,
                1'b0, 21020);
     run_replay("three instruments of one fold in turn, then live keys", '{32'h00101, 32'h01010, 32'h02323}, 12,
                12, 1'b1, 21030);
-    run_replay("two instruments of one fold in two sets in turn", '{32'h00101, 32'h1A554}, 12, 12, 1'b0, 21040);
+
+    // Two instruments of one merge set, folds equal or apart in bit 3
+    run_replay("two instruments of one fold in two filter sets in turn", '{32'h00101, 32'h1A554}, 12, 2, 1'b0,
+               21040);
+    run_replay("two instruments of one fold in one filter set in turn", '{32'h00101, 32'h01010}, 12, 2, 1'b0,
+               21050);
+    run_replay("two instruments of one fold in one filter set, then live keys", '{32'h00101, 32'h01010}, 12, 2,
+               1'b1, 21060);
+    run_replay("folds 1 and 9 in one filter set in turn", '{32'h00101, 32'h00909}, 12, 2, 1'b0, 21070);
+    run_merged_rotation("rotation of folds 1, 9 and 2 in filter set 00, 44 writes", 32'h00101, 32'h00909,
+                        32'h00202, '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 21100);
 
     // Writes and restores between two writes of one instrument
     run_between("write of the other line's copy between two writes of x", 1'b0, 32'h00101, 32'h00202, 21501);
