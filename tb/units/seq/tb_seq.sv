@@ -1482,20 +1482,30 @@ module tb_seq;
   endtask
 
 
-  // The same stream with X = 0x2956B and Y = 0x0748A (set 0xFE, folds 13
-  // and 2), and three live packets that continue each instrument's numbers,
-  // as the line delivers them. The first X and Y entries of N+1 find the
-  // undone values and carry the gap flag. Every key of N+1 and later must
-  // get its verdict within 30 clocks, the most that still lets its envelope
-  // leave within 700 ns on an idle link. With beside set, B's copy of N-1
-  // is decoded as a first copy beside A's failed N, because A lost its own
-  // copy. Its 22 writes of other instruments come 12 clocks after each
-  // write of N, so the two contexts' logged writes interleave, and N+1
-  // starts once N-1 has ended on context 1.
-  task automatic run_alternating_live(input string name, input bit beside, input int offsets [$],
-                                      input int packet_base);
-    localparam int X = 32'h2956B;
-    localparam int Y = 32'h0748A;
+  // A round that depends on the controller's frame phase can start
+  // frame_shift clocks after a decode_clk edge that finds the controller in
+  // phase 0, so that a sweep of shifts covers every phase whatever ran
+  // before. A negative shift leaves the round where it falls.
+  int frame_shift = -1;
+
+  task automatic align_to_frame();
+    if (frame_shift < 0) return;
+    do @(posedge decode_clk); while (u_sram.phase != 3'd0);
+    repeat (frame_shift) @(posedge decode_clk);
+  endtask
+
+  // The same stream with X and Y of one filter set, and three live packets
+  // that continue each instrument's numbers, as the line delivers them. The
+  // first X and Y entries of N+1 find the undone values and carry the gap
+  // flag. Every key of N+1 and later must get its verdict within 30 clocks,
+  // the most that still lets its envelope leave within 700 ns on an idle
+  // link. With beside set, B's copy of N-1 is decoded as a first copy
+  // beside A's failed N, because A lost its own copy. Its 22 writes of
+  // other instruments come 12 clocks after each write of N, so the two
+  // contexts' logged writes interleave, and N+1 starts once N-1 has ended
+  // on context 1.
+  task automatic run_alternating_live(input string name, input int x, input int y, input bit beside,
+                                      input int offsets [$], input int packet_base);
     localparam int OTHERS = 32'h31000;
     localparam int LENGTH = ALTERNATE_LENGTH;
     localparam int PACKETS = 3;
@@ -1508,9 +1518,10 @@ module tb_seq;
     begin_test(name);
     worst = 0;
     foreach (offsets[o]) begin
+      align_to_frame();
       schedule_clear();
-      table_set(X, 100, 1'b1, 1'b1, 2'd0);
-      table_set(Y, 100, 1'b1, 1'b1, 2'd0);
+      table_set(x, 100, 1'b1, 1'b1, 2'd0);
+      table_set(y, 100, 1'b1, 1'b1, 2'd0);
       if (beside)
         for (int m = 0; m < LENGTH; m++) table_set(OTHERS + 8 * m, 100, 1'b1, 1'b1, 2'd0);
       packet = packet_base + 16 * o;
@@ -1519,7 +1530,7 @@ module tb_seq;
       drops_before = stat9_count[0];
       unlogged_before = stat8_count[0];
 
-      place_alternating_failed(X, Y, packet, start_slot, end_slot);
+      place_alternating_failed(x, y, packet, start_slot, end_slot);
 
       // N-1, context 1 on line B, one write after each write of N
       prior_serial = entry_serial;
@@ -1542,7 +1553,7 @@ module tb_seq;
       if (beside)
         check(end_slot + offsets[o] - 3 > prior_end,
               $sformatf("offset %0d: N+1 starts after the end of N-1", offsets[o]));
-      place_alternating_live(X, Y, packet, PACKETS, end_slot, end_slot + offsets[o], 101 + LENGTH / 2);
+      place_alternating_live(x, y, packet, PACKETS, end_slot, end_slot + offsets[o], 101 + LENGTH / 2);
       wait_quiet(20000);
       wait_replays(8000);
 
@@ -1580,8 +1591,8 @@ module tb_seq;
                                  offsets[o], p, k, expected, prior, code_of(0, serial + LENGTH * (p - 1) + k),
                                  before_of(0, serial + LENGTH * (p - 1) + k)));
         end
-      check_table(X, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "X after the last packet");
-      check_table(Y, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "Y after the last packet");
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "X after the last packet");
+      check_table(y, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "Y after the last packet");
 
       // Restores of N: one merged entry each, back to the value before N
       sent[0] = 0;
@@ -1592,8 +1603,8 @@ module tb_seq;
         logic [87:0] r;
         int which;
         r = restore_req[0][i];
-        which = (r[21:4] == Y) ? 1 : 0;
-        `CHECK_QUIET(r[21:4] == X || r[21:4] == Y,
+        which = (r[21:4] == y) ? 1 : 0;
+        `CHECK_QUIET(r[21:4] == x || r[21:4] == y,
                      $sformatf("offset %0d: restore of %h, which N did not write", offsets[o], r[21:4]));
         undone[which] = apply_restore(undone[which], {r[87], r[86:55], r[54], r[53:22]});
         sent[which]++;
@@ -3224,10 +3235,11 @@ module tb_seq;
     test_full_set();
     test_set_of_others();
     test_alternating_set();
-    run_alternating_live("live keys after a failed alternating copy (700 ns)", 1'b0,
+    // Set FE, folds 13 and 2
+    run_alternating_live("live keys after a failed alternating copy (700 ns)", 32'h2956B, 32'h0748A, 1'b0,
                          '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000},
                          5000);
-    run_alternating_live("live keys beside a first copy of the other line (700 ns)", 1'b1,
+    run_alternating_live("live keys beside a first copy of the other line (700 ns)", 32'h2956B, 32'h0748A, 1'b1,
                          '{16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000}, 7000);
     test_restore_keeps_subscription();
     test_commands();
@@ -3298,6 +3310,23 @@ module tb_seq;
                        22000 + 16 * between);
     run_lost_write("lost write on line A clears line B's table", 0, 32'h12345, 23000);
     run_lost_write("lost write on line B clears line A's table", 1, 32'h12345, 23100);
+
+    // One filter set and one fold, the pair that a table of one place a fold
+    // loses, with the pair of folds 13 and 2 beside it at every frame phase
+    frame_shift = 0;
+    run_alternating_live("instruments 5 and 65,541 in turn, live keys (700 ns)", 32'h00005, 32'h10005, 1'b0,
+                         '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000},
+                         24000);
+    run_alternating_live("instruments 5 and 65,541 in turn beside a first copy of the other line (700 ns)",
+                         32'h00005, 32'h10005, 1'b1, '{16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000}, 24400);
+    for (int shift = 0; shift < 15; shift++) begin
+      frame_shift = shift;
+      run_alternating_live($sformatf("instruments 5 and 65,541 in turn, live keys (700 ns), frame shift %0d", shift),
+                           32'h00005, 32'h10005, 1'b0, '{1, 2, 3, 4, 6, 12}, 24600 + 100 * shift);
+      run_alternating_live($sformatf("folds 13 and 2 in turn, live keys (700 ns), frame shift %0d", shift),
+                           32'h2956B, 32'h0748A, 1'b0, '{1, 2, 3, 4, 6, 12}, 26100 + 100 * shift);
+    end
+    frame_shift = -1;
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
