@@ -3328,6 +3328,20 @@ module tb_seq;
     end
     frame_shift = -1;
 
+    // Three instruments of merge set 1, folds 1, 9 and 1
+    run_replay("three instruments of merge set 1 in one filter set in turn", '{32'h00101, 32'h00909, 32'h01010},
+               12, 12, 1'b0, 30000);
+    run_replay("three instruments of merge set 1 in three filter sets in turn", '{32'h00101, 32'h1A554, 32'h2C381},
+               12, 12, 1'b0, 30010);
+    run_replay("three instruments of merge set 1 in turn, then live keys", '{32'h00101, 32'h00909, 32'h01010}, 12,
+               12, 1'b1, 30020);
+
+    // Two instruments in each of merge sets 1 and 2
+    run_replay("four instruments over merge sets 1 and 2 in turn, 44 writes",
+               '{32'h00101, 32'h00202, 32'h01010, 32'h00A0A}, MERGE_LENGTH, 4, 1'b0, 30030);
+    run_replay("four instruments over merge sets 1 and 2 in turn, then live keys",
+               '{32'h00101, 32'h00202, 32'h01010, 32'h00A0A}, MERGE_LENGTH, 4, 1'b1, 30040);
+
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
     check(verdicts_refused == 0, $sformatf("verdict FIFO never full when a verdict is written (%0d refused)",
