@@ -3210,6 +3210,156 @@ module tb_seq;
                                     $sformatf("%h written by the full copy", order[m]));
   endtask
 
+  // Copy P on line A writes the instruments of early, 24 clocks apart, then
+  // the burst, a key every 6 clocks, and fails. Copy Q of the packet before,
+  // on line B, has one key that its failed end cuts short, delay clocks
+  // after P's last early entry and just ahead of the burst. Q writes
+  // nothing, so its barrier holds the burst's lookups without a walk and
+  // they leave together. Their verdicts are then taken as fast as the
+  // checker takes them, every third clock after a logged write, where the
+  // controller gives them adjacent read slots. The delays move Q's lookup,
+  // and with it the burst, through the phases of the controller's frame.
+  // Each write after the first of an instrument must merge, so P leaves
+  // one entry per instrument. With live set, packet N+1 on line B starts 4
+  // clocks after P's end with a key of the first early instrument, whose
+  // entry the background sends last, so its walk must follow the links of
+  // the burst's entries.
+  int take_delays [$] = '{8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22};
+
+  task automatic run_consecutive_takes(input string name, input int early [$], input int burst [$],
+                                       input int delays [$], input bit live, input int packet_base);
+    localparam int FASTEST   = 3;
+    localparam int BURST_GAP = 5;
+    localparam int CUT_SHORT = 32'h03100;
+    int written [$];
+    int everything [$];
+    int burst_serial [$];
+    int burst_take [$];
+    int at, key_slot, entry_slot, q_key, q_end, p_end, end_slot, packet, rest_first, drops_before;
+    int unlogged_before, look_first, keys, count, total, fastest_rounds, spacing;
+    bit fastest;
+    logic [31:0] last [0:15];
+    logic [32:0] undone;
+    string spacings;
+    begin_test(name);
+    written = early;
+    foreach (burst[k]) begin
+      bit seen;
+      seen = 1'b0;
+      foreach (written[i]) if (written[i] == burst[k]) seen = 1'b1;
+      if (!seen) written.push_back(burst[k]);
+    end
+    everything = written;
+    everything.push_back(CUT_SHORT);
+    fastest_rounds = 0;
+
+    foreach (delays[o]) begin
+      start_merge_round(everything);
+      packet = packet_base + 4 * o;
+      look_first = look_count[0];
+      rest_first = restores[0];
+      drops_before = stat9_count[0];
+      unlogged_before = stat8_count[0];
+      burst_serial.delete();
+
+      // P, packet N on line A
+      at = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0)) + 2;
+      foreach (early[k]) begin
+        key_slot = place(0, at, 2'd0, 3'd2, key_item(packet, 1'b0, early[k], next_number[early[k]], entry_serial,
+                                                      1'b0));
+        entry_slot = place(0, key_slot + MERGE_GAP, 2'd0, 3'd3,
+                           entry_item(packet, 1'b0, early[k], next_number[early[k]], entry_serial));
+        next_number[early[k]]++;
+        entry_serial++;
+        at = key_slot + MERGE_SPACING;
+      end
+
+      // Q, packet N-1 on line B, cut short
+      q_key = entry_slot + delays[o];
+      void'(place(0, q_key - 3, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+      void'(place(0, q_key, 2'd1, 3'd2, key_item(packet - 1, 1'b1, CUT_SHORT, 100, entry_serial, 1'b1)));
+      entry_serial++;
+      q_end = place(0, q_key + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd2));
+
+      // Burst behind Q's barrier
+      at = q_end + 1;
+      foreach (burst[k]) begin
+        key_slot = place(0, at, 2'd0, 3'd2, key_item(packet, 1'b0, burst[k], next_number[burst[k]], entry_serial,
+                                                      1'b0));
+        entry_slot = place(0, key_slot + BURST_GAP, 2'd0, 3'd3,
+                           entry_item(packet, 1'b0, burst[k], next_number[burst[k]], entry_serial));
+        burst_serial.push_back(entry_serial);
+        next_number[burst[k]]++;
+        entry_serial++;
+        at = entry_slot + 1;
+      end
+      p_end = place(0, at, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+      foreach (written[i]) last[i] = next_number[written[i]] - 1;
+      keys = early.size() + burst.size() + 1;
+
+      placed_inst.delete();
+      placed_number.delete();
+      placed_serial.delete();
+      if (live) begin
+        place_copy(1, packet + 1, written, p_end + 4, MERGE_SPACING, 2'd0, end_slot);
+        keys += written.size();
+      end
+      wait_quiet(20000);
+      wait_replays(8000);
+      check_round_keys(delays[o], drops_before, unlogged_before, look_first, keys);
+
+      // Burst verdicts in consecutive takes
+      burst_take.delete();
+      foreach (burst_serial[k])
+        for (int n = look_first; n < look_count[0]; n++)
+          if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == burst_serial[k]) burst_take.push_back(n);
+      check(burst_take.size() == burst.size(), $sformatf("delay %0d: %0d of %0d burst lookups found", delays[o],
+                                                         burst_take.size(), burst.size()));
+      fastest = burst_take.size() == burst.size();
+      spacings = "";
+      foreach (burst_take[k]) begin
+        check(look_vrd[0][burst_take[k]][3] && look_code[0][burst_take[k]] == 0,
+              $sformatf("delay %0d: burst write %0d delivered and written (code %0d, wrote %b)", delays[o], k,
+                        look_code[0][burst_take[k]], look_vrd[0][burst_take[k]][3]));
+        if (k > 0) begin
+          check(burst_take[k] == burst_take[k - 1] + 1,
+                $sformatf("delay %0d: burst verdicts %0d and %0d taken in turn", delays[o], k - 1, k));
+          spacing = look_vcycle[0][burst_take[k]] - look_vcycle[0][burst_take[k - 1]];
+          spacings = {spacings, $sformatf(" %0d", spacing)};
+          if (spacing != FASTEST) fastest = 1'b0;
+        end
+      end
+      if (fastest) fastest_rounds++;
+
+      // One entry per instrument, restored exactly
+      total = 0;
+      foreach (written[i]) begin
+        undone = undo_of(written[i], rest_first, {1'b1, last[i]}, count);
+        total += count;
+        check(count == 1, $sformatf("delay %0d: %0d restores of %h, one entry expected", delays[o], count,
+                                    written[i]));
+        check(undone == {1'b1, 32'd100}, $sformatf("delay %0d: restores of %h take %0d back to %0d/%b, 100 needed",
+                                                   delays[o], written[i], last[i], undone[31:0], undone[32]));
+        check_table(written[i], {2'd0, 1'b1, 1'b1, live ? next_number[written[i]] - 1 : 32'd100},
+                    "after the replay");
+      end
+      check(restores[0] - rest_first == total, $sformatf("delay %0d: %0d restores, %0d of P's instruments",
+                                                         delays[o], restores[0] - rest_first, total));
+      check_table(CUT_SHORT, {2'd0, 1'b1, 1'b1, 32'd100}, "Q's instrument");
+
+      // Live verdicts on the restored words
+      foreach (placed_inst[i])
+        check(code_of(0, placed_serial[i]) == 1 && before_of(0, placed_serial[i]) == 100,
+              $sformatf("delay %0d: %h:%0d of N+1 delivered with a gap on 100 (code %0d, read %0d)", delays[o],
+                        placed_inst[i], placed_number[i], code_of(0, placed_serial[i]),
+                        before_of(0, placed_serial[i])));
+      $display("INFO [%s] delay %0d: burst takes%s clocks apart, %0d restores", test_name, delays[o], spacings,
+               restores[0] - rest_first);
+    end
+    check(fastest_rounds > 0, $sformatf("burst verdicts %0d clocks apart in %0d of %0d rounds", FASTEST,
+                                        fastest_rounds, delays.size()));
+  endtask
+
   // ==========================================================================
   // Sequence
   // ==========================================================================
@@ -3341,6 +3491,22 @@ module tb_seq;
                '{32'h00101, 32'h00202, 32'h01010, 32'h00A0A}, MERGE_LENGTH, 4, 1'b0, 30030);
     run_replay("four instruments over merge sets 1 and 2 in turn, then live keys",
                '{32'h00101, 32'h00202, 32'h01010, 32'h00A0A}, MERGE_LENGTH, 4, 1'b1, 30040);
+
+    // Writes of one merge set in consecutive verdict takes
+    run_consecutive_takes("two writes of x in consecutive takes", '{32'h00202}, '{32'h00101, 32'h00101},
+                          take_delays, 1'b0, 30100);
+    run_consecutive_takes("two writes of x in consecutive takes, then live keys", '{32'h00202},
+                          '{32'h00101, 32'h00101}, take_delays, 1'b1, 30200);
+    run_consecutive_takes("y held, then two writes of x in consecutive takes", '{32'h00202, 32'h00909},
+                          '{32'h00101, 32'h00101}, take_delays, 1'b0, 30300);
+    run_consecutive_takes("x, y and x in consecutive takes", '{32'h00202}, '{32'h00101, 32'h00909, 32'h00101},
+                          take_delays, 1'b0, 30400);
+    run_consecutive_takes("x, y and x in consecutive takes, then live keys", '{32'h00202},
+                          '{32'h00101, 32'h00909, 32'h00101}, take_delays, 1'b1, 30500);
+    run_consecutive_takes("y held, then x, z and x in consecutive takes", '{32'h00202, 32'h00909},
+                          '{32'h00101, 32'h01010, 32'h00101}, take_delays, 1'b0, 30600);
+    run_consecutive_takes("y held, then x, z and x in consecutive takes, then live keys", '{32'h00202, 32'h00909},
+                          '{32'h00101, 32'h01010, 32'h00101}, take_delays, 1'b1, 30700);
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
