@@ -3098,6 +3098,67 @@ module tb_seq;
     $display("INFO [%s] %0d restores of x, %0d in all", test_name, count, restores[0] - rest_first);
   endtask
 
+  // Copy P on line A writes y, x, x and y of one merge set, y first, and
+  // fails. Copy Q of the packet before, on line B, writes x:102 between P's
+  // two writes of x and passes, so P's x:103 cannot merge. That new entry
+  // takes x's own way, although y's is the older, because a way must hold
+  // the newest entry of its instrument. y keeps its way and its second
+  // write merges, and undoing P leaves Q's 102.
+  task automatic run_rewrite(input string name, input int x, input int y, input int packet);
+    int start_slot, key_slot, entry_slot, rest_first, q_serial, p_serial, count;
+    int order [0:3];
+    int number [0:3] = '{101, 101, 103, 102};
+    logic [32:0] undone;
+    begin_test(name);
+    order = '{y, x, x, y};
+    start_merge_round('{x, y});
+    rest_first = restores[0];
+
+    // P, packet N on line A
+    p_serial = entry_serial;
+    start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+    for (int k = 0; k < 4; k++) begin
+      key_slot = place(0, start_slot + 1 + MERGE_SPACING * k, 2'd0, 3'd2,
+                       key_item(packet, 1'b0, order[k], number[k], entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + MERGE_GAP, 2'd0, 3'd3,
+                         entry_item(packet, 1'b0, order[k], number[k], entry_serial));
+      entry_serial++;
+    end
+    void'(place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1)));
+
+    // Q, packet N-1 on line B
+    q_serial = entry_serial;
+    void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+    key_slot = place(0, start_slot + 1 + MERGE_SPACING + 6, 2'd1, 3'd2,
+                     key_item(packet - 1, 1'b1, x, 102, entry_serial, 1'b0));
+    entry_slot = place(0, key_slot + MERGE_GAP, 2'd1, 3'd3, entry_item(packet - 1, 1'b1, x, 102, entry_serial));
+    entry_serial++;
+    void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd0)));
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    check(code_of(0, q_serial) == 0 && before_of(0, q_serial) == 101,
+          $sformatf("Q's x:102 delivered on P's 101 (code %0d, read %0d)", code_of(0, q_serial),
+                    before_of(0, q_serial)));
+    check(code_of(0, p_serial + 2) == 0 && before_of(0, p_serial + 2) == 102,
+          $sformatf("P's x:103 delivered on Q's 102 (code %0d, read %0d)", code_of(0, p_serial + 2),
+                    before_of(0, p_serial + 2)));
+    check(code_of(0, p_serial + 3) == 0 && before_of(0, p_serial + 3) == 101,
+          $sformatf("P's y:102 delivered on 101 (code %0d, read %0d)", code_of(0, p_serial + 3),
+                    before_of(0, p_serial + 3)));
+
+    undone = undo_of(x, rest_first, {1'b1, 32'd103}, count);
+    check(count == 2, $sformatf("%0d restores of x, two entries on either side of Q's write", count));
+    check(undone == {1'b1, 32'd102}, $sformatf("restores of x take 103 to %0d/%b, Q's 102 needed", undone[31:0],
+                                               undone[32]));
+    check_table(x, {2'd0, 1'b1, 1'b1, 32'd102}, "x keeps Q's write");
+    undone = undo_of(y, rest_first, {1'b1, 32'd102}, count);
+    check(count == 1, $sformatf("%0d restores of y, one entry", count));
+    check(undone == {1'b1, 32'd100}, $sformatf("restores of y take 102 to %0d/%b, 100 needed", undone[31:0],
+                                               undone[32]));
+    check_table(y, {2'd0, 1'b1, 1'b1, 32'd100}, "y undone");
+  endtask
+
   // Line A carries x in packet P0, w of another fold in the next between
   // packets and x again in the last, which fails. Each packet ends before
   // the next starts, so with the lowest free slot taken they share one
@@ -3453,6 +3514,11 @@ module tb_seq;
     // Writes and restores between two writes of one instrument
     run_between("write of the other line's copy between two writes of x", 1'b0, 32'h00101, 32'h00202, 21501);
     run_between("restore of the other line's copy between two writes of x", 1'b1, 32'h00101, 32'h00202, 21511);
+
+    // A new entry of x takes x's own way before the older one
+    run_rewrite("rewrite of x after the other line's write keeps y's way, folds 1 and 9", 32'h00101, 32'h00909,
+                21521);
+    run_rewrite("rewrite of x after the other line's write keeps y's way, one fold", 32'h00101, 32'h01010, 21531);
 
     // Starts and lost writes
     for (int between = 0; between < 4; between++)
