@@ -3271,8 +3271,8 @@ module tb_seq;
                                     $sformatf("%h written by the full copy", order[m]));
   endtask
 
-  // Copy P on line A writes the instruments of early, 24 clocks apart, then
-  // the burst, a key every 6 clocks, and fails. Copy Q of the packet before,
+  // Copy P on line A writes the instruments of early in order, 24 clocks
+  // apart, then the burst, a key every 6 clocks, and fails. Copy Q of the packet before,
   // on line B, has one key that its failed end cuts short, delay clocks
   // after P's last early entry and just ahead of the burst. Q writes
   // nothing, so its barrier holds the burst's lookups without a walk and
@@ -3303,12 +3303,13 @@ module tb_seq;
     logic [32:0] undone;
     string spacings;
     begin_test(name);
-    written = early;
-    foreach (burst[k]) begin
+    foreach (early[k]) everything.push_back(early[k]);
+    foreach (burst[k]) everything.push_back(burst[k]);
+    foreach (everything[k]) begin
       bit seen;
       seen = 1'b0;
-      foreach (written[i]) if (written[i] == burst[k]) seen = 1'b1;
-      if (!seen) written.push_back(burst[k]);
+      foreach (written[i]) if (written[i] == everything[k]) seen = 1'b1;
+      if (!seen) written.push_back(everything[k]);
     end
     everything = written;
     everything.push_back(CUT_SHORT);
@@ -3573,6 +3574,8 @@ module tb_seq;
                           '{32'h00101, 32'h01010, 32'h00101}, take_delays, 1'b0, 30600);
     run_consecutive_takes("y held, then x, z and x in consecutive takes, then live keys", '{32'h00202, 32'h00909},
                           '{32'h00101, 32'h01010, 32'h00101}, take_delays, 1'b1, 30700);
+    run_consecutive_takes("x merged after y, then z and x in consecutive takes", '{32'h00202, 32'h00101, 32'h00909,
+                          32'h00101}, '{32'h01010, 32'h00101}, take_delays, 1'b0, 30800);
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
