@@ -3272,11 +3272,11 @@ module tb_seq;
   endtask
 
   // Copy P on line A writes the instruments of early in order, 24 clocks
-  // apart, then the burst, a key every 6 clocks, and fails. Copy Q of the packet before,
-  // on line B, has one key that its failed end cuts short, delay clocks
-  // after P's last early entry and just ahead of the burst. Q writes
-  // nothing, so its barrier holds the burst's lookups without a walk and
-  // they leave together. Their verdicts are then taken as fast as the
+  // apart, then the burst, a key every 6 clocks, and fails. Copy Q of the
+  // packet before, on line B, has one key that its failed end cuts short,
+  // delay clocks after P's last early entry and just ahead of the burst. Q
+  // writes nothing, so its barrier holds the burst's lookups without a walk
+  // and they leave together. Their verdicts are then taken as fast as the
   // checker takes them, every third clock after a logged write, where the
   // controller gives them adjacent read slots. The delays move Q's lookup,
   // and with it the burst, through the phases of the controller's frame.
@@ -3528,8 +3528,8 @@ module tb_seq;
     run_lost_write("lost write on line A clears line B's table", 0, 32'h12345, 23000);
     run_lost_write("lost write on line B clears line A's table", 1, 32'h12345, 23100);
 
-    // One filter set and one fold, the pair that a table of one place a fold
-    // loses, with the pair of folds 13 and 2 beside it at every frame phase
+    // One filter set and one fold, a pair that one place per fold cannot
+    // hold, and the pair of folds 13 and 2 beside it at every frame phase
     frame_shift = 0;
     run_alternating_live("instruments 5 and 65,541 in turn, live keys (700 ns)", 32'h00005, 32'h10005, 1'b0,
                          '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000},
