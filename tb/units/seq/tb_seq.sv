@@ -1483,20 +1483,30 @@ module tb_seq;
   endtask
 
 
-  // The same stream with X = 0x2956B and Y = 0x0748A (set 0xFE, folds 13
-  // and 2), and three live packets that continue each instrument's numbers,
-  // as the line delivers them. The first X and Y entries of N+1 find the
-  // undone values and carry the gap flag. Every key of N+1 and later must
-  // get its verdict within 30 clocks, the most that still lets its envelope
-  // leave within 700 ns on an idle link. With beside set, B's copy of N-1
-  // is decoded as a first copy beside A's failed N, because A lost its own
-  // copy. Its 22 writes of other instruments come 12 clocks after each
-  // write of N, so the two contexts' logged writes interleave, and N+1
-  // starts once N-1 has ended on context 1.
-  task automatic run_alternating_live(input string name, input bit beside, input int offsets [$],
-                                      input int packet_base);
-    localparam int X = 32'h2956B;
-    localparam int Y = 32'h0748A;
+  // A round that depends on the controller's frame phase can start
+  // frame_shift clocks after a decode_clk edge that finds the controller in
+  // phase 0, so that a sweep of shifts covers every phase whatever ran
+  // before. A negative shift leaves the round where it falls.
+  int frame_shift = -1;
+
+  task automatic align_to_frame();
+    if (frame_shift < 0) return;
+    do @(posedge decode_clk); while (u_sram.phase != 3'd0);
+    repeat (frame_shift) @(posedge decode_clk);
+  endtask
+
+  // The same stream with X and Y of one filter set, and three live packets
+  // that continue each instrument's numbers, as the line delivers them. The
+  // first X and Y entries of N+1 find the undone values and carry the gap
+  // flag. Every key of N+1 and later must get its verdict within 30 clocks,
+  // the most that still lets its envelope leave within 700 ns on an idle
+  // link. With beside set, B's copy of N-1 is decoded as a first copy
+  // beside A's failed N, because A lost its own copy. Its 22 writes of
+  // other instruments come 12 clocks after each write of N, so the two
+  // contexts' logged writes interleave, and N+1 starts once N-1 has ended
+  // on context 1.
+  task automatic run_alternating_live(input string name, input int x, input int y, input bit beside,
+                                      input int offsets [$], input int packet_base);
     localparam int OTHERS = 32'h31000;
     localparam int LENGTH = ALTERNATE_LENGTH;
     localparam int PACKETS = 3;
@@ -1509,9 +1519,10 @@ module tb_seq;
     begin_test(name);
     worst = 0;
     foreach (offsets[o]) begin
+      align_to_frame();
       schedule_clear();
-      table_set(X, 100, 1'b1, 1'b1, 2'd0);
-      table_set(Y, 100, 1'b1, 1'b1, 2'd0);
+      table_set(x, 100, 1'b1, 1'b1, 2'd0);
+      table_set(y, 100, 1'b1, 1'b1, 2'd0);
       if (beside)
         for (int m = 0; m < LENGTH; m++) table_set(OTHERS + 8 * m, 100, 1'b1, 1'b1, 2'd0);
       packet = packet_base + 16 * o;
@@ -1520,7 +1531,7 @@ module tb_seq;
       drops_before = stat9_count[0];
       unlogged_before = stat8_count[0];
 
-      place_alternating_failed(X, Y, packet, start_slot, end_slot);
+      place_alternating_failed(x, y, packet, start_slot, end_slot);
 
       // N-1, context 1 on line B, one write after each write of N
       prior_serial = entry_serial;
@@ -1543,7 +1554,7 @@ module tb_seq;
       if (beside)
         check(end_slot + offsets[o] - 3 > prior_end,
               $sformatf("offset %0d: N+1 starts after the end of N-1", offsets[o]));
-      place_alternating_live(X, Y, packet, PACKETS, end_slot, end_slot + offsets[o], 101 + LENGTH / 2);
+      place_alternating_live(x, y, packet, PACKETS, end_slot, end_slot + offsets[o], 101 + LENGTH / 2);
       wait_quiet(20000);
       wait_replays(8000);
 
@@ -1581,8 +1592,8 @@ module tb_seq;
                                  offsets[o], p, k, expected, prior, code_of(0, serial + LENGTH * (p - 1) + k),
                                  before_of(0, serial + LENGTH * (p - 1) + k)));
         end
-      check_table(X, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "X after the last packet");
-      check_table(Y, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "Y after the last packet");
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "X after the last packet");
+      check_table(y, {2'd0, 1'b1, 1'b1, 32'(100 + (LENGTH / 2) * (PACKETS + 1))}, "Y after the last packet");
 
       // Restores of N: one merged entry each, back to the value before N
       sent[0] = 0;
@@ -1593,8 +1604,8 @@ module tb_seq;
         logic [87:0] r;
         int which;
         r = restore_req[0][i];
-        which = (r[21:4] == Y) ? 1 : 0;
-        `CHECK_QUIET(r[21:4] == X || r[21:4] == Y,
+        which = (r[21:4] == y) ? 1 : 0;
+        `CHECK_QUIET(r[21:4] == x || r[21:4] == y,
                      $sformatf("offset %0d: restore of %h, which N did not write", offsets[o], r[21:4]));
         undone[which] = apply_restore(undone[which], {r[87], r[86:55], r[54], r[53:22]});
         sent[which]++;
@@ -2966,6 +2977,656 @@ module tb_seq;
   endtask
 
   // ==========================================================================
+  // Merge table
+  // ==========================================================================
+  localparam int MERGE_LENGTH  = 44;
+  localparam int MERGE_SPACING = 24;
+  localparam int MERGE_GAP     = 18;
+
+  logic [31:0] next_number [0:ENTRIES-1];
+  int          placed_inst   [$];
+  int          placed_number [$];
+  int          placed_serial [$];
+
+  function automatic int fold_of(input int instrument);
+    return (instrument ^ (instrument >> 4)) & 15;
+  endfunction
+
+  function automatic int set_of(input int instrument);
+    return (instrument ^ (instrument >> 8)) & 255;
+  endfunction
+
+  // Instruments at 100, seen and subscribed, each next write numbered 101
+  task automatic start_merge_round(input int instruments [$]);
+    schedule_clear();
+    foreach (instruments[i]) begin
+      table_set(instruments[i], 100, 1'b1, 1'b1, 2'd0);
+      next_number[instruments[i]] = 101;
+    end
+    placed_inst.delete();
+    placed_number.delete();
+    placed_serial.delete();
+  endtask
+
+  // One first copy on channel 0 that writes the instruments of order in
+  // turn, each with the next number of its instrument. The start goes three
+  // clocks ahead of the first key, each entry 18 clocks after its key.
+  task automatic place_copy(input int ctx, input int packet, input int order [$], input int first_key,
+                            input int spacing, input [1:0] status, output int end_slot);
+    int key_slot, entry_slot;
+    bit line;
+    line = ctx == 1;
+    entry_slot = first_key;
+    void'(place(0, first_key - 3, ctx[1:0], 3'd1, start_item(packet, line)));
+    foreach (order[k]) begin
+      key_slot = place(0, first_key + spacing * k, ctx[1:0], 3'd2,
+                       key_item(packet, line, order[k], next_number[order[k]], entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + MERGE_GAP, ctx[1:0], 3'd3,
+                         entry_item(packet, line, order[k], next_number[order[k]], entry_serial));
+      placed_inst.push_back(order[k]);
+      placed_number.push_back(next_number[order[k]]);
+      placed_serial.push_back(entry_serial);
+      next_number[order[k]]++;
+      entry_serial++;
+    end
+    end_slot = place(0, entry_slot + 1, ctx[1:0], 3'd4, end_item(packet, line, status));
+  endtask
+
+  // A failed copy of 44 entries on line A writes x, y and z in turn, three
+  // instruments of one filter set with three folds. Three first copies of
+  // the next packets follow on line B at wire rate with the same rotation,
+  // their first key offset clocks after the failed end. Offset 0 places no
+  // live packet. The merge table leaves one entry per instrument, so every
+  // lookup after the failure walks three entries of its set.
+  //
+  // The bound of 31 clocks (330.7 ns) is the 25 clocks of an instrument
+  // written once and alone in its set, one for each of the two entries of
+  // other folds, three for the background's turn after a walk and one for a
+  // restore register still full. The same terms give the alternating pair
+  // of two folds its 30.
+  task automatic run_merged_rotation(input string name, input int x, input int y, input int z, input int offsets [$],
+                                     input int packet_base);
+    localparam int PACKETS = 3;
+    localparam int VERDICT_BOUND = 31;
+    int rotation [$];
+    int order [$];
+    int look_first, rest_first, drops_before, unlogged_before, end_slot, packet, first_key;
+    int round_worst, worst, which;
+    int count [0:2];
+    int first_k [0:2];
+    logic [31:0] failed_last [0:2];
+    logic [31:0] prior [0:2];
+    logic [32:0] undone;
+    begin_test(name);
+    rotation = '{x, y, z};
+    check(set_of(x) == set_of(y) && set_of(x) == set_of(z) && fold_of(x) != fold_of(y) &&
+          fold_of(x) != fold_of(z) && fold_of(y) != fold_of(z),
+          $sformatf("%h, %h and %h share filter set %h with three folds", x, y, z, set_of(x)));
+    for (int k = 0; k < MERGE_LENGTH; k++) order.push_back(rotation[k % 3]);
+    worst = 0;
+    foreach (offsets[o]) begin
+      start_merge_round(rotation);
+      packet = packet_base + 8 * o;
+      look_first = look_count[0];
+      rest_first = restores[0];
+      drops_before = stat9_count[0];
+      unlogged_before = stat8_count[0];
+
+      place_copy(0, packet, order, 5, MERGE_SPACING, 2'd1, end_slot);
+      for (int w = 0; w < 3; w++) failed_last[w] = next_number[rotation[w]] - 1;
+
+      // Next packets on line B
+      placed_inst.delete();
+      placed_number.delete();
+      placed_serial.delete();
+      first_key = end_slot + offsets[o];
+      if (offsets[o] > 0)
+        for (int p = 1; p <= PACKETS; p++) begin
+          place_copy(1, packet + p, order, first_key, MERGE_SPACING, 2'd0, end_slot);
+          first_key = end_slot + 5;
+        end
+      wait_quiet(40000);
+      wait_replays(8000);
+
+      // Keys and latency
+      check_round_keys(offsets[o], drops_before, unlogged_before, look_first,
+                       MERGE_LENGTH * (offsets[o] > 0 ? PACKETS + 1 : 1));
+      round_worst = 0;
+      for (int w = 0; w < 3; w++) first_k[w] = -1;
+      for (int n = look_first; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_packet[0][look_key[0][n]] > packet) begin
+          int k;
+          k = look_vcycle[0][n] - key_cycle[0][look_key[0][n]];
+          if (k > round_worst) round_worst = k;
+          for (int w = 0; w < 3; w++)
+            if (first_k[w] < 0 && look_req[0][n][21:4] == rotation[w][17:0]) first_k[w] = k;
+        end
+      if (round_worst > worst) worst = round_worst;
+      check(round_worst <= VERDICT_BOUND,
+            $sformatf("offset %0d: every lookup after the failure to verdict within %0d clocks, worst %0d",
+                      offsets[o], VERDICT_BOUND, round_worst));
+
+      // Verdicts on the restored words
+      for (int w = 0; w < 3; w++) prior[w] = 100;
+      foreach (placed_inst[i]) begin
+        int expected;
+        which = 0;
+        for (int w = 0; w < 3; w++) if (placed_inst[i] == rotation[w]) which = w;
+        expected = (placed_number[i] == prior[which] + 1) ? 0 : 1;
+        `CHECK_QUIET(code_of(0, placed_serial[i]) == expected && before_of(0, placed_serial[i]) == prior[which],
+                     $sformatf("offset %0d: %h:%0d verdict %0d on %0d (code %0d, read %0d)", offsets[o],
+                               placed_inst[i], placed_number[i], expected, prior[which],
+                               code_of(0, placed_serial[i]), before_of(0, placed_serial[i])));
+        prior[which] = placed_number[i];
+      end
+
+      // One entry per instrument, restored exactly
+      for (int w = 0; w < 3; w++) begin
+        undone = undo_of(rotation[w], rest_first, {1'b1, failed_last[w]}, count[w]);
+        check(count[w] == 1, $sformatf("offset %0d: %0d restores of %h, one entry per instrument", offsets[o],
+                                       count[w], rotation[w]));
+        check(undone == {1'b1, 32'd100},
+              $sformatf("offset %0d: restores of %h take %0d back to %0d/%b, 100 needed", offsets[o], rotation[w],
+                        failed_last[w], undone[31:0], undone[32]));
+        check_table(rotation[w], {2'd0, 1'b1, 1'b1, prior[w]}, "after the replay and the live packets");
+      end
+      check(restores[0] - rest_first == count[0] + count[1] + count[2],
+            $sformatf("offset %0d: %0d restores, %0d of the failed copy's instruments", offsets[o],
+                      restores[0] - rest_first, count[0] + count[1] + count[2]));
+      $display("INFO [%s] offset %0d: worst key to verdict %0d, first x, y, z %0d, %0d, %0d, restores %0d, %0d, %0d",
+               test_name, offsets[o], round_worst, first_k[0], first_k[1], first_k[2], count[0], count[1], count[2]);
+    end
+    $display("INFO [%s] worst key to verdict after the failure %0d clocks", test_name, worst);
+  endtask
+
+  // A failed copy writes the instruments in turn and is replayed with no
+  // lookup behind it, or with one live packet of one key per instrument.
+  // Without lookups every log entry leaves as a restore of its own, so the
+  // restores count the entries that the merge table left. With lookups a
+  // walk joins older entries into a composite, so only one entry per
+  // instrument can still be told from the restores.
+  task automatic run_replay(input string name, input int instruments [$], input int writes, input int entries,
+                            input bit live, input int packet);
+    int order [$];
+    int look_first, rest_first, drops_before, unlogged_before, end_slot, count, total;
+    logic [31:0] failed_last [0:15];
+    logic [32:0] undone;
+    begin_test(name);
+    start_merge_round(instruments);
+    for (int k = 0; k < writes; k++) order.push_back(instruments[k % instruments.size()]);
+    look_first = look_count[0];
+    rest_first = restores[0];
+    drops_before = stat9_count[0];
+    unlogged_before = stat8_count[0];
+
+    place_copy(0, packet, order, 5, MERGE_SPACING, 2'd1, end_slot);
+    foreach (instruments[i]) failed_last[i] = next_number[instruments[i]] - 1;
+    placed_inst.delete();
+    placed_number.delete();
+    placed_serial.delete();
+    if (live) place_copy(1, packet + 1, instruments, end_slot + 20, MERGE_SPACING, 2'd0, end_slot);
+    wait_quiet(20000);
+    wait_replays(8000);
+
+    check(stat9_count[0] == drops_before, $sformatf("no key dropped, statistic 9 pulsed %0d times",
+                                                    stat9_count[0] - drops_before));
+    check(stat8_count[0] == unlogged_before, $sformatf("every write logged, statistic 8 pulsed %0d times",
+                                                       stat8_count[0] - unlogged_before));
+    check(look_count[0] - look_first == writes + placed_inst.size(),
+          $sformatf("%0d lookups for %0d keys", look_count[0] - look_first, writes + placed_inst.size()));
+
+    // Live verdicts on the restored words
+    foreach (placed_inst[i])
+      check(code_of(0, placed_serial[i]) == (placed_number[i] == 101 ? 0 : 1) &&
+            before_of(0, placed_serial[i]) == 100,
+            $sformatf("%h:%0d of the next packet delivered on 100 (code %0d, read %0d)", placed_inst[i],
+                      placed_number[i], code_of(0, placed_serial[i]), before_of(0, placed_serial[i])));
+
+    // Restores against the one-by-one undo
+    total = 0;
+    foreach (instruments[i]) begin
+      undone = undo_of(instruments[i], rest_first, {1'b1, failed_last[i]}, count);
+      total += count;
+      check(undone == {1'b1, 32'd100}, $sformatf("restores of %h take %0d back to %0d/%b, 100 needed",
+                                                 instruments[i], failed_last[i], undone[31:0], undone[32]));
+      if (entries == instruments.size())
+        check(count == 1, $sformatf("%0d restores of %h, one entry per instrument", count, instruments[i]));
+      check_table(instruments[i], {2'd0, 1'b1, 1'b1, live ? next_number[instruments[i]] - 1 : 32'd100},
+                  "after the replay");
+    end
+    check(restores[0] - rest_first == total, $sformatf("%0d restores, %0d of the failed copy's instruments",
+                                                       restores[0] - rest_first, total));
+    if (!live)
+      check(total == entries, $sformatf("%0d restores for %0d writes, %0d entries expected", total, writes, entries));
+    $display("INFO [%s] %0d writes of %0d instruments, %0d restores", test_name, writes, instruments.size(), total);
+  endtask
+
+  // 16 instruments of filter set 0x93, one of each fold, so two in each
+  // merge set
+  task automatic run_fold_sweep(input string name, input int packet);
+    int sweep [$];
+    for (int fold = 0; fold < 16; fold++) begin
+      int high, low;
+      high = (3 * fold + 1) % 16;
+      low = 16 * high + (high ^ fold);
+      sweep.push_back(((fold % 4) << 16) | ((low ^ 32'h93) << 8) | low);
+    end
+    foreach (sweep[i])
+      check(set_of(sweep[i]) == 32'h93 && fold_of(sweep[i]) == i,
+            $sformatf("%h is in set 93 with fold %0d", sweep[i], i));
+    run_replay(name, sweep, MERGE_LENGTH, 16, 1'b0, packet);
+  endtask
+
+  // Copy P on line A writes x and y in turn, 8 writes, and fails. Copy Q
+  // of the packet before, on line B, writes x:102 once, its key 6 clocks
+  // after P's x:101. When Q passes, P's writes of x on either side of it
+  // stay two entries, and undoing P leaves Q's 102. When Q fails, its
+  // restore takes x back to 101 before P's next lookup of x, so P's next
+  // write may merge again, and undoing P must reach 100.
+  task automatic run_between(input string name, input bit q_fails, input int x, input int y, input int packet);
+    localparam int LENGTH = 8;
+    int start_slot, key_slot, entry_slot, end_slot, rest_first, p_serial, q_serial, count, others, x_second;
+    int q_restore;
+    int pair [$];
+    int x_numbers [0:3] = '{101, 103, 104, 105};
+    logic [32:0] undone;
+    begin_test(name);
+    pair = '{x, y};
+    start_merge_round(pair);
+    rest_first = restores[0];
+
+    // P, packet N on line A
+    p_serial = entry_serial;
+    start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+    for (int k = 0; k < LENGTH; k++) begin
+      logic [31:0] number;
+      number = (k % 2 == 0) ? x_numbers[k / 2] : 101 + k / 2;
+      key_slot = place(0, start_slot + 1 + MERGE_SPACING * k, 2'd0, 3'd2,
+                       key_item(packet, 1'b0, pair[k % 2], number, entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + MERGE_GAP, 2'd0, 3'd3,
+                         entry_item(packet, 1'b0, pair[k % 2], number, entry_serial));
+      entry_serial++;
+    end
+    end_slot = place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+
+    // Q, packet N-1 on line B
+    q_serial = entry_serial;
+    void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+    key_slot = place(0, start_slot + 7, 2'd1, 3'd2, key_item(packet - 1, 1'b1, x, 102, entry_serial, 1'b0));
+    entry_slot = place(0, key_slot + MERGE_GAP, 2'd1, 3'd3, entry_item(packet - 1, 1'b1, x, 102, entry_serial));
+    entry_serial++;
+    void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, q_fails ? 2'd1 : 2'd0)));
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    // Q's write between P's first two writes of x
+    check(code_of(0, q_serial) == 0 && before_of(0, q_serial) == 101,
+          $sformatf("Q's x:102 delivered on P's 101 (code %0d, read %0d)", code_of(0, q_serial),
+                    before_of(0, q_serial)));
+    x_second = p_serial + 2;
+    if (q_fails) begin
+      q_restore = -1;
+      for (int i = rest_first; i < restores[0] && i < MAXL; i++)
+        if (restore_req[0][i][21:4] == x[17:0] && restore_req[0][i][86:55] == 102 && q_restore < 0)
+          q_restore = restore_cycle[0][i];
+      for (int n = 0; n < look_count[0]; n++)
+        if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == x_second)
+          check(q_restore >= 0 && q_restore < look_rcycle[0][n],
+                $sformatf("Q's restore of x (clock %0d) sent before P's lookup of x:103 (clock %0d)", q_restore,
+                          look_rcycle[0][n]));
+      check(code_of(0, x_second) == 1 && before_of(0, x_second) == 101,
+            $sformatf("P's x:103 delivered with a gap on 101 after Q's restore (code %0d, read %0d)",
+                      code_of(0, x_second), before_of(0, x_second)));
+    end else
+      check(code_of(0, x_second) == 0 && before_of(0, x_second) == 102,
+            $sformatf("P's x:103 delivered on Q's 102 (code %0d, read %0d)", code_of(0, x_second),
+                      before_of(0, x_second)));
+
+    // P's restores against the one-by-one undo
+    undone = undo_of(x, rest_first, {1'b1, 32'd105}, count);
+    if (q_fails) begin
+      check(undone == {1'b1, 32'd100}, $sformatf("restores of x take 105 to %0d/%b, 100 needed", undone[31:0],
+                                                 undone[32]));
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'd100}, "x after both undos");
+    end else begin
+      check(count == 2, $sformatf("%0d restores of x, two entries on either side of Q's write", count));
+      check(undone == {1'b1, 32'd102}, $sformatf("restores of x take 105 to %0d/%b, Q's 102 needed", undone[31:0],
+                                                 undone[32]));
+      check_table(x, {2'd0, 1'b1, 1'b1, 32'd102}, "x keeps Q's write");
+    end
+    undone = undo_of(y, rest_first, {1'b1, 32'd104}, others);
+    check(others == 1, $sformatf("%0d restores of y, one entry", others));
+    check(undone == {1'b1, 32'd100}, $sformatf("restores of y take 104 to %0d/%b, 100 needed", undone[31:0],
+                                               undone[32]));
+    check_table(y, {2'd0, 1'b1, 1'b1, 32'd100}, "y undone");
+    $display("INFO [%s] %0d restores of x, %0d in all", test_name, count, restores[0] - rest_first);
+  endtask
+
+  // Copy P on line A writes y, x, x and y of one merge set, y first, and
+  // fails. Copy Q of the packet before, on line B, writes x:102 between P's
+  // two writes of x and passes, so P's x:103 cannot merge. That new entry
+  // takes x's own way, although y's is the older, because a way must hold
+  // the newest entry of its instrument. y keeps its way and its second
+  // write merges, and undoing P leaves Q's 102.
+  task automatic run_rewrite(input string name, input int x, input int y, input int packet);
+    int start_slot, key_slot, entry_slot, rest_first, q_serial, p_serial, count;
+    int order [0:3];
+    int number [0:3] = '{101, 101, 103, 102};
+    logic [32:0] undone;
+    begin_test(name);
+    order = '{y, x, x, y};
+    start_merge_round('{x, y});
+    rest_first = restores[0];
+
+    // P, packet N on line A
+    p_serial = entry_serial;
+    start_slot = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0));
+    for (int k = 0; k < 4; k++) begin
+      key_slot = place(0, start_slot + 1 + MERGE_SPACING * k, 2'd0, 3'd2,
+                       key_item(packet, 1'b0, order[k], number[k], entry_serial, 1'b0));
+      entry_slot = place(0, key_slot + MERGE_GAP, 2'd0, 3'd3,
+                         entry_item(packet, 1'b0, order[k], number[k], entry_serial));
+      entry_serial++;
+    end
+    void'(place(0, entry_slot + 1, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1)));
+
+    // Q, packet N-1 on line B
+    q_serial = entry_serial;
+    void'(place(0, start_slot + 2, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+    key_slot = place(0, start_slot + 1 + MERGE_SPACING + 6, 2'd1, 3'd2,
+                     key_item(packet - 1, 1'b1, x, 102, entry_serial, 1'b0));
+    entry_slot = place(0, key_slot + MERGE_GAP, 2'd1, 3'd3, entry_item(packet - 1, 1'b1, x, 102, entry_serial));
+    entry_serial++;
+    void'(place(0, entry_slot + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd0)));
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    check(code_of(0, q_serial) == 0 && before_of(0, q_serial) == 101,
+          $sformatf("Q's x:102 delivered on P's 101 (code %0d, read %0d)", code_of(0, q_serial),
+                    before_of(0, q_serial)));
+    check(code_of(0, p_serial + 2) == 0 && before_of(0, p_serial + 2) == 102,
+          $sformatf("P's x:103 delivered on Q's 102 (code %0d, read %0d)", code_of(0, p_serial + 2),
+                    before_of(0, p_serial + 2)));
+    check(code_of(0, p_serial + 3) == 0 && before_of(0, p_serial + 3) == 101,
+          $sformatf("P's y:102 delivered on 101 (code %0d, read %0d)", code_of(0, p_serial + 3),
+                    before_of(0, p_serial + 3)));
+
+    undone = undo_of(x, rest_first, {1'b1, 32'd103}, count);
+    check(count == 2, $sformatf("%0d restores of x, two entries on either side of Q's write", count));
+    check(undone == {1'b1, 32'd102}, $sformatf("restores of x take 103 to %0d/%b, Q's 102 needed", undone[31:0],
+                                               undone[32]));
+    check_table(x, {2'd0, 1'b1, 1'b1, 32'd102}, "x keeps Q's write");
+    undone = undo_of(y, rest_first, {1'b1, 32'd102}, count);
+    check(count == 1, $sformatf("%0d restores of y, one entry", count));
+    check(undone == {1'b1, 32'd100}, $sformatf("restores of y take 102 to %0d/%b, 100 needed", undone[31:0],
+                                               undone[32]));
+    check_table(y, {2'd0, 1'b1, 1'b1, 32'd100}, "y undone");
+  endtask
+
+  // Line A carries x in packet P0, w of another fold in the next between
+  // packets and x again in the last, which fails. Each packet ends before
+  // the next starts, so with the lowest free slot taken they share one
+  // slot. The failing write of x must not merge into P0's entry, so its
+  // undo leaves P0's 101. Copy Q on line B starts first, stays open and
+  // writes v before and after the last start. A start clears only its own
+  // context's table, so Q's writes of v still merge into one entry.
+  task automatic run_start_clears(input string name, input int between, input int packet);
+    localparam int X = 32'h0A1C3;
+    localparam int W = 32'h0B2D4;
+    localparam int V = 32'h1C3E5;
+    int rest_first, at, last_start, end_slot, count;
+    logic [32:0] undone;
+    begin_test(name);
+    start_merge_round('{X, W, V});
+    rest_first = restores[0];
+
+    // Q's first v, then the packets of line A
+    void'(place(0, 4, 2'd1, 3'd1, start_item(packet + 8, 1'b1)));
+    void'(place(0, 6, 2'd1, 3'd2, key_item(packet + 8, 1'b1, V, 101, entry_serial, 1'b0)));
+    void'(place(0, 6 + MERGE_GAP, 2'd1, 3'd3, entry_item(packet + 8, 1'b1, V, 101, entry_serial)));
+    entry_serial++;
+    at = 40;
+    place_copy(0, packet, '{X}, at, MERGE_SPACING, 2'd0, end_slot);
+    for (int p = 1; p <= between; p++) begin
+      at = end_slot + 40;
+      place_copy(0, packet + p, '{W}, at, MERGE_SPACING, 2'd0, end_slot);
+    end
+    last_start = end_slot + 40;
+    place_copy(0, packet + between + 1, '{X}, last_start, MERGE_SPACING, 2'd1, end_slot);
+
+    // Q's second v after the last start, then Q fails
+    at = place(0, last_start + 30, 2'd1, 3'd2, key_item(packet + 8, 1'b1, V, 102, entry_serial, 1'b0));
+    at = place(0, at + MERGE_GAP, 2'd1, 3'd3, entry_item(packet + 8, 1'b1, V, 102, entry_serial));
+    entry_serial++;
+    void'(place(0, at + 1, 2'd1, 3'd4, end_item(packet + 8, 1'b1, 2'd1)));
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    undone = undo_of(X, rest_first, {1'b1, 32'd102}, count);
+    check(count == 1 && undone == {1'b1, 32'd101},
+          $sformatf("%0d restores of x take 102 to %0d/%b, one from 102 to P0's 101 needed", count, undone[31:0],
+                    undone[32]));
+    check_table(X, {2'd0, 1'b1, 1'b1, 32'd101}, "x keeps P0's write");
+    undone = undo_of(V, rest_first, {1'b1, 32'd102}, count);
+    check(count == 1 && undone == {1'b1, 32'd100},
+          $sformatf("%0d restores of v take 102 to %0d/%b, one from 102 to 100 needed", count, undone[31:0],
+                    undone[32]));
+    check_table(V, {2'd0, 1'b1, 1'b1, 32'd100}, "v undone");
+    check_table(W, {2'd0, 1'b1, 1'b1, 32'(100 + between)}, "w written by the packets that passed");
+    check(restores[0] - rest_first == 2, $sformatf("%0d restores, one of x and one of v expected",
+                                                   restores[0] - rest_first));
+  endtask
+
+  // First and last clock in which channel 0 lost a write
+  int unlogged_first = -1;
+  int unlogged_last = -1;
+  always @(posedge decode_clk)
+    if (!check_decode_rst && check_stat[0][8]) begin
+      if (unlogged_first < 0) unlogged_first = decode_cycle;
+      unlogged_last = decode_cycle;
+    end
+
+  // A copy of 66 instruments on one line fills its slot's 64 entries and
+  // loses its last two writes. The copy on the other line writes x before
+  // the first lost write and again after the second, and fails. The lost
+  // write clears both tables, so x keeps two entries.
+  task automatic run_lost_write(input string name, input int full_ctx, input int x, input int packet);
+    localparam int FULL_LENGTH = 66;
+    localparam int FULL_SPACING = 24;
+    localparam int FULL_FIRST = 20;
+    int order [$];
+    int lost_at, end_slot, rest_first, unlogged_before, count, x_first, other, first_write, second_write;
+    logic [32:0] undone;
+    begin_test(name);
+    for (int m = 0; m < FULL_LENGTH; m++) order.push_back(32'h38000 + 5 * m);
+    start_merge_round(order);
+    table_set(x, 100, 1'b1, 1'b1, 2'd0);
+    next_number[x] = 101;
+    rest_first = restores[0];
+    unlogged_before = stat8_count[0];
+    other = 1 - full_ctx;
+    unlogged_first = -1;
+    unlogged_last = -1;
+
+    place_copy(full_ctx, packet, order, FULL_FIRST, FULL_SPACING, 2'd0, end_slot);
+    lost_at = FULL_FIRST + FULL_SPACING * 64;
+    x_first = entry_serial;
+    place_copy(other, packet + 1, '{x, x}, lost_at - 100, 160, 2'd1, end_slot);
+    wait_quiet(8000);
+    wait_replays(8000);
+
+    check(stat8_count[0] - unlogged_before == 2, $sformatf("two writes beyond 64 entries lost, statistic 8 pulsed %0d times",
+                                                           stat8_count[0] - unlogged_before));
+    first_write = -1;
+    second_write = -1;
+    for (int n = 0; n < look_count[0]; n++)
+      if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == x_first) first_write = look_vcycle[0][n];
+      else if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == x_first + 1) second_write = look_vcycle[0][n];
+    check(first_write >= 0 && first_write < unlogged_first && unlogged_last < second_write,
+          $sformatf("writes of x at clocks %0d and %0d, lost writes from %0d to %0d", first_write, second_write,
+                    unlogged_first, unlogged_last));
+    undone = undo_of(x, rest_first, {1'b1, 32'd102}, count);
+    check(count == 2, $sformatf("%0d restores of x, two entries on either side of the lost write", count));
+    check(undone == {1'b1, 32'd100}, $sformatf("restores of x take 102 to %0d/%b, 100 needed", undone[31:0],
+                                               undone[32]));
+    check_table(x, {2'd0, 1'b1, 1'b1, 32'd100}, "x undone");
+    check(restores[0] - rest_first == 2, $sformatf("%0d restores, only x's expected", restores[0] - rest_first));
+    foreach (order[m]) `CHECK_QUIET(sram_mem[order[m]] == {2'd0, 1'b1, 1'b1, 32'd101},
+                                    $sformatf("%h written by the full copy", order[m]));
+  endtask
+
+  // Copy P on line A writes the instruments of early in order, 24 clocks
+  // apart, then the burst, a key every 6 clocks, and fails. Copy Q of the
+  // packet before, on line B, has one key that its failed end cuts short,
+  // delay clocks after P's last early entry and just ahead of the burst. Q
+  // writes nothing, so its barrier holds the burst's lookups without a walk
+  // and they leave together. Their verdicts are then taken as fast as the
+  // checker takes them, every third clock after a logged write, where the
+  // controller gives them adjacent read slots. The delays move Q's lookup,
+  // and with it the burst, through the phases of the controller's frame.
+  // Each write after the first of an instrument must merge, so P leaves
+  // one entry per instrument. With live set, packet N+1 on line B starts 4
+  // clocks after P's end with a key of the first early instrument, whose
+  // entry the background sends last, so its walk must follow the links of
+  // the burst's entries.
+  int take_delays [$] = '{8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18, 19, 20, 21, 22};
+
+  task automatic run_consecutive_takes(input string name, input int early [$], input int burst [$],
+                                       input int delays [$], input bit live, input int packet_base);
+    localparam int FASTEST   = 3;
+    localparam int BURST_GAP = 5;
+    localparam int CUT_SHORT = 32'h03100;
+    int written [$];
+    int everything [$];
+    int burst_serial [$];
+    int burst_take [$];
+    int at, key_slot, entry_slot, q_key, q_end, p_end, end_slot, packet, rest_first, drops_before;
+    int unlogged_before, look_first, keys, count, total, fastest_rounds, spacing;
+    bit fastest;
+    logic [31:0] last [0:15];
+    logic [32:0] undone;
+    string spacings;
+    begin_test(name);
+    foreach (early[k]) everything.push_back(early[k]);
+    foreach (burst[k]) everything.push_back(burst[k]);
+    foreach (everything[k]) begin
+      bit seen;
+      seen = 1'b0;
+      foreach (written[i]) if (written[i] == everything[k]) seen = 1'b1;
+      if (!seen) written.push_back(everything[k]);
+    end
+    everything = written;
+    everything.push_back(CUT_SHORT);
+    fastest_rounds = 0;
+
+    foreach (delays[o]) begin
+      start_merge_round(everything);
+      packet = packet_base + 4 * o;
+      look_first = look_count[0];
+      rest_first = restores[0];
+      drops_before = stat9_count[0];
+      unlogged_before = stat8_count[0];
+      burst_serial.delete();
+
+      // P, packet N on line A
+      at = place(0, 4, 2'd0, 3'd1, start_item(packet, 1'b0)) + 2;
+      foreach (early[k]) begin
+        key_slot = place(0, at, 2'd0, 3'd2, key_item(packet, 1'b0, early[k], next_number[early[k]], entry_serial,
+                                                      1'b0));
+        entry_slot = place(0, key_slot + MERGE_GAP, 2'd0, 3'd3,
+                           entry_item(packet, 1'b0, early[k], next_number[early[k]], entry_serial));
+        next_number[early[k]]++;
+        entry_serial++;
+        at = key_slot + MERGE_SPACING;
+      end
+
+      // Q, packet N-1 on line B, cut short
+      q_key = entry_slot + delays[o];
+      void'(place(0, q_key - 3, 2'd1, 3'd1, start_item(packet - 1, 1'b1)));
+      void'(place(0, q_key, 2'd1, 3'd2, key_item(packet - 1, 1'b1, CUT_SHORT, 100, entry_serial, 1'b1)));
+      entry_serial++;
+      q_end = place(0, q_key + 1, 2'd1, 3'd4, end_item(packet - 1, 1'b1, 2'd2));
+
+      // Burst behind Q's barrier
+      at = q_end + 1;
+      foreach (burst[k]) begin
+        key_slot = place(0, at, 2'd0, 3'd2, key_item(packet, 1'b0, burst[k], next_number[burst[k]], entry_serial,
+                                                      1'b0));
+        entry_slot = place(0, key_slot + BURST_GAP, 2'd0, 3'd3,
+                           entry_item(packet, 1'b0, burst[k], next_number[burst[k]], entry_serial));
+        burst_serial.push_back(entry_serial);
+        next_number[burst[k]]++;
+        entry_serial++;
+        at = entry_slot + 1;
+      end
+      p_end = place(0, at, 2'd0, 3'd4, end_item(packet, 1'b0, 2'd1));
+      foreach (written[i]) last[i] = next_number[written[i]] - 1;
+      keys = early.size() + burst.size() + 1;
+
+      placed_inst.delete();
+      placed_number.delete();
+      placed_serial.delete();
+      if (live) begin
+        place_copy(1, packet + 1, written, p_end + 4, MERGE_SPACING, 2'd0, end_slot);
+        keys += written.size();
+      end
+      wait_quiet(20000);
+      wait_replays(8000);
+      check_round_keys(delays[o], drops_before, unlogged_before, look_first, keys);
+
+      // Burst verdicts in consecutive takes
+      burst_take.delete();
+      foreach (burst_serial[k])
+        for (int n = look_first; n < look_count[0]; n++)
+          if (look_key[0][n] >= 0 && key_serial[0][look_key[0][n]] == burst_serial[k]) burst_take.push_back(n);
+      check(burst_take.size() == burst.size(), $sformatf("delay %0d: %0d of %0d burst lookups found", delays[o],
+                                                         burst_take.size(), burst.size()));
+      fastest = burst_take.size() == burst.size();
+      spacings = "";
+      foreach (burst_take[k]) begin
+        check(look_vrd[0][burst_take[k]][3] && look_code[0][burst_take[k]] == 0,
+              $sformatf("delay %0d: burst write %0d delivered and written (code %0d, wrote %b)", delays[o], k,
+                        look_code[0][burst_take[k]], look_vrd[0][burst_take[k]][3]));
+        if (k > 0) begin
+          check(burst_take[k] == burst_take[k - 1] + 1,
+                $sformatf("delay %0d: burst verdicts %0d and %0d taken in turn", delays[o], k - 1, k));
+          spacing = look_vcycle[0][burst_take[k]] - look_vcycle[0][burst_take[k - 1]];
+          spacings = {spacings, $sformatf(" %0d", spacing)};
+          if (spacing != FASTEST) fastest = 1'b0;
+        end
+      end
+      if (fastest) fastest_rounds++;
+
+      // One entry per instrument, restored exactly
+      total = 0;
+      foreach (written[i]) begin
+        undone = undo_of(written[i], rest_first, {1'b1, last[i]}, count);
+        total += count;
+        check(count == 1, $sformatf("delay %0d: %0d restores of %h, one entry expected", delays[o], count,
+                                    written[i]));
+        check(undone == {1'b1, 32'd100}, $sformatf("delay %0d: restores of %h take %0d back to %0d/%b, 100 needed",
+                                                   delays[o], written[i], last[i], undone[31:0], undone[32]));
+        check_table(written[i], {2'd0, 1'b1, 1'b1, live ? next_number[written[i]] - 1 : 32'd100},
+                    "after the replay");
+      end
+      check(restores[0] - rest_first == total, $sformatf("delay %0d: %0d restores, %0d of P's instruments",
+                                                         delays[o], restores[0] - rest_first, total));
+      check_table(CUT_SHORT, {2'd0, 1'b1, 1'b1, 32'd100}, "Q's instrument");
+
+      // Live verdicts on the restored words
+      foreach (placed_inst[i])
+        check(code_of(0, placed_serial[i]) == 1 && before_of(0, placed_serial[i]) == 100,
+              $sformatf("delay %0d: %h:%0d of N+1 delivered with a gap on 100 (code %0d, read %0d)", delays[o],
+                        placed_inst[i], placed_number[i], code_of(0, placed_serial[i]),
+                        before_of(0, placed_serial[i])));
+      $display("INFO [%s] delay %0d: burst takes%s clocks apart, %0d restores", test_name, delays[o], spacings,
+               restores[0] - rest_first);
+    end
+    check(fastest_rounds > 0, $sformatf("burst verdicts %0d clocks apart in %0d of %0d rounds", FASTEST,
+                                        fastest_rounds, delays.size()));
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -2990,10 +3651,11 @@ module tb_seq;
     test_full_set();
     test_set_of_others();
     test_alternating_set();
-    run_alternating_live("live keys after a failed alternating copy (700 ns)", 1'b0,
+    // Set FE, folds 13 and 2
+    run_alternating_live("live keys after a failed alternating copy (700 ns)", 32'h2956B, 32'h0748A, 1'b0,
                          '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000},
                          5000);
-    run_alternating_live("live keys beside a first copy of the other line (700 ns)", 1'b1,
+    run_alternating_live("live keys beside a first copy of the other line (700 ns)", 32'h2956B, 32'h0748A, 1'b1,
                          '{16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000}, 7000);
     test_restore_keeps_subscription();
     test_commands();
@@ -3025,6 +3687,103 @@ module tb_seq;
     reset_all();
     test_credits_in_flight();
     test_owed_returns();
+    reset_all();
+
+    // Rotations that the merge table leaves at one entry per instrument
+    run_merged_rotation("rotation of three folds in filter set 00, 44 writes", 32'h00101, 32'h00202, 32'h00303,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20000);
+    run_merged_rotation("rotation of three folds in filter set FE, 44 writes", 32'h2956B, 32'h0748A, 32'h101FF,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20100);
+    run_merged_rotation("rotation of three folds in filter set 5A, 44 writes", 32'h13B61, 32'h2346E, 32'h33369,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20200);
+    run_merged_rotation("rotation of three folds in filter set 3C, 44 writes", 32'h3E5D9, 32'h0063A, 32'h24579,
+                        '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 20300);
+    run_replay("rotation through filter sets 16, 24 and 4F with folds 12, 14 and 7",
+               '{32'h2A1B7, 32'h0C4E0, 32'h31D52}, MERGE_LENGTH, 3, 1'b0, 21000);
+    run_fold_sweep("rotation through 16 folds of one filter set", 21010);
+
+    // Three instruments of one fold evict each other
+    run_replay("three instruments of one set and one fold in turn", '{32'h00101, 32'h01010, 32'h02323}, 12, 12,
+               1'b0, 21020);
+    run_replay("three instruments of one fold in turn, then live keys", '{32'h00101, 32'h01010, 32'h02323}, 12,
+               12, 1'b1, 21030);
+
+    // Two instruments of one merge set, folds equal or apart in bit 3
+    run_replay("two instruments of one fold in two filter sets in turn", '{32'h00101, 32'h1A554}, 12, 2, 1'b0,
+               21040);
+    run_replay("two instruments of one fold in one filter set in turn", '{32'h00101, 32'h01010}, 12, 2, 1'b0,
+               21050);
+    run_replay("two instruments of one fold in one filter set, then live keys", '{32'h00101, 32'h01010}, 12, 2,
+               1'b1, 21060);
+    run_replay("folds 1 and 9 in one filter set in turn", '{32'h00101, 32'h00909}, 12, 2, 1'b0, 21070);
+    run_merged_rotation("rotation of folds 1, 9 and 2 in filter set 00, 44 writes", 32'h00101, 32'h00909,
+                        32'h00202, '{0, 1, 4, 12, 20, 40, 80, 160, 400}, 21100);
+
+    // Writes and restores between two writes of one instrument
+    run_between("write of the other line's copy between two writes of x", 1'b0, 32'h00101, 32'h00202, 21501);
+    run_between("restore of the other line's copy between two writes of x", 1'b1, 32'h00101, 32'h00202, 21511);
+
+    // A new entry of x takes x's own way before the older one
+    run_rewrite("rewrite of x after the other line's write keeps y's way, folds 1 and 9", 32'h00101, 32'h00909,
+                21521);
+    run_rewrite("rewrite of x after the other line's write keeps y's way, one fold", 32'h00101, 32'h01010, 21531);
+
+    // Starts and lost writes
+    for (int between = 0; between < 4; between++)
+      run_start_clears($sformatf("start clears its own table, %0d packets between", between), between,
+                       22000 + 16 * between);
+    run_lost_write("lost write on line A clears line B's table", 0, 32'h12345, 23000);
+    run_lost_write("lost write on line B clears line A's table", 1, 32'h12345, 23100);
+
+    // One filter set and one fold, a pair that one place per fold cannot
+    // hold, and the pair of folds 13 and 2 beside it at every frame phase
+    frame_shift = 0;
+    run_alternating_live("instruments 5 and 65,541 in turn, live keys (700 ns)", 32'h00005, 32'h10005, 1'b0,
+                         '{1, 2, 3, 4, 5, 6, 8, 10, 12, 14, 16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000},
+                         24000);
+    run_alternating_live("instruments 5 and 65,541 in turn beside a first copy of the other line (700 ns)",
+                         32'h00005, 32'h10005, 1'b1, '{16, 18, 20, 24, 32, 48, 64, 100, 200, 400, 1000}, 24400);
+    for (int shift = 0; shift < 15; shift++) begin
+      frame_shift = shift;
+      run_alternating_live($sformatf("instruments 5 and 65,541 in turn, live keys (700 ns), frame shift %0d", shift),
+                           32'h00005, 32'h10005, 1'b0, '{1, 2, 3, 4, 6, 12}, 24600 + 100 * shift);
+      run_alternating_live($sformatf("folds 13 and 2 in turn, live keys (700 ns), frame shift %0d", shift),
+                           32'h2956B, 32'h0748A, 1'b0, '{1, 2, 3, 4, 6, 12}, 26100 + 100 * shift);
+    end
+    frame_shift = -1;
+
+    // Three instruments of merge set 1, folds 1, 9 and 1
+    run_replay("three instruments of merge set 1 in one filter set in turn", '{32'h00101, 32'h00909, 32'h01010},
+               12, 12, 1'b0, 30000);
+    run_replay("three instruments of merge set 1 in three filter sets in turn", '{32'h00101, 32'h1A554, 32'h2C381},
+               12, 12, 1'b0, 30010);
+    run_replay("three instruments of merge set 1 in turn, then live keys", '{32'h00101, 32'h00909, 32'h01010}, 12,
+               12, 1'b1, 30020);
+
+    // Two instruments in each of merge sets 1 and 2
+    run_replay("four instruments over merge sets 1 and 2 in turn, 44 writes",
+               '{32'h00101, 32'h00202, 32'h01010, 32'h00A0A}, MERGE_LENGTH, 4, 1'b0, 30030);
+    run_replay("four instruments over merge sets 1 and 2 in turn, then live keys",
+               '{32'h00101, 32'h00202, 32'h01010, 32'h00A0A}, MERGE_LENGTH, 4, 1'b1, 30040);
+
+    // Writes of one merge set in consecutive verdict takes
+    run_consecutive_takes("two writes of x in consecutive takes", '{32'h00202}, '{32'h00101, 32'h00101},
+                          take_delays, 1'b0, 30100);
+    run_consecutive_takes("two writes of x in consecutive takes, then live keys", '{32'h00202},
+                          '{32'h00101, 32'h00101}, take_delays, 1'b1, 30200);
+    run_consecutive_takes("y held, then two writes of x in consecutive takes", '{32'h00202, 32'h00909},
+                          '{32'h00101, 32'h00101}, take_delays, 1'b0, 30300);
+    run_consecutive_takes("x, y and x in consecutive takes", '{32'h00202}, '{32'h00101, 32'h00909, 32'h00101},
+                          take_delays, 1'b0, 30400);
+    run_consecutive_takes("x, y and x in consecutive takes, then live keys", '{32'h00202},
+                          '{32'h00101, 32'h00909, 32'h00101}, take_delays, 1'b1, 30500);
+    run_consecutive_takes("y held, then x, z and x in consecutive takes", '{32'h00202, 32'h00909},
+                          '{32'h00101, 32'h01010, 32'h00101}, take_delays, 1'b0, 30600);
+    run_consecutive_takes("y held, then x, z and x in consecutive takes, then live keys", '{32'h00202, 32'h00909},
+                          '{32'h00101, 32'h01010, 32'h00101}, take_delays, 1'b1, 30700);
+    run_consecutive_takes("x merged after y, then z and x in consecutive takes", '{32'h00202, 32'h00101, 32'h00909,
+                          32'h00101}, '{32'h01010, 32'h00101}, take_delays, 1'b0, 30800);
+
 
     begin_test("end");
     check(bus_errors == 0, $sformatf("SRAM write data and bus enable on time (%0d errors)", bus_errors));
