@@ -861,8 +861,10 @@ module ring_manager (
                 entry_lanes <= desc_mask & event_open;
                 event_lost  <= (desc_mask & event_open) == 16'd0 || event_full;
             end
-            event_alone <= (head_is_data & slot & ~backlog) == 16'd0 && (head_wait_bus & ~backlog) == 16'd0
-                        && events_held == 16'd0 && (winner & ~backlog) == 16'd0 && !retire_pending;
+            event_alone <= (head_is_data & slot & ~backlog & ~parked) == 16'd0
+                        && (head_wait_bus & ~backlog & ~parked) == 16'd0
+                        && events_held == 16'd0 && ((winner & ~backlog) == 16'd0 || winner_second)
+                        && !retire_pending;
             if (event_split) begin
                 entry_count <= ones(entry_lanes);
                 event_skip  <= event_lost ? desc_lanes : desc_lanes & ~entry_lanes;
@@ -1108,8 +1110,8 @@ module ring_manager (
             event_lanes_held     <= event_lanes;
             candidate_held       <= candidate;
             candidate_held_valid <= candidate_valid;
-            live_clear           <= (head_is_data & slot & ~backlog) == 16'd0
-                                 && (head_wait_bus & nonempty & ~backlog) == 16'd0;
+            live_clear           <= (head_is_data & slot & ~backlog & ~parked) == 16'd0
+                                 && (head_wait_bus & nonempty & ~backlog & ~parked) == 16'd0;
             event_waiting        <= candidate_held_valid && event_lanes_held != 16'd0;
             event_ready          <= live_clear && candidate_held_valid && event_lanes_held != 16'd0;
             event_ready_lanes    <= event_lanes_held;
@@ -1194,9 +1196,9 @@ module ring_manager (
     // A position may take a ready lane's last slot in the clock its
     // readiness is registered. The event then waits a clock rather than
     // leave it out.
-    // An event goes ahead of the data of backlogged lanes.
+    // An event goes ahead of the data of backlogged and parked lanes.
     wire         winner_fresh  = (winner & ~backlog) != 16'd0;
-    wire         event_first_now = event_due || (event_ready && !winner_fresh);
+    wire         event_first_now = event_due || (event_ready && (!winner_fresh || winner_second));
     wire         propose_event = propose_ok && (!retire_pending || count_from_retire) && !unfold_full
                               && (event_ready_lanes & ~slot) == 16'd0 && event_first_now;
     // A parked winner is proposed only while no frame is read or offered,
