@@ -56,6 +56,7 @@ module ring_manager (
     localparam READ_LATENCY   = 5;
     localparam CREDIT_MAX     = 63;
     localparam PARK_GAP       = 14;
+    localparam PARK_LIMIT     = 47;
     localparam TRACKERS       = 3;
 
     localparam S_IDLE  = 2'd0;
@@ -194,6 +195,7 @@ module ring_manager (
     reg  [15:0] desc_lanes;
     reg  [1:0]  desc_source;
     reg  [15:0] pending_lanes;
+    reg  [15:0] pending_live;
 
     wire        event_alloc;
     wire [4:0]  event_slot;
@@ -258,6 +260,10 @@ module ring_manager (
     wire [LANES*6-1:0]  event_read_bus;
     wire [LANES*4-1:0]  unfold_bus;
     wire [LANES-1:0]    parked;
+    reg                 park_promote;
+
+    // Parked lanes stay out of the live tier unless promoted
+    wire [LANES-1:0]    parked_aside = parked & ~{LANES{park_promote}};
 
     reg  [15:0] flush_onehot;
     wire [15:0] room_rewrite = {16{room_write}} & (16'd1 << room_write_lane);
@@ -801,6 +807,7 @@ module ring_manager (
             desc_lanes     <= 16'd0;
             desc_source    <= 2'd0;
             pending_lanes  <= 16'd0;
+            pending_live   <= 16'd0;
             entry_lanes    <= 16'd0;
             place_lanes    <= 16'd0;
             place_slot     <= 5'd0;
@@ -861,8 +868,8 @@ module ring_manager (
                 entry_lanes <= desc_mask & event_open;
                 event_lost  <= (desc_mask & event_open) == 16'd0 || event_full;
             end
-            event_alone <= (head_is_data & slot & ~backlog & ~parked) == 16'd0
-                        && (head_wait_bus & ~backlog & ~parked) == 16'd0
+            event_alone <= (head_is_data & slot & ~backlog & ~parked_aside) == 16'd0
+                        && (head_wait_bus & ~backlog & ~parked_aside) == 16'd0
                         && events_held == 16'd0 && ((winner & ~backlog) == 16'd0 || winner_second)
                         && !retire_pending;
             if (event_split) begin
@@ -881,9 +888,11 @@ module ring_manager (
                 event_none    <= desc_mask == 16'd0;
                 event_sorted  <= 1'b0;
                 pending_lanes <= desc_class[1] ? 16'd0 : 16'd1 << desc_lane;
+                pending_live  <= desc_class != 2'd0 ? 16'd0 : 16'd1 << desc_lane;
             end else if (desc_done) begin
                 desc_held     <= 1'b0;
                 pending_lanes <= 16'd0;
+                pending_live  <= 16'd0;
             end
 
             event_placed   <= event_go && !event_none;
@@ -947,11 +956,11 @@ module ring_manager (
 
     // Backlogged and parked lanes compete only when no other lane is live.
     // A lane is live while it has host room, is not backlogged or parked and
-    // has a data head, a successor on its way or a data descriptor being
-    // queued.
-    wire [15:0] eligible_fresh = eligible & ~backlog & ~parked;
-    wire [15:0] live_heads     = (head_is_data | (data_busy & head_wait_bus) | pending_lanes)
-                               & slot & ~backlog & ~parked;
+    // has a data head, a successor on its way or a live data descriptor
+    // being queued.
+    wire [15:0] eligible_fresh = eligible & ~backlog & ~parked_aside;
+    wire [15:0] live_heads     = (head_is_data | (data_busy & head_wait_bus) | pending_live)
+                               & slot & ~backlog & ~parked_aside;
     reg  [15:0] contest;
     reg         contest_second;
     reg         fresh_any;
@@ -960,11 +969,12 @@ module ring_manager (
     // live after a backlogged or parked lane has won. Such a proposal, from
     // a contest in which no lane was live, is withdrawn at its commit if a
     // lane was live in its proposal clock. The test is registered with the
-    // proposal to keep it off the commit, so it also counts a data
+    // proposal to keep it off the commit, so it also counts a live data
     // descriptor in its take clock and one being handled for a lane without
-    // room, because either can make its lane live in the next.
-    wire        data_take = desc_valid && desc_ready && !desc_class[1];
-    wire        live_now  = live_heads != 16'd0 || (pending_lanes & ~backlog) != 16'd0 || data_take;
+    // room, because either can make its lane live in the next. A reissued
+    // descriptor never makes a lane live, so it leaves the proposal alone.
+    wire        data_take = desc_valid && desc_ready && desc_class == 2'd0;
+    wire        live_now  = live_heads != 16'd0 || (pending_live & ~backlog) != 16'd0 || data_take;
 
     // A new head clears its row (it is the newest) and sets its column, and
     // so does a live word that ends a lane's parking. A successor rewrites
@@ -1110,8 +1120,8 @@ module ring_manager (
             event_lanes_held     <= event_lanes;
             candidate_held       <= candidate;
             candidate_held_valid <= candidate_valid;
-            live_clear           <= (head_is_data & slot & ~backlog & ~parked) == 16'd0
-                                 && (head_wait_bus & nonempty & ~backlog & ~parked) == 16'd0;
+            live_clear           <= (head_is_data & slot & ~backlog & ~parked_aside) == 16'd0
+                                 && (head_wait_bus & nonempty & ~backlog & ~parked_aside) == 16'd0;
             event_waiting        <= candidate_held_valid && event_lanes_held != 16'd0;
             event_ready          <= live_clear && candidate_held_valid && event_lanes_held != 16'd0;
             event_ready_lanes    <= event_lanes_held;
@@ -1209,6 +1219,31 @@ module ring_manager (
     // descriptor that a parked frame can go ahead of.
     reg  [3:0]   park_wait;
     wire         park_hold     = winner_second && winner_fresh && !(state == S_IDLE && park_wait == 4'd0);
+
+    // Parked lanes that see no frame of theirs start for PARK_LIMIT clocks
+    // are promoted into the live tier until one of them starts a frame, so
+    // live traffic without gaps cannot hold the reissues for good.
+    reg  [5:0]   park_starve;
+    reg          parked_start;
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            parked_start <= 1'b0;
+            park_starve  <= 6'd0;
+            park_promote <= 1'b0;
+        end else begin
+            parked_start <= act_data && (pick_onehot & parked) != 16'd0;
+            if (parked == 16'd0 || parked_start) begin
+                park_starve  <= 6'd0;
+                park_promote <= 1'b0;
+            end else if (park_starve == PARK_LIMIT[5:0]) begin
+                park_promote <= 1'b1;
+            end else begin
+                park_starve  <= park_starve + 6'd1;
+            end
+        end
+    end
+
     wire         propose_data  = propose_ok && !event_first_now && winner != 16'd0 && !unfold_full
                               && !park_hold;
     wire [10:0]  commit_word   = proposal_event ? proposal_event_word : commit_head;
