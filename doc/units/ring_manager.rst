@@ -219,9 +219,9 @@ Clock Step
 ===== ====================================================================
 
 The idle path applies when no other lane that is neither backlogged nor
-parked is eligible, no event is overdue, no frame is being prepared, and a
-live word (class 0) enters an empty lane with host room that no reader
-position is being applied to. A reissued word never takes it (6.4). The
+parked is eligible (a promoted parked lane counts, 6.4), no event is
+overdue, no frame is being prepared, and a live word (class 0) enters an
+empty lane with host room that no reader position is being applied to. A reissued word never takes it (6.4). The
 speculative read is made whenever a data descriptor is taken while no frame
 is being read or offered, and is used if its word is sent on the idle path.
 Otherwise the frame starts its own read two clocks after the decision, and
@@ -422,7 +422,9 @@ A lane's head is data when its first data word's epoch equals its
 when the lane holds an event ahead of every data word. A lane is eligible
 when its head is data and it has host room. A lane is live when it has host
 room, is neither backlogged nor parked and has a data head, a successor on
-its way or a data descriptor being handled. The set of contending lanes is
+its way or a live data descriptor (class 0) being handled. A reissued
+descriptor never makes its lane live, because its word either parks the lane
+or joins a lane that is live already. The set of contending lanes is
 registered every clock and the winner among them in the next. A frame is
 proposed in one clock from the registered winner and event choice, recording
 whether its lanes are usable now, and committed in the next.
@@ -465,15 +467,16 @@ no lane stops being usable between proposal and commit.
    is not sent even in a clock in which the live lane is not eligible.
    Otherwise the oldest head among the eligible backlogged and parked lanes
    is sent.
-3. If no lane that is not backlogged has a data head with host room or a
-   successor on its way, and no such lane is the winner, an event is sent
-   ahead of any backlog, for every lane whose head is that event and which
-   has host room. The event is the one at the head of the lowest such lane.
+3. If no lane that is neither backlogged nor parked has a data head with
+   host room or a successor on its way, and no such lane is the winner, an
+   event is sent ahead of any backlog and any parked reissue, for every lane
+   whose head is that event and which has host room. The event is the one at
+   the head of the lowest such lane.
 
 A parked lane is proposed only while no frame is being read or offered and
 14 clocks or more after the last take of any frame. A frame taken in clock
 ``t`` has its header on the link by ``t + 15`` at the latest (link
-datasheet 4.4). A data descriptor taken in the proposal clock ``P``
+datasheet 4.4). A live data descriptor taken in the proposal clock ``P``
 withdraws the proposal (below), so the first live descriptor that the
 parked frame can go ahead of is taken in ``P + 1``. With ``t + 15 <= P +
 1`` every frame taken earlier has started by then, and the parked frame is
@@ -484,14 +487,64 @@ M frames/s), because the commit follows the proposal by a clock, the offer
 comes seven clocks after the commit and the next proposal 14 clocks after
 the take.
 
+Live traffic that never leaves the link idle for 22 clocks would hold the
+parked lanes for good, so they are promoted after a fixed wait. A count
+runs while any lane is parked and restarts two clocks after every start of
+a parked lane's frame, whichever tier it came from. When the count reaches
+47 (``PARK_LIMIT``), the parked lanes are promoted in the next clock. A
+promoted lane is treated as live: it contends in the first tier by the age
+of its head, passes no gate, and counts as live for the event rules and for
+the withdrawal of backlog proposals. The promotion ends with the start of
+the first parked lane's frame, so it yields one frame, the oldest parked
+head's unless its lane is not eligible at that moment. The steps from one
+parked start to the next promoted start are listed in the following table.
+
+========== =============================================================
+Clock      Step
+========== =============================================================
+``s``      parked frame starts
+``s + 2``  count restarts at 0
+``s + 49`` count at 47
+``s + 50`` parked lanes promoted
+``s + 51`` contest registered with the promoted lanes
+``s + 52`` winner registered, frame proposed
+``s + 53`` commit
+``s + 54`` promoted frame starts
+========== =============================================================
+
+While frames are offered back to back a proposal is made only in the clock
+after an offer, which adds up to 8 clocks. The next parked frame under any
+load therefore starts 54 to 62 clocks (360.0 to 413.3 ns) after the
+previous one, plus 9 clocks for each live head older than the parked head
+and each event sent first. That is one reissued envelope per 413.3 ns or
+better for the card (2.42 M entries/s), at least one reissue per round
+trip of a single token on an idle link (335 to 414 ns, specification 8.4).
+
+A promoted frame goes ahead of a live envelope only at its age turn, as a
+live frame older than the envelope. Two reissued frames from the gate or a
+promotion start at least 54 clocks apart, because a gate frame restarts the
+count as well, and a promoted frame taken before a gate proposal has its
+header out before the first live descriptor that the gate frame can go
+ahead of. A live envelope that meets 700 ns with the upstream time of 298.0
+ns (specification 10.2) has its last bit within 60 clocks of its take and
+its header within 48. A frame ahead of it starts at least 13 clocks before
+its own header and 9 clocks before the envelope's, so no later than 26
+clocks after the take. While ``link_tx`` takes each frame in its first
+clock, a frame whose header follows the take started at most 21 clocks
+before it (offer 6 clocks after the start, header at most 15 clocks after
+the take). The 47 clocks between these limits hold one such start, so the
+gate and the promotion together put at most one reissued frame ahead of a
+live envelope within its budget.
+
 The contest, the winner and the proposal take three clocks, so a lane can
 turn live after a backlogged or parked lane has won. A proposal therefore
 records whether it comes from a contest in which no lane was live, and such
 a proposal is withdrawn at the commit, as a failed proposal, when in the
-clock before a lane was live, a data descriptor was taken, or a data
-descriptor was being handled for a lane that is not backlogged, with or
-without host room. The condition is registered with the proposal to keep
-the reduction over sixteen lanes off the commit. Every lane that turns live
+clock before a lane was live, a live data descriptor was taken, or a live
+data descriptor was being handled for a lane that is not backlogged, with
+or without host room. A reissued descriptor does not withdraw it. The
+condition is registered with the proposal to keep the reduction over
+sixteen lanes off the commit. Every lane that turns live
 in a commit clock meets one of these conditions a clock earlier. The one exception is a lane whose backlog ends
 while a descriptor for it is being handled, and its envelopes are exempt
 until the backlog has drained (specification 10.2). No frame is committed
@@ -505,13 +558,13 @@ descriptor. For the parked lanes the gate leaves one frame, committed no
 later than that take clock, and every frame taken before it has started by
 then.
 
-An event that finds no data head with host room outside a backlog, no
-successor on its way, no winner outside a backlog, no other event held and
-no retire in progress is decided in the clock it is placed, for the lanes
-of its mask that have host room and hold no data word. A backlogged lane
-with data words keeps the event behind them and sends it later from its own
-head. A lane whose room is rewritten in the allocation clock is also left
-to its own head. A data descriptor never waits for an event of its lane,
+An event that finds no data head with host room outside a backlog or a
+parked lane, no successor on its way outside them, no winner outside them,
+no other event held and no retire in progress is decided in the clock it
+is placed, for the lanes of its mask that have host room and hold no data
+word. A backlogged or parked lane with data words keeps the event behind
+them and sends it later from its own head. A lane whose room is rewritten
+in the allocation clock is also left to its own head. A data descriptor never waits for an event of its lane,
 because an event changes only the lane's event counts.
 
 An event is overdue when more data frames than the event wait limit (0x0721,
@@ -546,6 +599,20 @@ placed into a parked lane also ends the parking, and the head keeps its own
 age. A reissued word in a lane that is not parked, for example one queued
 behind a live word that is still waiting, contends at its own age like a
 live word.
+
+The reissued words that a live envelope can meet are therefore the
+following:
+
+- one frame from the gate, committed no later than the take clock of the
+  first live descriptor of the busy period, or one promoted frame at its
+  age turn, never both within the envelope's budget,
+- the reissued words of a lane whose parking a live word ended, when that
+  lane is the envelope's own or its live word is older than the envelope,
+  and the reissued words behind such a lane's head whose own stamps are
+  older than the envelope, at most one per reissue credit (three) in all.
+
+The scheduling does not bound the second case below the credit count, and
+each such word costs the envelope a link frame (60 ns).
 
 6.5 Host ring room
 ------------------
@@ -660,6 +727,13 @@ of a reissued frame. A pulse returns one credit, so returns that fall in
 one clock, for example those of a lane reset that discards two tracked
 envelopes, wait in ``return_owed`` and leave one a clock.
 
+Parked reissues leave through the gate of section 6.4 once every 22
+clocks on an otherwise idle link (6.82 M entries/s for the card), which is
+below the rate at which ``envelope_buffer`` can grant the three credits.
+Under load they leave at the age turn of a promotion, one at least every 62
+clocks (2.42 M entries/s), and through the gate in any gap of live traffic
+of 22 clocks or more.
+
 A reissued envelope that finds all three trackers in use is queued
 untracked and returns nothing. That happens only while a checker still
 holds a credit granted before a reset of the write side, so the excess
@@ -758,7 +832,8 @@ The following points are left open by the specification and are fixed here:
   clock it is placed (section 6.4),
 - the dropped counts of an event frame are those of the clock in which it is
   taken, so a drop never waits for an event frame (section 6.6),
-- an event goes ahead of the data of backlogged lanes (section 6.4),
+- an event goes ahead of the data of backlogged and parked lanes (section
+  6.4),
 - the next frame is committed and started while a data frame is offered,
   and its read starts with the take (section 5),
 - a lane that holds one word and whose data descriptor is being handled
@@ -766,8 +841,12 @@ The following points are left open by the specification and are fixed here:
   of two or more words is committed with its descriptor in hand (section
   6.4),
 - a proposal of a backlogged or parked lane is withdrawn at the commit when
-  a lane was live, a data descriptor was taken, or one was being handled for
-  a lane without backlog in the clock before (section 6.4),
+  a lane was live, a live data descriptor was taken, or one was being
+  handled for a lane without backlog in the clock before, and a reissued
+  descriptor never withdraws it (section 6.4),
+- parked lanes are promoted into the live tier for one frame after 47
+  clocks without a parked start, which bounds the reissue rate under load
+  from below (section 6.4),
 - a parked lane contends with the backlogged lanes by age, and is proposed
   only while no frame is read or offered and 14 clocks or more after the
   last take (section 6.4),
@@ -782,15 +861,15 @@ The following points are left open by the specification and are fixed here:
 8. Resources and Timing
 =======================
 
-The synthesis figures of ``46864bd`` are listed in the following table.
+The synthesis figures of ``0c530bf`` are listed in the following table.
 
 =============== =======
 Cell            Count
 =============== =======
-LUT4            6,601
-CCU2C           902
+LUT4            6,628
+CCU2C           905
 TRELLIS_DPR16X4 144
-TRELLIS_FF      3,516
+TRELLIS_FF      3,523
 DP16KD          5
 =============== =======
 
@@ -799,9 +878,12 @@ logic and the sixteen 6-bit ages), the sixteen event queues (64 LUT RAM
 blocks), the sixteen dropped counts with their incrementers, the sixteen
 counts of words and events held behind the event rule of section 6.3, and
 the frame overlay. The eight copies of the pool read enable and address take
-96 registers. The parked lanes, the three reissue trackers and the reset
-credit table added 502 LUT4 and 144 registers to the figures of
-``332b671``. The routed out-of-context figures are kept in the
-pool run record (section 23). The unit closes at 131.8 and 132.2 MHz on
-seeds 1 and 2, and at 128.2 to 138.2 MHz on seeds 1 to 8, below the 200 MHz
-that is asked of it out of context and below its real clock of 150 MHz.
+96 registers. The parked lanes, the reissue trackers and the reset credit
+table added about 500 LUT4 and 144 registers to the figures of ``332b671``,
+and the promotion of parked lanes with the live descriptor mask added 74
+LUT4 and 24 registers to those of ``7be352c``. The routed out-of-context
+figures are kept in the pool run record (section 24). The unit closes at
+125.6 and 130.6 MHz on seeds 1 and 2, against 130.3 and 133.0 MHz for
+``7be352c``, below the 200 MHz that is asked of it out of context and below
+its real clock of 150 MHz. Neither worst path passes through the logic of
+the promotion.
