@@ -1272,3 +1272,122 @@ Not run or not met:
   `make test-pool-icarus` (K27) and `scripts/ci.sh` were not run, so the
   reissue rate under live traffic and the latency of live envelopes beside
   parked reissues were not measured.
+
+## 24. Events behind parked lanes and the promotion of parked lanes
+
+### 24.1 Cause
+
+On `7be352c` the top-level scenario `fcs_run_alternating` sent live
+envelopes up to 2,529.1 ns after their last byte, and `fcs_run_beside` up
+to 2,612.0 ns. The latency trace shows channel 1's retract for lanes 8 to
+11 (mask `0f00`) at the head of those lanes, with channel 2's live entries
+of packet 4 queued behind it. For 2.1 us the link sent only channel 0's
+live frames of lanes 12 to 15 and reissued frames of lanes 4 to 7, one
+every 250 ns or so, until the retract became overdue. In the earlier
+occurrence at 251 us, three reissued frames and no live frame left the link
+while the retract waited.
+
+```
+frame 256743.3 256743.3 1 6 0 1 3 26 1 0000
+frame 256803.3 256803.3 1 13 1 0 5 1 1 0000
+frame 256876.7 256876.7 2 0 1 0 4 0 2 0f00
+frame 256936.7 256936.7 1 8 2 1 4 28 1 0000
+entry 257090.0 8 2 B 4 28 254582.0 78.0 21.3 -60.7 21.3 32.0 32.0 10.7 46.0 2113.3 0.0 153.3 2508.0 over
+```
+
+Rule 3 of the scheduling sent an event only when no lane outside a backlog
+had a data head with host room, and a parked lane has one. A parked winner
+also held the event back, because the event-or-winner choice tested the
+winner against the backlog only. The lane whose head was the retract is not
+live, so nothing made the parked lanes give way.
+
+### 24.2 Fix
+
+`6f1d6d3` leaves parked lanes out of `live_clear`, `event_alone` and the
+event-or-winner choice (a winner of the second tier never holds an event
+back). `0c530bf` adds the bound of the parked reissues under load. A count
+runs while any lane is parked and restarts two clocks after each start of
+a parked lane's frame. At 47 the parked lanes are promoted into the live
+tier until one of them starts a frame, so the next parked frame starts 54
+to 62 clocks after the previous one (ring_manager datasheet 6.4). The same
+commit keeps reissued descriptors out of the live tests (`pending_live`,
+`data_take` of class 0 only), so a reissued descriptor no longer withdraws
+a parked proposal or holds the parked lanes out of the contest.
+
+### 24.3 Results
+
+The seven scenarios were run with `+latency_trace`, two or four at a time.
+The worst live envelope (ns) and the failed latency checks in brackets are
+listed in the following table. `lat_reissue_ahead` is not on this branch
+and was not run.
+
+| Scenario | `7be352c` | `6f1d6d3` | `0c530bf` |
+|---|---|---|---|
+| `fcs_run_alternating` | 2,529.1 (97) | 737.6 (2) | 705.6 (2) |
+| `fcs_run_beside` | 2,612.0 (95) | 723.4 (2) | 742.2 (2) |
+| `lat_fail_run` | 778.2 (6) | 793.1 (6) | 717.1 (2) |
+| `lat_fail_together` | 752.5 (6) | 752.5 (6) | 708.5 (4) |
+| `lat_fail_run_sets` | 709.1 (2) | 709.1 (2) | 731.4 (2) |
+| `a4_demoted_repair` | 685.6 (0) | 685.6 (0) | 764.0 (2) |
+| `lat_stacked` | 899.4 (24) | 861.6 (25) | 741.1 (5) |
+
+Every lane matched the model in all 21 runs. In the traces of `0c530bf`,
+each of the 14 envelopes over 700 ns outside `lat_stacked` has one to three
+reissued frames taken after its descriptor. In 13 of them at least one of
+these is a reissued word queued ahead of the envelope in its own lane,
+which leaves at the turn of the live word that ended the lane's parking,
+and the scheduling does not bound such words below the three credits. The
+other reissued frames were not traced to their rule. Four of the five in
+`lat_stacked` have no reissued frame ahead.
+
+The promotion shortens the longest wait between reissued frames while a
+reissue is under way, and the reissues end sooner, as listed in the
+following table.
+
+| Scenario | Longest gap, `7be352c` | Longest gap, `0c530bf` | Reissued frames | Span, `7be352c` | Span, `0c530bf` |
+|---|---|---|---|---|---|
+| `fcs_run_alternating` | 3,506.6 ns | 553.3 ns | 1,056 | 250.4 us | 219.9 us |
+| `lat_fail_run` | 2,260.0 ns | 540.0 ns | 240 | 76.2 us | 65.8 us |
+
+The ring manager was synthesized with the commands of section 8.1 and
+placed with `--freq 200 --threads 1` on seeds 1 and 2. The results are
+listed in the following table (MHz).
+
+| Netlist | LUT4 | CCU2C | LUT RAM | FF | Seed 1 | Seed 2 |
+|---|---|---|---|---|---|---|
+| `7be352c` | 6,554 | 902 | 144 | 3,499 | 130.33 | 132.96 |
+| `0c530bf` | 6,628 | 905 | 144 | 3,523 | 125.63 | 130.55 |
+
+```
+7be352c  ERROR: Max frequency for clock 'link_clk': 130.33 MHz (FAIL at 200.00 MHz)
+7be352c  ERROR: Max frequency for clock 'link_clk': 132.96 MHz (FAIL at 200.00 MHz)
+0c530bf  ERROR: Max frequency for clock 'link_clk': 125.63 MHz (FAIL at 200.00 MHz)
+0c530bf  ERROR: Max frequency for clock 'link_clk': 130.55 MHz (FAIL at 200.00 MHz)
+```
+
+The worst path of seed 1 runs from the proposal registers through the
+descriptor check block (`dest_busy`) into the enables of the check
+registers, 6.30 ns of its 7.96 ns in routing. That of seed 2 runs from the
+sequencer into the pool read address copies. Neither passes through the
+count, the promotion or `pending_live`.
+
+`make test-pool` (Verilator `-j 2`) gave 32,975 passed, 80 failed on
+`7be352c` and 32,978 passed, 77 failed on `0c530bf`. Besides the 68 lines
+of K62 and K63 both fail four checks of `frame start ahead of its read` and
+four of `event frame holds the next commit`. `7be352c` also fails `reissue
+token` (a reissue in a backlogged lane sent after the live one) and three
+checks of `three reissued envelopes in flight`, and `0c530bf` only the
+third of those (2 returns and 5 grants after the third take), because the
+third parked frame waits for the gate after the second take.
+
+### 24.4 Not run or not met
+
+- The unit misses 200 MHz and its real clock of 150 MHz on both seeds, and
+  seed 1 lost 4.7 MHz on a path that the change does not touch.
+- The bound of one gate or promoted frame ahead of a live envelope assumes
+  that `link_tx` takes each frame in its first clock. No test shows the
+  promotion or measures the reissue rate under sustained live load.
+- The reissued words that a live word meets in a lane whose parking it
+  ended are up to three frames ahead of it. All seven scenarios still miss
+  700 ns, and six of them passed in the CI run of `58abfcf`
+  (`lat_stacked` is K61).
