@@ -1380,6 +1380,12 @@ checks of `three reissued envelopes in flight`, and `0c530bf` only the
 third of those (2 returns and 5 grants after the third take), because the
 third parked frame waits for the gate after the second take.
 
+The short top-level set (`tb/top/run_verilator.sh --jobs 4 ci`) on
+`0c530bf` gave 66 passed, 8 failed. Every failure is of the latency check
+alone: the seven scenarios above and `lat_fail_random` (737.1 ns, 2 checks).
+`lat_fail_rotation` passed at 481.6 ns. The worst passing scenario was
+`lat_restore_behind` at 699.4 ns.
+
 ### 24.4 Not run or not met
 
 - The unit misses 200 MHz and its real clock of 150 MHz on both seeds, and
