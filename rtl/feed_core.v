@@ -515,6 +515,7 @@ module feed_core (
     wire         rd_corrected;
     wire         rd_uncorrectable;
     wire         tok_return;
+    wire         link_quiet;
 
     envelope_buffer envelope_buffer (
         .decode_clk       (decode_clk),
@@ -558,7 +559,8 @@ module feed_core (
         .rd_data          (rd_data),
         .rd_corrected     (rd_corrected),
         .rd_uncorrectable (rd_uncorrectable),
-        .tok_return       (tok_return)
+        .tok_return       (tok_return),
+        .link_quiet       (link_quiet)
     );
 
     wire         frm_valid;
@@ -604,6 +606,7 @@ module feed_core (
         .frm_lane         (frm_lane),
         .frm_payload      (frm_payload),
         .tok_return       (tok_return),
+        .link_quiet       (link_quiet),
         .cfg_valid        (link_cfg_valid),
         .cfg_addr         (link_cfg_addr),
         .cfg_data         (link_cfg_data),

@@ -53,7 +53,8 @@ module envelope_buffer (
     output reg          rd_corrected,
     output reg          rd_uncorrectable,
 
-    input  wire         tok_return
+    input  wire         tok_return,
+    input  wire         link_quiet
 );
 
     `include "secded72.vh"
@@ -435,12 +436,12 @@ module envelope_buffer (
     wire       check_done = check_rst_last && !check_rst;
     reg  [3:0] recovered;
     integer    c;
-    integer    checker;
+    integer    source;
 
     always @(*) begin
         recovered = 4'd0;
-        for (checker = 0; checker < 3; checker = checker + 1)
-            recovered = recovered + {2'd0, at_checker[checker]};
+        for (source = 0; source < 3; source = source + 1)
+            recovered = recovered + {2'd0, at_checker[source]};
         if (!check_done)
             recovered = 4'd0;
     end
@@ -472,7 +473,18 @@ module envelope_buffer (
         endcase
     end
 
-    wire       grant_go  = credits != 2'd0 && spacing == 4'd0 && grant_pick != 3'd0;
+    // Beyond the first credit out, grants wait for a quiet link.
+    wire       quiet_seen;
+
+    sync_bits sync_quiet (
+        .clk (decode_clk),
+        .rst (decode_rst),
+        .in  (link_quiet),
+        .out (quiet_seen)
+    );
+
+    wire       grant_go  = credits != 2'd0 && spacing == 4'd0 && grant_pick != 3'd0
+                        && (credits == CREDITS || quiet_seen);
     wire [4:0] credits_sum = {3'd0, credits} + {2'd0, returns_new} + {4'd0, tok_free[0]}
                            + {4'd0, tok_free[1]} + {4'd0, tok_free[2]} + {1'b0, recovered}
                            - {4'd0, grant_go};

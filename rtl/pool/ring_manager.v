@@ -36,6 +36,7 @@ module ring_manager (
     output wire [511:0] frm_payload,
 
     output reg          tok_return,
+    output reg          link_quiet,
 
     input  wire         cfg_valid,
     input  wire [15:0]  cfg_addr,
@@ -57,6 +58,8 @@ module ring_manager (
     localparam CREDIT_MAX     = 63;
     localparam PARK_GAP       = 14;
     localparam PARK_LIMIT     = 47;
+    localparam LOAD_STEP      = 32;
+    localparam LOAD_QUIET     = 64;
     localparam TRACKERS       = 3;
 
     localparam S_IDLE  = 2'd0;
@@ -523,7 +526,7 @@ module ring_manager (
                     else
                         reissued <= reissued + {2'd0, enq_here && desc_kind[0]}
                                   - {2'd0, deq_here && reissued_head};
-                    park <= (park_now || park_enter) && !park_leave;
+                    park <= (park_now || park_enter) && !park_leave && link_quiet;
                 end
             end
 
@@ -974,6 +977,27 @@ module ring_manager (
     // room, because either can make its lane live in the next. A reissued
     // descriptor never makes a lane live, so it leaves the proposal alone.
     wire        data_take = desc_valid && desc_ready && desc_class == 2'd0;
+
+    // Live load
+    // Every live descriptor adds LOAD_STEP and the level drains by one a
+    // clock, so it stays low only while live envelopes arrive less often
+    // than one per LOAD_STEP clocks (4.7 M/s). Only then are reissues parked
+    // and more than one reissue credit granted; under a heavier load a
+    // reissue takes its age turn with a single credit out, as before, so a
+    // live envelope never finds more than one reissued frame ahead of it.
+    reg  [7:0]  live_load;
+    wire [8:0]  load_next = {1'b0, live_load} - {8'd0, live_load != 8'd0}
+                          + (data_take ? LOAD_STEP[8:0] : 9'd0);
+
+    always @(posedge link_clk or posedge link_rst) begin
+        if (link_rst) begin
+            live_load  <= 8'd0;
+            link_quiet <= 1'b1;
+        end else begin
+            live_load  <= load_next[8] ? 8'hFF : load_next[7:0];
+            link_quiet <= live_load < LOAD_QUIET[7:0];
+        end
+    end
     wire        live_now  = live_heads != 16'd0 || (pending_live & ~backlog) != 16'd0 || data_take;
 
     // A new head clears its row (it is the newest) and sets its column, and

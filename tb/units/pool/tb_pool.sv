@@ -55,6 +55,7 @@ module tb_pool;
   wire  [511:0] rd_data;
   wire          rd_corrected, rd_uncorrectable;
   wire          tok_return;
+  wire          link_quiet;
 
   logic         rdpos_valid = 1'b0;
   logic [3:0]   rdpos_lane  = 4'd0;
@@ -110,7 +111,7 @@ module tb_pool;
     .free_valid(free_valid), .free_ready(free_ready), .free_addr(free_addr),
     .rd_en(pool_rd_en), .rd_addr(pool_rd_addr), .rd_data(rd_data),
     .rd_corrected(rd_corrected), .rd_uncorrectable(rd_uncorrectable),
-    .tok_return(tok_return)
+    .tok_return(tok_return), .link_quiet(link_quiet)
   );
 
   ring_manager u_ring (
@@ -124,7 +125,7 @@ module tb_pool;
     .rdpos_valid(rdpos_valid), .rdpos_lane(rdpos_lane), .rdpos_count(rdpos_count),
     .frm_valid(frm_valid), .frm_ready(frm_ready), .frm_type(frm_type),
     .frm_lane(frm_lane), .frm_payload(frm_payload),
-    .tok_return(tok_return),
+    .tok_return(tok_return), .link_quiet(link_quiet),
     .cfg_valid(cfg_valid), .cfg_addr(cfg_addr), .cfg_data(cfg_data),
     .status_pool(status_pool), .status_lanes(status_lanes), .stat(stat)
   );
