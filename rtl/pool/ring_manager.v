@@ -59,7 +59,7 @@ module ring_manager (
     localparam PARK_GAP       = 14;
     localparam PARK_LIMIT     = 47;
     localparam LOAD_STEP      = 32;
-    localparam LOAD_QUIET     = 64;
+    localparam LOAD_QUIET     = 160;
     localparam TRACKERS       = 3;
 
     localparam S_IDLE  = 2'd0;
@@ -980,11 +980,12 @@ module ring_manager (
 
     // Live load
     // Every live descriptor adds LOAD_STEP and the level drains by one a
-    // clock, so it stays low only while live envelopes arrive less often
-    // than one per LOAD_STEP clocks (4.7 M/s). Only then are reissues parked
-    // and more than one reissue credit granted; under a heavier load a
-    // reissue takes its age turn with a single credit out, as before, so a
-    // live envelope never finds more than one reissued frame ahead of it.
+    // clock, so it stays below LOAD_QUIET only while live envelopes arrive
+    // less often than one per LOAD_STEP clocks (4.7 M/s) in bursts of at
+    // most four. Only then are reissues parked and more than one reissue
+    // credit granted. Under a heavier load a reissue takes its age turn with
+    // one credit out, as with a single token, because three credits put up
+    // to three reissued frames ahead of a live envelope in its own lane.
     reg  [7:0]  live_load;
     wire [8:0]  load_next = {1'b0, live_load} - {8'd0, live_load != 8'd0}
                           + (data_take ? LOAD_STEP[8:0] : 9'd0);
