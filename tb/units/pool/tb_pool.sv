@@ -1550,7 +1550,9 @@ module tb_pool;
     wait_grant(1, 200, got);
     check(got && tok_returns == 3 && !was_sent(r3), "reissue queued in a full lane returns the token");
 
-    // Second reissue waits in a lane with room; the first regains room
+    // Second reissue waits in a lane with room while the first regains
+    // room. Lane 11 stays backlogged until it is empty and lane 12 is
+    // parked, so once lane 10 has drained they contend together by age.
     ready_mode = 0;
     repeat (4) @(posedge link_clk);
     x = send_data(2, 10, 1'b0);
@@ -1570,8 +1572,8 @@ module tb_pool;
     wait_grant(2, 300, got);
     check(got && was_sent(r4), "second reissue sent, token back");
     wait_idle(1000);
-    check(was_sent(r3) && acc_frame[acc_of(r3)] > acc_frame[acc_of(r4)],
-          "reissue in the backlogged lane sent after the live one");
+    check(was_sent(r3) && acc_frame[acc_of(r3)] < acc_frame[acc_of(r4)],
+          "older reissue of the backlogged lane sent ahead of the parked one");
     check(tok_returns == 4, $sformatf("one return per reissued envelope, %0d for 4", tok_returns));
 
     // Drop over quota returns the token
@@ -1755,15 +1757,18 @@ module tb_pool;
     check(!got && tok_returns == 0,
           $sformatf("no fourth grant while three reissued envelopes wait (grant %0d, %0d returns)", got, tok_returns));
 
-    // A frame starts while the one ahead is offered, so each take starts
-    // the next reissued frame, which returns its own credit
+    // The reissues are parked, so each starts 14 clocks after the take of
+    // the frame ahead of it and not while that frame is offered. The take
+    // of the second live frame starts the first reissue, and every later
+    // take the next one.
     tok_req = 3'b001;
     ready_mode = 3;
     for (int k = 0; k < 4; k++) begin
       take_one(100);
-      repeat (3 * GRANT_SPACING) @(posedge link_clk);
-      check(tok_returns == ((k < 3) ? k + 1 : 3) && tok_grants == ((k < 3) ? 4 + k : 6),
-            $sformatf("take %0d: %0d returns, %0d grants", k + 1, tok_returns, tok_grants));
+      repeat (5 * GRANT_SPACING) @(posedge link_clk);
+      check(tok_returns == k && tok_grants == 3 + k,
+            $sformatf("take %0d: %0d returns, %0d grants, %0d and %0d expected", k + 1, tok_returns, tok_grants,
+                      k, 3 + k));
     end
     tok_req = 3'b000;
     ready_mode = 1;
@@ -3405,9 +3410,10 @@ module tb_pool;
     check(got, $sformatf("token granted to channel %0d", c));
   endtask
 
-  // While a data frame is offered, the next frame starts: its lane's
-  // credit, sent count and dropped count are taken and its reissue token
-  // is returned before the offered frame is taken (datasheet 6.6)
+  // While a data frame is offered, the next live frame starts: its lane's
+  // credit, sent count and dropped count are taken before the offered
+  // frame is taken (datasheet 6.6). A reissue behind an offered frame is
+  // parked instead, and starts only after the gate that follows the take.
   task automatic test_start_before_read();
     int x, r, z, w, y, returns, drops, f;
     begin_test("frame start ahead of its read");
@@ -3416,29 +3422,24 @@ module tb_pool;
     ready_mode = 3;
     repeat (4) @(posedge link_clk);
 
-    // Credit and token of the frame behind an offered one
+    // Credit of the live frame behind an offered one
     x = send_data(0, 5, 1'b0);
     wait_queued(500);
     wait_offer(200);
-    get_token(1);
-    returns = tok_returns;
-    r = send_data(1, 5, 1'b1);
+    y = send_data(1, 5, 1'b0);
     wait_queued(500);
     repeat (20) @(posedge link_clk);
     check(frm_valid && frame_count == 0, "first frame still offered");
-    check(tok_returns == returns + 1,
-          $sformatf("%0d token returns while the frame ahead is offered, 1 expected", tok_returns - returns));
     check(status_lanes[5] == 1'b1, "lane 5 without host room once the second of its two slots is started");
     take_one(100);
     wait_offer(100);
     check(frame_offer_cycle[0] >= 0 && link_cycle - frame_take_cycle[0] <= 8,
-          $sformatf("reissued frame offered %0d clocks after the take", link_cycle - frame_take_cycle[0]));
+          $sformatf("second frame offered %0d clocks after the take", link_cycle - frame_take_cycle[0]));
     take_one(100);
-    check(was_sent(x) && was_sent(r) && tb_sent[5] == 2, "both frames sent with sequence words 1 and 2");
+    check(was_sent(x) && was_sent(y) && tb_sent[5] == 2, "both frames sent with sequence words 1 and 2");
     check(frame_offer_cycle[1] - frame_take_cycle[0] == 7,
-          $sformatf("reissued frame offered %0d clocks after a late take, 7 expected",
+          $sformatf("second frame offered %0d clocks after a late take, 7 expected",
                     frame_offer_cycle[1] - frame_take_cycle[0]));
-    check(tok_returns == returns + 1, "one token return for the reissued envelope");
     z = send_data(0, 5, 1'b0);
     wait_queued(500);
     repeat (40) @(posedge link_clk);
@@ -3446,6 +3447,31 @@ module tb_pool;
     set_auto(5, 1'b1);
     take_one(200);
     check(was_sent(z) && tb_sent[5] == 3, "third envelope sent after the reader position");
+
+    // Reissue behind an offered frame of its lane
+    set_ring_size(7, 4);
+    set_auto(7, 1'b1);
+    x = send_data(0, 7, 1'b0);
+    wait_queued(500);
+    wait_offer(200);
+    get_token(1);
+    returns = tok_returns;
+    r = send_data(1, 7, 1'b1);
+    wait_queued(500);
+    repeat (20) @(posedge link_clk);
+    check(frm_valid && !was_sent(x), "lane 7 frame still offered");
+    check(tok_returns == returns,
+          $sformatf("%0d credit returns while the frame ahead is offered, 0 expected for a parked reissue",
+                    tok_returns - returns));
+    take_one(100);
+    f = acc_frame[acc_of(x)];
+    wait_offer(100);
+    take_one(100);
+    check(was_sent(r) && acc_frame[acc_of(r)] == f + 1, "reissued frame sent next");
+    check(frame_offer_cycle[f + 1] - frame_take_cycle[f] == 22,
+          $sformatf("parked frame offered %0d clocks after the take ahead of it, 22 expected",
+                    frame_offer_cycle[f + 1] - frame_take_cycle[f]));
+    check(tok_returns == returns + 1, "one credit return for the reissued envelope");
     tok_req = 3'b000;
     pulse_free(1);
 
@@ -3481,11 +3507,12 @@ module tb_pool;
   endtask
 
   // The offer of an event frame holds the next commit until its take, and
-  // the offer of a data frame does not (datasheet 5)
+  // the offer of a data frame does not (datasheet 5). The reissue queued
+  // first is parked, so it leaves after both live frames and the gate.
   task automatic test_event_holds_commit();
-    int e, r, d, returns, fe, fr;
+    int e, r, d, g, returns, fe, fd, fg;
     begin_test("event frame holds the next commit");
-    for (int l = 7; l < 10; l++) begin
+    for (int l = 6; l < 10; l++) begin
       set_ring_size(l, 4);
       set_auto(l, 1'b1);
     end
@@ -3499,26 +3526,31 @@ module tb_pool;
     returns = tok_returns;
     r = send_data(1, 8, 1'b1);
     d = send_data(1, 9, 1'b0);
+    g = send_data(1, 6, 1'b0);
     wait_queued(500);
     repeat (30) @(posedge link_clk);
-    check(tok_returns == returns, "no token return while the event frame is offered");
-    take_one(100);
-    wait_offer(100);
-    check(tok_returns == returns + 1, "token returned between the event's take and the next offer");
-    repeat (20) @(posedge link_clk);
-    take_one(100);
-    wait_offer(100);
-    repeat (20) @(posedge link_clk);
+    check(tok_returns == returns, "no credit return while the event frame is offered");
+    for (int k = 0; k < 3; k++) begin
+      take_one(100);
+      wait_offer(100);
+      repeat (20) @(posedge link_clk);
+    end
+    check(tok_returns == returns + 1, "credit returned once the parked frame has started");
     take_one(100);
     fe = acc_frame[acc_of(e)];
-    fr = acc_frame[acc_of(r)];
-    check(fe >= 0 && fr == fe + 1 && acc_frame[acc_of(d)] == fr + 1, "event, reissue and data frames in order");
-    check(frame_offer_cycle[fr] - frame_take_cycle[fe] == 9,
+    fd = acc_frame[acc_of(d)];
+    fg = acc_frame[acc_of(g)];
+    check(fe >= 0 && fd == fe + 1 && fg == fd + 1 && acc_frame[acc_of(r)] == fg + 1,
+          "event, two live data frames, then the parked reissue");
+    check(frame_offer_cycle[fd] - frame_take_cycle[fe] == 9,
           $sformatf("frame after the event offered %0d clocks after its take, 9 expected",
-                    frame_offer_cycle[fr] - frame_take_cycle[fe]));
-    check(frame_offer_cycle[fr + 1] - frame_take_cycle[fr] == 7,
+                    frame_offer_cycle[fd] - frame_take_cycle[fe]));
+    check(frame_offer_cycle[fg] - frame_take_cycle[fd] == 7,
           $sformatf("frame after a data frame offered %0d clocks after its late take, 7 expected",
-                    frame_offer_cycle[fr + 1] - frame_take_cycle[fr]));
+                    frame_offer_cycle[fg] - frame_take_cycle[fd]));
+    check(frame_offer_cycle[fg + 1] - frame_take_cycle[fg] == 22,
+          $sformatf("parked frame offered %0d clocks after the take ahead of it, 22 expected",
+                    frame_offer_cycle[fg + 1] - frame_take_cycle[fg]));
     tok_req = 3'b000;
     pulse_free(1);
     ready_mode = 1;
