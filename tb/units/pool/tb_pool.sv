@@ -3568,6 +3568,8 @@ module tb_pool;
   bit          commit_watch = 1'b0;
   int          commit_cycle [$];
   int          commit_lane  [$];
+  int          proposal_cycle  [$];
+  logic [15:0] proposal_winner [$];
   int          take_only_proposals = 0;
   bit          proposed_backlogged = 1'b0;
   logic [15:0] proposed_live = 16'd0;
@@ -3595,6 +3597,10 @@ module tb_pool;
       if (u_ring.decide_fast) begin
         commit_cycle.push_back(link_cycle);
         commit_lane.push_back(int'(u_ring.desc_dest));
+      end
+      if (u_ring.propose_data) begin
+        proposal_cycle.push_back(link_cycle);
+        proposal_winner.push_back(u_ring.winner);
       end
     end
 
@@ -4097,6 +4103,544 @@ module tb_pool;
   endtask
 
   // ==========================================================================
+  // Parked reissues
+  // ==========================================================================
+  int credit_ports [$];
+
+  // Credits for the channels of the mask in turn, each channel recorded
+  task automatic take_credits(input int count, input logic [2:0] channels);
+    int k;
+    credit_ports.delete();
+    k = 0;
+    while (k < count)
+      for (int c = 0; c < 3; c++)
+        if (channels[c] && k < count) begin
+          get_token(c);
+          credit_ports.push_back(c);
+          k++;
+        end
+  endtask
+
+  task automatic parked_finish();
+    tok_req = 3'b000;
+    strict_lanes = 1'b0;
+    ready_mode = 1;
+    end_test();
+  endtask
+
+  function automatic int frame_of(input int id);
+    return acc_frame[acc_of(id)];
+  endfunction
+
+  function automatic bit reissue_frame(input int f);
+    return frame_kind[f] == 1 && frame_acc[f] >= 0 && acc_class[frame_acc[f]] == 2'd1;
+  endfunction
+
+  // Clocks from the take of the frame before to the take of frame f
+  function automatic int take_gap(input int f);
+    if (f <= 0) return 1000;
+    return frame_take_cycle[f] - frame_take_cycle[f - 1];
+  endfunction
+
+  // A sweep prints its first four misses and then one summary check
+  function automatic void sweep_miss(inout int misses, input string what);
+    misses++;
+    if (misses <= 4) check(1'b0, what);
+  endfunction
+
+  function automatic bit listed(input int ids [$], input int id);
+    foreach (ids[i]) if (ids[i] == id) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Two lane 15 frames held by a stalled link, one offered and the next
+  // committed behind it, so that nothing else can be committed
+  task automatic hold_link(output int first_id, output int second_id);
+    ready_mode = 0;
+    repeat (4) @(posedge link_clk);
+    first_id = send_data(0, 15, 1'b0);
+    second_id = send_data(0, 15, 1'b0);
+    wait_queued(500);
+    wait_offer(200);
+    repeat (10) @(posedge link_clk);
+  endtask
+
+  // One envelope at a time, so that the enqueue order is the call order
+  task automatic queue_one(input int p, input int lane, input bit reissue, output int id);
+    id = send_data(p, lane, reissue);
+    wait_queued(500);
+  endtask
+
+  task automatic queue_event(input int p, input logic [15:0] mask, output int id);
+    id = send_event(p, 2, mask, 0);
+    wait_queued(500);
+  endtask
+
+  task automatic parked_lanes_setup();
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    strict_lanes = 1'b1;
+  endtask
+
+  // A live stream into lane 3 and younger live words into lane 5 keep a
+  // lane live while two reissues of lane 8 wait
+  task automatic test_parked_behind_live(input int mode);
+    int base, first, start, r1, r2, last_live, live_after, f1, f2;
+    int live [$];
+    begin_test($sformatf("reissues parked behind live heads, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    parked_lanes_setup();
+    take_credits(2, 3'b101);
+    base = tok_returns;
+    ready_mode = mode;
+    first = frame_count;
+    start = acc_count;
+    hold[0] = 1'b1;
+    hold[2] = 1'b1;
+    @(negedge decode_clk);
+    for (int i = 0; i < 30; i++) live.push_back(send_data(1, 3, 1'b0));
+    r1 = send_data(credit_ports[0], 8, 1'b1);
+    r2 = send_data(credit_ports[1], 8, 1'b1);
+    for (int i = 0; i < 8; i++) live.push_back(send_data(credit_ports[0], 5, 1'b0));
+    while (acc_count < start + 6) @(negedge decode_clk);
+    hold[credit_ports[0]] = 1'b0;
+    while (acc_count < start + 16) @(negedge decode_clk);
+    hold[0] = 1'b0;
+    hold[2] = 1'b0;
+    wait_queued(4000);
+    wait_idle(4000);
+
+    last_live = -1;
+    live_after = 0;
+    f1 = frame_of(r1);
+    f2 = frame_of(r2);
+    foreach (live[i]) begin
+      if (frame_of(live[i]) > last_live) last_live = frame_of(live[i]);
+      if (f1 >= 0 && frame_of(live[i]) > f1) live_after++;
+    end
+    check(was_sent(r1) && was_sent(r2), "both reissued envelopes sent");
+    check(f1 > last_live && f2 > last_live,
+          $sformatf("reissued frames %0d and %0d, %0d live frames after the first, last live frame %0d",
+                    f1 - first, f2 - first, live_after, last_live - first));
+    if (f1 > 0 && f2 > 0 && last_live >= 0) begin
+      $display("INFO [%s] parked frames taken %0d and %0d clocks after the frame before, the first offered %0d clocks after the last live take",
+               test_name, take_gap(f1), take_gap(f2), frame_offer_cycle[f1] - frame_take_cycle[last_live]);
+      check(take_gap(f1) >= 15 && take_gap(f2) >= 15,
+            $sformatf("parked frames taken %0d and %0d clocks after the frame before, 15 at least",
+                      take_gap(f1), take_gap(f2)));
+      check(frame_offer_cycle[f1] - frame_take_cycle[last_live] <= 40,
+            $sformatf("first parked frame offered %0d clocks after the last live take, 40 at most",
+                      frame_offer_cycle[f1] - frame_take_cycle[last_live]));
+    end
+    check(tok_returns - base == 2, $sformatf("%0d returns for two reissued frames", tok_returns - base));
+    parked_finish();
+  endtask
+
+  // Three reissues, each alone in its lane, and one live envelope queued
+  // at a swept offset. A parked frame taken in the 14 clocks before the
+  // live take, or committed by that take, is the only one ahead of it.
+  task automatic test_parked_ahead_of_live();
+    int base, first, live, take, live_frame, ahead, late, ahead_seen, behind_seen, misses, unsent;
+    int live_commit, withdrawn, committed_late;
+    int ids [0:2];
+    int near [0:20];
+    begin_test("one parked frame at most ahead of a live envelope");
+    misses = 0;
+    withdrawn = 0;
+    committed_late = 0;
+    parked_lanes_setup();
+    ahead_seen = 0;
+    behind_seen = 0;
+    foreach (near[k]) near[k] = 0;
+    for (int offset = 0; offset < 48; offset++) begin
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      wait_idle(1000);
+      repeat (20) @(posedge link_clk);
+      take_credits(CREDITS, 3'b101);
+      base = tok_returns;
+      first = frame_count;
+      commit_cycle.delete();
+      commit_lane.delete();
+      proposal_cycle.delete();
+      proposal_winner.delete();
+      commit_watch = 1'b1;
+      hold[1] = 1'b1;
+      @(negedge decode_clk);
+      for (int i = 0; i < CREDITS; i++) ids[i] = send_data(credit_ports[i], 8 + i, 1'b1);
+      live = send_data(1, 2, 1'b0);
+      while (!(id_to_acc[ids[0]] >= 0 && id_to_acc[ids[0]] < acc_count)) @(negedge decode_clk);
+      repeat (offset) @(negedge decode_clk);
+      hold[1] = 1'b0;
+      wait_queued(1000);
+      wait_idle(2000);
+      commit_watch = 1'b0;
+
+      if (!was_sent(live)) begin
+        sweep_miss(misses, $sformatf("offset %0d: live envelope never sent", offset));
+        continue;
+      end
+      take = acc_desc_cycle[acc_of(live)];
+      live_frame = frame_of(live);
+      ahead = 0;
+      late = 0;
+      for (int f = first; f < live_frame; f++)
+        if (reissue_frame(f)) begin
+          if (frame_take_cycle[f] > take - 15) ahead++;
+          if (frame_offer_cycle[f] > take + 7) late++;
+          if (frame_offer_cycle[f] - take >= -10 && frame_offer_cycle[f] - take <= 10)
+            near[frame_offer_cycle[f] - take + 10]++;
+        end
+      unsent = 0;
+      foreach (ids[i]) if (!was_sent(ids[i])) unsent++;
+      if (ahead > 1 || late != 0 || unsent != 0 || tok_returns - base != CREDITS)
+        sweep_miss(misses, $sformatf("offset %0d: %0d parked frames taken from 14 clocks before the live take to the live frame, %0d of them offered more than 7 clocks after the take, %0d reissues never sent, %0d returns for three",
+                                     offset, ahead, late, unsent, tok_returns - base));
+      else quiet_ok++;
+      if (ahead == 1) ahead_seen++;
+
+      // Probed proposals of the parked lanes from the live take to the
+      // live commit, each of which must fail
+      live_commit = -1;
+      foreach (commit_cycle[i])
+        if (live_commit < 0 && commit_lane[i] == 2 && commit_cycle[i] > take) live_commit = commit_cycle[i];
+      foreach (proposal_cycle[i])
+        if ((proposal_winner[i] & 16'h0700) != 16'd0 && proposal_cycle[i] >= take &&
+            proposal_cycle[i] < live_commit) begin
+          bit done;
+          done = 1'b0;
+          foreach (commit_cycle[k])
+            if (commit_cycle[k] == proposal_cycle[i] + 1 && commit_lane[k] >= 8 && commit_lane[k] < 11) done = 1'b1;
+          if (done) committed_late++;
+          else withdrawn++;
+        end
+      for (int f = live_frame + 1; f < frame_count; f++) if (reissue_frame(f)) begin
+        behind_seen++;
+        break;
+      end
+    end
+    $display("INFO [%s] %0d of 48 offsets with a parked frame taken in the 14 clocks before the live take or after it, %0d with a parked frame behind the live one",
+             test_name, ahead_seen, behind_seen);
+    $display("INFO [%s] parked offers ahead of the live frame, -10 to 10 clocks from the live take: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             test_name, near[0], near[1], near[2], near[3], near[4], near[5], near[6], near[7], near[8], near[9],
+             near[10], near[11], near[12], near[13], near[14], near[15], near[16], near[17], near[18], near[19],
+             near[20]);
+    check(misses == 0, $sformatf("%0d of 48 offsets with more than one parked frame ahead of the live envelope or another miss",
+                                 misses));
+    check(ahead_seen > 0 && behind_seen > 0, "the sweep put parked frames both ahead of and behind the live one");
+    $display("INFO [%s] %0d probed proposals of the parked lanes from a live take to its commit withdrawn, %0d committed",
+             test_name, withdrawn, committed_late);
+    check(committed_late == 0, $sformatf("%0d probed proposals of the parked lanes committed after a live take and ahead of the live commit",
+                                         committed_late));
+    check(withdrawn > 0, "no probed proposal of a parked lane met a live take");
+    parked_finish();
+  endtask
+
+  // The lane's first frame is checked in the age order of every frame.
+  // Its later frames (chain after the first) each follow a start, so they
+  // are left out of that order and checked for the frames between them.
+  function automatic int unpark_misses(input int first, input int order [$], input int chain [$],
+                                       output string first_miss, output int between);
+    int expected [$];
+    int actual [$];
+    int later [$];
+    int misses;
+    later = chain;
+    void'(later.pop_front());
+    foreach (order[i]) if (!listed(later, order[i])) expected.push_back(order[i]);
+    for (int f = first; f < frame_count; f++)
+      if (frame_kind[f] == 1 && frame_acc[f] >= 0 && !listed(later, acc_data[frame_acc[f]][127:96]))
+        actual.push_back(acc_data[frame_acc[f]][127:96]);
+    misses = 0;
+    first_miss = "";
+    foreach (expected[i])
+      if (i >= actual.size() || actual[i] != expected[i]) begin
+        if (misses == 0)
+          first_miss = $sformatf("place %0d holds %s, id %0d (lane %0d) expected", i,
+                                 (i >= actual.size()) ? "nothing" :
+                                 $sformatf("id %0d (lane %0d)", actual[i], acc_lane[acc_of(actual[i])]),
+                                 expected[i], acc_lane[acc_of(expected[i])]);
+        misses++;
+      end
+    between = 0;
+    for (int k = 1; k < chain.size(); k++)
+      if (frame_of(chain[k]) >= 0 && frame_of(chain[k - 1]) >= 0)
+        between += frame_of(chain[k]) - frame_of(chain[k - 1]) - 1;
+    return misses;
+  endfunction
+
+  // Link stalled while the words are queued one at a time, then released
+  task automatic run_stalled(input int mode, input int first, input int order [$], input int chain [$],
+                             input string what);
+    int misses, between;
+    string first_miss;
+    ready_mode = mode;
+    wait_idle(3000);
+    misses = unpark_misses(first, order, chain, first_miss, between);
+    check(misses == 0, $sformatf("%s: %0d frames away from the age turn of the reissue, %s", what, misses, first_miss));
+    check(between == 0, $sformatf("%s: %0d frames between the reissue and the live word behind it", what, between));
+    ready_mode = 0;
+  endtask
+
+  task automatic test_unpark_order(input int mode);
+    int first, x1, x2, r1, r2, a, l, b;
+    string what;
+    what = (mode == 1) ? "always ready" : "link_tx-like";
+    begin_test($sformatf("live word behind a parked reissue, %s", what));
+    parked_lanes_setup();
+
+    // Reissue, older live head, live word behind the reissue, younger head
+    take_credits(1, 3'b001);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 6, 1'b1, r1);
+    queue_one(0, 1, 1'b0, a);
+    queue_one(0, 6, 1'b0, l);
+    queue_one(0, 2, 1'b0, b);
+    run_stalled(mode, first, '{x1, x2, a, r1, l, b}, '{r1, l}, "R6 A1 L6 B2");
+
+    // Younger head between the reissue and the live word
+    take_credits(1, 3'b010);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(0, 1, 1'b0, a);
+    queue_one(credit_ports[0], 6, 1'b1, r1);
+    queue_one(0, 2, 1'b0, b);
+    queue_one(0, 6, 1'b0, l);
+    run_stalled(mode, first, '{x1, x2, a, b, r1, l}, '{r1, l}, "A1 R6 B2 L6");
+
+    // Two reissues ahead of the live word
+    take_credits(2, 3'b011);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 6, 1'b1, r1);
+    queue_one(credit_ports[1], 6, 1'b1, r2);
+    queue_one(0, 1, 1'b0, a);
+    queue_one(0, 6, 1'b0, l);
+    queue_one(0, 2, 1'b0, b);
+    run_stalled(mode, first, '{x1, x2, a, r1, r2, l, b}, '{r1, r2, l}, "R6 R6 A1 L6 B2");
+
+    // Live word right behind the reissue
+    take_credits(1, 3'b100);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 6, 1'b1, r1);
+    queue_one(0, 6, 1'b0, l);
+    queue_one(0, 1, 1'b0, a);
+    run_stalled(mode, first, '{x1, x2, r1, l, a}, '{r1, l}, "R6 L6 A1");
+
+    // A second parked lane stays parked
+    take_credits(2, 3'b101);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 6, 1'b1, r1);
+    queue_one(credit_ports[1], 7, 1'b1, r2);
+    queue_one(0, 1, 1'b0, a);
+    queue_one(0, 6, 1'b0, l);
+    queue_one(0, 2, 1'b0, b);
+    run_stalled(mode, first, '{x1, x2, a, r1, l, b, r2}, '{r1, l}, "R6 R7 A1 L6 B2");
+    if (frame_of(r2) > 0)
+      check(take_gap(frame_of(r2)) >= 15,
+            $sformatf("R6 R7 A1 L6 B2: lane 7 reissue taken %0d clocks after the frame before, 15 at least",
+                      take_gap(frame_of(r2))));
+    parked_finish();
+  endtask
+
+  // A stream over lanes 0 to 3 keeps lanes live while a reissue waits in
+  // lane 8, and a live word follows it into lane 8 at a swept offset. The
+  // reissue takes the live word's age turn and leaves right before it.
+  task automatic test_unpark_running();
+    int first, base, r, l, misses, out_of_place, between, apart;
+    int order [$];
+    string first_miss;
+    begin_test("live word behind a parked reissue under load");
+    misses = 0;
+    apart = 0;
+    parked_lanes_setup();
+    for (int offset = 0; offset < 32; offset++) begin
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      wait_idle(1000);
+      take_credits(1, 3'b001);
+      first = frame_count;
+      base = acc_count;
+      hold[0] = 1'b1;
+      hold[2] = 1'b1;
+      @(negedge decode_clk);
+      for (int i = 0; i < 24; i++) void'(send_data(1, i % 4, 1'b0));
+      r = send_data(0, 8, 1'b1);
+      l = send_data(2, 8, 1'b0);
+      while (acc_count < base + 4) @(negedge decode_clk);
+      hold[0] = 1'b0;
+      while (!(id_to_acc[r] >= 0 && id_to_acc[r] < acc_count)) @(negedge decode_clk);
+      repeat (offset) @(negedge decode_clk);
+      hold[2] = 1'b0;
+      wait_queued(2000);
+      wait_idle(2000);
+      order.delete();
+      for (int n = base; n < acc_count; n++) begin
+        int id;
+        id = acc_data[n][127:96];
+        if (id == r) continue;
+        if (id == l) order.push_back(r);
+        order.push_back(id);
+      end
+      out_of_place = unpark_misses(first, order, '{r, l}, first_miss, between);
+      if (out_of_place != 0)
+        sweep_miss(misses, $sformatf("offset %0d: %0d frames away from the age turn of the reissue, %s (reissue frame %0d, live word frame %0d)",
+                                     offset, out_of_place, first_miss, frame_of(r) - first, frame_of(l) - first));
+      else quiet_ok++;
+      if (between != 0) begin
+        apart++;
+        if (apart <= 4)
+          check(1'b0, $sformatf("offset %0d: %0d frames between the reissue and the live word behind it (reissue frame %0d, live word frame %0d)",
+                                offset, between, frame_of(r) - first, frame_of(l) - first));
+      end
+    end
+    check(misses == 0, $sformatf("%0d of 32 offsets with frames away from the age turn of the reissue", misses));
+    check(apart == 0, $sformatf("%0d of 32 offsets with frames between the reissue and the live word behind it", apart));
+    parked_finish();
+  endtask
+
+  // An event placed behind a parked reissue ends the parking, and the
+  // reissue keeps its own age
+  task automatic test_event_behind_parked(input int mode);
+    int first, x1, x2, r, a, b, e;
+    begin_test($sformatf("event behind a parked reissue, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    parked_lanes_setup();
+
+    take_credits(1, 3'b001);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 6, 1'b1, r);
+    queue_event(0, 16'h0040, e);
+    queue_one(0, 2, 1'b0, b);
+    ready_mode = mode;
+    wait_idle(3000);
+    check_frame_order(first, '{x1, x2, r, b, e}, "R6 E6 B2");
+    ready_mode = 0;
+
+    take_credits(1, 3'b010);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(0, 1, 1'b0, a);
+    queue_one(credit_ports[0], 6, 1'b1, r);
+    queue_event(0, 16'h0240, e);
+    queue_one(0, 2, 1'b0, b);
+    ready_mode = mode;
+    wait_idle(3000);
+    check_frame_order(first, '{x1, x2, a, r, b, e}, "A1 R6 E6,9 B2");
+    parked_finish();
+  endtask
+
+  // The same under load: once the event is placed, nothing younger than
+  // the reissue is decided ahead of it
+  task automatic test_event_behind_parked_running();
+    int first, base, r, e, placed, bound, younger, misses;
+    begin_test("event behind a parked reissue under load");
+    misses = 0;
+    parked_lanes_setup();
+    for (int offset = 0; offset < 16; offset++) begin
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      wait_idle(1000);
+      take_credits(1, 3'b001);
+      first = frame_count;
+      base = acc_count;
+      hold[0] = 1'b1;
+      hold[2] = 1'b1;
+      @(negedge decode_clk);
+      for (int i = 0; i < 30; i++) void'(send_data(1, i % 4, 1'b0));
+      r = send_data(0, 8, 1'b1);
+      e = send_event(2, 2, 16'h0100, 0);
+      while (acc_count < base + 4) @(negedge decode_clk);
+      hold[0] = 1'b0;
+      while (!(id_to_acc[r] >= 0 && id_to_acc[r] < acc_count)) @(negedge decode_clk);
+      repeat (20 + 2 * offset) @(negedge decode_clk);
+      hold[2] = 1'b0;
+      wait_queued(2000);
+      wait_idle(2000);
+
+      // Frames decided by ten clocks after the event's take
+      placed = acc_desc_cycle[acc_of(e)] + 10;
+      bound = first;
+      while (bound < frame_count && frame_take_cycle[bound] <= placed) bound++;
+      bound += 2;
+      younger = 0;
+      for (int f = bound; f < frame_count && f < frame_of(r); f++)
+        if (frame_acc[f] > acc_of(r)) younger++;
+      if (!was_sent(r) || younger != 0 || frame_of(r) > acc_frame[acc_of(e)])
+        sweep_miss(misses, $sformatf("offset %0d: %0d younger frames decided after the event and sent ahead of the reissue (reissue frame %0d, event frame %0d)",
+                                     offset, younger, frame_of(r) - first, acc_frame[acc_of(e)] - first));
+      else quiet_ok++;
+    end
+    check(misses == 0, $sformatf("%0d of 16 offsets with the reissue behind younger frames once the event was placed",
+                                 misses));
+    parked_finish();
+  endtask
+
+  // Lane 5 drains a backlog with room for 28 words, and a reissue is
+  // queued into lane 8 at a swept offset, followed by four younger words
+  // of lane 5. The reissue contends with the backlog by age.
+  task automatic test_parked_beside_backlog();
+    int base, first, r, position, older_after, younger_before, worst_younger, lane, misses, gap;
+    begin_test("parked reissue beside a backlog");
+    misses = 0;
+    lane = BACKLOG_LANE;
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, l == lane ? 5 : 10);
+      set_auto(l, l != lane);
+    end
+    strict_lanes = 1'b1;
+    worst_younger = 0;
+    for (int i = 0; i < 32; i++) void'(send_data(2, lane, 1'b0));
+    wait_queued(2000);
+    wait_idle(2000);
+    check(status_lanes[lane] == 1'b1, "lane 5 without room after 32 frames");
+
+    for (int offset = 0; offset < 24; offset++) begin
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      for (int i = 0; i < 24; i++) void'(send_data(2, lane, 1'b0));
+      wait_queued(2000);
+      check_quiet(status_lanes[16 + lane] == 1'b1, $sformatf("offset %0d: lane 5 not backlogged", offset));
+      take_credits(1, 3'b001);
+      first = frame_count;
+      base = acc_count;
+
+      // Room for the backlog and the four younger words
+      position = tb_sent[lane] - 32 + 28;
+      rdpos_req_lane.push_back(lane);
+      rdpos_req_count.push_back(position);
+      while (rdpos_req_lane.size() != 0) @(posedge link_clk);
+      @(posedge link_clk);
+      tb_reader[lane] = position;
+      while (status_lanes[lane]) @(posedge link_clk);
+      repeat (offset) @(posedge link_clk);
+      r = send_data(0, 8, 1'b1);
+      while (!(id_to_acc[r] >= 0 && id_to_acc[r] < acc_count)) @(negedge decode_clk);
+      for (int i = 0; i < 4; i++) void'(send_data(2, lane, 1'b0));
+      wait_queued(2000);
+      wait_idle(2000);
+
+      older_after = 0;
+      younger_before = 0;
+      for (int f = first; f < frame_count; f++)
+        if (frame_lane[f] == lane && frame_acc[f] >= 0) begin
+          if (frame_acc[f] < acc_of(r) && f > frame_of(r)) older_after++;
+          if (frame_acc[f] > acc_of(r) && f < frame_of(r)) younger_before++;
+        end
+      if (younger_before > worst_younger) worst_younger = younger_before;
+      gap = was_sent(r) ? take_gap(frame_of(r)) : 0;
+      if (!was_sent(r) || older_after != 0 || gap < 15 || lane_head[lane] != lane_tail[lane])
+        sweep_miss(misses, $sformatf("offset %0d: reissue sent ahead of %0d older backlog words, taken %0d clocks after the frame before (15 at least), lane 5 holds %0d words after its drain",
+                                     offset, older_after, gap, lane_tail[lane] - lane_head[lane]));
+      else quiet_ok++;
+    end
+    check(misses == 0, $sformatf("%0d of 24 offsets with the reissue ahead of older backlog words or inside the gate",
+                                 misses));
+    $display("INFO [%s] up to %0d of the four younger backlog words sent ahead of the reissue", test_name, worst_younger);
+    parked_finish();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -4189,6 +4733,26 @@ module tb_pool;
     test_checker_reset_credits();
     full_reset();
     test_reclaim_forgets();
+    full_reset();
+    test_parked_behind_live(1);
+    full_reset();
+    test_parked_behind_live(4);
+    full_reset();
+    test_parked_ahead_of_live();
+    full_reset();
+    test_unpark_order(1);
+    full_reset();
+    test_unpark_order(4);
+    full_reset();
+    test_unpark_running();
+    full_reset();
+    test_event_behind_parked(1);
+    full_reset();
+    test_event_behind_parked(4);
+    full_reset();
+    test_event_behind_parked_running();
+    full_reset();
+    test_parked_beside_backlog();
     full_reset();
     test_pool_exhaustion();
     full_reset();
