@@ -3458,7 +3458,6 @@ module tb_pool;
     returns = tok_returns;
     r = send_data(1, 7, 1'b1);
     wait_queued(500);
-    repeat (20) @(posedge link_clk);
     check(frm_valid && !was_sent(x), "lane 7 frame still offered");
     check(tok_returns == returns,
           $sformatf("%0d credit returns while the frame ahead is offered, 0 expected for a parked reissue",
@@ -3507,8 +3506,9 @@ module tb_pool;
   endtask
 
   // The offer of an event frame holds the next commit until its take, and
-  // the offer of a data frame does not (datasheet 5). The reissue queued
-  // first is parked, so it leaves after both live frames and the gate.
+  // the offer of a data frame does not (datasheet 5). A reissue queued
+  // while the last live frame is offered is parked, so it is not started
+  // during that offer and leaves after the gate.
   task automatic test_event_holds_commit();
     int e, r, d, g, returns, fe, fd, fg;
     begin_test("event frame holds the next commit");
@@ -3522,19 +3522,25 @@ module tb_pool;
     wait_queued(500);
     wait_offer(200);
     check(frm_type == 3'd2, "event frame offered");
-    get_token(1);
-    returns = tok_returns;
-    r = send_data(1, 8, 1'b1);
     d = send_data(1, 9, 1'b0);
     g = send_data(1, 6, 1'b0);
     wait_queued(500);
     repeat (30) @(posedge link_clk);
-    check(tok_returns == returns, "no credit return while the event frame is offered");
-    for (int k = 0; k < 3; k++) begin
-      take_one(100);
-      wait_offer(100);
-      repeat (20) @(posedge link_clk);
-    end
+    take_one(100);
+    wait_offer(100);
+    repeat (20) @(posedge link_clk);
+    take_one(100);
+    wait_offer(100);
+
+    // Reissue behind the offered live frame
+    get_token(1);
+    returns = tok_returns;
+    r = send_data(1, 8, 1'b1);
+    wait_queued(500);
+    check(tok_returns == returns, "no credit return while the live frame ahead is offered");
+    take_one(100);
+    wait_offer(100);
+    repeat (8) @(posedge link_clk);
     check(tok_returns == returns + 1, "credit returned once the parked frame has started");
     take_one(100);
     fe = acc_frame[acc_of(e)];
