@@ -77,6 +77,7 @@ Port                   Clock      Width Dir Meaning
 ``rd_corrected``       link_clk   1     out a codeword of that read had a single-bit error, six clocks after ``rd_en``
 ``rd_uncorrectable``   link_clk   1     out a codeword of that read had a double-bit error, six clocks after ``rd_en``
 ``tok_return``         link_clk   1     in  credit returned from the link side, pulse
+``link_quiet``         link_clk   1     in  live load low, more than one credit may be out
 ====================== ========== ===== === ==================================================
 
 The unit has no registers and no statistics outputs. Corrected and
@@ -179,8 +180,9 @@ without a register and starts no read while a frame is offered.
 The card holds three reissue credits, counted here in ``decode_clk``. A
 checker checks one reissued entry per credit, so up to three reissued entries
 are in flight at once, against one with a single token. While a credit is
-home, no grant was made in the last 11 cycles and a ``tok_req`` bit is high,
-one credit is granted with a one-clock ``tok_gnt`` pulse to the first
+home, no grant was made in the last 11 cycles, a ``tok_req`` bit is high and
+either all three credits are home or ``link_quiet`` of ``ring_manager``
+(passed through two synchronizer flops) is high, one credit is granted with a one-clock ``tok_gnt`` pulse to the first
 requesting channel after the one granted last. A channel whose ``tok_gnt``
 is high in the cycle is passed over, because its ``tok_req`` falls only in
 the next. The spacing of 12 cycles (128 ns) lets a reissued envelope leave

@@ -117,6 +117,7 @@ Port                   Width Dir Meaning
 ``frm_lane``           4     out lane of an envelope frame, 0 for an event frame
 ``frm_payload``        512   out payload, fields filled in (section 6.6), not registered
 ``tok_return``         1     out reissue credit returned, one-clock pulse per credit
+``link_quiet``         1     out live load below the quiet level (section 6.4)
 ``cfg_valid``          1     in  configuration write
 ``cfg_addr``           16    in  register address
 ``cfg_data``           32    in  register data
@@ -429,8 +430,18 @@ registered every clock and the winner among them in the next. A frame is
 proposed in one clock from the registered winner and event choice, recording
 whether its lanes are usable now, and committed in the next.
 
-A lane is parked while it has host room, is not backlogged, holds no event
-and holds data words that are all reissued envelopes (class 1). The lane
+The unit keeps a live load level. Every live data descriptor (class 0) that
+it takes adds 32, the level drains by one a clock and saturates at 255, and
+the link is quiet (``link_quiet``) while the level is below 160. The level
+stays below 160 while live envelopes arrive at less than one per 32 clocks
+(4.7 M/s) on average, in bursts of at most four. ``envelope_buffer`` grants
+more than one reissue credit only while the link is quiet (its section 5).
+
+A lane is parked while the link is quiet, and while it has host room, is
+not backlogged, holds no event and holds data words that are all reissued
+envelopes (class 1). When the link turns busy every parked lane is released
+and its head takes its own age turn, as a reissued head did with the single
+token. The lane
 learns the class of each new head from its descriptor or from the link
 entry, and counts its reissued words modulo 8 beside its count of words not
 yet started. It holds only reissued words exactly when that count of
