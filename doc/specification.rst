@@ -754,7 +754,7 @@ so it never sees the failed copy's write. The frame is the next one unless
 a table command or a lower channel's pair takes it. Other restores are issued in read
 slots that no lookup needs. The reissued copy is then checked with late
 allowed, once every restore of its copy has been sent. A checker neither
-requests nor keeps the reissue token while it has restores to send or a
+requests nor keeps a reissue credit while it has restores to send or a
 failed end waiting, so the other channels can reissue during its replay.
 
 A channel repairs failed first copies only as fast as the card reissues
@@ -762,44 +762,53 @@ them. Its four standby slots are shared by stored copies and queued
 reissues, and a queued reissue keeps its slot until the decoder has taken
 its end token. The decoder takes context 2 in the cycles that first copies
 leave while the checker's reissue ring has room, and the items wait in the
-ring for the token (``seq_check`` 4.5). The ring holds 496 entries and ends
-of the channel and is closed to the decoder at 480. The card checks one
-reissued entry per round trip of the single reissue token (8.6). The terms
-of one round trip on an idle link are listed in the following table.
+ring for a reissue credit (``seq_check`` 4.5). The ring holds 496 entries
+and ends of the channel and is closed to the decoder at 480. The card holds
+three credits, and a checker checks one reissued entry per credit (8.6).
+The terms of one credit's round trip on an idle link are listed in the
+following table.
 
 =============================================== ================ ============== ============================
 Step                                            Cycles           ns             Source
 =============================================== ================ ============== ============================
-token home to ``tok_gnt``                       1 decode         10.7           ``envelope_buffer`` 5
+credit home to ``tok_gnt``                      1 decode         10.7           ``envelope_buffer`` 5
 grant to lookup sent                            1 to 2 decode    10.7 to 21.3   ``seq_check`` 4.5 and 6
 lookup to verdict taken                         15 to 18 decode  160.0 to 192.0 ``seq_check`` 6
 verdict to ``chk_valid``                        2 decode         21.3           ``seq_check`` 6
 packer                                          3 decode         32.0           ``packer`` 5
 write pipeline and descriptor crossing          none             41.3 to 67.4   10.2
-descriptor taken to frame started               4 link           26.7           ``ring_manager`` 5 and 6.8
-(``tok_return``)
-``tok_return`` to token home                    3 to 4 decode    32.0 to 42.7   ``envelope_buffer`` 5
-round trip ``t``                                                 335 to 414
+descriptor taken to ``tok_return``              11 link          73.3           ``ring_manager`` 5, 6.4
+                                                                                and 6.8
+``tok_return`` to credit home                   3 to 4 decode    32.0 to 42.7   ``envelope_buffer`` 5
+round trip ``t``                                                 368 to 447
 =============================================== ================ ============== ============================
 
 Each frame that leaves the link ahead of the reissued envelope adds 60 ns
 to ``t``, and a checker that is replaying a failed copy's log takes no
-token. The token is granted to the requesting channels in turn, so while
-``k`` channels reissue, each gets one round trip in ``k``, and the ``E``
-entries of a reissue are checked in about ``E x k x t``. For a 44-entry
-packet (1,452-byte payload, 1,518 byte times or 12.1 us on the wire) that
-is 14.7 to 18.2 us with ``k = 1`` and 44.2 to 54.7 us with ``k = 3``.
+credit. While the link is quiet (8.6), three credits are out at once, one
+granted at most every 12 ``decode_clk`` cycles, and the parked frames leave
+at most one every 22 link clocks, so the card checks about 6.7 M reissued
+entries/s, against 2.2 to 2.7 M/s for one credit. While the link is busy,
+one credit is out at a time. The credits are granted to the requesting
+channels in turn, so while ``k`` channels reissue, each gets one grant in
+``k``.
 
 The slot is held only while the reissue is decoded. The 363 beats of a
 44-entry packet's payload take 3.9 us of ``decode_clk`` cycles alone, 5.8
 us beside one first copy at wire rate and 11.6 us beside two, after the
 reissues queued ahead of it on the channel's context 2. At wire rate a reissue
 therefore leaves its slot before the next packet has arrived, and the
-capacity limit is set by the ring and the token:
+capacity limit is set by the ring and the credits:
 
-- Sustained, the card checks one reissued entry per round trip (2.4 to 3.0
-  M entries/s), shared by the channels that reissue, and a channel takes no
-  token while it replays a failed copy's log (about 4.8 us for 45 entries).
+- A channel that fails alone keeps the link quiet, because its own first
+  copies bring at most 3.74 M live envelopes/s. A failing 44-entry packet
+  every 12.1 us then costs 4.8 us of replay and 44 reissued entries in
+  about 6.6 us, so its ring does not grow and every packet is repaired
+  (top-level scenario ``fcs_run_long``, thirty failing packets 12.744 us
+  apart).
+- Under a live load above about 4.7 M envelopes/s the card checks one
+  reissued entry per round trip (2.2 to 2.7 M entries/s), shared by the
+  channels that reissue, as the former single token did.
 - A run of faster failures is absorbed while the channel's ring holds the
   items not yet checked, up to 480, ten 44-entry reissues with their ends.
   Once the ring is closed, the reissue on context 2 keeps its slot, and a
@@ -814,29 +823,28 @@ repair, for each packet that the other line loses. For example, line A
 runs 400 ns ahead of line B and fails every odd 44-entry packet, and B
 loses one even packet in six, on all three channels. Each loss of B then
 costs the reissue of A's held copy and the repair of A's next odd packet,
-two reissues every 72.9 us, 90 items. At ``k = 3`` the token checks 55 to
-68 entries of the channel in the 68.1 us that its replay leaves of that
-period, so the ring gains 22 to 35 items a period and closes after 14 to 22
-periods (1.0 to 1.6 ms), although the failed first copies are 72.9 us
-apart. With the demotion kept across B's
+two reissues every 72.9 us, 90 items. Three channels at wire rate keep the
+link busy, so at ``k = 3`` one credit checks 51 to 61 entries of the
+channel in the 68.1 us that its replay leaves of that period, the ring
+gains 29 to 39 items a period and closes after 12 to 17 periods (0.9 to
+1.2 ms), although the failed first copies are 72.9 us apart. With the demotion kept across B's
 losses the same stream needs one reissue a period and is absorbed.
 
 When all three channels fail 44-entry packets back to back at wire rate
-(``k = 3``), each ring gains 45 items every 12.1 us. The channels replay
-their logs of 44 entries at the same time, about 4.8 us of every 12.1 us,
-so the token checks only 6 to 7 entries of each channel a packet. The rings
-close after about 12 packets (150 us), the reissue on context 2 and the
-standby copies of the next three packets then hold the four slots, and a
-run of about 15 failing packets a channel is repaired whole. A channel
-that alone fails every such packet checks 18 to 22 entries a packet, so its
-ring closes after 18 to 21 packets.
+(``k = 3``), the link is busy and each ring gains 45 items every 12.1 us.
+The channels replay their logs of 44 entries at the same time, about 4.8 us
+of every 12.1 us, so one credit checks only 5 to 7 entries of each channel a
+packet. The rings close after about 12 packets (150 us), the reissue on
+context 2 and the standby copies of the next three packets then hold the
+four slots, and a run of about 15 failing packets a channel is repaired
+whole.
 
-In the top-level runs on 8b6ccc9, consecutive reissued envelopes of a
-channel that reissued alone (``fcs_first``, ``fcs_standby``) left the link
-pins 360 to 480 ns apart, 420 ns at the median, because a frame starts only
-on a 60 ns link frame. With all three channels reissuing (``lat_fail_run``,
-``a4_demoted_repair``) the median was 1,260 ns, three round trips. The
-example above keeps its result with these figures.
+In the top-level runs on 8b6ccc9, with one token, consecutive reissued
+envelopes of a channel that reissued alone (``fcs_first``, ``fcs_standby``)
+left the link pins 360 to 480 ns apart, 420 ns at the median, because a
+frame starts only on a 60 ns link frame. With all three channels reissuing
+(``lat_fail_run``, ``a4_demoted_repair``) the median was 1,260 ns, three
+round trips.
 
 8.5 Lanes and the pool
 ----------------------
@@ -884,15 +892,36 @@ a retract cannot wait without bound under sustained traffic.
 Each goes as one frame for the subset of its lanes that are ready, and the
 event's word is freed after the last of its lanes.
 
-A reissued entry is checked only while its checker holds the reissue token,
-and at most one reissued envelope waits in a lane with a free host slot. The
-token returns when that envelope is sent, dropped, or finds its lane without
-a free host slot. A reissued envelope in a stopped lane therefore keeps its
-place but not the token, and two reissues of one instrument still go to one
-lane in check order. A
-reissue therefore never reverses the order of two entries of one instrument,
-never delays a live envelope by more than one frame, and cannot be held by a
-stopped lane.
+A reissued entry is checked only with one of the card's three reissue
+credits. The credit returns when its envelope is sent, dropped, or finds
+its lane without a free host slot, so a reissued envelope in a stopped lane
+keeps its place but not its credit, and two reissues of one instrument still
+go to one lane in check order. A reissue therefore never reverses the order
+of two entries of one instrument and cannot be held by a stopped lane.
+
+Reissues drain behind live traffic as far as the link allows. The ring
+manager keeps a live load level, to which every live descriptor adds 32
+and which drains by one a link clock, and the link is quiet while the level
+is below 160, that is while live envelopes arrive at less than 4.7 M/s in
+bursts of at most four. While the link is busy, one credit is out at a time
+and a reissued envelope takes its age turn like live data, as a single
+token would, so it delays a live envelope by at most one frame. While the
+link is quiet, up to three credits are out, and a lane whose data words are
+all reissued envelopes is parked:
+
+- A parked lane contends only when no lane is live, with the backlogged
+  lanes, and its frame is proposed only while no frame is read or offered
+  and 14 link clocks or more after the last take, so at most one parked
+  frame is taken ahead of a live envelope that arrives after it.
+- Events go ahead of parked lanes.
+- Parked lanes that have seen no parked frame start for 47 clocks contend
+  as live until one does, so a reissued frame leaves at least every 54 to
+  62 clocks (360 to 413 ns) whatever the live traffic.
+- A live descriptor queued into a parked lane gives the lane its own age,
+  and the reissued words ahead of it leave at its turn. Such a live
+  envelope has up to three reissued frames ahead of it in its own lane.
+- When the link turns busy, every parked lane is released and its head
+  takes its own age turn.
 
 8.7 Link drop, retraining and replay
 ------------------------------------
@@ -1060,8 +1089,8 @@ bound applies to every live envelope, with the following exemptions.
 
 - A reissued entry is exempt, because its bytes arrived on the standby line
   before the failure, or the absence of the other line's copy, was known.
-  Its latency is bounded by the reissue rate instead, one token round trip
-  per entry.
+  Its latency is bounded by the reissue rate instead, at least one entry
+  per 413 ns on a quiet link and one per credit round trip under load.
 - Every envelope is exempt from the start of a retraining until the backlog
   built up meanwhile has drained (8.7).
 - An envelope that waits for a host slot of its lane is exempt, and so is
@@ -1202,9 +1231,12 @@ data of each other channel                   1, or 2   entries are at least 32 b
                                                        ``ring_manager``, so a second one can be ahead
                                                        when the frames ahead take longer than 120 ns
 data of its own channel                      0, or 1   as above, one entry back
-reissue                                      1         one token, returned when the envelope is sent;
-                                                       the next reissue comes a key-to-verdict round
-                                                       trip later (400 ns or more measured)
+reissue, busy link                           1         one credit out, returned when the envelope is
+                                                       sent; the next reissue comes a round trip later
+reissue, quiet link                          1, or up  one parked frame taken before the envelope's take,
+                                             to 3      or a promoted one; up to three reissued words in
+                                                       its own lane ahead of it, or ahead of an older
+                                                       live word of another lane (8.6)
 register response                            1         one request outstanding, responses at least
                                                        473 ns apart in every traced run; a response
                                                        goes after a frame offered with it (7.10), but
@@ -1276,6 +1308,15 @@ an event in its lane while other lanes keep live heads      21  response  1,784.
 (18 data frames, two events, a response)
 =========================================================== === ========= ======== ======== ============= ===================
 
+On a quiet link (8.6) a live envelope can have up to three reissued words
+ahead of it in its own lane, or ahead of an older live word of another
+lane, which the rows above do not count. The link is quiet only while live
+envelopes arrive at less than 4.7 M/s in bursts of at most four, so few
+other frames are ahead then. Three reissued frames and nothing else give
+``U + (31 + 27 + d) x 6.67 ns``, 684.7 to 731.3 ns, which meets 700 ns for
+``d`` of 2 or less (K71). Under load a reissue counts as one frame, as in
+the rows above.
+
 Every lost link frame adds 60 ns to a row. A draining backlog can add up to
 three frames to the frames ahead of any row, all of them committed by the
 take of the first live descriptor of the busy period (10.3). The bound of
@@ -1340,18 +1381,14 @@ two failures, instrument written by the queued copy         28        106.7     
                                                                                 678.0       838.0
 lookup during its own channel's 45-entry replay             41        245.3     770.0 to    930.0 to
                                                                                 816.7       976.7
-two instruments alternating in one set, 22 writes merged    30        128.0     652.7 to    812.7 to
-into two entries                                                                699.3       859.3
-crowded set: 45 entries in one set and one fold             117       1,056.0   1,580.7 to  1,740.7 to
-                                                                                1,627.3     1,787.3
-rotation of three instruments of one set, 45 writes, first  88        746.7     1,271.3 to  1,431.3 to
-lookup                                                                          1,318.0     1,478.0
-the same, third lookup, behind two walks                    175       1,674.7   2,199.3 to  2,359.3 to
-                                                                                2,246.0     2,406.0
-rotation of three instruments in three sets, 45 writes,     62        469.3     994.0 to    1,154.0 to
-first lookup                                                                    1,040.7     1,200.7
-the same, a later lookup behind other walks                 92        789.3     1,314.0 to  1,474.0 to
-                                                                                1,360.7     1,520.7
+two instruments alternating in one set, 22 writes merged    30 to 33  128.0 to  652.7 to    812.7 to
+into two entries                                                      160.0     731.3       891.3
+crowded set: 45 entries in one set and one fold, or a       117       1,056.0   1,580.7 to  1,740.7 to
+rotation of three instruments of one merge set                                  1,627.3     1,787.3
+rotation of three instruments of one set and three merge    31        138.7     663.3 to    823.3 to
+sets, 44 writes merged into three entries, any lookup                           710.0       870.0
+rotation of three instruments in three sets, 44 writes,     29        117.3     642.0 to    802.0 to
+any lookup                                                                      688.7       848.7
 =========================================================== ========= ========= =========== ===========
 
 A failed end's barrier adds up to 18 cycles (192 ns) to any row when the
@@ -1362,22 +1399,28 @@ entry of the lookup's set in the failed copy adds one cycle (10.7 ns) when
 the fold ``inst[3:0] ^ inst[7:4]`` of its instrument differs from the
 lookup's and two (21.3 ns) otherwise, each further failed copy not yet
 replayed about three (32 ns), and the second restore of its instrument in a
-failed copy one controller frame (40 ns). With no frame ahead, the walk, the paired restore,
-the two-instrument and eight-instrument sets, the queued copy and the
-alternating pair meet 700 ns, and the own replay, the barrier, the
-crowded set and the rotations do not. With the full allowance every row exceeds it.
+failed copy one controller frame (40 ns). With no frame ahead, the walk,
+the paired restore, the two-instrument and eight-instrument sets, the queued
+copy and the rotation through three sets meet 700 ns, the alternating pair
+at its worst phase for ``d`` of 2 or less, the rotation in one set for
+``d`` of 5 or less, and the own
+replay, the barrier and the crowded set do not. With the full allowance
+every row exceeds it.
 
-The alternating pair's ``K`` is the unit testbench's bound for that stream
-(``seq_check`` section 6), which measured 18 to 29 cycles on commits
-37dfc91 and f44eaa9, also beside a first copy of the other line. The crowded set's is derived from the walk of ``seq_check``
-section 5 (93 cycles), the restore and the request port (6) and the round
-trip (18), and was not measured. A copy whose writes rotate through more
-than two instruments gets no merge, so every write is an entry, and 45 of
-them in one set and one fold fall in the crowded-set row. A rotation through
-three instruments costs two restores of the instrument per failed copy
-(8.4), but the walk reads every entry of the set, and a lookup queued behind
-the walks of other lookups waits for them as well. The rotation rows were
-measured by the unit testbench on commit ``e413779`` with three folds.
+The alternating pair's ``K`` is the unit testbench's measured range for
+that stream on commit ``@SEQ@`` over the phases of the controller's frame
+(30 clocks at most in 11 of 15 phases for one pair and 1 of 15 for
+another, 33 at worst, listed as K70). The crowded set's is derived from the
+walk of ``seq_check`` section 5 (93 cycles), the restore and the request
+port (6) and the round trip (18), and was not measured. The merge table
+holds two entries of each of its eight sets per first-copy context (8.4),
+so a copy whose writes rotate through up to 16 instruments, no three of
+them in one merge set, leaves one entry per instrument, and the walk reads
+one entry of each instrument of the lookup's set. Three or more
+instruments of one merge set written in turn get no merge, and 45 such
+writes in one set and one fold fall in the crowded-set row. The rotation
+rows were measured by the unit testbench on commit ``f400af5`` with three
+folds (31 and 29 clocks at worst).
 
 The other key-to-verdict figures were measured with the three checkers and
 ``sram_ctrl`` alone. A table command takes a controller frame ahead of every
@@ -1413,7 +1456,7 @@ L3   With 1-bit frame numbers and a 2-frame window, a stale       Numbers wrap a
      acknowledgement made the card replay a written frame.        a window of 512, and an old    (number wrap)
                                                                   frame is 1 to 512 behind
                                                                   (5.1).
-L4   A reissued envelope in a stopped lane held the only token    The token returns when its     ``l4_token_stopped``
+L4   A reissued envelope in a stopped lane held the only token    A credit returns when its      ``l4_token_stopped``
      while a second reissue waited.                               lane has no free host slot
                                                                   (8.6).
 S1   An entry of packet N was checked after one of N+1 from the   Late is allowed against every  ``s1_check_order``
