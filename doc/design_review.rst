@@ -580,3 +580,83 @@ R17  wording  ``seq_check`` datasheet 6 gave 15 restores for a lookup Datasheet 
               set and one fold. With the composite a walk sends two.                                                at most two walk restores, ``K`` of
                                                                                                                     112 to 115 cycles
 ==== ======== ======================================================= ============================================= ======================================
+
+14. Reissue Credits, Parked Reissues and the Two-Way Merge Table
+================================================================
+
+A review of the plan for three reissue credits, parked reissues and the
+checker's merge table found the faults in the following table. It was made
+from the plan, the specification and the datasheets of the pool units and
+the checker, by working cases clock by clock, and no simulation was run for
+it. Findings R22 to R25 and R27 were then measured in the top-level runs of
+the parked reissues, which led to the quiet link of specification 8.6. The
+Gray-coded return count, several returns in one clock, host-room changes,
+the instrument order within a lane and the merge table against starts, slot
+reuse, the other context's writes, restores and lost writes gave no failing
+case, and the SRAM load of two channels replaying beside one reissuing at
+the full credit rate was recomputed at 83.8 M accesses/s against 87 M/s.
+The review also found that the former single token was lost for good at a
+``sys_clk`` reset while a checker held it, and that a ``link_clk`` reset
+alone could bring the token home twice or lose it. The credits' recovery of
+R26 covers both.
+
+==== ======== ======================================================= ============================================= ======================================
+ID   Severity Failing case                                            Fix                                           Covering test or run
+==== ======== ======================================================= ============================================= ======================================
+R21  serious  A checker drops a promoted reissued entry, and in the   The checker counts the returns it owes and    unit test dropped entry's return and a
+              cycle of the drop's ``tok_free`` it also returns a held pulses ``tok_free`` once a cycle until the    held credit's return (eight offsets,
+              credit because a failed end has arrived. The two        count is zero (seq_check datasheet 4.5).      twice), which merged the returns at
+              returns share one pulse, one credit is lost, and after                                                offset 6 on 357e580
+              three such losses no reissued entry is checked on any
+              channel until a ``decode_clk`` reset.
+R22  serious  Four reissued words of one instrument wait in lane 3    Three credits, granted at most once every 12  top-level fcs_run_alternating,
+              when a live envelope for lane 3 is taken, and all four  cycles, and a second or third credit only     fcs_run_beside, lat_fail_run,
+              leave ahead of it (744.7 to 791.3 ns with nothing else  while the link is quiet (live load below      lat_fail_together, lat_fail_run_sets,
+              ahead). With older live words of two other lanes each   about 4.7 M envelopes/s, specification 8.6).  a4_demoted_repair within 700 ns; K71
+              behind two reissued words, six frames are ahead (864.7  Under load a reissue takes its age turn with
+              to 911.3 ns). With three credits and parked lanes the   one credit out, as with the former token, so
+              top-level runs found 1 to 3 reissued frames ahead of 13 one reissued frame at most is ahead of a live
+              of 14 envelopes over 700 ns.                            envelope. On a quiet link up to three can be
+                                                                      ahead in the envelope's own lane, which is
+                                                                      listed as K71.
+R23  serious  A parked lane counted as a live data head for the event Events go ahead of parked lanes as of         fcs_run_alternating and fcs_run_beside
+              rule, so a retract waited behind parked reissues until  backlogged ones, in rule 3, the lone-event    within 700 ns; run record Pool out of
+              overdue (2.7 to 2.9 us) and the live envelopes behind   test and the event-or-winner choice           context, section 24
+              it in its lane left about 2 us late.                    (ring_manager 6.4).
+              fcs_run_alternating gave 2,529.1 ns.
+R24  serious  Live traffic that leaves no gap of 22 link clocks       Parked lanes that see no parked frame start   top-level lat_fail_run,
+              between takes holds every parked reissue. A 1,024-word  for 47 clocks contend as live until one       fcs_run_alternating; longest gap
+              backlog drain holds them for 61 us, and three channels  starts a frame, so a reissued frame leaves at between reissued frames 553 ns on
+              at wire rate let about 0.47 M reissued entries/s out,   least every 54 to 62 clocks (2.42 M           0c530bf (run record Pool out of
+              so a channel failing one packet in four closes its ring entries/s) under any load. Under load the     context, section 24)
+              after about 1 ms.                                       credits fall back to one and no new lane is
+                                                                      parked.
+R25  moderate The plan's 9.7 to 11.9 M entries/s on an idle link is   Specification 8.4 gives 6.8 M entries/s on a  arithmetic in specification 8.4;
+              not reached. The gate after a take lets one parked      quiet link. Reissued descriptors no longer    fcs_run_long (thirty failing 44-entry
+              frame out per 22 clocks (6.82 M/s), and a reissued      make a lane live or withdraw a parked         packets, 12.744 us apart) delivers
+              descriptor withdrew a parked proposal.                  proposal.                                     every packet
+R26  serious  The credit count went wrong across resets: a            Both sides of the Gray return count are reset unit tests check_rst brings held
+              ``decode_clk`` reset alone restarted one side of the    with the pool's crossing from either reset,   credits home, reclaim forgets trackers
+              return count, a ``link_clk`` reset alone lost credits,  ring_manager forgets its trackers and waiting and returns, credits capped at three
+              and a ``sys_clk`` reset lost every credit that a        returns during ``reclaim``, the credits held
+              checker held (the former single token was lost the same by each checker come home as the checkers'
+              way).                                                   reset ends, and the credits home are capped
+                                                                      at three.
+R27  moderate After a live word ends a lane's parking, the reissued   None. The extra logic cost 111 LUT4. The      none beyond K71
+              words behind the first take their own older stamps and  frames are counted in the own-lane term of
+              can go ahead of older live words of other lanes.        K71.
+R28  moderate Two instruments of one set and one fold (5 and 65,541)  The merge table has two ways in each of eight unit tests instruments 5 and 65,541 in
+              written in turn evicted each other in a one-way merge   sets per context (seq_check 4.4), so the two  turn (two entries, exact restores);
+              table, so a 22-write copy left 22 entries where the     newest entries of a context are always held.  the 30-clock bound of the alternating
+              former held entries left two (1,090 to 1,137 ns for the                                               pair fails at some controller frame
+              next lookup).                                                                                         phases, K70
+R29  minor    Two logged writes of one set in consecutive verdict     None needed: the way and its link are written unit tests of logged writes of one
+              takes might need the first write's way and link before  at the end of the second cycle after the      merge set three clocks apart
+              the LUT RAM holds them.                                 take, and the earliest next take reads them
+                                                                      (seq_check 4.4).
+R30  minor    A live envelope entering an empty lane while a reissue  A reissue never takes the idle path, so a     pool unit test one parked frame at
+              is parked could miss the idle path and wait up to 7     parked lane cannot hold it. A live envelope's most ahead of a live envelope; the
+              clocks more.                                            idle path tests only its own lane.            idle path of a live envelope is
+                                                                                                                    covered by the latency tests of make
+                                                                                                                    test-pool
+==== ======== ======================================================= ============================================= ======================================
