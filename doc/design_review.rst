@@ -655,8 +655,7 @@ R29  minor    Two logged writes of one set in consecutive verdict     None neede
               the LUT RAM holds them.                                 take, and the earliest next take reads them
                                                                       (seq_check 4.4).
 R30  minor    A live envelope entering an empty lane while a reissue  A reissue never takes the idle path, so a     pool unit test one parked frame at
-              is parked could miss the idle path and wait up to 7     parked lane cannot hold it. A live envelope's most ahead of a live envelope; the
-              clocks more.                                            idle path tests only its own lane.            idle path of a live envelope is
-                                                                                                                    covered by the latency tests of make
-                                                                                                                    test-pool
+              is parked could miss the idle path and wait up to 7     parked lane cannot hold it. A live envelope's most ahead of a live envelope; no test
+              clocks more.                                            idle path tests only its own lane.            of a live envelope on the idle path
+                                                                                                                    beside a parked lane
 ==== ======== ======================================================= ============================================= ======================================
