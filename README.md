@@ -98,18 +98,18 @@ Each row gives the issue and its reason. The rows that
 | K21 | the `DP16KD` model's rules for a synchronous reset against clock enable and the bit order of the 1, 2 and 4-bit widths follow Yosys's block RAM description, not a check against the device | the netlist uses neither mixed widths nor a non-zero `INITVAL` |
 | K22 | a first beat that reaches the arbiter while the previous first beat's receive time is still held is dropped and counted as a lost word | only happens when a context is held for a whole packet |
 | K23 | the decoder datasheet does not say when an early key leaves after a beat of the other first copy, so the unit testbench checks that case only within 6 cycles | datasheet wording |
-| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; a failed copy's writes merge into one entry per instrument only while it alternates between at most two instruments (two held entries per first-copy context), so a copy that rotates through three or more instruments of one set, or writes many distinct instruments of one set, leaves one entry per write, and the walk joins the later entries of its instrument into one composite restore, so a lookup waits for two restores per failed copy but reads every entry of its set; by specification 10.5 such a lookup adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, about 1,056 ns for a copy of 45 entries that crowd one set and one fold, and 469 to 1,675 ns for rotations of three instruments, so the arithmetic shows 700 ns only with few or no frames ahead and no rotation (design review G2 and R12); `lat_fail_alternating` (499.4 ns), `lat_fail_random` (647.4 ns) and `lat_fail_run_sets` (636.5 ns) meet it, and `lat_fail_rotation`, a rotation of three instruments in one set, misses it (K67) | the walk is exact but serial, a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6), and eight held entries per checker (four per context) made the design unroutable on four seeds (R97 to R100) |
+| K24 | a lookup after a late FCS failure walks its write filter set in every failed copy not yet replayed and waits for the restores of its own instrument; each first-copy context merges a copy's writes in a two-way merge table of eight sets (specification 8.4), so a run of one instrument, an alternating pair or a rotation through up to 16 instruments with no three in one merge set leaves one entry per instrument, while three or more instruments of one merge set written in turn, or many distinct instruments of one write filter set and one fold, leave one entry per write; by specification 10.5 a lookup then adds 32 to 245 ns to the upstream time, 192 ns more behind the whole barrier wait, and about 1,056 ns for 45 entries that crowd one set and one fold, so the arithmetic shows 700 ns only with few or no frames ahead (design review G2, R12 and R28); `lat_fail_rotation` (481.6 ns), `lat_fail_rotation_lines` (525.1 ns), `lat_fail_alternating`, `lat_fail_random` and `lat_fail_run_sets` meet it | the walk is exact but serial, and a restore needs the request port and a controller frame before its lookup (`seq_check` datasheet 4.4 and 6) |
 | K25 | a reset of `decode_clk` or `sys_clk` alone before a failed copy's restores are sent leaves that copy's values in the sequence table, and a corrupted sequence number then makes every later entry of its instrument a duplicate (design review T2) | the undo logs and the restore registers are reset while the table survives (specification 9) |
 | K27 | `make test-seq-icarus` gave 565 passed and 34 failed on `240e95c` (the 19-cycle unloaded round trip, 31 checks of the `decode_clk` reset test, the K5 throughput row and the walk over a set of other instruments at 30 clocks against its bound of 29), the same on the checker before its four held entries; on the checker of `58c7cde` its simulator stopped with a segmentation fault in the wire-rate test of the alternating stream, after the same round-trip failure, so the later tests, the reissue ring tests among them, have not run in Icarus; `make test-pool-icarus` builds but its simulator stops with a segmentation fault before the first result | causes not examined; the pool bench and the ring manager elaborate in Icarus since the declarations of `starve_scan` and `proposal_ok` were moved ahead of their first use |
 | K28 | the latency exemptions of the top-level testbench read the card's own lane flags, so a card that reported a full lane wrongly would have that lane's late envelopes exempted; the netlist smoke test has no probes and exempts nothing; the full-length runs pass, `long_run` on `272b298` (8.80 M envelopes/s, 4.50 Gb/s of envelope bytes, worst live envelope 621.7 ns, `runs/long_run.md`) and `long_full` on `c7099b9` (every instrument subscribed, 10.87 M envelopes/s, 5.57 Gb/s of envelope bytes, link utilisation 65.2%, worst live envelope 609.1 ns, `runs/long_full.md`), but no run shows the requirements' 6 Gb/s of a fully subscribed card, which needs 11.72 M envelopes/s | the pins cannot show when a lane queue empties (`doc/testbench.rst` 6); a frame at wire rate spends 110 bytes on framing, packet header and message header, so its envelopes carry at most 1.855 times its wire bytes (specification 10.1) and `long_full` offers the most that three channels at wire rate can |
 | K29 | the sequence model's deadlock case S3 has no top-level scenario; the model finds an instrument's entries exactly and does not model filter sets, links, generations, folds, sent marks, the walk's cost or the controller's pair priority across channels, and its queued form fixes P to X:1 and the register change to one subscription; every restore adds ten `decode_clk` cycles to the spacing count, so three channels replaying at once need 78.65 M accesses/s at wire rate against the requirements' 87 M, a 45-entry replay takes about 4.8 us before the reissued entries are checked, and while the decoders drain at full speed restores take only the read slots that lookups leave | the checker cannot see the other channels' load, and the controller keeps one restore register per channel (specification 11) |
 | K30 | unit testbench gaps: the `seq_check` burst check passes at 39 cycles against its 40-cycle bar; the `mac_line` bench does not check `stat_tx` around a reset or a reset of one line alone, nor a line reset during a group table rewrite (an entry can then hold old and new bytes for up to 1 us); the verdict FIFO's room, which the controller no longer checks, is checked by the unit testbench and by a probe of the top-level testbench, not by the design | found while this round's changes were tested and reviewed |
-| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; a queued reissue keeps its slot until the decoder has taken its end token, which the checker's reissue ring lets it do at its own speed until the ring holds 480 entries and ends, after about 12 back-to-back failing 44-entry packets on all three channels (specification 8.4); unit tests `failing_run_45us` and `failing_run_52us` (six back-to-back packets whose first copies all fail, on alternating lines) hold context 2 for 45 or 52 us at the start of every reissue, as a closed ring would, and lose the fifth, or the fifth and sixth, with four reissues queued, while `failing_run_ring_45us` and `failing_run_ring_52us`, whose context 2 follows a model of the open ring, deliver all six with no buffer full drop; at the top level `fcs_run_alternating` and `fcs_run_beside` (eight failing 44-entry packets in a row on three or on two channels) lose no packet on the RTL of `58c7cde`, and eight and six packets on that of `3e204a9`; since every scan reissue of a held copy ends the demotion, a line that fails every odd packet beside single-packet losses of the other line costs two reissues per loss and closes the rings after 1.0 to 1.6 ms on all three channels (specification 8.4, no scenario); the reference model predicts a run of failures only while no channel's ring can close (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5 and 8.2), and the ring drains at the rate of the one reissue token, which bounds a live envelope to one reissue frame ahead (specification 8.6) |
+| K33 | a copy that finds no free standby slot while the other line's first copy of its packet is in flight is dropped, so the packet is lost if that first copy then fails; a queued reissue keeps its slot until the decoder has taken its end token, which the checker's reissue ring lets it do at its own speed until the ring holds 480 entries and ends; on a quiet link (live load below about 4.7 M envelopes/s) three reissue credits check about 6.7 M entries/s, so a channel that fails alone repairs a failing 44-entry packet every 12.1 us indefinitely (`fcs_run_long`, thirty failures 12.744 us apart, every packet delivered), but under a heavier load one credit checks 2.2 to 2.7 M entries/s for the card, and the rings close after about 12 back-to-back failing 44-entry packets on all three channels, or after 0.9 to 1.2 ms of a line failing every odd packet beside single losses of the other line on all three channels (specification 8.4, no scenario); unit tests `failing_run_45us` and `failing_run_52us` hold context 2 for 45 or 52 us at the start of every reissue, as a closed ring would, and lose the fifth, or the fifth and sixth, with four reissues queued; the reference model predicts a run of failures only while no channel's ring can close (K45) | the four standby slots are shared by standby copies and queued reissues (`ab_arbiter` datasheet 5 and 8.2), and under load the card gives reissues one credit, because three credits there put up to three reissued frames ahead of a live envelope in its own lane (design review R22: eight top-level scenarios over 700 ns on `0c530bf`) |
 | K35 | untested or unmodelled inputs: an `ENABLES` value with bit 2 (demotion) clear, a line bit set again inside a frame, and `board_reset_n` at top level (the counter reset is tested in the `regs` unit bench only) | the scenario language and the bridge model lack them |
 | K36 | after a `sys_clk` reset the counter wipe holds updates for up to about 200 cycles and a counter read for up to about 1,030 cycles, and `regs` waits for the read without a time-out | the wipe clears all 1,024 counters before any is updated (`regs` datasheet 5.1) |
 | K37 | a clear of `ENABLES` in the cycle between an arbiter role decision and the role reaching the line fails the copy with no beat sent, and its header is then presented again and dropped; a copy that started while its line was down and ends after it returns passes its packet | the same handling as a link-down; the reference model ignores such a copy |
 | K38 | the packer's envelope register has no reset and holds the last envelope, or X in simulation, while `env_valid` is low; the decoder's field store is not reset; `cdc_handshake` resends its last transfer if only its destination side is reset | the pool masks the envelope with its grant, a row load writes every field before an entry, and `feed_top` resets both sides of every handshake (other uses not audited) |
-| K39 | the latency bound of specification 10.2 to 10.4 (upstream 298.0 ns, then 34 + d + 9N link clocks for N frames ahead, 42 + 9N behind a slow-path event and 39 + 9N behind two, d of 0 to 7) exceeds 700 ns for three frames ahead with d of 3 or more (704.7 to 731.3 ns), for two slow-path packet gap events and a response (738.0 ns, no scenario yet), for four or more frames ahead (764.7 ns and up) and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns); each clock lost beyond a burst's slack adds 60 ns; the measured figures of `runs/latency_bound.md` were traced on the ring manager of `15fd864`; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open, and the review of this round's changes (`doc/design_review.rst` 11) was of their documents only | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way (K62, K63), and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
+| K39 | the latency bound of specification 10.2 to 10.4 (upstream 298.0 ns, then 34 + d + 9N link clocks for N frames ahead, 42 + 9N behind a slow-path event and 39 + 9N behind two, d of 0 to 7) exceeds 700 ns for three frames ahead with d of 3 or more (704.7 to 731.3 ns), for two slow-path packet gap events and a response (738.0 ns, no scenario yet), for four or more frames ahead (764.7 ns and up) and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns); each clock lost beyond a burst's slack adds 60 ns; the measured figures of `runs/latency_bound.md` were traced on the ring manager of `15fd864`; the checker's key-to-verdict figures were not measured with a table command or three lookups in one controller frame (40 ns each); findings E2, F2's budget term and G2 stay open, and the review of this round's changes (`doc/design_review.rst` 11) was of their documents only; two first copies of one channel in flight at once on two channels, without any overload of the link, put more frames ahead than the rows of specification 10.3 count (a live envelope of a stress run left 710.8 ns after its last byte on `357e580` with seven frames ahead, one of them a reissued frame); the reissued frame is no longer ahead on a quiet link (`lat_reissue_ahead`, 732.5 ns on `357e580`, 672.5 ns now), and the other six are older live envelopes | frames ahead of an envelope each take a link frame, younger data of other lanes go ahead while an event heads its lane or its successor is on its way (K62, K63), and the upstream datasheet figures exceed the former allocations by 23 ns (`runs/latency_bound.md`) |
 | K40 | when last run as a whole, the card model sent live envelopes of `lat_fail_run` and `lat_fail_together` up to 40 us late, so the card-model self-test gave 48 passed and 2 failed (it was not run again on the 57 scenarios) and cannot show that a correct card passes those two scenarios; the routing report self-test uses hold lines and over-bound delays edited into real nextpnr output, since no small run gave a hold violation | not traced; `doc/testbench.rst` action table lacks action 11 (return silence) |
 | K45 | the reference model frees a queued reissue's standby slot at an unknown moment between the reissue's start and a bound of 1 us plus 32 ns per payload beat after the later of that start and the channel's previous bound (model document 6), so a demoted line's copy or a repeat that meets queued reissues is predicted only where the slot count is the same throughout that range; `silent_line_held` sends 200-byte packets of four entries 6 us apart, and `a2_demoted_full` fills the four slots with held copies, not with queued reissues; a scenario in which a channel's reissued entries and ends still inside their check windows could reach 480 is rejected, because the checker's reissue ring could then close and the bound would not hold | the slot is freed when the decoder has taken the reissue's end token, which waits for the beats of the first copies and for room in the checker's reissue ring (specification 8.4), and the model bounds that moment without timing it; the unit testbench fills the slots with queued reissues while context 2 is held back in the `demoted_gaps` and `failing_run` tests (K33); `demoted_slots_full` now ends the demotion with two slots free |
 | K46 | a repeat that arrives while its failed first copy's standby copy is still being written is dropped when all four standby slots are in use, so its packet is lost and reported in a packet gap event if that standby copy then ends bad; the reference model rejects scenarios in which the slot count at the repeat depends on when a reissue ends | the slots are shared by standby copies, repeats and queued reissues (`ab_arbiter` datasheet 5), as for K33 |
@@ -117,9 +117,10 @@ Each row gives the issue and its reason. The rows that
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
 | K50 | a demoted line that skips two or more packets while the arbiter waits at E can still pass a packet outside the window and restart the numbering, which discards the good held copies behind E without a gap event; a copy with a corrupted header number that lands on E + 63 or E + 64 releases E early, so E can be reported as a gap while its copy is still coming; a forward jump of exactly 64 packets is reported as gaps, and a restart needs 65 or more | the window release reads the newest far-ahead header, not every skipped number (`ab_arbiter` datasheet 7 and 12); design review M1 |
 | K51 | the S2 unit test feeds two starts for one packet, and no unit test checks that a log slot is freed; no bound is given at full decoder speed (a key every 8 clocks) for two instruments alternating in one filter set of a failed copy, and a scratch run of that stream (not kept) dropped no key with verdicts within 42 clocks | the slot release is seen only with a probe, and the full-speed figure comes from a copy of the unit testbench (`seq_check` datasheet 6) |
-| K61 | `lat_stacked` fails its latency check: a live envelope of channel 0 leaves 785.6 ns after its last byte (929.6 ns before the single-lane rate and response order of this tree), behind packet gap events, the other two channels' envelopes of its lane, a reissue and younger data of other lanes; every lane matches the model | an event at the head of a lane is sent only when no live lane has an eligible data head, or when it is overdue, so younger data go first while the data behind the event wait (K62), and a lane's successor is not eligible while it is on its way to the head (K63); specification 10.3 and 10.4, `runs/latency_bound.md` |
+| K61 | `lat_stacked` fails its latency check: a live envelope of channel 0 leaves @K61FIG@ ns after its last byte (785.6 ns with the single token of `357e580`), behind packet gap events, the other two channels' envelopes of its lane, reissued frames of channel 0 checked while the link was quiet, and younger data of other lanes; every lane matches the model | an event at the head of a lane is sent only when no live lane has an eligible data head, or when it is overdue, so younger data go first while the data behind the event wait (K62), and a lane's successor is not eligible while it is on its way to the head (K63); specification 10.3 and 10.4, `runs/latency_bound.md` |
 | K62 | pool unit testbench, event age order: an event for lanes 8 to 11 that is younger than 3 or 8 data heads and older than 16 data envelopes queued after it leaves behind 9 or 10 of the younger data frames, against the age turn of the ring manager's scheduling rule | the ring manager sends an event only when no live lane has an eligible data head, or once it is overdue (datasheet 6.4) |
-| K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
+| K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each); the same happens between a parked reissue and the live word that ended its parking (`live word behind a parked reissue`, @K63FIG@) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
 | K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |
-| K67 | `lat_fail_rotation` fails its latency check: the first X, Y and Z entries of packet 3 after a failed 45-entry copy that wrote X, Y and Z of one write filter set in turn leave 1,141.6, 1,605.6 and 2,069.6 ns after their last byte, and entries 3 to 9 of the packet follow them in check order (10 of 225 live envelopes over 700 ns on `56880e1`, whose checker is that of `e1e0198`; 2,009.6 ns and 9 over with the checker of `79e891b`); in the checker unit testbench the same stream gives 82 to 88 clocks from key to verdict for the first live key and up to 175 for the third, against 168 on `79e891b`; every lane matches the model | each of the three lookups walks the whole 45-entry chain of the set (about 60 clocks), and the Y and Z lookups wait in the queue for the walks ahead of them; the composite restore cuts the restores of each walk to two, but the walk, not the restores, sets the time, and each joined entry holds the walk a clock (`seq_check` datasheet 4.4 and 6) |
+| K70 | checker unit testbench, alternating pair: the key-to-verdict time of a live key after a failed copy that alternated between two instruments of one write filter set reaches 31 to 33 clocks at some phases of the controller's frame against the 30 that specification 10.5 gives for 700 ns with no frame ahead (instruments 5 and 65,541 at 14 of 15 phases, folds 13 and 2 at 11 of 15); the folds 13 and 2 pair gives the same on the checker of `357e580` | a lookup and the restores ahead of it wait for the read slots of the controller's frame (specification 8.4), which the 30-clock figure did not sweep |
+| K71 | on a quiet link a live envelope can have up to three reissued frames ahead of it in its own lane, or ahead of an older live word of another lane, which gives 684.7 to 731.3 ns with nothing else ahead (specification 10.4); `lat_stacked` reaches @K71FIG@ | a live descriptor queued into a parked lane must follow the reissued words already in it, to keep the order of an instrument's entries (design review R22 and R27) |
 | K68 | a reset of `sys_clk` alone loses every reissued entry and end still waiting in the checkers' reissue rings, up to 480 a channel, with no packet gap or channel reset event; after eight failing 44-entry packets in a row on all three channels about 300 wait per channel for 0.3 to 0.4 ms (design review R11) | the checkers are reset with `sys_clk`, while the arbiters, which settled those packets when their reissues were queued and freed their standby slots when the decoder took them, are not (specification 9, interface 5.2); the checker does not tell the arbiter which reissues it dropped |
