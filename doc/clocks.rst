@@ -187,7 +187,9 @@ sys_clk         rx_clk[n]       group table reset level                     sync
 decode_clk      sys_clk         lookup, restore, subscription requests      dual-clock FIFO per channel                8.0 ns
 sys_clk         decode_clk      verdicts                                    dual-clock FIFO per channel                8.0 ns
 decode_clk      link_clk        envelopes and their descriptors             dual-clock buffer EBR, descriptor FIFO     6.67 ns
-link_clk        decode_clk      free buffer addresses, reissue tokens       dual-clock FIFO                            6.67 ns
+link_clk        decode_clk      free buffer addresses                       dual-clock FIFO                            6.67 ns
+link_clk        decode_clk      reissue credit returns                      3-bit Gray count, synchronizer             6.67 ns
+link_clk        decode_clk      quiet link level                            synchronizer                               6.67 ns
 return_clk      link_clk        return messages                             dual-clock FIFO                            6.67 ns
 link_clk        sys_clk         register requests and responses             handshake                                  6.67 ns
 link_clk        sys_clk         pool and lane status                        handshake, sampled continuously            6.67 ns

@@ -721,7 +721,7 @@ Index  Unit                Event
 164    ``ring_manager``    event dropped, reserve full or empty mask
 165    ``ring_manager``    a lane became backlogged
 166    ``ring_manager``    frame read with an uncorrectable error
-167    ``ring_manager``    reissue token returned
+167    ``ring_manager``    reissue credit returned
 168    ``link_tx``         frame replayed
 169    ``link_tx``         retraining started, any cause
 170    ``link_rx``         message of unknown type
@@ -860,15 +860,15 @@ of the packet were dropped for its quota still gets the retract.
 4.6 Reissue and live data of the same instrument
 ------------------------------------------------
 
-A reissued entry is checked only while its checker holds the card's single
-reissue token, has no restore to send and no failed end waiting, and it is
-checked with late allowed. Entries enter their lane in check order, so
+A reissued entry is checked only while its checker holds one of the card's
+three reissue credits, has no restore to send and no failed end waiting,
+and it is checked with late allowed. Entries enter their lane in check order, so
 a reissued entry and a live entry of the same instrument keep the order in
 which they were checked, and which is checked first is free. A reissued entry
 checked after a newer live entry is delivered after it with flags bits 1 and
-2. The token returns when the reissued envelope's frame is started, when it
-is dropped, when its lane has no free host slot, or when its lane is reset,
-so a stopped lane never holds up reissues of the other channels.
+2. The credit returns when the reissued envelope's frame is started, when
+it is dropped, when its lane has no free host slot, or when its lane is
+reset, so a stopped lane never holds up reissues of the other channels.
 
 4.7 Register write and traffic
 ------------------------------
@@ -920,7 +920,7 @@ cycle, and its next frame carries sequence word 1. A frame already taken by
 ``link_tx`` before that cycle is sent with its old sequence word. The words
 that the lane held are discarded without being counted as dropped, and an
 event held in the lane counts as sent there, so the event reaches its other
-lanes. A reissued envelope discarded this way returns the token. A second
+lanes. A reissued envelope discarded this way returns its credit. A second
 lane reset starts when the discard of the first has finished. Reader
 positions of the old count that arrive after the reset give no free slot
 until the bridge reports positions of the new count. The bridge restarts

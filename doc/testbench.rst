@@ -1242,7 +1242,7 @@ copy on a context is checked on its own.
 
 In the tests of this section, context 2 is held for a fixed wait at the
 start of every reissue. The wait stands for the other two channels' reissues
-holding the card's one reissue token, so a queued reissue keeps its standby
+holding the card's reissue credits, so a queued reissue keeps its standby
 slot for at least that long. Each packet has a payload of 1,449 to 1,452
 bytes, and the packets are sent back to back, one every 1,139 cycles
 (12.144 us), with the second copy 38 cycles (400 ns) behind the first. Each

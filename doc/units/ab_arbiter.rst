@@ -380,7 +380,7 @@ single-packet gaps, lags by more than one packet, pauses or has stopped
 with its PHY up. Copies of the line that are already held are reissued in
 turn as E reaches them, and the line's later copies go first. A packet that
 the other line loses then costs one queued reissue, not one held slot for
-every later packet while the reissue token is busy. The line is demoted
+every later packet while the reissue credits are busy. The line is demoted
 again by the rule above on its next first copy that fails while the other
 line's copy is intact.
 
@@ -500,8 +500,8 @@ a context held for a whole packet.
   other line's copy.
 - Every reissue of a demoted line's held copy by the scan ends the
   demotion. A line kept demoted would turn every packet that the other line
-  loses into a queued reissue that keeps its slot until the card's one
-  reissue token has sent it. Once such reissues fill the four slots, the
+  loses into a queued reissue that keeps its slot until the card's reissue
+  credits have sent it. Once such reissues fill the four slots, the
   demoted line's next copy goes first for want of a slot, and if it fails,
   the other line's intact copy finds no slot and the packet is lost. The
   rule costs latency instead. A line that corrupts every second packet goes
