@@ -38,6 +38,8 @@ The figures below are from `scripts/report.py`.
 | S28 | 58c7cde, S27 with the checker's reissue ring (496 rows in the item block RAMs, two block RAMs for its keys), single-threaded Yosys, the netlist of R105 to R108; the CI run of 79e891b gave the same figures | about 6 min | 44,646 | 4,297 | 1,493 | 43,189 | 179 | 65,538 (78%) |
 | S29 | 17e5f02, S28 with the walk's composite restore in each checker, single-threaded Yosys, the netlist of R109 to R112 | about 6 min | 45,039 | 4,304 | 1,493 | 43,633 | 179 | 65,949 (78%) |
 | S30 | 57ff4ba (RTL of fbfcb0b), S29 without the join stall and with the restore register's enable on its valid flag alone, single-threaded Yosys, the netlist of R113 to R116 | about 6 min | 45,001 | 4,304 | 1,493 | 43,633 | 179 | 65,911 (78%) |
+| S32 | f4a00f9 (trial), S30 with three reissue credits, parked reissues without the event and promotion rules, and the two-way merge table, the netlist of R121 to R124 | about 10 min | 45,348 | 4,309 | 1,589 | 43,188 | 179 | 66,852 (79%) |
+| S33 | f925da6, S32 with events ahead of parked lanes, the promotion of parked lanes and the quiet link, single-threaded Yosys, the netlist of R125 to R130 | about 11 min | 45,412 | 4,307 | 1,589 | 43,223 | 179 | 66,912 (80%) |
 
 ## Causes and fixes
 
@@ -143,6 +145,14 @@ S29 adds the walk's composite restore to S28, 393 LUT4 and 444 flops, close
 to three times the 137 LUT4 and 148 flops of one checker out of context,
 and 411 logic cells. S30 takes the join stall off the walk's next read and
 the send decision off the restore register's enable, 38 LUT4 fewer.
+
+S32 and S33 add about 1,000 logic cells to S30. The checkers' merge table
+takes 32 LUT RAM blocks each (96 more in all) where the four held entries
+took registers (445 flops fewer), and the ring manager's parked lanes,
+trackers, promotion and live load add about 580 LUT4 and 170 flops (run
+record Pool out of context, sections 23 and 24). A run with `synth_ecp5
+-abc9 -nowidelut` on f4a00f9 gave 45,284 LUT4, 64 fewer, and was not
+kept.
 
 ## Open
 
