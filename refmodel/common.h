@@ -54,11 +54,27 @@ constexpr Time kLaneResetSettle = 3000;
 constexpr Time kRestoreStart = 400;
 constexpr Time kRestoreEach = 32;
 
-// reissue check window and the replay that holds it back
+// reissue check window on a quiet and on a loaded link, and the replay
+// that holds it back
 constexpr Time kReissueBase = 1000;
 constexpr Time kReissuePerEntry = 200;
+constexpr Time kReissueBaseLoaded = 2000;
+constexpr Time kReissuePerEntryLoaded = 1000;
 constexpr Time kReplayBase = 400;
 constexpr Time kReplayPerRestore = 110;
+
+// live load level of ring_manager, one step per live descriptor, drained
+// by one every link_clk clock (20/3 ns)
+constexpr int kLoadStep = 32;
+constexpr int kLoadQuiet = 64;
+constexpr int kLoadLimit = 255;
+constexpr Time kUpstreamLow = 162;
+constexpr Time kUpstreamHigh = 298;
+// link_quiet is registered once in link_clk and synchronized into
+// decode_clk before a grant sees it
+constexpr Time kQuietSeen = 50;
+// a credit granted under load comes home within one loaded entry time
+constexpr Time kQuietLookback = kReissuePerEntryLoaded;
 
 // link frames and the event reserve
 constexpr Time kLinkFrame = 60;

@@ -144,7 +144,8 @@ struct Reissue {
 };
 
 // A reissue whose window is still open, with the records and the slot
-// release that follow its end.
+// release that follow its end. The late edge in force is the quiet figure
+// while the live load is surely quiet and the loaded figure otherwise.
 struct OpenReissue {
   int channel = 0;
   uint32_t packet = 0;
@@ -155,6 +156,19 @@ struct OpenReissue {
   bool checked = false;
   std::vector<size_t> records;
   size_t slot = 0;
+  Time from = 0;
+  Time release = 0;
+  int others = 0;
+  bool quiet = true;
+};
+
+// Grants or time taken from a channel's reissue checks by another
+// channel's reissued entries or by a replay of its own.
+struct Widening {
+  Time time;
+  int entries;
+  Time pause;
+  int source;
 };
 
 // A live entry and the time at which it was checked.
@@ -189,6 +203,7 @@ struct Channel {
   std::vector<Reissue> reissue_slots;
   Time context_free = 0;
   Time check_free = 0;
+  std::vector<Widening> widenings;
   bool demoted[2] = {};
   int good_run[2] = {};
   int64_t passed[2] = {-1, -1};
@@ -213,17 +228,75 @@ bool inside(const std::vector<Window>& windows, Time t) {
   return false;
 }
 
+// ============================================================================
+// Live load
+// ============================================================================
+
+// Descriptor windows of the live entries, by copy and entry index.
+using EntryKey = std::pair<int, size_t>;
+using LoadWindows = std::map<EntryKey, Window>;
+
+// Spans in which the live load level may reach the quiet threshold, as a
+// grant in decode_clk sees it. A descriptor may be taken anywhere in its
+// window, so the bound adds its step at the window's start and keeps it
+// until the window's end before it drains. The level saturates, so the
+// bound never exceeds the limit plus a step for each window still open.
+std::vector<Window> loaded_spans(const LoadWindows& load) {
+  std::vector<int64_t> starts, ends;
+  for (const auto& entry : load) {
+    starts.push_back(entry.second.low * 3 / 20);
+    ends.push_back((entry.second.high * 3 + 19) / 20 + 1);
+  }
+  std::sort(starts.begin(), starts.end());
+  std::sort(ends.begin(), ends.end());
+
+  std::vector<Window> spans;
+  auto to_ns = [](int64_t clock) { return clock * 20 / 3; };
+  int64_t clock = 0, level = 0, span_from = -1;
+  int open = 0;
+  size_t next_start = 0, next_end = 0;
+  while (next_start < starts.size() || open > 0 || level > 0) {
+    if (open == 0 && level == 0) clock = std::max(clock, starts[next_start]);
+    for (; next_end < ends.size() && ends[next_end] <= clock; ++next_end) --open;
+    int arrivals = 0;
+    for (; next_start < starts.size() && starts[next_start] <= clock; ++next_start) ++arrivals;
+    open += arrivals;
+    level = std::max<int64_t>(level - 1 + kLoadStep * arrivals, kLoadStep * open);
+    level = std::min<int64_t>(level, kLoadLimit + kLoadStep * open);
+    bool loaded = level >= kLoadQuiet;
+    if (loaded && span_from < 0) span_from = clock;
+    if (!loaded && span_from >= 0) {
+      spans.push_back({to_ns(span_from), to_ns(clock) + kQuietSeen});
+      span_from = -1;
+    }
+    ++clock;
+  }
+  if (span_from >= 0) spans.push_back({to_ns(span_from), to_ns(clock) + kQuietSeen});
+  return spans;
+}
+
+bool surely_quiet(const std::vector<Window>& spans, Time low, Time high) {
+  auto after = std::lower_bound(spans.begin(), spans.end(), low,
+                                [](const Window& w, Time t) { return w.high < t; });
+  return after == spans.end() || after->low > high;
+}
+
 class Run {
  public:
-  Run(const Scenario& scenario, const Wire& wire, const Perturbation& p)
-      : s(scenario), wire(wire), p(p) {}
+  Run(const Scenario& scenario, const Wire& wire, const Perturbation& p, const LoadWindows* load)
+      : s(scenario), wire(wire), p(p) {
+    if (load) spans = loaded_spans(*load);
+  }
 
   Prediction go();
+  const LoadWindows& descriptors() const { return live_load; }
 
  private:
   const Scenario& s;
   const Wire& wire;
   Perturbation p;
+  std::vector<Window> spans;
+  LoadWindows live_load;
   Table table;
   Channel channel[kChannels];
   Prediction out;
@@ -267,6 +340,7 @@ class Run {
                      Time low, Time high);
   void receive_window(Record& r, const Copy& copy);
   Time last_byte(const Copy& copy, const DecodedEntry& entry) const;
+  void note_descriptor(const Copy& copy, size_t index, Time key);
   void poison_check(int c, uint32_t instrument, Time t, const char* what);
 
   void on_header(const Event& e);
@@ -289,7 +363,9 @@ class Run {
   void commit(Channel& ch, int c, uint32_t packet, Time t);
   void restart(Channel& ch, int c, uint32_t packet, Time t);
   void queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t);
-  void widen(OpenReissue& open, Time length);
+  void settle_windows();
+  bool walk_windows();
+  void count_loaded();
   void free_check_order();
   void start_timer(Channel& ch, int c, Time t);
   bool timer_expired(const Channel& ch, int c, Time t) const;
@@ -404,6 +480,20 @@ Time Run::last_byte(const Copy& copy, const DecodedEntry& entry) const {
   if (entry.offset + entry.length > copy.received) return 0;
   Time drift = s.drift_ppm[copy.line] ? (Time(bytes) * kByteTime * kDriftPpmLimit + 999999) / 1000000 : 0;
   return copy.start + kByteTime * bytes + kEdgeAllowance + drift;
+}
+
+// The descriptor of a live entry reaches ring_manager 162 to 298 ns after
+// the entry's last byte at the pins. An entry cut short before its last
+// byte is taken anywhere from its key to the end of its frame.
+void Run::note_descriptor(const Copy& copy, size_t index, Time key) {
+  const DecodedEntry& entry = copy.decoded.entries[index];
+  Time latest = last_byte(copy, entry);
+  Window window{key, copy.end_time() + kEdgeAllowance + kUpstreamHigh};
+  if (latest) {
+    Time nominal = copy.start + kByteTime * (kPayloadStart + entry.offset + entry.length);
+    window = {2 * nominal - latest + kUpstreamLow, latest + kUpstreamHigh};
+  }
+  live_load[{copy.id, index}] = window;
 }
 
 void Run::poison_check(int c, uint32_t instrument, Time t, const char* what) {
@@ -576,6 +666,7 @@ void Run::on_key(const Event& e) {
   int flags = verdict_flags(v) | (copy.side ? kFlagLineB : 0);
   r.envelope = data_envelope(copy.channel, r.lane, f.packet, entry, flags);
   live_checks.push_back({add(r), copy.channel, entry.instrument, e.time});
+  note_descriptor(copy, size_t(e.b), nominal);
   f.lanes.insert(r.lane);
   if (!r.optional) f.firm_lanes.insert(r.lane);
 }
@@ -604,6 +695,7 @@ void Run::on_orphan_key(const Copy& copy, const DecodedEntry& entry, Time nomina
   r.envelope = data_envelope(copy.channel, r.lane, copy.header_seq, entry,
                              copy.side ? kFlagLineB : 0);
   add(r);
+  note_descriptor(copy, size_t(&entry - copy.decoded.entries.data()), nominal);
 }
 
 void Run::on_end(const Event& e) {
@@ -727,10 +819,9 @@ void Run::fail_flight(Channel& ch, int side, Time t) {
   // The checker takes no credit while it replays the log, so every reissue
   // of the channel not yet checked waits for the whole replay.
   Time replay = kReplayBase + kReplayPerRestore * Time(f.log.size());
-  Time free = std::max(ch.check_free, t) + replay;
-  for (OpenReissue& open : open_reissues)
-    if (open.channel == copy.channel && open.end > t) widen(open, replay);
-  ch.check_free = std::max(ch.check_free, free);
+  ch.check_free = std::max(ch.check_free, t) + replay;
+  ch.widenings.push_back({t, 0, replay, -1});
+  settle_windows();
 
   for (int lane : f.lanes) {
     Record r;
@@ -784,22 +875,30 @@ void Run::queue_reissue(Channel& ch, int c, uint32_t packet, int copy, Time t) {
   ch.context_free = r.release;
 
   // Credits are granted to the channels in turn, so every entry of another
-  // channel's open reissue can take one grant ahead of this one's entries,
-  // and this one's entries widen the other open windows in the same way.
-  int shared = 0;
-  for (OpenReissue& open : open_reissues) {
-    if (open.channel == c || open.end <= t) continue;
-    shared += open.entries;
-    widen(open, kReissuePerEntry * entries);
-  }
-  r.end = std::max(t, ch.check_free) + kReissueBase + kReissuePerEntry * (entries + shared);
-  // no entry is checked before context 2 has decoded it
-  r.end = std::max(r.end, r.release + kReissueBase);
-  ch.check_free = r.end;
+  // channel's reissue open beside this one can take one grant ahead of this
+  // one's entries, and this one's entries can do the same to the other
+  // channels' checks.
+  OpenReissue open;
+  open.channel = c;
+  open.packet = packet;
+  open.copy = copy;
+  open.entries = entries;
+  open.start = t;
+  open.slot = ch.reissue_slots.size();
+  open.from = std::max(t, ch.check_free);
+  open.release = r.release;
+  std::set<int> sharing;
+  for (const OpenReissue& other : open_reissues)
+    if (other.channel != c && other.end > t) sharing.insert(other.channel);
+  open.others = int(sharing.size());
+  for (int other = 0; other < kChannels; ++other)
+    if (other != c) channel[other].widenings.push_back({t, entries, 0, int(open_reissues.size())});
 
-  open_reissues.push_back({c, packet, copy, entries, t, r.end, false, {}, ch.reissue_slots.size()});
   ch.reissue[packet] = r;
   ch.reissue_slots.push_back(r);
+  open_reissues.push_back(open);
+  settle_windows();
+  r.end = ch.reissue[packet].end;
   count("reissues");
 
   // The release bound holds only while the checker's reissue ring stays open,
@@ -837,17 +936,95 @@ void Run::free_check_order() {
   }
 }
 
-void Run::widen(OpenReissue& open, Time length) {
-  open.end += length;
-  Channel& owner = channel[open.channel];
-  owner.check_free = std::max(owner.check_free, open.end);
-  owner.reissue_slots[open.slot].end = open.end;
-  if (!open.checked) {
-    auto queued = owner.reissue.find(open.packet);
-    if (queued != owner.reissue.end()) queued->second.end = open.end;
-    return;
+// A channel's reissues are checked one after another, and each window is
+// walked entry by entry. A step takes the quiet figure where the load is
+// surely quiet from one loaded entry time before it to its end, and the
+// loaded figure elsewhere. A widening is charged once, to the first window
+// of its channel in progress at its time or opened while its source
+// reissue was still open. No entry is checked before context 2 has decoded
+// it, and on a loaded link the last one can then wait a turn of the single
+// credit for every other channel with a reissue open. The edge in force
+// never moves earlier, and the windows are walked again until no edge
+// moves, because a source's edge can move after the walk that read it.
+void Run::settle_windows() {
+  for (bool moved = true; moved;) moved = walk_windows();
+}
+
+bool Run::walk_windows() {
+  bool moved = false;
+  auto step = [&](Time t, Time quiet, Time loaded, bool& all_quiet) {
+    bool calm = surely_quiet(spans, t - kQuietLookback, t + quiet);
+    all_quiet &= calm;
+    return t + (calm ? quiet : loaded);
+  };
+  for (int c = 0; c < kChannels; ++c) {
+    Channel& ch = channel[c];
+    std::vector<int> left;
+    for (const Widening& w : ch.widenings) left.push_back(w.source < 0 ? 1 : w.entries);
+    Time previous = 0;
+    for (OpenReissue& open : open_reissues) {
+      if (open.channel != c) continue;
+      bool all_quiet = true;
+      Time t = step(std::max(open.from, previous), kReissueBase, kReissueBaseLoaded, all_quiet);
+      long steps = open.entries;
+      int turns[kChannels] = {};
+      bool floored = false;
+      for (;;) {
+        for (size_t k = 0; k < ch.widenings.size(); ++k) {
+          const Widening& w = ch.widenings[k];
+          if (!left[k] || w.time >= t) continue;
+          if (w.source < 0) {
+            if (w.time < open.start) continue;
+            left[k] = 0;
+            t += w.pause;
+            continue;
+          }
+          const OpenReissue& source = open_reissues[size_t(w.source)];
+          if (w.time < open.start && source.end <= open.start) continue;
+          // in turn, so at most one grant of each other channel per entry
+          int room = open.entries + 1 - turns[source.channel];
+          int taken = std::min(left[k], room);
+          if (taken <= 0) continue;
+          left[k] -= taken;
+          turns[source.channel] += taken;
+          steps += taken;
+        }
+        if (steps > 0) {
+          t = step(t, kReissuePerEntry, kReissuePerEntryLoaded, all_quiet);
+          --steps;
+          continue;
+        }
+        if (floored) break;
+        floored = true;
+        bool floor_quiet = true;
+        Time floor = step(open.release, kReissueBase, kReissueBase + kReissuePerEntryLoaded * open.others,
+                          floor_quiet);
+        if (floor <= t) break;
+        all_quiet &= floor_quiet;
+        t = floor;
+      }
+      open.quiet = all_quiet;
+      Time end = std::max(open.end, t);
+      previous = end;
+      ch.check_free = std::max(ch.check_free, end);
+      if (end == open.end) continue;
+      moved = true;
+      open.end = end;
+      ch.reissue_slots[open.slot].end = end;
+      if (!open.checked) {
+        auto queued = ch.reissue.find(open.packet);
+        if (queued != ch.reissue.end()) queued->second.end = end;
+        continue;
+      }
+      for (size_t index : open.records) out.records[index].time_high = end;
+    }
   }
-  for (size_t index : open.records) out.records[index].time_high = open.end;
+  return moved;
+}
+
+void Run::count_loaded() {
+  for (const OpenReissue& open : open_reissues)
+    if (!open.quiet) count("reissues_loaded");
 }
 
 // Clearing a line bit takes the line down at once, so a copy in flight on it
@@ -1036,6 +1213,7 @@ void Run::restart_channels() {
     fresh.epoch = channel[c].epoch + 1;
     channel[c] = fresh;
   }
+  count_loaded();
   open_reissues.clear();
   for (const Copy& copy : wire.copies) {
     int& current = state[size_t(copy.id)];
@@ -1255,6 +1433,7 @@ Prediction Run::go() {
     }
   }
 
+  count_loaded();
   free_check_order();
   mark_link_drops();
   apply_event_limits();
@@ -1668,8 +1847,21 @@ std::string describe(const Perturbation& p) {
 
 }  // namespace
 
+// The live load follows the run's own live entries, so a first pass with
+// every reissue at the quiet figure finds them, and the run is repeated on
+// their load until no live entry is left out of it.
 Prediction run_model(const Scenario& scenario, const Wire& wire, const Perturbation& p) {
-  return Run(scenario, wire, p).go();
+  Run first(scenario, wire, p, nullptr);
+  first.go();
+  LoadWindows load = first.descriptors();
+  for (int pass = 0; pass < 4; ++pass) {
+    Run next(scenario, wire, p, &load);
+    Prediction out = next.go();
+    bool covered = true;
+    for (const auto& entry : next.descriptors()) covered &= !load.insert(entry).second;
+    if (covered) return out;
+  }
+  throw ScenarioError("the live entries change with the live load on every pass");
 }
 
 // The scenario is run at nominal timing and at the corners of every guard.

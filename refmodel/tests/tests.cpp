@@ -902,6 +902,109 @@ static void test_reissue_sharing() {
             "a short reissue's window ends a base after its release bound");
 }
 
+// ============================================================================
+// Reissue windows under a live load
+// ============================================================================
+
+// Channel 0's 44-entry packet 2 fails on A with B's copy 1 us behind, and
+// channels 1 and 2 send `loaded` wire-rate packets from 230 us beside it.
+static std::string reissue_under_load(int loaded) {
+  std::string text = std::string(kPrologue) +
+                     "traffic 0 from 230us count 2 every 20us size 1452 templates 1 pool 100 16\n"
+                     "fault 0 2 A fcs\n";
+  if (loaded > 0)
+    for (int c = 1; c <= 2; ++c)
+      text += "traffic " + std::to_string(c) + " from 230us count " + std::to_string(loaded) +
+              " wire size 1452 templates 1 pool " + std::to_string(20000 * c) + " 16\n";
+  return text;
+}
+
+static Expected generate_text(const std::string& text, const std::string& name) {
+  Scenario s = parse_scenario_text(text, name);
+  Wire wire = build_wire(s);
+  Prediction p = predict(s, wire);
+  std::string directory = scratch + "/" + name;
+  write_outputs(directory, s, wire, p);
+  return read_expected(directory);
+}
+
+static void test_live_load() {
+  Time replay = kReplayBase + 44 * kReplayPerRestore;
+  Time quiet = replay - 1000 + kReissueBase + 44 * kReissuePerEntry;
+  Time loaded = replay - 1000 + kReissueBaseLoaded + 44 * kReissuePerEntryLoaded;
+
+  // Channel 0 alone stays below the quiet threshold.
+  Scenario alone = parse_scenario_text(reissue_under_load(0), "alone");
+  Prediction p = predict(alone, build_wire(alone));
+  CHECK_MSG(reissue_window(p, 0) == quiet && p.counts["reissues_loaded"] == 0,
+            "a reissue on a quiet link takes the quiet figure");
+
+  // Two more channels at wire rate for 94 us load the link for the whole
+  // window, so every step takes the loaded figure.
+  Scenario busy = parse_scenario_text(reissue_under_load(8), "busy");
+  p = predict(busy, build_wire(busy));
+  CHECK_MSG(reissue_window(p, 0) == loaded && p.counts["reissues_loaded"] == 1,
+            "a reissue beside two wire-rate channels takes the loaded figure");
+
+  // With 47 us of wire-rate load the window starts loaded and ends quiet.
+  Scenario part = parse_scenario_text(reissue_under_load(4), "part");
+  p = predict(part, build_wire(part));
+  Time window = reissue_window(p, 0);
+  CHECK_MSG(window > quiet + 5 * kReissuePerEntryLoaded && window < loaded - 10 * kReissuePerEntryLoaded,
+            "a load that ends inside the window: " + std::to_string(window) + " ns");
+
+  // Live envelopes of channel 0 decided after the quiet edge may come
+  // before a reissued entry under load, but not those decided more than the
+  // order tolerance after the loaded edge.
+  std::string text = reissue_under_load(8) + "instruments 0 200 16\n" +
+                     "traffic 0 from 285us count 5 every 10us size 300 templates 1 pool 200 16\n";
+  Expected e = generate_text(text, "reissue_order_loaded");
+  std::vector<Slot> good = ideal_capture(e);
+  CHECK(lane_failures(e, good) == 0);
+  // the last reissued entry of its lane, so that no other entry of its
+  // packet or instrument follows it there
+  size_t reissued = good.size();
+  for (size_t k = 0; k < good.size(); ++k)
+    if (good[k].lane == 0 && good[k].envelope.kind() == kKindData && (good[k].envelope.flags() & kFlagReissue))
+      reissued = k;
+  // record_of leaves out word 0, so the failed copy's own envelope of the
+  // entry would match first
+  auto exact = [&](const Slot& x) -> const Record* {
+    const Record* found = record_of(e, x);
+    if (!found || found->envelope.flags() == x.envelope.flags()) return found;
+    for (const Record& other : e.lane[x.lane])
+      if (other.envelope.flags() == x.envelope.flags() && other.envelope.packet() == x.envelope.packet() &&
+          other.envelope.data(0) == x.envelope.data(0) && other.envelope.data(1) == x.envelope.data(1))
+        return &other;
+    return nullptr;
+  };
+  const Record* r = reissued < good.size() ? exact(good[reissued]) : nullptr;
+  CHECK(r != nullptr);
+  if (!r) return;
+  CHECK(r->time_high - r->time_low == loaded);
+  Time quiet_edge = r->time_low + quiet;
+  auto after = [&](Time low, Time high) {
+    return find_slot(good, [&](const Slot& x) {
+      const Record* live = exact(x);
+      return x.lane == good[reissued].lane && x.envelope.channel() == 0 && x.envelope.packet() >= 3 &&
+             live && live->time_low > low && live->time_low < high;
+    });
+  };
+  auto moved_failures = [&](size_t behind) {
+    std::vector<Slot> s = good;
+    Slot moved = s[reissued];
+    s.erase(s.begin() + long(reissued));
+    s.insert(s.begin() + long(behind), moved);
+    renumber(s, moved.lane, e);
+    return lane_failures(e, s);
+  };
+  size_t early = after(quiet_edge + kOrderTolerance, r->time_high);
+  size_t late = after(r->time_high + kOrderTolerance, r->time_high + 100000);
+  CHECK(early < good.size() && late < good.size());
+  if (early < good.size()) CHECK_MSG(moved_failures(early) == 0, "reissued entry after a live envelope inside its loaded window");
+  if (late < good.size()) CHECK_MSG(moved_failures(late) == 1, "reissued entry after a live envelope beyond its loaded window");
+}
+
 // A demoted line on channel 0 fails packet 2 while B's copy passes, both
 // lines lose 3, and A sends `held` more copies of eight entries back to back
 // that wait in standby slots behind packet 3.
@@ -1926,6 +2029,7 @@ int main(int argc, char** argv) {
     test_packing();
     test_guards();
     test_reissue_sharing();
+    test_live_load();
     test_slot_sharing();
     test_reissue_ring();
     test_check_order(cases);
