@@ -677,45 +677,86 @@ replays a failed copy's log once its verdicts are back, one restore every two
 cycles, and the late edge of 400 ns and 32 ns per restore covers the verdict
 latency and lookups sent ahead of the restores.
 
+6.1 Reissue Check Window
+------------------------
+
 A reissue of a packet is checked between the moment it is ready (the
-failure, or the end of its standby copy) and a late edge. The card holds four
-reissue credits and grants one a ``decode_clk`` cycle to the requesting
-checkers in turn. A credit comes home one round trip after its grant, 335 to
-414 ns on an idle link (specification 8.4), so a channel that reissues alone
-is checked at up to four entries per round trip, one every 84 to 104 ns. A
-parked reissued frame leaves only in link frames that live envelopes leave,
-and every frame taken ahead of it adds 60 ns to its round trip. The model
-allows 200 ns per entry, which is a round trip of 800 ns, or six frames
-ahead of every reissued frame. The terms of the late edge are listed in the
-following table.
+failure, or the end of its standby copy) and a late edge. The card holds
+three reissue credits and grants at most one every 12 ``decode_clk`` cycles
+(128 ns), to the requesting checkers in turn. A credit comes home one round
+trip after its grant, 335 to 414 ns on an idle link (specification 8.4),
+plus 60 ns for every link frame taken ahead of the reissued frame. More
+than one credit is granted, and reissued frames are parked, only while
+``ring_manager`` reports a quiet link (section 6.2). Otherwise a reissue
+takes its age turn with at most one credit out, one entry per round trip,
+as with the former single token. The model therefore has two figures, which
+are compared in the following table.
+
+=================== ========== =============== ===================================
+Link                Base       Each entry      Round trip allowed
+=================== ========== =============== ===================================
+quiet               1 us       200 ns          600 ns for three credits, which
+                                               leaves (600 - 414) / 60 = 3 frames
+                                               ahead of each reissued frame
+loaded              2 us       1 us            1 us for one credit, 9 frames ahead
+=================== ========== =============== ===================================
+
+The base covers the arbiter's start of the reissue, the decoding of its
+first entry and the last verdict. A window is walked in time, first its
+base and then one step for each entry that it must wait for. A step takes
+the quiet figure only where the load is surely quiet from 1 us before the
+step until its quiet end, and the loaded figure elsewhere. The 1 us is one
+loaded round trip, so at the start of a quiet step every credit still out
+was granted on a quiet link and comes home within the quiet round trip. The
+terms of the walk are listed in the following table.
 
 =============================== ============================== ================================================
 Term                            Late edge                      Reason
 =============================== ============================== ================================================
 start                           the later of the reissue's     the reissues of one channel are checked in
-                                start and the late edge of     order
-                                the channel's previous
-                                reissue
-base                            1 us                           the arbiter's start of the reissue, the
-                                                               decoding of its first entry and the last
-                                                               verdict
-each entry                      200 ns                         four credits per round trip of up to 800 ns
-each entry of another           200 ns                         credits are granted in turn, so each such
-channel's reissue open beside                                  entry can take a grant ahead of this one's
-it, queued before or after it                                  entries
-each failed first copy of the   400 ns plus 110 ns per logged  the checker takes no credit while it replays
-channel while the window is     write                          the log, about 4.8 us for 45 entries
+                                start, the late edge of the    order
+                                channel's previous reissue
+                                and the end of a replay
+                                before the start
+base                            one step of 1 or 2 us          pipeline of the reissue
+each entry                      one step of 200 ns or 1 us     one grant
+each entry of another           one step of 200 ns or 1 us,    credits are granted in turn, so each such
+channel's reissue open beside   at most one per own entry plus entry can take a grant ahead of this one's
+it, queued before or after it   one, per other channel         entries, but never two between two of its own
+each failed first copy of the   a pause of 400 ns plus 110 ns  the checker takes no credit while it replays
+channel while the window is     per logged write               the log, about 4.8 us for 45 entries
 open                                                           (specification 8.4)
 floor                           1 us after the slot release    no entry is checked before context 2 has
-                                bound below                    decoded it
+                                bound, plus 1 us for every     decoded it, and on a loaded link the last one
+                                other channel with a reissue   can then wait a turn of the single credit for
+                                open on a loaded link          each such channel
 =============================== ============================== ================================================
 
-With three channels reissuing at once, an entry of one channel can
-therefore take 600 ns. A failed 44-entry copy adds 5.24 us for its replay.
-A channel that fails a 44-entry packet every 12.744 us, as in
+The entries of another channel's reissue and a replay are charged once to a
+channel, to the window that is in progress at their time, or else to the
+next window that opens while that reissue is still open. The late edge in
+force never moves earlier, and the windows are walked again until no edge
+moves, because a window that another one counted can grow after the walk
+that read it.
+
+On a quiet link a failed 44-entry copy adds 5.24 us for its replay, and with
+three channels reissuing at once an entry of one channel can take 600 ns. A
+channel that fails a 44-entry packet every 12.744 us, as in
 ``fcs_run_long``, adds 15.04 us of late edge with each failure (5.24 us of
 replay, the 1 us base and 8.8 us for the entries), so its late edges fall
-2.3 us further behind with every packet.
+2.3 us further behind with every packet. Its live load stays surely quiet
+(section 6.2), and all 30 of its windows take the quiet figure (model of
+commit ``2369b49``). A 44-entry
+reissue beside two channels at wire rate takes 46 us after its replay,
+against 9.8 us on a quiet link.
+
+The live load depends on the live entries of the run, and these can depend
+on when reissues are checked. Each guard run is therefore made first with
+every window at the quiet figure, to find the live entries, and then again
+on their load. It is repeated on the larger load until a run finds no live
+entry outside the load that it was given, and after four repeats the
+scenario is rejected. ``summary.txt`` counts the windows that took the
+loaded figure for at least one step (``reissues_loaded``).
 
 A live entry that is checked inside the window of a reissue of its channel
 that carries its instrument can be checked before or after the reissued
@@ -728,9 +769,47 @@ in these two flags of such entries, the flags are left free (flag mask
 entry that repeats a reissued sequence number, which is a duplicate in one
 order and a delivery in the other.
 
-Some constraints are checked directly. Frames on one line must not overlap.
-The standby copies and queued reissues of a channel must fit in that
-channel's four slots. A queued reissue frees its slot when the decoder has
+6.2 Live Load
+-------------
+
+``ring_manager`` keeps a live load level in ``link_clk`` (6.67 ns). Every
+live data descriptor that it takes (class 0) adds 32, the level drains by
+one every clock and saturates at 255, and the link is quiet while the level
+is below 64. Reissued descriptors and events do not count. A steady stream
+keeps the link quiet while live descriptors come less often than one every
+32 clocks (213 ns, 4.7 M/s).
+
+The model bounds the level from above. Every live envelope of a first copy,
+required or optional, has a descriptor window from 162 ns after the earliest
+time of its entry's last byte at the PHY pins to 298 ns after the latest
+(specification 10.2). The two times differ by the edge allowance of 8 ns on
+each side and the drift term, so a window on a line without drift is 152 ns
+wide. An entry whose last byte never arrives has a window from its key to
+298 ns after the end of its frame. With a(n) windows opening in clock n and
+C(n) windows open in it, the bound is
+
+``U(n) = min(255 + 32 C(n), max(U(n-1) - 1 + 32 a(n), 32 C(n)))``
+
+and it is never below the level plus 32 for every descriptor whose window
+is open and which has not yet been taken. A descriptor is thus counted from
+the start of its window and held until its end before it drains, and the
+level itself never exceeds 255. The link is surely quiet wherever U(n) is
+below 64. Each span in which it is not is extended by 50 ns, because a
+grant sees the level through the ``link_quiet`` register (6.7 ns) and a
+two-flop synchronizer into ``decode_clk`` (up to three cycles, 32 ns).
+
+One channel at wire rate with 44 entries in a 1,452-byte payload sends a
+descriptor every 264 ns. Its 152 ns windows leave 112 ns (16 clocks) between
+them, so the bound peaks at 32 - 16 + 32 = 48 and the link is surely quiet.
+With two such channels the windows overlap and the bound passes 64, and
+after the traffic stops it falls from at most 255 to 63 within 1.28 us. A
+threshold of 160 would change only ``kLoadQuiet`` in ``refmodel/common.h``.
+
+6.3 Constraints Checked Directly
+--------------------------------
+
+Frames on one line must not overlap. The standby copies and queued
+reissues of a channel must fit in that channel's four slots. A queued reissue frees its slot when the decoder has
 taken its end token, which the model places anywhere from the reissue's
 start to a release bound. Context 2 of a channel takes one reissue at a
 time, in the cycles that first copies leave, which are at least one
@@ -1115,6 +1194,11 @@ section 5.5, and a lane whose host room the model does not follow is taken
 to have room while fewer than 16 events are held. The compare checks the
 number of events that a lane counts as dropped, but not which of a group of
 optional events it received. The reissue credits are modelled only through
-the reissue window, and a credit lost with a reset is not. The guards are
+the reissue window, and a credit lost with a reset is not. The live load
+bound takes the upstream range of 162 to 298 ns for every descriptor, so a
+descriptor held longer in the crossing FIFO behind others, or while
+``ring_manager`` takes none, is not covered. The per-entry figures of
+section 6.1 rest on the frames allowed ahead of a reissued frame (three on a
+quiet link, nine on a loaded one), not on measured round trips. The guards are
 sampled at their edges and centre, so a result that changes only between two
 samples is not caught.
