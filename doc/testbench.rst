@@ -1110,11 +1110,11 @@ and every live envelope within 700 ns except the exemptions of
 specification 10.2. Each was seen to fail on the RTL before its fix, except
 ``bucket_restores``, ``lane_reset_events``, ``credit_recheck``,
 ``lat_restore_behind`` and ``s3_failed_ends``, which passed when written,
-and ``lat_fail_rotation``, which fails its latency check on the RTL of both
-``79e891b`` and ``e1e0198`` (README K67). ``fcs_run_long`` and
-``lat_fail_rotation_lines`` hold the cases that four reissue credits,
-parked reissues and the checker's merge table are to repair, and both fail
-on the RTL of ``357e580``. The results of the last CI run are in the README.
+and ``lat_fail_rotation``, which failed its latency check on the RTL of
+both ``79e891b`` and ``e1e0198`` and passes with the merge table. ``fcs_run_long`` and
+``lat_fail_rotation_lines`` hold the cases that the reissue credits,
+parked reissues and the checker's merge table repair, and both fail on the
+RTL of ``357e580``. The results of the last CI run are in the README.
 
 =========================== ==============================================================
 Scenario                    Case
@@ -1220,8 +1220,10 @@ Scenario                    Case
                             which a reissued envelope is older than it and leaves ahead
                             of it. In those rounds the reissue's lookup also delays its
                             verdict by 32 ns. The ring manager of ``8b2e454``, with
-                            three reissue credits, gives the same figures in two rounds
-                            (README K69).
+                            three reissue credits in age order, gives the same figures
+                            in two rounds. With the parked reissues of ``f925da6`` the
+                            reissued frame leaves after the round and the worst is
+                            672.5 ns.
 =========================== ==============================================================
 
 A backlogged lane that holds every event index has no scenario. It needs a
