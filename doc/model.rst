@@ -775,9 +775,12 @@ order and a delivery in the other.
 ``ring_manager`` keeps a live load level in ``link_clk`` (6.67 ns). Every
 live data descriptor that it takes (class 0) adds 32, the level drains by
 one every clock and saturates at 255, and the link is quiet while the level
-is below 64. Reissued descriptors and events do not count. A steady stream
+is below 160. Reissued descriptors and events do not count. A steady stream
 keeps the link quiet while live descriptors come less often than one every
-32 clocks (213 ns, 4.7 M/s).
+32 clocks (213 ns, 4.7 M/s), in bursts of at most four. The model takes the
+quiet figure of 6.1 only where the level is surely below 64, well inside
+the card's quiet range, because near 160 parked reissues leave only in the
+frames that live traffic leaves and the 200 ns per entry is not shown.
 
 The model bounds the level from above. Every live envelope of a first copy,
 required or optional, has a descriptor window from 162 ns after the earliest
@@ -802,8 +805,7 @@ One channel at wire rate with 44 entries in a 1,452-byte payload sends a
 descriptor every 264 ns. Its 152 ns windows leave 112 ns (16 clocks) between
 them, so the bound peaks at 32 - 16 + 32 = 48 and the link is surely quiet.
 With two such channels the windows overlap and the bound passes 64, and
-after the traffic stops it falls from at most 255 to 63 within 1.28 us. A
-threshold of 160 would change only ``kLoadQuiet`` in ``refmodel/common.h``.
+after the traffic stops it falls from at most 255 to 63 within 1.28 us.
 
 6.3 Constraints Checked Directly
 --------------------------------

@@ -66,6 +66,8 @@ constexpr Time kReplayPerRestore = 110;
 // live load level of ring_manager, one step per live descriptor, drained
 // by one every link_clk clock (20/3 ns)
 constexpr int kLoadStep = 32;
+// The card is quiet below 160. The model takes the quiet figures only well
+// inside that range (6.2 of the model document).
 constexpr int kLoadQuiet = 64;
 constexpr int kLoadLimit = 255;
 constexpr Time kUpstreamLow = 162;
