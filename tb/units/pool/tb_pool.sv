@@ -217,6 +217,7 @@ module tb_pool;
   int           acc_frame   [0:MAXE-1];
   int           acc_desc_frames [0:MAXE-1];
   int           acc_desc_cycle [0:MAXE-1];
+  logic         acc_desc_quiet [0:MAXE-1];
   logic [15:0]  acc_event_lanes [0:MAXE-1];
   logic [15:0]  acc_event_reset [0:MAXE-1];
   int           acc_event_frames [0:MAXE-1];
@@ -474,6 +475,30 @@ module tb_pool;
     if (credits_out > 0) credits_out--;
   endfunction
 
+  // Live load model
+  // Every live descriptor (class 0) adds LOAD_STEP, the level drains by one
+  // a clock and saturates at 255, and link_quiet follows the level a clock
+  // later (ring manager datasheet 6.4).
+  localparam int LOAD_STEP  = 32;
+  localparam int LOAD_QUIET = 160;
+  int      load_model = 0;
+  int      load_peak = 0;
+  bit      quiet_model = 1'b1;
+  bit      load_watch = 1'b0;
+  int      busy_clocks = 0;
+  realtime quiet_seen_time = 0;
+
+  // Clocks until the modelled level has drained to zero
+  task automatic wait_load_drained(input int limit);
+    int t;
+    t = 0;
+    while (load_model != 0 && t < limit) begin
+      @(posedge link_clk);
+      t++;
+    end
+    check(t < limit, $sformatf("live load still %0d after %0d clocks", load_model, limit));
+  endtask
+
   // The model takes a tok_return home in its link clock, three to four
   // decode clocks before the pool does, so a grant can only be later than
   // the model allows, never earlier.
@@ -498,6 +523,13 @@ module tb_pool;
             $sformatf("tok_gnt %b %0d clocks after the previous grant", tok_gnt, credit_cycle - grant_cycle));
       check(expected >= 0 && tok_gnt[expected],
             $sformatf("tok_gnt %b, round robin expected channel %0d (req %b)", tok_gnt, expected, req));
+
+      // A credit beyond the first needs link_quiet, which passes two
+      // synchronizer flops, so it may be up to five decode clocks old
+      if (credits_out > 0)
+        `CHECK_QUIET($realtime - quiet_seen_time <= 5 * 10.667,
+                     $sformatf("tok_gnt %b with %0d credits out, link_quiet last high %0.1f ns before",
+                               tok_gnt, credits_out, $realtime - quiet_seen_time));
       for (int c = 0; c < 3; c++)
         if (tok_gnt[c]) begin
           tok_last = c;
@@ -578,6 +610,26 @@ module tb_pool;
   int  rate_held = 0;
   int  rate_held_peak = 0;
   int  rate_positions [$];
+
+  // Live load level against link_quiet
+  always @(posedge link_clk) begin
+    if (link_rst) begin
+      load_model = 0;
+      quiet_model = 1'b1;
+    end else begin
+      if (load_watch)
+        `CHECK_QUIET(link_quiet === quiet_model,
+                     $sformatf("clock %0d: link_quiet %b, %b expected from a live load of %0d",
+                               link_cycle, link_quiet, quiet_model, load_model));
+      if (link_quiet === 1'b1) quiet_seen_time = $realtime;
+      else busy_clocks++;
+      quiet_model = load_model < LOAD_QUIET;
+      load_model = load_model - (load_model != 0) +
+                   ((desc_valid && desc_ready && desc_class == 2'd0) ? LOAD_STEP : 0);
+      if (load_model > 255) load_model = 255;
+      if (load_model > load_peak) load_peak = load_model;
+    end
+  end
 
   // Data envelope whose descriptor was taken by the given clock and whose
   // frame has not been taken
@@ -701,6 +753,7 @@ module tb_pool;
         acc_vanish[n] = 1'b0;
         acc_desc_frames[n] = frame_count;
         acc_desc_cycle[n] = link_cycle;
+        acc_desc_quiet[n] = link_quiet;
         addr_state[desc_addr] = 2;
         addr_owner[desc_addr] = n;
         if (acc_class[n] == 2'd1) reissue_descs++;
@@ -3584,7 +3637,7 @@ module tb_pool;
   bit          proposed_take = 1'b0;
 
   // A backlogged lane's proposal may be committed only if no lane was live,
-  // no data descriptor was taken and none was being handled for a lane
+  // no live data descriptor was taken and none was being handled for a lane
   // without backlog in its proposal clock (ring manager datasheet 6.4). The
   // lane flags are read from the unit, the take from its ports. Called from
   // the link side monitor, so that the clocks match its frame log.
@@ -3611,13 +3664,14 @@ module tb_pool;
       end
     end
 
-    // proposal clock
-    live_lanes = u_ring.slot & ~u_ring.backlog
-               & (u_ring.head_is_data | (u_ring.data_busy & u_ring.head_wait_bus) | u_ring.pending_lanes);
+    // proposal clock, where parked lanes that are not promoted and
+    // reissued descriptors count as not live
+    live_lanes = u_ring.slot & ~u_ring.backlog & ~u_ring.parked_aside
+               & (u_ring.head_is_data | (u_ring.data_busy & u_ring.head_wait_bus) | u_ring.pending_live);
     proposed_backlogged = u_ring.propose_data && (u_ring.winner & u_ring.backlog) != 16'd0;
     proposed_live = live_lanes;
-    proposed_handled = u_ring.pending_lanes & ~u_ring.backlog;
-    proposed_take = desc_valid && desc_ready && !desc_class[1];
+    proposed_handled = u_ring.pending_live & ~u_ring.backlog;
+    proposed_take = desc_valid && desc_ready && desc_class == 2'd0;
   endfunction
 
   // Lane 5 drains a backlog of 24 words while one live envelope for another
