@@ -1605,8 +1605,9 @@ module tb_pool;
     check(got && tok_returns == 3 && !was_sent(r3), "reissue queued in a full lane returns the token");
 
     // Second reissue waits in a lane with room while the first regains
-    // room. Lane 11 stays backlogged until it is empty and lane 12 is
-    // parked, so once lane 10 has drained they contend together by age.
+    // room. Lane 11 stays backlogged until it is empty. Lane 12 is parked
+    // for far longer than PARK_LIMIT while the link is stalled, so it is
+    // promoted into the live tier and leaves ahead of the older backlog.
     ready_mode = 0;
     repeat (4) @(posedge link_clk);
     x = send_data(2, 10, 1'b0);
@@ -1626,8 +1627,8 @@ module tb_pool;
     wait_grant(2, 300, got);
     check(got && was_sent(r4), "second reissue sent, token back");
     wait_idle(1000);
-    check(was_sent(r3) && acc_frame[acc_of(r3)] < acc_frame[acc_of(r4)],
-          "older reissue of the backlogged lane sent ahead of the parked one");
+    check(was_sent(r3) && acc_frame[acc_of(r4)] < acc_frame[acc_of(r3)],
+          "promoted reissue sent ahead of the older reissue of the backlogged lane");
     check(tok_returns == 4, $sformatf("one return per reissued envelope, %0d for 4", tok_returns));
 
     // Drop over quota returns the token
@@ -1811,18 +1812,18 @@ module tb_pool;
     check(!got && tok_returns == 0,
           $sformatf("no fourth grant while three reissued envelopes wait (grant %0d, %0d returns)", got, tok_returns));
 
-    // The reissues are parked, so each starts 14 clocks after the take of
-    // the frame ahead of it and not while that frame is offered. The take
-    // of the second live frame starts the first reissue, and every later
-    // take the next one.
+    // The reissues are parked, and the stalled link keeps them parked
+    // longer than PARK_LIMIT, so one of them is promoted and starts in the
+    // clock after each take, while the frame behind it is offered. Each
+    // start returns a credit, and the next grant follows.
     tok_req = 3'b001;
     ready_mode = 3;
     for (int k = 0; k < 4; k++) begin
       take_one(100);
       repeat (5 * GRANT_SPACING) @(posedge link_clk);
-      check(tok_returns == k && tok_grants == 3 + k,
+      check(tok_returns == (k < 3 ? k + 1 : 3) && tok_grants == (k < 3 ? 4 + k : 6),
             $sformatf("take %0d: %0d returns, %0d grants, %0d and %0d expected", k + 1, tok_returns, tok_grants,
-                      k, 3 + k));
+                      k < 3 ? k + 1 : 3, k < 3 ? 4 + k : 6));
     end
     tok_req = 3'b000;
     ready_mode = 1;
@@ -4166,6 +4167,14 @@ module tb_pool;
   // ==========================================================================
   // Parked reissues
   // ==========================================================================
+  localparam int PARK_LIMIT = 47;
+
+  // Commit of a lone parked reissue's promotion, in clocks after its
+  // descriptor's take. The count starts four clocks after the take, the
+  // promoted frame is committed 51 clocks after the count starts, and
+  // back to back offers can add 8.
+  localparam int PROMOTE_LOW  = 55;
+  localparam int PROMOTE_HIGH = 63;
   int credit_ports [$];
 
   // Credits for the channels of the mask in turn, each channel recorded
@@ -4245,12 +4254,24 @@ module tb_pool;
     strict_lanes = 1'b1;
   endtask
 
-  // A live stream into lane 3 and younger live words into lane 5 keep a
-  // lane live while two reissues of lane 8 wait
+  // Frames younger than the given envelope (by descriptor order) taken
+  // ahead of it, events and reissues left out
+  function automatic int younger_ahead(input int first, input int id);
+    int count;
+    count = 0;
+    for (int f = first; f < frame_of(id); f++)
+      if (frame_kind[f] == 1 && frame_acc[f] > acc_of(id) && !reissue_frame(f)) count++;
+    return count;
+  endfunction
+
+  // A live stream into lane 3 and younger live words into lane 5 turn the
+  // link busy before two reissues of lane 8 arrive, so the lane is never
+  // parked, or is released at once, and each reissue takes its own age
+  // turn. The second follows a start of its lane, so one younger frame may
+  // go while it is on its way to the head.
   task automatic test_parked_behind_live(input int mode);
-    int base, first, start, r1, r2, last_live, live_after, f1, f2;
-    int live [$];
-    begin_test($sformatf("reissues parked behind live heads, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    int base, first, start, r1, r2, f1, f2, ahead1, ahead2;
+    begin_test($sformatf("reissues beside live heads on a busy link, %s", mode == 1 ? "always ready" : "link_tx-like"));
     parked_lanes_setup();
     take_credits(2, 3'b101);
     base = tok_returns;
@@ -4260,10 +4281,10 @@ module tb_pool;
     hold[0] = 1'b1;
     hold[2] = 1'b1;
     @(negedge decode_clk);
-    for (int i = 0; i < 30; i++) live.push_back(send_data(1, 3, 1'b0));
+    for (int i = 0; i < 30; i++) void'(send_data(1, 3, 1'b0));
     r1 = send_data(credit_ports[0], 8, 1'b1);
     r2 = send_data(credit_ports[1], 8, 1'b1);
-    for (int i = 0; i < 8; i++) live.push_back(send_data(credit_ports[0], 5, 1'b0));
+    for (int i = 0; i < 8; i++) void'(send_data(credit_ports[0], 5, 1'b0));
     while (acc_count < start + 6) @(negedge decode_clk);
     hold[credit_ports[0]] = 1'b0;
     while (acc_count < start + 16) @(negedge decode_clk);
@@ -4272,28 +4293,19 @@ module tb_pool;
     wait_queued(4000);
     wait_idle(4000);
 
-    last_live = -1;
-    live_after = 0;
+    check(was_sent(r1) && was_sent(r2), "both reissued envelopes sent");
+    check(acc_desc_quiet[acc_of(r1)] === 1'b0 && acc_desc_quiet[acc_of(r2)] === 1'b0,
+          $sformatf("link busy at the reissued descriptors (link_quiet %b and %b)",
+                    acc_desc_quiet[acc_of(r1)], acc_desc_quiet[acc_of(r2)]));
     f1 = frame_of(r1);
     f2 = frame_of(r2);
-    foreach (live[i]) begin
-      if (frame_of(live[i]) > last_live) last_live = frame_of(live[i]);
-      if (f1 >= 0 && frame_of(live[i]) > f1) live_after++;
-    end
-    check(was_sent(r1) && was_sent(r2), "both reissued envelopes sent");
-    check(f1 > last_live && f2 > last_live,
-          $sformatf("reissued frames %0d and %0d, %0d live frames after the first, last live frame %0d",
-                    f1 - first, f2 - first, live_after, last_live - first));
-    if (f1 > 0 && f2 > 0 && last_live >= 0) begin
-      $display("INFO [%s] parked frames taken %0d and %0d clocks after the frame before, the first offered %0d clocks after the last live take",
-               test_name, take_gap(f1), take_gap(f2), frame_offer_cycle[f1] - frame_take_cycle[last_live]);
-      check(take_gap(f1) >= 15 && take_gap(f2) >= 15,
-            $sformatf("parked frames taken %0d and %0d clocks after the frame before, 15 at least",
-                      take_gap(f1), take_gap(f2)));
-      check(frame_offer_cycle[f1] - frame_take_cycle[last_live] <= 40,
-            $sformatf("first parked frame offered %0d clocks after the last live take, 40 at most",
-                      frame_offer_cycle[f1] - frame_take_cycle[last_live]));
-    end
+    ahead1 = younger_ahead(first, r1);
+    ahead2 = younger_ahead(first, r2);
+    $display("INFO [%s] reissued frames %0d and %0d, %0d and %0d younger live frames ahead of them",
+             test_name, f1 - first, f2 - first, ahead1, ahead2);
+    check(ahead1 == 0, $sformatf("%0d younger live frames ahead of the first reissue (frame %0d)", ahead1, f1 - first));
+    check(ahead2 <= 1, $sformatf("%0d younger live frames ahead of the second reissue (frame %0d), 1 at most",
+                                 ahead2, f2 - first));
     check(tok_returns - base == 2, $sformatf("%0d returns for two reissued frames", tok_returns - base));
     parked_finish();
   endtask
@@ -4490,7 +4502,8 @@ module tb_pool;
     queue_one(0, 1, 1'b0, a);
     run_stalled(mode, first, '{x1, x2, r1, l, a}, '{r1, l}, "R6 L6 A1");
 
-    // A second parked lane stays parked
+    // A second parked lane stays parked, and the stall outlasts
+    // PARK_LIMIT, so it is promoted and leaves first at its own age
     take_credits(2, 3'b101);
     first = frame_count;
     hold_link(x1, x2);
@@ -4499,24 +4512,25 @@ module tb_pool;
     queue_one(0, 1, 1'b0, a);
     queue_one(0, 6, 1'b0, l);
     queue_one(0, 2, 1'b0, b);
-    run_stalled(mode, first, '{x1, x2, a, r1, l, b, r2}, '{r1, l}, "R6 R7 A1 L6 B2");
-    if (frame_of(r2) > 0)
-      check(take_gap(frame_of(r2)) >= 15,
-            $sformatf("R6 R7 A1 L6 B2: lane 7 reissue taken %0d clocks after the frame before, 15 at least",
-                      take_gap(frame_of(r2))));
+    check(acc_desc_cycle[acc_of(b)] - acc_desc_cycle[acc_of(r2)] > PARK_LIMIT,
+          $sformatf("R6 R7 A1 L6 B2: link released %0d clocks after the lane 7 reissue, more than %0d needed",
+                    acc_desc_cycle[acc_of(b)] - acc_desc_cycle[acc_of(r2)], PARK_LIMIT));
+    run_stalled(mode, first, '{x1, x2, r2, a, r1, l, b}, '{r1, l}, "R6 R7 A1 L6 B2");
     parked_finish();
   endtask
 
-  // A stream over lanes 0 to 3 keeps lanes live while a reissue waits in
-  // lane 8, and a live word follows it into lane 8 at a swept offset. The
-  // reissue takes the live word's age turn and leaves right before it.
+  // A stream over lanes 0 to 3 turns the link busy before a reissue of
+  // lane 8 arrives, and a live word follows it into lane 8 at a swept
+  // offset. The lane is not parked, so the reissue takes its own age turn
+  // rather than the live word's.
   task automatic test_unpark_running();
-    int first, base, r, l, misses, out_of_place, between, apart;
+    int first, base, r, l, misses, out_of_place, between, apart, not_busy;
     int order [$];
     string first_miss;
-    begin_test("live word behind a parked reissue under load");
+    begin_test("live word behind a reissue on a busy link");
     misses = 0;
     apart = 0;
+    not_busy = 0;
     parked_lanes_setup();
     for (int offset = 0; offset < 32; offset++) begin
       ready_mode = (offset % 2 == 0) ? 1 : 4;
@@ -4530,35 +4544,26 @@ module tb_pool;
       for (int i = 0; i < 24; i++) void'(send_data(1, i % 4, 1'b0));
       r = send_data(0, 8, 1'b1);
       l = send_data(2, 8, 1'b0);
-      while (acc_count < base + 4) @(negedge decode_clk);
+      while (acc_count < base + 8) @(negedge decode_clk);
       hold[0] = 1'b0;
       while (!(id_to_acc[r] >= 0 && id_to_acc[r] < acc_count)) @(negedge decode_clk);
       repeat (offset) @(negedge decode_clk);
       hold[2] = 1'b0;
       wait_queued(2000);
       wait_idle(2000);
+      if (acc_desc_quiet[acc_of(r)] !== 1'b0) not_busy++;
       order.delete();
-      for (int n = base; n < acc_count; n++) begin
-        int id;
-        id = acc_data[n][127:96];
-        if (id == r) continue;
-        if (id == l) order.push_back(r);
-        order.push_back(id);
-      end
+      for (int n = base; n < acc_count; n++) order.push_back(acc_data[n][127:96]);
       out_of_place = unpark_misses(first, order, '{r, l}, first_miss, between);
       if (out_of_place != 0)
         sweep_miss(misses, $sformatf("offset %0d: %0d frames away from the age turn of the reissue, %s (reissue frame %0d, live word frame %0d)",
                                      offset, out_of_place, first_miss, frame_of(r) - first, frame_of(l) - first));
       else quiet_ok++;
-      if (between != 0) begin
-        apart++;
-        if (apart <= 4)
-          check(1'b0, $sformatf("offset %0d: %0d frames between the reissue and the live word behind it (reissue frame %0d, live word frame %0d)",
-                                offset, between, frame_of(r) - first, frame_of(l) - first));
-      end
+      if (between != 0) apart++;
     end
+    check(not_busy == 0, $sformatf("%0d of 32 offsets with link_quiet high at the reissued descriptor", not_busy));
     check(misses == 0, $sformatf("%0d of 32 offsets with frames away from the age turn of the reissue", misses));
-    check(apart == 0, $sformatf("%0d of 32 offsets with frames between the reissue and the live word behind it", apart));
+    $display("INFO [%s] %0d of 32 offsets with frames between the reissue and the live word behind it", test_name, apart);
     parked_finish();
   endtask
 
@@ -4638,13 +4643,20 @@ module tb_pool;
     parked_finish();
   endtask
 
-  // Lane 5 drains a backlog with room for 28 words, and a reissue is
-  // queued into lane 8 at a swept offset, followed by four younger words
-  // of lane 5. The reissue contends with the backlog by age.
-  task automatic test_parked_beside_backlog();
-    int base, first, r, position, older_after, younger_before, worst_younger, lane, misses, gap;
-    begin_test("parked reissue beside a backlog");
+  // Lane 5 drains a backlog of the given length, and a reissue is queued
+  // into lane 8 at a swept offset on a quiet link, followed by four
+  // younger words of lane 5. A backlog of three words drains before
+  // PARK_LIMIT, so the reissue contends with it by age and leaves through
+  // the gate. A backlog of 24 words keeps the link busy past PARK_LIMIT, so
+  // the reissue is promoted and leaves ahead of the older backlog words.
+  task automatic test_parked_beside_backlog(input int words);
+    int base, first, r, position, older_after, older_before, younger_before, worst_younger, lane, misses;
+    int gap, commit, wait_low, wait_high, not_quiet;
+    begin_test(words > 4 ? "parked reissue promoted beside a backlog" : "parked reissue beside a backlog");
     misses = 0;
+    not_quiet = 0;
+    wait_low = 1000;
+    wait_high = 0;
     lane = BACKLOG_LANE;
     for (int l = 0; l < 16; l++) begin
       set_ring_size(l, l == lane ? 5 : 10);
@@ -4659,15 +4671,19 @@ module tb_pool;
 
     for (int offset = 0; offset < 24; offset++) begin
       ready_mode = (offset % 2 == 0) ? 1 : 4;
-      for (int i = 0; i < 24; i++) void'(send_data(2, lane, 1'b0));
+      for (int i = 0; i < words; i++) void'(send_data(2, lane, 1'b0));
       wait_queued(2000);
       check_quiet(status_lanes[16 + lane] == 1'b1, $sformatf("offset %0d: lane 5 not backlogged", offset));
+      wait_load_drained(400);
       take_credits(1, 3'b001);
       first = frame_count;
       base = acc_count;
+      commit_cycle.delete();
+      commit_lane.delete();
+      commit_watch = 1'b1;
 
       // Room for the backlog and the four younger words
-      position = tb_sent[lane] - 32 + 28;
+      position = tb_sent[lane] - 32 + words + 4;
       rdpos_req_lane.push_back(lane);
       rdpos_req_count.push_back(position);
       while (rdpos_req_lane.size() != 0) @(posedge link_clk);
@@ -4680,24 +4696,47 @@ module tb_pool;
       for (int i = 0; i < 4; i++) void'(send_data(2, lane, 1'b0));
       wait_queued(2000);
       wait_idle(2000);
+      commit_watch = 1'b0;
+      if (acc_desc_quiet[acc_of(r)] !== 1'b1) not_quiet++;
 
       older_after = 0;
+      older_before = 0;
       younger_before = 0;
       for (int f = first; f < frame_count; f++)
         if (frame_lane[f] == lane && frame_acc[f] >= 0) begin
           if (frame_acc[f] < acc_of(r) && f > frame_of(r)) older_after++;
+          if (frame_acc[f] < acc_of(r) && f < frame_of(r)) older_before++;
           if (frame_acc[f] > acc_of(r) && f < frame_of(r)) younger_before++;
         end
       if (younger_before > worst_younger) worst_younger = younger_before;
       gap = was_sent(r) ? take_gap(frame_of(r)) : 0;
-      if (!was_sent(r) || older_after != 0 || gap < 15 || lane_head[lane] != lane_tail[lane])
-        sweep_miss(misses, $sformatf("offset %0d: reissue sent ahead of %0d older backlog words, taken %0d clocks after the frame before (15 at least), lane 5 holds %0d words after its drain",
-                                     offset, older_after, gap, lane_tail[lane] - lane_head[lane]));
-      else quiet_ok++;
+      commit = -1;
+      foreach (commit_cycle[i])
+        if (commit < 0 && commit_lane[i] == 8 && commit_cycle[i] > acc_desc_cycle[acc_of(r)]) commit = commit_cycle[i];
+      if (commit >= 0) begin
+        if (commit - acc_desc_cycle[acc_of(r)] < wait_low) wait_low = commit - acc_desc_cycle[acc_of(r)];
+        if (commit - acc_desc_cycle[acc_of(r)] > wait_high) wait_high = commit - acc_desc_cycle[acc_of(r)];
+      end
+      if (words > 4) begin
+        if (!was_sent(r) || older_after == 0 || older_before == 0 || commit < 0 ||
+            commit - acc_desc_cycle[acc_of(r)] < PROMOTE_LOW || commit - acc_desc_cycle[acc_of(r)] > PROMOTE_HIGH ||
+            lane_head[lane] != lane_tail[lane])
+          sweep_miss(misses, $sformatf("offset %0d: reissue committed %0d clocks after its descriptor (%0d to %0d), %0d older backlog words ahead of it and %0d behind, lane 5 holds %0d words after its drain",
+                                       offset, commit < 0 ? -1 : commit - acc_desc_cycle[acc_of(r)], PROMOTE_LOW,
+                                       PROMOTE_HIGH, older_before, older_after, lane_tail[lane] - lane_head[lane]));
+        else quiet_ok++;
+      end else begin
+        if (!was_sent(r) || older_after != 0 || gap < 15 || lane_head[lane] != lane_tail[lane])
+          sweep_miss(misses, $sformatf("offset %0d: reissue sent ahead of %0d older backlog words, taken %0d clocks after the frame before (15 at least), lane 5 holds %0d words after its drain",
+                                       offset, older_after, gap, lane_tail[lane] - lane_head[lane]));
+        else quiet_ok++;
+      end
     end
-    check(misses == 0, $sformatf("%0d of 24 offsets with the reissue ahead of older backlog words or inside the gate",
-                                 misses));
-    $display("INFO [%s] up to %0d of the four younger backlog words sent ahead of the reissue", test_name, worst_younger);
+    check(not_quiet == 0, $sformatf("%0d of 24 offsets with link_quiet low at the reissued descriptor", not_quiet));
+    check(misses == 0, $sformatf("%0d of 24 offsets with the reissue out of its %s", misses,
+                                 words > 4 ? "promotion" : "age turn or inside the gate"));
+    $display("INFO [%s] up to %0d of the four younger backlog words sent ahead of the reissue, reissue committed %0d to %0d clocks after its descriptor",
+             test_name, worst_younger, wait_low, wait_high);
     parked_finish();
   endtask
 
@@ -4813,7 +4852,9 @@ module tb_pool;
     full_reset();
     test_event_behind_parked_running();
     full_reset();
-    test_parked_beside_backlog();
+    test_parked_beside_backlog(3);
+    full_reset();
+    test_parked_beside_backlog(24);
     full_reset();
     test_pool_exhaustion();
     full_reset();
