@@ -3631,6 +3631,8 @@ module tb_pool;
   int          commit_lane  [$];
   int          proposal_cycle  [$];
   logic [15:0] proposal_winner [$];
+  int          reissue_take_cycle  [$];
+  logic [15:0] reissue_take_winner [$];
   int          take_only_proposals = 0;
   bit          proposed_backlogged = 1'b0;
   logic [15:0] proposed_live = 16'd0;
@@ -3662,6 +3664,10 @@ module tb_pool;
       if (u_ring.propose_data) begin
         proposal_cycle.push_back(link_cycle);
         proposal_winner.push_back(u_ring.winner);
+      end
+      if (u_ring.propose_data && desc_valid && desc_ready && desc_class == 2'd1) begin
+        reissue_take_cycle.push_back(link_cycle);
+        reissue_take_winner.push_back(u_ring.winner);
       end
     end
 
@@ -4741,6 +4747,310 @@ module tb_pool;
   endtask
 
   // ==========================================================================
+  // Live load, quiet link and promotion
+  // ==========================================================================
+  // Live envelopes into lanes 0 to 15 in turn from port 0, each pace decode
+  // clocks after the one before (0 for back to back)
+  task automatic live_run(input int count, input int pace, output int busy);
+    int busy_start;
+    wait_load_drained(400);
+    busy_start = busy_clocks;
+    feed_pace = pace;
+    hold[0] = 1'b1;
+    @(negedge decode_clk);
+    for (int i = 0; i < count; i++) void'(send_data(0, i % 16, 1'b0));
+    hold[0] = 1'b0;
+    wait_queued(40 * count + 500);
+    wait_load_drained(400);
+    feed_pace = 0;
+    busy = busy_clocks - busy_start;
+  endtask
+
+  task automatic test_live_load();
+    int busy;
+    begin_test("live load and link_quiet");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    load_watch = 1'b1;
+
+    // Bursts at the descriptor rate, one every three clocks at best
+    for (int count = 4; count <= 6; count++) begin
+      load_peak = 0;
+      live_run(count, 0, busy);
+      $display("INFO [%s] burst of %0d live descriptors: level peak %0d, %0d clocks busy",
+               test_name, count, load_peak, busy);
+      if (count == 4) check(busy == 0, $sformatf("burst of four keeps the link quiet (%0d clocks busy)", busy));
+      if (count == 6) check(busy > 0, "burst of six turns the link busy");
+    end
+
+    // Sustained rates just below and just above one per 32 clocks
+    load_peak = 0;
+    live_run(48, 23, busy);
+    check(busy == 0, $sformatf("one live envelope per 36.8 clocks: %0d clocks busy, level peak %0d", busy, load_peak));
+    load_peak = 0;
+    live_run(96, 18, busy);
+    check(busy > 0, $sformatf("one live envelope per 28.8 clocks: never busy, level peak %0d", load_peak));
+    $display("INFO [%s] one per 28.8 clocks: %0d clocks busy, level peak %0d", test_name, busy, load_peak);
+    check(link_quiet === 1'b1, "quiet again once the level has drained");
+    load_watch = 1'b0;
+    end_test();
+  endtask
+
+  // A reissue parked while the link is quiet leaves behind a younger live
+  // head. Two reissues parked in lanes 8 and 9 are released when a burst
+  // of twelve live descriptors turns the link busy, and both leave at
+  // their own age turn, ahead of the burst. A promotion alone would send
+  // one of them and hold the other for another PARK_LIMIT clocks.
+  task automatic test_park_quiet(input int mode);
+    int first, x1, x2, r1, r2, a;
+    string what;
+    what = (mode == 1) ? "always ready" : "link_tx-like";
+    begin_test($sformatf("parking only while the link is quiet, %s", what));
+    parked_lanes_setup();
+    load_watch = 1'b1;
+
+    take_credits(1, 3'b001);
+    first = frame_count;
+    hold_link(x1, x2);
+    r1 = send_data(credit_ports[0], 8, 1'b1);
+    while (!(id_to_acc[r1] >= 0 && id_to_acc[r1] < acc_count)) @(negedge decode_clk);
+    queue_one(0, 1, 1'b0, a);
+    ready_mode = mode;
+    wait_idle(3000);
+    check(acc_desc_quiet[acc_of(r1)] === 1'b1, "link quiet at the reissued descriptor");
+    check_frame_order(first, '{x1, x2, a, r1}, "R8 A1 quiet");
+    ready_mode = 0;
+
+    take_credits(2, 3'b101);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 8, 1'b1, r1);
+    queue_one(credit_ports[1], 9, 1'b1, r2);
+    check(acc_desc_quiet[acc_of(r1)] === 1'b1 && acc_desc_quiet[acc_of(r2)] === 1'b1,
+          "link quiet at both reissued descriptors");
+    for (int i = 0; i < 12; i++) void'(send_data(i % 3, i % 4, 1'b0));
+    wait_queued(1000);
+    check(link_quiet === 1'b0, $sformatf("link busy after twelve live descriptors (level %0d)", load_model));
+    ready_mode = mode;
+    wait_idle(3000);
+    check(frame_of(r1) == first + 2 && frame_of(r2) == first + 3,
+          $sformatf("released reissues sent as frames %0d and %0d, 2 and 3 expected", frame_of(r1) - first,
+                    frame_of(r2) - first));
+    load_watch = 1'b0;
+    parked_finish();
+  endtask
+
+  // With one credit out, a second is granted only while link_quiet is
+  // high, and the first whatever the load
+  task automatic test_credit_quiet();
+    int count, busy_wait, t;
+    bit got, early;
+    begin_test("second reissue credit only on a quiet link");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    load_watch = 1'b1;
+    wait_load_drained(400);
+    count = tok_grants;
+    take_credits(2, 3'b011);
+    repeat (2) @(posedge decode_clk);
+    check(tok_grants - count == 2, $sformatf("two credits granted on a quiet link (%0d)", tok_grants - count));
+    pulse_free_bits(3'b011);
+    repeat (8) @(posedge decode_clk);
+
+    // Sixty live envelopes back to back hold the level at its ceiling
+    for (int i = 0; i < 60; i++) void'(send_data(2, i % 8, 1'b0));
+    t = 0;
+    while (load_model < 250 && t < 2000) begin
+      @(posedge link_clk);
+      t++;
+    end
+    check(t < 2000 && link_quiet === 1'b0, $sformatf("link busy under sixty live envelopes (level %0d)", load_model));
+    tok_req[0] = 1'b1;
+    wait_grant(0, GRANT_SPACING, got);
+    check(got, "first credit granted on a busy link with all three home");
+
+    tok_req[1] = 1'b1;
+    early = 1'b0;
+    busy_wait = 0;
+    while (link_quiet === 1'b0 && busy_wait < 3000) begin
+      @(posedge decode_clk);
+      busy_wait++;
+      if (tok_gnt[1]) early = 1'b1;
+    end
+    check(!early, "no second credit while link_quiet is low");
+    check(busy_wait >= 50, $sformatf("link busy for %0d decode clocks with a request waiting, 50 at least", busy_wait));
+    wait_grant(1, GRANT_SPACING + 8, got);
+    check(got, "second credit granted once the link is quiet again");
+    tok_req = 3'b000;
+    wait_queued(2000);
+    wait_idle(2000);
+    pulse_free_bits(3'b011);
+    load_watch = 1'b0;
+    end_test();
+  endtask
+
+  // A retract for lane 9 is placed while a reissue of lane 8 waits parked
+  // behind the held link, and leaves first because events go ahead of
+  // parked lanes. The link is released before PARK_LIMIT, since a
+  // promoted lane counts as live and would keep the event behind it.
+  task automatic test_event_ahead_of_parked(input int mode);
+    int first, x1, x2, r, e, t;
+    begin_test($sformatf("retract ahead of a parked reissue, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    parked_lanes_setup();
+    take_credits(1, 3'b001);
+    first = frame_count;
+    hold_link(x1, x2);
+    r = send_data(credit_ports[0], 8, 1'b1);
+    e = send_event(credit_ports[0], 2, 16'h0200, 0);
+    t = 0;
+    while (!(id_to_acc[e] >= 0 && id_to_acc[e] < acc_count && acc_desc_cycle[acc_of(e)] >= 0) && t < 500) begin
+      @(posedge link_clk);
+      t++;
+    end
+    repeat (12) @(posedge link_clk);
+    check(acc_desc_quiet[acc_of(r)] === 1'b1, "link quiet at the reissued descriptor");
+    check(link_cycle - acc_desc_cycle[acc_of(r)] < PARK_LIMIT,
+          $sformatf("link released %0d clocks after the reissue, before %0d", link_cycle - acc_desc_cycle[acc_of(r)],
+                    PARK_LIMIT));
+    ready_mode = mode;
+    wait_idle(3000);
+    check_frame_order(first, '{x1, x2, e, r}, "R8 E9");
+    parked_finish();
+  endtask
+
+  // Two reissues are parked in lanes 8 and 9 behind the held link, and
+  // twelve younger live words are queued in bursts of four, so the link
+  // stays quiet. Once released, the live heads keep frames offered back
+  // to back and the gate never opens. The lane 8 reissue, promoted during
+  // the hold, starts first, and the lane 9 reissue is promoted and starts
+  // 54 to 62 clocks later.
+  task automatic test_parked_promoted(input int mode);
+    int first, x1, x2, r1, r2, c1, c2, busy_before, live_after, last_live;
+    int live [$];
+    begin_test($sformatf("parked reissue promoted beside live heads, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    parked_lanes_setup();
+    take_credits(2, 3'b101);
+    busy_before = busy_clocks;
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 8, 1'b1, r1);
+    queue_one(credit_ports[1], 9, 1'b1, r2);
+    for (int burst = 0; burst < 3; burst++) begin
+      wait_load_drained(400);
+      for (int i = 0; i < 4; i++) live.push_back(send_data(1, i, 1'b0));
+      wait_queued(500);
+    end
+    commit_cycle.delete();
+    commit_lane.delete();
+    commit_watch = 1'b1;
+    ready_mode = mode;
+    wait_idle(3000);
+    commit_watch = 1'b0;
+    check(busy_clocks == busy_before, $sformatf("link quiet throughout (%0d clocks busy)", busy_clocks - busy_before));
+
+    c1 = -1;
+    c2 = -1;
+    foreach (commit_cycle[i]) begin
+      if (c1 < 0 && commit_lane[i] == 8) c1 = commit_cycle[i];
+      if (c2 < 0 && commit_lane[i] == 9) c2 = commit_cycle[i];
+    end
+    last_live = -1;
+    foreach (live[i]) if (frame_of(live[i]) > last_live) last_live = frame_of(live[i]);
+    live_after = last_live - frame_of(r2);
+    check(was_sent(r1) && was_sent(r2) && frame_of(r1) == first + 2,
+          $sformatf("lane 8 reissue sent as frame %0d, 2 expected", frame_of(r1) - first));
+    check(live_after > 0, $sformatf("live frames still queued after the lane 9 reissue (%0d)", live_after));
+    check(c1 >= 0 && c2 >= 0 && c2 - c1 >= 54 && c2 - c1 <= 62,
+          $sformatf("lane 9 reissue started %0d clocks after the lane 8 reissue, 54 to 62 expected", c2 - c1));
+    $display("INFO [%s] lane 9 reissue started %0d clocks after the lane 8 reissue, %0d live frames between them",
+             test_name, c2 - c1, frame_of(r2) - frame_of(r1) - 1);
+    parked_finish();
+  endtask
+
+  // A reissued descriptor taken in the clock of a parked or backlogged
+  // proposal must not withdraw it. Reissues for lanes 8 and 10 park on an
+  // idle link, or lane 5 drains a backlog, while a reissue for lane 9
+  // arrives at a swept offset. Every proposal of these lanes that met a
+  // reissued take must be committed in the next clock.
+  task automatic test_reissue_keeps_proposal(input bit backlog);
+    int position, base, r, hits, misses;
+    logic [15:0] watched;
+    begin_test(backlog ? "reissued descriptor leaves a backlogged proposal" :
+                         "reissued descriptor leaves a parked proposal");
+    watched = backlog ? (16'd1 << BACKLOG_LANE) | 16'h0200 : 16'h0700;
+    hits = 0;
+    misses = 0;
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, (backlog && l == BACKLOG_LANE) ? 5 : 10);
+      set_auto(l, !(backlog && l == BACKLOG_LANE));
+    end
+    if (backlog) begin
+      for (int i = 0; i < 32; i++) void'(send_data(2, BACKLOG_LANE, 1'b0));
+      wait_queued(2000);
+      wait_idle(2000);
+    end
+
+    for (int offset = 0; offset < 36; offset++) begin
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      if (backlog) begin
+        for (int i = 0; i < 12; i++) void'(send_data(2, BACKLOG_LANE, 1'b0));
+        wait_queued(2000);
+      end
+      wait_load_drained(400);
+      take_credits(backlog ? 1 : 3, 3'b101);
+      reissue_take_cycle.delete();
+      reissue_take_winner.delete();
+      commit_cycle.delete();
+      commit_lane.delete();
+      commit_watch = 1'b1;
+      if (backlog) begin
+        position = tb_sent[BACKLOG_LANE] - 32 + 12;
+        rdpos_req_lane.push_back(BACKLOG_LANE);
+        rdpos_req_count.push_back(position);
+        while (rdpos_req_lane.size() != 0) @(posedge link_clk);
+        @(posedge link_clk);
+        tb_reader[BACKLOG_LANE] = position;
+        while (status_lanes[BACKLOG_LANE]) @(posedge link_clk);
+        repeat (9 + offset / 2) @(posedge link_clk);
+      end else begin
+        base = acc_count;
+        hold[credit_ports[1]] = 1'b1;
+        void'(send_data(credit_ports[0], 8, 1'b1));
+        void'(send_data(credit_ports[2], 10, 1'b1));
+        while (acc_count == base) @(negedge decode_clk);
+        repeat (offset / 2) @(negedge decode_clk);
+        hold[credit_ports[1]] = 1'b0;
+      end
+      r = send_data(credit_ports[backlog ? 0 : 1], 9, 1'b1);
+      wait_queued(2000);
+      wait_idle(2000);
+      commit_watch = 1'b0;
+      check_quiet(acc_desc_quiet[acc_of(r)] === 1'b1, $sformatf("offset %0d: link busy at the reissued descriptor", offset));
+
+      foreach (reissue_take_cycle[i])
+        if ((reissue_take_winner[i] & watched) != 16'd0) begin
+          bit done;
+          done = 1'b0;
+          foreach (commit_cycle[k])
+            if (commit_cycle[k] == reissue_take_cycle[i] + 1 && reissue_take_winner[i][commit_lane[k]]) done = 1'b1;
+          hits++;
+          if (!done)
+            sweep_miss(misses, $sformatf("offset %0d: proposal of clock %0d (lanes %h) not committed after a reissued descriptor taken in it",
+                                         offset, reissue_take_cycle[i], reissue_take_winner[i]));
+          else quiet_ok++;
+        end
+    end
+    check(hits > 0, "no proposal met a reissued descriptor");
+    check(misses == 0, $sformatf("%0d of %0d proposals withdrawn by a reissued descriptor", misses, hits));
+    $display("INFO [%s] %0d proposals met a reissued descriptor", test_name, hits);
+    parked_finish();
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -4855,6 +5165,26 @@ module tb_pool;
     test_parked_beside_backlog(3);
     full_reset();
     test_parked_beside_backlog(24);
+    full_reset();
+    test_live_load();
+    full_reset();
+    test_park_quiet(1);
+    full_reset();
+    test_park_quiet(4);
+    full_reset();
+    test_credit_quiet();
+    full_reset();
+    test_event_ahead_of_parked(1);
+    full_reset();
+    test_event_ahead_of_parked(4);
+    full_reset();
+    test_parked_promoted(1);
+    full_reset();
+    test_parked_promoted(4);
+    full_reset();
+    test_reissue_keeps_proposal(1'b0);
+    full_reset();
+    test_reissue_keeps_proposal(1'b1);
     full_reset();
     test_pool_exhaustion();
     full_reset();
