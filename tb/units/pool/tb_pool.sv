@@ -217,6 +217,7 @@ module tb_pool;
   int           acc_frame   [0:MAXE-1];
   int           acc_desc_frames [0:MAXE-1];
   int           acc_desc_cycle [0:MAXE-1];
+  logic         acc_desc_quiet [0:MAXE-1];
   logic [15:0]  acc_event_lanes [0:MAXE-1];
   logic [15:0]  acc_event_reset [0:MAXE-1];
   int           acc_event_frames [0:MAXE-1];
@@ -474,6 +475,30 @@ module tb_pool;
     if (credits_out > 0) credits_out--;
   endfunction
 
+  // Live load model
+  // Every live descriptor (class 0) adds LOAD_STEP, the level drains by one
+  // a clock and saturates at 255, and link_quiet follows the level a clock
+  // later (ring manager datasheet 6.4).
+  localparam int LOAD_STEP  = 32;
+  localparam int LOAD_QUIET = 160;
+  int      load_model = 0;
+  int      load_peak = 0;
+  bit      quiet_model = 1'b1;
+  bit      load_watch = 1'b0;
+  int      busy_clocks = 0;
+  realtime quiet_seen_time = 0;
+
+  // Clocks until the modelled level has drained to zero
+  task automatic wait_load_drained(input int limit);
+    int t;
+    t = 0;
+    while (load_model != 0 && t < limit) begin
+      @(posedge link_clk);
+      t++;
+    end
+    check(t < limit, $sformatf("live load still %0d after %0d clocks", load_model, limit));
+  endtask
+
   // The model takes a tok_return home in its link clock, three to four
   // decode clocks before the pool does, so a grant can only be later than
   // the model allows, never earlier.
@@ -498,6 +523,13 @@ module tb_pool;
             $sformatf("tok_gnt %b %0d clocks after the previous grant", tok_gnt, credit_cycle - grant_cycle));
       check(expected >= 0 && tok_gnt[expected],
             $sformatf("tok_gnt %b, round robin expected channel %0d (req %b)", tok_gnt, expected, req));
+
+      // A credit beyond the first needs link_quiet, which passes two
+      // synchronizer flops, so it may be up to five decode clocks old
+      if (credits_out > 0)
+        `CHECK_QUIET($realtime - quiet_seen_time <= 5 * 10.667,
+                     $sformatf("tok_gnt %b with %0d credits out, link_quiet last high %0.1f ns before",
+                               tok_gnt, credits_out, $realtime - quiet_seen_time));
       for (int c = 0; c < 3; c++)
         if (tok_gnt[c]) begin
           tok_last = c;
@@ -578,6 +610,26 @@ module tb_pool;
   int  rate_held = 0;
   int  rate_held_peak = 0;
   int  rate_positions [$];
+
+  // Live load level against link_quiet
+  always @(posedge link_clk) begin
+    if (link_rst) begin
+      load_model = 0;
+      quiet_model = 1'b1;
+    end else begin
+      if (load_watch)
+        `CHECK_QUIET(link_quiet === quiet_model,
+                     $sformatf("clock %0d: link_quiet %b, %b expected from a live load of %0d",
+                               link_cycle, link_quiet, quiet_model, load_model));
+      if (link_quiet === 1'b1) quiet_seen_time = $realtime;
+      else busy_clocks++;
+      quiet_model = load_model < LOAD_QUIET;
+      load_model = load_model - (load_model != 0) +
+                   ((desc_valid && desc_ready && desc_class == 2'd0) ? LOAD_STEP : 0);
+      if (load_model > 255) load_model = 255;
+      if (load_model > load_peak) load_peak = load_model;
+    end
+  end
 
   // Data envelope whose descriptor was taken by the given clock and whose
   // frame has not been taken
@@ -701,6 +753,7 @@ module tb_pool;
         acc_vanish[n] = 1'b0;
         acc_desc_frames[n] = frame_count;
         acc_desc_cycle[n] = link_cycle;
+        acc_desc_quiet[n] = link_quiet;
         addr_state[desc_addr] = 2;
         addr_owner[desc_addr] = n;
         if (acc_class[n] == 2'd1) reissue_descs++;
@@ -1552,8 +1605,9 @@ module tb_pool;
     check(got && tok_returns == 3 && !was_sent(r3), "reissue queued in a full lane returns the token");
 
     // Second reissue waits in a lane with room while the first regains
-    // room. Lane 11 stays backlogged until it is empty and lane 12 is
-    // parked, so once lane 10 has drained they contend together by age.
+    // room. Lane 11 stays backlogged until it is empty. Lane 12 is parked
+    // for far longer than PARK_LIMIT while the link is stalled, so it is
+    // promoted into the live tier and leaves ahead of the older backlog.
     ready_mode = 0;
     repeat (4) @(posedge link_clk);
     x = send_data(2, 10, 1'b0);
@@ -1573,8 +1627,8 @@ module tb_pool;
     wait_grant(2, 300, got);
     check(got && was_sent(r4), "second reissue sent, token back");
     wait_idle(1000);
-    check(was_sent(r3) && acc_frame[acc_of(r3)] < acc_frame[acc_of(r4)],
-          "older reissue of the backlogged lane sent ahead of the parked one");
+    check(was_sent(r3) && acc_frame[acc_of(r4)] < acc_frame[acc_of(r3)],
+          "promoted reissue sent ahead of the older reissue of the backlogged lane");
     check(tok_returns == 4, $sformatf("one return per reissued envelope, %0d for 4", tok_returns));
 
     // Drop over quota returns the token
@@ -1758,18 +1812,18 @@ module tb_pool;
     check(!got && tok_returns == 0,
           $sformatf("no fourth grant while three reissued envelopes wait (grant %0d, %0d returns)", got, tok_returns));
 
-    // The reissues are parked, so each starts 14 clocks after the take of
-    // the frame ahead of it and not while that frame is offered. The take
-    // of the second live frame starts the first reissue, and every later
-    // take the next one.
+    // The reissues are parked, and the stalled link keeps them parked
+    // longer than PARK_LIMIT, so one of them is promoted and starts in the
+    // clock after each take, while the frame behind it is offered. Each
+    // start returns a credit, and the next grant follows.
     tok_req = 3'b001;
     ready_mode = 3;
     for (int k = 0; k < 4; k++) begin
       take_one(100);
       repeat (5 * GRANT_SPACING) @(posedge link_clk);
-      check(tok_returns == k && tok_grants == 3 + k,
+      check(tok_returns == (k < 3 ? k + 1 : 3) && tok_grants == (k < 3 ? 4 + k : 6),
             $sformatf("take %0d: %0d returns, %0d grants, %0d and %0d expected", k + 1, tok_returns, tok_grants,
-                      k, 3 + k));
+                      k < 3 ? k + 1 : 3, k < 3 ? 4 + k : 6));
     end
     tok_req = 3'b000;
     ready_mode = 1;
@@ -3577,6 +3631,8 @@ module tb_pool;
   int          commit_lane  [$];
   int          proposal_cycle  [$];
   logic [15:0] proposal_winner [$];
+  int          reissue_take_cycle  [$];
+  logic [15:0] reissue_take_winner [$];
   int          take_only_proposals = 0;
   bit          proposed_backlogged = 1'b0;
   logic [15:0] proposed_live = 16'd0;
@@ -3584,7 +3640,7 @@ module tb_pool;
   bit          proposed_take = 1'b0;
 
   // A backlogged lane's proposal may be committed only if no lane was live,
-  // no data descriptor was taken and none was being handled for a lane
+  // no live data descriptor was taken and none was being handled for a lane
   // without backlog in its proposal clock (ring manager datasheet 6.4). The
   // lane flags are read from the unit, the take from its ports. Called from
   // the link side monitor, so that the clocks match its frame log.
@@ -3609,15 +3665,20 @@ module tb_pool;
         proposal_cycle.push_back(link_cycle);
         proposal_winner.push_back(u_ring.winner);
       end
+      if (u_ring.propose_data && desc_valid && desc_ready && desc_class == 2'd1) begin
+        reissue_take_cycle.push_back(link_cycle);
+        reissue_take_winner.push_back(u_ring.winner);
+      end
     end
 
-    // proposal clock
-    live_lanes = u_ring.slot & ~u_ring.backlog
-               & (u_ring.head_is_data | (u_ring.data_busy & u_ring.head_wait_bus) | u_ring.pending_lanes);
+    // proposal clock, where parked lanes that are not promoted and
+    // reissued descriptors count as not live
+    live_lanes = u_ring.slot & ~u_ring.backlog & ~u_ring.parked_aside
+               & (u_ring.head_is_data | (u_ring.data_busy & u_ring.head_wait_bus) | u_ring.pending_live);
     proposed_backlogged = u_ring.propose_data && (u_ring.winner & u_ring.backlog) != 16'd0;
     proposed_live = live_lanes;
-    proposed_handled = u_ring.pending_lanes & ~u_ring.backlog;
-    proposed_take = desc_valid && desc_ready && !desc_class[1];
+    proposed_handled = u_ring.pending_live & ~u_ring.backlog;
+    proposed_take = desc_valid && desc_ready && desc_class == 2'd0;
   endfunction
 
   // Lane 5 drains a backlog of 24 words while one live envelope for another
@@ -4112,6 +4173,14 @@ module tb_pool;
   // ==========================================================================
   // Parked reissues
   // ==========================================================================
+  localparam int PARK_LIMIT = 47;
+
+  // Commit of a lone parked reissue's promotion, in clocks after its
+  // descriptor's take. The count starts four clocks after the take, the
+  // promoted frame is committed 51 clocks after the count starts, and
+  // back to back offers can add 8.
+  localparam int PROMOTE_LOW  = 55;
+  localparam int PROMOTE_HIGH = 63;
   int credit_ports [$];
 
   // Credits for the channels of the mask in turn, each channel recorded
@@ -4191,12 +4260,24 @@ module tb_pool;
     strict_lanes = 1'b1;
   endtask
 
-  // A live stream into lane 3 and younger live words into lane 5 keep a
-  // lane live while two reissues of lane 8 wait
+  // Frames younger than the given envelope (by descriptor order) taken
+  // ahead of it, events and reissues left out
+  function automatic int younger_ahead(input int first, input int id);
+    int count;
+    count = 0;
+    for (int f = first; f < frame_of(id); f++)
+      if (frame_kind[f] == 1 && frame_acc[f] > acc_of(id) && !reissue_frame(f)) count++;
+    return count;
+  endfunction
+
+  // A live stream into lane 3 and younger live words into lane 5 turn the
+  // link busy before two reissues of lane 8 arrive, so the lane is never
+  // parked, or is released at once, and each reissue takes its own age
+  // turn. The second follows a start of its lane, so one younger frame may
+  // go while it is on its way to the head.
   task automatic test_parked_behind_live(input int mode);
-    int base, first, start, r1, r2, last_live, live_after, f1, f2;
-    int live [$];
-    begin_test($sformatf("reissues parked behind live heads, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    int base, first, start, r1, r2, f1, f2, ahead1, ahead2;
+    begin_test($sformatf("reissues beside live heads on a busy link, %s", mode == 1 ? "always ready" : "link_tx-like"));
     parked_lanes_setup();
     take_credits(2, 3'b101);
     base = tok_returns;
@@ -4206,10 +4287,10 @@ module tb_pool;
     hold[0] = 1'b1;
     hold[2] = 1'b1;
     @(negedge decode_clk);
-    for (int i = 0; i < 30; i++) live.push_back(send_data(1, 3, 1'b0));
+    for (int i = 0; i < 30; i++) void'(send_data(1, 3, 1'b0));
     r1 = send_data(credit_ports[0], 8, 1'b1);
     r2 = send_data(credit_ports[1], 8, 1'b1);
-    for (int i = 0; i < 8; i++) live.push_back(send_data(credit_ports[0], 5, 1'b0));
+    for (int i = 0; i < 8; i++) void'(send_data(credit_ports[0], 5, 1'b0));
     while (acc_count < start + 6) @(negedge decode_clk);
     hold[credit_ports[0]] = 1'b0;
     while (acc_count < start + 16) @(negedge decode_clk);
@@ -4218,28 +4299,19 @@ module tb_pool;
     wait_queued(4000);
     wait_idle(4000);
 
-    last_live = -1;
-    live_after = 0;
+    check(was_sent(r1) && was_sent(r2), "both reissued envelopes sent");
+    check(acc_desc_quiet[acc_of(r1)] === 1'b0 && acc_desc_quiet[acc_of(r2)] === 1'b0,
+          $sformatf("link busy at the reissued descriptors (link_quiet %b and %b)",
+                    acc_desc_quiet[acc_of(r1)], acc_desc_quiet[acc_of(r2)]));
     f1 = frame_of(r1);
     f2 = frame_of(r2);
-    foreach (live[i]) begin
-      if (frame_of(live[i]) > last_live) last_live = frame_of(live[i]);
-      if (f1 >= 0 && frame_of(live[i]) > f1) live_after++;
-    end
-    check(was_sent(r1) && was_sent(r2), "both reissued envelopes sent");
-    check(f1 > last_live && f2 > last_live,
-          $sformatf("reissued frames %0d and %0d, %0d live frames after the first, last live frame %0d",
-                    f1 - first, f2 - first, live_after, last_live - first));
-    if (f1 > 0 && f2 > 0 && last_live >= 0) begin
-      $display("INFO [%s] parked frames taken %0d and %0d clocks after the frame before, the first offered %0d clocks after the last live take",
-               test_name, take_gap(f1), take_gap(f2), frame_offer_cycle[f1] - frame_take_cycle[last_live]);
-      check(take_gap(f1) >= 15 && take_gap(f2) >= 15,
-            $sformatf("parked frames taken %0d and %0d clocks after the frame before, 15 at least",
-                      take_gap(f1), take_gap(f2)));
-      check(frame_offer_cycle[f1] - frame_take_cycle[last_live] <= 40,
-            $sformatf("first parked frame offered %0d clocks after the last live take, 40 at most",
-                      frame_offer_cycle[f1] - frame_take_cycle[last_live]));
-    end
+    ahead1 = younger_ahead(first, r1);
+    ahead2 = younger_ahead(first, r2);
+    $display("INFO [%s] reissued frames %0d and %0d, %0d and %0d younger live frames ahead of them",
+             test_name, f1 - first, f2 - first, ahead1, ahead2);
+    check(ahead1 == 0, $sformatf("%0d younger live frames ahead of the first reissue (frame %0d)", ahead1, f1 - first));
+    check(ahead2 <= 1, $sformatf("%0d younger live frames ahead of the second reissue (frame %0d), 1 at most",
+                                 ahead2, f2 - first));
     check(tok_returns - base == 2, $sformatf("%0d returns for two reissued frames", tok_returns - base));
     parked_finish();
   endtask
@@ -4436,7 +4508,8 @@ module tb_pool;
     queue_one(0, 1, 1'b0, a);
     run_stalled(mode, first, '{x1, x2, r1, l, a}, '{r1, l}, "R6 L6 A1");
 
-    // A second parked lane stays parked
+    // A second parked lane stays parked, and the stall outlasts
+    // PARK_LIMIT, so it is promoted and leaves first at its own age
     take_credits(2, 3'b101);
     first = frame_count;
     hold_link(x1, x2);
@@ -4445,24 +4518,25 @@ module tb_pool;
     queue_one(0, 1, 1'b0, a);
     queue_one(0, 6, 1'b0, l);
     queue_one(0, 2, 1'b0, b);
-    run_stalled(mode, first, '{x1, x2, a, r1, l, b, r2}, '{r1, l}, "R6 R7 A1 L6 B2");
-    if (frame_of(r2) > 0)
-      check(take_gap(frame_of(r2)) >= 15,
-            $sformatf("R6 R7 A1 L6 B2: lane 7 reissue taken %0d clocks after the frame before, 15 at least",
-                      take_gap(frame_of(r2))));
+    check(acc_desc_cycle[acc_of(b)] - acc_desc_cycle[acc_of(r2)] > PARK_LIMIT,
+          $sformatf("R6 R7 A1 L6 B2: link released %0d clocks after the lane 7 reissue, more than %0d needed",
+                    acc_desc_cycle[acc_of(b)] - acc_desc_cycle[acc_of(r2)], PARK_LIMIT));
+    run_stalled(mode, first, '{x1, x2, r2, a, r1, l, b}, '{r1, l}, "R6 R7 A1 L6 B2");
     parked_finish();
   endtask
 
-  // A stream over lanes 0 to 3 keeps lanes live while a reissue waits in
-  // lane 8, and a live word follows it into lane 8 at a swept offset. The
-  // reissue takes the live word's age turn and leaves right before it.
+  // A stream over lanes 0 to 3 turns the link busy before a reissue of
+  // lane 8 arrives, and a live word follows it into lane 8 at a swept
+  // offset. The lane is not parked, so the reissue takes its own age turn
+  // rather than the live word's.
   task automatic test_unpark_running();
-    int first, base, r, l, misses, out_of_place, between, apart;
+    int first, base, r, l, misses, out_of_place, between, apart, not_busy;
     int order [$];
     string first_miss;
-    begin_test("live word behind a parked reissue under load");
+    begin_test("live word behind a reissue on a busy link");
     misses = 0;
     apart = 0;
+    not_busy = 0;
     parked_lanes_setup();
     for (int offset = 0; offset < 32; offset++) begin
       ready_mode = (offset % 2 == 0) ? 1 : 4;
@@ -4476,35 +4550,26 @@ module tb_pool;
       for (int i = 0; i < 24; i++) void'(send_data(1, i % 4, 1'b0));
       r = send_data(0, 8, 1'b1);
       l = send_data(2, 8, 1'b0);
-      while (acc_count < base + 4) @(negedge decode_clk);
+      while (acc_count < base + 8) @(negedge decode_clk);
       hold[0] = 1'b0;
       while (!(id_to_acc[r] >= 0 && id_to_acc[r] < acc_count)) @(negedge decode_clk);
       repeat (offset) @(negedge decode_clk);
       hold[2] = 1'b0;
       wait_queued(2000);
       wait_idle(2000);
+      if (acc_desc_quiet[acc_of(r)] !== 1'b0) not_busy++;
       order.delete();
-      for (int n = base; n < acc_count; n++) begin
-        int id;
-        id = acc_data[n][127:96];
-        if (id == r) continue;
-        if (id == l) order.push_back(r);
-        order.push_back(id);
-      end
+      for (int n = base; n < acc_count; n++) order.push_back(acc_data[n][127:96]);
       out_of_place = unpark_misses(first, order, '{r, l}, first_miss, between);
       if (out_of_place != 0)
         sweep_miss(misses, $sformatf("offset %0d: %0d frames away from the age turn of the reissue, %s (reissue frame %0d, live word frame %0d)",
                                      offset, out_of_place, first_miss, frame_of(r) - first, frame_of(l) - first));
       else quiet_ok++;
-      if (between != 0) begin
-        apart++;
-        if (apart <= 4)
-          check(1'b0, $sformatf("offset %0d: %0d frames between the reissue and the live word behind it (reissue frame %0d, live word frame %0d)",
-                                offset, between, frame_of(r) - first, frame_of(l) - first));
-      end
+      if (between != 0) apart++;
     end
+    check(not_busy == 0, $sformatf("%0d of 32 offsets with link_quiet high at the reissued descriptor", not_busy));
     check(misses == 0, $sformatf("%0d of 32 offsets with frames away from the age turn of the reissue", misses));
-    check(apart == 0, $sformatf("%0d of 32 offsets with frames between the reissue and the live word behind it", apart));
+    $display("INFO [%s] %0d of 32 offsets with frames between the reissue and the live word behind it", test_name, apart);
     parked_finish();
   endtask
 
@@ -4584,13 +4649,20 @@ module tb_pool;
     parked_finish();
   endtask
 
-  // Lane 5 drains a backlog with room for 28 words, and a reissue is
-  // queued into lane 8 at a swept offset, followed by four younger words
-  // of lane 5. The reissue contends with the backlog by age.
-  task automatic test_parked_beside_backlog();
-    int base, first, r, position, older_after, younger_before, worst_younger, lane, misses, gap;
-    begin_test("parked reissue beside a backlog");
+  // Lane 5 drains a backlog of the given length, and a reissue is queued
+  // into lane 8 at a swept offset on a quiet link, followed by four
+  // younger words of lane 5. A backlog of three words drains before
+  // PARK_LIMIT, so the reissue contends with it by age and leaves through
+  // the gate. A backlog of 24 words keeps the link busy past PARK_LIMIT, so
+  // the reissue is promoted and leaves ahead of the older backlog words.
+  task automatic test_parked_beside_backlog(input int words);
+    int base, first, r, position, older_after, older_before, younger_before, worst_younger, lane, misses;
+    int gap, commit, wait_low, wait_high, not_quiet;
+    begin_test(words > 4 ? "parked reissue promoted beside a backlog" : "parked reissue beside a backlog");
     misses = 0;
+    not_quiet = 0;
+    wait_low = 1000;
+    wait_high = 0;
     lane = BACKLOG_LANE;
     for (int l = 0; l < 16; l++) begin
       set_ring_size(l, l == lane ? 5 : 10);
@@ -4605,15 +4677,19 @@ module tb_pool;
 
     for (int offset = 0; offset < 24; offset++) begin
       ready_mode = (offset % 2 == 0) ? 1 : 4;
-      for (int i = 0; i < 24; i++) void'(send_data(2, lane, 1'b0));
+      for (int i = 0; i < words; i++) void'(send_data(2, lane, 1'b0));
       wait_queued(2000);
       check_quiet(status_lanes[16 + lane] == 1'b1, $sformatf("offset %0d: lane 5 not backlogged", offset));
+      wait_load_drained(400);
       take_credits(1, 3'b001);
       first = frame_count;
       base = acc_count;
+      commit_cycle.delete();
+      commit_lane.delete();
+      commit_watch = 1'b1;
 
       // Room for the backlog and the four younger words
-      position = tb_sent[lane] - 32 + 28;
+      position = tb_sent[lane] - 32 + words + 4;
       rdpos_req_lane.push_back(lane);
       rdpos_req_count.push_back(position);
       while (rdpos_req_lane.size() != 0) @(posedge link_clk);
@@ -4626,24 +4702,351 @@ module tb_pool;
       for (int i = 0; i < 4; i++) void'(send_data(2, lane, 1'b0));
       wait_queued(2000);
       wait_idle(2000);
+      commit_watch = 1'b0;
+      if (acc_desc_quiet[acc_of(r)] !== 1'b1) not_quiet++;
 
       older_after = 0;
+      older_before = 0;
       younger_before = 0;
       for (int f = first; f < frame_count; f++)
         if (frame_lane[f] == lane && frame_acc[f] >= 0) begin
           if (frame_acc[f] < acc_of(r) && f > frame_of(r)) older_after++;
+          if (frame_acc[f] < acc_of(r) && f < frame_of(r)) older_before++;
           if (frame_acc[f] > acc_of(r) && f < frame_of(r)) younger_before++;
         end
       if (younger_before > worst_younger) worst_younger = younger_before;
       gap = was_sent(r) ? take_gap(frame_of(r)) : 0;
-      if (!was_sent(r) || older_after != 0 || gap < 15 || lane_head[lane] != lane_tail[lane])
-        sweep_miss(misses, $sformatf("offset %0d: reissue sent ahead of %0d older backlog words, taken %0d clocks after the frame before (15 at least), lane 5 holds %0d words after its drain",
-                                     offset, older_after, gap, lane_tail[lane] - lane_head[lane]));
-      else quiet_ok++;
+      commit = -1;
+      foreach (commit_cycle[i])
+        if (commit < 0 && commit_lane[i] == 8 && commit_cycle[i] > acc_desc_cycle[acc_of(r)]) commit = commit_cycle[i];
+      if (commit >= 0) begin
+        if (commit - acc_desc_cycle[acc_of(r)] < wait_low) wait_low = commit - acc_desc_cycle[acc_of(r)];
+        if (commit - acc_desc_cycle[acc_of(r)] > wait_high) wait_high = commit - acc_desc_cycle[acc_of(r)];
+      end
+      if (words > 4) begin
+        if (!was_sent(r) || older_after == 0 || older_before == 0 || commit < 0 ||
+            commit - acc_desc_cycle[acc_of(r)] < PROMOTE_LOW || commit - acc_desc_cycle[acc_of(r)] > PROMOTE_HIGH ||
+            lane_head[lane] != lane_tail[lane])
+          sweep_miss(misses, $sformatf("offset %0d: reissue committed %0d clocks after its descriptor (%0d to %0d), %0d older backlog words ahead of it and %0d behind, lane 5 holds %0d words after its drain",
+                                       offset, commit < 0 ? -1 : commit - acc_desc_cycle[acc_of(r)], PROMOTE_LOW,
+                                       PROMOTE_HIGH, older_before, older_after, lane_tail[lane] - lane_head[lane]));
+        else quiet_ok++;
+      end else begin
+        if (!was_sent(r) || older_after != 0 || gap < 15 || lane_head[lane] != lane_tail[lane])
+          sweep_miss(misses, $sformatf("offset %0d: reissue sent ahead of %0d older backlog words, taken %0d clocks after the frame before (15 at least), lane 5 holds %0d words after its drain",
+                                       offset, older_after, gap, lane_tail[lane] - lane_head[lane]));
+        else quiet_ok++;
+      end
     end
-    check(misses == 0, $sformatf("%0d of 24 offsets with the reissue ahead of older backlog words or inside the gate",
-                                 misses));
-    $display("INFO [%s] up to %0d of the four younger backlog words sent ahead of the reissue", test_name, worst_younger);
+    check(not_quiet == 0, $sformatf("%0d of 24 offsets with link_quiet low at the reissued descriptor", not_quiet));
+    check(misses == 0, $sformatf("%0d of 24 offsets with the reissue out of its %s", misses,
+                                 words > 4 ? "promotion" : "age turn or inside the gate"));
+    $display("INFO [%s] up to %0d of the four younger backlog words sent ahead of the reissue, reissue committed %0d to %0d clocks after its descriptor",
+             test_name, worst_younger, wait_low, wait_high);
+    parked_finish();
+  endtask
+
+  // ==========================================================================
+  // Live load, quiet link and promotion
+  // ==========================================================================
+  // Live envelopes into lanes 0 to 15 in turn from port 0, each pace decode
+  // clocks after the one before (0 for back to back)
+  task automatic live_run(input int count, input int pace, output int busy);
+    int busy_start;
+    wait_load_drained(400);
+    busy_start = busy_clocks;
+    feed_pace = pace;
+    hold[0] = 1'b1;
+    @(negedge decode_clk);
+    for (int i = 0; i < count; i++) void'(send_data(0, i % 16, 1'b0));
+    hold[0] = 1'b0;
+    wait_queued(40 * count + 500);
+    wait_load_drained(400);
+    feed_pace = 0;
+    busy = busy_clocks - busy_start;
+  endtask
+
+  task automatic test_live_load();
+    int busy;
+    begin_test("live load and link_quiet");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    load_watch = 1'b1;
+
+    // Bursts at the descriptor rate, one every three clocks at best
+    for (int count = 4; count <= 6; count++) begin
+      load_peak = 0;
+      live_run(count, 0, busy);
+      $display("INFO [%s] burst of %0d live descriptors: level peak %0d, %0d clocks busy",
+               test_name, count, load_peak, busy);
+      if (count == 4) check(busy == 0, $sformatf("burst of four keeps the link quiet (%0d clocks busy)", busy));
+      if (count == 6) check(busy > 0, "burst of six turns the link busy");
+    end
+
+    // Sustained rates just below and just above one per 32 clocks
+    load_peak = 0;
+    live_run(48, 23, busy);
+    check(busy == 0, $sformatf("one live envelope per 36.8 clocks: %0d clocks busy, level peak %0d", busy, load_peak));
+    load_peak = 0;
+    live_run(96, 18, busy);
+    check(busy > 0, $sformatf("one live envelope per 28.8 clocks: never busy, level peak %0d", load_peak));
+    $display("INFO [%s] one per 28.8 clocks: %0d clocks busy, level peak %0d", test_name, busy, load_peak);
+    check(link_quiet === 1'b1, "quiet again once the level has drained");
+    load_watch = 1'b0;
+    end_test();
+  endtask
+
+  // A reissue parked while the link is quiet leaves behind a younger live
+  // head. Two reissues parked in lanes 8 and 9 are released when a burst
+  // of twelve live descriptors turns the link busy, and both leave at
+  // their own age turn, ahead of the burst. A promotion alone would send
+  // one of them and hold the other for another PARK_LIMIT clocks.
+  task automatic test_park_quiet(input int mode);
+    int first, x1, x2, r1, r2, a;
+    string what;
+    what = (mode == 1) ? "always ready" : "link_tx-like";
+    begin_test($sformatf("parking only while the link is quiet, %s", what));
+    parked_lanes_setup();
+    load_watch = 1'b1;
+
+    take_credits(1, 3'b001);
+    first = frame_count;
+    hold_link(x1, x2);
+    r1 = send_data(credit_ports[0], 8, 1'b1);
+    while (!(id_to_acc[r1] >= 0 && id_to_acc[r1] < acc_count)) @(negedge decode_clk);
+    queue_one(0, 1, 1'b0, a);
+    ready_mode = mode;
+    wait_idle(3000);
+    check(acc_desc_quiet[acc_of(r1)] === 1'b1, "link quiet at the reissued descriptor");
+    check_frame_order(first, '{x1, x2, a, r1}, "R8 A1 quiet");
+    ready_mode = 0;
+
+    take_credits(2, 3'b101);
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 8, 1'b1, r1);
+    queue_one(credit_ports[1], 9, 1'b1, r2);
+    check(acc_desc_quiet[acc_of(r1)] === 1'b1 && acc_desc_quiet[acc_of(r2)] === 1'b1,
+          "link quiet at both reissued descriptors");
+    for (int i = 0; i < 12; i++) void'(send_data(i % 3, i % 4, 1'b0));
+    wait_queued(1000);
+    check(link_quiet === 1'b0, $sformatf("link busy after twelve live descriptors (level %0d)", load_model));
+    ready_mode = mode;
+    wait_idle(3000);
+    check(frame_of(r1) == first + 2 && frame_of(r2) == first + 3,
+          $sformatf("released reissues sent as frames %0d and %0d, 2 and 3 expected", frame_of(r1) - first,
+                    frame_of(r2) - first));
+    load_watch = 1'b0;
+    parked_finish();
+  endtask
+
+  // With one credit out, a second is granted only while link_quiet is
+  // high, and the first whatever the load
+  task automatic test_credit_quiet();
+    int count, busy_wait, t;
+    bit got, early;
+    begin_test("second reissue credit only on a quiet link");
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, 10);
+      set_auto(l, 1'b1);
+    end
+    load_watch = 1'b1;
+    wait_load_drained(400);
+    count = tok_grants;
+    take_credits(2, 3'b011);
+    repeat (2) @(posedge decode_clk);
+    check(tok_grants - count == 2, $sformatf("two credits granted on a quiet link (%0d)", tok_grants - count));
+    pulse_free_bits(3'b011);
+    repeat (8) @(posedge decode_clk);
+
+    // Sixty live envelopes back to back hold the level at its ceiling
+    for (int i = 0; i < 60; i++) void'(send_data(2, i % 8, 1'b0));
+    t = 0;
+    while (load_model < 250 && t < 2000) begin
+      @(posedge link_clk);
+      t++;
+    end
+    check(t < 2000 && link_quiet === 1'b0, $sformatf("link busy under sixty live envelopes (level %0d)", load_model));
+    tok_req[0] = 1'b1;
+    wait_grant(0, GRANT_SPACING, got);
+    check(got, "first credit granted on a busy link with all three home");
+
+    tok_req[1] = 1'b1;
+    early = 1'b0;
+    busy_wait = 0;
+    while (link_quiet === 1'b0 && busy_wait < 3000) begin
+      @(posedge decode_clk);
+      busy_wait++;
+      if (tok_gnt[1]) early = 1'b1;
+    end
+    check(!early, "no second credit while link_quiet is low");
+    check(busy_wait >= 50, $sformatf("link busy for %0d decode clocks with a request waiting, 50 at least", busy_wait));
+    wait_grant(1, GRANT_SPACING + 8, got);
+    check(got, "second credit granted once the link is quiet again");
+    tok_req = 3'b000;
+    wait_queued(2000);
+    wait_idle(2000);
+    pulse_free_bits(3'b011);
+    load_watch = 1'b0;
+    end_test();
+  endtask
+
+  // A retract for lane 9 is placed while a reissue of lane 8 waits parked
+  // behind the held link, and leaves first because events go ahead of
+  // parked lanes. The link is released before PARK_LIMIT, since a
+  // promoted lane counts as live and would keep the event behind it.
+  task automatic test_event_ahead_of_parked(input int mode);
+    int first, x1, x2, r, e, t;
+    begin_test($sformatf("retract ahead of a parked reissue, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    parked_lanes_setup();
+    take_credits(1, 3'b001);
+    first = frame_count;
+    hold_link(x1, x2);
+    r = send_data(credit_ports[0], 8, 1'b1);
+    e = send_event(credit_ports[0], 2, 16'h0200, 0);
+    t = 0;
+    while (!(id_to_acc[e] >= 0 && id_to_acc[e] < acc_count && acc_desc_cycle[acc_of(e)] >= 0) && t < 500) begin
+      @(posedge link_clk);
+      t++;
+    end
+    repeat (12) @(posedge link_clk);
+    check(acc_desc_quiet[acc_of(r)] === 1'b1, "link quiet at the reissued descriptor");
+    check(link_cycle - acc_desc_cycle[acc_of(r)] < PARK_LIMIT,
+          $sformatf("link released %0d clocks after the reissue, before %0d", link_cycle - acc_desc_cycle[acc_of(r)],
+                    PARK_LIMIT));
+    ready_mode = mode;
+    wait_idle(3000);
+    check_frame_order(first, '{x1, x2, e, r}, "R8 E9");
+    parked_finish();
+  endtask
+
+  // Two reissues are parked in lanes 8 and 9 behind the held link, and
+  // twelve younger live words are queued in bursts of four, so the link
+  // stays quiet. Once released, the live heads keep frames offered back
+  // to back and the gate never opens. The lane 8 reissue, promoted during
+  // the hold, starts first, and the lane 9 reissue is promoted and starts
+  // 54 to 62 clocks later.
+  task automatic test_parked_promoted(input int mode);
+    int first, x1, x2, r1, r2, c1, c2, busy_before, live_after, last_live;
+    int live [$];
+    begin_test($sformatf("parked reissue promoted beside live heads, %s", mode == 1 ? "always ready" : "link_tx-like"));
+    parked_lanes_setup();
+    take_credits(2, 3'b101);
+    busy_before = busy_clocks;
+    first = frame_count;
+    hold_link(x1, x2);
+    queue_one(credit_ports[0], 8, 1'b1, r1);
+    queue_one(credit_ports[1], 9, 1'b1, r2);
+    for (int burst = 0; burst < 3; burst++) begin
+      wait_load_drained(400);
+      for (int i = 0; i < 4; i++) live.push_back(send_data(1, i, 1'b0));
+      wait_queued(500);
+    end
+    commit_cycle.delete();
+    commit_lane.delete();
+    commit_watch = 1'b1;
+    ready_mode = mode;
+    wait_idle(3000);
+    commit_watch = 1'b0;
+    check(busy_clocks == busy_before, $sformatf("link quiet throughout (%0d clocks busy)", busy_clocks - busy_before));
+
+    c1 = -1;
+    c2 = -1;
+    foreach (commit_cycle[i]) begin
+      if (c1 < 0 && commit_lane[i] == 8) c1 = commit_cycle[i];
+      if (c2 < 0 && commit_lane[i] == 9) c2 = commit_cycle[i];
+    end
+    last_live = -1;
+    foreach (live[i]) if (frame_of(live[i]) > last_live) last_live = frame_of(live[i]);
+    live_after = last_live - frame_of(r2);
+    check(was_sent(r1) && was_sent(r2) && frame_of(r1) == first + 2,
+          $sformatf("lane 8 reissue sent as frame %0d, 2 expected", frame_of(r1) - first));
+    check(live_after > 0, $sformatf("live frames still queued after the lane 9 reissue (%0d)", live_after));
+    check(c1 >= 0 && c2 >= 0 && c2 - c1 >= 54 && c2 - c1 <= 62,
+          $sformatf("lane 9 reissue started %0d clocks after the lane 8 reissue, 54 to 62 expected", c2 - c1));
+    $display("INFO [%s] lane 9 reissue started %0d clocks after the lane 8 reissue, %0d live frames between them",
+             test_name, c2 - c1, frame_of(r2) - frame_of(r1) - 1);
+    parked_finish();
+  endtask
+
+  // A reissued descriptor taken in the clock of a parked or backlogged
+  // proposal must not withdraw it. Reissues for lanes 8 and 10 park on an
+  // idle link, or lane 5 drains a backlog, while a reissue for lane 9
+  // arrives at a swept offset. Every proposal of these lanes that met a
+  // reissued take must be committed in the next clock.
+  task automatic test_reissue_keeps_proposal(input bit backlog);
+    int position, base, r, hits, misses;
+    logic [15:0] watched;
+    begin_test(backlog ? "reissued descriptor leaves a backlogged proposal" :
+                         "reissued descriptor leaves a parked proposal");
+    watched = backlog ? (16'd1 << BACKLOG_LANE) | 16'h0200 : 16'h0700;
+    hits = 0;
+    misses = 0;
+    for (int l = 0; l < 16; l++) begin
+      set_ring_size(l, (backlog && l == BACKLOG_LANE) ? 5 : 10);
+      set_auto(l, !(backlog && l == BACKLOG_LANE));
+    end
+    if (backlog) begin
+      for (int i = 0; i < 32; i++) void'(send_data(2, BACKLOG_LANE, 1'b0));
+      wait_queued(2000);
+      wait_idle(2000);
+    end
+
+    for (int offset = 0; offset < 36; offset++) begin
+      ready_mode = (offset % 2 == 0) ? 1 : 4;
+      if (backlog) begin
+        for (int i = 0; i < 12; i++) void'(send_data(2, BACKLOG_LANE, 1'b0));
+        wait_queued(2000);
+      end
+      wait_load_drained(400);
+      take_credits(backlog ? 1 : 3, 3'b101);
+      reissue_take_cycle.delete();
+      reissue_take_winner.delete();
+      commit_cycle.delete();
+      commit_lane.delete();
+      commit_watch = 1'b1;
+      if (backlog) begin
+        position = tb_sent[BACKLOG_LANE] - 32 + 12;
+        rdpos_req_lane.push_back(BACKLOG_LANE);
+        rdpos_req_count.push_back(position);
+        while (rdpos_req_lane.size() != 0) @(posedge link_clk);
+        @(posedge link_clk);
+        tb_reader[BACKLOG_LANE] = position;
+        while (status_lanes[BACKLOG_LANE]) @(posedge link_clk);
+        repeat (9 + offset / 2) @(posedge link_clk);
+      end else begin
+        base = acc_count;
+        hold[credit_ports[1]] = 1'b1;
+        void'(send_data(credit_ports[0], 8, 1'b1));
+        void'(send_data(credit_ports[2], 10, 1'b1));
+        while (acc_count == base) @(negedge decode_clk);
+        repeat (offset / 2) @(negedge decode_clk);
+        hold[credit_ports[1]] = 1'b0;
+      end
+      r = send_data(credit_ports[backlog ? 0 : 1], 9, 1'b1);
+      wait_queued(2000);
+      wait_idle(2000);
+      commit_watch = 1'b0;
+      check_quiet(acc_desc_quiet[acc_of(r)] === 1'b1, $sformatf("offset %0d: link busy at the reissued descriptor", offset));
+
+      foreach (reissue_take_cycle[i])
+        if ((reissue_take_winner[i] & watched) != 16'd0) begin
+          bit done;
+          done = 1'b0;
+          foreach (commit_cycle[k])
+            if (commit_cycle[k] == reissue_take_cycle[i] + 1 && reissue_take_winner[i][commit_lane[k]]) done = 1'b1;
+          hits++;
+          if (!done)
+            sweep_miss(misses, $sformatf("offset %0d: proposal of clock %0d (lanes %h) not committed after a reissued descriptor taken in it",
+                                         offset, reissue_take_cycle[i], reissue_take_winner[i]));
+          else quiet_ok++;
+        end
+    end
+    check(hits > 0, "no proposal met a reissued descriptor");
+    check(misses == 0, $sformatf("%0d of %0d proposals withdrawn by a reissued descriptor", misses, hits));
+    $display("INFO [%s] %0d proposals met a reissued descriptor", test_name, hits);
     parked_finish();
   endtask
 
@@ -4759,7 +5162,29 @@ module tb_pool;
     full_reset();
     test_event_behind_parked_running();
     full_reset();
-    test_parked_beside_backlog();
+    test_parked_beside_backlog(3);
+    full_reset();
+    test_parked_beside_backlog(24);
+    full_reset();
+    test_live_load();
+    full_reset();
+    test_park_quiet(1);
+    full_reset();
+    test_park_quiet(4);
+    full_reset();
+    test_credit_quiet();
+    full_reset();
+    test_event_ahead_of_parked(1);
+    full_reset();
+    test_event_ahead_of_parked(4);
+    full_reset();
+    test_parked_promoted(1);
+    full_reset();
+    test_parked_promoted(4);
+    full_reset();
+    test_reissue_keeps_proposal(1'b0);
+    full_reset();
+    test_reissue_keeps_proposal(1'b1);
     full_reset();
     test_pool_exhaustion();
     full_reset();
