@@ -59,15 +59,15 @@ that of the tree only in one comment.
 | Lint (Verilator -Wall) | met | no warning, `scripts/ci.sh` |
 | Pin file, every port placed with its standard | met | 161 ports, `scripts/check_pins.py`, 15 passed, 0 failed |
 | Protocol models | met | `link_lanes` 3,046,044 states in 63 s, `seq_pipeline` 4,972,136 in 161 s, `seq_pipeline_queued` 1,362,575 in 34 s, no error, every broken copy caught, `make model` on `07ffc04`, and the same state counts after the merge rule became a search for the newest entry of the instrument (`45dbcd2`, `runs/model.md`) |
-| Reference model tests | met | 2,020 passed, 0 failed (`make test-model`) |
+| Reference model tests | met | 2,832 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,813 passed, 9 failed, listed miss K33 (`failing_run`, which holds context 2 as a closed reissue ring does) |
-| Back-end unit testbenches | partly | 45,682 passed, 69 failed, listed misses K5, K62 and K63 |
-| Top-level testbench, short scenarios, against the model | partly | 72 of 74 scenarios pass; `lat_stacked` and `lat_fail_rotation` miss their latency checks, listed misses K61 and K67; every scenario matches the model in every field and order, `fcs_run_alternating` and `fcs_run_beside` (eight failing first copies in a row on three or two channels) among them |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 785.6 ns, K61; `lat_fail_rotation` misses it at 2,069.6 ns, K67; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_backlog_drain` 665.1, `lat_gap_events` 661.1, `lat_two_first_copies` 649.6, `lat_fail_random` 647.4, `lat_fail_alternating` 499.4), `tb/top/run_verilator.sh ci` in the CI run, 621.7 ns in the full-length run `long_run` (`runs/long_run.md`) and 609.1 ns in `long_full` at 10.87 M envelopes/s with no envelope exempt (`runs/long_full.md`, `c7099b9`); the bound of specification 10.2 to 10.4 meets 700 ns with up to two frames ahead and with three for `d` of 2 or less, and exceeds it for three frames with `d` of 3 or more (731.3 ns), for two slow-path packet gap events and a response (738.0 ns), for four or more frames ahead and for an event at the head of a lane while other lanes keep live heads (up to 1,831.3 ns), and behind a late FCS failure with frames ahead or a crowded filter set (10.5), K24 and K39; exemptions as in specification 10.2 (`doc/testbench.rst` 6); the full-length runs cover wire rate with gaps and a fully subscribed card at 5.57 Gb/s of envelope bytes, not 6 Gb/s, K28 |
+| Back-end unit testbenches | partly | @UNITSBACK@, listed misses K5, K62, K63 and K70 |
+| Top-level testbench, short scenarios, against the model | partly | 76 of 77 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order, among them `fcs_run_long` (thirty failing 44-entry first copies of one channel, every packet delivered), `lat_fail_rotation_lines` (four rotations of three instruments of one write filter set after a late FCS failure) and `lat_reissue_ahead` (a reissue beside two first copies on two channels), which fail on `357e580` |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 877.1 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_fail_random` 677.6, `lat_reissue_ahead` 672.5, `lat_gap_events` 661.1, `lat_fail_together` 656.5, `lat_two_first_copies` 649.6, `lat_fail_rotation_lines` 525.1, `lat_fail_rotation` 481.6), `tb/top/run_verilator.sh ci` in the CI run; 621.7 ns in the full-length run `long_run` (`runs/long_run.md`) and 609.1 ns in `long_full` at 10.87 M envelopes/s (`runs/long_full.md`, `c7099b9`), both on the single token of the former tree and not run again; the bound of specification 10.2 to 10.5 exceeds 700 ns for three frames ahead with `d` of 3 or more, for four or more frames ahead, for a lookup behind a crowded write filter set after a late FCS failure, and on a quiet link for a live envelope behind three reissued words in its own lane, K24, K39 and K71; exemptions as in specification 10.2 (`doc/testbench.rst` 6); the full-length runs cover wire rate with gaps and a fully subscribed card at 5.57 Gb/s of envelope bytes, not 6 Gb/s, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
-| Synthesis and packing | met | 45,001 LUT4, 4,304 CCU2C, 1,493 LUT RAM blocks, 43,633 flops, 179 block RAMs, 65,911 logic cells (78%), single-threaded Yosys; `runs/synth_full.md` S30, the same figures in the CI run |
-| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 78%, 179 block RAMs, K8 |
+| Synthesis and packing | met | 45,412 LUT4, 4,307 CCU2C, 1,589 LUT RAM blocks, 43,223 flops, 179 block RAMs, 66,912 logic cells (80%), single-threaded Yosys; `runs/synth_full.md` S33, the same figures in the CI run |
+| Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 80%, 179 block RAMs, K8 |
 | Routing of the whole design | met on two seeds of four | S30 routed on the committed seed 1 (R113, router2 699 s) and on seed 4 (R116, 469 s); seeds 2 and 3 did not converge (R114, R115); S29 (65,949 logic cells) routed on no seed (R109 to R112); `runs/pnr_full.md`, placement picture `runs/placement.png` (R113), floorplan `doc/floorplan.rst` |
 | Every clock met after routing, four seeds | not met | R113 (committed seed): `sys_clk` 75.04 MHz against 125, `decode_clk` 53.77 against 93.75, `link_clk` 77.84 against 150, `rx_clk` 108.06 to 128.30 against 125, `return_clk` 171.26 against 150; R116: 85.47, 71.65, 85.75, 91.12 to 111.94 and 156.15 MHz, K9 |
 | Edge clock | met | `link_eclk` loads only gearing pins on R113 and R116, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
