@@ -64,7 +64,7 @@ that of the tree only in one comment.
 | Front-end unit testbenches | partly | 11,813 passed, 9 failed, listed miss K33 (`failing_run`, which holds context 2 as a closed reissue ring does) |
 | Back-end unit testbenches | partly | @UNITSBACK@, listed misses K5, K62, K63 and K70 |
 | Top-level testbench, short scenarios, against the model | partly | 76 of 77 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order, among them `fcs_run_long` (thirty failing 44-entry first copies of one channel, every packet delivered), `lat_fail_rotation_lines` (four rotations of three instruments of one write filter set after a late FCS failure) and `lat_reissue_ahead` (a reissue beside two first copies on two channels), which fail on `357e580` |
-| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 877.1 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_fail_random` 677.6, `lat_reissue_ahead` 672.5, `lat_gap_events` 661.1, `lat_fail_together` 656.5, `lat_two_first_copies` 649.6, `lat_fail_rotation_lines` 525.1, `lat_fail_rotation` 481.6), `tb/top/run_verilator.sh ci` in the CI run; 621.7 ns in the full-length run `long_run` (`runs/long_run.md`) and 609.1 ns in `long_full` at 10.87 M envelopes/s (`runs/long_full.md`, `c7099b9`), both on the single token of the former tree and not run again; the bound of specification 10.2 to 10.5 exceeds 700 ns for three frames ahead with `d` of 3 or more, for four or more frames ahead, for a lookup behind a crowded write filter set after a late FCS failure, and on a quiet link for a live envelope behind three reissued words in its own lane, K24, K39 and K71; exemptions as in specification 10.2 (`doc/testbench.rst` 6); the full-length runs cover wire rate with gaps and a fully subscribed card at 5.57 Gb/s of envelope bytes, not 6 Gb/s, K28 |
+| 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 877.1 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_fail_random` 677.6, `lat_reissue_ahead` 672.5, `lat_gap_events` 661.1, `lat_fail_together` 656.5, `lat_two_first_copies` 649.6, `lat_fail_rotation_lines` 525.1, `lat_fail_rotation` 481.6), `tb/top/run_verilator.sh ci` in the CI run; 621.7 ns in the full-length run `long_run` (8.80 M envelopes/s, 4.50 Gb/s) and 609.1 ns in `long_full` (10.87 M envelopes/s, 5.57 Gb/s, no envelope exempt), both passing on `f9e344f` (RTL of `f925da6`, `runs/long_run.md` and `runs/long_full.md`); the bound of specification 10.2 to 10.5 exceeds 700 ns for three frames ahead with `d` of 3 or more, for four or more frames ahead, for a lookup behind a crowded write filter set after a late FCS failure, and on a quiet link for a live envelope behind three reissued words in its own lane, K24, K39 and K71; exemptions as in specification 10.2 (`doc/testbench.rst` 6); the full-length runs cover wire rate with gaps and a fully subscribed card at 5.57 Gb/s of envelope bytes, not 6 Gb/s, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
 | Synthesis and packing | met | 45,412 LUT4, 4,307 CCU2C, 1,589 LUT RAM blocks, 43,223 flops, 179 block RAMs, 66,912 logic cells (80%), single-threaded Yosys; `runs/synth_full.md` S33, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 80%, 179 block RAMs, K8 |
@@ -75,8 +75,8 @@ that of the tree only in one comment.
 | Unit timing out of context, a third above the clock | met except four units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), the arbiter 130.67, 124.98 and 129.87 on seeds 1 to 3 against 125 (`runs/ab_arbiter_ooc.md`), and the checker 120.67, 126.25 and 127.19 on seeds 1 to 3 against 125 (`runs/seq_check_ooc.md`), K10 |
 | Crossings bounded in routed delays | met on R113, not on R116 | every crossing within its bound on the committed seed (R113, `scripts/crossings.py`, 35 passed, 0 failed); on R116 the `sys_clk` register that feeds the six lines' table clear synchronizers is over its bound into `rx_clk[3]` and `rx_clk[5]` (8.88 and 9.31 ns against 8.00), K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
-| Line coverage 90% | met | 94.1% of 5,203 RTL lines on the short scenarios, `make coverage` on `c502e42`; lines run, not lines checked, K11 |
-| Netlist smoke test | met on `gap_single` | the single-threaded netlist S30 gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke` on `c502e42`, 1 passed, 0 failed; not in CI, K11 |
+| Line coverage 90% | met | 94.1% of 5,277 RTL lines on the short scenarios, `make coverage` on `f9e344f` (RTL of `f925da6`); lines run, not lines checked, K11 |
+| Netlist smoke test | met on `gap_single` | the single-threaded netlist S33 gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke` on `f925da6`, 1 passed, 0 failed; not in CI, K11 |
 | Bitstream | packs | the configuration of R113 packs with `ecppack --compress` (1.80 MB); not a release, since timing is not met, K9 |
 
 ## Known issues

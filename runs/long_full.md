@@ -99,3 +99,10 @@ near the mean of `long_run`. The worst envelope is 91 ns inside the limit.
 The netlist and Icarus were not run on `long_full`. The scenario has no
 drifting line, no double-line gap and no late FCS failure, which `long_run`
 and the short scenarios cover at lower rates.
+
+## Run on f9e344f
+
+The RTL of `f925da6` (three reissue credits, parked reissues and the
+two-way merge table) was run again with `tb/top/run_verilator.sh long_run
+long_full`. Both pass with the figures above (10.870 M data envelopes/s over 3,035.7 us, 5.57 Gb/s, worst live envelope
+609.1 ns, 33,000 live envelopes checked, none exempt).

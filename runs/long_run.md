@@ -27,3 +27,10 @@ Gb/s of envelope bytes, not the requirements' 6 Gb/s of a fully subscribed
 card, which no full-length scenario offers yet. The highest offered load of
 the short scenarios is that of `lat_single_lane`, 14.55 M envelopes/s in
 two stretches of 30 us. Not run: the netlist on `long_run`, and Icarus.
+
+## Run on f9e344f
+
+The RTL of `f925da6` (three reissue credits, parked reissues and the
+two-way merge table) was run again with `tb/top/run_verilator.sh long_run
+long_full`. Both pass with the figures above (8.798 M data envelopes/s over 9,631.6 us, 4.50 Gb/s, worst live envelope
+621.7 ns, 84,739 live envelopes checked, none exempt)..

@@ -587,6 +587,36 @@ A smaller netlist that routes on no seed where S30 routed on two shows
 that at 78% of the logic cells convergence depends on the placement that a
 netlist happens to get more than on its size.
 
+## Routing of S32 and S33 (R121 to R134)
+
+S32 is the trial netlist of the reissue credits, the parked reissues and
+the two-way merge table (`f4a00f9`, 66,852 logic cells, 79%), and S33 the
+landed one (`f925da6`, 66,912, 80%), which adds the event rule, the
+promotion of parked lanes and the live load level. S32 ran on four seeds
+and S33 on ten, with the committed flow, at most eight nextpnr runs side by
+side beside the simulation runs. A run whose overuse rose for several passes
+after its lowest point was stopped. The outcomes are listed in the following
+table.
+
+| Run | Netlist, seed | Outcome | sys_clk | decode_clk | link_clk | rx_clk worst | return_clk | hold | crossings over bound |
+|---|---|---|---|---|---|---|---|---|---|
+| R121 | S32, 1 | overuse down to 3,832 wires at pass 18, 6,464 at pass 26; stopped | | | | | | | |
+| R122 | S32, 2 | routed, router2 877 s, 96 passes | 89.29 | 56.39 | 89.45 | 86.73 | 169.20 | 0 | 2 |
+| R123 | S32, 3 | overuse down to 4,649 at pass 13, 4,803 at pass 20; stopped | | | | | | | |
+| R124 | S32, 4 | overuse down to 501 at pass 32, 1,510 at pass 53; stopped | | | | | | | |
+| R125 | S33, 1 | overuse down to 1,061 at pass 25, 2,562 at pass 36; stopped | | | | | | | |
+| R126 | S33, 2 | overuse down to 65 at pass 57, 2,945 at pass 127; stopped | | | | | | | |
+| R127 | S33, 3 | overuse down to 324 at pass 39, 1,325 at pass 71; stopped | | | | | | | |
+| R128 | S33, 4 | overuse down to 765 at pass 24, 3,286 at pass 43; stopped | | | | | | | |
+| R129 | S33, 5 | 8,937 at pass 13; stopped | | | | | | | |
+| R130 | S33, 6 | overuse down to 1,865 at pass 21, 3,017 at pass 29; stopped | | | | | | | |
+@R131_134@
+
+On R122 the two crossings over their bound are those of R116: the `sys_clk`
+register that Yosys shares among the six lines' table clear synchronizers
+reaches `rx_clk[4]` and `rx_clk[5]` in 8.34 and 8.19 ns against 8.00.
+@FINAL_TEXT@
+
 ## Next
 
 The ring manager needs its decision and per-lane updates cut to four LUT
