@@ -102,8 +102,8 @@ and the short scenarios cover at lower rates.
 
 ## Run on f9e344f
 
-The RTL of `f925da6` (three reissue credits, parked reissues and the two-
-way merge table) was run again with `tb/top/run_verilator.sh long_run
+The RTL of `f925da6` (three reissue credits, parked reissues and the
+two-way merge table) was run again with `tb/top/run_verilator.sh long_run
 long_full`. Both pass with the figures above (10.870 M data envelopes/s
 over 3,035.7 us, 5.57 Gb/s, worst live envelope 609.1 ns, 33,000 live
 envelopes checked, none exempt).

@@ -30,8 +30,8 @@ two stretches of 30 us. Not run: the netlist on `long_run`, and Icarus.
 
 ## Run on f9e344f
 
-The RTL of `f925da6` (three reissue credits, parked reissues and the two-
-way merge table) was run again with `tb/top/run_verilator.sh long_run
+The RTL of `f925da6` (three reissue credits, parked reissues and the
+two-way merge table) was run again with `tb/top/run_verilator.sh long_run
 long_full`. Both pass with the figures above (8.798 M data envelopes/s over
 9,631.6 us, 4.50 Gb/s, worst live envelope 621.7 ns, 84,739 live envelopes
 checked, none exempt).
