@@ -68,16 +68,16 @@ that of the tree only in one comment.
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
 | Synthesis and packing | met | 45,412 LUT4, 4,307 CCU2C, 1,589 LUT RAM blocks, 43,223 flops, 179 block RAMs, 66,912 logic cells (80%), single-threaded Yosys; `runs/synth_full.md` S33, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 80%, 179 block RAMs, K8 |
-| Routing of the whole design | met on two seeds of four | S30 routed on the committed seed 1 (R113, router2 699 s) and on seed 4 (R116, 469 s); seeds 2 and 3 did not converge (R114, R115); S29 (65,949 logic cells) routed on no seed (R109 to R112); `runs/pnr_full.md`, placement picture `runs/placement.png` (R113), floorplan `doc/floorplan.rst` |
-| Every clock met after routing, four seeds | not met | R113 (committed seed): `sys_clk` 75.04 MHz against 125, `decode_clk` 53.77 against 93.75, `link_clk` 77.84 against 150, `rx_clk` 108.06 to 128.30 against 125, `return_clk` 171.26 against 150; R116: 85.47, 71.65, 85.75, 91.12 to 111.94 and 156.15 MHz, K9 |
-| Edge clock | met | `link_eclk` loads only gearing pins on R113 and R116, 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
-| Hold after routing | met on the routed seeds | 0 hold violations on R89 to R91, R93, R101, R106, R113 and R116 |
+| Routing of the whole design | not met for the tree's netlist | @ROUTING@ |
+| Every clock met after routing, four seeds | not met | R122 (S32, seed 2): `sys_clk` 89.29 MHz against 125, `decode_clk` 56.39 against 93.75, `link_clk` 89.45 against 150, `rx_clk` 86.73 to 117.54 against 125, `return_clk` 169.20 against 150; R113 (S30, the former committed seed): 75.04, 53.77, 77.84, 108.06 to 128.30 and 171.26 MHz, K9 |
+| Edge clock | met on R122 | `link_eclk` loads only gearing pins (1 CLKDIVF, 17 IOLOGIC, 2 ECLKBUF), 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
+| Hold after routing | met on the routed seeds | 0 hold violations on R122, and on R89 to R91, R93, R101, R106, R113 and R116 |
 | Unit timing out of context, a third above the clock | met except four units | `runs/*_ooc.md`; ring manager 131.77 and 132.75 MHz on seeds 1 and 2 against 200 (`runs/pool_ooc.md` 21), `link_tx` 189.04 to 196.85 on three seeds against 200 (`runs/link_ooc.md`), the arbiter 130.67, 124.98 and 129.87 on seeds 1 to 3 against 125 (`runs/ab_arbiter_ooc.md`), and the checker 120.67, 126.25 and 127.19 on seeds 1 to 3 against 125 (`runs/seq_check_ooc.md`), K10 |
-| Crossings bounded in routed delays | met on R113, not on R116 | every crossing within its bound on the committed seed (R113, `scripts/crossings.py`, 35 passed, 0 failed); on R116 the `sys_clk` register that feeds the six lines' table clear synchronizers is over its bound into `rx_clk[3]` and `rx_clk[5]` (8.88 and 9.31 ns against 8.00), K9 |
+| Crossings bounded in routed delays | not met on R122 | 33 of 35 crossings within their bound; the `sys_clk` register that feeds the six lines' table clear synchronizers is over its bound into `rx_clk[4]` and `rx_clk[5]` (8.34 and 8.19 ns against 8.00), as on R116, `scripts/crossings.py`, K9 |
 | Four-state run without unknown outputs | met | Icarus, `xcheck_short` to its end with lanes compared, 1 passed, 0 failed (`make test-xcheck`, `doc/testbench.rst` 7) |
 | Line coverage 90% | met | 94.1% of 5,277 RTL lines on the short scenarios, `make coverage` on `f9e344f` (RTL of `f925da6`); lines run, not lines checked, K11 |
 | Netlist smoke test | met on `gap_single` | the single-threaded netlist S33 gives the RTL's capture, compare and checks on `gap_single`, `make netlist-smoke` on `f925da6`, 1 passed, 0 failed; not in CI, K11 |
-| Bitstream | packs | the configuration of R113 packs with `ecppack --compress` (1.80 MB); not a release, since timing is not met, K9 |
+| Bitstream | not produced | S33 has no routed configuration; the configuration of R122 stops `ecppack --compress` at a clock arc into the bottom DCC (`sink G_BDCC1CLKI has no driver named G_JLLMPCLKCIB3`), K73; the configuration of R113 (S30) packed (1.80 MB) |
 
 ## Known issues
 
@@ -125,3 +125,4 @@ Each row gives the issue and its reason. The rows that
 | K70 | checker unit testbench, alternating pair: the key-to-verdict time of a live key after a failed copy that alternated between two instruments of one write filter set reaches 31 to 33 clocks at some phases of the controller's frame against the 30 that specification 10.5 gives for 700 ns with no frame ahead (instruments 5 and 65,541 at 14 of 15 phases, folds 13 and 2 at 11 of 15); the folds 13 and 2 pair gives the same on the checker of `357e580` | a lookup and the restores ahead of it wait for the read slots of the controller's frame (specification 8.4), which the 30-clock figure did not sweep |
 | K71 | on a quiet link a live envelope can have up to three reissued frames ahead of it in its own lane, or ahead of an older live word of another lane, which gives 684.7 to 731.3 ns with nothing else ahead (specification 10.4); `lat_stacked` reaches @K71FIG@ | a live descriptor queued into a parked lane must follow the reissued words already in it, to keep the order of an instrument's entries (design review R22 and R27) |
 | K72 | after a reset of `decode_clk` alone the ring manager forgets the reissued envelopes that it tracked, which stay queued in their lanes while three new credits go out, so up to six reissued envelopes can wait at once until the forgotten ones are sent; a checker reset brings home the credits of entries still in the packer's queue a second time, and the cap at three drops the excess only as they return; the reference model bounds the live load from descriptors that reach `ring_manager` 162 to 298 ns after their entry's last byte, which a descriptor held in the crossing or behind a stalled ring manager does not meet | the write side's reset already sets every credit home (`envelope_buffer` datasheet 5 and 6, `ring_manager` 6.8, model document 6.2); no test covers these cases |
+| K73 | the configuration of R122 does not pack: `ecppack --compress` stops with `sink G_BDCC1CLKI has no driver named G_JLLMPCLKCIB3`, an arc of tile `MIB_R95C67:BMID_0V` that nextpnr routed into a bottom clock buffer and the Trellis database lacks | not traced; R113 and the earlier routed seeds packed |
