@@ -47,11 +47,10 @@ full-length runs).
 
 ## Status
 
-The figures below come from the CI run on a clean clone of commit `58abfcf`
-(10 passed, 0 failed, 10.1 minutes, empty HOME), or from the run record
-named. Synthesis S30 and place and route
-R113 to R116 are of the netlist of commit `57ff4ba`, whose RTL differs from
-that of the tree only in one comment.
+The figures below come from the CI run on a clean clone of commit
+`@CICOMMIT@` (10 passed, 0 failed, @CIMIN@ minutes, empty HOME), or from the
+run record named. Synthesis S33 is of the netlist of commit `f925da6`, whose
+RTL is that of the tree. @LAYOUT@
 
 | Target | Status | Figure and run |
 |---|---|---|
@@ -62,7 +61,7 @@ that of the tree only in one comment.
 | Reference model tests | met | 2,832 passed, 0 failed (`make test-model`) |
 | Routing report checks, self-test | met | 39 passed, 0 failed, `make test-flow-reports` |
 | Front-end unit testbenches | partly | 11,813 passed, 9 failed, listed miss K33 (`failing_run`, which holds context 2 as a closed reissue ring does) |
-| Back-end unit testbenches | partly | @UNITSBACK@, listed misses K5, K62, K63 and K70 |
+| Back-end unit testbenches | partly | 59,278 passed, 118 failed, listed misses K5, K62, K63 and K70 |
 | Top-level testbench, short scenarios, against the model | partly | 76 of 77 scenarios pass; `lat_stacked` misses its latency check, listed miss K61; every scenario matches the model in every field and order, among them `fcs_run_long` (thirty failing 44-entry first copies of one channel, every packet delivered), `lat_fail_rotation_lines` (four rotations of three instruments of one write filter set after a late FCS failure) and `lat_reissue_ahead` (a reissue beside two first copies on two channels), which fail on `357e580` |
 | 700 ns latency of every live envelope | partly | `lat_stacked` misses it at 877.1 ns, K61; every live envelope of the other short scenarios passes its latency check, worst 681.1 ns (`lat_backlog_resume`; `lat_fail_random` 677.6, `lat_reissue_ahead` 672.5, `lat_gap_events` 661.1, `lat_fail_together` 656.5, `lat_two_first_copies` 649.6, `lat_fail_rotation_lines` 525.1, `lat_fail_rotation` 481.6), `tb/top/run_verilator.sh ci` in the CI run; 621.7 ns in the full-length run `long_run` (8.80 M envelopes/s, 4.50 Gb/s) and 609.1 ns in `long_full` (10.87 M envelopes/s, 5.57 Gb/s, no envelope exempt), both passing on `f9e344f` (RTL of `f925da6`, `runs/long_run.md` and `runs/long_full.md`); the bound of specification 10.2 to 10.5 exceeds 700 ns for three frames ahead with `d` of 3 or more, for four or more frames ahead, for a lookup behind a crowded write filter set after a late FCS failure, and on a quiet link for a live envelope behind three reissued words in its own lane, K24, K39 and K71; exemptions as in specification 10.2 (`doc/testbench.rst` 6); the full-length runs cover wire rate with gaps and a fully subscribed card at 5.57 Gb/s of envelope bytes, not 6 Gb/s, K28 |
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
@@ -117,12 +116,12 @@ Each row gives the issue and its reason. The rows that
 | K49 | `scripts/lut_levels.py` counts LUT levels of a synthesized netlist but is not run in CI, and it does not tell clocks apart | a design aid, used in the run records of `regs`, `mac_igmp`, `mac_line` and the packer |
 | K50 | a demoted line that skips two or more packets while the arbiter waits at E can still pass a packet outside the window and restart the numbering, which discards the good held copies behind E without a gap event; a copy with a corrupted header number that lands on E + 63 or E + 64 releases E early, so E can be reported as a gap while its copy is still coming; a forward jump of exactly 64 packets is reported as gaps, and a restart needs 65 or more | the window release reads the newest far-ahead header, not every skipped number (`ab_arbiter` datasheet 7 and 12); design review M1 |
 | K51 | the S2 unit test feeds two starts for one packet, and no unit test checks that a log slot is freed; no bound is given at full decoder speed (a key every 8 clocks) for two instruments alternating in one filter set of a failed copy, and a scratch run of that stream (not kept) dropped no key with verdicts within 42 clocks | the slot release is seen only with a probe, and the full-speed figure comes from a copy of the unit testbench (`seq_check` datasheet 6) |
-| K61 | `lat_stacked` fails its latency check: a live envelope of channel 0 leaves @K61FIG@ ns after its last byte (785.6 ns with the single token of `357e580`), behind packet gap events, the other two channels' envelopes of its lane, reissued frames of channel 0 checked while the link was quiet, and younger data of other lanes; every lane matches the model | an event at the head of a lane is sent only when no live lane has an eligible data head, or when it is overdue, so younger data go first while the data behind the event wait (K62), and a lane's successor is not eligible while it is on its way to the head (K63); specification 10.3 and 10.4, `runs/latency_bound.md` |
+| K61 | `lat_stacked` fails its latency check: a live envelope of channel 0 leaves 877.1 ns after its last byte (785.6 ns with the single token of `357e580`), behind packet gap events, the other two channels' envelopes of its lane, reissued frames of channel 0 checked while the link was quiet, and younger data of other lanes; every lane matches the model | an event at the head of a lane is sent only when no live lane has an eligible data head, or when it is overdue, so younger data go first while the data behind the event wait (K62), and a lane's successor is not eligible while it is on its way to the head (K63); specification 10.3 and 10.4, `runs/latency_bound.md` |
 | K62 | pool unit testbench, event age order: an event for lanes 8 to 11 that is younger than 3 or 8 data heads and older than 16 data envelopes queued after it leaves behind 9 or 10 of the younger data frames, against the age turn of the ring manager's scheduling rule | the ring manager sends an event only when no live lane has an eligible data head, or once it is overdue (datasheet 6.4) |
-| K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each); the same happens between a parked reissue and the live word that ended its parking (`live word behind a parked reissue`, @K63FIG@) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
+| K63 | pool unit testbench, oldest head after a start: a younger head of lane 1 queued 6 to 10 clocks before the offer of lane 6's first word goes ahead of lane 6's second word, with and without a lane 6 descriptor in hand (10 of 48 offsets each); the same happens between a parked reissue and the live word that ended its parking (`live word behind a parked reissue`, one younger frame between them in 4 of 4 cases with each consumer) | a lane is not eligible while its successor is on its way to the head, five clocks after a start (datasheet 6.4, specification 10.3) |
 | K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |
 | K68 | a reset of `sys_clk` alone loses every reissued entry and end still waiting in the checkers' reissue rings, up to 480 a channel, with no packet gap or channel reset event; after eight failing 44-entry packets in a row on all three channels about 300 wait per channel for 0.3 to 0.4 ms (design review R11) | the checkers are reset with `sys_clk`, while the arbiters, which settled those packets when their reissues were queued and freed their standby slots when the decoder took them, are not (specification 9, interface 5.2); the checker does not tell the arbiter which reissues it dropped |
 | K70 | checker unit testbench, alternating pair: the key-to-verdict time of a live key after a failed copy that alternated between two instruments of one write filter set reaches 31 to 33 clocks at some phases of the controller's frame against the 30 that specification 10.5 gives for 700 ns with no frame ahead (instruments 5 and 65,541 at 14 of 15 phases, folds 13 and 2 at 11 of 15); the folds 13 and 2 pair gives the same on the checker of `357e580` | a lookup and the restores ahead of it wait for the read slots of the controller's frame (specification 8.4), which the 30-clock figure did not sweep |
-| K71 | on a quiet link a live envelope can have up to three reissued frames ahead of it in its own lane, or ahead of an older live word of another lane, which gives 684.7 to 731.3 ns with nothing else ahead (specification 10.4); `lat_stacked` reaches @K71FIG@ | a live descriptor queued into a parked lane must follow the reissued words already in it, to keep the order of an instrument's entries (design review R22 and R27) |
+| K71 | on a quiet link a live envelope can have up to three reissued frames ahead of it in its own lane, or ahead of an older live word of another lane, which gives 684.7 to 731.3 ns with nothing else ahead (specification 10.4); `lat_stacked` reaches 877.1 ns with three reissued frames of channel 0 ahead (K61) | a live descriptor queued into a parked lane must follow the reissued words already in it, to keep the order of an instrument's entries (design review R22 and R27) |
 | K72 | after a reset of `decode_clk` alone the ring manager forgets the reissued envelopes that it tracked, which stay queued in their lanes while three new credits go out, so up to six reissued envelopes can wait at once until the forgotten ones are sent; a checker reset brings home the credits of entries still in the packer's queue a second time, and the cap at three drops the excess only as they return; the reference model bounds the live load from descriptors that reach `ring_manager` 162 to 298 ns after their entry's last byte, which a descriptor held in the crossing or behind a stalled ring manager does not meet | the write side's reset already sets every credit home (`envelope_buffer` datasheet 5 and 6, `ring_manager` 6.8, model document 6.2); no test covers these cases |
 | K73 | the configuration of R122 does not pack: `ecppack --compress` stops with `sink G_BDCC1CLKI has no driver named G_JLLMPCLKCIB3`, an arc of tile `MIB_R95C67:BMID_0V` that nextpnr routed into a bottom clock buffer and the Trellis database lacks | not traced; R113 and the earlier routed seeds packed |
