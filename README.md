@@ -122,6 +122,6 @@ Each row gives the issue and its reason. The rows that
 | K64 | after a `link_clk` reset the reference model allows each register request 3.4 us, so `reset_link` leaves 844 of its envelopes optional (411 before), and a ring-size rewrite that landed late would not be caught there | `link_tx` takes a response ahead of frames only after 384 cycles while frames are offered back to back (link datasheet 4.1 and 4.6), so the time at which the rewrites take effect is known only within that bound |
 | K68 | a reset of `sys_clk` alone loses every reissued entry and end still waiting in the checkers' reissue rings, up to 480 a channel, with no packet gap or channel reset event; after eight failing 44-entry packets in a row on all three channels about 300 wait per channel for 0.3 to 0.4 ms (design review R11) | the checkers are reset with `sys_clk`, while the arbiters, which settled those packets when their reissues were queued and freed their standby slots when the decoder took them, are not (specification 9, interface 5.2); the checker does not tell the arbiter which reissues it dropped |
 | K70 | checker unit testbench, alternating pair: the key-to-verdict time of a live key after a failed copy that alternated between two instruments of one write filter set reaches 31 to 33 clocks at some phases of the controller's frame against the 30 that specification 10.5 gives for 700 ns with no frame ahead (instruments 5 and 65,541 at 14 of 15 phases, folds 13 and 2 at 11 of 15); the folds 13 and 2 pair gives the same on the checker of `357e580` | a lookup and the restores ahead of it wait for the read slots of the controller's frame (specification 8.4), which the 30-clock figure did not sweep |
-| K71 | on a quiet link a live envelope can have up to three reissued frames ahead of it in its own lane, or ahead of an older live word of another lane, which gives 684.7 to 731.3 ns with nothing else ahead (specification 10.4); `lat_stacked` reaches 877.1 ns with three reissued frames of channel 0 ahead (K61) | a live descriptor queued into a parked lane must follow the reissued words already in it, to keep the order of an instrument's entries (design review R22 and R27) |
+| K71 | on a quiet link a live envelope can have up to three reissued frames ahead of it in its own lane, or ahead of an older live word of another lane, which gives 684.7 to 731.3 ns with nothing else ahead (specification 10.4); when the link turns busy, the up to three reissued envelopes checked while it was quiet are released and take their age turns together, so a live envelope can meet three of them at once (`lat_stacked`, 877.1 ns, K61) | a live descriptor queued into a parked lane must follow the reissued words already in it, to keep the order of an instrument's entries (design review R22 and R27) |
 | K72 | after a reset of `decode_clk` alone the ring manager forgets the reissued envelopes that it tracked, which stay queued in their lanes while three new credits go out, so up to six reissued envelopes can wait at once until the forgotten ones are sent; a checker reset brings home the credits of entries still in the packer's queue a second time, and the cap at three drops the excess only as they return; the reference model bounds the live load from descriptors that reach `ring_manager` 162 to 298 ns after their entry's last byte, which a descriptor held in the crossing or behind a stalled ring manager does not meet | the write side's reset already sets every credit home (`envelope_buffer` datasheet 5 and 6, `ring_manager` 6.8, model document 6.2); no test covers these cases |
 | K73 | the configuration of R122 does not pack: `ecppack --compress` stops with `sink G_BDCC1CLKI has no driver named G_JLLMPCLKCIB3`, an arc of tile `MIB_R95C67:BMID_0V` that nextpnr routed into a bottom clock buffer and the Trellis database lacks | not traced; R113 and the earlier routed seeds packed |
