@@ -2,17 +2,18 @@
 
 ## Result
 
-The product routes, but not on every seed. The latest netlist, S30
-(`runs/synth_full.md`, 65,911 logic cells, 78%, single-threaded Yosys),
-routed on the committed seed 1 and on seed 4 of four with the committed
-flow (`--placer static`, router2 with a 16-tile bounding-box margin, R113
-and R116), and seeds 2 and 3 did not converge (R114, R115). Timing is far
-from closure: on R113 `sys_clk` reaches 75.04 MHz against 125,
-`decode_clk` 53.77 against 93.75 and `link_clk` 77.84 against 150, and on
-R116 85.47, 71.65 and 85.75 MHz. The best of any run remain R84's 105.90
-MHz in `sys_clk` and R76's 79.23 and 105.81 MHz. No hold violation was reported on any routed seed. Earlier
-netlists (R1 to R59, up to 88% fill) did not route, apart from the
-diagnostic R43.
+The product's netlist of the tree, S33 (`runs/synth_full.md`, 66,912 logic
+cells, 80%, the RTL of `f925da6`), routed on none of the ten seeds that
+finished or were stopped (R125 to R134), and four more (R135 to R138) had
+not finished routing when this record was written. Its trial form S32 (`f4a00f9`, 66,852) routed on seed 2 of
+four (R122): `sys_clk` 89.29 MHz against 125, `decode_clk` 56.39 against
+93.75, `link_clk` 89.45 against 150, no hold violation, and two crossings
+over their bound. The last finished layout of a landed netlist is R113 of
+S30 (65,911 logic cells, the RTL of `fbfcb0b`, the committed seed 1), which
+reached 75.04, 53.77 and 77.84 MHz. The best of any run remain R84's 105.90
+MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and
+`link_clk`. Earlier netlists (R1 to R59, up to 88% fill) did not route,
+apart from the diagnostic R43.
 
 ## Runs
 
@@ -587,13 +588,13 @@ A smaller netlist that routes on no seed where S30 routed on two shows
 that at 78% of the logic cells convergence depends on the placement that a
 netlist happens to get more than on its size.
 
-## Routing of S32 and S33 (R121 to R134)
+## Routing of S32 and S33 (R121 to R138)
 
 S32 is the trial netlist of the reissue credits, the parked reissues and
 the two-way merge table (`f4a00f9`, 66,852 logic cells, 79%), and S33 the
 landed one (`f925da6`, 66,912, 80%), which adds the event rule, the
 promotion of parked lanes and the live load level. S32 ran on four seeds
-and S33 on ten, with the committed flow, at most eight nextpnr runs side by
+and S33 on fourteen, with the committed flow, at most eight nextpnr runs side by
 side beside the simulation runs. A run whose overuse rose for several passes
 after its lowest point was stopped. The outcomes are listed in the following
 table.
@@ -610,12 +611,26 @@ table.
 | R128 | S33, 4 | overuse down to 765 at pass 24, 3,286 at pass 43; stopped | | | | | | | |
 | R129 | S33, 5 | 8,937 at pass 13; stopped | | | | | | | |
 | R130 | S33, 6 | overuse down to 1,865 at pass 21, 3,017 at pass 29; stopped | | | | | | | |
-@R131_134@
+| R131 | S33, 7 | overuse down to 9,526 at pass 13, 9,862 at pass 14; stopped | | | | | | | |
+| R132 | S33, 8 | overuse down to 5,091 at pass 16, 5,527 at pass 19; stopped | | | | | | | |
+| R133 | S33, 9 | overuse down to 4,222 at pass 16, 4,569 at pass 20; stopped | | | | | | | |
+| R134 | S33, 10 | 7,510 at pass 11; stopped | | | | | | | |
+| R135 to R138 | S33, 11 to 14 | placed; routing not finished when this record was written | | | | | | | |
 
 On R122 the two crossings over their bound are those of R116: the `sys_clk`
 register that Yosys shares among the six lines' table clear synchronizers
 reaches `rx_clk[4]` and `rx_clk[5]` in 8.34 and 8.19 ns against 8.00.
-@FINAL_TEXT@
+
+S33 routed on none of the ten seeds that finished or were stopped. Only R126
+came below 100 overused wires, and it rose again from pass 57. S32, 60 logic
+cells smaller, routed on one seed of four, as S30 (65,911) did on two and
+S29 (65,949) on none, so at 79 to 80% of the logic cells convergence is a
+matter of the placement a netlist gets. The configuration of R122 does not
+pack: `ecppack --compress` stops with `sink G_BDCC1CLKI has no driver named
+G_JLLMPCLKCIB3`, an arc of tile `MIB_R95C67:BMID_0V` into a bottom clock
+buffer that the Trellis database lacks (README K73, not traced). The last
+finished layout of a landed netlist remains R113 (S30, the RTL of
+`fbfcb0b`), whose configuration packed.
 
 ## Next
 
@@ -630,10 +645,10 @@ above S27, routed on none.
 
 ## Open
 
-Every core clock misses its target on every routed seed. On S30 the
-committed seed (R113) misses `sys_clk` by 40%, `decode_clk` by 43% and
-`link_clk` by 48%, and four `rx_clk` domains miss 125 MHz; `return_clk`
-meets 150 MHz. The fill is 78% of the logic cells (65,911) with 179 of 208
-block RAMs. Three placement
-methods (R64 to R66) and the RTL rounds of S18 to S27 have been tried
-against the spread of the units.
+Every core clock misses its target on every routed seed, and the netlist
+of the tree (S33, 80% of the logic cells, 179 of 208 block RAMs) has no
+finished layout. The committed seed of the last landed layout (R113, S30)
+misses `sys_clk` by 40%, `decode_clk` by 43% and `link_clk` by 48%, and
+four `rx_clk` domains miss 125 MHz; `return_clk` meets 150 MHz. Three
+placement methods (R64 to R66) and the RTL rounds of S18 to S27 have been
+tried against the spread of the units.
