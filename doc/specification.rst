@@ -1408,9 +1408,10 @@ replay, the barrier and the crowded set do not. With the full allowance
 every row exceeds it.
 
 The alternating pair's ``K`` is the unit testbench's measured range for
-that stream on commit ``@SEQ@`` over the phases of the controller's frame
-(30 clocks at most in 11 of 15 phases for one pair and 1 of 15 for
-another, 33 at worst, listed as K70). The crowded set's is derived from the
+that stream over 15 phases of the controller's frame. On commit
+``ef52fba`` the bound of 30 clocks held at 1 phase of 15 for instruments 5
+and 65,541 and at 4 of 15 for a pair of folds 13 and 2, and the others gave
+31 to 33 clocks (K70). The crowded set's is derived from the
 walk of ``seq_check`` section 5 (93 cycles), the restore and the request
 port (6) and the round trip (18), and was not measured. The merge table
 holds two entries of each of its eight sets per first-copy context (8.4),
