@@ -48,8 +48,9 @@ full-length runs).
 ## Status
 
 The figures below come from the CI run on a clean clone of commit
-`@CICOMMIT@` (10 passed, 0 failed, @CIMIN@ minutes, empty HOME), or from the
-run record named. Synthesis S33 is of the netlist of commit `f925da6`, whose
+`49b3178` (10 passed, 0 failed, 18.6 minutes with four place and route runs
+beside it, empty HOME), or from the run record named; the later commits
+change documents only. Synthesis S33 is of the netlist of commit `f925da6`, whose
 RTL is that of the tree. S33 has no finished layout: it routed on none of the ten
 seeds that finished or were stopped (R125 to R134). The last finished
 layout is R122 of the trial netlist S32 (`f4a00f9`), which lacks the event
