@@ -51,8 +51,8 @@ The figures below come from the CI run on a clean clone of commit
 `49b3178` (10 passed, 0 failed, 18.6 minutes with four place and route runs
 beside it, empty HOME), or from the run record named; the later commits
 change documents only. Synthesis S33 is of the netlist of commit `f925da6`, whose
-RTL is that of the tree. S33 has no finished layout: it routed on none of the ten
-seeds that finished or were stopped (R125 to R134). The last finished
+RTL is that of the tree. S33 has no finished layout: it routed on none of fourteen
+seeds (R125 to R138). The last finished
 layout is R122 of the trial netlist S32 (`f4a00f9`), which lacks the event
 rule, the promotion of parked lanes and the live load level, and the last
 finished layout of a landed netlist is R113 of S30, the RTL of `fbfcb0b`,
@@ -73,7 +73,7 @@ routed on the committed seed.
 | Planted faults caught | met | 4 of 4, `tests/mutants.tsv`, each target passing first on the unplanted tree (`test-ab_arbiter` with its listed miss K33), `make mutants` on `c69198e` (testbench document 16) |
 | Synthesis and packing | met | 45,412 LUT4, 4,307 CCU2C, 1,589 LUT RAM blocks, 43,223 flops, 179 block RAMs, 66,912 logic cells (80%), single-threaded Yosys; `runs/synth_full.md` S33, the same figures in the CI run |
 | Utilisation near 54,400 LUTs and 137 EBR | not met | LUT4 within, logic cells at 80%, 179 block RAMs, K8 |
-| Routing of the whole design | not met for the tree's netlist | S33, the netlist of the tree (66,912 logic cells, 80%), routed on none of the ten seeds that finished or were stopped (R125 to R134, the committed seed 1 among them), and four more seeds had not finished when these figures were written; the trial netlist S32 (`f4a00f9`, without the event rule, the promotion of parked lanes and the live load level) routed on seed 2 of four (R122, router2 877 s); the last finished layout of a landed netlist is R113 of S30 (the RTL of `fbfcb0b`, the committed seed 1), placement picture `runs/placement.png` (R113); `runs/pnr_full.md`, floorplan `doc/floorplan.rst` |
+| Routing of the whole design | not met for the tree's netlist | S33, the netlist of the tree (66,912 logic cells, 80%), routed on none of fourteen seeds (R125 to R138, the committed seed 1 among them); the trial netlist S32 (`f4a00f9`, without the event rule, the promotion of parked lanes and the live load level) routed on seed 2 of four (R122, router2 877 s); the last finished layout of a landed netlist is R113 of S30 (the RTL of `fbfcb0b`, the committed seed 1), placement picture `runs/placement.png` (R113); `runs/pnr_full.md`, floorplan `doc/floorplan.rst` |
 | Every clock met after routing, four seeds | not met | R122 (S32, seed 2): `sys_clk` 89.29 MHz against 125, `decode_clk` 56.39 against 93.75, `link_clk` 89.45 against 150, `rx_clk` 86.73 to 117.54 against 125, `return_clk` 169.20 against 150; R113 (S30, the former committed seed): 75.04, 53.77, 77.84, 108.06 to 128.30 and 171.26 MHz, K9 |
 | Edge clock | met on R122 | `link_eclk` loads only gearing pins (1 CLKDIVF, 17 IOLOGIC, 2 ECLKBUF), 300 MHz against the edge clock limit of 400 MHz (assumed, `doc/clocks.rst` 1.3), `scripts/report.py pnr --routed` |
 | Hold after routing | met on the routed seeds | 0 hold violations on R122, and on R89 to R91, R93, R101, R106, R113 and R116 |
@@ -93,7 +93,7 @@ Each row gives the issue and its reason. The rows that
 |---|---|---|
 | K5 | sequence unit testbench: the throughput check asks for one lookup every two cycles; the controller gives one every 2.5 cycles (100 M accesses/s) | no read may follow a write on the bus (clock plan 5.3), so n reads and n writes take at least 2n + 1 cycles; 100 M/s meets the specification's 87.5 M/s, and the check's bar is above what the bus allows |
 | K8 | logic cells at 80% of the device (S33) and 179 block RAMs against the customer's 137 | carries (8,608 cells) and LUT RAM with the rest (about 12,300 cells) come on top of the LUT4; over their LUT estimates out of context are the ring manager (6,628 LUT4 and 905 carry cells out of context on `0c530bf`, with the parked reissues and three reissue trackers, 529 LUT4 more than before them; the budget for it with the envelope buffer is 3,500), the decoders (5,551 each against 5,000), the arbiters (2,638 each against 1,800), the checkers (2,422 LUT sites each against 1,600, with the two-way merge table in 32 LUT RAM blocks, the reissue ring and the walk's composite restore) and the SRAM controller (1,602 against 1,500); the packers (1,144) and the MAC lines (1,456 each plus the shared IGMP sender, 970) are within theirs; the checkers hold their item buffers and reissue rings in 12 block RAMs each, the ring's keys in two more and their write filters in one more (`runs/synth_full.md`, S22 and S28) |
-| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S33, the netlist of the tree (66,912 logic cells, 80%), routed on none of the ten seeds that finished or were stopped (R125 to R134), and the trial S32 (`f4a00f9`, 66,852) on one of four (R122, seed 2); S30 routed on two seeds of four (R113, the committed seed, and R116), S29 on none (R109 to R112), S28 on one (R106), S27 on one (R101), S26 on none (R97 to R100) and S25 on one (R93); on R116 one `sys_clk` register, which Yosys shares among the six lines' table clear synchronizers, is over its bound into `rx_clk[3]` and `rx_clk[5]` (8.88 and 9.31 ns against 8.00) | routing is most of every worst path (R113: 17.28 of 18.60 ns in `decode_clk`, from channel 0's checker into the write address of its item block RAMs, 11.85 of 13.33 in `sys_clk`, 12.13 of 12.85 in `link_clk`; R116: 10.77 of 11.71 ns in `sys_clk`, from the reset register into a line's table crossing); the pool read enable and address copies lifted `link_clk` from 71.14 MHz (R89) to 98.38 (R101); router2's overuse sits in the middle of the device (envelope buffer, decoder, packers), and the 841 logic cells of S26 over S25 were enough to stop every seed converging; three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
+| K9 | every core clock misses its target after routing on every routed seed, so no release bitstream exists and the release checks fail on the clocks; S33, the netlist of the tree (66,912 logic cells, 80%), routed on none of fourteen seeds (R125 to R138), and the trial S32 (`f4a00f9`, 66,852) on one of four (R122, seed 2); S30 routed on two seeds of four (R113, the committed seed, and R116), S29 on none (R109 to R112), S28 on one (R106), S27 on one (R101), S26 on none (R97 to R100) and S25 on one (R93); on R116 one `sys_clk` register, which Yosys shares among the six lines' table clear synchronizers, is over its bound into `rx_clk[3]` and `rx_clk[5]` (8.88 and 9.31 ns against 8.00) | routing is most of every worst path (R113: 17.28 of 18.60 ns in `decode_clk`, from channel 0's checker into the write address of its item block RAMs, 11.85 of 13.33 in `sys_clk`, 12.13 of 12.85 in `link_clk`; R116: 10.77 of 11.71 ns in `sys_clk`, from the reset register into a line's table crossing); the pool read enable and address copies lifted `link_clk` from 71.14 MHz (R89) to 98.38 (R101); router2's overuse sits in the middle of the device (envelope buffer, decoder, packers), and the 841 logic cells of S26 over S25 were enough to stop every seed converging; three placement methods (R64 to R66) gave no faster clock; the best figures of any run remain R84's 105.90 MHz in `sys_clk` and R76's 79.23 and 105.81 MHz in `decode_clk` and `link_clk` (`runs/pnr_full.md`) |
 | K10 | the ring manager closes 125.63 and 130.55 MHz out of context on seeds 1 and 2 against 200 (clock 150) with the parked reissues (`0c530bf`, before the live load level; `runs/pool_ooc.md` 24), against 131.77 and 132.75 before them; `link_tx` 189.04 to 196.85 MHz on three seeds against 200; the arbiter 124.98 MHz on seed 2 against 125 (130.67 and 129.87 on seeds 1 and 3, `12d17b1`); the checker 121.77, 124.32 and 121.67 MHz on seeds 1 to 3 against 125 with the two-way merge table (`f400af5`, `runs/seq_check_ooc.md`), none of the three worst paths through the table | three quarters of the ring manager's worst paths are routing (`runs/pool_ooc.md` 18, 20 and 21); the arbiter's seed 2 path (a line's lost word into a context's status enable) and its header select and line dispatcher paths are 75% routing (`runs/ab_arbiter_ooc.md`); the checker's worst paths run from the log write into the log's write data, through the walk's join into the restore register's enable, and from a walk entry's link into the log's read address (`runs/seq_check_ooc.md`, merge table, two ways); `link_tx`'s CRC sum maps to five LUT levels |
 | K11 | coverage, the netlist smoke test and the Icarus unit runs are outside CI; the smoke test runs `gap_single` alone; no out-of-context run checked hold | each takes 5 to 25 minutes; the four-state run can no longer see X read from an unwritten block RAM, because the `DP16KD` model starts from its `INITVAL` as the device does |
 | K12 | two first copies that both write one instrument and both fail leave the first copy's value until its reissue, so entries checked in between can carry a gap or late flag | compare-and-restore cannot order two undo logs; scenario `two_failed_copies` (specification 11) |

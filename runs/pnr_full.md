@@ -3,9 +3,8 @@
 ## Result
 
 The product's netlist of the tree, S33 (`runs/synth_full.md`, 66,912 logic
-cells, 80%, the RTL of `f925da6`), routed on none of the ten seeds that
-finished or were stopped (R125 to R134), and four more (R135 to R138) had
-not finished routing when this record was written. Its trial form S32 (`f4a00f9`, 66,852) routed on seed 2 of
+cells, 80%, the RTL of `f925da6`), routed on none of fourteen seeds
+(R125 to R138). Its trial form S32 (`f4a00f9`, 66,852) routed on seed 2 of
 four (R122): `sys_clk` 89.29 MHz against 125, `decode_clk` 56.39 against
 93.75, `link_clk` 89.45 against 150, no hold violation, and two crossings
 over their bound. The last finished layout of a landed netlist is R113 of
@@ -615,14 +614,17 @@ table.
 | R132 | S33, 8 | overuse down to 5,091 at pass 16, 5,527 at pass 19; stopped | | | | | | | |
 | R133 | S33, 9 | overuse down to 4,222 at pass 16, 4,569 at pass 20; stopped | | | | | | | |
 | R134 | S33, 10 | 7,510 at pass 11; stopped | | | | | | | |
-| R135 to R138 | S33, 11 to 14 | placed; routing not finished when this record was written | | | | | | | |
+| R135 | S33, 11 | overuse down to 65 at pass 48, 1,168 at pass 128; stopped | | | | | | | |
+| R136 | S33, 12 | overuse down to 2,580 at pass 21, 2,736 at pass 22; stopped | | | | | | | |
+| R137 | S33, 13 | overuse down to 800 at pass 28, 1,613 at pass 38; stopped | | | | | | | |
+| R138 | S33, 14 | overuse down to 5,596 at pass 13, 6,141 at pass 17; stopped | | | | | | | |
 
 On R122 the two crossings over their bound are those of R116: the `sys_clk`
 register that Yosys shares among the six lines' table clear synchronizers
 reaches `rx_clk[4]` and `rx_clk[5]` in 8.34 and 8.19 ns against 8.00.
 
-S33 routed on none of the ten seeds that finished or were stopped. Only R126
-came below 100 overused wires, and it rose again from pass 57. S32, 60 logic
+S33 routed on none of the fourteen seeds. Only R126 and R135 came below
+100 overused wires, and both rose again from there. S32, 60 logic
 cells smaller, routed on one seed of four, as S30 (65,911) did on two and
 S29 (65,949) on none, so at 79 to 80% of the logic cells convergence is a
 matter of the placement a netlist gets. The configuration of R122 does not
