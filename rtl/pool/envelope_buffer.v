@@ -400,6 +400,7 @@ module envelope_buffer (
     // code, so none is lost however close together they come.
     reg  [2:0] return_count;
     reg  [2:0] return_gray;
+    wire [2:0] return_next = return_count + 3'd1;
     wire [2:0] return_seen_gray;
 
     always @(posedge link_clk or posedge link_rst) begin
@@ -407,8 +408,8 @@ module envelope_buffer (
             return_count <= 3'd0;
             return_gray  <= 3'd0;
         end else if (tok_return) begin
-            return_count <= return_count + 3'd1;
-            return_gray  <= (return_count + 3'd1) ^ ((return_count + 3'd1) >> 1);
+            return_count <= return_next;
+            return_gray  <= return_next ^ (return_next >> 1);
         end
     end
 
