@@ -50,7 +50,9 @@ full-length runs).
 The figures below come from the CI run on a clean clone of commit
 `49b3178` (10 passed, 0 failed, 18.6 minutes with four place and route runs
 beside it, empty HOME), or from the run record named; the later commits
-change documents only. Synthesis S33 is of the netlist of commit `f925da6`, whose
+change documents only, apart from `41b00d2`, which names one wire in
+`envelope_buffer` without changing its logic (`make lint` clean, `make
+test-pool` 39,322 passed, 76 failed, as before). Synthesis S33 is of the netlist of commit `f925da6`, whose
 RTL is that of the tree. S33 has no finished layout: it routed on none of fourteen
 seeds (R125 to R138). The last finished
 layout is R122 of the trial netlist S32 (`f4a00f9`), which lacks the event
